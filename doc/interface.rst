@@ -1,0 +1,372 @@
+embrun-dbfn interface
+=====================
+
+This document gives what is seen at the pins and in the registers of
+embrun-dbfn. The arithmetic and the timing behind it are in the specification.
+Pin numbers and banks are in the pin and bank plan.
+
+Ports
+-----
+
+Every LVDS port is named by its true pin. The complement pin is implied by the
+I/O standard.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Standard
+     - Bank
+     - Use
+   * - ``ref_clk``
+     - in
+     - LVCMOS33
+     - 0 or 1
+     - 25 MHz reference, PLL input
+   * - ``reset_n``
+     - in
+     - LVCMOS33
+     - 0 or 1
+     - board reset, low active
+   * - ``pps``
+     - in
+     - LVCMOS33
+     - 0 or 1
+     - pulse per second, rising edge
+   * - ``spi_sclk``
+     - in
+     - LVCMOS33
+     - 0 or 1
+     - SPI clock, PCLK pin
+   * - ``spi_cs_n``
+     - in
+     - LVCMOS33
+     - 0 or 1
+     - SPI chip select, low active
+   * - ``spi_mosi``
+     - in
+     - LVCMOS33
+     - 0 or 1
+     - SPI data in
+   * - ``spi_miso``
+     - out
+     - LVCMOS33
+     - 0 or 1
+     - SPI data out, high impedance while ``spi_cs_n`` is high
+   * - ``irq_n``
+     - out
+     - LVCMOS33
+     - 0 or 1
+     - interrupt, low active, open drain
+   * - ``adc0_dclk``
+     - in
+     - LVDS
+     - 6
+     - forwarded 200 MHz ADC clock, PCLKT6 pin
+   * - ``adc0_frame``
+     - in
+     - LVDS
+     - 6
+     - frame pair
+   * - ``adc0_data[7:0]``
+     - in
+     - LVDS
+     - 6
+     - elements 0 to 7, 400 Mb/s
+   * - ``adc1_dclk``
+     - in
+     - LVDS
+     - 3
+     - forwarded 200 MHz ADC clock, PCLKT3 pin
+   * - ``adc1_frame``
+     - in
+     - LVDS
+     - 3
+     - frame pair
+   * - ``adc1_data[7:0]``
+     - in
+     - LVDS
+     - 3
+     - elements 8 to 15, 400 Mb/s
+   * - ``link0_clk``
+     - out
+     - LVDS
+     - 7
+     - forwarded 200 MHz link clock
+   * - ``link0_data[3:0]``
+     - out
+     - LVDS
+     - 7
+     - link 0 lanes, 400 Mb/s
+   * - ``link1_clk``
+     - out
+     - LVDS
+     - 2
+     - forwarded 200 MHz link clock
+   * - ``link1_data[3:0]``
+     - out
+     - LVDS
+     - 2
+     - link 1 lanes, 400 Mb/s
+
+That is 30 LVDS pairs and 8 single-ended pins, 68 pins in all.
+
+Link wire format
+----------------
+
+Each link sends one 16-bit word per ``linkN_clk`` cycle (100 MHz). Pair ``p``
+carries bits ``4p+3`` down to ``4p`` of the word, most significant first, at
+400 Mb/s. ``linkN_clk`` is the 200 MHz clock driven from the same ODDRX2F
+gearing with the pattern ``1010``, so its edges line up with the bit
+boundaries.
+
+Packet layout
+-------------
+
+A packet is 128 words. ``P = 3 * SAMPLES / 2`` is the payload length in words
+(96 in the product).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0, 1
+     - ``0xFFFF``
+   * - 2
+     - ``0x0000``
+   * - 3
+     - ``0xBA98``: pair ``p`` sends nibble ``8 + p``
+   * - 4
+     - bit 15 valid, bit 14 lost, bit 13 link, bits 12 to 6 slot, bits 5 to 0 zero
+   * - 5
+     - bits 15 to 12 beam, bits 11 to 6 subband, bit 5 zero flag of ADC link 0,
+       bit 4 zero flag of ADC link 1, bit 3 saturation, bits 2 to 0 zero
+   * - 6
+     - bits 15 to 8 schedule identifier, bits 7 to 0 sequence bits 23 to 16
+   * - 7
+     - sequence bits 15 to 0
+   * - 8, 9
+     - seconds, high word first
+   * - 10, 11
+     - ticks, high word first
+   * - 12 to 15
+     - zero
+   * - 16 to ``15 + P``
+     - payload
+   * - ``16 + P``, ``17 + P``
+     - CRC-32, high word first
+   * - ``18 + P`` to 127
+     - zero
+
+A data packet has valid set and lost clear. An idle packet (no slice in the
+slot) has both clear, beam, subband and saturation zero, and a zero payload. A
+lost packet has valid clear and lost set, carries the scheduled beam and
+subband, and has a zero payload. The zero flags, schedule identifier, sequence
+and timestamp are filled in every packet.
+
+The payload holds samples 0 to ``SAMPLES - 1`` of the slice, each 24 bits
+(``I[11:0]`` then ``Q[11:0]``), packed most significant bit first, so two
+samples fill three words.
+
+The CRC is CRC-32 with the polynomial ``0x04C11DB7``, initial value
+``0xFFFFFFFF``, no bit reflection and a final XOR with ``0xFFFFFFFF``
+(the check value of the ASCII string ``123456789`` is ``0xFC891918``). It
+covers words 4 to ``15 + P``, each word most significant bit first.
+
+SPI
+---
+
+SPI is mode 0 (data sampled on the rising edge of ``spi_sclk``, changed on the
+falling edge), most significant bit first, at up to 20 MHz. A transaction is
+framed by ``spi_cs_n`` low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Write
+     - Read
+   * - 8
+     - command ``0x02``
+     - command ``0x03``
+   * - 16
+     - word address
+     - word address
+   * - 8
+     - (none)
+     - dummy clocks, ``spi_miso`` undefined
+   * - 32 each
+     - data words
+     - data words
+
+A burst carries on with consecutive addresses until ``spi_cs_n`` rises. A
+write takes effect when the 32nd bit of its word has been sampled, and a
+partial word is dropped. Another command byte is ignored to the end of the
+transaction. A transaction that starts while the control domain is in reset is
+ignored. The last edge of ``spi_cs_n`` must be at least 200 ns before the next
+falling edge.
+
+Registers
+---------
+
+All registers are 32 bits. Unlisted bits read as zero and are ignored on
+write. Addresses are word addresses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x0000
+     - ``ID``
+     - R
+     - ``0xDBF0_0001``
+   * - 0x0001
+     - ``BUILD``
+     - R
+     - bits 7 to 0 ``SAMPLES``
+   * - 0x0002
+     - ``SOFT_RESET``
+     - W
+     - pulses: bit 0 datapath, bit 1 ADC link 0, bit 2 ADC link 1, bit 3
+       output link 0, bit 4 output link 1
+   * - 0x0003
+     - ``STATUS``
+     - R
+     - bit 0 PLL locked, bit 1 ADC link 0 lost, bit 2 ADC link 1 lost, bit 3
+       PPS locked, bit 4 output link 0 up, bit 5 output link 1 up, bit 6 grid
+       running
+   * - 0x0004
+     - ``IRQ_STATUS``
+     - R, write 1 to clear
+     - bit 0 ADC link 0 lost, bit 1 ADC link 1 lost, bit 2 uncorrectable
+       entry, bit 3 PPS missing, bit 4 PPS step, bit 5 read point alarm
+   * - 0x0005
+     - ``IRQ_ENABLE``
+     - RW
+     - same bits as ``IRQ_STATUS``, zero after reset
+   * - 0x0008
+     - ``GAIN``
+     - RW
+     - bits 9 to 0, 16 after reset
+   * - 0x0010 to 0x001F
+     - ``DELAY[e]``
+     - RW
+     - bits 7 to 0, coarse delay of element ``e``, zero after reset
+   * - 0x0020, 0x0021
+     - ``RX_READ_POINT[l]``
+     - RW
+     - bits 1 to 0, sample phase of the FIFO read, 2 after reset
+   * - 0x0022, 0x0023
+     - ``RX_STATUS[l]``
+     - R
+     - bits 1 to 0 arrival phase, bit 4 aligned, bit 5 alarm, bits 11 to 8
+       bit offset
+   * - 0x0024, 0x0025
+     - ``LOST_FRAMES[l]``
+     - R
+     - bits 31 to 16 last zeroed frame, bits 15 to 0 first zeroed frame,
+       modulo ``2**16``
+   * - 0x0026, 0x0027
+     - ``LOST_SLOTS[l]``
+     - R
+     - lost packets sent by output link ``l``
+   * - 0x0030
+     - ``COMMIT``
+     - W
+     - bits 7 to 0 schedule identifier; any write commits the shadow
+   * - 0x0031
+     - ``ARM``
+     - W
+     - bit 31 set: next block boundary; clear: bits 30 to 0 are the second
+   * - 0x0032
+     - ``DISARM``
+     - W
+     - any write withdraws an armed change
+   * - 0x0033
+     - ``CHANGE_STATUS``
+     - R
+     - bits 1 to 0 state (0 idle, 1 committed, 2 armed, 3 switching), bit 4
+       shadow ready, bit 5 dropped shadow write (sticky, cleared by a commit),
+       bits 11 to 8 last refusal, bits 23 to 16 active schedule identifier
+   * - 0x0040
+     - ``SECONDS``
+     - RW
+     - read: seconds count; write: value taken at the next second
+   * - 0x0041
+     - ``TICKS``
+     - R
+     - tick count when ``SECONDS`` was last read
+   * - 0x0042
+     - ``PPS_PERIOD``
+     - RW
+     - ticks a second, 100,000,000 after reset
+   * - 0x0043
+     - ``PPS_WINDOW``
+     - RW
+     - acceptance half-width in ticks, 2,000 after reset
+   * - 0x0044
+     - ``PPS_RELOCK``
+     - RW
+     - missing seconds in a row before relock, 3 after reset
+   * - 0x0045
+     - ``PPS_COUNTS``
+     - R
+     - bits 15 to 0 spurious edges, bits 31 to 16 missing seconds
+   * - 0x0050
+     - ``ECC_COUNTS``
+     - R
+     - bits 15 to 0 corrected, bits 31 to 16 uncorrectable
+   * - 0x0051
+     - ``ECC_LAST``
+     - R
+     - bits 15 to 0 last corrected address, bits 31 to 16 last uncorrectable
+   * - 0x0052
+     - ``ECC_INJECT``
+     - W
+     - bits 12 to 0 table address, bits 19 to 14 first bit, bits 25 to 20
+       second bit, bit 26 flip the second bit too, bits 29 to 28 table
+       (0 weights, 1 read schedule, 2 write map)
+   * - 0x1000 to 0x13FF
+     - ``WEIGHT[e][k]``
+     - RW
+     - shadow weight at ``0x1000 + 64e + k``, bits 31 to 16 real, bits 15 to 0
+       imaginary
+   * - 0x2000 to 0x20FF
+     - ``SCHEDULE[l][j]``
+     - RW
+     - shadow entry of link ``l`` slot ``j`` at ``0x2000 + 128l + j``: bit 10
+       used, bits 9 to 6 beam, bits 5 to 0 subband
+
+Refusal codes in ``CHANGE_STATUS``: 1 slice out of range (a used slot beyond
+the build's slot count), 2 slice twice on one link, 3 allocator overflow, 4
+change in flight, 5 arm for a second already reached, 6 disarm too late, 7
+arm without a commit.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - SPI write to a shadow entry and the scrubber
+     - the scrubber walks only the active tables, so the order is free
+   * - SPI write and the copy of active into shadow after a switch
+     - the write is dropped and flagged, the copy completes
+   * - commit while a change is armed or switching
+     - refused with code 4
+   * - disarm in the cycle the block marker is issued
+     - the marker wins, the disarm is refused with code 6
+   * - two links reading one bank
+     - never in one cycle: link 0 reads in even cycles, link 1 in odd cycles
+   * - scrubber write and datapath read of one address
+     - the scrubber waits a cycle
+   * - register write during a reset of the datapath
+     - the write waits in the control domain until the datapath is out of
+       reset; the control domain never acknowledges a transfer it cannot make

@@ -1,0 +1,472 @@
+embrun-dbfn specification
+=========================
+
+embrun-dbfn takes 16 antenna elements from two ADC boards, splits each element
+into 64 subbands with a polyphase filter bank, forms 16 beams in every subband
+with a spatial FFT, and sends a scheduled set of up to 256 of the 1,024
+beam-subband slices as packets on two LVDS links. The device is an LFE5U-85F in
+CABGA554. Everything between the receive FIFOs and the transmit FIFOs runs on
+one 100 MHz datapath clock (``dp_clk``) in four lanes with no idle cycle.
+
+This document fixes the arithmetic, the timing and the behaviour that the RTL,
+the bit-exact model (``model/``) and the testbench share. The ports, pins,
+registers and the packet layout are in the interface document. Every number
+that verification needs is given here or there once.
+
+Build parameter
+---------------
+
+``SAMPLES`` is the number of samples of one slice in a packet. The product is
+built with ``SAMPLES = 64``. The short-frame build used in continuous
+integration sets ``SAMPLES = 16``. A block is ``SAMPLES`` frames, and the slot
+grid follows the block length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Formula
+     - Product (64)
+     - Short frame (16)
+   * - frames per block
+     - ``SAMPLES``
+     - 64
+     - 16
+   * - cycles per block
+     - ``256 * SAMPLES``
+     - 16,384 (163.84 us)
+     - 4,096 (40.96 us)
+   * - slots per link and block
+     - ``2 * SAMPLES``
+     - 128
+     - 32
+   * - cycles per slot
+     - 128
+     - 128
+     - 128
+   * - slices per schedule
+     - ``4 * SAMPLES``
+     - 256
+     - 64
+   * - payload words per packet
+     - ``3 * SAMPLES / 2``
+     - 96
+     - 24
+
+Everything else is the same in both builds.
+
+Lanes and order
+---------------
+
+Element ``e`` is on pair ``e mod 8`` of ADC link ``e div 8``. Lane ``L`` (0 to
+3) carries elements ``4L`` to ``4L+3``. The grid counter ``g`` counts
+``dp_clk`` cycles from the grid origin. In grid cycle ``g`` lane ``L`` holds
+element ``4L + (g mod 4)``, sample ``g div 4``. We call ``g mod 4`` the sample
+phase. Grid sample ``n`` of every element therefore enters the coarse delay in
+cycles ``4n`` to ``4n+3``.
+
+A frame is 64 samples of every element (256 cycles). Frame ``m`` holds samples
+``64m`` to ``64m+63``. Block ``b`` is frames ``SAMPLES*b`` to
+``SAMPLES*b + SAMPLES - 1``.
+
+Every unit after the coarse delay keeps the four-cycle element interleave, so
+each lane carries one complex sample a cycle and each unit works on four
+elements in turn. Each unit passes on two markers with the data: ``frame``,
+high in the first cycle of a frame, and ``block``, high in the first cycle of a
+block. Units switch tables on the ``block`` marker, never on the grid counter.
+
+Arithmetic
+----------
+
+All values are two's complement integers. "Round" is round half up, computed as
+``(x + 2**(s-1)) >> s`` with an arithmetic shift. "Saturate to w bits" clamps
+to ``[-2**(w-1), 2**(w-1) - 1]``. A complex product is computed exactly and
+rounded once per component, so a three-multiplier and a four-multiplier form
+give the same bits. No stage truncates in any other way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Input
+     - Operation
+     - Output
+   * - receive
+     - 8-bit I and Q
+     - zeroed while the link is lost
+     - 8-bit I and Q and a zero bit
+   * - coarse delay
+     - 8-bit
+     - ``x[n - d]``, ``d`` from 0 to 255
+     - 8-bit and the zero bit
+   * - filter bank
+     - 8-bit
+     - 8 taps, 18-bit coefficients, exact sum, round by 10, saturate
+     - 16-bit
+   * - subband FFT
+     - 16-bit
+     - 6 radix-2 stages, each halved with rounding, twiddles after stages 2 and 4
+     - 16-bit, bit-reversed
+   * - corner turn
+     - 16-bit
+     - reorder to natural subband order
+     - 16-bit
+   * - weight
+     - 16-bit
+     - times a Q15 weight, round by 15, saturate
+     - 16-bit
+   * - spatial FFT
+     - 16-bit
+     - 2 radix-4 stages, each divided by 4 with rounding, one twiddle between
+     - 16-bit
+   * - requantization
+     - 16-bit
+     - times the 10-bit gain, round by 8, saturate
+     - 12-bit I and Q and a saturation bit
+
+Filter bank
+~~~~~~~~~~~
+
+The prototype filter ``h[i]``, ``i`` from 0 to 511, is a Kaiser-windowed sinc
+with its cutoff at half a subband spacing (``1/128`` of the sample rate),
+scaled so that its largest coefficient is ``2**17 - 1`` and rounded to 18-bit
+integers. ``model/prototype.py`` designs it and writes
+``rtl/dbfn_pfb_coeffs.svh``, which is committed with a header line naming its
+generator. Branch ``p`` (0 to 63) of frame ``m`` for one element is::
+
+    v[p][m] = sat16(round10( sum over t = 0..7 of h[64t + p] * x[64(m - t) + p] ))
+
+Input samples before the grid origin are zero. The window parameter is chosen
+in ``model/prototype.py`` for the isolation targets below, and the figures it
+gives are recorded with the run that made them.
+
+Subband FFT
+~~~~~~~~~~~
+
+For each element and frame, ``X[k] = sum_p v[p] * exp(-2j*pi*k*p/64) / 64``,
+computed as a radix-2\ :sup:`2` decimation-in-frequency FFT with every
+butterfly output halved. In terms of an in-place array ``a[0..63]`` holding
+``v`` in natural order:
+
+1. For span ``s`` in 32, 16, 8, 4, 2, 1 (stages 1 to 6), for every pair
+   ``(i, i+s)`` with ``i mod 2s < s``: ``u = a[i]``, ``w = a[i+s]``. In stages
+   2, 4 and 6 (spans 16, 4 and 1), if bit ``log2(2s)`` of ``i`` is set, first
+   replace ``w`` by ``-j*w`` (exact: ``(re, im) -> (im, -re)``). Then
+   ``a[i] = round1(u + w)`` and ``a[i+s] = round1(u - w)``, per component.
+2. After stage 2, each ``a[i]`` is multiplied by ``W64 ** (n3 * q)`` with
+   ``n3 = i mod 16`` and ``q = bitrev2(i div 16)``, so ``q`` is 0, 2, 1, 3 for
+   the four quarters.
+3. After stage 4, each ``a[i]`` is multiplied by ``W16 ** (n3 * q)`` with
+   ``n3 = i mod 4`` and ``q = bitrev2((i div 4) mod 4)``.
+4. ``a[i]`` then holds ``X[bitrev6(i)]``.
+
+``round1(y)`` is ``(y + 1) >> 1``. A twiddle ``W_N ** r = exp(-2j*pi*r/N)`` is
+stored as ``(round(32768 cos), round(-32768 sin))``, which needs 17 bits for
+``+32768``. A twiddle product is rounded by 15 and saturated to 16 bits. A
+twiddle with ``r = 0`` is skipped (no rounding). The model checks this
+definition against a floating-point FFT.
+
+Subband ``k`` is centred on ``k * 390.625 kHz`` for ``k < 32`` and on
+``(k - 64) * 390.625 kHz`` for ``k >= 32``, relative to the ADC's complex
+baseband.
+
+Weights
+~~~~~~~
+
+Each element ``e`` and subband ``k`` has a complex weight ``w[e][k]`` of two
+16-bit Q15 components (``32767`` is just below one). The weighted sample is
+``z = sat16(round15(X * w))`` per component. After a datapath reset every
+weight is ``(32767, 0)``. The weight carries the phase slope of the element's
+fractional delay, its phase offset and any amplitude taper. For a fractional
+delay ``tau`` (in samples) and phase offset ``phi`` the weight is
+``A * exp(-2j*pi*f_k*tau + j*phi)`` with ``f_k`` the subband's centre in
+cycles per sample.
+
+Spatial FFT
+~~~~~~~~~~~
+
+For each subband and frame the 16 weighted elements give 16 beams,
+``B[b] = sum_e z[e] * exp(-2j*pi*b*e/16) / 16``, in two radix-4 stages. With
+``e = c + 4L`` and ``b = k1 + 4*k2``:
+
+1. ``A[c][k1] = round2( sum over L of z[c + 4L] * (-j) ** (L*k1) )``, where
+   ``round2(y) = (y + 2) >> 2`` and the powers of ``-j`` are exact.
+2. ``A[c][k1]`` is multiplied by ``W16 ** (c*k1)``, rounded by 15 and
+   saturated to 16 bits, except where ``c*k1 = 0``.
+3. ``B[k1 + 4*k2] = round2( sum over c of A[c][k1] * (-j) ** (c*k2) )``.
+
+In cycle ``c`` of a subband the spatial FFT takes elements ``c, c+4, c+8,
+c+12`` on lanes 0 to 3, and in its output cycle ``c`` it gives beams ``c, c+4,
+c+8, c+12`` on lanes 0 to 3. A 4x4 register transpose sits between the stages.
+
+Requantization
+~~~~~~~~~~~~~~
+
+``y = sat12(round8(B * gain))`` per component, with ``gain`` the unsigned
+10-bit ``GAIN`` register (16 is unity, 1023 the largest). The saturation bit
+of a sample is set when either component was clipped.
+
+Beam and subband geometry
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The elements form a uniform line. A plane wave whose phase advances by
+``psi`` radians from element ``e`` to ``e+1`` (``x_e = exp(j*psi*e)``) lands in
+beam ``b = round(16 * psi / (2*pi)) mod 16`` when the weights are uniform. For
+half-wavelength spacing, ``psi = pi * sin(theta)``, so beam ``b`` points at
+``sin(theta) = b/8`` for ``b < 8`` and ``(b - 16)/8`` for ``b >= 8``. A tone of
+``f`` cycles per sample lands in subband ``round(64 f) mod 64``. The model's
+``predict_slice`` gives both.
+
+Isolation targets
+-----------------
+
+A tone at a subband centre, at full scale less 3 dB on the 8-bit input and
+quantized with triangular dither of one LSB, must leave every subband other
+than its own and its two neighbours at least 50 dB below its own subband, and
+each neighbour at least 40 dB below. A tone at a beam centre must leave every
+other beam in that subband at least 30 dB below its own beam. Power is averaged
+over at least 16 blocks, in the bit-exact model, and the same tones are run
+through the RTL testbench. These targets were fixed before any RTL and are
+never eased.
+
+Receive
+-------
+
+Each pair carries 16 bits a sample at 400 Mb/s, most significant bit first:
+``I[7]`` to ``I[0]`` then ``Q[7]`` to ``Q[0]``. The frame pair carries
+``1111111100000000`` in step with every sample. An IDDRX2F on the 200 MHz edge
+clock gives four bits a pair per ``adcN_clk`` cycle, and the word aligner picks
+the bit offset (0 to 15) at which the frame pair reads ``0xFF00``. After
+alignment the frame pattern is checked on every sample. A mismatch is handled
+as a lost clock.
+
+The receive FIFO is written in the ADC clock domain and read in ``dp_clk``.
+Each link's FIFO is read once a sample, in the grid cycle whose sample phase
+equals the link's ``RX_READ_POINT`` register, and the read takes the oldest
+complete sample. Because the ADCs sample on the same reference as the PLL, the
+number of samples waiting at the read point is fixed by the board. The link's
+arrival phase (the sample phase at which the newest word became readable) is
+reported in ``RX_STATUS``, and an alarm is set when it is within one cycle of
+the read point.
+
+The receive lag ``Lrx`` of a link is the number of samples between the ADC
+sampling instant and the grid sample that carries it. It is a constant for a
+given board delay and read point, and it is kept across resets and clock
+recoveries.
+
+Lost ADC clock
+--------------
+
+Each ADC clock is divided by 16 in its own domain. The 4-bit Gray count is
+taken into ``ctl_clk`` by two flops, and the monitor counts its steps in
+windows of 64 ``ctl_clk`` cycles. A window with fewer than 10 or more than 14
+steps (16 expected at 100 MHz) marks the clock lost. A link is also lost when
+its FIFO runs dry at a read point or its frame pattern mismatches.
+
+While a link is lost, its eight elements enter the coarse delay as zeros with
+the zero bit set. The link's ``LOST`` flag in ``STATUS`` and the interrupt are
+set. When the clock has been steady for 64 windows, the link's edge-clock
+sequence and word alignment restart on their own, and the link rejoins at the
+next block boundary with its ``RX_READ_POINT``, so ``Lrx`` is as before.
+
+The zero bit travels through the coarse delay with its sample. When the filter
+bank takes a sample with the zero bit set into frame ``m``, frames ``m`` to
+``m+7`` of that link are tainted, and every block holding a tainted frame
+carries the link's zero flag in all its packets. The first and last zeroed grid
+frame of the latest event are kept in ``LOST_FRAMES``. No reset is needed.
+
+Coarse delay
+------------
+
+Element ``e`` is delayed by ``DELAY[e]`` samples, 0 to 255. The delay lines are
+cleared when the datapath leaves reset, so samples before the grid origin are
+zero. A delay written over SPI takes effect at the next block boundary.
+
+Router and reorder buffer
+-------------------------
+
+The buffer has four banks of 8,192 words of 24 bits, each 16 EBR. A bank word
+address is ``{half, slot, sample}`` (1, 6 and 6 bits). Block ``b`` is written
+into half ``b mod 2``.
+
+In each cycle the four lanes carry four slices of one subband, a write group:
+beams ``c, c+4, c+8, c+12`` of subband ``k`` in output cycle ``4k + c`` of the
+frame. The slice index is ``64*beam + subband``.
+
+Allocation
+~~~~~~~~~~
+
+At commit the allocator walks the 256 write groups in order (subband ``k`` from
+0 to 63, then ``c`` from 0 to 3). It gives the kept slices of the group, lane 0
+first, to distinct banks, each time taking the bank with the fewest slices so
+far and the lowest index among equals, and the slice's slot is that bank's
+count before it. With at most four slices a group, bank loads never differ by
+more than one after any group, so 256 slices never put more than 64 in a bank.
+The allocator still checks the count and refuses the schedule if it is
+exceeded.
+
+Written flags and lost slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A written flag is kept for each half, bank and slot. It is cleared when the
+writer enters the half and set by the write of the slot's last sample. A slot
+whose flag is clear when its fetch starts, or whose schedule entry is
+uncorrectable, goes out as an empty packet marked lost, and the link's
+``LOST_SLOTS`` counter counts it.
+
+Slot grid
+~~~~~~~~~
+
+Let ``W(b)`` be the cycle in which the writer writes the first word of block
+``b``. The fetch of slot ``j`` of block ``b`` starts at ``R(b) + 128*j`` with
+``R(b) = W(b) + 256*SAMPLES + 16``, and reads sample ``s`` of the slice in
+cycle ``R(b) + 128*j + 2*s + link``. Packet ``j`` is sent in the slot after
+its fetch.
+
+The last write of block ``b`` is at ``W(b) + 256*SAMPLES - 1``, so the first
+fetch starts 17 cycles after it. The writer comes back into the half at
+``W(b+2) = W(b) + 512*SAMPLES`` and writes sample ``s`` of any slice no earlier
+than ``W(b+2) + 256*s``. The last fetch of block ``b`` reads sample ``s`` at
+``R(b) + 128*(2*SAMPLES - 1) + 2*s + 1 = W(b) + 512*SAMPLES - 111 + 2*s``, so
+the read is ahead of the write by ``111 + 254*s`` cycles, 111 at sample 0.
+
+Packets
+-------
+
+Every slot of both links carries one 128-word packet, one 16-bit word a cycle.
+A slot with a scheduled slice sends a data packet, an unscheduled slot an idle
+packet, and a slot that failed its written flag or its schedule check a lost
+packet. All three have the same framing, so a receiver can align from idle
+packets alone. The layout and the CRC are in the interface document. Before the
+first slot of block 0, a link sends zero words.
+
+The header fields are latched when the packet's fetch starts. The timestamp is
+the seconds count and the tick count at the grid cycle in which the block's
+first sample entered the coarse delay (``256*SAMPLES*b``). The sequence number
+is ``b`` modulo ``2**24``.
+
+Timebase and PPS
+----------------
+
+The timebase runs on ``dp_clk``. A tick is one ``dp_clk`` cycle. The tick
+count runs from 0 to ``PPS_PERIOD - 1`` and wraps, and the seconds count
+increments at each wrap. ``PPS_PERIOD`` is ``100,000,000`` after reset and can
+be lowered for test.
+
+The grid's sample phase comes from the PLL's 25 MHz feedback output, which the
+PLL keeps in phase with ``ref_clk``. The grid origin is the first rising edge
+of that output at least 2,048 ``dp_clk`` cycles after the datapath leaves
+reset. The delay lines, filter bank history and tables are cleared in those
+2,048 cycles. The grid never waits for a PPS.
+
+The PPS pin is taken into ``dp_clk`` by two flops. An edge is seen in the cycle
+after the second flop, which is three cycles after the first ``dp_clk`` rising
+edge that samples it high. Qualification:
+
+* First lock takes two edges ``PPS_PERIOD`` apart within ``PPS_WINDOW`` ticks.
+  At the second edge the tick count steps to 0 and the seconds count
+  increments.
+* Once locked, an edge with the tick count within ``PPS_WINDOW`` of the wrap
+  is accepted. An early edge increments the seconds and sets the tick count to
+  0. A late edge sets the tick count to 0 and leaves the seconds, since the
+  wrap has already incremented them.
+* Any other edge is counted as spurious and ignored.
+* A second with no accepted edge by tick ``PPS_WINDOW`` is counted as missing,
+  and the flywheel carries on.
+* After ``PPS_RELOCK`` (3 after reset) missing seconds in a row the timebase
+  falls back to first lock while the flywheel runs. A relock that moves the
+  tick count sets the ``PPS_STEP`` flag.
+
+A write to ``SECONDS`` sets the seconds count at the next second.
+
+Schedule and table changes
+--------------------------
+
+The weight table and the schedule tables each have an active and a shadow
+copy. The payload computer writes the shadow over SPI, commits it, and arms the
+change for a PPS second or for the next block boundary.
+
+A commit is refused, and changes nothing, when the shadow schedule names a
+slice out of range, names a slice twice on one link, the allocator's check
+fails, or a change is already in flight. The reason is in ``CHANGE_STATUS``. An
+arm for a second that the seconds count has already reached is refused in the
+same way. ``DISARM`` withdraws an armed change until its block marker is
+issued. If a disarm and the marker meet in one cycle, the marker wins and the
+disarm is refused.
+
+An armed change takes effect at block ``b``, the first block whose start
+cycle is at or after the second event that brings the seconds count to the
+armed value, or the first block starting after the arm for a next-block arm.
+The marker of block ``b`` carries the switch down the pipeline. The weights
+switch when the marker reaches the weight multiplier, the write map when it
+reaches the buffer writer, and the read tables and header fields when the fetch
+of block ``b``'s slot 0 begins. No packet is lost or mixes tables.
+
+After the read side has switched, the new active tables are copied into the
+shadow before the shadow accepts writes, so entries that the next change does
+not write keep their current values. ``CHANGE_STATUS`` shows when the shadow is
+ready. A shadow write while it is not ready is dropped and sets a sticky error
+bit.
+
+SECDED and scrubbing
+--------------------
+
+Every weight entry (32 data bits) and schedule entry (11 data bits) is stored
+with an extended Hamming code. Check bit ``i`` covers the data bits whose
+position (counting from 1 and skipping powers of two) has bit ``i`` set, and an
+overall parity bit covers the rest. Readers correct single errors. A scrubber
+in ``dp_clk`` walks the active tables, writes corrected words back in cycles
+the datapath does not read that address, counts single and double errors, and
+records the last address of each. An uncorrectable weight reads as zero and an
+uncorrectable schedule entry as a lost slot, and both raise the interrupt.
+``ECC_INJECT`` flips one or two bits of a stored word for test.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+   * - ``ref_clk``
+     - 25 MHz
+     - board reference, PLL input
+   * - ``dp_clk``
+     - 100 MHz
+     - PLL CLKOP
+   * - ``link_eclk``
+     - 200 MHz
+     - PLL CLKOS, ECLKSYNCB in each transmit bank
+   * - ``link0_clk``, ``link1_clk``
+     - 100 MHz
+     - CLKDIVF of each link edge clock
+   * - ``ctl_clk``
+     - 50 MHz
+     - PLL CLKOS2
+   * - phase reference
+     - 25 MHz
+     - PLL CLKOS3, the feedback path
+   * - ``adc0_eclk``, ``adc1_eclk``
+     - 200 MHz
+     - forwarded ADC clock, ECLKSYNCB
+   * - ``adc0_clk``, ``adc1_clk``
+     - 100 MHz
+     - CLKDIVF of the ADC edge clock
+   * - ``spi_sclk``
+     - up to 20 MHz
+     - SPI master
+
+Each domain has its own reset, asserted asynchronously and released in step
+with its clock. The SPI shift register and bit counter are held in reset while
+``spi_cs_n`` is high. After each transmit edge-clock sequence the CLKDIVF
+output phase is checked against ``dp_clk``, and a wrong phase is corrected by
+slipping the divider one edge-clock cycle and checking again, so the link hands
+over at a fixed offset from either start phase.
+
+Latency
+-------
+
+The sample-to-packet latency of every slot is a constant of the design after
+every reset and every clock recovery, and it is below 500 us.
