@@ -203,8 +203,10 @@ Requantization
 ~~~~~~~~~~~~~~
 
 ``y = sat12(round8(B * gain))`` per component, with ``gain`` the unsigned
-10-bit ``GAIN`` register (16 is unity, 1023 the largest). The saturation bit
-of a sample is set when either component was clipped.
+10-bit ``GAIN`` register (16 is unity, 1023 the largest). A new gain takes
+effect at the next block boundary at the requantizer. The saturation bit of a
+sample is set when either component was clipped, and a packet's saturation
+flag is set when any of its samples has it.
 
 Beam and subband geometry
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,95 @@
+# embrun-dbfn build and test
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+BUILD ?= build
+PYTHON ?= python3
+YOSYS ?= yosys
+NEXTPNR ?= nextpnr-ecp5
+VERILATOR ?= verilator
+
+DEVICE_FLAGS := --85k --package CABGA554
+SPEED ?= 8
+SAMPLES ?= 64
+SEED ?= 1
+SEEDS_OTHER ?= 2 3 4
+
+CELLS_BB := $(shell $(YOSYS)-config --datdir 2>/dev/null)/ecp5/cells_bb.v
+RTL_PKG := $(sort $(wildcard rtl/*_pkg.sv))
+RTL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
+LPF := $(sort $(wildcard constraints/*.lpf))
+PRIMITIVES := $(sort $(wildcard tb/primitives/*.v tb/primitives/*.sv))
+
+.PHONY: all test lint model-test unit tb synth pack pins mutation pnr full full-tb clean FORCE
+
+all: test
+
+# Inputs are fingerprinted by content, so a fresh checkout with old dates
+# does not rerun a stage whose inputs are unchanged.
+$(BUILD)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@cat $(filter-out FORCE,$^) > /dev/null
+	@{ for f in $(SHA_INPUTS); do sha256sum $$f; done; echo "$(SHA_EXTRA)"; } > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
+# Lint
+lint:
+	$(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --timing \
+	  -GSAMPLES=16 --top-module dbfn_top $(PRIMITIVES) $(RTL)
+	$(YOSYS) -q -p "read_slang --empty-blackboxes -v $(CELLS_BB) $(RTL) --top dbfn_top -G SAMPLES=16"
+
+# Model
+model-test:
+	$(PYTHON) -m pytest -q tests/model tests/flow
+
+# Unit testbenches
+unit:
+	@set -e; for script in $(sort $(wildcard tb/unit/*/run.sh)); do \
+	  echo "unit: $$script"; bash $$script; done
+
+# Top-level testbench, short frames
+tb:
+	$(PYTHON) -m pytest -q -m "not full" tests/test_top.py
+
+full-tb:
+	$(PYTHON) -m pytest -q -m full tests/test_top.py
+
+# Synthesis
+$(BUILD)/synth/inputs.sha: SHA_INPUTS = $(RTL) flow/synth.ys
+$(BUILD)/synth/inputs.sha: SHA_EXTRA = $(SAMPLES) $(shell $(YOSYS) -V)
+
+$(BUILD)/synth/dbfn_top.json: $(BUILD)/synth/inputs.sha
+	@mkdir -p $(@D)
+	CELLS_BB=$(CELLS_BB) RTL="$(RTL)" SAMPLES=$(SAMPLES) OUT=$@ \
+	  $(YOSYS) -l $(BUILD)/synth/yosys.log -c flow/synth.tcl > /dev/null
+	$(PYTHON) flow/report_synth.py $(BUILD)/synth/yosys.log > $(BUILD)/synth/summary.txt
+	cat $(BUILD)/synth/summary.txt
+
+synth: $(BUILD)/synth/dbfn_top.json
+
+pins: $(BUILD)/synth/dbfn_top.json
+	$(PYTHON) flow/check_pins.py $(LPF) --netlist $<
+
+# Packing for the device
+pack: $(BUILD)/synth/dbfn_top.json pins
+	$(NEXTPNR) $(DEVICE_FLAGS) --speed $(SPEED) --json $< $(foreach f,$(LPF),--lpf $(f)) \
+	  --pack-only --log $(BUILD)/synth/pack.log > /dev/null
+	grep -E "Device utilisation" -A40 $(BUILD)/synth/pack.log | grep -E "TRELLIS_COMB|DP16KD|MULT18X18D|TRELLIS_IO|DCC|EHXPLLL|CLKDIVF|ECLKSYNCB" || true
+
+# Planted faults
+mutation:
+	$(PYTHON) flow/mutation.py --check
+
+# Full-size place and route, committed seed and three others side by side
+pnr: $(BUILD)/synth/dbfn_top.json pins
+	SPEED=$(SPEED) $(PYTHON) flow/pnr.py --netlist $< --lpf $(LPF) --seeds $(SEED) $(SEEDS_OTHER) \
+	  --out $(BUILD)/pnr --record runs
+
+full: pnr full-tb
+
+# Everything continuous integration runs
+test: lint model-test unit tb synth pack mutation
+
+clean:
+	rm -rf $(BUILD)/*
