@@ -130,11 +130,19 @@ Filter bank
 The prototype filter ``h[i]``, ``i`` from 0 to 511, is a Kaiser-windowed sinc
 with its cutoff at half a subband spacing (``1/128`` of the sample rate),
 scaled so that its largest coefficient is ``2**17 - 1`` and rounded to 18-bit
-integers. ``model/prototype.py`` designs it and writes
-``rtl/dbfn_pfb_coeffs.svh``, which is committed with a header line naming its
-generator. Branch ``p`` (0 to 63) of frame ``m`` for one element is::
+integers. Tap ``t`` multiplies the frame that is ``t`` frames old, so the
+stored table is ``c[64t + p] = h[64(7 - t) + p]`` and the window runs in time
+order over the eight frames. ``model/prototype.py`` designs the filter and
+writes ``c`` to ``rtl/dbfn_pfb_coeffs.svh``, which is committed with a header
+line naming its generator. Branch ``p`` (0 to 63) of frame ``m`` for one
+element is::
 
-    v[p][m] = sat16(round10( sum over t = 0..7 of h[64t + p] * x[64(m - t) + p] ))
+    v[p][m] = sat16(round10( sum over t = 0..7 of c[64t + p] * x[64(m - t) + p] ))
+
+Note that pairing ``h[64t + p]`` with the frame ``t`` frames old would reverse
+the window inside every frame. The response at subband centres would be
+unchanged, but a tone a quarter of a subband off centre would leak 4 dB into
+its neighbour, which no centre-tone test shows.
 
 Input samples before the grid origin are zero. The window parameter is chosen
 in ``model/prototype.py`` for the isolation targets below, and the figures it
@@ -160,7 +168,9 @@ butterfly output halved. In terms of an in-place array ``a[0..63]`` holding
    ``n3 = i mod 4`` and ``q = bitrev2((i div 4) mod 4)``.
 4. ``a[i]`` then holds ``X[bitrev6(i)]``.
 
-``round1(y)`` is ``(y + 1) >> 1``. A twiddle ``W_N ** r = exp(-2j*pi*r/N)`` is
+``round1(y)`` is ``(y + 1) >> 1``. A rounded butterfly or radix-4 sum can
+reach ``+32768`` only from full-scale operands, and it is saturated to
+``+32767`` in both FFTs. A twiddle ``W_N ** r = exp(-2j*pi*r/N)`` is
 stored as ``(round(32768 cos), round(-32768 sin))``, which needs 17 bits for
 ``+32768``. A twiddle product is rounded by 15 and saturated to 16 bits. A
 twiddle with ``r = 0`` is skipped (no rounding). The model checks this
