@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and
+again later by reading the plan alone. Each fault below was shown with a
+worked case. The table gives the case, its severity, the fix taken into the
+specification, and the test or run that covers it. The status column says
+whether that test exists and passes at the commit named in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-1
+     - Each link's FIFO read phase was measured again after every reset and
+       the grid phase came from the PPS. With link 1 half a cycle behind
+       link 0, about one reset in eight put elements 8 to 15 one sample late,
+       which raises beam 1 to 3.9 dB under beam 0 in subband 16 and moves the
+       latency by 40 ns.
+     - high
+     - The grid phase comes from the PLL's feedback output in phase with the
+       reference. Each link is read at its own ``RX_READ_POINT``, kept
+       across resets, with an alarm within one cycle of the arrival.
+     - ``tests/cases/reset_pairing.json``: repeated datapath resets and ADC
+       clock stops with link 1's board delay swept
+     - not built
+   * - DR-2
+     - CLKDIVF starts on either edge, so after a link reset ``link_clk`` is
+       0 or 5 ns from ``dp_clk`` and packets leave 5 to 15 ns early or late.
+     - high
+     - The CLKDIVF phase is checked against ``dp_clk`` after each edge-clock
+       sequence and slipped by one edge-clock cycle when wrong, so the
+       hand-over is at a fixed offset.
+     - ``tb/unit/dbfn_tx_link`` with the CLKDIVF model starting on either
+       edge, and ``tests/cases/link_reset.json``
+     - see README
+   * - DR-3
+     - A 100 MHz ADC clock toggle sampled by the 50 MHz control clock, which
+       is frequency locked to it, is seen at one phase every time, so a
+       healthy link reads as lost.
+     - high
+     - Each ADC clock is divided by 16 in its own domain, and its Gray count
+       is compared per window with the expected step count.
+     - ``tb/unit/dbfn_clock_monitor`` with the clocks exactly locked and with
+       the clock stopped
+     - see README
+   * - DR-4
+     - An undithered tone at the centre of subband 8 repeats its
+       quantization error every 8 samples and puts subband 40 at -45.1 dBc,
+       so the 50 dB figure would measure the ADC.
+     - high
+     - The test tone is quantized with triangular dither of one LSB and
+       power is averaged over at least 16 blocks. The targets are unchanged.
+     - ``python3 -m model.isolation``, ``tests/model``, and the isolation
+       cases in the RTL testbench
+     - model met, RTL see README
+   * - DR-5
+     - Slot 0 of the first block of a new schedule is fetched while slot 127
+       of the old block is on the wire, so it would read with the old
+       addresses.
+     - medium
+     - The read tables switch when the fetch of the new block's slot 0
+       begins, and header fields are latched with the fetch.
+     - ``tests/cases/pps_change.json``
+     - see README
+   * - DR-6
+     - After a lost clock, the coarse delay and the filter bank's seven frames
+       of history carry zeros into blocks after the rejoin with no flag.
+     - medium
+     - The zero bit travels with each sample through the coarse delay, and a
+       zeroed sample taints eight filter bank frames of its link. Every block
+       holding a tainted frame carries the flag, in the model too.
+     - ``tests/cases/adc_clock_stop.json``: link 1 stopped for 40 us with
+       the delays at 255
+     - not built
+   * - DR-7
+     - With no GPS fix the grid never started, and a 200 ns noise pulse 0.4 s
+       into a second advanced the seconds count.
+     - medium
+     - The grid starts a fixed count after reset. PPS edges are qualified by
+       a window, missing ones replaced by the flywheel and spurious ones
+       counted and ignored.
+     - ``tb/unit/dbfn_timebase``, ``tests/model`` PPS tests,
+       ``tests/cases/pps_faults.json``
+     - see README
+   * - DR-8
+     - A reset released in step with ``spi_sclk``, which only runs during a
+       transfer, swallows the first two edges of the next transfer.
+     - medium
+     - The SPI shift register and bit counter are held in reset while
+       ``spi_cs_n`` is high and released when it falls.
+     - ``tb/unit/dbfn_spi_slave``: an access at the first edge after each
+       reset
+     - see README
+   * - DR-9
+     - An uncorrectable write-map entry stops a slice being written, but its
+       slot still sends two-block-old samples with a fresh header.
+     - medium
+     - A written flag per half, bank and slot, set by the slot's last sample.
+       A slot without it is sent as a lost packet and counted.
+     - ``tb/unit/dbfn_router`` with a double-bit error injected into a
+       write-map entry, and ``tests/cases/ecc_inject.json``
+     - see README
+   * - DR-10
+     - The weight multiplier sits 6 to 10 cycles ahead of the buffer writer,
+       so switching both on one grid cycle puts up to 48 slices one sample
+       under the old weights.
+     - low
+     - A block marker travels with the data, and each unit switches when it
+       arrives.
+     - ``tests/cases/pps_change.json`` with a weight change
+     - see README
+   * - DR-11
+     - The transmit edge-clock sequence runs from ``ctl_clk``, four edge-clock
+       cycles a period, so repeating it after a wrong CLKDIVF phase always
+       gives the same wrong phase and the link never comes up.
+     - high
+     - A wrong phase is corrected by slipping the divider one edge-clock
+       cycle and checking again, which reaches the wanted phase from either
+       start.
+     - ``tb/unit/dbfn_tx_link`` from both start phases
+     - see README
+   * - DR-12
+     - A forwarded-clock dropout of two 200 MHz cycles shifts every later
+       word by four bits without starving the FIFO or showing in the monitor
+       window, so all beams go wrong with good CRCs.
+     - high
+     - The frame pair is checked on every sample after alignment, and a
+       mismatch is handled as a lost clock (zeroed, flagged, realigned,
+       rejoined at a block boundary).
+     - ``tb/unit/dbfn_rx_link`` short dropout
+     - see README
+   * - DR-13
+     - A change armed for a second already reached stays pending for ever and
+       locks out every later commit, since there was no cancel.
+     - medium
+     - An arm for a second already reached is refused with its own code, and
+       ``DISARM`` withdraws an armed change until its block marker is issued.
+       If both meet, the marker wins.
+     - ``tb/unit/dbfn_timebase`` refusals and disarm
+     - see README
+   * - DR-14
+     - After a PPS outage longer than the window allows for, or a PPS step,
+       every edge is outside the window and is ignored for good.
+     - medium
+     - After ``PPS_RELOCK`` missing seconds in a row the timebase requalifies
+       on two edges while the flywheel runs, then steps and flags the step.
+     - ``tb/unit/dbfn_timebase`` and ``tests/model`` outage and step
+     - see README
+   * - DR-15
+     - With one shadow copy, a schedule-only change after a switch activates
+       the weights of two changes back.
+     - medium
+     - After each switch the active tables are copied into the shadow before
+       it accepts writes, so unwritten entries keep their current values.
+     - ``tests/cases/partial_change.json``: a schedule-only change and a
+       one-entry change
+     - not built
