@@ -1,0 +1,579 @@
+"""Turn a case definition into the files of a testbench run.
+
+python3 -m model.run CASE.json OUTDIR [--samples N]
+
+A case is a JSON object. Edges are reference edges, and ``at``, ``first`` and
+``extra`` count them from the grid origin.
+
+======================  ==============================================================
+Key                     Meaning
+======================  ==============================================================
+samples                 SAMPLES of the build, replaced by ``--samples``
+reset_edge              edge of the board reset pulse (default 10)
+adc_delay_ps            board delay of each ADC link in ps (default [0, 0])
+read_point              ``RX_READ_POINT`` of each link (default [2, 2])
+sources                 summed and quantized once to 8 bits, each one of
+                        ``{"tone": {"beam": b, "subband": k}, "amplitude_dbfs": a}``,
+                        ``{"tone": {"f": cycles per sample, "psi": radians}, ...}``,
+                        ``{"noise": rms in LSB, "seed": s}``
+dither, seed            triangular dither of one LSB (default true) and its seed (0)
+pps                     ``period`` in ticks or ``period_blocks``, ``window``, ``relock``,
+                        ``first`` pulse, ``count`` (default: to the end), ``skip``
+                        (pulse numbers), ``extra`` (noise pulses). Registers that
+                        differ from their reset values are written first.
+config                  SPI steps, each as early as allowed or exactly at ``at``
+blocks_after_change     blocks after the last change takes effect (default 8)
+blocks                  total blocks, instead of ``blocks_after_change``
+events                  clock stops, resets and delay changes, not modelled yet
+comment                 free text
+======================  ==============================================================
+
+Config steps:
+
+* ``{"write": register, "value": v}`` for ``GAIN``, ``SECONDS``, ``PPS_*``,
+  ``IRQ_ENABLE`` and ``IRQ_STATUS``
+* ``{"read": register}`` with ``expect`` and ``mask`` where the model does not
+  know the value
+* ``{"delays": [16 values]}``
+* ``{"wait": edges}``
+* ``{"change": {"id": n, "schedule": spec, "weights": spec, "arm": arm}}`` with
+  schedule spec ``{"full": {"seed": s, "include": [[b, k], ...]}}``,
+  ``{"slices": [[b, k], ...]}``, ``{"beam": b}`` or ``{"subband": k}`` (split
+  over both links), ``{"links": [[[b, k] or null, ...], [...]]}`` or
+  ``{"reshuffle": {"seed": s, "replace": n}}`` of the previous schedule, weight
+  spec ``{"tau": [16], "phi": [16], "taper": [16]}``, and arm ``"next"``,
+  ``{"second": s}`` or ``{"seconds_ahead": n}``.
+"""
+
+import argparse
+import json
+import sys
+import time
+from pathlib import Path
+
+import numpy as np
+
+from model import dsp, geometry, packets, schedule, stimulus, timing
+from model.timebase import Timebase
+
+REGISTERS = {
+    "ID": 0x0000, "BUILD": 0x0001, "SOFT_RESET": 0x0002, "STATUS": 0x0003,
+    "IRQ_STATUS": 0x0004, "IRQ_ENABLE": 0x0005, "GAIN": 0x0008,
+    "COMMIT": 0x0030, "ARM": 0x0031, "DISARM": 0x0032, "CHANGE_STATUS": 0x0033,
+    "SECONDS": 0x0040, "TICKS": 0x0041, "PPS_PERIOD": 0x0042, "PPS_WINDOW": 0x0043,
+    "PPS_RELOCK": 0x0044, "PPS_COUNTS": 0x0045,
+    "ECC_COUNTS": 0x0050, "ECC_LAST": 0x0051, "ECC_INJECT": 0x0052,
+}
+for _element in range(16):
+    REGISTERS[f"DELAY[{_element}]"] = 0x0010 + _element
+for _link in range(2):
+    REGISTERS[f"RX_READ_POINT[{_link}]"] = 0x0020 + _link
+    REGISTERS[f"RX_STATUS[{_link}]"] = 0x0022 + _link
+    REGISTERS[f"LOST_FRAMES[{_link}]"] = 0x0024 + _link
+    REGISTERS[f"LOST_SLOTS[{_link}]"] = 0x0026 + _link
+NAMES = {address: name for name, address in REGISTERS.items()}
+
+ID_VALUE = 0xDBF00001
+RESET_PPS = {"PPS_PERIOD": 100_000_000, "PPS_WINDOW": 2000, "PPS_RELOCK": 3}
+PLAIN_WRITES = {"IRQ_ENABLE", "IRQ_STATUS"}
+TIMEBASE_WRITES = {"SECONDS", "PPS_PERIOD", "PPS_WINDOW", "PPS_RELOCK"}
+WEIGHT_BASE = 0x1000
+ARM_NEXT = 1 << 31
+MAX_BLOCKS = 4096
+
+SPI_WRITE, SPI_READ, PPS_PULSE, BOARD_RESET, END = 1, 2, 3, 6, 9
+
+
+class CaseError(ValueError):
+    pass
+
+
+def register(name):
+    if isinstance(name, int):
+        return name
+    if name in REGISTERS:
+        return REGISTERS[name]
+    try:
+        return int(name, 0)
+    except ValueError:
+        raise CaseError(f"unknown register {name!r}") from None
+
+
+class Case:
+    def __init__(self, spec, samples=None):
+        self.spec = spec
+        self.samples = int(samples or spec["samples"])
+        if self.samples % 2 or not 2 <= self.samples <= 64:
+            raise CaseError(f"SAMPLES = {self.samples} is not a build size")
+        self.block_cycles = 256 * self.samples
+
+        unknown = set(spec) - {"name", "samples", "reset_edge", "adc_delay_ps", "read_point",
+                               "sources", "dither", "seed", "pps", "config",
+                               "blocks_after_change", "blocks", "events", "comment"}
+        if unknown:
+            raise CaseError(f"unknown case keys {sorted(unknown)}")
+        if spec.get("events"):
+            kinds = sorted({event.get("type", "?") for event in spec["events"]})
+            raise NotImplementedError(f"events {kinds} are not modelled yet")
+
+        self.reset_edge = int(spec.get("reset_edge", 10))
+        self.origin = timing.grid_origin(self.reset_edge)
+        self.delay_ps = [int(v) for v in spec.get("adc_delay_ps", [0, 0])]
+        self.read_point = [int(v) for v in spec.get("read_point", [2, 2])]
+        self.lag = [timing.rx_lag(d, r) for d, r in zip(self.delay_ps, self.read_point)]
+
+        self.events = [(self.reset_edge, BOARD_RESET, 0, 0, 0)]
+        self.spi_end_ns = None
+        self.timebase_writes = []
+        self.pps_arms = []
+        self.gain = dsp.RESET_GAIN
+        self.gains = []
+        self.delays = np.zeros(16, dtype=np.int64)
+        self.delay_changes = []
+        self.shadow_schedule = schedule.empty(self.samples)
+        self.shadow_weights = geometry.beam_weights_uniform()
+        self.changes = []
+        self.ready_cycle = 0
+        self.registers = dict(RESET_PPS)
+        self.notes = []
+
+    # time conversion
+    def cycle_floor(self, time_ns):
+        return timing.grid_cycle(time_ns, self.origin)
+
+    def cycle_ceil(self, time_ns):
+        return -((timing.edge_ns(self.origin) - time_ns) // timing.DP_PERIOD_NS)
+
+    def first_block_after(self, cycle):
+        return cycle // self.block_cycles + 1
+
+    def boundary_conflict(self, low, high, latency):
+        """Block whose marker may arrive within [low, high], the value's arrival window."""
+        block = max(0, -(-(low - 1 - latency[1]) // self.block_cycles))
+        if self.block_cycles * block + latency[0] <= high + 1:
+            return block
+        return None
+
+    # SPI
+    def spi(self, code, address, data=0, mask=0, at=None, earliest=None, latency=None):
+        """Place one transaction and return its arrival (write) or sample (read) window in cycles.
+
+        With a latency range the write is moved past any block marker that could meet it.
+        """
+        edge = self.origin if self.spi_end_ns is None else timing.spi_next_edge(self.spi_end_ns)
+        if earliest is not None:
+            edge = max(edge, earliest)
+        if at is not None:
+            if at < edge:
+                raise CaseError(f"SPI {NAMES.get(address, hex(address))} at edge {at} overlaps "
+                                f"the previous transaction, the first free edge is {edge}")
+            edge = at
+
+        while True:
+            start = timing.edge_ns(edge) + timing.SPI_START_NS
+            if code == SPI_READ:
+                low, high = timing.spi_read_window(start)
+            else:
+                low, high = timing.spi_write_window(start)
+            window = (self.cycle_floor(low), self.cycle_ceil(high))
+            block = None if latency is None else self.boundary_conflict(*window, latency)
+            if block is None:
+                break
+            if at is not None:
+                raise CaseError(
+                    f"SPI write of {NAMES.get(address, hex(address))} at edge {edge} reaches the "
+                    f"datapath in grid cycles {window[0]} to {window[1]}, which holds the marker "
+                    f"of block {block}, so its block is not determined")
+            clear = self.block_cycles * block + latency[1] + 2
+            edge += max(1, -(-(clear - window[0]) // timing.DP_PER_EDGE))
+
+        self.spi_end_ns = start + timing.spi_duration_ns(read=code == SPI_READ)
+        self.events.append((edge, code, address, data & 0xFFFFFFFF, mask & 0xFFFFFFFF))
+        return window
+
+    def write(self, name, value, **placement):
+        return self.spi(SPI_WRITE, register(name), value, **placement)
+
+    def read(self, name, expect, mask=0xFFFFFFFF, **placement):
+        return self.spi(SPI_READ, register(name), expect & mask, mask, **placement)
+
+    # timebase
+    def timebase(self, edge=1):
+        """Timebase with every write so far at the early (0) or late (1) end of its window."""
+        writes = [(window[edge], name, value) for window, name, value in self.timebase_writes]
+        return Timebase(self.pps_seen, writes, samples=self.samples, **self.reset_pps)
+
+    # configuration
+    def setup_pps(self):
+        pps = self.spec.get("pps")
+        self.reset_pps = {"period": RESET_PPS["PPS_PERIOD"], "window": RESET_PPS["PPS_WINDOW"],
+                          "relock": RESET_PPS["PPS_RELOCK"]}
+        self.pps_edges, self.pps_seen = [], []
+        if not pps:
+            return
+        unknown = set(pps) - {"period", "period_blocks", "window", "relock", "first", "count",
+                              "skip", "extra"}
+        if unknown:
+            raise CaseError(f"unknown pps keys {sorted(unknown)}")
+        period = pps.get("period", RESET_PPS["PPS_PERIOD"])
+        if "period_blocks" in pps:
+            period = int(pps["period_blocks"]) * self.block_cycles
+        if period % timing.DP_PER_EDGE:
+            raise CaseError("the PPS period must be a whole number of reference edges")
+        wanted = {"PPS_PERIOD": period, "PPS_WINDOW": pps.get("window", RESET_PPS["PPS_WINDOW"]),
+                  "PPS_RELOCK": pps.get("relock", RESET_PPS["PPS_RELOCK"])}
+        for name, value in wanted.items():
+            if value != RESET_PPS[name]:
+                self.step({"write": name, "value": value})
+
+        step = period // timing.DP_PER_EDGE
+        count = pps.get("count", 4096)
+        skip = set(pps.get("skip", []))
+        first = self.origin + int(pps.get("first", 0))
+        edges = [first + i * step for i in range(count) if i not in skip]
+        edges += [self.origin + int(e) for e in pps.get("extra", [])]
+        self.pps_edges = sorted(edges)
+        self.pps_seen = [timing.pps_seen_cycle(e, self.origin) for e in self.pps_edges
+                         if timing.pps_seen_cycle(e, self.origin) >= 0]
+
+    def step(self, step):
+        placement = {}
+        if "at" in step:
+            placement["at"] = self.origin + int(step["at"])
+        if "write" in step:
+            self.step_write(step["write"], int(step["value"]), placement)
+        elif "read" in step:
+            self.step_read(step["read"], step.get("expect"), step.get("mask", 0xFFFFFFFF), placement)
+        elif "delays" in step:
+            self.step_delays(step["delays"], placement)
+        elif "wait" in step:
+            base = self.origin if self.spi_end_ns is None else timing.spi_next_edge(self.spi_end_ns)
+            self.spi_end_ns = timing.edge_ns(base + int(step["wait"])) - timing.SPI_GAP_NS
+        elif "change" in step:
+            self.step_change(step["change"], placement)
+        else:
+            raise CaseError(f"unknown config step {step}")
+
+    def step_write(self, name, value, placement):
+        name = NAMES.get(register(name), name)
+        if name == "GAIN":
+            if not 0 <= value < 1024:
+                raise CaseError(f"GAIN {value} is outside 10 bits")
+            window = self.write(name, value, latency=(0, timing.MARKER_LATENCY_MAX), **placement)
+            self.gain = value
+            self.gains.append((self.first_block_after(window[1]), value))
+        elif name in TIMEBASE_WRITES:
+            window = self.write(name, value, **placement)
+            self.timebase_writes.append((window, name, value))
+            self.registers[name] = value
+        elif name in PLAIN_WRITES:
+            self.write(name, value, **placement)
+        else:
+            raise NotImplementedError(f"a plain write to {name} is not modelled")
+
+    def step_read(self, name, expect, mask, placement):
+        name = NAMES.get(register(name), name)
+        if expect is not None:
+            self.read(name, int(expect), int(mask), **placement)
+        elif name == "ID":
+            self.read(name, ID_VALUE, **placement)
+        elif name == "BUILD":
+            self.read(name, self.samples, 0xFF, **placement)
+        elif name == "GAIN":
+            self.read(name, self.gain, 0x3FF, **placement)
+        elif name.startswith("DELAY["):
+            self.read(name, int(self.delays[register(name) - 0x10]), 0xFF, **placement)
+        elif name in RESET_PPS:
+            self.read(name, self.registers[name], **placement)
+        elif name == "PPS_COUNTS":
+            self.read_pps_counts(placement)
+        else:
+            raise CaseError(f"the model does not know the value of {name}: give expect and mask")
+
+    def read_pps_counts(self, placement):
+        mark = len(self.events)
+        window = self.read("PPS_COUNTS", 0, 0, **placement)
+        values = set()
+        for edge in (0, 1):
+            tb = self.timebase(edge)
+            for cycle in window:
+                status = tb.status(cycle)
+                values.add((status["missing"] & 0xFFFF) << 16 | (status["spurious"] & 0xFFFF))
+        if len(values) != 1:
+            raise CaseError(f"PPS_COUNTS changes while it is read at edge {self.events[mark][0]}")
+        edge, code, address, _, _ = self.events[mark]
+        self.events[mark] = (edge, code, address, values.pop(), 0xFFFFFFFF)
+
+    def step_delays(self, values, placement):
+        values = [int(v) for v in values]
+        if len(values) != 16 or min(values) < 0 or max(values) > 255:
+            raise CaseError("delays are 16 values from 0 to 255")
+        for element, value in enumerate(values):
+            if value == self.delays[element]:
+                continue
+            window = self.write(f"DELAY[{element}]", value,
+                                latency=(0, timing.MARKER_LATENCY_MAX), **placement)
+            placement = {}
+            self.delays[element] = value
+            self.delay_changes.append((self.first_block_after(window[1]), element, value))
+
+    def make_schedule(self, spec):
+        if "full" in spec:
+            full = spec["full"]
+            return schedule.full_schedule(self.samples, full["seed"],
+                                          [tuple(s) for s in full.get("include", [])])
+        if "reshuffle" in spec:
+            if not self.changes:
+                raise CaseError("reshuffle needs an earlier schedule")
+            shuffle = spec["reshuffle"]
+            return schedule.reshuffle(self.changes[-1]["schedule"], self.samples,
+                                      shuffle["seed"], shuffle.get("replace", 0))
+        if "slices" in spec:
+            return schedule.split(spec["slices"], self.samples)
+        if "beam" in spec:
+            return schedule.split([(spec["beam"], k) for k in range(64)], self.samples)
+        if "subband" in spec:
+            return schedule.split([(b, spec["subband"]) for b in range(16)], self.samples)
+        if "links" in spec:
+            return [[tuple(e) if e is not None else None for e in link] for link in spec["links"]]
+        raise CaseError(f"unknown schedule spec {spec}")
+
+    def step_change(self, change, placement):
+        ident = int(change["id"]) & 0xFF
+        plan = self.make_schedule(change["schedule"]) if "schedule" in change else \
+            [list(link) for link in self.shadow_schedule]
+        weights = self.shadow_weights
+        if "weights" in change:
+            spec = change["weights"]
+            weights = geometry.delay_weights(spec["tau"], spec["phi"], spec.get("taper", [1.0] * 16))
+
+        # shadow ready and no change in flight
+        active = self.changes[-1]["id"] if self.changes else 0
+        self.read("CHANGE_STATUS", active << 16 | 0x10, 0x00FF0013,
+                  earliest=timing.grid_edge(self.ready_cycle + 1, self.origin), **placement)
+
+        # shadow tables
+        for address, word in schedule.register_writes(plan, self.samples, self.shadow_schedule):
+            self.write(address, word)
+        self.shadow_schedule = [list(link) + [None] * (schedule.slots(self.samples) - len(link))
+                                for link in plan]
+        changed = np.argwhere((weights != self.shadow_weights).any(axis=-1))
+        for element, subband in changed:
+            value = weights[element, subband]
+            self.write(WEIGHT_BASE + 64 * int(element) + int(subband),
+                       (int(value[0]) & 0xFFFF) << 16 | (int(value[1]) & 0xFFFF))
+        self.shadow_weights = weights
+
+        # commit and check its answer
+        window = self.write("COMMIT", ident)
+        refusal = schedule.check(plan, self.samples)
+        answer = timing.grid_edge(window[1] + timing.COMMIT_LATENCY_MAX + 1, self.origin)
+        if refusal:
+            self.read("CHANGE_STATUS", refusal << 8, 0xF03, earliest=answer)
+            self.notes.append(f"change {ident}: refused with code {refusal}")
+            return
+        self.read("CHANGE_STATUS", 1, 0x3, earliest=answer)
+
+        # arm
+        arm = change.get("arm", "next")
+        if arm == "next":
+            window = self.write("ARM", ARM_NEXT, latency=(0, 0))
+            block = self.first_block_after(window[1])
+            second = None
+        else:
+            mark = len(self.events)
+            window = self.write("ARM", 0)
+            seconds_late, _ = self.timebase(1).at(window[1])
+            second = int(arm["second"]) if "second" in arm else seconds_late + int(arm["seconds_ahead"])
+            if second <= seconds_late:
+                raise NotImplementedError(f"ARM for second {second} would be refused (code 5), "
+                                          f"refusals are not modelled")
+            edge, code, address, _, mask = self.events[mark]
+            self.events[mark] = (edge, code, address, second & 0x7FFFFFFF, mask)
+            block = self.pps_block(second, window)
+            self.pps_arms.append((second, window, block))
+
+        self.changes.append({"id": ident, "block": block, "schedule": self.shadow_schedule,
+                             "weights": weights, "second": second})
+        read_switch = self.block_cycles * (block + 1) + timing.MARKER_LATENCY_MAX + 16
+        self.ready_cycle = read_switch + timing.SHADOW_COPY_MAX
+        self.notes.append(f"change {ident}: armed in grid cycles {window[0]} to {window[1]}, "
+                          f"takes effect at block {block}"
+                          + (f" (second {second})" if second is not None else ""))
+
+    def pps_block(self, second, window):
+        found = set()
+        for edge in (0, 1):
+            event = self.timebase(edge).second_reaching(second, after=window[1])
+            found.add(-(-event // self.block_cycles))
+        if len(found) != 1:
+            raise CaseError(f"the block of second {second} depends on when the timebase "
+                            f"registers arrive")
+        return found.pop()
+
+    def configure(self):
+        self.setup_pps()
+        self.read("ID", ID_VALUE)
+        self.read("BUILD", self.samples, 0xFF)
+        for step in self.spec.get("config", []):
+            self.step(step)
+
+        if "blocks" in self.spec:
+            self.blocks = int(self.spec["blocks"])
+        elif self.changes:
+            self.blocks = self.changes[-1]["block"] + int(self.spec.get("blocks_after_change", 8))
+        else:
+            raise CaseError("a case without a change needs blocks")
+        if self.blocks > MAX_BLOCKS:
+            raise CaseError(f"the case would run {self.blocks} blocks, more than {MAX_BLOCKS}")
+        last = max([c["block"] for c in self.changes] + [b for b, _ in self.gains]
+                   + [b for b, _, _ in self.delay_changes] + [0])
+        if last >= self.blocks:
+            raise CaseError(f"the last change takes effect at block {last}, after the case ends")
+
+        end_cycle = (self.block_cycles * self.blocks + timing.MARKER_LATENCY_MAX + 16
+                     + 128 * (2 * self.samples + 1) + timing.END_MARGIN)
+        self.end_edge = timing.grid_edge(end_cycle, self.origin)
+        self.check_timebase(end_cycle)
+
+    def check_timebase(self, end_cycle):
+        early, late = self.timebase(0), self.timebase(1)
+        if early.history(end_cycle) != late.history(end_cycle):
+            raise CaseError("the timebase depends on when its register writes arrive")
+        for second, window, block in self.pps_arms:
+            if self.pps_block(second, window) != block:
+                raise CaseError(f"a later timebase write moves the change armed for second {second}")
+        self.clock = late
+
+    # outputs
+    def adc_samples(self):
+        count = self.end_edge + 1
+        fields = []
+        for source in self.spec.get("sources", []):
+            if "tone" in source:
+                tone = source["tone"]
+                if "beam" in tone:
+                    f = geometry.subband_centre(int(tone["subband"]))
+                    psi = geometry.beam_psi(int(tone["beam"]))
+                else:
+                    f, psi = float(tone["f"]), float(tone["psi"])
+                fields.append(stimulus.tone_field(count, f, psi, source.get("amplitude_dbfs", -3.0)))
+            elif "noise" in source:
+                fields.append(stimulus.noise_field(count, float(source["noise"]), source.get("seed", 0)))
+            else:
+                raise CaseError(f"unknown source {source}")
+        if not fields:
+            return np.zeros((16, count, 2), dtype=np.int64)
+        return stimulus.mix(fields, self.spec.get("dither", True), self.spec.get("seed", 0))
+
+    def grid_samples(self, adc):
+        length = self.blocks * 64 * self.samples
+        x = np.zeros((16, length, 2), dtype=np.int64)
+        for link in range(2):
+            first = self.origin - self.lag[link]
+            source = np.arange(length) + first
+            valid = (source >= 0) & (source < adc.shape[1])
+            rows = slice(8 * link, 8 * link + 8)
+            x[rows, valid] = adc[rows][:, source[valid]]
+        return x
+
+    def expected_packets(self, result):
+        streams = [[], []]
+        for block in range(self.blocks):
+            active = [c for c in self.changes if c["block"] <= block]
+            plan = active[-1]["schedule"] if active else schedule.empty(self.samples)
+            ident = active[-1]["id"] if active else 0
+            seconds, ticks = self.clock.block_timestamp(block)
+            zero = tuple(bool(v) for v in result["taint"][block])
+            for link in range(2):
+                for slot in range(schedule.slots(self.samples)):
+                    entry = plan[link][slot]
+                    fields = dict(zero=zero, schedule_id=ident, sequence=block,
+                                  seconds=seconds, ticks=ticks)
+                    if entry is None:
+                        words = packets.build_packet(self.samples, link, slot, packets.IDLE, **fields)
+                    else:
+                        beam, subband = entry
+                        words = packets.build_packet(
+                            self.samples, link, slot, packets.DATA, beam, subband,
+                            result["y"][block, :, beam, subband],
+                            saturated=bool(result["sat"][block, :, beam, subband].any()), **fields)
+                    streams[link].append(words)
+        return streams
+
+    def channelize(self, adc):
+        delays = []
+        current = np.zeros(16, dtype=np.int64)
+        for block, element, value in self.delay_changes:
+            current = current.copy()
+            current[element] = value
+            delays.append((block, current))
+        weights = [(c["block"], c["weights"]) for c in self.changes]
+        return dsp.channelize(self.grid_samples(adc), None, delays, weights, list(self.gains),
+                              self.samples, self.blocks)
+
+    def pps_events(self):
+        return [(edge, PPS_PULSE, 0, 0, 0) for edge in self.pps_edges if edge <= self.end_edge]
+
+
+def write_outputs(case, adc, streams, outdir):
+    outdir.mkdir(parents=True, exist_ok=True)
+
+    lines = adc[::-1].transpose(1, 0, 2).astype(np.uint8).reshape(adc.shape[1], 32)
+    text = lines.tobytes().hex()
+    with open(outdir / "adc.hex", "w") as handle:
+        handle.write("\n".join(text[i:i + 64] for i in range(0, len(text), 64)) + "\n")
+
+    events = case.events + case.pps_events() + [(case.end_edge, END, 0, 0, 0)]
+    events = sorted(enumerate(events), key=lambda item: (item[1][0], item[0]))
+    with open(outdir / "events.txt", "w") as handle:
+        for _, (edge, code, a, b, c) in events:
+            handle.write(f"{edge} {code} {a:x} {b:x} {c:x}\n")
+
+    for link in range(2):
+        packets.write_packets(outdir / f"link{link}.pkt", streams[link])
+
+    meta = {"samples": case.samples, "grid_origin": case.origin, "rx_lag0": case.lag[0],
+            "rx_lag1": case.lag[1], "adc_delay_ps0": case.delay_ps[0],
+            "adc_delay_ps1": case.delay_ps[1], "packets": len(streams[0]),
+            "end_edge": case.end_edge}
+    with open(outdir / "meta.txt", "w") as handle:
+        handle.write("".join(f"{name} {value}\n" for name, value in meta.items()))
+
+
+def generate(case_path, outdir, samples=None):
+    spec = json.loads(Path(case_path).read_text())
+    case = Case(spec, samples)
+    case.configure()
+    adc = case.adc_samples()
+    result = case.channelize(adc)
+    streams = case.expected_packets(result)
+    write_outputs(case, adc, streams, Path(outdir))
+    return case, streams
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="expected stimulus and packets of one case")
+    parser.add_argument("case")
+    parser.add_argument("outdir")
+    parser.add_argument("--samples", type=int)
+    args = parser.parse_args(argv)
+
+    started = time.monotonic()
+    try:
+        case, streams = generate(args.case, args.outdir, args.samples)
+    except (CaseError, NotImplementedError) as error:
+        print(f"{args.case}: {error}", file=sys.stderr)
+        return 1
+    for note in case.notes:
+        print(f"{args.case}: {note}")
+    data = sum(packets.decode_packet(w, case.samples)["kind"] == packets.DATA
+               for stream in streams for w in stream[-2 * case.samples:])
+    print(f"{args.case}: SAMPLES {case.samples}, grid origin {case.origin}, {case.blocks} blocks, "
+          f"{len(streams[0])} packets a link, {data} data packets in the last block, "
+          f"end edge {case.end_edge}, {time.monotonic() - started:.1f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

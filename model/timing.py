@@ -1,0 +1,90 @@
+"""Design constants shared by the model and the top-level testbench."""
+
+# Clock ratios
+REF_PERIOD_NS = 40
+DP_PERIOD_NS = 10
+DP_PER_EDGE = 4
+
+# Board reset
+RESET_PULSE_EDGES = 25  # reset_n is held low 1 us from the edge of its event
+GRID_ORIGIN_AFTER_RESET = 600  # edges from reset_n release to grid cycle 0, to be calibrated against the RTL
+
+# PPS pin
+PPS_OFFSET_NS = 5
+PPS_SEEN_CYCLES = 4  # grid cycles from the reference edge to the cycle whose tick reads 0
+
+# SPI as the testbench drives it
+SPI_BIT_NS = 50
+SPI_START_NS = 10  # spi_cs_n falls this long after the event's reference edge
+SPI_LEAD_NS = 25  # spi_cs_n falling to the first rising spi_sclk edge
+SPI_TRAIL_NS = 25  # last falling spi_sclk edge to spi_cs_n rising
+SPI_GAP_NS = 200
+SPI_READ_SAMPLE_BITS = (8 + 16, 8 + 16 + 8)  # read data is taken between these bit counts
+
+# Register and table paths
+REG_LATENCY_MAX = 2000  # ns from spi_cs_n rising until a write has reached its datapath register
+COMMIT_LATENCY_MAX = 2000  # dp cycles from the commit request to the allocator's answer
+MARKER_LATENCY_MAX = 1024  # dp cycles from a block's first grid cycle to its marker at the buffer writer
+SHADOW_COPY_MAX = 1024  # dp cycles to copy the active tables into the shadow
+END_MARGIN = 1024  # dp cycles after the last expected packet before the case ends
+
+# Receive lag, calibrated only for the default read point and board delays up to half a sample
+RX_LAG_CALIBRATED = {2: ((0, 20000), 3)}
+
+
+def rx_lag(adc_delay_ps, read_point=2):
+    """Samples between the ADC sampling edge and the grid sample that carries it."""
+    if read_point in RX_LAG_CALIBRATED:
+        (low, high), lag = RX_LAG_CALIBRATED[read_point]
+        if low <= adc_delay_ps <= high:
+            return lag
+    raise NotImplementedError(
+        f"rx_lag is not calibrated for read point {read_point} and board delay {adc_delay_ps} ps")
+
+
+def grid_origin(reset_edge):
+    return reset_edge + RESET_PULSE_EDGES + GRID_ORIGIN_AFTER_RESET
+
+
+def edge_ns(edge):
+    return REF_PERIOD_NS * edge
+
+
+def grid_cycle(time_ns, origin):
+    """Grid cycle whose dp_clk rising edge is the last one at or before time_ns."""
+    return (time_ns - edge_ns(origin)) // DP_PERIOD_NS
+
+
+def grid_edge(cycle, origin):
+    """Reference edge at or after grid cycle `cycle`."""
+    return origin + -(-cycle // DP_PER_EDGE)
+
+
+def pps_seen_cycle(edge, origin):
+    return DP_PER_EDGE * (edge - origin) + PPS_SEEN_CYCLES
+
+
+def spi_bits(read=False, words=1):
+    return 8 + 16 + (8 if read else 0) + 32 * words
+
+
+def spi_duration_ns(read=False, words=1):
+    """spi_cs_n low time of one transaction."""
+    return SPI_LEAD_NS + SPI_BIT_NS * (spi_bits(read, words) - 1) + SPI_BIT_NS // 2 + SPI_TRAIL_NS
+
+
+def spi_next_edge(end_ns):
+    """First reference edge at which a transaction may start after one that ended at end_ns."""
+    return -(-(end_ns + SPI_GAP_NS - SPI_START_NS) // REF_PERIOD_NS)
+
+
+def spi_write_window(start_ns):
+    """Earliest and latest time at which a write reaches its datapath register."""
+    last_rise = start_ns + SPI_LEAD_NS + SPI_BIT_NS * (spi_bits() - 1)
+    return last_rise, start_ns + spi_duration_ns() + REG_LATENCY_MAX
+
+
+def spi_read_window(start_ns):
+    """Interval in which the register value of a read is taken."""
+    first, last = SPI_READ_SAMPLE_BITS
+    return start_ns + SPI_LEAD_NS + SPI_BIT_NS * (first - 1), start_ns + SPI_LEAD_NS + SPI_BIT_NS * last
