@@ -46,15 +46,15 @@ Case directory
        ``16e+15`` to ``16e+8`` are I and bits ``16e+7`` to ``16e`` are Q of
        element ``e``, so element 15 is leftmost
    * - ``events.txt``
-     - one event a line: ``edge code a b c``, decimal edge, hex arguments,
-       sorted by edge
+     - one event a line: ``edge code a b c``, decimal edge, then three hex
+       arguments without a prefix (0 where unused), sorted by edge
    * - ``link0.pkt``, ``link1.pkt``
      - the expected packets of each link from slot 0 of block 0, one 16-bit
        word a line in hex, 128 lines a packet
    * - ``meta.txt``
      - ``name value`` lines: ``samples``, ``grid_origin``, ``rx_lag0``,
-       ``rx_lag1``, ``adc_delay_ps0``, ``adc_delay_ps1``, ``packets``,
-       ``end_edge``
+       ``rx_lag1``, ``adc_delay_ps0``, ``adc_delay_ps1``, ``packets`` (per
+       link), ``end_edge``
 
 Event codes:
 
