@@ -30,12 +30,12 @@ all: test
 $(BUILD)/%.sha: FORCE
 	@mkdir -p $(@D)
 	@cat $(filter-out FORCE,$^) > /dev/null
-	@{ for f in $(SHA_INPUTS); do sha256sum $$f; done; echo "$(SHA_EXTRA)"; } > $@.new
+	@{ sha256sum $(SHA_INPUTS) && echo "$(SHA_EXTRA)"; } > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 # Lint
 lint:
-	$(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --timing \
+	$(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --timing -Irtl \
 	  -GSAMPLES=16 --top-module dbfn_top $(PRIMITIVES) $(RTL)
 	$(YOSYS) -q -p "read_slang --empty-blackboxes -v $(CELLS_BB) $(RTL) --top dbfn_top -G SAMPLES=16"
 
@@ -56,7 +56,7 @@ full-tb:
 	$(PYTHON) -m pytest -q -m full tests/test_top.py
 
 # Synthesis
-$(BUILD)/synth/inputs.sha: SHA_INPUTS = $(RTL) flow/synth.ys
+$(BUILD)/synth/inputs.sha: SHA_INPUTS = $(RTL) rtl/dbfn_pfb_coeffs.svh flow/synth.tcl
 $(BUILD)/synth/inputs.sha: SHA_EXTRA = $(SAMPLES) $(shell $(YOSYS) -V)
 
 $(BUILD)/synth/dbfn_top.json: $(BUILD)/synth/inputs.sha

@@ -466,16 +466,32 @@ class Case:
             return np.zeros((16, count, 2), dtype=np.int64)
         return stimulus.mix(fields, self.spec.get("dither", True), self.spec.get("seed", 0))
 
+    def join_sample(self):
+        """Grid sample at which both ADC links join after the board reset."""
+        release_ns = timing.edge_ns(self.reset_edge + timing.RESET_PULSE_EDGES)
+        block_ns = 256 * self.samples * timing.DP_PERIOD_NS
+        origin_ns = timing.edge_ns(self.origin)
+        for block in range(self.blocks + 1):
+            start = origin_ns + block * block_ns
+            if start - release_ns >= timing.ADC_JOIN_AFTER_RESET_NS[1]:
+                return 64 * self.samples * block
+            if start - release_ns > timing.ADC_JOIN_AFTER_RESET_NS[0]:
+                raise CaseError(f"block {block} starts inside the ADC join window after the reset")
+        return 64 * self.samples * self.blocks
+
     def grid_samples(self, adc):
         length = self.blocks * 64 * self.samples
         x = np.zeros((16, length, 2), dtype=np.int64)
+        zero = np.zeros((16, length), dtype=bool)
+        join = self.join_sample()
         for link in range(2):
             first = self.origin - self.lag[link]
             source = np.arange(length) + first
-            valid = (source >= 0) & (source < adc.shape[1])
+            valid = (source >= 0) & (source < adc.shape[1]) & (np.arange(length) >= join)
             rows = slice(8 * link, 8 * link + 8)
             x[rows, valid] = adc[rows][:, source[valid]]
-        return x
+            zero[rows, :join] = True
+        return x, zero
 
     def expected_packets(self, result):
         streams = [[], []]
@@ -509,7 +525,8 @@ class Case:
             current[element] = value
             delays.append((block, current))
         weights = [(c["block"], c["weights"]) for c in self.changes]
-        return dsp.channelize(self.grid_samples(adc), None, delays, weights, list(self.gains),
+        x, zero = self.grid_samples(adc)
+        return dsp.channelize(x, zero, delays, weights, list(self.gains),
                               self.samples, self.blocks)
 
     def pps_events(self):

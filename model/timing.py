@@ -7,7 +7,13 @@ DP_PER_EDGE = 4
 
 # Board reset
 RESET_PULSE_EDGES = 25  # reset_n is held low 1 us from the edge of its event
-GRID_ORIGIN_AFTER_RESET = 600  # edges from reset_n release to grid cycle 0, to be calibrated against the RTL
+GRID_ORIGIN_AFTER_RESET = 514  # edges from reset_n release to grid cycle 0, measured on the RTL
+
+# ADC links after a board reset
+# Both links join at the first block boundary at least this long after reset_n
+# rises. The RTL is ready 84.6 us after it (64 steady monitor windows and the
+# edge-clock and alignment sequence), so a boundary inside the window is refused.
+ADC_JOIN_AFTER_RESET_NS = (80000, 90000)
 
 # PPS pin
 PPS_OFFSET_NS = 5

@@ -1,0 +1,77 @@
+// Asynchronous FIFO with Gray-coded pointers and show-ahead read data.
+// Each side compares its own binary pointer with the other side's pointer after
+// a two-flop synchronizer, so the flags are pessimistic by the crossing delay.
+// The storage is a small register array that maps to distributed RAM.
+module dbfn_async_fifo #(
+  parameter int WIDTH      = 16,
+  parameter int ADDR_WIDTH = 3
+) (
+  input  logic                wr_clk,
+  input  logic                wr_rst,
+  input  logic                wr_en,
+  input  logic [WIDTH-1:0]    wr_data,
+  output logic                wr_full,
+  output logic [ADDR_WIDTH:0] wr_level,
+
+  input  logic                rd_clk,
+  input  logic                rd_rst,
+  input  logic                rd_en,
+  output logic [WIDTH-1:0]    rd_data,
+  output logic                rd_empty,
+  output logic [ADDR_WIDTH:0] rd_level
+);
+
+  localparam int DEPTH = 1 << ADDR_WIDTH;
+
+  logic [WIDTH-1:0] mem [DEPTH];
+
+  logic [ADDR_WIDTH:0] wr_ptr, wr_ptr_seen;
+  logic [ADDR_WIDTH:0] rd_ptr, rd_ptr_seen;
+  logic [ADDR_WIDTH:0] wr_ptr_next, rd_ptr_next;
+
+  // Write side
+  assign wr_ptr_next = wr_ptr + 1'b1;
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_en && !wr_full) mem[wr_ptr[ADDR_WIDTH-1:0]] <= wr_data;
+  end
+
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst)                 wr_ptr <= '0;
+    else if (wr_en && !wr_full) wr_ptr <= wr_ptr_next;
+  end
+
+  dbfn_gray_sync #(.WIDTH(ADDR_WIDTH + 1)) u_rd_ptr_to_wr (
+    .src_clk (rd_clk),
+    .src_rst (rd_rst),
+    .src_bin (rd_ptr),
+    .dst_clk (wr_clk),
+    .dst_rst (wr_rst),
+    .dst_bin (rd_ptr_seen)
+  );
+
+  assign wr_level = wr_ptr - rd_ptr_seen;
+  assign wr_full  = wr_level[ADDR_WIDTH];
+
+  // Read side
+  assign rd_ptr_next = rd_ptr + 1'b1;
+
+  always_ff @(posedge rd_clk or posedge rd_rst) begin
+    if (rd_rst)                  rd_ptr <= '0;
+    else if (rd_en && !rd_empty) rd_ptr <= rd_ptr_next;
+  end
+
+  dbfn_gray_sync #(.WIDTH(ADDR_WIDTH + 1)) u_wr_ptr_to_rd (
+    .src_clk (wr_clk),
+    .src_rst (wr_rst),
+    .src_bin (wr_ptr),
+    .dst_clk (rd_clk),
+    .dst_rst (rd_rst),
+    .dst_bin (wr_ptr_seen)
+  );
+
+  assign rd_level = wr_ptr_seen - rd_ptr;
+  assign rd_empty = (rd_level == '0);
+  assign rd_data  = mem[rd_ptr[ADDR_WIDTH-1:0]];
+
+endmodule

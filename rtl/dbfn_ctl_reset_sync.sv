@@ -1,0 +1,19 @@
+// Reset synchronizer: asserted asynchronously, released on the clock
+module dbfn_ctl_reset_sync #(
+  parameter int STAGES = 2
+) (
+  input  logic clk,
+  input  logic rst_in,
+  output logic rst
+);
+
+  (* async_reg = "true" *) logic [STAGES-1:0] chain;
+
+  always_ff @(posedge clk or posedge rst_in) begin
+    if (rst_in) chain <= '1;
+    else        chain <= {chain[STAGES-2:0], 1'b0};
+  end
+
+  assign rst = chain[STAGES-1];
+
+endmodule

@@ -1,0 +1,611 @@
+// Register file. The control side (ctl_clk) decodes the SPI toggles, keeps
+// the identity, status, interrupt and configuration registers, and passes every
+// other access to the datapath side through a four-phase request and
+// acknowledge with held address and data, one transfer at a time. The datapath
+// side (dp_clk) runs the table bus and the change commands, counts the status
+// pulses, and mirrors the configuration into its own cfg_* registers.
+module dbfn_regs #(
+  parameter int SAMPLES = 64
+) (
+  // Control domain
+  input  logic        ctl_clk,
+  input  logic        ctl_rst,
+
+  input  logic        spi_wr_toggle,
+  input  logic [15:0] spi_wr_addr,
+  input  logic [31:0] spi_wr_data,
+  input  logic        spi_rd_toggle,
+  input  logic [15:0] spi_rd_addr,
+  output logic [31:0] spi_rd_data,
+
+  input  logic        pll_locked,
+  input  logic [1:0]  tx_up,
+  input  logic [1:0]  clk_lost,
+  output logic [4:0]  soft_reset,
+  output logic        irq_n,
+
+  // Datapath domain
+  input  logic        dp_clk,
+  input  logic        dp_rst,
+
+  output logic [9:0]  cfg_gain,
+  output logic [7:0]  cfg_delay [16],
+  output logic [1:0]  cfg_read_point [2],
+  output logic [31:0] cfg_pps_period,
+  output logic [31:0] cfg_pps_window,
+  output logic [7:0]  cfg_pps_relock,
+
+  output logic        tbl_we,
+  output logic        tbl_re,
+  output logic [15:0] tbl_addr,
+  output logic [31:0] tbl_wdata,
+  input  logic [31:0] tbl_rdata,
+  input  logic        tbl_rvalid,
+  input  logic        shadow_ready,
+  input  logic        tbl_drop,
+  output logic        inj_we,
+  output logic [31:0] inj_word,
+  input  logic        ecc_corr,
+  input  logic        ecc_uncorr,
+  input  logic [15:0] ecc_addr,
+
+  output logic        cmd_commit,
+  output logic        cmd_arm,
+  output logic        cmd_disarm,
+  output logic        seconds_we,
+  output logic [31:0] cmd_data,
+
+  input  logic [31:0] seconds,
+  input  logic [31:0] ticks,
+  input  logic        pps_locked,
+  input  logic        pps_spurious_pulse,
+  input  logic        pps_missing_pulse,
+  input  logic        pps_step_pulse,
+  input  logic [1:0]  change_state,
+  input  logic [3:0]  change_refusal,
+  input  logic [7:0]  active_sched_id,
+  input  logic        grid_running,
+
+  input  logic [1:0]  rx_lost,
+  input  logic [1:0]  rx_aligned,
+  input  logic [1:0]  rx_alarm,
+  input  logic [1:0]  rx_arrival_phase [2],
+  input  logic [3:0]  rx_bit_offset [2],
+  input  logic [15:0] lost_first_frame [2],
+  input  logic [15:0] lost_last_frame [2],
+  input  logic [1:0]  lost_slot_pulse
+);
+
+  localparam logic [31:0] ID_VALUE = 32'hDBF0_0001;
+
+  localparam logic [15:0] A_ID            = 16'h0000;
+  localparam logic [15:0] A_BUILD         = 16'h0001;
+  localparam logic [15:0] A_SOFT_RESET    = 16'h0002;
+  localparam logic [15:0] A_STATUS        = 16'h0003;
+  localparam logic [15:0] A_IRQ_STATUS    = 16'h0004;
+  localparam logic [15:0] A_IRQ_ENABLE    = 16'h0005;
+  localparam logic [15:0] A_GAIN          = 16'h0008;
+  localparam logic [15:0] A_READ_POINT0   = 16'h0020;
+  localparam logic [15:0] A_READ_POINT1   = 16'h0021;
+  localparam logic [15:0] A_RX_STATUS0    = 16'h0022;
+  localparam logic [15:0] A_RX_STATUS1    = 16'h0023;
+  localparam logic [15:0] A_LOST_FRAMES0  = 16'h0024;
+  localparam logic [15:0] A_LOST_FRAMES1  = 16'h0025;
+  localparam logic [15:0] A_LOST_SLOTS0   = 16'h0026;
+  localparam logic [15:0] A_LOST_SLOTS1   = 16'h0027;
+  localparam logic [15:0] A_COMMIT        = 16'h0030;
+  localparam logic [15:0] A_ARM           = 16'h0031;
+  localparam logic [15:0] A_DISARM        = 16'h0032;
+  localparam logic [15:0] A_CHANGE_STATUS = 16'h0033;
+  localparam logic [15:0] A_SECONDS       = 16'h0040;
+  localparam logic [15:0] A_TICKS         = 16'h0041;
+  localparam logic [15:0] A_PPS_PERIOD    = 16'h0042;
+  localparam logic [15:0] A_PPS_WINDOW    = 16'h0043;
+  localparam logic [15:0] A_PPS_RELOCK    = 16'h0044;
+  localparam logic [15:0] A_PPS_COUNTS    = 16'h0045;
+  localparam logic [15:0] A_ECC_COUNTS    = 16'h0050;
+  localparam logic [15:0] A_ECC_LAST      = 16'h0051;
+  localparam logic [15:0] A_ECC_INJECT    = 16'h0052;
+
+  function automatic logic is_table(input logic [15:8] addr);
+    return addr[15:10] == 6'b000100 || addr[15:8] == 8'h20;
+  endfunction
+
+  function automatic logic is_delay(input logic [15:4] addr);
+    return addr[15:4] == 12'h001;
+  endfunction
+
+  function automatic logic dp_readable(input logic [15:0] addr);
+    return is_table(addr[15:8])
+        || (addr >= A_RX_STATUS0 && addr <= A_LOST_SLOTS1)
+        || addr == A_CHANGE_STATUS || addr == A_SECONDS || addr == A_TICKS
+        || addr == A_PPS_COUNTS || addr == A_ECC_COUNTS || addr == A_ECC_LAST;
+  endfunction
+
+  function automatic logic dp_writable(input logic [15:0] addr);
+    return is_table(addr[15:8]) || addr == A_COMMIT || addr == A_ARM || addr == A_DISARM
+        || addr == A_SECONDS || addr == A_ECC_INJECT;
+  endfunction
+
+  // Control side
+  logic [9:0]  gain;
+  logic [7:0]  delay [16];
+  logic [1:0]  read_point [2];
+  logic [31:0] pps_period;
+  logic [31:0] pps_window;
+  logic [7:0]  pps_relock;
+  logic        cfg_toggle;
+
+  logic [5:0]  irq_status;
+  logic [5:0]  irq_enable;
+
+  // SPI toggles
+  logic [1:0] spi_toggles;
+  logic       wr_seen;
+  logic       rd_seen;
+  logic       spi_write;
+  logic       spi_read;
+
+  dbfn_sync #(.WIDTH(2)) u_spi_sync (
+    .clk (ctl_clk),
+    .rst (ctl_rst),
+    .d   ({spi_rd_toggle, spi_wr_toggle}),
+    .q   (spi_toggles)
+  );
+
+  assign spi_write = spi_toggles[0] ^ wr_seen;
+  assign spi_read  = spi_toggles[1] ^ rd_seen;
+
+  always_ff @(posedge ctl_clk or posedge ctl_rst) begin
+    if (ctl_rst) begin
+      wr_seen <= 1'b0;
+      rd_seen <= 1'b0;
+    end else begin
+      wr_seen <= spi_toggles[0];
+      rd_seen <= spi_toggles[1];
+    end
+  end
+
+  // Levels from other domains
+  logic       bridge_ack_ctl;
+  logic [8:0] dp_levels;
+  logic [8:0] dp_levels_ctl;
+  logic       pll_locked_ctl;
+  logic [1:0] tx_up_ctl;
+
+  dbfn_sync #(.WIDTH(12)) u_level_sync (
+    .clk (ctl_clk),
+    .rst (ctl_rst),
+    .d   ({pll_locked, tx_up, dp_levels}),
+    .q   ({pll_locked_ctl, tx_up_ctl, dp_levels_ctl})
+  );
+
+  logic       grid_running_ctl;
+  logic       pps_locked_ctl;
+  logic [1:0] rx_alarm_ctl;
+  logic [1:0] rx_lost_ctl;
+  logic [2:0] event_ctl;
+
+  assign {event_ctl, grid_running_ctl, pps_locked_ctl, rx_alarm_ctl, rx_lost_ctl} = dp_levels_ctl;
+
+  // Local reads
+  logic [1:0]  link_lost;
+  logic [31:0] local_rdata;
+
+  assign link_lost = clk_lost | rx_lost_ctl;
+
+  always_comb begin
+    local_rdata = '0;
+    if (is_delay(spi_rd_addr[15:4])) local_rdata[7:0] = delay[spi_rd_addr[3:0]];
+    case (spi_rd_addr)
+      A_ID:          local_rdata = ID_VALUE;
+      A_BUILD:       local_rdata[7:0] = 8'(SAMPLES);
+      A_STATUS:      local_rdata[6:0] = {grid_running_ctl, tx_up_ctl, pps_locked_ctl, link_lost,
+                                         pll_locked_ctl};
+      A_IRQ_STATUS:  local_rdata[5:0] = irq_status;
+      A_IRQ_ENABLE:  local_rdata[5:0] = irq_enable;
+      A_GAIN:        local_rdata[9:0] = gain;
+      A_READ_POINT0: local_rdata[1:0] = read_point[0];
+      A_READ_POINT1: local_rdata[1:0] = read_point[1];
+      A_PPS_PERIOD:  local_rdata = pps_period;
+      A_PPS_WINDOW:  local_rdata = pps_window;
+      A_PPS_RELOCK:  local_rdata[7:0] = pps_relock;
+      default: ;
+    endcase
+  end
+
+  // Local writes
+  logic [15:0] wr_addr;
+  logic [31:0] wr_data;
+
+  assign wr_addr = spi_wr_addr;
+  assign wr_data = spi_wr_data;
+
+  always_ff @(posedge ctl_clk or posedge ctl_rst) begin
+    if (ctl_rst) begin
+      gain          <= 10'd16;
+      for (int e = 0; e < 16; e++) delay[e] <= '0;
+      for (int l = 0; l < 2; l++) read_point[l] <= 2'd2;
+      pps_period    <= 32'd100_000_000;
+      pps_window    <= 32'd2_000;
+      pps_relock    <= 8'd3;
+      cfg_toggle    <= 1'b0;
+      irq_enable    <= '0;
+      soft_reset    <= '0;
+    end else begin
+      soft_reset <= '0;
+      if (spi_write) begin
+        if (is_delay(wr_addr[15:4])) delay[wr_addr[3:0]] <= wr_data[7:0];
+        case (wr_addr)
+          A_SOFT_RESET:  soft_reset    <= wr_data[4:0];
+          A_IRQ_ENABLE:  irq_enable    <= wr_data[5:0];
+          A_GAIN:        gain          <= wr_data[9:0];
+          A_READ_POINT0: read_point[0] <= wr_data[1:0];
+          A_READ_POINT1: read_point[1] <= wr_data[1:0];
+          A_PPS_PERIOD:  pps_period    <= wr_data;
+          A_PPS_WINDOW:  pps_window    <= wr_data;
+          A_PPS_RELOCK:  pps_relock    <= wr_data[7:0];
+          default: ;
+        endcase
+        if (is_delay(wr_addr[15:4]) || wr_addr == A_GAIN || wr_addr == A_READ_POINT0
+            || wr_addr == A_READ_POINT1 || wr_addr == A_PPS_PERIOD
+            || wr_addr == A_PPS_WINDOW || wr_addr == A_PPS_RELOCK)
+          cfg_toggle <= !cfg_toggle;
+      end
+    end
+  end
+
+  // Interrupts
+  logic [1:0] link_lost_prev;
+  logic [1:0] alarm_prev;
+  logic [2:0] event_prev;
+  logic [5:0] irq_set;
+  logic [5:0] irq_clear;
+
+  assign irq_set[1:0] = link_lost & ~link_lost_prev;
+  assign irq_set[2]   = event_ctl[0] & !event_prev[0];
+  assign irq_set[3]   = event_ctl[1] & !event_prev[1];
+  assign irq_set[4]   = event_ctl[2] & !event_prev[2];
+  assign irq_set[5]   = |(rx_alarm_ctl & ~alarm_prev);
+  assign irq_clear    = (spi_write && wr_addr == A_IRQ_STATUS) ? wr_data[5:0] : 6'd0;
+
+  always_ff @(posedge ctl_clk or posedge ctl_rst) begin
+    if (ctl_rst) begin
+      link_lost_prev <= '0;
+      alarm_prev     <= '0;
+      event_prev     <= '0;
+      irq_status     <= '0;
+      irq_n          <= 1'b1;
+    end else begin
+      link_lost_prev <= link_lost;
+      alarm_prev     <= rx_alarm_ctl;
+      event_prev     <= event_ctl;
+      irq_status     <= (irq_status & ~irq_clear) | irq_set;
+      irq_n          <= !(|(irq_status & irq_enable));
+    end
+  end
+
+  // Bridge, control end. While the datapath is held in reset one write waits
+  // in the bridge and one more in write_waiting, and a third is dropped. At
+  // 20 MHz a word takes 1.6 us, so a live datapath never lets the slot fill.
+  typedef enum logic [1:0] {
+    B_IDLE,
+    B_REQUEST,
+    B_RELEASE
+  } bridge_t;
+
+  bridge_t     bridge_state;
+  logic        bridge_req;
+  logic        bridge_ack;
+  logic        bridge_we;
+  logic [15:0] bridge_addr;
+  logic [31:0] bridge_wdata;
+  logic [31:0] bridge_rdata;
+  logic        write_waiting;
+  logic [15:0] write_waiting_addr;
+  logic [31:0] write_waiting_data;
+  logic        read_waiting;
+  logic [15:0] read_waiting_addr;
+
+  dbfn_sync #(.WIDTH(1)) u_ack_sync (
+    .clk (ctl_clk),
+    .rst (ctl_rst),
+    .d   (bridge_ack),
+    .q   (bridge_ack_ctl)
+  );
+
+  always_ff @(posedge ctl_clk or posedge ctl_rst) begin
+    if (ctl_rst) begin
+      bridge_state       <= B_IDLE;
+      bridge_req         <= 1'b0;
+      bridge_we          <= 1'b0;
+      bridge_addr        <= '0;
+      bridge_wdata       <= '0;
+      write_waiting      <= 1'b0;
+      write_waiting_addr <= '0;
+      write_waiting_data <= '0;
+      read_waiting       <= 1'b0;
+      read_waiting_addr  <= '0;
+      spi_rd_data        <= '0;
+    end else begin
+      case (bridge_state)
+        B_IDLE:
+          if (write_waiting) begin
+            bridge_req    <= 1'b1;
+            bridge_we     <= 1'b1;
+            bridge_addr   <= write_waiting_addr;
+            bridge_wdata  <= write_waiting_data;
+            write_waiting <= 1'b0;
+            bridge_state  <= B_REQUEST;
+          end else if (read_waiting) begin
+            bridge_req   <= 1'b1;
+            bridge_we    <= 1'b0;
+            bridge_addr  <= read_waiting_addr;
+            read_waiting <= 1'b0;
+            bridge_state <= B_REQUEST;
+          end
+        B_REQUEST:
+          if (bridge_ack_ctl) begin
+            bridge_req <= 1'b0;
+            if (!bridge_we) spi_rd_data <= bridge_rdata;
+            bridge_state <= B_RELEASE;
+          end
+        default:
+          if (!bridge_ack_ctl) bridge_state <= B_IDLE;
+      endcase
+
+      // New requests after the hand-over above, so neither is lost
+      if (spi_write && dp_writable(wr_addr) && (!write_waiting || bridge_state == B_IDLE)) begin
+        write_waiting      <= 1'b1;
+        write_waiting_addr <= wr_addr;
+        write_waiting_data <= wr_data;
+      end
+
+      if (spi_read) begin
+        if (dp_readable(spi_rd_addr)) begin
+          read_waiting      <= 1'b1;
+          read_waiting_addr <= spi_rd_addr;
+        end else begin
+          spi_rd_data <= local_rdata;
+        end
+      end
+    end
+  end
+
+  // Datapath side
+  logic bridge_req_dp;
+
+  dbfn_sync #(.WIDTH(1)) u_req_sync (
+    .clk (dp_clk),
+    .rst (dp_rst),
+    .d   (bridge_req),
+    .q   (bridge_req_dp)
+  );
+
+  // Configuration mirror. The control copy is loaded one cycle after the
+  // synchronized toggle moves, so it has been stable for at least two dp_clk
+  // cycles. It is also loaded after every datapath reset, so the datapath
+  // picks up settings written while it was in reset.
+  logic cfg_toggle_dp;
+  logic cfg_toggle_seen;
+  logic cfg_loaded;
+
+  dbfn_sync #(.WIDTH(1)) u_cfg_sync (
+    .clk (dp_clk),
+    .rst (dp_rst),
+    .d   (cfg_toggle),
+    .q   (cfg_toggle_dp)
+  );
+
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) begin
+      cfg_toggle_seen <= 1'b0;
+      cfg_loaded      <= 1'b0;
+      cfg_gain        <= 10'd16;
+      for (int e = 0; e < 16; e++) cfg_delay[e] <= '0;
+      for (int l = 0; l < 2; l++) cfg_read_point[l] <= 2'd2;
+      cfg_pps_period  <= 32'd100_000_000;
+      cfg_pps_window  <= 32'd2_000;
+      cfg_pps_relock  <= 8'd3;
+    end else begin
+      cfg_toggle_seen <= cfg_toggle_dp;
+      cfg_loaded      <= 1'b1;
+      if (!cfg_loaded || cfg_toggle_dp != cfg_toggle_seen) begin
+        cfg_gain       <= gain;
+        for (int e = 0; e < 16; e++) cfg_delay[e] <= delay[e];
+        for (int l = 0; l < 2; l++) cfg_read_point[l] <= read_point[l];
+        cfg_pps_period <= pps_period;
+        cfg_pps_window <= pps_window;
+        cfg_pps_relock <= pps_relock;
+      end
+    end
+  end
+
+  // Status counters
+  logic [31:0] lost_slots [2];
+  logic [15:0] spurious_count;
+  logic [15:0] missing_count;
+  logic [15:0] corr_count;
+  logic [15:0] uncorr_count;
+  logic [15:0] last_corr_addr;
+  logic [15:0] last_uncorr_addr;
+  logic        drop_sticky;
+  logic [31:0] ticks_snapshot;
+
+  function automatic logic [15:0] bump16(input logic [15:0] count);
+    return (count == 16'hFFFF) ? count : count + 16'd1;
+  endfunction
+
+  function automatic logic [31:0] bump32(input logic [31:0] count);
+    return (count == 32'hFFFF_FFFF) ? count : count + 32'd1;
+  endfunction
+
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) begin
+      for (int l = 0; l < 2; l++) lost_slots[l] <= '0;
+      spurious_count   <= '0;
+      missing_count    <= '0;
+      corr_count       <= '0;
+      uncorr_count     <= '0;
+      last_corr_addr   <= '0;
+      last_uncorr_addr <= '0;
+    end else begin
+      for (int l = 0; l < 2; l++)
+        if (lost_slot_pulse[l]) lost_slots[l] <= bump32(lost_slots[l]);
+      if (pps_spurious_pulse) spurious_count <= bump16(spurious_count);
+      if (pps_missing_pulse)  missing_count  <= bump16(missing_count);
+      if (ecc_corr) begin
+        corr_count     <= bump16(corr_count);
+        last_corr_addr <= ecc_addr;
+      end
+      if (ecc_uncorr) begin
+        uncorr_count     <= bump16(uncorr_count);
+        last_uncorr_addr <= ecc_addr;
+      end
+    end
+  end
+
+  // Levels and stretched pulses for the control side. Each pulse is held for
+  // seven cycles so that a two-flop synchronizer on ctl_clk always sees it.
+  logic [2:0] event_stretch [3];
+  logic [2:0] event_pulse;
+  logic [2:0] event_level;
+
+  assign event_pulse = {pps_step_pulse, pps_missing_pulse, ecc_uncorr};
+
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) begin
+      for (int i = 0; i < 3; i++) event_stretch[i] <= '0;
+      event_level   <= '0;
+      dp_levels     <= '0;
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        if (event_pulse[i])             event_stretch[i] <= 3'd7;
+        else if (event_stretch[i] != 0) event_stretch[i] <= event_stretch[i] - 3'd1;
+        event_level[i] <= event_pulse[i] || event_stretch[i] > 3'd1;
+      end
+      dp_levels <= {event_level, grid_running, pps_locked, rx_alarm, rx_lost};
+    end
+  end
+
+  // Datapath reads
+  logic [31:0] status_rdata;
+  logic        link;
+
+  assign link = bridge_addr[0];
+
+  always_comb begin
+    status_rdata = '0;
+    case (bridge_addr)
+      A_RX_STATUS0, A_RX_STATUS1:
+        status_rdata[11:0] = {rx_bit_offset[link], 2'b00, rx_alarm[link], rx_aligned[link], 2'b00,
+                              rx_arrival_phase[link]};
+      A_LOST_FRAMES0, A_LOST_FRAMES1:
+        status_rdata = {lost_last_frame[link], lost_first_frame[link]};
+      A_LOST_SLOTS0, A_LOST_SLOTS1:
+        status_rdata = lost_slots[link];
+      A_CHANGE_STATUS:
+        status_rdata[23:0] = {active_sched_id, 4'b0000, change_refusal, 2'b00, drop_sticky,
+                              shadow_ready, 2'b00, change_state};
+      A_SECONDS:    status_rdata = seconds;
+      A_TICKS:      status_rdata = ticks_snapshot;
+      A_PPS_COUNTS: status_rdata = {missing_count, spurious_count};
+      A_ECC_COUNTS: status_rdata = {uncorr_count, corr_count};
+      A_ECC_LAST:   status_rdata = {last_uncorr_addr, last_corr_addr};
+      default: ;
+    endcase
+  end
+
+  // Bridge, datapath end
+  typedef enum logic [1:0] {
+    D_IDLE,
+    D_TABLE_READ,
+    D_ACK
+  } dp_state_t;
+
+  dp_state_t  dp_state;
+  logic [2:0] read_timer;
+
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) begin
+      dp_state       <= D_IDLE;
+      bridge_ack     <= 1'b0;
+      bridge_rdata   <= '0;
+      read_timer     <= '0;
+      tbl_we         <= 1'b0;
+      tbl_re         <= 1'b0;
+      tbl_addr       <= '0;
+      tbl_wdata      <= '0;
+      inj_we         <= 1'b0;
+      inj_word       <= '0;
+      cmd_commit     <= 1'b0;
+      cmd_arm        <= 1'b0;
+      cmd_disarm     <= 1'b0;
+      seconds_we     <= 1'b0;
+      cmd_data       <= '0;
+      drop_sticky    <= 1'b0;
+      ticks_snapshot <= '0;
+    end else begin
+      tbl_we     <= 1'b0;
+      tbl_re     <= 1'b0;
+      inj_we     <= 1'b0;
+      cmd_commit <= 1'b0;
+      cmd_arm    <= 1'b0;
+      cmd_disarm <= 1'b0;
+      seconds_we <= 1'b0;
+      if (tbl_drop) drop_sticky <= 1'b1;
+
+      case (dp_state)
+        D_IDLE:
+          if (bridge_req_dp) begin
+            if (bridge_we) begin
+              if (is_table(bridge_addr[15:8])) begin
+                tbl_we    <= 1'b1;
+                tbl_addr  <= bridge_addr;
+                tbl_wdata <= bridge_wdata;
+              end
+              case (bridge_addr)
+                A_COMMIT: begin
+                  cmd_commit  <= 1'b1;
+                  drop_sticky <= 1'b0;
+                end
+                A_ARM:        cmd_arm    <= 1'b1;
+                A_DISARM:     cmd_disarm <= 1'b1;
+                A_SECONDS:    seconds_we <= 1'b1;
+                A_ECC_INJECT: inj_we     <= 1'b1;
+                default: ;
+              endcase
+              cmd_data   <= bridge_wdata;
+              inj_word   <= (bridge_addr == A_ECC_INJECT) ? bridge_wdata : inj_word;
+              bridge_ack <= 1'b1;
+              dp_state   <= D_ACK;
+            end else if (is_table(bridge_addr[15:8])) begin
+              tbl_re     <= 1'b1;
+              tbl_addr   <= bridge_addr;
+              read_timer <= 3'd7;
+              dp_state   <= D_TABLE_READ;
+            end else begin
+              if (bridge_addr == A_SECONDS) ticks_snapshot <= ticks;
+              bridge_rdata <= status_rdata;
+              bridge_ack   <= 1'b1;
+              dp_state     <= D_ACK;
+            end
+          end
+        D_TABLE_READ:
+          if (tbl_rvalid || read_timer == 0) begin
+            bridge_rdata <= tbl_rvalid ? tbl_rdata : 32'd0;
+            bridge_ack   <= 1'b1;
+            dp_state     <= D_ACK;
+          end else begin
+            read_timer <= read_timer - 3'd1;
+          end
+        default:
+          if (!bridge_req_dp) begin
+            bridge_ack <= 1'b0;
+            dp_state   <= D_IDLE;
+          end
+      endcase
+    end
+  end
+
+endmodule

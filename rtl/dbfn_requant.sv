@@ -1,0 +1,121 @@
+// Requantization of the four beam lanes to 12-bit I and Q with a saturation bit per sample
+module dbfn_requant (
+  input  logic               clk,
+  input  logic               rst,
+
+  input  logic [9:0]         cfg_gain,
+
+  input  logic               in_frame,
+  input  logic               in_block,
+  input  logic               in_switch,
+  input  logic [1:0]         in_zero,
+  input  logic signed [15:0] in_re [4],
+  input  logic signed [15:0] in_im [4],
+
+  output logic               out_frame,
+  output logic               out_block,
+  output logic               out_switch,
+  output logic [1:0]         out_zero,
+  output logic signed [11:0] out_re [4],
+  output logic signed [11:0] out_im [4],
+  output logic               out_sat [4]
+);
+
+  localparam int LATENCY = 3;
+  localparam logic [9:0] RESET_GAIN = 10'd16;
+
+  function automatic logic signed [11:0] round8_saturate(input logic signed [26:0] value,
+                                                         output logic clipped);
+    logic signed [19:0] half;
+    logic signed [18:0] shifted;
+    half = 20'(value >>> 7) + 20'sd1;
+    shifted = 19'(half >>> 1);
+    clipped = shifted[18:11] != {8{shifted[11]}};
+    if (clipped) return shifted[18] ? -12'sd2048 : 12'sh7FF;
+    return shifted[11:0];
+  endfunction
+
+  // Input registers, gain taken with the block marker
+  logic               s0_frame, s0_block, s0_switch;
+  logic [1:0]         s0_zero;
+  logic signed [15:0] s0_re [4];
+  logic signed [15:0] s0_im [4];
+  logic [9:0]         gain;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      s0_frame <= 1'b0;
+      s0_block <= 1'b0;
+      s0_switch <= 1'b0;
+      s0_zero <= '0;
+      gain <= RESET_GAIN;
+      for (int i = 0; i < 4; i++) begin
+        s0_re[i] <= '0;
+        s0_im[i] <= '0;
+      end
+    end else begin
+      s0_frame <= in_frame;
+      s0_block <= in_block;
+      s0_switch <= in_switch;
+      s0_zero <= in_zero;
+      if (in_block) gain <= cfg_gain;
+      s0_re <= in_re;
+      s0_im <= in_im;
+    end
+  end
+
+  // Products
+  logic signed [26:0] product_re [4];
+  logic signed [26:0] product_im [4];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      product_re[i] <= s0_re[i] * $signed({1'b0, gain});
+      product_im[i] <= s0_im[i] * $signed({1'b0, gain});
+    end
+  end
+
+  // Round by 8 and saturate
+  logic clipped_re [4];
+  logic clipped_im [4];
+  logic signed [11:0] rounded_re [4];
+  logic signed [11:0] rounded_im [4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      rounded_re[i] = round8_saturate(product_re[i], clipped_re[i]);
+      rounded_im[i] = round8_saturate(product_im[i], clipped_im[i]);
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int i = 0; i < 4; i++) begin
+        out_re[i] <= '0;
+        out_im[i] <= '0;
+        out_sat[i] <= 1'b0;
+      end
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        out_re[i] <= rounded_re[i];
+        out_im[i] <= rounded_im[i];
+        out_sat[i] <= clipped_re[i] || clipped_im[i];
+      end
+    end
+  end
+
+  // Marker delay
+  logic [4:0] marker_pipe [LATENCY-1];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int i = 0; i < LATENCY - 1; i++) marker_pipe[i] <= '0;
+    end else begin
+      marker_pipe[0] <= {s0_frame, s0_block, s0_switch, s0_zero};
+      for (int i = 1; i < LATENCY - 1; i++) marker_pipe[i] <= marker_pipe[i-1];
+    end
+  end
+
+  assign {out_frame, out_block, out_switch, out_zero} = marker_pipe[LATENCY-2];
+
+endmodule

@@ -1,0 +1,819 @@
+// Schedule tables, commit check, bank allocator and table maintenance
+//
+// The table memory holds three regions of both links' 128 slots: the shadow that
+// the register bus writes, and two regions that take turns as active and committed.
+// Each word carries the schedule entry and the slice's bank location, each with its
+// own SECDED code. A commit checks the shadow, runs the allocator into the committed
+// write map, and copies the shadow with the locations into the committed region. One
+// engine does the commit, the copy into the shadow after a switch, the scrub of the
+// active region and error injection, so they never overlap.
+module dbfn_router_sched #(
+  parameter int SAMPLES    = 64,
+  parameter int BANK_SLOTS = 64
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // register bus
+  input  logic        tbl_we,
+  input  logic        tbl_re,
+  input  logic [15:0] tbl_addr,
+  input  logic [31:0] tbl_wdata,
+  output logic [31:0] tbl_rdata,
+  output logic        tbl_rvalid,
+  output logic        shadow_ready,
+  output logic        tbl_drop,
+  input  logic        inj_we,
+  input  logic [7:0]  inj_entry,
+  input  logic [5:0]  inj_first,
+  input  logic [5:0]  inj_second,
+  input  logic        inj_two,
+  output logic        evt_corr,
+  output logic        evt_uncorr,
+  output logic [7:0]  evt_entry,
+
+  // commit
+  input  logic        commit_req,
+  input  logic [7:0]  commit_id,
+  output logic        commit_ack,
+  output logic [3:0]  commit_code,
+
+  // read-side lookups
+  input  logic        lookup_req,
+  input  logic        lookup_link,
+  input  logic [6:0]  lookup_slot,
+  input  logic        lookup_switch,
+  output logic        lookup_valid,
+  output logic        lookup_link_q,
+  output logic        lookup_used,
+  output logic [3:0]  lookup_beam,
+  output logic [5:0]  lookup_subband,
+  output logic [1:0]  lookup_bank,
+  output logic [5:0]  lookup_place,
+  output logic        lookup_bad,
+  output logic        lookup_lost,
+  output logic [7:0]  lookup_id,
+  input  logic        read_switched,
+
+  // write map
+  input  logic        map_sel,
+  input  logic        map_switched,
+  output logic        map_commit_valid,
+  output logic        map_busy,
+  output logic        map_we,
+  output logic [8:0]  map_addr,
+  output logic [63:0] map_data
+);
+
+  import dbfn_secded_pkg::*;
+
+  localparam int          SLOTS       = 2 * SAMPLES;
+  localparam int          SCRUB_GAP   = 64;
+
+  // The allocator keeps bank loads within one of each other, so a bank overflows
+  // exactly when more than 4*BANK_SLOTS slices are kept. Checking the count before
+  // anything is written lets a refused commit leave the committed tables alone.
+  localparam logic [10:0] KEPT_LIMIT  = 11'(4 * BANK_SLOTS);
+
+  typedef enum logic [3:0] {
+    ENG_CLEAR, ENG_IDLE, ENG_SCRUB, ENG_INJECT, ENG_WIPE, ENG_CHECK,
+    ENG_ALLOC, ENG_PLACE, ENG_COPY, ENG_ACK
+  } engine_t;
+
+  engine_t engine;
+
+  // region bookkeeping
+  logic       act_sel;
+  logic       switch_pending;
+  logic [7:0] active_id, committed_id, switch_id, pending_id;
+  logic [1:0] act_region, com_region;
+
+  assign act_region = act_sel ? 2'd2 : 2'd1;
+  assign com_region = act_sel ? 2'd1 : 2'd2;
+
+  // table memory
+  logic [31:0] table_mem [1024];
+  logic [9:0]  rd_addr;
+  logic [31:0] tbl_q;
+  logic        wr_en;
+  logic [9:0]  wr_addr;
+  logic [31:0] wr_data;
+
+  always_ff @(posedge clk) begin
+    if (wr_en) table_mem[wr_addr] <= wr_data;
+  end
+
+  always_ff @(posedge clk) tbl_q <= table_mem[rd_addr];
+
+  // read port: lookups first, then the register bus, then the engine
+  logic       my_read, my_write;
+  logic       spi_pending;
+  logic [7:0] spi_entry;
+  logic       spi_go;
+  logic       eng_rd_req;
+  logic [9:0] eng_rd_addr;
+  logic       eng_rd_grant;
+  logic       lookup_flip;
+  logic [1:0] lookup_region;
+
+  assign my_read  = tbl_re && tbl_addr[15:8] == 8'h20;
+  assign my_write = tbl_we && tbl_addr[15:8] == 8'h20;
+
+  assign lookup_flip   = lookup_req && lookup_switch && switch_pending;
+  assign lookup_region = lookup_flip ? com_region : act_region;
+
+  always_comb begin
+    spi_go       = 1'b0;
+    eng_rd_grant = 1'b0;
+    if (lookup_req) begin
+      rd_addr = {lookup_region, lookup_link, lookup_slot};
+    end else if (spi_pending) begin
+      spi_go  = 1'b1;
+      rd_addr = {2'd0, spi_entry};
+    end else if (my_read) begin
+      spi_go  = 1'b1;
+      rd_addr = {2'd0, tbl_addr[7:0]};
+    end else begin
+      eng_rd_grant = eng_rd_req;
+      rd_addr      = eng_rd_addr;
+    end
+  end
+
+  // read tags
+  logic       lookup_q, spi_q, eng_q;
+  logic       lookup_link_d;
+  logic [7:0] lookup_id_d;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      lookup_q    <= 1'b0;
+      spi_q       <= 1'b0;
+      eng_q       <= 1'b0;
+      spi_pending <= 1'b0;
+      spi_entry   <= '0;
+    end else begin
+      lookup_q <= lookup_req;
+      spi_q    <= spi_go;
+      eng_q    <= eng_rd_grant;
+      if (spi_go)                    spi_pending <= 1'b0;
+      else if (my_read) begin
+        spi_pending <= 1'b1;
+        spi_entry   <= tbl_addr[7:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_link_d <= lookup_link;
+    lookup_id_d   <= lookup_flip ? switch_id : active_id;
+  end
+
+  // lookup answer, two registers after the memory
+  logic [31:0] lookup_raw;
+  logic        lookup_raw_valid, lookup_raw_link;
+  logic [7:0]  lookup_raw_id;
+  secded11_result_t lookup_entry, lookup_loc;
+
+  assign lookup_entry = secded_decode11(lookup_raw[15:0]);
+  assign lookup_loc   = secded_decode11(lookup_raw[31:16]);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      lookup_raw_valid <= 1'b0;
+      lookup_valid     <= 1'b0;
+    end else begin
+      lookup_raw_valid <= lookup_q;
+      lookup_valid     <= lookup_raw_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_raw      <= tbl_q;
+    lookup_raw_link <= lookup_link_d;
+    lookup_raw_id   <= lookup_id_d;
+    lookup_link_q   <= lookup_raw_link;
+    lookup_used     <= lookup_entry.data[10];
+    lookup_beam     <= lookup_entry.data[9:6];
+    lookup_subband  <= lookup_entry.data[5:0];
+    lookup_bad      <= lookup_entry.double_error;
+    lookup_bank     <= lookup_loc.data[7:6];
+    lookup_place    <= lookup_loc.data[5:0];
+    lookup_lost     <= lookup_loc.double_error;
+    lookup_id       <= lookup_raw_id;
+  end
+
+  // register bus read answer
+  logic [31:0]      spi_raw;
+  logic             spi_raw_valid;
+  secded11_result_t spi_entry_q;
+
+  assign spi_entry_q = secded_decode11(spi_raw[15:0]);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      spi_raw_valid <= 1'b0;
+      tbl_rvalid    <= 1'b0;
+      tbl_rdata     <= '0;
+    end else begin
+      spi_raw_valid <= spi_q;
+      tbl_rvalid    <= spi_raw_valid;
+      tbl_rdata     <= spi_raw_valid ? {21'd0, spi_entry_q.data} : 32'd0;
+    end
+  end
+
+  always_ff @(posedge clk) spi_raw <= tbl_q;
+
+  // engine read data, one register after the memory
+  logic [31:0] eng_raw;
+  logic        eng_raw_valid;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) eng_raw_valid <= 1'b0;
+    else     eng_raw_valid <= eng_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (eng_q) eng_raw <= tbl_q;
+  end
+
+  // write port: register bus first
+  logic        bus_wr;
+  logic [7:0]  bus_wr_entry;
+  logic [15:0] bus_wr_word;
+  logic        eng_wr_req, eng_wr_check;
+  logic [9:0]  eng_wr_addr;
+  logic [31:0] eng_wr_data;
+  logic        eng_wr_grant;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bus_wr   <= 1'b0;
+      tbl_drop <= 1'b0;
+    end else begin
+      bus_wr   <= my_write && shadow_ready;
+      tbl_drop <= my_write && !shadow_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_wr_entry <= tbl_addr[7:0];
+    bus_wr_word  <= secded_encode11(tbl_wdata[10:0]);
+  end
+
+  // A scrub or injection write waits out any lookup cycle, so it never writes
+  // a word in the cycle the read side reads it.
+  assign eng_wr_grant = eng_wr_req && !bus_wr && !(eng_wr_check && lookup_req);
+
+  always_comb begin
+    if (bus_wr) begin
+      wr_en   = 1'b1;
+      wr_addr = {2'd0, bus_wr_entry};
+      wr_data = {16'd0, bus_wr_word};
+    end else begin
+      wr_en   = eng_wr_grant;
+      wr_addr = eng_wr_addr;
+      wr_data = eng_wr_data;
+    end
+  end
+
+  // scratch: words 0 to 63 hold the slices seen per link, words 256 to 511 the placements
+  logic [31:0] scratch [512];
+  logic [8:0]  scr_raddr;
+  logic [31:0] scr_q;
+  logic        scr_we;
+  logic [8:0]  scr_waddr;
+  logic [31:0] scr_wdata;
+
+  always_ff @(posedge clk) begin
+    if (scr_we) scratch[scr_waddr] <= scr_wdata;
+  end
+
+  always_ff @(posedge clk) scr_q <= scratch[scr_raddr];
+
+  // engine state
+  logic [9:0]  count;          // issue counter
+  logic [8:0]  done_count;     // entries finished
+  logic        issue_gap;
+  logic [5:0]  scrub_timer;
+  logic [7:0]  scrub_entry;
+  logic [1:0]  step;
+  logic [9:0]  target;
+  logic [31:0] flip_mask;
+  logic        commit_pending;
+  logic        copy_pending;
+  logic        inj_pending;
+  logic [7:0]  inj_target;
+  logic [31:0] inj_mask;
+  logic        range_error, twice_error;
+  logic [10:0] kept_count;
+  logic [3:0]  ack_code;
+  logic        scrub_fix;
+  logic        scrub_bad;
+  logic [10:0] fix_entry, fix_loc;
+
+  // decoded engine word
+  secded11_result_t eng_entry, eng_loc;
+
+  assign eng_entry = secded_decode11(eng_raw[15:0]);
+  assign eng_loc   = secded_decode11(eng_raw[31:16]);
+
+  // check and place pipelines (c2 entry, c3 scratch read, c4 merge and write, c5 check)
+  logic       c2_valid, c3_valid, c4_valid;
+  logic       c2_used, c3_used, c4_used;
+  logic       c2_bad, c3_bad, c4_bad;
+  logic       c2_link, c3_link, c4_link;
+  logic [6:0] c2_slot, c3_slot, c4_slot;
+  logic [10:0] c2_data, c3_data, c4_data;
+  logic [7:0] c2_entry, c3_entry, c4_entry;
+  logic [31:0] c4_word;
+  logic        c5_valid, c5_used, c5_bad, c5_link;
+  logic [3:0]  c5_beam;
+  logic [6:0]  c5_slot;
+  logic [31:0] c5_word;
+  logic       fwd_valid;
+  logic [8:0] fwd_addr;
+  logic [31:0] fwd_data;
+  logic [31:0] check_word, check_bit;
+  logic [7:0] eng_raw_entry, eng_issue_entry;
+
+  // allocator
+  logic [5:0]  alloc_subband;
+  logic [1:0]  alloc_cycle;
+  logic [15:0] alloc_kept;
+  logic [6:0]  load [4];
+  logic [1:0]  rank [4];
+  logic [2:0]  alloc_phase;
+  logic        place_valid;
+  logic [3:0]  place_kept;
+  logic [1:0]  place_bank [4];
+  logic [5:0]  place_slot [4];
+  logic [7:0]  place_group;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      rank[bank] = '0;
+      for (int other = 0; other < 4; other++) begin
+        if (load[other] < load[bank] || (load[other] == load[bank] && other < bank))
+          rank[bank] = rank[bank] + 2'd1;
+      end
+    end
+  end
+
+  logic [1:0] rank_q [4];
+
+  // engine read request
+  always_comb begin
+    eng_rd_req  = 1'b0;
+    eng_rd_addr = '0;
+    case (engine)
+      ENG_SCRUB:  begin eng_rd_req = step == 2'd0; eng_rd_addr = target; end
+      ENG_INJECT: begin eng_rd_req = step == 2'd0; eng_rd_addr = target; end
+      ENG_CHECK:  begin
+        eng_rd_req  = count < 10'd256 && !issue_gap;
+        eng_rd_addr = {2'd0, count[7:0]};
+      end
+      ENG_PLACE:  begin eng_rd_req = count < 10'd256; eng_rd_addr = {2'd0, count[7:0]}; end
+      ENG_COPY:   begin eng_rd_req = count < 10'd256; eng_rd_addr = {act_region, count[7:0]}; end
+      default: ;
+    endcase
+  end
+
+  // engine write request
+  logic        copy_decoded;
+  logic [7:0]  copy_decoded_entry;
+  logic [31:0] copy_word, copy_raw;
+  logic [10:0] copy_data, copy_loc;
+  logic        copy_data_bad, copy_loc_bad;
+
+  always_comb begin
+    copy_word[15:0]  = copy_data_bad ? copy_raw[15:0]  : secded_encode11(copy_data);
+    copy_word[31:16] = copy_loc_bad  ? copy_raw[31:16] : secded_encode11(copy_loc);
+  end
+
+  always_comb begin
+    eng_wr_req   = 1'b0;
+    eng_wr_check = 1'b0;
+    eng_wr_addr  = target;
+    eng_wr_data  = '0;
+    case (engine)
+      ENG_CLEAR: begin
+        eng_wr_req  = 1'b1;
+        eng_wr_addr = count;
+      end
+      ENG_SCRUB: begin
+        eng_wr_req   = step == 2'd3 && scrub_fix;
+        eng_wr_check = 1'b1;
+        eng_wr_data  = {secded_encode11(fix_loc), secded_encode11(fix_entry)};
+      end
+      ENG_INJECT: begin
+        eng_wr_req   = step == 2'd3;
+        eng_wr_check = 1'b1;
+        eng_wr_data  = eng_raw ^ flip_mask;
+      end
+      ENG_PLACE: begin
+        eng_wr_req  = c4_valid;
+        eng_wr_addr = {com_region, c4_entry};
+        eng_wr_data = {secded_encode11(c4_used ? {3'd0, c4_word[8*c4_data[9:8] +: 8]} : 11'd0),
+                       secded_encode11(c4_data)};
+      end
+      ENG_COPY: begin
+        eng_wr_req  = copy_decoded;
+        eng_wr_addr = {2'd0, copy_decoded_entry};
+        eng_wr_data = copy_word;
+      end
+      default: ;
+    endcase
+  end
+
+  // scratch ports
+  always_comb begin
+    check_word = (fwd_valid && fwd_addr == {3'd0, c4_data[5:0]}) ? fwd_data : c4_word;
+    check_bit  = 32'(1) << {c4_link, c4_data[9:6]};
+    scr_we     = 1'b0;
+    scr_waddr  = '0;
+    scr_wdata  = '0;
+    scr_raddr  = '0;
+    case (engine)
+      ENG_CLEAR, ENG_WIPE: begin
+        scr_we    = count < 10'd64;
+        scr_waddr = {3'd0, count[5:0]};
+      end
+      ENG_CHECK: begin
+        scr_raddr = {3'd0, c2_data[5:0]};
+        scr_we    = c4_valid && c4_used && !c4_bad;
+        scr_waddr = {3'd0, c4_data[5:0]};
+        scr_wdata = check_word | check_bit;
+      end
+      ENG_ALLOC: scr_raddr = {3'd0, alloc_subband};
+      ENG_PLACE: scr_raddr = {1'b1, c2_data[5:0], c2_data[7:6]};
+      default: ;
+    endcase
+
+    // The last group is written in the first cycle of the next pass.
+    if (place_valid) begin
+      scr_we    = 1'b1;
+      scr_waddr = {1'b1, place_group};
+      for (int lane = 0; lane < 4; lane++)
+        scr_wdata[8*lane +: 8] = {place_bank[lane], place_slot[lane]};
+    end
+  end
+
+  // write-map port
+  always_comb begin
+    map_we   = 1'b0;
+    map_addr = {~map_sel, place_group};
+    map_data = '0;
+    if (engine == ENG_CLEAR) begin
+      map_we   = count < 10'd256;
+      map_addr = count[8:0];
+    end else begin
+      map_we = place_valid;
+      for (int lane = 0; lane < 4; lane++)
+        map_data[16*lane +: 16] = secded_encode11({2'd0, place_kept[lane], place_bank[lane], place_slot[lane]});
+    end
+  end
+
+  // issue tag, the entry whose data comes back
+  always_ff @(posedge clk) begin
+    if (eng_rd_grant) eng_issue_entry <= eng_rd_addr[7:0];
+    eng_raw_entry <= eng_issue_entry;
+  end
+
+  // pipeline registers
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      c2_valid <= 1'b0;
+      c3_valid <= 1'b0;
+      c4_valid <= 1'b0;
+      c5_valid <= 1'b0;
+      copy_decoded <= 1'b0;
+    end else begin
+      c2_valid   <= eng_raw_valid && (engine == ENG_CHECK || engine == ENG_PLACE);
+      c3_valid   <= c2_valid;
+      c4_valid   <= c3_valid;
+      c5_valid   <= c4_valid && engine == ENG_CHECK;
+      copy_decoded <= eng_raw_valid && engine == ENG_COPY;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    c2_used  <= eng_entry.data[10];
+    c2_bad   <= eng_entry.double_error;
+    c2_data  <= eng_entry.data;
+    c2_entry <= eng_raw_entry;
+    c2_link  <= eng_raw_entry[7];
+    c2_slot  <= eng_raw_entry[6:0];
+    c3_used <= c2_used;  c3_bad <= c2_bad;  c3_data <= c2_data;
+    c3_entry <= c2_entry;  c3_link <= c2_link;  c3_slot <= c2_slot;
+    c4_used <= c3_used;  c4_bad <= c3_bad;  c4_data <= c3_data;
+    c4_entry <= c3_entry;  c4_link <= c3_link;  c4_slot <= c3_slot;
+    c4_word <= scr_q;
+    c5_used <= c4_used;  c5_bad <= c4_bad;  c5_link <= c4_link;
+    c5_beam <= c4_data[9:6];  c5_slot <= c4_slot;
+    c5_word <= check_word;
+    copy_decoded_entry <= eng_raw_entry;
+    copy_raw      <= eng_raw;
+    copy_data     <= eng_entry.data;
+    copy_loc      <= eng_loc.data;
+    copy_data_bad <= eng_entry.double_error;
+    copy_loc_bad  <= eng_loc.double_error;
+    for (int bank = 0; bank < 4; bank++) rank_q[bank] <= rank[bank];
+  end
+
+  // allocation of one group from the registered ranks
+  logic [1:0] group_bank [4];
+  logic [2:0] group_count;
+  logic [3:0] group_kept;
+
+  always_comb begin
+    group_count = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      group_kept[lane] = alloc_kept[{2'(lane), alloc_cycle}];
+      group_bank[lane] = '0;
+      for (int bank = 0; bank < 4; bank++)
+        if (rank_q[bank] == group_count[1:0]) group_bank[lane] = 2'(bank);
+      if (group_kept[lane]) group_count = group_count + 3'd1;
+    end
+  end
+
+  // engine sequence
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      engine           <= ENG_CLEAR;
+      count            <= '0;
+      done_count       <= '0;
+      issue_gap        <= 1'b0;
+      step             <= '0;
+      target           <= '0;
+      flip_mask        <= '0;
+      scrub_timer      <= '0;
+      scrub_entry      <= '0;
+      scrub_fix        <= 1'b0;
+      scrub_bad        <= 1'b0;
+      fix_entry        <= '0;
+      fix_loc          <= '0;
+      commit_pending   <= 1'b0;
+      pending_id       <= '0;
+      copy_pending     <= 1'b0;
+      inj_pending      <= 1'b0;
+      inj_target       <= '0;
+      inj_mask         <= '0;
+      range_error      <= 1'b0;
+      twice_error      <= 1'b0;
+      kept_count       <= '0;
+      ack_code         <= '0;
+      commit_ack       <= 1'b0;
+      commit_code      <= '0;
+      act_sel          <= 1'b0;
+      switch_pending   <= 1'b0;
+      active_id        <= '0;
+      committed_id     <= '0;
+      switch_id        <= '0;
+      map_commit_valid <= 1'b0;
+      map_busy         <= 1'b1;
+      shadow_ready     <= 1'b0;
+      evt_corr         <= 1'b0;
+      evt_uncorr       <= 1'b0;
+      evt_entry        <= '0;
+      fwd_valid        <= 1'b0;
+      fwd_addr         <= '0;
+      fwd_data         <= '0;
+      alloc_subband    <= '0;
+      alloc_cycle      <= '0;
+      alloc_kept       <= '0;
+      alloc_phase      <= '0;
+      place_valid      <= 1'b0;
+      place_kept       <= '0;
+      place_group      <= '0;
+      for (int bank = 0; bank < 4; bank++) begin
+        load[bank]       <= '0;
+        place_bank[bank] <= '0;
+        place_slot[bank] <= '0;
+      end
+    end else begin
+      commit_ack  <= 1'b0;
+      evt_corr    <= 1'b0;
+      evt_uncorr  <= 1'b0;
+      place_valid <= 1'b0;
+
+      // requests
+      if (commit_req) begin
+        commit_pending <= 1'b1;
+        pending_id     <= commit_id;
+      end
+      if (read_switched) copy_pending <= 1'b1;
+      if (inj_we) begin
+        inj_pending <= 1'b1;
+        inj_target  <= inj_entry;
+        inj_mask    <= (inj_first < 6'd32 ? 32'(1) << inj_first[4:0] : 32'h0)
+                     ^ (inj_two && inj_second < 6'd32 ? 32'(1) << inj_second[4:0] : 32'h0);
+      end
+      if (scrub_timer != '0) scrub_timer <= scrub_timer - 6'd1;
+
+      // switches
+      if (map_switched) begin
+        map_commit_valid <= 1'b0;
+        switch_pending   <= 1'b1;
+        switch_id        <= committed_id;
+      end
+      if (lookup_flip) begin
+        act_sel        <= ~act_sel;
+        switch_pending <= 1'b0;
+        active_id      <= switch_id;
+      end
+
+      shadow_ready <= (engine == ENG_IDLE || engine == ENG_SCRUB || engine == ENG_INJECT
+                       || engine == ENG_WIPE || engine == ENG_ACK)
+                      && !copy_pending && !read_switched && !commit_pending && !commit_req;
+
+      if (eng_rd_grant) issue_gap <= 1'b1;
+      else              issue_gap <= 1'b0;
+
+      case (engine)
+        // Only the shadow, the active region and the active map copy are cleared
+        // after reset. The committed ones are written in full by a commit before use.
+        ENG_CLEAR: begin
+          count <= count + 10'd1;
+          if (count == 10'd511) begin
+            engine   <= ENG_IDLE;
+            map_busy <= 1'b0;
+            count    <= '0;
+          end
+        end
+
+        ENG_IDLE: begin
+          step <= '0;
+          count <= '0;
+          done_count <= '0;
+          if (copy_pending) begin
+            engine <= ENG_COPY;
+          end else if (commit_pending) begin
+            commit_pending <= 1'b0;
+            // The write side has switched and the read side not yet: a commit now
+            // would overwrite the tables the read side is about to take.
+            if (switch_pending) begin
+              commit_ack  <= 1'b1;
+              commit_code <= 4'd4;
+            end else begin
+              engine      <= ENG_CHECK;
+              range_error <= 1'b0;
+              twice_error <= 1'b0;
+              kept_count  <= '0;
+              fwd_valid   <= 1'b0;
+            end
+          end else if (inj_pending) begin
+            engine      <= ENG_INJECT;
+            inj_pending <= 1'b0;
+            target      <= {act_region, inj_target};
+            flip_mask   <= inj_mask;
+          end else if (scrub_timer == '0) begin
+            engine      <= ENG_SCRUB;
+            target      <= {act_region, scrub_entry};
+            scrub_timer <= 6'(SCRUB_GAP - 1);
+          end
+        end
+
+        ENG_SCRUB, ENG_INJECT: begin
+          case (step)
+            2'd0: if (eng_rd_grant) step <= 2'd1;
+            2'd1: if (eng_raw_valid) step <= 2'd2;
+            2'd2: begin
+              scrub_bad <= eng_entry.double_error || eng_loc.double_error;
+              scrub_fix <= !(eng_entry.double_error || eng_loc.double_error)
+                           && (eng_entry.single_error || eng_loc.single_error);
+              fix_entry <= eng_entry.data;
+              fix_loc   <= eng_loc.data;
+              step <= 2'd3;
+            end
+            default: begin
+              if (engine == ENG_SCRUB) begin
+                if (!scrub_fix || eng_wr_grant) begin
+                  evt_corr    <= scrub_fix;
+                  evt_uncorr  <= scrub_bad;
+                  evt_entry   <= target[7:0];
+                  scrub_entry <= scrub_entry + 8'd1;
+                  engine      <= ENG_IDLE;
+                end
+              end else if (eng_wr_grant) begin
+                engine <= ENG_IDLE;
+              end
+            end
+          endcase
+        end
+
+        ENG_WIPE: begin
+          count <= count + 10'd1;
+          if (count == 10'd63) engine <= ENG_IDLE;
+        end
+
+        ENG_CHECK: begin
+          if (eng_rd_grant) count <= count + 10'd1;
+          if (c4_valid && c4_used && !c4_bad) begin
+            fwd_valid <= 1'b1;
+            fwd_addr  <= scr_waddr;
+            fwd_data  <= scr_wdata;
+          end
+          if (c5_valid) begin
+            done_count <= done_count + 9'd1;
+            // an uncorrectable shadow entry is refused like one out of range
+            if (c5_bad || (c5_used && {1'b0, c5_slot} >= 8'(SLOTS))) range_error <= 1'b1;
+            if (c5_used && !c5_bad) begin
+              if (c5_word[{c5_link, c5_beam}]) twice_error <= 1'b1;
+              if (!c5_word[{1'b0, c5_beam}] && !c5_word[{1'b1, c5_beam}])
+                kept_count <= kept_count + 11'd1;
+            end
+          end
+          if (done_count == 9'd256) begin
+            if (range_error)                  ack_code <= 4'd1;
+            else if (twice_error)             ack_code <= 4'd2;
+            else if (kept_count > KEPT_LIMIT) ack_code <= 4'd3;
+            else                              ack_code <= 4'd0;
+            if (range_error || twice_error || kept_count > KEPT_LIMIT) begin
+              engine <= ENG_ACK;
+            end else begin
+              engine           <= ENG_ALLOC;
+              map_commit_valid <= 1'b0;
+              map_busy         <= 1'b1;
+              alloc_subband    <= '0;
+              alloc_cycle      <= '0;
+              alloc_phase      <= '0;
+              for (int bank = 0; bank < 4; bank++) load[bank] <= '0;
+            end
+          end
+        end
+
+        // per subband: read its seen word, then two cycles a group
+        ENG_ALLOC: begin
+          case (alloc_phase)
+            3'd0: alloc_phase <= 3'd1;
+            3'd1: begin
+              alloc_kept  <= scr_q[15:0] | scr_q[31:16];
+              alloc_phase <= 3'd4;
+            end
+            3'd3: alloc_phase <= 3'd4;
+            default: begin
+              place_valid <= 1'b1;
+              place_group <= {alloc_subband, alloc_cycle};
+              place_kept  <= group_kept;
+              for (int lane = 0; lane < 4; lane++) begin
+                place_bank[lane] <= group_bank[lane];
+                place_slot[lane] <= group_kept[lane] ? load[group_bank[lane]][5:0] : 6'd0;
+              end
+              for (int bank = 0; bank < 4; bank++)
+                if (3'(rank_q[bank]) < group_count) load[bank] <= load[bank] + 7'd1;
+              alloc_cycle <= alloc_cycle + 2'd1;
+              alloc_phase <= 3'd3;
+              if (alloc_cycle == 2'd3) begin
+                alloc_phase   <= 3'd0;
+                alloc_subband <= alloc_subband + 6'd1;
+                if (alloc_subband == 6'd63) begin
+                  engine <= ENG_PLACE;
+                  count  <= '0;
+                  done_count <= '0;
+                end
+              end
+            end
+          endcase
+        end
+
+        ENG_PLACE: begin
+          if (count == 10'd2) map_busy <= 1'b0;
+          if (eng_rd_grant) count <= count + 10'd1;
+          if (c4_valid) done_count <= done_count + 9'd1;
+          if (done_count == 9'd256) begin
+            map_commit_valid <= 1'b1;
+            committed_id     <= pending_id;
+            ack_code         <= 4'd0;
+            engine           <= ENG_ACK;
+          end
+        end
+
+        ENG_COPY: begin
+          if (eng_rd_grant) count <= count + 10'd1;
+          if (copy_decoded) done_count <= done_count + 9'd1;
+          if (done_count == 9'd256) begin
+            copy_pending <= 1'b0;
+            engine       <= ENG_IDLE;
+          end
+        end
+
+        // the seen words are cleared after the answer, ready for the next commit
+        ENG_ACK: begin
+          commit_ack  <= 1'b1;
+          commit_code <= ack_code;
+          count       <= '0;
+          engine      <= ENG_WIPE;
+        end
+
+        default: engine <= ENG_IDLE;
+      endcase
+    end
+  end
+
+  // verilator lint_off UNUSEDSIGNAL
+  logic unused;
+  assign unused = ^{tbl_wdata[31:11], lookup_entry.single_error, lookup_loc.single_error,
+                    spi_raw[31:16], spi_entry_q.single_error, spi_entry_q.double_error};
+  // verilator lint_on UNUSEDSIGNAL
+
+endmodule

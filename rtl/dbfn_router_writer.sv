@@ -1,0 +1,405 @@
+// Buffer writer: write-map lookup, bank crossbar and per-half block records
+//
+// Each cycle the four lanes carry one write group. The writer reads the group's
+// entry from the active write map, corrects it, and steers every kept lane to its
+// bank through a two-stage registered crossbar. It also keeps the block header,
+// the zero flags and the written-flag sweep of each half, and it scrubs the map
+// from its own reads, so the map needs no second read port.
+module dbfn_router_writer #(
+  parameter int SAMPLES = 64
+) (
+  input  logic               clk,
+  input  logic               rst,
+
+  input  logic signed [11:0] in_re [4],
+  input  logic signed [11:0] in_im [4],
+  input  logic               in_sat [4],
+  input  logic               in_frame,
+  input  logic               in_block,
+  input  logic               in_switch,
+  input  logic [1:0]         in_zero,
+
+  input  logic [31:0]        blk_seconds,
+  input  logic [31:0]        blk_ticks,
+  input  logic [23:0]        blk_seq,
+
+  // allocator port into the committed map
+  input  logic               map_commit_valid,
+  input  logic               map_busy,
+  input  logic               map_we,
+  input  logic [8:0]         map_addr,
+  input  logic [63:0]        map_data,
+  output logic               map_sel,
+  output logic               map_switched,
+
+  // error injection and scrub events
+  input  logic               inj_we,
+  input  logic [9:0]         inj_slice,
+  input  logic [5:0]         inj_first,
+  input  logic [5:0]         inj_second,
+  input  logic               inj_two,
+  output logic               evt_valid,
+  output logic               evt_uncorr,
+  output logic [9:0]         evt_slice,
+  input  logic               evt_ready,
+
+  // bank write ports
+  output logic               bank_we   [4],
+  output logic [12:0]        bank_addr [4],
+  output logic [24:0]        bank_data [4],
+  output logic               bank_last [4],
+  output logic               clr_en,
+  output logic [6:0]         clr_addr,
+
+  // block records
+  output logic               mark,
+  output logic               mark_half,
+  output logic               mark_switch,
+  output logic [31:0]        hdr_seconds [2],
+  output logic [31:0]        hdr_ticks   [2],
+  output logic [23:0]        hdr_seq     [2],
+  output logic [1:0]         hdr_zero    [2]
+);
+
+  import dbfn_secded_pkg::*;
+
+  localparam logic [5:0] LAST_SAMPLE = 6'(SAMPLES - 1);
+
+  // s0 input register and counters
+  logic signed [11:0] s0_re [4], s0_im [4];
+  logic               s0_sat [4];
+  logic               s0_block, s0_switch;
+  logic [1:0]         s0_zero;
+  logic [7:0]         s0_group;
+  logic [5:0]         s0_sample;
+  logic               s0_half;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      s0_block     <= 1'b0;
+      s0_switch    <= 1'b0;
+      s0_zero      <= '0;
+      s0_group     <= '0;
+      s0_sample    <= '0;
+      s0_half      <= 1'b0;
+      map_sel      <= 1'b0;
+      map_switched <= 1'b0;
+    end else begin
+      s0_block     <= in_block;
+      s0_switch    <= in_block && in_switch && map_commit_valid;
+      s0_zero      <= in_zero;
+      s0_group     <= in_frame ? 8'd0 : s0_group + 8'd1;
+      if (in_block)      s0_sample <= '0;
+      else if (in_frame) s0_sample <= s0_sample + 6'd1;
+      if (in_block)      s0_half <= blk_seq[0];
+      map_switched <= in_block && in_switch && map_commit_valid;
+      if (in_block && in_switch && map_commit_valid) map_sel <= ~map_sel;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s0_re  <= in_re;
+    s0_im  <= in_im;
+    s0_sat <= in_sat;
+  end
+
+  // header and zero flags per half
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int h = 0; h < 2; h++) begin
+        hdr_seconds[h] <= '0;
+        hdr_ticks[h]   <= '0;
+        hdr_seq[h]     <= '0;
+        hdr_zero[h]    <= '0;
+      end
+    end else begin
+      if (in_block) begin
+        hdr_seconds[blk_seq[0]] <= blk_seconds;
+        hdr_ticks[blk_seq[0]]   <= blk_ticks;
+        hdr_seq[blk_seq[0]]     <= blk_seq;
+      end
+      if (s0_block) hdr_zero[s0_half] <= s0_zero;
+      else          hdr_zero[s0_half] <= hdr_zero[s0_half] | s0_zero;
+    end
+  end
+
+  // write map, lanes 0 to 3 in 16-bit fields
+  logic [63:0] map_mem [512];
+  logic [63:0] map_q;
+  logic        wb_en;
+  logic [8:0]  wb_addr;
+  logic [63:0] wb_data;
+
+  always_ff @(posedge clk) begin
+    if (wb_en)       map_mem[wb_addr] <= wb_data;
+    else if (map_we) map_mem[map_addr] <= map_data;
+  end
+
+  always_ff @(posedge clk) map_q <= map_mem[{map_sel, s0_group}];
+
+  // s1, s2 wait for the map
+  logic signed [11:0] s1_re [4], s1_im [4], s2_re [4], s2_im [4];
+  logic               s1_sat [4], s2_sat [4];
+  logic               s1_block, s1_switch, s1_half, s2_block, s2_switch, s2_half;
+  logic [5:0]         s1_sample, s2_sample;
+  logic [8:0]         s1_addr, s2_addr;
+  logic [63:0]        s2_raw;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      s1_block <= 1'b0;
+      s2_block <= 1'b0;
+    end else begin
+      s1_block <= s0_block;
+      s2_block <= s1_block;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_re <= s0_re;  s1_im <= s0_im;  s1_sat <= s0_sat;
+    s1_switch <= s0_switch;  s1_half <= s0_half;  s1_sample <= s0_sample;
+    s1_addr <= {map_sel, s0_group};
+    s2_re <= s1_re;  s2_im <= s1_im;  s2_sat <= s1_sat;
+    s2_switch <= s1_switch;  s2_half <= s1_half;  s2_sample <= s1_sample;
+    s2_addr <= s1_addr;
+    s2_raw <= map_q;
+  end
+
+  // s2 decode
+  secded11_result_t s2_entry [4];
+  logic [3:0]       s2_kept;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      s2_entry[lane] = secded_decode11(s2_raw[16*lane +: 16]);
+      s2_kept[lane]  = s2_entry[lane].data[8] && !s2_entry[lane].double_error;
+    end
+  end
+
+  // s3 decoded entries
+  logic signed [11:0] s3_re [4], s3_im [4];
+  logic               s3_sat [4];
+  logic               s3_block, s3_switch, s3_half;
+  logic [5:0]         s3_sample;
+  logic [3:0]         s3_kept;
+  logic [1:0]         s3_bank [4];
+  logic [5:0]         s3_slot [4];
+  logic [10:0]        s3_data [4];
+  logic [3:0]         s3_single, s3_double;
+  logic [63:0]        s3_raw;
+  logic [8:0]         s3_addr;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      s3_block <= 1'b0;
+      s3_kept  <= '0;
+    end else begin
+      s3_block <= s2_block;
+      s3_kept  <= s2_kept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_re <= s2_re;  s3_im <= s2_im;  s3_sat <= s2_sat;
+    s3_switch <= s2_switch;  s3_half <= s2_half;  s3_sample <= s2_sample;
+    s3_raw  <= s2_raw;
+    s3_addr <= s2_addr;
+    for (int lane = 0; lane < 4; lane++) begin
+      s3_bank[lane]   <= s2_entry[lane].data[7:6];
+      s3_slot[lane]   <= s2_entry[lane].data[5:0];
+      s3_data[lane]   <= s2_entry[lane].data;
+      s3_single[lane] <= s2_entry[lane].single_error;
+      s3_double[lane] <= s2_entry[lane].double_error;
+    end
+  end
+
+  // map scrub and injection, from the decoded group one stage after the writer's read
+  logic       inj_pending;
+  logic [7:0] inj_group;
+  logic [1:0] inj_lane;
+  logic [15:0] inj_mask;
+  logic [7:0] scrub_group;
+  logic [3:0] evt_corr_pending, evt_uncorr_pending;
+  logic [7:0] evt_group;
+  logic       inj_hit, scrub_hit;
+  logic [63:0] fix_word;
+  logic [3:0]  fix_lane;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      fix_lane[lane] = s3_single[lane] && !s3_double[lane];
+      fix_word[16*lane +: 16] = fix_lane[lane] ? secded_encode11(s3_data[lane])
+                                               : s3_raw[16*lane +: 16];
+    end
+  end
+
+  assign inj_hit   = inj_pending && !map_busy && s3_addr[7:0] == inj_group;
+  // The scrub pointer steps by 65 groups and waits 64 cycles between visits, so
+  // it visits every group once in 16,640 cycles whatever the frame phase.
+  logic [5:0] scrub_timer;
+
+  assign scrub_hit = !inj_pending && !map_busy && s3_addr[7:0] == scrub_group
+                     && scrub_timer == '0
+                     && evt_corr_pending == '0 && evt_uncorr_pending == '0;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      inj_pending        <= 1'b0;
+      inj_group          <= '0;
+      inj_lane           <= '0;
+      inj_mask           <= '0;
+      scrub_group        <= '0;
+      scrub_timer        <= '0;
+      evt_corr_pending   <= '0;
+      evt_uncorr_pending <= '0;
+      evt_group          <= '0;
+      wb_en              <= 1'b0;
+      wb_addr            <= '0;
+      wb_data            <= '0;
+    end else begin
+      wb_en <= 1'b0;
+      if (scrub_timer != '0) scrub_timer <= scrub_timer - 6'd1;
+
+      if (inj_we) begin
+        inj_pending <= 1'b1;
+        inj_group   <= {inj_slice[5:0], inj_slice[7:6]};
+        inj_lane    <= inj_slice[9:8];
+        inj_mask    <= (inj_first < 6'd16 ? 16'(1) << inj_first[3:0] : 16'h0)
+                     ^ (inj_two && inj_second < 6'd16 ? 16'(1) << inj_second[3:0] : 16'h0);
+      end else if (inj_hit) begin
+        inj_pending <= 1'b0;
+        wb_en       <= 1'b1;
+        wb_addr     <= s3_addr;
+        wb_data     <= s3_raw ^ (64'(inj_mask) << (16 * inj_lane));
+      end
+
+      if (scrub_hit) begin
+        scrub_group <= scrub_group + 8'd65;
+        scrub_timer <= 6'd63;
+        evt_group   <= scrub_group;
+        for (int lane = 0; lane < 4; lane++) begin
+          evt_corr_pending[lane]   <= fix_lane[lane];
+          evt_uncorr_pending[lane] <= s3_double[lane];
+        end
+        if (fix_lane != '0) begin
+          wb_en   <= 1'b1;
+          wb_addr <= s3_addr;
+          wb_data <= fix_word;
+        end
+      end else if (evt_valid && evt_ready) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (evt_slice[9:8] == 2'(lane)) begin
+            evt_corr_pending[lane]   <= 1'b0;
+            evt_uncorr_pending[lane] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // lowest pending lane goes first
+  logic [3:0] evt_any;
+  logic [1:0] evt_lane;
+
+  assign evt_any = evt_corr_pending | evt_uncorr_pending;
+
+  always_comb begin
+    evt_lane = 2'd0;
+    for (int lane = 3; lane >= 0; lane--)
+      if (evt_any[lane]) evt_lane = 2'(lane);
+  end
+
+  assign evt_valid  = evt_any != '0;
+  assign evt_uncorr = evt_uncorr_pending[evt_lane];
+  assign evt_slice  = {evt_lane, evt_group[1:0], evt_group[7:2]};
+
+  // s4 crossbar select, lowest lane wins a bank
+  logic               s4_en   [4];
+  logic [1:0]         s4_lane [4];
+  logic [5:0]         s4_slot [4];
+  logic signed [11:0] s4_re [4], s4_im [4];
+  logic               s4_sat [4];
+  logic               s4_block, s4_switch, s4_half;
+  logic [5:0]         s4_sample;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      s4_block <= 1'b0;
+      for (int bank = 0; bank < 4; bank++) s4_en[bank] <= 1'b0;
+    end else begin
+      s4_block <= s3_block;
+      for (int bank = 0; bank < 4; bank++) begin
+        s4_en[bank] <= 1'b0;
+        for (int lane = 3; lane >= 0; lane--) begin
+          if (s3_kept[lane] && s3_bank[lane] == 2'(bank)) s4_en[bank] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s4_re <= s3_re;  s4_im <= s3_im;  s4_sat <= s3_sat;
+    s4_switch <= s3_switch;  s4_half <= s3_half;  s4_sample <= s3_sample;
+    for (int bank = 0; bank < 4; bank++) begin
+      s4_lane[bank] <= '0;
+      s4_slot[bank] <= '0;
+      for (int lane = 3; lane >= 0; lane--) begin
+        if (s3_kept[lane] && s3_bank[lane] == 2'(bank)) begin
+          s4_lane[bank] <= 2'(lane);
+          s4_slot[bank] <= s3_slot[lane];
+        end
+      end
+    end
+  end
+
+  // s5 bank write registers
+  logic s5_block, s5_switch, s5_half;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      s5_block <= 1'b0;
+      for (int bank = 0; bank < 4; bank++) bank_we[bank] <= 1'b0;
+    end else begin
+      s5_block <= s4_block;
+      for (int bank = 0; bank < 4; bank++) bank_we[bank] <= s4_en[bank];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s5_switch <= s4_switch;
+    s5_half   <= s4_half;
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_addr[bank] <= {s4_half, s4_slot[bank], s4_sample};
+      bank_data[bank] <= {s4_sat[s4_lane[bank]], s4_re[s4_lane[bank]], s4_im[s4_lane[bank]]};
+      bank_last[bank] <= s4_sample == LAST_SAMPLE;
+    end
+  end
+
+  assign mark        = s5_block;
+  assign mark_half   = s5_half;
+  assign mark_switch = s5_switch;
+
+  // written-flag sweep of the half being entered
+  logic       sweeping;
+  logic [5:0] sweep_slot;
+  logic       sweep_half;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      sweeping   <= 1'b0;
+      sweep_slot <= '0;
+      sweep_half <= 1'b0;
+    end else if (s5_block) begin
+      sweeping   <= 1'b1;
+      sweep_slot <= '0;
+      sweep_half <= s5_half;
+    end else if (sweeping) begin
+      sweep_slot <= sweep_slot + 6'd1;
+      if (sweep_slot == 6'd63) sweeping <= 1'b0;
+    end
+  end
+
+  assign clr_en   = sweeping;
+  assign clr_addr = {sweep_half, sweep_slot};
+
+endmodule

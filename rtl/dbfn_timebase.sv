@@ -1,0 +1,505 @@
+// Grid timebase, PPS qualification and the change state machine on dp_clk.
+// The grid starts on the first phase reference edge at least 2,048 cycles
+// after reset and then issues the frame and block markers on its own. The
+// seconds and tick counts run as a flywheel that qualified PPS edges steer,
+// and an armed table change is issued as grid_switch with the marker of the
+// first block that starts once its second (or the next block) has come.
+module dbfn_timebase #(
+  parameter int SAMPLES = 64
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        phase_ref,
+  input  logic        pps,
+
+  input  logic [31:0] cfg_pps_period,
+  input  logic [31:0] cfg_pps_window,
+  input  logic [7:0]  cfg_pps_relock,
+
+  input  logic        cmd_commit,
+  input  logic        cmd_arm,
+  input  logic        cmd_disarm,
+  input  logic        seconds_we,
+  input  logic [31:0] cmd_data,
+
+  output logic        grid_running,
+  output logic        grid_frame,
+  output logic        grid_block,
+  output logic        grid_switch,
+  output logic [1:0]  grid_phase,
+  output logic [15:0] grid_frame_count,
+  output logic [31:0] blk_seconds,
+  output logic [31:0] blk_ticks,
+  output logic [23:0] blk_seq,
+
+  output logic [31:0] seconds,
+  output logic [31:0] ticks,
+  output logic        pps_locked,
+  output logic        pps_spurious_pulse,
+  output logic        pps_missing_pulse,
+  output logic        pps_step_pulse,
+
+  output logic        commit_req,
+  output logic [7:0]  commit_sched_id,
+  input  logic        commit_ack,
+  input  logic [3:0]  commit_code,
+  input  logic        read_switched,
+  output logic [1:0]  change_state,
+  output logic [3:0]  change_refusal
+);
+
+  localparam int BLOCK_CYCLES = 256 * SAMPLES;
+  localparam int POS_BITS     = $clog2(BLOCK_CYCLES);
+  localparam int SETTLE       = 2048;
+
+  localparam logic [POS_BITS-1:0] BLOCK_LAST = POS_BITS'(BLOCK_CYCLES - 1);
+
+  localparam logic [1:0] IDLE      = 2'd0;
+  localparam logic [1:0] COMMITTED = 2'd1;
+  localparam logic [1:0] ARMED     = 2'd2;
+  localparam logic [1:0] SWITCHING = 2'd3;
+
+  // The phase reference rises together with dp_clk, so sampling it on the
+  // rising edge would sit on its transition. We take it on the falling edge,
+  // half a cycle from either of its edges, and retime it on the rising edge.
+  logic       phase_mid;
+  logic       phase_now;
+  logic       phase_prev;
+  logic       phase_known;
+  logic [1:0] phase_count;
+
+  always_ff @(negedge clk or posedge rst) begin
+    if (rst) phase_mid <= 1'b0;
+    else     phase_mid <= phase_ref;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      phase_now   <= 1'b0;
+      phase_prev  <= 1'b0;
+      phase_known <= 1'b0;
+      phase_count <= '0;
+    end else begin
+      phase_now  <= phase_mid;
+      phase_prev <= phase_now;
+      if (phase_now && !phase_prev) begin
+        phase_known <= 1'b1;
+        phase_count <= 2'd2;
+      end else begin
+        phase_count <= phase_count + 2'd1;
+      end
+    end
+  end
+
+  assign grid_phase = phase_count;
+
+  // Settling count and grid start
+  logic [11:0] settle;
+  logic        settled_next;
+  logic        grid_start;
+
+  assign grid_start = !grid_running && phase_known && phase_count == 2'd3 && settled_next;
+
+  // settle counts the cycles since reset, so settled_next says that the next
+  // cycle is at least SETTLE cycles after it
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      settle       <= '0;
+      settled_next <= 1'b0;
+    end else begin
+      if (settle != 12'(SETTLE)) settle <= settle + 12'd1;
+      settled_next <= settle >= 12'(SETTLE - 2);
+    end
+  end
+
+  // Grid position
+  logic [POS_BITS-1:0] position;
+  logic [23:0]         block_count;
+  logic                block_next;
+  logic                frame_next;
+  logic                issue;
+  logic [31:0]         seconds_next;
+  logic [31:0]         ticks_next;
+
+  logic at_block_last;
+  logic at_frame_last;
+
+  assign block_next = grid_start || at_block_last;
+  assign frame_next = grid_start || at_frame_last;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      grid_running     <= 1'b0;
+      at_block_last    <= 1'b0;
+      at_frame_last    <= 1'b0;
+      position         <= '0;
+      block_count      <= '0;
+      grid_frame_count <= '0;
+      grid_frame       <= 1'b0;
+      grid_block       <= 1'b0;
+      grid_switch      <= 1'b0;
+      blk_seconds      <= '0;
+      blk_ticks        <= '0;
+    end else begin
+      // Last cycle of a block or frame, flagged a cycle ahead
+      at_block_last <= grid_running && position == BLOCK_LAST - 1'b1;
+      at_frame_last <= grid_running && position[7:0] == 8'hFE;
+
+      if (grid_start) begin
+        grid_running     <= 1'b1;
+        position         <= '0;
+        block_count      <= '0;
+        grid_frame_count <= '0;
+      end else if (grid_running) begin
+        position <= position + 1'b1;
+        if (block_next) block_count      <= block_count + 24'd1;
+        if (frame_next) grid_frame_count <= grid_frame_count + 16'd1;
+      end
+      grid_frame  <= frame_next;
+      grid_block  <= block_next;
+      grid_switch <= block_next && issue;
+      if (block_next) begin
+        blk_seconds <= seconds_next;
+        blk_ticks   <= ticks_next;
+      end
+    end
+  end
+
+  assign blk_seq = block_count;
+
+  // PPS and the flywheel
+  logic pps_sync;
+  logic pps_last;
+  logic pps_edge;
+
+  dbfn_sync #(.WIDTH(1)) u_pps_sync (
+    .clk (clk),
+    .rst (rst),
+    .d   (pps),
+    .q   (pps_sync)
+  );
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      pps_last <= 1'b0;
+      pps_edge <= 1'b0;
+    end else begin
+      pps_last <= pps_sync;
+      pps_edge <= pps_sync && !pps_last;
+    end
+  end
+
+  // Window marks. Every window test is an equality against one of these, so
+  // the edge decision never waits on a 32-bit magnitude compare.
+  logic [31:0] period_last;
+  logic [31:0] period_before;
+  logic [31:0] late_last;
+  logic [31:0] early_mark;
+  logic [31:0] distance_open;
+  logic [31:0] distance_close;
+  logic        window_zero;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      period_last    <= '0;
+      period_before  <= '0;
+      late_last      <= '0;
+      early_mark     <= '0;
+      distance_open  <= '0;
+      distance_close <= '0;
+      window_zero    <= 1'b1;
+    end else begin
+      period_last    <= cfg_pps_period - 32'd1;
+      period_before  <= cfg_pps_period - 32'd2;
+      late_last      <= cfg_pps_window - 32'd1;
+      early_mark     <= cfg_pps_period - cfg_pps_window - 32'd2;
+      distance_open  <= cfg_pps_period - cfg_pps_window - 32'd1;
+      distance_close <= cfg_pps_period + cfg_pps_window;
+      window_zero    <= cfg_pps_window == 32'd0;
+    end
+  end
+
+  logic        locked;
+  logic        ever_locked;
+  logic        late_zone;
+  logic        early_zone;
+  logic        accepted;
+  logic [7:0]  missing_run;
+  logic        candidate;
+  logic        distance_window;
+  logic [31:0] distance;
+  logic        ticks_beyond;
+  logic        wrap_ahead;
+  logic        seconds_pending;
+  logic [31:0] seconds_value;
+
+  logic counting;
+  logic wrap;
+  logic accept;
+  logic early_accept;
+  logic spurious;
+  logic lock_now;
+  logic second_event;
+  logic to_zero;
+  logic check_now;
+  logic missing_now;
+  logic relock_now;
+
+  // Both counts start from zero at grid cycle 0, and an edge counts from the
+  // cycle before it, so that its tick can read 0 in grid cycle 0.
+  assign counting     = grid_running || grid_start;
+  assign wrap         = grid_running && (wrap_ahead || ticks_beyond);
+  assign accept       = counting && pps_edge && locked && (late_zone || early_zone);
+  assign early_accept = accept && !late_zone;
+  assign spurious     = counting && pps_edge && locked && !(late_zone || early_zone);
+  assign lock_now     = counting && pps_edge && !locked && candidate && distance_window;
+  assign second_event = wrap || early_accept || lock_now;
+  assign to_zero      = wrap || accept || lock_now;
+
+  // The check of a second is seen in the cycle whose tick reads PPS_WINDOW.
+  assign check_now    = (locked || lock_now) && (to_zero ? window_zero : ticks == late_last);
+  assign missing_now  = check_now && !(accepted || accept || lock_now);
+  assign relock_now   = missing_now && 9'(missing_run) + 9'd1 >= 9'(cfg_pps_relock);
+
+  assign ticks_next   = (to_zero || !grid_running) ? 32'd0 : ticks + 32'd1;
+  assign seconds_next = !grid_running   ? 32'd0
+                      : !second_event   ? seconds
+                      : seconds_pending ? seconds_value
+                      :                   seconds + 32'd1;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      ticks              <= '0;
+      seconds            <= '0;
+      ticks_beyond       <= 1'b0;
+      wrap_ahead         <= 1'b0;
+      seconds_pending    <= 1'b0;
+      seconds_value      <= '0;
+      locked             <= 1'b0;
+      ever_locked        <= 1'b0;
+      late_zone          <= 1'b0;
+      early_zone         <= 1'b0;
+      accepted           <= 1'b0;
+      missing_run        <= '0;
+      candidate          <= 1'b0;
+      distance_window    <= 1'b0;
+      distance           <= '0;
+      pps_spurious_pulse <= 1'b0;
+      pps_missing_pulse  <= 1'b0;
+      pps_step_pulse     <= 1'b0;
+    end else begin
+      ticks        <= ticks_next;
+      seconds      <= seconds_next;
+      ticks_beyond <= grid_running && ticks > period_last;
+      wrap_ahead   <= (to_zero || !grid_running) ? period_last == '0 : ticks == period_before;
+
+      // SECONDS write waits for the next second
+      if (seconds_we) begin
+        seconds_pending <= 1'b1;
+        seconds_value   <= cmd_data;
+      end else if (second_event) begin
+        seconds_pending <= 1'b0;
+      end
+
+      // Acceptance zones around the wrap
+      if (to_zero || !grid_running) begin
+        late_zone  <= !window_zero;
+        early_zone <= 1'b0;
+      end else begin
+        if (ticks == late_last)  late_zone  <= 1'b0;
+        if (ticks == early_mark) early_zone <= 1'b1;
+      end
+
+      // Lock and missing seconds
+      if (check_now) begin
+        accepted <= 1'b0;
+        if (!missing_now)    missing_run <= '0;
+        else if (relock_now) missing_run <= '0;
+        else                 missing_run <= missing_run + 8'd1;
+        if (relock_now) locked <= 1'b0;
+      end else if (accept || lock_now) begin
+        accepted <= 1'b1;
+      end
+      if (lock_now) begin
+        locked      <= 1'b1;
+        ever_locked <= 1'b1;
+        missing_run <= '0;
+      end
+
+      // First-lock candidate, timed from its own edge
+      if (lock_now || locked) begin
+        candidate       <= 1'b0;
+        distance_window <= 1'b0;
+      end else if (counting && pps_edge) begin
+        candidate       <= 1'b1;
+        distance        <= 32'd1;
+        distance_window <= 1'b0;
+      end else if (candidate) begin
+        distance <= distance + 32'd1;
+        if (distance == distance_open) distance_window <= 1'b1;
+        if (distance == distance_close) begin
+          candidate       <= 1'b0;
+          distance_window <= 1'b0;
+        end
+      end
+
+      pps_spurious_pulse <= spurious;
+      pps_missing_pulse  <= missing_now;
+      pps_step_pulse     <= lock_now && ever_locked && !wrap;
+    end
+  end
+
+  assign pps_locked = locked;
+
+  // Change state machine
+  logic [1:0]  state;
+  logic [3:0]  refusal;
+  logic        commit_busy;
+  logic        arm_held;
+  logic [31:0] arm_held_data;
+  logic        arm_next_block;
+  logic [30:0] armed_second;
+  logic [31:0] armed_before;
+
+  logic        due_next;
+  logic        reached_now;
+  logic        reached_after_step;
+  logic        reached_by_write;
+
+  assign reached_now        = {1'b0, armed_second} <= seconds;
+  assign reached_after_step = armed_before <= seconds;
+  assign reached_by_write   = {1'b0, armed_second} <= seconds_value;
+  assign due_next = arm_next_block
+                 || (second_event ? (seconds_pending ? reached_by_write : reached_after_step)
+                                  : reached_now);
+  // A disarm taken before the marker's cycle withdraws it. One that arrives
+  // with the marker finds grid_switch set and is refused.
+  assign issue    = state == ARMED && !cmd_disarm && block_next && due_next;
+
+  logic [1:0]  state_n;
+  logic [3:0]  refusal_n;
+  logic        commit_busy_n;
+  logic        arm_held_n;
+  logic [31:0] arm_held_data_n;
+  logic        arm_next_block_n;
+  logic [30:0] armed_second_n;
+  logic        commit_req_n;
+  logic        arm_apply;
+  logic [31:0] arm_data;
+  logic        held_apply;
+
+  assign held_apply = arm_held && !commit_busy;
+
+  // Second already reached, for either source of the arm
+  logic held_passed;
+  logic command_passed;
+
+  assign held_passed    = !arm_held_data[31] && {1'b0, arm_held_data[30:0]} <= seconds;
+  assign command_passed = !cmd_data[31] && {1'b0, cmd_data[30:0]} <= seconds;
+
+  always_comb begin
+    state_n          = state;
+    refusal_n        = refusal;
+    commit_busy_n    = commit_busy;
+    arm_held_n       = arm_held;
+    arm_held_data_n  = arm_held_data;
+    arm_next_block_n = arm_next_block;
+    armed_second_n   = armed_second;
+    commit_req_n     = 1'b0;
+    arm_apply        = 1'b0;
+    arm_data         = cmd_data;
+
+    // An arm held over an accepted commit is applied in the cycle after the
+    // router's answer, to keep the answer off the arm compare.
+    if (held_apply) begin
+      arm_held_n = 1'b0;
+      arm_apply  = 1'b1;
+      arm_data   = arm_held_data;
+    end
+
+    // Router answer
+    if (commit_ack && commit_busy) begin
+      commit_busy_n = 1'b0;
+      if (commit_code == 4'd0) begin
+        state_n = COMMITTED;
+      end else begin
+        refusal_n  = commit_code;
+        arm_held_n = 1'b0;
+      end
+    end
+
+    if (cmd_commit) begin
+      if (commit_busy_n || state_n == ARMED || state_n == SWITCHING) begin
+        refusal_n = 4'd4;
+      end else begin
+        commit_req_n  = 1'b1;
+        commit_busy_n = 1'b1;
+        refusal_n     = 4'd0;
+      end
+    end
+
+    if (cmd_arm) begin
+      if (commit_busy_n) begin
+        arm_held_n      = 1'b1;
+        arm_held_data_n = cmd_data;
+      end else if (held_apply) begin
+        refusal_n = 4'd4;
+      end else if (state_n == IDLE) begin
+        refusal_n = 4'd7;
+      end else if (state_n != COMMITTED) begin
+        refusal_n = 4'd4;
+      end else begin
+        arm_apply = 1'b1;
+      end
+    end
+
+    // The armed time is loaded on every arm, and only the state waits for the
+    // compare, so the compare and the decrement below run side by side.
+    if (arm_apply) begin
+      arm_next_block_n = arm_data[31];
+      armed_second_n   = arm_data[30:0];
+      if (held_apply ? held_passed : command_passed) refusal_n = 4'd5;
+      else                                           state_n   = ARMED;
+    end
+
+    if (cmd_disarm) begin
+      if (held_apply)                          state_n    = COMMITTED;
+      else if (arm_held_n)                     arm_held_n = 1'b0;
+      else if (state == ARMED && !grid_switch) state_n    = COMMITTED;
+      else if (state_n != COMMITTED)           refusal_n  = 4'd6;
+    end
+
+    if (grid_switch)                              state_n = SWITCHING;
+    else if (read_switched && state == SWITCHING) state_n = IDLE;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state           <= IDLE;
+      refusal         <= '0;
+      commit_busy     <= 1'b0;
+      arm_held        <= 1'b0;
+      arm_held_data   <= '0;
+      arm_next_block  <= 1'b0;
+      armed_second    <= '0;
+      armed_before    <= '0;
+      commit_req      <= 1'b0;
+      commit_sched_id <= '0;
+    end else begin
+      state          <= state_n;
+      refusal        <= refusal_n;
+      commit_busy    <= commit_busy_n;
+      arm_held       <= arm_held_n;
+      arm_held_data  <= arm_held_data_n;
+      arm_next_block <= arm_next_block_n;
+      armed_second   <= armed_second_n;
+      if (arm_apply) armed_before <= {1'b0, arm_data[30:0]} - 32'd1;
+      commit_req     <= commit_req_n;
+      if (commit_req_n) commit_sched_id <= cmd_data[7:0];
+    end
+  end
+
+  assign change_state   = state;
+  assign change_refusal = refusal;
+
+endmodule

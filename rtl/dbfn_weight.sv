@@ -1,0 +1,511 @@
+// Per-lane phase-slope weight multiply with its double-buffered SECDED table.
+// The 256 weights of the lane's four elements sit twice in one true dual-port
+// memory, the active half and the shadow half. Port A reads the active entry
+// for every sample and the product is rounded by 15 and saturated to 16 bits.
+// Port B serves the table bus on the shadow half and a small engine that
+// injects errors, copies active into shadow after the read side switches, and
+// scrubs the active half, writing corrected words back.
+module dbfn_weight
+  import dbfn_secded_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic               clk,
+  input  logic               rst,
+
+  input  logic               in_frame,
+  input  logic               in_block,
+  input  logic               in_switch,
+  input  logic [1:0]         in_zero,
+  input  logic signed [15:0] in_re,
+  input  logic signed [15:0] in_im,
+
+  output logic               out_frame,
+  output logic               out_block,
+  output logic               out_switch,
+  output logic [1:0]         out_zero,
+  output logic signed [15:0] out_re,
+  output logic signed [15:0] out_im,
+
+  input  logic               tbl_we,
+  input  logic               tbl_re,
+  input  logic [15:0]        tbl_addr,
+  input  logic [31:0]        tbl_wdata,
+  output logic [31:0]        tbl_rdata,
+  output logic               tbl_rvalid,
+  output logic               tbl_drop,
+  output logic               shadow_ready,
+  input  logic               read_switched,
+
+  input  logic               inj_we,
+  // Table address bits 12 to 10 are not decoded, so the table index and the
+  // low bits of the register address both name the same entry.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]        inj_word,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic               ecc_corr,
+  output logic               ecc_uncorr,
+  output logic [15:0]        ecc_addr
+);
+
+  localparam int LATENCY = 9;
+  localparam int WIDTH = SECDED32_WIDTH;
+  localparam logic [31:0] UNITY = 32'h7FFF_0000;
+  localparam logic [WIDTH-1:0] UNITY_WORD = secded_encode32(UNITY);
+  localparam logic [7:0] PAGE = 8'h10 + 8'(LANE);
+  localparam int SCRUB_INTERVAL = 16;
+
+  // Table memory, address {half, element within lane, subband}
+  // The ports never write an address that the other port reads in the same
+  // cycle, so the collision check is waived to let yosys map the DP16KD pair.
+  (* no_rw_check *) logic [WIDTH-1:0] table_mem [512];
+  logic             a_we;
+  logic [8:0]       a_addr;
+  logic [WIDTH-1:0] a_wdata, a_rdata;
+  logic             b_we;
+  logic [8:0]       b_addr;
+  logic [WIDTH-1:0] b_wdata, b_rdata;
+
+  always_ff @(posedge clk) begin
+    if (a_we) table_mem[a_addr] <= a_wdata;
+    a_rdata <= table_mem[a_addr];
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_we) table_mem[b_addr] <= b_wdata;
+    b_rdata <= table_mem[b_addr];
+  end
+
+  // Clear after reset
+  // The shadow half is cleared first by both ports in 128 cycles, then the
+  // active half by port A alone while port B already serves the table bus.
+  // A table write that arrives in the first 128 cycles is held until then.
+  logic [8:0] clear_count;
+  logic       clearing, clearing_shadow;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) clear_count <= '0;
+    else if (clearing) clear_count <= clear_count + 9'd1;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) clearing <= 1'b1;
+    else if (clear_count == 9'd383) clearing <= 1'b0;
+  end
+
+  assign clearing_shadow = clearing && !clear_count[8] && !clear_count[7];
+
+  // Input registers and sample position
+  logic               s0_frame, s0_block, s0_switch;
+  logic [1:0]         s0_zero;
+  logic signed [15:0] s0_re, s0_im;
+  logic [7:0]         position, position_next;
+  logic               half_active, half_now, switch_now;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      s0_frame <= 1'b0;
+      s0_block <= 1'b0;
+      s0_switch <= 1'b0;
+      s0_zero <= '0;
+      s0_re <= '0;
+      s0_im <= '0;
+    end else begin
+      s0_frame <= in_frame;
+      s0_block <= in_block;
+      s0_switch <= in_switch;
+      s0_zero <= in_zero;
+      s0_re <= in_re;
+      s0_im <= in_im;
+    end
+  end
+
+  assign position = s0_frame ? 8'd0 : position_next;
+  assign switch_now = s0_block && s0_switch;
+  assign half_now = switch_now ? !half_active : half_active;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      position_next <= '0;
+      half_active <= 1'b0;
+    end else begin
+      position_next <= position + 8'd1;
+      half_active <= half_now;
+    end
+  end
+
+  // Port A
+  always_comb begin
+    a_we = clearing;
+    a_wdata = UNITY_WORD;
+    if (clearing_shadow) a_addr = {2'b10, clear_count[6:0]};
+    else if (clearing) a_addr = {1'b0, clear_count[7:0] - 8'd128};
+    else a_addr = {half_now, position[1:0], position[7:2]};
+  end
+
+  // Weight decode, uncorrectable reads as zero
+  logic [WIDTH-1:0]   a_raw;
+  logic [31:0]        a_data;
+  logic [5:0]         a_syndrome;
+  logic               a_parity;
+  /* verilator lint_off UNUSEDSIGNAL */
+  secded32_result_t   a_result;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [15:0] weight_re, weight_im;
+
+  always_ff @(posedge clk) begin
+    a_raw <= a_rdata;
+    a_data <= a_raw[31:0];
+    a_syndrome <= secded_syndrome32(a_raw[WIDTH-2:0]);
+    a_parity <= ^a_raw;
+  end
+
+  assign a_result = secded_correct32(a_data, a_syndrome, a_parity);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      weight_re <= '0;
+      weight_im <= '0;
+    end else if (a_result.double_error) begin
+      weight_re <= '0;
+      weight_im <= '0;
+    end else begin
+      weight_re <= a_result.data[31:16];
+      weight_im <= a_result.data[15:0];
+    end
+  end
+
+  // Sample delay to the weight
+  logic signed [15:0] x_re [4];
+  logic signed [15:0] x_im [4];
+
+  always_ff @(posedge clk) begin
+    x_re[0] <= s0_re;
+    x_im[0] <= s0_im;
+    for (int i = 1; i < 4; i++) begin
+      x_re[i] <= x_re[i-1];
+      x_im[i] <= x_im[i-1];
+    end
+  end
+
+  // Complex product with three multipliers
+  logic signed [16:0] sum_x, diff_w, sum_w;
+  logic signed [15:0] mul_wr, mul_xr, mul_xi;
+  logic signed [32:0] prod_1, prod_2, prod_3;
+  logic signed [33:0] acc_re, acc_im;
+
+  always_ff @(posedge clk) begin
+    sum_x <= 17'(x_re[3]) + 17'(x_im[3]);
+    diff_w <= 17'(weight_im) - 17'(weight_re);
+    sum_w <= 17'(weight_re) + 17'(weight_im);
+    mul_wr <= weight_re;
+    mul_xr <= x_re[3];
+    mul_xi <= x_im[3];
+
+    prod_1 <= mul_wr * sum_x;
+    prod_2 <= mul_xr * diff_w;
+    prod_3 <= mul_xi * sum_w;
+
+    acc_re <= 34'(prod_1) - 34'(prod_3);
+    acc_im <= 34'(prod_1) + 34'(prod_2);
+  end
+
+  // Round by 15 and saturate
+  // The half-LSB bias is added as a carry after dropping 14 bits, because a
+  // constant third operand costs a LUT adder beside the carry chain.
+  function automatic logic signed [15:0] saturate16(input logic signed [33:0] value);
+    logic signed [19:0] half;
+    logic signed [18:0] shifted;
+    half = 20'(value >>> 14) + 20'sd1;
+    shifted = 19'(half >>> 1);
+    if (shifted[18:15] != {4{shifted[15]}}) return shifted[18] ? -16'sd32768 : 16'sh7FFF;
+    return shifted[15:0];
+  endfunction
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      out_re <= '0;
+      out_im <= '0;
+    end else begin
+      out_re <= saturate16(acc_re);
+      out_im <= saturate16(acc_im);
+    end
+  end
+
+  // Marker delay
+  logic [4:0] marker_pipe [LATENCY-1];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int i = 0; i < LATENCY - 1; i++) marker_pipe[i] <= '0;
+    end else begin
+      marker_pipe[0] <= {s0_frame, s0_block, s0_switch, s0_zero};
+      for (int i = 1; i < LATENCY - 1; i++) marker_pipe[i] <= marker_pipe[i-1];
+    end
+  end
+
+  assign {out_frame, out_block, out_switch, out_zero} = marker_pipe[LATENCY-2];
+
+  // Table bus decode
+  logic        bus_hit_read, bus_hit_write;
+  logic        write_pending;
+  logic [7:0]  write_entry;
+  logic [31:0] write_data;
+  logic        switch_wait, copy_active;
+  logic        write_go, write_refused, write_blocked;
+
+  assign bus_hit_read = tbl_re && tbl_addr[15:8] == PAGE;
+  assign bus_hit_write = tbl_we && tbl_addr[15:8] == PAGE;
+  assign shadow_ready = !switch_wait && !copy_active;
+
+  // Table write execution
+  // A write is dropped when the shadow is not ready in the cycle it reaches
+  // the memory, which also covers a write that meets the switch marker.
+  assign write_refused = write_pending && !clearing_shadow && !bus_hit_read
+                         && (switch_wait || copy_active || switch_now);
+  assign write_go = write_pending && !clearing_shadow && !bus_hit_read && !write_refused;
+  assign write_blocked = write_pending && !write_go && !write_refused;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      write_pending <= 1'b0;
+      write_entry <= '0;
+      write_data <= '0;
+      tbl_drop <= 1'b0;
+    end else begin
+      tbl_drop <= write_refused || (bus_hit_write && write_blocked);
+      if (bus_hit_write && !write_blocked) begin
+        write_pending <= 1'b1;
+        write_entry <= tbl_addr[7:0];
+        write_data <= tbl_wdata;
+      end else if (write_go || write_refused) begin
+        write_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Port B read pipeline, shared by the table bus and the engine
+  logic [WIDTH-1:0] b_raw, b_word;
+  logic [5:0]       b_syndrome;
+  logic             b_parity;
+  secded32_result_t b_result;
+  logic             b_check_error;
+
+  always_ff @(posedge clk) begin
+    b_raw <= b_rdata;
+    b_word <= b_raw;
+    b_syndrome <= secded_syndrome32(b_raw[WIDTH-2:0]);
+    b_parity <= ^b_raw;
+  end
+
+  assign b_result = secded_correct32(b_word[31:0], b_syndrome, b_parity);
+  assign b_check_error = b_syndrome == 6'd1 || b_syndrome == 6'd2 || b_syndrome == 6'd4
+                         || b_syndrome == 6'd8 || b_syndrome == 6'd16 || b_syndrome == 6'd32;
+
+  // Maintenance engine
+  typedef enum logic [2:0] {
+    E_IDLE, E_READ, E_WAIT, E_FLIP, E_HOLD, E_DECODE, E_WRITE
+  } engine_state_t;
+  typedef enum logic [1:0] {OP_INJECT, OP_COPY, OP_SCRUB} engine_op_t;
+
+  engine_state_t    engine_state;
+  engine_op_t       engine_op;
+  logic [7:0]       engine_entry;
+  logic             engine_half;
+  logic [WIDTH-1:0] engine_word;
+  logic             engine_port, engine_write_ok;
+
+  logic             inject_pending, inject_second;
+  logic [7:0]       inject_entry;
+  logic [5:0]       inject_first_bit, inject_second_bit, flip_bit;
+  logic [WIDTH-1:0] flip_mask;
+  logic [7:0]       copy_count, scrub_entry;
+  logic [3:0]       scrub_timer;
+  logic             scrub_due;
+
+  assign engine_port = !bus_hit_read && !write_go && !clearing;
+  assign engine_write_ok = engine_port && {engine_half, engine_entry} != a_addr;
+
+  assign flip_bit = engine_state == E_WAIT ? inject_first_bit : inject_second_bit;
+  always_comb begin
+    flip_mask = '0;
+    for (int i = 0; i < WIDTH; i++)
+      if (flip_bit == 6'(i)) flip_mask[i] = 1'b1;
+  end
+
+  // Inject, copy and scrub requests
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      inject_pending <= 1'b0;
+      inject_second <= 1'b0;
+      inject_entry <= '0;
+      inject_first_bit <= '0;
+      inject_second_bit <= '0;
+      switch_wait <= 1'b0;
+      copy_active <= 1'b0;
+      scrub_timer <= '0;
+      scrub_due <= 1'b0;
+    end else begin
+      if (inj_we && inj_word[29:28] == 2'd0 && inj_word[9:8] == 2'(LANE)) begin
+        inject_pending <= 1'b1;
+        inject_entry <= inj_word[7:0];
+        inject_first_bit <= inj_word[19:14];
+        inject_second_bit <= inj_word[25:20];
+        inject_second <= inj_word[26];
+      end else if (engine_state == E_WRITE && engine_op == OP_INJECT && engine_write_ok) begin
+        inject_pending <= 1'b0;
+      end
+
+      if (switch_now) switch_wait <= 1'b1;
+      else if (read_switched) switch_wait <= 1'b0;
+
+      if (read_switched) copy_active <= 1'b1;
+      else if (engine_state == E_WRITE && engine_op == OP_COPY && engine_write_ok && copy_count == 8'd255)
+        copy_active <= 1'b0;
+
+      scrub_timer <= scrub_timer + 4'd1;
+      if (scrub_timer == 4'(SCRUB_INTERVAL - 1)) scrub_due <= 1'b1;
+      else if (engine_state == E_IDLE && !inject_pending && !copy_active && !clearing) scrub_due <= 1'b0;
+    end
+  end
+
+  // Engine sequence
+  // Inject and copy write the raw word read in E_WAIT. A scrub waits for the
+  // decoded word. A single error is repaired by flipping the one bit that the
+  // syndrome names, and an uncorrectable entry is written back as zero, the
+  // value the datapath already uses for it, so one upset is counted once.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      engine_state <= E_IDLE;
+      engine_op <= OP_SCRUB;
+      engine_entry <= '0;
+      engine_half <= 1'b0;
+      engine_word <= '0;
+      copy_count <= '0;
+      scrub_entry <= '0;
+      ecc_corr <= 1'b0;
+      ecc_uncorr <= 1'b0;
+      ecc_addr <= '0;
+    end else begin
+      ecc_corr <= 1'b0;
+      ecc_uncorr <= 1'b0;
+      ecc_addr <= '0;
+      if (read_switched) copy_count <= '0;
+
+      case (engine_state)
+        E_IDLE: begin
+          engine_half <= half_active;
+          if (!clearing) begin
+            if (inject_pending) begin
+              engine_op <= OP_INJECT;
+              engine_entry <= inject_entry;
+              engine_state <= E_READ;
+            end else if (copy_active) begin
+              engine_op <= OP_COPY;
+              engine_entry <= copy_count;
+              engine_state <= E_READ;
+            end else if (scrub_due) begin
+              engine_op <= OP_SCRUB;
+              engine_entry <= scrub_entry;
+              engine_state <= E_READ;
+            end
+          end
+        end
+
+        E_READ: if (engine_port) engine_state <= E_WAIT;
+
+        E_WAIT: begin
+          engine_word <= engine_op == OP_INJECT ? b_rdata ^ flip_mask : b_rdata;
+          case (engine_op)
+            OP_INJECT: engine_state <= inject_second ? E_FLIP : E_WRITE;
+            OP_COPY: begin
+              engine_half <= !engine_half;
+              engine_state <= E_WRITE;
+            end
+            default: engine_state <= E_HOLD;
+          endcase
+        end
+
+        E_FLIP: begin
+          engine_word <= engine_word ^ flip_mask;
+          engine_state <= E_WRITE;
+        end
+
+        E_HOLD: engine_state <= E_DECODE;
+
+        E_DECODE: begin
+          ecc_corr <= b_result.single_error;
+          ecc_uncorr <= b_result.double_error;
+          if (b_result.single_error || b_result.double_error)
+            ecc_addr <= {PAGE, engine_entry};
+          if (b_result.double_error) engine_word <= '0;
+          else engine_word <= {b_word[38] ^ (b_syndrome == '0),
+                               b_word[37:32] ^ (b_check_error ? b_syndrome : 6'd0),
+                               b_result.data};
+          if (b_result.single_error || b_result.double_error) begin
+            engine_state <= E_WRITE;
+          end else begin
+            scrub_entry <= scrub_entry + 8'd1;
+            engine_state <= E_IDLE;
+          end
+        end
+
+        E_WRITE: begin
+          if (engine_write_ok) begin
+            if (engine_op == OP_COPY) copy_count <= copy_count + 8'd1;
+            if (engine_op == OP_SCRUB) scrub_entry <= scrub_entry + 8'd1;
+            engine_state <= E_IDLE;
+          end
+        end
+
+        default: engine_state <= E_IDLE;
+      endcase
+    end
+  end
+
+  // Port B
+  always_comb begin
+    b_we = 1'b0;
+    b_addr = {!half_active, write_entry};
+    b_wdata = engine_word;
+    if (clearing_shadow) begin
+      b_we = 1'b1;
+      b_addr = {2'b11, clear_count[6:0]};
+      b_wdata = UNITY_WORD;
+    end else if (bus_hit_read) begin
+      b_addr = {!half_active, tbl_addr[7:0]};
+    end else if (write_go) begin
+      b_we = 1'b1;
+      b_wdata = secded_encode32(write_data);
+    end else if (engine_state == E_READ) begin
+      b_addr = {engine_half, engine_entry};
+    end else if (engine_state == E_WRITE) begin
+      b_we = engine_write_ok;
+      b_addr = {engine_half, engine_entry};
+    end
+  end
+
+  // Table read answer
+  // While the shadow half is still being cleared the answer is the value the
+  // entry will hold, which is the held write if it names the same entry.
+  logic [2:0] read_pipe, read_early, read_held;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      read_pipe <= '0;
+      read_early <= '0;
+      read_held <= '0;
+      tbl_rdata <= '0;
+      tbl_rvalid <= 1'b0;
+    end else begin
+      read_pipe <= {read_pipe[1:0], bus_hit_read};
+      read_early <= {read_early[1:0], clearing_shadow};
+      read_held <= {read_held[1:0], write_pending && write_entry == tbl_addr[7:0]};
+      tbl_rvalid <= read_pipe[2];
+      if (!read_pipe[2]) tbl_rdata <= '0;
+      else if (read_early[2]) tbl_rdata <= read_held[2] ? write_data : UNITY;
+      else tbl_rdata <= b_result.data;
+    end
+  end
+
+endmodule

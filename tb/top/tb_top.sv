@@ -1,0 +1,760 @@
+`timescale 1ps / 1ps
+// Top-level testbench of dbfn_top, driven and checked at its pins
+
+`ifndef TB_GRID_RUNNING
+`define TB_GRID_RUNNING dut.grid_running
+`endif
+
+module tb_top #(
+  parameter int SAMPLES = 64,
+  parameter longint ADC_LATENCY_PS = 7000
+);
+
+  localparam longint REF_PS = 40000;
+  localparam longint DP_PS = 10000;
+  localparam longint BIT_PS = 2500;
+  localparam longint PPS_OFFSET_PS = 5000;
+  localparam longint RESET_OFFSET_PS = 5000;
+  localparam longint PULSE_PS = 1000000;
+  localparam longint SPI_START_PS = 10000;
+  localparam longint SPI_HALF_PS = 25000;
+  localparam longint SPI_GAP_PS = 200000;
+  localparam int PAYLOAD = 3 * SAMPLES / 2;
+  localparam int WORDS = 128;
+  localparam int SHOWN_WORDS = 8;
+
+  // Pins
+  logic ref_clk = 1'b0;
+  logic reset_n = 1'b1;
+  logic pps = 1'b0;
+  logic spi_sclk = 1'b0;
+  logic spi_cs_n = 1'b0;
+  logic spi_mosi = 1'b0;
+  wire spi_miso;
+  wire irq_n;
+  logic [1:0] adc_dclk = '0;
+  logic [1:0] adc_frame = '0;
+  logic [7:0] adc_data [2] = '{8'h00, 8'h00};
+  wire [1:0] link_clk;
+  wire [3:0] link_data [2];
+
+  dbfn_top #(.SAMPLES(SAMPLES)) dut (
+    .ref_clk    (ref_clk),
+    .reset_n    (reset_n),
+    .pps        (pps),
+    .spi_sclk   (spi_sclk),
+    .spi_cs_n   (spi_cs_n),
+    .spi_mosi   (spi_mosi),
+    .spi_miso   (spi_miso),
+    .irq_n      (irq_n),
+    .adc0_dclk  (adc_dclk[0]),
+    .adc0_frame (adc_frame[0]),
+    .adc0_data  (adc_data[0]),
+    .adc1_dclk  (adc_dclk[1]),
+    .adc1_frame (adc_frame[1]),
+    .adc1_data  (adc_data[1]),
+    .link0_clk  (link_clk[0]),
+    .link0_data (link_data[0]),
+    .link1_clk  (link_clk[1]),
+    .link1_data (link_data[1])
+  );
+
+  // Results
+  int passed = 0;
+  int failed = 0;
+  int max_failures = 20;
+
+  function automatic void fail(string message);
+    $display("FAIL %0t ps: %s", $time, message);
+    failed++;
+  endfunction
+
+  // Case files
+  typedef struct {
+    longint ref_edge;
+    int code;
+    longint a;
+    longint b;
+    longint c;
+  } case_event_t;
+
+  string case_dir;
+  longint case_samples;
+  longint grid_origin;
+  longint case_packets;
+  longint board_delay_ps [2];
+  logic [255:0] adc_samples [$];
+  case_event_t events [$];
+  logic [15:0] expected [2][$];
+  int expected_packets [2];
+  longint end_edge;
+
+  function automatic bit blank(byte character);
+    return character == 8'h20 || character == 8'h09 || character == 8'h0A || character == 8'h0D;
+  endfunction
+
+  function automatic string trimmed(string line);
+    int first = 0;
+    int last = line.len() - 1;
+    while (first <= last && blank(line[first])) first++;
+    while (last >= first && blank(line[last])) last--;
+    return first > last ? "" : line.substr(first, last);
+  endfunction
+
+  function automatic int hex_digit(byte character);
+    if (character >= 8'h30 && character <= 8'h39) return character - 8'h30;
+    if (character >= 8'h61 && character <= 8'h66) return character - 8'h61 + 10;
+    if (character >= 8'h41 && character <= 8'h46) return character - 8'h41 + 10;
+    return -1;
+  endfunction
+
+  typedef string words_t [$];
+
+  function automatic words_t split(string line);
+    words_t result;
+    int first = -1;
+    for (int position = 0; position <= line.len(); position++) begin
+      if (position == line.len() || blank(line[position])) begin
+        if (first >= 0)
+          result.push_back(line.substr(first, position - 1));
+        first = -1;
+      end else if (first < 0) begin
+        first = position;
+      end
+    end
+    return result;
+  endfunction
+
+  // Strict number parsing, -1 on any stray character
+  function automatic longint parse_number(string text, int base);
+    longint value = 0;
+    int digit;
+    if (text.len() == 0 || text.len() > 15)
+      return -1;
+    for (int position = 0; position < text.len(); position++) begin
+      digit = hex_digit(text[position]);
+      if (digit < 0 || digit >= base)
+        return -1;
+      value = value * base + digit;
+    end
+    return value;
+  endfunction
+
+  function automatic int open_case_file(string name);
+    int handle = $fopen({case_dir, "/", name}, "r");
+    if (handle == 0)
+      $fatal(1, "cannot open %s/%s", case_dir, name);
+    return handle;
+  endfunction
+
+  task automatic load_meta();
+    int handle = open_case_file("meta.txt");
+    int number = 0;
+    string line;
+    string key;
+    longint value;
+    words_t fields_text;
+    bit [7:0] seen = '0;
+
+    while ($fgets(line, handle)) begin
+      number++;
+      line = trimmed(line);
+      if (line == "")
+        continue;
+      fields_text = split(line);
+      if (fields_text.size() != 2)
+        $fatal(1, "meta.txt line %0d not understood: '%s'", number, line);
+      key = fields_text[0];
+      value = fields_text[1][0] == 8'h2D ? -parse_number(fields_text[1].substr(1, fields_text[1].len() - 1), 10)
+                                         : parse_number(fields_text[1], 10);
+      if (value == -1 && fields_text[1] != "-1")
+        $fatal(1, "meta.txt line %0d not understood: '%s'", number, line);
+      case (key)
+        "samples": begin case_samples = value; seen[0] = 1'b1; end
+        "grid_origin": begin grid_origin = value; seen[1] = 1'b1; end
+        "rx_lag0": seen[2] = 1'b1;
+        "rx_lag1": seen[3] = 1'b1;
+        "adc_delay_ps0": begin board_delay_ps[0] = value; seen[4] = 1'b1; end
+        "adc_delay_ps1": begin board_delay_ps[1] = value; seen[5] = 1'b1; end
+        "packets": begin case_packets = value; seen[6] = 1'b1; end
+        "end_edge": begin end_edge = value; seen[7] = 1'b1; end
+        default: $display("note: meta.txt line %0d (%s) is not used", number, key);
+      endcase
+    end
+    $fclose(handle);
+    if (seen != 8'hFF)
+      $fatal(1, "meta.txt lacks one of samples, grid_origin, rx_lag0, rx_lag1, adc_delay_ps0, adc_delay_ps1, packets, end_edge");
+    if (case_samples != SAMPLES)
+      $fatal(1, "case is for SAMPLES=%0d, testbench built with %0d", case_samples, SAMPLES);
+  endtask
+
+  task automatic load_adc();
+    int handle = open_case_file("adc.hex");
+    string line;
+    logic [255:0] word;
+    int digit;
+
+    while ($fgets(line, handle)) begin
+      line = trimmed(line);
+      if (line.len() != 64)
+        $fatal(1, "adc.hex line %0d is not 64 hex digits", adc_samples.size() + 1);
+      word = '0;
+      for (int position = 0; position < 64; position++) begin
+        digit = hex_digit(line[position]);
+        if (digit < 0)
+          $fatal(1, "adc.hex line %0d is not hex", adc_samples.size() + 1);
+        word = {word[251:0], 4'(digit)};
+      end
+      adc_samples.push_back(word);
+    end
+    $fclose(handle);
+    if (adc_samples.size() == 0)
+      $fatal(1, "adc.hex is empty");
+  endtask
+
+  task automatic load_events();
+    int handle = open_case_file("events.txt");
+    int number = 0;
+    int fields;
+    string line;
+    words_t fields_text;
+    case_event_t item;
+    longint previous = 0;
+
+    while ($fgets(line, handle)) begin
+      number++;
+      line = trimmed(line);
+      if (line == "")
+        continue;
+      fields_text = split(line);
+      fields = fields_text.size();
+      if (fields < 2 || fields > 5)
+        $fatal(1, "events.txt line %0d not understood: '%s'", number, line);
+      item = '{ref_edge: parse_number(fields_text[0], 10), code: int'(parse_number(fields_text[1], 10)),
+               a: fields > 2 ? parse_number(fields_text[2], 16) : 0,
+               b: fields > 3 ? parse_number(fields_text[3], 16) : 0,
+               c: fields > 4 ? parse_number(fields_text[4], 16) : 0};
+      if (item.ref_edge < 0 || item.code < 0 || item.a < 0 || item.b < 0 || item.c < 0)
+        $fatal(1, "events.txt line %0d not understood: '%s'", number, line);
+      case (item.code)
+        1, 7: if (fields < 4) $fatal(1, "events.txt line %0d needs a and b", number);
+        2: if (fields < 5) $fatal(1, "events.txt line %0d needs a, b and c", number);
+        4, 5: if (fields < 3 || item.a > 1) $fatal(1, "events.txt line %0d needs a link", number);
+        3, 6, 9: ;
+        default: $fatal(1, "events.txt line %0d has unknown code %0d", number, item.code);
+      endcase
+      if (item.code == 7 && item.a > 1)
+        $fatal(1, "events.txt line %0d names link %0d", number, item.a);
+      if (item.ref_edge < previous)
+        $fatal(1, "events.txt line %0d is out of order", number);
+      if (item.code == 9 && item.ref_edge != end_edge)
+        $fatal(1, "end event at edge %0d, meta.txt says %0d", item.ref_edge, end_edge);
+      previous = item.ref_edge;
+      events.push_back(item);
+    end
+    $fclose(handle);
+  endtask
+
+  task automatic load_packets(int link);
+    int handle = open_case_file($sformatf("link%0d.pkt", link));
+    string line;
+    logic [15:0] word;
+    int digit;
+
+    while ($fgets(line, handle)) begin
+      line = trimmed(line);
+      if (line.len() < 1 || line.len() > 4)
+        $fatal(1, "link%0d.pkt line %0d is not a 16-bit word", link, expected[link].size() + 1);
+      word = '0;
+      for (int position = 0; position < line.len(); position++) begin
+        digit = hex_digit(line[position]);
+        if (digit < 0)
+          $fatal(1, "link%0d.pkt line %0d is not hex", link, expected[link].size() + 1);
+        word = {word[11:0], 4'(digit)};
+      end
+      expected[link].push_back(word);
+    end
+    $fclose(handle);
+    if (expected[link].size() % WORDS != 0)
+      $fatal(1, "link%0d.pkt holds %0d words, not whole packets", link, expected[link].size());
+    expected_packets[link] = expected[link].size() / WORDS;
+    if (expected_packets[link] != case_packets)
+      $fatal(1, "link%0d.pkt holds %0d packets, meta.txt says %0d", link, expected_packets[link],
+             case_packets);
+  endtask
+
+  // CRC-32, polynomial 0x04C11DB7, no reflection
+  function automatic logic [31:0] crc_step(logic [31:0] crc, logic [15:0] data, int width);
+    for (int position = width - 1; position >= 0; position--)
+      crc = {crc[30:0], 1'b0} ^ ((crc[31] ^ data[position]) ? 32'h04C1_1DB7 : 32'h0);
+    return crc;
+  endfunction
+
+  function automatic logic [31:0] packet_crc(logic [15:0] words [WORDS]);
+    logic [31:0] crc = 32'hFFFF_FFFF;
+    for (int index = 4; index < 16 + PAYLOAD; index++)
+      crc = crc_step(crc, words[index], 16);
+    return ~crc;
+  endfunction
+
+  task automatic check_crc_function();
+    string text = "123456789";
+    logic [31:0] crc = 32'hFFFF_FFFF;
+    for (int index = 0; index < text.len(); index++)
+      crc = crc_step(crc, 16'(text[index]), 8);
+    if (~crc == 32'hFC89_1918) begin
+      passed++;
+    end else begin
+      fail($sformatf("CRC check value %08h, expected FC891918", ~crc));
+    end
+  endtask
+
+  // Reference clock, first rising edge at 0 ns
+  initial begin
+    #0;
+    forever begin
+      ref_clk = 1'b1;
+      #(REF_PS / 2);
+      ref_clk = 1'b0;
+      #(REF_PS / 2);
+    end
+  end
+
+  // ADC boards
+  // Sample k is taken at reference edge k and leaves the board ADC_LATENCY_PS
+  // plus the board delay later, with a slow triangular drift on top. Bits and
+  // clock edges are placed at absolute times, so a shorter delay swallows the
+  // bits that would have left before the previous ones ended.
+  longint drift_amplitude_ps = 300;
+  longint drift_samples = 4;
+  bit adc_stopped [2];
+  int samples_past_file = 0;
+
+  function automatic longint drift_ps(int link, longint sample);
+    longint position;
+    longint shape;
+    if (drift_amplitude_ps == 0)
+      return 0;
+    position = (sample / drift_samples) % (4 * drift_amplitude_ps);
+    if (position < drift_amplitude_ps)
+      shape = position;
+    else if (position < 3 * drift_amplitude_ps)
+      shape = 2 * drift_amplitude_ps - position;
+    else
+      shape = position - 4 * drift_amplitude_ps;
+    return link == 0 ? shape : -shape;
+  endfunction
+
+  task automatic wait_until(longint moment);
+    if (moment > $time)
+      #(moment - $time);
+  endtask
+
+  task automatic drive_adc(int link);
+    longint start;
+    logic [255:0] sample_word;
+    logic [15:0] pair_word [8];
+    int event_index = 0;
+
+    for (longint sample = 0; ; sample++) begin
+      while (event_index < events.size() && events[event_index].ref_edge <= sample) begin
+        if (events[event_index].a == link) begin
+          case (events[event_index].code)
+            4: adc_stopped[link] = 1'b1;
+            5: adc_stopped[link] = 1'b0;
+            7: board_delay_ps[link] = events[event_index].b;
+            default: ;
+          endcase
+        end
+        event_index++;
+      end
+
+      start = sample * REF_PS + ADC_LATENCY_PS + board_delay_ps[link] + drift_ps(link, sample);
+      if (adc_stopped[link]) begin
+        wait_until(start);
+        adc_dclk[link] = 1'b0;
+        adc_frame[link] = 1'b0;
+        adc_data[link] = '0;
+        continue;
+      end
+
+      if (sample < adc_samples.size()) begin
+        sample_word = adc_samples[sample];
+      end else begin
+        sample_word = '0;
+        samples_past_file++;
+      end
+      for (int pair = 0; pair < 8; pair++)
+        pair_word[pair] = sample_word[16 * (8 * link + pair) +: 16];
+
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        wait_until(start + bit_index * BIT_PS);
+        adc_frame[link] = bit_index < 8;
+        for (int pair = 0; pair < 8; pair++)
+          adc_data[link][pair] = pair_word[pair][15 - bit_index];
+        wait_until(start + bit_index * BIT_PS + BIT_PS / 2);
+        adc_dclk[link] = bit_index % 2 == 0;
+      end
+    end
+  endtask
+
+  // SPI master, mode 0
+  longint spi_ready_ps = 0;
+
+  task automatic spi_transfer(input bit read, input logic [15:0] address, input logic [31:0] data,
+                              output logic [31:0] result);
+    int bits = read ? 64 : 56;
+    logic [63:0] frame = read ? {8'h03, address, 8'h00, 32'h0} : {8'h02, address, data, 8'h00};
+
+    result = '0;
+    spi_cs_n = 1'b0;
+    spi_mosi = frame[63];
+    #(SPI_HALF_PS);
+    for (int index = 0; index < bits; index++) begin
+      if (read && index >= 32)
+        result = {result[30:0], spi_miso === 1'b1};
+      spi_sclk = 1'b1;
+      #(SPI_HALF_PS);
+      spi_sclk = 1'b0;
+      if (index + 1 < bits)
+        spi_mosi = frame[62 - index];
+      #(SPI_HALF_PS);
+    end
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+  endtask
+
+  task automatic run_spi();
+    longint ref_edge;
+    logic [31:0] result;
+
+    foreach (events[index]) begin
+      if (events[index].code != 1 && events[index].code != 2)
+        continue;
+      // A transaction waits for the first reference edge that keeps 200 ns
+      // between the previous rising spi_cs_n and its own falling edge.
+      ref_edge = events[index].ref_edge;
+      if (ref_edge * REF_PS + SPI_START_PS < spi_ready_ps)
+        ref_edge = (spi_ready_ps - SPI_START_PS + REF_PS - 1) / REF_PS;
+      wait_until(ref_edge * REF_PS + SPI_START_PS);
+      spi_transfer(events[index].code == 2, 16'(events[index].a), 32'(events[index].b), result);
+      spi_ready_ps = $time + SPI_GAP_PS;
+
+      if (events[index].code == 2) begin
+        if ((result & 32'(events[index].c)) == (32'(events[index].b) & 32'(events[index].c))) begin
+          passed++;
+        end else begin
+          fail($sformatf("SPI read of %04h at edge %0d: got %08h, expected %08h under mask %08h",
+                         events[index].a, events[index].ref_edge, result, events[index].b,
+                         events[index].c));
+        end
+      end
+    end
+  endtask
+
+  // PPS and board reset
+  longint board_reset_edge = 0;
+  bit reset_released = 1'b0;
+  bit board_reset_pending = 1'b1;
+
+  // Overlapping pulses keep reset_n low until the last one ends
+  int reset_pulses = 1;
+
+  task automatic pulse_reset(longint ref_edge);
+    wait_until(ref_edge * REF_PS + RESET_OFFSET_PS);
+    board_reset_edge = ref_edge;
+    board_reset_pending = 1'b1;
+    reset_pulses++;
+    reset_n = 1'b0;
+    #(PULSE_PS);
+    reset_pulses--;
+    if (reset_pulses == 0) begin
+      reset_n = 1'b1;
+      reset_released = 1'b1;
+    end
+  endtask
+
+  task automatic pulse_pps(longint ref_edge);
+    wait_until(ref_edge * REF_PS + PPS_OFFSET_PS);
+    pps = 1'b1;
+    #(PULSE_PS);
+    pps = 1'b0;
+  endtask
+
+  task automatic run_pins();
+    foreach (events[index]) begin
+      automatic longint ref_edge = events[index].ref_edge;
+      if (events[index].code != 3 && events[index].code != 6)
+        continue;
+      wait_until(ref_edge * REF_PS);
+      if (events[index].code == 3)
+        fork pulse_pps(ref_edge); join_none
+      else
+        fork pulse_reset(ref_edge); join_none
+    end
+  endtask
+
+  // Grid origin
+  // The grid origin is the reference edge at which grid_running rises. The
+  // first one must be meta.txt's. After a later board reset it must move by
+  // exactly as many edges as the reset did, and after any other restart it is
+  // only reported.
+  longint origin_ps = -1;
+  longint origin_edge;
+  longint first_reset_edge;
+  int origins = 0;
+
+  always @(posedge `TB_GRID_RUNNING) begin
+    if (reset_released) begin
+      origin_ps = $time;
+      origin_edge = $time / REF_PS;
+      if ($time % REF_PS != 0) begin
+        fail($sformatf("grid cycle 0 starts %0d ps after reference edge %0d", $time % REF_PS,
+                       origin_edge));
+      end else if (origins == 0 || board_reset_pending) begin
+        if (origins == 0)
+          first_reset_edge = board_reset_edge;
+        if (origin_edge == grid_origin + board_reset_edge - first_reset_edge) begin
+          passed++;
+          $display("grid origin at edge %0d", origin_edge);
+        end else begin
+          fail($sformatf("grid origin at edge %0d, expected %0d", origin_edge,
+                         grid_origin + board_reset_edge - first_reset_edge));
+        end
+      end else begin
+        $display("grid restarted at edge %0d", origin_edge);
+      end
+      origins++;
+      board_reset_pending = 1'b0;
+    end
+  end
+
+  // Link receivers
+  // Each pair is sampled a quarter bit after every edge of the forwarded
+  // clock. A packet is found where all four pairs end their first four words
+  // (FFFF FFFF 0000 BA98) on the same sample. Once a packet has been seen,
+  // the next one must follow at once, unless the link first falls quiet for
+  // four zero words.
+  typedef enum int {HUNT, CAPTURE} receive_state_t;
+
+  receive_state_t receive_state [2] = '{HUNT, HUNT};
+  logic [15:0] pair_history [2][4];
+  logic [15:0] packet_words [2][WORDS];
+  int word_index [2];
+  int bit_count [2];
+  longint packet_start_ps [2];
+  bit continuing [2];
+  int gap_samples [2];
+  int received [2];
+  int extra [2];
+  longint latency_ps [2];
+  bit latency_known [2];
+
+  function automatic bit pattern_found(int link);
+    for (int pair = 0; pair < 4; pair++)
+      if (pair_history[link][pair] != {8'hFF, 4'h0, 4'(8 + pair)})
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit link_quiet(int link);
+    for (int pair = 0; pair < 4; pair++)
+      if (pair_history[link][pair] != 16'h0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void start_packet(int link, longint sample_ps);
+    if (continuing[link] && gap_samples[link] != 15)
+      fail($sformatf("link %0d: packet %0d starts %0d bit times after the previous one ended",
+                     link, received[link], gap_samples[link] - 15));
+    packet_words[link][0] = 16'hFFFF;
+    packet_words[link][1] = 16'hFFFF;
+    packet_words[link][2] = 16'h0000;
+    packet_words[link][3] = 16'hBA98;
+    word_index[link] = 4;
+    bit_count[link] = 0;
+    packet_start_ps[link] = sample_ps - 15 * BIT_PS;
+    receive_state[link] = CAPTURE;
+  endfunction
+
+  function automatic void finish_packet(int link);
+    int number = received[link];
+    int shown = 0;
+    int differences = 0;
+    bit good = 1'b1;
+    logic [31:0] crc = packet_crc(packet_words[link]);
+    logic [31:0] sent = {packet_words[link][16 + PAYLOAD], packet_words[link][17 + PAYLOAD]};
+    longint block_number = {packet_words[link][6][7:0], packet_words[link][7]};
+    longint slot = packet_words[link][4][12:6];
+    longint offset;
+
+    received[link]++;
+    if (crc != sent) begin
+      fail($sformatf("link %0d packet %0d: CRC %08h, computed %08h", link, number, sent, crc));
+      good = 1'b0;
+    end
+
+    // Pin time against the grid
+    if (origin_ps < 0) begin
+      fail($sformatf("link %0d packet %0d sent before the grid started", link, number));
+      good = 1'b0;
+    end else begin
+      offset = packet_start_ps[link] - origin_ps - DP_PS * (256 * SAMPLES * block_number + 128 * slot);
+      if (!latency_known[link]) begin
+        latency_ps[link] = offset;
+        latency_known[link] = 1'b1;
+        $display("link %0d: packet of block b slot j starts %0d ps after grid cycle %0d*b + 128*j",
+                 link, offset, 256 * SAMPLES);
+      end else if (offset != latency_ps[link]) begin
+        fail($sformatf("link %0d packet %0d (block %0d slot %0d) leaves %0d ps off the first packet",
+                       link, number, block_number, slot, offset - latency_ps[link]));
+        good = 1'b0;
+      end
+    end
+
+    if (number >= expected_packets[link]) begin
+      extra[link]++;
+      return;
+    end
+    for (int index = 0; index < WORDS; index++) begin
+      if (packet_words[link][index] !== expected[link][number * WORDS + index]) begin
+        differences++;
+        if (shown < SHOWN_WORDS) begin
+          $display("FAIL link %0d packet %0d word %0d: got %04h, expected %04h", link, number,
+                   index, packet_words[link][index], expected[link][number * WORDS + index]);
+          shown++;
+        end
+      end
+    end
+    if (differences != 0) begin
+      fail($sformatf("link %0d packet %0d differs in %0d words", link, number, differences));
+      good = 1'b0;
+    end
+    if (good)
+      passed++;
+  endfunction
+
+  function automatic void take_bits(int link, logic [3:0] bits, longint sample_ps);
+    for (int pair = 0; pair < 4; pair++)
+      pair_history[link][pair] = {pair_history[link][pair][14:0], bits[pair]};
+
+    if (receive_state[link] == CAPTURE) begin
+      bit_count[link]++;
+      if (bit_count[link] == 4) begin
+        for (int pair = 0; pair < 4; pair++)
+          packet_words[link][word_index[link]][4 * pair +: 4] = pair_history[link][pair][3:0];
+        word_index[link]++;
+        bit_count[link] = 0;
+        if (word_index[link] == WORDS) begin
+          finish_packet(link);
+          receive_state[link] = HUNT;
+          continuing[link] = 1'b1;
+          gap_samples[link] = 0;
+        end
+      end
+      return;
+    end
+
+    if (pattern_found(link)) begin
+      start_packet(link, sample_ps);
+      return;
+    end
+    gap_samples[link]++;
+    if (gap_samples[link] >= 16 && link_quiet(link))
+      continuing[link] = 1'b0;
+    if (continuing[link] && gap_samples[link] == 4 * WORDS) begin
+      fail($sformatf("link %0d: no packet in the %0d words after packet %0d", link, WORDS,
+                     received[link] - 1));
+      continuing[link] = 1'b0;
+    end
+  endfunction
+
+  for (genvar link = 0; link < 2; link++) begin : receiver
+    always @(link_clk[link]) begin
+      #(BIT_PS / 4);
+      take_bits(link, link_data[link], $time - BIT_PS / 4);
+      if (failed >= max_failures)
+        finish_case();
+    end
+  end
+
+  // Closing
+  bit closing = 1'b0;
+
+  function automatic void finish_case();
+    int complete = 1;
+    if (closing)
+      return;
+    closing = 1'b1;
+    for (int link = 0; link < 2; link++) begin
+      if (received[link] < expected_packets[link]) begin
+        for (int number = received[link]; number < expected_packets[link]; number++)
+          failed++;
+        $display("FAIL link %0d: %0d of %0d packets received", link, received[link],
+                 expected_packets[link]);
+        complete = 0;
+      end
+      $display("link %0d: %0d packets received, %0d expected, %0d beyond the expected file",
+               link, received[link], expected_packets[link], extra[link]);
+    end
+    if (origins == 0) begin
+      $display("FAIL the grid never started");
+      failed++;
+    end
+    if (samples_past_file != 0)
+      $display("note: %0d ADC samples past the end of adc.hex were sent as zero", samples_past_file);
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0 || complete == 0)
+      $fatal(1, "case %s failed", case_dir);
+    $finish;
+  endfunction
+
+  // Case
+  initial begin
+    if (!$value$plusargs("case=%s", case_dir))
+      $fatal(1, "no +case=DIR given");
+    if ($value$plusargs("adc_drift_ps=%d", drift_amplitude_ps)) begin
+    end
+    if ($value$plusargs("adc_drift_samples=%d", drift_samples)) begin
+    end
+    if ($value$plusargs("max_failures=%d", max_failures)) begin
+    end
+    if (drift_samples < 1)
+      $fatal(1, "+adc_drift_samples must be at least 1");
+
+    load_meta();
+    load_adc();
+    load_events();
+    load_packets(0);
+    load_packets(1);
+    $display("case %s: SAMPLES=%0d, %0d ADC samples, %0d events, %0d packets a link, end at edge %0d",
+             case_dir, SAMPLES, adc_samples.size(), events.size(), expected_packets[0], end_edge);
+    check_crc_function();
+
+    // Board reset at edge 0, so the case starts as after any board reset.
+    // reset_n and spi_cs_n get an edge at 1 ps, because an asynchronous reset
+    // that holds its level from time zero never fires in simulation.
+    fork
+      begin
+        #1;
+        reset_n = 1'b0;
+        spi_cs_n = 1'b1;
+        wait_until(RESET_OFFSET_PS + PULSE_PS);
+        reset_pulses--;
+        if (reset_pulses == 0) begin
+          reset_n = 1'b1;
+          reset_released = 1'b1;
+        end
+      end
+      drive_adc(0);
+      drive_adc(1);
+      run_spi();
+      run_pins();
+    join_none
+
+    wait_until(end_edge * REF_PS);
+    finish_case();
+  end
+
+endmodule

@@ -1,0 +1,343 @@
+// dbfn_regs testbench: SPI master, dbfn_spi_slave and dbfn_regs, with a table owner model
+`timescale 1ns / 1ps
+
+module tb_dbfn_regs;
+
+  localparam int SAMPLES = 16;
+
+  // Clocks and resets
+  logic ctl_clk = 1'b0;
+  logic dp_clk = 1'b0;
+  logic ctl_rst = 1'b1;
+  logic dp_rst = 1'b1;
+
+  initial begin
+    #3;
+    forever #10 ctl_clk = !ctl_clk;
+  end
+
+  always #5 dp_clk = !dp_clk;
+
+  // SPI
+  logic spi_sclk = 1'b0;
+  logic spi_cs_n = 1'b1;
+  logic spi_mosi = 1'b0;
+  logic spi_miso;
+  logic spi_miso_oe;
+
+  logic        spi_wr_toggle;
+  logic [15:0] spi_wr_addr;
+  logic [31:0] spi_wr_data;
+  logic        spi_rd_toggle;
+  logic [15:0] spi_rd_addr;
+  logic [31:0] spi_rd_data;
+
+  dbfn_spi_slave u_spi (
+    .clk       (spi_sclk),
+    .rst       (ctl_rst),
+    .cs_n      (spi_cs_n),
+    .mosi      (spi_mosi),
+    .miso      (spi_miso),
+    .miso_oe   (spi_miso_oe),
+    .wr_toggle (spi_wr_toggle),
+    .wr_addr   (spi_wr_addr),
+    .wr_data   (spi_wr_data),
+    .rd_toggle (spi_rd_toggle),
+    .rd_addr   (spi_rd_addr),
+    .rd_data   (spi_rd_data)
+  );
+
+  // Register file
+  logic        pll_locked = 1'b1;
+  logic [1:0]  tx_up = '0;
+  logic [1:0]  clk_lost = '0;
+  logic [4:0]  soft_reset;
+  logic        irq_n;
+  logic [9:0]  cfg_gain;
+  logic [7:0]  cfg_delay [16];
+  logic [1:0]  cfg_read_point [2];
+  logic [31:0] cfg_pps_period;
+  logic [31:0] cfg_pps_window;
+  logic [7:0]  cfg_pps_relock;
+  logic        tbl_we;
+  logic        tbl_re;
+  logic [15:0] tbl_addr;
+  logic [31:0] tbl_wdata;
+  logic [31:0] tbl_rdata = '0;
+  logic        tbl_rvalid = 1'b0;
+  logic        shadow_ready = 1'b1;
+  logic        tbl_drop = 1'b0;
+  logic        inj_we;
+  logic [31:0] inj_word;
+  logic        ecc_corr = 1'b0;
+  logic        ecc_uncorr = 1'b0;
+  logic [15:0] ecc_addr = '0;
+  logic        cmd_commit;
+  logic        cmd_arm;
+  logic        cmd_disarm;
+  logic        seconds_we;
+  logic [31:0] cmd_data;
+  logic [31:0] seconds = '0;
+  logic [31:0] ticks = '0;
+  logic        pps_locked = 1'b0;
+  logic        pps_spurious_pulse = 1'b0;
+  logic        pps_missing_pulse = 1'b0;
+  logic        pps_step_pulse = 1'b0;
+  logic [1:0]  change_state = '0;
+  logic [3:0]  change_refusal = '0;
+  logic [7:0]  active_sched_id = '0;
+  logic        grid_running = 1'b0;
+  logic [1:0]  rx_lost = '0;
+  logic [1:0]  rx_aligned = '0;
+  logic [1:0]  rx_alarm = '0;
+  logic [1:0]  rx_arrival_phase [2] = '{default: '0};
+  logic [3:0]  rx_bit_offset [2] = '{default: '0};
+  logic [15:0] lost_first_frame [2] = '{default: '0};
+  logic [15:0] lost_last_frame [2] = '{default: '0};
+  logic [1:0]  lost_slot_pulse = '0;
+
+  dbfn_regs #(.SAMPLES(SAMPLES)) dut (.*);
+
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20) $display("%0t: %s", $time, message);
+  endtask
+
+  // Table owner: answers two cycles after a read strobe
+  logic [31:0] table_mem [int];
+  logic [15:0] read_pipe [2];
+  logic [1:0]  read_valid = '0;
+
+  always @(posedge dp_clk) begin
+    if (tbl_we) table_mem[int'(tbl_addr)] = tbl_wdata;
+    read_valid   <= {read_valid[0], tbl_re};
+    read_pipe[0] <= tbl_addr;
+    read_pipe[1] <= read_pipe[0];
+    tbl_rvalid   <= read_valid[1];
+    tbl_rdata    <= (read_valid[1] && table_mem.exists(int'(read_pipe[1])))
+                    ? table_mem[int'(read_pipe[1])] : 32'd0;
+  end
+
+  // Expected strobes in order
+  string       event_kind [$];
+  logic [31:0] event_a [$];
+  logic [31:0] event_b [$];
+
+  task automatic strobe(input string kind, input logic [31:0] a, input logic [31:0] b);
+    if (event_kind.size() == 0) begin
+      fail($sformatf("unexpected %s %h %h", kind, a, b));
+      return;
+    end
+    if (kind != event_kind[0] || a !== event_a[0] || b !== event_b[0])
+      fail($sformatf("%s %h %h, expected %s %h %h", kind, a, b, event_kind[0], event_a[0],
+                     event_b[0]));
+    void'(event_kind.pop_front());
+    void'(event_a.pop_front());
+    void'(event_b.pop_front());
+  endtask
+
+  always @(posedge dp_clk) begin
+    #1;
+    if (tbl_we)     strobe("tbl_we", 32'(tbl_addr), tbl_wdata);
+    if (tbl_re)     strobe("tbl_re", 32'(tbl_addr), 0);
+    if (cmd_commit) strobe("commit", 0, cmd_data);
+    if (cmd_arm)    strobe("arm", 0, cmd_data);
+    if (cmd_disarm) strobe("disarm", 0, cmd_data);
+    if (seconds_we) strobe("seconds", 0, cmd_data);
+    if (inj_we)     strobe("inj", 0, inj_word);
+  end
+
+  always @(posedge ctl_clk) begin
+    #1;
+    if (soft_reset != 0) strobe("soft", 32'(soft_reset), 0);
+  end
+
+  // SPI master, 20 MHz
+  task automatic spi(input logic [7:0] command, input logic [15:0] address, input int words,
+                     input logic [31:0] data [16], output logic [31:0] result [16]);
+    int bits;
+    logic [31:0] shift;
+    bits = (command == 8'h03) ? 32 : 24;
+    spi_cs_n = 1'b0;
+    for (int i = 0; i < bits + 32 * words; i++) begin
+      int word;
+      int bit_index;
+      word = (i - bits) / 32;
+      bit_index = 31 - (i - bits) % 32;
+      if (i < 8)          spi_mosi = command[7 - i];
+      else if (i < 24)    spi_mosi = address[23 - i];
+      else if (i < bits)  spi_mosi = 1'b0;
+      else                spi_mosi = command == 8'h02 ? data[word][bit_index] : 1'b0;
+      #25 spi_sclk = 1'b1;
+      if (i >= bits) begin
+        shift = {shift[30:0], spi_miso};
+        if (bit_index == 0) result[word] = shift;
+      end
+      #25 spi_sclk = 1'b0;
+    end
+    #25 spi_cs_n = 1'b1;
+    #200;
+  endtask
+
+  task automatic control_reset();
+    ctl_rst = 1'b1;
+    dp_rst  = 1'b1;
+    #500;
+    @(posedge ctl_clk);
+    #1 ctl_rst = 1'b0;
+    fork
+      begin
+        repeat (3) @(posedge dp_clk);
+        #1 dp_rst = 1'b0;
+      end
+    join_none
+    #4;
+  endtask
+
+  task automatic set_status(input string name, input int value);
+    case (name)
+      "pll_locked":      pll_locked = value[0];
+      "tx_up":           tx_up = value[1:0];
+      "clk_lost":        clk_lost = value[1:0];
+      "rx_lost":         rx_lost = value[1:0];
+      "rx_aligned":      rx_aligned = value[1:0];
+      "rx_alarm":        rx_alarm = value[1:0];
+      "arrival0":        rx_arrival_phase[0] = value[1:0];
+      "arrival1":        rx_arrival_phase[1] = value[1:0];
+      "offset0":         rx_bit_offset[0] = value[3:0];
+      "offset1":         rx_bit_offset[1] = value[3:0];
+      "first0":          lost_first_frame[0] = value[15:0];
+      "first1":          lost_first_frame[1] = value[15:0];
+      "last0":           lost_last_frame[0] = value[15:0];
+      "last1":           lost_last_frame[1] = value[15:0];
+      "shadow_ready":    shadow_ready = value[0];
+      "change_state":    change_state = value[1:0];
+      "change_refusal":  change_refusal = value[3:0];
+      "active_sched_id": active_sched_id = value[7:0];
+      "grid_running":    grid_running = value[0];
+      "pps_locked":      pps_locked = value[0];
+      "seconds":         seconds = value;
+      "ticks":           ticks = value;
+      default:           $fatal(1, "unknown status %s", name);
+    endcase
+    #300;
+  endtask
+
+  task automatic pulse(input string name, input logic [15:0] address);
+    @(posedge dp_clk);
+    #1;
+    case (name)
+      "corr":     begin ecc_corr = 1'b1; ecc_addr = address; end
+      "uncorr":   begin ecc_uncorr = 1'b1; ecc_addr = address; end
+      "spurious": pps_spurious_pulse = 1'b1;
+      "missing":  pps_missing_pulse = 1'b1;
+      "step":     pps_step_pulse = 1'b1;
+      "lost0":    lost_slot_pulse[0] = 1'b1;
+      "lost1":    lost_slot_pulse[1] = 1'b1;
+      "drop":     tbl_drop = 1'b1;
+      default:    $fatal(1, "unknown pulse %s", name);
+    endcase
+    @(posedge dp_clk);
+    #1;
+    {ecc_corr, ecc_uncorr, pps_spurious_pulse, pps_missing_pulse, pps_step_pulse} = '0;
+    lost_slot_pulse = '0;
+    tbl_drop = 1'b0;
+    #300;
+  endtask
+
+  initial begin
+    string       dir;
+    int          fd;
+    int          count;
+    string       op;
+    string       name;
+    logic [31:0] address;
+    logic [31:0] words;
+    logic [31:0] value;
+    logic [31:0] data [16];
+    logic [31:0] result [16];
+    logic [31:0] expected_cfg [22];
+    logic [31:0] actual_cfg [22];
+
+    if (!$value$plusargs("dir=%s", dir)) $fatal(1, "no +dir");
+    fd = $fopen({dir, "/events.txt"}, "r");
+    if (fd == 0 || $fscanf(fd, "%d\n", count) != 1) $fatal(1, "bad events.txt");
+    for (int i = 0; i < count; i++) begin
+      if ($fscanf(fd, "%s %h %h\n", name, address, value) != 3) $fatal(1, "bad event line");
+      event_kind.push_back(name);
+      event_a.push_back(address);
+      event_b.push_back(value);
+    end
+    $fclose(fd);
+
+    fd = $fopen({dir, "/ops.txt"}, "r");
+    if (fd == 0 || $fscanf(fd, "%d\n", count) != 1) $fatal(1, "bad ops.txt");
+    for (int n = 0; n < count; n++) begin
+      if ($fscanf(fd, "%s", op) != 1) $fatal(1, "bad op %0d", n);
+      case (op)
+        "CTLRST": control_reset();
+        "DPRST": begin
+          if ($fscanf(fd, "%h", value) != 1) $fatal(1, "bad DPRST");
+          if (value[0]) begin
+            dp_rst = 1'b1;
+            #100;
+          end else begin
+            @(posedge dp_clk);
+            #1 dp_rst = 1'b0;
+            #4;
+          end
+        end
+        "W", "R": begin
+          if ($fscanf(fd, "%h %h", address, words) != 2) $fatal(1, "bad %s", op);
+          for (int i = 0; i < int'(words); i++)
+            if ($fscanf(fd, "%h", data[i]) != 1) $fatal(1, "bad %s data", op);
+          spi(op == "W" ? 8'h02 : 8'h03, address[15:0], int'(words), data, result);
+          if (op == "R")
+            for (int i = 0; i < int'(words); i++)
+              if (result[i] !== data[i])
+                fail($sformatf("read %h is %h, expected %h", address + i, result[i], data[i]));
+        end
+        "ST": begin
+          if ($fscanf(fd, "%s %h", name, value) != 2) $fatal(1, "bad ST");
+          set_status(name, int'(value));
+        end
+        "EV": begin
+          if ($fscanf(fd, "%s %h", name, value) != 2) $fatal(1, "bad EV");
+          pulse(name, value[15:0]);
+        end
+        "CHECK": begin
+          if ($fscanf(fd, "%h", value) != 1) $fatal(1, "bad CHECK");
+          for (int i = 0; i < 22; i++)
+            if ($fscanf(fd, "%h", expected_cfg[i]) != 1) $fatal(1, "bad CHECK field");
+          #1000;
+          if (irq_n !== value[0]) fail($sformatf("irq_n is %b, expected %b", irq_n, value[0]));
+          actual_cfg[0] = 32'(cfg_gain);
+          actual_cfg[1] = cfg_pps_period;
+          actual_cfg[2] = cfg_pps_window;
+          actual_cfg[3] = 32'(cfg_pps_relock);
+          actual_cfg[4] = 32'(cfg_read_point[0]);
+          actual_cfg[5] = 32'(cfg_read_point[1]);
+          for (int e = 0; e < 16; e++) actual_cfg[6 + e] = 32'(cfg_delay[e]);
+          for (int i = 0; i < 22; i++)
+            if (actual_cfg[i] !== expected_cfg[i])
+              fail($sformatf("configuration field %0d is %h, expected %h", i, actual_cfg[i],
+                             expected_cfg[i]));
+        end
+        default: $fatal(1, "unknown op %s", op);
+      endcase
+    end
+    #2000;
+
+    if (event_kind.size() != 0) fail($sformatf("%0d strobes missing, next %s %h %h",
+                                     event_kind.size(), event_kind[0], event_a[0], event_b[0]));
+    if (errors != 0) begin
+      $display("FAIL: %0d errors", errors);
+      $fatal(1);
+    end
+    $display("PASS: %0d operations", count);
+    $finish;
+  end
+
+endmodule

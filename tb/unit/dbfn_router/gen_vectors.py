@@ -1,0 +1,286 @@
+#!/usr/bin/env python3
+"""Stimulus and expected packets for the router and framer testbench."""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", ".."))
+
+from model import packets, schedule  # noqa: E402
+
+WRITE, READ, COMMIT, INJECT = 1, 2, 3, 4
+LATENCY = 6 + 16 + 136  # marker to write stage, fetch offset, fetch start to word 0
+
+
+def header(block):
+    return 1000 + block, 4096 * 7 * block + 11, block
+
+
+class Scenario:
+    def __init__(self, samples, seed):
+        self.samples = samples
+        self.block_cycles = 256 * samples
+        self.rng = np.random.default_rng(seed)
+        self.events = []
+        self.ecc = set()
+        self.switch_blocks = []
+        self.lost_rounds = {}
+        self.lost_table = None
+
+    def event(self, cycle, op, a=0, b=0):
+        if any(c == cycle for c, *_ in self.events):
+            raise ValueError(f"two events in cycle {cycle}")
+        self.events.append((cycle, op, a, b))
+
+    def writes(self, cycle, pairs, spacing=4):
+        for address, data in pairs:
+            self.event(cycle, WRITE, address, data)
+            cycle += spacing
+        return cycle
+
+    def stream(self, first_block, blocks, switches):
+        """Random lane data from first_block on, in_block every block_cycles."""
+        self.first_block = first_block
+        self.blocks = blocks
+        shape = (blocks, self.samples, 256, 4)
+        self.re = self.rng.integers(-2048, 2048, shape)
+        self.im = self.rng.integers(-2048, 2048, shape)
+        self.sat = self.rng.random(shape) < 0.01
+        self.zero = self.rng.random((blocks, self.samples, 2)) < 0.05
+        self.switches = set(switches)
+
+    def write_stream(self, path, length):
+        s = self.samples
+        with open(path, "w") as handle:
+            for cycle in range(length):
+                offset = cycle - self.first_block
+                word = 0
+                if 0 <= offset < self.blocks * self.block_cycles:
+                    block, rest = divmod(offset, self.block_cycles)
+                    frame, phase = divmod(rest, 256)
+                    word |= (phase == 0) << 107
+                    word |= (rest == 0) << 106
+                    word |= (rest == 0 and block in self.switches) << 105
+                    word |= int(self.zero[block, frame, 0]) << 104
+                    word |= int(self.zero[block, frame, 1]) << 103
+                    for lane in range(4):
+                        word |= int(self.sat[block, frame, phase, lane]) << (99 + lane)
+                        value = ((int(self.re[block, frame, phase, lane]) & 0xFFF) << 12
+                                 | (int(self.im[block, frame, phase, lane]) & 0xFFF))
+                        word |= value << (24 * lane)
+                handle.write(f"{word:027x}\n")
+        del s
+
+    def packet(self, block, link, slot, table, ident, lost_slices):
+        seconds, ticks, seq = header(block)
+        zero = tuple(bool(self.zero[block, :, l].any()) for l in range(2))
+        entry = table[link][slot] if slot < len(table[link]) else None
+        common = dict(zero=zero, schedule_id=ident, sequence=seq, seconds=seconds, ticks=ticks)
+        if entry is None:
+            return packets.build_packet(self.samples, link, slot, packets.IDLE, **common)
+        beam, subband = entry
+        if schedule.slice_index(beam, subband) in lost_slices:
+            return packets.build_packet(self.samples, link, slot, packets.LOST, beam=beam,
+                                        subband=subband, **common)
+        lane, cycle = divmod(beam, 4)
+        phase = 4 * subband + cycle
+        payload = np.stack([self.re[block, :, phase, lane], self.im[block, :, phase, lane]], axis=1)
+        saturated = bool(self.sat[block, :, phase, lane].any())
+        return packets.build_packet(self.samples, link, slot, packets.DATA, beam=beam,
+                                    subband=subband, payload=payload, saturated=saturated,
+                                    **common)
+
+
+def inject_word(table, address, first, second=None):
+    word = table << 28 | (first & 0x3F) << 14 | (address & 0x1FFF)
+    if second is not None:
+        word |= 1 << 26 | (second & 0x3F) << 20
+    return word
+
+
+def commit_events(sc, cycle, table, ident, expected):
+    """Commit with a code of expected; returns the next free cycle."""
+    sc.event(cycle, COMMIT, ident, expected)
+    return cycle + 2100
+
+
+def main_scenario(samples, seed):
+    """Refused commits, a schedule change, injected errors, several blocks."""
+    sc = Scenario(samples, seed)
+    slots = schedule.slots(samples)
+    first = schedule.full_schedule(samples, seed)
+    second = schedule.reshuffle(first, samples, seed + 1, replace=8)
+    assert schedule.check(first, samples) == 0 and schedule.check(second, samples) == 0
+
+    cycle = 1200
+    cycle = sc.writes(cycle, schedule.register_writes(first, samples))
+    cycle = commit_events(sc, cycle + 20, first, 0x11, 0)
+
+    # out of range: a used slot past the build's slot count
+    bad = [list(first[0]) + [first[0][0]], list(first[1])]
+    assert schedule.check(bad, samples) == schedule.OUT_OF_RANGE
+    cycle = sc.writes(cycle, [(schedule.register_address(0, slots), schedule.entry_word(first[0][0]))])
+    cycle = commit_events(sc, cycle + 20, bad, 0x22, schedule.OUT_OF_RANGE)
+    cycle = sc.writes(cycle, [(schedule.register_address(0, slots), 0)])
+
+    # a slice twice on link 1
+    twice = [list(first[0]), [first[1][1]] + list(first[1][1:])]
+    assert schedule.check(twice, samples) == schedule.TWICE_ON_LINK
+    cycle = sc.writes(cycle, [(schedule.register_address(1, 0), schedule.entry_word(first[1][1]))])
+    cycle = commit_events(sc, cycle + 20, twice, 0x33, schedule.TWICE_ON_LINK)
+    sc.event(cycle, READ, schedule.register_address(1, 0), schedule.entry_word(first[1][1]))
+    cycle += 20
+
+    # The shadow is left with the refused entry: the switch must still use the
+    # accepted commit, and the copy after the switch restores the shadow.
+    start = cycle + 500
+    bc = sc.block_cycles
+    blocks = 9
+    sc.stream(start, blocks, switches=[1, 3])
+    sc.switch_blocks = [1, 3]
+
+    # second schedule after the first read switch and its copy
+    read_switch_1 = start + 2 * bc + 22
+    cycle = read_switch_1 + 400
+    sc.event(cycle, READ, schedule.register_address(0, 3), schedule.entry_word(first[0][3]))
+    cycle = sc.writes(cycle + 10, schedule.register_writes(second, samples, previous=first))
+    cycle = commit_events(sc, cycle + 20, second, 0x44, 0)
+    assert cycle < start + 3 * bc
+
+    # injected errors: a double error in one write-map entry, single ones elsewhere
+    lost_entry = next(e for e in second[0] if e is not None)
+    lost_slice = schedule.slice_index(*lost_entry)
+    fixed_entry = next(e for e in second[1] if e is not None)
+    fixed_slice = schedule.slice_index(*fixed_entry)
+    sc.event(start + 3 * bc + 300, INJECT, inject_word(2, fixed_slice, 7))
+    sc.event(start + 4 * bc + 500, INJECT, inject_word(1, 128 + 5, 2))
+    sc.event(start + 4 * bc + 10, INJECT, inject_word(2, lost_slice, 3, 9))
+    sc.ecc = {(0, 0x2400 + fixed_slice), (0, 0x2000 + 128 + 5), (1, 0x2400 + lost_slice)}
+    sc.event(start + 4 * bc + 3000, READ, schedule.register_address(1, 2),
+             schedule.entry_word(second[1][2]))
+
+    sc.lost_rounds = {b: lost_slice for b in range(4, blocks)}
+    sc.lost_table = second
+    tables = {}
+    for block in range(blocks - 2):
+        if block < 1:
+            tables[block] = (schedule.empty(samples), 0, set())
+        elif block < 3:
+            tables[block] = (first, 0x11, set())
+        else:
+            tables[block] = (second, 0x44, {lost_slice} if block >= 4 else set())
+    length = start + blocks * bc + 400
+    return sc, tables, length
+
+
+def full_scenario(samples, seed):
+    """One committed full schedule from block 0 on."""
+    sc = Scenario(samples, seed)
+    table = schedule.full_schedule(samples, seed)
+    cycle = sc.writes(1200, schedule.register_writes(table, samples))
+    cycle = commit_events(sc, cycle + 20, table, 0x5A, 0)
+    start = cycle + 100
+    blocks = 2
+    sc.stream(start, blocks, switches=[0])
+    sc.switch_blocks = [0]
+    tables = {0: (table, 0x5A, set())}
+    return sc, tables, start + blocks * sc.block_cycles + 400
+
+
+def overflow_scenario(samples, seed):
+    """Allocator overflow in a build with eight slots a bank (32 slices), and a commit
+    right after reset."""
+    sc = Scenario(samples, seed)
+    rng = np.random.default_rng(seed)
+    chosen = [divmod(int(i), 64) for i in rng.permutation(1024)[:33]]
+    table = schedule.split(chosen, samples)
+
+    # accesses in the first cycles after reset: the tables are still being cleared
+    sc.event(0, READ, schedule.register_address(0, 0), 0)
+    commit_events(sc, 4, schedule.empty(samples), 0x65, 0)
+
+    cycle = sc.writes(2200, schedule.register_writes(table, samples))
+    cycle = commit_events(sc, cycle + 20, table, 0x66, schedule.ALLOCATOR_OVERFLOW)
+    cycle = sc.writes(cycle, [(schedule.register_address(1, 15), 0)])
+    cycle = commit_events(sc, cycle + 20, table, 0x67, 0)
+    sc.stream(cycle, 0, switches=[])
+    return sc, {}, cycle + 100
+
+
+def write_case(out, sc, tables, length, broken):
+    os.makedirs(out, exist_ok=True)
+    sc.write_stream(os.path.join(out, "stream.hex"), length)
+    with open(os.path.join(out, "events.txt"), "w") as handle:
+        for cycle, op, a, b in sorted(sc.events):
+            handle.write(f"{cycle} {op} {a:x} {b:x}\n")
+    with open(os.path.join(out, "blocks.txt"), "w") as handle:
+        for block in range(max(sc.blocks, 1)):
+            seconds, ticks, seq = header(block)
+            handle.write(f"{seconds:08x} {ticks:08x} {seq:06x}\n")
+
+    slots = schedule.slots(sc.samples)
+    for link in range(2):
+        words, starts = [], []
+        for block in sorted(tables):
+            table, ident, lost_slices = tables[block]
+            for slot in range(slots):
+                packet = sc.packet(block, link, slot, table, ident, lost_slices)
+                words.append(packet)
+                starts.append(sc.first_block + block * sc.block_cycles + 256 * sc.samples
+                              + LATENCY + 128 * slot)
+        if broken and link == 1 and words:
+            words[len(words) // 2][20] ^= 0x0010
+        packets.write_packets(os.path.join(out, f"link{link}.pkt"), words)
+        with open(os.path.join(out, f"link{link}.start"), "w") as handle:
+            handle.write("".join(f"{s}\n" for s in starts))
+
+    # lost-slot pulses of every round that starts before the run ends
+    pulses = [[], []]
+    for block, lost_slice in sc.lost_rounds.items():
+        begin = sc.first_block + (block + 1) * sc.block_cycles + 22
+        for link in range(2):
+            for slot, entry in enumerate(sc.lost_table[link]):
+                if entry is not None and schedule.slice_index(*entry) == lost_slice:
+                    cycle = begin + 128 * slot + 3 + link
+                    if cycle < length:
+                        pulses[link].append(cycle)
+    for link in range(2):
+        with open(os.path.join(out, f"lost{link}.txt"), "w") as handle:
+            handle.write("".join(f"{c}\n" for c in sorted(pulses[link])))
+    lost = [len(p) for p in pulses]
+
+    switched = [sc.first_block + (b + 1) * sc.block_cycles + 22 for b in sc.switch_blocks
+                if b in tables]
+    last_id = tables[max(tables)][1] if tables else 0
+    with open(os.path.join(out, "meta.txt"), "w") as handle:
+        handle.write(f"cycles {length}\n")
+        handle.write(f"packets {len(tables) * slots}\n")
+        handle.write(f"lost0 {lost[0]}\nlost1 {lost[1]}\n")
+        handle.write(f"switches {len(switched)}\n")
+        handle.write(f"last_id {last_id}\n")
+        handle.write(f"ecc {len(sc.ecc)}\n")
+    with open(os.path.join(out, "switch.txt"), "w") as handle:
+        handle.write("".join(f"{c}\n" for c in switched))
+    with open(os.path.join(out, "ecc.txt"), "w") as handle:
+        handle.write("".join(f"{k} {a:x}\n" for k, a in sorted(sc.ecc)))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("scenario", choices=("main", "full", "overflow"))
+    parser.add_argument("samples", type=int)
+    parser.add_argument("out")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--broken", action="store_true",
+                        help="flip one expected payload bit, to see the testbench fail")
+    args = parser.parse_args()
+    build = {"main": main_scenario, "full": full_scenario, "overflow": overflow_scenario}
+    sc, tables, length = build[args.scenario](args.samples, args.seed)
+    write_case(args.out, sc, tables, length, args.broken)
+
+
+if __name__ == "__main__":
+    main()

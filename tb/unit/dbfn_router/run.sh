@@ -1,0 +1,27 @@
+#!/bin/sh
+# Router and framers against the model: SAMPLES=16 main case, SAMPLES=64 full schedule, overflow build
+set -e
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build=${BUILD:-$root/build/router/tb_router}
+rtl="$root/rtl/dbfn_secded_pkg.sv $root/rtl/dbfn_crc32_pkg.sv $root/rtl/dbfn_router_bank.sv
+ $root/rtl/dbfn_router_writer.sv $root/rtl/dbfn_router_sched.sv $root/rtl/dbfn_router_fetch.sv
+ $root/rtl/dbfn_router.sv $root/rtl/dbfn_framer.sv"
+mkdir -p "$build"
+
+# BROKEN=1 flips one expected payload bit of the main case; the run must then fail.
+run_case() {
+  name=$1 scenario=$2 samples=$3 slots=$4 flag=$5
+  python3 "$here/gen_vectors.py" "$scenario" "$samples" "$build/$name" $flag
+  obj="$build/obj_${samples}_${slots}"
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -O2 -j 2 \
+    -GSAMPLES="$samples" -GBANK_SLOTS="$slots" --top-module tb_dbfn_router \
+    --Mdir "$obj" $rtl "$here/tb_dbfn_router.sv" > "$build/$name.build.log"
+  "$obj/Vtb_dbfn_router" +dir="$build/$name" > "$build/$name.log" || true
+  grep -v '^-' "$build/$name.log"
+  grep -q '^PASS' "$build/$name.log"
+}
+
+run_case main16 main 16 64 "${BROKEN:+--broken}"
+run_case full64 full 64 64
+run_case overflow16 overflow 16 8

@@ -1,0 +1,374 @@
+// Router and both framers against the model's packets
+
+module tb_dbfn_router;
+
+  parameter int SAMPLES    = 16;
+  parameter int BANK_SLOTS = 64;
+
+  localparam int SLOTS = 2 * SAMPLES;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  always #5 clk = ~clk;
+
+  // stimulus
+  logic signed [11:0] in_re [4], in_im [4];
+  logic               in_sat [4];
+  logic               in_frame, in_block, in_switch;
+  logic [1:0]         in_zero;
+  logic [31:0]        blk_seconds, blk_ticks;
+  logic [23:0]        blk_seq;
+  logic               tbl_we, tbl_re, inj_we, commit_req;
+  logic [15:0]        tbl_addr;
+  logic [31:0]        tbl_wdata, inj_word;
+  logic [7:0]         commit_id;
+
+  // router outputs
+  logic [31:0] tbl_rdata;
+  logic        tbl_rvalid, shadow_ready, tbl_drop, ecc_corr, ecc_uncorr;
+  logic [15:0] ecc_addr;
+  logic        commit_ack, read_switched;
+  logic [3:0]  commit_code;
+  logic [7:0]  active_sched_id;
+  logic [1:0]  lost_slot;
+  logic        rec_start [2], rec_valid [2], rec_lost [2];
+  logic [3:0]  rec_beam [2];
+  logic [5:0]  rec_subband [2];
+  logic [6:0]  rec_slot [2];
+  logic [1:0]  rec_zero [2];
+  logic [7:0]  rec_sched_id [2];
+  logic [23:0] rec_seq [2];
+  logic [31:0] rec_seconds [2], rec_ticks [2];
+  logic        smp_valid, smp_link, smp_sat;
+  logic [5:0]  smp_index;
+  logic [23:0] smp_data;
+  logic [15:0] tx_word [2];
+  logic        tx_valid [2], tx_slot_start [2];
+
+  dbfn_router #(.SAMPLES(SAMPLES), .BANK_SLOTS(BANK_SLOTS)) dut (.*);
+
+  for (genvar link = 0; link < 2; link++) begin : g_framer
+    dbfn_framer #(.SAMPLES(SAMPLES), .LINK(link[0])) u_framer (
+      .clk           (clk),
+      .rst           (rst),
+      .rec_start     (rec_start[link]),
+      .rec_valid     (rec_valid[link]),
+      .rec_lost      (rec_lost[link]),
+      .rec_beam      (rec_beam[link]),
+      .rec_subband   (rec_subband[link]),
+      .rec_slot      (rec_slot[link]),
+      .rec_zero      (rec_zero[link]),
+      .rec_sched_id  (rec_sched_id[link]),
+      .rec_seq       (rec_seq[link]),
+      .rec_seconds   (rec_seconds[link]),
+      .rec_ticks     (rec_ticks[link]),
+      .smp_valid     (smp_valid),
+      .smp_link      (smp_link),
+      .smp_index     (smp_index),
+      .smp_data      (smp_data),
+      .smp_sat       (smp_sat),
+      .tx_word       (tx_word[link]),
+      .tx_valid      (tx_valid[link]),
+      .tx_slot_start (tx_slot_start[link])
+    );
+  end
+
+  // case files
+  string dir;
+  int    errors = 0;
+  int    cycles, expected_packets, expected_lost [2], expected_switches, last_id, expected_ecc;
+  logic [15:0] expect_words [2][$];
+  longint      expect_start [2][$];
+  longint      expect_switch [$];
+  longint      expect_lost [2][$];
+  int          ecc_kind [$];
+  int          ecc_address [$];
+  logic [31:0] block_seconds [$], block_ticks [$];
+  logic [23:0] block_seq [$];
+  longint      event_cycle [$];
+  int          event_op [$];
+  logic [31:0] event_a [$], event_b [$];
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 40) $display("FAIL: %s", message);
+  endtask
+
+  task automatic read_meta();
+    int fd;
+    string name;
+    int value;
+    fd = $fopen({dir, "/meta.txt"}, "r");
+    if (fd == 0) $fatal(1, "no meta.txt in %s", dir);
+    while ($fscanf(fd, "%s %d\n", name, value) == 2) begin
+      case (name)
+        "cycles":   cycles = value;
+        "packets":  expected_packets = value;
+        "lost0":    expected_lost[0] = value;
+        "lost1":    expected_lost[1] = value;
+        "switches": expected_switches = value;
+        "last_id":  last_id = value;
+        "ecc":      expected_ecc = value;
+        default:    $fatal(1, "unknown meta line %s", name);
+      endcase
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic read_lists();
+    int fd, op;
+    longint number;
+    logic [31:0] a, b, c;
+    for (int link = 0; link < 2; link++) begin
+      fd = $fopen($sformatf("%s/link%0d.pkt", dir, link), "r");
+      if (fd == 0) $fatal(1, "no link%0d.pkt", link);
+      while ($fscanf(fd, "%h\n", a) == 1) expect_words[link].push_back(a[15:0]);
+      $fclose(fd);
+      fd = $fopen($sformatf("%s/link%0d.start", dir, link), "r");
+      if (fd == 0) $fatal(1, "no link%0d.start", link);
+      while ($fscanf(fd, "%d\n", number) == 1) expect_start[link].push_back(number);
+      $fclose(fd);
+    end
+    for (int link = 0; link < 2; link++) begin
+      fd = $fopen($sformatf("%s/lost%0d.txt", dir, link), "r");
+      if (fd == 0) $fatal(1, "no lost%0d.txt", link);
+      while ($fscanf(fd, "%d\n", number) == 1) expect_lost[link].push_back(number);
+      $fclose(fd);
+    end
+    fd = $fopen({dir, "/switch.txt"}, "r");
+    if (fd == 0) $fatal(1, "no switch.txt");
+    while ($fscanf(fd, "%d\n", number) == 1) expect_switch.push_back(number);
+    $fclose(fd);
+    fd = $fopen({dir, "/ecc.txt"}, "r");
+    if (fd == 0) $fatal(1, "no ecc.txt");
+    while ($fscanf(fd, "%d %h\n", op, a) == 2) begin
+      ecc_kind.push_back(op);
+      ecc_address.push_back(int'(a));
+    end
+    $fclose(fd);
+    fd = $fopen({dir, "/blocks.txt"}, "r");
+    if (fd == 0) $fatal(1, "no blocks.txt");
+    while ($fscanf(fd, "%h %h %h\n", a, b, c) == 3) begin
+      block_seconds.push_back(a);
+      block_ticks.push_back(b);
+      block_seq.push_back(c[23:0]);
+    end
+    $fclose(fd);
+    fd = $fopen({dir, "/events.txt"}, "r");
+    if (fd == 0) $fatal(1, "no events.txt");
+    while ($fscanf(fd, "%d %d %h %h\n", number, op, a, b) == 4) begin
+      event_cycle.push_back(number);
+      event_op.push_back(op);
+      event_a.push_back(a);
+      event_b.push_back(b);
+    end
+    $fclose(fd);
+    if (expect_words[0].size() != 128 * expected_packets
+        || expect_words[1].size() != 128 * expected_packets
+        || expect_start[0].size() != expected_packets
+        || expect_lost[0].size() != expected_lost[0] || expect_lost[1].size() != expected_lost[1]
+        || expect_switch.size() != expected_switches || ecc_kind.size() != expected_ecc)
+      $fatal(1, "case files do not agree with meta.txt");
+  endtask
+
+  // cycle count, advanced at every rising edge after reset
+  longint cycle = 0;
+
+  always @(posedge clk) if (!rst) cycle <= cycle + 1;
+
+  // stream driver: line n is sampled at the edge that ends cycle n
+  int stream_fd;
+  int block_index = -1;
+
+  task automatic drive_line();
+    logic [107:0] word;
+    if ($fscanf(stream_fd, "%h\n", word) != 1) word = '0;
+    in_frame  = word[107];
+    in_block  = word[106];
+    in_switch = word[105];
+    in_zero   = {word[103], word[104]};
+    for (int lane = 0; lane < 4; lane++) begin
+      in_sat[lane] = word[99 + lane];
+      in_re[lane]  = word[24*lane + 12 +: 12];
+      in_im[lane]  = word[24*lane +: 12];
+    end
+    if (in_block) begin
+      block_index++;
+      blk_seconds = block_seconds[block_index];
+      blk_ticks   = block_ticks[block_index];
+      blk_seq     = block_seq[block_index];
+    end
+  endtask
+
+  // register-bus checks that finish later
+  task automatic check_read(input logic [15:0] address, input logic [31:0] expected);
+    int waited = 0;
+    @(posedge clk);
+    while (!tbl_rvalid && waited < 8) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!tbl_rvalid || waited > 3)
+      fail($sformatf("read of %h answered after %0d cycles", address, waited + 1));
+    else if (tbl_rdata !== expected)
+      fail($sformatf("read of %h gave %h, expected %h", address, tbl_rdata, expected));
+  endtask
+
+  task automatic check_commit(input logic [7:0] ident, input logic [3:0] expected);
+    int waited = 0;
+    @(posedge clk);
+    while (!commit_ack && waited < 2100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!commit_ack || waited >= 2000)
+      fail($sformatf("commit %h answered after %0d cycles", ident, waited + 1));
+    else if (commit_code !== expected)
+      fail($sformatf("commit %h gave code %0d, expected %0d", ident, commit_code, expected));
+    else
+      $display("commit %h: code %0d after %0d cycles", ident, commit_code, waited + 1);
+  endtask
+
+  // packet capture per link
+  int     received [2] = '{0, 0};
+  int     word_index [2] = '{-1, -1};
+  int     lost_count [2] = '{0, 0};
+  int     switch_count = 0;
+  bit     seen_ecc [$];
+  bit     started [2] = '{1'b0, 1'b0};
+  int     dump_fd [2] = '{0, 0};
+
+  for (genvar link = 0; link < 2; link++) begin : g_capture
+    always @(posedge clk) begin
+      if (!rst) begin
+        if (tx_slot_start[link]) begin
+          if (word_index[link] >= 0 && word_index[link] < 128)
+            fail($sformatf("link %0d packet %0d cut at word %0d", link, received[link], word_index[link]));
+          if (received[link] < expected_packets
+              && cycle != expect_start[link][received[link]])
+            fail($sformatf("link %0d packet %0d starts in cycle %0d, expected %0d", link,
+                           received[link], cycle, expect_start[link][received[link]]));
+          word_index[link] = 0;
+          started[link] = 1'b1;
+        end
+        if (!started[link] && (tx_valid[link] || tx_word[link] != 16'h0))
+          fail($sformatf("link %0d sends before its first slot", link));
+        if (started[link] && !tx_valid[link])
+          fail($sformatf("link %0d drops tx_valid", link));
+        if (word_index[link] >= 0 && word_index[link] < 128) begin
+          if (dump_fd[link] != 0) $fdisplay(dump_fd[link], "%h", tx_word[link]);
+          if (received[link] < expected_packets) begin
+            automatic logic [15:0] want = expect_words[link][128 * received[link] + word_index[link]];
+            if (tx_word[link] !== want)
+              fail($sformatf("link %0d packet %0d word %0d is %h, expected %h", link,
+                             received[link], word_index[link], tx_word[link], want));
+          end
+          word_index[link]++;
+          if (word_index[link] == 128) received[link]++;
+        end
+        if (lost_slot[link]) begin
+          if (lost_count[link] >= expected_lost[link] || cycle != expect_lost[link][lost_count[link]])
+            fail($sformatf("link %0d lost-slot pulse in cycle %0d", link, cycle));
+          lost_count[link]++;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (read_switched) begin
+        if (switch_count >= expected_switches || cycle != expect_switch[switch_count])
+          fail($sformatf("read_switched in cycle %0d", cycle));
+        switch_count++;
+      end
+      if (tbl_drop) fail($sformatf("shadow write dropped in cycle %0d", cycle));
+      if (ecc_corr || ecc_uncorr) begin
+        automatic bit known = 1'b0;
+        if (dump_fd[0] != 0) $display("cycle %0d error event %0d at %h", cycle, ecc_uncorr, ecc_addr);
+        for (int i = 0; i < ecc_kind.size(); i++) begin
+          if (ecc_address[i] == int'(ecc_addr) && ecc_kind[i] == int'(ecc_uncorr)) begin
+            known = 1'b1;
+            seen_ecc[i] = 1'b1;
+          end
+        end
+        if (!known) fail($sformatf("unexpected error event %0d at %h", ecc_uncorr, ecc_addr));
+      end
+    end
+  end
+
+  initial begin
+    int next_event = 0;
+    if (!$value$plusargs("dir=%s", dir)) $fatal(1, "no +dir=");
+    read_meta();
+    read_lists();
+    seen_ecc = '{};
+    for (int i = 0; i < ecc_kind.size(); i++) seen_ecc.push_back(1'b0);
+    if ($test$plusargs("dump")) begin
+      dump_fd[0] = $fopen({dir, "/got0.pkt"}, "w");
+      dump_fd[1] = $fopen({dir, "/got1.pkt"}, "w");
+    end
+    stream_fd = $fopen({dir, "/stream.hex"}, "r");
+    if (stream_fd == 0) $fatal(1, "no stream.hex");
+
+    in_frame = 0; in_block = 0; in_switch = 0; in_zero = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      in_re[lane] = '0; in_im[lane] = '0; in_sat[lane] = 1'b0;
+    end
+    blk_seconds = '0; blk_ticks = '0; blk_seq = '0;
+    tbl_we = 0; tbl_re = 0; tbl_addr = '0; tbl_wdata = '0;
+    inj_we = 0; inj_word = '0; commit_req = 0; commit_id = '0;
+
+    repeat (5) @(posedge clk);
+    @(negedge clk) rst = 1'b0;
+
+    // the line for cycle n is set after the edge that ends cycle n - 1
+    for (longint n = 0; n < cycles; n++) begin
+      drive_line();
+      tbl_we = 0; tbl_re = 0; inj_we = 0; commit_req = 0;
+      if (next_event < event_cycle.size() && event_cycle[next_event] == n) begin
+        automatic logic [31:0] a = event_a[next_event];
+        automatic logic [31:0] b = event_b[next_event];
+        case (event_op[next_event])
+          1: begin tbl_we = 1; tbl_addr = a[15:0]; tbl_wdata = b; end
+          2: begin
+            tbl_re = 1; tbl_addr = a[15:0];
+            fork check_read(a[15:0], b); join_none
+          end
+          3: begin
+            commit_req = 1; commit_id = a[7:0];
+            fork check_commit(a[7:0], b[3:0]); join_none
+          end
+          4: begin inj_we = 1; inj_word = a; end
+          default: $fatal(1, "unknown event %0d", event_op[next_event]);
+        endcase
+        next_event++;
+      end
+      @(negedge clk);
+    end
+
+    if (next_event != event_cycle.size()) fail("events left over");
+    for (int link = 0; link < 2; link++) begin
+      if (received[link] < expected_packets)
+        fail($sformatf("link %0d: %0d packets of %0d", link, received[link], expected_packets));
+      if (lost_count[link] != expected_lost[link])
+        fail($sformatf("link %0d: %0d lost-slot pulses, expected %0d", link,
+                       lost_count[link], expected_lost[link]));
+    end
+    if (switch_count != expected_switches)
+      fail($sformatf("%0d read switches, expected %0d", switch_count, expected_switches));
+    if (expected_packets > 0 && active_sched_id != 8'(last_id))
+      fail($sformatf("active schedule %h, expected %h", active_sched_id, last_id));
+    for (int i = 0; i < ecc_kind.size(); i++)
+      if (!seen_ecc[i]) fail($sformatf("no error event %0d at %h", ecc_kind[i], ecc_address[i]));
+
+    if (errors == 0)
+      $display("PASS: %0d packets a link, %0d lost, %0d switches", received[0],
+               lost_count[0] + lost_count[1], switch_count);
+    else
+      $display("FAILED with %0d errors", errors);
+    $finish(errors != 0);
+  end
+
+endmodule

@@ -1,0 +1,12 @@
+#!/bin/sh
+# Weight lane unit test; extra arguments go to gen_vectors.py
+set -e
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+out="$root/build/back/weight"
+mkdir -p "$out"
+python3 "$here/gen_vectors.py" "$out" "$@"
+verilator --binary --timing -j 2 --top-module tb_dbfn_weight -Mdir "$out/obj" \
+  "$root/rtl/dbfn_secded_pkg.sv" "$root/rtl/dbfn_weight.sv" \
+  "$here/tb_dbfn_weight.sv" >"$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
+"$out/obj/Vtb_dbfn_weight" +dir="$out"

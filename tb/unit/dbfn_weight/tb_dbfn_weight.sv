@@ -1,0 +1,137 @@
+// Weight lane testbench: samples every cycle, bus answers and ECC events in order
+module tb_dbfn_weight;
+  localparam int LANE = 2;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  logic in_frame, in_block, in_switch;
+  logic [1:0] in_zero;
+  logic signed [15:0] in_re, in_im;
+  logic out_frame, out_block, out_switch;
+  logic [1:0] out_zero;
+  logic signed [15:0] out_re, out_im;
+  logic tbl_we, tbl_re, tbl_rvalid, tbl_drop, shadow_ready, read_switched;
+  logic [15:0] tbl_addr;
+  logic [31:0] tbl_wdata, tbl_rdata;
+  logic inj_we;
+  logic [31:0] inj_word;
+  logic ecc_corr, ecc_uncorr;
+  logic [15:0] ecc_addr;
+
+  dbfn_weight #(.LANE(LANE)) dut (.*);
+
+  always #5 clk = !clk;
+
+  string event_kind [$];
+  logic [31:0] event_value [$];
+  int errors = 0;
+
+  task automatic expect_event(input string kind, input logic [31:0] value, input int cycle);
+    if (event_kind.size() == 0) begin
+      errors++;
+      $display("FAIL cycle %0d unexpected %s %h", cycle, kind, value);
+    end else begin
+      if (event_kind[0] != kind || event_value[0] != value) begin
+        errors++;
+        $display("FAIL cycle %0d got %s %h expected %s %h", cycle, kind, value, event_kind[0], event_value[0]);
+      end
+      void'(event_kind.pop_front());
+      void'(event_value.pop_front());
+    end
+  endtask
+
+  initial begin
+    int stim, expect_fd, events_fd, cycle, got, last_read;
+    logic [31:0] f [13];
+    logic [15:0] e [7];
+    string dir, kind;
+    logic [31:0] value;
+
+    if (!$value$plusargs("dir=%s", dir)) $fatal(1, "no +dir");
+    stim = $fopen({dir, "/stimulus.txt"}, "r");
+    expect_fd = $fopen({dir, "/expected.txt"}, "r");
+    events_fd = $fopen({dir, "/events.txt"}, "r");
+    if (stim == 0 || expect_fd == 0 || events_fd == 0) $fatal(1, "cannot open vectors in %s", dir);
+    while ($fscanf(events_fd, "%s %h", kind, value) == 2) begin
+      event_kind.push_back(kind);
+      event_value.push_back(value);
+    end
+    if (!$feof(events_fd) || event_kind.size() == 0) $fatal(1, "events file not parsed");
+
+    {in_frame, in_block, in_switch, in_zero, in_re, in_im} = '0;
+    {tbl_we, tbl_re, tbl_addr, tbl_wdata, read_switched, inj_we, inj_word} = '0;
+    repeat (3) @(negedge clk);
+    rst = 1'b0;
+
+    cycle = 0;
+    last_read = -100;
+    forever begin
+      @(negedge clk);
+      got = $fscanf(stim, "%h %h %h %h %h %h %h %h %h %h %h %h %h", f[0], f[1], f[2], f[3], f[4], f[5],
+                    f[6], f[7], f[8], f[9], f[10], f[11], f[12]);
+      if (got != 13) break;
+      got = $fscanf(expect_fd, "%h %h %h %h %h %h %h", e[0], e[1], e[2], e[3], e[4], e[5], e[6]);
+      if (got != 7) begin
+        $display("FAIL expected file short at cycle %0d", cycle);
+        errors++;
+        break;
+      end
+      {in_frame, in_block, in_switch} = {f[0][0], f[1][0], f[2][0]};
+      in_zero = f[3][1:0];
+      in_re = f[4][15:0];
+      in_im = f[5][15:0];
+      {tbl_we, tbl_re} = {f[6][0], f[7][0]};
+      tbl_addr = f[8][15:0];
+      tbl_wdata = f[9];
+      read_switched = f[10][0];
+      inj_we = f[11][0];
+      inj_word = f[12];
+      if (tbl_re) last_read = cycle;
+      #1;
+
+      if ({out_frame, out_block, out_switch, out_zero} != {e[0][0], e[1][0], e[2][0], e[3][1:0]}
+          || out_re != e[4] || out_im != e[5]) begin
+        errors++;
+        if (errors < 10) $display("FAIL cycle %0d got %b%b%b%b %h %h expected %h %h", cycle, out_frame,
+                                  out_block, out_switch, out_zero, out_re, out_im, e[4], e[5]);
+      end
+      if (e[6] != 16'd2 && shadow_ready != e[6][0]) begin
+        errors++;
+        if (errors < 10) $display("FAIL cycle %0d shadow_ready %b", cycle, shadow_ready);
+      end
+
+      if (tbl_rvalid) begin
+        if (cycle - last_read > 4) begin
+          errors++;
+          $display("FAIL cycle %0d read answered %0d cycles after the request", cycle, cycle - last_read);
+        end
+        expect_event("R", tbl_rdata, cycle);
+      end else if (tbl_rdata != '0) begin
+        errors++;
+        $display("FAIL cycle %0d rdata not zero while idle", cycle);
+      end
+      if (tbl_drop) expect_event("D", 32'd0, cycle);
+      if (ecc_corr) expect_event("C", 32'(ecc_addr), cycle);
+      if (ecc_uncorr) expect_event("U", 32'(ecc_addr), cycle);
+      if (!ecc_corr && !ecc_uncorr && ecc_addr != '0) begin
+        errors++;
+        $display("FAIL cycle %0d ecc_addr not zero while idle", cycle);
+      end
+      cycle++;
+    end
+    if (!$feof(stim)) begin
+      $display("FAIL unparsed stimulus line at cycle %0d", cycle);
+      errors++;
+    end
+    if (event_kind.size() != 0) begin
+      $display("FAIL %0d expected events never seen, next %s %h", event_kind.size(), event_kind[0],
+               event_value[0]);
+      errors++;
+    end
+    if (cycle < 1000) errors++;
+    $display("%0d cycles, %0d errors", cycle, errors);
+    if (errors != 0) $fatal(1, "dbfn_weight FAILED");
+    $display("dbfn_weight PASSED");
+    $finish;
+  end
+endmodule
