@@ -46,11 +46,11 @@ module dbfn_back_twiddle #(
     return shifted[15:0];
   endfunction
 
-  localparam logic signed [15:0] TABLE_RE [4] = '{
-    twiddle_re(0), twiddle_re(LANE), twiddle_re(2 * LANE), twiddle_re(3 * LANE)
+  localparam logic [63:0] TABLE_RE = {
+    twiddle_re(3 * LANE), twiddle_re(2 * LANE), twiddle_re(LANE), twiddle_re(0)
   };
-  localparam logic signed [15:0] TABLE_IM [4] = '{
-    twiddle_im(0), twiddle_im(LANE), twiddle_im(2 * LANE), twiddle_im(3 * LANE)
+  localparam logic [63:0] TABLE_IM = {
+    twiddle_im(3 * LANE), twiddle_im(2 * LANE), twiddle_im(LANE), twiddle_im(0)
   };
 
   // Operands
@@ -64,9 +64,9 @@ module dbfn_back_twiddle #(
     a_sum <= 17'(in_re) + 17'(in_im);
     a_re <= in_re;
     a_im <= in_im;
-    weight_re <= TABLE_RE[phase];
-    weight_diff <= 17'(TABLE_IM[phase]) - 17'(TABLE_RE[phase]);
-    weight_sum <= 17'(TABLE_RE[phase]) + 17'(TABLE_IM[phase]);
+    weight_re <= $signed(TABLE_RE[16 * phase +: 16]);
+    weight_diff <= 17'($signed(TABLE_IM[16 * phase +: 16])) - 17'($signed(TABLE_RE[16 * phase +: 16]));
+    weight_sum <= 17'($signed(TABLE_RE[16 * phase +: 16])) + 17'($signed(TABLE_IM[16 * phase +: 16]));
 
     bypass[0] <= phase == 2'd0;
     hold_re[0] <= in_re;

@@ -22,7 +22,7 @@ module dbfn_corner_turn (
   output logic signed [15:0] out_im
 );
 
-  localparam int LATENCY = 256 + 3;
+  localparam int LATENCY = 256 + 4;
 
   // Frame position and half
   logic [7:0] position;
@@ -61,10 +61,15 @@ module dbfn_corner_turn (
     read_word <= frames[read_address];
   end
 
-  // Output register
+  // Output registers
+  // The RAM output is registered twice. With a single register the static
+  // placer of nextpnr did not converge on this unit out of context.
+  logic [31:0] held_word;
+
   always_ff @(posedge clk) begin
-    out_re <= read_word[31:16];
-    out_im <= read_word[15:0];
+    held_word <= read_word;
+    out_re    <= held_word[31:16];
+    out_im    <= held_word[15:0];
   end
 
   // Markers and zero flag

@@ -36,11 +36,19 @@ module dbfn_fft_twiddle #(
             17'($rtoi($floor(-$sin(angle) * 32768.0 + 0.5)))};
   endfunction
 
-  logic [33:0] twiddle_rom [2**INDEX_BITS];
+  function automatic logic [34*2**INDEX_BITS-1:0] twiddle_table();
+    logic [34*2**INDEX_BITS-1:0] entries;
+    for (int i = 0; i < 2**INDEX_BITS; i++) entries[34*i +: 34] = twiddle_entry(i);
+    return entries;
+  endfunction
 
-  for (genvar i = 0; i < 2**INDEX_BITS; i++) begin : g_table
-    localparam logic [33:0] ENTRY = twiddle_entry(i);
-    assign twiddle_rom[i] = ENTRY;
+  localparam logic [34*2**INDEX_BITS-1:0] TWIDDLES = twiddle_table();
+
+  // Kept in LUTs because the block RAMs of the lane are taken by the delays.
+  (* rom_style = "logic" *) logic [33:0] twiddle_rom [2**INDEX_BITS];
+
+  initial begin
+    for (int i = 0; i < 2**INDEX_BITS; i++) twiddle_rom[i] = TWIDDLES[34*i +: 34];
   end
 
   // Frame position of the input

@@ -306,6 +306,7 @@ module dbfn_regs #(
   logic [31:0] write_waiting_data;
   logic        read_waiting;
   logic [15:0] read_waiting_addr;
+  logic        read_live;
 
   dbfn_sync #(.WIDTH(1)) u_ack_sync (
     .clk (ctl_clk),
@@ -326,6 +327,7 @@ module dbfn_regs #(
       write_waiting_data <= '0;
       read_waiting       <= 1'b0;
       read_waiting_addr  <= '0;
+      read_live          <= 1'b0;
       spi_rd_data        <= '0;
     end else begin
       case (bridge_state)
@@ -342,12 +344,13 @@ module dbfn_regs #(
             bridge_we    <= 1'b0;
             bridge_addr  <= read_waiting_addr;
             read_waiting <= 1'b0;
+            read_live    <= 1'b1;
             bridge_state <= B_REQUEST;
           end
         B_REQUEST:
           if (bridge_ack_ctl) begin
             bridge_req <= 1'b0;
-            if (!bridge_we) spi_rd_data <= bridge_rdata;
+            if (!bridge_we && read_live) spi_rd_data <= bridge_rdata;
             bridge_state <= B_RELEASE;
           end
         default:
@@ -361,7 +364,9 @@ module dbfn_regs #(
         write_waiting_data <= wr_data;
       end
 
+      // A newer read makes the answer of one still in the bridge stale
       if (spi_read) begin
+        read_live <= 1'b0;
         if (dp_readable(spi_rd_addr)) begin
           read_waiting      <= 1'b1;
           read_waiting_addr <= spi_rd_addr;

@@ -24,15 +24,14 @@ module dbfn_requant (
   localparam int LATENCY = 3;
   localparam logic [9:0] RESET_GAIN = 10'd16;
 
-  function automatic logic signed [11:0] round8_saturate(input logic signed [26:0] value,
-                                                         output logic clipped);
+  // Result in bits 11 to 0, clip flag in bit 12
+  function automatic logic [12:0] round8_saturate(input logic signed [26:0] value);
     logic signed [19:0] half;
     logic signed [18:0] shifted;
     half = 20'(value >>> 7) + 20'sd1;
     shifted = 19'(half >>> 1);
-    clipped = shifted[18:11] != {8{shifted[11]}};
-    if (clipped) return shifted[18] ? -12'sd2048 : 12'sh7FF;
-    return shifted[11:0];
+    if (shifted[18:11] != {8{shifted[11]}}) return {1'b1, shifted[18] ? 12'h800 : 12'h7FF};
+    return {1'b0, shifted[11:0]};
   endfunction
 
   // Input registers, gain taken with the block marker
@@ -59,8 +58,10 @@ module dbfn_requant (
       s0_switch <= in_switch;
       s0_zero <= in_zero;
       if (in_block) gain <= cfg_gain;
-      s0_re <= in_re;
-      s0_im <= in_im;
+      for (int i = 0; i < 4; i++) begin
+        s0_re[i] <= in_re[i];
+        s0_im[i] <= in_im[i];
+      end
     end
   end
 
@@ -83,8 +84,8 @@ module dbfn_requant (
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      rounded_re[i] = round8_saturate(product_re[i], clipped_re[i]);
-      rounded_im[i] = round8_saturate(product_im[i], clipped_im[i]);
+      {clipped_re[i], rounded_re[i]} = round8_saturate(product_re[i]);
+      {clipped_im[i], rounded_im[i]} = round8_saturate(product_im[i]);
     end
   end
 

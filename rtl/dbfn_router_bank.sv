@@ -55,9 +55,10 @@ module dbfn_router_bank #(
 
   assign flag = written[flag_addr];
 
+  // The top bit of the last slice pads an odd width and is never read.
   // verilator lint_off UNUSEDSIGNAL
   logic unused_pad;
-  assign unused_pad = ^rd_word;
+  assign unused_pad = rd_word[2*PARTS-1];
   // verilator lint_on UNUSEDSIGNAL
 
 endmodule

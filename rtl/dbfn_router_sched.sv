@@ -724,11 +724,15 @@ module dbfn_router_sched #(
             end
           end
           if (done_count == 9'd256) begin
-            if (range_error)                  ack_code <= 4'd1;
-            else if (twice_error)             ack_code <= 4'd2;
-            else if (kept_count > KEPT_LIMIT) ack_code <= 4'd3;
-            else                              ack_code <= 4'd0;
-            if (range_error || twice_error || kept_count > KEPT_LIMIT) begin
+            // A switch that came in during the check takes the tables this commit
+            // would overwrite, so the commit is refused as a change in flight.
+            if (range_error)                           ack_code <= 4'd1;
+            else if (twice_error)                      ack_code <= 4'd2;
+            else if (kept_count > KEPT_LIMIT)          ack_code <= 4'd3;
+            else if (switch_pending || map_switched)   ack_code <= 4'd4;
+            else                                       ack_code <= 4'd0;
+            if (range_error || twice_error || kept_count > KEPT_LIMIT
+                || switch_pending || map_switched) begin
               engine <= ENG_ACK;
             end else begin
               engine           <= ENG_ALLOC;

@@ -75,8 +75,8 @@ package dbfn_secded_pkg;
                                                         input logic [5:0] syndrome,
                                                         input logic parity_error);
     secded32_result_t result;
+    logic [31:0] flip;
     int d;
-    result.data = data;
     result.single_error = 1'b0;
     result.double_error = 1'b0;
     // A syndrome that names no position (39 to 63) with odd parity means
@@ -87,13 +87,15 @@ package dbfn_secded_pkg;
     end else if (syndrome != '0) begin
       result.double_error = 1'b1;
     end
+    flip = '0;
     d = 0;
     for (int pos = 1; pos <= 38; pos++) begin
       if ((pos & (pos - 1)) != 0) begin
-        if (parity_error && syndrome == 6'(pos)) result.data[d] = ~data[d];
+        flip[d] = parity_error && syndrome == 6'(pos);
         d++;
       end
     end
+    result.data = data ^ flip;
     return result;
   endfunction
 
@@ -108,20 +110,22 @@ package dbfn_secded_pkg;
   function automatic secded11_result_t secded_decode11(input logic [SECDED11_WIDTH-1:0] word);
     secded11_result_t result;
     logic [3:0] syndrome;
+    logic [10:0] flip;
     logic parity_error;
     int d;
     syndrome = word[14:11] ^ secded_check11(word[10:0]);
     parity_error = ^word;
-    result.data = word[10:0];
     result.single_error = parity_error;
     result.double_error = !parity_error && syndrome != '0;
+    flip = '0;
     d = 0;
     for (int pos = 1; pos <= 15; pos++) begin
       if ((pos & (pos - 1)) != 0) begin
-        if (parity_error && syndrome == 4'(pos)) result.data[d] = ~word[d];
+        flip[d] = parity_error && syndrome == 4'(pos);
         d++;
       end
     end
+    result.data = word[10:0] ^ flip;
     return result;
   endfunction
 

@@ -48,8 +48,10 @@ module dbfn_spatial_fft (
       s0_switch <= in_switch;
       s0_zero <= in_zero;
       phase_q <= phase;
-      s0_re <= in_re;
-      s0_im <= in_im;
+      for (int i = 0; i < 4; i++) begin
+        s0_re[i] <= in_re[i];
+        s0_im[i] <= in_im[i];
+      end
     end
   end
 

@@ -100,8 +100,8 @@ module dbfn_timebase #(
 
   assign grid_start = !grid_running && phase_known && phase_count == 2'd3 && settled_next;
 
-  // settle counts the cycles since reset, so settled_next says that the next
-  // cycle is at least SETTLE cycles after it
+  // Cycle 0 is the cycle that begins with the edge releasing rst, and
+  // settled_next is set in cycle SETTLE - 1.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       settle       <= '0;
@@ -189,12 +189,10 @@ module dbfn_timebase #(
     end
   end
 
-  // Window marks. Every window test is an equality against one of these, so
-  // the edge decision never waits on a 32-bit magnitude compare.
+  // Window marks. Every window test is an equality against one of these or
+  // against PPS_WINDOW itself, so an edge decision never waits on a 32-bit
+  // magnitude compare.
   logic [31:0] period_last;
-  logic [31:0] period_before;
-  logic [31:0] late_last;
-  logic [31:0] early_mark;
   logic [31:0] distance_open;
   logic [31:0] distance_close;
   logic        window_zero;
@@ -202,17 +200,11 @@ module dbfn_timebase #(
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       period_last    <= '0;
-      period_before  <= '0;
-      late_last      <= '0;
-      early_mark     <= '0;
       distance_open  <= '0;
       distance_close <= '0;
       window_zero    <= 1'b1;
     end else begin
       period_last    <= cfg_pps_period - 32'd1;
-      period_before  <= cfg_pps_period - 32'd2;
-      late_last      <= cfg_pps_window - 32'd1;
-      early_mark     <= cfg_pps_period - cfg_pps_window - 32'd2;
       distance_open  <= cfg_pps_period - cfg_pps_window - 32'd1;
       distance_close <= cfg_pps_period + cfg_pps_window;
       window_zero    <= cfg_pps_window == 32'd0;
@@ -244,6 +236,7 @@ module dbfn_timebase #(
   logic check_now;
   logic missing_now;
   logic relock_now;
+  logic [31:0] ticks_plus_one;
 
   // Both counts start from zero at grid cycle 0, and an edge counts from the
   // cycle before it, so that its tick can read 0 in grid cycle 0.
@@ -257,11 +250,12 @@ module dbfn_timebase #(
   assign to_zero      = wrap || accept || lock_now;
 
   // The check of a second is seen in the cycle whose tick reads PPS_WINDOW.
-  assign check_now    = (locked || lock_now) && (to_zero ? window_zero : ticks == late_last);
+  assign check_now    = (locked || lock_now) && (to_zero ? window_zero : ticks_plus_one == cfg_pps_window);
   assign missing_now  = check_now && !(accepted || accept || lock_now);
   assign relock_now   = missing_now && 9'(missing_run) + 9'd1 >= 9'(cfg_pps_relock);
 
-  assign ticks_next   = (to_zero || !grid_running) ? 32'd0 : ticks + 32'd1;
+  assign ticks_plus_one = ticks + 32'd1;
+  assign ticks_next     = (to_zero || !grid_running) ? 32'd0 : ticks_plus_one;
   assign seconds_next = !grid_running   ? 32'd0
                       : !second_event   ? seconds
                       : seconds_pending ? seconds_value
@@ -291,7 +285,7 @@ module dbfn_timebase #(
       ticks        <= ticks_next;
       seconds      <= seconds_next;
       ticks_beyond <= grid_running && ticks > period_last;
-      wrap_ahead   <= (to_zero || !grid_running) ? period_last == '0 : ticks == period_before;
+      wrap_ahead   <= (to_zero || !grid_running) ? period_last == '0 : ticks_plus_one == period_last;
 
       // SECONDS write waits for the next second
       if (seconds_we) begin
@@ -306,8 +300,8 @@ module dbfn_timebase #(
         late_zone  <= !window_zero;
         early_zone <= 1'b0;
       end else begin
-        if (ticks == late_last)  late_zone  <= 1'b0;
-        if (ticks == early_mark) early_zone <= 1'b1;
+        if (ticks_plus_one == cfg_pps_window) late_zone  <= 1'b0;
+        if (ticks_plus_one == distance_open)  early_zone <= 1'b1;
       end
 
       // Lock and missing seconds
@@ -385,17 +379,14 @@ module dbfn_timebase #(
   logic [30:0] armed_second_n;
   logic        commit_req_n;
   logic        arm_apply;
-  logic [31:0] arm_data;
   logic        held_apply;
 
   assign held_apply = arm_held && !commit_busy;
 
   // Second already reached, for either source of the arm
   logic held_passed;
-  logic command_passed;
 
-  assign held_passed    = !arm_held_data[31] && {1'b0, arm_held_data[30:0]} <= seconds;
-  assign command_passed = !cmd_data[31] && {1'b0, cmd_data[30:0]} <= seconds;
+  assign held_passed = !arm_held_data[31] && {1'b0, arm_held_data[30:0]} <= seconds;
 
   always_comb begin
     state_n          = state;
@@ -407,14 +398,12 @@ module dbfn_timebase #(
     armed_second_n   = armed_second;
     commit_req_n     = 1'b0;
     arm_apply        = 1'b0;
-    arm_data         = cmd_data;
 
-    // An arm held over an accepted commit is applied in the cycle after the
-    // router's answer, to keep the answer off the arm compare.
+    // Every arm waits in arm_held for a cycle, and for the router's answer
+    // while a commit is in flight, so one compare serves all of them.
     if (held_apply) begin
       arm_held_n = 1'b0;
       arm_apply  = 1'b1;
-      arm_data   = arm_held_data;
     end
 
     // Router answer
@@ -439,27 +428,23 @@ module dbfn_timebase #(
     end
 
     if (cmd_arm) begin
-      if (commit_busy_n) begin
+      if (commit_busy_n || (state_n == COMMITTED && !held_apply)) begin
         arm_held_n      = 1'b1;
         arm_held_data_n = cmd_data;
-      end else if (held_apply) begin
-        refusal_n = 4'd4;
       end else if (state_n == IDLE) begin
         refusal_n = 4'd7;
-      end else if (state_n != COMMITTED) begin
-        refusal_n = 4'd4;
       end else begin
-        arm_apply = 1'b1;
+        refusal_n = 4'd4;
       end
     end
 
     // The armed time is loaded on every arm, and only the state waits for the
     // compare, so the compare and the decrement below run side by side.
     if (arm_apply) begin
-      arm_next_block_n = arm_data[31];
-      armed_second_n   = arm_data[30:0];
-      if (held_apply ? held_passed : command_passed) refusal_n = 4'd5;
-      else                                           state_n   = ARMED;
+      arm_next_block_n = arm_held_data[31];
+      armed_second_n   = arm_held_data[30:0];
+      if (held_passed) refusal_n = 4'd5;
+      else             state_n   = ARMED;
     end
 
     if (cmd_disarm) begin
@@ -493,7 +478,7 @@ module dbfn_timebase #(
       arm_held_data  <= arm_held_data_n;
       arm_next_block <= arm_next_block_n;
       armed_second   <= armed_second_n;
-      if (arm_apply) armed_before <= {1'b0, arm_data[30:0]} - 32'd1;
+      if (arm_apply) armed_before <= {1'b0, arm_held_data[30:0]} - 32'd1;
       commit_req     <= commit_req_n;
       if (commit_req_n) commit_sched_id <= cmd_data[7:0];
     end

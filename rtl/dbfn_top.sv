@@ -34,7 +34,7 @@ module dbfn_top #(
   // Clocks
   logic dp_clk;
   logic link_eclk;
-  logic link_eclk_far;
+  logic link_eclk_bridged [2];
   logic ctl_clk;
   logic phase_ref;
   logic pll_locked;
@@ -44,7 +44,7 @@ module dbfn_top #(
     .pll_rst    (1'b0),
     .dp_clk     (dp_clk),
     .link_eclk  (link_eclk),
-    .link_eclk_far (link_eclk_far),
+    .link_eclk_bridged (link_eclk_bridged),
     .ctl_clk    (ctl_clk),
     .phase_ref  (phase_ref),
     .pll_locked (pll_locked)
@@ -690,7 +690,7 @@ module dbfn_top #(
   for (genvar link = 0; link < 2; link++) begin : g_tx
     dbfn_tx_link #(.LINK(link)) u_tx (
       .link_eclk   (link_eclk),
-      .eclk_source (link ? link_eclk_far : link_eclk),
+      .eclk_source (link_eclk_bridged[link]),
       .ctl_clk   (ctl_clk),
       .ctl_rst   (ctl_rst),
       .seq_req   (link_seq_req[link]),

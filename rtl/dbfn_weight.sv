@@ -38,8 +38,6 @@ module dbfn_weight
   input  logic               read_switched,
 
   input  logic               inj_we,
-  // Table address bits 12 to 10 are not decoded, so the table index and the
-  // low bits of the register address both name the same entry.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]        inj_word,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -284,7 +282,10 @@ module dbfn_weight
     end
   end
 
-  // Port B read pipeline, shared by the table bus and the engine
+  // Port B read pipeline for the table bus and the engine
+  logic             inject_pending, inject_second, inject_step, inject_valid;
+  logic [7:0]       inject_entry;
+  logic [5:0]       inject_first_bit, inject_second_bit, inject_position;
   logic [WIDTH-1:0] b_raw, b_word;
   logic [5:0]       b_syndrome;
   logic             b_parity;
@@ -294,8 +295,8 @@ module dbfn_weight
   always_ff @(posedge clk) begin
     b_raw <= b_rdata;
     b_word <= b_raw;
-    b_syndrome <= secded_syndrome32(b_raw[WIDTH-2:0]);
-    b_parity <= ^b_raw;
+    b_syndrome <= inject_step ? inject_position : secded_syndrome32(b_raw[WIDTH-2:0]);
+    b_parity <= inject_step ? inject_valid : ^b_raw;
   end
 
   assign b_result = secded_correct32(b_word[31:0], b_syndrome, b_parity);
@@ -304,7 +305,7 @@ module dbfn_weight
 
   // Maintenance engine
   typedef enum logic [2:0] {
-    E_IDLE, E_READ, E_WAIT, E_FLIP, E_HOLD, E_DECODE, E_WRITE
+    E_IDLE, E_READ, E_WAIT, E_HOLD, E_DECODE, E_WRITE
   } engine_state_t;
   typedef enum logic [1:0] {OP_INJECT, OP_COPY, OP_SCRUB} engine_op_t;
 
@@ -315,10 +316,6 @@ module dbfn_weight
   logic [WIDTH-1:0] engine_word;
   logic             engine_port, engine_write_ok;
 
-  logic             inject_pending, inject_second;
-  logic [7:0]       inject_entry;
-  logic [5:0]       inject_first_bit, inject_second_bit, flip_bit;
-  logic [WIDTH-1:0] flip_mask;
   logic [7:0]       copy_count, scrub_entry;
   logic [3:0]       scrub_timer;
   logic             scrub_due;
@@ -326,12 +323,26 @@ module dbfn_weight
   assign engine_port = !bus_hit_read && !write_go && !clearing;
   assign engine_write_ok = engine_port && {engine_half, engine_entry} != a_addr;
 
-  assign flip_bit = engine_state == E_WAIT ? inject_first_bit : inject_second_bit;
+  // Error injection runs through the scrub correction. The stored bit index
+  // is turned into the Hamming position that a syndrome would name, and the
+  // engine flips that bit as if it were repairing it. Two bits take two passes.
   always_comb begin
-    flip_mask = '0;
-    for (int i = 0; i < WIDTH; i++)
-      if (flip_bit == 6'(i)) flip_mask[i] = 1'b1;
+    int d;
+    inject_valid = 1'b1;
+    inject_position = '0;
+    d = 0;
+    for (int pos = 1; pos <= 38; pos++) begin
+      if ((pos & (pos - 1)) != 0) begin
+        if (inject_first_bit == 6'(d)) inject_position = 6'(pos);
+        d++;
+      end
+    end
+    for (int i = 0; i < 6; i++)
+      if (inject_first_bit == 6'(32 + i)) inject_position = 6'(1 << i);
+    if (inject_first_bit > 6'd38) inject_valid = 1'b0;
   end
+
+  assign inject_step = engine_state == E_HOLD && engine_op == OP_INJECT;
 
   // Inject, copy and scrub requests
   always_ff @(posedge clk or posedge rst) begin
@@ -346,14 +357,17 @@ module dbfn_weight
       scrub_timer <= '0;
       scrub_due <= 1'b0;
     end else begin
-      if (inj_we && inj_word[29:28] == 2'd0 && inj_word[9:8] == 2'(LANE)) begin
+      if (inj_we && inj_word[29:28] == 2'd0 && inj_word[12:8] == 5'(LANE)) begin
         inject_pending <= 1'b1;
         inject_entry <= inj_word[7:0];
         inject_first_bit <= inj_word[19:14];
         inject_second_bit <= inj_word[25:20];
         inject_second <= inj_word[26];
-      end else if (engine_state == E_WRITE && engine_op == OP_INJECT && engine_write_ok) begin
-        inject_pending <= 1'b0;
+      end else if (engine_op == OP_INJECT && (engine_state == E_WRITE && engine_write_ok
+                                              || engine_state == E_DECODE && !inject_valid)) begin
+        inject_pending <= inject_second;
+        inject_second <= 1'b0;
+        inject_first_bit <= inject_second_bit;
       end
 
       if (switch_now) switch_wait <= 1'b1;
@@ -370,10 +384,10 @@ module dbfn_weight
   end
 
   // Engine sequence
-  // Inject and copy write the raw word read in E_WAIT. A scrub waits for the
-  // decoded word. A single error is repaired by flipping the one bit that the
-  // syndrome names, and an uncorrectable entry is written back as zero, the
-  // value the datapath already uses for it, so one upset is counted once.
+  // A copy writes the raw word read in E_WAIT. A scrub or an injection waits
+  // for the decoded word, and a single error is repaired by flipping the one
+  // bit that the syndrome names. An uncorrectable entry is written back as
+  // zero, the value the datapath already uses, so one upset is counted once.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       engine_state <= E_IDLE;
@@ -415,29 +429,24 @@ module dbfn_weight
         E_READ: if (engine_port) engine_state <= E_WAIT;
 
         E_WAIT: begin
-          engine_word <= engine_op == OP_INJECT ? b_rdata ^ flip_mask : b_rdata;
-          case (engine_op)
-            OP_INJECT: engine_state <= inject_second ? E_FLIP : E_WRITE;
-            OP_COPY: begin
-              engine_half <= !engine_half;
-              engine_state <= E_WRITE;
-            end
-            default: engine_state <= E_HOLD;
-          endcase
-        end
-
-        E_FLIP: begin
-          engine_word <= engine_word ^ flip_mask;
-          engine_state <= E_WRITE;
+          engine_word <= b_rdata;
+          if (engine_op == OP_COPY) begin
+            engine_half <= !engine_half;
+            engine_state <= E_WRITE;
+          end else begin
+            engine_state <= E_HOLD;
+          end
         end
 
         E_HOLD: engine_state <= E_DECODE;
 
         E_DECODE: begin
-          ecc_corr <= b_result.single_error;
-          ecc_uncorr <= b_result.double_error;
-          if (b_result.single_error || b_result.double_error)
-            ecc_addr <= {PAGE, engine_entry};
+          if (engine_op == OP_SCRUB) begin
+            ecc_corr <= b_result.single_error;
+            ecc_uncorr <= b_result.double_error;
+            if (b_result.single_error || b_result.double_error)
+              ecc_addr <= {PAGE, engine_entry};
+          end
           if (b_result.double_error) engine_word <= '0;
           else engine_word <= {b_word[38] ^ (b_syndrome == '0),
                                b_word[37:32] ^ (b_check_error ? b_syndrome : 6'd0),
@@ -445,7 +454,7 @@ module dbfn_weight
           if (b_result.single_error || b_result.double_error) begin
             engine_state <= E_WRITE;
           end else begin
-            scrub_entry <= scrub_entry + 8'd1;
+            if (engine_op == OP_SCRUB) scrub_entry <= scrub_entry + 8'd1;
             engine_state <= E_IDLE;
           end
         end
