@@ -269,10 +269,11 @@ recoveries.
 Lost ADC clock
 --------------
 
-Each ADC clock is divided by 16 in its own domain. The 4-bit Gray count is
-taken into ``ctl_clk`` by two flops, and the monitor counts its steps in
-windows of 64 ``ctl_clk`` cycles. A window with fewer than 10 or more than 14
-steps (16 expected at 100 MHz) marks the clock lost. A link is also lost when
+Each ADC clock is divided by 16 in its own domain, and a 4-bit Gray count
+steps on every edge of the divided clock, once every 8 ``adcN_clk`` cycles. The
+count is taken into ``ctl_clk`` by two flops, and the monitor counts its steps
+in windows of 64 ``ctl_clk`` cycles (1.28 us, so 16 steps at 100 MHz). A window
+with fewer than 10 or more than 22 steps marks the clock lost. A link is also lost when
 its FIFO runs dry at a read point or its frame pattern mismatches.
 
 While a link is lost, its eight elements enter the coarse delay as zeros with

@@ -1,10 +1,9 @@
 // Eight-tap, 64-branch polyphase filter bank for the four elements of one lane.
-// One history word per frame position holds the last eight frames of that
-// position. It is read during the next frame, multiplied by the eight
-// coefficients of the branch, and written back shifted by one frame, so
-// branch p of frame m leaves in frame m+1 in the cycle that carries sample p.
-// The one-frame wait also lets the taint of a whole frame be known before its
-// first output.
+// Each frame position has one history word with its last eight frames, which
+// is read in the next frame, multiplied by the eight coefficients of the branch
+// and written back one frame older. Branch p of frame m therefore leaves in
+// frame m+1 in the cycle that carries sample p, and the wait lets the taint of
+// the whole frame be known before its first output.
 module dbfn_pfb (
   input  logic               clk,
   input  logic               rst,
@@ -180,6 +179,7 @@ module dbfn_pfb (
     end
   end
 
+  // Aligned with the first output of the frame
   logic taint_pipe [PIPELINE-1];
 
   always_ff @(posedge clk or posedge rst) begin

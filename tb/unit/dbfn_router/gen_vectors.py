@@ -13,6 +13,7 @@ from model import packets, schedule  # noqa: E402
 
 WRITE, READ, COMMIT, INJECT = 1, 2, 3, 4
 LATENCY = 6 + 16 + 136  # marker to write stage, fetch offset, fetch start to word 0
+OVERFLOW_SLOTS = 8      # BANK_SLOTS of the overflow build
 
 
 def header(block):
@@ -53,7 +54,6 @@ class Scenario:
         self.switches = set(switches)
 
     def write_stream(self, path, length):
-        s = self.samples
         with open(path, "w") as handle:
             for cycle in range(length):
                 offset = cycle - self.first_block
@@ -72,7 +72,6 @@ class Scenario:
                                  | (int(self.im[block, frame, phase, lane]) & 0xFFF))
                         word |= value << (24 * lane)
                 handle.write(f"{word:027x}\n")
-        del s
 
     def packet(self, block, link, slot, table, ident, lost_slices):
         seconds, ticks, seq = header(block)
@@ -101,8 +100,8 @@ def inject_word(table, address, first, second=None):
     return word
 
 
-def commit_events(sc, cycle, table, ident, expected):
-    """Commit with a code of expected; returns the next free cycle."""
+def commit_event(sc, cycle, ident, expected):
+    """Commit expecting a refusal code (0 accepted); returns the next free cycle."""
     sc.event(cycle, COMMIT, ident, expected)
     return cycle + 2100
 
@@ -117,20 +116,20 @@ def main_scenario(samples, seed):
 
     cycle = 1200
     cycle = sc.writes(cycle, schedule.register_writes(first, samples))
-    cycle = commit_events(sc, cycle + 20, first, 0x11, 0)
+    cycle = commit_event(sc, cycle + 20, 0x11, 0)
 
     # out of range: a used slot past the build's slot count
     bad = [list(first[0]) + [first[0][0]], list(first[1])]
     assert schedule.check(bad, samples) == schedule.OUT_OF_RANGE
     cycle = sc.writes(cycle, [(schedule.register_address(0, slots), schedule.entry_word(first[0][0]))])
-    cycle = commit_events(sc, cycle + 20, bad, 0x22, schedule.OUT_OF_RANGE)
+    cycle = commit_event(sc, cycle + 20, 0x22, schedule.OUT_OF_RANGE)
     cycle = sc.writes(cycle, [(schedule.register_address(0, slots), 0)])
 
     # a slice twice on link 1
     twice = [list(first[0]), [first[1][1]] + list(first[1][1:])]
     assert schedule.check(twice, samples) == schedule.TWICE_ON_LINK
     cycle = sc.writes(cycle, [(schedule.register_address(1, 0), schedule.entry_word(first[1][1]))])
-    cycle = commit_events(sc, cycle + 20, twice, 0x33, schedule.TWICE_ON_LINK)
+    cycle = commit_event(sc, cycle + 20, 0x33, schedule.TWICE_ON_LINK)
     sc.event(cycle, READ, schedule.register_address(1, 0), schedule.entry_word(first[1][1]))
     cycle += 20
 
@@ -147,8 +146,11 @@ def main_scenario(samples, seed):
     cycle = read_switch_1 + 400
     sc.event(cycle, READ, schedule.register_address(0, 3), schedule.entry_word(first[0][3]))
     cycle = sc.writes(cycle + 10, schedule.register_writes(second, samples, previous=first))
-    cycle = commit_events(sc, cycle + 20, second, 0x44, 0)
+    cycle = commit_event(sc, cycle + 20, 0x44, 0)
     assert cycle < start + 3 * bc
+
+    # a commit after the writer has switched and before the read side has
+    sc.event(start + 3 * bc + 100, COMMIT, 0x55, 4)
 
     # injected errors: a double error in one write-map entry, single ones elsewhere
     lost_entry = next(e for e in second[0] if e is not None)
@@ -181,7 +183,7 @@ def full_scenario(samples, seed):
     sc = Scenario(samples, seed)
     table = schedule.full_schedule(samples, seed)
     cycle = sc.writes(1200, schedule.register_writes(table, samples))
-    cycle = commit_events(sc, cycle + 20, table, 0x5A, 0)
+    cycle = commit_event(sc, cycle + 20, 0x5A, 0)
     start = cycle + 100
     blocks = 2
     sc.stream(start, blocks, switches=[0])
@@ -191,8 +193,7 @@ def full_scenario(samples, seed):
 
 
 def overflow_scenario(samples, seed):
-    """Allocator overflow in a build with eight slots a bank (32 slices), and a commit
-    right after reset."""
+    """Allocator overflow in a build with eight slots a bank, and a commit right after reset."""
     sc = Scenario(samples, seed)
     rng = np.random.default_rng(seed)
     chosen = [divmod(int(i), 64) for i in rng.permutation(1024)[:33]]
@@ -200,12 +201,21 @@ def overflow_scenario(samples, seed):
 
     # accesses in the first cycles after reset: the tables are still being cleared
     sc.event(0, READ, schedule.register_address(0, 0), 0)
-    commit_events(sc, 4, schedule.empty(samples), 0x65, 0)
+    commit_event(sc, 4, 0x65, 0)
+
+    smaller = [list(table[0]), list(table[1][:15]) + [None] + list(table[1][16:])]
+    full_size = schedule.BANK_SLOTS
+    schedule.BANK_SLOTS = OVERFLOW_SLOTS
+    try:
+        codes = schedule.check(table, samples), schedule.check(smaller, samples)
+    finally:
+        schedule.BANK_SLOTS = full_size
+    assert codes == (schedule.ALLOCATOR_OVERFLOW, 0)
 
     cycle = sc.writes(2200, schedule.register_writes(table, samples))
-    cycle = commit_events(sc, cycle + 20, table, 0x66, schedule.ALLOCATOR_OVERFLOW)
+    cycle = commit_event(sc, cycle + 20, 0x66, codes[0])
     cycle = sc.writes(cycle, [(schedule.register_address(1, 15), 0)])
-    cycle = commit_events(sc, cycle + 20, table, 0x67, 0)
+    cycle = commit_event(sc, cycle + 20, 0x67, codes[1])
     sc.stream(cycle, 0, switches=[])
     return sc, {}, cycle + 100
 

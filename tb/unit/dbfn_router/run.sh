@@ -24,4 +24,4 @@ run_case() {
 
 run_case main16 main 16 64 "${BROKEN:+--broken}"
 run_case full64 full 64 64
-run_case overflow16 overflow 16 8
+run_case overflow16 overflow 16 8  # OVERFLOW_SLOTS in gen_vectors.py

@@ -204,9 +204,9 @@ def main():
         n_next_block, n_armed = next_block, armed
         n_commit_req = 0
         held_apply = held and not busy
-        arm_apply, arm_data = False, data
+        arm_apply = False
         if held_apply:
-            n_held, arm_apply, arm_data = False, True, held_data
+            n_held, arm_apply = False, True
         if ack and busy:
             n_busy = False
             if code == 0:
@@ -219,20 +219,16 @@ def main():
             else:
                 n_commit_req, n_busy, n_refusal = 1, True, 0
         if kind == "arm":
-            if n_busy:
+            if n_busy or (n_state == COMMITTED and not held_apply):
                 n_held, n_held_data = True, data
-            elif held_apply:
-                n_refusal = 4
             elif n_state == IDLE:
                 n_refusal = 7
-            elif n_state != COMMITTED:
-                n_refusal = 4
             else:
-                arm_apply = True
+                n_refusal = 4
         if arm_apply:
-            n_next_block = bool(arm_data >> 31)
-            n_armed = arm_data & 0x7FFF_FFFF
-            if not (arm_data >> 31) and n_armed <= seconds:
+            n_next_block = bool(held_data >> 31)
+            n_armed = held_data & 0x7FFF_FFFF
+            if not (held_data >> 31) and n_armed <= seconds:
                 n_refusal = 5
             else:
                 n_state = ARMED
