@@ -10,7 +10,7 @@ Key                     Meaning
 ======================  ==============================================================
 samples                 SAMPLES of the build, replaced by ``--samples``
 reset_edge              edge of the board reset pulse (default 10)
-adc_delay_ps            board delay of each ADC link in ps (default [0, 0])
+adc_delay_ps            board delay of each ADC link in ps (default [20000, 20000])
 read_point              ``RX_READ_POINT`` of each link (default [2, 2])
 sources                 summed and quantized once to 8 bits, each one of
                         ``{"tone": {"beam": b, "subband": k}, "amplitude_dbfs": a}``,
@@ -118,7 +118,7 @@ class Case:
 
         self.reset_edge = int(spec.get("reset_edge", 10))
         self.origin = timing.grid_origin(self.reset_edge)
-        self.delay_ps = [int(v) for v in spec.get("adc_delay_ps", [0, 0])]
+        self.delay_ps = [int(v) for v in spec.get("adc_delay_ps", [20000, 20000])]
         self.read_point = [int(v) for v in spec.get("read_point", [2, 2])]
         self.lag = [timing.rx_lag(d, r) for d, r in zip(self.delay_ps, self.read_point)]
 

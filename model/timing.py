@@ -35,7 +35,7 @@ SHADOW_COPY_MAX = 1024  # dp cycles to copy the active tables into the shadow
 END_MARGIN = 1024  # dp cycles after the last expected packet before the case ends
 
 # Receive lag, calibrated only for the default read point and board delays up to half a sample
-RX_LAG_CALIBRATED = {2: ((0, 20000), 3)}
+RX_LAG_CALIBRATED = {2: ((12000, 30000), 3)}
 
 
 def rx_lag(adc_delay_ps, read_point=2):

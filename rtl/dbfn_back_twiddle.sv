@@ -46,6 +46,7 @@ module dbfn_back_twiddle #(
     return shifted[15:0];
   endfunction
 
+  // One 16-bit field per phase, kept flat because Icarus takes no array parameters
   localparam logic [63:0] TABLE_RE = {
     twiddle_re(3 * LANE), twiddle_re(2 * LANE), twiddle_re(LANE), twiddle_re(0)
   };
@@ -60,13 +61,18 @@ module dbfn_back_twiddle #(
   logic signed [15:0] hold_re [3];
   logic signed [15:0] hold_im [3];
 
+  logic signed [15:0] table_re, table_im;
+
+  assign table_re = TABLE_RE[16 * phase +: 16];
+  assign table_im = TABLE_IM[16 * phase +: 16];
+
   always_ff @(posedge clk) begin
     a_sum <= 17'(in_re) + 17'(in_im);
     a_re <= in_re;
     a_im <= in_im;
-    weight_re <= $signed(TABLE_RE[16 * phase +: 16]);
-    weight_diff <= 17'($signed(TABLE_IM[16 * phase +: 16])) - 17'($signed(TABLE_RE[16 * phase +: 16]));
-    weight_sum <= 17'($signed(TABLE_RE[16 * phase +: 16])) + 17'($signed(TABLE_IM[16 * phase +: 16]));
+    weight_re <= table_re;
+    weight_diff <= 17'(table_im) - 17'(table_re);
+    weight_sum <= 17'(table_re) + 17'(table_im);
 
     bypass[0] <= phase == 2'd0;
     hold_re[0] <= in_re;

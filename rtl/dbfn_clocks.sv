@@ -4,7 +4,7 @@ module dbfn_clocks (
   input  logic pll_rst,
   output logic dp_clk,
   output logic link_eclk,
-  output logic link_eclk_bridged [2],
+  output logic link_eclk_bridged,
   output logic ctl_clk,
   output logic phase_ref,
   output logic pll_locked
@@ -63,16 +63,14 @@ module dbfn_clocks (
 
   assign phase_ref = feedback;
 
-  // Each side's edge clock goes through its own bridge. The PLL reaches the far
-  // side only that way, and on the near side the bridge moves the link onto
-  // ECLK1, leaving ECLK0 and its divider to the ADC link of the same side.
-  for (genvar side = 0; side < 2; side++) begin : g_bridge
-    ECLKBRIDGECS u_bridge (
-      .CLK0   (link_eclk),
-      .CLK1   (link_eclk),
-      .SEL    (1'b0),
-      .ECSOUT (link_eclk_bridged[side])
-    );
-  end
+  // One bridged edge clock drives the transmit banks of both sides. The PLL reaches
+  // the far side only through the bridge, and on the near side the bridge puts the link
+  // on ECLK1, so each side's ADC link keeps ECLK0 and its own divider.
+  ECLKBRIDGECS u_bridge (
+    .CLK0   (link_eclk),
+    .CLK1   (link_eclk),
+    .SEL    (1'b0),
+    .ECSOUT (link_eclk_bridged)
+  );
 
 endmodule

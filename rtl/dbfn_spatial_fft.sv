@@ -58,11 +58,17 @@ module dbfn_spatial_fft (
   assign phase = s0_frame ? 2'd0 : phase_q + 2'd1;
 
   // Phase delay to the twiddle and the transpose
+  // The delay line is reset because an unknown phase would stick for good in
+  // the transpose's axis flag in four-state simulation.
   logic [1:0] phase_pipe [7];
 
-  always_ff @(posedge clk) begin
-    phase_pipe[0] <= phase;
-    for (int i = 1; i < 7; i++) phase_pipe[i] <= phase_pipe[i-1];
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int i = 0; i < 7; i++) phase_pipe[i] <= '0;
+    end else begin
+      phase_pipe[0] <= phase;
+      for (int i = 1; i < 7; i++) phase_pipe[i] <= phase_pipe[i-1];
+    end
   end
 
   // First stage

@@ -34,7 +34,7 @@ module dbfn_top #(
   // Clocks
   logic dp_clk;
   logic link_eclk;
-  logic link_eclk_bridged [2];
+  logic link_eclk_bridged;
   logic ctl_clk;
   logic phase_ref;
   logic pll_locked;
@@ -687,23 +687,41 @@ module dbfn_top #(
   logic link_pin_clk  [2];
   logic [3:0] link_pin_data [2];
 
+  logic tx_eclk;
+  logic tx_link_clk;
+  logic tx_gear_rst;
+  logic tx_clock_up;
+
+  dbfn_tx_clock u_tx_clock (
+    .link_eclk   (link_eclk),
+    .eclk_source (link_eclk_bridged),
+    .ctl_clk     (ctl_clk),
+    .ctl_rst     (ctl_rst),
+    .seq_req     (|link_seq_req),
+    .clock_up    (tx_clock_up),
+    .dp_clk      (dp_clk),
+    .dp_rst      (dp_rst),
+    .eclk        (tx_eclk),
+    .link_clk    (tx_link_clk),
+    .gear_rst    (tx_gear_rst)
+  );
+
   for (genvar link = 0; link < 2; link++) begin : g_tx
-    dbfn_tx_link #(.LINK(link)) u_tx (
-      .link_eclk   (link_eclk),
-      .eclk_source (link_eclk_bridged[link]),
-      .ctl_clk   (ctl_clk),
-      .ctl_rst   (ctl_rst),
-      .seq_req   (link_seq_req[link]),
+    dbfn_tx_link u_tx (
+      .eclk      (tx_eclk),
+      .link_clk  (tx_link_clk),
+      .gear_rst  (tx_gear_rst),
+      .clock_up  (tx_clock_up),
       .link_up   (tx_up[link]),
       .link_rst  (link_rst[link]),
       .dp_clk    (dp_clk),
       .dp_rst    (dp_rst),
       .tx_word   (tx_word[link]),
       .tx_valid  (tx_valid[link]),
-      .link_clk  (tx_clk[link]),
       .pin_clk   (link_pin_clk[link]),
       .pin_data  (link_pin_data[link])
     );
+    assign tx_clk[link] = tx_link_clk;
   end
 
   assign link0_clk  = link_pin_clk[0];

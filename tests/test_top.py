@@ -24,7 +24,7 @@ RUN_ARGS = ["+verilator+rand+reset+2", "+verilator+seed+1"]
 _binaries = {}
 
 
-def testbench(samples):
+def build_testbench(samples):
     """Build the testbench once per SAMPLES value and return its binary."""
     if samples not in _binaries:
         start = time.monotonic()
@@ -66,7 +66,7 @@ def closing_counts(log):
 
 
 def run_case(case, samples):
-    binary = testbench(samples)
+    binary = build_testbench(samples)
     case_dir = model_case(case, samples)
     status, log = simulate(binary, case_dir, samples)
     passed, failed = closing_counts(log)
@@ -97,7 +97,7 @@ def test_mismatch_is_caught():
     packets[word] = f"{int(packets[word], 16) ^ 0x0010:04x}"
     (case_dir / "link0.pkt").write_text("\n".join(packets) + "\n")
 
-    status, log = simulate(testbench(16), case_dir, 16)
+    status, log = simulate(build_testbench(16), case_dir, 16)
     passed, failed = closing_counts(log)
     assert status != 0 and failed > 0, f"a changed packet word went unnoticed:\n{log[-3000:]}"
     assert "link 0 packet 0 word 21" in log

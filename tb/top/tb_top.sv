@@ -63,6 +63,7 @@ module tb_top #(
   int passed = 0;
   int failed = 0;
   int max_failures = 20;
+  int dump_handle [2] = '{0, 0};
 
   function automatic void fail(string message);
     $display("FAIL %0t ps: %s", $time, message);
@@ -590,6 +591,9 @@ module tb_top #(
     longint offset;
 
     received[link]++;
+    if (dump_handle[link] != 0)
+      for (int index = 0; index < WORDS; index++)
+        $fdisplay(dump_handle[link], "%04h", packet_words[link][index]);
     if (crc != sent) begin
       fail($sformatf("link %0d packet %0d: CRC %08h, computed %08h", link, number, sent, crc));
       good = 1'b0;
@@ -724,6 +728,11 @@ module tb_top #(
       $fatal(1, "+adc_drift_samples must be at least 1");
 
     load_meta();
+    // Received packets, for debugging against the expected files
+    if ($test$plusargs("dump")) begin
+      dump_handle[0] = $fopen({case_dir, "/got_link0.pkt"}, "w");
+      dump_handle[1] = $fopen({case_dir, "/got_link1.pkt"}, "w");
+    end
     load_adc();
     load_events();
     load_packets(0);

@@ -3,7 +3,8 @@
 
 The weights follow model.dsp.weight. The scenario walks through the clear
 after reset, shadow writes and reads, two switches with their copies,
-dropped writes, and single and double errors injected into the active half.
+dropped writes, single and double errors injected into the active half,
+and a reset in mid-traffic followed by a second grid start.
 """
 import argparse
 import pathlib
@@ -19,46 +20,56 @@ LATENCY = 9
 PAGE = 0x1000 + 256 * LANE
 FRAMES_PER_BLOCK = 2
 GRID_START = 2100
-FRAMES = 96
+FRAMES = 112
+RESET_AT = GRID_START + FRAMES * 256 + 77
+RESET_CYCLES = 3
+RESET_END = RESET_AT + RESET_CYCLES
+SECOND_START = RESET_END + 2100
+SECOND_FRAMES = 6
 UNITY = (32767, 0)
 DONT_CARE = 2
+
+# stimulus columns
+FRAME, BLOCK, SWITCH, ZERO, RE, IM, WE, RE_STROBE, ADDR, WDATA, READ_SWITCHED, INJ_WE, INJ_WORD, RST = range(14)
+WIDTHS = [1, 1, 1, 1, 4, 4, 1, 1, 4, 8, 1, 1, 8, 1]
 
 
 def pack(weight):
     return ((weight[0] & 0xFFFF) << 16) | (weight[1] & 0xFFFF)
 
 
+def unpack(word):
+    def signed(value):
+        return value - 0x10000 if value & 0x8000 else value
+    return signed((word >> 16) & 0xFFFF), signed(word & 0xFFFF)
+
+
+def position(entry):
+    """Cycle of a frame in which the lane reads entry 64 * element + subband."""
+    return 4 * (entry % 64) + entry // 64
+
+
 class Scenario:
-    def __init__(self, rng):
-        self.rng = rng
-        self.length = GRID_START + FRAMES * 256 + LATENCY + 8
-        self.fields = np.zeros((self.length, 13), dtype=np.int64)
+    def __init__(self):
+        self.length = SECOND_START + SECOND_FRAMES * 256 + LATENCY + 8
+        self.fields = np.zeros((self.length, len(WIDTHS)), dtype=np.int64)
         self.ready = np.full(self.length, DONT_CARE, dtype=np.int64)
         self.events = []
         self.reads = {}
-        self.zeroed = set()
-        self.switch_frames = set()
+        self.drops = set()
+        self.zeroed = {}
 
-    def frame_start(self, frame):
-        return GRID_START + 256 * frame
-
-    @staticmethod
-    def position(entry):
-        return 4 * (entry % 64) + entry // 64
-
-    # Table bus
     def write(self, cycle, entry, weight, page=PAGE, dropped=False):
-        self.fields[cycle, 6] = 1
-        self.fields[cycle, 8] = page + entry
-        self.fields[cycle, 9] = pack(weight)
-        if page != PAGE:
-            return
-        if dropped:
+        self.fields[cycle, WE] = 1
+        self.fields[cycle, ADDR] = page + entry
+        self.fields[cycle, WDATA] = pack(weight)
+        if page == PAGE and dropped:
+            self.drops.add(cycle)
             self.events.append((cycle, "D", 0))
 
     def read(self, cycle, entry, page=PAGE):
-        self.fields[cycle, 7] = 1
-        self.fields[cycle, 8] = page + entry
+        self.fields[cycle, RE_STROBE] = 1
+        self.fields[cycle, ADDR] = page + entry
         if page == PAGE:
             self.reads[cycle] = entry
 
@@ -66,114 +77,130 @@ class Scenario:
         word = (lane * 256 + entry) | (first << 14)
         if second is not None:
             word |= (second << 20) | (1 << 26)
-        self.fields[cycle, 11] = 1
-        self.fields[cycle, 12] = word
+        self.fields[cycle, INJ_WE] = 1
+        self.fields[cycle, INJ_WORD] = word
 
-    def read_switched(self, cycle):
-        self.fields[cycle, 10] = 1
+    def grid(self, start, frames, switch_frames, rng):
+        for frame in range(frames):
+            first = start + 256 * frame
+            self.fields[first, FRAME] = 1
+            self.fields[first, BLOCK] = frame % FRAMES_PER_BLOCK == 0
+            self.fields[first, SWITCH] = frame in switch_frames
+            self.fields[first:first + 256, ZERO] = rng.integers(0, 4)
+        count = frames * 256
+        self.fields[start:start + count, RE:IM + 1] = np.where(
+            rng.random((count, 1)) < 0.1,
+            rng.choice([-32768, 32767], size=(count, 2)),
+            rng.integers(-32768, 32768, size=(count, 2)))
+
+
+def frame_start(frame):
+    return GRID_START + 256 * frame
 
 
 def build(rng):
-    s = Scenario(rng)
+    s = Scenario()
 
     # Clear after reset: a held write, a read answered from the hold, a drop
-    s.read(5, 3)
+    s.read(0, 3)
     s.write(10, 7, (1234, -5678))
     s.read(60, 7)
     s.write(100, 8, (1, 1), dropped=True)
     s.read(400, 7)
     s.read(404, 8)
-    s.write(420, 5, (99, 99), page=0x1000 + 256 * ((LANE + 1) % 4))
-    s.read(424, 5, page=0x1000 + 256 * ((LANE + 1) % 4))
+    other = 0x1000 + 256 * ((LANE + 1) % 4)
+    s.write(420, 5, (99, 99), page=other)
+    s.read(424, 5, page=other)
     s.inject(430, 5, 3, lane=(LANE + 1) % 4)
 
-    # First table, full scale corners included, written back to back
+    # First table, full-scale corners included, written back to back
     first = [(int(a), int(b)) for a, b in rng.integers(-32768, 32768, size=(256, 2))]
     first[0] = (-32768, -32768)
     first[1] = (32767, 32767)
     first[2] = (-32768, 32767)
     for entry in range(256):
         s.write(500 + entry, entry, first[entry])
-    for entry in (0, 1, 2, 200, 255):
-        s.read(800 + 8 * entry % 64 + entry, entry)
+    for index, entry in enumerate((0, 1, 2, 200, 255)):
+        s.read(800 + 9 * index, entry)
 
-    # Grid: block 1 switches to the first table, its copy, then a partial second
+    # Block 1 switches to the first table, block 6 to a partial second one
+    s.grid(GRID_START, FRAMES, {2, 12}, rng)
+    s.write(frame_start(3) + 50, 9, (5, 5), dropped=True)
+    s.fields[frame_start(4) + 10, READ_SWITCHED] = 1
+    s.write(frame_start(4) + 40, 9, (6, 6), dropped=True)
+    for frame, level in ((1, 1), (2, 0), (3, 0), (4, 0)):
+        s.ready[frame_start(frame) + 20:frame_start(frame) + 200] = level
+    s.ready[frame_start(9):frame_start(12)] = 1
     second = {int(e): (int(a), int(b)) for e, a, b in zip(
         rng.choice(256, 24, replace=False), *rng.integers(-32768, 32768, size=(2, 24)))}
-    s.switch_frames = {2, 12}
-    for frame in range(FRAMES):
-        start = s.frame_start(frame)
-        s.fields[start, 0] = 1
-        s.fields[start, 1] = frame % FRAMES_PER_BLOCK == 0
-        s.fields[start, 2] = frame in s.switch_frames
-        s.fields[start:start + 256, 3] = rng.integers(0, 4)
-
-    s.write(s.frame_start(3) + 50, 9, (5, 5), dropped=True)
-    s.read_switched(s.frame_start(4) + 10)
-    s.write(s.frame_start(4) + 40, 9, (6, 6), dropped=True)
-    for frame, level in ((1, 1), (2, 0), (3, 0), (4, 0)):
-        s.ready[s.frame_start(frame) + 20:s.frame_start(frame) + 200] = level
-    s.ready[s.frame_start(9):s.frame_start(12)] = 1
     for index, entry in enumerate(sorted(second)):
-        s.write(s.frame_start(10) + 3 * index, entry, second[entry])
-    s.read_switched(s.frame_start(14) + 3)
+        s.write(frame_start(10) + 3 * index, entry, second[entry])
+    s.fields[frame_start(14) + 3, READ_SWITCHED] = 1
 
-    # Errors in the active half, each one scrub pass apart
-    plan = [(20, 77, 5, None), (38, 130, 33, None), (56, 250, 38, None), (74, 190, 2, 29)]
-    for frame, entry, bit, other in plan:
-        cycle = s.frame_start(frame) + s.position(entry) + 3
-        s.inject(cycle, entry, bit, other)
-        kind = "U" if other is not None else "C"
-        s.events.append((cycle + 10, kind, PAGE + entry))
-        if other is not None:
-            s.zeroed.add((frame + 1, entry))
-    s.read(s.frame_start(93), 190)
-    return s, first, second
+    # Errors in the active half, one scrub pass apart. The last one is timed
+    # so that its write-back meets the datapath read of the same entry.
+    plan = [(20, 77, 5, None, 3), (38, 130, 33, None, 3), (56, 250, 38, None, 3),
+            (74, 190, 2, 29, 3), (92, 33, 17, None, -5)]
+    for frame, entry, bit, other_bit, offset in plan:
+        cycle = frame_start(frame) + position(entry) + offset
+        s.inject(cycle, entry, bit, other_bit)
+        s.events.append((cycle + 10, "U" if other_bit is not None else "C", PAGE + entry))
+        if other_bit is not None:
+            s.zeroed[entry] = frame + 1
+    s.read(frame_start(109), 190)
+
+    # Reset in mid-traffic, accesses from the first cycle after it
+    s.fields[RESET_AT:RESET_END, RST] = 1
+    s.fields[RESET_END:, FRAME:IM + 1] = 0
+    s.read(RESET_END, 190)
+    s.write(RESET_END + 1, 9, (-7, 7))
+    s.read(RESET_END + 60, 9)
+    s.read(RESET_END + 500, 9)
+    s.ready[RESET_END:RESET_END + 1000] = 1
+    s.grid(SECOND_START, SECOND_FRAMES, set(), rng)
+    return s
 
 
-def run_datapath(s, first, second, rng):
-    """Walk the grid cycle by cycle and collect the weight of every sample."""
-    data = np.zeros((s.length, 2), dtype=np.int64)
-    grid = slice(GRID_START, GRID_START + FRAMES * 256)
-    count = FRAMES * 256
-    data[grid] = np.where(rng.random((count, 1)) < 0.1,
-                          rng.choice([-32768, 32767], size=(count, 2)),
-                          rng.integers(-32768, 32768, size=(count, 2)))
-    s.fields[:, 4:6] = data
-
-    # Rebuild the tables in time order from the bus writes and switches
+def expected(s):
+    """Walk every cycle, tracking both halves, and collect the weight of each sample."""
     halves = [[UNITY] * 256, [UNITY] * 256]
     active = 0
-    zeroed_from = {entry: frame for frame, entry in s.zeroed}
+    zeroed = dict(s.zeroed)
+    position_now = 255
     weights = np.zeros((s.length, 2), dtype=np.int64)
-    position = 0
-    write_log = {}
     for cycle in range(s.length):
-        if s.fields[cycle, 6] and s.fields[cycle, 8] - PAGE in range(256):
-            write_log[cycle] = (int(s.fields[cycle, 8] - PAGE), s.fields[cycle, 9])
-    dropped = {cycle for cycle, kind, _ in s.events if kind == "D"}
-    for cycle in range(s.length):
-        if cycle in write_log and cycle not in dropped:
-            entry, word = write_log[cycle]
-            value = ((word >> 16) - ((word >> 15) & 0x10000), (word & 0xFFFF) - ((word << 1) & 0x10000))
-            halves[1 - active][entry] = value
+        if s.fields[cycle, RST]:
+            halves = [[UNITY] * 256, [UNITY] * 256]
+            active = 0
+            zeroed = {}
+            position_now = 255
+            continue
+        entry = int(s.fields[cycle, ADDR]) - PAGE
+        if s.fields[cycle, WE] and 0 <= entry < 256 and cycle not in s.drops:
+            halves[1 - active][entry] = unpack(int(s.fields[cycle, WDATA]))
         if cycle in s.reads:
             s.events.append((cycle, "R", pack(halves[1 - active][s.reads[cycle]])))
-        if s.fields[cycle, 10]:
+        if s.fields[cycle, READ_SWITCHED]:
             halves[1 - active] = list(halves[active])
-        position = 0 if s.fields[cycle, 0] else (position + 1) % 256
-        if s.fields[cycle, 1] and s.fields[cycle, 2]:
+        position_now = 0 if s.fields[cycle, FRAME] else (position_now + 1) % 256
+        if s.fields[cycle, BLOCK] and s.fields[cycle, SWITCH]:
             active = 1 - active
-        entry = 64 * (position % 4) + position // 4
+        entry = 64 * (position_now % 4) + position_now // 4
         frame = (cycle - GRID_START) // 256
-        if entry in zeroed_from and frame >= zeroed_from[entry]:
+        if entry in zeroed and frame >= zeroed[entry]:
             weights[cycle] = (0, 0)
         else:
             weights[cycle] = halves[active][entry]
-    z = dsp.weight(data, weights)
-    out = np.zeros((s.length, 6), dtype=np.int64)
-    out[LATENCY:, 0:4] = s.fields[:-LATENCY, 0:4]
+
+    z = dsp.weight(s.fields[:, RE:IM + 1], weights)
+    out = np.zeros((s.length, 7), dtype=np.int64)
+    out[LATENCY:, 0:4] = s.fields[:-LATENCY, FRAME:ZERO + 1]
     out[LATENCY:, 4:6] = z[:-LATENCY]
+    out[:, 6] = 1
+    # Everything in flight is cleared by the reset, and stale products may
+    # leave the multiplier for a few cycles after it.
+    out[RESET_AT:RESET_END + LATENCY, 0:4] = 0
+    out[RESET_AT:RESET_END + LATENCY + 2, 6] = 0
     return out
 
 
@@ -182,20 +209,18 @@ def main():
     parser.add_argument("outdir")
     parser.add_argument("--wrong", action="store_true", help="spoil one expected value")
     args = parser.parse_args()
-    rng = np.random.default_rng(3)
-    s, first, second = build(rng)
-    out = run_datapath(s, first, second, rng)
+    s = build(np.random.default_rng(3))
+    out = expected(s)
     if args.wrong:
         out[GRID_START + 2 * 256 + LATENCY + 1, 4] ^= 1
     outdir = pathlib.Path(args.outdir)
-    widths = [1, 1, 1, 1, 4, 4, 1, 1, 4, 8, 1, 1, 8]
     with open(outdir / "stimulus.txt", "w") as handle:
         for row in s.fields:
-            handle.write(" ".join(f"{v & ((1 << 4 * w) - 1):0{w}x}" for v, w in zip(row, widths)) + "\n")
+            handle.write(" ".join(f"{v & ((1 << 4 * w) - 1):0{w}x}" for v, w in zip(row, WIDTHS)) + "\n")
     with open(outdir / "expected.txt", "w") as handle:
         for row, ready in zip(out, s.ready):
-            fields = [f"{v:x}" for v in row[:4]] + [f"{v & 0xFFFF:04x}" for v in row[4:]]
-            handle.write(" ".join(fields + [f"{ready:x}"]) + "\n")
+            fields = [f"{v:x}" for v in row[:4]] + [f"{v & 0xFFFF:04x}" for v in row[4:6]]
+            handle.write(" ".join(fields + [f"{ready:x}", f"{row[6]:x}"]) + "\n")
     with open(outdir / "events.txt", "w") as handle:
         for _, kind, value in sorted(s.events, key=lambda event: event[0]):
             handle.write(f"{kind} {value:08x}\n")

@@ -42,8 +42,8 @@ module tb_dbfn_weight;
 
   initial begin
     int stim, expect_fd, events_fd, cycle, got, last_read;
-    logic [31:0] f [13];
-    logic [15:0] e [7];
+    logic [31:0] f [14];
+    logic [15:0] e [8];
     string dir, kind;
     logic [31:0] value;
 
@@ -67,11 +67,11 @@ module tb_dbfn_weight;
     last_read = -100;
     forever begin
       @(negedge clk);
-      got = $fscanf(stim, "%h %h %h %h %h %h %h %h %h %h %h %h %h", f[0], f[1], f[2], f[3], f[4], f[5],
-                    f[6], f[7], f[8], f[9], f[10], f[11], f[12]);
-      if (got != 13) break;
-      got = $fscanf(expect_fd, "%h %h %h %h %h %h %h", e[0], e[1], e[2], e[3], e[4], e[5], e[6]);
-      if (got != 7) begin
+      got = $fscanf(stim, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h", f[0], f[1], f[2], f[3], f[4], f[5],
+                    f[6], f[7], f[8], f[9], f[10], f[11], f[12], f[13]);
+      if (got != 14) break;
+      got = $fscanf(expect_fd, "%h %h %h %h %h %h %h %h", e[0], e[1], e[2], e[3], e[4], e[5], e[6], e[7]);
+      if (got != 8) begin
         $display("FAIL expected file short at cycle %0d", cycle);
         errors++;
         break;
@@ -86,11 +86,12 @@ module tb_dbfn_weight;
       read_switched = f[10][0];
       inj_we = f[11][0];
       inj_word = f[12];
+      rst = f[13][0];
       if (tbl_re) last_read = cycle;
       #1;
 
       if ({out_frame, out_block, out_switch, out_zero} != {e[0][0], e[1][0], e[2][0], e[3][1:0]}
-          || out_re != e[4] || out_im != e[5]) begin
+          || e[7][0] && (out_re != e[4] || out_im != e[5])) begin
         errors++;
         if (errors < 10) $display("FAIL cycle %0d got %b%b%b%b %h %h expected %h %h", cycle, out_frame,
                                   out_block, out_switch, out_zero, out_re, out_im, e[4], e[5]);
@@ -98,6 +99,12 @@ module tb_dbfn_weight;
       if (e[6] != 16'd2 && shadow_ready != e[6][0]) begin
         errors++;
         if (errors < 10) $display("FAIL cycle %0d shadow_ready %b", cycle, shadow_ready);
+      end
+
+      // The memory ports must never write an address that the other reads
+      if (!dut.clearing && (dut.b_we && dut.b_addr == dut.a_addr || dut.a_we && dut.a_addr == dut.b_addr)) begin
+        errors++;
+        $display("FAIL cycle %0d port collision at %h", cycle, dut.a_addr);
       end
 
       if (tbl_rvalid) begin
