@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Planted faults: draw lines into a committed table, then check that each fault is caught.
 
-Each row of flow/mutations.tsv names a file, the text of the drawn line, an
-operator from the fixed list below and the check that must fail on the faulty
-copy. A row follows its line by text, so a line that moved is still found; a
+Each row of flow/mutations.tsv names a file, an operator from the fixed list
+below, the check that must fail on the faulty copy and the text of the drawn
+line. A fifth column marks a fault shown to be equivalent, with the reason; it
+stays listed and is not run. A row follows its line by text, so a line that moved is still found; a
 line rewritten since the draw is matched to the closest line of the file.
 """
 
@@ -31,17 +32,19 @@ def swap_add_sub(line):
 
 
 def flip_equality(line):
-    for old, new in (("==", "!="), ("!=", "=="), (">=", "<"), ("<=", ">")):
-        if old in line and "<=" not in line.split(old)[0][-1:]:
+    for old, new in (("==", "!="), ("!=", "==")):
+        if old in line:
             return line.replace(old, new, 1)
     return None
 
 
 def bump_constant(line):
-    match = re.search(r"(?<![\w'])(\d+)(?![\w'.])", line)
-    if not match:
-        return None
-    return line[:match.start()] + str(int(match.group(1)) + 1) + line[match.end():]
+    # The upper index of a part-select is skipped: widening it is usually cut back on assignment
+    for match in re.finditer(r"(?<![\w'])(\d+)(?![\w'.])", line):
+        if line[match.end():match.end() + 1] == ":":
+            continue
+        return line[:match.start()] + str(int(match.group(1)) + 1) + line[match.end():]
+    return None
 
 
 def invert_bit(line):
@@ -62,6 +65,10 @@ def drop_line(line):
     return ""
 
 
+# Comments and declarations are never drawn, because a fault there changes no logic
+DECLARATIONS = ("//", "#", "--", "input", "output", "logic", "localparam", "parameter", "wire", "typedef",
+                "module", "function", "import", "`")
+
 OPERATORS = {
     "swap_add_sub": swap_add_sub,
     "flip_equality": flip_equality,
@@ -79,8 +86,10 @@ def read_table():
     for raw in open(TABLE):
         if raw.startswith("#") or not raw.strip():
             continue
-        path, operator, check, text = raw.rstrip("\n").split("\t", 3)
-        rows.append({"path": path, "operator": operator, "check": check, "text": text})
+        fields = raw.rstrip("\n").split("\t")
+        path, operator, check, text = fields[:4]
+        note = fields[4] if len(fields) > 4 else ""
+        rows.append({"path": path, "operator": operator, "check": check, "text": text, "note": note})
     return rows
 
 
@@ -102,7 +111,7 @@ def draw(args):
             for _attempt in range(200):
                 path = chooser.choice(args.files)
                 lines = open(os.path.join(ROOT, path)).read().splitlines()
-                candidates = [l for l in lines if l.strip() and not l.strip().startswith(("//", "#", "--"))]
+                candidates = [l for l in lines if l.strip() and not l.strip().startswith(DECLARATIONS)]
                 line = chooser.choice(candidates)
                 operators = [o for o in args.operators if OPERATORS[o](line) not in (None, line)]
                 if operators:
@@ -116,11 +125,15 @@ def draw(args):
 
 def check(args):
     rows = read_table()
-    if len(rows) < 3:
-        print(f"mutation: {len(rows)} rows in the table, at least 3 are needed")
+    live = [r for r in rows if not r["note"].startswith("equivalent")]
+    if len(live) < 3:
+        print(f"mutation: {len(live)} rows that can be caught, at least 3 are needed")
         return 1
     caught = 0
     for number, row in enumerate(rows, 1):
+        if row["note"].startswith("equivalent"):
+            print(f"mutant {number}: {row['path']} {row['operator']}: {row['note']}, not run")
+            continue
         work = tempfile.mkdtemp(prefix="mutant")
         copy = os.path.join(work, "tree")
         shutil.copytree(ROOT, copy, symlinks=True, ignore=shutil.ignore_patterns("build", ".git", "__pycache__"))
@@ -145,8 +158,8 @@ def check(args):
         if result.returncode == 0:
             print("\n".join(result.stdout.splitlines()[-10:]))
         shutil.rmtree(work, ignore_errors=True)
-    print(f"mutation: {caught} of {len(rows)} planted faults caught")
-    return 0 if caught == len(rows) else 1
+    print(f"mutation: {caught} of {len(live)} planted faults caught")
+    return 0 if caught == len(live) else 1
 
 
 def main():

@@ -1,5 +1,5 @@
 `timescale 1ps / 1ps
-// Unit testbench of dbfn_tx_link: words of gen_vectors.py decoded from the pins
+// Unit testbench of dbfn_tx_clock and dbfn_tx_link: words of gen_vectors.py decoded from the pins
 
 module tb_dbfn_tx_link;
 
@@ -51,18 +51,35 @@ module tb_dbfn_tx_link;
   logic       pin_clk;
   logic [3:0] pin_data;
 
-  dbfn_tx_link #(.LINK(0)) dut (
-    .link_eclk (link_eclk),
-    .ctl_clk   (ctl_clk),
-    .ctl_rst   (ctl_rst),
-    .seq_req   (1'b0),
+  logic       eclk;
+  logic       gear_rst;
+  logic       clock_up;
+
+  dbfn_tx_clock clock (
+    .link_eclk   (link_eclk),
+    .eclk_source (link_eclk),
+    .ctl_clk     (ctl_clk),
+    .ctl_rst     (ctl_rst),
+    .seq_req     (1'b0),
+    .clock_up    (clock_up),
+    .dp_clk      (dp_clk),
+    .dp_rst      (dp_rst),
+    .eclk        (eclk),
+    .link_clk    (link_clk),
+    .gear_rst    (gear_rst)
+  );
+
+  dbfn_tx_link dut (
+    .eclk      (eclk),
+    .link_clk  (link_clk),
+    .gear_rst  (gear_rst),
+    .clock_up  (clock_up),
     .link_up   (link_up),
     .link_rst  (1'b0),
     .dp_clk    (dp_clk),
     .dp_rst    (dp_rst),
     .tx_word   (tx_word),
     .tx_valid  (tx_valid),
-    .link_clk  (link_clk),
     .pin_clk   (pin_clk),
     .pin_data  (pin_data)
   );
@@ -78,14 +95,14 @@ module tb_dbfn_tx_link;
 
   int link_edge_ps = -1;
 
-  always @(posedge link_up) slips = int'(dut.slip_count);
+  always @(posedge link_up) slips = int'(clock.slip_count);
   int late_starts = 0;
 
-  always @(negedge dut.divider_rst) #1 begin
-    late_starts += int'(dut.u_clkdiv.wait_one);
-    $display("%0t divider release, late %0b", $time, dut.u_clkdiv.wait_one);
+  always @(negedge clock.divider_rst) #1 begin
+    late_starts += int'(clock.u_clkdiv.wait_one);
+    $display("%0t divider release, late %0b", $time, clock.u_clkdiv.wait_one);
   end
-  always @(posedge dut.divider_slip) $display("%0t slip", $time);
+  always @(posedge clock.divider_slip) $display("%0t slip", $time);
   always @(posedge link_clk) link_edge_ps = int'($time % 10000);
 
   function automatic logic [15:0] gather(int age);
