@@ -342,6 +342,12 @@ write. Addresses are word addresses.
      - shadow entry of link ``l`` slot ``j`` at ``0x2000 + 128l + j``: bit 10
        used, bits 9 to 6 beam, bits 5 to 0 subband
 
+``ECC_INJECT`` acts on the active copy of the table it names. The table address
+is the entry index: ``64e + k`` for a weight, ``128l + j`` for a read schedule
+entry (bits 0 to 15 are the stored schedule word, bits 16 to 31 the stored bank
+location), and the slice index ``64*beam + subband`` for the write map. Bit
+indices past the stored word flip nothing.
+
 Refusal codes in ``CHANGE_STATUS``: 1 slice out of range (a used slot beyond
 the build's slot count), 2 slice twice on one link, 3 allocator overflow, 4
 change in flight, 5 arm for a second already reached, 6 disarm too late, 7

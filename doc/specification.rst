@@ -264,7 +264,11 @@ the read point.
 The receive lag ``Lrx`` of a link is the number of samples between the ADC
 sampling instant and the grid sample that carries it. It is a constant for a
 given board delay and read point, and it is kept across resets and clock
-recoveries.
+recoveries. At the default read point of 2 the lag is 3 for board delays
+(ADC clock to data at the pins, less the ADC's own 7 ns) from about 10 to
+32 ns. Below 10 ns the arrival sits within one cycle of the read point and the
+alarm is raised, and such a board is set to read point 3 (lag 2). The
+test cases use 20 ns, the middle of the window, with 300 ps of drift.
 
 Lost ADC clock
 --------------
@@ -277,7 +281,10 @@ with fewer than 10 or more than 22 steps marks the clock lost. A link is also lo
 its FIFO runs dry at a read point or its frame pattern mismatches.
 
 While a link is lost, its eight elements enter the coarse delay as zeros with
-the zero bit set. The link's ``LOST`` flag in ``STATUS`` and the interrupt are
+the zero bit set. This includes the time after a board reset until the link's
+clock has been steady for 64 windows and the link has joined, which is about
+85 us after ``reset_n`` rises, so the first blocks after a reset carry the zero
+flags of both links. The link's ``LOST`` flag in ``STATUS`` and the interrupt are
 set. When the clock has been steady for 64 windows, the link's edge-clock
 sequence and word alignment restart on their own, and the link rejoins at the
 next block boundary with its ``RX_READ_POINT``, so ``Lrx`` is as before.
@@ -298,9 +305,13 @@ zero. A delay written over SPI takes effect at the next block boundary.
 Router and reorder buffer
 -------------------------
 
-The buffer has four banks of 8,192 words of 24 bits, each 16 EBR. A bank word
-address is ``{half, slot, sample}`` (1, 6 and 6 bits). Block ``b`` is written
-into half ``b mod 2``.
+The buffer has four banks of 8,192 words. A word is 25 bits: the 12-bit I and Q
+of a sample and its saturation bit. Each bank is 13 DP16KD in 8192 x 2 mode,
+52 EBR in all. The plan's 16 EBR a bank in 512 x 36 mode would need 64 for the
+buffer and 5 more for the tables and the commit scratch, 69 against the
+router's budget of 66, while the 8192 x 2 organisation fits in 57 and needs no
+read multiplexer. A bank word address is ``{half, slot, sample}`` (1, 6 and 6
+bits). Block ``b`` is written into half ``b mod 2``.
 
 In each cycle the four lanes carry four slices of one subband, a write group:
 beams ``c, c+4, c+8, c+12`` of subband ``k`` in output cycle ``4k + c`` of the
@@ -331,10 +342,11 @@ Slot grid
 ~~~~~~~~~
 
 Let ``W(b)`` be the cycle in which the writer writes the first word of block
-``b``. The fetch of slot ``j`` of block ``b`` starts at ``R(b) + 128*j`` with
+``b``, six cycles after the block marker reaches the router. The fetch of slot ``j`` of block ``b`` starts at ``R(b) + 128*j`` with
 ``R(b) = W(b) + 256*SAMPLES + 16``, and reads sample ``s`` of the slice in
 cycle ``R(b) + 128*j + 2*s + link``. Packet ``j`` is sent in the slot after
-its fetch.
+its fetch. Word 0 of packet ``j`` leaves the framer 136 cycles after its fetch
+starts, on both links.
 
 The last write of block ``b`` is at ``W(b) + 256*SAMPLES - 1``, so the first
 fetch starts 17 cycles after it. The writer comes back into the half at
@@ -427,7 +439,9 @@ SECDED and scrubbing
 Every weight entry (32 data bits) and schedule entry (11 data bits) is stored
 with an extended Hamming code. Check bit ``i`` covers the data bits whose
 position (counting from 1 and skipping powers of two) has bit ``i`` set, and an
-overall parity bit covers the rest. Readers correct single errors. A scrubber
+overall parity bit covers the whole word. A weight is stored as 39 bits
+(parity in bit 38, check bits in 37 to 32, data in 31 to 0) and a schedule
+entry as 16 bits (parity in 15, check bits in 14 to 11, data in 10 to 0). Readers correct single errors. A scrubber
 in ``dp_clk`` walks the active tables, writes corrected words back in cycles
 the datapath does not read that address, counts single and double errors, and
 records the last address of each. An uncorrectable weight reads as zero and an
@@ -451,10 +465,10 @@ Clocks and resets
      - PLL CLKOP
    * - ``link_eclk``
      - 200 MHz
-     - PLL CLKOS, ECLKSYNCB in each transmit bank
-   * - ``link0_clk``, ``link1_clk``
+     - PLL CLKOS through ECLKBRIDGECS to one ECLKSYNCB, ECLK1 of banks 7 and 2
+   * - ``link_clk``
      - 100 MHz
-     - CLKDIVF of each link edge clock
+     - one CLKDIVF of the bridged edge clock, shared by both output links
    * - ``ctl_clk``
      - 50 MHz
      - PLL CLKOS2
@@ -478,8 +492,51 @@ output phase is checked against ``dp_clk``, and a wrong phase is corrected by
 slipping the divider one edge-clock cycle and checking again, so the link hands
 over at a fixed offset from either start phase.
 
+Both output links share one edge clock and one divider. On each side the ADC
+link and the output link must use different edge-clock indices, because each
+of the side's two CLKDIVF takes one index, and a link clock taken from the PLL
+without the bridge lands on ECLK0 beside the ADC link. Through the bridge the
+output links take ECLK1 on both sides from one ECLKSYNCB, and the ADC links keep
+ECLK0 (the clock and reset plan gives the runs). A reset of one output link
+clears only its FIFO, so the other link keeps sending. The edge-clock sequence
+is shared, so a request from either link stops both for about 2 us.
+
 Latency
 -------
 
 The sample-to-packet latency of every slot is a constant of the design after
-every reset and every clock recovery, and it is below 500 us.
+every reset and every clock recovery, and it is below 500 us. We measure it from
+the ADC sampling instant of a block's first sample to the first bit of the
+packet at the pins. With ``Lrx`` samples of receive lag and a coarse delay of
+``d`` samples, slot ``j`` leaves after::
+
+    latency(j) = Lrx * 40 ns + d * 40 ns + P + j * 1.28 us
+
+``P`` is the time from the grid cycle of the block's first sample to the first
+bit of slot 0 of that block, which the top-level testbench measures on every
+packet and requires to be the same for all of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+     - Product (``SAMPLES = 64``)
+   * - block fill
+     - ``256 * SAMPLES``
+     - 163.84 us
+   * - receive gearing, filter bank, subband FFT, corner turn, weights,
+       spatial FFT, requantizer, buffer write, fetch offset, framer and
+       transmit hand-over
+     - 1,002.75
+     - 10.03 us
+   * - ``P``
+     -
+     - 173.87 us
+
+With ``Lrx = 3`` at the default read point, the worst slot (``j = 127``) at the
+largest coarse delay (``d = 255``) leaves after 0.12 + 10.20 + 173.87 +
+162.56 = 346.75 us, so the margin to the 500 us limit is 153 us. Slot 0 at
+zero delay leaves after 173.99 us. The figure of 1,002.75 cycles was measured
+at ``SAMPLES = 16`` (``P`` = 50.99 us there) and does not depend on
+``SAMPLES``.
