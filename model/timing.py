@@ -34,18 +34,27 @@ MARKER_LATENCY_MAX = 1024  # dp cycles from a block's first grid cycle to its ma
 SHADOW_COPY_MAX = 1024  # dp cycles to copy the active tables into the shadow
 END_MARGIN = 1024  # dp cycles after the last expected packet before the case ends
 
-# Receive lag, calibrated only for the default read point and board delays up to half a sample
-RX_LAG_CALIBRATED = {2: ((12000, 30000), 3)}
+# Receive lag
+# At read point r a link carries lag 3 for board delays in (B - 40, B] ns with
+# B = 38 + 10 (r - 2), measured on the RTL at read point 2 and shifted by one
+# dp_clk cycle a read point. Within 3 ns of an edge the arrival meets the read
+# point, the alarm is raised and the lag is not defined.
+RX_WINDOW_EDGE_PS = 38000
+RX_EDGE_MARGIN_PS = 3000
 
 
 def rx_lag(adc_delay_ps, read_point=2):
     """Samples between the ADC sampling edge and the grid sample that carries it."""
-    if read_point in RX_LAG_CALIBRATED:
-        (low, high), lag = RX_LAG_CALIBRATED[read_point]
-        if low <= adc_delay_ps <= high:
-            return lag
-    raise NotImplementedError(
-        f"rx_lag is not calibrated for read point {read_point} and board delay {adc_delay_ps} ps")
+    if read_point not in (0, 1, 2, 3):
+        raise ValueError(f"read point {read_point} is not 0 to 3")
+    low = RX_WINDOW_EDGE_PS + 10000 * (read_point - 2) - 40000
+    offset = adc_delay_ps - low
+    inside = offset % 40000
+    if min(inside, 40000 - inside) < RX_EDGE_MARGIN_PS:
+        raise NotImplementedError(
+            f"board delay {adc_delay_ps} ps is within {RX_EDGE_MARGIN_PS} ps of the read point "
+            f"{read_point} window edge, where the receive lag is not defined")
+    return 3 + offset // 40000
 
 
 def grid_origin(reset_edge):
@@ -94,3 +103,18 @@ def spi_read_window(start_ns):
     """Interval in which the register value of a read is taken."""
     first, last = SPI_READ_SAMPLE_BITS
     return start_ns + SPI_LEAD_NS + SPI_BIT_NS * (first - 1), start_ns + SPI_LEAD_NS + SPI_BIT_NS * last
+
+
+# Slot latency
+# From the grid cycle of a block's first sample to the first bit of its slot 0 at
+# the pins: the block itself plus 1,002.75 dp_clk cycles of pipeline, measured by
+# the top-level testbench on every packet at SAMPLES 16 and 64.
+PIPELINE_PS = 10027500
+
+
+def slot_latency_ns(slot, samples, delay, adc_delay_ps=20000, read_point=2):
+    """ADC sampling instant of a block's first sample to the first bit of slot `slot` at the pins."""
+    lag = rx_lag(adc_delay_ps, read_point)
+    picoseconds = (lag + delay) * REF_PERIOD_NS * 1000 + 256 * samples * DP_PERIOD_NS * 1000 \
+        + PIPELINE_PS + 128 * slot * DP_PERIOD_NS * 1000
+    return picoseconds / 1000
