@@ -30,14 +30,15 @@ Clocks
      - datapath, timebase, tables, scrubbers, transmit FIFO write side
    * - ``link_eclk``
      - 200 MHz
-     - PLL CLKOS
-     - edge clock, bank 7 direct and bank 2 through ECLKBRIDGECS
-     - ECLKSYNCB of each output link
-   * - ``link0_clk``, ``link1_clk``
+     - PLL CLKOS, through ECLKBRIDGECS to one ECLKSYNCB
+     - edge clock ECLK1 of bank 7 and of bank 2, and a global for the phase
+       detector
+     - ODDRX2F of both output links
+   * - ``link_clk``
      - 100 MHz
-     - CLKDIVF of each link's edge clock
+     - one CLKDIVF of the bridged edge clock
      - global
-     - ODDRX2F gearing, transmit FIFO read side
+     - ODDRX2F gearing, transmit FIFO read side of both links
    * - ``ctl_clk``
      - 50 MHz
      - PLL CLKOS2
@@ -65,19 +66,28 @@ Clocks
      - global
      - SPI shift register
 
-That is eight global clocks, four CLKDIVF, four ECLKSYNCB and one ECLKBRIDGECS.
+That is nine global clocks, three CLKDIVF, three ECLKSYNCB and one
+ECLKBRIDGECS.
 
 One PLL, both sides
 ~~~~~~~~~~~~~~~~~~~
 
 The upper-left PLL cannot drive the right side's edge clock on dedicated
-routing by itself. nextpnr-ecp5 refuses it with "Unable to route edge clock
+routing by itself: nextpnr-ecp5 refuses it with "Unable to route edge clock
 source ... using dedicated routing". Through an ECLKBRIDGECS, with both inputs
-on CLKOS and SEL low, it places and routes (``runs/eclk_reach``). The bridge
-adds a fixed delay on the right side's edge clock, which each output link
-absorbs, because each checks its own CLKDIVF phase against ``dp_clk`` after
-every edge-clock sequence. Fabric routing of an edge clock was rejected
-because its skew is not determined.
+on CLKOS and SEL low, it places and routes. A second constraint comes from the
+dividers. Each side has two CLKDIVF, one per edge-clock index, and an
+unbridged edge clock lands on ECLK0 of its bank, so a direct output link would
+share the near side's CLKDIV0 with its ADC link. A second bridge from the same
+PLL does not place either. The plan's four dividers therefore become three:
+one bridged ECLKSYNCB drives ECLK1 of banks 7 and 2, and one CLKDIVF on it
+clocks both output links, while each ADC link keeps ECLK0 and its own divider.
+The five probes that decided this are in ``runs/eclk_reach``. Fabric routing of
+an edge clock was rejected because its skew is not determined.
+
+Sharing the divider means one edge-clock sequence and one phase check serve
+both links. A reset of one output link clears only its FIFO and gearbox
+hand-over, and the other link keeps sending.
 
 Transmit divider phase
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -86,10 +96,15 @@ CLKDIVF divides the 200 MHz edge clock by two and may start on either edge, so
 ``linkN_clk`` rises either with ``dp_clk`` or 5 ns after it. Repeating the
 edge-clock sequence cannot fix a wrong phase, because the sequence runs from
 ``ctl_clk``, which is exactly four edge-clock cycles long, so every repeat
-starts on the same edge. After each sequence the link samples ``linkN_clk``'s
-phase with ``dp_clk`` and, if it is wrong, pulses ALIGNWD, which holds the
-divider for one edge-clock cycle, and samples again. Either start phase then
-ends on the wanted one, and the transmit FIFO hands over at a fixed offset.
+starts on the same edge. After each sequence ``dbfn_tx_clock`` compares the
+toggles of ``link_clk`` and ``dp_clk`` on the 200 MHz clock over a 64-cycle
+window and, if their edges coincide, pulses ALIGNWD, which holds the divider
+for one edge-clock cycle, and checks again (at most three slips, then the
+sequence restarts). Either start phase ends with the divider edges half-way
+between those of ``dp_clk``, and the transmit FIFOs hand over at a fixed
+offset. The unit test ``tb/unit/dbfn_tx_link`` runs twelve start seeds, needs
+both phases to occur, and sees word 0 on the pins 77.5 ns after its
+``dp_clk`` edge in every one.
 
 Crossings
 ---------
@@ -112,10 +127,10 @@ so their first flops can be found by name in the netlist.
      - asynchronous FIFO, Gray pointers through two flops
      - pointer bits within one ``dp_clk`` period (10 ns) of each other
    * - ``dp_clk``
-     - ``linkN_clk``
+     - ``link_clk``
      - packet words
      - asynchronous FIFO, Gray pointers through two flops
-     - pointer bits within one ``linkN_clk`` period (10 ns)
+     - pointer bits within one ``link_clk`` period (10 ns)
    * - ``ctl_clk``
      - ``dp_clk``
      - register and table access
@@ -176,8 +191,9 @@ datapath, an ADC link or an output link alone.
        block boundary with its read point
      - the receive FIFO is not read
    * - output link
-     - restarts the link's edge-clock sequence, phase check and transmit FIFO;
-       the slots sent while it is down are lost on that link only
+     - clears the link's transmit FIFO; the edge-clock sequence and phase
+       check, shared by both links, run again only when requested, and the
+       slots sent while the link is down are lost on that link only
      - the transmit FIFO accepts no word
    * - SPI
      - held while ``spi_cs_n`` is high, so every transaction starts from a
