@@ -14,6 +14,7 @@ SPEED ?= 8
 SAMPLES ?= 64
 SEED ?= 1
 SEEDS_OTHER ?= 2 3 4
+PLACER ?= heap
 
 CELLS_BB := $(shell $(YOSYS)-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 RTL_PKG := $(sort $(wildcard rtl/*_pkg.sv))
@@ -83,7 +84,7 @@ mutation:
 
 # Full-size place and route, committed seed and three others side by side
 pnr: $(BUILD)/synth/dbfn_top.json pins
-	SPEED=$(SPEED) $(PYTHON) flow/pnr.py --netlist $< --lpf $(LPF) --seeds $(SEED) $(SEEDS_OTHER) \
+	SPEED=$(SPEED) $(PYTHON) flow/pnr.py --netlist $< --lpf $(LPF) --seeds $(SEED) $(SEEDS_OTHER) --placer $(PLACER) \
 	  --out $(BUILD)/pnr --record runs
 
 full: pnr full-tb

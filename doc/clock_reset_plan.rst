@@ -86,8 +86,10 @@ The five probes that decided this are in ``runs/eclk_reach``. Fabric routing of
 an edge clock was rejected because its skew is not determined.
 
 Sharing the divider means one edge-clock sequence and one phase check serve
-both links. A reset of one output link clears only its FIFO and gearbox
-hand-over, and the other link keeps sending.
+both links. A soft reset of either output link reruns that sequence, which
+stops the edge clock and clears both transmit FIFOs, so both links are silent
+for about 3 us and then resume on their slot grid at the same pin time as
+before.
 
 Transmit divider phase
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -191,10 +193,10 @@ datapath, an ADC link or an output link alone.
        block boundary with its read point
      - the receive FIFO is not read
    * - output link
-     - clears the link's transmit FIFO; the edge-clock sequence and phase
-       check, shared by both links, run again only when requested, and the
-       slots sent while the link is down are lost on that link only
-     - the transmit FIFO accepts no word
+     - reruns the shared edge-clock sequence and phase check, which clears
+       the transmit FIFOs of both links; both links lose the slots of those
+       3 us and resume at their fixed pin time
+     - the transmit FIFOs accept no word
    * - SPI
      - held while ``spi_cs_n`` is high, so every transaction starts from a
        clean shift register and takes the first ``spi_sclk`` edge

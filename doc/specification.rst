@@ -497,9 +497,8 @@ link and the output link must use different edge-clock indices, because each
 of the side's two CLKDIVF takes one index, and a link clock taken from the PLL
 without the bridge lands on ECLK0 beside the ADC link. Through the bridge the
 output links take ECLK1 on both sides from one ECLKSYNCB, and the ADC links keep
-ECLK0 (the clock and reset plan gives the runs). A reset of one output link
-clears only its FIFO, so the other link keeps sending. The edge-clock sequence
-is shared, so a request from either link stops both for about 2 us.
+ECLK0 (the clock and reset plan gives the runs). The edge-clock sequence is
+shared, so a soft reset of either output link stops both for about 3 us.
 
 Latency
 -------
