@@ -58,7 +58,7 @@ def _rejection(own, others, floor):
     return 10 * math.log10(own / worst)
 
 
-def isolation_figures(power, beam, subband, count):
+def isolation_figures(power, beam, subband, count, kinds=("adjacent", "non_adjacent", "other_beam")):
     """Rejections in dB of one tone at (beam, subband) from a (16, 64) power map.
 
     A slice that is absent (NaN) is left out, but the tone's own slice, its
@@ -74,26 +74,30 @@ def isolation_figures(power, beam, subband, count):
 
     if not np.isfinite(own) or own <= 0:
         raise ValueError(f"no power in the tone's own slice (beam {beam}, subband {subband})")
-    if np.any(np.isnan(power[beam, neighbours])):
+    subband_kinds = {"adjacent", "non_adjacent"} & set(kinds)
+    if subband_kinds and np.any(np.isnan(power[beam, neighbours])):
         raise ValueError("a neighbouring subband of the tone is missing")
-    if np.all(np.isnan(power[beam, far])) or np.all(np.isnan(power[beams, subband])):
-        raise ValueError("no other subband or no other beam to compare with")
+    if subband_kinds and np.all(np.isnan(power[beam, far])):
+        raise ValueError("no other subband to compare with")
+    if "other_beam" in kinds and np.all(np.isnan(power[beams, subband])):
+        raise ValueError("no other beam to compare with")
 
     floor = 1.0 / count
-    return {
-        "beam": beam,
-        "subband": subband,
-        "own_dbfs": 10 * math.log10(own / 2047.0 ** 2),
-        "adjacent": _rejection(own, power[beam, neighbours], floor),
-        "non_adjacent": _rejection(own, power[beam, far], floor),
-        "other_beam": _rejection(own, power[beams, subband], floor),
+    others = {
+        "adjacent": lambda: power[beam, neighbours],
+        "non_adjacent": lambda: power[beam, far],
+        "other_beam": lambda: power[beams, subband],
     }
+    figures = {"beam": beam, "subband": subband, "own_dbfs": 10 * math.log10(own / 2047.0 ** 2)}
+    for kind in kinds:
+        figures[kind] = _rejection(own, others[kind](), floor)
+    return figures
 
 
-def figures_from_slices(slices, beam, subband):
+def figures_from_slices(slices, beam, subband, kinds=("adjacent", "non_adjacent", "other_beam")):
     """isolation_figures of one tone from decoded 12-bit samples per slice."""
     power, counts = power_from_slices(slices)
-    return isolation_figures(power, beam, subband, int(counts[beam, subband]))
+    return isolation_figures(power, beam, subband, int(counts[beam, subband]), kinds)
 
 
 def judge(per_tone):

@@ -1,5 +1,6 @@
 """Top-level testbench runs against the bit-exact model, one per case."""
 
+import json
 import re
 import shutil
 import subprocess
@@ -7,6 +8,7 @@ import sys
 import time
 from pathlib import Path
 
+import numpy as np
 import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
@@ -68,21 +70,76 @@ def closing_counts(log):
 def run_case(case, samples):
     binary = build_testbench(samples)
     case_dir = model_case(case, samples)
-    status, log = simulate(binary, case_dir, samples)
+    status, log = simulate(binary, case_dir, samples, "+dump")
     passed, failed = closing_counts(log)
     assert status == 0 and failed == 0 and passed > 0, \
         f"{case} at SAMPLES={samples}: exit {status}, {passed} passed, {failed} failed\n{log[-3000:]}"
+    return case_dir
+
+
+# Isolation from the packets received at the pins
+
+ISOLATION = {
+    "isolation_subband": ("adjacent", "non_adjacent"),
+    "isolation_beam": ("other_beam",),
+}
+
+
+def received_slices(case_dir, samples, first_block):
+    """12-bit samples per slice from the data packets both links delivered."""
+    payload = 3 * samples // 2
+    slices = {}
+    for link in range(2):
+        words = [int(line, 16) for line in (case_dir / f"got_link{link}.pkt").read_text().split()]
+        assert len(words) % 128 == 0 and words, f"no whole packets received on link {link}"
+        for start in range(0, len(words), 128):
+            packet = words[start:start + 128]
+            sequence = ((packet[6] & 0xFF) << 16) | packet[7]
+            if not packet[4] >> 15 or sequence < first_block:
+                continue
+            beam, subband = packet[5] >> 12, (packet[5] >> 6) & 63
+            bits = 0
+            for word in packet[16:16 + payload]:
+                bits = (bits << 16) | word
+            values = []
+            for sample in range(samples):
+                field = (bits >> (24 * (samples - 1 - sample))) & 0xFFFFFF
+                values.append([((field >> 12) ^ 0x800) - 0x800, ((field & 0xFFF) ^ 0x800) - 0x800])
+            slices.setdefault((beam, subband), []).extend(values)
+    return slices
+
+
+def isolation_check(case, samples, case_dir):
+    from model import isolation
+    spec = json.loads((CASE_FILES / f"{case}.json").read_text())
+    tone = spec["sources"][0]["tone"]
+    slices = received_slices(case_dir, samples, 0)
+    first = min(len(v) for v in slices.values())
+    blocks = first // samples
+    # One warm-up block after the switch, then at least 16 averaged
+    trimmed = {key: np.asarray(values[samples:]) for key, values in slices.items()}
+    assert blocks - 1 >= 16, f"{case}: only {blocks - 1} blocks after warm-up"
+    figures = isolation.figures_from_slices(trimmed, tone["beam"], tone["subband"], ISOLATION[case])
+    report = ", ".join(f"{kind} {figures[kind]:.2f} dB (target {isolation.TARGETS_DB[kind]})"
+                       for kind in ISOLATION[case])
+    print(f"{case} at SAMPLES={samples} from the pins over {blocks - 1} blocks: {report}")
+    for kind in ISOLATION[case]:
+        assert figures[kind] >= isolation.TARGETS_DB[kind], f"{case}: {kind} MISS, {report}"
 
 
 @pytest.mark.parametrize("case", CASES)
 def test_short(case):
-    run_case(case, 16)
+    case_dir = run_case(case, 16)
+    if case in ISOLATION:
+        isolation_check(case, 16, case_dir)
 
 
 @pytest.mark.full
 @pytest.mark.parametrize("case", CASES)
 def test_full(case):
-    run_case(case, 64)
+    case_dir = run_case(case, 64)
+    if case in ISOLATION:
+        isolation_check(case, 64, case_dir)
 
 
 def test_mismatch_is_caught():
