@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, and
 again later by reading the plan alone. Each fault below was shown with a
 worked case. The table gives the case, its severity, the fix taken into the
 specification, and the test or run that covers it. The status column says
-whether that test exists and passes at the commit named in the README.
+whether that test exists and passes at the commit named in the README. A row
+that is not built is also in the README's known issues.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,7 @@ whether that test exists and passes at the commit named in the README.
        across resets, with an alarm within one cycle of the arrival.
      - ``tests/cases/reset_pairing.json``: repeated datapath resets and ADC
        clock stops with link 1's board delay swept
-     - not built
+     - not built: the model has no mid-run reset yet; ``tb/unit/dbfn_rx_link`` shows the lag fixed over board delays and read points
    * - DR-2
      - CLKDIVF starts on either edge, so after a link reset ``link_clk`` is
        0 or 5 ns from ``dp_clk`` and packets leave 5 to 15 ns early or late.
@@ -37,9 +38,8 @@ whether that test exists and passes at the commit named in the README.
      - The CLKDIVF phase is checked against ``dp_clk`` after each edge-clock
        sequence and slipped by one edge-clock cycle when wrong, so the
        hand-over is at a fixed offset.
-     - ``tb/unit/dbfn_tx_link`` with the CLKDIVF model starting on either
-       edge, and ``tests/cases/link_reset.json``
-     - see README
+     - ``tb/unit/dbfn_tx_link``: twelve divider start seeds, both phases seen, same pin time
+     - passes; the top-level link reset case is not built
    * - DR-3
      - A 100 MHz ADC clock toggle sampled by the 50 MHz control clock, which
        is frequency locked to it, is seen at one phase every time, so a
@@ -49,7 +49,7 @@ whether that test exists and passes at the commit named in the README.
        is compared per window with the expected step count.
      - ``tb/unit/dbfn_clock_monitor`` with the clocks exactly locked and with
        the clock stopped
-     - see README
+     - passes
    * - DR-4
      - An undithered tone at the centre of subband 8 repeats its
        quantization error every 8 samples and puts subband 40 at -45.1 dBc,
@@ -57,9 +57,8 @@ whether that test exists and passes at the commit named in the README.
      - high
      - The test tone is quantized with triangular dither of one LSB and
        power is averaged over at least 16 blocks. The targets are unchanged.
-     - ``python3 -m model.isolation``, ``tests/model``, and the isolation
-       cases in the RTL testbench
-     - model met, RTL see README
+     - ``python3 -m model.isolation`` and the isolation cases of ``tests/test_top.py``, judged from the packets at the pins
+     - passes in the model and the RTL
    * - DR-5
      - Slot 0 of the first block of a new schedule is fetched while slot 127
        of the old block is on the wire, so it would read with the old
@@ -67,8 +66,8 @@ whether that test exists and passes at the commit named in the README.
      - medium
      - The read tables switch when the fetch of the new block's slot 0
        begins, and header fields are latched with the fetch.
-     - ``tests/cases/pps_change.json``
-     - see README
+     - ``tests/cases/pps_change.json`` at ``SAMPLES`` 16 and 64
+     - passes
    * - DR-6
      - After a lost clock, the coarse delay and the filter bank's seven frames
        of history carry zeros into blocks after the rejoin with no flag.
@@ -78,7 +77,7 @@ whether that test exists and passes at the commit named in the README.
        holding a tainted frame carries the flag, in the model too.
      - ``tests/cases/adc_clock_stop.json``: link 1 stopped for 40 us with
        the delays at 255
-     - not built
+     - not built: the model does not model clock stops yet
    * - DR-7
      - With no GPS fix the grid never started, and a 200 ns noise pulse 0.4 s
        into a second advanced the seconds count.
@@ -86,9 +85,8 @@ whether that test exists and passes at the commit named in the README.
      - The grid starts a fixed count after reset. PPS edges are qualified by
        a window, missing ones replaced by the flywheel and spurious ones
        counted and ignored.
-     - ``tb/unit/dbfn_timebase``, ``tests/model`` PPS tests,
-       ``tests/cases/pps_faults.json``
-     - see README
+     - ``tb/unit/dbfn_timebase``, ``tests/model`` PPS tests, ``tests/cases/pps_faults.json``
+     - passes
    * - DR-8
      - A reset released in step with ``spi_sclk``, which only runs during a
        transfer, swallows the first two edges of the next transfer.
@@ -97,16 +95,15 @@ whether that test exists and passes at the commit named in the README.
        ``spi_cs_n`` is high and released when it falls.
      - ``tb/unit/dbfn_spi_slave``: an access at the first edge after each
        reset
-     - see README
+     - passes
    * - DR-9
      - An uncorrectable write-map entry stops a slice being written, but its
        slot still sends two-block-old samples with a fresh header.
      - medium
      - A written flag per half, bank and slot, set by the slot's last sample.
        A slot without it is sent as a lost packet and counted.
-     - ``tb/unit/dbfn_router`` with a double-bit error injected into a
-       write-map entry, and ``tests/cases/ecc_inject.json``
-     - see README
+     - ``tb/unit/dbfn_router`` with a double-bit error in a write-map entry
+     - passes at unit level; the top-level injection case is not built
    * - DR-10
      - The weight multiplier sits 6 to 10 cycles ahead of the buffer writer,
        so switching both on one grid cycle puts up to 48 slices one sample
@@ -114,8 +111,8 @@ whether that test exists and passes at the commit named in the README.
      - low
      - A block marker travels with the data, and each unit switches when it
        arrives.
-     - ``tests/cases/pps_change.json`` with a weight change
-     - see README
+     - ``tests/cases/pps_faults.json``: a PPS-timed weight and schedule change
+     - passes
    * - DR-11
      - The transmit edge-clock sequence runs from ``ctl_clk``, four edge-clock
        cycles a period, so repeating it after a wrong CLKDIVF phase always
@@ -125,7 +122,7 @@ whether that test exists and passes at the commit named in the README.
        cycle and checking again, which reaches the wanted phase from either
        start.
      - ``tb/unit/dbfn_tx_link`` from both start phases
-     - see README
+     - passes
    * - DR-12
      - A forwarded-clock dropout of two 200 MHz cycles shifts every later
        word by four bits without starving the FIFO or showing in the monitor
@@ -134,8 +131,8 @@ whether that test exists and passes at the commit named in the README.
      - The frame pair is checked on every sample after alignment, and a
        mismatch is handled as a lost clock (zeroed, flagged, realigned,
        rejoined at a block boundary).
-     - ``tb/unit/dbfn_rx_link`` short dropout
-     - see README
+     - ``tb/unit/dbfn_rx_link``: a 6-bit dropout caught by the frame check, zeroed and rejoined at a block boundary
+     - passes
    * - DR-13
      - A change armed for a second already reached stays pending for ever and
        locks out every later commit, since there was no cancel.
@@ -143,22 +140,21 @@ whether that test exists and passes at the commit named in the README.
      - An arm for a second already reached is refused with its own code, and
        ``DISARM`` withdraws an armed change until its block marker is issued.
        If both meet, the marker wins.
-     - ``tb/unit/dbfn_timebase`` refusals and disarm
-     - see README
+     - ``tb/unit/dbfn_timebase``: refusal codes 1 to 7, disarm before and in the marker cycle
+     - passes
    * - DR-14
      - After a PPS outage longer than the window allows for, or a PPS step,
        every edge is outside the window and is ignored for good.
      - medium
      - After ``PPS_RELOCK`` missing seconds in a row the timebase requalifies
        on two edges while the flywheel runs, then steps and flags the step.
-     - ``tb/unit/dbfn_timebase`` and ``tests/model`` outage and step
-     - see README
+     - ``tb/unit/dbfn_timebase`` and ``tests/model`` with a 5 s outage and a stepped relock
+     - passes
    * - DR-15
      - With one shadow copy, a schedule-only change after a switch activates
        the weights of two changes back.
      - medium
      - After each switch the active tables are copied into the shadow before
        it accepts writes, so unwritten entries keep their current values.
-     - ``tests/cases/partial_change.json``: a schedule-only change and a
-       one-entry change
-     - not built
+     - ``tests/cases/partial_change.json``: a full change with weights, then one schedule entry and no weight
+     - passes
