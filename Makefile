@@ -45,9 +45,14 @@ model-test:
 	$(PYTHON) -m pytest -q tests/model tests/flow
 
 # Unit testbenches
+# Unit testbenches, six at a time, each in its own build folder
+UNIT_JOBS ?= 6
 unit:
-	@set -e; for script in $(sort $(wildcard tb/unit/*/run.sh)); do \
-	  echo "unit: $$script"; bash $$script; done
+	@mkdir -p $(BUILD)/unit
+	@ls tb/unit/*/run.sh | xargs -P $(UNIT_JOBS) -I{} bash -c \
+	  'name=$$(basename $$(dirname {})); if bash {} > $(BUILD)/unit/$$name.log 2>&1; \
+	   then echo "unit $$name: pass"; else echo "unit $$name: FAIL"; tail -20 $(BUILD)/unit/$$name.log; exit 1; fi'
+	@echo "$$(ls tb/unit/*/run.sh | wc -l) unit testbenches passed"
 
 # Top-level testbench, short frames
 tb:
