@@ -218,7 +218,7 @@ module dbfn_rx_core #(
   assign frame_now = frame_marker ? frame_count + 1'b1 : frame_count;
   assign block_now = phase == 2'd0 ? block_marker : block_seen;
 
-  // Read point
+  // Read point, decided a cycle ahead from the grid inputs so it leaves a flop
   logic read_now;
   logic joined;
   logic join_now;
@@ -227,7 +227,11 @@ module dbfn_rx_core #(
   logic flush_now;
   logic sample_zero;
 
-  assign read_now  = running && phase == read_point;
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) read_now <= 1'b0;
+    else        read_now <= grid_running && grid_phase == read_point;
+  end
+
   assign dry_now   = read_now && read_empty;
   assign loss_now  = joined && (dry_now || !aligned_dp || clock_lost);
   assign join_now  = !joined && read_now && block_now && !read_empty && aligned_dp &&
@@ -264,13 +268,13 @@ module dbfn_rx_core #(
       stage_zero <= 1'b0;
     end else begin
       if (read_now) begin
-        hold_word <= sample_zero ? '0 : read_word;
+        hold_word <= read_word;
         hold_zero <= sample_zero;
       end
 
       // With the read point at phase 3 the new sample bypasses the hold register.
       if (phase == 2'd3) begin
-        stage_word <= read_now ? (sample_zero ? '0 : read_word) : hold_word;
+        stage_word <= read_now ? read_word : hold_word;
         stage_zero <= read_now ? sample_zero : hold_zero;
       end
     end
@@ -285,9 +289,10 @@ module dbfn_rx_core #(
       end
       out_zero <= '0;
     end else begin
+      // Zeroed samples are cleared here, on 32 bits rather than on the 128-bit read word
       for (int lane = 0; lane < 2; lane++) begin
-        out_re[lane] <= stage_word[16*(4*lane + int'(phase)) + 8 +: 8];
-        out_im[lane] <= stage_word[16*(4*lane + int'(phase)) +: 8];
+        out_re[lane] <= stage_zero ? '0 : stage_word[16*(4*lane + int'(phase)) + 8 +: 8];
+        out_im[lane] <= stage_zero ? '0 : stage_word[16*(4*lane + int'(phase)) +: 8];
       end
       out_zero <= {2{stage_zero}};
     end
