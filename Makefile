@@ -38,7 +38,7 @@ $(BUILD)/%.sha: FORCE
 lint:
 	$(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --timing -Irtl \
 	  -GSAMPLES=16 --top-module dbfn_top $(PRIMITIVES) $(RTL)
-	$(YOSYS) -q -p "read_slang --empty-blackboxes -v $(CELLS_BB) $(RTL) --top dbfn_top -G SAMPLES=16"
+	$(YOSYS) -q -p "read_slang --empty-blackboxes -D SYNTHESIS -v $(CELLS_BB) $(RTL) --top dbfn_top -G SAMPLES=16"
 
 # Model
 model-test:

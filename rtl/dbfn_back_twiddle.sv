@@ -66,13 +66,15 @@ module dbfn_back_twiddle #(
   assign table_re = TABLE_RE[16 * phase +: 16];
   assign table_im = TABLE_IM[16 * phase +: 16];
 
+  // Operands are registered inside the DSP blocks
+  assign a_sum = 17'(in_re) + 17'(in_im);
+  assign a_re = in_re;
+  assign a_im = in_im;
+  assign weight_re = table_re;
+  assign weight_diff = 17'(table_im) - 17'(table_re);
+  assign weight_sum = 17'(table_re) + 17'(table_im);
+
   always_ff @(posedge clk) begin
-    a_sum <= 17'(in_re) + 17'(in_im);
-    a_re <= in_re;
-    a_im <= in_im;
-    weight_re <= table_re;
-    weight_diff <= 17'(table_im) - 17'(table_re);
-    weight_sum <= 17'(table_re) + 17'(table_im);
 
     bypass[0] <= phase == 2'd0;
     hold_re[0] <= in_re;
@@ -88,10 +90,19 @@ module dbfn_back_twiddle #(
   logic signed [32:0] product_1, product_2, product_3;
   logic signed [33:0] sum_re, sum_im;
 
+  dbfn_mult18 #(.A_WIDTH(16), .B_WIDTH(17)) u_mult_1 (
+    .clk (clk), .a (weight_re), .b (a_sum), .p (product_1)
+  );
+
+  dbfn_mult18 #(.A_WIDTH(16), .B_WIDTH(17)) u_mult_2 (
+    .clk (clk), .a (a_re), .b (weight_diff), .p (product_2)
+  );
+
+  dbfn_mult18 #(.A_WIDTH(16), .B_WIDTH(17)) u_mult_3 (
+    .clk (clk), .a (a_im), .b (weight_sum), .p (product_3)
+  );
+
   always_ff @(posedge clk) begin
-    product_1 <= weight_re * a_sum;
-    product_2 <= a_re * weight_diff;
-    product_3 <= a_im * weight_sum;
     sum_re <= 34'(product_1) - 34'(product_3);
     sum_im <= 34'(product_1) + 34'(product_2);
   end

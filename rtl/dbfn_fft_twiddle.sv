@@ -72,24 +72,35 @@ module dbfn_fft_twiddle #(
     held_re <= in_re;
     held_im <= in_im;
 
-    data_re            <= held_re;
-    data_im            <= held_im;
-    data_sum           <= 17'(held_re) + 17'(held_im);
-    cosine             <= twiddle_re;
-    twiddle_sum        <= twiddle_re + twiddle_im;
-    twiddle_difference <= twiddle_im - twiddle_re;
   end
+
+  // Operand sums, registered inside the DSP blocks
+  assign data_re            = held_re;
+  assign data_im            = held_im;
+  assign data_sum           = 17'(held_re) + 17'(held_im);
+  assign cosine             = twiddle_re;
+  assign twiddle_sum        = twiddle_re + twiddle_im;
+  assign twiddle_difference = twiddle_im - twiddle_re;
 
   // Products
   // (a + jb)(c + jd) with k1 = c(a + b), k2 = a(d - c), k3 = b(c + d) gives
   // re = k1 - k3 and im = k1 + k2, exactly as the four-multiplier form.
   logic signed [33:0] product_common, product_im, product_re;
 
-  always_ff @(posedge clk) begin
-    product_common <= cosine * data_sum;
-    product_im     <= data_re * twiddle_difference;
-    product_re     <= data_im * twiddle_sum;
-  end
+  dbfn_mult18 #(.A_WIDTH(17), .B_WIDTH(17)) u_mult_common (
+    .clk (clk), .a (cosine), .b (data_sum), .p (product_common)
+  );
+
+  dbfn_mult18 #(.A_WIDTH(16), .B_WIDTH(17)) u_mult_im (
+    .clk (clk), .a (data_re), .b (twiddle_difference), .p (product_im[32:0])
+  );
+
+  dbfn_mult18 #(.A_WIDTH(16), .B_WIDTH(17)) u_mult_re (
+    .clk (clk), .a (data_im), .b (twiddle_sum), .p (product_re[32:0])
+  );
+
+  assign product_im[33] = product_im[32];
+  assign product_re[33] = product_re[32];
 
   // Sums
   logic signed [33:0] total_re, total_im;

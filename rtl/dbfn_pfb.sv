@@ -101,28 +101,24 @@ module dbfn_pfb (
     coefficient_word <= coefficient_rom[position[7:2]];
   end
 
-  // Multiplier operands
-  logic signed [17:0] coefficient [TAPS];
-  logic signed [7:0]  operand_re [TAPS];
-  logic signed [7:0]  operand_im [TAPS];
-
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < TAPS; t++) begin
-      coefficient[t] <= coefficient_word[18*t +: 18];
-      operand_re[t]  <= history_word[16*t+8 +: 8];
-      operand_im[t]  <= history_word[16*t +: 8];
-    end
-  end
-
-  // Products
+  // Products, operand and product registers inside the DSP blocks
   logic signed [25:0] product_re [TAPS];
   logic signed [25:0] product_im [TAPS];
 
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < TAPS; t++) begin
-      product_re[t] <= coefficient[t] * operand_re[t];
-      product_im[t] <= coefficient[t] * operand_im[t];
-    end
+  for (genvar t = 0; t < TAPS; t++) begin : g_tap
+    dbfn_mult18 #(.A_WIDTH(18), .B_WIDTH(8)) u_mult_re (
+      .clk (clk),
+      .a   (coefficient_word[18*t +: 18]),
+      .b   (history_word[16*t+8 +: 8]),
+      .p   (product_re[t])
+    );
+
+    dbfn_mult18 #(.A_WIDTH(18), .B_WIDTH(8)) u_mult_im (
+      .clk (clk),
+      .a   (coefficient_word[18*t +: 18]),
+      .b   (history_word[16*t +: 8]),
+      .p   (product_im[t])
+    );
   end
 
   // Adder tree

@@ -37,9 +37,8 @@ module dbfn_requant (
   // Input registers, gain taken with the block marker
   logic               s0_frame, s0_block, s0_switch;
   logic [1:0]         s0_zero;
-  logic signed [15:0] s0_re [4];
-  logic signed [15:0] s0_im [4];
   logic [9:0]         gain;
+  logic [9:0]         gain_next;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -48,32 +47,31 @@ module dbfn_requant (
       s0_switch <= 1'b0;
       s0_zero <= '0;
       gain <= RESET_GAIN;
-      for (int i = 0; i < 4; i++) begin
-        s0_re[i] <= '0;
-        s0_im[i] <= '0;
-      end
     end else begin
       s0_frame <= in_frame;
       s0_block <= in_block;
       s0_switch <= in_switch;
       s0_zero <= in_zero;
-      if (in_block) gain <= cfg_gain;
-      for (int i = 0; i < 4; i++) begin
-        s0_re[i] <= in_re[i];
-        s0_im[i] <= in_im[i];
-      end
+      gain <= gain_next;
     end
   end
+
+  assign gain_next = in_block ? cfg_gain : gain;
 
   // Products
   logic signed [26:0] product_re [4];
   logic signed [26:0] product_im [4];
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      product_re[i] <= s0_re[i] * $signed({1'b0, gain});
-      product_im[i] <= s0_im[i] * $signed({1'b0, gain});
-    end
+  // The input samples and the gain are registered inside the DSP blocks, in step
+  // with the s0 markers.
+  for (genvar i = 0; i < 4; i++) begin : g_lane
+    dbfn_mult18 #(.A_WIDTH(16), .B_WIDTH(11)) u_mult_re (
+      .clk (clk), .a (in_re[i]), .b ($signed({1'b0, gain_next})), .p (product_re[i])
+    );
+
+    dbfn_mult18 #(.A_WIDTH(16), .B_WIDTH(11)) u_mult_im (
+      .clk (clk), .a (in_im[i]), .b ($signed({1'b0, gain_next})), .p (product_im[i])
+    );
   end
 
   // Round by 8 and saturate

@@ -192,18 +192,27 @@ module dbfn_weight
   logic signed [32:0] prod_1, prod_2, prod_3;
   logic signed [33:0] acc_re, acc_im;
 
+  // Operands are registered inside the DSP blocks
+  assign sum_x = 17'(x_re[3]) + 17'(x_im[3]);
+  assign diff_w = 17'(weight_im) - 17'(weight_re);
+  assign sum_w = 17'(weight_re) + 17'(weight_im);
+  assign mul_wr = weight_re;
+  assign mul_xr = x_re[3];
+  assign mul_xi = x_im[3];
+
+  dbfn_mult18 #(.A_WIDTH(16), .B_WIDTH(17)) u_mult_1 (
+    .clk (clk), .a (mul_wr), .b (sum_x), .p (prod_1)
+  );
+
+  dbfn_mult18 #(.A_WIDTH(16), .B_WIDTH(17)) u_mult_2 (
+    .clk (clk), .a (mul_xr), .b (diff_w), .p (prod_2)
+  );
+
+  dbfn_mult18 #(.A_WIDTH(16), .B_WIDTH(17)) u_mult_3 (
+    .clk (clk), .a (mul_xi), .b (sum_w), .p (prod_3)
+  );
+
   always_ff @(posedge clk) begin
-    sum_x <= 17'(x_re[3]) + 17'(x_im[3]);
-    diff_w <= 17'(weight_im) - 17'(weight_re);
-    sum_w <= 17'(weight_re) + 17'(weight_im);
-    mul_wr <= weight_re;
-    mul_xr <= x_re[3];
-    mul_xi <= x_im[3];
-
-    prod_1 <= mul_wr * sum_x;
-    prod_2 <= mul_xr * diff_w;
-    prod_3 <= mul_xi * sum_w;
-
     acc_re <= 34'(prod_1) - 34'(prod_3);
     acc_im <= 34'(prod_1) + 34'(prod_2);
   end
