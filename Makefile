@@ -14,7 +14,7 @@ SPEED ?= 8
 SAMPLES ?= 64
 SEED ?= 1
 SEEDS_OTHER ?= 2 3 4
-PLACER ?= heap
+PLACER ?= static
 
 CELLS_BB := $(shell $(YOSYS)-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 RTL_PKG := $(sort $(wildcard rtl/*_pkg.sv))
