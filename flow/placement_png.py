@@ -66,7 +66,8 @@ def render(routed, out, scale=4):
     legend = out.rsplit(".", 1)[0] + "_legend.txt"
     with open(legend, "w") as handle:
         for unit in units[:len(COLOURS)]:
-            handle.write(f"{unit:32s} rgb{colour[unit]} {counts[unit]} cells\n")
+            if counts[unit] * 200 >= len(places):
+                handle.write(f"{unit:32s} rgb{colour[unit]} {counts[unit]} cells\n")
     return units
 
 

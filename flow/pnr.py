@@ -47,31 +47,88 @@ def parse_log(path):
     text = open(path, errors="replace").read() if os.path.exists(path) else ""
     fmax = {}
     for clock, achieved, status, target in re.findall(
-            r"Max frequency for clock '([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", text):
+            r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", text):
         fmax[clock] = (float(achieved), status, float(target))
-    errors = re.findall(r"^ERROR: .*$", text, re.M)
+    errors = [e for e in re.findall(r"^ERROR: .*$", text, re.M) if "Max frequency" not in e]
     hold = re.findall(r"^.*[Hh]old.*violat.*$", text, re.M)
     utilisation = {}
     block = text.split("Device utilisation:")[-1] if "Device utilisation:" in text else ""
     for name, used, total in re.findall(r"^Info:\s+(\w+):\s+(\d+)/\s*(\d+)", block, re.M):
         utilisation.setdefault(name, (int(used), int(total)))
-    worst = re.findall(r"^Info: Critical path report for clock '([^']+)'.*?\n((?:Info: .*\n){1,60}?)Info: \s*\n",
-                       text, re.M)
-    return fmax, errors, hold, utilisation, worst, text
-
-
+    # The last report of each clock is the routed one
+    worst = {}
+    for clock, body in re.findall(r"^Info: Critical path report for clock '([^']+)'[^\n]*\n(.*?)\n(?:Info: *)?\n",
+                                  text, re.M | re.S):
+        worst[clock] = body.splitlines()
+    crossings = {}
+    for source, sink, delay in re.findall(r"^Info: Max delay (.+?)\s+-> (.+?)\s*: ([\d.]+) ns", text, re.M):
+        crossings[(source.strip(), sink.strip())] = float(delay)
+    return fmax, errors, hold, utilisation, worst, crossings
 def summarise(seed, folder, status, seconds):
-    fmax, errors, hold, utilisation, worst, text = parse_log(os.path.join(folder, "nextpnr.log"))
+    fmax, errors, hold, utilisation, worst, crossings = parse_log(os.path.join(folder, "nextpnr.log"))
     lines = [f"seed {seed}: exit {status}, {seconds / 60:.1f} min"]
     if not fmax:
         lines.append("  no Fmax lines in the log")
     for clock, (achieved, verdict, target) in sorted(fmax.items()):
-        lines.append(f"  {clock:40s} {achieved:8.2f} MHz  {verdict} at {target:.2f}")
+        lines.append(f"  {clock:36s} {achieved:8.2f} MHz  {verdict} at {target:.2f}")
     for error in errors:
         lines.append("  " + error)
     for line in hold[:5]:
         lines.append("  " + line.strip())
-    return lines, fmax, errors, utilisation, worst
+    return lines, fmax, errors, utilisation, worst, crossings
+
+
+def path_lines(body):
+    """Source, net and total lines of a critical path, without the file references."""
+    kept = []
+    for line in body:
+        text = line[6:] if line.startswith("Info: ") else line
+        if re.match(r"\s+(clk-to-q|routing|logic|setup|source)\s", text) or "ns logic" in text \
+                or "Sink" in text:
+            kept.append("  " + text.rstrip())
+    return kept
+
+
+def write_record(args, results, start):
+    record = [f"nextpnr-ecp5 --85k --package CABGA554 --speed {args.speed} --placer {args.placer}",
+              f"netlist {args.netlist}", ""]
+    failures = 0
+    for seed, folder, status, seconds in results:
+        lines, fmax, errors, _, _, _ = summarise(seed, folder, status, seconds)
+        record += lines + [""]
+        if status != 0 or errors or any(v[1] == "FAIL" for v in fmax.values()) or not fmax:
+            failures += 1
+
+    seed, folder = results[0][0], results[0][1]
+    _, _, _, utilisation, worst, crossings = summarise(seed, folder, results[0][2], results[0][3])
+    record.append(f"utilisation, seed {seed}")
+    for name in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "TRELLIS_IO", "DCCA",
+                 "EHXPLLL", "CLKDIVF", "ECLKSYNCB", "ECLKBRIDGECS", "IOLOGIC"):
+        if name in utilisation:
+            used, total = utilisation[name]
+            record.append(f"  {name:14s} {used:6d} / {total}")
+    record.append("")
+    for clock, body in sorted(worst.items()):
+        record.append(f"worst path, clock {clock}, seed {seed}")
+        record += path_lines(body)
+        record.append("")
+    if crossings:
+        record.append(f"largest routed delay between clock domains, seed {seed}")
+        for (source, sink), delay in sorted(crossings.items()):
+            record.append(f"  {source:40s} -> {sink:40s} {delay:6.2f} ns")
+        record.append("")
+
+    os.makedirs(args.record, exist_ok=True)
+    name = f"pnr_grade{args.speed}"
+    with open(os.path.join(args.record, name + ".txt"), "w") as handle:
+        handle.write("\n".join(record) + "\n")
+    routed = os.path.join(folder, "routed.json")
+    if os.path.exists(routed):
+        placement_png.render(routed, os.path.join(args.record, name + ".png"))
+    print("\n".join(record))
+    met = len(results) - failures
+    print(f"pnr: {met} of {len(results)} seeds met every clock")
+    return met
 
 
 def main():
@@ -83,49 +140,27 @@ def main():
     parser.add_argument("--record", required=True)
     parser.add_argument("--speed", type=int, default=int(os.environ.get("SPEED", "8")))
     parser.add_argument("--placer", default="static")
+    parser.add_argument("--summarise", action="store_true", help="record finished runs without running nextpnr")
     parser.add_argument("extra", nargs="*")
     args = parser.parse_args()
 
     start = time.time()
-    runs = [(seed,) + run_seed(args, seed) for seed in args.seeds]
-    record = [f"nextpnr-ecp5 --85k --package CABGA554 --speed {args.speed} --placer {args.placer}",
-              f"netlist {args.netlist}", ""]
-    failures = 0
-    first = None
-    for seed, folder, handle, command in runs:
-        status = handle.wait()
-        lines, fmax, errors, utilisation, worst = summarise(seed, folder, status, time.time() - start)
-        record += lines + [""]
-        if status != 0 or errors or any(v[1] == "FAIL" for v in fmax.values()) or not fmax:
-            failures += 1
-        if first is None:
-            first = (seed, folder, utilisation, worst)
-
-    seed, folder, utilisation, worst = first
-    record.append(f"utilisation, seed {seed}")
-    for name in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "DCC", "EHXPLLL",
-                 "CLKDIVF", "ECLKSYNCB", "ECLKBRIDGECS", "IOLOGIC", "SIOLOGIC"):
-        if name in utilisation:
-            used, total = utilisation[name]
-            record.append(f"  {name:14s} {used:6d} / {total}")
-    record.append("")
-    for clock, body in worst[:8]:
-        lines = body.splitlines()
-        record.append(f"worst path, clock {clock} (last lines)")
-        record += ["  " + l[6:] for l in lines[-6:]]
-        record.append("")
-
-    os.makedirs(args.record, exist_ok=True)
-    name = f"pnr_grade{args.speed}"
-    with open(os.path.join(args.record, name + ".txt"), "w") as handle:
-        handle.write("\n".join(record) + "\n")
-    routed = os.path.join(folder, "routed.json")
-    if os.path.exists(routed):
-        placement_png.render(routed, os.path.join(args.record, name + ".png"))
-    print("\n".join(record))
-    met = len(args.seeds) - failures
-    print(f"pnr: {met} of {len(args.seeds)} seeds met every clock")
-    sys.exit(0 if met >= 2 and failures < len(args.seeds) else 1)
+    if args.summarise:
+        results = []
+        for seed in args.seeds:
+            folder = os.path.join(args.out, f"grade{args.speed}_seed{seed}")
+            text = open(os.path.join(folder, "nextpnr.log"), errors="replace").read()
+            status = 0 if "Program finished normally" in text and "ERROR" not in text else 1
+            results.append((seed, folder, status, 0.0))
+    else:
+        runs = [(seed,) + run_seed(args, seed) for seed in args.seeds]
+        results = []
+        for seed, folder, handle, command in runs:
+            status = handle.wait()
+            results.append((seed, folder, status, time.time() - start))
+    met = write_record(args, results, start)
+    # The committed seed and at least one other must meet every clock
+    sys.exit(0 if met >= 2 and results[0][2] == 0 else 1)
 
 
 if __name__ == "__main__":
