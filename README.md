@@ -1,0 +1,121 @@
+# embrun-dbfn
+
+embrun-dbfn is a digital beamforming channelizer for a 16-element satellite
+payload, written in SystemVerilog for an LFE5U-85F in CABGA554. Two ADC boards
+send eight elements each of 8-bit I/Q at 25 MS/s over LVDS. Each element gets a
+coarse delay of 0 to 255 samples and passes through an eight-tap, 64-subband
+critically sampled polyphase filter bank. A per-element, per-subband complex
+weight applies the fractional delay and phase offset, and a 16-point spatial
+FFT forms 16 beams in every subband. A router keeps up to 256 of the 1,024
+beam-subband slices in a ping-pong reorder buffer and sends them as
+timestamped, CRC-checked packets of 64 samples of 12-bit I/Q on two LVDS links
+of four 400 Mb/s pairs. The payload computer loads delays, weights and
+schedules over SPI, and a PPS input times schedule changes. Everything between
+the receive and transmit FIFOs runs on one 100 MHz clock in four lanes.
+
+## Layout
+
+| Folder | Content |
+| --- | --- |
+| `rtl/` | the design; `dbfn_top` is the top level |
+| `model/` | bit-exact reference model in Python and NumPy, the prototype filter design and the isolation run |
+| `tb/` | ECP5 primitive models (`tb/primitives`), the top-level testbench (`tb/top`) and unit testbenches (`tb/unit`) |
+| `constraints/` | pin, I/O standard and clock constraints, one file per interface |
+| `flow/` | synthesis, place-and-route, pin and planted-fault scripts |
+| `doc/` | specification, interface, design review, pin and bank plan, clock and reset plan, verification |
+| `tests/` | pytest suites (`tests/model`, `tests/flow`, `tests/test_top.py`) and the case definitions (`tests/cases`) |
+| `runs/` | records of the runs that decided something, with report excerpts |
+
+## Build and test
+
+The one test command is
+
+    make test
+
+which `.ci/run` calls after installing whatever is missing. It lints the RTL
+with Verilator and Yosys (`read_slang`), runs the model tests, the 18 unit
+testbenches and the top-level testbench at the short-frame build
+(`SAMPLES = 16`) against the model, synthesizes the whole product
+(`SAMPLES = 64`) with `synth_ecp5`, checks the pin plan against the package
+database, packs the design with nextpnr-ecp5, and checks that each planted
+fault of `flow/mutations.tsv` is caught. It takes about 10 minutes on this
+machine.
+
+Full-size runs are outside continuous integration:
+
+| Target | What it does |
+| --- | --- |
+| `make pnr` | place and route on speed grade 8, committed seed 1 and seeds 2 to 4 side by side, record in `runs/` |
+| `make full-tb` | top-level testbench at `SAMPLES = 64` on every case |
+| `make full` | both |
+| `runs/eclk_reach/run.sh` | the edge-clock probes behind the clock plan |
+
+The tools are Yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11, Verilator 5.046
+and Icarus Verilog 13, Python 3 with NumPy and pytest. `build/` holds every
+generated file and is never committed.
+
+## Status
+
+Figures name the commit and make target that made them. Commits are those of
+this repository's main branch.
+
+| Item | Target | Result | Run |
+| --- | --- | --- | --- |
+| Packets against the model, short frames | every packet of both links | all 7 cases match bit for bit (tone and noise, full schedule, both isolation cases, PPS-timed change, PPS faults, partial change), and a planted mismatch is caught | `make tb`, commit fb8086c |
+| Packets against the model, product size | every packet of both links | 7 cases match bit for bit, including 256 slices on both links | `make full-tb`, commit FULLTB |
+| Isolation in the model | non-adjacent 50 dB, adjacent 40 dB, other beams 30 dB | 67.45, 71.68, 70.76 dB (worst of four tones, 16 blocks, `SAMPLES = 64`) | `python3 -m model.isolation --samples 64 --blocks 16`, commit 996ca3a |
+| Isolation in the RTL, from the packets at the pins | the same | 72.43, 74.02, 72.03 dB at `SAMPLES = 64`; 71.93, 73.09, 72.32 dB at 16 | `make full-tb` and `make tb`, commit FULLTB |
+| Tone landing | predicted beam and subband | met in the model (8 tones) and in the RTL (tone cases) | `tests/model/test_landing.py`, `make tb` |
+| Latency, slot 127 at the largest coarse delay | below 500 us, the same after every reset | 346.75 us; the pin time of every packet is the same on every packet and CLKDIVF start | `make full-tb` (P measured 173.87 us) |
+| Timing, speed grade 8 | every clock met on seed 1 and one other | PNRSTATUS | PNRRUN |
+| Resources | the device | 27,900 logic cells (33 %), 119 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 7 global clocks, 1 PLL, 3 CLKDIVF | `make pnr`, commit c604d38 |
+| Planted faults | each caught | 4 rows drawn by `flow/mutation.py` (one in the constraints), all 4 caught | `make mutation`, commit fb8086c |
+| CI | about 20 minutes | about 10 minutes | `.ci/run` on a clean clone |
+
+
+## Known issues
+
+Each item stays here until a run shows it fixed.
+
+1. **`dp_clk` misses 100 MHz at speed grade 8.** PNRKNOWN
+2. **Hold is not checked.** nextpnr-ecp5 0.11 reports no hold analysis, so the
+   release rule "hold too" has no run behind it.
+3. **Release runs not made yet:** speed grade 7, 90 % line coverage of the RTL
+   by the testbench, the smoke test on the synthesized netlist (it needs
+   simulation models of DP16KD and MULT18X18D with its registers, which
+   `tb/primitives` does not have), the four-state Icarus run of the top level
+   (Icarus 13 cannot read the unpacked-array coefficient table of
+   `rtl/dbfn_pfb_coeffs.svh`), and the bitstream (no seed meets timing).
+4. **Top-level cases not built yet**, because the model does not model them:
+   a stopped ADC clock (DR-6), repeated datapath resets with the board delay
+   swept (DR-1), an output-link reset (DR-2 at the pins), an error injected
+   through `ECC_INJECT` (DR-9 at the pins), and a reset of each domain alone
+   in mid-traffic with an access in its first cycle. Their behaviour is
+   covered at unit level only (`tb/unit/dbfn_rx_link`, `dbfn_tx_link`,
+   `dbfn_router`, `dbfn_spi_slave`, `dbfn_regs`, `dbfn_weight`).
+5. **Three dividers instead of four.** nextpnr cannot give each output link
+   its own CLKDIVF beside its side's ADC link (`runs/eclk_reach`), so both
+   links share one bridged edge clock and one divider. A soft reset of either
+   output link pauses both for about 3 us.
+6. **Receive lag undefined at the window edge.** Within 3 ns of the read
+   point's window edge the lag is not defined and the model refuses the case.
+   `tests/model/test_latency.py::test_receive_lag_defined_for_every_read_point`
+   asks for delays of 0, 10 and 20 ns at every read point and is an expected
+   failure (`xfail`, strict) at read points 0, 2 and 3.
+7. **ADC links join about 85 us after a board reset**, after 64 steady
+   monitor windows, so the first blocks after a reset carry both zero flags.
+8. **Budget lines over:** the reorder buffer uses 52 EBR in 8192 x 2 mode
+   where the plan had 64 in 512 x 36 (the plan's figure does not fit the
+   router's 66), the four weight lanes take about 3,700 logic cells against
+   3,600 for corner turn and weights, and the subband FFT about 2,230 a lane
+   against 2,200. The requantizer's 8 multipliers are outside the plan's unit
+   table (117 in all, inside its 112 to 124).
+9. **SPI read path** is 298 ns in simulation against a 425 ns limit; the
+   plan's estimate was 260 ns.
+10. **Static placer crash** on a netlist with two ECLKBRIDGECS bound to one bel
+    (`runs/pnr_grade8_first/static_placer_crash.txt`); the design now has one.
+11. **Isolation is judged on tones at subband and beam centres**, as the
+    specification sets it. A flat or rectangular prototype also passes those
+    figures (both have nulls at the other centres), so the model tests also
+    check off-centre tones, which only the model runs.
+
