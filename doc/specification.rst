@@ -82,7 +82,11 @@ All values are two's complement integers. "Round" is round half up, computed as
 ``(x + 2**(s-1)) >> s`` with an arithmetic shift. "Saturate to w bits" clamps
 to ``[-2**(w-1), 2**(w-1) - 1]``. A complex product is computed exactly and
 rounded once per component, so a three-multiplier and a four-multiplier form
-give the same bits. No stage truncates in any other way.
+give the same bits. No stage truncates in any other way. Every multiplier is
+one MULT18X18D with its input and output registers in use (``dbfn_mult18``),
+two cycles from operands to product, and a three-multiplier complex product
+forms its operand sums in the fabric straight into the DSP's input registers,
+so those sums are 17 bits or fewer.
 
 .. list-table::
    :header-rows: 1
