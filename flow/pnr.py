@@ -89,14 +89,46 @@ def path_lines(body):
     return kept
 
 
+# Destination periods in ns. Every synchronized crossing must arrive within one
+# period of its destination clock, which bounds the skew between Gray-coded bits and
+# keeps held handshake data settled before its request is seen.
+PERIOD_NS = {"dp_clk": 10.0, "ctl_clk": 20.0, "adc_clk[0]": 10.0, "adc_clk[1]": 10.0,
+             "tx_clk[0]": 10.0, "link_eclk": 5.0, "spi_sclk$TRELLIS_IO_IN": 50.0, "spi_cs_n$TRELLIS_IO_IN": 50.0}
+
+
+def crossing_violations(crossings):
+    """Crossings between two clocks whose routed delay exceeds the destination period."""
+    violations = []
+    for (source, sink), delay in crossings.items():
+        if source == "<async>" or sink == "<async>":
+            continue
+        source_clock = source.split()[-1].replace("$glbnet$", "")
+        sink_clock = sink.split()[-1].replace("$glbnet$", "")
+        if source_clock == sink_clock:
+            continue
+        if sink_clock not in PERIOD_NS:
+            violations.append(f"{source} -> {sink}: no period known for {sink_clock}")
+        elif delay >= PERIOD_NS[sink_clock]:
+            violations.append(f"{source} -> {sink}: {delay:.2f} ns, bound {PERIOD_NS[sink_clock]:.1f} ns")
+    return violations
+
+
 def write_record(args, results, start):
     record = [f"nextpnr-ecp5 --85k --package CABGA554 --speed {args.speed} --placer {args.placer}",
               f"netlist {args.netlist}", ""]
     failures = 0
     for seed, folder, status, seconds in results:
-        lines, fmax, errors, _, _, _ = summarise(seed, folder, status, seconds)
+        lines, fmax, errors, _, _, crossings = summarise(seed, folder, status, seconds)
+        violations = crossing_violations(crossings)
+        if crossings:
+            lines.append(f"  clock crossings: {len(crossings)} domain pairs, "
+                         f"{len(violations)} over the destination period")
+        else:
+            lines.append("  clock crossings: none reported")
+            violations = ["no crossing report"]
+        lines += ["  " + v for v in violations]
         record += lines + [""]
-        if status != 0 or errors or any(v[1] == "FAIL" for v in fmax.values()) or not fmax:
+        if status != 0 or errors or any(v[1] == "FAIL" for v in fmax.values()) or not fmax or violations:
             failures += 1
 
     seed, folder = results[0][0], results[0][1]

@@ -38,7 +38,7 @@ testbenches and the top-level testbench at the short-frame build
 (`SAMPLES = 16`) against the model, synthesizes the whole product
 (`SAMPLES = 64`) with `synth_ecp5`, checks the pin plan against the package
 database, packs the design with nextpnr-ecp5, and checks that each planted
-fault of `flow/mutations.tsv` is caught. It takes about 10 minutes on this
+fault of `flow/mutations.tsv` is caught. It takes about 7 minutes on this
 machine.
 
 Full-size runs are outside continuous integration:
@@ -62,22 +62,27 @@ this repository's main branch.
 | Item | Target | Result | Run |
 | --- | --- | --- | --- |
 | Packets against the model, short frames | every packet of both links | all 7 cases match bit for bit (tone and noise, full schedule, both isolation cases, PPS-timed change, PPS faults, partial change), and a planted mismatch is caught | `make tb`, commit fb8086c |
-| Packets against the model, product size | every packet of both links | 7 cases match bit for bit, including 256 slices on both links | `make full-tb`, commit FULLTB |
+| Packets against the model, product size | every packet of both links | 7 cases match bit for bit, including 256 slices on both links | `make full-tb`, commit fb8086c |
 | Isolation in the model | non-adjacent 50 dB, adjacent 40 dB, other beams 30 dB | 67.45, 71.68, 70.76 dB (worst of four tones, 16 blocks, `SAMPLES = 64`) | `python3 -m model.isolation --samples 64 --blocks 16`, commit 996ca3a |
-| Isolation in the RTL, from the packets at the pins | the same | 72.43, 74.02, 72.03 dB at `SAMPLES = 64`; 71.93, 73.09, 72.32 dB at 16 | `make full-tb` and `make tb`, commit FULLTB |
+| Isolation in the RTL, from the packets at the pins | the same | 72.43, 74.02, 72.03 dB at `SAMPLES = 64`; 71.93, 73.09, 72.32 dB at 16 | `make full-tb` and `make tb`, commit fb8086c |
 | Tone landing | predicted beam and subband | met in the model (8 tones) and in the RTL (tone cases) | `tests/model/test_landing.py`, `make tb` |
-| Latency, slot 127 at the largest coarse delay | below 500 us, the same after every reset | 346.75 us; the pin time of every packet is the same on every packet and CLKDIVF start | `make full-tb` (P measured 173.87 us) |
-| Timing, speed grade 8 | every clock met on seed 1 and one other | PNRSTATUS | PNRRUN |
-| Resources | the device | 27,900 logic cells (33 %), 119 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 7 global clocks, 1 PLL, 3 CLKDIVF | `make pnr`, commit c604d38 |
+| Latency, slot 127 at the largest coarse delay | below 500 us, the same after every reset | 346.75 us; every packet leaves at the same offset from its slot's grid cycle, on every CLKDIVF start seed; repeated resets not yet run (known issue 4) | `make full-tb`, commit fb8086c (P measured 173.87 us) |
+| Timing, speed grade 8 | every clock met on the committed seed and at least one of three others | met on seeds 1, 3 and 4: `dp_clk` 106.46, 103.18, 103.61 MHz, every other clock with 50 % or more to spare; every routed crossing within one destination period | `make pnr`, commit 88ad401, `runs/pnr_grade8` |
+| Resources | the device | 27,453 logic cells (33 %), 24,281 flip-flops, 119 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 7 global clocks, 1 PLL, 3 CLKDIVF, 1 ECLKBRIDGECS | `make pnr`, commit 88ad401 |
 | Planted faults | each caught | 4 rows drawn by `flow/mutation.py` (one in the constraints), all 4 caught | `make mutation`, commit fb8086c |
-| CI | about 20 minutes | about 10 minutes | `.ci/run` on a clean clone |
+| CI | about 20 minutes | 6 min 49 s with an empty HOME | `.ci/run` on a clean clone of commit d4518c4 |
 
 
 ## Known issues
 
 Each item stays here until a run shows it fixed.
 
-1. **`dp_clk` misses 100 MHz at speed grade 8.** PNRKNOWN
+1. **`dp_clk` has 3 to 6 % margin at speed grade 8, and speed grade 7 has not
+   been run.** The worst path on every routed seed starts at a filter-bank
+   history EBR read without its output register (`runs/pnr_grade8`). The
+   first run, before the registered multipliers, missed at 83 to 86 MHz
+   (`runs/pnr_grade8_first`). Seed 2 of the passing run was stopped in
+   routing and counts as failed.
 2. **Hold is not checked.** nextpnr-ecp5 0.11 reports no hold analysis, so the
    release rule "hold too" has no run behind it.
 3. **Release runs not made yet:** speed grade 7, 90 % line coverage of the RTL
@@ -85,7 +90,8 @@ Each item stays here until a run shows it fixed.
    simulation models of DP16KD and MULT18X18D with its registers, which
    `tb/primitives` does not have), the four-state Icarus run of the top level
    (Icarus 13 cannot read the unpacked-array coefficient table of
-   `rtl/dbfn_pfb_coeffs.svh`), and the bitstream (no seed meets timing).
+   `rtl/dbfn_pfb_coeffs.svh`), and the bitstream (ecppack has not been run on
+   the routed design).
 4. **Top-level cases not built yet**, because the model does not model them:
    a stopped ADC clock (DR-6), repeated datapath resets with the board delay
    swept (DR-1), an output-link reset (DR-2 at the pins), an error injected
@@ -114,6 +120,7 @@ Each item stays here until a run shows it fixed.
    plan's estimate was 260 ns.
 10. **Static placer crash** on a netlist with two ECLKBRIDGECS bound to one bel
     (`runs/pnr_grade8_first/static_placer_crash.txt`); the design now has one.
+    Router1 can stall in its last rip-up passes on a congested seed.
 11. **Isolation is judged on tones at subband and beam centres**, as the
     specification sets it. A flat or rectangular prototype also passes those
     figures (both have nulls at the other centres), so the model tests also
