@@ -113,7 +113,10 @@ Crossings
 
 Every crossing between clock domains is one of the structures below. The
 two-flop synchronizers are instances of ``dbfn_sync`` and ``dbfn_gray_sync``,
-so their first flops can be found by name in the netlist.
+so their first flops can be found by name in the netlist. The bound is checked
+on the routed design: ``flow/pnr.py`` fails a seed if any path between two
+clocks takes a full period of its destination clock, and the routed figures of
+the passing grade 8 run (``runs/pnr_grade8``, seed 1) are in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -123,46 +126,62 @@ so their first flops can be found by name in the netlist.
      - Signals
      - Structure
      - Bound on routed delay
+     - Routed
    * - ``adcN_clk``
      - ``dp_clk``
      - receive samples
      - asynchronous FIFO, Gray pointers through two flops
      - pointer bits within one ``dp_clk`` period (10 ns) of each other
+     - 1.15, 1.17 ns
    * - ``dp_clk``
      - ``link_clk``
      - packet words
      - asynchronous FIFO, Gray pointers through two flops
      - pointer bits within one ``link_clk`` period (10 ns)
+     - 4.60 ns
    * - ``ctl_clk``
      - ``dp_clk``
      - register and table access
      - request and acknowledge toggles through two flops, data held
      - data settled before the request arrives: below two ``dp_clk`` periods
+     - 7.67 ns
    * - ``spi_sclk``
      - ``ctl_clk``
      - write data, read requests
      - toggle through two flops, data held until the next transaction
      - below one ``ctl_clk`` period (20 ns)
+     - 7.20 ns
    * - ``ctl_clk``
      - ``spi_sclk``
      - read data
      - held register, valid before the first data bit (8 dummy clocks)
      - below 400 ns less the control round trip
+     - 4.96 ns
    * - ``adcN_clk``
      - ``ctl_clk``
      - clock monitor
      - Gray count of the clock divided by 16, two flops
      - Gray bits within one ``ctl_clk`` period (20 ns)
+     - 1.20 ns
    * - pins
      - ``dp_clk``, ``ctl_clk``
      - ``pps``, ``reset_n``
      - two flops
      - none needed
+     -
    * - PLL
      - ``ctl_clk``
      - LOCK
      - two flops
      - none needed
+     -
+   * - ``ctl_clk``
+     - ``dp_clk``, ``adcN_clk``, ``link_clk``
+     - domain resets, static configuration
+     - reset synchronizers; configuration words change only while their
+       readers ignore them (at a block marker or in reset)
+     - one destination period
+     - 7.67, 5.49, 4.12 ns
 
 Resets
 ------

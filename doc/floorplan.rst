@@ -42,14 +42,21 @@ subband FFT, corner turn, weights, spatial FFT, requantizer, router), and the
 reorder buffer's 52 block RAMs and the 117 multipliers sit in the device's
 fixed RAM and DSP rows, so the placer spreads the four lanes across those rows.
 
-What the first runs show
-------------------------
+What the runs show
+------------------
 
-The first full-size runs (``runs/pnr_grade8``) met every clock but
-``dp_clk``. Their worst path ran from the read-point logic of ADC link 1,
-which the placer had put near the middle of the die, through a 128-bit zeroing
-multiplexer to flops on the left, with 10.4 ns of its 11.7 ns in routing. The
-read point is now taken from a flop and the zeroing moved to the 32-bit lane
-outputs. If the receive logic still spreads, the next step is a region
-constraint that keeps each link's ``dp_clk`` side within a quarter of the die
-of its bank.
+The first full-size runs (``runs/pnr_grade8_first``) used the heap placer,
+which packed the whole design into the left two thirds of the die next to the
+PLL. Routing was slow and congested, and ``dp_clk`` missed at 83 to 86 MHz.
+The worst paths ran from ADC link 1's read-point logic, placed near the middle
+of the die, and from filter-bank operand registers in the fabric far from
+their multipliers.
+
+With the read point taken from a flop, the multiplier registers inside the DSP
+blocks and the static placer (``runs/pnr_grade8``), the design spreads over the
+whole die, with the filter bank and subband FFT (the largest unit, in red)
+around the RAM and DSP rows and the router, framers and spatial FFT to the
+right. ``dp_clk`` meets 100 MHz on three of four seeds. Its worst path now
+runs from a filter-bank history EBR to a multiplier on another row, so the
+next step is the EBR output register. If the four lanes still drift apart, a
+region constraint per lane is the step after that.
