@@ -531,15 +531,15 @@ packet and requires to be the same for all of them:
    * - receive gearing, filter bank, subband FFT, corner turn, weights,
        spatial FFT, requantizer, buffer write, fetch offset, framer and
        transmit hand-over
-     - 1,002.75
-     - 10.03 us
+     - 1,003.75
+     - 10.04 us
    * - ``P``
      -
-     - 173.87 us
+     - 173.88 us
 
 With ``Lrx = 3`` at the default read point, the worst slot (``j = 127``) at the
-largest coarse delay (``d = 255``) leaves after 0.12 + 10.20 + 173.87 +
-162.56 = 346.75 us, so the margin to the 500 us limit is 153 us. Slot 0 at
-zero delay leaves after 173.99 us. The figure of 1,002.75 cycles was measured
-at ``SAMPLES = 16`` (``P`` = 50.99 us there) and does not depend on
+largest coarse delay (``d = 255``) leaves after 0.12 + 10.20 + 173.88 +
+162.56 = 346.76 us, so the margin to the 500 us limit is 153 us. Slot 0 at
+zero delay leaves after 174.00 us. The figure of 1,003.75 cycles was measured
+at ``SAMPLES = 16`` (``P`` = 51.00 us there) and at 64, and does not depend on
 ``SAMPLES``.

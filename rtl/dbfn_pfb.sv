@@ -24,7 +24,7 @@ module dbfn_pfb (
 );
 
   localparam int TAPS = 8;
-  localparam int PIPELINE = 8;
+  localparam int PIPELINE = 9;
   localparam int LATENCY = 256 + PIPELINE;
 
   `include "dbfn_pfb_coeffs.svh"
@@ -67,15 +67,23 @@ module dbfn_pfb (
   // History read
   // Word bits 16t+15 to 16t hold the sample of frame m-t at this position
   // when read in frame m+1.
+  // The read takes the EBR output register as well, because the read data
+  // otherwise costs 4 ns of the cycle on its way to the multipliers.
   (* ram_style = "block" *) logic [16*TAPS-1:0] history [256];
+  logic [16*TAPS-1:0] history_read;
   logic [16*TAPS-1:0] history_word;
+  logic [15:0]        read_sample;
+  logic [7:0]         read_position;
   logic [15:0]        written_sample;
   logic [7:0]         written_position;
 
   always_ff @(posedge clk) begin
-    history_word     <= history[position];
-    written_sample   <= sample;
-    written_position <= position;
+    history_read     <= history[position];
+    history_word     <= history_read;
+    read_sample      <= sample;
+    read_position    <= position;
+    written_sample   <= read_sample;
+    written_position <= read_position;
   end
 
   // History write, one frame older
@@ -97,8 +105,11 @@ module dbfn_pfb (
   (* rom_style = "block" *) logic [18*TAPS-1:0] coefficient_rom [64] = branch_coefficients();
   logic [18*TAPS-1:0] coefficient_word;
 
+  logic [18*TAPS-1:0] coefficient_read;
+
   always_ff @(posedge clk) begin
-    coefficient_word <= coefficient_rom[position[7:2]];
+    coefficient_read <= coefficient_rom[position[7:2]];
+    coefficient_word <= coefficient_read;
   end
 
   // Products, operand and product registers inside the DSP blocks
