@@ -22,7 +22,7 @@ RTL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
 LPF := $(sort $(wildcard constraints/*.lpf))
 PRIMITIVES := $(sort $(wildcard tb/primitives/*.v tb/primitives/*.sv))
 
-.PHONY: all test lint model-test unit tb synth pack pins mutation pnr full full-tb clean FORCE
+.PHONY: all test lint model-test unit tb synth pack pins mutation pnr full full-tb coverage clean FORCE
 
 all: test
 
@@ -92,7 +92,11 @@ pnr: $(BUILD)/synth/dbfn_top.json pins
 	SPEED=$(SPEED) $(PYTHON) flow/pnr.py --netlist $< --lpf $(LPF) --seeds $(SEED) $(SEEDS_OTHER) --placer $(PLACER) \
 	  --out $(BUILD)/pnr --record runs/pnr_grade$(SPEED)
 
-full: pnr full-tb
+# Line coverage of the RTL by the short-frame cases
+coverage:
+	bash flow/coverage.sh
+
+full: pnr full-tb coverage
 
 # Everything continuous integration runs
 test: lint model-test unit tb synth pack mutation
