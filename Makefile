@@ -22,7 +22,7 @@ RTL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
 LPF := $(sort $(wildcard constraints/*.lpf))
 PRIMITIVES := $(sort $(wildcard tb/primitives/*.v tb/primitives/*.sv))
 
-.PHONY: all test lint model-test unit tb synth pack pins mutation pnr full full-tb coverage clean FORCE
+.PHONY: all test lint model-test unit tb synth pack pins mutation pnr full full-tb coverage netlist-smoke clean FORCE
 
 all: test
 
@@ -91,6 +91,10 @@ mutation:
 pnr: $(BUILD)/synth/dbfn_top.json pins
 	SPEED=$(SPEED) $(PYTHON) flow/pnr.py --netlist $< --lpf $(LPF) --seeds $(SEED) $(SEEDS_OTHER) --placer $(PLACER) \
 	  --out $(BUILD)/pnr --record runs/pnr_grade$(SPEED)
+
+# Top-level testbench on the synthesized short-frame netlist
+netlist-smoke:
+	bash flow/netlist_smoke.sh
 
 # Line coverage of the RTL by the short-frame cases
 coverage:

@@ -132,37 +132,37 @@ the passing grade 8 run (``runs/pnr_grade8``, seed 1) are in the last column.
      - receive samples
      - asynchronous FIFO, Gray pointers through two flops
      - pointer bits within one ``dp_clk`` period (10 ns) of each other
-     - 1.15, 1.17 ns
+     - 1.25, 1.20 ns
    * - ``dp_clk``
      - ``link_clk``
      - packet words
      - asynchronous FIFO, Gray pointers through two flops
      - pointer bits within one ``link_clk`` period (10 ns)
-     - 4.60 ns
+     - 3.32 ns
    * - ``ctl_clk``
      - ``dp_clk``
      - register and table access
      - request and acknowledge toggles through two flops, data held
      - data settled before the request arrives: below two ``dp_clk`` periods
-     - 7.67 ns
+     - 7.00 ns
    * - ``spi_sclk``
      - ``ctl_clk``
      - write data, read requests
      - toggle through two flops, data held until the next transaction
      - below one ``ctl_clk`` period (20 ns)
-     - 7.20 ns
+     - 7.36 ns
    * - ``ctl_clk``
      - ``spi_sclk``
      - read data
      - held register, valid before the first data bit (8 dummy clocks)
      - below 400 ns less the control round trip
-     - 4.96 ns
+     - 4.24 ns
    * - ``adcN_clk``
      - ``ctl_clk``
      - clock monitor
      - Gray count of the clock divided by 16, two flops
      - Gray bits within one ``ctl_clk`` period (20 ns)
-     - 1.20 ns
+     - 1.13, 1.23 ns
    * - pins
      - ``dp_clk``, ``ctl_clk``
      - ``pps``, ``reset_n``
@@ -181,7 +181,7 @@ the passing grade 8 run (``runs/pnr_grade8``, seed 1) are in the last column.
      - reset synchronizers; configuration words change only while their
        readers ignore them (at a block marker or in reset)
      - one destination period
-     - 7.67, 5.49, 4.12 ns
+     - 7.00, 5.00, 4.27 ns
 
 Resets
 ------

@@ -93,3 +93,91 @@ The testbench fails on any packet that differs from the model's, on a missing
 packet, on an alignment or CRC error, on a failed SPI read check, and when
 ``grid_origin`` differs from what it measures. It passes when every expected
 packet of both links has been received and matched.
+
+Events and injected errors
+--------------------------
+
+A case can list ``events`` beside its SPI steps. Each event has an ``at`` in
+reference edges from the first grid origin, or from the start of ``block`` when
+that key is given. Config steps take ``block`` in the same way, so one case
+definition holds at both build sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Keys
+     - Codes written
+   * - ``adc_stop``
+     - ``link``, ``at``, ``edges`` (at least 64, two monitor windows)
+     - 4 at ``at``, 5 at ``at + edges``
+   * - ``adc_glitch``
+     - ``link``, ``at``
+     - 7, the board delay 10 ns shorter from ``at``
+   * - ``reset``
+     - ``at``
+     - 6, then the config steps again from the new grid origin
+   * - ``adc_delay``
+     - ``link``, ``at`` inside a reset pulse, ``ps``
+     - 7
+
+A 10 ns step back in the board delay makes the testbench drive the next
+sample over the last four bits of the previous one, so the link loses two
+edge-clock cycles and four bits. This is the shortest dropout that the
+testbench can drive, because codes 4 and 5 act on whole samples.
+
+The model zeroes a link from its first zeroed grid sample until the block at
+which it rejoins, with the zero flags following the coarse delay and the
+filter history. The constants below were measured on the RTL and are design
+constants. A case whose rejoin block, reset or register read falls inside the
+uncertainty of one is refused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Value
+     - Meaning
+   * - ``ADC_STOP_FIRST_ZERO``
+     - -2
+     - first zeroed grid sample, less the grid sample that would carry the ADC
+       sample of the stop edge
+   * - ``ADC_REJOIN_AFTER_START_NS``
+     - 82,000 to 84,600
+     - restart edge to the link being ready, 82.70 to 83.94 us measured over
+       the 32 phases of the monitor window; it joins at the next block start
+   * - ``ADC_GLITCH_FIRST_ZERO``
+     - 0
+     - first zeroed grid sample, less the one that carries the cut sample
+   * - ``ADC_GLITCH_REJOIN_NS``
+     - 680 to 1,280
+     - dropout edge to the link being ready, 980 ns measured, since the clock
+       monitor stays steady
+   * - ``LOST_FRAME_OFFSET``
+     - 0
+     - ``LOST_FRAMES`` less the grid frame of the first and last zeroed sample
+   * - ``RESET_MARGIN_PS``
+     - 20,000
+     - distance of the falling ``reset_n`` from the last CRC bit and from the
+       next packet
+   * - ``PIPELINE_SPREAD_PS``
+     - 10,000
+     - uncertainty of the pin time of a packet
+   * - ``ECC_APPLY_CYCLES``
+     - 512
+     - write of ``ECC_INJECT`` to the changed word
+   * - ``LOST_COUNT_LEAD``
+     - 512
+     - ``LOST_SLOTS`` counts a lost packet no earlier than this before it
+       leaves the pins
+
+The pins fall silent within one bit of ``reset_n`` falling, so a reset must
+fall in the zero words after the CRC of the packet in flight. That packet is
+the last one seen before the reset, and the next grid starts again at
+sequence 0. A double error in the write map entry of a slice loses its slot
+from the block whose last frame the writer takes after the injection. The
+write-map scrubber visits every entry once in 16,640 cycles at a phase that
+the model does not know, so a double error is counted ``n`` or ``n + 1``
+times, and the model reads ``ECC_COUNTS`` only where ``n`` is even and then
+masks the lowest bit of the uncorrectable count. A corrected weight is counted
+once, within 4,096 cycles.

@@ -38,7 +38,12 @@ module tb_top #(
   wire [1:0] link_clk;
   wire [3:0] link_data [2];
 
+  // A synthesized netlist has its SAMPLES fixed and no parameter left
+`ifdef TB_NETLIST
+  dbfn_top dut (
+`else
   dbfn_top #(.SAMPLES(SAMPLES)) dut (
+`endif
     .ref_clk    (ref_clk),
     .reset_n    (reset_n),
     .pps        (pps),

@@ -1,0 +1,25 @@
+#!/usr/bin/env bash
+# Smoke test of the synthesized short-frame netlist with the top-level testbench
+set -euo pipefail
+cd "$(dirname "$0")/.."
+out=build/netlist
+mkdir -p $out
+datdir=$(yosys-config --datdir)
+
+# Netlist
+rtl="$(echo $(ls rtl/*_pkg.sv) $(ls rtl/*.sv | grep -v _pkg))"
+TMPDIR=/tmp yosys -q -l $out/yosys.log -p "read_slang --empty-blackboxes -D SYNTHESIS -v $datdir/ecp5/cells_bb.v $rtl \
+  --top dbfn_top -G SAMPLES=16; synth_ecp5 -top dbfn_top -nowidelut; write_verilog -noattr $out/dbfn_top_16.v"
+
+# Testbench on the netlist, with the cell models yosys ships and the primitive models of tb/primitives
+verilator --binary --timing -O1 --x-assign unique --x-initial unique --x-initial-edge --timescale 1ps/1ps \
+  -Wno-fatal -Wno-lint -Wno-style --build-jobs 4 -GSAMPLES=16 -DTB_NETLIST --top-module tb_top -Mdir $out/obj -o Vtb_top \
+  -I$datdir/lattice +incdir+rtl $datdir/lattice/cells_sim_ecp5.v tb/primitives/*.v tb/netlist/tristate.v \
+  $out/dbfn_top_16.v \
+  tb/top/tb_top.sv > $out/build.log 2>&1 || { tail -30 $out/build.log; exit 1; }
+
+# One case
+python3 -m model.run tests/cases/tone_noise.json $out/tone_noise --samples 16 > /dev/null
+$out/obj/Vtb_top +case=$out/tone_noise +verilator+rand+reset+2 +verilator+seed+1 > $out/tone_noise.log 2>&1 \
+  || { tail -20 $out/tone_noise.log; exit 1; }
+grep -E "passed, [0-9]+ failed" $out/tone_noise.log

@@ -67,8 +67,10 @@ this repository's main branch.
 | Isolation in the RTL, from the packets at the pins | the same | 72.43, 74.02, 72.03 dB at `SAMPLES = 64`; 71.93, 73.09, 72.32 dB at 16 | `make full-tb` and `make tb`, commit fb8086c |
 | Tone landing | predicted beam and subband | met in the model (8 tones) and in the RTL (tone cases) | `tests/model/test_landing.py`, `make tb` |
 | Latency, slot 127 at the largest coarse delay | below 500 us, the same after every reset | 346.75 us; every packet leaves at the same offset from its slot's grid cycle, on every CLKDIVF start seed; repeated resets not yet run (known issue 4) | `make full-tb`, commit fb8086c (P measured 173.87 us) |
-| Timing, speed grade 8 | every clock met on the committed seed and at least one of three others | met on seeds 1, 3 and 4: `dp_clk` 106.46, 103.18, 103.61 MHz, every other clock with 50 % or more to spare; every routed crossing within one destination period | `make pnr`, commit 88ad401, `runs/pnr_grade8` |
-| Resources | the device | 27,453 logic cells (33 %), 24,281 flip-flops, 119 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 7 global clocks, 1 PLL, 3 CLKDIVF, 1 ECLKBRIDGECS | `make pnr`, commit 88ad401 |
+| Timing, speed grade 8 | every clock met on the committed seed and at least one of three others | met on all four seeds: `dp_clk` 114.16, 112.61, 112.65, 102.07 MHz, every other clock with 60 % or more to spare; every routed crossing within one destination period | `make pnr`, commit 82428ef, `runs/pnr_grade8` |
+| Timing, speed grade 7 | the same, for release two | GRADE7 | `make pnr SPEED=7`, commit 82428ef, `runs/pnr_grade7` |
+| Resources | the device | 27,457 logic cells (33 %), 119 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 7 global clocks, 1 PLL, 3 CLKDIVF, 1 ECLKBRIDGECS | `make pnr`, commit 82428ef |
+| Line coverage of the RTL by the short-frame cases | 90 % | 93.0 % | `make coverage`, commit 82428ef, `runs/coverage` |
 | Planted faults | each caught | 4 rows drawn by `flow/mutation.py` (one in the constraints), all 4 caught | `make mutation`, commit fb8086c |
 | CI | about 20 minutes | 6 min 49 s with an empty HOME | `.ci/run` on a clean clone of commit d4518c4 |
 
@@ -77,18 +79,11 @@ this repository's main branch.
 
 Each item stays here until a run shows it fixed.
 
-1. **`dp_clk` has 3 to 6 % margin at speed grade 8, and speed grade 7 has not
-   been run.** The worst path on every routed seed starts at a filter-bank
-   history EBR read without its output register (`runs/pnr_grade8`). The
-   first run, before the registered multipliers, missed at 83 to 86 MHz
-   (`runs/pnr_grade8_first`). Seed 2 of the passing run was stopped in
-   routing and counts as failed.
+1. **Speed grade 7 is not closed.** GRADE7KNOWN
 2. **Hold is not checked.** nextpnr-ecp5 0.11 reports no hold analysis, so the
    release rule "hold too" has no run behind it.
-3. **Release runs not made yet:** speed grade 7, 90 % line coverage of the RTL
-   by the testbench, the smoke test on the synthesized netlist (it needs
-   simulation models of DP16KD and MULT18X18D with its registers, which
-   `tb/primitives` does not have), the four-state Icarus run of the top level
+3. **Release runs not made yet:** the smoke test on the synthesized netlist
+   NETLIST, the four-state Icarus run of the top level
    (Icarus 13 cannot read the unpacked-array coefficient table of
    `rtl/dbfn_pfb_coeffs.svh`), and the bitstream (ecppack has not been run on
    the routed design).
