@@ -3,7 +3,9 @@
 python3 -m model.run CASE.json OUTDIR [--samples N]
 
 A case is a JSON object. Edges are reference edges, and ``at``, ``first`` and
-``extra`` count them from the grid origin.
+``extra`` count them from the grid origin. A config step or event that also
+has ``block`` counts ``at`` from the start of that block, and after a board
+reset config steps count from the new grid origin.
 
 ======================  ==============================================================
 Key                     Meaning
@@ -24,7 +26,12 @@ pps                     ``period`` in ticks or ``period_blocks``, ``window``, ``
 config                  SPI steps, each as early as allowed or exactly at ``at``
 blocks_after_change     blocks after the last change takes effect (default 8)
 blocks                  total blocks, instead of ``blocks_after_change``
-events                  clock stops, resets and delay changes, not modelled yet
+events                  each one of
+                        ``{"type": "adc_stop", "link": l, "at": e, "edges": n}``,
+                        ``{"type": "adc_glitch", "link": l, "at": e}``,
+                        ``{"type": "reset", "at": e}`` and, inside a reset pulse,
+                        ``{"type": "adc_delay", "link": l, "at": e, "ps": d}``.
+                        After every reset the config steps run again.
 comment                 free text
 ======================  ==============================================================
 
@@ -33,8 +40,11 @@ Config steps:
 * ``{"write": register, "value": v}`` for ``GAIN``, ``SECONDS``, ``PPS_*``,
   ``IRQ_ENABLE`` and ``IRQ_STATUS``
 * ``{"read": register}`` with ``expect`` and ``mask`` where the model does not
-  know the value
+  know the value (it knows ``STATUS``, ``LOST_FRAMES``, ``LOST_SLOTS`` and
+  ``ECC_COUNTS``)
 * ``{"delays": [16 values]}``
+* ``{"inject": {"table": "weights", "element": e, "subband": k, "bits": [i]}}``
+  or ``{"inject": {"table": "write_map", "beam": b, "subband": k, "bits": [i, j]}}``
 * ``{"wait": edges}``
 * ``{"change": {"id": n, "schedule": spec, "weights": spec, "arm": arm}}`` with
   schedule spec ``{"full": {"seed": s, "include": [[b, k], ...]}}``,
@@ -81,7 +91,15 @@ WEIGHT_BASE = 0x1000
 ARM_NEXT = 1 << 31
 MAX_BLOCKS = 4096
 
-SPI_WRITE, SPI_READ, PPS_PULSE, BOARD_RESET, END = 1, 2, 3, 6, 9
+SPI_WRITE, SPI_READ, PPS_PULSE, ADC_STOP, ADC_START, BOARD_RESET, ADC_DELAY, END = 1, 2, 3, 4, 5, 6, 7, 9
+
+# Stored word widths of the weight and schedule tables
+ECC_WEIGHT_BITS = 39
+ECC_SCHEDULE_BITS = 16
+
+# STATUS with the PLL locked, both output links up and the grid running; PPS lock is not known
+STATUS_STEADY = 0x71
+STATUS_KNOWN = 0x77
 
 
 class CaseError(ValueError):
@@ -100,8 +118,9 @@ def register(name):
 
 
 class Case:
-    def __init__(self, spec, samples=None):
+    def __init__(self, spec, samples=None, cut_edge=None):
         self.spec = spec
+        self.cut_edge = cut_edge
         self.samples = int(samples or spec["samples"])
         if self.samples % 2 or not 2 <= self.samples <= 64:
             raise CaseError(f"SAMPLES = {self.samples} is not a build size")
@@ -112,15 +131,13 @@ class Case:
                                "blocks_after_change", "blocks", "events", "comment"}
         if unknown:
             raise CaseError(f"unknown case keys {sorted(unknown)}")
-        if spec.get("events"):
-            kinds = sorted({event.get("type", "?") for event in spec["events"]})
-            raise NotImplementedError(f"events {kinds} are not modelled yet")
 
         self.reset_edge = int(spec.get("reset_edge", 10))
         self.origin = timing.grid_origin(self.reset_edge)
         self.delay_ps = [int(v) for v in spec.get("adc_delay_ps", [20000, 20000])]
         self.read_point = [int(v) for v in spec.get("read_point", [2, 2])]
         self.lag = [timing.rx_lag(d, r) for d, r in zip(self.delay_ps, self.read_point)]
+        self.board_delay_ps = list(self.delay_ps)
 
         self.events = [(self.reset_edge, BOARD_RESET, 0, 0, 0)]
         self.spi_end_ns = None
@@ -136,8 +153,14 @@ class Case:
         self.ready_cycle = 0
         self.registers = dict(RESET_PPS)
         self.notes = []
+        self.stops = []
+        self.injections = []
 
     # time conversion
+    def block_edge(self, item):
+        """Edge of an ``at`` that counts from the start of ``block`` (default 0)."""
+        return self.origin + 64 * self.samples * int(item.get("block", 0)) + int(item["at"])
+
     def cycle_floor(self, time_ns):
         return timing.grid_cycle(time_ns, self.origin)
 
@@ -239,7 +262,7 @@ class Case:
     def step(self, step):
         placement = {}
         if "at" in step:
-            placement["at"] = self.origin + int(step["at"])
+            placement["at"] = self.block_edge(step)
         if "write" in step:
             self.step_write(step["write"], int(step["value"]), placement)
         elif "read" in step:
@@ -250,7 +273,11 @@ class Case:
             base = self.origin if self.spi_end_ns is None else timing.spi_next_edge(self.spi_end_ns)
             self.spi_end_ns = timing.edge_ns(base + int(step["wait"])) - timing.SPI_GAP_NS
         elif "change" in step:
+            if self.injections:
+                raise NotImplementedError("a change after an error injection is not modelled")
             self.step_change(step["change"], placement)
+        elif "inject" in step:
+            self.step_inject(step["inject"], placement)
         else:
             raise CaseError(f"unknown config step {step}")
 
@@ -287,6 +314,12 @@ class Case:
             self.read(name, self.registers[name], **placement)
         elif name == "PPS_COUNTS":
             self.read_pps_counts(placement)
+        elif name == "STATUS":
+            self.read_link_state(name, placement, STATUS_KNOWN if mask == 0xFFFFFFFF else mask)
+        elif name in ("LOST_FRAMES[0]", "LOST_FRAMES[1]"):
+            self.read_link_state(name, placement, mask)
+        elif name in ("LOST_SLOTS[0]", "LOST_SLOTS[1]", "ECC_COUNTS"):
+            self.read_counts(name, placement)
         else:
             raise CaseError(f"the model does not know the value of {name}: give expect and mask")
 
@@ -316,6 +349,123 @@ class Case:
             placement = {}
             self.delays[element] = value
             self.delay_changes.append((self.first_block_after(window[1]), element, value))
+
+    def step_inject(self, inject, placement):
+        table = inject["table"]
+        bits = [int(b) for b in inject["bits"]]
+        if not 1 <= len(bits) <= 2 or len(set(bits)) != len(bits):
+            raise CaseError("an injection flips one or two distinct bits")
+        if table == "weights":
+            element, subband = int(inject["element"]), int(inject["subband"])
+            address, width, code = 64 * element + subband, ECC_WEIGHT_BITS, 0
+            if len(bits) == 2:
+                raise NotImplementedError("a double error in a weight is not modelled")
+        elif table == "write_map":
+            beam, subband = int(inject["beam"]), int(inject["subband"])
+            address, width, code = 64 * beam + subband, ECC_SCHEDULE_BITS, 2
+        else:
+            raise CaseError(f"unknown table {table!r}")
+        if max(bits) >= width:
+            raise CaseError(f"bit {max(bits)} is past the {width}-bit stored word")
+        value = (code << 28 | address | bits[0] << 14
+                 | (bits[1] << 20 | 1 << 26 if len(bits) == 2 else 0))
+        window = self.write("ECC_INJECT", value, **placement)
+
+        # The word changes at the first lookup of its entry after the write arrives.
+        applied = (window[0], window[1] + timing.ECC_APPLY_CYCLES)
+        item = {"table": table, "address": address, "double": len(bits) == 2, "applied": applied}
+        if table == "write_map" and len(bits) == 2:
+            item.update(self.lost_slot(beam, subband, applied))
+        self.injections.append(item)
+
+    def lost_slot(self, beam, subband, applied):
+        """Slot and first block that a double error in the write map entry of a slice loses."""
+        if not self.changes:
+            raise CaseError("the write map is injected before any schedule is active")
+        plan = self.changes[-1]["schedule"]
+        places = [(link, slot) for link in (0, 1) for slot, entry in enumerate(plan[link])
+                  if entry == (beam, subband)]
+        if len(places) != 1:
+            raise NotImplementedError(f"slice ({beam}, {subband}) is scheduled {len(places)} times")
+        link, slot = places[0]
+        if applied[0] < self.block_cycles * (self.changes[-1]["block"] + 1):
+            raise CaseError("the injection may meet the write map switch")
+
+        # The written flag is set by the slice's sample in the last frame of the block, which
+        # the writer sees up to MARKER_LATENCY_MAX cycles after its grid frame.
+        block = 0
+        while True:
+            last_frame = self.block_cycles * block + 256 * (self.samples - 1)
+            if applied[1] < last_frame:
+                break
+            if applied[0] <= last_frame + 256 + timing.MARKER_LATENCY_MAX:
+                raise CaseError(f"the injection may land while the writer takes the last frame "
+                                f"of block {block}")
+            block += 1
+        self.notes.append(f"write map entry of slice ({beam}, {subband}) broken in grid cycles "
+                          f"{applied[0]} to {applied[1]}: link {link} slot {slot} lost from "
+                          f"block {block}")
+        return {"link": link, "slot": slot, "block": block}
+
+    def packet_cycle(self, block, slot):
+        """Grid cycle in which word 0 of a packet leaves the pins, rounded down."""
+        return (self.block_cycles * (block + 1) + 128 * slot
+                + timing.PIPELINE_PS // (1000 * timing.DP_PERIOD_NS))
+
+    def lost_packets(self, link, cycle):
+        """Lost packets that output link `link` has sent by grid cycle `cycle`, None if unsure."""
+        count = 0
+        for item in self.injections:
+            if item.get("link") != link:
+                continue
+            block = item["block"]
+            while True:
+                sent = self.packet_cycle(block, item["slot"])
+                if cycle < sent - timing.LOST_COUNT_LEAD:
+                    break
+                if cycle <= sent + 128:
+                    return None
+                count += 1
+                block += 1
+        return count
+
+    def ecc_counts(self, cycle):
+        """(corrected, lowest uncorrectable, highest uncorrectable) by grid cycle `cycle`."""
+        corrected, low, high = 0, 0, 0
+        for item in self.injections:
+            period = timing.WEIGHT_SCRUB_CYCLES if item["table"] == "weights" else timing.MAP_SCRUB_CYCLES
+            if item["double"]:
+                if cycle > item["applied"][0]:
+                    low += max(0, cycle - item["applied"][1]) // period
+                    high += (cycle - item["applied"][0]) // period + 1
+            elif cycle > item["applied"][1] + period + 16:
+                corrected += 1
+            elif cycle > item["applied"][0]:
+                return None
+        return corrected, low, high
+
+    def read_counts(self, name, placement):
+        mark = len(self.events)
+        window = self.read(name, 0, 0, **placement)
+        edge = self.events[mark][0]
+        if name.startswith("LOST_SLOTS"):
+            counts = {self.lost_packets(int(name[-2]), cycle) for cycle in window}
+            if None in counts or len(counts) != 1:
+                raise CaseError(f"{name} read at edge {edge} meets a lost packet")
+            value, mask = counts.pop(), 0xFFFFFFFF
+        else:
+            early, late = self.ecc_counts(window[0]), self.ecc_counts(window[1])
+            if None in (early, late) or early[0] != late[0]:
+                raise CaseError(f"ECC_COUNTS read at edge {edge} meets a scrub correction")
+            low, high = early[1], late[2]
+            # The scrub phase is not known, so a double error is counted once or twice more
+            # within one scrub period. Two neighbouring counts share every bit but the lowest.
+            if high - low > 1 or (high > low and low % 2):
+                raise CaseError(f"ECC_COUNTS read at edge {edge}: the uncorrectable count lies "
+                                f"between {low} and {high}")
+            value = low << 16 | early[0]
+            mask = 0xFFFF | (0xFFFE0000 if high > low else 0xFFFF0000)
+        self.events[mark] = (self.events[mark][0], SPI_READ, REGISTERS[name], value & mask, mask)
 
     def make_schedule(self, spec):
         if "full" in spec:
@@ -411,14 +561,121 @@ class Case:
                             f"registers arrive")
         return found.pop()
 
+    # events
+    def setup_events(self):
+        for event in self.spec.get("events", []):
+            kind = event.get("type")
+            if kind in ("adc_stop", "adc_glitch"):
+                self.add_stop(event)
+            elif kind in ("reset", "adc_delay"):
+                raise CaseError(f"{kind} events are taken apart before the case is configured")
+            else:
+                raise CaseError(f"unknown event {event}")
+
+    def add_stop(self, event):
+        link = int(event["link"])
+        if link not in (0, 1):
+            raise CaseError(f"ADC link {link} does not exist")
+        stop = self.block_edge(event)
+        if event["type"] == "adc_stop":
+            edges = int(event["edges"])
+            if edges < timing.ADC_STOP_MIN_EDGES:
+                raise NotImplementedError(
+                    f"a stop of {edges} edges may not mark the clock lost in the monitor, "
+                    f"stops shorter than {timing.ADC_STOP_MIN_EDGES} edges are not modelled")
+            start = stop + edges
+            first = stop - self.origin + self.lag[link] + timing.ADC_STOP_FIRST_ZERO
+            rejoin = timing.ADC_REJOIN_AFTER_START_NS
+            self.events += [(stop, ADC_STOP, link, 0, 0), (start, ADC_START, link, 0, 0)]
+            what = f"clock stopped at edge {stop} for {edges} edges"
+        else:
+            # The board delay steps back by two edge-clock cycles, so the four bits and two
+            # clock edges that overlap the previous sample are lost.
+            delay = self.board_delay_ps[link] - timing.ADC_GLITCH_PS
+            if timing.rx_lag(delay, self.read_point[link]) != self.lag[link]:
+                raise CaseError(f"a dropout on link {link} at board delay "
+                                f"{self.board_delay_ps[link]} ps would change its receive lag")
+            self.board_delay_ps[link] = delay
+            start = stop
+            first = stop - self.origin + self.lag[link] + timing.ADC_GLITCH_FIRST_ZERO
+            rejoin = timing.ADC_GLITCH_REJOIN_NS
+            self.events.append((stop, ADC_DELAY, link, delay, 0))
+            what = f"dropout at edge {stop}"
+
+        runs = self.zero_runs(link)
+        if first < runs[-1][1]:
+            raise CaseError(f"link {link} drops out at edge {stop}, before it has joined at grid "
+                            f"sample {runs[-1][1]}")
+        low, high = (timing.edge_ns(start) + bound for bound in rejoin)
+        block_ns = 256 * self.samples * timing.DP_PERIOD_NS
+        block = -(-(low - timing.edge_ns(self.origin)) // block_ns)
+        if timing.edge_ns(self.origin) + block * block_ns <= high:
+            raise CaseError(f"block {block} starts inside the rejoin window of link {link} after "
+                            f"edge {start}")
+        join = 64 * self.samples * block
+        self.stops.append({"link": link, "first": first, "join": join})
+        self.notes.append(f"link {link}: {what}, grid samples {first} to {join - 1} zeroed, "
+                          f"rejoins at block {block}")
+
+    def zero_runs(self, link):
+        """Zeroed grid samples of a link, as [first, end) pairs in time order."""
+        runs = [(0, self.join_sample())]
+        runs += [(s["first"], s["join"]) for s in self.stops if s["link"] == link]
+        return runs
+
+    def link_state(self, link, cycle):
+        """Lost flag and LOST_FRAMES of a link as seen in grid cycle `cycle`, None while either changes."""
+        sample = cycle // timing.DP_PER_EDGE
+        frames = None
+        for first, end in self.zero_runs(link):
+            if abs(sample - first) <= 2 or abs(sample - end) <= 2:
+                return None
+            if sample < first:
+                break
+            if sample < end:
+                return True, None
+            frames = ((first // 64 + timing.LOST_FRAME_OFFSET) & 0xFFFF,
+                      ((end - 1) // 64 + timing.LOST_FRAME_OFFSET) & 0xFFFF)
+        return False, frames
+
+    def read_link_state(self, name, placement, mask):
+        mark = len(self.events)
+        window = self.read(name, 0, 0, **placement)
+        values = set()
+        for cycle in window:
+            states = [self.link_state(link, cycle) for link in (0, 1)]
+            if None in states:
+                raise CaseError(f"{name} read at edge {self.events[mark][0]} meets a change of "
+                                f"the ADC link state")
+            if name == "STATUS":
+                values.add(STATUS_STEADY | states[0][0] << 1 | states[1][0] << 2)
+            else:
+                frames = states[int(name[-2])][1]
+                if frames is None:
+                    raise CaseError(f"{name} read at edge {self.events[mark][0]} while the link "
+                                    f"is zeroed")
+                values.add(frames[1] << 16 | frames[0])
+        if len(values) != 1:
+            raise CaseError(f"{name} changes while it is read at edge {self.events[mark][0]}")
+        edge, code, address, _, _ = self.events[mark]
+        self.events[mark] = (edge, code, address, values.pop() & mask, mask)
+
     def configure(self):
         self.setup_pps()
+        self.setup_events()
         self.read("ID", ID_VALUE)
         self.read("BUILD", self.samples, 0xFF)
         for step in self.spec.get("config", []):
             self.step(step)
 
-        if "blocks" in self.spec:
+        self.last_slot = None
+        if self.cut_edge is not None:
+            if self.spi_end_ns > timing.edge_ns(self.cut_edge):
+                raise CaseError(f"the configuration after the reset at edge {self.reset_edge} is "
+                                f"still on SPI at the next reset")
+            self.last_slot = self.slot_before_reset(self.cut_edge)
+            self.blocks = self.last_slot // schedule.slots(self.samples) + 1
+        elif "blocks" in self.spec:
             self.blocks = int(self.spec["blocks"])
         elif self.changes:
             self.blocks = self.changes[-1]["block"] + int(self.spec.get("blocks_after_change", 8))
@@ -426,6 +683,8 @@ class Case:
             raise CaseError("a case without a change needs blocks")
         if self.blocks > MAX_BLOCKS:
             raise CaseError(f"the case would run {self.blocks} blocks, more than {MAX_BLOCKS}")
+        if any(stop["join"] >= 64 * self.samples * self.blocks for stop in self.stops):
+            raise CaseError("an ADC link rejoins after the case ends")
         last = max([c["block"] for c in self.changes] + [b for b, _ in self.gains]
                    + [b for b, _, _ in self.delay_changes] + [0])
         if last >= self.blocks:
@@ -471,13 +730,13 @@ class Case:
         release_ns = timing.edge_ns(self.reset_edge + timing.RESET_PULSE_EDGES)
         block_ns = 256 * self.samples * timing.DP_PERIOD_NS
         origin_ns = timing.edge_ns(self.origin)
-        for block in range(self.blocks + 1):
+        for block in range(MAX_BLOCKS + 1):
             start = origin_ns + block * block_ns
             if start - release_ns >= timing.ADC_JOIN_AFTER_RESET_NS[1]:
                 return 64 * self.samples * block
             if start - release_ns > timing.ADC_JOIN_AFTER_RESET_NS[0]:
                 raise CaseError(f"block {block} starts inside the ADC join window after the reset")
-        return 64 * self.samples * self.blocks
+        raise CaseError("the ADC links never join")
 
     def grid_samples(self, adc):
         length = self.blocks * 64 * self.samples
@@ -491,7 +750,32 @@ class Case:
             rows = slice(8 * link, 8 * link + 8)
             x[rows, valid] = adc[rows][:, source[valid]]
             zero[rows, :join] = True
+        for stop in self.stops:
+            rows = slice(8 * stop["link"], 8 * stop["link"] + 8)
+            x[rows, stop["first"]:stop["join"]] = 0
+            zero[rows, stop["first"]:stop["join"]] = True
         return x, zero
+
+    def slot_before_reset(self, edge):
+        """Last slot, counted from slot 0 of block 0, whose packet leaves the pins before reset_n falls.
+
+        The pins fall silent as reset_n falls, so the fall must land in the zero words that
+        end that packet, or the packet would be cut.
+        """
+        fall = timing.edge_ps(edge) + timing.RESET_OFFSET_PS
+        first = (timing.edge_ps(self.origin) + 256 * self.samples * timing.DP_PERIOD_NS * 1000
+                 + timing.PIPELINE_PS)
+        slot_ps = 128 * timing.DP_PERIOD_NS * 1000
+        slot = (fall - first) // slot_ps
+        into = fall - first - slot * slot_ps
+        tail = (18 + packets.payload_words(self.samples)) * timing.DP_PERIOD_NS * 1000
+        if not tail + timing.PIPELINE_SPREAD_PS + timing.RESET_MARGIN_PS <= into \
+                <= slot_ps - timing.RESET_MARGIN_PS:
+            raise CaseError(f"reset_n falls {into} ps into a slot at edge {edge}, outside the "
+                            f"zero words at the end of its packet")
+        if slot < 0:
+            raise CaseError(f"the reset at edge {edge} comes before the first packet")
+        return slot
 
     def expected_packets(self, result):
         streams = [[], []]
@@ -506,7 +790,12 @@ class Case:
                     entry = plan[link][slot]
                     fields = dict(zero=zero, schedule_id=ident, sequence=block,
                                   seconds=seconds, ticks=ticks)
-                    if entry is None:
+                    lost = any(item.get("link") == link and item["slot"] == slot
+                               and block >= item["block"] for item in self.injections)
+                    if lost:
+                        words = packets.build_packet(self.samples, link, slot, packets.LOST,
+                                                     *entry, **fields)
+                    elif entry is None:
                         words = packets.build_packet(self.samples, link, slot, packets.IDLE, **fields)
                     else:
                         beam, subband = entry
@@ -515,6 +804,8 @@ class Case:
                             result["y"][block, :, beam, subband],
                             saturated=bool(result["sat"][block, :, beam, subband].any()), **fields)
                     streams[link].append(words)
+        if self.last_slot is not None:
+            streams = [stream[:self.last_slot + 1] for stream in streams]
         return streams
 
     def channelize(self, adc):
@@ -558,8 +849,74 @@ def write_outputs(case, adc, streams, outdir):
         handle.write("".join(f"{name} {value}\n" for name, value in meta.items()))
 
 
+def board_epochs(spec, samples):
+    """One Case per board reset, each configured again from the case's own steps."""
+    first = Case(dict(spec, events=[]), samples)
+    resets, delays = [], []
+    for event in spec["events"]:
+        if event.get("type") == "reset":
+            resets.append(first.block_edge(event))
+        elif event.get("type") == "adc_delay":
+            delays.append((first.block_edge(event), int(event["link"]), int(event["ps"])))
+        else:
+            raise NotImplementedError(f"{event.get('type')} events beside board resets are not "
+                                      f"modelled")
+    if spec.get("pps"):
+        raise NotImplementedError("a PPS across board resets is not modelled")
+    resets = sorted(resets)
+    if resets[0] <= first.reset_edge:
+        raise CaseError("a board reset comes before the first grid origin")
+
+    # Board delays move only while reset_n is low, where the cut sample does no harm.
+    board = [int(v) for v in spec.get("adc_delay_ps", [20000, 20000])]
+    starts = [first.reset_edge] + resets
+    epoch_delays = []
+    for index, edge in enumerate(starts):
+        for moment, link, value in delays:
+            if edge <= moment < edge + timing.RESET_PULSE_EDGES:
+                board[link] = value
+        epoch_delays.append(list(board))
+    for moment, link, value in delays:
+        if not any(edge <= moment < edge + timing.RESET_PULSE_EDGES for edge in starts):
+            raise NotImplementedError(f"a board delay change at edge {moment} outside a reset "
+                                      f"pulse is not modelled")
+
+    epochs = []
+    for index, edge in enumerate(starts):
+        cut = starts[index + 1] if index + 1 < len(starts) else None
+        epoch = Case(dict(spec, events=[], reset_edge=edge, adc_delay_ps=epoch_delays[index]),
+                     samples, cut_edge=cut)
+        epoch.configure()
+        epochs.append(epoch)
+        epoch.notes.insert(0, f"board reset at edge {edge}: grid origin {epoch.origin}, receive "
+                              f"lags {epoch.lag}"
+                           + (f", last slot {epoch.last_slot} before the next reset"
+                              if cut is not None else ""))
+    events = [event for epoch in epochs for event in epoch.events]
+    events += [(moment, ADC_DELAY, link, value, 0) for moment, link, value in delays]
+    return epochs, events
+
+
+def generate_epochs(spec, samples, outdir):
+    epochs, events = board_epochs(spec, samples)
+    last = epochs[-1]
+    adc = last.adc_samples()
+    streams = [[], []]
+    for epoch in epochs:
+        for link, stream in enumerate(epoch.expected_packets(epoch.channelize(adc))):
+            streams[link] += stream
+    case = epochs[0]
+    case.events, case.end_edge, case.pps_edges = events, last.end_edge, []
+    case.blocks = last.blocks
+    case.notes = [note for epoch in epochs for note in epoch.notes]
+    write_outputs(case, adc, streams, Path(outdir))
+    return case, streams
+
+
 def generate(case_path, outdir, samples=None):
     spec = json.loads(Path(case_path).read_text())
+    if any(event.get("type") == "reset" for event in spec.get("events", [])):
+        return generate_epochs(spec, samples, outdir)
     case = Case(spec, samples)
     case.configure()
     adc = case.adc_samples()

@@ -7,6 +7,8 @@ DP_PER_EDGE = 4
 
 # Board reset
 RESET_PULSE_EDGES = 25  # reset_n is held low 1 us from the edge of its event
+RESET_OFFSET_PS = 5000  # reset_n falls this long after the edge of its event
+RESET_MARGIN_PS = 20000  # reset_n keeps this far from the last CRC bit and the next packet
 GRID_ORIGIN_AFTER_RESET = 514  # edges from reset_n release to grid cycle 0, measured on the RTL
 
 # ADC links after a board reset
@@ -14,6 +16,18 @@ GRID_ORIGIN_AFTER_RESET = 514  # edges from reset_n release to grid cycle 0, mea
 # rises. The RTL is ready 84.6 us after it (64 steady monitor windows and the
 # edge-clock and alignment sequence), so a boundary inside the window is refused.
 ADC_JOIN_AFTER_RESET_NS = (80000, 90000)
+
+# ADC clock stop and restart
+# A stop must last two monitor windows, so that one whole window counts no steps.
+ADC_STOP_MIN_EDGES = 64
+ADC_STOP_FIRST_ZERO = -2  # first zeroed grid sample less the one that would carry the stop edge's sample, design constant measured on the RTL
+ADC_REJOIN_AFTER_START_NS = (82000, 84600)  # restart edge to the link being ready to join, design constant measured on the RTL at 82.70 to 83.94 us
+
+# Dropout of two edge-clock cycles, made by a 10 ns step back in the board delay
+ADC_GLITCH_PS = 10000
+ADC_GLITCH_FIRST_ZERO = 0  # first zeroed grid sample less the one that carries the first cut sample, design constant measured on the RTL
+ADC_GLITCH_REJOIN_NS = (680, 1280)  # dropout edge to the link being ready to join, design constant measured on the RTL at 980 ns
+LOST_FRAME_OFFSET = 0  # LOST_FRAMES less the grid frame of the zeroed sample, design constant measured on the RTL
 
 # PPS pin
 PPS_OFFSET_NS = 5
@@ -65,6 +79,10 @@ def edge_ns(edge):
     return REF_PERIOD_NS * edge
 
 
+def edge_ps(edge):
+    return 1000 * REF_PERIOD_NS * edge
+
+
 def grid_cycle(time_ns, origin):
     """Grid cycle whose dp_clk rising edge is the last one at or before time_ns."""
     return (time_ns - edge_ns(origin)) // DP_PERIOD_NS
@@ -105,11 +123,19 @@ def spi_read_window(start_ns):
     return start_ns + SPI_LEAD_NS + SPI_BIT_NS * (first - 1), start_ns + SPI_LEAD_NS + SPI_BIT_NS * last
 
 
+# Error injection and scrubbing
+ECC_APPLY_CYCLES = 512  # an injected word changes at its entry's next lookup, at most one frame after the write
+WEIGHT_SCRUB_CYCLES = 256 * 16  # the weight scrubber takes one entry a lane every 16 cycles
+MAP_SCRUB_CYCLES = 256 * 65  # the write-map scrubber takes one write group every 65 cycles
+LOST_COUNT_LEAD = 512  # LOST_SLOTS counts a lost packet at its fetch, at most this long before it leaves the pins
+
 # Slot latency
 # From the grid cycle of a block's first sample to the first bit of its slot 0 at
 # the pins: the block itself plus 1,002.75 dp_clk cycles of pipeline, measured by
 # the top-level testbench on every packet at SAMPLES 16 and 64.
 PIPELINE_PS = 10027500
+# Some runs hand over one dp_clk cycle later, so pin times are known to within this.
+PIPELINE_SPREAD_PS = 10000
 
 
 def slot_latency_ns(slot, samples, delay, adc_delay_ps=20000, read_point=2):

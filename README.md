@@ -66,9 +66,9 @@ this repository's main branch.
 | Isolation in the model | non-adjacent 50 dB, adjacent 40 dB, other beams 30 dB | 67.45, 71.68, 70.76 dB (worst of four tones, 16 blocks, `SAMPLES = 64`) | `python3 -m model.isolation --samples 64 --blocks 16`, commit 996ca3a |
 | Isolation in the RTL, from the packets at the pins | the same | 72.43, 74.02, 72.03 dB at `SAMPLES = 64`; 71.93, 73.09, 72.32 dB at 16 | `make full-tb` and `make tb`, commit fb8086c |
 | Tone landing | predicted beam and subband | met in the model (8 tones) and in the RTL (tone cases) | `tests/model/test_landing.py`, `make tb` |
-| Latency, slot 127 at the largest coarse delay | below 500 us, the same after every reset | 346.75 us; every packet leaves at the same offset from its slot's grid cycle, on every CLKDIVF start seed; repeated resets not yet run (known issue 4) | `make full-tb`, commit fb8086c (P measured 173.87 us) |
+| Latency, slot 127 at the largest coarse delay | below 500 us, the same after every reset | 346.76 us; every packet leaves at the same offset from its slot's grid cycle, on every CLKDIVF start seed; repeated resets not yet run (known issue 4) | `make full-tb`, commit fb8086c (P measured 173.88 us) |
 | Timing, speed grade 8 | every clock met on the committed seed and at least one of three others | met on all four seeds: `dp_clk` 114.16, 112.61, 112.65, 102.07 MHz, every other clock with 60 % or more to spare; every routed crossing within one destination period | `make pnr`, commit 82428ef, `runs/pnr_grade8` |
-| Timing, speed grade 7 | the same, for release two | GRADE7 | `make pnr SPEED=7`, commit 82428ef, `runs/pnr_grade7` |
+| Timing, speed grade 7 | the same, for release two | met on seeds 1 and 3 (`dp_clk` 102.73 and 100.42 MHz, every other clock with 10 % or more to spare); seed 4 misses at 89.13 MHz; seed 2 SEED2 | `make pnr SPEED=7`, commit 82428ef, `runs/pnr_grade7` |
 | Resources | the device | 27,457 logic cells (33 %), 119 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 7 global clocks, 1 PLL, 3 CLKDIVF, 1 ECLKBRIDGECS | `make pnr`, commit 82428ef |
 | Line coverage of the RTL by the short-frame cases | 90 % | 93.0 % | `make coverage`, commit 82428ef, `runs/coverage` |
 | Planted faults | each caught | 4 rows drawn by `flow/mutation.py` (one in the constraints), all 4 caught | `make mutation`, commit fb8086c |
@@ -79,11 +79,17 @@ this repository's main branch.
 
 Each item stays here until a run shows it fixed.
 
-1. **Speed grade 7 is not closed.** GRADE7KNOWN
+1. **Speed grade 7 has under 3 % margin on `dp_clk`.** The grade 8 design
+   meets grade 7 on the committed seed and seed 3 but misses on seed 4
+   (`runs/pnr_grade7`). The worst grade 8 path is the table-bus address
+   decode of the weight lanes (`runs/pnr_grade8`), which can be registered.
+   Release two has not been prepared beyond this run.
 2. **Hold is not checked.** nextpnr-ecp5 0.11 reports no hold analysis, so the
    release rule "hold too" has no run behind it.
-3. **Release runs not made yet:** the smoke test on the synthesized netlist
-   NETLIST, the four-state Icarus run of the top level
+3. **Release runs not passing or not made:** the smoke test on the
+   synthesized netlist runs but fails from the first schedule switch on, where
+   the netlist sends idle packets for scheduled slots (`runs/netlist_smoke`,
+   cause not found); the four-state Icarus run of the top level
    (Icarus 13 cannot read the unpacked-array coefficient table of
    `rtl/dbfn_pfb_coeffs.svh`), and the bitstream (ecppack has not been run on
    the routed design).
