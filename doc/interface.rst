@@ -320,11 +320,14 @@ write. Addresses are word addresses.
    * - 0x0050
      - ``ECC_COUNTS``
      - R
-     - bits 15 to 0 corrected, bits 31 to 16 uncorrectable
+     - bits 15 to 0 corrected, bits 31 to 16 uncorrectable; a lasting
+       uncorrectable entry is counted at every scrub visit
    * - 0x0051
      - ``ECC_LAST``
      - R
-     - bits 15 to 0 last corrected address, bits 31 to 16 last uncorrectable
+     - bits 15 to 0 last corrected address, bits 31 to 16 last uncorrectable,
+       as register addresses; a write-map entry reads as ``0x2400`` plus the
+       slice index
    * - 0x0052
      - ``ECC_INJECT``
      - W

@@ -285,7 +285,9 @@ with fewer than 10 or more than 22 steps marks the clock lost. A link is also lo
 its FIFO runs dry at a read point or its frame pattern mismatches.
 
 While a link is lost, its eight elements enter the coarse delay as zeros with
-the zero bit set. This includes the time after a board reset until the link's
+the zero bit set. Zeros start two samples before the first sample that the
+stopped clock did not deliver, because those two are still in the receive
+gearing when the clock stops. This includes the time after a board reset until the link's
 clock has been steady for 64 windows and the link has joined, which is about
 85 us after ``reset_n`` rises, so the first blocks after a reset carry the zero
 flags of both links. The link's ``LOST`` flag in ``STATUS`` and the interrupt are

@@ -181,3 +181,9 @@ the model does not know, so a double error is counted ``n`` or ``n + 1``
 times, and the model reads ``ECC_COUNTS`` only where ``n`` is even and then
 masks the lowest bit of the uncorrectable count. A corrected weight is counted
 once, within 4,096 cycles.
+
+A soft reset of an output link is not modelled. Both links pause while the
+shared edge-clock sequence reruns and resume at the same pin time, but the
+pause is two or three slots long, depending on whether the divider starts on
+the wrong edge and has to be slipped once, so the set of missing slots is not
+known in advance.

@@ -363,6 +363,8 @@ class Case:
         elif table == "write_map":
             beam, subband = int(inject["beam"]), int(inject["subband"])
             address, width, code = 64 * beam + subband, ECC_SCHEDULE_BITS, 2
+        elif table == "read_schedule":
+            raise NotImplementedError("an injection into the read schedule is not modelled")
         else:
             raise CaseError(f"unknown table {table!r}")
         if max(bits) >= width:
@@ -871,7 +873,7 @@ def board_epochs(spec, samples):
     board = [int(v) for v in spec.get("adc_delay_ps", [20000, 20000])]
     starts = [first.reset_edge] + resets
     epoch_delays = []
-    for index, edge in enumerate(starts):
+    for edge in starts:
         for moment, link, value in delays:
             if edge <= moment < edge + timing.RESET_PULSE_EDGES:
                 board[link] = value

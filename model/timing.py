@@ -131,9 +131,9 @@ LOST_COUNT_LEAD = 512  # LOST_SLOTS counts a lost packet at its fetch, at most t
 
 # Slot latency
 # From the grid cycle of a block's first sample to the first bit of its slot 0 at
-# the pins: the block itself plus 1,002.75 dp_clk cycles of pipeline, measured by
+# the pins: the block itself plus 1,003.75 dp_clk cycles of pipeline, measured by
 # the top-level testbench on every packet at SAMPLES 16 and 64.
-PIPELINE_PS = 10027500
+PIPELINE_PS = 10037500
 # Some runs hand over one dp_clk cycle later, so pin times are known to within this.
 PIPELINE_SPREAD_PS = 10000
 
