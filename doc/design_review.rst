@@ -28,9 +28,9 @@ that is not built is also in the README's known issues.
      - The grid phase comes from the PLL's feedback output in phase with the
        reference. Each link is read at its own ``RX_READ_POINT``, kept
        across resets, with an alarm within one cycle of the arrival.
-     - ``tests/cases/reset_pairing.json``: repeated datapath resets and ADC
-       clock stops with link 1's board delay swept
-     - not built: the model has no mid-run reset yet; ``tb/unit/dbfn_rx_link`` shows the lag fixed over board delays and read points
+     - ``tests/cases/reset_pairing.json``: board resets in mid-traffic with
+       link 1's board delay changed between them, and ``tests/cases/adc_clock_stop.json``
+     - passes at ``SAMPLES`` 16 and 64; datapath soft resets alone are not run
    * - DR-2
      - CLKDIVF starts on either edge, so after a link reset ``link_clk`` is
        0 or 5 ns from ``dp_clk`` and packets leave 5 to 15 ns early or late.
@@ -39,7 +39,8 @@ that is not built is also in the README's known issues.
        sequence and slipped by one edge-clock cycle when wrong, so the
        hand-over is at a fixed offset.
      - ``tb/unit/dbfn_tx_link``: twelve divider start seeds, both phases seen, same pin time
-     - passes; the top-level link reset case is not built
+     - passes at unit level; at the pins a link reset loses two or three slots
+       depending on the divider's start phase (README, known issues)
    * - DR-3
      - A 100 MHz ADC clock toggle sampled by the 50 MHz control clock, which
        is frequency locked to it, is seen at one phase every time, so a
@@ -76,8 +77,8 @@ that is not built is also in the README's known issues.
        zeroed sample taints eight filter bank frames of its link. Every block
        holding a tainted frame carries the flag, in the model too.
      - ``tests/cases/adc_clock_stop.json``: link 1 stopped for 40 us with
-       the delays at 255
-     - not built: the model does not model clock stops yet
+       the delays at 255, ``LOST_FRAMES`` and ``STATUS`` read back
+     - passes
    * - DR-7
      - With no GPS fix the grid never started, and a 200 ns noise pulse 0.4 s
        into a second advanced the seconds count.
@@ -102,8 +103,9 @@ that is not built is also in the README's known issues.
      - medium
      - A written flag per half, bank and slot, set by the slot's last sample.
        A slot without it is sent as a lost packet and counted.
-     - ``tb/unit/dbfn_router`` with a double-bit error in a write-map entry
-     - passes at unit level; the top-level injection case is not built
+     - ``tb/unit/dbfn_router`` and ``tests/cases/ecc_inject.json``: a
+       double-bit error in a write-map entry through ``ECC_INJECT``
+     - passes
    * - DR-10
      - The weight multiplier sits 6 to 10 cycles ahead of the buffer writer,
        so switching both on one grid cycle puts up to 48 slices one sample
@@ -131,7 +133,8 @@ that is not built is also in the README's known issues.
      - The frame pair is checked on every sample after alignment, and a
        mismatch is handled as a lost clock (zeroed, flagged, realigned,
        rejoined at a block boundary).
-     - ``tb/unit/dbfn_rx_link``: a 6-bit dropout caught by the frame check, zeroed and rejoined at a block boundary
+     - ``tb/unit/dbfn_rx_link`` (a 6-bit dropout) and ``tests/cases/adc_glitch.json``
+       (4 bits lost at the pins), caught by the frame check, zeroed and rejoined at a block boundary
      - passes
    * - DR-13
      - A change armed for a second already reached stays pending for ever and

@@ -11,10 +11,23 @@ rtl="$(echo $(ls rtl/*_pkg.sv) $(ls rtl/*.sv | grep -v _pkg))"
 TMPDIR=/tmp yosys -q -l $out/yosys.log -p "read_slang --empty-blackboxes -D SYNTHESIS -v $datdir/ecp5/cells_bb.v $rtl \
   --top dbfn_top -G SAMPLES=16; synth_ecp5 -top dbfn_top -nowidelut; write_verilog -noattr $out/dbfn_top_16.v"
 
-# Testbench on the netlist, with the cell models yosys ships and the primitive models of tb/primitives
+# Cell models
+# The DP16KD that yosys ships has parameters and no behaviour, so every block RAM
+# read would return a constant. The shipped file is read as a library, so that
+# tb/netlist/DP16KD.v takes its place. Any other cell needs a model of its own.
+ours=$(sed -n 's/^module \\\?\([^ (]*\).*/\1/p' tb/primitives/*.v tb/netlist/*.v)
+cells=$(grep -oE '^  \\?[A-Za-z_$][A-Za-z0-9_$]* +(#\(|[^ ]+ +\()' $out/dbfn_top_16.v | awk '{print $1}' | tr -d '\\' | sort -u)
+for cell in $cells; do
+  case " LUT4 TRELLIS_FF CCU2C TRELLIS_DPR16X4 $(echo $ours) " in
+    *" $cell "*) ;;
+    *) echo "no simulation model for cell $cell"; exit 1 ;;
+  esac
+done
+
+# Testbench on the netlist
 verilator --binary --timing -O1 --x-assign unique --x-initial unique --x-initial-edge --timescale 1ps/1ps \
   -Wno-fatal -Wno-lint -Wno-style --build-jobs 4 -GSAMPLES=16 -DTB_NETLIST --top-module tb_top -Mdir $out/obj -o Vtb_top \
-  -I$datdir/lattice +incdir+rtl $datdir/lattice/cells_sim_ecp5.v tb/primitives/*.v tb/netlist/tristate.v \
+  -I$datdir/lattice +incdir+rtl -v $datdir/lattice/cells_sim_ecp5.v tb/primitives/*.v tb/netlist/*.v \
   $out/dbfn_top_16.v \
   tb/top/tb_top.sv > $out/build.log 2>&1 || { tail -30 $out/build.log; exit 1; }
 

@@ -66,7 +66,7 @@ this repository's main branch.
 | Isolation in the model | non-adjacent 50 dB, adjacent 40 dB, other beams 30 dB | 67.45, 71.68, 70.76 dB (worst of four tones, 16 blocks, `SAMPLES = 64`) | `python3 -m model.isolation --samples 64 --blocks 16`, commit 996ca3a |
 | Isolation in the RTL, from the packets at the pins | the same | 72.43, 74.02, 72.03 dB at `SAMPLES = 64`; 71.93, 73.09, 72.32 dB at 16 | `make full-tb` and `make tb`, commit fb8086c |
 | Tone landing | predicted beam and subband | met in the model (8 tones) and in the RTL (tone cases) | `tests/model/test_landing.py`, `make tb` |
-| Latency, slot 127 at the largest coarse delay | below 500 us, the same after every reset | 346.76 us; every packet leaves at the same offset from its slot's grid cycle, on every CLKDIVF start seed; repeated resets not yet run (known issue 4) | `make full-tb`, commit fb8086c (P measured 173.88 us) |
+| Latency, slot 127 at the largest coarse delay | below 500 us, the same after every reset | 346.76 us; every packet leaves at the same offset from its slot's grid cycle, on every CLKDIVF start seed; the same after board resets (`tests/cases/reset_pairing.json`) | `make full-tb`, commit fb8086c (P measured 173.88 us) |
 | Timing, speed grade 8 | every clock met on the committed seed and at least one of three others | met on all four seeds: `dp_clk` 114.16, 112.61, 112.65, 102.07 MHz, every other clock with 60 % or more to spare; every routed crossing within one destination period | `make pnr`, commit 82428ef, `runs/pnr_grade8` |
 | Timing, speed grade 7 | the same, for release two | met on seeds 1 and 3 (`dp_clk` 102.73 and 100.42 MHz, every other clock with 10 % or more to spare); seed 4 misses at 89.13 MHz; seed 2 SEED2 | `make pnr SPEED=7`, commit 82428ef, `runs/pnr_grade7` |
 | Resources | the device | 27,457 logic cells (33 %), 119 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 7 global clocks, 1 PLL, 3 CLKDIVF, 1 ECLKBRIDGECS | `make pnr`, commit 82428ef |
@@ -93,13 +93,15 @@ Each item stays here until a run shows it fixed.
    (Icarus 13 cannot read the unpacked-array coefficient table of
    `rtl/dbfn_pfb_coeffs.svh`), and the bitstream (ecppack has not been run on
    the routed design).
-4. **Top-level cases not built yet**, because the model does not model them:
-   a stopped ADC clock (DR-6), repeated datapath resets with the board delay
-   swept (DR-1), an output-link reset (DR-2 at the pins), an error injected
-   through `ECC_INJECT` (DR-9 at the pins), and a reset of each domain alone
-   in mid-traffic with an access in its first cycle. Their behaviour is
-   covered at unit level only (`tb/unit/dbfn_rx_link`, `dbfn_tx_link`,
-   `dbfn_router`, `dbfn_spi_slave`, `dbfn_regs`, `dbfn_weight`).
+4. **An output-link reset loses two or three slots, depending on the
+   transmit divider's start phase.** Both links resume at the same pin time,
+   but which slot is the first one sent again depends on whether the phase
+   check needed a slip, so no model can predict it and the case is not
+   built. The fix is to resume the link at a fixed slot or block boundary. A
+   datapath soft reset alone and a control reset alone in mid-traffic are not
+   run at the pins either (board resets are, in `tests/cases/reset_pairing.json`),
+   and are covered at unit level only (`tb/unit/dbfn_spi_slave`, `dbfn_regs`,
+   `dbfn_weight`, `dbfn_front_chain`).
 5. **Three dividers instead of four.** nextpnr cannot give each output link
    its own CLKDIVF beside its side's ADC link (`runs/eclk_reach`), so both
    links share one bridged edge clock and one divider. A soft reset of either
@@ -122,6 +124,11 @@ Each item stays here until a run shows it fixed.
 10. **Static placer crash** on a netlist with two ECLKBRIDGECS bound to one bel
     (`runs/pnr_grade8_first/static_placer_crash.txt`); the design now has one.
     Router1 can stall in its last rip-up passes on a congested seed.
+12. **A simulation race in the transmit clock path.** The same RTL and case
+    can give a pipeline one cycle longer and the opposite divider slip under a
+    different testbench wrapper, which points to events of the transmit clock
+    and ``dp_clk`` in one time step of the primitive models. The committed
+    testbench gives the same pin time on every packet and every divider seed.
 11. **Isolation is judged on tones at subband and beam centres**, as the
     specification sets it. A flat or rectangular prototype also passes those
     figures (both have nulls at the other centres), so the model tests also
