@@ -124,13 +124,16 @@ Each item stays here until a run shows it fixed.
 10. **Static placer crash** on a netlist with two ECLKBRIDGECS bound to one bel
     (`runs/pnr_grade8_first/static_placer_crash.txt`); the design now has one.
     Router1 can stall in its last rip-up passes on a congested seed.
-12. **A simulation race in the transmit clock path.** The same RTL and case
-    can give a pipeline one cycle longer and the opposite divider slip under a
-    different testbench wrapper, which points to events of the transmit clock
-    and ``dp_clk`` in one time step of the primitive models. The committed
-    testbench gives the same pin time on every packet and every divider seed.
 11. **Isolation is judged on tones at subband and beam centres**, as the
     specification sets it. A flat or rectangular prototype also passes those
     figures (both have nulls at the other centres), so the model tests also
     check off-centre tones, which only the model runs.
-
+12. **A simulation race in the transmit clock path.** The same RTL and case
+    can give a pipeline one cycle longer and the opposite divider slip under a
+    different testbench wrapper, which points to events of the transmit clock
+    and `dp_clk` in one time step of the primitive models. The committed
+    testbench gives the same pin time on every packet and every divider seed.
+13. **A lasting uncorrectable entry is counted at every scrub visit**, and
+    the scrubber's phase is not known to the model, so
+    `tests/cases/ecc_inject.json` checks the uncorrectable count of
+    `ECC_COUNTS` as a range (the lowest bit masked), not exactly.
