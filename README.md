@@ -68,7 +68,7 @@ this repository's main branch.
 | Tone landing | predicted beam and subband | met in the model (8 tones) and in the RTL (tone cases) | `tests/model/test_landing.py`, `make tb` |
 | Latency, slot 127 at the largest coarse delay | below 500 us, the same after every reset | 346.76 us; every packet leaves at the same offset from its slot's grid cycle, on every CLKDIVF start seed; the same after board resets (`tests/cases/reset_pairing.json`) | `make full-tb`, commit fb8086c (P measured 173.88 us) |
 | Timing, speed grade 8 | every clock met on the committed seed and at least one of three others | met on all four seeds: `dp_clk` 114.16, 112.61, 112.65, 102.07 MHz, every other clock with 60 % or more to spare; every routed crossing within one destination period | `make pnr`, commit 82428ef, `runs/pnr_grade8` |
-| Timing, speed grade 7 | the same, for release two | met on seeds 1 and 3 (`dp_clk` 102.73 and 100.42 MHz, every other clock with 10 % or more to spare); seed 4 misses at 89.13 MHz; seed 2 SEED2 | `make pnr SPEED=7`, commit 82428ef, `runs/pnr_grade7` |
+| Timing, speed grade 7 | the same, for release two | met on seeds 1 and 3 (`dp_clk` 102.73 and 100.42 MHz, every other clock with 10 % or more to spare); seed 2 misses at 99.35 MHz and seed 4 at 89.13 MHz | `make pnr SPEED=7`, commit 82428ef, `runs/pnr_grade7` |
 | Resources | the device | 27,457 logic cells (33 %), 119 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 7 global clocks, 1 PLL, 3 CLKDIVF, 1 ECLKBRIDGECS | `make pnr`, commit 82428ef |
 | Line coverage of the RTL by the short-frame cases | 90 % | 93.0 % | `make coverage`, commit 82428ef, `runs/coverage` |
 | Planted faults | each caught | 4 rows drawn by `flow/mutation.py` (one in the constraints), all 4 caught | `make mutation`, commit fb8086c |
