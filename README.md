@@ -61,12 +61,12 @@ this repository's main branch.
 
 | Item | Target | Result | Run |
 | --- | --- | --- | --- |
-| Packets against the model, short frames | every packet of both links | all 7 cases match bit for bit (tone and noise, full schedule, both isolation cases, PPS-timed change, PPS faults, partial change), and a planted mismatch is caught | `make tb`, commit fb8086c |
-| Packets against the model, product size | every packet of both links | 7 cases match bit for bit, including 256 slices on both links | `make full-tb`, commit fb8086c |
+| Packets against the model, short frames | every packet of both links | all 11 cases match bit for bit (tone and noise, full schedule, both isolation cases, PPS-timed change, PPS faults, partial change, stopped ADC clock, short dropout, board resets, injected errors), and a planted mismatch is caught | `make tb`, commit 6a1c5ac |
+| Packets against the model, product size | every packet of both links | the same 11 cases match bit for bit, including 256 slices on both links | `make full-tb`, commit 6a1c5ac |
 | Isolation in the model | non-adjacent 50 dB, adjacent 40 dB, other beams 30 dB | 67.45, 71.68, 70.76 dB (worst of four tones, 16 blocks, `SAMPLES = 64`) | `python3 -m model.isolation --samples 64 --blocks 16`, commit 996ca3a |
-| Isolation in the RTL, from the packets at the pins | the same | 72.43, 74.02, 72.03 dB at `SAMPLES = 64`; 71.93, 73.09, 72.32 dB at 16 | `make full-tb` and `make tb`, commit fb8086c |
+| Isolation in the RTL, from the packets at the pins | the same | 72.43, 74.02, 72.03 dB at `SAMPLES = 64`; 71.93, 73.09, 72.32 dB at 16 | `make full-tb` and `make tb`, commit 6a1c5ac |
 | Tone landing | predicted beam and subband | met in the model (8 tones) and in the RTL (tone cases) | `tests/model/test_landing.py`, `make tb` |
-| Latency, slot 127 at the largest coarse delay | below 500 us, the same after every reset | 346.76 us; every packet leaves at the same offset from its slot's grid cycle, on every CLKDIVF start seed; the same after board resets (`tests/cases/reset_pairing.json`) | `make full-tb`, commit fb8086c (P measured 173.88 us) |
+| Latency, slot 127 at the largest coarse delay | below 500 us, the same after every reset | 346.76 us; every packet leaves at the same offset from its slot's grid cycle, on every CLKDIVF start seed; the same after board resets (`tests/cases/reset_pairing.json`) | `make full-tb`, commit 6a1c5ac (P measured 173.88 us) |
 | Timing, speed grade 8 | every clock met on the committed seed and at least one of three others | met on all four seeds: `dp_clk` 114.16, 112.61, 112.65, 102.07 MHz, every other clock with 60 % or more to spare; every routed crossing within one destination period | `make pnr`, commit 82428ef, `runs/pnr_grade8` |
 | Timing, speed grade 7 | the same, for release two | met on seeds 1 and 3 (`dp_clk` 102.73 and 100.42 MHz, every other clock with 10 % or more to spare); seed 2 misses at 99.35 MHz and seed 4 at 89.13 MHz | `make pnr SPEED=7`, commit 82428ef, `runs/pnr_grade7` |
 | Resources | the device | 27,457 logic cells (33 %), 119 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 7 global clocks, 1 PLL, 3 CLKDIVF, 1 ECLKBRIDGECS | `make pnr`, commit 82428ef |
