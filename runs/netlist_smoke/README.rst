@@ -3,29 +3,45 @@ Smoke test on the synthesized netlist
 
 ``make netlist-smoke`` synthesizes the short-frame build (``SAMPLES = 16``)
 with ``synth_ecp5``, writes the flat netlist, and runs the top-level testbench
-on it with the cell models that yosys ships (``lattice/cells_sim_ecp5.v``,
-read where it is installed), the primitive models of ``tb/primitives`` and a
-tri-state buffer model (``tb/netlist``). It was run at commit 82428ef on the
-``tone_noise`` case. The build and run took 4 min 41 s.
+on it under Verilator with yosys's shipped cell models (read in place as a
+library), the primitive models of ``tb/primitives`` and the netlist models of
+``tb/netlist``. The script stops if any cell type of the netlist has no
+simulation model.
 
-The run fails. The grid starts at the same reference edge as in the RTL run
-(549), every SPI read check passes, both links come up at the same pin time as
-the RTL (50,997,500 ps after the grid cycle of each slot), and the first 192
-packets of each link, the idle packets before the first schedule switch,
-match the model bit for bit. From the switch on (block 6), the netlist sends
-idle packets where the model expects data packets, although their schedule
-identifier, sequence number and timestamp are right:
+.. list-table::
+   :header-rows: 1
 
-.. code-block:: text
+   * - Run
+     - ``tone_noise``
+     - Time
+   * - first, commit 82428ef
+     - 391 passed, 512 failed: every packet from the first schedule switch
+       on was idle where data was expected
+     - 4 min 41 s
+   * - with ``tb/netlist/DP16KD.v``, the same netlist
+     - 903 passed, 0 failed, the same counts as the RTL run, and with a second
+       random seed
+     - 18 min 56 s
 
-   FAIL link 0 packet 192 word 4: got 0000, expected 8000
-   FAIL link 0 packet 192 word 5: got 0000, expected 3200
-   link 0: 202 packets received, 448 expected, 0 beyond the expected file
-   391 passed, 512 failed
+Cause
+-----
 
-So the read side of the schedule tables returns unused entries in the
-netlist. The cause was not found in this session. The candidates are a block
-RAM mode of the schedule tables that the shipped DP16KD model treats
-differently from the RTL array, and an uninitialised memory or register that
-the RTL simulation's random initial values hide. This run is listed in the
-README's known issues until it passes.
+The ``DP16KD`` model that yosys ships in ``lattice/cells_sim_ecp5.v`` declares
+the ports and parameters and drives nothing, so every block RAM read in the
+netlist returned a fixed value. Idle packets need no table data, so the first
+blocks matched. From the first switch on, the schedule lookups decoded those
+fixed words as unused entries. Run side by side with the RTL in the router's
+unit testbench, the schedule table's read register of the netlist stayed at
+one value on every read.
+
+``tb/netlist/DP16KD.v`` is a behavioural model written here for widths 1 to
+36, byte enables, the three write modes, ``INITVAL`` contents in the layout
+that ``synth_ecp5`` writes, chip select and resets. A read that meets a write
+to the same address on the other port gives X, so the bypass logic that yosys
+adds must hide it. A small Icarus testbench of the model checks contents at
+widths 18 and 36, read-before-write, byte enables, width-2 addressing and the
+collision X. Its output-register mode and asynchronous reset are not
+exercised, because the netlist uses neither.
+
+The build is slower with working RAMs (16 minutes of Verilator and C++
+compile, 38 s of simulation). Only ``tone_noise`` has been run on the netlist.

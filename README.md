@@ -71,6 +71,7 @@ this repository's main branch.
 | Timing, speed grade 7 | the same, for release two | met on seeds 1 and 3 (`dp_clk` 102.73 and 100.42 MHz, every other clock with 10 % or more to spare); seed 2 misses at 99.35 MHz and seed 4 at 89.13 MHz | `make pnr SPEED=7`, commit 82428ef, `runs/pnr_grade7` |
 | Resources | the device | 27,457 logic cells (33 %), 119 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 7 global clocks, 1 PLL, 3 CLKDIVF, 1 ECLKBRIDGECS | `make pnr`, commit 82428ef |
 | Line coverage of the RTL by the short-frame cases | 90 % | 93.0 % | `make coverage`, commit 82428ef, `runs/coverage` |
+| Smoke test on the synthesized netlist | passes | `tone_noise` passes, 903 checks, as on the RTL | `make netlist-smoke`, RTL of commit 82428ef, `runs/netlist_smoke` |
 | Planted faults | each caught | 4 rows drawn by `flow/mutation.py` (one in the constraints), all 4 caught | `make mutation`, commit fb8086c |
 | CI | about 20 minutes | 6 min 49 s with an empty HOME | `.ci/run` on a clean clone of commit d4518c4 |
 
@@ -86,10 +87,7 @@ Each item stays here until a run shows it fixed.
    Release two has not been prepared beyond this run.
 2. **Hold is not checked.** nextpnr-ecp5 0.11 reports no hold analysis, so the
    release rule "hold too" has no run behind it.
-3. **Release runs not passing or not made:** the smoke test on the
-   synthesized netlist runs but fails from the first schedule switch on, where
-   the netlist sends idle packets for scheduled slots (`runs/netlist_smoke`,
-   cause not found); the four-state Icarus run of the top level
+3. **Release runs not made:** the four-state Icarus run of the top level
    (Icarus 13 cannot read the unpacked-array coefficient table of
    `rtl/dbfn_pfb_coeffs.svh`), and the bitstream (ecppack has not been run on
    the routed design).
