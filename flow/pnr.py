@@ -35,6 +35,7 @@ def run_seed(args, seed):
                "--json", args.netlist, "--seed", str(seed), "--placer", args.placer,
                "--report", os.path.join(folder, "report.json"),
                "--write", os.path.join(folder, "routed.json"),
+               "--textcfg", os.path.join(folder, "dbfn_top.config"),
                "--log", os.path.join(folder, "nextpnr.log")]
     for lpf in args.lpf:
         command += ["--lpf", lpf]
@@ -191,8 +192,26 @@ def main():
             status = handle.wait()
             results.append((seed, folder, status, time.time() - start))
     met = write_record(args, results, start)
-    # The committed seed and at least one other must meet every clock
-    sys.exit(0 if met >= 2 and results[0][2] == 0 else 1)
+
+    # Bitstream of the committed seed
+    seed, folder, status = results[0][0], results[0][1], results[0][2]
+    config = os.path.join(folder, "dbfn_top.config")
+    packed = False
+    if status == 0 and os.path.exists(config):
+        bitstream = os.path.join(folder, "dbfn_top.bit")
+        result = subprocess.run(["ecppack", "--compress", config, bitstream],
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        packed = result.returncode == 0 and os.path.exists(bitstream)
+        line = (f"ecppack, seed {seed}: exit {result.returncode}, "
+                f"{os.path.getsize(bitstream) if packed else 0} bytes")
+    else:
+        line = f"ecppack, seed {seed}: not run, the seed did not route and meet timing"
+    print(line)
+    with open(os.path.join(args.record, f"pnr_grade{args.speed}.txt"), "a") as handle:
+        handle.write(line + "\n")
+
+    # The committed seed and at least one other must meet every clock, and the bitstream must pack
+    sys.exit(0 if met >= 2 and status == 0 and packed else 1)
 
 
 if __name__ == "__main__":
