@@ -53,10 +53,12 @@ of the die, and from filter-bank operand registers in the fabric far from
 their multipliers.
 
 With the read point taken from a flop, the multiplier registers inside the DSP
-blocks and the static placer (``runs/pnr_grade8``), the design spreads over the
-whole die, with the filter bank and subband FFT (the largest unit, in red)
-around the RAM and DSP rows and the router, framers and spatial FFT to the
-right. ``dp_clk`` meets 100 MHz on three of four seeds. Its worst path now
-runs from a filter-bank history EBR to a multiplier on another row, so the
-next step is the EBR output register. If the four lanes still drift apart, a
-region constraint per lane is the step after that.
+blocks, the filter-bank reads through the EBR output registers and the static
+placer (``runs/pnr_grade8``), the design spreads over the whole die, with the
+filter bank and subband FFT (the largest unit, in red) around the RAM and DSP
+rows and the router, framers and spatial FFT to the right. ``dp_clk`` meets
+100 MHz on all four seeds at grade 8 and on two of four at grade 7
+(``runs/pnr_grade7``). The worst path at both grades is now the table-bus
+address decode of the weight lanes, which are placed apart from each other
+while the bus reaches all four. Registering the decode in each lane is the
+next step; a region constraint per lane is the one after that.
