@@ -22,7 +22,7 @@ RTL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
 LPF := $(sort $(wildcard constraints/*.lpf))
 PRIMITIVES := $(sort $(wildcard tb/primitives/*.v tb/primitives/*.sv))
 
-.PHONY: all test lint model-test unit tb synth pack pins mutation pnr full full-tb coverage netlist-smoke clean FORCE
+.PHONY: all test lint model-test unit tb synth pack pins mutation pnr full full-tb coverage netlist-smoke pnr7 eclk-reach isolation clean FORCE
 
 all: test
 
@@ -100,7 +100,20 @@ netlist-smoke:
 coverage:
 	bash flow/coverage.sh
 
-full: pnr full-tb coverage
+# Grade 7 run of the same netlist
+pnr7:
+	$(MAKE) pnr SPEED=7
+
+# Edge-clock probes and the model's isolation figures
+eclk-reach:
+	bash runs/eclk_reach/run.sh
+
+isolation:
+	$(PYTHON) -m model.isolation --samples 64 --blocks 16
+
+# Every result outside CI, each run even when another fails
+full:
+	$(MAKE) -k pnr pnr7 full-tb coverage netlist-smoke eclk-reach isolation
 
 # Everything continuous integration runs
 test: lint model-test unit tb synth pack mutation

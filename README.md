@@ -19,10 +19,10 @@ the receive and transmit FIFOs runs on one 100 MHz clock in four lanes.
 | --- | --- |
 | `rtl/` | the design; `dbfn_top` is the top level |
 | `model/` | bit-exact reference model in Python and NumPy, the prototype filter design and the isolation run |
-| `tb/` | ECP5 primitive models (`tb/primitives`), the top-level testbench (`tb/top`) and unit testbenches (`tb/unit`) |
+| `tb/` | ECP5 primitive models (`tb/primitives`), cell models for netlist simulation (`tb/netlist`), the top-level testbench (`tb/top`) and unit testbenches (`tb/unit`) |
 | `constraints/` | pin, I/O standard and clock constraints, one file per interface |
 | `flow/` | synthesis, place-and-route, pin and planted-fault scripts |
-| `doc/` | specification, interface, design review, pin and bank plan, clock and reset plan, verification |
+| `doc/` | specification, interface, design review, pin and bank plan, clock and reset plan, floorplan, verification |
 | `tests/` | pytest suites (`tests/model`, `tests/flow`, `tests/test_top.py`) and the case definitions (`tests/cases`) |
 | `runs/` | records of the runs that decided something, with report excerpts |
 
@@ -45,10 +45,11 @@ Full-size runs are outside continuous integration:
 
 | Target | What it does |
 | --- | --- |
-| `make pnr` | place and route on speed grade 8, committed seed 1 and seeds 2 to 4 side by side, record in `runs/` |
+| `make pnr` | place and route on speed grade 8, committed seed 1 and seeds 2 to 4 side by side, bitstream of seed 1, record in `runs/pnr_grade8` (`SPEED=7` for grade 7) |
 | `make full-tb` | top-level testbench at `SAMPLES = 64` on every case |
-| `make full` | both |
-| `runs/eclk_reach/run.sh` | the edge-clock probes behind the clock plan |
+| `make coverage` | line coverage of the RTL by the short-frame cases |
+| `make netlist-smoke` | top-level testbench on the synthesized short-frame netlist (about 20 minutes) |
+| `make full` | every run above, grade 7, the edge-clock probes and the model's isolation figures, each run even when another fails |
 
 The tools are Yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11, Verilator 5.046
 and Icarus Verilog 13, Python 3 with NumPy and pytest. `build/` holds every
