@@ -2,8 +2,11 @@ Place and route on speed grade 8
 ================================
 
 This is the current grade 8 record of the whole product (``SAMPLES = 64``),
-made with ``make pnr`` at commit 82428ef: seeds 1 to 4 side by side, static
-placer, router1, no allow-fail option, 15.6 minutes for all four.
+made with ``make pnr`` at commit 82428ef and again at commit 2a78753 (the same
+RTL, with the bitstream step added): seeds 1 to 4 side by side, static placer,
+router1, no allow-fail option, 16.3 minutes for all four. Both runs gave the
+same figures on every seed. ecppack packed the committed seed's configuration
+into a bitstream of 1,072,556 bytes (not committed).
 ``pnr_grade8.txt`` has every seed's figures, the utilisation, the worst path of
 every clock and the largest routed delay between each pair of clock domains,
 and ``pnr_grade8.png`` is the placement of seed 1 (legend beside it).
@@ -103,5 +106,6 @@ take it off the critical list if margin is needed at grade 7.
 Not checked
 -----------
 
-nextpnr-ecp5 reports no hold analysis. The bitstream was not packed with
-ecppack in this run.
+nextpnr-ecp5 reports no hold analysis. The clock constraints were given on
+the input ports only in both runs; the ``FREQUENCY NET`` lines added to
+``constraints/clocks.lpf`` afterwards restate what nextpnr derived here.

@@ -68,7 +68,7 @@ this repository's main branch.
 | Isolation in the RTL, from the packets at the pins | the same | 72.43, 74.02, 72.03 dB at `SAMPLES = 64`; 71.93, 73.09, 72.32 dB at 16 | `make full-tb` and `make tb`, commit 6a1c5ac |
 | Tone landing | predicted beam and subband | met in the model (8 tones) and in the RTL (tone cases) | `tests/model/test_landing.py`, `make tb` |
 | Latency, slot 127 at the largest coarse delay | below 500 us, the same after every reset | 346.76 us; every packet leaves at the same offset from its slot's grid cycle, on every CLKDIVF start seed; the same after board resets (`tests/cases/reset_pairing.json`) | `make full-tb`, commit 6a1c5ac (P measured 173.88 us) |
-| Timing, speed grade 8 | every clock met on the committed seed and at least one of three others | met on all four seeds: `dp_clk` 114.16, 112.61, 112.65, 102.07 MHz, every other clock with 60 % or more to spare; every routed crossing within one destination period | `make pnr`, commit 82428ef, `runs/pnr_grade8` |
+| Timing, speed grade 8 | every clock met on the committed seed and at least one of three others | met on all four seeds: `dp_clk` 114.16, 112.61, 112.65, 102.07 MHz, every other clock with 60 % or more to spare; every routed crossing within one destination period; the bitstream packs | `make pnr`, commits 82428ef and 2a78753, `runs/pnr_grade8` |
 | Timing, speed grade 7 | the same, for release two | met on seeds 1 and 3 (`dp_clk` 102.73 and 100.42 MHz, every other clock with 10 % or more to spare); seed 2 misses at 99.35 MHz and seed 4 at 89.13 MHz | `make pnr SPEED=7`, commit 82428ef, `runs/pnr_grade7` |
 | Resources | the device | 27,457 logic cells (33 %), 119 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 7 global clocks, 1 PLL, 3 CLKDIVF, 1 ECLKBRIDGECS | `make pnr`, commit 82428ef |
 | Line coverage of the RTL by the short-frame cases | 90 % | 93.0 % | `make coverage`, commit 82428ef, `runs/coverage` |
@@ -88,10 +88,10 @@ Each item stays here until a run shows it fixed.
    Release two has not been prepared beyond this run.
 2. **Hold is not checked.** nextpnr-ecp5 0.11 reports no hold analysis, so the
    release rule "hold too" has no run behind it.
-3. **Release runs not made:** the four-state Icarus run of the top level
+3. **Release run not made:** the four-state Icarus run of the top level
    (Icarus 13 cannot read the unpacked-array coefficient table of
-   `rtl/dbfn_pfb_coeffs.svh`), and the bitstream (ecppack has not been run on
-   the routed design).
+   `rtl/dbfn_pfb_coeffs.svh`); the unit testbenches of the weight lanes and
+   the back chain do run under Icarus.
 4. **An output-link reset loses two or three slots, depending on the
    transmit divider's start phase.** Both links resume at the same pin time,
    but which slot is the first one sent again depends on whether the phase
