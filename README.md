@@ -39,7 +39,9 @@ testbenches and the top-level testbench at the short-frame build
 (`SAMPLES = 64`) with `synth_ecp5`, checks the pin plan against the package
 database, packs the design with nextpnr-ecp5, and checks that each planted
 fault of `flow/mutations.tsv` is caught. It takes about 7 minutes on this
-machine.
+machine. It skips one model test, the isolation run over all 64 subband
+centres at product length, which `python3 -m pytest -m full tests/model`
+runs (about a minute), and the three expected failures of known issue 6.
 
 Full-size runs are outside continuous integration:
 
@@ -73,8 +75,8 @@ this repository's main branch.
 | Resources | the device | 27,457 logic cells (33 %), 119 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 7 global clocks, 1 PLL, 3 CLKDIVF, 1 ECLKBRIDGECS | `make pnr`, commit 82428ef |
 | Line coverage of the RTL by the short-frame cases | 90 % | 93.0 % | `make coverage`, commit 82428ef, `runs/coverage` |
 | Smoke test on the synthesized netlist | passes | `tone_noise` passes, 903 checks, as on the RTL | `make netlist-smoke`, RTL of commit 82428ef, `runs/netlist_smoke` |
-| Planted faults | each caught | 4 rows drawn by `flow/mutation.py` (one in the constraints), all 4 caught | `make mutation`, commit fb8086c |
-| CI | about 20 minutes | 6 min 49 s with an empty HOME | `.ci/run` on a clean clone of commit d4518c4 |
+| Planted faults | each caught | 4 rows drawn by `flow/mutation.py` (one in the constraints), all 4 caught | `make mutation`, commit 6c46e8c |
+| CI | about 20 minutes | 6 min 47 s with an empty HOME, exit 0 | `.ci/run` on a clean clone of commit 6c46e8c |
 
 
 ## Known issues
