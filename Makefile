@@ -70,6 +70,7 @@ $(BUILD)/synth/dbfn_top.json: $(BUILD)/synth/inputs.sha
 	CELLS_BB=$(CELLS_BB) RTL="$(RTL)" SAMPLES=$(SAMPLES) OUT=$@ \
 	  $(YOSYS) -l $(BUILD)/synth/yosys.log -c flow/synth.tcl > /dev/null
 	$(PYTHON) flow/report_synth.py $(BUILD)/synth/yosys.log > $(BUILD)/synth/summary.txt
+	$(PYTHON) flow/unit_usage.py $@ > $(BUILD)/synth/units.txt
 	cat $(BUILD)/synth/summary.txt
 
 synth: $(BUILD)/synth/dbfn_top.json
