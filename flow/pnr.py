@@ -51,7 +51,7 @@ def parse_log(path):
             r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", text):
         fmax[clock] = (float(achieved), status, float(target))
     errors = [e for e in re.findall(r"^ERROR: .*$", text, re.M) if "Max frequency" not in e]
-    hold = re.findall(r"^.*[Hh]old.*violat.*$", text, re.M)
+    hold = re.findall(r"^Warning: Hold/min time violation.*$", text, re.M)
     utilisation = {}
     block = text.split("Device utilisation:")[-1] if "Device utilisation:" in text else ""
     for name, used, total in re.findall(r"^Info:\s+(\w+):\s+(\d+)/\s*(\d+)", block, re.M):
@@ -114,10 +114,110 @@ def crossing_violations(crossings):
     return violations
 
 
-def write_record(args, results, start):
+# nextpnr prints its hold count only when it is above zero, so a clean log has no hold
+# line at all. A missing line passes only when the hold probe has just shown, with the
+# same nextpnr, that its hold check runs and reports.
+HOLD_PROBE = os.path.join(os.path.dirname(HERE), "runs", "hold_probe", "run.sh")
+HOLD_COUNT = re.compile(r"^Info: (\d+) Hold/min time violations", re.M)
+ROUTED_END = re.compile(r"^Info: Router\d time", re.M)
+PROBE_PATH = "Hold/min time violation for path 'posedge clk_near' -> 'posedge clk_far'"
+CONSTANT_NETS = ("$PACKER_GND_NET", "$PACKER_VCC_NET")
+FABRIC_CELLS = ("TRELLIS_COMB", "TRELLIS_FF", "CCU2C")
+
+
+def routed_section(text):
+    """Log text after the router's last time line, or None when routing never finished."""
+    ends = [match.end() for match in ROUTED_END.finditer(text)]
+    return text[ends[-1]:] if ends else None
+
+
+def hold_count(text):
+    """Hold violations nextpnr counted on the routed design, or None when it printed no count."""
+    section = routed_section(text)
+    if section is None:
+        return None
+    counts = HOLD_COUNT.findall(section)
+    return int(counts[-1]) if counts else None
+
+
+def probe_shows_hold(text, status):
+    """True when the late-clock probe failed on nextpnr's own hold violation."""
+    count = hold_count(text)
+    return status != 0 and count is not None and count > 0 and PROBE_PATH in text
+
+
+def run_hold_probe(folder):
+    """Place and route the hold probes; returns (shown, record line)."""
+    folder = os.path.abspath(folder)
+    log = os.path.join(folder, "late_clock.log")
+    if os.path.exists(log):
+        os.remove(log)
+    result = subprocess.run(["bash", HOLD_PROBE, folder], stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                            text=True)
+    found = re.search(r"^late_clock: nextpnr exit (\d+)$", result.stdout, re.M)
+    if not found or not os.path.exists(log):
+        return False, "hold probe: did not run"
+    status = int(found.group(1))
+    text = open(log, errors="replace").read()
+    if probe_shows_hold(text, status):
+        return True, f"hold probe: nextpnr exit {status}, {hold_count(text)} hold violation reported on late_clock"
+    return False, f"hold probe: nextpnr exit {status}, no hold violation reported on late_clock"
+
+
+def fabric_clocks(routed):
+    """Clock pins fed by fabric logic, which nextpnr's hold check does not time correctly."""
+    if not os.path.exists(routed):
+        return None
+    with open(routed) as handle:
+        netlist = json.load(handle)
+    found = set()
+    for module in netlist["modules"].values():
+        names, drivers = {}, {}
+        for name, net in module.get("netnames", {}).items():
+            for bit in net["bits"]:
+                names.setdefault(bit, name)
+        for cell in module["cells"].values():
+            for port, direction in cell.get("port_directions", {}).items():
+                if direction == "output":
+                    for bit in cell["connections"].get(port, []):
+                        drivers[bit] = cell["type"]
+        for cell in module["cells"].values():
+            for port, bits in cell["connections"].items():
+                if cell.get("port_directions", {}).get(port) != "input":
+                    continue
+                if not re.fullmatch(r"CLK\w*|ECLK\w*|SCLK|WCK", port):
+                    continue
+                for bit in bits:
+                    net = names.get(bit, str(bit))
+                    if drivers.get(bit) in FABRIC_CELLS and net not in CONSTANT_NETS:
+                        found.add(net)
+    return sorted(found)
+
+
+def hold_result(text, probe_shown, fabric):
+    """Hold verdict of one seed as (passed, line)."""
+    if routed_section(text) is None:
+        return False, "hold: no routed timing report in the log"
+    count = hold_count(text)
+    if count:
+        return False, f"hold: {count} violation{'' if count == 1 else 's'} reported by nextpnr"
+    if fabric is None:
+        return False, "hold: no routed netlist, clock sources not checked"
+    if fabric:
+        return False, "hold: clocks through fabric logic, not timed by nextpnr's hold check: " + ", ".join(fabric)
+    if "Critical path report" not in routed_section(text):
+        return False, "hold: no routed path report, so no hold result"
+    if not probe_shown:
+        return False, "hold: no hold line, and no probe result showing that nextpnr checks hold"
+    return True, "hold: none reported, check shown to run by runs/hold_probe"
+
+
+def write_record(args, results, start, probe):
+    probe_shown, probe_line = probe
     record = [f"nextpnr-ecp5 --85k --package CABGA554 --speed {args.speed} --placer {args.placer}",
-              f"netlist {args.netlist}", ""]
+              f"netlist {args.netlist}", probe_line, ""]
     failures = 0
+    committed = False
     for seed, folder, status, seconds in results:
         lines, fmax, errors, _, _, crossings = summarise(seed, folder, status, seconds)
         violations = crossing_violations(crossings)
@@ -128,9 +228,16 @@ def write_record(args, results, start):
             lines.append("  clock crossings: none reported")
             violations = ["no crossing report"]
         lines += ["  " + v for v in violations]
+        log = os.path.join(folder, "nextpnr.log")
+        text = open(log, errors="replace").read() if os.path.exists(log) else ""
+        hold_met, hold_line = hold_result(text, probe_shown, fabric_clocks(os.path.join(folder, "routed.json")))
+        lines.append("  " + hold_line)
         record += lines + [""]
-        if status != 0 or errors or any(v[1] == "FAIL" for v in fmax.values()) or not fmax or violations:
-            failures += 1
+        met = not (status != 0 or errors or any(v[1] == "FAIL" for v in fmax.values()) or not fmax
+                   or violations or not hold_met)
+        failures += not met
+        if seed == results[0][0]:
+            committed = met
 
     seed, folder = results[0][0], results[0][1]
     _, _, _, utilisation, worst, crossings = summarise(seed, folder, results[0][2], results[0][3])
@@ -160,8 +267,8 @@ def write_record(args, results, start):
         placement_png.render(routed, os.path.join(args.record, name + ".png"))
     print("\n".join(record))
     met = len(results) - failures
-    print(f"pnr: {met} of {len(results)} seeds met every clock")
-    return met
+    print(f"pnr: {met} of {len(results)} seeds met every clock and hold")
+    return met, committed
 
 
 def main():
@@ -178,6 +285,8 @@ def main():
     args = parser.parse_args()
 
     start = time.time()
+    probe = run_hold_probe(os.path.join(args.out, "hold_probe"))
+    print(probe[1])
     if args.summarise:
         results = []
         for seed in args.seeds:
@@ -191,7 +300,7 @@ def main():
         for seed, folder, handle, command in runs:
             status = handle.wait()
             results.append((seed, folder, status, time.time() - start))
-    met = write_record(args, results, start)
+    met, committed = write_record(args, results, start, probe)
 
     # Bitstream of the committed seed
     seed, folder, status = results[0][0], results[0][1], results[0][2]
@@ -210,8 +319,8 @@ def main():
     with open(os.path.join(args.record, f"pnr_grade{args.speed}.txt"), "a") as handle:
         handle.write(line + "\n")
 
-    # The committed seed and at least one other must meet every clock, and the bitstream must pack
-    sys.exit(0 if met >= 2 and status == 0 and packed else 1)
+    # The committed seed and at least one other must meet every clock and hold, and the bitstream must pack
+    sys.exit(0 if met >= 2 and committed and status == 0 and packed else 1)
 
 
 if __name__ == "__main__":

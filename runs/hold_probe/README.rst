@@ -63,7 +63,7 @@ minimums and the flop hold times (0.23 ns on the M input), and fails the run
 on a violation. It checks paths within one clock and between clocks it finds
 to share one source through logic. It does not time a clock that passes
 through fabric logic correctly, and it never checks hold between clocks it
-takes as unrelated (separate PLL outputs, a divider and its edge clock) or
+takes as unrelated (two outputs of the PLL, for example) or
 between the two edges of one clock.
 
 ``flow/pnr.py`` reruns ``late_clock`` before every full run and states each
