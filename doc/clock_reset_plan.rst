@@ -67,7 +67,9 @@ Clocks
      - SPI shift register
 
 That is nine global clocks, three CLKDIVF, three ECLKSYNCB and one
-ECLKBRIDGECS.
+ECLKBRIDGECS. The timing of each clock and its data at the pins, with the
+reference clock's limits at the PLL, is budgeted in the I/O timing budgets
+document.
 
 One PLL, both sides
 ~~~~~~~~~~~~~~~~~~~
