@@ -323,8 +323,8 @@ ref_clk
 
 ``ref_clk`` (25 MHz, LVCMOS33) enters the upper-left PLL on its dedicated
 input. The PLL runs with an input divider of 1 and closes its loop through
-CLKOS3 (divider 16), so the VCO runs at 25 MHz times 16, which is 400 MHz.
-The other outputs divide it by 4 (``dp_clk``), 2 (``link_eclk``) and 8
+CLKOS3 (divider 24), so the VCO runs at 25 MHz times 24, which is 600 MHz.
+The other outputs divide it by 6 (``dp_clk``), 3 (``link_eclk``) and 12
 (``ctl_clk``).
 
 .. list-table::
@@ -340,8 +340,8 @@ The other outputs divide it by 4 (``dp_clk``), 2 (``link_eclk``) and 8
      - 17 MHz
    * - VCO frequency
      - 400 to 800 MHz
-     - 400 MHz
-     - 0 at nominal, -2 kHz at a reference 5 ppm slow
+     - 600 MHz
+     - 200 MHz at either end
    * - input jitter accepted by the PLL
      - 200 ps peak to peak (*assumed*)
      - 50 ps peak to peak (*assumed*, oscillator)
@@ -349,8 +349,7 @@ The other outputs divide it by 4 (``dp_clk``), 2 (``link_eclk``) and 8
 
 The frequency limits are those of the ECP5 and ECP5-5G Family Data Sheet,
 sysCLOCK PLL Timing. We did not find the PLL's input jitter tolerance there,
-so that line stands on assumed figures. The VCO sits exactly on its lower
-limit, so any reference below 25 MHz takes it out of range. The margin is
-negative for a slow reference. Running the VCO at 600 MHz (feedback divider 24
-and output dividers 6, 3 and 12) puts it in the middle of its range with the
-same output frequencies.
+so that line stands on assumed figures. The first build ran the VCO at
+400 MHz (feedback divider 16), exactly on its lower limit, where a reference
+slightly below 25 MHz would have taken it out of range. The dividers were
+moved to 24, 6, 3 and 12, which keep every output frequency and phase.

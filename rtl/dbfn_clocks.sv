@@ -10,26 +10,27 @@ module dbfn_clocks (
   output logic pll_locked
 );
 
-  // The VCO runs at 400 MHz (25 MHz times the CLKOS3 divider of 16). CLKOS3
-  // closes the loop, so the 25 MHz phase reference stays in phase with ref_clk.
+  // The VCO runs at 600 MHz (25 MHz times the CLKOS3 divider of 24), in the middle
+  // of its range rather than on the 400 MHz floor. CLKOS3 closes the loop, so the
+  // 25 MHz phase reference stays in phase with ref_clk.
   (* keep *) logic feedback;
 
   /* verilator lint_off PINCONNECTEMPTY */
   EHXPLLL #(
     .CLKI_DIV      (1),
     .CLKFB_DIV     (1),
-    .CLKOP_DIV     (4),
-    .CLKOS_DIV     (2),
-    .CLKOS2_DIV    (8),
-    .CLKOS3_DIV    (16),
+    .CLKOP_DIV     (6),
+    .CLKOS_DIV     (3),
+    .CLKOS2_DIV    (12),
+    .CLKOS3_DIV    (24),
     .CLKOP_ENABLE  ("ENABLED"),
     .CLKOS_ENABLE  ("ENABLED"),
     .CLKOS2_ENABLE ("ENABLED"),
     .CLKOS3_ENABLE ("ENABLED"),
-    .CLKOP_CPHASE  (3),
-    .CLKOS_CPHASE  (1),
-    .CLKOS2_CPHASE (7),
-    .CLKOS3_CPHASE (15),
+    .CLKOP_CPHASE  (5),
+    .CLKOS_CPHASE  (2),
+    .CLKOS2_CPHASE (11),
+    .CLKOS3_CPHASE (23),
     .CLKOP_FPHASE  (0),
     .CLKOS_FPHASE  (0),
     .CLKOS2_FPHASE (0),
