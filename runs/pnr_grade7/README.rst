@@ -70,4 +70,5 @@ It only carries SPI writes and table copies, so registering the decode in each
 table owner, at one cycle of write latency, is the first change for release
 two. The margin at grade 7 is too thin to call it closed.
 
-nextpnr-ecp5 reports no hold analysis, and no bitstream was packed.
+nextpnr-ecp5 printed no hold violation on any seed (the check runs, as
+``runs/hold_probe`` shows), and no bitstream was packed.

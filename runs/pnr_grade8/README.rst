@@ -106,6 +106,9 @@ take it off the critical list if margin is needed at grade 7.
 Not checked
 -----------
 
-nextpnr-ecp5 reports no hold analysis. The clock constraints were given on
+nextpnr-ecp5 checks hold on the routed design and prints a violation count only
+when there is one (``runs/hold_probe`` shows the check running). It printed no
+violation on any seed here, but this run predates the per-seed hold line of
+``flow/pnr.py``. The clock constraints were given on
 the input ports only in both runs; the ``FREQUENCY NET`` lines added to
 ``constraints/clocks.lpf`` afterwards restate what nextpnr derived here.
