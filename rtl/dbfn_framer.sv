@@ -33,7 +33,8 @@ module dbfn_framer #(
 
   output logic [15:0] tx_word,
   output logic        tx_valid,
-  output logic        tx_slot_start
+  output logic        tx_slot_start,
+  output logic        tx_block_start
 );
 
   import dbfn_crc32_pkg::*;
@@ -228,12 +229,14 @@ module dbfn_framer #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      crc           <= CRC32_INIT;
-      tx_word       <= '0;
-      tx_valid      <= 1'b0;
-      tx_slot_start <= 1'b0;
+      crc            <= CRC32_INIT;
+      tx_word        <= '0;
+      tx_valid       <= 1'b0;
+      tx_slot_start  <= 1'b0;
+      tx_block_start <= 1'b0;
     end else begin
-      tx_slot_start <= a_live && a_index == 7'd0;
+      tx_slot_start  <= a_live && a_index == 7'd0;
+      tx_block_start <= a_live && a_index == 7'd0 && send.slot == 7'd0;
       if (a_live) tx_valid <= 1'b1;
 
       if (a_index < 7'd4)                            crc <= CRC32_INIT;

@@ -4,7 +4,8 @@
 // Each request asserts its domain reset at once and releases it through a
 // synchronizer on the domain's own clock. An ADC domain stays in reset while
 // its clock is not steady, and each edge-clock sequence request holds the
-// domain in reset for SEQ_HOLD control cycles around the sequence.
+// domain in reset for SEQ_HOLD control cycles around the sequence. Output
+// link requests are levels that the links carry out themselves in dp_clk.
 module dbfn_reset_ctrl #(
   parameter int SOFT_HOLD = 16,
   parameter int SEQ_HOLD  = 32
@@ -18,16 +19,14 @@ module dbfn_reset_ctrl #(
   input  logic       dp_clk,
   input  logic       adc0_clk,
   input  logic       adc1_clk,
-  input  logic       link0_clk,
-  input  logic       link1_clk,
 
   output logic       ctl_rst,
   output logic       spi_rst,
   output logic       dp_rst,
   output logic [1:0] adc_rst,
-  output logic [1:0] link_rst,
-  output logic [1:0] adc_seq_req,
-  output logic [1:0] link_seq_req
+  output logic [1:0] link_request,
+  output logic       link_pair,
+  output logic [1:0] adc_seq_req
 );
 
   // Control domain
@@ -57,37 +56,33 @@ module dbfn_reset_ctrl #(
   always_comb
     for (int i = 0; i < 5; i++) soft_active[i] = soft_count[i] != 0;
 
+  // Both output links in one write
+  logic [4:0] pair_count;
+
+  always_ff @(posedge clk or posedge ctl_rst) begin
+    if (ctl_rst)               pair_count <= '0;
+    else if (&soft_reset[4:3]) pair_count <= 5'(SOFT_HOLD);
+    else if (pair_count != 0)  pair_count <= pair_count - 5'd1;
+  end
+
   // Edge-clock sequences
-  logic       started;
   logic [1:0] steady_prev;
   logic [1:0] adc_seq_now;
-  logic [1:0] link_seq_now;
   logic [5:0] adc_hold [2];
-  logic [5:0] link_hold [2];
 
-  assign adc_seq_now  = (adc_steady & ~steady_prev) | (soft_reset[2:1] & adc_steady);
-  assign link_seq_now = {2{!started}} | soft_reset[4:3];
+  assign adc_seq_now = (adc_steady & ~steady_prev) | (soft_reset[2:1] & adc_steady);
 
   always_ff @(posedge clk or posedge ctl_rst) begin
     if (ctl_rst) begin
-      started      <= 1'b0;
-      steady_prev  <= '0;
-      adc_seq_req  <= '0;
-      link_seq_req <= '0;
-      for (int l = 0; l < 2; l++) begin
-        adc_hold[l]  <= '0;
-        link_hold[l] <= '0;
-      end
+      steady_prev <= '0;
+      adc_seq_req <= '0;
+      for (int l = 0; l < 2; l++) adc_hold[l] <= '0;
     end else begin
-      started      <= 1'b1;
-      steady_prev  <= adc_steady;
-      adc_seq_req  <= adc_seq_now;
-      link_seq_req <= link_seq_now;
+      steady_prev <= adc_steady;
+      adc_seq_req <= adc_seq_now;
       for (int l = 0; l < 2; l++) begin
         if (adc_seq_now[l])        adc_hold[l] <= 6'(SEQ_HOLD);
         else if (adc_hold[l] != 0) adc_hold[l] <= adc_hold[l] - 6'd1;
-        if (link_seq_now[l])        link_hold[l] <= 6'(SEQ_HOLD);
-        else if (link_hold[l] != 0) link_hold[l] <= link_hold[l] - 6'd1;
       end
     end
   end
@@ -95,19 +90,19 @@ module dbfn_reset_ctrl #(
   // Requests, registered so that no glitch reaches an asynchronous reset
   logic       dp_request;
   logic [1:0] adc_request;
-  logic [1:0] link_request;
 
   always_ff @(posedge clk or posedge ctl_rst) begin
     if (ctl_rst) begin
       dp_request   <= 1'b1;
       adc_request  <= '1;
-      link_request <= '1;
+      link_request <= '0;
+      link_pair    <= 1'b0;
     end else begin
-      dp_request <= soft_active[0];
-      for (int l = 0; l < 2; l++) begin
-        adc_request[l]  <= soft_active[1+l] || adc_hold[l] != 0 || adc_seq_now[l] || !adc_steady[l];
-        link_request[l] <= soft_active[3+l] || link_hold[l] != 0 || link_seq_now[l];
-      end
+      dp_request   <= soft_active[0];
+      link_request <= soft_active[4:3];
+      link_pair    <= pair_count != 0;
+      for (int l = 0; l < 2; l++)
+        adc_request[l] <= soft_active[1+l] || adc_hold[l] != 0 || adc_seq_now[l] || !adc_steady[l];
     end
   end
 
@@ -115,7 +110,5 @@ module dbfn_reset_ctrl #(
   dbfn_ctl_reset_sync u_dp_sync    (.clk(dp_clk),    .rst_in(dp_request),      .rst(dp_rst));
   dbfn_ctl_reset_sync u_adc0_sync  (.clk(adc0_clk),  .rst_in(adc_request[0]),  .rst(adc_rst[0]));
   dbfn_ctl_reset_sync u_adc1_sync  (.clk(adc1_clk),  .rst_in(adc_request[1]),  .rst(adc_rst[1]));
-  dbfn_ctl_reset_sync u_link0_sync (.clk(link0_clk), .rst_in(link_request[0]), .rst(link_rst[0]));
-  dbfn_ctl_reset_sync u_link1_sync (.clk(link1_clk), .rst_in(link_request[1]), .rst(link_rst[1]));
 
 endmodule

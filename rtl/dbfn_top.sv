@@ -55,12 +55,11 @@ module dbfn_top #(
   logic       spi_rst;
   logic       dp_rst;
   logic [1:0] adc_rst;
-  logic [1:0] link_rst;
+  logic [1:0] link_request;
+  logic       link_pair;
   logic [1:0] adc_seq_req;
-  logic [1:0] link_seq_req;
   logic [4:0] soft_reset;
   logic [1:0] adc_clk;
-  logic [1:0] tx_clk;
   logic [1:0] clock_lost;
   logic [1:0] clock_steady;
 
@@ -73,15 +72,13 @@ module dbfn_top #(
     .dp_clk       (dp_clk),
     .adc0_clk     (adc_clk[0]),
     .adc1_clk     (adc_clk[1]),
-    .link0_clk    (tx_clk[0]),
-    .link1_clk    (tx_clk[1]),
     .ctl_rst      (ctl_rst),
     .spi_rst      (spi_rst),
     .dp_rst       (dp_rst),
     .adc_rst      (adc_rst),
-    .link_rst     (link_rst),
-    .adc_seq_req  (adc_seq_req),
-    .link_seq_req (link_seq_req)
+    .link_request (link_request),
+    .link_pair    (link_pair),
+    .adc_seq_req  (adc_seq_req)
   );
 
   for (genvar link = 0; link < 2; link++) begin : g_monitor
@@ -633,6 +630,7 @@ module dbfn_top #(
 
   logic [15:0] tx_word  [2];
   logic        tx_valid [2];
+  logic [1:0]  tx_block_start;
 
   for (genvar link = 0; link < 2; link++) begin : g_framer
     /* verilator lint_off PINCONNECTEMPTY */
@@ -657,7 +655,8 @@ module dbfn_top #(
       .smp_sat       (smp_sat),
       .tx_word       (tx_word[link]),
       .tx_valid      (tx_valid[link]),
-      .tx_slot_start ()
+      .tx_slot_start  (),
+      .tx_block_start (tx_block_start[link])
     );
     /* verilator lint_on PINCONNECTEMPTY */
   end
@@ -691,16 +690,18 @@ module dbfn_top #(
   logic tx_link_clk;
   logic tx_gear_rst;
   logic tx_clock_up;
+  logic [1:0] tx_quiet;
 
   dbfn_tx_clock u_tx_clock (
     .link_eclk   (link_eclk),
     .eclk_source (link_eclk_bridged),
     .ctl_clk     (ctl_clk),
     .ctl_rst     (ctl_rst),
-    .seq_req     (|link_seq_req),
+    .pair_req    (link_pair),
     .clock_up    (tx_clock_up),
     .dp_clk      (dp_clk),
     .dp_rst      (dp_rst),
+    .links_quiet (&tx_quiet),
     .eclk        (tx_eclk),
     .link_clk    (tx_link_clk),
     .gear_rst    (tx_gear_rst)
@@ -713,15 +714,16 @@ module dbfn_top #(
       .gear_rst  (tx_gear_rst),
       .clock_up  (tx_clock_up),
       .link_up   (tx_up[link]),
-      .link_rst  (link_rst[link]),
+      .reset_request (link_request[link]),
       .dp_clk    (dp_clk),
       .dp_rst    (dp_rst),
       .tx_word   (tx_word[link]),
       .tx_valid  (tx_valid[link]),
+      .block_start (tx_block_start[link]),
+      .quiet     (tx_quiet[link]),
       .pin_clk   (link_pin_clk[link]),
       .pin_data  (link_pin_data[link])
     );
-    assign tx_clk[link] = tx_link_clk;
   end
 
   assign link0_clk  = link_pin_clk[0];

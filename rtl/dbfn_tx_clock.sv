@@ -1,19 +1,22 @@
 // Transmit edge clock and divider shared by both output links.
 // One ECLKSYNCB behind the edge-clock bridge drives ECLK1 of banks 7 and 2, and one
 // CLKDIVF makes the link clock of both. After every edge-clock sequence the divider
-// phase is compared with dp_clk on the 200 MHz clock, and the divider is slipped by one
-// edge-clock cycle until its rising edges fall half-way between those of dp_clk.
+// phase is compared with dp_clk, and the divider is slipped by one edge-clock cycle
+// until its rising edges fall half-way between those of dp_clk. The sequence runs after
+// a control reset, after a loss of the divider phase, and when both links are reset in
+// one write, in which case it waits until both links have gone quiet at a block start.
 module dbfn_tx_clock (
   input  logic        link_eclk,
   input  logic        eclk_source,
 
   input  logic        ctl_clk,
   input  logic        ctl_rst,
-  input  logic        seq_req,
+  input  logic        pair_req,
   output logic        clock_up,
 
   input  logic        dp_clk,
   input  logic        dp_rst,
+  input  logic        links_quiet,
 
   output logic        eclk,
   output logic        link_clk,
@@ -31,10 +34,15 @@ module dbfn_tx_clock (
   /* verilator lint_on SYNCASYNCNET */
 
   // Phase detector on the 200 MHz clock
-  // Both 100 MHz toggles are sampled one edge-clock cycle after they move. They move
-  // in the same 200 MHz cycle exactly when the divider edges coincide with dp_clk edges.
+  // The dp_clk toggle is taken on the falling edge of link_eclk, half an edge-clock
+  // cycle after it moves, because its rising edges coincide with those of dp_clk and a
+  // same-edge capture would rest on clock skew in the device and on event order in
+  // simulation. The link_clk toggle is taken on the next rising edge, since link_clk
+  // comes out of the divider behind link_eclk. Both then move in the same 200 MHz
+  // cycle exactly when the divider edges coincide with dp_clk edges.
   logic       dp_toggle;
   logic       link_toggle;
+  logic       dp_half;
   logic [1:0] dp_seen;
   logic [1:0] link_seen;
   logic [5:0] window_count;
@@ -54,6 +62,11 @@ module dbfn_tx_clock (
     else             link_toggle <= !link_toggle;
   end
 
+  always_ff @(negedge link_eclk or posedge ctl_rst) begin
+    if (ctl_rst) dp_half <= 1'b0;
+    else         dp_half <= dp_toggle;
+  end
+
   always_ff @(posedge link_eclk or posedge ctl_rst) begin
     if (ctl_rst) begin
       dp_seen           <= '0;
@@ -65,7 +78,7 @@ module dbfn_tx_clock (
       phase_wrong       <= 1'b1;
       phase_valid       <= 1'b0;
     end else begin
-      dp_seen      <= {dp_seen[0], dp_toggle};
+      dp_seen      <= {dp_seen[0], dp_half};
       link_seen    <= {link_seen[0], link_toggle};
       window_count <= window_count + 1'b1;
       if (window_count == '1) begin
@@ -92,8 +105,66 @@ module dbfn_tx_clock (
     .q   ({phase_wrong_ctl, phase_valid_ctl})
   );
 
+  // Both links reset in one write
+  // The request is taken into dp_clk beside the links' own, and the sequence is asked
+  // for once both links are quiet. The request is held until the control side has
+  // seen it, because the clock may already be down when it is raised.
+  logic pair_dp;
+  logic pair_seen;
+  logic pair_armed;
+  logic seq_request;
+  logic seq_request_ctl;
+  logic seq_request_back;
+
+  dbfn_sync u_sync_pair (
+    .clk (dp_clk),
+    .rst (dp_rst),
+    .d   (pair_req),
+    .q   (pair_dp)
+  );
+
+  dbfn_sync u_sync_back (
+    .clk (dp_clk),
+    .rst (dp_rst),
+    .d   (seq_request_ctl),
+    .q   (seq_request_back)
+  );
+
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) begin
+      pair_seen   <= 1'b0;
+      pair_armed  <= 1'b0;
+      seq_request <= 1'b0;
+    end else begin
+      pair_seen <= pair_dp;
+      if (pair_dp && !pair_seen) pair_armed <= 1'b1;
+      else if (pair_armed && links_quiet && !seq_request && !seq_request_back) begin
+        pair_armed  <= 1'b0;
+        seq_request <= 1'b1;
+      end
+      if (seq_request && seq_request_back) seq_request <= 1'b0;
+    end
+  end
+
+  logic seq_request_prev;
+  logic seq_start;
+
+  dbfn_sync u_sync_request (
+    .clk (ctl_clk),
+    .rst (ctl_rst),
+    .d   (seq_request),
+    .q   (seq_request_ctl)
+  );
+
+  always_ff @(posedge ctl_clk or posedge ctl_rst) begin
+    if (ctl_rst) seq_request_prev <= 1'b0;
+    else         seq_request_prev <= seq_request_ctl;
+  end
+
+  assign seq_start = seq_request_ctl && !seq_request_prev;
+
   // Edge-clock sequence, phase check and slip
-  typedef enum logic [2:0] {IDLE, STOP, RESET, RELEASE, START, CHECK, SLIP, UP} seq_state_t;
+  typedef enum logic [2:0] {STOP, RESET, RELEASE, START, CHECK, SLIP, UP} seq_state_t;
 
   seq_state_t seq_state;
   logic [6:0] seq_count;
@@ -108,18 +179,21 @@ module dbfn_tx_clock (
       slip_count <= '0;
     end else begin
       seq_count <= seq_count + 1'b1;
-      if (seq_req) begin
+      if (seq_start) begin
         seq_state <= STOP;
         seq_count <= '0;
       end else begin
         unique case (seq_state)
-          IDLE: seq_count <= '0;
           STOP, RESET, RELEASE, START: begin
             if (seq_count == 7'(STEP_CYCLES - 1)) begin
               seq_count  <= '0;
               slip_count <= '0;
-              seq_state  <= seq_state == STOP ? RESET : seq_state == RESET ? RELEASE :
-                            seq_state == RELEASE ? START : CHECK;
+              case (seq_state)
+                STOP:    seq_state <= RESET;
+                RESET:   seq_state <= RELEASE;
+                RELEASE: seq_state <= START;
+                default: seq_state <= CHECK;
+              endcase
             end
           end
           CHECK: begin
@@ -140,7 +214,7 @@ module dbfn_tx_clock (
           end
           UP: begin
             seq_count <= '0;
-            if (!phase_valid_ctl) seq_state <= STOP;
+            if (!phase_valid_ctl || phase_wrong_ctl) seq_state <= STOP;
           end
           default: seq_state <= STOP;
         endcase
@@ -155,10 +229,10 @@ module dbfn_tx_clock (
       divider_slip <= 1'b0;
       clock_up     <= 1'b0;
     end else begin
-      eclk_stop    <= seq_state inside {STOP, RESET, RELEASE};
+      eclk_stop    <= seq_state == STOP || seq_state == RESET || seq_state == RELEASE;
       divider_rst  <= seq_state == RESET;
       divider_slip <= seq_state == SLIP && seq_count < 7'(STEP_CYCLES / 2);
-      clock_up     <= seq_state == UP;
+      clock_up     <= seq_state == UP && !seq_start;
     end
   end
 

@@ -1,24 +1,31 @@
 // One output link: FIFO from dp_clk to the shared link clock, 4:1 output gearboxes and the
 // clock pair. The FIFO is released only once the shared divider has passed its phase check,
 // so a word written in a given dp_clk cycle leaves the pins at the same time after every start.
+// A reset of the link alone is carried out in dp_clk at block starts. The link writes zeros
+// from the first block start after the request, resets its FIFO and read side once the last
+// packet has left, and sends again from the next block start, at the same pin time.
 module dbfn_tx_link (
   input  logic        eclk,
   input  logic        link_clk,
   input  logic        gear_rst,
   input  logic        clock_up,
   output logic        link_up,
-  input  logic        link_rst,
+  input  logic        reset_request,
 
   input  logic        dp_clk,
   input  logic        dp_rst,
   input  logic [15:0] tx_word,
   input  logic        tx_valid,
+  input  logic        block_start,
+  output logic        quiet,
 
   output logic        pin_clk,
   output logic [3:0]  pin_data
 );
 
-  localparam int START_LEVEL = 2;
+  localparam int START_LEVEL  = 2;
+  localparam int DRAIN_CYCLES = 16;
+  localparam int FLUSH_CYCLES = 8;
 
   logic [15:0] send_word;
 
@@ -46,26 +53,108 @@ module dbfn_tx_link (
     .Q    (pin_clk)
   );
 
-  // FIFO resets, held until the phase check has passed
-  logic fifo_hold;
-  logic read_rst;
-  logic write_rst;
+  // Link reset in dp_clk
+  typedef enum logic [2:0] {SEND, ARMED, MUTE, FLUSH, WAIT} link_state_t;
 
-  assign fifo_hold = !clock_up || link_rst || dp_rst;
-  assign link_up = clock_up && !link_rst;
+  link_state_t state;
+  logic [3:0]  count;
+  logic        request_dp;
+  logic        request_seen;
+  logic        request_new;
+  logic        again;
+  logic        write_rst;
+  logic        write_open;
+  logic        resume;
+  logic        muted;
+
+  dbfn_sync u_request (
+    .clk (dp_clk),
+    .rst (dp_rst),
+    .d   (reset_request),
+    .q   (request_dp)
+  );
+
+  assign request_new = request_dp && !request_seen;
+  assign resume      = state == WAIT && block_start && write_open && !again && !request_new;
+
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) begin
+      state        <= SEND;
+      count        <= '0;
+      request_seen <= 1'b0;
+      again        <= 1'b0;
+    end else begin
+      request_seen <= request_dp;
+      count        <= count + 1'b1;
+      unique case (state)
+        SEND: if (request_new) state <= ARMED;
+        ARMED: begin
+          count <= '0;
+          if (block_start) state <= MUTE;
+        end
+        MUTE: begin
+          if (request_new) again <= 1'b1;
+          if (count == 4'(DRAIN_CYCLES - 1)) begin
+            count <= '0;
+            state <= FLUSH;
+          end
+        end
+        FLUSH: begin
+          if (request_new) again <= 1'b1;
+          if (count == 4'(FLUSH_CYCLES - 1)) state <= WAIT;
+        end
+        WAIT: begin
+          count <= '0;
+          if (request_new) again <= 1'b1;
+          // A request that came while the link was silent silences the next block too.
+          if (resume) begin
+            state <= SEND;
+          end else if (block_start && write_open) begin
+            again <= 1'b0;
+            state <= MUTE;
+          end
+        end
+        default: state <= SEND;
+      endcase
+    end
+  end
+
+  assign muted = (state == ARMED && block_start) || state == MUTE || state == FLUSH ||
+                 (state == WAIT && !resume);
+  assign quiet = state == FLUSH || state == WAIT;
+
+  // FIFO resets
+  // The shared hold covers the clock sequence and a datapath reset. The flush comes from
+  // dp_clk and reaches the read side half a cycle before the write side, so the read side
+  // is waiting when the first word arrives and the hand-over offset is kept.
+  logic fifo_hold;
+  logic flush;
+  logic read_rst;
+
+  assign fifo_hold = !clock_up || dp_rst;
+  assign flush     = state == FLUSH;
+  assign link_up   = clock_up && (state == SEND || state == ARMED);
 
   dbfn_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_link_reset (
     .clk (link_clk),
     .rst (fifo_hold),
-    .d   (1'b0),
+    .d   (flush),
     .q   (read_rst)
   );
 
   dbfn_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_write_reset (
     .clk (dp_clk),
     .rst (fifo_hold),
-    .d   (1'b0),
+    .d   (flush),
     .q   (write_rst)
+  );
+
+  // Copy of the write reset for the resume decision, which must not read a reset net
+  dbfn_sync u_write_open (
+    .clk (dp_clk),
+    .rst (fifo_hold),
+    .d   (!flush),
+    .q   (write_open)
   );
 
   // Hand-over FIFO
@@ -81,8 +170,8 @@ module dbfn_tx_link (
   ) u_fifo (
     .wr_clk   (dp_clk),
     .wr_rst   (write_rst),
-    .wr_en    (1'b1),
-    .wr_data  (tx_valid ? tx_word : 16'h0000),
+    .wr_en    (!write_rst),
+    .wr_data  (tx_valid && !muted ? tx_word : 16'h0000),
     .wr_full  (),
     .wr_level (),
     .rd_clk   (link_clk),

@@ -2,6 +2,7 @@
 // ECP5 PLL, behavioural model with all phase settings at zero
 /* verilator lint_off ZERODLY */
 /* verilator lint_off BLKSEQ */
+/* verilator lint_off SYNCASYNCNET */
 /* verilator lint_off PROCASSINIT */
 /* verilator lint_off UNUSEDPARAM */
 /* verilator lint_off UNUSEDSIGNAL */
@@ -184,6 +185,7 @@ module EHXPLLL #(
       localparam integer CYCLES = LOOP_PRODUCT / COMMON;
 
       reg clock = 1'b0;
+      reg late = 1'b0;
       realtime start;
       realtime half_period;
       integer half;
@@ -208,13 +210,27 @@ module EHXPLLL #(
             clock = 1'b0;
         end
       end
+
+      always @(clock) late <= clock;
     end
   endgenerate
 
-  assign CLKOP = divider[0].clock;
-  assign CLKOS = divider[1].clock;
-  assign CLKOS2 = divider[2].clock;
-  assign CLKOS3 = divider[3].clock;
+  // Event order
+  // +pll_late=N hands output N (0 CLKOP, 1 CLKOS, 2 CLKOS2, 3 CLKOS3) out one
+  // nonblocking update after the others, so that a testbench can show that its
+  // result does not rest on the order of coincident edges within a time step.
+  integer late_output;
+
+  initial begin
+    late_output = -1;
+    if ($value$plusargs("pll_late=%d", late_output)) begin
+    end
+  end
+
+  assign CLKOP = late_output == 0 ? divider[0].late : divider[0].clock;
+  assign CLKOS = late_output == 1 ? divider[1].late : divider[1].clock;
+  assign CLKOS2 = late_output == 2 ? divider[2].late : divider[2].clock;
+  assign CLKOS3 = late_output == 3 ? divider[3].late : divider[3].clock;
   assign CLKINTFB = FEEDBACK_INDEX == 0 ? CLKOP : FEEDBACK_INDEX == 1 ? CLKOS :
                     FEEDBACK_INDEX == 2 ? CLKOS2 : CLKOS3;
   assign INTLOCK = LOCK;
@@ -223,6 +239,7 @@ module EHXPLLL #(
 endmodule
 /* verilator lint_on ZERODLY */
 /* verilator lint_on BLKSEQ */
+/* verilator lint_on SYNCASYNCNET */
 /* verilator lint_on PROCASSINIT */
 /* verilator lint_on UNUSEDPARAM */
 /* verilator lint_on UNUSEDSIGNAL */

@@ -21,7 +21,7 @@ module tb_dbfn_framer;
   logic [5:0]  smp_index;
   logic [23:0] smp_data;
   logic [15:0] tx_word;
-  logic        tx_valid, tx_slot_start;
+  logic        tx_valid, tx_slot_start, tx_block_start;
 
   dbfn_framer #(.SAMPLES(SAMPLES), .LINK(LINK)) dut (.*);
 
