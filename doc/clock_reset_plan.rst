@@ -86,16 +86,17 @@ The five probes that decided this are in ``runs/eclk_reach``. Fabric routing of
 an edge clock was rejected because its skew is not determined.
 
 Sharing the divider means one edge-clock sequence and one phase check serve
-both links. A soft reset of either output link reruns that sequence, which
-stops the edge clock and clears both transmit FIFOs, so both links are silent
-for about 3 us and then resume on their slot grid at the same pin time as
-before.
+both links, so a reset of one output link must leave the clock alone. It does:
+the link resets only its own FIFO and read-side registers, in step with the
+slot grid, as described under Resets below. The sequence reruns only after a
+control-domain reset, a loss of the divider phase, or a reset of both links in
+one write.
 
 Transmit divider phase
 ~~~~~~~~~~~~~~~~~~~~~~
 
 CLKDIVF divides the 200 MHz edge clock by two and may start on either edge, so
-``linkN_clk`` rises either with ``dp_clk`` or 5 ns after it. Repeating the
+``link_clk`` rises either with ``dp_clk`` or 5 ns after it. Repeating the
 edge-clock sequence cannot fix a wrong phase, because the sequence runs from
 ``ctl_clk``, which is exactly four edge-clock cycles long, so every repeat
 starts on the same edge. After each sequence ``dbfn_tx_clock`` compares the
@@ -104,9 +105,50 @@ window and, if their edges coincide, pulses ALIGNWD, which holds the divider
 for one edge-clock cycle, and checks again (at most three slips, then the
 sequence restarts). Either start phase ends with the divider edges half-way
 between those of ``dp_clk``, and the transmit FIFOs hand over at a fixed
-offset. The unit test ``tb/unit/dbfn_tx_link`` runs twelve start seeds, needs
-both phases to occur, and sees word 0 on the pins 77.5 ns after its
-``dp_clk`` edge in every one.
+offset. While the clock is up the check keeps running, and a wrong or missing
+phase reruns the sequence.
+
+The detector takes the ``dp_clk`` toggle on the falling edge of ``link_eclk``
+and only then on the rising edge. Its first version took it on the rising
+edge, which coincides with the ``dp_clk`` edge that moves the toggle. In the
+device that capture rests on hold margin at a shared edge, and in simulation
+on which of the two PLL outputs is processed first within the time step. With
+``link_eclk`` one delta behind ``dp_clk`` the detector saw the toggle one
+edge-clock cycle early, accepted the wrong divider phase and handed over 5 ns
+early (word 0 on the pins 72.5 ns after its ``dp_clk`` edge instead of
+77.5 ns, with the opposite slip count). The PLL model now takes
+``+pll_late=N`` to hand output ``N`` out one nonblocking update late, and
+``tb/unit/dbfn_tx_link`` runs with every output late in turn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rising-edge detector
+     - Falling-edge detector
+   * - PLL outputs in step, Verilator and Icarus
+     - 77.5 ns, pass
+     - 77.5 ns, pass
+   * - ``dp_clk`` (CLKOP) late
+     - 77.5 ns, pass
+     - 77.5 ns, pass
+   * - ``link_eclk`` (CLKOS) late, Verilator and Icarus
+     - 72.5 ns, fail on every word
+     - 77.5 ns, pass
+   * - ``ctl_clk`` (CLKOS2) late
+     - 77.5 ns, pass
+     - 77.5 ns, pass
+
+The ``link_clk`` toggle is still taken on the rising edge of ``link_eclk``.
+That is safe in simulation because ``link_clk`` is made from ``link_eclk``
+through the bridge, ECLKSYNCB and CLKDIVF models, so it always moves after
+it, and in the device because the divider output lags the edge clock. The
+crossings table gives what the routed design must show for both captures.
+
+The ``ctl_clk`` to ``dp_clk`` synchronizers still sample at shared edges, so
+a request can arrive one ``dp_clk`` cycle early when ``dp_clk`` is processed
+late. This moves no pin time. It only makes one cycle of the output-link
+reset latency undefined, which the specification states.
 
 Crossings
 ---------
@@ -135,10 +177,33 @@ the passing grade 8 run (``runs/pnr_grade8``, seed 1) are in the last column.
      - 1.25, 1.20 ns
    * - ``dp_clk``
      - ``link_clk``
-     - packet words
-     - asynchronous FIFO, Gray pointers through two flops
-     - pointer bits within one ``link_clk`` period (10 ns)
+     - packet words, link flush
+     - asynchronous FIFO, Gray pointers through two flops; flush level
+       through two flops
+     - pointer bits within one ``link_clk`` period (10 ns); for a fixed
+       hand-over, every path within 5 ns plus the ``link_clk`` insertion
+       delay, less setup (not yet checked)
      - 3.32 ns
+   * - ``dp_clk``
+     - ``link_eclk`` falling
+     - phase detector, ``dp_clk`` toggle
+     - one flop, then one flop on the rising edge
+     - above hold and below 2.5 ns less setup, skew between the two
+       globals included (not yet checked)
+     -
+   * - ``link_clk``
+     - ``link_eclk``
+     - phase detector, ``link_clk`` toggle
+     - two flops
+     - divider insertion delay plus the path above hold and below 5 ns less
+       setup (not yet checked)
+     -
+   * - ``ctl_clk``
+     - ``dp_clk``
+     - output-link reset requests, both-links sequence handshake
+     - levels through two flops, each way
+     - one destination period
+     -
    * - ``ctl_clk``
      - ``dp_clk``
      - register and table access
@@ -212,11 +277,46 @@ datapath, an ADC link or an output link alone.
        block boundary with its read point
      - the receive FIFO is not read
    * - output link
-     - reruns the shared edge-clock sequence and phase check, which clears
-       the transmit FIFOs of both links; both links lose the slots of those
-       3 us and resume at their fixed pin time
-     - the transmit FIFOs accept no word
+     - the link goes silent from slot 0 of the next block, resets its
+       transmit FIFO and read-side registers, and sends again from slot 0 of
+       the block after, at its fixed pin time; the other link and the shared
+       clock are untouched
+     - the link's transmit FIFO accepts no word while either side is in reset
+   * - both output links, one write
+     - both go silent from slot 0 of the next block, the shared edge-clock
+       sequence and phase check rerun, and both send again from slot 0 of
+       the first block after the clock is up, at their fixed pin times
+     - the transmit FIFOs accept no word while the clock is down
    * - SPI
      - held while ``spi_cs_n`` is high, so every transaction starts from a
        clean shift register and takes the first ``spi_sclk`` edge
      - none
+
+Output-link resets
+~~~~~~~~~~~~~~~~~~
+
+An output-link reset is carried out in ``dp_clk``, because only there are the
+block starts known. ``dbfn_reset_ctrl`` stretches the ``SOFT_RESET`` bit into
+a level of 16 ``ctl_clk`` cycles, and ``dbfn_tx_link`` takes it through a
+two-flop synchronizer and waits for the framer's block-start mark (word 0 of
+slot 0 on its output). From that word on the link writes zeros into its FIFO.
+After 16 zero words the last packet has left the pins, and the link holds its
+flush for 8 cycles. The flush resets the write side through a synchronizer on
+``dp_clk`` and the read side through one on ``link_clk``. The read side is
+released 5 ns before the write side, so it is waiting when the first word of
+the restarted FIFO arrives, and from then on it reads one word every cycle.
+That makes the hand-over offset the same as after the clock sequence, and the
+link's pin times are those it had before. The link keeps writing zeros until
+the next block start and then lets the framer's words through again.
+
+When both links are reset in one write, ``dbfn_reset_ctrl`` also raises a
+pair level. ``dbfn_tx_clock`` takes it into ``dp_clk``, waits until both
+links are flushing (so no packet is cut) and hands a sequence request to
+``ctl_clk``, held until the control side has seen it. The sequence then stops
+the edge clock, which holds both FIFOs in reset until the clock is up. The
+links resume at the first block start after their write sides are released.
+
+For example, with ``SAMPLES = 16`` a write to ``SOFT_RESET`` with bit 3 set
+that arrives 20 us into block 5 leaves link 0 silent for block 6 (40.96 us)
+and sends slot 0 of block 7 at its usual time, while link 1 sends every
+packet. The specification (Clocks and resets) gives the latency figures.

@@ -503,8 +503,79 @@ link and the output link must use different edge-clock indices, because each
 of the side's two CLKDIVF takes one index, and a link clock taken from the PLL
 without the bridge lands on ECLK0 beside the ADC link. Through the bridge the
 output links take ECLK1 on both sides from one ECLKSYNCB, and the ADC links keep
-ECLK0 (the clock and reset plan gives the runs). The edge-clock sequence is
-shared, so a soft reset of either output link stops both for about 3 us.
+ECLK0 (the clock and reset plan gives the runs). The shared edge-clock sequence
+runs after a control-domain reset (board reset or loss of PLL lock), after a
+loss of the divider phase, and when both output links are reset in one write.
+Nothing else stops the link clock.
+
+Output-link resets
+~~~~~~~~~~~~~~~~~~
+
+A reset of an output link (``SOFT_RESET`` bit 3 for link 0, bit 4 for link 1)
+silences exactly one block of that link and leaves everything else alone. We
+count from the write's arrival, the ``ctl_clk`` edge at which the register
+file raises its one-cycle ``SOFT_RESET`` pulse. Every figure below is in
+``dp_clk`` cycles after that edge (``ctl_clk`` edges are also ``dp_clk``
+edges):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles after arrival
+   * - request level raised in the control domain
+     - 4
+   * - request out of the two-flop synchronizer in ``dp_clk``
+     - 6
+   * - link acting on a block start
+     - 7
+
+The first silent block is the first block whose slot 0 word 0 is on the
+framer output in a cycle starting 7 or more cycles after the arrival. A block
+whose word 0 is there 5 or fewer cycles after the arrival is sent whole, and
+the next one is silent. At exactly 6 cycles the outcome is not defined, because
+the request crosses from ``ctl_clk`` into ``dp_clk`` at an edge that both
+clocks share, so a case must not place a write there. Word 0 leaves the pins
+77.5 ns after the ``dp_clk`` edge that puts it on the framer output, so in pin
+terms block ``n`` is the first silent one when the first bit of its slot 0
+leaves the pins at least 147.5 ns after the arrival, and block ``n + 1`` is
+when that bit leaves 127.5 ns or less after it.
+
+For a reset of one link, in order:
+
+* The packet on the pins when the request arrives, and every later packet of
+  block ``n - 1``, is sent whole.
+* Every word of block ``n`` (``256 * SAMPLES`` cycles from slot 0 word 0) is
+  zero on the link's four data pairs, at the pin times the words would have
+  had. The clock pair keeps running.
+* During block ``n`` the link's transmit FIFO (both sides) and its link-clock
+  registers are reset, and the FIFO accepts no word while either side is in
+  reset.
+* The link sends again from slot 0 word 0 of block ``n + 1``, at the same pin
+  time as before the reset.
+* The other link's words and pin times are not touched, and the link clock
+  does not stop, so the divider phase plays no part.
+* ``STATUS`` shows the link down (``tx_up`` bit clear) from the start of block
+  ``n`` to the start of block ``n + 1``.
+
+When both bits are set in one write, both links go silent from slot 0 of the
+same block ``n`` by the rule above. Once both have drained (17 cycles after
+that block start) the shared edge-clock sequence reruns: edge clock stopped,
+divider reset and released, phase check and slips. Both clock pairs stop and
+every data pair is zero meanwhile. Both links send again from slot 0 of the
+first block whose slot 0 word 0 reaches the FIFOs after the clock is up again,
+at the same pin times as before, from either divider start phase. The
+sequence takes 1.92 us without a slip and 1.44 us more for each slip (three
+at most), so the clock is always up well inside block ``n`` and both links
+resume with block ``n + 1``.
+
+A few less common cases follow the same rules. A request that arrives while
+its link is silent (from the start of block ``n`` to the start of block
+``n + 1``) also silences the first block after its own arrival, so the link
+stays silent until a block starts with no request pending. A request waits
+for the next block start for as long as none comes, for example while the
+grid is stopped. A datapath reset clears a pending or running output-link
+reset, and the link then behaves as for the datapath reset alone.
 
 Latency
 -------

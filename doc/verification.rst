@@ -182,8 +182,50 @@ times, and the model reads ``ECC_COUNTS`` only where ``n`` is even and then
 masks the lowest bit of the uncorrectable count. A corrected weight is counted
 once, within 4,096 cycles.
 
-A soft reset of an output link is not modelled. Both links pause while the
-shared edge-clock sequence reruns and resume at the same pin time, but the
-pause is two or three slots long, depending on whether the divider starts on
-the wrong edge and has to be slipped once, so the set of missing slots is not
-known in advance.
+A soft reset of an output link silences exactly one block of that link, or of
+both links when both are reset in one write, and the specification (Clocks and
+resets) gives the rule that picks the block from the write's arrival. A write
+must not arrive exactly 6 ``dp_clk`` cycles before a block's slot 0 word 0
+reaches the framer output, where the outcome is not defined.
+
+Output-link unit testbench
+--------------------------
+
+``tb/unit/dbfn_tx_link`` runs the PLL model, the reset controller, the shared
+transmit clock and both links, with a word of its own in every ``dp_clk``
+cycle (never zero, different on the two links) and a block start every 4,096
+cycles. It pulses ``SOFT_RESET`` five times: link 0, link 1 and both, each in
+the middle of a block, and then link 0 and link 1 one or two cycles either side
+of the request latency. The expected silent blocks come from the
+specification's rule, and every word of both links is decoded at the pins
+77.5 ns after the ``dp_clk`` edge that put it on the framer side, with the
+clock pair checked across it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Varies
+     - Result
+   * - 12, Verilator
+     - CLKDIVF seed 1 to 12, block starts on and between ``ctl_clk`` edges
+     - all pass; both start phases occur at the board reset (slips 1 for
+       seeds 1 to 7, 0 for 8 to 12) and at the sequence of the both-links
+       reset (0 or 1 slip)
+   * - 6, Verilator
+     - ``+pll_late`` 0, 1 and 2 (``dp_clk``, ``link_eclk``, ``ctl_clk`` one
+       delta late), seeds 1 and 8
+     - all pass with the same pin times
+   * - 4, Icarus
+     - seeds 1 and 8, PLL outputs in step and ``link_eclk`` late
+     - all pass with the same pin times
+   * - 3, Verilator
+     - ``+break`` 1 (silent block one late), 2 (pin time one bit late), 3
+       (request latency one cycle long)
+     - each fails, as it must
+
+Three faults planted in the RTL by hand were caught as well and then removed:
+link 0 sending word 0 of its silent block (6 errors), the mute starting one
+cycle late (24,585 errors) and a request of either link resetting both (16,384
+errors). So was the first phase detector, which fails every word with
+``link_eclk`` one delta late.
