@@ -1,9 +1,8 @@
 // One output link: FIFO from dp_clk to the shared link clock, 4:1 output gearboxes and the
 // clock pair. The FIFO is released only once the shared divider has passed its phase check,
 // so a word written in a given dp_clk cycle leaves the pins at the same time after every start.
-// A reset of the link alone is carried out in dp_clk at block starts. The link writes zeros
-// from the first block start after the request, resets its FIFO and read side once the last
-// packet has left, and sends again from the next block start, at the same pin time.
+// A reset of the link alone writes zeros from the next block start, restarts the FIFO and
+// read side once the last packet has left, and sends again from the block start after.
 module dbfn_tx_link (
   input  logic        eclk,
   input  logic        link_clk,
