@@ -3,13 +3,17 @@
 // other access to the datapath side through a four-phase request and
 // acknowledge with held address and data, one transfer at a time. The datapath
 // side (dp_clk) runs the table bus and the change commands, counts the status
-// pulses, and mirrors the configuration into its own cfg_* registers.
+// pulses, and mirrors the configuration into its own cfg_* registers. The
+// transfer and interrupt state of the control side sits on its own reset
+// (ctl_transfer_rst), which the control soft reset asserts without touching
+// the configuration registers.
 module dbfn_regs #(
   parameter int SAMPLES = 64
 ) (
   // Control domain
   input  logic        ctl_clk,
   input  logic        ctl_rst,
+  input  logic        ctl_transfer_rst,
 
   input  logic        spi_wr_toggle,
   input  logic [15:0] spi_wr_addr,
@@ -21,7 +25,7 @@ module dbfn_regs #(
   input  logic        pll_locked,
   input  logic [1:0]  tx_up,
   input  logic [1:0]  clk_lost,
-  output logic [4:0]  soft_reset,
+  output logic [5:0]  soft_reset,
   output logic        irq_n,
 
   // Datapath domain
@@ -153,14 +157,18 @@ module dbfn_regs #(
     .q   (spi_toggles)
   );
 
-  assign spi_write = spi_toggles[0] ^ wr_seen;
-  assign spi_read  = spi_toggles[1] ^ rd_seen;
+  // The toggles are levels, so a soft reset holds the edge detectors instead
+  // of clearing them. Clearing would replay the last word, which is the
+  // SOFT_RESET write itself. A word that crosses during the reset waits here
+  // and is taken in the first cycle after it.
+  assign spi_write = (spi_toggles[0] ^ wr_seen) && !ctl_transfer_rst;
+  assign spi_read  = (spi_toggles[1] ^ rd_seen) && !ctl_transfer_rst;
 
   always_ff @(posedge ctl_clk or posedge ctl_rst) begin
     if (ctl_rst) begin
       wr_seen <= 1'b0;
       rd_seen <= 1'b0;
-    end else begin
+    end else if (!ctl_transfer_rst) begin
       wr_seen <= spi_toggles[0];
       rd_seen <= spi_toggles[1];
     end
@@ -230,15 +238,13 @@ module dbfn_regs #(
       pps_window    <= 32'd2_000;
       pps_relock    <= 8'd3;
       cfg_toggle    <= 1'b0;
-      irq_enable    <= '0;
       soft_reset    <= '0;
     end else begin
       soft_reset <= '0;
       if (spi_write) begin
         if (is_delay(wr_addr[15:4])) delay[wr_addr[3:0]] <= wr_data[7:0];
         case (wr_addr)
-          A_SOFT_RESET:  soft_reset    <= wr_data[4:0];
-          A_IRQ_ENABLE:  irq_enable    <= wr_data[5:0];
+          A_SOFT_RESET:  soft_reset    <= wr_data[5:0];
           A_GAIN:        gain          <= wr_data[9:0];
           A_READ_POINT0: read_point[0] <= wr_data[1:0];
           A_READ_POINT1: read_point[1] <= wr_data[1:0];
@@ -269,12 +275,13 @@ module dbfn_regs #(
   assign irq_set[5]   = |(rx_alarm_ctl & ~alarm_prev);
   assign irq_clear    = (spi_write && wr_addr == A_IRQ_STATUS) ? wr_data[5:0] : 6'd0;
 
-  always_ff @(posedge ctl_clk or posedge ctl_rst) begin
-    if (ctl_rst) begin
+  always_ff @(posedge ctl_clk or posedge ctl_transfer_rst) begin
+    if (ctl_transfer_rst) begin
       link_lost_prev <= '0;
       alarm_prev     <= '0;
       event_prev     <= '0;
       irq_status     <= '0;
+      irq_enable     <= '0;
       irq_n          <= 1'b1;
     end else begin
       link_lost_prev <= link_lost;
@@ -282,12 +289,16 @@ module dbfn_regs #(
       event_prev     <= event_ctl;
       irq_status     <= (irq_status & ~irq_clear) | irq_set;
       irq_n          <= !(|(irq_status & irq_enable));
+      if (spi_write && wr_addr == A_IRQ_ENABLE) irq_enable <= wr_data[5:0];
     end
   end
 
   // Bridge, control end. While the datapath is held in reset one write waits
   // in the bridge and one more in write_waiting, and a third is dropped. At
   // 20 MHz a word takes 1.6 us, so a live datapath never lets the slot fill.
+  // A soft reset drops the request. The acknowledge synchronizer stays out of
+  // that reset, and no new request starts until it reads low, so the
+  // datapath end always finishes its handshake before the next one begins.
   typedef enum logic [1:0] {
     B_IDLE,
     B_REQUEST,
@@ -315,8 +326,8 @@ module dbfn_regs #(
     .q   (bridge_ack_ctl)
   );
 
-  always_ff @(posedge ctl_clk or posedge ctl_rst) begin
-    if (ctl_rst) begin
+  always_ff @(posedge ctl_clk or posedge ctl_transfer_rst) begin
+    if (ctl_transfer_rst) begin
       bridge_state       <= B_IDLE;
       bridge_req         <= 1'b0;
       bridge_we          <= 1'b0;
@@ -332,14 +343,14 @@ module dbfn_regs #(
     end else begin
       case (bridge_state)
         B_IDLE:
-          if (write_waiting) begin
+          if (!bridge_ack_ctl && write_waiting) begin
             bridge_req    <= 1'b1;
             bridge_we     <= 1'b1;
             bridge_addr   <= write_waiting_addr;
             bridge_wdata  <= write_waiting_data;
             write_waiting <= 1'b0;
             bridge_state  <= B_REQUEST;
-          end else if (read_waiting) begin
+          end else if (!bridge_ack_ctl && read_waiting) begin
             bridge_req   <= 1'b1;
             bridge_we    <= 1'b0;
             bridge_addr  <= read_waiting_addr;

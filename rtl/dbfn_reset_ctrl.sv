@@ -4,15 +4,20 @@
 // Each request asserts its domain reset at once and releases it through a
 // synchronizer on the domain's own clock. An ADC domain stays in reset while
 // its clock is not steady, and each edge-clock sequence request holds the
-// domain in reset for SEQ_HOLD control cycles around the sequence.
+// domain in reset for SEQ_HOLD control cycles around the sequence. An ADC link
+// soft reset only asks the link to leave at a block boundary, and the control
+// soft reset clears the register file's transfer and interrupt state.
 module dbfn_reset_ctrl #(
   parameter int SOFT_HOLD = 16,
-  parameter int SEQ_HOLD  = 32
+  parameter int SEQ_HOLD  = 32,
+  // One SPI word at 20 MHz, so a read issued at once after the SOFT_RESET
+  // write has its address waiting at the boundary when the reset ends.
+  parameter int CTL_HOLD  = 80
 ) (
   input  logic       clk,
   input  logic       reset_n,
   input  logic       pll_locked,
-  input  logic [4:0] soft_reset,
+  input  logic [5:0] soft_reset,
   input  logic [1:0] adc_steady,
 
   input  logic       dp_clk,
@@ -22,11 +27,13 @@ module dbfn_reset_ctrl #(
   input  logic       link1_clk,
 
   output logic       ctl_rst,
+  output logic       ctl_transfer_rst,
   output logic       spi_rst,
   output logic       dp_rst,
   output logic [1:0] adc_rst,
   output logic [1:0] link_rst,
   output logic [1:0] adc_seq_req,
+  output logic [1:0] adc_leave_req,
   output logic [1:0] link_seq_req
 );
 
@@ -39,6 +46,21 @@ module dbfn_reset_ctrl #(
 
   assign spi_rst = ctl_rst;
 
+  // Control transfer reset, asserted with the control domain and by the
+  // control soft reset
+  logic [6:0] ctl_count;
+
+  always_ff @(posedge clk or posedge ctl_rst) begin
+    if (ctl_rst) begin
+      ctl_count        <= '0;
+      ctl_transfer_rst <= 1'b1;
+    end else begin
+      if (soft_reset[5])       ctl_count <= 7'(CTL_HOLD);
+      else if (ctl_count != 0) ctl_count <= ctl_count - 7'd1;
+      ctl_transfer_rst <= soft_reset[5] || ctl_count > 7'd1;
+    end
+  end
+
   // Soft-reset stretch
   logic [4:0] soft_count [5];
   logic [4:0] soft_active;
@@ -48,7 +70,8 @@ module dbfn_reset_ctrl #(
       for (int i = 0; i < 5; i++) soft_count[i] <= '0;
     end else begin
       for (int i = 0; i < 5; i++) begin
-        if (soft_reset[i])          soft_count[i] <= 5'(SOFT_HOLD);
+        if (ctl_count != 0)          soft_count[i] <= '0;
+        else if (soft_reset[i])      soft_count[i] <= 5'(SOFT_HOLD);
         else if (soft_count[i] != 0) soft_count[i] <= soft_count[i] - 5'd1;
       end
     end
@@ -56,6 +79,12 @@ module dbfn_reset_ctrl #(
 
   always_comb
     for (int i = 0; i < 5; i++) soft_active[i] = soft_count[i] != 0;
+
+  // ADC link leave requests, a level the link takes into dp_clk
+  always_ff @(posedge clk or posedge ctl_rst) begin
+    if (ctl_rst) adc_leave_req <= '0;
+    else         adc_leave_req <= soft_active[2:1];
+  end
 
   // Edge-clock sequences
   logic       started;
@@ -65,7 +94,7 @@ module dbfn_reset_ctrl #(
   logic [5:0] adc_hold [2];
   logic [5:0] link_hold [2];
 
-  assign adc_seq_now  = (adc_steady & ~steady_prev) | (soft_reset[2:1] & adc_steady);
+  assign adc_seq_now  = adc_steady & ~steady_prev;
   assign link_seq_now = {2{!started}} | soft_reset[4:3];
 
   always_ff @(posedge clk or posedge ctl_rst) begin
@@ -105,7 +134,7 @@ module dbfn_reset_ctrl #(
     end else begin
       dp_request <= soft_active[0];
       for (int l = 0; l < 2; l++) begin
-        adc_request[l]  <= soft_active[1+l] || adc_hold[l] != 0 || adc_seq_now[l] || !adc_steady[l];
+        adc_request[l]  <= adc_hold[l] != 0 || adc_seq_now[l] || !adc_steady[l];
         link_request[l] <= soft_active[3+l] || link_hold[l] != 0 || link_seq_now[l];
       end
     end

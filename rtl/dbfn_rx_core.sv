@@ -3,6 +3,8 @@
 // on eight samples and then writes every sample into the FIFO, checking the frame
 // word each time. The datapath side reads one sample at the read point of every grid
 // sample, zeroes the link while it is lost and rejoins only at a block boundary.
+// A leave request drops the link at the next block boundary as if it were lost, so
+// the edge-clock sequence reruns and the link rejoins as after a lost clock.
 module dbfn_rx_core #(
   parameter int FIFO_ADDR_WIDTH = 3
 ) (
@@ -24,6 +26,7 @@ module dbfn_rx_core #(
   input  logic [1:0]    read_point,
   input  logic          clock_lost,
   input  logic          restart_done,
+  input  logic          leave,
   output logic          restart_needed,
 
   output logic [7:0]    out_re [2],
@@ -225,6 +228,8 @@ module dbfn_rx_core #(
   logic dry_now;
   logic loss_now;
   logic flush_now;
+  logic leave_pending;
+  logic leave_now;
   logic sample_zero;
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin
@@ -232,10 +237,11 @@ module dbfn_rx_core #(
     else        read_now <= grid_running && grid_phase == read_point;
   end
 
+  assign leave_now = leave_pending && read_now && block_now;
   assign dry_now   = read_now && read_empty;
-  assign loss_now  = joined && (dry_now || !aligned_dp || clock_lost);
+  assign loss_now  = joined && (dry_now || !aligned_dp || clock_lost || leave_now);
   assign join_now  = !joined && read_now && block_now && !read_empty && aligned_dp &&
-                     !clock_lost && !restart_needed;
+                     !clock_lost && !restart_needed && !leave_pending;
   assign flush_now = !joined && read_level > 1;
 
   assign read_enable = (read_now && !read_empty) || flush_now;
@@ -245,12 +251,16 @@ module dbfn_rx_core #(
     if (dp_rst) begin
       joined         <= 1'b0;
       restart_needed <= 1'b0;
+      leave_pending  <= 1'b0;
     end else begin
       if (loss_now) joined <= 1'b0;
       else if (join_now) joined <= 1'b1;
 
-      if (loss_now) restart_needed <= 1'b1;
+      if (loss_now || leave_now) restart_needed <= 1'b1;
       else if (restart_done) restart_needed <= 1'b0;
+
+      if (leave) leave_pending <= 1'b1;
+      else if (leave_now) leave_pending <= 1'b0;
     end
   end
 

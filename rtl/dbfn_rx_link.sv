@@ -16,6 +16,7 @@ module dbfn_rx_link #(
   input  logic        ctl_clk,
   input  logic        ctl_rst,
   input  logic        seq_req,
+  input  logic        leave_req,
   input  logic        mon_lost,
   input  logic        mon_steady,
   output logic        adc_clk,
@@ -218,6 +219,25 @@ module dbfn_rx_link #(
 
   assign restart_done = done_toggle_dp != done_toggle_seen;
 
+  // Soft reset of the link, taken by the core at the next block boundary
+  logic leave_req_dp;
+  logic leave_req_seen;
+  logic leave;
+
+  dbfn_sync u_sync_leave (
+    .clk (dp_clk),
+    .rst (dp_rst),
+    .d   (leave_req),
+    .q   (leave_req_dp)
+  );
+
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) leave_req_seen <= 1'b0;
+    else        leave_req_seen <= leave_req_dp;
+  end
+
+  assign leave = leave_req_dp && !leave_req_seen;
+
   // Receive fabric
   logic [3:0] gear_data [8];
 
@@ -241,6 +261,7 @@ module dbfn_rx_link #(
     .read_point       (cfg_read_point),
     .clock_lost       (clock_lost_dp),
     .restart_done     (restart_done),
+    .leave            (leave),
     .restart_needed   (restart_needed_dp),
     .out_re           (out_re),
     .out_im           (out_im),

@@ -52,13 +52,19 @@ module dbfn_top #(
 
   // Resets and clock monitors
   logic       ctl_rst;
+  // The register file clears its transfer state on this reset and holds its
+  // SPI edge detectors on it, so it is used both ways.
+  /* verilator lint_off SYNCASYNCNET */
+  logic       ctl_transfer_rst;
+  /* verilator lint_on SYNCASYNCNET */
   logic       spi_rst;
   logic       dp_rst;
   logic [1:0] adc_rst;
   logic [1:0] link_rst;
   logic [1:0] adc_seq_req;
+  logic [1:0] adc_leave_req;
   logic [1:0] link_seq_req;
-  logic [4:0] soft_reset;
+  logic [5:0] soft_reset;
   logic [1:0] adc_clk;
   logic [1:0] tx_clk;
   logic [1:0] clock_lost;
@@ -76,11 +82,13 @@ module dbfn_top #(
     .link0_clk    (tx_clk[0]),
     .link1_clk    (tx_clk[1]),
     .ctl_rst      (ctl_rst),
+    .ctl_transfer_rst (ctl_transfer_rst),
     .spi_rst      (spi_rst),
     .dp_rst       (dp_rst),
     .adc_rst      (adc_rst),
     .link_rst     (link_rst),
     .adc_seq_req  (adc_seq_req),
+    .adc_leave_req (adc_leave_req),
     .link_seq_req (link_seq_req)
   );
 
@@ -174,6 +182,7 @@ module dbfn_top #(
   dbfn_regs #(.SAMPLES(SAMPLES)) u_regs (
     .ctl_clk            (ctl_clk),
     .ctl_rst            (ctl_rst),
+    .ctl_transfer_rst   (ctl_transfer_rst),
     .spi_wr_toggle      (spi_wr_toggle),
     .spi_wr_addr        (spi_wr_addr),
     .spi_wr_data        (spi_wr_data),
@@ -309,6 +318,7 @@ module dbfn_top #(
       .ctl_clk          (ctl_clk),
       .ctl_rst          (ctl_rst),
       .seq_req          (adc_seq_req[link]),
+      .leave_req        (adc_leave_req[link]),
       .mon_lost         (clock_lost[link]),
       .mon_steady       (clock_steady[link]),
       .adc_clk          (adc_clk[link]),

@@ -34,6 +34,9 @@ class Registers:
     def control_reset(self):
         self.gain, self.delay, self.read_point = 16, [0] * 16, [2, 2]
         self.period, self.window, self.relock = 100_000_000, 2000, 3
+        self.transfer_reset()
+
+    def transfer_reset(self):
         self.irq_status = self.irq_enable = 0
 
     def datapath_reset(self):
@@ -79,8 +82,10 @@ class Registers:
             self.events.append(("tbl_we", address, data))
             self.table[address] = data
         elif address == SOFT_RESET:
-            if data & 0x1F:
-                self.events.append(("soft", data & 0x1F, 0))
+            if data & 0x3F:
+                self.events.append(("soft", data & 0x3F, 0))
+            if data & 0x20:
+                self.transfer_reset()
         elif address == IRQ_STATUS:
             self.irq_status &= ~data & 0x3F
         elif address == IRQ_ENABLE:
@@ -298,6 +303,24 @@ def main():
     write(0x1203, 0x0BAD_CAFE)
     read(0x1200, 4)
     read(ECC_COUNTS)
+    check()
+
+    # control soft reset with an interrupt pending: the read issued at once
+    # waits at the toggle synchronizer and is taken in the first cycle after
+    write(IRQ_ENABLE, 0x3F)
+    pulse("uncorr", 0x1201)
+    check()
+    write(SOFT_RESET, 0x20)
+    read(IRQ_ENABLE)
+    ops.append(("FIRST", 1))
+    read(IRQ_STATUS)
+    read(GAIN)
+    read(0x1200, 2)
+    read(ECC_COUNTS)
+    check()
+    write(IRQ_ENABLE, 0x04)
+    pulse("uncorr", 0x1202)
+    read(IRQ_STATUS)
     check()
 
     # control reset in the middle of the traffic

@@ -7,6 +7,7 @@ out="$root/build/control/dbfn_regs"
 mkdir -p "$out"
 python3 "$here/gen_vectors.py" "$out" "$@"
 verilator --binary --timing -j 2 -Wno-fatal --top-module tb_dbfn_regs -Mdir "$out/obj" \
-  "$root/rtl/dbfn_sync.sv" "$root/rtl/dbfn_spi_slave.sv" "$root/rtl/dbfn_regs.sv" \
+  "$root/rtl/dbfn_sync.sv" "$root/rtl/dbfn_ctl_reset_sync.sv" "$root/rtl/dbfn_reset_ctrl.sv" \
+  "$root/rtl/dbfn_spi_slave.sv" "$root/rtl/dbfn_regs.sv" \
   "$here/tb_dbfn_regs.sv" >"$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
 "$out/obj/Vtb_dbfn_regs" +dir="$out"

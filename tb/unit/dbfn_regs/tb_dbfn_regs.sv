@@ -51,7 +51,7 @@ module tb_dbfn_regs;
   logic        pll_locked = 1'b1;
   logic [1:0]  tx_up = '0;
   logic [1:0]  clk_lost = '0;
-  logic [4:0]  soft_reset;
+  logic [5:0]  soft_reset;
   logic        irq_n;
   logic [9:0]  cfg_gain;
   logic [7:0]  cfg_delay [16];
@@ -96,7 +96,46 @@ module tb_dbfn_regs;
   logic [15:0] lost_last_frame [2] = '{default: '0};
   logic [1:0]  lost_slot_pulse = '0;
 
+  // Reset controller for the control transfer reset
+  logic       ctl_transfer_rst;
+  logic [1:0] adc_leave_req;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  dbfn_reset_ctrl u_reset_ctrl (
+    .clk              (ctl_clk),
+    .reset_n          (!ctl_rst),
+    .pll_locked       (1'b1),
+    .soft_reset       (soft_reset),
+    .adc_steady       (2'b11),
+    .dp_clk           (dp_clk),
+    .adc0_clk         (ctl_clk),
+    .adc1_clk         (ctl_clk),
+    .link0_clk        (dp_clk),
+    .link1_clk        (dp_clk),
+    .ctl_rst          (),
+    .ctl_transfer_rst (ctl_transfer_rst),
+    .spi_rst          (),
+    .dp_rst           (),
+    .adc_rst          (),
+    .link_rst         (),
+    .adc_seq_req      (),
+    .adc_leave_req    (adc_leave_req),
+    .link_seq_req     ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
   dbfn_regs #(.SAMPLES(SAMPLES)) dut (.*);
+
+  // SPI words taken in the first control cycle after a control soft reset
+  logic transfer_rst_before = 1'b1;
+  int   first_cycle_reads = 0;
+
+  always @(posedge ctl_clk) begin
+    if (transfer_rst_before && !ctl_transfer_rst && !ctl_rst) begin
+      if (dut.spi_read) first_cycle_reads++;
+    end
+    transfer_rst_before <= ctl_transfer_rst;
+  end
 
   int errors = 0;
 
@@ -298,6 +337,12 @@ module tb_dbfn_regs;
             for (int i = 0; i < int'(words); i++)
               if (result[i] !== data[i])
                 fail($sformatf("read %h is %h, expected %h", address + i, result[i], data[i]));
+        end
+        "FIRST": begin
+          if ($fscanf(fd, "%h", value) != 1) $fatal(1, "bad FIRST");
+          if (first_cycle_reads != int'(value))
+            fail($sformatf("%0d reads in the first cycle after a control soft reset, expected %0d",
+                           first_cycle_reads, value));
         end
         "ST": begin
           if ($fscanf(fd, "%s %h", name, value) != 2) $fatal(1, "bad ST");

@@ -23,3 +23,5 @@ echo "delay 25 ns, other divider start";         run +delay_ps=25000 +expect_lag
 echo "delay 35 ns, next sample";                 run +delay_ps=35000 +expect_lag=4 +expect_alarm=1
 echo "read point 3 at delay 0";                  run +delay_ps=0 +read_point=3 +expect_lag=2 +expect_alarm=0
 echo "clock dropout of 6 bits";                  run +delay_ps=15000 +expect_lag=3 +dropout_edge=1500 +dropout_bits=6
+echo "link soft reset";                          run +delay_ps=15000 +expect_lag=3 +leave_edge=1500
+echo "link soft reset, read point 3";            run +delay_ps=0 +read_point=3 +expect_lag=2 +leave_edge=2100

@@ -17,6 +17,7 @@ module tb_dbfn_rx_link;
   int expect_alarm;
   int dropout_edge;
   int dropout_bits;
+  int leave_edge;
   int break_check;
 
   logic [127:0] samples [SAMPLE_COUNT];
@@ -46,6 +47,7 @@ module tb_dbfn_rx_link;
     if (!$value$plusargs("expect_alarm=%d", expect_alarm)) expect_alarm = -1;
     if (!$value$plusargs("dropout_edge=%d", dropout_edge)) dropout_edge = -1;
     if (!$value$plusargs("dropout_bits=%d", dropout_bits)) dropout_bits = 0;
+    if (!$value$plusargs("leave_edge=%d", leave_edge)) leave_edge = -1;
     if (!$value$plusargs("break=%d", break_check)) break_check = 0;
     $readmemh("samples.hex", samples);
     #(delay_ps);
@@ -84,6 +86,20 @@ module tb_dbfn_rx_link;
     #10000 dp_rst = 1'b0;
   end
 
+  // Soft reset of the link, held for as many control cycles as the reset controller holds it
+  logic leave_req = 1'b0;
+
+  initial begin
+    #1;
+    if (leave_edge >= 0) begin
+      #(64'(leave_edge) * 40000);
+      @(posedge ctl_clk);
+      leave_req <= 1'b1;
+      repeat (16) @(posedge ctl_clk);
+      leave_req <= 1'b0;
+    end
+  end
+
   // Device under test
   logic [7:0]  out_re [2];
   logic [7:0]  out_im [2];
@@ -101,6 +117,7 @@ module tb_dbfn_rx_link;
     .ctl_clk          (ctl_clk),
     .ctl_rst          (ctl_rst),
     .seq_req          (1'b0),
+    .leave_req        (leave_req),
     .mon_lost         (1'b0),
     .mon_steady       (1'b1),
     .adc_clk          (adc_clk),
@@ -156,7 +173,7 @@ module tb_dbfn_rx_link;
         $display("ERROR grid %0d: zero bits differ %b", grid, out_zero);
       end
       if (out_zero[0]) begin
-        if (dropout_edge < 0 || rejoin >= 0) begin
+        if ((dropout_edge < 0 && leave_edge < 0) || rejoin >= 0) begin
           errors++;
           if (errors < 10) $display("ERROR grid %0d: zero bit set", grid);
         end
@@ -208,7 +225,7 @@ module tb_dbfn_rx_link;
       errors++;
       $display("ERROR alarm %0d, expected %0d", alarm_seen, expect_alarm);
     end
-    if (dropout_edge >= 0) begin
+    if (dropout_edge >= 0 || leave_edge >= 0) begin
       if (zero_first < 0 || rejoin < 0) begin
         errors++;
         $display("ERROR dropout not seen as a loss (first %0d, rejoin %0d)", zero_first, rejoin);
@@ -220,9 +237,25 @@ module tb_dbfn_rx_link;
           $display("ERROR LOST_FRAMES %0d..%0d, expected %0d..%0d",
                    lost_first_frame, lost_last_frame, zero_first / 64, zero_last / 64);
         end
-        if (zero_first > dropout_edge - ORIGIN_EDGE + 4 || zero_first < dropout_edge - ORIGIN_EDGE - 4) begin
+        if (dropout_edge >= 0 &&
+            (zero_first > dropout_edge - ORIGIN_EDGE + 4 || zero_first < dropout_edge - ORIGIN_EDGE - 4)) begin
           errors++;
           $display("ERROR first zeroed sample %0d too far from the dropout", zero_first);
+        end
+
+        // A soft reset leaves at the first block boundary after the request and
+        // rejoins at the next one
+        if (leave_edge >= 0) begin
+          if ((4 * zero_first) % BLOCK_CYCLES != 0 || zero_first <= leave_edge - ORIGIN_EDGE ||
+              zero_first > leave_edge - ORIGIN_EDGE + BLOCK_CYCLES / 4) begin
+            errors++;
+            $display("ERROR first zeroed sample %0d is not the first block start after the request",
+                     zero_first);
+          end
+          if (rejoin != zero_first + BLOCK_CYCLES / 4) begin
+            errors++;
+            $display("ERROR rejoin at %0d, expected %0d", rejoin, zero_first + BLOCK_CYCLES / 4);
+          end
         end
       end
     end
