@@ -92,6 +92,10 @@ ARM_NEXT = 1 << 31
 MAX_BLOCKS = 4096
 
 SPI_WRITE, SPI_READ, PPS_PULSE, ADC_STOP, ADC_START, BOARD_RESET, ADC_DELAY, END = 1, 2, 3, 4, 5, 6, 7, 9
+SPI_CUT, CUT_PACKET = 8, 12
+
+# SOFT_RESET bits
+SOFT_RESET_BITS = {"datapath": 1 << 0, "adc0": 1 << 1, "adc1": 1 << 2, "control": 1 << 5}
 
 # Stored word widths of the weight and schedule tables
 ECC_WEIGHT_BITS = 39
@@ -155,6 +159,8 @@ class Case:
         self.notes = []
         self.stops = []
         self.injections = []
+        self.irq_enable = 0
+        self.control_reset_cycle = None
 
     # time conversion
     def block_edge(self, item):
@@ -278,6 +284,10 @@ class Case:
             self.step_change(step["change"], placement)
         elif "inject" in step:
             self.step_inject(step["inject"], placement)
+        elif "soft_reset" in step:
+            self.step_soft_reset(step["soft_reset"], placement)
+        elif "spi_cut" in step:
+            self.step_spi_cut(step["spi_cut"], placement)
         else:
             raise CaseError(f"unknown config step {step}")
 
@@ -295,8 +305,64 @@ class Case:
             self.registers[name] = value
         elif name in PLAIN_WRITES:
             self.write(name, value, **placement)
+            if name == "IRQ_ENABLE":
+                self.irq_enable = value & 0x3F
         else:
             raise NotImplementedError(f"a plain write to {name} is not modelled")
+
+    def step_soft_reset(self, what, placement):
+        if what not in SOFT_RESET_BITS:
+            raise CaseError(f"unknown soft reset {what!r}")
+        if what == "control":
+            window = self.write("SOFT_RESET", SOFT_RESET_BITS[what], **placement)
+            self.irq_enable = 0
+            self.control_reset_cycle = window[0]
+            self.notes.append(f"control soft reset in grid cycles {window[0]} to {window[1]}")
+        elif what in ("adc0", "adc1"):
+            self.soft_leave(int(what[-1]), placement)
+        else:
+            raise CaseError("a datapath soft reset splits the case and is taken apart before "
+                            "the case is configured")
+
+    def soft_leave(self, link, placement):
+        """ADC link soft reset: zeroed from a block boundary, rejoining as after a lost clock."""
+        window = self.write("SOFT_RESET", SOFT_RESET_BITS[f"adc{link}"],
+                            latency=timing.SOFT_LEAVE_LATENCY, **placement)
+        block = self.first_block_after(window[1] + timing.SOFT_LEAVE_LATENCY[1])
+        first = 64 * self.samples * block
+        runs = self.zero_runs(link)
+        if first < runs[-1][1]:
+            raise CaseError(f"link {link} is soft reset at block {block}, before it has joined at "
+                            f"grid sample {runs[-1][1]}")
+        first_ns = timing.edge_ns(self.origin) + first * timing.REF_PERIOD_NS
+        low, high = (first_ns + bound for bound in timing.ADC_SOFT_REJOIN_NS)
+        block_ns = 256 * self.samples * timing.DP_PERIOD_NS
+        rejoin = -(-(low - timing.edge_ns(self.origin)) // block_ns)
+        if timing.edge_ns(self.origin) + rejoin * block_ns <= high:
+            raise CaseError(f"block {rejoin} starts inside the rejoin window of link {link} after "
+                            f"its soft reset")
+        join = 64 * self.samples * rejoin
+        self.stops.append({"link": link, "first": first, "join": join})
+        self.notes.append(f"link {link}: soft reset in grid cycles {window[0]} to {window[1]}, "
+                          f"grid samples {first} to {join - 1} zeroed, rejoins at block {rejoin}")
+
+    def step_spi_cut(self, cut, placement):
+        """A write whose spi_cs_n rises after `bits` clocks, which must leave no trace."""
+        address = register(cut["write"])
+        bits = int(cut["bits"])
+        if not 1 <= bits < timing.spi_bits():
+            raise CaseError(f"a cut write stops after 1 to {timing.spi_bits() - 1} clocks, not {bits}")
+        edge = self.origin if self.spi_end_ns is None else timing.spi_next_edge(self.spi_end_ns)
+        if "at" in placement:
+            if placement["at"] < edge:
+                raise CaseError(f"the cut write at edge {placement['at']} overlaps the previous "
+                                f"transaction")
+            edge = placement["at"]
+        start = timing.edge_ns(edge) + timing.SPI_START_NS
+        self.spi_end_ns = start + timing.SPI_LEAD_NS + timing.SPI_BIT_NS * bits
+        self.events.append((edge, SPI_CUT, address, int(cut["value"]) & 0xFFFFFFFF, bits))
+        self.notes.append(f"write of {NAMES.get(address, hex(address))} cut after {bits} clocks "
+                          f"at edge {edge}")
 
     def step_read(self, name, expect, mask, placement):
         name = NAMES.get(register(name), name)
@@ -320,6 +386,10 @@ class Case:
             self.read_link_state(name, placement, mask)
         elif name in ("LOST_SLOTS[0]", "LOST_SLOTS[1]", "ECC_COUNTS"):
             self.read_counts(name, placement)
+        elif name == "IRQ_ENABLE":
+            self.read(name, self.irq_enable, 0x3F, **placement)
+        elif name == "IRQ_STATUS":
+            self.read_irq_status(placement)
         else:
             raise CaseError(f"the model does not know the value of {name}: give expect and mask")
 
@@ -336,6 +406,18 @@ class Case:
             raise CaseError(f"PPS_COUNTS changes while it is read at edge {self.events[mark][0]}")
         edge, code, address, _, _ = self.events[mark]
         self.events[mark] = (edge, code, address, values.pop(), 0xFFFFFFFF)
+
+    def read_irq_status(self, placement):
+        """IRQ_STATUS is known only as zero after a control soft reset with no event since."""
+        if self.control_reset_cycle is None or self.injections or self.pps_edges:
+            raise CaseError("the model knows IRQ_STATUS only after a control soft reset, in a case "
+                            "without PPS or error injection: give expect and mask")
+        window = self.read("IRQ_STATUS", 0, 0x3F, **placement)
+        for stop in self.stops:
+            if timing.DP_PER_EDGE * stop["first"] <= window[1] + 8 and \
+                    timing.DP_PER_EDGE * stop["join"] >= self.control_reset_cycle:
+                raise CaseError("a link is lost between the control soft reset and the IRQ_STATUS "
+                                "read")
 
     def step_delays(self, values, placement):
         values = [int(v) for v in values]

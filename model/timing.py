@@ -29,6 +29,17 @@ ADC_GLITCH_FIRST_ZERO = 0  # first zeroed grid sample less the one that carries 
 ADC_GLITCH_REJOIN_NS = (680, 1280)  # dropout edge to the link being ready to join, design constant measured on the RTL at 980 ns
 LOST_FRAME_OFFSET = 0  # LOST_FRAMES less the grid frame of the zeroed sample, design constant measured on the RTL
 
+# Soft resets
+# A SOFT_RESET write reaches the receive read point at most this many grid
+# cycles after the end of its arrival window, so a block marker within it
+# leaves the block of an ADC link soft reset undecided.
+SOFT_LEAVE_LATENCY = (0, 16)
+# First zeroed grid sample of an ADC link soft reset to the link being ready
+# to join, design constant measured on the RTL (receive unit testbench) at
+# 0.91 to 0.93 us. It follows the edge-clock sequence, the aligner's confirm
+# and the FIFO restart, so it must be measured again whenever they change.
+ADC_SOFT_REJOIN_NS = (700, 1200)
+
 # PPS pin
 PPS_OFFSET_NS = 5
 PPS_SEEN_CYCLES = 4  # grid cycles from the reference edge to the cycle whose tick reads 0

@@ -10,6 +10,9 @@
 module dbfn_reset_ctrl #(
   parameter int SOFT_HOLD = 16,
   parameter int SEQ_HOLD  = 32,
+  // Longer than one SPI write at 20 MHz, so a table write issued at once
+  // after the SOFT_RESET write waits in the control domain for the release.
+  parameter int DP_HOLD   = 200,
   // One SPI word at 20 MHz, so a read issued at once after the SOFT_RESET
   // write has its address waiting at the boundary when the reset ends.
   parameter int CTL_HOLD  = 80
@@ -62,7 +65,7 @@ module dbfn_reset_ctrl #(
   end
 
   // Soft-reset stretch
-  logic [4:0] soft_count [5];
+  logic [7:0] soft_count [5];
   logic [4:0] soft_active;
 
   always_ff @(posedge clk or posedge ctl_rst) begin
@@ -71,8 +74,8 @@ module dbfn_reset_ctrl #(
     end else begin
       for (int i = 0; i < 5; i++) begin
         if (ctl_count != 0)          soft_count[i] <= '0;
-        else if (soft_reset[i])      soft_count[i] <= 5'(SOFT_HOLD);
-        else if (soft_count[i] != 0) soft_count[i] <= soft_count[i] - 5'd1;
+        else if (soft_reset[i])      soft_count[i] <= 8'(i == 0 ? DP_HOLD : SOFT_HOLD);
+        else if (soft_count[i] != 0) soft_count[i] <= soft_count[i] - 8'd1;
       end
     end
   end

@@ -92,6 +92,7 @@ module tb_top #(
   logic [255:0] adc_samples [$];
   case_event_t events [$];
   logic [15:0] expected [2][$];
+  bit cut_packets [2][longint];
   int expected_packets [2];
   longint end_edge;
 
@@ -246,6 +247,12 @@ module tb_top #(
         1, 7: if (fields < 4) $fatal(1, "events.txt line %0d needs a and b", number);
         2: if (fields < 5) $fatal(1, "events.txt line %0d needs a, b and c", number);
         4, 5: if (fields < 3 || item.a > 1) $fatal(1, "events.txt line %0d needs a link", number);
+        8: if (fields < 5 || item.c < 1 || item.c >= 56)
+             $fatal(1, "events.txt line %0d needs a, b and a cut inside the write", number);
+        12: begin
+          if (fields < 4 || item.a > 1) $fatal(1, "events.txt line %0d needs a link and a packet", number);
+          cut_packets[item.a][item.b] = 1'b1;
+        end
         3, 6, 9: ;
         default: $fatal(1, "events.txt line %0d has unknown code %0d", number, item.code);
       endcase
@@ -408,8 +415,8 @@ module tb_top #(
   longint spi_ready_ps = 0;
 
   task automatic spi_transfer(input bit read, input logic [15:0] address, input logic [31:0] data,
-                              output logic [31:0] result);
-    int bits = read ? 64 : 56;
+                              input int cut, output logic [31:0] result);
+    int bits = cut > 0 ? cut : read ? 64 : 56;
     logic [63:0] frame = read ? {8'h03, address, 8'h00, 32'h0} : {8'h02, address, data, 8'h00};
 
     result = '0;
@@ -435,7 +442,7 @@ module tb_top #(
     logic [31:0] result;
 
     foreach (events[index]) begin
-      if (events[index].code != 1 && events[index].code != 2)
+      if (events[index].code != 1 && events[index].code != 2 && events[index].code != 8)
         continue;
       // A transaction waits for the first reference edge that keeps 200 ns
       // between the previous rising spi_cs_n and its own falling edge.
@@ -443,7 +450,8 @@ module tb_top #(
       if (ref_edge * REF_PS + SPI_START_PS < spi_ready_ps)
         ref_edge = (spi_ready_ps - SPI_START_PS + REF_PS - 1) / REF_PS;
       wait_until(ref_edge * REF_PS + SPI_START_PS);
-      spi_transfer(events[index].code == 2, 16'(events[index].a), 32'(events[index].b), result);
+      spi_transfer(events[index].code == 2, 16'(events[index].a), 32'(events[index].b),
+                   events[index].code == 8 ? int'(events[index].c) : 0, result);
       spi_ready_ps = $time + SPI_GAP_PS;
 
       if (events[index].code == 2) begin
@@ -571,7 +579,10 @@ module tb_top #(
   endfunction
 
   function automatic void start_packet(int link, longint sample_ps);
-    if (continuing[link] && gap_samples[link] != 15)
+    if (cut_packets[link].exists(longint'(received[link]) - 1) && continuing[link])
+      fail($sformatf("link %0d: packet %0d follows the cut packet without a quiet link", link,
+                     received[link]));
+    else if (continuing[link] && gap_samples[link] != 15)
       fail($sformatf("link %0d: packet %0d starts %0d bit times after the previous one ended",
                      link, received[link], gap_samples[link] - 15));
     packet_words[link][0] = 16'hFFFF;
@@ -599,6 +610,12 @@ module tb_top #(
     if (dump_handle[link] != 0)
       for (int index = 0; index < WORDS; index++)
         $fdisplay(dump_handle[link], "%04h", packet_words[link][index]);
+
+    // A packet cut by a reset is neither checked nor compared
+    if (cut_packets[link].exists(longint'(number))) begin
+      $display("link %0d packet %0d: cut, as expected", link, number);
+      return;
+    end
     if (crc != sent) begin
       fail($sformatf("link %0d packet %0d: CRC %08h, computed %08h", link, number, sent, crc));
       good = 1'b0;
