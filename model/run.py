@@ -122,7 +122,7 @@ def register(name):
 
 
 class Case:
-    def __init__(self, spec, samples=None, cut_edge=None):
+    def __init__(self, spec, samples=None, cut_edge=None, origin=None, carry=None):
         self.spec = spec
         self.cut_edge = cut_edge
         self.samples = int(samples or spec["samples"])
@@ -132,12 +132,16 @@ class Case:
 
         unknown = set(spec) - {"name", "samples", "reset_edge", "adc_delay_ps", "read_point",
                                "sources", "dither", "seed", "pps", "config",
-                               "blocks_after_change", "blocks", "events", "comment"}
+                               "blocks_after_change", "blocks", "events", "comment",
+                               "datapath_reset_last"}
         if unknown:
             raise CaseError(f"unknown case keys {sorted(unknown)}")
 
         self.reset_edge = int(spec.get("reset_edge", 10))
-        self.origin = timing.grid_origin(self.reset_edge)
+        self.origin = timing.grid_origin(self.reset_edge) if origin is None else origin
+        # A grid restarted by a datapath soft reset, with the control domain kept
+        self.soft_epoch = origin is not None
+        self.datapath_reset = None
         self.delay_ps = [int(v) for v in spec.get("adc_delay_ps", [20000, 20000])]
         self.read_point = [int(v) for v in spec.get("read_point", [2, 2])]
         self.lag = [timing.rx_lag(d, r) for d, r in zip(self.delay_ps, self.read_point)]
@@ -161,6 +165,17 @@ class Case:
         self.injections = []
         self.irq_enable = 0
         self.control_reset_cycle = None
+        if carry is not None:
+            self.events = []
+            self.reset_rise_ns = carry["reset_rise_ns"]
+            self.spi_end_ns = carry["spi_end_ns"]
+            self.irq_enable = carry["irq_enable"]
+            self.gain = carry["gain"]
+            if self.gain != dsp.RESET_GAIN:
+                self.gains.append((0, self.gain))
+            self.delays = carry["delays"].copy()
+            self.delay_changes = [(0, element, int(value)) for element, value in enumerate(self.delays)
+                                  if value]
 
     # time conversion
     def block_edge(self, item):
@@ -303,12 +318,45 @@ class Case:
             window = self.write(name, value, **placement)
             self.timebase_writes.append((window, name, value))
             self.registers[name] = value
+        elif isinstance(name, str) and name.startswith("0x") and \
+                schedule.SCHEDULE_BASE <= register(name) < schedule.SCHEDULE_BASE + 2 * schedule.TABLE_SLOTS:
+            address = register(name) - schedule.SCHEDULE_BASE
+            link, slot = divmod(address, schedule.TABLE_SLOTS)
+            if slot >= schedule.slots(self.samples) or value & ~0x7FF:
+                raise NotImplementedError(f"a write of {value:#x} to schedule entry {name} is not "
+                                          f"modelled")
+            mark = len(self.events)
+            self.write(register(name), value, **placement)
+            if self.waited_in_reset(self.events[mark][0]):
+                self.notes.append(f"shadow write of {name} waited during the datapath reset and "
+                                  f"is dropped")
+                return
+            self.shadow_schedule[link][slot] = ((value >> 6 & 15, value & 63)
+                                                if value >> 10 & 1 else None)
         elif name in PLAIN_WRITES:
             self.write(name, value, **placement)
             if name == "IRQ_ENABLE":
                 self.irq_enable = value & 0x3F
         else:
             raise NotImplementedError(f"a plain write to {name} is not modelled")
+
+    def waited_in_reset(self, edge):
+        """True for a write that ends while the datapath is held in reset.
+
+        Such a write is delivered as the reset ends, while the tables are being
+        cleared, so a shadow write is dropped and sets the sticky bit.
+        """
+        if not self.soft_epoch:
+            return False
+        start = timing.edge_ns(edge) + timing.SPI_START_NS
+        last_rise = start + timing.SPI_LEAD_NS + timing.SPI_BIT_NS * (timing.spi_bits() - 1)
+        release = self.reset_rise_ns + timing.DP_RESET_HOLD_NS
+        if last_rise < release - 200:
+            return True
+        if last_rise < timing.edge_ns(self.origin):
+            raise NotImplementedError(f"a write at edge {edge} may meet the table clearing after "
+                                      f"the datapath soft reset")
+        return False
 
     def step_soft_reset(self, what, placement):
         if what not in SOFT_RESET_BITS:
@@ -320,9 +368,48 @@ class Case:
             self.notes.append(f"control soft reset in grid cycles {window[0]} to {window[1]}")
         elif what in ("adc0", "adc1"):
             self.soft_leave(int(what[-1]), placement)
+        elif self.spec.get("datapath_reset_last"):
+            self.soft_datapath(placement)
         else:
-            raise CaseError("a datapath soft reset splits the case and is taken apart before "
-                            "the case is configured")
+            raise NotImplementedError("only one datapath soft reset a case is modelled")
+
+    def soft_datapath(self, placement):
+        """Datapath soft reset: the packet on the pins is cut and the grid restarts."""
+        edge = self.origin if self.spi_end_ns is None else timing.spi_next_edge(self.spi_end_ns)
+        if "at" in placement:
+            if placement["at"] < edge:
+                raise CaseError(f"the datapath soft reset at edge {placement['at']} overlaps the "
+                                f"previous transaction")
+            edge = placement["at"]
+        first_ps = (timing.edge_ps(self.origin) + 256 * self.samples * timing.DP_PERIOD_NS * 1000
+                    + timing.PIPELINE_PS)
+        slot_ps = 128 * timing.DP_PERIOD_NS * 1000
+        word_ps = timing.DP_PERIOD_NS * 1000
+        while True:
+            start = timing.edge_ns(edge) + timing.SPI_START_NS
+            last_rise = start + timing.SPI_LEAD_NS + timing.SPI_BIT_NS * (timing.spi_bits() - 1)
+            low = 1000 * (last_rise + timing.DP_RESET_PIN_STOP_NS[0]) - first_ps
+            high = (1000 * (last_rise + timing.DP_RESET_PIN_STOP_NS[1]) - first_ps
+                    + timing.PIPELINE_SPREAD_PS)
+            slot = low // slot_ps
+            if low - slot * slot_ps >= timing.DP_RESET_CUT_MIN_WORDS * word_ps \
+                    and high < (slot + 1) * slot_ps:
+                break
+            if "at" in placement:
+                raise CaseError(f"the datapath soft reset at edge {edge} stops the pins {low} to "
+                                f"{high} ps after the first packet, too near a packet start")
+            edge += 1
+        if slot < 0:
+            raise CaseError(f"the datapath soft reset at edge {edge} comes before the first packet")
+        origin_ns = last_rise + timing.DP_RESET_ORIGIN_NS
+        if origin_ns % timing.REF_PERIOD_NS:
+            raise CaseError(f"the grid origin after the datapath soft reset at edge {edge} is off "
+                            f"a reference edge")
+        self.write("SOFT_RESET", SOFT_RESET_BITS["datapath"], at=edge)
+        self.datapath_reset = {"edge": edge, "slot": slot, "last_rise": last_rise,
+                               "origin": origin_ns // timing.REF_PERIOD_NS}
+        self.notes.append(f"datapath soft reset at edge {edge}: packet {slot} of each link cut, "
+                          f"grid origin {origin_ns // timing.REF_PERIOD_NS}")
 
     def soft_leave(self, link, placement):
         """ADC link soft reset: zeroed from a block boundary, rejoining as after a lost clock."""
@@ -388,6 +475,11 @@ class Case:
             self.read_counts(name, placement)
         elif name == "IRQ_ENABLE":
             self.read(name, self.irq_enable, 0x3F, **placement)
+        elif isinstance(name, str) and name.startswith("0x") and \
+                schedule.SCHEDULE_BASE <= register(name) < schedule.SCHEDULE_BASE + 2 * schedule.TABLE_SLOTS:
+            link, slot = divmod(register(name) - schedule.SCHEDULE_BASE, schedule.TABLE_SLOTS)
+            entry = self.shadow_schedule[link][slot] if slot < len(self.shadow_schedule[link]) else None
+            self.read(register(name), schedule.entry_word(entry), 0x7FF, **placement)
         elif name == "IRQ_STATUS":
             self.read_irq_status(placement)
         else:
@@ -747,13 +839,17 @@ class Case:
     def configure(self):
         self.setup_pps()
         self.setup_events()
-        self.read("ID", ID_VALUE)
-        self.read("BUILD", self.samples, 0xFF)
+        if not self.soft_epoch:
+            self.read("ID", ID_VALUE)
+            self.read("BUILD", self.samples, 0xFF)
         for step in self.spec.get("config", []):
             self.step(step)
 
         self.last_slot = None
-        if self.cut_edge is not None:
+        if self.datapath_reset is not None:
+            self.last_slot = self.datapath_reset["slot"]
+            self.blocks = self.last_slot // schedule.slots(self.samples) + 1
+        elif self.cut_edge is not None:
             if self.spi_end_ns > timing.edge_ns(self.cut_edge):
                 raise CaseError(f"the configuration after the reset at edge {self.reset_edge} is "
                                 f"still on SPI at the next reset")
@@ -810,7 +906,13 @@ class Case:
         return stimulus.mix(fields, self.spec.get("dither", True), self.spec.get("seed", 0))
 
     def join_sample(self):
-        """Grid sample at which both ADC links join after the board reset."""
+        """Grid sample at which both ADC links join after the board reset.
+
+        After a datapath soft reset the links realign within ADC_SOFT_REJOIN_NS of the
+        release and the grid starts 2,048 cycles later, so they join at block 0.
+        """
+        if self.soft_epoch:
+            return 0
         release_ns = timing.edge_ns(self.reset_edge + timing.RESET_PULSE_EDGES)
         block_ns = 256 * self.samples * timing.DP_PERIOD_NS
         origin_ns = timing.edge_ns(self.origin)
@@ -997,8 +1099,40 @@ def generate_epochs(spec, samples, outdir):
     return case, streams
 
 
+def generate_soft_epochs(spec, samples, outdir):
+    """A case split by a datapath soft reset: the steps after it configure the new grid."""
+    config = spec.get("config", [])
+    marks = [n for n, step in enumerate(config) if step.get("soft_reset") == "datapath"]
+    if len(marks) != 1:
+        raise NotImplementedError("only one datapath soft reset a case is modelled")
+    if spec.get("pps") or any(event.get("type") == "reset" for event in spec.get("events", [])):
+        raise NotImplementedError("a datapath soft reset with a PPS or a board reset is not modelled")
+    first = Case(dict(spec, config=config[:marks[0] + 1], datapath_reset_last=True), samples)
+    first.configure()
+    cut = first.datapath_reset
+    carry = {"spi_end_ns": first.spi_end_ns, "irq_enable": first.irq_enable, "gain": first.gain,
+             "delays": first.delays, "reset_rise_ns": cut["last_rise"]}
+    second = Case(dict(spec, config=config[marks[0] + 1:], events=[]), samples,
+                  origin=cut["origin"], carry=carry)
+    second.configure()
+
+    adc = second.adc_samples()
+    streams = [[], []]
+    for epoch in (first, second):
+        for link, stream in enumerate(epoch.expected_packets(epoch.channelize(adc))):
+            streams[link] += stream
+    first.events += second.events
+    first.events += [(cut["edge"], CUT_PACKET, link, cut["slot"], 0) for link in (0, 1)]
+    first.end_edge, first.blocks = second.end_edge, second.blocks
+    first.notes += second.notes
+    write_outputs(first, adc, streams, Path(outdir))
+    return first, streams
+
+
 def generate(case_path, outdir, samples=None):
     spec = json.loads(Path(case_path).read_text())
+    if any(step.get("soft_reset") == "datapath" for step in spec.get("config", [])):
+        return generate_soft_epochs(spec, samples, outdir)
     if any(event.get("type") == "reset" for event in spec.get("events", [])):
         return generate_epochs(spec, samples, outdir)
     case = Case(spec, samples)

@@ -40,6 +40,23 @@ SOFT_LEAVE_LATENCY = (0, 16)
 # and the FIFO restart, so it must be measured again whenever they change.
 ADC_SOFT_REJOIN_NS = (700, 1200)
 
+# Datapath soft reset
+# The SOFT_RESET write's last rising spi_sclk edge to the pins falling quiet,
+# design constant measured on the RTL between 92.5 and 132.5 ns (three write
+# times against the packet words that were still sent).
+DP_RESET_PIN_STOP_NS = (90, 135)
+# The same edge to the new grid origin, design constant measured on the RTL. The
+# testbench starts every transaction 10 ns after a reference edge, so the origin
+# lands on a whole edge. A write at another phase can move it by one edge.
+DP_RESET_ORIGIN_NS = 24615
+# The datapath is held in reset this long after the SOFT_RESET write arrives
+# (200 ctl_clk cycles). The tables are cleared after the release, so a shadow
+# write that waited in the control domain during the reset is dropped.
+DP_RESET_HOLD_NS = 4000
+# A packet cut within its first words may not be seen at all, so the pins must
+# fall quiet at least this many words into a packet.
+DP_RESET_CUT_MIN_WORDS = 8
+
 # PPS pin
 PPS_OFFSET_NS = 5
 PPS_SEEN_CYCLES = 4  # grid cycles from the reference edge to the cycle whose tick reads 0
