@@ -189,7 +189,10 @@ Resets
 Each domain has its own reset, asserted asynchronously and released by a
 two-flop synchronizer on its own clock. The board reset (``reset_n``) and a
 loss of PLL lock reset every domain. The ``SOFT_RESET`` register pulses the
-datapath, an ADC link or an output link alone.
+control transfer logic, the datapath, an ADC link or an output link alone.
+Each row below is tested alone in mid-traffic at the pins, with traffic on
+both output links, followed at once by the earliest access that the interface
+allows.
 
 .. list-table::
    :header-rows: 1
@@ -197,19 +200,33 @@ datapath, an ADC link or an output link alone.
    * - Domain reset
      - What it does alone
      - Ports held off
-   * - control
+   * - control, from ``reset_n`` or PLL lock
      - clears the register file to its reset values and restarts the reset
        sequence of every other domain
      - SPI transactions are ignored until it ends
+   * - control, ``SOFT_RESET`` bit 5
+     - for 80 ``ctl_clk`` cycles (1.6 us, one SPI word at 20 MHz) clears the
+       bridge to the datapath, ``IRQ_STATUS``, ``IRQ_ENABLE``, the interrupt
+       edge detectors and the soft-reset stretchers; the configuration
+       registers, clock monitors, edge-clock sequencers and reset controller
+       are kept, and packets carry on untouched
+     - the SPI toggle edge detectors are held, so a word that crosses during
+       the reset waits and is taken in the first cycle after it
    * - datapath
-     - clears the delay lines, filter history and tables to their reset
-       values within 2,048 cycles, then restarts the grid on the phase
-       reference; the block sequence starts again at 0
-     - register and table access waits in the control domain
+     - held for 200 ``ctl_clk`` cycles (4 us), then clears the delay lines,
+       filter history and tables to their reset values within 2,048 cycles
+       and restarts the grid on the phase reference; the block sequence
+       starts again at 0, the ADC links realign and join at block 0, and the
+       packet on the pins of each link is cut
+     - register and table access waits in the control domain; a shadow write
+       delivered while the tables are cleared is dropped and flagged
    * - ADC link
-     - restarts the link's edge-clock sequence, word alignment and receive
-       FIFO; the link's elements are zeroed and flagged until it rejoins at a
-       block boundary with its read point
+     - the request is taken into ``dp_clk`` and the link leaves at the next
+       block boundary at its read point, zeroed and flagged from the first
+       sample of that block as for a lost clock; its edge-clock sequence, word
+       alignment and receive FIFO restart, and it rejoins at the first block
+       boundary after it is aligned, with its read point; the other link is
+       untouched
      - the receive FIFO is not read
    * - output link
      - reruns the shared edge-clock sequence and phase check, which clears
@@ -218,5 +235,16 @@ datapath, an ADC link or an output link alone.
      - the transmit FIFOs accept no word
    * - SPI
      - held while ``spi_cs_n`` is high, so every transaction starts from a
-       clean shift register and takes the first ``spi_sclk`` edge
-     - none
+       clean shift register and takes the first ``spi_sclk`` edge; a write cut
+       by ``spi_cs_n`` rising drops its partial word
+     - none, the next transaction may start 200 ns after ``spi_cs_n`` rises
+
+The control soft reset cannot clear the SPI toggle synchronizers themselves.
+A toggle carries a level, and clearing the edge detector behind it would
+replay the last word, which is the ``SOFT_RESET`` write itself. We hold the
+detectors instead, and keep the acknowledge synchronizer of the bridge out of
+the reset, so that a new request never starts before the datapath end has
+closed the one that was dropped. Two toggles of one kind inside the 1.6 us
+hold would cancel, which cannot happen at 20 MHz or slower: the read issued at
+once after the ``SOFT_RESET`` write has its address toggle in the hold and its
+first data toggle after it.

@@ -233,7 +233,8 @@ write. Addresses are word addresses.
      - ``SOFT_RESET``
      - W
      - pulses: bit 0 datapath, bit 1 ADC link 0, bit 2 ADC link 1, bit 3
-       output link 0, bit 4 output link 1
+       output link 0, bit 4 output link 1, bit 5 control transfer and
+       interrupt state (the specification gives what each does)
    * - 0x0003
      - ``STATUS``
      - R
@@ -379,3 +380,21 @@ Where requests meet
    * - register write during a reset of the datapath
      - the write waits in the control domain until the datapath is out of
        reset; the control domain never acknowledges a transfer it cannot make
+   * - shadow write delivered as a datapath soft reset ends
+     - the tables are being cleared, so the write is dropped and sets bit 5 of
+       ``CHANGE_STATUS`` (case ``reset_datapath``)
+   * - control soft reset and an SPI word crossing into ``ctl_clk``
+     - the word waits at the toggle synchronizer and is taken in the first
+       cycle after the reset (unit test ``dbfn_regs``, case ``reset_control``)
+   * - control soft reset and a datapath access on the bridge
+     - the access is made or dropped whole, and the next one starts only
+       after the datapath end has closed its handshake
+   * - soft reset during an SPI transfer
+     - the soft reset does not touch the SPI shift register, which is held
+       only by ``spi_cs_n``, so the transfer completes; a control soft reset
+       holds its word at the toggle synchronizer until the reset ends, and a
+       datapath soft reset holds a datapath write in the control domain
+       (cases ``reset_control`` and ``reset_datapath``)
+   * - ``spi_cs_n`` rising in the middle of a word
+     - the partial word is dropped and nothing is written; the next
+       transaction 200 ns later works (case ``reset_spi``)

@@ -493,7 +493,37 @@ Clocks and resets
 
 Each domain has its own reset, asserted asynchronously and released in step
 with its clock. The SPI shift register and bit counter are held in reset while
-``spi_cs_n`` is high. After each transmit edge-clock sequence the CLKDIVF
+``spi_cs_n`` is high, so a write cut short by ``spi_cs_n`` rising leaves no
+trace and the next transaction works 200 ns later. The board reset and a loss
+of PLL lock reset every domain. ``SOFT_RESET`` resets one domain alone, and no
+port accepts a transfer while the logic behind it is in reset:
+
+* Control (bit 5). The register file's transfer and interrupt state is
+  cleared: the bridge to the datapath, ``IRQ_STATUS``, ``IRQ_ENABLE`` and the
+  soft-reset stretchers. An access in flight on the bridge is either made or
+  dropped, never half made. The configuration registers (``GAIN``, ``DELAY``,
+  ``RX_READ_POINT``, ``PPS_*``), the clock monitors, the edge-clock sequencers
+  and the reset controller are kept, so the other domains and the packets
+  carry on untouched. An SPI word that crosses while the reset is held waits
+  and is taken in the first ``ctl_clk`` cycle after it.
+* Datapath (bit 0). The datapath is held in reset while an SPI write issued
+  at once after the ``SOFT_RESET`` write arrives, so that write waits in the
+  control domain and is delivered as the reset ends. The delay lines, filter
+  history and tables are then cleared and the grid restarts as after a board
+  reset, on the phase reference 2,048 cycles after the release, with blocks
+  counting from 0. A shadow write delivered during the clearing is dropped and
+  sets the sticky bit in ``CHANGE_STATUS``. The packet on the pins of each
+  link when the reset lands is cut and the link falls quiet until the first
+  packet of the new grid. The ADC links realign during the 2,048 cycles and
+  join at block 0.
+* ADC link ``l`` (bit 1 + ``l``). The request is taken into ``dp_clk``, and
+  the link leaves at the next block boundary at its read point, zeroed and
+  flagged from the first sample of that block as for a lost clock. The
+  link's edge-clock sequence, word alignment and FIFO then restart, and it
+  rejoins at the first block boundary after it is aligned, with its read
+  point, so the receive lag is unchanged. The other link is untouched.
+
+After each transmit edge-clock sequence the CLKDIVF
 output phase is checked against ``dp_clk``, and a wrong phase is corrected by
 slipping the divider one edge-clock cycle and checking again, so the link hands
 over at a fixed offset from either start phase.

@@ -85,9 +85,18 @@ Event codes:
    * - 7
      - ADC board delay of link ``a`` becomes ``b`` picoseconds
      - ``a``, ``b``
+   * - 8
+     - SPI write cut short: ``spi_cs_n`` rises after ``c`` ``spi_sclk``
+       cycles
+     - ``a`` address, ``b`` data, ``c`` cycles (1 to 55)
    * - 9
      - end of the case
      -
+   * - 12
+     - packet ``b`` of link ``a`` (counted in that link's stream) is cut by a
+       reset: it is neither compared nor CRC-checked, and the link must fall
+       quiet before the next packet
+     - ``a``, ``b``
 
 The testbench fails on any packet that differs from the model's, on a missing
 packet, on an alignment or CRC error, on a failed SPI read check, and when
@@ -181,6 +190,76 @@ the model does not know, so a double error is counted ``n`` or ``n + 1``
 times, and the model reads ``ECC_COUNTS`` only where ``n`` is even and then
 masks the lowest bit of the uncorrectable count. A corrected weight is counted
 once, within 4,096 cycles.
+
+Soft resets
+-----------
+
+Config steps ``{"soft_reset": "control"}``, ``"datapath"``, ``"adc0"`` or
+``"adc1"`` write ``SOFT_RESET``, and ``{"spi_cut": {"write": register,
+"value": v, "bits": n}}`` drives a write cut after ``n`` clocks (code 8). They
+are placed like other SPI steps, and the next step starts at the earliest time
+the interface allows. The model predicts every packet:
+
+* A control soft reset changes no packet. ``IRQ_ENABLE`` and ``IRQ_STATUS``
+  read back as 0, ``GAIN`` and ``DELAY`` as kept.
+* An ADC link soft reset zeroes the link from the first block boundary after
+  the write arrives and rejoins it at the first block boundary after
+  ``ADC_SOFT_REJOIN_NS``. The write is moved past any block marker that could
+  meet it.
+* A datapath soft reset splits the case. The steps after it configure the new
+  grid as after a board reset, with ``GAIN`` and ``DELAY`` kept, and
+  ``blocks`` counts the blocks of the new grid. The write is placed so that
+  the pins fall quiet at least 8 words into a packet, which both links mark
+  with code 12. A shadow write that ends while the datapath is held in reset
+  is dropped.
+* A cut write changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Value
+     - Meaning
+   * - ``ADC_SOFT_REJOIN_NS``
+     - 700 to 1,200
+     - first zeroed grid sample of an ADC link soft reset to the link being
+       ready, 0.91 to 0.93 us measured in the receive unit testbench; it must
+       be measured again when the receive start sequence changes
+   * - ``DP_RESET_PIN_STOP_NS``
+     - 90 to 135
+     - last rising ``spi_sclk`` edge of the ``SOFT_RESET`` write to the pins
+       falling quiet, bounded by three write times at 92.5 and 132.5 ns
+   * - ``DP_RESET_ORIGIN_NS``
+     - 24,615
+     - the same edge to the new grid origin; with the testbench's fixed SPI
+       phase the origin always lands on a whole edge, and a write at another
+       phase can move it by one edge
+   * - ``DP_RESET_HOLD_NS``
+     - 4,000
+     - the datapath reset hold after the write arrives
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Reset
+     - First access after it
+   * - ``reset_control``
+     - control, block 9
+     - ``IRQ_ENABLE`` read whose address waits at the toggle synchronizer and
+       is taken in the first ``ctl_clk`` cycle after the reset
+   * - ``reset_datapath``
+     - datapath, block 9, packet 259 of both links cut
+     - schedule entry write that waits in the control domain and is delivered
+       as the reset ends (dropped and flagged, since the tables are cleared),
+       then read back
+   * - ``reset_adc0``, ``reset_adc1``
+     - ADC link, block 9, zeroed for block 10
+     - ``STATUS`` read 200 ns after the write; the first sample of the rejoin
+       block is the first use of the link
+   * - ``reset_spi``
+     - writes cut after 55 and 12 clocks
+     - ``GAIN`` write and read 200 ns after ``spi_cs_n`` rises
 
 A soft reset of an output link is not modelled. Both links pause while the
 shared edge-clock sequence reruns and resume at the same pin time, but the

@@ -9,7 +9,7 @@ import link_format
 
 META_NAMES = ("samples", "grid_origin", "rx_lag0", "rx_lag1", "adc_delay_ps0", "adc_delay_ps1",
               "packets", "end_edge")
-EVENT_CODES = {1, 2, 3, 4, 5, 6, 7, 9}
+EVENT_CODES = {1, 2, 3, 4, 5, 6, 7, 8, 9, 12}
 HEX_WORD = re.compile(r"[0-9a-fA-F]{4}")
 HEX_SAMPLE = re.compile(r"[0-9a-fA-F]{64}")
 

@@ -227,7 +227,7 @@ def event_out_of_order(lines):
 
 def unknown_event_code(lines):
     fields = lines[2].split()
-    fields[1] = "8"
+    fields[1] = "13"
     lines[2] = " ".join(fields)
 
 

@@ -1,0 +1,214 @@
+"""Soft resets and cut SPI writes in the model, checked against the specification's rules."""
+
+import copy
+
+import pytest
+
+from model import packets, run, timing
+
+SAMPLES = 16
+SLOTS = 2 * SAMPLES
+BLOCK_EDGES = 64 * SAMPLES
+SOFT_RESET = 0x0002
+GAIN = 0x0008
+IRQ_ENABLE = 0x0005
+SCHEDULE_ENTRY = 0x2005
+
+BASE = {
+    "samples": SAMPLES,
+    "sources": [
+        {"tone": {"beam": 5, "subband": 12}, "amplitude_dbfs": -12},
+        {"tone": {"beam": 11, "subband": 40}, "amplitude_dbfs": -12},
+        {"noise": 3.0, "seed": 7},
+    ],
+    "seed": 8,
+    "config": [
+        {"write": "GAIN", "value": 48},
+        {"write": "IRQ_ENABLE", "value": 63},
+        {"change": {"id": 3, "arm": "next",
+                    "schedule": {"full": {"seed": 9, "include": [[5, 12], [11, 40]]}}}},
+    ],
+    "blocks": 13,
+}
+
+
+def case_with(*steps, **keys):
+    spec = copy.deepcopy(BASE)
+    spec["config"] += list(steps)
+    spec.update(keys)
+    return spec
+
+
+def generate(tmp_path, spec, name="case"):
+    path = tmp_path / f"{name}.json"
+    path.write_text(__import__("json").dumps(spec))
+    return run.generate(path, tmp_path / name)
+
+
+def decoded(stream):
+    return [packets.decode_packet(words, SAMPLES) for words in stream]
+
+
+def spi_events(case, code=None):
+    return [event for event in case.events if event[1] in (run.SPI_WRITE, run.SPI_READ, run.SPI_CUT)
+            and (code is None or event[1] == code)]
+
+
+def cs_rise_ns(event):
+    """spi_cs_n rising edge of a transaction as the testbench drives it."""
+    edge, code, _, _, bits = event
+    start = timing.edge_ns(edge) + timing.SPI_START_NS
+    if code == run.SPI_CUT:
+        return start + timing.SPI_LEAD_NS + timing.SPI_BIT_NS * bits
+    return start + timing.spi_duration_ns(read=code == run.SPI_READ)
+
+
+# Control
+
+def test_control_reset_leaves_packets_and_clears_irq_enable(tmp_path):
+    plain, plain_streams = generate(tmp_path, case_with({"wait": 4000}, {"read": "IRQ_ENABLE"}), "plain")
+    reset, reset_streams = generate(
+        tmp_path, case_with({"wait": 4000}, {"soft_reset": "control"}, {"read": "IRQ_ENABLE"}), "reset")
+    assert reset_streams == plain_streams
+    writes = [e for e in spi_events(reset, run.SPI_WRITE) if e[2] == SOFT_RESET]
+    assert [e[3] for e in writes] == [1 << 5]
+    reads = [e for e in spi_events(reset, run.SPI_READ) if e[2] == IRQ_ENABLE]
+    assert reads[-1][3] == 0
+    reads = [e for e in spi_events(plain, run.SPI_READ) if e[2] == IRQ_ENABLE]
+    assert reads[-1][3] == 63
+
+
+def test_control_reset_read_follows_at_once(tmp_path):
+    case, _ = generate(tmp_path, case_with({"soft_reset": "control"}, {"read": "IRQ_STATUS"}))
+    events = spi_events(case)
+    index = next(n for n, e in enumerate(events) if e[2] == SOFT_RESET)
+    gap = timing.edge_ns(events[index + 1][0]) + timing.SPI_START_NS - cs_rise_ns(events[index])
+    assert timing.SPI_GAP_NS <= gap < timing.SPI_GAP_NS + timing.REF_PERIOD_NS
+    assert events[index + 1][2:] == (0x0004, 0, 0x3F)
+
+
+# ADC links
+
+@pytest.mark.parametrize("link", [0, 1])
+def test_adc_reset_zeroes_one_link_from_a_block_boundary(tmp_path, link):
+    case, streams = generate(tmp_path, case_with({"soft_reset": f"adc{link}", "block": 9, "at": 200}))
+    write = next(e for e in spi_events(case, run.SPI_WRITE) if e[2] == SOFT_RESET)
+    assert write[3] == 1 << (1 + link)
+    stop = case.stops[-1]
+    assert stop["link"] == link
+    assert stop["first"] % BLOCK_EDGES == 0 and stop["join"] % BLOCK_EDGES == 0
+    assert stop["join"] == stop["first"] + BLOCK_EDGES
+
+    # The write reaches the datapath before the first zeroed block starts
+    write_end = cs_rise_ns(write)
+    first_ns = timing.edge_ns(case.origin + stop["first"])
+    assert 0 < first_ns - write_end <= timing.REG_LATENCY_MAX + 256 * SAMPLES * timing.DP_PERIOD_NS
+
+    first_block = stop["first"] // BLOCK_EDGES
+    for stream_link in (0, 1):
+        fields = decoded(streams[stream_link])
+        for block in range(first_block - 2, first_block + 1):
+            flags = {f["zero"] for f in fields[SLOTS * block:SLOTS * block + SLOTS]}
+            if block < first_block:
+                assert flags == {(False, False)}
+            else:
+                assert flags == {tuple(other == link for other in (0, 1))}
+
+
+def test_adc_reset_before_the_link_joined_is_refused(tmp_path):
+    spec = case_with({"soft_reset": "adc0"})
+    spec["config"] = [spec["config"][-1]]
+    with pytest.raises(run.CaseError, match="before it has joined"):
+        generate(tmp_path, spec)
+
+
+# SPI
+
+def test_cut_write_leaves_no_trace_and_the_next_transfer_follows(tmp_path):
+    plain, plain_streams = generate(tmp_path, case_with({"wait": 4000}, {"read": "GAIN"}), "plain")
+    cut, cut_streams = generate(
+        tmp_path, case_with({"wait": 4000}, {"spi_cut": {"write": "GAIN", "value": 1023, "bits": 55}},
+                            {"read": "GAIN"}), "cut")
+    assert cut_streams == plain_streams
+    events = spi_events(cut)
+    index = next(n for n, e in enumerate(events) if e[1] == run.SPI_CUT)
+    assert events[index][2:] == (GAIN, 1023, 55)
+    gap = timing.edge_ns(events[index + 1][0]) + timing.SPI_START_NS - cs_rise_ns(events[index])
+    assert timing.SPI_GAP_NS <= gap < timing.SPI_GAP_NS + timing.REF_PERIOD_NS
+    assert events[index + 1][2:] == (GAIN, 48, 0x3FF)
+
+
+@pytest.mark.parametrize("bits", [0, 56])
+def test_cut_outside_the_write_is_refused(tmp_path, bits):
+    with pytest.raises(run.CaseError, match="cut write"):
+        generate(tmp_path, case_with({"spi_cut": {"write": "GAIN", "value": 1, "bits": bits}}))
+
+
+def test_unknown_soft_reset_is_refused(tmp_path):
+    with pytest.raises(run.CaseError, match="unknown soft reset"):
+        generate(tmp_path, case_with({"soft_reset": "output0"}))
+
+
+# Datapath
+
+@pytest.fixture(scope="module")
+def datapath(tmp_path_factory):
+    spec = case_with({"soft_reset": "datapath", "block": 9, "at": 279},
+                     {"write": hex(SCHEDULE_ENTRY), "value": 1356},
+                     {"read": hex(SCHEDULE_ENTRY)},
+                     {"wait": 400},
+                     {"write": hex(SCHEDULE_ENTRY), "value": 1356},
+                     {"read": hex(SCHEDULE_ENTRY)},
+                     blocks=3)
+    return generate(tmp_path_factory.mktemp("datapath"), spec)
+
+
+def test_datapath_reset_cuts_one_packet_a_link(datapath):
+    case, streams = datapath
+    write = next(e for e in spi_events(case, run.SPI_WRITE) if e[2] == SOFT_RESET)
+    assert write[3] == 1
+    cuts = sorted(e for e in case.events if e[1] == run.CUT_PACKET)
+    assert [e[2] for e in cuts] == [0, 1] and cuts[0][3] == cuts[1][3]
+    assert all(e[0] == write[0] for e in cuts)
+
+    # The pins fall quiet inside the cut packet, past its first words
+    number = cuts[0][3]
+    block, slot = divmod(number, SLOTS)
+    start_ns = (timing.edge_ns(case.origin) + (256 * SAMPLES * (block + 1) + 128 * slot) * timing.DP_PERIOD_NS
+                + timing.PIPELINE_PS / 1000)
+    last_rise = cs_rise_ns(write) - timing.SPI_TRAIL_NS - timing.SPI_BIT_NS // 2
+    for bound in timing.DP_RESET_PIN_STOP_NS:
+        into = last_rise + bound - start_ns
+        assert timing.DP_RESET_CUT_MIN_WORDS * timing.DP_PERIOD_NS <= into < 128 * timing.DP_PERIOD_NS
+
+    # Nothing of the old grid follows the cut packet, and blocks count from 0 again
+    fields = decoded(streams[0])
+    assert fields[number]["sequence"] == block
+    assert [f["sequence"] for f in fields[number + 1:number + 1 + SLOTS]] == [0] * SLOTS
+    assert [f["slot"] for f in fields[number + 1:number + 1 + SLOTS]] == list(range(SLOTS))
+
+
+def test_datapath_reset_grid_origin(datapath):
+    case, _ = datapath
+    write = next(e for e in spi_events(case, run.SPI_WRITE) if e[2] == SOFT_RESET)
+    last_rise = cs_rise_ns(write) - timing.SPI_TRAIL_NS - timing.SPI_BIT_NS // 2
+    origin = case.datapath_reset["origin"]
+    assert timing.edge_ns(origin) == last_rise + timing.DP_RESET_ORIGIN_NS
+    # 2,048 cycles after the release at the earliest
+    release = last_rise + timing.DP_RESET_HOLD_NS
+    assert timing.edge_ns(origin) - release >= 2048 * timing.DP_PERIOD_NS
+
+
+def test_datapath_reset_drops_the_waiting_shadow_write(datapath):
+    case, _ = datapath
+    reset_edge = case.datapath_reset["edge"]
+    entries = [e for e in spi_events(case) if e[2] == SCHEDULE_ENTRY and e[0] > reset_edge]
+    assert [e[1] for e in entries] == [run.SPI_WRITE, run.SPI_READ, run.SPI_WRITE, run.SPI_READ]
+    assert entries[1][3:] == (0, 0x7FF)
+    assert entries[3][3:] == (1356, 0x7FF)
+
+
+def test_two_datapath_resets_are_not_modelled(tmp_path):
+    with pytest.raises(NotImplementedError, match="one datapath soft reset"):
+        generate(tmp_path, case_with({"soft_reset": "datapath", "block": 9},
+                                     {"soft_reset": "datapath", "block": 11}))
