@@ -40,8 +40,15 @@ Config steps:
 * ``{"write": register, "value": v}`` for ``GAIN``, ``SECONDS``, ``PPS_*``,
   ``IRQ_ENABLE`` and ``IRQ_STATUS``
 * ``{"read": register}`` with ``expect`` and ``mask`` where the model does not
-  know the value (it knows ``STATUS``, ``LOST_FRAMES``, ``LOST_SLOTS`` and
-  ``ECC_COUNTS``)
+  know the value (it knows ``STATUS``, ``LOST_FRAMES``, ``LOST_SLOTS``,
+  ``ECC_COUNTS``, ``IRQ_ENABLE``, and ``IRQ_STATUS`` after a control soft reset)
+* ``{"write": "0x2000"..., "value": v}`` and ``{"read": "0x2000"...}`` for a
+  shadow schedule entry
+* ``{"soft_reset": "control" | "datapath" | "adc0" | "adc1"}``. A datapath
+  soft reset splits the case: the steps after it configure the new grid, and
+  ``blocks`` or ``blocks_after_change`` count from its origin.
+* ``{"spi_cut": {"write": register, "value": v, "bits": n}}``, a write whose
+  ``spi_cs_n`` rises after ``n`` clocks
 * ``{"delays": [16 values]}``
 * ``{"inject": {"table": "weights", "element": e, "subband": k, "bits": [i]}}``
   or ``{"inject": {"table": "write_map", "beam": b, "subband": k, "bits": [i, j]}}``
@@ -350,6 +357,7 @@ class Case:
             return False
         start = timing.edge_ns(edge) + timing.SPI_START_NS
         last_rise = start + timing.SPI_LEAD_NS + timing.SPI_BIT_NS * (timing.spi_bits() - 1)
+        # The write's toggle needs about 100 ns to reach the bridge, so keep 200 ns clear
         release = self.reset_rise_ns + timing.DP_RESET_HOLD_NS
         if last_rise < release - 200:
             return True
