@@ -29,6 +29,34 @@ ADC_GLITCH_FIRST_ZERO = 0  # first zeroed grid sample less the one that carries 
 ADC_GLITCH_REJOIN_NS = (680, 1280)  # dropout edge to the link being ready to join, design constant measured on the RTL at 980 ns
 LOST_FRAME_OFFSET = 0  # LOST_FRAMES less the grid frame of the zeroed sample, design constant measured on the RTL
 
+# Soft resets
+# A SOFT_RESET write reaches the receive read point at most this many grid
+# cycles after the end of its arrival window, so a block marker within it
+# leaves the block of an ADC link soft reset undecided.
+SOFT_LEAVE_LATENCY = (0, 16)
+# First zeroed grid sample of an ADC link soft reset to the link being ready
+# to join, design constant measured on the RTL (receive unit testbench) at
+# 0.91 to 0.93 us. It follows the edge-clock sequence, the aligner's confirm
+# and the FIFO restart, so it must be measured again whenever they change.
+ADC_SOFT_REJOIN_NS = (700, 1200)
+
+# Datapath soft reset
+# The SOFT_RESET write's last rising spi_sclk edge to the pins falling quiet,
+# design constant measured on the RTL between 92.5 and 132.5 ns (three write
+# times against the packet words that were still sent).
+DP_RESET_PIN_STOP_NS = (90, 135)
+# The same edge to the new grid origin, design constant measured on the RTL. The
+# testbench starts every transaction 10 ns after a reference edge, so the origin
+# lands on a whole edge. A write at another phase can move it by one edge.
+DP_RESET_ORIGIN_NS = 24615
+# The datapath is held in reset this long after the SOFT_RESET write arrives
+# (200 ctl_clk cycles). The tables are cleared after the release, so a shadow
+# write that waited in the control domain during the reset is dropped.
+DP_RESET_HOLD_NS = 4000
+# A packet cut within its first words may not be seen at all, so the pins must
+# fall quiet at least this many words into a packet.
+DP_RESET_CUT_MIN_WORDS = 8
+
 # PPS pin
 PPS_OFFSET_NS = 5
 PPS_SEEN_CYCLES = 4  # grid cycles from the reference edge to the cycle whose tick reads 0

@@ -4,16 +4,24 @@
 // Each request asserts its domain reset at once and releases it through a
 // synchronizer on the domain's own clock. An ADC domain stays in reset while
 // its clock is not steady, and each edge-clock sequence request holds the
-// domain in reset for SEQ_HOLD control cycles around the sequence. Output
-// link requests are levels that the links carry out themselves in dp_clk.
+// domain in reset for SEQ_HOLD control cycles around the sequence. An ADC link
+// soft reset only asks the link to leave at a block boundary, output link
+// requests are levels that the links carry out themselves in dp_clk, and the
+// control soft reset clears the register file's transfer and interrupt state.
 module dbfn_reset_ctrl #(
   parameter int SOFT_HOLD = 16,
-  parameter int SEQ_HOLD  = 32
+  parameter int SEQ_HOLD  = 32,
+  // Longer than one SPI write at 20 MHz, so a table write issued at once
+  // after the SOFT_RESET write waits in the control domain for the release.
+  parameter int DP_HOLD   = 200,
+  // One SPI word at 20 MHz, so a read issued at once after the SOFT_RESET
+  // write has its address waiting at the boundary when the reset ends.
+  parameter int CTL_HOLD  = 80
 ) (
   input  logic       clk,
   input  logic       reset_n,
   input  logic       pll_locked,
-  input  logic [4:0] soft_reset,
+  input  logic [5:0] soft_reset,
   input  logic [1:0] adc_steady,
 
   input  logic       dp_clk,
@@ -21,12 +29,14 @@ module dbfn_reset_ctrl #(
   input  logic       adc1_clk,
 
   output logic       ctl_rst,
+  output logic       ctl_transfer_rst,
   output logic       spi_rst,
   output logic       dp_rst,
   output logic [1:0] adc_rst,
   output logic [1:0] link_request,
   output logic       link_pair,
-  output logic [1:0] adc_seq_req
+  output logic [1:0] adc_seq_req,
+  output logic [1:0] adc_leave_req
 );
 
   // Control domain
@@ -38,8 +48,23 @@ module dbfn_reset_ctrl #(
 
   assign spi_rst = ctl_rst;
 
+  // Control transfer reset, asserted with the control domain and by the
+  // control soft reset
+  logic [6:0] ctl_count;
+
+  always_ff @(posedge clk or posedge ctl_rst) begin
+    if (ctl_rst) begin
+      ctl_count        <= '0;
+      ctl_transfer_rst <= 1'b1;
+    end else begin
+      if (soft_reset[5])       ctl_count <= 7'(CTL_HOLD);
+      else if (ctl_count != 0) ctl_count <= ctl_count - 7'd1;
+      ctl_transfer_rst <= soft_reset[5] || ctl_count > 7'd1;
+    end
+  end
+
   // Soft-reset stretch
-  logic [4:0] soft_count [5];
+  logic [7:0] soft_count [5];
   logic [4:0] soft_active;
 
   always_ff @(posedge clk or posedge ctl_rst) begin
@@ -47,8 +72,9 @@ module dbfn_reset_ctrl #(
       for (int i = 0; i < 5; i++) soft_count[i] <= '0;
     end else begin
       for (int i = 0; i < 5; i++) begin
-        if (soft_reset[i])          soft_count[i] <= 5'(SOFT_HOLD);
-        else if (soft_count[i] != 0) soft_count[i] <= soft_count[i] - 5'd1;
+        if (ctl_count != 0)          soft_count[i] <= '0;
+        else if (soft_reset[i])      soft_count[i] <= 8'(i == 0 ? DP_HOLD : SOFT_HOLD);
+        else if (soft_count[i] != 0) soft_count[i] <= soft_count[i] - 8'd1;
       end
     end
   end
@@ -60,9 +86,16 @@ module dbfn_reset_ctrl #(
   logic [4:0] pair_count;
 
   always_ff @(posedge clk or posedge ctl_rst) begin
-    if (ctl_rst)               pair_count <= '0;
-    else if (&soft_reset[4:3]) pair_count <= 5'(SOFT_HOLD);
-    else if (pair_count != 0)  pair_count <= pair_count - 5'd1;
+    if (ctl_rst)                 pair_count <= '0;
+    else if (ctl_count != 0)     pair_count <= '0;
+    else if (&soft_reset[4:3])   pair_count <= 5'(SOFT_HOLD);
+    else if (pair_count != 0)    pair_count <= pair_count - 5'd1;
+  end
+
+  // ADC link leave requests, a level the link takes into dp_clk
+  always_ff @(posedge clk or posedge ctl_rst) begin
+    if (ctl_rst) adc_leave_req <= '0;
+    else         adc_leave_req <= soft_active[2:1];
   end
 
   // Edge-clock sequences
@@ -70,7 +103,7 @@ module dbfn_reset_ctrl #(
   logic [1:0] adc_seq_now;
   logic [5:0] adc_hold [2];
 
-  assign adc_seq_now = (adc_steady & ~steady_prev) | (soft_reset[2:1] & adc_steady);
+  assign adc_seq_now = adc_steady & ~steady_prev;
 
   always_ff @(posedge clk or posedge ctl_rst) begin
     if (ctl_rst) begin
@@ -102,7 +135,7 @@ module dbfn_reset_ctrl #(
       link_request <= soft_active[4:3];
       link_pair    <= pair_count != 0;
       for (int l = 0; l < 2; l++)
-        adc_request[l] <= soft_active[1+l] || adc_hold[l] != 0 || adc_seq_now[l] || !adc_steady[l];
+        adc_request[l] <= adc_hold[l] != 0 || adc_seq_now[l] || !adc_steady[l];
     end
   end
 
