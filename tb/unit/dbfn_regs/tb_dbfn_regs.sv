@@ -110,17 +110,15 @@ module tb_dbfn_regs;
     .dp_clk           (dp_clk),
     .adc0_clk         (ctl_clk),
     .adc1_clk         (ctl_clk),
-    .link0_clk        (dp_clk),
-    .link1_clk        (dp_clk),
     .ctl_rst          (),
     .ctl_transfer_rst (ctl_transfer_rst),
     .spi_rst          (),
     .dp_rst           (),
     .adc_rst          (),
-    .link_rst         (),
+    .link_request     (),
+    .link_pair        (),
     .adc_seq_req      (),
-    .adc_leave_req    (adc_leave_req),
-    .link_seq_req     ()
+    .adc_leave_req    (adc_leave_req)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
