@@ -127,11 +127,47 @@ def isolation_check(case, samples, case_dir):
         assert figures[kind] >= isolation.TARGETS_DB[kind], f"{case}: {kind} MISS, {report}"
 
 
+# Rates at the pins, checked on the case that schedules every slot of both links
+
+RATE_CASES = {"full_schedule"}
+RATE_LINE = re.compile(r"^rate (link|adc) (\d): (?:payload )?([\d.]+) Gb/s(?:, wire ([\d.]+) Gb/s)?",
+                       re.MULTILINE)
+WIRE_GBPS = 3.2
+ADC_GBPS = 16 * 25e6 * 16 / 1e9
+
+
+def rates(log):
+    found = {}
+    for kind, index, first, wire in RATE_LINE.findall(log):
+        found[(kind, int(index))] = (float(first), float(wire) if wire else None)
+    missing = [key for key in [("link", 0), ("link", 1), ("adc", 0), ("adc", 1)] if key not in found]
+    assert not missing, f"no rate line for {missing}"
+    return found
+
+
+def rate_check(case, samples, case_dir):
+    found = rates((case_dir / "tb.log").read_text())
+    payload = sum(found[("link", link)][0] for link in range(2))
+    wire = sum(found[("link", link)][1] for link in range(2))
+    adc = sum(found[("adc", link)][0] for link in range(2))
+    # 4 * SAMPLES slices of 24-bit samples at 25 MS/s / 64
+    payload_target = 4 * samples * 24 * 25e6 / 64 / 1e9
+    report = (f"payload {payload:.4f} Gb/s (target {payload_target:.4f}), wire {wire:.4f} Gb/s "
+              f"(target {WIRE_GBPS}), ADC {adc:.4f} Gb/s (target {ADC_GBPS})")
+    print(f"{case} at SAMPLES={samples} from the pins: {report}")
+    tolerance = 1e-6
+    assert payload >= payload_target - tolerance, f"{case}: payload rate short, {report}"
+    assert wire >= WIRE_GBPS - tolerance, f"{case}: wire rate short, {report}"
+    assert adc >= ADC_GBPS - tolerance, f"{case}: ADC rate short, {report}"
+
+
 @pytest.mark.parametrize("case", CASES)
 def test_short(case):
     case_dir = run_case(case, 16)
     if case in ISOLATION:
         isolation_check(case, 16, case_dir)
+    if case in RATE_CASES:
+        rate_check(case, 16, case_dir)
 
 
 @pytest.mark.full
@@ -140,6 +176,22 @@ def test_full(case):
     case_dir = run_case(case, 64)
     if case in ISOLATION:
         isolation_check(case, 64, case_dir)
+    if case in RATE_CASES:
+        rate_check(case, 64, case_dir)
+
+
+def test_rate_shortfall_is_caught(tmp_path):
+    """A log whose payload falls short of a full schedule must fail the rate check."""
+    log = ("rate link 0: payload 0.3000 Gb/s, wire 1.6000 Gb/s over 64 data packets\n"
+           "rate link 1: payload 0.2900 Gb/s, wire 1.6000 Gb/s over 62 data packets\n"
+           "rate adc 0: 3.2000 Gb/s over 9999 clock edges\n"
+           "rate adc 1: 3.2000 Gb/s over 9999 clock edges\n")
+    (tmp_path / "tb.log").write_text(log)
+    with pytest.raises(AssertionError, match="payload rate short"):
+        rate_check("full_schedule", 16, tmp_path)
+    (tmp_path / "tb.log").write_text(log.replace("rate adc 1", "rate dac 1"))
+    with pytest.raises(AssertionError, match="no rate line"):
+        rate_check("full_schedule", 16, tmp_path)
 
 
 def test_mismatch_is_caught():

@@ -578,6 +578,56 @@ module tb_top #(
     return 1'b1;
   endfunction
 
+  // Rates at the pins
+  // Payload and wire rates are taken over the span from the first data packet's
+  // first bit to the last data packet's last bit, and the ADC rate over the span
+  // of each forwarded clock's edges.
+  longint link_edges [2];
+  longint start_edges [2];
+  longint data_packets [2];
+  longint first_data_ps [2] = '{-1, -1};
+  longint first_data_edges [2];
+  longint last_data_ps [2];
+  longint last_data_edges [2];
+  longint adc_edges [2];
+  longint adc_first_ps [2] = '{-1, -1};
+  longint adc_last_ps [2];
+
+  function automatic void count_data_packet(int link);
+    if (!packet_words[link][4][15])
+      return;
+    data_packets[link]++;
+    if (first_data_ps[link] < 0) begin
+      first_data_ps[link] = packet_start_ps[link];
+      first_data_edges[link] = start_edges[link];
+    end
+    last_data_ps[link] = packet_start_ps[link] + WORDS * 4 * BIT_PS;
+    last_data_edges[link] = start_edges[link] + WORDS * 4;
+  endfunction
+
+  function automatic void report_rates();
+    real payload;
+    real wire_rate;
+    real adc;
+    for (int link = 0; link < 2; link++) begin
+      payload = 0.0;
+      wire_rate = 0.0;
+      if (first_data_ps[link] >= 0 && last_data_ps[link] > first_data_ps[link]) begin
+        payload = 1.0e3 * real'(data_packets[link] * SAMPLES * 24) / real'(last_data_ps[link] - first_data_ps[link]);
+        wire_rate = 1.0e3 * real'(4 * (last_data_edges[link] - first_data_edges[link]))
+               / real'(last_data_ps[link] - first_data_ps[link]);
+      end
+      $display("rate link %0d: payload %.6f Gb/s, wire %.6f Gb/s over %0d data packets", link,
+               payload, wire_rate, data_packets[link]);
+    end
+    for (int link = 0; link < 2; link++) begin
+      adc = adc_last_ps[link] > adc_first_ps[link] && adc_first_ps[link] >= 0
+            ? 1.0e3 * real'(8 * 16 * ((adc_edges[link] - 1) / 16)) / real'(adc_last_ps[link] - adc_first_ps[link])
+            : 0.0;
+      $display("rate adc %0d: %.6f Gb/s over %0d clock edges", link, adc, adc_edges[link]);
+    end
+  endfunction
+
   function automatic void start_packet(int link, longint sample_ps);
     if (cut_packets[link].exists(longint'(received[link]) - 1) && continuing[link])
       fail($sformatf("link %0d: packet %0d follows the cut packet without a quiet link", link,
@@ -592,6 +642,7 @@ module tb_top #(
     word_index[link] = 4;
     bit_count[link] = 0;
     packet_start_ps[link] = sample_ps - 15 * BIT_PS;
+    start_edges[link] = link_edges[link] - 15;
     receive_state[link] = CAPTURE;
   endfunction
 
@@ -607,6 +658,8 @@ module tb_top #(
     longint offset;
 
     received[link]++;
+    if (crc == sent)
+      count_data_packet(link);
     if (dump_handle[link] != 0)
       for (int index = 0; index < WORDS; index++)
         $fdisplay(dump_handle[link], "%04h", packet_words[link][index]);
@@ -696,8 +749,21 @@ module tb_top #(
     end
   endfunction
 
+  for (genvar link = 0; link < 2; link++) begin : adc_rate
+    // The initial value gives an event at time zero, which is not a clock edge.
+    always @(adc_dclk[link]) if ($time > 0) begin
+      if (adc_first_ps[link] < 0)
+        adc_first_ps[link] = $time;
+      // Whole samples only, 16 edges each
+      if (adc_edges[link] % 16 == 0)
+        adc_last_ps[link] = $time;
+      adc_edges[link]++;
+    end
+  end
+
   for (genvar link = 0; link < 2; link++) begin : receiver
     always @(link_clk[link]) begin
+      link_edges[link]++;
       #(BIT_PS / 4);
       take_bits(link, link_data[link], $time - BIT_PS / 4);
       if (failed >= max_failures)
@@ -730,6 +796,7 @@ module tb_top #(
     end
     if (samples_past_file != 0)
       $display("note: %0d ADC samples past the end of adc.hex were sent as zero", samples_past_file);
+    report_rates();
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || complete == 0)
       $fatal(1, "case %s failed", case_dir);
