@@ -47,6 +47,9 @@ Config steps:
 * ``{"soft_reset": "control" | "datapath" | "adc0" | "adc1"}``. A datapath
   soft reset splits the case: the steps after it configure the new grid, and
   ``blocks`` or ``blocks_after_change`` count from its origin.
+* ``{"soft_reset": "out0" | "out1" | "out_both"}``, an output-link reset
+  (``SOFT_RESET`` bit 3, bit 4 or both in one write). The link loses the
+  packets of one block, and ``STATUS`` reads show it down meanwhile.
 * ``{"spi_cut": {"write": register, "value": v, "bits": n}}``, a write whose
   ``spi_cs_n`` rises after ``n`` clocks
 * ``{"delays": [16 values]}``
@@ -102,7 +105,9 @@ SPI_WRITE, SPI_READ, PPS_PULSE, ADC_STOP, ADC_START, BOARD_RESET, ADC_DELAY, END
 SPI_CUT, CUT_PACKET = 8, 12
 
 # SOFT_RESET bits
-SOFT_RESET_BITS = {"datapath": 1 << 0, "adc0": 1 << 1, "adc1": 1 << 2, "control": 1 << 5}
+SOFT_RESET_BITS = {"datapath": 1 << 0, "adc0": 1 << 1, "adc1": 1 << 2, "control": 1 << 5,
+                   "out0": 1 << 3, "out1": 1 << 4, "out_both": 1 << 3 | 1 << 4}
+OUTPUT_RESETS = {"out0": (0,), "out1": (1,), "out_both": (0, 1)}
 
 # Stored word widths of the weight and schedule tables
 ECC_WEIGHT_BITS = 39
@@ -172,6 +177,7 @@ class Case:
         self.injections = []
         self.irq_enable = 0
         self.control_reset_cycle = None
+        self.silences = []
         if carry is not None:
             self.events = []
             self.reset_rise_ns = carry["reset_rise_ns"]
@@ -376,6 +382,8 @@ class Case:
             self.notes.append(f"control soft reset in grid cycles {window[0]} to {window[1]}")
         elif what in ("adc0", "adc1"):
             self.soft_leave(int(what[-1]), placement)
+        elif what in OUTPUT_RESETS:
+            self.soft_output(what, placement)
         elif self.spec.get("datapath_reset_last"):
             self.soft_datapath(placement)
         else:
@@ -440,6 +448,42 @@ class Case:
         self.stops.append({"link": link, "first": first, "join": join})
         self.notes.append(f"link {link}: soft reset in grid cycles {window[0]} to {window[1]}, "
                           f"grid samples {first} to {join - 1} zeroed, rejoins at block {rejoin}")
+
+    def soft_output(self, what, placement):
+        """Output-link soft reset: the link sends no packet for exactly one block."""
+        links = OUTPUT_RESETS[what]
+        # Every arrival in the write's window must pick the same block, so the window
+        # may not hold the one undefined cycle before any block's word 0.
+        lead = timing.tx_framer_cycle(-1, self.samples) - timing.TX_RESET_WHOLE - 1
+        window = self.write("SOFT_RESET", SOFT_RESET_BITS[what], latency=(lead, lead), **placement)
+        blocks = {timing.tx_silent_block(cycle, self.samples) for cycle in window}
+        if None in blocks or len(blocks) != 1:
+            raise CaseError(f"the {what} soft reset in grid cycles {window[0]} to {window[1]} "
+                            f"does not pick one silent block")
+        block = blocks.pop()
+        for silence in self.silences:
+            if set(silence["links"]) & set(links) and \
+                    window[0] <= timing.tx_framer_cycle(silence["block"] + 1, self.samples) + 1:
+                raise NotImplementedError("an output-link reset that arrives before the link has "
+                                          "resumed from the previous one is not modelled")
+        self.silences.append({"links": links, "block": block})
+        start = timing.tx_framer_cycle(block, self.samples)
+        self.notes.append(f"output link {' and '.join(map(str, links))}: soft reset in grid "
+                          f"cycles {window[0]} to {window[1]}, block {block} silent from framer "
+                          f"cycle {start}")
+
+    def tx_down(self, cycle):
+        """STATUS tx_up bits cleared in grid cycle `cycle`, None near a block start that moves them."""
+        bits = 0
+        for silence in self.silences:
+            start = timing.tx_framer_cycle(silence["block"], self.samples)
+            end = timing.tx_framer_cycle(silence["block"] + 1, self.samples)
+            if min(abs(cycle - start), abs(cycle - end)) <= timing.TX_STATUS_MARGIN:
+                return None
+            if start < cycle < end:
+                for link in silence["links"]:
+                    bits |= 1 << (4 + link)
+        return bits
 
     def step_spi_cut(self, cut, placement):
         """A write whose spi_cs_n rises after `bits` clocks, which must leave no trace."""
@@ -832,7 +876,11 @@ class Case:
                 raise CaseError(f"{name} read at edge {self.events[mark][0]} meets a change of "
                                 f"the ADC link state")
             if name == "STATUS":
-                values.add(STATUS_STEADY | states[0][0] << 1 | states[1][0] << 2)
+                down = self.tx_down(cycle)
+                if down is None:
+                    raise CaseError(f"STATUS read at edge {self.events[mark][0]} meets a change of "
+                                    f"an output link state")
+                values.add(STATUS_STEADY & ~down | states[0][0] << 1 | states[1][0] << 2)
             else:
                 frames = states[int(name[-2])][1]
                 if frames is None:
@@ -871,6 +919,11 @@ class Case:
             raise CaseError("a case without a change needs blocks")
         if self.blocks > MAX_BLOCKS:
             raise CaseError(f"the case would run {self.blocks} blocks, more than {MAX_BLOCKS}")
+        if self.silences and (self.soft_epoch or self.last_slot is not None):
+            raise NotImplementedError("an output-link reset beside a board or datapath reset is not "
+                                      "modelled")
+        if any(silence["block"] + 1 >= self.blocks for silence in self.silences):
+            raise CaseError("an output link resumes after the case ends")
         if any(stop["join"] >= 64 * self.samples * self.blocks for stop in self.stops):
             raise CaseError("an ADC link rejoins after the case ends")
         last = max([c["block"] for c in self.changes] + [b for b, _ in self.gains]
@@ -1000,7 +1053,10 @@ class Case:
                     streams[link].append(words)
         if self.last_slot is not None:
             streams = [stream[:self.last_slot + 1] for stream in streams]
-        return streams
+        silent = {(link, silence["block"]) for silence in self.silences for link in silence["links"]}
+        slots = schedule.slots(self.samples)
+        return [[words for index, words in enumerate(stream) if (link, index // slots) not in silent]
+                for link, stream in enumerate(streams)]
 
     def channelize(self, adc):
         delays = []
@@ -1039,6 +1095,8 @@ def write_outputs(case, adc, streams, outdir):
             "rx_lag1": case.lag[1], "adc_delay_ps0": case.delay_ps[0],
             "adc_delay_ps1": case.delay_ps[1], "packets": len(streams[0]),
             "end_edge": case.end_edge}
+    if len(streams[0]) != len(streams[1]):
+        meta.update(packets0=len(streams[0]), packets1=len(streams[1]))
     with open(outdir / "meta.txt", "w") as handle:
         handle.write("".join(f"{name} {value}\n" for name, value in meta.items()))
 

@@ -57,6 +57,18 @@ DP_RESET_HOLD_NS = 4000
 # fall quiet at least this many words into a packet.
 DP_RESET_CUT_MIN_WORDS = 8
 
+# Output-link soft reset
+# Slot 0 word 0 of block b is on the framer output in grid cycle
+# 256 * SAMPLES * (b + 1) + TX_FRAMER_CYCLES and leaves the pins TX_PIN_PS later.
+# A SOFT_RESET write that arrives TX_RESET_SILENT or more cycles before that cycle
+# silences block b, one that arrives TX_RESET_WHOLE or fewer before it does not,
+# and the cycle in between is not defined. TX_STATUS_MARGIN covers the tx_up
+# bit's way into STATUS around each block start.
+TX_PIN_PS = 77500
+TX_RESET_SILENT = 7
+TX_RESET_WHOLE = 5
+TX_STATUS_MARGIN = 16
+
 # PPS pin
 PPS_OFFSET_NS = 5
 PPS_SEEN_CYCLES = 4  # grid cycles from the reference edge to the cycle whose tick reads 0
@@ -172,3 +184,18 @@ def slot_latency_ns(slot, samples, delay, adc_delay_ps=20000, read_point=2):
     picoseconds = (lag + delay) * REF_PERIOD_NS * 1000 + 256 * samples * DP_PERIOD_NS * 1000 \
         + PIPELINE_PS + 128 * slot * DP_PERIOD_NS * 1000
     return picoseconds / 1000
+
+
+def tx_framer_cycle(block, samples):
+    """Grid cycle in which slot 0 word 0 of `block` is on the framer output."""
+    return 256 * samples * (block + 1) + (PIPELINE_PS - TX_PIN_PS) // (1000 * DP_PERIOD_NS)
+
+
+def tx_silent_block(arrival, samples):
+    """Block that an output-link reset arriving in grid cycle `arrival` silences, None if not defined."""
+    block = 0
+    while tx_framer_cycle(block, samples) - arrival <= TX_RESET_WHOLE:
+        block += 1
+    if tx_framer_cycle(block, samples) - arrival < TX_RESET_SILENT:
+        return None
+    return block
