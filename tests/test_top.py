@@ -15,10 +15,17 @@ ROOT = Path(__file__).resolve().parents[1]
 BUILD = ROOT / "build" / "tb"
 CASE_FILES = ROOT / "tests" / "cases"
 
-# tone_noise is always listed, so a missing definition fails instead of vanishing
-CASES = sorted({"tone_noise"} | {path.stem for path in CASE_FILES.glob("*.json")})
+# Output-link resets run from both divider start phases. The first seed needs
+# one slip at the board reset and the second none, with the testbench's instance names.
+RESET_OUT = ["reset_out0", "reset_out1", "reset_out_both"]
+CLKDIVF_SEEDS = (1, 2)
+
+# tone_noise and RESET_OUT are always listed, so a missing definition fails instead of vanishing
+CASES = sorted(({"tone_noise"} | {path.stem for path in CASE_FILES.glob("*.json")}) - set(RESET_OUT))
 
 CLOSING = re.compile(r"^(\d+) passed, (\d+) failed$", re.MULTILINE)
+CLOCK_UP = re.compile(r"^transmit clock up at edge (\d+) after (\d+) slips$", re.MULTILINE)
+PIN_TIME = re.compile(r"^link (\d): packet of block b slot j starts (-?\d+) ps after", re.MULTILINE)
 BUILD_TIMEOUT = 3600
 RUN_TIMEOUT = {16: 1800, 64: 4 * 3600}
 RUN_ARGS = ["+verilator+rand+reset+2", "+verilator+seed+1"]
@@ -75,6 +82,37 @@ def run_case(case, samples):
     assert status == 0 and failed == 0 and passed > 0, \
         f"{case} at SAMPLES={samples}: exit {status}, {passed} passed, {failed} failed\n{log[-3000:]}"
     return case_dir
+
+
+def run_phases(case, samples):
+    """Run a case once for each divider seed, and check the slips and pin times."""
+    from model import timing
+    binary = build_testbench(samples)
+    source = model_case(case, samples)
+    pin_ps = 256 * samples * timing.DP_PERIOD_NS * 1000 + timing.PIPELINE_PS
+    runs, problems = {}, []
+    for seed in CLKDIVF_SEEDS:
+        case_dir = source.parent / f"{case}_clkdivf{seed}"
+        shutil.rmtree(case_dir, ignore_errors=True)
+        shutil.copytree(source, case_dir)
+        status, log = simulate(binary, case_dir, samples, "+dump", f"+clkdivf_seed={seed}")
+        passed, failed = closing_counts(log)
+        slips = [int(count) for _, count in CLOCK_UP.findall(log)]
+        pins = {int(link): int(offset) for link, offset in PIN_TIME.findall(log)}
+        runs[seed] = slips
+        print(f"{case} at SAMPLES={samples}, clkdivf seed {seed}: {passed} passed, {failed} failed, "
+              f"slips {slips}, pin offsets {pins}")
+        if status != 0 or failed != 0 or passed == 0:
+            problems.append(f"seed {seed}: exit {status}, {passed} passed, {failed} failed\n{log[-3000:]}")
+        if not slips:
+            problems.append(f"seed {seed}: the transmit clock never came up")
+        if pins != {0: pin_ps, 1: pin_ps}:
+            problems.append(f"seed {seed}: pin offsets {pins}, the model has {pin_ps} ps on both links")
+    board = [runs[seed][0] if runs[seed] else None for seed in CLKDIVF_SEEDS]
+    if None not in board and len(set(board)) != len(board):
+        problems.append(f"seeds {CLKDIVF_SEEDS} both take {board[0]} slips at the board reset, "
+                        f"so one divider start phase goes untested")
+    assert not problems, f"{case} at SAMPLES={samples}:\n" + "\n".join(problems)
 
 
 # Isolation from the packets received at the pins
@@ -140,6 +178,17 @@ def test_full(case):
     case_dir = run_case(case, 64)
     if case in ISOLATION:
         isolation_check(case, 64, case_dir)
+
+
+@pytest.mark.parametrize("case", RESET_OUT)
+def test_short_phases(case):
+    run_phases(case, 16)
+
+
+@pytest.mark.full
+@pytest.mark.parametrize("case", RESET_OUT)
+def test_full_phases(case):
+    run_phases(case, 64)
 
 
 def test_mismatch_is_caught():

@@ -88,6 +88,7 @@ module tb_top #(
   longint case_samples;
   longint grid_origin;
   longint case_packets;
+  longint link_packets [2] = '{-1, -1};
   longint board_delay_ps [2];
   logic [255:0] adc_samples [$];
   case_event_t events [$];
@@ -185,6 +186,8 @@ module tb_top #(
         "adc_delay_ps1": begin board_delay_ps[1] = value; seen[5] = 1'b1; end
         "packets": begin case_packets = value; seen[6] = 1'b1; end
         "end_edge": begin end_edge = value; seen[7] = 1'b1; end
+        "packets0": link_packets[0] = value;
+        "packets1": link_packets[1] = value;
         default: $display("note: meta.txt line %0d (%s) is not used", number, key);
       endcase
     end
@@ -291,9 +294,12 @@ module tb_top #(
     if (expected[link].size() % WORDS != 0)
       $fatal(1, "link%0d.pkt holds %0d words, not whole packets", link, expected[link].size());
     expected_packets[link] = expected[link].size() / WORDS;
-    if (expected_packets[link] != case_packets)
+    // A link that lost packets to its own reset has a count of its own
+    if (link_packets[link] < 0)
+      link_packets[link] = case_packets;
+    if (expected_packets[link] != link_packets[link])
       $fatal(1, "link%0d.pkt holds %0d packets, meta.txt says %0d", link, expected_packets[link],
-             case_packets);
+             link_packets[link]);
   endtask
 
   // CRC-32, polynomial 0x04C11DB7, no reflection
@@ -542,6 +548,15 @@ module tb_top #(
       board_reset_pending = 1'b0;
     end
   end
+
+  // Transmit divider slips
+`ifndef TB_NETLIST
+  // The x-initial-edge build gives clock_up a false rising edge at time zero
+  always @(posedge dut.u_tx_clock.clock_up)
+    if ($time > 0)
+      $display("transmit clock up at edge %0d after %0d slips", $time / REF_PS,
+               dut.u_tx_clock.slip_count);
+`endif
 
   // Link receivers
   // Each pair is sampled a quarter bit after every edge of the forwarded
