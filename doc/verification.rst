@@ -54,7 +54,8 @@ Case directory
    * - ``meta.txt``
      - ``name value`` lines: ``samples``, ``grid_origin``, ``rx_lag0``,
        ``rx_lag1``, ``adc_delay_ps0``, ``adc_delay_ps1``, ``packets`` (per
-       link), ``end_edge``
+       link), ``end_edge``, and ``packets0`` and ``packets1`` when an
+       output-link reset leaves the links with different counts
 
 Event codes:
 
@@ -242,8 +243,8 @@ errors). So was the first phase detector, which fails every word with
 Soft resets
 -----------
 
-Config steps ``{"soft_reset": "control"}``, ``"datapath"``, ``"adc0"`` or
-``"adc1"`` write ``SOFT_RESET``, and ``{"spi_cut": {"write": register,
+Config steps ``{"soft_reset": "control"}``, ``"datapath"``, ``"adc0"``,
+``"adc1"``, ``"out0"``, ``"out1"`` or ``"out_both"`` write ``SOFT_RESET``, and ``{"spi_cut": {"write": register,
 "value": v, "bits": n}}`` drives a write cut after ``n`` clocks (code 8). They
 are placed like other SPI steps, and the next step starts at the earliest time
 the interface allows. The model predicts every packet:
@@ -260,6 +261,14 @@ the interface allows. The model predicts every packet:
   the pins fall quiet at least 8 words into a packet, which both links mark
   with code 12. A shadow write that ends while the datapath is held in reset
   is dropped.
+* An output-link reset (bit 3, bit 4, or both in one write) removes the
+  packets of the silent block from the stream of each reset link, and
+  ``STATUS`` reads inside that block expect its ``tx_up`` bit clear. The
+  block is picked by the specification's rule for every arrival from the last
+  rising ``spi_sclk`` edge to 2 us after ``spi_cs_n`` rises. A write whose
+  window holds the undefined cycle is refused when it has an ``at`` and moved
+  otherwise. A second reset of a link before it has resumed, and an
+  output-link reset beside a board or datapath reset, are not modelled.
 * A cut write changes nothing.
 
 .. list-table::
@@ -308,4 +317,43 @@ the interface allows. The model predicts every packet:
    * - ``reset_spi``
      - writes cut after 55 and 12 clocks
      - ``GAIN`` write and read 200 ns after ``spi_cs_n`` rises
+   * - ``reset_out0``, ``reset_out1``
+     - one output link, arriving while block 8 is on the pins, block 9 silent
+       on that link
+     - ``STATUS`` read 200 ns after the write (both links up), then inside
+       block 9 (the reset link down) and after it (both up)
+   * - ``reset_out_both``
+     - both output links in one write, block 9 silent on both, shared
+       edge-clock sequence rerun
+     - as for one link, with both links down inside block 9
+
+The output-link cases run once for each start phase of the transmit divider.
+The CLKDIVF model draws its phase from ``+clkdivf_seed`` and its instance
+name, and the testbench prints the slip count each time the transmit clock
+comes up. With the top-level instance names, seed 1 needs one slip at the
+board reset and seed 2 none, and ``tests/test_top.py`` fails if the two seeds
+ever give the same count. Both runs must match the model packet for packet,
+with every packet at the pin offset of ``P`` after its block (51.00 us at
+``SAMPLES = 16``, 173.88 us at 64).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case, ``SAMPLES = 16``
+     - Seed 1: checks passed, slips
+     - Seed 2: checks passed, slips
+   * - ``reset_out0``
+     - 873, 1
+     - 873, 0
+   * - ``reset_out1``
+     - 873, 1
+     - 873, 0
+   * - ``reset_out_both``
+     - 841, 1 at the board reset and 0 at the rerun
+     - 841, 0 at the board reset and 1 at the rerun
+
+The packet counts behind these figures are 416 on a reset link and 448 on
+the other (14 blocks of 32 slots). Three bad inputs were seen to fail: seeds
+1 and 4 (one slip each), a ``meta.txt`` without the per-link counts, and an
+expected stream that silences block 10 instead of 9.
 
