@@ -352,8 +352,10 @@ with every packet at the pin offset of ``P`` after its block (51.00 us at
      - 841, 1 at the board reset and 0 at the rerun
      - 841, 0 at the board reset and 1 at the rerun
 
-The packet counts behind these figures are 416 on a reset link and 448 on
-the other (14 blocks of 32 slots). Three bad inputs were seen to fail: seeds
+At ``SAMPLES = 64`` the same cases pass 3,465 checks (one link) and 3,337
+(both links) at each seed, with the same slip counts. The packet counts at
+``SAMPLES = 16`` are 416 on a reset link and 448 on the other (14 blocks of
+32 slots). Three bad inputs were seen to fail: seeds
 1 and 4 (one slip each), a ``meta.txt`` without the per-link counts, and an
 expected stream that silences block 10 instead of 9.
 
