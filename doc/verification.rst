@@ -244,8 +244,9 @@ Soft resets
 -----------
 
 Config steps ``{"soft_reset": "control"}``, ``"datapath"``, ``"adc0"``,
-``"adc1"``, ``"out0"``, ``"out1"`` or ``"out_both"`` write ``SOFT_RESET``, and ``{"spi_cut": {"write": register,
-"value": v, "bits": n}}`` drives a write cut after ``n`` clocks (code 8). They
+``"adc1"``, ``"out0"``, ``"out1"`` or ``"out_both"`` write ``SOFT_RESET``,
+and ``{"spi_cut": {"write": register, "value": v, "bits": n}}`` drives a
+write cut after ``n`` clocks (code 8). They
 are placed like other SPI steps, and the next step starts at the earliest time
 the interface allows. The model predicts every packet:
 
