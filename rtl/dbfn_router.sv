@@ -173,6 +173,7 @@ module dbfn_router #(
     .evt_corr         (tbl_evt_corr),
     .evt_uncorr       (tbl_evt_uncorr),
     .evt_entry        (tbl_evt_entry),
+    .scrub_start      (mark),
     .commit_req       (commit_req),
     .commit_id        (commit_id),
     .commit_ack       (commit_ack),

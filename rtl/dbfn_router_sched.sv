@@ -5,8 +5,9 @@
 // Each word carries the schedule entry and the slice's bank location, each with its
 // own SECDED code. A commit checks the shadow, runs the allocator into the committed
 // write map, and copies the shadow with the locations into the committed region. One
-// engine does the commit, the copy into the shadow after a switch, the scrub of the
-// active region and error injection, so they never overlap.
+// engine does the commit, the copy into the shadow after a switch and error injection.
+// The scrubber runs beside it on a fixed 64-cycle grid from the first block marker,
+// taking memory cycles ahead of the engine, so its visits do not drift with commits.
 module dbfn_router_sched #(
   parameter int SAMPLES    = 64,
   parameter int BANK_SLOTS = 64
@@ -31,6 +32,7 @@ module dbfn_router_sched #(
   output logic        evt_corr,
   output logic        evt_uncorr,
   output logic [7:0]  evt_entry,
+  input  logic        scrub_start,
 
   // commit
   input  logic        commit_req,
@@ -76,7 +78,7 @@ module dbfn_router_sched #(
   localparam logic [10:0] KEPT_LIMIT  = 11'(4 * BANK_SLOTS);
 
   typedef enum logic [3:0] {
-    ENG_CLEAR, ENG_IDLE, ENG_SCRUB, ENG_INJECT, ENG_WIPE, ENG_CHECK,
+    ENG_CLEAR, ENG_IDLE, ENG_INJECT, ENG_WIPE, ENG_CHECK,
     ENG_ALLOC, ENG_PLACE, ENG_COPY, ENG_ACK
   } engine_t;
 
@@ -105,34 +107,68 @@ module dbfn_router_sched #(
 
   always_ff @(posedge clk) tbl_q <= table_mem[rd_addr];
 
-  // read port: lookups first, then the register bus, then the engine
-  logic       my_read, my_write;
+  // register bus, registered at the entry
+  logic        bus_read, bus_write;
+  logic [7:0]  bus_entry;
+  logic [10:0] bus_data;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bus_read  <= 1'b0;
+      bus_write <= 1'b0;
+    end else begin
+      bus_read  <= tbl_re && tbl_addr[15:8] == 8'h20;
+      bus_write <= tbl_we && tbl_addr[15:8] == 8'h20;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_entry <= tbl_addr[7:0];
+    bus_data  <= tbl_wdata[10:0];
+  end
+
+  // scrubber state, used by the ports below
+  typedef enum logic [2:0] {S_WAIT, S_READ, S_DATA, S_DECODE, S_WRITE} scrub_state_t;
+
+  scrub_state_t     scrub_state;
+  logic             scrub_run, scrub_tick, scrub_due, scrub_idle;
+  logic [5:0]       scrub_timer;
+  logic [7:0]       scrub_entry;
+  logic [31:0]      scrub_raw;
+  logic             scrub_fix, scrub_mark;
+  secded11_result_t scrub_data, scrub_loc;
+  logic             scrub_bad, scrub_single, scrub_fresh;
+
+  // read port: lookups first, then the register bus, the scrubber and the engine
   logic       spi_pending;
   logic [7:0] spi_entry;
   logic       spi_go;
+  logic       scrub_rd_req, scrub_rd_grant;
+  logic [9:0] scrub_target;
   logic       eng_rd_req;
   logic [9:0] eng_rd_addr;
   logic       eng_rd_grant;
   logic       lookup_flip;
   logic [1:0] lookup_region;
 
-  assign my_read  = tbl_re && tbl_addr[15:8] == 8'h20;
-  assign my_write = tbl_we && tbl_addr[15:8] == 8'h20;
-
   assign lookup_flip   = lookup_req && lookup_switch && switch_pending;
   assign lookup_region = lookup_flip ? com_region : act_region;
 
   always_comb begin
-    spi_go       = 1'b0;
-    eng_rd_grant = 1'b0;
+    spi_go         = 1'b0;
+    scrub_rd_grant = 1'b0;
+    eng_rd_grant   = 1'b0;
     if (lookup_req) begin
       rd_addr = {lookup_region, lookup_link, lookup_slot};
     end else if (spi_pending) begin
       spi_go  = 1'b1;
       rd_addr = {2'd0, spi_entry};
-    end else if (my_read) begin
+    end else if (bus_read) begin
       spi_go  = 1'b1;
-      rd_addr = {2'd0, tbl_addr[7:0]};
+      rd_addr = {2'd0, bus_entry};
+    end else if (scrub_rd_req) begin
+      scrub_rd_grant = 1'b1;
+      rd_addr        = scrub_target;
     end else begin
       eng_rd_grant = eng_rd_req;
       rd_addr      = eng_rd_addr;
@@ -140,7 +176,7 @@ module dbfn_router_sched #(
   end
 
   // read tags
-  logic       lookup_q, spi_q, eng_q;
+  logic       lookup_q, spi_q, scrub_q, eng_q;
   logic       lookup_link_d;
   logic [7:0] lookup_id_d;
 
@@ -148,17 +184,19 @@ module dbfn_router_sched #(
     if (rst) begin
       lookup_q    <= 1'b0;
       spi_q       <= 1'b0;
+      scrub_q     <= 1'b0;
       eng_q       <= 1'b0;
       spi_pending <= 1'b0;
       spi_entry   <= '0;
     end else begin
       lookup_q <= lookup_req;
       spi_q    <= spi_go;
+      scrub_q  <= scrub_rd_grant;
       eng_q    <= eng_rd_grant;
       if (spi_go)                    spi_pending <= 1'b0;
-      else if (my_read) begin
+      else if (bus_read) begin
         spi_pending <= 1'b1;
-        spi_entry   <= tbl_addr[7:0];
+        spi_entry   <= bus_entry;
       end
     end
   end
@@ -250,25 +288,34 @@ module dbfn_router_sched #(
       bus_wr   <= 1'b0;
       tbl_drop <= 1'b0;
     end else begin
-      bus_wr   <= my_write && shadow_ready;
-      tbl_drop <= my_write && !shadow_ready;
+      bus_wr   <= bus_write && shadow_ready;
+      tbl_drop <= bus_write && !shadow_ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    bus_wr_entry <= tbl_addr[7:0];
-    bus_wr_word  <= secded_encode11(tbl_wdata[10:0]);
+    bus_wr_entry <= bus_entry;
+    bus_wr_word  <= secded_encode11(bus_data);
   end
 
   // A scrub or injection write waits out any lookup cycle, so it never writes
-  // a word in the cycle the read side reads it.
-  assign eng_wr_grant = eng_wr_req && !bus_wr && !(eng_wr_check && lookup_req);
+  // a word in the cycle the read side reads it. The engine's commit and copy
+  // writes cannot wait, so the scrubber takes the cycles they leave.
+  logic        scrub_wr_req, scrub_wr_grant;
+  logic [31:0] scrub_wr_data;
+
+  assign eng_wr_grant   = eng_wr_req && !bus_wr && !(eng_wr_check && lookup_req);
+  assign scrub_wr_grant = scrub_wr_req && !bus_wr && !eng_wr_req && !lookup_req;
 
   always_comb begin
     if (bus_wr) begin
       wr_en   = 1'b1;
       wr_addr = {2'd0, bus_wr_entry};
       wr_data = {16'd0, bus_wr_word};
+    end else if (scrub_wr_grant) begin
+      wr_en   = scrub_fix;
+      wr_addr = scrub_target;
+      wr_data = scrub_wr_data;
     end else begin
       wr_en   = eng_wr_grant;
       wr_addr = eng_wr_addr;
@@ -294,8 +341,6 @@ module dbfn_router_sched #(
   logic [9:0]  count;          // issue counter
   logic [8:0]  done_count;     // entries finished
   logic        issue_gap;
-  logic [5:0]  scrub_timer;
-  logic [7:0]  scrub_entry;
   logic [1:0]  step;
   logic [9:0]  target;
   logic [31:0] flip_mask;
@@ -307,9 +352,6 @@ module dbfn_router_sched #(
   logic        range_error, twice_error;
   logic [10:0] kept_count;
   logic [3:0]  ack_code;
-  logic        scrub_fix;
-  logic        scrub_bad;
-  logic [10:0] fix_entry, fix_loc;
 
   // decoded engine word
   secded11_result_t eng_entry, eng_loc;
@@ -366,7 +408,6 @@ module dbfn_router_sched #(
     eng_rd_req  = 1'b0;
     eng_rd_addr = '0;
     case (engine)
-      ENG_SCRUB:  begin eng_rd_req = step == 2'd0; eng_rd_addr = target; end
       ENG_INJECT: begin eng_rd_req = step == 2'd0; eng_rd_addr = target; end
       ENG_CHECK:  begin
         eng_rd_req  = count < 10'd256 && !issue_gap;
@@ -399,11 +440,6 @@ module dbfn_router_sched #(
       ENG_CLEAR: begin
         eng_wr_req  = 1'b1;
         eng_wr_addr = count;
-      end
-      ENG_SCRUB: begin
-        eng_wr_req   = step == 2'd3 && scrub_fix;
-        eng_wr_check = 1'b1;
-        eng_wr_data  = {secded_encode11(fix_loc), secded_encode11(fix_entry)};
       end
       ENG_INJECT: begin
         eng_wr_req   = step == 2'd3;
@@ -546,12 +582,6 @@ module dbfn_router_sched #(
       step             <= '0;
       target           <= '0;
       flip_mask        <= '0;
-      scrub_timer      <= '0;
-      scrub_entry      <= '0;
-      scrub_fix        <= 1'b0;
-      scrub_bad        <= 1'b0;
-      fix_entry        <= '0;
-      fix_loc          <= '0;
       commit_pending   <= 1'b0;
       pending_id       <= '0;
       copy_pending     <= 1'b0;
@@ -572,9 +602,6 @@ module dbfn_router_sched #(
       map_commit_valid <= 1'b0;
       map_busy         <= 1'b1;
       shadow_ready     <= 1'b0;
-      evt_corr         <= 1'b0;
-      evt_uncorr       <= 1'b0;
-      evt_entry        <= '0;
       fwd_valid        <= 1'b0;
       fwd_addr         <= '0;
       fwd_data         <= '0;
@@ -592,8 +619,6 @@ module dbfn_router_sched #(
       end
     end else begin
       commit_ack  <= 1'b0;
-      evt_corr    <= 1'b0;
-      evt_uncorr  <= 1'b0;
       place_valid <= 1'b0;
 
       // requests
@@ -608,7 +633,6 @@ module dbfn_router_sched #(
         inj_mask    <= (inj_first < 6'd32 ? 32'(1) << inj_first[4:0] : 32'h0)
                      ^ (inj_two && inj_second < 6'd32 ? 32'(1) << inj_second[4:0] : 32'h0);
       end
-      if (scrub_timer != '0) scrub_timer <= scrub_timer - 6'd1;
 
       // switches
       if (map_switched) begin
@@ -622,7 +646,7 @@ module dbfn_router_sched #(
         active_id      <= switch_id;
       end
 
-      shadow_ready <= (engine == ENG_IDLE || engine == ENG_SCRUB || engine == ENG_INJECT
+      shadow_ready <= (engine == ENG_IDLE || engine == ENG_INJECT
                        || engine == ENG_WIPE || engine == ENG_ACK)
                       && !copy_pending && !read_switched && !commit_pending && !commit_req;
 
@@ -661,43 +685,20 @@ module dbfn_router_sched #(
               kept_count  <= '0;
               fwd_valid   <= 1'b0;
             end
-          end else if (inj_pending) begin
+          end else if (inj_pending && scrub_idle) begin
+            // an injection starts only between scrub visits, so each is atomic
             engine      <= ENG_INJECT;
             inj_pending <= 1'b0;
             target      <= {act_region, inj_target};
             flip_mask   <= inj_mask;
-          end else if (scrub_timer == '0) begin
-            engine      <= ENG_SCRUB;
-            target      <= {act_region, scrub_entry};
-            scrub_timer <= 6'(SCRUB_GAP - 1);
           end
         end
 
-        ENG_SCRUB, ENG_INJECT: begin
+        ENG_INJECT: begin
           case (step)
             2'd0: if (eng_rd_grant) step <= 2'd1;
-            2'd1: if (eng_raw_valid) step <= 2'd2;
-            2'd2: begin
-              scrub_bad <= eng_entry.double_error || eng_loc.double_error;
-              scrub_fix <= !(eng_entry.double_error || eng_loc.double_error)
-                           && (eng_entry.single_error || eng_loc.single_error);
-              fix_entry <= eng_entry.data;
-              fix_loc   <= eng_loc.data;
-              step <= 2'd3;
-            end
-            default: begin
-              if (engine == ENG_SCRUB) begin
-                if (!scrub_fix || eng_wr_grant) begin
-                  evt_corr    <= scrub_fix;
-                  evt_uncorr  <= scrub_bad;
-                  evt_entry   <= target[7:0];
-                  scrub_entry <= scrub_entry + 8'd1;
-                  engine      <= ENG_IDLE;
-                end
-              end else if (eng_wr_grant) begin
-                engine <= ENG_IDLE;
-              end
-            end
+            2'd1: if (eng_raw_valid) step <= 2'd3;
+            default: if (eng_wr_grant) engine <= ENG_IDLE;
           endcase
         end
 
@@ -814,9 +815,114 @@ module dbfn_router_sched #(
     end
   end
 
+  // scrubber
+  // Visit n reads entry n mod 256 of the active region, ticking every 64 cycles
+  // from the first block marker after reset. A visit waits only for lookups,
+  // register reads and a running injection, a few cycles at most.
+  // An uncorrectable entry is left as it is, because the read side must keep
+  // sending its slot as lost. A flag per entry of regions 1 and 2 records that
+  // it has been counted. The flag is cleared when a commit or an injection
+  // writes the entry, and after reset.
+  logic       counted [512];
+  logic       flag_we, flag_value;
+  logic [8:0] flag_addr;
+
+  always_ff @(posedge clk) begin
+    if (flag_we) counted[flag_addr] <= flag_value;
+  end
+
+  always_comb begin
+    flag_we    = 1'b0;
+    flag_value = 1'b1;
+    flag_addr  = {scrub_target[9], scrub_target[7:0]};
+    if (scrub_wr_grant) begin
+      flag_we = scrub_mark;
+    end else if (eng_wr_grant && (engine == ENG_CLEAR || engine == ENG_PLACE || engine == ENG_INJECT)) begin
+      flag_we    = 1'b1;
+      flag_value = 1'b0;
+      flag_addr  = engine == ENG_CLEAR ? eng_wr_addr[8:0] : {eng_wr_addr[9], eng_wr_addr[7:0]};
+    end
+  end
+
+  assign scrub_tick    = scrub_run ? scrub_timer == '0 : scrub_start;
+  assign scrub_idle    = scrub_state == S_WAIT && !scrub_due && !scrub_tick;
+  assign scrub_rd_req  = scrub_state == S_READ;
+  assign scrub_wr_req  = scrub_state == S_WRITE && scrub_target[9:8] == act_region;
+  assign scrub_data    = secded_decode11(scrub_raw[15:0]);
+  assign scrub_loc     = secded_decode11(scrub_raw[31:16]);
+  assign scrub_bad     = scrub_data.double_error || scrub_loc.double_error;
+  assign scrub_single  = scrub_data.single_error || scrub_loc.single_error;
+  assign scrub_fresh   = scrub_bad && !counted[{scrub_target[9], scrub_target[7:0]}];
+
+  always_ff @(posedge clk) begin
+    if (scrub_q) scrub_raw <= tbl_q;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      scrub_state   <= S_WAIT;
+      scrub_run     <= 1'b0;
+      scrub_due     <= 1'b0;
+      scrub_timer   <= '0;
+      scrub_entry   <= '0;
+      scrub_target  <= '0;
+      scrub_fix     <= 1'b0;
+      scrub_mark    <= 1'b0;
+      scrub_wr_data <= '0;
+      evt_corr      <= 1'b0;
+      evt_uncorr    <= 1'b0;
+      evt_entry     <= '0;
+    end else begin
+      evt_corr   <= 1'b0;
+      evt_uncorr <= 1'b0;
+      if (scrub_start) scrub_run <= 1'b1;
+      if (scrub_tick) scrub_timer <= 6'(SCRUB_GAP - 1);
+      else if (scrub_timer != '0) scrub_timer <= scrub_timer - 6'd1;
+      if (scrub_tick) scrub_due <= 1'b1;
+
+      case (scrub_state)
+        S_WAIT: begin
+          if (scrub_due && engine != ENG_INJECT && engine != ENG_CLEAR) begin
+            scrub_due    <= scrub_tick;
+            scrub_target <= {act_region, scrub_entry};
+            scrub_state  <= S_READ;
+          end
+        end
+
+        S_READ: if (scrub_rd_grant) scrub_state <= S_DATA;
+
+        S_DATA: scrub_state <= S_DECODE;
+
+        S_DECODE: begin
+          evt_corr      <= scrub_single && !scrub_bad;
+          evt_uncorr    <= scrub_fresh;
+          evt_entry     <= scrub_target[7:0];
+          scrub_fix     <= scrub_single && !scrub_bad;
+          scrub_mark    <= scrub_fresh;
+          scrub_wr_data <= {secded_encode11(scrub_loc.data), secded_encode11(scrub_data.data)};
+          if ((scrub_single && !scrub_bad) || scrub_fresh) begin
+            scrub_state <= S_WRITE;
+          end else begin
+            scrub_entry <= scrub_entry + 8'd1;
+            scrub_state <= S_WAIT;
+          end
+        end
+
+        // A region switch since the read drops the write-back.
+        default: begin
+          if (scrub_wr_grant || scrub_target[9:8] != act_region) begin
+            scrub_entry <= scrub_entry + 8'd1;
+            scrub_state <= S_WAIT;
+          end
+        end
+      endcase
+    end
+  end
+
   // verilator lint_off UNUSEDSIGNAL
   logic unused;
   assign unused = ^{tbl_wdata[31:11], lookup_entry.single_error, lookup_loc.single_error,
+                    eng_entry.single_error, eng_loc.single_error,
                     spi_raw[31:16], spi_entry_q.single_error, spi_entry_q.double_error};
   // verilator lint_on UNUSEDSIGNAL
 

@@ -130,9 +130,11 @@ module dbfn_router_writer #(
   logic [8:0]  wb_addr;
   logic [63:0] wb_data;
 
+  // The allocator writes the other copy in bursts, so a write-back waits for
+  // a free cycle. Its own copy is not read again for a frame.
   always_ff @(posedge clk) begin
-    if (wb_en)       map_mem[wb_addr] <= wb_data;
-    else if (map_we) map_mem[map_addr] <= map_data;
+    if (map_we)     map_mem[map_addr] <= map_data;
+    else if (wb_en) map_mem[wb_addr] <= wb_data;
   end
 
   always_ff @(posedge clk) map_q <= map_mem[{map_sel, s0_group}];
@@ -214,33 +216,37 @@ module dbfn_router_writer #(
   end
 
   // map scrub and injection, from the decoded group one stage after the writer's read
-  logic       inj_pending;
-  logic [7:0] inj_group;
-  logic [1:0] inj_lane;
+  logic        inj_pending;
+  logic [7:0]  inj_group;
+  logic [1:0]  inj_lane;
   logic [15:0] inj_mask;
-  logic [7:0] scrub_group;
-  logic [3:0] evt_corr_pending, evt_uncorr_pending;
-  logic [7:0] evt_group;
-  logic       inj_hit, scrub_hit;
+  logic        scrub_run;
+  logic [7:0]  scrub_group;
+  logic [5:0]  scrub_timer;
+  logic [3:0]  evt_corr_pending, evt_uncorr_pending;
+  logic [7:0]  evt_group;
+  logic        inj_hit, scrub_hit;
   logic [63:0] fix_word;
   logic [3:0]  fix_lane;
 
+  // An uncorrectable lane is written back as zero, an entry that keeps no
+  // slice, which is what the writer already does with it, so one upset is
+  // counted once.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      fix_lane[lane] = s3_single[lane] && !s3_double[lane];
-      fix_word[16*lane +: 16] = fix_lane[lane] ? secded_encode11(s3_data[lane])
-                                               : s3_raw[16*lane +: 16];
+      fix_lane[lane] = s3_single[lane] || s3_double[lane];
+      if (s3_double[lane])      fix_word[16*lane +: 16] = 16'h0000;
+      else if (s3_single[lane]) fix_word[16*lane +: 16] = secded_encode11(s3_data[lane]);
+      else                      fix_word[16*lane +: 16] = s3_raw[16*lane +: 16];
     end
   end
 
-  assign inj_hit   = inj_pending && !map_busy && s3_addr[7:0] == inj_group;
   // The scrub pointer steps by 65 groups and waits 64 cycles between visits, so
-  // it visits every group once in 16,640 cycles whatever the frame phase.
-  logic [5:0] scrub_timer;
-
-  assign scrub_hit = !inj_pending && !map_busy && s3_addr[7:0] == scrub_group
-                     && scrub_timer == '0
-                     && evt_corr_pending == '0 && evt_uncorr_pending == '0;
+  // from the first block marker after reset it visits group 65*n mod 256 exactly
+  // 3 + 65*n cycles after that marker. Nothing holds a visit back. An injection
+  // that meets a visit of its group waits for the group's next read.
+  assign scrub_hit = scrub_run && s3_addr[7:0] == scrub_group && scrub_timer == '0;
+  assign inj_hit   = inj_pending && !map_busy && !wb_en && !scrub_hit && s3_addr[7:0] == inj_group;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -248,6 +254,7 @@ module dbfn_router_writer #(
       inj_group          <= '0;
       inj_lane           <= '0;
       inj_mask           <= '0;
+      scrub_run          <= 1'b0;
       scrub_group        <= '0;
       scrub_timer        <= '0;
       evt_corr_pending   <= '0;
@@ -257,7 +264,8 @@ module dbfn_router_writer #(
       wb_addr            <= '0;
       wb_data            <= '0;
     end else begin
-      wb_en <= 1'b0;
+      if (!map_we) wb_en <= 1'b0;
+      if (s0_block) scrub_run <= 1'b1;
       if (scrub_timer != '0) scrub_timer <= scrub_timer - 6'd1;
 
       if (inj_we) begin
@@ -273,14 +281,13 @@ module dbfn_router_writer #(
         wb_data     <= s3_raw ^ (64'(inj_mask) << (16 * inj_lane));
       end
 
+      // Events of a visit drain in a few cycles, long before the next one.
       if (scrub_hit) begin
         scrub_group <= scrub_group + 8'd65;
         scrub_timer <= 6'd63;
         evt_group   <= scrub_group;
-        for (int lane = 0; lane < 4; lane++) begin
-          evt_corr_pending[lane]   <= fix_lane[lane];
-          evt_uncorr_pending[lane] <= s3_double[lane];
-        end
+        evt_corr_pending   <= s3_single & ~s3_double;
+        evt_uncorr_pending <= s3_double;
         if (fix_lane != '0) begin
           wb_en   <= 1'b1;
           wb_addr <= s3_addr;

@@ -4,7 +4,9 @@
 // for every sample and the product is rounded by 15 and saturated to 16 bits.
 // Port B serves the table bus on the shadow half and a small engine that
 // injects errors, copies active into shadow after the read side switches, and
-// scrubs the active half, writing corrected words back.
+// scrubs the active half, writing corrected words back. The scrubber visits one
+// entry every 16 cycles at a fixed frame position, counted from the first frame
+// after reset, so the visit of every entry is known from the grid alone.
 module dbfn_weight
   import dbfn_secded_pkg::*;
 #(
@@ -51,7 +53,6 @@ module dbfn_weight
   localparam logic [31:0] UNITY = 32'h7FFF_0000;
   localparam logic [WIDTH-1:0] UNITY_WORD = secded_encode32(UNITY);
   localparam logic [7:0] PAGE = 8'h10 + 8'(LANE);
-  localparam int SCRUB_INTERVAL = 16;
 
   // Table memory, address {half, element within lane, subband}
   // The ports never write an address that the other port reads in the same
@@ -253,24 +254,40 @@ module dbfn_weight
 
   assign {out_frame, out_block, out_switch, out_zero} = marker_pipe[LATENCY-2];
 
-  // Table bus decode
-  logic        bus_hit_read, bus_hit_write;
-  logic        write_pending;
-  logic [7:0]  write_entry;
-  logic [31:0] write_data;
-  logic        switch_wait, copy_active;
-  logic        write_go, write_refused, write_blocked;
+  // Table bus, registered at the entry
+  logic        bus_read, bus_write;
+  logic [7:0]  bus_entry;
+  logic [31:0] bus_data;
 
-  assign bus_hit_read = tbl_re && tbl_addr[15:8] == PAGE;
-  assign bus_hit_write = tbl_we && tbl_addr[15:8] == PAGE;
-  assign shadow_ready = !switch_wait && !copy_active;
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bus_read <= 1'b0;
+      bus_write <= 1'b0;
+    end else begin
+      bus_read <= tbl_re && tbl_addr[15:8] == PAGE;
+      bus_write <= tbl_we && tbl_addr[15:8] == PAGE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_entry <= tbl_addr[7:0];
+    bus_data <= tbl_wdata;
+  end
 
   // Table write execution
   // A write is dropped when the shadow is not ready in the cycle it reaches
   // the memory, which also covers a write that meets the switch marker.
-  assign write_refused = write_pending && !clearing_shadow && !bus_hit_read
+  logic        write_pending;
+  logic [7:0]  write_entry;
+  logic [31:0] write_data;
+  logic [WIDTH-1:0] write_word;
+  logic        switch_wait, copy_active;
+  logic        write_go, write_refused, write_blocked;
+
+  assign shadow_ready = !switch_wait && !copy_active;
+  assign write_refused = write_pending && !clearing_shadow && !bus_read
                          && (switch_wait || copy_active || switch_now);
-  assign write_go = write_pending && !clearing_shadow && !bus_hit_read && !write_refused;
+  assign write_go = write_pending && !clearing_shadow && !bus_read && !write_refused;
   assign write_blocked = write_pending && !write_go && !write_refused;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -278,23 +295,22 @@ module dbfn_weight
       write_pending <= 1'b0;
       write_entry <= '0;
       write_data <= '0;
+      write_word <= '0;
       tbl_drop <= 1'b0;
     end else begin
-      tbl_drop <= write_refused || (bus_hit_write && write_blocked);
-      if (bus_hit_write && !write_blocked) begin
+      tbl_drop <= write_refused || (bus_write && write_blocked);
+      if (bus_write && !write_blocked) begin
         write_pending <= 1'b1;
-        write_entry <= tbl_addr[7:0];
-        write_data <= tbl_wdata;
+        write_entry <= bus_entry;
+        write_data <= bus_data;
+        write_word <= secded_encode32(bus_data);
       end else if (write_go || write_refused) begin
         write_pending <= 1'b0;
       end
     end
   end
 
-  // Port B read pipeline for the table bus and the engine
-  logic             inject_pending, inject_second, inject_step, inject_valid;
-  logic [7:0]       inject_entry;
-  logic [5:0]       inject_first_bit, inject_second_bit, inject_position;
+  // Port B read pipeline for the table bus and the scrubber
   logic [WIDTH-1:0] b_raw, b_word;
   logic [5:0]       b_syndrome;
   logic             b_parity;
@@ -304,8 +320,8 @@ module dbfn_weight
   always_ff @(posedge clk) begin
     b_raw <= b_rdata;
     b_word <= b_raw;
-    b_syndrome <= inject_step ? inject_position : secded_syndrome32(b_raw[WIDTH-2:0]);
-    b_parity <= inject_step ? inject_valid : ^b_raw;
+    b_syndrome <= secded_syndrome32(b_raw[WIDTH-2:0]);
+    b_parity <= ^b_raw;
   end
 
   assign b_result = secded_correct32(b_word[31:0], b_syndrome, b_parity);
@@ -316,95 +332,76 @@ module dbfn_weight
   typedef enum logic [2:0] {
     E_IDLE, E_READ, E_WAIT, E_HOLD, E_DECODE, E_WRITE
   } engine_state_t;
-  typedef enum logic [1:0] {OP_INJECT, OP_COPY, OP_SCRUB} engine_op_t;
+  typedef enum logic [1:0] {C_READ, C_WAIT, C_WRITE} copy_state_t;
 
   engine_state_t    engine_state;
-  engine_op_t       engine_op;
+  logic             engine_inject;
   logic [7:0]       engine_entry;
   logic             engine_half;
   logic [WIDTH-1:0] engine_word;
-  logic             engine_port, engine_write_ok;
+  logic             engine_port, engine_write_ok, engine_uses_port;
 
-  logic [7:0]       copy_count, scrub_entry;
-  logic [3:0]       scrub_timer;
-  logic             scrub_due;
+  logic             inject_pending;
+  logic [7:0]       inject_entry;
+  logic [WIDTH-1:0] inject_mask;
+  logic             scrub_run, scrub_tick, scrub_due;
+  logic [7:0]       scrub_entry;
 
-  assign engine_port = !bus_hit_read && !write_go && !clearing;
+  copy_state_t      copy_state;
+  logic [7:0]       copy_count;
+  logic [WIDTH-1:0] copy_word;
+  logic             copy_port;
+
+  assign engine_port = !bus_read && !write_go && !clearing;
   assign engine_write_ok = engine_port && {engine_half, engine_entry} != a_addr;
+  assign engine_uses_port = engine_state == E_READ || engine_state == E_WRITE;
+  assign copy_port = engine_port && !engine_uses_port;
 
-  // Error injection runs through the scrub correction. The stored bit index
-  // is turned into the Hamming position that a syndrome would name, and the
-  // engine flips that bit as if it were repairing it. Two bits take two passes.
-  always_comb begin
-    int d;
-    inject_valid = 1'b1;
-    inject_position = '0;
-    d = 0;
-    for (int pos = 1; pos <= 38; pos++) begin
-      if ((pos & (pos - 1)) != 0) begin
-        if (inject_first_bit == 6'(d)) inject_position = 6'(pos);
-        d++;
-      end
-    end
-    for (int i = 0; i < 6; i++)
-      if (inject_first_bit == 6'(32 + i)) inject_position = 6'(1 << i);
-    if (inject_first_bit > 6'd38) inject_valid = 1'b0;
-  end
+  // One visit every 16 cycles, from the first frame after reset
+  assign scrub_tick = (scrub_run || s0_frame) && position[3:0] == 4'd0;
 
-  assign inject_step = engine_state == E_HOLD && engine_op == OP_INJECT;
-
-  // Inject, copy and scrub requests
+  // Requests
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       inject_pending <= 1'b0;
-      inject_second <= 1'b0;
       inject_entry <= '0;
-      inject_first_bit <= '0;
-      inject_second_bit <= '0;
+      inject_mask <= '0;
       switch_wait <= 1'b0;
-      copy_active <= 1'b0;
-      scrub_timer <= '0;
+      scrub_run <= 1'b0;
       scrub_due <= 1'b0;
     end else begin
       if (inj_we && inj_word[29:28] == 2'd0 && inj_word[12:8] == 5'(LANE)) begin
         inject_pending <= 1'b1;
         inject_entry <= inj_word[7:0];
-        inject_first_bit <= inj_word[19:14];
-        inject_second_bit <= inj_word[25:20];
-        inject_second <= inj_word[26];
-      end else if (engine_op == OP_INJECT && (engine_state == E_WRITE && engine_write_ok
-                                              || engine_state == E_DECODE && !inject_valid)) begin
-        inject_pending <= inject_second;
-        inject_second <= 1'b0;
-        inject_first_bit <= inject_second_bit;
+        inject_mask <= (inj_word[19:14] < 6'(WIDTH) ? WIDTH'(1) << inj_word[19:14] : '0)
+                       ^ (inj_word[26] && inj_word[25:20] < 6'(WIDTH) ? WIDTH'(1) << inj_word[25:20] : '0);
+      end else if (engine_state == E_WRITE && engine_inject && engine_write_ok) begin
+        inject_pending <= 1'b0;
       end
 
       if (switch_now) switch_wait <= 1'b1;
       else if (read_switched) switch_wait <= 1'b0;
 
-      if (read_switched) copy_active <= 1'b1;
-      else if (engine_state == E_WRITE && engine_op == OP_COPY && engine_write_ok && copy_count == 8'd255)
-        copy_active <= 1'b0;
-
-      scrub_timer <= scrub_timer + 4'd1;
-      if (scrub_timer == 4'(SCRUB_INTERVAL - 1)) scrub_due <= 1'b1;
-      else if (engine_state == E_IDLE && !inject_pending && !copy_active && !clearing) scrub_due <= 1'b0;
+      if (s0_frame) scrub_run <= 1'b1;
+      if (scrub_tick) scrub_due <= 1'b1;
+      else if (engine_state == E_IDLE && !clearing) scrub_due <= 1'b0;
     end
   end
 
-  // Engine sequence
-  // A copy writes the raw word read in E_WAIT. A scrub or an injection waits
-  // for the decoded word, and a single error is repaired by flipping the one
-  // bit that the syndrome names. An uncorrectable entry is written back as
-  // zero, the value the datapath already uses, so one upset is counted once.
+  // Scrub and injection
+  // A scrub visit goes ahead of an injection and either is over within 16
+  // cycles, so no visit is ever late by a whole interval. An injection flips
+  // its bits in one read-modify-write. A scrub waits for the decoded word and
+  // repairs a single error by flipping the one bit that the syndrome names.
+  // An uncorrectable entry is written back as zero, the value the datapath
+  // already uses, so one upset is counted once.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       engine_state <= E_IDLE;
-      engine_op <= OP_SCRUB;
+      engine_inject <= 1'b0;
       engine_entry <= '0;
       engine_half <= 1'b0;
       engine_word <= '0;
-      copy_count <= '0;
       scrub_entry <= '0;
       ecc_corr <= 1'b0;
       ecc_uncorr <= 1'b0;
@@ -413,23 +410,18 @@ module dbfn_weight
       ecc_corr <= 1'b0;
       ecc_uncorr <= 1'b0;
       ecc_addr <= '0;
-      if (read_switched) copy_count <= '0;
 
       case (engine_state)
         E_IDLE: begin
           engine_half <= half_active;
           if (!clearing) begin
-            if (inject_pending) begin
-              engine_op <= OP_INJECT;
-              engine_entry <= inject_entry;
-              engine_state <= E_READ;
-            end else if (copy_active) begin
-              engine_op <= OP_COPY;
-              engine_entry <= copy_count;
-              engine_state <= E_READ;
-            end else if (scrub_due) begin
-              engine_op <= OP_SCRUB;
+            if (scrub_due) begin
+              engine_inject <= 1'b0;
               engine_entry <= scrub_entry;
+              engine_state <= E_READ;
+            end else if (inject_pending) begin
+              engine_inject <= 1'b1;
+              engine_entry <= inject_entry;
               engine_state <= E_READ;
             end
           end
@@ -437,25 +429,21 @@ module dbfn_weight
 
         E_READ: if (engine_port) engine_state <= E_WAIT;
 
-        E_WAIT: begin
-          engine_word <= b_rdata;
-          if (engine_op == OP_COPY) begin
-            engine_half <= !engine_half;
-            engine_state <= E_WRITE;
-          end else begin
-            engine_state <= E_HOLD;
-          end
+        E_WAIT: engine_state <= E_HOLD;
+
+        // The word is taken from b_raw, because a gate straight after the EBR
+        // output was the lane's slowest path.
+        E_HOLD: begin
+          engine_word <= b_raw ^ inject_mask;
+          if (engine_inject) engine_state <= E_WRITE;
+          else engine_state <= E_DECODE;
         end
 
-        E_HOLD: engine_state <= E_DECODE;
-
         E_DECODE: begin
-          if (engine_op == OP_SCRUB) begin
-            ecc_corr <= b_result.single_error;
-            ecc_uncorr <= b_result.double_error;
-            if (b_result.single_error || b_result.double_error)
-              ecc_addr <= {PAGE, engine_entry};
-          end
+          ecc_corr <= b_result.single_error;
+          ecc_uncorr <= b_result.double_error;
+          if (b_result.single_error || b_result.double_error)
+            ecc_addr <= {PAGE, engine_entry};
           if (b_result.double_error) engine_word <= '0;
           else engine_word <= {b_word[38] ^ (b_syndrome == '0),
                                b_word[37:32] ^ (b_check_error ? b_syndrome : 6'd0),
@@ -463,15 +451,14 @@ module dbfn_weight
           if (b_result.single_error || b_result.double_error) begin
             engine_state <= E_WRITE;
           end else begin
-            if (engine_op == OP_SCRUB) scrub_entry <= scrub_entry + 8'd1;
+            scrub_entry <= scrub_entry + 8'd1;
             engine_state <= E_IDLE;
           end
         end
 
         E_WRITE: begin
           if (engine_write_ok) begin
-            if (engine_op == OP_COPY) copy_count <= copy_count + 8'd1;
-            if (engine_op == OP_SCRUB) scrub_entry <= scrub_entry + 8'd1;
+            if (!engine_inject) scrub_entry <= scrub_entry + 8'd1;
             engine_state <= E_IDLE;
           end
         end
@@ -479,6 +466,37 @@ module dbfn_weight
         default: engine_state <= E_IDLE;
       endcase
     end
+  end
+
+  // Copy of active into shadow after the read side switches
+  // It takes port B in the cycles the engine leaves free, three cycles an
+  // entry. Port A never reads the shadow, so the copy needs no address check.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      copy_active <= 1'b0;
+      copy_state <= C_READ;
+      copy_count <= '0;
+    end else if (read_switched) begin
+      copy_active <= 1'b1;
+      copy_state <= C_READ;
+      copy_count <= '0;
+    end else if (copy_active) begin
+      case (copy_state)
+        C_READ: if (copy_port) copy_state <= C_WAIT;
+        C_WAIT: copy_state <= C_WRITE;
+        default: begin
+          if (copy_port) begin
+            copy_count <= copy_count + 8'd1;
+            copy_state <= C_READ;
+            if (copy_count == 8'd255) copy_active <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_state == C_WAIT) copy_word <= b_rdata;
   end
 
   // Port B
@@ -490,16 +508,22 @@ module dbfn_weight
       b_we = 1'b1;
       b_addr = {2'b11, clear_count[6:0]};
       b_wdata = UNITY_WORD;
-    end else if (bus_hit_read) begin
-      b_addr = {!half_active, tbl_addr[7:0]};
+    end else if (bus_read) begin
+      b_addr = {!half_active, bus_entry};
     end else if (write_go) begin
       b_we = 1'b1;
-      b_wdata = secded_encode32(write_data);
+      b_wdata = write_word;
     end else if (engine_state == E_READ) begin
       b_addr = {engine_half, engine_entry};
     end else if (engine_state == E_WRITE) begin
       b_we = engine_write_ok;
       b_addr = {engine_half, engine_entry};
+    end else if (copy_active && copy_state == C_READ) begin
+      b_addr = {half_active, copy_count};
+    end else if (copy_active && copy_state == C_WRITE) begin
+      b_we = 1'b1;
+      b_addr = {!half_active, copy_count};
+      b_wdata = copy_word;
     end
   end
 
@@ -516,9 +540,9 @@ module dbfn_weight
       tbl_rdata <= '0;
       tbl_rvalid <= 1'b0;
     end else begin
-      read_pipe <= {read_pipe[1:0], bus_hit_read};
+      read_pipe <= {read_pipe[1:0], bus_read};
       read_early <= {read_early[1:0], clearing_shadow};
-      read_held <= {read_held[1:0], write_pending && write_entry == tbl_addr[7:0]};
+      read_held <= {read_held[1:0], write_pending && write_entry == bus_entry};
       tbl_rvalid <= read_pipe[2];
       if (!read_pipe[2]) tbl_rdata <= '0;
       else if (read_early[2]) tbl_rdata <= read_held[2] ? write_data : UNITY;

@@ -15,6 +15,45 @@ WRITE, READ, COMMIT, INJECT = 1, 2, 3, 4
 LATENCY = 6 + 16 + 136  # marker to write stage, fetch offset, fetch start to word 0
 OVERFLOW_SLOTS = 8      # BANK_SLOTS of the overflow build
 
+# Scrub grids, from the first block marker at the router input. The read
+# schedule visit n ticks 6 cycles after it plus 64*n and takes entry n mod 256
+# of the active region. The write-map visit n takes group 65*n mod 256 when the
+# writer's decode stage holds it, 4 cycles after the marker plus 65*n.
+TABLE_SCRUB_START, TABLE_SCRUB_GAP = 6, 64
+MAP_SCRUB_START, MAP_SCRUB_GAP = 4, 65
+EVENT_SPAN = 12  # tick to error event at the router output, with room for waits
+
+
+def table_visit(first_block, entry, after):
+    """Tick of the first read-schedule visit of `entry` at or after cycle `after`."""
+    n = entry
+    while first_block + TABLE_SCRUB_START + TABLE_SCRUB_GAP * n < after:
+        n += 256
+    return first_block + TABLE_SCRUB_START + TABLE_SCRUB_GAP * n
+
+
+def map_group(slice_index):
+    beam, subband = divmod(slice_index, 64)
+    return 4 * subband + beam % 4
+
+
+def map_visit(first_block, group, after):
+    """Cycle of the first write-map visit of `group` at or after cycle `after`."""
+    n = (193 * group) % 256  # 193 is the inverse of 65 modulo 256
+    while first_block + MAP_SCRUB_START + MAP_SCRUB_GAP * n < after:
+        n += 256
+    return first_block + MAP_SCRUB_START + MAP_SCRUB_GAP * n
+
+
+def map_landing(first_block, group, after):
+    """Cycle in which an injection pending from `after` is written into the map."""
+    cycle = first_block + MAP_SCRUB_START + group
+    while cycle < after:
+        cycle += 256
+    if cycle == map_visit(first_block, group, cycle):
+        cycle += 256
+    return cycle + 1
+
 
 def header(block):
     return 1000 + block, 4096 * 7 * block + 11, block
@@ -26,10 +65,11 @@ class Scenario:
         self.block_cycles = 256 * samples
         self.rng = np.random.default_rng(seed)
         self.events = []
-        self.ecc = set()
+        self.ecc = []
         self.switch_blocks = []
         self.lost_rounds = {}
         self.lost_table = None
+        self.meets = False
 
     def event(self, cycle, op, a=0, b=0):
         if any(c == cycle for c, *_ in self.events):
@@ -137,7 +177,7 @@ def main_scenario(samples, seed):
     # accepted commit, and the copy after the switch restores the shadow.
     start = cycle + 500
     bc = sc.block_cycles
-    blocks = 9
+    blocks = 13
     sc.stream(start, blocks, switches=[1, 3])
     sc.switch_blocks = [1, 3]
 
@@ -152,17 +192,59 @@ def main_scenario(samples, seed):
     # a commit after the writer has switched and before the read side has
     sc.event(start + 3 * bc + 100, COMMIT, 0x55, 4)
 
-    # injected errors: a double error in one write-map entry, single ones elsewhere
+    # Injected errors: a double error in one write-map entry, single ones
+    # elsewhere. Each is reported once, at the first visit after it lands.
     lost_entry = next(e for e in second[0] if e is not None)
     lost_slice = schedule.slice_index(*lost_entry)
     fixed_entry = next(e for e in second[1] if e is not None)
     fixed_slice = schedule.slice_index(*fixed_entry)
-    sc.event(start + 3 * bc + 300, INJECT, inject_word(2, fixed_slice, 7))
-    sc.event(start + 4 * bc + 500, INJECT, inject_word(1, 128 + 5, 2))
-    sc.event(start + 4 * bc + 10, INJECT, inject_word(2, lost_slice, 3, 9))
-    sc.ecc = {(0, 0x2400 + fixed_slice), (0, 0x2000 + 128 + 5), (1, 0x2400 + lost_slice)}
+
+    def map_error(cycle, slice_index, bits, kind):
+        sc.event(cycle, INJECT, inject_word(2, slice_index, *bits))
+        group = map_group(slice_index)
+        visit = map_visit(start, group, map_landing(start, group, cycle + 1))
+        sc.ecc.append((kind, 0x2400 + slice_index, visit, visit + EVENT_SPAN))
+
+    def table_error(cycle, entry, bit, seen=True, second=None, kind=0):
+        sc.event(cycle, INJECT, inject_word(1, entry, bit, second))
+        visit = table_visit(start, entry, cycle + 1)
+        if not seen:
+            visit = table_visit(start, entry, visit + 1)
+        sc.ecc.append((kind, 0x2000 + entry, visit, visit + EVENT_SPAN))
+        return visit
+
+    # A double error in a slot past the build's slot count is never looked up,
+    # so only the scrubber sees it, once however many passes follow.
+    table_error(start + 4 * bc + 800, 128 + 100, 11, second=12, kind=1)
+
+    map_error(start + 3 * bc + 300, fixed_slice, (7,), 0)
+    table_error(start + 4 * bc + 500, 128 + 5, 2)
+    map_error(start + 4 * bc + 10, lost_slice, (3, 9), 1)
     sc.event(start + 4 * bc + 3000, READ, schedule.register_address(1, 2),
              schedule.entry_word(second[1][2]))
+
+    # A shadow write in the cycle of the write-back of the same active entry:
+    # both land, the write-back a cycle later.
+    visit = table_error(start + 4 * bc + 600, 128 + 20, 5)
+    sc.event(visit + 3, WRITE, schedule.register_address(1, 20), 0x7C5)
+    sc.event(start + 8 * bc + 500, READ, schedule.register_address(1, 20), 0x7C5)
+
+    # An injection that arrives with a visit of its entry waits for it, and is
+    # counted a pass later. One that starts just before the visit holds the
+    # visit back and is counted by it.
+    visit = table_visit(start, 40, start + 4 * bc + 1000)
+    table_error(visit - 1, 40, 6, seen=False)
+    table_error(table_visit(start, 41, visit) - 4, 41, 8)
+
+    # The same for the write map, where the injection waits for the group's
+    # next read.
+    group = map_group(163)
+    visit = map_visit(start, group, start + 4 * bc + 1000)
+    sc.event(visit - 10, INJECT, inject_word(2, 163, 1))
+    later = map_visit(start, group, visit + 1)
+    sc.ecc.append((0, 0x2400 + 163, later, later + EVENT_SPAN))
+    map_error(map_visit(start, map_group(243), visit + 1) - 300, 243, (4,), 0)
+    sc.meets = True
 
     sc.lost_rounds = {b: lost_slice for b in range(4, blocks)}
     sc.lost_table = second
@@ -272,10 +354,11 @@ def write_case(out, sc, tables, length, broken):
         handle.write(f"switches {len(switched)}\n")
         handle.write(f"last_id {last_id}\n")
         handle.write(f"ecc {len(sc.ecc)}\n")
+        handle.write(f"meets {int(sc.meets)}\n")
     with open(os.path.join(out, "switch.txt"), "w") as handle:
         handle.write("".join(f"{c}\n" for c in switched))
     with open(os.path.join(out, "ecc.txt"), "w") as handle:
-        handle.write("".join(f"{k} {a:x}\n" for k, a in sorted(sc.ecc)))
+        handle.write("".join(f"{k} {a:x} {first} {last}\n" for k, a, first, last in sorted(sc.ecc)))
 
 
 def main():

@@ -84,6 +84,9 @@ module tb_dbfn_router;
   longint      expect_lost [2][$];
   int          ecc_kind [$];
   int          ecc_address [$];
+  longint      ecc_first [$];
+  longint      ecc_last [$];
+  int          expect_meets = 0;
   logic [31:0] block_seconds [$], block_ticks [$];
   logic [23:0] block_seq [$];
   longint      event_cycle [$];
@@ -110,6 +113,7 @@ module tb_dbfn_router;
         "switches": expected_switches = value;
         "last_id":  last_id = value;
         "ecc":      expected_ecc = value;
+        "meets":    expect_meets = value;
         default:    $fatal(1, "unknown meta line %s", name);
       endcase
     end
@@ -118,7 +122,7 @@ module tb_dbfn_router;
 
   task automatic read_lists();
     int fd, op;
-    longint number;
+    longint number, window_end;
     logic [31:0] a, b, c;
     for (int link = 0; link < 2; link++) begin
       fd = $fopen($sformatf("%s/link%0d.pkt", dir, link), "r");
@@ -142,9 +146,11 @@ module tb_dbfn_router;
     $fclose(fd);
     fd = $fopen({dir, "/ecc.txt"}, "r");
     if (fd == 0) $fatal(1, "no ecc.txt");
-    while ($fscanf(fd, "%d %h\n", op, a) == 2) begin
+    while ($fscanf(fd, "%d %h %d %d\n", op, a, number, window_end) == 4) begin
       ecc_kind.push_back(op);
       ecc_address.push_back(int'(a));
+      ecc_first.push_back(number);
+      ecc_last.push_back(window_end);
     end
     $fclose(fd);
     fd = $fopen({dir, "/blocks.txt"}, "r");
@@ -209,7 +215,8 @@ module tb_dbfn_router;
       @(posedge clk);
       waited++;
     end
-    if (!tbl_rvalid || waited > 3)
+    // The register read gives up seven cycles after the request.
+    if (!tbl_rvalid || waited > 4)
       fail($sformatf("read of %h answered after %0d cycles", address, waited + 1));
     else if (tbl_rdata !== expected)
       fail($sformatf("read of %h gave %h, expected %h", address, tbl_rdata, expected));
@@ -287,13 +294,43 @@ module tb_dbfn_router;
       if (ecc_corr || ecc_uncorr) begin
         automatic bit known = 1'b0;
         if (dump_fd[0] != 0) $display("cycle %0d error event %0d at %h", cycle, ecc_uncorr, ecc_addr);
+        // every upset is reported exactly once, in the window of its visit
         for (int i = 0; i < ecc_kind.size(); i++) begin
-          if (ecc_address[i] == int'(ecc_addr) && ecc_kind[i] == int'(ecc_uncorr)) begin
+          if (ecc_address[i] == int'(ecc_addr) && ecc_kind[i] == int'(ecc_uncorr) && !seen_ecc[i]
+              && cycle >= ecc_first[i] && cycle <= ecc_last[i]) begin
             known = 1'b1;
             seen_ecc[i] = 1'b1;
           end
         end
-        if (!known) fail($sformatf("unexpected error event %0d at %h", ecc_uncorr, ecc_addr));
+        if (!known) fail($sformatf("unexpected error event %0d at %h in cycle %0d", ecc_uncorr,
+                                   ecc_addr, cycle));
+      end
+    end
+  end
+
+  // Requests that meet in the tables, seen from inside, so that a scenario
+  // whose timing drifts cannot pass without exercising them
+  int meet_shadow = 0, meet_table_inject = 0, meet_table_visit = 0, meet_map_inject = 0;
+  longint last_map_visit = -1;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (dut.u_sched.bus_wr && dut.u_sched.scrub_wr_req) meet_shadow++;
+      // engine 1 idle, 2 injecting; scrubber state 0 waiting
+      if (dut.u_sched.inj_pending && dut.u_sched.engine == 4'd1 && !dut.u_sched.scrub_idle
+          && !dut.u_sched.copy_pending && !dut.u_sched.commit_pending)
+        meet_table_inject++;
+      if (dut.u_sched.scrub_due && dut.u_sched.scrub_state == 3'd0 && dut.u_sched.engine == 4'd2)
+        meet_table_visit++;
+      if (dut.u_writer.inj_pending && dut.u_writer.scrub_hit
+          && dut.u_writer.s3_addr[7:0] == dut.u_writer.inj_group)
+        meet_map_inject++;
+      if (dut.u_sched.scrub_tick && dut.u_sched.scrub_due)
+        fail($sformatf("read schedule scrub visit missed in cycle %0d", cycle));
+      if (dut.u_writer.scrub_hit) begin
+        if (last_map_visit >= 0 && cycle != last_map_visit + 65)
+          fail($sformatf("write map visit in cycle %0d, 65 after %0d expected", cycle, last_map_visit));
+        last_map_visit = cycle;
       end
     end
   end
@@ -361,7 +398,14 @@ module tb_dbfn_router;
     if (expected_packets > 0 && active_sched_id != 8'(last_id))
       fail($sformatf("active schedule %h, expected %h", active_sched_id, last_id));
     for (int i = 0; i < ecc_kind.size(); i++)
-      if (!seen_ecc[i]) fail($sformatf("no error event %0d at %h", ecc_kind[i], ecc_address[i]));
+      if (!seen_ecc[i]) fail($sformatf("no error event %0d at %h in cycles %0d to %0d", ecc_kind[i],
+                                       ecc_address[i], ecc_first[i], ecc_last[i]));
+    if (expect_meets != 0) begin
+      $display("meets: shadow write and write-back %0d, injection held %0d, visit held %0d, map %0d",
+               meet_shadow, meet_table_inject, meet_table_visit, meet_map_inject);
+      if (meet_shadow == 0 || meet_table_inject == 0 || meet_table_visit == 0 || meet_map_inject == 0)
+        fail("a planned meeting of requests did not happen");
+    end
 
     if (errors == 0)
       $display("PASS: %0d packets a link, %0d lost, %0d switches", received[0],

@@ -4,7 +4,8 @@
 The weights follow model.dsp.weight. The scenario walks through the clear
 after reset, shadow writes and reads, two switches with their copies,
 dropped writes, single and double errors injected into the active half,
-and a reset in mid-traffic followed by a second grid start.
+and a reset in mid-traffic followed by a second grid start. Error events
+carry the cycle of their scrub visit, which follows from the frame position.
 """
 import argparse
 import pathlib
@@ -28,6 +29,15 @@ SECOND_START = RESET_END + 2100
 SECOND_FRAMES = 6
 UNITY = (32767, 0)
 DONT_CARE = 2
+SCRUB_INTERVAL = 16
+SCRUB_PASS = 256 * SCRUB_INTERVAL
+# A visit ticks one cycle after the stimulus row of its frame position,
+# dispatches a cycle later when the engine is free, and reports four cycles
+# after dispatch. An injection takes five cycles of the engine.
+READ_LATENCY = 5
+TICK_DELAY = 1
+REPORT_DELAY = 5
+INJECT_BUSY = 5
 
 # stimulus columns
 FRAME, BLOCK, SWITCH, ZERO, RE, IM, WE, RE_STROBE, ADDR, WDATA, READ_SWITCHED, INJ_WE, INJ_WORD, RST = range(14)
@@ -49,6 +59,26 @@ def position(entry):
     return 4 * (entry % 64) + entry // 64
 
 
+def visit_row(entry, after):
+    """Stimulus row of the first scrub visit of an entry whose injection arrives in row `after`.
+
+    The visit of entry e falls in every frame f with f mod 16 = e // 16, at
+    frame position 16 * (e mod 16). An injection that arrives in the visit's
+    row or earlier is seen by it.
+    """
+    frame = max(0, (after - GRID_START) // 256 - 1)
+    while True:
+        row = GRID_START + 256 * frame + SCRUB_INTERVAL * (entry % 16)
+        if frame % 16 == entry // 16 and row >= after:
+            return row
+        frame += 1
+
+
+def report_row(visit, inject):
+    dispatch = max(visit + TICK_DELAY + 1, inject + INJECT_BUSY + 1)
+    return dispatch + REPORT_DELAY
+
+
 class Scenario:
     def __init__(self):
         self.length = SECOND_START + SECOND_FRAMES * 256 + LATENCY + 8
@@ -65,7 +95,7 @@ class Scenario:
         self.fields[cycle, WDATA] = pack(weight)
         if page == PAGE and dropped:
             self.drops.add(cycle)
-            self.events.append((cycle, "D", 0))
+            self.events.append((cycle + 3, "D", 0))
 
     def read(self, cycle, entry, page=PAGE):
         self.fields[cycle, RE_STROBE] = 1
@@ -144,10 +174,32 @@ def build(rng):
     for frame, entry, bit, other_bit, offset in plan:
         cycle = frame_start(frame) + position(entry) + offset
         s.inject(cycle, entry, bit, other_bit)
-        s.events.append((cycle + 10, "U" if other_bit is not None else "C", PAGE + entry))
+        s.events.append((report_row(visit_row(entry, cycle), cycle),
+                         "U" if other_bit is not None else "C", PAGE + entry))
         if other_bit is not None:
             s.zeroed[entry] = frame + 1
     s.read(frame_start(109), 190)
+
+    # An injection in the row of the visit is seen by it, one a row later by
+    # the visit a pass on
+    seen = frame_start(54) + SCRUB_INTERVAL * (100 % 16)
+    s.inject(seen, 100, 9)
+    s.events.append((report_row(seen, seen), "C", PAGE + 100))
+    late = frame_start(54) + SCRUB_INTERVAL * (101 % 16) + 1
+    s.inject(late, 101, 12)
+    s.events.append((report_row(late - 1 + SCRUB_PASS, late), "C", PAGE + 101))
+
+    # A shadow write in the cycle of the write-back of the same active entry:
+    # both land, the write-back a cycle later
+    s.inject(frame_start(66), 60, 30)
+    visit = visit_row(60, frame_start(66))
+    s.events.append((report_row(visit, frame_start(66)), "C", PAGE + 60))
+    s.write(visit + TICK_DELAY + 1 + REPORT_DELAY - 2, 60, (-1111, 2222))
+    s.read(frame_start(100), 60)
+
+    # The write-back of entry 149 meets the datapath read of the same address
+    s.inject(frame_start(24), 149, 0)
+    s.events.append((report_row(visit_row(149, frame_start(24)), frame_start(24)), "C", PAGE + 149))
 
     # Reset in mid-traffic, accesses from the first cycle after it
     s.fields[RESET_AT:RESET_END, RST] = 1
@@ -179,7 +231,7 @@ def expected(s):
         if s.fields[cycle, WE] and 0 <= entry < 256 and cycle not in s.drops:
             halves[1 - active][entry] = unpack(int(s.fields[cycle, WDATA]))
         if cycle in s.reads:
-            s.events.append((cycle, "R", pack(halves[1 - active][s.reads[cycle]])))
+            s.events.append((cycle + READ_LATENCY, "R", pack(halves[1 - active][s.reads[cycle]])))
         if s.fields[cycle, READ_SWITCHED]:
             halves[1 - active] = list(halves[active])
         position_now = 0 if s.fields[cycle, FRAME] else (position_now + 1) % 256
@@ -222,8 +274,8 @@ def main():
             fields = [f"{v:x}" for v in row[:4]] + [f"{v & 0xFFFF:04x}" for v in row[4:6]]
             handle.write(" ".join(fields + [f"{ready:x}", f"{row[6]:x}"]) + "\n")
     with open(outdir / "events.txt", "w") as handle:
-        for _, kind, value in sorted(s.events, key=lambda event: event[0]):
-            handle.write(f"{kind} {value:08x}\n")
+        for cycle, kind, value in sorted(s.events, key=lambda event: event[0]):
+            handle.write(f"{kind} {value:08x} {cycle if kind in 'CU' else -1}\n")
 
 
 if __name__ == "__main__":

@@ -24,7 +24,11 @@ module tb_dbfn_weight;
 
   string event_kind [$];
   logic [31:0] event_value [$];
+  int event_cycle [$];
   int errors = 0;
+  int waits = 0;
+  int shadow_meets = 0;
+  int copy_start = -1;
 
   task automatic expect_event(input string kind, input logic [31:0] value, input int cycle);
     if (event_kind.size() == 0) begin
@@ -34,14 +38,18 @@ module tb_dbfn_weight;
       if (event_kind[0] != kind || event_value[0] != value) begin
         errors++;
         $display("FAIL cycle %0d got %s %h expected %s %h", cycle, kind, value, event_kind[0], event_value[0]);
+      end else if (event_cycle[0] >= 0 && event_cycle[0] != cycle) begin
+        errors++;
+        $display("FAIL cycle %0d got %s %h expected in cycle %0d", cycle, kind, value, event_cycle[0]);
       end
       void'(event_kind.pop_front());
       void'(event_value.pop_front());
+      void'(event_cycle.pop_front());
     end
   endtask
 
   initial begin
-    int stim, expect_fd, events_fd, cycle, got, last_read;
+    int stim, expect_fd, events_fd, cycle, got, last_read, when;
     logic [31:0] f [14];
     logic [15:0] e [8];
     string dir, kind;
@@ -52,9 +60,10 @@ module tb_dbfn_weight;
     expect_fd = $fopen({dir, "/expected.txt"}, "r");
     events_fd = $fopen({dir, "/events.txt"}, "r");
     if (stim == 0 || expect_fd == 0 || events_fd == 0) $fatal(1, "cannot open vectors in %s", dir);
-    while ($fscanf(events_fd, "%s %h", kind, value) == 2) begin
+    while ($fscanf(events_fd, "%s %h %d", kind, value, when) == 3) begin
       event_kind.push_back(kind);
       event_value.push_back(value);
+      event_cycle.push_back(when);
     end
     if (!$feof(events_fd) || event_kind.size() == 0) $fatal(1, "events file not parsed");
 
@@ -107,8 +116,25 @@ module tb_dbfn_weight;
         $display("FAIL cycle %0d port collision at %h", cycle, dut.a_addr);
       end
 
+      // The shadow copy must be over within 1,024 cycles
+      if (read_switched) copy_start = cycle;
+      if (copy_start >= 0 && !dut.copy_active && cycle > copy_start + 1) begin
+        $display("copy took %0d cycles", cycle - copy_start);
+        if (cycle - copy_start > 1024) errors++;
+        copy_start = -1;
+      end
+
+      // Every tick must find the previous visit under way
+      if (dut.scrub_tick && dut.scrub_due) begin
+        errors++;
+        $display("FAIL cycle %0d scrub visit missed", cycle);
+      end
+      if (dut.engine_state == 3'd5 && dut.engine_port && !dut.engine_write_ok) waits++;  // E_WRITE
+      if (dut.engine_state == 3'd5 && dut.write_go) shadow_meets++;
+
+      // The register read gives up seven cycles after the request
       if (tbl_rvalid) begin
-        if (cycle - last_read > 4) begin
+        if (cycle - last_read > 5) begin
           errors++;
           $display("FAIL cycle %0d read answered %0d cycles after the request", cycle, cycle - last_read);
         end
@@ -136,6 +162,10 @@ module tb_dbfn_weight;
       errors++;
     end
     if (cycle < 1000) errors++;
+    if (waits == 0 || shadow_meets == 0) begin
+      $display("FAIL write-backs meeting a datapath read %0d, meeting a shadow write %0d", waits, shadow_meets);
+      errors++;
+    end
     $display("%0d cycles, %0d errors", cycle, errors);
     if (errors != 0) $fatal(1, "dbfn_weight FAILED");
     $display("dbfn_weight PASSED");
