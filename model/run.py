@@ -40,8 +40,8 @@ Config steps:
 * ``{"write": register, "value": v}`` for ``GAIN``, ``SECONDS``, ``PPS_*``,
   ``IRQ_ENABLE`` and ``IRQ_STATUS``
 * ``{"read": register}`` with ``expect`` and ``mask`` where the model does not
-  know the value (it knows ``STATUS``, ``LOST_FRAMES``, ``LOST_SLOTS`` and
-  ``ECC_COUNTS``)
+  know the value (it knows ``STATUS``, ``LOST_FRAMES``, ``LOST_SLOTS``,
+  ``ECC_COUNTS`` and ``ECC_LAST``)
 * ``{"delays": [16 values]}``
 * ``{"inject": {"table": "weights", "element": e, "subband": k, "bits": [i]}}``
   or ``{"inject": {"table": "write_map", "beam": b, "subband": k, "bits": [i, j]}}``
@@ -318,7 +318,7 @@ class Case:
             self.read_link_state(name, placement, STATUS_KNOWN if mask == 0xFFFFFFFF else mask)
         elif name in ("LOST_FRAMES[0]", "LOST_FRAMES[1]"):
             self.read_link_state(name, placement, mask)
-        elif name in ("LOST_SLOTS[0]", "LOST_SLOTS[1]", "ECC_COUNTS"):
+        elif name in ("LOST_SLOTS[0]", "LOST_SLOTS[1]", "ECC_COUNTS", "ECC_LAST"):
             self.read_counts(name, placement)
         else:
             raise CaseError(f"the model does not know the value of {name}: give expect and mask")
@@ -373,9 +373,28 @@ class Case:
                  | (bits[1] << 20 | 1 << 26 if len(bits) == 2 else 0))
         window = self.write("ECC_INJECT", value, **placement)
 
-        # The word changes at the first lookup of its entry after the write arrives.
+        # The word changes at the first lookup of its entry after the write arrives,
+        # and the first scrub visit after that counts it, once.
         applied = (window[0], window[1] + timing.ECC_APPLY_CYCLES)
-        item = {"table": table, "address": address, "double": len(bits) == 2, "applied": applied}
+        if table == "weights":
+            first = timing.WEIGHT_SCRUB_FIRST + timing.WEIGHT_SCRUB_STEP * (
+                64 * (element % 4) + subband)
+            period = timing.WEIGHT_SCRUB_CYCLES
+            register_address = WEIGHT_BASE + address
+        else:
+            group = 4 * subband + beam % 4
+            first = timing.MAP_SCRUB_FIRST + timing.MAP_SCRUB_STEP * (193 * group % 256)
+            period = timing.MAP_SCRUB_CYCLES
+            register_address = 0x2400 + address
+        visit = first + period * max(0, -(-(applied[0] - first) // period))
+        if visit <= applied[1]:
+            raise CaseError(f"ECC_INJECT of {table} entry {address} may land in grid cycles "
+                            f"{applied[0]} to {applied[1]}, which holds its scrub visit in "
+                            f"cycle {visit}, so its count is not determined")
+        item = {"table": table, "address": address, "double": len(bits) == 2, "applied": applied,
+                "counted": visit, "register": register_address}
+        self.notes.append(f"{table} entry {address} injected in grid cycles {applied[0]} to "
+                          f"{applied[1]}, counted by the visit in cycle {visit}")
         if table == "write_map" and len(bits) == 2:
             item.update(self.lost_slot(beam, subband, applied))
         self.injections.append(item)
@@ -432,19 +451,22 @@ class Case:
         return count
 
     def ecc_counts(self, cycle):
-        """(corrected, lowest uncorrectable, highest uncorrectable) by grid cycle `cycle`."""
-        corrected, low, high = 0, 0, 0
+        """ECC_COUNTS and ECC_LAST at grid cycle `cycle`, None while a count may be changing."""
+        corrected = uncorrectable = 0
+        last = [(-1, 0), (-1, 0)]
         for item in self.injections:
-            period = timing.WEIGHT_SCRUB_CYCLES if item["table"] == "weights" else timing.MAP_SCRUB_CYCLES
-            if item["double"]:
-                if cycle > item["applied"][0]:
-                    low += max(0, cycle - item["applied"][1]) // period
-                    high += (cycle - item["applied"][0]) // period + 1
-            elif cycle > item["applied"][1] + period + 16:
-                corrected += 1
-            elif cycle > item["applied"][0]:
+            visit = item["counted"]
+            if visit - timing.SCRUB_COUNT_SPAN <= cycle <= visit + timing.SCRUB_COUNT_SPAN:
                 return None
-        return corrected, low, high
+            if cycle > visit:
+                kind = int(item["double"])
+                if kind:
+                    uncorrectable += 1
+                else:
+                    corrected += 1
+                if visit > last[kind][0]:
+                    last[kind] = (visit, item["register"])
+        return uncorrectable << 16 | corrected, last[1][1] << 16 | last[0][1]
 
     def read_counts(self, name, placement):
         mark = len(self.events)
@@ -456,17 +478,11 @@ class Case:
                 raise CaseError(f"{name} read at edge {edge} meets a lost packet")
             value, mask = counts.pop(), 0xFFFFFFFF
         else:
-            early, late = self.ecc_counts(window[0]), self.ecc_counts(window[1])
-            if None in (early, late) or early[0] != late[0]:
-                raise CaseError(f"ECC_COUNTS read at edge {edge} meets a scrub correction")
-            low, high = early[1], late[2]
-            # The scrub phase is not known, so a double error is counted once or twice more
-            # within one scrub period. Two neighbouring counts share every bit but the lowest.
-            if high - low > 1 or (high > low and low % 2):
-                raise CaseError(f"ECC_COUNTS read at edge {edge}: the uncorrectable count lies "
-                                f"between {low} and {high}")
-            value = low << 16 | early[0]
-            mask = 0xFFFF | (0xFFFE0000 if high > low else 0xFFFF0000)
+            values = {self.ecc_counts(cycle) for cycle in range(window[0], window[1] + 1)}
+            if None in values or len(values) != 1:
+                raise CaseError(f"{name} read at edge {edge} meets a scrub visit that counts")
+            counts, last = values.pop()
+            value, mask = (counts if name == "ECC_COUNTS" else last), 0xFFFFFFFF
         self.events[mark] = (self.events[mark][0], SPI_READ, REGISTERS[name], value & mask, mask)
 
     def make_schedule(self, spec):

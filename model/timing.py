@@ -124,9 +124,18 @@ def spi_read_window(start_ns):
 
 
 # Error injection and scrubbing
-ECC_APPLY_CYCLES = 512  # an injected word changes at its entry's next lookup, at most one frame after the write
-WEIGHT_SCRUB_CYCLES = 256 * 16  # the weight scrubber takes one entry a lane every 16 cycles
-MAP_SCRUB_CYCLES = 256 * 65  # the write-map scrubber takes one write group every 65 cycles
+# Every scrubber starts with the first frame or block marker that reaches it
+# after the datapath reset, so its visits sit on a fixed grid from the origin.
+# The weight lanes visit lane entry i at WEIGHT_SCRUB_FIRST + 16*i + 4096*m and
+# the write map visits write group 65*n mod 256 at MAP_SCRUB_FIRST + 65*n.
+ECC_APPLY_CYCLES = 512  # an injected word changes at its entry's next lookup, at most two frames after the write
+WEIGHT_SCRUB_STEP = 16
+WEIGHT_SCRUB_CYCLES = 256 * WEIGHT_SCRUB_STEP
+WEIGHT_SCRUB_FIRST = 811  # grid cycle of the first weight visit, design constant measured on the RTL
+MAP_SCRUB_STEP = 65
+MAP_SCRUB_CYCLES = 256 * MAP_SCRUB_STEP
+MAP_SCRUB_FIRST = 842  # grid cycle of the first write-map visit, design constant measured on the RTL
+SCRUB_COUNT_SPAN = 32  # visit to ECC_COUNTS, with room for a visit held back by an injection
 LOST_COUNT_LEAD = 512  # LOST_SLOTS counts a lost packet at its fetch, at most this long before it leaves the pins
 
 # Slot latency
