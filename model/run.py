@@ -377,8 +377,8 @@ class Case:
         # and the first scrub visit after that counts it, once.
         applied = (window[0], window[1] + timing.ECC_APPLY_CYCLES)
         if table == "weights":
-            first = timing.WEIGHT_SCRUB_FIRST + timing.WEIGHT_SCRUB_STEP * (
-                64 * (element % 4) + subband)
+            first = timing.WEIGHT_SCRUB_FIRST + timing.WEIGHT_SCRUB_LANE * (element // 4) \
+                + timing.WEIGHT_SCRUB_STEP * (64 * (element % 4) + subband)
             period = timing.WEIGHT_SCRUB_CYCLES
             register_address = WEIGHT_BASE + address
         else:
@@ -391,6 +391,11 @@ class Case:
             raise CaseError(f"ECC_INJECT of {table} entry {address} may land in grid cycles "
                             f"{applied[0]} to {applied[1]}, which holds its scrub visit in "
                             f"cycle {visit}, so its count is not determined")
+        # The weight lanes and the router share one event line into the counters.
+        for other in self.injections:
+            if abs(other["counted"] - visit) <= timing.SCRUB_COUNT_SPAN:
+                raise CaseError(f"the counts of {table} entry {address} and {other['table']} entry "
+                                f"{other['address']} may meet on the shared event line")
         item = {"table": table, "address": address, "double": len(bits) == 2, "applied": applied,
                 "counted": visit, "register": register_address}
         self.notes.append(f"{table} entry {address} injected in grid cycles {applied[0]} to "

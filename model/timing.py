@@ -126,10 +126,11 @@ def spi_read_window(start_ns):
 # Error injection and scrubbing
 # Every scrubber starts with the first frame or block marker that reaches it
 # after the datapath reset, so its visits sit on a fixed grid from the origin.
-# The weight lanes visit lane entry i at WEIGHT_SCRUB_FIRST + 16*i + 4096*m and
-# the write map visits write group 65*n mod 256 at MAP_SCRUB_FIRST + 65*n.
+# Lane L visits its entry i at WEIGHT_SCRUB_FIRST + 4*L + 16*i + 4096*m and the
+# write map visits write group 65*n mod 256 at MAP_SCRUB_FIRST + 65*n.
 ECC_APPLY_CYCLES = 512  # an injected word changes at its entry's next lookup, at most two frames after the write
 WEIGHT_SCRUB_STEP = 16
+WEIGHT_SCRUB_LANE = 4
 WEIGHT_SCRUB_CYCLES = 256 * WEIGHT_SCRUB_STEP
 WEIGHT_SCRUB_FIRST = 811  # grid cycle of the first weight visit, design constant measured on the RTL
 MAP_SCRUB_STEP = 65

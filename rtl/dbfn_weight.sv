@@ -358,7 +358,9 @@ module dbfn_weight
   assign copy_port = engine_port && !engine_uses_port;
 
   // One visit every 16 cycles, from the first frame after reset
-  assign scrub_tick = (scrub_run || s0_frame) && position[3:0] == 4'd0;
+  // Each lane ticks 4 cycles after the one below, so no two lanes report an
+  // error in the same cycle, where the shared event line would count one.
+  assign scrub_tick = (scrub_run || s0_frame) && position[3:0] == 4'(4 * LANE);
 
   // Requests
   always_ff @(posedge clk or posedge rst) begin

@@ -189,8 +189,10 @@ def main_scenario(samples, seed):
     cycle = commit_event(sc, cycle + 20, 0x44, 0)
     assert cycle < start + 3 * bc
 
-    # a commit after the writer has switched and before the read side has
-    sc.event(start + 3 * bc + 100, COMMIT, 0x55, 4)
+    # a commit in the cycle the switch marker enters the router, and one after
+    # the writer has switched and before the read side has
+    sc.event(start + 3 * bc, COMMIT, 0x56, 4)
+    sc.event(start + 3 * bc + 1000, COMMIT, 0x55, 4)
 
     # Injected errors: a double error in one write-map entry, single ones
     # elsewhere. Each is reported once, at the first visit after it lands.

@@ -22,6 +22,7 @@ ACK_DELAY = 37     # commit_req to commit_ack
 SWITCH_DELAY = 600  # grid_switch to read_switched
 
 IDLE, COMMITTED, ARMED, SWITCHING = range(4)
+COMMIT_AT_MARKER = 13 * BLOCK
 
 
 def grid_origin():
@@ -95,6 +96,10 @@ def command_plan(last_pps):
         # a disarm in the marker's own cycle is refused
         (g + 41_000, "arm", 0x8000_0000),
         (g + 11 * BLOCK, "disarm", 0),
+        # a commit in the marker's own cycle is refused as a change in flight
+        (g + 50_000, "commit", 0x27),
+        (g + 50_100, "arm", 0x8000_0000),
+        (g + COMMIT_AT_MARKER, "commit", 0x28),
         # SECONDS write, taken at the next second
         (g + 60_000, "seconds", 1000),
         # arm for a second reached from the written value
@@ -255,6 +260,12 @@ def main():
         next_block, armed = n_next_block, n_armed
         commit_req = n_commit_req
         grid_switch = int(issue)
+
+    # the commit in the marker's cycle: the marker goes out, the commit is refused
+    marker = ORIGIN + COMMIT_AT_MARKER
+    after = [expected for _, _, expected in lines[marker:marker + 3]]
+    assert lines[marker][2][17] == 0 and any(e[3] for e in after) \
+        and after[-1][17] == 4 and after[-1][16] == SWITCHING, "commit at the marker not as planned"
 
     if args.corrupt:
         stimulus, phase, expected = lines[ORIGIN + 5 * BLOCK]

@@ -63,12 +63,12 @@ def visit_row(entry, after):
     """Stimulus row of the first scrub visit of an entry whose injection arrives in row `after`.
 
     The visit of entry e falls in every frame f with f mod 16 = e // 16, at
-    frame position 16 * (e mod 16). An injection that arrives in the visit's
-    row or earlier is seen by it.
+    frame position 16 * (e mod 16) + 4 * LANE. An injection that arrives in
+    the visit's row or earlier is seen by it.
     """
     frame = max(0, (after - GRID_START) // 256 - 1)
     while True:
-        row = GRID_START + 256 * frame + SCRUB_INTERVAL * (entry % 16)
+        row = GRID_START + 256 * frame + SCRUB_INTERVAL * (entry % 16) + 4 * LANE
         if frame % 16 == entry // 16 and row >= after:
             return row
         frame += 1
@@ -182,10 +182,10 @@ def build(rng):
 
     # An injection in the row of the visit is seen by it, one a row later by
     # the visit a pass on
-    seen = frame_start(54) + SCRUB_INTERVAL * (100 % 16)
+    seen = frame_start(54) + SCRUB_INTERVAL * (100 % 16) + 4 * LANE
     s.inject(seen, 100, 9)
     s.events.append((report_row(seen, seen), "C", PAGE + 100))
-    late = frame_start(54) + SCRUB_INTERVAL * (101 % 16) + 1
+    late = frame_start(54) + SCRUB_INTERVAL * (101 % 16) + 4 * LANE + 1
     s.inject(late, 101, 12)
     s.events.append((report_row(late - 1 + SCRUB_PASS, late), "C", PAGE + 101))
 
@@ -197,9 +197,12 @@ def build(rng):
     s.write(visit + TICK_DELAY + 1 + REPORT_DELAY - 2, 60, (-1111, 2222))
     s.read(frame_start(100), 60)
 
-    # The write-back of entry 149 meets the datapath read of the same address
-    s.inject(frame_start(24), 149, 0)
-    s.events.append((report_row(visit_row(149, frame_start(24)), frame_start(24)), "C", PAGE + 149))
+    # A write-back lands six frame positions after its tick. The entry whose
+    # write-back meets the datapath read of the same address has to wait a cycle.
+    meet = next(e for e in range(256)
+                if position(e) == (SCRUB_INTERVAL * (e % 16) + 4 * LANE + 6) % 256)
+    s.inject(frame_start(24), meet, 0)
+    s.events.append((report_row(visit_row(meet, frame_start(24)), frame_start(24)), "C", PAGE + meet))
 
     # Reset in mid-traffic, accesses from the first cycle after it
     s.fields[RESET_AT:RESET_END, RST] = 1
