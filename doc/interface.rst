@@ -320,8 +320,9 @@ write. Addresses are word addresses.
    * - 0x0050
      - ``ECC_COUNTS``
      - R
-     - bits 15 to 0 corrected, bits 31 to 16 uncorrectable; a lasting
-       uncorrectable entry is counted at every scrub visit
+     - bits 15 to 0 corrected, bits 31 to 16 uncorrectable, each saturating
+       at 65,535. An error is counted once, by the first scrub visit that
+       finds it
    * - 0x0051
      - ``ECC_LAST``
      - R
@@ -364,12 +365,39 @@ Where requests meet
 
    * - Requests
      - Outcome
-   * - SPI write to a shadow entry and the scrubber
-     - the scrubber walks only the active tables, so the order is free
+   * - SPI write to a shadow entry and the scrubber's write-back of the same
+       entry
+     - The order is free. SPI writes only the shadow and the scrubber only the
+       active copy, so they never change one word. Where both need the memory
+       port in one cycle, the SPI write goes first and the write-back a cycle
+       later.
    * - SPI write and the copy of active into shadow after a switch
      - the write is dropped and flagged, the copy completes
+   * - copy of active into shadow and a scrub write-back of the same entry
+     - The order is free. The copy takes the active word as it finds it, and a
+       weight copied with a single error is corrected on every read and by the
+       scrubber once that copy is active again.
+   * - ``ECC_INJECT`` and a scrub visit of the same weight or read-schedule
+       entry
+     - Each is a whole read-modify-write and they never interleave. A visit
+       goes ahead of an injection that has not started, so an injection that
+       arrives in the cycle of the visit's tick or later is counted by the
+       next visit, one pass later. An injection already under way finishes
+       first and the visit counts it.
+   * - ``ECC_INJECT`` and a scrub visit of the same write-map group
+     - The visit reads the word as it was. The injection waits for the
+       group's next read, a frame later, and the next visit, one pass later,
+       counts it.
+   * - scrub write-back and a switch of the active copy between the visit's
+       read and its write
+     - The read schedule drops the write-back. A weight or write-map
+       write-back lands in the copy that has just become inactive, which the
+       copy after the switch or the next commit overwrites.
    * - commit while a change is armed or switching
      - refused with code 4
+   * - commit in the cycle the block marker is issued
+     - The change is still armed in that cycle, so the marker goes out and the
+       commit is refused with code 4.
    * - disarm in the cycle the block marker is issued
      - the marker wins, the disarm is refused with code 6
    * - two links reading one bank

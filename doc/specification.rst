@@ -447,12 +447,65 @@ with an extended Hamming code. Check bit ``i`` covers the data bits whose
 position (counting from 1 and skipping powers of two) has bit ``i`` set, and an
 overall parity bit covers the whole word. A weight is stored as 39 bits
 (parity in bit 38, check bits in 37 to 32, data in 31 to 0) and a schedule
-entry as 16 bits (parity in 15, check bits in 14 to 11, data in 10 to 0). Readers correct single errors. A scrubber
-in ``dp_clk`` walks the active tables, writes corrected words back in cycles
-the datapath does not read that address, counts single and double errors, and
-records the last address of each. An uncorrectable weight reads as zero and an
+entry as 16 bits (parity in 15, check bits in 14 to 11, data in 10 to 0).
+Readers correct single errors. An uncorrectable weight reads as zero and an
 uncorrectable schedule entry as a lost slot, and both raise the interrupt.
-``ECC_INJECT`` flips one or two bits of a stored word for test.
+
+Three scrubbers in ``dp_clk`` walk the active tables. A visit reads one entry,
+counts a single or double error in ``ECC_COUNTS`` and its address in
+``ECC_LAST``, and writes a corrected word back in a cycle in which the
+datapath does not read that address. Each scrubber starts with the first frame
+or block marker that reaches it after the datapath leaves reset, and no other
+request holds a visit back by more than a few cycles, so the visits sit on a
+fixed grid from the grid origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Visit ``n``
+     - Pass
+     - First visit
+   * - weights, lane ``L``
+     - lane entry ``n mod 256`` (``64*(e mod 4) + k``) at frame position
+       ``16*(n mod 16) + 4L``
+     - 4,096 cycles
+     - grid cycle 811
+   * - write map
+     - write group ``65*n mod 256``, when the writer decodes it
+     - 16,640 cycles
+     - grid cycle 842
+   * - read schedule
+     - entry ``n mod 256`` of the active region, 64 cycles apart
+     - 16,384 cycles
+     - grid cycle 844
+
+So weight ``(e, k)`` is visited in grid cycle ``811 + 4L + 16i + 4096m`` with
+``L = e div 4`` and ``i = 64*(e mod 4) + k``, and write group ``g`` (subband
+``k``, beam ``b``, ``g = 4k + (b mod 4)``) in grid cycle ``842 + 65n`` for
+every ``n`` with ``65n mod 256 = g``. The first cycles were measured on the RTL
+and are design constants. The block marker reaches the router in grid cycle
+838, the write-map visits start 4 cycles after it and the read-schedule visits
+6 cycles after it. The lanes tick 4 cycles apart because the lanes and
+the router report on one event line into the counters.
+
+An uncorrectable entry is counted once, by the first visit that finds it, and
+again only after the entry has been written anew. A weight is written back as
+zero and a write-map lane as an entry that keeps no slice, the values the
+datapath already uses for them, so later visits find a good word. A read
+schedule entry is left as it is, because the read side must keep sending its
+slot as lost, and a flag per entry of both committed regions marks it as
+counted. The flag is cleared when a commit writes the entry and when
+``ECC_INJECT`` writes it, and after reset. The SPI writes themselves only
+reach the shadow, so a new weight or schedule entry written over SPI replaces
+a bad active one when its commit switches in. Each count saturates at 65,535.
+
+``ECC_INJECT`` flips one or two bits of a stored word of the active copy for
+test. In the weights and the read schedule it is one read-modify-write that a
+scrub visit never splits. In the write map the word is changed when the writer
+next reads its group, unless that read is a scrub visit, in which case it
+waits a frame. The interface document gives the outcome where an injection
+meets a visit, under Where requests meet.
 
 Clocks and resets
 -----------------

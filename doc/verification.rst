@@ -166,6 +166,16 @@ uncertainty of one is refused.
    * - ``ECC_APPLY_CYCLES``
      - 512
      - write of ``ECC_INJECT`` to the changed word
+   * - ``WEIGHT_SCRUB_FIRST``
+     - 811
+     - grid cycle of the first weight scrub visit, lane 0 entry 0
+   * - ``MAP_SCRUB_FIRST``
+     - 842
+     - grid cycle of the first write-map scrub visit, group 0
+   * - ``SCRUB_COUNT_SPAN``
+     - 32
+     - a counting visit to the change in ``ECC_COUNTS``, with room for a visit
+       held back by an injection
    * - ``LOST_COUNT_LEAD``
      - 512
      - ``LOST_SLOTS`` counts a lost packet no earlier than this before it
@@ -176,14 +186,64 @@ fall in the zero words after the CRC of the packet in flight. That packet is
 the last one seen before the reset, and the next grid starts again at
 sequence 0. A double error in the write map entry of a slice loses its slot
 from the block whose last frame the writer takes after the injection. The
-write-map scrubber visits every entry once in 16,640 cycles at a phase that
-the model does not know, so a double error is counted ``n`` or ``n + 1``
-times, and the model reads ``ECC_COUNTS`` only where ``n`` is even and then
-masks the lowest bit of the uncorrectable count. A corrected weight is counted
-once, within 4,096 cycles.
+model places every scrub visit on the grids of the specification and counts
+each injected error once, at the first visit after the injected word has
+changed. It refuses an injection whose change may meet its visit, two
+injections whose counting visits lie within ``SCRUB_COUNT_SPAN`` of each other
+(the lanes and the router share one event line), and an ``ECC_COUNTS`` or
+``ECC_LAST`` read within ``SCRUB_COUNT_SPAN`` of a counting visit. Every
+other read of the two registers is checked on all 32 bits. In ``ecc_inject``
+the last two reads are more than one pass of every scrubber apart and read the
+same, which shows that each error was written back or marked.
 
 A soft reset of an output link is not modelled. Both links pause while the
 shared edge-clock sequence reruns and resume at the same pin time, but the
 pause is two or three slots long, depending on whether the divider starts on
 the wrong edge and has to be slipped once, so the set of missing slots is not
 known in advance.
+
+Table maintenance
+-----------------
+
+The unit testbenches of the weight lane and the router check the scrubbers
+against the grids of the specification, cycle by cycle where the grid fixes
+the cycle, and the requests that meet in the tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Check
+   * - ``dbfn_weight``
+     - every error event in the exact cycle that its visit gives, once, and
+       no tick while the previous visit is still due
+   * - ``dbfn_weight``
+     - an injection in the row of its visit is counted by it, one a row later
+       by the visit a pass on
+   * - ``dbfn_weight``
+     - a shadow write in the cycle of the write-back of the same entry: both
+       land, and the write-back is seen to wait a cycle
+   * - ``dbfn_weight``
+     - a write-back that meets the datapath read of its address is seen to
+       wait, and the shadow copy ends within 1,024 cycles
+   * - ``dbfn_weight``, ``dbfn_router``
+     - a table read is answered within 5 cycles of its request, inside the 7
+       that the register bridge waits
+   * - ``dbfn_router``
+     - every error event inside the window of its visit and exactly once, a
+       double error in the write map and in the read schedule across several
+       passes included
+   * - ``dbfn_router``
+     - a shadow write meeting the read-schedule write-back of the same entry,
+       an injection held back by a visit and a visit held back by an
+       injection, and a write-map injection deferred by a visit, each seen to
+       happen
+   * - ``dbfn_router``
+     - write-map visits exactly 65 cycles apart, and no missed read-schedule
+       visit
+   * - ``dbfn_router``
+     - a commit in the cycle the switch marker enters the router is refused
+       with code 4
+   * - ``dbfn_timebase``
+     - a commit and a disarm in the cycle the block marker is issued, the
+       first refused with code 4 and the second with code 6
