@@ -2,11 +2,11 @@
 // The 256 weights of the lane's four elements sit twice in one true dual-port
 // memory, the active half and the shadow half. Port A reads the active entry
 // for every sample and the product is rounded by 15 and saturated to 16 bits.
-// Port B serves the table bus on the shadow half and a small engine that
-// injects errors, copies active into shadow after the read side switches, and
-// scrubs the active half, writing corrected words back. The scrubber visits one
-// entry every 16 cycles at a fixed frame position, counted from the first frame
-// after reset, so the visit of every entry is known from the grid alone.
+// Port B serves the table bus on the shadow half, the copy of active into
+// shadow after the read side switches, and a small engine that injects errors
+// and scrubs the active half, writing corrected words back. The scrubber visits
+// one entry every 16 cycles at a fixed frame position, counted from the first
+// frame after reset, so the visit of every entry is known from the grid alone.
 module dbfn_weight
   import dbfn_secded_pkg::*;
 #(
