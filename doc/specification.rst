@@ -486,8 +486,10 @@ So weight ``(e, k)`` is visited in grid cycle ``811 + 4L + 16i + 4096m`` with
 every ``n`` with ``65n mod 256 = g``. The first cycles were measured on the RTL
 and are design constants. The block marker reaches the router in grid cycle
 838, the write-map visits start 4 cycles after it and the read-schedule visits
-6 cycles after it. The lanes tick 4 cycles apart because the lanes and
-the router report on one event line into the counters.
+6 cycles after it. The lanes tick 4 cycles apart so that their reports never
+meet. Events that do meet in one cycle (a router event and a lane event) are
+each counted, and ``ECC_LAST`` then keeps the address of the highest weight
+lane among them.
 
 An uncorrectable entry is counted once, by the first visit that finds it, and
 again only after the entry has been written anew. A weight is written back as

@@ -49,8 +49,8 @@ module dbfn_regs #(
   input  logic        tbl_drop,
   output logic        inj_we,
   output logic [31:0] inj_word,
-  input  logic        ecc_corr,
-  input  logic        ecc_uncorr,
+  input  logic [2:0]  ecc_corr_count,
+  input  logic [2:0]  ecc_uncorr_count,
   input  logic [15:0] ecc_addr,
 
   output logic        cmd_commit,
@@ -448,6 +448,11 @@ module dbfn_regs #(
   logic        drop_sticky;
   logic [31:0] ticks_snapshot;
 
+  // Several tables can report an error event in one cycle.
+  function automatic logic [15:0] add16(input logic [15:0] count, input logic [2:0] events);
+    return (count > 16'hFFFF - 16'(events)) ? 16'hFFFF : count + 16'(events);
+  endfunction
+
   function automatic logic [15:0] bump16(input logic [15:0] count);
     return (count == 16'hFFFF) ? count : count + 16'd1;
   endfunction
@@ -470,12 +475,12 @@ module dbfn_regs #(
         if (lost_slot_pulse[l]) lost_slots[l] <= bump32(lost_slots[l]);
       if (pps_spurious_pulse) spurious_count <= bump16(spurious_count);
       if (pps_missing_pulse)  missing_count  <= bump16(missing_count);
-      if (ecc_corr) begin
-        corr_count     <= bump16(corr_count);
+      if (ecc_corr_count != 0) begin
+        corr_count     <= add16(corr_count, ecc_corr_count);
         last_corr_addr <= ecc_addr;
       end
-      if (ecc_uncorr) begin
-        uncorr_count     <= bump16(uncorr_count);
+      if (ecc_uncorr_count != 0) begin
+        uncorr_count     <= add16(uncorr_count, ecc_uncorr_count);
         last_uncorr_addr <= ecc_addr;
       end
     end
@@ -487,7 +492,7 @@ module dbfn_regs #(
   logic [2:0] event_pulse;
   logic [2:0] event_level;
 
-  assign event_pulse = {pps_step_pulse, pps_missing_pulse, ecc_uncorr};
+  assign event_pulse = {pps_step_pulse, pps_missing_pulse, ecc_uncorr_count != 0};
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin
     if (dp_rst) begin

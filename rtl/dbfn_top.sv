@@ -145,8 +145,8 @@ module dbfn_top #(
   logic        shadow_ready;
   logic        inj_we;
   logic [31:0] inj_word;
-  logic        ecc_corr;
-  logic        ecc_uncorr;
+  logic [2:0]  ecc_corr_count;
+  logic [2:0]  ecc_uncorr_count;
   logic [15:0] ecc_addr;
 
   logic        cmd_commit;
@@ -209,8 +209,8 @@ module dbfn_top #(
     .tbl_drop           (tbl_drop),
     .inj_we             (inj_we),
     .inj_word           (inj_word),
-    .ecc_corr           (ecc_corr),
-    .ecc_uncorr         (ecc_uncorr),
+    .ecc_corr_count     (ecc_corr_count),
+    .ecc_uncorr_count   (ecc_uncorr_count),
     .ecc_addr           (ecc_addr),
     .cmd_commit         (cmd_commit),
     .cmd_arm            (cmd_arm),
@@ -677,17 +677,17 @@ module dbfn_top #(
     tbl_rvalid   = router_rvalid;
     tbl_drop     = router_drop;
     shadow_ready = router_ready;
-    ecc_corr     = router_corr;
-    ecc_uncorr   = router_uncorr;
-    ecc_addr     = router_corr || router_uncorr ? router_addr : '0;
+    ecc_corr_count   = 3'(router_corr);
+    ecc_uncorr_count = 3'(router_uncorr);
+    ecc_addr         = router_corr || router_uncorr ? router_addr : '0;
     for (int lane = 0; lane < 4; lane++) begin
       tbl_rdata    = tbl_rdata | weight_rdata[lane];
       tbl_rvalid   = tbl_rvalid | weight_rvalid[lane];
       tbl_drop     = tbl_drop | weight_drop[lane];
       shadow_ready = shadow_ready & weight_ready[lane];
-      ecc_corr     = ecc_corr | weight_corr[lane];
-      ecc_uncorr   = ecc_uncorr | weight_uncorr[lane];
-      // Events that meet in one cycle are counted, and the highest lane gives the address.
+      ecc_corr_count   = ecc_corr_count + 3'(weight_corr[lane]);
+      ecc_uncorr_count = ecc_uncorr_count + 3'(weight_uncorr[lane]);
+      // Events that meet in one cycle are each counted, and the highest lane gives the address.
       if (weight_corr[lane] || weight_uncorr[lane]) ecc_addr = weight_addr[lane];
     end
   end

@@ -57,10 +57,13 @@ class Registers:
             self.irq_status |= 1 << 5
 
     def pulse(self, name, address=0):
-        if name == "corr":
-            self.corr, self.last_corr = min(self.corr + 1, 0xFFFF), address
-        elif name == "uncorr":
-            self.uncorr, self.last_uncorr = min(self.uncorr + 1, 0xFFFF), address
+        # Several tables can report in one cycle, each event counted
+        if name in ("corr", "corr3"):
+            events = 3 if name == "corr3" else 1
+            self.corr, self.last_corr = min(self.corr + events, 0xFFFF), address
+        elif name in ("uncorr", "uncorr2"):
+            events = 2 if name == "uncorr2" else 1
+            self.uncorr, self.last_uncorr = min(self.uncorr + events, 0xFFFF), address
             self.irq_status |= 1 << 2
         elif name == "spurious":
             self.spurious = min(self.spurious + 1, 0xFFFF)
@@ -246,6 +249,8 @@ def main():
     pulse("spurious")
     pulse("corr", 0x1005)
     pulse("corr", 0x2007)
+    pulse("corr3", 0x1009)
+    pulse("uncorr2", 0x120A)
     pulse("drop")
     read(RX_STATUS, 8)
     read(CHANGE_STATUS)

@@ -69,8 +69,8 @@ module tb_dbfn_regs;
   logic        tbl_drop = 1'b0;
   logic        inj_we;
   logic [31:0] inj_word;
-  logic        ecc_corr = 1'b0;
-  logic        ecc_uncorr = 1'b0;
+  logic [2:0]  ecc_corr_count = '0;
+  logic [2:0]  ecc_uncorr_count = '0;
   logic [15:0] ecc_addr = '0;
   logic        cmd_commit;
   logic        cmd_arm;
@@ -266,8 +266,10 @@ module tb_dbfn_regs;
     @(posedge dp_clk);
     #1;
     case (name)
-      "corr":     begin ecc_corr = 1'b1; ecc_addr = address; end
-      "uncorr":   begin ecc_uncorr = 1'b1; ecc_addr = address; end
+      "corr":     begin ecc_corr_count = 3'd1; ecc_addr = address; end
+      "uncorr":   begin ecc_uncorr_count = 3'd1; ecc_addr = address; end
+      "corr3":    begin ecc_corr_count = 3'd3; ecc_addr = address; end
+      "uncorr2":  begin ecc_uncorr_count = 3'd2; ecc_addr = address; end
       "spurious": pps_spurious_pulse = 1'b1;
       "missing":  pps_missing_pulse = 1'b1;
       "step":     pps_step_pulse = 1'b1;
@@ -278,7 +280,7 @@ module tb_dbfn_regs;
     endcase
     @(posedge dp_clk);
     #1;
-    {ecc_corr, ecc_uncorr, pps_spurious_pulse, pps_missing_pulse, pps_step_pulse} = '0;
+    {ecc_corr_count, ecc_uncorr_count, pps_spurious_pulse, pps_missing_pulse, pps_step_pulse} = '0;
     lost_slot_pulse = '0;
     tbl_drop = 1'b0;
     #300;
