@@ -27,8 +27,6 @@ module dbfn_pfb (
   localparam int PIPELINE = 9;
   localparam int LATENCY = 256 + PIPELINE;
 
-  `include "dbfn_pfb_coeffs.svh"
-
   // Clear after reset
   logic       clearing;
   logic [7:0] clear_address;
@@ -93,16 +91,8 @@ module dbfn_pfb (
   end
 
   // Coefficient ROM
-  typedef logic [18*TAPS-1:0] coefficient_table_t [64];
+  `include "dbfn_pfb_coeffs.svh"
 
-  function automatic coefficient_table_t branch_coefficients();
-    coefficient_table_t table_words;
-    for (int p = 0; p < 64; p++)
-      for (int t = 0; t < TAPS; t++) table_words[p][18*t +: 18] = PFB_COEFF[64*t + p];
-    return table_words;
-  endfunction
-
-  (* rom_style = "block" *) logic [18*TAPS-1:0] coefficient_rom [64] = branch_coefficients();
   logic [18*TAPS-1:0] coefficient_word;
 
   logic [18*TAPS-1:0] coefficient_read;
