@@ -144,8 +144,8 @@ module dbfn_router_fetch #(
     lookup_switch = last_slot && slot_cycle == 7'd96 && last_switch;
   end
 
-  entry_t next_entry [2];
-  entry_t cur_entry  [2];
+  entry_t [1:0] next_entry;
+  entry_t [1:0] cur_entry;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -157,10 +157,8 @@ module dbfn_router_fetch #(
     end else begin
       if (lookup_req && lookup_slot == 7'd0 && !lookup_link) next_switch <= lookup_switch;
       if (lookup_valid) begin
-        next_entry[lookup_link_q] <= '{used: lookup_used, beam: lookup_beam,
-                                       subband: lookup_subband, bank: lookup_bank,
-                                       place: lookup_place, bad: lookup_bad,
-                                       lost: lookup_lost, id: lookup_id};
+        next_entry[lookup_link_q] <= {lookup_used, lookup_beam, lookup_subband, lookup_bank,
+                                      lookup_place, lookup_bad, lookup_lost, lookup_id};
       end
       if (running && slot_cycle == 7'd125) cur_entry <= next_entry;
     end

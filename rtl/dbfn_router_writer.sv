@@ -98,9 +98,11 @@ module dbfn_router_writer #(
   end
 
   always_ff @(posedge clk) begin
-    s0_re  <= in_re;
-    s0_im  <= in_im;
-    s0_sat <= in_sat;
+    for (int lane = 0; lane < 4; lane++) begin
+      s0_re[lane]  <= in_re[lane];
+      s0_im[lane]  <= in_im[lane];
+      s0_sat[lane] <= in_sat[lane];
+    end
   end
 
   // header and zero flags per half
@@ -156,17 +158,19 @@ module dbfn_router_writer #(
   end
 
   always_ff @(posedge clk) begin
-    s1_re <= s0_re;  s1_im <= s0_im;  s1_sat <= s0_sat;
+    for (int lane = 0; lane < 4; lane++) begin
+      s1_re[lane] <= s0_re[lane];  s1_im[lane] <= s0_im[lane];  s1_sat[lane] <= s0_sat[lane];
+      s2_re[lane] <= s1_re[lane];  s2_im[lane] <= s1_im[lane];  s2_sat[lane] <= s1_sat[lane];
+    end
     s1_switch <= s0_switch;  s1_half <= s0_half;  s1_sample <= s0_sample;
     s1_addr <= {map_sel, s0_group};
-    s2_re <= s1_re;  s2_im <= s1_im;  s2_sat <= s1_sat;
     s2_switch <= s1_switch;  s2_half <= s1_half;  s2_sample <= s1_sample;
     s2_addr <= s1_addr;
     s2_raw <= map_q;
   end
 
   // s2 decode
-  secded11_result_t s2_entry [4];
+  secded11_result_t [3:0] s2_entry;
   logic [3:0]       s2_kept;
 
   always_comb begin
@@ -200,11 +204,13 @@ module dbfn_router_writer #(
   end
 
   always_ff @(posedge clk) begin
-    s3_re <= s2_re;  s3_im <= s2_im;  s3_sat <= s2_sat;
     s3_switch <= s2_switch;  s3_half <= s2_half;  s3_sample <= s2_sample;
     s3_raw  <= s2_raw;
     s3_addr <= s2_addr;
     for (int lane = 0; lane < 4; lane++) begin
+      s3_re[lane]     <= s2_re[lane];
+      s3_im[lane]     <= s2_im[lane];
+      s3_sat[lane]    <= s2_sat[lane];
       s3_bank[lane]   <= s2_entry[lane].data[7:6];
       s3_slot[lane]   <= s2_entry[lane].data[5:0];
       s3_data[lane]   <= s2_entry[lane].data;
@@ -338,8 +344,10 @@ module dbfn_router_writer #(
   end
 
   always_ff @(posedge clk) begin
-    s4_re <= s3_re;  s4_im <= s3_im;  s4_sat <= s3_sat;
     s4_switch <= s3_switch;  s4_half <= s3_half;  s4_sample <= s3_sample;
+    for (int lane = 0; lane < 4; lane++) begin
+      s4_re[lane] <= s3_re[lane];  s4_im[lane] <= s3_im[lane];  s4_sat[lane] <= s3_sat[lane];
+    end
     for (int bank = 0; bank < 4; bank++) begin
       s4_lane[bank] <= '0;
       s4_slot[bank] <= '0;

@@ -81,7 +81,9 @@ module dbfn_rx_link #(
         STOP, RESET, RELEASE: begin
           if (seq_count == 10'(STEP_CYCLES - 1)) begin
             seq_count <= '0;
-            seq_state <= seq_state == STOP ? RESET : seq_state == RESET ? RELEASE : START;
+            if (seq_state == STOP)       seq_state <= RESET;
+            else if (seq_state == RESET) seq_state <= RELEASE;
+            else                         seq_state <= START;
           end
         end
         START: begin
@@ -110,9 +112,10 @@ module dbfn_rx_link #(
       divider_rst       <= 1'b1;
       logic_rst_request <= 1'b1;
     end else begin
-      eclk_stop         <= seq_state inside {STOP, RESET, RELEASE};
+      eclk_stop         <= seq_state == STOP || seq_state == RESET || seq_state == RELEASE;
       divider_rst       <= seq_state == RESET;
-      logic_rst_request <= seq_state inside {STOP, RESET, RELEASE, START};
+      logic_rst_request <= seq_state == STOP || seq_state == RESET || seq_state == RELEASE
+                           || seq_state == START;
     end
   end
 

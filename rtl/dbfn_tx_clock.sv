@@ -118,8 +118,10 @@ module dbfn_tx_clock (
             if (seq_count == 7'(STEP_CYCLES - 1)) begin
               seq_count  <= '0;
               slip_count <= '0;
-              seq_state  <= seq_state == STOP ? RESET : seq_state == RESET ? RELEASE :
-                            seq_state == RELEASE ? START : CHECK;
+              if (seq_state == STOP)         seq_state <= RESET;
+              else if (seq_state == RESET)   seq_state <= RELEASE;
+              else if (seq_state == RELEASE) seq_state <= START;
+              else                           seq_state <= CHECK;
             end
           end
           CHECK: begin
@@ -155,7 +157,7 @@ module dbfn_tx_clock (
       divider_slip <= 1'b0;
       clock_up     <= 1'b0;
     end else begin
-      eclk_stop    <= seq_state inside {STOP, RESET, RELEASE};
+      eclk_stop    <= seq_state == STOP || seq_state == RESET || seq_state == RELEASE;
       divider_rst  <= seq_state == RESET;
       divider_slip <= seq_state == SLIP && seq_count < 7'(STEP_CYCLES / 2);
       clock_up     <= seq_state == UP;
