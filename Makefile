@@ -8,6 +8,8 @@ PYTHON ?= python3
 YOSYS ?= yosys
 NEXTPNR ?= nextpnr-ecp5
 VERILATOR ?= verilator
+IVERILOG ?= iverilog
+VVP ?= vvp
 
 DEVICE_FLAGS := --85k --package CABGA554
 SPEED ?= 8
@@ -22,7 +24,7 @@ RTL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
 LPF := $(sort $(wildcard constraints/*.lpf))
 PRIMITIVES := $(sort $(wildcard tb/primitives/*.v tb/primitives/*.sv))
 
-.PHONY: all test lint model-test unit tb synth pack pins mutation pnr full full-tb coverage netlist-smoke pnr7 eclk-reach isolation clean FORCE
+.PHONY: all test lint model-test unit tb fourstate synth pack pins mutation pnr full full-tb coverage netlist-smoke pnr7 eclk-reach isolation clean FORCE
 
 all: test
 
@@ -60,6 +62,18 @@ tb:
 
 full-tb:
 	$(PYTHON) -m pytest -q -m full tests/test_top.py
+
+# Four-state run of the top level under Icarus
+FOURSTATE_PLUSARGS ?=
+
+fourstate:
+	@mkdir -p $(BUILD)/fourstate
+	$(IVERILOG) -g2012 -Irtl -s tb_fourstate -o $(BUILD)/fourstate/tb_fourstate.vvp \
+	  $(PRIMITIVES) $(RTL) tb/fourstate/tb_fourstate.sv > $(BUILD)/fourstate/build.log 2>&1 \
+	  || { cat $(BUILD)/fourstate/build.log; exit 1; }
+	$(VVP) -n $(BUILD)/fourstate/tb_fourstate.vvp $(FOURSTATE_PLUSARGS) > $(BUILD)/fourstate/run.log 2>&1; \
+	  status=$$?; cat $(BUILD)/fourstate/run.log; test $$status -eq 0
+	grep -q "^tb_fourstate PASSED" $(BUILD)/fourstate/run.log
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: SHA_INPUTS = $(RTL) rtl/dbfn_pfb_coeffs.svh flow/synth.tcl
@@ -116,7 +130,7 @@ full:
 	$(MAKE) -k pnr pnr7 full-tb coverage netlist-smoke eclk-reach isolation
 
 # Everything continuous integration runs
-test: lint model-test unit tb synth pack mutation
+test: lint model-test unit tb fourstate synth pack mutation
 
 clean:
 	rm -rf $(BUILD)/*
