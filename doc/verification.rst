@@ -187,3 +187,113 @@ shared edge-clock sequence reruns and resume at the same pin time, but the
 pause is two or three slots long, depending on whether the divider starts on
 the wrong edge and has to be slipped once, so the set of missing slots is not
 known in advance.
+
+Four-state run
+--------------
+
+The Verilator testbench starts every register at a random value, so a
+register that misses its reset can still look defined. The four-state run
+(``tb/fourstate/tb_fourstate.sv``) simulates the whole top level at
+``SAMPLES`` 16 under Icarus 13 instead, where every register of the design
+starts as ``x``, and checks that no output the board depends on is unknown
+once the design is out of reset. It has its own small top and drives the pins
+much like the top-level testbench: ``ref_clk`` runs from time zero, ``reset_n`` is low for
+the first microsecond, both ADC boards send a counting pattern with the frame
+pair at ``0xFF00``, ``pps`` stays low and ``spi_cs_n`` is high between
+transfers. The testbench initialises no design register. The primitive models
+in ``tb/primitives`` start at their configuration values, as the device does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Simulated
+     - Wall time
+     - Result
+   * - idle packets
+     - ``make fourstate`` (part of ``make test``)
+     - 167.4 us
+     - 1 min 35 s to 2 min 0 s
+     - 66,174 checks, no unknown value
+   * - data packets
+     - ``make fourstate FOURSTATE_PLUSARGS=+schedule``
+     - 216.0 us
+     - 2 min 33 s
+     - 85,660 checks, no unknown value
+
+"After reset" starts at the first moment after ``reset_n`` rises at which the
+control domain's reset (``ctl_rst``) is low. That is two ``ctl_clk`` edges
+after ``reset_n`` is high with the PLL locked, 1.04 us into the run. From
+that moment every other domain is either held in reset by a control register
+or already running, and its outputs must be defined in both cases, so we give
+no domain a start-up allowance. The check covers the datapath's 2,048-cycle
+clear, the shared transmit edge-clock sequence and phase check, and the
+first packets without a gap. It stays armed to the end of the run, through
+both soft resets. Every signal below is checked at that moment and again after
+every change (after ``#0``, so that a pin's continuous assignment has settled).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Must be
+   * - ``link0_clk``, ``link0_data``, ``link1_clk``, ``link1_data``
+     - 0 or 1
+   * - ``spi_miso``
+     - 0 or 1 while ``spi_cs_n`` is low, ``z`` while it is high
+   * - output enable of ``spi_miso``
+     - the inverse of ``spi_cs_n``
+   * - interrupt (``irq_active_n`` in ``dbfn_top``)
+     - 0 or 1
+   * - ``irq_n`` (open drain, no pull-up in the testbench)
+     - 0 while the interrupt is asserted, ``z`` otherwise
+   * - ``ctl_rst``, ``dp_rst``, ``adc_rst``, ``link_rst``, transmit clock up,
+       output links up
+     - 0 or 1
+
+The run goes through the steps below and fails if it has not finished after
+400 us of simulated time:
+
+#. Board reset, control release, datapath release and both output links up
+   (4.46 us).
+#. SPI read of ``ID``, write and read back of ``IRQ_ENABLE`` (all six
+   interrupts enabled), then two packets on each link. The first packets
+   leave about 72 us into the run.
+#. ``SOFT_RESET`` bit 3 in mid-traffic. ``link_rst[0]`` must be asserted when
+   the transfer ends, and the run waits until link 0 is up again and has
+   sent two more packets.
+#. ``SOFT_RESET`` bit 0 in mid-traffic. ``dp_rst`` must be asserted when the
+   transfer ends, and the run waits for the grid to restart and for two
+   packets on each link, then reads ``ID`` again.
+
+A packet is found on the pins by its first four words. With ``+schedule`` the
+run also loads slots 0 and 16 of each link, commits and arms the change for
+the next block, waits for a data packet (valid bit set) on each link before
+the output-link reset, and for another on link 0 after it.
+
+Nothing was unknown in either run, not even before the check is armed. The
+link pins are defined from time zero because the gearbox models start at
+their configuration value, and the control domain is in reset from time zero
+because the PLL reports no lock until it has counted its reference edges.
+
+To see the check fail, we removed the reset of ``send_word`` in
+``dbfn_tx_link`` in a copy of the design. The gearboxes then load an unknown
+word as soon as the edge clock starts, and the run reported 2,320 unknown
+values on ``link0_data`` and ``link1_data`` from 1.59 us and failed.
+
+The run does not cover a loss of PLL lock, a soft reset of an ADC link or of
+output link 1 alone, a stopped ADC clock or a PPS pulse. It checks only that
+values are known, not that they are right, which is the bit-exact model's job.
+The plain run sends idle packets, whose payload is zero, so sample values
+reach the pins only with ``+schedule``. Internal state that reaches none of
+the signals above is not checked, and buffer words that were never written
+stay ``x`` by design.
+
+Icarus 13 does not read unpacked array parameters, ``inside``, named struct
+patterns, whole unpacked array assignments, member selects on unpacked arrays
+of structs, or an enum assigned from a conditional of enum values, so the RTL
+avoids these. The filter bank coefficients are an initialised ROM for the same
+reason. Icarus reports that it ignores ``unique`` on a case and that some
+``always_comb`` blocks become sensitive to a whole vector, which changes
+nothing for this run.
