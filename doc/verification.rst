@@ -290,10 +290,12 @@ reach the pins only with ``+schedule``. Internal state that reaches none of
 the signals above is not checked, and buffer words that were never written
 stay ``x`` by design.
 
-Icarus 13 does not read unpacked array parameters, ``inside``, named struct
-patterns, whole unpacked array assignments, member selects on unpacked arrays
-of structs, or an enum assigned from a conditional of enum values, so the RTL
-avoids these. The filter bank coefficients are an initialised ROM for the same
-reason. Icarus reports that it ignores ``unique`` on a case and that some
-``always_comb`` blocks become sensitive to a whole vector, which changes
-nothing for this run.
+The run needs Icarus 13, because Icarus 12 does not elaborate the constant
+function of ``dbfn_fft_twiddle``. Icarus 13 in turn does not read unpacked
+array parameters, ``inside``, named struct patterns, whole unpacked array
+assignments, member selects on unpacked arrays of structs, or an enum
+assigned from a conditional of enum values, so the RTL avoids these. The
+filter bank coefficients are an initialised ROM for the same reason. Icarus
+reports that it ignores ``unique`` on a case and that some ``always_comb``
+blocks become sensitive to a whole vector, which changes nothing for this
+run.
