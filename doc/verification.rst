@@ -446,9 +446,9 @@ in ``tb/primitives`` start at their configuration values, as the device does.
      - Result
    * - idle packets
      - ``make fourstate`` (part of ``make test``)
-     - 167.4 us
-     - 1 min 35 s to 2 min 0 s
-     - 66,174 checks, no unknown value
+     - 242.8 us
+     - 2 min 42 s
+     - 96,143 checks, no unknown value
    * - data packets
      - ``make fourstate FOURSTATE_PLUSARGS=+schedule``
      - 216.0 us
@@ -481,8 +481,8 @@ every change (after ``#0``, so that a pin's continuous assignment has settled).
      - 0 or 1
    * - ``irq_n`` (open drain, no pull-up in the testbench)
      - 0 while the interrupt is asserted, ``z`` otherwise
-   * - ``ctl_rst``, ``dp_rst``, ``adc_rst``, ``link_rst``, transmit clock up,
-       output links up
+   * - ``ctl_rst``, ``dp_rst``, ``adc_rst``, the output-link reset requests,
+       transmit clock up, output links up
      - 0 or 1
 
 The run goes through the steps below and fails if it has not finished after
@@ -493,9 +493,9 @@ The run goes through the steps below and fails if it has not finished after
 #. SPI read of ``ID``, write and read back of ``IRQ_ENABLE`` (all six
    interrupts enabled), then two packets on each link. The first packets
    leave about 72 us into the run.
-#. ``SOFT_RESET`` bit 3 in mid-traffic. ``link_rst[0]`` must be asserted when
-   the transfer ends, and the run waits until link 0 is up again and has
-   sent two more packets.
+#. ``SOFT_RESET`` bit 3 in mid-traffic. The run waits for link 0 to go
+   silent at the next block start and to come up again a block later, and
+   for two more packets from it.
 #. ``SOFT_RESET`` bit 0 in mid-traffic. ``dp_rst`` must be asserted when the
    transfer ends, and the run waits for the grid to restart and for two
    packets on each link, then reads ``ID`` again.

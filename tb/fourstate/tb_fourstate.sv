@@ -172,7 +172,8 @@ module tb_fourstate #(
     if (unknown(dut.ctl_rst)) report_unknown("ctl_rst", dut.ctl_rst);
     if (unknown(dut.dp_rst)) report_unknown("dp_rst", dut.dp_rst);
     if (unknown(dut.adc_rst)) report_unknown("adc_rst", dut.adc_rst);
-    if (unknown(dut.link_rst)) report_unknown("link_rst", dut.link_rst);
+    if (unknown(dut.link_request)) report_unknown("link_request", dut.link_request);
+    if (unknown(dut.link_pair)) report_unknown("link_pair", dut.link_pair);
     if (unknown(dut.tx_clock_up)) report_unknown("transmit clock up", dut.tx_clock_up);
     if (unknown(dut.tx_up)) report_unknown("link up", dut.tx_up);
   endtask
@@ -187,7 +188,8 @@ module tb_fourstate #(
     if (armed) check_control();
   end
 
-  always @(dut.ctl_rst, dut.dp_rst, dut.adc_rst, dut.link_rst, dut.tx_clock_up, dut.tx_up) begin
+  always @(dut.ctl_rst, dut.dp_rst, dut.adc_rst, dut.link_request, dut.link_pair, dut.tx_clock_up,
+           dut.tx_up) begin
     #0;
     if (armed) check_resets();
   end
@@ -332,8 +334,10 @@ module tb_fourstate #(
     stage = "output link 0 soft reset";
     data_seen = data_packets[0];
     spi_write(16'h0002, 32'h0000_0008);
-    if (dut.link_rst[0] !== 1'b1) fail("link_rst[0] not asserted 200 ns after the write");
-    wait (dut.link_rst[0] === 1'b0 && dut.tx_up[0] === 1'b1);
+    // The link goes silent from the next block start and sends again a block later.
+    wait (dut.tx_up[0] === 1'b0);
+    $display("%0t ps: output link 0 silent", $time);
+    wait (dut.tx_up[0] === 1'b1);
     $display("%0t ps: output link 0 up again", $time);
     wait_packets(0, 2);
     wait_packets(1, 1);
