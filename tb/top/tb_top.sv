@@ -89,6 +89,9 @@ module tb_top #(
   longint grid_origin;
   longint case_packets;
   longint board_delay_ps [2];
+  // A pair without a key keeps the nominal lead that tap 64 cancels
+  longint skew_ps [2][9] = '{default: '{default: 1600}};
+  longint data_drift_ps [2] = '{0, 0};
   logic [255:0] adc_samples [$];
   case_event_t events [$];
   logic [15:0] expected [2][$];
@@ -153,6 +156,17 @@ module tb_top #(
     return handle;
   endfunction
 
+  // Pair leads, skew_ps<link>_<pair>
+  function automatic bit skew_key(string key, longint value);
+    for (int link = 0; link < 2; link++)
+      for (int pair = 0; pair < 9; pair++)
+        if (key == $sformatf("skew_ps%0d_%0d", link, pair)) begin
+          skew_ps[link][pair] = value;
+          return 1'b1;
+        end
+    return 1'b0;
+  endfunction
+
   task automatic load_meta();
     int handle = open_case_file("meta.txt");
     int number = 0;
@@ -184,7 +198,9 @@ module tb_top #(
         "adc_delay_ps1": begin board_delay_ps[1] = value; seen[5] = 1'b1; end
         "packets": begin case_packets = value; seen[6] = 1'b1; end
         "end_edge": begin end_edge = value; seen[7] = 1'b1; end
-        default: $display("note: meta.txt line %0d (%s) is not used", number, key);
+        "data_drift_ps0": data_drift_ps[0] = value;
+        "data_drift_ps1": data_drift_ps[1] = value;
+        default: if (!skew_key(key, value)) $display("note: meta.txt line %0d (%s) is not used", number, key);
       endcase
     end
     $fclose(handle);
@@ -247,6 +263,10 @@ module tb_top #(
         2: if (fields < 5) $fatal(1, "events.txt line %0d needs a, b and c", number);
         4, 5: if (fields < 3 || item.a > 1) $fatal(1, "events.txt line %0d needs a link", number);
         3, 6, 9: ;
+        10: if (fields < 4 || item.a > 1 || item.b > 1)
+          $fatal(1, "events.txt line %0d needs a link and 1 or 0", number);
+        11: if (fields < 5 || item.a > 1 || item.b > 8)
+          $fatal(1, "events.txt line %0d needs a link, a pair and a lead", number);
         default: $fatal(1, "events.txt line %0d has unknown code %0d", number, item.code);
       endcase
       if (item.code == 7 && item.a > 1)
@@ -329,12 +349,25 @@ module tb_top #(
   // ADC boards
   // Sample k is taken at reference edge k and leaves the board ADC_LATENCY_PS
   // plus the board delay later, with a slow triangular drift on top. Bits and
-  // clock edges are placed at absolute times, so a shorter delay swallows the
-  // bits that would have left before the previous ones ended.
+  // clock edges are placed at absolute times, and one that would not come
+  // after the previous one on its pin is dropped, so a shorter delay swallows
+  // the bits that would have left before the previous ones ended.
+  // Every pair (8 is the frame pair) is placed its own lead earlier than the
+  // clock-centred position, plus the data drift of its link. Clock edges stay.
+  localparam longint DATA_DRIFT_SAMPLES = 131072;
+  localparam logic [15:0] FRAME_WORD = 16'hFF00;
+
   longint drift_amplitude_ps = 300;
   longint drift_samples = 4;
-  bit adc_stopped [2];
   int samples_past_file = 0;
+
+  typedef struct {
+    bit stopped;
+    bit deskew_mode;
+    longint board_delay;
+    longint lead [9];
+    int event_index;
+  } board_state_t;
 
   function automatic longint drift_ps(int link, longint sample);
     longint position;
@@ -351,55 +384,125 @@ module tb_top #(
     return link == 0 ? shape : -shape;
   endfunction
 
+  // Data against clock, rising first on link 0. The period (5.24 ms) keeps a
+  // 500 ps drift under 25 ps per 1,024 samples, slow enough for tracking to follow.
+  function automatic longint data_drift(int link, longint sample);
+    longint quarter = DATA_DRIFT_SAMPLES / 4;
+    longint position = sample % DATA_DRIFT_SAMPLES;
+    longint shape;
+    if (position < quarter)
+      shape = position;
+    else if (position < 3 * quarter)
+      shape = 2 * quarter - position;
+    else
+      shape = position - 4 * quarter;
+    shape = data_drift_ps[link] * shape / quarter;
+    return link == 0 ? shape : -shape;
+  endfunction
+
+  function automatic board_state_t board_start(int link);
+    board_state_t state;
+    state.stopped = 1'b0;
+    state.deskew_mode = 1'b0;
+    state.board_delay = board_delay_ps[link];
+    state.lead = skew_ps[link];
+    state.event_index = 0;
+    return state;
+  endfunction
+
+  // Each driver keeps its own copy of the board state and takes the events of
+  // its link from the sample of their edge on, so every driver sees a change
+  // at the same sample.
+  function automatic void board_events(int link, longint sample, ref board_state_t state);
+    while (state.event_index < events.size() && events[state.event_index].ref_edge <= sample) begin
+      if (events[state.event_index].a == link) begin
+        case (events[state.event_index].code)
+          4: state.stopped = 1'b1;
+          5: state.stopped = 1'b0;
+          7: state.board_delay = events[state.event_index].b;
+          10: state.deskew_mode = events[state.event_index].b != 0;
+          11: state.lead[events[state.event_index].b] = events[state.event_index].c;
+          default: ;
+        endcase
+      end
+      state.event_index++;
+    end
+  endfunction
+
+  function automatic longint sample_start(int link, longint sample, board_state_t state);
+    return sample * REF_PS + ADC_LATENCY_PS + state.board_delay + drift_ps(link, sample);
+  endfunction
+
   task automatic wait_until(longint moment);
     if (moment > $time)
       #(moment - $time);
   endtask
 
-  task automatic drive_adc(int link);
+  task automatic drive_clock(int link);
+    board_state_t state = board_start(link);
     longint start;
-    logic [255:0] sample_word;
-    logic [15:0] pair_word [8];
-    int event_index = 0;
+    longint moment;
+    longint last = -1;
 
     for (longint sample = 0; ; sample++) begin
-      while (event_index < events.size() && events[event_index].ref_edge <= sample) begin
-        if (events[event_index].a == link) begin
-          case (events[event_index].code)
-            4: adc_stopped[link] = 1'b1;
-            5: adc_stopped[link] = 1'b0;
-            7: board_delay_ps[link] = events[event_index].b;
-            default: ;
-          endcase
-        end
-        event_index++;
-      end
-
-      start = sample * REF_PS + ADC_LATENCY_PS + board_delay_ps[link] + drift_ps(link, sample);
-      if (adc_stopped[link]) begin
+      board_events(link, sample, state);
+      start = sample_start(link, sample, state);
+      if (state.stopped) begin
         wait_until(start);
         adc_dclk[link] = 1'b0;
-        adc_frame[link] = 1'b0;
-        adc_data[link] = '0;
+        continue;
+      end
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        moment = start + bit_index * BIT_PS + BIT_PS / 2;
+        if (moment <= last)
+          continue;
+        wait_until(moment);
+        adc_dclk[link] = bit_index % 2 == 0;
+        last = moment;
+      end
+    end
+  endtask
+
+  function automatic void set_pair(int link, int pair, logic value);
+    if (pair == 8)
+      adc_frame[link] = value;
+    else
+      adc_data[link][pair] = value;
+  endfunction
+
+  task automatic drive_pair(int link, int pair);
+    board_state_t state = board_start(link);
+    longint start;
+    longint moment;
+    longint last = -1;
+    logic [15:0] word;
+
+    for (longint sample = 0; ; sample++) begin
+      board_events(link, sample, state);
+      start = sample_start(link, sample, state) - state.lead[pair] - data_drift(link, sample);
+      if (state.stopped) begin
+        wait_until(start);
+        set_pair(link, pair, 1'b0);
         continue;
       end
 
-      if (sample < adc_samples.size()) begin
-        sample_word = adc_samples[sample];
+      if (pair == 8 || state.deskew_mode) begin
+        word = FRAME_WORD;
+      end else if (sample < adc_samples.size()) begin
+        word = adc_samples[sample][16 * (8 * link + pair) +: 16];
       end else begin
-        sample_word = '0;
-        samples_past_file++;
+        word = '0;
+        if (pair == 0)
+          samples_past_file++;
       end
-      for (int pair = 0; pair < 8; pair++)
-        pair_word[pair] = sample_word[16 * (8 * link + pair) +: 16];
 
       for (int bit_index = 0; bit_index < 16; bit_index++) begin
-        wait_until(start + bit_index * BIT_PS);
-        adc_frame[link] = bit_index < 8;
-        for (int pair = 0; pair < 8; pair++)
-          adc_data[link][pair] = pair_word[pair][15 - bit_index];
-        wait_until(start + bit_index * BIT_PS + BIT_PS / 2);
-        adc_dclk[link] = bit_index % 2 == 0;
+        moment = start + bit_index * BIT_PS;
+        if (moment <= last)
+          continue;
+        wait_until(moment);
+        set_pair(link, pair, word[15 - bit_index]);
+        last = moment;
       end
     end
   endtask
@@ -761,8 +864,15 @@ module tb_top #(
           reset_released = 1'b1;
         end
       end
-      drive_adc(0);
-      drive_adc(1);
+      drive_clock(0);
+      drive_clock(1);
+      for (int link = 0; link < 2; link++)
+        for (int pair = 0; pair < 9; pair++)
+          fork
+            automatic int fork_link = link;
+            automatic int fork_pair = pair;
+            drive_pair(fork_link, fork_pair);
+          join_none
       run_spi();
       run_pins();
     join_none
