@@ -14,6 +14,10 @@ samples                 SAMPLES of the build, replaced by ``--samples``
 reset_edge              edge of the board reset pulse (default 10)
 adc_delay_ps            board delay of each ADC link in ps (default [20000, 20000])
 read_point              ``RX_READ_POINT`` of each link (default [2, 2])
+skew_ps                 lead of every pair in ps, ``[[9 of link 0], [9 of link 1]]``, pair 8
+                        the frame pair (default 1600 each)
+data_drift_ps           amplitude of each link's data drift against its clock (default [0, 0])
+deskew_auto             train both links after every board reset (default true)
 sources                 summed and quantized once to 8 bits, each one of
                         ``{"tone": {"beam": b, "subband": k}, "amplitude_dbfs": a}``,
                         ``{"tone": {"f": cycles per sample, "psi": radians}, ...}``,
@@ -29,6 +33,7 @@ blocks                  total blocks, instead of ``blocks_after_change``
 events                  each one of
                         ``{"type": "adc_stop", "link": l, "at": e, "edges": n}``,
                         ``{"type": "adc_glitch", "link": l, "at": e}``,
+                        ``{"type": "skew", "link": l, "pair": p, "at": e, "ps": s}``,
                         ``{"type": "reset", "at": e}`` and, inside a reset pulse,
                         ``{"type": "adc_delay", "link": l, "at": e, "ps": d}``.
                         After every reset the config steps run again.
@@ -40,12 +45,14 @@ Config steps:
 * ``{"write": register, "value": v}`` for ``GAIN``, ``SECONDS``, ``PPS_*``,
   ``IRQ_ENABLE`` and ``IRQ_STATUS``
 * ``{"read": register}`` with ``expect`` and ``mask`` where the model does not
-  know the value (it knows ``STATUS``, ``LOST_FRAMES``, ``LOST_SLOTS`` and
-  ``ECC_COUNTS``)
+  know the value (it knows ``STATUS``, ``LOST_FRAMES``, ``LOST_SLOTS``,
+  ``ECC_COUNTS``, ``DESKEW_STATUS[l]`` and ``DESKEW_TAP[l][p]``)
 * ``{"delays": [16 values]}``
 * ``{"inject": {"table": "weights", "element": e, "subband": k, "bits": [i]}}``
   or ``{"inject": {"table": "write_map", "beam": b, "subband": k, "bits": [i, j]}}``
 * ``{"wait": edges}``
+* ``{"deskew": {"link": l, "train": true}}``, with ``l`` one link or a list:
+  hold, ADC deskew mode, train, result read, data mode, hold release
 * ``{"change": {"id": n, "schedule": spec, "weights": spec, "arm": arm}}`` with
   schedule spec ``{"full": {"seed": s, "include": [[b, k], ...]}}``,
   ``{"slices": [[b, k], ...]}``, ``{"beam": b}`` or ``{"subband": k}`` (split
@@ -81,6 +88,10 @@ for _link in range(2):
     REGISTERS[f"RX_STATUS[{_link}]"] = 0x0022 + _link
     REGISTERS[f"LOST_FRAMES[{_link}]"] = 0x0024 + _link
     REGISTERS[f"LOST_SLOTS[{_link}]"] = 0x0026 + _link
+    REGISTERS[f"DESKEW_STATUS[{_link}]"] = 0x002A + _link
+    for _pair in range(9):
+        REGISTERS[f"DESKEW_TAP[{_link}][{_pair}]"] = 0x0060 + 16 * _link + _pair
+REGISTERS["DESKEW_CONTROL"] = 0x0028
 NAMES = {address: name for name, address in REGISTERS.items()}
 
 ID_VALUE = 0xDBF00001
@@ -92,6 +103,13 @@ ARM_NEXT = 1 << 31
 MAX_BLOCKS = 4096
 
 SPI_WRITE, SPI_READ, PPS_PULSE, ADC_STOP, ADC_START, BOARD_RESET, ADC_DELAY, END = 1, 2, 3, 4, 5, 6, 7, 9
+DESKEW_MODE, PAIR_LEAD = 10, 11
+
+# DESKEW_CONTROL and DESKEW_STATUS fields
+HOLD_BITS = 0x3
+TRAIN_SHIFT = 4
+TRAINING, TRAINED, FAILED = 1, 2, 3
+DESKEW_STATUS_RESULT = 0x1FF03
 
 # Stored word widths of the weight and schedule tables
 ECC_WEIGHT_BITS = 39
@@ -100,6 +118,9 @@ ECC_SCHEDULE_BITS = 16
 # STATUS with the PLL locked, both output links up and the grid running; PPS lock is not known
 STATUS_STEADY = 0x71
 STATUS_KNOWN = 0x77
+
+
+OUT = 1 << 62  # end of a zeroed run of a link that never rejoins
 
 
 class CaseError(ValueError):
@@ -118,7 +139,7 @@ def register(name):
 
 
 class Case:
-    def __init__(self, spec, samples=None, cut_edge=None):
+    def __init__(self, spec, samples=None, cut_edge=None, lead_changes=None):
         self.spec = spec
         self.cut_edge = cut_edge
         self.samples = int(samples or spec["samples"])
@@ -128,7 +149,8 @@ class Case:
 
         unknown = set(spec) - {"name", "samples", "reset_edge", "adc_delay_ps", "read_point",
                                "sources", "dither", "seed", "pps", "config",
-                               "blocks_after_change", "blocks", "events", "comment"}
+                               "blocks_after_change", "blocks", "events", "comment",
+                               "skew_ps", "data_drift_ps", "deskew_auto"}
         if unknown:
             raise CaseError(f"unknown case keys {sorted(unknown)}")
 
@@ -155,6 +177,7 @@ class Case:
         self.notes = []
         self.stops = []
         self.injections = []
+        self.setup_leads(lead_changes)
 
     # time conversion
     def block_edge(self, item):
@@ -176,6 +199,44 @@ class Case:
         if self.block_cycles * block + latency[0] <= high + 1:
             return block
         return None
+
+    # pair leads
+    def setup_leads(self, lead_changes):
+        leads = self.spec.get("skew_ps", [[timing.DESKEW_NOMINAL_LEAD_PS] * timing.DESKEW_PAIRS] * 2)
+        if len(leads) != 2 or any(len(link) != timing.DESKEW_PAIRS for link in leads):
+            raise CaseError("skew_ps holds nine leads for each of the two links")
+        self.initial_leads = [[int(v) for v in link] for link in leads]
+        drift = self.spec.get("data_drift_ps", [0, 0])
+        if len(drift) != 2 or min(drift) < 0:
+            raise CaseError("data_drift_ps holds one amplitude of at least 0 for each link")
+        self.data_drift = [int(v) for v in drift]
+        self.lead_changes = sorted(lead_changes or [])
+        self.deskew_auto = bool(self.spec.get("deskew_auto", True))
+        self.deskew_control = HOLD_BITS
+        # Both links are held from the board reset until trained
+        self.holds = [{"link": link, "first": 0, "join": None, "since_reset": True}
+                      for link in (0, 1)]
+        self.trained = [None, None]
+        self.results = [None, None]
+        self.joined_runs = []
+
+    def lead_ps(self, link, pair, edge):
+        """Lead of a pair in ADC sample `edge`, data drift included."""
+        lead = self.initial_leads[link][pair]
+        for moment, changed_link, changed_pair, value in self.lead_changes:
+            if moment <= edge and (changed_link, changed_pair) == (link, pair):
+                lead = value
+        return lead + timing.data_drift_ps(link, edge, self.data_drift[link])
+
+    def lead_span(self, link, pair, first, last):
+        """Lowest and highest lead of a pair over ADC samples first to last."""
+        edges = {first, last}
+        edges |= {moment for moment, _, _, _ in self.lead_changes if first <= moment <= last}
+        quarter = timing.DATA_DRIFT_SAMPLES // 4
+        edges |= {k * quarter for k in range(first // quarter + 1, last // quarter + 1)}
+        values = [self.lead_ps(link, pair, edge) for edge in edges]
+        values += [self.lead_ps(link, pair, edge - 1) for edge in edges if first < edge]
+        return min(values), max(values)
 
     # SPI
     def spi(self, code, address, data=0, mask=0, at=None, earliest=None, latency=None):
@@ -278,8 +339,17 @@ class Case:
             self.step_change(step["change"], placement)
         elif "inject" in step:
             self.step_inject(step["inject"], placement)
+        elif "deskew" in step:
+            self.step_deskew(step["deskew"], placement)
         else:
             raise CaseError(f"unknown config step {step}")
+
+    @staticmethod
+    def needs_links(step):
+        if "at" in step or "block" in step or "deskew" in step:
+            return True
+        name = NAMES.get(register(step["read"]), "") if "read" in step else ""
+        return name.startswith(("STATUS", "LOST_FRAMES", "RX_STATUS", "DESKEW", "IRQ_STATUS"))
 
     def step_write(self, name, value, placement):
         name = NAMES.get(register(name), name)
@@ -320,6 +390,10 @@ class Case:
             self.read_link_state(name, placement, mask)
         elif name in ("LOST_SLOTS[0]", "LOST_SLOTS[1]", "ECC_COUNTS"):
             self.read_counts(name, placement)
+        elif name.startswith("DESKEW_STATUS["):
+            self.read_deskew_status(int(name[14]), placement)
+        elif name.startswith("DESKEW_TAP["):
+            self.read_tap(int(name[11]), int(name[14]), placement)
         else:
             raise CaseError(f"the model does not know the value of {name}: give expect and mask")
 
@@ -563,16 +637,240 @@ class Case:
                             f"registers arrive")
         return found.pop()
 
+
+    # deskew
+    def step_deskew(self, deskew, placement):
+        unknown = set(deskew) - {"link", "train"}
+        if unknown or deskew.get("train") is not True:
+            raise CaseError(f"a deskew step is {{\"link\": l, \"train\": true}}, not {deskew}")
+        links = deskew["link"] if isinstance(deskew["link"], list) else [deskew["link"]]
+        links = sorted({int(link) for link in links})
+        if not links or not set(links) <= {0, 1}:
+            raise CaseError(f"a deskew step names links {links}")
+        starts = self.deskew_begin(links, placement)
+        self.deskew_finish(links, starts)
+
+    def open_hold(self, link):
+        runs = [run for run in self.holds if run["link"] == link and run["join"] is None]
+        return runs[0] if runs else None
+
+    def deskew_begin(self, links, placement):
+        """Hold, deskew mode and train request; grid cycles in which each training may start."""
+        hold = sum(1 << link for link in links)
+        leaving = {}
+        if self.deskew_control & hold != hold:
+            value = self.deskew_control | hold
+            window = self.write("DESKEW_CONTROL", value, latency=(0, timing.DESKEW_HOLD_CYCLES),
+                                **placement)
+            placement = {}
+            self.deskew_control = value
+            block = self.first_block_after(window[1])
+            for link in links:
+                if self.open_hold(link) is None:
+                    leaving[link] = block
+                    self.holds.append({"link": link, "first": 64 * self.samples * block,
+                                       "join": None, "since_reset": False})
+                    self.notes.append(f"link {link}: held from block {block}")
+
+        # The ADC leaves data only after the last sample of a joined link has passed.
+        now = self.origin if self.spi_end_ns is None else -(-self.spi_end_ns // timing.REF_PERIOD_NS)
+        for link in links:
+            edge = now
+            if link in leaving:
+                edge = max(edge, self.origin + 64 * self.samples * leaving[link] - self.lag[link]
+                           + timing.DESKEW_MODE_MARGIN_EDGES)
+            self.events.append((edge, DESKEW_MODE, link, 1, 0))
+
+        # A request waits until the link is out and aligned.
+        window = self.write("DESKEW_CONTROL", self.deskew_control | hold << TRAIN_SHIFT, **placement)
+        release_ns = timing.edge_ns(self.reset_edge + timing.RESET_PULSE_EDGES)
+        ready = [self.cycle_floor(release_ns + bound) for bound in timing.DESKEW_READY_AFTER_RESET_NS]
+        starts = {}
+        for link in links:
+            low, high = window
+            if link in leaving:
+                boundary = self.block_cycles * leaving[link]
+                low, high = max(low, boundary), max(high, boundary + timing.DESKEW_HOLD_CYCLES)
+            elif self.open_hold(link)["since_reset"]:
+                low, high = max(low, ready[0]), max(high, ready[1])
+            starts[link] = (low, high)
+        return starts
+
+    def training_result(self, link, start):
+        """DESKEW_STATUS state and failing pairs of a training that starts within `start`."""
+        train = [bound // timing.DP_PERIOD_NS for bound in timing.DESKEW_TRAIN_NS]
+        first = self.origin + start[0] // timing.DP_PER_EDGE - 8
+        last = self.origin + (start[1] + train[1]) // timing.DP_PER_EDGE + 8
+        failing = 0
+        for pair in range(timing.DESKEW_PAIRS):
+            low, high = self.lead_span(link, pair, first, last)
+            inside = timing.DESKEW_PASS_PS[0] <= low and high <= timing.DESKEW_PASS_PS[1]
+            outside = high <= timing.DESKEW_FAIL_PS[0] or low >= timing.DESKEW_FAIL_PS[1]
+            if not inside and not outside:
+                raise NotImplementedError(
+                    f"link {link} pair {pair} trains with a lead of {low} to {high} ps, too close to "
+                    f"the end of the covered range to say whether it passes")
+            if outside and pair == timing.DESKEW_PAIRS - 1:
+                raise NotImplementedError(f"the frame pair of link {link} is outside the covered "
+                                          f"range, so the link start reruns, which is not modelled")
+            if outside:
+                failing |= 1 << pair
+        middle = (first + last) // 2
+        if failing:
+            self.trained[link] = None
+            return FAILED, failing
+        self.trained[link] = {
+            "edge": middle,
+            "centres": [self.lead_ps(link, pair, middle) / timing.DESKEW_TAP_PS
+                        for pair in range(timing.DESKEW_PAIRS)]}
+        return TRAINED, 0
+
+    def deskew_finish(self, links, starts):
+        """Result read, data mode and hold release; the trained links join at a block boundary."""
+        train = [bound // timing.DP_PERIOD_NS for bound in timing.DESKEW_TRAIN_NS]
+        done = max(high for _, high in starts.values()) + train[1]
+        earliest = timing.grid_edge(done + 1, self.origin)
+        results = {}
+        for link in links:
+            results[link] = self.training_result(link, starts[link])
+            self.results[link] = results[link]
+            state, failing = results[link]
+            self.read(f"DESKEW_STATUS[{link}]", state | failing << 8, DESKEW_STATUS_RESULT,
+                      earliest=earliest)
+            earliest = None
+
+        data = -(-self.spi_end_ns // timing.REF_PERIOD_NS)
+        for link in links:
+            self.events.append((data, DESKEW_MODE, link, 0, 0))
+
+        value = self.deskew_control & ~sum(1 << link for link in links)
+        window = self.write("DESKEW_CONTROL", value, latency=(0, timing.DESKEW_HOLD_CYCLES),
+                            earliest=data)
+        self.deskew_control = value
+        block = self.first_block_after(window[1])
+        for link in links:
+            state, failing = results[link]
+            run = self.open_hold(link)
+            if state == FAILED:
+                self.notes.append(f"link {link}: training fails on pairs "
+                                  f"{[p for p in range(9) if failing >> p & 1]}, the link stays out")
+                continue
+            join = 64 * self.samples * block
+            if data > self.origin + join - self.lag[link]:
+                raise CaseError(f"link {link} joins at block {block} while its ADC is in deskew mode")
+            run["join"] = join
+            self.joined_runs.append({"link": link, "join": join, "trained": self.trained[link]})
+            self.notes.append(f"link {link}: trained, joins at block {block}")
+
+    def check_eyes(self):
+        """Every pair of a joined link stays within DESKEW_EYE_LIMIT_PS of the position its tap cancels.
+
+        Tracking moves every tap with the frame pair, by anything from nothing to the whole
+        change of the frame pair's lead, so both ends are checked.
+        """
+        length = 64 * self.samples * self.blocks
+        frame = timing.DESKEW_PAIRS - 1
+        for joined in self.joined_runs:
+            link, centres = joined["link"], joined["trained"]["centres"]
+            end = min([run["first"] for run in self.holds
+                       if run["link"] == link and run["first"] >= joined["join"]] + [length])
+            first = self.origin + joined["join"] - self.lag[link]
+            last = self.origin + end - self.lag[link]
+            edges = {first, last}
+            edges |= {moment for moment, changed, _, _ in self.lead_changes
+                      if changed == link and first <= moment <= last}
+            edges |= {moment - 1 for moment in edges if moment > first}
+            quarter = timing.DATA_DRIFT_SAMPLES // 4
+            edges |= {k * quarter for k in range(first // quarter + 1, last // quarter + 1)}
+            for edge in sorted(edges):
+                frame_move = self.lead_ps(link, frame, edge) - timing.DESKEW_TAP_PS * centres[frame]
+                for pair in range(timing.DESKEW_PAIRS):
+                    error = self.lead_ps(link, pair, edge) - timing.DESKEW_TAP_PS * centres[pair]
+                    if max(abs(error), abs(error - frame_move)) > timing.DESKEW_EYE_LIMIT_PS:
+                        raise NotImplementedError(
+                            f"link {link} pair {pair} is {error:.0f} ps from its trained tap at edge "
+                            f"{edge} (frame pair {frame_move:.0f} ps), so its samples are not "
+                            f"predicted")
+
+    def joined(self, link, sample):
+        return not any(run["link"] == link and run["first"] <= sample
+                       and (run["join"] is None or sample < run["join"]) for run in self.holds)
+
+    def tap_expected(self, link, pair, edge):
+        """Tap of a trained pair in ADC sample `edge`; tracking moves it with the frame pair while joined."""
+        trained = self.trained[link]
+        tap = trained["centres"][pair]
+        if self.joined(link, edge - self.origin + self.lag[link]):
+            frame = timing.DESKEW_PAIRS - 1
+            tap += self.lead_ps(link, frame, edge) / timing.DESKEW_TAP_PS - trained["centres"][frame]
+        return tap
+
+    def tap_field(self, taps, shift, what):
+        """Expected value and mask of a 7-bit tap field that accepts every tap in `taps`."""
+        low = max(0, int(np.floor(min(taps) - timing.DESKEW_TAP_TOLERANCE)))
+        high = min(127, int(np.ceil(max(taps) + timing.DESKEW_TAP_TOLERANCE)))
+        # A masked compare accepts an aligned block of taps, which must hold the window and
+        # be no wider than twice it.
+        bits = 0
+        while low >> bits != high >> bits:
+            bits += 1
+        if 1 << bits > 2 * (high - low + 1):
+            raise CaseError(f"{what}: taps {low} to {high} straddle a block of {1 << (bits - 1)} "
+                            f"taps, so a masked read cannot check them")
+        mask = 0x7F & ~((1 << bits) - 1)
+        return (low & mask) << shift, mask << shift
+
+    def read_tap(self, link, pair, placement):
+        name = f"DESKEW_TAP[{link}][{pair}]"
+        if self.trained[link] is None:
+            raise CaseError(f"{name} is read while link {link} is not trained")
+        mark = len(self.events)
+        window = self.read(name, 0, 0, **placement)
+        edges = [self.origin + cycle // timing.DP_PER_EDGE for cycle in window]
+        taps = [self.tap_expected(link, pair, edge) for edge in edges]
+        value, mask = self.tap_field(taps, 0, f"{name} at edge {self.events[mark][0]}")
+        self.events[mark] = self.events[mark][:3] + (value, mask)
+        self.notes.append(f"{name}: tap {min(taps):.1f} to {max(taps):.1f} expected, "
+                          f"{value & mask} to {(value & mask) + (~mask & 0x7F)} accepted")
+
+    def read_deskew_status(self, link, placement):
+        """State and failing pairs of the last training, with the frame tap while trained."""
+        name = f"DESKEW_STATUS[{link}]"
+        if self.results[link] is None:
+            raise CaseError(f"{name} is read before link {link} has ended a training")
+        state, failing = self.results[link]
+        mark = len(self.events)
+        window = self.read(name, 0, 0, **placement)
+        value, mask = state | failing << 8, DESKEW_STATUS_RESULT
+        if state == TRAINED:
+            edges = [self.origin + cycle // timing.DP_PER_EDGE for cycle in window]
+            taps = [self.tap_expected(link, timing.DESKEW_PAIRS - 1, edge) for edge in edges]
+            tap, tap_mask = self.tap_field(taps, 24, f"the frame tap of {name} at edge "
+                                                     f"{self.events[mark][0]}")
+            value, mask = value | tap, mask | tap_mask
+        self.events[mark] = self.events[mark][:3] + (value & mask, mask)
+
     # events
     def setup_events(self):
         for event in self.spec.get("events", []):
             kind = event.get("type")
             if kind in ("adc_stop", "adc_glitch"):
                 self.add_stop(event)
+            elif kind == "skew":
+                change = self.lead_change(event, self.block_edge(event))
+                self.lead_changes = sorted(self.lead_changes + [change])
+                self.events.append((change[0], PAIR_LEAD) + change[1:])
             elif kind in ("reset", "adc_delay"):
                 raise CaseError(f"{kind} events are taken apart before the case is configured")
             else:
                 raise CaseError(f"unknown event {event}")
+
+    @staticmethod
+    def lead_change(event, edge):
+        link, pair, lead = int(event["link"]), int(event["pair"]), int(event["ps"])
+        if link not in (0, 1) or not 0 <= pair < timing.DESKEW_PAIRS or lead < 0:
+            raise CaseError(f"a skew event names link {link}, pair {pair} and lead {lead} ps")
+        return (edge, link, pair, lead)
 
     def add_stop(self, event):
         link = int(event["link"])
@@ -604,10 +902,6 @@ class Case:
             self.events.append((stop, ADC_DELAY, link, delay, 0))
             what = f"dropout at edge {stop}"
 
-        runs = self.zero_runs(link)
-        if first < runs[-1][1]:
-            raise CaseError(f"link {link} drops out at edge {stop}, before it has joined at grid "
-                            f"sample {runs[-1][1]}")
         low, high = (timing.edge_ns(start) + bound for bound in rejoin)
         block_ns = 256 * self.samples * timing.DP_PERIOD_NS
         block = -(-(low - timing.edge_ns(self.origin)) // block_ns)
@@ -620,10 +914,22 @@ class Case:
                           f"rejoins at block {block}")
 
     def zero_runs(self, link):
-        """Zeroed grid samples of a link, as [first, end) pairs in time order."""
-        runs = [(0, self.join_sample())]
-        runs += [(s["first"], s["join"]) for s in self.stops if s["link"] == link]
-        return runs
+        """Zeroed grid samples of a link, as [first, end) pairs in time order; a link that stays out ends at OUT."""
+        runs = [(s["first"], s["join"]) for s in self.stops if s["link"] == link]
+        runs += [(run["first"], OUT if run["join"] is None else run["join"])
+                 for run in self.holds if run["link"] == link]
+        return sorted(runs)
+
+    def check_zero_runs(self):
+        length = 64 * self.samples * self.blocks
+        for link in (0, 1):
+            runs = self.zero_runs(link)
+            for before, after in zip(runs, runs[1:]):
+                if after[0] < before[1]:
+                    raise CaseError(f"link {link} drops out at grid sample {after[0]} while it is "
+                                    f"still out until {before[1]}")
+            if any(length <= end < OUT for _, end in runs):
+                raise CaseError(f"ADC link {link} rejoins after the case ends")
 
     def link_state(self, link, cycle):
         """Lost flag and LOST_FRAMES of a link as seen in grid cycle `cycle`, None while either changes."""
@@ -667,7 +973,18 @@ class Case:
         self.setup_events()
         self.read("ID", ID_VALUE)
         self.read("BUILD", self.samples, 0xFF)
-        for step in self.spec.get("config", []):
+        steps = list(self.spec.get("config", []))
+        if self.deskew_auto:
+            # Both links train while the case's own steps run, up to the first one that
+            # has a time of its own or looks at the links.
+            starts = self.deskew_begin([0, 1], {})
+            split = next((index for index, step in enumerate(steps) if self.needs_links(step)),
+                         len(steps))
+            for step in steps[:split]:
+                self.step(step)
+            self.deskew_finish([0, 1], starts)
+            steps = steps[split:]
+        for step in steps:
             self.step(step)
 
         self.last_slot = None
@@ -685,8 +1002,8 @@ class Case:
             raise CaseError("a case without a change needs blocks")
         if self.blocks > MAX_BLOCKS:
             raise CaseError(f"the case would run {self.blocks} blocks, more than {MAX_BLOCKS}")
-        if any(stop["join"] >= 64 * self.samples * self.blocks for stop in self.stops):
-            raise CaseError("an ADC link rejoins after the case ends")
+        self.check_zero_runs()
+        self.check_eyes()
         last = max([c["block"] for c in self.changes] + [b for b, _ in self.gains]
                    + [b for b, _, _ in self.delay_changes] + [0])
         if last >= self.blocks:
@@ -727,35 +1044,19 @@ class Case:
             return np.zeros((16, count, 2), dtype=np.int64)
         return stimulus.mix(fields, self.spec.get("dither", True), self.spec.get("seed", 0))
 
-    def join_sample(self):
-        """Grid sample at which both ADC links join after the board reset."""
-        release_ns = timing.edge_ns(self.reset_edge + timing.RESET_PULSE_EDGES)
-        block_ns = 256 * self.samples * timing.DP_PERIOD_NS
-        origin_ns = timing.edge_ns(self.origin)
-        for block in range(MAX_BLOCKS + 1):
-            start = origin_ns + block * block_ns
-            if start - release_ns >= timing.ADC_JOIN_AFTER_RESET_NS[1]:
-                return 64 * self.samples * block
-            if start - release_ns > timing.ADC_JOIN_AFTER_RESET_NS[0]:
-                raise CaseError(f"block {block} starts inside the ADC join window after the reset")
-        raise CaseError("the ADC links never join")
-
     def grid_samples(self, adc):
         length = self.blocks * 64 * self.samples
         x = np.zeros((16, length, 2), dtype=np.int64)
         zero = np.zeros((16, length), dtype=bool)
-        join = self.join_sample()
         for link in range(2):
             first = self.origin - self.lag[link]
             source = np.arange(length) + first
-            valid = (source >= 0) & (source < adc.shape[1]) & (np.arange(length) >= join)
+            valid = (source >= 0) & (source < adc.shape[1])
             rows = slice(8 * link, 8 * link + 8)
             x[rows, valid] = adc[rows][:, source[valid]]
-            zero[rows, :join] = True
-        for stop in self.stops:
-            rows = slice(8 * stop["link"], 8 * stop["link"] + 8)
-            x[rows, stop["first"]:stop["join"]] = 0
-            zero[rows, stop["first"]:stop["join"]] = True
+            for start, end in self.zero_runs(link):
+                x[rows, start:end] = 0
+                zero[rows, start:end] = True
         return x, zero
 
     def slot_before_reset(self, edge):
@@ -847,6 +1148,11 @@ def write_outputs(case, adc, streams, outdir):
             "rx_lag1": case.lag[1], "adc_delay_ps0": case.delay_ps[0],
             "adc_delay_ps1": case.delay_ps[1], "packets": len(streams[0]),
             "end_edge": case.end_edge}
+    for link in range(2):
+        for pair, lead in enumerate(case.initial_leads[link]):
+            meta[f"skew_ps{link}_{pair}"] = lead
+    for link in range(2):
+        meta[f"data_drift_ps{link}"] = case.data_drift[link]
     with open(outdir / "meta.txt", "w") as handle:
         handle.write("".join(f"{name} {value}\n" for name, value in meta.items()))
 
@@ -854,12 +1160,14 @@ def write_outputs(case, adc, streams, outdir):
 def board_epochs(spec, samples):
     """One Case per board reset, each configured again from the case's own steps."""
     first = Case(dict(spec, events=[]), samples)
-    resets, delays = [], []
+    resets, delays, leads = [], [], []
     for event in spec["events"]:
         if event.get("type") == "reset":
             resets.append(first.block_edge(event))
         elif event.get("type") == "adc_delay":
             delays.append((first.block_edge(event), int(event["link"]), int(event["ps"])))
+        elif event.get("type") == "skew":
+            leads.append(Case.lead_change(event, first.block_edge(event)))
         else:
             raise NotImplementedError(f"{event.get('type')} events beside board resets are not "
                                       f"modelled")
@@ -887,7 +1195,7 @@ def board_epochs(spec, samples):
     for index, edge in enumerate(starts):
         cut = starts[index + 1] if index + 1 < len(starts) else None
         epoch = Case(dict(spec, events=[], reset_edge=edge, adc_delay_ps=epoch_delays[index]),
-                     samples, cut_edge=cut)
+                     samples, cut_edge=cut, lead_changes=leads)
         epoch.configure()
         epochs.append(epoch)
         epoch.notes.insert(0, f"board reset at edge {edge}: grid origin {epoch.origin}, receive "
@@ -896,6 +1204,7 @@ def board_epochs(spec, samples):
                               if cut is not None else ""))
     events = [event for epoch in epochs for event in epoch.events]
     events += [(moment, ADC_DELAY, link, value, 0) for moment, link, value in delays]
+    events += [(moment, PAIR_LEAD, link, pair, lead) for moment, link, pair, lead in leads]
     return epochs, events
 
 

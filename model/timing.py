@@ -144,3 +144,46 @@ def slot_latency_ns(slot, samples, delay, adc_delay_ps=20000, read_point=2):
     picoseconds = (lag + delay) * REF_PERIOD_NS * 1000 + 256 * samples * DP_PERIOD_NS * 1000 \
         + PIPELINE_PS + 128 * slot * DP_PERIOD_NS * 1000
     return picoseconds / 1000
+
+
+# Input delay training
+# A pair's lead is how much earlier than the clock-centred position its data
+# reaches the pins. Tap t of the input delay cancels a lead of t * DESKEW_TAP_PS.
+DESKEW_TAP_PS = 25
+DESKEW_NOMINAL_LEAD_PS = 1600
+DESKEW_PAIRS = 9  # eight data pairs and the frame pair, pair 8
+DESKEW_RANGE_TAPS = (16, 111)
+# The measured centre may be one tap off, so a lead within a tap of a range end
+# is sure to pass, one two taps outside is sure to fail, and the model refuses
+# a lead in between.
+DESKEW_PASS_PS = (425, 2750)
+DESKEW_FAIL_PS = (350, 2825)
+# A pair further than this from the position its tap cancels may sample the
+# neighbouring bit, so the model does not predict its samples.
+DESKEW_EYE_LIMIT_PS = 1000
+DESKEW_TAP_TOLERANCE = 3  # taps between a tap read back and its lead / DESKEW_TAP_PS
+DESKEW_MODE_MARGIN_EDGES = 2  # deskew mode starts this long after the last sample of a joined link
+
+# Not yet measured: placeholders from the sweep arithmetic of the deskew plan
+DESKEW_READY_AFTER_RESET_NS = (130000, 140000)  # reset_n rising to the start of a training requested since the board reset
+DESKEW_TRAIN_NS = (100000, 110000)  # training start to DESKEW_STATUS showing its result
+DESKEW_HOLD_CYCLES = 64  # grid cycles from a hold write reaching the datapath to its block boundary decision
+
+# Data drift of the testbench's ADC boards against their own clock
+DATA_DRIFT_SAMPLES = 131072
+
+
+def data_drift_ps(link, sample, amplitude_ps):
+    """Triangle of DATA_DRIFT_SAMPLES samples, rising first on link 0 and falling first on link 1."""
+    quarter = DATA_DRIFT_SAMPLES // 4
+    position = sample % DATA_DRIFT_SAMPLES
+    if position < quarter:
+        shape = position
+    elif position < 3 * quarter:
+        shape = 2 * quarter - position
+    else:
+        shape = position - 4 * quarter
+    value = abs(amplitude_ps * shape) // quarter
+    if amplitude_ps * shape < 0:
+        value = -value
+    return value if link == 0 else -value
