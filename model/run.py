@@ -46,7 +46,8 @@ Config steps:
   ``IRQ_ENABLE`` and ``IRQ_STATUS``
 * ``{"read": register}`` with ``expect`` and ``mask`` where the model does not
   know the value (it knows ``STATUS``, ``LOST_FRAMES``, ``LOST_SLOTS``,
-  ``ECC_COUNTS``, ``DESKEW_STATUS[l]`` and ``DESKEW_TAP[l][p]``)
+  ``ECC_COUNTS``, ``DESKEW_STATUS[l]``, with its frame tap if ``frame_tap`` is
+  true, and ``DESKEW_TAP[l][p]``)
 * ``{"delays": [16 values]}``
 * ``{"inject": {"table": "weights", "element": e, "subband": k, "bits": [i]}}``
   or ``{"inject": {"table": "write_map", "beam": b, "subband": k, "bits": [i, j]}}``
@@ -327,7 +328,8 @@ class Case:
         if "write" in step:
             self.step_write(step["write"], int(step["value"]), placement)
         elif "read" in step:
-            self.step_read(step["read"], step.get("expect"), step.get("mask", 0xFFFFFFFF), placement)
+            self.step_read(step["read"], step.get("expect"), step.get("mask", 0xFFFFFFFF), placement,
+                           bool(step.get("frame_tap")))
         elif "delays" in step:
             self.step_delays(step["delays"], placement)
         elif "wait" in step:
@@ -368,7 +370,7 @@ class Case:
         else:
             raise NotImplementedError(f"a plain write to {name} is not modelled")
 
-    def step_read(self, name, expect, mask, placement):
+    def step_read(self, name, expect, mask, placement, frame_tap=False):
         name = NAMES.get(register(name), name)
         if expect is not None:
             self.read(name, int(expect), int(mask), **placement)
@@ -391,7 +393,7 @@ class Case:
         elif name in ("LOST_SLOTS[0]", "LOST_SLOTS[1]", "ECC_COUNTS"):
             self.read_counts(name, placement)
         elif name.startswith("DESKEW_STATUS["):
-            self.read_deskew_status(int(name[14]), placement)
+            self.read_deskew_status(int(name[14]), placement, frame_tap)
         elif name.startswith("DESKEW_TAP["):
             self.read_tap(int(name[11]), int(name[14]), placement)
         else:
@@ -658,6 +660,7 @@ class Case:
         """Hold, deskew mode and train request; grid cycles in which each training may start."""
         hold = sum(1 << link for link in links)
         leaving = {}
+        boundary = None
         if self.deskew_control & hold != hold:
             value = self.deskew_control | hold
             window = self.write("DESKEW_CONTROL", value, latency=(0, timing.DESKEW_HOLD_CYCLES),
@@ -665,6 +668,7 @@ class Case:
             placement = {}
             self.deskew_control = value
             block = self.first_block_after(window[1])
+            boundary = self.block_cycles * block
             for link in links:
                 if self.open_hold(link) is None:
                     leaving[link] = block
@@ -688,11 +692,12 @@ class Case:
         starts = {}
         for link in links:
             low, high = window
-            if link in leaving:
-                boundary = self.block_cycles * leaving[link]
-                low, high = max(low, boundary), max(high, boundary + timing.DESKEW_HOLD_CYCLES)
-            elif self.open_hold(link)["since_reset"]:
+            if self.open_hold(link)["since_reset"]:
                 low, high = max(low, ready[0]), max(high, ready[1])
+            if boundary is not None:
+                high = max(high, boundary + timing.DESKEW_HOLD_CYCLES)
+            if link in leaving:
+                low = max(low, boundary)
             starts[link] = (low, high)
         return starts
 
@@ -810,11 +815,11 @@ class Case:
         low = max(0, int(np.floor(min(taps) - timing.DESKEW_TAP_TOLERANCE)))
         high = min(127, int(np.ceil(max(taps) + timing.DESKEW_TAP_TOLERANCE)))
         # A masked compare accepts an aligned block of taps, which must hold the window and
-        # be no wider than twice it.
+        # be no wider than twice the smallest block that could.
         bits = 0
         while low >> bits != high >> bits:
             bits += 1
-        if 1 << bits > 2 * (high - low + 1):
+        if 1 << bits > 4 * (high - low) + 1:
             raise CaseError(f"{what}: taps {low} to {high} straddle a block of {1 << (bits - 1)} "
                             f"taps, so a masked read cannot check them")
         mask = 0x7F & ~((1 << bits) - 1)
@@ -833,8 +838,8 @@ class Case:
         self.notes.append(f"{name}: tap {min(taps):.1f} to {max(taps):.1f} expected, "
                           f"{value & mask} to {(value & mask) + (~mask & 0x7F)} accepted")
 
-    def read_deskew_status(self, link, placement):
-        """State and failing pairs of the last training, with the frame tap while trained."""
+    def read_deskew_status(self, link, placement, frame_tap=False):
+        """State and failing pairs of the last training, and on request the frame tap."""
         name = f"DESKEW_STATUS[{link}]"
         if self.results[link] is None:
             raise CaseError(f"{name} is read before link {link} has ended a training")
@@ -842,7 +847,9 @@ class Case:
         mark = len(self.events)
         window = self.read(name, 0, 0, **placement)
         value, mask = state | failing << 8, DESKEW_STATUS_RESULT
-        if state == TRAINED:
+        if frame_tap:
+            if state != TRAINED:
+                raise CaseError(f"the frame tap of {name} is read while link {link} is not trained")
             edges = [self.origin + cycle // timing.DP_PER_EDGE for cycle in window]
             taps = [self.tap_expected(link, timing.DESKEW_PAIRS - 1, edge) for edge in edges]
             tap, tap_mask = self.tap_field(taps, 24, f"the frame tap of {name} at edge "
