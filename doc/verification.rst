@@ -54,7 +54,8 @@ Case directory
    * - ``meta.txt``
      - ``name value`` lines: ``samples``, ``grid_origin``, ``rx_lag0``,
        ``rx_lag1``, ``adc_delay_ps0``, ``adc_delay_ps1``, ``packets`` (per
-       link), ``end_edge``
+       link), ``end_edge``, and the pair leads ``skew_ps<l>_<p>`` and data
+       drift ``data_drift_ps<l>`` of the section below
 
 Event codes:
 
@@ -88,6 +89,12 @@ Event codes:
    * - 9
      - end of the case
      -
+   * - 10
+     - ADC of link ``a`` enters (``b`` = 1) or leaves (``b`` = 0) deskew mode
+     - ``a``, ``b``
+   * - 11
+     - lead of pair ``b`` of link ``a`` becomes ``c`` picoseconds
+     - ``a``, ``b``, ``c``
 
 The testbench fails on any packet that differs from the model's, on a missing
 packet, on an alignment or CRC error, on a failed SPI read check, and when
@@ -120,6 +127,9 @@ definition holds at both build sizes.
    * - ``adc_delay``
      - ``link``, ``at`` inside a reset pulse, ``ps``
      - 7
+   * - ``skew``
+     - ``link``, ``pair``, ``at``, ``ps``
+     - 11
 
 A 10 ns step back in the board delay makes the testbench drive the next
 sample over the last four bits of the previous one, so the link loses two
@@ -187,3 +197,89 @@ shared edge-clock sequence reruns and resume at the same pin time, but the
 pause is two or three slots long, depending on whether the divider starts on
 the wrong edge and has to be slipped once, so the set of missing slots is not
 known in advance.
+
+Pair leads and training
+-----------------------
+
+The ADC boards of the testbench place the bits of every pair earlier than the
+clock-centred position by the pair's lead, and leave the clock edges where they
+are. A lead of 1,600 ps is the board's nominal one, which tap 64 of the input
+delay cancels, so every pair at 1,600 ps on tap 64 sees the same timing as a
+board without skew. On top of the lead, the data of every pair of link ``l``
+drifts against the link's clock by a triangle of amplitude ``data_drift_ps<l>``
+and a period of 131,072 samples (5.24 ms). It rises first on link 0 and falls
+first on link 1, so at sample 32,768 link 0's data leads by its amplitude more
+and link 1's by its amplitude less. At 500 ps that is under 25 ps in 1,024
+samples. The board drift of clock and data together stays as it was. In deskew
+mode every data pair of the link sends 0xFF00 in each sample, as the frame pair
+always does. A bit or clock edge that would not come after the previous one on
+its pin is dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case key
+     - Meaning
+     - Default
+   * - ``skew_ps``
+     - leads in ps, ``[[9 of link 0], [9 of link 1]]``, pair 8 being the
+       frame pair
+     - 1,600 for every pair
+   * - ``data_drift_ps``
+     - amplitude of each link's data drift in ps
+     - ``[0, 0]``
+   * - ``deskew_auto``
+     - train both links after every board reset
+     - ``true``
+
+Both links are held after a board reset until they are trained. So the model
+trains them at the start of every epoch: it puts both ADCs in deskew mode and
+writes ``DESKEW_CONTROL`` with both hold bits and both train bits, runs the
+case's own steps up to the first one that has a time of its own or looks at
+the links, then reads ``DESKEW_STATUS`` of each link, returns both ADCs to data
+and clears the hold bits. A config step ``{"deskew": {"link": l, "train":
+true}}`` trains one link, or a list of links, in mid-traffic the same way, with
+a hold write first. The link leaves at the first block boundary after the hold
+reaches the datapath, and its ADC enters deskew mode only after the last sample
+that the link still carries. A trained link joins at the first block boundary
+after the hold release reaches the datapath, and a failed link stays out and
+flagged until a later training passes. The model moves a hold or release write
+that could meet a block boundary, as it does for block markers.
+
+A pair fails its training when its lead at the time of the training, drift
+included, is outside 400 to 2,775 ps. The measured centre can be one tap off,
+so the model predicts a pass from 425 to 2,750 ps and a failure below 350 or
+above 2,825 ps, and refuses a case with a lead in between or with the frame
+pair outside the range. It also refuses a case in which a pair of a joined
+link comes further than 1,000 ps from the position that its tap cancels,
+whether or not tracking has moved the tap with the frame pair.
+
+A read of ``DESKEW_TAP[l][p]`` expects the tap within 3 taps of the pair's
+trained tap, moved by the frame pair's lead change since the training while
+the link is joined. With no lead change that is the pair's lead over 25 ps.
+``DESKEW_STATUS[l]`` is read for its state and failing pairs, and for its frame
+tap as well when the step has ``"frame_tap": true``. The SPI check compares
+under a mask, so the model accepts the aligned block of taps that holds the
+window and refuses a read whose block would be more than twice as wide as the
+smallest one that could hold it. For example, a pair at 2,450 ps with 158 ps of
+drift expects tap 104.3, and the read accepts taps 96 to 111.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Value
+     - Meaning
+   * - ``DESKEW_READY_AFTER_RESET_NS``
+     - 130,000 to 140,000
+     - ``reset_n`` rising to the start of a training requested since the board
+       reset (not yet measured)
+   * - ``DESKEW_TRAIN_NS``
+     - 100,000 to 110,000
+     - training start to ``DESKEW_STATUS`` showing its result (not yet
+       measured)
+   * - ``DESKEW_HOLD_CYCLES``
+     - 64
+     - a hold or release write must reach the datapath this many cycles clear
+       of a block boundary (not yet measured)
+
