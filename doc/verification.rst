@@ -254,15 +254,19 @@ pair outside the range. It also refuses a case in which a pair of a joined
 link comes further than 1,000 ps from the position that its tap cancels,
 whether or not tracking has moved the tap with the frame pair.
 
-A read of ``DESKEW_TAP[l][p]`` expects the tap within 3 taps of the pair's
-trained tap, moved by the frame pair's lead change since the training while
-the link is joined. With no lead change that is the pair's lead over 25 ps.
+A read of ``DESKEW_TAP[l][p]`` expects the pair's trained tap on a held link.
+On a joined link tracking moves every tap with the frame pair, so the read
+expects any tap from the trained one moved by the frame pair's whole lead
+change since the training to one lagging it by up to 11 taps (the tracking
+guard and one), but never beyond the trained tap. Either way the read allows 2
+taps more each side. With no lead change and no drift that is the pair's lead
+over 25 ps.
 ``DESKEW_STATUS[l]`` is read for its state and failing pairs, and for its frame
 tap as well when the step has ``"frame_tap": true``. The SPI check compares
 under a mask, so the model accepts the aligned block of taps that holds the
 window and refuses a read whose block would be more than twice as wide as the
-smallest one that could hold it. For example, a pair at 2,450 ps with 158 ps of
-drift expects tap 104.3, and the read accepts taps 96 to 111.
+smallest one that could hold it. For example, a pair at 2,450 ps trained with 76 ps of drift and read
+with 158 ps expects taps 100.3 to 104.3, and the read accepts taps 96 to 111.
 
 .. list-table::
    :header-rows: 1

@@ -802,13 +802,20 @@ class Case:
                        and (run["join"] is None or sample < run["join"]) for run in self.holds)
 
     def tap_expected(self, link, pair, edge):
-        """Tap of a trained pair in ADC sample `edge`; tracking moves it with the frame pair while joined."""
+        """Lowest and highest tap of a trained pair in ADC sample `edge`.
+
+        While the link is joined, tracking moves every tap with the frame pair's lead, up to
+        DESKEW_TRACKING_LAG_TAPS behind it. A held link keeps its trained taps.
+        """
         trained = self.trained[link]
         tap = trained["centres"][pair]
-        if self.joined(link, edge - self.origin + self.lag[link]):
-            frame = timing.DESKEW_PAIRS - 1
-            tap += self.lead_ps(link, frame, edge) / timing.DESKEW_TAP_PS - trained["centres"][frame]
-        return tap
+        if not self.joined(link, edge - self.origin + self.lag[link]):
+            return tap, tap
+        frame = timing.DESKEW_PAIRS - 1
+        move = self.lead_ps(link, frame, edge) / timing.DESKEW_TAP_PS - trained["centres"][frame]
+        lag = min(abs(move), timing.DESKEW_TRACKING_LAG_TAPS)
+        moved = tap + move
+        return (moved - lag, moved) if move >= 0 else (moved, moved + lag)
 
     def tap_field(self, taps, shift, what):
         """Expected value and mask of a 7-bit tap field that accepts every tap in `taps`."""
@@ -832,7 +839,7 @@ class Case:
         mark = len(self.events)
         window = self.read(name, 0, 0, **placement)
         edges = [self.origin + cycle // timing.DP_PER_EDGE for cycle in window]
-        taps = [self.tap_expected(link, pair, edge) for edge in edges]
+        taps = [tap for edge in edges for tap in self.tap_expected(link, pair, edge)]
         value, mask = self.tap_field(taps, 0, f"{name} at edge {self.events[mark][0]}")
         self.events[mark] = self.events[mark][:3] + (value, mask)
         self.notes.append(f"{name}: tap {min(taps):.1f} to {max(taps):.1f} expected, "
@@ -851,7 +858,8 @@ class Case:
             if state != TRAINED:
                 raise CaseError(f"the frame tap of {name} is read while link {link} is not trained")
             edges = [self.origin + cycle // timing.DP_PER_EDGE for cycle in window]
-            taps = [self.tap_expected(link, timing.DESKEW_PAIRS - 1, edge) for edge in edges]
+            taps = [tap for edge in edges
+                    for tap in self.tap_expected(link, timing.DESKEW_PAIRS - 1, edge)]
             tap, tap_mask = self.tap_field(taps, 24, f"the frame tap of {name} at edge "
                                                      f"{self.events[mark][0]}")
             value, mask = value | tap, mask | tap_mask

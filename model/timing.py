@@ -161,7 +161,8 @@ DESKEW_FAIL_PS = (350, 2825)
 # A pair further than this from the position its tap cancels may sample the
 # neighbouring bit, so the model does not predict its samples.
 DESKEW_EYE_LIMIT_PS = 1000
-DESKEW_TAP_TOLERANCE = 3  # taps between a tap read back and its lead / DESKEW_TAP_PS
+DESKEW_TAP_TOLERANCE = 2  # taps between a tap read back and the one its lead asks for, at rest
+DESKEW_TRACKING_LAG_TAPS = 11  # tracking keeps a joined link's taps this close behind the frame pair's lead
 DESKEW_MODE_MARGIN_EDGES = 2  # deskew mode starts this long after the last sample of a joined link
 
 # Not yet measured: placeholders from the sweep arithmetic of the deskew plan

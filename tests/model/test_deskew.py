@@ -20,7 +20,7 @@ SAMPLES = 16
 BLOCK_CYCLES = 256 * SAMPLES
 DRIFT_PERIOD = 131072
 TAP_PS = 25
-TOLERANCE = 3
+TOLERANCE = 2
 
 BASE = {
     "name": "deskew_base",
@@ -272,16 +272,20 @@ def test_tap_reads_accept_lead_over_tap_step(tmp_path):
     with open(os.path.join(CASES, "deskew_spread.json")) as handle:
         spec = json.load(handle)
     found = generated(tmp_path, spec, "spread")
+    trained = {event[2] - DESKEW_STATUS[0]: event[0] for event in found["events"]
+               if event[1] == SPI_READ and event[2] in DESKEW_STATUS}
     reads = [event for event in found["events"] if event[1] == SPI_READ and 0x60 <= event[2] < 0x80]
     assert len(reads) >= 4
     for edge, _, address, expected, mask in reads:
         link, pair = divmod(address - 0x60, 16)
-        # The drift moves well under a picosecond between the read's edge and its sample.
-        lead = spec["skew_ps"][link][pair] + drift_ps(link, edge, spec["data_drift_ps"][link])
-        for tap in range(math.floor(lead / TAP_PS - TOLERANCE), math.ceil(lead / TAP_PS + TOLERANCE) + 1):
+        amplitude = spec["data_drift_ps"][link]
+        # Every tap from the one trained to the one that the lead asks for now is accepted.
+        then = (spec["skew_ps"][link][pair] + drift_ps(link, trained[link], amplitude)) / TAP_PS
+        now = (spec["skew_ps"][link][pair] + drift_ps(link, edge, amplitude)) / TAP_PS
+        for tap in range(math.ceil(min(then, now) - 1), math.floor(max(then, now) + TOLERANCE) + 1):
             assert tap & mask == expected, "tap %d of link %d pair %d refused" % (tap, link, pair)
         accepted = (~mask & 0x7F) + 1
-        assert accepted <= 4 * (2 * TOLERANCE + 1), "a read that accepts %d taps" % accepted
+        assert accepted <= 16, "a read that accepts %d taps" % accepted
 
 
 def test_model_drift_follows_the_triangle():
