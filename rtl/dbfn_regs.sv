@@ -77,7 +77,18 @@ module dbfn_regs #(
   input  logic [3:0]  rx_bit_offset [2],
   input  logic [15:0] lost_first_frame [2],
   input  logic [15:0] lost_last_frame [2],
-  input  logic [1:0]  lost_slot_pulse
+  input  logic [1:0]  lost_slot_pulse,
+
+  // Deskew of the ADC links, control domain
+  output logic [1:0]  deskew_hold,
+  output logic [1:0]  deskew_override,
+  output logic [1:0]  deskew_train,
+  output logic [1:0]  deskew_write,
+  output logic [3:0]  deskew_write_pair,
+  output logic [7:0]  deskew_write_offset,
+  input  logic [31:0] deskew_status [2],
+  input  logic [23:0] deskew_tap [2][9],
+  input  logic [1:0]  deskew_irq
 );
 
   localparam logic [31:0] ID_VALUE = 32'hDBF0_0001;
@@ -97,6 +108,9 @@ module dbfn_regs #(
   localparam logic [15:0] A_LOST_FRAMES1  = 16'h0025;
   localparam logic [15:0] A_LOST_SLOTS0   = 16'h0026;
   localparam logic [15:0] A_LOST_SLOTS1   = 16'h0027;
+  localparam logic [15:0] A_DESKEW_CONTROL = 16'h0028;
+  localparam logic [15:0] A_DESKEW_STATUS0 = 16'h002A;
+  localparam logic [15:0] A_DESKEW_STATUS1 = 16'h002B;
   localparam logic [15:0] A_COMMIT        = 16'h0030;
   localparam logic [15:0] A_ARM           = 16'h0031;
   localparam logic [15:0] A_DISARM        = 16'h0032;
@@ -117,6 +131,15 @@ module dbfn_regs #(
 
   function automatic logic is_delay(input logic [15:4] addr);
     return addr[15:4] == 12'h001;
+  endfunction
+
+  // DESKEW_TAP[l][p] at 0x0060 + 16l + p
+  function automatic logic is_deskew_tap(input logic [15:0] addr);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic link_bit;
+    /* verilator lint_on UNUSEDSIGNAL */
+    link_bit = addr[4];
+    return addr[15:5] == 11'h003 && addr[3:0] <= 4'd8;
   endfunction
 
   function automatic logic dp_readable(input logic [15:0] addr);
@@ -140,8 +163,8 @@ module dbfn_regs #(
   logic [7:0]  pps_relock;
   logic        cfg_toggle;
 
-  logic [5:0]  irq_status;
-  logic [5:0]  irq_enable;
+  logic [6:0]  irq_status;
+  logic [6:0]  irq_enable;
 
   // SPI toggles
   logic [1:0] spi_toggles;
@@ -210,16 +233,20 @@ module dbfn_regs #(
       A_BUILD:       local_rdata[7:0] = 8'(SAMPLES);
       A_STATUS:      local_rdata[6:0] = {grid_running_ctl, tx_up_ctl, pps_locked_ctl, link_lost,
                                          pll_locked_ctl};
-      A_IRQ_STATUS:  local_rdata[5:0] = irq_status;
-      A_IRQ_ENABLE:  local_rdata[5:0] = irq_enable;
+      A_IRQ_STATUS:  local_rdata[6:0] = irq_status;
+      A_IRQ_ENABLE:  local_rdata[6:0] = irq_enable;
       A_GAIN:        local_rdata[9:0] = gain;
       A_READ_POINT0: local_rdata[1:0] = read_point[0];
       A_READ_POINT1: local_rdata[1:0] = read_point[1];
       A_PPS_PERIOD:  local_rdata = pps_period;
       A_PPS_WINDOW:  local_rdata = pps_window;
       A_PPS_RELOCK:  local_rdata[7:0] = pps_relock;
+      A_DESKEW_CONTROL: local_rdata[9:0] = {deskew_override, 6'd0, deskew_hold};
+      A_DESKEW_STATUS0: local_rdata = deskew_status[0];
+      A_DESKEW_STATUS1: local_rdata = deskew_status[1];
       default: ;
     endcase
+    if (is_deskew_tap(spi_rd_addr)) local_rdata = {8'd0, deskew_tap[spi_rd_addr[4]][spi_rd_addr[3:0]]};
   end
 
   // Local writes
@@ -261,19 +288,46 @@ module dbfn_regs #(
     end
   end
 
+  // Deskew control. Hold is set after a board reset, so the ADC links join only
+  // once trained. Train and tap writes are pulses to the link's own controller.
+  always_ff @(posedge ctl_clk or posedge ctl_rst) begin
+    if (ctl_rst) begin
+      deskew_hold         <= 2'b11;
+      deskew_override     <= 2'b00;
+      deskew_train        <= 2'b00;
+      deskew_write        <= 2'b00;
+      deskew_write_pair   <= '0;
+      deskew_write_offset <= '0;
+    end else begin
+      deskew_train <= 2'b00;
+      deskew_write <= 2'b00;
+      if (spi_write && wr_addr == A_DESKEW_CONTROL) begin
+        deskew_hold     <= wr_data[1:0];
+        deskew_train    <= wr_data[5:4];
+        deskew_override <= wr_data[9:8];
+      end
+      if (spi_write && is_deskew_tap(wr_addr)) begin
+        deskew_write[wr_addr[4]] <= 1'b1;
+        deskew_write_pair        <= wr_addr[3:0];
+        deskew_write_offset      <= wr_data[23:16];
+      end
+    end
+  end
+
   // Interrupts
   logic [1:0] link_lost_prev;
   logic [1:0] alarm_prev;
   logic [2:0] event_prev;
-  logic [5:0] irq_set;
-  logic [5:0] irq_clear;
+  logic [6:0] irq_set;
+  logic [6:0] irq_clear;
 
   assign irq_set[1:0] = link_lost & ~link_lost_prev;
   assign irq_set[2]   = event_ctl[0] & !event_prev[0];
   assign irq_set[3]   = event_ctl[1] & !event_prev[1];
   assign irq_set[4]   = event_ctl[2] & !event_prev[2];
   assign irq_set[5]   = |(rx_alarm_ctl & ~alarm_prev);
-  assign irq_clear    = (spi_write && wr_addr == A_IRQ_STATUS) ? wr_data[5:0] : 6'd0;
+  assign irq_set[6]   = |deskew_irq;
+  assign irq_clear    = (spi_write && wr_addr == A_IRQ_STATUS) ? wr_data[6:0] : 7'd0;
 
   always_ff @(posedge ctl_clk or posedge ctl_transfer_rst) begin
     if (ctl_transfer_rst) begin
@@ -289,7 +343,7 @@ module dbfn_regs #(
       event_prev     <= event_ctl;
       irq_status     <= (irq_status & ~irq_clear) | irq_set;
       irq_n          <= !(|(irq_status & irq_enable));
-      if (spi_write && wr_addr == A_IRQ_ENABLE) irq_enable <= wr_data[5:0];
+      if (spi_write && wr_addr == A_IRQ_ENABLE) irq_enable <= wr_data[6:0];
     end
   end
 

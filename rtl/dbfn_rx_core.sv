@@ -2,9 +2,10 @@
 // The aligner looks for 0xFF00 on the frame pair at all 16 bit offsets, confirms it
 // on eight samples and then writes every sample into the FIFO, checking the frame
 // word each time. The datapath side reads one sample at the read point of every grid
-// sample, zeroes the link while it is lost and rejoins only at a block boundary.
-// A leave request drops the link at the next block boundary as if it were lost, so
-// the edge-clock sequence reruns and the link rejoins as after a lost clock.
+// sample, zeroes the link while it is lost and rejoins only at a block boundary, and
+// only while deskew allows it. A leave request drops the link at the next block
+// boundary as if it were lost, so the edge-clock sequence reruns and the link rejoins
+// as after a lost clock.
 module dbfn_rx_core #(
   parameter int FIFO_ADDR_WIDTH = 3
 ) (
@@ -13,6 +14,8 @@ module dbfn_rx_core #(
   input  logic          adc_rst,
   input  logic [3:0]    gear_data [8],
   input  logic [3:0]    gear_frame,
+  input  logic          sweeping,
+  input  logic          probe_mask,
   output logic          adc_aligned,
 
   // Datapath domain
@@ -27,7 +30,9 @@ module dbfn_rx_core #(
   input  logic          clock_lost,
   input  logic          restart_done,
   input  logic          leave,
+  input  logic          join_allowed,
   output logic          restart_needed,
+  output logic          link_ready,
 
   output logic [7:0]    out_re [2],
   output logic [7:0]    out_im [2],
@@ -92,7 +97,11 @@ module dbfn_rx_core #(
       align_slot    <= '0;
       confirm_count <= '0;
     end else begin
-      unique case (align_state)
+      // A sweep holds the aligner where it is, and a hunt waits for the sweep to end.
+      if (sweeping && align_state != ALIGNED) begin
+        align_state   <= HUNT;
+        confirm_count <= '0;
+      end else unique case (align_state)
         HUNT: begin
           confirm_count <= '0;
           for (int s = 3; s >= 0; s--) begin
@@ -111,7 +120,7 @@ module dbfn_rx_core #(
           end
         end
         ALIGNED: begin
-          if (sample_cycle && !sample_match) align_state <= FAILED;
+          if (sample_cycle && !sample_match && !probe_mask && !sweeping) align_state <= FAILED;
         end
         FAILED: ;
       endcase
@@ -129,7 +138,8 @@ module dbfn_rx_core #(
       write_enable <= 1'b0;
       write_word   <= '0;
     end else begin
-      write_enable <= adc_aligned && sample_cycle && sample_match;
+      // A probe moves the frame pair only, so its samples are written unchecked.
+      write_enable <= adc_aligned && sample_cycle && (sample_match || probe_mask);
       for (int p = 0; p < 8; p++) write_word[16*p +: 16] <= data_history[p][{3'd0, align_shift} +: 16];
     end
   end
@@ -241,10 +251,11 @@ module dbfn_rx_core #(
   assign dry_now   = read_now && read_empty;
   assign loss_now  = joined && (dry_now || !aligned_dp || clock_lost || leave_now);
   assign join_now  = !joined && read_now && block_now && !read_empty && aligned_dp &&
-                     !clock_lost && !restart_needed && !leave_pending;
+                     !clock_lost && !restart_needed && !leave_pending && join_allowed;
   assign flush_now = !joined && read_level > 1;
 
   assign read_enable = (read_now && !read_empty) || flush_now;
+  assign link_ready  = !joined && aligned_dp && !restart_needed && !leave_pending;
   assign sample_zero = !(join_now || (joined && !loss_now));
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin

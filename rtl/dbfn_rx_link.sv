@@ -1,13 +1,13 @@
-// One ADC link: input delays, 4:1 gearboxes, edge clock and divider, and the receive fabric.
-// A small control-clock sequencer stops the edge clock, resets the divider and restarts it,
-// once after reset, on request, and again on its own whenever the link has to be
-// realigned and the clock monitor reports the clock steady.
+// One ADC link: input delays and their deskew controller, 4:1 gearboxes, edge clock and
+// divider, and the receive fabric. A small control-clock sequencer stops the edge clock,
+// resets the divider and restarts it, once after reset, on request, and again on its own
+// whenever the link has to be realigned and the clock monitor reports the clock steady.
 module dbfn_rx_link #(
   // LINK only tells the two instances apart in reports and netlists.
   /* verilator lint_off UNUSEDPARAM */
-  parameter int LINK       = 0,
+  parameter int LINK          = 0,
   /* verilator lint_on UNUSEDPARAM */
-  parameter int DATA_DELAY = 0
+  parameter int PROBE_SAMPLES = 1024
 ) (
   input  logic        adc_dclk,
   input  logic        adc_frame,
@@ -19,6 +19,15 @@ module dbfn_rx_link #(
   input  logic        leave_req,
   input  logic        mon_lost,
   input  logic        mon_steady,
+  input  logic        deskew_hold,
+  input  logic        deskew_override,
+  input  logic        deskew_train,
+  input  logic        deskew_write,
+  input  logic [3:0]  deskew_write_pair,
+  input  logic [7:0]  deskew_write_offset,
+  output logic [31:0] deskew_status,
+  output logic [23:0] deskew_tap [9],
+  output logic        deskew_irq,
   output logic        adc_clk,
   input  logic        adc_rst,
 
@@ -64,8 +73,12 @@ module dbfn_rx_link #(
   logic        aligned_ctl;
   logic        adc_aligned;
   logic        restart_wanted;
+  logic        training_ctl;
 
-  assign restart_wanted = mon_steady && !mon_lost && (restart_needed_ctl || !aligned_ctl);
+  // A link that is not aligned restarts on its own, except while deskew training
+  // holds the aligner.
+  assign restart_wanted = mon_steady && !mon_lost &&
+                          (restart_needed_ctl || (!aligned_ctl && !training_ctl));
 
   always_ff @(posedge ctl_clk or posedge ctl_rst) begin
     if (ctl_rst) begin
@@ -117,11 +130,16 @@ module dbfn_rx_link #(
     end
   end
 
-  dbfn_sync #(.WIDTH(2)) u_sync_ctl (
+  logic link_ready_dp;
+  logic link_ready_ctl;
+  logic adc_down_ctl;
+  logic adc_logic_rst;
+
+  dbfn_sync #(.WIDTH(4)) u_sync_ctl (
     .clk (ctl_clk),
     .rst (ctl_rst),
-    .d   ({restart_needed_dp, adc_aligned}),
-    .q   ({restart_needed_ctl, aligned_ctl})
+    .d   ({restart_needed_dp, adc_aligned, link_ready_dp, adc_logic_rst}),
+    .q   ({restart_needed_ctl, aligned_ctl, link_ready_ctl, adc_down_ctl})
   );
 
   // Edge clock and divider
@@ -144,19 +162,23 @@ module dbfn_rx_link #(
   logic [8:0] pins;
   logic [8:0] delayed;
   logic [3:0] gear [9];
+  logic       delay_loadn;
+  logic [8:0] delay_move;
+  logic [8:0] delay_direction;
 
   assign pins = {adc_frame, adc_data};
 
   for (genvar pair = 0; pair < 9; pair++) begin : g_pair
+    // Tap 64 is the board's nominal lead of 1,600 ps.
     /* verilator lint_off PINCONNECTEMPTY */
     DELAYF #(
       .DEL_MODE  ("USER_DEFINED"),
-      .DEL_VALUE (DATA_DELAY)
+      .DEL_VALUE (64)
     ) u_delay (
       .A         (pins[pair]),
-      .LOADN     (1'b1),
-      .MOVE      (1'b0),
-      .DIRECTION (1'b0),
+      .LOADN     (delay_loadn),
+      .MOVE      (delay_move[pair]),
+      .DIRECTION (delay_direction[pair]),
       .Z         (delayed[pair]),
       .CFLAG     ()
     );
@@ -175,9 +197,10 @@ module dbfn_rx_link #(
     );
   end
 
-  // Resets of the ADC clock domain and of the FIFO read side
+  // Resets of the ADC clock domain and of the FIFO read side. The tap counters take
+  // only the control domain's own reset, which follows the board reset and PLL lock.
   logic adc_rst_async;
-  logic adc_logic_rst;
+  logic tap_rst;
   logic logic_rst_dp;
   logic fifo_rd_rst;
 
@@ -190,6 +213,17 @@ module dbfn_rx_link #(
     .q   (adc_logic_rst)
   );
 
+  // The deskew controller takes its own copy of the ADC logic reset as a level,
+  // because its taps must survive that reset.
+  logic deskew_restart;
+
+  dbfn_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_deskew_restart (
+    .clk (adc_clk),
+    .rst (adc_rst_async),
+    .d   (1'b0),
+    .q   (deskew_restart)
+  );
+
   dbfn_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_sync_logic_rst (
     .clk (dp_clk),
     .rst (dp_rst),
@@ -198,6 +232,12 @@ module dbfn_rx_link #(
   );
 
   assign fifo_rd_rst = dp_rst || logic_rst_dp;
+
+  dbfn_ctl_reset_sync u_tap_reset (
+    .clk    (adc_clk),
+    .rst_in (ctl_rst),
+    .rst    (tap_rst)
+  );
 
   // Monitor and sequencer status into dp_clk
   logic clock_lost_dp;
@@ -236,7 +276,56 @@ module dbfn_rx_link #(
     else        leave_req_seen <= leave_req_dp;
   end
 
-  assign leave = leave_req_dp && !leave_req_seen;
+  // The link also leaves when deskew stops allowing it to join, for instance on hold.
+  logic join_allowed_ctl;
+  logic join_allowed_dp;
+  logic join_allowed_seen;
+
+  dbfn_sync u_sync_join (
+    .clk (dp_clk),
+    .rst (dp_rst),
+    .d   (join_allowed_ctl),
+    .q   (join_allowed_dp)
+  );
+
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) join_allowed_seen <= 1'b0;
+    else        join_allowed_seen <= join_allowed_dp;
+  end
+
+  assign leave = (leave_req_dp && !leave_req_seen) || (join_allowed_seen && !join_allowed_dp);
+
+  // Deskew
+  logic sweeping;
+  logic probe_mask;
+
+  dbfn_rx_deskew #(.PROBE_SAMPLES(PROBE_SAMPLES)) u_deskew (
+    .adc_clk          (adc_clk),
+    .tap_rst          (tap_rst),
+    .logic_rst        (deskew_restart),
+    .gear             (gear),
+    .adc_aligned      (adc_aligned),
+    .sweeping         (sweeping),
+    .probe_mask       (probe_mask),
+    .delay_loadn      (delay_loadn),
+    .delay_move       (delay_move),
+    .delay_direction  (delay_direction),
+    .ctl_clk          (ctl_clk),
+    .ctl_rst          (ctl_rst),
+    .hold             (deskew_hold),
+    .override_taps    (deskew_override),
+    .train            (deskew_train),
+    .tap_write        (deskew_write),
+    .tap_write_pair   (deskew_write_pair),
+    .tap_write_offset (deskew_write_offset),
+    .link_ready       (link_ready_ctl),
+    .link_down        (logic_rst_request || mon_lost || adc_down_ctl),
+    .training_ctl     (training_ctl),
+    .join_allowed     (join_allowed_ctl),
+    .status           (deskew_status),
+    .tap_word         (deskew_tap),
+    .irq              (deskew_irq)
+  );
 
   // Receive fabric
   logic [3:0] gear_data [8];
@@ -250,6 +339,8 @@ module dbfn_rx_link #(
     .adc_rst          (adc_logic_rst),
     .gear_data        (gear_data),
     .gear_frame       (gear[8]),
+    .sweeping         (sweeping),
+    .probe_mask       (probe_mask),
     .adc_aligned      (adc_aligned),
     .dp_clk           (dp_clk),
     .dp_rst           (dp_rst),
@@ -262,7 +353,9 @@ module dbfn_rx_link #(
     .clock_lost       (clock_lost_dp),
     .restart_done     (restart_done),
     .leave            (leave),
+    .join_allowed     (join_allowed_dp),
     .restart_needed   (restart_needed_dp),
+    .link_ready       (link_ready_dp),
     .out_re           (out_re),
     .out_im           (out_im),
     .out_zero         (out_zero),

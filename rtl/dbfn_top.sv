@@ -102,6 +102,17 @@ module dbfn_top #(
     );
   end
 
+  // Deskew settings and status of both ADC links
+  logic [1:0]  deskew_hold;
+  logic [1:0]  deskew_override;
+  logic [1:0]  deskew_train;
+  logic [1:0]  deskew_write;
+  logic [3:0]  deskew_write_pair;
+  logic [7:0]  deskew_write_offset;
+  logic [31:0] deskew_status [2];
+  logic [23:0] deskew_tap [2][9];
+  logic [1:0]  deskew_irq;
+
   // SPI and registers
   logic        spi_miso_data;
   logic        spi_miso_enable;
@@ -237,7 +248,16 @@ module dbfn_top #(
     .rx_bit_offset      (rx_bit_offset),
     .lost_first_frame   (lost_first_frame),
     .lost_last_frame    (lost_last_frame),
-    .lost_slot_pulse    (lost_slot_pulse)
+    .lost_slot_pulse    (lost_slot_pulse),
+    .deskew_hold        (deskew_hold),
+    .deskew_override    (deskew_override),
+    .deskew_train       (deskew_train),
+    .deskew_write       (deskew_write),
+    .deskew_write_pair  (deskew_write_pair),
+    .deskew_write_offset (deskew_write_offset),
+    .deskew_status      (deskew_status),
+    .deskew_tap         (deskew_tap),
+    .deskew_irq         (deskew_irq)
   );
 
   // Timebase
@@ -321,6 +341,15 @@ module dbfn_top #(
       .leave_req        (adc_leave_req[link]),
       .mon_lost         (clock_lost[link]),
       .mon_steady       (clock_steady[link]),
+      .deskew_hold      (deskew_hold[link]),
+      .deskew_override  (deskew_override[link]),
+      .deskew_train     (deskew_train[link]),
+      .deskew_write     (deskew_write[link]),
+      .deskew_write_pair   (deskew_write_pair),
+      .deskew_write_offset (deskew_write_offset),
+      .deskew_status    (deskew_status[link]),
+      .deskew_tap       (deskew_tap[link]),
+      .deskew_irq       (deskew_irq[link]),
       .adc_clk          (adc_clk[link]),
       .adc_rst          (adc_rst[link]),
       .dp_clk           (dp_clk),

@@ -3,7 +3,7 @@
 import sys
 import numpy as np
 
-count = 4096
+count = 12288
 rng = np.random.default_rng(7)
 words = rng.integers(0, 1 << 16, size=(count, 8))
 with open(sys.argv[1], "w") as out:

@@ -1,14 +1,16 @@
 `timescale 1ps / 1ps
-// Unit testbench of dbfn_rx_link against the ADC samples of gen_vectors.py
+// Unit testbench of dbfn_rx_link and its deskew against the ADC samples of gen_vectors.py
 
 module tb_dbfn_rx_link;
 
-  localparam int SAMPLE_COUNT     = 4096;
+  localparam int SAMPLE_COUNT     = 12288;
   localparam int FRAMES_PER_BLOCK = 4;
   localparam int BLOCK_CYCLES     = 256 * FRAMES_PER_BLOCK;
   localparam int RX_LATENCY       = 6;
   localparam int ORIGIN_EDGE      = 250;
-  localparam int END_EDGE         = 3800;
+  localparam int PROBE_SAMPLES    = 128;
+  localparam int NOMINAL_LEAD     = 1600;
+  localparam int TAP_PS           = 25;
 
   // Case settings
   int delay_ps;
@@ -17,50 +19,151 @@ module tb_dbfn_rx_link;
   int expect_alarm;
   int dropout_edge;
   int dropout_bits;
+  int dropout_tap;
   int leave_edge;
   int break_check;
+  int end_edge;
+  int train;
+  int train_edge;
+  int train_early;
+  int expect_state;
+  int expect_failing;
+  int lead [9];
+  int drift_ps;
+  int drift_rate;
+  int jitter_ps;
+  int step_edge;
+  int step_pair;
+  int step_ps;
+  int ramp_edge;
+  int ramp_ps;
+  int expect_range_tap;
+  int expect_moved;
+  int check_frame_tap;
+  int expect_width;
+  int break_taps;
 
   logic [127:0] samples [SAMPLE_COUNT];
 
   // Clocks, all in phase at time zero as from the PLL
   logic dp_clk = 1'b1;
   logic ctl_clk = 1'b1;
-  logic ctl_rst = 1'b1;
-  logic dp_rst = 1'b1;
+  logic ctl_rst = 1'b0;
+  logic dp_rst = 1'b0;
+
+  // Resets rise at 1 ps, so every asynchronous reset sees its edge
+  initial begin
+    #1;
+    ctl_rst = 1'b1;
+    dp_rst  = 1'b1;
+  end
 
   always #5000 dp_clk = !dp_clk;
   always #10000 ctl_clk = !ctl_clk;
 
-  // ADC: bit b of the stream starts at delay_ps + 2500 b, the clock edge sits mid-bit
-  logic       adc_dclk = 1'b0;
-  logic       adc_frame = 1'b0;
-  logic [7:0] adc_data = '0;
-  logic       dclk_gate = 1'b1;
-
   initial begin
-    longint bit_index;
-    int sample;
-    int position;
     if (!$value$plusargs("delay_ps=%d", delay_ps)) delay_ps = 0;
     if (!$value$plusargs("read_point=%d", read_point)) read_point = 2;
     if (!$value$plusargs("expect_lag=%d", expect_lag)) expect_lag = -1;
     if (!$value$plusargs("expect_alarm=%d", expect_alarm)) expect_alarm = -1;
     if (!$value$plusargs("dropout_edge=%d", dropout_edge)) dropout_edge = -1;
     if (!$value$plusargs("dropout_bits=%d", dropout_bits)) dropout_bits = 0;
+    if (!$value$plusargs("dropout_tap=%d", dropout_tap)) dropout_tap = -1;
     if (!$value$plusargs("leave_edge=%d", leave_edge)) leave_edge = -1;
     if (!$value$plusargs("break=%d", break_check)) break_check = 0;
-    $readmemh("samples.hex", samples);
-    #(delay_ps);
-    for (bit_index = 0; bit_index < 16 * SAMPLE_COUNT; bit_index++) begin
-      sample   = int'(bit_index / 16);
-      position = 15 - int'(bit_index % 16);
-      adc_frame = position >= 8;
-      for (int p = 0; p < 8; p++) adc_data[p] = samples[sample][16*p + position];
-      #1250;
-      dclk_gate = !(dropout_edge >= 0 && bit_index >= 16 * dropout_edge &&
-                    bit_index < 16 * dropout_edge + dropout_bits);
-      adc_dclk = dclk_gate ? (bit_index % 2 == 0) : adc_dclk;
-      #1250;
+    if (!$value$plusargs("end_edge=%d", end_edge)) end_edge = 4200;
+    if (!$value$plusargs("train=%d", train)) train = 0;
+    if (!$value$plusargs("train_edge=%d", train_edge)) train_edge = 100;
+    if (!$value$plusargs("train_early=%d", train_early)) train_early = 0;
+    if (!$value$plusargs("expect_state=%d", expect_state)) expect_state = 2;
+    if (!$value$plusargs("expect_failing=%h", expect_failing)) expect_failing = 0;
+    if (!$value$plusargs("drift_ps=%d", drift_ps)) drift_ps = 0;
+    if (!$value$plusargs("drift_rate=%d", drift_rate)) drift_rate = 0;
+    if (!$value$plusargs("jitter_ps=%d", jitter_ps)) jitter_ps = 0;
+    if (!$value$plusargs("step_edge=%d", step_edge)) step_edge = -1;
+    if (!$value$plusargs("step_pair=%d", step_pair)) step_pair = 8;
+    if (!$value$plusargs("step_ps=%d", step_ps)) step_ps = 0;
+    if (!$value$plusargs("ramp_edge=%d", ramp_edge)) ramp_edge = -1;
+    if (!$value$plusargs("ramp_ps=%d", ramp_ps)) ramp_ps = 0;
+    if (!$value$plusargs("expect_range_tap=%d", expect_range_tap)) expect_range_tap = -1;
+    if (!$value$plusargs("expect_moved=%d", expect_moved)) expect_moved = -1;
+    if (!$value$plusargs("check_frame_tap=%d", check_frame_tap)) check_frame_tap = 0;
+    if (!$value$plusargs("expect_width=%d", expect_width)) expect_width = -1;
+    if (!$value$plusargs("break_taps=%d", break_taps)) break_taps = 0;
+    for (int p = 0; p < 9; p++) lead[p] = NOMINAL_LEAD;
+    if ($value$plusargs("lead0=%d", lead[0])) ;
+    if ($value$plusargs("lead1=%d", lead[1])) ;
+    if ($value$plusargs("lead2=%d", lead[2])) ;
+    if ($value$plusargs("lead3=%d", lead[3])) ;
+    if ($value$plusargs("lead4=%d", lead[4])) ;
+    if ($value$plusargs("lead5=%d", lead[5])) ;
+    if ($value$plusargs("lead6=%d", lead[6])) ;
+    if ($value$plusargs("lead7=%d", lead[7])) ;
+    if ($value$plusargs("lead8=%d", lead[8])) ;
+    $display("leads %0d %0d %0d %0d %0d %0d %0d %0d frame %0d ps", lead[0], lead[1], lead[2], lead[3],
+             lead[4], lead[5], lead[6], lead[7], lead[8]);
+  end
+
+  // Lead of pair p at ADC sample k: its own lead, the step and the ramp of the
+  // case, and a triangular drift common to the link
+  function automatic int lead_now(int p, int k);
+    int value;
+    int phase;
+    value = lead[p];
+    if (step_edge >= 0 && k >= step_edge && (p == step_pair || step_pair < 0)) value += step_ps;
+    if (ramp_edge >= 0 && k >= ramp_edge) value += (k - ramp_edge) / 8 < ramp_ps ? (k - ramp_edge) / 8 : ramp_ps;
+    if (drift_ps > 0 && drift_rate > 0) begin
+      phase = (k * drift_rate / 100) % (4 * drift_ps);
+      value += phase < 2 * drift_ps ? phase - drift_ps : 3 * drift_ps - phase;
+    end
+    return value;
+  endfunction
+
+  // ADC clock: edge b sits in the middle of bit b, which starts at delay_ps + 2500 b
+  // at the gearbox once the pair's lead is taken out by its DELAYF.
+  localparam int START_PS = 0;
+
+  logic       adc_dclk = 1'b0;
+  logic       dclk_gate = 1'b1;
+  logic       deskew_mode = 1'b0;
+  logic       dropout_now = 1'b0;
+  longint     dropout_from = -1;
+
+  initial begin
+    #1;
+    #(START_PS + delay_ps + 1249);
+    for (longint b = 0; b < 16 * SAMPLE_COUNT; b++) begin
+      if (dropout_tap >= 0 && dropout_from < 0 && dropout_now) dropout_from = b;
+      dclk_gate = !((dropout_edge >= 0 && b >= 16 * dropout_edge && b < 16 * dropout_edge + dropout_bits) ||
+                    (dropout_from >= 0 && b >= dropout_from && b < dropout_from + dropout_bits));
+      adc_dclk = dclk_gate ? (b % 2 == 0) : adc_dclk;
+      #2500;
+    end
+  end
+
+  // Pins, one process a pair. In deskew mode every data pair carries 0xFF00.
+  logic [8:0] pins;
+
+  for (genvar p = 0; p < 9; p++) begin : g_source
+    logic pin = 1'b0;
+
+    assign pins[p] = pin;
+
+    initial begin
+      longint t;
+      int sample;
+      int position;
+      int jitter;
+      #1;
+      for (longint b = 2; b < 16 * SAMPLE_COUNT; b++) begin
+        sample   = int'(b / 16);
+        position = 15 - int'(b % 16);
+        jitter   = jitter_ps > 0 ? $urandom_range(2 * jitter_ps) - jitter_ps : 0;
+        t = START_PS + delay_ps + 2500 * b - lead_now(p, sample) + jitter;
+        if (t > $time) #(t - $time);
+        if (p == 8 || deskew_mode) pin = position >= 8;
+        else pin = samples[sample][16*p + position];
+      end
     end
   end
 
@@ -82,6 +185,7 @@ module tb_dbfn_rx_link;
   end
 
   initial begin
+    $readmemh("samples.hex", samples);
     #95000 ctl_rst = 1'b0;
     #10000 dp_rst = 1'b0;
   end
@@ -109,45 +213,235 @@ module tb_dbfn_rx_link;
   logic [3:0]  rx_bit_offset;
   logic [15:0] lost_first_frame, lost_last_frame;
   logic        adc_clk;
+  logic        hold = 1'b1;
+  logic        override_taps = 1'b0;
+  logic        train_pulse = 1'b0;
+  logic        tap_write = 1'b0;
+  logic [3:0]  tap_write_pair = '0;
+  logic [7:0]  tap_write_offset = '0;
+  logic [31:0] status;
+  logic [23:0] tap_word [9];
+  logic        deskew_irq;
 
-  dbfn_rx_link #(.LINK(0)) dut (
-    .adc_dclk         (adc_dclk),
-    .adc_frame        (adc_frame),
-    .adc_data         (adc_data),
-    .ctl_clk          (ctl_clk),
-    .ctl_rst          (ctl_rst),
-    .seq_req          (1'b0),
-    .leave_req        (leave_req),
-    .mon_lost         (1'b0),
-    .mon_steady       (1'b1),
-    .adc_clk          (adc_clk),
-    .adc_rst          (1'b0),
-    .dp_clk           (dp_clk),
-    .dp_rst           (dp_rst),
-    .grid_running     (grid_running),
-    .grid_phase       (grid_phase),
-    .grid_frame       (grid_frame),
-    .grid_block       (grid_block),
-    .cfg_read_point   (2'(read_point)),
-    .out_re           (out_re),
-    .out_im           (out_im),
-    .out_zero         (out_zero),
-    .rx_lost          (rx_lost),
-    .rx_aligned       (rx_aligned),
-    .rx_alarm         (rx_alarm),
-    .rx_arrival_phase (rx_arrival_phase),
-    .rx_bit_offset    (rx_bit_offset),
-    .lost_first_frame (lost_first_frame),
-    .lost_last_frame  (lost_last_frame)
+  dbfn_rx_link #(.LINK(0), .PROBE_SAMPLES(PROBE_SAMPLES)) dut (
+    .adc_dclk            (adc_dclk),
+    .adc_frame           (pins[8]),
+    .adc_data            (pins[7:0]),
+    .ctl_clk             (ctl_clk),
+    .ctl_rst             (ctl_rst),
+    .seq_req             (1'b0),
+    .leave_req           (leave_req),
+    .mon_lost            (1'b0),
+    .mon_steady          (1'b1),
+    .deskew_hold         (hold),
+    .deskew_override     (override_taps),
+    .deskew_train        (train_pulse),
+    .deskew_write        (tap_write),
+    .deskew_write_pair   (tap_write_pair),
+    .deskew_write_offset (tap_write_offset),
+    .deskew_status       (status),
+    .deskew_tap          (tap_word),
+    .deskew_irq          (deskew_irq),
+    .adc_clk             (adc_clk),
+    .adc_rst             (1'b0),
+    .dp_clk              (dp_clk),
+    .dp_rst              (dp_rst),
+    .grid_running        (grid_running),
+    .grid_phase          (grid_phase),
+    .grid_frame          (grid_frame),
+    .grid_block          (grid_block),
+    .cfg_read_point      (2'(read_point)),
+    .out_re              (out_re),
+    .out_im              (out_im),
+    .out_zero            (out_zero),
+    .rx_lost             (rx_lost),
+    .rx_aligned          (rx_aligned),
+    .rx_alarm            (rx_alarm),
+    .rx_arrival_phase    (rx_arrival_phase),
+    .rx_bit_offset       (rx_bit_offset),
+    .lost_first_frame    (lost_first_frame),
+    .lost_last_frame     (lost_last_frame)
   );
 
-  // Checker
-  // Grid sample n must carry ADC sample ORIGIN_EDGE + n - lag. Without a dropout every
-  // sample is good; with one, the good stream stops at some sample, zeros follow up to a
-  // block boundary and the good stream resumes there with the same lag.
   int errors = 0;
+
+  // Payload computer: without training the taps are taken as they are (override),
+  // otherwise the ADC goes into deskew mode, the link is trained while held and the
+  // hold is released once the ADC is back on data.
+  int irq_count = 0;
+  int done_edge = -1;
+
+  always @(posedge ctl_clk) if (deskew_irq) irq_count++;
+
+  task automatic pulse_train();
+    @(posedge ctl_clk);
+    train_pulse <= 1'b1;
+    @(posedge ctl_clk);
+    train_pulse <= 1'b0;
+  endtask
+
+  initial begin
+    #1;
+    if (train == 0) begin
+      override_taps = 1'b1;
+      hold          = 1'b0;
+    end else begin
+      // A train while hold is 0 is dropped
+      if (train == 2) begin
+        hold = 1'b0;
+        #200000;
+        pulse_train();
+        repeat (4) @(posedge ctl_clk);
+        if (status[1:0] != 2'd0) begin
+          errors++;
+          $display("ERROR a train with hold 0 changed the state to %0d", status[1:0]);
+        end
+        hold = 1'b1;
+      end
+      deskew_mode = 1'b1;
+      #(64'(train_edge) * 40000);
+      pulse_train();
+      repeat (2) @(posedge ctl_clk);
+      if (status[1:0] != 2'd1) begin
+        errors++;
+        $display("ERROR state %0d at once after the train request, expected 1", status[1:0]);
+      end
+      wait (status[1:0] == 2'd2 || status[1:0] == 2'd3);
+      done_edge = int'(($time - START_PS) / 40000);
+      $display("deskew state %0d at sample %0d, failing %03h, frame tap %0d, irq %0d",
+               status[1:0], done_edge, status[16:8], status[30:24], irq_count);
+      #2000000;
+      deskew_mode = 1'b0;
+      #2000000;
+      hold = 1'b0;
+    end
+  end
+
+  // Tap counters against the DELAYF step counts, whenever no step is in flight
+  int tap_checks = 0;
+
+  always @(negedge adc_clk) begin
+    if (dut.u_deskew.delay_loadn && !ctl_rst) begin
+      for (int p = 0; p < 9; p++) begin
+        int steps;
+        int count;
+        steps = p == 0 ? dut.g_pair[0].u_delay.steps : p == 1 ? dut.g_pair[1].u_delay.steps :
+                p == 2 ? dut.g_pair[2].u_delay.steps : p == 3 ? dut.g_pair[3].u_delay.steps :
+                p == 4 ? dut.g_pair[4].u_delay.steps : p == 5 ? dut.g_pair[5].u_delay.steps :
+                p == 6 ? dut.g_pair[6].u_delay.steps : p == 7 ? dut.g_pair[7].u_delay.steps :
+                dut.g_pair[8].u_delay.steps;
+        count = int'(dut.u_deskew.taps[p]);
+        if (break_taps != 0 && tap_checks == 5000 && p == 0) count++;
+        tap_checks++;
+        if (count != steps) begin
+          errors++;
+          if (errors < 10) $display("ERROR pair %0d: tap counter %0d, DELAYF at %0d", p, count, steps);
+        end
+      end
+    end
+  end
+
+  // Trace of the deskew controller
+  initial begin
+    int trace;
+    #1;
+    if ($value$plusargs("trace=%d", trace)) begin
+      forever begin
+        #(64'(trace) * 1000);
+        $display("%0t delayf %0d state %0d tap %0d target %0d timer %0d settled %b seen %b position %0d aligned %b status %08h",
+                 $time, dut.g_pair[8].u_delay.steps, dut.u_deskew.sweep_state, dut.u_deskew.taps[8], dut.u_deskew.target[8],
+                 dut.u_deskew.frame_timer, dut.u_deskew.settled, dut.u_deskew.sample_seen[8],
+                 dut.u_deskew.sample_position[8], dut.adc_aligned, status);
+      end
+    end
+  end
+
+  initial begin
+    int trace_taps;
+    #1;
+    if ($value$plusargs("trace_taps=%d", trace_taps)) begin
+      forever begin
+        @(posedge adc_clk);
+        if (dut.u_deskew.eye_step)
+          $display("tap %0d pair %0d seen %b position %0d", dut.u_deskew.sweep_tap, trace_taps,
+                   dut.u_deskew.tap_good[trace_taps], dut.u_deskew.tap_position[trace_taps]);
+        if (int'(dut.u_deskew.sweep_state) == 10 && int'(dut.u_deskew.frame_timer) < 1799 &&
+            dut.u_deskew.sample_strobe)
+          $display("padding at sample %0d", dut.u_deskew.frame_timer);
+      end
+    end
+  end
+
+  // Dropout at a given tap of the first frame sweep
+  initial begin
+    #1;
+    if (dropout_tap >= 0) begin
+      wait (int'(dut.u_deskew.sweep_state) == 4 &&
+            int'(dut.u_deskew.sweep_tap) == dropout_tap);
+      dropout_now = 1'b1;
+      $display("dropout at frame tap %0d", dropout_tap);
+    end
+  end
+
+  // Edge-clock sequences
+  int sequences = 0;
+
+  always @(posedge dut.divider_rst) if (!ctl_rst) sequences++;
+
+  // Fixed length of a link-start training
+  int train_start = -1;
+  int train_length = -1;
+
+  always @(posedge adc_clk) begin
+    if (int'(dut.u_deskew.sweep_state) == 0 && !dut.u_deskew.logic_rst)
+      train_start <= 0;
+    else if (train_start >= 0 && dut.u_deskew.sweeping) train_start <= train_start + 1;
+    if (train_start >= 0 && !dut.u_deskew.sweeping && train_length < 0) begin
+      train_length = train_start;
+      $display("link-start training %0d adc_clk cycles, work done after %0d samples",
+               train_length, dut.u_deskew.frame_timer);
+    end
+  end
+
+  // Alarms
+  int range_tap = -1;
+  int moved_tap = -1;
+
+  always @(posedge ctl_clk) begin
+    if (status[4] && range_tap < 0 && done_edge >= 0) begin
+      range_tap = int'(status[30:24]);
+      $display("range alarm with the frame tap at %0d", range_tap);
+    end
+    if (status[5] && moved_tap < 0 && done_edge >= 0) begin
+      moved_tap = int'(status[30:24]);
+      $display("moved alarm with the frame tap at %0d", moved_tap);
+    end
+  end
+
+  // Frame tap against the lead of the frame pair while tracking
+  int track_checks = 0;
+  int track_worst = 0;
+
+  always @(posedge ctl_clk) begin
+    int want;
+    int error_taps;
+    if (check_frame_tap != 0 && done_edge >= 0 && int'(dut.u_deskew.sweep_state) == 13 &&
+        int'(($time - START_PS) / 40000) > done_edge + 500) begin
+      want = (lead_now(8, int'(($time - START_PS) / 40000)) + TAP_PS / 2) / TAP_PS;
+      error_taps = int'(dut.u_deskew.frame_centre) - want;
+      if (error_taps < 0) error_taps = -error_taps;
+      if (error_taps > track_worst) track_worst = error_taps;
+      track_checks++;
+    end
+  end
+
+  // Checker
+  // Grid sample n must carry ADC sample ORIGIN_EDGE + n - lag. The link first joins
+  // after its link-start training. After a dropout or leave, zeros follow up to a
+  // block boundary and the good stream resumes there with the same lag.
   int checked = 0;
   int lag = -1;
+  int first_join = -1;
   int zero_first = -1;
   int zero_last = -1;
   int rejoin = -1;
@@ -165,7 +459,7 @@ module tb_dbfn_rx_link;
     logic [15:0] want;
     logic [15:0] got;
     grid = dp_cycle - 4 * ORIGIN_EDGE - RX_LATENCY;
-    if (grid >= 0 && dp_cycle < 4 * END_EDGE) begin
+    if (grid >= 0 && dp_cycle < 4 * end_edge) begin
       n = grid / 4;
       element = grid % 4;
       if (out_zero[0] !== out_zero[1]) begin
@@ -173,17 +467,27 @@ module tb_dbfn_rx_link;
         $display("ERROR grid %0d: zero bits differ %b", grid, out_zero);
       end
       if (out_zero[0]) begin
-        if ((dropout_edge < 0 && leave_edge < 0) || rejoin >= 0) begin
-          errors++;
-          if (errors < 10) $display("ERROR grid %0d: zero bit set", grid);
+        if (first_join >= 0) begin
+          if ((dropout_edge < 0 && dropout_tap < 0 && leave_edge < 0 && step_edge < 0) || rejoin >= 0) begin
+            errors++;
+            if (errors < 10) $display("ERROR grid %0d: zero bit set", grid);
+          end
+          if (zero_first < 0) zero_first = n;
+          zero_last = n;
         end
-        if (zero_first < 0) zero_first = n;
-        zero_last = n;
         if (out_re[0] != 0 || out_im[0] != 0 || out_re[1] != 0 || out_im[1] != 0) begin
           errors++;
           $display("ERROR grid %0d: zeroed sample carries data", grid);
         end
       end else begin
+        if (first_join < 0) begin
+          first_join = n;
+          $display("first join at grid sample %0d", n);
+          if ((4 * n) % BLOCK_CYCLES != 0) begin
+            errors++;
+            $display("ERROR grid sample %0d: join off a block boundary", n);
+          end
+        end
         if (zero_first >= 0 && rejoin < 0) begin
           rejoin = n;
           if ((4 * n) % BLOCK_CYCLES != 0) begin
@@ -212,11 +516,14 @@ module tb_dbfn_rx_link;
         end
       end
     end
-    if (rx_aligned && alarm_seen < 0 && grid > 64) alarm_seen = int'(rx_alarm);
+    if (rx_aligned && alarm_seen < 0 && first_join >= 0) alarm_seen = int'(rx_alarm);
   end
 
+  // Link-start training in samples, with the sequence and the aligner's confirm
+  localparam int JOIN_READY = 1900;
+
   initial begin
-    #(64'(END_EDGE) * 40000 + 100000);
+    #(64'(end_edge) * 40000 + 100000);
     if (expect_lag >= 0 && lag != expect_lag) begin
       errors++;
       $display("ERROR lag %0d, expected %0d", lag, expect_lag);
@@ -225,7 +532,13 @@ module tb_dbfn_rx_link;
       errors++;
       $display("ERROR alarm %0d, expected %0d", alarm_seen, expect_alarm);
     end
-    if (dropout_edge >= 0 || leave_edge >= 0) begin
+    if (train == 0 && (first_join < 0 || ORIGIN_EDGE + first_join < JOIN_READY ||
+                       ORIGIN_EDGE + first_join >= JOIN_READY + BLOCK_CYCLES / 4)) begin
+      errors++;
+      $display("ERROR first join at grid sample %0d, expected the first block after ADC sample %0d",
+               first_join, JOIN_READY);
+    end
+    if (dropout_edge >= 0 || leave_edge >= 0 || dropout_tap >= 0 && first_join >= 0 && zero_first >= 0) begin
       if (zero_first < 0 || rejoin < 0) begin
         errors++;
         $display("ERROR dropout not seen as a loss (first %0d, rejoin %0d)", zero_first, rejoin);
@@ -243,8 +556,8 @@ module tb_dbfn_rx_link;
           $display("ERROR first zeroed sample %0d too far from the dropout", zero_first);
         end
 
-        // A soft reset leaves at the first block boundary after the request and
-        // rejoins at the next one
+        // A soft reset leaves at the first block boundary after the request, and the
+        // link rejoins at the first block boundary after its link-start training.
         if (leave_edge >= 0) begin
           if ((4 * zero_first) % BLOCK_CYCLES != 0 || zero_first <= leave_edge - ORIGIN_EDGE ||
               zero_first > leave_edge - ORIGIN_EDGE + BLOCK_CYCLES / 4) begin
@@ -252,18 +565,85 @@ module tb_dbfn_rx_link;
             $display("ERROR first zeroed sample %0d is not the first block start after the request",
                      zero_first);
           end
-          if (rejoin != zero_first + BLOCK_CYCLES / 4) begin
+        end
+        if (rejoin < zero_first + JOIN_READY - 100 || rejoin > zero_first + JOIN_READY + BLOCK_CYCLES / 4) begin
+          errors++;
+          $display("ERROR rejoin at %0d, expected the first block after %0d", rejoin, zero_first + JOIN_READY - 100);
+        end
+      end
+    end
+
+    // Training results
+    if (train != 0) begin
+      if (done_edge < 0) begin
+        errors++;
+        $display("ERROR training never ended");
+      end else if (int'(status[1:0]) != expect_state || int'(status[16:8]) != expect_failing) begin
+        errors++;
+        $display("ERROR state %0d failing %03h, expected %0d and %03h", status[1:0], status[16:8],
+                 expect_state, expect_failing);
+      end
+      if (expect_state == 3 && (first_join >= 0 || irq_count == 0)) begin
+        errors++;
+        $display("ERROR a failed link joined (%0d) or raised no interrupt (%0d)", first_join, irq_count);
+      end
+      if (expect_state == 2 && first_join < 0) begin
+        errors++;
+        $display("ERROR the trained link never joined");
+      end
+      if (expect_state == 2 && check_frame_tap == 0 && ramp_edge < 0 && step_edge < 0) begin
+        for (int p = 0; p < 9; p++) begin
+          int want;
+          int got;
+          want = (lead_now(p, done_edge) + TAP_PS / 2) / TAP_PS;
+          got  = int'(tap_word[p][6:0]);
+          $display("pair %0d: lead %0d ps, tap %0d, width %0d, offset %0d", p, lead_now(p, done_edge), got,
+                   tap_word[p][14:8], $signed(tap_word[p][23:16]));
+          if (got > want + 2 || got < want - 2) begin
             errors++;
-            $display("ERROR rejoin at %0d, expected %0d", rejoin, zero_first + BLOCK_CYCLES / 4);
+            $display("ERROR pair %0d at tap %0d, expected %0d +- 2", p, got, want);
+          end
+          if (expect_width >= 0 && (int'(tap_word[p][14:8]) > expect_width + 4 ||
+                                    int'(tap_word[p][14:8]) < expect_width - 4)) begin
+            errors++;
+            $display("ERROR pair %0d eye width %0d, expected %0d +- 4", p, tap_word[p][14:8], expect_width);
           end
         end
       end
     end
-    if (checked < 1000) begin
+    if (expect_range_tap >= 0 && (range_tap < expect_range_tap - 1 || range_tap > expect_range_tap + 1)) begin
+      errors++;
+      $display("ERROR range alarm at frame tap %0d, expected %0d +- 1", range_tap, expect_range_tap);
+    end
+    if (expect_moved >= 0 && (moved_tap < 0) == (expect_moved != 0)) begin
+      errors++;
+      $display("ERROR moved alarm %0d, expected %0d", moved_tap >= 0, expect_moved);
+    end
+    if (check_frame_tap != 0) begin
+      $display("frame tap against its lead: worst %0d taps over %0d checks", track_worst, track_checks);
+      if (track_checks < 100 || track_worst > check_frame_tap) begin
+        errors++;
+        $display("ERROR frame tap off its lead by %0d taps, limit %0d", track_worst, check_frame_tap);
+      end
+    end
+    $display("%0d edge-clock sequences", sequences);
+    if (train_length < 0) begin
+      errors++;
+      $display("ERROR no link-start training seen");
+    end
+    if (dut.g_pair[8].u_delay.setup_errors != 0) begin
+      errors++;
+      $display("ERROR DIRECTION changed too close to MOVE");
+    end
+    if (tap_checks < 1000) begin
+      errors++;
+      $display("ERROR only %0d tap checks", tap_checks);
+    end
+    if (checked < 1000 && expect_state != 3) begin
       errors++;
       $display("ERROR only %0d words checked", checked);
     end
-    if (errors == 0) $display("PASS %0d words", checked);
+    if (errors == 0) $display("PASS %0d words, %0d tap checks", checked, tap_checks);
     else $display("FAIL %0d errors", errors);
     $finish;
   end

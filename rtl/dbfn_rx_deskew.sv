@@ -1,0 +1,779 @@
+// Deskew controller of one ADC link. Every pair has a DELAYF whose tap counter lives
+// here, and only the board reset loads it (LOADN) back to tap 64. At every link start
+// the frame pair is swept over all 128 taps and centred on its eye, in a fixed number
+// of samples. On request a pattern training then sweeps the eight data pairs against
+// 0xFF00 and keeps each one's offset from the frame pair. While idle the frame pair is
+// probed on both sides of its centre, and the whole link follows its drift.
+module dbfn_rx_deskew #(
+  parameter int CHECK_SAMPLES = 8,
+  parameter int PROBE_SAMPLES = 1024,
+  parameter int FRAME_SAMPLES = 1800,
+  parameter int GUARD         = 10
+) (
+  // ADC clock domain
+  input  logic        adc_clk,
+  input  logic        tap_rst,
+  input  logic        logic_rst,
+  input  logic [3:0]  gear [9],
+  input  logic        adc_aligned,
+  output logic        sweeping,
+  output logic        probe_mask,
+  output logic        delay_loadn,
+  output logic [8:0]  delay_move,
+  output logic [8:0]  delay_direction,
+
+  // Control clock domain
+  input  logic        ctl_clk,
+  input  logic        ctl_rst,
+  input  logic        hold,
+  input  logic        override_taps,
+  input  logic        train,
+  input  logic        tap_write,
+  input  logic [3:0]  tap_write_pair,
+  input  logic [7:0]  tap_write_offset,
+  input  logic        link_ready,
+  input  logic        link_down,
+  output logic        training_ctl,
+  output logic        join_allowed,
+  output logic [31:0] status,
+  output logic [23:0] tap_word [9],
+  output logic        irq
+);
+
+  localparam logic [15:0] FRAME_WORD    = 16'hFF00;
+  localparam int          FINAL_SAMPLES = 4 * CHECK_SAMPLES;
+  localparam int          PROBE_CHECK   = 4;
+  localparam int          ALIGN_WAIT    = 64;
+  // The first sample after a move is partly old, and the next two still hold bits
+  // from before it in the gearbox and the word history.
+  localparam int          FLUSH_SAMPLES = 3;
+  localparam int          PATTERN_LIMIT = 6000;
+  localparam int          MOVED_LIMIT   = 16;
+
+  // ---------------------------------------------------------------------------
+  // ADC clock domain
+  // ---------------------------------------------------------------------------
+
+  // Bit history, newest bit at index 0
+  logic [18:0] history [9];
+  logic [1:0]  gear_count;
+
+  always_ff @(posedge adc_clk or posedge tap_rst) begin
+    if (tap_rst) begin
+      for (int p = 0; p < 9; p++) history[p] <= '0;
+      gear_count <= '0;
+    end else begin
+      for (int p = 0; p < 9; p++)
+        history[p] <= {history[p][14:0], gear[p][0], gear[p][1], gear[p][2], gear[p][3]};
+      gear_count <= gear_count + 2'd1;
+    end
+  end
+
+  // Word position of every pair, once a sample. The four gear cycles of a window see
+  // the 16 bit positions once each.
+  logic [8:0] window_found;
+  logic [8:0] window_multiple;
+  logic [3:0] window_position [9];
+  logic       sample_strobe;
+  logic [8:0] sample_seen;
+  logic [3:0] sample_position [9];
+
+  always_ff @(posedge adc_clk or posedge tap_rst) begin
+    if (tap_rst) begin
+      window_found    <= '0;
+      window_multiple <= '0;
+      sample_strobe   <= 1'b0;
+      sample_seen     <= '0;
+      for (int p = 0; p < 9; p++) begin
+        window_position[p] <= '0;
+        sample_position[p] <= '0;
+      end
+    end else begin
+      sample_strobe <= gear_count == 2'd3;
+      for (int p = 0; p < 9; p++) begin
+        logic       found_now;
+        logic       multiple_now;
+        logic [3:0] position_now;
+        found_now    = window_found[p] && gear_count != 2'd0;
+        multiple_now = window_multiple[p] && gear_count != 2'd0;
+        position_now = window_position[p];
+        for (int s = 0; s < 4; s++) begin
+          if (history[p][s +: 16] == FRAME_WORD) begin
+            if (found_now && position_now != {gear_count, 2'b00} - 4'(s)) multiple_now = 1'b1;
+            found_now    = 1'b1;
+            position_now = {gear_count, 2'b00} - 4'(s);
+          end
+        end
+        window_found[p]    <= found_now;
+        window_multiple[p] <= multiple_now;
+        window_position[p] <= position_now;
+        if (gear_count == 2'd3) begin
+          sample_seen[p]     <= found_now && !multiple_now;
+          sample_position[p] <= position_now;
+        end
+      end
+    end
+  end
+
+  // Tap counters and the step engine. DIRECTION is set in one cycle and MOVE rises
+  // in the next, so a step takes two cycles. A counter steps with its own MOVE flop
+  // from the same registered decision, so it and the DELAYF agree whatever reset or
+  // clock stop cuts a step.
+  logic [6:0] taps [9];
+  logic [6:0] target [9];
+  logic       step_phase;
+  logic [8:0] step_wanted;
+  logic       engine_enable;
+  logic       settled;
+
+  always_ff @(posedge adc_clk or posedge tap_rst) begin
+    if (tap_rst) begin
+      delay_loadn     <= 1'b0;
+      step_phase      <= 1'b0;
+      step_wanted     <= '0;
+      delay_move      <= '0;
+      delay_direction <= '0;
+      for (int p = 0; p < 9; p++) taps[p] <= 7'd64;
+    end else begin
+      delay_loadn <= 1'b1;
+      step_phase  <= !step_phase;
+      for (int p = 0; p < 9; p++) begin
+        if (!step_phase) begin
+          delay_move[p]      <= 1'b0;
+          delay_direction[p] <= target[p] < taps[p];
+          step_wanted[p]     <= engine_enable && delay_loadn && target[p] != taps[p];
+        end else begin
+          delay_move[p] <= step_wanted[p];
+          if (step_wanted[p]) taps[p] <= delay_direction[p] ? taps[p] - 7'd1 : taps[p] + 7'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    settled = !engine_enable ? 1'b0 : 1'b1;
+    for (int p = 0; p < 9; p++)
+      if (target[p] != taps[p] || step_wanted[p]) settled = 1'b0;
+  end
+
+  // Trained values, kept across every reset but the board reset
+  logic [6:0]        frame_centre;
+  logic [6:0]        frame_reference;
+  logic [3:0]        frame_position;
+  logic signed [7:0] offsets [8];
+  logic [6:0]        widths [9];
+
+  // Wanted tap of a data pair from the frame centre and its offset
+  logic signed [9:0] wanted [8];
+  logic [6:0]        wanted_clamped [8];
+  logic              range_alarm;
+  logic              moved_alarm;
+  logic signed [7:0] moved;
+
+  always_comb begin
+    range_alarm = frame_centre == 7'd0 || frame_centre == 7'd127;
+    for (int p = 0; p < 8; p++) begin
+      wanted[p] = 10'(frame_centre) + 10'(offsets[p]);
+      if (wanted[p] < 0) begin
+        wanted_clamped[p] = 7'd0;
+        range_alarm       = 1'b1;
+      end else if (wanted[p] > 10'sd127) begin
+        wanted_clamped[p] = 7'd127;
+        range_alarm       = 1'b1;
+      end else begin
+        wanted_clamped[p] = 7'(wanted[p]);
+      end
+    end
+    moved = 8'(frame_centre) - 8'(frame_reference);
+    moved_alarm = moved > $signed(8'(MOVED_LIMIT)) || moved < -$signed(8'(MOVED_LIMIT));
+  end
+
+  // Requests from the control domain
+  logic       start_toggle;
+  logic       start_toggle_adc;
+  logic       start_seen;
+  logic       write_toggle;
+  logic       write_toggle_adc;
+  logic       write_seen;
+  logic [3:0] write_pair;
+  logic [7:0] write_offset;
+
+  dbfn_sync #(.WIDTH(2)) u_sync_requests (
+    .clk (adc_clk),
+    .rst (tap_rst),
+    .d   ({start_toggle, write_toggle}),
+    .q   ({start_toggle_adc, write_toggle_adc})
+  );
+
+  // Sweep sequencer
+  typedef enum logic [4:0] {
+    S_START, S_WALK, S_SWEEP_MOVE, S_SWEEP_FLUSH, S_SWEEP_CHECK, S_SWEEP_NEXT,
+    S_PICK, S_FINAL_MOVE, S_FINAL_FLUSH, S_FINAL_CHECK, S_PAD,
+    S_DATA_END, S_ALIGN, S_IDLE,
+    S_PROBE_MOVE, S_PROBE_FLUSH, S_PROBE_CHECK, S_PROBE_RETURN, S_PROBE_SETTLE
+  } sweep_state_t;
+
+  sweep_state_t sweep_state;
+  logic         data_sweep;
+  logic         pattern;
+  logic         pattern_wanted;
+  logic [10:0]  frame_timer;
+  logic [12:0]  pattern_timer;
+  logic [12:0]  wait_count;
+  logic [6:0]   sweep_tap;
+  logic [5:0]   sample_count;
+  logic [8:0]   tap_good;
+  logic [3:0]   tap_position [9];
+  logic         final_good;
+  logic         frame_held;
+  logic [1:0]   probe_index;
+  logic [1:0]   probe_mode;
+  logic [1:0]   probe_pass;
+  logic [6:0]   probe_tap [2];
+  logic [6:0]   frame_target;
+  logic [6:0]   data_target;
+  logic         follow;
+  logic         done_toggle;
+  logic         done_ok;
+  logic [8:0]   done_failing;
+  logic         frame_failed;
+  logic         frame_fail_toggle;
+
+  // Eye finders
+  logic       eye_clear;
+  logic       eye_step;
+  logic       eye_finish;
+  logic [8:0] eye_found;
+  logic [6:0] eye_centre [9];
+  logic [6:0] eye_width [9];
+  logic [3:0] eye_position [9];
+
+  for (genvar p = 0; p < 9; p++) begin : g_eye
+    dbfn_rx_eye u_eye (
+      .clk             (adc_clk),
+      .rst             (tap_rst),
+      .clear           (eye_clear),
+      .step            (eye_step && (p == 8) != data_sweep),
+      .tap             (sweep_tap),
+      .seen            (tap_good[p]),
+      .position        (tap_position[p]),
+      .finish          (eye_finish && (p == 8) != data_sweep),
+      .any_position    (p == 8),
+      .wanted_position (frame_position),
+      .found           (eye_found[p]),
+      .centre          (eye_centre[p]),
+      .width           (eye_width[p]),
+      .found_position  (eye_position[p])
+    );
+  end
+
+  // Targets of the step engine
+  always_comb begin
+    for (int p = 0; p < 8; p++) target[p] = follow ? wanted_clamped[p] : data_sweep ? data_target : taps[p];
+    target[8] = follow ? frame_centre : frame_target;
+  end
+
+  // Probe taps, clamped to the line. Near the low end both probes go above the
+  // centre (near one must pass, far one must fail), and near the high end below it.
+  logic signed [8:0] half;
+  logic signed [9:0] probe_high;
+  logic signed [9:0] probe_low;
+
+  always_comb begin
+    half       = 9'(widths[8] >> 1) - 9'(GUARD);
+    if (half < 9'sd2) half = 9'sd2;
+    probe_high = 10'(frame_centre) + 10'(half);
+    probe_low  = 10'(frame_centre) - 10'(half);
+  end
+
+  assign engine_enable = !logic_rst;
+  assign sweeping      = sweep_state inside {S_START, S_WALK, S_SWEEP_MOVE, S_SWEEP_FLUSH,
+                                             S_SWEEP_CHECK, S_SWEEP_NEXT, S_PICK, S_FINAL_MOVE,
+                                             S_FINAL_FLUSH, S_FINAL_CHECK, S_PAD, S_DATA_END};
+
+  always_ff @(posedge adc_clk or posedge tap_rst) begin
+    if (tap_rst) begin
+      sweep_state       <= S_START;
+      data_sweep        <= 1'b0;
+      pattern           <= 1'b0;
+      pattern_wanted    <= 1'b0;
+      frame_timer       <= '0;
+      pattern_timer     <= '0;
+      wait_count        <= '0;
+      sweep_tap         <= '0;
+      sample_count      <= '0;
+      tap_good          <= '0;
+      final_good        <= 1'b0;
+      frame_held        <= 1'b1;
+      probe_index       <= '0;
+      probe_mode        <= '0;
+      probe_pass        <= '0;
+      probe_mask        <= 1'b0;
+      frame_target      <= 7'd64;
+      data_target       <= 7'd64;
+      follow            <= 1'b1;
+      eye_clear         <= 1'b0;
+      eye_step          <= 1'b0;
+      eye_finish        <= 1'b0;
+      frame_centre      <= 7'd64;
+      frame_reference   <= 7'd64;
+      frame_position    <= '0;
+      done_toggle       <= 1'b0;
+      done_ok           <= 1'b0;
+      done_failing      <= '0;
+      frame_failed      <= 1'b0;
+      frame_fail_toggle <= 1'b0;
+      start_seen        <= 1'b0;
+      write_seen        <= 1'b0;
+      probe_tap[0]      <= '0;
+      probe_tap[1]      <= '0;
+      for (int p = 0; p < 9; p++) begin
+        tap_position[p] <= '0;
+        widths[p]       <= '0;
+      end
+      for (int p = 0; p < 8; p++) offsets[p] <= '0;
+    end else begin
+      eye_clear  <= 1'b0;
+      eye_step   <= 1'b0;
+      eye_finish <= 1'b0;
+
+      // Offset writes
+      write_seen <= write_toggle_adc;
+      if (write_toggle_adc != write_seen && write_pair < 4'd8)
+        offsets[write_pair[2:0]] <= write_offset;
+
+      // Train requests wait for the idle state
+      start_seen <= start_toggle_adc;
+      if (start_toggle_adc != start_seen) pattern_wanted <= 1'b1;
+
+      if (sample_strobe && sweeping) frame_timer <= frame_timer + 11'd1;
+      if (sample_strobe && pattern && pattern_timer != '1) pattern_timer <= pattern_timer + 13'd1;
+
+      if (logic_rst) begin
+        // A reset of the ADC domain ends any training and starts the link afresh.
+        // The taps stay where they are.
+        sweep_state    <= S_START;
+        pattern        <= 1'b0;
+        pattern_wanted <= 1'b0;
+        probe_mask     <= 1'b0;
+        frame_target   <= taps[8];
+        data_sweep     <= 1'b0;
+        follow         <= 1'b0;
+      end else begin
+        unique case (sweep_state)
+          S_START: begin
+            frame_timer  <= '0;
+            wait_count   <= '0;
+            data_sweep   <= 1'b0;
+            follow       <= 1'b0;
+            probe_mask   <= 1'b0;
+            frame_target <= 7'd0;
+            eye_clear    <= 1'b1;
+            sweep_state  <= S_WALK;
+          end
+
+          S_WALK: begin
+            sweep_tap  <= '0;
+            wait_count <= '0;
+            if (settled) sweep_state <= S_SWEEP_FLUSH;
+          end
+
+          // One tap of a sweep: move, skip two samples, check CHECK_SAMPLES
+          S_SWEEP_MOVE: begin
+            wait_count <= '0;
+            if (settled) sweep_state <= S_SWEEP_FLUSH;
+          end
+
+          S_SWEEP_FLUSH: begin
+            sample_count <= '0;
+            if (sample_strobe) begin
+              wait_count <= wait_count + 13'd1;
+              if (wait_count == 13'(FLUSH_SAMPLES - 1)) begin
+                wait_count  <= '0;
+                sweep_state <= S_SWEEP_CHECK;
+              end
+            end
+          end
+
+          S_SWEEP_CHECK: begin
+            if (sample_strobe) begin
+              sample_count <= sample_count + 6'd1;
+              for (int p = 0; p < 9; p++) begin
+                if (sample_count == '0) begin
+                  tap_good[p]     <= sample_seen[p];
+                  tap_position[p] <= sample_position[p];
+                end else if (!sample_seen[p] || sample_position[p] != tap_position[p]) begin
+                  tap_good[p] <= 1'b0;
+                end
+              end
+              if (data_sweep && (!sample_seen[8] || sample_position[8] != frame_position))
+                frame_held <= 1'b0;
+              if (sample_count == 6'(CHECK_SAMPLES - 1)) begin
+                eye_step    <= 1'b1;
+                sweep_state <= S_SWEEP_NEXT;
+              end
+            end
+          end
+
+          S_SWEEP_NEXT: begin
+            if (sweep_tap == 7'd127) begin
+              eye_finish  <= 1'b1;
+              sweep_state <= data_sweep ? S_DATA_END : S_PICK;
+            end else begin
+              sweep_tap <= sweep_tap + 7'd1;
+              if (data_sweep) data_target <= sweep_tap + 7'd1;
+              else            frame_target <= sweep_tap + 7'd1;
+              sweep_state <= S_SWEEP_MOVE;
+            end
+          end
+
+          // Frame centre, then a long check there
+          S_PICK: begin
+            final_good   <= eye_found[8];
+            frame_target <= eye_found[8] ? eye_centre[8] : frame_centre;
+            sweep_state  <= S_FINAL_MOVE;
+          end
+
+          S_FINAL_MOVE: begin
+            sample_count <= '0;
+            wait_count   <= '0;
+            if (settled) sweep_state <= S_FINAL_FLUSH;
+          end
+
+          S_FINAL_FLUSH: begin
+            if (sample_strobe) begin
+              wait_count <= wait_count + 13'd1;
+              if (wait_count == 13'(FLUSH_SAMPLES - 1)) begin
+                wait_count  <= '0;
+                sweep_state <= S_FINAL_CHECK;
+              end
+            end
+          end
+
+          S_FINAL_CHECK: begin
+            if (sample_strobe) begin
+              sample_count <= sample_count + 6'd1;
+              if (!sample_seen[8] || sample_position[8] != eye_position[8]) final_good <= 1'b0;
+              if (sample_count == 6'(FINAL_SAMPLES - 1)) sweep_state <= S_PAD;
+            end
+          end
+
+          // Link-start training always lasts FRAME_SAMPLES samples
+          S_PAD: begin
+            if (frame_timer >= 11'(FRAME_SAMPLES)) begin
+              if (!final_good) begin
+                frame_failed      <= 1'b1;
+                frame_fail_toggle <= !frame_fail_toggle;
+                if (pattern) begin
+                  pattern      <= 1'b0;
+                  done_ok      <= 1'b0;
+                  done_failing <= 9'h100;
+                  done_toggle  <= !done_toggle;
+                end
+                sweep_state <= S_START;
+              end else begin
+                frame_failed   <= 1'b0;
+                frame_centre   <= eye_centre[8];
+                frame_position <= eye_position[8];
+                widths[8]      <= eye_width[8];
+                if (pattern) begin
+                  data_sweep  <= 1'b1;
+                  frame_held  <= 1'b1;
+                  sweep_tap   <= '0;
+                  data_target <= 7'd0;
+                  eye_clear   <= 1'b1;
+                  sweep_state <= S_WALK;
+                end else begin
+                  follow      <= 1'b1;
+                  wait_count  <= '0;
+                  sweep_state <= S_ALIGN;
+                end
+              end
+            end
+          end
+
+          // Pattern training result. Offsets change only when every pair passed.
+          S_DATA_END: begin
+            done_failing <= {!frame_held, ~eye_found[7:0]};
+            done_ok      <= frame_held && eye_found[7:0] == 8'hFF;
+            done_toggle  <= !done_toggle;
+            for (int p = 0; p < 8; p++) if (eye_found[p]) widths[p] <= eye_width[p];
+            if (frame_held && eye_found[7:0] == 8'hFF) begin
+              for (int p = 0; p < 8; p++) offsets[p] <= 8'(eye_centre[p]) - 8'(frame_centre);
+              frame_reference <= frame_centre;
+            end
+            pattern     <= 1'b0;
+            data_sweep  <= 1'b0;
+            follow      <= 1'b1;
+            sweep_state <= S_IDLE;
+          end
+
+          // After a link-start training the aligner gets ALIGN_WAIT samples to confirm
+          S_ALIGN: begin
+            if (sample_strobe) wait_count <= wait_count + 13'd1;
+            if (adc_aligned || wait_count == 13'(ALIGN_WAIT)) begin
+              wait_count  <= '0;
+              sweep_state <= S_IDLE;
+            end
+          end
+
+          S_IDLE: begin
+            follow <= 1'b1;
+            if (sample_strobe) wait_count <= wait_count + 13'd1;
+            if (pattern_wanted) begin
+              pattern_wanted <= 1'b0;
+              pattern        <= 1'b1;
+              pattern_timer  <= '0;
+              sweep_state    <= S_START;
+            end else if (wait_count >= 13'(PROBE_SAMPLES)) begin
+              wait_count   <= '0;
+              probe_index  <= '0;
+              probe_pass   <= '0;
+              probe_mask   <= 1'b1;
+              follow       <= 1'b0;
+              if (probe_low < 0) begin
+                probe_mode   <= 2'd1;
+                probe_tap[0] <= 7'(probe_high);
+                probe_tap[1] <= probe_high + 10'(2 * GUARD) > 10'sd127 ? 7'd127 : 7'(probe_high + 10'(2 * GUARD));
+              end else if (probe_high > 10'sd127) begin
+                probe_mode   <= 2'd2;
+                probe_tap[0] <= 7'(probe_low);
+                probe_tap[1] <= probe_low < 10'(2 * GUARD) ? 7'd0 : 7'(probe_low - 10'(2 * GUARD));
+              end else begin
+                probe_mode   <= 2'd0;
+                probe_tap[0] <= 7'(probe_high);
+                probe_tap[1] <= 7'(probe_low);
+              end
+              frame_target <= frame_centre;
+              data_target  <= frame_centre;
+              sweep_state  <= S_PROBE_MOVE;
+            end
+          end
+
+          // Drift tracking on the frame pair alone
+          S_PROBE_MOVE: begin
+            frame_target <= probe_tap[probe_index[0]];
+            sample_count <= '0;
+            wait_count   <= '0;
+            if (frame_target == probe_tap[probe_index[0]] && settled) sweep_state <= S_PROBE_FLUSH;
+          end
+
+          S_PROBE_FLUSH: begin
+            if (sample_strobe) begin
+              wait_count <= wait_count + 13'd1;
+              if (wait_count == 13'(FLUSH_SAMPLES - 1)) begin
+                wait_count  <= '0;
+                probe_pass[probe_index[0]] <= 1'b1;
+                sweep_state <= S_PROBE_CHECK;
+              end
+            end
+          end
+
+          S_PROBE_CHECK: begin
+            if (sample_strobe) begin
+              sample_count <= sample_count + 6'd1;
+              if (!sample_seen[8] || sample_position[8] != frame_position)
+                probe_pass[probe_index[0]] <= 1'b0;
+              if (sample_count == 6'(PROBE_CHECK - 1)) begin
+                probe_index <= probe_index + 2'd1;
+                sweep_state <= probe_index == 2'd0 ? S_PROBE_MOVE : S_PROBE_RETURN;
+              end
+            end
+          end
+
+          S_PROBE_RETURN: begin
+            // Normal mode: probe 0 above, probe 1 below; the centre moves toward the
+            // side that passed. Clamped modes: probe 0 near, probe 1 far.
+            unique case (probe_mode)
+              2'd1: begin
+                if (probe_pass[1])      frame_centre <= frame_centre == 7'd127 ? frame_centre : frame_centre + 7'd1;
+                else if (!probe_pass[0]) frame_centre <= frame_centre == 7'd0 ? frame_centre : frame_centre - 7'd1;
+              end
+              2'd2: begin
+                if (probe_pass[1])      frame_centre <= frame_centre == 7'd0 ? frame_centre : frame_centre - 7'd1;
+                else if (!probe_pass[0]) frame_centre <= frame_centre == 7'd127 ? frame_centre : frame_centre + 7'd1;
+              end
+              default: begin
+                if (!probe_pass[0] && probe_pass[1])
+                  frame_centre <= frame_centre == 7'd0 ? frame_centre : frame_centre - 7'd1;
+                else if (probe_pass[0] && !probe_pass[1])
+                  frame_centre <= frame_centre == 7'd127 ? frame_centre : frame_centre + 7'd1;
+              end
+            endcase
+            follow      <= 1'b1;
+            wait_count  <= '0;
+            sweep_state <= S_PROBE_SETTLE;
+          end
+
+          // The mask stays up two samples past the last move back
+          S_PROBE_SETTLE: begin
+            if (!settled) wait_count <= '0;
+            else if (sample_strobe) wait_count <= wait_count + 13'd1;
+            if (settled && sample_strobe && wait_count == 13'(FLUSH_SAMPLES - 1)) begin
+              probe_mask  <= 1'b0;
+              wait_count  <= '0;
+              sweep_state <= S_IDLE;
+            end
+          end
+
+          default: sweep_state <= S_START;
+        endcase
+
+        // Watchdog of a pattern training
+        if (pattern && pattern_timer == 13'(PATTERN_LIMIT)) begin
+          pattern      <= 1'b0;
+          done_ok      <= 1'b0;
+          done_failing <= 9'h1FF;
+          done_toggle  <= !done_toggle;
+          data_sweep   <= 1'b0;
+          sweep_state  <= S_START;
+        end
+      end
+    end
+  end
+
+  // Levels and the tap mirror for the control domain. The mirror sends one pair at a
+  // time and waits for the acknowledge, so each word is stable while it crosses.
+  logic [3:0]  mirror_pair;
+  logic [25:0] mirror_word;
+  logic        mirror_toggle;
+  logic        mirror_ack_adc;
+  logic        mirror_ack;
+  logic        training_adc;
+
+  assign training_adc = sweeping || sweep_state == S_ALIGN || pattern || pattern_wanted;
+
+  always_ff @(posedge adc_clk or posedge tap_rst) begin
+    if (tap_rst) begin
+      mirror_pair     <= '0;
+      mirror_word     <= {4'd0, 7'd64, 7'd0, 8'd0};
+      mirror_toggle   <= 1'b0;
+    end else if (mirror_ack_adc == mirror_toggle) begin
+      mirror_word   <= {mirror_pair, taps[mirror_pair], widths[mirror_pair],
+                        mirror_pair == 4'd8 ? 8'd0 : offsets[mirror_pair[2:0]]};
+      mirror_toggle <= !mirror_toggle;
+      mirror_pair   <= mirror_pair == 4'd8 ? 4'd0 : mirror_pair + 4'd1;
+    end
+  end
+
+  dbfn_sync #(.WIDTH(1)) u_sync_mirror_ack (
+    .clk (adc_clk),
+    .rst (tap_rst),
+    .d   (mirror_ack),
+    .q   (mirror_ack_adc)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Control clock domain
+  // ---------------------------------------------------------------------------
+
+  logic       training_sync;
+  logic       data_sweep_ctl;
+  logic       range_ctl;
+  logic       moved_ctl;
+  logic       frame_failed_ctl;
+  logic       done_toggle_ctl;
+  logic       frame_toggle_ctl;
+  logic       mirror_toggle_ctl;
+
+  dbfn_sync #(.WIDTH(8)) u_sync_levels (
+    .clk (ctl_clk),
+    .rst (ctl_rst),
+    .d   ({training_adc, data_sweep, range_alarm, moved_alarm, frame_failed, done_toggle,
+           frame_fail_toggle, mirror_toggle}),
+    .q   ({training_sync, data_sweep_ctl, range_ctl, moved_ctl, frame_failed_ctl, done_toggle_ctl,
+           frame_toggle_ctl, mirror_toggle_ctl})
+  );
+
+  assign training_ctl = training_sync;
+
+  // Tap mirror
+  logic [6:0] mirror_tap [9];
+  logic [6:0] mirror_width [9];
+  logic [7:0] mirror_offset [9];
+
+  always_ff @(posedge ctl_clk or posedge ctl_rst) begin
+    if (ctl_rst) begin
+      mirror_ack <= 1'b0;
+      for (int p = 0; p < 9; p++) begin
+        mirror_tap[p]    <= 7'd64;
+        mirror_width[p]  <= '0;
+        mirror_offset[p] <= '0;
+      end
+    end else if (mirror_toggle_ctl != mirror_ack) begin
+      mirror_ack <= mirror_toggle_ctl;
+      for (int p = 0; p < 9; p++) begin
+        if (mirror_word[25:22] == 4'(p)) begin
+          mirror_tap[p]    <= mirror_word[21:15];
+          mirror_width[p]  <= mirror_word[14:8];
+          mirror_offset[p] <= mirror_word[7:0];
+        end
+      end
+    end
+  end
+
+  always_comb
+    for (int p = 0; p < 9; p++)
+      tap_word[p] = {mirror_offset[p], 1'b0, mirror_width[p], 1'b0, mirror_tap[p]};
+
+  // Train requests. One is taken only while the link is held, and it starts once the
+  // link has left and is aligned again.
+  logic [1:0] state;
+  logic [8:0] failing;
+  logic       pending;
+  logic       running;
+  logic       done_seen;
+  logic       frame_seen;
+  logic       alarm_before;
+  logic       alarm_now;
+
+  always_ff @(posedge ctl_clk or posedge ctl_rst) begin
+    if (ctl_rst) begin
+      state        <= 2'd0;
+      failing      <= '0;
+      pending      <= 1'b0;
+      running      <= 1'b0;
+      start_toggle <= 1'b0;
+      done_seen    <= 1'b0;
+      frame_seen   <= 1'b0;
+      write_toggle <= 1'b0;
+      write_pair   <= '0;
+      write_offset <= '0;
+      alarm_before <= 1'b0;
+    end else begin
+      done_seen    <= done_toggle_ctl;
+      frame_seen   <= frame_toggle_ctl;
+      alarm_before <= alarm_now;
+
+      if (tap_write) begin
+        write_pair   <= tap_write_pair;
+        write_offset <= tap_write_offset;
+        write_toggle <= !write_toggle;
+      end
+
+      if (train && hold && !pending && !running) begin
+        state   <= 2'd1;
+        pending <= 1'b1;
+      end else if (pending && link_ready && !training_sync && !link_down) begin
+        pending      <= 1'b0;
+        running      <= 1'b1;
+        start_toggle <= !start_toggle;
+      end else if (running && done_toggle_ctl != done_seen) begin
+        running <= 1'b0;
+        state   <= done_ok ? 2'd2 : 2'd3;
+        failing <= done_failing;
+      end else if (running && link_down) begin
+        running <= 1'b0;
+        state   <= 2'd3;
+        failing <= data_sweep_ctl ? 9'h0FF : 9'h1FF;
+      end
+    end
+  end
+
+  assign alarm_now    = state == 2'd3 || range_ctl || moved_ctl || frame_failed_ctl;
+  assign irq          = (alarm_now && !alarm_before) || (frame_toggle_ctl != frame_seen);
+  assign join_allowed = !hold && (override_taps || state == 2'd2);
+  assign status       = {1'b0, mirror_tap[8], 7'd0, failing[8] || frame_failed_ctl, failing[7:0],
+                         2'b00, moved_ctl, range_ctl, 2'b00, state};
+
+endmodule
