@@ -52,13 +52,19 @@ module dbfn_top #(
 
   // Resets and clock monitors
   logic       ctl_rst;
+  // The register file clears its transfer state on this reset and holds its
+  // SPI edge detectors on it, so it is used both ways.
+  /* verilator lint_off SYNCASYNCNET */
+  logic       ctl_transfer_rst;
+  /* verilator lint_on SYNCASYNCNET */
   logic       spi_rst;
   logic       dp_rst;
   logic [1:0] adc_rst;
   logic [1:0] link_rst;
   logic [1:0] adc_seq_req;
+  logic [1:0] adc_leave_req;
   logic [1:0] link_seq_req;
-  logic [4:0] soft_reset;
+  logic [5:0] soft_reset;
   logic [1:0] adc_clk;
   logic [1:0] tx_clk;
   logic [1:0] clock_lost;
@@ -76,11 +82,13 @@ module dbfn_top #(
     .link0_clk    (tx_clk[0]),
     .link1_clk    (tx_clk[1]),
     .ctl_rst      (ctl_rst),
+    .ctl_transfer_rst (ctl_transfer_rst),
     .spi_rst      (spi_rst),
     .dp_rst       (dp_rst),
     .adc_rst      (adc_rst),
     .link_rst     (link_rst),
     .adc_seq_req  (adc_seq_req),
+    .adc_leave_req (adc_leave_req),
     .link_seq_req (link_seq_req)
   );
 
@@ -93,6 +101,17 @@ module dbfn_top #(
       .steady  (clock_steady[link])
     );
   end
+
+  // Deskew settings and status of both ADC links
+  logic [1:0]  deskew_hold;
+  logic [1:0]  deskew_override;
+  logic [1:0]  deskew_train;
+  logic [1:0]  deskew_write;
+  logic [3:0]  deskew_write_pair;
+  logic [7:0]  deskew_write_offset;
+  logic [31:0] deskew_status [2];
+  logic [23:0] deskew_tap [2][9];
+  logic [1:0]  deskew_irq;
 
   // SPI and registers
   logic        spi_miso_data;
@@ -174,6 +193,7 @@ module dbfn_top #(
   dbfn_regs #(.SAMPLES(SAMPLES)) u_regs (
     .ctl_clk            (ctl_clk),
     .ctl_rst            (ctl_rst),
+    .ctl_transfer_rst   (ctl_transfer_rst),
     .spi_wr_toggle      (spi_wr_toggle),
     .spi_wr_addr        (spi_wr_addr),
     .spi_wr_data        (spi_wr_data),
@@ -228,7 +248,16 @@ module dbfn_top #(
     .rx_bit_offset      (rx_bit_offset),
     .lost_first_frame   (lost_first_frame),
     .lost_last_frame    (lost_last_frame),
-    .lost_slot_pulse    (lost_slot_pulse)
+    .lost_slot_pulse    (lost_slot_pulse),
+    .deskew_hold        (deskew_hold),
+    .deskew_override    (deskew_override),
+    .deskew_train       (deskew_train),
+    .deskew_write       (deskew_write),
+    .deskew_write_pair  (deskew_write_pair),
+    .deskew_write_offset (deskew_write_offset),
+    .deskew_status      (deskew_status),
+    .deskew_tap         (deskew_tap),
+    .deskew_irq         (deskew_irq)
   );
 
   // Timebase
@@ -309,8 +338,18 @@ module dbfn_top #(
       .ctl_clk          (ctl_clk),
       .ctl_rst          (ctl_rst),
       .seq_req          (adc_seq_req[link]),
+      .leave_req        (adc_leave_req[link]),
       .mon_lost         (clock_lost[link]),
       .mon_steady       (clock_steady[link]),
+      .deskew_hold      (deskew_hold[link]),
+      .deskew_override  (deskew_override[link]),
+      .deskew_train     (deskew_train[link]),
+      .deskew_write     (deskew_write[link]),
+      .deskew_write_pair   (deskew_write_pair),
+      .deskew_write_offset (deskew_write_offset),
+      .deskew_status    (deskew_status[link]),
+      .deskew_tap       (deskew_tap[link]),
+      .deskew_irq       (deskew_irq[link]),
       .adc_clk          (adc_clk[link]),
       .adc_rst          (adc_rst[link]),
       .dp_clk           (dp_clk),
