@@ -685,7 +685,8 @@ class Case:
                            + timing.DESKEW_MODE_MARGIN_EDGES)
             self.events.append((edge, DESKEW_MODE, link, 1, 0))
 
-        # A request waits until the link is out and aligned.
+        # A request waits until the link is out and aligned, and a link that leaves restarts
+        # and trains its frame pair first.
         window = self.write("DESKEW_CONTROL", self.deskew_control | hold << TRAIN_SHIFT, **placement)
         release_ns = timing.edge_ns(self.reset_edge + timing.RESET_PULSE_EDGES)
         ready = [self.cycle_floor(release_ns + bound) for bound in timing.DESKEW_READY_AFTER_RESET_NS]
@@ -697,7 +698,8 @@ class Case:
             if boundary is not None:
                 high = max(high, boundary + timing.DESKEW_HOLD_CYCLES)
             if link in leaving:
-                low = max(low, boundary)
+                restart = [bound // timing.DP_PERIOD_NS for bound in timing.DESKEW_READY_AFTER_LEAVE_NS]
+                low, high = max(low, boundary + restart[0]), high + restart[1]
             starts[link] = (low, high)
         return starts
 
