@@ -232,6 +232,7 @@ def test_lead_change_past_the_eye_refused(tmp_path):
 def retrain_spec():
     spec = with_leads()
     spec["config"] = spec["config"] + [{"deskew": {"link": 1, "train": True}, "block": 9, "at": 300}]
+    spec["blocks"] = 20
     return spec
 
 
