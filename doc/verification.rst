@@ -153,16 +153,19 @@ uncertainty of one is refused.
      - first zeroed grid sample, less the grid sample that would carry the ADC
        sample of the stop edge
    * - ``ADC_REJOIN_AFTER_START_NS``
-     - 82,000 to 84,600
+     - 154,900 to 157,500
      - restart edge to the link being ready, 82.70 to 83.94 us measured over
-       the 32 phases of the monitor window; it joins at the next block start
+       the 32 phases of the monitor window before deskew, and 155.76 us with
+       the 72.9 us training of the frame pair that every link start now holds;
+       it joins at the next block start
    * - ``ADC_GLITCH_FIRST_ZERO``
      - 0
      - first zeroed grid sample, less the one that carries the cut sample
    * - ``ADC_GLITCH_REJOIN_NS``
-     - 680 to 1,280
-     - dropout edge to the link being ready, 980 ns measured, since the clock
-       monitor stays steady
+     - 72,000 to 74,000
+     - dropout edge to the link being ready, 72.91 us measured (the link
+       restarts and trains its frame pair), since the clock monitor stays
+       steady
    * - ``LOST_FRAME_OFFSET``
      - 0
      - ``LOST_FRAMES`` less the grid frame of the first and last zeroed sample
@@ -275,15 +278,21 @@ with 158 ps expects taps 100.3 to 104.3, and the read accepts taps 96 to 111.
      - Value
      - Meaning
    * - ``DESKEW_READY_AFTER_RESET_NS``
-     - 130,000 to 140,000
+     - 154,000 to 159,000
      - ``reset_n`` rising to the start of a training requested since the board
-       reset (not yet measured)
+       reset, 156.38 to 156.40 us measured
+   * - ``DESKEW_READY_AFTER_LEAVE_NS``
+     - 72,000 to 74,000
+     - block boundary at which a joined link leaves to the start of its
+       training, 72.84 to 72.88 us measured (the link restarts and trains its
+       frame pair first)
    * - ``DESKEW_TRAIN_NS``
-     - 100,000 to 110,000
-     - training start to ``DESKEW_STATUS`` showing its result (not yet
-       measured)
+     - 134,000 to 136,000
+     - training start to ``DESKEW_STATUS`` showing its result, 134.76 to
+       135.04 us measured on both links, passed and failed
    * - ``DESKEW_HOLD_CYCLES``
      - 64
      - a hold or release write must reach the datapath this many cycles clear
-       of a block boundary (not yet measured)
+       of a block boundary (20 ns from the control register to the datapath
+       measured)
 

@@ -21,12 +21,13 @@ ADC_JOIN_AFTER_RESET_NS = (80000, 90000)
 # A stop must last two monitor windows, so that one whole window counts no steps.
 ADC_STOP_MIN_EDGES = 64
 ADC_STOP_FIRST_ZERO = -2  # first zeroed grid sample less the one that would carry the stop edge's sample, design constant measured on the RTL
-ADC_REJOIN_AFTER_START_NS = (82000, 84600)  # restart edge to the link being ready to join, design constant measured on the RTL at 82.70 to 83.94 us
+# The link start of a restart includes the frame pair's training of 72.9 us.
+ADC_REJOIN_AFTER_START_NS = (154900, 157500)  # restart edge to the link being ready to join, design constant measured on the RTL at 82.70 to 83.94 us before deskew and 155.76 us with it
 
 # Dropout of two edge-clock cycles, made by a 10 ns step back in the board delay
 ADC_GLITCH_PS = 10000
 ADC_GLITCH_FIRST_ZERO = 0  # first zeroed grid sample less the one that carries the first cut sample, design constant measured on the RTL
-ADC_GLITCH_REJOIN_NS = (680, 1280)  # dropout edge to the link being ready to join, design constant measured on the RTL at 980 ns
+ADC_GLITCH_REJOIN_NS = (72000, 74000)  # dropout edge to the link being ready to join, design constant measured on the RTL at 72.91 us (980 ns before deskew)
 LOST_FRAME_OFFSET = 0  # LOST_FRAMES less the grid frame of the zeroed sample, design constant measured on the RTL
 
 # PPS pin
