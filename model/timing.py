@@ -11,12 +11,6 @@ RESET_OFFSET_PS = 5000  # reset_n falls this long after the edge of its event
 RESET_MARGIN_PS = 20000  # reset_n keeps this far from the last CRC bit and the next packet
 GRID_ORIGIN_AFTER_RESET = 514  # edges from reset_n release to grid cycle 0, measured on the RTL
 
-# ADC links after a board reset
-# Both links join at the first block boundary at least this long after reset_n
-# rises. The RTL is ready 84.6 us after it (64 steady monitor windows and the
-# edge-clock and alignment sequence), so a boundary inside the window is refused.
-ADC_JOIN_AFTER_RESET_NS = (80000, 90000)
-
 # ADC clock stop and restart
 # A stop must last two monitor windows, so that one whole window counts no steps.
 ADC_STOP_MIN_EDGES = 64
