@@ -208,8 +208,8 @@ module dbfn_rx_deskew #(
   // Sweep sequencer
   typedef enum logic [4:0] {
     S_START, S_WALK, S_SWEEP_MOVE, S_SWEEP_FLUSH, S_SWEEP_CHECK, S_SWEEP_NEXT,
-    S_PICK, S_FINAL_MOVE, S_FINAL_FLUSH, S_FINAL_CHECK, S_PAD,
-    S_DATA_END, S_ALIGN, S_IDLE,
+    S_SWEEP_END, S_PICK, S_FINAL_MOVE, S_FINAL_FLUSH, S_FINAL_CHECK, S_PAD,
+    S_DATA_END, S_DATA_SETTLE, S_ALIGN, S_IDLE,
     S_PROBE_MOVE, S_PROBE_FLUSH, S_PROBE_CHECK, S_PROBE_RETURN, S_PROBE_SETTLE
   } sweep_state_t;
 
@@ -288,8 +288,9 @@ module dbfn_rx_deskew #(
 
   assign engine_enable = !logic_rst;
   assign sweeping      = sweep_state inside {S_START, S_WALK, S_SWEEP_MOVE, S_SWEEP_FLUSH,
-                                             S_SWEEP_CHECK, S_SWEEP_NEXT, S_PICK, S_FINAL_MOVE,
-                                             S_FINAL_FLUSH, S_FINAL_CHECK, S_PAD, S_DATA_END};
+                                             S_SWEEP_CHECK, S_SWEEP_NEXT, S_SWEEP_END, S_PICK, S_FINAL_MOVE,
+                                             S_FINAL_FLUSH, S_FINAL_CHECK, S_PAD, S_DATA_END,
+                                             S_DATA_SETTLE};
 
   always_ff @(posedge adc_clk or posedge tap_rst) begin
     if (tap_rst) begin
@@ -418,7 +419,7 @@ module dbfn_rx_deskew #(
           S_SWEEP_NEXT: begin
             if (sweep_tap == 7'd127) begin
               eye_finish  <= 1'b1;
-              sweep_state <= data_sweep ? S_DATA_END : S_PICK;
+              sweep_state <= S_SWEEP_END;
             end else begin
               sweep_tap <= sweep_tap + 7'd1;
               if (data_sweep) data_target <= sweep_tap + 7'd1;
@@ -426,6 +427,9 @@ module dbfn_rx_deskew #(
               sweep_state <= S_SWEEP_MOVE;
             end
           end
+
+          // The eye finders close their last run in this cycle
+          S_SWEEP_END: sweep_state <= data_sweep ? S_DATA_END : S_PICK;
 
           // Frame centre, then a long check there
           S_PICK: begin
@@ -496,16 +500,24 @@ module dbfn_rx_deskew #(
           S_DATA_END: begin
             done_failing <= {!frame_held, ~eye_found[7:0]};
             done_ok      <= frame_held && eye_found[7:0] == 8'hFF;
-            done_toggle  <= !done_toggle;
             for (int p = 0; p < 8; p++) if (eye_found[p]) widths[p] <= eye_width[p];
             if (frame_held && eye_found[7:0] == 8'hFF) begin
               for (int p = 0; p < 8; p++) offsets[p] <= 8'(eye_centre[p]) - 8'(frame_centre);
               frame_reference <= frame_centre;
             end
-            pattern     <= 1'b0;
             data_sweep  <= 1'b0;
             follow      <= 1'b1;
-            sweep_state <= S_IDLE;
+            sweep_state <= S_DATA_SETTLE;
+          end
+
+          // The result is reported once every pair sits at its new tap
+          S_DATA_SETTLE: begin
+            if (settled) begin
+              pattern     <= 1'b0;
+              done_toggle <= !done_toggle;
+              wait_count  <= '0;
+              sweep_state <= S_IDLE;
+            end
           end
 
           // After a link-start training the aligner gets ALIGN_WAIT samples to confirm

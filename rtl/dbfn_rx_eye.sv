@@ -25,6 +25,8 @@ module dbfn_rx_eye (
 
   localparam int                HALF_UI   = 50;
   localparam int                MIN_SPAN  = 40;
+  // Runs shorter than this are noise at an eye edge and are not remembered
+  localparam int                MIN_RUN   = 4;
   localparam logic signed [9:0] FIRST_TAP = 10'sd16;
   localparam logic signed [9:0] LAST_TAP  = 10'sd111;
 
@@ -49,8 +51,10 @@ module dbfn_rx_eye (
   logic       closing;
   logic       opening;
   logic [6:0] close_end;
+  logic       short_run;
 
   assign closing   = run_open && ((step && (!seen || position != run_position)) || finish);
+  assign short_run = close_end - run_start < 7'(MIN_RUN - 1) && close_end >= run_start;
   assign opening   = step && seen && (!run_open || position != run_position);
   assign close_end = finish ? 7'd127 : tap - 7'd1;
 
@@ -63,7 +67,7 @@ module dbfn_rx_eye (
     pair_pending  = cut_pending;
     pair_position = cut_position;
     pair_end      = cut_end;
-    if (closing && run_start == 7'd0 && close_end != 7'd127) begin
+    if (closing && !short_run && run_start == 7'd0 && close_end != 7'd127) begin
       pair_pending  = 1'b1;
       pair_position = run_position;
       pair_end      = close_end;
@@ -133,8 +137,9 @@ module dbfn_rx_eye (
       candidates  <= '0;
       wanted_runs <= '0;
     end else begin
-      if (closing) begin
-        run_open      <= 1'b0;
+      if (closing) run_open <= 1'b0;
+
+      if (closing && !short_run) begin
         last_valid    <= 1'b1;
         last_position <= run_position;
         last_end      <= close_end;
@@ -148,7 +153,7 @@ module dbfn_rx_eye (
       end
 
       if (opening) cut_pending <= 1'b0;
-      else if (closing && run_start == 7'd0 && close_end != 7'd127) begin
+      else if (closing && !short_run && run_start == 7'd0 && close_end != 7'd127) begin
         cut_pending  <= 1'b1;
         cut_position <= run_position;
         cut_end      <= close_end;

@@ -61,8 +61,38 @@ module DELAYF #(
 
   assign CFLAG = direction_settled === 1'b1 ? steps == 0 : steps == LAST;
 
-  // Transport delay, so pulses shorter than the delay survive
-  always @(A) Z <= #(steps * STEP_PS) A;
+  // Transport delay. Edges at least 1.6 ns apart never have more than two in flight
+  // at the longest delay, so alternate edges are carried by two processes, each
+  // with one edge at a time. A single delayed assignment would drop pulses
+  // shorter than the delay in Verilator.
+  reg odd_edge = 1'b0;
+  reg even_value = 1'b0;
+  reg odd_value = 1'b0;
+  event even_start;
+  event odd_start;
+
+  always @(A) begin
+    if (odd_edge) begin
+      odd_value = A;
+      -> odd_start;
+    end else begin
+      even_value = A;
+      -> even_start;
+    end
+    odd_edge = !odd_edge;
+  end
+
+  always @(even_start) begin : even_flight
+    reg value;
+    value = even_value;
+    #(steps * STEP_PS) Z = value;
+  end
+
+  always @(odd_start) begin : odd_flight
+    reg value;
+    value = odd_value;
+    #(steps * STEP_PS) Z = value;
+  end
 
 endmodule
 /* verilator lint_on ZERODLY */

@@ -30,4 +30,21 @@ echo "clock dropout of 6 bits";                  run +delay_ps=15000 +expect_lag
 echo "link soft reset";                          run +delay_ps=15000 +expect_lag=3 +leave_edge=3000 +end_edge=5800
 echo "link soft reset, read point 3";            run +delay_ps=0 +read_point=3 +expect_lag=2 +leave_edge=3600 +end_edge=6200
 
+# Deskew cases: pattern training on a held link, then release
+spread="+lead0=450 +lead1=700 +lead2=1000 +lead3=1300 +lead4=1900 +lead5=2200 +lead6=2500 +lead7=2725 +lead8=1500"
+echo "leads spread over the range, slow drift";  run +delay_ps=15000 +train=1 +end_edge=9000 $spread +drift_ps=40 +drift_rate=5
+echo "train with hold 0 dropped, then trained";  run +delay_ps=15000 +train=2 +end_edge=9000 $spread
+echo "train requested during the link start";   run +delay_ps=15000 +train=1 +train_edge=400 +end_edge=9000 $spread
+echo "pair 5 beyond the range, link stays out";  run +delay_ps=15000 +train=1 +end_edge=9000 +lead5=2900 +expect_state=3 +expect_failing=020
+echo "pair 2 below the range, link stays out";   run +delay_ps=15000 +train=1 +end_edge=9000 +lead2=300 +expect_state=3 +expect_failing=004
+echo "cut eyes, W = 70";                         run +delay_ps=15000 +train=1 +end_edge=9000 +lead0=600 +lead1=750 +lead2=1600 +lead3=2600 +lead4=2775 +lead5=700 +lead6=2700 +lead7=1000 +jitter_ps=375 +expect_width=70
+echo "frame lead stepped 800 ps while joined";   run +delay_ps=15000 +train=1 +end_edge=11000 +step_edge=7000 +step_pair=8 +step_ps=800 +expect_moved=1
+echo "frame at 400 ps, probes clamped";          run +delay_ps=15000 +train=1 +end_edge=12000 +lead8=400 +lead0=500 +check_frame_tap=1
+echo "pair 2 at 2,775 ps, link lead ramped";     run +delay_ps=15000 +train=1 +end_edge=12000 +lead2=2775 +ramp_edge=6000 +ramp_ps=700 +step_pair=-1 +expect_range_tap=81
+echo "tracking follows drift";                   run +delay_ps=15000 +train=1 +end_edge=12000 +drift_ps=500 +drift_rate=10 +check_frame_tap=11
+echo "dropout at tap 60 of the frame sweep";     run +delay_ps=15000 +dropout_tap=60 +dropout_bits=6 +end_edge=6000
+before=$failed
+echo "planted fault: a tap counter off by one";  run +delay_ps=15000 +break_taps=1
+if [ $failed -eq $before ]; then echo "  planted fault not caught"; failed=$((failed + 1)); else failed=$before; fi
+
 if [ $failed -ne 0 ]; then echo "$failed cases failed"; exit 1; fi

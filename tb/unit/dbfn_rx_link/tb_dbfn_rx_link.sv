@@ -270,6 +270,7 @@ module tb_dbfn_rx_link;
   // hold is released once the ADC is back on data.
   int irq_count = 0;
   int done_edge = -1;
+  logic [23:0] trained_word [9];
 
   always @(posedge ctl_clk) if (deskew_irq) irq_count++;
 
@@ -311,6 +312,7 @@ module tb_dbfn_rx_link;
       $display("deskew state %0d at sample %0d, failing %03h, frame tap %0d, irq %0d",
                status[1:0], done_edge, status[16:8], status[30:24], irq_count);
       #2000000;
+      trained_word = tap_word;
       deskew_mode = 1'b0;
       #2000000;
       hold = 1'b0;
@@ -331,7 +333,7 @@ module tb_dbfn_rx_link;
                 p == 6 ? dut.g_pair[6].u_delay.steps : p == 7 ? dut.g_pair[7].u_delay.steps :
                 dut.g_pair[8].u_delay.steps;
         count = int'(dut.u_deskew.taps[p]);
-        if (break_taps != 0 && tap_checks == 5000 && p == 0) count++;
+        if (break_taps != 0 && tap_checks >= 5000 && tap_checks < 5009 && p == 0) count++;
         tap_checks++;
         if (count != steps) begin
           errors++;
@@ -365,7 +367,11 @@ module tb_dbfn_rx_link;
         if (dut.u_deskew.eye_step)
           $display("tap %0d pair %0d seen %b position %0d", dut.u_deskew.sweep_tap, trace_taps,
                    dut.u_deskew.tap_good[trace_taps], dut.u_deskew.tap_position[trace_taps]);
-        if (int'(dut.u_deskew.sweep_state) == 10 && int'(dut.u_deskew.frame_timer) < 1799 &&
+        if (int'(dut.u_deskew.sweep_state) == 19)
+          $display("%0t probe mode %0d pass %b taps %0d %0d centre %0d lead %0d", $time, dut.u_deskew.probe_mode,
+                   dut.u_deskew.probe_pass, dut.u_deskew.probe_tap[0], dut.u_deskew.probe_tap[1],
+                   dut.u_deskew.frame_centre, lead_now(8, int'($time / 40000)));
+        if (int'(dut.u_deskew.sweep_state) == 11 && int'(dut.u_deskew.frame_timer) < 1799 &&
             dut.u_deskew.sample_strobe)
           $display("padding at sample %0d", dut.u_deskew.frame_timer);
       end
@@ -409,11 +415,11 @@ module tb_dbfn_rx_link;
 
   always @(posedge ctl_clk) begin
     if (status[4] && range_tap < 0 && done_edge >= 0) begin
-      range_tap = int'(status[30:24]);
+      range_tap = int'(dut.u_deskew.frame_centre);
       $display("range alarm with the frame tap at %0d", range_tap);
     end
     if (status[5] && moved_tap < 0 && done_edge >= 0) begin
-      moved_tap = int'(status[30:24]);
+      moved_tap = int'(dut.u_deskew.frame_centre);
       $display("moved alarm with the frame tap at %0d", moved_tap);
     end
   end
@@ -425,7 +431,7 @@ module tb_dbfn_rx_link;
   always @(posedge ctl_clk) begin
     int want;
     int error_taps;
-    if (check_frame_tap != 0 && done_edge >= 0 && int'(dut.u_deskew.sweep_state) == 13 &&
+    if (check_frame_tap != 0 && done_edge >= 0 && int'(dut.u_deskew.sweep_state) == 15 &&
         int'(($time - START_PS) / 40000) > done_edge + 500) begin
       want = (lead_now(8, int'(($time - START_PS) / 40000)) + TAP_PS / 2) / TAP_PS;
       error_taps = int'(dut.u_deskew.frame_centre) - want;
@@ -521,6 +527,7 @@ module tb_dbfn_rx_link;
 
   // Link-start training in samples, with the sequence and the aligner's confirm
   localparam int JOIN_READY = 1900;
+  int want_join = JOIN_READY;
 
   initial begin
     #(64'(end_edge) * 40000 + 100000);
@@ -532,13 +539,21 @@ module tb_dbfn_rx_link;
       errors++;
       $display("ERROR alarm %0d, expected %0d", alarm_seen, expect_alarm);
     end
-    if (train == 0 && (first_join < 0 || ORIGIN_EDGE + first_join < JOIN_READY ||
-                       ORIGIN_EDGE + first_join >= JOIN_READY + BLOCK_CYCLES / 4)) begin
+    // A glitch in the frame sweep costs one more link-start training, with the alarm
+    if (dropout_tap >= 0) begin
+      want_join = JOIN_READY + 1800;
+      if (irq_count == 0 || dut.u_deskew.frame_centre > 66 || dut.u_deskew.frame_centre < 62) begin
+        errors++;
+        $display("ERROR after the glitch: %0d interrupts, frame tap %0d", irq_count, dut.u_deskew.frame_centre);
+      end
+    end
+    if (train == 0 && (first_join < 0 || ORIGIN_EDGE + first_join < want_join ||
+                       ORIGIN_EDGE + first_join >= want_join + BLOCK_CYCLES / 4)) begin
       errors++;
       $display("ERROR first join at grid sample %0d, expected the first block after ADC sample %0d",
                first_join, JOIN_READY);
     end
-    if (dropout_edge >= 0 || leave_edge >= 0 || dropout_tap >= 0 && first_join >= 0 && zero_first >= 0) begin
+    if (dropout_edge >= 0 || leave_edge >= 0) begin
       if (zero_first < 0 || rejoin < 0) begin
         errors++;
         $display("ERROR dropout not seen as a loss (first %0d, rejoin %0d)", zero_first, rejoin);
@@ -596,17 +611,17 @@ module tb_dbfn_rx_link;
           int want;
           int got;
           want = (lead_now(p, done_edge) + TAP_PS / 2) / TAP_PS;
-          got  = int'(tap_word[p][6:0]);
+          got  = int'(trained_word[p][6:0]);
           $display("pair %0d: lead %0d ps, tap %0d, width %0d, offset %0d", p, lead_now(p, done_edge), got,
-                   tap_word[p][14:8], $signed(tap_word[p][23:16]));
+                   trained_word[p][14:8], $signed(trained_word[p][23:16]));
           if (got > want + 2 || got < want - 2) begin
             errors++;
             $display("ERROR pair %0d at tap %0d, expected %0d +- 2", p, got, want);
           end
-          if (expect_width >= 0 && (int'(tap_word[p][14:8]) > expect_width + 4 ||
-                                    int'(tap_word[p][14:8]) < expect_width - 4)) begin
+          if (expect_width >= 0 && (int'(trained_word[p][14:8]) > expect_width + 4 ||
+                                    int'(trained_word[p][14:8]) < expect_width - 4)) begin
             errors++;
-            $display("ERROR pair %0d eye width %0d, expected %0d +- 4", p, tap_word[p][14:8], expect_width);
+            $display("ERROR pair %0d eye width %0d, expected %0d +- 4", p, trained_word[p][14:8], expect_width);
           end
         end
       end
