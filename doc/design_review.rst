@@ -161,3 +161,150 @@ that is not built is also in the README's known issues.
        it accepts writes, so unwritten entries keep their current values.
      - ``tests/cases/partial_change.json``: a full change with weights, then one schedule entry and no weight
      - passes
+   * - DR-16
+     - Frame training runs before the aligner confirms, so the link-start
+       holdoff ends and the sequencer restarts the link mid-sweep, and in
+       pattern training the aligner fails at the first edge of the frame
+       sweep.
+     - high
+     - The controller drives a sweeping level that holds the aligner (no
+       hunt, no leaving ALIGNED) and a training level that gates the restart
+       on a missing alignment. A watchdog ends a pattern training after 6,000
+       samples as failed.
+     - ``tb/unit/dbfn_rx_link``: every case counts one edge-clock sequence at
+       link start, and a pattern training on a held, aligned link ends
+       trained
+     - passes
+   * - DR-17
+     - A train request outside a held link has no defined outcome: with hold
+       0 it corrupts a joined link, right after hold 1 it sweeps while still
+       joined, and with the clock stopped the pulse is lost.
+     - medium
+     - A train write is taken only while hold is 1, reads as state 1 at once,
+       and starts once the link has left and is aligned.
+     - ``tb/unit/dbfn_rx_link``: train with hold 0 dropped, train issued
+       during the link start; top-level case with the three requests
+     - unit cases pass; top-level case not built here
+   * - DR-18
+     - The DELAYFs keep their taps across a board reset while the counters go
+       back to 64, so a later sweep saturates and centres a pair 38 taps off
+       with the frame word checking.
+     - high
+     - DEL_VALUE is 64, the tap counters and trained values are reset only by
+       the board reset and PLL lock loss, and that reset holds LOADN low.
+     - ``tb/unit/dbfn_rx_link``: every counter equals its DELAYF step count
+       at every ADC clock cycle in every case, and a planted off-by-one is
+       caught; ``reset_pairing.json`` at the top level
+     - unit cases pass; top-level case not built here
+   * - DR-19
+     - A clock stop or link reset during a training leaves the state at 1 for
+       ever, and the link never joins with no interrupt.
+     - medium
+     - A loss, an ADC domain reset or the watchdog ends a training as failed
+       (state 3, unfinished pairs flagged, IRQ bit 6), with the kept offsets
+       unchanged.
+     - top-level case with event 4 in the data sweep
+     - not built here
+   * - DR-20
+     - A short glitch during frame training is taken as an eye edge, so the
+       link fails for good or joins 16 taps off centre with nothing flagged.
+     - high
+     - A frame training needs exactly one run with a centre in range spanning
+       40 taps or more and a 32-sample check at the chosen tap. Otherwise the
+       link start reruns on its own, with the frame pair flagged and the
+       interrupt raised.
+     - ``tb/unit/dbfn_rx_link``: a 6-bit clock dropout at tap 60 of the frame
+       sweep, the link retrains and joins one training later with the frame
+       tap within 2 of its lead
+     - passes for centre 64; centre 100 not run
+   * - DR-21
+     - A cut eye is centred on a nominal 50-tap half width, which misplaces
+       narrow eyes by up to 15 taps and leaves the width undefined.
+     - medium
+     - A cut eye is centred 50 taps from the middle of its crossing with the
+       neighbouring bit's eye, and its width is twice the distance from the
+       seen edge to the centre.
+     - ``tb/unit/dbfn_rx_link``: edges jittered by up to 375 ps (W = 70),
+       leads 600 to 2,775 ps train to lead/25 within 2 taps, widths within 4
+       of 70
+     - taps pass; one cut eye reads width 76 against 70 +- 4, fails
+   * - DR-22
+     - A 7-bit offset wraps for pairs more than 63 taps from the frame pair.
+     - medium
+     - The offset field is bits 23 to 16, 8 bits two's complement, in the
+       register and the controller.
+     - top-level case with the frame at 2,775 ps and pair 0 at 400 ps
+     - not built here; the unit spread case trains offsets from -41 to +50
+   * - DR-23
+     - A data pair runs off the line while the frame pair is still inside, so
+       its samples go bad with no alarm.
+     - medium
+     - Status bit 4 and IRQ bit 6 are raised when any wanted tap leaves 0 to
+       127, and no MOVE is issued past an end.
+     - ``tb/unit/dbfn_rx_link``: pair 2 at 2,775 ps and the link's lead
+       ramped by 700 ps, the alarm rises with the frame at 81
+     - passes
+   * - DR-24
+     - The frame match gates the FIFO write, so a failing probe drops samples
+       and can lose the link or move its lag.
+     - high
+     - A probe mask from the first move out to three samples after the last
+       move back forces the check and the write gate.
+     - ``tb/unit/dbfn_rx_link``: frame lead stepped 800 ps after joining,
+       every sample matches and no zero appears
+     - passes
+   * - DR-25
+     - Probe taps beyond the line are clamped in the DELAYF but not in the
+       counter, and tracking then walks the link down 16 taps with no drift.
+     - medium
+     - Probe taps are clamped, and near a line end both probes go to the
+       other side (near must pass, far must fail).
+     - ``tb/unit/dbfn_rx_link``: frame at 400 ps for about 50 probe periods,
+       the frame tap stays within 1 of 16 and the counters match the DELAYFs
+     - passes
+   * - DR-26
+     - Drift of a data pair against the frame pair cannot be tracked, and a
+       large frame-only move takes every data pair off centre unseen.
+     - medium
+     - Tracking follows the frame pair only, as the specification states.
+       Status bit 5 and IRQ bit 6 warn when the frame tap has moved more than
+       16 taps since the last pattern training.
+     - ``tb/unit/dbfn_rx_link``: frame lead stepped 800 ps, bit 5 rises
+     - passes; a 500 ps step is followed to within the 10-tap guard and does
+       not reach 16
+   * - DR-27
+     - The probe period is unstated, so the testbench drift cannot show
+       whether tracking works.
+     - low
+     - ``PROBE_SAMPLES`` is a build parameter (1,024 in the product, 128 in
+       the unit testbench), and the drift used stays below 25 ps a period.
+     - ``tb/unit/dbfn_rx_link``: 500 ps triangular drift, the frame tap stays
+       within guard + 1 taps of its lead
+     - passes (worst 11 taps)
+   * - DR-28
+     - Training time depends on the eye, so the model cannot place joins
+       after a link start.
+     - medium
+     - The link-start training lasts exactly 1,800 samples, padded by a
+       timer.
+     - ``tb/unit/dbfn_rx_link``: every case measures 7,198 or 7,199
+       ``adc_clk`` cycles and joins at the predicted block
+     - passes
+   * - DR-29
+     - The ADC link soft reset acts at once, zeroing the link mid-block.
+     - medium
+     - The request is taken into ``dp_clk`` and the link leaves at the next
+       block boundary, as for hold.
+     - ``tb/unit/dbfn_rx_link``: link soft reset at two read points, zeros
+       from the next block start
+     - passes
+   * - DR-30
+     - DIRECTION and MOVE from one clock edge make the step direction depend
+       on the simulator's event order.
+     - low
+     - DIRECTION is set a cycle before MOVE rises, MOVE is high one cycle,
+       and the DELAYF model reads DIRECTION as it stood before the MOVE edge
+       and counts any change within 1 ns as an error.
+     - ``tb/unit/dbfn_rx_link``: no setup error, counters equal the DELAYF in
+       every case
+     - passes in Verilator; Icarus not run

@@ -244,7 +244,8 @@ write. Addresses are word addresses.
      - ``IRQ_STATUS``
      - R, write 1 to clear
      - bit 0 ADC link 0 lost, bit 1 ADC link 1 lost, bit 2 uncorrectable
-       entry, bit 3 PPS missing, bit 4 PPS step, bit 5 read point alarm
+       entry, bit 3 PPS missing, bit 4 PPS step, bit 5 read point alarm, bit 6
+       deskew failed or deskew alarm (either link)
    * - 0x0005
      - ``IRQ_ENABLE``
      - RW
@@ -275,6 +276,27 @@ write. Addresses are word addresses.
      - ``LOST_SLOTS[l]``
      - R
      - lost packets sent by output link ``l``
+   * - 0x0028
+     - ``DESKEW_CONTROL``
+     - RW
+     - bit 0 hold link 0, bit 1 hold link 1 (both 1 after a board reset), bits
+       5 and 4 train link 1 and link 0 (write 1, read as 0), bits 9 and 8
+       override link 1 and link 0 (offsets from ``DESKEW_TAP`` writes count as
+       trained)
+   * - 0x002A, 0x002B
+     - ``DESKEW_STATUS[l]``
+     - R
+     - bits 1 to 0 state (0 untrained, 1 training, 2 trained, 3 failed), bit 4
+       a wanted tap or the frame tap at a line end, bit 5 frame tap moved more
+       than 16 taps since the last pattern training, bits 16 to 8 failing pairs
+       (bit 8 + ``p``, ``p`` = 8 the frame pair), bits 30 to 24 frame pair tap
+       now
+   * - 0x0060 + 16\ ``l`` + ``p``, ``p`` = 0 to 8
+     - ``DESKEW_TAP[l][p]``
+     - RW
+     - read: bits 6 to 0 tap now, bits 14 to 8 eye width in taps, bits 23 to 16
+       trained offset from the frame pair (two's complement, 0 for ``p`` = 8);
+       write: bits 23 to 16 offset, kept as the trained offset
    * - 0x0030
      - ``COMMIT``
      - W
@@ -351,6 +373,21 @@ entry (bits 0 to 15 are the stored schedule word, bits 16 to 31 the stored bank
 location), and the slice index ``64*beam + subband`` for the write map. Bit
 indices past the stored word flip nothing.
 
+A link joins only while its hold bit is 0 and it is trained (state 2, or
+override set). Writing hold 1, or anything else that stops it being allowed to
+join, makes the link leave at its next block boundary as for a lost clock. A
+train write is taken only while the link's hold bit is 1, reads as state 1 at
+once, and starts once the link has left and is aligned again, so after a clock
+stop it runs after the next link start. It takes one frame training (72.00 us)
+and a data sweep, about 140 us in all. A hold, train or release write reaches the
+link within 0.1 us of the last SPI bit, and a released link joins at the first
+block boundary after that.
+
+The ADC boards must offer a deskew mode, an assumed feature: while the payload
+computer holds an ADC in it, every data pair sends ``0xFF00`` each sample, in
+step with the frame pair. Pattern training is run only in this mode, with the
+link held, and the ADC is returned to data before hold is cleared.
+
 Refusal codes in ``CHANGE_STATUS``: 1 slice out of range (a used slot beyond
 the build's slot count), 2 slice twice on one link, 3 allocator overflow, 4
 change in flight, 5 arm for a second already reached, 6 disarm too late, 7
@@ -379,3 +416,10 @@ Where requests meet
    * - register write during a reset of the datapath
      - the write waits in the control domain until the datapath is out of
        reset; the control domain never acknowledges a transfer it cannot make
+   * - a deskew train request while the ADC link is lost (clock stopped) or
+       held in reset
+     - the request is kept, state reads 1, and the training runs after the
+       next link start once the link is aligned; a loss during a training ends
+       it as failed (state 3, unfinished pairs flagged, interrupt)
+   * - a deskew train request while hold is 0
+     - dropped, ``DESKEW_STATUS`` unchanged

@@ -274,6 +274,83 @@ recoveries. At the default read point of 2 the lag is 3 for board delays
 alarm is raised, and such a board is set to read point 3 (lag 2). The
 test cases use 20 ns, the middle of the window, with 300 ps of drift.
 
+Deskew
+~~~~~~
+
+Every pair, the frame pair included, passes through its own DELAYF before the
+gearbox. The DELAYF delays data only, in 128 taps (0 to 127) of 25 ps. The tap
+step is an assumed figure, and the port set and its use are taken from Lattice's
+ECP5 and ECP5-5G High-Speed I/O Interface technical note (section Input/Output
+DELAY) and the ECP5 and ECP5-5G Family Data Sheet (section Input/Output DELAY).
+We call a pair's lead ``s`` the time by which its data reaches the gearbox ahead
+of the clock-centred position. Tap ``t`` centres the sample when ``25 t = s``
+ps. One UI (2,500 ps) is 100 taps. The board is laid out for a lead of
+1,600 ps, which is tap 64, and with every pair at tap 64 the gearbox sees
+exactly the timing it saw before deskew, so ``Lrx`` and the read point are
+unchanged.
+
+A pair's eye centre must fall in taps 16 to 111, a lead of 400 to 2,775 ps
+(nominal less 1,200 ps to nominal plus 1,175 ps). That leaves 16 taps (400 ps)
+at each end for drift. A pair outside this range fails its training, the link's
+``DESKEW_STATUS`` shows the failing pair, ``IRQ_STATUS`` bit 6 is set, and the
+link stays out (zeroed and flagged) until a training succeeds. A pair is never
+left silently on the wrong bit.
+
+An eye is found by sweeping a pair over all 128 taps. At each tap the pair is
+moved, three samples are skipped while the gearbox and word history flush, and
+eight samples are checked. A tap counts when ``0xFF00`` sat at the same bit
+position on all eight. Consecutive counting taps at one position form a run.
+A run with both edges seen is centred on its middle, rounded down. When a run
+is cut at tap 0 or 127, the sweep uses its crossing with the neighbouring bit's
+eye instead, because the two eyes meet 50 taps from either centre whatever the
+eye width: the centre is the middle of the crossing plus or minus 50. Runs
+shorter than 4 taps are taken as edge noise. A run must span at least 40 taps.
+The eye width is the run length for a full eye and twice the distance from the
+seen edge to the centre for a cut one.
+
+Frame training runs at every link start, after the edge-clock sequence and
+before the word aligner confirms. The frame pair walks to tap 0, is swept to
+127, and exactly one run must give a centre in 16 to 111. The pair then moves
+there and must hold the frame word at that position for 32 samples. The
+training always lasts 1,800 samples (72.00 us) from the release of the ADC
+logic reset, padded by a timer, so the model can place joins. Its work takes
+at most about 1,700 samples. If the check fails (a glitch, a lost word, no or
+two centres), the link start reruns on its own with the frame pair flagged and
+the interrupt raised. Data pairs then move to the frame centre plus their
+trained offsets, and the aligner confirms as before.
+
+Pattern training is requested over SPI while the ADC is in its deskew mode and
+the link is held. It runs a frame training and then sweeps the eight data pairs
+together, each against ``0xFF00`` at the frame pair's bit position. Each data
+pair must show exactly one run at that position with a centre in 16 to 111. Its
+offset is its centre less the frame centre. Offsets change only when all eight
+pairs pass and the frame word held its position through the sweep. The result
+is reported once every pair sits at its new tap.
+
+While the link is idle the frame pair alone is probed every 1,024 samples
+(``PROBE_SAMPLES``, a build parameter of ``dbfn_rx_link``). It moves to
+``c + h`` and ``c - h``, with ``h`` half the measured width less a guard of 10
+taps, and checks four samples at each. When the upper probe fails and the lower
+passes the centre moves down one tap, and the other way round. Every data pair
+moves with it. A probe that would leave the line is replaced by two probes on
+the other side at ``h`` and ``h + 20``, the near one must pass and the far one
+must fail. Tracking follows the frame pair only, so a data pair's drift against
+the frame pair must stay within half its eye less the guard. Status bit 5 warns
+when the frame tap has moved more than 16 taps from its last pattern training,
+and status bit 4 when any pair's wanted tap, or the frame tap, reaches a line
+end. The frame check and the FIFO write gate are masked from the first move of
+a probe to three samples after the last move back, so a failing probe loses no
+sample.
+
+Tap counters live in the ADC domain and step in the same cycle as their own
+MOVE, with DIRECTION set a cycle earlier. Only the board reset and a loss of PLL
+lock reset the counters, the trained frame tap (64) and the offsets (0), and
+that reset holds LOADN low so that every DELAYF loads tap 64 with it. The
+control soft reset, the datapath reset, an ADC link reset and the edge-clock
+sequence keep them. A reset of the ADC domain ends a running training: it ends
+as failed, and the next link start begins a frame training from the taps as
+they are.
+
 Lost ADC clock
 --------------
 

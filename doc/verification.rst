@@ -187,3 +187,30 @@ shared edge-clock sequence reruns and resume at the same pin time, but the
 pause is two or three slots long, depending on whether the divider starts on
 the wrong edge and has to be slipped once, so the set of missing slots is not
 known in advance.
+
+Deskew at unit level
+--------------------
+
+``tb/unit/dbfn_rx_link`` drives each pair with its own lead, a common drift,
+optional edge jitter and steps, and checks the samples at the grid, the trained
+taps against lead/25, and every tap counter against its DELAYF at every ADC
+clock cycle. The figures the model needs are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Value
+   * - link-start frame training
+     - 1,800 samples (72.00 us) from the release of the ADC logic reset
+   * - link start to ready to join
+     - about 1,900 samples (76 us): sequence, frame training and the aligner's
+       8-sample confirm; the link joins at the next block boundary
+   * - glitch inside the frame training
+     - one more frame training, 1,800 samples
+   * - hold, train or release write to its effect
+     - within 0.1 us of the last SPI bit (two ``ctl_clk`` and two
+       ``dp_clk`` synchronizer stages); a leave or join then waits for the
+       next block boundary
+   * - probe period
+     - ``PROBE_SAMPLES`` samples, 1,024 in the product

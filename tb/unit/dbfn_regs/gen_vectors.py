@@ -33,6 +33,7 @@ class Registers:
 
     def control_reset(self):
         self.gain, self.delay, self.read_point = 16, [0] * 16, [2, 2]
+        self.deskew_control = 0x003
         self.period, self.window, self.relock = 100_000_000, 2000, 3
         self.transfer_reset()
 
@@ -90,6 +91,8 @@ class Registers:
             self.irq_status &= ~data & 0x3F
         elif address == IRQ_ENABLE:
             self.irq_enable = data & 0x3F
+        elif address == 0x0028:
+            self.deskew_control = data & 0x303
         elif address == GAIN:
             self.gain = data & 0x3FF
         elif 0x10 <= address <= 0x1F:
@@ -140,6 +143,7 @@ class Registers:
                             | i["shadow_ready"] << 4 | i["change_state"]),
             SECONDS: i["seconds"],
             TICKS: self.ticks_snapshot,
+            0x0028: self.deskew_control,
         }
         if address in (RX_READ_POINT, RX_READ_POINT + 1):
             return self.read_point[link]

@@ -124,6 +124,17 @@ module tb_dbfn_regs;
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // Deskew ports, idle in these cases
+  logic [1:0]  deskew_hold;
+  logic [1:0]  deskew_override;
+  logic [1:0]  deskew_train;
+  logic [1:0]  deskew_write;
+  logic [3:0]  deskew_write_pair;
+  logic [7:0]  deskew_write_offset;
+  logic [31:0] deskew_status [2] = '{default: '0};
+  logic [23:0] deskew_tap [2][9] = '{default: '{default: '0}};
+  logic [1:0]  deskew_irq = '0;
+
   dbfn_regs #(.SAMPLES(SAMPLES)) dut (.*);
 
   // SPI words taken in the first control cycle after a control soft reset
