@@ -268,8 +268,9 @@ over 25 ps.
 tap as well when the step has ``"frame_tap": true``. The SPI check compares
 under a mask, so the model accepts the aligned block of taps that holds the
 window and refuses a read whose block would be more than twice as wide as the
-smallest one that could hold it. For example, a pair at 2,450 ps trained with 76 ps of drift and read
-with 158 ps expects taps 100.3 to 104.3, and the read accepts taps 96 to 111.
+smallest one that could hold it. For example, a pair at 2,450 ps trained with
+76 ps of drift and read with 158 ps expects taps 100.3 to 104.3, and the read
+accepts taps 96 to 111.
 
 .. list-table::
    :header-rows: 1
@@ -287,9 +288,10 @@ with 158 ps expects taps 100.3 to 104.3, and the read accepts taps 96 to 111.
        training, 72.84 to 72.88 us measured (the link restarts and trains its
        frame pair first)
    * - ``DESKEW_TRAIN_NS``
-     - 134,000 to 136,000
-     - training start to ``DESKEW_STATUS`` showing its result, 134.76 to
-       135.04 us measured on both links, passed and failed
+     - 135,500 to 139,500
+     - training start to ``DESKEW_STATUS`` showing its result, 136.06 to
+       137.18 us measured on both links, passed and failed; the taps travel
+       back to their centres at the end, which takes up to 2.5 us more
    * - ``DESKEW_HOLD_CYCLES``
      - 64
      - a hold or release write must reach the datapath this many cycles clear

@@ -160,14 +160,15 @@ DESKEW_TAP_TOLERANCE = 2  # taps between a tap read back and the one its lead as
 DESKEW_TRACKING_LAG_TAPS = 11  # tracking keeps a joined link's taps this close behind the frame pair's lead
 DESKEW_MODE_MARGIN_EDGES = 2  # deskew mode starts this long after the last sample of a joined link
 
-# Training times, design constants measured on the RTL of the first deskew build at
-# SAMPLES 16 with the top-level testbench: 156.38 to 156.40 us from reset_n rising to
-# the start, 72.84 to 72.88 us from the block boundary at which a joined link leaves to
-# the start (its link restarts and trains its frame pair first), and 134.76 to
-# 135.04 us from the start to the result, on both links and with every lead tried.
+# Training times, design constants measured on the deskew RTL at SAMPLES 16 with the
+# top-level testbench: 156.38 to 156.40 us from reset_n rising to the start, 72.84 to
+# 72.88 us from the block boundary at which a joined link leaves to the start (its link
+# restarts and trains its frame pair first), and 136.06 to 137.18 us from the start to
+# the result, on both links, passed and failed. The last one grows with the distance
+# that the taps travel back to their centres at the end, up to 2.5 us.
 DESKEW_READY_AFTER_RESET_NS = (154000, 159000)  # reset_n rising to the start of a training requested since the board reset
 DESKEW_READY_AFTER_LEAVE_NS = (72000, 74000)  # leave boundary of a joined link to the start of its training
-DESKEW_TRAIN_NS = (134000, 136000)  # training start to DESKEW_STATUS showing its result
+DESKEW_TRAIN_NS = (135500, 139500)  # training start to DESKEW_STATUS showing its result
 DESKEW_HOLD_CYCLES = 64  # a hold or release write reaching the datapath this close to a block start may meet it
 
 # Data drift of the testbench's ADC boards against their own clock
