@@ -945,7 +945,8 @@ class Case:
                 if after[0] < before[1]:
                     raise CaseError(f"link {link} drops out at grid sample {after[0]} while it is "
                                     f"still out until {before[1]}")
-            if any(length <= end < OUT for _, end in runs):
+            # An epoch cut by a board reset may end before a link joins.
+            if self.cut_edge is None and any(length <= end < OUT for _, end in runs):
                 raise CaseError(f"ADC link {link} rejoins after the case ends")
 
     def link_state(self, link, cycle):
