@@ -8,6 +8,7 @@ import os
 import pytest
 
 import case_files
+import link_format
 from support import CASES, run_module
 
 SPI_WRITE, SPI_READ, BOARD_RESET, DESKEW_MODE, PAIR_LEAD = 1, 2, 6, 10, 11
@@ -295,3 +296,27 @@ def test_model_drift_follows_the_triangle():
         for sample in (0, 1000, 32768, 50000, 65536, 98304, 131071, 131072 + 32768):
             assert timing.data_drift_ps(link, sample, 400) == drift_ps(link, sample, 400), (link, sample)
     assert drift_ps(0, 32768, 400) == 400 and drift_ps(1, 32768, 400) == -400
+
+
+def test_case_ending_before_a_rejoin_refused(tmp_path):
+    spec = retrain_spec()
+    spec["blocks"] = 14
+    refused(tmp_path, spec, "rejoins after the case ends")
+
+
+def test_reset_before_the_join_leaves_the_epoch_flagged(tmp_path):
+    spec = with_leads()
+    spec["blocks"] = 10
+    spec["events"] = [{"type": "reset", "block": 8, "at": 505}]
+    result, outdir = generate(tmp_path, spec)
+    assert result.returncode == 0, result.stdout
+    for link in (0, 1):
+        words = case_files.lines_of(os.path.join(outdir, "link%d.pkt" % link))
+        packets = [link_format.decode([int(word, 16) for word in words[start:start + 128]], SAMPLES)
+                   for start in range(0, len(words), 128)]
+        restart = next(index for index in range(1, len(packets))
+                       if packets[index]["sequence"] < packets[index - 1]["sequence"])
+        assert restart >= 8 * 2 * SAMPLES - 2 * SAMPLES
+        assert all(fields["zero"][link] for fields in packets[:restart]), \
+            "link %d joined before its training could end" % link
+        assert not packets[-1]["zero"][link], "link %d never joined after the second reset" % link
