@@ -247,7 +247,10 @@ reaches the datapath, and its ADC enters deskew mode only after the last sample
 that the link still carries. A trained link joins at the first block boundary
 after the hold release reaches the datapath, and a failed link stays out and
 flagged until a later training passes. The model moves a hold or release write
-that could meet a block boundary, as it does for block markers.
+that could meet a block boundary, as it does for block markers. Training ends
+about 290 us after a board reset, so at ``SAMPLES`` = 16 the links join at
+block 7 or 8, and a board reset that comes earlier leaves every packet of its
+epoch flagged.
 
 A pair fails its training when its lead at the time of the training, drift
 included, is outside 400 to 2,775 ps. The measured centre can be one tap off,
