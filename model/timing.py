@@ -11,22 +11,17 @@ RESET_OFFSET_PS = 5000  # reset_n falls this long after the edge of its event
 RESET_MARGIN_PS = 20000  # reset_n keeps this far from the last CRC bit and the next packet
 GRID_ORIGIN_AFTER_RESET = 514  # edges from reset_n release to grid cycle 0, measured on the RTL
 
-# ADC links after a board reset
-# Both links join at the first block boundary at least this long after reset_n
-# rises. The RTL is ready 84.6 us after it (64 steady monitor windows and the
-# edge-clock and alignment sequence), so a boundary inside the window is refused.
-ADC_JOIN_AFTER_RESET_NS = (80000, 90000)
-
 # ADC clock stop and restart
 # A stop must last two monitor windows, so that one whole window counts no steps.
 ADC_STOP_MIN_EDGES = 64
 ADC_STOP_FIRST_ZERO = -2  # first zeroed grid sample less the one that would carry the stop edge's sample, design constant measured on the RTL
-ADC_REJOIN_AFTER_START_NS = (82000, 84600)  # restart edge to the link being ready to join, design constant measured on the RTL at 82.70 to 83.94 us
+# The link start of a restart includes the frame pair's training of 72.9 us.
+ADC_REJOIN_AFTER_START_NS = (154900, 157500)  # restart edge to the link being ready to join, design constant measured on the RTL at 82.70 to 83.94 us before deskew and 155.76 us with it
 
 # Dropout of two edge-clock cycles, made by a 10 ns step back in the board delay
 ADC_GLITCH_PS = 10000
 ADC_GLITCH_FIRST_ZERO = 0  # first zeroed grid sample less the one that carries the first cut sample, design constant measured on the RTL
-ADC_GLITCH_REJOIN_NS = (680, 1280)  # dropout edge to the link being ready to join, design constant measured on the RTL at 980 ns
+ADC_GLITCH_REJOIN_NS = (72000, 74000)  # dropout edge to the link being ready to join, design constant measured on the RTL at 72.91 us (980 ns before deskew)
 LOST_FRAME_OFFSET = 0  # LOST_FRAMES less the grid frame of the zeroed sample, design constant measured on the RTL
 
 # Soft resets
@@ -35,10 +30,12 @@ LOST_FRAME_OFFSET = 0  # LOST_FRAMES less the grid frame of the zeroed sample, d
 # leaves the block of an ADC link soft reset undecided.
 SOFT_LEAVE_LATENCY = (0, 16)
 # First zeroed grid sample of an ADC link soft reset to the link being ready
-# to join, design constant measured on the RTL (receive unit testbench) at
-# 0.91 to 0.93 us. It follows the edge-clock sequence, the aligner's confirm
-# and the FIFO restart, so it must be measured again whenever they change.
-ADC_SOFT_REJOIN_NS = (700, 1200)
+# to join, design constant measured on the deskew RTL with the top-level
+# testbench (reset_adc0 and reset_adc1) at 72.84 and 72.85 us, 0.91 to 0.93 us
+# before deskew. It covers the edge-clock sequence, the frame pair's training,
+# the aligner's confirm and the FIFO restart, so it must be measured again
+# whenever one of them changes.
+ADC_SOFT_REJOIN_NS = (72300, 73400)
 
 # Datapath soft reset
 # The SOFT_RESET write's last rising spi_sclk edge to the pins falling quiet,
@@ -56,6 +53,11 @@ DP_RESET_HOLD_NS = 4000
 # A packet cut within its first words may not be seen at all, so the pins must
 # fall quiet at least this many words into a packet.
 DP_RESET_CUT_MIN_WORDS = 8
+# The same edge to both ADC links being ready to join again, design constant
+# measured on the deskew RTL with the top-level testbench (reset_datapath) at
+# 76.51 and 76.54 us. The reset restarts the link start of both links, so the
+# frame pair's training is included and the links join a few blocks into the new grid.
+DP_RESET_ADC_READY_NS = (76000, 77100)
 
 # Output-link soft reset
 # Slot 0 word 0 of block b is on the framer output in grid cycle
@@ -209,3 +211,53 @@ def tx_silent_block(arrival, samples):
     if tx_framer_cycle(block, samples) - arrival < TX_RESET_SILENT:
         return None
     return block
+
+
+# Input delay training
+# A pair's lead is how much earlier than the clock-centred position its data
+# reaches the pins. Tap t of the input delay cancels a lead of t * DESKEW_TAP_PS.
+DESKEW_TAP_PS = 25
+DESKEW_NOMINAL_LEAD_PS = 1600
+DESKEW_PAIRS = 9  # eight data pairs and the frame pair, pair 8
+DESKEW_RANGE_TAPS = (16, 111)
+# The measured centre may be one tap off, so a lead within a tap of a range end
+# is sure to pass, one two taps outside is sure to fail, and the model refuses
+# a lead in between.
+DESKEW_PASS_PS = (425, 2750)
+DESKEW_FAIL_PS = (350, 2825)
+# A pair further than this from the position its tap cancels may sample the
+# neighbouring bit, so the model does not predict its samples.
+DESKEW_EYE_LIMIT_PS = 1000
+DESKEW_TAP_TOLERANCE = 2  # taps between a tap read back and the one its lead asks for, at rest
+DESKEW_TRACKING_LAG_TAPS = 11  # tracking keeps a joined link's taps this close behind the frame pair's lead
+DESKEW_MODE_MARGIN_EDGES = 2  # deskew mode starts this long after the last sample of a joined link
+
+# Training times, design constants measured on the deskew RTL at SAMPLES 16 with the
+# top-level testbench: 156.38 to 156.40 us from reset_n rising to the start, 72.84 to
+# 72.88 us from the block boundary at which a joined link leaves to the start (its link
+# restarts and trains its frame pair first), and 136.06 to 137.18 us from the start to
+# the result, on both links, passed and failed. The last one grows with the distance
+# that the taps travel back to their centres at the end, up to 2.5 us.
+DESKEW_READY_AFTER_RESET_NS = (154000, 159000)  # reset_n rising to the start of a training requested since the board reset
+DESKEW_READY_AFTER_LEAVE_NS = (72000, 74000)  # leave boundary of a joined link to the start of its training
+DESKEW_TRAIN_NS = (135500, 139500)  # training start to DESKEW_STATUS showing its result
+DESKEW_HOLD_CYCLES = 64  # a hold or release write reaching the datapath this close to a block start may meet it
+
+# Data drift of the testbench's ADC boards against their own clock
+DATA_DRIFT_SAMPLES = 131072
+
+
+def data_drift_ps(link, sample, amplitude_ps):
+    """Triangle of DATA_DRIFT_SAMPLES samples, rising first on link 0 and falling first on link 1."""
+    quarter = DATA_DRIFT_SAMPLES // 4
+    position = sample % DATA_DRIFT_SAMPLES
+    if position < quarter:
+        shape = position
+    elif position < 3 * quarter:
+        shape = 2 * quarter - position
+    else:
+        shape = position - 4 * quarter
+    value = abs(amplitude_ps * shape) // quarter
+    if amplitude_ps * shape < 0:
+        value = -value
+    return value if link == 0 else -value

@@ -91,13 +91,18 @@ def test_control_reset_read_follows_at_once(tmp_path):
 
 @pytest.mark.parametrize("link", [0, 1])
 def test_adc_reset_zeroes_one_link_from_a_block_boundary(tmp_path, link):
-    case, streams = generate(tmp_path, case_with({"soft_reset": f"adc{link}", "block": 9, "at": 200}))
+    # Block 10, since the first packets after the join at block 8 still carry the flag
+    case, streams = generate(tmp_path, case_with({"soft_reset": f"adc{link}", "block": 10, "at": 200},
+                                                 blocks=15))
     write = next(e for e in spi_events(case, run.SPI_WRITE) if e[2] == SOFT_RESET)
     assert write[3] == 1 << (1 + link)
     stop = case.stops[-1]
     assert stop["link"] == link
     assert stop["first"] % BLOCK_EDGES == 0 and stop["join"] % BLOCK_EDGES == 0
-    assert stop["join"] == stop["first"] + BLOCK_EDGES
+    # It rejoins at the first block boundary after its link start has run again
+    ready = [timing.edge_ns(case.origin + stop["first"]) + bound for bound in timing.ADC_SOFT_REJOIN_NS]
+    join_ns = timing.edge_ns(case.origin + stop["join"])
+    assert join_ns > ready[1] and join_ns - timing.edge_ns(BLOCK_EDGES) + timing.edge_ns(0) < ready[0]
 
     # The write reaches the datapath before the first zeroed block starts
     write_end = cs_rise_ns(write)
@@ -116,7 +121,8 @@ def test_adc_reset_zeroes_one_link_from_a_block_boundary(tmp_path, link):
 
 
 def test_adc_reset_before_the_link_joined_is_refused(tmp_path):
-    spec = case_with({"soft_reset": "adc0"})
+    # Without training the links stay held after the board reset and never join
+    spec = case_with({"soft_reset": "adc0"}, deskew_auto=False)
     spec["config"] = [spec["config"][-1]]
     with pytest.raises(run.CaseError, match="before it has joined"):
         generate(tmp_path, spec)
