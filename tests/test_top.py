@@ -124,34 +124,44 @@ ISOLATION = {
 
 
 def received_slices(case_dir, samples, first_block):
-    """12-bit samples per slice from the data packets both links delivered."""
+    """12-bit samples per slice from the data packets both links delivered.
+
+    A block in which any data packet carries a zero flag holds samples of a link that
+    had not joined yet, so the whole block is left out.
+    """
     payload = 3 * samples // 2
-    slices = {}
+    data = []
     for link in range(2):
         words = [int(line, 16) for line in (case_dir / f"got_link{link}.pkt").read_text().split()]
         assert len(words) % 128 == 0 and words, f"no whole packets received on link {link}"
         for start in range(0, len(words), 128):
             packet = words[start:start + 128]
             sequence = ((packet[6] & 0xFF) << 16) | packet[7]
-            if not packet[4] >> 15 or sequence < first_block:
-                continue
-            beam, subband = packet[5] >> 12, (packet[5] >> 6) & 63
-            bits = 0
-            for word in packet[16:16 + payload]:
-                bits = (bits << 16) | word
-            values = []
-            for sample in range(samples):
-                field = (bits >> (24 * (samples - 1 - sample))) & 0xFFFFFF
-                values.append([((field >> 12) ^ 0x800) - 0x800, ((field & 0xFFF) ^ 0x800) - 0x800])
-            slices.setdefault((beam, subband), []).extend(values)
-    return slices
+            if packet[4] >> 15 and sequence >= first_block:
+                data.append((sequence, packet))
+    flagged = {sequence for sequence, packet in data if packet[5] >> 4 & 3}
+    slices = {}
+    for sequence, packet in data:
+        if sequence in flagged:
+            continue
+        beam, subband = packet[5] >> 12, (packet[5] >> 6) & 63
+        bits = 0
+        for word in packet[16:16 + payload]:
+            bits = (bits << 16) | word
+        values = []
+        for sample in range(samples):
+            field = (bits >> (24 * (samples - 1 - sample))) & 0xFFFFFF
+            values.append([((field >> 12) ^ 0x800) - 0x800, ((field & 0xFFF) ^ 0x800) - 0x800])
+        slices.setdefault((beam, subband), []).extend(values)
+    return slices, sorted(flagged)
 
 
 def isolation_check(case, samples, case_dir):
     from model import isolation
     spec = json.loads((CASE_FILES / f"{case}.json").read_text())
     tone = spec["sources"][0]["tone"]
-    slices = received_slices(case_dir, samples, 0)
+    slices, flagged = received_slices(case_dir, samples, 0)
+    assert slices, f"{case}: every block of data packets carries a zero flag"
     first = min(len(v) for v in slices.values())
     blocks = first // samples
     # One warm-up block after the switch, then at least 16 averaged
@@ -160,7 +170,8 @@ def isolation_check(case, samples, case_dir):
     figures = isolation.figures_from_slices(trimmed, tone["beam"], tone["subband"], ISOLATION[case])
     report = ", ".join(f"{kind} {figures[kind]:.2f} dB (target {isolation.TARGETS_DB[kind]})"
                        for kind in ISOLATION[case])
-    print(f"{case} at SAMPLES={samples} from the pins over {blocks - 1} blocks: {report}")
+    print(f"{case} at SAMPLES={samples} from the pins over {blocks - 1} blocks, "
+          f"flagged blocks {flagged} left out: {report}")
     for kind in ISOLATION[case]:
         assert figures[kind] >= isolation.TARGETS_DB[kind], f"{case}: {kind} MISS, {report}"
 
