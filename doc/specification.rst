@@ -364,13 +364,19 @@ its FIFO runs dry at a read point or its frame pattern mismatches.
 While a link is lost, its eight elements enter the coarse delay as zeros with
 the zero bit set. Zeros start two samples before the first sample that the
 stopped clock did not deliver, because those two are still in the receive
-gearing when the clock stops. This includes the time after a board reset until the link's
-clock has been steady for 64 windows and the link has joined, which is about
-85 us after ``reset_n`` rises, so the first blocks after a reset carry the zero
-flags of both links. The link's ``LOST`` flag in ``STATUS`` and the interrupt are
+gearing when the clock stops. This includes the time after a board reset until the link has
+been trained and its hold released, because both links are held from the board
+reset until trained. With the training requested at once, it starts about
+156.4 us after ``reset_n`` rises and reports its result about 136 us later, so
+the links are ready to join about 308 us after ``reset_n`` and the first blocks
+after a reset carry the zero flags of both links (the first seven or eight at
+``SAMPLES = 16``). The link's ``LOST`` flag in ``STATUS`` and the interrupt are
 set. When the clock has been steady for 64 windows, the link's edge-clock
-sequence and word alignment restart on their own, and the link rejoins at the
-next block boundary with its ``RX_READ_POINT``, so ``Lrx`` is as before.
+sequence, word alignment and frame-pair training restart on their own, and the
+link rejoins at the first block boundary after that with its ``RX_READ_POINT``,
+so ``Lrx`` is as before. A clock that returns is ready to join again about
+155.8 us after its first edge, and a short dropout that the clock monitor does
+not see about 72.9 us after the dropout.
 
 The zero bit travels through the coarse delay with its sample. When the filter
 bank takes a sample with the zero bit set into frame ``m``, frames ``m`` to
@@ -646,14 +652,17 @@ port accepts a transfer while the logic behind it is in reset:
   counting from 0. A shadow write delivered during the clearing is dropped and
   sets the sticky bit in ``CHANGE_STATUS``. The packet on the pins of each
   link when the reset lands is cut and the link falls quiet until the first
-  packet of the new grid. The ADC links realign during the 2,048 cycles and
-  join at block 0.
+  packet of the new grid. The reset also restarts the link start of both ADC
+  links, frame-pair training included, while their hold bits and trained
+  offsets are kept. They are ready again about 72.4 us after the release and
+  join at the first block boundary after that (block 2 at ``SAMPLES = 16``).
 * ADC link ``l`` (bit 1 + ``l``). The request is taken into ``dp_clk``, and
   the link leaves at the next block boundary at its read point, zeroed and
   flagged from the first sample of that block as for a lost clock. The
-  link's edge-clock sequence, word alignment and FIFO then restart, and it
-  rejoins at the first block boundary after it is aligned, with its read
-  point, so the receive lag is unchanged. The other link is untouched.
+  link's edge-clock sequence, word alignment, frame-pair training and FIFO
+  then restart, which takes about 72.8 us from the first zeroed sample, and
+  it rejoins at the first block boundary after it is aligned, with its read
+  point, so the receive lag is unchanged. The trained offsets are kept. The other link is untouched.
 
 After each transmit edge-clock sequence the CLKDIVF
 output phase is checked against ``dp_clk``, and a wrong phase is corrected by

@@ -278,6 +278,10 @@ write cut after ``n`` clocks (code 8). They
 are placed like other SPI steps, and the next step starts at the earliest time
 the interface allows. The model predicts every packet:
 
+A soft reset or cut write waits until the automatic training after the board
+reset has ended and the links are released, so the access that follows it
+still comes at once.
+
 * A control soft reset changes no packet. ``IRQ_ENABLE`` and ``IRQ_STATUS``
   read back as 0, ``GAIN`` and ``DELAY`` as kept.
 * An ADC link soft reset zeroes the link from the first block boundary after
@@ -289,7 +293,9 @@ the interface allows. The model predicts every packet:
   ``blocks`` counts the blocks of the new grid. The write is placed so that
   the pins fall quiet at least 8 words into a packet, which both links mark
   with code 12. A shadow write that ends while the datapath is held in reset
-  is dropped.
+  is dropped. The hold bits and trained state carry over, and both ADC links
+  rejoin at the first block boundary of the new grid after
+  ``DP_RESET_ADC_READY_NS``, since the reset reruns their link start.
 * An output-link reset (bit 3, bit 4, or both in one write) removes the
   packets of the silent block from the stream of each reset link, and
   ``STATUS`` reads inside that block expect its ``tx_up`` bit clear. The
@@ -307,10 +313,11 @@ the interface allows. The model predicts every packet:
      - Value
      - Meaning
    * - ``ADC_SOFT_REJOIN_NS``
-     - 700 to 1,200
+     - 72,300 to 73,400
      - first zeroed grid sample of an ADC link soft reset to the link being
-       ready, 0.91 to 0.93 us measured in the receive unit testbench; it must
-       be measured again when the receive start sequence changes
+       ready, 72.84 and 72.85 us measured at the top level on the two links
+       (0.91 to 0.93 us before the frame training); it must be measured again
+       when the receive start sequence changes
    * - ``DP_RESET_PIN_STOP_NS``
      - 90 to 135
      - last rising ``spi_sclk`` edge of the ``SOFT_RESET`` write to the pins
@@ -323,6 +330,11 @@ the interface allows. The model predicts every packet:
    * - ``DP_RESET_HOLD_NS``
      - 4,000
      - the datapath reset hold after the write arrives
+   * - ``DP_RESET_ADC_READY_NS``
+     - 76,000 to 77,100
+     - last rising ``spi_sclk`` edge of the ``SOFT_RESET`` write to both ADC
+       links being ready again, 76.51 and 76.54 us measured at the top level
+       (72.4 us after the release, frame training included)
 
 .. list-table::
    :header-rows: 1
@@ -338,9 +350,9 @@ the interface allows. The model predicts every packet:
      - datapath, block 9, packet 259 of both links cut
      - schedule entry write that waits in the control domain and is delivered
        as the reset ends (dropped and flagged, since the tables are cleared),
-       then read back
+       then read back; both ADC links rejoin at block 2 of the new grid
    * - ``reset_adc0``, ``reset_adc1``
-     - ADC link, block 9, zeroed for block 10
+     - ADC link, block 9, zeroed for blocks 10 and 11, rejoin at block 12
      - ``STATUS`` read 200 ns after the write; the first sample of the rejoin
        block is the first use of the link
    * - ``reset_spi``
@@ -372,14 +384,14 @@ with every packet at the pin offset of ``P`` after its block (51.00 us at
      - Seed 1: checks passed, slips
      - Seed 2: checks passed, slips
    * - ``reset_out0``
-     - 873, 1
-     - 873, 0
+     - 875, 1
+     - 875, 0
    * - ``reset_out1``
-     - 873, 1
-     - 873, 0
+     - 875, 1
+     - 875, 0
    * - ``reset_out_both``
-     - 841, 1 at the board reset and 0 at the rerun
-     - 841, 0 at the board reset and 1 at the rerun
+     - 843, 1 at the board reset and 0 at the rerun
+     - 843, 0 at the board reset and 1 at the rerun
 
 At ``SAMPLES = 64`` the same cases pass 3,465 checks (one link) and 3,337
 (both links) at each seed, with the same slip counts. The packet counts at
@@ -562,3 +574,34 @@ clock cycle. The figures the model needs are these.
        next block boundary
    * - probe period
      - ``PROBE_SAMPLES`` samples, 1,024 in the product
+
+The script runs 20 cases and a planted fault. Three of them are kept as
+expected failures, each of which must fail with exactly its one error, and the
+script fails when one of them passes or fails otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Reason
+   * - delay 0 ps
+     - lag 2, 3 expected
+     - the arrival is within one cycle of the read point, where the lag is not
+       defined and the alarm is raised; since deskew it reads one sample less
+   * - delay 35 ns
+     - lag 3, 4 expected
+     - the same edge of the read point's window
+   * - cut eyes, W = 70
+     - pair 5 measures 76 taps, 70 +- 4 expected
+     - the eye finder checks 8 samples a tap, so a tap inside a jittered edge
+       often sees no bad sample and counts as open
+
+Isolation at the pins
+---------------------
+
+The isolation cases judge their figures from the packets received at the pins.
+Every block in which a data packet of either link carries a zero flag is left
+out, which covers the blocks before and just after the links join after their
+training. The first block left after that is a warm-up block, and at least 16
+blocks must follow it, so both cases run 20 blocks after their schedule change.
