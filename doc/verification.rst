@@ -604,4 +604,6 @@ The isolation cases judge their figures from the packets received at the pins.
 Every block in which a data packet of either link carries a zero flag is left
 out, which covers the blocks before and just after the links join after their
 training. The first block left after that is a warm-up block, and at least 16
-blocks must follow it, so both cases run 20 blocks after their schedule change.
+blocks must follow it. So ``isolation_subband`` runs 20 blocks after its
+schedule change, and ``isolation_beam``, whose change takes effect five blocks
+before the join, runs 23.
