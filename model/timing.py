@@ -16,12 +16,12 @@ GRID_ORIGIN_AFTER_RESET = 514  # edges from reset_n release to grid cycle 0, mea
 ADC_STOP_MIN_EDGES = 64
 ADC_STOP_FIRST_ZERO = -2  # first zeroed grid sample less the one that would carry the stop edge's sample, design constant measured on the RTL
 # The link start of a restart includes the frame pair's training of 72.9 us.
-ADC_REJOIN_AFTER_START_NS = (154900, 157500)  # restart edge to the link being ready to join, design constant measured on the RTL at 82.70 to 83.94 us before deskew and 155.76 us with it
+ADC_REJOIN_AFTER_START_NS = (154900, 157500)  # restart edge to the link being ready to join, design constant measured on the RTL at 82.70 to 83.94 us before deskew, 155.76 us with it and 155.77 us with deskew and the soft resets
 
 # Dropout of two edge-clock cycles, made by a 10 ns step back in the board delay
 ADC_GLITCH_PS = 10000
 ADC_GLITCH_FIRST_ZERO = 0  # first zeroed grid sample less the one that carries the first cut sample, design constant measured on the RTL
-ADC_GLITCH_REJOIN_NS = (72000, 74000)  # dropout edge to the link being ready to join, design constant measured on the RTL at 72.91 us (980 ns before deskew)
+ADC_GLITCH_REJOIN_NS = (72000, 74000)  # dropout edge to the link being ready to join, design constant measured on the RTL at 72.91 us with deskew, 72.92 us with deskew and the soft resets (980 ns before deskew)
 LOST_FRAME_OFFSET = 0  # LOST_FRAMES less the grid frame of the zeroed sample, design constant measured on the RTL
 
 # Soft resets
@@ -30,11 +30,11 @@ LOST_FRAME_OFFSET = 0  # LOST_FRAMES less the grid frame of the zeroed sample, d
 # leaves the block of an ADC link soft reset undecided.
 SOFT_LEAVE_LATENCY = (0, 16)
 # First zeroed grid sample of an ADC link soft reset to the link being ready
-# to join, design constant measured on the deskew RTL with the top-level
-# testbench (reset_adc0 and reset_adc1) at 72.84 and 72.85 us, 0.91 to 0.93 us
-# before deskew. It covers the edge-clock sequence, the frame pair's training,
-# the aligner's confirm and the FIFO restart, so it must be measured again
-# whenever one of them changes.
+# to join, design constant measured on the deskew RTL merged with the soft
+# resets, with the top-level testbench (reset_adc0 and reset_adc1) at 72.84
+# and 72.85 us, 0.91 to 0.93 us before deskew. It covers the edge-clock
+# sequence, the frame pair's training, the aligner's confirm and the FIFO
+# restart, so it must be measured again whenever one of them changes.
 ADC_SOFT_REJOIN_NS = (72300, 73400)
 
 # Datapath soft reset
@@ -54,9 +54,10 @@ DP_RESET_HOLD_NS = 4000
 # fall quiet at least this many words into a packet.
 DP_RESET_CUT_MIN_WORDS = 8
 # The same edge to both ADC links being ready to join again, design constant
-# measured on the deskew RTL with the top-level testbench (reset_datapath) at
-# 76.51 and 76.54 us. The reset restarts the link start of both links, so the
-# frame pair's training is included and the links join a few blocks into the new grid.
+# measured on the deskew RTL merged with the soft resets, with the top-level
+# testbench (reset_datapath) at 76.51 and 76.54 us. The reset restarts the link
+# start of both links, so the frame pair's training is included and the links
+# join a few blocks into the new grid.
 DP_RESET_ADC_READY_NS = (76000, 77100)
 
 # Output-link soft reset
@@ -237,7 +238,9 @@ DESKEW_MODE_MARGIN_EDGES = 2  # deskew mode starts this long after the last samp
 # 72.88 us from the block boundary at which a joined link leaves to the start (its link
 # restarts and trains its frame pair first), and 136.06 to 137.18 us from the start to
 # the result, on both links, passed and failed. The last one grows with the distance
-# that the taps travel back to their centres at the end, up to 2.5 us.
+# that the taps travel back to their centres at the end, up to 2.5 us. Measured again
+# on the deskew RTL merged with the soft resets: 156.40 and 156.42 us, 72.90 us
+# (deskew_retrain) and 136.06 to 136.28 us (tone_noise, deskew_retrain, deskew_out_of_range).
 DESKEW_READY_AFTER_RESET_NS = (154000, 159000)  # reset_n rising to the start of a training requested since the board reset
 DESKEW_READY_AFTER_LEAVE_NS = (72000, 74000)  # leave boundary of a joined link to the start of its training
 DESKEW_TRAIN_NS = (135500, 139500)  # training start to DESKEW_STATUS showing its result

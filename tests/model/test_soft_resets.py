@@ -214,6 +214,24 @@ def test_datapath_reset_drops_the_waiting_shadow_write(datapath):
     assert entries[3][3:] == (1356, 0x7FF)
 
 
+def test_datapath_reset_restarts_both_adc_links(datapath):
+    case, streams = datapath
+    write = next(e for e in spi_events(case, run.SPI_WRITE) if e[2] == SOFT_RESET)
+    last_rise = cs_rise_ns(write) - timing.SPI_TRAIL_NS - timing.SPI_BIT_NS // 2
+    origin_ns = timing.edge_ns(case.datapath_reset["origin"])
+    block_ns = 256 * SAMPLES * timing.DP_PERIOD_NS
+    ready = [last_rise + bound for bound in timing.DP_RESET_ADC_READY_NS]
+
+    # Both links rerun their link start and join at the first block boundary after it
+    join = next(block for block in range(8) if origin_ns + block * block_ns > ready[1])
+    assert join > 0 and origin_ns + (join - 1) * block_ns < ready[0]
+    cut = case.datapath_reset["slot"]
+    for link in (0, 1):
+        fields = decoded(streams[link])[cut + 1:]
+        for block in range(join):
+            assert {f["zero"] for f in fields[SLOTS * block:SLOTS * block + SLOTS]} == {(True, True)}
+
+
 def test_two_datapath_resets_are_not_modelled(tmp_path):
     with pytest.raises(NotImplementedError, match="one datapath soft reset"):
         generate(tmp_path, case_with({"soft_reset": "datapath", "block": 9},
