@@ -512,8 +512,9 @@ class Case:
         first = 64 * self.samples * block
         runs = self.zero_runs(link)
         if first < runs[-1][1]:
-            raise CaseError(f"link {link} is soft reset at block {block}, before it has joined at "
-                            f"grid sample {runs[-1][1]}")
+            joins = "never" if runs[-1][1] == OUT else f"at grid sample {runs[-1][1]}"
+            raise CaseError(f"link {link} is soft reset at block {block}, before it has joined "
+                            f"({joins})")
         first_ns = timing.edge_ns(self.origin) + first * timing.REF_PERIOD_NS
         low, high = (first_ns + bound for bound in timing.ADC_SOFT_REJOIN_NS)
         block_ns = 256 * self.samples * timing.DP_PERIOD_NS
