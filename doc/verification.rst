@@ -393,7 +393,7 @@ with every packet at the pin offset of ``P`` after its block (51.00 us at
      - 843, 1 at the board reset and 0 at the rerun
      - 843, 0 at the board reset and 1 at the rerun
 
-At ``SAMPLES = 64`` the same cases pass 3,465 checks (one link) and 3,337
+At ``SAMPLES = 64`` the same cases pass 3,467 checks (one link) and 3,339
 (both links) at each seed, with the same slip counts. The packet counts at
 ``SAMPLES = 16`` are 416 on a reset link and 448 on the other (14 blocks of
 32 slots). Three bad inputs were seen to fail: seeds
