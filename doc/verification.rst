@@ -54,8 +54,10 @@ Case directory
    * - ``meta.txt``
      - ``name value`` lines: ``samples``, ``grid_origin``, ``rx_lag0``,
        ``rx_lag1``, ``adc_delay_ps0``, ``adc_delay_ps1``, ``packets`` (per
-       link), ``end_edge``, and ``packets0`` and ``packets1`` when an
-       output-link reset leaves the links with different counts
+       link), ``end_edge``, ``packets0`` and ``packets1`` when an
+       output-link reset leaves the links with different counts, and the pair
+       leads ``skew_ps<l>_<p>`` and data drift ``data_drift_ps<l>`` of the
+       section on pair leads below
 
 Event codes:
 
@@ -93,6 +95,12 @@ Event codes:
    * - 9
      - end of the case
      -
+   * - 10
+     - ADC of link ``a`` enters (``b`` = 1) or leaves (``b`` = 0) deskew mode
+     - ``a``, ``b``
+   * - 11
+     - lead of pair ``b`` of link ``a`` becomes ``c`` picoseconds
+     - ``a``, ``b``, ``c``
    * - 12
      - packet ``b`` of link ``a`` (counted in that link's stream) is cut by a
        reset: it is neither compared nor CRC-checked, and the link must fall
@@ -130,6 +138,9 @@ definition holds at both build sizes.
    * - ``adc_delay``
      - ``link``, ``at`` inside a reset pulse, ``ps``
      - 7
+   * - ``skew``
+     - ``link``, ``pair``, ``at``, ``ps``
+     - 11
 
 A 10 ns step back in the board delay makes the testbench drive the next
 sample over the last four bits of the previous one, so the link loses two
@@ -153,16 +164,19 @@ uncertainty of one is refused.
      - first zeroed grid sample, less the grid sample that would carry the ADC
        sample of the stop edge
    * - ``ADC_REJOIN_AFTER_START_NS``
-     - 82,000 to 84,600
+     - 154,900 to 157,500
      - restart edge to the link being ready, 82.70 to 83.94 us measured over
-       the 32 phases of the monitor window; it joins at the next block start
+       the 32 phases of the monitor window before deskew, and 155.76 us with
+       the 72.9 us training of the frame pair that every link start now holds;
+       it joins at the next block start
    * - ``ADC_GLITCH_FIRST_ZERO``
      - 0
      - first zeroed grid sample, less the one that carries the cut sample
    * - ``ADC_GLITCH_REJOIN_NS``
-     - 680 to 1,280
-     - dropout edge to the link being ready, 980 ns measured, since the clock
-       monitor stays steady
+     - 72,000 to 74,000
+     - dropout edge to the link being ready, 72.91 us measured (the link
+       restarts and trains its frame pair), since the clock monitor stays
+       steady
    * - ``LOST_FRAME_OFFSET``
      - 0
      - ``LOST_FRAMES`` less the grid frame of the first and last zeroed sample
@@ -264,6 +278,10 @@ write cut after ``n`` clocks (code 8). They
 are placed like other SPI steps, and the next step starts at the earliest time
 the interface allows. The model predicts every packet:
 
+A soft reset or cut write waits until the automatic training after the board
+reset has ended and the links are released, so the access that follows it
+still comes at once.
+
 * A control soft reset changes no packet. ``IRQ_ENABLE`` and ``IRQ_STATUS``
   read back as 0, ``GAIN`` and ``DELAY`` as kept.
 * An ADC link soft reset zeroes the link from the first block boundary after
@@ -275,7 +293,9 @@ the interface allows. The model predicts every packet:
   ``blocks`` counts the blocks of the new grid. The write is placed so that
   the pins fall quiet at least 8 words into a packet, which both links mark
   with code 12. A shadow write that ends while the datapath is held in reset
-  is dropped.
+  is dropped. The hold bits and trained state carry over, and both ADC links
+  rejoin at the first block boundary of the new grid after
+  ``DP_RESET_ADC_READY_NS``, since the reset reruns their link start.
 * An output-link reset (bit 3, bit 4, or both in one write) removes the
   packets of the silent block from the stream of each reset link, and
   ``STATUS`` reads inside that block expect its ``tx_up`` bit clear. The
@@ -293,10 +313,11 @@ the interface allows. The model predicts every packet:
      - Value
      - Meaning
    * - ``ADC_SOFT_REJOIN_NS``
-     - 700 to 1,200
+     - 72,300 to 73,400
      - first zeroed grid sample of an ADC link soft reset to the link being
-       ready, 0.91 to 0.93 us measured in the receive unit testbench; it must
-       be measured again when the receive start sequence changes
+       ready, 72.84 and 72.85 us measured at the top level on the two links
+       (0.91 to 0.93 us before the frame training); it must be measured again
+       when the receive start sequence changes
    * - ``DP_RESET_PIN_STOP_NS``
      - 90 to 135
      - last rising ``spi_sclk`` edge of the ``SOFT_RESET`` write to the pins
@@ -309,6 +330,11 @@ the interface allows. The model predicts every packet:
    * - ``DP_RESET_HOLD_NS``
      - 4,000
      - the datapath reset hold after the write arrives
+   * - ``DP_RESET_ADC_READY_NS``
+     - 76,000 to 77,100
+     - last rising ``spi_sclk`` edge of the ``SOFT_RESET`` write to both ADC
+       links being ready again, 76.51 and 76.54 us measured at the top level
+       (72.4 us after the release, frame training included)
 
 .. list-table::
    :header-rows: 1
@@ -324,9 +350,9 @@ the interface allows. The model predicts every packet:
      - datapath, block 9, packet 259 of both links cut
      - schedule entry write that waits in the control domain and is delivered
        as the reset ends (dropped and flagged, since the tables are cleared),
-       then read back
+       then read back; both ADC links rejoin at block 2 of the new grid
    * - ``reset_adc0``, ``reset_adc1``
-     - ADC link, block 9, zeroed for block 10
+     - ADC link, block 9, zeroed for blocks 10 and 11, rejoin at block 12
      - ``STATUS`` read 200 ns after the write; the first sample of the rejoin
        block is the first use of the link
    * - ``reset_spi``
@@ -358,16 +384,16 @@ with every packet at the pin offset of ``P`` after its block (51.00 us at
      - Seed 1: checks passed, slips
      - Seed 2: checks passed, slips
    * - ``reset_out0``
-     - 873, 1
-     - 873, 0
+     - 875, 1
+     - 875, 0
    * - ``reset_out1``
-     - 873, 1
-     - 873, 0
+     - 875, 1
+     - 875, 0
    * - ``reset_out_both``
-     - 841, 1 at the board reset and 0 at the rerun
-     - 841, 0 at the board reset and 1 at the rerun
+     - 843, 1 at the board reset and 0 at the rerun
+     - 843, 0 at the board reset and 1 at the rerun
 
-At ``SAMPLES = 64`` the same cases pass 3,465 checks (one link) and 3,337
+At ``SAMPLES = 64`` the same cases pass 3,467 checks (one link) and 3,339
 (both links) at each seed, with the same slip counts. The packet counts at
 ``SAMPLES = 16`` are 416 on a reset link and 448 on the other (14 blocks of
 32 slots). Three bad inputs were seen to fail: seeds
@@ -420,6 +446,167 @@ the cycle, and the requests that meet in the tables.
    * - ``dbfn_timebase``
      - a commit and a disarm in the cycle the block marker is issued, the
        first refused with code 4 and the second with code 6
+
+
+Pair leads and training
+-----------------------
+
+The ADC boards of the testbench place the bits of every pair earlier than the
+clock-centred position by the pair's lead, and leave the clock edges where they
+are. A lead of 1,600 ps is the board's nominal one, which tap 64 of the input
+delay cancels, so every pair at 1,600 ps on tap 64 sees the same timing as a
+board without skew. On top of the lead, the data of every pair of link ``l``
+drifts against the link's clock by a triangle of amplitude ``data_drift_ps<l>``
+and a period of 131,072 samples (5.24 ms). It rises first on link 0 and falls
+first on link 1, so at sample 32,768 link 0's data leads by its amplitude more
+and link 1's by its amplitude less. At 500 ps that is under 25 ps in 1,024
+samples. The board drift of clock and data together stays as it was. In deskew
+mode every data pair of the link sends 0xFF00 in each sample, as the frame pair
+always does. A bit or clock edge that would not come after the previous one on
+its pin is dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case key
+     - Meaning
+     - Default
+   * - ``skew_ps``
+     - leads in ps, ``[[9 of link 0], [9 of link 1]]``, pair 8 being the
+       frame pair
+     - 1,600 for every pair
+   * - ``data_drift_ps``
+     - amplitude of each link's data drift in ps
+     - ``[0, 0]``
+   * - ``deskew_auto``
+     - train both links after every board reset
+     - ``true``
+
+Both links are held after a board reset until they are trained. So the model
+trains them at the start of every epoch: it puts both ADCs in deskew mode and
+writes ``DESKEW_CONTROL`` with both hold bits and both train bits, runs the
+case's own steps up to the first one that has a time of its own or looks at
+the links, then reads ``DESKEW_STATUS`` of each link, returns both ADCs to data
+and clears the hold bits. A config step ``{"deskew": {"link": l, "train":
+true}}`` trains one link, or a list of links, in mid-traffic the same way, with
+a hold write first. The link leaves at the first block boundary after the hold
+reaches the datapath, and its ADC enters deskew mode only after the last sample
+that the link still carries. A trained link joins at the first block boundary
+after the hold release reaches the datapath, and a failed link stays out and
+flagged until a later training passes. The model moves a hold or release write
+that could meet a block boundary, as it does for block markers. Training ends
+about 290 us after a board reset, so at ``SAMPLES`` = 16 the links join at
+block 7 or 8, and a board reset that comes earlier leaves every packet of its
+epoch flagged.
+
+A pair fails its training when its lead at the time of the training, drift
+included, is outside 400 to 2,775 ps. The measured centre can be one tap off,
+so the model predicts a pass from 425 to 2,750 ps and a failure below 350 or
+above 2,825 ps, and refuses a case with a lead in between or with the frame
+pair outside the range. It also refuses a case in which a pair of a joined
+link comes further than 1,000 ps from the position that its tap cancels,
+whether or not tracking has moved the tap with the frame pair.
+
+A read of ``DESKEW_TAP[l][p]`` expects the pair's trained tap on a held link.
+On a joined link tracking moves every tap with the frame pair, so the read
+expects any tap from the trained one moved by the frame pair's whole lead
+change since the training to one lagging it by up to 11 taps (the tracking
+guard and one), but never beyond the trained tap. Either way the read allows 2
+taps more each side. With no lead change and no drift that is the pair's lead
+over 25 ps.
+``DESKEW_STATUS[l]`` is read for its state and failing pairs, and for its frame
+tap as well when the step has ``"frame_tap": true``. The SPI check compares
+under a mask, so the model accepts the aligned block of taps that holds the
+window and refuses a read whose block would be more than twice as wide as the
+smallest one that could hold it. For example, a pair at 2,450 ps trained with
+76 ps of drift and read with 158 ps expects taps 100.3 to 104.3, and the read
+accepts taps 96 to 111.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Value
+     - Meaning
+   * - ``DESKEW_READY_AFTER_RESET_NS``
+     - 154,000 to 159,000
+     - ``reset_n`` rising to the start of a training requested since the board
+       reset, 156.38 to 156.40 us measured
+   * - ``DESKEW_READY_AFTER_LEAVE_NS``
+     - 72,000 to 74,000
+     - block boundary at which a joined link leaves to the start of its
+       training, 72.84 to 72.88 us measured (the link restarts and trains its
+       frame pair first)
+   * - ``DESKEW_TRAIN_NS``
+     - 135,500 to 139,500
+     - training start to ``DESKEW_STATUS`` showing its result, 136.06 to
+       137.18 us measured on both links, passed and failed; the taps travel
+       back to their centres at the end, which takes up to 2.5 us more
+   * - ``DESKEW_HOLD_CYCLES``
+     - 64
+     - a hold or release write must reach the datapath this many cycles clear
+       of a block boundary (20 ns from the control register to the datapath
+       measured)
+
+Deskew at unit level
+--------------------
+
+``tb/unit/dbfn_rx_link`` drives each pair with its own lead, a common drift,
+optional edge jitter and steps, and checks the samples at the grid, the trained
+taps against lead/25, and every tap counter against its DELAYF at every ADC
+clock cycle. The figures the model needs are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Value
+   * - link-start frame training
+     - 1,800 samples (72.00 us) from the release of the ADC logic reset
+   * - link start to ready to join
+     - about 1,900 samples (76 us): sequence, frame training and the aligner's
+       8-sample confirm; the link joins at the next block boundary
+   * - glitch inside the frame training
+     - one more frame training, 1,800 samples
+   * - hold, train or release write to its effect
+     - within 0.1 us of the last SPI bit (two ``ctl_clk`` and two
+       ``dp_clk`` synchronizer stages); a leave or join then waits for the
+       next block boundary
+   * - probe period
+     - ``PROBE_SAMPLES`` samples, 1,024 in the product
+
+The script runs 20 cases and a planted fault. Three of them are kept as
+expected failures, each of which must fail with exactly its one error, and the
+script fails when one of them passes or fails otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Reason
+   * - delay 0 ps
+     - lag 2, 3 expected
+     - the arrival is within one cycle of the read point, where the lag is not
+       defined and the alarm is raised; since deskew it reads one sample less
+   * - delay 35 ns
+     - lag 3, 4 expected
+     - the same edge of the read point's window
+   * - cut eyes, W = 70
+     - pair 5 measures 76 taps, 70 +- 4 expected
+     - the eye finder checks 8 samples a tap, so a tap inside a jittered edge
+       often sees no bad sample and counts as open
+
+Isolation at the pins
+---------------------
+
+The isolation cases judge their figures from the packets received at the pins.
+Every block in which a data packet of either link carries a zero flag is left
+out, which covers the blocks before and just after the links join after their
+training. The first block left after that is a warm-up block, and at least 16
+blocks must follow it. So ``isolation_subband`` runs 20 blocks after its
+schedule change, and ``isolation_beam``, whose change takes effect five blocks
+before the join, runs 23.
 
 Four-state run
 --------------

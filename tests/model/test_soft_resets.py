@@ -91,13 +91,18 @@ def test_control_reset_read_follows_at_once(tmp_path):
 
 @pytest.mark.parametrize("link", [0, 1])
 def test_adc_reset_zeroes_one_link_from_a_block_boundary(tmp_path, link):
-    case, streams = generate(tmp_path, case_with({"soft_reset": f"adc{link}", "block": 9, "at": 200}))
+    # Block 10, since the first packets after the join at block 8 still carry the flag
+    case, streams = generate(tmp_path, case_with({"soft_reset": f"adc{link}", "block": 10, "at": 200},
+                                                 blocks=15))
     write = next(e for e in spi_events(case, run.SPI_WRITE) if e[2] == SOFT_RESET)
     assert write[3] == 1 << (1 + link)
     stop = case.stops[-1]
     assert stop["link"] == link
     assert stop["first"] % BLOCK_EDGES == 0 and stop["join"] % BLOCK_EDGES == 0
-    assert stop["join"] == stop["first"] + BLOCK_EDGES
+    # It rejoins at the first block boundary after its link start has run again
+    ready = [timing.edge_ns(case.origin + stop["first"]) + bound for bound in timing.ADC_SOFT_REJOIN_NS]
+    join_ns = timing.edge_ns(case.origin + stop["join"])
+    assert join_ns > ready[1] and join_ns - timing.edge_ns(BLOCK_EDGES) + timing.edge_ns(0) < ready[0]
 
     # The write reaches the datapath before the first zeroed block starts
     write_end = cs_rise_ns(write)
@@ -116,7 +121,8 @@ def test_adc_reset_zeroes_one_link_from_a_block_boundary(tmp_path, link):
 
 
 def test_adc_reset_before_the_link_joined_is_refused(tmp_path):
-    spec = case_with({"soft_reset": "adc0"})
+    # Without training the links stay held after the board reset and never join
+    spec = case_with({"soft_reset": "adc0"}, deskew_auto=False)
     spec["config"] = [spec["config"][-1]]
     with pytest.raises(run.CaseError, match="before it has joined"):
         generate(tmp_path, spec)
@@ -206,6 +212,24 @@ def test_datapath_reset_drops_the_waiting_shadow_write(datapath):
     assert [e[1] for e in entries] == [run.SPI_WRITE, run.SPI_READ, run.SPI_WRITE, run.SPI_READ]
     assert entries[1][3:] == (0, 0x7FF)
     assert entries[3][3:] == (1356, 0x7FF)
+
+
+def test_datapath_reset_restarts_both_adc_links(datapath):
+    case, streams = datapath
+    write = next(e for e in spi_events(case, run.SPI_WRITE) if e[2] == SOFT_RESET)
+    last_rise = cs_rise_ns(write) - timing.SPI_TRAIL_NS - timing.SPI_BIT_NS // 2
+    origin_ns = timing.edge_ns(case.datapath_reset["origin"])
+    block_ns = 256 * SAMPLES * timing.DP_PERIOD_NS
+    ready = [last_rise + bound for bound in timing.DP_RESET_ADC_READY_NS]
+
+    # Both links rerun their link start and join at the first block boundary after it
+    join = next(block for block in range(8) if origin_ns + block * block_ns > ready[1])
+    assert join > 0 and origin_ns + (join - 1) * block_ns < ready[0]
+    cut = case.datapath_reset["slot"]
+    for link in (0, 1):
+        fields = decoded(streams[link])[cut + 1:]
+        for block in range(join):
+            assert {f["zero"] for f in fields[SLOTS * block:SLOTS * block + SLOTS]} == {(True, True)}
 
 
 def test_two_datapath_resets_are_not_modelled(tmp_path):
