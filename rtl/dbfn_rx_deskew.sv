@@ -239,33 +239,33 @@ module dbfn_rx_deskew #(
   logic         frame_failed;
   logic         frame_fail_toggle;
 
-  // Eye finders
+  // Eye finder, shared by the nine pairs
   logic       eye_clear;
   logic       eye_step;
   logic       eye_finish;
+  logic       eye_busy;
   logic [8:0] eye_found;
   logic [6:0] eye_centre [9];
   logic [6:0] eye_width [9];
   logic [3:0] eye_position [9];
 
-  for (genvar p = 0; p < 9; p++) begin : g_eye
-    dbfn_rx_eye u_eye (
-      .clk             (adc_clk),
-      .rst             (tap_rst),
-      .clear           (eye_clear),
-      .step            (eye_step && (p == 8) != data_sweep),
-      .tap             (sweep_tap),
-      .seen            (tap_good[p]),
-      .position        (tap_position[p]),
-      .finish          (eye_finish && (p == 8) != data_sweep),
-      .any_position    (p == 8),
-      .wanted_position (frame_position),
-      .found           (eye_found[p]),
-      .centre          (eye_centre[p]),
-      .width           (eye_width[p]),
-      .found_position  (eye_position[p])
-    );
-  end
+  dbfn_rx_eye u_eye (
+    .clk             (adc_clk),
+    .rst             (tap_rst),
+    .clear           (eye_clear),
+    .step            (eye_step),
+    .finish          (eye_finish),
+    .tap             (sweep_tap),
+    .data_pairs      (data_sweep),
+    .seen            (tap_good),
+    .position        (tap_position),
+    .wanted_position (frame_position),
+    .busy            (eye_busy),
+    .found           (eye_found),
+    .centre          (eye_centre),
+    .width           (eye_width),
+    .found_position  (eye_position)
+  );
 
   // Targets of the step engine
   always_comb begin
@@ -428,8 +428,8 @@ module dbfn_rx_deskew #(
             end
           end
 
-          // The eye finders close their last run in this cycle
-          S_SWEEP_END: sweep_state <= data_sweep ? S_DATA_END : S_PICK;
+          // The eye finder closes the last runs of the sweep
+          S_SWEEP_END: if (!eye_busy) sweep_state <= data_sweep ? S_DATA_END : S_PICK;
 
           // Frame centre, then a long check there
           S_PICK: begin

@@ -1,28 +1,32 @@
-// Eye finder of one pair. It takes one observation a tap during a 0 to 127 sweep
-// (the bit position at which 0xFF00 held on every checked sample, or nothing) and
-// closes a run of taps whenever the position changes or the word is lost. A run
-// with both edges seen is centred on its middle. A run cut at a line end is centred
-// 50 taps from the middle of its crossing with the neighbouring bit's eye.
+// Eye finder of the nine pairs of a link, shared one pair a cycle. Every tap of a sweep
+// gives each pair one observation (the bit position at which 0xFF00 held on every
+// checked sample, or nothing), and a run of taps closes whenever the position changes or
+// the word is lost. A run with both edges seen is centred on its middle, and a run cut at
+// a line end 50 taps from the middle of its crossing with the neighbouring bit's eye.
+// The pair states circulate in a ring through a three-stage update, so every request
+// takes 11 cycles, and the results are read while the ring is at rest.
 module dbfn_rx_eye (
   input  logic       clk,
   input  logic       rst,
 
   input  logic       clear,
   input  logic       step,
-  input  logic [6:0] tap,
-  input  logic       seen,
-  input  logic [3:0] position,
   input  logic       finish,
-
-  input  logic       any_position,
+  input  logic [6:0] tap,
+  input  logic       data_pairs,
+  input  logic [8:0] seen,
+  input  logic [3:0] position [9],
   input  logic [3:0] wanted_position,
 
-  output logic       found,
-  output logic [6:0] centre,
-  output logic [6:0] width,
-  output logic [3:0] found_position
+  output logic       busy,
+  output logic [8:0] found,
+  output logic [6:0] centre [9],
+  output logic [6:0] width [9],
+  output logic [3:0] found_position [9]
 );
 
+  localparam int                PAIRS     = 9;
+  localparam int                LOOP      = PAIRS + 2;
   localparam int                HALF_UI   = 50;
   localparam int                MIN_SPAN  = 40;
   // Runs shorter than this are noise at an eye edge and are not remembered
@@ -30,144 +34,328 @@ module dbfn_rx_eye (
   localparam logic signed [9:0] FIRST_TAP = 10'sd16;
   localparam logic signed [9:0] LAST_TAP  = 10'sd111;
 
-  // Runs
-  logic       run_open;
-  logic [3:0] run_position;
-  logic [6:0] run_start;
-  logic       last_valid;
-  logic [3:0] last_position;
-  logic [6:0] last_end;
-  logic       cut_pending;
-  logic [3:0] cut_position;
-  logic [6:0] cut_end;
-  logic [1:0] candidates;
-  logic [1:0] wanted_runs;
+  typedef struct packed {
+    logic       run_open;
+    logic [3:0] run_position;
+    logic [6:0] run_start;
+    logic       last_valid;
+    logic [3:0] last_position;
+    logic [6:0] last_end;
+    logic       cut_pending;
+    logic [3:0] cut_position;
+    logic [6:0] cut_end;
+    logic [1:0] candidates;
+    logic [1:0] wanted_runs;
+    logic [6:0] centre;
+    logic [6:0] width;
+    logic [3:0] found_position;
+  } pair_state_t;
+
+  typedef enum logic [1:0] {PASS_CLEAR, PASS_STEP, PASS_FINISH} pass_t;
 
   function automatic logic neighbour(input logic [3:0] a, input logic [3:0] b);
     return a - b == 4'd1 || b - a == 4'd1;
   endfunction
 
-  // Run closing and opening in this step
-  logic       closing;
-  logic       opening;
+  // Requests wait here while a pass runs. A clear drops the steps before it.
+  logic       clear_pending;
+  logic       step_pending;
+  logic       finish_pending;
+  logic [6:0] pending_tap;
+  logic       pending_data;
+
+  logic       pass_run;
+  logic [3:0] pass_count;
+  logic       pass_start;
+  pass_t      pass_kind;
+  logic [6:0] pass_tap;
   logic [6:0] close_end;
-  logic       short_run;
 
-  assign closing   = run_open && ((step && (!seen || position != run_position)) || finish);
-  assign short_run = close_end - run_start < 7'(MIN_RUN - 1) && close_end >= run_start;
-  assign opening   = step && seen && (!run_open || position != run_position);
-  assign close_end = finish ? 7'd127 : tap - 7'd1;
+  // Observations, shifted along with the ring
+  logic [8:0] input_seen;
+  logic [3:0] input_position [9];
+  logic [8:0] input_active;
+  logic [8:0] input_frame;
 
-  // A cut-low run closing now is paired with the run opening in the same step
-  logic       pair_pending;
-  logic [3:0] pair_position;
-  logic [6:0] pair_end;
-
-  always_comb begin
-    pair_pending  = cut_pending;
-    pair_position = cut_position;
-    pair_end      = cut_end;
-    if (closing && !short_run && run_start == 7'd0 && close_end != 7'd127) begin
-      pair_pending  = 1'b1;
-      pair_position = run_position;
-      pair_end      = close_end;
-    end
-  end
-
-  // Centre of the run that ends here
-  logic              judge;
-  logic signed [9:0] judge_centre;
-  logic        [8:0] judge_width;
-  logic        [7:0] judge_span;
-  logic        [3:0] judge_position;
-
-  always_comb begin
-    judge          = 1'b0;
-    judge_centre   = '0;
-    judge_width    = '0;
-    judge_span     = '0;
-    judge_position = run_position;
-
-    if (closing && run_start != 7'd0 && close_end != 7'd127) begin
-      judge        = 1'b1;
-      judge_centre = 10'((9'(run_start) + 9'(close_end)) >> 1);
-      judge_width  = 9'(close_end) - 9'(run_start) + 9'd1;
-      judge_span   = 8'(judge_width);
-    end else if (closing && run_start != 7'd0 && close_end == 7'd127 && last_valid &&
-                 neighbour(last_position, run_position)) begin
-      judge        = 1'b1;
-      judge_centre = 10'((9'(last_end) + 9'(run_start)) >> 1) + 10'(HALF_UI);
-      judge_width  = 9'({judge_centre - 10'(run_start), 1'b0});
-      judge_span   = 8'd128 - 8'(run_start);
-    end else if (opening && pair_pending && neighbour(pair_position, position)) begin
-      judge          = 1'b1;
-      judge_centre   = 10'((9'(pair_end) + 9'(tap)) >> 1) - 10'(HALF_UI);
-      judge_width    = 9'({10'(pair_end) - judge_centre, 1'b0});
-      judge_span     = 8'(pair_end) + 8'd1;
-      judge_position = pair_position;
-    end
-  end
-
-  logic accept;
-
-  assign accept = judge && (any_position || judge_position == wanted_position) &&
-                  judge_span >= 8'(MIN_SPAN) &&
-                  judge_centre >= FIRST_TAP && judge_centre <= LAST_TAP;
+  assign pass_start = (clear_pending || step_pending || finish_pending) &&
+                      (!pass_run || pass_count == 4'(LOOP - 1));
+  assign busy       = pass_run || clear_pending || step_pending || finish_pending ||
+                      clear || step || finish;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      run_open       <= 1'b0;
-      run_position   <= '0;
-      run_start      <= '0;
-      last_valid     <= 1'b0;
-      last_position  <= '0;
-      last_end       <= '0;
-      cut_pending    <= 1'b0;
-      cut_position   <= '0;
-      cut_end        <= '0;
-      candidates     <= '0;
-      wanted_runs    <= '0;
-      centre         <= '0;
-      width          <= '0;
-      found_position <= '0;
-    end else if (clear) begin
-      run_open    <= 1'b0;
-      last_valid  <= 1'b0;
-      cut_pending <= 1'b0;
-      candidates  <= '0;
-      wanted_runs <= '0;
+      clear_pending  <= 1'b0;
+      step_pending   <= 1'b0;
+      finish_pending <= 1'b0;
+      pending_tap    <= '0;
+      pending_data   <= 1'b0;
+      pass_run       <= 1'b0;
+      pass_count     <= '0;
+      pass_kind      <= PASS_CLEAR;
+      pass_tap       <= '0;
+      close_end      <= '0;
+      input_seen     <= '0;
+      input_active   <= '0;
+      input_frame    <= '0;
+      for (int p = 0; p < PAIRS; p++) input_position[p] <= '0;
     end else begin
-      if (closing) run_open <= 1'b0;
-
-      if (closing && !short_run) begin
-        last_valid    <= 1'b1;
-        last_position <= run_position;
-        last_end      <= close_end;
-        if (run_position == wanted_position && wanted_runs != 2'd3) wanted_runs <= wanted_runs + 2'd1;
+      if (pass_run) begin
+        pass_count   <= pass_count + 4'd1;
+        input_seen   <= input_seen >> 1;
+        input_active <= input_active >> 1;
+        input_frame  <= input_frame >> 1;
+        for (int p = 0; p < PAIRS; p++) input_position[p] <= p == PAIRS - 1 ? 4'd0 : input_position[p + 1];
+        if (pass_count == 4'(LOOP - 1)) pass_run <= 1'b0;
       end
 
-      if (opening) begin
-        run_open     <= 1'b1;
-        run_position <= position;
-        run_start    <= tap;
+      if (pass_start) begin
+        pass_run     <= 1'b1;
+        pass_count   <= '0;
+        pass_tap     <= pending_tap;
+        input_seen   <= seen;
+        input_active <= pending_data ? 9'h0FF : 9'h100;
+        input_frame  <= 9'h100;
+        for (int p = 0; p < PAIRS; p++) input_position[p] <= position[p];
+        if (clear_pending) begin
+          pass_kind     <= PASS_CLEAR;
+          clear_pending <= 1'b0;
+        end else if (step_pending) begin
+          pass_kind    <= PASS_STEP;
+          close_end    <= pending_tap - 7'd1;
+          step_pending <= 1'b0;
+        end else begin
+          pass_kind      <= PASS_FINISH;
+          close_end      <= 7'd127;
+          finish_pending <= 1'b0;
+        end
       end
 
-      if (opening) cut_pending <= 1'b0;
-      else if (closing && !short_run && run_start == 7'd0 && close_end != 7'd127) begin
-        cut_pending  <= 1'b1;
-        cut_position <= run_position;
-        cut_end      <= close_end;
+      if (step) begin
+        step_pending <= 1'b1;
+        pending_tap  <= tap;
+        pending_data <= data_pairs;
       end
-
-      if (accept) begin
-        if (candidates != 2'd3) candidates <= candidates + 2'd1;
-        centre         <= 7'(judge_centre);
-        width          <= judge_width > 9'd127 ? 7'd127 : 7'(judge_width);
-        found_position <= judge_position;
+      if (finish) begin
+        finish_pending <= 1'b1;
+        pending_data   <= data_pairs;
+      end
+      if (clear) begin
+        clear_pending  <= 1'b1;
+        step_pending   <= 1'b0;
+        finish_pending <= 1'b0;
       end
     end
   end
 
-  assign found = candidates == 2'd1 && (any_position || wanted_runs <= 2'd1);
+  // Ring of pair states. At rest pair p sits in ring[p], and each pass turns it once.
+  pair_state_t ring [PAIRS];
+
+  // Stage one: run closing and opening, and the sums of every centre
+  typedef struct packed {
+    pair_state_t state;
+    logic        frame;
+    logic [3:0]  position;
+    logic        closing;
+    logic        opening;
+    logic        short_run;
+    logic [8:0]  both_width;
+    logic [6:0]  both_centre;
+    logic [6:0]  high_half;
+    logic [6:0]  low_half_now;
+    logic [6:0]  low_half_cut;
+  } run_stage_t;
+
+  run_stage_t run_next;
+  run_stage_t run_stage;
+
+  always_comb begin
+    logic       head_step;
+    logic       head_finish;
+    logic       moved;
+    logic [8:0] both_sum;
+    logic [8:0] high_sum;
+    logic [8:0] low_sum_now;
+    logic [8:0] low_sum_cut;
+
+    head_step   = pass_kind == PASS_STEP && input_active[0];
+    head_finish = pass_kind == PASS_FINISH && input_active[0];
+    moved       = !input_seen[0] || input_position[0] != ring[0].run_position;
+
+    run_next.state     = ring[0];
+    run_next.frame     = input_frame[0];
+    run_next.position  = input_position[0];
+    run_next.closing   = ring[0].run_open && ((head_step && moved) || head_finish);
+    run_next.opening   = head_step && input_seen[0] && (!ring[0].run_open || input_position[0] != ring[0].run_position);
+    run_next.short_run = close_end - ring[0].run_start < 7'(MIN_RUN - 1) && close_end >= ring[0].run_start;
+
+    both_sum    = 9'(ring[0].run_start) + 9'(close_end);
+    high_sum    = 9'(ring[0].last_end) + 9'(ring[0].run_start);
+    low_sum_now = 9'(close_end) + 9'(pass_tap);
+    low_sum_cut = 9'(ring[0].cut_end) + 9'(pass_tap);
+
+    run_next.both_width   = 9'(close_end) - 9'(ring[0].run_start) + 9'd1;
+    run_next.both_centre  = both_sum[7:1];
+    run_next.high_half    = high_sum[7:1];
+    run_next.low_half_now = low_sum_now[7:1];
+    run_next.low_half_cut = low_sum_cut[7:1];
+  end
+
+  // Stage two: run bookkeeping and the choice of centre
+  typedef struct packed {
+    pair_state_t       state;
+    logic              frame;
+    logic              judge;
+    logic              judge_high;
+    logic              judge_low;
+    logic signed [9:0] judge_centre;
+    logic [8:0]        both_width;
+    logic [7:0]        judge_span;
+    logic [3:0]        judge_position;
+    logic [6:0]        run_start;
+    logic [6:0]        pair_end;
+  } judge_stage_t;
+
+  judge_stage_t judge_next;
+  judge_stage_t judge_stage;
+
+  always_comb begin
+    pair_state_t       state;
+    logic              start_zero;
+    logic              end_last;
+    logic              pair_now;
+    logic              pair_pending;
+    logic [3:0]        pair_position;
+    logic [6:0]        pair_end;
+    logic [6:0]        low_half;
+    logic signed [9:0] high_centre;
+    logic signed [9:0] low_centre;
+
+    state      = run_stage.state;
+    start_zero = state.run_start == 7'd0;
+    end_last   = close_end == 7'd127;
+
+    // A cut-low run closing now is paired with the run opening in the same step
+    pair_now      = run_stage.closing && !run_stage.short_run && start_zero && !end_last;
+    pair_pending  = pair_now || state.cut_pending;
+    pair_position = pair_now ? state.run_position : state.cut_position;
+    pair_end      = pair_now ? close_end : state.cut_end;
+    low_half      = pair_now ? run_stage.low_half_now : run_stage.low_half_cut;
+
+    high_centre = 10'(run_stage.high_half) + 10'(HALF_UI);
+    low_centre  = 10'(low_half) - 10'(HALF_UI);
+
+    judge_next.frame          = run_stage.frame;
+    judge_next.both_width     = run_stage.both_width;
+    judge_next.run_start      = state.run_start;
+    judge_next.pair_end       = pair_end;
+    judge_next.judge          = 1'b0;
+    judge_next.judge_high     = 1'b0;
+    judge_next.judge_low      = 1'b0;
+    judge_next.judge_centre   = '0;
+    judge_next.judge_span     = '0;
+    judge_next.judge_position = state.run_position;
+
+    if (run_stage.closing && !start_zero && !end_last) begin
+      judge_next.judge        = 1'b1;
+      judge_next.judge_centre = 10'(run_stage.both_centre);
+      judge_next.judge_span   = 8'(run_stage.both_width);
+    end else if (run_stage.closing && !start_zero && end_last && state.last_valid &&
+                 neighbour(state.last_position, state.run_position)) begin
+      judge_next.judge        = 1'b1;
+      judge_next.judge_high   = 1'b1;
+      judge_next.judge_centre = high_centre;
+      judge_next.judge_span   = 8'd128 - 8'(state.run_start);
+    end else if (run_stage.opening && pair_pending && neighbour(pair_position, run_stage.position)) begin
+      judge_next.judge          = 1'b1;
+      judge_next.judge_low      = 1'b1;
+      judge_next.judge_centre   = low_centre;
+      judge_next.judge_span     = 8'(pair_end) + 8'd1;
+      judge_next.judge_position = pair_position;
+    end
+
+    // Run bookkeeping
+    if (pass_kind == PASS_CLEAR) begin
+      state.run_open    = 1'b0;
+      state.last_valid  = 1'b0;
+      state.cut_pending = 1'b0;
+      state.candidates  = '0;
+      state.wanted_runs = '0;
+    end else begin
+      if (run_stage.closing) state.run_open = 1'b0;
+
+      if (run_stage.closing && !run_stage.short_run) begin
+        state.last_valid    = 1'b1;
+        state.last_position = run_stage.state.run_position;
+        state.last_end      = close_end;
+        if (run_stage.state.run_position == wanted_position && state.wanted_runs != 2'd3)
+          state.wanted_runs = state.wanted_runs + 2'd1;
+      end
+
+      if (run_stage.opening) begin
+        state.run_open     = 1'b1;
+        state.run_position = run_stage.position;
+        state.run_start    = pass_tap;
+      end
+
+      if (run_stage.opening) state.cut_pending = 1'b0;
+      else if (pair_now) begin
+        state.cut_pending  = 1'b1;
+        state.cut_position = run_stage.state.run_position;
+        state.cut_end      = close_end;
+      end
+    end
+
+    judge_next.state = state;
+  end
+
+  // Stage three: acceptance of the centre
+  pair_state_t judged;
+
+  always_comb begin
+    logic              accept;
+    logic signed [9:0] high_offset;
+    logic signed [9:0] low_offset;
+    logic [8:0]        judge_width;
+
+    high_offset = judge_stage.judge_centre - 10'(judge_stage.run_start);
+    low_offset  = 10'(judge_stage.pair_end) - judge_stage.judge_centre;
+    judge_width = judge_stage.judge_high ? {high_offset[7:0], 1'b0} :
+                  judge_stage.judge_low  ? {low_offset[7:0], 1'b0} : judge_stage.both_width;
+
+    accept = judge_stage.judge && (judge_stage.frame || judge_stage.judge_position == wanted_position) &&
+             judge_stage.judge_span >= 8'(MIN_SPAN) &&
+             judge_stage.judge_centre >= FIRST_TAP && judge_stage.judge_centre <= LAST_TAP;
+
+    judged = judge_stage.state;
+    if (accept) begin
+      if (judged.candidates != 2'd3) judged.candidates = judged.candidates + 2'd1;
+      judged.centre         = 7'(judge_stage.judge_centre);
+      judged.width          = judge_width > 9'd127 ? 7'd127 : 7'(judge_width);
+      judged.found_position = judge_stage.judge_position;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      run_stage   <= '0;
+      judge_stage <= '0;
+      for (int p = 0; p < PAIRS; p++) ring[p] <= '0;
+    end else if (pass_run) begin
+      run_stage   <= run_next;
+      judge_stage <= judge_next;
+      for (int p = 0; p < PAIRS - 1; p++) ring[p] <= ring[p + 1];
+      ring[PAIRS - 1] <= judged;
+    end
+  end
+
+  // Results
+  always_comb begin
+    for (int p = 0; p < PAIRS; p++) begin
+      found[p]          = ring[p].candidates == 2'd1 && (p == PAIRS - 1 || ring[p].wanted_runs <= 2'd1);
+      centre[p]         = ring[p].centre;
+      width[p]          = ring[p].width;
+      found_position[p] = ring[p].found_position;
+    end
+  end
 
 endmodule
