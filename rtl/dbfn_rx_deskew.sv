@@ -163,29 +163,39 @@ module dbfn_rx_deskew #(
   logic signed [7:0] offsets [8];
   logic [6:0]        widths [9];
 
-  // Wanted tap of a data pair from the frame centre and its offset
-  logic signed [9:0] wanted [8];
+  // Wanted tap of a data pair from the frame centre and its offset. It is registered and
+  // lags both by a cycle, so a training result is followed only from the cycle after its
+  // offsets are written (S_DATA_FOLLOW).
   logic [6:0]        wanted_clamped [8];
   logic              range_alarm;
   logic              moved_alarm;
-  logic signed [7:0] moved;
 
-  always_comb begin
-    range_alarm = frame_centre == 7'd0 || frame_centre == 7'd127;
-    for (int p = 0; p < 8; p++) begin
-      wanted[p] = 10'(frame_centre) + 10'(offsets[p]);
-      if (wanted[p] < 0) begin
-        wanted_clamped[p] = 7'd0;
-        range_alarm       = 1'b1;
-      end else if (wanted[p] > 10'sd127) begin
-        wanted_clamped[p] = 7'd127;
-        range_alarm       = 1'b1;
-      end else begin
-        wanted_clamped[p] = 7'(wanted[p]);
+  always_ff @(posedge adc_clk or posedge tap_rst) begin
+    if (tap_rst) begin
+      range_alarm <= 1'b0;
+      moved_alarm <= 1'b0;
+      for (int p = 0; p < 8; p++) wanted_clamped[p] <= 7'd64;
+    end else begin
+      logic signed [9:0] wanted;
+      logic signed [7:0] moved;
+      logic              range_now;
+      range_now = frame_centre == 7'd0 || frame_centre == 7'd127;
+      for (int p = 0; p < 8; p++) begin
+        wanted = 10'(frame_centre) + 10'(offsets[p]);
+        if (wanted < 0) begin
+          wanted_clamped[p] <= 7'd0;
+          range_now          = 1'b1;
+        end else if (wanted > 10'sd127) begin
+          wanted_clamped[p] <= 7'd127;
+          range_now          = 1'b1;
+        end else begin
+          wanted_clamped[p] <= 7'(wanted);
+        end
       end
+      range_alarm <= range_now;
+      moved        = 8'(frame_centre) - 8'(frame_reference);
+      moved_alarm <= moved > $signed(8'(MOVED_LIMIT)) || moved < -$signed(8'(MOVED_LIMIT));
     end
-    moved = 8'(frame_centre) - 8'(frame_reference);
-    moved_alarm = moved > $signed(8'(MOVED_LIMIT)) || moved < -$signed(8'(MOVED_LIMIT));
   end
 
   // Requests from the control domain
@@ -210,7 +220,8 @@ module dbfn_rx_deskew #(
     S_START, S_WALK, S_SWEEP_MOVE, S_SWEEP_FLUSH, S_SWEEP_CHECK, S_SWEEP_NEXT,
     S_SWEEP_END, S_PICK, S_FINAL_MOVE, S_FINAL_FLUSH, S_FINAL_CHECK, S_PAD,
     S_DATA_END, S_DATA_SETTLE, S_ALIGN, S_IDLE,
-    S_PROBE_MOVE, S_PROBE_FLUSH, S_PROBE_CHECK, S_PROBE_RETURN, S_PROBE_SETTLE
+    S_PROBE_MOVE, S_PROBE_FLUSH, S_PROBE_CHECK, S_PROBE_RETURN, S_PROBE_SETTLE,
+    S_DATA_FOLLOW
   } sweep_state_t;
 
   sweep_state_t sweep_state;
@@ -275,22 +286,51 @@ module dbfn_rx_deskew #(
 
   // Probe taps, clamped to the line. Near the low end both probes go above the
   // centre (near one must pass, far one must fail), and near the high end below it.
+  // They are worked out over three cycles and lag the frame centre and width. That is
+  // safe because a probe starts PROBE_SAMPLES samples after either last changed.
   logic signed [8:0] half;
   logic signed [9:0] probe_high;
   logic signed [9:0] probe_low;
+  logic [1:0]        probe_mode_next;
+  logic [6:0]        probe_near;
+  logic [6:0]        probe_far;
 
-  always_comb begin
-    half       = 9'(widths[8] >> 1) - 9'(GUARD);
-    if (half < 9'sd2) half = 9'sd2;
-    probe_high = 10'(frame_centre) + 10'(half);
-    probe_low  = 10'(frame_centre) - 10'(half);
+  always_ff @(posedge adc_clk or posedge tap_rst) begin
+    if (tap_rst) begin
+      half            <= 9'sd2;
+      probe_high      <= '0;
+      probe_low       <= '0;
+      probe_mode_next <= '0;
+      probe_near      <= '0;
+      probe_far       <= '0;
+    end else begin
+      logic signed [8:0] half_now;
+      half_now    = 9'(widths[8] >> 1) - 9'(GUARD);
+      half       <= half_now < 9'sd2 ? 9'sd2 : half_now;
+      probe_high <= 10'(frame_centre) + 10'(half);
+      probe_low  <= 10'(frame_centre) - 10'(half);
+
+      if (probe_low < 0) begin
+        probe_mode_next <= 2'd1;
+        probe_near      <= 7'(probe_high);
+        probe_far       <= probe_high + 10'(2 * GUARD) > 10'sd127 ? 7'd127 : 7'(probe_high + 10'(2 * GUARD));
+      end else if (probe_high > 10'sd127) begin
+        probe_mode_next <= 2'd2;
+        probe_near      <= 7'(probe_low);
+        probe_far       <= probe_low < 10'(2 * GUARD) ? 7'd0 : 7'(probe_low - 10'(2 * GUARD));
+      end else begin
+        probe_mode_next <= 2'd0;
+        probe_near      <= 7'(probe_high);
+        probe_far       <= 7'(probe_low);
+      end
+    end
   end
 
   assign engine_enable = !logic_rst;
   assign sweeping      = sweep_state inside {S_START, S_WALK, S_SWEEP_MOVE, S_SWEEP_FLUSH,
                                              S_SWEEP_CHECK, S_SWEEP_NEXT, S_SWEEP_END, S_PICK, S_FINAL_MOVE,
                                              S_FINAL_FLUSH, S_FINAL_CHECK, S_PAD, S_DATA_END,
-                                             S_DATA_SETTLE};
+                                             S_DATA_FOLLOW, S_DATA_SETTLE};
 
   always_ff @(posedge adc_clk or posedge tap_rst) begin
     if (tap_rst) begin
@@ -506,6 +546,10 @@ module dbfn_rx_deskew #(
               frame_reference <= frame_centre;
             end
             data_sweep  <= 1'b0;
+            sweep_state <= S_DATA_FOLLOW;
+          end
+
+          S_DATA_FOLLOW: begin
             follow      <= 1'b1;
             sweep_state <= S_DATA_SETTLE;
           end
@@ -543,19 +587,9 @@ module dbfn_rx_deskew #(
               probe_pass   <= '0;
               probe_mask   <= 1'b1;
               follow       <= 1'b0;
-              if (probe_low < 0) begin
-                probe_mode   <= 2'd1;
-                probe_tap[0] <= 7'(probe_high);
-                probe_tap[1] <= probe_high + 10'(2 * GUARD) > 10'sd127 ? 7'd127 : 7'(probe_high + 10'(2 * GUARD));
-              end else if (probe_high > 10'sd127) begin
-                probe_mode   <= 2'd2;
-                probe_tap[0] <= 7'(probe_low);
-                probe_tap[1] <= probe_low < 10'(2 * GUARD) ? 7'd0 : 7'(probe_low - 10'(2 * GUARD));
-              end else begin
-                probe_mode   <= 2'd0;
-                probe_tap[0] <= 7'(probe_high);
-                probe_tap[1] <= 7'(probe_low);
-              end
+              probe_mode   <= probe_mode_next;
+              probe_tap[0] <= probe_near;
+              probe_tap[1] <= probe_far;
               frame_target <= frame_centre;
               data_target  <= frame_centre;
               sweep_state  <= S_PROBE_MOVE;
