@@ -150,11 +150,33 @@ module dbfn_rx_deskew #(
     end
   end
 
+  // Settled is predicted a cycle ahead to keep the tap compares out of the sequencer.
+  // Taps move only in the second cycle of a step and requests change only in the first,
+  // so while the targets hold, the next cycle is settled exactly when every pair is at
+  // its target now and no step is under way. A target write blocks it for two cycles,
+  // the second one for the registered wanted taps.
+  logic settled_next;
+  logic settled_ahead;
+  logic retarget;
+  logic retarget_late;
+
   always_comb begin
-    settled = !engine_enable ? 1'b0 : 1'b1;
+    settled_next = !step_phase || step_wanted == '0;
     for (int p = 0; p < 9; p++)
-      if (target[p] != taps[p] || step_wanted[p]) settled = 1'b0;
+      if (target[p] != taps[p]) settled_next = 1'b0;
   end
+
+  always_ff @(posedge adc_clk or posedge tap_rst) begin
+    if (tap_rst) begin
+      settled_ahead <= 1'b0;
+      retarget_late <= 1'b0;
+    end else begin
+      settled_ahead <= settled_next;
+      retarget_late <= retarget;
+    end
+  end
+
+  assign settled = engine_enable && settled_ahead && !retarget && !retarget_late;
 
   // Trained values, kept across every reset but the board reset
   logic [6:0]        frame_centre;
@@ -356,6 +378,7 @@ module dbfn_rx_deskew #(
       eye_clear         <= 1'b0;
       eye_step          <= 1'b0;
       eye_finish        <= 1'b0;
+      retarget          <= 1'b1;
       frame_centre      <= 7'd64;
       frame_reference   <= 7'd64;
       frame_position    <= '0;
@@ -377,11 +400,14 @@ module dbfn_rx_deskew #(
       eye_clear  <= 1'b0;
       eye_step   <= 1'b0;
       eye_finish <= 1'b0;
+      retarget   <= 1'b0;
 
       // Offset writes
       write_seen <= write_toggle_adc;
-      if (write_toggle_adc != write_seen && write_pair < 4'd8)
+      if (write_toggle_adc != write_seen && write_pair < 4'd8) begin
         offsets[write_pair[2:0]] <= write_offset;
+        retarget                 <= 1'b1;
+      end
 
       // Train requests wait for the idle state
       start_seen <= start_toggle_adc;
@@ -400,6 +426,7 @@ module dbfn_rx_deskew #(
         frame_target   <= taps[8];
         data_sweep     <= 1'b0;
         follow         <= 1'b0;
+        retarget       <= 1'b1;
       end else begin
         unique case (sweep_state)
           S_START: begin
@@ -409,6 +436,7 @@ module dbfn_rx_deskew #(
             follow       <= 1'b0;
             probe_mask   <= 1'b0;
             frame_target <= 7'd0;
+            retarget     <= 1'b1;
             eye_clear    <= 1'b1;
             sweep_state  <= S_WALK;
           end
@@ -462,6 +490,7 @@ module dbfn_rx_deskew #(
               sweep_state <= S_SWEEP_END;
             end else begin
               sweep_tap <= sweep_tap + 7'd1;
+              retarget  <= 1'b1;
               if (data_sweep) data_target <= sweep_tap + 7'd1;
               else            frame_target <= sweep_tap + 7'd1;
               sweep_state <= S_SWEEP_MOVE;
@@ -475,6 +504,7 @@ module dbfn_rx_deskew #(
           S_PICK: begin
             final_good   <= eye_found[8];
             frame_target <= eye_found[8] ? eye_centre[8] : frame_centre;
+            retarget     <= 1'b1;
             sweep_state  <= S_FINAL_MOVE;
           end
 
@@ -518,6 +548,7 @@ module dbfn_rx_deskew #(
               end else begin
                 frame_failed   <= 1'b0;
                 frame_centre   <= eye_centre[8];
+                retarget       <= 1'b1;
                 frame_position <= eye_position[8];
                 widths[8]      <= eye_width[8];
                 if (pattern) begin
@@ -546,11 +577,13 @@ module dbfn_rx_deskew #(
               frame_reference <= frame_centre;
             end
             data_sweep  <= 1'b0;
+            retarget    <= 1'b1;
             sweep_state <= S_DATA_FOLLOW;
           end
 
           S_DATA_FOLLOW: begin
             follow      <= 1'b1;
+            retarget    <= 1'b1;
             sweep_state <= S_DATA_SETTLE;
           end
 
@@ -592,6 +625,7 @@ module dbfn_rx_deskew #(
               probe_tap[1] <= probe_far;
               frame_target <= frame_centre;
               data_target  <= frame_centre;
+              retarget     <= 1'b1;
               sweep_state  <= S_PROBE_MOVE;
             end
           end
@@ -599,6 +633,7 @@ module dbfn_rx_deskew #(
           // Drift tracking on the frame pair alone
           S_PROBE_MOVE: begin
             frame_target <= probe_tap[probe_index[0]];
+            if (frame_target != probe_tap[probe_index[0]]) retarget <= 1'b1;
             sample_count <= '0;
             wait_count   <= '0;
             if (frame_target == probe_tap[probe_index[0]] && settled) sweep_state <= S_PROBE_FLUSH;
@@ -647,6 +682,7 @@ module dbfn_rx_deskew #(
               end
             endcase
             follow      <= 1'b1;
+            retarget    <= 1'b1;
             wait_count  <= '0;
             sweep_state <= S_PROBE_SETTLE;
           end
@@ -672,6 +708,7 @@ module dbfn_rx_deskew #(
           done_failing <= 9'h1FF;
           done_toggle  <= !done_toggle;
           data_sweep   <= 1'b0;
+          retarget     <= 1'b1;
           sweep_state  <= S_START;
         end
       end
