@@ -40,7 +40,7 @@ module dbfn_rx_eye (
     logic [6:0] run_start;
     logic       last_valid;
     logic [3:0] last_position;
-    logic [6:0] last_end;
+    logic [7:0] last_end_shifted;
     logic       cut_pending;
     logic [3:0] cut_position;
     logic [6:0] cut_end;
@@ -70,6 +70,10 @@ module dbfn_rx_eye (
   pass_t      pass_kind;
   logic [6:0] pass_tap;
   logic [6:0] close_end;
+  logic       end_last;
+  // Pass values with twice the half UI folded in, so every centre takes one adder
+  logic [7:0]        close_end_shifted;
+  logic signed [7:0] tap_shifted;
 
   // Observations, shifted along with the ring
   logic [8:0] input_seen;
@@ -94,6 +98,9 @@ module dbfn_rx_eye (
       pass_kind      <= PASS_CLEAR;
       pass_tap       <= '0;
       close_end      <= '0;
+      end_last       <= 1'b0;
+      close_end_shifted <= '0;
+      tap_shifted    <= '0;
       input_seen     <= '0;
       input_active   <= '0;
       input_frame    <= '0;
@@ -112,6 +119,7 @@ module dbfn_rx_eye (
         pass_run     <= 1'b1;
         pass_count   <= '0;
         pass_tap     <= pending_tap;
+        tap_shifted  <= 8'(pending_tap) - 8'(2 * HALF_UI);
         input_seen   <= seen;
         input_active <= pending_data ? 9'h0FF : 9'h100;
         input_frame  <= 9'h100;
@@ -122,10 +130,14 @@ module dbfn_rx_eye (
         end else if (step_pending) begin
           pass_kind    <= PASS_STEP;
           close_end    <= pending_tap - 7'd1;
+          end_last     <= pending_tap == 7'd0;
+          close_end_shifted <= 8'(pending_tap - 7'd1) + 8'(2 * HALF_UI);
           step_pending <= 1'b0;
         end else begin
           pass_kind      <= PASS_FINISH;
           close_end      <= 7'd127;
+          end_last       <= 1'b1;
+          close_end_shifted <= 8'(127 + 2 * HALF_UI);
           finish_pending <= 1'b0;
         end
       end
@@ -150,54 +162,66 @@ module dbfn_rx_eye (
   // Ring of pair states. At rest pair p sits in ring[p], and each pass turns it once.
   pair_state_t ring [PAIRS];
 
-  // Stage one: run closing and opening, and the sums of every centre
+  // Stage one: run closing and opening, every centre and the neighbour tests
   typedef struct packed {
-    pair_state_t state;
-    logic        frame;
-    logic [3:0]  position;
-    logic        closing;
-    logic        opening;
-    logic        short_run;
-    logic [8:0]  both_width;
-    logic [6:0]  both_centre;
-    logic [6:0]  high_half;
-    logic [6:0]  low_half_now;
-    logic [6:0]  low_half_cut;
+    pair_state_t       state;
+    logic              frame;
+    logic [3:0]        position;
+    logic              closing;
+    logic              opening;
+    logic              short_run;
+    logic              pair_now;
+    logic              near_high;
+    logic              near_now;
+    logic              near_cut;
+    logic              wanted_run;
+    logic [8:0]        both_width;
+    logic [6:0]        both_centre;
+    logic [7:0]        high_centre;
+    logic signed [9:0] low_centre_now;
+    logic signed [9:0] low_centre_cut;
   } run_stage_t;
 
   run_stage_t run_next;
   run_stage_t run_stage;
 
   always_comb begin
-    logic       head_step;
-    logic       head_finish;
-    logic       moved;
-    logic [8:0] both_sum;
-    logic [8:0] high_sum;
-    logic [8:0] low_sum_now;
-    logic [8:0] low_sum_cut;
+    pair_state_t       head;
+    logic              head_step;
+    logic              head_finish;
+    logic              moved;
+    logic [8:0]        both_sum;
+    logic [8:0]        high_sum;
+    logic signed [9:0] low_sum_now;
+    logic signed [9:0] low_sum_cut;
 
+    head        = ring[0];
     head_step   = pass_kind == PASS_STEP && input_active[0];
     head_finish = pass_kind == PASS_FINISH && input_active[0];
-    moved       = !input_seen[0] || input_position[0] != ring[0].run_position;
+    moved       = !input_seen[0] || input_position[0] != head.run_position;
 
-    run_next.state     = ring[0];
-    run_next.frame     = input_frame[0];
-    run_next.position  = input_position[0];
-    run_next.closing   = ring[0].run_open && ((head_step && moved) || head_finish);
-    run_next.opening   = head_step && input_seen[0] && (!ring[0].run_open || input_position[0] != ring[0].run_position);
-    run_next.short_run = close_end - ring[0].run_start < 7'(MIN_RUN - 1) && close_end >= ring[0].run_start;
+    run_next.state      = head;
+    run_next.frame      = input_frame[0];
+    run_next.position   = input_position[0];
+    run_next.closing    = head.run_open && ((head_step && moved) || head_finish);
+    run_next.opening    = head_step && input_seen[0] && (!head.run_open || input_position[0] != head.run_position);
+    run_next.short_run  = close_end - head.run_start < 7'(MIN_RUN - 1) && close_end >= head.run_start;
+    run_next.pair_now   = run_next.closing && !run_next.short_run && head.run_start == 7'd0 && !end_last;
+    run_next.near_high  = neighbour(head.last_position, head.run_position);
+    run_next.near_now   = neighbour(head.run_position, input_position[0]);
+    run_next.near_cut   = neighbour(head.cut_position, input_position[0]);
+    run_next.wanted_run = head.run_position == wanted_position;
 
-    both_sum    = 9'(ring[0].run_start) + 9'(close_end);
-    high_sum    = 9'(ring[0].last_end) + 9'(ring[0].run_start);
-    low_sum_now = 9'(close_end) + 9'(pass_tap);
-    low_sum_cut = 9'(ring[0].cut_end) + 9'(pass_tap);
+    both_sum    = 9'(head.run_start) + 9'(close_end);
+    high_sum    = 9'(head.last_end_shifted) + 9'(head.run_start);
+    low_sum_now = 10'(close_end) + 10'(tap_shifted);
+    low_sum_cut = 10'(head.cut_end) + 10'(tap_shifted);
 
-    run_next.both_width   = 9'(close_end) - 9'(ring[0].run_start) + 9'd1;
-    run_next.both_centre  = both_sum[7:1];
-    run_next.high_half    = high_sum[7:1];
-    run_next.low_half_now = low_sum_now[7:1];
-    run_next.low_half_cut = low_sum_cut[7:1];
+    run_next.both_width     = 9'(close_end) - 9'(head.run_start) + 9'd1;
+    run_next.both_centre    = both_sum[7:1];
+    run_next.high_centre    = high_sum[8:1];
+    run_next.low_centre_now = low_sum_now >>> 1;
+    run_next.low_centre_cut = low_sum_cut >>> 1;
   end
 
   // Stage two: run bookkeeping and the choice of centre
@@ -219,30 +243,13 @@ module dbfn_rx_eye (
   judge_stage_t judge_stage;
 
   always_comb begin
-    pair_state_t       state;
-    logic              start_zero;
-    logic              end_last;
-    logic              pair_now;
-    logic              pair_pending;
-    logic [3:0]        pair_position;
-    logic [6:0]        pair_end;
-    logic [6:0]        low_half;
-    logic signed [9:0] high_centre;
-    logic signed [9:0] low_centre;
+    pair_state_t state;
+    logic        start_zero;
+    logic [6:0]  pair_end;
 
     state      = run_stage.state;
     start_zero = state.run_start == 7'd0;
-    end_last   = close_end == 7'd127;
-
-    // A cut-low run closing now is paired with the run opening in the same step
-    pair_now      = run_stage.closing && !run_stage.short_run && start_zero && !end_last;
-    pair_pending  = pair_now || state.cut_pending;
-    pair_position = pair_now ? state.run_position : state.cut_position;
-    pair_end      = pair_now ? close_end : state.cut_end;
-    low_half      = pair_now ? run_stage.low_half_now : run_stage.low_half_cut;
-
-    high_centre = 10'(run_stage.high_half) + 10'(HALF_UI);
-    low_centre  = 10'(low_half) - 10'(HALF_UI);
+    pair_end   = run_stage.pair_now ? close_end : state.cut_end;
 
     judge_next.frame          = run_stage.frame;
     judge_next.both_width     = run_stage.both_width;
@@ -255,22 +262,23 @@ module dbfn_rx_eye (
     judge_next.judge_span     = '0;
     judge_next.judge_position = state.run_position;
 
+    // A cut-low run closing now is paired with the run opening in the same step
     if (run_stage.closing && !start_zero && !end_last) begin
       judge_next.judge        = 1'b1;
       judge_next.judge_centre = 10'(run_stage.both_centre);
       judge_next.judge_span   = 8'(run_stage.both_width);
-    end else if (run_stage.closing && !start_zero && end_last && state.last_valid &&
-                 neighbour(state.last_position, state.run_position)) begin
+    end else if (run_stage.closing && !start_zero && end_last && state.last_valid && run_stage.near_high) begin
       judge_next.judge        = 1'b1;
       judge_next.judge_high   = 1'b1;
-      judge_next.judge_centre = high_centre;
+      judge_next.judge_centre = 10'(run_stage.high_centre);
       judge_next.judge_span   = 8'd128 - 8'(state.run_start);
-    end else if (run_stage.opening && pair_pending && neighbour(pair_position, run_stage.position)) begin
+    end else if (run_stage.opening && (run_stage.pair_now ? run_stage.near_now
+                                                           : state.cut_pending && run_stage.near_cut)) begin
       judge_next.judge          = 1'b1;
       judge_next.judge_low      = 1'b1;
-      judge_next.judge_centre   = low_centre;
+      judge_next.judge_centre   = run_stage.pair_now ? run_stage.low_centre_now : run_stage.low_centre_cut;
       judge_next.judge_span     = 8'(pair_end) + 8'd1;
-      judge_next.judge_position = pair_position;
+      judge_next.judge_position = run_stage.pair_now ? state.run_position : state.cut_position;
     end
 
     // Run bookkeeping
@@ -284,11 +292,10 @@ module dbfn_rx_eye (
       if (run_stage.closing) state.run_open = 1'b0;
 
       if (run_stage.closing && !run_stage.short_run) begin
-        state.last_valid    = 1'b1;
-        state.last_position = run_stage.state.run_position;
-        state.last_end      = close_end;
-        if (run_stage.state.run_position == wanted_position && state.wanted_runs != 2'd3)
-          state.wanted_runs = state.wanted_runs + 2'd1;
+        state.last_valid       = 1'b1;
+        state.last_position    = run_stage.state.run_position;
+        state.last_end_shifted = close_end_shifted;
+        if (run_stage.wanted_run && state.wanted_runs != 2'd3) state.wanted_runs = state.wanted_runs + 2'd1;
       end
 
       if (run_stage.opening) begin
@@ -298,7 +305,7 @@ module dbfn_rx_eye (
       end
 
       if (run_stage.opening) state.cut_pending = 1'b0;
-      else if (pair_now) begin
+      else if (run_stage.pair_now) begin
         state.cut_pending  = 1'b1;
         state.cut_position = run_stage.state.run_position;
         state.cut_end      = close_end;
