@@ -69,8 +69,7 @@ module dbfn_rx_deskew #(
     end
   end
 
-  // Word position of every pair, once a sample. The four gear cycles of a window see
-  // the 16 bit positions once each.
+  // Word position of every pair, once a sample
   logic [8:0] window_found;
   logic [8:0] window_multiple;
   logic [3:0] window_position [9];
@@ -91,19 +90,21 @@ module dbfn_rx_deskew #(
     end else begin
       sample_strobe <= gear_count == 2'd3;
       for (int p = 0; p < 9; p++) begin
+        logic [3:0] match;
+        logic       carry_on;
+        logic [1:0] last;
         logic       found_now;
         logic       multiple_now;
         logic [3:0] position_now;
-        found_now    = window_found[p] && gear_count != 2'd0;
-        multiple_now = window_multiple[p] && gear_count != 2'd0;
-        position_now = window_position[p];
-        for (int s = 0; s < 4; s++) begin
-          if (history[p][s +: 16] == FRAME_WORD) begin
-            if (found_now && position_now != {gear_count, 2'b00} - 4'(s)) multiple_now = 1'b1;
-            found_now    = 1'b1;
-            position_now = {gear_count, 2'b00} - 4'(s);
-          end
-        end
+        for (int s = 0; s < 4; s++) match[s] = history[p][s +: 16] == FRAME_WORD;
+        last = match[3] ? 2'd3 : match[2] ? 2'd2 : match[1] ? 2'd1 : 2'd0;
+
+        // 0xFF00 matches at one offset of a cycle at most, and a window sees every
+        // position once, so a second match in a window is at another position.
+        carry_on     = gear_count != 2'd0;
+        found_now    = (window_found[p] && carry_on) || match != '0;
+        multiple_now = (window_multiple[p] && carry_on) || (window_found[p] && carry_on && match != '0);
+        position_now = match != '0 ? {gear_count, 2'b00} - 4'(last) : window_position[p];
         window_found[p]    <= found_now;
         window_multiple[p] <= multiple_now;
         window_position[p] <= position_now;
