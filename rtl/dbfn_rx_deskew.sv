@@ -145,7 +145,7 @@ module dbfn_rx_deskew #(
           step_wanted[p]     <= engine_enable && delay_loadn && target[p] != taps[p];
         end else begin
           delay_move[p] <= step_wanted[p];
-          if (step_wanted[p]) taps[p] <= delay_direction[p] ? taps[p] - 7'd1 : taps[p] + 7'd1;
+          if (step_wanted[p]) taps[p] <= taps[p] + {{6{delay_direction[p]}}, 1'b1};
         end
       end
     end
