@@ -190,7 +190,7 @@ module dbfn_rx_eye (
     logic              head_step;
     logic              head_finish;
     logic              moved;
-    logic [8:0]        both_sum;
+    logic [7:0]        both_sum;
     logic [8:0]        high_sum;
     logic signed [9:0] low_sum_now;
     logic signed [9:0] low_sum_cut;
@@ -212,14 +212,14 @@ module dbfn_rx_eye (
     run_next.near_cut   = neighbour(head.cut_position, input_position[0]);
     run_next.wanted_run = head.run_position == wanted_position;
 
-    both_sum    = 9'(head.run_start) + 9'(close_end);
+    both_sum    = 8'(head.run_start) + 8'(close_end);
     high_sum    = 9'(head.last_end_shifted) + 9'(head.run_start);
     low_sum_now = 10'(close_end) + 10'(tap_shifted);
     low_sum_cut = 10'(head.cut_end) + 10'(tap_shifted);
 
     run_next.both_width     = 9'(close_end) - 9'(head.run_start) + 9'd1;
-    run_next.both_centre    = both_sum[7:1];
-    run_next.high_centre    = high_sum[8:1];
+    run_next.both_centre    = 7'(both_sum >> 1);
+    run_next.high_centre    = 8'(high_sum >> 1);
     run_next.low_centre_now = low_sum_now >>> 1;
     run_next.low_centre_cut = low_sum_cut >>> 1;
   end
@@ -320,14 +320,14 @@ module dbfn_rx_eye (
 
   always_comb begin
     logic              accept;
-    logic signed [9:0] high_offset;
-    logic signed [9:0] low_offset;
+    logic [7:0]        high_offset;
+    logic [7:0]        low_offset;
     logic [8:0]        judge_width;
 
-    high_offset = judge_stage.judge_centre - 10'(judge_stage.run_start);
-    low_offset  = 10'(judge_stage.pair_end) - judge_stage.judge_centre;
-    judge_width = judge_stage.judge_high ? {high_offset[7:0], 1'b0} :
-                  judge_stage.judge_low  ? {low_offset[7:0], 1'b0} : judge_stage.both_width;
+    high_offset = 8'(judge_stage.judge_centre - 10'(judge_stage.run_start));
+    low_offset  = 8'(10'(judge_stage.pair_end) - judge_stage.judge_centre);
+    judge_width = judge_stage.judge_high ? {high_offset, 1'b0} :
+                  judge_stage.judge_low  ? {low_offset, 1'b0} : judge_stage.both_width;
 
     accept = judge_stage.judge && (judge_stage.frame || judge_stage.judge_position == wanted_position) &&
              judge_stage.judge_span >= 8'(MIN_SPAN) &&
