@@ -276,7 +276,6 @@ module dbfn_rx_deskew #(
   // Eye finder, shared by the nine pairs
   logic       eye_clear;
   logic       eye_step;
-  logic       eye_finish;
   logic       eye_busy;
   logic [8:0] eye_found;
   logic [6:0] eye_centre [9];
@@ -288,7 +287,6 @@ module dbfn_rx_deskew #(
     .rst             (tap_rst),
     .clear           (eye_clear),
     .step            (eye_step),
-    .finish          (eye_finish),
     .tap             (sweep_tap),
     .data_pairs      (data_sweep),
     .seen            (tap_good),
@@ -378,7 +376,6 @@ module dbfn_rx_deskew #(
       follow            <= 1'b1;
       eye_clear         <= 1'b0;
       eye_step          <= 1'b0;
-      eye_finish        <= 1'b0;
       retarget          <= 1'b1;
       frame_centre      <= 7'd64;
       frame_reference   <= 7'd64;
@@ -400,7 +397,6 @@ module dbfn_rx_deskew #(
     end else begin
       eye_clear  <= 1'b0;
       eye_step   <= 1'b0;
-      eye_finish <= 1'b0;
       retarget   <= 1'b0;
 
       // Offset writes
@@ -487,7 +483,6 @@ module dbfn_rx_deskew #(
 
           S_SWEEP_NEXT: begin
             if (sweep_tap == 7'd127) begin
-              eye_finish  <= 1'b1;
               sweep_state <= S_SWEEP_END;
             end else begin
               sweep_tap <= sweep_tap + 7'd1;

@@ -1,17 +1,16 @@
 // Eye finder of the nine pairs of a link, shared one pair a cycle. Every tap of a sweep
 // gives each pair one observation (the bit position at which 0xFF00 held on every
 // checked sample, or nothing), and a run of taps closes whenever the position changes or
-// the word is lost. A run with both edges seen is centred on its middle, and a run cut at
-// a line end 50 taps from the middle of its crossing with the neighbouring bit's eye.
-// The pair states circulate in a ring through a three-stage update, so every request
-// takes 11 cycles, and the results are read while the ring is at rest.
+// the word is lost, or at tap 127. A run with both edges seen is centred on its middle,
+// and a run cut at a line end 50 taps from the middle of its crossing with the
+// neighbouring bit's eye. The pair states circulate in a ring through a three-stage
+// update, so every request takes 11 cycles, and the results are read at rest.
 module dbfn_rx_eye (
   input  logic       clk,
   input  logic       rst,
 
   input  logic       clear,
   input  logic       step,
-  input  logic       finish,
   input  logic [6:0] tap,
   input  logic       data_pairs,
   input  logic [8:0] seen,
@@ -51,8 +50,6 @@ module dbfn_rx_eye (
     logic [3:0] found_position;
   } pair_state_t;
 
-  typedef enum logic [1:0] {PASS_CLEAR, PASS_STEP, PASS_FINISH} pass_t;
-
   function automatic logic neighbour(input logic [3:0] a, input logic [3:0] b);
     return a - b == 4'd1 || b - a == 4'd1;
   endfunction
@@ -60,15 +57,15 @@ module dbfn_rx_eye (
   // Requests wait here while a pass runs. A clear drops the steps before it.
   logic       clear_pending;
   logic       step_pending;
-  logic       finish_pending;
   logic [6:0] pending_tap;
   logic       pending_data;
 
   logic       pass_run;
   logic [3:0] pass_count;
   logic       pass_start;
-  pass_t      pass_kind;
+  logic       pass_step;
   logic [6:0] pass_tap;
+  logic       last_step;
   logic [6:0] close_end;
   logic       end_last;
   // Pass values with twice the half UI folded in, so every centre takes one adder
@@ -81,22 +78,20 @@ module dbfn_rx_eye (
   logic [8:0] input_active;
   logic [8:0] input_frame;
 
-  assign pass_start = (clear_pending || step_pending || finish_pending) &&
-                      (!pass_run || pass_count == 4'(LOOP - 1));
-  assign busy       = pass_run || clear_pending || step_pending || finish_pending ||
-                      clear || step || finish;
+  assign pass_start = (clear_pending || step_pending) && (!pass_run || pass_count == 4'(LOOP - 1));
+  assign busy       = pass_run || clear_pending || step_pending || clear || step;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       clear_pending  <= 1'b0;
       step_pending   <= 1'b0;
-      finish_pending <= 1'b0;
       pending_tap    <= '0;
       pending_data   <= 1'b0;
       pass_run       <= 1'b0;
       pass_count     <= '0;
-      pass_kind      <= PASS_CLEAR;
+      pass_step      <= 1'b0;
       pass_tap       <= '0;
+      last_step      <= 1'b0;
       close_end      <= '0;
       end_last       <= 1'b0;
       close_end_shifted <= '0;
@@ -118,28 +113,19 @@ module dbfn_rx_eye (
       if (pass_start) begin
         pass_run     <= 1'b1;
         pass_count   <= '0;
+        pass_step    <= !clear_pending;
         pass_tap     <= pending_tap;
+        last_step    <= pending_tap == 7'd127;
+        close_end    <= pending_tap - 7'd1;
+        end_last     <= pending_tap == 7'd0;
         tap_shifted  <= 8'(pending_tap) - 8'(2 * HALF_UI);
+        close_end_shifted <= 8'(pending_tap - 7'd1) + 8'(2 * HALF_UI);
         input_seen   <= seen;
         input_active <= pending_data ? 9'h0FF : 9'h100;
         input_frame  <= 9'h100;
         for (int p = 0; p < PAIRS; p++) input_position[p] <= position[p];
-        if (clear_pending) begin
-          pass_kind     <= PASS_CLEAR;
-          clear_pending <= 1'b0;
-        end else if (step_pending) begin
-          pass_kind    <= PASS_STEP;
-          close_end    <= pending_tap - 7'd1;
-          end_last     <= pending_tap == 7'd0;
-          close_end_shifted <= 8'(pending_tap - 7'd1) + 8'(2 * HALF_UI);
-          step_pending <= 1'b0;
-        end else begin
-          pass_kind      <= PASS_FINISH;
-          close_end      <= 7'd127;
-          end_last       <= 1'b1;
-          close_end_shifted <= 8'(127 + 2 * HALF_UI);
-          finish_pending <= 1'b0;
-        end
+        if (clear_pending) clear_pending <= 1'b0;
+        else               step_pending  <= 1'b0;
       end
 
       if (step) begin
@@ -147,14 +133,9 @@ module dbfn_rx_eye (
         pending_tap  <= tap;
         pending_data <= data_pairs;
       end
-      if (finish) begin
-        finish_pending <= 1'b1;
-        pending_data   <= data_pairs;
-      end
       if (clear) begin
-        clear_pending  <= 1'b1;
-        step_pending   <= 1'b0;
-        finish_pending <= 1'b0;
+        clear_pending <= 1'b1;
+        step_pending  <= 1'b0;
       end
     end
   end
@@ -169,6 +150,7 @@ module dbfn_rx_eye (
     logic [3:0]        position;
     logic              closing;
     logic              opening;
+    logic              end_here;
     logic              short_run;
     logic              pair_now;
     logic              near_high;
@@ -188,25 +170,29 @@ module dbfn_rx_eye (
   always_comb begin
     pair_state_t       head;
     logic              head_step;
-    logic              head_finish;
     logic              moved;
+    logic              to_end;
     logic [7:0]        both_sum;
     logic [8:0]        high_sum;
     logic signed [9:0] low_sum_now;
     logic signed [9:0] low_sum_cut;
 
     head        = ring[0];
-    head_step   = pass_kind == PASS_STEP && input_active[0];
-    head_finish = pass_kind == PASS_FINISH && input_active[0];
+    head_step   = pass_step && input_active[0];
     moved       = !input_seen[0] || input_position[0] != head.run_position;
+
+    // A run still open at the last tap closes there, ending at 127
+    to_end      = last_step && head.run_open && !moved;
 
     run_next.state      = head;
     run_next.frame      = input_frame[0];
     run_next.position   = input_position[0];
-    run_next.closing    = head.run_open && ((head_step && moved) || head_finish);
+    run_next.closing    = head.run_open && head_step && (moved || last_step);
     run_next.opening    = head_step && input_seen[0] && (!head.run_open || input_position[0] != head.run_position);
-    run_next.short_run  = close_end - head.run_start < 7'(MIN_RUN - 1) && close_end >= head.run_start;
-    run_next.pair_now   = run_next.closing && !run_next.short_run && head.run_start == 7'd0 && !end_last;
+    run_next.end_here   = end_last || to_end;
+    run_next.short_run  = to_end ? 7'd127 - head.run_start < 7'(MIN_RUN - 1) :
+                                   close_end - head.run_start < 7'(MIN_RUN - 1) && close_end >= head.run_start;
+    run_next.pair_now   = run_next.closing && !run_next.short_run && head.run_start == 7'd0 && !run_next.end_here;
     run_next.near_high  = neighbour(head.last_position, head.run_position);
     run_next.near_now   = neighbour(head.run_position, input_position[0]);
     run_next.near_cut   = neighbour(head.cut_position, input_position[0]);
@@ -263,11 +249,12 @@ module dbfn_rx_eye (
     judge_next.judge_position = state.run_position;
 
     // A cut-low run closing now is paired with the run opening in the same step
-    if (run_stage.closing && !start_zero && !end_last) begin
+    if (run_stage.closing && !start_zero && !run_stage.end_here) begin
       judge_next.judge        = 1'b1;
       judge_next.judge_centre = 10'(run_stage.both_centre);
       judge_next.judge_span   = 8'(run_stage.both_width);
-    end else if (run_stage.closing && !start_zero && end_last && state.last_valid && run_stage.near_high) begin
+    end else if (run_stage.closing && !start_zero && run_stage.end_here && state.last_valid &&
+                 run_stage.near_high) begin
       judge_next.judge        = 1'b1;
       judge_next.judge_high   = 1'b1;
       judge_next.judge_centre = 10'(run_stage.high_centre);
@@ -282,7 +269,7 @@ module dbfn_rx_eye (
     end
 
     // Run bookkeeping
-    if (pass_kind == PASS_CLEAR) begin
+    if (!pass_step) begin
       state.run_open    = 1'b0;
       state.last_valid  = 1'b0;
       state.cut_pending = 1'b0;
@@ -294,7 +281,7 @@ module dbfn_rx_eye (
       if (run_stage.closing && !run_stage.short_run) begin
         state.last_valid       = 1'b1;
         state.last_position    = run_stage.state.run_position;
-        state.last_end_shifted = close_end_shifted;
+        state.last_end_shifted = run_stage.end_here ? 8'(127 + 2 * HALF_UI) : close_end_shifted;
         if (run_stage.wanted_run && state.wanted_runs != 2'd3) state.wanted_runs = state.wanted_runs + 2'd1;
       end
 
