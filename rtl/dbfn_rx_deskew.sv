@@ -308,7 +308,7 @@ module dbfn_rx_deskew #(
   // Probe taps, clamped to the line. Near the low end both probes go above the
   // centre (near one must pass, far one must fail), and near the high end below it.
   // They are worked out over three cycles and lag the frame centre and width. That is
-  // safe because a probe starts PROBE_SAMPLES samples after either last changed.
+  // safe because a probe starts at least PROBE_SAMPLES samples after either changed.
   logic signed [8:0] half;
   logic signed [9:0] probe_high;
   logic signed [9:0] probe_low;

@@ -60,15 +60,15 @@ module dbfn_rx_eye (
   logic [6:0] pending_tap;
   logic       pending_data;
 
-  logic       pass_run;
-  logic [3:0] pass_count;
-  logic       pass_start;
-  logic       pass_step;
-  logic [6:0] pass_tap;
-  logic       last_step;
-  logic [6:0] close_end;
-  logic       end_last;
-  // Pass values with twice the half UI folded in, so every centre takes one adder
+  logic              pass_run;
+  logic [3:0]        pass_count;
+  logic              pass_start;
+  logic              pass_step;
+  logic [6:0]        pass_tap;
+  logic              last_step;
+  logic [6:0]        close_end;
+  logic              end_last;
+  // Twice the half UI is folded in here, so every centre takes one adder
   logic [7:0]        close_end_shifted;
   logic signed [7:0] tap_shifted;
 
@@ -83,22 +83,22 @@ module dbfn_rx_eye (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      clear_pending  <= 1'b0;
-      step_pending   <= 1'b0;
-      pending_tap    <= '0;
-      pending_data   <= 1'b0;
-      pass_run       <= 1'b0;
-      pass_count     <= '0;
-      pass_step      <= 1'b0;
-      pass_tap       <= '0;
-      last_step      <= 1'b0;
-      close_end      <= '0;
-      end_last       <= 1'b0;
+      clear_pending     <= 1'b0;
+      step_pending      <= 1'b0;
+      pending_tap       <= '0;
+      pending_data      <= 1'b0;
+      pass_run          <= 1'b0;
+      pass_count        <= '0;
+      pass_step         <= 1'b0;
+      pass_tap          <= '0;
+      last_step         <= 1'b0;
+      close_end         <= '0;
+      end_last          <= 1'b0;
       close_end_shifted <= '0;
-      tap_shifted    <= '0;
-      input_seen     <= '0;
-      input_active   <= '0;
-      input_frame    <= '0;
+      tap_shifted       <= '0;
+      input_seen        <= '0;
+      input_active      <= '0;
+      input_frame       <= '0;
       for (int p = 0; p < PAIRS; p++) input_position[p] <= '0;
     end else begin
       if (pass_run) begin
@@ -111,18 +111,18 @@ module dbfn_rx_eye (
       end
 
       if (pass_start) begin
-        pass_run     <= 1'b1;
-        pass_count   <= '0;
-        pass_step    <= !clear_pending;
-        pass_tap     <= pending_tap;
-        last_step    <= pending_tap == 7'd127;
-        close_end    <= pending_tap - 7'd1;
-        end_last     <= pending_tap == 7'd0;
-        tap_shifted  <= 8'(pending_tap) - 8'(2 * HALF_UI);
+        pass_run          <= 1'b1;
+        pass_count        <= '0;
+        pass_step         <= !clear_pending;
+        pass_tap          <= pending_tap;
+        last_step         <= pending_tap == 7'd127;
+        close_end         <= pending_tap - 7'd1;
+        end_last          <= pending_tap == 7'd0;
+        tap_shifted       <= 8'(pending_tap) - 8'(2 * HALF_UI);
         close_end_shifted <= 8'(pending_tap - 7'd1) + 8'(2 * HALF_UI);
-        input_seen   <= seen;
-        input_active <= pending_data ? 9'h0FF : 9'h100;
-        input_frame  <= 9'h100;
+        input_seen        <= seen;
+        input_active      <= pending_data ? 9'h0FF : 9'h100;
+        input_frame       <= 9'h100;
         for (int p = 0; p < PAIRS; p++) input_position[p] <= position[p];
         if (clear_pending) clear_pending <= 1'b0;
         else               step_pending  <= 1'b0;
@@ -140,7 +140,8 @@ module dbfn_rx_eye (
     end
   end
 
-  // Ring of pair states. At rest pair p sits in ring[p], and each pass turns it once.
+  // Ring of pair states. At rest pair p sits in ring[p] and the two stages hold spare
+  // entries, and a pass turns the loop of 11 once.
   pair_state_t ring [PAIRS];
 
   // Stage one: run closing and opening, every centre and the neighbour tests
@@ -192,6 +193,7 @@ module dbfn_rx_eye (
     run_next.end_here   = end_last || to_end;
     run_next.short_run  = to_end ? 7'd127 - head.run_start < 7'(MIN_RUN - 1) :
                                    close_end - head.run_start < 7'(MIN_RUN - 1) && close_end >= head.run_start;
+    // A cut-low run closing now is paired with the run opening in the same step
     run_next.pair_now   = run_next.closing && !run_next.short_run && head.run_start == 7'd0 && !run_next.end_here;
     run_next.near_high  = neighbour(head.last_position, head.run_position);
     run_next.near_now   = neighbour(head.run_position, input_position[0]);
@@ -248,7 +250,7 @@ module dbfn_rx_eye (
     judge_next.judge_span     = '0;
     judge_next.judge_position = state.run_position;
 
-    // A cut-low run closing now is paired with the run opening in the same step
+    // Judgement of the run that ends here
     if (run_stage.closing && !start_zero && !run_stage.end_here) begin
       judge_next.judge        = 1'b1;
       judge_next.judge_centre = 10'(run_stage.both_centre);
