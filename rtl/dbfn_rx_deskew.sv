@@ -69,8 +69,7 @@ module dbfn_rx_deskew #(
     end
   end
 
-  // Word position of every pair, once a sample. The four gear cycles of a window see
-  // the 16 bit positions once each.
+  // Word position of every pair, once a sample
   logic [8:0] window_found;
   logic [8:0] window_multiple;
   logic [3:0] window_position [9];
@@ -91,19 +90,21 @@ module dbfn_rx_deskew #(
     end else begin
       sample_strobe <= gear_count == 2'd3;
       for (int p = 0; p < 9; p++) begin
+        logic [3:0] match;
+        logic       carry_on;
+        logic [1:0] last;
         logic       found_now;
         logic       multiple_now;
         logic [3:0] position_now;
-        found_now    = window_found[p] && gear_count != 2'd0;
-        multiple_now = window_multiple[p] && gear_count != 2'd0;
-        position_now = window_position[p];
-        for (int s = 0; s < 4; s++) begin
-          if (history[p][s +: 16] == FRAME_WORD) begin
-            if (found_now && position_now != {gear_count, 2'b00} - 4'(s)) multiple_now = 1'b1;
-            found_now    = 1'b1;
-            position_now = {gear_count, 2'b00} - 4'(s);
-          end
-        end
+        for (int s = 0; s < 4; s++) match[s] = history[p][s +: 16] == FRAME_WORD;
+        last = match[3] ? 2'd3 : match[2] ? 2'd2 : match[1] ? 2'd1 : 2'd0;
+
+        // 0xFF00 matches at one offset of a cycle at most, and a window sees every
+        // position once, so a second match in a window is at another position.
+        carry_on     = gear_count != 2'd0;
+        found_now    = (window_found[p] && carry_on) || match != '0;
+        multiple_now = (window_multiple[p] && carry_on) || (window_found[p] && carry_on && match != '0);
+        position_now = match != '0 ? {gear_count, 2'b00} - 4'(last) : window_position[p];
         window_found[p]    <= found_now;
         window_multiple[p] <= multiple_now;
         window_position[p] <= position_now;
@@ -144,17 +145,39 @@ module dbfn_rx_deskew #(
           step_wanted[p]     <= engine_enable && delay_loadn && target[p] != taps[p];
         end else begin
           delay_move[p] <= step_wanted[p];
-          if (step_wanted[p]) taps[p] <= delay_direction[p] ? taps[p] - 7'd1 : taps[p] + 7'd1;
+          if (step_wanted[p]) taps[p] <= taps[p] + {{6{delay_direction[p]}}, 1'b1};
         end
       end
     end
   end
 
+  // Settled is predicted a cycle ahead to keep the tap compares out of the sequencer.
+  // Taps move only in the second cycle of a step and requests change only in the first,
+  // so while the targets hold, the next cycle is settled exactly when every pair is at
+  // its target now and no step is under way. A target write blocks it for two cycles,
+  // the second one for the registered wanted taps.
+  logic settled_next;
+  logic settled_ahead;
+  logic retarget;
+  logic retarget_late;
+
   always_comb begin
-    settled = !engine_enable ? 1'b0 : 1'b1;
+    settled_next = !step_phase || step_wanted == '0;
     for (int p = 0; p < 9; p++)
-      if (target[p] != taps[p] || step_wanted[p]) settled = 1'b0;
+      if (target[p] != taps[p]) settled_next = 1'b0;
   end
+
+  always_ff @(posedge adc_clk or posedge tap_rst) begin
+    if (tap_rst) begin
+      settled_ahead <= 1'b0;
+      retarget_late <= 1'b0;
+    end else begin
+      settled_ahead <= settled_next;
+      retarget_late <= retarget;
+    end
+  end
+
+  assign settled = engine_enable && settled_ahead && !retarget && !retarget_late;
 
   // Trained values, kept across every reset but the board reset
   logic [6:0]        frame_centre;
@@ -163,29 +186,39 @@ module dbfn_rx_deskew #(
   logic signed [7:0] offsets [8];
   logic [6:0]        widths [9];
 
-  // Wanted tap of a data pair from the frame centre and its offset
-  logic signed [9:0] wanted [8];
+  // Wanted tap of a data pair from the frame centre and its offset. It is registered and
+  // lags both by a cycle, so a training result is followed only from the cycle after its
+  // offsets are written (S_DATA_FOLLOW).
   logic [6:0]        wanted_clamped [8];
   logic              range_alarm;
   logic              moved_alarm;
-  logic signed [7:0] moved;
 
-  always_comb begin
-    range_alarm = frame_centre == 7'd0 || frame_centre == 7'd127;
-    for (int p = 0; p < 8; p++) begin
-      wanted[p] = 10'(frame_centre) + 10'(offsets[p]);
-      if (wanted[p] < 0) begin
-        wanted_clamped[p] = 7'd0;
-        range_alarm       = 1'b1;
-      end else if (wanted[p] > 10'sd127) begin
-        wanted_clamped[p] = 7'd127;
-        range_alarm       = 1'b1;
-      end else begin
-        wanted_clamped[p] = 7'(wanted[p]);
+  always_ff @(posedge adc_clk or posedge tap_rst) begin
+    if (tap_rst) begin
+      range_alarm <= 1'b0;
+      moved_alarm <= 1'b0;
+      for (int p = 0; p < 8; p++) wanted_clamped[p] <= 7'd64;
+    end else begin
+      logic signed [9:0] wanted;
+      logic signed [7:0] moved;
+      logic              range_now;
+      range_now = frame_centre == 7'd0 || frame_centre == 7'd127;
+      for (int p = 0; p < 8; p++) begin
+        wanted = 10'(frame_centre) + 10'(offsets[p]);
+        if (wanted < 0) begin
+          wanted_clamped[p] <= 7'd0;
+          range_now          = 1'b1;
+        end else if (wanted > 10'sd127) begin
+          wanted_clamped[p] <= 7'd127;
+          range_now          = 1'b1;
+        end else begin
+          wanted_clamped[p] <= 7'(wanted);
+        end
       end
+      range_alarm <= range_now;
+      moved        = 8'(frame_centre) - 8'(frame_reference);
+      moved_alarm <= moved > $signed(8'(MOVED_LIMIT)) || moved < -$signed(8'(MOVED_LIMIT));
     end
-    moved = 8'(frame_centre) - 8'(frame_reference);
-    moved_alarm = moved > $signed(8'(MOVED_LIMIT)) || moved < -$signed(8'(MOVED_LIMIT));
   end
 
   // Requests from the control domain
@@ -210,7 +243,8 @@ module dbfn_rx_deskew #(
     S_START, S_WALK, S_SWEEP_MOVE, S_SWEEP_FLUSH, S_SWEEP_CHECK, S_SWEEP_NEXT,
     S_SWEEP_END, S_PICK, S_FINAL_MOVE, S_FINAL_FLUSH, S_FINAL_CHECK, S_PAD,
     S_DATA_END, S_DATA_SETTLE, S_ALIGN, S_IDLE,
-    S_PROBE_MOVE, S_PROBE_FLUSH, S_PROBE_CHECK, S_PROBE_RETURN, S_PROBE_SETTLE
+    S_PROBE_MOVE, S_PROBE_FLUSH, S_PROBE_CHECK, S_PROBE_RETURN, S_PROBE_SETTLE,
+    S_DATA_FOLLOW
   } sweep_state_t;
 
   sweep_state_t sweep_state;
@@ -239,33 +273,31 @@ module dbfn_rx_deskew #(
   logic         frame_failed;
   logic         frame_fail_toggle;
 
-  // Eye finders
+  // Eye finder, shared by the nine pairs
   logic       eye_clear;
   logic       eye_step;
-  logic       eye_finish;
+  logic       eye_busy;
   logic [8:0] eye_found;
   logic [6:0] eye_centre [9];
   logic [6:0] eye_width [9];
   logic [3:0] eye_position [9];
 
-  for (genvar p = 0; p < 9; p++) begin : g_eye
-    dbfn_rx_eye u_eye (
-      .clk             (adc_clk),
-      .rst             (tap_rst),
-      .clear           (eye_clear),
-      .step            (eye_step && (p == 8) != data_sweep),
-      .tap             (sweep_tap),
-      .seen            (tap_good[p]),
-      .position        (tap_position[p]),
-      .finish          (eye_finish && (p == 8) != data_sweep),
-      .any_position    (p == 8),
-      .wanted_position (frame_position),
-      .found           (eye_found[p]),
-      .centre          (eye_centre[p]),
-      .width           (eye_width[p]),
-      .found_position  (eye_position[p])
-    );
-  end
+  dbfn_rx_eye u_eye (
+    .clk             (adc_clk),
+    .rst             (tap_rst),
+    .clear           (eye_clear),
+    .step            (eye_step),
+    .tap             (sweep_tap),
+    .data_pairs      (data_sweep),
+    .seen            (tap_good),
+    .position        (tap_position),
+    .wanted_position (frame_position),
+    .busy            (eye_busy),
+    .found           (eye_found),
+    .centre          (eye_centre),
+    .width           (eye_width),
+    .found_position  (eye_position)
+  );
 
   // Targets of the step engine
   always_comb begin
@@ -275,22 +307,51 @@ module dbfn_rx_deskew #(
 
   // Probe taps, clamped to the line. Near the low end both probes go above the
   // centre (near one must pass, far one must fail), and near the high end below it.
+  // They are worked out over three cycles and lag the frame centre and width. That is
+  // safe because a probe starts at least PROBE_SAMPLES samples after either changed.
   logic signed [8:0] half;
   logic signed [9:0] probe_high;
   logic signed [9:0] probe_low;
+  logic [1:0]        probe_mode_next;
+  logic [6:0]        probe_near;
+  logic [6:0]        probe_far;
 
-  always_comb begin
-    half       = 9'(widths[8] >> 1) - 9'(GUARD);
-    if (half < 9'sd2) half = 9'sd2;
-    probe_high = 10'(frame_centre) + 10'(half);
-    probe_low  = 10'(frame_centre) - 10'(half);
+  always_ff @(posedge adc_clk or posedge tap_rst) begin
+    if (tap_rst) begin
+      half            <= 9'sd2;
+      probe_high      <= '0;
+      probe_low       <= '0;
+      probe_mode_next <= '0;
+      probe_near      <= '0;
+      probe_far       <= '0;
+    end else begin
+      logic signed [8:0] half_now;
+      half_now    = 9'(widths[8] >> 1) - 9'(GUARD);
+      half       <= half_now < 9'sd2 ? 9'sd2 : half_now;
+      probe_high <= 10'(frame_centre) + 10'(half);
+      probe_low  <= 10'(frame_centre) - 10'(half);
+
+      if (probe_low < 0) begin
+        probe_mode_next <= 2'd1;
+        probe_near      <= 7'(probe_high);
+        probe_far       <= probe_high + 10'(2 * GUARD) > 10'sd127 ? 7'd127 : 7'(probe_high + 10'(2 * GUARD));
+      end else if (probe_high > 10'sd127) begin
+        probe_mode_next <= 2'd2;
+        probe_near      <= 7'(probe_low);
+        probe_far       <= probe_low < 10'(2 * GUARD) ? 7'd0 : 7'(probe_low - 10'(2 * GUARD));
+      end else begin
+        probe_mode_next <= 2'd0;
+        probe_near      <= 7'(probe_high);
+        probe_far       <= 7'(probe_low);
+      end
+    end
   end
 
   assign engine_enable = !logic_rst;
   assign sweeping      = sweep_state inside {S_START, S_WALK, S_SWEEP_MOVE, S_SWEEP_FLUSH,
                                              S_SWEEP_CHECK, S_SWEEP_NEXT, S_SWEEP_END, S_PICK, S_FINAL_MOVE,
                                              S_FINAL_FLUSH, S_FINAL_CHECK, S_PAD, S_DATA_END,
-                                             S_DATA_SETTLE};
+                                             S_DATA_FOLLOW, S_DATA_SETTLE};
 
   always_ff @(posedge adc_clk or posedge tap_rst) begin
     if (tap_rst) begin
@@ -315,7 +376,7 @@ module dbfn_rx_deskew #(
       follow            <= 1'b1;
       eye_clear         <= 1'b0;
       eye_step          <= 1'b0;
-      eye_finish        <= 1'b0;
+      retarget          <= 1'b1;
       frame_centre      <= 7'd64;
       frame_reference   <= 7'd64;
       frame_position    <= '0;
@@ -336,12 +397,14 @@ module dbfn_rx_deskew #(
     end else begin
       eye_clear  <= 1'b0;
       eye_step   <= 1'b0;
-      eye_finish <= 1'b0;
+      retarget   <= 1'b0;
 
       // Offset writes
       write_seen <= write_toggle_adc;
-      if (write_toggle_adc != write_seen && write_pair < 4'd8)
+      if (write_toggle_adc != write_seen && write_pair < 4'd8) begin
         offsets[write_pair[2:0]] <= write_offset;
+        retarget                 <= 1'b1;
+      end
 
       // Train requests wait for the idle state
       start_seen <= start_toggle_adc;
@@ -360,6 +423,7 @@ module dbfn_rx_deskew #(
         frame_target   <= taps[8];
         data_sweep     <= 1'b0;
         follow         <= 1'b0;
+        retarget       <= 1'b1;
       end else begin
         unique case (sweep_state)
           S_START: begin
@@ -369,6 +433,7 @@ module dbfn_rx_deskew #(
             follow       <= 1'b0;
             probe_mask   <= 1'b0;
             frame_target <= 7'd0;
+            retarget     <= 1'b1;
             eye_clear    <= 1'b1;
             sweep_state  <= S_WALK;
           end
@@ -418,23 +483,24 @@ module dbfn_rx_deskew #(
 
           S_SWEEP_NEXT: begin
             if (sweep_tap == 7'd127) begin
-              eye_finish  <= 1'b1;
               sweep_state <= S_SWEEP_END;
             end else begin
               sweep_tap <= sweep_tap + 7'd1;
+              retarget  <= 1'b1;
               if (data_sweep) data_target <= sweep_tap + 7'd1;
               else            frame_target <= sweep_tap + 7'd1;
               sweep_state <= S_SWEEP_MOVE;
             end
           end
 
-          // The eye finders close their last run in this cycle
-          S_SWEEP_END: sweep_state <= data_sweep ? S_DATA_END : S_PICK;
+          // The eye finder closes the last runs of the sweep
+          S_SWEEP_END: if (!eye_busy) sweep_state <= data_sweep ? S_DATA_END : S_PICK;
 
           // Frame centre, then a long check there
           S_PICK: begin
             final_good   <= eye_found[8];
             frame_target <= eye_found[8] ? eye_centre[8] : frame_centre;
+            retarget     <= 1'b1;
             sweep_state  <= S_FINAL_MOVE;
           end
 
@@ -478,6 +544,7 @@ module dbfn_rx_deskew #(
               end else begin
                 frame_failed   <= 1'b0;
                 frame_centre   <= eye_centre[8];
+                retarget       <= 1'b1;
                 frame_position <= eye_position[8];
                 widths[8]      <= eye_width[8];
                 if (pattern) begin
@@ -506,7 +573,13 @@ module dbfn_rx_deskew #(
               frame_reference <= frame_centre;
             end
             data_sweep  <= 1'b0;
+            retarget    <= 1'b1;
+            sweep_state <= S_DATA_FOLLOW;
+          end
+
+          S_DATA_FOLLOW: begin
             follow      <= 1'b1;
+            retarget    <= 1'b1;
             sweep_state <= S_DATA_SETTLE;
           end
 
@@ -543,21 +616,12 @@ module dbfn_rx_deskew #(
               probe_pass   <= '0;
               probe_mask   <= 1'b1;
               follow       <= 1'b0;
-              if (probe_low < 0) begin
-                probe_mode   <= 2'd1;
-                probe_tap[0] <= 7'(probe_high);
-                probe_tap[1] <= probe_high + 10'(2 * GUARD) > 10'sd127 ? 7'd127 : 7'(probe_high + 10'(2 * GUARD));
-              end else if (probe_high > 10'sd127) begin
-                probe_mode   <= 2'd2;
-                probe_tap[0] <= 7'(probe_low);
-                probe_tap[1] <= probe_low < 10'(2 * GUARD) ? 7'd0 : 7'(probe_low - 10'(2 * GUARD));
-              end else begin
-                probe_mode   <= 2'd0;
-                probe_tap[0] <= 7'(probe_high);
-                probe_tap[1] <= 7'(probe_low);
-              end
+              probe_mode   <= probe_mode_next;
+              probe_tap[0] <= probe_near;
+              probe_tap[1] <= probe_far;
               frame_target <= frame_centre;
               data_target  <= frame_centre;
+              retarget     <= 1'b1;
               sweep_state  <= S_PROBE_MOVE;
             end
           end
@@ -565,6 +629,7 @@ module dbfn_rx_deskew #(
           // Drift tracking on the frame pair alone
           S_PROBE_MOVE: begin
             frame_target <= probe_tap[probe_index[0]];
+            if (frame_target != probe_tap[probe_index[0]]) retarget <= 1'b1;
             sample_count <= '0;
             wait_count   <= '0;
             if (frame_target == probe_tap[probe_index[0]] && settled) sweep_state <= S_PROBE_FLUSH;
@@ -613,6 +678,7 @@ module dbfn_rx_deskew #(
               end
             endcase
             follow      <= 1'b1;
+            retarget    <= 1'b1;
             wait_count  <= '0;
             sweep_state <= S_PROBE_SETTLE;
           end
@@ -638,6 +704,7 @@ module dbfn_rx_deskew #(
           done_failing <= 9'h1FF;
           done_toggle  <= !done_toggle;
           data_sweep   <= 1'b0;
+          retarget     <= 1'b1;
           sweep_state  <= S_START;
         end
       end
