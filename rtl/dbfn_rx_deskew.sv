@@ -348,10 +348,11 @@ module dbfn_rx_deskew #(
   end
 
   assign engine_enable = !logic_rst;
-  assign sweeping      = sweep_state inside {S_START, S_WALK, S_SWEEP_MOVE, S_SWEEP_FLUSH,
-                                             S_SWEEP_CHECK, S_SWEEP_NEXT, S_SWEEP_END, S_PICK, S_FINAL_MOVE,
-                                             S_FINAL_FLUSH, S_FINAL_CHECK, S_PAD, S_DATA_END,
-                                             S_DATA_FOLLOW, S_DATA_SETTLE};
+  assign sweeping      = sweep_state == S_START || sweep_state == S_WALK || sweep_state == S_SWEEP_MOVE ||
+                         sweep_state == S_SWEEP_FLUSH || sweep_state == S_SWEEP_CHECK || sweep_state == S_SWEEP_NEXT ||
+                         sweep_state == S_SWEEP_END || sweep_state == S_PICK || sweep_state == S_FINAL_MOVE ||
+                         sweep_state == S_FINAL_FLUSH || sweep_state == S_FINAL_CHECK || sweep_state == S_PAD ||
+                         sweep_state == S_DATA_END || sweep_state == S_DATA_FOLLOW || sweep_state == S_DATA_SETTLE;
 
   always_ff @(posedge adc_clk or posedge tap_rst) begin
     if (tap_rst) begin
@@ -494,7 +495,12 @@ module dbfn_rx_deskew #(
           end
 
           // The eye finder closes the last runs of the sweep
-          S_SWEEP_END: if (!eye_busy) sweep_state <= data_sweep ? S_DATA_END : S_PICK;
+          S_SWEEP_END: begin
+            if (!eye_busy) begin
+              if (data_sweep) sweep_state <= S_DATA_END;
+              else            sweep_state <= S_PICK;
+            end
+          end
 
           // Frame centre, then a long check there
           S_PICK: begin
@@ -653,7 +659,8 @@ module dbfn_rx_deskew #(
                 probe_pass[probe_index[0]] <= 1'b0;
               if (sample_count == 6'(PROBE_CHECK - 1)) begin
                 probe_index <= probe_index + 2'd1;
-                sweep_state <= probe_index == 2'd0 ? S_PROBE_MOVE : S_PROBE_RETURN;
+                if (probe_index == 2'd0) sweep_state <= S_PROBE_MOVE;
+                else                     sweep_state <= S_PROBE_RETURN;
               end
             end
           end

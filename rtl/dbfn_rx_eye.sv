@@ -142,7 +142,7 @@ module dbfn_rx_eye (
 
   // Ring of pair states. At rest pair p sits in ring[p] and the two stages hold spare
   // entries, and a pass turns the loop of 11 once.
-  pair_state_t ring [PAIRS];
+  pair_state_t [PAIRS-1:0] ring;
 
   // Stage one: run closing and opening, every centre and the neighbour tests
   typedef struct packed {

@@ -324,6 +324,14 @@ module dbfn_top #(
   assign adc_data  = '{adc0_data, adc1_data};
 
   for (genvar link = 0; link < 2; link++) begin : g_rx
+    // Icarus connects no slice of a two-dimensional array to a port, so each link
+    // reports its taps into an array of its own.
+    logic [23:0] link_tap [9];
+
+    for (genvar pair = 0; pair < 9; pair++) begin : g_tap
+      assign deskew_tap[link][pair] = link_tap[pair];
+    end
+
     logic [7:0] lane_re [2];
     logic [7:0] lane_im [2];
     logic [1:0] lane_zero;
@@ -345,7 +353,7 @@ module dbfn_top #(
       .deskew_write_pair   (deskew_write_pair),
       .deskew_write_offset (deskew_write_offset),
       .deskew_status    (deskew_status[link]),
-      .deskew_tap       (deskew_tap[link]),
+      .deskew_tap       (link_tap),
       .deskew_irq       (deskew_irq[link]),
       .adc_clk          (adc_clk[link]),
       .adc_rst          (adc_rst[link]),
