@@ -64,17 +64,22 @@ module dbfn_reset_ctrl #(
   end
 
   // Soft-reset stretch
+  // The link and ADC levels stand still while the datapath request is high, because
+  // their synchronizers in dp_clk are held by dp_rst and would miss a shorter level.
+  // dp_holding is a copy of dp_request that is not a reset net. The control soft
+  // reset leaves the stretchers alone, so it never cuts the datapath hold.
   logic [7:0] soft_count [5];
   logic [4:0] soft_active;
+  logic       dp_holding;
 
   always_ff @(posedge clk or posedge ctl_rst) begin
     if (ctl_rst) begin
       for (int i = 0; i < 5; i++) soft_count[i] <= '0;
     end else begin
       for (int i = 0; i < 5; i++) begin
-        if (ctl_count != 0)          soft_count[i] <= '0;
-        else if (soft_reset[i])      soft_count[i] <= 8'(i == 0 ? DP_HOLD : SOFT_HOLD);
-        else if (soft_count[i] != 0) soft_count[i] <= soft_count[i] - 8'd1;
+        if (soft_reset[i])             soft_count[i] <= 8'(i == 0 ? DP_HOLD : SOFT_HOLD);
+        else if (i != 0 && dp_holding) soft_count[i] <= soft_count[i];
+        else if (soft_count[i] != 0)   soft_count[i] <= soft_count[i] - 8'd1;
       end
     end
   end
@@ -87,8 +92,8 @@ module dbfn_reset_ctrl #(
 
   always_ff @(posedge clk or posedge ctl_rst) begin
     if (ctl_rst)                 pair_count <= '0;
-    else if (ctl_count != 0)     pair_count <= '0;
     else if (&soft_reset[4:3])   pair_count <= 5'(SOFT_HOLD);
+    else if (dp_holding)         pair_count <= pair_count;
     else if (pair_count != 0)    pair_count <= pair_count - 5'd1;
   end
 
@@ -127,11 +132,13 @@ module dbfn_reset_ctrl #(
   always_ff @(posedge clk or posedge ctl_rst) begin
     if (ctl_rst) begin
       dp_request   <= 1'b1;
+      dp_holding   <= 1'b1;
       adc_request  <= '1;
       link_request <= '0;
       link_pair    <= 1'b0;
     end else begin
       dp_request   <= soft_active[0];
+      dp_holding   <= soft_active[0];
       link_request <= soft_active[4:3];
       link_pair    <= pair_count != 0;
       for (int l = 0; l < 2; l++)

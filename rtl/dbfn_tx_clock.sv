@@ -4,7 +4,7 @@
 // phase is compared with dp_clk, and the divider is slipped by one edge-clock cycle
 // until its rising edges fall half-way between those of dp_clk. The sequence runs after
 // a control reset, after a loss of the divider phase, and when both links are reset in
-// one write, in which case it waits until both links have gone quiet at a block start.
+// one write, in which case it starts when both links go quiet together after a block start.
 module dbfn_tx_clock (
   input  logic        link_eclk,
   input  logic        eclk_source,
@@ -51,10 +51,19 @@ module dbfn_tx_clock (
   logic       window_link_moved;
   logic       phase_wrong;
   logic       phase_valid;
+  logic       toggle_rst;
 
-  always_ff @(posedge dp_clk or posedge dp_rst) begin
-    if (dp_rst) dp_toggle <= 1'b0;
-    else        dp_toggle <= !dp_toggle;
+  // The toggle takes the control reset, not dp_rst, so a datapath reset leaves the
+  // detector running and the link clock up. Only its edges matter, not its phase.
+  dbfn_ctl_reset_sync u_toggle_reset (
+    .clk    (dp_clk),
+    .rst_in (ctl_rst),
+    .rst    (toggle_rst)
+  );
+
+  always_ff @(posedge dp_clk or posedge toggle_rst) begin
+    if (toggle_rst) dp_toggle <= 1'b0;
+    else            dp_toggle <= !dp_toggle;
   end
 
   always_ff @(posedge link_clk or posedge divider_rst) begin
@@ -107,11 +116,15 @@ module dbfn_tx_clock (
 
   // Both links reset in one write
   // The request is taken into dp_clk beside the links' own, and the sequence is asked
-  // for once both links are quiet. The request is held until the control side has
-  // seen it, because the clock may already be down when it is raised.
+  // for when both links go quiet together, 17 cycles after the block start that mutes
+  // them. Links that are already quiet when the request comes wait for that block start,
+  // because a sequence started late in a silent block would keep the FIFOs shut across
+  // the next block start and cost a third block. The request is held until the control
+  // side has seen it, because the clock may already be down when it is raised.
   logic pair_dp;
   logic pair_seen;
   logic pair_armed;
+  logic links_quiet_prev;
   logic seq_request;
   logic seq_request_ctl;
   logic seq_request_back;
@@ -132,13 +145,15 @@ module dbfn_tx_clock (
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin
     if (dp_rst) begin
-      pair_seen   <= 1'b0;
-      pair_armed  <= 1'b0;
-      seq_request <= 1'b0;
+      pair_seen        <= 1'b0;
+      pair_armed       <= 1'b0;
+      seq_request      <= 1'b0;
+      links_quiet_prev <= 1'b0;
     end else begin
-      pair_seen <= pair_dp;
+      pair_seen        <= pair_dp;
+      links_quiet_prev <= links_quiet;
       if (pair_dp && !pair_seen) pair_armed <= 1'b1;
-      else if (pair_armed && links_quiet && !seq_request && !seq_request_back) begin
+      else if (pair_armed && links_quiet && !links_quiet_prev && !seq_request && !seq_request_back) begin
         pair_armed  <= 1'b0;
         seq_request <= 1'b1;
       end

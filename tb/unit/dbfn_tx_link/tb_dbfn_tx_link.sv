@@ -4,8 +4,8 @@
 module tb_dbfn_tx_link;
 
   localparam int     BLOCK_CYCLES = 4096;
-  localparam int     BLOCKS       = 13;
-  localparam int     EVENTS       = 5;
+  localparam int     BLOCKS       = 16;
+  localparam int     EVENTS       = 7;
   localparam longint DP_PS        = 10000;
   localparam longint BIT_PS       = 2500;
 
@@ -195,6 +195,9 @@ module tb_dbfn_tx_link;
     // close to a block start, either side of the request latency
     event_mask[3] = 1; event_block[3] = 8;  event_lead[3] = grid_offset ? 70000 : 80000;
     event_mask[4] = 2; event_block[4] = 10; event_lead[4] = grid_offset ? 50000 : 40000;
+    // both links again, 960 ns before the end of the block that the first write silences
+    event_mask[5] = 3; event_block[5] = 12; event_lead[5] = 20480000 + grid_offset * DP_PS;
+    event_mask[6] = 3; event_block[6] = 13; event_lead[6] = 960000 + grid_offset * DP_PS;
   end
 
   // First block whose slot 0 word 0 is on the framer side no earlier than the
@@ -321,10 +324,10 @@ module tb_dbfn_tx_link;
       total++;
       $display("ERROR %0d events of %0d", events_done, EVENTS);
     end
-    // board reset, then the event for both links
-    if (sequences != 2) begin
+    // board reset, then one for each event that resets both links
+    if (sequences != 4) begin
       total++;
-      $display("ERROR %0d clock sequences, expected 2", sequences);
+      $display("ERROR %0d clock sequences, expected 4", sequences);
     end
     for (int link = 0; link < 2; link++)
       $display("link %0d: %0d words checked, %0d of them silent, %0d errors",
