@@ -13,6 +13,8 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 import placement_png  # noqa: E402
 
+CLOCK_ARRIVAL = os.path.join(HERE, "clock_arrival.py")
+
 # Clock targets in MHz, by the net name nextpnr gives each clock
 TARGETS = {
     "dp_clk": 100.0,
@@ -36,11 +38,13 @@ def run_seed(args, seed):
                "--report", os.path.join(folder, "report.json"),
                "--write", os.path.join(folder, "routed.json"),
                "--textcfg", os.path.join(folder, "dbfn_top.config"),
-               "--log", os.path.join(folder, "nextpnr.log")]
+               "--log", os.path.join(folder, "nextpnr.log"),
+               "--post-route", CLOCK_ARRIVAL]
     for lpf in args.lpf:
         command += ["--lpf", lpf]
     command += args.extra
-    handle = subprocess.Popen(command, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
+    output = open(os.path.join(folder, "nextpnr.out"), "w")
+    handle = subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT)
     return folder, handle, command
 
 
@@ -94,11 +98,52 @@ def path_lines(body):
 # period of its destination clock, which bounds the skew between Gray-coded bits and
 # keeps held handshake data settled before its request is seen.
 PERIOD_NS = {"dp_clk": 10.0, "ctl_clk": 20.0, "adc_clk[0]": 10.0, "adc_clk[1]": 10.0,
-             "tx_clk[0]": 10.0, "link_eclk": 5.0, "spi_sclk$TRELLIS_IO_IN": 50.0, "spi_cs_n$TRELLIS_IO_IN": 50.0}
+             "tx_link_clk": 10.0, "link_eclk": 5.0, "spi_sclk$TRELLIS_IO_IN": 50.0,
+             "spi_cs_n$TRELLIS_IO_IN": 50.0}
+
+# Clocks of the one PLL, whose rising edges coincide. A crossing between two of them
+# that is captured on the other edge is a timed path of half the destination period.
+PLL_CLOCKS = ("dp_clk", "ctl_clk", "link_eclk", "tx_link_clk")
+
+# The phase detector's two captures are timed paths, not synchronized ones. Each is
+# bounded by its share of the link_eclk period plus the routed clock arrival at the
+# capture flop less that at the launch flop, so the divider's insertion delay comes
+# off the link_clk capture. Keys are (launch clock, capture edge, capture clock).
+DETECTOR = {("dp_clk", "negedge", "link_eclk"): ("dp_toggle", "dp_toggle_capture", 0.5),
+            ("tx_link_clk", "posedge", "link_eclk"): ("link_toggle", "link_toggle_capture", 1.0)}
+ARRIVAL = re.compile(r"^clock arrival (\w+) (\S+): (-?[\d.]+) ns", re.M)
 
 
-def crossing_violations(crossings):
-    """Crossings between two clocks whose routed delay exceeds the destination period."""
+def parse_arrivals(path):
+    """Routed clock arrival of each detector flop, from clock_arrival.py's lines."""
+    text = open(path, errors="replace").read() if os.path.exists(path) else ""
+    arrivals = {}
+    for signal, _, delay in ARRIVAL.findall(text):
+        arrivals.setdefault(signal, []).append(float(delay))
+    return arrivals
+
+
+def crossing_bound(source, sink, arrivals):
+    """Bound in ns of one routed crossing, or a reason why there is none."""
+    source_edge, source_clock = source.split()[0], source.split()[-1].replace("$glbnet$", "")
+    sink_edge, sink_clock = sink.split()[0], sink.split()[-1].replace("$glbnet$", "")
+    if sink_clock not in PERIOD_NS:
+        return None, f"no period known for {sink_clock}"
+    period = PERIOD_NS[sink_clock]
+    timed = DETECTOR.get((source_clock, sink_edge, sink_clock))
+    if timed and source_edge == "posedge":
+        launch, capture, share = timed
+        if not arrivals.get(launch) or not arrivals.get(capture):
+            return None, f"no routed clock arrival for {launch} and {capture}"
+        # Latest launch clock and earliest capture clock
+        return share * period + min(arrivals[capture]) - max(arrivals[launch]), None
+    if source_edge != sink_edge and source_clock in PLL_CLOCKS and sink_clock in PLL_CLOCKS:
+        return period / 2, None
+    return period, None
+
+
+def crossing_violations(crossings, arrivals=None):
+    """Crossings between two clocks whose routed delay exceeds their bound."""
     violations = []
     for (source, sink), delay in crossings.items():
         if source == "<async>" or sink == "<async>":
@@ -107,10 +152,11 @@ def crossing_violations(crossings):
         sink_clock = sink.split()[-1].replace("$glbnet$", "")
         if source_clock == sink_clock:
             continue
-        if sink_clock not in PERIOD_NS:
-            violations.append(f"{source} -> {sink}: no period known for {sink_clock}")
-        elif delay >= PERIOD_NS[sink_clock]:
-            violations.append(f"{source} -> {sink}: {delay:.2f} ns, bound {PERIOD_NS[sink_clock]:.1f} ns")
+        bound, reason = crossing_bound(source, sink, arrivals or {})
+        if bound is None:
+            violations.append(f"{source} -> {sink}: {reason}")
+        elif delay >= bound:
+            violations.append(f"{source} -> {sink}: {delay:.2f} ns, bound {round(bound, 2)} ns")
     return violations
 
 
@@ -220,7 +266,8 @@ def write_record(args, results, start, probe):
     committed = False
     for seed, folder, status, seconds in results:
         lines, fmax, errors, _, _, crossings = summarise(seed, folder, status, seconds)
-        violations = crossing_violations(crossings)
+        arrivals = parse_arrivals(os.path.join(folder, "nextpnr.out"))
+        violations = crossing_violations(crossings, arrivals)
         if crossings:
             lines.append(f"  clock crossings: {len(crossings)} domain pairs, "
                          f"{len(violations)} over the destination period")
@@ -253,9 +300,17 @@ def write_record(args, results, start, probe):
         record += path_lines(body)
         record.append("")
     if crossings:
-        record.append(f"largest routed delay between clock domains, seed {seed}")
+        arrivals = parse_arrivals(os.path.join(folder, "nextpnr.out"))
+        record.append(f"largest routed delay between clock domains and its bound, seed {seed}")
         for (source, sink), delay in sorted(crossings.items()):
-            record.append(f"  {source:40s} -> {sink:40s} {delay:6.2f} ns")
+            bound = None
+            if "<async>" not in (source, sink):
+                bound, _ = crossing_bound(source, sink, arrivals)
+            bound_text = f"{bound:6.2f} ns" if bound is not None else "  none"
+            record.append(f"  {source:40s} -> {sink:40s} {delay:6.2f} ns {bound_text}")
+        record.append("")
+        for signal, delays in sorted(arrivals.items()):
+            record.append(f"  clock arrival {signal}: " + ", ".join(f"{d:.3f}" for d in delays) + " ns")
         record.append("")
 
     os.makedirs(args.record, exist_ok=True)

@@ -1,0 +1,83 @@
+# Routed clock arrival at the phase detector's flops, run by nextpnr after routing.
+# Each toggle flop and every flop on another clock that takes its output, directly or
+# through one LUT, is walked back from its clock pin through the clock buffers, the
+# edge-clock bridge and the divider to the PLL, adding the routed delay of every net.
+# The cell delays of the buffers and the divider are not available here.
+import re
+
+LAUNCH = re.compile(r"u_tx_clock\.(dp_toggle|link_toggle)$")
+THROUGH = {"DCCA": ["CLKI"], "ECLKSYNCB": ["ECLKI"], "TRELLIS_ECLKBUF": ["ECLKI"], "CLKDIVF": ["CLKI"],
+           "TRELLIS_COMB": ["A"], "ECLKBRIDGECS": ["CLK0", "CLK1"]}
+
+
+def users(net):
+    # The user list can have holes after packing, which raise on access.
+    found = []
+    for index in range(len(net.users)):
+        try:
+            found.append(net.users[index])
+        except RuntimeError:
+            continue
+    return found
+
+
+def route_ns(net, cell, port):
+    for user in users(net):
+        if user.cell.name == cell.name and user.port == port:
+            return ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
+    raise RuntimeError(f"{cell.name}.{port} is not a user of {net.name}")
+
+
+def connected(cell, port):
+    return port in cell.ports and cell.ports[port].net is not None
+
+
+def arrival(cell):
+    total, path, port = 0.0, [], "CLK"
+    while True:
+        net = cell.ports[port].net
+        total += route_ns(net, cell, port)
+        path.append(net.name)
+        driver = net.driver.cell
+        if driver is None or driver.type not in THROUGH:
+            return total, path
+        inputs = [name for name in THROUGH[driver.type] if connected(driver, name)]
+        if not inputs:
+            return total, path
+        cell, port = driver, inputs[0]
+
+
+def captures(launch):
+    """Flops on another clock that take the launch flop's output, directly or through one LUT."""
+    clock = launch.ports["CLK"].net.name
+    found, nets = [], [launch.ports["Q"].net]
+    for depth in range(2):
+        following = []
+        for net in nets:
+            for user in users(net):
+                if user.cell.type == "TRELLIS_FF" and user.port in ("DI", "M") \
+                        and user.cell.ports["CLK"].net.name != clock:
+                    found.append(user.cell)
+                elif user.cell.type == "TRELLIS_COMB" and depth == 0 and connected(user.cell, "F"):
+                    following.append(user.cell.ports["F"].net)
+        nets = following
+    return found
+
+
+def show(role, cell):
+    total, path = arrival(cell)
+    print(f"clock arrival {role} {path[0]}: {total:.3f} ns ({' <- '.join(path)})")
+
+
+launches = 0
+for name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF" or not connected(cell, "Q") or not connected(cell, "CLK"):
+        continue
+    match = LAUNCH.search(cell.ports["Q"].net.name)
+    if not match:
+        continue
+    launches += 1
+    show(match.group(1), cell)
+    for capture in captures(cell):
+        show(match.group(1) + "_capture", capture)
+print(f"clock arrival: {launches} detector toggles")
