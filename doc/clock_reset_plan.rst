@@ -147,6 +147,14 @@ through the bridge, ECLKSYNCB and CLKDIVF models, so it always moves after
 it, and in the device because the divider output lags the edge clock. The
 crossings table gives what the routed design must show for both captures.
 
+The ``dp_clk`` toggle is reset by a ``dp_clk`` copy of the control reset and
+not by ``dp_rst``. With ``dp_rst`` it stood still for the 4 us of a datapath
+reset, the check windows saw no ``dp_clk`` edges, and the clock went down and
+came back 0.7 to 6.4 us after the release, so both clock pairs stopped for 4
+to 10 us after every datapath soft reset. The detector needs only the
+toggle's edges and not their phase against the grid, so a datapath reset now
+leaves the link clock up.
+
 The ``ctl_clk`` to ``dp_clk`` synchronizers still sample at shared edges, so
 a request can arrive one ``dp_clk`` cycle early when ``dp_clk`` is processed
 late. This moves no pin time. It only makes one cycle of the output-link
@@ -158,9 +166,20 @@ Crossings
 Every crossing between clock domains is one of the structures below. The
 two-flop synchronizers are instances of ``dbfn_sync`` and ``dbfn_gray_sync``,
 so their first flops can be found by name in the netlist. The bound is checked
-on the routed design: ``flow/pnr.py`` fails a seed if any path between two
-clocks takes a full period of its destination clock, and the routed figures of
-the passing grade 8 run (``runs/pnr_grade8``, seed 1) are in the last column.
+on the routed design. ``flow/pnr.py`` fails a seed if any path between two
+clocks takes a full period of its destination clock, or half of it when two
+PLL clocks meet on opposite edges. The two phase-detector captures are timed
+paths, and each is bounded by its share of the ``link_eclk`` period plus the
+routed clock arrival at the capture flop less that at the launch flop.
+``flow/clock_arrival.py`` prints those arrivals after routing, walking each
+clock pin back through the global buffers, the bridge and the divider to the
+PLL, so the divider's routed insertion delay comes off the ``link_clk``
+capture. nextpnr gives no cell delays to the script, so the delays of
+ECLKBRIDGECS, ECLKSYNCB and CLKDIVF themselves are not in the arrival, and a
+seed fails when a detector crossing has no arrival. The routed figures of the
+last passing grade 8 run (``runs/pnr_grade8``, seed 1) are in the last column.
+That run predates the falling-edge detector and the ``tx_link_clk`` name, so
+the detector rows have no routed figure yet.
 
 .. list-table::
    :header-rows: 1
@@ -190,15 +209,28 @@ the passing grade 8 run (``runs/pnr_grade8``, seed 1) are in the last column.
      - ``link_eclk`` falling
      - phase detector, ``dp_clk`` toggle
      - one flop, then one flop on the rising edge
-     - above hold and below 2.5 ns less setup, skew between the two
-       globals included (not yet checked)
-     -
+     - below 2.5 ns plus the ``link_eclk`` arrival at ``dp_half`` less the
+       ``dp_clk`` arrival at ``dp_toggle``; hold not checked
+     - not yet run
    * - ``link_clk``
      - ``link_eclk``
      - phase detector, ``link_clk`` toggle
      - two flops
-     - divider insertion delay plus the path above hold and below 5 ns less
-       setup (not yet checked)
+     - below 5 ns plus the ``link_eclk`` arrival at ``link_seen`` less the
+       ``tx_link_clk`` arrival at ``link_toggle``, which holds the divider's
+       routed insertion; hold not checked
+     - not yet run
+   * - ``link_eclk``
+     - ``ctl_clk``
+     - phase result (``phase_wrong``, ``phase_valid``)
+     - levels through two flops
+     - one ``ctl_clk`` period (20 ns)
+     - 1.12 ns
+   * - ``ctl_clk``
+     - ``dp_clk``
+     - ADC link leave requests
+     - levels through two flops
+     - one ``dp_clk`` period (10 ns)
      -
    * - ``ctl_clk``
      - ``dp_clk``
@@ -273,10 +305,11 @@ allows.
      - SPI transactions are ignored until it ends
    * - control, ``SOFT_RESET`` bit 5
      - for 80 ``ctl_clk`` cycles (1.6 us, one SPI word at 20 MHz) clears the
-       bridge to the datapath, ``IRQ_STATUS``, ``IRQ_ENABLE``, the interrupt
-       edge detectors and the soft-reset stretchers; the configuration
-       registers, clock monitors, edge-clock sequencers and reset controller
-       are kept, and packets carry on untouched
+       bridge to the datapath, ``IRQ_STATUS``, ``IRQ_ENABLE`` and the
+       interrupt edge detectors; the configuration registers, clock monitors,
+       edge-clock sequencers and the reset controller with its soft-reset
+       stretchers are kept, so a datapath hold in progress runs to its end,
+       and packets carry on untouched
      - the SPI toggle edge detectors are held, so a word that crosses during
        the reset waits and is taken in the first cycle after it
    * - datapath
@@ -284,12 +317,16 @@ allows.
        filter history and tables to their reset values within 2,048 cycles
        and restarts the grid on the phase reference; the block sequence
        starts again at 0, the ADC links realign and join at block 0, and the
-       packet on the pins of each link is cut
+       packet on the pins of each link is cut; the link clock and both clock
+       pairs keep running; link and ADC requests written during the hold are
+       kept and act at block 0
      - register and table access waits in the control domain; a shadow write
        delivered while the tables are cleared is dropped and flagged
    * - ADC link
-     - the request is taken into ``dp_clk`` and the link leaves at the next
-       block boundary at its read point, zeroed and flagged from the first
+     - the request is taken into ``dp_clk`` with the latency of an
+       output-link request (the specification, Clocks and resets), and the
+       link leaves at the next block boundary at its read point, zeroed and
+       flagged from the first
        sample of that block as for a lost clock; its edge-clock sequence, word
        alignment and receive FIFO restart, and it rejoins at the first block
        boundary after it is aligned, with its read point; the other link is
@@ -341,11 +378,24 @@ link's pin times are those it had before. The link keeps writing zeros until
 the next block start and then lets the framer's words through again.
 
 When both links are reset in one write, ``dbfn_reset_ctrl`` also raises a
-pair level. ``dbfn_tx_clock`` takes it into ``dp_clk``, waits until both
-links are flushing (so no packet is cut) and hands a sequence request to
-``ctl_clk``, held until the control side has seen it. The sequence then stops
-the edge clock, which holds both FIFOs in reset until the clock is up. The
-links resume at the first block start after their write sides are released.
+pair level. ``dbfn_tx_clock`` takes it into ``dp_clk`` and waits until both
+links start flushing together (so no packet is cut), then hands a sequence
+request to ``ctl_clk``, held until the control side has seen it. The sequence
+then stops the edge clock, which holds both FIFOs in reset until the clock is
+up. The links resume at the first block start after their write sides are
+released. The request waits for the rising edge of the links' common quiet
+flag, not its level. Links that are already quiet when it arrives (silent
+from an earlier reset) then mute once more at the next block start and the
+sequence runs 17 cycles after it. Started on the level, a sequence late in a
+silent block kept the FIFOs shut across the next block start, and the links
+lost a third block.
+
+The link and ADC levels, and the pair level, stand still while the datapath
+request is high and count down only after it falls. Their synchronizers in
+``dp_clk`` are held by ``dp_rst``, so a level written during the 4 us hold
+would otherwise be gone before they leave reset, and whether the request was
+taken would turn on the release. The control soft reset does not touch the
+stretchers, so a bit-5 write never shortens a datapath hold.
 
 For example, with ``SAMPLES = 16`` a write to ``SOFT_RESET`` with bit 3 set
 that arrives 20 us into block 5 leaves link 0 silent for block 6 (40.96 us)

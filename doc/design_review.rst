@@ -161,3 +161,79 @@ that is not built is also in the README's known issues.
        it accepts writes, so unwritten entries keep their current values.
      - ``tests/cases/partial_change.json``: a full change with weights, then one schedule entry and no weight
      - passes
+   * - DR-31
+     - A second both-links write late in the block that the first one
+       silences started the clock sequence at once, because both links were
+       already quiet, so the FIFOs were still shut at the next block start
+       and both links lost a third block (32 packets a link at
+       ``SAMPLES = 16``).
+     - medium
+     - The sequence is asked for only when the links' common quiet flag
+       rises, which happens 17 cycles after the block start that mutes both,
+       so the second write silences exactly one more block.
+     - ``tb/unit/dbfn_tx_link``: a both-links write, then a second one 960 ns
+       before the end of the silent block, at every ``+pll_late`` setting and
+       both divider seeds
+     - passes; the model does not cover a second reset before the resume,
+       so ``reset_out_both`` cannot repeat it
+   * - DR-32
+     - A control soft reset cleared every soft-reset stretcher, so 0x21
+       released ``dp_rst`` 80 ns after the write instead of 4 us, and a bit-5
+       write after a datapath write cut its hold by 1 us, which moves the new
+       grid origin.
+     - medium
+     - The control soft reset leaves the stretchers alone, and the
+       specification and the clock and reset plan no longer list them.
+     - ``tb/unit/dbfn_tx_link`` (``tb_dbfn_tx_reset``): 0x21, and bit 0 then
+       bit 5 150 ``ctl_clk`` cycles later, each holding ``dp_rst`` 4 us
+     - passes at unit level; the top-level ``reset_datapath`` run with 0x21
+       is not built
+   * - DR-33
+     - An output-link or ADC link request written within about 3.7 us of a
+       datapath write was a 16-cycle level that ended before its
+       synchronizer left ``dp_rst``, so it was lost, while one written later
+       was taken.
+     - medium
+     - Link, ADC and both-links levels stand still while the datapath
+       request is high, and a request written during the hold takes effect at
+       block 0 of the new grid.
+     - ``tb/unit/dbfn_tx_link`` (``tb_dbfn_tx_reset``): output link 0 with ADC
+       link 1, and both output links, 150 cycles after a datapath write
+     - passes at unit level; the top-level ``reset_datapath`` run with these
+       writes is not built
+   * - DR-34
+     - ``flow/pnr.py`` bounded the falling-edge capture of the ``dp_clk``
+       toggle by a whole ``link_eclk`` period, so a 3.0 ns route passed while
+       the device would accept the wrong divider phase and hand over 5 ns
+       early. The divider clock net had no period.
+     - medium
+     - Opposite-edge crossings between PLL clocks get half the destination
+       period, the detector captures add the routed clock arrivals from
+       ``flow/clock_arrival.py`` (with the divider's insertion on the
+       ``link_clk`` capture), and ``tx_link_clk`` has 10 ns.
+     - ``tests/flow/test_pnr_record.py``: a 3.0 ns route on the falling-edge
+       capture fails; ``make pnr`` on the current RTL
+     - flow tests pass; ``make pnr`` has not been run since, so the routed
+       column of the detector rows is empty
+   * - DR-35
+     - The detector's ``dp_clk`` toggle was held by ``dp_rst``, so every
+       datapath soft reset lost the divider phase and stopped both clock
+       pairs for 4 to 10 us, which no rule of the specification allows.
+     - low
+     - The toggle is reset by a ``dp_clk`` copy of the control reset, so the
+       link clock stays up through a datapath reset.
+     - ``tb/unit/dbfn_tx_link`` (``tb_dbfn_tx_reset``): clock pairs toggling,
+       both links up and no clock sequence through four datapath resets
+     - passes at unit level; the top-level ``reset_datapath`` case does not
+       check the clock pairs
+   * - DR-36
+     - The ADC soft reset had no rule for a write that meets the block
+       boundary, and the crossings table lacked the ADC leave request and the
+       phase result, both carried by two-flop synchronizers.
+     - low
+     - The ADC soft reset has the output-link arrival rule (7 cycles zeroes
+       the block, 5 or fewer keeps it, 6 undefined), the interface has its
+       row, and both crossings are in the table with one destination period.
+     - the receive unit testbench with writes 5 and 7 cycles before the read
+       of a block's first sample
+     - not built; the rule is only documented

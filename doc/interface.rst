@@ -234,7 +234,9 @@ write. Addresses are word addresses.
      - W
      - pulses: bit 0 datapath, bit 1 ADC link 0, bit 2 ADC link 1, bit 3
        output link 0, bit 4 output link 1, bit 5 control transfer and
-       interrupt state (the specification gives what each does)
+       interrupt state (the specification gives what each does); bits may be
+       combined, and bits 3 and 4 in one write rerun the shared transmit
+       clock sequence
    * - 0x0003
      - ``STATUS``
      - R
@@ -408,6 +410,27 @@ Where requests meet
    * - register write during a reset of the datapath
      - the write waits in the control domain until the datapath is out of
        reset; the control domain never acknowledges a transfer it cannot make
+   * - datapath and control soft resets in one write (0x21), or a control
+       soft reset written while the datapath is held
+     - the datapath is held for its full 4 us from the datapath write and the
+       new grid origin is unchanged; the control soft reset does its own work
+       beside it (unit test ``dbfn_tx_link``)
+   * - output-link, both-links or ADC link soft reset written while the
+       datapath is held
+     - the request is kept until the datapath is released and acts at block 0
+       of the new grid: the output link is silent for block 0, both links are
+       silent for block 0 with the clock sequence inside it, and the ADC link
+       is zeroed from block 0 (unit test ``dbfn_tx_link``)
+   * - ADC link soft reset and the block boundary at which the link would
+       leave
+     - the block is zeroed when its first sample is read at the read point in
+       a cycle starting 7 or more ``dp_clk`` cycles after the write's arrival,
+       and kept whole (with the next block zeroed) at 5 or fewer; at exactly
+       6 the order is not defined, as for an output-link reset
+   * - both-links soft reset while both links are already silent
+     - both links mute once more at the next block start and the shared clock
+       sequence runs 17 cycles after it, so both are silent for exactly one
+       more block (unit test ``dbfn_tx_link``)
    * - shadow write delivered as a datapath soft reset ends
      - the tables are being cleared, so the write is dropped and sets bit 5 of
        ``CHANGE_STATUS`` (case ``reset_datapath``)

@@ -554,13 +554,15 @@ of PLL lock reset every domain. ``SOFT_RESET`` resets one domain alone, and no
 port accepts a transfer while the logic behind it is in reset:
 
 * Control (bit 5). The register file's transfer and interrupt state is
-  cleared: the bridge to the datapath, ``IRQ_STATUS``, ``IRQ_ENABLE`` and the
-  soft-reset stretchers. An access in flight on the bridge is either made or
-  dropped, never half made. The configuration registers (``GAIN``, ``DELAY``,
-  ``RX_READ_POINT``, ``PPS_*``), the clock monitors, the edge-clock sequencers
-  and the reset controller are kept, so the other domains and the packets
-  carry on untouched. An SPI word that crosses while the reset is held waits
-  and is taken in the first ``ctl_clk`` cycle after it.
+  cleared: the bridge to the datapath, ``IRQ_STATUS`` and ``IRQ_ENABLE``. An
+  access in flight on the bridge is either made or dropped, never half made.
+  The configuration registers (``GAIN``, ``DELAY``, ``RX_READ_POINT``,
+  ``PPS_*``), the clock monitors, the edge-clock sequencers and the reset
+  controller with its soft-reset stretchers are kept, so the other domains
+  and the packets carry on untouched, and a datapath reset in progress keeps
+  its full hold (0x21, or bit 0 and then bit 5, holds the datapath for 4 us
+  from the datapath write). An SPI word that crosses while the reset is held
+  waits and is taken in the first ``ctl_clk`` cycle after it.
 * Datapath (bit 0). The datapath is held in reset while an SPI write issued
   at once after the ``SOFT_RESET`` write arrives, so that write waits in the
   control domain and is delivered as the reset ends. The delay lines, filter
@@ -569,14 +571,24 @@ port accepts a transfer while the logic behind it is in reset:
   counting from 0. A shadow write delivered during the clearing is dropped and
   sets the sticky bit in ``CHANGE_STATUS``. The packet on the pins of each
   link when the reset lands is cut and the link falls quiet until the first
-  packet of the new grid. The ADC links realign during the 2,048 cycles and
-  join at block 0.
+  packet of the new grid. The link clock keeps running, so both clock pairs
+  toggle and both ``tx_up`` bits stay set throughout, and no edge-clock
+  sequence runs. The ADC links realign during the 2,048 cycles and join at
+  block 0. An ADC link, output link or both-links request written while the
+  datapath is held takes effect at block 0 of the new grid (the ADC link is
+  zeroed from block 0, the output link is silent for block 0).
 * ADC link ``l`` (bit 1 + ``l``). The request is taken into ``dp_clk``, and
   the link leaves at the next block boundary at its read point, zeroed and
   flagged from the first sample of that block as for a lost clock. The
   link's edge-clock sequence, word alignment and FIFO then restart, and it
   rejoins at the first block boundary after it is aligned, with its read
-  point, so the receive lag is unchanged. The other link is untouched.
+  point, so the receive lag is unchanged. The other link is untouched. The
+  request takes the same path and time as an output-link request (the table
+  under Output-link resets). The first zeroed block is the first one whose
+  first sample is read at the read point in a cycle starting 7 or more cycles
+  after the arrival. A block whose first sample is read 5 or fewer cycles
+  after the arrival is kept whole and the next one is zeroed, and at exactly
+  6 cycles the outcome is not defined.
 
 After each transmit edge-clock sequence the CLKDIVF
 output phase is checked against ``dp_clk``, and a wrong phase is corrected by
@@ -591,7 +603,7 @@ output links take ECLK1 on both sides from one ECLKSYNCB, and the ADC links keep
 ECLK0 (the clock and reset plan gives the runs). The shared edge-clock sequence
 runs after a control-domain reset (board reset or loss of PLL lock), after a
 loss of the divider phase, and when both output links are reset in one write.
-Nothing else stops the link clock.
+Nothing else stops the link clock, and a datapath reset does not.
 
 Output-link resets
 ~~~~~~~~~~~~~~~~~~
@@ -644,8 +656,8 @@ For a reset of one link, in order:
   ``n`` to the start of block ``n + 1``.
 
 When both bits are set in one write, both links go silent from slot 0 of the
-same block ``n`` by the rule above. Once both have drained (17 cycles after
-that block start) the shared edge-clock sequence reruns: edge clock stopped,
+same block ``n`` by the rule above. When both have drained together (17 cycles
+after that block start) the shared edge-clock sequence reruns: edge clock stopped,
 divider reset and released, phase check and slips. Both clock pairs stop and
 every data pair is zero meanwhile. Both links send again from slot 0 of the
 first block whose slot 0 word 0 reaches the FIFOs after the clock is up again,
@@ -657,10 +669,18 @@ resume with block ``n + 1``.
 A few less common cases follow the same rules. A request that arrives while
 its link is silent (from the start of block ``n`` to the start of block
 ``n + 1``) also silences the first block after its own arrival, so the link
-stays silent until a block starts with no request pending. A request waits
-for the next block start for as long as none comes, for example while the
-grid is stopped. A datapath reset clears a pending or running output-link
-reset, and the link then behaves as for the datapath reset alone.
+stays silent until a block starts with no request pending. This holds for a
+both-links write as well. When both links are already silent, the sequence
+does not start on the write's arrival but 17 cycles after the next block
+start, so both links are silent for exactly that one block more. For example,
+a second both-links write that arrives 960 ns before block ``n + 1`` starts
+silences blocks ``n`` and ``n + 1``, and both links send again from block
+``n + 2``. A request waits for the next block start for as long as none
+comes, for example while the grid is stopped. A datapath reset clears an
+output-link reset that was pending or running when the datapath write
+arrived, and the link then behaves as for the datapath reset alone. A request
+written while the datapath is held is kept until the datapath is released and
+silences block 0 of the new grid.
 
 Latency
 -------

@@ -218,12 +218,28 @@ Output-link unit testbench
 ``tb/unit/dbfn_tx_link`` runs the PLL model, the reset controller, the shared
 transmit clock and both links, with a word of its own in every ``dp_clk``
 cycle (never zero, different on the two links) and a block start every 4,096
-cycles. It pulses ``SOFT_RESET`` five times: link 0, link 1 and both, each in
-the middle of a block, and then link 0 and link 1 one or two cycles either side
-of the request latency. The expected silent blocks come from the
-specification's rule, and every word of both links is decoded at the pins
-77.5 ns after the ``dp_clk`` edge that put it on the framer side, with the
-clock pair checked across it.
+cycles. It pulses ``SOFT_RESET`` seven times: link 0, link 1 and both, each in
+the middle of a block, then link 0 and link 1 one or two cycles either side
+of the request latency, and last a both-links write in the middle of block 11
+followed by a second one 960 ns before the end of block 12, the block it
+silences. The expected silent blocks come from the specification's rule
+(blocks 12 and 13 for the last pair, with four clock sequences in all), and
+every word of both links is decoded at the pins 77.5 ns after the ``dp_clk``
+edge that put it on the framer side, with the clock pair checked across it.
+
+A second testbench in the same folder, ``tb_dbfn_tx_reset``, runs the same
+blocks with a grid that stops while ``dp_rst`` is asserted and starts again
+2,048 cycles after its release, and a two-flop synchronizer held by
+``dp_rst`` standing in for the receive link's leave request. It makes four
+datapath writes, each in the middle of a block: 0x21, bit 0 followed 150
+``ctl_clk`` cycles later by bit 5, bit 0 followed by bits 2 and 3 (ADC link 1
+and output link 0), and bit 0 followed by bits 3 and 4. Every one must hold
+``dp_rst`` for 4.0 to 4.08 us after the datapath write. The clock pairs must
+toggle and both ``link_up`` outputs stay set through every datapath reset,
+and block 0 of the new grid must be silent on the links that the second
+write names, with exactly one leave request seen in ``dp_clk`` for ADC
+link 1 and exactly one clock sequence after the board reset. The packet cut by each reset (16 cycles
+either side of the arrival) is not compared.
 
 .. list-table::
    :header-rows: 1
@@ -243,6 +259,10 @@ clock pair checked across it.
    * - 4, Icarus
      - seeds 1 and 8, PLL outputs in step and ``link_eclk`` late
      - all pass with the same pin times
+   * - 8, datapath resets, Verilator and Icarus
+     - ``+pll_late`` 0, 1 and 2 with seeds 1 and 8, and Icarus with seeds 1
+       and 8
+     - all pass
    * - 3, Verilator
      - ``+break`` 1 (silent block one late), 2 (pin time one bit late), 3
        (request latency one cycle long)
@@ -252,7 +272,27 @@ Three faults planted in the RTL by hand were caught as well and then removed:
 link 0 sending word 0 of its silent block (6 errors), the mute starting one
 cycle late (24,585 errors) and a request of either link resetting both (16,384
 errors). So was the first phase detector, which fails every word with
-``link_eclk`` one delta late.
+``link_eclk`` one delta late. Each reset fix was taken out once in a copy of
+the RTL, and the testbenches failed, seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix taken out
+     - Result
+   * - both-links sequence asked for on the quiet level, not its rise
+     - ``tb_dbfn_tx_link`` fails with block 14 silent on both links (8,192
+       errors)
+   * - control soft reset clearing the stretchers
+     - ``tb_dbfn_tx_reset`` fails with ``dp_rst`` released 80 ns after 0x21
+       and 3.08 us after bit 0 then bit 5
+   * - stretchers counting down during the datapath hold
+     - ``tb_dbfn_tx_reset`` fails with block 0 sent on link 0, no leave
+       request for ADC link 1 and no both-links sequence (12,290 errors)
+   * - detector toggle reset by ``dp_rst``
+     - ``tb_dbfn_tx_reset`` fails with the clock pairs stopped and both
+       links down in every datapath reset, and 6 clock sequences (2,161
+       errors)
 
 Soft resets
 -----------
@@ -275,7 +315,10 @@ the interface allows. The model predicts every packet:
   ``blocks`` counts the blocks of the new grid. The write is placed so that
   the pins fall quiet at least 8 words into a packet, which both links mark
   with code 12. A shadow write that ends while the datapath is held in reset
-  is dropped.
+  is dropped. The link clock keeps running through the reset, so the clock
+  pairs go on toggling with zero data, and the packets are as before. A
+  control, link or ADC soft reset written during the hold is not modelled,
+  and is covered by ``tb_dbfn_tx_reset`` only.
 * An output-link reset (bit 3, bit 4, or both in one write) removes the
   packets of the silent block from the stream of each reset link, and
   ``STATUS`` reads inside that block expect its ``tx_up`` bit clear. The
@@ -283,7 +326,8 @@ the interface allows. The model predicts every packet:
   rising ``spi_sclk`` edge to 2 us after ``spi_cs_n`` rises. A write whose
   window holds the undefined cycle is refused when it has an ``at`` and moved
   otherwise. A second reset of a link before it has resumed, and an
-  output-link reset beside a board or datapath reset, are not modelled.
+  output-link reset beside a board or datapath reset, are not modelled
+  (``tb_dbfn_tx_link`` covers a second both-links reset in the silent block).
 * A cut write changes nothing.
 
 .. list-table::

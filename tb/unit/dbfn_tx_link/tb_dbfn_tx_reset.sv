@@ -286,6 +286,16 @@ module tb_dbfn_tx_reset;
   always @(posedge clock_up) sequences++;
   always @(negedge clock_up) if (sequences > 0) clock_downs++;
 
+  // Both links read as up while the datapath is held
+  int link_down_cycles = 0;
+
+  always @(posedge dp_clk)
+    if (dp_rst && dp_cycle > origin && link_up != 2'b11) begin
+      if (link_down_cycles == 0) $display("ERROR link_up %b in a datapath reset at cycle %0d", link_up, dp_cycle);
+      link_down_cycles++;
+      errors++;
+    end
+
   // Silent words and skipped words
   // The packet on the pins when dp_rst lands is cut, so the few words still in the FIFO
   // then are not compared.
