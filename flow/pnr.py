@@ -270,7 +270,7 @@ def write_record(args, results, start, probe):
         violations = crossing_violations(crossings, arrivals)
         if crossings:
             lines.append(f"  clock crossings: {len(crossings)} domain pairs, "
-                         f"{len(violations)} over the destination period")
+                         f"{len(violations)} over their bound")
         else:
             lines.append("  clock crossings: none reported")
             violations = ["no crossing report"]
