@@ -326,11 +326,10 @@ allows.
      - the request is taken into ``dp_clk`` with the latency of an
        output-link request (the specification, Clocks and resets), and the
        link leaves at the next block boundary at its read point, zeroed and
-       flagged from the first
-       sample of that block as for a lost clock; its edge-clock sequence, word
-       alignment and receive FIFO restart, and it rejoins at the first block
-       boundary after it is aligned, with its read point; the other link is
-       untouched
+       flagged from the first sample of that block as for a lost clock; its
+       edge-clock sequence, word alignment and receive FIFO restart, and it
+       rejoins at the first block boundary after it is aligned, with its read
+       point; the other link is untouched
      - the receive FIFO is not read
    * - output link
      - the link goes silent from slot 0 of the next block, resets its

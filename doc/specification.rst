@@ -603,7 +603,7 @@ output links take ECLK1 on both sides from one ECLKSYNCB, and the ADC links keep
 ECLK0 (the clock and reset plan gives the runs). The shared edge-clock sequence
 runs after a control-domain reset (board reset or loss of PLL lock), after a
 loss of the divider phase, and when both output links are reset in one write.
-Nothing else stops the link clock, and a datapath reset does not.
+Nothing else stops the link clock. A datapath reset leaves it running.
 
 Output-link resets
 ~~~~~~~~~~~~~~~~~~
@@ -656,9 +656,9 @@ For a reset of one link, in order:
   ``n`` to the start of block ``n + 1``.
 
 When both bits are set in one write, both links go silent from slot 0 of the
-same block ``n`` by the rule above. When both have drained together (17 cycles
-after that block start) the shared edge-clock sequence reruns: edge clock stopped,
-divider reset and released, phase check and slips. Both clock pairs stop and
+same block ``n`` by the rule above. When both have drained together (17
+cycles after that block start) the shared edge-clock sequence reruns: edge
+clock stopped, divider reset and released, phase check and slips. Both clock pairs stop and
 every data pair is zero meanwhile. Both links send again from slot 0 of the
 first block whose slot 0 word 0 reaches the FIFOs after the clock is up again,
 at the same pin times as before, from either divider start phase. The
