@@ -167,16 +167,20 @@ Every crossing between clock domains is one of the structures below. The
 two-flop synchronizers are instances of ``dbfn_sync`` and ``dbfn_gray_sync``,
 so their first flops can be found by name in the netlist. The bound is checked
 on the routed design. ``flow/pnr.py`` fails a seed if any path between two
-clocks takes a full period of its destination clock, or half of it when two
-PLL clocks meet on opposite edges. The two phase-detector captures are timed
-paths, and each is bounded by its share of the ``link_eclk`` period plus the
+clocks takes a full period of its destination clock. The two phase-detector
+captures are timed paths, and each is bounded by its share of the
+``link_eclk`` period (half of it for the falling-edge capture) plus the
 routed clock arrival at the capture flop less that at the launch flop.
 ``flow/clock_arrival.py`` prints those arrivals after routing, walking each
 clock pin back through the global buffers, the bridge and the divider to the
 PLL, so the divider's routed insertion delay comes off the ``link_clk``
 capture. nextpnr gives no cell delays to the script, so the delays of
 ECLKBRIDGECS, ECLKSYNCB and CLKDIVF themselves are not in the arrival, and a
-seed fails when a detector crossing has no arrival. The routed figures of the
+seed fails when a detector crossing has no arrival. The control reset also
+reaches ``dp_half`` on the falling edge (3.12 ns routed on seed 2). It keeps
+the one-period bound, because ``dp_toggle`` is still held in reset when the
+control reset is released, so ``dp_half`` takes 0 whichever edge sees the
+release. The routed figures of the
 last passing grade 8 run (``runs/pnr_grade8``, seed 1) are in the last column.
 That run predates the falling-edge detector and the ``tx_link_clk`` name, so
 the detector rows have no routed figure yet.

@@ -101,14 +101,13 @@ PERIOD_NS = {"dp_clk": 10.0, "ctl_clk": 20.0, "adc_clk[0]": 10.0, "adc_clk[1]": 
              "tx_link_clk": 10.0, "link_eclk": 5.0, "spi_sclk$TRELLIS_IO_IN": 50.0,
              "spi_cs_n$TRELLIS_IO_IN": 50.0}
 
-# Clocks of the one PLL, whose rising edges coincide. A crossing between two of them
-# that is captured on the other edge is a timed path of half the destination period.
-PLL_CLOCKS = ("dp_clk", "ctl_clk", "link_eclk", "tx_link_clk")
-
 # The phase detector's two captures are timed paths, not synchronized ones. Each is
-# bounded by its share of the link_eclk period plus the routed clock arrival at the
-# capture flop less that at the launch flop, so the divider's insertion delay comes
-# off the link_clk capture. Keys are (launch clock, capture edge, capture clock).
+# bounded by its share of the link_eclk period (half of it for the falling-edge
+# capture) plus the routed clock arrival at the capture flop less that at the launch
+# flop, so the divider's insertion delay comes off the link_clk capture. Keys are
+# (launch clock, capture edge, capture clock). The control reset also reaches the
+# falling-edge flop, but dp_toggle is still in reset when it is released, so that
+# flop takes 0 either way and the path keeps the one-period bound.
 DETECTOR = {("dp_clk", "negedge", "link_eclk"): ("dp_toggle", "dp_toggle_capture", 0.5),
             ("tx_link_clk", "posedge", "link_eclk"): ("link_toggle", "link_toggle_capture", 1.0)}
 ARRIVAL = re.compile(r"^clock arrival (\w+) (\S+): (-?[\d.]+) ns", re.M)
@@ -137,8 +136,6 @@ def crossing_bound(source, sink, arrivals):
             return None, f"no routed clock arrival for {launch} and {capture}"
         # Latest launch clock and earliest capture clock
         return share * period + min(arrivals[capture]) - max(arrivals[launch]), None
-    if source_edge != sink_edge and source_clock in PLL_CLOCKS and sink_clock in PLL_CLOCKS:
-        return period / 2, None
     return period, None
 
 
