@@ -213,8 +213,10 @@ that is not built is also in the README's known issues.
        ``link_clk`` capture), and ``tx_link_clk`` has 10 ns.
      - ``tests/flow/test_pnr_record.py``: a 3.0 ns route on the falling-edge
        capture fails; ``make pnr`` on the current RTL
-     - flow tests pass; ``make pnr`` has not been run since, so the routed
-       column of the detector rows is empty
+     - flow tests pass; seeds 2 and 3 of a grade 8 run of the current RTL
+       meet both bounds (0.92 ns against 2.5 ns, 0.98 and 0.92 ns against
+       4.6 ns); seed 1 stalled in the router and seed 4 was not run, so
+       ``runs/pnr_grade8`` is not remade
    * - DR-35
      - The detector's ``dp_clk`` toggle was held by ``dp_rst``, so every
        datapath soft reset lost the divider phase and stopped both clock
