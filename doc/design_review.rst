@@ -29,8 +29,9 @@ that is not built is also in the README's known issues.
        reference. Each link is read at its own ``RX_READ_POINT``, kept
        across resets, with an alarm within one cycle of the arrival.
      - ``tests/cases/reset_pairing.json``: board resets in mid-traffic with
-       link 1's board delay changed between them, and ``tests/cases/adc_clock_stop.json``
-     - passes at ``SAMPLES`` 16 and 64; datapath soft resets alone are not run
+       link 1's board delay changed between them, ``tests/cases/adc_clock_stop.json``
+       and ``tests/cases/reset_datapath.json``
+     - passes at ``SAMPLES`` 16 and 64
    * - DR-2
      - CLKDIVF starts on either edge, so after a link reset ``link_clk`` is
        0 or 5 ns from ``dp_clk`` and packets leave 5 to 15 ns early or late.
@@ -38,9 +39,10 @@ that is not built is also in the README's known issues.
      - The CLKDIVF phase is checked against ``dp_clk`` after each edge-clock
        sequence and slipped by one edge-clock cycle when wrong, so the
        hand-over is at a fixed offset.
-     - ``tb/unit/dbfn_tx_link``: twelve divider start seeds, both phases seen, same pin time
-     - passes at unit level; at the pins a link reset loses two or three slots
-       depending on the divider's start phase (README, known issues)
+     - ``tb/unit/dbfn_tx_link``: twelve divider start seeds, both phases seen, same pin time;
+       ``tests/cases/reset_out0.json``, ``reset_out1.json`` and ``reset_out_both.json``
+       at two divider seeds, one needing a slip and one not
+     - passes at unit level and at the pins, ``SAMPLES`` 16 and 64
    * - DR-3
      - A 100 MHz ADC clock toggle sampled by the 50 MHz control clock, which
        is frequency locked to it, is seen at one phase every time, so a

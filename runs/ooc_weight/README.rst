@@ -78,4 +78,4 @@ The worst paths after that are the port B write enable at grade 8 (6.23 ns,
 The grade 7 figure is 3.9 MHz below the one before, because the lane now
 does more (the scrubber grid and the copy beside it), and still clears 133 MHz
 by a small margin. Only one seed was run at each grade, the whole design was
-not placed and routed again, and nextpnr-ecp5 reports no hold analysis.
+not placed and routed again, and hold was not looked at in this out-of-context run.

@@ -98,5 +98,6 @@ Fixes for the next run
 Not checked
 -----------
 
-nextpnr-ecp5 reports no hold analysis, so hold is not checked by this run.
+nextpnr-ecp5 prints a hold count only when there is a violation, and this run
+printed none (``runs/hold_probe`` shows the check running).
 The bitstream was not packed, because no seed met timing.
