@@ -1,11 +1,12 @@
-First place and route on speed grade 7
-======================================
+Place and route on speed grade 7
+================================
 
-The grade 8 design, unchanged, was placed and routed for speed grade 7 with
-``make pnr SPEED=7`` at commit 82428ef (seeds 1 to 4 side by side, static
-placer, router1, no allow-fail option), to see how far release two is.
-``pnr_grade7.txt`` has the figures, worst paths and domain crossings, and
-``pnr_grade7.png`` is the placement of seed 1.
+The release 1.0 design, unchanged, was placed and routed for speed grade 7 by
+``make full`` (its ``pnr7`` step, ``make pnr SPEED=7``) on a clean clone of
+commit d77bea0: seeds 1 to 4 side by side, static placer, router1, no
+allow-fail option. This shows how far release two is. ``pnr_grade7.txt`` has
+the figures, worst paths and domain crossings, and ``pnr_grade7.png`` is the
+placement of seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -18,57 +19,57 @@ placer, router1, no allow-fail option), to see how far release two is.
      - Seed 4
    * - ``dp_clk``
      - 100 MHz
-     - 102.73
-     - 99.35 FAIL
-     - 100.42
-     - 89.13 FAIL
-   * - ``link_clk`` (``tx_clk[0]``)
+     - 89.48 FAIL
+     - 95.92 FAIL
+     - 91.31 FAIL
+     - 93.84 FAIL
+   * - ``tx_link_clk``
      - 100 MHz
-     - 162.15
-     - 155.55
-     - 162.42
-     - 155.11
+     - 131.03
+     - 139.45
+     - 153.75
+     - 132.93
    * - ``link_eclk``
      - 200 MHz
-     - 235.57
-     - 277.55
-     - 261.30
-     - 264.55
+     - 269.83
+     - 269.32
+     - 277.16
+     - 262.54
    * - ``adc_clk[0]``
      - 100 MHz
-     - 150.04
-     - 168.44
-     - 172.59
-     - 163.72
+     - 130.16
+     - 132.33
+     - 125.13
+     - 125.09
    * - ``adc_clk[1]``
      - 100 MHz
-     - 169.66
-     - 162.92
-     - 165.10
-     - 170.33
+     - 131.13
+     - 137.99
+     - 134.10
+     - 126.57
    * - ``ctl_clk``
      - 50 MHz
-     - 111.71
-     - 111.28
-     - 109.40
-     - 112.51
+     - 103.57
+     - 104.66
+     - 104.54
+     - 110.23
    * - ``spi_sclk``
      - 20 MHz
-     - 125.19
-     - 144.68
-     - 152.30
-     - 124.50
+     - 136.39
+     - 125.91
+     - 129.47
+     - 106.70
 
-Seeds 1 and 3 meet every clock, seed 2 misses ``dp_clk`` by 0.7 % and seed 4 by
-11 %. Every routed crossing is within one period of its destination clock on
-all four seeds. Seeds 1, 3 and 4 routed in 6 to 7 minutes and seed 2 in 30.
+Every seed misses ``dp_clk``, by 4 to 11 %, and every other clock meets. The
+first grade 7 run (commit 82428ef) met on seeds 1 and 3 at 102.73 and
+100.42 MHz, before the per-pair deskew added about 4,500 LUT4 in the receive
+links. Every routed crossing is within its bound on all four seeds, and no
+hold violation was reported. Seeds 1 to 3 took 26 minutes and seed 4 48.
 
-The worst ``dp_clk`` path of seed 1 is the same one as at grade 8: from a
-weight lane's switch register through the table-bus address decode of
-another weight lane to a weight EBR address, 9.73 ns with 7.63 ns of routing.
-It only carries SPI writes and table copies, so registering the decode in each
-table owner, at one cycle of write latency, is the first change for release
-two. The margin at grade 7 is too thin to call it closed.
-
-nextpnr-ecp5 printed no hold violation on any seed (the check runs, as
-``runs/hold_probe`` shows), and no bitstream was packed.
+The worst ``dp_clk`` path of seed 1 runs from the receive FIFO's synchronized
+write pointer through the FIFO level into the join decision of ADC link 0,
+11.2 ns with 9.05 ns of routing, and at grade 8 the shared weight-lane marker
+flop is on the list too. Both are control paths that can be registered: the
+join decision can use a level registered one cycle earlier, and each weight
+lane can keep its own copy of the marker flops. Release two has not been
+prepared beyond this run, and no bitstream was packed.
