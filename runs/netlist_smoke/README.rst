@@ -22,6 +22,10 @@ simulation model.
      - 903 passed, 0 failed, the same counts as the RTL run, and with a second
        random seed
      - 18 min 56 s
+   * - release 1.0, ``make full`` on a clean clone of commit d77bea0
+     - 969 passed, 0 failed, the same count as the RTL run of that commit
+       (with the links' training after the board reset)
+     - 51 s of simulation on the netlist, the synthesis before it not timed
 
 Cause
 -----
