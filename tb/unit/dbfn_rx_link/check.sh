@@ -7,7 +7,7 @@ mkdir -p $out
 python3 tb/unit/dbfn_rx_link/gen_vectors.py $out/samples.hex
 verilator --binary --timing -Wno-fatal -Wno-DECLFILENAME -j 3 --Mdir $out/obj --top-module tb_dbfn_rx_link \
   -o tb tb/primitives/*.v rtl/dbfn_sync.sv rtl/dbfn_ctl_reset_sync.sv rtl/dbfn_gray_sync.sv rtl/dbfn_async_fifo.sv \
-  rtl/dbfn_rx_eye.sv rtl/dbfn_rx_deskew.sv rtl/dbfn_rx_core.sv rtl/dbfn_rx_link.sv \
+  rtl/dbfn_clock_monitor.sv rtl/dbfn_rx_eye.sv rtl/dbfn_rx_deskew.sv rtl/dbfn_rx_core.sv rtl/dbfn_rx_link.sv \
   tb/unit/dbfn_rx_link/tb_dbfn_rx_link.sv > $out/build.log 2>&1 || { tail -30 $out/build.log; exit 1; }
 
 # Cases: board delay, read point, expected lag and alarm, optional dropout. Every lead
@@ -18,7 +18,7 @@ failed=0
 passed=0
 xfailed=0
 show() {
-  grep -E "^(lag|zeroed|first join|deskew|pair|range|moved|frame tap|link-start|ERROR|PASS|FAIL)" case.log | sed "s/^/  /"
+  grep -E "^(lag|zeroed|first join|deskew|pair|range|moved|frame tap|link-start|cut|block|dropout|ERROR|PASS|FAIL)" case.log | sed "s/^/  /"
 }
 run() {
   ./obj/tb "$@" > case.log || true
@@ -75,7 +75,18 @@ echo "frame lead stepped 800 ps while joined";   run +delay_ps=15000 +train=1 +e
 echo "frame at 400 ps, probes clamped";          run +delay_ps=15000 +train=1 +end_edge=12000 +lead8=400 +lead0=500 +check_frame_tap=1
 echo "pair 2 at 2,775 ps, link lead ramped";     run +delay_ps=15000 +train=1 +end_edge=12000 +lead2=2775 +ramp_edge=6000 +ramp_ps=700 +step_pair=-1 +expect_range_tap=81
 echo "tracking follows drift";                   run +delay_ps=15000 +train=1 +end_edge=12000 +drift_ps=500 +drift_rate=10 +check_frame_tap=11
+centre100="+lead0=2500 +lead1=2500 +lead2=2500 +lead3=2500 +lead4=2500 +lead5=2500 +lead6=2500 +lead7=2500 +lead8=2500"
 echo "dropout at tap 60 of the frame sweep";     run +delay_ps=15000 +dropout_tap=60 +dropout_bits=6 +end_edge=6000
+echo "dropout at tap 60, frame centre 100";      run +delay_ps=15000 +dropout_tap=60 +dropout_bits=6 +end_edge=6000 $centre100
+
+# Trainings cut short in the data sweep fail with the data pairs flagged, the link stays
+# out once released, and a second training passes.
+echo "clock stop in the data sweep";             run +delay_ps=15000 +train=1 +end_edge=14000 $spread +cut_tap=40 +cut_kind=1
+echo "link soft reset in the data sweep";        run +delay_ps=15000 +train=1 +end_edge=14000 $spread +cut_tap=40 +cut_kind=2
+
+# ADC soft reset arriving 7 and 5 cycles before the read of the first sample of block 10
+echo "link soft reset 7 cycles before a block";  run +delay_ps=15000 +expect_lag=3 +leave_block=10 +leave_cycles=7 +expect_zero_block=10 +end_edge=6400
+echo "link soft reset 5 cycles before a block";  run +delay_ps=15000 +expect_lag=3 +leave_block=10 +leave_cycles=5 +expect_zero_block=11 +end_edge=6700
 before=$failed
 echo "planted fault: a tap counter off by one";  run +delay_ps=15000 +break_taps=1
 if [ $failed -eq $before ]; then

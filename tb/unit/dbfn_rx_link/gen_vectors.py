@@ -3,7 +3,7 @@
 import sys
 import numpy as np
 
-count = 12288
+count = 16384
 rng = np.random.default_rng(7)
 words = rng.integers(0, 1 << 16, size=(count, 8))
 with open(sys.argv[1], "w") as out:

@@ -3,7 +3,7 @@
 
 module tb_dbfn_rx_link;
 
-  localparam int SAMPLE_COUNT     = 12288;
+  localparam int SAMPLE_COUNT     = 16384;
   localparam int FRAMES_PER_BLOCK = 4;
   localparam int BLOCK_CYCLES     = 256 * FRAMES_PER_BLOCK;
   localparam int RX_LATENCY       = 6;
@@ -42,6 +42,13 @@ module tb_dbfn_rx_link;
   int check_frame_tap;
   int expect_width;
   int break_taps;
+  int cut_tap;
+  int cut_kind;
+  int cut_samples;
+  int expect_cut_failing;
+  int leave_block;
+  int leave_cycles;
+  int expect_zero_block;
 
   logic [127:0] samples [SAMPLE_COUNT];
 
@@ -90,6 +97,13 @@ module tb_dbfn_rx_link;
     if (!$value$plusargs("check_frame_tap=%d", check_frame_tap)) check_frame_tap = 0;
     if (!$value$plusargs("expect_width=%d", expect_width)) expect_width = -1;
     if (!$value$plusargs("break_taps=%d", break_taps)) break_taps = 0;
+    if (!$value$plusargs("cut_tap=%d", cut_tap)) cut_tap = -1;
+    if (!$value$plusargs("cut_kind=%d", cut_kind)) cut_kind = 1;
+    if (!$value$plusargs("cut_samples=%d", cut_samples)) cut_samples = 200;
+    if (!$value$plusargs("expect_cut_failing=%h", expect_cut_failing)) expect_cut_failing = 'h0ff;
+    if (!$value$plusargs("leave_block=%d", leave_block)) leave_block = -1;
+    if (!$value$plusargs("leave_cycles=%d", leave_cycles)) leave_cycles = 7;
+    if (!$value$plusargs("expect_zero_block=%d", expect_zero_block)) expect_zero_block = -1;
     for (int p = 0; p < 9; p++) lead[p] = NOMINAL_LEAD;
     if ($value$plusargs("lead0=%d", lead[0])) ;
     if ($value$plusargs("lead1=%d", lead[1])) ;
@@ -128,14 +142,18 @@ module tb_dbfn_rx_link;
   logic       deskew_mode = 1'b0;
   logic       dropout_now = 1'b0;
   longint     dropout_from = -1;
+  logic       stop_now = 1'b0;
+  longint     stop_from = -1;
 
   initial begin
     #1;
     #(START_PS + delay_ps + 1249);
     for (longint b = 0; b < 16 * SAMPLE_COUNT; b++) begin
       if (dropout_tap >= 0 && dropout_from < 0 && dropout_now) dropout_from = b;
+      if (stop_from < 0 && stop_now) stop_from = b;
       dclk_gate = !((dropout_edge >= 0 && b >= 16 * dropout_edge && b < 16 * dropout_edge + dropout_bits) ||
-                    (dropout_from >= 0 && b >= dropout_from && b < dropout_from + dropout_bits));
+                    (dropout_from >= 0 && b >= dropout_from && b < dropout_from + dropout_bits) ||
+                    (stop_from >= 0 && b >= stop_from && b < stop_from + 16 * cut_samples));
       adc_dclk = dclk_gate ? (b % 2 == 0) : adc_dclk;
       #2500;
     end
@@ -223,16 +241,67 @@ module tb_dbfn_rx_link;
   logic [23:0] tap_word [9];
   logic        deskew_irq;
 
+  // Clock monitor and the reset controller's ADC requests as in the top level, for a
+  // clock stop only. The link sees a steady clock until the monitor first reports one,
+  // so its first link start keeps the timing of the other cases.
+  localparam int SEQ_HOLD = 32;
+  logic monitor_lost;
+  logic monitor_steady;
+  logic monitor_used;
+  logic steady_seen = 1'b0;
+  logic link_lost;
+  logic link_steady;
+  logic steady_before;
+  logic seq_pulse;
+  int   seq_hold;
+  logic adc_request;
+  logic adc_reset;
+
+  dbfn_clock_monitor u_monitor (
+    .clk     (ctl_clk),
+    .rst     (ctl_rst),
+    .adc_clk (adc_clk),
+    .lost    (monitor_lost),
+    .steady  (monitor_steady)
+  );
+
+  assign monitor_used = cut_tap >= 0 && cut_kind == 1;
+  assign link_lost    = monitor_used && steady_seen && monitor_lost;
+  assign link_steady  = !(monitor_used && steady_seen) || monitor_steady;
+
+  always @(posedge ctl_clk) if (monitor_steady) steady_seen <= 1'b1;
+
+  always @(posedge ctl_clk or posedge ctl_rst) begin
+    if (ctl_rst) begin
+      steady_before <= 1'b1;
+      seq_pulse     <= 1'b0;
+      seq_hold      <= 0;
+      adc_request   <= 1'b1;
+    end else begin
+      steady_before <= link_steady;
+      seq_pulse     <= link_steady && !steady_before;
+      if (link_steady && !steady_before) seq_hold <= SEQ_HOLD;
+      else if (seq_hold != 0) seq_hold <= seq_hold - 1;
+      adc_request   <= seq_hold != 0 || (link_steady && !steady_before) || !link_steady;
+    end
+  end
+
+  dbfn_ctl_reset_sync u_adc_reset (
+    .clk    (adc_clk),
+    .rst_in (adc_request),
+    .rst    (adc_reset)
+  );
+
   dbfn_rx_link #(.LINK(0), .PROBE_SAMPLES(PROBE_SAMPLES)) dut (
     .adc_dclk            (adc_dclk),
     .adc_frame           (pins[8]),
     .adc_data            (pins[7:0]),
     .ctl_clk             (ctl_clk),
     .ctl_rst             (ctl_rst),
-    .seq_req             (1'b0),
+    .seq_req             (seq_pulse),
     .leave_req           (leave_req),
-    .mon_lost            (1'b0),
-    .mon_steady          (1'b1),
+    .mon_lost            (link_lost),
+    .mon_steady          (link_steady),
     .deskew_hold         (hold),
     .deskew_override     (override_taps),
     .deskew_train        (train_pulse),
@@ -243,7 +312,7 @@ module tb_dbfn_rx_link;
     .deskew_tap          (tap_word),
     .deskew_irq          (deskew_irq),
     .adc_clk             (adc_clk),
-    .adc_rst             (1'b0),
+    .adc_rst             (adc_reset),
     .dp_clk              (dp_clk),
     .dp_rst              (dp_rst),
     .grid_running        (grid_running),
@@ -265,6 +334,42 @@ module tb_dbfn_rx_link;
 
   int errors = 0;
 
+  // Soft reset timed against the read of a block's first sample. The level rises 4
+  // cycles after the write's arrival, as from the reset controller.
+  localparam int LEVEL_CYCLES = 4;
+  longint read_cycle = -1;
+  logic   read_seen = 1'b0;
+
+  initial begin
+    #1;
+    if (leave_block >= 0) begin
+      read_cycle = 4 * ORIGIN_EDGE + 1 + leave_block * BLOCK_CYCLES + read_point;
+      if ((read_cycle - leave_cycles + LEVEL_CYCLES) % 2 != 0) begin
+        errors++;
+        $display("ERROR the request level would rise off a ctl_clk edge");
+      end
+      wait (dp_cycle == read_cycle - leave_cycles + LEVEL_CYCLES - 1);
+      @(posedge dp_clk);
+      leave_req <= 1'b1;
+      repeat (16) @(posedge ctl_clk);
+      leave_req <= 1'b0;
+    end
+  end
+
+  // The read_cycle guess is checked against the link, so a slip of the grid arithmetic fails.
+  always @(posedge dp_clk) begin
+    if (read_cycle >= 0 && dp_cycle == read_cycle) begin
+      read_seen <= 1'b1;
+      if (!(dut.u_core.read_now && dut.u_core.block_now)) begin
+        errors++;
+        $display("ERROR cycle %0d does not read the first sample of block %0d", read_cycle, leave_block);
+      end else begin
+        $display("block %0d read in cycle %0d, request arrived %0d cycles before", leave_block,
+                 read_cycle, leave_cycles);
+      end
+    end
+  end
+
   // Payload computer: without training the taps are taken as they are (override),
   // otherwise the ADC goes into deskew mode, the link is trained while held and the
   // hold is released once the ADC is back on data.
@@ -279,6 +384,51 @@ module tb_dbfn_rx_link;
     train_pulse <= 1'b1;
     @(posedge ctl_clk);
     train_pulse <= 1'b0;
+  endtask
+
+  task automatic request_training();
+    pulse_train();
+    repeat (2) @(posedge ctl_clk);
+    if (status[1:0] != 2'd1) begin
+      errors++;
+      $display("ERROR state %0d at once after the train request, expected 1", status[1:0]);
+    end
+    wait (status[1:0] == 2'd2 || status[1:0] == 2'd3);
+  endtask
+
+  // A training cut short must fail with the interrupt, keep the link out after its
+  // release and leave the offsets alone. The second request is made held, in deskew mode.
+  int cut_irq = -1;
+
+  task automatic check_cut_training();
+    // The interrupt pulse comes with the state and is counted at the next edge.
+    repeat (2) @(posedge ctl_clk);
+    $display("cut training state %0d at sample %0d, failing %03h, irq %0d", status[1:0],
+             int'(($time - START_PS) / 40000), status[16:8], irq_count);
+    cut_irq = irq_count;
+    if (status[1:0] != 2'd3 || int'(status[16:8]) != expect_cut_failing || irq_count == 0) begin
+      errors++;
+      $display("ERROR cut training: state %0d failing %03h irq %0d, expected 3, %03h and an interrupt",
+               status[1:0], status[16:8], irq_count, expect_cut_failing);
+    end
+    deskew_mode = 1'b0;
+    #2000000;
+    hold = 1'b0;
+    #40000000;
+    if (first_join >= 0) begin
+      errors++;
+      $display("ERROR the link joined after a failed training");
+    end
+    for (int p = 0; p < 8; p++) begin
+      if (tap_word[p][23:16] != 8'd0) begin
+        errors++;
+        $display("ERROR pair %0d offset %0d after the failed training, expected 0", p,
+                 $signed(tap_word[p][23:16]));
+      end
+    end
+    hold = 1'b1;
+    deskew_mode = 1'b1;
+    #2000000;
   endtask
 
   initial begin
@@ -301,13 +451,11 @@ module tb_dbfn_rx_link;
       end
       deskew_mode = 1'b1;
       #(64'(train_edge) * 40000);
-      pulse_train();
-      repeat (2) @(posedge ctl_clk);
-      if (status[1:0] != 2'd1) begin
-        errors++;
-        $display("ERROR state %0d at once after the train request, expected 1", status[1:0]);
+      request_training();
+      if (cut_tap >= 0) begin
+        check_cut_training();
+        request_training();
       end
-      wait (status[1:0] == 2'd2 || status[1:0] == 2'd3);
       done_edge = int'(($time - START_PS) / 40000);
       $display("deskew state %0d at sample %0d, failing %03h, frame tap %0d, irq %0d",
                status[1:0], done_edge, status[16:8], status[30:24], irq_count);
@@ -386,6 +534,23 @@ module tb_dbfn_rx_link;
             int'(dut.u_deskew.sweep_tap) == dropout_tap);
       dropout_now = 1'b1;
       $display("dropout at frame tap %0d", dropout_tap);
+    end
+  end
+
+  // Training cut short in its data sweep, by a clock stop or a link soft reset
+  initial begin
+    #1;
+    if (cut_tap >= 0) begin
+      wait (dut.u_deskew.data_sweep && int'(dut.u_deskew.sweep_tap) == cut_tap);
+      $display("cut at data tap %0d, sample %0d", cut_tap, int'(($time - START_PS) / 40000));
+      if (cut_kind == 1) begin
+        stop_now = 1'b1;
+      end else begin
+        @(posedge ctl_clk);
+        leave_req <= 1'b1;
+        repeat (16) @(posedge ctl_clk);
+        leave_req <= 1'b0;
+      end
     end
   end
 
@@ -474,7 +639,8 @@ module tb_dbfn_rx_link;
       end
       if (out_zero[0]) begin
         if (first_join >= 0) begin
-          if ((dropout_edge < 0 && dropout_tap < 0 && leave_edge < 0 && step_edge < 0) || rejoin >= 0) begin
+          if ((dropout_edge < 0 && dropout_tap < 0 && leave_edge < 0 && leave_block < 0 && step_edge < 0) ||
+              rejoin >= 0) begin
             errors++;
             if (errors < 10) $display("ERROR grid %0d: zero bit set", grid);
           end
@@ -542,7 +708,10 @@ module tb_dbfn_rx_link;
     // A glitch in the frame sweep costs one more link-start training, with the alarm
     if (dropout_tap >= 0) begin
       want_join = JOIN_READY + 1800;
-      if (irq_count == 0 || dut.u_deskew.frame_centre > 66 || dut.u_deskew.frame_centre < 62) begin
+      $display("frame tap %0d after the glitch, lead %0d ps, %0d interrupts", dut.u_deskew.frame_centre,
+               lead[8], irq_count);
+      if (irq_count == 0 || int'(dut.u_deskew.frame_centre) > (lead[8] + TAP_PS / 2) / TAP_PS + 2 ||
+          int'(dut.u_deskew.frame_centre) < (lead[8] + TAP_PS / 2) / TAP_PS - 2) begin
         errors++;
         $display("ERROR after the glitch: %0d interrupts, frame tap %0d", irq_count, dut.u_deskew.frame_centre);
       end
@@ -553,7 +722,7 @@ module tb_dbfn_rx_link;
       $display("ERROR first join at grid sample %0d, expected the first block after ADC sample %0d",
                first_join, JOIN_READY);
     end
-    if (dropout_edge >= 0 || leave_edge >= 0) begin
+    if (dropout_edge >= 0 || leave_edge >= 0 || leave_block >= 0) begin
       if (zero_first < 0 || rejoin < 0) begin
         errors++;
         $display("ERROR dropout not seen as a loss (first %0d, rejoin %0d)", zero_first, rejoin);
@@ -580,6 +749,11 @@ module tb_dbfn_rx_link;
             $display("ERROR first zeroed sample %0d is not the first block start after the request",
                      zero_first);
           end
+        end
+        if (leave_block >= 0 && zero_first != expect_zero_block * BLOCK_CYCLES / 4) begin
+          errors++;
+          $display("ERROR first zeroed sample %0d, expected the start of block %0d", zero_first,
+                   expect_zero_block);
         end
         if (rejoin < zero_first + JOIN_READY - 100 || rejoin > zero_first + JOIN_READY + BLOCK_CYCLES / 4) begin
           errors++;
@@ -645,6 +819,14 @@ module tb_dbfn_rx_link;
     if (train_length < 0) begin
       errors++;
       $display("ERROR no link-start training seen");
+    end
+    if (leave_block >= 0 && !read_seen) begin
+      errors++;
+      $display("ERROR the read of block %0d was never reached", leave_block);
+    end
+    if (cut_tap >= 0 && cut_irq < 0) begin
+      errors++;
+      $display("ERROR the training was never cut");
     end
     if (dut.g_pair[8].u_delay.setup_errors != 0) begin
       errors++;
