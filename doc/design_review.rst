@@ -205,8 +205,12 @@ that is not built is also in the README's known issues.
      - A loss, an ADC domain reset or the watchdog ends a training as failed
        (state 3, unfinished pairs flagged, IRQ bit 6), with the kept offsets
        unchanged.
-     - top-level case with event 4 in the data sweep
-     - not built here
+     - ``tb/unit/dbfn_rx_link``: a clock stop (with the clock monitor) and a
+       link soft reset at data tap 40 of a pattern training each end in state
+       3 with pairs 0x0FF flagged and an interrupt, the released link stays
+       out with every offset 0, and a second training passes and joins;
+       top-level case with event 4 in the data sweep
+     - unit cases pass; top-level case not built here
    * - DR-20
      - A short glitch during frame training is taken as an eye edge, so the
        link fails for good or joins 16 taps off centre with nothing flagged.
@@ -217,8 +221,8 @@ that is not built is also in the README's known issues.
        interrupt raised.
      - ``tb/unit/dbfn_rx_link``: a 6-bit clock dropout at tap 60 of the frame
        sweep, the link retrains and joins one training later with the frame
-       tap within 2 of its lead
-     - passes for centre 64; centre 100 not run
+       tap within 2 of its lead, at centres 64 and 100
+     - passes at both centres (frame tap 100 at a 2,500 ps lead)
    * - DR-21
      - A cut eye is centred on a nominal 50-tap half width, which misplaces
        narrow eyes by up to 15 taps and leaves the width undefined.
@@ -235,8 +239,10 @@ that is not built is also in the README's known issues.
      - medium
      - The offset field is bits 23 to 16, 8 bits two's complement, in the
        register and the controller.
-     - top-level case with the frame at 2,775 ps and pair 0 at 400 ps
-     - not built here; the unit spread case trains offsets from -41 to +50
+     - ``deskew_offset_range``: frame pair at 2,700 ps and pair 0 at 475 ps,
+       ``DESKEW_TAP[0][0]`` bits 23 to 16 read against 0xA0 to 0xAF
+     - passes at ``SAMPLES = 16`` (offset -89, every packet matches); the unit
+       spread case trains offsets from -41 to +50
    * - DR-23
      - A data pair runs off the line while the frame pair is still inside, so
        its samples go bad with no alarm.
@@ -308,8 +314,11 @@ that is not built is also in the README's known issues.
        and the DELAYF model reads DIRECTION as it stood before the MOVE edge
        and counts any change within 1 ns as an error.
      - ``tb/unit/dbfn_rx_link``: no setup error, counters equal the DELAYF in
-       every case
-     - passes in Verilator; Icarus not run
+       every case; ``tb/unit/dbfn_delayf``: a walk from 64 to 127, 0 and back
+       to 64 with reversals, the counter equal to the step count after every
+       step
+     - passes in Verilator and Icarus 13, and DIRECTION set with MOVE fails in
+       both
    * - DR-31
      - A second both-links write late in the block that the first one
        silences started the clock sequence at once, because both links were
@@ -385,6 +394,6 @@ that is not built is also in the README's known issues.
      - The ADC soft reset has the output-link arrival rule (7 cycles zeroes
        the block, 5 or fewer keeps it, 6 undefined), the interface has its
        row, and both crossings are in the table with one destination period.
-     - the receive unit testbench with writes 5 and 7 cycles before the read
-       of a block's first sample
-     - not built; the rule is only documented
+     - ``tb/unit/dbfn_rx_link``: requests arriving 7 and 5 cycles before the
+       read of block 10's first sample
+     - passes at unit level (block 10 zeroed at 7, block 11 at 5)

@@ -566,6 +566,13 @@ smallest one that could hold it. For example, a pair at 2,450 ps trained with
 76 ps of drift and read with 158 ps expects taps 100.3 to 104.3, and the read
 accepts taps 96 to 111.
 
+The model does not predict the offset field, so a case checks it with its own
+``expect`` and ``mask``. Case ``deskew_offset_range`` puts the frame pair of
+link 0 at 2,700 ps and pair 0 at 475 ps, an offset of -89 taps, and accepts
+bits 23 to 16 of ``DESKEW_TAP[0][0]`` from 0xA0 to 0xAF (-96 to -81). A 7-bit
+field would wrap to +39 (0x27) there. The run reads 0x00A76413 (offset -89,
+width 100, tap 19), and the same case expecting 0x20 in the top nibble fails.
+
 .. list-table::
    :header-rows: 1
 
@@ -619,7 +626,35 @@ clock cycle. The figures the model needs are these.
    * - probe period
      - ``PROBE_SAMPLES`` samples, 1,024 in the product
 
-The script runs 20 cases and a planted fault. Three of them are kept as
+A few cases cut a pattern training short or time a soft reset to the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What is checked
+   * - clock stop in the data sweep
+     - The clock stops for 200 samples at data tap 40, with the clock monitor
+       and the reset controller's ADC requests wired as in the top level. The
+       training ends in state 3 with failing pairs 0x0FF and an interrupt, the
+       released link stays out for 1,000 samples with every offset still 0, and
+       a second training passes and joins.
+   * - link soft reset in the data sweep
+     - the same with a 16-cycle leave request at data tap 40
+   * - link soft reset 7 and 5 cycles before a block
+     - The request level rises 4 cycles after the arrival, as from the reset
+       controller, and the read of block 10's first sample is confirmed in
+       the link. At 7 cycles block 10 is the first zeroed one, at 5 block 11.
+   * - dropout at tap 60, frame centre 100
+     - every lead at 2,500 ps, the link retrains once and joins with the frame
+       tap within 2 of 100
+
+The clock-stop case brings the clock monitor in only after it first reports a
+steady clock, so the first link start keeps the 1,900-sample timing of the
+other cases. The ADC samples run to 16,384 for the two cut cases, which join
+about 11,500 samples in.
+
+The script runs 25 cases and a planted fault. Three of them are kept as
 expected failures, each of which must fail with exactly its one error, and the
 script fails when one of them passes or fails otherwise:
 
@@ -640,6 +675,17 @@ script fails when one of them passes or fails otherwise:
      - pair 5 measures 76 taps, 70 +- 4 expected
      - the eye finder checks 8 samples a tap, so a tap inside a jittered edge
        often sees no bad sample and counts as open
+
+``tb/unit/dbfn_delayf`` steps one DELAYF model with the controller's
+discipline (DIRECTION in one cycle, MOVE and the tap counter in the next, MOVE
+high for one cycle) from 64 up to 127, down to 0 and back to 64, with
+reversals on the way and twelve single steps that each reverse the last. After
+every step the counter must equal the model's step count, after every leg the
+delay from pin to output must be the counter times 25 ps, and no DIRECTION
+change may come within 1 ns of MOVE. The same source runs under Icarus 13 and
+Verilator (328 steps each). With ``+fault=1`` DIRECTION is set in the MOVE
+cycle, and both simulators then step the wrong way at the first reversal, so
+the script requires that run to fail in both.
 
 Isolation at the pins
 ---------------------
