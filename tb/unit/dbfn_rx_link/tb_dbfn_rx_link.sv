@@ -343,6 +343,8 @@ module tb_dbfn_rx_link;
   initial begin
     #1;
     if (leave_block >= 0) begin
+      // The link registers the grid inputs once, so its read comes a cycle after the
+      // grid shows the read point.
       read_cycle = 4 * ORIGIN_EDGE + 1 + leave_block * BLOCK_CYCLES + read_point;
       if ((read_cycle - leave_cycles + LEVEL_CYCLES) % 2 != 0) begin
         errors++;
@@ -356,7 +358,7 @@ module tb_dbfn_rx_link;
     end
   end
 
-  // The read_cycle guess is checked against the link, so a slip of the grid arithmetic fails.
+  // Read of the block's first sample, confirmed in the link
   always @(posedge dp_clk) begin
     if (read_cycle >= 0 && dp_cycle == read_cycle) begin
       read_seen <= 1'b1;
