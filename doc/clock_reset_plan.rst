@@ -180,13 +180,11 @@ seed fails when a detector crossing has no arrival. The control reset also
 reaches ``dp_half`` on the falling edge (3.12 ns routed on seed 2). It keeps
 the one-period bound, because ``dp_toggle`` is still held in reset when the
 control reset is released, so ``dp_half`` takes 0 whichever edge sees the
-release. The routed figures of the
-last passing grade 8 run (``runs/pnr_grade8``, seed 1) are in the last column.
-That run predates the falling-edge detector and the ``tx_link_clk`` name, so
-the detector rows give seeds 2 and 3 of a later grade 8 run of
-``flow/pnr.py`` on the current RTL instead. Both seeds met their bounds there
-(routed arrivals 0.15 ns at every detector flop and 0.55 ns at
-``link_toggle``, so the bounds were 2.5 and 4.6 ns).
+release. The routed figures in the last column are those of the committed
+seed of the release 1.0 run (``runs/pnr_grade8``, seed 1, commit d77bea0),
+where every crossing met its bound on all four seeds (routed arrivals of 0.15
+ns at every detector flop and 0.55 ns at ``link_toggle`` on the earlier run
+that first measured them, so the detector bounds were 2.5 and 4.6 ns).
 
 .. list-table::
    :header-rows: 1
@@ -201,8 +199,9 @@ the detector rows give seeds 2 and 3 of a later grade 8 run of
      - ``dp_clk``
      - receive samples
      - asynchronous FIFO, Gray pointers through two flops
-     - pointer bits within one ``dp_clk`` period (10 ns) of each other
-     - 1.25, 1.20 ns
+     - pointer bits within one ``dp_clk`` period (10 ns) of each other, and
+       the read pointer within one ``adcN_clk`` period on its way back
+     - 0.96, 1.15 ns; back 4.27, 3.06 ns
    * - ``dp_clk``
      - ``link_clk``
      - packet words, link flush
@@ -211,14 +210,14 @@ the detector rows give seeds 2 and 3 of a later grade 8 run of
      - pointer bits within one ``link_clk`` period (10 ns); for a fixed
        hand-over, every path within 5 ns plus the ``link_clk`` insertion
        delay, less setup (not yet checked)
-     - 3.32 ns
+     - 4.14 ns; flush level back 0.94 ns
    * - ``dp_clk``
      - ``link_eclk`` falling
      - phase detector, ``dp_clk`` toggle
      - one flop, then one flop on the rising edge
      - below 2.5 ns plus the ``link_eclk`` arrival at ``dp_half`` less the
        ``dp_clk`` arrival at ``dp_toggle``; hold not checked
-     - 0.92, 0.92 ns
+     - 0.92 ns
    * - ``link_clk``
      - ``link_eclk``
      - phase detector, ``link_clk`` toggle
@@ -226,49 +225,63 @@ the detector rows give seeds 2 and 3 of a later grade 8 run of
      - below 5 ns plus the ``link_eclk`` arrival at ``link_seen`` less the
        ``tx_link_clk`` arrival at ``link_toggle``, which holds the divider's
        routed insertion; hold not checked
-     - 0.98, 0.92 ns
+     - 0.85 ns
    * - ``link_eclk``
      - ``ctl_clk``
      - phase result (``phase_wrong``, ``phase_valid``)
      - levels through two flops
      - one ``ctl_clk`` period (20 ns)
-     - 1.12 ns
+     - 0.92 ns
    * - ``ctl_clk``
      - ``dp_clk``
      - ADC link leave requests
      - levels through two flops
      - one ``dp_clk`` period (10 ns)
-     -
+     - within 7.27 ns, the largest ``ctl_clk`` to ``dp_clk`` path
    * - ``ctl_clk``
      - ``dp_clk``
      - output-link reset requests, both-links sequence handshake
      - levels through two flops, each way
      - one destination period
-     -
+     - within 7.27 and 2.79 ns, the largest paths each way
    * - ``ctl_clk``
      - ``dp_clk``
      - register and table access
      - request and acknowledge toggles through two flops, data held
      - data settled before the request arrives: below two ``dp_clk`` periods
-     - 7.00 ns
+     - 7.27 ns
    * - ``spi_sclk``
      - ``ctl_clk``
      - write data, read requests
      - toggle through two flops, data held until the next transaction
      - below one ``ctl_clk`` period (20 ns)
-     - 7.36 ns
+     - 8.27 ns
    * - ``ctl_clk``
      - ``spi_sclk``
      - read data
      - held register, valid before the first data bit (8 dummy clocks)
      - below 400 ns less the control round trip
-     - 4.24 ns
+     - 5.14 ns
    * - ``adcN_clk``
      - ``ctl_clk``
      - clock monitor
      - Gray count of the clock divided by 16, two flops
      - Gray bits within one ``ctl_clk`` period (20 ns)
-     - 1.13, 1.23 ns
+     - 3.65, 3.49 ns (with the deskew results)
+   * - ``ctl_clk``
+     - ``adcN_clk``
+     - deskew train and tap-write requests
+     - toggles through two flops, pair and offset held in the control domain
+       until the next write
+     - held data settled before the toggle arrives: one ``adcN_clk`` period
+     - 4.14, 5.82 ns (with the reset releases)
+   * - ``adcN_clk``
+     - ``ctl_clk``
+     - deskew results, status levels and the tap mirror
+     - toggles and levels through two flops, mirror word held until its
+       acknowledge returns
+     - one ``ctl_clk`` period (20 ns)
+     - 3.65, 3.49 ns
    * - pins
      - ``dp_clk``, ``ctl_clk``
      - ``pps``, ``reset_n``
@@ -287,7 +300,7 @@ the detector rows give seeds 2 and 3 of a later grade 8 run of
      - reset synchronizers; configuration words change only while their
        readers ignore them (at a block marker or in reset)
      - one destination period
-     - 7.00, 5.00, 4.27 ns
+     - 7.27, 4.14 and 5.82, 4.89 ns
 
 Resets
 ------

@@ -54,6 +54,13 @@ CI run:
   the PLL's feedback keeps its 25 MHz output in phase with the pin.
 * ``spi_sclk`` enters on a PCLK pin (PCLKT0_1), so it is a global clock.
 
+The release 1.0 run (``make full`` on a clean clone of commit d77bea0) placed
+and routed this pinout at speed grades 8 and 7, with every port on its pin and
+I/O standard, 38 of 365 I/O and 28 IOLOGIC sites in use (the 18 input delays
+and gearboxes of the ADC links and the 10 output gearboxes). The input delays
+are dynamic since the per-pair deskew, which needs no other pin. The timing
+budget of every interface is in the I/O timing budgets document.
+
 Every LVDS input has the on-die 100 ohm termination (``DIFFRESISTOR=100``).
 ``irq_n`` is open drain, ``spi_cs_n`` and ``reset_n`` have pull-ups so that a
 missing master or a floating reset line leaves the device idle, and ``pps`` has
