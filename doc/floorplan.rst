@@ -60,5 +60,20 @@ rows and the router, framers and spatial FFT to the right. ``dp_clk`` meets
 100 MHz on all four seeds at grade 8 and on two of four at grade 7
 (``runs/pnr_grade7``). The worst path at both grades is now the table-bus
 address decode of the weight lanes, which are placed apart from each other
-while the bus reaches all four. Registering the decode in each lane is the
-next step; a region constraint per lane is the one after that.
+while the bus reaches all four.
+
+The table bus is now registered in each owner, and the release 1.0 run
+(``runs/pnr_grade8``, commit d77bea0) adds the per-pair deskew of both ADC
+links, about 4,500 LUT4 that the placer puts next to the ADC banks along the
+lower edge (green in the picture), below the filter bank and subband FFT. The
+design fills 40 % of the logic cells. ``dp_clk`` meets 100 MHz on all four
+grade 8 seeds (100.8 to 107.6 MHz) and misses on all four at grade 7 (89.5
+to 95.9 MHz, ``runs/pnr_grade7``). Two kinds of path set the margin. One
+starts at a block-marker flop that synthesis shares between the four weight
+lanes, because its input is the same in each, and fans out to lanes placed
+up to half the die apart, with 7.7 ns of routing in a 9.9 ns path. The other
+runs from a receive FIFO's synchronized write pointer through the FIFO level
+into the join decision and on to flops near the timebase. A copy of the
+marker flops kept in each lane (so that synthesis cannot share them) and a
+registered FIFO level are the next steps; a region constraint per weight lane
+is the one after that.
