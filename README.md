@@ -4,7 +4,8 @@ embrun-dbfn is a digital beamforming channelizer for a 16-element satellite
 payload, written in SystemVerilog for an LFE5U-85F in CABGA554. Two ADC boards
 send eight elements each of 8-bit I/Q at 25 MS/s over LVDS. Each element gets a
 coarse delay of 0 to 255 samples and passes through an eight-tap, 64-subband
-critically sampled polyphase filter bank. A per-element, per-subband complex
+critically sampled polyphase filter bank, after a per-pair input delay that the
+receiver trains to the centre of each pair's eye. A per-element, per-subband complex
 weight applies the fractional delay and phase offset, and a 16-point spatial
 FFT forms 16 beams in every subband. A router keeps up to 256 of the 1,024
 beam-subband slices in a ping-pong reorder buffer and sends them as
@@ -19,10 +20,10 @@ the receive and transmit FIFOs runs on one 100 MHz clock in four lanes.
 | --- | --- |
 | `rtl/` | the design; `dbfn_top` is the top level |
 | `model/` | bit-exact reference model in Python and NumPy, the prototype filter design and the isolation run |
-| `tb/` | ECP5 primitive models (`tb/primitives`), cell models for netlist simulation (`tb/netlist`), the top-level testbench (`tb/top`) and unit testbenches (`tb/unit`) |
+| `tb/` | ECP5 primitive models (`tb/primitives`), cell models for netlist simulation (`tb/netlist`), the top-level testbench (`tb/top`), the four-state run (`tb/fourstate`) and unit testbenches (`tb/unit`) |
 | `constraints/` | pin, I/O standard and clock constraints, one file per interface |
-| `flow/` | synthesis, place-and-route, pin and planted-fault scripts |
-| `doc/` | specification, interface, design review, pin and bank plan, clock and reset plan, floorplan, verification |
+| `flow/` | synthesis, place-and-route, pin, unit-usage and planted-fault scripts |
+| `doc/` | specification, interface, design review, pin and bank plan, clock and reset plan, I/O timing budgets, floorplan, verification |
 | `tests/` | pytest suites (`tests/model`, `tests/flow`, `tests/test_top.py`) and the case definitions (`tests/cases`) |
 | `runs/` | records of the runs that decided something, with report excerpts |
 
@@ -33,24 +34,28 @@ The one test command is
     make test
 
 which `.ci/run` calls after installing whatever is missing. It lints the RTL
-with Verilator and Yosys (`read_slang`), runs the model tests, the 18 unit
-testbenches and the top-level testbench at the short-frame build
-(`SAMPLES = 16`) against the model, synthesizes the whole product
-(`SAMPLES = 64`) with `synth_ecp5`, checks the pin plan against the package
-database, packs the design with nextpnr-ecp5, and checks that each planted
-fault of `flow/mutations.tsv` is caught. It takes about 7 minutes on this
-machine. It skips one model test, the isolation run over all 64 subband
-centres at product length, which `python3 -m pytest -m full tests/model`
-runs (about a minute), and the three expected failures of known issue 6.
+with Verilator and Yosys (`read_slang`), runs the model and flow tests, the 18
+unit testbenches, the top-level testbench on all 23 cases at the short-frame
+build (`SAMPLES = 16`) against the model (the three output-link reset cases at
+two transmit divider seeds), the four-state run under Icarus 13, synthesizes
+the whole product (`SAMPLES = 64`) with `synth_ecp5`, checks the pin plan
+against the package database, packs the design with nextpnr-ecp5, and checks
+that each planted fault of `flow/mutations.tsv` is caught. It takes CI_TIME
+on this machine. It skips one model test, the isolation run over all 64
+subband centres at product length, which `python3 -m pytest -m full
+tests/model` runs, and it counts the three strict expected failures of known
+issue 7 and the three expected failures of the receive-link unit testbench
+(known issue 8) as expected.
 
 Full-size runs are outside continuous integration:
 
 | Target | What it does |
 | --- | --- |
-| `make pnr` | place and route on speed grade 8, committed seed 1 and seeds 2 to 4 side by side, bitstream of seed 1, record in `runs/pnr_grade8` (`SPEED=7` for grade 7) |
-| `make full-tb` | top-level testbench at `SAMPLES = 64` on every case |
+| `make pnr` | place and route on speed grade 8, committed seed 1 and seeds 2 to 4 side by side, hold and routed crossing bounds of every seed, bitstream of seed 1, record in `runs/pnr_grade8` (`SPEED=7` for grade 7) |
+| `make full-tb` | top-level testbench at `SAMPLES = 64` on every case, with the isolation figures and the payload, wire and ADC rates from the pins |
 | `make coverage` | line coverage of the RTL by the short-frame cases |
-| `make netlist-smoke` | top-level testbench on the synthesized short-frame netlist (about 20 minutes) |
+| `make netlist-smoke` | top-level testbench on the synthesized short-frame netlist |
+| `make fourstate` | four-state run of the top level under Icarus 13 (also in `make test`) |
 | `make full` | every run above, grade 7, the edge-clock probes and the model's isolation figures, each run even when another fails |
 
 The tools are Yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11, Verilator 5.046
@@ -59,82 +64,141 @@ generated file and is never committed.
 
 ## Status
 
-Figures name the commit and make target that made them. Commits are those of
-this repository's main branch.
+Release 1.0, the complete grade 8 product, was made from commit d77bea0: its
+full-size runs come from `make full` on a clean clone of that commit, and its
+short-frame runs from `make test` at the same commit. Later commits add
+documents, run records and the tests of `tests/cases/deskew_offset_range.json`
+and `tb/unit/dbfn_delayf`, without changing the RTL or the model. Commits are
+those of this repository's main branch. `make full` exits non-zero only
+because grade 7 misses (known issue 1).
 
 | Item | Target | Result | Run |
 | --- | --- | --- | --- |
-| Packets against the model, short frames | every packet of both links | all 11 cases match bit for bit (tone and noise, full schedule, both isolation cases, PPS-timed change, PPS faults, partial change, stopped ADC clock, short dropout, board resets, injected errors), and a planted mismatch is caught | `make tb`, commit 6a1c5ac |
-| Packets against the model, product size | every packet of both links | the same 11 cases match bit for bit, including 256 slices on both links | `make full-tb`, commit 6a1c5ac |
-| Isolation in the model | non-adjacent 50 dB, adjacent 40 dB, other beams 30 dB | 67.45, 71.68, 70.76 dB (worst of four tones, 16 blocks, `SAMPLES = 64`) | `python3 -m model.isolation --samples 64 --blocks 16`, commit 996ca3a |
-| Isolation in the RTL, from the packets at the pins | the same | 72.43, 74.02, 72.03 dB at `SAMPLES = 64`; 71.93, 73.09, 72.32 dB at 16 | `make full-tb` and `make tb`, commit 6a1c5ac |
-| Tone landing | predicted beam and subband | met in the model (8 tones) and in the RTL (tone cases) | `tests/model/test_landing.py`, `make tb` |
-| Latency, slot 127 at the largest coarse delay | below 500 us, the same after every reset | 346.76 us; every packet leaves at the same offset from its slot's grid cycle, on every CLKDIVF start seed; the same after board resets (`tests/cases/reset_pairing.json`) | `make full-tb`, commit 6a1c5ac (P measured 173.88 us) |
-| Timing, speed grade 8 | every clock met on the committed seed and at least one of three others | met on all four seeds: `dp_clk` 114.16, 112.61, 112.65, 102.07 MHz, every other clock with 60 % or more to spare; every routed crossing within one destination period; the bitstream packs | `make pnr`, commits 82428ef and 2a78753, `runs/pnr_grade8` |
-| Timing, speed grade 7 | the same, for release two | met on seeds 1 and 3 (`dp_clk` 102.73 and 100.42 MHz, every other clock with 10 % or more to spare); seed 2 misses at 99.35 MHz and seed 4 at 89.13 MHz | `make pnr SPEED=7`, commit 82428ef, `runs/pnr_grade7` |
-| Resources | the device | 27,457 logic cells (33 %), 119 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 7 global clocks, 1 PLL, 3 CLKDIVF, 1 ECLKBRIDGECS | `make pnr`, commit 82428ef |
-| Line coverage of the RTL by the short-frame cases | 90 % | 93.0 % | `make coverage`, commit 82428ef, `runs/coverage` |
-| Smoke test on the synthesized netlist | passes | `tone_noise` passes, 903 checks, as on the RTL | `make netlist-smoke`, RTL of commit 82428ef, `runs/netlist_smoke` |
-| Planted faults | each caught | 4 rows drawn by `flow/mutation.py` (one in the constraints), all 4 caught | `make mutation`, commit 6c46e8c |
-| CI | about 20 minutes | 6 min 47 s with an empty HOME, exit 0 | `.ci/run` on a clean clone of commit 6c46e8c |
+| Packets against the model, short frames | every packet of both links | all 23 cases match bit for bit, the three output-link reset cases at two transmit divider seeds (one needing a divider slip, one not), and a planted mismatch and a planted rate shortfall are caught | `make test`, commit d77bea0 (`deskew_offset_range` at a later commit) |
+| Packets against the model, product size | every packet of both links | the same 23 cases match bit for bit, including 256 slices on both links | `make full`, commit d77bea0 |
+| Rates at the pins, 256 slices | 2.4 Gb/s of samples on 3.2 Gb/s of wire, 6.4 Gb/s of ADC input | 2.4000, 3.2000 and 6.4000 Gb/s (`full_schedule`) | `make full`, commit d77bea0 |
+| Isolation in the model | non-adjacent 50 dB, adjacent 40 dB, other beams 30 dB | 67.45, 71.68, 70.76 dB (worst of four tones, 16 blocks, `SAMPLES = 64`) | `make full` (`isolation`), commit d77bea0 |
+| Isolation in the RTL, from the packets at the pins | the same | 72.54, 74.53, 72.46 dB at `SAMPLES = 64`; 71.80, 73.82, 72.32 dB at 16 | `make full` and `make test`, commit d77bea0 |
+| Tone landing | predicted beam and subband | met in the model (8 tones) and in the RTL (tone cases) | `tests/model/test_landing.py`, `make test` |
+| Latency, slot 127 at the largest coarse delay | below 500 us, the same after every reset | 346.76 us (`P` = 173.8775 us measured on every packet); every packet of every case leaves at the same offset from its slot's grid cycle, after board, datapath, ADC link and output-link resets and on both divider phases | `make full`, commit d77bea0 |
+| Per-pair deskew | leads of 400 to 2,775 ps per pair covered, an alarm and the link kept out beyond it | leads spread across the range on every pair with drift, a retrain in mid-traffic, tracking of a 16-tap drift and a lead outside the range (alarm, link out and flagged) match the model at both sizes; unit tests of the review rows DR-16 to DR-30 pass but for one cut-eye width (known issue 8) | `make full` and `make test`, commit d77bea0 |
+| Each domain reset alone in mid-traffic | the specification's behaviour, other domains untouched | control, datapath, ADC link 0 and 1, output link 0 and 1, both output links and SPI: each matches the model, with an access right after the reset | `make test` and `make full`, commit d77bea0 |
+| Timing, speed grade 8 | every clock and hold met on the committed seed and at least one of three others | met on all four seeds: `dp_clk` 100.80, 104.07, 107.56, 103.03 MHz, every other clock with 30 % or more to spare; no hold violation reported (the hold probe shows the check runs); every routed crossing within its bound; the bitstream packs | `make full` (`pnr`), commit d77bea0, `runs/pnr_grade8` |
+| Timing, speed grade 7 | the same, for release two | missed: `dp_clk` 89.48, 95.92, 91.31, 93.84 MHz | `make full` (`pnr7`), commit d77bea0, `runs/pnr_grade7` |
+| Resources | the device | 33,063 logic cells (40 %), 19,419 LUT4, 29,675 flip-flops, 119 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 7 global clocks, 1 PLL, 3 CLKDIVF, 1 ECLKBRIDGECS | `make full`, commit d77bea0 |
+| Line coverage of the RTL by the short-frame cases | 90 % | 95.0 % | `make full` (`coverage`), commit d77bea0, `runs/coverage` |
+| Smoke test on the synthesized netlist | passes | `tone_noise` passes, 969 checks, as on the RTL | `make full` (`netlist-smoke`), commit d77bea0, `runs/netlist_smoke` |
+| Four-state run | no unknown control output after reset | 96,527 checks over 242.8 us with a datapath and an output-link soft reset, no unknown value | `make test` and `make full`, commit d77bea0 |
+| Planted faults | each caught | 4 rows drawn by `flow/mutation.py` (one in the constraints), all 4 caught | `make test`, commit d77bea0 |
+| CI | about 20 minutes | CI_RESULT | `.ci/run` on a clean clone of commit CI_COMMIT |
 
+Cell counts of the top-level units after synthesis (`build/synth/units.txt`,
+`make full` at commit d77bea0), against the plan's LUT figures:
+
+| Unit | LUT4 | Flip-flops | DP16KD | MULT18X18D | Plan LUTs |
+| --- | --- | --- | --- | --- | --- |
+| receive links with deskew (`g_rx`) and coarse delay | 4,513 + 285 | 4,991 + 581 | 0 + 4 | 0 | 2,600 |
+| filter bank (`u_pfb`, four lanes) | 772 | 4,017 | 32 | 64 | 11,200 |
+| subband FFT (`u_fft`, four lanes) | 4,105 | 7,555 | 8 | 24 | 8,800 |
+| corner turn and weights | 39 + 2,499 | 444 + 2,875 | 4 + 12 | 12 | 3,600 |
+| spatial FFT and requantizer | 1,028 + 142 | 2,167 + 132 | 0 | 9 + 8 | 5,200 |
+| router and reorder buffer | 2,923 | 3,038 | 57 | 0 | 7,200 |
+| framers and transmit links | 494 + 410 + 44 | 984 + 273 + 54 | 2 | 0 | 3,600 |
+| registers, timebase, monitors, resets, SPI | 417 + 949 + 112 + 99 + 4 | 862 + 848 + 122 + 79 + 113 | 0 | 0 | 3,000 |
+| top level and unattributed | 584 | 540 | 0 | 0 | |
 
 ## Known issues
 
 Each item stays here until a run shows it fixed.
 
-1. **Speed grade 7 has under 3 % margin on `dp_clk`.** The grade 8 design
-   meets grade 7 on the committed seed and seed 3 but misses on seed 4
-   (`runs/pnr_grade7`). The worst grade 8 path is the table-bus address
-   decode of the weight lanes (`runs/pnr_grade8`), which can be registered.
-   Release two has not been prepared beyond this run.
-2. **Hold is not checked.** nextpnr-ecp5 0.11 reports no hold analysis, so the
-   release rule "hold too" has no run behind it.
-3. **Release run not made:** the four-state Icarus run of the top level
-   (Icarus 13 cannot read the unpacked-array coefficient table of
-   `rtl/dbfn_pfb_coeffs.svh`); the unit testbenches of the weight lanes and
-   the back chain do run under Icarus.
-4. **An output-link reset loses two or three slots, depending on the
-   transmit divider's start phase.** Both links resume at the same pin time,
-   but which slot is the first one sent again depends on whether the phase
-   check needed a slip, so no model can predict it and the case is not
-   built. The fix is to resume the link at a fixed slot or block boundary. A
-   datapath soft reset alone and a control reset alone in mid-traffic are not
-   run at the pins either (board resets are, in `tests/cases/reset_pairing.json`),
-   and are covered at unit level only (`tb/unit/dbfn_spi_slave`, `dbfn_regs`,
-   `dbfn_weight`, `dbfn_front_chain`).
-5. **Three dividers instead of four.** nextpnr cannot give each output link
+1. **Speed grade 7 misses `dp_clk` on all four seeds** (89.48 to 95.92 MHz,
+   `runs/pnr_grade7`). The first grade 7 run met on two seeds before the
+   per-pair deskew added about 4,500 LUT4. Release two has not been prepared
+   beyond this run.
+2. **Thin `dp_clk` margin at grade 8**: 0.8 % on the committed seed
+   (100.80 MHz). The worst paths start at a block-marker flop that synthesis
+   shares between the four weight lanes and at a receive FIFO level feeding
+   the join decision (`doc/floorplan.rst`). A copy of the marker flops in each
+   lane and a registered FIFO level are the next steps.
+3. **Hold is checked by nextpnr with limits.** nextpnr-ecp5 reports hold
+   violations and fails the run (`runs/hold_probe`), but it does not analyse
+   hold between clocks it takes as unrelated or between the two edges of one
+   clock, and it times a clock derived through fabric logic wrongly, so
+   `flow/pnr.py` refuses such a design. The phase-detector bounds use routed
+   net delays only, without the cell delays of ECLKBRIDGECS, ECLKSYNCB and
+   CLKDIVF, and hold on the detector's two captures is not checked.
+   `spi_cs_n` clocks one flop straight from its pin on fabric routing.
+4. **Three dividers instead of four.** nextpnr cannot give each output link
    its own CLKDIVF beside its side's ADC link (`runs/eclk_reach`), so both
-   links share one bridged edge clock and one divider. A soft reset of either
-   output link pauses both for about 3 us.
+   links share one bridged edge clock and one divider. A soft reset of one
+   output link leaves the other link and the shared clock untouched; a reset
+   of both in one write silences both for one block while the shared
+   sequence reruns.
+5. **ADC links join about 308 us after a board reset.** Both links are held
+   from the board reset until a pattern training has succeeded, so at
+   `SAMPLES = 16` the first seven or eight blocks carry both zero flags. Every
+   link start now runs a 72 us frame-pair training, so a returned clock, a
+   dropout, an ADC link soft reset and a datapath soft reset rejoin about
+   73 us later than before.
 6. **Receive lag undefined at the window edge.** Within 3 ns of the read
    point's window edge the lag is not defined and the model refuses the case.
    `tests/model/test_latency.py::test_receive_lag_defined_for_every_read_point`
    asks for delays of 0, 10 and 20 ns at every read point and is an expected
    failure (`xfail`, strict) at read points 0, 2 and 3.
-7. **ADC links join about 85 us after a board reset**, after 64 steady
-   monitor windows, so the first blocks after a reset carry both zero flags.
-8. **Budget lines over:** the reorder buffer uses 52 EBR in 8192 x 2 mode
+7. **Three receive-link unit cases are expected failures**
+   (`tb/unit/dbfn_rx_link/check.sh` reports XFAIL and fails if one passes or
+   fails differently). At delays of 0 and 35 ns the arrival is within one
+   cycle of the read point, where the alarm is raised and the lag is not
+   defined, and since deskew they read one sample less (2 and 3 against 3
+   and 4). With 375 ps of jitter the cut-eye case measures pair 5 at 76 taps
+   against 70 +- 4, because the eye finder checks 8 samples a tap (design
+   review row DR-21).
+8. **Deskew limits.** Tracking follows the frame pair only; a data pair that
+   drifts against the frame pair is not seen, and `DESKEW_STATUS` bit 5 asks
+   for a retrain when the frame tap has moved 16 taps. The DELAYF tap of
+   25 ps is assumed, and the covered range shrinks with a smaller tap (the
+   static skew margin is gone below 23 ps a tap). The model refuses leads
+   within a tap of the range ends, so the exact ends (400 and 2,775 ps) run
+   at unit level only. Pattern training has no fixed length, and the model
+   polls its result after a measured window. A training cut short by a
+   stopped clock is tested at unit level only, and the override mode of
+   `DESKEW_CONTROL` (taps written over SPI) is not tested at any level.
+   The deskew review's top-level tests of rows DR-17 and DR-18 are not built
+   (their unit tests pass).
+9. **Budget lines over:** the receive links with deskew take 4,513 LUT4
+   against the plan's 2,600 for receive, deskew and coarse delay of both
+   links (the deskew controller alone is 1,556 LUT4 a link,
+   `runs/ooc_rx_deskew`). The reorder buffer uses 52 EBR in 8192 x 2 mode
    where the plan had 64 in 512 x 36 (the plan's figure does not fit the
-   router's 66), the four weight lanes take about 3,700 logic cells against
-   3,600 for corner turn and weights, and the subband FFT about 2,230 a lane
-   against 2,200. The requantizer's 8 multipliers are outside the plan's unit
+   router's 66). The requantizer's 8 multipliers are outside the plan's unit
    table (117 in all, inside its 112 to 124).
-9. **SPI read path** is 298 ns in simulation against a 425 ns limit; the
-   plan's estimate was 260 ns.
-10. **Static placer crash** on a netlist with two ECLKBRIDGECS bound to one bel
+10. **Soft resets not modelled at the top level:** a control, output-link or
+    ADC soft reset written while the datapath is held in reset, and a second
+    both-links reset before the links resume, are covered by
+    `tb/unit/dbfn_tx_link` only. A shadow-table write that waits in the
+    control domain through a datapath soft reset is delivered while the
+    tables are cleared, so it is dropped and flags bit 5 of `CHANGE_STATUS`;
+    it must be repeated. The model takes the grid origin after a datapath
+    soft reset as a fixed time after the write, which holds for the
+    testbench's fixed SPI phase; another phase can move it by one reference
+    edge.
+11. **Error injections not modelled at the top level:** injections into the
+    read schedule and double errors in weights run in the unit testbenches
+    only. The model refuses cases whose counting visits lie within 32 cycles
+    of each other.
+12. **The four-state run covers the board reset and two soft resets only**
+    (datapath and output link 0), with idle packets; a loss of PLL lock, the
+    ADC link soft resets, a stopped ADC clock and PPS are not run, and data
+    packets only with `FOURSTATE_PLUSARGS=+schedule` (outside CI). Icarus 12
+    cannot elaborate the design, so `.ci/run` stops if the Icarus on the path
+    is older than 13.
+13. **I/O timing budgets rest on assumed figures** for the ADCs, the board,
+    the SPI master and the oscillator, marked in the I/O timing budgets
+    document.
+14. **Static placer crash** on a netlist with two ECLKBRIDGECS bound to one bel
     (`runs/pnr_grade8_first/static_placer_crash.txt`); the design now has one.
     Router1 can stall in its last rip-up passes on a congested seed.
-11. **Isolation is judged on tones at subband and beam centres**, as the
+15. **Isolation is judged on tones at subband and beam centres**, as the
     specification sets it. A flat or rectangular prototype also passes those
     figures (both have nulls at the other centres), so the model tests also
     check off-centre tones, which only the model runs.
-12. **A simulation race in the transmit clock path.** The same RTL and case
-    can give a pipeline one cycle longer and the opposite divider slip under a
-    different testbench wrapper, which points to events of the transmit clock
-    and `dp_clk` in one time step of the primitive models. The committed
-    testbench gives the same pin time on every packet and every divider seed.
-13. **A lasting uncorrectable entry is counted at every scrub visit**, and
-    the scrubber's phase is not known to the model, so
-    `tests/cases/ecc_inject.json` checks the uncorrectable count of
-    `ECC_COUNTS` as a range (the lowest bit masked), not exactly.
