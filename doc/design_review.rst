@@ -2,8 +2,11 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began, and
-again later by reading the plan alone. Each fault below was shown with a
-worked case. The table gives the case, its severity, the fix taken into the
+again later by reading the plan alone (rows DR-1 to DR-15). Two later changes
+of the architecture were reviewed the same way before their RTL was written
+or merged: the per-pair deskew of the ADC links (rows DR-16 to DR-30) and the
+reset and transmit-clock changes (rows DR-31 to DR-36). Each fault below was
+shown with a worked case. The table gives the case, its severity, the fix taken into the
 specification, and the test or run that covers it. The status column says
 whether that test exists and passes at the commit named in the README. A row
 that is not built is also in the README's known issues.
@@ -186,7 +189,7 @@ that is not built is also in the README's known issues.
        and starts once the link has left and is aligned.
      - ``tb/unit/dbfn_rx_link``: train with hold 0 dropped, train issued
        during the link start; top-level case with the three requests
-     - unit cases pass; top-level case not built here
+     - unit cases pass; top-level case not built
    * - DR-18
      - The DELAYFs keep their taps across a board reset while the counters go
        back to 64, so a later sweep saturates and centres a pair 38 taps off
@@ -197,7 +200,7 @@ that is not built is also in the README's known issues.
      - ``tb/unit/dbfn_rx_link``: every counter equals its DELAYF step count
        at every ADC clock cycle in every case, and a planted off-by-one is
        caught; ``reset_pairing.json`` at the top level
-     - unit cases pass; top-level case not built here
+     - unit cases pass; top-level case not built
    * - DR-19
      - A clock stop or link reset during a training leaves the state at 1 for
        ever, and the link never joins with no interrupt.
@@ -210,7 +213,7 @@ that is not built is also in the README's known issues.
        3 with pairs 0x0FF flagged and an interrupt, the released link stays
        out with every offset 0, and a second training passes and joins;
        top-level case with event 4 in the data sweep
-     - unit cases pass; top-level case not built here
+     - unit cases pass; top-level case not built
    * - DR-20
      - A short glitch during frame training is taken as an eye edge, so the
        link fails for good or joins 16 taps off centre with nothing flagged.
