@@ -3,9 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work began, and
 again later by reading the plan alone (rows DR-1 to DR-15). Two later changes
-of the architecture were reviewed the same way before their RTL was written
-or merged: the per-pair deskew of the ADC links (rows DR-16 to DR-30) and the
-reset and transmit-clock changes (rows DR-31 to DR-36). Each fault below was
+of the architecture were reviewed the same way: the per-pair deskew of the
+ADC links before its RTL was written (rows DR-16 to DR-30), and the reset and
+transmit-clock changes after their first build (rows DR-31 to DR-36). Each fault below was
 shown with a worked case. The table gives the case, its severity, the fix taken into the
 specification, and the test or run that covers it. The status column says
 whether that test exists and passes at the commit named in the README. A row
