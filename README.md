@@ -34,18 +34,18 @@ The one test command is
     make test
 
 which `.ci/run` calls after installing whatever is missing. It lints the RTL
-with Verilator and Yosys (`read_slang`), runs the model and flow tests, the 18
-unit testbenches, the top-level testbench on all 23 cases at the short-frame
+with Verilator and Yosys (`read_slang`), runs the model and flow tests, the 19
+unit testbenches, the top-level testbench on all 24 cases at the short-frame
 build (`SAMPLES = 16`) against the model (the three output-link reset cases at
 two transmit divider seeds), the four-state run under Icarus 13, synthesizes
 the whole product (`SAMPLES = 64`) with `synth_ecp5`, checks the pin plan
 against the package database, packs the design with nextpnr-ecp5, and checks
-that each planted fault of `flow/mutations.tsv` is caught. It takes CI_TIME
-on this machine. It skips one model test, the isolation run over all 64
+that each planted fault of `flow/mutations.tsv` is caught. It takes about 16
+minutes on this machine. It skips one model test, the isolation run over all 64
 subband centres at product length, which `python3 -m pytest -m full
 tests/model` runs, and it counts the three strict expected failures of known
-issue 7 and the three expected failures of the receive-link unit testbench
-(known issue 8) as expected.
+issue 6 and the three expected failures of the receive-link unit testbench
+(known issue 7) as expected.
 
 Full-size runs are outside continuous integration:
 
@@ -90,7 +90,7 @@ because grade 7 misses (known issue 1).
 | Smoke test on the synthesized netlist | passes | `tone_noise` passes, 969 checks, as on the RTL | `make full` (`netlist-smoke`), commit d77bea0, `runs/netlist_smoke` |
 | Four-state run | no unknown control output after reset | 96,527 checks over 242.8 us with a datapath and an output-link soft reset, no unknown value | `make test` and `make full`, commit d77bea0 |
 | Planted faults | each caught | 4 rows drawn by `flow/mutation.py` (one in the constraints), all 4 caught | `make test`, commit d77bea0 |
-| CI | about 20 minutes | CI_RESULT | `.ci/run` on a clean clone of commit CI_COMMIT |
+| CI | about 20 minutes | 16 min 7 s with an empty HOME, exit 0 | `.ci/run` on a clean clone of commit 31ab7f8 |
 
 Cell counts of the top-level units after synthesis (`build/synth/units.txt`,
 `make full` at commit d77bea0), against the plan's LUT figures:
