@@ -81,7 +81,7 @@ because grade 7 misses (known issue 1).
 | Isolation in the RTL, from the packets at the pins | the same | 72.54, 74.53, 72.46 dB at `SAMPLES = 64`; 71.80, 73.82, 72.32 dB at 16 | `make full` and `make test`, commit d77bea0 |
 | Tone landing | predicted beam and subband | met in the model (8 tones) and in the RTL (tone cases) | `tests/model/test_landing.py`, `make test` |
 | Latency, slot 127 at the largest coarse delay | below 500 us, the same after every reset | 346.76 us (`P` = 173.8775 us measured on every packet); every packet of every case leaves at the same offset from its slot's grid cycle, after board, datapath, ADC link and output-link resets and on both divider phases | `make full`, commit d77bea0 |
-| Per-pair deskew | leads of 400 to 2,775 ps per pair covered, an alarm and the link kept out beyond it | leads spread across the range on every pair with drift, a retrain in mid-traffic, tracking of a 16-tap drift and a lead outside the range (alarm, link out and flagged) match the model at both sizes; unit tests of the review rows DR-16 to DR-30 pass but for one cut-eye width (known issue 8) | `make full` and `make test`, commit d77bea0 |
+| Per-pair deskew | leads of 400 to 2,775 ps per pair covered, an alarm and the link kept out beyond it | leads spread across the range on every pair with drift, a retrain in mid-traffic, tracking of a 16-tap drift and a lead outside the range (alarm, link out and flagged) match the model at both sizes; unit tests of the review rows DR-16 to DR-30 pass but for one cut-eye width (known issue 7) | `make full` and `make test`, commit d77bea0 |
 | Each domain reset alone in mid-traffic | the specification's behaviour, other domains untouched | control, datapath, ADC link 0 and 1, output link 0 and 1, both output links and SPI: each matches the model, with an access right after the reset | `make test` and `make full`, commit d77bea0 |
 | Timing, speed grade 8 | every clock and hold met on the committed seed and at least one of three others | met on all four seeds: `dp_clk` 100.80, 104.07, 107.56, 103.03 MHz, every other clock with 30 % or more to spare; no hold violation reported (the hold probe shows the check runs); every routed crossing within its bound; the bitstream packs | `make full` (`pnr`), commit d77bea0, `runs/pnr_grade8` |
 | Timing, speed grade 7 | the same, for release two | missed: `dp_clk` 89.48, 95.92, 91.31, 93.84 MHz | `make full` (`pnr7`), commit d77bea0, `runs/pnr_grade7` |
