@@ -374,10 +374,10 @@ that is not built is also in the README's known issues.
        ``link_clk`` capture), and ``tx_link_clk`` has 10 ns.
      - ``tests/flow/test_pnr_record.py``: a 3.0 ns route on the falling-edge
        capture fails; ``make pnr`` on the current RTL
-     - flow tests pass; seeds 2 and 3 of a grade 8 run of the current RTL
-       meet both bounds (0.92 ns against 2.5 ns, 0.98 and 0.92 ns against
-       4.6 ns); seed 1 stalled in the router and seed 4 was not run, so
-       ``runs/pnr_grade8`` is not remade
+     - flow tests pass; every crossing meets its bound on all four seeds of
+       the release 1.0 grade 8 run (``runs/pnr_grade8``, 0.92 ns against
+       2.5 ns and 0.85 ns against 4.6 ns on seed 1); cell delays of the
+       clock path are not in the arrivals (README, known issues)
    * - DR-35
      - The detector's ``dp_clk`` toggle was held by ``dp_rst``, so every
        datapath soft reset lost the divider phase and stopped both clock
@@ -388,7 +388,7 @@ that is not built is also in the README's known issues.
      - ``tb/unit/dbfn_tx_link`` (``tb_dbfn_tx_reset``): clock pairs toggling,
        both links up and no clock sequence through four datapath resets
      - passes at unit level; the top-level ``reset_datapath`` case does not
-       check the clock pairs
+       check the clock pairs (README, known issues)
    * - DR-36
      - The ADC soft reset had no rule for a write that meets the block
        boundary, and the crossings table lacked the ADC leave request and the

@@ -178,7 +178,9 @@ Each item stays here until a run shows it fixed.
     `tb/unit/dbfn_tx_link` only. A shadow-table write that waits in the
     control domain through a datapath soft reset is delivered while the
     tables are cleared, so it is dropped and flags bit 5 of `CHANGE_STATUS`;
-    it must be repeated. The model takes the grid origin after a datapath
+    it must be repeated. The top-level `reset_datapath` case does not check
+    that the clock pairs keep toggling through the reset (the unit test
+    does). The model takes the grid origin after a datapath
     soft reset as a fixed time after the write, which holds for the
     testbench's fixed SPI phase; another phase can move it by one reference
     edge.
