@@ -173,7 +173,8 @@ Each item stays here until a run shows it fixed.
    router's 66). The requantizer's 8 multipliers are outside the plan's unit
    table (117 in all, inside its 112 to 124).
 10. **Soft resets not modelled at the top level:** a control, output-link or
-    ADC soft reset written while the datapath is held in reset, and a second
+    ADC soft reset written with a datapath soft reset or while the datapath
+    is held in reset, and a second
     both-links reset before the links resume, are covered by
     `tb/unit/dbfn_tx_link` only. A shadow-table write that waits in the
     control domain through a datapath soft reset is delivered while the
