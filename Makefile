@@ -24,7 +24,7 @@ RTL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
 LPF := $(sort $(wildcard constraints/*.lpf))
 PRIMITIVES := $(sort $(wildcard tb/primitives/*.v tb/primitives/*.sv))
 
-.PHONY: all test lint model-test unit tb fourstate synth pack pins mutation pnr full full-tb coverage netlist-smoke pnr7 eclk-reach isolation clean FORCE
+.PHONY: all test lint model-test unit tb fourstate synth pack pins mutation pnr full full-tb coverage netlist-smoke pnr7 eclk-reach isolation ooc clean FORCE
 
 all: test
 
@@ -118,6 +118,12 @@ coverage:
 # Grade 7 run of the same netlist
 pnr7:
 	$(MAKE) pnr SPEED=7
+
+# Every top-level unit alone, out of context, at grades 8 and 7
+OOC_JOBS ?= 5
+
+ooc:
+	$(PYTHON) flow/ooc.py --build $(BUILD)/ooc --jobs $(OOC_JOBS) --seed $(SEED)
 
 # Edge-clock probes and the model's isolation figures
 eclk-reach:
