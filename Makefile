@@ -134,7 +134,7 @@ isolation:
 
 # Every result outside CI, each run even when another fails
 full:
-	$(MAKE) -k pnr pnr7 full-tb coverage netlist-smoke fourstate eclk-reach isolation
+	$(MAKE) -k pnr pnr7 ooc full-tb coverage netlist-smoke fourstate eclk-reach isolation
 
 # Everything continuous integration runs
 test: lint model-test unit tb fourstate synth pack mutation

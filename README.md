@@ -22,7 +22,7 @@ the receive and transmit FIFOs runs on one 100 MHz clock in four lanes.
 | `model/` | bit-exact reference model in Python and NumPy, the prototype filter design and the isolation run |
 | `tb/` | ECP5 primitive models (`tb/primitives`), cell models for netlist simulation (`tb/netlist`), the top-level testbench (`tb/top`), the four-state run (`tb/fourstate`) and unit testbenches (`tb/unit`) |
 | `constraints/` | pin, I/O standard and clock constraints, one file per interface |
-| `flow/` | synthesis, place-and-route, pin, unit-usage and planted-fault scripts |
+| `flow/` | synthesis, place-and-route, out-of-context, pin, unit-usage and planted-fault scripts |
 | `doc/` | specification, interface, design review, pin and bank plan, clock and reset plan, I/O timing budgets, floorplan, verification |
 | `tests/` | pytest suites (`tests/model`, `tests/flow`, `tests/test_top.py`) and the case definitions (`tests/cases`) |
 | `runs/` | records of the runs that decided something, with report excerpts |
@@ -55,6 +55,7 @@ Full-size runs are outside continuous integration:
 | `make full-tb` | top-level testbench at `SAMPLES = 64` on every case, with the isolation figures and the payload, wire and ADC rates from the pins |
 | `make coverage` | line coverage of the RTL by the short-frame cases |
 | `make netlist-smoke` | top-level testbench on the synthesized short-frame netlist |
+| `make ooc` | each top-level unit alone, out of context, at grades 8 and 7 against a third over each clock, table in `build/ooc/summary.txt`, fails on a grade 7 miss (`runs/ooc_grade7`) |
 | `make fourstate` | four-state run of the top level under Icarus 13 (also in `make test`) |
 | `make full` | every run above, grade 7, the edge-clock probes and the model's isolation figures, each run even when another fails |
 
@@ -113,8 +114,12 @@ Each item stays here until a run shows it fixed.
 
 1. **Speed grade 7 misses `dp_clk` on all four seeds** (89.48 to 95.92 MHz,
    `runs/pnr_grade7`). The first grade 7 run met on two seeds before the
-   per-pair deskew added about 4,500 LUT4. Release two has not been prepared
-   beyond this run.
+   per-pair deskew added about 4,500 LUT4. Alone and out of context
+   (`make ooc` at commit 6ed78b5, `runs/ooc_grade7`), three units miss 133 MHz on `dp_clk` at
+   grade 7: the router (117.54 MHz) and the framers (128.70 MHz), where each
+   EBR read has no register of its own and a read-write bypass LUT follows
+   it, and the timebase (113.21 MHz), whose PPS window check is too deep.
+   Release two has not been prepared beyond these runs.
 2. **Thin `dp_clk` margin at grade 8**: 0.8 % on the committed seed
    (100.80 MHz). The worst paths start at a block-marker flop that synthesis
    shares between the four weight lanes and at a receive FIFO level feeding
