@@ -282,13 +282,14 @@ def link_taint(zero, samples, nblocks):
     return tainted.reshape(LINKS, nblocks, samples).any(axis=2).T
 
 
-def channelize(x, zero, delays, weights, gains, samples, nblocks):
+def channelize(x, zero, delays, weights, gains, samples, nblocks, broken=()):
     """Grid samples of 16 elements to beams and subbands, block by block.
 
     x is int (16, N, 2) with N = nblocks * 64 * samples and zero is bool
     (16, N). delays, weights and gains are schedules of (first_block, value)
     with value int[16], int[16, 64, 2] and int. Blocks before the first entry
-    use the reset values.
+    use the reset values. broken lists (first_frame, element, subband) of
+    uncorrectable weights, which read as zero from that grid frame on.
     """
     length = nblocks * BRANCHES * samples
     x = np.asarray(x, dtype=np.int64)[:, :length]
@@ -308,7 +309,13 @@ def channelize(x, zero, delays, weights, gains, samples, nblocks):
     y = np.empty((nblocks, samples, BEAMS, SUBBANDS, 2), dtype=np.int64)
     sat = np.empty((nblocks, samples, BEAMS, SUBBANDS), dtype=bool)
     for block in range(nblocks):
-        z = weight(X[block], weight_table[block])
+        w = np.broadcast_to(weight_table[block], (samples,) + weight_table[block].shape)
+        for frame, element, subband in broken:
+            first = max(0, frame - block * samples)
+            if first < samples:
+                w = w.copy()
+                w[first:, element, subband] = 0
+        z = weight(X[block], w)
         B = spatial_fft(z.transpose(0, 2, 1, 3)).transpose(0, 2, 1, 3)
         y[block], sat[block] = requant(B, gain_table[block])
 

@@ -60,8 +60,10 @@ Config steps:
 * ``{"spi_cut": {"write": register, "value": v, "bits": n}}``, a write whose
   ``spi_cs_n`` rises after ``n`` clocks
 * ``{"delays": [16 values]}``
-* ``{"inject": {"table": "weights", "element": e, "subband": k, "bits": [i]}}``
-  or ``{"inject": {"table": "write_map", "beam": b, "subband": k, "bits": [i, j]}}``
+* ``{"inject": {"table": "weights", "element": e, "subband": k, "bits": [i]}}``,
+  ``{"inject": {"table": "write_map", "beam": b, "subband": k, "bits": [i, j]}}`` or
+  ``{"inject": {"table": "read_schedule", "link": l, "slot": j, "bits": [i, j]}}``, one
+  or two bits; bits 16 to 31 of a read schedule word are its bank location
 * ``{"wait": edges}``
 * ``{"deskew": {"link": l, "train": true}}``, with ``l`` one link or a list:
   hold, ADC deskew mode, train, result read, data mode, hold release
@@ -666,13 +668,17 @@ class Case:
         if table == "weights":
             element, subband = int(inject["element"]), int(inject["subband"])
             address, width, code = 64 * element + subband, ECC_WEIGHT_BITS, 0
-            if len(bits) == 2:
-                raise NotImplementedError("a double error in a weight is not modelled")
         elif table == "write_map":
             beam, subband = int(inject["beam"]), int(inject["subband"])
             address, width, code = 64 * beam + subband, ECC_SCHEDULE_BITS, 2
         elif table == "read_schedule":
-            raise NotImplementedError("an injection into the read schedule is not modelled")
+            link, slot = int(inject["link"]), int(inject["slot"])
+            if link not in (0, 1) or not 0 <= slot < schedule.TABLE_SLOTS:
+                raise CaseError(f"read schedule entry of link {link} slot {slot} does not exist")
+            address, width, code = schedule.TABLE_SLOTS * link + slot, 2 * ECC_SCHEDULE_BITS, 1
+            if len({bit // ECC_SCHEDULE_BITS for bit in bits}) != 1:
+                raise NotImplementedError("an injection into both halves of a read schedule word "
+                                          "is not modelled")
         else:
             raise CaseError(f"unknown table {table!r}")
         if max(bits) >= width:
@@ -681,14 +687,24 @@ class Case:
                  | (bits[1] << 20 | 1 << 26 if len(bits) == 2 else 0))
         window = self.write("ECC_INJECT", value, **placement)
 
-        # The word changes at the first lookup of its entry after the write arrives,
-        # and the first scrub visit after that counts it, once.
-        applied = (window[0], window[1] + timing.ECC_APPLY_CYCLES)
+        # The word changes within the injection's own window, and the first scrub
+        # visit after that counts it, once.
+        if table == "write_map":
+            applied = (window[0], window[1] + timing.ECC_APPLY_CYCLES)
+        else:
+            applied = (window[0], window[1] + timing.ECC_RMW_CYCLES)
+            if self.changes and applied[0] < self.ready_cycle:
+                raise CaseError(f"ECC_INJECT of {table} entry {address} may meet the switch of "
+                                f"the active copy or the copy into the shadow after it")
         if table == "weights":
             first = timing.WEIGHT_SCRUB_FIRST + timing.WEIGHT_SCRUB_LANE * (element // 4) \
                 + timing.WEIGHT_SCRUB_STEP * (64 * (element % 4) + subband)
             period = timing.WEIGHT_SCRUB_CYCLES
             register_address = WEIGHT_BASE + address
+        elif table == "read_schedule":
+            first = timing.TABLE_SCRUB_FIRST + timing.TABLE_SCRUB_STEP * address
+            period = timing.TABLE_SCRUB_CYCLES
+            register_address = schedule.SCHEDULE_BASE + address
         else:
             group = 4 * subband + beam % 4
             first = timing.MAP_SCRUB_FIRST + timing.MAP_SCRUB_STEP * (193 * group % 256)
@@ -699,17 +715,22 @@ class Case:
             raise CaseError(f"ECC_INJECT of {table} entry {address} may land in grid cycles "
                             f"{applied[0]} to {applied[1]}, which holds its scrub visit in "
                             f"cycle {visit}, so its count is not determined")
-        # The weight lanes and the router share one event line into the counters.
+        # The scrubbers' events may reach the counters in either order this close.
         for other in self.injections:
             if abs(other["counted"] - visit) <= timing.SCRUB_COUNT_SPAN:
                 raise CaseError(f"the counts of {table} entry {address} and {other['table']} entry "
-                                f"{other['address']} may meet on the shared event line")
+                                f"{other['address']} may reach ECC_COUNTS in either order")
         item = {"table": table, "address": address, "double": len(bits) == 2, "applied": applied,
                 "counted": visit, "register": register_address}
         self.notes.append(f"{table} entry {address} injected in grid cycles {applied[0]} to "
                           f"{applied[1]}, counted by the visit in cycle {visit}")
-        if table == "write_map" and len(bits) == 2:
-            item.update(self.lost_slot(beam, subband, applied))
+        if len(bits) == 2:
+            if table == "write_map":
+                item.update(self.lost_slot(beam, subband, applied))
+            elif table == "read_schedule":
+                item.update(self.lost_entry(link, slot, bits, applied))
+            else:
+                item.update(self.zero_weight(element, subband, applied))
         self.injections.append(item)
 
     def lost_slot(self, beam, subband, applied):
@@ -740,6 +761,51 @@ class Case:
                           f"{applied[0]} to {applied[1]}: link {link} slot {slot} lost from "
                           f"block {block}")
         return {"link": link, "slot": slot, "block": block}
+
+    def zero_weight(self, element, subband, applied):
+        """First grid frame that an uncorrectable weight multiplies as zero."""
+        read = timing.WEIGHT_SCRUB_FIRST + 4 * subband + element % 4
+        frame = max(0, -(-(applied[0] - read) // 256))
+        if read + 256 * frame <= applied[1]:
+            raise CaseError(f"the weight of element {element} subband {subband} is read in grid "
+                            f"cycle {read + 256 * frame}, inside the injection's window "
+                            f"{applied[0]} to {applied[1]}, so its first zero frame is not "
+                            f"determined")
+        self.notes.append(f"weight of element {element} subband {subband} zero from grid frame "
+                          f"{frame}")
+        return {"element": element, "subband": subband, "frame": frame}
+
+    def lost_entry(self, link, slot, bits, applied):
+        """Slot, first block and header that a double error in a read schedule word loses."""
+        if slot >= schedule.slots(self.samples):
+            self.notes.append(f"read schedule entry of link {link} slot {slot} is never looked up")
+            return {}
+        plan = self.changes[-1]["schedule"] if self.changes else schedule.empty(self.samples)
+        entry = plan[link][slot]
+        if bits[0] < ECC_SCHEDULE_BITS:
+            # An uncorrectable schedule word is sent as lost with its data bits as stored.
+            flips = sum(1 << bit for bit in bits if bit < 11)
+            word = schedule.entry_word(entry) ^ flips
+            header = (word >> 6 & 0xF, word & 0x3F)
+        elif entry is None:
+            self.notes.append(f"bank location of unused link {link} slot {slot} broken, slot "
+                              f"stays idle")
+            return {}
+        else:
+            header = entry
+
+        # The lookup of slot j's entry comes LOOKUP_LEAD cycles before its fetch.
+        lookup = timing.FETCH_FIRST + 128 * slot - timing.LOOKUP_LEAD + 4 * link
+        block = 0
+        while lookup + self.block_cycles * (block + 1) <= applied[1]:
+            if lookup + self.block_cycles * (block + 1) >= applied[0]:
+                raise CaseError(f"the injection may land while link {link} looks up slot {slot} "
+                                f"of block {block}")
+            block += 1
+        self.notes.append(f"read schedule entry of link {link} slot {slot} broken in grid cycles "
+                          f"{applied[0]} to {applied[1]}: lost from block {block} as beam "
+                          f"{header[0]} subband {header[1]}")
+        return {"link": link, "slot": slot, "block": block, "header": header}
 
     def packet_cycle(self, block, slot):
         """Grid cycle in which word 0 of a packet leaves the pins, rounded down."""
@@ -1409,8 +1475,11 @@ class Case:
                     lost = any(item.get("link") == link and item["slot"] == slot
                                and block >= item["block"] for item in self.injections)
                     if lost:
+                        header = next((item["header"] for item in self.injections
+                                       if item.get("link") == link and item["slot"] == slot
+                                       and "header" in item), entry)
                         words = packets.build_packet(self.samples, link, slot, packets.LOST,
-                                                     *entry, **fields)
+                                                     *header, **fields)
                     elif entry is None:
                         words = packets.build_packet(self.samples, link, slot, packets.IDLE, **fields)
                     else:
@@ -1435,9 +1504,11 @@ class Case:
             current[element] = value
             delays.append((block, current))
         weights = [(c["block"], c["weights"]) for c in self.changes]
+        broken = [(item["frame"], item["element"], item["subband"]) for item in self.injections
+                  if "frame" in item]
         x, zero = self.grid_samples(adc)
         return dsp.channelize(x, zero, delays, weights, list(self.gains),
-                              self.samples, self.blocks)
+                              self.samples, self.blocks, broken)
 
     def pps_events(self):
         return [(edge, PPS_PULSE, 0, 0, 0) for edge in self.pps_edges if edge <= self.end_edge]

@@ -169,9 +169,16 @@ def spi_read_window(start_ns):
 # Error injection and scrubbing
 # Every scrubber starts with the first frame or block marker that reaches it
 # after the datapath reset, so its visits sit on a fixed grid from the origin.
-# Lane L visits its entry i at WEIGHT_SCRUB_FIRST + 4*L + 16*i + 4096*m and the
-# write map visits write group 65*n mod 256 at MAP_SCRUB_FIRST + 65*n.
-ECC_APPLY_CYCLES = 512  # an injected word changes at its entry's next lookup, at most two frames after the write
+# Lane L visits its entry i at WEIGHT_SCRUB_FIRST + 4*L + 16*i + 4096*m, the
+# write map visits write group 65*n mod 256 at MAP_SCRUB_FIRST + 65*n and the
+# read schedule visits entry n mod 256 at TABLE_SCRUB_FIRST + 64*n. The weight
+# multiplier reads weight (e, k) of grid frame f in cycle
+# WEIGHT_SCRUB_FIRST + 256*f + 4*k + e mod 4.
+ECC_APPLY_CYCLES = 512  # an injected write-map word changes at its group's next read, at most two frames after the write
+# A weight or read-schedule injection is one read-modify-write, which may wait
+# for a scrub visit first. It ends this many cycles after the ECC_INJECT write
+# reaches the datapath at most (8 and 5 measured on the RTL).
+ECC_RMW_CYCLES = 16
 WEIGHT_SCRUB_STEP = 16
 WEIGHT_SCRUB_LANE = 4
 WEIGHT_SCRUB_CYCLES = 256 * WEIGHT_SCRUB_STEP
@@ -179,6 +186,9 @@ WEIGHT_SCRUB_FIRST = 811  # grid cycle of the first weight visit, design constan
 MAP_SCRUB_STEP = 65
 MAP_SCRUB_CYCLES = 256 * MAP_SCRUB_STEP
 MAP_SCRUB_FIRST = 842  # grid cycle of the first write-map visit, design constant measured on the RTL
+TABLE_SCRUB_STEP = 64
+TABLE_SCRUB_CYCLES = 256 * TABLE_SCRUB_STEP
+TABLE_SCRUB_FIRST = 844  # grid cycle of the first read-schedule visit, entry 0, design constant measured on the RTL
 SCRUB_COUNT_SPAN = 32  # visit to ECC_COUNTS, with room for a visit held back by an injection
 LOST_COUNT_LEAD = 512  # LOST_SLOTS counts a lost packet at its fetch, at most this long before it leaves the pins
 
@@ -189,6 +199,10 @@ LOST_COUNT_LEAD = 512  # LOST_SLOTS counts a lost packet at its fetch, at most t
 PIPELINE_PS = 10037500
 # Some runs hand over one dp_clk cycle later, so pin times are known to within this.
 PIPELINE_SPREAD_PS = 10000
+# Fetch of slot 0 of block b in grid cycle FETCH_FIRST + 256 * SAMPLES * (b + 1), and the
+# schedule lookup of slot j LOOKUP_LEAD cycles before its fetch, 4 cycles later on link 1.
+FETCH_FIRST = 860
+LOOKUP_LEAD = 32
 
 
 def slot_latency_ns(slot, samples, delay, adc_delay_ps=20000, read_point=2):

@@ -3,11 +3,12 @@
 import json
 import os
 
+import numpy as np
 import pytest
 
 from support import CASES, ROOT  # noqa: F401  (ROOT puts the model on the path)
 
-from model import run, timing
+from model import dsp, packets, run, timing
 
 SPI_READ = 2
 ECC_COUNTS, ECC_LAST = 0x50, 0x51
@@ -105,3 +106,116 @@ def test_read_that_may_meet_a_counting_visit_is_refused():
             assert "meets a scrub visit" in str(error)
             outcomes.append("refused")
     assert "refused" in outcomes and "accepted" in outcomes
+
+
+# Double errors in a weight and in the read schedule
+
+def weight_read_spec():
+    with open(os.path.join(CASES, "ecc_weight_read.json")) as handle:
+        return json.load(handle)
+
+
+def steps_of(config_index, **changes):
+    spec = weight_read_spec()
+    spec["config"][config_index]["inject"].update(changes)
+    return spec
+
+
+@pytest.mark.parametrize("samples", [16, 64])
+def test_weight_read_case_reads_are_exact(tmp_path, samples):
+    case, streams = run.generate(os.path.join(CASES, "ecc_weight_read.json"), tmp_path, samples)
+    reads = [(address, expect, mask) for _, code, address, expect, mask in case.events
+             if code == SPI_READ and address in (ECC_COUNTS, ECC_LAST)]
+    assert all(mask == 0xFFFFFFFF for _, _, mask in reads)
+    counts = [expect for address, expect, _ in reads if address == ECC_COUNTS]
+    last = [expect for address, expect, _ in reads if address == ECC_LAST]
+
+    # the corrected location, then the weight, then the schedule word, each once
+    weight, corrected, lost = 0x1000 + 64 * 9 + 8, 0x2000 + 9, 0x2000 + 128 + 5
+    assert counts == [0, 0x0001_0001, 0x0002_0001, 0x0002_0001, 0x0002_0001]
+    assert last == [0, weight << 16 | corrected] + [lost << 16 | corrected] * 3
+
+
+@pytest.mark.parametrize("samples", [16, 64])
+def test_uncorrectable_schedule_word_is_sent_with_its_stored_bits(tmp_path, samples):
+    case, streams = run.generate(os.path.join(CASES, "ecc_weight_read.json"), tmp_path, samples)
+    item = next(item for item in case.injections if "header" in item)
+    scheduled = case.changes[-1]["schedule"][1][5]
+    assert item["header"] == (scheduled[0], scheduled[1] ^ 4)
+    slots = 2 * samples
+    for block in range(case.blocks):
+        packet = packets.decode_packet(streams[1][block * slots + 5], samples)
+        if case.changes[-1]["block"] <= block < item["block"]:
+            assert packet["kind"] == packets.DATA
+        elif block >= item["block"]:
+            assert packet["kind"] == packets.LOST
+            assert (packet["beam"], packet["subband"]) == item["header"]
+
+
+def test_bank_location_double_error_loses_only_a_used_slot():
+    case = run.Case(steps_of(6, bits=[17, 20]), 16)
+    case.configure()
+    assert case.injections[-1]["header"] == case.changes[-1]["schedule"][1][5]
+
+    # In an unused slot a broken location changes nothing, a broken schedule word
+    # still loses the slot.
+    sparse = {"links": [[[3, 8]] + [None] * 31, [[13, 41]] + [None] * 31]}
+    spec = steps_of(6, bits=[17, 20])
+    spec["config"][1]["change"]["schedule"] = sparse
+    case = run.Case(spec, 16)
+    case.configure()
+    assert "block" not in case.injections[-1]
+    spec = steps_of(6, bits=[10, 14])
+    spec["config"][1]["change"]["schedule"] = sparse
+    case = run.Case(spec, 16)
+    case.configure()
+    assert case.injections[-1]["header"] == (0, 0) and case.injections[-1]["block"] == 8
+
+
+def test_double_weight_error_starts_at_the_first_read_after_its_window():
+    # The weight is read once a frame, so over two frames of placements some must be
+    # refused, and each accepted one zeroes from the first read after its window.
+    refused, frames = 0, set()
+    for at in range(250, 378):
+        spec = weight_read_spec()
+        spec["config"][5]["at"] = at
+        try:
+            case = run.Case(spec, 16)
+            case.configure()
+        except run.CaseError as error:
+            assert "not determined" in str(error) or "overlaps" in str(error)
+            refused += 1
+            continue
+        item = next(item for item in case.injections if "frame" in item)
+        read = timing.WEIGHT_SCRUB_FIRST + 4 * 8 + 9 % 4 + 256 * item["frame"]
+        assert item["applied"][1] < read <= item["applied"][1] + 256
+        frames.add(item["frame"])
+    assert refused and len(frames) >= 2
+
+
+def test_uncorrectable_weight_changes_only_its_subband_from_its_frame():
+    rng = np.random.default_rng(5)
+    samples, blocks = 4, 3
+    x = rng.integers(-60, 60, size=(16, blocks * 64 * samples, 2))
+    plain = dsp.channelize(x, None, [], [], [], samples, blocks)
+    broken = dsp.channelize(x, None, [], [], [], samples, blocks, [(5, 9, 8)])
+    differs = (plain["y"] != broken["y"]).any(axis=-1)
+    assert differs[..., 8].reshape(blocks * samples, 16)[5:].any()
+    assert not differs[..., 8].reshape(blocks * samples, 16)[:5].any()
+    assert not np.delete(differs, 8, axis=-1).any()
+
+
+def test_read_schedule_injection_at_its_lookup_is_refused():
+    # Slot 7 of link 1 is looked up 1,728 cycles into every block, and the
+    # injection's window is about 220 cycles wide.
+    outcomes = set()
+    for at in range(350, 420, 2):
+        spec = steps_of(6, slot=7)
+        spec["config"][6].update(block=8, at=at)
+        try:
+            run.Case(spec, 16).configure()
+            outcomes.add("accepted")
+        except run.CaseError as error:
+            if "looks up slot 7" in str(error):
+                outcomes.add("refused")
+    assert outcomes == {"accepted", "refused"}
