@@ -162,8 +162,11 @@ A packet is 128 words. ``P = 3 * SAMPLES / 2`` is the payload length in words
 A data packet has valid set and lost clear. An idle packet (no slice in the
 slot) has both clear, beam, subband and saturation zero, and a zero payload. A
 lost packet has valid clear and lost set, carries the scheduled beam and
-subband, and has a zero payload. The zero flags, schedule identifier, sequence
-and timestamp are filled in every packet.
+subband, and has a zero payload. A slot lost to an uncorrectable schedule word
+carries the beam and subband bits as they are stored, because the true ones
+cannot be recovered, so a flipped data bit shows in its header (subband 58 for
+a scheduled subband 62 with bit 2 flipped). The zero flags, schedule
+identifier, sequence and timestamp are filled in every packet.
 
 The payload holds samples 0 to ``SAMPLES - 1`` of the slice, each 24 bits
 (``I[11:0]`` then ``Q[11:0]``), packed most significant bit first, so two
@@ -427,6 +430,11 @@ Where requests meet
      - The visit reads the word as it was. The injection waits for the
        group's next read, a frame later, and the next visit, one pass later,
        counts it.
+   * - scrub visits of different tables that count within 32 cycles of each
+       other
+     - Both are counted. The order in which they reach ``ECC_COUNTS`` is
+       free, so ``ECC_LAST`` may keep either address (the specification gives
+       what sets the order, under SECDED and scrubbing).
    * - scrub write-back and a switch of the active copy between the visit's
        read and its write
      - The read schedule drops the write-back. A weight or write-map

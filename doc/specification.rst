@@ -423,9 +423,10 @@ Written flags and lost slots
 
 A written flag is kept for each half, bank and slot. It is cleared when the
 writer enters the half and set by the write of the slot's last sample. A slot
-whose flag is clear when its fetch starts, or whose schedule entry is
-uncorrectable, goes out as an empty packet marked lost, and the link's
-``LOST_SLOTS`` counter counts it.
+goes out as an empty packet marked lost, and the link's ``LOST_SLOTS`` counter
+counts it, when its flag is clear as its fetch starts, when its schedule word
+is uncorrectable, or when it is used and its bank location is uncorrectable.
+An unused slot with a bad bank location stays idle, since it reads no bank.
 
 Slot grid
 ~~~~~~~~~
@@ -435,7 +436,9 @@ Let ``W(b)`` be the cycle in which the writer writes the first word of block
 ``R(b) = W(b) + 256*SAMPLES + 16``, and reads sample ``s`` of the slice in
 cycle ``R(b) + 128*j + 2*s + link``. Packet ``j`` is sent in the slot after
 its fetch. Word 0 of packet ``j`` leaves the framer 136 cycles after its fetch
-starts, on both links.
+starts, on both links. The schedule entry of slot ``j`` is looked up in cycle
+``R(b) + 128*j - 32`` for link 0 and 4 cycles later for link 1, so block
+``b`` uses the word as it stands in that cycle.
 
 The last write of block ``b`` is at ``W(b) + 256*SAMPLES - 1``, so the first
 fetch starts 17 cycles after it. The writer comes back into the half at
@@ -570,9 +573,27 @@ every ``n`` with ``65n mod 256 = g``. The first cycles were measured on the RTL
 and are design constants. The block marker reaches the router in grid cycle
 838, the write-map visits start 4 cycles after it and the read-schedule visits
 6 cycles after it. The lanes tick 4 cycles apart so that their reports never
-meet. Events that do meet in one cycle (a router event and a lane event) are
-each counted, and ``ECC_LAST`` then keeps the address of the highest weight
-lane among them.
+meet.
+
+Visits of different tables that count within 32 cycles of each other can
+reach ``ECC_COUNTS`` in either order, so ``ECC_LAST`` may then keep either
+address. Three things in the RTL set the order. A weight or read-schedule
+visit reaches the counters 6 cycles after its grid cycle and a write-map visit
+2 cycles after, so a write-map visit up to 3 cycles behind a weight visit is
+counted first. A weight visit waits behind an injection already under way in
+its lane and behind register reads and writes of the lane's table, and a
+read-schedule visit behind register reads of the schedule and an injection
+under way, as well as behind the read side's lookups. The router also has one
+event register, in which a read-schedule event goes ahead of a write-map
+event due in the same cycle. Register accesses and injections arrive when the
+SPI master sends them, with no fixed phase to the grid, so the order of two
+close visits does not follow from the grid. Both counts are exact in any
+order. We leave the order free rather than delay every event to its longest
+wait or sort events by visit, which would add registers to every scrubber's
+report path for the sake of two errors in different tables found within 32
+cycles of each other. Events that meet in one cycle are each counted, and
+each ``ECC_LAST`` field whose count changes then takes the address of the
+highest weight lane among them, or the router's if no lane reports.
 
 An uncorrectable entry is counted once, by the first visit that finds it, and
 again only after the entry has been written anew. A weight is written back as
@@ -587,10 +608,20 @@ a bad active one when its commit switches in. Each count saturates at 65,535.
 
 ``ECC_INJECT`` flips one or two bits of a stored word of the active copy for
 test. In the weights and the read schedule it is one read-modify-write that a
-scrub visit never splits. In the write map the word is changed when the writer
+scrub visit never splits, and it ends within 16 cycles of the write reaching
+the datapath. In the write map the word is changed when the writer
 next reads its group, unless that read is a scrub visit, in which case it
 waits a frame. The interface document gives the outcome where an injection
 meets a visit, under Where requests meet.
+
+The lane of element ``e`` reads its weight for subband ``k`` and grid frame
+``f`` in grid cycle ``811 + 256*f + 4k + (e mod 4)``, the frame position of
+the sample it multiplies. An uncorrectable weight therefore multiplies as zero
+from the first of these reads after its word changes, and every beam of
+subband ``k`` loses that element from there. For example, a double error that
+lands between the reads of frames 130 and 131 leaves frame 130 as it was and
+changes frame 131 onwards, which at ``SAMPLES = 16`` is block 8 from its
+fourth frame.
 
 Clocks and resets
 -----------------

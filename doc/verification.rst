@@ -189,13 +189,20 @@ uncertainty of one is refused.
      - uncertainty of the pin time of a packet
    * - ``ECC_APPLY_CYCLES``
      - 512
-     - write of ``ECC_INJECT`` to the changed word
+     - write of ``ECC_INJECT`` to the changed write-map word
+   * - ``ECC_RMW_CYCLES``
+     - 16
+     - arrival of ``ECC_INJECT`` in the datapath to the changed weight or
+       read-schedule word, 8 and 5 cycles measured
    * - ``WEIGHT_SCRUB_FIRST``
      - 811
      - grid cycle of the first weight scrub visit, lane 0 entry 0
    * - ``MAP_SCRUB_FIRST``
      - 842
      - grid cycle of the first write-map scrub visit, group 0
+   * - ``TABLE_SCRUB_FIRST``
+     - 844
+     - grid cycle of the first read-schedule scrub visit, entry 0
    * - ``SCRUB_COUNT_SPAN``
      - 32
      - a counting visit to the change in ``ECC_COUNTS``, with room for a visit
@@ -208,17 +215,71 @@ uncertainty of one is refused.
 The pins fall silent within one bit of ``reset_n`` falling, so a reset must
 fall in the zero words after the CRC of the packet in flight. That packet is
 the last one seen before the reset, and the next grid starts again at
-sequence 0. A double error in the write map entry of a slice loses its slot
-from the block whose last frame the writer takes after the injection. The
-model places every scrub visit on the grids of the specification and counts
-each injected error once, at the first visit after the injected word has
-changed. It refuses an injection whose change may meet its visit, two
-injections whose counting visits lie within ``SCRUB_COUNT_SPAN`` of each other
-(the lanes and the router share one event line), and an ``ECC_COUNTS`` or
-``ECC_LAST`` read within ``SCRUB_COUNT_SPAN`` of a counting visit. Every
-other read of the two registers is checked on all 32 bits. In ``ecc_inject``
-the last two reads are more than one pass of every scrubber apart and read the
-same, which shows that each error was written back or marked.
+sequence 0.
+
+The model places every scrub visit on the grids of the specification and
+counts each injected error once, at the first visit after the injected word
+has changed. A double error has these effects on the packets:
+
+* in the write map entry of a slice, its slot is lost from the block whose
+  last frame the writer takes after the injection
+* in a weight, the weight is zero from the first frame whose read of it
+  follows the injection, for every beam of its subband
+* in a read-schedule word, its slot is lost from the first lookup after the
+  injection, with the stored beam and subband bits in the header
+* in a bank location, a used slot is lost in the same way with its scheduled
+  beam and subband, and an unused one stays idle
+
+A single error changes no packet. The model refuses an injection whose change
+may meet its visit, the weight read or the lookup that decides its first
+packet, a weight or read-schedule injection before the shadow copy after the
+last switch has ended, and a table change after an injection. It also refuses
+two injections whose counting visits lie within ``SCRUB_COUNT_SPAN`` of each
+other, since the specification leaves their order free, and an
+``ECC_COUNTS`` or ``ECC_LAST`` read within ``SCRUB_COUNT_SPAN`` of a counting
+visit. Every other read of the two registers is checked on all 32 bits. In
+both cases below the last two reads are more than one pass of every scrubber
+apart and read the same, which shows that each error was written back or
+marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Injections, in order
+     - Packets at ``SAMPLES = 16``
+     - ``ECC_COUNTS`` reads
+     - ``ECC_LAST`` reads
+     - ``LOST_SLOTS[1]`` reads
+   * - ``ecc_inject``
+     - single error in weight (5, 8), double error in the write-map entry of
+       slice (13, 41), single error in that of slice (3, 8)
+     - link 1 slot 4 lost from block 8
+     - 0, 0x00010002, 0x00010002
+     - 0, 0x276924C8, 0x276924C8
+     - 2, 10
+   * - ``ecc_weight_read``
+     - single error in the bank location of link 0 slot 9 (bit 19), double
+       error in weight (9, 8) (bits 4 and 30), double error in the schedule
+       word of link 1 slot 5 (bits 2 and 13)
+     - weight (9, 8) zero from grid frame 131, and link 1 slot 5 (beam 5,
+       subband 62) lost from block 8 as subband 58
+     - 0, 0x00010001, then 0x00020001 three times
+     - 0, 0x12482009, then 0x20852009 three times
+     - 2, 8
+
+Both cases pass at both sizes, in a run of ``python3 -m pytest -q
+tests/test_top.py -k "ecc_inject or ecc_weight_read"`` and the same with
+``-m full`` at commit 69278bc: 1,298 and 1,302 checks at ``SAMPLES = 16``
+(7 s of simulation each), and 5,138 and 5,142 checks at 64 (26 and 30 s). At
+64 the schedule differs, so ``ecc_weight_read`` loses link 1 slot 5 from block
+8 as beam 3 subband 31 (scheduled subband 27), zeroes the weight from grid
+frame 515, and reads ``LOST_SLOTS[1]`` as 0 and 2, with the same counts and
+addresses. Four wrong expectations of ``ecc_weight_read`` were seen to fail at
+both sizes: the weight zeroed one frame late or one frame early (2 and 4
+failed checks at 16 and 64), the lost header with the scheduled subband
+(12 failed checks) and the slot lost from one block later (3 and 2 failed
+checks).
 
 A soft reset of an output link silences exactly one block of that link, or of
 both links when both are reset in one write, and the specification (Clocks and

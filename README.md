@@ -185,10 +185,16 @@ Each item stays here until a run shows it fixed.
     soft reset as a fixed time after the write, which holds for the
     testbench's fixed SPI phase; another phase can move it by one reference
     edge.
-11. **Error injections not modelled at the top level:** injections into the
-    read schedule and double errors in weights run in the unit testbenches
-    only. The model refuses cases whose counting visits lie within 32 cycles
-    of each other.
+11. **Error injection limits.** The cases `ecc_inject` and `ecc_weight_read`
+    put single and double errors into all three tables and match the model
+    at both sizes. A table change after an injection (the commit that
+    replaces a bad entry, and the copy of a zeroed weight or a bad schedule
+    word into the shadow) and one flip in each half of a read-schedule word
+    are not run at any level. A double error in the bank location of a slot
+    runs in the model tests only. The model refuses two counting visits
+    within 32 cycles of each other, because the specification leaves their
+    order, and so `ECC_LAST`, free. The counting of a weight-lane event and a
+    router event that meet in one cycle is therefore not tested.
 12. **The four-state run covers the board reset and two soft resets only**
     (datapath and output link 0), with idle packets; a loss of PLL lock, the
     ADC link soft resets, a stopped ADC clock and PPS are not run, and data
