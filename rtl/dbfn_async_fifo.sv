@@ -28,6 +28,7 @@ module dbfn_async_fifo #(
   logic [ADDR_WIDTH:0] wr_ptr, wr_ptr_seen;
   logic [ADDR_WIDTH:0] rd_ptr, rd_ptr_seen;
   logic [ADDR_WIDTH:0] wr_ptr_next, rd_ptr_next;
+  logic [ADDR_WIDTH:0] wr_gray_seen, rd_gray;
 
   // Write side
   assign wr_ptr_next = wr_ptr + 1'b1;
@@ -41,14 +42,17 @@ module dbfn_async_fifo #(
     else if (wr_en && !wr_full) wr_ptr <= wr_ptr_next;
   end
 
+  /* verilator lint_off PINCONNECTEMPTY */
   dbfn_gray_sync #(.WIDTH(ADDR_WIDTH + 1)) u_rd_ptr_to_wr (
-    .src_clk (rd_clk),
-    .src_rst (rd_rst),
-    .src_bin (rd_ptr),
-    .dst_clk (wr_clk),
-    .dst_rst (wr_rst),
-    .dst_bin (rd_ptr_seen)
+    .src_clk  (rd_clk),
+    .src_rst  (rd_rst),
+    .src_bin  (rd_ptr),
+    .dst_clk  (wr_clk),
+    .dst_rst  (wr_rst),
+    .dst_gray (),
+    .dst_bin  (rd_ptr_seen)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   assign wr_level = wr_ptr - rd_ptr_seen;
   assign wr_full  = wr_level[ADDR_WIDTH];
@@ -57,21 +61,28 @@ module dbfn_async_fifo #(
   assign rd_ptr_next = rd_ptr + 1'b1;
 
   always_ff @(posedge rd_clk or posedge rd_rst) begin
-    if (rd_rst)                  rd_ptr <= '0;
-    else if (rd_en && !rd_empty) rd_ptr <= rd_ptr_next;
+    if (rd_rst) begin
+      rd_ptr  <= '0;
+      rd_gray <= '0;
+    end else if (rd_en && !rd_empty) begin
+      rd_ptr  <= rd_ptr_next;
+      rd_gray <= rd_ptr_next ^ (rd_ptr_next >> 1);
+    end
   end
 
   dbfn_gray_sync #(.WIDTH(ADDR_WIDTH + 1)) u_wr_ptr_to_rd (
-    .src_clk (wr_clk),
-    .src_rst (wr_rst),
-    .src_bin (wr_ptr),
-    .dst_clk (rd_clk),
-    .dst_rst (rd_rst),
-    .dst_bin (wr_ptr_seen)
+    .src_clk  (wr_clk),
+    .src_rst  (wr_rst),
+    .src_bin  (wr_ptr),
+    .dst_clk  (rd_clk),
+    .dst_rst  (rd_rst),
+    .dst_gray (wr_gray_seen),
+    .dst_bin  (wr_ptr_seen)
   );
 
+  // Empty is decided on the Gray codes, which keeps the subtractor off the read enable.
   assign rd_level = wr_ptr_seen - rd_ptr;
-  assign rd_empty = (rd_level == '0);
+  assign rd_empty = wr_gray_seen == rd_gray;
   assign rd_data  = mem[rd_ptr[ADDR_WIDTH-1:0]];
 
 endmodule

@@ -40,14 +40,17 @@ module dbfn_clock_monitor #(
 
   logic [3:0] count;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   dbfn_gray_sync #(.WIDTH(4)) u_count_sync (
-    .src_clk (adc_clk),
-    .src_rst (adc_rst),
-    .src_bin (adc_count),
-    .dst_clk (clk),
-    .dst_rst (rst),
-    .dst_bin (count)
+    .src_clk  (adc_clk),
+    .src_rst  (adc_rst),
+    .src_bin  (adc_count),
+    .dst_clk  (clk),
+    .dst_rst  (rst),
+    .dst_gray (),
+    .dst_bin  (count)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Steps per window
   logic [3:0] count_prev;

@@ -9,11 +9,11 @@ module dbfn_gray_sync #(
   input  logic [WIDTH-1:0] src_bin,
   input  logic             dst_clk,
   input  logic             dst_rst,
+  output logic [WIDTH-1:0] dst_gray,
   output logic [WIDTH-1:0] dst_bin
 );
 
   logic [WIDTH-1:0] src_gray;
-  logic [WIDTH-1:0] dst_gray;
 
   // Source register, Gray coded
   always_ff @(posedge src_clk or posedge src_rst) begin

@@ -54,17 +54,34 @@ module dbfn_rx_deskew #(
   // ADC clock domain
   // ---------------------------------------------------------------------------
 
-  // Bit history, newest bit at index 0
+  // Bit history, newest bit at index 0. The word matches of the four offsets are
+  // found on the incoming history and registered with it, to keep the 16-bit compares
+  // off the position logic.
   logic [18:0] history [9];
+  logic [18:0] history_next [9];
+  logic [3:0]  match [9];
+  logic [3:0]  match_next [9];
   logic [1:0]  gear_count;
+
+  always_comb begin
+    for (int p = 0; p < 9; p++) begin
+      history_next[p] = {history[p][14:0], gear[p][0], gear[p][1], gear[p][2], gear[p][3]};
+      for (int s = 0; s < 4; s++) match_next[p][s] = history_next[p][s +: 16] == FRAME_WORD;
+    end
+  end
 
   always_ff @(posedge adc_clk or posedge tap_rst) begin
     if (tap_rst) begin
-      for (int p = 0; p < 9; p++) history[p] <= '0;
+      for (int p = 0; p < 9; p++) begin
+        history[p] <= '0;
+        match[p]   <= '0;
+      end
       gear_count <= '0;
     end else begin
-      for (int p = 0; p < 9; p++)
-        history[p] <= {history[p][14:0], gear[p][0], gear[p][1], gear[p][2], gear[p][3]};
+      for (int p = 0; p < 9; p++) begin
+        history[p] <= history_next[p];
+        match[p]   <= match_next[p];
+      end
       gear_count <= gear_count + 2'd1;
     end
   end
@@ -90,21 +107,19 @@ module dbfn_rx_deskew #(
     end else begin
       sample_strobe <= gear_count == 2'd3;
       for (int p = 0; p < 9; p++) begin
-        logic [3:0] match;
         logic       carry_on;
         logic [1:0] last;
         logic       found_now;
         logic       multiple_now;
         logic [3:0] position_now;
-        for (int s = 0; s < 4; s++) match[s] = history[p][s +: 16] == FRAME_WORD;
-        last = match[3] ? 2'd3 : match[2] ? 2'd2 : match[1] ? 2'd1 : 2'd0;
+        last = match[p][3] ? 2'd3 : match[p][2] ? 2'd2 : match[p][1] ? 2'd1 : 2'd0;
 
         // 0xFF00 matches at one offset of a cycle at most, and a window sees every
         // position once, so a second match in a window is at another position.
         carry_on     = gear_count != 2'd0;
-        found_now    = (window_found[p] && carry_on) || match != '0;
-        multiple_now = (window_multiple[p] && carry_on) || (window_found[p] && carry_on && match != '0);
-        position_now = match != '0 ? {gear_count, 2'b00} - 4'(last) : window_position[p];
+        found_now    = (window_found[p] && carry_on) || match[p] != '0;
+        multiple_now = (window_multiple[p] && carry_on) || (window_found[p] && carry_on && match[p] != '0);
+        position_now = match[p] != '0 ? {gear_count, 2'b00} - 4'(last) : window_position[p];
         window_found[p]    <= found_now;
         window_multiple[p] <= multiple_now;
         window_position[p] <= position_now;
@@ -121,7 +136,8 @@ module dbfn_rx_deskew #(
   // from the same registered decision, so it and the DELAYF agree whatever reset or
   // clock stop cuts a step.
   logic [6:0] taps [9];
-  logic [6:0] target [9];
+  logic [8:0] at_target;
+  logic [8:0] above_target;
   logic       step_phase;
   logic [8:0] step_wanted;
   logic       engine_enable;
@@ -141,8 +157,8 @@ module dbfn_rx_deskew #(
       for (int p = 0; p < 9; p++) begin
         if (!step_phase) begin
           delay_move[p]      <= 1'b0;
-          delay_direction[p] <= target[p] < taps[p];
-          step_wanted[p]     <= engine_enable && delay_loadn && target[p] != taps[p];
+          delay_direction[p] <= above_target[p];
+          step_wanted[p]     <= engine_enable && delay_loadn && !at_target[p];
         end else begin
           delay_move[p] <= step_wanted[p];
           if (step_wanted[p]) taps[p] <= taps[p] + {{6{delay_direction[p]}}, 1'b1};
@@ -161,11 +177,7 @@ module dbfn_rx_deskew #(
   logic retarget;
   logic retarget_late;
 
-  always_comb begin
-    settled_next = !step_phase || step_wanted == '0;
-    for (int p = 0; p < 9; p++)
-      if (target[p] != taps[p]) settled_next = 1'b0;
-  end
+  assign settled_next = (!step_phase || step_wanted == '0) && at_target == '1;
 
   always_ff @(posedge adc_clk or posedge tap_rst) begin
     if (tap_rst) begin
@@ -299,10 +311,25 @@ module dbfn_rx_deskew #(
     .found_position  (eye_position)
   );
 
-  // Targets of the step engine
+  // Targets of the step engine. A data pair follows the frame centre plus its offset,
+  // steps with a data sweep, and otherwise stays. Each candidate is compared with the
+  // taps before the choice, so the compares start from registers. The equal tests are
+  // written as XOR trees because yosys would otherwise take them from the carry chains
+  // of the order tests.
+  function automatic logic same(input logic [6:0] a, input logic [6:0] b);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 7; i++) result = result && a[i] == b[i];
+    return result;
+  endfunction
+
   always_comb begin
-    for (int p = 0; p < 8; p++) target[p] = follow ? wanted_clamped[p] : data_sweep ? data_target : taps[p];
-    target[8] = follow ? frame_centre : frame_target;
+    for (int p = 0; p < 8; p++) begin
+      at_target[p]    = follow ? same(wanted_clamped[p], taps[p]) : !data_sweep || same(data_target, taps[p]);
+      above_target[p] = follow ? wanted_clamped[p] < taps[p] : data_sweep && data_target < taps[p];
+    end
+    at_target[8]    = follow ? same(frame_centre, taps[8]) : same(frame_target, taps[8]);
+    above_target[8] = follow ? frame_centre < taps[8] : frame_target < taps[8];
   end
 
   // Probe taps, clamped to the line. Near the low end both probes go above the

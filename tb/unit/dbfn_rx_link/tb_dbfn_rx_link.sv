@@ -501,7 +501,8 @@ module tb_dbfn_rx_link;
       forever begin
         #(64'(trace) * 1000);
         $display("%0t delayf %0d state %0d tap %0d target %0d timer %0d settled %b seen %b position %0d aligned %b status %08h",
-                 $time, dut.g_pair[8].u_delay.steps, dut.u_deskew.sweep_state, dut.u_deskew.taps[8], dut.u_deskew.target[8],
+                 $time, dut.g_pair[8].u_delay.steps, dut.u_deskew.sweep_state, dut.u_deskew.taps[8],
+                 dut.u_deskew.follow ? dut.u_deskew.frame_centre : dut.u_deskew.frame_target,
                  dut.u_deskew.frame_timer, dut.u_deskew.settled, dut.u_deskew.sample_seen[8],
                  dut.u_deskew.sample_position[8], dut.adc_aligned, status);
       end
