@@ -344,13 +344,24 @@ module dbfn_rx_eye (
     end
   end
 
-  // Results
-  always_comb begin
-    for (int p = 0; p < PAIRS; p++) begin
-      found[p]          = ring[p].candidates == 2'd1 && (p == PAIRS - 1 || ring[p].wanted_runs <= 2'd1);
-      centre[p]         = ring[p].centre;
-      width[p]          = ring[p].width;
-      found_position[p] = ring[p].found_position;
+  // Results, registered to keep the ring away from the sequencer. They lag the ring by a
+  // cycle, so they are valid from the second cycle after busy falls. The sequencer reads
+  // them only in the state after the one that waits for busy to fall.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      found <= '0;
+      for (int p = 0; p < PAIRS; p++) begin
+        centre[p]         <= '0;
+        width[p]          <= '0;
+        found_position[p] <= '0;
+      end
+    end else begin
+      for (int p = 0; p < PAIRS; p++) begin
+        found[p]          <= ring[p].candidates == 2'd1 && (p == PAIRS - 1 || ring[p].wanted_runs <= 2'd1);
+        centre[p]         <= ring[p].centre;
+        width[p]          <= ring[p].width;
+        found_position[p] <= ring[p].found_position;
+      end
     end
   end
 
