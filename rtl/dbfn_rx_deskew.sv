@@ -313,22 +313,13 @@ module dbfn_rx_deskew #(
 
   // Targets of the step engine. A data pair follows the frame centre plus its offset,
   // steps with a data sweep, and otherwise stays. Each candidate is compared with the
-  // taps before the choice, so the compares start from registers. The equal tests are
-  // written as XOR trees because yosys would otherwise take them from the carry chains
-  // of the order tests.
-  function automatic logic same(input logic [6:0] a, input logic [6:0] b);
-    logic result;
-    result = 1'b1;
-    for (int i = 0; i < 7; i++) result = result && a[i] == b[i];
-    return result;
-  endfunction
-
+  // taps before the choice, so the compares start from registers.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      at_target[p]    = follow ? same(wanted_clamped[p], taps[p]) : !data_sweep || same(data_target, taps[p]);
+      at_target[p]    = follow ? wanted_clamped[p] == taps[p] : !data_sweep || data_target == taps[p];
       above_target[p] = follow ? wanted_clamped[p] < taps[p] : data_sweep && data_target < taps[p];
     end
-    at_target[8]    = follow ? same(frame_centre, taps[8]) : same(frame_target, taps[8]);
+    at_target[8]    = follow ? frame_centre == taps[8] : frame_target == taps[8];
     above_target[8] = follow ? frame_centre < taps[8] : frame_target < taps[8];
   end
 
