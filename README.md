@@ -55,7 +55,7 @@ Full-size runs are outside continuous integration:
 | `make full-tb` | top-level testbench at `SAMPLES = 64` on every case, with the isolation figures and the payload, wire and ADC rates from the pins |
 | `make coverage` | line coverage of the RTL by the short-frame cases |
 | `make netlist-smoke` | top-level testbench on the synthesized short-frame netlist |
-| `make ooc` | each top-level unit alone, out of context, at grades 8 and 7 against a third over each clock, table in `build/ooc/summary.txt`, fails on a grade 7 miss (`runs/ooc_grade7`) |
+| `make ooc` | each top-level unit alone, out of context, at grades 8 and 7 against a third over each clock (150 MHz for `adc_clk` and `tx_link_clk`), table in `build/ooc/summary.txt`, fails on a grade 7 miss (`runs/ooc_grade7`, `runs/ooc_link_clocks`) |
 | `make fourstate` | four-state run of the top level under Icarus 13 (also in `make test`) |
 | `make full` | every run above, grade 7, the edge-clock probes and the model's isolation figures, each run even when another fails |
 
@@ -216,3 +216,10 @@ Each item stays here until a run shows it fixed.
     specification sets it. A flat or rectangular prototype also passes those
     figures (both have nulls at the other centres), so the model tests also
     check off-centre tones, which only the model runs.
+16. **`adc_clk` and `link_eclk` miss out of context at grade 7**
+    (`runs/ooc_link_clocks`, commit eb7e082, seed 1). The receive unit reaches
+    138.60 MHz on `adc_clk` against 150, because the deskew sweep sequencer and
+    the receive core's frame aligner still have 7 LUT levels. The transmit
+    unit's fabric phase detector reaches 264.34 MHz on `link_eclk` against 266
+    after the transmit FIFO change moved its placement. `tx_link_clk` meets
+    150 MHz (199.72).
