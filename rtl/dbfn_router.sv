@@ -214,6 +214,19 @@ module dbfn_router #(
 
     always_ff @(posedge clk) bank_read_addr <= read_addr;
 
+`ifndef SYNTHESIS
+    // The fetch reads a half at least 111 cycles ahead of the writer's return
+    // to it, so a read that the fetch uses never meets a write of its word and
+    // the bank waives its collision check. Reads before the first round can
+    // meet a write, but their data leave with smp_valid low.
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+      end else if (u_fetch.read_valid[1] && bank_we[bank] && bank_addr[bank] == bank_read_addr) begin
+        $error("router: bank %0d read of word %0d met its write", bank, bank_read_addr);
+      end
+    end
+`endif
+
     dbfn_router_bank u_bank (
       .clk       (clk),
       .wr_en     (bank_we[bank]),

@@ -30,8 +30,9 @@ module dbfn_router_bank #(
   assign wr_word = (2*PARTS)'(wr_data);
 
   // sample storage
+  // Waived collision check, see the bank check in dbfn_router.
   for (genvar part = 0; part < PARTS; part++) begin : g_part
-    logic [1:0] mem [8192];
+    (* no_rw_check *) logic [1:0] mem [8192];
     logic [1:0] q;
 
     always_ff @(posedge clk) begin

@@ -83,7 +83,7 @@ module dbfn_router_fetch #(
   } entry_t;
 
   // slot grid
-  logic [COUNT_BITS-1:0] count, count_next;
+  logic [COUNT_BITS-1:0] count, count_next, count_ahead;
   logic [6:0]            cycle_ahead;
   logic                  running;
   logic [6:0]            slot_cycle;
@@ -97,15 +97,19 @@ module dbfn_router_fetch #(
   // bank), so the read for cycle t is set up from the count of cycle t - 2.
   assign cycle_ahead = slot_cycle + 7'd2;
 
+  always_comb begin
+    if (mark)         count_ahead = COUNT_BITS'(BLOCK_CYCLES - 15);
+    else if (running) count_ahead = count_next;
+    else              count_ahead = count;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       count   <= '0;
       running <= 1'b0;
-    end else if (mark) begin
-      count   <= COUNT_BITS'(BLOCK_CYCLES - 15);
-      running <= 1'b1;
-    end else if (running) begin
-      count <= count_next;
+    end else begin
+      count   <= count_ahead;
+      running <= running || mark;
     end
   end
 
@@ -132,16 +136,29 @@ module dbfn_router_fetch #(
   end
 
   // lookups of the next slot; slot 0 of a round also carries the switch
-  logic last_slot;
-  logic next_switch;
+  // The lookup signals are registered from the next cycle's count, so the
+  // table read address starts from flops.
+  logic       next_switch;
+  logic [6:0] cycle_next, slot_next;
+  logic       last_next, switch_next;
 
-  assign last_slot = slot == 7'(SLOTS - 1);
+  assign cycle_next  = count_ahead[6:0];
+  assign slot_next   = 7'(count_ahead >> 7);
+  assign last_next   = slot_next == 7'(SLOTS - 1);
+  assign switch_next = mark ? mark_switch : last_switch && !(lookup_req && lookup_switch);
 
-  always_comb begin
-    lookup_req    = running && (slot_cycle == 7'd96 || slot_cycle == 7'd100);
-    lookup_link   = slot_cycle == 7'd100;
-    lookup_slot   = last_slot ? 7'd0 : slot + 7'd1;
-    lookup_switch = last_slot && slot_cycle == 7'd96 && last_switch;
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      lookup_req    <= 1'b0;
+      lookup_link   <= 1'b0;
+      lookup_slot   <= 7'd1;
+      lookup_switch <= 1'b0;
+    end else begin
+      lookup_req    <= (running || mark) && (cycle_next == 7'd96 || cycle_next == 7'd100);
+      lookup_link   <= cycle_next == 7'd100;
+      lookup_slot   <= last_next ? 7'd0 : slot_next + 7'd1;
+      lookup_switch <= last_next && cycle_next == 7'd96 && switch_next;
+    end
   end
 
   entry_t [1:0] next_entry;

@@ -94,18 +94,54 @@ module dbfn_router_sched #(
   assign com_region = act_sel ? 2'd1 : 2'd2;
 
   // table memory
-  logic [31:0] table_mem [1024];
+  // A granted write reaches the block one cycle late, and a read in that cycle
+  // of the word being written takes the write data from a register beside the
+  // block. A read and a write that meet in the block are therefore never used,
+  // so the collision check is waived. The readers take the word as if the
+  // write had not been delayed.
+  (* no_rw_check *) logic [31:0] table_mem [1024];
   logic [9:0]  rd_addr;
   logic [31:0] tbl_q;
   logic        wr_en;
   logic [9:0]  wr_addr;
   logic [31:0] wr_data;
+  logic        mem_we;
+  logic [9:0]  mem_waddr;
+  logic [31:0] mem_wdata;
 
   always_ff @(posedge clk) begin
-    if (wr_en) table_mem[wr_addr] <= wr_data;
+    mem_we    <= wr_en;
+    mem_waddr <= wr_addr;
+    mem_wdata <= wr_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (mem_we) table_mem[mem_waddr] <= mem_wdata;
   end
 
   always_ff @(posedge clk) tbl_q <= table_mem[rd_addr];
+
+  // output register and bypass of the delayed write
+  logic [9:0]  rd_addr_q;
+  logic        mem_we_q;
+  logic [9:0]  mem_waddr_q;
+  logic [31:0] mem_wdata_q;
+  logic        bypass;
+  logic [31:0] bypass_data;
+  logic [31:0] tbl_word;
+  logic [31:0] tbl_data;
+
+  always_ff @(posedge clk) begin
+    rd_addr_q   <= rd_addr;
+    mem_we_q    <= mem_we;
+    mem_waddr_q <= mem_waddr;
+    mem_wdata_q <= mem_wdata;
+    bypass      <= mem_we_q && mem_waddr_q == rd_addr_q;
+    bypass_data <= mem_wdata_q;
+    tbl_word    <= tbl_q;
+  end
+
+  assign tbl_data = bypass ? bypass_data : tbl_word;
 
   // register bus, registered at the entry
   logic        bus_read, bus_write;
@@ -176,7 +212,7 @@ module dbfn_router_sched #(
   end
 
   // read tags
-  logic       lookup_q, spi_q, scrub_q, eng_q;
+  logic       lookup_q, spi_q, eng_q;
   logic       lookup_link_d;
   logic [7:0] lookup_id_d;
 
@@ -184,14 +220,12 @@ module dbfn_router_sched #(
     if (rst) begin
       lookup_q    <= 1'b0;
       spi_q       <= 1'b0;
-      scrub_q     <= 1'b0;
       eng_q       <= 1'b0;
       spi_pending <= 1'b0;
       spi_entry   <= '0;
     end else begin
       lookup_q <= lookup_req;
       spi_q    <= spi_go;
-      scrub_q  <= scrub_rd_grant;
       eng_q    <= eng_rd_grant;
       if (spi_go)                    spi_pending <= 1'b0;
       else if (bus_read) begin
@@ -208,6 +242,8 @@ module dbfn_router_sched #(
 
   // lookup answer, two registers after the memory
   logic [31:0] lookup_raw;
+
+  assign lookup_raw = tbl_data;
   logic        lookup_raw_valid, lookup_raw_link;
   logic [7:0]  lookup_raw_id;
   secded11_result_t lookup_entry, lookup_loc;
@@ -226,7 +262,6 @@ module dbfn_router_sched #(
   end
 
   always_ff @(posedge clk) begin
-    lookup_raw      <= tbl_q;
     lookup_raw_link <= lookup_link_d;
     lookup_raw_id   <= lookup_id_d;
     lookup_link_q   <= lookup_raw_link;
@@ -259,10 +294,10 @@ module dbfn_router_sched #(
     end
   end
 
-  always_ff @(posedge clk) spi_raw <= tbl_q;
+  assign spi_raw = tbl_data;
 
-  // engine read data, one register after the memory
-  logic [31:0] eng_raw;
+  // engine read data, held until the next engine read
+  logic [31:0] eng_raw, eng_hold;
   logic        eng_raw_valid;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -271,8 +306,10 @@ module dbfn_router_sched #(
   end
 
   always_ff @(posedge clk) begin
-    if (eng_q) eng_raw <= tbl_q;
+    if (eng_raw_valid) eng_hold <= tbl_data;
   end
+
+  assign eng_raw = eng_raw_valid ? tbl_data : eng_hold;
 
   // write port: register bus first
   logic        bus_wr;
@@ -324,15 +361,24 @@ module dbfn_router_sched #(
   end
 
   // scratch: words 0 to 63 hold the slices seen per link, words 256 to 511 the placements
-  logic [31:0] scratch [512];
+  // The check pass can read a seen word in the two cycles around its write by
+  // an earlier entry, and then takes the forwarded word instead. The allocator reads the
+  // seen words while it writes placements. No other read meets a write, so
+  // the collision check is waived.
+  (* no_rw_check *) logic [31:0] scratch [512];
   logic [8:0]  scr_raddr;
   logic [31:0] scr_q;
-  logic        scr_we;
-  logic [8:0]  scr_waddr;
-  logic [31:0] scr_wdata;
+  logic        scr_we, scr_we_q;
+  logic [8:0]  scr_waddr, scr_waddr_q;
+  logic [31:0] scr_wdata, scr_wdata_q;
 
+  // A write lands a cycle after its request. The check pass forwards it to a
+  // read in that cycle as well.
   always_ff @(posedge clk) begin
-    if (scr_we) scratch[scr_waddr] <= scr_wdata;
+    scr_we_q    <= scr_we;
+    scr_waddr_q <= scr_waddr;
+    scr_wdata_q <= scr_wdata;
+    if (scr_we_q) scratch[scr_waddr_q] <= scr_wdata_q;
   end
 
   always_ff @(posedge clk) scr_q <= scratch[scr_raddr];
@@ -403,18 +449,14 @@ module dbfn_router_sched #(
 
   logic [1:0] rank_q [4];
 
-  // engine read request
+  // engine read request, its address kept in eng_rd_addr by the engine
   always_comb begin
-    eng_rd_req  = 1'b0;
-    eng_rd_addr = '0;
+    eng_rd_req = 1'b0;
     case (engine)
-      ENG_INJECT: begin eng_rd_req = step == 2'd0; eng_rd_addr = target; end
-      ENG_CHECK:  begin
-        eng_rd_req  = count < 10'd256 && !issue_gap;
-        eng_rd_addr = {2'd0, count[7:0]};
-      end
-      ENG_PLACE:  begin eng_rd_req = count < 10'd256; eng_rd_addr = {2'd0, count[7:0]}; end
-      ENG_COPY:   begin eng_rd_req = count < 10'd256; eng_rd_addr = {act_region, count[7:0]}; end
+      ENG_INJECT: eng_rd_req = step == 2'd0;
+      ENG_CHECK:  eng_rd_req = count < 10'd256 && !issue_gap;
+      ENG_PLACE:  eng_rd_req = count < 10'd256;
+      ENG_COPY:   eng_rd_req = count < 10'd256;
       default: ;
     endcase
   end
@@ -475,12 +517,12 @@ module dbfn_router_sched #(
         scr_waddr = {3'd0, count[5:0]};
       end
       ENG_CHECK: begin
-        scr_raddr = {3'd0, c2_data[5:0]};
+        scr_raddr = {3'd0, c2_valid ? c2_data[5:0] : 6'd0};
         scr_we    = c4_valid && c4_used && !c4_bad;
         scr_waddr = {3'd0, c4_data[5:0]};
         scr_wdata = check_word | check_bit;
       end
-      ENG_ALLOC: scr_raddr = {3'd0, alloc_subband};
+      ENG_ALLOC: scr_raddr = {3'd0, alloc_subband + 6'd1};
       ENG_PLACE: scr_raddr = {1'b1, c2_data[5:0], c2_data[7:6]};
       default: ;
     endcase
@@ -578,6 +620,7 @@ module dbfn_router_sched #(
       engine           <= ENG_CLEAR;
       count            <= '0;
       done_count       <= '0;
+      eng_rd_addr      <= '0;
       issue_gap        <= 1'b0;
       step             <= '0;
       target           <= '0;
@@ -652,6 +695,7 @@ module dbfn_router_sched #(
 
       if (eng_rd_grant) issue_gap <= 1'b1;
       else              issue_gap <= 1'b0;
+      if (eng_rd_grant) eng_rd_addr[7:0] <= eng_rd_addr[7:0] + 8'd1;
 
       case (engine)
         // Only the shadow, the active region and the active map copy are cleared
@@ -670,7 +714,8 @@ module dbfn_router_sched #(
           count <= '0;
           done_count <= '0;
           if (copy_pending) begin
-            engine <= ENG_COPY;
+            engine      <= ENG_COPY;
+            eng_rd_addr <= {act_region, 8'd0};
           end else if (commit_pending) begin
             commit_pending <= 1'b0;
             // The write side has switched and the read side not yet: a commit now
@@ -680,6 +725,7 @@ module dbfn_router_sched #(
               commit_code <= 4'd4;
             end else begin
               engine      <= ENG_CHECK;
+              eng_rd_addr <= '0;
               range_error <= 1'b0;
               twice_error <= 1'b0;
               kept_count  <= '0;
@@ -690,6 +736,7 @@ module dbfn_router_sched #(
             engine      <= ENG_INJECT;
             inj_pending <= 1'b0;
             target      <= {act_region, inj_target};
+            eng_rd_addr <= {act_region, inj_target};
             flip_mask   <= inj_mask;
           end
         end
@@ -747,12 +794,12 @@ module dbfn_router_sched #(
           end
         end
 
-        // per subband: read its seen word, then two cycles a group
+        // per subband: the seen word, read ahead and taken from c4_word, then two cycles a group
         ENG_ALLOC: begin
           case (alloc_phase)
             3'd0: alloc_phase <= 3'd1;
             3'd1: begin
-              alloc_kept  <= scr_q[15:0] | scr_q[31:16];
+              alloc_kept  <= c4_word[15:0] | c4_word[31:16];
               alloc_phase <= 3'd4;
             end
             3'd3: alloc_phase <= 3'd4;
@@ -772,8 +819,9 @@ module dbfn_router_sched #(
                 alloc_phase   <= 3'd0;
                 alloc_subband <= alloc_subband + 6'd1;
                 if (alloc_subband == 6'd63) begin
-                  engine <= ENG_PLACE;
-                  count  <= '0;
+                  engine      <= ENG_PLACE;
+                  count       <= '0;
+                  eng_rd_addr <= '0;
                   done_count <= '0;
                 end
               end
@@ -824,11 +872,16 @@ module dbfn_router_sched #(
   // it has been counted. The flag is cleared when a commit or an injection
   // writes the entry, and after reset.
   logic       counted [512];
-  logic       flag_we, flag_value;
-  logic [8:0] flag_addr;
+  logic       flag_we, flag_value, flag_we_q, flag_value_q;
+  logic [8:0] flag_addr, flag_addr_q;
 
+  // The flag write lands a cycle after its grant. Nothing reads a flag in
+  // that cycle (see the check below).
   always_ff @(posedge clk) begin
-    if (flag_we) counted[flag_addr] <= flag_value;
+    flag_we_q    <= flag_we;
+    flag_addr_q  <= flag_addr;
+    flag_value_q <= flag_value;
+    if (flag_we_q) counted[flag_addr_q] <= flag_value_q;
   end
 
   always_comb begin
@@ -854,9 +907,9 @@ module dbfn_router_sched #(
   assign scrub_single  = scrub_data.single_error || scrub_loc.single_error;
   assign scrub_fresh   = scrub_bad && !counted[{scrub_target[9], scrub_target[7:0]}];
 
-  always_ff @(posedge clk) begin
-    if (scrub_q) scrub_raw <= tbl_q;
-  end
+  // The scrubber decodes in the second cycle after its read, when its word is
+  // at the output register.
+  assign scrub_raw = tbl_data;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -918,6 +971,52 @@ module dbfn_router_sched #(
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  // collision checks of the waived memories
+  logic       table_meet, table_meet_q, table_meet_qq;
+  logic       scr_meet, scr_meet_q, scr_meet_qq;
+  logic [9:0] eng_rd_expect;
+
+  assign table_meet = mem_we && mem_waddr == rd_addr;
+  assign scr_meet   = scr_we_q && scr_waddr_q == scr_raddr;
+
+  // engine read address as the engine state gives it
+
+  always_comb begin
+    case (engine)
+      ENG_INJECT:           eng_rd_expect = target;
+      ENG_CHECK, ENG_PLACE: eng_rd_expect = {2'd0, count[7:0]};
+      default:              eng_rd_expect = {act_region, count[7:0]};
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    table_meet_q  <= table_meet;
+    table_meet_qq <= table_meet_q;
+    scr_meet_q    <= scr_meet;
+    scr_meet_qq   <= scr_meet_q;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+    end else begin
+      if (eng_rd_grant && eng_rd_addr != eng_rd_expect)
+        $error("router: engine read of word %0d, expected %0d", eng_rd_addr, eng_rd_expect);
+      if (table_meet_qq && !bypass)
+        $error("router: table_mem read of word %0d met its write and was used", rd_addr_q);
+      if (engine == ENG_CHECK && c4_valid && scr_meet_qq
+          && !(fwd_valid && fwd_addr == {3'd0, c4_data[5:0]}))
+        $error("router: scratch seen word %0d met its write and was not forwarded", c4_data[5:0]);
+      if (engine == ENG_PLACE && c4_valid && scr_meet_qq)
+        $error("router: scratch placement read met its write");
+      if (engine == ENG_ALLOC && alloc_phase == 3'd1 && scr_meet_qq)
+        $error("router: scratch seen word of subband %0d met its write", alloc_subband);
+      if (scrub_state == S_DECODE && flag_we_q && flag_addr_q == {scrub_target[9], scrub_target[7:0]})
+        $error("router: counted flag %0d read in the cycle of its write", flag_addr_q);
+    end
+  end
+`endif
 
   // verilator lint_off UNUSEDSIGNAL
   logic unused;

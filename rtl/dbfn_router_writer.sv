@@ -126,7 +126,11 @@ module dbfn_router_writer #(
   end
 
   // write map, lanes 0 to 3 in 16-bit fields
-  logic [63:0] map_mem [512];
+  // The allocator writes only the copy that is not read, and a write-back
+  // lands at least four groups behind the read. The clear after reset writes
+  // the read copy, but before the first block marker, whose reads are the
+  // first ones used. So the collision check is waived.
+  (* no_rw_check *) logic [63:0] map_mem [512];
   logic [63:0] map_q;
   logic        wb_en;
   logic [8:0]  wb_addr;
@@ -416,5 +420,18 @@ module dbfn_router_writer #(
 
   assign clr_en   = sweeping;
   assign clr_addr = {sweep_half, sweep_slot};
+
+`ifndef SYNTHESIS
+  // collision check of the write map, from the first block marker on
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+    end else if (scrub_run || s0_block) begin
+      if (map_we && map_addr == {map_sel, s0_group})
+        $error("router: write-map allocator write met the read of word %0d", map_addr);
+      if (!map_we && wb_en && wb_addr == {map_sel, s0_group})
+        $error("router: write-map write-back met the read of word %0d", wb_addr);
+    end
+  end
+`endif
 
 endmodule

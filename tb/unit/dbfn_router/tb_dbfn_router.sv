@@ -335,9 +335,26 @@ module tb_dbfn_router;
     end
   end
 
+  // every router output, one line a cycle, for compare.sh
+  int trace_fd = 0;
+
+  always @(negedge clk) begin
+    if (trace_fd != 0 && !rst) begin
+      $fwrite(trace_fd, "%h %b %b%b %b%b %h %b %h %b %h %b ", tbl_rdata, tbl_rvalid, shadow_ready, tbl_drop,
+              ecc_corr, ecc_uncorr, ecc_addr, commit_ack, commit_code, read_switched,
+              active_sched_id, lost_slot);
+      for (int link = 0; link < 2; link++)
+        $fwrite(trace_fd, "%b%b%b %h %h %h %h %h %h %h %h ", rec_start[link], rec_valid[link],
+                rec_lost[link], rec_beam[link], rec_subband[link], rec_slot[link], rec_zero[link],
+                rec_sched_id[link], rec_seq[link], rec_seconds[link], rec_ticks[link]);
+      $fwrite(trace_fd, "%b%b %h %h %b\n", smp_valid, smp_link, smp_index, smp_data, smp_sat);
+    end
+  end
+
   initial begin
     int next_event = 0;
     if (!$value$plusargs("dir=%s", dir)) $fatal(1, "no +dir=");
+    if ($test$plusargs("trace")) trace_fd = $fopen({dir, "/trace.txt"}, "w");
     read_meta();
     read_lists();
     seen_ecc = '{};
