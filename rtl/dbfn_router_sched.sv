@@ -240,12 +240,12 @@ module dbfn_router_sched #(
     lookup_id_d   <= lookup_flip ? switch_id : active_id;
   end
 
-  // lookup answer, two registers after the memory
+  // lookup answer, three registers after the memory
+  // The fetch takes the answer 21 cycles before it needs it, so the decode
+  // has a register stage of its own.
   logic [31:0] lookup_raw;
-
-  assign lookup_raw = tbl_data;
-  logic        lookup_raw_valid, lookup_raw_link;
-  logic [7:0]  lookup_raw_id;
+  logic        lookup_data_valid, lookup_raw_valid, lookup_data_link, lookup_raw_link;
+  logic [7:0]  lookup_data_id, lookup_raw_id;
   secded11_result_t lookup_entry, lookup_loc;
 
   assign lookup_entry = secded_decode11(lookup_raw[15:0]);
@@ -253,18 +253,23 @@ module dbfn_router_sched #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      lookup_raw_valid <= 1'b0;
-      lookup_valid     <= 1'b0;
+      lookup_data_valid <= 1'b0;
+      lookup_raw_valid  <= 1'b0;
+      lookup_valid      <= 1'b0;
     end else begin
-      lookup_raw_valid <= lookup_q;
-      lookup_valid     <= lookup_raw_valid;
+      lookup_data_valid <= lookup_q;
+      lookup_raw_valid  <= lookup_data_valid;
+      lookup_valid      <= lookup_raw_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    lookup_raw_link <= lookup_link_d;
-    lookup_raw_id   <= lookup_id_d;
-    lookup_link_q   <= lookup_raw_link;
+    lookup_data_link <= lookup_link_d;
+    lookup_data_id   <= lookup_id_d;
+    lookup_raw       <= tbl_data;
+    lookup_raw_link  <= lookup_data_link;
+    lookup_raw_id    <= lookup_data_id;
+    lookup_link_q    <= lookup_raw_link;
     lookup_used     <= lookup_entry.data[10];
     lookup_beam     <= lookup_entry.data[9:6];
     lookup_subband  <= lookup_entry.data[5:0];
@@ -402,8 +407,10 @@ module dbfn_router_sched #(
   // decoded engine word
   secded11_result_t eng_entry, eng_loc;
 
-  assign eng_entry = secded_decode11(eng_raw[15:0]);
-  assign eng_loc   = secded_decode11(eng_raw[31:16]);
+  // The pipelines below take the decode only in the cycle of eng_raw_valid,
+  // so it is made from tbl_data directly.
+  assign eng_entry = secded_decode11(tbl_data[15:0]);
+  assign eng_loc   = secded_decode11(tbl_data[31:16]);
 
   // check and place pipelines (c2 entry, c3 scratch read, c4 merge and write, c5 check)
   logic       c2_valid, c3_valid, c4_valid;
@@ -590,7 +597,7 @@ module dbfn_router_sched #(
     c5_beam <= c4_data[9:6];  c5_slot <= c4_slot;
     c5_word <= check_word;
     copy_decoded_entry <= eng_raw_entry;
-    copy_raw      <= eng_raw;
+    copy_raw      <= tbl_data;
     copy_data     <= eng_entry.data;
     copy_loc      <= eng_loc.data;
     copy_data_bad <= eng_entry.double_error;
@@ -908,8 +915,9 @@ module dbfn_router_sched #(
   assign scrub_fresh   = scrub_bad && !counted[{scrub_target[9], scrub_target[7:0]}];
 
   // The scrubber decodes in the second cycle after its read, when its word is
-  // at the output register.
-  assign scrub_raw = tbl_data;
+  // at the output register. It reads only the active region, which no write
+  // in flight can hit (checked below), so it skips the bypass.
+  assign scrub_raw = tbl_word;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -953,20 +961,16 @@ module dbfn_router_sched #(
           scrub_fix     <= scrub_single && !scrub_bad;
           scrub_mark    <= scrub_fresh;
           scrub_wr_data <= {secded_encode11(scrub_loc.data), secded_encode11(scrub_data.data)};
-          if ((scrub_single && !scrub_bad) || scrub_fresh) begin
-            scrub_state <= S_WRITE;
-          end else begin
-            scrub_entry <= scrub_entry + 8'd1;
-            scrub_state <= S_WAIT;
-          end
+          // The next entry is only taken in S_WAIT, so it is counted here to
+          // keep the decode off its enable.
+          scrub_entry   <= scrub_entry + 8'd1;
+          if ((scrub_single && !scrub_bad) || scrub_fresh) scrub_state <= S_WRITE;
+          else                                              scrub_state <= S_WAIT;
         end
 
         // A region switch since the read drops the write-back.
         default: begin
-          if (scrub_wr_grant || scrub_target[9:8] != act_region) begin
-            scrub_entry <= scrub_entry + 8'd1;
-            scrub_state <= S_WAIT;
-          end
+          if (scrub_wr_grant || scrub_target[9:8] != act_region) scrub_state <= S_WAIT;
         end
       endcase
     end
@@ -1003,6 +1007,8 @@ module dbfn_router_sched #(
     end else begin
       if (eng_rd_grant && eng_rd_addr != eng_rd_expect)
         $error("router: engine read of word %0d, expected %0d", eng_rd_addr, eng_rd_expect);
+      if (scrub_state == S_DECODE && bypass)
+        $error("router: scrub read of word %0d met a write in flight", scrub_target);
       if (table_meet_qq && !bypass)
         $error("router: table_mem read of word %0d met its write and was used", rd_addr_q);
       if (engine == ENG_CHECK && c4_valid && scr_meet_qq

@@ -127,7 +127,7 @@ module dbfn_router_writer #(
 
   // write map, lanes 0 to 3 in 16-bit fields
   // The allocator writes only the copy that is not read, and a write-back
-  // lands at least four groups behind the read. The clear after reset writes
+  // lands at least five groups behind the read. The clear after reset writes
   // the read copy, but before the first block marker, whose reads are the
   // first ones used. So the collision check is waived.
   (* no_rw_check *) logic [63:0] map_mem [512];
@@ -135,12 +135,22 @@ module dbfn_router_writer #(
   logic        wb_en;
   logic [8:0]  wb_addr;
   logic [63:0] wb_data;
+  logic        port_we;
+  logic [8:0]  port_addr;
+  logic [63:0] port_data;
 
   // The allocator writes the other copy in bursts, so a write-back waits for
-  // a free cycle. Its own copy is not read again for a frame.
+  // a free cycle. Its own copy is not read again for a frame. Every write
+  // lands one cycle after this choice, to keep the allocator's encoder away
+  // from the block.
   always_ff @(posedge clk) begin
-    if (map_we)     map_mem[map_addr] <= map_data;
-    else if (wb_en) map_mem[wb_addr] <= wb_data;
+    port_we   <= map_we || wb_en;
+    port_addr <= map_we ? map_addr : wb_addr;
+    port_data <= map_we ? map_data : wb_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_we) map_mem[port_addr] <= port_data;
   end
 
   always_ff @(posedge clk) map_q <= map_mem[{map_sel, s0_group}];
@@ -426,10 +436,8 @@ module dbfn_router_writer #(
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
     end else if (scrub_run || s0_block) begin
-      if (map_we && map_addr == {map_sel, s0_group})
-        $error("router: write-map allocator write met the read of word %0d", map_addr);
-      if (!map_we && wb_en && wb_addr == {map_sel, s0_group})
-        $error("router: write-map write-back met the read of word %0d", wb_addr);
+      if (port_we && port_addr == {map_sel, s0_group})
+        $error("router: write-map write met the read of word %0d", port_addr);
     end
   end
 `endif
