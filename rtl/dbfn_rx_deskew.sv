@@ -810,8 +810,8 @@ module dbfn_rx_deskew #(
   logic       running;
   logic       done_seen;
   logic       frame_seen;
-  logic       alarm_before;
-  logic       alarm_now;
+  logic [3:0] alarm_before;
+  logic [3:0] alarm_now;
 
   always_ff @(posedge ctl_clk or posedge ctl_rst) begin
     if (ctl_rst) begin
@@ -825,7 +825,7 @@ module dbfn_rx_deskew #(
       write_toggle <= 1'b0;
       write_pair   <= '0;
       write_offset <= '0;
-      alarm_before <= 1'b0;
+      alarm_before <= '0;
     end else begin
       done_seen    <= done_toggle_ctl;
       frame_seen   <= frame_toggle_ctl;
@@ -856,8 +856,10 @@ module dbfn_rx_deskew #(
     end
   end
 
-  assign alarm_now    = state == 2'd3 || range_ctl || moved_ctl || frame_failed_ctl;
-  assign irq          = (alarm_now && !alarm_before) || (frame_toggle_ctl != frame_seen);
+  // Each alarm interrupts when it rises, even while another one stands. A failed link
+  // can still join by override, and its line-end alarm must not hide behind the failure.
+  assign alarm_now    = {state == 2'd3, range_ctl, moved_ctl, frame_failed_ctl};
+  assign irq          = |(alarm_now & ~alarm_before) || (frame_toggle_ctl != frame_seen);
   assign join_allowed = !hold && (override_taps || state == 2'd2);
   assign status       = {1'b0, mirror_tap[8], 7'd0, failing[8] || frame_failed_ctl, failing[7:0],
                          2'b00, moved_ctl, range_ctl, 2'b00, state};

@@ -18,7 +18,7 @@ failed=0
 passed=0
 xfailed=0
 show() {
-  grep -E "^(lag|zeroed|first join|deskew|pair|range|moved|frame tap|link-start|cut|block|dropout|ERROR|PASS|FAIL)" case.log | sed "s/^/  /"
+  grep -E "^(lag|zeroed|first join|deskew|pair|range|moved|frame tap|link-start|cut|block|dropout|override|ERROR|PASS|FAIL)" case.log | sed "s/^/  /"
 }
 run() {
   ./obj/tb "$@" > case.log || true
@@ -67,6 +67,7 @@ echo "train with hold 0 dropped, then trained";  run +delay_ps=15000 +train=2 +e
 echo "train requested during the link start";   run +delay_ps=15000 +train=1 +train_edge=400 +end_edge=9000 $spread
 echo "pair 5 beyond the range, link stays out";  run +delay_ps=15000 +train=1 +end_edge=9000 +lead5=2900 +expect_state=3 +expect_failing=020
 echo "pair 2 below the range, link stays out";   run +delay_ps=15000 +train=1 +end_edge=9000 +lead2=300 +expect_state=3 +expect_failing=004
+echo "pair 2 below the range, then override";    run +delay_ps=15000 +train=1 +end_edge=11000 +lead2=300 +expect_state=3 +expect_failing=004 +override_pair=2 +override_offset=-52 +line_offset=-70
 # The eye finder checks 8 samples a tap, so a tap inside a jittered edge often sees no
 # bad sample and counts as open. Pair 5 measures 76 taps against 70 +- 4.
 cut="eye measured wider than 70 + 4 taps at 375 ps of jitter"

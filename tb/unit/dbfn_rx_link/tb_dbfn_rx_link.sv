@@ -49,6 +49,9 @@ module tb_dbfn_rx_link;
   int leave_block;
   int leave_cycles;
   int expect_zero_block;
+  int override_pair;
+  int override_offset;
+  int line_offset;
 
   logic [127:0] samples [SAMPLE_COUNT];
 
@@ -104,6 +107,9 @@ module tb_dbfn_rx_link;
     if (!$value$plusargs("leave_block=%d", leave_block)) leave_block = -1;
     if (!$value$plusargs("leave_cycles=%d", leave_cycles)) leave_cycles = 7;
     if (!$value$plusargs("expect_zero_block=%d", expect_zero_block)) expect_zero_block = -1;
+    if (!$value$plusargs("override_pair=%d", override_pair)) override_pair = -1;
+    if (!$value$plusargs("override_offset=%d", override_offset)) override_offset = 0;
+    if (!$value$plusargs("line_offset=%d", line_offset)) line_offset = 0;
     for (int p = 0; p < 9; p++) lead[p] = NOMINAL_LEAD;
     if ($value$plusargs("lead0=%d", lead[0])) ;
     if ($value$plusargs("lead1=%d", lead[1])) ;
@@ -466,8 +472,46 @@ module tb_dbfn_rx_link;
       deskew_mode = 1'b0;
       #2000000;
       hold = 1'b0;
+      if (override_pair >= 0) override_after_failure();
     end
   end
+
+  // Override after a failed training: the failing pair's offset is written, the link joins
+  // with it, and an offset past the line end then raises the range alarm and its interrupt.
+  int override_irq = -1;
+
+  task automatic write_offset(int pair, int offset);
+    @(posedge ctl_clk);
+    tap_write        <= 1'b1;
+    tap_write_pair   <= 4'(pair);
+    tap_write_offset <= 8'(offset);
+    @(posedge ctl_clk);
+    tap_write <= 1'b0;
+    #4000000;
+  endtask
+
+  task automatic override_after_failure();
+    int irq_before;
+    write_offset(override_pair, override_offset);
+    override_taps = 1'b1;
+    #40000000;
+    irq_before = irq_count;
+    write_offset(override_pair, line_offset);
+    $display("override: pair %0d tap %0d, offset %0d, range alarm %0b, %0d interrupts after the line end",
+             override_pair, tap_word[override_pair][6:0], $signed(tap_word[override_pair][23:16]), status[4],
+             irq_count - irq_before);
+    override_irq = irq_count - irq_before;
+    if (!status[4] || int'(tap_word[override_pair][6:0]) != 0 || override_irq != 1) begin
+      errors++;
+      $display("ERROR override past the line end: alarm %0b, tap %0d, %0d interrupts, expected 1, 0 and 1",
+               status[4], tap_word[override_pair][6:0], override_irq);
+    end
+    write_offset(override_pair, override_offset);
+    if (status[4]) begin
+      errors++;
+      $display("ERROR range alarm still set with the offset back inside the line");
+    end
+  endtask
 
   // Tap counters against the DELAYF step counts, whenever no step is in flight
   int tap_checks = 0;
@@ -774,7 +818,7 @@ module tb_dbfn_rx_link;
         $display("ERROR state %0d failing %03h, expected %0d and %03h", status[1:0], status[16:8],
                  expect_state, expect_failing);
       end
-      if (expect_state == 3 && (first_join >= 0 || irq_count == 0)) begin
+      if (expect_state == 3 && ((first_join >= 0) != (override_pair >= 0) || irq_count == 0)) begin
         errors++;
         $display("ERROR a failed link joined (%0d) or raised no interrupt (%0d)", first_join, irq_count);
       end
@@ -826,6 +870,10 @@ module tb_dbfn_rx_link;
       errors++;
       $display("ERROR the read of block %0d was never reached", leave_block);
     end
+    if (override_pair >= 0 && override_irq < 0) begin
+      errors++;
+      $display("ERROR the override never ran");
+    end
     if (cut_tap >= 0 && cut_irq < 0) begin
       errors++;
       $display("ERROR the training was never cut");
@@ -838,7 +886,7 @@ module tb_dbfn_rx_link;
       errors++;
       $display("ERROR only %0d tap checks", tap_checks);
     end
-    if (checked < 1000 && expect_state != 3) begin
+    if (checked < 1000 && (expect_state != 3 || override_pair >= 0)) begin
       errors++;
       $display("ERROR only %0d words checked", checked);
     end
