@@ -64,7 +64,13 @@ Config steps:
   or ``{"inject": {"table": "write_map", "beam": b, "subband": k, "bits": [i, j]}}``
 * ``{"wait": edges}``
 * ``{"deskew": {"link": l, "train": true}}``, with ``l`` one link or a list:
-  hold, ADC deskew mode, train, result read, data mode, hold release
+  hold, ADC deskew mode, train, result read, data mode, hold release. With
+  ``"wait": false`` the step ends at the train request and the training runs
+  on, and a later ``{"deskew": {"link": l, "release": true}}`` reads its
+  result and releases the link.
+* ``{"write": "DESKEW_TAP[l][p]", "value": v}``, an offset kept as trained, and
+  ``{"write": "DESKEW_CONTROL", "value": v}`` with the hold bits as they are:
+  override bits, or train bits of a link with hold 0, which are dropped
 * ``{"change": {"id": n, "schedule": spec, "weights": spec, "arm": arm}}`` with
   schedule spec ``{"full": {"seed": s, "include": [[b, k], ...]}}``,
   ``{"slices": [[b, k], ...]}``, ``{"beam": b}`` or ``{"subband": k}`` (split
@@ -124,9 +130,13 @@ OUTPUT_RESETS = {"out0": (0,), "out1": (1,), "out_both": (0, 1)}
 
 DESKEW_MODE, PAIR_LEAD = 10, 11
 
-# DESKEW_CONTROL and DESKEW_STATUS fields
+# DESKEW_CONTROL, DESKEW_STATUS and DESKEW_TAP fields
 HOLD_BITS = 0x3
 TRAIN_SHIFT = 4
+OVERRIDE_SHIFT = 8
+DATA_PAIRS = 0xFF
+TAP_BASE = 0x0060
+UNTRAINED_TAP = 64
 TRAINING, TRAINED, FAILED = 1, 2, 3
 DESKEW_STATUS_RESULT = 0x1FF03
 
@@ -257,6 +267,14 @@ class Case:
         self.trained = [None, None]
         self.results = [None, None]
         self.joined_runs = []
+        # An offset is an int where it is known exactly (0 after the board reset, or
+        # written), and None where a passed training set it.
+        self.offsets = [[0] * 8, [0] * 8]
+        self.offset_read_from = [[0] * 8, [0] * 8]
+        self.last_trained = [None, None]
+        self.tap_writes = [[], []]
+        self.pending = [None, None]
+        self.in_deskew_mode = [False, False]
 
     def lead_ps(self, link, pair, edge):
         """Lead of a pair in ADC sample `edge`, data drift included."""
@@ -393,7 +411,12 @@ class Case:
         if "at" in step or "block" in step or "deskew" in step or "soft_reset" in step \
                 or "spi_cut" in step:
             return True
-        name = NAMES.get(register(step["read"]), "") if "read" in step else ""
+        address = register(step.get("read", step.get("write", 0)))
+        if TAP_BASE <= address < TAP_BASE + 32:
+            return True
+        name = NAMES.get(address, "") if "read" in step or "write" in step else ""
+        if "write" in step:
+            return name == "DESKEW_CONTROL"
         return name.startswith(("STATUS", "LOST_FRAMES", "RX_STATUS", "DESKEW", "IRQ_STATUS"))
 
     def step_write(self, name, value, placement):
@@ -427,6 +450,10 @@ class Case:
             self.write(name, value, **placement)
             if name == "IRQ_ENABLE":
                 self.irq_enable = value & 0x3F
+        elif name == "DESKEW_CONTROL":
+            self.step_deskew_control(value, placement)
+        elif TAP_BASE <= register(name) < TAP_BASE + 32:
+            self.step_tap_write(register(name), value, placement)
         else:
             raise NotImplementedError(f"a plain write to {name} is not modelled")
 
@@ -895,22 +922,54 @@ class Case:
 
     # deskew
     def step_deskew(self, deskew, placement):
-        unknown = set(deskew) - {"link", "train"}
-        if unknown or deskew.get("train") is not True:
-            raise CaseError(f"a deskew step is {{\"link\": l, \"train\": true}}, not {deskew}")
+        unknown = set(deskew) - {"link", "train", "wait", "release"}
+        train, release = deskew.get("train") is True, deskew.get("release") is True
+        if unknown or train == release or deskew.get("wait", True) not in (True, False) \
+                or (release and "wait" in deskew):
+            raise CaseError(f"a deskew step is {{\"link\": l, \"train\": true}}, with \"wait\": "
+                            f"false to leave the training running, or {{\"link\": l, \"release\": "
+                            f"true}}, not {deskew}")
         links = deskew["link"] if isinstance(deskew["link"], list) else [deskew["link"]]
         links = sorted({int(link) for link in links})
         if not links or not set(links) <= {0, 1}:
             raise CaseError(f"a deskew step names links {links}")
-        starts = self.deskew_begin(links, placement)
-        self.deskew_finish(links, starts)
+        if release:
+            if any(self.pending[link] is None for link in links):
+                raise CaseError(f"a release step names links {links}, not all of which have a "
+                                f"training running")
+            self.deskew_finish(links, {link: self.pending[link]["starts"] for link in links},
+                               placement)
+            return
+
+        # A training left running must have ended before the next request.
+        earliest = None
+        for link in links:
+            if self.pending[link] is not None:
+                state, failing, trained, report = self.training_outcome(link, self.pending[link]["starts"])
+                self.record_result(link, state, failing, trained)
+                edge = timing.grid_edge(report[1] + 1, self.origin)
+                earliest = edge if earliest is None else max(earliest, edge)
+        if earliest is not None:
+            if "at" in placement and placement["at"] < earliest:
+                raise CaseError(f"a train request at edge {placement['at']} may meet the end of the "
+                                f"training before it")
+            placement = dict(placement, earliest=earliest) if "at" not in placement else placement
+        previous = list(self.results)
+        starts, arrival = self.deskew_begin(links, placement)
+        if deskew.get("wait", True):
+            self.deskew_finish(links, starts)
+        else:
+            for link in links:
+                self.pending[link] = {"starts": starts[link], "arrival": arrival,
+                                      "previous": previous[link]}
 
     def open_hold(self, link):
         runs = [run for run in self.holds if run["link"] == link and run["join"] is None]
         return runs[0] if runs else None
 
     def deskew_begin(self, links, placement):
-        """Hold, deskew mode and train request; grid cycles in which each training may start."""
+        """Hold, deskew mode and train request; the grid cycles in which each training may
+        start, and those in which the request arrives."""
         hold = sum(1 << link for link in links)
         leaving = {}
         boundary = None
@@ -932,14 +991,17 @@ class Case:
         # The ADC leaves data only after the last sample of a joined link has passed.
         now = self.origin if self.spi_end_ns is None else -(-self.spi_end_ns // timing.REF_PERIOD_NS)
         for link in links:
+            if self.in_deskew_mode[link]:
+                continue
             edge = now
             if link in leaving:
                 edge = max(edge, self.origin + 64 * self.samples * leaving[link] - self.lag[link]
                            + timing.DESKEW_MODE_MARGIN_EDGES)
             self.events.append((edge, DESKEW_MODE, link, 1, 0))
+            self.in_deskew_mode[link] = True
 
         # A request waits until the link is out and aligned, and a link that leaves restarts
-        # and trains its frame pair first.
+        # and trains its frame pair first. So does a link whose clock has stopped.
         window = self.write("DESKEW_CONTROL", self.deskew_control | hold << TRAIN_SHIFT, **placement)
         release_ns = timing.edge_ns(self.reset_edge + timing.RESET_PULSE_EDGES)
         ready = [self.cycle_floor(release_ns + bound) for bound in timing.DESKEW_READY_AFTER_RESET_NS]
@@ -953,14 +1015,40 @@ class Case:
             if link in leaving:
                 restart = [bound // timing.DP_PERIOD_NS for bound in timing.DESKEW_READY_AFTER_LEAVE_NS]
                 low, high = max(low, boundary + restart[0]), high + restart[1]
+            for stop in self.stops:
+                if stop["link"] != link or "ready" not in stop:
+                    continue
+                stopped = self.cycle_floor(timing.edge_ns(stop["stop"]))
+                if stopped <= window[1] and self.cycle_floor(stop["ready"][0]) > window[0]:
+                    low = max(low, self.cycle_floor(stop["ready"][0]))
+                    high = max(high, self.cycle_ceil(stop["ready"][1]))
             starts[link] = (low, high)
-        return starts
+        return starts, window
 
-    def training_result(self, link, start):
-        """DESKEW_STATUS state and failing pairs of a training that starts within `start`."""
+    def training_outcome(self, link, start):
+        """State, failing pairs and trained taps of a training that starts within `start`, and
+        the grid cycles between which DESKEW_STATUS turns to that result."""
         train = [bound // timing.DP_PERIOD_NS for bound in timing.DESKEW_TRAIN_NS]
         first = self.origin + start[0] // timing.DP_PER_EDGE - 8
         last = self.origin + (start[1] + train[1]) // timing.DP_PER_EDGE + 8
+
+        # A clock stop in the data sweep ends the training as failed, with every data pair
+        # flagged, as soon as the link is seen to be down.
+        for stop in self.stops:
+            if stop["link"] != link or "stop" not in stop or not first <= stop["stop"] <= last:
+                continue
+            stop_ns = timing.edge_ns(stop["stop"])
+            start_ns = [timing.edge_ns(self.origin) + cycle * timing.DP_PERIOD_NS for cycle in start]
+            if not start_ns[1] + timing.DESKEW_DATA_SWEEP_NS[0] <= stop_ns \
+                    <= start_ns[0] + timing.DESKEW_DATA_SWEEP_NS[1]:
+                raise NotImplementedError(
+                    f"the clock of link {link} stops at edge {stop['stop']}, outside the data sweep "
+                    f"of the training that starts in grid cycles {start[0]} to {start[1]}, which is "
+                    f"not modelled")
+            report = (self.cycle_floor(stop_ns + timing.DESKEW_CUT_REPORT_NS[0]),
+                      self.cycle_ceil(stop_ns + timing.DESKEW_CUT_REPORT_NS[1]))
+            return FAILED, DATA_PAIRS, None, report
+
         failing = 0
         for pair in range(timing.DESKEW_PAIRS):
             low, high = self.lead_span(link, pair, first, last)
@@ -975,33 +1063,46 @@ class Case:
                                           f"range, so the link start reruns, which is not modelled")
             if outside:
                 failing |= 1 << pair
-        middle = (first + last) // 2
+        report = (start[0] + train[0], start[1] + train[1])
         if failing:
-            self.trained[link] = None
-            return FAILED, failing
-        self.trained[link] = {
-            "edge": middle,
-            "centres": [self.lead_ps(link, pair, middle) / timing.DESKEW_TAP_PS
-                        for pair in range(timing.DESKEW_PAIRS)]}
-        return TRAINED, 0
+            return FAILED, failing, None, report
+        middle = (first + last) // 2
+        trained = {"edge": middle,
+                   "centres": [self.lead_ps(link, pair, middle) / timing.DESKEW_TAP_PS
+                               for pair in range(timing.DESKEW_PAIRS)]}
+        return TRAINED, 0, trained, report
 
-    def deskew_finish(self, links, starts):
+    def record_result(self, link, state, failing, trained):
+        """A passed training replaces every offset, a failed one keeps them."""
+        self.results[link] = (state, failing)
+        self.pending[link] = None
+        self.trained[link] = trained
+        if trained is not None:
+            self.last_trained[link] = trained
+            self.offsets[link] = [None] * 8
+
+    def deskew_finish(self, links, starts, placement=None):
         """Result read, data mode and hold release; the trained links join at a block boundary."""
-        train = [bound // timing.DP_PERIOD_NS for bound in timing.DESKEW_TRAIN_NS]
-        done = max(high for _, high in starts.values()) + train[1]
+        outcomes = {link: self.training_outcome(link, starts[link]) for link in links}
+        done = max(outcome[3][1] for outcome in outcomes.values())
         earliest = timing.grid_edge(done + 1, self.origin)
+        placement = dict(placement or {})
+        if placement.get("at", earliest) < earliest:
+            raise CaseError(f"the result of the training of links {links} is read at edge "
+                            f"{placement['at']}, before edge {earliest}")
         results = {}
         for link in links:
-            results[link] = self.training_result(link, starts[link])
-            self.results[link] = results[link]
-            state, failing = results[link]
+            state, failing, trained, _ = outcomes[link]
+            self.record_result(link, state, failing, trained)
+            results[link] = (state, failing)
             self.read(f"DESKEW_STATUS[{link}]", state | failing << 8, DESKEW_STATUS_RESULT,
-                      earliest=earliest)
-            earliest = None
+                      earliest=earliest, **placement)
+            earliest, placement = None, {}
 
         data = -(-self.spi_end_ns // timing.REF_PERIOD_NS)
         for link in links:
             self.events.append((data, DESKEW_MODE, link, 0, 0))
+            self.in_deskew_mode[link] = False
 
         value = self.deskew_control & ~sum(1 << link for link in links)
         window = self.write("DESKEW_CONTROL", value, latency=(0, timing.DESKEW_HOLD_CYCLES),
@@ -1011,16 +1112,114 @@ class Case:
         for link in links:
             state, failing = results[link]
             run = self.open_hold(link)
-            if state == FAILED:
+            if state == FAILED and not self.deskew_control >> (OVERRIDE_SHIFT + link) & 1:
                 self.notes.append(f"link {link}: training fails on pairs "
                                   f"{[p for p in range(9) if failing >> p & 1]}, the link stays out")
                 continue
             join = 64 * self.samples * block
+            if state == FAILED:
+                self.override_join(link, run, block)
+                continue
             if data > self.origin + join - self.lag[link]:
                 raise CaseError(f"link {link} joins at block {block} while its ADC is in deskew mode")
             run["join"] = join
             self.joined_runs.append({"link": link, "join": join, "trained": self.trained[link]})
             self.notes.append(f"link {link}: trained, joins at block {block}")
+
+    def override_join(self, link, run, block):
+        """A failed link with override set joins with its kept offsets from the frame centre."""
+        join = 64 * self.samples * block
+        edge = self.origin + join - self.lag[link]
+        if self.in_deskew_mode[link]:
+            raise CaseError(f"link {link} joins at block {block} while its ADC is in deskew mode")
+        if self.data_drift[link]:
+            raise NotImplementedError(f"link {link} joins by override with its data drifting, so "
+                                      f"its frame tap at the join is not known")
+        frame = self.lead_ps(link, timing.DESKEW_PAIRS - 1, edge) / timing.DESKEW_TAP_PS
+        centres = []
+        for pair in range(timing.DESKEW_PAIRS - 1):
+            offset = self.offsets[link][pair]
+            if offset is None:
+                if self.last_trained[link] is None:
+                    raise NotImplementedError(f"the offset of link {link} pair {pair} is not known")
+                kept = self.last_trained[link]["centres"]
+                offset = kept[pair] - kept[-1]
+            centres.append(min(127.0, max(0.0, frame + offset)))
+        self.trained[link] = {"edge": edge, "centres": centres + [frame]}
+        run["join"] = join
+        self.joined_runs.append({"link": link, "join": join, "trained": self.trained[link]})
+        self.notes.append(f"link {link}: joins by override at block {block}")
+
+    def step_deskew_control(self, value, placement):
+        """A DESKEW_CONTROL write that keeps the hold bits: override, or a train request that
+        is dropped because its link is not held."""
+        hold = self.deskew_control & HOLD_BITS
+        train = value >> TRAIN_SHIFT & 3
+        if value & ~(HOLD_BITS | 3 << TRAIN_SHIFT | 3 << OVERRIDE_SHIFT) or value & HOLD_BITS != hold:
+            raise NotImplementedError(f"a DESKEW_CONTROL write of {value:#x} that changes the hold "
+                                      f"bits is made by a deskew step")
+        if train & hold:
+            raise NotImplementedError("a train request on a held link is made by a deskew step")
+        window = self.write("DESKEW_CONTROL", value, latency=(0, timing.DESKEW_HOLD_CYCLES),
+                            **placement)
+        before, self.deskew_control = self.deskew_control, value & ~(3 << TRAIN_SHIFT)
+        for link in (0, 1):
+            if train >> link & 1:
+                self.notes.append(f"link {link}: train request with hold 0 in grid cycles "
+                                  f"{window[0]} to {window[1]} is dropped")
+            now = value >> (OVERRIDE_SHIFT + link) & 1
+            if now == before >> (OVERRIDE_SHIFT + link) & 1:
+                continue
+            run = self.open_hold(link)
+            if now:
+                if run is None or hold >> link & 1:
+                    continue
+                if self.pending[link] is not None or self.results[link] is None:
+                    raise NotImplementedError(f"override of link {link} set before a training of "
+                                              f"it has ended is not modelled")
+                self.override_join(link, run, self.first_block_after(window[1]))
+            elif run is None and self.results[link][0] != TRAINED:
+                raise NotImplementedError(f"override of link {link} cleared while it has joined by "
+                                          f"override is not modelled")
+
+    def step_tap_write(self, address, value, placement):
+        """DESKEW_TAP write: the offset of a data pair, kept as trained."""
+        link, pair = divmod(address - TAP_BASE, 16)
+        window = self.write(address, value, **placement)
+        if pair >= timing.DESKEW_PAIRS - 1:
+            what = "the frame pair has no offset" if pair == timing.DESKEW_PAIRS - 1 else "no register"
+            self.notes.append(f"write of {value:#x} to {address:#06x} ignored ({what})")
+            return
+        if self.pending[link] is not None:
+            raise NotImplementedError(f"an offset write to link {link} while it trains is not "
+                                      f"modelled")
+        offset = (value >> 16 & 0xFF) - (value >> 15 & 0x100)
+        self.offsets[link][pair] = offset
+        self.offset_read_from[link][pair] = window[1] + timing.DESKEW_TAP_SETTLE_NS // timing.DP_PERIOD_NS
+        trained = self.trained[link]
+        if trained is None:
+            self.notes.append(f"link {link} pair {pair}: offset {offset} kept")
+            return
+        old = self.pair_centres(trained, link, pair, OUT)[-1]
+        new = min(127.0, max(0.0, trained["centres"][-1] + offset))
+        settle = abs(new - old) * timing.DESKEW_STEP_NS + timing.DESKEW_TAP_SETTLE_NS
+        self.tap_writes[link].append({
+            "trained": trained, "pair": pair, "offset": offset,
+            "from": self.origin + window[0] // timing.DP_PER_EDGE - 1,
+            "until": self.origin + (window[1] + settle // timing.DP_PERIOD_NS) // timing.DP_PER_EDGE + 2})
+        self.notes.append(f"link {link} pair {pair}: offset {offset}, tap {old:.1f} to {new:.1f} "
+                          f"from grid cycle {window[0]}")
+
+    def pair_centres(self, trained, link, pair, edge):
+        """Taps, before tracking, at which a pair may sit in ADC sample `edge`: the trained one,
+        moved by the offset writes since, and both ends while a write moves it."""
+        centres = [trained["centres"][pair]]
+        for write in self.tap_writes[link]:
+            if write["trained"] is not trained or write["pair"] != pair or edge < write["from"]:
+                continue
+            new = min(127.0, max(0.0, trained["centres"][-1] + write["offset"]))
+            centres = [new] if edge > write["until"] else [min(centres + [new]), max(centres + [new])]
+        return centres
 
     def check_eyes(self):
         """Every pair of a joined link stays within DESKEW_EYE_LIMIT_PS of the position its tap cancels.
@@ -1039,18 +1238,21 @@ class Case:
             edges = {first, last}
             edges |= {moment for moment, changed, _, _ in self.lead_changes
                       if changed == link and first <= moment <= last}
+            edges |= {write[key] for write in self.tap_writes[link] for key in ("from", "until")
+                      if first <= write[key] <= last}
             edges |= {moment - 1 for moment in edges if moment > first}
             quarter = timing.DATA_DRIFT_SAMPLES // 4
             edges |= {k * quarter for k in range(first // quarter + 1, last // quarter + 1)}
             for edge in sorted(edges):
                 frame_move = self.lead_ps(link, frame, edge) - timing.DESKEW_TAP_PS * centres[frame]
                 for pair in range(timing.DESKEW_PAIRS):
-                    error = self.lead_ps(link, pair, edge) - timing.DESKEW_TAP_PS * centres[pair]
-                    if max(abs(error), abs(error - frame_move)) > timing.DESKEW_EYE_LIMIT_PS:
-                        raise NotImplementedError(
-                            f"link {link} pair {pair} is {error:.0f} ps from its trained tap at edge "
-                            f"{edge} (frame pair {frame_move:.0f} ps), so its samples are not "
-                            f"predicted")
+                    for centre in self.pair_centres(joined["trained"], link, pair, edge):
+                        error = self.lead_ps(link, pair, edge) - timing.DESKEW_TAP_PS * centre
+                        if max(abs(error), abs(error - frame_move)) > timing.DESKEW_EYE_LIMIT_PS:
+                            raise NotImplementedError(
+                                f"link {link} pair {pair} is {error:.0f} ps from its trained tap at "
+                                f"edge {edge} (frame pair {frame_move:.0f} ps), so its samples are "
+                                f"not predicted")
 
     def carry_deskew(self, carry):
         """Deskew state kept through a datapath soft reset, and the links' rejoin after it.
@@ -1062,6 +1264,8 @@ class Case:
         self.deskew_control = carry["deskew_control"]
         self.trained = carry["trained"]
         self.results = carry["results"]
+        self.offsets = [[None] * 8, [None] * 8]
+        self.last_trained = list(carry["trained"])
         self.lead_changes = carry["lead_changes"]
         self.holds = [dict(run, first=0) for run in carry["holds"]]
         low, high = (carry["reset_rise_ns"] + bound for bound in timing.DP_RESET_ADC_READY_NS)
@@ -1091,14 +1295,14 @@ class Case:
         DESKEW_TRACKING_LAG_TAPS behind it. A held link keeps its trained taps.
         """
         trained = self.trained[link]
-        tap = trained["centres"][pair]
+        taps = self.pair_centres(trained, link, pair, edge)
         if not self.joined(link, edge - self.origin + self.lag[link]):
-            return tap, tap
+            return min(taps), max(taps)
         frame = timing.DESKEW_PAIRS - 1
         move = self.lead_ps(link, frame, edge) / timing.DESKEW_TAP_PS - trained["centres"][frame]
         lag = min(abs(move), timing.DESKEW_TRACKING_LAG_TAPS)
-        moved = tap + move
-        return (moved - lag, moved) if move >= 0 else (moved, moved + lag)
+        low, high = min(taps) + move, max(taps) + move
+        return (low - lag, high) if move >= 0 else (low, high + lag)
 
     def tap_field(self, taps, shift, what):
         """Expected value and mask of a 7-bit tap field that accepts every tap in `taps`."""
@@ -1117,20 +1321,45 @@ class Case:
 
     def read_tap(self, link, pair, placement):
         name = f"DESKEW_TAP[{link}][{pair}]"
-        if self.trained[link] is None:
-            raise CaseError(f"{name} is read while link {link} is not trained")
         mark = len(self.events)
+        if self.trained[link] is None:
+            self.read_untrained_tap(link, pair, placement)
+            return
         window = self.read(name, 0, 0, **placement)
         edges = [self.origin + cycle // timing.DP_PER_EDGE for cycle in window]
         taps = [tap for edge in edges for tap in self.tap_expected(link, pair, edge)]
         value, mask = self.tap_field(taps, 0, f"{name} at edge {self.events[mark][0]}")
+        offset = self.offsets[link][pair] if pair < timing.DESKEW_PAIRS - 1 else None
+        if offset is not None:
+            if window[0] < self.offset_read_from[link][pair]:
+                raise CaseError(f"{name} at edge {self.events[mark][0]} is read before its "
+                                f"offset write has settled")
+            value, mask = value | (offset & 0xFF) << 16, mask | 0xFF << 16
         self.events[mark] = self.events[mark][:3] + (value, mask)
         self.notes.append(f"{name}: tap {min(taps):.1f} to {max(taps):.1f} expected, "
-                          f"{value & mask} to {(value & mask) + (~mask & 0x7F)} accepted")
+                          f"{value & mask & 0x7F} to {(value & mask & 0x7F) + (~mask & 0x7F)} accepted"
+                          + (f", offset {offset}" if offset is not None else ""))
+
+    def read_untrained_tap(self, link, pair, placement):
+        """Every tap counter reads 64 after a board reset, until the link start moves the
+        frame pair and the data pairs follow it."""
+        name = f"DESKEW_TAP[{link}][{pair}]"
+        if self.soft_epoch or self.results[link] is not None or self.pending[link] is not None \
+                or any(self.offsets[link]):
+            raise CaseError(f"{name} is read while link {link} is not trained")
+        window = self.read(name, UNTRAINED_TAP, 0xFF007F, **placement)
+        release_ns = timing.edge_ns(self.reset_edge + timing.RESET_PULSE_EDGES)
+        still = timing.DESKEW_FRAME_TAP_STILL_NS if pair == timing.DESKEW_PAIRS - 1 \
+            else timing.DESKEW_DATA_TAP_STILL_NS
+        if window[1] > self.cycle_floor(release_ns + still):
+            raise CaseError(f"{name} is read too long after the board reset to be sure of tap 64")
 
     def read_deskew_status(self, link, placement, frame_tap=False):
         """State and failing pairs of the last training, and on request the frame tap."""
         name = f"DESKEW_STATUS[{link}]"
+        if self.pending[link] is not None:
+            self.read_training_status(link, placement, frame_tap)
+            return
         if self.results[link] is None:
             raise CaseError(f"{name} is read before link {link} has ended a training")
         state, failing = self.results[link]
@@ -1147,6 +1376,25 @@ class Case:
                                                      f"{self.events[mark][0]}")
             value, mask = value | tap, mask | tap_mask
         self.events[mark] = self.events[mark][:3] + (value & mask, mask)
+
+    def read_training_status(self, link, placement, frame_tap):
+        """DESKEW_STATUS while a training is left running: state 1 with the failing pairs
+        of the training before, then the result."""
+        name = f"DESKEW_STATUS[{link}]"
+        pending = self.pending[link]
+        state, failing, _, report = self.training_outcome(link, pending["starts"])
+        mark = len(self.events)
+        window = self.read(name, 0, 0, **placement)
+        if frame_tap:
+            raise CaseError(f"the frame tap of {name} is read while link {link} trains")
+        seen = pending["arrival"][0] + timing.DESKEW_REQUEST_NS // timing.DP_PERIOD_NS
+        if seen < window[0] and window[1] < report[0]:
+            previous = pending["previous"][1] if pending["previous"] else 0
+            state, failing = TRAINING, previous
+        elif window[0] <= report[1]:
+            raise CaseError(f"{name} at edge {self.events[mark][0]} meets the request or the "
+                            f"result of a training")
+        self.events[mark] = self.events[mark][:3] + (state | failing << 8, DESKEW_STATUS_RESULT)
 
     # events
     def setup_events(self):
@@ -1207,16 +1455,19 @@ class Case:
             raise CaseError(f"block {block} starts inside the rejoin window of link {link} after "
                             f"edge {start}")
         join = 64 * self.samples * block
-        self.stops.append({"link": link, "first": first, "join": join})
+        self.stops.append({"link": link, "first": first, "join": join, "stop": stop,
+                           "ready": (low, high)})
         self.notes.append(f"link {link}: {what}, grid samples {first} to {join - 1} zeroed, "
                           f"rejoins at block {block}")
 
     def zero_runs(self, link):
         """Zeroed grid samples of a link, as [first, end) pairs in time order; a link that stays out ends at OUT."""
-        runs = [(s["first"], s["join"]) for s in self.stops if s["link"] == link]
-        runs += [(run["first"], OUT if run["join"] is None else run["join"])
+        holds = [(run["first"], OUT if run["join"] is None else run["join"])
                  for run in self.holds if run["link"] == link]
-        return sorted(runs)
+        # A stop of a held link is covered by the hold
+        runs = [(s["first"], s["join"]) for s in self.stops if s["link"] == link
+                and not any(first <= s["first"] and s["join"] <= end for first, end in holds)]
+        return sorted(runs + holds)
 
     def check_zero_runs(self):
         length = 64 * self.samples * self.blocks
@@ -1282,7 +1533,7 @@ class Case:
         if self.deskew_auto and not self.soft_epoch:
             # Both links train while the case's own steps run, up to the first one that
             # has a time of its own or looks at the links.
-            starts = self.deskew_begin([0, 1], {})
+            starts, _ = self.deskew_begin([0, 1], {})
             split = next((index for index, step in enumerate(steps) if self.needs_links(step)),
                          len(steps))
             for step in steps[:split]:
