@@ -210,6 +210,20 @@ def rate_check(case, samples, case_dir):
     assert adc >= ADC_GBPS - tolerance, f"{case}: ADC rate short, {report}"
 
 
+# Input delays after a board reset, on the case whose taps have moved before one
+
+TAP_RESETS = {"deskew_board_reset": 2}
+TAP_RESET_LINE = re.compile(r"^board reset at edge \d+: every DELAYF and tap counter at 64$",
+                            re.MULTILINE)
+
+
+def tap_reset_check(case, case_dir):
+    """Each board reset of the case must have been followed by the testbench's tap check."""
+    found = len(TAP_RESET_LINE.findall((case_dir / "tb.log").read_text()))
+    assert found == TAP_RESETS[case], \
+        f"{case}: {found} board resets checked for taps at 64, the case has {TAP_RESETS[case]}"
+
+
 @pytest.mark.parametrize("case", CASES)
 def test_short(case):
     case_dir = run_case(case, 16)
@@ -217,6 +231,8 @@ def test_short(case):
         isolation_check(case, 16, case_dir)
     if case in RATE_CASES:
         rate_check(case, 16, case_dir)
+    if case in TAP_RESETS:
+        tap_reset_check(case, case_dir)
 
 
 @pytest.mark.full
@@ -227,6 +243,16 @@ def test_full(case):
         isolation_check(case, 64, case_dir)
     if case in RATE_CASES:
         rate_check(case, 64, case_dir)
+    if case in TAP_RESETS:
+        tap_reset_check(case, case_dir)
+
+
+def test_tap_reset_check_fails_short(tmp_path):
+    """A log with fewer checked board resets than the case holds must fail."""
+    (tmp_path / "tb.log").write_text("board reset at edge 10: every DELAYF and tap counter at 64\n"
+                                     "board reset at edge 11294: 17 of 18 DELAYFs and tap counters at 64\n")
+    with pytest.raises(AssertionError, match="1 board resets checked"):
+        tap_reset_check("deskew_board_reset", tmp_path)
 
 
 def test_rate_shortfall_is_caught(tmp_path):

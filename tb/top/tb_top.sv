@@ -661,6 +661,49 @@ module tb_top #(
                dut.u_tx_clock.slip_count);
 `endif
 
+  // Input delays against their tap counters
+`ifndef TB_NETLIST
+  // Every DELAYF must step with its counter in the deskew controller, and 10 us after a
+  // board reset ends every DELAYF and every counter must be back at tap 64.
+  localparam longint TAP_CHECK_PS = 10000000;
+  int taps_at_nominal = 0;
+
+  for (genvar link = 0; link < 2; link++) begin : tap_check
+    for (genvar pair = 0; pair < 9; pair++) begin : pair_check
+      bit reported = 1'b0;
+
+      always @(negedge dut.g_rx[link].u_rx.adc_clk)
+        if (reset_released && dut.g_rx[link].u_rx.u_deskew.delay_loadn === 1'b1 && !reported &&
+            dut.g_rx[link].u_rx.g_pair[pair].u_delay.steps != int'(dut.g_rx[link].u_rx.u_deskew.taps[pair])) begin
+          fail($sformatf("link %0d pair %0d: DELAYF at tap %0d, its counter at %0d", link, pair,
+                         dut.g_rx[link].u_rx.g_pair[pair].u_delay.steps,
+                         dut.g_rx[link].u_rx.u_deskew.taps[pair]));
+          reported = 1'b1;
+        end
+
+      always @(posedge reset_n) if ($time > 0) begin
+        #(TAP_CHECK_PS);
+        if (dut.g_rx[link].u_rx.g_pair[pair].u_delay.steps == 64 && dut.g_rx[link].u_rx.u_deskew.taps[pair] == 7'd64)
+          taps_at_nominal++;
+        else
+          $display("link %0d pair %0d after the board reset: DELAYF at tap %0d, its counter at %0d",
+                   link, pair, dut.g_rx[link].u_rx.g_pair[pair].u_delay.steps,
+                   dut.g_rx[link].u_rx.u_deskew.taps[pair]);
+      end
+    end
+  end
+
+  always @(posedge reset_n) if ($time > 0) begin
+    #(TAP_CHECK_PS + 1);
+    if (taps_at_nominal == 18)
+      $display("board reset at edge %0d: every DELAYF and tap counter at 64", board_reset_edge);
+    else
+      fail($sformatf("board reset at edge %0d: %0d of 18 DELAYFs and tap counters at 64",
+                     board_reset_edge, taps_at_nominal));
+    taps_at_nominal = 0;
+  end
+`endif
+
   // Link receivers
   // Each pair is sampled a quarter bit after every edge of the forwarded
   // clock. A packet is found where all four pairs end their first four words
