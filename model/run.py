@@ -945,7 +945,8 @@ class Case:
         earliest = None
         for link in links:
             if self.pending[link] is not None:
-                state, failing, trained, report = self.training_outcome(link, self.pending[link]["starts"])
+                outcome = self.training_outcome(link, self.pending[link]["starts"])
+                state, failing, trained, report = outcome
                 self.record_result(link, state, failing, trained)
                 edge = timing.grid_edge(report[1] + 1, self.origin)
                 earliest = edge if earliest is None else max(earliest, edge)
@@ -1022,6 +1023,9 @@ class Case:
                 if stopped <= window[1] and self.cycle_floor(stop["ready"][0]) > window[0]:
                     low = max(low, self.cycle_floor(stop["ready"][0]))
                     high = max(high, self.cycle_ceil(stop["ready"][1]))
+                elif window[0] <= stopped <= high:
+                    raise NotImplementedError(f"the clock of link {link} stops between a train "
+                                              f"request and the start of its training")
             starts[link] = (low, high)
         return starts, window
 
@@ -1195,18 +1199,19 @@ class Case:
                                       f"modelled")
         offset = (value >> 16 & 0xFF) - (value >> 15 & 0x100)
         self.offsets[link][pair] = offset
-        self.offset_read_from[link][pair] = window[1] + timing.DESKEW_TAP_SETTLE_NS // timing.DP_PERIOD_NS
+        settle = timing.DESKEW_TAP_SETTLE_NS // timing.DP_PERIOD_NS
+        self.offset_read_from[link][pair] = window[1] + settle
         trained = self.trained[link]
         if trained is None:
             self.notes.append(f"link {link} pair {pair}: offset {offset} kept")
             return
         old = self.pair_centres(trained, link, pair, OUT)[-1]
         new = min(127.0, max(0.0, trained["centres"][-1] + offset))
-        settle = abs(new - old) * timing.DESKEW_STEP_NS + timing.DESKEW_TAP_SETTLE_NS
+        settle += int(abs(new - old)) * timing.DESKEW_STEP_NS // timing.DP_PERIOD_NS + 1
         self.tap_writes[link].append({
             "trained": trained, "pair": pair, "offset": offset,
             "from": self.origin + window[0] // timing.DP_PER_EDGE - 1,
-            "until": self.origin + (window[1] + settle // timing.DP_PERIOD_NS) // timing.DP_PER_EDGE + 2})
+            "until": self.origin + (window[1] + settle) // timing.DP_PER_EDGE + 2})
         self.notes.append(f"link {link} pair {pair}: offset {offset}, tap {old:.1f} to {new:.1f} "
                           f"from grid cycle {window[0]}")
 

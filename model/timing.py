@@ -247,10 +247,11 @@ DESKEW_TRAIN_NS = (135500, 139500)  # training start to DESKEW_STATUS showing it
 DESKEW_HOLD_CYCLES = 64  # a hold or release write reaching the datapath this close to a block start may meet it
 DESKEW_REQUEST_NS = 100  # last rising spi_sclk edge of a train request to DESKEW_STATUS reading state 1
 
-# Trainings cut short and taps written over SPI. The data sweep of a pattern training
-# runs from 72.01 to 134.83 us after its start, and a clock stop in it shows as failed
-# within DESKEW_CUT_REPORT_NS, both measured on the RTL with the top-level testbench.
-# After a board reset the frame tap leaves 64 at 84.0 us and the data taps at 156 us.
+# Trainings cut short and taps written over SPI, design constants measured on the RTL
+# with the top-level testbench. The data sweep of a pattern training runs from 72.01 to
+# 134.83 us after its start, and a clock stop in it shows as failed 1.28 us after the
+# first missing sample. After a board reset the frame tap leaves 64 at 84.0 us and the
+# data taps at 156.0 us.
 DESKEW_DATA_SWEEP_NS = (72500, 134000)  # training start to the first and last sure moment of its data sweep
 DESKEW_CUT_REPORT_NS = (0, 5000)  # first missing ADC sample to DESKEW_STATUS showing the failure
 DESKEW_FRAME_TAP_STILL_NS = 82000  # reset_n rising to the first possible move of the frame tap

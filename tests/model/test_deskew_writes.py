@@ -69,8 +69,8 @@ def test_frame_pair_and_missing_pairs_change_nothing(tmp_path):
     assert "ignored (no register)" in result.stdout
     for link in (0, 1):
         name = "link%d.pkt" % link
-        assert filecmp.cmp(os.path.join(tmp_path, "plain", name), os.path.join(tmp_path, "writes", name),
-                           shallow=False)
+        assert filecmp.cmp(os.path.join(tmp_path, "plain", name),
+                           os.path.join(tmp_path, "writes", name), shallow=False)
 
 
 def test_offset_past_the_line_end_stops_at_tap_0(tmp_path):
