@@ -188,8 +188,11 @@ that is not built is also in the README's known issues.
      - A train write is taken only while hold is 1, reads as state 1 at once,
        and starts once the link has left and is aligned.
      - ``tb/unit/dbfn_rx_link``: train with hold 0 dropped, train issued
-       during the link start; top-level case with the three requests
-     - unit cases pass; top-level case not built
+       during the link start; ``deskew_requests``: both links trained by a
+       request inside their link start, a request with hold 0 on a joined
+       link, and a request on a held link whose clock is stopped, each read
+       back in ``DESKEW_STATUS``
+     - passes, the top-level case at ``SAMPLES`` 16 and 64
    * - DR-18
      - The DELAYFs keep their taps across a board reset while the counters go
        back to 64, so a later sweep saturates and centres a pair 38 taps off
@@ -199,8 +202,12 @@ that is not built is also in the README's known issues.
        the board reset and PLL lock loss, and that reset holds LOADN low.
      - ``tb/unit/dbfn_rx_link``: every counter equals its DELAYF step count
        at every ADC clock cycle in every case, and a planted off-by-one is
-       caught; ``reset_pairing.json`` at the top level
-     - unit cases pass; top-level case not built
+       caught; ``deskew_board_reset``: pairs trained to taps 26 to 108, then
+       a board reset, after which every counter reads 64 over SPI, every
+       DELAYF and counter is at 64 in the testbench, and the next training
+       centres every pair on its lead
+     - passes, the top-level case at ``SAMPLES`` 16 and 64; with ``LOADN``
+       never pulled low it fails, two pairs reading 38 and 43 taps off
    * - DR-19
      - A clock stop or link reset during a training leaves the state at 1 for
        ever, and the link never joins with no interrupt.
@@ -212,8 +219,12 @@ that is not built is also in the README's known issues.
        link soft reset at data tap 40 of a pattern training each end in state
        3 with pairs 0x0FF flagged and an interrupt, the released link stays
        out with every offset 0, and a second training passes and joins;
-       top-level case with event 4 in the data sweep
-     - unit cases pass; top-level case not built
+       ``deskew_requests``: link 1's clock stops 15 us into the data sweep,
+       the training ends in state 3 with 0x0FF and IRQ bit 6, the offsets are
+       kept, and a training requested while the clock is stopped passes and
+       joins
+     - passes, the top-level case at ``SAMPLES`` 16 and 64; a link soft reset
+       in the data sweep is tested at unit level only
    * - DR-20
      - A short glitch during frame training is taken as an eye edge, so the
        link fails for good or joins 16 taps off centre with nothing flagged.
@@ -253,8 +264,12 @@ that is not built is also in the README's known issues.
      - Status bit 4 and IRQ bit 6 are raised when any wanted tap leaves 0 to
        127, and no MOVE is issued past an end.
      - ``tb/unit/dbfn_rx_link``: pair 2 at 2,775 ps and the link's lead
-       ramped by 700 ps, the alarm rises with the frame at 81
-     - passes
+       ramped by 700 ps, the alarm rises with the frame at 81; pair 2 of a
+       link that failed its training, joined by override and written past
+       tap 0; ``deskew_override``: the same at the pins
+     - passes; the interrupt of a link that had failed its training was
+       missing, because the failure held the alarm high, and each alarm now
+       interrupts on its own rise
    * - DR-24
      - The frame match gates the FIFO write, so a failing probe drops samples
        and can lose the link or move its lag.

@@ -298,7 +298,8 @@ write. Addresses are word addresses.
      - RW
      - read: bits 6 to 0 tap now, bits 14 to 8 eye width in taps, bits 23 to 16
        trained offset from the frame pair (two's complement, 0 for ``p`` = 8);
-       write: bits 23 to 16 offset, kept as the trained offset
+       write: bits 23 to 16 offset, kept as the trained offset (ignored for
+       ``p`` = 8)
    * - 0x0030
      - ``COMMIT``
      - W
@@ -385,6 +386,15 @@ stop it runs after the next link start. It takes one frame training (72.00 us)
 and a data sweep, about 140 us in all. A hold, train or release write reaches the
 link within 0.1 us of the last SPI bit, and a released link joins at the first
 block boundary after that.
+
+A ``DESKEW_TAP`` write moves its pair to the frame tap plus the written offset
+at one tap every 20 ns, whether the link is held, out or joined, and the
+register shows the new tap and offset within 1.5 us of the last step. The tap
+is not held to the covered range of 16 to 111. One that would lie below 0 or
+above 127 stops at the line end and sets ``DESKEW_STATUS`` bit 4 and
+``IRQ_STATUS`` bit 6. Addresses 0x0069 to 0x006F and 0x0079 to 0x007F are not registers, so
+they read as zero and writes to them are ignored. ``IRQ_STATUS`` bit 6 is set
+by the rise of any one deskew condition, even while another stands.
 
 The ADC boards must offer a deskew mode, an assumed feature: while the payload
 computer holds an ADC in it, every data pair sends ``0xFF00`` each sample, in
@@ -489,6 +499,12 @@ Where requests meet
        held in reset
      - the request is kept, state reads 1, and the training runs after the
        next link start once the link is aligned; a loss during a training ends
-       it as failed (state 3, unfinished pairs flagged, interrupt)
+       it as failed (state 3, unfinished pairs flagged, interrupt) (case
+       ``deskew_requests``)
    * - a deskew train request while hold is 0
-     - dropped, ``DESKEW_STATUS`` unchanged
+     - dropped, ``DESKEW_STATUS`` unchanged (case ``deskew_requests``)
+   * - a ``DESKEW_TAP`` write and the end of a pattern training of the same
+       link
+     - a training that passes replaces every offset, the written one
+       included; one that fails keeps the written offset (read from the RTL,
+       not tested, and the model refuses such a case)

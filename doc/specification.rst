@@ -342,6 +342,27 @@ end. The frame check and the FIFO write gate are masked from the first move of
 a probe to three samples after the last move back, so a failing probe loses no
 sample.
 
+The offset of a data pair can also be written over SPI (``DESKEW_TAP``). The
+controller keeps the written value as the pair's trained offset, so the pair
+steps to the frame tap plus that offset, one tap every two ``adcN_clk``
+cycles, and from then on follows the frame pair like a trained one. The write
+is taken whether the link is held, out or joined, and a later pattern training
+that passes replaces it. With override set in ``DESKEW_CONTROL`` a link joins
+without a passed training, on the offsets it keeps. This is how a board with a
+pair outside the covered range can still be run, because the covered range
+only bounds what a training accepts and a written tap is not held to it. For
+example, a pair with a lead of 300 ps fails its training, and an offset that
+puts it at tap 12 centres it. Such a pair has less than 400 ps left for drift
+at that end. A tap that would lie below 0 or above 127 stops at the line end
+and raises status bit 4, and the pair stays there for as long as the frame tap
+plus its offset lies past the end. A write to the frame pair (``p`` = 8) is ignored, since the frame pair
+has no offset, and the addresses of ``p`` = 9 to 15 are not registers.
+
+``IRQ_STATUS`` bit 6 is set when any of its conditions rises: a failed
+training, status bit 4, status bit 5 or a failed frame training. It is set
+even while another of them stands, so a line-end alarm of a link that joined
+by override after a failed training still interrupts.
+
 Tap counters live in the ADC domain and step in the same cycle as their own
 MOVE, with DIRECTION set a cycle earlier. Only the board reset and a loss of PLL
 lock reset the counters, the trained frame tap (64) and the offsets (0), and

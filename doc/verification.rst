@@ -557,7 +557,13 @@ expects any tap from the trained one moved by the frame pair's whole lead
 change since the training to one lagging it by up to 11 taps (the tracking
 guard and one), but never beyond the trained tap. Either way the read allows 2
 taps more each side. With no lead change and no drift that is the pair's lead
-over 25 ps.
+over 25 ps. A read of the frame pair's tap, in ``DESKEW_TAP[l][8]`` or in
+``DESKEW_STATUS`` bits 30 to 24, shows the tap now, and on a link that tracks,
+a probe moves the frame pair half its eye away for 3.8 us in every 44.8 us.
+The model does not place the probes, so such a read passes only when it misses
+one. A first version of ``deskew_board_reset`` read taps 79 and 78 there at
+``SAMPLES = 64`` against 84, and no case added since reads the frame tap of a
+tracking link.
 ``DESKEW_STATUS[l]`` is read for its state and failing pairs, and for its frame
 tap as well when the step has ``"frame_tap": true``. The SPI check compares
 under a mask, so the model accepts the aligned block of taps that holds the
@@ -566,11 +572,13 @@ smallest one that could hold it. For example, a pair at 2,450 ps trained with
 76 ps of drift and read with 158 ps expects taps 100.3 to 104.3, and the read
 accepts taps 96 to 111.
 
-The model does not predict the offset field, so a case checks it with its own
-``expect`` and ``mask``. Case ``deskew_offset_range`` puts the frame pair of
-link 0 at 2,700 ps and pair 0 at 475 ps, an offset of -89 taps, and accepts
-bits 23 to 16 of ``DESKEW_TAP[0][0]`` from 0xA0 to 0xAF (-96 to -81). A 7-bit
-field would wrap to +39 (0x27) there. The run reads 0x00A76413 (offset -89,
+The model predicts the offset field only where it knows it exactly, which is
+0 before the first training after a board reset and a value written over SPI.
+After a training a case checks it with its own ``expect`` and ``mask``. Case
+``deskew_offset_range`` puts the frame pair of link 0 at 2,700 ps and pair 0
+at 475 ps, an offset of -89 taps, and accepts bits 23 to 16 of
+``DESKEW_TAP[0][0]`` from 0xA0 to 0xAF (-96 to -81). A 7-bit field would wrap
+to +39 (0x27) there. The run reads 0x00A76413 (offset -89,
 width 100, tap 19), and the same case expecting 0x20 in the top nibble fails.
 
 .. list-table::
@@ -599,6 +607,140 @@ width 100, tap 19), and the same case expecting 0x20 in the top nibble fails.
        of a block boundary (20 ns from the control register to the datapath
        measured)
 
+Offsets written over SPI, held requests and cut trainings
+---------------------------------------------------------
+
+A config step ``{"write": "DESKEW_TAP[l][p]", "value": v}`` writes bits 23 to
+16 as the offset of data pair ``p``. The model keeps it, and on a trained or
+joined link it moves the pair from its tap to the frame tap plus the offset,
+limited to 0 to 127. Until ``DESKEW_STEP_NS`` a tap plus
+``DESKEW_TAP_SETTLE_NS`` after the write's arrival it takes both ends as
+possible, for the eye check and for a tap read alike, and it refuses a read of
+the pair's offset in that time. A write to ``p`` = 8, or to the address of a
+pair 9 to 15, changes nothing in the model, so the packets show whether the
+design ignores it.
+
+A ``DESKEW_CONTROL`` write among the config steps must keep the hold bits as
+they are, since holds and releases belong to the deskew step. It can set
+override, and a link that failed its training and has been released then
+joins at the first block boundary after the write, on the frame tap (its lead
+over 25 ps) plus the offsets it keeps: 0 after a board reset, the last ones
+written, or those of the last training that passed. Train bits of a link
+with hold 0 are dropped and change nothing. The model refuses an offset write
+while the link trains, an override join of a link whose data drifts, and
+clearing override on a link that joined by it.
+
+A deskew step with ``"wait": false`` ends after its train request and leaves
+the training running. A later ``{"deskew": {"link": l, "release": true}}``
+reads its result, returns the ADC to data and releases the link. In between,
+``DESKEW_STATUS[l]`` reads state 1 with the failing pairs of the training
+before, from ``DESKEW_REQUEST_NS`` after the request's last rising
+``spi_sclk`` edge, and the result once it can have been reported. A read that
+may meet either change is refused, and a second train request waits for the
+result of the first. On a link whose clock is stopped the training starts
+``ADC_REJOIN_AFTER_START_NS`` after the clock returns. A clock stop
+(``adc_stop``) inside the data sweep of a training ends it as failed with
+every data pair flagged (0x0FF), within ``DESKEW_CUT_REPORT_NS`` of the first
+missing sample, and a stop in any other part of a training is refused. The
+zeros of a stop on a held link lie inside those of the hold.
+
+Every tap counter is at 64 from a board reset until the link start moves the
+frame pair and the data pairs follow it. Before the first training of an
+epoch a read of ``DESKEW_TAP`` therefore expects tap 64 and offset 0 under the
+mask 0xFF007F, for the frame pair up to ``DESKEW_FRAME_TAP_STILL_NS`` after
+``reset_n`` rises and for a data pair up to ``DESKEW_DATA_TAP_STILL_NS``, and
+a later read is refused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Value
+     - Meaning
+   * - ``DESKEW_REQUEST_NS``
+     - 100
+     - last rising ``spi_sclk`` edge of a train request to state 1, from the
+       interface's 0.1 us
+   * - ``DESKEW_DATA_SWEEP_NS``
+     - 72,500 to 134,000
+     - training start to the first and the last moment that are surely in its
+       data sweep, which ran from 72.01 to 134.83 us
+   * - ``DESKEW_CUT_REPORT_NS``
+     - 0 to 5,000
+     - first missing sample of a clock stop in the data sweep to
+       ``DESKEW_STATUS`` reading failed, 1.28 us measured (one monitor window)
+   * - ``DESKEW_FRAME_TAP_STILL_NS``
+     - 82,000
+     - ``reset_n`` rising to the first move of the frame tap, 84.0 us measured
+       after both board resets of ``deskew_board_reset``
+   * - ``DESKEW_DATA_TAP_STILL_NS``
+     - 150,000
+     - ``reset_n`` rising to the first move of a data tap, 156.0 us measured
+   * - ``DESKEW_STEP_NS``
+     - 20
+     - one tap step, ``DIRECTION`` in one ``adcN_clk`` cycle and ``MOVE`` in
+       the next
+   * - ``DESKEW_TAP_SETTLE_NS``
+     - 1,500
+     - the last step of an offset write to ``DESKEW_TAP`` showing the new tap
+       and offset; the 52-tap writes of ``deskew_override`` showed 1.66 us
+       after the control register took them, 1.04 us of it in steps
+
+The testbench compares every DELAYF model with its counter in the deskew
+controller at each falling ADC clock edge once the first board reset has
+ended, and fails on the first difference of each pair. Ten microseconds after
+every board reset ends it requires all 18 DELAYFs and counters at tap 64 and
+prints one line for the reset, and ``tests/test_top.py`` counts these lines
+for ``deskew_board_reset``. The netlist build leaves the check out, since its
+hierarchy is flattened. In a copy of the RTL whose board reset never pulls
+``LOADN`` low, ``deskew_board_reset`` fails with 17 errors: the DELAYF checks
+at both board resets, and two tap reads after the second training that find
+link 0 pair 0 at tap 64 and link 1 pair 2 at 65 where their leads ask for 102
+and 108, because each counter was centred 38 and 43 taps off its DELAYF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What is checked
+     - ``SAMPLES = 16``
+     - ``SAMPLES = 64``
+   * - ``deskew_override``
+     - Pairs 4 and 6 of link 0 at 300 and 2,900 ps fail the training after
+       the board reset, and link 0 stays out. Five offsets are written with
+       override set, two of them to taps 12 and 116, and link 0 joins at the
+       predicted block with every tap and offset read back. Writes to the
+       frame pair and to 0x0069 change no packet and 0x0069 reads 0. Offset
+       -70 stops pair 4 at tap 0 with status bit 4 and IRQ bit 6 while state
+       is still 3, and bit 4 clears when -56 is written back. Pair 7's lead
+       then moves 350 ps and a write follows it under traffic.
+     - 1,051 checks, 512 packets a link, 9 s
+     - 4,123 checks, 2,048 packets a link, 36 s
+   * - ``deskew_requests``
+     - Both links are trained by a request written 100 us after the grid
+       origin, inside the frame training of their link start, and read
+       state 1 at once. A train request with hold 0 on link 0 is dropped. Link
+       1's clock stops 15 us into the data sweep of its training in
+       mid-traffic: state 3, failing pairs 0x0FF, IRQ bit 6, and pairs 2 and 5
+       keep their trained offsets of +20 and -24 (read within 0x10 to 0x1F
+       and 0xE0 to 0xEF). A request while the clock is stopped reads
+       state 1 with 0x0FF, trains after the link start that follows the
+       clock's return, and link 1 joins at block 23 (14 at 64).
+     - 1,620 checks, 800 packets a link, 10 s
+     - 6,420 checks, 3,200 packets a link, 39 s
+   * - ``deskew_board_reset``
+     - All 18 tap counters read 64 before the first training of each epoch,
+       the pairs train to taps 26 to 108, and a board reset in block 10 brings
+       every DELAYF and counter back to 64. The second training centres every
+       pair read on its lead again.
+     - 1,359 checks, 648 packets a link, 13 s
+     - 5,199 checks, 2,568 packets a link, 49 s
+
+Every case passed, with no packet missing or different, in ``pytest -k`` runs of
+``tests/test_top.py`` (the cases' share of ``make tb`` and ``make full-tb``) at
+commit 05c0373. The times are those of the simulation alone, and the model
+adds about a second.
+
 Deskew at unit level
 --------------------
 
@@ -626,7 +768,8 @@ clock cycle. The figures the model needs are these.
    * - probe period
      - ``PROBE_SAMPLES`` samples, 1,024 in the product
 
-A few cases cut a pattern training short or time a soft reset to the cycle.
+A few cases cut a pattern training short, time a soft reset to the cycle or
+join a failed link by override.
 
 .. list-table::
    :header-rows: 1
@@ -648,13 +791,20 @@ A few cases cut a pattern training short or time a soft reset to the cycle.
    * - dropout at tap 60, frame centre 100
      - every lead at 2,500 ps, the link retrains once and joins with the frame
        tap within 2 of 100
+   * - pair 2 below the range, then override
+     - Pair 2 at 300 ps fails the training. Its offset of -52 is written,
+       override is set and the link joins with every sample matching. Offset
+       -70 then puts pair 2 at tap 0, still inside its eye, with status bit 4
+       and exactly one interrupt, and writing -52 back clears the bit. Before
+       the deskew interrupt rose with each alarm on its own, the case saw no
+       interrupt, because the failed state already held the alarm high.
 
 The clock-stop case brings the clock monitor in only after it first reports a
 steady clock, so the first link start keeps the 1,900-sample timing of the
 other cases. The ADC samples run to 16,384 for the two cut cases, which join
 about 11,500 samples in.
 
-The script runs 25 cases and a planted fault. Three of them are kept as
+The script runs 26 cases and a planted fault. Three of them are kept as
 expected failures, each of which must fail with exactly its one error, and the
 script fails when one of them passes or fails otherwise:
 

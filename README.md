@@ -35,7 +35,7 @@ The one test command is
 
 which `.ci/run` calls after installing whatever is missing. It lints the RTL
 with Verilator and Yosys (`read_slang`), runs the model and flow tests, the 19
-unit testbenches, the top-level testbench on all 24 cases at the short-frame
+unit testbenches, the top-level testbench on all 27 cases at the short-frame
 build (`SAMPLES = 16`) against the model (the three output-link reset cases at
 two transmit divider seeds), the four-state run under Icarus 13, synthesizes
 the whole product (`SAMPLES = 64`) with `synth_ecp5`, checks the pin plan
@@ -67,8 +67,12 @@ generated file and is never committed.
 Release 1.0, the complete grade 8 product, was made from commit d77bea0: its
 full-size runs come from `make full` on a clean clone of that commit, and its
 short-frame runs from `make test` at the same commit. Later commits add
-documents, run records and the tests of `tests/cases/deskew_offset_range.json`
-and `tb/unit/dbfn_delayf`, without changing the RTL or the model. Commits are
+documents, run records, the tests of `tests/cases/deskew_offset_range.json`
+and `tb/unit/dbfn_delayf`, the top-level deskew cases `deskew_override`,
+`deskew_requests` and `deskew_board_reset` with the model's support for them,
+and one RTL change: each deskew alarm now sets `IRQ_STATUS` bit 6 on its own
+rise (design review row DR-23). The release figures below were not run again
+after it, except where a row names a later commit. Commits are
 those of this repository's main branch. `make full` exits non-zero only
 because grade 7 misses (known issue 1).
 
@@ -81,7 +85,7 @@ because grade 7 misses (known issue 1).
 | Isolation in the RTL, from the packets at the pins | the same | 72.54, 74.53, 72.46 dB at `SAMPLES = 64`; 71.80, 73.82, 72.32 dB at 16 | `make full` and `make test`, commit d77bea0 |
 | Tone landing | predicted beam and subband | met in the model (8 tones) and in the RTL (tone cases) | `tests/model/test_landing.py`, `make test` |
 | Latency, slot 127 at the largest coarse delay | below 500 us, the same after every reset | 346.76 us (`P` = 173.8775 us measured on every packet); every packet of every case leaves at the same offset from its slot's grid cycle, after board, datapath, ADC link and output-link resets and on both divider phases | `make full`, commit d77bea0 |
-| Per-pair deskew | leads of 400 to 2,775 ps per pair covered, an alarm and the link kept out beyond it | leads spread across the range on every pair with drift, a retrain in mid-traffic, tracking of a 16-tap drift and a lead outside the range (alarm, link out and flagged) match the model at both sizes; unit tests of the review rows DR-16 to DR-30 pass but for one cut-eye width (known issue 7) | `make full` and `make test`, commit d77bea0 |
+| Per-pair deskew | leads of 400 to 2,775 ps per pair covered, an alarm and the link kept out beyond it | leads spread across the range on every pair with drift, a retrain in mid-traffic, tracking of a 16-tap drift and a lead outside the range (alarm, link out and flagged) match the model at both sizes; unit tests of the review rows DR-16 to DR-30 pass but for one cut-eye width (known issue 7); offsets written over SPI with override, train requests with hold 0, during a link start and with the clock stopped, a clock stop in the data sweep, and a board reset after the taps have moved match at both sizes | `make full` and `make test`, commit d77bea0; `deskew_override`, `deskew_requests` and `deskew_board_reset` at commit 05c0373 (verification document, section on offsets written over SPI) |
 | Each domain reset alone in mid-traffic | the specification's behaviour, other domains untouched | control, datapath, ADC link 0 and 1, output link 0 and 1, both output links and SPI: each matches the model, with an access right after the reset | `make test` and `make full`, commit d77bea0 |
 | Timing, speed grade 8 | every clock and hold met on the committed seed and at least one of three others | met on all four seeds: `dp_clk` 100.80, 104.07, 107.56, 103.03 MHz, every other clock with 30 % or more to spare; no hold violation reported (the hold probe shows the check runs); every routed crossing within its bound; the bitstream packs | `make full` (`pnr`), commit d77bea0, `runs/pnr_grade8` |
 | Timing, speed grade 7 | the same, for release two | missed: `dp_clk` 89.48, 95.92, 91.31, 93.84 MHz | `make full` (`pnr7`), commit d77bea0, `runs/pnr_grade7` |
@@ -160,11 +164,19 @@ Each item stays here until a run shows it fixed.
    static skew margin is gone below 23 ps a tap). The model refuses leads
    within a tap of the range ends, so the exact ends (400 and 2,775 ps) run
    at unit level only. Pattern training has no fixed length, and the model
-   polls its result after a measured window. A training cut short by a
-   stopped clock is tested at unit level only, and the override mode of
-   `DESKEW_CONTROL` (taps written over SPI) is not tested at any level.
-   The deskew review's top-level tests of rows DR-17 and DR-18 are not built
-   (their unit tests pass).
+   polls its result after a measured window. It models a clock stop during a
+   training only inside the data sweep, and a link soft reset during a
+   training runs at unit level only. A loss of PLL lock, which resets the taps
+   as the board reset does, is not run at any level. The model does not place
+   the tracking probes, which move the frame pair half its eye away for
+   3.8 us in every 44.8 us, so a read of the frame pair's tap on a tracking
+   link (`DESKEW_TAP[l][8]`, `DESKEW_STATUS` bits 30 to 24) passes only when
+   it misses a probe. `deskew_spread`, `deskew_tracking` and
+   `deskew_offset_range` hold seven such reads, which miss the probes at both
+   sizes as the cases stand. An offset written while its link trains,
+   override cleared on a link that joined by it, and an override join of a
+   link whose data drifts are not modelled, and the outcome of the first is
+   taken from the RTL only.
 9. **Budget lines over:** the receive links with deskew take 4,513 LUT4
    against the plan's 2,600 for receive, deskew and coarse delay of both
    links (the deskew controller alone is 1,556 LUT4 a link,
