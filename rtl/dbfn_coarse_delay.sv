@@ -73,20 +73,33 @@ module dbfn_coarse_delay (
   // Delay memory
   // The read of element e is issued one cycle after its write, while the
   // write port has moved on to element e+1, so a delay of 0 returns the
-  // sample just written and the two ports never meet on one address.
-  (* ram_style = "block" *) logic [16:0] memory [1024];
+  // sample just written. The element count only repeats at the first frame
+  // marker, where the delays are still 0, and reads wait for the clear, so
+  // the two ports never meet. no_rw_check drops the collision bypass that
+  // yosys would put after the EBR. The check below guards it in simulation.
+  (* ram_style = "block", no_rw_check *) logic [16:0] memory [1024];
+  logic [9:0]  write_address;
   logic [9:0]  read_address;
   logic [16:0] read_word;
 
+  assign write_address = clearing ? clear_address : {element, write_sample};
+
   always_ff @(posedge clk) begin
-    if (clearing) memory[clear_address] <= '0;
-    else          memory[{element, write_sample}] <= write_word;
+    memory[write_address] <= clearing ? '0 : write_word;
   end
 
   always_ff @(posedge clk) begin
     read_address <= {element, write_sample - active_delay[element]};
-    read_word    <= memory[read_address];
+    if (!clearing) read_word <= memory[read_address];
   end
+
+`ifndef SYNTHESIS
+  // Delay memory port collision
+  always @(posedge clk) begin
+    if (!rst && !clearing && write_address == read_address)
+      $error("coarse delay: read and write meet at address %0d", read_address);
+  end
+`endif
 
   // Output register
   always_ff @(posedge clk) begin

@@ -75,18 +75,29 @@ module dbfn_framer #(
   record_t     load, ready, send;
   logic        load_valid, ready_valid;
   logic        load_sat;
-  logic [23:0] buffer [128];
+  logic [6:0]  buf_waddr;
   logic [6:0]  buf_raddr;
+  logic        buf_read;
   logic [23:0] buf_q;
   logic        my_sample;
 
+  // Samples of packet j+1 go into the half of their slot's low bit while
+  // packet j is read from the other half, and only payload reads are enabled,
+  // so the two ports never meet. no_rw_check keeps yosys from adding its
+  // collision bypass after the EBR, which costs a LUT after 5 ns of clock to
+  // data. The check below the payload reads stands guard in simulation.
+  (* no_rw_check *) logic [23:0] buffer [128];
+
   assign my_sample = smp_valid && smp_link == LINK;
+  assign buf_waddr = {load.slot[0], smp_index};
 
   always_ff @(posedge clk) begin
-    if (my_sample) buffer[{load.slot[0], smp_index}] <= smp_data;
+    if (my_sample) buffer[buf_waddr] <= smp_data;
   end
 
-  always_ff @(posedge clk) buf_q <= buffer[buf_raddr];
+  always_ff @(posedge clk) begin
+    if (buf_read) buf_q <= buffer[buf_raddr];
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -170,7 +181,18 @@ module dbfn_framer #(
     end
   end
 
+  // The third read of a pair would fetch the even sample again, and its word
+  // is never used, so it is left out with every read past the payload.
   assign buf_raddr = {send.slot[0], pair[4:0], phase == 2'd1};
+  assign buf_read  = reading && send.valid && phase != 2'd2 && pair < PAIRS;
+
+`ifndef SYNTHESIS
+  // Buffer port collision
+  always @(posedge clk) begin
+    if (!rst && my_sample && buf_read && buf_waddr == buf_raddr)
+      $error("framer %0d: buffer read and write meet at address %0d", LINK, buf_raddr);
+  end
+`endif
 
   always_ff @(posedge clk) begin
     if (read_odd_q) odd_sample  <= buf_q;
@@ -247,10 +269,5 @@ module dbfn_framer #(
       else                                           tx_word <= a_word;
     end
   end
-
-  // verilator lint_off UNUSEDSIGNAL
-  logic unused;
-  assign unused = ^{pair[5], PAIRS};
-  // verilator lint_on UNUSEDSIGNAL
 
 endmodule

@@ -65,18 +65,25 @@ module dbfn_pfb (
   // History read
   // Word bits 16t+15 to 16t hold the sample of frame m-t at this position
   // when read in frame m+1.
-  // The read takes the EBR output register as well, because the read data
+  // The read takes a second register after the EBR, because the read data
   // otherwise costs 4 ns of the cycle on its way to the multipliers.
-  (* ram_style = "block" *) logic [16*TAPS-1:0] history [256];
+  // A position is written two cycles after its read, and only from the first
+  // frame marker on, when the position count steps once a cycle. Reads wait
+  // for the clear. The two ports therefore never meet, and no_rw_check drops
+  // the collision bypass that yosys would put after the EBR. The check below
+  // guards it in simulation.
+  (* ram_style = "block", no_rw_check *) logic [16*TAPS-1:0] history [256];
   logic [16*TAPS-1:0] history_read;
   logic [16*TAPS-1:0] history_word;
   logic [15:0]        read_sample;
   logic [7:0]         read_position;
   logic [15:0]        written_sample;
   logic [7:0]         written_position;
+  logic               read_live;
+  logic               written_live;
 
   always_ff @(posedge clk) begin
-    history_read     <= history[position];
+    if (!clearing) history_read <= history[position];
     history_word     <= history_read;
     read_sample      <= sample;
     read_position    <= position;
@@ -84,11 +91,37 @@ module dbfn_pfb (
     written_position <= read_position;
   end
 
-  // History write, one frame older
-  always_ff @(posedge clk) begin
-    if (clearing) history[clear_address] <= '0;
-    else history[written_position] <= {history_word[16*(TAPS-1)-1:0], written_sample};
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      read_live    <= 1'b0;
+      written_live <= 1'b0;
+    end else begin
+      read_live    <= running;
+      written_live <= read_live;
+    end
   end
+
+  // History write, one frame older
+  // Before the first frame every word is zero and would be written back as
+  // zero, so those writes are left out.
+  logic [7:0] write_position;
+  logic       write_enable;
+
+  assign write_position = clearing ? clear_address : written_position;
+  assign write_enable   = clearing || written_live;
+
+  always_ff @(posedge clk) begin
+    if (write_enable)
+      history[write_position] <= clearing ? '0 : {history_word[16*(TAPS-1)-1:0], written_sample};
+  end
+
+`ifndef SYNTHESIS
+  // History port collision
+  always @(posedge clk) begin
+    if (!rst && write_enable && !clearing && write_position == position)
+      $error("filter bank: history read and write meet at position %0d", position);
+  end
+`endif
 
   // Coefficient ROM
   `include "dbfn_pfb_coeffs.svh"
