@@ -73,9 +73,10 @@ module dbfn_coarse_delay (
   // Delay memory
   // The read of element e is issued one cycle after its write, while the
   // write port has moved on to element e+1, so a delay of 0 returns the
-  // sample just written. The element count only repeats at the first frame
-  // marker, where the delays are still 0, and reads wait for the clear, so
-  // the two ports never meet. no_rw_check drops the collision bypass that
+  // sample just written. The element count can only repeat at the first
+  // frame marker, and the delays are still 0 then, which keeps the read a
+  // sample behind the write. Reads wait for the clear. The two ports
+  // therefore never meet, and no_rw_check drops the collision bypass that
   // yosys would put after the EBR. The check below guards it in simulation.
   (* ram_style = "block", no_rw_check *) logic [16:0] memory [1024];
   logic [9:0]  write_address;

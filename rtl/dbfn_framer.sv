@@ -81,11 +81,13 @@ module dbfn_framer #(
   logic [23:0] buf_q;
   logic        my_sample;
 
-  // Samples of packet j+1 go into the half of their slot's low bit while
-  // packet j is read from the other half, and only payload reads are enabled,
-  // so the two ports never meet. no_rw_check keeps yosys from adding its
-  // collision bypass after the EBR, which costs a LUT after 5 ns of clock to
-  // data. The check below the payload reads stands guard in simulation.
+  // Samples of packet j+1 go into the half named by the low bit of their slot
+  // while packet j is read from the other half. Only the payload reads of a
+  // data packet are enabled, and they end before the record of packet j+2
+  // moves the writes into that half, so the two ports never meet.
+  // no_rw_check keeps yosys from putting its collision bypass after the EBR,
+  // a LUT after 5 ns of clock to data. The check after buf_read guards this
+  // in simulation.
   (* no_rw_check *) logic [23:0] buffer [128];
 
   assign my_sample = smp_valid && smp_link == LINK;
@@ -181,8 +183,8 @@ module dbfn_framer #(
     end
   end
 
-  // The third read of a pair would fetch the even sample again, and its word
-  // is never used, so it is left out with every read past the payload.
+  // The third read of a pair would only fetch the even sample again, so it is
+  // left out, as is every read past the payload.
   assign buf_raddr = {send.slot[0], pair[4:0], phase == 2'd1};
   assign buf_read  = reading && send.valid && phase != 2'd2 && pair < PAIRS;
 
