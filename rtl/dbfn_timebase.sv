@@ -196,6 +196,8 @@ module dbfn_timebase #(
   logic [31:0] distance_open;
   logic [31:0] distance_close;
   logic        window_zero;
+  logic        window_one;
+  logic [31:0] window_early;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -203,11 +205,15 @@ module dbfn_timebase #(
       distance_open  <= '0;
       distance_close <= '0;
       window_zero    <= 1'b1;
+      window_one     <= 1'b0;
+      window_early   <= '0;
     end else begin
       period_last    <= cfg_pps_period - 32'd1;
       distance_open  <= cfg_pps_period - cfg_pps_window - 32'd1;
       distance_close <= cfg_pps_period + cfg_pps_window;
       window_zero    <= cfg_pps_window == 32'd0;
+      window_one     <= cfg_pps_window == 32'd1;
+      window_early   <= cfg_pps_window - 32'd2;
     end
   end
 
@@ -222,6 +228,8 @@ module dbfn_timebase #(
   logic [31:0] distance;
   logic        ticks_beyond;
   logic        wrap_ahead;
+  logic        window_ahead;
+  logic        relock_due;
   logic        seconds_pending;
   logic [31:0] seconds_value;
 
@@ -242,17 +250,23 @@ module dbfn_timebase #(
   // cycle before it, so that its tick can read 0 in grid cycle 0.
   assign counting     = grid_running || grid_start;
   assign wrap         = grid_running && (wrap_ahead || ticks_beyond);
-  assign accept       = counting && pps_edge && locked && (late_zone || early_zone);
+  // A lock or a candidate is only ever taken while counting, so the edge
+  // decisions need not wait for grid_start.
+  assign accept       = pps_edge && locked && (late_zone || early_zone);
   assign early_accept = accept && !late_zone;
-  assign spurious     = counting && pps_edge && locked && !(late_zone || early_zone);
-  assign lock_now     = counting && pps_edge && !locked && candidate && distance_window;
+  assign spurious     = pps_edge && locked && !(late_zone || early_zone);
+  assign lock_now     = pps_edge && !locked && candidate && distance_window;
   assign second_event = wrap || early_accept || lock_now;
   assign to_zero      = wrap || accept || lock_now;
 
   // The check of a second is seen in the cycle whose tick reads PPS_WINDOW.
-  assign check_now    = (locked || lock_now) && (to_zero ? window_zero : ticks_plus_one == cfg_pps_window);
+  // window_ahead and relock_due are worked out a cycle ahead to keep the
+  // 32-bit tick compare and the relock compare off this path. A write to
+  // PPS_WINDOW or PPS_RELOCK therefore reaches the check one or two cycles
+  // later than it would otherwise.
+  assign check_now    = (locked || lock_now) && (to_zero ? window_zero : window_ahead);
   assign missing_now  = check_now && !(accepted || accept || lock_now);
-  assign relock_now   = missing_now && 9'(missing_run) + 9'd1 >= 9'(cfg_pps_relock);
+  assign relock_now   = missing_now && relock_due;
 
   assign ticks_plus_one = ticks + 32'd1;
   assign ticks_next     = (to_zero || !grid_running) ? 32'd0 : ticks_plus_one;
@@ -267,6 +281,8 @@ module dbfn_timebase #(
       seconds            <= '0;
       ticks_beyond       <= 1'b0;
       wrap_ahead         <= 1'b0;
+      window_ahead       <= 1'b0;
+      relock_due         <= 1'b0;
       seconds_pending    <= 1'b0;
       seconds_value      <= '0;
       locked             <= 1'b0;
@@ -286,6 +302,7 @@ module dbfn_timebase #(
       seconds      <= seconds_next;
       ticks_beyond <= grid_running && ticks > period_last;
       wrap_ahead   <= (to_zero || !grid_running) ? period_last == '0 : ticks_plus_one == period_last;
+      window_ahead <= (to_zero || !grid_running) ? window_one : ticks == window_early;
 
       // SECONDS write waits for the next second
       if (seconds_we) begin
@@ -300,11 +317,19 @@ module dbfn_timebase #(
         late_zone  <= !window_zero;
         early_zone <= 1'b0;
       end else begin
-        if (ticks_plus_one == cfg_pps_window) late_zone  <= 1'b0;
+        if (window_ahead)                     late_zone  <= 1'b0;
         if (ticks_plus_one == distance_open)  early_zone <= 1'b1;
       end
 
-      // Lock and missing seconds
+      // Lock and missing seconds. relock_due follows the value that
+      // missing_run takes.
+      if (lock_now || (check_now && (!missing_now || relock_now)))
+        relock_due <= cfg_pps_relock <= 8'd1;
+      else if (check_now)
+        relock_due <= 9'(missing_run) + 9'd2 >= 9'(cfg_pps_relock);
+      else
+        relock_due <= 9'(missing_run) + 9'd1 >= 9'(cfg_pps_relock);
+
       if (check_now) begin
         accepted <= 1'b0;
         if (!missing_now)    missing_run <= '0;
@@ -371,7 +396,9 @@ module dbfn_timebase #(
   assign issue    = state == ARMED && !cmd_disarm && block_next && due_next;
 
   logic [1:0]  state_n;
+  logic [1:0]  state_next;
   logic [3:0]  refusal_n;
+  logic [3:0]  refusal_next;
   logic        commit_busy_n;
   logic        arm_held_n;
   logic [31:0] arm_held_data_n;
@@ -443,8 +470,7 @@ module dbfn_timebase #(
     if (arm_apply) begin
       arm_next_block_n = arm_held_data[31];
       armed_second_n   = arm_held_data[30:0];
-      if (held_passed) refusal_n = 4'd5;
-      else             state_n   = ARMED;
+      state_n          = ARMED;
     end
 
     if (cmd_disarm) begin
@@ -457,6 +483,17 @@ module dbfn_timebase #(
     if (grid_switch)                              state_n = SWITCHING;
     else if (read_switched && state == SWITCHING) state_n = IDLE;
   end
+
+  // Arm of a second already passed
+  // The 31-bit compare settles late, so its outcome is laid over the rest of
+  // the cycle's decision. Its refusal overrides any other of that cycle, and
+  // the state stays as it was unless a disarm or a switch marker moves it.
+  logic apply_sets_state;
+
+  assign apply_sets_state = arm_apply && !cmd_disarm && !grid_switch
+                         && !(read_switched && state == SWITCHING);
+  assign state_next   = apply_sets_state && held_passed ? state : state_n;
+  assign refusal_next = arm_apply && held_passed ? 4'd5 : refusal_n;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -471,8 +508,8 @@ module dbfn_timebase #(
       commit_req      <= 1'b0;
       commit_sched_id <= '0;
     end else begin
-      state          <= state_n;
-      refusal        <= refusal_n;
+      state          <= state_next;
+      refusal        <= refusal_next;
       commit_busy    <= commit_busy_n;
       arm_held       <= arm_held_n;
       arm_held_data  <= arm_held_data_n;
@@ -486,5 +523,34 @@ module dbfn_timebase #(
 
   assign change_state   = state;
   assign change_refusal = refusal;
+
+`ifndef SYNTHESIS
+  // Flags kept a cycle ahead against the compares they replace. The window and
+  // relock flags are checked once their settings have held for three cycles.
+  logic [31:0] window_last;
+  logic [7:0]  relock_last;
+  logic        settings_same;
+  logic [1:0]  settings_held;
+
+  assign settings_same = window_last == cfg_pps_window && relock_last == cfg_pps_relock;
+
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      settings_held <= '0;
+    end else begin
+      window_last <= cfg_pps_window;
+      relock_last <= cfg_pps_relock;
+      if (!settings_same)              settings_held <= '0;
+      else if (settings_held != 2'd3) settings_held <= settings_held + 2'd1;
+
+      if (settings_same && settings_held == 2'd3) begin
+        if (window_ahead != (ticks_plus_one == cfg_pps_window))
+          $error("timebase: window_ahead is %b against the compare", window_ahead);
+        if (relock_due != (9'(missing_run) + 9'd1 >= 9'(cfg_pps_relock)))
+          $error("timebase: relock_due is %b against the compare", relock_due);
+      end
+    end
+  end
+`endif
 
 endmodule
