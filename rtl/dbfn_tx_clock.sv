@@ -46,6 +46,7 @@ module dbfn_tx_clock (
   logic [1:0] dp_seen;
   logic [1:0] link_seen;
   logic [5:0] window_count;
+  logic       window_end;
   logic       window_coincident;
   logic       window_dp_moved;
   logic       window_link_moved;
@@ -81,6 +82,7 @@ module dbfn_tx_clock (
       dp_seen           <= '0;
       link_seen         <= '0;
       window_count      <= '0;
+      window_end        <= 1'b0;
       window_coincident <= 1'b0;
       window_dp_moved   <= 1'b0;
       window_link_moved <= 1'b0;
@@ -90,7 +92,8 @@ module dbfn_tx_clock (
       dp_seen      <= {dp_seen[0], dp_half};
       link_seen    <= {link_seen[0], link_toggle};
       window_count <= window_count + 1'b1;
-      if (window_count == '1) begin
+      window_end   <= window_count == 6'd62;
+      if (window_end) begin
         phase_wrong       <= window_coincident;
         phase_valid       <= window_dp_moved && window_link_moved;
         window_coincident <= 1'b0;
