@@ -97,7 +97,7 @@ module dbfn_coarse_delay (
 `ifndef SYNTHESIS
   // Delay memory port collision
   always @(posedge clk) begin
-    if (!rst && !clearing && write_address == read_address)
+    if (!clearing && write_address == read_address)
       $error("coarse delay: read and write meet at address %0d", read_address);
   end
 `endif

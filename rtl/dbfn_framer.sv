@@ -191,7 +191,7 @@ module dbfn_framer #(
 `ifndef SYNTHESIS
   // Buffer port collision
   always @(posedge clk) begin
-    if (!rst && my_sample && buf_read && buf_waddr == buf_raddr)
+    if (my_sample && buf_read && buf_waddr == buf_raddr)
       $error("framer %0d: buffer read and write meet at address %0d", LINK, buf_raddr);
   end
 `endif

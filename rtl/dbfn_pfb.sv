@@ -118,7 +118,7 @@ module dbfn_pfb (
 `ifndef SYNTHESIS
   // History port collision
   always @(posedge clk) begin
-    if (!rst && write_enable && !clearing && write_position == position)
+    if (write_enable && !clearing && write_position == position)
       $error("filter bank: history read and write meet at position %0d", position);
   end
 `endif
