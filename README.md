@@ -119,7 +119,11 @@ Each item stays here until a run shows it fixed.
    grade 7: the router (117.54 MHz) and the framers (128.70 MHz), where each
    EBR read has no register of its own and a read-write bypass LUT follows
    it, and the timebase (113.21 MHz), whose PPS window check is too deep.
-   Release two has not been prepared beyond these runs.
+   With the bypass removed and the window check kept a cycle ahead
+   (`make ooc` at commit cccdaeb, `runs/ooc_transmit_control`), the framers
+   reach 142.03 MHz, but the control unit still misses at 129.68 MHz, on the
+   31-bit compare of an armed second with the seconds count. The full device
+   has not been placed again since.
 2. **Thin `dp_clk` margin at grade 8**: 0.8 % on the committed seed
    (100.80 MHz). The worst paths start at a block-marker flop that synthesis
    shares between the four weight lanes and at a receive FIFO level feeding
