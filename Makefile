@@ -24,7 +24,7 @@ RTL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
 LPF := $(sort $(wildcard constraints/*.lpf))
 PRIMITIVES := $(sort $(wildcard tb/primitives/*.v tb/primitives/*.sv))
 
-.PHONY: all test lint model-test unit tb fourstate synth pack pins mutation pnr full full-tb coverage netlist-smoke pnr7 eclk-reach isolation clean FORCE
+.PHONY: all test lint model-test unit tb fourstate fourstate-build fourstate-plant fourstate-long synth pack pins mutation pnr full full-tb coverage netlist-smoke pnr7 eclk-reach isolation clean FORCE
 
 all: test
 
@@ -64,16 +64,36 @@ full-tb:
 	$(PYTHON) -m pytest -q -m full tests/test_top.py
 
 # Four-state run of the top level under Icarus
+# The planted run must report every watched output unknown before the real run counts.
 FOURSTATE_PLUSARGS ?=
+FOURSTATE_VVP := $(BUILD)/fourstate/tb_fourstate.vvp
+FOURSTATE_WATCHED := link0_clk link0_data link1_clk link1_data interrupt "spi_miso output enable" spi_miso
 
-fourstate:
+fourstate-build:
 	@mkdir -p $(BUILD)/fourstate
-	$(IVERILOG) -g2012 -Irtl -s tb_fourstate -o $(BUILD)/fourstate/tb_fourstate.vvp \
+	$(IVERILOG) -g2012 -Irtl -s tb_fourstate -o $(FOURSTATE_VVP) \
 	  $(PRIMITIVES) $(RTL) tb/fourstate/tb_fourstate.sv > $(BUILD)/fourstate/build.log 2>&1 \
 	  || { cat $(BUILD)/fourstate/build.log; exit 1; }
-	$(VVP) -n $(BUILD)/fourstate/tb_fourstate.vvp $(FOURSTATE_PLUSARGS) > $(BUILD)/fourstate/run.log 2>&1; \
+
+fourstate-plant: fourstate-build
+	$(VVP) -n $(FOURSTATE_VVP) +plant > $(BUILD)/fourstate/plant.log 2>&1 || true
+	grep -q "^tb_fourstate FAILED" $(BUILD)/fourstate/plant.log \
+	  || { cat $(BUILD)/fourstate/plant.log; echo "fourstate: the planted run did not fail"; exit 1; }
+	@for name in $(FOURSTATE_WATCHED); do \
+	  grep -qx "unknown: $$name" $(BUILD)/fourstate/plant.log \
+	    || { echo "fourstate: planted unknown on $$name not reported"; exit 1; }; \
+	done
+	@echo "fourstate: every planted unknown reported"
+
+fourstate: fourstate-plant
+	$(VVP) -n $(FOURSTATE_VVP) $(FOURSTATE_PLUSARGS) > $(BUILD)/fourstate/run.log 2>&1; \
 	  status=$$?; cat $(BUILD)/fourstate/run.log; test $$status -eq 0
 	grep -q "^tb_fourstate PASSED" $(BUILD)/fourstate/run.log
+
+fourstate-long: fourstate-plant
+	$(VVP) -n $(FOURSTATE_VVP) +long > $(BUILD)/fourstate/long.log 2>&1; \
+	  status=$$?; cat $(BUILD)/fourstate/long.log; test $$status -eq 0
+	grep -q "^tb_fourstate PASSED" $(BUILD)/fourstate/long.log
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: SHA_INPUTS = $(RTL) rtl/dbfn_pfb_coeffs.svh flow/synth.tcl
@@ -128,7 +148,7 @@ isolation:
 
 # Every result outside CI, each run even when another fails
 full:
-	$(MAKE) -k pnr pnr7 full-tb coverage netlist-smoke fourstate eclk-reach isolation
+	$(MAKE) -k pnr pnr7 full-tb coverage netlist-smoke fourstate fourstate-long eclk-reach isolation
 
 # Everything continuous integration runs
 test: lint model-test unit tb fourstate synth pack mutation
