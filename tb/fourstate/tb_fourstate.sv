@@ -718,7 +718,7 @@ module tb_fourstate #(
     wait_traffic(1'b1);
 
     // Ten missing reference edges. The PLL sees the long period at the next
-    // edge, drops its lock and locks again 18 edges later.
+    // edge, drops its lock and locks again 17 edges later.
     stage_begin("loss of PLL lock");
     pause_reference(10);
     wait (dut.pll_locked === 1'b0);
