@@ -706,42 +706,18 @@ register that misses its reset can still look defined. The four-state run
 (``tb/fourstate/tb_fourstate.sv``) simulates the whole top level at
 ``SAMPLES`` 16 under Icarus 13 instead, where every register of the design
 starts as ``x``, and checks that no output the board depends on is unknown
-once the design is out of reset. It has its own small top and drives the pins
-much like the top-level testbench: ``ref_clk`` runs from time zero, ``reset_n`` is low for
-the first microsecond, both ADC boards send a counting pattern with the frame
-pair at ``0xFF00``, ``pps`` stays low and ``spi_cs_n`` is high between
-transfers. The testbench initialises no design register. The primitive models
-in ``tb/primitives`` start at their configuration values, as the device does.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Command
-     - Simulated
-     - Wall time
-     - Result
-   * - idle packets
-     - ``make fourstate`` (part of ``make test``)
-     - 242.8 us
-     - 2 min 42 s
-     - 96,143 checks, no unknown value
-   * - data packets
-     - ``make fourstate FOURSTATE_PLUSARGS=+schedule``
-     - 216.0 us
-     - 2 min 33 s
-     - 85,660 checks, no unknown value
-
-"After reset" starts at the first moment after ``reset_n`` rises at which the
-control domain's reset (``ctl_rst``) is low. That is two ``ctl_clk`` edges
-after ``reset_n`` is high with the PLL locked, 1.04 us into the run. From
-that moment every other domain is either held in reset by a control register
-or already running, and its outputs must be defined in both cases, so we give
-no domain a start-up allowance. The check covers the datapath's 2,048-cycle
-clear, the shared transmit edge-clock sequence and phase check, and the
-first packets without a gap. It stays armed to the end of the run, through
-both soft resets. Every signal below is checked at that moment and again after
-every change (after ``#0``, so that a pin's continuous assignment has settled).
+through and after every reset that the specification lists. It has its own
+small top and drives the pins much like the top-level testbench. ``ref_clk``
+runs from time zero and ``reset_n`` is low for the first microsecond. Both ADC
+boards send a counting pattern, with every pair 1,600 ps ahead of the
+clock-centred position (the board's nominal lead, which tap 64 cancels) and
+the frame pair at ``0xFF00``. ``pps`` rises 5 ns after every 750th reference
+edge and stays high for 1 us, and the run writes ``PPS_PERIOD`` as 3,000 ticks
+and ``PPS_WINDOW`` as 100 so that one of its seconds is 30 us. Every eighth
+second has no pulse, and a spurious pulse follows every eighth pulse by 12 us.
+``spi_cs_n`` is high between transfers. The testbench initialises no design
+register. The primitive models in ``tb/primitives`` start at their
+configuration values, as the device does.
 
 .. list-table::
    :header-rows: 1
@@ -753,7 +729,7 @@ every change (after ``#0``, so that a pin's continuous assignment has settled).
    * - ``spi_miso``
      - 0 or 1 while ``spi_cs_n`` is low, ``z`` while it is high
    * - output enable of ``spi_miso``
-     - the inverse of ``spi_cs_n``
+     - 0 or 1, and the inverse of ``spi_cs_n``
    * - interrupt (``irq_active_n`` in ``dbfn_top``)
      - 0 or 1
    * - ``irq_n`` (open drain, no pull-up in the testbench)
@@ -762,43 +738,242 @@ every change (after ``#0``, so that a pin's continuous assignment has settled).
        transmit clock up, output links up
      - 0 or 1
 
-The run goes through the steps below and fails if it has not finished after
-400 us of simulated time:
+The check is armed at the first moment after ``reset_n`` rises at which the
+control domain's reset (``ctl_rst``) is low. That is two ``ctl_clk`` edges
+after ``reset_n`` is high with the PLL locked, 1.04 us into the run. From
+that moment every other domain is either held in reset by a control register
+or already running, and its outputs must be defined in both cases, so we give
+no domain a start-up allowance. The check then stays armed to the end of the
+run, so every later reset is checked while it is asserted as well as after it
+ends, a loss of PLL lock with its stopped clocks included. Every signal is
+checked when the check is armed and again after every change (after ``#0``,
+so that a pin's continuous assignment has settled).
 
-#. Board reset, control release, datapath release and both output links up
-   (4.46 us).
-#. SPI read of ``ID``, write and read back of ``IRQ_ENABLE`` (all six
-   interrupts enabled), then two packets on each link. The first packets
-   leave about 72 us into the run.
-#. ``SOFT_RESET`` bit 3 in mid-traffic. The run waits for link 0 to go
-   silent at the next block start and to come up again a block later, and
-   for two more packets from it.
-#. ``SOFT_RESET`` bit 0 in mid-traffic. ``dp_rst`` must be asserted when the
-   transfer ends, and the run waits for the grid to restart and for two
-   packets on each link, then reads ``ID`` again.
+Stages
+~~~~~~
 
-A packet is found on the pins by its first four words. With ``+schedule`` the
-run also loads slots 0 and 16 of each link, commits and arms the change for
-the next block, waits for a data packet (valid bit set) on each link before
-the output-link reset, and for another on link 0 after it.
+The run goes through the stages below in order. Each one starts when the
+previous one has ended, and it fails the run if it has not ended within
+400 us of simulated time or if no check ran in it. A reset written over SPI
+is followed at once by an SPI access. The short run leaves out the stages
+marked long, so the ADC links stay held and untrained and its packets
+carry zero samples, and it ends after the loss of PLL lock.
 
-Nothing was unknown in either run, not even before the check is armed. The
-link pins are defined from time zero because the gearbox models start at
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - What the run does
+     - Ends when
+   * - board reset
+     - releases ``reset_n``, enables all seven interrupts, sets the PPS
+       timing and commits a schedule of slots 0 and 16 on each link, armed
+       for the next block; in the long run it first puts both ADCs in deskew
+       mode and writes ``DESKEW_CONTROL`` as 0x33 (hold and train both links)
+     - a data packet on each link
+   * - output link 0
+     - ``SOFT_RESET`` bit 3; while the link is silent it commits a second
+       schedule (slots 5 and 21 added) armed for the second after next
+     - link 0 silent and up again, two packets on it
+   * - control
+     - ``SOFT_RESET`` bit 5, then ``IRQ_ENABLE`` must read 0 and ``GAIN`` 16;
+       interrupts cleared and enabled again
+     - the last access
+   * - SPI
+     - a ``GAIN`` write cut after 55 clocks and one cut after 12, each
+       followed by a read of 16
+     - the last read
+   * - output link 1
+     - ``SOFT_RESET`` bit 4
+     - link 1 silent and up again, two packets on it
+   * - both output links
+     - ``SOFT_RESET`` bits 3 and 4 in one write; ``STATUS`` must show PPS
+       locked and ``PPS_COUNTS`` spurious and missing edges
+     - both links silent, the transmit clock stopped and up again, two
+       packets on each link
+   * - deskew training and join (long)
+     - both links must read trained in ``DESKEW_STATUS``; the ADCs return to
+       data and the hold bits are cleared
+     - both ADC links joined, a data packet on each link
+   * - ADC link 0, then ADC link 1 (long, one stage each)
+     - ``SOFT_RESET`` bit 1, or bit 2
+     - the link out and joined again, a data packet on each link
+   * - stopped ADC clock (long)
+     - ``adc1_dclk`` and every pair of link 1 held low for 125 samples
+       (5 us)
+     - the clock monitor reports the clock lost and steady again, link 1
+       out and joined again, a data packet on each link
+   * - datapath
+     - the PPS-timed schedule must be active first; ``SOFT_RESET`` bit 0,
+       ``dp_rst`` must be asserted 200 ns after the transfer; the schedule of
+       slots 0 and 16 is committed again once the grid runs
+     - a data packet on each link (with both ADC links joined again in the
+       long run)
+   * - loss of PLL lock
+     - ``ref_clk`` held low for 10 cycles; the PLL model drops its lock at
+       the next edge and locks again 17 edges later, and the run starts up
+       as after the board reset
+     - two packets on each link (a data packet on each in the long run)
+   * - board reset in data traffic (long)
+     - ``reset_n`` low for 1 us and the same start-up
+     - two packets on each link
+
+Runs
+~~~~
+
+With ``+plant`` the same build forces each watched output unknown for 20 ns
+in turn once both output links are up, and then stops. It forces the clock
+gearbox and one data gearbox of each link, the interrupt flop in
+``dbfn_regs``, ``spi_cs_n`` (which gives the output enable of ``spi_miso`` an
+unknown) and the SPI shift register during a read. ``make fourstate`` runs it
+first and fails unless that run fails and names all seven signals. We saw the
+target fail both ways once, with the interrupt left out of the plants
+("planted unknown on interrupt not reported") and with no plant at all ("the
+planted run did not fail").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Simulated
+     - Checks
+     - Packets a link (data)
+     - Result
+   * - planted unknowns
+     - first step of ``make fourstate`` and ``make fourstate-long``
+     - 8.3 us
+     - 2,707
+     - 0
+     - fails with 39 unknown values, all seven signals reported
+   * - short
+     - ``make fourstate`` (part of ``make test``)
+     - 557.4 us
+     - 221,805
+     - 201 (13)
+     - no unknown value
+   * - long
+     - ``make fourstate-long`` (part of ``make full``)
+     - 1,161.2 us
+     - 462,805
+     - 617 (61)
+     - no unknown value
+
+The figures come from ``make fourstate`` and ``make fourstate-long`` at commit
+492393d. On this machine, with other jobs running beside it, ``make
+fourstate`` took 4 min 9 s and ``make fourstate-long`` 8 min 41 s, of which
+the planted run is about 2 s. Icarus uses one core. The earlier run, with the
+board reset and two soft resets only, took 1 min 40 s here, so CI gains about
+two and a half minutes, and would gain about four and a half more with the
+long run in it.
+A check is one look at a group of watched signals (the link pins, the SPI and
+interrupt signals, or the resets) after one of them has changed. The checks of
+each stage, from the same runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Short run: from (us)
+     - Short run: checks
+     - Long run: from (us)
+     - Long run: checks
+   * - board reset
+     - 0
+     - 44,868
+     - 0
+     - 44,870
+   * - output link 0
+     - 113.58
+     - 33,343
+     - 113.58
+     - 33,343
+   * - control
+     - 196.78
+     - 6,383
+     - 196.78
+     - 6,383
+   * - SPI
+     - 212.70
+     - 4,272
+     - 212.70
+     - 4,272
+   * - output link 1
+     - 223.35
+     - 22,154
+     - 223.35
+     - 22,154
+   * - both output links
+     - 278.70
+     - 32,602
+     - 278.70
+     - 32,602
+   * - deskew training and join
+     -
+     -
+     - 360.62
+     - 15,888
+   * - ADC link 0
+     -
+     -
+     - 400.30
+     - 49,160
+   * - ADC link 1
+     -
+     -
+     - 523.18
+     - 49,160
+   * - stopped ADC clock
+     -
+     -
+     - 646.06
+     - 81,922
+   * - datapath
+     - 360.62
+     - 49,172
+     - 850.86
+     - 49,170
+   * - loss of PLL lock
+     - 483.42
+     - 29,011
+     - 973.66
+     - 44,886
+   * - board reset in data traffic
+     -
+     -
+     - 1,087.34
+     - 28,995
+   * - end of run
+     - 557.42
+     - 221,805 in all
+     - 1,161.22
+     - 462,805 in all
+
+Nothing was unknown in either run, and the first-known times in the log show
+the pins, the interrupt and the output enable defined from the start of the
+run, before the check is armed. The link pins are defined from time zero because the gearbox models start at
 their configuration value, and the control domain is in reset from time zero
 because the PLL reports no lock until it has counted its reference edges.
+Before the planted run existed, we removed the reset of ``send_word`` in
+``dbfn_tx_link`` in a copy of the design. The gearboxes then loaded an
+unknown word as soon as the edge clock started, and the run reported 2,320
+unknown values on ``link0_data`` and ``link1_data`` from 1.59 us and failed.
 
-To see the check fail, we removed the reset of ``send_word`` in
-``dbfn_tx_link`` in a copy of the design. The gearboxes then load an unknown
-word as soon as the edge clock starts, and the run reported 2,320 unknown
-values on ``link0_data`` and ``link1_data`` from 1.59 us and failed.
+What the run leaves out
+~~~~~~~~~~~~~~~~~~~~~~~
 
-The run does not cover a loss of PLL lock, a soft reset of an ADC link or of
-output link 1 alone, a stopped ADC clock or a PPS pulse. It checks only that
-values are known, not that they are right, which is the bit-exact model's job.
-The plain run sends idle packets, whose payload is zero, so sample values
-reach the pins only with ``+schedule``. Internal state that reaches none of
-the signals above is not checked, and buffer words that were never written
-stay ``x`` by design.
+The run checks only that values are known, not that they are right, which is
+the bit-exact model's job. It makes one reset of each kind at the time that
+its stages give, and never two at once, so soft resets written together or
+while the datapath is held (covered by ``tb_dbfn_tx_reset``) are not run.
+The ADC boards keep running while ``ref_clk`` pauses, although on the board
+they share the reference. Only link 1's clock is stopped, and only the long
+run joins the ADC links, so in the short run no sample reaches the packets
+and the ADC link resets and the stopped clock are not run at all. A PPS
+relock after missing seconds, error injection, the deskew override mode and
+the output-link reset in the cycle whose outcome is not defined are not run.
+Internal state that reaches none of the signals above is not checked, and
+buffer words that were never written stay ``x`` by design.
 
 The run needs Icarus 13, because Icarus 12 does not elaborate the constant
 function of ``dbfn_fft_twiddle``. Icarus 13 in turn does not read unpacked

@@ -37,15 +37,17 @@ which `.ci/run` calls after installing whatever is missing. It lints the RTL
 with Verilator and Yosys (`read_slang`), runs the model and flow tests, the 19
 unit testbenches, the top-level testbench on all 24 cases at the short-frame
 build (`SAMPLES = 16`) against the model (the three output-link reset cases at
-two transmit divider seeds), the four-state run under Icarus 13, synthesizes
-the whole product (`SAMPLES = 64`) with `synth_ecp5`, checks the pin plan
-against the package database, packs the design with nextpnr-ecp5, and checks
-that each planted fault of `flow/mutations.tsv` is caught. It takes about 16
-minutes on this machine. It skips one model test, the isolation run over all 64
-subband centres at product length, which `python3 -m pytest -m full
-tests/model` runs, and it counts the three strict expected failures of known
-issue 6 and the three expected failures of the receive-link unit testbench
-(known issue 7) as expected.
+two transmit divider seeds), the short four-state run under Icarus 13,
+synthesizes the whole product (`SAMPLES = 64`) with `synth_ecp5`, checks the
+pin plan against the package database, packs the design with nextpnr-ecp5,
+and checks that each planted fault of `flow/mutations.tsv` is caught. It took
+16 min 7 s at commit 31ab7f8. The four-state run has since grown from about
+1 min 40 s to about 4 min 9 s on this machine, so about 18 to 19 minutes are
+expected, but the whole target has not been timed again. It skips one model
+test, the isolation run over all 64 subband centres at product length, which
+`python3 -m pytest -m full tests/model` runs, and it counts the three strict
+expected failures of known issue 6 and the three expected failures of the
+receive-link unit testbench (known issue 7) as expected.
 
 Full-size runs are outside continuous integration:
 
@@ -55,7 +57,8 @@ Full-size runs are outside continuous integration:
 | `make full-tb` | top-level testbench at `SAMPLES = 64` on every case, with the isolation figures and the payload, wire and ADC rates from the pins |
 | `make coverage` | line coverage of the RTL by the short-frame cases |
 | `make netlist-smoke` | top-level testbench on the synthesized short-frame netlist |
-| `make fourstate` | four-state run of the top level under Icarus 13 (also in `make test`) |
+| `make fourstate` | short four-state run of the top level under Icarus 13, after a run with planted unknowns that must fail (also in `make test`) |
+| `make fourstate-long` | the same with both ADC links trained and joined, the ADC link resets, a stopped ADC clock and a board reset in data traffic |
 | `make full` | every run above, grade 7, the edge-clock probes and the model's isolation figures, each run even when another fails |
 
 The tools are Yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11, Verilator 5.046
@@ -88,7 +91,7 @@ because grade 7 misses (known issue 1).
 | Resources | the device | 33,063 logic cells (40 %), 19,419 LUT4, 29,675 flip-flops, 119 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 7 global clocks, 1 PLL, 3 CLKDIVF, 1 ECLKBRIDGECS | `make full`, commit d77bea0 |
 | Line coverage of the RTL by the short-frame cases | 90 % | 95.0 % | `make full` (`coverage`), commit d77bea0, `runs/coverage` |
 | Smoke test on the synthesized netlist | passes | `tone_noise` passes, 969 checks, as on the RTL | `make full` (`netlist-smoke`), commit d77bea0, `runs/netlist_smoke` |
-| Four-state run | no unknown control output after reset | 96,527 checks over 242.8 us with a datapath and an output-link soft reset, no unknown value | `make test` and `make full`, commit d77bea0 |
+| Four-state run | no unknown control output after reset | no unknown value through and after the board, output-link, both-links, control, SPI, datapath and loss-of-lock resets, with PPS edges and data packets (221,805 checks over 557.4 us), nor with the ADC link resets, a stopped ADC clock and joined links added (462,805 checks over 1,161.2 us); every planted unknown reported | `make fourstate` (in `make test`) and `make fourstate-long` (in `make full`), commit 492393d |
 | Planted faults | each caught | 4 rows drawn by `flow/mutation.py` (one in the constraints), all 4 caught | `make test`, commit d77bea0 |
 | CI | about 20 minutes | 16 min 7 s with an empty HOME, exit 0 | `.ci/run` on a clean clone of commit 31ab7f8 |
 
@@ -189,12 +192,14 @@ Each item stays here until a run shows it fixed.
     read schedule and double errors in weights run in the unit testbenches
     only. The model refuses cases whose counting visits lie within 32 cycles
     of each other.
-12. **The four-state run covers the board reset and two soft resets only**
-    (datapath and output link 0), with idle packets; a loss of PLL lock, the
-    ADC link soft resets, a stopped ADC clock and PPS are not run, and data
-    packets only with `FOURSTATE_PLUSARGS=+schedule` (outside CI). Icarus 12
-    cannot elaborate the design, so `.ci/run` stops if the Icarus on the path
-    is older than 13.
+12. **The four-state run in CI leaves out the ADC links.** `make fourstate`
+    keeps both ADC links held and untrained, so its packets carry zero
+    samples, and it does not run the ADC link soft resets, a stopped ADC
+    clock or a board reset in data traffic. Those run in
+    `make fourstate-long` (in `make full`), which would add about four and a
+    half minutes to CI. Neither run makes two resets at once, a PPS relock or
+    an error injection. Icarus 12 cannot elaborate the design, so `.ci/run`
+    stops if the Icarus on the path is older than 13.
 13. **I/O timing budgets rest on assumed figures** for the ADCs, the board,
     the SPI master and the oscillator, marked in the I/O timing budgets
     document.
