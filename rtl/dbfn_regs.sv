@@ -8,7 +8,11 @@
 // (ctl_transfer_rst), which the control soft reset asserts without touching
 // the configuration registers.
 module dbfn_regs #(
-  parameter int SAMPLES = 64
+  parameter int SAMPLES = 64,
+  // Writes that can wait behind the one in the bridge. Four words at 20 MHz
+  // reach the bridge between a datapath SOFT_RESET write and the end of the
+  // table clearing that follows it.
+  parameter int WRITE_QUEUE = 4
 ) (
   // Control domain
   input  logic        ctl_clk,
@@ -92,6 +96,8 @@ module dbfn_regs #(
 );
 
   localparam logic [31:0] ID_VALUE = 32'hDBF0_0001;
+  localparam int COUNT_BITS = $clog2(WRITE_QUEUE + 1);
+  localparam int SLOT_BITS  = $clog2(WRITE_QUEUE);
 
   localparam logic [15:0] A_ID            = 16'h0000;
   localparam logic [15:0] A_BUILD         = 16'h0001;
@@ -347,12 +353,14 @@ module dbfn_regs #(
     end
   end
 
-  // Bridge, control end. While the datapath is held in reset one write waits
-  // in the bridge and one more in write_waiting, and a third is dropped. At
-  // 20 MHz a word takes 1.6 us, so a live datapath never lets the slot fill.
-  // A soft reset drops the request. The acknowledge synchronizer stays out of
-  // that reset, and no new request starts until it reads low, so the
-  // datapath end always finishes its handshake before the next one begins.
+  // Bridge, control end. While the datapath is in reset or clearing its
+  // tables, one write waits in the bridge and up to WRITE_QUEUE more in the
+  // queue, in order, and a write that finds the queue full is dropped. A live
+  // datapath answers within 0.3 us, far inside the 1.6 us of an SPI word.
+  // A soft reset drops the request and the queue. The acknowledge
+  // synchronizer stays out of that reset, and no new request starts until it
+  // reads low, so the datapath end always finishes its handshake before the
+  // next one begins.
   typedef enum logic [1:0] {
     B_IDLE,
     B_REQUEST,
@@ -366,9 +374,12 @@ module dbfn_regs #(
   logic [15:0] bridge_addr;
   logic [31:0] bridge_wdata;
   logic [31:0] bridge_rdata;
-  logic        write_waiting;
-  logic [15:0] write_waiting_addr;
-  logic [31:0] write_waiting_data;
+  logic [15:0] queue_addr [WRITE_QUEUE];
+  logic [31:0] queue_data [WRITE_QUEUE];
+  logic [COUNT_BITS-1:0] queue_count;
+  logic [SLOT_BITS-1:0]  queue_slot;
+  logic        queue_pop;
+  logic        queue_push;
   logic        read_waiting;
   logic [15:0] read_waiting_addr;
   logic        read_live;
@@ -380,30 +391,36 @@ module dbfn_regs #(
     .q   (bridge_ack_ctl)
   );
 
+  assign queue_pop  = bridge_state == B_IDLE && !bridge_ack_ctl && queue_count != 0;
+  assign queue_push = spi_write && dp_writable(wr_addr)
+                      && (queue_count != COUNT_BITS'(WRITE_QUEUE) || queue_pop);
+  assign queue_slot = SLOT_BITS'(queue_pop ? queue_count - 1'b1 : queue_count);
+
   always_ff @(posedge ctl_clk or posedge ctl_transfer_rst) begin
     if (ctl_transfer_rst) begin
-      bridge_state       <= B_IDLE;
-      bridge_req         <= 1'b0;
-      bridge_we          <= 1'b0;
-      bridge_addr        <= '0;
-      bridge_wdata       <= '0;
-      write_waiting      <= 1'b0;
-      write_waiting_addr <= '0;
-      write_waiting_data <= '0;
-      read_waiting       <= 1'b0;
-      read_waiting_addr  <= '0;
-      read_live          <= 1'b0;
-      spi_rd_data        <= '0;
+      bridge_state      <= B_IDLE;
+      bridge_req        <= 1'b0;
+      bridge_we         <= 1'b0;
+      bridge_addr       <= '0;
+      bridge_wdata      <= '0;
+      queue_count       <= '0;
+      for (int i = 0; i < WRITE_QUEUE; i++) begin
+        queue_addr[i] <= '0;
+        queue_data[i] <= '0;
+      end
+      read_waiting      <= 1'b0;
+      read_waiting_addr <= '0;
+      read_live         <= 1'b0;
+      spi_rd_data       <= '0;
     end else begin
       case (bridge_state)
         B_IDLE:
-          if (!bridge_ack_ctl && write_waiting) begin
-            bridge_req    <= 1'b1;
-            bridge_we     <= 1'b1;
-            bridge_addr   <= write_waiting_addr;
-            bridge_wdata  <= write_waiting_data;
-            write_waiting <= 1'b0;
-            bridge_state  <= B_REQUEST;
+          if (queue_pop) begin
+            bridge_req   <= 1'b1;
+            bridge_we    <= 1'b1;
+            bridge_addr  <= queue_addr[0];
+            bridge_wdata <= queue_data[0];
+            bridge_state <= B_REQUEST;
           end else if (!bridge_ack_ctl && read_waiting) begin
             bridge_req   <= 1'b1;
             bridge_we    <= 1'b0;
@@ -422,12 +439,18 @@ module dbfn_regs #(
           if (!bridge_ack_ctl) bridge_state <= B_IDLE;
       endcase
 
-      // New requests after the hand-over above, so neither is lost
-      if (spi_write && dp_writable(wr_addr) && (!write_waiting || bridge_state == B_IDLE)) begin
-        write_waiting      <= 1'b1;
-        write_waiting_addr <= wr_addr;
-        write_waiting_data <= wr_data;
+      // Write queue, oldest first
+      if (queue_pop)
+        for (int i = 0; i < WRITE_QUEUE - 1; i++) begin
+          queue_addr[i] <= queue_addr[i + 1];
+          queue_data[i] <= queue_data[i + 1];
+        end
+      if (queue_push) begin
+        queue_addr[queue_slot] <= wr_addr;
+        queue_data[queue_slot] <= wr_data;
       end
+      if (queue_push && !queue_pop)      queue_count <= queue_count + 1'b1;
+      else if (queue_pop && !queue_push) queue_count <= queue_count - 1'b1;
 
       // A newer read makes the answer of one still in the bridge stale
       if (spi_read) begin
@@ -591,6 +614,17 @@ module dbfn_regs #(
     endcase
   end
 
+  // Tables cleared
+  // After a datapath reset the router clears its tables for 512 cycles and
+  // drops any write meanwhile, so the datapath end takes no request until the
+  // shadow has first reported ready.
+  logic tables_cleared;
+
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst)            tables_cleared <= 1'b0;
+    else if (shadow_ready) tables_cleared <= 1'b1;
+  end
+
   // Bridge, datapath end
   typedef enum logic [1:0] {
     D_IDLE,
@@ -632,7 +666,7 @@ module dbfn_regs #(
 
       case (dp_state)
         D_IDLE:
-          if (bridge_req_dp) begin
+          if (bridge_req_dp && tables_cleared) begin
             if (bridge_we) begin
               if (is_table(bridge_addr[15:8])) begin
                 tbl_we    <= 1'b1;

@@ -295,24 +295,36 @@ def main():
     status("rx_lost", 0)
     status("rx_alarm", 0)
 
-    # datapath held in reset: local registers answer, two datapath writes wait
-    # (one in the bridge and one behind it), a third is dropped, and the
-    # configuration is copied on release
+    # datapath held in reset and then clearing its tables: local registers
+    # answer, five datapath writes wait (one in the bridge and four in the
+    # queue), a sixth is dropped, nothing reaches the datapath before the
+    # shadow first reports ready, and the configuration is copied on release
     ops.append(("DPRST", 1))
-    write(0x1200, 0xCAFE_F00D)
-    write(0x1201, 0xDEAD_BEEF)
-    write(0x1202, 0xFEED_FACE)
+    status("shadow_ready", 0)
+    for k, value in enumerate([0xCAFE_F00D, 0xDEAD_BEEF, 0xFEED_FACE, 0x0BAD_CAFE, 0x1357_9BDF,
+                               0x2468_ACE0]):
+        write(0x1200 + k, value)
     regs.events.pop()
-    regs.table.pop(0x1202)
+    regs.table.pop(0x1205)
     write(GAIN, 0x155)
     read(ID)
     read(GAIN)
     ops.append(("DPRST", 0))
     regs.datapath_reset()
-    write(0x1203, 0x0BAD_CAFE)
-    read(0x1200, 4)
+    read(ID)
+    write(GAIN, 0x156)
+    status("shadow_ready", 1)
+    write(0x1206, 0x0F0F_0F0F)
+    read(0x1200, 7)
     read(ECC_COUNTS)
     check()
+
+    # shadow not ready later on (a copy after a switch): the bridge stays open
+    # and the table owner decides
+    status("shadow_ready", 0)
+    write(0x1207, 0x7777_0000)
+    status("shadow_ready", 1)
+    read(0x1207)
 
     # control soft reset with an interrupt pending: the read issued at once
     # waits at the toggle synchronizer and is taken in the first cycle after

@@ -186,8 +186,20 @@ module tb_dbfn_regs;
     void'(event_b.pop_front());
   endtask
 
+  // After a datapath reset nothing may reach the tables before the shadow
+  // has first reported ready
+  logic cleared_seen = 1'b0;
+
+  always @(posedge dp_clk) begin
+    if (dp_rst)            cleared_seen <= 1'b0;
+    else if (shadow_ready) cleared_seen <= 1'b1;
+  end
+
   always @(posedge dp_clk) begin
     #1;
+    if (!cleared_seen && (tbl_we || tbl_re || cmd_commit || cmd_arm || cmd_disarm || seconds_we
+                          || inj_we))
+      fail("datapath strobe before the tables are cleared");
     if (tbl_we)     strobe("tbl_we", 32'(tbl_addr), tbl_wdata);
     if (tbl_re)     strobe("tbl_re", 32'(tbl_addr), 0);
     if (cmd_commit) strobe("commit", 0, cmd_data);
