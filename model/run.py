@@ -115,7 +115,7 @@ ARM_NEXT = 1 << 31
 MAX_BLOCKS = 4096
 
 SPI_WRITE, SPI_READ, PPS_PULSE, ADC_STOP, ADC_START, BOARD_RESET, ADC_DELAY, END = 1, 2, 3, 4, 5, 6, 7, 9
-SPI_CUT, CUT_PACKET = 8, 12
+SPI_CUT, CUT_PACKET, GRID_RESTART = 8, 12, 13
 
 # SOFT_RESET bits
 SOFT_RESET_BITS = {"datapath": 1 << 0, "adc0": 1 << 1, "adc1": 1 << 2, "control": 1 << 5,
@@ -144,6 +144,15 @@ OUT = 1 << 62  # end of a zeroed run of a link that never rejoins
 
 class CaseError(ValueError):
     pass
+
+
+def datapath_side(address, write=False):
+    """True for a register or table entry that the control domain passes to the datapath."""
+    table = 0x1000 <= address <= 0x13FF or 0x2000 <= address <= 0x20FF
+    if write:
+        return table or address in (0x0030, 0x0031, 0x0032, 0x0040, 0x0052)
+    return table or 0x0022 <= address <= 0x0027 or address in (0x0033, 0x0040, 0x0041, 0x0045,
+                                                               0x0050, 0x0051)
 
 
 def register(name):
@@ -203,10 +212,14 @@ class Case:
         self.irq_enable = 0
         self.control_reset_cycle = None
         self.silences = []
+        self.bridge_open_ns = None
+        self.waiting_writes = []
         self.setup_leads(lead_changes)
         if carry is not None:
             self.events = []
-            self.reset_rise_ns = carry["reset_rise_ns"]
+            self.reset_arrival_ns = carry["reset_arrival_ns"]
+            self.bridge_open_ns = (self.reset_arrival_ns + timing.DP_RESET_RELEASE_NS
+                                   + timing.DP_RESET_OPEN_NS)
             self.spi_end_ns = carry["spi_end_ns"]
             self.irq_enable = carry["irq_enable"]
             self.gain = carry["gain"]
@@ -277,24 +290,37 @@ class Case:
         return min(values), max(values)
 
     # SPI
-    def spi(self, code, address, data=0, mask=0, at=None, earliest=None, latency=None):
+    def spi(self, code, address, data=0, mask=0, at=None, earliest=None, latency=None, phase=0,
+            exact=False):
         """Place one transaction and return its arrival (write) or sample (read) window in cycles.
 
-        With a latency range the write is moved past any block marker that could meet it.
+        With a latency range the write is moved past any block marker that could meet it. A
+        write may start ``phase`` ns after its edge's usual time, and with ``exact`` its window
+        is the cycle of its arrival instead of the span from its last bit to REG_LATENCY_MAX.
         """
-        edge = self.origin if self.spi_end_ns is None else timing.spi_next_edge(self.spi_end_ns)
+        name = NAMES.get(address, hex(address))
+        if not 0 <= phase < timing.SPI_PHASE_LIMIT_NS or (phase and code != SPI_WRITE):
+            raise CaseError(f"SPI {name} cannot start {phase} ns after its edge")
+        ready_ns = timing.edge_ns(self.origin) + timing.SPI_START_NS if self.spi_end_ns is None \
+            else self.spi_end_ns + timing.SPI_GAP_NS
         if earliest is not None:
-            edge = max(edge, earliest)
+            ready_ns = max(ready_ns, timing.edge_ns(earliest) + timing.SPI_START_NS)
+        # The bridge answers no read of the datapath until the tables are cleared.
+        if code == SPI_READ and self.bridge_open_ns is not None and datapath_side(address):
+            ready_ns = max(ready_ns, self.bridge_open_ns)
+        edge = -(-(ready_ns - timing.SPI_START_NS - phase) // timing.REF_PERIOD_NS)
         if at is not None:
             if at < edge:
-                raise CaseError(f"SPI {NAMES.get(address, hex(address))} at edge {at} overlaps "
-                                f"the previous transaction, the first free edge is {edge}")
+                raise CaseError(f"SPI {name} at edge {at} overlaps the previous transaction or "
+                                f"comes before the datapath answers, the first free edge is {edge}")
             edge = at
 
         while True:
-            start = timing.edge_ns(edge) + timing.SPI_START_NS
+            start = timing.edge_ns(edge) + timing.SPI_START_NS + phase
             if code == SPI_READ:
                 low, high = timing.spi_read_window(start)
+            elif exact:
+                low = high = timing.spi_write_arrival_ns(start)
             else:
                 low, high = timing.spi_write_window(start)
             window = (self.cycle_floor(low), self.cycle_ceil(high))
@@ -309,8 +335,17 @@ class Case:
             clear = self.block_cycles * block + latency[1] + 2
             edge += max(1, -(-(clear - window[0]) // timing.DP_PER_EDGE))
 
+        if code == SPI_WRITE and self.bridge_open_ns is not None and datapath_side(address, write=True):
+            arrival = timing.spi_write_arrival_ns(start)
+            if arrival < self.bridge_open_ns:
+                self.waiting_writes.append(arrival)
+                if len(self.waiting_writes) > timing.DP_RESET_WAITING_WRITES:
+                    raise NotImplementedError(f"SPI {name} at edge {edge} finds "
+                                              f"{timing.DP_RESET_WAITING_WRITES} writes waiting for "
+                                              f"the datapath and would be dropped")
         self.spi_end_ns = start + timing.spi_duration_ns(read=code == SPI_READ)
-        self.events.append((edge, code, address, data & 0xFFFFFFFF, mask & 0xFFFFFFFF))
+        self.events.append((edge, code, address, data & 0xFFFFFFFF,
+                            (phase if code == SPI_WRITE else mask) & 0xFFFFFFFF))
         return window
 
     def write(self, name, value, **placement):
@@ -362,6 +397,16 @@ class Case:
         placement = {}
         if "at" in step:
             placement["at"] = self.block_edge(step)
+        if "phase_ns" in step:
+            placement["phase"] = int(step["phase_ns"])
+        if "after_reset_ns" in step:
+            if "at" in step or "phase_ns" in step or "write" not in step:
+                raise CaseError("after_reset_ns places a write on its own, without at or phase_ns")
+            if self.bridge_open_ns is None:
+                raise CaseError("after_reset_ns counts from a datapath soft reset, and none came before")
+            start = timing.spi_start_for_arrival(self.reset_arrival_ns + int(step["after_reset_ns"]))
+            edge = (start - timing.SPI_START_NS) // timing.REF_PERIOD_NS
+            placement = {"at": edge, "phase": start - timing.SPI_START_NS - timing.edge_ns(edge)}
         if "write" in step:
             self.step_write(step["write"], int(step["value"]), placement)
         elif "read" in step:
@@ -415,12 +460,11 @@ class Case:
             if slot >= schedule.slots(self.samples) or value & ~0x7FF:
                 raise NotImplementedError(f"a write of {value:#x} to schedule entry {name} is not "
                                           f"modelled")
-            mark = len(self.events)
+            waiting = len(self.waiting_writes)
             self.write(register(name), value, **placement)
-            if self.waited_in_reset(self.events[mark][0]):
-                self.notes.append(f"shadow write of {name} waited during the datapath reset and "
-                                  f"is dropped")
-                return
+            if len(self.waiting_writes) > waiting:
+                self.notes.append(f"shadow write of {name} waits for the table clearing after the "
+                                  f"datapath soft reset and lands")
             self.shadow_schedule[link][slot] = ((value >> 6 & 15, value & 63)
                                                 if value >> 10 & 1 else None)
         elif name in PLAIN_WRITES:
@@ -430,45 +474,63 @@ class Case:
         else:
             raise NotImplementedError(f"a plain write to {name} is not modelled")
 
-    def waited_in_reset(self, edge):
-        """True for a write that ends while the datapath is held in reset.
-
-        Such a write is delivered as the reset ends, while the tables are being
-        cleared, so a shadow write is dropped and sets the sticky bit.
-        """
-        if not self.soft_epoch:
-            return False
-        start = timing.edge_ns(edge) + timing.SPI_START_NS
-        last_rise = start + timing.SPI_LEAD_NS + timing.SPI_BIT_NS * (timing.spi_bits() - 1)
-        # The write's toggle needs about 100 ns to reach the bridge, so keep 200 ns clear
-        release = self.reset_rise_ns + timing.DP_RESET_HOLD_NS
-        if last_rise < release - 200:
-            return True
-        if last_rise < timing.edge_ns(self.origin):
-            raise NotImplementedError(f"a write at edge {edge} may meet the table clearing after "
-                                      f"the datapath soft reset")
-        return False
-
     def step_soft_reset(self, what, placement):
-        if what not in SOFT_RESET_BITS:
+        names = [what] if isinstance(what, str) else list(what)
+        if not names or any(name not in SOFT_RESET_BITS for name in names) \
+                or len(set(names)) != len(names):
             raise CaseError(f"unknown soft reset {what!r}")
-        if what == "control":
-            window = self.write("SOFT_RESET", SOFT_RESET_BITS[what], **placement)
-            self.irq_enable = 0
-            self.control_reset_cycle = window[0]
-            self.notes.append(f"control soft reset in grid cycles {window[0]} to {window[1]}")
-        elif what in ("adc0", "adc1"):
-            self.soft_leave(int(what[-1]), placement)
-        elif what in OUTPUT_RESETS:
-            self.soft_output(what, placement)
-        elif self.spec.get("datapath_reset_last"):
-            self.soft_datapath(placement)
+        if len([name for name in names if name in OUTPUT_RESETS]) > 1:
+            raise CaseError(f"soft reset {what!r} names more than one output-link reset, use out_both")
+        bits = 0
+        for name in names:
+            bits |= SOFT_RESET_BITS[name]
+        if "datapath" in names:
+            if set(names) - {"datapath", "control"}:
+                raise NotImplementedError("a datapath soft reset with link resets in one write is "
+                                          "not modelled")
+            if not self.spec.get("datapath_reset_last"):
+                raise CaseError("a datapath soft reset ends its epoch")
+            self.soft_datapath(placement, bits)
+            return
+        if len(names) > 1:
+            window = self.write("SOFT_RESET", bits, exact=True, **placement)
+            if not self.soft_epoch or window[1] >= 0:
+                raise NotImplementedError(f"soft resets {names} in one write are modelled only "
+                                          f"before the grid origin of a datapath soft reset")
+        elif names[0] == "control":
+            window = self.write("SOFT_RESET", bits, **placement)
+        elif names[0] in ("adc0", "adc1"):
+            window = self.write("SOFT_RESET", bits, latency=timing.SOFT_LEAVE_LATENCY, **placement)
         else:
-            raise NotImplementedError("only one datapath soft reset a case is modelled")
+            # Every arrival in the write's window must pick the same block, so the window
+            # may not hold the one undefined cycle before any block's word 0.
+            lead = timing.tx_framer_cycle(-1, self.samples) - timing.TX_RESET_WHOLE - 1
+            window = self.write("SOFT_RESET", bits, latency=(lead, lead), exact=True, **placement)
+        for name in names:
+            if name == "control":
+                self.control_effect(window)
+            elif name in ("adc0", "adc1"):
+                self.leave_effect(int(name[-1]), window)
+            else:
+                self.output_effect(name, window)
 
-    def soft_datapath(self, placement):
+    def control_effect(self, window):
+        """The control soft reset clears IRQ_ENABLE and drops the writes that wait for the datapath."""
+        if self.waiting_writes and self.cycle_floor(self.bridge_open_ns) + 128 >= window[0]:
+            raise NotImplementedError("a control soft reset while writes wait for the datapath "
+                                      "drops them, which is not modelled")
+        self.irq_enable = 0
+        self.control_reset_cycle = window[0]
+        self.notes.append(f"control soft reset in grid cycles {window[0]} to {window[1]}")
+
+    def soft_datapath(self, placement, bits):
         """Datapath soft reset: the packet on the pins is cut and the grid restarts."""
-        edge = self.origin if self.spi_end_ns is None else timing.spi_next_edge(self.spi_end_ns)
+        phase = placement.get("phase", 0)
+        if not 0 <= phase < timing.SPI_PHASE_LIMIT_NS:
+            raise CaseError(f"the datapath soft reset cannot start {phase} ns after its edge")
+        ready_ns = timing.edge_ns(self.origin) + timing.SPI_START_NS if self.spi_end_ns is None \
+            else self.spi_end_ns + timing.SPI_GAP_NS
+        edge = -(-(ready_ns - timing.SPI_START_NS - phase) // timing.REF_PERIOD_NS)
         if "at" in placement:
             if placement["at"] < edge:
                 raise CaseError(f"the datapath soft reset at edge {placement['at']} overlaps the "
@@ -479,10 +541,10 @@ class Case:
         slot_ps = 128 * timing.DP_PERIOD_NS * 1000
         word_ps = timing.DP_PERIOD_NS * 1000
         while True:
-            start = timing.edge_ns(edge) + timing.SPI_START_NS
-            last_rise = start + timing.SPI_LEAD_NS + timing.SPI_BIT_NS * (timing.spi_bits() - 1)
-            low = 1000 * (last_rise + timing.DP_RESET_PIN_STOP_NS[0]) - first_ps
-            high = (1000 * (last_rise + timing.DP_RESET_PIN_STOP_NS[1]) - first_ps
+            start = timing.edge_ns(edge) + timing.SPI_START_NS + phase
+            arrival = timing.spi_write_arrival_ns(start)
+            low = 1000 * (arrival + timing.DP_RESET_PIN_STOP_NS[0]) - first_ps
+            high = (1000 * (arrival + timing.DP_RESET_PIN_STOP_NS[1]) - first_ps
                     + timing.PIPELINE_SPREAD_PS)
             slot = low // slot_ps
             if low - slot * slot_ps >= timing.DP_RESET_CUT_MIN_WORDS * word_ps \
@@ -494,24 +556,28 @@ class Case:
             edge += 1
         if slot < 0:
             raise CaseError(f"the datapath soft reset at edge {edge} comes before the first packet")
-        origin_ns = last_rise + timing.DP_RESET_ORIGIN_NS
-        if origin_ns % timing.REF_PERIOD_NS:
-            raise CaseError(f"the grid origin after the datapath soft reset at edge {edge} is off "
-                            f"a reference edge")
-        self.write("SOFT_RESET", SOFT_RESET_BITS["datapath"], at=edge)
-        self.datapath_reset = {"edge": edge, "slot": slot, "last_rise": last_rise,
-                               "origin": origin_ns // timing.REF_PERIOD_NS}
-        self.notes.append(f"datapath soft reset at edge {edge}: packet {slot} of each link cut, "
-                          f"grid origin {origin_ns // timing.REF_PERIOD_NS}")
+        origin = timing.dp_reset_origin(arrival)
+        window = self.write("SOFT_RESET", bits, at=edge, phase=phase, exact=True)
+        if bits & SOFT_RESET_BITS["control"]:
+            self.control_effect(window)
+        self.datapath_reset = {"edge": edge, "slot": slot, "arrival": arrival, "origin": origin}
+        self.notes.append(f"datapath soft reset at edge {edge} + {phase} ns, arriving at "
+                          f"{arrival} ns: packet {slot} of each link cut, grid origin {origin}")
 
-    def soft_leave(self, link, placement):
-        """ADC link soft reset: zeroed from a block boundary, rejoining as after a lost clock."""
-        window = self.write("SOFT_RESET", SOFT_RESET_BITS[f"adc{link}"],
-                            latency=timing.SOFT_LEAVE_LATENCY, **placement)
+    def leave_effect(self, link, window):
+        """ADC link soft reset: zeroed from a block boundary, rejoining as after a lost clock.
+
+        A request written before the grid origin of a datapath soft reset takes the link out
+        at block 0 and restarts the link start that the datapath reset began.
+        """
         block = self.first_block_after(window[1] + timing.SOFT_LEAVE_LATENCY[1])
         first = 64 * self.samples * block
+        restart = None
+        if self.soft_epoch and block == 0:
+            restart = next((stop for stop in self.stops if stop["link"] == link and stop["first"] == 0),
+                           None)
         runs = self.zero_runs(link)
-        if first < runs[-1][1]:
+        if restart is None and first < runs[-1][1]:
             joins = "never" if runs[-1][1] == OUT else f"at grid sample {runs[-1][1]}"
             raise CaseError(f"link {link} is soft reset at block {block}, before it has joined "
                             f"({joins})")
@@ -523,27 +589,38 @@ class Case:
             raise CaseError(f"block {rejoin} starts inside the rejoin window of link {link} after "
                             f"its soft reset")
         join = 64 * self.samples * rejoin
+        if restart is not None:
+            join = max(join, restart["join"])
+            for run in self.joined_runs:
+                if run["link"] == link and run["join"] == restart["join"]:
+                    run["join"] = join
+            restart["join"] = join
+            self.notes.append(f"link {link}: soft reset in grid cycles {window[0]} to {window[1]}, "
+                              f"during the datapath reset, restarts at block 0 and rejoins at "
+                              f"block {join // (64 * self.samples)}")
+            return
         self.stops.append({"link": link, "first": first, "join": join})
         self.notes.append(f"link {link}: soft reset in grid cycles {window[0]} to {window[1]}, "
                           f"grid samples {first} to {join - 1} zeroed, rejoins at block {rejoin}")
 
-    def soft_output(self, what, placement):
+    def output_effect(self, what, window):
         """Output-link soft reset: the link sends no packet for exactly one block."""
         links = OUTPUT_RESETS[what]
-        # Every arrival in the write's window must pick the same block, so the window
-        # may not hold the one undefined cycle before any block's word 0.
-        lead = timing.tx_framer_cycle(-1, self.samples) - timing.TX_RESET_WHOLE - 1
-        window = self.write("SOFT_RESET", SOFT_RESET_BITS[what], latency=(lead, lead), **placement)
         blocks = {timing.tx_silent_block(cycle, self.samples) for cycle in window}
         if None in blocks or len(blocks) != 1:
             raise CaseError(f"the {what} soft reset in grid cycles {window[0]} to {window[1]} "
                             f"does not pick one silent block")
         block = blocks.pop()
+        # A second request while the same links are silent silences the next block as well.
         for silence in self.silences:
-            if set(silence["links"]) & set(links) and \
-                    window[0] <= timing.tx_framer_cycle(silence["block"] + 1, self.samples) + 1:
+            if not set(silence["links"]) & set(links):
+                continue
+            start = timing.tx_framer_cycle(silence["block"], self.samples)
+            end = timing.tx_framer_cycle(silence["block"] + 1, self.samples)
+            if window[0] <= end + 1 and (set(silence["links"]) != set(links) or window[0] <= start):
                 raise NotImplementedError("an output-link reset that arrives before the link has "
-                                          "resumed from the previous one is not modelled")
+                                          "resumed from the previous one is modelled only for the "
+                                          "same links and inside their silent block")
         self.silences.append({"links": links, "block": block})
         start = timing.tx_framer_cycle(block, self.samples)
         self.notes.append(f"output link {' and '.join(map(str, links))}: soft reset in grid "
@@ -1064,7 +1141,7 @@ class Case:
         self.results = carry["results"]
         self.lead_changes = carry["lead_changes"]
         self.holds = [dict(run, first=0) for run in carry["holds"]]
-        low, high = (carry["reset_rise_ns"] + bound for bound in timing.DP_RESET_ADC_READY_NS)
+        low, high = (carry["reset_arrival_ns"] + bound for bound in timing.DP_RESET_ADC_READY_NS)
         block_ns = self.block_cycles * timing.DP_PERIOD_NS
         origin_ns = timing.edge_ns(self.origin)
         block = max(0, -(-(low - origin_ns) // block_ns))
@@ -1310,9 +1387,13 @@ class Case:
             raise CaseError("a case without a change needs blocks")
         if self.blocks > MAX_BLOCKS:
             raise CaseError(f"the case would run {self.blocks} blocks, more than {MAX_BLOCKS}")
-        if self.silences and (self.soft_epoch or self.last_slot is not None):
-            raise NotImplementedError("an output-link reset beside a board or datapath reset is not "
-                                      "modelled")
+        if self.silences and self.cut_edge is not None:
+            raise NotImplementedError("an output-link reset beside a board reset is not modelled")
+        if self.datapath_reset is not None and any(
+                silence["block"] + 1 > self.last_slot // schedule.slots(self.samples)
+                for silence in self.silences):
+            raise NotImplementedError("a datapath soft reset before an output link has resumed "
+                                      "is not modelled")
         if any(silence["block"] + 1 >= self.blocks for silence in self.silences):
             raise CaseError("an output link resumes after the case ends")
         self.check_zero_runs()
@@ -1542,42 +1623,66 @@ def generate_epochs(spec, samples, outdir):
     return case, streams
 
 
+def is_datapath_reset(step):
+    what = step.get("soft_reset")
+    return what == "datapath" or isinstance(what, list) and "datapath" in what
+
+
 def generate_soft_epochs(spec, samples, outdir):
-    """A case split by a datapath soft reset: the steps after it configure the new grid."""
+    """A case split by datapath soft resets: the steps after each one configure the new grid."""
     config = spec.get("config", [])
-    marks = [n for n, step in enumerate(config) if step.get("soft_reset") == "datapath"]
-    if len(marks) != 1:
-        raise NotImplementedError("only one datapath soft reset a case is modelled")
+    marks = [n for n, step in enumerate(config) if is_datapath_reset(step)]
     if spec.get("pps") or any(event.get("type") == "reset" for event in spec.get("events", [])):
         raise NotImplementedError("a datapath soft reset with a PPS or a board reset is not modelled")
-    first = Case(dict(spec, config=config[:marks[0] + 1], datapath_reset_last=True), samples)
-    first.configure()
-    cut = first.datapath_reset
-    carry = {"spi_end_ns": first.spi_end_ns, "irq_enable": first.irq_enable, "gain": first.gain,
-             "delays": first.delays, "reset_rise_ns": cut["last_rise"],
-             "deskew_control": first.deskew_control, "trained": first.trained,
-             "results": first.results, "lead_changes": first.lead_changes,
-             "holds": [run for run in first.holds if run["join"] is None]}
-    second = Case(dict(spec, config=config[marks[0] + 1:], events=[]), samples,
-                  origin=cut["origin"], carry=carry)
-    second.configure()
+    epochs = []
+    bounds = [-1] + marks + [len(config) - 1]
+    for index in range(len(bounds) - 1):
+        steps = config[bounds[index] + 1:bounds[index + 1] + 1]
+        last = index < len(marks)
+        keys = dict(datapath_reset_last=True) if last else {}
+        if not epochs:
+            epoch = Case(dict(spec, config=steps, **keys), samples)
+        else:
+            before = epochs[-1]
+            cut = before.datapath_reset
+            carry = {"spi_end_ns": before.spi_end_ns, "irq_enable": before.irq_enable,
+                     "gain": before.gain, "delays": before.delays, "reset_arrival_ns": cut["arrival"],
+                     "deskew_control": before.deskew_control, "trained": before.trained,
+                     "results": before.results, "lead_changes": before.lead_changes,
+                     "holds": [run for run in before.holds if run["join"] is None]}
+            epoch = Case(dict(spec, config=steps, events=[], **keys), samples, origin=cut["origin"],
+                         carry=carry)
+        epoch.configure()
+        epochs.append(epoch)
 
-    adc = second.adc_samples()
+    adc = epochs[-1].adc_samples()
     streams = [[], []]
-    for epoch in (first, second):
-        for link, stream in enumerate(epoch.expected_packets(epoch.channelize(adc))):
-            streams[link] += stream
-    first.events += second.events
-    first.events += [(cut["edge"], CUT_PACKET, link, cut["slot"], 0) for link in (0, 1)]
-    first.end_edge, first.blocks = second.end_edge, second.blocks
-    first.notes += second.notes
+    first = epochs[0]
+    for epoch in epochs:
+        epoch_streams = epoch.expected_packets(epoch.channelize(adc))
+        cut = epoch.datapath_reset
+        if epoch is not first:
+            first.events += epoch.events
+        if cut is not None:
+            slots = schedule.slots(epoch.samples)
+            for link in (0, 1):
+                silent = sum(slots for silence in epoch.silences if link in silence["links"]
+                             and silence["block"] < cut["slot"] // slots)
+                first.events.append((cut["edge"], CUT_PACKET, link,
+                                     len(streams[link]) + cut["slot"] - silent, 0))
+            first.events.append((cut["edge"], GRID_RESTART, cut["origin"], 0, 0))
+        for link in (0, 1):
+            streams[link] += epoch_streams[link]
+        if epoch is not first:
+            first.notes += epoch.notes
+    first.end_edge, first.blocks = epochs[-1].end_edge, epochs[-1].blocks
     write_outputs(first, adc, streams, Path(outdir))
     return first, streams
 
 
 def generate(case_path, outdir, samples=None):
     spec = json.loads(Path(case_path).read_text())
-    if any(step.get("soft_reset") == "datapath" for step in spec.get("config", [])):
+    if any(is_datapath_reset(step) for step in spec.get("config", [])):
         return generate_soft_epochs(spec, samples, outdir)
     if any(event.get("type") == "reset" for event in spec.get("events", [])):
         return generate_epochs(spec, samples, outdir)

@@ -38,27 +38,40 @@ SOFT_LEAVE_LATENCY = (0, 16)
 ADC_SOFT_REJOIN_NS = (72300, 73400)
 
 # Datapath soft reset
-# The SOFT_RESET write's last rising spi_sclk edge to the pins falling quiet,
-# design constant measured on the RTL between 92.5 and 132.5 ns (three write
-# times against the packet words that were still sent).
-DP_RESET_PIN_STOP_NS = (90, 135)
-# The same edge to the new grid origin, design constant measured on the RTL. The
-# testbench starts every transaction 10 ns after a reference edge, so the origin
-# lands on a whole edge. A write at another phase can move it by one edge.
-DP_RESET_ORIGIN_NS = 24615
-# The datapath is held in reset this long after the SOFT_RESET write arrives
-# (200 ctl_clk cycles). The tables are cleared after the release, so a shadow
-# write that waited in the control domain during the reset is dropped.
-DP_RESET_HOLD_NS = 4000
+# Times count from the write's arrival (spi_write_arrival_ns). The pins fall
+# quiet 37.5 to 77.5 ns after it, measured on the RTL at three write times
+# against the packet words that were still sent.
+DP_RESET_PIN_STOP_NS = (35, 80)
+# The datapath is held for 200 ctl_clk cycles, and dp_rst falls one request
+# register and two release flops later.
+DP_RESET_RELEASE_NS = 4060
+# The grid origin is the first reference edge at least 2,048 dp_clk cycles
+# after the release, so the arrival's ctl_clk phase decides whether it lands
+# one edge later.
+DP_RESET_SETTLE_NS = 20480
+# The release to the register bridge taking requests again, once the router
+# has cleared its tables (512 cycles and its own pipeline), measured on the RTL.
+# A write that waits meanwhile lands then, and a read of a datapath register
+# is answered only then.
+DP_RESET_OPEN_NS = 5140
+# Writes that can wait in the control domain, one in the bridge and four in the queue
+DP_RESET_WAITING_WRITES = 5
 # A packet cut within its first words may not be seen at all, so the pins must
 # fall quiet at least this many words into a packet.
 DP_RESET_CUT_MIN_WORDS = 8
-# The same edge to both ADC links being ready to join again, design constant
+# The arrival to both ADC links being ready to join again, design constant
 # measured on the deskew RTL merged with the soft resets, with the top-level
-# testbench (reset_datapath) at 76.51 and 76.54 us. The reset restarts the link
+# testbench (reset_datapath) at 76.46 and 76.49 us. The reset restarts the link
 # start of both links, so the frame pair's training is included and the links
 # join a few blocks into the new grid.
-DP_RESET_ADC_READY_NS = (76000, 77100)
+DP_RESET_ADC_READY_NS = (75950, 77050)
+
+
+def dp_reset_origin(arrival_ns):
+    """Reference edge of grid cycle 0 after a datapath soft reset that arrived at arrival_ns."""
+    earliest = arrival_ns + DP_RESET_RELEASE_NS + DP_RESET_SETTLE_NS
+    return -(-earliest // REF_PERIOD_NS)
+
 
 # Output-link soft reset
 # Slot 0 word 0 of block b is on the framer output in grid cycle
@@ -83,6 +96,17 @@ SPI_LEAD_NS = 25  # spi_cs_n falling to the first rising spi_sclk edge
 SPI_TRAIL_NS = 25  # last falling spi_sclk edge to spi_cs_n rising
 SPI_GAP_NS = 200
 SPI_READ_SAMPLE_BITS = (8 + 16, 8 + 16 + 8)  # read data is taken between these bit counts
+SPI_PHASE_LIMIT_NS = 40  # a write may start up to this much later than its edge's usual time
+
+# SPI write arrival
+# The control clock takes a write's toggle at the first ctl_clk edge after the
+# last rising spi_sclk edge, and the register file acts on it two cycles later,
+# which we call the write's arrival. ctl_clk rises on every reference edge and
+# half-way between them. A last rising edge within SPI_CAPTURE_MARGIN_NS of a
+# ctl_clk edge may be taken by either, so the model refuses it where it matters.
+CTL_PERIOD_NS = 20
+SPI_ARRIVAL_CYCLES = 2
+SPI_CAPTURE_MARGIN_NS = 2
 
 # Register and table paths
 REG_LATENCY_MAX = 2000  # ns from spi_cs_n rising until a write has reached its datapath register
@@ -152,6 +176,29 @@ def spi_duration_ns(read=False, words=1):
 def spi_next_edge(end_ns):
     """First reference edge at which a transaction may start after one that ended at end_ns."""
     return -(-(end_ns + SPI_GAP_NS - SPI_START_NS) // REF_PERIOD_NS)
+
+
+def spi_last_rise(start_ns):
+    """Last rising spi_sclk edge of a one-word write."""
+    return start_ns + SPI_LEAD_NS + SPI_BIT_NS * (spi_bits() - 1)
+
+
+def spi_write_arrival_ns(start_ns):
+    """ctl_clk edge at which the register file acts on a one-word write."""
+    last_rise = spi_last_rise(start_ns)
+    capture = (last_rise // CTL_PERIOD_NS + 1) * CTL_PERIOD_NS
+    if min(capture - last_rise, last_rise + CTL_PERIOD_NS - capture) < SPI_CAPTURE_MARGIN_NS:
+        raise NotImplementedError(f"the write's last rising spi_sclk edge at {last_rise} ns is "
+                                  f"within {SPI_CAPTURE_MARGIN_NS} ns of a ctl_clk edge")
+    return capture + SPI_ARRIVAL_CYCLES * CTL_PERIOD_NS
+
+
+def spi_start_for_arrival(arrival_ns):
+    """Start of a one-word write that arrives at arrival_ns, its last rising edge mid-cycle."""
+    if arrival_ns % CTL_PERIOD_NS:
+        raise ValueError(f"an arrival at {arrival_ns} ns is not on a ctl_clk edge")
+    last_rise = arrival_ns - SPI_ARRIVAL_CYCLES * CTL_PERIOD_NS - CTL_PERIOD_NS // 2
+    return last_rise - SPI_LEAD_NS - SPI_BIT_NS * (spi_bits() - 1)
 
 
 def spi_write_window(start_ns):

@@ -97,6 +97,7 @@ module tb_top #(
   case_event_t events [$];
   logic [15:0] expected [2][$];
   bit cut_packets [2][longint];
+  longint restart_edges [$];
   int expected_packets [2];
   longint end_edge;
 
@@ -263,7 +264,9 @@ module tb_top #(
       if (item.ref_edge < 0 || item.code < 0 || item.a < 0 || item.b < 0 || item.c < 0)
         $fatal(1, "events.txt line %0d not understood: '%s'", number, line);
       case (item.code)
-        1, 7: if (fields < 4) $fatal(1, "events.txt line %0d needs a and b", number);
+        1: if (fields < 4 || item.c * 1000 >= REF_PS)
+             $fatal(1, "events.txt line %0d needs a, b and a start offset under one reference period", number);
+        7: if (fields < 4) $fatal(1, "events.txt line %0d needs a and b", number);
         2: if (fields < 5) $fatal(1, "events.txt line %0d needs a, b and c", number);
         4, 5: if (fields < 3 || item.a > 1) $fatal(1, "events.txt line %0d needs a link", number);
         8: if (fields < 5 || item.c < 1 || item.c >= 56)
@@ -271,6 +274,11 @@ module tb_top #(
         12: begin
           if (fields < 4 || item.a > 1) $fatal(1, "events.txt line %0d needs a link and a packet", number);
           cut_packets[item.a][item.b] = 1'b1;
+        end
+        13: begin
+          if (fields < 3 || item.a <= item.ref_edge)
+            $fatal(1, "events.txt line %0d needs a restart edge after its own", number);
+          restart_edges.push_back(item.a);
         end
         3, 6, 9: ;
         10: if (fields < 4 || item.a > 1 || item.b > 1)
@@ -548,17 +556,20 @@ module tb_top #(
 
   task automatic run_spi();
     longint ref_edge;
+    longint offset;
     logic [31:0] result;
 
     foreach (events[index]) begin
       if (events[index].code != 1 && events[index].code != 2 && events[index].code != 8)
         continue;
       // A transaction waits for the first reference edge that keeps 200 ns
-      // between the previous rising spi_cs_n and its own falling edge.
+      // between the previous rising spi_cs_n and its own falling edge. A write
+      // may start up to one reference period later than usual.
       ref_edge = events[index].ref_edge;
-      if (ref_edge * REF_PS + SPI_START_PS < spi_ready_ps)
-        ref_edge = (spi_ready_ps - SPI_START_PS + REF_PS - 1) / REF_PS;
-      wait_until(ref_edge * REF_PS + SPI_START_PS);
+      offset = events[index].code == 1 ? events[index].c * 1000 : 0;
+      if (ref_edge * REF_PS + SPI_START_PS + offset < spi_ready_ps)
+        ref_edge = (spi_ready_ps - SPI_START_PS - offset + REF_PS - 1) / REF_PS;
+      wait_until(ref_edge * REF_PS + SPI_START_PS + offset);
       spi_transfer(events[index].code == 2, 16'(events[index].a), 32'(events[index].b),
                    events[index].code == 8 ? int'(events[index].c) : 0, result);
       spi_ready_ps = $time + SPI_GAP_PS;
@@ -607,6 +618,11 @@ module tb_top #(
   task automatic run_pins();
     foreach (events[index]) begin
       automatic longint ref_edge = events[index].ref_edge;
+      automatic longint restart_edge = events[index].a;
+      if (events[index].code == 13) begin
+        fork watch_link_clocks(ref_edge, restart_edge); join_none
+        continue;
+      end
       if (events[index].code != 3 && events[index].code != 6)
         continue;
       wait_until(ref_edge * REF_PS);
@@ -620,12 +636,13 @@ module tb_top #(
   // Grid origin
   // The grid origin is the reference edge at which grid_running rises. The
   // first one must be meta.txt's. After a later board reset it must move by
-  // exactly as many edges as the reset did, and after any other restart it is
-  // only reported.
+  // exactly as many edges as the reset did, and after a datapath soft reset
+  // it must be the edge that events.txt gives.
   longint origin_ps = -1;
   longint origin_edge;
   longint first_reset_edge;
   int origins = 0;
+  int restarts = 0;
 
   always @(posedge `TB_GRID_RUNNING) begin
     if (reset_released) begin
@@ -644,8 +661,17 @@ module tb_top #(
           fail($sformatf("grid origin at edge %0d, expected %0d", origin_edge,
                          grid_origin + board_reset_edge - first_reset_edge));
         end
+      end else if (restarts < restart_edges.size()) begin
+        if (origin_edge == restart_edges[restarts]) begin
+          passed++;
+          $display("grid restarted at edge %0d", origin_edge);
+        end else begin
+          fail($sformatf("grid restarted at edge %0d, expected %0d", origin_edge,
+                         restart_edges[restarts]));
+        end
+        restarts++;
       end else begin
-        $display("grid restarted at edge %0d", origin_edge);
+        fail($sformatf("grid restarted at edge %0d without a datapath soft reset", origin_edge));
       end
       origins++;
       board_reset_pending = 1'b0;
@@ -889,6 +915,30 @@ module tb_top #(
     end
   end
 
+  // Link clock pairs through a datapath soft reset
+  // The link clock keeps running, so each clock pin must toggle every bit time
+  // from the SOFT_RESET write until the grid restarts.
+  task automatic watch_link_clocks(longint from_edge, longint to_edge);
+    bit stalled [2] = '{1'b0, 1'b0};
+    longint seen [2];
+    wait_until(from_edge * REF_PS);
+    seen = link_edges;
+    while ($time < to_edge * REF_PS) begin
+      #(2 * BIT_PS);
+      for (int link = 0; link < 2; link++) begin
+        if (!stalled[link] && link_edges[link] == seen[link]) begin
+          fail($sformatf("link %0d clock pair still at %0d ps during the datapath soft reset at edge %0d",
+                         link, $time, from_edge));
+          stalled[link] = 1'b1;
+        end
+        seen[link] = link_edges[link];
+      end
+    end
+    for (int link = 0; link < 2; link++)
+      if (!stalled[link])
+        passed++;
+  endtask
+
   // Closing
   bit closing = 1'b0;
 
@@ -910,6 +960,10 @@ module tb_top #(
     end
     if (origins == 0) begin
       $display("FAIL the grid never started");
+      failed++;
+    end
+    if (restarts < restart_edges.size()) begin
+      $display("FAIL the grid restarted %0d times, expected %0d", restarts, restart_edges.size());
       failed++;
     end
     if (samples_past_file != 0)

@@ -131,42 +131,68 @@ def test_meta_gives_each_link_its_own_packet_count(tmp_path):
     assert int(meta["packets"]) == int(meta["packets0"])
 
 
-def undefined_edge(case, block):
-    """A start edge whose arrival window holds the undefined gap before `block`."""
-    gap = slot0_pin_ns(case, block) - (SILENT_AFTER_NS + WHOLE_BEFORE_NS) / 2
-    low, high = arrival_window_ns(0)
-    return int((gap - (low + high) / 2) // timing.REF_PERIOD_NS)
+def start_for_arrival(arrival_ns):
+    """Edge and start offset of a write whose register file acts on it at arrival_ns."""
+    start = timing.spi_start_for_arrival(arrival_ns)
+    edge = (start - timing.SPI_START_NS) // timing.REF_PERIOD_NS
+    return edge, start - timing.SPI_START_NS - timing.edge_ns(edge)
+
+
+def undefined_arrival_ns(case, block):
+    """Arrival exactly 6 cycles before slot 0 word 0 of `block` reaches the framer."""
+    return int(slot0_pin_ns(case, block) - (SILENT_AFTER_NS + WHOLE_BEFORE_NS) / 2)
+
+
+def test_arrival_follows_the_last_rising_edge(plain):
+    case, _ = plain
+    edge = case.origin + 5000
+    start = timing.edge_ns(edge) + timing.SPI_START_NS
+    last_rise = start + timing.SPI_LEAD_NS + timing.SPI_BIT_NS * 55
+    # Taken by the next ctl_clk edge and acted on two cycles later
+    assert timing.spi_write_arrival_ns(start) == (last_rise // 20 + 1) * 20 + 40
+    again, phase = start_for_arrival(timing.spi_write_arrival_ns(start))
+    assert timing.spi_write_arrival_ns(timing.edge_ns(again) + timing.SPI_START_NS + phase) \
+        == timing.spi_write_arrival_ns(start)
+    with pytest.raises(NotImplementedError, match="ctl_clk edge"):
+        timing.spi_write_arrival_ns(start + 35)
 
 
 def test_write_at_the_undefined_cycle_is_refused(tmp_path, plain):
     case, _ = plain
-    edge = undefined_edge(case, 9)
-    low, high = arrival_window_ns(edge)
-    assert silent_block(case, low) != silent_block(case, high)
+    edge, phase = start_for_arrival(undefined_arrival_ns(case, 9))
+    assert phase
     with pytest.raises(run.CaseError, match="not determined"):
-        generate(tmp_path, case_with({"soft_reset": "out0", "at": edge - case.origin}))
+        generate(tmp_path, case_with({"soft_reset": "out0", "at": edge - case.origin,
+                                      "phase_ns": phase}))
 
 
-def test_write_near_the_undefined_cycle_is_moved(tmp_path, plain):
-    case, _ = plain
-    edge = undefined_edge(case, 9)
-    # A read ending just before that edge leaves the write no earlier start
-    spec = case_with({"read": "GAIN", "at": edge - case.origin - 90}, {"soft_reset": "out1"})
-    moved, streams = generate(tmp_path, spec)
-    read = next(e for e in moved.events if e[1] == run.SPI_READ and e[0] == edge - 90)
-    earliest = timing.spi_next_edge(timing.edge_ns(read[0]) + timing.SPI_START_NS
-                                    + timing.spi_duration_ns(read=True))
-    low, high = arrival_window_ns(earliest)
-    assert silent_block(moved, low) != silent_block(moved, high)
-    write = soft_reset_write(moved)
-    assert write[0] > earliest
-    low, high = arrival_window_ns(write[0])
-    block = silent_block(moved, low)
-    assert block is not None and block == silent_block(moved, high)
-    assert block not in blocks_of(streams[1])
+@pytest.mark.parametrize("offset, block", [(-20, 9), (20, 10)])
+def test_arrival_either_side_of_the_undefined_cycle(tmp_path, plain, offset, block):
+    """8 cycles before word 0 silences its block, 4 cycles before leaves it whole."""
+    case, plain_streams = plain
+    edge, phase = start_for_arrival(undefined_arrival_ns(case, 9) + offset)
+    moved, streams = generate(tmp_path, case_with({"soft_reset": "out1", "at": edge - case.origin,
+                                                   "phase_ns": phase}))
+    assert moved.silences == [{"links": (1,), "block": block}]
+    assert block not in blocks_of(streams[1]) and streams[0] == plain_streams[0]
 
 
-def test_second_reset_while_silent_is_not_modelled(tmp_path):
+def test_second_both_links_reset_while_silent_adds_one_block(tmp_path, plain):
+    case, plain_streams = plain
+    # 960 ns before slot 0 of block 10 reaches the framer, inside block 9's silence
+    framer_ns = slot0_pin_ns(case, 10) - timing.TX_PIN_PS / 1000
+    edge, phase = start_for_arrival(int(framer_ns - 960))
+    second, streams = generate(tmp_path, case_with({"soft_reset": "out_both", "block": 9, "at": 200},
+                                                   {"soft_reset": "out_both", "at": edge - case.origin,
+                                                    "phase_ns": phase}))
+    assert [silence["block"] for silence in second.silences] == [9, 10]
+    for link in (0, 1):
+        assert streams[link] == [words for words, number in
+                                 zip(plain_streams[link], blocks_of(plain_streams[link]))
+                                 if number not in (9, 10)]
+
+
+def test_second_reset_of_other_links_while_silent_is_not_modelled(tmp_path):
     with pytest.raises(NotImplementedError, match="before the link has resumed"):
         generate(tmp_path, case_with({"soft_reset": "out0", "block": 9, "at": 200},
                                      {"soft_reset": "out_both"}))

@@ -157,14 +157,16 @@ def test_unknown_soft_reset_is_refused(tmp_path):
 
 # Datapath
 
+def write_start_ns(event):
+    return timing.edge_ns(event[0]) + timing.SPI_START_NS + (event[4] if event[1] == run.SPI_WRITE else 0)
+
+
 @pytest.fixture(scope="module")
 def datapath(tmp_path_factory):
     spec = case_with({"soft_reset": "datapath", "block": 9, "at": 279},
                      {"write": hex(SCHEDULE_ENTRY), "value": 1356},
                      {"read": hex(SCHEDULE_ENTRY)},
-                     {"wait": 400},
-                     {"write": hex(SCHEDULE_ENTRY), "value": 1356},
-                     {"read": hex(SCHEDULE_ENTRY)},
+                     {"read": "GAIN"},
                      blocks=3)
     return generate(tmp_path_factory.mktemp("datapath"), spec)
 
@@ -182,9 +184,9 @@ def test_datapath_reset_cuts_one_packet_a_link(datapath):
     block, slot = divmod(number, SLOTS)
     start_ns = (timing.edge_ns(case.origin) + (256 * SAMPLES * (block + 1) + 128 * slot) * timing.DP_PERIOD_NS
                 + timing.PIPELINE_PS / 1000)
-    last_rise = cs_rise_ns(write) - timing.SPI_TRAIL_NS - timing.SPI_BIT_NS // 2
+    arrival = timing.spi_write_arrival_ns(write_start_ns(write))
     for bound in timing.DP_RESET_PIN_STOP_NS:
-        into = last_rise + bound - start_ns
+        into = arrival + bound - start_ns
         assert timing.DP_RESET_CUT_MIN_WORDS * timing.DP_PERIOD_NS <= into < 128 * timing.DP_PERIOD_NS
 
     # Nothing of the old grid follows the cut packet, and blocks count from 0 again
@@ -197,30 +199,40 @@ def test_datapath_reset_cuts_one_packet_a_link(datapath):
 def test_datapath_reset_grid_origin(datapath):
     case, _ = datapath
     write = next(e for e in spi_events(case, run.SPI_WRITE) if e[2] == SOFT_RESET)
-    last_rise = cs_rise_ns(write) - timing.SPI_TRAIL_NS - timing.SPI_BIT_NS // 2
+    arrival = timing.spi_write_arrival_ns(write_start_ns(write))
     origin = case.datapath_reset["origin"]
-    assert timing.edge_ns(origin) == last_rise + timing.DP_RESET_ORIGIN_NS
-    # 2,048 cycles after the release at the earliest
-    release = last_rise + timing.DP_RESET_HOLD_NS
-    assert timing.edge_ns(origin) - release >= 2048 * timing.DP_PERIOD_NS
+    # The first reference edge at least 2,048 cycles after the release
+    release = arrival + timing.DP_RESET_RELEASE_NS
+    assert 0 <= timing.edge_ns(origin) - release - 2048 * timing.DP_PERIOD_NS < timing.REF_PERIOD_NS
+    restarts = [e for e in case.events if e[1] == run.GRID_RESTART]
+    assert restarts == [(write[0], run.GRID_RESTART, origin, 0, 0)]
 
 
-def test_datapath_reset_drops_the_waiting_shadow_write(datapath):
+def test_datapath_reset_shadow_write_waits_and_lands(datapath):
     case, _ = datapath
     reset_edge = case.datapath_reset["edge"]
+    arrival = case.datapath_reset["arrival"]
     entries = [e for e in spi_events(case) if e[2] == SCHEDULE_ENTRY and e[0] > reset_edge]
-    assert [e[1] for e in entries] == [run.SPI_WRITE, run.SPI_READ, run.SPI_WRITE, run.SPI_READ]
-    assert entries[1][3:] == (0, 0x7FF)
-    assert entries[3][3:] == (1356, 0x7FF)
+    assert [e[1] for e in entries] == [run.SPI_WRITE, run.SPI_READ]
+    # The write arrives while the datapath is held and lands once the tables are cleared
+    assert timing.spi_write_arrival_ns(write_start_ns(entries[0])) \
+        < arrival + timing.DP_RESET_RELEASE_NS
+    assert entries[1][3:] == (1356, 0x7FF)
+    # The read of the entry waits for the bridge, the local GAIN read does not
+    opened = arrival + timing.DP_RESET_RELEASE_NS + timing.DP_RESET_OPEN_NS
+    assert opened <= write_start_ns(entries[1]) < opened + timing.REF_PERIOD_NS
+    gain = next(e for e in spi_events(case, run.SPI_READ) if e[2] == GAIN and e[0] > reset_edge)
+    assert gain[0] > entries[1][0]
+    assert timing.edge_ns(gain[0]) + timing.SPI_START_NS - cs_rise_ns(entries[1]) \
+        < timing.SPI_GAP_NS + timing.REF_PERIOD_NS
 
 
 def test_datapath_reset_restarts_both_adc_links(datapath):
     case, streams = datapath
-    write = next(e for e in spi_events(case, run.SPI_WRITE) if e[2] == SOFT_RESET)
-    last_rise = cs_rise_ns(write) - timing.SPI_TRAIL_NS - timing.SPI_BIT_NS // 2
+    arrival = case.datapath_reset["arrival"]
     origin_ns = timing.edge_ns(case.datapath_reset["origin"])
     block_ns = 256 * SAMPLES * timing.DP_PERIOD_NS
-    ready = [last_rise + bound for bound in timing.DP_RESET_ADC_READY_NS]
+    ready = [arrival + bound for bound in timing.DP_RESET_ADC_READY_NS]
 
     # Both links rerun their link start and join at the first block boundary after it
     join = next(block for block in range(8) if origin_ns + block * block_ns > ready[1])
@@ -232,7 +244,118 @@ def test_datapath_reset_restarts_both_adc_links(datapath):
             assert {f["zero"] for f in fields[SLOTS * block:SLOTS * block + SLOTS]} == {(True, True)}
 
 
-def test_two_datapath_resets_are_not_modelled(tmp_path):
-    with pytest.raises(NotImplementedError, match="one datapath soft reset"):
-        generate(tmp_path, case_with({"soft_reset": "datapath", "block": 9},
-                                     {"soft_reset": "datapath", "block": 11}))
+@pytest.mark.parametrize("phase, later", [(0, 0), (20, 0), (38, 1)])
+def test_write_phase_moves_the_origin_by_whole_edges(tmp_path, phase, later):
+    case, _ = generate(tmp_path, case_with({"soft_reset": "datapath", "block": 9, "at": 279,
+                                            "phase_ns": phase}, blocks=3))
+    write = next(e for e in spi_events(case, run.SPI_WRITE) if e[2] == SOFT_RESET)
+    assert write[4] == phase
+    # Phase 0 arrives on a reference edge, 20 half-way between two, and 38 one ctl_clk cycle later
+    arrival = timing.spi_write_arrival_ns(timing.edge_ns(write[0]) + timing.SPI_START_NS)
+    assert case.datapath_reset["arrival"] - arrival == {0: 0, 20: 20, 38: 40}[phase]
+    base = timing.dp_reset_origin(arrival)
+    assert case.datapath_reset["origin"] == base + later
+
+
+def test_write_at_a_ctl_edge_is_refused(tmp_path):
+    # The last rising spi_sclk edge lands on a ctl_clk edge half-way between reference edges
+    with pytest.raises(NotImplementedError, match="ctl_clk edge"):
+        generate(tmp_path, case_with({"soft_reset": "datapath", "block": 9, "at": 279,
+                                      "phase_ns": 35}, blocks=3))
+
+
+def test_after_reset_ns_places_the_arrival(tmp_path):
+    case, _ = generate(tmp_path, case_with({"soft_reset": "datapath", "block": 9, "at": 279},
+                                           {"write": hex(SCHEDULE_ENTRY), "value": 1356,
+                                            "after_reset_ns": 4020},
+                                           {"write": hex(SCHEDULE_ENTRY + 1), "value": 1357,
+                                            "after_reset_ns": 7060},
+                                           blocks=3))
+    arrival = case.datapath_reset["arrival"]
+    for offset, address in ((4020, SCHEDULE_ENTRY), (7060, SCHEDULE_ENTRY + 1)):
+        write = next(e for e in spi_events(case, run.SPI_WRITE)
+                     if e[2] == address and e[0] > case.datapath_reset["edge"])
+        assert timing.spi_write_arrival_ns(write_start_ns(write)) == arrival + offset
+
+
+def test_after_reset_ns_without_a_datapath_reset_is_refused(tmp_path):
+    with pytest.raises(run.CaseError, match="after_reset_ns"):
+        generate(tmp_path, case_with({"write": hex(SCHEDULE_ENTRY), "value": 1, "after_reset_ns": 4020}))
+
+
+def test_datapath_read_before_the_bridge_opens_is_refused(tmp_path):
+    # About 7 us after the SOFT_RESET write, counted back from the new grid origin
+    with pytest.raises(run.CaseError, match="datapath answers"):
+        generate(tmp_path, case_with({"soft_reset": "datapath", "block": 9, "at": 279},
+                                     {"read": "CHANGE_STATUS", "expect": 0, "mask": 0, "at": -500},
+                                     blocks=3))
+
+
+def test_waiting_writes_beyond_the_queue_are_refused(tmp_path, monkeypatch):
+    monkeypatch.setattr(timing, "DP_RESET_WAITING_WRITES", 1)
+    with pytest.raises(NotImplementedError, match="would be dropped"):
+        generate(tmp_path, case_with({"soft_reset": "datapath", "block": 9, "at": 279},
+                                     {"write": hex(SCHEDULE_ENTRY), "value": 1356},
+                                     {"write": hex(SCHEDULE_ENTRY + 1), "value": 1357},
+                                     blocks=3))
+
+
+def test_control_reset_while_writes_wait_is_refused(tmp_path):
+    with pytest.raises(NotImplementedError, match="drops them"):
+        generate(tmp_path, case_with({"soft_reset": "datapath", "block": 9, "at": 279},
+                                     {"write": hex(SCHEDULE_ENTRY), "value": 1356},
+                                     {"soft_reset": "control"},
+                                     blocks=3))
+
+
+def test_datapath_and_control_in_one_write(tmp_path):
+    plain, _ = generate(tmp_path, case_with({"soft_reset": "datapath", "block": 9, "at": 279},
+                                            {"read": "IRQ_ENABLE"}, blocks=3), "plain")
+    both, _ = generate(tmp_path, case_with({"soft_reset": ["datapath", "control"], "block": 9, "at": 279},
+                                           {"read": "IRQ_ENABLE"}, blocks=3), "both")
+    write = next(e for e in spi_events(both, run.SPI_WRITE) if e[2] == SOFT_RESET)
+    assert write[3] == 0x21
+    # The control bit leaves the hold and the new origin alone
+    assert both.datapath_reset["origin"] == plain.datapath_reset["origin"]
+    reads = [e for e in spi_events(both, run.SPI_READ) if e[2] == IRQ_ENABLE]
+    assert reads[-1][3] == 0
+    reads = [e for e in spi_events(plain, run.SPI_READ) if e[2] == IRQ_ENABLE]
+    assert reads[-1][3] == 63
+
+
+def test_requests_in_the_hold_act_at_block_0(tmp_path):
+    steps = [{"soft_reset": "datapath", "block": 9, "at": 279}]
+    plain, plain_streams = generate(tmp_path, case_with(*steps, blocks=4), "plain")
+    held, streams = generate(tmp_path, case_with(*steps, {"soft_reset": ["out0", "adc1"]}, blocks=4),
+                             "held")
+    write = [e for e in spi_events(held, run.SPI_WRITE) if e[2] == SOFT_RESET][-1]
+    assert write[3] == 1 << 3 | 1 << 2
+    assert timing.spi_write_arrival_ns(write_start_ns(write)) \
+        < held.datapath_reset["arrival"] + timing.DP_RESET_RELEASE_NS
+    cut = held.datapath_reset["slot"]
+    # Output link 0 loses block 0 of the new grid, and link 1 sends it
+    assert streams[0] == plain_streams[0][:cut + 1] + plain_streams[0][cut + 1 + SLOTS:]
+    assert streams[1] == plain_streams[1]
+    cuts = sorted(e for e in held.events if e[1] == run.CUT_PACKET)
+    assert [e[3] for e in cuts] == [cut, cut]
+
+
+def test_soft_resets_in_one_write_outside_the_hold_are_not_modelled(tmp_path):
+    with pytest.raises(NotImplementedError, match="in one write"):
+        generate(tmp_path, case_with({"soft_reset": ["out0", "adc1"], "block": 10, "at": 200}))
+
+
+def test_two_datapath_resets_chain_their_epochs(tmp_path):
+    case, streams = generate(tmp_path, case_with({"soft_reset": "datapath", "block": 9, "at": 279},
+                                                 {"soft_reset": "datapath", "block": 3, "at": 300},
+                                                 blocks=3))
+    restarts = sorted(e for e in case.events if e[1] == run.GRID_RESTART)
+    cuts = sorted(e for e in case.events if e[1] == run.CUT_PACKET)
+    assert len(restarts) == 2 and len(cuts) == 4
+    first, second = cuts[0][3], cuts[2][3]
+    assert cuts[1][3] == first and cuts[3][3] == second
+    # The second cut counts the packets of the first epoch too
+    fields = decoded(streams[0])
+    assert fields[first + 1]["sequence"] == 0 and fields[second + 1]["sequence"] == 0
+    assert second - first - 1 == SLOTS * fields[second]["sequence"] + fields[second]["slot"]
+    assert len(streams[0]) == second + 1 + 3 * SLOTS
