@@ -51,12 +51,18 @@ Config steps:
   true, and ``DESKEW_TAP[l][p]``)
 * ``{"write": "0x2000"..., "value": v}`` and ``{"read": "0x2000"...}`` for a
   shadow schedule entry
-* ``{"soft_reset": "control" | "datapath" | "adc0" | "adc1"}``. A datapath
+* ``{"soft_reset": "control" | "datapath" | "adc0" | "adc1"}``. Each datapath
   soft reset splits the case: the steps after it configure the new grid, and
-  ``blocks`` or ``blocks_after_change`` count from its origin.
+  ``blocks`` or ``blocks_after_change`` count from the last origin.
 * ``{"soft_reset": "out0" | "out1" | "out_both"}``, an output-link reset
   (``SOFT_RESET`` bit 3, bit 4 or both in one write). The link loses the
   packets of one block, and ``STATUS`` reads show it down meanwhile.
+* ``{"soft_reset": [names]}``, several bits in one write: ``datapath`` with
+  ``control``, or link and control resets written before the grid origin of
+  a datapath soft reset
+* ``phase_ns`` on a write or soft reset starts it up to 39 ns after its edge's
+  usual time, and ``after_reset_ns`` on a write places its arrival that long
+  after the arrival of the last datapath soft reset
 * ``{"spi_cut": {"write": register, "value": v, "bits": n}}``, a write whose
   ``spi_cs_n`` rises after ``n`` clocks
 * ``{"delays": [16 values]}``
