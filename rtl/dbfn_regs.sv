@@ -9,9 +9,9 @@
 // the configuration registers.
 module dbfn_regs #(
   parameter int SAMPLES = 64,
-  // Writes that can wait behind the one in the bridge. Four words at 20 MHz
-  // reach the bridge between a datapath SOFT_RESET write and the end of the
-  // table clearing that follows it.
+  // Writes that can wait behind the one in the bridge, a power of two. Four
+  // words at 20 MHz reach the bridge between a datapath SOFT_RESET write and
+  // the end of the table clearing that follows it.
   parameter int WRITE_QUEUE = 4
 ) (
   // Control domain
@@ -374,10 +374,10 @@ module dbfn_regs #(
   logic [15:0] bridge_addr;
   logic [31:0] bridge_wdata;
   logic [31:0] bridge_rdata;
-  logic [15:0] queue_addr [WRITE_QUEUE];
-  logic [31:0] queue_data [WRITE_QUEUE];
+  logic [47:0] queue_mem [WRITE_QUEUE];
+  logic [SLOT_BITS-1:0]  queue_head;
+  logic [SLOT_BITS-1:0]  queue_tail;
   logic [COUNT_BITS-1:0] queue_count;
-  logic [SLOT_BITS-1:0]  queue_slot;
   logic        queue_pop;
   logic        queue_push;
   logic        read_waiting;
@@ -394,7 +394,10 @@ module dbfn_regs #(
   assign queue_pop  = bridge_state == B_IDLE && !bridge_ack_ctl && queue_count != 0;
   assign queue_push = spi_write && dp_writable(wr_addr)
                       && (queue_count != COUNT_BITS'(WRITE_QUEUE) || queue_pop);
-  assign queue_slot = SLOT_BITS'(queue_pop ? queue_count - 1'b1 : queue_count);
+
+  // Write queue, a small distributed RAM
+  always_ff @(posedge ctl_clk)
+    if (queue_push) queue_mem[queue_tail] <= {wr_addr, wr_data};
 
   always_ff @(posedge ctl_clk or posedge ctl_transfer_rst) begin
     if (ctl_transfer_rst) begin
@@ -403,11 +406,9 @@ module dbfn_regs #(
       bridge_we         <= 1'b0;
       bridge_addr       <= '0;
       bridge_wdata      <= '0;
+      queue_head        <= '0;
+      queue_tail        <= '0;
       queue_count       <= '0;
-      for (int i = 0; i < WRITE_QUEUE; i++) begin
-        queue_addr[i] <= '0;
-        queue_data[i] <= '0;
-      end
       read_waiting      <= 1'b0;
       read_waiting_addr <= '0;
       read_live         <= 1'b0;
@@ -418,8 +419,7 @@ module dbfn_regs #(
           if (queue_pop) begin
             bridge_req   <= 1'b1;
             bridge_we    <= 1'b1;
-            bridge_addr  <= queue_addr[0];
-            bridge_wdata <= queue_data[0];
+            {bridge_addr, bridge_wdata} <= queue_mem[queue_head];
             bridge_state <= B_REQUEST;
           end else if (!bridge_ack_ctl && read_waiting) begin
             bridge_req   <= 1'b1;
@@ -440,15 +440,8 @@ module dbfn_regs #(
       endcase
 
       // Write queue, oldest first
-      if (queue_pop)
-        for (int i = 0; i < WRITE_QUEUE - 1; i++) begin
-          queue_addr[i] <= queue_addr[i + 1];
-          queue_data[i] <= queue_data[i + 1];
-        end
-      if (queue_push) begin
-        queue_addr[queue_slot] <= wr_addr;
-        queue_data[queue_slot] <= wr_data;
-      end
+      if (queue_pop)  queue_head <= queue_head + 1'b1;
+      if (queue_push) queue_tail <= queue_tail + 1'b1;
       if (queue_push && !queue_pop)      queue_count <= queue_count + 1'b1;
       else if (queue_pop && !queue_push) queue_count <= queue_count - 1'b1;
 
@@ -614,19 +607,12 @@ module dbfn_regs #(
     endcase
   end
 
-  // Tables cleared
-  // After a datapath reset the router clears its tables for 512 cycles and
-  // drops any write meanwhile, so the datapath end takes no request until the
-  // shadow has first reported ready.
-  logic tables_cleared;
-
-  always_ff @(posedge dp_clk or posedge dp_rst) begin
-    if (dp_rst)            tables_cleared <= 1'b0;
-    else if (shadow_ready) tables_cleared <= 1'b1;
-  end
-
   // Bridge, datapath end
+  // After a reset the router clears its tables for 512 cycles and drops any
+  // write meanwhile, so the datapath end starts in D_CLEAR and takes no
+  // request until the shadow has first reported ready.
   typedef enum logic [1:0] {
+    D_CLEAR,
     D_IDLE,
     D_TABLE_READ,
     D_ACK
@@ -637,7 +623,7 @@ module dbfn_regs #(
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin
     if (dp_rst) begin
-      dp_state       <= D_IDLE;
+      dp_state       <= D_CLEAR;
       bridge_ack     <= 1'b0;
       bridge_rdata   <= '0;
       read_timer     <= '0;
@@ -665,8 +651,10 @@ module dbfn_regs #(
       if (tbl_drop) drop_sticky <= 1'b1;
 
       case (dp_state)
+        D_CLEAR:
+          if (shadow_ready) dp_state <= D_IDLE;
         D_IDLE:
-          if (bridge_req_dp && tables_cleared) begin
+          if (bridge_req_dp) begin
             if (bridge_we) begin
               if (is_table(bridge_addr[15:8])) begin
                 tbl_we    <= 1'b1;
