@@ -336,12 +336,12 @@ allows.
      - held for 200 ``ctl_clk`` cycles (4 us), then clears the delay lines,
        filter history and tables to their reset values within 2,048 cycles
        and restarts the grid on the phase reference; the block sequence
-       starts again at 0, the ADC links realign and join at block 0, and the
-       packet on the pins of each link is cut; the link clock and both clock
-       pairs keep running; link and ADC requests written during the hold are
-       kept and act at block 0
-     - register and table access waits in the control domain; a shadow write
-       delivered while the tables are cleared is dropped and flagged
+       starts again at 0, the ADC links rerun their link start and rejoin at
+       the first block boundary after it, and the packet on the pins of each
+       link is cut; the link clock and both clock pairs keep running; link
+       and ADC requests written during the hold are kept and act at block 0
+     - register and table access waits in the control domain until the router
+       has cleared its tables, 5.14 us after the release, and then lands
    * - ADC link
      - the request is taken into ``dp_clk`` with the latency of an
        output-link request (the specification, Clocks and resets), and the

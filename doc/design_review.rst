@@ -334,9 +334,11 @@ that is not built is also in the README's known issues.
        so the second write silences exactly one more block.
      - ``tb/unit/dbfn_tx_link``: a both-links write, then a second one 960 ns
        before the end of the silent block, at every ``+pll_late`` setting and
-       both divider seeds
-     - passes; the model does not cover a second reset before the resume,
-       so ``reset_out_both`` cannot repeat it
+       both divider seeds; ``tests/cases/reset_out_both.json``: the same
+       second write at the pins, at both divider seeds
+     - passes at unit level and at the pins, ``SAMPLES`` 16 and 64 (blocks
+       9 and 10 silent, block 11 sent); with the sequence asked for on the
+       quiet level the case loses block 11 on both links at both seeds
    * - DR-32
      - A control soft reset cleared every soft-reset stretcher, so 0x21
        released ``dp_rst`` 80 ns after the write instead of 4 us, and a bit-5
@@ -346,9 +348,12 @@ that is not built is also in the README's known issues.
      - The control soft reset leaves the stretchers alone, and the
        specification and the clock and reset plan no longer list them.
      - ``tb/unit/dbfn_tx_link`` (``tb_dbfn_tx_reset``): 0x21, and bit 0 then
-       bit 5 150 ``ctl_clk`` cycles later, each holding ``dp_rst`` 4 us
-     - passes at unit level; the top-level ``reset_datapath`` run with 0x21
-       is not built
+       bit 5 150 ``ctl_clk`` cycles later, each holding ``dp_rst`` 4 us;
+       ``tests/cases/reset_datapath_requests.json``: 0x21, and bit 5 arriving
+       during the hold of a datapath write, with the new grid origin checked
+       at the pins
+     - passes at unit level and at the pins, ``SAMPLES`` 16 and 64; with the
+       stretchers cleared again the grid restarts 100 and 24 edges early
    * - DR-33
      - An output-link or ADC link request written within about 3.7 us of a
        datapath write was a 16-cycle level that ended before its
@@ -359,9 +364,12 @@ that is not built is also in the README's known issues.
        request is high, and a request written during the hold takes effect at
        block 0 of the new grid.
      - ``tb/unit/dbfn_tx_link`` (``tb_dbfn_tx_reset``): output link 0 with ADC
-       link 1, and both output links, 150 cycles after a datapath write
-     - passes at unit level; the top-level ``reset_datapath`` run with these
-       writes is not built
+       link 1, and both output links, 150 cycles after a datapath write;
+       ``tests/cases/reset_datapath_requests.json``: the same two writes
+       arriving during the hold
+     - passes at unit level and at the pins, ``SAMPLES`` 16 and 64; with the
+       levels counting down during the hold, link 0 sends block 0 and no
+       clock sequence runs
    * - DR-34
      - ``flow/pnr.py`` bounded the falling-edge capture of the ``dp_clk``
        toggle by a whole ``link_eclk`` period, so a 3.0 ns route passed while
@@ -386,9 +394,12 @@ that is not built is also in the README's known issues.
      - The toggle is reset by a ``dp_clk`` copy of the control reset, so the
        link clock stays up through a datapath reset.
      - ``tb/unit/dbfn_tx_link`` (``tb_dbfn_tx_reset``): clock pairs toggling,
-       both links up and no clock sequence through four datapath resets
-     - passes at unit level; the top-level ``reset_datapath`` case does not
-       check the clock pairs (README, known issues)
+       both links up and no clock sequence through four datapath resets; every
+       top-level case with a datapath reset watches both clock pins from the
+       write to the new origin
+     - passes at unit level and at the pins, ``SAMPLES`` 16 and 64; with the
+       toggle held by ``dp_rst`` again, ``reset_datapath`` finds both clock
+       pairs still 0.78 us after the arrival, although every packet matches
    * - DR-36
      - The ADC soft reset had no rule for a write that meets the block
        boundary, and the crossings table lacked the ADC leave request and the

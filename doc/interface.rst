@@ -444,19 +444,37 @@ Where requests meet
    * - scrubber write and datapath read of one address
      - the scrubber waits a cycle
    * - register write during a reset of the datapath
-     - the write waits in the control domain until the datapath is out of
-       reset; the control domain never acknowledges a transfer it cannot make
+     - The write waits in the control domain until the datapath is out of
+       reset and the router has cleared its tables, 9.2 us after the
+       ``SOFT_RESET`` write's arrival, and then lands in order. The control
+       domain never acknowledges a transfer it cannot make. Five writes can
+       wait, one in the bridge and four queued, and at 20 MHz a burst brings
+       at most four words into that window. Datapath soft resets must be
+       written at least 12 us apart, because one written while writes still
+       wait adds a second window, and a write that found five waiting would be
+       dropped without a flag (cases ``reset_datapath`` and
+       ``reset_datapath_phases``, unit test ``dbfn_regs``).
+   * - register read of the datapath (tables, ``RX_STATUS``, ``LOST_*``,
+       ``CHANGE_STATUS``, ``SECONDS``, ``TICKS``, ``PPS_COUNTS``, ``ECC_*``)
+       during a reset of the datapath
+     - The read waits behind any waiting write and is answered once the
+       tables are cleared. A read whose data leave before that shifts out the
+       data of the previous read, so after a datapath soft reset the payload
+       computer reads the datapath only from 9.2 us after the write's arrival.
+       Control-domain registers answer at once.
    * - datapath and control soft resets in one write (0x21), or a control
        soft reset written while the datapath is held
      - the datapath is held for its full 4 us from the datapath write and the
        new grid origin is unchanged; the control soft reset does its own work
-       beside it (unit test ``dbfn_tx_link``)
+       beside it, and drops any write that waits in the bridge (case
+       ``reset_datapath_requests``, unit test ``dbfn_tx_link``)
    * - output-link, both-links or ADC link soft reset written while the
        datapath is held
      - the request is kept until the datapath is released and acts at block 0
        of the new grid: the output link is silent for block 0, both links are
        silent for block 0 with the clock sequence inside it, and the ADC link
-       is zeroed from block 0 (unit test ``dbfn_tx_link``)
+       is zeroed from block 0 (case ``reset_datapath_requests``, unit test
+       ``dbfn_tx_link``)
    * - ADC link soft reset and the block boundary at which the link would
        leave
      - the block is zeroed when its first sample is read at the read point in
@@ -466,10 +484,13 @@ Where requests meet
    * - both-links soft reset while both links are already silent
      - both links mute once more at the next block start and the shared clock
        sequence runs 17 cycles after it, so both are silent for exactly one
-       more block (unit test ``dbfn_tx_link``)
-   * - shadow write delivered as a datapath soft reset ends
-     - the tables are being cleared, so the write is dropped and sets bit 5 of
-       ``CHANGE_STATUS`` (case ``reset_datapath``)
+       more block (case ``reset_out_both``, unit test ``dbfn_tx_link``)
+   * - shadow write made while the datapath is held in reset or clearing its
+       tables
+     - the write lands once the tables are cleared, and bit 5 of
+       ``CHANGE_STATUS`` stays clear (cases ``reset_datapath`` and
+       ``reset_datapath_phases``, writes arriving 4,020, 4,060, 7,060 and
+       9,180 ns after the ``SOFT_RESET`` write)
    * - control soft reset and an SPI word crossing into ``ctl_clk``
      - the word waits at the toggle synchronizer and is taken in the first
        cycle after the reset (unit test ``dbfn_regs``, case ``reset_control``)

@@ -520,7 +520,8 @@ After the read side has switched, the new active tables are copied into the
 shadow before the shadow accepts writes, so entries that the next change does
 not write keep their current values. ``CHANGE_STATUS`` shows when the shadow is
 ready. A shadow write while it is not ready is dropped and sets a sticky error
-bit.
+bit. After a board or datapath reset the register bridge holds every access
+until the tables have been cleared, so no write is dropped there.
 
 SECDED and scrubbing
 --------------------
@@ -633,8 +634,17 @@ Each domain has its own reset, asserted asynchronously and released in step
 with its clock. The SPI shift register and bit counter are held in reset while
 ``spi_cs_n`` is high, so a write cut short by ``spi_cs_n`` rising leaves no
 trace and the next transaction works 200 ns later. The board reset and a loss
-of PLL lock reset every domain. ``SOFT_RESET`` resets one domain alone, and no
-port accepts a transfer while the logic behind it is in reset:
+of PLL lock reset every domain.
+
+Soft resets are timed from the write's arrival. The write's toggle is taken by
+the first ``ctl_clk`` edge after its last rising ``spi_sclk`` edge, and the
+register file acts on it two ``ctl_clk`` cycles later, the arrival. Because
+``ctl_clk`` rises on every reference edge and half-way between them, the
+arrival of a write is known to the cycle from the time of its last bit. A last
+rising edge within 2 ns of a ``ctl_clk`` edge may be taken by either edge.
+
+``SOFT_RESET`` resets one domain alone, and no port accepts a transfer while
+the logic behind it is in reset:
 
 * Control (bit 5). The register file's transfer and interrupt state is
   cleared: the bridge to the datapath, ``IRQ_STATUS`` and ``IRQ_ENABLE``. An
@@ -646,23 +656,35 @@ port accepts a transfer while the logic behind it is in reset:
   its full hold (0x21, or bit 0 and then bit 5, holds the datapath for 4 us
   from the datapath write). An SPI word that crosses while the reset is held
   waits and is taken in the first ``ctl_clk`` cycle after it.
-* Datapath (bit 0). The datapath is held in reset while an SPI write issued
-  at once after the ``SOFT_RESET`` write arrives, so that write waits in the
-  control domain and is delivered as the reset ends. The delay lines, filter
-  history and tables are then cleared and the grid restarts as after a board
-  reset, on the phase reference 2,048 cycles after the release, with blocks
-  counting from 0. A shadow write delivered during the clearing is dropped and
-  sets the sticky bit in ``CHANGE_STATUS``. The packet on the pins of each
-  link when the reset lands is cut and the link falls quiet until the first
-  packet of the new grid. The link clock keeps running, so both clock pairs
-  toggle and both ``tx_up`` bits stay set throughout, and no edge-clock
-  sequence runs. The reset also restarts the link start of both ADC
+* Datapath (bit 0). ``dp_rst`` is asserted 40 ns after the arrival and
+  released 4.06 us after it, at the end of a 200-cycle ``ctl_clk`` hold. The
+  delay lines, filter history and tables are then cleared, and the grid
+  restarts as after a board reset, on the first phase-reference edge at least
+  2,048 cycles after the release, with blocks counting from 0. Register and
+  table accesses that reach the bridge meanwhile wait in the control domain,
+  and the bridge takes them in order once the router has cleared its tables,
+  5.14 us after the release. So a shadow write made during the reset lands in
+  the cleared shadow, and a read of a datapath register is answered only then
+  (the interface document, Where requests meet, gives the limits). The packet
+  on the pins of each link when the reset lands is cut and the link falls
+  quiet until the first packet of the new grid. The link clock keeps running,
+  so both clock pairs toggle and both ``tx_up`` bits stay set throughout, and
+  no edge-clock sequence runs. The reset also restarts the link start of both ADC
   links, frame-pair training included, while their hold bits and trained
   offsets are kept. They are ready again about 72.4 us after the release and
   join at the first block boundary after that (block 2 at ``SAMPLES = 16``).
   An ADC link, output link or both-links request written while the datapath
   is held takes effect at block 0 of the new grid (the ADC link is zeroed
   from block 0, the output link is silent for block 0).
+
+  The origin depends on the arrival's ``ctl_clk`` phase. For example, a
+  write whose last rising edge comes 25 ns after a reference edge arrives
+  55 ns after that rising edge, on a reference edge, and the grid restarts
+  24,560 ns after the arrival. Started 20 ns later, the write arrives
+  half-way between reference edges, and the grid restarts 24,540 ns after it,
+  on the same edge as before. Started 38 ns later, its last rising edge comes
+  3 ns after that half-way ``ctl_clk`` edge, so it arrives one ``ctl_clk``
+  cycle later still and the grid restarts one reference edge later.
 * ADC link ``l`` (bit 1 + ``l``). The request is taken into ``dp_clk``, and
   the link leaves at the next block boundary at its read point, zeroed and
   flagged from the first sample of that block as for a lost clock. The

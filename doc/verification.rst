@@ -26,8 +26,9 @@ both in ``model/timing.py`` and both checked by the testbench:
 
 A PPS rising edge is driven 5 ns after its reference edge, and an SPI
 transaction that starts at reference edge ``k`` drops ``spi_cs_n`` 10 ns after
-it, clocks ``spi_sclk`` at 20 MHz (first rising edge 25 ns after ``spi_cs_n``
-falls) and raises ``spi_cs_n`` 25 ns after the last falling edge. SPI events
+it, or that plus the write's start offset, clocks ``spi_sclk`` at 20 MHz
+(first rising edge 25 ns after ``spi_cs_n`` falls) and raises ``spi_cs_n``
+25 ns after the last falling edge. SPI events
 run in order, each starting at its own time or 200 ns after the previous one
 ends, whichever is later.
 
@@ -69,7 +70,7 @@ Event codes:
      - Arguments
    * - 1
      - SPI write
-     - ``a`` address, ``b`` data
+     - ``a`` address, ``b`` data, ``c`` start offset in ns (0 to 39)
    * - 2
      - SPI read and check
      - ``a`` address, ``b`` expected, ``c`` mask
@@ -106,10 +107,16 @@ Event codes:
        reset: it is neither compared nor CRC-checked, and the link must fall
        quiet before the next packet
      - ``a``, ``b``
+   * - 13
+     - datapath soft reset written at this edge: both link clock pins must
+       toggle in every 5 ns from here to edge ``a``, where the grid restarts
+     - ``a``
 
 The testbench fails on any packet that differs from the model's, on a missing
-packet, on an alignment or CRC error, on a failed SPI read check, and when
-``grid_origin`` differs from what it measures. It passes when every expected
+packet, on an alignment or CRC error, on a failed SPI read check, when
+``grid_origin`` differs from what it measures, when the grid restarts on
+another edge than code 13 gives or without a code 13, and when a link clock
+pin stands still inside a code 13 window. It passes when every expected
 packet of both links has been received and matched.
 
 Events and injected errors
@@ -314,9 +321,16 @@ Soft resets
 Config steps ``{"soft_reset": "control"}``, ``"datapath"``, ``"adc0"``,
 ``"adc1"``, ``"out0"``, ``"out1"`` or ``"out_both"`` write ``SOFT_RESET``,
 and ``{"spi_cut": {"write": register, "value": v, "bits": n}}`` drives a
-write cut after ``n`` clocks (code 8). They
+write cut after ``n`` clocks (code 8). A list of names sets several bits in
+one write (``["datapath", "control"]`` is 0x21). They
 are placed like other SPI steps, and the next step starts at the earliest time
-the interface allows. The model predicts every packet:
+the interface allows. A write or soft reset with ``"phase_ns": p`` starts
+``p`` ns later than its edge's usual time (code 1 argument ``c``), and a
+write with ``"after_reset_ns": t`` is placed so that it arrives exactly ``t``
+ns after the last datapath soft reset arrived. The model takes every arrival
+from the specification's rule (Clocks and resets) and refuses a last rising
+``spi_sclk`` edge within 2 ns of a ``ctl_clk`` edge where the outcome
+depends on it. The model predicts every packet:
 
 A soft reset or cut write waits until the automatic training after the board
 reset has ended and the links are released, so the access that follows it
@@ -328,26 +342,40 @@ still comes at once.
   the write arrives and rejoins it at the first block boundary after
   ``ADC_SOFT_REJOIN_NS``. The write is moved past any block marker that could
   meet it.
-* A datapath soft reset splits the case. The steps after it configure the new
-  grid as after a board reset, with ``GAIN`` and ``DELAY`` kept, and
-  ``blocks`` counts the blocks of the new grid. The write is placed so that
-  the pins fall quiet at least 8 words into a packet, which both links mark
-  with code 12. A shadow write that ends while the datapath is held in reset
-  is dropped. The hold bits and trained state carry over, and both ADC links
-  rejoin at the first block boundary of the new grid after
-  ``DP_RESET_ADC_READY_NS``, since the reset reruns their link start. The
-  link clock keeps running through the reset, so the clock pairs go on
-  toggling with zero data. A control, link or ADC soft reset written during
-  the hold is not modelled, and is covered by ``tb_dbfn_tx_reset`` only.
+* Each datapath soft reset splits the case. The steps after it configure the
+  new grid as after a board reset, with ``GAIN``, ``DELAY`` and
+  ``IRQ_ENABLE`` kept, and ``blocks`` counts the blocks of the last grid. The
+  write is placed so that the pins fall quiet at least 8 words into a packet,
+  which both links mark with code 12, and code 13 gives the new origin, the
+  first reference edge at or after the arrival plus ``DP_RESET_RELEASE_NS``
+  and ``DP_RESET_SETTLE_NS``. A write to the datapath that arrives before the
+  bridge opens (``DP_RESET_OPEN_NS`` after the release) waits and lands, and
+  a read of the datapath is placed after the bridge opens. The hold bits and
+  trained state carry over, and both ADC links rejoin at the first block
+  boundary of the new grid after ``DP_RESET_ADC_READY_NS``, since the reset
+  reruns their link start. The link clock keeps running through the reset,
+  so the clock pairs go on toggling with zero data.
+* A control soft reset with the datapath bit, or arriving during the hold,
+  clears ``IRQ_ENABLE`` and leaves the origin alone. Output-link, both-links
+  and ADC link requests arriving before the new origin act at block 0: the
+  output link loses block 0, and the ADC link restarts its link start at
+  block 0 and rejoins at the later of its own rejoin block and that of the
+  datapath reset (block 2 at both sizes, so a request that was lost would
+  not show; one taken at a later block would). A control soft reset while a
+  write waits for the bridge, more waiting writes than the bridge holds,
+  and an output-link reset still pending at a datapath reset are refused.
 * An output-link reset (bit 3, bit 4, or both in one write) removes the
   packets of the silent block from the stream of each reset link, and
   ``STATUS`` reads inside that block expect its ``tx_up`` bit clear. The
-  block is picked by the specification's rule for every arrival from the last
-  rising ``spi_sclk`` edge to 2 us after ``spi_cs_n`` rises. A write whose
-  window holds the undefined cycle is refused when it has an ``at`` and moved
-  otherwise. A second reset of a link before it has resumed, and an
-  output-link reset beside a board or datapath reset, are not modelled
-  (``tb_dbfn_tx_link`` covers a second both-links reset in the silent block).
+  block is picked by the specification's rule from the write's arrival. A
+  write that arrives within one cycle of the undefined cycle is refused when
+  it has an ``at`` and moved otherwise, which at the testbench's usual SPI
+  phase cannot happen, because those writes arrive on reference edges and
+  the undefined cycle is half-way between two. A second request for the same
+  links that arrives inside their silent block silences the first block
+  after its own arrival as well. A second reset of other links before they
+  have resumed and an output-link reset beside a board reset are not
+  modelled.
 * A cut write changes nothing.
 
 .. list-table::
@@ -363,22 +391,29 @@ still comes at once.
        (0.91 to 0.93 us before the frame training); it must be measured again
        when the receive start sequence changes
    * - ``DP_RESET_PIN_STOP_NS``
-     - 90 to 135
-     - last rising ``spi_sclk`` edge of the ``SOFT_RESET`` write to the pins
-       falling quiet, bounded by three write times at 92.5 and 132.5 ns
-   * - ``DP_RESET_ORIGIN_NS``
-     - 24,615
-     - the same edge to the new grid origin; with the testbench's fixed SPI
-       phase the origin always lands on a whole edge, and a write at another
-       phase can move it by one edge
-   * - ``DP_RESET_HOLD_NS``
-     - 4,000
-     - the datapath reset hold after the write arrives
+     - 35 to 80
+     - arrival of the ``SOFT_RESET`` write to the pins falling quiet, bounded
+       by three write times at 37.5 and 77.5 ns
+   * - ``DP_RESET_RELEASE_NS``
+     - 4,060
+     - arrival to ``dp_rst`` falling: 200 ``ctl_clk`` cycles of hold, the
+       request register and the two release flops
+   * - ``DP_RESET_SETTLE_NS``
+     - 20,480
+     - release to the earliest grid origin (2,048 cycles); the origin is the
+       first reference edge at or after it
+   * - ``DP_RESET_OPEN_NS``
+     - 5,140
+     - release to the bridge taking requests again, once the router has
+       cleared its tables, measured at the top level
+   * - ``DP_RESET_WAITING_WRITES``
+     - 5
+     - writes that can wait for the bridge, one in it and four queued
    * - ``DP_RESET_ADC_READY_NS``
-     - 76,000 to 77,100
-     - last rising ``spi_sclk`` edge of the ``SOFT_RESET`` write to both ADC
-       links being ready again, 76.51 and 76.54 us measured at the top level
-       (72.4 us after the release, frame training included)
+     - 75,950 to 77,050
+     - arrival of the ``SOFT_RESET`` write to both ADC links being ready
+       again, 76.46 and 76.49 us measured at the top level (72.4 us after the
+       release, frame training included)
 
 .. list-table::
    :header-rows: 1
@@ -391,10 +426,30 @@ still comes at once.
      - ``IRQ_ENABLE`` read whose address waits at the toggle synchronizer and
        is taken in the first ``ctl_clk`` cycle after the reset
    * - ``reset_datapath``
-     - datapath, block 9, packet 259 of both links cut
-     - schedule entry write that waits in the control domain and is delivered
-       as the reset ends (dropped and flagged, since the tables are cleared),
-       then read back; both ADC links rejoin at block 2 of the new grid
+     - datapath, block 9, packet 259 of both links cut, clock pairs watched
+       to the new origin
+     - schedule entry writes arriving 4,020 ns after the ``SOFT_RESET`` write
+       (the last control cycles of the hold) and 7,060 ns after it (tables
+       clearing); both wait, land, read back and carry data packets in the
+       schedule committed next without being written again, and
+       ``CHANGE_STATUS`` shows no dropped write; both ADC links rejoin at
+       block 2 of the new grid
+   * - ``reset_datapath_phases``
+     - datapath twice, started 20 ns and 38 ns after the usual SPI phase: the
+       first arrives half-way between reference edges and restarts the grid on
+       the edge of the usual phase, the second arrives a ``ctl_clk`` cycle
+       later and restarts it one edge later
+     - schedule entry writes arriving 4,060 ns after the first write (the
+       first control cycle after the hold) and 9,180 ns after the second (the
+       last cycle before the tables are cleared), read back and used as above
+   * - ``reset_datapath_requests``
+     - datapath four times: with the control bit in one write, then with bit 5
+       in the hold, then with output link 0 and ADC link 1 in the hold, then
+       with both output links in the hold
+     - ``IRQ_ENABLE`` reads 0 after the first two; link 0 silent for block 0
+       of the third grid; both links silent for block 0 of the fourth with the
+       clock sequence inside it, ``STATUS`` read inside it; every origin
+       checked at the pins
    * - ``reset_adc0``, ``reset_adc1``
      - ADC link, block 9, zeroed for blocks 10 and 11, rejoin at block 12
      - ``STATUS`` read 200 ns after the write; the first sample of the rejoin
@@ -409,8 +464,11 @@ still comes at once.
        block 9 (the reset link down) and after it (both up)
    * - ``reset_out_both``
      - both output links in one write, block 9 silent on both, shared
-       edge-clock sequence rerun
-     - as for one link, with both links down inside block 9
+       edge-clock sequence rerun; a second both-links write arriving 960 ns
+       before block 10 reaches the framer silences block 10 as well, and the
+       sequence runs again
+     - as for one link, with both links down inside blocks 9 and 10 and up
+       after them
 
 The output-link cases run once for each start phase of the transmit divider.
 The CLKDIVF model draws its phase from ``+clkdivf_seed`` and its instance
@@ -434,15 +492,100 @@ with every packet at the pin offset of ``P`` after its block (51.00 us at
      - 875, 1
      - 875, 0
    * - ``reset_out_both``
-     - 843, 1 at the board reset and 0 at the rerun
-     - 843, 0 at the board reset and 1 at the rerun
+     - 844, 1 at the board reset, 0 and 1 at the two reruns
+     - 844, 0 at the board reset, 1 and 0 at the two reruns
 
-At ``SAMPLES = 64`` the same cases pass 3,467 checks (one link) and 3,339
+At ``SAMPLES = 64`` the same cases pass 3,467 checks (one link) and 3,340
 (both links) at each seed, with the same slip counts. The packet counts at
 ``SAMPLES = 16`` are 416 on a reset link and 448 on the other (14 blocks of
-32 slots). Three bad inputs were seen to fail: seeds
+32 slots), and 416 on each link of ``reset_out_both`` (15 blocks, two of
+them silent). Three bad inputs were seen to fail: seeds
 1 and 4 (one slip each), a ``meta.txt`` without the per-link counts, and an
-expected stream that silences block 10 instead of 9.
+expected stream that silences block 10 instead of 9. The figures of
+``reset_out_both`` are from ``python3 -m pytest tests/test_top.py -k
+reset_out_both``, with and without ``-m full``, at commit 3ba3890, and the
+others from commit d77bea0.
+
+Datapath resets at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three datapath cases match the model packet for packet at both sizes,
+with every restart on the edge that code 13 gives and both clock pins
+toggling through every reset. The figures come from ``python3 -m pytest
+tests/test_top.py -k reset_datapath``, with and without ``-m full``, at
+commit 3ba3890. The run time is that of the pytest call at
+``SAMPLES = 16``, model included, on a loaded machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Checks, ``SAMPLES = 16``
+     - Checks, ``SAMPLES = 64``
+     - Restarts (edge), 16 and 64
+     - Run time, 16
+   * - ``reset_datapath``
+     - 856
+     - 3,096
+     - 10729; 38377
+     - 5.4 s
+   * - ``reset_datapath_phases``
+     - 1,057
+     - 3,873
+     - 10729, 15811; 38377, 55747
+     - 6.8 s
+   * - ``reset_datapath_requests``
+     - 1,431
+     - 5,303
+     - 10729, 15810, 20891, 25972; 38377, 55746, 73115, 90484
+     - 11.0 s
+
+At the usual SPI phase the second write of ``reset_datapath_phases`` would
+restart the grid at edge 15810 (55746 at ``SAMPLES = 64``), and the first
+one at the same edge as it does. Each check was seen to fail on a bad input
+at ``SAMPLES = 16``, the RTL faults in a copy of the design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - ``reset_datapath`` on the register file before the bridge waited for
+       the tables
+     - both entries read 0, ``CHANGE_STATUS`` reads 0x30 and the 6 packets
+       of their slots are idle (9 failures)
+   * - ``reset_datapath`` with the detector toggle held by ``dp_rst``
+     - both clock pins still at 405.375 us, 0.78 us after the arrival
+       (2 failures), while every packet matches
+   * - ``reset_datapath`` with code 13 one edge late
+     - restart at edge 10729 against 10730 (1 failure)
+   * - ``reset_datapath_phases`` with the second restart at the edge of the
+       usual phase
+     - restart at edge 15811 against 15810 (1 failure)
+   * - ``reset_datapath_requests`` with the stretchers cleared by the control
+       soft reset
+     - restarts at edges 10629 and 15786, 100 and 24 edges early
+       (696 failures)
+   * - ``reset_datapath_requests`` with the stretchers counting down during
+       the hold
+     - link 0 sends block 0 of the third grid, no clock sequence runs in the
+       fourth and ``STATUS`` reads both links up (389 failures)
+   * - ``reset_out_both`` with the clock sequence asked for on the quiet level
+     - block 11 lost on both links at both seeds (257 failures each)
+
+Register bridge unit testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/unit/dbfn_regs`` drives the SPI slave and the register file with a
+model of the table owner. It holds the datapath in reset with the shadow not
+ready, writes six table words, releases the datapath and only then reports
+the shadow ready. The five writes that the bridge and its queue hold must
+reach the tables in order after that and the sixth must be missing, and any
+table, command or injection strobe before the shadow has first been ready
+after a reset fails the run. A shadow that is not ready later on (a copy
+after a switch) must leave the bridge open. With the wait taken out the run
+fails with 5 strobes before the tables are cleared, and the register file
+before this change fails with 22 errors.
 
 
 Table maintenance

@@ -35,15 +35,16 @@ The one test command is
 
 which `.ci/run` calls after installing whatever is missing. It lints the RTL
 with Verilator and Yosys (`read_slang`), runs the model and flow tests, the 19
-unit testbenches, the top-level testbench on all 24 cases at the short-frame
+unit testbenches, the top-level testbench on all 26 cases at the short-frame
 build (`SAMPLES = 16`) against the model (the three output-link reset cases at
 two transmit divider seeds), the four-state run under Icarus 13, synthesizes
 the whole product (`SAMPLES = 64`) with `synth_ecp5`, checks the pin plan
 against the package database, packs the design with nextpnr-ecp5, and checks
 that each planted fault of `flow/mutations.tsv` is caught. It takes about 16
-minutes on this machine. It skips one model test, the isolation run over all 64
-subband centres at product length, which `python3 -m pytest -m full
-tests/model` runs, and it counts the three strict expected failures of known
+minutes on this machine, measured before the two datapath reset cases were
+added, which take about 20 s more. It skips one model test, the isolation run
+over all 64 subband centres at product length, which `python3 -m pytest -m
+full tests/model` runs, and it counts the three strict expected failures of known
 issue 6 and the three expected failures of the receive-link unit testbench
 (known issue 7) as expected.
 
@@ -68,7 +69,12 @@ Release 1.0, the complete grade 8 product, was made from commit d77bea0: its
 full-size runs come from `make full` on a clean clone of that commit, and its
 short-frame runs from `make test` at the same commit. Later commits add
 documents, run records and the tests of `tests/cases/deskew_offset_range.json`
-and `tb/unit/dbfn_delayf`, without changing the RTL or the model. Commits are
+and `tb/unit/dbfn_delayf`. Commit 3ba3890 changes the register bridge, so that
+a write made during a datapath reset waits until the tables are cleared and
+then lands, and the model of datapath resets, with the cases of the reset row
+below. Its runs are the top-level testbench on every case at both sizes
+(`python3 -m pytest tests/test_top.py`, with and without `-m full`), the model
+tests, the register file's unit testbench and the four-state run. Commits are
 those of this repository's main branch. `make full` exits non-zero only
 because grade 7 misses (known issue 1).
 
@@ -83,12 +89,13 @@ because grade 7 misses (known issue 1).
 | Latency, slot 127 at the largest coarse delay | below 500 us, the same after every reset | 346.76 us (`P` = 173.8775 us measured on every packet); every packet of every case leaves at the same offset from its slot's grid cycle, after board, datapath, ADC link and output-link resets and on both divider phases | `make full`, commit d77bea0 |
 | Per-pair deskew | leads of 400 to 2,775 ps per pair covered, an alarm and the link kept out beyond it | leads spread across the range on every pair with drift, a retrain in mid-traffic, tracking of a 16-tap drift and a lead outside the range (alarm, link out and flagged) match the model at both sizes; unit tests of the review rows DR-16 to DR-30 pass but for one cut-eye width (known issue 7) | `make full` and `make test`, commit d77bea0 |
 | Each domain reset alone in mid-traffic | the specification's behaviour, other domains untouched | control, datapath, ADC link 0 and 1, output link 0 and 1, both output links and SPI: each matches the model, with an access right after the reset | `make test` and `make full`, commit d77bea0 |
+| Datapath resets with other requests | the specification's behaviour | datapath resets at three SPI phases (one moving the new origin by a reference edge), with the control bit in the same write or in the hold, with output-link, both-links and ADC requests in the hold, shadow writes arriving in the last cycles of the hold, in its first cycle after and while the tables are cleared, and a second both-links reset while both links are silent: each matches the model at both sizes, with every new origin and the clock pairs checked at the pins | `python3 -m pytest tests/test_top.py`, with and without `-m full`, commit 3ba3890 |
 | Timing, speed grade 8 | every clock and hold met on the committed seed and at least one of three others | met on all four seeds: `dp_clk` 100.80, 104.07, 107.56, 103.03 MHz, every other clock with 30 % or more to spare; no hold violation reported (the hold probe shows the check runs); every routed crossing within its bound; the bitstream packs | `make full` (`pnr`), commit d77bea0, `runs/pnr_grade8` |
 | Timing, speed grade 7 | the same, for release two | missed: `dp_clk` 89.48, 95.92, 91.31, 93.84 MHz | `make full` (`pnr7`), commit d77bea0, `runs/pnr_grade7` |
 | Resources | the device | 33,063 logic cells (40 %), 19,419 LUT4, 29,675 flip-flops, 119 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 7 global clocks, 1 PLL, 3 CLKDIVF, 1 ECLKBRIDGECS | `make full`, commit d77bea0 |
 | Line coverage of the RTL by the short-frame cases | 90 % | 95.0 % | `make full` (`coverage`), commit d77bea0, `runs/coverage` |
 | Smoke test on the synthesized netlist | passes | `tone_noise` passes, 969 checks, as on the RTL | `make full` (`netlist-smoke`), commit d77bea0, `runs/netlist_smoke` |
-| Four-state run | no unknown control output after reset | 96,527 checks over 242.8 us with a datapath and an output-link soft reset, no unknown value | `make test` and `make full`, commit d77bea0 |
+| Four-state run | no unknown control output after reset | 96,527 checks over 242.8 us with a datapath and an output-link soft reset, no unknown value | `make test` and `make full`, commit d77bea0; `make fourstate`, commit 3ba3890 |
 | Planted faults | each caught | 4 rows drawn by `flow/mutation.py` (one in the constraints), all 4 caught | `make test`, commit d77bea0 |
 | CI | about 20 minutes | 16 min 7 s with an empty HOME, exit 0 | `.ci/run` on a clean clone of commit 31ab7f8 |
 
@@ -172,19 +179,20 @@ Each item stays here until a run shows it fixed.
    where the plan had 64 in 512 x 36 (the plan's figure does not fit the
    router's 66). The requantizer's 8 multipliers are outside the plan's unit
    table (117 in all, inside its 112 to 124).
-10. **Soft resets not modelled at the top level:** a control, output-link or
-    ADC soft reset written with a datapath soft reset or while the datapath
-    is held in reset, and a second
-    both-links reset before the links resume, are covered by
-    `tb/unit/dbfn_tx_link` only. A shadow-table write that waits in the
-    control domain through a datapath soft reset is delivered while the
-    tables are cleared, so it is dropped and flags bit 5 of `CHANGE_STATUS`;
-    it must be repeated. The top-level `reset_datapath` case does not check
-    that the clock pairs keep toggling through the reset (the unit test
-    does). The model takes the grid origin after a datapath
-    soft reset as a fixed time after the write, which holds for the
-    testbench's fixed SPI phase; another phase can move it by one reference
-    edge.
+10. **Limits of the datapath reset tests.** An ADC link request written
+    during the datapath hold restarts the link start that the datapath reset
+    has just begun, and both end in the same rejoin block at either size, so
+    at the pins a lost request would look the same (`tb/unit/dbfn_tx_link`
+    sees it taken once). Output link 1 alone in the hold is not run at the
+    pins, and the model refuses a datapath soft reset with link bits in the
+    same write. The testbench sends one word per SPI transaction, so no more
+    than two writes wait at the pins, and the full queue (five waiting
+    writes) runs in `tb/unit/dbfn_regs` only. A datapath soft reset written while writes still
+    wait from an earlier one can drop a write without a flag, which is why
+    the interface asks for 12 us between datapath resets. A read of the
+    datapath before the tables are cleared returns the previous read's data.
+    The bridge opens 5.14 us after the release, a figure measured on the RTL
+    that must be measured again when the router's table clearing changes.
 11. **Error injections not modelled at the top level:** injections into the
     read schedule and double errors in weights run in the unit testbenches
     only. The model refuses cases whose counting visits lie within 32 cycles
