@@ -76,7 +76,8 @@ and `tb/unit/dbfn_delayf`, the top-level deskew cases `deskew_override`,
 `deskew_requests` and `deskew_board_reset` with the model's support for them,
 and one RTL change: each deskew alarm now sets `IRQ_STATUS` bit 6 on its own
 rise (design review row DR-23). The release figures below were not run again
-after it, except where a row names a later commit. Commits are
+after it, except where a row names a later commit.Commit 3ba3890 changes the register bridge, so that a write made during a
+datapath reset waits until the tables are cleared and then lands. Commits are
 those of this repository's main branch. `make full` exits non-zero only
 because grade 7 misses (known issue 1).
 
@@ -91,6 +92,7 @@ because grade 7 misses (known issue 1).
 | Latency, slot 127 at the largest coarse delay | below 500 us, the same after every reset | 346.76 us (`P` = 173.8775 us measured on every packet); every packet of every case leaves at the same offset from its slot's grid cycle, after board, datapath, ADC link and output-link resets and on both divider phases | `make full`, commit d77bea0 |
 | Per-pair deskew | leads of 400 to 2,775 ps per pair covered, an alarm and the link kept out beyond it | leads spread across the range on every pair with drift, a retrain in mid-traffic, tracking of a 16-tap drift and a lead outside the range (alarm, link out and flagged) match the model at both sizes; unit tests of the review rows DR-16 to DR-30 pass but for one cut-eye width (known issue 7); offsets written over SPI with override, train requests with hold 0, during a link start and with the clock stopped, a clock stop in the data sweep, and a board reset after the taps have moved match at both sizes | `make full` and `make test`, commit d77bea0; `deskew_override`, `deskew_requests` and `deskew_board_reset` at commit 05c0373 (verification document, section on offsets written over SPI) |
 | Each domain reset alone in mid-traffic | the specification's behaviour, other domains untouched | control, datapath, ADC link 0 and 1, output link 0 and 1, both output links and SPI: each matches the model, with an access right after the reset | `make test` and `make full`, commit d77bea0 |
+| Datapath resets with other requests | the specification's behaviour | datapath resets at three SPI phases (one moving the new origin by a reference edge), with the control bit in the same write or in the hold, with output-link, both-links and ADC requests in the hold, shadow writes arriving in the last cycles of the hold, in its first cycle after and while the tables are cleared, and a second both-links reset while both links are silent: each matches the model at both sizes, with every new origin and the clock pairs checked at the pins | `python3 -m pytest tests/test_top.py`, with and without `-m full`, commit 3ba3890 |
 | Timing, speed grade 8 | every clock and hold met on the committed seed and at least one of three others | met on all four seeds: `dp_clk` 100.80, 104.07, 107.56, 103.03 MHz, every other clock with 30 % or more to spare; no hold violation reported (the hold probe shows the check runs); every routed crossing within its bound; the bitstream packs | `make full` (`pnr`), commit d77bea0, `runs/pnr_grade8` |
 | Timing, speed grade 7 | the same, for release two | missed: `dp_clk` 89.48, 95.92, 91.31, 93.84 MHz | `make full` (`pnr7`), commit d77bea0, `runs/pnr_grade7` |
 | Resources | the device | 33,063 logic cells (40 %), 19,419 LUT4, 29,675 flip-flops, 119 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 7 global clocks, 1 PLL, 3 CLKDIVF, 1 ECLKBRIDGECS | `make full`, commit d77bea0 |
@@ -201,19 +203,20 @@ Each item stays here until a run shows it fixed.
    where the plan had 64 in 512 x 36 (the plan's figure does not fit the
    router's 66). The requantizer's 8 multipliers are outside the plan's unit
    table (117 in all, inside its 112 to 124).
-10. **Soft resets not modelled at the top level:** a control, output-link or
-    ADC soft reset written with a datapath soft reset or while the datapath
-    is held in reset, and a second
-    both-links reset before the links resume, are covered by
-    `tb/unit/dbfn_tx_link` only. A shadow-table write that waits in the
-    control domain through a datapath soft reset is delivered while the
-    tables are cleared, so it is dropped and flags bit 5 of `CHANGE_STATUS`;
-    it must be repeated. The top-level `reset_datapath` case does not check
-    that the clock pairs keep toggling through the reset (the unit test
-    does). The model takes the grid origin after a datapath
-    soft reset as a fixed time after the write, which holds for the
-    testbench's fixed SPI phase; another phase can move it by one reference
-    edge.
+10. **Limits of the datapath reset tests.** An ADC link request written
+    during the datapath hold restarts the link start that the datapath reset
+    has just begun, and both end in the same rejoin block at either size, so
+    at the pins a lost request would look the same (`tb/unit/dbfn_tx_link`
+    sees it taken once). Output link 1 alone in the hold is not run at the
+    pins, and the model refuses a datapath soft reset with link bits in the
+    same write. The testbench sends one word per SPI transaction, so no more
+    than two writes wait at the pins, and the full queue (five waiting
+    writes) runs in `tb/unit/dbfn_regs` only. A datapath soft reset written while writes still
+    wait from an earlier one can drop a write without a flag, which is why
+    the interface asks for 12 us between datapath resets. A read of the
+    datapath before the tables are cleared returns the previous read's data.
+    The bridge opens 5.14 us after the release, a figure measured on the RTL
+    that must be measured again when the router's table clearing changes.
 11. **Error injection limits.** The cases `ecc_inject` and `ecc_weight_read`
     put single and double errors into all three tables and match the model
     at both sizes. A table change after an injection (the commit that
