@@ -339,8 +339,25 @@ module dbfn_rx_core #(
   end
 
   // Status
-  logic [1:0] lead;
-  logic       zero_before;
+  // The zero-frame record is taken a cycle after the read, from registered
+  // copies, because the registers that hold it sit beside the register file.
+  logic [1:0]  lead;
+  logic        zero_before;
+  logic        record_read;
+  logic        record_zero;
+  logic [15:0] record_frame;
+
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) begin
+      record_read  <= 1'b0;
+      record_zero  <= 1'b0;
+      record_frame <= '0;
+    end else begin
+      record_read  <= read_now;
+      record_zero  <= sample_zero;
+      record_frame <= frame_now;
+    end
+  end
 
   assign lead = read_point - rx_arrival_phase;
 
@@ -360,11 +377,11 @@ module dbfn_rx_core #(
       rx_alarm   <= aligned_dp && (lead == 2'd0 || lead == 2'd3);
       if (aligned_dp) rx_bit_offset <= {slot_dp, shift_dp};
 
-      if (read_now) begin
-        zero_before <= sample_zero;
-        if (sample_zero) begin
-          if (!zero_before) lost_first_frame <= frame_now;
-          lost_last_frame <= frame_now;
+      if (record_read) begin
+        zero_before <= record_zero;
+        if (record_zero) begin
+          if (!zero_before) lost_first_frame <= record_frame;
+          lost_last_frame <= record_frame;
         end
       end
     end

@@ -79,8 +79,12 @@ module dbfn_weight
   // The shadow half is cleared first by both ports in 128 cycles, then the
   // active half by port A alone while port B already serves the table bus.
   // A table write that arrives in the first 128 cycles is held until then.
-  logic [8:0] clear_count;
-  logic       clearing, clearing_shadow;
+  // Each lane keeps its own copy of this and of the position and half state
+  // below, which synthesis would otherwise share between the four lanes and
+  // route across the die to every lane's memory address.
+  (* keep *) logic [8:0] clear_count;
+  (* keep *) logic       clearing;
+  logic                  clearing_shadow;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) clear_count <= '0;
@@ -95,11 +99,15 @@ module dbfn_weight
   assign clearing_shadow = clearing && !clear_count[8] && !clear_count[7];
 
   // Input registers and sample position
-  logic               s0_frame, s0_block, s0_switch;
-  logic [1:0]         s0_zero;
-  logic signed [15:0] s0_re, s0_im;
-  logic [7:0]         position, position_next;
-  logic               half_active, half_now, switch_now;
+  // Position, switch and half are registered from the inputs, one cycle ahead
+  // of the stage that uses them, so the port A address is one gate from a flop.
+  logic                  s0_block, s0_switch;
+  (* keep *) logic       s0_frame;
+  logic [1:0]            s0_zero;
+  logic signed [15:0]    s0_re, s0_im;
+  (* keep *) logic [7:0] position;
+  (* keep *) logic       switch_now, half_now;
+  logic                  half_active;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -119,16 +127,16 @@ module dbfn_weight
     end
   end
 
-  assign position = s0_frame ? 8'd0 : position_next;
-  assign switch_now = s0_block && s0_switch;
-  assign half_now = switch_now ? !half_active : half_active;
-
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      position_next <= '0;
+      position <= '0;
+      switch_now <= 1'b0;
+      half_now <= 1'b0;
       half_active <= 1'b0;
     end else begin
-      position_next <= position + 8'd1;
+      position <= in_frame ? 8'd0 : position + 8'd1;
+      switch_now <= in_block && in_switch;
+      half_now <= half_now ^ (in_block && in_switch);
       half_active <= half_now;
     end
   end
