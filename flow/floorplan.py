@@ -8,15 +8,21 @@ LEFT = (2, 62)
 RIGHT = (63, 123)
 MIDDLE_BAND = (28, 51)
 LOWER_BAND = (52, 80)
+LEFT_EDGE = (2, 45)
+RIGHT_EDGE = (80, 123)
+ADC_BANKS = (40, 86)
 
 # Front end of each datapath lane: coarse delay, filter bank, subband FFT and
 # corner turn. Lanes 0 and 1 take ADC link 0 on the left, lanes 2 and 3 link 1
-# on the right; each gets the multiplier row and block RAM row of its band.
+# on the right, and each gets the multiplier row and block RAM row of its band.
+# Each receive link stays beside its ADC bank, inside the lanes it feeds.
 REGIONS = {
     "lane0": (LEFT, LOWER_BAND, r"^g_front\[0\]\."),
     "lane1": (LEFT, MIDDLE_BAND, r"^g_front\[1\]\."),
     "lane2": (RIGHT, LOWER_BAND, r"^g_front\[2\]\."),
     "lane3": (RIGHT, MIDDLE_BAND, r"^g_front\[3\]\."),
+    "receive0": (LEFT_EDGE, ADC_BANKS, r"^g_rx\[0\]\."),
+    "receive1": (RIGHT_EDGE, ADC_BANKS, r"^g_rx\[1\]\."),
 }
 
 counts = {}
@@ -24,8 +30,13 @@ for name, ((x0, x1), (y0, y1), pattern) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
     counts[name] = 0
 
+# I/O logic and clock cells are fixed by their pins
+FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D"}
+
 patterns = [(name, re.compile(pattern)) for name, (_, _, pattern) in REGIONS.items()]
 for cell_name, cell in ctx.cells:
+    if cell.type not in FABRIC:
+        continue
     for name, pattern in patterns:
         if pattern.match(cell_name):
             ctx.constrainCellToRegion(cell_name, name)
