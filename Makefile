@@ -24,7 +24,7 @@ RTL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
 LPF := $(sort $(wildcard constraints/*.lpf))
 PRIMITIVES := $(sort $(wildcard tb/primitives/*.v tb/primitives/*.sv))
 
-.PHONY: all test lint model-test unit tb fourstate synth pack pins mutation pnr full full-tb coverage netlist-smoke pnr7 eclk-reach isolation clean FORCE
+.PHONY: all test lint model-test unit tb fourstate synth pack pins mutation pnr full full-tb coverage netlist-smoke pnr7 eclk-reach isolation ooc clean FORCE
 
 all: test
 
@@ -119,6 +119,12 @@ coverage:
 pnr7:
 	$(MAKE) pnr SPEED=7
 
+# Every top-level unit alone, out of context, at grades 8 and 7
+OOC_JOBS ?= 5
+
+ooc:
+	$(PYTHON) flow/ooc.py --build $(BUILD)/ooc --jobs $(OOC_JOBS) --seed $(SEED)
+
 # Edge-clock probes and the model's isolation figures
 eclk-reach:
 	bash runs/eclk_reach/run.sh
@@ -128,7 +134,7 @@ isolation:
 
 # Every result outside CI, each run even when another fails
 full:
-	$(MAKE) -k pnr pnr7 full-tb coverage netlist-smoke fourstate eclk-reach isolation
+	$(MAKE) -k pnr pnr7 ooc full-tb coverage netlist-smoke fourstate eclk-reach isolation
 
 # Everything continuous integration runs
 test: lint model-test unit tb fourstate synth pack mutation
