@@ -8,21 +8,15 @@ LEFT = (2, 62)
 RIGHT = (63, 123)
 MIDDLE_BAND = (28, 51)
 LOWER_BAND = (52, 80)
-LEFT_EDGE = (2, 45)
-RIGHT_EDGE = (80, 123)
-ADC_BANKS = (40, 86)
 
 # Front end of each datapath lane: coarse delay, filter bank, subband FFT and
 # corner turn. Lanes 0 and 1 take ADC link 0 on the left, lanes 2 and 3 link 1
 # on the right, and each gets the multiplier row and block RAM row of its band.
-# Each receive link stays beside its ADC bank, inside the lanes it feeds.
 REGIONS = {
     "lane0": (LEFT, LOWER_BAND, r"^g_front\[0\]\."),
     "lane1": (LEFT, MIDDLE_BAND, r"^g_front\[1\]\."),
     "lane2": (RIGHT, LOWER_BAND, r"^g_front\[2\]\."),
     "lane3": (RIGHT, MIDDLE_BAND, r"^g_front\[3\]\."),
-    "receive0": (LEFT_EDGE, ADC_BANKS, r"^g_rx\[0\]\."),
-    "receive1": (RIGHT_EDGE, ADC_BANKS, r"^g_rx\[1\]\."),
 }
 
 counts = {}
