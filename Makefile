@@ -105,7 +105,7 @@ mutation:
 # Full-size place and route, committed seed and three others side by side
 pnr: $(BUILD)/synth/dbfn_top.json pins
 	SPEED=$(SPEED) $(PYTHON) flow/pnr.py --netlist $< --lpf $(LPF) --seeds $(SEED) $(SEEDS_OTHER) --placer $(PLACER) \
-	  --out $(BUILD)/pnr --record runs/pnr_grade$(SPEED)
+	  --out $(BUILD)/pnr --record runs/pnr_grade$(SPEED) -- --pre-place flow/floorplan.py
 
 # Top-level testbench on the synthesized short-frame netlist
 netlist-smoke:
