@@ -75,18 +75,31 @@ module dbfn_framer #(
   record_t     load, ready, send;
   logic        load_valid, ready_valid;
   logic        load_sat;
-  logic [23:0] buffer [128];
+  logic [6:0]  buf_waddr;
   logic [6:0]  buf_raddr;
+  logic        buf_read;
   logic [23:0] buf_q;
   logic        my_sample;
 
+  // Samples of packet j+1 go into the half named by the low bit of their slot
+  // while packet j is read from the other half. Only the payload reads of a
+  // data packet are enabled, and they end before the record of packet j+2
+  // moves the writes into that half, so the two ports never meet.
+  // no_rw_check keeps yosys from putting its collision bypass after the EBR,
+  // a LUT after 5 ns of clock to data. The check after buf_read guards this
+  // in simulation.
+  (* no_rw_check *) logic [23:0] buffer [128];
+
   assign my_sample = smp_valid && smp_link == LINK;
+  assign buf_waddr = {load.slot[0], smp_index};
 
   always_ff @(posedge clk) begin
-    if (my_sample) buffer[{load.slot[0], smp_index}] <= smp_data;
+    if (my_sample) buffer[buf_waddr] <= smp_data;
   end
 
-  always_ff @(posedge clk) buf_q <= buffer[buf_raddr];
+  always_ff @(posedge clk) begin
+    if (buf_read) buf_q <= buffer[buf_raddr];
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -170,7 +183,18 @@ module dbfn_framer #(
     end
   end
 
+  // The third read of a pair would only fetch the even sample again, so it is
+  // left out, as is every read past the payload.
   assign buf_raddr = {send.slot[0], pair[4:0], phase == 2'd1};
+  assign buf_read  = reading && send.valid && phase != 2'd2 && pair < PAIRS;
+
+`ifndef SYNTHESIS
+  // Buffer port collision
+  always @(posedge clk) begin
+    if (my_sample && buf_read && buf_waddr == buf_raddr)
+      $error("framer %0d: buffer read and write meet at address %0d", LINK, buf_raddr);
+  end
+`endif
 
   always_ff @(posedge clk) begin
     if (read_odd_q) odd_sample  <= buf_q;
@@ -247,10 +271,5 @@ module dbfn_framer #(
       else                                           tx_word <= a_word;
     end
   end
-
-  // verilator lint_off UNUSEDSIGNAL
-  logic unused;
-  assign unused = ^{pair[5], PAIRS};
-  // verilator lint_on UNUSEDSIGNAL
 
 endmodule
