@@ -1,15 +1,37 @@
 Floorplan
 =========
 
-embrun-dbfn has no floorplan constraints yet. Every cell is placed by
-nextpnr-ecp5 from the pin constraints alone, and the picture of each full-size
-placement is kept beside its record in ``runs/`` (one colour per top-level
-unit, block RAMs and multipliers marked with a white top edge).
+The four datapath lanes are placed in four fixed regions of the die, each
+built around one row of multipliers and one row of block RAM, and everything
+else is left to nextpnr-ecp5. The regions are set by ``flow/floorplan.py``,
+which ``make pnr`` runs before placement (``--pre-place``). The picture of
+each full-size placement is kept beside its record in ``runs/`` (one colour
+per top-level unit, block RAMs and multipliers marked with a white top edge).
 
-Fixed positions
----------------
+The die
+-------
 
-The pins fix where the I/O logic sits:
+The LFE5U-85F is a grid of 126 by 95 tiles. Logic slices fill columns 2 to
+124 and rows 2 to 93, except for seven rows that hold the hard blocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Blocks
+     - Left of column 63
+     - Right of it
+   * - 10, 34, 58
+     - MULT18X18D (with the ALU54B)
+     - 27 each
+     - 25 each
+   * - 22, 46, 70, 82
+     - DP16KD
+     - 27 each
+     - 25 each
+
+These figures were read from the device database with a short nextpnr
+Python script (``ctx.getBels()``). The pins fix the rest:
 
 .. list-table::
    :header-rows: 1
@@ -19,16 +41,16 @@ The pins fix where the I/O logic sits:
      - Position
    * - ADC link 0 receive gearing
      - bank 6 pins
-     - left edge, lower half
+     - left edge, rows 47 to 74
    * - ADC link 1 receive gearing
      - bank 3 pins
-     - right edge, lower half
+     - right edge, rows 47 to 74
    * - output link 0 gearing
      - bank 7 pins
-     - left edge, upper half
+     - left edge, rows 14 to 38
    * - output link 1 gearing
      - bank 2 pins
-     - right edge, upper half
+     - right edge, rows 14 to 38
    * - PLL
      - ``ref_clk`` on the upper-left PLL input
      - upper-left corner
@@ -36,44 +58,130 @@ The pins fix where the I/O logic sits:
      - bank 0 pins
      - top edge, left half
 
-Everything between the receive FIFOs and the transmit FIFOs floats. The
-datapath runs left to right in the natural order of the units (filter bank,
-subband FFT, corner turn, weights, spatial FFT, requantizer, router), and the
-reorder buffer's 52 block RAMs and the 117 multipliers sit in the device's
-fixed RAM and DSP rows, so the placer spreads the four lanes across those rows.
+Lane regions
+------------
+
+The front end of a lane (coarse delay, filter bank, subband FFT and corner
+turn, ``g_front[L]``) holds 16 filter-bank and 6 FFT multipliers and 12 block
+RAMs (8 for the filter bank, 2 for the FFT, one each for the corner turn and
+the coarse delay). Half a multiplier row has 25 or 27 multipliers, and half a
+RAM row 25 or 27 block RAMs, so each lane fits in half the width of the die
+and the band of rows between two multiplier rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Cells
+     - Columns
+     - Rows
+     - Multiplier row, RAM row
+   * - ``lane0``
+     - ``g_front[0]``
+     - 2 to 62
+     - 52 to 80
+     - 58, 70
+   * - ``lane1``
+     - ``g_front[1]``
+     - 2 to 62
+     - 28 to 51
+     - 34, 46
+   * - ``lane2``
+     - ``g_front[2]``
+     - 63 to 123
+     - 52 to 80
+     - 58, 70
+   * - ``lane3``
+     - ``g_front[3]``
+     - 63 to 123
+     - 28 to 51
+     - 34, 46
+
+Lanes 0 and 1 take their samples from ADC link 0 on the left edge and lanes 2
+and 3 from ADC link 1 on the right, so each receive link sits beside the two
+lanes it feeds. A lane uses 22 of its 25 or 27 multipliers (85 to 88 %) and
+12 of its 25 or 27 block RAMs. About 6,200 cells of each lane sit in about
+1,500 slice tiles, a fill of about a quarter, which leaves room for the
+receive links, the register file and the timebase that the placer puts in
+the same rows.
+
+What stays outside the regions uses the top band (rows 2 to 27) and the rest
+of each RAM row. The weights (12 multipliers), the spatial FFT (9) and the
+requantizer (8) take 29 of the 52 multipliers of row 10. The reorder buffer
+(57 block RAMs), the weight tables (12) and the framers (2) need 71 block
+RAMs, which row 22 (52) and the RAMs the lanes leave in rows 46 and 70 (28)
+hold. The placer puts the router, framers and spatial FFT there, near the
+output links, without a region.
+
+We tried regions for the receive links as well, beside their banks. The
+static placer did not finish legalising them, because synthesis shares a few
+flops between the two links, which then belong to both regions' nets. They
+are left out.
+
+Copies kept per lane
+--------------------
+
+Synthesis merges flops that compute the same value. The four lanes run the
+same control (sample position, frame and block markers, delay-line and
+coefficient addresses), so before the regions each of those was one flop that
+drove all four lanes across the die, and a region would have pulled that flop
+into one lane. ``flow/synth.tcl`` therefore marks every flop of
+``g_front`` and ``g_weight`` with ``keep``, which stops the merge and costs
+about 1,400 flip-flops (4.6 %). A flop that drives a wire declared
+``(* keep *)`` in the RTL is kept the same way, since yosys keeps the wire
+but still merges the flops behind it.
 
 What the runs show
 ------------------
 
 The first full-size runs (``runs/pnr_grade8_first``) used the heap placer,
 which packed the whole design into the left two thirds of the die next to the
-PLL. Routing was slow and congested, and ``dp_clk`` missed at 83 to 86 MHz.
-The worst paths ran from ADC link 1's read-point logic, placed near the middle
-of the die, and from filter-bank operand registers in the fabric far from
-their multipliers.
+PLL, and ``dp_clk`` missed at 83 to 86 MHz. With the read point taken from a
+flop, the multiplier registers inside the DSP blocks, the filter-bank reads
+through the EBR output registers and the static placer (``runs/pnr_grade8``),
+release 1.0 met 100 MHz on all four grade 8 seeds (100.8 to 107.6 MHz) and
+missed on all four at grade 7 (89.5 to 95.9 MHz, ``runs/pnr_grade7``).
 
-With the read point taken from a flop, the multiplier registers inside the DSP
-blocks, the filter-bank reads through the EBR output registers and the static
-placer (``runs/pnr_grade8``), the design spreads over the whole die, with the
-filter bank and subband FFT (the largest unit, in red) around the RAM and DSP
-rows and the router, framers and spatial FFT to the right. ``dp_clk`` meets
-100 MHz on all four seeds at grade 8 and on two of four at grade 7
-(``runs/pnr_grade7``). The worst path at both grades is now the table-bus
-address decode of the weight lanes, which are placed apart from each other
-while the bus reaches all four.
+Release 1.0's placement spread each lane over most of the die. The filter
+bank of lane 1, for example, had cells from column 4 to 115 and row 10 to 82,
+and a lane's filter bank, FFT and weights sat at medians 30 to 40 tiles
+apart. The list of every failing endpoint (``runs/endpoints_grade7``) showed
+routing across the die as the main cause at grade 7: the shared weight-lane
+markers into each lane's table address, the receive FIFO level into
+lost-frame registers placed beside the register file, and the router's slot
+count into its flag memory.
 
-The table bus is now registered in each owner, and the release 1.0 run
-(``runs/pnr_grade8``, commit d77bea0) adds the per-pair deskew of both ADC
-links, about 4,500 LUT4 that the placer puts next to the ADC banks along the
-lower edge (green in the picture), below the filter bank and subband FFT. The
-design fills 40 % of the logic cells. ``dp_clk`` meets 100 MHz on all four
-grade 8 seeds (100.8 to 107.6 MHz) and misses on all four at grade 7 (89.5
-to 95.9 MHz, ``runs/pnr_grade7``). Two kinds of path set the margin. One
-starts at a block-marker flop that synthesis shares between the four weight
-lanes, because its input is the same in each, and fans out to lanes placed
-up to half the die apart, with 7.7 ns of routing in a 9.9 ns path. The other
-runs from a receive FIFO's synchronized write pointer through the FIFO level
-into the join decision and on to flops near the timebase. A copy of the
-marker flops kept in each lane (so that synthesis cannot share them) and a
-registered FIFO level are the next steps; a region constraint per weight lane
-is the one after that.
+With the lane copies and the regions, at commit a0c0744 plus the floorplan
+(``fp2`` in the table below, the same RTL as release 1.0 but for the weight
+lane and receive core changes), the placer's wire length after legalising
+fell from 391,532 to 297,752, and grade 7 reached 98.92 MHz on seed 1 and
+103.59 MHz on seed 2, against 89.48 and 95.92 for release 1.0. Grade 8 seed 1
+reached 117.90 MHz against 100.80.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Grade
+     - Seed
+     - ``dp_clk``
+   * - release 1.0, no regions
+     - 7
+     - 1, 2
+     - 89.48, 95.92 MHz
+   * - weight and receive fixes, no regions
+     - 7
+     - 1
+     - 92.05 MHz
+   * - the same with lane regions (``fp2``)
+     - 7
+     - 1, 2
+     - 98.92, 103.59 MHz
+   * - the same with lane regions (``fp2``)
+     - 8
+     - 1
+     - 117.90 MHz
+
+These exploratory runs used ``nextpnr-ecp5 --placer static`` with the
+project's constraints on the synthesized netlist of the commit named, one
+seed each, outside ``make pnr``; the release figures are in ``runs/``.
