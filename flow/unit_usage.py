@@ -45,12 +45,16 @@ def main():
         print("unit_usage: no mapped cells found")
         return 1
 
+    # A CCU2C holds two LUT4, so the LUT column compares with the plan's LUT figures
+    def luts(counter):
+        return counter["LUT4"] + 2 * counter["CCU2C"]
+
     total = collections.Counter()
-    print(f"{'unit':28s}" + "".join(f"{kind:>12s}" for kind in KINDS))
-    for unit in sorted(counts, key=lambda u: -counts[u]["LUT4"]):
+    print(f"{'unit':28s}{'LUT4+2xCCU2C':>14s}" + "".join(f"{kind:>12s}" for kind in KINDS))
+    for unit in sorted(counts, key=lambda u: -luts(counts[u])):
         total.update(counts[unit])
-        print(f"{unit:28s}" + "".join(f"{counts[unit][kind]:12d}" for kind in KINDS))
-    print(f"{'total':28s}" + "".join(f"{total[kind]:12d}" for kind in KINDS))
+        print(f"{unit:28s}{luts(counts[unit]):14d}" + "".join(f"{counts[unit][kind]:12d}" for kind in KINDS))
+    print(f"{'total':28s}{luts(total):14d}" + "".join(f"{total[kind]:12d}" for kind in KINDS))
     return 0
 
 
