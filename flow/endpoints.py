@@ -28,17 +28,19 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
-from unit_usage import SPLIT, unit_of  # noqa: E402
+from unit_usage import unit_of  # noqa: E402
 
 # ---------------------------------------------------------------------------
 # Thresholds of the causes, defined once and printed with every report
 FANOUT_SINKS = 24          # a start net with this many sinks or more is a wide fan-out
-FIRST_HOP_SHARE = 0.40     # ... and its first hop carries this share of the path's routing or more
+FIRST_HOP_SHARE = 0.25     # ... and its first hop carries this share of the path's routing or more
 ROUTING_SHARE = 0.60       # routing is "most of the path" at this share of the path delay or more
 LONG_HOP_TILES = 20        # a single routed hop this long (Manhattan, in tiles) crosses the die
 LONG_SPAN_TILES = 40       # or a start-to-end distance this long
 DEPTH_LEVELS = 7           # logic depth: this many levels of logic or more
-DEPTH_LOGIC_SHARE = 0.35   # ... with logic (clock-to-out, cells, setup) at this share of the path or more
+DEPTH_LOGIC_SHARE = 0.20   # ... with logic (clock-to-out, cells, setup) at this share of the path or more;
+#                            a LUT costs 0.21 ns at grade 7 against 0.4 to 0.8 ns for a local route, so a
+#                            path of local hops only has 20 to 35 % logic
 LOG_TOLERANCE_NS = 0.1     # largest allowed difference from nextpnr's worst path
 
 MEMORY = "memory or multiplier output without its own register"
@@ -268,16 +270,6 @@ def src_module(cell):
 INDEX = re.compile(r"\[\d+\]")
 
 
-def unit_instance(path):
-    """unit_of naming with the generate index kept: g_weight[2], g_rx[0].u_rx."""
-    parts = path.split(".")
-    if len(parts) == 1:
-        return "top level"
-    if INDEX.sub("[]", parts[0]) in SPLIT and len(parts) > 2:
-        return f"{parts[0]}.{parts[1]}"
-    return parts[0]
-
-
 def compact(names):
     """g_weight[0].u.s0, g_weight[1].u.s0 -> g_weight[0,1].u.s0 (one index differing)."""
     if len(names) == 1:
@@ -375,20 +367,21 @@ class Locator:
             return self._place[name]
         cell = self.cells[name]
         module = src_module(cell)[0]
-        instances, registers = [], []
+        instances, registers, how = [], [], "name"
         if name in self.aliases:
             for parts, index in sorted(self.aliases[name]):
                 if self.module_of.get(parts[:-1]) == module:
                     registers.append(".".join(parts) + index)
+                    how = "alias"
                     if ".".join(parts[:-1]) not in instances:
                         instances.append(".".join(parts[:-1]))
         if not instances and cell.get("attributes", {}).get("hdlname"):
             parts = cell["attributes"]["hdlname"].split()
-            registers, instances = [".".join(parts)], [".".join(parts[:-1])]
+            registers, instances, how = [".".join(parts)], [".".join(parts[:-1])], "hdlname"
         memory = MEMORY_CELL.match(name) if cell["type"] in ("DP16KD", "TRELLIS_COMB", "TRELLIS_RAMW") else None
         if not instances and memory:
             # memories keep the memory's own name, with the block's row and column after it
-            registers, instances = [memory.group(1)], [memory.group(1).rsplit(".", 1)[0]]
+            registers, instances, how = [memory.group(1)], [memory.group(1).rsplit(".", 1)[0]], "memory"
         if not instances and module in self.instances:
             words = name.split(".")
             ranked = collections.defaultdict(list)
@@ -399,14 +392,12 @@ class Locator:
                         break
                     common += 1
                 ranked[common].append(".".join(inst))
-            best = ranked[max(ranked)]
-            if len(best) == 1 or len({unit_of(b + ".x") for b in best}) == 1:
-                instances = sorted(best)[:1] if len(best) == 1 else []
-                if not instances:
-                    instances = [sorted(best)[0]]
+            best = sorted(ranked[max(ranked)])
+            if len({unit_of(b + ".x") for b in best}) == 1:
+                instances, how = best, "module"
         if not instances:
             self.by_name.add(name)
-        self._place[name] = (instances, registers)
+        self._place[name] = (instances, registers, how)
         return self._place[name]
 
     def register(self, name):
@@ -421,10 +412,10 @@ class Locator:
         instances = self.place(name)[0]
         return unit_of(instances[0] + ".x") if instances else unit_of(name)
 
-    def unit_instances(self, name):
-        """Units with the generate index kept; more than one for a shared register."""
-        instances = self.place(name)[0]
-        return {unit_instance(i + ".x") for i in instances} if instances else {unit_instance(name)}
+    def shared(self, name):
+        """True for one flop that stands for the registers of several instances."""
+        instances, _, how = self.place(name)
+        return how == "alias" and len(instances) > 1
 
 
 # ---------------------------------------------------------------------------
@@ -484,12 +475,13 @@ def correct_carry(cells, iopaths, speed=None):
     k0 = {(src, dst): delay for cell, src, dst, delay in iopaths
           if cells[cell]["type"] == "TRELLIS_COMB" and cell not in k1 and (src, dst) in (("FCI", "FCO"), ("FCI", "F"))}
     grades = [speed] if speed else ["6", "7", "8", "8_5G"]
-    for grade in grades:
-        db = sccu2c_delays(grade)
+    tables = {grade: sccu2c_delays(grade) for grade in grades}
+    if not any(tables.values()):
+        raise InputError("the SDF comes from a reloaded design (K1 carry halves have a carry delay) and the "
+                         "prjtrellis timing database, needed to correct them, was not found (set TRELLIS_DB)")
+    for grade, db in tables.items():
         if db is None:
-            raise InputError("the SDF comes from a reloaded design (K1 carry halves have a carry delay) and the "
-                             "prjtrellis timing database, needed to correct them, was not found "
-                             "(set TRELLIS_DB)")
+            continue
         if speed or (abs(k0.get(("FCI", "FCO"), -1) - db[("FCI", "FCO")] / 1000.0) < 1e-6
                      and abs(k0.get(("FCI", "F"), -1) - db[("FCI", "F0")] / 1000.0) < 1e-6):
             arcs = carry1_arcs(db)
@@ -592,9 +584,7 @@ class Design:
         """Sinks of the net a pin drives, and the number of units they lie in."""
         if pin not in self._fanout:
             sinks = [p for p, _, is_net in self.out[pin] if is_net]
-            units = set()
-            for p in sinks:
-                units |= self.locator.unit_instances(self.pins[p][0])
+            units = {self.locator.unit(self.pins[p][0]) for p in sinks}
             self._fanout[pin] = (len(sinks), len(units))
         return self._fanout[pin]
 
@@ -700,11 +690,13 @@ def describe(design, chain, hops, slack, launch_edge, capture_edge, setup, arriv
     logic, routing, levels, carries, hop_tiles = clock_to_out + setup, 0.0, 0, 0, 0
     first_hop = None
     in_carry = False
+    net_hops = []
     for a, b, (delay, is_net) in zip(chain, chain[1:], hops):
         (ca, pa), (cb, pb) = design.pins[a], design.pins[b]
         if is_net:
             routing += delay
-            hop_tiles = max(hop_tiles, tiles(design.xy[ca], design.xy[cb]))
+            net_hops.append((round(delay, 3), tiles(design.xy[ca], design.xy[cb])))
+            hop_tiles = max(hop_tiles, net_hops[-1][1])
             if first_hop is None:
                 first_hop = delay
             if not (pa == "FCO" and pb == "FCI"):
@@ -736,16 +728,31 @@ def describe(design, chain, hops, slack, launch_edge, capture_edge, setup, arriv
         "start_register": design.locator.register(start_cell), "end_register": design.locator.register(end_cell),
         "start_src": design.locator.source(start_cell), "end_src": design.locator.source(end_cell),
         "start_instance": design.locator.instance(start_cell), "end_instance": design.locator.instance(end_cell),
-        "start_shared": len(design.locator.unit_instances(start_cell)) > 1,
+        "start_shared": design.locator.shared(start_cell),
         "levels": levels, "carry_cells": carries, "logic": logic, "routing": routing,
         "largest_hop": hop_tiles, "span": tiles(design.xy[start_cell], design.xy[end_cell]),
         "fanout": sinks, "fanout_units": sink_units, "first_hop": first_hop or 0.0,
-        "clock_to_out": clock_to_out,
+        "clock_to_out": clock_to_out, "hops": net_hops,
         "unregistered": unregistered_output(start_cell_data, clock_port, start_port),
-        "path": [design.name(p) for p in chain],
+        "path": path_text(design, chain, hops, clock_to_out),
     }
     r["cause"] = cause_of(r, total)
     return r
+
+
+def path_text(design, chain, hops, clock_to_out):
+    """One line per pin: arrival ns, increment, pin, bel position and RTL line of its cell."""
+    lines, arrival = [], clock_to_out
+    steps = [(clock_to_out, "clock-to-out")] + [(d, "net" if n else "cell") for d, n in hops]
+    for pin, (delay, kind) in zip(chain, steps):
+        if pin != chain[0]:
+            arrival += delay
+        cell = design.pins[pin][0]
+        xy = design.xy.get(cell)
+        where = f"({xy[0]},{xy[1]})" if xy else ""
+        lines.append(f"{arrival:6.2f} {delay:+5.2f} {kind:12s} {design.name(pin)}  {where} "
+                     f"{design.locator.source(cell) or ''}".rstrip())
+    return lines
 
 
 def cause_of(r, total):
@@ -830,13 +837,44 @@ def thresholds_text():
         "causes (first that applies, in this order):",
         f"  1 {MEMORY}: path starts at a DP16KD output with REGMODE NOREG or a MULT18X18D with REG_OUTPUT_CLK NONE",
         f"  2 {FANOUT}: starts at a TRELLIS_FF whose net has >= {FANOUT_SINKS} sinks or sinks in more than one "
-        f"unit, and its first hop is >= {FIRST_HOP_SHARE:.0%} of the path's routing",
+        f"unit, or that synthesis shared between instances, and its first hop is >= {FIRST_HOP_SHARE:.0%} of the "
+        "path's routing",
         f"  3 {ACROSS}: routing >= {ROUTING_SHARE:.0%} of the path, and a hop >= {LONG_HOP_TILES} tiles or "
         f"start-to-end >= {LONG_SPAN_TILES} tiles (Manhattan, bel positions)",
         f"  4 {DEPTH}: >= {DEPTH_LEVELS} levels of logic (a carry chain counts once) with logic (clock-to-out, "
         f"cells, setup) >= {DEPTH_LOGIC_SHARE:.0%} of the path",
         f"  otherwise '{MIXED}'",
     ]
+
+
+def end_summary(rows):
+    """RTL lines and pins of the endpoints of a group: 'rtl/x.sv:347 CE 20, DI 12'."""
+    ends = collections.defaultdict(collections.Counter)
+    for r in rows:
+        where = r["end_src"] or (r["end_register"] or r["end_instance"] or r["end_cell"])
+        ends[where][r["end"].rsplit(".", 1)[1].rstrip("0123456789")] += 1
+    parts = []
+    for where, pins in sorted(ends.items(), key=lambda kv: -sum(kv[1].values())):
+        parts.append(f"{where} " + ", ".join(f"{pin} {n}" for pin, n in pins.most_common()))
+    return "; ".join(parts[:4]) + (f"; +{len(parts) - 4} more" if len(parts) > 4 else "")
+
+
+def start_lines(rows, lead):
+    """Lines of one start pin group."""
+    r = rows[0]
+    units = sorted({x["end_unit"] for x in rows})
+    pad = " " * len(lead)
+    lines = [f"{lead}{r['start']}",
+             f"{pad}[{r['start_unit']}; {r['start_type']}; {r['start_src'] or 'no rtl src'}; "
+             f"fan-out {r['fanout']}; to {', '.join(units)}; {most_common(x['cause'] for x in rows)}]"]
+    if r["start_register"]:
+        lines.append(f"{pad}register {r['start_register']}"
+                     + (" (one flop shared by these instances)" if r["start_shared"] else ""))
+    elif r["start_instance"]:
+        lines.append(f"{pad}in {r['start_instance']} (no public name"
+                     + ("; one of these instances)" if "," in r["start_instance"] else ")"))
+    lines.append(f"{pad}ends: {end_summary(rows)}")
+    return lines
 
 
 def report(results, args, check_line, out):
@@ -846,8 +884,9 @@ def report(results, args, check_line, out):
     margin = [r for r in results if r["slack"] < args.margin] if args.margin is not None else []
     p = lambda line="": out.append(line)  # noqa: E731
     p(f"endpoints: clock {args.clock}, period {period:g} ns, sdf {args.sdf}")
-    p(f"  {len(results)} endpoints timed, {sum(1 for r in results if r['half_cycle'])} of them on a path "
-      f"between the two clock edges (half a period)")
+    p(f"  {args.checks} inputs with a setup check on the clock, {len(results)} of them reached from a launch on it "
+      f"(timed), {sum(1 for r in results if r['half_cycle'])} of these on a path between the two clock edges "
+      "(half a period)")
     if check_line:
         p(check_line)
     if args.carry_note:
@@ -883,16 +922,7 @@ def report(results, args, check_line, out):
         p(f"\nby start pin ({label}; {len(groups)} start pins"
           + ("" if len(shown) == len(groups) else f", worst {len(shown)} shown") + "; count, worst slack ns)")
         for (start,), g in shown:
-            r = g["rows"][0]
-            units = sorted({x["end_unit"] for x in g["rows"]})
-            p(f"  {g['count']:5d} {g['worst']:7.3f}  {start}  [{r['start_unit']}; {r['start_type']}; "
-              f"{r['start_src'] or 'no rtl src'}; fan-out {r['fanout']}; to {', '.join(units)}; "
-              f"{most_common(x['cause'] for x in g['rows'])}]")
-            if r["start_register"]:
-                p(f"                 register {r['start_register']}"
-                  + (" (one flop shared by these instances)" if r["start_shared"] else ""))
-            elif r["start_instance"]:
-                p(f"                 in {r['start_instance']} (no public name)")
+            out.extend(start_lines(g["rows"], f"  {g['count']:5d} {g['worst']:7.3f}  "))
     if failing:
         p(f"\nworst {min(args.top, len(failing))} failing endpoints "
           "(slack, delay, levels, logic, routing, first hop ns; largest hop, start-to-end tiles; "
@@ -903,8 +933,8 @@ def report(results, args, check_line, out):
     if args.paths:
         for r in failing[:args.paths]:
             p(f"\npath to {r['end']}: slack {r['slack']:.3f} ns, {r['edges']}")
-            for name in r["path"]:
-                p(f"    {name}")
+            for line in r["path"]:
+                p(f"    {line}")
     half_rows = [r for r in results if r["half_cycle"] and r["slack"] < (args.margin or 0.0)]
     if half_rows:
         p(f"\nhalf-cycle paths (between the two edges) with slack < {args.margin or 0.0:g} ns: {len(half_rows)}")
@@ -968,16 +998,15 @@ def union_report(paths, args, out):
         counts, worst = line(per_run)
         rows.append((worst, key, len(per_run), counts))
     for worst, (su, eu, cause), present, counts in sorted(rows):
-        p(f"  {present}/{len(runs)} {counts:>19s} {worst:7.3f}  {su} -> {eu}  [{cause}]")
+        p(f"  {present}/{len(runs)} {counts:>15s} {worst:7.3f}  {su} -> {eu}  [{cause}]")
     p(f"\nby start pin, slack < {limit:g} ns, worst {args.starts} (seeds; endpoints per seed; worst slack ns)")
     rows = []
     for start, per_run in starts.items():
         counts, worst = line(per_run)
-        sample = next(iter(per_run.values()))[0]
-        rows.append((worst, start, len(per_run), counts, sample))
-    for worst, start, present, counts, r in sorted(rows)[:args.starts]:
-        p(f"  {present}/{len(runs)} {counts:>19s} {worst:7.3f}  {start}  [{r['start_unit']}; "
-          f"{r['start_src'] or 'no rtl src'}; fan-out {r['fanout']}; {r['cause']}]")
+        rows.append((worst, start, len(per_run), counts, [r for run_rows in per_run.values() for r in run_rows]))
+    for worst, start, present, counts, group in sorted(rows, key=lambda x: (x[0], x[1]))[:args.starts]:
+        group.sort(key=lambda r: r["slack"])
+        out.extend(start_lines(group, f"  {present}/{len(runs)} {counts:>15s} {worst:7.3f}  "))
 
 
 def main(argv=None):
@@ -1012,6 +1041,7 @@ def main(argv=None):
         results = analyse(design, args.period)
         args.locator = design.locator
         args.carry_note = design.carry_note
+        args.checks = len(design.check)
         check_line, matched = (None, True)
         if args.log:
             check_line, matched = compare_log(results, args.log, args.clock)
