@@ -892,7 +892,8 @@ def report(results, args, check_line, out):
     if args.carry_note:
         p("  " + args.carry_note)
     if locator is not None:
-        named = {c for r in results if r["slack"] < max(args.margin or 0.0, 0.0) for c in (r["start_cell"], r["end_cell"])}
+        listed = max(args.margin or 0.0, 0.0)
+        named = {c for r in results if r["slack"] < listed for c in (r["start_cell"], r["end_cell"])}
         guessed = sum(1 for c in named if c in locator.by_name)
         p(f"  units from {'the synthesized netlist' if args.netlist else 'the routed JSON'}'s public net names; "
           f"{guessed} of the {len(named)} start and end cells listed placed by their cell name only")
@@ -940,6 +941,40 @@ def report(results, args, check_line, out):
         p(f"\nhalf-cycle paths (between the two edges) with slack < {args.margin or 0.0:g} ns: {len(half_rows)}")
         for r in half_rows[:10]:
             p(f"  {r['slack']:7.3f} {r['edges']}  {r['start']} -> {r['end']}")
+
+
+def rtl_name(r, side):
+    """Register (or instance and RTL line) of the start or end of a path, else its cell."""
+    name = r[side + "_register"] or r[side + "_instance"]
+    if not name:
+        return r[side + "_cell"]
+    return name + (f" ({r[side + '_src']})" if r[side + "_src"] and not r[side + "_register"] else "")
+
+
+def brief_report(results, args, check_line, out):
+    """A few lines for a run record: totals, the log check, the groups and the worst endpoints."""
+    failing = [r for r in results if r["slack"] < 0]
+    p = lambda line="": out.append(line)  # noqa: E731
+    cells = len({r["end_cell"] for r in failing})
+    p(f"endpoints {args.clock}: {len(failing)} failing on {cells} cells, "
+      f"TNS {sum(r['slack'] for r in failing):.3f} ns, WNS {results[0]['slack']:.3f} ns "
+      f"at {args.period:g} ns; {len(results)} endpoints timed")
+    if check_line:
+        p("  " + check_line)
+    if not failing:
+        return
+    p("  by start unit, end unit and cause (count, worst slack ns)")
+    for (su, eu, cause), g in group_rows(failing, lambda r: (r["start_unit"], r["end_unit"], r["cause"])):
+        p(f"  {g['count']:5d} {g['worst']:7.3f}  {su} -> {eu}  [{cause}]")
+    groups = group_rows(failing, lambda r: (r["start"],))
+    p(f"  by start pin ({len(groups)}; count, worst slack ns)")
+    for (start,), g in groups[:args.top]:
+        r = g["rows"][0]
+        p(f"  {g['count']:5d} {g['worst']:7.3f}  {rtl_name(r, 'start')} -> {end_summary(g['rows'])}")
+    p(f"  worst {min(args.top, len(failing))} endpoints (slack ns, levels, routing ns, largest hop tiles)")
+    for r in failing[:args.top]:
+        p(f"  {r['slack']:7.3f} {r['levels']:3d} {r['routing']:5.2f} {r['largest_hop']:4d}  "
+          f"{rtl_name(r, 'start')} -> {rtl_name(r, 'end')} {r['end'].rsplit('.', 1)[1]}  [{r['cause']}]")
 
 
 def compare_log(results, log_path, clock):
@@ -1025,6 +1060,7 @@ def main(argv=None):
     parser.add_argument("--starts", type=int, default=15, help="start pins listed")
     parser.add_argument("--all-starts", action="store_true", help="list every start pin")
     parser.add_argument("--paths", type=int, default=0, help="full pin lists of the worst N paths")
+    parser.add_argument("--brief", action="store_true", help="totals, groups and worst endpoints only")
     parser.add_argument("--save", help="write every endpoint under the margin (or failing) to this JSON file")
     parser.add_argument("--label", help="name of this run in --save and --union")
     parser.add_argument("--union", nargs="+", metavar="SAVED", help="group saved runs instead of analysing")
@@ -1045,7 +1081,7 @@ def main(argv=None):
         check_line, matched = (None, True)
         if args.log:
             check_line, matched = compare_log(results, args.log, args.clock)
-        report(results, args, check_line, out)
+        (brief_report if args.brief else report)(results, args, check_line, out)
         if args.save:
             limit = args.margin if args.margin is not None else 0.0
             with open(args.save, "w") as handle:

@@ -14,6 +14,7 @@ sys.path.insert(0, HERE)
 import placement_png  # noqa: E402
 
 CLOCK_ARRIVAL = os.path.join(HERE, "clock_arrival.py")
+ENDPOINTS = os.path.join(HERE, "endpoints.py")
 
 # Clock targets in MHz, by the net name nextpnr gives each clock
 TARGETS = {
@@ -39,6 +40,7 @@ def run_seed(args, seed):
                "--write", os.path.join(folder, "routed.json"),
                "--textcfg", os.path.join(folder, "dbfn_top.config"),
                "--log", os.path.join(folder, "nextpnr.log"),
+               "--sdf", os.path.join(folder, "routed.sdf"),
                "--post-route", CLOCK_ARRIVAL]
     for lpf in args.lpf:
         command += ["--lpf", lpf]
@@ -255,6 +257,22 @@ def hold_result(text, probe_shown, fabric):
     return True, "hold: none reported, check shown to run by runs/hold_probe"
 
 
+def endpoint_lines(folder, netlist):
+    """Every failing dp_clk endpoint of a routed seed, by flow/endpoints.py, as record lines."""
+    command = [sys.executable, ENDPOINTS, "--sdf", os.path.join(folder, "routed.sdf"),
+               "--json", os.path.join(folder, "routed.json"), "--log", os.path.join(folder, "nextpnr.log"),
+               "--clock", "$glbnet$dp_clk", "--period", f"{1000.0 / TARGETS['dp_clk']:g}", "--brief",
+               "--save", os.path.join(folder, "endpoints.json"), "--label", os.path.basename(folder)]
+    if netlist and os.path.exists(netlist):
+        command += ["--netlist", netlist]
+    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.PIPE, text=True)
+    lines = ["  " + line for line in result.stdout.splitlines()]
+    if result.returncode != 0:
+        errors = [line for line in result.stderr.splitlines() if line.strip()]
+        lines.append(f"  endpoints: exit {result.returncode}, " + (errors[-1] if errors else "no message"))
+    return lines
+
+
 def write_record(args, results, start, probe):
     probe_shown, probe_line = probe
     record = [f"nextpnr-ecp5 --85k --package CABGA554 --speed {args.speed} --placer {args.placer}",
@@ -276,6 +294,7 @@ def write_record(args, results, start, probe):
         text = open(log, errors="replace").read() if os.path.exists(log) else ""
         hold_met, hold_line = hold_result(text, probe_shown, fabric_clocks(os.path.join(folder, "routed.json")))
         lines.append("  " + hold_line)
+        lines += endpoint_lines(folder, args.netlist)
         record += lines + [""]
         met = not (status != 0 or errors or any(v[1] == "FAIL" for v in fmax.values()) or not fmax
                    or violations or not hold_met)

@@ -7,8 +7,9 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))), "flow"))
 
 import endpoints  # noqa: E402
+import pnr  # noqa: E402
 
-CLOCK = "$glbnet$clk"
+CLOCK = "$glbnet$dp_clk"
 
 
 def cell(kind, bel, connections, parameters=None, directions=None, src=None):
@@ -100,7 +101,7 @@ def sdf():
     return "\n".join(lines + [")"]) + "\n"
 
 
-LOG = """Info: Critical path report for clock '$glbnet$clk' (posedge -> posedge):
+LOG = """Info: Critical path report for clock '$glbnet$dp_clk' (posedge -> posedge):
 Info:       type curr  total name
 Info:   clk-to-q  5.05  5.05 Source g_weight[1].u_weight.table_mem.0.0.DOB0
 Info:    routing  0.40  5.45 Net w (40,60) -> (40,20)
@@ -111,7 +112,7 @@ Info:                          Sink g_weight[1].u_weight.d_TRELLIS_FF_Q.DI
 Info:      setup  0.00  {total} Source g_weight[1].u_weight.d_TRELLIS_FF_Q.DI
 Info: 0.60 ns logic, 5.40 ns routing
 
-Info: Max frequency for clock '$glbnet$clk': 166.56 MHz (FAIL at 200.00 MHz)
+Info: Max frequency for clock '$glbnet$dp_clk': 166.56 MHz (FAIL at 200.00 MHz)
 """
 
 
@@ -221,3 +222,15 @@ def test_carry_halves_of_a_reloaded_design_are_corrected(tmp_path, monkeypatch):
                                     ("c1", "FCI", "FCO", 0.0), ("c1", "FCI", "F", 0.349)])
     routed = [(c, s, t, 0.0 if (c, s, t) == ("c1", "FCI", "FCO") else v) for c, s, t, v in fixed]
     assert endpoints.correct_carry(cells, routed)[0] == routed
+
+
+def test_place_and_route_record_has_the_endpoint_lines(tmp_path):
+    write(tmp_path)
+    lines = pnr.endpoint_lines(str(tmp_path), None)
+    assert lines[0].startswith("  endpoints $glbnet$dp_clk: 0 failing on 0 cells, TNS 0.000 ns, WNS 3.540 ns at 10 ns")
+    assert "difference +0.004 ns" in lines[1]
+    assert (tmp_path / "endpoints.json").exists()
+    write(tmp_path, log_total="6.50")
+    assert pnr.endpoint_lines(str(tmp_path), None)[-1].startswith("  endpoints: exit 3, endpoints: ERROR: worst path")
+    (tmp_path / "routed.sdf").unlink()
+    assert "SDF file not found" in pnr.endpoint_lines(str(tmp_path), None)[-1]
