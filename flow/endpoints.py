@@ -510,6 +510,15 @@ class Design:
                 self.clock_bits.update(b for b in net["bits"] if isinstance(b, int))
         if not self.clock_bits:
             raise InputError(f"{json_path}: no net named {clock}")
+        # nextpnr adds no clock skew on a clock from a global buffer, nor does this analysis; a clock
+        # that comes out of fabric logic gets skew terms in nextpnr's report (runs/hold_probe)
+        self.clock_note = None
+        for name, cell in module["cells"].items():
+            for port, bits in cell["connections"].items():
+                if cell.get("port_directions", {}).get(port) == "output" and set(bits) & self.clock_bits:
+                    if cell["type"] not in ("DCCA", "DCSC", "EHXPLLL", "CLKDIVF", "ECLKSYNCB", "TRELLIS_IO"):
+                        self.clock_note = (f"warning: {clock} is driven by {name} ({cell['type']}); nextpnr "
+                                           "times such a clock with skew terms that this analysis leaves out")
         for instance, kind in self.sdf_cells.items():
             if kind not in CELL_MODEL:
                 raise InputError(f"cell type {kind} (instance {instance}) has no known timing arcs")
@@ -891,6 +900,8 @@ def report(results, args, check_line, out):
         p(check_line)
     if args.carry_note:
         p("  " + args.carry_note)
+    if args.clock_note:
+        p("  " + args.clock_note)
     if locator is not None:
         listed = max(args.margin or 0.0, 0.0)
         named = {c for r in results if r["slack"] < listed for c in (r["start_cell"], r["end_cell"])}
@@ -1078,6 +1089,7 @@ def main(argv=None):
         args.locator = design.locator
         args.carry_note = design.carry_note
         args.checks = len(design.check)
+        args.clock_note = design.clock_note
         check_line, matched = (None, True)
         if args.log:
             check_line, matched = compare_log(results, args.log, args.clock)
