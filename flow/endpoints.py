@@ -869,11 +869,14 @@ def end_summary(rows):
 
 
 def start_lines(rows, lead):
-    """Lines of one start pin group."""
+    """Lines of one start cell group."""
     r = rows[0]
     units = sorted({x["end_unit"] for x in rows})
     pad = " " * len(lead)
-    lines = [f"{lead}{r['start']}",
+    pins = sorted({x["start"].rsplit(".", 1)[1] for x in rows})
+    start = r["start"] if len(pins) == 1 else f"{r['start_cell']} ({len(pins)} outputs: {', '.join(pins[:4])}" \
+        + (", ...)" if len(pins) > 4 else ")")
+    lines = [f"{lead}{start}",
              f"{pad}[{r['start_unit']}; {r['start_type']}; {r['start_src'] or 'no rtl src'}; "
              f"fan-out {r['fanout']}; to {', '.join(units)}; {most_common(x['cause'] for x in rows)}]"]
     if r["start_register"]:
@@ -929,9 +932,9 @@ def report(results, args, check_line, out):
         p(f"\nby cause ({label})")
         for (cause,), g in group_rows(rows, lambda r: (r["cause"],)):
             p(f"  {g['count']:5d} {g['worst']:7.3f}  {cause}")
-        groups = group_rows(rows, lambda r: (r["start"],))
+        groups = group_rows(rows, lambda r: (r["start_cell"],))
         shown = groups if args.all_starts else groups[:args.starts]
-        p(f"\nby start pin ({label}; {len(groups)} start pins"
+        p(f"\nby start cell ({label}; {len(groups)} start cells"
           + ("" if len(shown) == len(groups) else f", worst {len(shown)} shown") + "; count, worst slack ns)")
         for (start,), g in shown:
             out.extend(start_lines(g["rows"], f"  {g['count']:5d} {g['worst']:7.3f}  "))
@@ -977,8 +980,8 @@ def brief_report(results, args, check_line, out):
     p("  by start unit, end unit and cause (count, worst slack ns)")
     for (su, eu, cause), g in group_rows(failing, lambda r: (r["start_unit"], r["end_unit"], r["cause"])):
         p(f"  {g['count']:5d} {g['worst']:7.3f}  {su} -> {eu}  [{cause}]")
-    groups = group_rows(failing, lambda r: (r["start"],))
-    p(f"  by start pin ({len(groups)}; count, worst slack ns)")
+    groups = group_rows(failing, lambda r: (r["start_cell"],))
+    p(f"  by start cell ({len(groups)}; count, worst slack ns)")
     for (start,), g in groups[:args.top]:
         r = g["rows"][0]
         p(f"  {g['count']:5d} {g['worst']:7.3f}  {rtl_name(r, 'start')} -> {end_summary(g['rows'])}")
@@ -1031,7 +1034,7 @@ def union_report(paths, args, out):
         for r in run["endpoints"]:
             if r["slack"] < limit:
                 table[(r["start_unit"], r["end_unit"], r["cause"])][run["label"]].append(r)
-                starts[r["start"]][run["label"]].append(r)
+                starts[r["start_cell"]][run["label"]].append(r)
     labels = [run["label"] for run in runs]
 
     def line(per_run):
@@ -1045,7 +1048,7 @@ def union_report(paths, args, out):
         rows.append((worst, key, len(per_run), counts))
     for worst, (su, eu, cause), present, counts in sorted(rows):
         p(f"  {present}/{len(runs)} {counts:>15s} {worst:7.3f}  {su} -> {eu}  [{cause}]")
-    p(f"\nby start pin, slack < {limit:g} ns, worst {args.starts} (seeds; endpoints per seed; worst slack ns)")
+    p(f"\nby start cell, slack < {limit:g} ns, worst {args.starts} (seeds; endpoints per seed; worst slack ns)")
     rows = []
     for start, per_run in starts.items():
         counts, worst = line(per_run)
@@ -1068,8 +1071,8 @@ def main(argv=None):
     parser.add_argument("--netlist", help="synthesized netlist (yosys JSON), for the RTL names of flops")
     parser.add_argument("--margin", type=float, help="also group every endpoint with slack below this (ns)")
     parser.add_argument("--top", type=int, default=10, help="failing endpoints listed one by one")
-    parser.add_argument("--starts", type=int, default=15, help="start pins listed")
-    parser.add_argument("--all-starts", action="store_true", help="list every start pin")
+    parser.add_argument("--starts", type=int, default=15, help="start cells listed")
+    parser.add_argument("--all-starts", action="store_true", help="list every start cell")
     parser.add_argument("--paths", type=int, default=0, help="full pin lists of the worst N paths")
     parser.add_argument("--brief", action="store_true", help="totals, groups and worst endpoints only")
     parser.add_argument("--save", help="write every endpoint under the margin (or failing) to this JSON file")
