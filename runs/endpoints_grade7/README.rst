@@ -56,10 +56,15 @@ first half's 63 ps FCI to FCO again, and 385 instead of 349 ps FCI to F. The
 script recognises such an SDF (a K1 half with a carry delay) and rewrites the
 arcs of the 5,487 K1 halves from the prjtrellis timing database as nextpnr's
 import derives them, for the speed grade found from the SDF's own carry
-delays; after that all eight match. On a small counter routed at grade 7 the
-SDF written by the routing run itself and the corrected reloaded SDF gave the
-same slack on all 65 endpoints, and the same worst path as the log. An SDF
-from ``flow/pnr.py`` needs no correction.
+delays; after that all eight match. The correction was then checked against
+an SDF written by the routing run itself: ``flow/pnr.py`` with its new
+``--sdf`` (``SPEED=7``, seed 1 alone, static placer, the release netlist)
+reproduced the release's ``routed.json`` byte for byte in 20 minutes, and its
+own ``routed.sdf``, which needs no correction, gives the same slack as the
+corrected reloaded SDF on all 354 endpoints under 1 ns, to the picosecond
+(and the same 133 failing endpoints, TNS -55.830 ns, in the seed's record
+lines). A small counter routed at grade 7 agreed the same way on all its 65
+endpoints.
 
 Of 48,121 inputs with a setup check on ``dp_clk``, 46,937 are reached from a
 launch on it; two of these are on a path between the two clock edges (the 35
