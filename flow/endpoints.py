@@ -4,10 +4,10 @@
 nextpnr prints one worst path per clock. This script times every endpoint of a
 clock from the SDF that nextpnr writes (--sdf) and the routed JSON (--write):
 launch at the clocked outputs of every cell on the clock (TRELLIS_FF Q, DP16KD
-DO*, MULT18X18D P*, IOLOGIC outputs, and the distributed RAM write clock where
-nextpnr gives it an arc), propagation through the combinational IOPATH arcs and
-the routed INTERCONNECT delays, capture at every input with a setup check on
-the clock. Max delays are used, as nextpnr does, and there is no clock skew,
+DO*, MULT18X18D P*, IOLOGIC outputs; a distributed RAM read is combinational
+in nextpnr's model, through its LUT, and its write port is an endpoint),
+propagation through the combinational IOPATH arcs and the routed INTERCONNECT
+delays, capture at every input with a setup check on the clock. Max delays are used, as nextpnr does, and there is no clock skew,
 as in nextpnr's own report. Paths between the two edges of the clock get half
 a period and are listed apart.
 
@@ -48,9 +48,9 @@ FANOUT = "fan-out of a shared control flop"
 ACROSS = "routing across the die"
 DEPTH = "logic depth"
 MIXED = "none of the four above"
-# Where two causes apply the first in this order is taken: the structural
-# causes before the placement ones, since their fix removes the path's excess
-# whatever the placement does.
+# Where two causes apply the first in this order is taken: the two structural
+# causes first, since a register removes the path's excess whatever the
+# placement does, then the long route, then the depth.
 CAUSES = (MEMORY, FANOUT, ACROSS, DEPTH)
 
 # ---------------------------------------------------------------------------
