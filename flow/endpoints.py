@@ -1110,7 +1110,8 @@ def main(argv=None):
             return 3
         return 0
     except InputError as error:
-        print("\n".join(out))
+        if out:
+            print("\n".join(out))
         print(f"endpoints: ERROR: {error}", file=sys.stderr)
         return 2
 
