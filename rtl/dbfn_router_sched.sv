@@ -77,6 +77,26 @@ module dbfn_router_sched #(
   // anything is written lets a refused commit leave the committed tables alone.
   localparam logic [10:0] KEPT_LIMIT  = 11'(4 * BANK_SLOTS);
 
+  // A single error is put right by flipping the bit at the syndrome's
+  // position (0 is the overall parity), which equals re-encoding the
+  // corrected data and is two levels shallower.
+  function automatic logic [15:0] secded_fix11(input logic [15:0] word);
+    logic [3:0]  syndrome;
+    logic [15:0] flip;
+    int d;
+    syndrome = word[14:11] ^ secded_check11(word[10:0]);
+    flip[15] = syndrome == 4'd0;
+    for (int i = 0; i < 4; i++) flip[11+i] = syndrome == 4'(1 << i);
+    d = 0;
+    for (int pos = 1; pos <= 15; pos++) begin
+      if ((pos & (pos - 1)) != 0) begin
+        flip[d] = syndrome == 4'(pos);
+        d++;
+      end
+    end
+    return ^word ? word ^ flip : word;
+  endfunction
+
   typedef enum logic [3:0] {
     ENG_CLEAR, ENG_IDLE, ENG_INJECT, ENG_WIPE, ENG_CHECK,
     ENG_ALLOC, ENG_PLACE, ENG_COPY, ENG_ACK
@@ -167,13 +187,14 @@ module dbfn_router_sched #(
   typedef enum logic [2:0] {S_WAIT, S_READ, S_DATA, S_DECODE, S_WRITE} scrub_state_t;
 
   scrub_state_t     scrub_state;
-  logic             scrub_run, scrub_tick, scrub_due, scrub_idle;
+  logic             scrub_run, scrub_tick, scrub_due, scrub_idle, scrub_zero;
   logic [5:0]       scrub_timer;
   logic [7:0]       scrub_entry;
   logic [31:0]      scrub_raw;
   logic             scrub_fix, scrub_mark;
-  secded11_result_t scrub_data, scrub_loc;
-  logic             scrub_bad, scrub_single, scrub_fresh;
+  logic [3:0]       scrub_syndrome [2];
+  logic [1:0]       scrub_parity;
+  logic             scrub_bad, scrub_single, scrub_fresh, scrub_counted;
 
   // read port: lookups first, then the register bus, the scrubber and the engine
   logic       spi_pending;
@@ -878,7 +899,7 @@ module dbfn_router_sched #(
   // sending its slot as lost. A flag per entry of regions 1 and 2 records that
   // it has been counted. The flag is cleared when a commit or an injection
   // writes the entry, and after reset.
-  logic       counted [512];
+  (* ram_style = "distributed" *) logic counted [512];
   logic       flag_we, flag_value, flag_we_q, flag_value_q;
   logic [8:0] flag_addr, flag_addr_q;
 
@@ -904,15 +925,30 @@ module dbfn_router_sched #(
     end
   end
 
-  assign scrub_tick    = scrub_run ? scrub_timer == '0 : scrub_start;
+  assign scrub_tick    = scrub_run ? scrub_zero : scrub_start;
   assign scrub_idle    = scrub_state == S_WAIT && !scrub_due && !scrub_tick;
   assign scrub_rd_req  = scrub_state == S_READ;
   assign scrub_wr_req  = scrub_state == S_WRITE && scrub_target[9:8] == act_region;
-  assign scrub_data    = secded_decode11(scrub_raw[15:0]);
-  assign scrub_loc     = secded_decode11(scrub_raw[31:16]);
-  assign scrub_bad     = scrub_data.double_error || scrub_loc.double_error;
-  assign scrub_single  = scrub_data.single_error || scrub_loc.single_error;
-  assign scrub_fresh   = scrub_bad && !counted[{scrub_target[9], scrub_target[7:0]}];
+  assign scrub_fresh   = scrub_bad && !scrub_counted;
+
+  // decode, syndrome and parity only
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      scrub_syndrome[half] = scrub_raw[16*half+11 +: 4] ^ secded_check11(scrub_raw[16*half +: 11]);
+      scrub_parity[half]   = ^scrub_raw[16*half +: 16];
+    end
+    scrub_single = scrub_parity != '0;
+    scrub_bad    = (!scrub_parity[0] && scrub_syndrome[0] != '0) || (!scrub_parity[1] && scrub_syndrome[1] != '0);
+  end
+
+  // The counted flag is read in S_DATA, a cycle ahead of its use, with the
+  // flag write landing in that cycle forwarded.
+  always_ff @(posedge clk) begin
+    if (flag_we_q && flag_addr_q == {scrub_target[9], scrub_target[7:0]})
+      scrub_counted <= flag_value_q;
+    else
+      scrub_counted <= counted[{scrub_target[9], scrub_target[7:0]}];
+  end
 
   // The scrubber decodes in the second cycle after its read, when its word is
   // at the output register. It reads only the active region, which no write
@@ -925,6 +961,7 @@ module dbfn_router_sched #(
       scrub_run     <= 1'b0;
       scrub_due     <= 1'b0;
       scrub_timer   <= '0;
+      scrub_zero    <= 1'b1;
       scrub_entry   <= '0;
       scrub_target  <= '0;
       scrub_fix     <= 1'b0;
@@ -939,6 +976,7 @@ module dbfn_router_sched #(
       if (scrub_start) scrub_run <= 1'b1;
       if (scrub_tick) scrub_timer <= 6'(SCRUB_GAP - 1);
       else if (scrub_timer != '0) scrub_timer <= scrub_timer - 6'd1;
+      scrub_zero <= !scrub_tick && scrub_timer <= 6'd1;
       if (scrub_tick) scrub_due <= 1'b1;
 
       case (scrub_state)
@@ -960,7 +998,7 @@ module dbfn_router_sched #(
           evt_entry     <= scrub_target[7:0];
           scrub_fix     <= scrub_single && !scrub_bad;
           scrub_mark    <= scrub_fresh;
-          scrub_wr_data <= {secded_encode11(scrub_loc.data), secded_encode11(scrub_data.data)};
+          scrub_wr_data <= {secded_fix11(scrub_raw[31:16]), secded_fix11(scrub_raw[15:0])};
           // The next entry is only taken in S_WAIT, so it is counted here to
           // keep the decode off its enable.
           scrub_entry   <= scrub_entry + 8'd1;

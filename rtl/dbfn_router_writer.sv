@@ -65,6 +65,26 @@ module dbfn_router_writer #(
 
   localparam logic [5:0] LAST_SAMPLE = 6'(SAMPLES - 1);
 
+  // A single error is put right by flipping the bit at the syndrome's
+  // position (0 is the overall parity), which equals re-encoding the
+  // corrected data and is two levels shallower.
+  function automatic logic [15:0] secded_fix11(input logic [15:0] word);
+    logic [3:0]  syndrome;
+    logic [15:0] flip;
+    int d;
+    syndrome = word[14:11] ^ secded_check11(word[10:0]);
+    flip[15] = syndrome == 4'd0;
+    for (int i = 0; i < 4; i++) flip[11+i] = syndrome == 4'(1 << i);
+    d = 0;
+    for (int pos = 1; pos <= 15; pos++) begin
+      if ((pos & (pos - 1)) != 0) begin
+        flip[d] = syndrome == 4'(pos);
+        d++;
+      end
+    end
+    return ^word ? word ^ flip : word;
+  endfunction
+
   // s0 input register and counters
   logic signed [11:0] s0_re [4], s0_im [4];
   logic               s0_sat [4];
@@ -204,10 +224,10 @@ module dbfn_router_writer #(
   logic [3:0]         s3_kept;
   logic [1:0]         s3_bank [4];
   logic [5:0]         s3_slot [4];
-  logic [10:0]        s3_data [4];
   logic [3:0]         s3_single, s3_double;
-  logic [63:0]        s3_raw;
+  logic [63:0]        s3_raw, s3_fix;
   logic [8:0]         s3_addr;
+  logic               s3_scrub_group, s3_inj_group;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -229,7 +249,7 @@ module dbfn_router_writer #(
       s3_sat[lane]    <= s2_sat[lane];
       s3_bank[lane]   <= s2_entry[lane].data[7:6];
       s3_slot[lane]   <= s2_entry[lane].data[5:0];
-      s3_data[lane]   <= s2_entry[lane].data;
+      s3_fix[16*lane +: 16] <= s2_entry[lane].double_error ? 16'h0000 : secded_fix11(s2_raw[16*lane +: 16]);
       s3_single[lane] <= s2_entry[lane].single_error;
       s3_double[lane] <= s2_entry[lane].double_error;
     end
@@ -237,44 +257,43 @@ module dbfn_router_writer #(
 
   // map scrub and injection, from the decoded group one stage after the writer's read
   logic        inj_pending;
-  logic [7:0]  inj_group;
-  logic [1:0]  inj_lane;
-  logic [15:0] inj_mask;
-  logic        scrub_run;
+  logic [7:0]  inj_group, inj_group_next;
+  logic [63:0] inj_flip;
+  logic        scrub_run, scrub_ready;
   logic [7:0]  scrub_group;
   logic [5:0]  scrub_timer;
   logic [3:0]  evt_corr_pending, evt_uncorr_pending;
   logic [7:0]  evt_group;
   logic        inj_hit, scrub_hit;
-  logic [63:0] fix_word;
-  logic [3:0]  fix_lane;
 
-  // An uncorrectable lane is written back as zero, an entry that keeps no
-  // slice, which is what the writer already does with it, so one upset is
-  // counted once.
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      fix_lane[lane] = s3_single[lane] || s3_double[lane];
-      if (s3_double[lane])      fix_word[16*lane +: 16] = 16'h0000;
-      else if (s3_single[lane]) fix_word[16*lane +: 16] = secded_encode11(s3_data[lane]);
-      else                      fix_word[16*lane +: 16] = s3_raw[16*lane +: 16];
-    end
-  end
+  // An uncorrectable lane is written back as zero (s3_fix), an entry that
+  // keeps no slice, which is what the writer already does with it, so one
+  // upset is counted once.
 
   // The scrub pointer steps by 65 groups and waits 64 cycles between visits, so
   // from the first block marker after reset it visits group 65*n mod 256 exactly
   // 3 + 65*n cycles after that marker. Nothing holds a visit back. An injection
   // that meets a visit of its group waits for the group's next read.
-  assign scrub_hit = scrub_run && s3_addr[7:0] == scrub_group && scrub_timer == '0;
-  assign inj_hit   = inj_pending && !map_busy && !wb_en && !scrub_hit && s3_addr[7:0] == inj_group;
+  // Both group compares are made at s2. The scrub group only moves on a hit,
+  // and the timer blocks the cycle after it, so the compare may be a cycle old.
+  // The injection group is compared with the value it takes next.
+  assign inj_group_next = inj_we ? {inj_slice[5:0], inj_slice[7:6]} : inj_group;
+
+  always_ff @(posedge clk) begin
+    s3_scrub_group <= s2_addr[7:0] == scrub_group;
+    s3_inj_group   <= s2_addr[7:0] == inj_group_next;
+  end
+
+  assign scrub_hit = scrub_ready && s3_scrub_group;
+  assign inj_hit   = inj_pending && !map_busy && !wb_en && !scrub_hit && s3_inj_group;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       inj_pending        <= 1'b0;
       inj_group          <= '0;
-      inj_lane           <= '0;
-      inj_mask           <= '0;
+      inj_flip           <= '0;
       scrub_run          <= 1'b0;
+      scrub_ready        <= 1'b0;
       scrub_group        <= '0;
       scrub_timer        <= '0;
       evt_corr_pending   <= '0;
@@ -287,18 +306,19 @@ module dbfn_router_writer #(
       if (!map_we) wb_en <= 1'b0;
       if (s0_block) scrub_run <= 1'b1;
       if (scrub_timer != '0) scrub_timer <= scrub_timer - 6'd1;
+      scrub_ready <= (scrub_run || s0_block) && !scrub_hit && scrub_timer <= 6'd1;
 
       if (inj_we) begin
         inj_pending <= 1'b1;
-        inj_group   <= {inj_slice[5:0], inj_slice[7:6]};
-        inj_lane    <= inj_slice[9:8];
-        inj_mask    <= (inj_first < 6'd16 ? 16'(1) << inj_first[3:0] : 16'h0)
-                     ^ (inj_two && inj_second < 6'd16 ? 16'(1) << inj_second[3:0] : 16'h0);
+        inj_group   <= inj_group_next;
+        inj_flip    <= 64'((inj_first < 6'd16 ? 16'(1) << inj_first[3:0] : 16'h0)
+                         ^ (inj_two && inj_second < 6'd16 ? 16'(1) << inj_second[3:0] : 16'h0))
+                       << (16 * inj_slice[9:8]);
       end else if (inj_hit) begin
         inj_pending <= 1'b0;
         wb_en       <= 1'b1;
         wb_addr     <= s3_addr;
-        wb_data     <= s3_raw ^ (64'(inj_mask) << (16 * inj_lane));
+        wb_data     <= s3_raw ^ inj_flip;
       end
 
       // Events of a visit drain in a few cycles, long before the next one.
@@ -308,10 +328,10 @@ module dbfn_router_writer #(
         evt_group   <= scrub_group;
         evt_corr_pending   <= s3_single & ~s3_double;
         evt_uncorr_pending <= s3_double;
-        if (fix_lane != '0) begin
+        if ((s3_single | s3_double) != '0) begin
           wb_en   <= 1'b1;
           wb_addr <= s3_addr;
-          wb_data <= fix_word;
+          wb_data <= s3_fix;
         end
       end else if (evt_valid && evt_ready) begin
         for (int lane = 0; lane < 4; lane++) begin
