@@ -184,17 +184,18 @@ module dbfn_router_sched #(
   end
 
   // scrubber state, used by the ports below
-  typedef enum logic [2:0] {S_WAIT, S_READ, S_DATA, S_DECODE, S_WRITE} scrub_state_t;
+  typedef enum logic [2:0] {S_WAIT, S_READ, S_DATA, S_DECODE, S_WRITE, S_CHECK} scrub_state_t;
 
   scrub_state_t     scrub_state;
   logic             scrub_run, scrub_tick, scrub_due, scrub_idle, scrub_zero;
   logic [5:0]       scrub_timer;
   logic [7:0]       scrub_entry;
   logic [31:0]      scrub_raw;
-  logic             scrub_fix, scrub_mark;
+  logic             scrub_fix, scrub_mark, scrub_write, scrub_waiting;
   logic [3:0]       scrub_syndrome [2];
   logic [1:0]       scrub_parity;
-  logic             scrub_bad, scrub_single, scrub_fresh, scrub_counted;
+  logic             found_bad, found_single;
+  logic             scrub_bad, scrub_single, scrub_counted;
 
   // read port: lookups first, then the register bus, the scrubber and the engine
   logic       spi_pending;
@@ -370,19 +371,20 @@ module dbfn_router_sched #(
   assign eng_wr_grant   = eng_wr_req && !bus_wr && !(eng_wr_check && lookup_req);
   assign scrub_wr_grant = scrub_wr_req && !bus_wr && !eng_wr_req && !lookup_req;
 
+  // The two grants never meet, and the address and data matter only with
+  // wr_en, so they are chosen by the engine's request alone to keep the grant
+  // off the 42 multiplexers.
   always_comb begin
+    wr_en = bus_wr || (scrub_wr_grant && scrub_fix) || eng_wr_grant;
     if (bus_wr) begin
-      wr_en   = 1'b1;
       wr_addr = {2'd0, bus_wr_entry};
       wr_data = {16'd0, bus_wr_word};
-    end else if (scrub_wr_grant) begin
-      wr_en   = scrub_fix;
-      wr_addr = scrub_target;
-      wr_data = scrub_wr_data;
-    end else begin
-      wr_en   = eng_wr_grant;
+    end else if (eng_wr_req) begin
       wr_addr = eng_wr_addr;
       wr_data = eng_wr_data;
+    end else begin
+      wr_addr = scrub_target;
+      wr_data = scrub_wr_data;
     end
   end
 
@@ -618,6 +620,7 @@ module dbfn_router_sched #(
     c5_beam <= c4_data[9:6];  c5_slot <= c4_slot;
     c5_word <= check_word;
     copy_decoded_entry <= eng_raw_entry;
+    // An uncorrectable half has even parity, so it is copied as it is.
     copy_raw      <= tbl_data;
     copy_data     <= eng_entry.data;
     copy_loc      <= eng_loc.data;
@@ -916,20 +919,32 @@ module dbfn_router_sched #(
     flag_we    = 1'b0;
     flag_value = 1'b1;
     flag_addr  = {scrub_target[9], scrub_target[7:0]};
-    if (scrub_wr_grant) begin
-      flag_we = scrub_mark;
-    end else if (eng_wr_grant && (engine == ENG_CLEAR || engine == ENG_PLACE || engine == ENG_INJECT)) begin
-      flag_we    = 1'b1;
+    if (eng_wr_req && (engine == ENG_CLEAR || engine == ENG_PLACE || engine == ENG_INJECT)) begin
+      flag_we    = eng_wr_grant;
       flag_value = 1'b0;
       flag_addr  = engine == ENG_CLEAR ? eng_wr_addr[8:0] : {eng_wr_addr[9], eng_wr_addr[7:0]};
+    end else begin
+      flag_we    = scrub_wr_grant && scrub_mark;
     end
   end
 
   assign scrub_tick    = scrub_run ? scrub_zero : scrub_start;
-  assign scrub_idle    = scrub_state == S_WAIT && !scrub_due && !scrub_tick;
+  assign scrub_idle    = scrub_waiting && !scrub_due && !scrub_tick;
   assign scrub_rd_req  = scrub_state == S_READ;
-  assign scrub_wr_req  = scrub_state == S_WRITE && scrub_target[9:8] == act_region;
-  assign scrub_fresh   = scrub_bad && !scrub_counted;
+  assign scrub_wr_req  = (scrub_state == S_WRITE || scrub_state == S_CHECK) && scrub_write
+                         && scrub_target[9:8] == act_region;
+
+  // The decode is registered as two flags, and the visit's outcome is taken
+  // from them in S_CHECK, the cycle after S_DECODE. S_CHECK acts as S_WRITE
+  // when there is something to write and as S_WAIT otherwise, and the events
+  // leave in it, so they keep the cycle of a registered decode.
+  assign scrub_fix     = scrub_single && !scrub_bad;
+  assign scrub_mark    = scrub_bad && !scrub_counted;
+  assign scrub_waiting = scrub_state == S_WAIT || (scrub_state == S_CHECK && !scrub_write);
+  assign scrub_write   = scrub_fix || scrub_mark;
+  assign evt_corr      = scrub_state == S_CHECK && scrub_fix;
+  assign evt_uncorr    = scrub_state == S_CHECK && scrub_mark;
+  assign evt_entry     = scrub_target[7:0];
 
   // decode, syndrome and parity only
   always_comb begin
@@ -937,17 +952,19 @@ module dbfn_router_sched #(
       scrub_syndrome[half] = scrub_raw[16*half+11 +: 4] ^ secded_check11(scrub_raw[16*half +: 11]);
       scrub_parity[half]   = ^scrub_raw[16*half +: 16];
     end
-    scrub_single = scrub_parity != '0;
-    scrub_bad    = (!scrub_parity[0] && scrub_syndrome[0] != '0) || (!scrub_parity[1] && scrub_syndrome[1] != '0);
+    found_single = scrub_parity != '0;
+    found_bad    = (!scrub_parity[0] && scrub_syndrome[0] != '0) || (!scrub_parity[1] && scrub_syndrome[1] != '0);
   end
 
-  // The counted flag is read in S_DATA, a cycle ahead of its use, with the
-  // flag write landing in that cycle forwarded.
+  // The counted flag is read in S_DATA, two cycles ahead of its use, with the
+  // flag write landing in that cycle forwarded, and then held.
   always_ff @(posedge clk) begin
-    if (flag_we_q && flag_addr_q == {scrub_target[9], scrub_target[7:0]})
-      scrub_counted <= flag_value_q;
-    else
-      scrub_counted <= counted[{scrub_target[9], scrub_target[7:0]}];
+    if (scrub_state == S_DATA) begin
+      if (flag_we_q && flag_addr_q == {scrub_target[9], scrub_target[7:0]})
+        scrub_counted <= flag_value_q;
+      else
+        scrub_counted <= counted[{scrub_target[9], scrub_target[7:0]}];
+    end
   end
 
   // The scrubber decodes in the second cycle after its read, when its word is
@@ -964,51 +981,43 @@ module dbfn_router_sched #(
       scrub_zero    <= 1'b1;
       scrub_entry   <= '0;
       scrub_target  <= '0;
-      scrub_fix     <= 1'b0;
-      scrub_mark    <= 1'b0;
+      scrub_single  <= 1'b0;
+      scrub_bad     <= 1'b0;
       scrub_wr_data <= '0;
-      evt_corr      <= 1'b0;
-      evt_uncorr    <= 1'b0;
-      evt_entry     <= '0;
     end else begin
-      evt_corr   <= 1'b0;
-      evt_uncorr <= 1'b0;
       if (scrub_start) scrub_run <= 1'b1;
       if (scrub_tick) scrub_timer <= 6'(SCRUB_GAP - 1);
       else if (scrub_timer != '0) scrub_timer <= scrub_timer - 6'd1;
       scrub_zero <= !scrub_tick && scrub_timer <= 6'd1;
       if (scrub_tick) scrub_due <= 1'b1;
 
-      case (scrub_state)
-        S_WAIT: begin
-          if (scrub_due && engine != ENG_INJECT && engine != ENG_CLEAR) begin
-            scrub_due    <= scrub_tick;
-            scrub_target <= {act_region, scrub_entry};
-            scrub_state  <= S_READ;
-          end
+      if (scrub_waiting) begin
+        if (scrub_due && engine != ENG_INJECT && engine != ENG_CLEAR) begin
+          scrub_due    <= scrub_tick;
+          scrub_target <= {act_region, scrub_entry};
+          scrub_state  <= S_READ;
+        end else begin
+          scrub_state  <= S_WAIT;
         end
-
+      end else case (scrub_state)
         S_READ: if (scrub_rd_grant) scrub_state <= S_DATA;
 
         S_DATA: scrub_state <= S_DECODE;
 
         S_DECODE: begin
-          evt_corr      <= scrub_single && !scrub_bad;
-          evt_uncorr    <= scrub_fresh;
-          evt_entry     <= scrub_target[7:0];
-          scrub_fix     <= scrub_single && !scrub_bad;
-          scrub_mark    <= scrub_fresh;
+          scrub_single  <= found_single;
+          scrub_bad     <= found_bad;
           scrub_wr_data <= {secded_fix11(scrub_raw[31:16]), secded_fix11(scrub_raw[15:0])};
           // The next entry is only taken in S_WAIT, so it is counted here to
           // keep the decode off its enable.
           scrub_entry   <= scrub_entry + 8'd1;
-          if ((scrub_single && !scrub_bad) || scrub_fresh) scrub_state <= S_WRITE;
-          else                                              scrub_state <= S_WAIT;
+          scrub_state   <= S_CHECK;
         end
 
         // A region switch since the read drops the write-back.
         default: begin
           if (scrub_wr_grant || scrub_target[9:8] != act_region) scrub_state <= S_WAIT;
+          else                                                    scrub_state <= S_WRITE;
         end
       endcase
     end
