@@ -123,3 +123,103 @@ Not checked
   from ``s2_addr``, and to cut the table scrubber's decode to the syndrome
   and parity that ``scrub_fresh`` needs.
 * ``compare.sh`` covers the unit cases only, not every order of requests.
+
+Second pass: the scrubbers
+==========================
+
+The two paths left above are both gone at commit 2027939, and the router's
+outputs are still unchanged cycle for cycle. The worst paths are now in the
+commit engine's check and allocator passes, and grade 7 is still missed on
+every seed we ran. The figures come from ``python3 flow/ooc.py --units
+router`` (seed 1, both grades) and from nextpnr-ecp5 at grade 7 on seeds 2
+and 3 with the same netlist and command line. ``router.txt`` has the worst
+path of each seed.
+
+=======================================  ============  ================================  =====  =====
+Run                                      Grade 8, MHz  Grade 7, MHz (seeds 1, 2, 3)      LUT4   FF
+=======================================  ============  ================================  =====  =====
+before (1c9f8e8)                         140.49        121.23, not run, not run          3,083  2,951
+map compare at s2, flip write-back,
+shallow table decode (8c750bb)           140.67        133.26, 129.95, 121.57            2,976  3,062
+decode registered, ``S_CHECK``
+(2027939)                                148.63        127.49, 124.98, 130.68            2,974  3,045
+=======================================  ============  ================================  =====  =====
+
+The EBR count stays at 57. Near-identical netlists spread from 117 to
+133 MHz between seeds at grade 7, because more than 70 % of every worst
+path is routing. A single seed therefore decides little, and we kept the
+change that removed the two named paths on every seed.
+
+What changed
+------------
+
+Map scrubber
+   The scrub and injection groups are compared with ``s2_addr`` and the
+   result is registered, so ``scrub_hit`` is one gate of two flops. The
+   scrub group only moves on a hit, and the 64-cycle timer blocks the next
+   cycle, so a compare one cycle old is exact. The injection group is
+   compared with the value it takes next. The timer's zero and the injection
+   mask shifted to its lane are kept in registers as well.
+
+Single-error write-back
+   Re-encoding the corrected data gives the stored word with the bit at the
+   syndrome's position flipped (position 0 is the overall parity). The map
+   scrubber and the table scrubber now write that, which saves the encoder
+   after the decoder. An uncorrectable half has even parity and is left as
+   it is. We proved the two forms equal for all 65,536 words with ``sat
+   -prove`` in yosys, on a copy of the function beside the package's
+   ``secded_decode11`` and ``secded_encode11``, and the proof failed, as it
+   should, on a copy with one flip bit wrong. That proof is not committed.
+
+Table scrubber
+   The decode is reduced to the syndrome and parity of each half and is
+   registered in ``S_DECODE`` as two flags (``scrub_single``,
+   ``scrub_bad``). A new state ``S_CHECK`` follows ``S_DECODE`` for one
+   cycle. It acts as ``S_WRITE`` when the visit has something to write and as
+   ``S_WAIT`` otherwise, and the events are formed in it from the two flags.
+   They leave the scheduler in the cycle in which the registered events left
+   before, so ``ecc_corr``, ``ecc_uncorr`` and ``ecc_addr`` keep their cycle.
+   The ``counted`` flag is read in ``S_DATA`` with the write of that cycle
+   forwarded, and is held. It carries ``ram_style = "distributed"`` because
+   the registered read otherwise turns it into an EBR.
+
+Table write port
+   The write address and data follow ``eng_wr_req`` rather than the scrub
+   grant, since the two grants never meet and the address and data matter
+   only with the enable. This keeps the grant off 42 multiplexers.
+
+Two further steps made grade 7 worse on all three seeds and were dropped:
+the engine's copy taking the flipped word straight from ``tbl_data``, and a
+decode of the bypass word a cycle early.
+
+Remaining paths
+---------------
+
+Seed 1 now fails in the allocator, from ``group_kept`` through the bank
+rank to ``group_bank`` and the placement write into the scratch
+(7 LUTs, 5.93 ns of routing). Seed 2 fails in the check pass, from the
+``c5`` registers through the forwarded ``check_word`` into ``scr_wdata_q``,
+and seed 3 from the ``c5`` registers into the enable of ``rank_q``. Both
+passes run only during a commit and leave the scrubbers and the read side
+alone. A register between the rank and the bank choice and a registered
+forwarding compare in the check pass are the next steps. Each of them moves
+a commit's timing, and with it ``commit_ack``, unless the pass is retimed
+around it.
+
+Checks that were run
+--------------------
+
+* ``tb/unit/dbfn_router/compare.sh 1c9f8e8`` after every step: 61,997,
+  37,613 and 6,677 cycles, every output equal.
+* ``tb/unit/dbfn_router/run.sh``: all three cases pass, with the same meet
+  counts as before (shadow write and write-back 1, injection held 5, visit
+  held 1, map 1).
+* ``tb/unit/dbfn_router/broken.sh``: all four planted faults caught.
+* ``make fourstate``: passes under Icarus 13 at 242.76 us.
+* ``python3 -m pytest -q tests/test_top.py -m "not full" -k "full_schedule
+  or partial_change or pps_change or ecc_inject or ecc_weight_read or
+  tone_noise"``: 6 passed, every packet, error count and ``ECC_LAST``
+  matching the unchanged model. With ``-m full -k "full_schedule or
+  ecc_weight_read"``: 2 passed at ``SAMPLES = 64``.
+
+The full device was not run, and grade 8 was run on seed 1 only.

@@ -119,11 +119,12 @@ Each item stays here until a run shows it fixed.
    grade 7: the router (117.54 MHz) and the framers (128.70 MHz), where each
    EBR read has no register of its own and a read-write bypass LUT follows
    it, and the timebase (113.21 MHz), whose PPS window check is too deep.
-   With a plain register after every router memory and its table and map
-   write ports registered, the router reaches 121.23 MHz at grade 7 and
-   140.49 MHz at grade 8 (`make ooc`, router only, commit 3133419,
-   `runs/ooc_router`). It still misses 133 MHz at grade 7 in the map
-   scrubber's hit compare and the table scrubber's SECDED decode.
+   With a plain register after every router memory, its table and map
+   write ports registered and both scrubbers' decodes made shallow, the
+   router reaches 127.49, 124.98 and 130.68 MHz at grade 7 on seeds 1 to 3
+   and 148.63 MHz at grade 8 (`make ooc`, router only, and nextpnr on
+   seeds 2 and 3, commit 2027939, `runs/ooc_router`). It still misses
+   133 MHz at grade 7 in the commit engine's allocator and check passes.
    Release two has not been prepared beyond these runs.
 2. **Thin `dp_clk` margin at grade 8**: 0.8 % on the committed seed
    (100.80 MHz). The worst paths start at a block-marker flop that synthesis
