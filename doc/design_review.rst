@@ -3,16 +3,17 @@ Design review
 
 The plan was reviewed against the requirements before design work began, and
 again later by reading the plan alone (rows DR-1 to DR-15). Two later changes
-of the architecture were reviewed the same way: the per-pair deskew of the
-ADC links before its RTL was written (rows DR-16 to DR-30), and the reset and
+of the architecture were reviewed the same way: the per-pair deskew of the ADC
+links before its RTL was written (rows DR-16 to DR-30), and the reset and
 transmit-clock changes after their first build (rows DR-31 to DR-36). The
 speed grade 7 timing changes (the waived collision checks of the router
 memories, the framer buffer, the coarse delay and the filter bank history, the
-retimed router scrubbers and fetch, the timebase window and relock flags kept a
-cycle ahead, the receive FIFO's empty flag from the Gray codes and the
+retimed router scrubbers and fetch, the timebase window and relock flags kept
+a cycle ahead, the receive FIFO's empty flag from the Gray codes and the
 registered deskew matches, eye results and alarm edges) were reviewed after
 their RTL was written. That review found no fault that it could show with a
-failing case, so it added no row. Each fault below was shown with a worked case. The table gives the case, its severity, the fix taken into the
+failing case, so it added no row. Each fault below was shown with a worked
+case. The table gives the case, its severity, the fix taken into the
 specification, and the test or run that covers it. The status column says
 whether that test exists and passes at the commit named in the README. A row
 that is not built is also in the README's known issues.
