@@ -8,6 +8,8 @@ LEFT = (2, 62)
 RIGHT = (63, 123)
 MIDDLE_BAND = (28, 51)
 LOWER_BAND = (52, 80)
+TOP_BAND = (2, 27)
+QUARTERS = [(2, 32), (33, 62), (63, 93), (94, 123)]
 
 # Front end of each datapath lane: coarse delay, filter bank, subband FFT and
 # corner turn. Lanes 0 and 1 take ADC link 0 on the left, lanes 2 and 3 link 1
@@ -18,6 +20,11 @@ REGIONS = {
     "lane2": (RIGHT, LOWER_BAND, r"^g_front\[2\]\."),
     "lane3": (RIGHT, MIDDLE_BAND, r"^g_front\[3\]\."),
 }
+
+# Weight lanes in the top band, where multiplier row 10 and RAM row 22 have
+# room, each in the quarter above its own side of the die
+for lane, columns in enumerate(QUARTERS):
+    REGIONS[f"weight{lane}"] = (columns, TOP_BAND, rf"^g_weight\[{lane}\]\.")
 
 counts = {}
 for name, ((x0, x1), (y0, y1), pattern) in REGIONS.items():
