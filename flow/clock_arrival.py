@@ -2,7 +2,9 @@
 # Each toggle flop and every flop on another clock that takes its output, directly or
 # through one LUT, is walked back from its clock pin through the clock buffers, the
 # edge-clock bridge and the divider to the PLL, adding the routed delay of every net.
-# The cell delays of the buffers and the divider are not available here.
+# nextpnr has no delays for these cells, so each flop's clock cells are listed by type
+# and instance instead, and flow/detector.py adds its own figures for those that the
+# launch and capture clocks do not share.
 import re
 
 LAUNCH = re.compile(r"u_tx_clock\.(dp_toggle|link_toggle)$")
@@ -33,17 +35,19 @@ def connected(cell, port):
 
 
 def arrival(cell):
-    total, path, port = 0.0, [], "CLK"
+    total, path, cells, port = 0.0, [], [], "CLK"
     while True:
         net = cell.ports[port].net
         total += route_ns(net, cell, port)
         path.append(net.name)
         driver = net.driver.cell
+        if driver is not None:
+            cells.append(f"{driver.type} {driver.name}")
         if driver is None or driver.type not in THROUGH:
-            return total, path
+            return total, path, cells
         inputs = [name for name in THROUGH[driver.type] if connected(driver, name)]
         if not inputs:
-            return total, path
+            return total, path, cells
         cell, port = driver, inputs[0]
 
 
@@ -65,8 +69,9 @@ def captures(launch):
 
 
 def show(role, cell):
-    total, path = arrival(cell)
-    print(f"clock arrival {role} {path[0]}: {total:.3f} ns ({' <- '.join(path)})")
+    total, path, cells = arrival(cell)
+    print(f"clock arrival {role} {cell.name}: {total:.3f} ns on {path[0]} ({' <- '.join(path)})")
+    print(f"clock cells {role} {cell.name}: {' <- '.join(cells)}")
 
 
 launches = 0
