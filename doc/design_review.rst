@@ -395,12 +395,14 @@ that is not built is also in the README's known issues.
        period, the detector captures add the routed clock arrivals from
        ``flow/clock_arrival.py`` (with the divider's insertion on the
        ``link_clk`` capture), and ``tx_link_clk`` has 10 ns.
-     - ``tests/flow/test_pnr_record.py``: a 3.0 ns route on the falling-edge
-       capture fails; ``make pnr`` on the current RTL
+     - ``tests/flow/test_detector.py``: a route over either capture's
+       setup bound, or a capture that does not hold, fails; ``make pnr`` on
+       the current RTL
      - flow tests pass; every crossing meets its bound on all four seeds of
        the release 1.0 grade 8 run (``runs/pnr_grade8``, 0.92 ns against
-       2.5 ns and 0.85 ns against 4.6 ns on seed 1); cell delays of the
-       clock path are not in the arrivals (README, known issues)
+       2.5 ns and 0.85 ns against 4.6 ns on seed 1); the clock cells on one
+       path only now enter with assumed delays (clock and reset plan,
+       Crossings)
    * - DR-35
      - The detector's ``dp_clk`` toggle was held by ``dp_rst``, so every
        datapath soft reset lost the divider phase and stopped both clock

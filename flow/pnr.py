@@ -11,6 +11,7 @@ import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
+import detector  # noqa: E402
 import placement_png  # noqa: E402
 
 CLOCK_ARRIVAL = os.path.join(HERE, "clock_arrival.py")
@@ -103,45 +104,31 @@ PERIOD_NS = {"dp_clk": 10.0, "ctl_clk": 20.0, "adc_clk[0]": 10.0, "adc_clk[1]": 
              "tx_link_clk": 10.0, "link_eclk": 5.0, "spi_sclk$TRELLIS_IO_IN": 50.0,
              "spi_cs_n$TRELLIS_IO_IN": 50.0}
 
-# The phase detector's two captures are timed paths, not synchronized ones. Each is
-# bounded by its share of the link_eclk period (half of it for the falling-edge
-# capture) plus the routed clock arrival at the capture flop less that at the launch
-# flop, so the divider's insertion delay comes off the link_clk capture. Keys are
-# (launch clock, capture edge, capture clock). The control reset also reaches the
-# falling-edge flop, but dp_toggle is still in reset when it is released, so that
-# flop takes 0 either way and the path keeps the one-period bound.
-DETECTOR = {("dp_clk", "negedge", "link_eclk"): ("dp_toggle", "dp_toggle_capture", 0.5),
-            ("tx_link_clk", "posedge", "link_eclk"): ("link_toggle", "link_toggle_capture", 1.0)}
-ARRIVAL = re.compile(r"^clock arrival (\w+) (\S+): (-?[\d.]+) ns", re.M)
+# The phase detector's two captures are timed paths, bounded in flow/detector.py from
+# their edge pair, the routed clock arrivals and the assumed delays of the clock cells
+# on one path only. The control reset also reaches the falling-edge flop, but dp_toggle
+# is still in reset when it is released, so that flop takes 0 either way and the path
+# keeps the one-period bound.
 
 
-def parse_arrivals(path):
-    """Routed clock arrival of each detector flop, from clock_arrival.py's lines."""
-    text = open(path, errors="replace").read() if os.path.exists(path) else ""
-    arrivals = {}
-    for signal, _, delay in ARRIVAL.findall(text):
-        arrivals.setdefault(signal, []).append(float(delay))
-    return arrivals
-
-
-def crossing_bound(source, sink, arrivals):
+def crossing_bound(source, sink, captures):
     """Bound in ns of one routed crossing, or a reason why there is none."""
     source_edge, source_clock = source.split()[0], source.split()[-1].replace("$glbnet$", "")
     sink_edge, sink_clock = sink.split()[0], sink.split()[-1].replace("$glbnet$", "")
     if sink_clock not in PERIOD_NS:
         return None, f"no period known for {sink_clock}"
-    period = PERIOD_NS[sink_clock]
-    timed = DETECTOR.get((source_clock, sink_edge, sink_clock))
-    if timed and source_edge == "posedge":
-        launch, capture, share = timed
-        if not arrivals.get(launch) or not arrivals.get(capture):
-            return None, f"no routed clock arrival for {launch} and {capture}"
-        # Latest launch clock and earliest capture clock
-        return share * period + min(arrivals[capture]) - max(arrivals[launch]), None
-    return period, None
+    key = (source_clock, sink_edge, sink_clock)
+    if key in detector.DETECTOR and source_edge == "posedge":
+        capture = captures.get(key)
+        if capture is None:
+            return None, "no phase detector check"
+        if capture.failures:
+            return None, "; ".join(capture.failures)
+        return capture.bound, None
+    return PERIOD_NS[sink_clock], None
 
 
-def crossing_violations(crossings, arrivals=None):
+def crossing_violations(crossings, captures=None):
     """Crossings between two clocks whose routed delay exceeds their bound."""
     violations = []
     for (source, sink), delay in crossings.items():
@@ -151,11 +138,16 @@ def crossing_violations(crossings, arrivals=None):
         sink_clock = sink.split()[-1].replace("$glbnet$", "")
         if source_clock == sink_clock:
             continue
-        bound, reason = crossing_bound(source, sink, arrivals or {})
+        bound, reason = crossing_bound(source, sink, captures or {})
         if bound is None:
             violations.append(f"{source} -> {sink}: {reason}")
         elif delay >= bound:
             violations.append(f"{source} -> {sink}: {delay:.2f} ns, bound {round(bound, 2)} ns")
+
+    # A detector capture missing from the log still fails
+    for capture in (captures or {}).values():
+        if capture.routed is None:
+            violations += capture.failures
     return violations
 
 
@@ -279,10 +271,13 @@ def write_record(args, results, start, probe):
               f"netlist {args.netlist}", probe_line, ""]
     failures = 0
     committed = False
+    checked = {}
     for seed, folder, status, seconds in results:
         lines, fmax, errors, _, _, crossings = summarise(seed, folder, status, seconds)
-        arrivals = parse_arrivals(os.path.join(folder, "nextpnr.out"))
-        violations = crossing_violations(crossings, arrivals)
+        captures = detector.check(crossings, os.path.join(folder, "nextpnr.out"),
+                                  os.path.join(folder, "routed.sdf"), PERIOD_NS["link_eclk"])
+        checked[folder] = captures
+        violations = crossing_violations(crossings, captures)
         if crossings:
             lines.append(f"  clock crossings: {len(crossings)} domain pairs, "
                          f"{len(violations)} over their bound")
@@ -290,6 +285,7 @@ def write_record(args, results, start, probe):
             lines.append("  clock crossings: none reported")
             violations = ["no crossing report"]
         lines += ["  " + v for v in violations]
+        lines += ["  " + line for capture in captures.values() for line in capture.lines]
         log = os.path.join(folder, "nextpnr.log")
         text = open(log, errors="replace").read() if os.path.exists(log) else ""
         hold_met, hold_line = hold_result(text, probe_shown, fabric_clocks(os.path.join(folder, "routed.json")))
@@ -316,18 +312,15 @@ def write_record(args, results, start, probe):
         record += path_lines(body)
         record.append("")
     if crossings:
-        arrivals = parse_arrivals(os.path.join(folder, "nextpnr.out"))
+        captures = checked[folder]
         record.append(f"largest routed delay between clock domains and its bound, seed {seed}")
         for (source, sink), delay in sorted(crossings.items()):
             bound = None
             if "<async>" not in (source, sink):
-                bound, _ = crossing_bound(source, sink, arrivals)
+                bound, _ = crossing_bound(source, sink, captures)
             bound_text = f"{bound:6.2f} ns" if bound is not None else "  none"
             record.append(f"  {source:40s} -> {sink:40s} {delay:6.2f} ns {bound_text}")
-        record.append("")
-        for signal, delays in sorted(arrivals.items()):
-            record.append(f"  clock arrival {signal}: " + ", ".join(f"{d:.3f}" for d in delays) + " ns")
-        record.append("")
+        record += ["", "  " + detector.figure_line(), ""]
 
     os.makedirs(args.record, exist_ok=True)
     name = f"pnr_grade{args.speed}"

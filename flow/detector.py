@@ -1,0 +1,319 @@
+#!/usr/bin/env python3
+"""Setup and hold of the transmit clock's phase detector captures on a routed seed."""
+
+import argparse
+import collections
+import os
+import re
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+from endpoints import TOKEN, UNESCAPE, VALUE  # noqa: E402
+
+# Captures by (launch clock, capture edge, capture clock): launch role, capture role and
+# the share of the link_eclk period from the launch edge to the capture edge. The hold
+# edge is the capture edge one period earlier, so the falling-edge capture must hold
+# against the falling edge 2.5 ns before its launch, and the link_clk capture against
+# the link_eclk edge that made the divider edge.
+DETECTOR = {("dp_clk", "negedge", "link_eclk"): ("dp_toggle", "dp_toggle_capture", 0.5),
+            ("tx_link_clk", "posedge", "link_eclk"): ("link_toggle", "link_toggle_capture", 1.0)}
+
+# Delay in ns (least, largest) of each clock cell that nextpnr gives no delay. The
+# prjtrellis timing database has none of them, and these are ASSUMED figures, not data
+# sheet values. A clock cell of any other type, on one path only, fails the check.
+ASSUMED_NS = {
+    "ECLKBRIDGECS": (0.0, 1.0),
+    "ECLKSYNCB": (0.0, 1.0),
+    "CLKDIVF": (0.0, 1.0),
+    # Taken at nextpnr's own zero, which its timing of every other clock also rests on.
+    # Both captures have a DCCA on one path only, so this is the weakest figure here.
+    "DCCA": (0.0, 0.0),
+    # nextpnr's stand-in for the bank's edge-clock line, not a cell of the device. The
+    # routed nets either side of it carry the line's delay.
+    "TRELLIS_ECLKBUF": (0.0, 0.0),
+}
+
+ARRIVAL = re.compile(r"^clock arrival (\w+) (\S+): (-?[\d.]+) ns", re.M)
+CELLS = re.compile(r"^clock cells (\w+) (\S+): (.*)$", re.M)
+FLOP_INPUTS = ("DI", "M")
+
+Flop = collections.namedtuple("Flop", "name arrival cells")
+# bound is the setup bound less the capture flop's setup time, for the routed delay;
+# routed is that delay from the log, None when the log has no such crossing
+Capture = collections.namedtuple("Capture", "key launch capture failures lines bound routed")
+
+
+class DetectorError(Exception):
+    """A figure the check needs is missing or cannot be read."""
+
+
+def read_clock_report(path):
+    """Flops of each detector role, with their routed clock arrival and clock cells."""
+    if not os.path.exists(path):
+        raise DetectorError(f"no clock arrival report {path}")
+    text = open(path, errors="replace").read()
+    cells = {}
+    for role, name, chain in CELLS.findall(text):
+        cells[(role, name)] = tuple(tuple(cell.split(" ", 1)) for cell in chain.split(" <- ") if cell)
+    flops = collections.defaultdict(list)
+    for role, name, delay in ARRIVAL.findall(text):
+        if (role, name) not in cells:
+            raise DetectorError(f"clock arrival of {role} {name} has no clock cells line")
+        flops[role].append(Flop(name, float(delay), cells[(role, name)]))
+    return dict(flops)
+
+
+def triple(text, where):
+    """(min, max) of an SDF (min:typ:max) value."""
+    parts = text.split(":")
+    try:
+        values = [float(part) for part in parts]
+    except ValueError:
+        raise DetectorError(f"{where}: delay value ({text}) is not a number") from None
+    if len(values) not in (1, 3):
+        raise DetectorError(f"{where}: delay value ({text}) is not (min:typ:max)")
+    return min(values), max(values)
+
+
+INTERCONNECT = re.compile(r"\(INTERCONNECT\s+" + TOKEN + r"\s+" + TOKEN + r"\s+" + VALUE
+                          + r"(?:\s+" + VALUE + r")?\s*\)$")
+IOPATH = re.compile(r"\(IOPATH\s+(\w+)\s+(\w+)\s+" + VALUE + r"(?:\s+" + VALUE + r")?\s*\)$")
+SETUPHOLD = re.compile(r"\(SETUPHOLD\s+\((?:posedge|negedge)\s+(\w+)\)\s+\((?:posedge|negedge)\s+(\w+)\)\s+"
+                       + VALUE + r"\s+" + VALUE + r"\s*\)$")
+INSTANCE = re.compile(r"\(INSTANCE\s*((?:\\.|[^\s\\()])*)\s*\)$")
+TIMESCALE = re.compile(r"\(TIMESCALE\s+(\d+)\s*(ps|ns)\s*\)$")
+
+
+def pin(token):
+    cell, _, port = token.rpartition("/")
+    return UNESCAPE.sub(r"\1", cell), port
+
+
+class RoutedSdf:
+    """The few SDF arcs between the detector's flops, as (min, max) in ns."""
+
+    def __init__(self, path, launches, captures):
+        if not os.path.isfile(path):
+            raise DetectorError(f"no routed SDF {path}")
+        self.path = path
+        self.nets = {}
+        self.arcs = {}
+        self.checks = {}
+        self.scale = 1.0
+
+        # Nets out of the launch flops, out of the LUTs they feed and into the captures
+        launches, captures = set(launches), set(captures)
+        nets = []
+        with open(path, errors="replace") as handle:
+            for number, line in enumerate(handle, 1):
+                line = line.strip()
+                if line.startswith("(TIMESCALE"):
+                    match = TIMESCALE.match(line)
+                    if not match:
+                        raise DetectorError(f"{path}:{number}: cannot read {line}")
+                    self.scale = int(match.group(1)) * (1.0 if match.group(2) == "ps" else 1000.0) / 1000.0
+                if not line.startswith("(INTERCONNECT"):
+                    continue
+                match = INTERCONNECT.match(line)
+                if not match:
+                    raise DetectorError(f"{path}:{number}: cannot read {line[:120]}")
+                source, sink = pin(match.group(1)), pin(match.group(2))
+                if source[0] in launches or sink[0] in captures:
+                    nets.append((source, sink, self.both(match.group(3), match.group(4), f"{path}:{number}")))
+        middle = {sink[0] for source, sink, _ in nets if source[0] in launches} \
+            & {source[0] for source, sink, _ in nets if sink[0] in captures}
+        for source, sink, delay in nets:
+            if source[0] in launches | middle or sink[0] in captures:
+                self.nets[(source, sink)] = delay
+
+        # Clock-to-out, LUT arcs and hold checks of those cells
+        wanted = launches | middle | captures
+        instance = None
+        with open(path, errors="replace") as handle:
+            for number, line in enumerate(handle, 1):
+                line = line.strip()
+                if line.startswith("(INSTANCE"):
+                    match = INSTANCE.match(line)
+                    instance = UNESCAPE.sub(r"\1", match.group(1)) if match else None
+                elif instance in wanted and line.startswith("(IOPATH"):
+                    match = IOPATH.match(line)
+                    if not match:
+                        raise DetectorError(f"{path}:{number}: cannot read {line}")
+                    self.arcs[(instance, match.group(1), match.group(2))] = \
+                        self.both(match.group(3), match.group(4), f"{path}:{number}")
+                elif instance in wanted and line.startswith("(SETUPHOLD"):
+                    match = SETUPHOLD.match(line)
+                    if not match:
+                        raise DetectorError(f"{path}:{number}: cannot read {line}")
+                    where = f"{path}:{number}"
+                    setup = triple(match.group(3), where)[1] * self.scale
+                    hold = triple(match.group(4), where)[1] * self.scale
+                    key = (instance, match.group(1))
+                    known = self.checks.get(key, (setup, hold))
+                    self.checks[key] = (max(known[0], setup), max(known[1], hold))
+
+    def both(self, rise, fall, where):
+        first = triple(rise, where)
+        second = triple(fall or rise, where)
+        return min(first[0], second[0]) * self.scale, max(first[1], second[1]) * self.scale
+
+    def data_path(self, launch, capture):
+        """Least and largest delay from the launch clock pin to the capture flop's input, and that input."""
+        clock_to_q = self.arcs.get((launch, "CLK", "Q"))
+        if clock_to_q is None:
+            raise DetectorError(f"{self.path}: no CLK to Q arc of {launch}")
+        paths = []
+        for (source, sink), net in self.nets.items():
+            if source != (launch, "Q"):
+                continue
+            if sink[0] == capture and sink[1] in FLOP_INPUTS:
+                paths.append((sink[1], clock_to_q[0] + net[0], clock_to_q[1] + net[1]))
+                continue
+            for (lut, lut_out), (end, end_port) in [key for key in self.nets if key[0][0] == sink[0]]:
+                arc = self.arcs.get((lut, sink[1], lut_out))
+                if end == capture and end_port in FLOP_INPUTS and arc:
+                    last = self.nets[((lut, lut_out), (end, end_port))]
+                    paths.append((end_port, clock_to_q[0] + net[0] + arc[0] + last[0],
+                                  clock_to_q[1] + net[1] + arc[1] + last[1]))
+        if not paths:
+            raise DetectorError(f"{self.path}: no path from {launch}.Q to {capture}")
+        ports = {port for port, _, _ in paths}
+        return min(path[1] for path in paths), max(path[2] for path in paths), ports
+
+    def setup_hold(self, capture, ports):
+        """Largest setup and hold time of the capture flop over its inputs on the path."""
+        found = [self.checks[(capture, port)] for port in ports if (capture, port) in self.checks]
+        if len(found) != len(ports):
+            raise DetectorError(f"{self.path}: no SETUPHOLD check of {capture} on {', '.join(sorted(ports))}")
+        return max(setup for setup, _ in found), max(hold for _, hold in found)
+
+
+def one_path(flop, other):
+    """Least and largest delay of the clock cells on flop's clock path and not on the other's."""
+    if not flop.cells or not other.cells:
+        raise DetectorError(f"no clock cells listed for {flop.name if not flop.cells else other.name}")
+    shared = set(other.cells)
+    own = [cell for cell in flop.cells[:-1] if cell not in shared]
+    if flop.cells[-1:] != other.cells[-1:]:
+        raise DetectorError(f"the clocks of {flop.name} and {other.name} come from different sources")
+    missing = sorted({kind for kind, _ in own if kind not in ASSUMED_NS})
+    if missing:
+        raise DetectorError(f"no delay figure for {', '.join(missing)} on the clock of {flop.name}")
+    least = sum(ASSUMED_NS[kind][0] for kind, _ in own)
+    largest = sum(ASSUMED_NS[kind][1] for kind, _ in own)
+    return least, largest, [kind for kind, _ in own]
+
+
+def check_capture(key, routed, flops, sdf, period):
+    """Setup bound, setup slack and hold slack of one detector capture."""
+    launch_role, capture_role, share = DETECTOR[key]
+    label = f"{launch_role} -> {capture_role}"
+    if not flops.get(launch_role) or not flops.get(capture_role):
+        raise DetectorError(f"no routed clock arrival for {launch_role} and {capture_role}")
+    if routed is None:
+        raise DetectorError("no routed delay in the log")
+    if sdf is None:
+        raise DetectorError("no routed SDF")
+    lines, worst_setup, worst_hold, bound = [], None, None, None
+    for launch in flops[launch_role]:
+        for capture in flops[capture_role]:
+            launch_least, launch_largest, launch_cells = one_path(launch, capture)
+            capture_least, capture_largest, capture_cells = one_path(capture, launch)
+            data_least, data_largest, ports = sdf.data_path(launch.name, capture.name)
+            setup, hold = sdf.setup_hold(capture.name, ports)
+
+            # The log gives the largest delay of the clock pair, and the SDF this path's own
+            taken = max(routed, data_largest)
+            setup_bound = share * period + capture.arrival + capture_least - launch.arrival - launch_largest
+            setup_slack = setup_bound - taken - setup
+            hold_edge = (share - 1.0) * period
+            hold_need = hold_edge + capture.arrival + capture_largest - launch.arrival - launch_least + hold
+            hold_slack = data_least - hold_need
+
+            lines.append(f"{label} {launch.name} -> {capture.name}.{'/'.join(sorted(ports))}: "
+                         f"setup bound {setup_bound:.2f} ns, routed max {taken:.2f} ns, setup {setup:.2f} ns, "
+                         f"slack {setup_slack:.2f} ns; hold edge {hold_edge:.2f} ns, data min {data_least:.2f} ns, "
+                         f"hold {hold:.2f} ns, slack {hold_slack:.2f} ns")
+            lines.append(f"{label} clock arrival {launch.arrival:.3f} and {capture.arrival:.3f} ns, "
+                         f"assumed cells on the launch clock only {' '.join(launch_cells) or 'none'} "
+                         f"({launch_least:g} to {launch_largest:g} ns), "
+                         f"on the capture clock only {' '.join(capture_cells) or 'none'} "
+                         f"({capture_least:g} to {capture_largest:g} ns)")
+            worst_setup = setup_slack if worst_setup is None else min(worst_setup, setup_slack)
+            worst_hold = hold_slack if worst_hold is None else min(worst_hold, hold_slack)
+            bound = setup_bound - setup if bound is None else min(bound, setup_bound - setup)
+    failures = []
+    if worst_setup <= 0:
+        failures.append(f"{label}: setup slack {worst_setup:.2f} ns")
+    if worst_hold <= 0:
+        failures.append(f"{label}: hold slack {worst_hold:.2f} ns")
+    return Capture(key, launch_role, capture_role, failures, lines, bound, routed)
+
+
+def check(crossings, report, sdf_path, period):
+    """Every detector capture of a seed, keyed as DETECTOR; a figure that cannot be had is a failure."""
+    routed = {}
+    for (source, sink), delay in crossings.items():
+        source_edge, source_clock = source.split()[0], source.split()[-1].replace("$glbnet$", "")
+        sink_edge, sink_clock = sink.split()[0], sink.split()[-1].replace("$glbnet$", "")
+        if source_edge == "posedge" and (source_clock, sink_edge, sink_clock) in DETECTOR:
+            routed[(source_clock, sink_edge, sink_clock)] = delay
+    try:
+        flops = read_clock_report(report)
+    except DetectorError as error:
+        flops, report_error = {}, str(error)
+    else:
+        report_error = None
+    sdf, sdf_error = None, None
+    if flops:
+        launches = [flop.name for role in flops if not role.endswith("_capture") for flop in flops[role]]
+        captures = [flop.name for role in flops if role.endswith("_capture") for flop in flops[role]]
+        try:
+            sdf = RoutedSdf(sdf_path, launches, captures)
+        except DetectorError as error:
+            sdf_error = str(error)
+    results = {}
+    for key in DETECTOR:
+        launch_role, capture_role, _ = DETECTOR[key]
+        label = f"{launch_role} -> {capture_role}"
+        try:
+            if report_error:
+                raise DetectorError(report_error)
+            if sdf_error:
+                raise DetectorError(sdf_error)
+            results[key] = check_capture(key, routed.get(key), flops, sdf, period)
+        except DetectorError as error:
+            results[key] = Capture(key, launch_role, capture_role, [f"{label}: {error}"], [], None, routed.get(key))
+    return results
+
+
+def figure_line():
+    return "detector clock cell delays, assumed: " + ", ".join(
+        f"{kind} {least:g} to {largest:g} ns" for kind, (least, largest) in ASSUMED_NS.items())
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--log", required=True, help="nextpnr log with the routed Max delay lines")
+    parser.add_argument("--arrivals", required=True, help="output of flow/clock_arrival.py")
+    parser.add_argument("--sdf", required=True, help="the seed's routed SDF")
+    parser.add_argument("--period", type=float, default=5.0, help="link_eclk period in ns")
+    args = parser.parse_args()
+
+    from pnr import parse_log
+    crossings = parse_log(args.log)[5]
+    if not crossings:
+        print(f"detector: no Max delay lines in {args.log}")
+        sys.exit(1)
+    results = check(crossings, args.arrivals, args.sdf, args.period)
+    print(figure_line())
+    for result in results.values():
+        print("\n".join(result.lines + ["FAIL " + failure for failure in result.failures]))
+    met = sum(1 for result in results.values() if not result.failures)
+    print(f"detector: {met} of {len(results)} captures met")
+    sys.exit(0 if met == len(results) else 1)
+
+
+if __name__ == "__main__":
+    main()

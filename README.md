@@ -147,9 +147,10 @@ Each item stays here until a run shows it fixed.
    violations and fails the run (`runs/hold_probe`), but it does not analyse
    hold between clocks it takes as unrelated or between the two edges of one
    clock, and it times a clock derived through fabric logic wrongly, so
-   `flow/pnr.py` refuses such a design. The phase-detector bounds use routed
-   net delays only, without the cell delays of ECLKBRIDGECS, ECLKSYNCB and
-   CLKDIVF, and hold on the detector's two captures is not checked.
+   `flow/pnr.py` refuses such a design. The phase detector's two captures
+   are checked for setup and hold by `flow/detector.py`, but the delays of
+   ECLKBRIDGECS, ECLKSYNCB, CLKDIVF and DCCA are assumed figures, because
+   neither nextpnr nor the prjtrellis database has them.
    `spi_cs_n` clocks one flop straight from its pin on fabric routing.
 4. **Three dividers instead of four.** nextpnr cannot give each output link
    its own CLKDIVF beside its side's ADC link (`runs/eclk_reach`), so both
