@@ -168,23 +168,14 @@ two-flop synchronizers are instances of ``dbfn_sync`` and ``dbfn_gray_sync``,
 so their first flops can be found by name in the netlist. The bound is checked
 on the routed design. ``flow/pnr.py`` fails a seed if any path between two
 clocks takes a full period of its destination clock. The two phase-detector
-captures are timed paths, and each is bounded by its share of the
-``link_eclk`` period (half of it for the falling-edge capture) plus the
-routed clock arrival at the capture flop less that at the launch flop.
-``flow/clock_arrival.py`` prints those arrivals after routing, walking each
-clock pin back through the global buffers, the bridge and the divider to the
-PLL, so the divider's routed insertion delay comes off the ``link_clk``
-capture. nextpnr gives no cell delays to the script, so the delays of
-ECLKBRIDGECS, ECLKSYNCB and CLKDIVF themselves are not in the arrival, and a
-seed fails when a detector crossing has no arrival. The control reset also
-reaches ``dp_half`` on the falling edge (3.12 ns routed on seed 2). It keeps
-the one-period bound, because ``dp_toggle`` is still held in reset when the
+captures are timed paths with their own setup bound and hold check, described
+under Phase detector captures below. The control reset also reaches
+``dp_half`` on the falling edge (3.12 ns routed on seed 2). It keeps the
+one-period bound, because ``dp_toggle`` is still held in reset when the
 control reset is released, so ``dp_half`` takes 0 whichever edge sees the
 release. The routed figures in the last column are those of the committed
 seed of the release 1.0 run (``runs/pnr_grade8``, seed 1, commit d77bea0),
-where every crossing met its bound on all four seeds (routed arrivals of 0.15
-ns at every detector flop and 0.55 ns at ``link_toggle`` on the earlier run
-that first measured them, so the detector bounds were 2.5 and 4.6 ns).
+where every crossing met its bound on all four seeds.
 
 .. list-table::
    :header-rows: 1
@@ -215,16 +206,13 @@ that first measured them, so the detector bounds were 2.5 and 4.6 ns).
      - ``link_eclk`` falling
      - phase detector, ``dp_clk`` toggle
      - one flop, then one flop on the rising edge
-     - below 2.5 ns plus the ``link_eclk`` arrival at ``dp_half`` less the
-       ``dp_clk`` arrival at ``dp_toggle``; hold not checked
+     - setup and hold as under Phase detector captures
      - 0.92 ns
    * - ``link_clk``
      - ``link_eclk``
      - phase detector, ``link_clk`` toggle
      - two flops
-     - below 5 ns plus the ``link_eclk`` arrival at ``link_seen`` less the
-       ``tx_link_clk`` arrival at ``link_toggle``, which holds the divider's
-       routed insertion; hold not checked
+     - setup and hold as under Phase detector captures
      - 0.85 ns
    * - ``link_eclk``
      - ``ctl_clk``
@@ -301,6 +289,108 @@ that first measured them, so the detector bounds were 2.5 and 4.6 ns).
        readers ignore them (at a block marker or in reset)
      - one destination period
      - 7.27, 4.14 and 5.82, 4.89 ns
+
+Phase detector captures
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both detector captures run between two outputs of one PLL, so each is bounded
+from its edge pair and the clock paths of its two flops.
+``flow/clock_arrival.py`` runs inside nextpnr after routing and prints, for
+each toggle flop and each flop that captures it, the routed clock arrival and
+the clock cells its clock passes on the way back to the PLL. nextpnr has no
+delay for most of these cells, so ``flow/detector.py`` drops the cells that
+both clocks pass (the same instance) and gives each remaining cell a delay
+range. On the ``link_clk`` capture the bridge, ECLKSYNCB, the bank's
+edge-clock buffer, CLKDIVF and the ``tx_link_clk`` DCCA are on the launch
+clock only, while the ``link_eclk`` DCCA is shared. On the falling-edge
+capture only the two DCCAs differ.
+
+With a share s of the 5 ns ``link_eclk`` period (0.5 for the falling-edge
+capture, 1 for the ``link_clk`` capture), a launch arrival A\ :sub:`L` and a
+capture arrival A\ :sub:`C`, the setup bound is::
+
+    5 s + (A_C + capture-only cells, least) - (A_L + launch-only cells, largest)
+
+The routed delay plus the capture flop's setup time must stay below it. The
+routed delay is the larger of the log's maximum for the clock pair and the
+SDF's maximum for the path.
+
+Hold is checked against the capture edge one period before that, and the
+minimum data delay (clock-to-Q, routed net and any LUT between the flops, all
+at the SDF's minimum) must exceed::
+
+    (s - 1) 5 + (A_C + capture-only cells, largest) - (A_L + launch-only cells, least) + hold
+
+For the falling-edge capture that edge is the falling edge 2.5 ns before the
+``dp_clk`` edge that moves the toggle, which leaves a wide margin. For the
+``link_clk`` capture it is the ``link_eclk`` edge that made the divider edge.
+``link_toggle`` can only move after that edge has passed the bridge,
+ECLKSYNCB and the divider, so the launch-only cells are taken at zero here,
+and the capture still holds on the routed delays alone. The hold time is the
+largest SDF value of the capture flop's input.
+
+A seed fails its crossing check when either slack is not positive, and also
+when a clock arrival or clock cells line, the SDF, the data path, the log's
+crossing or the figure of a cell is missing. The cell figures below are
+assumed. The prjtrellis timing database has no entry for ECLKBRIDGECS,
+ECLKSYNCB, CLKDIVF or DCCA at speed grades 6, 7 and 8, nextpnr gives a delay
+only to DCCA (a fixed zero), and no data sheet figure was at hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Delay
+     - Basis
+   * - ECLKBRIDGECS
+     - 0 to 1.0 ns
+     - assumed
+   * - ECLKSYNCB
+     - 0 to 1.0 ns
+     - assumed
+   * - CLKDIVF
+     - 0 to 1.0 ns
+     - assumed
+   * - DCCA
+     - 0 ns
+     - assumed, nextpnr's own fixed value, on which its timing of every
+       clock already rests
+   * - TRELLIS_ECLKBUF
+     - 0 ns
+     - nextpnr's marker on the bank's edge-clock line, not a device cell,
+       whose delay the routed nets either side of it carry
+
+We ran the check on grade 7 seed 1 of the release 1.0 design (commit
+d77bea0, ``make full``), loaded back into nextpnr with ``--run
+flow/clock_arrival.py`` and checked with ``flow/detector.py`` at commit
+165ce0d (``runs/detector_grade7`` has the commands and output):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capture
+     - Setup bound
+     - Routed max
+     - Setup slack
+     - Hold slack
+   * - ``dp_toggle`` to ``dp_half``, falling edge
+     - 2.50 ns
+     - 0.89 ns
+     - 1.61 ns
+     - 2.94 ns
+   * - ``link_toggle`` to ``link_seen[0]``
+     - 1.60 ns
+     - 1.05 ns
+     - 0.55 ns
+     - 0.98 ns
+
+The figures hold at both ends of the assumed ranges. At the least end the
+``link_clk`` capture's setup bound rises to 4.60 ns. Note that its 0.55 ns of
+setup slack is all that is left for the ``tx_link_clk`` DCCA and for any
+cell slower than assumed, so a data sheet figure for these cells is the
+first thing to check when one is to hand. The output-to-output skew of the
+PLL between CLKOP and CLKOS is not counted, and clock routes have one delay
+in nextpnr, used for both setup and hold.
 
 Resets
 ------
