@@ -26,24 +26,73 @@ REGIONS = {
 for lane, columns in enumerate(QUARTERS):
     REGIONS[f"weight{lane}"] = (columns, TOP_BAND, rf"^g_weight\[{lane}\]\.")
 
-counts = {}
-for name, ((x0, x1), (y0, y1), pattern) in REGIONS.items():
-    ctx.createRectangularRegion(name, x0, y0, x1, y1)
-    counts[name] = 0
-
 # I/O logic and clock cells are fixed by their pins
 FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D"}
 
 patterns = [(name, re.compile(pattern)) for name, (_, _, pattern) in REGIONS.items()]
+wanted = {}
 for cell_name, cell in ctx.cells:
     if cell.type not in FABRIC:
         continue
     for name, pattern in patterns:
         if pattern.match(cell_name):
-            ctx.constrainCellToRegion(cell_name, name)
-            counts[name] += 1
+            wanted[cell_name] = name
             break
 
+# Carry chains, distributed RAMs and a LUT with the flop it feeds are placed as one cluster
+# A cluster takes the region of its named cells, and one whose cells are named
+# after different units (yosys names a cell after a net it drives) gets none,
+# because the placer cannot legalise a cluster that spans two regions.
+parent = {}
+
+
+def root(name):
+    while parent.get(name, name) != name:
+        name = parent[name]
+    return name
+
+
+def join(a, b):
+    parent[root(a)] = root(b)
+
+
+for cell_name, cell in ctx.cells:
+    for port_name, port in cell.ports:
+        net = port.net
+        if net is None or net.driver.cell is None:
+            continue
+        if port_name == "FCI" or (cell.type == "TRELLIS_FF" and port_name == "DI") \
+                or (cell.type == "TRELLIS_COMB" and port_name.startswith(("WAD", "WD", "WRE"))):
+            join(cell_name, net.driver.cell.name)
+
+members = {}
+for cell_name in wanted:
+    members.setdefault(root(cell_name), set())
+for cell_name, _ in ctx.cells:
+    group = root(cell_name)
+    if group in members:
+        members[group].add(cell_name)
+
+dropped = 0
+for group, cells in members.items():
+    regions = {wanted[cell_name] for cell_name in cells if cell_name in wanted}
+    if len(regions) == 1:
+        region = regions.pop()
+        for cell_name in cells:
+            wanted[cell_name] = region
+    else:
+        for cell_name in cells:
+            dropped += cell_name in wanted
+            wanted.pop(cell_name, None)
+
+counts = {name: 0 for name in REGIONS}
+for name, ((x0, x1), (y0, y1), _) in REGIONS.items():
+    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+for cell_name, name in wanted.items():
+    ctx.constrainCellToRegion(cell_name, name)
+    counts[name] += 1
+
+print(f"floorplan: {dropped} cells of mixed clusters left without a region")
 for name, count in counts.items():
     print(f"floorplan: {count} cells in region {name}")
     if count == 0:
