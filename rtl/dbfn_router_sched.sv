@@ -445,13 +445,16 @@ module dbfn_router_sched #(
   logic [7:0] c2_entry, c3_entry, c4_entry;
   logic [31:0] c4_word;
   logic        c5_valid, c5_used, c5_bad, c5_link;
-  logic [3:0]  c5_beam;
   logic [6:0]  c5_slot;
-  logic [31:0] c5_word;
+  logic        c5_seen_link0, c5_seen_link1;
   logic       fwd_valid;
   logic [8:0] fwd_addr;
   logic [31:0] fwd_data;
-  logic [31:0] check_word, check_bit;
+  logic        fwd_next;
+  logic [8:0]  fwd_addr_next;
+  logic        c4_forward;
+  logic [31:0] c4_bit;
+  logic [31:0] check_word;
   logic [7:0] eng_raw_entry, eng_issue_entry;
 
   // allocator
@@ -533,10 +536,19 @@ module dbfn_router_sched #(
     endcase
   end
 
+  // forwarding register as the next cycle finds it
+  always_comb begin
+    fwd_next      = fwd_valid;
+    fwd_addr_next = fwd_addr;
+    if (engine == ENG_CHECK && c4_valid && c4_used && !c4_bad) begin
+      fwd_next      = 1'b1;
+      fwd_addr_next = {3'd0, c4_data[5:0]};
+    end
+  end
+
   // scratch ports
   always_comb begin
-    check_word = (fwd_valid && fwd_addr == {3'd0, c4_data[5:0]}) ? fwd_data : c4_word;
-    check_bit  = 32'(1) << {c4_link, c4_data[9:6]};
+    check_word = c4_forward ? fwd_data : c4_word;
     scr_we     = 1'b0;
     scr_waddr  = '0;
     scr_wdata  = '0;
@@ -550,7 +562,7 @@ module dbfn_router_sched #(
         scr_raddr = {3'd0, c2_valid ? c2_data[5:0] : 6'd0};
         scr_we    = c4_valid && c4_used && !c4_bad;
         scr_waddr = {3'd0, c4_data[5:0]};
-        scr_wdata = check_word | check_bit;
+        scr_wdata = check_word | c4_bit;
       end
       ENG_ALLOC: scr_raddr = {3'd0, alloc_subband + 6'd1};
       ENG_PLACE: scr_raddr = {1'b1, c2_data[5:0], c2_data[7:6]};
@@ -616,9 +628,14 @@ module dbfn_router_sched #(
     c4_used <= c3_used;  c4_bad <= c3_bad;  c4_data <= c3_data;
     c4_entry <= c3_entry;  c4_link <= c3_link;  c4_slot <= c3_slot;
     c4_word <= scr_q;
-    c5_used <= c4_used;  c5_bad <= c4_bad;  c5_link <= c4_link;
-    c5_beam <= c4_data[9:6];  c5_slot <= c4_slot;
-    c5_word <= check_word;
+    c5_used <= c4_used;  c5_bad <= c4_bad;  c5_link <= c4_link;  c5_slot <= c4_slot;
+    c5_seen_link0 <= check_word[{1'b0, c4_data[9:6]}];
+    c5_seen_link1 <= check_word[{1'b1, c4_data[9:6]}];
+
+    // The forwarding compare and the seen bit are made a stage early, from the
+    // write that leaves c4 in the same cycle or else the held one.
+    c4_forward <= fwd_next && fwd_addr_next == {3'd0, c3_data[5:0]};
+    c4_bit     <= 32'(1) << {c3_link, c3_data[9:6]};
     copy_decoded_entry <= eng_raw_entry;
     // An uncorrectable half has even parity, so it is copied as it is.
     copy_raw      <= tbl_data;
@@ -631,16 +648,24 @@ module dbfn_router_sched #(
 
   // allocation of one group from the registered ranks
   logic [1:0] group_bank [4];
+  logic [5:0] group_slot [4];
   logic [2:0] group_count;
   logic [3:0] group_kept;
+  logic       group_match;
 
+  // The ranks are a permutation, so exactly one bank matches each lane and the
+  // slot is an OR of the masked loads rather than a mux behind the bank choice.
   always_comb begin
     group_count = '0;
     for (int lane = 0; lane < 4; lane++) begin
-      group_kept[lane] = alloc_kept[{2'(lane), alloc_cycle}];
+      group_kept[lane] = alloc_kept[4*lane];
       group_bank[lane] = '0;
-      for (int bank = 0; bank < 4; bank++)
-        if (rank_q[bank] == group_count[1:0]) group_bank[lane] = 2'(bank);
+      group_slot[lane] = '0;
+      for (int bank = 0; bank < 4; bank++) begin
+        group_match = rank_q[bank] == group_count[1:0];
+        group_bank[lane] = group_bank[lane] | (group_match ? 2'(bank) : 2'd0);
+        group_slot[lane] = group_slot[lane] | ({6{group_match && group_kept[lane]}} & load[bank][5:0]);
+      end
       if (group_kept[lane]) group_count = group_count + 3'd1;
     end
   end
@@ -797,8 +822,8 @@ module dbfn_router_sched #(
             // an uncorrectable shadow entry is refused like one out of range
             if (c5_bad || (c5_used && {1'b0, c5_slot} >= 8'(SLOTS))) range_error <= 1'b1;
             if (c5_used && !c5_bad) begin
-              if (c5_word[{c5_link, c5_beam}]) twice_error <= 1'b1;
-              if (!c5_word[{1'b0, c5_beam}] && !c5_word[{1'b1, c5_beam}])
+              if (c5_link ? c5_seen_link1 : c5_seen_link0) twice_error <= 1'b1;
+              if (!c5_seen_link0 && !c5_seen_link1)
                 kept_count <= kept_count + 11'd1;
             end
           end
@@ -826,6 +851,7 @@ module dbfn_router_sched #(
         end
 
         // per subband: the seen word, read ahead and taken from c4_word, then two cycles a group
+        // The kept bits shift down a place a group, so lane n reads bit 4n.
         ENG_ALLOC: begin
           case (alloc_phase)
             3'd0: alloc_phase <= 3'd1;
@@ -840,10 +866,11 @@ module dbfn_router_sched #(
               place_kept  <= group_kept;
               for (int lane = 0; lane < 4; lane++) begin
                 place_bank[lane] <= group_bank[lane];
-                place_slot[lane] <= group_kept[lane] ? load[group_bank[lane]][5:0] : 6'd0;
+                place_slot[lane] <= group_slot[lane];
               end
               for (int bank = 0; bank < 4; bank++)
                 if (3'(rank_q[bank]) < group_count) load[bank] <= load[bank] + 7'd1;
+              alloc_kept  <= alloc_kept >> 1;
               alloc_cycle <= alloc_cycle + 2'd1;
               alloc_phase <= 3'd3;
               if (alloc_cycle == 2'd3) begin
@@ -1058,8 +1085,9 @@ module dbfn_router_sched #(
         $error("router: scrub read of word %0d met a write in flight", scrub_target);
       if (table_meet_qq && !bypass)
         $error("router: table_mem read of word %0d met its write and was used", rd_addr_q);
-      if (engine == ENG_CHECK && c4_valid && scr_meet_qq
-          && !(fwd_valid && fwd_addr == {3'd0, c4_data[5:0]}))
+      if (engine == ENG_CHECK && c4_valid && c4_forward != (fwd_valid && fwd_addr == {3'd0, c4_data[5:0]}))
+        $error("router: early forwarding compare of seen word %0d is wrong", c4_data[5:0]);
+      if (engine == ENG_CHECK && c4_valid && scr_meet_qq && !c4_forward)
         $error("router: scratch seen word %0d met its write and was not forwarded", c4_data[5:0]);
       if (engine == ENG_PLACE && c4_valid && scr_meet_qq)
         $error("router: scratch placement read met its write");
