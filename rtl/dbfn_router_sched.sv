@@ -458,7 +458,7 @@ module dbfn_router_sched #(
   logic [7:0] eng_raw_entry, eng_issue_entry;
 
   // allocator
-  logic [5:0]  alloc_subband;
+  logic [5:0]  alloc_subband, alloc_ahead;
   logic [1:0]  alloc_cycle;
   logic [15:0] alloc_kept;
   logic [6:0]  load [4];
@@ -564,7 +564,7 @@ module dbfn_router_sched #(
         scr_waddr = {3'd0, c4_data[5:0]};
         scr_wdata = check_word | c4_bit;
       end
-      ENG_ALLOC: scr_raddr = {3'd0, alloc_subband + 6'd1};
+      ENG_ALLOC: scr_raddr = {3'd0, alloc_ahead};
       ENG_PLACE: scr_raddr = {1'b1, c2_data[5:0], c2_data[7:6]};
       default: ;
     endcase
@@ -705,6 +705,7 @@ module dbfn_router_sched #(
       fwd_addr         <= '0;
       fwd_data         <= '0;
       alloc_subband    <= '0;
+      alloc_ahead      <= 6'd1;
       alloc_cycle      <= '0;
       alloc_kept       <= '0;
       alloc_phase      <= '0;
@@ -843,6 +844,7 @@ module dbfn_router_sched #(
               map_commit_valid <= 1'b0;
               map_busy         <= 1'b1;
               alloc_subband    <= '0;
+              alloc_ahead      <= 6'd1;
               alloc_cycle      <= '0;
               alloc_phase      <= '0;
               for (int bank = 0; bank < 4; bank++) load[bank] <= '0;
@@ -876,6 +878,7 @@ module dbfn_router_sched #(
               if (alloc_cycle == 2'd3) begin
                 alloc_phase   <= 3'd0;
                 alloc_subband <= alloc_subband + 6'd1;
+                alloc_ahead   <= alloc_ahead + 6'd1;
                 if (alloc_subband == 6'd63) begin
                   engine      <= ENG_PLACE;
                   count       <= '0;

@@ -43,8 +43,11 @@ plant no_bypass dbfn_router_sched.sv \
   's/bypass      <= mem_we_q && mem_waddr_q == rd_addr_q;/bypass      <= 1'"'"'b0;/' \
   "table_mem read" || status=1
 plant alloc_reads_placements dbfn_router_sched.sv \
-  's/ENG_ALLOC: scr_raddr = {3'"'"'d0, alloc_subband + 6'"'"'d1};/ENG_ALLOC: scr_raddr = {1'"'"'b1, place_group};/' \
+  's/ENG_ALLOC: scr_raddr = {3'"'"'d0, alloc_ahead};/ENG_ALLOC: scr_raddr = {1'"'"'b1, place_group};/' \
   "scratch seen word of subband" || status=1
+plant forward_never dbfn_router_sched.sv \
+  's/c4_forward <= fwd_next \&\& /c4_forward <= 1'"'"'b0 \&\& /' \
+  "early forwarding compare" || status=1
 plant map_same_copy dbfn_router_sched.sv \
   's/map_addr = {~map_sel, place_group};/map_addr = {map_sel, place_group};/' \
   "write-map write" || status=1
