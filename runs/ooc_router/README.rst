@@ -223,3 +223,89 @@ Checks that were run
   ecc_weight_read"``: 2 passed at ``SAMPLES = 64``.
 
 The full device was not run, and grade 8 was run on seed 1 only.
+
+Third pass: the commit engine
+=============================
+
+The check and allocator paths named above are gone at commit 9dc1fd7, and
+grade 7 now passes 133 MHz on seeds 2 and 3. Seed 1 still misses, on the
+routing from an EBR output to its register. Neither step moves a commit by a
+cycle, so ``commit_ack`` and ``commit_code`` keep their timing and every
+router output is still equal cycle for cycle to 300c440. The figures come
+from ``python3 flow/ooc.py --units router`` (seed 1, both grades) and from
+nextpnr-ecp5 at grade 7 on seeds 2 and 3 with the same netlist and command
+line. ``router.txt`` has the worst path of each seed.
+
+=======================================  ============  ================================  =====  =====
+Run                                      Grade 8, MHz  Grade 7, MHz (seeds 1, 2, 3)      LUT4   FF
+=======================================  ============  ================================  =====  =====
+before (2027939)                         148.63        127.49, 124.98, 130.68            2,974  3,045
+forwarding compare a stage early,
+allocator slot as an OR (4b453f0)        142.71        122.91, 123.03, 120.47            3,004  3,044
+scratch read address from a register
+(9dc1fd7)                                135.61        129.38, 136.18, 135.35            3,004  3,050
+=======================================  ============  ================================  =====  =====
+
+The EBR count stays at 57. After the first step the worst paths on seeds 1
+and 2 were already an EBR output straight into its register, which no logic
+change can shorten. Seed 3 went through the allocator's ``alloc_subband + 1``
+into the scratch read address, and the second step removed that adder.
+
+What changed
+------------
+
+Check pass
+   The compare of the forwarded address with the seen word's subband is made
+   in ``c3`` and registered as ``c4_forward``. It takes the write that leaves
+   ``c4`` in that cycle when there is one, and the held ``fwd_addr``
+   otherwise, so it equals the old compare in ``c4`` in every cycle. The
+   one-hot bit of the entry is registered from ``c3`` as well. ``c5`` keeps
+   the two seen bits of the entry's beam (one per link) instead of the whole
+   word, so the twice-named test and the kept count start from two flops. A
+   simulation check fails when ``c4_forward`` differs from the old compare.
+
+Allocator
+   The kept bits shift down one place a group, so lane n always reads bit
+   4n and no multiplexer by ``alloc_cycle`` sits in front of the bank choice.
+   The ranks are a permutation of the banks, so each lane matches exactly one
+   bank, and its slot is the OR of the loads masked by the match rather than
+   a multiplexer behind the chosen bank. The scratch read address of the
+   next subband comes from ``alloc_ahead``, a register kept one ahead of
+   ``alloc_subband``.
+
+We did not need the extra register between the rank and the bank choice or
+the later ``commit_ack`` that it would have brought.
+
+Remaining paths
+---------------
+
+On seed 1 the worst path is ``table_mem`` output 15 into ``tbl_word``, 5.05 ns
+of EBR clock-to-output and 2.68 ns of routing from (73,22) to (47,8). The
+register sits with its loads, away from the block. An EBR output leaves
+about 2.5 ns at 133 MHz for the route to its register, and placement decides
+it. Keeping each such register beside its block is a floorplan step and is
+left to it. On seed 2 the worst path is a SECDED decode of ``tbl_word``, and
+on seed 3 the writer's injection group, passing with 0.18 and 0.13 ns in
+hand.
+
+Checks that were run
+--------------------
+
+* ``tb/unit/dbfn_router/compare.sh 300c440`` on both commits: 61,997,
+  37,613 and 6,677 cycles, every output equal.
+* ``tb/unit/dbfn_router/run.sh``: all three cases pass, with the same commit
+  codes, cycle counts and meet counts as before.
+* ``tb/unit/dbfn_router/broken.sh``: five planted faults, all caught. The
+  new one forces ``c4_forward`` low, and the early compare check catches it.
+  The plant of the allocator reading the placements now edits the line with
+  ``alloc_ahead``.
+* ``make fourstate``: the planted run reports every watched output, and the
+  run passes under Icarus at 557.42 us.
+* ``python3 -m pytest -q tests/test_top.py -m "not full" -k "full_schedule
+  or partial_change or pps_change or pps_faults or ecc_inject or
+  ecc_weight_read or tone_noise or reset_datapath"``: 10 passed at
+  ``SAMPLES = 16``, every packet matching the unchanged model. With ``-m full
+  -k "full_schedule or partial_change"``: 2 passed at ``SAMPLES = 64``.
+
+Seed 1 at grade 7 is not met, grade 8 was run on seed 1 only, and the full
+device was not run.

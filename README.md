@@ -130,10 +130,11 @@ Each item stays here until a run shows it fixed.
    it, and the timebase (113.21 MHz), whose PPS window check is too deep.
    With a plain register after every router memory, its table and map
    write ports registered and both scrubbers' decodes made shallow, the
-   router reaches 127.49, 124.98 and 130.68 MHz at grade 7 on seeds 1 to 3
-   and 148.63 MHz at grade 8 (`make ooc`, router only, and nextpnr on
-   seeds 2 and 3, commit 2027939, `runs/ooc_router`). It still misses
-   133 MHz at grade 7 in the commit engine's allocator and check passes.
+   router reaches 129.38, 136.18 and 135.35 MHz at grade 7 on seeds 1 to 3
+   and 135.61 MHz at grade 8 (`make ooc`, router only, and nextpnr on
+   seeds 2 and 3, commit 9dc1fd7, `runs/ooc_router`). It still misses
+   133 MHz at grade 7 on seed 1, on the route from a table EBR output to its
+   register, which awaits the floorplan.
    With the bypass removed and the window check kept a cycle ahead
    (`make ooc` at commit cccdaeb, `runs/ooc_transmit_control`), the framers
    reach 142.03 MHz, but the control unit still misses at 129.68 MHz, on the
