@@ -8,8 +8,6 @@ LEFT = (2, 62)
 RIGHT = (63, 123)
 MIDDLE_BAND = (28, 51)
 LOWER_BAND = (52, 80)
-TOP_BAND = (2, 27)
-QUARTERS = [(2, 32), (33, 62), (63, 93), (94, 123)]
 
 # Front end of each datapath lane: coarse delay, filter bank, subband FFT and
 # corner turn. Lanes 0 and 1 take ADC link 0 on the left, lanes 2 and 3 link 1
@@ -20,11 +18,6 @@ REGIONS = {
     "lane2": (RIGHT, LOWER_BAND, r"^g_front\[2\]\."),
     "lane3": (RIGHT, MIDDLE_BAND, r"^g_front\[3\]\."),
 }
-
-# Weight lanes in the top band, where multiplier row 10 and RAM row 22 have
-# room, each in the quarter above its own side of the die
-for lane, columns in enumerate(QUARTERS):
-    REGIONS[f"weight{lane}"] = (columns, TOP_BAND, rf"^g_weight\[{lane}\]\.")
 
 # I/O logic and clock cells are fixed by their pins
 FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D"}
@@ -38,6 +31,63 @@ for cell_name, cell in ctx.cells:
         if pattern.match(cell_name):
             wanted[cell_name] = name
             break
+
+# Names are checked against the wiring
+# Yosys names a cell after a net it drives, which can belong to another lane,
+# so a named cell moves to the region that most of its placed neighbours are
+# in, and an unnamed cell joins a region when all its neighbours are in
+# it. Clock, reset and other wide nets are left out of the count.
+WIDE_NET = 16
+
+
+def users(net):
+    found = []
+    for index in range(len(net.users)):
+        try:
+            found.append(net.users[index].cell)
+        except RuntimeError:
+            continue
+    return found
+
+
+neighbours = {}
+for cell_name, cell in ctx.cells:
+    if cell.type not in FABRIC:
+        continue
+    linked = set()
+    for port_name, port in cell.ports:
+        net = port.net
+        if net is None or port_name in ("CLK", "LSR", "CE"):
+            continue
+        cells = users(net)
+        if len(cells) > WIDE_NET:
+            continue
+        if net.driver.cell is not None:
+            cells.append(net.driver.cell)
+        linked.update(other.name for other in cells if other is not None and other.type in FABRIC)
+    linked.discard(cell_name)
+    neighbours[cell_name] = linked
+
+moved, joined = 0, 0
+for sweep in range(5):
+    changes = {}
+    for cell_name, linked in neighbours.items():
+        votes = {}
+        for other in linked:
+            region = wanted.get(other)
+            votes[region] = votes.get(region, 0) + 1
+        named = sum(count for region, count in votes.items() if region is not None)
+        if not named:
+            continue
+        region, count = max(((r, c) for r, c in votes.items() if r is not None), key=lambda item: item[1])
+        current = wanted.get(cell_name)
+        if current is not None and region != current and count >= 2 and count * 2 > named:
+            changes[cell_name] = region
+            moved += 1
+        elif current is None and count == len(linked):
+            changes[cell_name] = region
+            joined += 1
+    wanted.update(changes)
 
 # Carry chains, distributed RAMs and a LUT with the flop it feeds are placed as one cluster
 # A cluster takes the region of its named cells, and one whose cells are named
@@ -92,6 +142,7 @@ for cell_name, name in wanted.items():
     ctx.constrainCellToRegion(cell_name, name)
     counts[name] += 1
 
+print(f"floorplan: {moved} named cells moved to their neighbours' region, {joined} unnamed cells joined one")
 print(f"floorplan: {dropped} cells of mixed clusters left without a region")
 for name, count in counts.items():
     print(f"floorplan: {count} cells in region {name}")
