@@ -245,6 +245,7 @@ module dbfn_timebase #(
   logic missing_now;
   logic relock_now;
   logic [31:0] ticks_plus_one;
+  logic [31:0] seconds_plus_one;
 
   // Both counts start from zero at grid cycle 0, and an edge counts from the
   // cycle before it, so that its tick can read 0 in grid cycle 0.
@@ -273,12 +274,13 @@ module dbfn_timebase #(
   assign seconds_next = !grid_running   ? 32'd0
                       : !second_event   ? seconds
                       : seconds_pending ? seconds_value
-                      :                   seconds + 32'd1;
+                      :                   seconds_plus_one;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       ticks              <= '0;
       seconds            <= '0;
+      seconds_plus_one   <= 32'd1;
       ticks_beyond       <= 1'b0;
       wrap_ahead         <= 1'b0;
       window_ahead       <= 1'b0;
@@ -300,6 +302,12 @@ module dbfn_timebase #(
     end else begin
       ticks        <= ticks_next;
       seconds      <= seconds_next;
+
+      // seconds_plus_one follows seconds, so no compare waits on an incrementer
+      if (!grid_running)       seconds_plus_one <= 32'd1;
+      else if (!second_event)  seconds_plus_one <= seconds_plus_one;
+      else if (seconds_pending) seconds_plus_one <= seconds_value + 32'd1;
+      else                     seconds_plus_one <= seconds_plus_one + 32'd1;
       ticks_beyond <= grid_running && ticks > period_last;
       wrap_ahead   <= (to_zero || !grid_running) ? period_last == '0 : ticks_plus_one == period_last;
       window_ahead <= (to_zero || !grid_running) ? window_one : ticks == window_early;
@@ -411,9 +419,41 @@ module dbfn_timebase #(
   assign held_apply = arm_held && !commit_busy;
 
   // Second already reached, for either source of the arm
+  // Every compare is registered against each value that the held word and the
+  // seconds count can take in the next cycle, and the flops that say which
+  // values they took pick the result. arm_held_data is loaded on every arm,
+  // also a refused one, because it is only read while arm_held is set.
   logic held_passed;
+  logic held_loaded;
+  logic seconds_moved;
+  logic held_by_now;
+  logic held_by_move;
+  logic data_by_now;
+  logic data_by_move;
 
-  assign held_passed = !arm_held_data[31] && {1'b0, arm_held_data[30:0]} <= seconds;
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      held_loaded   <= 1'b0;
+      seconds_moved <= 1'b0;
+      held_by_now   <= 1'b1;
+      held_by_move  <= 1'b1;
+      data_by_now   <= 1'b1;
+      data_by_move  <= 1'b1;
+    end else begin
+      held_loaded   <= cmd_arm;
+      seconds_moved <= grid_running && second_event;
+      held_by_now   <= {1'b0, arm_held_data[30:0]} <= seconds;
+      held_by_move  <= seconds_pending ? {1'b0, arm_held_data[30:0]} <= seconds_value
+                                       : {1'b0, arm_held_data[30:0]} <= seconds_plus_one;
+      data_by_now   <= {1'b0, cmd_data[30:0]} <= seconds;
+      data_by_move  <= seconds_pending ? {1'b0, cmd_data[30:0]} <= seconds_value
+                                       : {1'b0, cmd_data[30:0]} <= seconds_plus_one;
+    end
+  end
+
+  assign held_passed = !arm_held_data[31]
+                    && (held_loaded ? (seconds_moved ? data_by_move : data_by_now)
+                                    : (seconds_moved ? held_by_move : held_by_now));
 
   always_comb begin
     state_n          = state;
@@ -455,9 +495,9 @@ module dbfn_timebase #(
     end
 
     if (cmd_arm) begin
+      arm_held_data_n = cmd_data;
       if (commit_busy_n || (state_n == COMMITTED && !held_apply)) begin
-        arm_held_n      = 1'b1;
-        arm_held_data_n = cmd_data;
+        arm_held_n = 1'b1;
       end else if (state_n == IDLE) begin
         refusal_n = 4'd7;
       end else begin
@@ -549,6 +589,13 @@ module dbfn_timebase #(
         if (relock_due != (9'(missing_run) + 9'd1 >= 9'(cfg_pps_relock)))
           $error("timebase: relock_due is %b against the compare", relock_due);
       end
+
+      // The passed-second flag holds in every cycle, since it follows both
+      // of its operands.
+      if (seconds_plus_one != seconds + 32'd1)
+        $error("timebase: seconds_plus_one is %0d with seconds at %0d", seconds_plus_one, seconds);
+      if (held_passed != (!arm_held_data[31] && {1'b0, arm_held_data[30:0]} <= seconds))
+        $error("timebase: held_passed is %b against the compare", held_passed);
     end
   end
 `endif
