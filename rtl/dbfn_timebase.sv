@@ -269,7 +269,6 @@ module dbfn_timebase #(
   assign missing_now  = check_now && !(accepted || accept || lock_now);
   assign relock_now   = missing_now && relock_due;
 
-  assign ticks_plus_one = ticks + 32'd1;
   assign ticks_next     = (to_zero || !grid_running) ? 32'd0 : ticks_plus_one;
   assign seconds_next = !grid_running   ? 32'd0
                       : !second_event   ? seconds
@@ -279,6 +278,7 @@ module dbfn_timebase #(
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       ticks              <= '0;
+      ticks_plus_one     <= 32'd1;
       seconds            <= '0;
       seconds_plus_one   <= 32'd1;
       ticks_beyond       <= 1'b0;
@@ -300,17 +300,18 @@ module dbfn_timebase #(
       pps_missing_pulse  <= 1'b0;
       pps_step_pulse     <= 1'b0;
     end else begin
-      ticks        <= ticks_next;
-      seconds      <= seconds_next;
+      ticks          <= ticks_next;
+      ticks_plus_one <= (to_zero || !grid_running) ? 32'd1 : ticks_plus_one + 32'd1;
+      seconds        <= seconds_next;
+      ticks_beyond   <= grid_running && ticks > period_last;
+      wrap_ahead     <= (to_zero || !grid_running) ? period_last == '0 : ticks_plus_one == period_last;
+      window_ahead   <= (to_zero || !grid_running) ? window_one : ticks == window_early;
 
-      // seconds_plus_one follows seconds, so no compare waits on an incrementer
-      if (!grid_running)       seconds_plus_one <= 32'd1;
-      else if (!second_event)  seconds_plus_one <= seconds_plus_one;
+      // Seconds count plus one
+      if (!grid_running)        seconds_plus_one <= 32'd1;
+      else if (!second_event)   seconds_plus_one <= seconds_plus_one;
       else if (seconds_pending) seconds_plus_one <= seconds_value + 32'd1;
-      else                     seconds_plus_one <= seconds_plus_one + 32'd1;
-      ticks_beyond <= grid_running && ticks > period_last;
-      wrap_ahead   <= (to_zero || !grid_running) ? period_last == '0 : ticks_plus_one == period_last;
-      window_ahead <= (to_zero || !grid_running) ? window_one : ticks == window_early;
+      else                      seconds_plus_one <= seconds_plus_one + 32'd1;
 
       // SECONDS write waits for the next second
       if (seconds_we) begin
@@ -592,6 +593,8 @@ module dbfn_timebase #(
 
       // The passed-second flag holds in every cycle, since it follows both
       // of its operands.
+      if (ticks_plus_one != ticks + 32'd1)
+        $error("timebase: ticks_plus_one is %0d with ticks at %0d", ticks_plus_one, ticks);
       if (seconds_plus_one != seconds + 32'd1)
         $error("timebase: seconds_plus_one is %0d with seconds at %0d", seconds_plus_one, seconds);
       if (held_passed != (!arm_held_data[31] && {1'b0, arm_held_data[30:0]} <= seconds))
