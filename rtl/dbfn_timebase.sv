@@ -389,20 +389,6 @@ module dbfn_timebase #(
   logic [30:0] armed_second;
   logic [31:0] armed_before;
 
-  logic        due_next;
-  logic        reached_now;
-  logic        reached_after_step;
-  logic        reached_by_write;
-
-  assign reached_now        = {1'b0, armed_second} <= seconds;
-  assign reached_after_step = armed_before <= seconds;
-  assign reached_by_write   = {1'b0, armed_second} <= seconds_value;
-  assign due_next = arm_next_block
-                 || (second_event ? (seconds_pending ? reached_by_write : reached_after_step)
-                                  : reached_now);
-  // A disarm taken before the marker's cycle withdraws it. One that arrives
-  // with the marker finds grid_switch set and is refused.
-  assign issue    = state == ARMED && !cmd_disarm && block_next && due_next;
 
   logic [1:0]  state_n;
   logic [1:0]  state_next;
@@ -419,42 +405,70 @@ module dbfn_timebase #(
 
   assign held_apply = arm_held && !commit_busy;
 
-  // Second already reached, for either source of the arm
-  // Every compare is registered against each value that the held word and the
-  // seconds count can take in the next cycle, and the flops that say which
-  // values they took pick the result. arm_held_data is loaded on every arm,
-  // also a refused one, because it is only read while arm_held is set.
-  logic held_passed;
-  logic held_loaded;
-  logic seconds_moved;
-  logic held_by_now;
-  logic held_by_move;
-  logic data_by_now;
-  logic data_by_move;
+  // Armed-second compares
+  // Every compare is registered against the values its operands take in the
+  // next cycle, and seconds_moved picks the result for a cycle whose seconds
+  // count has just stepped or been set. No compare then waits on the seconds
+  // step or on the change decision. arm_held_data is loaded on every arm, also
+  // a refused one, because it is only read while arm_held is set.
+  logic [31:0] held_before;
+  logic [31:0] held_next;
+  logic [31:0] armed_next;
+  logic [31:0] before_next;
+  logic [31:0] value_next;
+  logic [31:0] moved_to;
+  logic        seconds_moved;
+  logic        held_by_now;
+  logic        held_by_move;
+  logic        armed_by_now;
+  logic        armed_by_move;
+  logic        before_by_now;
+  logic        before_by_move;
+  logic        armed_by_value;
+
+  assign held_next   = {1'b0, cmd_arm ? cmd_data[30:0] : arm_held_data[30:0]};
+  assign armed_next  = {1'b0, held_apply ? arm_held_data[30:0] : armed_second};
+  assign before_next = held_apply ? held_before : armed_before;
+  assign value_next  = seconds_we ? cmd_data : seconds_value;
+  assign moved_to    = seconds_pending ? seconds_value : seconds_plus_one;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      held_loaded   <= 1'b0;
-      seconds_moved <= 1'b0;
-      held_by_now   <= 1'b1;
-      held_by_move  <= 1'b1;
-      data_by_now   <= 1'b1;
-      data_by_move  <= 1'b1;
+      seconds_moved  <= 1'b0;
+      held_by_now    <= 1'b1;
+      held_by_move   <= 1'b1;
+      armed_by_now   <= 1'b1;
+      armed_by_move  <= 1'b1;
+      before_by_now  <= 1'b1;
+      before_by_move <= 1'b1;
+      armed_by_value <= 1'b1;
     end else begin
-      held_loaded   <= cmd_arm;
-      seconds_moved <= grid_running && second_event;
-      held_by_now   <= {1'b0, arm_held_data[30:0]} <= seconds;
-      held_by_move  <= seconds_pending ? {1'b0, arm_held_data[30:0]} <= seconds_value
-                                       : {1'b0, arm_held_data[30:0]} <= seconds_plus_one;
-      data_by_now   <= {1'b0, cmd_data[30:0]} <= seconds;
-      data_by_move  <= seconds_pending ? {1'b0, cmd_data[30:0]} <= seconds_value
-                                       : {1'b0, cmd_data[30:0]} <= seconds_plus_one;
+      seconds_moved  <= grid_running && second_event;
+      held_by_now    <= held_next <= seconds;
+      held_by_move   <= held_next <= moved_to;
+      armed_by_now   <= armed_next <= seconds;
+      armed_by_move  <= armed_next <= moved_to;
+      before_by_now  <= before_next <= seconds;
+      before_by_move <= before_next <= moved_to;
+      armed_by_value <= armed_next <= value_next;
     end
   end
 
-  assign held_passed = !arm_held_data[31]
-                    && (held_loaded ? (seconds_moved ? data_by_move : data_by_now)
-                                    : (seconds_moved ? held_by_move : held_by_now));
+  logic held_passed;
+  logic reached_now;
+  logic reached_after_step;
+  logic due_next;
+
+  assign held_passed        = !arm_held_data[31] && (seconds_moved ? held_by_move : held_by_now);
+  assign reached_now        = seconds_moved ? armed_by_move : armed_by_now;
+  assign reached_after_step = seconds_moved ? before_by_move : before_by_now;
+  assign due_next = arm_next_block
+                 || (second_event ? (seconds_pending ? armed_by_value : reached_after_step)
+                                  : reached_now);
+
+  // A disarm taken before the marker's cycle withdraws it. One that arrives
+  // with the marker finds grid_switch set and is refused.
+  assign issue = state == ARMED && !cmd_disarm && block_next && due_next;
 
   always_comb begin
     state_n          = state;
@@ -507,7 +521,7 @@ module dbfn_timebase #(
     end
 
     // The armed time is loaded on every arm, and only the state waits for the
-    // compare, so the compare and the decrement below run side by side.
+    // passed-second flag.
     if (arm_apply) begin
       arm_next_block_n = arm_held_data[31];
       armed_second_n   = arm_held_data[30:0];
@@ -526,8 +540,8 @@ module dbfn_timebase #(
   end
 
   // Arm of a second already passed
-  // The 31-bit compare settles late, so its outcome is laid over the rest of
-  // the cycle's decision. Its refusal overrides any other of that cycle, and
+  // The flag is laid over the rest of the cycle's decision, so it feeds only
+  // the last LUT of state and refusal. Its refusal overrides any other of that cycle, and
   // the state stays as it was unless a disarm or a switch marker moves it.
   logic apply_sets_state;
 
@@ -546,6 +560,7 @@ module dbfn_timebase #(
       arm_next_block  <= 1'b0;
       armed_second    <= '0;
       armed_before    <= '0;
+      held_before     <= '1;
       commit_req      <= 1'b0;
       commit_sched_id <= '0;
     end else begin
@@ -556,7 +571,8 @@ module dbfn_timebase #(
       arm_held_data  <= arm_held_data_n;
       arm_next_block <= arm_next_block_n;
       armed_second   <= armed_second_n;
-      if (arm_apply) armed_before <= {1'b0, arm_held_data[30:0]} - 32'd1;
+      if (cmd_arm)   held_before  <= {1'b0, cmd_data[30:0]} - 32'd1;
+      if (arm_apply) armed_before <= held_before;
       commit_req     <= commit_req_n;
       if (commit_req_n) commit_sched_id <= cmd_data[7:0];
     end
@@ -591,14 +607,21 @@ module dbfn_timebase #(
           $error("timebase: relock_due is %b against the compare", relock_due);
       end
 
-      // The passed-second flag holds in every cycle, since it follows both
-      // of its operands.
+      // Counts and armed-second flags, in every cycle
       if (ticks_plus_one != ticks + 32'd1)
         $error("timebase: ticks_plus_one is %0d with ticks at %0d", ticks_plus_one, ticks);
       if (seconds_plus_one != seconds + 32'd1)
         $error("timebase: seconds_plus_one is %0d with seconds at %0d", seconds_plus_one, seconds);
       if (held_passed != (!arm_held_data[31] && {1'b0, arm_held_data[30:0]} <= seconds))
         $error("timebase: held_passed is %b against the compare", held_passed);
+      if (held_before != {1'b0, arm_held_data[30:0]} - 32'd1)
+        $error("timebase: held_before is %0d against the held second", held_before);
+      if (reached_now != ({1'b0, armed_second} <= seconds))
+        $error("timebase: reached_now is %b against the compare", reached_now);
+      if (reached_after_step != (armed_before <= seconds))
+        $error("timebase: reached_after_step is %b against the compare", reached_after_step);
+      if (armed_by_value != ({1'b0, armed_second} <= seconds_value))
+        $error("timebase: armed_by_value is %b against the compare", armed_by_value);
     end
   end
 `endif
