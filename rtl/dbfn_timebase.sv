@@ -232,6 +232,7 @@ module dbfn_timebase #(
   logic        relock_due;
   logic        seconds_pending;
   logic [31:0] seconds_value;
+  logic [31:0] seconds_upcoming;
 
   logic counting;
   logic wrap;
@@ -245,7 +246,6 @@ module dbfn_timebase #(
   logic missing_now;
   logic relock_now;
   logic [31:0] ticks_plus_one;
-  logic [31:0] seconds_plus_one;
 
   // Both counts start from zero at grid cycle 0, and an edge counts from the
   // cycle before it, so that its tick can read 0 in grid cycle 0.
@@ -270,23 +270,20 @@ module dbfn_timebase #(
   assign relock_now   = missing_now && relock_due;
 
   assign ticks_next     = (to_zero || !grid_running) ? 32'd0 : ticks_plus_one;
-  assign seconds_next = !grid_running   ? 32'd0
-                      : !second_event   ? seconds
-                      : seconds_pending ? seconds_value
-                      :                   seconds_plus_one;
+  assign seconds_next   = !grid_running ? 32'd0 : second_event ? seconds_upcoming : seconds;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       ticks              <= '0;
       ticks_plus_one     <= 32'd1;
       seconds            <= '0;
-      seconds_plus_one   <= 32'd1;
       ticks_beyond       <= 1'b0;
       wrap_ahead         <= 1'b0;
       window_ahead       <= 1'b0;
       relock_due         <= 1'b0;
       seconds_pending    <= 1'b0;
       seconds_value      <= '0;
+      seconds_upcoming   <= 32'd1;
       locked             <= 1'b0;
       ever_locked        <= 1'b0;
       late_zone          <= 1'b0;
@@ -307,12 +304,6 @@ module dbfn_timebase #(
       wrap_ahead     <= (to_zero || !grid_running) ? period_last == '0 : ticks_plus_one == period_last;
       window_ahead   <= (to_zero || !grid_running) ? window_one : ticks == window_early;
 
-      // Seconds count plus one
-      if (!grid_running)        seconds_plus_one <= 32'd1;
-      else if (!second_event)   seconds_plus_one <= seconds_plus_one;
-      else if (seconds_pending) seconds_plus_one <= seconds_value + 32'd1;
-      else                      seconds_plus_one <= seconds_plus_one + 32'd1;
-
       // SECONDS write waits for the next second
       if (seconds_we) begin
         seconds_pending <= 1'b1;
@@ -320,6 +311,10 @@ module dbfn_timebase #(
       end else if (second_event) begin
         seconds_pending <= 1'b0;
       end
+
+      // Value of the next second event
+      if (seconds_we)                        seconds_upcoming <= cmd_data;
+      else if (grid_running && second_event) seconds_upcoming <= seconds_upcoming + 32'd1;
 
       // Acceptance zones around the wrap
       if (to_zero || !grid_running) begin
@@ -403,7 +398,6 @@ module dbfn_timebase #(
   logic        arm_apply;
   logic        held_apply;
 
-  assign held_apply = arm_held && !commit_busy;
 
   // Armed-second compares
   // Every compare is registered against the values its operands take in the
@@ -416,7 +410,6 @@ module dbfn_timebase #(
   logic [31:0] armed_next;
   logic [31:0] before_next;
   logic [31:0] value_next;
-  logic [31:0] moved_to;
   logic        seconds_moved;
   logic        held_by_now;
   logic        held_by_move;
@@ -430,7 +423,6 @@ module dbfn_timebase #(
   assign armed_next  = {1'b0, held_apply ? arm_held_data[30:0] : armed_second};
   assign before_next = held_apply ? held_before : armed_before;
   assign value_next  = seconds_we ? cmd_data : seconds_value;
-  assign moved_to    = seconds_pending ? seconds_value : seconds_plus_one;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -445,11 +437,11 @@ module dbfn_timebase #(
     end else begin
       seconds_moved  <= grid_running && second_event;
       held_by_now    <= held_next <= seconds;
-      held_by_move   <= held_next <= moved_to;
+      held_by_move   <= held_next <= seconds_upcoming;
       armed_by_now   <= armed_next <= seconds;
-      armed_by_move  <= armed_next <= moved_to;
+      armed_by_move  <= armed_next <= seconds_upcoming;
       before_by_now  <= before_next <= seconds;
-      before_by_move <= before_next <= moved_to;
+      before_by_move <= before_next <= seconds_upcoming;
       armed_by_value <= armed_next <= value_next;
     end
   end
@@ -561,6 +553,7 @@ module dbfn_timebase #(
       armed_second    <= '0;
       armed_before    <= '0;
       held_before     <= '1;
+      held_apply      <= 1'b0;
       commit_req      <= 1'b0;
       commit_sched_id <= '0;
     end else begin
@@ -568,6 +561,7 @@ module dbfn_timebase #(
       refusal        <= refusal_next;
       commit_busy    <= commit_busy_n;
       arm_held       <= arm_held_n;
+      held_apply     <= arm_held_n && !commit_busy_n;
       arm_held_data  <= arm_held_data_n;
       arm_next_block <= arm_next_block_n;
       armed_second   <= armed_second_n;
@@ -610,8 +604,10 @@ module dbfn_timebase #(
       // Counts and armed-second flags, in every cycle
       if (ticks_plus_one != ticks + 32'd1)
         $error("timebase: ticks_plus_one is %0d with ticks at %0d", ticks_plus_one, ticks);
-      if (seconds_plus_one != seconds + 32'd1)
-        $error("timebase: seconds_plus_one is %0d with seconds at %0d", seconds_plus_one, seconds);
+      if (seconds_upcoming != (seconds_pending ? seconds_value : seconds + 32'd1))
+        $error("timebase: seconds_upcoming is %0d with seconds at %0d", seconds_upcoming, seconds);
+      if (held_apply != (arm_held && !commit_busy))
+        $error("timebase: held_apply is %b against arm_held and commit_busy", held_apply);
       if (held_passed != (!arm_held_data[31] && {1'b0, arm_held_data[30:0]} <= seconds))
         $error("timebase: held_passed is %b against the compare", held_passed);
       if (held_before != {1'b0, arm_held_data[30:0]} - 32'd1)
