@@ -110,6 +110,10 @@ def command_plan(last_pps):
         (g + 100_000, "commit", 0x25),
         (g + 100_005, "arm", 0x8000_0000),
         (g + 100_010, "commit", 0x26),
+        # SECONDS write while armed, which brings the armed second itself
+        (g + 110_000, "commit", 0x29),
+        (g + 110_100, "arm", 5000),
+        (g + 110_200, "seconds", 5000),
     ]
     return plan
 
