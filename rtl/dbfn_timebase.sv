@@ -269,8 +269,8 @@ module dbfn_timebase #(
   assign missing_now  = check_now && !(accepted || accept || lock_now);
   assign relock_now   = missing_now && relock_due;
 
-  assign ticks_next     = (to_zero || !grid_running) ? 32'd0 : ticks_plus_one;
-  assign seconds_next   = !grid_running ? 32'd0 : second_event ? seconds_upcoming : seconds;
+  assign ticks_next   = (to_zero || !grid_running) ? 32'd0 : ticks_plus_one;
+  assign seconds_next = !grid_running ? 32'd0 : second_event ? seconds_upcoming : seconds;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -384,7 +384,6 @@ module dbfn_timebase #(
   logic [30:0] armed_second;
   logic [31:0] armed_before;
 
-
   logic [1:0]  state_n;
   logic [1:0]  state_next;
   logic [3:0]  refusal_n;
@@ -397,7 +396,6 @@ module dbfn_timebase #(
   logic        commit_req_n;
   logic        arm_apply;
   logic        held_apply;
-
 
   // Armed-second compares
   // Every compare is registered against the values its operands take in the
@@ -533,8 +531,9 @@ module dbfn_timebase #(
 
   // Arm of a second already passed
   // The flag is laid over the rest of the cycle's decision, so it feeds only
-  // the last LUT of state and refusal. Its refusal overrides any other of that cycle, and
-  // the state stays as it was unless a disarm or a switch marker moves it.
+  // the last LUT of state and refusal. Its refusal overrides any other of
+  // that cycle, and the state stays as it was unless a disarm or a switch
+  // marker moves it.
   logic apply_sets_state;
 
   assign apply_sets_state = arm_apply && !cmd_disarm && !grid_switch
