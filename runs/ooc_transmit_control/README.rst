@@ -132,6 +132,160 @@ The path that still misses at grade 7 is that compare:
       setup  0.00  7.71 Source u_timebase.refusal_next_LUT4_Z_3_B_LUT4_Z_B_TRELLIS_FF_Q.DI
    2.12 ns logic, 5.59 ns routing
 
+Armed-second compares
+---------------------
+
+A later pass removed the last failing control path. Every compare of an armed second
+now starts and ends at flip-flops. We register each compare against the
+values its operands take in the next cycle, and one flop
+(``seconds_moved``, set after a second event) picks the result that applies.
+The flags are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Compare it replaces
+     - Used in
+   * - ``held_passed``
+     - ``arm_held_data[30:0] <= seconds``
+     - refusal 5 and the held state, at an arm's apply
+   * - ``reached_now``
+     - ``armed_second <= seconds``
+     - ``issue``, outside a second event
+   * - ``reached_after_step``
+     - ``armed_before <= seconds``
+     - ``issue``, at a second event that steps the count
+   * - ``armed_by_value``
+     - ``armed_second <= seconds_value``
+     - ``issue``, at a second event that takes a ``SECONDS`` write
+
+Three more flops keep the operands ready. ``seconds_upcoming`` holds the value
+of the next second event (the written value, or ``seconds + 1``), so no
+compare sits behind the seconds incrementer, and ``seconds_next`` lost its
+incrementer as well. ``held_before`` holds the held second minus one, which
+``armed_before`` takes at the apply. ``held_apply`` is now a flop with the
+value of ``arm_held && !commit_busy``, because as a LUT it drove the select
+of the 63-bit multiplexer ahead of the compares and made the worst path of
+the third attempt below. ``ticks_plus_one`` is also a flop now, for the
+window marks.
+``arm_held_data`` is loaded on every arm, refused or not, since it is only
+read while ``arm_held`` is set.
+
+Behaviour at the unit's ports is the same in every cycle, with no exception.
+The unit testbench compares every port in every cycle with the model, and it
+passes with the RTL before and after the change. It gained a case that
+writes ``SECONDS`` while a change is armed, for the armed second itself, which
+is the only case that drives ``armed_by_value``. Simulation checks (under
+``ifndef SYNTHESIS``) compare each flag and each new flop with the
+expression it replaces in every cycle. Each check stopped the simulation on
+a broken copy, built in ``build/broken/timebase`` with the unit testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Result
+   * - ``held_apply`` taken from ``arm_held_n`` alone
+     - ``held_apply is 1 against arm_held and commit_busy``
+   * - ``seconds_upcoming`` stepped only with a write pending
+     - ``seconds_upcoming is 1 with seconds at 1``
+   * - ``held_next`` without the arm
+     - ``held_passed is 1 against the compare``
+   * - ``armed_next`` without the apply
+     - ``reached_now is 1 against the compare``
+   * - ``held_before`` without the decrement
+     - ``held_before is 0 against the held second``
+   * - ``ticks_plus_one`` not cleared before the grid starts
+     - ``ticks_plus_one is 2 with ticks at 0``
+   * - ``before_next`` without the apply
+     - ``reached_after_step is 1 against the compare``
+   * - ``value_next`` without the write
+     - ``armed_by_value is 0 against the compare``
+
+The attempts on the way, all at grade 7 on the same constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - 6741509
+     - only ``held_passed`` registered, with six compares (held word and
+       ``cmd_data`` against both values of ``seconds``)
+     - 123.21
+     - 
+     - 
+   * - b96181d
+     - and ``ticks_plus_one`` in a flop
+     - 118.88
+     - 123.58
+     - 118.84
+   * - 32f2dc9
+     - every compare registered, ``held_apply`` still a LUT
+     - 118.67
+     - 135.48
+     - 136.07
+   * - 5ef00b8
+     - ``held_apply`` and ``seconds_upcoming`` in flops
+     - 135.24
+     - 145.03
+     - 141.56
+
+The first two lost on paths that were short before (the tick incrementer
+into the acceptance zones, then the first-lock distance compare into the
+candidate enables), because the unit had grown by 400 LUT4 and placed
+differently. The seed 1 figures of 6741509 come from ``python3 flow/ooc.py
+--units control``, and the others from nextpnr at grade 7 on a netlist made
+by the same yosys command.
+
+The register file's write queue was checked too. It runs on ``ctl_clk``,
+which passes at 112.20 MHz against 66.5 MHz, and whose worst path is in a
+clock monitor's count synchronizer. The queue reaches ``dp_clk`` only across
+the bridge handshake, which holds the word steady (7.62 ns reported as a
+crossing). It was not changed.
+
+The figures below come from ``python3 flow/ooc.py --units control`` at commit
+fcbdb56 (seed 1), and seeds 2 and 3 from nextpnr at grade 7 on the netlist of
+that run. The "before" figures are those of commit cccdaeb above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - ``dp_clk`` at grade 8, seed 1 (MHz)
+     - 146.22
+     - 161.55
+   * - ``dp_clk`` at grade 7, seed 1 (MHz)
+     - 129.68
+     - 135.24
+   * - ``dp_clk`` at grade 7, seeds 2 and 3 (MHz)
+     - not run
+     - 145.03 and 141.56
+   * - LUT4
+     - 2,962
+     - 3,328
+   * - Flip-flops
+     - 1,900
+     - 1,964
+
+The unit grew because seven compares are now registered where four were
+combinational, and the three operand flops are 32 bits wide. The worst
+``dp_clk`` path at grade 7 is now in the PPS logic of the timebase, eight LUTs
+into a clock enable:
+
+::
+
+   clk-to-q  0.46  0.46 Source u_timebase.ticks_next_LUT4_Z_7_C_..._TRELLIS_FF_Q.Q
+      ...    (eight LUTs)
+      setup  0.00  7.39 Source u_timebase.u_pps_sync.sync_hold_LUT4_C_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1.CE
+   2.12 ns logic, 5.27 ns routing
+
 Transmit clock
 --------------
 
@@ -204,13 +358,21 @@ three port checks still had a reset term) and ``python3 -m pytest -q -m full
 tests/test_top.py -k pps_change`` (4,363 checks at ``SAMPLES = 64``, none
 failed).
 
+For the armed-second compares, these passed with the model unchanged: the
+``dbfn_timebase`` unit testbench at fcbdb56, and at 419dcea (fcbdb56 changes
+only layout and comments) ``make fourstate`` (221,805 checks, 0 unknown) and
+``python3 -m pytest -q tests/test_top.py -m "not full" -k "pps_change or
+pps_faults or partial_change or tone_noise or reset_datapath"`` (7 tests at
+``SAMPLES = 16``), and at fcbdb56 ``python3 -m pytest -q tests/test_top.py -m
+full -k "pps_change or pps_faults"`` (2 tests at ``SAMPLES = 64``).
+
 Not checked
 -----------
 
-* The control unit still misses 133 MHz at grade 7 (129.68 MHz).
-* One seed, each unit alone. The full device has not been placed with these
-  changes at either grade.
-* The four-state run itself was not run, only built.
+* Each unit alone. The full device has not been placed with these changes
+  at either grade.
+* The figures of the sections before "Armed-second compares" are from seed 1
+  only.
 * No unit testbench arms a change in the cycle in which the seconds count
-  steps, so the late refusal path is covered there only by the cases that arm
-  away from a step.
+  steps. The simulation checks hold the registered flags to their compares
+  in every cycle, but the cases that reach that cycle are not there.

@@ -136,9 +136,10 @@ Each item stays here until a run shows it fixed.
    133 MHz at grade 7 in the commit engine's allocator and check passes.
    With the bypass removed and the window check kept a cycle ahead
    (`make ooc` at commit cccdaeb, `runs/ooc_transmit_control`), the framers
-   reach 142.03 MHz, but the control unit still misses at 129.68 MHz, on the
-   31-bit compare of an armed second with the seconds count. The full device
-   has not been placed again since.
+   reach 142.03 MHz. With every compare of an armed second registered, the
+   control unit reaches 135.24 MHz (`python3 flow/ooc.py --units control` at
+   commit fcbdb56, same record). The full device has not been placed again
+   since.
 2. **Thin `dp_clk` margin at grade 8**: 0.8 % on the committed seed
    (100.80 MHz). The worst paths start at a block-marker flop that synthesis
    shares between the four weight lanes and at a receive FIFO level feeding
