@@ -232,6 +232,7 @@ module dbfn_timebase #(
   logic        relock_due;
   logic        seconds_pending;
   logic [31:0] seconds_value;
+  logic [31:0] seconds_upcoming;
 
   logic counting;
   logic wrap;
@@ -268,16 +269,13 @@ module dbfn_timebase #(
   assign missing_now  = check_now && !(accepted || accept || lock_now);
   assign relock_now   = missing_now && relock_due;
 
-  assign ticks_plus_one = ticks + 32'd1;
-  assign ticks_next     = (to_zero || !grid_running) ? 32'd0 : ticks_plus_one;
-  assign seconds_next = !grid_running   ? 32'd0
-                      : !second_event   ? seconds
-                      : seconds_pending ? seconds_value
-                      :                   seconds + 32'd1;
+  assign ticks_next   = (to_zero || !grid_running) ? 32'd0 : ticks_plus_one;
+  assign seconds_next = !grid_running ? 32'd0 : second_event ? seconds_upcoming : seconds;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       ticks              <= '0;
+      ticks_plus_one     <= 32'd1;
       seconds            <= '0;
       ticks_beyond       <= 1'b0;
       wrap_ahead         <= 1'b0;
@@ -285,6 +283,7 @@ module dbfn_timebase #(
       relock_due         <= 1'b0;
       seconds_pending    <= 1'b0;
       seconds_value      <= '0;
+      seconds_upcoming   <= 32'd1;
       locked             <= 1'b0;
       ever_locked        <= 1'b0;
       late_zone          <= 1'b0;
@@ -298,11 +297,12 @@ module dbfn_timebase #(
       pps_missing_pulse  <= 1'b0;
       pps_step_pulse     <= 1'b0;
     end else begin
-      ticks        <= ticks_next;
-      seconds      <= seconds_next;
-      ticks_beyond <= grid_running && ticks > period_last;
-      wrap_ahead   <= (to_zero || !grid_running) ? period_last == '0 : ticks_plus_one == period_last;
-      window_ahead <= (to_zero || !grid_running) ? window_one : ticks == window_early;
+      ticks          <= ticks_next;
+      ticks_plus_one <= (to_zero || !grid_running) ? 32'd1 : ticks_plus_one + 32'd1;
+      seconds        <= seconds_next;
+      ticks_beyond   <= grid_running && ticks > period_last;
+      wrap_ahead     <= (to_zero || !grid_running) ? period_last == '0 : ticks_plus_one == period_last;
+      window_ahead   <= (to_zero || !grid_running) ? window_one : ticks == window_early;
 
       // SECONDS write waits for the next second
       if (seconds_we) begin
@@ -311,6 +311,10 @@ module dbfn_timebase #(
       end else if (second_event) begin
         seconds_pending <= 1'b0;
       end
+
+      // Value of the next second event
+      if (seconds_we)                        seconds_upcoming <= cmd_data;
+      else if (grid_running && second_event) seconds_upcoming <= seconds_upcoming + 32'd1;
 
       // Acceptance zones around the wrap
       if (to_zero || !grid_running) begin
@@ -380,21 +384,6 @@ module dbfn_timebase #(
   logic [30:0] armed_second;
   logic [31:0] armed_before;
 
-  logic        due_next;
-  logic        reached_now;
-  logic        reached_after_step;
-  logic        reached_by_write;
-
-  assign reached_now        = {1'b0, armed_second} <= seconds;
-  assign reached_after_step = armed_before <= seconds;
-  assign reached_by_write   = {1'b0, armed_second} <= seconds_value;
-  assign due_next = arm_next_block
-                 || (second_event ? (seconds_pending ? reached_by_write : reached_after_step)
-                                  : reached_now);
-  // A disarm taken before the marker's cycle withdraws it. One that arrives
-  // with the marker finds grid_switch set and is refused.
-  assign issue    = state == ARMED && !cmd_disarm && block_next && due_next;
-
   logic [1:0]  state_n;
   logic [1:0]  state_next;
   logic [3:0]  refusal_n;
@@ -408,12 +397,68 @@ module dbfn_timebase #(
   logic        arm_apply;
   logic        held_apply;
 
-  assign held_apply = arm_held && !commit_busy;
+  // Armed-second compares
+  // Every compare is registered against the values its operands take in the
+  // next cycle, and seconds_moved picks the result for a cycle whose seconds
+  // count has just stepped or been set. No compare then waits on the seconds
+  // step or on the change decision. arm_held_data is loaded on every arm, also
+  // a refused one, because it is only read while arm_held is set.
+  logic [31:0] held_before;
+  logic [31:0] held_next;
+  logic [31:0] armed_next;
+  logic [31:0] before_next;
+  logic [31:0] value_next;
+  logic        seconds_moved;
+  logic        held_by_now;
+  logic        held_by_move;
+  logic        armed_by_now;
+  logic        armed_by_move;
+  logic        before_by_now;
+  logic        before_by_move;
+  logic        armed_by_value;
 
-  // Second already reached, for either source of the arm
+  assign held_next   = {1'b0, cmd_arm ? cmd_data[30:0] : arm_held_data[30:0]};
+  assign armed_next  = {1'b0, held_apply ? arm_held_data[30:0] : armed_second};
+  assign before_next = held_apply ? held_before : armed_before;
+  assign value_next  = seconds_we ? cmd_data : seconds_value;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      seconds_moved  <= 1'b0;
+      held_by_now    <= 1'b1;
+      held_by_move   <= 1'b1;
+      armed_by_now   <= 1'b1;
+      armed_by_move  <= 1'b1;
+      before_by_now  <= 1'b1;
+      before_by_move <= 1'b1;
+      armed_by_value <= 1'b1;
+    end else begin
+      seconds_moved  <= grid_running && second_event;
+      held_by_now    <= held_next <= seconds;
+      held_by_move   <= held_next <= seconds_upcoming;
+      armed_by_now   <= armed_next <= seconds;
+      armed_by_move  <= armed_next <= seconds_upcoming;
+      before_by_now  <= before_next <= seconds;
+      before_by_move <= before_next <= seconds_upcoming;
+      armed_by_value <= armed_next <= value_next;
+    end
+  end
+
   logic held_passed;
+  logic reached_now;
+  logic reached_after_step;
+  logic due_next;
 
-  assign held_passed = !arm_held_data[31] && {1'b0, arm_held_data[30:0]} <= seconds;
+  assign held_passed        = !arm_held_data[31] && (seconds_moved ? held_by_move : held_by_now);
+  assign reached_now        = seconds_moved ? armed_by_move : armed_by_now;
+  assign reached_after_step = seconds_moved ? before_by_move : before_by_now;
+  assign due_next = arm_next_block
+                 || (second_event ? (seconds_pending ? armed_by_value : reached_after_step)
+                                  : reached_now);
+
+  // A disarm taken before the marker's cycle withdraws it. One that arrives
+  // with the marker finds grid_switch set and is refused.
+  assign issue = state == ARMED && !cmd_disarm && block_next && due_next;
 
   always_comb begin
     state_n          = state;
@@ -455,9 +500,9 @@ module dbfn_timebase #(
     end
 
     if (cmd_arm) begin
+      arm_held_data_n = cmd_data;
       if (commit_busy_n || (state_n == COMMITTED && !held_apply)) begin
-        arm_held_n      = 1'b1;
-        arm_held_data_n = cmd_data;
+        arm_held_n = 1'b1;
       end else if (state_n == IDLE) begin
         refusal_n = 4'd7;
       end else begin
@@ -466,7 +511,7 @@ module dbfn_timebase #(
     end
 
     // The armed time is loaded on every arm, and only the state waits for the
-    // compare, so the compare and the decrement below run side by side.
+    // passed-second flag.
     if (arm_apply) begin
       arm_next_block_n = arm_held_data[31];
       armed_second_n   = arm_held_data[30:0];
@@ -485,9 +530,10 @@ module dbfn_timebase #(
   end
 
   // Arm of a second already passed
-  // The 31-bit compare settles late, so its outcome is laid over the rest of
-  // the cycle's decision. Its refusal overrides any other of that cycle, and
-  // the state stays as it was unless a disarm or a switch marker moves it.
+  // The flag is laid over the rest of the cycle's decision, so it feeds only
+  // the last LUT of state and refusal. Its refusal overrides any other of
+  // that cycle, and the state stays as it was unless a disarm or a switch
+  // marker moves it.
   logic apply_sets_state;
 
   assign apply_sets_state = arm_apply && !cmd_disarm && !grid_switch
@@ -505,6 +551,8 @@ module dbfn_timebase #(
       arm_next_block  <= 1'b0;
       armed_second    <= '0;
       armed_before    <= '0;
+      held_before     <= '1;
+      held_apply      <= 1'b0;
       commit_req      <= 1'b0;
       commit_sched_id <= '0;
     end else begin
@@ -512,10 +560,12 @@ module dbfn_timebase #(
       refusal        <= refusal_next;
       commit_busy    <= commit_busy_n;
       arm_held       <= arm_held_n;
+      held_apply     <= arm_held_n && !commit_busy_n;
       arm_held_data  <= arm_held_data_n;
       arm_next_block <= arm_next_block_n;
       armed_second   <= armed_second_n;
-      if (arm_apply) armed_before <= {1'b0, arm_held_data[30:0]} - 32'd1;
+      if (cmd_arm)   held_before  <= {1'b0, cmd_data[30:0]} - 32'd1;
+      if (arm_apply) armed_before <= held_before;
       commit_req     <= commit_req_n;
       if (commit_req_n) commit_sched_id <= cmd_data[7:0];
     end
@@ -549,6 +599,24 @@ module dbfn_timebase #(
         if (relock_due != (9'(missing_run) + 9'd1 >= 9'(cfg_pps_relock)))
           $error("timebase: relock_due is %b against the compare", relock_due);
       end
+
+      // Counts and armed-second flags, in every cycle
+      if (ticks_plus_one != ticks + 32'd1)
+        $error("timebase: ticks_plus_one is %0d with ticks at %0d", ticks_plus_one, ticks);
+      if (seconds_upcoming != (seconds_pending ? seconds_value : seconds + 32'd1))
+        $error("timebase: seconds_upcoming is %0d with seconds at %0d", seconds_upcoming, seconds);
+      if (held_apply != (arm_held && !commit_busy))
+        $error("timebase: held_apply is %b against arm_held and commit_busy", held_apply);
+      if (held_passed != (!arm_held_data[31] && {1'b0, arm_held_data[30:0]} <= seconds))
+        $error("timebase: held_passed is %b against the compare", held_passed);
+      if (held_before != {1'b0, arm_held_data[30:0]} - 32'd1)
+        $error("timebase: held_before is %0d against the held second", held_before);
+      if (reached_now != ({1'b0, armed_second} <= seconds))
+        $error("timebase: reached_now is %b against the compare", reached_now);
+      if (reached_after_step != (armed_before <= seconds))
+        $error("timebase: reached_after_step is %b against the compare", reached_after_step);
+      if (armed_by_value != ({1'b0, armed_second} <= seconds_value))
+        $error("timebase: armed_by_value is %b against the compare", armed_by_value);
     end
   end
 `endif
