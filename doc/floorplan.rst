@@ -113,10 +113,23 @@ RAMs, which row 22 (52) and the RAMs the lanes leave in rows 46 and 70 (28)
 hold. The placer puts the router, framers and spatial FFT there, near the
 output links, without a region.
 
-We tried regions for the receive links as well, beside their banks. The
-static placer did not finish legalising them, because synthesis shares a few
-flops between the two links, which then belong to both regions' nets. They
-are left out.
+A region is given by cell name (``g_front[L]``), and two rules keep it
+legal. Yosys names a cell after a net it drives, and that net can belong to
+another lane, so a named cell moves to the region that most of its placed
+neighbours are in (wide nets such as clocks, resets and enables are not
+counted). A cluster that the placer moves as one piece (a carry chain, a
+distributed RAM, or a LUT with the flop it feeds) takes the region of its
+named cells, and gets none where they disagree. Without the cluster rule the
+static placer never finished legalising.
+
+We also tried regions for the receive links beside their banks, and for each
+weight lane in a quarter of the top band beside multiplier row 10 and RAM row
+22. The receive regions did not legalise before the cluster rule, and were
+not tried again. The weight regions legalised with it, but cells of one
+weight lane that synthesis had named after another lane's nets were pulled
+to the wrong quarter, and grade 7 fell to 86 to 96 MHz on the SECDED decode
+of the weight table's port B. Both are left out, so the weight lanes, the
+spatial FFT, the router and the framers are placed freely.
 
 Copies kept per lane
 --------------------

@@ -259,6 +259,10 @@ module dbfn_router_writer #(
   logic        inj_pending;
   logic [7:0]  inj_group, inj_group_next;
   logic [63:0] inj_flip;
+  logic [15:0] inj_lane_flip;
+
+  assign inj_lane_flip = (inj_first < 6'd16 ? 16'd1 << inj_first[3:0] : 16'd0)
+                         ^ (inj_two && inj_second < 6'd16 ? 16'd1 << inj_second[3:0] : 16'd0);
   logic        scrub_run, scrub_ready;
   logic [7:0]  scrub_group;
   logic [5:0]  scrub_timer;
@@ -311,9 +315,7 @@ module dbfn_router_writer #(
       if (inj_we) begin
         inj_pending <= 1'b1;
         inj_group   <= inj_group_next;
-        inj_flip    <= 64'((inj_first < 6'd16 ? 16'(1) << inj_first[3:0] : 16'h0)
-                         ^ (inj_two && inj_second < 6'd16 ? 16'(1) << inj_second[3:0] : 16'h0))
-                       << (16 * inj_slice[9:8]);
+        inj_flip    <= 64'(inj_lane_flip) << (16 * inj_slice[9:8]);
       end else if (inj_hit) begin
         inj_pending <= 1'b0;
         wb_en       <= 1'b1;
