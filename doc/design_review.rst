@@ -12,7 +12,12 @@ retimed router scrubbers and fetch, the timebase window and relock flags kept
 a cycle ahead, the receive FIFO's empty flag from the Gray codes and the
 registered deskew matches, eye results and alarm edges) were reviewed after
 their RTL was written. That review found no fault that it could show with a
-failing case, so it added no row. Each fault below was shown with a worked
+failing case, so it added no row. It did not cover the later grade 7 changes
+(the per-lane flop copies and lane regions, the weight lane's position and
+half registered from its inputs, the receive core's registered zero-frame
+record, and the second and third passes over the router's scrubbers and
+commit engine and over the timebase's armed-second compares), which rest on
+their unit comparisons and the top-level cases alone. Each fault below was shown with a worked
 case. The table gives the case, its severity, the fix taken into the
 specification, and the test or run that covers it. The status column says
 whether that test exists and passes at the commit named in the README. A row
