@@ -12,7 +12,17 @@ retimed router scrubbers and fetch, the timebase window and relock flags kept
 a cycle ahead, the receive FIFO's empty flag from the Gray codes and the
 registered deskew matches, eye results and alarm edges) were reviewed after
 their RTL was written. That review found no fault that it could show with a
-failing case, so it added no row. Each fault below was shown with a worked
+failing case, so it added no row. The later grade 7 changes were also
+reviewed after their RTL: the router's second and third passes on its
+scrubbers and commit engine, the registered armed-second compares of the
+timebase, the weight lanes' own position and half registers, the receive
+core's registered zero-frame record and the kept flops of the synthesis
+script. Each was worked through against the logic it replaced, including a
+SECONDS write or a PPS in the cycle of an arm, a refused arm followed by a
+good one, a disarm and a commit while armed, the seconds wrap at 2**32 and a
+flag write landing during a scrub visit. In every case the new logic gives the
+outputs of the logic it replaced, cycle for cycle, and the one fault found is
+in the netlist check (row DR-37). Each fault below was shown with a worked
 case. The table gives the case, its severity, the fix taken into the
 specification, and the test or run that covers it. The status column says
 whether that test exists and passes at the commit named in the README. A row
@@ -435,3 +445,22 @@ that is not built is also in the README's known issues.
      - ``tb/unit/dbfn_rx_link``: requests arriving 7 and 5 cycles before the
        read of block 10's first sample
      - passes at unit level (block 10 zeroed at 7, block 11 at 5)
+   * - DR-37
+     - ``flow/netlist_smoke.sh`` runs its own ``synth_ecp5`` without the two
+       keep steps of ``flow/synth.tcl``, so the smoke test simulates a
+       netlist other than the one that is placed and routed. At
+       ``SAMPLES = 16`` the keep steps mark 1,144 flop cells of the RTL
+       (every flop of the front and weight lanes and every flop driving a
+       ``keep`` wire), and the netlist has 30,052 flops with them against
+       28,621 without.
+     - low
+     - The smoke script is to run every step of ``flow/synth.tcl`` before
+       ``synth_ecp5``. The script is not changed yet, since the kept netlist
+       already passes the smoke case when it is simulated.
+     - ``tests/flow/test_netlist_smoke.py``: the smoke script against the
+       steps of ``flow/synth.tcl``, an expected failure (strict), with a
+       fixed copy that passes and a copy missing one step that fails
+     - fails as expected (known issue 17); a copy of the smoke script with
+       the two keep steps added passes all 969 checks of ``tone_noise``
+       (960 packets among them), so the kept flops change nothing this case
+       reaches
