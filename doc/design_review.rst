@@ -454,13 +454,9 @@ that is not built is also in the README's known issues.
        ``keep`` wire), and the netlist has 30,052 flops with them against
        28,621 without.
      - low
-     - The smoke script is to run every step of ``flow/synth.tcl`` before
-       ``synth_ecp5``. The script is not changed yet, since the kept netlist
-       already passes the smoke case when it is simulated.
+     - The smoke script synthesizes with ``flow/synth.tcl`` itself, which
+       writes a Verilog netlist beside the JSON when asked.
      - ``tests/flow/test_netlist_smoke.py``: the smoke script against the
-       steps of ``flow/synth.tcl``, an expected failure (strict), with a
-       fixed copy that passes and a copy missing one step that fails
-     - fails as expected (known issue 17); a copy of the smoke script with
-       the two keep steps added passes all 969 checks of ``tone_noise``
-       (960 packets among them), so the kept flops change nothing this case
-       reaches
+       steps of ``flow/synth.tcl``, with a copy that runs its own yosys and
+       misses a step, which fails
+     - passes; the smoke run on the kept netlist is in the README

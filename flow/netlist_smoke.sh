@@ -6,10 +6,10 @@ out=build/netlist
 mkdir -p $out
 datdir=$(yosys-config --datdir)
 
-# Netlist
+# Netlist, by the same synthesis script as the placed design
 rtl="$(echo $(ls rtl/*_pkg.sv) $(ls rtl/*.sv | grep -v _pkg))"
-TMPDIR=/tmp yosys -q -l $out/yosys.log -p "read_slang --empty-blackboxes -D SYNTHESIS -v $datdir/ecp5/cells_bb.v $rtl \
-  --top dbfn_top -G SAMPLES=16; synth_ecp5 -top dbfn_top -nowidelut; write_verilog -noattr $out/dbfn_top_16.v"
+CELLS_BB=$datdir/ecp5/cells_bb.v RTL="$rtl" SAMPLES=16 OUT=$out/dbfn_top_16.json VERILOG=$out/dbfn_top_16.v \
+  TMPDIR=/tmp yosys -q -l $out/yosys.log -c flow/synth.tcl > /dev/null
 
 # Cell models
 # The DP16KD that yosys ships has parameters and no behaviour, so every block RAM

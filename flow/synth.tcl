@@ -20,3 +20,8 @@ yosys setattr -set keep 1 t:$*dff* n:*g_front* n:*g_weight* %u %i
 # Flat netlist for nextpnr, hierarchy names kept for the floorplan view
 synth_ecp5 -top dbfn_top -nowidelut -json $::env(OUT)
 tee -o [file rootname $::env(OUT)].stat stat
+
+# Verilog netlist for the netlist smoke test, when asked for
+if {[info exists ::env(VERILOG)]} {
+    write_verilog -noattr $::env(VERILOG)
+}

@@ -3,8 +3,6 @@
 import os
 import re
 
-import pytest
-
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 SYNTH = os.path.join(ROOT, "flow", "synth.tcl")
 SMOKE = os.path.join(ROOT, "flow", "netlist_smoke.sh")
@@ -46,30 +44,27 @@ def missing_from_smoke(tcl, script):
     return [command for command in synth_commands(tcl) if command not in commands]
 
 
-# Known miss: the smoke script runs its own synth_ecp5 without the keep
-# attributes that flow/synth.tcl puts on the lane and copy flops.
-SMOKE_MISS = pytest.mark.xfail(strict=True, reason="the smoke netlist is synthesized without the keep steps")
-
-
-@SMOKE_MISS
 def test_smoke_netlist_runs_every_synthesis_step():
     missing = missing_from_smoke(open(SYNTH).read(), open(SMOKE).read())
     assert not missing, "synthesis steps missing from the netlist smoke test: %s" % missing
 
 
+# A smoke script with its own yosys run, as it was before it used flow/synth.tcl
+OWN_RUN = 'yosys -q -p "read_slang rtl/a.sv --top dbfn_top; synth_ecp5 -top dbfn_top; write_verilog x.v"\n'
+
+
 def test_smoke_copy_with_the_synthesis_steps_passes():
     tcl = open(SYNTH).read()
-    script = open(SMOKE).read()
     steps = "; ".join(command.replace("$", "\\$") for command in synth_commands(tcl))
-    fixed = script.replace("; synth_ecp5", "; %s; synth_ecp5" % steps, 1)
+    fixed = OWN_RUN.replace("; synth_ecp5", "; %s; synth_ecp5" % steps, 1)
     assert synth_commands(tcl), "flow/synth.tcl has no step before synth_ecp5"
     assert missing_from_smoke(tcl, fixed) == []
 
 
 def test_smoke_copy_missing_one_step_fails():
     tcl = open(SYNTH).read()
-    script = open(SMOKE).read()
     commands = synth_commands(tcl)
     steps = "; ".join(command.replace("$", "\\$") for command in commands[:-1])
-    broken = script.replace("; synth_ecp5", "; %s; synth_ecp5" % steps, 1)
+    broken = OWN_RUN.replace("; synth_ecp5", "; %s; synth_ecp5" % steps, 1)
     assert missing_from_smoke(tcl, broken) == [commands[-1]]
+    assert missing_from_smoke(tcl, OWN_RUN) == commands

@@ -46,8 +46,7 @@ and checks that each planted fault of `flow/mutations.tsv` is caught. It took
 expected, but the whole target has not been timed again. It skips one model
 test, the isolation run over all 64 subband centres at product length, which
 `python3 -m pytest -m full tests/model` runs, and it counts the three strict
-expected failures of known issue 6, the strict expected failure of known
-issue 17 and the three expected failures of the receive-link unit testbench
+expected failures of known issue 6 and the three expected failures of the receive-link unit testbench
 (known issue 7) as expected.
 
 Full-size runs are outside continuous integration:
@@ -257,14 +256,3 @@ Each item stays here until a run shows it fixed.
     unit's fabric phase detector reaches 264.34 MHz on `link_eclk` against 266
     after the transmit FIFO change moved its placement. `tx_link_clk` meets
     150 MHz (199.72).
-17. **The netlist smoke test does not simulate the routed netlist.**
-    `flow/netlist_smoke.sh` synthesizes on its own and leaves out the keep
-    steps of `flow/synth.tcl`, so 1,431 of the flops kept for placement are
-    merged or removed in the netlist it simulates (28,621 flops at
-    `SAMPLES = 16` against 30,052).
-    `tests/flow/test_netlist_smoke.py::test_smoke_netlist_runs_every_synthesis_step`
-    is an expected failure (`xfail`, strict) until the script runs every step
-    of `flow/synth.tcl` (design review row DR-37).
-    A copy of the script with the keep steps added passes the smoke case (all
-    969 checks of `tone_noise`, 960 packets among them), but it is not part of
-    any target.
