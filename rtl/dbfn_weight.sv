@@ -59,7 +59,7 @@ module dbfn_weight
   // cycle, so the collision check is waived to let yosys map the DP16KD pair.
   (* no_rw_check *) logic [WIDTH-1:0] table_mem [512];
   logic             a_we;
-  logic [8:0]       a_addr;
+  (* keep *) logic [8:0] a_addr;
   logic [WIDTH-1:0] a_wdata, a_rdata;
   logic             b_we;
   logic [8:0]       b_addr;
@@ -84,7 +84,7 @@ module dbfn_weight
   // route across the die to every lane's memory address.
   (* keep *) logic [8:0] clear_count;
   (* keep *) logic       clearing;
-  logic                  clearing_shadow;
+  (* keep *) logic       clearing_shadow;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) clear_count <= '0;
@@ -96,7 +96,18 @@ module dbfn_weight
     else if (clear_count == 9'd383) clearing <= 1'b0;
   end
 
-  assign clearing_shadow = clearing && !clear_count[8] && !clear_count[7];
+  // Clear state of the next cycle, for the registered port A address
+  logic [8:0] clear_count_next;
+  logic       clearing_next, clearing_shadow_next;
+
+  assign clear_count_next = clearing ? clear_count + 9'd1 : clear_count;
+  assign clearing_next = clearing && clear_count != 9'd383;
+  assign clearing_shadow_next = clearing_next && !clear_count_next[8] && !clear_count_next[7];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) clearing_shadow <= 1'b1;
+    else     clearing_shadow <= clearing_shadow_next;
+  end
 
   // Input registers and sample position
   // Position, switch and half are registered from the inputs, one cycle ahead
@@ -142,13 +153,48 @@ module dbfn_weight
   end
 
   // Port A
+  // The address is registered from the next cycle's clear, position and half,
+  // so both the memory and the scrubber's address check take it from a flop.
+  logic [7:0] position_next;
+  logic       half_next;
+  logic [8:0] a_addr_next;
+
+  assign position_next = in_frame ? 8'd0 : position + 8'd1;
+  assign half_next = half_now ^ (in_block && in_switch);
+
   always_comb begin
-    a_we = clearing;
-    a_wdata = UNITY_WORD;
-    if (clearing_shadow) a_addr = {2'b10, clear_count[6:0]};
-    else if (clearing) a_addr = {1'b0, clear_count[7:0] - 8'd128};
-    else a_addr = {half_now, position[1:0], position[7:2]};
+    if (clearing_shadow_next) a_addr_next = {2'b10, clear_count_next[6:0]};
+    else if (clearing_next) a_addr_next = {1'b0, clear_count_next[7:0] - 8'd128};
+    else a_addr_next = {half_next, position_next[1:0], position_next[7:2]};
   end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) a_addr <= 9'h100;
+    else     a_addr <= a_addr_next;
+  end
+
+  assign a_we = clearing;
+  assign a_wdata = UNITY_WORD;
+
+`ifndef SYNTHESIS
+  logic [8:0] a_addr_check;
+
+  always_comb begin
+    if (clearing_shadow) a_addr_check = {2'b10, clear_count[6:0]};
+    else if (clearing) a_addr_check = {1'b0, clear_count[7:0] - 8'd128};
+    else a_addr_check = {half_now, position[1:0], position[7:2]};
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+    end else begin
+      if (a_addr != a_addr_check)
+        $error("weight lane %0d: registered port A address %h, expected %h", LANE, a_addr, a_addr_check);
+      if (clearing_shadow != (clearing && !clear_count[8] && !clear_count[7]))
+        $error("weight lane %0d: registered shadow clear flag wrong", LANE);
+    end
+  end
+`endif
 
   // Weight decode, uncorrectable reads as zero
   logic [WIDTH-1:0]   a_raw;
