@@ -56,6 +56,16 @@ end a region around its own multiplier and RAM rows (``doc/floorplan.rst``).
      - 7, 1 / 7, 2 / 7, 4 / 8, 1 / 8, 2
      - 110.64 / 98.55 / 102.45 / 126.20 / 114.19
      - seed 2: weight lane 1 ``clear_count`` into its table address (2 endpoints, -0.147 ns)
+   * - 41b46fe, the same RTL with one injection mask rewritten (``make full``, stopped)
+     - four lanes, both rules
+     - 7, 1 / 7, 4 / 8, 1
+     - 93.48 / 97.82 / 112.02
+     - seed 1: weight lane 3 ``position`` and lane 1 ``clear_count`` into their table address and write enable (-0.697 ns), the router's commit engine and the timebase's grid start; seed 4: the timebase's grid start (-0.223 ns)
+   * - 1a72af8, weight port A address and shadow clear flag registered
+     - four lanes, both rules
+     - 7, 1 / 7, 3 / 7, 5 / 8, 1 / 8, 2 / 8, 4
+     - 105.04 / 107.15 / 103.77 / 111.59 / 114.60 / 120.53
+     - none failing
 
 Three tries did not finish and were stopped. Regions without the lane copies
 never legalised (the static placer stayed in its strict legaliser, and the
@@ -68,9 +78,15 @@ lane regions was stopped at a placement estimate of 78.72 MHz, against 93.82
 for the static placer on the same netlist.
 
 The placer's wire length after legalising fell from 391,532 without regions
-to 297,752 with the lane regions (grade 7, seed 1). The release runs of
-commit 41b46fe, whose RTL differs from 7da90da only in how one injection mask
-is written, are in ``runs/pnr_grade7`` and ``runs/pnr_grade8``.
+to 297,752 with the lane regions (grade 7, seed 1).
 
-Not checked: the seeds missing from the table, the weight regions on more than
+The weight lanes have no region, and their table address was the path that
+failed most often: 7856b3e seed 2, 7da90da seed 2 and 41b46fe seed 1. A
+one-line rewrite of the injection mask in 41b46fe was enough to move the
+placement from 110.64 to 93.48 MHz on seed 1, so we registered the weight
+lane's port A address and shadow clear flag from the next cycle's state
+(1a72af8), after which every seed tried met at both grades. The release runs
+of 1a72af8 are in ``runs/pnr_grade7`` and ``runs/pnr_grade8``.
+
+Not checked: the seeds missing from the table (the runs of 1a72af8 on grade 7 seeds 2, 4 and 6 and grade 8 seed 3 were stopped unfinished to start the release), the weight regions on more than
 two seeds, and the receive regions with the cluster rule.
