@@ -162,3 +162,25 @@ Not checked
 * The ``no_rw_check`` runs were made on a copy of the RTL that is not
   committed. Whether each memory can really see a collision was not checked
   beyond the framer's halves.
+
+Release 2.0
+-----------
+
+``make ooc`` ran again inside ``make full`` on a clean clone of commit
+1a72af8, the release 2.0 commit, seed 1 (``ooc_grade7_release2.txt`` has the
+table as printed). Every unit meets its targets at grade 7 but two:
+
+* The router reaches 112.28 MHz at grade 7 and 117.88 MHz at grade 8. Its
+  worst path is a bank EBR output to the register that takes it, 5.05 ns in
+  the block and 3.86 ns of routing from (71,46) to (31,17). The router
+  passes at 129.38, 136.18 and 135.35 MHz on seeds 1 to 3 at commit 9dc1fd7
+  (``runs/ooc_router``), and a one-line rewrite of an injection mask since
+  then was enough to move this placement. The cause is the unregistered EBR
+  output, so the next step is the block's own output register, with the
+  fetch a cycle earlier, or a region that keeps each bank's read registers
+  beside its RAMs.
+* The receive link reaches 143.04 MHz on ``adc_clk`` against the 150 MHz that
+  ``flow/ooc.py`` asks of this clock (``runs/ooc_link_clocks``), in the
+  deskew sweep sequencer.
+
+In the whole device neither path fails at grade 7 (``runs/pnr_grade7``).
