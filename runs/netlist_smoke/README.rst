@@ -2,7 +2,7 @@ Smoke test on the synthesized netlist
 =====================================
 
 ``make netlist-smoke`` synthesizes the short-frame build (``SAMPLES = 16``)
-with ``synth_ecp5``, writes the flat netlist, and runs the top-level testbench
+with ``flow/synth.tcl``, the script of the placed design, writes the flat netlist, and runs the top-level testbench
 on it under Verilator with yosys's shipped cell models (read in place as a
 library), the primitive models of ``tb/primitives`` and the netlist models of
 ``tb/netlist``. The script stops if any cell type of the netlist has no
@@ -26,6 +26,11 @@ simulation model.
      - 969 passed, 0 failed, the same count as the RTL run of that commit
        (with the links' training after the board reset)
      - 51 s of simulation on the netlist, the synthesis before it not timed
+   * - release 2.0, ``make full`` on a clean clone of commit 1a72af8, the
+       netlist now synthesized by ``flow/synth.tcl`` with the kept lane flops
+       (design review row DR-37)
+     - 969 passed, 0 failed, the same count as the RTL run
+     - not timed alone (it ran beside the other release runs)
 
 Cause
 -----
