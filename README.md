@@ -35,32 +35,31 @@ The one test command is
 
 which `.ci/run` calls after installing whatever is missing. It lints the RTL
 with Verilator and Yosys (`read_slang`), runs the model and flow tests, the 19
-unit testbenches, the top-level testbench on all 27 cases at the short-frame
+unit testbenches, the top-level testbench on all 30 cases at the short-frame
 build (`SAMPLES = 16`) against the model (the three output-link reset cases at
 two transmit divider seeds), the short four-state run under Icarus 13,
 synthesizes the whole product (`SAMPLES = 64`) with `synth_ecp5`, checks the
 pin plan against the package database, packs the design with nextpnr-ecp5,
 and checks that each planted fault of `flow/mutations.tsv` is caught. It took
-16 min 7 s at commit 31ab7f8. The four-state run has since grown from about
-1 min 40 s to about 4 min 9 s on this machine, so about 18 to 19 minutes are
-expected, but the whole target has not been timed again. It skips one model
-test, the isolation run over all 64 subband centres at product length, which
+19 min 54 s on a clean clone of commit 1a72af8 with an empty HOME, while
+the release runs shared the machine. It skips one model test, the isolation
+run over all 64 subband centres at product length, which
 `python3 -m pytest -m full tests/model` runs, and it counts the three strict
-expected failures of known issue 6 and the three expected failures of the receive-link unit testbench
-(known issue 7) as expected.
+expected failures of known issue 6 and the three expected failures of the
+receive-link unit testbench (known issue 7) as expected.
 
 Full-size runs are outside continuous integration:
 
 | Target | What it does |
 | --- | --- |
-| `make pnr` | place and route on speed grade 8, committed seed 1 and seeds 2 to 4 side by side, hold and routed crossing bounds of every seed, bitstream of seed 1, record in `runs/pnr_grade8` (`SPEED=7` for grade 7) |
+| `make pnr` | place and route on speed grade 8 with the lane regions of `flow/floorplan.py`, committed seed 1 and seeds 2 to 4 side by side, hold, the phase detector's captures and the routed crossing bounds of every seed, every failing `dp_clk` endpoint (`flow/endpoints.py`), bitstream of seed 1, record in `runs/pnr_grade8` (`SPEED=7` for grade 7) |
 | `make full-tb` | top-level testbench at `SAMPLES = 64` on every case, with the isolation figures and the payload, wire and ADC rates from the pins |
 | `make coverage` | line coverage of the RTL by the short-frame cases |
 | `make netlist-smoke` | top-level testbench on the synthesized short-frame netlist |
 | `make ooc` | each top-level unit alone, out of context, at grades 8 and 7 against a third over each clock (150 MHz for `adc_clk` and `tx_link_clk`), table in `build/ooc/summary.txt`, fails on a grade 7 miss (`runs/ooc_grade7`, `runs/ooc_link_clocks`) |
 | `make fourstate` | short four-state run of the top level under Icarus 13, after a run with planted unknowns that must fail (also in `make test`) |
 | `make fourstate-long` | the same with both ADC links trained and joined, the ADC link resets, a stopped ADC clock and a board reset in data traffic |
-| `make full` | every run above, grade 7, the edge-clock probes and the model's isolation figures, each run even when another fails |
+| `make full` | every run above, grade 7, the edge-clock probes and the model's isolation figures, each run even when another fails (the release ran `make synth` and then `make -j10 full`) |
 
 The tools are Yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11, Verilator 5.046
 and Icarus Verilog 13, Python 3 with NumPy and pytest. `build/` holds every
@@ -68,92 +67,100 @@ generated file and is never committed.
 
 ## Status
 
-Release 1.0, the complete grade 8 product, was made from commit d77bea0: its
-full-size runs come from `make full` on a clean clone of that commit, and its
-short-frame runs from `make test` at the same commit. Later commits add
-documents, run records, the tests of `tests/cases/deskew_offset_range.json`
-and `tb/unit/dbfn_delayf`, the top-level deskew cases `deskew_override`,
-`deskew_requests` and `deskew_board_reset` with the model's support for them,
-and one RTL change: each deskew alarm now sets `IRQ_STATUS` bit 6 on its own
-rise (design review row DR-23). The release figures below were not run again
-after it, except where a row names a later commit.Commit 3ba3890 changes the register bridge, so that a write made during a
-datapath reset waits until the tables are cleared and then lands. Commits are
-those of this repository's main branch. `make full` exits non-zero only
-because grade 7 misses (known issue 1).
+Release 2.0, the complete product closed on speed grade 7 as well as on grade
+8 from one source, was made from commit 1a72af8. Its full-size runs come from
+`make full` on a clean clone of that commit (`make synth`, then
+`make -j10 full`, 28 minutes), and its short-frame runs from `.ci/run` on a
+clean clone of the same commit. Release 1.0, the grade 8 product, was made
+from commit d77bea0 in the same way, and its figures stay in the last column.
+Later commits change documents and run records only. Commits are those of
+this repository's main branch. `make full` exits non-zero only because
+`make ooc` reports two units short of their out-of-context targets (known
+issue 1).
 
-| Item | Target | Result | Run |
+No pipeline stage that moves packet timing was added for grade 7: every
+retimed path computes its register a cycle ahead from the state of the cycle
+before, and the sample-to-packet latency and the pin time of every slot are
+those of release 1.0.
+
+| Item | Target | Release 2.0, commit 1a72af8 | Release 1.0, commit d77bea0 |
 | --- | --- | --- | --- |
-| Packets against the model, short frames | every packet of both links | all 23 cases match bit for bit, the three output-link reset cases at two transmit divider seeds (one needing a divider slip, one not), and a planted mismatch and a planted rate shortfall are caught | `make test`, commit d77bea0 (`deskew_offset_range` at a later commit) |
-| Packets against the model, product size | every packet of both links | the same 23 cases match bit for bit, including 256 slices on both links | `make full`, commit d77bea0 |
-| Rates at the pins, 256 slices | 2.4 Gb/s of samples on 3.2 Gb/s of wire, 6.4 Gb/s of ADC input | 2.4000, 3.2000 and 6.4000 Gb/s (`full_schedule`) | `make full`, commit d77bea0 |
-| Isolation in the model | non-adjacent 50 dB, adjacent 40 dB, other beams 30 dB | 67.45, 71.68, 70.76 dB (worst of four tones, 16 blocks, `SAMPLES = 64`) | `make full` (`isolation`), commit d77bea0 |
-| Isolation in the RTL, from the packets at the pins | the same | 72.54, 74.53, 72.46 dB at `SAMPLES = 64`; 71.80, 73.82, 72.32 dB at 16 | `make full` and `make test`, commit d77bea0 |
-| Tone landing | predicted beam and subband | met in the model (8 tones) and in the RTL (tone cases) | `tests/model/test_landing.py`, `make test` |
-| Latency, slot 127 at the largest coarse delay | below 500 us, the same after every reset | 346.76 us (`P` = 173.8775 us measured on every packet); every packet of every case leaves at the same offset from its slot's grid cycle, after board, datapath, ADC link and output-link resets and on both divider phases | `make full`, commit d77bea0 |
-| Per-pair deskew | leads of 400 to 2,775 ps per pair covered, an alarm and the link kept out beyond it | leads spread across the range on every pair with drift, a retrain in mid-traffic, tracking of a 16-tap drift and a lead outside the range (alarm, link out and flagged) match the model at both sizes; unit tests of the review rows DR-16 to DR-30 pass but for one cut-eye width (known issue 7); offsets written over SPI with override, train requests with hold 0, during a link start and with the clock stopped, a clock stop in the data sweep, and a board reset after the taps have moved match at both sizes | `make full` and `make test`, commit d77bea0; `deskew_override`, `deskew_requests` and `deskew_board_reset` at commit 05c0373 (verification document, section on offsets written over SPI) |
-| Each domain reset alone in mid-traffic | the specification's behaviour, other domains untouched | control, datapath, ADC link 0 and 1, output link 0 and 1, both output links and SPI: each matches the model, with an access right after the reset | `make test` and `make full`, commit d77bea0 |
-| Datapath resets with other requests | the specification's behaviour | datapath resets at three SPI phases (one moving the new origin by a reference edge), with the control bit in the same write or in the hold, with output-link, both-links and ADC requests in the hold, shadow writes arriving in the last cycles of the hold, in its first cycle after and while the tables are cleared, and a second both-links reset while both links are silent: each matches the model at both sizes, with every new origin and the clock pairs checked at the pins | `python3 -m pytest tests/test_top.py`, with and without `-m full`, commit 3ba3890 |
-| Timing, speed grade 8 | every clock and hold met on the committed seed and at least one of three others | met on all four seeds: `dp_clk` 100.80, 104.07, 107.56, 103.03 MHz, every other clock with 30 % or more to spare; no hold violation reported (the hold probe shows the check runs); every routed crossing within its bound; the bitstream packs | `make full` (`pnr`), commit d77bea0, `runs/pnr_grade8` |
-| Timing, speed grade 7 | the same, for release two | missed: `dp_clk` 89.48, 95.92, 91.31, 93.84 MHz | `make full` (`pnr7`), commit d77bea0, `runs/pnr_grade7` |
-| Resources | the device | 33,063 logic cells (40 %), 19,419 LUT4, 29,675 flip-flops, 119 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 7 global clocks, 1 PLL, 3 CLKDIVF, 1 ECLKBRIDGECS | `make full`, commit d77bea0 |
-| Line coverage of the RTL by the short-frame cases | 90 % | 95.0 % | `make full` (`coverage`), commit d77bea0, `runs/coverage` |
-| Smoke test on the synthesized netlist | passes | `tone_noise` passes, 969 checks, as on the RTL | `make full` (`netlist-smoke`), commit d77bea0, `runs/netlist_smoke` |
-| Four-state run | no unknown control output after reset | no unknown value through and after the board, output-link, both-links, control, SPI, datapath and loss-of-lock resets, with PPS edges and data packets (221,805 checks over 557.4 us), nor with the ADC link resets, a stopped ADC clock and joined links added (462,805 checks over 1,161.2 us); every planted unknown reported | `make fourstate` (in `make test`) and `make fourstate-long` (in `make full`), commit 492393d |
-| Planted faults | each caught | 4 rows drawn by `flow/mutation.py` (one in the constraints), all 4 caught | `make test`, commit d77bea0 |
-| CI | about 20 minutes | 16 min 7 s with an empty HOME, exit 0 | `.ci/run` on a clean clone of commit 31ab7f8 |
+| Packets against the model, short frames | every packet of both links | all 30 cases match bit for bit, the three output-link reset cases at two transmit divider seeds (one needing a divider slip, one not), and a planted mismatch and a planted rate shortfall are caught (`.ci/run`) | 23 cases |
+| Packets against the model, product size | every packet of both links | the same 30 cases match bit for bit, including 256 slices on both links (`make full`, `full-tb`) | 23 cases |
+| Rates at the pins, 256 slices | 2.4 Gb/s of samples on 3.2 Gb/s of wire, 6.4 Gb/s of ADC input | 2.4000, 3.2000 and 6.4000 Gb/s (`full_schedule`, `make full`) | the same |
+| Isolation in the model | non-adjacent 50 dB, adjacent 40 dB, other beams 30 dB | 67.45, 71.68, 70.76 dB (worst of four tones, 16 blocks, `SAMPLES = 64`, `make full`) | the same |
+| Isolation in the RTL, from the packets at the pins | the same | 72.54, 74.53, 72.46 dB at `SAMPLES = 64` (`make full`) | the same, and 71.80, 73.82, 72.32 dB at 16 |
+| Tone landing | predicted beam and subband | met in the model (8 tones) and in the RTL (tone cases) | the same |
+| Latency, slot 127 at the largest coarse delay | below 500 us, the same after every reset | 346.76 us (`P` = 173.8775 us measured on every packet of `full_schedule` at `SAMPLES = 64`); every packet of every case leaves at the same offset from its slot's grid cycle, after every reset and on both divider phases (`make full`) | the same |
+| Per-pair deskew | leads of 400 to 2,775 ps per pair covered, an alarm and the link kept out beyond it | leads spread across the range on every pair with drift, a retrain in mid-traffic, tracking of a 16-tap drift and a lead outside the range; offsets written over SPI with override, train requests with hold 0, during a link start and with the clock stopped, a clock stop in the data sweep, and a board reset after the taps have moved: all match at both sizes; unit tests of DR-16 to DR-30 pass but for one cut-eye width (known issue 7) | the first four only |
+| Each domain reset alone in mid-traffic | the specification's behaviour, other domains untouched | control, datapath, ADC link 0 and 1, output link 0 and 1, both output links and SPI: each matches the model at both sizes, with an access right after the reset | the same |
+| Datapath resets with other requests | the specification's behaviour | datapath resets at three SPI phases (one moving the new origin by a reference edge), with the control bit in the same write or in the hold, with output-link, both-links and ADC requests in the hold, shadow writes in the last cycles of the hold, in its first cycle after and while the tables are cleared (each lands), and a second both-links reset: each matches the model at both sizes, with every new origin and the clock pairs checked at the pins | not run; a shadow write at the end of the hold was dropped |
+| Errors | each counted and flagged as specified | single and double errors in all three tables, with exact `ECC_COUNTS`, `ECC_LAST` and lost slots, at both sizes (`ecc_inject`, `ecc_weight_read`) | the write map only at the top level |
+| Timing, speed grade 7 | every clock and hold met on the committed seed and at least one of three others | met on all four seeds: `dp_clk` 105.04, 105.93, 107.15, 102.26 MHz (5.0 % on the committed seed, 2.3 % on seed 4, known issue 2), every other clock with 17 % or more; no hold violation reported; the phase detector's captures meet setup and hold with the clock cells' assumed delays; every routed crossing within its bound; the bitstream packs (`make full`, `pnr7`, `runs/pnr_grade7`) | missed: 89.48, 95.92, 91.31, 93.84 MHz |
+| Timing, speed grade 8 | the same | met on all four seeds: `dp_clk` 111.59, 114.60, 120.32, 120.53 MHz, every other clock with 42 % or more; the rest as at grade 7 (`make full`, `pnr`, `runs/pnr_grade8`) | met: 100.80, 104.07, 107.56, 103.03 MHz |
+| Every failing `dp_clk` endpoint | none | none on any seed of either grade; least slack 0.22 ns at grade 7 (seed 4) and 1.04 ns at grade 8 (seed 1) (`flow/endpoints.py` in `make pnr`) | 133, 14, 13 and 36 endpoints failing at grade 7 (`runs/endpoints_grade7`) |
+| Units out of context | a third over each clock at grade 7 | every unit but the router (112.28 MHz) and the receive link's `adc_clk` (143.04 MHz against 150) (`make ooc`, `runs/ooc_grade7`) | router 117.54, framers 128.70, timebase 113.21 MHz |
+| Resources | the device | 33,686 logic cells (40 %), 19,483 LUT4 and 4,989 CCU2C (29,461 LUT4 with each CCU2C as two), 30,111 flip-flops, 119 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 7 global clocks, 1 PLL, 3 CLKDIVF, 1 ECLKBRIDGECS | 33,063 logic cells, 29,675 flip-flops |
+| Line coverage of the RTL by the short-frame cases | 90 % | 96.7 % (`make full`, `coverage`, `runs/coverage`) | 95.0 % |
+| Smoke test on the synthesized netlist | passes | `tone_noise` passes, 969 checks, on the netlist of `flow/synth.tcl` (`make full`, `netlist-smoke`) | 969 checks, without the kept flops |
+| Four-state run | no unknown control output after reset | no unknown value through and after the board, output-link, both-links, control, SPI, datapath and loss-of-lock resets, with PPS edges and data packets (221,805 checks over 557.4 us, `make fourstate` in `.ci/run`), nor with the ADC link resets, a stopped ADC clock and joined links added (462,805 checks over 1,161.2 us, `make fourstate-long` in `make full`); every planted unknown reported | 96,527 checks, board reset and two soft resets |
+| Planted faults | each caught | 4 rows drawn by `flow/mutation.py` (one in the constraints), all 4 caught (`.ci/run`) | the same |
+| CI | about 20 minutes | 19 min 54 s with an empty HOME, exit 0, beside the release runs (`.ci/run` on a clean clone of commit 1a72af8) | 16 min 7 s |
 
 Cell counts of the top-level units after synthesis (`build/synth/units.txt`,
-`make full` at commit d77bea0), against the plan's LUT figures:
+`make full` at commit 1a72af8), against the plan's LUT figures. The LUT column
+counts each CCU2C as two LUT4, as the plan's figures do:
 
-| Unit | LUT4 | Flip-flops | DP16KD | MULT18X18D | Plan LUTs |
-| --- | --- | --- | --- | --- | --- |
-| receive links with deskew (`g_rx`) and coarse delay | 4,513 + 285 | 4,991 + 581 | 0 + 4 | 0 | 2,600 |
-| filter bank (`u_pfb`, four lanes) | 772 | 4,017 | 32 | 64 | 11,200 |
-| subband FFT (`u_fft`, four lanes) | 4,105 | 7,555 | 8 | 24 | 8,800 |
-| corner turn and weights | 39 + 2,499 | 444 + 2,875 | 4 + 12 | 12 | 3,600 |
-| spatial FFT and requantizer | 1,028 + 142 | 2,167 + 132 | 0 | 9 + 8 | 5,200 |
-| router and reorder buffer | 2,923 | 3,038 | 57 | 0 | 7,200 |
-| framers and transmit links | 494 + 410 + 44 | 984 + 273 + 54 | 2 | 0 | 3,600 |
-| registers, timebase, monitors, resets, SPI | 417 + 949 + 112 + 99 + 4 | 862 + 848 + 122 + 79 + 113 | 0 | 0 | 3,000 |
-| top level and unattributed | 584 | 540 | 0 | 0 | |
+| Unit | LUT4 with carry | LUT4 | CCU2C | Flip-flops | DP16KD | MULT18X18D | Plan LUTs |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| receive links with deskew (`g_rx`) and coarse delay | 6,244 + 356 | 4,968 + 252 | 638 + 52 | 5,717 + 433 | 0 + 4 | 0 | 2,600 |
+| filter bank (`u_pfb`, four lanes) | 2,835 | 995 | 920 | 3,124 | 32 | 64 | 11,200 |
+| subband FFT (`u_fft`, four lanes) | 7,128 | 3,880 | 1,624 | 8,212 | 8 | 24 | 8,800 |
+| corner turn and weights | 144 + 3,498 | 80 + 2,570 | 32 + 464 | 480 + 3,396 | 4 + 12 | 12 | 3,600 |
+| spatial FFT and requantizer | 2,128 + 302 | 1,028 + 142 | 550 + 80 | 2,167 + 132 | 0 | 9 + 8 | 5,200 |
+| router and reorder buffer | 3,028 | 2,832 | 98 | 2,913 | 57 | 0 | 7,200 |
+| framers and transmit links | 459 + 480 + 59 | 423 + 432 + 41 | 18 + 24 + 9 | 912 + 294 + 54 | 2 | 0 | 3,600 |
+| registers, timebase, monitors, resets, SPI | 713 + 1,498 + 172 + 166 + 4 | 537 + 908 + 112 + 100 + 4 | 88 + 295 + 30 + 33 + 0 | 992 + 731 + 122 + 79 + 113 | 0 | 0 | 3,000 |
+| top level and unattributed | 247 | 179 | 34 | 200 | 0 | 0 | |
+| total | 29,461 | 19,483 | 4,989 | 30,071 | 119 | 117 | 45,200 |
 
 ## Known issues
 
 Each item stays here until a run shows it fixed.
 
-1. **Speed grade 7 misses `dp_clk` on all four seeds** (89.48 to 95.92 MHz,
-   `runs/pnr_grade7`). The first grade 7 run met on two seeds before the
-   per-pair deskew added about 4,500 LUT4. Alone and out of context
-   (`make ooc` at commit 6ed78b5, `runs/ooc_grade7`), three units miss 133 MHz on `dp_clk` at
-   grade 7: the router (117.54 MHz) and the framers (128.70 MHz), where each
-   EBR read has no register of its own and a read-write bypass LUT follows
-   it, and the timebase (113.21 MHz), whose PPS window check is too deep.
-   With a plain register after every router memory, its table and map
-   write ports registered and both scrubbers' decodes made shallow, the
-   router reaches 129.38, 136.18 and 135.35 MHz at grade 7 on seeds 1 to 3
-   and 135.61 MHz at grade 8 (`make ooc`, router only, and nextpnr on
-   seeds 2 and 3, commit 9dc1fd7, `runs/ooc_router`). It still misses
-   133 MHz at grade 7 on seed 1, on the route from a table EBR output to its
-   register, which awaits the floorplan.
-   With the bypass removed and the window check kept a cycle ahead
-   (`make ooc` at commit cccdaeb, `runs/ooc_transmit_control`), the framers
-   reach 142.03 MHz. With every compare of an armed second registered, the
-   control unit reaches 135.24 MHz (`python3 flow/ooc.py --units control` at
-   commit fcbdb56, same record). The full device has not been placed again
-   since.
-2. **Thin `dp_clk` margin at grade 8**: 0.8 % on the committed seed
-   (100.80 MHz). The worst paths start at a block-marker flop that synthesis
-   shares between the four weight lanes and at a receive FIFO level feeding
-   the join decision (`doc/floorplan.rst`). A copy of the marker flops in each
-   lane and a registered FIFO level are the next steps.
+1. **Two units miss their out-of-context targets at grade 7** (`make ooc`
+   at commit 1a72af8, `runs/ooc_grade7`), so `make full` exits non-zero. The
+   router alone reaches 112.28 MHz at grade 7 and 117.88 MHz at grade 8
+   against 133, on a bank EBR output routed 3.86 ns to the register that
+   takes it, after 5.05 ns inside the block. The same router met 133 MHz on
+   seeds 2 and 3 and reached 129.38 MHz on seed 1 at commit 9dc1fd7
+   (`runs/ooc_router`), so the figure moves with placement. The next step is
+   the block's own output register, with the fetch a cycle earlier, or a
+   region that keeps each bank's read registers beside its RAMs. The receive
+   link reaches 143.04 MHz on `adc_clk` against the 150 MHz that
+   `flow/ooc.py` sets for it, in the deskew sweep sequencer. Neither path
+   fails in the whole device, where every clock meets on all eight seeds.
+2. **Thin `dp_clk` margin at grade 7 on one seed, and placement that moves
+   with the netlist.** Grade 7 seed 4 keeps 2.3 % (102.26 MHz), on the
+   timebase's grid start into the enable of its lock flags; the committed
+   seed keeps 5.0 %. A one-line change to the RTL (the injection mask of
+   41b46fe) moved grade 7 seed 1 from 110.64 to 93.48 MHz before the weight
+   lanes' address was registered (`runs/floorplan`), and the weight lanes,
+   router, spatial FFT and receive links still have no region, so a later
+   change can lose the margin. Regions for the weight lanes were tried and
+   left out because cells of one lane named after another lane's nets were
+   pulled into the wrong region.
 3. **Hold is checked by nextpnr with limits.** nextpnr-ecp5 reports hold
    violations and fails the run (`runs/hold_probe`), but it does not analyse
    hold between clocks it takes as unrelated or between the two edges of one
    clock, and it times a clock derived through fabric logic wrongly, so
    `flow/pnr.py` refuses such a design. The phase detector's two captures
    are checked for setup and hold by `flow/detector.py`, but the delays of
-   ECLKBRIDGECS, ECLKSYNCB, CLKDIVF and DCCA are assumed figures, because
-   neither nextpnr nor the prjtrellis database has them.
+   ECLKBRIDGECS, ECLKSYNCB and CLKDIVF are assumed figures (0 to 1.0 ns each)
+   and the DCCA is taken as 0 ns, because neither nextpnr nor the prjtrellis
+   database has them. With them at their largest the `tx_link_clk` capture
+   keeps 0.52 to 0.55 ns of setup slack on the grade 7 seeds, and a DCCA of
+   more than that would fail it.
    `spi_cs_n` clocks one flop straight from its pin on fabric routing.
 4. **Three dividers instead of four.** nextpnr cannot give each output link
    its own CLKDIVF beside its side's ADC link (`runs/eclk_reach`), so both
@@ -200,13 +207,15 @@ Each item stays here until a run shows it fixed.
    override cleared on a link that joined by it, and an override join of a
    link whose data drifts are not modelled, and the outcome of the first is
    taken from the RTL only.
-9. **Budget lines over:** the receive links with deskew take 4,513 LUT4
-   against the plan's 2,600 for receive, deskew and coarse delay of both
-   links (the deskew controller alone is 1,556 LUT4 a link,
-   `runs/ooc_rx_deskew`). The reorder buffer uses 52 EBR in 8192 x 2 mode
-   where the plan had 64 in 512 x 36 (the plan's figure does not fit the
-   router's 66). The requantizer's 8 multipliers are outside the plan's unit
-   table (117 in all, inside its 112 to 124).
+9. **Budget lines over:** counting each CCU2C as two LUT4, the receive links
+   with deskew and the coarse delay take 6,600 LUT4 against the plan's 2,600
+   (the deskew controller alone is 1,556 LUT4 a link without its carry
+   cells, `runs/ooc_rx_deskew`), and the corner turn and weights take 3,642
+   against 3,600. The reorder buffer uses 52 EBR in 8192 x 2 mode where the
+   plan had 64 in 512 x 36 (the plan's figure does not fit the router's 66).
+   The requantizer's 8 multipliers are outside the plan's unit table (117 in
+   all, inside its 112 to 124). Keeping every lane flop in its lane for the
+   floorplan costs about 1,400 flip-flops.
 10. **Limits of the datapath reset tests.** An ADC link request written
     during the datapath hold restarts the link start that the datapath reset
     has just begun, and both end in the same rejoin block at either size, so
@@ -249,10 +258,12 @@ Each item stays here until a run shows it fixed.
     specification sets it. A flat or rectangular prototype also passes those
     figures (both have nulls at the other centres), so the model tests also
     check off-centre tones, which only the model runs.
-16. **`adc_clk` and `link_eclk` miss out of context at grade 7**
-    (`runs/ooc_link_clocks`, commit eb7e082, seed 1). The receive unit reaches
-    138.60 MHz on `adc_clk` against 150, because the deskew sweep sequencer and
-    the receive core's frame aligner still have 7 LUT levels. The transmit
-    unit's fabric phase detector reaches 264.34 MHz on `link_eclk` against 266
-    after the transmit FIFO change moved its placement. `tx_link_clk` meets
-    150 MHz (199.72).
+16. **The later grade 7 changes rest on reading and unit comparisons.** The
+    router's scrubbers and commit engine, the timebase's armed-second
+    compares, the weight lanes' registered address and the receive core's
+    zero-frame record were reviewed after their RTL was written and compared
+    cycle for cycle with the old logic in their unit testbenches (design
+    review). The memories marked `no_rw_check` are shown free of read-write
+    collisions only by simulation checks that run in every test (an
+    `$error` beside each memory), and no testbench arms a change in
+    the exact cycle the seconds count steps.
