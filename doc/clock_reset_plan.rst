@@ -175,7 +175,9 @@ one-period bound, because ``dp_toggle`` is still held in reset when the
 control reset is released, so ``dp_half`` takes 0 whichever edge sees the
 release. The routed figures in the last column are those of the committed
 seed of the release 1.0 run (``runs/pnr_grade8``, seed 1, commit d77bea0),
-where every crossing met its bound on all four seeds.
+where every crossing met its bound on all four seeds. The release 2.0 runs (commit
+1a72af8) met every bound on all four seeds of both grades, the closest being
+``ctl_clk`` to ``dp_clk`` at 8.35 ns against 10 ns (grade 7, seed 1).
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +390,35 @@ The figures hold at both ends of the assumed ranges. At the least end the
 ``link_clk`` capture's setup bound rises to 4.60 ns. Note that its 0.55 ns of
 setup slack is all that is left for the ``tx_link_clk`` DCCA and for any
 cell slower than assumed, so a data sheet figure for these cells is the
-first thing to check when one is to hand. The output-to-output skew of the
+first thing to check when one is to hand. The release 2.0 runs (``make full``
+on a clean clone of commit 1a72af8, ``runs/pnr_grade7`` and
+``runs/pnr_grade8``) check both captures on every seed with the figures of
+their own routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capture
+     - Grade
+     - Setup slack
+     - Hold slack
+   * - ``dp_toggle`` to ``dp_half``
+     - 7
+     - 1.44 to 1.45 ns
+     - 3.08 to 3.09 ns
+   * - ``link_toggle`` to ``link_seen[0]``
+     - 7
+     - 0.52 to 0.55 ns
+     - 0.98 to 1.00 ns
+   * - ``dp_toggle`` to ``dp_half``
+     - 8
+     - 1.54 to 1.59 ns
+     - 3.04 to 3.07 ns
+   * - ``link_toggle`` to ``link_seen[0]``
+     - 8
+     - 0.64 to 0.69 ns
+     - 0.93 to 0.97 ns
+ The output-to-output skew of the
 PLL between CLKOP and CLKOS is not counted, and clock routes have one delay
 in nextpnr, used for both setup and hold.
 

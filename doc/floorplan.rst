@@ -197,4 +197,10 @@ reached 117.90 MHz against 100.80.
 
 These exploratory runs used ``nextpnr-ecp5 --placer static`` with the
 project's constraints on the synthesized netlist of the commit named, one
-seed each, outside ``make pnr``; the release figures are in ``runs/``.
+seed each, outside ``make pnr``, and ``runs/floorplan`` lists them all. The
+weight lanes' table address then failed most often, so their port A address
+was registered from the next cycle's state. The release 2.0 runs (``make
+full`` on a clean clone of commit 1a72af8) met every clock on all four seeds
+of both grades, ``dp_clk`` at 105.04, 105.93, 107.15 and 102.26 MHz at grade
+7 and 111.59, 114.60, 120.32 and 120.53 MHz at grade 8 (``runs/pnr_grade7``,
+``runs/pnr_grade8``).

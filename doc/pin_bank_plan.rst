@@ -54,8 +54,9 @@ CI run:
   the PLL's feedback keeps its 25 MHz output in phase with the pin.
 * ``spi_sclk`` enters on a PCLK pin (PCLKT0_1), so it is a global clock.
 
-The release 1.0 run (``make full`` on a clean clone of commit d77bea0) placed
-and routed this pinout at speed grades 8 and 7, with every port on its pin and
+The release 1.0 run (``make full`` on a clean clone of commit d77bea0) and the
+release 2.0 run (the same at commit 1a72af8) placed and routed this pinout at
+speed grades 8 and 7, with every port on its pin and
 I/O standard, 38 of 365 I/O and 28 IOLOGIC sites in use (the 18 input delays
 and gearboxes of the ADC links and the 10 output gearboxes). The input delays
 are dynamic since the per-pair deskew, which needs no other pin. The timing
