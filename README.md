@@ -22,7 +22,7 @@ the receive and transmit FIFOs runs on one 100 MHz clock in four lanes.
 | `model/` | bit-exact reference model in Python and NumPy, the prototype filter design and the isolation run |
 | `tb/` | ECP5 primitive models (`tb/primitives`), cell models for netlist simulation (`tb/netlist`), the top-level testbench (`tb/top`), the four-state run (`tb/fourstate`) and unit testbenches (`tb/unit`) |
 | `constraints/` | pin, I/O standard and clock constraints, one file per interface |
-| `flow/` | synthesis, place-and-route, out-of-context, pin, unit-usage and planted-fault scripts |
+| `flow/` | synthesis, floorplan, place-and-route, endpoint and phase-detector timing, out-of-context, pin, unit-usage and planted-fault scripts |
 | `doc/` | specification, interface, design review, pin and bank plan, clock and reset plan, I/O timing budgets, floorplan, verification |
 | `tests/` | pytest suites (`tests/model`, `tests/flow`, `tests/test_top.py`) and the case definitions (`tests/cases`) |
 | `runs/` | records of the runs that decided something, with report excerpts |
@@ -78,10 +78,12 @@ this repository's main branch. `make full` exits non-zero only because
 `make ooc` reports two units short of their out-of-context targets (known
 issue 1).
 
-No pipeline stage that moves packet timing was added for grade 7: every
-retimed path computes its register a cycle ahead from the state of the cycle
-before, and the sample-to-packet latency and the pin time of every slot are
-those of release 1.0.
+No change for grade 7 moved packet timing. The retimed paths either compute
+their register a cycle ahead from the state of the cycle before, or delay a
+step that no port shows at a fixed cycle (a table write that lands a cycle
+later behind a bypass register, the lost-frame record taken a cycle later),
+so the sample-to-packet latency and the pin time of every slot are those of
+release 1.0 and the model is unchanged for them.
 
 | Item | Target | Release 2.0, commit 1a72af8 | Release 1.0, commit d77bea0 |
 | --- | --- | --- | --- |
