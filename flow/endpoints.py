@@ -1,22 +1,5 @@
 #!/usr/bin/env python3
-"""Every failing endpoint of one clock in a routed nextpnr-ecp5 design.
-
-nextpnr prints one worst path per clock. This script times every endpoint of a
-clock from the SDF that nextpnr writes (--sdf) and the routed JSON (--write):
-launch at the clocked outputs of every cell on the clock (TRELLIS_FF Q, DP16KD
-DO*, MULT18X18D P*, IOLOGIC outputs; a distributed RAM read is combinational
-in nextpnr's model, through its LUT, and its write port is an endpoint),
-propagation through the combinational IOPATH arcs and the routed INTERCONNECT
-delays, capture at every input with a setup check on the clock. Max delays are used, as nextpnr does, and there is no clock skew,
-as in nextpnr's own report. Paths between the two edges of the clock get half
-a period and are listed apart.
-
-Each failing endpoint gets its worst path, the top-level units of its start
-and end (unit_usage.unit_of naming) and one cause from CAUSES, chosen by the
-thresholds below. Exit status: 0 when the analysis ran (whatever the slack),
-2 on an input that cannot be read or trusted, 3 when the worst path differs
-from the nextpnr log's by more than LOG_TOLERANCE_NS.
-"""
+"""Every failing endpoint of one clock in a routed nextpnr-ecp5 design."""
 
 import argparse
 import collections
@@ -1058,8 +1041,22 @@ def union_report(paths, args, out):
         out.extend(start_lines(group, f"  {present}/{len(runs)} {counts:>15s} {worst:7.3f}  "))
 
 
+# The method, for --help
+EPILOG = """\
+Every endpoint is timed from the SDF that nextpnr writes (--sdf) and the routed
+JSON (--write): launch at the clocked outputs of every cell on the clock,
+propagation through the combinational IOPATH arcs and the routed INTERCONNECT
+delays, capture at every input with a setup check on the clock. Max delays
+are used and there is no clock skew, as in nextpnr's own report. Paths between
+the two edges of the clock get half a period. Exit status: 0 when the
+analysis ran (whatever the slack), 2 on an input that cannot be read or
+trusted, 3 when the worst path differs from the nextpnr log's by more than
+LOG_TOLERANCE_NS."""
+
+
 def main(argv=None):
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description=__doc__, epilog=EPILOG,
+                                     formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--sdf", help="SDF written by nextpnr-ecp5 --sdf")
     parser.add_argument("--json", help="routed JSON written by nextpnr-ecp5 --write")
     parser.add_argument("--clock", default="$glbnet$dp_clk", help="clock net (default %(default)s)")

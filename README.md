@@ -73,7 +73,8 @@ Release 2.0, the complete product closed on speed grade 7 as well as on grade
 `make -j10 full`, 28 minutes), and its short-frame runs from `.ci/run` on a
 clean clone of the same commit. Release 1.0, the grade 8 product, was made
 from commit d77bea0 in the same way, and its figures stay in the last column.
-Later commits change documents and run records only. Commits are those of
+Later commits change documents, run records and the help text of
+`flow/endpoints.py` only. Commits are those of
 this repository's main branch. `make full` exits non-zero only because
 `make ooc` reports two units short of their out-of-context targets (known
 issue 1).
