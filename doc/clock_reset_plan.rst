@@ -418,9 +418,9 @@ their own routing:
      - 8
      - 0.64 to 0.69 ns
      - 0.93 to 0.97 ns
- The output-to-output skew of the
-PLL between CLKOP and CLKOS is not counted, and clock routes have one delay
-in nextpnr, used for both setup and hold.
+
+The output-to-output skew of the PLL between CLKOP and CLKOS is not counted,
+and clock routes have one delay in nextpnr, used for both setup and hold.
 
 Resets
 ------

@@ -1,5 +1,5 @@
 embrun-dbfn interface
-==============
+=====================
 This document gives what is seen at the pins and in the registers of
 embrun-dbfn. The arithmetic and the timing behind it are in the specification.
 Pin numbers and banks are in the pin and bank plan.
