@@ -42,7 +42,8 @@ synthesizes the whole product (`SAMPLES = 64`) with `synth_ecp5`, checks the
 pin plan against the package database, packs the design with nextpnr-ecp5,
 and checks that each planted fault of `flow/mutations.tsv` is caught. It took
 19 min 54 s on a clean clone of commit 1a72af8 with an empty HOME, while
-the release runs shared the machine. It skips one model test, the isolation
+the release runs shared the machine, and 16 min 11 s on a clean clone of
+commit 198ac99 on its own. It skips one model test, the isolation
 run over all 64 subband centres at product length, which
 `python3 -m pytest -m full tests/model` runs, and it counts the three strict
 expected failures of known issue 6 and the three expected failures of the
@@ -108,7 +109,7 @@ release 1.0 and the model is unchanged for them.
 | Smoke test on the synthesized netlist | passes | `tone_noise` passes, 969 checks, on the netlist of `flow/synth.tcl` (`make full`, `netlist-smoke`) | 969 checks, without the kept flops |
 | Four-state run | no unknown control output after reset | no unknown value through and after the board, output-link, both-links, control, SPI, datapath and loss-of-lock resets, with PPS edges and data packets (221,805 checks over 557.4 us, `make fourstate` in `.ci/run`), nor with the ADC link resets, a stopped ADC clock and joined links added (462,805 checks over 1,161.2 us, `make fourstate-long` in `make full`); every planted unknown reported | 96,527 checks, board reset and two soft resets |
 | Planted faults | each caught | 4 rows drawn by `flow/mutation.py` (one in the constraints), all 4 caught (`.ci/run`) | the same |
-| CI | about 20 minutes | 19 min 54 s with an empty HOME, exit 0, beside the release runs (`.ci/run` on a clean clone of commit 1a72af8) | 16 min 7 s |
+| CI | about 20 minutes | 19 min 54 s with an empty HOME, exit 0, beside the release runs (`.ci/run` on a clean clone of commit 1a72af8); 16 min 11 s alone at commit 198ac99 | 16 min 7 s |
 
 Cell counts of the top-level units after synthesis (`build/synth/units.txt`,
 `make full` at commit 1a72af8), against the plan's LUT figures. The LUT column
