@@ -29,12 +29,14 @@ PRIMITIVES := $(sort $(wildcard tb/primitives/*.v tb/primitives/*.sv))
 all: test
 
 # Inputs are fingerprinted by content, so a fresh checkout with old dates
-# does not rerun a stage whose inputs are unchanged.
+# does not rerun a stage whose inputs are unchanged. Each writer has its own
+# temporary file, because the parts of make full are separate make processes
+# that can refresh one fingerprint at the same time.
 $(BUILD)/%.sha: FORCE
 	@mkdir -p $(@D)
 	@cat $(filter-out FORCE,$^) > /dev/null
-	@{ sha256sum $(SHA_INPUTS) && echo "$(SHA_EXTRA)"; } > $@.new
-	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+	@{ sha256sum $(SHA_INPUTS) && echo "$(SHA_EXTRA)"; } > $@.new.$$$$ \
+	  && { cmp -s $@.new.$$$$ $@ && rm -f $@.new.$$$$ || mv -f $@.new.$$$$ $@; }
 
 # Lint
 lint:
@@ -56,12 +58,18 @@ unit:
 	   then echo "unit $$name: pass"; else echo "unit $$name: FAIL"; tail -20 $(BUILD)/unit/$$name.log; exit 1; fi'
 	@echo "$$(ls tb/unit/*/run.sh | wc -l) unit testbenches passed"
 
-# Top-level testbench, short frames
+# Top-level testbench. The binary is built once, then the cases run side by side.
+TB_JOBS ?= 8
+
 tb:
-	$(PYTHON) -m pytest -q -m "not full" tests/test_top.py
+	$(MAKE) --no-print-directory -f tb/top/top.mk tb-top-build TB_TOP_SAMPLES=16 BUILD=$(BUILD)
+	$(PYTHON) -m pytest -q -n $(TB_JOBS) -m "not full" tests/test_top.py
+
+FULL_TB_JOBS ?= 5
 
 full-tb:
-	$(PYTHON) -m pytest -q -m full tests/test_top.py
+	$(MAKE) --no-print-directory -f tb/top/top.mk tb-top-build TB_TOP_SAMPLES=64 BUILD=$(BUILD)
+	$(PYTHON) -m pytest -q -n $(FULL_TB_JOBS) -m full tests/test_top.py
 
 # Four-state run of the top level under Icarus
 # The planted run must report every watched output unknown before the real run counts.
@@ -135,9 +143,11 @@ netlist-smoke:
 coverage:
 	bash flow/coverage.sh
 
-# Grade 7 run of the same netlist
-pnr7:
-	$(MAKE) pnr SPEED=7
+# Grade 7 run of the same netlist, in this make process so that both grades
+# share one synthesis
+pnr7: $(BUILD)/synth/dbfn_top.json pins
+	SPEED=7 $(PYTHON) flow/pnr.py --netlist $< --lpf $(LPF) --seeds $(SEED) $(SEEDS_OTHER) --placer $(PLACER) \
+	  --out $(BUILD)/pnr --record runs/pnr_grade7 -- --pre-place flow/floorplan.py
 
 # Every top-level unit alone, out of context, at grades 8 and 7
 OOC_JOBS ?= 5
@@ -152,9 +162,22 @@ eclk-reach:
 isolation:
 	$(PYTHON) -m model.isolation --samples 64 --blocks 16
 
-# Every result outside CI, each run even when another fails
+# Every result outside CI, each run even when another fails. Synthesis runs
+# first and alone, then the parts side by side, each with its own log and exit
+# status, and the summary names every part that failed or never ran.
+FULL_PARTS := pnr pnr7 ooc full-tb coverage netlist-smoke fourstate fourstate-long eclk-reach isolation
+
 full:
-	$(MAKE) -k pnr pnr7 ooc full-tb coverage netlist-smoke fourstate fourstate-long eclk-reach isolation
+	@rm -rf $(BUILD)/full && mkdir -p $(BUILD)/full
+	$(MAKE) --no-print-directory synth pins
+	-$(MAKE) --no-print-directory -k $(addprefix full-part-,$(FULL_PARTS))
+	$(PYTHON) flow/full_summary.py $(BUILD)/full $(FULL_PARTS)
+
+full-part-%:
+	@echo "full: $* started $$(date +%T)"
+	@$(MAKE) --no-print-directory $* > $(BUILD)/full/$*.log 2>&1; \
+	  status=$$?; echo $$status > $(BUILD)/full/$*.status; \
+	  echo "full: $* exit $$status $$(date +%T), log $(BUILD)/full/$*.log"
 
 # Everything continuous integration runs
 test: lint model-test unit tb fourstate synth pack mutation

@@ -349,7 +349,7 @@ def main():
     args = parser.parse_args()
 
     start = time.time()
-    probe = run_hold_probe(os.path.join(args.out, "hold_probe"))
+    probe = run_hold_probe(os.path.join(args.out, f"hold_probe_grade{args.speed}"))
     print(probe[1])
     if args.summarise:
         results = []
