@@ -62,7 +62,20 @@ Config steps:
   a datapath soft reset
 * ``phase_ns`` on a write or soft reset starts it up to 39 ns after its edge's
   usual time, and ``after_reset_ns`` on a write places its arrival that long
-  after the arrival of the last datapath soft reset
+  after the arrival of the last datapath soft reset (on a read, the cycle in
+  which the control domain takes it)
+* ``{"burst_write": "0x2005", "values": [v, ...]}``, one transaction writing
+  consecutive shadow schedule or weight entries, each word with its own
+  arrival
+* ``{"burst_read": register, "count": n}``, one transaction reading ``n``
+  consecutive words, with ``expect`` (a list) and ``mask`` (one value or a
+  list) where the model does not know the words. Every word is checked with
+  its mask, and the slave also fetches the word after the last one.
+* ``{"write": "BRIDGE_STATUS", "value": v}`` clears bits, and a read of
+  ``BRIDGE_STATUS`` is known. A datapath read that the bridge refuses
+  (its time-out passes while the datapath is in reset or clearing its
+  tables) expects the refusal value whatever ``expect`` says, and a datapath
+  write that finds five writes waiting is refused and leaves its entry alone.
 * ``{"spi_cut": {"write": register, "value": v, "bits": n}}``, a write whose
   ``spi_cs_n`` rises after ``n`` clocks
 * ``{"delays": [16 values]}``
@@ -101,7 +114,7 @@ from model.timebase import Timebase
 
 REGISTERS = {
     "ID": 0x0000, "BUILD": 0x0001, "SOFT_RESET": 0x0002, "STATUS": 0x0003,
-    "IRQ_STATUS": 0x0004, "IRQ_ENABLE": 0x0005, "GAIN": 0x0008,
+    "IRQ_STATUS": 0x0004, "IRQ_ENABLE": 0x0005, "BRIDGE_STATUS": 0x0006, "GAIN": 0x0008,
     "COMMIT": 0x0030, "ARM": 0x0031, "DISARM": 0x0032, "CHANGE_STATUS": 0x0033,
     "SECONDS": 0x0040, "TICKS": 0x0041, "PPS_PERIOD": 0x0042, "PPS_WINDOW": 0x0043,
     "PPS_RELOCK": 0x0044, "PPS_COUNTS": 0x0045,
@@ -122,7 +135,7 @@ NAMES = {address: name for name, address in REGISTERS.items()}
 
 ID_VALUE = 0xDBF00001
 RESET_PPS = {"PPS_PERIOD": 100_000_000, "PPS_WINDOW": 2000, "PPS_RELOCK": 3}
-PLAIN_WRITES = {"IRQ_ENABLE", "IRQ_STATUS"}
+PLAIN_WRITES = {"IRQ_ENABLE", "IRQ_STATUS", "BRIDGE_STATUS"}
 TIMEBASE_WRITES = {"SECONDS", "PPS_PERIOD", "PPS_WINDOW", "PPS_RELOCK"}
 WEIGHT_BASE = 0x1000
 ARM_NEXT = 1 << 31
@@ -130,6 +143,8 @@ MAX_BLOCKS = 4096
 
 SPI_WRITE, SPI_READ, PPS_PULSE, ADC_STOP, ADC_START, BOARD_RESET, ADC_DELAY, END = 1, 2, 3, 4, 5, 6, 7, 9
 SPI_CUT, CUT_PACKET, GRID_RESTART = 8, 12, 13
+# Bursts: address, start offset and the words (a read gives each word with its mask)
+SPI_BURST_WRITE, SPI_BURST_READ = 14, 15
 
 # SOFT_RESET bits
 SOFT_RESET_BITS = {"datapath": 1 << 0, "adc0": 1 << 1, "adc1": 1 << 2, "control": 1 << 5,
@@ -232,12 +247,22 @@ class Case:
         self.silences = []
         self.bridge_open_ns = None
         self.waiting_writes = []
+        self.waiting_entries = []
+        # BRIDGE_STATUS changes as (earliest, latest ns, kind, data), and refused reads to
+        # give the refusal value as (event index, word)
+        self.bridge_log = []
+        self.refused_reads = []
+        self.read_refused = False
         self.setup_leads(lead_changes)
         if carry is not None:
             self.events = []
             self.reset_arrival_ns = carry["reset_arrival_ns"]
             self.bridge_open_ns = (self.reset_arrival_ns + timing.DP_RESET_RELEASE_NS
                                    + timing.DP_RESET_OPEN_NS)
+            self.bridge_log = list(carry["bridge_log"])
+            self.waiting_writes = list(carry["waiting_writes"])
+            self.waiting_entries = list(carry["waiting_entries"])
+            self.read_refused = carry["read_refused"]
             self.spi_end_ns = carry["spi_end_ns"]
             self.irq_enable = carry["irq_enable"]
             self.gain = carry["gain"]
@@ -247,6 +272,10 @@ class Case:
             self.delay_changes = [(0, element, int(value)) for element, value in enumerate(self.delays)
                                   if value]
             self.carry_deskew(carry)
+            # Shadow writes that waited through this reset land in the cleared shadow.
+            for address, value in self.waiting_entries:
+                self.shadow_entry(address, value)
+        self.carried_delays = list(self.delay_changes)
 
     # time conversion
     def block_edge(self, item):
@@ -331,15 +360,19 @@ class Case:
             else self.spi_end_ns + timing.SPI_GAP_NS
         if earliest is not None:
             ready_ns = max(ready_ns, timing.edge_ns(earliest) + timing.SPI_START_NS)
-        # The bridge answers no read of the datapath until the tables are cleared.
-        if code == SPI_READ and self.bridge_open_ns is not None and datapath_side(address):
-            ready_ns = max(ready_ns, self.bridge_open_ns)
-        edge = -(-(ready_ns - timing.SPI_START_NS - phase) // timing.REF_PERIOD_NS)
         if at is not None:
+            edge = -(-(ready_ns - timing.SPI_START_NS - phase) // timing.REF_PERIOD_NS)
             if at < edge:
-                raise CaseError(f"SPI {name} at edge {at} overlaps the previous transaction or "
-                                f"comes before the datapath answers, the first free edge is {edge}")
+                raise CaseError(f"SPI {name} at edge {at} overlaps the previous transaction, the "
+                                f"first free edge is {edge}")
             edge = at
+        else:
+            # A read of the datapath waits until the bridge answers it, unless placed.
+            if code == SPI_READ and self.bridge_open_ns is not None and datapath_side(address):
+                ready_ns = max(ready_ns, self.bridge_open_ns,
+                               self.bridge_free_ns() + timing.BRIDGE_MARGIN_NS
+                               - (timing.spi_read_take_ns(ready_ns) - ready_ns))
+            edge = -(-(ready_ns - timing.SPI_START_NS - phase) // timing.REF_PERIOD_NS)
 
         while True:
             start = timing.edge_ns(edge) + timing.SPI_START_NS + phase
@@ -361,21 +394,183 @@ class Case:
             clear = self.block_cycles * block + latency[1] + 2
             edge += max(1, -(-(clear - window[0]) // timing.DP_PER_EDGE))
 
-        if code == SPI_WRITE and self.bridge_open_ns is not None and datapath_side(address, write=True):
-            arrival = timing.spi_write_arrival_ns(start)
-            if arrival < self.bridge_open_ns:
-                self.waiting_writes.append(arrival)
-                if len(self.waiting_writes) > timing.DP_RESET_WAITING_WRITES:
-                    raise NotImplementedError(f"SPI {name} at edge {edge} finds "
-                                              f"{timing.DP_RESET_WAITING_WRITES} writes waiting for "
-                                              f"the datapath and would be dropped")
-        self.spi_end_ns = start + timing.spi_duration_ns(read=code == SPI_READ)
         self.events.append((edge, code, address, data & 0xFFFFFFFF,
                             (phase if code == SPI_WRITE else mask) & 0xFFFFFFFF))
+        self.refused = self.bridge_words(code, address, start, 1, len(self.events) - 1)
+        self.spi_end_ns = start + timing.spi_duration_ns(read=code == SPI_READ)
         return window
 
-    def write(self, name, value, **placement):
-        return self.spi(SPI_WRITE, register(name), value, **placement)
+    def burst(self, code, address, words, at=None, earliest=None, phase=0):
+        """Place a burst of `words` (write values, or read (value, mask) pairs) and return the
+        arrival (write) or sample (read) window of each word in cycles."""
+        name = NAMES.get(address, hex(address))
+        if not words or address + len(words) > 0x10000:
+            raise CaseError(f"a burst at {name} holds 1 to {0x10000 - address} words")
+        if not 0 <= phase < timing.SPI_PHASE_LIMIT_NS:
+            raise CaseError(f"the burst at {name} cannot start {phase} ns after its edge")
+        ready_ns = timing.edge_ns(self.origin) + timing.SPI_START_NS if self.spi_end_ns is None \
+            else self.spi_end_ns + timing.SPI_GAP_NS
+        if earliest is not None:
+            ready_ns = max(ready_ns, timing.edge_ns(earliest) + timing.SPI_START_NS)
+        edge = -(-(ready_ns - timing.SPI_START_NS - phase) // timing.REF_PERIOD_NS)
+        if at is not None:
+            if at < edge:
+                raise CaseError(f"the burst at {name} at edge {at} overlaps the previous "
+                                f"transaction, the first free edge is {edge}")
+            edge = at
+        elif code == SPI_READ and self.bridge_open_ns is not None and datapath_side(address):
+            ready_ns = max(ready_ns, self.bridge_open_ns,
+                           self.bridge_free_ns() + timing.BRIDGE_MARGIN_NS
+                           - (timing.spi_read_take_ns(ready_ns) - ready_ns))
+            edge = -(-(ready_ns - timing.SPI_START_NS - phase) // timing.REF_PERIOD_NS)
+        start = timing.edge_ns(edge) + timing.SPI_START_NS + phase
+
+        windows = []
+        for word in range(len(words)):
+            if code == SPI_READ:
+                low, high = timing.spi_read_window(start, word)
+            else:
+                low, high = timing.spi_write_window(start, word)
+            windows.append((self.cycle_floor(low), self.cycle_ceil(high)))
+        values = tuple(words) if code == SPI_WRITE else tuple((v & m, m) for v, m in words)
+        self.events.append((edge, SPI_BURST_WRITE if code == SPI_WRITE else SPI_BURST_READ,
+                            address, phase, values))
+        self.refused = self.bridge_words(code, address, start, len(words), len(self.events) - 1)
+        self.spi_end_ns = start + timing.spi_duration_ns(read=code == SPI_READ, words=len(words))
+        return windows
+
+    # register bridge
+    def bridge_free_ns(self):
+        """Time by which the bridge has made every write that waits for it, and a refused read."""
+        pending = len(self.waiting_writes) + int(self.read_refused)
+        return self.bridge_open_ns + timing.BRIDGE_WRITE_NS * pending
+
+    def bridge_words(self, code, address, start, count, index):
+        """Refusals of the words of one transaction, which starts at `start` ns and is event
+        `index`. A read also fetches the word after its last one."""
+        refused = []
+        for word in range(count + (code == SPI_READ)):
+            target = address + word
+            if code == SPI_WRITE:
+                refused.append(not self.bridge_write(target, start, word))
+                continue
+            take = timing.spi_read_take_ns(start, word)
+            if target == REGISTERS["BRIDGE_STATUS"] and word < count:
+                self.bridge_status_read(index, word, take)
+            answered = self.bridge_read(target, take)
+            if word < count:
+                refused.append(not answered)
+                if not answered:
+                    self.refused_reads.append((index, word))
+        return refused
+
+    def bridge_read(self, address, take):
+        """True when a fetch taken at `take` ns is answered, False when it is refused."""
+        if self.bridge_open_ns is None or not datapath_side(address):
+            return True
+        timeout = take + timing.BRIDGE_READ_TIMEOUT_NS
+        if timeout + timing.BRIDGE_MARGIN_NS <= self.bridge_open_ns:
+            self.bridge_log.append((timeout, timeout + timing.CTL_PERIOD_NS, "read", address))
+            self.read_refused = True
+            self.notes.append(f"read of {NAMES.get(address, hex(address))} taken at {take} ns is "
+                              f"refused")
+            return False
+        if take >= self.bridge_free_ns() + timing.BRIDGE_MARGIN_NS:
+            return True
+        raise CaseError(f"the read of {NAMES.get(address, hex(address))} taken at {take} ns may "
+                        f"be answered or refused, the bridge opens at {self.bridge_open_ns} ns and "
+                        f"has made its waiting writes by {self.bridge_free_ns()} ns")
+
+    def bridge_write(self, address, start, word):
+        """True when a write is taken, False when it finds the queue full and is refused."""
+        if address == REGISTERS["BRIDGE_STATUS"]:
+            arrival = timing.spi_write_arrival_ns(start, word)
+            self.bridge_log.append((arrival, arrival, "clear", self.pending_data(word)))
+            return True
+        if self.bridge_open_ns is None or not datapath_side(address, write=True):
+            return True
+        arrival = timing.spi_write_arrival_ns(start, word)
+        if arrival >= self.bridge_free_ns() + timing.BRIDGE_MARGIN_NS:
+            return True
+        name = NAMES.get(address, hex(address))
+        full = len(self.waiting_writes) >= timing.DP_RESET_WAITING_WRITES
+        if full and arrival + timing.BRIDGE_MARGIN_NS <= self.bridge_open_ns:
+            self.bridge_log.append((arrival, arrival, "write", address))
+            self.notes.append(f"write of {name} arriving at {arrival} ns finds "
+                              f"{timing.DP_RESET_WAITING_WRITES} writes waiting and is refused")
+            return False
+        if full:
+            raise CaseError(f"the write of {name} arriving at {arrival} ns may find the queue "
+                            f"full or not, the bridge opens at {self.bridge_open_ns} ns")
+        self.waiting_writes.append(arrival)
+        if 0x1000 <= address < 0x2200:
+            self.waiting_entries.append((address, self.pending_data(word)))
+        return True
+
+    def bridge_carry(self, arrival):
+        """Writes still waiting when a datapath soft reset arrives, which wait on for the next
+        table clearing, and whether a refused read may still be in the bridge."""
+        if self.bridge_open_ns is None or arrival >= self.bridge_free_ns() + timing.BRIDGE_MARGIN_NS:
+            return {"waiting_writes": [], "waiting_entries": [], "read_refused": False}
+        if arrival + timing.BRIDGE_MARGIN_NS <= self.bridge_open_ns:
+            return {"waiting_writes": self.waiting_writes, "waiting_entries": self.waiting_entries,
+                    "read_refused": self.read_refused}
+        raise CaseError(f"the datapath soft reset arriving at {arrival} ns meets the waiting "
+                        f"writes as the bridge makes them")
+
+    def pending_data(self, word):
+        """Data of word `word` of the transaction being placed, the last event."""
+        event = self.events[-1]
+        return event[4][word] if event[1] == SPI_BURST_WRITE else event[3]
+
+    def bridge_status(self, low, high, what):
+        """BRIDGE_STATUS as read between `low` and `high` ns."""
+        value = 0
+        for first, last, kind, data in sorted(self.bridge_log):
+            if first > high:
+                break
+            if last >= low:
+                raise CaseError(f"{what} meets a change of BRIDGE_STATUS at {first} to {last} ns")
+            if kind == "write" and not value & 1:
+                value |= 1 | data << 16
+            elif kind == "read":
+                value |= 2
+            elif kind == "clear":
+                value &= ~((0xFFFF0001 if data & 1 else 0) | (2 if data & 2 else 0)) & 0xFFFFFFFF
+            elif kind == "reset":
+                value = 0
+        return value
+
+    def bridge_status_read(self, index, word, take):
+        """Put the expected BRIDGE_STATUS into word `word` of event `index`."""
+        value = self.bridge_status(take - 2 * timing.CTL_PERIOD_NS, take + timing.CTL_PERIOD_NS,
+                                   f"the BRIDGE_STATUS read taken at {take} ns")
+        event = self.events[index]
+        if event[1] == SPI_BURST_READ:
+            words = list(event[4])
+            words[word] = (value, 0xFFFFFFFF)
+            self.events[index] = event[:4] + (tuple(words),)
+        else:
+            self.events[index] = event[:3] + (value, 0xFFFFFFFF)
+
+    def apply_refusals(self):
+        """Refused reads show the refusal value, whatever their register would hold."""
+        for index, word in self.refused_reads:
+            event = self.events[index]
+            if event[1] == SPI_BURST_READ:
+                words = list(event[4])
+                words[word] = (timing.BRIDGE_REFUSAL_VALUE, 0xFFFFFFFF)
+                self.events[index] = event[:4] + (tuple(words),)
+            else:
+                self.events[index] = event[:3] + (timing.BRIDGE_REFUSAL_VALUE, 0xFFFFFFFF)
+        self.refused_reads = []
+
+    def write(self, name, value, refusable=False, **placement):
+        window = self.spi(SPI_WRITE, register(name), value, **placement)
+        if self.refused[0] and not refusable:
+            raise NotImplementedError(f"a refused write of {NAMES.get(register(name), name)} is "
+                                      f"not modelled")
+        return window
 
     def read(self, name, expect, mask=0xFFFFFFFF, **placement):
         return self.spi(SPI_READ, register(name), expect & mask, mask, **placement)
@@ -426,14 +621,29 @@ class Case:
         if "phase_ns" in step:
             placement["phase"] = int(step["phase_ns"])
         if "after_reset_ns" in step:
-            if "at" in step or "phase_ns" in step or "write" not in step:
-                raise CaseError("after_reset_ns places a write on its own, without at or phase_ns")
+            if "at" in step or "phase_ns" in step or not {"write", "read", "burst_write",
+                                                          "burst_read"} & set(step):
+                raise CaseError("after_reset_ns places a read or write on its own, without at or "
+                                "phase_ns")
             if self.bridge_open_ns is None:
                 raise CaseError("after_reset_ns counts from a datapath soft reset, and none came before")
-            start = timing.spi_start_for_arrival(self.reset_arrival_ns + int(step["after_reset_ns"]))
+            moment = self.reset_arrival_ns + int(step["after_reset_ns"])
+            if "write" in step or "burst_write" in step:
+                start = timing.spi_start_for_arrival(moment)
+            else:
+                start = timing.spi_start_for_take(moment)
             edge = (start - timing.SPI_START_NS) // timing.REF_PERIOD_NS
             placement = {"at": edge, "phase": start - timing.SPI_START_NS - timing.edge_ns(edge)}
-        if "write" in step:
+            # A read with a start offset goes out as a burst of one word
+            if "read" in step:
+                step = {"burst_read": step["read"], "count": 1,
+                        **{key: [step[key]] for key in ("expect", "mask") if key in step}}
+        if "burst_write" in step:
+            self.step_burst_write(step["burst_write"], step["values"], placement)
+        elif "burst_read" in step:
+            self.step_burst_read(step["burst_read"], step.get("count"), step.get("expect"),
+                                 step.get("mask", 0xFFFFFFFF), placement)
+        elif "write" in step:
             self.step_write(step["write"], int(step["value"]), placement)
         elif "read" in step:
             self.step_read(step["read"], step.get("expect"), step.get("mask", 0xFFFFFFFF), placement,
@@ -492,7 +702,9 @@ class Case:
                 raise NotImplementedError(f"a write of {value:#x} to schedule entry {name} is not "
                                           f"modelled")
             waiting = len(self.waiting_writes)
-            self.write(register(name), value, **placement)
+            self.write(register(name), value, refusable=True, **placement)
+            if self.refused[0]:
+                return
             if len(self.waiting_writes) > waiting:
                 self.notes.append(f"shadow write of {name} waits for the table clearing after the "
                                   f"datapath soft reset and lands")
@@ -508,6 +720,83 @@ class Case:
             self.step_tap_write(register(name), value, placement)
         else:
             raise NotImplementedError(f"a plain write to {name} is not modelled")
+
+    def step_burst_write(self, name, values, placement):
+        """Burst of shadow schedule or weight entries; a refused word leaves its entry alone."""
+        address = register(name)
+        values = [int(value) for value in values]
+        for word, value in enumerate(values):
+            target = address + word
+            entry = target - schedule.SCHEDULE_BASE
+            if 0 <= entry < 2 * schedule.TABLE_SLOTS:
+                if entry % schedule.TABLE_SLOTS >= schedule.slots(self.samples) or value & ~0x7FF:
+                    raise NotImplementedError(f"a write of {value:#x} to schedule entry "
+                                              f"{target:#x} is not modelled")
+            elif not WEIGHT_BASE <= target < WEIGHT_BASE + 1024:
+                raise NotImplementedError(f"a burst word to {target:#x} is not modelled, bursts "
+                                          f"write schedule and weight entries")
+        self.burst(SPI_WRITE, address, values, **placement)
+        for word, (value, refused) in enumerate(zip(values, self.refused)):
+            if not refused:
+                self.shadow_entry(address + word, value)
+
+    def shadow_entry(self, address, value):
+        if address >= schedule.SCHEDULE_BASE:
+            link, slot = divmod(address - schedule.SCHEDULE_BASE, schedule.TABLE_SLOTS)
+            self.shadow_schedule[link][slot] = ((value >> 6 & 15, value & 63)
+                                                if value >> 10 & 1 else None)
+        else:
+            element, subband = divmod(address - WEIGHT_BASE, 64)
+            weights = self.shadow_weights.copy()
+            weights[element, subband] = (np.int16(value >> 16 & 0xFFFF), np.int16(value & 0xFFFF))
+            self.shadow_weights = weights
+
+    def known_value(self, address):
+        """Value and mask of a register that the model knows without a window, or None."""
+        name = NAMES.get(address, "")
+        entry = address - schedule.SCHEDULE_BASE
+        if 0 <= entry < 2 * schedule.TABLE_SLOTS:
+            link, slot = divmod(entry, schedule.TABLE_SLOTS)
+            value = self.shadow_schedule[link][slot] if slot < len(self.shadow_schedule[link]) else None
+            return schedule.entry_word(value), 0x7FF
+        if WEIGHT_BASE <= address < WEIGHT_BASE + 1024:
+            real, imag = self.shadow_weights[divmod(address - WEIGHT_BASE, 64)]
+            return (int(real) & 0xFFFF) << 16 | (int(imag) & 0xFFFF), 0xFFFFFFFF
+        values = {"ID": (ID_VALUE, 0xFFFFFFFF), "BUILD": (self.samples, 0xFF),
+                  "GAIN": (self.gain, 0x3FF), "IRQ_ENABLE": (self.irq_enable, 0x3F),
+                  "BRIDGE_STATUS": (0, 0xFFFFFFFF)}
+        values.update({key: (self.registers[key], 0xFFFFFFFF) for key in RESET_PPS})
+        if name.startswith("DELAY["):
+            return int(self.delays[address - 0x10]), 0xFF
+        return values.get(name)
+
+    def step_burst_read(self, name, count, expect, mask, placement):
+        """Burst read; words without expect take the value the model knows."""
+        address = register(name)
+        count = int(count if count is not None else len(expect or []))
+        if count < 1:
+            raise CaseError(f"a burst read of {name} needs a count")
+        if expect is not None and len(expect) != count:
+            raise CaseError(f"a burst read of {name} expects {len(expect)} words for {count}")
+        masks = [int(mask)] * count if isinstance(mask, int) else [int(m) for m in mask]
+        if len(masks) != count:
+            raise CaseError(f"a burst read of {name} has {len(masks)} masks for {count} words")
+        words = []
+        unknown = []
+        for word in range(count):
+            if expect is not None:
+                words.append((int(expect[word]), masks[word]))
+                continue
+            known = self.known_value(address + word)
+            if known is None:
+                unknown.append(word)
+                known = (0, 0)
+            words.append(known)
+        self.burst(SPI_READ, address, words, **placement)
+        for word in unknown:
+            if not self.refused[word]:
+                raise CaseError(f"the model does not know the value of {address + word:#06x} in "
+                                f"the burst read of {name}: give expect and mask")
 
     def step_soft_reset(self, what, placement):
         names = [what] if isinstance(what, str) else list(what)
@@ -556,6 +845,10 @@ class Case:
                                       "drops them, which is not modelled")
         self.irq_enable = 0
         self.control_reset_cycle = window[0]
+        edge, _, _, _, phase = next(event for event in reversed(self.events)
+                                    if event[1] == SPI_WRITE and event[2] == REGISTERS["SOFT_RESET"])
+        arrival = timing.spi_write_arrival_ns(timing.edge_ns(edge) + timing.SPI_START_NS + phase)
+        self.bridge_log.append((arrival, arrival + timing.CONTROL_RESET_NS, "reset", 0))
         self.notes.append(f"control soft reset in grid cycles {window[0]} to {window[1]}")
 
     def soft_datapath(self, placement, bits):
@@ -575,6 +868,25 @@ class Case:
                     + timing.PIPELINE_PS)
         slot_ps = 128 * timing.DP_PERIOD_NS * 1000
         word_ps = timing.DP_PERIOD_NS * 1000
+
+        # A second reset before the grid of the first has started cuts no packet.
+        start = timing.edge_ns(edge) + timing.SPI_START_NS + phase
+        arrival = timing.spi_write_arrival_ns(start)
+        if self.soft_epoch and arrival + timing.DP_RESET_EARLY_MARGIN_NS <= timing.edge_ns(self.origin):
+            origin = timing.dp_reset_origin(arrival)
+            window = self.write("SOFT_RESET", bits, at=edge, phase=phase, exact=True)
+            if bits & SOFT_RESET_BITS["control"]:
+                self.control_effect(window)
+            self.datapath_reset = {"edge": edge, "slot": -1, "arrival": arrival, "origin": origin,
+                                   "early": True}
+            self.notes.append(f"datapath soft reset at edge {edge} + {phase} ns, arriving at "
+                              f"{arrival} ns before grid origin {self.origin}: no packet cut, "
+                              f"grid origin {origin}")
+            return
+        if self.soft_epoch and arrival < first_ps // 1000:
+            raise NotImplementedError(f"a datapath soft reset arriving at {arrival} ns, between "
+                                      f"grid origin {self.origin} and the first packet, is not "
+                                      f"modelled")
         while True:
             start = timing.edge_ns(edge) + timing.SPI_START_NS + phase
             arrival = timing.spi_write_arrival_ns(start)
@@ -595,7 +907,8 @@ class Case:
         window = self.write("SOFT_RESET", bits, at=edge, phase=phase, exact=True)
         if bits & SOFT_RESET_BITS["control"]:
             self.control_effect(window)
-        self.datapath_reset = {"edge": edge, "slot": slot, "arrival": arrival, "origin": origin}
+        self.datapath_reset = {"edge": edge, "slot": slot, "arrival": arrival, "origin": origin,
+                               "early": False}
         self.notes.append(f"datapath soft reset at edge {edge} + {phase} ns, arriving at "
                           f"{arrival} ns: packet {slot} of each link cut, grid origin {origin}")
 
@@ -724,6 +1037,8 @@ class Case:
             self.read(register(name), schedule.entry_word(entry), 0x7FF, **placement)
         elif name == "IRQ_STATUS":
             self.read_irq_status(placement)
+        elif name == "BRIDGE_STATUS":
+            self.read(name, 0, **placement)
         elif name.startswith("DESKEW_STATUS["):
             self.read_deskew_status(int(name[14]), placement, frame_tap)
         elif name.startswith("DESKEW_TAP["):
@@ -1697,7 +2012,19 @@ class Case:
         for step in steps:
             self.step(step)
 
+        self.apply_refusals()
         self.last_slot = None
+        if self.datapath_reset is not None and self.datapath_reset["early"]:
+            # A datapath reset before this grid started ends it without a packet.
+            if self.changes or self.silences or self.injections or self.gains[1:] \
+                    or self.pps_edges or self.delay_changes != self.carried_delays:
+                raise NotImplementedError("a grid that a datapath soft reset ends before its "
+                                          "origin is modelled with shadow writes and reads only")
+            self.last_slot = -1
+            self.blocks = 0
+            self.end_edge = self.origin
+            self.clock = self.timebase(1)
+            return
         if self.datapath_reset is not None:
             self.last_slot = self.datapath_reset["slot"]
             self.blocks = self.last_slot // schedule.slots(self.samples) + 1
@@ -1869,7 +2196,13 @@ def write_outputs(case, adc, streams, outdir):
     events = sorted(enumerate(events), key=lambda item: (item[1][0], item[0]))
     with open(outdir / "events.txt", "w") as handle:
         for _, (edge, code, a, b, c) in events:
-            handle.write(f"{edge} {code} {a:x} {b:x} {c:x}\n")
+            if code == SPI_BURST_WRITE:
+                words = " ".join(f"{value:x}" for value in c)
+            elif code == SPI_BURST_READ:
+                words = " ".join(f"{value:x} {mask:x}" for value, mask in c)
+            else:
+                words = f"{c:x}"
+            handle.write(f"{edge} {code} {a:x} {b:x} {words}\n")
 
     for link in range(2):
         packets.write_packets(outdir / f"link{link}.pkt", streams[link])
@@ -1982,7 +2315,9 @@ def generate_soft_epochs(spec, samples, outdir):
                      "gain": before.gain, "delays": before.delays, "reset_arrival_ns": cut["arrival"],
                      "deskew_control": before.deskew_control, "trained": before.trained,
                      "results": before.results, "lead_changes": before.lead_changes,
-                     "holds": [run for run in before.holds if run["join"] is None]}
+                     "holds": [run for run in before.holds if run["join"] is None],
+                     "bridge_log": before.bridge_log}
+            carry.update(before.bridge_carry(cut["arrival"]))
             epoch = Case(dict(spec, config=steps, events=[], **keys), samples, origin=cut["origin"],
                          carry=carry)
         epoch.configure()
@@ -1991,11 +2326,19 @@ def generate_soft_epochs(spec, samples, outdir):
     adc = epochs[-1].adc_samples()
     streams = [[], []]
     first = epochs[0]
-    for epoch in epochs:
-        epoch_streams = epoch.expected_packets(epoch.channelize(adc))
+    for number, epoch in enumerate(epochs):
         cut = epoch.datapath_reset
         if epoch is not first:
             first.events += epoch.events
+            first.notes += epoch.notes
+        # The grid of a reset that the next one overtakes never starts.
+        overtaken = number + 1 < len(epochs) and epochs[number + 1].datapath_reset is not None \
+            and epochs[number + 1].datapath_reset["early"]
+        if cut is not None and cut["early"]:
+            if not overtaken:
+                first.events.append((cut["edge"], GRID_RESTART, cut["origin"], 0, 0))
+            continue
+        epoch_streams = epoch.expected_packets(epoch.channelize(adc))
         if cut is not None:
             slots = schedule.slots(epoch.samples)
             for link in (0, 1):
@@ -2003,11 +2346,10 @@ def generate_soft_epochs(spec, samples, outdir):
                              and silence["block"] < cut["slot"] // slots)
                 first.events.append((cut["edge"], CUT_PACKET, link,
                                      len(streams[link]) + cut["slot"] - silent, 0))
-            first.events.append((cut["edge"], GRID_RESTART, cut["origin"], 0, 0))
+            if not overtaken:
+                first.events.append((cut["edge"], GRID_RESTART, cut["origin"], 0, 0))
         for link in (0, 1):
             streams[link] += epoch_streams[link]
-        if epoch is not first:
-            first.notes += epoch.notes
     first.end_edge, first.blocks = epochs[-1].end_edge, epochs[-1].blocks
     write_outputs(first, adc, streams, Path(outdir))
     return first, streams

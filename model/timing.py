@@ -59,6 +59,9 @@ DP_RESET_WAITING_WRITES = 5
 # A packet cut within its first words may not be seen at all, so the pins must
 # fall quiet at least this many words into a packet.
 DP_RESET_CUT_MIN_WORDS = 8
+# A datapath soft reset arriving this long before the grid origin of the one before
+# it keeps that grid from starting.
+DP_RESET_EARLY_MARGIN_NS = 1000
 # The arrival to both ADC links being ready to join again, design constant
 # measured on the deskew RTL merged with the soft resets, with the top-level
 # testbench (reset_datapath) at 76.46 and 76.49 us. The reset restarts the link
@@ -178,14 +181,14 @@ def spi_next_edge(end_ns):
     return -(-(end_ns + SPI_GAP_NS - SPI_START_NS) // REF_PERIOD_NS)
 
 
-def spi_last_rise(start_ns):
-    """Last rising spi_sclk edge of a one-word write."""
-    return start_ns + SPI_LEAD_NS + SPI_BIT_NS * (spi_bits() - 1)
+def spi_last_rise(start_ns, word=0):
+    """Last rising spi_sclk edge of word `word` of a write, a one-word write by default."""
+    return start_ns + SPI_LEAD_NS + SPI_BIT_NS * (spi_bits() - 1 + 32 * word)
 
 
-def spi_write_arrival_ns(start_ns):
-    """ctl_clk edge at which the register file acts on a one-word write."""
-    last_rise = spi_last_rise(start_ns)
+def spi_write_arrival_ns(start_ns, word=0):
+    """ctl_clk edge at which the register file acts on word `word` of a write."""
+    last_rise = spi_last_rise(start_ns, word)
     capture = (last_rise // CTL_PERIOD_NS + 1) * CTL_PERIOD_NS
     if min(capture - last_rise, last_rise + CTL_PERIOD_NS - capture) < SPI_CAPTURE_MARGIN_NS:
         raise NotImplementedError(f"the write's last rising spi_sclk edge at {last_rise} ns is "
@@ -201,16 +204,60 @@ def spi_start_for_arrival(arrival_ns):
     return last_rise - SPI_LEAD_NS - SPI_BIT_NS * (spi_bits() - 1)
 
 
-def spi_write_window(start_ns):
-    """Earliest and latest time at which a write reaches its datapath register."""
-    last_rise = start_ns + SPI_LEAD_NS + SPI_BIT_NS * (spi_bits() - 1)
-    return last_rise, start_ns + spi_duration_ns() + REG_LATENCY_MAX
+def spi_write_window(start_ns, word=0):
+    """Earliest and latest time at which word `word` of a write reaches its datapath register."""
+    last_rise = spi_last_rise(start_ns, word)
+    return last_rise, last_rise + SPI_BIT_NS // 2 + SPI_TRAIL_NS + REG_LATENCY_MAX
 
 
-def spi_read_window(start_ns):
-    """Interval in which the register value of a read is taken."""
-    first, last = SPI_READ_SAMPLE_BITS
-    return start_ns + SPI_LEAD_NS + SPI_BIT_NS * (first - 1), start_ns + SPI_LEAD_NS + SPI_BIT_NS * last
+# SPI read fetches
+# The slave toggles the fetch of word 0 on the last address bit and that of
+# word k on the first bit of word k - 1, and loads each word on the falling
+# edge before its first bit. A read of n words therefore also fetches word n.
+def spi_read_toggle_ns(start_ns, word=0):
+    """Rising spi_sclk edge that toggles the fetch of word `word` of a read."""
+    bit = SPI_READ_SAMPLE_BITS[0] - 1 if word == 0 else 32 * word
+    return start_ns + SPI_LEAD_NS + SPI_BIT_NS * bit
+
+
+def spi_read_take_ns(start_ns, word=0):
+    """ctl_clk edge that ends the cycle in which the control domain takes a fetch (spi_read)."""
+    toggle = spi_read_toggle_ns(start_ns, word)
+    return (toggle // CTL_PERIOD_NS + 1 + SPI_ARRIVAL_CYCLES) * CTL_PERIOD_NS
+
+
+def spi_start_for_take(take_ns):
+    """Start of a read whose word 0 is taken at take_ns, its toggle mid-cycle."""
+    if take_ns % CTL_PERIOD_NS:
+        raise ValueError(f"a take at {take_ns} ns is not on a ctl_clk edge")
+    toggle = take_ns - SPI_ARRIVAL_CYCLES * CTL_PERIOD_NS - CTL_PERIOD_NS // 2
+    return toggle - SPI_LEAD_NS - SPI_BIT_NS * (SPI_READ_SAMPLE_BITS[0] - 1)
+
+
+def spi_read_window(start_ns, word=0):
+    """Interval in which the register value of word `word` of a read is taken."""
+    if word == 0:
+        first, last = SPI_READ_SAMPLE_BITS
+        return start_ns + SPI_LEAD_NS + SPI_BIT_NS * (first - 1), start_ns + SPI_LEAD_NS + SPI_BIT_NS * last
+    return spi_read_toggle_ns(start_ns, word), start_ns + SPI_LEAD_NS + SPI_BIT_NS * (32 * word + 32)
+
+
+# Register bridge refusals
+# A datapath read that is not answered this long after its take is refused
+# with the refusal value, and a datapath write that finds DP_RESET_WAITING_WRITES
+# waiting is refused. The bridge makes one waiting write at most every
+# BRIDGE_WRITE_NS once it opens and answers a read within BRIDGE_READ_NS of its
+# request (upper bounds, with room over the RTL's handshake). A read or write
+# within BRIDGE_MARGIN_NS of an edge that decides its outcome is refused by
+# the model.
+BRIDGE_READ_TIMEOUT_NS = 16 * CTL_PERIOD_NS
+BRIDGE_REFUSAL_VALUE = 0xFFFF_FFFF
+BRIDGE_WRITE_NS = 320
+BRIDGE_READ_NS = 280
+BRIDGE_MARGIN_NS = 60
+# A control soft reset holds the transfer state, BRIDGE_STATUS included, at most this long
+# after its arrival.
+CONTROL_RESET_NS = 200
 
 
 # Error injection and scrubbing

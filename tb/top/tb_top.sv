@@ -82,6 +82,8 @@ module tb_top #(
     longint a;
     longint b;
     longint c;
+    int first_word;
+    int words;
   } case_event_t;
 
   string case_dir;
@@ -95,6 +97,9 @@ module tb_top #(
   longint data_drift_ps [2] = '{0, 0};
   logic [255:0] adc_samples [$];
   case_event_t events [$];
+  // Data words of SPI bursts, and the read masks beside them
+  logic [31:0] burst_values [$];
+  logic [31:0] burst_masks [$];
   logic [15:0] expected [2][$];
   bit cut_packets [2][longint];
   longint restart_edges [$];
@@ -255,14 +260,45 @@ module tb_top #(
         continue;
       fields_text = split(line);
       fields = fields_text.size();
-      if (fields < 2 || fields > 5)
+      if (fields < 2)
         $fatal(1, "events.txt line %0d not understood: '%s'", number, line);
       item = '{ref_edge: parse_number(fields_text[0], 10), code: int'(parse_number(fields_text[1], 10)),
                a: fields > 2 ? parse_number(fields_text[2], 16) : 0,
                b: fields > 3 ? parse_number(fields_text[3], 16) : 0,
-               c: fields > 4 ? parse_number(fields_text[4], 16) : 0};
+               c: fields > 4 ? parse_number(fields_text[4], 16) : 0,
+               first_word: 0, words: 0};
       if (item.ref_edge < 0 || item.code < 0 || item.a < 0 || item.b < 0 || item.c < 0)
         $fatal(1, "events.txt line %0d not understood: '%s'", number, line);
+
+      // Bursts: edge, code, address, start offset in ns, then the words
+      if (item.code == 14 || item.code == 15) begin
+        automatic int step = item.code == 15 ? 2 : 1;
+        automatic longint value;
+        if (fields < 4 + step || (fields - 4) % step != 0 || item.a > 16'hFFFF
+            || item.b * 1000 >= REF_PS)
+          $fatal(1, "events.txt line %0d needs an address, a start offset under one reference period and whole words", number);
+        item.c = item.b;
+        item.b = 0;
+        item.first_word = burst_values.size();
+        item.words = (fields - 4) / step;
+        for (int index = 4; index < fields; index += step) begin
+          value = parse_number(fields_text[index], 16);
+          if (value < 0 || value > 32'hFFFF_FFFF)
+            $fatal(1, "events.txt line %0d not understood: '%s'", number, line);
+          burst_values.push_back(32'(value));
+          if (step == 2) begin
+            value = parse_number(fields_text[index + 1], 16);
+            if (value < 0 || value > 32'hFFFF_FFFF)
+              $fatal(1, "events.txt line %0d not understood: '%s'", number, line);
+            burst_masks.push_back(32'(value));
+          end else begin
+            burst_masks.push_back('0);
+          end
+        end
+      end else if (fields > 5) begin
+        $fatal(1, "events.txt line %0d not understood: '%s'", number, line);
+      end
+
       case (item.code)
         1: if (fields < 4 || item.c * 1000 >= REF_PS)
              $fatal(1, "events.txt line %0d needs a, b and a start offset under one reference period", number);
@@ -280,7 +316,7 @@ module tb_top #(
             $fatal(1, "events.txt line %0d needs a restart edge after its own", number);
           restart_edges.push_back(item.a);
         end
-        3, 6, 9: ;
+        3, 6, 9, 14, 15: ;
         10: if (fields < 4 || item.a > 1 || item.b > 1)
           $fatal(1, "events.txt line %0d needs a link and 1 or 0", number);
         11: if (fields < 5 || item.a > 1 || item.b > 8)
@@ -554,22 +590,69 @@ module tb_top #(
     spi_mosi = 1'b0;
   endtask
 
+  // One command, one address and several words. The slave fetches each read
+  // word as the one before it starts, so a read of n words also fetches the
+  // word after the last, as a single read does.
+  task automatic spi_burst(input bit read, input logic [15:0] address, input int first, input int words);
+    logic [31:0] result;
+    int header = read ? 32 : 24;
+    logic [31:0] head = read ? {8'h03, address, 8'h00} : {8'h02, address, 8'h00};
+    int bits = header + 32 * words;
+
+    spi_cs_n = 1'b0;
+    spi_mosi = head[31];
+    #(SPI_HALF_PS);
+    for (int index = 0; index < bits; index++) begin
+      if (read && index >= header)
+        result = {result[30:0], spi_miso === 1'b1};
+      spi_sclk = 1'b1;
+      #(SPI_HALF_PS);
+      spi_sclk = 1'b0;
+
+      // Each read word is checked with its own mask
+      if (read && index >= header && (index - header) % 32 == 31) begin
+        automatic int word = first + (index - header) / 32;
+        if ((result & burst_masks[word]) == (burst_values[word] & burst_masks[word])) begin
+          passed++;
+        end else begin
+          fail($sformatf("SPI burst read of %04h word %0d: got %08h, expected %08h under mask %08h",
+                         address, (index - header) / 32, result, burst_values[word],
+                         burst_masks[word]));
+        end
+      end
+
+      if (index + 1 < bits)
+        spi_mosi = index + 1 < header ? head[30 - index]
+                 : read ? 1'b0 : burst_values[first + (index + 1 - header) / 32][31 - (index + 1 - header) % 32];
+      #(SPI_HALF_PS);
+    end
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+  endtask
+
   task automatic run_spi();
     longint ref_edge;
     longint offset;
     logic [31:0] result;
 
     foreach (events[index]) begin
-      if (events[index].code != 1 && events[index].code != 2 && events[index].code != 8)
+      if (events[index].code != 1 && events[index].code != 2 && events[index].code != 8
+          && events[index].code != 14 && events[index].code != 15)
         continue;
       // A transaction waits for the first reference edge that keeps 200 ns
       // between the previous rising spi_cs_n and its own falling edge. A write
-      // may start up to one reference period later than usual.
+      // or burst may start up to one reference period later than usual.
       ref_edge = events[index].ref_edge;
-      offset = events[index].code == 1 ? events[index].c * 1000 : 0;
+      offset = events[index].code inside {1, 14, 15} ? events[index].c * 1000 : 0;
       if (ref_edge * REF_PS + SPI_START_PS + offset < spi_ready_ps)
         ref_edge = (spi_ready_ps - SPI_START_PS - offset + REF_PS - 1) / REF_PS;
       wait_until(ref_edge * REF_PS + SPI_START_PS + offset);
+      if (events[index].code inside {14, 15}) begin
+        spi_burst(events[index].code == 15, 16'(events[index].a), events[index].first_word,
+                  events[index].words);
+        spi_ready_ps = $time + SPI_GAP_PS;
+        continue;
+      end
       spi_transfer(events[index].code == 2, 16'(events[index].a), 32'(events[index].b),
                    events[index].code == 8 ? int'(events[index].c) : 0, result);
       spi_ready_ps = $time + SPI_GAP_PS;

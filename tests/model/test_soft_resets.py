@@ -283,21 +283,25 @@ def test_after_reset_ns_without_a_datapath_reset_is_refused(tmp_path):
         generate(tmp_path, case_with({"write": hex(SCHEDULE_ENTRY), "value": 1, "after_reset_ns": 4020}))
 
 
-def test_datapath_read_before_the_bridge_opens_is_refused(tmp_path):
+def test_datapath_read_before_the_bridge_opens_gets_the_refusal_value(tmp_path):
     # About 7 us after the SOFT_RESET write, counted back from the new grid origin
-    with pytest.raises(run.CaseError, match="datapath answers"):
-        generate(tmp_path, case_with({"soft_reset": "datapath", "block": 9, "at": 279},
-                                     {"read": "CHANGE_STATUS", "expect": 0, "mask": 0, "at": -500},
-                                     blocks=3))
+    case, _ = generate(tmp_path, case_with({"soft_reset": "datapath", "block": 9, "at": 279},
+                                           {"read": "CHANGE_STATUS", "expect": 0, "mask": 0,
+                                            "at": -500},
+                                           blocks=3))
+    read = [e for e in spi_events(case, run.SPI_READ) if e[2] == 0x0033][-1]
+    assert read[0] > case.datapath_reset["edge"] and read[3:] == (0xFFFFFFFF, 0xFFFFFFFF)
 
 
 def test_waiting_writes_beyond_the_queue_are_refused(tmp_path, monkeypatch):
     monkeypatch.setattr(timing, "DP_RESET_WAITING_WRITES", 1)
-    with pytest.raises(NotImplementedError, match="would be dropped"):
-        generate(tmp_path, case_with({"soft_reset": "datapath", "block": 9, "at": 279},
-                                     {"write": hex(SCHEDULE_ENTRY), "value": 1356},
-                                     {"write": hex(SCHEDULE_ENTRY + 1), "value": 1357},
-                                     blocks=3))
+    case, _ = generate(tmp_path, case_with({"soft_reset": "datapath", "block": 9, "at": 279},
+                                           {"write": hex(SCHEDULE_ENTRY), "value": 1356},
+                                           {"write": hex(SCHEDULE_ENTRY + 1), "value": 1357},
+                                           {"read": "BRIDGE_STATUS"},
+                                           blocks=3))
+    status = [e[3] for e in spi_events(case, run.SPI_READ) if e[2] == 0x0006]
+    assert status == [(SCHEDULE_ENTRY + 1) << 16 | 1]
 
 
 def test_control_reset_while_writes_wait_is_refused(tmp_path):
