@@ -255,6 +255,15 @@ write. Addresses are word addresses.
      - ``IRQ_ENABLE``
      - RW
      - same bits as ``IRQ_STATUS``, zero after reset
+   * - 0x0006
+     - ``BRIDGE_STATUS``
+     - R, write 1 to clear
+     - bit 0 a datapath write was refused, bit 1 a datapath read was refused,
+       bits 31 to 16 word address of the first write refused since bit 0 was
+       last cleared (zero while bit 0 is clear); writing 1 to bit 0 clears
+       bit 0 and the address, writing 1 to bit 1 clears bit 1, and a refusal
+       in the cycle of the clearing write sets its bit again. Cleared by the
+       board reset, a loss of PLL lock and the control soft reset
    * - 0x0008
      - ``GAIN``
      - RW
@@ -467,18 +476,40 @@ Where requests meet
        ``SOFT_RESET`` write's arrival, and then lands in order. The control
        domain never acknowledges a transfer it cannot make. Five writes can
        wait, one in the bridge and four queued, and at 20 MHz a burst brings
-       at most four words into that window. Datapath soft resets must be
+       at most four words into that window. A write that finds five waiting
+       is refused. It is not applied, ``BRIDGE_STATUS`` bit 0 is set and, if
+       that bit was clear, bits 31 to 16 take its word address. The writes
+       before and after it land in order. Datapath soft resets should be
        written at least 12 us apart, because one written while writes still
-       wait adds a second window, and a write that found five waiting would be
-       dropped without a flag (cases ``reset_datapath`` and
-       ``reset_datapath_phases``, unit test ``dbfn_regs``).
+       wait adds a second window in which later writes are refused (cases
+       ``reset_datapath`` and ``reset_datapath_phases``, unit test
+       ``dbfn_regs``).
    * - register read of the datapath (tables, ``RX_STATUS``, ``LOST_*``,
        ``CHANGE_STATUS``, ``SECONDS``, ``TICKS``, ``PPS_COUNTS``, ``ECC_*``)
        during a reset of the datapath
-     - The read waits behind any waiting write and is answered once the
-       tables are cleared. A read whose data leave before that shifts out the
-       data of the previous read, so after a datapath soft reset the payload
-       computer reads the datapath only from 9.2 us after the write's arrival.
+     - The read is refused. Every datapath read has a time-out of 16
+       ``ctl_clk`` cycles (320 ns), counted from the cycle in which the
+       control domain takes it (``spi_read``), and a read whose answer has
+       not reached the control domain by the end of the 16th cycle after it
+       is refused. Its SPI data are ``0xFFFF_FFFF`` and ``BRIDGE_STATUS``
+       bit 1 is set. A live datapath answers a status read 5 cycles and a
+       table read 8 cycles after ``spi_read``, which leaves 11 and 8 cycles
+       in hand (measured on the RTL in the top-level testbench, 103 status
+       and 40 table reads at ``SAMPLES = 16``, every one at exactly that
+       figure). A table read that the datapath does not answer within 8
+       ``dp_clk`` cycles is answered with zero by the datapath end, which
+       bounds a table read at about 10 cycles, so a live datapath with no
+       write waiting never has a read refused. The SPI slave takes the data
+       425 ns after the last address edge at 20 MHz, so the refusal value is
+       in place before it is shifted out. During the reset and until the tables are cleared, 9.2 us
+       after the ``SOFT_RESET`` write's arrival, every datapath read is
+       refused. A refused read that still waits for the bridge is withdrawn
+       and never made, so a refused ``SECONDS`` read leaves ``TICKS`` alone.
+       One that has entered the bridge completes at the datapath later, and
+       its answer is dropped. The value and flag are the same for every
+       datapath address. A read also waits behind any waiting write and its
+       time-out runs meanwhile, so a read taken while writes queued during
+       the reset are still being applied can be refused too.
        Control-domain registers answer at once.
    * - datapath and control soft resets in one write (0x21), or a control
        soft reset written while the datapath is held

@@ -716,8 +716,10 @@ the logic behind it is in reset:
   table accesses that reach the bridge meanwhile wait in the control domain,
   and the bridge takes them in order once the router has cleared its tables,
   5.14 us after the release. So a shadow write made during the reset lands in
-  the cleared shadow, and a read of a datapath register is answered only then
-  (the interface document, Where requests meet, gives the limits). The packet
+  the cleared shadow. A read of a datapath register gets no answer before
+  then, so the bridge refuses it after its 320 ns time-out with the value
+  ``0xFFFF_FFFF`` and a flag in ``BRIDGE_STATUS`` (the interface document,
+  Where requests meet, gives the limits). The packet
   on the pins of each link when the reset lands is cut and the link falls
   quiet until the first packet of the new grid. The link clock keeps running,
   so both clock pairs toggle and both ``tx_up`` bits stay set throughout, and

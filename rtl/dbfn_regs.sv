@@ -98,6 +98,9 @@ module dbfn_regs #(
   localparam logic [31:0] ID_VALUE = 32'hDBF0_0001;
   localparam int COUNT_BITS = $clog2(WRITE_QUEUE + 1);
   localparam int SLOT_BITS  = $clog2(WRITE_QUEUE);
+  // ctl_clk cycles from spi_read to the refusal of an unanswered datapath read
+  localparam int READ_TIMEOUT = 16;
+  localparam logic [31:0] REFUSED_DATA = 32'hFFFF_FFFF;
 
   localparam logic [15:0] A_ID            = 16'h0000;
   localparam logic [15:0] A_BUILD         = 16'h0001;
@@ -105,6 +108,7 @@ module dbfn_regs #(
   localparam logic [15:0] A_STATUS        = 16'h0003;
   localparam logic [15:0] A_IRQ_STATUS    = 16'h0004;
   localparam logic [15:0] A_IRQ_ENABLE    = 16'h0005;
+  localparam logic [15:0] A_BRIDGE_STATUS = 16'h0006;
   localparam logic [15:0] A_GAIN          = 16'h0008;
   localparam logic [15:0] A_READ_POINT0   = 16'h0020;
   localparam logic [15:0] A_READ_POINT1   = 16'h0021;
@@ -171,6 +175,10 @@ module dbfn_regs #(
 
   logic [6:0]  irq_status;
   logic [6:0]  irq_enable;
+
+  logic        write_refused;
+  logic        read_refused;
+  logic [15:0] refused_addr;
 
   // SPI toggles
   logic [1:0] spi_toggles;
@@ -241,6 +249,7 @@ module dbfn_regs #(
                                          pll_locked_ctl};
       A_IRQ_STATUS:  local_rdata[6:0] = irq_status;
       A_IRQ_ENABLE:  local_rdata[6:0] = irq_enable;
+      A_BRIDGE_STATUS: local_rdata = {refused_addr, 14'd0, read_refused, write_refused};
       A_GAIN:        local_rdata[9:0] = gain;
       A_READ_POINT0: local_rdata[1:0] = read_point[0];
       A_READ_POINT1: local_rdata[1:0] = read_point[1];
@@ -355,8 +364,11 @@ module dbfn_regs #(
 
   // Bridge, control end. While the datapath is in reset or clearing its
   // tables, one write waits in the bridge and up to WRITE_QUEUE more in the
-  // queue, in order, and a write that finds the queue full is dropped. A live
-  // datapath answers within 0.3 us, far inside the 1.6 us of an SPI word.
+  // queue, in order, and a write that finds the queue full is refused and
+  // flagged in BRIDGE_STATUS. A datapath read that is not answered within
+  // READ_TIMEOUT cycles of spi_read is refused: the SPI slave gets
+  // REFUSED_DATA, the flag is set and a late answer is dropped. A refused read
+  // that has not yet entered the bridge is withdrawn.
   // A soft reset drops the request and the queue. The acknowledge
   // synchronizer stays out of that reset, and no new request starts until it
   // reads low, so the datapath end always finishes its handshake before the
@@ -383,6 +395,11 @@ module dbfn_regs #(
   logic        read_waiting;
   logic [15:0] read_waiting_addr;
   logic        read_live;
+  logic        read_pending;
+  logic [3:0]  read_timer_ctl;
+  logic        read_answer;
+  logic        read_timeout;
+  logic        write_refuse;
 
   dbfn_sync #(.WIDTH(1)) u_ack_sync (
     .clk (ctl_clk),
@@ -391,9 +408,14 @@ module dbfn_regs #(
     .q   (bridge_ack_ctl)
   );
 
-  assign queue_pop  = bridge_state == B_IDLE && !bridge_ack_ctl && queue_count != 0;
-  assign queue_push = spi_write && dp_writable(wr_addr)
-                      && (queue_count != COUNT_BITS'(WRITE_QUEUE) || queue_pop);
+  assign queue_pop    = bridge_state == B_IDLE && !bridge_ack_ctl && queue_count != 0;
+  assign queue_push   = spi_write && dp_writable(wr_addr)
+                        && (queue_count != COUNT_BITS'(WRITE_QUEUE) || queue_pop);
+  assign write_refuse = spi_write && dp_writable(wr_addr) && !queue_push;
+
+  // The answer of the cycle that would time out still counts
+  assign read_answer  = bridge_state == B_REQUEST && bridge_ack_ctl && !bridge_we && read_live;
+  assign read_timeout = read_pending && read_timer_ctl == 0 && !read_answer;
 
   // Write queue, a small distributed RAM
   always_ff @(posedge ctl_clk)
@@ -412,6 +434,8 @@ module dbfn_regs #(
       read_waiting      <= 1'b0;
       read_waiting_addr <= '0;
       read_live         <= 1'b0;
+      read_pending      <= 1'b0;
+      read_timer_ctl    <= '0;
       spi_rd_data       <= '0;
     end else begin
       case (bridge_state)
@@ -421,7 +445,7 @@ module dbfn_regs #(
             bridge_we    <= 1'b1;
             {bridge_addr, bridge_wdata} <= queue_mem[queue_head];
             bridge_state <= B_REQUEST;
-          end else if (!bridge_ack_ctl && read_waiting) begin
+          end else if (!bridge_ack_ctl && read_waiting && !read_timeout) begin
             bridge_req   <= 1'b1;
             bridge_we    <= 1'b0;
             bridge_addr  <= read_waiting_addr;
@@ -432,7 +456,10 @@ module dbfn_regs #(
         B_REQUEST:
           if (bridge_ack_ctl) begin
             bridge_req <= 1'b0;
-            if (!bridge_we && read_live) spi_rd_data <= bridge_rdata;
+            if (read_answer) begin
+              spi_rd_data  <= bridge_rdata;
+              read_pending <= 1'b0;
+            end
             bridge_state <= B_RELEASE;
           end
         default:
@@ -445,9 +472,20 @@ module dbfn_regs #(
       if (queue_push && !queue_pop)      queue_count <= queue_count + 1'b1;
       else if (queue_pop && !queue_push) queue_count <= queue_count - 1'b1;
 
+      // Read time-out
+      if (read_pending && read_timer_ctl != 0) read_timer_ctl <= read_timer_ctl - 1'b1;
+      if (read_timeout) begin
+        spi_rd_data  <= REFUSED_DATA;
+        read_pending <= 1'b0;
+        read_waiting <= 1'b0;
+        read_live    <= 1'b0;
+      end
+
       // A newer read makes the answer of one still in the bridge stale
       if (spi_read) begin
-        read_live <= 1'b0;
+        read_live    <= 1'b0;
+        read_pending <= dp_readable(spi_rd_addr);
+        read_timer_ctl <= 4'(READ_TIMEOUT - 1);
         if (dp_readable(spi_rd_addr)) begin
           read_waiting      <= 1'b1;
           read_waiting_addr <= spi_rd_addr;
@@ -455,6 +493,28 @@ module dbfn_regs #(
           spi_rd_data <= local_rdata;
         end
       end
+    end
+  end
+
+  // Bridge refusals, sticky until cleared by a write of 1
+  always_ff @(posedge ctl_clk or posedge ctl_transfer_rst) begin
+    if (ctl_transfer_rst) begin
+      write_refused <= 1'b0;
+      read_refused  <= 1'b0;
+      refused_addr  <= '0;
+    end else begin
+      if (spi_write && wr_addr == A_BRIDGE_STATUS) begin
+        if (wr_data[0]) begin
+          write_refused <= 1'b0;
+          refused_addr  <= '0;
+        end
+        if (wr_data[1]) read_refused <= 1'b0;
+      end
+      if (write_refuse) begin
+        write_refused <= 1'b1;
+        if (!write_refused) refused_addr <= wr_addr;
+      end
+      if (read_timeout) read_refused <= 1'b1;
     end
   end
 

@@ -229,9 +229,10 @@ Each item stays here until a run shows it fixed.
     same write. The testbench sends one word per SPI transaction, so no more
     than two writes wait at the pins, and the full queue (five waiting
     writes) runs in `tb/unit/dbfn_regs` only. A datapath soft reset written while writes still
-    wait from an earlier one can drop a write without a flag, which is why
-    the interface asks for 12 us between datapath resets. A read of the
-    datapath before the tables are cleared returns the previous read's data.
+    wait from an earlier one can bring more writes than the bridge holds, and
+    the excess is refused (flagged in `BRIDGE_STATUS`), which is why the
+    interface asks for 12 us between datapath resets. A read of the datapath
+    before the tables are cleared is refused with `0xFFFF_FFFF` and flagged.
     The bridge opens 5.14 us after the release, a figure measured on the RTL
     that must be measured again when the router's table clearing changes.
 11. **Error injection limits.** The cases `ecc_inject` and `ecc_weight_read`
