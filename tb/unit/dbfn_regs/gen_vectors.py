@@ -7,6 +7,9 @@ SAMPLES = 16
 MASK32 = 0xFFFF_FFFF
 
 ID, BUILD, SOFT_RESET, STATUS, IRQ_STATUS, IRQ_ENABLE = 0x00, 0x01, 0x02, 0x03, 0x04, 0x05
+BRIDGE_STATUS = 0x06
+REFUSED = 0xFFFF_FFFF
+WAITING_WRITES = 5
 GAIN, RX_READ_POINT, RX_STATUS, LOST_FRAMES, LOST_SLOTS = 0x08, 0x20, 0x22, 0x24, 0x26
 COMMIT, ARM, DISARM, CHANGE_STATUS = 0x30, 0x31, 0x32, 0x33
 SECONDS, TICKS, PPS_PERIOD, PPS_WINDOW, PPS_RELOCK, PPS_COUNTS = 0x40, 0x41, 0x42, 0x43, 0x44, 0x45
@@ -17,6 +20,15 @@ def is_table(address):
     return 0x1000 <= address <= 0x13FF or 0x2000 <= address <= 0x20FF
 
 
+def dp_writable(address):
+    return is_table(address) or address in (COMMIT, ARM, DISARM, SECONDS, ECC_INJECT)
+
+
+def dp_readable(address):
+    return is_table(address) or RX_STATUS <= address <= LOST_SLOTS + 1 \
+        or address in (CHANGE_STATUS, SECONDS, TICKS, PPS_COUNTS, ECC_COUNTS, ECC_LAST)
+
+
 class Registers:
     """Register file as seen over SPI, with the side effects the testbench watches."""
 
@@ -25,8 +37,13 @@ class Registers:
                        "rx_alarm": 0, "arrival0": 0, "arrival1": 0, "offset0": 0, "offset1": 0,
                        "first0": 0, "first1": 0, "last0": 0, "last1": 0, "shadow_ready": 1,
                        "change_state": 0, "change_refusal": 0, "active_sched_id": 0,
-                       "grid_running": 0, "pps_locked": 0, "seconds": 0, "ticks": 0}
+                       "grid_running": 0, "pps_locked": 0, "seconds": 0, "ticks": 0,
+                       "table_silent": 0}
         self.table = {}
+        # While the bridge is closed datapath writes wait, up to WAITING_WRITES, and
+        # datapath reads are refused
+        self.closed = False
+        self.waiting = 0
         self.events = []
         self.control_reset()
         self.datapath_reset()
@@ -39,6 +56,11 @@ class Registers:
 
     def transfer_reset(self):
         self.irq_status = self.irq_enable = 0
+        self.bridge_status = 0
+
+    def open_bridge(self):
+        self.closed = False
+        self.waiting = 0
 
     def datapath_reset(self):
         self.lost_slots = [0, 0]
@@ -82,6 +104,12 @@ class Registers:
             raise ValueError(name)
 
     def write(self, address, data):
+        if self.closed and dp_writable(address):
+            if self.waiting == WAITING_WRITES:
+                if not self.bridge_status & 1:
+                    self.bridge_status |= 1 | address << 16
+                return
+            self.waiting += 1
         if is_table(address):
             self.events.append(("tbl_we", address, data))
             self.table[address] = data
@@ -94,6 +122,11 @@ class Registers:
             self.irq_status &= ~data & 0x3F
         elif address == IRQ_ENABLE:
             self.irq_enable = data & 0x3F
+        elif address == BRIDGE_STATUS:
+            if data & 1:
+                self.bridge_status &= ~0xFFFF_0001
+            if data & 2:
+                self.bridge_status &= ~2
         elif address == 0x0028:
             self.deskew_control = data & 0x303
         elif address == GAIN:
@@ -122,9 +155,13 @@ class Registers:
 
     def read(self, address):
         i = self.inputs
+        if self.closed and dp_readable(address):
+            self.bridge_status |= 2
+            return REFUSED
         if is_table(address):
             self.events.append(("tbl_re", address, 0))
-            return self.table.get(address, 0)
+            # The datapath end answers zero when the table owner stays silent
+            return 0 if i["table_silent"] else self.table.get(address, 0)
         if 0x10 <= address <= 0x1F:
             return self.delay[address - 0x10]
         link = address & 1
@@ -135,6 +172,7 @@ class Registers:
                      | self.link_lost() << 1 | i["pll_locked"]),
             IRQ_STATUS: self.irq_status,
             IRQ_ENABLE: self.irq_enable,
+            BRIDGE_STATUS: self.bridge_status,
             GAIN: self.gain,
             PPS_PERIOD: self.period,
             PPS_WINDOW: self.window,
@@ -297,15 +335,20 @@ def main():
 
     # datapath held in reset and then clearing its tables: local registers
     # answer, five datapath writes wait (one in the bridge and four in the
-    # queue), a sixth is dropped, nothing reaches the datapath before the
-    # shadow first reports ready, and the configuration is copied on release
+    # queue), the sixth and seventh are refused and the first refused address
+    # is kept, a datapath read is refused, nothing reaches the datapath before
+    # the shadow first reports ready, and the configuration is copied on release
     ops.append(("DPRST", 1))
+    regs.closed = True
     status("shadow_ready", 0)
     for k, value in enumerate([0xCAFE_F00D, 0xDEAD_BEEF, 0xFEED_FACE, 0x0BAD_CAFE, 0x1357_9BDF,
                                0x2468_ACE0]):
         write(0x1200 + k, value)
-    regs.events.pop()
-    regs.table.pop(0x1205)
+    read(BRIDGE_STATUS)
+    write(0x1206, 0x5555_AAAA)
+    read(BRIDGE_STATUS)
+    read(0x1207)
+    read(BRIDGE_STATUS)
     write(GAIN, 0x155)
     read(ID)
     read(GAIN)
@@ -314,10 +357,58 @@ def main():
     read(ID)
     write(GAIN, 0x156)
     status("shadow_ready", 1)
+    regs.open_bridge()
+    write(BRIDGE_STATUS, 1)
+    read(BRIDGE_STATUS)
     write(0x1206, 0x0F0F_0F0F)
     read(0x1200, 7)
     read(ECC_COUNTS)
+    write(BRIDGE_STATUS, 2)
+    read(BRIDGE_STATUS)
     check()
+
+    # a refusal in a later window sets bit 0 again with its own address
+    ops.append(("DPRST", 1))
+    regs.closed = True
+    status("shadow_ready", 0)
+    write(0x1210, *range(0x10, 0x16))
+    ops.append(("DPRST", 0))
+    regs.datapath_reset()
+    status("shadow_ready", 1)
+    regs.open_bridge()
+    read(BRIDGE_STATUS)
+    read(0x1210, 6)
+    write(BRIDGE_STATUS, 3)
+    read(BRIDGE_STATUS)
+
+    # read time-out with the request already in the bridge: the datapath end
+    # makes the read once the shadow is ready, and its late answer is dropped
+    write(0x1300, 0xA5A5_0001, 0xA5A5_0002, 0xA5A5_0003)
+    ops.append(("DPRST", 1))
+    status("shadow_ready", 0)
+    ops.append(("DPRST", 0))
+    regs.datapath_reset()
+    regs.closed = True
+    read(0x1300)
+    regs.events.append(("tbl_re", 0x1300, 0))
+    status("shadow_ready", 1)
+    regs.open_bridge()
+    read(0x1302)
+    read(BRIDGE_STATUS)
+    write(BRIDGE_STATUS, 2)
+
+    # a live datapath read is never refused: status reads, table reads and a
+    # table read that the owner leaves unanswered, which the datapath end
+    # answers with zero inside the time-out
+    read(0x1300, 3)
+    read(CHANGE_STATUS)
+    read(RX_STATUS, 6)
+    status("table_silent", 1)
+    read(0x1301)
+    read(0x1200, 2)
+    status("table_silent", 0)
+    read(0x1301)
+    read(BRIDGE_STATUS)
 
     # shadow not ready later on (a copy after a switch): the bridge stays open
     # and the table owner decides

@@ -153,17 +153,18 @@ module tb_dbfn_regs;
     if (errors <= 20) $display("%0t: %s", $time, message);
   endtask
 
-  // Table owner: answers two cycles after a read strobe
+  // Table owner: answers two cycles after a read strobe, or never while silent
   logic [31:0] table_mem [int];
   logic [15:0] read_pipe [2];
   logic [1:0]  read_valid = '0;
+  logic        table_silent = 1'b0;
 
   always @(posedge dp_clk) begin
     if (tbl_we) table_mem[int'(tbl_addr)] = tbl_wdata;
     read_valid   <= {read_valid[0], tbl_re};
     read_pipe[0] <= tbl_addr;
     read_pipe[1] <= read_pipe[0];
-    tbl_rvalid   <= read_valid[1];
+    tbl_rvalid   <= read_valid[1] && !table_silent;
     tbl_rdata    <= (read_valid[1] && table_mem.exists(int'(read_pipe[1])))
                     ? table_mem[int'(read_pipe[1])] : 32'd0;
   end
@@ -277,6 +278,7 @@ module tb_dbfn_regs;
       "change_refusal":  change_refusal = value[3:0];
       "active_sched_id": active_sched_id = value[7:0];
       "grid_running":    grid_running = value[0];
+      "table_silent":    table_silent = value[0];
       "pps_locked":      pps_locked = value[0];
       "seconds":         seconds = value;
       "ticks":           ticks = value;
