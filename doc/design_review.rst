@@ -460,3 +460,65 @@ that is not built is also in the README's known issues.
        steps of ``flow/synth.tcl``, with a copy that runs its own yosys and
        misses a step, which fails
      - passes; the smoke run on the kept netlist is in the README
+
+Register access during a datapath reset
+---------------------------------------
+
+The rows of the interface's Where requests meet table on register writes and
+reads during a datapath reset were reviewed again once the register bridge
+refused writes and reads and the testbench could send bursts. Each row below
+was worked through at 20 MHz from the ``SOFT_RESET`` write's arrival, the
+5.14 us table clearing after the 4.06 us hold, and the slave's fetch of each
+read word one word ahead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-38
+     - A second datapath soft reset 7.7 us after the first, written after a
+       two-word burst of shadow entries and followed by a four-word burst,
+       keeps the bridge closed until 9.2 us after its own arrival. Five
+       writes then wait, one in the bridge and four queued, and the sixth
+       was dropped without any trace, so the payload computer could not
+       tell which entry to write again.
+     - medium
+     - A write that finds five waiting is refused and flagged in
+       ``BRIDGE_STATUS`` bit 0 with the first refused address in bits 31 to
+       16, and the others land in order.
+     - case ``bridge_queue_full``, unit test ``dbfn_regs`` (a sixth and
+       seventh write refused with the first address kept, clear by writing
+       1, a refusal in a later window)
+     - passes at ``SAMPLES`` 16 and 64
+   * - DR-39
+     - A schedule written as one burst right after a datapath soft reset was
+       never sent by the testbench, which sent one word per transaction, so
+       the interface's statement that 20 MHz brings at most four words into
+       the 9.2 us window, one fewer than the bridge holds, rested on
+       arithmetic alone.
+     - low
+     - Bursts in the testbench and the model. An eight-word burst from the
+       first free edge after the write has four words waiting and the rest
+       landing as they come, with nothing refused.
+     - case ``bridge_burst_hold``
+     - passes at ``SAMPLES`` 16 and 64
+   * - DR-40
+     - A datapath read whose data left before the tables were cleared
+       shifted out the previous read's data, with nothing to mark it. A read
+       of the closed counter bank across a datapath reset could then pass
+       its period check with stale words.
+     - medium
+     - A datapath read not answered 16 ``ctl_clk`` cycles after the control
+       domain takes it returns ``0xFFFF_FFFF`` and sets ``BRIDGE_STATUS``
+       bit 1, and its late answer is dropped.
+     - case ``bridge_read_refusal`` (reads taken in the hold, in the first
+       ``ctl_clk`` cycle after it and while the tables are cleared, and after
+       each opening), unit test ``dbfn_regs`` (the late answer dropped, a
+       silent table owner answered by the datapath end's own limit)
+     - passes at ``SAMPLES`` 16 and 64

@@ -482,8 +482,8 @@ Where requests meet
        before and after it land in order. Datapath soft resets should be
        written at least 12 us apart, because one written while writes still
        wait adds a second window in which later writes are refused (cases
-       ``reset_datapath`` and ``reset_datapath_phases``, unit test
-       ``dbfn_regs``).
+       ``reset_datapath``, ``reset_datapath_phases``, ``bridge_burst_hold``
+       and ``bridge_queue_full``, unit test ``dbfn_regs``).
    * - register read of the datapath (tables, ``RX_STATUS``, ``LOST_*``,
        ``CHANGE_STATUS``, ``SECONDS``, ``TICKS``, ``PPS_COUNTS``, ``ECC_*``)
        during a reset of the datapath
@@ -509,8 +509,9 @@ Where requests meet
        its answer is dropped. The value and flag are the same for every
        datapath address. A read also waits behind any waiting write and its
        time-out runs meanwhile, so a read taken while writes queued during
-       the reset are still being applied can be refused too.
-       Control-domain registers answer at once.
+       the reset are still being applied can be refused too (cases
+       ``bridge_read_refusal`` and ``bridge_queue_full``, unit test
+       ``dbfn_regs``). Control-domain registers answer at once.
    * - datapath and control soft resets in one write (0x21), or a control
        soft reset written while the datapath is held
      - the datapath is held for its full 4 us from the datapath write and the

@@ -48,7 +48,8 @@ Case directory
        element ``e``, so element 15 is leftmost
    * - ``events.txt``
      - one event a line: ``edge code a b c``, decimal edge, then three hex
-       arguments without a prefix (0 where unused), sorted by edge
+       arguments without a prefix (0 where unused), sorted by edge. A burst
+       (codes 14 and 15) has its words in place of ``c``
    * - ``link0.pkt``, ``link1.pkt``
      - the expected packets of each link from slot 0 of block 0, one 16-bit
        word a line in hex, 128 lines a packet
@@ -111,6 +112,14 @@ Event codes:
      - datapath soft reset written at this edge: both link clock pins must
        toggle in every 5 ns from here to edge ``a``, where the grid restarts
      - ``a``
+   * - 14
+     - SPI burst write of consecutive words
+     - ``a`` address, ``b`` start offset in ns (0 to 39), then one data word
+       each
+   * - 15
+     - SPI burst read, each word checked with its own mask
+     - ``a`` address, ``b`` start offset in ns (0 to 39), then an expected
+       word and its mask each
 
 The testbench fails on any packet that differs from the model's, on a missing
 packet, on an alignment or CRC error, on a failed SPI read check, when

@@ -226,15 +226,18 @@ Each item stays here until a run shows it fixed.
     at the pins a lost request would look the same (`tb/unit/dbfn_tx_link`
     sees it taken once). Output link 1 alone in the hold is not run at the
     pins, and the model refuses a datapath soft reset with link bits in the
-    same write. The testbench sends one word per SPI transaction, so no more
-    than two writes wait at the pins, and the full queue (five waiting
-    writes) runs in `tb/unit/dbfn_regs` only. A datapath soft reset written while writes still
-    wait from an earlier one can bring more writes than the bridge holds, and
-    the excess is refused (flagged in `BRIDGE_STATUS`), which is why the
-    interface asks for 12 us between datapath resets. A read of the datapath
-    before the tables are cleared is refused with `0xFFFF_FFFF` and flagged.
-    The bridge opens 5.14 us after the release, a figure measured on the RTL
-    that must be measured again when the router's table clearing changes.
+    same write. At 20 MHz one datapath reset lets at most four words wait, so
+    the full queue needs a second reset inside the window of the first, which
+    `bridge_queue_full` runs at the pins, and the interface asks for 12 us
+    between datapath resets to keep it from happening. The model bounds the bridge at 320 ns a
+    waiting write once it opens, with room over the RTL's handshake, and
+    refuses a case with a read or write whose outcome that bound leaves open,
+    so a read refused because it waits behind writes still being made after
+    the opening is not run at the pins. The late answer of a refused read
+    that had entered the bridge is dropped in `tb/unit/dbfn_regs` only, and
+    the model refuses a control soft reset while writes wait. The bridge
+    opens 5.14 us after the release, a figure measured on the RTL that must
+    be measured again when the router's table clearing changes.
 11. **Error injection limits.** The cases `ecc_inject` and `ecc_weight_read`
     put single and double errors into all three tables and match the model
     at both sizes. A table change after an injection (the commit that
