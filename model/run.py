@@ -529,7 +529,8 @@ class Case:
         for first, last, kind, data in sorted(self.bridge_log):
             if first > high:
                 break
-            if last >= low:
+            # A read taken during a control soft reset is held until the reset ends.
+            if last >= low and not (kind == "reset" and first < low):
                 raise CaseError(f"{what} meets a change of BRIDGE_STATUS at {first} to {last} ns")
             if kind == "write" and not value & 1:
                 value |= 1 | data << 16

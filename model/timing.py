@@ -245,19 +245,18 @@ def spi_read_window(start_ns, word=0):
 # Register bridge refusals
 # A datapath read that is not answered this long after its take is refused
 # with the refusal value, and a datapath write that finds DP_RESET_WAITING_WRITES
-# waiting is refused. The bridge makes one waiting write at most every
-# BRIDGE_WRITE_NS once it opens and answers a read within BRIDGE_READ_NS of its
-# request (upper bounds, with room over the RTL's handshake). A read or write
-# within BRIDGE_MARGIN_NS of an edge that decides its outcome is refused by
-# the model.
+# waiting is refused. Once the bridge opens it makes one waiting write at most
+# every BRIDGE_WRITE_NS (180 ns measured in the dbfn_regs unit testbench, with
+# room for a refused read that holds the bridge). A read or write within
+# BRIDGE_MARGIN_NS of an edge that decides its outcome is refused by the model.
 BRIDGE_READ_TIMEOUT_NS = 16 * CTL_PERIOD_NS
 BRIDGE_REFUSAL_VALUE = 0xFFFF_FFFF
 BRIDGE_WRITE_NS = 320
-BRIDGE_READ_NS = 280
 BRIDGE_MARGIN_NS = 60
-# A control soft reset holds the transfer state, BRIDGE_STATUS included, at most this long
-# after its arrival.
-CONTROL_RESET_NS = 200
+# A control soft reset holds the transfer state, BRIDGE_STATUS included, for the
+# reset controller's 80 ctl_clk cycles after its arrival, with a cycle in hand.
+# A read taken meanwhile waits at the toggle synchronizer until it ends.
+CONTROL_RESET_NS = 81 * CTL_PERIOD_NS
 
 
 # Error injection and scrubbing
