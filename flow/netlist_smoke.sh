@@ -14,7 +14,7 @@ CELLS_BB=$datdir/ecp5/cells_bb.v RTL="$rtl" SAMPLES=16 OUT=$out/dbfn_top_16.json
 # Cell models
 # The DP16KD that yosys ships has parameters and no behaviour, so every block RAM
 # read would return a constant. The shipped file is read as a library, so that
-# tb/netlist/DP16KD.v takes its place. Any other cell needs a model of its own.
+# tb/primitives/DP16KD.v takes its place. Any other cell needs a model of its own.
 ours=$(sed -n 's/^module \\\?\([^ (]*\).*/\1/p' tb/primitives/*.v tb/netlist/*.v)
 cells=$(grep -oE '^  \\?[A-Za-z_$][A-Za-z0-9_$]* +(#\(|[^ ]+ +\()' $out/dbfn_top_16.v | awk '{print $1}' | tr -d '\\' | sort -u)
 for cell in $cells; do

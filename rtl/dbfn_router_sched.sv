@@ -494,6 +494,27 @@ module dbfn_router_sched #(
     endcase
   end
 
+  // placement write
+  // The placement word is encoded into a register and written a cycle after
+  // c4, because the byte select and encoder behind c4_word, which sits at the
+  // scratch block, were too deep for grade 7. The last write still comes
+  // before the engine leaves ENG_PLACE, and nothing reads the committed region
+  // in that cycle.
+  logic        place_wr;
+  logic [7:0]  place_wr_entry;
+  logic [31:0] place_wr_word;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) place_wr <= 1'b0;
+    else     place_wr <= c4_valid && engine == ENG_PLACE;
+  end
+
+  always_ff @(posedge clk) begin
+    place_wr_entry <= c4_entry;
+    place_wr_word  <= {secded_encode11(c4_used ? {3'd0, c4_word[8*c4_data[9:8] +: 8]} : 11'd0),
+                       secded_encode11(c4_data)};
+  end
+
   // engine write request
   logic        copy_decoded;
   logic [7:0]  copy_decoded_entry;
@@ -522,10 +543,9 @@ module dbfn_router_sched #(
         eng_wr_data  = eng_raw ^ flip_mask;
       end
       ENG_PLACE: begin
-        eng_wr_req  = c4_valid;
-        eng_wr_addr = {com_region, c4_entry};
-        eng_wr_data = {secded_encode11(c4_used ? {3'd0, c4_word[8*c4_data[9:8] +: 8]} : 11'd0),
-                       secded_encode11(c4_data)};
+        eng_wr_req  = place_wr;
+        eng_wr_addr = {com_region, place_wr_entry};
+        eng_wr_data = place_wr_word;
       end
       ENG_COPY: begin
         eng_wr_req  = copy_decoded;

@@ -309,3 +309,106 @@ Checks that were run
 
 Seed 1 at grade 7 is not met, grade 8 was run on seed 1 only, and the full
 device was not run.
+
+Fourth pass: bank output registers
+==================================
+
+Release 2.0 put the router at 112.28 MHz at grade 7 and 117.88 MHz at grade
+8 (``runs/ooc_grade7``), on a bank output: 5.05 ns of EBR clock-to-output and
+3.86 ns of routing to ``rd_data`` in ``dbfn_router_bank``. The 52 bank RAMs
+fill a long stretch of the EBR rows, and the 4:1 bank multiplexer of the fetch
+pulls the 100 ``rd_data`` flops towards the middle of the unit, so an
+unregistered block output has to cross half the die in the 2.5 ns that the
+block leaves of a 7.52 ns cycle. Placement only decided how badly it failed.
+
+We now instantiate each bank slice as a DP16KD in 8192 x 2 mode with
+``REGMODE_B = "OUTREG"`` and take ``rd_data`` straight from the block's own
+output register. The fabric register that stood there before is gone, so
+the read still takes two cycles and the fetch, ``smp_*`` and every packet
+keep their cycle. synth_ecp5 never sets ``OUTREG`` on an inferred memory, so
+the slices are written out by hand. The synthesis blackbox library of yosys
+0.69 has no DP16KD, so ``rtl/dbfn_ecp5_cells.sv`` declares it under
+``SYNTHESIS``, and simulation runs ``tb/primitives/DP16KD.v``, the model that
+the netlist smoke test used before, moved beside the other primitive models.
+The synthesized router has 52 DP16KD with ``REGMODE_B`` ``OUTREG`` and the 5
+inferred ones with ``NOREG``, still 57 in all.
+
+With the bank path gone, every seed failed on the commit engine's placement
+write, from ``c4_word`` through the byte select by ``c4_data[9:8]`` and the
+SECDED encoder into ``mem_wdata`` (7 LUTs). ``c4_word`` is the scratch's read
+register and sits at the block, 2.56 ns of routing away from that logic. The
+placement word is now encoded into ``place_wr_word`` and written a cycle after
+``c4``. The last placement write still lands while the engine is in
+``ENG_PLACE``, nothing reads the committed region in that cycle, and
+``commit_ack`` keeps its cycle.
+
+Results
+-------
+
+The figures come from ``python3 flow/ooc.py --units router`` (seed 1, both
+grades) and from nextpnr-ecp5 on the same netlist and command line with the
+other seeds.
+
+=========================================  =====================================  ========================  =====  =====  ===
+Run                                        Grade 7, MHz (seeds 1, 2, 3, 4)        Grade 8, MHz (seeds 1,    LUT4   FF     EBR
+                                                                                  2, 3)
+=========================================  =====================================  ========================  =====  =====  ===
+before (9e4eac8)                           112.28, 132.12, 119.96, 123.73         117.88, not run, not run  2,994  3,050  57
+bank output registers                      126.63, 121.95, 130.26, not run        144.22, not run, not run  3,005  2,950  57
+placement write registered                 144.74, 137.04, 138.73, 135.96         164.07, 161.24, 161.63    3,018  2,986  57
+=========================================  =====================================  ========================  =====  =====  ===
+
+Grade 7 now meets 133 MHz on all four seeds and grade 8 on the three that
+were run. The worst paths, before and after, at grade 7 seed 1:
+
+::
+
+   before
+   clk-to-q  5.05  5.05 Source g_bank[3].u_bank.g_part[12].mem.0.0.DOB0
+    routing  3.86  8.91 Net g_bank[3].u_bank.rd_word[24] (71,46) -> (31,17)
+      setup  0.00  8.91 Source g_bank[3].u_bank.rd_data_TRELLIS_FF_Q_24.M
+
+   bank output registers
+   clk-to-q  0.46  0.46 Source u_sched.c4_word_TRELLIS_FF_Q_19.Q
+    routing  1.93  2.39 Net u_sched.c4_word[19] (51,33) -> (48,13)
+   (7 LUTs in all, 1.93 ns of logic and 5.97 ns of routing)
+      setup  0.00  7.90 Source u_sched.mem_wdata_TRELLIS_FF_Q.DI
+
+   placement write registered
+   clk-to-q  5.05  5.05 Source u_sched.table_mem.0.1.DOB13
+    routing  1.86  6.91 Net u_sched.tbl_q[31] (71,22) -> (45,21)
+      setup  0.00  6.91 Source u_sched.tbl_word_TRELLIS_FF_Q_31.M
+
+On seeds 1 to 3 the worst path is now ``table_mem`` into ``tbl_word``, the
+same kind of path as the bank's, with 0.6 ns or more in hand. It can be given
+the block's output register in the same way if it ever fails. Seed 4 ends in
+the writer's map decode into ``s3_fix`` (5 LUTs). ``router.txt`` has the paths.
+
+Checks that were run
+--------------------
+
+* ``tb/unit/dbfn_router/compare.sh 9e4eac8``: 61,997, 37,613 and 6,677
+  cycles, every output equal, after each of the two steps.
+* ``tb/unit/dbfn_router/run.sh``: all three cases pass, with the same commit
+  codes, cycle counts and meet counts as before.
+* ``tb/unit/dbfn_router/broken.sh``: all five planted faults caught, the bank
+  one on the DP16KD slices.
+* ``python3 -m pytest -q tests/test_top.py -m "not full" -k "tone_noise or
+  full_schedule or pps_change or ecc_inject"``: 4 passed at ``SAMPLES = 16``,
+  every packet matching the unchanged model.
+* ``make lint`` passes.
+* ``make fourstate``: the planted run reports every watched output, and the
+  run passes under Icarus 13 at 557.4 us (221,805 checks), with the bank
+  slices on the DP16KD model.
+* ``flow/netlist_smoke.sh``: ``tone_noise`` passes on the synthesized
+  short-frame netlist, 969 checks.
+
+Not checked
+-----------
+
+* The full device was not placed, so the change to the committed grade 7 and
+  grade 8 figures is unknown. ``SAMPLES = 64`` at the top level was not run.
+* Grade 8 was not run on seed 4.
+* nextpnr does not report the clock-to-output of the block's output register
+  on any listed path, so we have no figure for it beyond the bank paths
+  having left the list.

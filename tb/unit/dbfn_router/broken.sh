@@ -16,7 +16,7 @@ plant() {
   name=$1 file=$2 expression=$3 message=$4
   copy="$build/$name"
   mkdir -p "$copy/rtl"
-  rtl=""
+  rtl="$root/tb/primitives/DP16KD.v"
   for each in $files; do
     cp "$root/rtl/$each" "$copy/rtl/$each"
     rtl="$rtl $copy/rtl/$each"

@@ -20,7 +20,7 @@ run() {
   mkdir -p "$out"
   python3 "$here/gen_vectors.py" "$scenario" "$samples" "$out" > /dev/null
   obj="$build/$side/obj_${samples}_${slots}"
-  rtl=""
+  rtl="$root/tb/primitives/DP16KD.v"
   for file in $files; do rtl="$rtl $rtl_dir/$file"; done
   [ -x "$obj/Vtb_dbfn_router" ] || verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint \
     -Wno-style -O2 -j 2 -GSAMPLES="$samples" -GBANK_SLOTS="$slots" --top-module tb_dbfn_router \

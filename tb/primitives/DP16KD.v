@@ -1,13 +1,20 @@
-// ECP5 DP16KD block RAM, behavioural model for netlist simulation
+// ECP5 DP16KD block RAM, behavioural model
 //
-// The copy of DP16KD that yosys ships with its ECP5 cell models has parameters
-// only and drives nothing, so this model is given to the simulator as a normal
-// source and the shipped cell file as a library, which makes this one win.
+// The router's bank slices instantiate DP16KD with the output register, so the
+// RTL runs on this model, and the netlist simulation runs every block RAM that
+// synth_ecp5 infers on it. The copy of DP16KD that yosys ships with its ECP5
+// cell models has parameters only and drives nothing, so the netlist smoke
+// test reads the shipped cell file as a library, which makes this one win.
 // The bit layout follows what synth_ecp5 writes into INITVAL: 1024 words of
 // 18 bits, each two 9-bit bytes, and ports narrower than 9 bits use only the
 // low eight bits of each byte. Data width 36 on both ports is the pseudo
 // dual-port mode that synth_ecp5 writes for PDPW16KD, with writes on port A and
 // reads on port B, and the word on DOB17..0 (high) and DOA17..0 (low).
+/* verilator lint_off BLKSEQ */
+/* verilator lint_off WIDTHEXPAND */
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off MULTIDRIVEN */
 module DP16KD (
   input  DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
   input  ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0,
@@ -275,3 +282,8 @@ module DP16KD (
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
           DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = WIDE ? data_b[35:18] : data_b[17:0];
 endmodule
+/* verilator lint_on BLKSEQ */
+/* verilator lint_on WIDTHEXPAND */
+/* verilator lint_on UNUSEDPARAM */
+/* verilator lint_on UNUSEDSIGNAL */
+/* verilator lint_on MULTIDRIVEN */

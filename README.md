@@ -20,7 +20,7 @@ the receive and transmit FIFOs runs on one 100 MHz clock in four lanes.
 | --- | --- |
 | `rtl/` | the design; `dbfn_top` is the top level |
 | `model/` | bit-exact reference model in Python and NumPy, the prototype filter design and the isolation run |
-| `tb/` | ECP5 primitive models (`tb/primitives`), cell models for netlist simulation (`tb/netlist`), the top-level testbench (`tb/top`), the four-state run (`tb/fourstate`) and unit testbenches (`tb/unit`) |
+| `tb/` | ECP5 primitive models (`tb/primitives`, the DP16KD model that the RTL and the netlist simulation share), cell models for netlist simulation (`tb/netlist`), the top-level testbench (`tb/top`), the four-state run (`tb/fourstate`) and unit testbenches (`tb/unit`) |
 | `constraints/` | pin, I/O standard and clock constraints, one file per interface |
 | `flow/` | synthesis, floorplan, place-and-route, endpoint and phase-detector timing, out-of-context, pin, unit-usage and planted-fault scripts |
 | `doc/` | specification, interface, design review, pin and bank plan, clock and reset plan, I/O timing budgets, floorplan, verification |
@@ -132,18 +132,15 @@ counts each CCU2C as two LUT4, as the plan's figures do:
 
 Each item stays here until a run shows it fixed.
 
-1. **Two units miss their out-of-context targets at grade 7** (`make ooc`
-   at commit 1a72af8, `runs/ooc_grade7`), so `make full` exits non-zero. The
-   router alone reaches 112.28 MHz at grade 7 and 117.88 MHz at grade 8
-   against 133, on a bank EBR output routed 3.86 ns to the register that
-   takes it, after 5.05 ns inside the block. The same router met 133 MHz on
-   seeds 2 and 3 and reached 129.38 MHz on seed 1 at commit 9dc1fd7
-   (`runs/ooc_router`), so the figure moves with placement. The next step is
-   the block's own output register, with the fetch a cycle earlier, or a
-   region that keeps each bank's read registers beside its RAMs. The receive
-   link reaches 143.04 MHz on `adc_clk` against the 150 MHz that
-   `flow/ooc.py` sets for it, in the deskew sweep sequencer. Neither path
-   fails in the whole device, where every clock meets on all eight seeds.
+1. **The receive link misses its out-of-context target at grade 7**
+   (`make ooc` at commit 1a72af8, `runs/ooc_grade7`), so `make full` exits
+   non-zero. It reaches 143.04 MHz on `adc_clk` against the 150 MHz that
+   `flow/ooc.py` sets for it, in the deskew sweep sequencer. The path does not
+   fail in the whole device, where every clock meets on all eight seeds. The
+   router, which reached 112.28 MHz at grade 7 at that commit on a bank EBR
+   output, now takes its bank reads from the blocks' own output registers and
+   meets 133 MHz alone on four seeds at grade 7 and three at grade 8
+   (`runs/ooc_router`, router unit only).
 2. **Thin `dp_clk` margin at grade 7 on one seed, and placement that moves
    with the netlist.** Grade 7 seed 4 keeps 2.3 % (102.26 MHz), on the
    timebase's grid start into the enable of its lock flags; the committed
