@@ -321,6 +321,28 @@ write. Addresses are word addresses.
      - bits 1 to 0 state (0 idle, 1 committed, 2 armed, 3 switching), bit 4
        shadow ready, bit 5 dropped shadow write (sticky, cleared by a commit),
        bits 11 to 8 last refusal, bits 23 to 16 active schedule identifier
+   * - 0x0035
+     - ``COUNT_PERIOD``
+     - R
+     - bits 15 to 0 number of the closed period, counting closes since the
+       last board reset or loss of PLL lock, modulo ``2**16``; 0 until the
+       first period closes
+   * - 0x0036
+     - ``COUNT_FIRST``
+     - R
+     - bits 23 to 0 sequence number of the closed period's first block
+   * - 0x0037
+     - ``COUNT_RECORD``
+     - R
+     - bits 10 to 0 blocks in the closed period, bits 23 to 16 its schedule
+       identifier
+   * - 0x0038
+     - ``COUNT_DISCARD``
+     - R
+     - bits 10 to 0 blocks discarded between the close of the period before
+       and the start of this one (saturating at 2,047), bit 16 a read-side
+       schedule switch discarded a period, bit 17 a datapath reset discarded a
+       period
    * - 0x0040
      - ``SECONDS``
      - RW
@@ -373,6 +395,13 @@ write. Addresses are word addresses.
      - RW
      - shadow entry of link ``l`` slot ``j`` at ``0x2000 + 128l + j``: bit 10
        used, bits 9 to 6 beam, bits 5 to 0 subband
+   * - 0x3000 to 0x31FF
+     - ``COUNT_ENTRY[e][w]``
+     - R
+     - closed bank, entry ``e = 128l + j`` of link ``l`` slot ``j`` at
+       ``0x3000 + 2e + w``: word 0 power bits 31 to 0; word 1 bits 1 to 0
+       power bits 33 to 32, bits 20 to 4 clipped samples, bits 31 to 21 data
+       packets
 
 ``ECC_INJECT`` acts on the active copy of the table it names. The table address
 is the entry index: ``64e + k`` for a weight, ``128l + j`` for a read schedule
@@ -408,6 +437,68 @@ Refusal codes in ``CHANGE_STATUS``: 1 slice out of range (a used slot beyond
 the build's slot count), 2 slice twice on one link, 3 allocator overflow, 4
 change in flight, 5 arm for a second already reached, 6 disarm too late, 7
 arm without a commit.
+
+Counter reads
+-------------
+
+The counter registers and entries are read from the datapath and hold the last
+closed period (the specification gives what is counted and when a period
+closes). ``IRQ_STATUS`` bit 7 is set at every close. Writes to 0x0035 to
+0x0038 and 0x3000 to 0x31FF are ignored. Entries of slots that the build does
+not have (``j >= 2*SAMPLES``) read as zero. The record reads zero until the
+first close after a board reset or a loss of PLL lock, and every entry reads
+zero while ``COUNT_PERIOD`` reads 0. Each word is taken from the counters in a
+single ``dp_clk`` cycle and answers well inside the register bridge's read
+time-out.
+
+A reader takes one closed period in four steps:
+
+1. Read 0x0035 to 0x0038 in one burst (period number and record).
+2. Read the entries that exist: 0x3000 to 0x31FF in one burst at
+   ``SAMPLES = 64``, or 0x3000 to 0x303F and 0x3100 to 0x313F in two bursts at
+   ``SAMPLES = 16``.
+3. Read ``COUNT_PERIOD`` again.
+4. If the period number moved, or ``BRIDGE_STATUS`` bit 1 shows a refused
+   read, clear bit 1 and read the set again.
+
+The payload computer should start after ``IRQ_STATUS`` bit 7, so that a whole
+period lies ahead of the read. The read must then end before the next close,
+which comes ``COUNT_BLOCKS`` blocks later. At 20 MHz a read burst of ``n``
+words takes ``8 + 16 + 8 + 32n`` bits of 50 ns, and transactions are at least
+200 ns apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transaction
+     - ``SAMPLES = 64``
+     - ``SAMPLES = 16``
+   * - record, 4 words
+     - 8.0 us
+     - 8.0 us
+   * - entries
+     - 512 words, 820.8 us
+     - two bursts of 64 words, 2 x 104.0 us
+   * - ``COUNT_PERIOD`` again
+     - 3.2 us
+     - 3.2 us
+   * - gaps of 200 ns
+     - 0.4 us
+     - 0.6 us
+   * - whole read
+     - 832.4 us
+     - 219.8 us
+   * - block
+     - 163.84 us
+     - 40.96 us
+   * - whole read in blocks
+     - 5.08
+     - 5.37
+
+The shortest period that holds a whole read is therefore 6 blocks at both
+sizes, which leaves 150.6 us at ``SAMPLES = 64`` and 26.0 us at 16 for the
+interrupt to be served. A shorter period is allowed, but no read of it can pass
+the period-number check.
 
 Where requests meet
 -------------------
@@ -537,3 +628,41 @@ Where requests meet
      - a training that passes replaces every offset, the written one
        included; one that fails keeps the written offset (read from the RTL,
        not tested, and the model refuses such a case)
+   * - SPI read of a counter register or entry and the close of a period
+     - The word is taken in one cycle, so it belongs to one period. Taken
+       before the close cycle it reads the period before, and from the close
+       cycle on the new one. The closed bank takes no updates, so an entry
+       never reads half updated.
+   * - burst read of the counters across the close of a period
+     - The words taken before the close belong to the period before and the
+       rest to the new one. The ``COUNT_PERIOD`` read that ends the set
+       differs from the one that began it, and the reader reads the set again.
+       The new period stays closed for ``COUNT_BLOCKS`` blocks, so the reread
+       passes (case ``counters_swap``).
+   * - ``COUNT_BLOCKS`` write in the middle of a period
+     - The running period keeps its length, and the next period to begin takes
+       the new value, lower or higher. A write reaches the datapath copy within
+       2 us of its last SPI bit, so one made less than 2 us before a period's
+       first block may apply to that period or to the next. The register
+       reads the written value at once (case ``counters_length``).
+   * - read-side schedule switch and the counters
+     - A switch at the first block of a period discards nothing. A switch at
+       any other block discards the running period: the closed period and its
+       record stay readable, a burst running across the switch passes its
+       period-number check, and the next record gives the discarded blocks and
+       bit 16 of ``COUNT_DISCARD`` (case ``counters_switch``).
+   * - datapath reset and the counters
+     - Datapath reads are refused from the reset until the router has cleared
+       its tables, each with ``0xFFFF_FFFF`` and ``BRIDGE_STATUS`` bit 1, so a
+       burst across the reset fails its check and is read again. The running
+       period is discarded, and ``COUNT_PERIOD``, the record and the closed
+       entries read as before the reset. The first period of the new grid
+       starts at block 0, and its record gives the discarded blocks and bit 17
+       of ``COUNT_DISCARD`` (case ``counters_reset``).
+   * - output-link reset and the counters
+     - none: the packets that the reset mutes on the pins are counted, since
+       the router fetched them (case ``counters_events``)
+   * - read of the counters before the first close after a board reset or a
+       loss of PLL lock
+     - ``COUNT_PERIOD``, the record and every entry read as zero (case
+       ``counters_events``)

@@ -468,6 +468,269 @@ than ``W(b+2) + 256*s``. The last fetch of block ``b`` reads sample ``s`` at
 ``R(b) + 128*(2*SAMPLES - 1) + 2*s + 1 = W(b) + 512*SAMPLES - 111 + 2*s``, so
 the read is ahead of the write by ``111 + 254*s`` cycles, 111 at sample 0.
 
+Power and overflow counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router keeps three counts for every schedule entry over a period of
+``COUNT_BLOCKS`` blocks, so that the payload computer can set ``GAIN`` and find
+a clipping carrier without looking at the links. The counters sit on the read
+side of the buffer and take the samples that the fetch reads, one a cycle, link
+0 in even cycles and link 1 in odd cycles. They live in two banks of 256
+entries. One bank, the active bank, takes the updates of the running period,
+and the other, the closed bank, holds the last complete period for SPI reads
+together with its record. The write side and its crossbar are not touched.
+
+What is counted
+^^^^^^^^^^^^^^^
+
+Entry ``e = 128*l + j`` belongs to slot ``j`` of link ``l``, the same index as
+the schedule table's. For every data packet of the entry in the period, with
+``I[s]`` and ``Q[s]`` the 12-bit values of sample ``s`` as they are sent:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Added by each data packet
+     - Largest in one packet
+     - Bits for 2,047 blocks
+   * - power
+     - ``floor((sum over s of I[s]**2 + Q[s]**2) / SAMPLES)``
+     - ``2**23``
+     - 34
+   * - clipped samples
+     - number of samples whose saturation bit (buffer word bit 24) is set
+     - ``SAMPLES``
+     - 17
+   * - data packets
+     - 1
+     - 1
+     - 11
+
+A data packet is one whose packet record has ``rec_valid`` set. Idle and lost
+packets add nothing, even though their slots read the buffer like any other
+(``smp_valid`` is high for them too), and a lost packet is still counted in
+``LOST_SLOTS``. The counts follow the fetch and not the pins, so a packet that
+an output-link reset mutes on the pins is counted. Only the ``2*SAMPLES`` slots
+of each link exist, and the entries of the others (``j >= 2*SAMPLES``, at
+``SAMPLES = 16`` entries 32 to 127 and 160 to 255) are never written and read
+as zero.
+
+The power of a packet is its mean sample power, floored once per packet, so it
+is a shift of 6 at ``SAMPLES = 64`` and of 4 at 16. For example, at
+``SAMPLES = 16`` two packets whose squares sum to 105 each add 6 and 6, and the
+entry reads 12, not 13. A sample at full scale (``I = Q = -2048``) gives
+``2**23``, a packet of them ``2**29`` before the shift (30 bits) and ``2**23``
+after it (24 bits). An entry gets at most one packet a block, so a period of
+``N`` blocks needs ``24 + floor(log2 N)`` bits of power,
+``7 + floor(log2 N)`` of clipped samples at 64 samples a packet and
+``1 + floor(log2 N)`` of packets. At the longest period (2,047 blocks) that is
+34 + 17 + 11 = 62 bits, and no field can wrap. Samples that are zero because an
+ADC link is lost are counted as they are, with zero power.
+
+Periods
+^^^^^^^
+
+A block belongs to a period by its read round, the ``2*SAMPLES`` fetches that
+start at ``R(b)`` (Slot grid). A period is ``N`` consecutive rounds, where
+``N`` is the datapath copy of ``COUNT_BLOCKS`` in the cycle ``R(b0)`` of its
+first round ``b0``. The copy is taken into ``dp_clk`` like ``GAIN`` and holds
+1 to 2,047 (2,047 after a board reset or a loss of PLL lock). So a write to
+``COUNT_BLOCKS`` changes the length of the next period to begin, never of the
+running one, and the running period never runs past 2,047 blocks. The first
+period after a board reset, a loss of lock or a datapath reset begins with the
+round of block 0. After that each period begins with the round after the last
+round of the one before, unless a schedule switch starts it (Discards).
+
+Banks and updates
+^^^^^^^^^^^^^^^^^
+
+When a packet's last sample has been read, its three counts go to its entry in
+the bank of its period. Each update carries its period, latched with the packet's
+record at the start of its fetch: the bank it goes to and whether it belongs
+to the period's first round. That is needed because at ``SAMPLES = 64`` the
+last packets of a round end after the next round has begun. A period's bank is
+the one that does not hold the last closed period. A data packet in the first
+round of a period writes its counts without reading the entry, and an idle or
+lost packet in that round writes zero. In every later round a data packet adds
+its counts to the entry, and idle and lost packets leave it as it is. Since
+every slot is fetched once in every round, no clearing pass is needed, and the
+bank never holds counts of an earlier period after a period's first round.
+
+The update of slot ``j`` of link ``l`` in round ``b`` is written to its bank in
+cycle ``R(b) + 128*j + 2*SAMPLES - 2 + l + D``. The last sample is read at
+``R(b) + 128*j + 2*SAMPLES - 2 + l``, and ``D`` is a design constant of the
+counter pipeline, intended as 11: 4 cycles to the sample bus, 4 through the
+square table and the packet sum, and 3 for the shift and the add to the
+entry. ``D`` is measured on the RTL and the model takes the measured value.
+Updates of the two links land one cycle apart, on different entries, and at
+most two land in any 128 cycles.
+
+The swap is at the read side's block boundary. From ``R(b0)`` the new
+period's updates go to the other bank, and the bank of the period that has just
+ended becomes the closed bank once that period's last update has landed. The
+first update of the new period lands at ``R(b0) + 2*SAMPLES - 2 + D``, after
+the close of the period before (below), so a bank is never written while it is
+the closed bank. Before the first close after a board reset bank 0 is active
+and bank 1 counts as closed.
+
+Close
+^^^^^
+
+A period whose last round is ``b`` closes in cycle::
+
+    C(b) = R(b) + 256*SAMPLES + 2*SAMPLES - 128 + D
+
+the cycle after the update of link 1's last slot lands. That is
+``R(b+1) + 11`` at ``SAMPLES = 64`` and ``R(b+1) - 85`` at 16, with ``D`` at
+its intended value. In cycle ``C(b)``, and in no other:
+
+* the closed bank becomes the one that held the period,
+* ``COUNT_PERIOD`` steps by one (modulo ``2**16``),
+* ``COUNT_FIRST``, ``COUNT_RECORD`` and ``COUNT_DISCARD`` take the period's
+  record,
+* a close event goes to the control domain.
+
+The close event sets ``IRQ_STATUS`` bit 7 through the same stretched-pulse
+crossing as the other datapath events. Bit 7 reads as set from cycle
+``C(b) + E``, where ``E`` is a second design constant, intended as 8
+``dp_clk`` cycles and rounded up to the next ``ctl_clk`` edge, and measured on
+the RTL like ``D``.
+
+A read of a counter register or entry takes its value in the cycle in which the
+datapath end of the register bridge presents it to the counters. A read
+presented before ``C(b)`` sees the closed period before, and one presented in
+``C(b)`` or later sees the new one, the record and the entries alike. No read
+can see half an entry's update, because the closed bank takes no updates.
+
+The record of a closed period holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - period number (``COUNT_PERIOD``)
+     - closed periods since the last board reset or loss of lock, modulo
+       ``2**16``, so 1 for the first
+   * - first block (``COUNT_FIRST``)
+     - sequence number of the period's first round, ``b0`` modulo ``2**24`` as
+       in the packet headers
+   * - blocks (``COUNT_RECORD`` bits 10 to 0)
+     - ``N``, the period's length
+   * - schedule identifier (``COUNT_RECORD`` bits 23 to 16)
+     - the identifier in the headers of the period's packets
+   * - discarded blocks (``COUNT_DISCARD`` bits 10 to 0)
+     - rounds that began after the last round of the closed period before and
+       before ``b0``, saturating at 2,047
+   * - switch flag (``COUNT_DISCARD`` bit 16)
+     - a read-side schedule switch discarded a period in that time
+   * - reset flag (``COUNT_DISCARD`` bit 17)
+     - a datapath reset was asserted after the close of the period before
+
+The record is zero from a board reset or a loss of lock until the first close.
+Every entry reads as zero while ``COUNT_PERIOD`` reads 0, which covers the time
+before the first close, so no unknown RAM content reaches the SPI output. Note
+that the same holds for one period in every 65,536 once the number wraps, and
+that period's entries read as zero. The period number is cleared by nothing
+else, so a reader can tell two closed periods apart by it.
+
+Discards
+^^^^^^^^
+
+A read-side schedule switch at round ``bs`` (the fetch of block ``bs``'s slot
+0 uses the new tables) discards the running period, unless that period ended
+with round ``bs - 1``, in which case it closes as usual. A discarded period
+leaves the closed bank and the record as they were, so a switch near a period
+end never erases the period that is being read, and no period mixes two
+schedules. A new period begins at ``R(bs)`` in the same active bank, and its
+first round overwrites the discarded counts.
+
+A datapath reset discards every period that has not closed when ``dp_rst`` is
+asserted. At ``SAMPLES = 64`` that includes a period whose last round has
+begun but whose close at ``R(b+1) + 11`` has not come. The bank select, the
+closed bank, the record, the period number and the discard count and flags
+waiting for the next record sit on the reset of every domain (board reset and
+loss of lock), so a datapath reset leaves them as they are. The closed period
+stays readable once the register bridge answers datapath reads again, and the
+first period of the new grid begins with the round of block 0.
+
+The next record to close says what was lost before it. For example, at
+``SAMPLES = 16`` with ``COUNT_BLOCKS`` 8, a period closes with blocks 100 to
+107, and a PPS-timed switch takes effect at round 109. Round 108 is discarded,
+the next period runs from 109 to 116, and its record gives first block 109, 8
+blocks, the new schedule identifier, 1 discarded block and the switch flag. Had
+the switch come at round 108 instead, nothing would be discarded and the record
+would give 0 and no flag. If, after the switch at 109, a datapath reset is
+asserted during round 111, rounds 109 to 111 are discarded as well. The first
+period of the new grid runs from block 0 to 7, and its record gives first block
+0, 4 discarded blocks (108 to 111) and both flags, since nothing closed in
+between.
+
+Resets
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Counters
+   * - board reset, loss of PLL lock
+     - everything cleared: ``COUNT_PERIOD`` 0, record and waiting discards 0,
+       bank 0 active, ``COUNT_BLOCKS`` 2,047
+   * - datapath
+     - running period discarded, the rest kept (above)
+   * - control, SPI, ADC link, output link
+     - none; the counts follow the packets that the router fetches
+
+The banks carry no SECDED. An upset spoils one entry of one period and is gone
+at the next period's first round, while an upset in the weight or schedule
+tables misroutes a carrier until the table is reloaded.
+
+Size
+^^^^
+
+The squares come from a table in block RAM, addressed by ``|I|`` on one port
+and ``|Q|`` on the other: 2,048 words of 22 bits in three DP16KD in 2048 x 9
+mode, with ``2048**2`` (only from ``-2048``) handled beside the table. The two
+banks take one DP16KD each in 512 x 36 mode, one 36-bit word for each half of
+an entry. The DP16KD output registers are not used, so every RAM output goes to
+a fabric register before any logic (the RAM's own clock-to-out is 5.05 ns at
+grade 7). No multiplier is used. One packet accumulator and one clip counter,
+each a two-register loop, serve both links in alternate cycles.
+
+The counters are the module ``dbfn_router_counters`` inside the router, and
+the unit table of the utilisation script gives them their own row. Their bar
+is a tenth of the router as built for release 2.0 (3,028 LUT4 with each CCU2C
+as two, 57 DP16KD): under 303 LUT4 counted the same way, at most 5 DP16KD and
+no MULT18X18D. The count by part before the RTL, with each CCU2C as two LUT4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - LUT4
+   * - absolute values of I and Q
+     - 24
+   * - sum of the two squares
+     - 24
+   * - packet accumulator (30 bits)
+     - 30
+   * - clip count
+     - 8
+   * - update adders (34, 17 and 11 bits)
+     - 64
+   * - block count and compare
+     - 21
+   * - period number
+     - 16
+   * - word select and record into the register read path
+     - 40
+   * - control
+     - 15
+   * - total
+     - 242
+
 Packets
 -------
 
