@@ -22,7 +22,11 @@ SECONDS write or a PPS in the cycle of an arm, a refused arm followed by a
 good one, a disarm and a commit while armed, the seconds wrap at 2**32 and a
 flag write landing during a scrub visit. In every case the new logic gives the
 outputs of the logic it replaced, cycle for cycle, and the one fault found is
-in the netlist check (row DR-37). Each fault below was shown with a worked
+in the netlist check (row DR-37). The router's power and overflow counters
+were reviewed before their RTL was written, first as planned (rows RC-1 to
+RC-5) and then as specified, with cases worked cycle by cycle through the
+slot grid, the bank swap, the discards and the SPI reads at both sizes (rows
+RC-6 to RC-12). Each fault below was shown with a worked
 case. The table gives the case, its severity, the fix taken into the
 specification, and the test or run that covers it. The status column says
 whether that test exists and passes at the commit named in the README. A row
@@ -460,3 +464,171 @@ that is not built is also in the README's known issues.
        steps of ``flow/synth.tcl``, with a copy that runs its own yosys and
        misses a step, which fails
      - passes; the smoke run on the kept netlist is in the README
+   * - RC-1
+     - At full scale (``I = Q = -2048``) a sample's power is ``2**23`` and a
+       64-sample packet's exactly ``2**29``, which needs 30 bits, and a
+       4,096-block period of such packets sums to ``2**41`` in a 41-bit field,
+       which reads 0 for the most clipped carrier. A ``COUNT_BLOCKS`` lowered
+       from 10,000 to 8,000 at block 9,000 ran the period through the
+       counter's wrap.
+     - high
+     - Periods are at most 2,047 blocks. The power adds each packet's mean
+       sample power, so 34 bits of power, 17 of clipped samples and 11 of
+       packets hold the longest period. A ``COUNT_BLOCKS`` write takes effect
+       at the next period.
+     - ``tb/unit/dbfn_router_counters``: 2,047 blocks of full-scale packets,
+       every field at its largest and none wrapped; ``counters_length``: a
+       write mid-period, lower and higher, with each period's length in its
+       record
+     - not built
+   * - RC-2
+     - At ``SAMPLES = 64`` and ``COUNT_BLOCKS`` 8, a PPS-timed schedule switch
+       one block after a close forced a swap, so the bank being read became
+       active and was cleared, and the reread returned a one-block period.
+     - medium
+     - A read-side switch discards the running period. The closed bank and
+       record stay, the block count restarts, and the next record gives the
+       discarded blocks and the switch flag.
+     - ``counters_switch``: a switch one block after a close with a burst read
+       across it, the read passing its check and matching the model, and the
+       next record's count and flag
+     - not built
+   * - RC-3
+     - A datapath reset cleared both banks and the period number, so a reader
+       holding period ``n`` saw ``n`` again ``n`` periods later and accepted a
+       mix of old entries, zeros and new ones. No record could show the
+       reset, and a read within about 9 us of the reset returned the previous
+       read's data.
+     - medium
+     - The bank select, closed record and period number are cleared only by
+       the resets of every domain. A datapath reset discards the running
+       period and sets the reset flag of the next record, and datapath reads
+       during the reset are refused and flagged.
+     - ``counters_reset``: a burst read of the closed bank across a datapath
+       reset, refused words flagged, the reread matching the model, and the
+       first record after the reset
+     - not built
+   * - RC-4
+     - Counted part by part with each CCU2C as two LUT4, three-word entries
+       take about 290 LUT4 at best and about 350 as plain RTL maps, against a
+       bar of under 303. LUT squarers take over 100 LUT4 each, and the
+       utilisation script could not measure a module inside the router.
+     - high
+     - Two-word entries, no clearing pass, one accumulator shared by both
+       links, the squares in three DP16KD, and a unit table row of its own
+       for ``dbfn_router_counters``, with the count by part in the
+       specification.
+     - the ``dbfn_router_counters`` row of the unit table from ``make full``:
+       under 303 LUT4, at most 5 DP16KD, no MULT18X18D
+     - not built
+   * - RC-5
+     - At ``SAMPLES = 16`` a read of all 256 three-word entries takes
+       1.23 ms, 30 blocks, against 328 us for an eight-block period, so the
+       period-number check never passes.
+     - low
+     - The reader reads only the entries that exist, one burst per link, and
+       the interface derives the shortest period that holds a whole read
+       (6 blocks at both sizes).
+     - ``counters_swap`` at ``SAMPLES = 16`` reading every existing entry
+       inside one period, and at 64 in the full-length run
+     - not built
+   * - RC-6
+     - A period took the bank not holding the last closed period. At
+       ``SAMPLES = 64`` the period before closes 11 cycles after the new one
+       begins, so the first period after a board reset (bank 0) is followed
+       by a second one in bank 0 too. Its first round overwrites period 1
+       from ``R(2047) + 137`` on, after period 1 has closed into bank 0 at
+       ``R(2047) + 11``, while the payload computer reads it.
+     - high
+     - A period takes the bank that does not hold the last period to end
+       without a discard, closed or still waiting for its close.
+     - ``tb/unit/dbfn_router_counters`` at ``SAMPLES = 64`` with
+       ``COUNT_BLOCKS`` 1, 2 and 2,047, an assertion that the closed bank is
+       never written, and a datapath reset between a period's end and its
+       close; ``counters_swap`` at 64
+     - not built
+   * - RC-7
+     - Each bank was one DP16KD in 512 x 36 mode with an entry in two words.
+       That RAM has one write port, so the update of link 0's slot ``j``
+       needs two write cycles while link 1's update of slot ``j`` lands one
+       cycle later, three writes in two cycles at any size.
+     - high
+     - Word 0 of every entry of both banks is in one RAM and word 1 in the
+       other, addressed by ``{bank, e}``, so an update writes both words in
+       its cycle. An SPI read of an entry shares the read port and waits up
+       to two cycles while an update reads. The count by part gains 12 LUT4
+       for this and 13 for the discard count, 267 in all.
+     - ``tb/unit/dbfn_router_counters``: data packets on both links in every
+       slot, with an entry read presented in every cycle of a round and
+       checked against the model
+     - not built
+   * - RC-8
+     - Entries were forced to zero while ``COUNT_PERIOD`` reads 0, which it
+       does again at every 65,536th close. At ``SAMPLES = 16`` with
+       ``COUNT_BLOCKS`` 1 that is 2.7 s after the first close, and that
+       period's record gives one block and the schedule while every entry
+       reads zero packets although every slot carried data.
+     - medium
+     - The gate is a flag set by the first close and cleared only with the
+       record.
+     - ``tb/unit/dbfn_router_counters``: 65,537 one-block periods at
+       ``SAMPLES = 16``, the entries of period 0 after the wrap matching the
+       model
+     - not built
+   * - RC-9
+     - The read steps and the reset row relied on a refusal word and
+       ``BRIDGE_STATUS`` bit 1, but the interface had neither, and its own
+       row said a read during a datapath reset shifts out the previous read's
+       answer. A record burst begun 1 us after a datapath ``SOFT_RESET``
+       returns four copies of the reader's previous answer, the
+       ``COUNT_PERIOD`` that ended its last set, so the period number matches
+       before and after and a stale record is taken.
+     - medium
+     - ``BRIDGE_STATUS`` is at 0x0006. A datapath read not answered 16
+       ``ctl_clk`` cycles (320 ns) after it is taken returns
+       ``0xFFFF_FFFF``, sets bit 1 and drops any late answer, and the
+       refusal is in place 25 ns before the first data bit is loaded. The
+       reader reads ``BRIDGE_STATUS`` after the set, which the read time
+       table now counts (still 6 blocks at both sizes).
+     - ``tb/unit/dbfn_regs``: a datapath answer held back 15 and 17 cycles,
+       the first word of a read at 20 MHz; ``counters_reset``
+     - not built
+   * - RC-10
+     - ``COUNT_BLOCKS`` had no address and ``IRQ_STATUS`` had no bit 7 in the
+       register table, whose rule ignores unlisted bits on write. A payload
+       computer that sets bit 7 of ``IRQ_ENABLE`` never gets the interrupt,
+       and the period stays at 2,047 blocks (0.335 s at ``SAMPLES = 64``).
+     - medium
+     - ``COUNT_BLOCKS`` is at 0x0009 (bits 10 to 0, 2,047 after reset, a
+       write of 0 ignored), and bit 7 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` is
+       the period close.
+     - ``counters_length`` and ``counters_events``, with ``irq_n`` checked
+       at each close
+     - not built
+   * - RC-11
+     - The interface said a reread after a burst across a close passes
+       because the new period stays closed for ``COUNT_BLOCKS`` blocks. At
+       ``SAMPLES = 64`` and ``COUNT_BLOCKS`` 6 (983 us), a close 10 us into
+       the entry burst ends the first try about 818 us after the close, and
+       the reread meets the next close at 983 us and fails as well.
+     - low
+     - After a moved period number the reader clears ``IRQ_STATUS`` bit 7 and
+       reads again once the next close sets it. A reread passes only if it
+       begins within 147.2 us of the close at that size and length.
+     - ``counters_swap`` at ``SAMPLES = 64``: a close 10 us into the entry
+       burst, the reader waiting for bit 7, the reread passing
+     - not built
+   * - RC-12
+     - ``dp_rst`` is asserted without regard to ``dp_clk``, and the close is
+       taken by registers that it does not reset from logic that it does. A
+       reset landing a few ns before the edge that ends ``C(b)`` clears the
+       close while some of those registers still take it, so the bank select
+       can swap while ``COUNT_PERIOD`` stays, and a reader checks period
+       ``n`` and reads the entries of ``n + 1``.
+     - low
+     - The counters use a copy of ``dp_rst`` registered in ``dp_clk``, so a
+       close is made whole or not at all.
+     - ``tb/unit/dbfn_router_counters``: the reset asserted in ``C(b)`` and
+       one cycle before it, bank select, number and record changing together
+       or not at all
+     - not built

@@ -250,15 +250,25 @@ write. Addresses are word addresses.
      - R, write 1 to clear
      - bit 0 ADC link 0 lost, bit 1 ADC link 1 lost, bit 2 uncorrectable
        entry, bit 3 PPS missing, bit 4 PPS step, bit 5 read point alarm, bit 6
-       deskew failed or deskew alarm (either link)
+       deskew failed or deskew alarm (either link), bit 7 counter period
+       closed
    * - 0x0005
      - ``IRQ_ENABLE``
      - RW
      - same bits as ``IRQ_STATUS``, zero after reset
+   * - 0x0006
+     - ``BRIDGE_STATUS``
+     - R, write 1 to clear
+     - bit 1 a datapath read was refused (sticky)
    * - 0x0008
      - ``GAIN``
      - RW
      - bits 9 to 0, 16 after reset
+   * - 0x0009
+     - ``COUNT_BLOCKS``
+     - RW
+     - bits 10 to 0, blocks in a counter period, 2,047 after reset; a write
+       of 0 is ignored
    * - 0x0010 to 0x001F
      - ``DELAY[e]``
      - RW
@@ -446,10 +456,20 @@ closed period (the specification gives what is counted and when a period
 closes). ``IRQ_STATUS`` bit 7 is set at every close. Writes to 0x0035 to
 0x0038 and 0x3000 to 0x31FF are ignored. Entries of slots that the build does
 not have (``j >= 2*SAMPLES``) read as zero. The record reads zero until the
-first close after a board reset or a loss of PLL lock, and every entry reads
-zero while ``COUNT_PERIOD`` reads 0. Each word is taken from the counters in a
-single ``dp_clk`` cycle and answers well inside the register bridge's read
-time-out.
+first close after a board reset or a loss of PLL lock, and so does every
+entry. ``COUNT_PERIOD`` also reads 0 after every 65,536th close, and the
+entries of that period read as counted. A register word is taken from the
+counters in one ``dp_clk`` cycle, and an entry word in the cycle in which it
+reads the bank RAMs, at most two cycles later when an update is reading them.
+Both answer well inside the register bridge's read time-out.
+
+A datapath read that has not been answered 16 ``ctl_clk`` cycles (320 ns)
+after the control domain takes it is refused. The word ``0xFFFF_FFFF`` is
+shifted out instead, ``BRIDGE_STATUS`` bit 1 is set, and the answer, if it
+comes later, is dropped. For the first word of a read the refusal is in
+place at most 400 ns after the last rising ``spi_sclk`` edge of the address,
+25 ns before the first data bit is loaded at 20 MHz, so the data of an
+earlier read never leave in its place.
 
 A reader takes one closed period in four steps:
 
@@ -457,9 +477,10 @@ A reader takes one closed period in four steps:
 2. Read the entries that exist: 0x3000 to 0x31FF in one burst at
    ``SAMPLES = 64``, or 0x3000 to 0x303F and 0x3100 to 0x313F in two bursts at
    ``SAMPLES = 16``.
-3. Read ``COUNT_PERIOD`` again.
-4. If the period number moved, or ``BRIDGE_STATUS`` bit 1 shows a refused
-   read, clear bit 1 and read the set again.
+3. Read ``COUNT_PERIOD`` again, then ``BRIDGE_STATUS``.
+4. If ``BRIDGE_STATUS`` bit 1 shows a refused read, clear bit 1 and read the
+   set again. If the period number moved, clear ``IRQ_STATUS`` bit 7 and read
+   the set again once bit 7 is set by the next close.
 
 The payload computer should start after ``IRQ_STATUS`` bit 7, so that a whole
 period lies ahead of the read. The read must then end before the next close,
@@ -482,21 +503,24 @@ words takes ``8 + 16 + 8 + 32n`` bits of 50 ns, and transactions are at least
    * - ``COUNT_PERIOD`` again
      - 3.2 us
      - 3.2 us
+   * - ``BRIDGE_STATUS``
+     - 3.2 us
+     - 3.2 us
    * - gaps of 200 ns
-     - 0.4 us
      - 0.6 us
+     - 0.8 us
    * - whole read
-     - 832.4 us
-     - 219.8 us
+     - 835.8 us
+     - 223.2 us
    * - block
      - 163.84 us
      - 40.96 us
    * - whole read in blocks
-     - 5.08
-     - 5.37
+     - 5.10
+     - 5.45
 
 The shortest period that holds a whole read is therefore 6 blocks at both
-sizes, which leaves 150.6 us at ``SAMPLES = 64`` and 26.0 us at 16 for the
+sizes, which leaves 147.2 us at ``SAMPLES = 64`` and 22.6 us at 16 for the
 interrupt to be served. A shorter period is allowed, but no read of it can pass
 the period-number check.
 
@@ -564,13 +588,14 @@ Where requests meet
        dropped without a flag (cases ``reset_datapath`` and
        ``reset_datapath_phases``, unit test ``dbfn_regs``).
    * - register read of the datapath (tables, ``RX_STATUS``, ``LOST_*``,
-       ``CHANGE_STATUS``, ``SECONDS``, ``TICKS``, ``PPS_COUNTS``, ``ECC_*``)
-       during a reset of the datapath
-     - The read waits behind any waiting write and is answered once the
-       tables are cleared. A read whose data leave before that shifts out the
-       data of the previous read, so after a datapath soft reset the payload
-       computer reads the datapath only from 9.2 us after the write's arrival.
-       Control-domain registers answer at once.
+       ``CHANGE_STATUS``, ``SECONDS``, ``TICKS``, ``PPS_COUNTS``, ``ECC_*``,
+       counters) during a reset of the datapath
+     - The datapath answers no read until the tables are cleared, 9.2 us
+       after the ``SOFT_RESET`` write's arrival, so a read taken more than
+       320 ns before then is refused by the read time-out with
+       ``0xFFFF_FFFF`` and ``BRIDGE_STATUS`` bit 1. After a datapath soft reset the payload
+       computer reads the datapath only from 9.2 us after the write's
+       arrival, or checks bit 1. Control-domain registers answer at once.
    * - datapath and control soft resets in one write (0x21), or a control
        soft reset written while the datapath is held
      - the datapath is held for its full 4 us from the datapath write and the
@@ -631,14 +656,20 @@ Where requests meet
    * - SPI read of a counter register or entry and the close of a period
      - The word is taken in one cycle, so it belongs to one period. Taken
        before the close cycle it reads the period before, and from the close
-       cycle on the new one. The closed bank takes no updates, so an entry
-       never reads half updated.
+       cycle on the new one. An entry word is taken when it reads the bank
+       RAMs, which an update can delay by up to two cycles, so a word
+       presented just before the close can read the new period. The closed
+       bank takes no updates, so an entry never reads half updated.
    * - burst read of the counters across the close of a period
      - The words taken before the close belong to the period before and the
        rest to the new one. The ``COUNT_PERIOD`` read that ends the set
        differs from the one that began it, and the reader reads the set again.
-       The new period stays closed for ``COUNT_BLOCKS`` blocks, so the reread
-       passes (case ``counters_swap``).
+       The new period stays closed for the next period's length, so a reread
+       passes only if it ends before the next close. At ``SAMPLES = 64`` and
+       ``COUNT_BLOCKS`` 6 that is a reread begun within 147.2 us of the close.
+       A reader that finds the period number moved therefore clears
+       ``IRQ_STATUS`` bit 7 and waits for it to be set again before the reread
+       (case ``counters_swap``).
    * - ``COUNT_BLOCKS`` write in the middle of a period
      - The running period keeps its length, and the next period to begin takes
        the new value, lower or higher. A write reaches the datapath copy within

@@ -546,25 +546,30 @@ Banks and updates
 ^^^^^^^^^^^^^^^^^
 
 When a packet's last sample has been read, its three counts go to its entry in
-the bank of its period. Each update carries its period, latched with the packet's
-record at the start of its fetch: the bank it goes to and whether it belongs
-to the period's first round. That is needed because at ``SAMPLES = 64`` the
-last packets of a round end after the next round has begun. A period's bank is
-the one that does not hold the last closed period. A data packet in the first
-round of a period writes its counts without reading the entry, and an idle or
-lost packet in that round writes zero. In every later round a data packet adds
-its counts to the entry, and idle and lost packets leave it as it is. Since
-every slot is fetched once in every round, no clearing pass is needed, and the
-bank never holds counts of an earlier period after a period's first round.
+the bank of its period. Each update carries its period, latched with the
+packet's record at the start of its fetch: the bank it goes to and whether it
+belongs to the period's first round. That is needed because at ``SAMPLES = 64``
+the last packets of a round end after the next round has begun. A period's bank
+is the one that does not hold the last period to end without a discard, whether
+that period has closed or is still waiting for its close (bank 1 before the
+first close). The last closed period is not enough here, because at
+``SAMPLES = 64`` the period before has not closed when the new one begins. A
+data packet in the first round of a period writes its counts without reading the entry, and an
+idle or lost packet in that round writes zero. In every later round a data
+packet adds its counts to the entry, and idle and lost packets leave it as it
+is. Since every slot is fetched once in every round, no clearing pass is
+needed, and the bank never holds counts of an earlier period after a period's
+first round.
 
 The update of slot ``j`` of link ``l`` in round ``b`` is written to its bank in
-cycle ``R(b) + 128*j + 2*SAMPLES - 2 + l + D``. The last sample is read at
-``R(b) + 128*j + 2*SAMPLES - 2 + l``, and ``D`` is a design constant of the
-counter pipeline, intended as 11: 4 cycles to the sample bus, 4 through the
-square table and the packet sum, and 3 for the shift and the add to the
-entry. ``D`` is measured on the RTL and the model takes the measured value.
-Updates of the two links land one cycle apart, on different entries, and at
-most two land in any 128 cycles.
+cycle ``R(b) + 128*j + 2*SAMPLES - 2 + l + D``, both of its words in that
+cycle. The last sample is read at ``R(b) + 128*j + 2*SAMPLES - 2 + l``, and
+``D`` is a design constant of the counter pipeline, intended as 11: 4 cycles to
+the sample bus, 4 through the square table and the packet sum, and 3 for the
+shift and the add to the entry. ``D`` is measured on the RTL and the model
+takes the measured value. Updates of the two links land one cycle apart, on
+different entries, and at most two land in any 128 cycles. A later-round update
+reads its entry a fixed number of cycles before its write, one cycle per link.
 
 The swap is at the read side's block boundary. From ``R(b0)`` the new
 period's updates go to the other bank, and the bank of the period that has just
@@ -597,11 +602,14 @@ crossing as the other datapath events. Bit 7 reads as set from cycle
 ``dp_clk`` cycles and rounded up to the next ``ctl_clk`` edge, and measured on
 the RTL like ``D``.
 
-A read of a counter register or entry takes its value in the cycle in which the
-datapath end of the register bridge presents it to the counters. A read
-presented before ``C(b)`` sees the closed period before, and one presented in
-``C(b)`` or later sees the new one, the record and the entries alike. No read
-can see half an entry's update, because the closed bank takes no updates.
+A read of a counter register takes its value in the cycle in which the
+datapath end of the register bridge presents it to the counters. A read of an
+entry takes its value in the cycle in which it reads the bank RAMs, which is
+the cycle it is presented unless an update reads the RAMs then, and at most
+two cycles later. A read taken before ``C(b)`` sees the closed period before,
+and one taken in ``C(b)`` or later sees the new one, the record and the
+entries alike. No read can see half an entry's update, because the closed
+bank takes no updates.
 
 The record of a closed period holds:
 
@@ -629,11 +637,12 @@ The record of a closed period holds:
      - a datapath reset was asserted after the close of the period before
 
 The record is zero from a board reset or a loss of lock until the first close.
-Every entry reads as zero while ``COUNT_PERIOD`` reads 0, which covers the time
-before the first close, so no unknown RAM content reaches the SPI output. Note
-that the same holds for one period in every 65,536 once the number wraps, and
-that period's entries read as zero. The period number is cleared by nothing
-else, so a reader can tell two closed periods apart by it.
+Every entry reads as zero until then, so no unknown RAM content reaches the SPI
+output. The gate is a flag set by the first close and cleared only with the
+record, not a test of ``COUNT_PERIOD`` for zero, because the number comes back
+to 0 at every 65,536th close and that period's entries must be read as
+counted. The period number is cleared by nothing else, so a reader can tell
+two closed periods apart by it.
 
 Discards
 ^^^^^^^^
@@ -646,14 +655,18 @@ end never erases the period that is being read, and no period mixes two
 schedules. A new period begins at ``R(bs)`` in the same active bank, and its
 first round overwrites the discarded counts.
 
-A datapath reset discards every period that has not closed when ``dp_rst`` is
-asserted. At ``SAMPLES = 64`` that includes a period whose last round has
-begun but whose close at ``R(b+1) + 11`` has not come. The bank select, the
-closed bank, the record, the period number and the discard count and flags
-waiting for the next record sit on the reset of every domain (board reset and
-loss of lock), so a datapath reset leaves them as they are. The closed period
-stays readable once the register bridge answers datapath reads again, and the
-first period of the new grid begins with the round of block 0.
+A datapath reset discards every period that has not closed when the counters'
+copy of ``dp_rst`` is asserted. At ``SAMPLES = 64`` that includes a period whose last round has begun
+but whose close at ``R(b+1) + 11`` has not come. The bank select, the closed
+bank, the record, the period number and the discard count and flags waiting for
+the next record sit on the reset of every domain (board reset and loss of
+lock), so a datapath reset leaves them as they are. These kept registers take
+the close from logic that ``dp_rst`` clears at once, so the counters use a copy
+of ``dp_rst`` registered in ``dp_clk``, asserted on a clock edge as well as
+released on one. A reset then falls between two cycles, and a close is made
+whole or not at all. The closed period stays readable once the register bridge
+answers datapath reads again, and the first period of the new grid begins with
+the round of block 0.
 
 The next record to close says what was lost before it. For example, at
 ``SAMPLES = 16`` with ``COUNT_BLOCKS`` 8, a period closes with blocks 100 to
@@ -693,11 +706,17 @@ Size
 The squares come from a table in block RAM, addressed by ``|I|`` on one port
 and ``|Q|`` on the other: 2,048 words of 22 bits in three DP16KD in 2048 x 9
 mode, with ``2048**2`` (only from ``-2048``) handled beside the table. The two
-banks take one DP16KD each in 512 x 36 mode, one 36-bit word for each half of
-an entry. The DP16KD output registers are not used, so every RAM output goes to
-a fabric register before any logic (the RAM's own clock-to-out is 5.05 ns at
-grade 7). No multiplier is used. One packet accumulator and one clip counter,
-each a two-register loop, serve both links in alternate cycles.
+banks share two DP16KD in 512 x 36 mode, one for word 0 and one for word 1 of
+every entry, each addressed by ``{bank, e}``. In that mode a DP16KD has one
+write port and one read port, so an update writes one word to each RAM in its
+cycle, and a bank in a RAM of its own could not take the two words of one
+update and the next link's update a cycle later. The read port of each RAM
+serves both the updates of the active bank and the SPI reads of the closed
+bank, and an SPI read waits while an update reads. The DP16KD output registers
+are not used, so every RAM output goes to a fabric register before any logic
+(the RAM's own clock-to-out is 5.05 ns at grade 7). No multiplier is used. One
+packet accumulator and one clip counter, each a two-register loop, serve both
+links in alternate cycles.
 
 The counters are the module ``dbfn_router_counters`` inside the router, and
 the unit table of the utilisation script gives them their own row. Their bar
@@ -726,10 +745,14 @@ no MULT18X18D. The count by part before the RTL, with each CCU2C as two LUT4:
      - 16
    * - word select and record into the register read path
      - 40
+   * - bank RAM read address select and wait
+     - 12
+   * - discarded block count (11 bits, saturating)
+     - 13
    * - control
      - 15
    * - total
-     - 242
+     - 267
 
 Packets
 -------

@@ -271,3 +271,7 @@ Each item stays here until a run shows it fixed.
     collisions only by simulation checks that run in every test (an
     `$error` beside each memory), and no testbench arms a change in
     the exact cycle the seconds count steps.
+17. **The router counters are specified but not built.** Their RTL, the
+    unit testbench `tb/unit/dbfn_router_counters`, the `counters_*` top-level
+    cases, the register bridge's read time-out and the unit table row are
+    still to come, so rows RC-1 to RC-12 of the design review are not built.
