@@ -599,7 +599,7 @@ that is not built is also in the README's known issues.
        computer that sets bit 7 of ``IRQ_ENABLE`` never gets the interrupt,
        and the period stays at 2,047 blocks (0.335 s at ``SAMPLES = 64``).
      - medium
-     - ``COUNT_BLOCKS`` is at 0x0009 (bits 10 to 0, 2,047 after reset, a
+     - ``COUNT_BLOCKS`` is at 0x0034 (bits 10 to 0, 2,047 after reset, a
        write of 0 ignored), and bit 7 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` is
        the period close.
      - ``counters_length`` and ``counters_events``, with ``irq_n`` checked

@@ -264,11 +264,6 @@ write. Addresses are word addresses.
      - ``GAIN``
      - RW
      - bits 9 to 0, 16 after reset
-   * - 0x0009
-     - ``COUNT_BLOCKS``
-     - RW
-     - bits 10 to 0, blocks in a counter period, 2,047 after reset; a write
-       of 0 is ignored
    * - 0x0010 to 0x001F
      - ``DELAY[e]``
      - RW
@@ -353,6 +348,11 @@ write. Addresses are word addresses.
        and the start of this one (saturating at 2,047), bit 16 a read-side
        schedule switch discarded a period, bit 17 a datapath reset discarded a
        period
+   * - 0x0034
+     - ``COUNT_BLOCKS``
+     - RW
+     - bits 10 to 0, blocks in a counter period, 2,047 after reset; a write
+       of 0 is ignored
    * - 0x0040
      - ``SECONDS``
      - RW
