@@ -326,6 +326,11 @@ write. Addresses are word addresses.
      - bits 1 to 0 state (0 idle, 1 committed, 2 armed, 3 switching), bit 4
        shadow ready, bit 5 dropped shadow write (sticky, cleared by a commit),
        bits 11 to 8 last refusal, bits 23 to 16 active schedule identifier
+   * - 0x0034
+     - ``COUNT_BLOCKS``
+     - RW
+     - bits 10 to 0, blocks in a counter period, 2,047 after reset; a write
+       of 0 is ignored
    * - 0x0035
      - ``COUNT_PERIOD``
      - R
@@ -348,11 +353,6 @@ write. Addresses are word addresses.
        and the start of this one (saturating at 2,047), bit 16 a read-side
        schedule switch discarded a period, bit 17 a datapath reset discarded a
        period
-   * - 0x0034
-     - ``COUNT_BLOCKS``
-     - RW
-     - bits 10 to 0, blocks in a counter period, 2,047 after reset; a write
-       of 0 is ignored
    * - 0x0040
      - ``SECONDS``
      - RW
