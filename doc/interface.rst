@@ -250,7 +250,8 @@ write. Addresses are word addresses.
      - R, write 1 to clear
      - bit 0 ADC link 0 lost, bit 1 ADC link 1 lost, bit 2 uncorrectable
        entry, bit 3 PPS missing, bit 4 PPS step, bit 5 read point alarm, bit 6
-       deskew failed or deskew alarm (either link)
+       deskew failed or deskew alarm (either link), bit 7 counter period
+       closed
    * - 0x0005
      - ``IRQ_ENABLE``
      - RW
@@ -330,6 +331,33 @@ write. Addresses are word addresses.
      - bits 1 to 0 state (0 idle, 1 committed, 2 armed, 3 switching), bit 4
        shadow ready, bit 5 dropped shadow write (sticky, cleared by a commit),
        bits 11 to 8 last refusal, bits 23 to 16 active schedule identifier
+   * - 0x0034
+     - ``COUNT_BLOCKS``
+     - RW
+     - bits 10 to 0, blocks in a counter period, 2,047 after reset; a write
+       of 0 is ignored
+   * - 0x0035
+     - ``COUNT_PERIOD``
+     - R
+     - bits 15 to 0 number of the closed period, counting closes since the
+       last board reset or loss of PLL lock, modulo ``2**16``; 0 until the
+       first period closes
+   * - 0x0036
+     - ``COUNT_FIRST``
+     - R
+     - bits 23 to 0 sequence number of the closed period's first block
+   * - 0x0037
+     - ``COUNT_RECORD``
+     - R
+     - bits 10 to 0 blocks in the closed period, bits 23 to 16 its schedule
+       identifier
+   * - 0x0038
+     - ``COUNT_DISCARD``
+     - R
+     - bits 10 to 0 blocks discarded between the close of the period before
+       and the start of this one (saturating at 2,047), bit 16 a read-side
+       schedule switch discarded a period, bit 17 a datapath reset discarded a
+       period
    * - 0x0040
      - ``SECONDS``
      - RW
@@ -382,6 +410,13 @@ write. Addresses are word addresses.
      - RW
      - shadow entry of link ``l`` slot ``j`` at ``0x2000 + 128l + j``: bit 10
        used, bits 9 to 6 beam, bits 5 to 0 subband
+   * - 0x3000 to 0x31FF
+     - ``COUNT_ENTRY[e][w]``
+     - R
+     - closed bank, entry ``e = 128l + j`` of link ``l`` slot ``j`` at
+       ``0x3000 + 2e + w``: word 0 power bits 31 to 0; word 1 bits 1 to 0
+       power bits 33 to 32, bits 20 to 4 clipped samples, bits 31 to 21 data
+       packets
 
 ``ECC_INJECT`` acts on the active copy of the table it names. The table address
 is the entry index: ``64e + k`` for a weight, ``128l + j`` for a read schedule
@@ -417,6 +452,82 @@ Refusal codes in ``CHANGE_STATUS``: 1 slice out of range (a used slot beyond
 the build's slot count), 2 slice twice on one link, 3 allocator overflow, 4
 change in flight, 5 arm for a second already reached, 6 disarm too late, 7
 arm without a commit.
+
+Counter reads
+-------------
+
+The counter registers and entries are read from the datapath and hold the last
+closed period (the specification gives what is counted and when a period
+closes). ``IRQ_STATUS`` bit 7 is set at every close. Writes to 0x0035 to
+0x0038 and 0x3000 to 0x31FF are ignored. Entries of slots that the build does
+not have (``j >= 2*SAMPLES``) read as zero. The record reads zero until the
+first close after a board reset or a loss of PLL lock, and so does every
+entry. ``COUNT_PERIOD`` also reads 0 after every 65,536th close, and the
+entries of that period read as counted. A register word is taken from the
+counters in one ``dp_clk`` cycle, and an entry word in the cycle in which it
+reads the bank RAMs, at most two cycles later when an update is reading them.
+Both answer well inside the register bridge's read time-out.
+
+A datapath read that has not been answered 16 ``ctl_clk`` cycles (320 ns)
+after the control domain takes it is refused. The word ``0xFFFF_FFFF`` is
+shifted out instead, ``BRIDGE_STATUS`` bit 1 is set, and the answer, if it
+comes later, is dropped. For the first word of a read the refusal is in
+place at most 400 ns after the last rising ``spi_sclk`` edge of the address,
+25 ns before the first data bit is loaded at 20 MHz, so the data of an
+earlier read never leave in its place.
+
+A reader takes one closed period in four steps:
+
+1. Read 0x0035 to 0x0038 in one burst (period number and record).
+2. Read the entries that exist: 0x3000 to 0x31FF in one burst at
+   ``SAMPLES = 64``, or 0x3000 to 0x303F and 0x3100 to 0x313F in two bursts at
+   ``SAMPLES = 16``.
+3. Read ``COUNT_PERIOD`` again, then ``BRIDGE_STATUS``.
+4. If ``BRIDGE_STATUS`` bit 1 shows a refused read, clear bit 1 and read the
+   set again. If the period number moved, clear ``IRQ_STATUS`` bit 7 and read
+   the set again once bit 7 is set by the next close.
+
+The payload computer should start after ``IRQ_STATUS`` bit 7, so that a whole
+period lies ahead of the read. The read must then end before the next close,
+which comes ``COUNT_BLOCKS`` blocks later. At 20 MHz a read burst of ``n``
+words takes ``8 + 16 + 8 + 32n`` bits of 50 ns, and transactions are at least
+200 ns apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transaction
+     - ``SAMPLES = 64``
+     - ``SAMPLES = 16``
+   * - record, 4 words
+     - 8.0 us
+     - 8.0 us
+   * - entries
+     - 512 words, 820.8 us
+     - two bursts of 64 words, 2 x 104.0 us
+   * - ``COUNT_PERIOD`` again
+     - 3.2 us
+     - 3.2 us
+   * - ``BRIDGE_STATUS``
+     - 3.2 us
+     - 3.2 us
+   * - gaps of 200 ns
+     - 0.6 us
+     - 0.8 us
+   * - whole read
+     - 835.8 us
+     - 223.2 us
+   * - block
+     - 163.84 us
+     - 40.96 us
+   * - whole read in blocks
+     - 5.10
+     - 5.45
+
+The shortest period that holds a whole read is therefore 6 blocks at both
+sizes, which leaves 147.2 us at ``SAMPLES = 64`` and 22.6 us at 16 for the
+interrupt to be served. A shorter period is allowed, but no read of it can pass
+the period-number check.
 
 Where requests meet
 -------------------
@@ -485,8 +596,8 @@ Where requests meet
        ``reset_datapath``, ``reset_datapath_phases``, ``bridge_burst_hold``
        and ``bridge_queue_full``, unit test ``dbfn_regs``).
    * - register read of the datapath (tables, ``RX_STATUS``, ``LOST_*``,
-       ``CHANGE_STATUS``, ``SECONDS``, ``TICKS``, ``PPS_COUNTS``, ``ECC_*``)
-       during a reset of the datapath
+       ``CHANGE_STATUS``, ``SECONDS``, ``TICKS``, ``PPS_COUNTS``, ``ECC_*``,
+       counters) during a reset of the datapath
      - The read is refused. Every datapath read has a time-out of 16
        ``ctl_clk`` cycles (320 ns), counted from the cycle in which the
        control domain takes it (``spi_read``), and a read whose answer has
@@ -569,3 +680,47 @@ Where requests meet
      - a training that passes replaces every offset, the written one
        included; one that fails keeps the written offset (read from the RTL,
        not tested, and the model refuses such a case)
+   * - SPI read of a counter register or entry and the close of a period
+     - The word is taken in one cycle, so it belongs to one period. Taken
+       before the close cycle it reads the period before, and from the close
+       cycle on the new one. An entry word is taken when it reads the bank
+       RAMs, which an update can delay by up to two cycles, so a word
+       presented just before the close can read the new period. The closed
+       bank takes no updates, so an entry never reads half updated.
+   * - burst read of the counters across the close of a period
+     - The words taken before the close belong to the period before and the
+       rest to the new one. The ``COUNT_PERIOD`` read that ends the set
+       differs from the one that began it, and the reader reads the set again.
+       The new period stays closed for the next period's length, so a reread
+       passes only if it ends before the next close. At ``SAMPLES = 64`` and
+       ``COUNT_BLOCKS`` 6 that is a reread begun within 147.2 us of the close.
+       A reader that finds the period number moved therefore clears
+       ``IRQ_STATUS`` bit 7 and waits for it to be set again before the reread
+       (case ``counters_swap``).
+   * - ``COUNT_BLOCKS`` write in the middle of a period
+     - The running period keeps its length, and the next period to begin takes
+       the new value, lower or higher. A write reaches the datapath copy within
+       2 us of its last SPI bit, so one made less than 2 us before a period's
+       first block may apply to that period or to the next. The register
+       reads the written value at once (case ``counters_length``).
+   * - read-side schedule switch and the counters
+     - A switch at the first block of a period discards nothing. A switch at
+       any other block discards the running period: the closed period and its
+       record stay readable, a burst running across the switch passes its
+       period-number check, and the next record gives the discarded blocks and
+       bit 16 of ``COUNT_DISCARD`` (case ``counters_switch``).
+   * - datapath reset and the counters
+     - Datapath reads are refused from the reset until the router has cleared
+       its tables, each with ``0xFFFF_FFFF`` and ``BRIDGE_STATUS`` bit 1, so a
+       burst across the reset fails its check and is read again. The running
+       period is discarded, and ``COUNT_PERIOD``, the record and the closed
+       entries read as before the reset. The first period of the new grid
+       starts at block 0, and its record gives the discarded blocks and bit 17
+       of ``COUNT_DISCARD`` (case ``counters_reset``).
+   * - output-link reset and the counters
+     - none: the packets that the reset mutes on the pins are counted, since
+       the router fetched them (case ``counters_events``)
+   * - read of the counters before the first close after a board reset or a
+       loss of PLL lock
+     - ``COUNT_PERIOD``, the record and every entry read as zero (case
+       ``counters_events``)
