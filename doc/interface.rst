@@ -250,8 +250,8 @@ write. Addresses are word addresses.
      - R, write 1 to clear
      - bit 0 ADC link 0 lost, bit 1 ADC link 1 lost, bit 2 uncorrectable
        entry, bit 3 PPS missing, bit 4 PPS step, bit 5 read point alarm, bit 6
-       deskew failed or deskew alarm (either link), bit 7 counter period
-       closed
+       deskew failed or deskew alarm (either link), bit 7 a counter period has
+       closed (``COUNT_PERIOD`` moved)
    * - 0x0005
      - ``IRQ_ENABLE``
      - RW
@@ -305,11 +305,12 @@ write. Addresses are word addresses.
        a wanted tap or the frame tap at a line end, bit 5 frame tap moved more
        than 16 taps since the last pattern training, bits 16 to 8 failing pairs
        (bit 8 + ``p``, ``p`` = 8 the frame pair), bits 30 to 24 frame pair tap
-       now
+       now, shown at the tracked centre while a probe has the pair away
    * - 0x0060 + 16\ ``l`` + ``p``, ``p`` = 0 to 8
      - ``DESKEW_TAP[l][p]``
      - RW
-     - read: bits 6 to 0 tap now, bits 14 to 8 eye width in taps, bits 23 to 16
+     - read: bits 6 to 0 tap now (for ``p`` = 8 the tracked centre while a
+       probe has the pair away), bits 14 to 8 eye width in taps, bits 23 to 16
        trained offset from the frame pair (two's complement, 0 for ``p`` = 8);
        write: bits 23 to 16 offset, kept as the trained offset (ignored for
        ``p`` = 8)
@@ -334,8 +335,9 @@ write. Addresses are word addresses.
    * - 0x0034
      - ``COUNT_BLOCKS``
      - RW
-     - bits 10 to 0, blocks in a counter period, 2,047 after reset; a write
-       of 0 is ignored
+     - bits 10 to 0, counter period length in blocks, 1 to 2,047, 2,047 after
+       a board reset or a loss of PLL lock; a write of 0 is ignored, and a
+       write takes effect when the running period ends
    * - 0x0035
      - ``COUNT_PERIOD``
      - R
@@ -442,6 +444,18 @@ above 127 stops at the line end and sets ``DESKEW_STATUS`` bit 4 and
 ``IRQ_STATUS`` bit 6. Addresses 0x0069 to 0x006F and 0x0079 to 0x007F are not registers, so
 they read as zero and writes to them are ignored. ``IRQ_STATUS`` bit 6 is set
 by the rise of any one deskew condition, even while another stands.
+
+While a link tracks, a probe moves its frame pair up to half its eye to each
+side of the centre for about 3.8 us in every 44.8 us. The frame pair's tap
+(``DESKEW_TAP[l][8]`` bits 6 to 0 and ``DESKEW_STATUS`` bits 30 to 24) reads
+as the tracked centre for the whole probe, and a centre step that the probe
+decides shows at the probe's end, so a read gives the same value whether or
+not a probe is under way. Outside probes the field follows the pair's tap, so
+during a link-start training it shows the sweep. The data pairs stay where
+they are during a probe, so their tap fields and ``DESKEW_STATUS`` bit 4,
+which is worked out from the tracked centre and the offsets, never depend on a
+probe either. An offset write that arrives during a probe starts its steps
+when the probe ends.
 
 The ADC boards must offer a deskew mode, an assumed feature: while the payload
 computer holds an ADC in it, every data pair sends ``0xFF00`` each sample, in

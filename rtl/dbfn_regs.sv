@@ -42,6 +42,7 @@ module dbfn_regs #(
   output logic [31:0] cfg_pps_period,
   output logic [31:0] cfg_pps_window,
   output logic [7:0]  cfg_pps_relock,
+  output logic [10:0] cfg_count_blocks,
 
   output logic        tbl_we,
   output logic        tbl_re,
@@ -82,6 +83,7 @@ module dbfn_regs #(
   input  logic [15:0] lost_first_frame [2],
   input  logic [15:0] lost_last_frame [2],
   input  logic [1:0]  lost_slot_pulse,
+  input  logic        count_closed,
 
   // Deskew of the ADC links, control domain
   output logic [1:0]  deskew_hold,
@@ -125,6 +127,9 @@ module dbfn_regs #(
   localparam logic [15:0] A_ARM           = 16'h0031;
   localparam logic [15:0] A_DISARM        = 16'h0032;
   localparam logic [15:0] A_CHANGE_STATUS = 16'h0033;
+  localparam logic [15:0] A_COUNT_BLOCKS  = 16'h0034;
+  localparam logic [15:0] A_COUNT_PERIOD  = 16'h0035;
+  localparam logic [15:0] A_COUNT_DISCARD = 16'h0038;
   localparam logic [15:0] A_SECONDS       = 16'h0040;
   localparam logic [15:0] A_TICKS         = 16'h0041;
   localparam logic [15:0] A_PPS_PERIOD    = 16'h0042;
@@ -137,6 +142,11 @@ module dbfn_regs #(
 
   function automatic logic is_table(input logic [15:8] addr);
     return addr[15:10] == 6'b000100 || addr[15:8] == 8'h20;
+  endfunction
+
+  // Counter record and closed bank, answered by the router on the table bus
+  function automatic logic is_counter(input logic [15:0] addr);
+    return (addr >= A_COUNT_PERIOD && addr <= A_COUNT_DISCARD) || addr[15:9] == 7'b0011_000;
   endfunction
 
   function automatic logic is_delay(input logic [15:4] addr);
@@ -153,7 +163,7 @@ module dbfn_regs #(
   endfunction
 
   function automatic logic dp_readable(input logic [15:0] addr);
-    return is_table(addr[15:8])
+    return is_table(addr[15:8]) || is_counter(addr)
         || (addr >= A_RX_STATUS0 && addr <= A_LOST_SLOTS1)
         || addr == A_CHANGE_STATUS || addr == A_SECONDS || addr == A_TICKS
         || addr == A_PPS_COUNTS || addr == A_ECC_COUNTS || addr == A_ECC_LAST;
@@ -171,10 +181,11 @@ module dbfn_regs #(
   logic [31:0] pps_period;
   logic [31:0] pps_window;
   logic [7:0]  pps_relock;
+  logic [10:0] count_blocks;
   logic        cfg_toggle;
 
-  logic [6:0]  irq_status;
-  logic [6:0]  irq_enable;
+  logic [7:0]  irq_status;
+  logic [7:0]  irq_enable;
 
   logic        write_refused;
   logic        read_refused;
@@ -213,12 +224,12 @@ module dbfn_regs #(
 
   // Levels from other domains
   logic       bridge_ack_ctl;
-  logic [8:0] dp_levels;
-  logic [8:0] dp_levels_ctl;
+  logic [9:0] dp_levels;
+  logic [9:0] dp_levels_ctl;
   logic       pll_locked_ctl;
   logic [1:0] tx_up_ctl;
 
-  dbfn_sync #(.WIDTH(12)) u_level_sync (
+  dbfn_sync #(.WIDTH(13)) u_level_sync (
     .clk (ctl_clk),
     .rst (ctl_rst),
     .d   ({pll_locked, tx_up, dp_levels}),
@@ -229,7 +240,7 @@ module dbfn_regs #(
   logic       pps_locked_ctl;
   logic [1:0] rx_alarm_ctl;
   logic [1:0] rx_lost_ctl;
-  logic [2:0] event_ctl;
+  logic [3:0] event_ctl;
 
   assign {event_ctl, grid_running_ctl, pps_locked_ctl, rx_alarm_ctl, rx_lost_ctl} = dp_levels_ctl;
 
@@ -247,8 +258,8 @@ module dbfn_regs #(
       A_BUILD:       local_rdata[7:0] = 8'(SAMPLES);
       A_STATUS:      local_rdata[6:0] = {grid_running_ctl, tx_up_ctl, pps_locked_ctl, link_lost,
                                          pll_locked_ctl};
-      A_IRQ_STATUS:  local_rdata[6:0] = irq_status;
-      A_IRQ_ENABLE:  local_rdata[6:0] = irq_enable;
+      A_IRQ_STATUS:  local_rdata[7:0] = irq_status;
+      A_IRQ_ENABLE:  local_rdata[7:0] = irq_enable;
       A_BRIDGE_STATUS: local_rdata = {refused_addr, 14'd0, read_refused, write_refused};
       A_GAIN:        local_rdata[9:0] = gain;
       A_READ_POINT0: local_rdata[1:0] = read_point[0];
@@ -256,6 +267,7 @@ module dbfn_regs #(
       A_PPS_PERIOD:  local_rdata = pps_period;
       A_PPS_WINDOW:  local_rdata = pps_window;
       A_PPS_RELOCK:  local_rdata[7:0] = pps_relock;
+      A_COUNT_BLOCKS: local_rdata[10:0] = count_blocks;
       A_DESKEW_CONTROL: local_rdata[9:0] = {deskew_override, 6'd0, deskew_hold};
       A_DESKEW_STATUS0: local_rdata = deskew_status[0];
       A_DESKEW_STATUS1: local_rdata = deskew_status[1];
@@ -279,6 +291,7 @@ module dbfn_regs #(
       pps_period    <= 32'd100_000_000;
       pps_window    <= 32'd2_000;
       pps_relock    <= 8'd3;
+      count_blocks  <= 11'd2047;
       cfg_toggle    <= 1'b0;
       soft_reset    <= '0;
     end else begin
@@ -293,11 +306,12 @@ module dbfn_regs #(
           A_PPS_PERIOD:  pps_period    <= wr_data;
           A_PPS_WINDOW:  pps_window    <= wr_data;
           A_PPS_RELOCK:  pps_relock    <= wr_data[7:0];
+          A_COUNT_BLOCKS: if (wr_data[10:0] != 0) count_blocks <= wr_data[10:0];
           default: ;
         endcase
         if (is_delay(wr_addr[15:4]) || wr_addr == A_GAIN || wr_addr == A_READ_POINT0
             || wr_addr == A_READ_POINT1 || wr_addr == A_PPS_PERIOD
-            || wr_addr == A_PPS_WINDOW || wr_addr == A_PPS_RELOCK)
+            || wr_addr == A_PPS_WINDOW || wr_addr == A_PPS_RELOCK || wr_addr == A_COUNT_BLOCKS)
           cfg_toggle <= !cfg_toggle;
       end
     end
@@ -332,9 +346,9 @@ module dbfn_regs #(
   // Interrupts
   logic [1:0] link_lost_prev;
   logic [1:0] alarm_prev;
-  logic [2:0] event_prev;
-  logic [6:0] irq_set;
-  logic [6:0] irq_clear;
+  logic [3:0] event_prev;
+  logic [7:0] irq_set;
+  logic [7:0] irq_clear;
 
   assign irq_set[1:0] = link_lost & ~link_lost_prev;
   assign irq_set[2]   = event_ctl[0] & !event_prev[0];
@@ -342,7 +356,8 @@ module dbfn_regs #(
   assign irq_set[4]   = event_ctl[2] & !event_prev[2];
   assign irq_set[5]   = |(rx_alarm_ctl & ~alarm_prev);
   assign irq_set[6]   = |deskew_irq;
-  assign irq_clear    = (spi_write && wr_addr == A_IRQ_STATUS) ? wr_data[6:0] : 7'd0;
+  assign irq_set[7]   = event_ctl[3] & !event_prev[3];
+  assign irq_clear    = (spi_write && wr_addr == A_IRQ_STATUS) ? wr_data[7:0] : 8'd0;
 
   always_ff @(posedge ctl_clk or posedge ctl_transfer_rst) begin
     if (ctl_transfer_rst) begin
@@ -358,7 +373,7 @@ module dbfn_regs #(
       event_prev     <= event_ctl;
       irq_status     <= (irq_status & ~irq_clear) | irq_set;
       irq_n          <= !(|(irq_status & irq_enable));
-      if (spi_write && wr_addr == A_IRQ_ENABLE) irq_enable <= wr_data[6:0];
+      if (spi_write && wr_addr == A_IRQ_ENABLE) irq_enable <= wr_data[7:0];
     end
   end
 
@@ -553,6 +568,7 @@ module dbfn_regs #(
       cfg_pps_period  <= 32'd100_000_000;
       cfg_pps_window  <= 32'd2_000;
       cfg_pps_relock  <= 8'd3;
+      cfg_count_blocks <= 11'd2047;
     end else begin
       cfg_toggle_seen <= cfg_toggle_dp;
       cfg_loaded      <= 1'b1;
@@ -563,6 +579,7 @@ module dbfn_regs #(
         cfg_pps_period <= pps_period;
         cfg_pps_window <= pps_window;
         cfg_pps_relock <= pps_relock;
+        cfg_count_blocks <= count_blocks;
       end
     end
   end
@@ -618,19 +635,19 @@ module dbfn_regs #(
 
   // Levels and stretched pulses for the control side. Each pulse is held for
   // seven cycles so that a two-flop synchronizer on ctl_clk always sees it.
-  logic [2:0] event_stretch [3];
-  logic [2:0] event_pulse;
-  logic [2:0] event_level;
+  logic [2:0] event_stretch [4];
+  logic [3:0] event_pulse;
+  logic [3:0] event_level;
 
-  assign event_pulse = {pps_step_pulse, pps_missing_pulse, ecc_uncorr_count != 0};
+  assign event_pulse = {count_closed, pps_step_pulse, pps_missing_pulse, ecc_uncorr_count != 0};
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin
     if (dp_rst) begin
-      for (int i = 0; i < 3; i++) event_stretch[i] <= '0;
+      for (int i = 0; i < 4; i++) event_stretch[i] <= '0;
       event_level   <= '0;
       dp_levels     <= '0;
     end else begin
-      for (int i = 0; i < 3; i++) begin
+      for (int i = 0; i < 4; i++) begin
         if (event_pulse[i])             event_stretch[i] <= 3'd7;
         else if (event_stretch[i] != 0) event_stretch[i] <= event_stretch[i] - 3'd1;
         event_level[i] <= event_pulse[i] || event_stretch[i] > 3'd1;
@@ -736,7 +753,7 @@ module dbfn_regs #(
               inj_word   <= (bridge_addr == A_ECC_INJECT) ? bridge_wdata : inj_word;
               bridge_ack <= 1'b1;
               dp_state   <= D_ACK;
-            end else if (is_table(bridge_addr[15:8])) begin
+            end else if (is_table(bridge_addr[15:8]) || is_counter(bridge_addr)) begin
               tbl_re     <= 1'b1;
               tbl_addr   <= bridge_addr;
               read_timer <= 3'd7;

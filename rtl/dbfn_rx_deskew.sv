@@ -744,8 +744,17 @@ module dbfn_rx_deskew #(
   logic        mirror_ack_adc;
   logic        mirror_ack;
   logic        training_adc;
+  logic [6:0]  frame_tap_shown;
 
   assign training_adc = sweeping || sweep_state == S_ALIGN || pattern || pattern_wanted;
+
+  // The frame pair is shown at its tracked centre while a probe has it away, so a read
+  // does not depend on where a probe happens to be. The data pairs stay put during a
+  // probe and need no such care.
+  always_ff @(posedge adc_clk or posedge tap_rst) begin
+    if (tap_rst) frame_tap_shown <= 7'd64;
+    else         frame_tap_shown <= probe_mask ? frame_centre : taps[8];
+  end
 
   always_ff @(posedge adc_clk or posedge tap_rst) begin
     if (tap_rst) begin
@@ -753,8 +762,8 @@ module dbfn_rx_deskew #(
       mirror_word     <= {4'd0, 7'd64, 7'd0, 8'd0};
       mirror_toggle   <= 1'b0;
     end else if (mirror_ack_adc == mirror_toggle) begin
-      mirror_word   <= {mirror_pair, taps[mirror_pair], widths[mirror_pair],
-                        mirror_pair == 4'd8 ? 8'd0 : offsets[mirror_pair[2:0]]};
+      mirror_word   <= {mirror_pair, mirror_pair == 4'd8 ? frame_tap_shown : taps[mirror_pair],
+                        widths[mirror_pair], mirror_pair == 4'd8 ? 8'd0 : offsets[mirror_pair[2:0]]};
       mirror_toggle <= !mirror_toggle;
       mirror_pair   <= mirror_pair == 4'd8 ? 4'd0 : mirror_pair + 4'd1;
     end

@@ -187,6 +187,14 @@ module dbfn_top #(
   logic [15:0] lost_last_frame [2];
   logic [1:0]  lost_slot_pulse;
 
+  // Per-slice counters of the router
+  logic        count_closed;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [10:0] cfg_count_blocks;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign count_closed = 1'b0;
+
   dbfn_regs #(.SAMPLES(SAMPLES)) u_regs (
     .ctl_clk            (ctl_clk),
     .ctl_rst            (ctl_rst),
@@ -210,6 +218,7 @@ module dbfn_top #(
     .cfg_pps_period     (cfg_pps_period),
     .cfg_pps_window     (cfg_pps_window),
     .cfg_pps_relock     (cfg_pps_relock),
+    .cfg_count_blocks   (cfg_count_blocks),
     .tbl_we             (tbl_we),
     .tbl_re             (tbl_re),
     .tbl_addr           (tbl_addr),
@@ -246,6 +255,7 @@ module dbfn_top #(
     .lost_first_frame   (lost_first_frame),
     .lost_last_frame    (lost_last_frame),
     .lost_slot_pulse    (lost_slot_pulse),
+    .count_closed       (count_closed),
     .deskew_hold        (deskew_hold),
     .deskew_override    (deskew_override),
     .deskew_train       (deskew_train),

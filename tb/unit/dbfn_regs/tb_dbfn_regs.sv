@@ -59,6 +59,7 @@ module tb_dbfn_regs;
   logic [31:0] cfg_pps_period;
   logic [31:0] cfg_pps_window;
   logic [7:0]  cfg_pps_relock;
+  logic [10:0] cfg_count_blocks;
   logic        tbl_we;
   logic        tbl_re;
   logic [15:0] tbl_addr;
@@ -95,6 +96,7 @@ module tb_dbfn_regs;
   logic [15:0] lost_first_frame [2] = '{default: '0};
   logic [15:0] lost_last_frame [2] = '{default: '0};
   logic [1:0]  lost_slot_pulse = '0;
+  logic        count_closed = 1'b0;
 
   // Reset controller for the control transfer reset
   logic       ctl_transfer_rst;

@@ -199,12 +199,9 @@ Each item stays here until a run shows it fixed.
    training only inside the data sweep, and a link soft reset during a
    training runs at unit level only. A loss of PLL lock, which resets the taps
    as the board reset does, is not run at any level. The model does not place
-   the tracking probes, which move the frame pair half its eye away for
-   3.8 us in every 44.8 us, so a read of the frame pair's tap on a tracking
-   link (`DESKEW_TAP[l][8]`, `DESKEW_STATUS` bits 30 to 24) passes only when
-   it misses a probe. `deskew_spread`, `deskew_tracking` and
-   `deskew_offset_range` hold seven such reads, which miss the probes at both
-   sizes as the cases stand. An offset written while its link trains,
+   the tracking probes, and the frame pair's tap reads as its tracked centre
+   while a probe has it away, so those reads no longer depend on the probes.
+   An offset written while its link trains,
    override cleared on a link that joined by it, and an override join of a
    link whose data drifts are not modelled, and the outcome of the first is
    taken from the RTL only.
