@@ -60,7 +60,7 @@ Full-size runs are outside continuous integration:
 | `make ooc` | each top-level unit alone, out of context, at grades 8 and 7 against a third over each clock (150 MHz for `adc_clk` and `tx_link_clk`), table in `build/ooc/summary.txt`, fails on a grade 7 miss (`runs/ooc_grade7`, `runs/ooc_link_clocks`) |
 | `make fourstate` | short four-state run of the top level under Icarus 13, after a run with planted unknowns that must fail (also in `make test`) |
 | `make fourstate-long` | the same with both ADC links trained and joined, the ADC link resets, a stopped ADC clock and a board reset in data traffic |
-| `make full` | every run above, grade 7, the edge-clock probes and the model's isolation figures, each run even when another fails (the release ran `make synth` and then `make -j10 full`) |
+| `make full` | synthesis and the pin check first, then every run above, grade 7, the edge-clock probes and the model's isolation figures side by side (`make -j10 full`), each in its own make process with its log and exit status in `build/full`, each run even when another fails; it ends with a summary that names every part that failed or never ran, and exits non-zero if one did |
 
 The tools are Yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11, Verilator 5.046
 and Icarus Verilog 13, Python 3 with NumPy and pytest. `build/` holds every
