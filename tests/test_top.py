@@ -17,7 +17,7 @@ CASE_FILES = ROOT / "tests" / "cases"
 
 # Output-link resets run from both divider start phases. The first seed needs
 # one slip at the board reset and the second none, with the testbench's instance names.
-RESET_OUT = ["reset_out0", "reset_out1", "reset_out_both"]
+RESET_OUT = ["reset_out0", "reset_out1", "reset_out_both", "reset_datapath_out1"]
 CLKDIVF_SEEDS = (1, 2)
 
 # tone_noise and RESET_OUT are always listed, so a missing definition fails instead of vanishing
