@@ -82,7 +82,8 @@ Config steps:
 * ``{"inject": {"table": "weights", "element": e, "subband": k, "bits": [i]}}``,
   ``{"inject": {"table": "write_map", "beam": b, "subband": k, "bits": [i, j]}}`` or
   ``{"inject": {"table": "read_schedule", "link": l, "slot": j, "bits": [i, j]}}``, one
-  or two bits; bits 16 to 31 of a read schedule word are its bank location
+  or two bits; bits 16 to 31 of a read schedule word are its bank location, and one bit
+  in each half is a single error in each
 * ``{"wait": edges}``
 * ``{"deskew": {"link": l, "train": true}}``, with ``l`` one link or a list:
   hold, ADC deskew mode, train, result read, data mode, hold release. With
@@ -1102,13 +1103,14 @@ class Case:
             if link not in (0, 1) or not 0 <= slot < schedule.TABLE_SLOTS:
                 raise CaseError(f"read schedule entry of link {link} slot {slot} does not exist")
             address, width, code = schedule.TABLE_SLOTS * link + slot, 2 * ECC_SCHEDULE_BITS, 1
-            if len({bit // ECC_SCHEDULE_BITS for bit in bits}) != 1:
-                raise NotImplementedError("an injection into both halves of a read schedule word "
-                                          "is not modelled")
         else:
             raise CaseError(f"unknown table {table!r}")
         if max(bits) >= width:
             raise CaseError(f"bit {max(bits)} is past the {width}-bit stored word")
+        # The schedule word and the bank location carry a code each, so one flip in each
+        # half is two single errors, which one visit counts as one corrected word.
+        double = len(bits) == 2 and (table != "read_schedule"
+                                     or bits[0] // ECC_SCHEDULE_BITS == bits[1] // ECC_SCHEDULE_BITS)
         value = (code << 28 | address | bits[0] << 14
                  | (bits[1] << 20 | 1 << 26 if len(bits) == 2 else 0))
         window = self.write("ECC_INJECT", value, **placement)
@@ -1146,11 +1148,11 @@ class Case:
             if abs(other["counted"] - visit) <= timing.SCRUB_COUNT_SPAN:
                 raise CaseError(f"the counts of {table} entry {address} and {other['table']} entry "
                                 f"{other['address']} may reach ECC_COUNTS in either order")
-        item = {"table": table, "address": address, "double": len(bits) == 2, "applied": applied,
+        item = {"table": table, "address": address, "double": double, "applied": applied,
                 "counted": visit, "register": register_address}
         self.notes.append(f"{table} entry {address} injected in grid cycles {applied[0]} to "
                           f"{applied[1]}, counted by the visit in cycle {visit}")
-        if len(bits) == 2:
+        if double:
             if table == "write_map":
                 item.update(self.lost_slot(beam, subband, applied))
             elif table == "read_schedule":

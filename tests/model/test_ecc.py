@@ -219,3 +219,29 @@ def test_read_schedule_injection_at_its_lookup_is_refused():
             if "looks up slot 7" in str(error):
                 outcomes.add("refused")
     assert outcomes == {"accepted", "refused"}
+
+
+@pytest.mark.parametrize("samples", [16, 64])
+def test_one_flip_in_each_half_is_one_corrected_word(tmp_path, samples):
+    case, streams = run.generate(os.path.join(CASES, "ecc_schedule_halves.json"), tmp_path, samples)
+    assert [item["double"] for item in case.injections] == [False, False]
+    assert not any("block" in item for item in case.injections)
+    reads = [(address, expect) for _, code, address, expect, _ in case.events
+             if code == SPI_READ and address in (ECC_COUNTS, ECC_LAST)]
+    assert [expect for address, expect in reads if address == ECC_COUNTS] == [0, 2, 2]
+    assert [expect for address, expect in reads if address == ECC_LAST] == [0, 0x2085, 0x2085]
+    lost = [packets.decode_packet(words, samples)["kind"] == packets.LOST
+            for stream in streams for words in stream]
+    assert not any(lost)
+
+
+def test_two_flips_in_one_half_stay_uncorrectable():
+    spec = weight_read_spec()
+    spec["config"][4]["inject"]["bits"] = [17, 20]
+    case = run.Case(spec, 16)
+    case.configure()
+    assert case.injections[0]["double"] and "block" in case.injections[0]
+    spec["config"][4]["inject"]["bits"] = [3, 19]
+    case = run.Case(spec, 16)
+    case.configure()
+    assert not case.injections[0]["double"] and "block" not in case.injections[0]
