@@ -288,8 +288,9 @@ def channelize(x, zero, delays, weights, gains, samples, nblocks, broken=()):
     x is int (16, N, 2) with N = nblocks * 64 * samples and zero is bool
     (16, N). delays, weights and gains are schedules of (first_block, value)
     with value int[16], int[16, 64, 2] and int. Blocks before the first entry
-    use the reset values. broken lists (first_frame, element, subband) of
-    uncorrectable weights, which read as zero from that grid frame on.
+    use the reset values. broken lists (first_frame, end_frame, element, subband)
+    of uncorrectable weights, which read as zero from the first grid frame up to
+    the end frame (None for no end).
     """
     length = nblocks * BRANCHES * samples
     x = np.asarray(x, dtype=np.int64)[:, :length]
@@ -310,11 +311,12 @@ def channelize(x, zero, delays, weights, gains, samples, nblocks, broken=()):
     sat = np.empty((nblocks, samples, BEAMS, SUBBANDS), dtype=bool)
     for block in range(nblocks):
         w = np.broadcast_to(weight_table[block], (samples,) + weight_table[block].shape)
-        for frame, element, subband in broken:
+        for frame, end, element, subband in broken:
             first = max(0, frame - block * samples)
-            if first < samples:
+            last = samples if end is None else min(samples, end - block * samples)
+            if first < last:
                 w = w.copy()
-                w[first:, element, subband] = 0
+                w[first:last, element, subband] = 0
         z = weight(X[block], w)
         B = spatial_fft(z.transpose(0, 2, 1, 3)).transpose(0, 2, 1, 3)
         y[block], sat[block] = requant(B, gain_table[block])

@@ -243,6 +243,8 @@ class Case:
         self.notes = []
         self.stops = []
         self.injections = []
+        # shadow entries that a copy after a switch changes, and the cycle the copy has ended
+        self.shadow_settled = {}
         self.irq_enable = 0
         self.control_reset_cycle = None
         self.silences = []
@@ -656,8 +658,6 @@ class Case:
             base = self.origin if self.spi_end_ns is None else timing.spi_next_edge(self.spi_end_ns)
             self.spi_end_ns = timing.edge_ns(base + int(step["wait"])) - timing.SPI_GAP_NS
         elif "change" in step:
-            if self.injections:
-                raise NotImplementedError("a change after an error injection is not modelled")
             self.step_change(step["change"], placement)
         elif "inject" in step:
             self.step_inject(step["inject"], placement)
@@ -704,7 +704,8 @@ class Case:
                 raise NotImplementedError(f"a write of {value:#x} to schedule entry {name} is not "
                                           f"modelled")
             waiting = len(self.waiting_writes)
-            self.write(register(name), value, refusable=True, **placement)
+            window = self.write(register(name), value, refusable=True, **placement)
+            self.check_shadow_write(name, [window])
             if self.refused[0]:
                 return
             if len(self.waiting_writes) > waiting:
@@ -737,10 +738,18 @@ class Case:
             elif not WEIGHT_BASE <= target < WEIGHT_BASE + 1024:
                 raise NotImplementedError(f"a burst word to {target:#x} is not modelled, bursts "
                                           f"write schedule and weight entries")
-        self.burst(SPI_WRITE, address, values, **placement)
+        self.check_shadow_write(name, self.burst(SPI_WRITE, address, values, **placement))
         for word, (value, refused) in enumerate(zip(values, self.refused)):
             if not refused:
                 self.shadow_entry(address + word, value)
+
+    def check_shadow_write(self, name, windows):
+        """A shadow write between a commit and the end of the copy after its switch is either
+        dropped or overwritten by the copy, neither of which the model follows."""
+        if self.changes and min(window[0] for window in windows) <= self.ready_cycle:
+            raise CaseError(f"the shadow write of {name} may arrive before the copy into the "
+                            f"shadow after the switch at block {self.changes[-1]['block']} has "
+                            f"ended in grid cycle {self.ready_cycle}")
 
     def shadow_entry(self, address, value):
         if address >= schedule.SCHEDULE_BASE:
@@ -1037,6 +1046,13 @@ class Case:
             link, slot = divmod(register(name) - schedule.SCHEDULE_BASE, schedule.TABLE_SLOTS)
             entry = self.shadow_schedule[link][slot] if slot < len(self.shadow_schedule[link]) else None
             self.read(register(name), schedule.entry_word(entry), 0x7FF, **placement)
+        elif isinstance(name, str) and name.startswith("0x") and \
+                WEIGHT_BASE <= register(name) < WEIGHT_BASE + 1024:
+            address = register(name)
+            window = self.read(address, *self.known_value(address), **placement)
+            if window[0] <= self.shadow_settled.get(address, -1):
+                raise CaseError(f"the read of shadow weight {name} may come before the copy into "
+                                f"the shadow has written it")
         elif name == "IRQ_STATUS":
             self.read_irq_status(placement)
         elif name == "BRIDGE_STATUS":
@@ -1117,13 +1133,16 @@ class Case:
 
         # The word changes within the injection's own window, and the first scrub
         # visit after that counts it, once.
+        copied = False
         if table == "write_map":
             applied = (window[0], window[1] + timing.ECC_APPLY_CYCLES)
         else:
             applied = (window[0], window[1] + timing.ECC_RMW_CYCLES)
             if self.changes and applied[0] < self.ready_cycle:
-                raise CaseError(f"ECC_INJECT of {table} entry {address} may meet the switch of "
-                                f"the active copy or the copy into the shadow after it")
+                copied = table == "weights" and self.weight_copy_window(applied)
+                if not copied:
+                    raise CaseError(f"ECC_INJECT of {table} entry {address} may meet the switch "
+                                    f"of the active copy or the copy into the shadow after it")
         if table == "weights":
             first = timing.WEIGHT_SCRUB_FIRST + timing.WEIGHT_SCRUB_LANE * (element // 4) \
                 + timing.WEIGHT_SCRUB_STEP * (64 * (element % 4) + subband)
@@ -1143,9 +1162,11 @@ class Case:
             raise CaseError(f"ECC_INJECT of {table} entry {address} may land in grid cycles "
                             f"{applied[0]} to {applied[1]}, which holds its scrub visit in "
                             f"cycle {visit}, so its count is not determined")
+        if copied:
+            self.copy_scrubbed_weight(element, subband, len(bits) == 2, visit)
         # The scrubbers' events may reach the counters in either order this close.
         for other in self.injections:
-            if abs(other["counted"] - visit) <= timing.SCRUB_COUNT_SPAN:
+            if other["counted"] is not None and abs(other["counted"] - visit) <= timing.SCRUB_COUNT_SPAN:
                 raise CaseError(f"the counts of {table} entry {address} and {other['table']} entry "
                                 f"{other['address']} may reach ECC_COUNTS in either order")
         item = {"table": table, "address": address, "double": double, "applied": applied,
@@ -1160,6 +1181,67 @@ class Case:
             else:
                 item.update(self.zero_weight(element, subband, applied))
         self.injections.append(item)
+
+    def switch_cycles(self, block):
+        """Grid cycles in which the weight lanes, the buffer writer and the read side switch
+        to the tables of a change that takes effect at `block`."""
+        return {"weights": timing.WEIGHT_SCRUB_FIRST + self.block_cycles * block,
+                "write_map": timing.MAP_SWITCH_FIRST + self.block_cycles * block,
+                "read_schedule": timing.FETCH_FIRST - timing.LOOKUP_LEAD
+                + self.block_cycles * (block + 1)}
+
+    def end_injections(self, block):
+        """A change replaces every active table, so an injected word stops acting at its switch.
+
+        The old copy is left as it is until a later commit overwrites it, and the scrubbers
+        visit only the new one, so an injection whose visit comes after the switch is never
+        counted.
+        """
+        margin = timing.SWITCH_MARGIN
+        for item in self.injections:
+            if "ended" in item:
+                continue
+            switch = self.switch_cycles(block)[item["table"]]
+            if item["applied"][1] + margin >= switch:
+                raise CaseError(f"ECC_INJECT of {item['table']} entry {item['address']} may land "
+                                f"after the switch in grid cycle {switch}")
+            visit = item["counted"]
+            if visit is not None and abs(visit - switch) <= margin:
+                raise CaseError(f"the visit of {item['table']} entry {item['address']} in grid "
+                                f"cycle {visit} may meet the switch in cycle {switch}")
+            if visit is not None and visit > switch:
+                item["counted"] = None
+                self.notes.append(f"{item['table']} entry {item['address']}: the switch in grid "
+                                  f"cycle {switch} comes before its visit, so it is never counted")
+            if "frame" in item:
+                item["end_frame"] = max(item["frame"], self.samples * block)
+            elif "block" in item:
+                item["end"] = max(item["block"], block)
+            item["ended"] = switch
+            self.notes.append(f"{item['table']} entry {item['address']}: replaced by the change "
+                              f"at block {block}")
+
+    def weight_copy_window(self, applied):
+        """True when a weight injection lands in the new active copy of the last change,
+        after the weight lanes have switched and before the read side has."""
+        switches = self.switch_cycles(self.changes[-1]["block"])
+        return applied[0] > switches["weights"] + timing.SWITCH_MARGIN \
+            and applied[1] + timing.SWITCH_MARGIN < switches["read_schedule"]
+
+    def copy_scrubbed_weight(self, element, subband, double, visit):
+        """The copy into the shadow after the read switch takes the word as the scrubber left it."""
+        copy = self.switch_cycles(self.changes[-1]["block"])["read_schedule"] + timing.LOOKUP_LEAD
+        if visit + timing.SWITCH_MARGIN >= copy:
+            raise NotImplementedError(f"weight ({element}, {subband}) injected before the copy "
+                                      f"into the shadow and visited in grid cycle {visit}, after "
+                                      f"the copy may have taken it, is not modelled")
+        if double:
+            weights = self.shadow_weights.copy()
+            weights[element, subband] = 0
+            self.shadow_weights = weights
+            self.shadow_settled[WEIGHT_BASE + 64 * element + subband] = self.ready_cycle
+            self.notes.append(f"weight ({element}, {subband}) written back as zero in grid cycle "
+                              f"{visit} and copied into the shadow")
 
     def lost_slot(self, beam, subband, applied):
         """Slot and first block that a double error in the write map entry of a slice loses."""
@@ -1247,7 +1329,7 @@ class Case:
             if item.get("link") != link:
                 continue
             block = item["block"]
-            while True:
+            while block < item.get("end", MAX_BLOCKS):
                 sent = self.packet_cycle(block, item["slot"])
                 if cycle < sent - timing.LOST_COUNT_LEAD:
                     break
@@ -1263,6 +1345,8 @@ class Case:
         last = [(-1, 0), (-1, 0)]
         for item in self.injections:
             visit = item["counted"]
+            if visit is None:
+                continue
             if visit - timing.SCRUB_COUNT_SPAN <= cycle <= visit + timing.SCRUB_COUNT_SPAN:
                 return None
             if cycle > visit:
@@ -1375,6 +1459,7 @@ class Case:
         self.notes.append(f"change {ident}: armed in grid cycles {window[0]} to {window[1]}, "
                           f"takes effect at block {block}"
                           + (f" (second {second})" if second is not None else ""))
+        self.end_injections(block)
 
     def pps_block(self, second, window):
         found = set()
@@ -2145,12 +2230,11 @@ class Case:
                     entry = plan[link][slot]
                     fields = dict(zero=zero, schedule_id=ident, sequence=block,
                                   seconds=seconds, ticks=ticks)
-                    lost = any(item.get("link") == link and item["slot"] == slot
-                               and block >= item["block"] for item in self.injections)
-                    if lost:
-                        header = next((item["header"] for item in self.injections
-                                       if item.get("link") == link and item["slot"] == slot
-                                       and "header" in item), entry)
+                    losing = [item for item in self.injections
+                              if item.get("link") == link and item["slot"] == slot
+                              and item["block"] <= block < item.get("end", MAX_BLOCKS)]
+                    if losing:
+                        header = next((item["header"] for item in losing if "header" in item), entry)
                         words = packets.build_packet(self.samples, link, slot, packets.LOST,
                                                      *header, **fields)
                     elif entry is None:
@@ -2177,8 +2261,8 @@ class Case:
             current[element] = value
             delays.append((block, current))
         weights = [(c["block"], c["weights"]) for c in self.changes]
-        broken = [(item["frame"], item["element"], item["subband"]) for item in self.injections
-                  if "frame" in item]
+        broken = [(item["frame"], item.get("end_frame"), item["element"], item["subband"])
+                  for item in self.injections if "frame" in item]
         x, zero = self.grid_samples(adc)
         return dsp.channelize(x, zero, delays, weights, list(self.gains),
                               self.samples, self.blocks, broken)

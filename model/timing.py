@@ -296,6 +296,13 @@ PIPELINE_SPREAD_PS = 10000
 # schedule lookup of slot j LOOKUP_LEAD cycles before its fetch, 4 cycles later on link 1.
 FETCH_FIRST = 860
 LOOKUP_LEAD = 32
+# A change at block b switches the weight lanes in grid cycle WEIGHT_SCRUB_FIRST + 256 * SAMPLES * b,
+# the write map with the block marker at the router, MAP_SWITCH_FIRST cycles into block b, and the
+# read schedule at the lookup of block b's slot 0, FETCH_FIRST - LOOKUP_LEAD cycles into block b + 1.
+# The copy into the shadow starts LOOKUP_LEAD cycles after that. An injection or a scrub visit
+# this close to a switch may act on either copy.
+MAP_SWITCH_FIRST = 838
+SWITCH_MARGIN = 16
 
 
 def slot_latency_ns(slot, samples, delay, adc_delay_ps=20000, read_point=2):

@@ -26,6 +26,8 @@ BASE = {
 }
 
 RESET = {"soft_reset": "datapath", "block": 9, "at": 279}
+# A shadow write waits for the copy after the switch of the change in BASE.
+AFTER_COPY = {"block": 9, "at": 0}
 VALUES = [1356, 1768, 1155, 1620, 1983, 1441]
 
 
@@ -54,7 +56,7 @@ def start_ns(event):
 # Placement of bursts
 
 def test_burst_write_words_arrive_one_word_apart(tmp_path):
-    case, _ = generate(tmp_path, case_with({"burst_write": hex(ENTRY), "values": VALUES[:4]}))
+    case, _ = generate(tmp_path, case_with({"burst_write": hex(ENTRY), "values": VALUES[:4], **AFTER_COPY}))
     burst = events(case, run.SPI_BURST_WRITE)
     assert len(burst) == 1 and burst[0][2] == ENTRY and burst[0][4] == tuple(VALUES[:4])
     start = start_ns(burst[0])
@@ -67,7 +69,7 @@ def test_burst_write_words_arrive_one_word_apart(tmp_path):
 
 
 def test_burst_read_checks_every_word_with_its_mask(tmp_path):
-    case, _ = generate(tmp_path, case_with({"burst_write": hex(ENTRY), "values": VALUES[:3]},
+    case, _ = generate(tmp_path, case_with({"burst_write": hex(ENTRY), "values": VALUES[:3], **AFTER_COPY},
                                            {"burst_read": hex(ENTRY), "count": 3},
                                            {"burst_read": "GAIN", "count": 2, "expect": [48, 7],
                                             "mask": [0x3FF, 0]}))
@@ -83,7 +85,7 @@ def test_burst_read_checks_every_word_with_its_mask(tmp_path):
 
 
 def test_burst_events_are_written_word_by_word(tmp_path):
-    generate(tmp_path, case_with({"burst_write": hex(ENTRY), "values": VALUES[:2]},
+    generate(tmp_path, case_with({"burst_write": hex(ENTRY), "values": VALUES[:2], **AFTER_COPY},
                                  {"burst_read": hex(ENTRY), "count": 2}))
     lines = (tmp_path / "case" / "events.txt").read_text().splitlines()
     assert f" 14 2001 0 54c 6e8" in "\n".join(lines)

@@ -198,7 +198,7 @@ def test_uncorrectable_weight_changes_only_its_subband_from_its_frame():
     samples, blocks = 4, 3
     x = rng.integers(-60, 60, size=(16, blocks * 64 * samples, 2))
     plain = dsp.channelize(x, None, [], [], [], samples, blocks)
-    broken = dsp.channelize(x, None, [], [], [], samples, blocks, [(5, 9, 8)])
+    broken = dsp.channelize(x, None, [], [], [], samples, blocks, [(5, None, 9, 8)])
     differs = (plain["y"] != broken["y"]).any(axis=-1)
     assert differs[..., 8].reshape(blocks * samples, 16)[5:].any()
     assert not differs[..., 8].reshape(blocks * samples, 16)[:5].any()
@@ -245,3 +245,81 @@ def test_two_flips_in_one_half_stay_uncorrectable():
     case = run.Case(spec, 16)
     case.configure()
     assert not case.injections[0]["double"] and "block" not in case.injections[0]
+
+
+# Table changes after injections
+
+def table_change_spec():
+    with open(os.path.join(CASES, "ecc_table_change.json")) as handle:
+        return json.load(handle)
+
+
+@pytest.mark.parametrize("samples", [16, 64])
+def test_change_ends_every_injection_at_its_switch(tmp_path, samples):
+    case, streams = run.generate(os.path.join(CASES, "ecc_table_change.json"), tmp_path, samples)
+    replacing = case.changes[1]["block"]
+    slots = 2 * samples
+    losing = [item for item in case.injections if "end" in item]
+    assert len(losing) == 2 and all(item["end"] == replacing for item in losing)
+    for item in losing:
+        kinds = [packets.decode_packet(streams[item["link"]][block * slots + item["slot"]],
+                                       samples)["kind"] for block in range(case.blocks)]
+        assert kinds[item["block"]:replacing] == [packets.LOST] * (replacing - item["block"])
+        assert packets.LOST not in kinds[replacing:]
+    weight = next(item for item in case.injections if item.get("element") == 9)
+    assert weight["end_frame"] == samples * replacing
+
+
+@pytest.mark.parametrize("samples", [16, 64])
+def test_zeroed_weight_is_copied_into_the_shadow_and_kept(tmp_path, samples):
+    case, _ = run.generate(os.path.join(CASES, "ecc_table_change.json"), tmp_path, samples)
+    kept, restored = case.changes[2], case.changes[3]
+    assert tuple(kept["weights"][5, 8]) == (0, 0)
+    assert tuple(restored["weights"][5, 8]) == (32767, 0)
+    reads = [expect for _, code, address, expect, _ in case.events
+             if code == SPI_READ and address == 0x1148]
+    assert reads == [0, 0x7FFF0000]
+    counts = [expect for _, code, address, expect, _ in case.events
+              if code == SPI_READ and address == ECC_COUNTS]
+    # one corrected and three uncorrectable before the change, the copied weight once more
+    assert counts == [0, 0x0003_0001, 0x0004_0001, 0x0004_0001]
+
+
+def test_shadow_write_before_the_copy_has_ended_is_refused():
+    spec = table_change_spec()
+    step = next(step for step in spec["config"] if step.get("read") == "LOST_SLOTS[0]"
+                and step.get("block") == 17)
+    step["at"] = 0
+    with pytest.raises(run.CaseError, match="before the copy into the shadow"):
+        run.Case(spec, 16).configure()
+
+
+def test_weight_injection_visited_after_the_copy_is_refused():
+    # Moved a block later the injection lands after the read switch, inside the copy.
+    spec = table_change_spec()
+    step = next(step for step in spec["config"] if step.get("inject", {}).get("element") == 5)
+    step["block"] = 14
+    with pytest.raises(run.CaseError, match="may meet the switch of the active copy"):
+        run.Case(spec, 16).configure()
+
+
+def test_switch_that_meets_an_injection_or_its_visit_is_refused():
+    spec = table_change_spec()
+    index = next(n for n, step in enumerate(spec["config"])
+                 if step.get("inject", {}).get("table") == "write_map")
+    spec["config"] = spec["config"][:index + 1]
+
+    def ended(pick):
+        case = run.Case(spec, 16)
+        case.configure()
+        item = case.injections[-1]
+        case.end_injections(pick((item["applied"][1] - timing.MAP_SWITCH_FIRST) / case.block_cycles))
+        return case, item
+
+    # a switch inside the window in which the write-map word may change
+    with pytest.raises(run.CaseError, match="after the switch"):
+        ended(lambda blocks: int(blocks))
+    # the next one, well before the visit: the word is never counted
+    case, item = ended(lambda blocks: int(blocks) + 1)
+    assert item["counted"] is None and item["end"] > item["block"]
+    assert case.ecc_counts(item["applied"][1] + 20000) is not None
