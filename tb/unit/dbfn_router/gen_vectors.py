@@ -69,6 +69,7 @@ class Scenario:
         self.switch_blocks = []
         self.lost_rounds = {}
         self.lost_table = None
+        self.lost_places = {}
         self.meets = False
 
     def event(self, cycle, op, a=0, b=0):
@@ -118,6 +119,10 @@ class Scenario:
         zero = tuple(bool(self.zero[block, :, l].any()) for l in range(2))
         entry = table[link][slot] if slot < len(table[link]) else None
         common = dict(zero=zero, schedule_id=ident, sequence=seq, seconds=seconds, ticks=ticks)
+        stored = self.lost_places.get(block, {}).get((link, slot))
+        if stored is not None:
+            return packets.build_packet(self.samples, link, slot, packets.LOST, beam=stored[0],
+                                        subband=stored[1], **common)
         if entry is None:
             return packets.build_packet(self.samples, link, slot, packets.IDLE, **common)
         beam, subband = entry
@@ -262,6 +267,56 @@ def main_scenario(samples, seed):
     return sc, tables, length
 
 
+def shadow_scenario(samples, seed):
+    """A double error in a read-schedule word of the new active copy, injected between the
+    read side's first lookup of the switch block and the copy into the shadow."""
+    sc = Scenario(samples, seed)
+    first = schedule.full_schedule(samples, seed)
+    second = schedule.reshuffle(first, samples, seed + 1, replace=8)
+    cycle = sc.writes(1200, schedule.register_writes(first, samples))
+    cycle = commit_event(sc, cycle + 20, 0x11, 0)
+
+    start = cycle + 500
+    bc = sc.block_cycles
+    blocks = 9
+    sc.switch_blocks = [1, 3, 6]
+    sc.stream(start, blocks, switches=sc.switch_blocks)
+    read_switch = [start + (b + 1) * bc + 22 for b in sc.switch_blocks]
+
+    cycle = sc.writes(read_switch[0] + 400, schedule.register_writes(second, samples, previous=first))
+    cycle = commit_event(sc, cycle + 20, 0x44, 0)
+    assert cycle < start + 3 * bc
+
+    # Link 0 slot 0 is looked up 32 cycles before the fetch, which switches the
+    # active region; the other lookups come 96 cycles after it. The injection
+    # lands in between, so the copy takes the bad word.
+    slot = next(j for j in range(1, 2 * samples) if second[1][j] is not None)
+    entry = 128 + slot
+    inject = read_switch[1] - 8
+    sc.event(inject, INJECT, inject_word(1, entry, 2, 13))
+    visit = table_visit(start, entry, inject + 1)
+    sc.ecc.append((1, 0x2000 + entry, visit, visit + EVENT_SPAN))
+    word = schedule.entry_word(second[1][slot]) ^ 1 << 2
+    stored = (word >> 6 & 0xF, word & 0x3F)
+
+    # The shadow entry reads as stored, and a commit of the shadow as it stands
+    # is refused like a slice out of range until the entry is written anew.
+    cycle = read_switch[1] + 400
+    sc.event(cycle, READ, schedule.register_address(1, slot), word)
+    cycle = commit_event(sc, cycle + 20, 0x55, schedule.OUT_OF_RANGE)
+    cycle = sc.writes(cycle, [(schedule.register_address(1, slot), schedule.entry_word(second[1][slot]))])
+    sc.event(cycle, READ, schedule.register_address(1, slot), schedule.entry_word(second[1][slot]))
+    cycle = commit_event(sc, cycle + 20, 0x66, 0)
+    assert cycle < start + 6 * bc
+
+    sc.lost_places = {block: {(1, slot): stored} for block in range(3, 6)}
+    tables = {0: (schedule.empty(samples), 0, set())}
+    tables.update({block: (first, 0x11, set()) for block in (1, 2)})
+    tables.update({block: (second, 0x44, set()) for block in (3, 4, 5)})
+    tables.update({block: (second, 0x66, set()) for block in range(6, blocks - 2)})
+    return sc, tables, start + blocks * bc + 400
+
+
 def full_scenario(samples, seed):
     """One committed full schedule from block 0 on."""
     sc = Scenario(samples, seed)
@@ -333,6 +388,11 @@ def write_case(out, sc, tables, length, broken):
 
     # lost-slot pulses of every round that starts before the run ends
     pulses = [[], []]
+    for block, places in sc.lost_places.items():
+        for link, slot in places:
+            cycle = sc.first_block + (block + 1) * sc.block_cycles + 22 + 128 * slot + 3 + link
+            if cycle < length:
+                pulses[link].append(cycle)
     for block, lost_slice in sc.lost_rounds.items():
         begin = sc.first_block + (block + 1) * sc.block_cycles + 22
         for link in range(2):
@@ -365,14 +425,15 @@ def write_case(out, sc, tables, length, broken):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("scenario", choices=("main", "full", "overflow"))
+    parser.add_argument("scenario", choices=("main", "full", "overflow", "shadow"))
     parser.add_argument("samples", type=int)
     parser.add_argument("out")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--broken", action="store_true",
                         help="flip one expected payload bit, to see the testbench fail")
     args = parser.parse_args()
-    build = {"main": main_scenario, "full": full_scenario, "overflow": overflow_scenario}
+    build = {"main": main_scenario, "full": full_scenario, "overflow": overflow_scenario,
+             "shadow": shadow_scenario}
     sc, tables, length = build[args.scenario](args.samples, args.seed)
     write_case(args.out, sc, tables, length, args.broken)
 

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Router and framers against the model: SAMPLES=16 main case, SAMPLES=64 full schedule, overflow build
+# Router and framers against the model: SAMPLES=16 main case, SAMPLES=64 full schedule, overflow build, copy of a bad word into the shadow
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -25,3 +25,4 @@ run_case() {
 run_case main16 main 16 64 "${BROKEN:+--broken}"
 run_case full64 full 64 64
 run_case overflow16 overflow 16 8  # OVERFLOW_SLOTS in gen_vectors.py
+run_case shadow16 shadow 16 64
