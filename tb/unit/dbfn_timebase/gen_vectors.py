@@ -121,6 +121,69 @@ def command_plan(last_pps):
 ROUTER_CODES = {0x11: 1, 0x13: 2, 0x25: 3}
 
 
+# Arms at the seconds step
+# T is the first cycle whose seconds count reads S. Arms for S come two and one
+# cycles before T and in T itself on flywheel steps, and three and two cycles
+# before T on steps that a first lock puts exactly at a block start.
+def relock_block(after):
+    """First block start at least `after` whose offset from the flywheel is away from a wrap."""
+    block = -(-after // BLOCK) * BLOCK
+    while not 500 <= (block - after) % PERIOD <= PERIOD - 500:
+        block += BLOCK
+    return block
+
+
+def step_pulses(last_pps):
+    """PPS pulses after the plan: none for three seconds, then a first lock whose second edge
+    is seen at a block start, twice."""
+    locks = []
+    previous = last_pps
+    for _ in range(2):
+        # three missing seconds end the lock at tick PPS_WINDOW after the third wrap
+        lock = relock_block(previous + (RELOCK + 1) * PERIOD + 1000)
+        locks.append(lock)
+        previous = lock
+    pulses = []
+    for lock in locks:
+        pulses += [(lock - PERIOD, 100), (lock, 100)]
+    return pulses, locks
+
+
+def seconds_steps(timebase, first, last):
+    """Grid cycles in (first, last] whose seconds count differs from the cycle before."""
+    steps, before = [], timebase.status(first)["seconds"]
+    for g in range(first + 1, last + 1):
+        now = timebase.status(g)["seconds"]
+        if now != before:
+            steps.append((g, now))
+        before = now
+    return steps
+
+
+def step_commands(timebase, last_pps, locks):
+    """(cycle, kind, data) of the arms at the seconds step, and the outcomes they must give."""
+    g = ORIGIN
+    flywheel = seconds_steps(timebase, last_pps + 1, last_pps + 3 * PERIOD + 10)
+    assert len(flywheel) == 3 and all(t % BLOCK for t, _ in flywheel), flywheel
+    (t1, s1), (t2, s2), (t3, s3) = flywheel
+    plan = [
+        (g + t1 - 200, "commit", 0x31),
+        (g + t1 - 1, "arm", s1),
+        (g + t2 - 200, "commit", 0x31),
+        (g + t2, "arm", s2),
+        (g + t3 - 200, "commit", 0x31),
+        (g + t3 - 2, "arm", s3),
+    ]
+    outcomes = [(g + t1 - 1, 5, None), (g + t2, 5, None),
+                (g + t3 - 2, 0, g + -(-t3 // BLOCK) * BLOCK)]
+    for lock, (offset, ident) in zip(locks, ((3, 0x32), (2, 0x33))):
+        (t, second), = seconds_steps(timebase, lock - 1, lock)
+        assert t == lock and timebase.status(lock - 1)["locked"] is False
+        plan += [(g + t - 300, "commit", ident), (g + t - offset, "arm", second)]
+        outcomes.append((g + t - offset, 0, g + t if offset == 3 else g + t + BLOCK))
+    return plan, outcomes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("vectors")
@@ -128,8 +191,10 @@ def main():
     args = parser.parse_args()
 
     pulses, last_pps = pps_plan()
+    more, locks = step_pulses(last_pps)
+    pulses += [(ORIGIN + seen - PPS_SEEN_CYCLES, width) for seen, width in more]
     commands = command_plan(last_pps)
-    cycles = ORIGIN + last_pps + 3 * PERIOD
+    cycles = ORIGIN + locks[-1] + 2 * BLOCK
 
     pps_level = [0] * cycles
     seen = []
@@ -142,6 +207,8 @@ def main():
     timebase = Timebase(pps_seen=seen, writes=seconds_writes, period=PERIOD, window=WINDOW,
                         relock=RELOCK, samples=SAMPLES)
 
+    more, step_outcomes = step_commands(timebase, last_pps, locks)
+    commands += more
     by_cycle = {}
     for c, kind, data in commands:
         by_cycle[c] = (kind, data)
@@ -270,6 +337,17 @@ def main():
     after = [expected for _, _, expected in lines[marker:marker + 3]]
     assert lines[marker][2][17] == 0 and any(e[3] for e in after) \
         and after[-1][17] == 4 and after[-1][16] == SWITCHING, "commit at the marker not as planned"
+
+    # arms at the seconds step: the refusal a few cycles after each arm, then the
+    # switch in the block that the outcome names and in no block before it
+    for arm, code, switch in step_outcomes:
+        before, settled = lines[arm][2], lines[arm + 3][2]
+        state = COMMITTED if code else ARMED
+        assert (before[16], before[17]) == (COMMITTED, 0) and (settled[16], settled[17]) == (state, code), \
+            f"arm in cycle {arm}: state and refusal {settled[16:18]}, planned {state} and {code}"
+        if switch is not None:
+            issued = [c for c in range(arm, switch + 1) if lines[c][2][3]]
+            assert issued == [switch], f"arm in cycle {arm}: switches in {issued}, planned {switch}"
 
     if args.corrupt:
         stimulus, phase, expected = lines[ORIGIN + 5 * BLOCK]
