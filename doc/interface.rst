@@ -463,9 +463,9 @@ step with the frame pair. Pattern training is run only in this mode, with the
 link held, and the ADC is returned to data before hold is cleared.
 
 Refusal codes in ``CHANGE_STATUS``: 1 slice out of range (a used slot beyond
-the build's slot count), 2 slice twice on one link, 3 allocator overflow, 4
-change in flight, 5 arm for a second already reached, 6 disarm too late, 7
-arm without a commit.
+the build's slot count) or an uncorrectable shadow entry, 2 slice twice on one
+link, 3 allocator overflow, 4 change in flight, 5 arm for a second already
+reached, 6 disarm too late, 7 arm without a commit.
 
 Counter reads
 -------------
@@ -574,6 +574,19 @@ Where requests meet
      - The visit reads the word as it was. The injection waits for the
        group's next read, a frame later, and the next visit, one pass later,
        counts it.
+   * - ``ECC_INJECT`` and a later table change
+     - The change's switch replaces the injected word with the committed
+       copy, whether or not the entry was written over SPI, and an error
+       that no visit has counted by then is never counted (case
+       ``ecc_table_change``).
+   * - ``ECC_INJECT`` and the copy of active into shadow after a switch
+     - An injection that lands in the new active copy before the copy reaches
+       its entry is copied with it: a weight as the scrubber has left it (zero
+       after a double error), a schedule word with its uncorrectable half as
+       it is, which a commit then refuses with code 1 until the entry is
+       written anew. For the read schedule that needs the injection inside the
+       32 cycles before the copy starts (case ``ecc_table_change``, unit test
+       ``dbfn_router``).
    * - scrub visits of different tables that count within 32 cycles of each
        other
      - Both are counted. The order in which they reach ``ECC_COUNTS`` is
@@ -591,6 +604,11 @@ Where requests meet
        commit is refused with code 4.
    * - disarm in the cycle the block marker is issued
      - the marker wins, the disarm is refused with code 6
+   * - ``ARM`` for second ``S`` and the step of the seconds count to ``S``
+     - Refused with code 5 when it reaches the timebase in the last tick of
+       second ``S - 1`` or later. In the tick before, it is armed in tick 0
+       and a block starting in that tick keeps the old tables (unit test
+       ``dbfn_timebase``).
    * - two links reading one bank
      - never in one cycle: link 0 reads in even cycles, link 1 in odd cycles
    * - scrubber write and datapath read of one address
@@ -648,8 +666,8 @@ Where requests meet
      - the request is kept until the datapath is released and acts at block 0
        of the new grid: the output link is silent for block 0, both links are
        silent for block 0 with the clock sequence inside it, and the ADC link
-       is zeroed from block 0 (case ``reset_datapath_requests``, unit test
-       ``dbfn_tx_link``)
+       is zeroed from block 0 (cases ``reset_datapath_requests`` and
+       ``reset_datapath_out1``, unit test ``dbfn_tx_link``)
    * - ADC link soft reset and the block boundary at which the link would
        leave
      - the block is zeroed when its first sample is read at the read point in

@@ -833,6 +833,15 @@ ready. A shadow write while it is not ready is dropped and sets a sticky error
 bit. After a board or datapath reset the register bridge holds every access
 until the tables have been cleared, so no write is dropped there.
 
+The timebase compares an arm's second with the seconds count in the cycle
+after the ``ARM`` write reaches it, and the change is armed from the cycle
+after that. An arm for second ``S`` that reaches the timebase in the last tick
+of second ``S - 1``, the cycle in which the count steps, or later is therefore
+refused with code 5. One that reaches it in the tick before is armed in
+tick 0 of second ``S``, too late for a block that starts in that tick, so the
+change takes effect at the next block. One that reaches it earlier still takes
+effect at a block that starts in tick 0.
+
 SECDED and scrubbing
 --------------------
 
@@ -844,6 +853,11 @@ overall parity bit covers the whole word. A weight is stored as 39 bits
 entry as 16 bits (parity in 15, check bits in 14 to 11, data in 10 to 0).
 Readers correct single errors. An uncorrectable weight reads as zero and an
 uncorrectable schedule entry as a lost slot, and both raise the interrupt.
+A read-schedule word holds the schedule entry and the slice's bank location,
+each with its own code, and each half is corrected on its own. A scrub visit
+counts the word once, as uncorrectable when either half is and otherwise as
+corrected when either half has a single error. One flip in each half is
+therefore one corrected word, and both halves are written back.
 
 Three scrubbers in ``dp_clk`` walk the active tables. A visit reads one entry,
 counts a single or double error in ``ECC_COUNTS`` and its address in
@@ -913,6 +927,24 @@ counted. The flag is cleared when a commit writes the entry and when
 ``ECC_INJECT`` writes it, and after reset. The SPI writes themselves only
 reach the shadow, so a new weight or schedule entry written over SPI replaces
 a bad active one when its commit switches in. Each count saturates at 65,535.
+
+A change replaces every active table at its switch, so a bad entry is good
+again from the switch even when the payload computer has not written it.
+For example, a double error in a write-map entry or a schedule word loses its
+slot up to the block before the change's block, and from that block the slot
+sends data again. The copy left behind keeps its bad word until the next
+commit overwrites it, and the scrubbers visit only the active copy, so an
+error that no visit has counted by the switch is never counted. The copy
+into the shadow after a switch takes every word as the active copy holds it.
+A weight that the scrubber has written back as zero is copied as zero, so it
+stays zero through the next change unless it is written anew. An
+uncorrectable half of a schedule word is copied as it is, the shadow entry
+reads with its stored bits, and a commit is refused with code 1 until the
+entry is written anew. Such a copy needs an upset in the new active copy
+after the switch and before the copy reaches the entry, which for a weight is
+the block between the weight switch and the read switch, and for the read
+schedule the 32 cycles between the read side's first lookup of the switch
+block and the start of the copy.
 
 ``ECC_INJECT`` flips one or two bits of a stored word of the active copy for
 test. In the weights and the read schedule it is one read-modify-write that a

@@ -219,6 +219,14 @@ uncertainty of one is refused.
    * - ``TABLE_SCRUB_FIRST``
      - 844
      - grid cycle of the first read-schedule scrub visit, entry 0
+   * - ``MAP_SWITCH_FIRST``
+     - 838
+     - grid cycle, counted from the start of a change's block, of the block
+       marker at the router, where the write map switches
+   * - ``SWITCH_MARGIN``
+     - 16
+     - an injection or a scrub visit this close to a table's switch may act
+       on either copy
    * - ``SCRUB_COUNT_SPAN``
      - 32
      - a counting visit to the change in ``ECC_COUNTS``, with room for a visit
@@ -246,17 +254,32 @@ has changed. A double error has these effects on the packets:
 * in a bank location, a used slot is lost in the same way with its scheduled
   beam and subband, and an unused one stays idle
 
-A single error changes no packet. The model refuses an injection whose change
-may meet its visit, the weight read or the lookup that decides its first
-packet, a weight or read-schedule injection before the shadow copy after the
-last switch has ended, and a table change after an injection. It also refuses
+A single error changes no packet, and one flip in each half of a
+read-schedule word is two single errors, counted as one corrected word. A
+later change ends each of these effects at its table's switch: the weight
+lanes at the read of the change's first frame (``WEIGHT_SCRUB_FIRST`` into its
+block), the write map at ``MAP_SWITCH_FIRST`` into its block and the read
+schedule at the lookup of slot 0 that begins its fetch. A lost slot is lost up
+to the block before the change's block, and a zeroed weight up to the
+change's first frame. An error whose visit comes after the switch is never
+counted. A double error in a weight that lands after the weight switch of the
+last change, and whose visit comes before its read switch, makes the weight
+zero in the shadow as well, so the next change keeps it at zero unless the
+case writes it.
+
+The model refuses an injection whose change may meet its visit, the weight
+read or the lookup that decides its first packet, any other injection before
+the shadow copy after the last switch has ended, and an injection or a
+counting visit within ``SWITCH_MARGIN`` of the switch of a later change. A
+shadow write before that copy has ended is refused too, because the RTL drops
+it or the copy overwrites it. It also refuses
 two injections whose counting visits lie within ``SCRUB_COUNT_SPAN`` of each
 other, since the specification leaves their order free, and an
 ``ECC_COUNTS`` or ``ECC_LAST`` read within ``SCRUB_COUNT_SPAN`` of a counting
 visit. Every other read of the two registers is checked on all 32 bits. In
-both cases below the last two reads are more than one pass of every scrubber
-apart and read the same, which shows that each error was written back or
-marked.
+the first three cases below the last two reads are more than one pass of every
+scrubber apart and read the same, which shows that each error was written
+back or marked.
 
 .. list-table::
    :header-rows: 1
@@ -283,6 +306,28 @@ marked.
      - 0, 0x00010001, then 0x00020001 three times
      - 0, 0x12482009, then 0x20852009 three times
      - 2, 8
+   * - ``ecc_schedule_halves``
+     - one flip in each half of the read-schedule word of link 0 slot 9
+       (bits 3 and 19) and of link 1 slot 5 (its used bit 10 and the bank
+       location's parity bit 31)
+     - none lost or changed
+     - 0, 0x00000002, 0x00000002
+     - 0, 0x00002085, 0x00002085
+     - 0, 0
+   * - ``ecc_table_change``
+     - double errors in weight (9, 8), the schedule word of link 1 slot 5 and
+       the write-map entry of slice (13, 41), and a single error in the bank
+       location of link 0 slot 9, then a change at block 13 committed without
+       writes; a double error in weight (5, 8) after its weight switch, a
+       change at block 16 without writes, the weight written anew and a
+       change at block 19
+     - link 1 slots 4 and 5 lost in blocks 8 to 12 (slot 5 as subband 58),
+       weight (9, 8) zero in grid frames 131 to 207, weight (5, 8) zero in
+       frames 211 to 303, the shadow weight read as 0 and, once written, as
+       0x7FFF0000
+     - 0, 0x00030001, 0x00040001, 0x00040001
+     - 0x20852009, 0x11482009, 0x11482009
+     - 6, 10
 
 Both cases pass at both sizes, in a run of ``python3 -m pytest -q
 tests/test_top.py -k "ecc_inject or ecc_weight_read"`` and the same with
@@ -296,6 +341,27 @@ both sizes: the weight zeroed one frame late or one frame early (2 and 4
 failed checks at 16 and 64), the lost header with the scheduled subband
 (12 failed checks) and the slot lost from one block later (3 and 2 failed
 checks).
+
+The two cases after them pass at both sizes in ``make tb TB_JOBS=3`` and
+``python3 -m pytest -n 3 -m full -k "reset_datapath_out1 or ecc_table_change
+or ecc_schedule_halves" tests/test_top.py`` at commit efbe927: 1,298 and 1,499
+checks at ``SAMPLES = 16``, and 5,138 and 5,915 at 64. At 64
+``ecc_table_change`` loses link 0 slot 83 and link 1 slot 5 in blocks 8 to 12
+and reads ``LOST_SLOTS`` as 2 and 5 on link 0 and 3 and 5 on link 1, its first
+``ECC_LAST`` read is 0x27692009 because the write-map visit comes last there,
+and the weights are zero in frames 515 to 831 and 835 to 1,215. Three wrong
+expectations were seen to fail at ``SAMPLES = 16``: ``ECC_COUNTS`` of
+``ecc_schedule_halves`` as one uncorrectable word (1 failed check), and
+``ecc_table_change`` generated by a model whose injections outlast a change
+(366 failed checks, from the write-map slot's first packet after the switch)
+or whose copy into the shadow leaves the zeroed weight out (7 failed checks,
+the shadow read and packets of subband 8 from block 16).
+
+The model cannot place a read-schedule injection at the pins inside the
+32 cycles before the copy into the shadow, because the arrival of an
+``ECC_INJECT`` write in the datapath is known only to about 220 cycles, so the
+copy of a bad schedule word runs in the router's unit testbench (Table
+maintenance, below) and not at the pins.
 
 A soft reset of an output link silences exactly one block of that link, or of
 both links when both are reset in one write, and the specification (Clocks and
@@ -520,6 +586,13 @@ still comes at once.
        of the third grid; both links silent for block 0 of the fourth with the
        clock sequence inside it, ``STATUS`` read inside it; every origin
        checked at the pins
+   * - ``reset_datapath_out1``
+     - datapath, block 9, with an output link 1 reset written in the hold:
+       link 1 silent for block 0 of the new grid, link 0 whole
+     - ``STATUS`` read inside block 0 on the pins (link 1 down), then one
+       started at the first edge the model allows after it, with its sample
+       window beginning 18 cycles after slot 0 word 0 of block 1 is on link
+       1's framer output (both up)
    * - ``reset_adc0``, ``reset_adc1``
      - ADC link, block 9, zeroed for blocks 10 and 11, rejoin at block 12
      - ``STATUS`` read 200 ns after the write; the first sample of the rejoin
@@ -564,6 +637,9 @@ with every packet at the pin offset of ``P`` after its block (51.00 us at
    * - ``reset_out_both``
      - 844, 1 at the board reset, 0 and 1 at the two reruns
      - 844, 0 at the board reset, 1 and 0 at the two reruns
+   * - ``reset_datapath_out1``
+     - 1,205, 1
+     - 1,205, 0
 
 At ``SAMPLES = 64`` the same cases pass 3,467 checks (one link) and 3,340
 (both links) at each seed, with the same slip counts. The packet counts at
@@ -575,6 +651,12 @@ expected stream that silences block 10 instead of 9. The figures of
 ``reset_out_both`` are from ``python3 -m pytest tests/test_top.py -k
 reset_out_both``, with and without ``-m full``, at commit 3ba3890, and the
 others from commit d77bea0.
+
+The row of ``reset_datapath_out1`` comes from ``make tb TB_JOBS=3`` at commit
+efbe927. At ``SAMPLES = 64`` it passes 4,757 checks at each seed with the same
+slip counts, in the run with ``-m full`` named under Events and injected
+errors. An expected stream with link 1 silent for block 1 of the new grid
+instead of block 0 was seen to fail (624 failed checks at seed 1).
 
 Datapath resets at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -703,7 +785,32 @@ the cycle, and the requests that meet in the tables.
    * - ``dbfn_timebase``
      - a commit and a disarm in the cycle the block marker is issued, the
        first refused with code 4 and the second with code 6
+   * - ``dbfn_router`` (``shadow16``)
+     - a double error in the schedule word of link 1 slot 1, injected 8
+       cycles before the fetch of the switch block, lands in the new active
+       region and is copied into the shadow: the slot is lost with its stored
+       subband in blocks 3 to 5 and counted once, the shadow entry reads its
+       stored bits, a commit of the shadow as it stands is refused with code
+       1, and a commit after the entry is written anew brings the slot back
+       at block 6
+   * - ``dbfn_timebase``
+     - arms for the second that a step brings: on flywheel steps, one
+       reaching the timebase two ticks before the new second's tick 0 is
+       armed, and ones in the last tick of the old second and in tick 0 are
+       refused with code 5; on steps that a first lock puts at a block start,
+       one three ticks before switches at that block and one two ticks before
+       at the next block, each outcome asserted by the vector generator
 
+In the router's unit testbench the injection request lands in the new active
+region when it comes 1 to 32 cycles before the fetch, and the case fails with
+the request 36 cycles before it (40 failed checks, the slot is not lost and
+the shadow reads the scheduled entry) or at the fetch itself (33 failed
+checks), as it does with the refused commit expected to pass. With the
+timebase's compare of a held arm taken from the seconds count before the step
+(a planted fault, its in-RTL checks compiled out), the vectors fail from the
+arm in the last tick of the old second on (58,208 mismatches), which no
+earlier vector showed. The passing runs are from ``make unit`` at commit
+efbe927, and the failing variants were made by hand from the same commit.
 
 Pair leads and training
 -----------------------
