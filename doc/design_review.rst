@@ -694,3 +694,67 @@ read word one word ahead.
        each opening), unit test ``dbfn_regs`` (the late answer dropped, a
        silent table owner answered by the datapath end's own limit)
      - passes at ``SAMPLES`` 16 and 64
+
+Table changes after errors, and the timebase at a seconds step
+--------------------------------------------------------------
+
+The specification's error handling and schedule changes were worked through
+again for a change committed after an error injection, for flips in both
+halves of one read-schedule word, and for an arm that reaches the timebase
+in the cycles around a seconds step. Each row was shown with a worked case
+and then run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-41
+     - The timebase compares an arm's second one cycle after the arm reaches
+       it and arms the change a cycle later, so an arm for second ``S`` that
+       arrives in the last tick of ``S - 1`` is refused with code 5 while the
+       count still reads ``S - 1``, and one a tick earlier misses a block
+       that starts in tick 0. The specification implied both were taken.
+     - low
+     - The specification states the extra cycle. The registered compares are
+       a grade 7 timing change and are kept.
+     - unit test ``dbfn_timebase`` (arms two and one cycles before a step, in
+       its tick 0, and before steps at a block start, each outcome asserted)
+     - passes
+   * - DR-42
+     - A weight zeroed by a double error between the weight switch and the
+       read switch is copied into the shadow as zero, and a later commit
+       without weight writes keeps it at zero.
+     - medium
+     - Specified: after an uncorrectable weight count the entry is written
+       again before the next commit.
+     - case ``ecc_table_change``
+     - passes at ``SAMPLES`` 16 and 64
+   * - DR-43
+     - A bad schedule word copied into the shadow makes every later commit
+       fail with code 1 until the entry is written again, which code 1 did
+       not name.
+     - low
+     - Code 1 also covers an uncorrectable shadow entry.
+     - unit test ``dbfn_router`` (shadow case); not run at the pins, because
+       the injection must land within 32 cycles before the copy
+     - passes in the unit test
+   * - DR-44
+     - An upset whose scrub visit comes after a change's switch is never
+       counted, because the switch replaces the word first.
+     - low
+     - Stated in the specification.
+     - model tests
+     - passes in the model only
+   * - DR-45
+     - One flip in each half of a read-schedule word had no stated count.
+     - low
+     - Each half carries its own code, and the word counts once as
+       corrected.
+     - case ``ecc_schedule_halves``
+     - passes at ``SAMPLES`` 16 and 64

@@ -218,8 +218,7 @@ Each item stays here until a run shows it fixed.
     during the datapath hold restarts the link start that the datapath reset
     has just begun, and both end in the same rejoin block at either size, so
     at the pins a lost request would look the same (`tb/unit/dbfn_tx_link`
-    sees it taken once). Output link 1 alone in the hold is not run at the
-    pins, and the model refuses a datapath soft reset with link bits in the
+    sees it taken once). The model refuses a datapath soft reset with link bits in the
     same write. At 20 MHz one datapath reset lets at most four words wait, so
     the full queue needs a second reset inside the window of the first, which
     `bridge_queue_full` runs at the pins, and the interface asks for 12 us
@@ -232,16 +231,19 @@ Each item stays here until a run shows it fixed.
     the model refuses a control soft reset while writes wait. The bridge
     opens 5.14 us after the release, a figure measured on the RTL that must
     be measured again when the router's table clearing changes.
-11. **Error injection limits.** The cases `ecc_inject` and `ecc_weight_read`
-    put single and double errors into all three tables and match the model
-    at both sizes. A table change after an injection (the commit that
-    replaces a bad entry, and the copy of a zeroed weight or a bad schedule
-    word into the shadow) and one flip in each half of a read-schedule word
-    are not run at any level. A double error in the bank location of a slot
-    runs in the model tests only. The model refuses two counting visits
-    within 32 cycles of each other, because the specification leaves their
-    order, and so `ECC_LAST`, free. The counting of a weight-lane event and a
-    router event that meet in one cycle is therefore not tested.
+11. **Error injection limits.** The cases `ecc_inject`, `ecc_weight_read`,
+    `ecc_schedule_halves` and `ecc_table_change` put single and double errors
+    into all three tables, with one flip in each half of a read-schedule word
+    and table changes after injections, and match the model at both sizes.
+    Copying a bad schedule word into the shadow needs an injection within 32
+    cycles before the copy, while the model places an `ECC_INJECT` write only
+    to about 220 cycles, so it runs in `tb/unit/dbfn_router` only. An
+    injection whose scrub visit falls after a later switch, and a double
+    error in the bank location of a slot, run in the model tests only. The
+    model refuses two counting visits within 32 cycles of each other, because
+    the specification leaves their order, and so `ECC_LAST`, free. The
+    counting of a weight-lane event and a router event that meet in one cycle
+    is therefore not tested.
 12. **The four-state run in CI leaves out the ADC links.** `make fourstate`
     keeps both ADC links held and untrained, so its packets carry zero
     samples, and it does not run the ADC link soft resets, a stopped ADC
@@ -267,8 +269,9 @@ Each item stays here until a run shows it fixed.
     cycle for cycle with the old logic in their unit testbenches (design
     review). The memories marked `no_rw_check` are shown free of read-write
     collisions only by simulation checks that run in every test (an
-    `$error` beside each memory), and no testbench arms a change in
-    the exact cycle the seconds count steps.
+    `$error` beside each memory). The timebase unit testbench arms changes
+    in the cycles around a seconds step, including tick 0 and steps at a
+    block start.
 17. **The router counters are specified but not built.** Their RTL, the
     unit testbench `tb/unit/dbfn_router_counters`, the `counters_*` top-level
     cases, the register bridge's read time-out and the unit table row are
