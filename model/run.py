@@ -34,9 +34,11 @@ events                  each one of
                         ``{"type": "adc_stop", "link": l, "at": e, "edges": n}``,
                         ``{"type": "adc_glitch", "link": l, "at": e}``,
                         ``{"type": "skew", "link": l, "pair": p, "at": e, "ps": s}``,
-                        ``{"type": "reset", "at": e}`` and, inside a reset pulse,
+                        ``{"type": "reset", "at": e}``,
+                        ``{"type": "lock_loss", "at": e, "edges": n}`` (PLL LOCK low
+                        from edge e to edge e + n) and, inside a reset pulse,
                         ``{"type": "adc_delay", "link": l, "at": e, "ps": d}``.
-                        After every reset the config steps run again.
+                        After every reset and every relock the config steps run again.
 comment                 free text
 ======================  ==============================================================
 
@@ -145,6 +147,7 @@ SPI_WRITE, SPI_READ, PPS_PULSE, ADC_STOP, ADC_START, BOARD_RESET, ADC_DELAY, END
 SPI_CUT, CUT_PACKET, GRID_RESTART = 8, 12, 13
 # Bursts: address, start offset and the words (a read gives each word with its mask)
 SPI_BURST_WRITE, SPI_BURST_READ = 14, 15
+PLL_LOCK_LOSS = 16
 
 # SOFT_RESET bits
 SOFT_RESET_BITS = {"datapath": 1 << 0, "adc0": 1 << 1, "adc1": 1 << 2, "control": 1 << 5,
@@ -201,7 +204,7 @@ def register(name):
 
 class Case:
     def __init__(self, spec, samples=None, cut_edge=None, lead_changes=None, origin=None,
-                 carry=None):
+                 carry=None, relock_edge=None):
         self.spec = spec
         self.cut_edge = cut_edge
         self.samples = int(samples or spec["samples"])
@@ -216,8 +219,15 @@ class Case:
         if unknown:
             raise CaseError(f"unknown case keys {sorted(unknown)}")
 
+        # An epoch begins with a board reset at reset_edge, or with a loss of PLL lock
+        # there that ends at relock_edge. Every domain is reset either way.
         self.reset_edge = int(spec.get("reset_edge", 10))
-        self.origin = timing.grid_origin(self.reset_edge) if origin is None else origin
+        if relock_edge is None:
+            self.release_edge = self.reset_edge + timing.RESET_PULSE_EDGES
+            self.origin = timing.grid_origin(self.reset_edge) if origin is None else origin
+        else:
+            self.release_edge = relock_edge
+            self.origin = timing.grid_origin_after_relock(relock_edge)
         # A grid restarted by a datapath soft reset, with the control domain kept
         self.soft_epoch = origin is not None
         self.datapath_reset = None
@@ -226,7 +236,8 @@ class Case:
         self.lag = [timing.rx_lag(d, r) for d, r in zip(self.delay_ps, self.read_point)]
         self.board_delay_ps = list(self.delay_ps)
 
-        self.events = [(self.reset_edge, BOARD_RESET, 0, 0, 0)]
+        self.events = [(self.reset_edge, BOARD_RESET, 0, 0, 0) if relock_edge is None
+                       else (self.reset_edge, PLL_LOCK_LOSS, relock_edge, 0, 0)]
         self.spi_end_ns = None
         self.timebase_writes = []
         self.pps_arms = []
@@ -1469,7 +1480,7 @@ class Case:
         # A request waits until the link is out and aligned, and a link that leaves restarts
         # and trains its frame pair first. So does a link whose clock has stopped.
         window = self.write("DESKEW_CONTROL", self.deskew_control | hold << TRAIN_SHIFT, **placement)
-        release_ns = timing.edge_ns(self.reset_edge + timing.RESET_PULSE_EDGES)
+        release_ns = timing.edge_ns(self.release_edge)
         ready = [self.cycle_floor(release_ns + bound) for bound in timing.DESKEW_READY_AFTER_RESET_NS]
         starts = {}
         for link in links:
@@ -1818,7 +1829,7 @@ class Case:
                 or any(self.offsets[link]):
             raise CaseError(f"{name} is read while link {link} is not trained")
         window = self.read(name, UNTRAINED_TAP, 0xFF007F, **placement)
-        release_ns = timing.edge_ns(self.reset_edge + timing.RESET_PULSE_EDGES)
+        release_ns = timing.edge_ns(self.release_edge)
         still = timing.DESKEW_FRAME_TAP_STILL_NS if pair == timing.DESKEW_PAIRS - 1 \
             else timing.DESKEW_DATA_TAP_STILL_NS
         if window[1] > self.cycle_floor(release_ns + still):
@@ -1876,7 +1887,7 @@ class Case:
                 change = self.lead_change(event, self.block_edge(event))
                 self.lead_changes = sorted(self.lead_changes + [change])
                 self.events.append((change[0], PAIR_LEAD) + change[1:])
-            elif kind in ("reset", "adc_delay"):
+            elif kind in ("reset", "lock_loss", "adc_delay"):
                 raise CaseError(f"{kind} events are taken apart before the case is configured")
             else:
                 raise CaseError(f"unknown event {event}")
@@ -2110,9 +2121,10 @@ class Case:
         return x, zero
 
     def slot_before_reset(self, edge):
-        """Last slot, counted from slot 0 of block 0, whose packet leaves the pins before reset_n falls.
+        """Last slot, counted from slot 0 of block 0, whose packet leaves the pins before reset_n
+        or the PLL's LOCK falls.
 
-        The pins fall silent as reset_n falls, so the fall must land in the zero words that
+        The pins fall silent as either falls, so the fall must land in the zero words that
         end that packet, or the packet would be cut.
         """
         fall = timing.edge_ps(edge) + timing.RESET_OFFSET_PS
@@ -2124,7 +2136,7 @@ class Case:
         tail = (18 + packets.payload_words(self.samples)) * timing.DP_PERIOD_NS * 1000
         if not tail + timing.PIPELINE_SPREAD_PS + timing.RESET_MARGIN_PS <= into \
                 <= slot_ps - timing.RESET_MARGIN_PS:
-            raise CaseError(f"reset_n falls {into} ps into a slot at edge {edge}, outside the "
+            raise CaseError(f"the reset falls {into} ps into a slot at edge {edge}, outside the "
                             f"zero words at the end of its packet")
         if slot < 0:
             raise CaseError(f"the reset at edge {edge} comes before the first packet")
@@ -2224,48 +2236,63 @@ def write_outputs(case, adc, streams, outdir):
 
 
 def board_epochs(spec, samples):
-    """One Case per board reset, each configured again from the case's own steps."""
+    """One Case per board reset or loss of PLL lock, each configured again from the case's own
+    steps."""
     first = Case(dict(spec, events=[]), samples)
     resets, delays, leads = [], [], []
     for event in spec["events"]:
-        if event.get("type") == "reset":
-            resets.append(first.block_edge(event))
-        elif event.get("type") == "adc_delay":
+        kind = event.get("type")
+        if kind == "reset":
+            edge = first.block_edge(event)
+            resets.append((edge, None, edge + timing.RESET_PULSE_EDGES))
+        elif kind == "lock_loss":
+            edge = first.block_edge(event)
+            edges = event.get("edges")
+            if set(event) - {"type", "block", "at", "edges"} or not isinstance(edges, int) \
+                    or edges < 1:
+                raise CaseError("a lock_loss event takes at, block and edges, the number of "
+                                "reference edges that LOCK stays low (at least 1)")
+            resets.append((edge, edge + edges, edge + edges))
+        elif kind == "adc_delay":
             delays.append((first.block_edge(event), int(event["link"]), int(event["ps"])))
-        elif event.get("type") == "skew":
+        elif kind == "skew":
             leads.append(Case.lead_change(event, first.block_edge(event)))
         else:
-            raise NotImplementedError(f"{event.get('type')} events beside board resets are not "
-                                      f"modelled")
+            raise NotImplementedError(f"{kind} events beside board resets are not modelled")
     if spec.get("pps"):
         raise NotImplementedError("a PPS across board resets is not modelled")
     resets = sorted(resets)
-    if resets[0] <= first.reset_edge:
-        raise CaseError("a board reset comes before the first grid origin")
+    if resets[0][0] <= first.reset_edge:
+        raise CaseError("a board reset or loss of lock comes before the first grid origin")
+    starts = [(first.reset_edge, None, first.release_edge)] + resets
+    for (edge, _, release), (following, _, _) in zip(starts, starts[1:]):
+        if following <= release:
+            raise CaseError(f"the reset or loss of lock at edge {following} comes before the one "
+                            f"at edge {edge} has ended")
 
-    # Board delays move only while reset_n is low, where the cut sample does no harm.
+    # Board delays move only while every domain is in reset, where the cut sample does no harm.
     board = [int(v) for v in spec.get("adc_delay_ps", [20000, 20000])]
-    starts = [first.reset_edge] + resets
     epoch_delays = []
-    for edge in starts:
+    for edge, _, release in starts:
         for moment, link, value in delays:
-            if edge <= moment < edge + timing.RESET_PULSE_EDGES:
+            if edge <= moment < release:
                 board[link] = value
         epoch_delays.append(list(board))
     for moment, link, value in delays:
-        if not any(edge <= moment < edge + timing.RESET_PULSE_EDGES for edge in starts):
+        if not any(edge <= moment < release for edge, _, release in starts):
             raise NotImplementedError(f"a board delay change at edge {moment} outside a reset "
-                                      f"pulse is not modelled")
+                                      f"pulse or loss of lock is not modelled")
 
     epochs = []
-    for index, edge in enumerate(starts):
-        cut = starts[index + 1] if index + 1 < len(starts) else None
+    for index, (edge, relock, _) in enumerate(starts):
+        cut = starts[index + 1][0] if index + 1 < len(starts) else None
         epoch = Case(dict(spec, events=[], reset_edge=edge, adc_delay_ps=epoch_delays[index]),
-                     samples, cut_edge=cut, lead_changes=leads)
+                     samples, cut_edge=cut, lead_changes=leads, relock_edge=relock)
         epoch.configure()
         epochs.append(epoch)
-        epoch.notes.insert(0, f"board reset at edge {edge}: grid origin {epoch.origin}, receive "
-                              f"lags {epoch.lag}"
+        start = f"board reset at edge {edge}" if relock is None \
+            else f"loss of PLL lock at edge {edge}, relock at edge {relock}"
+        epoch.notes.insert(0, f"{start}: grid origin {epoch.origin}, receive lags {epoch.lag}"
                            + (f", last slot {epoch.last_slot} before the next reset"
                               if cut is not None else ""))
     events = [event for epoch in epochs for event in epoch.events]
@@ -2299,8 +2326,10 @@ def generate_soft_epochs(spec, samples, outdir):
     """A case split by datapath soft resets: the steps after each one configure the new grid."""
     config = spec.get("config", [])
     marks = [n for n, step in enumerate(config) if is_datapath_reset(step)]
-    if spec.get("pps") or any(event.get("type") == "reset" for event in spec.get("events", [])):
-        raise NotImplementedError("a datapath soft reset with a PPS or a board reset is not modelled")
+    if spec.get("pps") or any(event.get("type") in ("reset", "lock_loss")
+                              for event in spec.get("events", [])):
+        raise NotImplementedError("a datapath soft reset with a PPS, a board reset or a loss of "
+                                  "lock is not modelled")
     epochs = []
     bounds = [-1] + marks + [len(config) - 1]
     for index in range(len(bounds) - 1):
@@ -2360,7 +2389,7 @@ def generate(case_path, outdir, samples=None):
     spec = json.loads(Path(case_path).read_text())
     if any(is_datapath_reset(step) for step in spec.get("config", [])):
         return generate_soft_epochs(spec, samples, outdir)
-    if any(event.get("type") == "reset" for event in spec.get("events", [])):
+    if any(event.get("type") in ("reset", "lock_loss") for event in spec.get("events", [])):
         return generate_epochs(spec, samples, outdir)
     case = Case(spec, samples)
     case.configure()

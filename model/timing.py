@@ -11,6 +11,12 @@ RESET_OFFSET_PS = 5000  # reset_n falls this long after the edge of its event
 RESET_MARGIN_PS = 20000  # reset_n keeps this far from the last CRC bit and the next packet
 GRID_ORIGIN_AFTER_RESET = 514  # edges from reset_n release to grid cycle 0, measured on the RTL
 
+# Loss of PLL lock
+# The testbench pulls LOCK low and back up this long after the edges of its event,
+# as it does reset_n. Both reach the control domain through the same reset
+# synchronizer, so the grid starts GRID_ORIGIN_AFTER_RESET edges after LOCK rises.
+LOCK_OFFSET_PS = RESET_OFFSET_PS
+
 # ADC clock stop and restart
 # A stop must last two monitor windows, so that one whole window counts no steps.
 ADC_STOP_MIN_EDGES = 64
@@ -143,6 +149,11 @@ def rx_lag(adc_delay_ps, read_point=2):
 
 def grid_origin(reset_edge):
     return reset_edge + RESET_PULSE_EDGES + GRID_ORIGIN_AFTER_RESET
+
+
+def grid_origin_after_relock(relock_edge):
+    """Reference edge of grid cycle 0 after the PLL LOCK output rises at relock_edge."""
+    return relock_edge + GRID_ORIGIN_AFTER_RESET
 
 
 def edge_ns(edge):
