@@ -210,11 +210,12 @@ def rate_check(case, samples, case_dir):
     assert adc >= ADC_GBPS - tolerance, f"{case}: ADC rate short, {report}"
 
 
-# Input delays after a board reset, on the case whose taps have moved before one
+# Input delays after a board reset or a loss of PLL lock, on the cases whose taps have
+# moved before one
 
-TAP_RESETS = {"deskew_board_reset": 2}
-TAP_RESET_LINE = re.compile(r"^board reset at edge \d+: every DELAYF and tap counter at 64$",
-                            re.MULTILINE)
+TAP_RESETS = {"deskew_board_reset": 2, "pll_lock_loss": 2}
+TAP_RESET_LINE = re.compile(r"^(?:board reset|loss of PLL lock) at edge \d+: every DELAYF and tap "
+                            r"counter at 64$", re.MULTILINE)
 
 
 def tap_reset_check(case, case_dir):
@@ -224,6 +225,28 @@ def tap_reset_check(case, case_dir):
         f"{case}: {found} board resets checked for taps at 64, the case has {TAP_RESETS[case]}"
 
 
+# Grid origins after a loss of PLL lock, each as many edges after LOCK rises as the first
+# origin after reset_n
+
+RELOCKS = {"pll_lock_loss": 1}
+RELOCK_LINE = re.compile(r"^grid origin at edge \d+, (\d+) edges after the PLL relocked, as after "
+                         r"reset_n$", re.MULTILINE)
+
+
+def relock_check(case, case_dir):
+    found = RELOCK_LINE.findall((case_dir / "tb.log").read_text())
+    assert len(found) == RELOCKS[case], \
+        f"{case}: {len(found)} grid origins checked after a relock, the case has {RELOCKS[case]}"
+    print(f"{case}: grid origin {', '.join(found)} edges after LOCK rose")
+
+
+def extra_checks(case, case_dir):
+    if case in TAP_RESETS:
+        tap_reset_check(case, case_dir)
+    if case in RELOCKS:
+        relock_check(case, case_dir)
+
+
 @pytest.mark.parametrize("case", CASES)
 def test_short(case):
     case_dir = run_case(case, 16)
@@ -231,8 +254,7 @@ def test_short(case):
         isolation_check(case, 16, case_dir)
     if case in RATE_CASES:
         rate_check(case, 16, case_dir)
-    if case in TAP_RESETS:
-        tap_reset_check(case, case_dir)
+    extra_checks(case, case_dir)
 
 
 @pytest.mark.full
@@ -243,8 +265,7 @@ def test_full(case):
         isolation_check(case, 64, case_dir)
     if case in RATE_CASES:
         rate_check(case, 64, case_dir)
-    if case in TAP_RESETS:
-        tap_reset_check(case, case_dir)
+    extra_checks(case, case_dir)
 
 
 def test_tap_reset_check_fails_short(tmp_path):
@@ -253,6 +274,14 @@ def test_tap_reset_check_fails_short(tmp_path):
                                      "board reset at edge 11294: 17 of 18 DELAYFs and tap counters at 64\n")
     with pytest.raises(AssertionError, match="1 board resets checked"):
         tap_reset_check("deskew_board_reset", tmp_path)
+
+
+def test_relock_check_fails_without_origin(tmp_path):
+    """A log without the origin check after the relock must fail."""
+    (tmp_path / "tb.log").write_text("grid origin at edge 549\n"
+                                     "loss of PLL lock at edge 11334: every DELAYF and tap counter at 64\n")
+    with pytest.raises(AssertionError, match="0 grid origins checked after a relock"):
+        relock_check("pll_lock_loss", tmp_path)
 
 
 def test_rate_shortfall_is_caught(tmp_path):

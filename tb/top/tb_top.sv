@@ -316,6 +316,13 @@ module tb_top #(
             $fatal(1, "events.txt line %0d needs a restart edge after its own", number);
           restart_edges.push_back(item.a);
         end
+        16: begin
+          if (fields < 3 || item.a <= item.ref_edge)
+            $fatal(1, "events.txt line %0d needs a relock edge after its own", number);
+`ifdef TB_NETLIST
+          $fatal(1, "events.txt line %0d drops the PLL lock, which the netlist build cannot reach", number);
+`endif
+        end
         3, 6, 9, 14, 15: ;
         10: if (fields < 4 || item.a > 1 || item.b > 1)
           $fatal(1, "events.txt line %0d needs a link and 1 or 0", number);
@@ -691,6 +698,34 @@ module tb_top #(
     end
   endtask
 
+  // Loss of PLL lock
+  // LOCK is forced low and then high, each at the reset pin's offset from its
+  // edge, while every PLL output runs on. LOCK keeps the forced 1 after the
+  // release, because the model assigns it again only when it loses lock.
+  bit lock_pending = 1'b0;
+  longint relock_edge;
+  event released;
+
+  always @(posedge reset_n) if ($time > 0) -> released;
+
+  task automatic drop_lock(longint ref_edge, longint relock);
+`ifndef TB_NETLIST
+    wait_until(ref_edge * REF_PS + RESET_OFFSET_PS);
+    force dut.u_clocks.u_pll.LOCK = 1'b0;
+    $display("PLL lock dropped at edge %0d", ref_edge);
+    wait_until(relock * REF_PS + RESET_OFFSET_PS);
+    relock_edge = relock;
+    lock_pending = 1'b1;
+    force dut.u_clocks.u_pll.LOCK = 1'b1;
+    release dut.u_clocks.u_pll.LOCK;
+    #1;
+    if (dut.pll_locked !== 1'b1)
+      fail($sformatf("PLL LOCK reads %b after its release at edge %0d", dut.pll_locked, relock));
+    $display("PLL lock back at edge %0d", relock);
+    -> released;
+`endif
+  endtask
+
   task automatic pulse_pps(longint ref_edge);
     wait_until(ref_edge * REF_PS + PPS_OFFSET_PS);
     pps = 1'b1;
@@ -704,6 +739,10 @@ module tb_top #(
       automatic longint restart_edge = events[index].a;
       if (events[index].code == 13) begin
         fork watch_link_clocks(ref_edge, restart_edge); join_none
+        continue;
+      end
+      if (events[index].code == 16) begin
+        fork drop_lock(ref_edge, restart_edge); join_none
         continue;
       end
       if (events[index].code != 3 && events[index].code != 6)
@@ -734,6 +773,18 @@ module tb_top #(
       if ($time % REF_PS != 0) begin
         fail($sformatf("grid cycle 0 starts %0d ps after reference edge %0d", $time % REF_PS,
                        origin_edge));
+      end else if (lock_pending) begin
+        // The same count of edges from LOCK rising as from reset_n rising at the first origin
+        if (origin_edge - relock_edge == grid_origin - first_reset_edge - PULSE_PS / REF_PS) begin
+          passed++;
+          $display("grid origin at edge %0d, %0d edges after the PLL relocked, as after reset_n",
+                   origin_edge, origin_edge - relock_edge);
+        end else begin
+          fail($sformatf("grid origin at edge %0d, %0d edges after the PLL relocked, %0d after reset_n",
+                         origin_edge, origin_edge - relock_edge,
+                         grid_origin - first_reset_edge - PULSE_PS / REF_PS));
+        end
+        lock_pending = 1'b0;
       end else if (origins == 0 || board_reset_pending) begin
         if (origins == 0)
           first_reset_edge = board_reset_edge;
@@ -773,9 +824,12 @@ module tb_top #(
   // Input delays against their tap counters
 `ifndef TB_NETLIST
   // Every DELAYF must step with its counter in the deskew controller, and 10 us after a
-  // board reset ends every DELAYF and every counter must be back at tap 64.
+  // board reset or a loss of PLL lock ends every DELAYF and every counter must be back
+  // at tap 64.
   localparam longint TAP_CHECK_PS = 10000000;
   int taps_at_nominal = 0;
+  string release_cause;
+  longint release_edge;
 
   for (genvar link = 0; link < 2; link++) begin : tap_check
     for (genvar pair = 0; pair < 9; pair++) begin : pair_check
@@ -790,25 +844,27 @@ module tb_top #(
           reported = 1'b1;
         end
 
-      always @(posedge reset_n) if ($time > 0) begin
+      always @(released) begin
         #(TAP_CHECK_PS);
         if (dut.g_rx[link].u_rx.g_pair[pair].u_delay.steps == 64 && dut.g_rx[link].u_rx.u_deskew.taps[pair] == 7'd64)
           taps_at_nominal++;
         else
-          $display("link %0d pair %0d after the board reset: DELAYF at tap %0d, its counter at %0d",
-                   link, pair, dut.g_rx[link].u_rx.g_pair[pair].u_delay.steps,
+          $display("link %0d pair %0d after the %s: DELAYF at tap %0d, its counter at %0d",
+                   link, pair, release_cause, dut.g_rx[link].u_rx.g_pair[pair].u_delay.steps,
                    dut.g_rx[link].u_rx.u_deskew.taps[pair]);
       end
     end
   end
 
-  always @(posedge reset_n) if ($time > 0) begin
+  always @(released) begin
+    release_cause = lock_pending ? "loss of PLL lock" : "board reset";
+    release_edge = lock_pending ? relock_edge : board_reset_edge;
     #(TAP_CHECK_PS + 1);
     if (taps_at_nominal == 18)
-      $display("board reset at edge %0d: every DELAYF and tap counter at 64", board_reset_edge);
+      $display("%s at edge %0d: every DELAYF and tap counter at 64", release_cause, release_edge);
     else
-      fail($sformatf("board reset at edge %0d: %0d of 18 DELAYFs and tap counters at 64",
-                     board_reset_edge, taps_at_nominal));
+      fail($sformatf("%s at edge %0d: %0d of 18 DELAYFs and tap counters at 64",
+                     release_cause, release_edge, taps_at_nominal));
     taps_at_nominal = 0;
   end
 `endif
