@@ -77,7 +77,8 @@ def closing_counts(log):
 def run_case(case, samples):
     binary = build_testbench(samples)
     case_dir = model_case(case, samples)
-    status, log = simulate(binary, case_dir, samples, "+dump")
+    extra = [f"+probe_trace={PROBE_READS[case]}"] if case in PROBE_READS else []
+    status, log = simulate(binary, case_dir, samples, "+dump", *extra)
     passed, failed = closing_counts(log)
     assert status == 0 and failed == 0 and passed > 0, \
         f"{case} at SAMPLES={samples}: exit {status}, {passed} passed, {failed} failed\n{log[-3000:]}"
@@ -240,11 +241,30 @@ def relock_check(case, case_dir):
     print(f"{case}: grid origin {', '.join(found)} edges after LOCK rose")
 
 
+# Frame-pair tap reads answered while a tracking probe had the pair away, at least this
+# many on each link, as the testbench counts them with +probe_trace
+
+PROBE_READS = {"deskew_probe_read": 1}
+PROBE_LINE = re.compile(r"^link (\d): (\d+) frame tap reads, (\d+) inside a probe$", re.MULTILINE)
+
+
+def probe_read_check(case, case_dir):
+    found = {int(link): (int(reads), int(inside))
+             for link, reads, inside in PROBE_LINE.findall((case_dir / "tb.log").read_text())}
+    assert sorted(found) == [0, 1], f"{case}: no probe-read count for links {sorted({0, 1} - set(found))}"
+    print(f"{case}: frame tap reads and those inside a probe, by link: {found}")
+    for link, (_, inside) in found.items():
+        assert inside >= PROBE_READS[case], \
+            f"{case}: link {link} has {inside} frame tap reads inside a probe, {PROBE_READS[case]} wanted"
+
+
 def extra_checks(case, case_dir):
     if case in TAP_RESETS:
         tap_reset_check(case, case_dir)
     if case in RELOCKS:
         relock_check(case, case_dir)
+    if case in PROBE_READS:
+        probe_read_check(case, case_dir)
 
 
 @pytest.mark.parametrize("case", CASES)
@@ -274,6 +294,17 @@ def test_tap_reset_check_fails_short(tmp_path):
                                      "board reset at edge 11294: 17 of 18 DELAYFs and tap counters at 64\n")
     with pytest.raises(AssertionError, match="1 board resets checked"):
         tap_reset_check("deskew_board_reset", tmp_path)
+
+
+def test_probe_read_check_fails_short(tmp_path):
+    """A log with no read inside a probe on one link, or no count at all, must fail."""
+    (tmp_path / "tb.log").write_text("link 0: 41 frame tap reads, 3 inside a probe\n"
+                                     "link 1: 41 frame tap reads, 0 inside a probe\n")
+    with pytest.raises(AssertionError, match="link 1 has 0 frame tap reads inside a probe"):
+        probe_read_check("deskew_probe_read", tmp_path)
+    (tmp_path / "tb.log").write_text("link 0: 41 frame tap reads, 3 inside a probe\n")
+    with pytest.raises(AssertionError, match="no probe-read count"):
+        probe_read_check("deskew_probe_read", tmp_path)
 
 
 def test_relock_check_fails_without_origin(tmp_path):

@@ -573,6 +573,8 @@ module tb_top #(
 
   // SPI master, mode 0
   longint spi_ready_ps = 0;
+  // Address of the single read on the wire, for the probe-read count
+  int answered_address = -1;
 
   task automatic spi_transfer(input bit read, input logic [15:0] address, input logic [31:0] data,
                               input int cut, output logic [31:0] result);
@@ -580,6 +582,7 @@ module tb_top #(
     logic [63:0] frame = read ? {8'h03, address, 8'h00, 32'h0} : {8'h02, address, data, 8'h00};
 
     result = '0;
+    answered_address = read ? int'(address) : -1;
     spi_cs_n = 1'b0;
     spi_mosi = frame[63];
     #(SPI_HALF_PS);
@@ -606,6 +609,7 @@ module tb_top #(
     logic [31:0] head = read ? {8'h03, address, 8'h00} : {8'h02, address, 8'h00};
     int bits = header + 32 * words;
 
+    answered_address = -1;
     spi_cs_n = 1'b0;
     spi_mosi = head[31];
     #(SPI_HALF_PS);
@@ -868,6 +872,83 @@ module tb_top #(
     taps_at_nominal = 0;
   end
 `endif
+
+  // Frame-pair tap reads during tracking probes
+  // A read of DESKEW_TAP[l][8] or DESKEW_STATUS[l] is counted as inside a probe
+  // when the mirror word it returns was formed while a probe had the frame pair
+  // away from its tracked centre. The word is followed from its register in
+  // adc_clk through the mirror in ctl_clk to the read, each sampled on the
+  // falling edge before the rising edge that takes it. Only the word that the
+  // master shifts out counts, since the slave also fetches the word after it.
+  // With +probe_trace=N every such read is listed, and fewer than N inside a
+  // probe on either link fail. Reads inside bursts are not counted.
+  int probe_reads_wanted = 0;
+  int frame_reads [2] = '{0, 0};
+  int probe_reads [2] = '{0, 0};
+
+`ifndef TB_NETLIST
+  for (genvar link = 0; link < 2; link++) begin : probe_watch
+    bit shown_away;
+    bit word_away;
+    bit mirror_away;
+    int shown_tap;
+    int word_tap;
+    int mirror_tap;
+
+    always @(negedge dut.g_rx[link].u_rx.adc_clk) begin
+      if (dut.g_rx[link].u_rx.u_deskew.tap_rst !== 1'b0) begin
+        shown_away = 1'b0;
+        word_away = 1'b0;
+      end else begin
+        if (dut.g_rx[link].u_rx.u_deskew.mirror_ack_adc == dut.g_rx[link].u_rx.u_deskew.mirror_toggle
+            && dut.g_rx[link].u_rx.u_deskew.mirror_pair == 4'd8) begin
+          word_away = shown_away;
+          word_tap = shown_tap;
+        end
+        shown_away = dut.g_rx[link].u_rx.u_deskew.probe_mask
+                     && dut.g_rx[link].u_rx.u_deskew.taps[8] != dut.g_rx[link].u_rx.u_deskew.frame_centre;
+        shown_tap = int'(dut.g_rx[link].u_rx.u_deskew.taps[8]);
+      end
+    end
+
+    always @(negedge dut.ctl_clk) begin
+      if (dut.ctl_rst !== 1'b0) begin
+        mirror_away = 1'b0;
+      end else begin
+        if (dut.g_rx[link].u_rx.u_deskew.mirror_toggle_ctl != dut.g_rx[link].u_rx.u_deskew.mirror_ack
+            && dut.g_rx[link].u_rx.u_deskew.mirror_word[25:22] == 4'd8) begin
+          mirror_away = word_away;
+          mirror_tap = word_tap;
+        end
+        if (probe_reads_wanted > 0 && dut.u_regs.spi_read === 1'b1 && int'(dut.spi_rd_addr) == answered_address
+            && (dut.spi_rd_addr == 16'h002A + 16'(link) || dut.spi_rd_addr == 16'h0068 + 16'(16 * link))) begin
+          answered_address = -1;
+          frame_reads[link]++;
+          if (mirror_away)
+            probe_reads[link]++;
+          $display("frame tap read %04h at edge %0d: %s", dut.spi_rd_addr, $time / REF_PS,
+                   mirror_away ? $sformatf("inside a probe, pair at tap %0d, centre %0d shown",
+                                           mirror_tap, dut.g_rx[link].u_rx.u_deskew.mirror_tap[8])
+                               : "outside a probe");
+        end
+      end
+    end
+  end
+`endif
+
+  function automatic void check_probe_reads();
+    if (probe_reads_wanted == 0)
+      return;
+    for (int link = 0; link < 2; link++) begin
+      $display("link %0d: %0d frame tap reads, %0d inside a probe", link, frame_reads[link],
+               probe_reads[link]);
+      if (probe_reads[link] >= probe_reads_wanted)
+        passed++;
+      else
+        fail($sformatf("link %0d: %0d frame tap reads inside a probe, at least %0d wanted", link,
+                       probe_reads[link], probe_reads_wanted));
+    end
+  endfunction
 
   // Link receivers
   // Each pair is sampled a quarter bit after every edge of the forwarded
@@ -1148,6 +1229,7 @@ module tb_top #(
       $display("FAIL the grid restarted %0d times, expected %0d", restarts, restart_edges.size());
       failed++;
     end
+    check_probe_reads();
     if (samples_past_file != 0)
       $display("note: %0d ADC samples past the end of adc.hex were sent as zero", samples_past_file);
     report_rates();
@@ -1166,6 +1248,13 @@ module tb_top #(
     if ($value$plusargs("adc_drift_samples=%d", drift_samples)) begin
     end
     if ($value$plusargs("max_failures=%d", max_failures)) begin
+    end
+    if ($value$plusargs("probe_trace=%d", probe_reads_wanted)) begin
+`ifdef TB_NETLIST
+      $fatal(1, "+probe_trace looks into the deskew controller, which the netlist build does not keep");
+`endif
+      if (probe_reads_wanted < 1)
+        $fatal(1, "+probe_trace needs at least 1");
     end
     if (drift_samples < 1)
       $fatal(1, "+adc_drift_samples must be at least 1");
