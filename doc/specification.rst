@@ -972,7 +972,12 @@ Each domain has its own reset, asserted asynchronously and released in step
 with its clock. The SPI shift register and bit counter are held in reset while
 ``spi_cs_n`` is high, so a write cut short by ``spi_cs_n`` rising leaves no
 trace and the next transaction works 200 ns later. The board reset and a loss
-of PLL lock reset every domain.
+of PLL lock reset every domain. The PLL's LOCK output enters the control
+domain's reset synchronizer beside ``reset_n``, so a loss of lock acts as a
+board reset that ends when LOCK rises again. The tap counters and offsets, the
+registers and every other domain start again from their reset values, and the
+grid restarts as many reference edges after LOCK rises as after ``reset_n``
+rises, so the latency is the same.
 
 Soft resets are timed from the write's arrival. The write's toggle is taken by
 the first ``ctl_clk`` edge after its last rising ``spi_sclk`` edge, and the

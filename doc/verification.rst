@@ -19,7 +19,9 @@ The model maps ADC samples onto the grid with two constants of the design,
 both in ``model/timing.py`` and both checked by the testbench:
 
 * ``grid_origin``: the reference edge of grid cycle 0, for a board reset
-  released at a given edge.
+  released at a given edge. It is 514 edges after the edge at which
+  ``reset_n`` rises, and the same after the edge at which the PLL's LOCK
+  output rises again after a loss of lock.
 * ``rx_lag[l]``: grid sample ``n`` of link ``l`` carries ADC sample
   ``grid_origin + n - rx_lag[l]``. It depends on the board delay of the link
   and its ``RX_READ_POINT``.
@@ -120,12 +122,19 @@ Event codes:
      - SPI burst read, each word checked with its own mask
      - ``a`` address, ``b`` start offset in ns (0 to 39), then an expected
        word and its mask each
+   * - 16
+     - loss of PLL lock: LOCK of the PLL model is forced low 5 ns after this
+       edge and high 5 ns after edge ``a``, with every PLL clock running
+     - ``a``
 
 The testbench fails on any packet that differs from the model's, on a missing
 packet, on an alignment or CRC error, on a failed SPI read check, when
-``grid_origin`` differs from what it measures, when the grid restarts on
-another edge than code 13 gives or without a code 13, and when a link clock
-pin stands still inside a code 13 window. It passes when every expected
+``grid_origin`` differs from what it measures, when the grid origin after a
+code 16 is not as many edges after LOCK rises as the first origin was after
+``reset_n`` rose, when the grid restarts on another edge than code 13 gives or
+without a code 13, and when a link clock pin stands still inside a code 13
+window. Code 16 reaches into the PLL model by name, so the netlist build
+refuses it. It passes when every expected
 packet of both links has been received and matched.
 
 Events and injected errors
@@ -151,8 +160,12 @@ definition holds at both build sizes.
    * - ``reset``
      - ``at``
      - 6, then the config steps again from the new grid origin
+   * - ``lock_loss``
+     - ``at``, ``edges`` (LOCK low for this many edges, at least 1)
+     - 16 with the relock edge ``at + edges``, then the config steps again
+       from the new grid origin
    * - ``adc_delay``
-     - ``link``, ``at`` inside a reset pulse, ``ps``
+     - ``link``, ``at`` inside a reset pulse or a loss of lock, ``ps``
      - 7
    * - ``skew``
      - ``link``, ``pair``, ``at``, ``ps``
@@ -228,8 +241,9 @@ uncertainty of one is refused.
      - ``LOST_SLOTS`` counts a lost packet no earlier than this before it
        leaves the pins
 
-The pins fall silent within one bit of ``reset_n`` falling, so a reset must
-fall in the zero words after the CRC of the packet in flight. That packet is
+The pins fall silent within one bit of ``reset_n`` or LOCK falling, so a reset
+or a loss of lock must fall in the zero words after the CRC of the packet in
+flight. That packet is
 the last one seen before the reset, and the next grid starts again at
 sequence 0.
 
@@ -771,12 +785,22 @@ change since the training to one lagging it by up to 11 taps (the tracking
 guard and one), but never beyond the trained tap. Either way the read allows 2
 taps more each side. With no lead change and no drift that is the pair's lead
 over 25 ps. A read of the frame pair's tap, in ``DESKEW_TAP[l][8]`` or in
-``DESKEW_STATUS`` bits 30 to 24, shows the tap now, and on a link that tracks,
-a probe moves the frame pair half its eye away for 3.8 us in every 44.8 us.
-The model does not place the probes, so such a read passes only when it misses
-one. A first version of ``deskew_board_reset`` read taps 79 and 78 there at
-``SAMPLES = 64`` against 84, and no case added since reads the frame tap of a
-tracking link.
+``DESKEW_STATUS`` bits 30 to 24, is predicted the same way. On a link that
+tracks, a probe moves the frame pair up to half its eye away for about 3.8 us
+in every 44.8 us, and the model does not place the probes. The design shows
+the tracked centre in that field while a probe has the pair away, so the read
+does not depend on the probes. Before it did, a first version of
+``deskew_board_reset`` read taps 79 and 78 there at ``SAMPLES = 64`` against
+84.
+
+Case ``deskew_probe_read`` reads the field of both tracking links, 40 times a
+link over three probe periods, so that some reads meet a probe. With
+``+probe_trace=N`` the testbench follows the word of every single read of the
+field from its register in the ADC clock domain through the tap mirror to the
+read, lists each read with whether a probe had the pair away from its centre
+when the word was formed, and fails unless at least ``N`` reads of each link
+did. ``tests/test_top.py`` runs the case with ``N`` = 1 and checks the two
+counts in the log. Reads inside SPI bursts are not counted.
 ``DESKEW_STATUS[l]`` is read for its state and failing pairs, and for its frame
 tap as well when the step has ``"frame_tap": true``. The SPI check compares
 under a mask, so the model accepts the aligned block of taps that holds the
@@ -802,8 +826,8 @@ width 100, tap 19), and the same case expecting 0x20 in the top nibble fails.
      - Meaning
    * - ``DESKEW_READY_AFTER_RESET_NS``
      - 154,000 to 159,000
-     - ``reset_n`` rising to the start of a training requested since the board
-       reset, 156.38 to 156.40 us measured
+     - ``reset_n`` or LOCK rising to the start of a training requested since
+       the board reset, 156.38 to 156.40 us measured
    * - ``DESKEW_READY_AFTER_LEAVE_NS``
      - 72,000 to 74,000
      - block boundary at which a joined link leaves to the start of its
@@ -857,12 +881,12 @@ every data pair flagged (0x0FF), within ``DESKEW_CUT_REPORT_NS`` of the first
 missing sample, and a stop in any other part of a training is refused. The
 zeros of a stop on a held link lie inside those of the hold.
 
-Every tap counter is at 64 from a board reset until the link start moves the
-frame pair and the data pairs follow it. Before the first training of an
-epoch a read of ``DESKEW_TAP`` therefore expects tap 64 and offset 0 under the
-mask 0xFF007F, for the frame pair up to ``DESKEW_FRAME_TAP_STILL_NS`` after
-``reset_n`` rises and for a data pair up to ``DESKEW_DATA_TAP_STILL_NS``, and
-a later read is refused.
+Every tap counter is at 64 from a board reset or a loss of PLL lock until the
+link start moves the frame pair and the data pairs follow it. Before the first
+training of an epoch a read of ``DESKEW_TAP`` therefore expects tap 64 and
+offset 0 under the mask 0xFF007F, for the frame pair up to
+``DESKEW_FRAME_TAP_STILL_NS`` after ``reset_n`` or LOCK rises and for a data
+pair up to ``DESKEW_DATA_TAP_STILL_NS``, and a later read is refused.
 
 .. list-table::
    :header-rows: 1
@@ -902,9 +926,9 @@ a later read is refused.
 The testbench compares every DELAYF model with its counter in the deskew
 controller at each falling ADC clock edge once the first board reset has
 ended, and fails on the first difference of each pair. Ten microseconds after
-every board reset ends it requires all 18 DELAYFs and counters at tap 64 and
-prints one line for the reset, and ``tests/test_top.py`` counts these lines
-for ``deskew_board_reset``. The netlist build leaves the check out, since its
+every board reset or loss of PLL lock ends it requires all 18 DELAYFs and
+counters at tap 64 and prints one line for the reset, and ``tests/test_top.py``
+counts these lines for ``deskew_board_reset`` and ``pll_lock_loss``. The netlist build leaves the check out, since its
 hierarchy is flattened. In a copy of the RTL whose board reset never pulls
 ``LOADN`` low, ``deskew_board_reset`` fails with 17 errors: the DELAYF checks
 at both board resets, and two tap reads after the second training that find
@@ -948,11 +972,41 @@ and 108, because each counter was centred 38 and 43 taps off its DELAYF.
        pair read on its lead again.
      - 1,359 checks, 648 packets a link, 13 s
      - 5,199 checks, 2,568 packets a link, 49 s
+   * - ``pll_lock_loss``
+     - The PLL's LOCK falls 505 edges into block 10 of two joined links and
+       rises 40 edges later, with every clock running. The pins fall quiet
+       between two packets, every DELAYF and counter is at 64 after the
+       relock, and the grid restarts 514 edges after LOCK rises, as after
+       ``reset_n``. ``STATUS`` (PLL locked, both ADC links lost),
+       ``IRQ_ENABLE`` 0, ``GAIN`` 16 and six tap counters at 64 read back
+       before the links train again. Both epochs match packet for packet,
+       every packet at the pin time of the first.
+     - 1,347 checks, 648 packets a link, 15 s
+     - 5,187 checks, 2,568 packets a link, 62 s
+   * - ``deskew_probe_read``
+     - Frame pairs at taps 60 and 44, 40 reads of the frame tap field on
+       each link, each checked against the 8-tap block of its centre (the
+       testbench counts 41 with the training's result read). Three reads of
+       each link meet a probe, at the same edges at both sizes:
+       link 0's pair at taps 100, 99 and 87 and link 1's at 55, 34 and 22,
+       each read showing its centre.
+     - 1,178 checks, 544 packets a link, 9 s
+     - 4,442 checks, 2,176 packets a link, 49 s
 
 Every case passed, with no packet missing or different, in ``pytest -k`` runs of
 ``tests/test_top.py`` (the cases' share of ``make tb`` and ``make full-tb``) at
-commit 05c0373. The times are those of the simulation alone, and the model
-adds about a second.
+commit 05c0373, and ``pll_lock_loss`` and ``deskew_probe_read`` at commit
+8aae394. The times are those of the simulation alone, and the model adds about
+a second.
+
+Both new cases were seen to fail on a planted fault at ``SAMPLES = 16``. In a
+copy of the RTL whose reset synchronizer takes ``reset_n`` alone,
+``pll_lock_loss`` fails at the first packet after the lock drops (packet 296
+of each link, 7 words). In a copy that shows the frame pair's tap as it is
+during a probe, ``deskew_probe_read`` fails exactly on its six reads inside a
+probe, which read taps 100, 99, 87, 55, 34 and 22 against the accepted blocks
+56 to 63 and 40 to 47. With ``+probe_trace=4`` the unchanged case fails on
+both links with three reads inside a probe each.
 
 Deskew at unit level
 --------------------
