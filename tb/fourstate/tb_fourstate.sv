@@ -23,8 +23,9 @@ module tb_fourstate #(
   localparam logic [31:0] PPS_PERIOD = 32'd3000;
   localparam logic [31:0] PPS_WINDOW = 32'd100;
   localparam longint ADC_STOP_SAMPLES = 125;
+  localparam longint LOCK_LOW_PS = 1600000;
   localparam longint STAGE_LIMIT_PS = 400000000;
-  localparam int STAGES = 16;
+  localparam int STAGES = 20;
 
   // Registers
   localparam logic [15:0] A_ID = 16'h0000;
@@ -533,6 +534,28 @@ module tb_fourstate #(
     wait_traffic(data);
   endtask
 
+  // Link training after a reset of every domain: both ADCs in deskew mode and
+  // hold and train written for both links, then the results read, the ADCs
+  // back on data and the holds released.
+  task automatic request_training();
+    wait (dut.dp_rst === 1'b0);
+    deskew_mode[0] = 1'b1;
+    deskew_mode[1] = 1'b1;
+    spi_write(A_DESKEW_CONTROL, 32'h0000_0033);
+  endtask
+
+  task automatic join_links();
+    wait (dut.deskew_status[0][1:0] !== 2'd1 && dut.deskew_status[1][1:0] !== 2'd1);
+    spi_read_check(A_DESKEW_STATUS0, 32'h2, 32'h0001_FF03);
+    spi_read_check(A_DESKEW_STATUS1, 32'h2, 32'h0001_FF03);
+    deskew_mode[0] = 1'b0;
+    deskew_mode[1] = 1'b0;
+    spi_write(A_DESKEW_CONTROL, 32'h0);
+    wait_link_back(0);
+    wait_link_back(1);
+    wait_traffic(1'b1);
+  endtask
+
   task automatic wait_link_out(input int link);
     wait (dut.rx_lost[link] === 1'b1);
     $display("%0t ps: ADC link %0d out", $time, link);
@@ -544,10 +567,11 @@ module tb_fourstate #(
   endtask
 
   // Run
-  // +long trains both ADC links after the board reset, so that they join and
-  // the packets carry samples, runs the ADC link resets and the stopped clock,
-  // and ends with a board reset in data traffic. Without it the links stay
-  // held, those stages are left out and the run ends after the loss of lock.
+  // +long trains both ADC links after the board reset and after each loss of
+  // lock, so that they join and the packets carry samples, runs the ADC link
+  // resets, the stopped clock and a second loss of lock with the PLL clocks
+  // running, and ends with a board reset in data traffic. Without it the links
+  // stay held, those stages are left out and the run ends after the loss of lock.
   bit long_run;
   bit plant;
 
@@ -597,12 +621,7 @@ module tb_fourstate #(
       finish();
     end
 
-    if (long_run) begin
-      wait (dut.dp_rst === 1'b0);
-      deskew_mode[0] = 1'b1;
-      deskew_mode[1] = 1'b1;
-      spi_write(A_DESKEW_CONTROL, 32'h0000_0033);
-    end
+    if (long_run) request_training();
     start_up(1'b1);
 
     // The SPI work of later stages is placed in the silent blocks, where it
@@ -670,15 +689,7 @@ module tb_fourstate #(
 
     if (long_run) begin
       stage_begin("deskew training and join");
-      wait (dut.deskew_status[0][1:0] !== 2'd1 && dut.deskew_status[1][1:0] !== 2'd1);
-      spi_read_check(A_DESKEW_STATUS0, 32'h2, 32'h0001_FF03);
-      spi_read_check(A_DESKEW_STATUS1, 32'h2, 32'h0001_FF03);
-      deskew_mode[0] = 1'b0;
-      deskew_mode[1] = 1'b0;
-      spi_write(A_DESKEW_CONTROL, 32'h0);
-      wait_link_back(0);
-      wait_link_back(1);
-      wait_traffic(1'b1);
+      join_links();
 
       for (int link = 0; link < 2; link++) begin
         stage_begin($sformatf("ADC link %0d soft reset", link));
@@ -728,9 +739,31 @@ module tb_fourstate #(
     $display("%0t ps: PLL locked", $time);
     wait (dut.ctl_rst === 1'b0);
     $display("%0t ps: control domain released", $time);
+    if (long_run) request_training();
     start_up(long_run);
 
+    // Every domain is reset, the ADC links too, so the long run trains them again.
     if (long_run) begin
+      stage_begin("deskew training and join after the loss of lock");
+      join_links();
+
+      // The PLL clocks run on while LOCK is low, unlike the pause above, so
+      // every domain is reset with its clock running.
+      stage_begin("PLL lock dropped, clocks running");
+      force dut.u_clocks.u_pll.LOCK = 1'b0;
+      wait (dut.ctl_rst === 1'b1);
+      $display("%0t ps: PLL lock dropped", $time);
+      #(LOCK_LOW_PS);
+      force dut.u_clocks.u_pll.LOCK = 1'b1;
+      release dut.u_clocks.u_pll.LOCK;
+      wait (dut.ctl_rst === 1'b0);
+      $display("%0t ps: control domain released", $time);
+      request_training();
+      start_up(1'b1);
+
+      stage_begin("deskew training and join after the lock drop");
+      join_links();
+
       stage_begin("board reset in data traffic");
       reset_n = 1'b0;
       #(RESET_LOW_PS);
