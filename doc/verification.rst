@@ -1229,8 +1229,20 @@ carry zero samples, and it ends after the loss of PLL lock.
    * - loss of PLL lock
      - ``ref_clk`` held low for 10 cycles; the PLL model drops its lock at
        the next edge and locks again 17 edges later, and the run starts up
-       as after the board reset
+       as after the board reset, in the long run with the training request
      - two packets on each link (a data packet on each in the long run)
+   * - deskew training and join after the loss of lock (long)
+     - as the first training, since the loss of lock has reset the taps and
+       the ADC link domains
+     - both ADC links joined, a data packet on each link
+   * - PLL lock dropped, clocks running (long)
+     - LOCK of the PLL model forced low for 1.6 us in data traffic with both
+       ADC links joined, while every PLL clock runs on, then the start-up with
+       the training request
+     - a data packet on each link
+   * - deskew training and join after the lock drop (long)
+     - as the first training
+     - both ADC links joined, a data packet on each link
    * - board reset in data traffic (long)
      - ``reset_n`` low for 1 us and the same start-up
      - two packets on each link
@@ -1271,18 +1283,19 @@ planted run did not fail").
      - no unknown value
    * - long
      - ``make fourstate-long`` (part of ``make full``)
-     - 1,161.2 us
-     - 462,805
-     - 617 (61)
+     - 1,685.0 us
+     - 671,547
+     - 970 (82)
      - no unknown value
 
 The figures come from ``make fourstate`` and ``make fourstate-long`` at commit
-492393d. On this machine, with other jobs running beside it, ``make
-fourstate`` took 4 min 9 s and ``make fourstate-long`` 8 min 41 s, of which
-the planted run is about 2 s. Icarus uses one core. The earlier run, with the
-board reset and two soft resets only, took 1 min 40 s here, so CI gains about
-two and a half minutes, and would gain about four and a half more with the
-long run in it.
+07a46e9, where the long run gained the training after the loss of lock and the
+lock drop with the clocks running. The short run gives the same figures as at
+commit 492393d. Both took longer at 07a46e9 on a busier machine, 7 min 5 s and
+20 min 34 s, against 4 min 9 s and 8 min 41 s at 492393d, of which the planted
+run is about 2 s. Icarus uses one core. The earlier run, with the board reset
+and two soft resets only, took 1 min 40 s here, so CI gains about two and a
+half minutes. The long run would add at least ten minutes more.
 A check is one look at a group of watched signals (the link pins, the SPI and
 interrupt signals, or the resets) after one of them has changed. The checks of
 each stage, from the same runs:
@@ -1354,17 +1367,32 @@ each stage, from the same runs:
      - 483.42
      - 29,011
      - 973.66
-     - 44,886
-   * - board reset in data traffic
+     - 44,888
+   * - deskew training and join after the loss of lock
      -
      -
      - 1,087.34
+     - 81,934
+   * - PLL lock dropped, clocks running
+     -
+     -
+     - 1,292.14
+     - 44,872
+   * - deskew training and join after the lock drop
+     -
+     -
+     - 1,406.30
+     - 81,934
+   * - board reset in data traffic
+     -
+     -
+     - 1,611.10
      - 28,995
    * - end of run
      - 557.42
      - 221,805 in all
-     - 1,161.22
-     - 462,805 in all
+     - 1,684.98
+     - 671,547 in all
 
 Nothing was unknown in either run, and the first-known times in the log show
 the pins, the interrupt and the output enable defined from the start of the
@@ -1381,12 +1409,14 @@ What the run leaves out
 
 The run checks only that values are known, not that they are right, which is
 the bit-exact model's job. It makes one reset of each kind at the time that
-its stages give, and never two at once, so soft resets written together or
-while the datapath is held (covered by ``tb_dbfn_tx_reset``) are not run.
+its stages give (the long run two losses of PLL lock), and never two at once,
+so soft resets written together or while the datapath is held (covered by
+``tb_dbfn_tx_reset``) are not run.
 The ADC boards keep running while ``ref_clk`` pauses, although on the board
 they share the reference. Only link 1's clock is stopped, and only the long
 run joins the ADC links, so in the short run no sample reaches the packets
-and the ADC link resets and the stopped clock are not run at all. A PPS
+and the ADC link resets, the stopped clock and the lock drop with the clocks
+running are not run at all. A PPS
 relock after missing seconds, error injection, the deskew override mode and
 the output-link reset in the cycle whose outcome is not defined are not run.
 Internal state that reaches none of the signals above is not checked, and
