@@ -77,7 +77,8 @@ def closing_counts(log):
 def run_case(case, samples):
     binary = build_testbench(samples)
     case_dir = model_case(case, samples)
-    status, log = simulate(binary, case_dir, samples, "+dump")
+    extra = [f"+probe_trace={PROBE_READS[case]}"] if case in PROBE_READS else []
+    status, log = simulate(binary, case_dir, samples, "+dump", *extra)
     passed, failed = closing_counts(log)
     assert status == 0 and failed == 0 and passed > 0, \
         f"{case} at SAMPLES={samples}: exit {status}, {passed} passed, {failed} failed\n{log[-3000:]}"
@@ -210,11 +211,12 @@ def rate_check(case, samples, case_dir):
     assert adc >= ADC_GBPS - tolerance, f"{case}: ADC rate short, {report}"
 
 
-# Input delays after a board reset, on the case whose taps have moved before one
+# Input delays after a board reset or a loss of PLL lock, on the cases whose taps have
+# moved before one
 
-TAP_RESETS = {"deskew_board_reset": 2}
-TAP_RESET_LINE = re.compile(r"^board reset at edge \d+: every DELAYF and tap counter at 64$",
-                            re.MULTILINE)
+TAP_RESETS = {"deskew_board_reset": 2, "pll_lock_loss": 2}
+TAP_RESET_LINE = re.compile(r"^(?:board reset|loss of PLL lock) at edge \d+: every DELAYF and tap "
+                            r"counter at 64$", re.MULTILINE)
 
 
 def tap_reset_check(case, case_dir):
@@ -224,6 +226,47 @@ def tap_reset_check(case, case_dir):
         f"{case}: {found} board resets checked for taps at 64, the case has {TAP_RESETS[case]}"
 
 
+# Grid origins after a loss of PLL lock, each as many edges after LOCK rises as the first
+# origin after reset_n
+
+RELOCKS = {"pll_lock_loss": 1}
+RELOCK_LINE = re.compile(r"^grid origin at edge \d+, (\d+) edges after the PLL relocked, as after "
+                         r"reset_n$", re.MULTILINE)
+
+
+def relock_check(case, case_dir):
+    found = RELOCK_LINE.findall((case_dir / "tb.log").read_text())
+    assert len(found) == RELOCKS[case], \
+        f"{case}: {len(found)} grid origins checked after a relock, the case has {RELOCKS[case]}"
+    print(f"{case}: grid origin {', '.join(found)} edges after LOCK rose")
+
+
+# Frame-pair tap reads answered while a tracking probe had the pair away, at least this
+# many on each link, as the testbench counts them with +probe_trace
+
+PROBE_READS = {"deskew_probe_read": 1}
+PROBE_LINE = re.compile(r"^link (\d): (\d+) frame tap reads, (\d+) inside a probe$", re.MULTILINE)
+
+
+def probe_read_check(case, case_dir):
+    found = {int(link): (int(reads), int(inside))
+             for link, reads, inside in PROBE_LINE.findall((case_dir / "tb.log").read_text())}
+    assert sorted(found) == [0, 1], f"{case}: no probe-read count for links {sorted({0, 1} - set(found))}"
+    print(f"{case}: frame tap reads and those inside a probe, by link: {found}")
+    for link, (_, inside) in found.items():
+        assert inside >= PROBE_READS[case], \
+            f"{case}: link {link} has {inside} frame tap reads inside a probe, {PROBE_READS[case]} wanted"
+
+
+def extra_checks(case, case_dir):
+    if case in TAP_RESETS:
+        tap_reset_check(case, case_dir)
+    if case in RELOCKS:
+        relock_check(case, case_dir)
+    if case in PROBE_READS:
+        probe_read_check(case, case_dir)
+
+
 @pytest.mark.parametrize("case", CASES)
 def test_short(case):
     case_dir = run_case(case, 16)
@@ -231,8 +274,7 @@ def test_short(case):
         isolation_check(case, 16, case_dir)
     if case in RATE_CASES:
         rate_check(case, 16, case_dir)
-    if case in TAP_RESETS:
-        tap_reset_check(case, case_dir)
+    extra_checks(case, case_dir)
 
 
 @pytest.mark.full
@@ -243,8 +285,7 @@ def test_full(case):
         isolation_check(case, 64, case_dir)
     if case in RATE_CASES:
         rate_check(case, 64, case_dir)
-    if case in TAP_RESETS:
-        tap_reset_check(case, case_dir)
+    extra_checks(case, case_dir)
 
 
 def test_tap_reset_check_fails_short(tmp_path):
@@ -253,6 +294,25 @@ def test_tap_reset_check_fails_short(tmp_path):
                                      "board reset at edge 11294: 17 of 18 DELAYFs and tap counters at 64\n")
     with pytest.raises(AssertionError, match="1 board resets checked"):
         tap_reset_check("deskew_board_reset", tmp_path)
+
+
+def test_probe_read_check_fails_short(tmp_path):
+    """A log with no read inside a probe on one link, or no count at all, must fail."""
+    (tmp_path / "tb.log").write_text("link 0: 41 frame tap reads, 3 inside a probe\n"
+                                     "link 1: 41 frame tap reads, 0 inside a probe\n")
+    with pytest.raises(AssertionError, match="link 1 has 0 frame tap reads inside a probe"):
+        probe_read_check("deskew_probe_read", tmp_path)
+    (tmp_path / "tb.log").write_text("link 0: 41 frame tap reads, 3 inside a probe\n")
+    with pytest.raises(AssertionError, match="no probe-read count"):
+        probe_read_check("deskew_probe_read", tmp_path)
+
+
+def test_relock_check_fails_without_origin(tmp_path):
+    """A log without the origin check after the relock must fail."""
+    (tmp_path / "tb.log").write_text("grid origin at edge 549\n"
+                                     "loss of PLL lock at edge 11334: every DELAYF and tap counter at 64\n")
+    with pytest.raises(AssertionError, match="0 grid origins checked after a relock"):
+        relock_check("pll_lock_loss", tmp_path)
 
 
 def test_rate_shortfall_is_caught(tmp_path):

@@ -316,6 +316,13 @@ module tb_top #(
             $fatal(1, "events.txt line %0d needs a restart edge after its own", number);
           restart_edges.push_back(item.a);
         end
+        16: begin
+          if (fields < 3 || item.a <= item.ref_edge)
+            $fatal(1, "events.txt line %0d needs a relock edge after its own", number);
+`ifdef TB_NETLIST
+          $fatal(1, "events.txt line %0d drops the PLL lock, which the netlist build cannot reach", number);
+`endif
+        end
         3, 6, 9, 14, 15: ;
         10: if (fields < 4 || item.a > 1 || item.b > 1)
           $fatal(1, "events.txt line %0d needs a link and 1 or 0", number);
@@ -566,6 +573,8 @@ module tb_top #(
 
   // SPI master, mode 0
   longint spi_ready_ps = 0;
+  // Address of the single read on the wire, for the probe-read count
+  int answered_address = -1;
 
   task automatic spi_transfer(input bit read, input logic [15:0] address, input logic [31:0] data,
                               input int cut, output logic [31:0] result);
@@ -573,6 +582,7 @@ module tb_top #(
     logic [63:0] frame = read ? {8'h03, address, 8'h00, 32'h0} : {8'h02, address, data, 8'h00};
 
     result = '0;
+    answered_address = read ? int'(address) : -1;
     spi_cs_n = 1'b0;
     spi_mosi = frame[63];
     #(SPI_HALF_PS);
@@ -599,6 +609,7 @@ module tb_top #(
     logic [31:0] head = read ? {8'h03, address, 8'h00} : {8'h02, address, 8'h00};
     int bits = header + 32 * words;
 
+    answered_address = -1;
     spi_cs_n = 1'b0;
     spi_mosi = head[31];
     #(SPI_HALF_PS);
@@ -691,6 +702,34 @@ module tb_top #(
     end
   endtask
 
+  // Loss of PLL lock
+  // LOCK is forced low and then high, each at the reset pin's offset from its
+  // edge, while every PLL output runs on. LOCK keeps the forced 1 after the
+  // release, because the model assigns it again only when it loses lock.
+  bit lock_pending = 1'b0;
+  longint relock_edge;
+  event released;
+
+  always @(posedge reset_n) if ($time > 0) -> released;
+
+  task automatic drop_lock(longint ref_edge, longint relock);
+`ifndef TB_NETLIST
+    wait_until(ref_edge * REF_PS + RESET_OFFSET_PS);
+    force dut.u_clocks.u_pll.LOCK = 1'b0;
+    $display("PLL lock dropped at edge %0d", ref_edge);
+    wait_until(relock * REF_PS + RESET_OFFSET_PS);
+    relock_edge = relock;
+    lock_pending = 1'b1;
+    force dut.u_clocks.u_pll.LOCK = 1'b1;
+    release dut.u_clocks.u_pll.LOCK;
+    #1;
+    if (dut.pll_locked !== 1'b1)
+      fail($sformatf("PLL LOCK reads %b after its release at edge %0d", dut.pll_locked, relock));
+    $display("PLL lock back at edge %0d", relock);
+    -> released;
+`endif
+  endtask
+
   task automatic pulse_pps(longint ref_edge);
     wait_until(ref_edge * REF_PS + PPS_OFFSET_PS);
     pps = 1'b1;
@@ -704,6 +743,10 @@ module tb_top #(
       automatic longint restart_edge = events[index].a;
       if (events[index].code == 13) begin
         fork watch_link_clocks(ref_edge, restart_edge); join_none
+        continue;
+      end
+      if (events[index].code == 16) begin
+        fork drop_lock(ref_edge, restart_edge); join_none
         continue;
       end
       if (events[index].code != 3 && events[index].code != 6)
@@ -734,6 +777,18 @@ module tb_top #(
       if ($time % REF_PS != 0) begin
         fail($sformatf("grid cycle 0 starts %0d ps after reference edge %0d", $time % REF_PS,
                        origin_edge));
+      end else if (lock_pending) begin
+        // The same count of edges from LOCK rising as from reset_n rising at the first origin
+        if (origin_edge - relock_edge == grid_origin - first_reset_edge - PULSE_PS / REF_PS) begin
+          passed++;
+          $display("grid origin at edge %0d, %0d edges after the PLL relocked, as after reset_n",
+                   origin_edge, origin_edge - relock_edge);
+        end else begin
+          fail($sformatf("grid origin at edge %0d, %0d edges after the PLL relocked, %0d after reset_n",
+                         origin_edge, origin_edge - relock_edge,
+                         grid_origin - first_reset_edge - PULSE_PS / REF_PS));
+        end
+        lock_pending = 1'b0;
       end else if (origins == 0 || board_reset_pending) begin
         if (origins == 0)
           first_reset_edge = board_reset_edge;
@@ -773,9 +828,12 @@ module tb_top #(
   // Input delays against their tap counters
 `ifndef TB_NETLIST
   // Every DELAYF must step with its counter in the deskew controller, and 10 us after a
-  // board reset ends every DELAYF and every counter must be back at tap 64.
+  // board reset or a loss of PLL lock ends every DELAYF and every counter must be back
+  // at tap 64.
   localparam longint TAP_CHECK_PS = 10000000;
   int taps_at_nominal = 0;
+  string release_cause;
+  longint release_edge;
 
   for (genvar link = 0; link < 2; link++) begin : tap_check
     for (genvar pair = 0; pair < 9; pair++) begin : pair_check
@@ -790,28 +848,107 @@ module tb_top #(
           reported = 1'b1;
         end
 
-      always @(posedge reset_n) if ($time > 0) begin
+      always @(released) begin
         #(TAP_CHECK_PS);
         if (dut.g_rx[link].u_rx.g_pair[pair].u_delay.steps == 64 && dut.g_rx[link].u_rx.u_deskew.taps[pair] == 7'd64)
           taps_at_nominal++;
         else
-          $display("link %0d pair %0d after the board reset: DELAYF at tap %0d, its counter at %0d",
-                   link, pair, dut.g_rx[link].u_rx.g_pair[pair].u_delay.steps,
+          $display("link %0d pair %0d after the %s: DELAYF at tap %0d, its counter at %0d",
+                   link, pair, release_cause, dut.g_rx[link].u_rx.g_pair[pair].u_delay.steps,
                    dut.g_rx[link].u_rx.u_deskew.taps[pair]);
       end
     end
   end
 
-  always @(posedge reset_n) if ($time > 0) begin
+  always @(released) begin
+    release_cause = lock_pending ? "loss of PLL lock" : "board reset";
+    release_edge = lock_pending ? relock_edge : board_reset_edge;
     #(TAP_CHECK_PS + 1);
     if (taps_at_nominal == 18)
-      $display("board reset at edge %0d: every DELAYF and tap counter at 64", board_reset_edge);
+      $display("%s at edge %0d: every DELAYF and tap counter at 64", release_cause, release_edge);
     else
-      fail($sformatf("board reset at edge %0d: %0d of 18 DELAYFs and tap counters at 64",
-                     board_reset_edge, taps_at_nominal));
+      fail($sformatf("%s at edge %0d: %0d of 18 DELAYFs and tap counters at 64",
+                     release_cause, release_edge, taps_at_nominal));
     taps_at_nominal = 0;
   end
 `endif
+
+  // Frame-pair tap reads during tracking probes
+  // A read of DESKEW_TAP[l][8] or DESKEW_STATUS[l] is counted as inside a probe
+  // when the mirror word it returns was formed while a probe had the frame pair
+  // away from its tracked centre. The word is followed from its register in
+  // adc_clk through the mirror in ctl_clk to the read, each sampled on the
+  // falling edge before the rising edge that takes it. Only the word that the
+  // master shifts out counts, since the slave also fetches the word after it.
+  // With +probe_trace=N every such read is listed, and fewer than N inside a
+  // probe on either link fail. Reads inside bursts are not counted.
+  int probe_reads_wanted = 0;
+  int frame_reads [2] = '{0, 0};
+  int probe_reads [2] = '{0, 0};
+
+`ifndef TB_NETLIST
+  for (genvar link = 0; link < 2; link++) begin : probe_watch
+    bit shown_away;
+    bit word_away;
+    bit mirror_away;
+    int shown_tap;
+    int word_tap;
+    int mirror_tap;
+
+    always @(negedge dut.g_rx[link].u_rx.adc_clk) begin
+      if (dut.g_rx[link].u_rx.u_deskew.tap_rst !== 1'b0) begin
+        shown_away = 1'b0;
+        word_away = 1'b0;
+      end else begin
+        if (dut.g_rx[link].u_rx.u_deskew.mirror_ack_adc == dut.g_rx[link].u_rx.u_deskew.mirror_toggle
+            && dut.g_rx[link].u_rx.u_deskew.mirror_pair == 4'd8) begin
+          word_away = shown_away;
+          word_tap = shown_tap;
+        end
+        shown_away = dut.g_rx[link].u_rx.u_deskew.probe_mask
+                     && dut.g_rx[link].u_rx.u_deskew.taps[8] != dut.g_rx[link].u_rx.u_deskew.frame_centre;
+        shown_tap = int'(dut.g_rx[link].u_rx.u_deskew.taps[8]);
+      end
+    end
+
+    always @(negedge dut.ctl_clk) begin
+      if (dut.ctl_rst !== 1'b0) begin
+        mirror_away = 1'b0;
+      end else begin
+        if (dut.g_rx[link].u_rx.u_deskew.mirror_toggle_ctl != dut.g_rx[link].u_rx.u_deskew.mirror_ack
+            && dut.g_rx[link].u_rx.u_deskew.mirror_word[25:22] == 4'd8) begin
+          mirror_away = word_away;
+          mirror_tap = word_tap;
+        end
+        if (probe_reads_wanted > 0 && dut.u_regs.spi_read === 1'b1 && int'(dut.spi_rd_addr) == answered_address
+            && (dut.spi_rd_addr == 16'h002A + 16'(link) || dut.spi_rd_addr == 16'h0068 + 16'(16 * link))) begin
+          answered_address = -1;
+          frame_reads[link]++;
+          if (mirror_away)
+            probe_reads[link]++;
+          $display("frame tap read %04h at edge %0d: %s", dut.spi_rd_addr, $time / REF_PS,
+                   mirror_away ? $sformatf("inside a probe, pair at tap %0d, centre %0d shown",
+                                           mirror_tap, dut.g_rx[link].u_rx.u_deskew.mirror_tap[8])
+                               : "outside a probe");
+        end
+      end
+    end
+  end
+`endif
+
+  function automatic void check_probe_reads();
+    if (probe_reads_wanted == 0)
+      return;
+    for (int link = 0; link < 2; link++) begin
+      $display("link %0d: %0d frame tap reads, %0d inside a probe", link, frame_reads[link],
+               probe_reads[link]);
+      if (probe_reads[link] >= probe_reads_wanted)
+        passed++;
+      else
+        fail($sformatf("link %0d: %0d frame tap reads inside a probe, at least %0d wanted", link,
+                       probe_reads[link], probe_reads_wanted));
+    end
+  endfunction
 
   // Link receivers
   // Each pair is sampled a quarter bit after every edge of the forwarded
@@ -1092,6 +1229,7 @@ module tb_top #(
       $display("FAIL the grid restarted %0d times, expected %0d", restarts, restart_edges.size());
       failed++;
     end
+    check_probe_reads();
     if (samples_past_file != 0)
       $display("note: %0d ADC samples past the end of adc.hex were sent as zero", samples_past_file);
     report_rates();
@@ -1110,6 +1248,13 @@ module tb_top #(
     if ($value$plusargs("adc_drift_samples=%d", drift_samples)) begin
     end
     if ($value$plusargs("max_failures=%d", max_failures)) begin
+    end
+    if ($value$plusargs("probe_trace=%d", probe_reads_wanted)) begin
+`ifdef TB_NETLIST
+      $fatal(1, "+probe_trace looks into the deskew controller, which the netlist build does not keep");
+`endif
+      if (probe_reads_wanted < 1)
+        $fatal(1, "+probe_trace needs at least 1");
     end
     if (drift_samples < 1)
       $fatal(1, "+adc_drift_samples must be at least 1");
