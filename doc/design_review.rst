@@ -758,3 +758,49 @@ and then run.
        corrected.
      - case ``ecc_schedule_halves``
      - passes at ``SAMPLES`` 16 and 64
+
+Loss of PLL lock and the frame tap during a probe
+-------------------------------------------------
+
+The specification's reset section and the deskew read-back were worked
+through against the cases at the pins, asking what a case would see if the
+logic were wrong.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-46
+     - A loss of PLL lock is specified to reset every domain as the board
+       reset does, but no case dropped LOCK. A loss that left the taps or
+       registers as they were, or restarted the grid on another reference
+       edge and so moved the latency, passed every case.
+     - medium
+     - LOCK enters the control reset synchronizer beside ``reset_n``, and the
+       specification states that the grid restarts as many edges after LOCK
+       rises as after ``reset_n``. The testbench drops the PLL model's LOCK
+       and the model starts a new epoch at the relock.
+     - case ``pll_lock_loss`` (LOCK low for 40 edges in mid-traffic with both
+       links joined, the origin 514 edges after LOCK rises, registers and
+       taps at their reset values, both epochs matched);
+       ``make fourstate-long`` (links trained and joined again after each
+       loss of lock)
+     - passes at ``SAMPLES`` 16 and 64; a copy with LOCK kept out of the
+       reset fails at the first packet after the drop
+   * - DR-47
+     - A read of the frame pair's tap during a tracking probe returned the
+       probe's tap, up to half the eye from the centre, so the reads in the
+       deskew cases passed only because they missed the probes.
+     - low
+     - ``DESKEW_TAP[l][8]`` and ``DESKEW_STATUS`` bits 30 to 24 show the
+       tracked centre while a probe has the pair away.
+     - case ``deskew_probe_read`` (40 reads a link over three probe periods,
+       ``+probe_trace=1`` requiring a read of each link inside a probe)
+     - passes at ``SAMPLES`` 16 and 64 with three reads a link inside a
+       probe; a copy that shows the probe's tap fails on those six reads

@@ -197,14 +197,16 @@ Each item stays here until a run shows it fixed.
    at unit level only. Pattern training has no fixed length, and the model
    polls its result after a measured window. It models a clock stop during a
    training only inside the data sweep, and a link soft reset during a
-   training runs at unit level only. A loss of PLL lock, which resets the taps
-   as the board reset does, is not run at any level. The model does not place
-   the tracking probes, and the frame pair's tap reads as its tracked centre
-   while a probe has it away, so those reads no longer depend on the probes.
-   An offset written while its link trains,
-   override cleared on a link that joined by it, and an override join of a
-   link whose data drifts are not modelled, and the outcome of the first is
-   taken from the RTL only.
+   training runs at unit level only. A loss of PLL lock runs at the pins
+   with the PLL clocks running (`pll_lock_loss`); with the clocks stopped it
+   runs only in the four-state runs, which check that values are known, not
+   that they are right. The model does not place the tracking probes. The
+   frame pair's tap reads as its tracked centre during a probe, which
+   `deskew_probe_read` shows on three reads of each link at both sizes, and
+   the testbench does not follow reads inside SPI bursts. An offset written
+   while its link trains, override cleared on a link that joined by it, and
+   an override join of a link whose data drifts are not modelled, and the
+   outcome of the first is taken from the RTL only.
 9. **Budget lines over:** counting each CCU2C as two LUT4, the receive links
    with deskew and the coarse delay take 6,600 LUT4 against the plan's 2,600
    (the deskew controller alone is 1,556 LUT4 a link without its carry
@@ -247,11 +249,13 @@ Each item stays here until a run shows it fixed.
 12. **The four-state run in CI leaves out the ADC links.** `make fourstate`
     keeps both ADC links held and untrained, so its packets carry zero
     samples, and it does not run the ADC link soft resets, a stopped ADC
-    clock or a board reset in data traffic. Those run in
-    `make fourstate-long` (in `make full`), which would add about four and a
-    half minutes to CI. Neither run makes two resets at once, a PPS relock or
-    an error injection. Icarus 12 cannot elaborate the design, so `.ci/run`
-    stops if the Icarus on the path is older than 13.
+    clock, a loss of PLL lock with the clocks running or a board reset in
+    data traffic. Those run in `make fourstate-long` (in `make full`), which
+    also trains and joins both links again after each loss of lock and would
+    add over ten minutes to CI (20 min 34 s on a busy machine at commit
+    07a46e9). Neither run makes two resets at once, a PPS relock or an error
+    injection. Icarus 12 cannot elaborate the design, so `.ci/run` stops if
+    the Icarus on the path is older than 13.
 13. **I/O timing budgets rest on assumed figures** for the ADCs, the board,
     the SPI master and the oscillator, marked in the I/O timing budgets
     document.
