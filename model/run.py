@@ -109,7 +109,7 @@ from pathlib import Path
 
 import numpy as np
 
-from model import dsp, geometry, packets, schedule, stimulus, timing
+from model import counters, dsp, geometry, packets, schedule, stimulus, timing
 from model.timebase import Timebase
 
 REGISTERS = {
@@ -119,6 +119,8 @@ REGISTERS = {
     "SECONDS": 0x0040, "TICKS": 0x0041, "PPS_PERIOD": 0x0042, "PPS_WINDOW": 0x0043,
     "PPS_RELOCK": 0x0044, "PPS_COUNTS": 0x0045,
     "ECC_COUNTS": 0x0050, "ECC_LAST": 0x0051, "ECC_INJECT": 0x0052,
+    "COUNT_BLOCKS": 0x0034, "COUNT_PERIOD": 0x0035, "COUNT_FIRST": 0x0036, "COUNT_RECORD": 0x0037,
+    "COUNT_DISCARD": 0x0038,
 }
 for _element in range(16):
     REGISTERS[f"DELAY[{_element}]"] = 0x0010 + _element
@@ -145,6 +147,8 @@ SPI_WRITE, SPI_READ, PPS_PULSE, ADC_STOP, ADC_START, BOARD_RESET, ADC_DELAY, END
 SPI_CUT, CUT_PACKET, GRID_RESTART = 8, 12, 13
 # Bursts: address, start offset and the words (a read gives each word with its mask)
 SPI_BURST_WRITE, SPI_BURST_READ = 14, 15
+# irq_n pin check: a is 1 where the pin must be driven low, b the offset in ns from the edge
+IRQ_PIN = 16
 
 # SOFT_RESET bits
 SOFT_RESET_BITS = {"datapath": 1 << 0, "adc0": 1 << 1, "adc1": 1 << 2, "control": 1 << 5,
@@ -184,8 +188,8 @@ def datapath_side(address, write=False):
     table = 0x1000 <= address <= 0x13FF or 0x2000 <= address <= 0x20FF
     if write:
         return table or address in (0x0030, 0x0031, 0x0032, 0x0040, 0x0052)
-    return table or 0x0022 <= address <= 0x0027 or address in (0x0033, 0x0040, 0x0041, 0x0045,
-                                                               0x0050, 0x0051)
+    return table or counters.is_counter(address) or 0x0022 <= address <= 0x0027 \
+        or address in (0x0033, 0x0040, 0x0041, 0x0045, 0x0050, 0x0051)
 
 
 def register(name):
@@ -253,6 +257,18 @@ class Case:
         self.bridge_log = []
         self.refused_reads = []
         self.read_refused = False
+        # Router counters: the state kept through datapath resets, COUNT_BLOCKS writes as
+        # (arrival window in cycles, value), and the reads whose words the counters give.
+        # IRQ_STATUS bit 7 and irq_n follow the closes, the clears and IRQ_ENABLE, in ns.
+        self.counter_kept = counters.Kept()
+        self.count_blocks = counters.LONGEST
+        self.count_blocks_start = counters.LONGEST
+        self.count_blocks_writes = []
+        self.counter_reads = []
+        self.irq_reads = []
+        self.irq_clears = []
+        self.irq_enables = []
+        self.irq_sets_before = []
         self.setup_leads(lead_changes)
         if carry is not None:
             self.events = []
@@ -265,6 +281,11 @@ class Case:
             self.read_refused = carry["read_refused"]
             self.spi_end_ns = carry["spi_end_ns"]
             self.irq_enable = carry["irq_enable"]
+            self.counter_kept = carry["counter_kept"]
+            self.count_blocks = self.count_blocks_start = carry["count_blocks"]
+            self.irq_clears = list(carry["irq_clears"])
+            self.irq_enables = list(carry["irq_enables"])
+            self.irq_sets_before = list(carry["irq_sets"])
             self.gain = carry["gain"]
             if self.gain != dsp.RESET_GAIN:
                 self.gains.append((0, self.gain))
@@ -275,6 +296,7 @@ class Case:
             # Shadow writes that waited through this reset land in the cleared shadow.
             for address, value in self.waiting_entries:
                 self.shadow_entry(address, value)
+        self.irq_clears_carried = len(self.irq_clears)
         self.carried_delays = list(self.delay_changes)
 
     # time conversion
@@ -400,9 +422,10 @@ class Case:
         self.spi_end_ns = start + timing.spi_duration_ns(read=code == SPI_READ)
         return window
 
-    def burst(self, code, address, words, at=None, earliest=None, phase=0):
+    def burst(self, code, address, words, at=None, earliest=None, phase=0, check=None):
         """Place a burst of `words` (write values, or read (value, mask) pairs) and return the
-        arrival (write) or sample (read) window of each word in cycles."""
+        arrival (write) or sample (read) window of each word in cycles. An unplaced burst
+        moves on by an edge while check(start) finds a problem, and a placed one fails."""
         name = NAMES.get(address, hex(address))
         if not words or address + len(words) > 0x10000:
             raise CaseError(f"a burst at {name} holds 1 to {0x10000 - address} words")
@@ -423,7 +446,14 @@ class Case:
                            self.bridge_free_ns() + timing.BRIDGE_MARGIN_NS
                            - (timing.spi_read_take_ns(ready_ns) - ready_ns))
             edge = -(-(ready_ns - timing.SPI_START_NS - phase) // timing.REF_PERIOD_NS)
-        start = timing.edge_ns(edge) + timing.SPI_START_NS + phase
+        while True:
+            start = timing.edge_ns(edge) + timing.SPI_START_NS + phase
+            problem = None if check is None else check(start)
+            if problem is None:
+                break
+            if at is not None:
+                raise CaseError(f"the burst at {name} at edge {edge}: {problem}")
+            edge += 1
 
         windows = []
         for word in range(len(words)):
@@ -576,6 +606,244 @@ class Case:
     def read(self, name, expect, mask=0xFFFFFFFF, **placement):
         return self.spi(SPI_READ, register(name), expect & mask, mask, **placement)
 
+    # router counters
+    def last_arrival_ns(self):
+        """Arrival of the write placed last, a one-word write."""
+        edge, _, _, _, phase = self.events[-1]
+        return timing.spi_write_arrival_ns(timing.edge_ns(edge) + timing.SPI_START_NS + phase)
+
+    def count_blocks_at(self, cycle):
+        """The datapath copy of COUNT_BLOCKS in grid cycle `cycle`, where a period begins."""
+        value = self.count_blocks_start
+        for (low, high), written in self.count_blocks_writes:
+            if low - 2 <= cycle <= high + 2:
+                raise CaseError(f"the COUNT_BLOCKS write of {written} reaches the datapath in grid "
+                                f"cycles {low} to {high}, which holds the start of a period in "
+                                f"cycle {cycle}")
+            if high < cycle:
+                value = written
+        return value
+
+    def counter_epoch(self, end_cycle, reset=None, counts=None):
+        switches = [(change["block"], change["id"]) for change in self.changes]
+        try:
+            return counters.Epoch(self.samples, self.counter_kept, switches, self.count_blocks_at,
+                                  end_cycle, reset, counts)
+        except counters.CounterError as error:
+            raise CaseError(str(error)) from None
+
+    def reset_window(self):
+        """Grid cycles in which the counters' copy of dp_rst may first be high, or None."""
+        if self.datapath_reset is None:
+            return None
+        arrival = self.datapath_reset["arrival"]
+        return self.cycle_floor(arrival), self.cycle_ceil(arrival + timing.DP_RESET_COUNTERS_NS)
+
+    def counter_window(self, start, word):
+        """Grid cycles in which word `word` of a read starting at `start` ns may be taken from
+        the counters: after the control domain takes it, and before its time-out, with the
+        wait behind an update."""
+        take = timing.spi_read_take_ns(start, word)
+        return (self.cycle_floor(take - timing.CTL_PERIOD_NS),
+                self.cycle_ceil(take + timing.BRIDGE_READ_TIMEOUT_NS) + counters.READ_WAIT_CYCLES)
+
+    def counter_check(self, address, words):
+        """A check for burst placement that keeps every counter word clear of a close."""
+        def check(start):
+            windows = [self.counter_window(start, word) for word in words]
+            epoch = self.counter_epoch(max(high for _, high in windows))
+            for word, (low, high) in zip(words, windows):
+                closes = epoch.closes_in(low, high)
+                if closes:
+                    return (f"word {word} ({address + word:#06x}) is taken in grid cycles {low} to "
+                            f"{high}, which holds the close in cycle {closes[0]}")
+            return None
+        return check
+
+    def note_counter_words(self, address, words, masks):
+        index = len(self.events) - 1
+        edge, _, _, phase, _ = self.events[index]
+        start = timing.edge_ns(edge) + timing.SPI_START_NS + phase
+        for word in words:
+            self.counter_reads.append({"index": index, "word": word, "address": address + word,
+                                       "mask": masks[word], "refused": self.refused[word],
+                                       "window": self.counter_window(start, word)})
+
+    def set_read_word(self, index, word, value, mask):
+        event = self.events[index]
+        if event[1] == SPI_BURST_READ:
+            words = list(event[4])
+            words[word] = (value & mask, mask)
+            self.events[index] = event[:4] + (tuple(words),)
+        else:
+            self.events[index] = event[:3] + (value & mask, mask)
+
+    def irq_set_ns(self, epoch):
+        """Times at which closes set IRQ_STATUS bit 7, in ns, the grids before this one first."""
+        origin = timing.edge_ns(self.origin)
+        return self.irq_sets_before + [origin + timing.DP_PERIOD_NS * cycle
+                                       for cycle in epoch.irq_cycles()]
+
+    def read_irq_closed(self, placement):
+        """IRQ_STATUS bit 7, which the model knows from the closes and the clears."""
+        if self.control_reset_cycle is not None:
+            raise NotImplementedError("IRQ_STATUS bit 7 after a control soft reset is not modelled")
+        self.read("IRQ_STATUS", 0, counters.IRQ_BIT, **placement)
+        edge = self.events[-1][0]
+        low, high = timing.spi_read_window(timing.edge_ns(edge) + timing.SPI_START_NS)
+        self.irq_reads.append((len(self.events) - 1, low, high))
+
+    def entry_bursts(self):
+        """The entries that exist, one burst a link, or one burst when they meet."""
+        words = 2 * schedule.slots(self.samples)
+        if words == 2 * counters.LINK_ENTRIES:
+            return [(counters.ENTRY_BASE, 2 * words)]
+        return [(counters.ENTRY_BASE + 2 * counters.LINK_ENTRIES * link, words) for link in (0, 1)]
+
+    def count_wait(self, placement):
+        """Poll IRQ_STATUS once the next close has set bit 7, then clear the bit."""
+        ready = timing.edge_ns(self.origin) + timing.SPI_START_NS if self.spi_end_ns is None \
+            else self.spi_end_ns + timing.SPI_GAP_NS
+        if "at" in placement:
+            ready = max(ready, timing.edge_ns(placement["at"]) + timing.SPI_START_NS)
+        horizon = self.cycle_ceil(ready) + 2 * (counters.LONGEST + 1) * self.block_cycles
+        later = [moment for moment in self.irq_set_ns(self.counter_epoch(horizon)) if moment >= ready]
+        if not later:
+            raise CaseError(f"no counter period closes after {ready} ns")
+        opens = timing.spi_read_window(0)[0]
+        earliest = -(-(later[0] + counters.IRQ_MARGIN_NS - opens - timing.SPI_START_NS)
+                     // timing.REF_PERIOD_NS)
+        self.read_irq_closed({"earliest": earliest})
+        self.step_write("IRQ_STATUS", counters.IRQ_BIT, {})
+
+    def count_set(self, placement):
+        """Read the record, the entries, COUNT_PERIOD again and BRIDGE_STATUS. Return the
+        period numbers at both ends, or None when a read was refused."""
+        first = len(self.counter_reads)
+        self.step_burst_read(counters.RECORD_BASE, counters.RECORD_WORDS, None, 0xFFFFFFFF,
+                             placement)
+        refused = any(self.refused[:counters.RECORD_WORDS])
+        for address, count in self.entry_bursts():
+            self.step_burst_read(address, count, None, 0xFFFFFFFF, {})
+            refused |= any(self.refused[:count])
+        self.step_burst_read(counters.RECORD_BASE, 1, None, 0xFFFFFFFF, {})
+        refused |= self.refused[0]
+        self.step_read("BRIDGE_STATUS", None, 0xFFFFFFFF, {})
+        if refused:
+            return None
+        ends = (self.counter_reads[first]["window"][1], self.counter_reads[-1]["window"][1])
+        return [self.counter_epoch(cycle).state(cycle).record.period for cycle in ends]
+
+    def step_count_read(self, options, placement):
+        """One closed period read as the interface's read protocol gives it, again while the
+        period number moves under it or a read is refused."""
+        if not isinstance(options, dict) or set(options) - {"wait"}:
+            raise CaseError(f"a count_read step takes {{\"wait\": true}} or {{}}, not {options}")
+        wait = bool(options.get("wait", False))
+        for _ in range(counters.READ_ATTEMPTS):
+            if wait:
+                self.count_wait(placement)
+                placement = {}
+            periods = self.count_set(placement)
+            placement = {}
+            if periods is None:
+                self.notes.append("counter read refused, BRIDGE_STATUS bit 1 cleared and the set "
+                                  "read again")
+                self.step_write("BRIDGE_STATUS", 2, {})
+                wait = False
+            elif periods[0] != periods[1]:
+                self.notes.append(f"counter read moved from period {periods[0]} to {periods[1]}, "
+                                  f"read again after the next close")
+                self.step_write("IRQ_STATUS", counters.IRQ_BIT, {})
+                wait = True
+            else:
+                self.notes.append(f"counter read of period {periods[0]} ends at "
+                                  f"{self.spi_end_ns} ns")
+                return
+        raise CaseError(f"no counter read holds together in {counters.READ_ATTEMPTS} attempts")
+
+    def round_counts(self, result, block):
+        """Power and clipped samples of each data packet that round `block` fetches, by entry."""
+        if block >= self.blocks:
+            return None
+        active = [change for change in self.changes if change["block"] <= block]
+        plan = active[-1]["schedule"] if active else schedule.empty(self.samples)
+        found = {}
+        for link in (0, 1):
+            for slot, entry in enumerate(plan[link][:schedule.slots(self.samples)]):
+                lost = any(item.get("link") == link and item["slot"] == slot
+                           and block >= item["block"] for item in self.injections)
+                if entry is None or lost:
+                    continue
+                beam, subband = entry
+                iq = result["y"][block, :, beam, subband]
+                power = int(np.sum(iq * iq)) // self.samples
+                found[counters.LINK_ENTRIES * link + slot] = (
+                    power, int(np.sum(result["sat"][block, :, beam, subband])))
+        return found
+
+    def fill_counter_reads(self, epoch):
+        for read in self.counter_reads:
+            if read["refused"]:
+                continue
+            low, high = read["window"]
+            closes = epoch.closes_in(low, high)
+            if closes:
+                raise CaseError(f"the counter read of {read['address']:#06x} at edge "
+                                f"{self.events[read['index']][0]} is taken in grid cycles {low} to "
+                                f"{high}, which holds the close in cycle {closes[0]}")
+            try:
+                value = epoch.state(high).word(read["address"], self.samples)
+            except counters.CounterError as error:
+                raise CaseError(str(error)) from None
+            self.set_read_word(read["index"], read["word"], value, read["mask"])
+
+    def fill_irq_reads(self, sets, clears):
+        for index, low, high in self.irq_reads:
+            bit = irq_bit(sets, clears, low, high,
+                          f"the IRQ_STATUS read at edge {self.events[index][0]}")
+            self.set_read_word(index, 0, counters.IRQ_BIT if bit else 0, counters.IRQ_BIT)
+
+    def irq_pin_checks(self, own, sets, clears, enables):
+        """irq_n checks around every set and clear of bit 7 while IRQ_ENABLE holds bit 7 alone:
+        the pin follows IRQ_STATUS one ctl_clk cycle later."""
+        if self.control_reset_cycle is not None and (own or self.irq_reads):
+            raise NotImplementedError("IRQ_STATUS bit 7 after a control soft reset is not modelled")
+        end = timing.edge_ns(self.end_edge) - timing.REF_PERIOD_NS
+        changes = [(moment, True) for moment in own if moment < end]
+        changes += [(moment, False) for moment in clears[self.irq_clears_carried:] if moment < end]
+        checks = []
+        for moment, rising in sorted(changes):
+            nearby = [value for value in sets + clears + [arrival for arrival, _ in enables]
+                      if value != moment and abs(value - moment) <= counters.IRQ_MARGIN_NS]
+            if nearby:
+                raise CaseError(f"IRQ_STATUS bit 7 changes at {moment} ns and again at "
+                                f"{nearby[0]} ns")
+            enabled = [value for arrival, value in enables if arrival < moment]
+            if not enabled or enabled[-1] != counters.IRQ_BIT:
+                continue
+            before = irq_state(sets, clears, moment - 1)
+            if before == rising:
+                continue
+            pin = moment + timing.CTL_PERIOD_NS
+            for offset, asserted in ((-timing.CTL_PERIOD_NS // 2, not rising),
+                                     (timing.CTL_PERIOD_NS // 2, rising)):
+                at = pin + offset
+                checks.append((at // timing.REF_PERIOD_NS, IRQ_PIN, int(asserted),
+                               at % timing.REF_PERIOD_NS, 0))
+        self.events += checks
+        if checks:
+            self.notes.append(f"irq_n checked around {len(checks) // 2} changes of IRQ_STATUS "
+                              f"bit 7")
+
+    def counter_carry(self):
+        """What the counters and IRQ_STATUS bit 7 keep through this grid's datapath reset."""
+        reset = self.reset_window()
+        epoch = self.counter_epoch(reset[1] + 1, reset)
+        return {"counter_kept": epoch.end, "count_blocks": self.count_blocks,
+                "irq_clears": self.irq_clears, "irq_enables": self.irq_enables,
+                "irq_sets": self.irq_set_ns(epoch)}
+
     # timebase
     def timebase(self, edge=1):
         """Timebase with every write so far at the early (0) or late (1) end of its window."""
@@ -623,7 +891,7 @@ class Case:
             placement["phase"] = int(step["phase_ns"])
         if "after_reset_ns" in step:
             if "at" in step or "phase_ns" in step or not {"write", "read", "burst_write",
-                                                          "burst_read"} & set(step):
+                                                          "burst_read", "count_read"} & set(step):
                 raise CaseError("after_reset_ns places a read or write on its own, without at or "
                                 "phase_ns")
             if self.bridge_open_ns is None:
@@ -644,6 +912,8 @@ class Case:
         elif "burst_read" in step:
             self.step_burst_read(step["burst_read"], step.get("count"), step.get("expect"),
                                  step.get("mask", 0xFFFFFFFF), placement)
+        elif "count_read" in step:
+            self.step_count_read(step["count_read"], placement)
         elif "write" in step:
             self.step_write(step["write"], int(step["value"]), placement)
         elif "read" in step:
@@ -673,7 +943,7 @@ class Case:
     def needs_links(step):
         # A reset or a cut write is followed at once by its own check, so it waits for the links.
         if "at" in step or "block" in step or "deskew" in step or "soft_reset" in step \
-                or "spi_cut" in step:
+                or "spi_cut" in step or "count_read" in step:
             return True
         address = register(step.get("read", step.get("write", 0)))
         if TAP_BASE <= address < TAP_BASE + 32:
@@ -714,7 +984,16 @@ class Case:
         elif name in PLAIN_WRITES:
             self.write(name, value, **placement)
             if name == "IRQ_ENABLE":
-                self.irq_enable = value & 0x3F
+                self.irq_enable = value & 0xFF
+                self.irq_enables.append((self.last_arrival_ns(), value & 0xFF))
+            elif name == "IRQ_STATUS" and value & counters.IRQ_BIT:
+                self.irq_clears.append(self.last_arrival_ns())
+        elif name == "COUNT_BLOCKS":
+            window = self.write(name, value, **placement)
+            # A write of 0 is ignored, and only bits 10 to 0 are kept.
+            if value & 0x7FF:
+                self.count_blocks = value & 0x7FF
+                self.count_blocks_writes.append((window, self.count_blocks))
         elif name == "DESKEW_CONTROL":
             self.step_deskew_control(value, placement)
         elif TAP_BASE <= register(name) < TAP_BASE + 32:
@@ -764,8 +1043,8 @@ class Case:
             real, imag = self.shadow_weights[divmod(address - WEIGHT_BASE, 64)]
             return (int(real) & 0xFFFF) << 16 | (int(imag) & 0xFFFF), 0xFFFFFFFF
         values = {"ID": (ID_VALUE, 0xFFFFFFFF), "BUILD": (self.samples, 0xFF),
-                  "GAIN": (self.gain, 0x3FF), "IRQ_ENABLE": (self.irq_enable, 0x3F),
-                  "BRIDGE_STATUS": (0, 0xFFFFFFFF)}
+                  "GAIN": (self.gain, 0x3FF), "IRQ_ENABLE": (self.irq_enable, 0xFF),
+                  "BRIDGE_STATUS": (0, 0xFFFFFFFF), "COUNT_BLOCKS": (self.count_blocks, 0x7FF)}
         values.update({key: (self.registers[key], 0xFFFFFFFF) for key in RESET_PPS})
         if name.startswith("DELAY["):
             return int(self.delays[address - 0x10]), 0xFF
@@ -784,16 +1063,24 @@ class Case:
             raise CaseError(f"a burst read of {name} has {len(masks)} masks for {count} words")
         words = []
         unknown = []
+        # Counter words are filled in once the packets are known.
+        tallied = [] if expect is not None else \
+            [word for word in range(count) if counters.is_counter(address + word)]
         for word in range(count):
             if expect is not None:
                 words.append((int(expect[word]), masks[word]))
+                continue
+            if word in tallied:
+                words.append((0, masks[word]))
                 continue
             known = self.known_value(address + word)
             if known is None:
                 unknown.append(word)
                 known = (0, 0)
             words.append(known)
-        self.burst(SPI_READ, address, words, **placement)
+        check = self.counter_check(address, tallied) if tallied else None
+        self.burst(SPI_READ, address, words, check=check, **placement)
+        self.note_counter_words(address, tallied, masks)
         for word in unknown:
             if not self.refused[word]:
                 raise CaseError(f"the model does not know the value of {address + word:#06x} in "
@@ -1030,14 +1317,20 @@ class Case:
         elif name in ("LOST_SLOTS[0]", "LOST_SLOTS[1]", "ECC_COUNTS", "ECC_LAST"):
             self.read_counts(name, placement)
         elif name == "IRQ_ENABLE":
-            self.read(name, self.irq_enable, 0x3F, **placement)
+            self.read(name, self.irq_enable, 0xFF, **placement)
+        elif name == "COUNT_BLOCKS":
+            self.read(name, self.count_blocks, 0x7FF, **placement)
         elif isinstance(name, str) and name.startswith("0x") and \
                 schedule.SCHEDULE_BASE <= register(name) < schedule.SCHEDULE_BASE + 2 * schedule.TABLE_SLOTS:
             link, slot = divmod(register(name) - schedule.SCHEDULE_BASE, schedule.TABLE_SLOTS)
             entry = self.shadow_schedule[link][slot] if slot < len(self.shadow_schedule[link]) else None
             self.read(register(name), schedule.entry_word(entry), 0x7FF, **placement)
+        elif name == "IRQ_STATUS" and mask == counters.IRQ_BIT:
+            self.read_irq_closed(placement)
         elif name == "IRQ_STATUS":
             self.read_irq_status(placement)
+        elif counters.is_counter(register(name)):
+            self.step_burst_read(register(name), 1, None, mask, placement)
         elif name == "BRIDGE_STATUS":
             self.read(name, 0, **placement)
         elif name.startswith("DESKEW_STATUS["):
@@ -2062,6 +2355,10 @@ class Case:
         end_cycle = (self.block_cycles * self.blocks + timing.MARKER_LATENCY_MAX + 16
                      + 128 * (2 * self.samples + 1) + timing.END_MARGIN)
         self.end_edge = timing.grid_edge(end_cycle, self.origin)
+        if self.datapath_reset is None and self.cut_edge is None and self.spi_end_ns is not None \
+                and self.spi_end_ns > timing.edge_ns(self.end_edge):
+            raise CaseError(f"the SPI steps run until {self.spi_end_ns} ns, past the end of the "
+                            f"case at edge {self.end_edge}: give more blocks")
         self.check_timebase(end_cycle)
 
     def check_timebase(self, end_cycle):
@@ -2185,6 +2482,47 @@ class Case:
         return [(edge, PPS_PULSE, 0, 0, 0) for edge in self.pps_edges if edge <= self.end_edge]
 
 
+def irq_state(sets, clears, moment):
+    """IRQ_STATUS bit 7 at `moment` ns: a set in the cycle of a clear wins."""
+    cleared = max([clear for clear in clears if clear <= moment], default=None)
+    return any(value <= moment and (cleared is None or value >= cleared) for value in sets)
+
+
+def irq_bit(sets, clears, low, high, what):
+    """IRQ_STATUS bit 7 as a read taken between `low` and `high` ns sees it."""
+    for moment in sorted(sets + clears):
+        if low - counters.IRQ_MARGIN_NS <= moment <= high + counters.IRQ_MARGIN_NS:
+            raise CaseError(f"{what} meets a change of IRQ_STATUS bit 7 at {moment} ns")
+    return irq_state(sets, clears, low)
+
+
+def counter_pass(grids):
+    """Counter words, IRQ_STATUS bit 7 reads and irq_n checks of the grids between two board
+    resets, given as (case, channelized result or None) in time order."""
+    kept = grids[0][0].counter_kept
+    sets, clears, enables, epochs = [], [], [], []
+    for case, result in grids:
+        # The state kept through a datapath reset, now with the counts
+        case.counter_kept = kept
+        end = timing.DP_PER_EDGE * (case.end_edge - case.origin)
+        counts = (lambda block, case=case, result=result: case.round_counts(result, block)) \
+            if result is not None else (lambda block: None)
+        epoch = case.counter_epoch(end, case.reset_window(), counts)
+        own = case.irq_set_ns(epoch)[len(case.irq_sets_before):]
+        epochs.append((case, epoch, own))
+        sets += own
+        clears += [moment for moment in case.irq_clears if moment not in clears]
+        enables += [item for item in case.irq_enables if item not in enables]
+        kept = epoch.end
+        for first, length, what in epoch.periods:
+            case.notes.append(f"counter period from round {first}"
+                              + (f", {length} blocks" if length else "") + f": {what}")
+    for case, epoch, own in epochs:
+        case.fill_counter_reads(epoch)
+        case.fill_irq_reads(sets, clears)
+        case.irq_pin_checks(own, sets, clears, enables)
+
+
 def write_outputs(case, adc, streams, outdir):
     outdir.mkdir(parents=True, exist_ok=True)
 
@@ -2268,8 +2606,7 @@ def board_epochs(spec, samples):
                               f"lags {epoch.lag}"
                            + (f", last slot {epoch.last_slot} before the next reset"
                               if cut is not None else ""))
-    events = [event for epoch in epochs for event in epoch.events]
-    events += [(moment, ADC_DELAY, link, value, 0) for moment, link, value in delays]
+    events = [(moment, ADC_DELAY, link, value, 0) for moment, link, value in delays]
     events += [(moment, PAIR_LEAD, link, pair, lead) for moment, link, pair, lead in leads]
     return epochs, events
 
@@ -2280,8 +2617,12 @@ def generate_epochs(spec, samples, outdir):
     adc = last.adc_samples()
     streams = [[], []]
     for epoch in epochs:
-        for link, stream in enumerate(epoch.expected_packets(epoch.channelize(adc))):
+        # A board reset clears the counters, so each grid stands alone.
+        result = epoch.channelize(adc)
+        counter_pass([(epoch, result)])
+        for link, stream in enumerate(epoch.expected_packets(result)):
             streams[link] += stream
+    events = [event for epoch in epochs for event in epoch.events] + events
     case = epochs[0]
     case.events, case.end_edge, case.pps_edges = events, last.end_edge, []
     case.blocks = last.blocks
@@ -2318,6 +2659,7 @@ def generate_soft_epochs(spec, samples, outdir):
                      "results": before.results, "lead_changes": before.lead_changes,
                      "holds": [run for run in before.holds if run["join"] is None],
                      "bridge_log": before.bridge_log}
+            carry.update(before.counter_carry())
             carry.update(before.bridge_carry(cut["arrival"]))
             epoch = Case(dict(spec, config=steps, events=[], **keys), samples, origin=cut["origin"],
                          carry=carry)
@@ -2325,6 +2667,9 @@ def generate_soft_epochs(spec, samples, outdir):
         epochs.append(epoch)
 
     adc = epochs[-1].adc_samples()
+    results = [None if epoch.datapath_reset is not None and epoch.datapath_reset["early"]
+               else epoch.channelize(adc) for epoch in epochs]
+    counter_pass(list(zip(epochs, results)))
     streams = [[], []]
     first = epochs[0]
     for number, epoch in enumerate(epochs):
@@ -2339,7 +2684,7 @@ def generate_soft_epochs(spec, samples, outdir):
             if not overtaken:
                 first.events.append((cut["edge"], GRID_RESTART, cut["origin"], 0, 0))
             continue
-        epoch_streams = epoch.expected_packets(epoch.channelize(adc))
+        epoch_streams = epoch.expected_packets(results[number])
         if cut is not None:
             slots = schedule.slots(epoch.samples)
             for link in (0, 1):
@@ -2366,6 +2711,7 @@ def generate(case_path, outdir, samples=None):
     case.configure()
     adc = case.adc_samples()
     result = case.channelize(adc)
+    counter_pass([(case, result)])
     streams = case.expected_packets(result)
     write_outputs(case, adc, streams, Path(outdir))
     return case, streams
@@ -2381,7 +2727,7 @@ def main(argv=None):
     started = time.monotonic()
     try:
         case, streams = generate(args.case, args.outdir, args.samples)
-    except (CaseError, NotImplementedError) as error:
+    except (CaseError, NotImplementedError, counters.CounterError) as error:
         print(f"{args.case}: {error}", file=sys.stderr)
         return 1
     for note in case.notes:

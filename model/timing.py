@@ -42,6 +42,9 @@ ADC_SOFT_REJOIN_NS = (72300, 73400)
 # quiet 37.5 to 77.5 ns after it, measured on the RTL at three write times
 # against the packet words that were still sent.
 DP_RESET_PIN_STOP_NS = (35, 80)
+# The counters take dp_rst through a register of their own, so their copy is high
+# by this long after the arrival at the latest.
+DP_RESET_COUNTERS_NS = 100
 # The datapath is held for 200 ctl_clk cycles, and dp_rst falls one request
 # register and two release flops later.
 DP_RESET_RELEASE_NS = 4060

@@ -32,6 +32,8 @@ module tb_top #(
   logic spi_mosi = 1'b0;
   wire spi_miso;
   wire irq_n;
+  // The board's pull-up on the open-drain interrupt
+  pullup (irq_n);
   logic [1:0] adc_dclk = '0;
   logic [1:0] adc_frame = '0;
   logic [7:0] adc_data [2] = '{8'h00, 8'h00};
@@ -317,6 +319,8 @@ module tb_top #(
           restart_edges.push_back(item.a);
         end
         3, 6, 9, 14, 15: ;
+        16: if (fields < 4 || item.a > 1 || item.b * 1000 >= REF_PS)
+          $fatal(1, "events.txt line %0d needs a level and an offset under one reference period", number);
         10: if (fields < 4 || item.a > 1 || item.b > 1)
           $fatal(1, "events.txt line %0d needs a link and 1 or 0", number);
         11: if (fields < 5 || item.a > 1 || item.b > 8)
@@ -698,12 +702,28 @@ module tb_top #(
     pps = 1'b0;
   endtask
 
+  // irq_n is open drain, so only a low level counts as asserted
+  task automatic check_irq(longint moment, bit asserted);
+    wait_until(moment);
+    if ((irq_n === 1'b0) == asserted)
+      passed++;
+    else
+      fail($sformatf("irq_n %s at %0d ps, expected %s", irq_n === 1'b0 ? "asserted" : "released",
+                     moment, asserted ? "asserted" : "released"));
+  endtask
+
   task automatic run_pins();
     foreach (events[index]) begin
       automatic longint ref_edge = events[index].ref_edge;
       automatic longint restart_edge = events[index].a;
+      automatic longint irq_moment = ref_edge * REF_PS + events[index].b * 1000;
+      automatic bit irq_asserted = events[index].a == 1;
       if (events[index].code == 13) begin
         fork watch_link_clocks(ref_edge, restart_edge); join_none
+        continue;
+      end
+      if (events[index].code == 16) begin
+        fork check_irq(irq_moment, irq_asserted); join_none
         continue;
       end
       if (events[index].code != 3 && events[index].code != 6)
@@ -760,6 +780,12 @@ module tb_top #(
       board_reset_pending = 1'b0;
     end
   end
+
+  // irq_n edges, for measuring the interrupt path
+  always @(irq_n)
+    if (reset_released && origin_ps >= 0)
+      $display("irq_n %s at %0d ps, grid cycle %0d", irq_n === 1'b0 ? "asserted" : "released",
+               $time, ($time - origin_ps) / DP_PS);
 
   // Transmit divider slips
 `ifndef TB_NETLIST
