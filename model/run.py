@@ -716,6 +716,19 @@ class Case:
         self.read_irq_closed({"earliest": earliest})
         self.step_write("IRQ_STATUS", counters.IRQ_BIT, {})
 
+    def edge_before_close(self, lead):
+        """Edge at which a read starts `lead` ns before the next close that it can meet."""
+        ready = timing.edge_ns(self.origin) + timing.SPI_START_NS if self.spi_end_ns is None \
+            else self.spi_end_ns + timing.SPI_GAP_NS
+        horizon = self.cycle_ceil(ready) + 2 * (counters.LONGEST + 1) * self.block_cycles
+        origin = timing.edge_ns(self.origin)
+        closes = [origin + timing.DP_PERIOD_NS * close
+                  for close, _ in self.counter_epoch(horizon).closes]
+        later = [moment for moment in closes if moment - lead >= ready]
+        if not later:
+            raise CaseError(f"no counter period closes {lead} ns or more after {ready} ns")
+        return (later[0] - lead - timing.SPI_START_NS) // timing.REF_PERIOD_NS
+
     def count_set(self, placement):
         """Read the record, the entries, COUNT_PERIOD again and BRIDGE_STATUS. Return the
         period numbers at both ends, or None when a read was refused."""
@@ -737,9 +750,15 @@ class Case:
     def step_count_read(self, options, placement):
         """One closed period read as the interface's read protocol gives it, again while the
         period number moves under it or a read is refused."""
-        if not isinstance(options, dict) or set(options) - {"wait"}:
-            raise CaseError(f"a count_read step takes {{\"wait\": true}} or {{}}, not {options}")
+        if not isinstance(options, dict) or set(options) - {"wait", "before_close_ns"} \
+                or len(options) > 1:
+            raise CaseError(f"a count_read step takes {{}}, {{\"wait\": true}} or "
+                            f"{{\"before_close_ns\": t}}, not {options}")
         wait = bool(options.get("wait", False))
+        if "before_close_ns" in options:
+            if placement:
+                raise CaseError("a count_read step with before_close_ns has no other placement")
+            placement = {"earliest": self.edge_before_close(int(options["before_close_ns"]))}
         for _ in range(counters.READ_ATTEMPTS):
             if wait:
                 self.count_wait(placement)
