@@ -120,9 +120,13 @@ Event codes:
      - SPI burst read, each word checked with its own mask
      - ``a`` address, ``b`` start offset in ns (0 to 39), then an expected
        word and its mask each
+   * - 16
+     - ``irq_n`` check: asserted (driven low) for ``a`` = 1, released for
+       ``a`` = 0, ``b`` ns after the edge
+     - ``a``, ``b`` offset in ns (0 to 39)
 
 The testbench fails on any packet that differs from the model's, on a missing
-packet, on an alignment or CRC error, on a failed SPI read check, when
+packet, on an alignment or CRC error, on a failed SPI read or ``irq_n`` check, when
 ``grid_origin`` differs from what it measures, when the grid restarts on
 another edge than code 13 gives or without a code 13, and when a link clock
 pin stands still inside a code 13 window. It passes when every expected
@@ -657,6 +661,88 @@ after a switch) must leave the bridge open. With the wait taken out the run
 fails with 5 strobes before the tables are cleared, and the register file
 before this change fails with 22 errors.
 
+
+Router counters
+---------------
+
+The model keeps the router counters in ``model/counters.py``. It sums every
+data packet that the fetch reads into its entry, places the periods by read
+round with the switches, the ``COUNT_BLOCKS`` copy and the datapath resets of
+the case, and closes each one in cycle ``C(b)``. What a read of the record or
+of an entry returns then follows from the cycle in which the counters take
+it. That cycle is not known exactly at the pins, so we bound it: after the
+control domain takes the fetch (``spi_read_take_ns``) and before its time-out,
+320 ns later, plus the two cycles that an update can hold an entry read. A
+word whose bound holds a close could read either period. An unplaced read is
+moved on by an edge until no word meets a close, and a placed one is refused,
+so every counter word is compared on all 32 bits.
+
+A ``COUNT_BLOCKS`` write reaches the datapath copy somewhere in the write's
+usual arrival window (``REG_LATENCY_MAX``), and the model refuses a case in
+which a period would begin inside that window. A datapath reset discards by
+the counters' own copy of ``dp_rst``, which is high no later than
+``DP_RESET_COUNTERS_NS`` (100 ns) after the ``SOFT_RESET`` write's arrival,
+and the model refuses a reset whose window holds the start of a round or a
+close.
+
+Config steps for the counters:
+
+* ``{"write": "COUNT_BLOCKS", "value": n}`` and ``{"read": "COUNT_BLOCKS"}``,
+  which reads the control register and so the written value at once.
+* ``{"read": "COUNT_PERIOD"}`` or any other counter register or entry, and
+  ``{"burst_read": "0x3000", "count": n}``, each word as the counters give it.
+* ``{"read": "IRQ_STATUS", "mask": 128}``, bit 7 alone, set from cycle
+  ``C(b) + E`` rounded up to a ``ctl_clk`` edge and cleared by a write of 1
+  to bit 7.
+* ``{"count_read": {}}``, one closed period read as the interface's read
+  protocol gives it: the record burst, the entry bursts, ``COUNT_PERIOD``
+  again and ``BRIDGE_STATUS``. When a word was refused, the reader clears
+  ``BRIDGE_STATUS`` bit 1 and reads the set again. When the period number
+  moved, it clears ``IRQ_STATUS`` bit 7, waits for the next close, polls
+  ``IRQ_STATUS`` until bit 7 is set, clears it and reads the set again. The
+  model knows each outcome in advance, so the testbench simply runs the
+  transactions that the protocol leads to, and every word of every attempt
+  is checked. ``{"count_read": {"wait": true}}`` first waits for the next
+  close in the same way, and ``{"count_read": {"before_close_ns": t}}``
+  starts the set ``t`` ns before the next close, so that the close falls
+  inside it.
+
+Where ``IRQ_ENABLE`` holds bit 7 alone, the model also checks ``irq_n`` at
+every set and clear of bit 7 (event code 16). The pin follows ``IRQ_STATUS``
+one ``ctl_clk`` cycle later, so each change is checked 10 ns before and 10 ns
+after that edge. The testbench pulls ``irq_n`` up, as the board does, and
+logs every edge of it with its grid cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it shows
+   * - ``counters_full``
+     - every slot of both links in use at the shortest period of 6 blocks,
+       five whole periods read after ``IRQ_STATUS`` bit 7, tones at known
+       power in known slices, and after ``GAIN`` 1023 every sample of the
+       tone slices clipped, some at full scale (I = Q = -2048)
+   * - ``counters_switch``
+     - a PPS-timed switch one block after a period closes, with the read of
+       that period running across it; the read passes its check, every packet
+       matches, and the next record gives one discarded block and bit 16
+   * - ``counters_swap``
+     - a read that starts 60 us before a close, so ``COUNT_PERIOD`` moves
+       under it, and the reread after the next close
+   * - ``counters_length``
+     - ``COUNT_BLOCKS`` lowered from 8 to 6 and raised to 11 in the middle of
+       a period, with lengths 8, 8, 6, 6 and 11 in the records, and a write
+       of 0 ignored
+   * - ``counters_reset``
+     - a datapath reset near the end of a period, a read whose first words
+       are refused, the reread of the kept period, and the first record of
+       the new grid with the discarded blocks and bit 17
+   * - ``counters_events``
+     - a read before the first close (all zero), a slot lost to a double error
+       in its read-schedule word (no counts from its lost packets, zero in the
+       first round of a period), and an output-link reset whose muted packets
+       are counted
 
 Table maintenance
 -----------------

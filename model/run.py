@@ -71,6 +71,14 @@ Config steps:
   consecutive words, with ``expect`` (a list) and ``mask`` (one value or a
   list) where the model does not know the words. Every word is checked with
   its mask, and the slave also fetches the word after the last one.
+* ``{"write": "COUNT_BLOCKS", "value": n}``. Reads of ``COUNT_BLOCKS``, of the
+  counter record and entries (single or burst) and of ``IRQ_STATUS`` with mask
+  128 (bit 7) are known from the counters, and each counter word is kept clear
+  of a close.
+* ``{"count_read": {}}``, one closed period read by the interface's read
+  protocol, again after a refusal or a move of the period number;
+  ``{"count_read": {"wait": true}}`` first waits for the next close, and
+  ``{"count_read": {"before_close_ns": t}}`` starts ``t`` ns before it.
 * ``{"write": "BRIDGE_STATUS", "value": v}`` clears bits, and a read of
   ``BRIDGE_STATUS`` is known. A datapath read that the bridge refuses
   (its time-out passes while the datapath is in reset or clearing its
