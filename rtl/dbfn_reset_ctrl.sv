@@ -32,6 +32,7 @@ module dbfn_reset_ctrl #(
   output logic       ctl_transfer_rst,
   output logic       spi_rst,
   output logic       dp_rst,
+  output logic       dp_rst_all,
   output logic [1:0] adc_rst,
   output logic [1:0] link_request,
   output logic       link_pair,
@@ -146,8 +147,10 @@ module dbfn_reset_ctrl #(
     end
   end
 
-  // Per-domain release
+  // Per-domain release. dp_rst_all is the board reset and lock loss alone in
+  // dp_clk, for the router counters' registers that a datapath reset keeps.
   dbfn_ctl_reset_sync u_dp_sync    (.clk(dp_clk),    .rst_in(dp_request),      .rst(dp_rst));
+  dbfn_ctl_reset_sync u_dp_all     (.clk(dp_clk),    .rst_in(ctl_rst),         .rst(dp_rst_all));
   dbfn_ctl_reset_sync u_adc0_sync  (.clk(adc0_clk),  .rst_in(adc_request[0]),  .rst(adc_rst[0]));
   dbfn_ctl_reset_sync u_adc1_sync  (.clk(adc1_clk),  .rst_in(adc_request[1]),  .rst(adc_rst[1]));
 

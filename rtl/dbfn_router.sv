@@ -11,6 +11,7 @@ module dbfn_router #(
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               rst_all,
 
   // requantizer stream
   input  logic signed [11:0] in_re [4],
@@ -67,7 +68,11 @@ module dbfn_router #(
   output logic               smp_link,
   output logic [5:0]         smp_index,
   output logic [23:0]        smp_data,
-  output logic               smp_sat
+  output logic               smp_sat,
+
+  // counters
+  input  logic [10:0]        cfg_count_blocks,
+  output logic               count_closed
 );
 
   // injection decode
@@ -153,6 +158,8 @@ module dbfn_router #(
   logic [7:0] lookup_id;
   logic       tbl_evt_corr, tbl_evt_uncorr;
   logic [7:0] tbl_evt_entry;
+  logic [31:0] sched_rdata;
+  logic        sched_rvalid;
 
   dbfn_router_sched #(.SAMPLES(SAMPLES), .BANK_SLOTS(BANK_SLOTS)) u_sched (
     .clk              (clk),
@@ -161,8 +168,8 @@ module dbfn_router #(
     .tbl_re           (tbl_re),
     .tbl_addr         (tbl_addr),
     .tbl_wdata        (tbl_wdata),
-    .tbl_rdata        (tbl_rdata),
-    .tbl_rvalid       (tbl_rvalid),
+    .tbl_rdata        (sched_rdata),
+    .tbl_rvalid       (sched_rvalid),
     .shadow_ready     (shadow_ready),
     .tbl_drop         (tbl_drop),
     .inj_we           (inj_schedule),
@@ -291,6 +298,37 @@ module dbfn_router #(
     .smp_data        (smp_data),
     .smp_sat         (smp_sat)
   );
+
+  // per-entry counters
+  logic [31:0] count_rdata;
+  logic        count_rvalid;
+
+  dbfn_router_counters #(.SAMPLES(SAMPLES)) u_counters (
+    .clk              (clk),
+    .rst              (rst),
+    .rst_all          (rst_all),
+    .cfg_count_blocks (cfg_count_blocks),
+    .read_switched    (read_switched),
+    .rec_start        (rec_start),
+    .rec_valid        (rec_valid),
+    .rec_slot         (rec_slot),
+    .rec_sched_id     (rec_sched_id),
+    .rec_seq          (rec_seq),
+    .smp_valid        (smp_valid),
+    .smp_link         (smp_link),
+    .smp_index        (smp_index),
+    .smp_data         (smp_data),
+    .smp_sat          (smp_sat),
+    .tbl_re           (tbl_re),
+    .tbl_addr         (tbl_addr),
+    .cnt_rdata        (count_rdata),
+    .cnt_rvalid       (count_rvalid),
+    .closed           (count_closed)
+  );
+
+  // Each side answers its own addresses only and holds zero otherwise.
+  assign tbl_rdata  = sched_rdata | count_rdata;
+  assign tbl_rvalid = sched_rvalid || count_rvalid;
 
   // error events: the table scrubber pulses, the map scrubber waits its turn
   assign map_evt_ready = !(tbl_evt_corr || tbl_evt_uncorr);

@@ -58,7 +58,12 @@ module dbfn_top #(
   logic       ctl_transfer_rst;
   /* verilator lint_on SYNCASYNCNET */
   logic       spi_rst;
+  // The router counters take a copy of the datapath reset on a clock edge, so
+  // it is used both ways too.
+  /* verilator lint_off SYNCASYNCNET */
   logic       dp_rst;
+  /* verilator lint_on SYNCASYNCNET */
+  logic       dp_rst_all;
   logic [1:0] adc_rst;
   logic [1:0] link_request;
   logic       link_pair;
@@ -82,6 +87,7 @@ module dbfn_top #(
     .ctl_transfer_rst (ctl_transfer_rst),
     .spi_rst      (spi_rst),
     .dp_rst       (dp_rst),
+    .dp_rst_all   (dp_rst_all),
     .adc_rst      (adc_rst),
     .link_request (link_request),
     .link_pair    (link_pair),
@@ -189,11 +195,7 @@ module dbfn_top #(
 
   // Per-slice counters of the router
   logic        count_closed;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [10:0] cfg_count_blocks;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign count_closed = 1'b0;
 
   dbfn_regs #(.SAMPLES(SAMPLES)) u_regs (
     .ctl_clk            (ctl_clk),
@@ -637,6 +639,7 @@ module dbfn_top #(
   dbfn_router #(.SAMPLES(SAMPLES)) u_router (
     .clk             (dp_clk),
     .rst             (dp_rst),
+    .rst_all         (dp_rst_all),
     .in_re           (rq_re),
     .in_im           (rq_im),
     .in_sat          (rq_sat),
@@ -682,7 +685,9 @@ module dbfn_top #(
     .smp_link        (smp_link),
     .smp_index       (smp_index),
     .smp_data        (smp_data),
-    .smp_sat         (smp_sat)
+    .smp_sat         (smp_sat),
+    .cfg_count_blocks (cfg_count_blocks),
+    .count_closed    (count_closed)
   );
 
   logic [15:0] tx_word  [2];

@@ -20,6 +20,7 @@ module ooc_control #(
 
   output logic        ctl_rst,
   output logic        dp_rst,
+  output logic        dp_rst_all,
   output logic [1:0]  adc_rst,
   output logic [1:0]  link_request,
   output logic        link_pair,
@@ -103,6 +104,7 @@ module ooc_control #(
     .ctl_transfer_rst (ctl_transfer_rst),
     .spi_rst      (spi_rst),
     .dp_rst       (dp_rst),
+    .dp_rst_all   (dp_rst_all),
     .adc_rst      (adc_rst),
     .link_request (link_request),
     .link_pair    (link_pair),

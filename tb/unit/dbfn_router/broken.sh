@@ -9,14 +9,15 @@ mkdir -p "$build"
 python3 "$here/gen_vectors.py" main 16 "$build/case" > /dev/null
 
 files="dbfn_secded_pkg.sv dbfn_crc32_pkg.sv dbfn_router_bank.sv dbfn_router_writer.sv
- dbfn_router_sched.sv dbfn_router_fetch.sv dbfn_router.sv dbfn_framer.sv"
+ dbfn_router_sched.sv dbfn_router_fetch.sv dbfn_carry_chain.sv dbfn_router_counters.sv dbfn_router.sv
+ dbfn_framer.sv"
 
 # name, file, sed expression, expected message
 plant() {
   name=$1 file=$2 expression=$3 message=$4
   copy="$build/$name"
   mkdir -p "$copy/rtl"
-  rtl="$root/tb/primitives/DP16KD.v"
+  rtl="$root/tb/primitives/DP16KD.v $root/tb/primitives/CCU2C.v"
   for each in $files; do
     cp "$root/rtl/$each" "$copy/rtl/$each"
     rtl="$rtl $copy/rtl/$each"

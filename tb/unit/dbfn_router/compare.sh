@@ -8,10 +8,12 @@ build=${BUILD:-$root/build/router/compare}
 rm -rf "$build"
 mkdir -p "$build/ref/rtl"
 
+# A file that the other commit lacks is left out on its side.
 files="dbfn_secded_pkg.sv dbfn_crc32_pkg.sv dbfn_router_bank.sv dbfn_router_writer.sv
- dbfn_router_sched.sv dbfn_router_fetch.sv dbfn_router.sv dbfn_framer.sv"
+ dbfn_router_sched.sv dbfn_router_fetch.sv dbfn_carry_chain.sv dbfn_router_counters.sv dbfn_router.sv
+ dbfn_framer.sv"
 for file in $files; do
-  git -C "$root" show "$ref:rtl/$file" > "$build/ref/rtl/$file"
+  git -C "$root" show "$ref:rtl/$file" > "$build/ref/rtl/$file" 2> /dev/null || rm -f "$build/ref/rtl/$file"
 done
 
 run() {
@@ -20,8 +22,10 @@ run() {
   mkdir -p "$out"
   python3 "$here/gen_vectors.py" "$scenario" "$samples" "$out" > /dev/null
   obj="$build/$side/obj_${samples}_${slots}"
-  rtl="$root/tb/primitives/DP16KD.v"
-  for file in $files; do rtl="$rtl $rtl_dir/$file"; done
+  rtl="$root/tb/primitives/DP16KD.v $root/tb/primitives/CCU2C.v"
+  for file in $files; do
+    if [ -f "$rtl_dir/$file" ]; then rtl="$rtl $rtl_dir/$file"; fi
+  done
   [ -x "$obj/Vtb_dbfn_router" ] || verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint \
     -Wno-style -O2 -j 2 -GSAMPLES="$samples" -GBANK_SLOTS="$slots" --top-module tb_dbfn_router \
     --Mdir "$obj" $rtl "$here/tb_dbfn_router.sv" > "$out.build.log"

@@ -9,6 +9,7 @@ module tb_dbfn_router;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic rst_all = 1'b1;
 
   always #5 clk = ~clk;
 
@@ -23,6 +24,7 @@ module tb_dbfn_router;
   logic [15:0]        tbl_addr;
   logic [31:0]        tbl_wdata, inj_word;
   logic [7:0]         commit_id;
+  logic [10:0]        cfg_count_blocks = 11'd4;
 
   // router outputs
   logic [31:0] tbl_rdata;
@@ -43,6 +45,7 @@ module tb_dbfn_router;
   logic        smp_valid, smp_link, smp_sat;
   logic [5:0]  smp_index;
   logic [23:0] smp_data;
+  logic        count_closed;
   logic [15:0] tx_word [2];
   logic        tx_valid [2], tx_slot_start [2];
 
@@ -375,7 +378,10 @@ module tb_dbfn_router;
     inj_we = 0; inj_word = '0; commit_req = 0; commit_id = '0;
 
     repeat (5) @(posedge clk);
-    @(negedge clk) rst = 1'b0;
+    @(negedge clk) begin
+      rst     = 1'b0;
+      rst_all = 1'b0;
+    end
 
     // the line for cycle n is set after the edge that ends cycle n - 1
     for (longint n = 0; n < cycles; n++) begin
