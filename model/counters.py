@@ -5,8 +5,12 @@ import copy
 from model import timing
 
 # Design constants of the counter pipeline, measured on the RTL
+# D as intended, measured on the RTL at both sizes: COUNT_PERIOD steps in C(b).
 D = 11  # last sample of a packet read to its update written, in dp_clk cycles
-E = 8  # close to IRQ_STATUS bit 7, in dp_clk cycles before rounding up to a ctl_clk edge
+# E is one cycle short of the intended 8: the close pulse, the stretcher's level
+# register, the level register, two synchronizer flops and IRQ_STATUS take 7, and
+# C(b) + 7 is always a ctl_clk edge since C(b) is odd.
+E = 7  # close to IRQ_STATUS bit 7, in dp_clk cycles before rounding up to a ctl_clk edge
 
 LONGEST = 2047
 LINK_ENTRIES = 128
