@@ -2,6 +2,8 @@
 
 import os
 
+import numpy as np
+
 import pytest
 
 from support import CASES, ROOT  # noqa: F401  (ROOT puts the model on the path)
@@ -251,3 +253,32 @@ def test_a_read_placed_across_a_close_is_refused(tmp_path):
     edge = (start - timing.SPI_START_NS) // timing.REF_PERIOD_NS
     with pytest.raises(run.CaseError, match="holds the close"):
         case.step_burst_read(counters.RECORD_BASE, 1, None, 0xFFFFFFFF, {"at": edge})
+
+
+def test_full_case_tones_and_clipping(tmp_path):
+    """At GAIN 40 the two tones' entries stand 8 dB apart, as their input levels do, and far
+    above every other entry. At GAIN 1023 every sample of both tone slices clips, and some
+    reach full scale."""
+    case = case_events("counters_full", 16, tmp_path)
+    result = case.channelize(case.adc_samples())
+    plan = case.changes[-1]["schedule"]
+    where = {entry: 128 * link + slot for link in (0, 1) for slot, entry in enumerate(plan[link])
+             if entry}
+    tones = (where[(3, 9)], where[(12, 40)])
+    start = case.changes[-1]["block"]
+    power = {}
+    for block in range(start, start + 6):
+        for entry, (value, clipped) in case.round_counts(result, block).items():
+            power[entry] = power.get(entry, 0) + value
+            assert clipped == 0
+    ratio = 10 * np.log10(power[tones[0]] / power[tones[1]])
+    assert 7.5 < ratio < 8.5
+    assert min(power[tone] for tone in tones) > 100 * max(value for entry, value in power.items()
+                                                          if entry not in tones)
+
+    loud = max(block for block, _ in case.gains)
+    clipped = {entry: clipped for block in range(loud, case.blocks)
+               for entry, (_, clipped) in case.round_counts(result, block).items() if clipped}
+    assert sorted(clipped) == sorted(tones)
+    assert result["sat"][loud:, :, 3, 9].all() and result["sat"][loud:, :, 12, 40].all()
+    assert np.all(result["y"][loud:, :, 3, 9] == -2048, axis=-1).any()
