@@ -4,12 +4,11 @@ import copy
 
 from model import timing
 
-# Design constants of the counter pipeline, measured on the RTL
-# D as intended, measured on the RTL at both sizes: COUNT_PERIOD steps in C(b).
+# Design constants of the counter pipeline, measured on the RTL. D is as intended,
+# and COUNT_PERIOD steps in C(b). E is one cycle short of the intended 8 (the close
+# pulse, two level registers, two synchronizer flops and IRQ_STATUS itself), and
+# C(b) + 7 is a ctl_clk edge, since C(b) is always odd.
 D = 11  # last sample of a packet read to its update written, in dp_clk cycles
-# E is one cycle short of the intended 8: the close pulse, the stretcher's level
-# register, the level register, two synchronizer flops and IRQ_STATUS take 7, and
-# C(b) + 7 is always a ctl_clk edge since C(b) is odd.
 E = 7  # close to IRQ_STATUS bit 7, in dp_clk cycles before rounding up to a ctl_clk edge
 
 LONGEST = 2047
@@ -78,20 +77,23 @@ def packet_counts(iq, saturated, samples):
 def entry_words(counts):
     """Words 0 and 1 of an entry from its power, clipped samples and data packets."""
     power, clipped, packets = counts
-    for value, bits, what in ((power, POWER_BITS, "power"), (clipped, CLIPPED_BITS, "clipped samples"),
-                              (packets, PACKET_BITS, "data packets")):
+    fields = ((power, POWER_BITS, "power"), (clipped, CLIPPED_BITS, "clipped samples"),
+              (packets, PACKET_BITS, "data packets"))
+    for value, bits, what in fields:
         if not 0 <= value < 1 << bits:
             raise CounterError(f"{what} {value} does not fit its {bits}-bit field")
     return power & 0xFFFFFFFF, power >> 32 | clipped << 4 | packets << 21
 
 
 class Record:
-    def __init__(self, period=0, first=0, blocks=0, ident=0, discarded=0, switch=False, reset=False):
+    def __init__(self, period=0, first=0, blocks=0, ident=0, discarded=0, switch=False,
+                 reset=False):
         self.period, self.first, self.blocks, self.ident = period, first, blocks, ident
         self.discarded, self.switch, self.reset = discarded, switch, reset
 
     def words(self):
-        return [self.period & 0xFFFF, self.first & 0xFFFFFF, self.blocks | (self.ident & 0xFF) << 16,
+        return [self.period & 0xFFFF, self.first & 0xFFFFFF,
+                self.blocks | (self.ident & 0xFF) << 16,
                 min(self.discarded, LONGEST) | int(self.switch) << 16 | int(self.reset) << 17]
 
     def __repr__(self):
@@ -171,7 +173,8 @@ class Epoch:
             switch = next((s for s, _ in self.switches if first < s <= last), None)
             if switch is not None:
                 begins = round_start(switch, self.samples)
-                if not self.before_reset(begins, f"the switch at round {switch}") or begins > end_cycle:
+                if not self.before_reset(begins, f"the switch at round {switch}") \
+                        or begins > end_cycle:
                     break
                 self.periods.append((first, length, f"discarded by the switch at round {switch}"))
                 kept.waiting.discarded += switch - first
@@ -194,7 +197,8 @@ class Epoch:
         if self.reset is not None:
             # Every round that has begun since the last close is discarded with the period.
             began = first
-            while self.before_reset(round_start(began, self.samples), f"the start of round {began}"):
+            while self.before_reset(round_start(began, self.samples),
+                                    f"the start of round {began}"):
                 began += 1
             kept.waiting.discarded += began - first
             kept.waiting.reset = True
