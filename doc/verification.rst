@@ -728,8 +728,8 @@ logs every edge of it with its grid cycle.
        that period running across it; the read passes its check, every packet
        matches, and the next record gives one discarded block and bit 16
    * - ``counters_swap``
-     - a read that starts 60 us before a close, so ``COUNT_PERIOD`` moves
-       under it, and the reread after the next close
+     - a read whose entry burst meets a close 10 us in, so ``COUNT_PERIOD``
+       moves under it, and the reread after the next close
    * - ``counters_length``
      - ``COUNT_BLOCKS`` lowered from 8 to 6 and raised to 11 in the middle of
        a period, with lengths 8, 8, 6, 6 and 11 in the records, and a write
@@ -784,9 +784,9 @@ failed two cycles early at every close.
      - 15,673 passed
      -
    * - ``counters_swap``
-     - 2,793 passed, 1 failed
+     - 2,792 passed, 2 failed
      - 10,792 passed, 2 failed (54 s)
-     - bit 17 of the first record, read once at 16 and twice at 64
+     - bit 17 of the first record, read twice
    * - ``counters_length``
      - 4,741 passed
      - 16,452 passed, 1 failed (87 s)
