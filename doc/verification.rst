@@ -785,7 +785,7 @@ failed two cycles early at every close.
      -
    * - ``counters_swap``
      - 2,792 passed, 2 failed
-     - 10,792 passed, 2 failed (54 s)
+     - 10,792 passed, 2 failed
      - bit 17 of the first record, read twice
    * - ``counters_length``
      - 4,741 passed
