@@ -758,7 +758,9 @@ At that commit the six cases match the model on every packet, on every
 interrupt check and on every counter word but one kind (``make tb
 TB_JOBS=3``, and ``python3 -m pytest -m full -k counters -n 3
 tests/test_top.py`` after ``make -f tb/top/top.mk tb-top-build
-TB_TOP_SAMPLES=64``). The first record after the board reset reads with bit
+TB_TOP_SAMPLES=64``). ``counters_swap`` was moved to the review's worked
+case at commit 9b3ea37 and run again there, on the same RTL, with the
+testbench binaries of those runs. The first record after the board reset reads with bit
 17 of ``COUNT_DISCARD`` set, where the specification has the record and the
 waiting discards cleared by the board reset (Resets, under Power and overflow
 counters). The RTL sets its reset flag from its own copy of ``dp_rst``, which
