@@ -708,7 +708,7 @@ Config steps for the counters:
   inside it.
 
 Where ``IRQ_ENABLE`` holds bit 7 alone, the model also checks ``irq_n`` at
-every set and clear of bit 7 (event code 16). The pin follows ``IRQ_STATUS``
+every set and clear of bit 7 (event code 17). The pin follows ``IRQ_STATUS``
 one ``ctl_clk`` cycle later, so each change is checked 10 ns before and 10 ns
 after that edge. The testbench pulls ``irq_n`` up, as the board does, and
 logs every edge of it with its grid cycle.

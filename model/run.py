@@ -156,7 +156,7 @@ SPI_CUT, CUT_PACKET, GRID_RESTART = 8, 12, 13
 # Bursts: address, start offset and the words (a read gives each word with its mask)
 SPI_BURST_WRITE, SPI_BURST_READ = 14, 15
 # irq_n pin check: a is 1 where the pin must be driven low, b the offset in ns from the edge
-IRQ_PIN = 16
+IRQ_PIN = 17
 
 # SOFT_RESET bits
 SOFT_RESET_BITS = {"datapath": 1 << 0, "adc0": 1 << 1, "adc1": 1 << 2, "control": 1 << 5,

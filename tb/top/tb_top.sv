@@ -319,7 +319,7 @@ module tb_top #(
           restart_edges.push_back(item.a);
         end
         3, 6, 9, 14, 15: ;
-        16: if (fields < 4 || item.a > 1 || item.b * 1000 >= REF_PS)
+        17: if (fields < 4 || item.a > 1 || item.b * 1000 >= REF_PS)
           $fatal(1, "events.txt line %0d needs a level and an offset under one reference period", number);
         10: if (fields < 4 || item.a > 1 || item.b > 1)
           $fatal(1, "events.txt line %0d needs a link and 1 or 0", number);
@@ -722,7 +722,7 @@ module tb_top #(
         fork watch_link_clocks(ref_edge, restart_edge); join_none
         continue;
       end
-      if (events[index].code == 16) begin
+      if (events[index].code == 17) begin
         fork check_irq(irq_moment, irq_asserted); join_none
         continue;
       end
