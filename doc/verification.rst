@@ -126,9 +126,13 @@ Event codes:
      - loss of PLL lock: LOCK of the PLL model is forced low 5 ns after this
        edge and high 5 ns after edge ``a``, with every PLL clock running
      - ``a``
+   * - 17
+     - ``irq_n`` check: asserted (driven low) for ``a`` = 1, released for
+       ``a`` = 0, ``b`` ns after the edge
+     - ``a``, ``b`` offset in ns (0 to 39)
 
 The testbench fails on any packet that differs from the model's, on a missing
-packet, on an alignment or CRC error, on a failed SPI read check, when
+packet, on an alignment or CRC error, on a failed SPI read or ``irq_n`` check, when
 ``grid_origin`` differs from what it measures, when the grid origin after a
 code 16 is not as many edges after LOCK rises as the first origin was after
 ``reset_n`` rose, when the grid restarts on another edge than code 13 gives or
@@ -753,6 +757,147 @@ after a switch) must leave the bridge open. With the wait taken out the run
 fails with 5 strobes before the tables are cleared, and the register file
 before this change fails with 22 errors.
 
+
+Router counters
+---------------
+
+The model keeps the router counters in ``model/counters.py``. It sums every
+data packet that the fetch reads into its entry, places the periods by read
+round with the switches, the ``COUNT_BLOCKS`` copy and the datapath resets of
+the case, and closes each one in cycle ``C(b)``. What a read of the record or
+of an entry returns then follows from the cycle in which the counters take
+it. That cycle is not known exactly at the pins, so we bound it: after the
+control domain takes the fetch (``spi_read_take_ns``) and before its time-out,
+320 ns later, plus the two cycles that an update can hold an entry read. A
+word whose bound holds a close could read either period. An unplaced read is
+moved on by an edge until no word meets a close, and a placed one is refused,
+so every counter word is compared on all 32 bits.
+
+A ``COUNT_BLOCKS`` write reaches the datapath copy somewhere in the write's
+usual arrival window (``REG_LATENCY_MAX``), and the model refuses a case in
+which a period would begin inside that window. A datapath reset discards by
+the counters' own copy of ``dp_rst``, which is high no later than
+``DP_RESET_COUNTERS_NS`` (100 ns) after the ``SOFT_RESET`` write's arrival,
+and the model refuses a reset whose window holds the start of a round or a
+close.
+
+Config steps for the counters:
+
+* ``{"write": "COUNT_BLOCKS", "value": n}`` and ``{"read": "COUNT_BLOCKS"}``,
+  which reads the control register and so the written value at once.
+* ``{"read": "COUNT_PERIOD"}`` or any other counter register or entry, and
+  ``{"burst_read": "0x3000", "count": n}``, each word as the counters give it.
+* ``{"read": "IRQ_STATUS", "mask": 128}``, bit 7 alone, set from cycle
+  ``C(b) + E`` rounded up to a ``ctl_clk`` edge and cleared by a write of 1
+  to bit 7.
+* ``{"count_read": {}}``, one closed period read as the interface's read
+  protocol gives it: the record burst, the entry bursts, ``COUNT_PERIOD``
+  again and ``BRIDGE_STATUS``. When a word was refused, the reader clears
+  ``BRIDGE_STATUS`` bit 1 and reads the set again. When the period number
+  moved, it clears ``IRQ_STATUS`` bit 7, waits for the next close, polls
+  ``IRQ_STATUS`` until bit 7 is set, clears it and reads the set again. The
+  model knows each outcome in advance, so the testbench simply runs the
+  transactions that the protocol leads to, and every word of every attempt
+  is checked. ``{"count_read": {"wait": true}}`` first waits for the next
+  close in the same way, and ``{"count_read": {"before_close_ns": t}}``
+  starts the set ``t`` ns before the next close, so that the close falls
+  inside it.
+
+Where ``IRQ_ENABLE`` holds bit 7 alone, the model also checks ``irq_n`` at
+every set and clear of bit 7 (event code 17). The pin follows ``IRQ_STATUS``
+one ``ctl_clk`` cycle later, so each change is checked 10 ns before and 10 ns
+after that edge. The testbench pulls ``irq_n`` up, as the board does, and
+logs every edge of it with its grid cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it shows
+   * - ``counters_full``
+     - every slot of both links in use at the shortest period of 6 blocks,
+       five whole periods read after ``IRQ_STATUS`` bit 7, tones at known
+       power in known slices, and after ``GAIN`` 1023 every sample of the
+       tone slices clipped, some at full scale (I = Q = -2048)
+   * - ``counters_switch``
+     - a PPS-timed switch one block after a period closes, with the read of
+       that period running across it; the read passes its check, every packet
+       matches, and the next record gives one discarded block and bit 16
+   * - ``counters_swap``
+     - a read whose entry burst meets a close 10 us in, so ``COUNT_PERIOD``
+       moves under it, and the reread after the next close
+   * - ``counters_length``
+     - ``COUNT_BLOCKS`` lowered from 8 to 6 and raised to 11 in the middle of
+       a period, with lengths 8, 8, 6, 6 and 11 in the records, and a write
+       of 0 ignored
+   * - ``counters_reset``
+     - a datapath reset near the end of a period, a read whose first words
+       are refused, the reread of the kept period, and the first record of
+       the new grid with the discarded blocks and bit 17
+   * - ``counters_events``
+     - a read before the first close (all zero), a slot lost to a double error
+       in its read-schedule word (no counts from its lost packets, zero in the
+       first round of a period), and an output-link reset whose muted packets
+       are counted
+
+We measured both design constants on the first counter RTL, merged at
+commit 261ac12, with a probe of ``closed``, ``COUNT_PERIOD`` and
+``IRQ_STATUS`` bit 7 beside the top-level testbench. ``COUNT_PERIOD`` steps
+in ``C(b)`` itself, so ``D`` is 11 as intended. Bit 7 is set in cycle
+``C(b) + 7``, one cycle short of the intended 8: the close pulse, the
+stretcher's level, the level register, two synchronizer flops and
+``IRQ_STATUS`` itself. ``C(b)`` is always odd, so ``C(b) + 7`` is a
+``ctl_clk`` edge and the model takes ``E`` as 7. ``irq_n`` falls one
+``ctl_clk`` cycle later, at every close of the six cases and at both sizes.
+
+At that commit the six cases match the model on every packet, on every
+interrupt check and on every counter word but one kind (``make tb
+TB_JOBS=3``, and ``python3 -m pytest -m full -k counters -n 3
+tests/test_top.py`` after ``make -f tb/top/top.mk tb-top-build
+TB_TOP_SAMPLES=64``). ``counters_swap`` was moved to the review's worked
+case at commit 9b3ea37 and run again there, on the same RTL, with the
+testbench binaries of those runs. The first record after the board reset reads with bit
+17 of ``COUNT_DISCARD`` set, where the specification has the record and the
+waiting discards cleared by the board reset (Resets, under Power and overflow
+counters). The RTL sets its reset flag from its own copy of ``dp_rst``, which
+the board reset holds for longer than the reset of every domain, so the model
+is kept as it is. Before the merge, with the counters absent, every packet
+of the six cases matched and every counter word, bit 7 read and ``irq_n``
+check that expects a close failed, and with ``E`` at 8 the ``irq_n`` checks
+failed two cycles early at every close.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``SAMPLES = 16``
+     - ``SAMPLES = 64``
+     - Failing words
+   * - ``counters_full``
+     - 3,265 passed, 1 failed
+     - 12,609 passed, 1 failed (56 s)
+     - bit 17 of the first record, which has the idle period from block 0
+   * - ``counters_switch``
+     - 3,961 passed
+     - 15,673 passed
+     -
+   * - ``counters_swap``
+     - 2,792 passed, 2 failed
+     - 10,792 passed, 2 failed
+     - bit 17 of the first record, read twice
+   * - ``counters_length``
+     - 4,741 passed
+     - 16,452 passed, 1 failed (87 s)
+     - bit 17 of the first record, which is read only at 64
+   * - ``counters_reset``
+     - 5,281 passed, 2 failed (29 s)
+     - 19,039 passed, 2 failed (94 s)
+     - bit 17 of the first record, in the read before the datapath reset
+       and in the reread after it
+   * - ``counters_events``
+     - 3,471 passed, 1 failed
+     - 11,951 passed, 1 failed (56 s)
+     - bit 17 of the first record after the switch
 
 Table maintenance
 -----------------
