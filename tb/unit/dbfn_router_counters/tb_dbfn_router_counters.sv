@@ -628,7 +628,7 @@ module tb_dbfn_router_counters;
       update = updates.pop_front();
       if (update.cut) continue;
       if (update.required ? update.seen != 2'b11 : (update.seen != 2'b00 && update.seen != 2'b11))
-        fail($sformatf("cycle %0d: update of bank %0d entry %0d written to RAMs %b, expected %s", update.cycle,
+        fail($sformatf("cycle %0d: update of bank %0d entry %0d written to RAMs %b, expected %0s", update.cycle,
                        update.address / 256, update.address % 256, update.seen,
                        update.required ? "both" : "both or none"));
     end
