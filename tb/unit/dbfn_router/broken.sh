@@ -29,7 +29,7 @@ plant() {
   fi
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -O2 -j 2 \
     -GSAMPLES=16 -GBANK_SLOTS=64 --top-module tb_dbfn_router --Mdir "$copy/obj" $rtl \
-    "$here/tb_dbfn_router.sv" > "$copy/build.log"
+    "$here/counter_check.sv" "$here/tb_dbfn_router.sv" > "$copy/build.log"
   "$copy/obj/Vtb_dbfn_router" +dir="$build/case" > "$copy/run.log" 2>&1 || true
   if grep -q "router: $message" "$copy/run.log"; then
     echo "$name: caught ($(grep -m1 "router: $message" "$copy/run.log" | sed 's/.*router: //'))"

@@ -17,7 +17,7 @@ run_case() {
   obj="$build/obj_${samples}_${slots}"
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -O2 -j 2 \
     -GSAMPLES="$samples" -GBANK_SLOTS="$slots" --top-module tb_dbfn_router \
-    --Mdir "$obj" $rtl "$here/tb_dbfn_router.sv" > "$build/$name.build.log"
+    --Mdir "$obj" $rtl "$here/counter_check.sv" "$here/tb_dbfn_router.sv" > "$build/$name.build.log"
   "$obj/Vtb_dbfn_router" +dir="$build/$name" > "$build/$name.log" || true
   grep -v '^-' "$build/$name.log"
   grep -q '^PASS' "$build/$name.log"

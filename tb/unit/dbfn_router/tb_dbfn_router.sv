@@ -24,7 +24,7 @@ module tb_dbfn_router;
   logic [15:0]        tbl_addr;
   logic [31:0]        tbl_wdata, inj_word;
   logic [7:0]         commit_id;
-  logic [10:0]        cfg_count_blocks = 11'd4;
+  logic [10:0]        cfg_count_blocks = SAMPLES == 16 ? 11'd2 : 11'd1;
 
   // router outputs
   logic [31:0] tbl_rdata;
@@ -50,6 +50,31 @@ module tb_dbfn_router;
   logic        tx_valid [2], tx_slot_start [2];
 
   dbfn_router #(.SAMPLES(SAMPLES), .BANK_SLOTS(BANK_SLOTS)) dut (.*);
+
+  int counter_errors = 0;
+
+  // Left out when the router's outputs are compared with a commit that has no
+  // counters.
+`ifndef NO_COUNTER_CHECK
+  counter_check #(.SAMPLES(SAMPLES)) u_counter_check (
+    .clk              (clk),
+    .rst              (rst),
+    .cfg_count_blocks (cfg_count_blocks),
+    .read_switched    (read_switched),
+    .rec_start        (rec_start),
+    .rec_valid        (rec_valid),
+    .rec_slot         (rec_slot),
+    .rec_sched_id     (rec_sched_id),
+    .rec_seq          (rec_seq),
+    .smp_valid        (smp_valid),
+    .smp_link         (smp_link),
+    .smp_index        (smp_index),
+    .smp_data         (smp_data),
+    .smp_sat          (smp_sat),
+    .closed           (count_closed),
+    .errors           (counter_errors)
+  );
+`endif
 
   for (genvar link = 0; link < 2; link++) begin : g_framer
     dbfn_framer #(.SAMPLES(SAMPLES), .LINK(link[0])) u_framer (
@@ -430,6 +455,10 @@ module tb_dbfn_router;
         fail("a planned meeting of requests did not happen");
     end
 
+`ifndef NO_COUNTER_CHECK
+    u_counter_check.finish_check(expected_packets > 2 * SLOTS);
+`endif
+    errors += counter_errors;
     if (errors == 0)
       $display("PASS: %0d packets a link, %0d lost, %0d switches", received[0],
                lost_count[0] + lost_count[1], switch_count);
