@@ -9,14 +9,15 @@ mkdir -p "$build"
 python3 "$here/gen_vectors.py" main 16 "$build/case" > /dev/null
 
 files="dbfn_secded_pkg.sv dbfn_crc32_pkg.sv dbfn_router_bank.sv dbfn_router_writer.sv
- dbfn_router_sched.sv dbfn_router_fetch.sv dbfn_router.sv dbfn_framer.sv"
+ dbfn_router_sched.sv dbfn_router_fetch.sv dbfn_carry_chain.sv dbfn_router_counters.sv dbfn_router.sv
+ dbfn_framer.sv"
 
 # name, file, sed expression, expected message
 plant() {
   name=$1 file=$2 expression=$3 message=$4
   copy="$build/$name"
   mkdir -p "$copy/rtl"
-  rtl="$root/tb/primitives/DP16KD.v"
+  rtl="$root/tb/primitives/DP16KD.v $root/tb/primitives/CCU2C.v"
   for each in $files; do
     cp "$root/rtl/$each" "$copy/rtl/$each"
     rtl="$rtl $copy/rtl/$each"
@@ -28,7 +29,7 @@ plant() {
   fi
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -O2 -j 2 \
     -GSAMPLES=16 -GBANK_SLOTS=64 --top-module tb_dbfn_router --Mdir "$copy/obj" $rtl \
-    "$here/tb_dbfn_router.sv" > "$copy/build.log"
+    "$here/counter_check.sv" "$here/tb_dbfn_router.sv" > "$copy/build.log"
   "$copy/obj/Vtb_dbfn_router" +dir="$build/case" > "$copy/run.log" 2>&1 || true
   if grep -q "router: $message" "$copy/run.log"; then
     echo "$name: caught ($(grep -m1 "router: $message" "$copy/run.log" | sed 's/.*router: //'))"

@@ -4,9 +4,10 @@ set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${BUILD:-$root/build/router/tb_router}
-rtl="$root/tb/primitives/DP16KD.v $root/rtl/dbfn_secded_pkg.sv $root/rtl/dbfn_crc32_pkg.sv $root/rtl/dbfn_router_bank.sv
- $root/rtl/dbfn_router_writer.sv $root/rtl/dbfn_router_sched.sv $root/rtl/dbfn_router_fetch.sv
- $root/rtl/dbfn_router.sv $root/rtl/dbfn_framer.sv"
+rtl="$root/tb/primitives/DP16KD.v $root/tb/primitives/CCU2C.v $root/rtl/dbfn_secded_pkg.sv
+ $root/rtl/dbfn_crc32_pkg.sv $root/rtl/dbfn_router_bank.sv $root/rtl/dbfn_router_writer.sv
+ $root/rtl/dbfn_router_sched.sv $root/rtl/dbfn_router_fetch.sv $root/rtl/dbfn_carry_chain.sv
+ $root/rtl/dbfn_router_counters.sv $root/rtl/dbfn_router.sv $root/rtl/dbfn_framer.sv"
 mkdir -p "$build"
 
 # BROKEN=1 flips one expected payload bit of the main case; the run must then fail.
@@ -16,7 +17,7 @@ run_case() {
   obj="$build/obj_${samples}_${slots}"
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -O2 -j 2 \
     -GSAMPLES="$samples" -GBANK_SLOTS="$slots" --top-module tb_dbfn_router \
-    --Mdir "$obj" $rtl "$here/tb_dbfn_router.sv" > "$build/$name.build.log"
+    --Mdir "$obj" $rtl "$here/counter_check.sv" "$here/tb_dbfn_router.sv" > "$build/$name.build.log"
   "$obj/Vtb_dbfn_router" +dir="$build/$name" > "$build/$name.log" || true
   grep -v '^-' "$build/$name.log"
   grep -q '^PASS' "$build/$name.log"
