@@ -10,7 +10,8 @@ run_size() {
   obj="$out/obj_$samples"
   verilator --binary --timing --timescale 1ns/1ps -O3 -j 2 -Wno-fatal -Wno-lint -Wno-style \
     -GSAMPLES="$samples" --top-module tb_dbfn_router_counters -Mdir "$obj" \
-    "$root/tb/primitives/DP16KD.v" "$root/rtl/dbfn_router_counters.sv" "$here/tb_dbfn_router_counters.sv" \
+    "$root/tb/primitives/DP16KD.v" "$root/tb/primitives/CCU2C.v" "$root/rtl/dbfn_carry_chain.sv" \
+    "$root/rtl/dbfn_router_counters.sv" "$here/tb_dbfn_router_counters.sv" \
     > "$out/build_$samples.log" 2>&1 || { cat "$out/build_$samples.log"; return 1; }
   "$obj/Vtb_dbfn_router_counters" ${BROKEN:+"+delay=12"} > "$out/run_$samples.log" 2>&1
   grep -v '^- ' "$out/run_$samples.log"

@@ -287,6 +287,9 @@ module tb_dbfn_router_counters;
     last_close_cycle = cycle;
     close_count++;
 
+    // every closed period is read whole once
+    if (read_queue.size() < 1024) read_all();
+
     // The directed steps give the record they expect, which checks this scoreboard too
     if (planning) begin
       if (planned.size() == 0) begin
@@ -510,6 +513,7 @@ module tb_dbfn_router_counters;
     for (int stage = 0; stage < 4; stage++) bus_pipe[stage] = '{1'b0, 1'b0, 6'd1, 24'd0, 1'b0};
     grid_on    = 1'b0;
     grid_begin = -1;
+    switch_seq = -1;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -535,10 +539,10 @@ module tb_dbfn_router_counters;
   localparam logic [15:0] FOREIGN [8] = '{16'h0034, 16'h0039, 16'h0030, 16'h2000, 16'h20FF, 16'h3200, 16'h1000,
                                           16'h7000};
 
-  task automatic read_all();
+  function automatic void read_all();
     for (int address = 16'h0035; address <= 16'h0038; address++) read_queue.push_back(16'(address));
     for (int address = 16'h3000; address < 16'h3200; address++) read_queue.push_back(16'(address));
-  endtask
+  endfunction
 
   function automatic logic [15:0] random_address();
     int pick = $urandom % 10;
@@ -798,6 +802,7 @@ module tb_dbfn_router_counters;
     #2;
     rst = 1'b1;
     clear_fetch_outputs();
+    cfg_change_at = -1;
     reference_datapath_reset(at);
     rst_release_at     = at + hold;
     first_read_at      = at + hold;
