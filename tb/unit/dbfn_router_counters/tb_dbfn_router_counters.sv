@@ -561,6 +561,8 @@ module tb_dbfn_router_counters;
     if (offset >= -8 && offset <= 2) meet_count[offset + 8]++;
   endfunction
 
+  int beside_close = 0;
+
   function automatic void present_read(int cycle, logic [15:0] address);
     tbl_re       <= 1'b1;
     tbl_addr     <= address;
@@ -576,6 +578,13 @@ module tb_dbfn_router_counters;
       read_expect[1] = next_word(address);
 
     if (address >= 16'h3000 && address < 16'h3200) note_meeting(cycle);
+    if (closes.size() > 0 && closes[0].cycle - cycle <= 3 && closes[0].cycle >= cycle ||
+        last_close_cycle == cycle) begin
+      beside_close++;
+      if (beside_close <= 12) $display("read of %h in cycle %0d, %0d from a close: expects %h%0s", address, cycle,
+               cycle - (last_close_cycle == cycle ? cycle : closes[0].cycle), read_expect[0],
+               read_expect[1] != read_expect[0] ? $sformatf(" or %h", read_expect[1]) : "");
+    end
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -793,6 +802,16 @@ module tb_dbfn_router_counters;
     while (read_state != 0) @(posedge clk);
   endtask
 
+  // one read presented in the given cycle, with the reader quiet around it
+  task automatic read_at(int cycle, logic [15:0] address);
+    wait_cycle(cycle - 20);
+    hold_reads();
+    first_read_at      = cycle;
+    first_read_address = address;
+    wait_cycle(cycle + 8);
+    reads_on = 1'b1;
+  endtask
+
   // dp_rst rises 2 ns into cycle at and falls at the edge that starts cycle
   // at + hold, where a read of a kept register is presented
   task automatic datapath_reset(int at, int hold, logic [15:0] address);
@@ -890,10 +909,19 @@ module tb_dbfn_router_counters;
     plan(16, 2, 0, 0, 0);
     plan(18, 2, 0, 0, 0);
     plan(20, 4, 0, 0, 0);
+
+    // Reads beside a close: the period number in C - 1 and C, an entry in C - 3 and C
+    wait_round(2);
+    read_at(cycle_now() + close_offset - 1, 16'h0035);
+    wait_round(5);
+    read_at(cycle_now() + close_offset, 16'h0035);
     wait_round(7);
     set_blocks(1, cycle_now() + 100);
+    wait_round(8);
+    read_at(cycle_now() + close_offset - 3, 16'h3000);
     wait_round(10);
     set_blocks(5, cycle_now() + 200);
+    read_at(cycle_now() + close_offset, 16'h3000);
     wait_round(15);
     set_blocks(2, cycle_now() + BLOCK);
     wait_round(18);
@@ -1033,7 +1061,8 @@ module tb_dbfn_router_counters;
         fail($sformatf("no entry read presented %0d cycles from an update", offset));
     $display("closes %0d, reads answered %0d (entries %0d), foreign reads %0d, longest answer %0d cycles",
              close_count, read_count, entry_read_count, foreign_count, latency_most);
-    $display("updates matched in both RAMs %0d", updates_matched);
+    $display("updates matched in both RAMs %0d, reads within three cycles of a close %0d", updates_matched,
+             beside_close);
     $write("entry reads by cycles from an update:");
     for (int offset = -8; offset <= 2; offset++) $write(" %0d:%0d", offset, meet_count[offset + 8]);
     $display("");
