@@ -63,9 +63,12 @@ module dbfn_router_counters #(
   // cycles and a close is made whole or not at all. The reset of every domain
   // is used synchronously here; it is released two dp_clk edges after the
   // lock, so it always spans a clock edge.
-  logic rst_q;
+  logic rst_q, rst_q_before;
 
-  always_ff @(posedge clk) rst_q <= rst || rst_all;
+  always_ff @(posedge clk) begin
+    rst_q        <= rst || rst_all;
+    rst_q_before <= rst_q;
+  end
 
   // Link 1 starts its slots a cycle after link 0, in the same round.
   // verilator lint_off UNUSEDSIGNAL
@@ -185,7 +188,10 @@ module dbfn_router_counters #(
         pending_reset  <= 1'b0;
       end else begin
         if (round_start && discard) pending_switch <= 1'b1;
-        if (rst_q) pending_reset <= 1'b1;
+        // Only a datapath reset that begins after the reset of every domain
+        // has ended flags the record. The board reset holds dp_rst past the
+        // end of rst_all, and that tail discards nothing.
+        if (rst_q && !rst_q_before) pending_reset <= 1'b1;
       end
     end
   end
@@ -575,8 +581,10 @@ module dbfn_router_counters #(
   assign spi_address      = {closed_bank, spi_entry[8:1]};
   assign spi_take         = (entry_request || spi_waiting) && !update_read;
 
+  // The read side follows dp_rst itself, so a read in the first cycle after
+  // the reset ends is answered.
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst || rst_all) begin
       spi_waiting     <= 1'b0;
       answer_entry    <= '0;
       register_answer <= 1'b0;
