@@ -246,6 +246,16 @@ module dbfn_router_counters #(
   assign update_now.data  = rec_valid[smp_link];
   assign update_now.close = round_last && smp_link && rec_slot[1] == 7'(SLOTS - 1);
 
+  // Icarus cannot select a member of an array element, so the two stages
+  // that are read get names of their own.
+  // verilator lint_off UNUSEDSIGNAL
+  update_t update_write;
+  // verilator lint_on UNUSEDSIGNAL
+  update_t update_end;
+
+  assign update_write = pipe_update[6];
+  assign update_end   = pipe_update[7];
+
   always_ff @(posedge clk) begin
     pipe_update[1] <= update_now;
     for (int stage = 2; stage <= 7; stage++) pipe_update[stage] <= pipe_update[stage-1];
@@ -411,8 +421,8 @@ module dbfn_router_counters #(
 
   assign update_read        = pipe_first[3];
   assign bank_read_address  = update_read ? {round_bank, pipe_link[3], rec_slot[1]} : spi_address;
-  assign bank_write         = pipe_end[7] && (pipe_update[7].first || pipe_update[7].data);
-  assign bank_write_address = {pipe_update[7].bank, pipe_update[7].entry};
+  assign bank_write         = pipe_end[7] && (update_end.first || update_end.data);
+  assign bank_write_address = {update_end.bank, update_end.entry};
 
   for (genvar word = 0; word < 2; word++) begin : g_bank
     logic [13:0] write_port, read_port;
@@ -533,7 +543,7 @@ module dbfn_router_counters #(
   logic [31:0] write_word [2];
 
   always_ff @(posedge clk) begin
-    if (pipe_update[6].first && !pipe_update[6].data) begin
+    if (update_write.first && !update_write.data) begin
       write_word[0] <= '0;
       write_word[1] <= '0;
     end else begin
@@ -554,8 +564,8 @@ module dbfn_router_counters #(
   // Close
   // The close follows the write of link 1's last slot in the period's last
   // round. A datapath reset asserted in that cycle discards the period.
-  assign close_now  = pipe_end[7] && pipe_update[7].close && !rst_q;
-  assign close_bank = pipe_update[7].bank;
+  assign close_now  = pipe_end[7] && update_end.close && !rst_q;
+  assign close_bank = update_end.bank;
 
   // Table bus reads
   // A register read takes the record in the cycle it is presented and answers
