@@ -52,31 +52,31 @@ module dbfn_rx_core #(
 
   typedef enum logic [1:0] {HUNT, CONFIRM, ALIGNED, FAILED} align_state_t;
 
-  // Bit history, newest bit at index 0
+  // Bit history, newest bit at index 0. The frame word matches at the four shifts are
+  // found on the incoming history and registered with it, to keep the 16-bit compares
+  // off the aligner.
   logic [18:0] data_history [8];
-  logic [18:0] frame_history;
+  logic [14:0] frame_history;
+  logic [18:0] frame_history_next;
+  logic [3:0]  frame_match;
   logic [1:0]  gear_count;
+
+  assign frame_history_next = {frame_history, gear_frame[0], gear_frame[1], gear_frame[2], gear_frame[3]};
 
   always_ff @(posedge adc_clk or posedge adc_rst) begin
     if (adc_rst) begin
       for (int p = 0; p < 8; p++) data_history[p] <= '0;
       frame_history <= '0;
+      frame_match   <= '0;
       gear_count    <= '0;
     end else begin
       for (int p = 0; p < 8; p++)
         data_history[p] <= {data_history[p][14:0], gear_data[p][0], gear_data[p][1],
                             gear_data[p][2], gear_data[p][3]};
-      frame_history <= {frame_history[14:0], gear_frame[0], gear_frame[1],
-                        gear_frame[2], gear_frame[3]};
+      frame_history <= frame_history_next[14:0];
+      for (int s = 0; s < 4; s++) frame_match[s] <= frame_history_next[s +: 16] == FRAME_WORD;
       gear_count    <= gear_count + 1'b1;
     end
-  end
-
-  // Frame word at each of the four shifts
-  logic [3:0] frame_match;
-
-  always_comb begin
-    for (int s = 0; s < 4; s++) frame_match[s] = frame_history[s +: 16] == FRAME_WORD;
   end
 
   // Aligner
