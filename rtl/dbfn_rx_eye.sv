@@ -140,9 +140,10 @@ module dbfn_rx_eye (
     end
   end
 
-  // Ring of pair states. At rest pair p sits in ring[p] and the two stages hold spare
-  // entries, and a pass turns the loop of 11 once.
-  pair_state_t [PAIRS-1:0] ring;
+  // Ring of pair states. At rest pairs 0 to 7 sit in ring[0] to ring[7] and pair 8 in
+  // the acceptance stage, the other two stages hold spare entries, and a pass turns the
+  // loop of 11 once.
+  pair_state_t [PAIRS-2:0] ring;
 
   // Stage one: run closing and opening, every centre and the neighbour tests
   typedef struct packed {
@@ -168,6 +169,47 @@ module dbfn_rx_eye (
   run_stage_t run_next;
   run_stage_t run_stage;
 
+  // Tests on the head entry alone, taken a cycle early on the entry behind it. A pass
+  // starts from pair 0 in ring[0], or in ring[1] when it follows another pass directly.
+  typedef struct packed {
+    logic moved;
+    logic short_close;
+    logic short_end;
+    logic start_zero;
+  } head_tests_t;
+
+  function automatic head_tests_t test_head(input logic [3:0] run_position, input logic [6:0] run_start,
+                                            input logic seen_now, input logic [3:0] position_now,
+                                            input logic [6:0] end_tap);
+    head_tests_t tests;
+    logic [7:0]  length;
+    length            = {1'b0, end_tap} - {1'b0, run_start};
+    tests.moved       = !seen_now || position_now != run_position;
+    tests.short_close = length < 8'(MIN_RUN - 1);
+    tests.short_end   = run_start > 7'(128 - MIN_RUN);
+    tests.start_zero  = run_start == 7'd0;
+    return tests;
+  endfunction
+
+  head_tests_t head_tests;
+  logic [6:0]  pending_end;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      head_tests  <= '0;
+      pending_end <= 7'd127;
+    end else begin
+      if (step) pending_end <= tap - 7'd1;
+
+      if (!pass_start)
+        head_tests <= test_head(ring[1].run_position, ring[1].run_start, input_seen[1], input_position[1], close_end);
+      else if (pass_run)
+        head_tests <= test_head(ring[1].run_position, ring[1].run_start, seen[0], position[0], pending_end);
+      else
+        head_tests <= test_head(ring[0].run_position, ring[0].run_start, seen[0], position[0], pending_end);
+    end
+  end
+
   always_comb begin
     pair_state_t       head;
     logic              head_step;
@@ -180,7 +222,7 @@ module dbfn_rx_eye (
 
     head        = ring[0];
     head_step   = pass_step && input_active[0];
-    moved       = !input_seen[0] || input_position[0] != head.run_position;
+    moved       = head_tests.moved;
 
     // A run still open at the last tap closes there, ending at 127
     to_end      = last_step && head.run_open && !moved;
@@ -189,12 +231,11 @@ module dbfn_rx_eye (
     run_next.frame      = input_frame[0];
     run_next.position   = input_position[0];
     run_next.closing    = head.run_open && head_step && (moved || last_step);
-    run_next.opening    = head_step && input_seen[0] && (!head.run_open || input_position[0] != head.run_position);
+    run_next.opening    = head_step && input_seen[0] && (!head.run_open || moved);
     run_next.end_here   = end_last || to_end;
-    run_next.short_run  = to_end ? 7'd127 - head.run_start < 7'(MIN_RUN - 1) :
-                                   close_end - head.run_start < 7'(MIN_RUN - 1) && close_end >= head.run_start;
+    run_next.short_run  = to_end ? head_tests.short_end : head_tests.short_close;
     // A cut-low run closing now is paired with the run opening in the same step
-    run_next.pair_now   = run_next.closing && !run_next.short_run && head.run_start == 7'd0 && !run_next.end_here;
+    run_next.pair_now   = run_next.closing && !run_next.short_run && head_tests.start_zero && !run_next.end_here;
     run_next.near_high  = neighbour(head.last_position, head.run_position);
     run_next.near_now   = neighbour(head.run_position, input_position[0]);
     run_next.near_cut   = neighbour(head.cut_position, input_position[0]);
@@ -304,44 +345,72 @@ module dbfn_rx_eye (
     judge_next.state = state;
   end
 
-  // Stage three: acceptance of the centre
-  pair_state_t judged;
+  // Stage three: acceptance of the centre, and its width
+  typedef struct packed {
+    pair_state_t state;
+    logic        accept;
+    logic [6:0]  centre;
+    logic [6:0]  width;
+    logic [3:0]  position;
+  } accept_stage_t;
+
+  accept_stage_t accept_next;
+  accept_stage_t accept_stage;
 
   always_comb begin
-    logic              accept;
-    logic [7:0]        high_offset;
-    logic [7:0]        low_offset;
-    logic [8:0]        judge_width;
+    logic [7:0] high_offset;
+    logic [7:0] low_offset;
+    logic [8:0] judge_width;
 
     high_offset = 8'(judge_stage.judge_centre - 10'(judge_stage.run_start));
     low_offset  = 8'(10'(judge_stage.pair_end) - judge_stage.judge_centre);
     judge_width = judge_stage.judge_high ? {high_offset, 1'b0} :
                   judge_stage.judge_low  ? {low_offset, 1'b0} : judge_stage.both_width;
 
-    accept = judge_stage.judge && (judge_stage.frame || judge_stage.judge_position == wanted_position) &&
-             judge_stage.judge_span >= 8'(MIN_SPAN) &&
-             judge_stage.judge_centre >= FIRST_TAP && judge_stage.judge_centre <= LAST_TAP;
+    accept_next.state    = judge_stage.state;
+    accept_next.accept   = judge_stage.judge &&
+                           (judge_stage.frame || judge_stage.judge_position == wanted_position) &&
+                           judge_stage.judge_span >= 8'(MIN_SPAN) &&
+                           judge_stage.judge_centre >= FIRST_TAP && judge_stage.judge_centre <= LAST_TAP;
+    accept_next.centre   = 7'(judge_stage.judge_centre);
+    accept_next.width    = judge_width[8:7] != '0 ? 7'd127 : 7'(judge_width);
+    accept_next.position = judge_stage.judge_position;
+  end
 
-    judged = judge_stage.state;
-    if (accept) begin
+  // The accepted centre is written on the way into the ring. Pair 8 rests before this
+  // step, so its results are read through it.
+  pair_state_t judged;
+
+  always_comb begin
+    judged = accept_stage.state;
+    if (accept_stage.accept) begin
       if (judged.candidates != 2'd3) judged.candidates = judged.candidates + 2'd1;
-      judged.centre         = 7'(judge_stage.judge_centre);
-      judged.width          = judge_width > 9'd127 ? 7'd127 : 7'(judge_width);
-      judged.found_position = judge_stage.judge_position;
+      judged.centre         = accept_stage.centre;
+      judged.width          = accept_stage.width;
+      judged.found_position = accept_stage.position;
     end
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      run_stage   <= '0;
-      judge_stage <= '0;
-      for (int p = 0; p < PAIRS; p++) ring[p] <= '0;
+      run_stage    <= '0;
+      judge_stage  <= '0;
+      accept_stage <= '0;
+      for (int p = 0; p < PAIRS - 1; p++) ring[p] <= '0;
     end else if (pass_run) begin
-      run_stage   <= run_next;
-      judge_stage <= judge_next;
-      for (int p = 0; p < PAIRS - 1; p++) ring[p] <= ring[p + 1];
-      ring[PAIRS - 1] <= judged;
+      run_stage    <= run_next;
+      judge_stage  <= judge_next;
+      accept_stage <= accept_next;
+      for (int p = 0; p < PAIRS - 2; p++) ring[p] <= ring[p + 1];
+      ring[PAIRS - 2] <= judged;
     end
+  end
+
+  pair_state_t rested [PAIRS];
+
+  always_comb begin
+    for (int p = 0; p < PAIRS - 1; p++) rested[p] = ring[p];
+    rested[PAIRS - 1] = judged;
   end
 
   // Results, registered to keep the ring away from the sequencer. They lag the ring by a
@@ -357,10 +426,10 @@ module dbfn_rx_eye (
       end
     end else begin
       for (int p = 0; p < PAIRS; p++) begin
-        found[p]          <= ring[p].candidates == 2'd1 && (p == PAIRS - 1 || ring[p].wanted_runs <= 2'd1);
-        centre[p]         <= ring[p].centre;
-        width[p]          <= ring[p].width;
-        found_position[p] <= ring[p].found_position;
+        found[p]          <= rested[p].candidates == 2'd1 && (p == PAIRS - 1 || rested[p].wanted_runs <= 2'd1);
+        centre[p]         <= rested[p].centre;
+        width[p]          <= rested[p].width;
+        found_position[p] <= rested[p].found_position;
       end
     end
   end
