@@ -138,6 +138,8 @@ module dbfn_rx_deskew #(
   logic [6:0] taps [9];
   logic [8:0] at_target;
   logic [8:0] above_target;
+  logic [6:0] taps_above [9];
+  logic [6:0] taps_below [9];
   logic       step_phase;
   logic [8:0] step_wanted;
   logic       engine_enable;
@@ -150,7 +152,11 @@ module dbfn_rx_deskew #(
       step_wanted     <= '0;
       delay_move      <= '0;
       delay_direction <= '0;
-      for (int p = 0; p < 9; p++) taps[p] <= 7'd64;
+      for (int p = 0; p < 9; p++) begin
+        taps[p]       <= 7'd64;
+        taps_above[p] <= 7'd65;
+        taps_below[p] <= 7'd63;
+      end
     end else begin
       delay_loadn <= 1'b1;
       step_phase  <= !step_phase;
@@ -161,7 +167,11 @@ module dbfn_rx_deskew #(
           step_wanted[p]     <= engine_enable && delay_loadn && !at_target[p];
         end else begin
           delay_move[p] <= step_wanted[p];
-          if (step_wanted[p]) taps[p] <= taps[p] + {{6{delay_direction[p]}}, 1'b1};
+          if (step_wanted[p]) begin
+            taps[p]       <= taps[p] + {{6{delay_direction[p]}}, 1'b1};
+            taps_above[p] <= taps_above[p] + {{6{delay_direction[p]}}, 1'b1};
+            taps_below[p] <= taps_below[p] + {{6{delay_direction[p]}}, 1'b1};
+          end
         end
       end
     end
@@ -177,7 +187,15 @@ module dbfn_rx_deskew #(
   logic retarget;
   logic retarget_late;
 
-  assign settled_next = (!step_phase || step_wanted == '0) && at_target == '1;
+  // The at-target test of each pair is taken a cycle early on the next taps, and
+  // settled_next ANDs the registered results. A target write makes them wrong for the
+  // cycle after it, which retarget blocks anyway. The wanted taps change a cycle after
+  // their write, so in that cycle a following data pair is compared directly instead.
+  // That compare reads an inverted copy of the wanted taps, because synthesis would
+  // otherwise share it with the step engine's subtractor and wait for its carry chain.
+  logic [8:0] at_target_ahead;
+  logic       rewanted;
+  logic [7:0] at_target_now;
 
   always_ff @(posedge adc_clk or posedge tap_rst) begin
     if (tap_rst) begin
@@ -202,32 +220,38 @@ module dbfn_rx_deskew #(
   // lags both by a cycle, so a training result is followed only from the cycle after its
   // offsets are written (S_DATA_FOLLOW).
   logic [6:0]        wanted_clamped [8];
+  logic [6:0]        wanted_inverse [8];
+  logic [6:0]        wanted_next [8];
+  logic [7:0]        wanted_low;
+  logic [7:0]        wanted_high;
   logic              range_alarm;
   logic              moved_alarm;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      logic signed [9:0] wanted;
+      wanted         = 10'(frame_centre) + 10'(offsets[p]);
+      wanted_low[p]  = wanted < 0;
+      wanted_high[p] = wanted > 10'sd127;
+      wanted_next[p] = wanted_low[p] ? 7'd0 : wanted_high[p] ? 7'd127 : 7'(wanted);
+    end
+  end
 
   always_ff @(posedge adc_clk or posedge tap_rst) begin
     if (tap_rst) begin
       range_alarm <= 1'b0;
       moved_alarm <= 1'b0;
-      for (int p = 0; p < 8; p++) wanted_clamped[p] <= 7'd64;
-    end else begin
-      logic signed [9:0] wanted;
-      logic signed [7:0] moved;
-      logic              range_now;
-      range_now = frame_centre == 7'd0 || frame_centre == 7'd127;
       for (int p = 0; p < 8; p++) begin
-        wanted = 10'(frame_centre) + 10'(offsets[p]);
-        if (wanted < 0) begin
-          wanted_clamped[p] <= 7'd0;
-          range_now          = 1'b1;
-        end else if (wanted > 10'sd127) begin
-          wanted_clamped[p] <= 7'd127;
-          range_now          = 1'b1;
-        end else begin
-          wanted_clamped[p] <= 7'(wanted);
-        end
+        wanted_clamped[p] <= 7'd64;
+        wanted_inverse[p] <= ~7'd64;
       end
-      range_alarm <= range_now;
+    end else begin
+      logic signed [7:0] moved;
+      for (int p = 0; p < 8; p++) begin
+        wanted_clamped[p] <= wanted_next[p];
+        wanted_inverse[p] <= ~wanted_next[p];
+      end
+      range_alarm <= frame_centre == 7'd0 || frame_centre == 7'd127 || wanted_low != '0 || wanted_high != '0;
       moved        = 8'(frame_centre) - 8'(frame_reference);
       moved_alarm <= moved > $signed(8'(MOVED_LIMIT)) || moved < -$signed(8'(MOVED_LIMIT));
     end
@@ -266,6 +290,8 @@ module dbfn_rx_deskew #(
   logic [10:0]  frame_timer;
   logic [12:0]  pattern_timer;
   logic [12:0]  wait_count;
+  logic         frame_due;
+  logic         pattern_expired;
   logic [6:0]   sweep_tap;
   logic [5:0]   sample_count;
   logic [8:0]   tap_good;
@@ -323,13 +349,61 @@ module dbfn_rx_deskew #(
     above_target[8] = follow ? frame_centre < taps[8] : frame_target < taps[8];
   end
 
+  // The same test on the next taps, against the targets of this cycle. A stepping pair
+  // is compared with its tap one above or below, kept in registers beside the tap, so
+  // that no adder sits in front of the compare. The equalities are written as XOR
+  // reductions, because synthesis merges an == with the < on the same operands and the
+  // test would then wait for the carry chain of the step engine's compare.
+  function automatic logic same_tap(input logic [6:0] a, input logic [6:0] b);
+    return (a ^ b) == '0;
+  endfunction
+
+  function automatic logic next_tap_is(input logic [6:0] target, input logic [6:0] tap,
+                                       input logic [6:0] above, input logic [6:0] below,
+                                       input logic up, input logic down);
+    return (up && same_tap(target, above)) || (down && same_tap(target, below)) ||
+           (!up && !down && same_tap(target, tap));
+  endfunction
+
+  always_ff @(posedge adc_clk or posedge tap_rst) begin
+    if (tap_rst) begin
+      at_target_ahead <= '1;
+      rewanted        <= 1'b0;
+    end else begin
+      logic [8:0] up;
+      logic [8:0] down;
+      up   = {9{step_phase}} & step_wanted & ~delay_direction;
+      down = {9{step_phase}} & step_wanted & delay_direction;
+      for (int p = 0; p < 8; p++)
+        at_target_ahead[p] <= follow ? next_tap_is(wanted_clamped[p], taps[p], taps_above[p], taps_below[p],
+                                                   up[p], down[p]) :
+                              !data_sweep || next_tap_is(data_target, taps[p], taps_above[p], taps_below[p],
+                                                         up[p], down[p]);
+      at_target_ahead[8] <= next_tap_is(follow ? frame_centre : frame_target, taps[8], taps_above[8], taps_below[8],
+                                        up[8], down[8]);
+      rewanted           <= retarget && follow;
+    end
+  end
+
+  always_comb
+    for (int p = 0; p < 8; p++)
+      at_target_now[p] = rewanted ? same_tap(~wanted_inverse[p], taps[p]) : at_target_ahead[p];
+
+  assign settled_next = (!step_phase || step_wanted == '0) && at_target_now == '1 && at_target_ahead[8];
+
   // Probe taps, clamped to the line. Near the low end both probes go above the
   // centre (near one must pass, far one must fail), and near the high end below it.
-  // They are worked out over three cycles and lag the frame centre and width. That is
+  // They are worked out over four cycles and lag the frame centre and width. That is
   // safe because a probe starts at least PROBE_SAMPLES samples after either changed.
   logic signed [8:0] half;
   logic signed [9:0] probe_high;
   logic signed [9:0] probe_low;
+  logic              probe_low_cut;
+  logic              probe_high_cut;
+  logic [6:0]        probe_above;
+  logic [6:0]        probe_below;
+  logic [6:0]        probe_far_above;
+  logic [6:0]        probe_far_below;
   logic [1:0]        probe_mode_next;
   logic [6:0]        probe_near;
   logic [6:0]        probe_far;
@@ -339,6 +413,12 @@ module dbfn_rx_deskew #(
       half            <= 9'sd2;
       probe_high      <= '0;
       probe_low       <= '0;
+      probe_low_cut   <= 1'b0;
+      probe_high_cut  <= 1'b0;
+      probe_above     <= '0;
+      probe_below     <= '0;
+      probe_far_above <= '0;
+      probe_far_below <= '0;
       probe_mode_next <= '0;
       probe_near      <= '0;
       probe_far       <= '0;
@@ -349,21 +429,51 @@ module dbfn_rx_deskew #(
       probe_high <= 10'(frame_centre) + 10'(half);
       probe_low  <= 10'(frame_centre) - 10'(half);
 
-      if (probe_low < 0) begin
+      probe_low_cut   <= probe_low < 0;
+      probe_high_cut  <= probe_high > 10'sd127;
+      probe_above     <= 7'(probe_high);
+      probe_below     <= 7'(probe_low);
+      probe_far_above <= probe_high + 10'(2 * GUARD) > 10'sd127 ? 7'd127 : 7'(probe_high + 10'(2 * GUARD));
+      probe_far_below <= probe_low < 10'(2 * GUARD) ? 7'd0 : 7'(probe_low - 10'(2 * GUARD));
+
+      if (probe_low_cut) begin
         probe_mode_next <= 2'd1;
-        probe_near      <= 7'(probe_high);
-        probe_far       <= probe_high + 10'(2 * GUARD) > 10'sd127 ? 7'd127 : 7'(probe_high + 10'(2 * GUARD));
-      end else if (probe_high > 10'sd127) begin
+        probe_near      <= probe_above;
+        probe_far       <= probe_far_above;
+      end else if (probe_high_cut) begin
         probe_mode_next <= 2'd2;
-        probe_near      <= 7'(probe_low);
-        probe_far       <= probe_low < 10'(2 * GUARD) ? 7'd0 : 7'(probe_low - 10'(2 * GUARD));
+        probe_near      <= probe_below;
+        probe_far       <= probe_far_below;
       end else begin
         probe_mode_next <= 2'd0;
-        probe_near      <= 7'(probe_high);
-        probe_far       <= 7'(probe_low);
+        probe_near      <= probe_above;
+        probe_far       <= probe_below;
       end
     end
   end
+
+  // Counter compares, kept in registers beside their counters. Every clear and every
+  // count of a counter sets them as the compare of the new value would, so the sequencer
+  // reads a flop where it read a 13-bit compare.
+  typedef struct packed {
+    logic flush_last;
+    logic align_end;
+    logic probe_due;
+  } wait_marks_t;
+
+  localparam wait_marks_t WAIT_CLEAR = '{flush_last: FLUSH_SAMPLES == 1, align_end: ALIGN_WAIT == 0,
+                                         probe_due: PROBE_SAMPLES <= 0};
+
+  wait_marks_t wait_marks;
+  wait_marks_t wait_marks_step;
+  logic        frame_due_step;
+  logic        pattern_expired_step;
+
+  assign wait_marks_step.flush_last = wait_count == 13'(FLUSH_SAMPLES - 2);
+  assign wait_marks_step.align_end  = wait_count == 13'(ALIGN_WAIT - 1);
+  assign wait_marks_step.probe_due  = wait_count >= 13'(PROBE_SAMPLES - 1) && wait_count != '1;
+  assign frame_due_step             = frame_timer >= 11'(FRAME_SAMPLES - 1) && frame_timer != '1;
+  assign pattern_expired_step       = pattern_timer == 13'(PATTERN_LIMIT - 1);
 
   assign engine_enable = !logic_rst;
   assign sweeping      = sweep_state == S_START || sweep_state == S_WALK || sweep_state == S_SWEEP_MOVE ||
@@ -379,8 +489,11 @@ module dbfn_rx_deskew #(
       pattern           <= 1'b0;
       pattern_wanted    <= 1'b0;
       frame_timer       <= '0;
+      frame_due         <= 1'b0;
       pattern_timer     <= '0;
+      pattern_expired   <= 1'b0;
       wait_count        <= '0;
+      wait_marks        <= WAIT_CLEAR;
       sweep_tap         <= '0;
       sample_count      <= '0;
       tap_good          <= '0;
@@ -429,8 +542,14 @@ module dbfn_rx_deskew #(
       start_seen <= start_toggle_adc;
       if (start_toggle_adc != start_seen) pattern_wanted <= 1'b1;
 
-      if (sample_strobe && sweeping) frame_timer <= frame_timer + 11'd1;
-      if (sample_strobe && pattern && pattern_timer != '1) pattern_timer <= pattern_timer + 13'd1;
+      if (sample_strobe && sweeping) begin
+        frame_timer <= frame_timer + 11'd1;
+        frame_due   <= frame_due_step;
+      end
+      if (sample_strobe && pattern && pattern_timer != '1) begin
+        pattern_timer   <= pattern_timer + 13'd1;
+        pattern_expired <= pattern_expired_step;
+      end
 
       if (logic_rst) begin
         // A reset of the ADC domain ends any training and starts the link afresh.
@@ -447,7 +566,9 @@ module dbfn_rx_deskew #(
         unique case (sweep_state)
           S_START: begin
             frame_timer  <= '0;
+            frame_due    <= 1'b0;
             wait_count   <= '0;
+            wait_marks   <= WAIT_CLEAR;
             data_sweep   <= 1'b0;
             follow       <= 1'b0;
             probe_mask   <= 1'b0;
@@ -460,12 +581,14 @@ module dbfn_rx_deskew #(
           S_WALK: begin
             sweep_tap  <= '0;
             wait_count <= '0;
+            wait_marks <= WAIT_CLEAR;
             if (settled) sweep_state <= S_SWEEP_FLUSH;
           end
 
           // One tap of a sweep: move, skip two samples, check CHECK_SAMPLES
           S_SWEEP_MOVE: begin
             wait_count <= '0;
+            wait_marks <= WAIT_CLEAR;
             if (settled) sweep_state <= S_SWEEP_FLUSH;
           end
 
@@ -473,8 +596,10 @@ module dbfn_rx_deskew #(
             sample_count <= '0;
             if (sample_strobe) begin
               wait_count <= wait_count + 13'd1;
-              if (wait_count == 13'(FLUSH_SAMPLES - 1)) begin
+              wait_marks <= wait_marks_step;
+              if (wait_marks.flush_last) begin
                 wait_count  <= '0;
+                wait_marks  <= WAIT_CLEAR;
                 sweep_state <= S_SWEEP_CHECK;
               end
             end
@@ -531,14 +656,17 @@ module dbfn_rx_deskew #(
           S_FINAL_MOVE: begin
             sample_count <= '0;
             wait_count   <= '0;
+            wait_marks   <= WAIT_CLEAR;
             if (settled) sweep_state <= S_FINAL_FLUSH;
           end
 
           S_FINAL_FLUSH: begin
             if (sample_strobe) begin
               wait_count <= wait_count + 13'd1;
-              if (wait_count == 13'(FLUSH_SAMPLES - 1)) begin
+              wait_marks <= wait_marks_step;
+              if (wait_marks.flush_last) begin
                 wait_count  <= '0;
+                wait_marks  <= WAIT_CLEAR;
                 sweep_state <= S_FINAL_CHECK;
               end
             end
@@ -554,7 +682,7 @@ module dbfn_rx_deskew #(
 
           // Link-start training always lasts FRAME_SAMPLES samples
           S_PAD: begin
-            if (frame_timer >= 11'(FRAME_SAMPLES)) begin
+            if (frame_due) begin
               if (!final_good) begin
                 frame_failed      <= 1'b1;
                 frame_fail_toggle <= !frame_fail_toggle;
@@ -581,6 +709,7 @@ module dbfn_rx_deskew #(
                 end else begin
                   follow      <= 1'b1;
                   wait_count  <= '0;
+                  wait_marks  <= WAIT_CLEAR;
                   sweep_state <= S_ALIGN;
                 end
               end
@@ -613,29 +742,39 @@ module dbfn_rx_deskew #(
               pattern     <= 1'b0;
               done_toggle <= !done_toggle;
               wait_count  <= '0;
+              wait_marks  <= WAIT_CLEAR;
               sweep_state <= S_IDLE;
             end
           end
 
           // After a link-start training the aligner gets ALIGN_WAIT samples to confirm
           S_ALIGN: begin
-            if (sample_strobe) wait_count <= wait_count + 13'd1;
-            if (adc_aligned || wait_count == 13'(ALIGN_WAIT)) begin
+            if (sample_strobe) begin
+              wait_count <= wait_count + 13'd1;
+              wait_marks <= wait_marks_step;
+            end
+            if (adc_aligned || wait_marks.align_end) begin
               wait_count  <= '0;
+              wait_marks  <= WAIT_CLEAR;
               sweep_state <= S_IDLE;
             end
           end
 
           S_IDLE: begin
             follow <= 1'b1;
-            if (sample_strobe) wait_count <= wait_count + 13'd1;
+            if (sample_strobe) begin
+              wait_count <= wait_count + 13'd1;
+              wait_marks <= wait_marks_step;
+            end
             if (pattern_wanted) begin
-              pattern_wanted <= 1'b0;
-              pattern        <= 1'b1;
-              pattern_timer  <= '0;
-              sweep_state    <= S_START;
-            end else if (wait_count >= 13'(PROBE_SAMPLES)) begin
+              pattern_wanted  <= 1'b0;
+              pattern         <= 1'b1;
+              pattern_timer   <= '0;
+              pattern_expired <= 1'b0;
+              sweep_state     <= S_START;
+            end else if (wait_marks.probe_due) begin
               wait_count   <= '0;
+              wait_marks   <= WAIT_CLEAR;
               probe_index  <= '0;
               probe_pass   <= '0;
               probe_mask   <= 1'b1;
@@ -656,14 +795,17 @@ module dbfn_rx_deskew #(
             if (frame_target != probe_tap[probe_index[0]]) retarget <= 1'b1;
             sample_count <= '0;
             wait_count   <= '0;
+            wait_marks   <= WAIT_CLEAR;
             if (frame_target == probe_tap[probe_index[0]] && settled) sweep_state <= S_PROBE_FLUSH;
           end
 
           S_PROBE_FLUSH: begin
             if (sample_strobe) begin
               wait_count <= wait_count + 13'd1;
-              if (wait_count == 13'(FLUSH_SAMPLES - 1)) begin
+              wait_marks <= wait_marks_step;
+              if (wait_marks.flush_last) begin
                 wait_count  <= '0;
+                wait_marks  <= WAIT_CLEAR;
                 probe_pass[probe_index[0]] <= 1'b1;
                 sweep_state <= S_PROBE_CHECK;
               end
@@ -705,16 +847,23 @@ module dbfn_rx_deskew #(
             follow      <= 1'b1;
             retarget    <= 1'b1;
             wait_count  <= '0;
+            wait_marks  <= WAIT_CLEAR;
             sweep_state <= S_PROBE_SETTLE;
           end
 
           // The mask stays up two samples past the last move back
           S_PROBE_SETTLE: begin
-            if (!settled) wait_count <= '0;
-            else if (sample_strobe) wait_count <= wait_count + 13'd1;
-            if (settled && sample_strobe && wait_count == 13'(FLUSH_SAMPLES - 1)) begin
+            if (!settled) begin
+              wait_count <= '0;
+              wait_marks <= WAIT_CLEAR;
+            end else if (sample_strobe) begin
+              wait_count <= wait_count + 13'd1;
+              wait_marks <= wait_marks_step;
+            end
+            if (settled && sample_strobe && wait_marks.flush_last) begin
               probe_mask  <= 1'b0;
               wait_count  <= '0;
+              wait_marks  <= WAIT_CLEAR;
               sweep_state <= S_IDLE;
             end
           end
@@ -723,7 +872,7 @@ module dbfn_rx_deskew #(
         endcase
 
         // Watchdog of a pattern training
-        if (pattern && pattern_timer == 13'(PATTERN_LIMIT)) begin
+        if (pattern && pattern_expired) begin
           pattern      <= 1'b0;
           done_ok      <= 1'b0;
           done_failing <= 9'h1FF;
