@@ -804,3 +804,48 @@ logic were wrong.
        ``+probe_trace=1`` requiring a read of each link inside a probe)
      - passes at ``SAMPLES`` 16 and 64 with three reads a link inside a
        probe; a copy that shows the probe's tap fails on those six reads
+
+Release flow and the receive link alone
+---------------------------------------
+
+The release flow was run from a clean clone as the README gives it, and the
+receive link's out-of-context paths were read again after release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-48
+     - ``make synth`` and then ``make -j10 full`` on a clean clone ran the
+       grade 8 and grade 7 runs side by side. Both refreshed the synthesis
+       fingerprint through one temporary file, the second ``mv`` found no
+       file, and the grade 7 run stopped before any seed, while the release
+       still reported grade 8.
+     - medium
+     - Each writer of a fingerprint has a temporary file of its own, both
+       grades run from one make process, and ``make full`` synthesizes
+       first, then runs every part with its own log and exit status and
+       ends with a summary that names each part that failed or never ran.
+     - ``tests/flow/test_full_summary.py`` (a missing, unreadable or
+       non-zero status fails the summary); ``make full`` for release 3.0
+     - passes; the release run is in the README
+   * - DR-49
+     - The receive link alone reached 143.04 MHz on ``adc_clk`` at grade 7
+       against 150 MHz, on paths of 7 to 8 LUT levels in the deskew
+       controller (the sweep sequencer's next state, the eye finder's third
+       stage, the AND of the nine at-target tests and the far probe tap),
+       so ``make ooc`` failed.
+     - low
+     - The frame-word matches of the aligner, each pair's at-target test,
+       the wait, frame and pattern counter compares and the eye finder's
+       acceptance and width each take a register a cycle early, with every
+       cycle of the training kept.
+     - ``runs/ooc_rx_link/trace_compare.sh`` (all 27 receive-link unit cases
+       give identical register traces, old and new); ``make ooc``
+     - 150.44 MHz on seed 1 at grade 7; seeds 2 to 4 in the README

@@ -461,8 +461,9 @@ module dbfn_rx_deskew #(
     logic probe_due;
   } wait_marks_t;
 
-  localparam wait_marks_t WAIT_CLEAR = '{flush_last: FLUSH_SAMPLES == 1, align_end: ALIGN_WAIT == 0,
-                                         probe_due: PROBE_SAMPLES <= 0};
+  // Icarus takes no named members in a parameter's pattern, so the fields go in
+  // order: flush_last, align_end, probe_due.
+  localparam wait_marks_t WAIT_CLEAR = {FLUSH_SAMPLES == 1, ALIGN_WAIT == 0, PROBE_SAMPLES <= 0};
 
   wait_marks_t wait_marks;
   wait_marks_t wait_marks_step;

@@ -406,7 +406,7 @@ module dbfn_rx_eye (
     end
   end
 
-  pair_state_t rested [PAIRS];
+  pair_state_t [PAIRS-1:0] rested;
 
   always_comb begin
     for (int p = 0; p < PAIRS - 1; p++) rested[p] = ring[p];
