@@ -478,11 +478,13 @@ module dbfn_router_counters #(
     );
   end
 
-  // Entry counts out of the RAMs, zero through a period's first round
+  // Entry counts out of the RAMs, zero for a packet of a period's first round.
+  // This is the only register on the RAM outputs, so that it can sit beside the
+  // RAMs, and SPI reads take their words from it too.
   logic [31:0] entry_word [2];
 
   always_ff @(posedge clk) begin
-    if (round_first) begin
+    if (pipe_first[4] && round_first) begin
       entry_word[0] <= '0;
       entry_word[1] <= '0;
     end else begin
@@ -555,7 +557,8 @@ module dbfn_router_counters #(
   // A register read takes the record in the cycle it is presented and answers
   // a cycle later. An entry read takes the RAMs in the cycle it is presented
   // unless a packet holds the read port, and then at most two cycles later
-  // from a copy of its address. The word that is not asked for is cleared in
+  // from a copy of its address. It answers four cycles after it takes the
+  // RAMs, so at most six after it is presented. The word that is not asked for is cleared in
   // its register, and so is an entry that reads as zero, so the answer is an
   // OR.
   logic        entry_request, register_request;
@@ -564,8 +567,8 @@ module dbfn_router_counters #(
   logic [15:0] read_period;
   record_t     read_record;
   logic [8:0]  spi_held, spi_entry;
-  logic [2:1]  answer_entry;
-  logic        answer_word, answer_gate;
+  logic [3:1]  answer_entry;
+  logic [2:1]  answer_word, answer_gate;
   logic [31:0] spi_word [2];
 
   assign entry_request    = tbl_re && tbl_addr[15:9] == 7'b0011_000;
@@ -585,8 +588,9 @@ module dbfn_router_counters #(
       spi_waiting     <= (entry_request || spi_waiting) && update_read;
       answer_entry[1] <= spi_take;
       answer_entry[2] <= answer_entry[1];
+      answer_entry[3] <= answer_entry[2];
       register_answer <= register_request;
-      cnt_rvalid      <= register_answer || answer_entry[2];
+      cnt_rvalid      <= register_answer || answer_entry[3];
     end
   end
 
@@ -613,14 +617,16 @@ module dbfn_router_counters #(
       read_record.after_reset  <= 1'b0;
     end
     if (tbl_re) spi_held <= tbl_addr[8:0];
-    answer_word <= spi_entry[0];
-    answer_gate <= opened && {1'b0, spi_entry[7:1]} < 8'(SLOTS);
+    answer_word[1] <= spi_entry[0];
+    answer_gate[1] <= opened && {1'b0, spi_entry[7:1]} < 8'(SLOTS);
+    answer_word[2] <= answer_word[1];
+    answer_gate[2] <= answer_gate[1];
   end
 
   for (genvar word = 0; word < 2; word++) begin : g_answer
     always_ff @(posedge clk) begin
-      if (!(answer_entry[1] && answer_gate && answer_word == word[0])) spi_word[word] <= '0;
-      else                                                            spi_word[word] <= bank_read_word[word][31:0];
+      if (!(answer_entry[2] && answer_gate[2] && answer_word[2] == word[0])) spi_word[word] <= '0;
+      else                                                                  spi_word[word] <= entry_word[word];
     end
   end
 
