@@ -136,16 +136,14 @@ module dbfn_router_fetch #(
   end
 
   // lookups of the next slot; slot 0 of a round also carries the switch
-  // The lookup signals are registered from the next cycle's count, so the
-  // table read address starts from flops.
-  logic       next_switch;
-  logic [6:0] cycle_next, slot_next;
-  logic       last_next, switch_next;
+  // The lookup signals are registered from the count of the cycle before their
+  // own, so the table read address starts from flops. At slot cycles 95 and 99
+  // the count steps by one without a wrap, and a block marker never asks for a
+  // lookup, so the count itself gives the next cycle's slot and slot cycle.
+  logic next_switch;
+  logic last_slot;
 
-  assign cycle_next  = count_ahead[6:0];
-  assign slot_next   = 7'(count_ahead >> 7);
-  assign last_next   = slot_next == 7'(SLOTS - 1);
-  assign switch_next = mark ? mark_switch : last_switch && !(lookup_req && lookup_switch);
+  assign last_slot = slot == 7'(SLOTS - 1);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -154,10 +152,10 @@ module dbfn_router_fetch #(
       lookup_slot   <= 7'd1;
       lookup_switch <= 1'b0;
     end else begin
-      lookup_req    <= (running || mark) && (cycle_next == 7'd96 || cycle_next == 7'd100);
-      lookup_link   <= cycle_next == 7'd100;
-      lookup_slot   <= last_next ? 7'd0 : slot_next + 7'd1;
-      lookup_switch <= last_next && cycle_next == 7'd96 && switch_next;
+      lookup_req    <= running && !mark && (slot_cycle == 7'd95 || slot_cycle == 7'd99);
+      lookup_link   <= slot_cycle == 7'd99;
+      lookup_slot   <= last_slot ? 7'd0 : slot + 7'd1;
+      lookup_switch <= last_slot && slot_cycle == 7'd95 && last_switch && !(lookup_req && lookup_switch);
     end
   end
 
