@@ -639,14 +639,21 @@ module dbfn_regs #(
   logic [3:0] event_pulse;
   logic [3:0] event_level;
 
-  assign event_pulse = {count_closed, pps_step_pulse, pps_missing_pulse, ecc_uncorr_count != 0};
+  // The counters' close crosses the die from the router, so it takes a register
+  // on arrival. IRQ_STATUS bit 7 then sets at the first ctl_clk edge at or after
+  // 8 dp_clk cycles from the close.
+  logic count_closed_q;
+
+  assign event_pulse = {count_closed_q, pps_step_pulse, pps_missing_pulse, ecc_uncorr_count != 0};
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin
     if (dp_rst) begin
+      count_closed_q <= 1'b0;
       for (int i = 0; i < 4; i++) event_stretch[i] <= '0;
       event_level   <= '0;
       dp_levels     <= '0;
     end else begin
+      count_closed_q <= count_closed;
       for (int i = 0; i < 4; i++) begin
         if (event_pulse[i])             event_stretch[i] <= 3'd7;
         else if (event_stretch[i] != 0) event_stretch[i] <= event_stretch[i] - 3'd1;

@@ -18,6 +18,9 @@ module tb_dbfn_regs;
 
   always #5 dp_clk = !dp_clk;
 
+  realtime last_ctl_edge = 0.0;
+  always @(posedge ctl_clk) last_ctl_edge = $realtime;
+
   // SPI
   logic spi_sclk = 1'b0;
   logic spi_cs_n = 1'b1;
@@ -401,6 +404,36 @@ module tb_dbfn_regs;
       endcase
     end
     #2000;
+
+    // IRQ_STATUS bit 7 after a counter close, with the close in both phases of
+    // ctl_clk. The close is registered on arrival and then takes the event
+    // stretcher and the level register, so bit 7 sets on the third ctl_clk edge
+    // after the dp_clk edge that begins cycle C + 3. With the two clocks in
+    // phase, as the PLL gives them, that is the first ctl_clk edge at or after
+    // C + 8.
+    for (int phase = 0; phase < 2; phase++) begin
+      realtime close_time, first_edge, set_edge;
+      data[0] = 32'h80;
+      spi(8'h02, 16'h0004, 1, data, result);
+      #500;
+      if (dut.irq_status[7]) fail("IRQ_STATUS bit 7 not cleared before the close");
+      @(posedge ctl_clk);
+      @(posedge dp_clk);
+      if (phase == 1) @(posedge dp_clk);
+      close_time = $realtime;
+      #1 count_closed = 1'b1;
+      @(posedge dp_clk);
+      #1 count_closed = 1'b0;
+      #(close_time + 30.5 - $realtime);
+      @(posedge ctl_clk);
+      first_edge = $realtime;
+      wait (dut.irq_status[7]);
+      set_edge = last_ctl_edge;
+      if (set_edge != first_edge + 40.0)
+        fail($sformatf("IRQ_STATUS bit 7 set at the ctl_clk edge %0.1f ns after the close, expected %0.1f",
+                       set_edge - close_time, first_edge + 40.0 - close_time));
+      $display("close to IRQ_STATUS bit 7: ctl_clk edge %0.1f ns after the close", set_edge - close_time);
+    end
 
     if (event_kind.size() != 0) fail($sformatf("%0d strobes missing, next %s %h %h",
                                      event_kind.size(), event_kind[0], event_a[0], event_b[0]));
