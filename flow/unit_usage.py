@@ -9,8 +9,10 @@ import sys
 
 KINDS = ("LUT4", "TRELLIS_FF", "CCU2C", "DP16KD", "MULT18X18D")
 
-# Units inside the generate blocks of dbfn_top are split one level further.
+# Units inside the generate blocks of dbfn_top are split one level further, and
+# the router's counters get a row of their own.
 SPLIT = {"g_front[]", "g_rx[]"}
+SPLIT_ONE = {"u_router": "u_counters"}
 
 
 def unit_of(name):
@@ -20,6 +22,8 @@ def unit_of(name):
     if len(parts) == 1:
         return "top level"
     if parts[0] in SPLIT and len(parts) > 2:
+        return f"{parts[0]}.{parts[1]}"
+    if SPLIT_ONE.get(parts[0]) == parts[1] and len(parts) > 2:
         return f"{parts[0]}.{parts[1]}"
     return parts[0]
 

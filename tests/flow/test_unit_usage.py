@@ -26,6 +26,21 @@ def test_cells_grouped_by_top_level_unit():
     assert sum(sum(c.values()) for c in counts.values()) == 5
 
 
+def test_router_counters_have_their_own_row():
+    counts = unit_usage.usage(netlist([
+        ("u_router.u_counters.u_power.g_pair[3].u_cell", "CCU2C"),
+        ("u_router.u_counters.cnt_rdata_TRELLIS_FF_Q_4", "TRELLIS_FF"),
+        ("u_router.u_counters.g_bank[1].u_ram", "DP16KD"),
+        ("u_router.u_sched.table_mem.0.1", "DP16KD"),
+        ("u_router.tbl_rdata_LUT4_Z_3", "LUT4"),
+    ]))
+    assert counts["u_router.u_counters"]["CCU2C"] == 1
+    assert counts["u_router.u_counters"]["TRELLIS_FF"] == 1
+    assert counts["u_router.u_counters"]["DP16KD"] == 1
+    assert counts["u_router"]["DP16KD"] == 1
+    assert counts["u_router"]["LUT4"] == 1
+
+
 def test_netlist_without_top_is_refused():
     with pytest.raises(ValueError):
         unit_usage.usage({"modules": {"other": {"cells": {}}}})
