@@ -412,3 +412,72 @@ Not checked
 * nextpnr does not report the clock-to-output of the block's output register
   on any listed path, so we have no figure for it beyond the bank paths
   having left the list.
+
+Fifth pass: the counters
+========================
+
+Release three puts the per-entry power and overflow counters
+(``dbfn_router_counters``) inside the router. They add about 280 LUT4 with
+each CCU2C as two, 930 flops and five DP16KD, and the first run with them
+missed 133 MHz at grade 7 on seeds 1 and 4. Neither miss was a long path of
+the counters' own logic. Seed 1 failed in the scheduler's scrubber (7.57 ns
+against 7.52 ns), which had passed with room before, and seed 4 on the route
+from a counter bank RAM to the second of the two registers that its outputs
+fed, 5.05 ns in the block and 2.50 ns of routing.
+
+We left one fabric register on each bank RAM output, so that it can sit beside
+the block, and the SPI read path now takes its word from that register a cycle
+later. Seed 1 then failed at 120.44 MHz in the fetch, where ``lookup_switch``
+was registered from the next cycle's count through nine levels, and on the
+scheduler's scratch address routed 82 tiles across the die. The lookup signals
+are now registered from the current count. At slot cycles 95 and 99, where the
+lookups are made, the count steps by one without a wrap and a block marker
+never asks for a lookup, so the result is the same in every cycle
+(``tb/unit/dbfn_router/compare.sh 5892261``: 61,997, 37,613 and 6,677 cycles,
+every output equal).
+
+Results
+-------
+
+The figures come from ``python3 flow/ooc.py --units router`` (seed 1, both
+grades) and from nextpnr-ecp5 on the same netlist and command line at grade 7
+with seeds 2 to 4. LUT4 counts each CCU2C as two.
+
+=========================================  =====================================  =========  =====  =====  ===
+Run                                        Grade 7, MHz (seeds 1, 2, 3, 4)        Grade 8,   LUT4   FF     EBR
+                                                                                  seed 1
+=========================================  =====================================  =========  =====  =====  ===
+before (6ae962b)                           144.74, 137.04, 138.73, 135.96         164.07     3,018  2,986  57
+counters (577f46a)                         132.07, 135.46, 133.40, 132.59         145.10     3,303  3,901  62
+one register per bank RAM output (256b8de) 120.44, 133.37, 134.77, 131.22         149.57     3,323  3,906  62
+lookups from the current count (a5b0c3e)   134.63, 137.40, 143.70, 136.84         160.90     3,295  3,906  62
+=========================================  =====================================  =========  =====  =====  ===
+
+Grade 7 meets 133 MHz on all four seeds again, seed 1 with 0.09 ns in hand.
+On seeds 1, 2 and 4 the worst path is now the commit engine's table write data,
+from the block marker's flops through six LUTs into ``mem_wdata`` (5.6 to
+5.7 ns of routing), and on seed 3 a write-map RAM output into ``s2_raw``:
+
+::
+
+   seed 1, grade 7
+   clk-to-q  0.46  0.46 Source in_switch_LUT4_C_B_LUT4_A_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1.Q
+   (6 LUTs, 1.71 ns of logic and 5.72 ns of routing)
+      setup  0.00  7.43 Source u_sched.mem_wdata_TRELLIS_FF_Q_1.DI
+
+No path of the counters is the worst on any seed of this run. ``router.txt``
+has the paths of every run above.
+
+Checks that were run
+--------------------
+
+* ``tb/unit/dbfn_router/run.sh``: all three cases pass, and the counter check
+  finds D = 11 on all 769 update writes at ``SAMPLES = 16`` and 260 at 64, and
+  every close, closed entry and record as its reference expects.
+* ``tb/unit/dbfn_router/compare.sh 5892261``: every router output equal, as
+  above.
+
+Not checked
+-----------
+
+* Grade 8 was run on seed 1 only, and the full device was not placed.
