@@ -554,22 +554,29 @@ is the one that does not hold the last period to end without a discard, whether
 that period has closed or is still waiting for its close (bank 1 before the
 first close). The last closed period is not enough here, because at
 ``SAMPLES = 64`` the period before has not closed when the new one begins. A
-data packet in the first round of a period writes its counts without reading the entry, and an
-idle or lost packet in that round writes zero. In every later round a data
-packet adds its counts to the entry, and idle and lost packets leave it as it
-is. Since every slot is fetched once in every round, no clearing pass is
-needed, and the bank never holds counts of an earlier period after a period's
-first round.
+data packet in the first round of a period writes its counts without using the
+old ones, and an idle or lost packet in that round writes zero. In every later
+round a data packet adds its counts to the entry, and idle and lost packets
+leave it as it is. Since every slot is fetched once in every round, no clearing
+pass is needed, and the bank never holds counts of an earlier period after a
+period's first round.
 
 The update of slot ``j`` of link ``l`` in round ``b`` is written to its bank in
 cycle ``R(b) + 128*j + 2*SAMPLES - 2 + l + D``, both of its words in that
 cycle. The last sample is read at ``R(b) + 128*j + 2*SAMPLES - 2 + l``, and
-``D`` is a design constant of the counter pipeline, intended as 11: 4 cycles to
-the sample bus, 4 through the square table and the packet sum, and 3 for the
-shift and the add to the entry. ``D`` is measured on the RTL and the model
-takes the measured value. Updates of the two links land one cycle apart, on
-different entries, and at most two land in any 128 cycles. A later-round update
-reads its entry a fixed number of cycles before its write, one cycle per link.
+``D`` is a design constant of the counter pipeline. It is 11: 4 cycles to the
+sample bus, 1 to a register beside the counters, 4 through the magnitudes, the
+square table and the sum of the two squares, 1 for the packet sum and 1 to the
+write register. The router unit testbench measures it on every update write
+(``make unit``), and the model takes that value. Updates of the two links land
+one cycle apart, on different entries, and at most two land in any 128 cycles.
+
+Every packet reads its entry in cycle ``R(b) + 128*j + l + 7``, as its first
+sample reaches the packet sum, which then starts from the entry's counts
+instead of zero. That is ``2*SAMPLES + 2`` cycles before its write, one cycle
+per link. In a period's first round the value read is dropped. The packet sum
+holds the power moved up by the shift, so the floor of the packet's mean falls
+out of its top bits and the entry's add needs no adder of its own.
 
 The swap is at the read side's block boundary. From ``R(b0)`` the new
 period's updates go to the other bank, and the bank of the period that has just
@@ -597,10 +604,14 @@ its intended value. In cycle ``C(b)``, and in no other:
 * a close event goes to the control domain.
 
 The close event sets ``IRQ_STATUS`` bit 7 through the same stretched-pulse
-crossing as the other datapath events. Bit 7 reads as set from cycle
-``C(b) + E``, where ``E`` is a second design constant, intended as 8
-``dp_clk`` cycles and rounded up to the next ``ctl_clk`` edge, and measured on
-the RTL like ``D``.
+crossing as the other datapath events, after a register where it reaches the
+register file. Bit 7 reads as set from cycle ``C(b) + E``, where ``E`` is a
+second design constant, 8 ``dp_clk`` cycles rounded up to the next ``ctl_clk``
+edge. In the RTL bit 7 sets on the third ``ctl_clk`` edge after the ``dp_clk``
+edge that begins ``C(b) + 3``, which with the two clocks in phase, as the PLL
+gives them, is the first ``ctl_clk`` edge at or after ``C(b) + 8``. The
+``dbfn_regs`` unit testbench checks that edge with the close in both phases
+(``make unit``).
 
 A read of a counter register takes its value in the cycle in which the
 datapath end of the register bridge presents it to the counters. A read of an
