@@ -49,8 +49,8 @@ module dbfn_router_counters #(
   // An update is written 11 cycles after its last sample is read. At 64
   // samples that puts the close 11 cycles into the next round, which has then
   // begun.
-  localparam int  UPDATE_DELAY     = 11;
-  localparam bit  CLOSE_IN_ROUND   = 2 * SAMPLES - 128 + UPDATE_DELAY > 0;
+  localparam int UPDATE_DELAY   = 11;
+  localparam bit CLOSE_IN_ROUND = 2 * SAMPLES - 128 + UPDATE_DELAY > 0;
 
   // Carry-chain functions, bit by bit: a + b with a taken from c while d is
   // low, and (a XOR b) plus the carry with d high, where c high starts a new
@@ -61,8 +61,8 @@ module dbfn_router_counters #(
   // Resets
   // The datapath reset is copied on a clock edge, so a reset falls between two
   // cycles and a close is made whole or not at all. The reset of every domain
-  // is used synchronously here; it is released two dp_clk edges after the
-  // lock, so it always spans a clock edge.
+  // is used synchronously here, since its release passes two dp_clk flops and
+  // so it always spans a clock edge.
   logic rst_q;
 
   always_ff @(posedge clk) rst_q <= rst || rst_all;
@@ -197,9 +197,9 @@ module dbfn_router_counters #(
     end else if (round_start && since_close != 11'd2047) begin
       since_close[10:1] <= since_close[10:1] + 10'(since_close[0]);
     end
-    if (rst_all)                                         since_close[0] <= 1'b0;
-    else if (close_now)                                  since_close[0] <= CLOSE_IN_ROUND;
-    else if (round_start && since_close != 11'd2047)     since_close[0] <= !since_close[0];
+    if (rst_all)                                     since_close[0] <= 1'b0;
+    else if (close_now)                              since_close[0] <= CLOSE_IN_ROUND;
+    else if (round_start && since_close != 11'd2047) since_close[0] <= !since_close[0];
   end
 
   // Bus copy
@@ -233,6 +233,10 @@ module dbfn_router_counters #(
 
   update_t update_now;
   update_t pipe_update [7:1];
+  update_t update_zero, update_write;
+
+  assign update_zero  = pipe_update[6];
+  assign update_write = pipe_update[7];
 
   assign update_now.bank  = round_bank;
   assign update_now.entry = {smp_link, rec_slot[1]};
@@ -405,8 +409,8 @@ module dbfn_router_counters #(
 
   assign update_read        = pipe_first[3];
   assign bank_read_address  = update_read ? {round_bank, pipe_link[3], rec_slot[1]} : spi_address;
-  assign bank_write         = pipe_end[7] && (pipe_update[7].first || pipe_update[7].data);
-  assign bank_write_address = {pipe_update[7].bank, pipe_update[7].entry};
+  assign bank_write         = pipe_end[7] && (update_write.first || update_write.data);
+  assign bank_write_address = {update_write.bank, update_write.entry};
 
   for (genvar word = 0; word < 2; word++) begin : g_bank
     logic [13:0] write_port, read_port;
@@ -529,7 +533,7 @@ module dbfn_router_counters #(
   logic [31:0] write_word [2];
 
   always_ff @(posedge clk) begin
-    if (pipe_update[6].first && !pipe_update[6].data) begin
+    if (update_zero.first && !update_zero.data) begin
       write_word[0] <= '0;
       write_word[1] <= '0;
     end else begin
@@ -550,8 +554,8 @@ module dbfn_router_counters #(
   // Close
   // The close follows the write of link 1's last slot in the period's last
   // round. A datapath reset asserted in that cycle discards the period.
-  assign close_now  = pipe_end[7] && pipe_update[7].close && !rst_q;
-  assign close_bank = pipe_update[7].bank;
+  assign close_now  = pipe_end[7] && update_write.close && !rst_q;
+  assign close_bank = update_write.bank;
 
   // Table bus reads
   // A register read takes the record in the cycle it is presented and answers
