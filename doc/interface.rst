@@ -479,7 +479,8 @@ first close after a board reset or a loss of PLL lock, and so does every
 entry. ``COUNT_PERIOD`` also reads 0 after every 65,536th close, and the
 entries of that period read as counted. A register word is taken from the
 counters in one ``dp_clk`` cycle, and an entry word in the cycle in which it
-reads the bank RAMs, at most two cycles later when an update is reading them.
+reads the bank RAMs, at most two cycles later when a packet is reading its own
+entry from them.
 Both answer well inside the register bridge's read time-out.
 
 A datapath read that has not been answered 16 ``ctl_clk`` cycles (320 ns)
@@ -698,7 +699,7 @@ Where requests meet
      - The word is taken in one cycle, so it belongs to one period. Taken
        before the close cycle it reads the period before, and from the close
        cycle on the new one. An entry word is taken when it reads the bank
-       RAMs, which an update can delay by up to two cycles, so a word
+       RAMs, which a packet's read can delay by up to two cycles, so a word
        presented just before the close can read the new period. The closed
        bank takes no updates, so an entry never reads half updated.
    * - burst read of the counters across the close of a period

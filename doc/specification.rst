@@ -616,7 +616,7 @@ gives them, is the first ``ctl_clk`` edge at or after ``C(b) + 8``. The
 A read of a counter register takes its value in the cycle in which the
 datapath end of the register bridge presents it to the counters. A read of an
 entry takes its value in the cycle in which it reads the bank RAMs, which is
-the cycle it is presented unless an update reads the RAMs then, and at most
+the cycle it is presented unless a packet reads its entry then, and at most
 two cycles later. A read taken before ``C(b)`` sees the closed period before,
 and one taken in ``C(b)`` or later sees the new one, the record and the
 entries alike. No read can see half an entry's update, because the closed
@@ -722,8 +722,8 @@ every entry, each addressed by ``{bank, e}``. In that mode a DP16KD has one
 write port and one read port, so an update writes one word to each RAM in its
 cycle, and a bank in a RAM of its own could not take the two words of one
 update and the next link's update a cycle later. The read port of each RAM
-serves both the updates of the active bank and the SPI reads of the closed
-bank, and an SPI read waits while an update reads. The DP16KD output registers
+serves both the packets' reads of the active bank and the SPI reads of the
+closed bank, and an SPI read waits while a packet reads. The DP16KD output registers
 are not used, so every RAM output goes to a fabric register before any logic
 (the RAM's own clock-to-out is 5.05 ns at grade 7). No multiplier is used. One
 packet accumulator and one clip counter, each a two-register loop, serve both
