@@ -49,8 +49,8 @@ module dbfn_router_counters #(
   // An update is written 11 cycles after its last sample is read. At 64
   // samples that puts the close 11 cycles into the next round, which has then
   // begun.
-  localparam int  UPDATE_DELAY     = 11;
-  localparam bit  CLOSE_IN_ROUND   = 2 * SAMPLES - 128 + UPDATE_DELAY > 0;
+  localparam int UPDATE_DELAY   = 11;
+  localparam bit CLOSE_IN_ROUND = 2 * SAMPLES - 128 + UPDATE_DELAY > 0;
 
   // Carry-chain functions, bit by bit: a + b with a taken from c while d is
   // low, and (a XOR b) plus the carry with d high, where c high starts a new
@@ -61,8 +61,8 @@ module dbfn_router_counters #(
   // Resets
   // The datapath reset is copied on a clock edge, so a reset falls between two
   // cycles and a close is made whole or not at all. The reset of every domain
-  // is used synchronously here; it is released two dp_clk edges after the
-  // lock, so it always spans a clock edge.
+  // is used synchronously here, since its release passes two dp_clk flops and
+  // so it always spans a clock edge.
   logic rst_q, rst_q_before;
 
   always_ff @(posedge clk) begin
@@ -203,9 +203,9 @@ module dbfn_router_counters #(
     end else if (round_start && since_close != 11'd2047) begin
       since_close[10:1] <= since_close[10:1] + 10'(since_close[0]);
     end
-    if (rst_all)                                         since_close[0] <= 1'b0;
-    else if (close_now)                                  since_close[0] <= CLOSE_IN_ROUND;
-    else if (round_start && since_close != 11'd2047)     since_close[0] <= !since_close[0];
+    if (rst_all)                                     since_close[0] <= 1'b0;
+    else if (close_now)                              since_close[0] <= CLOSE_IN_ROUND;
+    else if (round_start && since_close != 11'd2047) since_close[0] <= !since_close[0];
   end
 
   // Bus copy
@@ -239,22 +239,19 @@ module dbfn_router_counters #(
 
   update_t update_now;
   update_t pipe_update [7:1];
+  // verilator lint_off UNUSEDSIGNAL
+  update_t update_zero;
+  // verilator lint_on UNUSEDSIGNAL
+  update_t update_write;
+
+  assign update_zero  = pipe_update[6];
+  assign update_write = pipe_update[7];
 
   assign update_now.bank  = round_bank;
   assign update_now.entry = {smp_link, rec_slot[1]};
   assign update_now.first = round_first;
   assign update_now.data  = rec_valid[smp_link];
   assign update_now.close = round_last && smp_link && rec_slot[1] == 7'(SLOTS - 1);
-
-  // Icarus cannot select a member of an array element, so the two stages
-  // that are read get names of their own.
-  // verilator lint_off UNUSEDSIGNAL
-  update_t update_write;
-  // verilator lint_on UNUSEDSIGNAL
-  update_t update_end;
-
-  assign update_write = pipe_update[6];
-  assign update_end   = pipe_update[7];
 
   always_ff @(posedge clk) begin
     pipe_update[1] <= update_now;
@@ -421,8 +418,8 @@ module dbfn_router_counters #(
 
   assign update_read        = pipe_first[3];
   assign bank_read_address  = update_read ? {round_bank, pipe_link[3], rec_slot[1]} : spi_address;
-  assign bank_write         = pipe_end[7] && (update_end.first || update_end.data);
-  assign bank_write_address = {update_end.bank, update_end.entry};
+  assign bank_write         = pipe_end[7] && (update_write.first || update_write.data);
+  assign bank_write_address = {update_write.bank, update_write.entry};
 
   for (genvar word = 0; word < 2; word++) begin : g_bank
     logic [13:0] write_port, read_port;
@@ -494,11 +491,13 @@ module dbfn_router_counters #(
     );
   end
 
-  // Entry counts out of the RAMs, zero through a period's first round
+  // Entry counts out of the RAMs, zero for a packet of a period's first round.
+  // This is the only register on the RAM outputs, so that it can sit beside the
+  // RAMs, and SPI reads take their words from it too.
   logic [31:0] entry_word [2];
 
   always_ff @(posedge clk) begin
-    if (round_first) begin
+    if (pipe_first[4] && round_first) begin
       entry_word[0] <= '0;
       entry_word[1] <= '0;
     end else begin
@@ -543,7 +542,7 @@ module dbfn_router_counters #(
   logic [31:0] write_word [2];
 
   always_ff @(posedge clk) begin
-    if (update_write.first && !update_write.data) begin
+    if (update_zero.first && !update_zero.data) begin
       write_word[0] <= '0;
       write_word[1] <= '0;
     end else begin
@@ -564,14 +563,15 @@ module dbfn_router_counters #(
   // Close
   // The close follows the write of link 1's last slot in the period's last
   // round. A datapath reset asserted in that cycle discards the period.
-  assign close_now  = pipe_end[7] && update_end.close && !rst_q;
-  assign close_bank = update_end.bank;
+  assign close_now  = pipe_end[7] && update_write.close && !rst_q;
+  assign close_bank = update_write.bank;
 
   // Table bus reads
   // A register read takes the record in the cycle it is presented and answers
   // a cycle later. An entry read takes the RAMs in the cycle it is presented
   // unless a packet holds the read port, and then at most two cycles later
-  // from a copy of its address. The word that is not asked for is cleared in
+  // from a copy of its address. It answers four cycles after it takes the
+  // RAMs, so at most six after it is presented. The word that is not asked for is cleared in
   // its register, and so is an entry that reads as zero, so the answer is an
   // OR.
   logic        entry_request, register_request;
@@ -580,8 +580,8 @@ module dbfn_router_counters #(
   logic [15:0] read_period;
   record_t     read_record;
   logic [8:0]  spi_held, spi_entry;
-  logic [2:1]  answer_entry;
-  logic        answer_word, answer_gate;
+  logic [3:1]  answer_entry;
+  logic [2:1]  answer_word, answer_gate;
   logic [31:0] spi_word [2];
 
   assign entry_request    = tbl_re && tbl_addr[15:9] == 7'b0011_000;
@@ -603,8 +603,9 @@ module dbfn_router_counters #(
       spi_waiting     <= (entry_request || spi_waiting) && update_read;
       answer_entry[1] <= spi_take;
       answer_entry[2] <= answer_entry[1];
+      answer_entry[3] <= answer_entry[2];
       register_answer <= register_request;
-      cnt_rvalid      <= register_answer || answer_entry[2];
+      cnt_rvalid      <= register_answer || answer_entry[3];
     end
   end
 
@@ -631,14 +632,16 @@ module dbfn_router_counters #(
       read_record.after_reset  <= 1'b0;
     end
     if (tbl_re) spi_held <= tbl_addr[8:0];
-    answer_word <= spi_entry[0];
-    answer_gate <= opened && {1'b0, spi_entry[7:1]} < 8'(SLOTS);
+    answer_word[1] <= spi_entry[0];
+    answer_gate[1] <= opened && {1'b0, spi_entry[7:1]} < 8'(SLOTS);
+    answer_word[2] <= answer_word[1];
+    answer_gate[2] <= answer_gate[1];
   end
 
   for (genvar word = 0; word < 2; word++) begin : g_answer
     always_ff @(posedge clk) begin
-      if (!(answer_entry[1] && answer_gate && answer_word == word[0])) spi_word[word] <= '0;
-      else                                                            spi_word[word] <= bank_read_word[word][31:0];
+      if (!(answer_entry[2] && answer_gate[2] && answer_word[2] == word[0])) spi_word[word] <= '0;
+      else                                                                  spi_word[word] <= entry_word[word];
     end
   end
 
