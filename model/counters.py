@@ -9,7 +9,7 @@ from model import timing
 # pulse, two level registers, two synchronizer flops and IRQ_STATUS itself), and
 # C(b) + 7 is a ctl_clk edge, since C(b) is always odd.
 D = 11  # last sample of a packet read to its update written, in dp_clk cycles
-E = 7  # close to IRQ_STATUS bit 7, in dp_clk cycles before rounding up to a ctl_clk edge
+E = 8  # close to IRQ_STATUS bit 7, in dp_clk cycles before rounding up to a ctl_clk edge
 
 LONGEST = 2047
 LINK_ENTRIES = 128
