@@ -548,7 +548,8 @@ module dbfn_router_counters #(
   // verilator lint_off UNUSEDSIGNAL
   logic unused_read;
   assign unused_read = ^{bank_read_word[0][35:32], bank_read_word[1][35:32], entry_word[1][3:2],
-                         power_sum[SHIFT-1:0], magnitude_sum[13], magnitude_sum[0]};
+                         power_sum[SHIFT-1:0], magnitude_sum[13], magnitude_sum[0], update_zero.bank,
+                         update_zero.entry, update_zero.close};
   // verilator lint_on UNUSEDSIGNAL
 
   // Close
