@@ -765,6 +765,12 @@ no MULT18X18D. The count by part before the RTL, with each CCU2C as two LUT4:
    * - total
      - 267
 
+As built, the counters take 284 LUT4 counted the same way (128 LUT4 and 78
+CCU2C), 932 flip-flops, 5 DP16KD and no MULT18X18D (``make synth`` at
+``SAMPLES = 64``, commit a914ef7). The magnitudes and both packet loops are
+CCU2C chains with their selects folded into each bit's LUT, and the update
+adders of the table are gone because the loops start from the entry's counts.
+
 Packets
 -------
 
