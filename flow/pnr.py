@@ -72,8 +72,14 @@ def parse_log(path):
     for source, sink, delay in re.findall(r"^Info: Max delay (.+?)\s+-> (.+?)\s*: ([\d.]+) ns", text, re.M):
         crossings[(source.strip(), sink.strip())] = float(delay)
     return fmax, errors, hold, utilisation, worst, crossings
+TIMED_OUT = -1
+
+
 def summarise(seed, folder, status, seconds):
     fmax, errors, hold, utilisation, worst, crossings = parse_log(os.path.join(folder, "nextpnr.log"))
+    if status == TIMED_OUT:
+        lines = [f"seed {seed}: stopped unfinished at the time limit, {seconds / 60:.1f} min"]
+        return lines, {}, ["stopped at the time limit"], utilisation, worst, crossings
     lines = [f"seed {seed}: exit {status}, {seconds / 60:.1f} min"]
     if not fmax:
         lines.append("  no Fmax lines in the log")
@@ -345,6 +351,8 @@ def main():
     parser.add_argument("--speed", type=int, default=int(os.environ.get("SPEED", "8")))
     parser.add_argument("--placer", default="static")
     parser.add_argument("--summarise", action="store_true", help="record finished runs without running nextpnr")
+    parser.add_argument("--limit", type=float, default=float(os.environ.get("PNR_LIMIT_MIN", "75")),
+                        help="minutes after which an unfinished seed is stopped and failed")
     parser.add_argument("extra", nargs="*")
     args = parser.parse_args()
 
@@ -361,8 +369,15 @@ def main():
     else:
         runs = [(seed,) + run_seed(args, seed) for seed in args.seeds]
         results = []
+        deadline = start + args.limit * 60
         for seed, folder, handle, command in runs:
-            status = handle.wait()
+            try:
+                status = handle.wait(timeout=max(1.0, deadline - time.time()))
+            except subprocess.TimeoutExpired:
+                # A seed that router1 cannot finish is stopped and recorded as failed
+                handle.kill()
+                handle.wait()
+                status = TIMED_OUT
             results.append((seed, folder, status, time.time() - start))
     met, committed = write_record(args, results, start, probe)
 

@@ -53,7 +53,7 @@ Full-size runs are outside continuous integration:
 
 | Target | What it does |
 | --- | --- |
-| `make pnr` | place and route on speed grade 8 with the lane regions of `flow/floorplan.py`, committed seed 1 and seeds 2 to 4 side by side, hold, the phase detector's captures and the routed crossing bounds of every seed, every failing `dp_clk` endpoint (`flow/endpoints.py`), bitstream of seed 1, record in `runs/pnr_grade8` (`SPEED=7` for grade 7) |
+| `make pnr` | place and route on speed grade 8 with the lane regions of `flow/floorplan.py`, committed seed 1 and seeds 2 to 4 side by side, hold, the phase detector's captures and the routed crossing bounds of every seed, every failing `dp_clk` endpoint (`flow/endpoints.py`), bitstream of seed 1, record in `runs/pnr_grade8` (`SPEED=7` for grade 7); a seed still unfinished after 75 minutes (`PNR_LIMIT_MIN`) is stopped and counts as failed |
 | `make full-tb` | top-level testbench at `SAMPLES = 64` on every case, with the isolation figures and the payload, wire and ADC rates from the pins |
 | `make coverage` | line coverage of the RTL by the short-frame cases |
 | `make netlist-smoke` | top-level testbench on the synthesized short-frame netlist |
