@@ -34,9 +34,9 @@ The one test command is
     make test
 
 which `.ci/run` calls after installing whatever is missing. It lints the RTL
-with Verilator and Yosys (`read_slang`), runs the model and flow tests, the 19
-unit testbenches, the top-level testbench on all 30 cases at the short-frame
-build (`SAMPLES = 16`) against the model (the three output-link reset cases at
+with Verilator and Yosys (`read_slang`), runs the model and flow tests, the 20
+unit testbenches, the top-level testbench on all 44 cases at the short-frame
+build (`SAMPLES = 16`) against the model (the four output-link reset cases at
 two transmit divider seeds), the short four-state run under Icarus 13,
 synthesizes the whole product (`SAMPLES = 64`) with `synth_ecp5`, checks the
 pin plan against the package database, packs the design with nextpnr-ecp5,
