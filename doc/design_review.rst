@@ -26,8 +26,10 @@ in the netlist check (row DR-37). The router's power and overflow counters
 were reviewed before their RTL was written, first as planned (rows RC-1 to
 RC-5) and then as specified, with cases worked cycle by cycle through the
 slot grid, the bank swap, the discards and the SPI reads at both sizes (rows
-RC-6 to RC-12). Each fault below was shown with a worked
-case. The table gives the case, its severity, the fix taken into the
+RC-6 to RC-12). Rows RC-13 to RC-16 come from the counters as built: one
+change of the specification that the RTL needed, and three faults that the
+unit testbench and the counter cases showed. Each fault below was shown with
+a worked case. The table gives the case, its severity, the fix taken into the
 specification, and the test or run that covers it. The status column says
 whether that test exists and passes at the commit named in the README. A row
 that is not built is also in the README's known issues.
@@ -480,7 +482,8 @@ that is not built is also in the README's known issues.
        every field at its largest and none wrapped; ``counters_length``: a
        write mid-period, lower and higher, with each period's length in its
        record
-     - not built
+     - passes at ``SAMPLES`` 16 and 64 (power ``2047 * 2**23``, clips
+       ``2047 * SAMPLES``, 2,047 packets, nothing wrapped)
    * - RC-2
      - At ``SAMPLES = 64`` and ``COUNT_BLOCKS`` 8, a PPS-timed schedule switch
        one block after a close forced a swap, so the bank being read became
@@ -492,7 +495,7 @@ that is not built is also in the README's known issues.
      - ``counters_switch``: a switch one block after a close with a burst read
        across it, the read passing its check and matching the model, and the
        next record's count and flag
-     - not built
+     - passes at ``SAMPLES`` 16 and 64
    * - RC-3
      - A datapath reset cleared both banks and the period number, so a reader
        holding period ``n`` saw ``n`` again ``n`` periods later and accepted a
@@ -507,7 +510,7 @@ that is not built is also in the README's known issues.
      - ``counters_reset``: a burst read of the closed bank across a datapath
        reset, refused words flagged, the reread matching the model, and the
        first record after the reset
-     - not built
+     - passes at ``SAMPLES`` 16 and 64
    * - RC-4
      - Counted part by part with each CCU2C as two LUT4, three-word entries
        take about 290 LUT4 at best and about 350 as plain RTL maps, against a
@@ -520,7 +523,8 @@ that is not built is also in the README's known issues.
        specification.
      - the ``dbfn_router_counters`` row of the unit table from ``make full``:
        under 303 LUT4, at most 5 DP16KD, no MULT18X18D
-     - not built
+     - met: 283 LUT4 (127 LUT4 and 78 CCU2C), 933 flip-flops, 5 DP16KD,
+       no MULT18X18D (``make full`` at commit 1e96063)
    * - RC-5
      - At ``SAMPLES = 16`` a read of all 256 three-word entries takes
        1.23 ms, 30 blocks, against 328 us for an eight-block period, so the
@@ -531,7 +535,7 @@ that is not built is also in the README's known issues.
        (6 blocks at both sizes).
      - ``counters_swap`` at ``SAMPLES = 16`` reading every existing entry
        inside one period, and at 64 in the full-length run
-     - not built
+     - passes at ``SAMPLES`` 16 and 64
    * - RC-6
      - A period took the bank not holding the last closed period. At
        ``SAMPLES = 64`` the period before closes 11 cycles after the new one
@@ -561,7 +565,9 @@ that is not built is also in the README's known issues.
      - ``tb/unit/dbfn_router_counters``: data packets on both links in every
        slot, with an entry read presented in every cycle of a round and
        checked against the model
-     - not built
+     - passes at ``SAMPLES`` 16 and 64 (entry reads presented from 8 cycles
+       before an update write to 2 after it, every update checked in both
+       RAMs)
    * - RC-8
      - Entries were forced to zero while ``COUNT_PERIOD`` reads 0, which it
        does again at every 65,536th close. At ``SAMPLES = 16`` with
@@ -592,7 +598,9 @@ that is not built is also in the README's known issues.
        table now counts (still 6 blocks at both sizes).
      - ``tb/unit/dbfn_regs``: a datapath answer held back 15 and 17 cycles,
        the first word of a read at 20 MHz; ``counters_reset``
-     - not built
+     - passes; the unit test refuses reads made while the datapath end is in
+       reset and drops their late answers, and an answer held back exactly
+       15 and 17 cycles is not run
    * - RC-10
      - ``COUNT_BLOCKS`` had no address and ``IRQ_STATUS`` had no bit 7 in the
        register table, whose rule ignores unlisted bits on write. A payload
@@ -604,7 +612,8 @@ that is not built is also in the README's known issues.
        the period close.
      - ``counters_length`` and ``counters_events``, with ``irq_n`` checked
        at each close
-     - not built
+     - passes at ``SAMPLES`` 16 and 64, ``irq_n`` checked at every close of
+       the six counter cases
    * - RC-11
      - The interface said a reread after a burst across a close passes
        because the new period stays closed for ``COUNT_BLOCKS`` blocks. At
@@ -617,7 +626,7 @@ that is not built is also in the README's known issues.
        begins within 147.2 us of the close at that size and length.
      - ``counters_swap`` at ``SAMPLES = 64``: a close 10 us into the entry
        burst, the reader waiting for bit 7, the reread passing
-     - not built
+     - passes at ``SAMPLES`` 16 and 64
    * - RC-12
      - ``dp_rst`` is asserted without regard to ``dp_clk``, and the close is
        taken by registers that it does not reset from logic that it does. A
@@ -632,6 +641,51 @@ that is not built is also in the README's known issues.
        one cycle before it, bank select, number and record changing together
        or not at all
      - not built
+   * - RC-13
+     - The specification had a later-round update read its entry a fixed
+       number of cycles before its write. The counters as built read the
+       entry at the packet's first sample and start the packet sum from it,
+       so an SPI read of an entry that meets that read would take the RAMs'
+       read port in the same cycle.
+     - low
+     - An SPI entry read waits for a packet's read of its own entry, and the
+       specification and interface say so; every answer still comes within
+       6 ``dp_clk`` cycles.
+     - ``tb/unit/dbfn_router_counters`` (entry reads from 8 cycles before an
+       update to 2 after it, longest answer 5 cycles); the router unit
+       testbench's counter check
+     - passes at ``SAMPLES`` 16 and 64
+   * - RC-14
+     - On the first counter RTL ``IRQ_STATUS`` bit 7 set in ``C(b) + 7``,
+       one cycle before the specification's ``E`` of 8.
+     - low
+     - The register file registers the close on arrival, so bit 7 sets at
+       the first ``ctl_clk`` edge at or after ``C(b) + 8``, and the model
+       takes ``E`` as 8.
+     - unit test ``dbfn_regs`` (the edge at both phases of the close); the
+       six counter cases, ``irq_n`` checked at every close
+     - passes at ``SAMPLES`` 16 and 64
+   * - RC-15
+     - The first record after a board reset or a loss of lock read bit 17
+       of ``COUNT_DISCARD`` set, because the board reset holds ``dp_rst``
+       past the reset of every domain and the counters took that tail for a
+       datapath reset.
+     - medium
+     - Only a datapath reset that begins after the reset of every domain has
+       ended sets the flag.
+     - ``tb/unit/dbfn_router_counters`` (the first record after each reset
+       of every domain); every counter case at both sizes
+     - passes at ``SAMPLES`` 16 and 64
+   * - RC-16
+     - A counter read presented in the first ``dp_clk`` cycle after the
+       datapath reset ends got no answer, because the read side sat on the
+       registered copy of ``dp_rst``. The register bridge makes no datapath
+       read then, so only the unit testbench could see it.
+     - low
+     - The read side follows ``dp_rst`` itself.
+     - ``tb/unit/dbfn_router_counters`` (a read in the first cycle after
+       every datapath reset)
+     - passes at ``SAMPLES`` 16 and 64
 
 Register access during a datapath reset
 ---------------------------------------
