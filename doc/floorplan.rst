@@ -110,8 +110,24 @@ of each RAM row. The weights (12 multipliers), the spatial FFT (9) and the
 requantizer (8) take 29 of the 52 multipliers of row 10. The reorder buffer
 (57 block RAMs), the weight tables (12) and the framers (2) need 71 block
 RAMs, which row 22 (52) and the RAMs the lanes leave in rows 46 and 70 (28)
-hold. The placer puts the router, framers and spatial FFT there, near the
-output links, without a region.
+hold. The placer puts the framers and spatial FFT there, near the output
+links, without a region, and the router's logic has the region below.
+
+Router region
+-------------
+
+The router's logic (``u_router``, with its counters, about 7,800 cells) has
+a region of its own, columns 63 to 124 and rows 2 to 27, the top band on the
+side of output link 1 where release 2.0 already placed most of it. Its 62
+block RAMs are left out of the region, because row 22 has 52 and the lanes
+and weights use some of them, so only the router's LUTs, flip-flops and
+distributed RAMs are held there. Without the region the commit engine and
+the fetch spread down into the lanes' rows (a commit-engine path from row 41
+to row 23 at grade 7), and two of four grade 7 seeds had not finished
+routing after 35 minutes, with tens of thousands of wires still overused.
+With it, both trial seeds routed in under ten minutes of router1 time, and
+grade 7 seed 1 went from 97.08 to 109.78 MHz on the same netlist
+(``runs/floorplan``).
 
 A region is given by cell name (``g_front[L]``), and two rules keep it
 legal. Yosys names a cell after a net it drives, and that net can belong to
@@ -129,7 +145,7 @@ not tried again. The weight regions legalised with it, but cells of one
 weight lane that synthesis had named after another lane's nets were pulled
 to the wrong quarter, and grade 7 fell to 86 to 96 MHz on the SECDED decode
 of the weight table's port B. Both are left out, so the weight lanes, the
-spatial FFT, the router and the framers are placed freely.
+spatial FFT and the framers are placed freely.
 
 Copies kept per lane
 --------------------

@@ -17,7 +17,12 @@ REGIONS = {
     "lane1": (LEFT, MIDDLE_BAND, r"^g_front\[1\]\."),
     "lane2": (RIGHT, LOWER_BAND, r"^g_front\[2\]\."),
     "lane3": (RIGHT, MIDDLE_BAND, r"^g_front\[3\]\."),
+    "router": ((63, 124), (2, 27), r"^u_router\."),
 }
+
+# The router's block RAMs fill more than one RAM row, so only its logic is held
+LOGIC_ONLY = {"router"}
+LOGIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
 
 # I/O logic and clock cells are fixed by their pins
 FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D"}
@@ -29,6 +34,8 @@ for cell_name, cell in ctx.cells:
         continue
     for name, pattern in patterns:
         if pattern.match(cell_name):
+            if name in LOGIC_ONLY and cell.type not in LOGIC:
+                break
             wanted[cell_name] = name
             break
 
@@ -134,6 +141,12 @@ for group, cells in members.items():
         for cell_name in cells:
             dropped += cell_name in wanted
             wanted.pop(cell_name, None)
+
+cell_types = {}
+for cell_name, cell in ctx.cells:
+    cell_types[cell_name] = cell.type
+for cell_name in [c for c, region in wanted.items() if region in LOGIC_ONLY and cell_types[c] not in LOGIC]:
+    wanted.pop(cell_name)
 
 counts = {name: 0 for name in REGIONS}
 for name, ((x0, x1), (y0, y1), _) in REGIONS.items():

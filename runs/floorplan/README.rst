@@ -90,3 +90,45 @@ of 1a72af8 are in ``runs/pnr_grade7`` and ``runs/pnr_grade8``.
 
 Not checked: the seeds missing from the table (the runs of 1a72af8 on grade 7 seeds 2, 4 and 6 and grade 8 seed 3 were stopped unfinished to start the release), the weight regions on more than
 two seeds, and the receive regions with the cluster rule.
+
+Release three: a region for the router's logic
+----------------------------------------------
+
+With the counters in the router and the receive link's registers added, the
+release run of commit 1e96063 (``make full``, lane regions only) missed
+``dp_clk`` at grade 7 on the committed seed: 97.08 MHz on seed 1 and 108.45
+on seed 4, with seeds 2 and 3 still routing after 35 minutes (placement
+estimates 84 and 80 MHz) and tens of thousands of wires overused. Grade 8
+seed 2 met at 109.79 MHz. An earlier trial on commit 5892261, before the
+counters, had the same shape: seed 2 missed at 94.88 MHz on the commit
+engine's path from row 41 to row 23, seed 4 met at 107.89, and seeds 1 and 3
+had not finished routing after 50 minutes. That run was stopped. router2 on
+the same placement finished in nine minutes but at 90.13 MHz, and with
+``--tmg-ripup`` at 85 and 74 MHz, so router1 stays.
+
+We gave the router's LUTs, flip-flops and distributed RAMs a region, columns
+63 to 124 and rows 2 to 27, where release 2.0 had placed most of them, and
+left its 62 block RAMs free. One nextpnr run per seed on the netlist of
+1e96063 (grade 7, static placer):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Lane regions only
+     - With the router region
+     - Router1 time with the region
+   * - 1
+     - 97.08 MHz
+     - 109.78 MHz
+     - 563 s
+   * - 2
+     - unfinished after 35 min
+     - 99.75 MHz
+     - 455 s
+
+Seed 2 with the region misses by 0.02 ns on the commit engine again
+(``c5`` stage to the enable of ``group_bank``, 9 LUT levels, 2.33 ns of
+logic and 7.69 ns of routing inside the region). The region went into
+``flow/floorplan.py`` for the release run, which gives the four seeds of
+each grade.
