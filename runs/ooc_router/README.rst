@@ -481,3 +481,36 @@ Not checked
 -----------
 
 * Grade 8 was run on seed 1 only, and the full device was not placed.
+
+At the release commit
+---------------------
+
+``make ooc`` in the release run of commit 1e96063 (``make full``), with the
+counters' two reset fixes, the register file's close register and the
+receive link's changes beside the router, gave the router 120.55 MHz at
+grade 7 on seed 1 and 159.41 at grade 8. The worst path is the schedule
+table's block RAM output, placed in row 70, into its fabric register in row
+18 (5.05 ns clock-to-out and 3.25 ns of routing). Out of context the placer
+spreads the router's 62 RAMs over every RAM row of the die, so this path
+moves with each netlist.
+
+We tried the table as two DP16KD in 1024 x 18 mode with their output
+registers in place of the fabric register, with every router output equal
+cycle for cycle (``compare.sh`` against the inferred table, three cases). It
+was not kept, because the long route then sits in front of four LUT levels
+of the commit engine instead of in front of a register:
+
+=====================================  ======================================  =========
+Run                                    Grade 7, MHz (seeds 1, 2, 3, 4)         Grade 8,
+                                                                               seed 1
+=====================================  ======================================  =========
+release commit 1e96063 (``make ooc``)  120.55, not run, not run, not run       159.41
+table on OUTREG (not committed)        129.95, 113.92, 140.39, 136.72          155.71
+=====================================  ======================================  =========
+
+With it, seed 2's worst path ran from the table RAM in row 70 to row 15 (0.84
+and 3.99 ns) and on through the commit engine into ``copy_loc``, and seed 1's
+was the commit engine's own depth (six LUTs, 5.99 ns of routing). The
+router's out-of-context miss at grade 7 stays in the known issues. In the
+whole device the router's logic now has a region and its RAMs sit in the top
+rows beside it.
