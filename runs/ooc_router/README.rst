@@ -512,5 +512,5 @@ With it, seed 2's worst path ran from the table RAM in row 70 to row 15 (0.84
 and 3.99 ns) and on through the commit engine into ``copy_loc``, and seed 1's
 was the commit engine's own depth (six LUTs, 5.99 ns of routing). The
 router's out-of-context miss at grade 7 stays in the known issues. In the
-whole device the router's logic now has a region and its RAMs sit in the top
-rows beside it.
+whole device the router's logic now has a region (``runs/floorplan``), and
+its RAMs are placed freely.
