@@ -840,31 +840,24 @@ logs every edge of it with its grid cycle.
        first round of a period), and an output-link reset whose muted packets
        are counted
 
-We measured both design constants on the first counter RTL, merged at
-commit 261ac12, with a probe of ``closed``, ``COUNT_PERIOD`` and
-``IRQ_STATUS`` bit 7 beside the top-level testbench. ``COUNT_PERIOD`` steps
-in ``C(b)`` itself, so ``D`` is 11 as intended. Bit 7 is set in cycle
-``C(b) + 7``, one cycle short of the intended 8: the close pulse, the
-stretcher's level, the level register, two synchronizer flops and
-``IRQ_STATUS`` itself. ``C(b)`` is always odd, so ``C(b) + 7`` is a
-``ctl_clk`` edge and the model takes ``E`` as 7. ``irq_n`` falls one
-``ctl_clk`` cycle later, at every close of the six cases and at both sizes.
+The design constants were measured on the RTL. The router unit testbench's
+counter check finds ``D`` = 11 on every update write, and ``COUNT_PERIOD``
+steps in ``C(b)`` itself. On the first counter RTL bit 7 of ``IRQ_STATUS``
+was set in ``C(b) + 7``. The register file now registers the close on
+arrival, so bit 7 sets at the first ``ctl_clk`` edge at or after
+``C(b) + 8``, and the model takes ``E`` as 8. ``irq_n`` falls one
+``ctl_clk`` cycle later, and it is checked at every close of the six cases at
+both sizes. Before the counters were built, every packet of the six cases
+matched and every counter word, bit 7 read and ``irq_n`` check that expects a
+close failed, and with ``E`` one cycle off the ``irq_n`` checks fail at every
+close.
 
-At that commit the six cases match the model on every packet, on every
-interrupt check and on every counter word but one kind (``make tb
-TB_JOBS=3``, and ``python3 -m pytest -m full -k counters -n 3
-tests/test_top.py`` after ``make -f tb/top/top.mk tb-top-build
-TB_TOP_SAMPLES=64``). ``counters_swap`` was moved to the review's worked
-case at commit 9b3ea37 and run again there, on the same RTL, with the
-testbench binaries of those runs. The first record after the board reset reads with bit
-17 of ``COUNT_DISCARD`` set, where the specification has the record and the
-waiting discards cleared by the board reset (Resets, under Power and overflow
-counters). The RTL sets its reset flag from its own copy of ``dp_rst``, which
-the board reset holds for longer than the reset of every domain, so the model
-is kept as it is. Before the merge, with the counters absent, every packet
-of the six cases matched and every counter word, bit 7 read and ``irq_n``
-check that expects a close failed, and with ``E`` at 8 the ``irq_n`` checks
-failed two cycles early at every close.
+The first counter RTL read bit 17 of ``COUNT_DISCARD`` set in the first
+record after the board reset, where the specification clears the record and
+the waiting discards, because the board reset holds ``dp_rst`` past the reset
+of every domain. Only a datapath reset that begins after the reset of every
+domain now sets the flag (design review row RC-15), and every case passes
+(``make tb`` and ``make full-tb`` at commit 0234bfc):
 
 .. list-table::
    :header-rows: 1
@@ -874,30 +867,29 @@ failed two cycles early at every close.
      - ``SAMPLES = 64``
      - Failing words
    * - ``counters_full``
-     - 3,265 passed, 1 failed
-     - 12,609 passed, 1 failed (56 s)
-     - bit 17 of the first record, which has the idle period from block 0
+     - 3,266 passed
+     - see below
+     -
    * - ``counters_switch``
      - 3,961 passed
-     - 15,673 passed
+     - see below
      -
    * - ``counters_swap``
-     - 2,792 passed, 2 failed
-     - 10,792 passed, 2 failed
-     - bit 17 of the first record, read twice
+     - 2,794 passed
+     - see below
+     -
    * - ``counters_length``
      - 4,741 passed
-     - 16,452 passed, 1 failed (87 s)
-     - bit 17 of the first record, which is read only at 64
+     - see below
+     -
    * - ``counters_reset``
-     - 5,281 passed, 2 failed (29 s)
-     - 19,039 passed, 2 failed (94 s)
-     - bit 17 of the first record, in the read before the datapath reset
-       and in the reread after it
+     - 5,283 passed
+     - see below
+     -
    * - ``counters_events``
-     - 3,471 passed, 1 failed
-     - 11,951 passed, 1 failed (56 s)
-     - bit 17 of the first record after the switch
+     - 3,472 passed
+     - see below
+     -
 
 Table maintenance
 -----------------

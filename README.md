@@ -112,35 +112,45 @@ release 1.0 and the model is unchanged for them.
 | CI | about 20 minutes | 19 min 54 s with an empty HOME, exit 0, beside the release runs (`.ci/run` on a clean clone of commit 1a72af8); 16 min 11 s alone at commit 198ac99 | 16 min 7 s |
 
 Cell counts of the top-level units after synthesis (`build/synth/units.txt`,
-`make full` at commit 1a72af8), against the plan's LUT figures. The LUT column
+`make full` at commit 0234bfc), against the plan's LUT figures. The LUT column
 counts each CCU2C as two LUT4, as the plan's figures do:
 
 | Unit | LUT4 with carry | LUT4 | CCU2C | Flip-flops | DP16KD | MULT18X18D | Plan LUTs |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| receive links with deskew (`g_rx`) and coarse delay | 6,244 + 356 | 4,968 + 252 | 638 + 52 | 5,717 + 433 | 0 + 4 | 0 | 2,600 |
-| filter bank (`u_pfb`, four lanes) | 2,835 | 995 | 920 | 3,124 | 32 | 64 | 11,200 |
-| subband FFT (`u_fft`, four lanes) | 7,128 | 3,880 | 1,624 | 8,212 | 8 | 24 | 8,800 |
-| corner turn and weights | 144 + 3,498 | 80 + 2,570 | 32 + 464 | 480 + 3,396 | 4 + 12 | 12 | 3,600 |
+| receive links with deskew (`g_rx`) and coarse delay | 7,473 + 356 | 5,789 + 252 | 842 + 52 | 6,292 + 433 | 0 + 4 | 0 | 2,600 |
+| filter bank (`u_pfb`, four lanes) | 2,636 | 796 | 920 | 3,124 | 32 | 64 | 11,200 |
+| subband FFT (`u_fft`, four lanes) | 7,329 | 4,081 | 1,624 | 8,212 | 8 | 24 | 8,800 |
+| corner turn and weights | 84 + 3,643 | 52 + 2,683 | 16 + 480 | 480 + 3,428 | 4 + 12 | 12 | 3,600 |
 | spatial FFT and requantizer | 2,128 + 302 | 1,028 + 142 | 550 + 80 | 2,167 + 132 | 0 | 9 + 8 | 5,200 |
-| router and reorder buffer | 3,028 | 2,832 | 98 | 2,913 | 57 | 0 | 7,200 |
-| framers and transmit links | 459 + 480 + 59 | 423 + 432 + 41 | 18 + 24 + 9 | 912 + 294 + 54 | 2 | 0 | 3,600 |
-| registers, timebase, monitors, resets, SPI | 713 + 1,498 + 172 + 166 + 4 | 537 + 908 + 112 + 100 + 4 | 88 + 295 + 30 + 33 + 0 | 992 + 731 + 122 + 79 + 113 | 0 | 0 | 3,000 |
-| top level and unattributed | 247 | 179 | 34 | 200 | 0 | 0 | |
-| total | 29,461 | 19,483 | 4,989 | 30,071 | 119 | 117 | 45,200 |
+| router and reorder buffer, without its counters | 3,021 | 2,825 | 98 | 2,818 | 57 | 0 | 7,200 |
+| router counters (`u_router.u_counters`) | 283 | 127 | 78 | 933 | 5 | 0 | bar: under 303 LUT4, at most 5 DP16KD, no MULT18X18D (the plan's router row would allow 720 LUTs and 6 RAMs) |
+| framers and transmit links | 465 + 485 + 58 | 429 + 437 + 40 | 18 + 24 + 9 | 914 + 297 + 54 | 2 | 0 | 3,600 |
+| registers, timebase, monitors, resets, SPI | 902 + 1,409 + 164 + 171 + 4 | 666 + 851 + 104 + 105 + 4 | 118 + 279 + 30 + 33 + 0 | 1,090 + 703 + 100 + 81 + 113 | 0 | 0 | 3,000 |
+| top level and unattributed | 257 | 161 | 48 | 181 | 0 | 0 | |
+| total | 31,170 | 20,572 | 5,299 | 31,552 | 124 | 117 | 45,200 |
+
+At release 2.0 (commit 1a72af8) the router took 3,028 LUT4 counted the same
+way, 2,913 flip-flops and 57 DP16KD, the receive links 6,244 and 5,717, and
+the whole design 29,461 LUT4, 30,071 flip-flops and 119 DP16KD.
 
 ## Known issues
 
 Each item stays here until a run shows it fixed.
 
-1. **The receive link misses its out-of-context target at grade 7**
-   (`make ooc` at commit 1a72af8, `runs/ooc_grade7`), so `make full` exits
-   non-zero. It reaches 143.04 MHz on `adc_clk` against the 150 MHz that
-   `flow/ooc.py` sets for it, in the deskew sweep sequencer. The path does not
-   fail in the whole device, where every clock meets on all eight seeds. The
-   router, which reached 112.28 MHz at grade 7 at that commit on a bank EBR
-   output, now takes its bank reads from the blocks' own output registers and
-   meets 133 MHz alone on four seeds at grade 7 and three at grade 8
-   (`runs/ooc_router`, router unit only).
+1. **The router misses its out-of-context target at grade 7** (`make ooc`
+   at commit 0234bfc, `runs/ooc_grade7`, `runs/ooc_router`), so `make full`
+   exits non-zero. Alone, with its counters, it reaches 120.55 MHz at grade 7
+   on seed 1 against 133 MHz (159.41 at grade 8), on the schedule table's
+   block RAM output routed from row 70 to its register in row 18. Out of
+   context the placer spreads the router's 62 block RAMs over every RAM row,
+   so the figure moves with the netlist: the same router met 133 MHz on
+   seeds 1 to 4 (134.63 to 143.70 MHz) two commits earlier, and the table on
+   its RAMs' output registers gave 129.95, 113.92, 140.39 and 136.72 MHz on
+   seeds 1 to 4 and was not kept. The receive link now meets its target at
+   grade 7 on seed 1 (150.44 MHz on `adc_clk` against 150) with 0.02 ns in
+   hand, and misses on seed 2 (141.58 MHz, `runs/ooc_rx_link`), on one of
+   many paths of about 7 LUT levels in the deskew controller. Neither path
+   fails in the whole device.
 2. **Thin `dp_clk` margin at grade 7 on one seed, and placement that moves
    with the netlist.** Grade 7 seed 4 keeps 2.3 % (102.26 MHz), on the
    timebase's grid start into the enable of its lock flags; the committed
@@ -208,10 +218,11 @@ Each item stays here until a run shows it fixed.
    an override join of a link whose data drifts are not modelled, and the
    outcome of the first is taken from the RTL only.
 9. **Budget lines over:** counting each CCU2C as two LUT4, the receive links
-   with deskew and the coarse delay take 6,600 LUT4 against the plan's 2,600
-   (the deskew controller alone is 1,556 LUT4 a link without its carry
-   cells, `runs/ooc_rx_deskew`), and the corner turn and weights take 3,642
-   against 3,600. The reorder buffer uses 52 EBR in 8192 x 2 mode where the
+   with deskew and the coarse delay take 7,829 LUT4 against the plan's 2,600
+   (the deskew controller alone was 1,556 LUT4 a link without its carry
+   cells before the registers that closed the link alone added about 550 a
+   link, `runs/ooc_rx_deskew`, `runs/ooc_rx_link`), and the corner turn and
+   weights take 3,727 against 3,600. The reorder buffer uses 52 EBR in 8192 x 2 mode where the
    plan had 64 in 512 x 36 (the plan's figure does not fit the router's 66).
    The requantizer's 8 multipliers are outside the plan's unit table (117 in
    all, inside its 112 to 124). Keeping every lane flop in its lane for the
@@ -276,7 +287,11 @@ Each item stays here until a run shows it fixed.
     `$error` beside each memory). The timebase unit testbench arms changes
     in the cycles around a seconds step, including tick 0 and steps at a
     block start.
-17. **The router counters are specified but not built.** Their RTL, the
-    unit testbench `tb/unit/dbfn_router_counters`, the `counters_*` top-level
-    cases, the register bridge's read time-out and the unit table row are
-    still to come, so rows RC-1 to RC-12 of the design review are not built.
+17. **Router counter limits.** The counters meet the specification in their
+    unit testbench (`tb/unit/dbfn_router_counters`, written from the
+    specification, at both sizes, with the longest period at full scale) and
+    in the six `counters_*` cases at both sizes. `COUNT_FIRST` wrapping at
+    `2**24`, the discarded-block count saturating at `SAMPLES = 64` (it runs
+    at 16) and a register bridge answer held back exactly 15 and 17 cycles
+    are not run. The reader's refusal value is checked at the pins only for
+    reads made during a datapath reset (`counters_reset`).
