@@ -184,3 +184,15 @@ table as printed). Every unit meets its targets at grade 7 but two:
   deskew sweep sequencer.
 
 In the whole device neither path fails at grade 7 (``runs/pnr_grade7``).
+
+Release 3.0
+-----------
+
+``make ooc`` in the release 3.0 run (``make full`` on a clean clone of commit
+0234bfc) gives the table in ``ooc_grade7_release3.txt``. Every unit meets its
+target at grade 8. At grade 7 every unit meets but the router, which now
+carries its counters and reaches 120.55 MHz against 133 on the schedule
+table's block RAM output (row 70) routed to its register (row 18), as
+``runs/ooc_router`` records with the attempt that was not kept. The receive
+link meets ``adc_clk`` at 150.44 MHz against 150 after its registers were
+added (``runs/ooc_rx_link``); at release 2.0 it reached 143.04.
