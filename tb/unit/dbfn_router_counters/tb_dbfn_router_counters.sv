@@ -60,6 +60,12 @@ module tb_dbfn_router_counters;
   // Update delay D of the specification; +delay= plants another value
   int update_delay = 11;
 
+  // +plant= gives the scoreboard a wrong rule: wrap, reset or bank
+  string plant = "";
+
+  // what each step covered, for the summary
+  string covered [$];
+
   logic        clk = 1'b0;
   logic        rst = 1'b1;
   logic        rst_all = 1'b1;
@@ -307,7 +313,8 @@ module tb_dbfn_router_counters;
   endfunction
 
   // A datapath reset rising in cycle t reaches the counters' own copy at the
-  // edge that ends t, so a close in t or earlier is made and a later one is not.
+  // edge that ends t. A close due in t + 1 is taken at that edge and is made
+  // before this is called, and a later one is not made.
   function automatic void reference_datapath_reset(int cycle);
     int lost = running ? run_rounds : 0;
 
@@ -822,6 +829,12 @@ module tb_dbfn_router_counters;
     rst = 1'b1;
     clear_fetch_outputs();
     cfg_change_at = -1;
+    // The counters' copy of dp_rst rises at the edge that begins at + 1, which
+    // is also the edge that takes a close due in at + 1, so that close is made
+    if (plant != "reset" && closes.size() > 0 && closes[0].cycle == at + 1) begin
+      reference_close(at + 1);
+      -> close_event;
+    end
     reference_datapath_reset(at);
     rst_release_at     = at + hold;
     first_read_at      = at + hold;
@@ -869,8 +882,11 @@ module tb_dbfn_router_counters;
   initial begin
     int start;
     int discard_late, discard_early;
+    int number;
+    int reads_before;
 
     void'($value$plusargs("delay=%d", update_delay));
+    void'($value$plusargs("plant=%s", plant));
     foreach (meet_count[index]) meet_count[index] = 0;
     for (int link = 0; link < 2; link++) begin
       rec_start[link]    = 1'b0;
@@ -971,6 +987,7 @@ module tb_dbfn_router_counters;
     // comes after the next round has begun, so that round is lost too.
     discard_early = SAMPLES == 64 ? 5 : 4;
     discard_late  = SAMPLES == 64 ? 1 : 0;
+    reads_before  = read_count;
     plan(0, 4, discard_early, 0, 1);
     plan(0, 4, discard_late, 0, 1);
     wait_round(4);
@@ -985,6 +1002,31 @@ module tb_dbfn_router_counters;
     datapath_reset(start + close_offset + 1, 40, 16'h0038);
     read_all();
     wait_planned_done();
+
+    // Datapath reset rising in C(b), C(b) - 1 and C(b) - 2. The copy of the
+    // first two rises no earlier than the edge that takes the close, so the
+    // close is made and only what began after it is discarded. The third
+    // discards the period.
+    for (int early = 0; early <= 2; early++) begin
+      if (early < 2) begin
+        plan(4, 4, 0, 0, 0);
+        plan(0, 4, discard_late, 0, 1);
+      end else begin
+        plan(0, 4, discard_early, 0, 1);
+      end
+      wait_round(7);
+      start  = cycle_now();
+      number = period_number;
+      datapath_reset(start + close_offset - early, 40, 16'h0035);
+      if (period_number != (early < 2 ? (number + 1) % 65536 : number))
+        fail($sformatf("scoreboard period number %0d after a reset in C(b) - %0d, expected %0d", period_number,
+                       early, early < 2 ? number + 1 : number));
+      read_all();
+      wait_reads_done();
+      wait_planned_done();
+    end
+    covered.push_back($sformatf("datapath reset rising in C(b) - 3, C(b) - 2, C(b) - 1, C(b) and C(b) + 1: close made from C(b) - 1 on, %0d counter words read after them",
+                                read_count - reads_before));
     $display("step: resets around a close done, at cycle %0d", cycle_now());
 
     // Reset of every domain in mid-traffic: all cleared, period number from 1
@@ -1066,6 +1108,7 @@ module tb_dbfn_router_counters;
     $write("entry reads by cycles from an update:");
     for (int offset = -8; offset <= 2; offset++) $write(" %0d:%0d", offset, meet_count[offset + 8]);
     $display("");
+    foreach (covered[index]) $display("covered: %s", covered[index]);
     if (errors == 0) $display("PASS dbfn_router_counters SAMPLES=%0d", SAMPLES);
     else $display("FAIL dbfn_router_counters SAMPLES=%0d, %0d errors", SAMPLES, errors);
     $finish;
