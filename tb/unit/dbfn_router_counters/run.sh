@@ -1,6 +1,7 @@
 #!/bin/sh
 # dbfn_router_counters unit test at SAMPLES = 16 and 64. A planted wrong expectation must make the run fail:
-# BROKEN=1 the update delay D one cycle late, 3 a datapath reset taken one edge early
+# BROKEN=1 the update delay D one cycle late, 3 a datapath reset taken one edge early,
+# 4 a period's bank chosen away from the last closed period rather than the last to end
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 out=${BUILD:-$root/build/router/counters}
@@ -23,6 +24,7 @@ case "${BROKEN:-}" in
   "") planted= ;;
   1) planted=+delay=12 ;;
   3) planted=+plant=reset ;;
+  4) planted=+plant=bank ;;
   *) echo "BROKEN=$BROKEN is not a planted fault"; exit 1 ;;
 esac
 

@@ -187,6 +187,9 @@ module tb_dbfn_router_counters;
   update_t updates [$];
   int      updates_matched = 0;
 
+  // set once the bank step has begun, where +plant=bank takes effect
+  bit bank_step = 1'b0;
+
   // current round as the reference sees it
   bit round_first;
   int round_bank;
@@ -238,7 +241,7 @@ module tb_dbfn_router_counters;
       run_first  = seq;
       run_blocks = blocks;
       run_rounds = 0;
-      run_bank   = 1 - ended_bank;
+      run_bank   = plant == "bank" && bank_step ? 1 - closed_bank : 1 - ended_bank;
       run_id     = id;
     end
 
@@ -541,6 +544,10 @@ module tb_dbfn_router_counters;
   int          latency_most = 0;
   int          meet_count [11];
   int          first_read_at = -1;
+  bit          late_reading = 1'b0;
+  bit          read_late;
+  int          late_words = 0;
+  int          late_wrong = 0;
   logic [15:0] first_read_address;
 
   localparam logic [15:0] FOREIGN [8] = '{16'h0034, 16'h0039, 16'h0030, 16'h2000, 16'h20FF, 16'h3200, 16'h1000,
@@ -577,6 +584,7 @@ module tb_dbfn_router_counters;
     read_cycle   = cycle;
     read_address = address;
     read_own     = own_address(address);
+    read_late    = late_reading;
     read_expect[0] = closed_word(address);
     read_expect[1] = read_expect[0];
 
@@ -620,6 +628,8 @@ module tb_dbfn_router_counters;
         if (cycle - read_cycle > ANSWER_LIMIT)
           fail($sformatf("cycle %0d: read of %h presented in cycle %0d answered after %0d cycles",
                          cycle, read_address, read_cycle, cycle - read_cycle));
+        if (read_late) late_words++;
+        if (read_late && cnt_rdata !== read_expect[0] && cnt_rdata !== read_expect[1]) late_wrong++;
         if (cnt_rdata !== read_expect[0] && cnt_rdata !== read_expect[1])
           fail($sformatf("cycle %0d: read of %h presented in cycle %0d gave %h, expected %h%s", cycle,
                          read_address, read_cycle, cnt_rdata, read_expect[0],
@@ -877,6 +887,25 @@ module tb_dbfn_router_counters;
     end
   endtask
 
+  // The closed bank read whole once more, ending before the next close
+  localparam int LATE_MARGIN = 6000;
+
+  int late_periods = 0;
+
+  task automatic read_closed_late();
+    int count;
+    while (closes.size() == 0) @(posedge clk);
+    wait_cycle(closes[0].cycle - LATE_MARGIN);
+    count        = close_count;
+    late_reading = 1'b1;
+    read_all();
+    wait_reads_done();
+    late_reading = 1'b0;
+    late_periods++;
+    if (close_count != count)
+      fail($sformatf("cycle %0d: late read of period %0d met the next close", cycle_now(), period_number));
+  endtask
+
   int close_offset;
 
   initial begin
@@ -1078,6 +1107,13 @@ module tb_dbfn_router_counters;
     mode = FULL_SCALE;
     planning = 1'b1;
     plan(0, MAX_BLOCKS, 0, 0, 0);
+    if (SAMPLES == 64) begin
+      bank_step = 1'b1;
+      wait_round(MAX_BLOCKS - 3);
+      set_blocks(1, cycle_now() + 1);
+      wait_round(MAX_BLOCKS);
+      mode = MIXED;
+    end
     wait_planned_done();
     read_all();
     for (int entry = 0; entry < 256; entry++) begin
@@ -1090,6 +1126,51 @@ module tb_dbfn_router_counters;
     end
     wait_reads_done();
     $display("step: full-scale period of %0d blocks done, at cycle %0d", MAX_BLOCKS, cycle_now());
+
+    // At SAMPLES = 64 every period begins 11 cycles before the one before it
+    // closes. Each closed period is read whole again just before the next
+    // close, once the period after it has written its first round.
+    if (SAMPLES == 64) begin
+      plan(2047, 1, 0, 0, 0);
+      plan(2048, 1, 0, 0, 0);
+      plan(2049, 2, 0, 0, 0);
+      plan(0, 2, 3, 0, 1);
+      plan(2, 2, 0, 0, 0);
+      plan(5, 2, 1, 1, 0);
+      plan(7, 2, 0, 0, 0);
+
+      // the 2,047-block period, then one-block and two-block periods
+      read_closed_late();
+      wait_close();
+      #1;
+      set_blocks(2, cycle_now() + 1);
+      read_closed_late();
+      wait_close();
+      #1;
+      read_closed_late();
+      wait_close();
+      #1;
+
+      // Datapath reset two cycles before the close of blocks 2051 and 2052,
+      // after their last round has ended, then the period from 2049 that
+      // stays closed read late in the new grid
+      wait_round(2052);
+      datapath_reset(cycle_now() + close_offset - 2, 40, 16'h0035);
+      read_closed_late();
+
+      // switch at the second round of the period from block 4
+      wait_close();
+      #1;
+      switch_at(5, 8'hBB);
+      read_closed_late();
+      wait_close();
+      #1;
+      read_closed_late();
+      wait_planned_done();
+      covered.push_back($sformatf("bank of every period at SAMPLES = 64: %0d closed periods (COUNT_BLOCKS 2,047, 1 and 2) read whole just before the next close, %0d words (%0d wrong), one after a datapath reset between a period's end and its close and one after a switch discard",
+                                  late_periods, late_words, late_wrong));
+      $display("step: late reads of the closed bank done, at cycle %0d", cycle_now());
+    end
 
     // Summary
     repeat (20) @(posedge clk);
