@@ -1,34 +1,60 @@
 #!/bin/sh
 # dbfn_router_counters unit test at SAMPLES = 16 and 64. A planted wrong expectation must make the run fail:
-# BROKEN=1 the update delay D one cycle late, 3 a datapath reset taken one edge early,
-# 4 a period's bank chosen away from the last closed period rather than the last to end
+# BROKEN=1 the update delay D one cycle late, 2 entries read as zero while COUNT_PERIOD reads 0,
+# 3 a datapath reset taken one edge early, 4 a period's bank chosen away from the last closed
+# period rather than the last to end
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 out=${BUILD:-$root/build/router/counters}
 mkdir -p "$out"
 
-run_size() {
+build_size() {
   samples=$1
-  obj="$out/obj_$samples"
   verilator --binary --timing --timescale 1ns/1ps -O3 -j 2 -Wno-fatal -Wno-lint -Wno-style \
-    -GSAMPLES="$samples" --top-module tb_dbfn_router_counters -Mdir "$obj" -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2" \
+    -GSAMPLES="$samples" --top-module tb_dbfn_router_counters -Mdir "$out/obj_$samples" \
+    -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2" \
     "$root/tb/primitives/DP16KD.v" "$root/tb/primitives/CCU2C.v" "$root/rtl/dbfn_carry_chain.sv" \
     "$root/rtl/dbfn_router_counters.sv" "$here/tb_dbfn_router_counters.sv" \
     > "$out/build_$samples.log" 2>&1 || { cat "$out/build_$samples.log"; return 1; }
-  "$obj/Vtb_dbfn_router_counters" $planted > "$out/run_$samples.log" 2>&1
-  grep -v '^- ' "$out/run_$samples.log"
-  grep -q '^PASS' "$out/run_$samples.log"
+}
+
+show() {
+  grep -v '^- ' "$1"
+  grep -q '^PASS' "$1"
 }
 
 case "${BROKEN:-}" in
   "") planted= ;;
   1) planted=+delay=12 ;;
+  2) planted=+plant=wrap ;;
   3) planted=+plant=reset ;;
   4) planted=+plant=bank ;;
   *) echo "BROKEN=$BROKEN is not a planted fault"; exit 1 ;;
 esac
 
 status=0
-run_size 16 || status=1
-run_size 64 || status=1
+wrap=
+
+# The period number wrap (65,537 one-block periods) takes most of the time,
+# so it runs as a second process beside the other steps.
+if build_size 16; then
+  "$out/obj_16/Vtb_dbfn_router_counters" $planted +wrap > "$out/run_16_wrap.log" 2>&1 &
+  wrap=$!
+  "$out/obj_16/Vtb_dbfn_router_counters" $planted > "$out/run_16.log" 2>&1
+  show "$out/run_16.log" || status=1
+else
+  status=1
+fi
+
+if build_size 64; then
+  "$out/obj_64/Vtb_dbfn_router_counters" $planted > "$out/run_64.log" 2>&1
+  show "$out/run_64.log" || status=1
+else
+  status=1
+fi
+
+if [ -n "$wrap" ]; then
+  wait "$wrap"
+  show "$out/run_16_wrap.log" || status=1
+fi
 exit $status

@@ -66,6 +66,10 @@ module tb_dbfn_router_counters;
   // what each step covered, for the summary
   string covered [$];
 
+  // +wrap runs the period number wrap alone, and the other steps skip it
+  bit    wrap_run = $test$plusargs("wrap");
+  string run_name = wrap_run ? " (period number wrap)" : "";
+
   logic        clk = 1'b0;
   logic        rst = 1'b1;
   logic        rst_all = 1'b1;
@@ -296,8 +300,10 @@ module tb_dbfn_router_counters;
     last_close_cycle = cycle;
     close_count++;
 
-    // every closed period is read whole once
-    if (read_queue.size() < 1024) read_all();
+    // every closed period is read whole once, or its record and a few entry
+    // words in quick rounds
+    if (round_quick) read_sample();
+    else if (read_queue.size() < 1024) read_all();
 
     // The directed steps give the record they expect, which checks this scoreboard too
     if (planning) begin
@@ -369,8 +375,9 @@ module tb_dbfn_router_counters;
   endfunction
 
   function automatic logic [31:0] closed_word(logic [15:0] address);
-    return counter_word(address, gate, closed_bank, period_number, record_first, record_blocks,
-                        record_id, record_discard, record_switch, record_reset);
+    bit open = gate && !(plant == "wrap" && period_number == 0);
+    return counter_word(address, open, closed_bank, period_number, record_first, record_blocks, record_id,
+                        record_discard, record_switch, record_reset);
   endfunction
 
   // The word of the close that is pending, as if it had been made
@@ -392,6 +399,7 @@ module tb_dbfn_router_counters;
 
   localparam int MIXED = 0;
   localparam int FULL_SCALE = 1;
+  localparam int ALL_DATA = 2;
 
   bit       grid_on = 1'b0;
   int       grid_begin = -1;
@@ -436,7 +444,45 @@ module tb_dbfn_router_counters;
   function automatic void choose_round_kinds();
     for (int link = 0; link < 2; link++)
       for (int slot = 0; slot < 128; slot++)
-        round_data[link][slot] = mode == FULL_SCALE ? 1'b1 : ($urandom % 5) < 3;
+        round_data[link][slot] = mode != MIXED || ($urandom % 5) < 3;
+  endfunction
+
+  // Quick rounds carry data in every slot, each packet one word repeated with
+  // its first samples clipped. They spare the per-sample work of the
+  // scoreboard, so that the long run of one-block periods fits the run time.
+  bit        quick = 1'b0;
+  bit        round_quick = 1'b0;
+  bit [23:0] quick_word [2][128];
+  int        quick_clip [2][128];
+
+  function automatic void choose_quick_words();
+    for (int link = 0; link < 2; link++)
+      for (int slot = 0; slot < 128; slot++) begin
+        quick_word[link][slot] = {random_component(), random_component()};
+        quick_clip[link][slot] = $urandom % (SAMPLES + 1);
+      end
+  endfunction
+
+  function automatic longint word_square(bit [23:0] word);
+    return longint'($signed(word[23:12])) * longint'($signed(word[23:12]))
+         + longint'($signed(word[11:0])) * longint'($signed(word[11:0]));
+  endfunction
+
+  function automatic sample_t quick_read(int cycle);
+    sample_t sample;
+    int      offset = cycle - round_start;
+    int      slot = offset / 128;
+    int      slot_cycle = offset % 128;
+
+    sample.link  = slot_cycle[0];
+    sample.index = 6'(slot_cycle >> 1);
+    sample.valid = slot_cycle < SLOTS;
+    sample.data  = quick_word[sample.link][slot];
+    sample.sat   = int'(sample.index) < quick_clip[sample.link][slot];
+    if (sample.valid && sample.index == 6'(SAMPLES - 1))
+      reference_packet(sample.link, slot, 1'b1, SAMPLES * word_square(sample.data),
+                       quick_clip[sample.link][slot]);
+    return sample;
   endfunction
 
   function automatic void start_round(int cycle, bit valid);
@@ -459,7 +505,9 @@ module tb_dbfn_router_counters;
       schedule_id  = switch_id;
       switch_seq   = -1;
     end
-    round_id = schedule_id;
+    round_id    = schedule_id;
+    round_quick = quick;
+    if (round_quick) choose_quick_words();
     choose_round_kinds();
     reference_round(cycle, round_seq, round_switch, round_id, cfg_now);
     -> round_event;
@@ -548,6 +596,8 @@ module tb_dbfn_router_counters;
   bit          read_late;
   int          late_words = 0;
   int          late_wrong = 0;
+  bit          read_wrap;
+  int          wrap_words = 0;
   logic [15:0] first_read_address;
 
   localparam logic [15:0] FOREIGN [8] = '{16'h0034, 16'h0039, 16'h0030, 16'h2000, 16'h20FF, 16'h3200, 16'h1000,
@@ -556,6 +606,12 @@ module tb_dbfn_router_counters;
   function automatic void read_all();
     for (int address = 16'h0035; address <= 16'h0038; address++) read_queue.push_back(16'(address));
     for (int address = 16'h3000; address < 16'h3200; address++) read_queue.push_back(16'(address));
+  endfunction
+
+  function automatic void read_sample();
+    for (int address = 16'h0035; address <= 16'h0038; address++) read_queue.push_back(16'(address));
+    for (int index = 0; index < 4; index++)
+      read_queue.push_back(16'(16'h3000 + 256 * ($urandom % 2) + 2 * ($urandom % SLOTS) + index % 2));
   endfunction
 
   function automatic logic [15:0] random_address();
@@ -585,6 +641,8 @@ module tb_dbfn_router_counters;
     read_address = address;
     read_own     = own_address(address);
     read_late    = late_reading;
+    read_wrap    = gate && period_number == 0 && address >= 16'h3000 && address < 16'h3200 &&
+                   (address - 16'h3000) / 2 % 128 < SLOTS;
     read_expect[0] = closed_word(address);
     read_expect[1] = read_expect[0];
 
@@ -629,6 +687,7 @@ module tb_dbfn_router_counters;
           fail($sformatf("cycle %0d: read of %h presented in cycle %0d answered after %0d cycles",
                          cycle, read_address, read_cycle, cycle - read_cycle));
         if (read_late) late_words++;
+        if (read_wrap && (cnt_rdata === read_expect[0] || cnt_rdata === read_expect[1])) wrap_words++;
         if (read_late && cnt_rdata !== read_expect[0] && cnt_rdata !== read_expect[1]) late_wrong++;
         if (cnt_rdata !== read_expect[0] && cnt_rdata !== read_expect[1])
           fail($sformatf("cycle %0d: read of %h presented in cycle %0d gave %h, expected %h%s", cycle,
@@ -744,7 +803,7 @@ module tb_dbfn_router_counters;
         offset     = cycle - round_start;
         slot       = offset / 128;
         slot_cycle = offset % 128;
-        sample     = fetch_read(cycle);
+        sample     = round_quick && round_valid ? quick_read(cycle) : fetch_read(cycle);
         if (slot_cycle == 3 || slot_cycle == 4) begin
           link = slot_cycle - 3;
           rec_start[link]    <= round_valid;
@@ -908,11 +967,94 @@ module tb_dbfn_router_counters;
 
   int close_offset;
 
+  // Period number through its wrap at SAMPLES = 16: one-block periods from
+  // a reset of every domain until COUNT_PERIOD has gone 65,535, 0 and 1.
+  // Everything reads zero before the first close, and the period numbered 0
+  // reads as counted.
+  task automatic count_through_wrap();
+    int start, reads_before, closes_then, zero_words;
+
+    if (SAMPLES != 16) fail("the period number wrap is run at SAMPLES = 16 only");
+    planning     = 1'b0;
+    random_reads = 1'b0;
+    full_reset(cycle_now() + 200, 30, 16'h0035);
+    set_blocks(1, cycle_now() + 1);
+    mode         = ALL_DATA;
+    closes_then  = close_count;
+    reads_before = read_count;
+    read_all();
+    wait_reads_done();
+    if (close_count != closes_then) fail("reads of the cleared counters met the first close");
+    zero_words = read_count - reads_before;
+
+    quick = 1'b1;
+    while (period_number != 65533) begin
+      @(close_event);
+      #1;
+    end
+    quick = 1'b0;
+    while (period_number != 65535) begin
+      @(close_event);
+      #1;
+    end
+
+    // COUNT_PERIOD in the cycle before the close to 0 and in the close
+    wait_round(round_seq + 1);
+    start = cycle_now();
+    read_at(start + close_offset - 1, 16'h0035);
+    read_at(start + close_offset, 16'h0035);
+    if (period_number != 0) fail($sformatf("scoreboard period number %0d, expected 0", period_number));
+    for (int entry = 0; entry < 256; entry++)
+      if (entry % 128 < SLOTS && bank_packets[closed_bank][entry] != 1)
+        fail($sformatf("scoreboard entry %0d of period 0 holds %0d packets, expected 1", entry,
+                       bank_packets[closed_bank][entry]));
+    while (period_number != 1) begin
+      @(close_event);
+      #1;
+    end
+    wait_reads_done();
+    if (wrap_words != 4 * SLOTS)
+      fail($sformatf("%0d entry words of period 0 read as counted, expected %0d", wrap_words, 4 * SLOTS));
+    covered.push_back({$sformatf("period number wrap at SAMPLES = 16: %0d one-block periods after a reset ",
+                                 close_count - closes_then),
+                       "of every domain, COUNT_PERIOD and the record read in each and COUNT_PERIOD in ",
+                       $sformatf("C(b) - 1 and C(b) of the close to 0, %0d words zero before the first close, ",
+                                 zero_words),
+                       $sformatf("%0d entry words of period 0 read as counted, every word of periods ", wrap_words),
+                       "65,534 to 1 read"});
+    $display("step: period number wrap done, at cycle %0d", cycle_now());
+  endtask
+
+  // Summary
+  task automatic finish_run();
+    repeat (20) @(posedge clk);
+    if (tb_counters_probe::rams != 2)
+      fail($sformatf("update check not run: %0d DP16KD in 512 x 36 mode found, two expected",
+                     tb_counters_probe::rams));
+    if (updates_matched == 0) fail("update check not run: no bank write matched");
+    if (planned.size() != 0) fail($sformatf("%0d planned closes never came", planned.size()));
+    for (int offset = -ANSWER_LIMIT; offset <= 1; offset++)
+      if (!wrap_run && meet_count[offset + 8] == 0)
+        fail($sformatf("no entry read presented %0d cycles from an update", offset));
+    $display("closes %0d, reads answered %0d (entries %0d), foreign reads %0d, longest answer %0d cycles",
+             close_count, read_count, entry_read_count, foreign_count, latency_most);
+    $display("updates matched in both RAMs %0d, reads within three cycles of a close %0d", updates_matched,
+             beside_close);
+    $write("entry reads by cycles from an update:");
+    for (int offset = -8; offset <= 2; offset++) $write(" %0d:%0d", offset, meet_count[offset + 8]);
+    $display("");
+    foreach (covered[index]) $display("covered: %s", covered[index]);
+    if (errors == 0) $display("PASS dbfn_router_counters SAMPLES=%0d%0s", SAMPLES, run_name);
+    else $display("FAIL dbfn_router_counters SAMPLES=%0d%0s, %0d errors", SAMPLES, run_name, errors);
+    $finish;
+  endtask
+
   initial begin
     int start;
     int discard_late, discard_early;
     int number;
     int reads_before;
+    int closes_then, zero_words;
 
     void'($value$plusargs("delay=%d", update_delay));
     void'($value$plusargs("plant=%s", plant));
@@ -927,7 +1069,7 @@ module tb_dbfn_router_counters;
     clear_fetch_outputs();
     reference_clear();
     close_offset = BLOCK + SLOTS - 128 + update_delay;
-    $display("dbfn_router_counters at SAMPLES = %0d, update delay D = %0d", SAMPLES, update_delay);
+    $display("dbfn_router_counters at SAMPLES = %0d%0s, update delay D = %0d", SAMPLES, run_name, update_delay);
 
     // Power-up: nothing reads but zero before the first close
     rst_all_release_at = 20;
@@ -939,6 +1081,10 @@ module tb_dbfn_router_counters;
     reads_on = 1'b1;
     read_all();
     for (int index = 0; index < 8; index++) read_queue.push_back(FOREIGN[index]);
+    if (wrap_run) begin
+      count_through_wrap();
+      finish_run();
+    end
     planning = 1'b1;
 
     // Periods of three blocks
@@ -1054,8 +1200,9 @@ module tb_dbfn_router_counters;
       wait_reads_done();
       wait_planned_done();
     end
-    covered.push_back($sformatf("datapath reset rising in C(b) - 3, C(b) - 2, C(b) - 1, C(b) and C(b) + 1: close made from C(b) - 1 on, %0d counter words read after them",
-                                read_count - reads_before));
+    covered.push_back({"datapath reset rising in C(b) - 3, C(b) - 2, C(b) - 1, C(b) and C(b) + 1: ",
+                       $sformatf("close made from C(b) - 1 on, %0d counter words read after them",
+                                 read_count - reads_before)});
     $display("step: resets around a close done, at cycle %0d", cycle_now());
 
     // Reset of every domain in mid-traffic: all cleared, period number from 1
@@ -1167,38 +1314,21 @@ module tb_dbfn_router_counters;
       #1;
       read_closed_late();
       wait_planned_done();
-      covered.push_back($sformatf("bank of every period at SAMPLES = 64: %0d closed periods (COUNT_BLOCKS 2,047, 1 and 2) read whole just before the next close, %0d words (%0d wrong), one after a datapath reset between a period's end and its close and one after a switch discard",
-                                  late_periods, late_words, late_wrong));
+      covered.push_back({$sformatf("bank of every period at SAMPLES = 64: %0d closed periods ", late_periods),
+                         "(COUNT_BLOCKS 2,047, 1 and 2) read whole just before the next close, ",
+                         $sformatf("%0d words (%0d wrong), one after a datapath reset between a period's ", late_words,
+                                   late_wrong),
+                         "end and its close and one after a switch discard"});
       $display("step: late reads of the closed bank done, at cycle %0d", cycle_now());
     end
 
-    // Summary
-    repeat (20) @(posedge clk);
-    if (tb_counters_probe::rams != 2)
-      fail($sformatf("update check not run: %0d DP16KD in 512 x 36 mode found, two expected",
-                     tb_counters_probe::rams));
-    if (updates_matched == 0) fail("update check not run: no bank write matched");
-    if (planned.size() != 0) fail($sformatf("%0d planned closes never came", planned.size()));
-    for (int offset = -ANSWER_LIMIT; offset <= 1; offset++)
-      if (meet_count[offset + 8] == 0)
-        fail($sformatf("no entry read presented %0d cycles from an update", offset));
-    $display("closes %0d, reads answered %0d (entries %0d), foreign reads %0d, longest answer %0d cycles",
-             close_count, read_count, entry_read_count, foreign_count, latency_most);
-    $display("updates matched in both RAMs %0d, reads within three cycles of a close %0d", updates_matched,
-             beside_close);
-    $write("entry reads by cycles from an update:");
-    for (int offset = -8; offset <= 2; offset++) $write(" %0d:%0d", offset, meet_count[offset + 8]);
-    $display("");
-    foreach (covered[index]) $display("covered: %s", covered[index]);
-    if (errors == 0) $display("PASS dbfn_router_counters SAMPLES=%0d", SAMPLES);
-    else $display("FAIL dbfn_router_counters SAMPLES=%0d, %0d errors", SAMPLES, errors);
-    $finish;
+    finish_run();
   end
 
   // Watchdog
   initial begin
-    #(64'd10 * BLOCK * (SAMPLES == 16 ? 64'd5000 : 64'd2600));
-    $display("FAIL dbfn_router_counters SAMPLES=%0d, watchdog", SAMPLES);
+    #(64'd10 * BLOCK * (wrap_run ? 64'd70000 : SAMPLES == 16 ? 64'd5000 : 64'd2600));
+    $display("FAIL dbfn_router_counters SAMPLES=%0d%0s, watchdog", SAMPLES, run_name);
     $finish;
   end
 
