@@ -550,7 +550,10 @@ that is not built is also in the README's known issues.
        ``COUNT_BLOCKS`` 1, 2 and 2,047, an assertion that the closed bank is
        never written, and a datapath reset between a period's end and its
        close; ``counters_swap`` at 64
-     - not built
+     - passes at ``SAMPLES`` 64 (the periods after the 2,047-block one
+       with ``COUNT_BLOCKS`` 1 and 2, after a datapath reset two cycles before
+       a close and after a switch discard, every closed bank read whole);
+       ``counters_swap`` passes at 64
    * - RC-7
      - Each bank was one DP16KD in 512 x 36 mode with an entry in two words.
        That RAM has one write port, so the update of link 0's slot ``j``
@@ -580,7 +583,8 @@ that is not built is also in the README's known issues.
      - ``tb/unit/dbfn_router_counters``: 65,537 one-block periods at
        ``SAMPLES = 16``, the entries of period 0 after the wrap matching the
        model
-     - not built
+     - passes (65,537 one-block periods at ``SAMPLES = 16``, the 128 entry
+       words of period 0 read as counted)
    * - RC-9
      - The read steps and the reset row relied on a refusal word and
        ``BRIDGE_STATUS`` bit 1, but the interface had neither, and its own
@@ -640,7 +644,10 @@ that is not built is also in the README's known issues.
      - ``tb/unit/dbfn_router_counters``: the reset asserted in ``C(b)`` and
        one cycle before it, bank select, number and record changing together
        or not at all
-     - not built
+     - passes at ``SAMPLES`` 16 and 64 (the reset rising in ``C(b) - 2``,
+       ``C(b) - 1`` and ``C(b)``: the close is discarded from ``C(b) - 2``
+       and made whole from ``C(b) - 1`` on, since the counters take the
+       reset a cycle late)
    * - RC-13
      - The specification had a later-round update read its entry a fixed
        number of cycles before its write. The counters as built read the

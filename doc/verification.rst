@@ -868,27 +868,27 @@ domain now sets the flag (design review row RC-15), and every case passes
      - Failing words
    * - ``counters_full``
      - 3,266 passed
-     - see below
+     - 12,610 passed
      -
    * - ``counters_switch``
      - 3,961 passed
-     - see below
+     - 15,673 passed
      -
    * - ``counters_swap``
      - 2,794 passed
-     - see below
+     - 10,794 passed
      -
    * - ``counters_length``
      - 4,741 passed
-     - see below
+     - 16,453 passed
      -
    * - ``counters_reset``
      - 5,283 passed
-     - see below
+     - 19,041 passed
      -
    * - ``counters_events``
      - 3,472 passed
-     - see below
+     - 11,952 passed
      -
 
 Table maintenance

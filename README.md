@@ -68,48 +68,51 @@ generated file and is never committed.
 
 ## Status
 
-Release 2.0, the complete product closed on speed grade 7 as well as on grade
-8 from one source, was made from commit 1a72af8. Its full-size runs come from
-`make full` on a clean clone of that commit (`make synth`, then
-`make -j10 full`, 28 minutes), and its short-frame runs from `.ci/run` on a
-clean clone of the same commit. Release 1.0, the grade 8 product, was made
-from commit d77bea0 in the same way, and its figures stay in the last column.
-Later commits change documents, run records and the help text of
-`flow/endpoints.py` only. Commits are those of
-this repository's main branch. `make full` exits non-zero only because
-`make ooc` reports two units short of their out-of-context targets (known
-issue 1).
+Release 3.0 adds per-slice power and overflow counters to the router and
+closes the whole product again on speed grades 8 and 7 from one source, with
+every rate, pin, the latency and the slice capacity of release 2.0. It was
+made from commit 0234bfc. Its full-size runs come from `make full` on a clean
+clone of that commit (`make synth`, then `make -j10 full`, 78 minutes, the last 45 of them spent waiting for grade 7 seed 4 to reach its limit), and
+its short-frame runs from `.ci/run` on a clean clone of commit CI_COMMIT,
+which changes documents and run records only. Release 2.0 was made from
+commit 1a72af8 in the same way, and its figures stay in the last column.
+Commits are those of this repository's main branch. `make full` exits
+non-zero because `make ooc` reports the router short of its out-of-context
+target at grade 7 (known issue 1).
 
-No change for grade 7 moved packet timing. The retimed paths either compute
-their register a cycle ahead from the state of the cycle before, or delay a
-step that no port shows at a fixed cycle (a table write that lands a cycle
-later behind a bypass register, the lost-frame record taken a cycle later),
-so the sample-to-packet latency and the pin time of every slot are those of
-release 1.0 and the model is unchanged for them.
+The counters add nothing to packet timing, and the changes since release 2.0
+(the register bridge's refusals, the receive link's early registers, the
+router fetch's lookups taken from the current count) keep every packet at its
+cycle, so the sample-to-packet latency and the pin time of every slot are
+those of release 2.0, and every case checks them against the model.
 
-| Item | Target | Release 2.0, commit 1a72af8 | Release 1.0, commit d77bea0 |
+| Item | Target | Release 3.0, commit 0234bfc | Release 2.0, commit 1a72af8 |
 | --- | --- | --- | --- |
-| Packets against the model, short frames | every packet of both links | all 30 cases match bit for bit, the three output-link reset cases at two transmit divider seeds (one needing a divider slip, one not), and a planted mismatch and a planted rate shortfall are caught (`.ci/run`) | 23 cases |
-| Packets against the model, product size | every packet of both links | the same 30 cases match bit for bit, including 256 slices on both links (`make full`, `full-tb`) | 23 cases |
+| Packets against the model, short frames | every packet of both links | all 44 cases match bit for bit, the four output-link reset cases at two transmit divider seeds, and a planted mismatch and a planted rate shortfall are caught (`.ci/run`) | 30 cases |
+| Packets against the model, product size | every packet of both links | the same 44 cases match bit for bit, including 256 slices on both links (`make full`, `full-tb`) | 30 cases |
+| Router counters against the model | every closed entry and record read over SPI equal to the model | six `counters_*` cases at both sizes, every existing entry of the closed bank read and compared, a full bank of 256 slices read at the shortest period of 6 blocks at `SAMPLES = 64` (12,610 to 19,041 checks a case at 64, `make full`); `irq_n` checked at every close | not built |
+| Counter unit testbench | exact counts, the longest period at full scale without wrapping | passes at `SAMPLES` 16 and 64, 2,047 blocks of full-scale packets read `2047 * 2**23`, `2047 * SAMPLES` and 2,047 (`make unit`) | not built |
+| Counter budget | under 303 LUT4 (each CCU2C as two), at most 5 DP16KD, no MULT18X18D | 283 LUT4, 933 flip-flops, 5 DP16KD, no MULT18X18D (`u_router.u_counters`, `make full`); the plan's router row would allow 720 LUTs and 6 RAMs | not built |
 | Rates at the pins, 256 slices | 2.4 Gb/s of samples on 3.2 Gb/s of wire, 6.4 Gb/s of ADC input | 2.4000, 3.2000 and 6.4000 Gb/s (`full_schedule`, `make full`) | the same |
 | Isolation in the model | non-adjacent 50 dB, adjacent 40 dB, other beams 30 dB | 67.45, 71.68, 70.76 dB (worst of four tones, 16 blocks, `SAMPLES = 64`, `make full`) | the same |
-| Isolation in the RTL, from the packets at the pins | the same | 72.54, 74.53, 72.46 dB at `SAMPLES = 64` (`make full`) | the same, and 71.80, 73.82, 72.32 dB at 16 |
+| Isolation in the RTL, from the packets at the pins | the same | 72.54, 74.53, 72.46 dB at `SAMPLES = 64` (`make full`) | the same |
 | Tone landing | predicted beam and subband | met in the model (8 tones) and in the RTL (tone cases) | the same |
-| Latency, slot 127 at the largest coarse delay | below 500 us, the same after every reset | 346.76 us (`P` = 173.8775 us measured on every packet of `full_schedule` at `SAMPLES = 64`); every packet of every case leaves at the same offset from its slot's grid cycle, after every reset and on both divider phases (`make full`) | the same |
-| Per-pair deskew | leads of 400 to 2,775 ps per pair covered, an alarm and the link kept out beyond it | leads spread across the range on every pair with drift, a retrain in mid-traffic, tracking of a 16-tap drift and a lead outside the range; offsets written over SPI with override, train requests with hold 0, during a link start and with the clock stopped, a clock stop in the data sweep, and a board reset after the taps have moved: all match at both sizes; unit tests of DR-16 to DR-30 pass but for one cut-eye width (known issue 7) | the first four only |
-| Each domain reset alone in mid-traffic | the specification's behaviour, other domains untouched | control, datapath, ADC link 0 and 1, output link 0 and 1, both output links and SPI: each matches the model at both sizes, with an access right after the reset | the same |
-| Datapath resets with other requests | the specification's behaviour | datapath resets at three SPI phases (one moving the new origin by a reference edge), with the control bit in the same write or in the hold, with output-link, both-links and ADC requests in the hold, shadow writes in the last cycles of the hold, in its first cycle after and while the tables are cleared (each lands), and a second both-links reset: each matches the model at both sizes, with every new origin and the clock pairs checked at the pins | not run; a shadow write at the end of the hold was dropped |
-| Errors | each counted and flagged as specified | single and double errors in all three tables, with exact `ECC_COUNTS`, `ECC_LAST` and lost slots, at both sizes (`ecc_inject`, `ecc_weight_read`) | the write map only at the top level |
-| Timing, speed grade 7 | every clock and hold met on the committed seed and at least one of three others | met on all four seeds: `dp_clk` 105.04, 105.93, 107.15, 102.26 MHz (5.0 % on the committed seed, 2.3 % on seed 4, known issue 2), every other clock with 17 % or more; no hold violation reported; the phase detector's captures meet setup and hold with the clock cells' assumed delays; every routed crossing within its bound; the bitstream packs (`make full`, `pnr7`, `runs/pnr_grade7`) | missed: 89.48, 95.92, 91.31, 93.84 MHz |
-| Timing, speed grade 8 | the same | met on all four seeds: `dp_clk` 111.59, 114.60, 120.32, 120.53 MHz, every other clock with 42 % or more; the rest as at grade 7 (`make full`, `pnr`, `runs/pnr_grade8`) | met: 100.80, 104.07, 107.56, 103.03 MHz |
-| Every failing `dp_clk` endpoint | none | none on any seed of either grade; least slack 0.22 ns at grade 7 (seed 4) and 1.04 ns at grade 8 (seed 1) (`flow/endpoints.py` in `make pnr`) | 133, 14, 13 and 36 endpoints failing at grade 7 (`runs/endpoints_grade7`) |
-| Units out of context | a third over each clock at grade 7 | every unit but the router (112.28 MHz) and the receive link's `adc_clk` (143.04 MHz against 150) (`make ooc`, `runs/ooc_grade7`) | router 117.54, framers 128.70, timebase 113.21 MHz |
-| Resources | the device | 33,686 logic cells (40 %), 19,483 LUT4 and 4,989 CCU2C (29,461 LUT4 with each CCU2C as two), 30,111 flip-flops, 119 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 7 global clocks, 1 PLL, 3 CLKDIVF, 1 ECLKBRIDGECS | 33,063 logic cells, 29,675 flip-flops |
-| Line coverage of the RTL by the short-frame cases | 90 % | 96.7 % (`make full`, `coverage`, `runs/coverage`) | 95.0 % |
-| Smoke test on the synthesized netlist | passes | `tone_noise` passes, 969 checks, on the netlist of `flow/synth.tcl` (`make full`, `netlist-smoke`) | 969 checks, without the kept flops |
-| Four-state run | no unknown control output after reset | no unknown value through and after the board, output-link, both-links, control, SPI, datapath and loss-of-lock resets, with PPS edges and data packets (221,805 checks over 557.4 us, `make fourstate` in `.ci/run`), nor with the ADC link resets, a stopped ADC clock and joined links added (462,805 checks over 1,161.2 us, `make fourstate-long` in `make full`); every planted unknown reported | 96,527 checks, board reset and two soft resets |
+| Latency, slot 127 at the largest coarse delay | below 500 us, the same after every reset | 346.76 us; every packet of every case leaves at the model's offset from its slot's grid cycle, after every reset including a loss of PLL lock, and on both divider phases (`make full`) | 346.76 us, without the loss of lock |
+| Per-pair deskew | leads of 400 to 2,775 ps per pair covered, an alarm and the link kept out beyond it | as at release 2.0, and the frame pair's tap read during a tracking probe (`deskew_probe_read`); unit tests of DR-16 to DR-30 pass but for one cut-eye width (known issue 7) | the same without the probe reads |
+| Each domain reset alone in mid-traffic | the specification's behaviour, other domains untouched | control, datapath, ADC link 0 and 1, output link 0 and 1, both output links, SPI and a loss of PLL lock: each matches the model at both sizes, with an access right after the reset | the same without the loss of lock |
+| Register access during a datapath reset | no transfer accepted while the logic behind it is in reset | a write that finds five waiting is refused and flagged with its address, the longest burst the hold admits lands whole, and reads in the hold, in its first cycle after and while the tables are cleared are refused with `0xFFFF_FFFF` and a flag (`bridge_queue_full`, `bridge_burst_hold`, `bridge_read_refusal`, both sizes) | a sixth write was dropped without a trace, and a read returned the previous read's data |
+| Datapath resets with other requests | the specification's behaviour | as at release 2.0, and output link 1 alone in the hold (`reset_datapath_out1`, two divider seeds) | the same without output link 1 alone |
+| Errors | each counted and flagged as specified | single and double errors in all three tables, one flip in each half of a read-schedule word, and table changes after injections, at both sizes (`ecc_inject`, `ecc_weight_read`, `ecc_schedule_halves`, `ecc_table_change`) | the first two cases |
+| Timing, speed grade 7 | every clock and hold met on the committed seed and at least one of three others | met on the committed seed and seed 3: `dp_clk` 109.78 and 104.80 MHz (9.8 % and 4.8 %), every other clock with 45 % or more; no hold violation reported; the phase detector's captures meet setup and hold with the clock cells' assumed delays; every routed crossing within its bound; the bitstream packs. Seed 2 missed at 99.75 MHz and seed 4 was stopped unrouted at the 75-minute limit (known issue 2) (`make full`, `pnr7`, `runs/pnr_grade7`) | met on all four seeds: `dp_clk` 105.04, 105.93, 107.15, 102.26 MHz |
+| Timing, speed grade 8 | the same | met on all four seeds: `dp_clk` 119.12, 113.21, 117.29, 119.89 MHz, every other clock with 60 % or more; no hold violation reported; every routed crossing within its bound; the bitstream packs (`make full`, `pnr`, `runs/pnr_grade8`) | met: 111.59, 114.60, 120.32, 120.53 MHz |
+| Every failing `dp_clk` endpoint | none | none on the six seeds that met; three on grade 7 seed 2 (-0.025 ns, the router's commit engine); least slack 0.89 ns on the committed grade 7 seed and 1.17 ns at grade 8 (seed 2) (`flow/endpoints.py` in `make pnr`) | none on any seed of either grade |
+| Units out of context | a third over each clock at grade 7 | every unit at grade 8; at grade 7 every unit but the router with its counters (120.55 MHz against 133, known issue 1); the receive link's `adc_clk` at 150.44 MHz (`make ooc`, `runs/ooc_grade7`) | every unit but the router (112.28 MHz) and the receive link's `adc_clk` (143.04 MHz) |
+| Resources | the device | 35,534 logic cells (42 %), 20,572 LUT4 and 5,299 CCU2C (31,170 LUT4 with each CCU2C as two), 31,552 flip-flops, 124 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 7 global clocks, 1 PLL, 3 CLKDIVF, 1 ECLKBRIDGECS | 33,686 logic cells, 29,461 LUT4 counted the same way, 30,111 flip-flops, 119 DP16KD |
+| Line coverage of the RTL by the short-frame cases | 90 % | 96.8 % (`make full`, `coverage`) | 96.7 % |
+| Smoke test on the synthesized netlist | passes | `tone_noise` passes, 969 checks (`make full`, `netlist-smoke`) | the same |
+| Four-state run | no unknown control output after reset | no unknown value through and after every reset including two losses of PLL lock (221,805 checks over 557.4 us, `make fourstate` in `.ci/run`), nor with the ADC link resets, a stopped ADC clock and both links trained and joined again after each loss of lock (671,547 checks over 1,685.0 us, `make fourstate-long` in `make full`); every planted unknown reported | 221,805 and 462,805 checks |
 | Planted faults | each caught | 4 rows drawn by `flow/mutation.py` (one in the constraints), all 4 caught (`.ci/run`) | the same |
-| CI | about 20 minutes | 19 min 54 s with an empty HOME, exit 0, beside the release runs (`.ci/run` on a clean clone of commit 1a72af8); 16 min 11 s alone at commit 198ac99 | 16 min 7 s |
+| CI | about 20 minutes | CI_ROW | 19 min 54 s beside the release runs |
 
 Cell counts of the top-level units after synthesis (`build/synth/units.txt`,
 `make full` at commit 0234bfc), against the plan's LUT figures. The LUT column
@@ -151,16 +154,22 @@ Each item stays here until a run shows it fixed.
    hand, and misses on seed 2 (141.58 MHz, `runs/ooc_rx_link`), on one of
    many paths of about 7 LUT levels in the deskew controller. Neither path
    fails in the whole device.
-2. **Thin `dp_clk` margin at grade 7 on one seed, and placement that moves
-   with the netlist.** Grade 7 seed 4 keeps 2.3 % (102.26 MHz), on the
-   timebase's grid start into the enable of its lock flags; the committed
-   seed keeps 5.0 %. A one-line change to the RTL (the injection mask of
-   41b46fe) moved grade 7 seed 1 from 110.64 to 93.48 MHz before the weight
-   lanes' address was registered (`runs/floorplan`), and the weight lanes,
-   router, spatial FFT and receive links still have no region, so a later
-   change can lose the margin. Regions for the weight lanes were tried and
-   left out because cells of one lane named after another lane's nets were
-   pulled into the wrong region.
+2. **Grade 7 meets on two of four seeds, and placement moves with the
+   netlist.** At release 3.0 (`make full` at commit 0234bfc) grade 7 meets
+   on the committed seed (109.78 MHz) and seed 3 (104.80 MHz), which the
+   release asks, but seed 2 misses `dp_clk` at 99.75 MHz by 0.025 ns and
+   seed 4 was stopped unrouted at the 75-minute limit with tens of
+   thousands of wires still overused. Seed 2's path is the router commit
+   engine's `c5` stage into the enable of `group_bank`, 9 LUT levels with
+   7.69 ns of routing inside the router region, and the same stage is the
+   worst path of the committed seeds of both grades, so it is the first
+   candidate for another register. Without the router region the committed
+   seed gave 97.08 MHz and two seeds did not finish routing
+   (`runs/floorplan`); a one-line RTL change has moved a seed by 17 MHz
+   before (41b46fe). The weight lanes, spatial FFT and receive links still
+   have no region. Regions for the weight lanes were tried and left out
+   because cells of one lane named after another lane's nets were pulled
+   into the wrong region.
 3. **Hold is checked by nextpnr with limits.** nextpnr-ecp5 reports hold
    violations and fails the run (`runs/hold_probe`), but it does not analyse
    hold between clocks it takes as unrelated or between the two edges of one
