@@ -675,7 +675,10 @@ lock), so a datapath reset leaves them as they are. These kept registers take
 the close from logic that ``dp_rst`` clears at once, so the counters use a copy
 of ``dp_rst`` registered in ``dp_clk``, asserted on a clock edge as well as
 released on one. A reset then falls between two cycles, and a close is made
-whole or not at all. The closed period stays readable once the register bridge
+whole or not at all. A ``dp_rst`` that rises in cycle ``t`` reaches the copy
+at the edge that ends ``t``, which is the edge that makes a close due in
+``t + 1``, so that close is made, and a close due in ``t + 2`` or later is
+discarded. The closed period stays readable once the register bridge
 answers datapath reads again, and the first period of the new grid begins with
 the round of block 0.
 

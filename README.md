@@ -41,9 +41,8 @@ two transmit divider seeds), the short four-state run under Icarus 13,
 synthesizes the whole product (`SAMPLES = 64`) with `synth_ecp5`, checks the
 pin plan against the package database, packs the design with nextpnr-ecp5,
 and checks that each planted fault of `flow/mutations.tsv` is caught. It took
-19 min 54 s on a clean clone of commit 1a72af8 with an empty HOME, while
-the release runs shared the machine, and 16 min 11 s on a clean clone of
-commit 198ac99 on its own. It skips one model test, the isolation
+10 min 10 s on a clean clone of commit 07960f5 with an empty HOME, with three
+jobs and the short cases eight at a time. It skips one model test, the isolation
 run over all 64 subband centres at product length, which
 `python3 -m pytest -m full tests/model` runs, and it counts the three strict
 expected failures of known issue 6 and the three expected failures of the
@@ -73,8 +72,8 @@ closes the whole product again on speed grades 8 and 7 from one source, with
 every rate, pin, the latency and the slice capacity of release 2.0. It was
 made from commit 0234bfc. Its full-size runs come from `make full` on a clean
 clone of that commit (`make synth`, then `make -j10 full`, 78 minutes, the last 45 of them spent waiting for grade 7 seed 4 to reach its limit), and
-its short-frame runs from `.ci/run` on a clean clone of commit CI_COMMIT,
-which changes documents and run records only. Release 2.0 was made from
+its short-frame runs from `.ci/run` on a clean clone of commit 07960f5,
+which changes documents, run records and the counters' unit testbench only. Release 2.0 was made from
 commit 1a72af8 in the same way, and its figures stay in the last column.
 Commits are those of this repository's main branch. `make full` exits
 non-zero because `make ooc` reports the router short of its out-of-context
@@ -112,7 +111,7 @@ those of release 2.0, and every case checks them against the model.
 | Smoke test on the synthesized netlist | passes | `tone_noise` passes, 969 checks (`make full`, `netlist-smoke`) | the same |
 | Four-state run | no unknown control output after reset | no unknown value through and after every reset including two losses of PLL lock (221,805 checks over 557.4 us, `make fourstate` in `.ci/run`), nor with the ADC link resets, a stopped ADC clock and both links trained and joined again after each loss of lock (671,547 checks over 1,685.0 us, `make fourstate-long` in `make full`); every planted unknown reported | 221,805 and 462,805 checks |
 | Planted faults | each caught | 4 rows drawn by `flow/mutation.py` (one in the constraints), all 4 caught (`.ci/run`) | the same |
-| CI | about 20 minutes | CI_ROW | 19 min 54 s beside the release runs |
+| CI | about 20 minutes | 10 min 10 s with an empty HOME, exit 0 (`.ci/run` on a clean clone of commit 07960f5) | 19 min 54 s beside the release runs |
 
 Cell counts of the top-level units after synthesis (`build/synth/units.txt`,
 `make full` at commit 0234bfc), against the plan's LUT figures. The LUT column
