@@ -425,6 +425,7 @@ module dbfn_router_sched #(
   logic [31:0] inj_mask;
   logic        range_error, twice_error;
   logic [10:0] kept_count;
+  logic        check_error, check_done;
   logic [3:0]  ack_code;
 
   // decoded engine word
@@ -710,6 +711,8 @@ module dbfn_router_sched #(
       range_error      <= 1'b0;
       twice_error      <= 1'b0;
       kept_count       <= '0;
+      check_error      <= 1'b0;
+      check_done       <= 1'b0;
       ack_code         <= '0;
       commit_ack       <= 1'b0;
       commit_code      <= '0;
@@ -806,6 +809,7 @@ module dbfn_router_sched #(
               range_error <= 1'b0;
               twice_error <= 1'b0;
               kept_count  <= '0;
+              check_error <= 1'b0;
               fwd_valid   <= 1'b0;
             end
           end else if (inj_pending && scrub_idle) begin
@@ -838,17 +842,30 @@ module dbfn_router_sched #(
             fwd_addr  <= scr_waddr;
             fwd_data  <= scr_wdata;
           end
+          // The refusal and the end of the pass are also kept as two flags,
+          // set from the same c5 terms, so the decision below starts from
+          // flops rather than from the count compare.
           if (c5_valid) begin
             done_count <= done_count + 9'd1;
+            if (done_count == 9'd255) check_done <= 1'b1;
             // an uncorrectable shadow entry is refused like one out of range
-            if (c5_bad || (c5_used && {1'b0, c5_slot} >= 8'(SLOTS))) range_error <= 1'b1;
+            if (c5_bad || (c5_used && {1'b0, c5_slot} >= 8'(SLOTS))) begin
+              range_error <= 1'b1;
+              check_error <= 1'b1;
+            end
             if (c5_used && !c5_bad) begin
-              if (c5_link ? c5_seen_link1 : c5_seen_link0) twice_error <= 1'b1;
-              if (!c5_seen_link0 && !c5_seen_link1)
+              if (c5_link ? c5_seen_link1 : c5_seen_link0) begin
+                twice_error <= 1'b1;
+                check_error <= 1'b1;
+              end
+              if (!c5_seen_link0 && !c5_seen_link1) begin
                 kept_count <= kept_count + 11'd1;
+                if (kept_count == KEPT_LIMIT) check_error <= 1'b1;
+              end
             end
           end
-          if (done_count == 9'd256) begin
+          if (check_done) begin
+            check_done <= 1'b0;
             // A switch that came in during the check takes the tables this commit
             // would overwrite, so the commit is refused as a change in flight.
             if (range_error)                           ack_code <= 4'd1;
@@ -856,8 +873,7 @@ module dbfn_router_sched #(
             else if (kept_count > KEPT_LIMIT)          ack_code <= 4'd3;
             else if (switch_pending || map_switched)   ack_code <= 4'd4;
             else                                       ack_code <= 4'd0;
-            if (range_error || twice_error || kept_count > KEPT_LIMIT
-                || switch_pending || map_switched) begin
+            if (check_error || switch_pending || map_switched) begin
               engine <= ENG_ACK;
             end else begin
               engine           <= ENG_ALLOC;
@@ -1108,6 +1124,10 @@ module dbfn_router_sched #(
         $error("router: scrub read of word %0d met a write in flight", scrub_target);
       if (table_meet_qq && !bypass)
         $error("router: table_mem read of word %0d met its write and was used", rd_addr_q);
+      if (engine == ENG_CHECK && check_done != (done_count == 9'd256))
+        $error("router: check pass end flag %0d at entry count %0d", check_done, done_count);
+      if (engine == ENG_CHECK && check_error != (range_error || twice_error || kept_count > KEPT_LIMIT))
+        $error("router: check refusal flag %0d against its terms", check_error);
       if (engine == ENG_CHECK && c4_valid && c4_forward != (fwd_valid && fwd_addr == {3'd0, c4_data[5:0]}))
         $error("router: early forwarding compare of seen word %0d is wrong", c4_data[5:0]);
       if (engine == ENG_CHECK && c4_valid && scr_meet_qq && !c4_forward)
