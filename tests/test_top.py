@@ -258,6 +258,34 @@ def probe_read_check(case, case_dir):
             f"{case}: link {link} has {inside} frame tap reads inside a probe, {PROBE_READS[case]} wanted"
 
 
+# Recovery after each board reset and loss of PLL lock, timed at the pins from the release
+# to the first packet, the first with both zero flags clear and the first such data packet
+
+RECOVERIES = {"deskew_board_reset": 2, "reset_pairing": 4, "pll_lock_loss": 2}
+RECOVERY_KINDS = ("first packet", "first packet without zero flags", "first data packet without zero flags")
+RECOVERY_LINE = re.compile(r"^recovery link (\d): (first(?: data)? packet(?: without zero flags)?) (\d+) ps "
+                           r"after the (?:board reset release|PLL relock), block (\d+) slot (\d+)$", re.MULTILINE)
+
+
+def recovery_check(case, case_dir):
+    figures = {}
+    for link, kind, after_ps, block, slot in RECOVERY_LINE.findall((case_dir / "tb.log").read_text()):
+        figures.setdefault((int(link), kind), []).append((int(after_ps), int(block), int(slot)))
+    for link in range(2):
+        for kind in RECOVERY_KINDS:
+            found = len(figures.get((link, kind), []))
+            assert found == RECOVERIES[case], \
+                f"{case}: link {link} has {found} '{kind}' figures, the case has {RECOVERIES[case]} releases"
+        for release in range(RECOVERIES[case]):
+            times = [figures[(link, kind)][release][0] for kind in RECOVERY_KINDS]
+            assert times == sorted(times), f"{case}: link {link} release {release} out of order: {times}"
+    for link in range(2):
+        report = "; ".join(", ".join(f"{figures[(link, kind)][release][0] / 1e6:.4f} us (block "
+                                     f"{figures[(link, kind)][release][1]})" for kind in RECOVERY_KINDS)
+                           for release in range(RECOVERIES[case]))
+        print(f"{case}: link {link} first packet, first without zero flags, first data without: {report}")
+
+
 def extra_checks(case, case_dir):
     if case in TAP_RESETS:
         tap_reset_check(case, case_dir)
@@ -265,6 +293,8 @@ def extra_checks(case, case_dir):
         relock_check(case, case_dir)
     if case in PROBE_READS:
         probe_read_check(case, case_dir)
+    if case in RECOVERIES:
+        recovery_check(case, case_dir)
 
 
 @pytest.mark.parametrize("case", CASES)
@@ -305,6 +335,18 @@ def test_probe_read_check_fails_short(tmp_path):
     (tmp_path / "tb.log").write_text("link 0: 41 frame tap reads, 3 inside a probe\n")
     with pytest.raises(AssertionError, match="no probe-read count"):
         probe_read_check("deskew_probe_read", tmp_path)
+
+
+def test_recovery_check_fails_short(tmp_path):
+    """A log without the zero-flag figure of one release must fail."""
+    lines = [f"recovery link {link}: {kind} {1000 * (index + 1)} ps after the {cause}, block 0 slot 0"
+             for cause in ("board reset release", "PLL relock") for link in range(2)
+             for index, kind in enumerate(RECOVERY_KINDS)]
+    (tmp_path / "tb.log").write_text("\n".join(lines) + "\n")
+    recovery_check("pll_lock_loss", tmp_path)
+    (tmp_path / "tb.log").write_text("\n".join(lines[:-2] + lines[-1:]) + "\n")
+    with pytest.raises(AssertionError, match="link 1 has 1 'first packet without zero flags' figures"):
+        recovery_check("pll_lock_loss", tmp_path)
 
 
 def test_relock_check_fails_without_origin(tmp_path):

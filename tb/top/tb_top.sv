@@ -1079,6 +1079,30 @@ module tb_top #(
     receive_state[link] = CAPTURE;
   endfunction
 
+  // Recovery after a board reset or a loss of PLL lock
+  // Each release starts a new count. The first packet, the first one with both
+  // zero flags clear and the first such data packet are each given once per link,
+  // timed from the release to the packet's first bit at the pins.
+  longint recovery_ps = -1;
+  string recovery_cause;
+  bit [2:0] recovery_seen [2];
+
+  // The relock's event comes 1 ps after LOCK rises, so that edge is taken instead
+  always @(released) begin
+    recovery_ps = lock_pending ? relock_edge * REF_PS + RESET_OFFSET_PS : $time;
+    recovery_cause = lock_pending ? "PLL relock" : "board reset release";
+    recovery_seen = '{3'b000, 3'b000};
+  end
+
+  function automatic void note_recovery(int link, int kind, string what, longint block_number,
+                                        longint slot);
+    if (recovery_ps < 0 || packet_start_ps[link] < recovery_ps || recovery_seen[link][kind])
+      return;
+    recovery_seen[link][kind] = 1'b1;
+    $display("recovery link %0d: %s %0d ps after the %s, block %0d slot %0d", link, what,
+             packet_start_ps[link] - recovery_ps, recovery_cause, block_number, slot);
+  endfunction
+
   function automatic void finish_packet(int link);
     int number = received[link];
     int shown = 0;
@@ -1125,6 +1149,7 @@ module tb_top #(
       end
     end
 
+    note_recovery(link, 0, "first packet", block_number, slot);
     if (number >= expected_packets[link]) begin
       extra[link]++;
       return;
@@ -1142,6 +1167,11 @@ module tb_top #(
     if (differences != 0) begin
       fail($sformatf("link %0d packet %0d differs in %0d words", link, number, differences));
       good = 1'b0;
+    end
+    if (good && packet_words[link][5][5:4] == 2'b00) begin
+      note_recovery(link, 1, "first packet without zero flags", block_number, slot);
+      if (packet_words[link][4][15:14] == 2'b10)
+        note_recovery(link, 2, "first data packet without zero flags", block_number, slot);
     end
     if (good)
       passed++;
