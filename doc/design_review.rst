@@ -910,3 +910,52 @@ receive link's out-of-context paths were read again after release 2.0.
      - ``runs/ooc_rx_link/trace_compare.sh`` (all 27 receive-link unit cases
        give identical register traces, old and new); ``make ooc``
      - 150.44 MHz on seed 1 at grade 7; seeds 2 to 4 in the README
+
+Configuration upsets
+--------------------
+
+The account of upsets for release 3.1 was read against the configuration
+memory, which holds every LUT, the routing and the LUT ROMs of the filter
+coefficients and twiddles, and which no SECDED covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-53
+     - An upset in the configuration memory changes a LUT, a route or a
+       coefficient and stays until the device is configured again, and
+       nothing on chip sees it. The soft-error detector (SEDGA) would, but
+       nextpnr-ecp5 0.11.1 places it at ``X4/Y94/SEDGA``, routes its six nets
+       and then stops in its bitstream writer on ``unsupported cell type``,
+       so the flow cannot build it.
+     - medium
+     - None on chip. Configuration upsets are taken as undetected, and the
+       payload computer configures the device again at intervals and reloads
+       its registers and tables.
+     - ``runs/sedga/run.sh`` (fails on a missing tool, an unreadable stage
+       output or a result other than the recorded one)
+     - not encoded, at commit 461d444 (``runs/sedga``)
+   * - DR-54
+     - A configuration restarts every domain, and the data it costs was not
+       known, so a period of configuration could not be chosen. The grid
+       starts 20.555 us after the release, and both links stay held and
+       flagged until they are trained and joined.
+     - low
+     - The top-level testbench times, from each board reset release and PLL
+       relock, each link's first packet, first packet without zero flags and
+       first such data packet at the pins. The first good packet leaves
+       440.19 us after the release at ``SAMPLES`` 16 (blocks 0 to 8 lost) and
+       685.95 us after it at 64 (blocks 0 to 2), or 1,341.31 us (blocks 0 to
+       6) when a full schedule is written word by word before the links are
+       released.
+     - ``tests/test_top.py``: the recovery figures of ``deskew_board_reset``,
+       ``reset_pairing`` and ``pll_lock_loss``, and a log without one of them,
+       which fails
+     - passes at ``SAMPLES`` 16 and 64, commit 127eb94 (``runs/sedga``)

@@ -303,3 +303,6 @@ Each item stays here until a run shows it fixed.
     at 16) and a register bridge answer held back exactly 15 and 17 cycles
     are not run. The reader's refusal value is checked at the pins only for
     reads made during a datapath reset (`counters_reset`).
+18. **Configuration upsets are not detected on chip**, because nextpnr-ecp5
+    0.11 places the soft-error detector but cannot write its configuration
+    (`runs/sedga`).
