@@ -2,7 +2,8 @@
 # dbfn_router_counters unit test at SAMPLES = 16 and 64. A planted wrong expectation must make the run fail:
 # BROKEN=1 the update delay D one cycle late, 2 entries read as zero while COUNT_PERIOD reads 0,
 # 3 a datapath reset taken one edge early, 4 a period's bank chosen away from the last closed
-# period rather than the last to end
+# period rather than the last to end, 5 the period over the sequence wrap read as first block 0,
+# 6 the discarded-block count wrapping at 2,048 instead of saturating
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 out=${BUILD:-$root/build/router/counters}
@@ -29,6 +30,8 @@ case "${BROKEN:-}" in
   2) planted=+plant=wrap ;;
   3) planted=+plant=reset ;;
   4) planted=+plant=bank ;;
+  5) planted=+plant=first ;;
+  6) planted=+plant=discard ;;
   *) echo "BROKEN=$BROKEN is not a planted fault"; exit 1 ;;
 esac
 

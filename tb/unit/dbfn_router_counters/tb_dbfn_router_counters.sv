@@ -129,6 +129,7 @@ module tb_dbfn_router_counters;
   endfunction
 
   function automatic int saturate(int value);
+    if (plant == "discard") return value % (MAX_BLOCKS + 1);
     return value > MAX_BLOCKS ? MAX_BLOCKS : value;
   endfunction
 
@@ -599,6 +600,8 @@ module tb_dbfn_router_counters;
   bit          read_wrap;
   int          wrap_words = 0;
   logic [15:0] first_read_address;
+  logic [15:0] answered_address;
+  logic [31:0] answered_data;
 
   localparam logic [15:0] FOREIGN [8] = '{16'h0034, 16'h0039, 16'h0030, 16'h2000, 16'h20FF, 16'h3200, 16'h1000,
                                           16'h7000};
@@ -682,6 +685,8 @@ module tb_dbfn_router_counters;
         read_state = 0;
         read_gap   = $urandom % 4;
         read_count++;
+        answered_address = read_address;
+        answered_data    = cnt_rdata;
         if (cycle - read_cycle > latency_most) latency_most = cycle - read_cycle;
         if (cycle - read_cycle > ANSWER_LIMIT)
           fail($sformatf("cycle %0d: read of %h presented in cycle %0d answered after %0d cycles",
@@ -888,6 +893,18 @@ module tb_dbfn_router_counters;
     reads_on = 1'b1;
   endtask
 
+  // one read presented in the given cycle, its answer held to a value of the specification
+  task automatic check_word(int cycle, logic [15:0] address, logic [31:0] expected, logic [31:0] mask,
+                            string what);
+    answered_address = 16'hFFFF;
+    read_at(cycle, address);
+    if (answered_address !== address)
+      fail($sformatf("cycle %0d: %s, read of %h not answered", cycle, what, address));
+    else if ((answered_data & mask) !== (expected & mask))
+      fail($sformatf("cycle %0d: %s, %h reads %h, expected %h in mask %h", cycle, what, address, answered_data,
+                     expected, mask));
+  endtask
+
   // dp_rst rises 2 ns into cycle at and falls at the edge that starts cycle
   // at + hold, where a read of a kept register is presented
   task automatic datapath_reset(int at, int hold, logic [15:0] address);
@@ -966,6 +983,12 @@ module tb_dbfn_router_counters;
   endtask
 
   int close_offset;
+
+  localparam int SEQ_WRAP = 1 << 24;
+
+  // round in which a record is read, and the first block it must give
+  int wrap_read_round [5] = '{SEQ_WRAP - 7, SEQ_WRAP - 4, SEQ_WRAP - 1, 2, 5};
+  int wrap_read_first [5] = '{6, SEQ_WRAP - 7, SEQ_WRAP - 4, SEQ_WRAP - 1, 2};
 
   // Period number through its wrap at SAMPLES = 16: one-block periods from
   // a reset of every domain until COUNT_PERIOD has gone 65,535, 0 and 1.
@@ -1217,6 +1240,35 @@ module tb_dbfn_router_counters;
     wait_planned_done();
     $display("step: reset of every domain done, at cycle %0d", cycle_now());
 
+    // COUNT_FIRST through the sequence number wrap. The fetch's sequence
+    // number jumps to 2**24 - 7 at the start of a period, in place of 2**24
+    // blocks of running, and three-block periods then begin at 0xFFFFF9,
+    // 0xFFFFFC, 0xFFFFFF (over the wrap) and 2. Each record is read in the
+    // round after its period's last.
+    plan(4, 2, 0, 0, 0);
+    plan(6, 2, 0, 0, 0);
+    plan(SEQ_WRAP - 7, 3, 0, 0, 0);
+    plan(SEQ_WRAP - 4, 3, 0, 0, 0);
+    plan(plant == "first" ? 0 : SEQ_WRAP - 1, 3, 0, 0, 0);
+    plan(2, 3, 0, 0, 0);
+    wait_round(6);
+    set_blocks(3, cycle_now() + 1);
+    wait_round(7);
+    next_seq = SEQ_WRAP - 7;
+    for (int index = 0; index < 5; index++) begin
+      wait_round(wrap_read_round[index]);
+      start = cycle_now();
+      check_word(start + 1000, 16'h0036,
+                 plant == "first" && wrap_read_first[index] == SEQ_WRAP - 1 ? 0 : wrap_read_first[index],
+                 32'hFFFF_FFFF, "first block across the sequence wrap");
+      check_word(start + 1100, 16'h0037, index == 0 ? 2 : 3, 32'h0000_07FF, "blocks across the sequence wrap");
+    end
+    wait_planned_done();
+    covered.push_back({"COUNT_FIRST through the sequence wrap: periods of three blocks from 0xFFFFF9, ",
+                       "0xFFFFFC, 0xFFFFFF (blocks 0xFFFFFF, 0 and 1) and 2, each record read as ",
+                       "planned and COUNT_FIRST and COUNT_RECORD read in the round after each"});
+    $display("step: sequence number wrap done, at cycle %0d", cycle_now());
+
     // Random soak: COUNT_BLOCKS changes and switches at random rounds
     planning = 1'b0;
     random_reads = 1'b1;
@@ -1229,22 +1281,26 @@ module tb_dbfn_router_counters;
     wait_close();
     $display("step: random soak done, %0d closes so far, at cycle %0d", close_count, cycle_now());
 
-    // Discarded blocks saturate at 2,047 (SAMPLES = 16 only, for run time)
-    if (SAMPLES == 16) begin
-      set_blocks(MAX_BLOCKS, cycle_now() + 1);
-      wait_round(round_seq + 1);
-      datapath_reset(cycle_now() + 300, 40, 16'h0038);
-      switch_at(2040, 8'h99);
-      wait_round(2040);
-      switch_at(2050, 8'hAA);
-      wait_round(2045);
-      set_blocks(2, cycle_now() + 50);
-      planning = 1'b1;
-      plan(2050, 2, MAX_BLOCKS, 1, 1);
-      wait_planned_done();
-      read_all();
-      $display("step: discard saturation done, at cycle %0d", cycle_now());
-    end
+    // Discarded blocks saturate at 2,047: a datapath reset, then switches that
+    // discard 2,040 and 10 more rounds before a period closes
+    set_blocks(MAX_BLOCKS, cycle_now() + 1);
+    wait_round(round_seq + 1);
+    datapath_reset(cycle_now() + 300, 40, 16'h0038);
+    switch_at(2040, 8'h99);
+    wait_round(2040);
+    switch_at(2050, 8'hAA);
+    wait_round(2045);
+    set_blocks(2, cycle_now() + 50);
+    planning = 1'b1;
+    plan(2050, 2, MAX_BLOCKS, 1, 1);
+    wait_planned_done();
+    check_word(cycle_now() + 100, 16'h0038, plant == "discard" ? {14'd0, 2'b11, 5'd0, 11'(record_discard)}
+                                                                : 32'h0003_07FF,
+               32'hFFFF_FFFF, "discarded blocks past 2,047");
+    read_all();
+    covered.push_back({$sformatf("discarded blocks at SAMPLES = %0d: a datapath reset and switches discarding ", SAMPLES),
+                       "over 2,047 rounds before a period closes, COUNT_DISCARD read as 0x000307FF"});
+    $display("step: discard saturation done, at cycle %0d", cycle_now());
 
     // Longest period at full scale: I = Q = -2048, every sample clipped,
     // every slot a data packet
@@ -1327,7 +1383,7 @@ module tb_dbfn_router_counters;
 
   // Watchdog
   initial begin
-    #(64'd10 * BLOCK * (wrap_run ? 64'd70000 : SAMPLES == 16 ? 64'd5000 : 64'd2600));
+    #(64'd10 * BLOCK * (wrap_run ? 64'd70000 : 64'd5000));
     $display("FAIL dbfn_router_counters SAMPLES=%0d%0s, watchdog", SAMPLES, run_name);
     $finish;
   end
