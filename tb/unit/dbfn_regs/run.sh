@@ -1,13 +1,22 @@
 #!/bin/sh
-# dbfn_regs unit test with the SPI slave; extra arguments go to gen_vectors.py (--corrupt must fail)
+# dbfn_regs unit test with the SPI slave; extra arguments go to gen_vectors.py (--corrupt must fail).
+# BROKEN=1 expects the read time-out a cycle late, BROKEN=2 holds the answers a cycle longer; both must fail
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 out="$root/build/control/dbfn_regs"
 mkdir -p "$out"
+
+case "${BROKEN:-}" in
+  "") planted= ;;
+  1) planted=+plant=timeout ;;
+  2) planted=+plant=hold ;;
+  *) echo "BROKEN=$BROKEN is not a planted fault"; exit 1 ;;
+esac
+
 python3 "$here/gen_vectors.py" "$out" "$@"
 verilator --binary --timing -j 2 -Wno-fatal --top-module tb_dbfn_regs -Mdir "$out/obj" \
   "$root/rtl/dbfn_sync.sv" "$root/rtl/dbfn_ctl_reset_sync.sv" "$root/rtl/dbfn_reset_ctrl.sv" \
   "$root/rtl/dbfn_spi_slave.sv" "$root/rtl/dbfn_regs.sv" \
   "$here/tb_dbfn_regs.sv" >"$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
-"$out/obj/Vtb_dbfn_regs" +dir="$out"
+"$out/obj/Vtb_dbfn_regs" +dir="$out" $planted

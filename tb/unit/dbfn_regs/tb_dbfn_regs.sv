@@ -220,6 +220,31 @@ module tb_dbfn_regs;
     if (soft_reset != 0) strobe("soft", 32'(soft_reset), 0);
   end
 
+  // Datapath answers held back around the read time-out. From the cycle of
+  // spi_read (cycle 0) the control domain's copy of the bridge acknowledge is
+  // forced low and let go 1 ns after the edge that begins cycle hold_cycles,
+  // so the answer reaches the control domain in that cycle. The cycle in which
+  // it is first seen there is kept in arrival. +plant=hold lets go a cycle late.
+  string plant = "";
+  int    hold_cycles = 0;
+  int    arrival = -1;
+
+  initial begin
+    void'($value$plusargs("plant=%s", plant));
+    forever begin
+      @(negedge ctl_clk iff (hold_cycles > 0 && dut.spi_read === 1'b1));
+      force dut.bridge_ack_ctl = 1'b0;
+      arrival = -1;
+      for (int cycle = 1; cycle <= 40 && arrival < 0; cycle++) begin
+        @(posedge ctl_clk);
+        if (cycle == hold_cycles + (plant == "hold" ? 1 : 0)) #1 release dut.bridge_ack_ctl;
+        @(negedge ctl_clk);
+        if (dut.bridge_ack_ctl === 1'b1) arrival = cycle;
+      end
+      hold_cycles = 0;
+    end
+  end
+
   // SPI master, 20 MHz
   task automatic spi(input logic [7:0] command, input logic [15:0] address, input int words,
                      input logic [31:0] data [16], output logic [31:0] result [16]);
@@ -433,6 +458,57 @@ module tb_dbfn_regs;
         fail($sformatf("IRQ_STATUS bit 7 set at the ctl_clk edge %0.1f ns after the close, expected %0.1f",
                        set_edge - close_time, first_edge + 40.0 - close_time));
       $display("close to IRQ_STATUS bit 7: ctl_clk edge %0.1f ns after the close", set_edge - close_time);
+    end
+
+    // A counter read whose answer arrives in cycle 15 or 16 after spi_read
+    // gives its data, and one that arrives in cycle 17 gives 0xFFFF_FFFF and
+    // BRIDGE_STATUS bit 1, and its late answer is dropped. +plant=timeout
+    // expects the time-out a cycle late.
+    for (int hold = 15; hold <= 17; hold++) begin
+      logic [31:0] answer;
+      logic [31:0] first_word;
+      bit          refused;
+      data[0] = 32'h3;
+      spi(8'h02, 16'h0006, 1, data, result);
+      answer = 32'h00C0_0000 + 32'(hold);
+      table_mem[32'h0035] = answer;
+      table_mem[32'h0036] = ~answer;
+      // the SPI slave fetches the word after each read word too
+      for (int address = 16'h0035; address <= 16'h0036; address++) begin
+        event_kind.push_back("tbl_re");
+        event_a.push_back(32'(address));
+        event_b.push_back(0);
+      end
+      hold_cycles = hold;
+      spi(8'h03, 16'h0035, 1, data, result);
+      if (hold_cycles != 0) fail($sformatf("hold of %0d cycles: no datapath read seen", hold));
+      if (arrival != hold)
+        fail($sformatf("hold of %0d cycles: the answer reached the control domain in cycle %0d", hold, arrival));
+      refused = hold > (plant == "timeout" ? 17 : 16);
+      first_word = result[0];
+      if (first_word !== (refused ? 32'hFFFF_FFFF : answer))
+        fail($sformatf("answer held back %0d cycles: COUNT_PERIOD read %h, expected %h", hold, first_word,
+                       refused ? 32'hFFFF_FFFF : answer));
+      spi(8'h03, 16'h0006, 1, data, result);
+      if (result[0] !== (refused ? 32'h2 : 32'h0))
+        fail($sformatf("answer held back %0d cycles: BRIDGE_STATUS %h, expected %h", hold, result[0],
+                       refused ? 32'h2 : 32'h0));
+
+      // the next read gets its own answer, and the refusal flag stays until cleared
+      for (int address = 16'h0036; address <= 16'h0037; address++) begin
+        event_kind.push_back("tbl_re");
+        event_a.push_back(32'(address));
+        event_b.push_back(0);
+      end
+      spi(8'h03, 16'h0036, 1, data, result);
+      if (result[0] !== ~answer)
+        fail($sformatf("read after an answer held back %0d cycles: COUNT_FIRST %h, expected %h", hold, result[0],
+                       ~answer));
+      spi(8'h03, 16'h0006, 1, data, result);
+      if (result[0] !== (refused ? 32'h2 : 32'h0))
+        fail($sformatf("read after an answer held back %0d cycles: BRIDGE_STATUS %h, expected %h", hold,
+                       result[0], refused ? 32'h2 : 32'h0));
+      $display("answer held back %0d cycles: arrived in cycle %0d, first word %h", hold, arrival, first_word);
     end
 
     if (event_kind.size() != 0) fail($sformatf("%0d strobes missing, next %s %h %h",
