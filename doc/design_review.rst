@@ -603,8 +603,8 @@ that is not built is also in the README's known issues.
      - ``tb/unit/dbfn_regs``: a datapath answer held back 15 and 17 cycles,
        the first word of a read at 20 MHz; ``counters_reset``
      - passes; the unit test refuses reads made while the datapath end is in
-       reset and drops their late answers, and an answer held back exactly
-       15 and 17 cycles is not run
+       reset and drops their late answers, and answers held back exactly
+       15, 16 and 17 cycles give the interface's outcomes (DR-52)
    * - RC-10
      - ``COUNT_BLOCKS`` had no address and ``IRQ_STATUS`` had no bit 7 in the
        register table, whose rule ignores unlisted bits on write. A payload
@@ -910,3 +910,76 @@ receive link's out-of-context paths were read again after release 2.0.
      - ``runs/ooc_rx_link/trace_compare.sh`` (all 27 receive-link unit cases
        give identical register traces, old and new); ``make ooc``
      - 150.44 MHz on seed 1 at grade 7; seeds 2 to 4 in the README
+
+Counter cases that had not run
+------------------------------
+
+Three outcomes that the specification and the interface give exactly had no
+test: the first block of a record across the sequence wrap, the discarded-block
+count past 2,047 at ``SAMPLES = 64``, and a register bridge answer at the edge
+of the read time-out. Each was worked out from the documents alone and then
+run in the unit testbenches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-50
+     - No case took the block sequence number through its wrap at ``2**24``,
+       which the pins reach after about 46 minutes at ``SAMPLES = 64``.
+       Counters that kept the first block in more than 24 bits, or ended a
+       period by comparing sequence numbers instead of counting rounds,
+       would give a wrong ``COUNT_FIRST`` or a period of the wrong length
+       there and nowhere else.
+     - low
+     - None in the design, since ``COUNT_FIRST`` is ``b0`` modulo ``2**24``.
+       The unit testbench sets the fetch's sequence number to ``2**24 - 7``
+       at the start of a period and runs three-block periods over the wrap.
+     - ``tb/unit/dbfn_router_counters``: periods from 0xFFFFF9, 0xFFFFFC,
+       0xFFFFFF (blocks 0xFFFFFF, 0 and 1) and 2, each record read in the
+       round after its period
+     - passes at ``SAMPLES`` 16 and 64; with the period over the wrap
+       expected at first block 0 (``BROKEN=5``) the record check and the
+       ``COUNT_FIRST`` read fail at both sizes
+   * - DR-51
+     - The discarded-block count was taken past 2,047 at ``SAMPLES = 16``
+       only, because 2,048 blocks at 64 are 33.6 million cycles of the unit
+       testbench. A count that wrapped at 2,048 at the larger size alone,
+       for example one whose width followed ``SAMPLES``, would read 4 for the
+       2,052 blocks that a datapath reset and two switches discard there.
+     - low
+     - None in the design. The unit testbench runs the same discards at both
+       sizes. The run at 64 now takes about a minute and still ends before
+       the period number wrap beside it.
+     - ``tb/unit/dbfn_router_counters``: a datapath reset, then switches at
+       rounds 2,040 and 2,050 with ``COUNT_BLOCKS`` 2,047, and the record of
+       the two-block period from 2,050 read back
+     - passes at ``SAMPLES`` 16 and 64, ``COUNT_DISCARD`` reads 0x000307FF
+       after 2,051 and 2,052 discarded blocks; with the count planted to wrap
+       (``BROKEN=6``) it fails at both sizes
+   * - DR-52
+     - The read time-out runs 16 ``ctl_clk`` cycles from ``spi_read``, and an
+       answer that reaches the control domain in cycle 16 still counts, as
+       the status read's 5 cycles with 11 in hand show. An answer in cycle 15
+       must therefore give its data and one in cycle 17 the refusal. No test
+       put an answer there, because a live datapath answers a counter read
+       within about 10 cycles of ``spi_read``. A time-out counted from the
+       bridge request instead of ``spi_read`` would take the answer in cycle
+       17 as good.
+     - low
+     - None in the design. The unit testbench holds the control domain's
+       copy of the bridge acknowledge low, so that the answer of a counter
+       read arrives exactly 15, 16 or 17 cycles after ``spi_read``.
+     - ``tb/unit/dbfn_regs``: one-word reads of ``COUNT_PERIOD`` at 20 MHz
+       with the answer in cycles 15, 16 and 17, then ``BRIDGE_STATUS`` and
+       the next read
+     - passes: cycles 15 and 16 give their data, cycle 17 gives 0xFFFF_FFFF
+       and ``BRIDGE_STATUS`` bit 1, and the next read its own data; the
+       time-out expected a cycle late (``BROKEN=1``) and answers held a
+       cycle longer (``BROKEN=2``) fail

@@ -757,6 +757,16 @@ after a switch) must leave the bridge open. With the wait taken out the run
 fails with 5 strobes before the tables are cleared, and the register file
 before this change fails with 22 errors.
 
+The read time-out is checked at its edge. The testbench forces the control
+domain's copy of the bridge acknowledge low from the cycle of ``spi_read``, so
+that the answer of a ``COUNT_PERIOD`` read reaches the control domain exactly
+15, 16 or 17 cycles later, and it checks that cycle before it checks the
+outcome. Answers in cycles 15 and 16 must be shifted out as the first word,
+and one in cycle 17 must give ``0xFFFF_FFFF`` and ``BRIDGE_STATUS`` bit 1,
+with the next read getting its own data. ``BROKEN=1`` expects the time-out a
+cycle late and ``BROKEN=2`` holds each answer a cycle longer, and both runs
+fail.
+
 
 Router counters
 ---------------

@@ -297,9 +297,16 @@ Each item stays here until a run shows it fixed.
     block start.
 17. **Router counter limits.** The counters meet the specification in their
     unit testbench (`tb/unit/dbfn_router_counters`, written from the
-    specification, at both sizes, with the longest period at full scale) and
-    in the six `counters_*` cases at both sizes. `COUNT_FIRST` wrapping at
-    `2**24`, the discarded-block count saturating at `SAMPLES = 64` (it runs
-    at 16) and a register bridge answer held back exactly 15 and 17 cycles
-    are not run. The reader's refusal value is checked at the pins only for
-    reads made during a datapath reset (`counters_reset`).
+    specification, at both sizes, with the longest period at full scale,
+    `COUNT_FIRST` through the sequence wrap and the discarded-block count
+    saturating at 2,047) and in the six `counters_*` cases at both sizes. The
+    sequence wrap and the saturated count run in the unit testbench only. It
+    sets the fetch's sequence number to `2**24 - 7`, because the pins would
+    need `2**24` blocks (about 46 minutes of device time at `SAMPLES = 64`),
+    and a top-level case would need over 2,048 blocks of discards, where the
+    counter cases run 14 to 50 blocks after their schedule change. Answers
+    held back exactly 15, 16 and 17 `ctl_clk` cycles run in
+    `tb/unit/dbfn_regs` only, with the bridge acknowledge forced low in the
+    control domain, because a live datapath answers every read within about 10
+    cycles. The reader's refusal value is checked at the pins only for reads
+    made during a datapath reset (`counters_reset`).
