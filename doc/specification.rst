@@ -646,6 +646,9 @@ The record of a closed period holds:
      - a read-side schedule switch discarded a period in that time
    * - reset flag (``COUNT_DISCARD`` bit 17)
      - a datapath reset was asserted after the close of the period before
+   * - parity mark (``COUNT_DISCARD`` bit 18)
+     - a square read for this period, or for a period discarded since the
+       close before, failed its parity check (Square table parity)
 
 The record is zero from a board reset or a loss of lock until the first close.
 Every entry reads as zero until then, so no unknown RAM content reaches the SPI
@@ -669,8 +672,8 @@ first round overwrites the discarded counts.
 A datapath reset discards every period that has not closed when the counters'
 copy of ``dp_rst`` is asserted. At ``SAMPLES = 64`` that includes a period whose last round has begun
 but whose close at ``R(b+1) + 11`` has not come. The bank select, the closed
-bank, the record, the period number and the discard count and flags waiting for
-the next record sit on the reset of every domain (board reset and loss of
+bank, the record, the period number and the discard count, flags and parity
+mark waiting for the next record sit on the reset of every domain (board reset and loss of
 lock), so a datapath reset leaves them as they are. These kept registers take
 the close from logic that ``dp_rst`` clears at once, so the counters use a copy
 of ``dp_rst`` registered in ``dp_clk``, asserted on a clock edge as well as
@@ -712,14 +715,61 @@ Resets
 
 The banks carry no SECDED. An upset spoils one entry of one period and is gone
 at the next period's first round, while an upset in the weight or schedule
-tables misroutes a carrier until the table is reloaded.
+tables misroutes a carrier until the table is reloaded. The square table is
+protected differently, because it is a constant that only a configuration of
+the device loads. Its words carry a parity bit, checked as below.
+
+Square table parity
+^^^^^^^^^^^^^^^^^^^
+
+An upset in the square table gives a wrong square for every sample of one
+magnitude, in every slice and every period, until the device is configured
+again. For example, bit 20 of the square of 1,000 is clear (1,000,000 is
+``0xF4240``), and a flip there adds ``2**20`` to each sample whose ``|I|`` or
+``|Q|`` is 1,000.
+
+Bit 22 of each word is an odd parity bit over bits 21 to 0, so the 23 bits 22
+to 0 of every stored word hold an odd number of ones. A word of all zeros, as a
+RAM that has lost its content would give, fails the check too. The word of 0,
+which ``-2048`` also reads, therefore stores a 1 in bit 22. Bits 26 to 23 stay
+zero and are not checked.
+
+The check is made on every read of port A, the port addressed by ``|I|``. It
+takes the word from the fabric register that follows the RAM, like the square
+itself, and it counts only for the samples of data packets (``rec_valid``),
+the same samples whose squares are summed. Idle and lost packets add nothing,
+so their reads are not checked. Port B (``|Q|``) is not checked, to keep the
+counters under their bar. Both ports read the same words, so a word is checked
+whenever its magnitude comes by ``|I|`` in a data packet of any slice.
+
+A flip in a word that is read only through ``|Q|`` is not seen. For example,
+take a slice whose carrier sits at the constant complex value (300, 1000), and
+no other slice in which ``|I|`` reaches 1,000. With bit 20 of the word of 1,000
+flipped, every sample of that slice counts 2,138,576 instead of 1,090,000, so
+its packet power nearly doubles, and no parity check fails. With noise on the
+carriers the magnitudes spread over both axes, and a word in use on one axis
+is soon read on the other.
+
+A failure sets ``IRQ_STATUS`` bit 8, sticky until a write of 1 clears it,
+through the same stretched-pulse crossing as the other datapath events. The
+bit is set within 16 ``dp_clk`` cycles of the failing read, rounded up to the
+next ``ctl_clk`` edge. The record of the period in which the packet of the
+failing sample is counted gets ``COUNT_DISCARD`` bit 18. If that period is
+discarded (a switch or a datapath reset), the mark is carried to the next
+closed record like the discarded-block count and flags, so bit 18 then means a
+failure in that period or in a period discarded since the close before. It is
+cleared with the rest of the record.
+
+The counts are not corrected. The square is used as it is read, so the counts
+of a marked period must not be trusted. The remedy is to configure the device
+again and reload its tables and registers (Upsets).
 
 Size
 ^^^^
 
 The squares come from a table in block RAM, addressed by ``|I|`` on one port
-and ``|Q|`` on the other: 2,048 words of 22 bits in three DP16KD in 2048 x 9
-mode, with ``2048**2`` (only from ``-2048``) handled beside the table. The two
+and ``|Q|`` on the other: 2,048 words of 22 bits and a parity bit in three
+DP16KD in 2048 x 9 mode, with ``2048**2`` (only from ``-2048``) handled beside the table. The two
 banks share two DP16KD in 512 x 36 mode, one for word 0 and one for word 1 of
 every entry, each addressed by ``{bank, e}``. In that mode a DP16KD has one
 write port and one read port, so an update writes one word to each RAM in its
@@ -765,14 +815,20 @@ no MULT18X18D. The count by part before the RTL, with each CCU2C as two LUT4:
      - 13
    * - control
      - 15
+   * - square table parity tree (23 bits)
+     - 9
+   * - parity event and record mark
+     - 4
    * - total
-     - 267
+     - 280
 
 As built, the counters take 284 LUT4 counted the same way (128 LUT4 and 78
 CCU2C), 932 flip-flops, 5 DP16KD and no MULT18X18D (``make synth`` at
 ``SAMPLES = 64``, commit a914ef7). The magnitudes and both packet loops are
 CCU2C chains with their selects folded into each bit's LUT, and the update
 adders of the table are gone because the loops start from the entry's counts.
+The two parity rows are planned figures, not yet in that count, and on top of
+it they would give 297 LUT4, under the bar.
 
 Packets
 -------
