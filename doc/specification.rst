@@ -1039,6 +1039,278 @@ lands between the reads of frames 130 and 131 leaves frame 130 as it was and
 changes frame 131 onwards, which at ``SAMPLES = 16`` is block 8 from its
 fourth frame.
 
+Upsets
+------
+
+An upset matters for as long as the state it hits keeps its value. Most of the
+datapath holds a sample for one pass and then overwrites it, so a flip there
+spoils a few samples and is gone. What needs a plan is the state that outlives
+a packet: the tables, the registers that the payload computer writes, the
+counters, the state machines that only a reset or a condition brings back, and
+the FPGA's configuration memory. For each we ask what the flip does, how long
+it lasts, what sees it and what the payload computer does about it. The weight
+and schedule tables carry SECDED and are scrubbed (SECDED and scrubbing), the
+square table carries a parity bit (Square table parity), and everything else
+is either overwritten by the design, rewritten by the payload computer or
+reset by a configuration of the device.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 16 14 18
+
+   * - State
+     - An upset there
+     - Lasts
+     - Seen by
+     - Payload computer
+   * - Weight table, active copy (``table_mem`` of each ``dbfn_weight``
+       lane)
+     - A single error is corrected on every read and written back by the
+       next visit. A double error multiplies as zero and the visit writes
+       zero back.
+     - single: at most one pass (4,096 cycles); double: until the next
+       change
+     - ``ECC_COUNTS``, ``ECC_LAST``, ``IRQ_STATUS`` bit 2 for a double
+     - recommits the tables
+   * - Read schedule and write map, active copies (``dbfn_router_sched``,
+       ``dbfn_router_writer``)
+     - A single error is corrected and written back. A double error sends
+       the slot as a lost packet.
+     - single: at most one pass (16,384 or 16,640 cycles); double: until the
+       next change
+     - ``ECC_COUNTS``, ``ECC_LAST``, ``LOST_SLOTS``, ``IRQ_STATUS`` bit 2
+     - recommits the tables
+   * - Weight shadow, schedule shadow and the committed region
+     - Not scrubbed. A commit checks the schedule shadow, corrects a single
+       error and refuses a double (code 1). The weight shadow is checked
+       only once it is active.
+     - until rewritten or the next commit
+     - ``CHANGE_STATUS`` for the schedule
+     - writes every shadow entry before each commit
+   * - Copy selects (``half_now`` of each weight lane, ``act_sel`` and
+       ``map_sel`` of the router)
+     - The lane or the router swaps its active copy with the shadow or
+       committed one, so other tables are used from then on.
+     - until the next change
+     - nothing on chip
+     - recommits the tables
+   * - Registers in the control domain: ``GAIN``, ``DELAY[e]``,
+       ``RX_READ_POINT[l]``, ``COUNT_BLOCKS``, ``PPS_PERIOD``,
+       ``PPS_WINDOW``, ``PPS_RELOCK``, ``IRQ_ENABLE``, hold and override
+       bits of ``DESKEW_CONTROL``
+     - wrong setting
+     - until rewritten
+     - a read back
+     - reads back and rewrites
+   * - Datapath copies of the same (``cfg_*`` in ``dbfn_regs``)
+     - wrong setting, which a read back does not show
+     - until any of these registers is written (every copy is reloaded) or
+       a datapath reset
+     - nothing
+     - rewrites them at every visit
+   * - Block copies (each lane's ``active_delay``, the requantizer's gain,
+       the counters' period length)
+     - wrong setting for one block
+     - to the next block boundary
+     - nothing
+     - nothing
+   * - Deskew trained offsets and frame centre (``offsets``,
+       ``frame_centre`` in ``dbfn_rx_deskew``)
+     - An offset moves its pair off centre. The frame centre moves the
+       whole link, and tracking pulls it back a tap a probe, or the frame
+       check fails and the link restarts.
+     - offset: until rewritten or a pattern training passes
+     - ``DESKEW_TAP`` bits 23 to 16
+     - reads back and rewrites the offsets
+   * - Deskew tap counters (``taps`` in ``dbfn_rx_deskew``)
+     - The counter and its DELAYF differ by a fixed number of taps, so the
+       pair samples off centre.
+     - position: until tracking or a pattern training re-centres it;
+       counter: until a board reset or loss of lock
+     - nothing until the eye is left, then frame errors (link lost)
+     - pattern training on a report from the ground
+   * - Timebase seconds (``seconds``, ``seconds_upcoming``)
+     - A flip in ``seconds`` lasts to the next second event, and one in
+       ``seconds_upcoming`` gives every later second wrong.
+     - up to 1 s, or until ``SECONDS`` is written
+     - a read of ``SECONDS``, the headers
+     - compares ``SECONDS`` with its own time and writes it
+   * - Timebase tick count (``ticks_plus_one``)
+     - The tick count moves. A locked PPS puts it back at the next edge if
+       it is inside the window, otherwise by relock.
+     - 1 s, or ``PPS_RELOCK`` + 2 s with a relock; without PPS until reset
+     - ``PPS_COUNTS``, ``IRQ_STATUS`` bits 3 and 4
+     - nothing with PPS
+   * - Armed change (``state``, ``armed_second``, ``arm_held_data``,
+       ``commit_busy`` in ``dbfn_timebase``)
+     - The change switches at another block or is lost, or a switch marker
+       goes out with no commit behind it, which swaps the weight halves. A
+       set ``commit_busy``, or a ``SWITCHING`` state with no switch under
+       way, refuses every later commit with code 4.
+     - until the next change; the last two until a datapath reset
+     - ``CHANGE_STATUS``
+     - checks ``CHANGE_STATUS``, disarms and arms again, or resets the
+       datapath
+   * - Grid position (``position`` in ``dbfn_timebase``)
+     - The frame and block markers move for good, and the timestamps with
+       them. The block in which it happens is spoilt. A flip of bit 1 or 0
+       also puts the markers out of step with the element interleave, so
+       delays, weights and beams go to the wrong elements.
+     - until a datapath reset, since nothing realigns the grid
+     - nothing on chip; the ground sees one block whose timestamps are not
+       ``256*SAMPLES`` ticks apart
+     - datapath soft reset on a report from the ground
+   * - Grid running flag, block and frame numbers (``grid_running``,
+       ``block_count``, ``grid_frame_count``)
+     - A cleared running flag restarts the grid at the next phase reference
+       edge, with the seconds, ticks and block numbers from zero. A number
+       flip offsets the sequence numbers or ``LOST_FRAMES``.
+     - until a datapath reset
+     - the headers, ``SECONDS``
+     - writes ``SECONDS``; datapath soft reset
+   * - Phase count (``phase_count``) and PPS qualifier (``locked``,
+       ``candidate``, ``missing_run`` and the window flags)
+     - The phase count is realigned by every phase reference edge, but a
+       read point missed or doubled meanwhile leaves a receive FIFO a sample
+       fuller or emptier (below). A wrong qualifier state rejects or misses
+       edges.
+     - 4 cycles; qualifier: to the next accepted edge or relock
+     - ``STATUS`` bit 3, ``PPS_COUNTS``
+     - nothing
+   * - Counter banks (two DP16KD)
+     - one entry of one period wrong
+     - until the bank's next first round, at most two periods
+     - nothing
+     - nothing
+   * - Counter record, bank select and period number (``closed_record``,
+       ``closed_bank``, ``round_bank``, ``period_number``, ``opened``)
+     - A wrong record or closed bank is read, or updates land in the
+       closed bank. The period number keeps its offset.
+     - to the next close, or two; the number until a board reset
+     - a period number that moves without ``IRQ_STATUS`` bit 7
+     - nothing
+   * - Square table (three DP16KD)
+     - a wrong square for every sample of one magnitude
+     - until the device is configured
+     - parity on ``|I|`` reads: ``IRQ_STATUS`` bit 8, ``COUNT_DISCARD``
+       bit 18
+     - configures the device and reloads it
+   * - Status counts and flags (``LOST_SLOTS``, ``LOST_FRAMES``,
+       ``PPS_COUNTS``, ``ECC_*``, ``IRQ_STATUS``, ``BRIDGE_STATUS``)
+     - wrong count or a false flag
+     - until cleared, or a datapath reset for the counts
+     - a read
+     - clears the flag after checking its cause
+   * - Data memories: coarse delay lines, filter bank history, FFT feedback
+       memories, corner turn buffers, reorder buffer and its written flags,
+       framer packet buffers, FIFO contents, counter pipeline
+     - a wrong sample or word, or a lost packet for a written flag. The
+       reorder buffer has no code, and the CRC covers the wrong value.
+     - one pass: up to 256 samples in a delay line, 8 frames in the filter
+       history, one block in the buffer
+     - nothing (``LOST_SLOTS`` for a flag)
+     - nothing
+   * - Receive links: word aligner, bit offset, FIFO pointers, join and
+       restart flags, edge-clock sequencer
+     - Most flips fail the frame check or run the FIFO dry, and the link
+       restarts as after a lost clock. A FIFO left fuller adds receive lag.
+     - about 73 us; extra lag until the link restarts
+     - ``STATUS``, ``IRQ_STATUS`` bits 0 and 1, the zero flags
+     - nothing, or an ADC link soft reset
+   * - Clock monitors (``lost``, ``steady``, ``good_run``)
+     - A false bad window loses the link for one restart. A flip of
+       ``lost`` or ``steady`` once the run count has saturated is never
+       undone, and the link stays out.
+     - one restart; the flag flip until a board reset or loss of lock
+     - ``STATUS`` bits 1 and 2, ``IRQ_STATUS`` bits 0 and 1
+     - board reset if a link stays lost with its clock running
+   * - Transmit clock sequencer, transmit FIFO pointers, framer
+     - The sequencer reruns and both links pause. A pointer flip moves the
+       link's words by whole cycles at the pins. The framer restarts with
+       the next packet.
+     - sequencer: one run; pointers: until that output link is reset
+     - the ground (CRC errors, pin time)
+     - output-link soft reset on a report from the ground
+   * - Reset controller (stretchers, requests, synchronizer chains)
+     - acts as a reset of its domain, and the control domain's own chain as
+       a board reset
+     - as for that reset
+     - as for that reset; a datapath reset shows in ``COUNT_DISCARD`` bit 17
+       at the next close
+     - reloads the tables and registers after a reset it did not ask for
+   * - SPI slave and register bridge
+     - The SPI frame state starts again at ``spi_cs_n``. A flip of the write
+       toggle or its edge detector repeats the last word written, and a
+       flip of the queue count repeats old queued writes. A stuck handshake
+       refuses every datapath read.
+     - frame: one transaction; handshake: until a control soft reset, or a
+       datapath reset on the datapath end
+     - ``BRIDGE_STATUS``
+     - ends each sequence with a harmless write; control, then datapath,
+       soft reset
+   * - FPGA configuration memory (logic, routing, the LUT ROMs of the filter
+       coefficients and twiddles, block RAM initial contents)
+     - anything, from nothing to a wrong function
+     - until the device is configured
+     - nothing on chip
+     - configures the device periodically (below)
+
+The payload computer keeps its own copy of every register and table it has
+written, and visits the chip on a fixed period. A visit reads the status
+registers of the table above, then reads back every register that can be read
+back and writes it again from its own copy, the trained offsets included. It
+writes them even when they read right, because a write of any configuration
+register also reloads the datapath's copies, which no read shows. It then
+writes every shadow entry of the weights and the schedule, commits and arms
+the change for the next block boundary, which replaces every active table and
+clears any double error. The interface document lists the registers and their
+read back. At 20 MHz the registers take about 0.2 ms of SPI and the tables about
+2.1 ms (1,280 words). Writing a register with the value it holds changes
+nothing at the pins, and a switch to the same tables loses no packet, so the
+visit costs no data. The switch discards the running counter period unless it
+falls on the period's first block (Discards).
+
+Configuration upsets
+~~~~~~~~~~~~~~~~~~~~
+
+Configuration upsets are not detected on chip. The ECP5 has a soft-error
+detector (SEDGA), but the open flow cannot build it, because nextpnr-ecp5 0.11
+places the cell and its bitstream writer has no encoding for it.
+The run record of the soft-error detector probe shows that this flow places
+SEDGA and writes no bitstream bits for it.
+
+The payload computer therefore configures the device again on a period of the
+operator's choice. We take 100 ms for the configuration itself, an assumed
+figure. The board-reset sequence then runs, the PPS timebase locks again on
+its second edge, and the ADC links are trained and join as after any board
+reset. Both links are ready to join about 308 us after ``reset_n`` rises (Lost
+ADC clock). A packet free of zero flags needs the first block that no zeroed
+sample taints, at most two blocks later, and then ``P``, so the first good
+packet leaves the pins at most about 0.81 ms after ``reset_n`` at
+``SAMPLES = 64`` (308 us, two blocks of 163.84 us and 173.88 us). This
+estimate stands until the time is measured in the run record of the
+soft-error detector probe.
+
+Afterwards the payload computer reloads every table and register, because a
+configuration leaves them at their reset values:
+
+* ``GAIN``, ``DELAY[e]``, ``RX_READ_POINT[l]``, ``COUNT_BLOCKS``,
+  ``PPS_PERIOD``, ``PPS_WINDOW``, ``PPS_RELOCK`` and ``IRQ_ENABLE``,
+* ``SECONDS`` for the next second,
+* the trained offsets, either by a pattern training with the ADCs in their
+  deskew mode or by ``DESKEW_TAP`` writes of its own copy with override set,
+  and then the hold bits of ``DESKEW_CONTROL``,
+* every weight and schedule entry, with a commit and an arm.
+
+The tables can be written while the links train. With 0.2 ms of registers,
+2.1 ms of tables, the switch at the next block boundary and ``P``, data
+packets with the payload computer's tables leave about 2.6 ms after
+``reset_n`` rises. A configuration therefore costs about 103 ms of data, some
+630 blocks at ``SAMPLES = 64``, nearly all of it the assumed configuration
+time. The counters start again from period 0 with the record cleared, and the
+packet timestamps are right only once ``SECONDS`` has been written and the PPS
+has locked.
+
 Clocks and resets
 -----------------
 
