@@ -251,7 +251,8 @@ write. Addresses are word addresses.
      - bit 0 ADC link 0 lost, bit 1 ADC link 1 lost, bit 2 uncorrectable
        entry, bit 3 PPS missing, bit 4 PPS step, bit 5 read point alarm, bit 6
        deskew failed or deskew alarm (either link), bit 7 a counter period has
-       closed (``COUNT_PERIOD`` moved)
+       closed (``COUNT_PERIOD`` moved), bit 8 a square-table read failed its
+       parity check
    * - 0x0005
      - ``IRQ_ENABLE``
      - RW
@@ -359,7 +360,8 @@ write. Addresses are word addresses.
      - bits 10 to 0 blocks discarded between the close of the period before
        and the start of this one (saturating at 2,047), bit 16 a read-side
        schedule switch discarded a period, bit 17 a datapath reset discarded a
-       period
+       period, bit 18 a square read for this period, or for a period
+       discarded since the close before, failed its parity check
    * - 0x0040
      - ``SECONDS``
      - RW
@@ -543,6 +545,92 @@ The shortest period that holds a whole read is therefore 6 blocks at both
 sizes, which leaves 147.2 us at ``SAMPLES = 64`` and 22.6 us at 16 for the
 interrupt to be served. A shorter period is allowed, but no read of it can pass
 the period-number check.
+
+The squares that the power counts use come from a table that only a
+configuration of the device loads, and its words carry a parity bit (the
+specification, Square table parity). A failed check sets ``IRQ_STATUS`` bit 8
+and bit 18 of the record's ``COUNT_DISCARD``. The counts are not corrected, so
+the power of a marked period must not be trusted. The remedy is to configure
+the device again and reload its tables and registers. Until then every period
+can carry the same wrong square, and only the periods whose samples read the
+word through ``|I|`` are marked.
+
+Registers after an upset
+------------------------
+
+Registers held in flip-flops keep an upset until they are written again. The
+payload computer keeps its own copy of every value it writes and, at every
+visit, reads back what can be read back and writes its copy. Writing the value
+a register already holds changes nothing at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Read back
+     - At a visit
+   * - ``GAIN``, ``DELAY[e]``, ``RX_READ_POINT[l]``, ``COUNT_BLOCKS``,
+       ``PPS_PERIOD``, ``PPS_WINDOW``, ``PPS_RELOCK``, ``IRQ_ENABLE``
+     - the value written
+     - Written from the copy even when it reads right. The datapath works
+       from its own copies of the first seven, which no read shows, and any
+       write of one of them reloads them all.
+   * - ``DESKEW_CONTROL``
+     - hold and override bits as written, train bits as 0
+     - written from the copy with the train bits 0
+   * - ``DESKEW_TAP[l][p]``, ``p`` = 0 to 7
+     - bits 23 to 16 the trained offset, beside the tap now and the eye
+       width
+     - The copy's offset is written in bits 23 to 16. The copy is taken from
+       a read after every training that passes, and no offset is written
+       while a training of the link runs, so an old offset never replaces a
+       trained one.
+   * - ``SECONDS``
+     - the seconds count now, not the value written
+     - Compared with the payload computer's own time. When it differs, the
+       value of the next second is written, and the count takes it at that
+       second.
+   * - ``WEIGHT[e][k]``, ``SCHEDULE[l][j]``
+     - the shadow only, never the active copy
+     - Every shadow entry is written once ``CHANGE_STATUS`` bit 4 shows the
+       shadow ready, then ``COMMIT`` and ``ARM`` for the next block boundary.
+   * - ``COMMIT``, ``ARM``, ``DISARM``
+     - write only; ``CHANGE_STATUS`` gives the state, last refusal and active
+       schedule identifier
+     - The visit commits only while no change is in flight, and
+       ``CHANGE_STATUS`` must then come back to idle with the identifier of
+       the commit. A change armed for a PPS second is disarmed and armed
+       again, because the armed second cannot be read.
+   * - ``SOFT_RESET``, ``ECC_INJECT``
+     - write only, pulses
+     - never written again
+   * - ``TICKS``, ``PPS_COUNTS``, ``ECC_COUNTS``, ``ECC_LAST``, ``LOST_*``,
+       the counter record
+     - read only
+     - read and compared with the last visit
+   * - ``IRQ_STATUS``, ``BRIDGE_STATUS``
+     - sticky flags
+     - cleared by a write of 1 once their cause is handled
+
+A few upsets need a step of their own (the specification, Upsets):
+
+* Every sequence of writes ends with a write of ``IRQ_ENABLE`` at its own
+  value. An upset in the write toggle of the SPI slave, or in its edge
+  detector in the register file, repeats the last word written, and this
+  keeps that word harmless. A repeated ``SOFT_RESET``, ``COMMIT``, ``ARM``
+  or ``ECC_INJECT`` would act again.
+* Datapath reads that are refused (``BRIDGE_STATUS`` bit 1) while no datapath
+  reset runs mean a stuck bridge. The payload computer writes the control soft
+  reset and, if reads are still refused, the datapath soft reset, and then
+  reloads the tables.
+* A commit refused with code 4 when no change has been armed, or a state of
+  3 (switching) that lasts longer than a block, means a stuck change state,
+  which only a datapath reset clears.
+* A datapath reset that the payload computer did not ask for clears the
+  tables, and the next record shows it in bit 17 of ``COUNT_DISCARD``. The
+  tables and registers are then reloaded.
+* An ADC link that stays lost while its clock runs is brought back by a board
+  reset or a configuration of the device.
 
 Where requests meet
 -------------------
