@@ -1108,8 +1108,8 @@ reset by a configuration of the device.
        a datapath reset
      - nothing
      - rewrites them at every visit
-   * - Block copies (each lane's ``active_delay``, the requantizer's gain,
-       the counters' period length)
+   * - Block copies (each lane's ``active_delay``, the requantizer's
+       ``gain``)
      - wrong setting for one block
      - to the next block boundary
      - nothing
@@ -1182,10 +1182,12 @@ reset by a configuration of the device.
      - until the bank's next first round, at most two periods
      - nothing
      - nothing
-   * - Counter record, bank select and period number (``closed_record``,
-       ``closed_bank``, ``round_bank``, ``period_number``, ``opened``)
-     - A wrong record or closed bank is read, or updates land in the
-       closed bank. The period number keeps its offset.
+   * - Counter record, bank select, round count and period number
+       (``closed_record``, ``closed_bank``, ``round_bank``, ``round_count``,
+       ``period_number``, ``opened``)
+     - A wrong record or closed bank is read, updates land in the closed
+       bank, or a period ends early or late. The period number keeps its
+       offset.
      - to the next close, or two; the number until a board reset
      - a period number that moves without ``IRQ_STATUS`` bit 7
      - nothing
