@@ -525,8 +525,9 @@ after it (24 bits). An entry gets at most one packet a block, so a period of
 ``N`` blocks needs ``24 + floor(log2 N)`` bits of power,
 ``7 + floor(log2 N)`` of clipped samples at 64 samples a packet and
 ``1 + floor(log2 N)`` of packets. At the longest period (2,047 blocks) that is
-34 + 17 + 11 = 62 bits, and no field can wrap. Samples that are zero because an
-ADC link is lost are counted as they are, with zero power.
+34 + 17 + 11 = 62 bits, and no field can wrap in a period of that length. Only
+an upset in the period length can make a longer one (Upsets). Samples that are
+zero because an ADC link is lost are counted as they are, with zero power.
 
 Periods
 ^^^^^^^
@@ -613,6 +614,16 @@ gives them, is the first ``ctl_clk`` edge at or after ``C(b) + 8``. The
 ``dbfn_regs`` unit testbench checks that edge with the close in both phases
 (``make unit``).
 
+A datapath reset can drop the event of a close that it does not discard. The
+register that takes the close in the register file, its stretcher and the
+level register after it sit on ``dp_rst``, and the control domain first
+samples the level four or five cycles after the close. So when ``dp_rst``
+rises in cycle ``t``, a close made in any cycle from ``t - 3`` to ``t + 1`` is
+made whole, record and period number included, but never sets bit 7.
+``dp_rst`` is asserted from a control-domain register, so ``t`` always begins
+on a ``ctl_clk`` edge. The next record has bit 17 of ``COUNT_DISCARD`` set,
+which tells the reader why ``COUNT_PERIOD`` moved without bit 7.
+
 A read of a counter register takes its value in the cycle in which the
 datapath end of the register bridge presents it to the counters. A read of an
 entry takes its value in the cycle in which it reads the bank RAMs, which is
@@ -647,8 +658,8 @@ The record of a closed period holds:
    * - reset flag (``COUNT_DISCARD`` bit 17)
      - a datapath reset was asserted after the close of the period before
    * - parity mark (``COUNT_DISCARD`` bit 18)
-     - a square read for this period, or for a period discarded since the
-       close before, failed its parity check (Square table parity)
+     - a square-table read failed its parity check in a cycle after the
+       close before, up to this close (Square table parity)
 
 The record is zero from a board reset or a loss of lock until the first close.
 Every entry reads as zero until then, so no unknown RAM content reaches the SPI
@@ -673,8 +684,8 @@ A datapath reset discards every period that has not closed when the counters'
 copy of ``dp_rst`` is asserted. At ``SAMPLES = 64`` that includes a period whose last round has begun
 but whose close at ``R(b+1) + 11`` has not come. The bank select, the closed
 bank, the record, the period number and the discard count, flags and parity
-mark waiting for the next record sit on the reset of every domain (board reset and loss of
-lock), so a datapath reset leaves them as they are. These kept registers take
+mark waiting for the next record sit on the reset of every domain (board reset
+and loss of lock), so a datapath reset leaves them as they are. These kept registers take
 the close from logic that ``dp_rst`` clears at once, so the counters use a copy
 of ``dp_rst`` registered in ``dp_clk``, asserted on a clock edge as well as
 released on one. A reset then falls between two cycles, and a close is made
@@ -732,7 +743,10 @@ Bit 22 of each word is an odd parity bit over bits 21 to 0, so the 23 bits 22
 to 0 of every stored word hold an odd number of ones. A word of all zeros, as a
 RAM that has lost its content would give, fails the check too. The word of 0,
 which ``-2048`` also reads, therefore stores a 1 in bit 22. Bits 26 to 23 stay
-zero and are not checked.
+zero and are not checked. Any even number of flips in one word leaves its
+parity as it was and passes the check. The word is spread over the three RAMs,
+9 bits in each, so two flips in one RAM's part of a word, such as two adjacent
+bits, go unseen.
 
 The check is made on every read of port A, the port addressed by ``|I|``. It
 takes the word from the fabric register that follows the RAM, like the square
@@ -750,15 +764,42 @@ its packet power nearly doubles, and no parity check fails. With noise on the
 carriers the magnitudes spread over both axes, and a word in use on one axis
 is soon read on the other.
 
-A failure sets ``IRQ_STATUS`` bit 8, sticky until a write of 1 clears it,
-through the same stretched-pulse crossing as the other datapath events. The
-bit is set within 16 ``dp_clk`` cycles of the failing read, rounded up to the
-next ``ctl_clk`` edge. The record of the period in which the packet of the
-failing sample is counted gets ``COUNT_DISCARD`` bit 18. If that period is
-discarded (a switch or a datapath reset), the mark is carried to the next
-closed record like the discarded-block count and flags, so bit 18 then means a
-failure in that period or in a period discarded since the close before. It is
-cleared with the rest of the record.
+Sample ``s`` of slot ``j`` of link ``l`` in round ``b`` is read in cycle
+``R(b) + 128*j + 2*s + l`` (Slot grid), and the result of its check is seen in
+cycle::
+
+    R(b) + 128*j + 2*s + l + P
+
+``P`` is a third design constant of the counter pipeline beside ``D`` and
+``E``, and has nothing to do with the ``P`` of Latency. The router unit
+testbench measures it on every failure (``make unit``), and the model takes
+that value. A failure whose check would be seen in a cycle in which the
+counters' registered copy of ``dp_rst`` is asserted is not seen at all. When
+``dp_rst`` rises in cycle ``t``, those are the cycles from ``t + 1`` to the
+cycle after ``dp_rst`` falls. No other reset gates the check.
+
+A failure seen in cycle ``f`` sets a sticky flag that marks the record of the
+first close at or after ``f`` with ``COUNT_DISCARD`` bit 18, and that close
+clears the flag. A failure seen in ``C(b)`` itself goes into the record made
+in ``C(b)``. So bit 18 says that a square-table read failed its check since the
+close before, which covers any period discarded in between. The flag waits
+over a datapath reset like the discard count and flags, and is cleared with
+the record by the board reset and a loss of PLL lock.
+
+The failure also sets ``IRQ_STATUS`` bit 8 through the same register,
+stretcher and crossing as the close event of bit 7, so bit 8 reads as set from
+cycle ``f + E``, with ``E`` as for bit 7, and the ``dbfn_regs`` unit
+testbench checks that edge in both clock phases. Bit 8 shares the exception of bit 7 too. When ``dp_rst``
+rises in cycle ``t``, a failure seen in any cycle from ``t - 3`` to ``t`` marks
+the record but does not set bit 8. A write of 1 clears bit 8, but a failure
+that sets it at the ``ctl_clk`` edge at which the clearing write takes effect
+leaves it set, as for every ``IRQ_STATUS`` bit. The control soft reset, the
+board reset and a loss of PLL lock clear it with the other ``IRQ_STATUS``
+bits. The control soft reset holds the register file for 80 ``ctl_clk``
+cycles. A failure seen in a cycle that begins 1,500 ns or more after its
+arrival sets bit 8 at ``f + E`` or 1,640 ns after the arrival, whichever is
+later, and an earlier failure leaves bit 8 clear. The interface document
+lists these cases under Where requests meet.
 
 The counts are not corrected. The square is used as it is read, so the counts
 of a marked period must not be trusted. The remedy is to configure the device
@@ -769,7 +810,8 @@ Size
 
 The squares come from a table in block RAM, addressed by ``|I|`` on one port
 and ``|Q|`` on the other: 2,048 words of 22 bits and a parity bit in three
-DP16KD in 2048 x 9 mode, with ``2048**2`` (only from ``-2048``) handled beside the table. The two
+DP16KD in 2048 x 9 mode, with ``2048**2`` (only from ``-2048``) handled beside
+the table. The two
 banks share two DP16KD in 512 x 36 mode, one for word 0 and one for word 1 of
 every entry, each addressed by ``{bank, e}``. In that mode a DP16KD has one
 write port and one read port, so an update writes one word to each RAM in its
@@ -815,20 +857,21 @@ no MULT18X18D. The count by part before the RTL, with each CCU2C as two LUT4:
      - 13
    * - control
      - 15
-   * - square table parity tree (23 bits)
+   * - square table parity tree (23 bits), with its data-packet and reset
+       gate
      - 9
-   * - parity event and record mark
-     - 4
+   * - parity flag and event
+     - 3
    * - total
-     - 280
+     - 279
 
-As built, the counters take 284 LUT4 counted the same way (128 LUT4 and 78
-CCU2C), 932 flip-flops, 5 DP16KD and no MULT18X18D (``make synth`` at
-``SAMPLES = 64``, commit a914ef7). The magnitudes and both packet loops are
-CCU2C chains with their selects folded into each bit's LUT, and the update
-adders of the table are gone because the loops start from the entry's counts.
-The two parity rows are planned figures, not yet in that count, and on top of
-it they would give 297 LUT4, under the bar.
+As built for release 3.0, the counters take 283 LUT4 counted the same way (127
+LUT4 and 78 CCU2C), 933 flip-flops, 5 DP16KD and no MULT18X18D (``make full``
+at commit 0234bfc). The magnitudes and both packet loops are CCU2C chains with
+their selects folded into each bit's LUT, and the update adders of the table
+are gone because the loops start from the entry's counts. The two parity rows
+are planned figures, not yet in that count. On top of it they give 295 LUT4,
+under the bar of 303.
 
 Packets
 -------
