@@ -1191,7 +1191,9 @@ reset by a configuration of the device.
        set ``commit_busy``, or a ``SWITCHING`` state with no switch under
        way, refuses every later commit with code 4.
      - until the next change; the last two until a datapath reset
-     - ``CHANGE_STATUS``
+     - ``CHANGE_STATUS``: state 3 for longer than a change takes, or code 4
+       with no commit in flight (the interface document, Registers after an
+       upset)
      - checks ``CHANGE_STATUS``, disarms and arms again, or resets the
        datapath
    * - Grid position (``position`` in ``dbfn_timebase``)
@@ -1225,19 +1227,39 @@ reset by a configuration of the device.
      - until the bank's next first round, at most two periods
      - nothing
      - nothing
-   * - Counter record, bank select, round count and period number
-       (``closed_record``, ``closed_bank``, ``round_bank``, ``round_count``,
-       ``period_number``, ``opened``)
-     - A wrong record or closed bank is read, updates land in the closed
-       bank, or a period ends early or late. The period number keeps its
-       offset.
-     - to the next close, or two; the number until a board reset
-     - a period number that moves without ``IRQ_STATUS`` bit 7
-     - nothing
+   * - Counter records, bank selects and period number (``running_record``,
+       ``waiting_record``, ``closed_record``, ``closed_bank``,
+       ``round_bank``, ``ended_bank``, ``opened``, ``period_number``)
+     - A wrong record or closed bank is read, or updates land in the closed
+       bank. A flip of ``ended_bank`` puts the period that begins after the
+       next discard into the closed bank, where it overwrites the entries
+       being read. The period number keeps its offset, which the reader's
+       check does not mind.
+     - to the next close, or two; ``ended_bank`` to the next period that
+       ends without a discard; the number until a board reset
+     - the record checks (below)
+     - does not use a period that fails them
+   * - Counter period length (``cfg_count_blocks``, ``length_delay``,
+       ``round_count``)
+     - A flip of ``round_count`` ends the running period early or stretches
+       it to as many as 4,093 rounds, while its record gives ``N``. With
+       ``COUNT_BLOCKS`` a power of two, one flip in the datapath copy or in
+       ``length_delay`` can make the length 0, and the period then lasts
+       2,048 rounds with a record of 0 blocks. Past 2,047 rounds the fields
+       can wrap. At ``SAMPLES = 64``, 2,048 full-scale packets sum to
+       ``2**34`` of power, ``2**17`` clipped samples and ``2**11`` packets,
+       which read 0 in their 34, 17 and 11 bits, so the most clipped carrier
+       reads as empty.
+     - that period; a wrong copy every period until a configuration
+       register is written or a datapath reset
+     - the record checks (below)
+     - does not use a period that fails them, and rewrites ``COUNT_BLOCKS``
+       at every visit
    * - Square table (three DP16KD)
      - a wrong square for every sample of one magnitude
      - until the device is configured
-     - parity on ``|I|`` reads: ``IRQ_STATUS`` bit 8, ``COUNT_DISCARD``
+     - parity on ``|I|`` reads of data packets, unless an even number of
+       bits of one word flipped: ``IRQ_STATUS`` bit 8, ``COUNT_DISCARD``
        bit 18
      - configures the device and reloads it
    * - Status counts and flags (``LOST_SLOTS``, ``LOST_FRAMES``,
@@ -1294,7 +1316,7 @@ reset by a configuration of the device.
      - ends each sequence with a harmless write; control, then datapath,
        soft reset
    * - FPGA configuration memory (logic, routing, the LUT ROMs of the filter
-       coefficients and twiddles, block RAM initial contents)
+       coefficients and twiddles)
      - anything, from nothing to a wrong function
      - until the device is configured
      - nothing on chip
@@ -1311,50 +1333,97 @@ the change for the next block boundary, which replaces every active table and
 clears any double error. The interface document lists the registers and their
 read back. At 20 MHz the registers take about 0.2 ms of SPI and the tables about
 2.1 ms (1,280 words). Writing a register with the value it holds changes
-nothing at the pins, and a switch to the same tables loses no packet, so the
-visit costs no data. The switch discards the running counter period unless it
-falls on the period's first block (Discards).
+nothing at the pins, and a switch to the same tables loses no packet.
+
+The switch does cost counts. A read-side switch discards the running counter
+period unless it falls on the period's first round (Discards), so visits that
+come more often than the periods close leave nothing to read. For example,
+with ``COUNT_BLOCKS`` 2,047 (0.335 s at ``SAMPLES = 64``) and a visit every
+0.3 s, every period is discarded, ``COUNT_PERIOD`` never moves, bit 7 is never
+set and no parity mark ever reaches a record. The visit interval must be at
+least two counter periods, so that a whole period closes between two visits
+even when a visit's change misses the moment below.
+
+To lose as little as it can, a visit writes its registers and tables, commits,
+and then waits for ``IRQ_STATUS`` bit 7 and arms the change at once. A period
+whose last round is ``b`` closes 871 cycles into grid block ``b + 2`` at
+``SAMPLES = 64`` (775 at 16), since ``R(b+1)`` is 860 cycles after that block
+starts. An arm that reaches the timebase within 155 us of bit 7 (33 us at
+``SAMPLES = 16``) is taken before block ``b + 3`` starts, so the read side
+switches at round ``b + 3``. That discards rounds ``b + 1`` and ``b + 2`` of
+the period that has just begun, and the next record gives 2 discarded blocks
+and the switch flag. Each block that the arm comes later costs one more
+round. With ``COUNT_BLOCKS`` ``N`` of 3 or more and a visit every two periods,
+a visit costs 2 blocks of counts in ``2N + 2``, which is 0.05 % at ``N`` =
+2,047 and 14 % at the shortest period that holds a whole read, 6 blocks.
+
+The counters' own state has no code, so the payload computer checks every
+record it reads:
+
+* ``COUNT_RECORD`` bits 10 to 0 equal the ``COUNT_BLOCKS`` value in force when
+  the period began.
+* When ``COUNT_PERIOD`` has moved by one since the last record read,
+  ``COUNT_FIRST`` equals the last record's ``COUNT_FIRST`` plus its blocks
+  plus the new record's discarded blocks, modulo ``2**24``. This does not
+  hold after a datapath reset (bit 17) or with the discarded blocks
+  saturated at 2,047.
+* No entry counts more packets than the record has blocks.
+
+A record that fails a check comes from an upset in the counters' state, and
+its period is not used.
 
 Configuration upsets
 ~~~~~~~~~~~~~~~~~~~~
 
 Configuration upsets are not detected on chip. The ECP5 has a soft-error
-detector (SEDGA), but the open flow cannot build it, because nextpnr-ecp5 0.11
-places the cell and its bitstream writer has no encoding for it.
-The run record of the soft-error detector probe shows that this flow places
-SEDGA and writes no bitstream bits for it.
+detector (SEDGA), but the run record of the soft-error detector probe
+(``runs/sedga``) concludes that the open flow cannot build it, because
+nextpnr-ecp5 0.11 places the cell and its bitstream writer has no encoding for
+it. The block RAMs are loaded by a configuration but keep their contents in
+the RAMs, outside the configuration memory, so SEDGA would not watch them
+either. The square table, the only one of them that holds a constant, has its
+own row in the table above.
 
 The payload computer therefore configures the device again on a period of the
 operator's choice. We take 100 ms for the configuration itself, an assumed
-figure. The board-reset sequence then runs, the PPS timebase locks again on
-its second edge, and the ADC links are trained and join as after any board
-reset. Both links are ready to join about 308 us after ``reset_n`` rises (Lost
-ADC clock). A packet free of zero flags needs the first block that no zeroed
-sample taints, at most two blocks later, and then ``P``, so the first good
-packet leaves the pins at most about 0.81 ms after ``reset_n`` at
-``SAMPLES = 64`` (308 us, two blocks of 163.84 us and 173.88 us). This
-estimate stands until the time is measured in the run record of the
-soft-error detector probe.
+figure. The board-reset sequence then runs, and the ADC links are trained and
+join as after any board reset. Both links are ready to join about 308 us after
+``reset_n`` rises (Lost ADC clock). A packet free of zero flags needs the first
+block that no zeroed sample taints, at most two blocks later, and leaves the
+pins 173.88 us after that block starts (Latency). So we expect the first good
+packet at most about 0.81 ms after ``reset_n`` at ``SAMPLES = 64`` (308 us and
+two blocks of 163.84 us, then 173.88 us). The board-reset cases of the
+top-level testbench measure that time at the pins, and the run record of the
+soft-error detector probe gives their figures (From configuration to the
+first good packet).
 
 Afterwards the payload computer reloads every table and register, because a
 configuration leaves them at their reset values:
 
 * ``GAIN``, ``DELAY[e]``, ``RX_READ_POINT[l]``, ``COUNT_BLOCKS``,
   ``PPS_PERIOD``, ``PPS_WINDOW``, ``PPS_RELOCK`` and ``IRQ_ENABLE``,
-* ``SECONDS`` for the next second,
 * the trained offsets, either by a pattern training with the ADCs in their
   deskew mode or by ``DESKEW_TAP`` writes of its own copy with override set,
   and then the hold bits of ``DESKEW_CONTROL``,
-* every weight and schedule entry, with a commit and an arm.
+* every weight and schedule entry, with a commit and an arm,
+* ``SECONDS``, with the value of the next second, once ``STATUS`` bit 3 shows
+  the PPS locked.
 
 The tables can be written while the links train. With 0.2 ms of registers,
-2.1 ms of tables, the switch at the next block boundary and ``P``, data
-packets with the payload computer's tables leave about 2.6 ms after
+2.1 ms of tables, the switch at the next block boundary and 173.88 us to the
+pins, data packets with the payload computer's tables leave about 2.6 ms after
 ``reset_n`` rises. A configuration therefore costs about 103 ms of data, some
 630 blocks at ``SAMPLES = 64``, nearly all of it the assumed configuration
-time. The counters start again from period 0 with the record cleared, and the
-packet timestamps are right only once ``SECONDS`` has been written and the PPS
-has locked.
+time. The counters start again from period 0 with the record cleared.
+
+The timestamps take longer. The timebase locks to the PPS on the second of two
+edges a second apart, 1 to 2 s after the grid starts, and until then its tick
+count runs free. A ``SECONDS`` write is taken at the next second, which before
+the lock can be a free-running wrap or the lock itself, so a value written
+then can end up one second off. Written once ``STATUS`` bit 3 shows the lock,
+it is taken at the next PPS edge. With a PPS present the timestamps are
+therefore right from 2 to 3 s after ``reset_n``, and a configuration costs up
+to about 3.1 s of timestamps.
 
 Clocks and resets
 -----------------
