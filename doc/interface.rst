@@ -252,7 +252,9 @@ write. Addresses are word addresses.
        entry, bit 3 PPS missing, bit 4 PPS step, bit 5 read point alarm, bit 6
        deskew failed or deskew alarm (either link), bit 7 a counter period has
        closed (``COUNT_PERIOD`` moved), bit 8 a square-table read failed its
-       parity check
+       parity check; a bit that is set at the ``ctl_clk`` edge at which a
+       write of 1 would clear it stays set. Cleared by the board reset, a loss
+       of PLL lock and the control soft reset
    * - 0x0005
      - ``IRQ_ENABLE``
      - RW
@@ -360,8 +362,8 @@ write. Addresses are word addresses.
      - bits 10 to 0 blocks discarded between the close of the period before
        and the start of this one (saturating at 2,047), bit 16 a read-side
        schedule switch discarded a period, bit 17 a datapath reset discarded a
-       period, bit 18 a square read for this period, or for a period
-       discarded since the close before, failed its parity check
+       period, bit 18 a square-table read failed its parity check since the
+       close before
    * - 0x0040
      - ``SECONDS``
      - RW
@@ -474,7 +476,10 @@ Counter reads
 
 The counter registers and entries are read from the datapath and hold the last
 closed period (the specification gives what is counted and when a period
-closes). ``IRQ_STATUS`` bit 7 is set at every close. Writes to 0x0035 to
+closes). ``IRQ_STATUS`` bit 7 is set at every close but one made as a datapath
+reset begins. When ``dp_rst`` rises in cycle ``t``, a close made from ``t - 3``
+to ``t + 1`` is kept whole without setting bit 7, and the next record has bit
+17 of ``COUNT_DISCARD`` set (the specification, Close). Writes to 0x0035 to
 0x0038 and 0x3000 to 0x31FF are ignored. Entries of slots that the build does
 not have (``j >= 2*SAMPLES``) read as zero. The record reads zero until the
 first close after a board reset or a loss of PLL lock, and so does every
@@ -549,11 +554,15 @@ the period-number check.
 The squares that the power counts use come from a table that only a
 configuration of the device loads, and its words carry a parity bit (the
 specification, Square table parity). A failed check sets ``IRQ_STATUS`` bit 8
-and bit 18 of the record's ``COUNT_DISCARD``. The counts are not corrected, so
-the power of a marked period must not be trusted. The remedy is to configure
-the device again and reload its tables and registers. Until then every period
-can carry the same wrong square, and only the periods whose samples read the
-word through ``|I|`` are marked.
+and bit 18 of ``COUNT_DISCARD`` in the record of the first close at or after
+it, so bit 18 covers every period since the close before, discarded ones
+included. The counts are not corrected, so the power of a marked period must
+not be trusted. The remedy is to configure the device again and reload its
+tables and registers. Until then every period can carry the same wrong square,
+and only the periods whose samples read the word through ``|I|`` are marked.
+The control soft reset clears bit 8 with the rest of ``IRQ_STATUS`` but leaves
+bit 18 alone, and a failure seen just before a datapath reset marks the record
+without setting bit 8 (Where requests meet).
 
 Registers after an upset
 ------------------------
@@ -587,27 +596,34 @@ a register already holds changes nothing at the pins.
        trained one.
    * - ``SECONDS``
      - the seconds count now, not the value written
-     - Compared with the payload computer's own time. When it differs, the
-       value of the next second is written, and the count takes it at that
-       second.
+     - Compared with the payload computer's own time while ``STATUS`` bit 3
+       shows the PPS locked. When it differs, the value of the next second is
+       written, and the count takes it at that second. Before the lock a
+       written value can end up one second off.
    * - ``WEIGHT[e][k]``, ``SCHEDULE[l][j]``
      - the shadow only, never the active copy
      - Every shadow entry is written once ``CHANGE_STATUS`` bit 4 shows the
-       shadow ready, then ``COMMIT`` and ``ARM`` for the next block boundary.
+       shadow ready, then ``COMMIT``, and ``ARM`` for the next block boundary
+       at the next ``IRQ_STATUS`` bit 7.
    * - ``COMMIT``, ``ARM``, ``DISARM``
      - write only; ``CHANGE_STATUS`` gives the state, last refusal and active
        schedule identifier
-     - The visit commits only while no change is in flight, and
+     - The visit commits only while no change is in flight, waits for
+       ``IRQ_STATUS`` bit 7 and then arms at once, so that the switch
+       discards only two blocks of counts (the specification, Upsets).
        ``CHANGE_STATUS`` must then come back to idle with the identifier of
        the commit. A change armed for a PPS second is disarmed and armed
-       again, because the armed second cannot be read.
+       again, because the armed second cannot be read. Visits are at least
+       two counter periods apart.
    * - ``SOFT_RESET``, ``ECC_INJECT``
      - write only, pulses
      - never written again
-   * - ``TICKS``, ``PPS_COUNTS``, ``ECC_COUNTS``, ``ECC_LAST``, ``LOST_*``,
-       the counter record
+   * - ``TICKS``, ``PPS_COUNTS``, ``ECC_COUNTS``, ``ECC_LAST``, ``LOST_*``
      - read only
      - read and compared with the last visit
+   * - the counter record
+     - read only
+     - checked at every read (below)
    * - ``IRQ_STATUS``, ``BRIDGE_STATUS``
      - sticky flags
      - cleared by a write of 1 once their cause is handled
@@ -620,12 +636,31 @@ A few upsets need a step of their own (the specification, Upsets):
   keeps that word harmless. A repeated ``SOFT_RESET``, ``COMMIT``, ``ARM``
   or ``ECC_INJECT`` would act again.
 * Datapath reads that are refused (``BRIDGE_STATUS`` bit 1) while no datapath
-  reset runs mean a stuck bridge. The payload computer writes the control soft
-  reset and, if reads are still refused, the datapath soft reset, and then
-  reloads the tables.
-* A commit refused with code 4 when no change has been armed, or a state of
-  3 (switching) that lasts longer than a block, means a stuck change state,
-  which only a datapath reset clears.
+  reset runs mean a stuck bridge. The payload computer reads ``IRQ_STATUS``
+  first, because the control soft reset clears it, bits 7 and 8 included. It
+  then writes the control soft reset and, if reads are still refused, the
+  datapath soft reset, and then reloads the tables.
+* At a normal change ``CHANGE_STATUS`` reads state 3 (switching) from the
+  block start at which the change takes effect until the fetch of that
+  block's slot 0 begins, ``256*SAMPLES + 860`` ``dp_clk`` cycles later
+  (172.44 us at ``SAMPLES = 64``, 49.56 us at 16), a little over one block.
+  State 3 in two reads more than two blocks apart, with no ``COMMIT`` or
+  ``ARM`` written between them, means a stuck change state.
+* The router answers a commit within 2,000 ``dp_clk`` cycles (20 us) of its
+  arrival. A commit that passes takes about 1,370 cycles and a refused one
+  about 520 (router unit testbench), and the engine's other work that can
+  wait ahead of it (the copy into the shadow after a switch, an injection or
+  the clearing after the commit before) adds less than 300. A commit written
+  while the one before is still checked is refused with code 4 as a change
+  in flight. Code 4 with state 0 or 1 (idle or committed) for a commit
+  written more than 20 us after the commit before it means a stuck commit
+  flag. Only a datapath reset clears either stuck state.
+* A counter record whose blocks differ from the ``COUNT_BLOCKS`` value in
+  force when its period began, whose ``COUNT_FIRST`` does not follow the
+  record before, or one of whose entries counts more packets than the record
+  has blocks comes from an upset in the counters' state, and its period is
+  not used. The specification (Upsets) gives the checks and when the
+  ``COUNT_FIRST`` check does not apply.
 * A datapath reset that the payload computer did not ask for clears the
   tables, and the next record shows it in bit 17 of ``COUNT_DISCARD``. The
   tables and registers are then reloaded.
@@ -837,7 +872,31 @@ Where requests meet
        period is discarded, and ``COUNT_PERIOD``, the record and the closed
        entries read as before the reset. The first period of the new grid
        starts at block 0, and its record gives the discarded blocks and bit 17
-       of ``COUNT_DISCARD`` (case ``counters_reset``).
+       of ``COUNT_DISCARD`` (case ``counters_reset``). A close made as the
+       reset begins, from ``t - 3`` to ``t + 1`` when ``dp_rst`` rises in cycle
+       ``t``, is kept but does not set ``IRQ_STATUS`` bit 7 (read from the
+       RTL, not yet in a case).
+   * - square-table parity failure and a datapath reset
+     - Take ``dp_rst`` rising in cycle ``t`` and the failure seen in cycle
+       ``f``, its read cycle plus ``P``. A failure seen in ``t - 4`` or
+       earlier sets bit 18 and ``IRQ_STATUS`` bit 8 as usual. One seen from
+       ``t - 3`` to ``t`` sets bit 18 but not bit 8. One seen from ``t + 1``
+       to the cycle after ``dp_rst`` falls is not seen at all. A mark kept over the reset goes into the record of
+       the first close at or after ``f``, which is a close made as the reset
+       begins, if there is one, or else the first close of the new grid (not
+       yet tested).
+   * - square-table parity failure and a write of 1 to ``IRQ_STATUS`` bit 8
+     - The set wins. When the failure sets bit 8 at the ``ctl_clk`` edge at
+       which the write takes effect, the bit stays set. Set at an earlier
+       edge, it is cleared by the write, and at a later edge it is set again.
+       Bit 18 is not touched (not yet tested).
+   * - square-table parity failure and a control soft reset
+     - The reset clears ``IRQ_STATUS`` and holds the register file for 80
+       ``ctl_clk`` cycles. A failure seen in a cycle that begins 1,500 ns or
+       more after the reset's arrival sets bit 8 at its usual edge or
+       1,640 ns after the arrival, whichever is later. After any earlier
+       failure bit 8 reads clear once the reset is over. Bit 18 is not touched, since the
+       counters do not see the control reset (not yet tested).
    * - output-link reset and the counters
      - none: the packets that the reset mutes on the pins are counted, since
        the router fetched them (case ``counters_events``)
