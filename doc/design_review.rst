@@ -910,3 +910,187 @@ receive link's out-of-context paths were read again after release 2.0.
      - ``runs/ooc_rx_link/trace_compare.sh`` (all 27 receive-link unit cases
        give identical register traces, old and new); ``make ooc``
      - 150.44 MHz on seed 1 at grade 7; seeds 2 to 4 in the README
+
+Upsets and the square table parity
+----------------------------------
+
+The upsets part of release 3.1, that is the account of upsets in the
+specification and the interface and the parity design of the counters' square
+table, was given with the requirements and the RTL to one reviewer who had no
+part in it, before the parity RTL was written. Rows DR-60 and DR-61 are the two
+findings of the reading of release 3.0 as built that this part answers, and
+rows DR-62 to DR-68 are the faults the reviewer showed, each with a worked
+case. The reviewer found these sound: the parity bit layout (bit 22 over bits
+21 to 0, the word of 0 storing a 1, the magnitude 2048 handled apart), the
+worked examples, leaving port B unchecked, the register copies, copy selects,
+clock monitors, write toggle and reset chain as the upset table gives them,
+and the figures of the scrub passes, the table and register reloads, the first
+clean packet and the part count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-60
+     - The squares sit in three DP16KD loaded only by a configuration. A flip
+       in bit 20 of the square of 1,000 adds ``2**20`` to every sample of
+       magnitude 1,000 on either axis, in every slice and every period, until
+       the device is configured again, and neither the status nor the record
+       showed it.
+     - medium
+     - Odd parity in bit 22 of every word, checked on the ``|I|`` port for the
+       samples of data packets, with ``IRQ_STATUS`` bit 8 and
+       ``COUNT_DISCARD`` bit 18, and the remedy (a configuration and a reload)
+       in the interface. The parity parts are planned at 12 LUT4, inside the
+       counters' bar.
+     - case ``counters_parity`` at ``SAMPLES`` 16 and 64, a flip planted in
+       the table and flagged in the right record and status bit, and a
+       planted fault in the parity logic (rows DR-56 and DR-57)
+     - not run, the parity RTL is not written
+   * - DR-61
+     - The control registers in flip-flops (coarse delays, ``GAIN``, deskew
+       taps) keep an upset until they are written again, and the
+       configuration memory keeps one until the device is configured again.
+       The specification said nothing of either, and the open flow cannot
+       build the ECP5's soft-error detector.
+     - medium
+     - The specification's Upsets table gives every state that outlives a
+       packet, what a flip does there, how long it lasts, what sees it and
+       what the payload computer does. The interface lists the registers it
+       reads back and rewrites, and configuration upsets are stated as
+       undetected on chip, with a periodic configuration, its cost and the
+       reload.
+     - the Upsets table of the specification; the SEDGA run (row DR-53) and
+       the time from a board reset to the first good packet at the pins (row
+       DR-54)
+     - the table is written; the runs are those of rows DR-53 and DR-54
+   * - DR-62
+     - The interface took a state 3 (switching) that lasts longer than a
+       block as a stuck change state. At a normal change the state lasts
+       from the grid's block start to the fetch of that block's slot 0,
+       ``256*SAMPLES + 860`` cycles, which is 172.44 us against a block of
+       163.84 us at ``SAMPLES = 64``, so a payload computer that followed the
+       rule reset the datapath after each of its own visits. A commit
+       written while the one before is still checked is also refused with
+       code 4 and no change armed.
+     - medium
+     - State 3 means a stuck state only when two reads more than two blocks
+       apart show it with no ``COMMIT`` or ``ARM`` written between them. Code
+       4 means one only with state 0 or 1 and no other commit in the 20 us
+       before, which bounds the commit engine (about 1,370 cycles for a
+       commit that passes, 300 more at most for the work ahead of it).
+     - a case applying both rules across a next-block change and a PPS-timed
+       change, with no reset issued
+     - not run
+   * - DR-63
+     - The specification put the cost of a configuration at about 103 ms,
+       but the timestamps are right only once the PPS has locked, on two
+       edges a second apart, and a ``SECONDS`` write has been taken after
+       the lock. The reload list wrote ``SECONDS`` before the lock, where it
+       can be taken at a free-running wrap or at the lock itself and leave
+       the seconds one off. The specification also cited a run record that
+       did not exist yet, and expected a place-and-route probe to measure a
+       time at the pins.
+     - medium
+     - ``SECONDS`` is written once ``STATUS`` bit 3 shows the lock, so the
+       timestamps are right 2 to 3 s after ``reset_n`` and a configuration
+       costs about 103 ms of data and up to about 3.1 s of timestamps. The
+       SEDGA sentence is the conclusion of the probe's run record
+       (``runs/sedga``), the time to the first good packet comes from the
+       board-reset cases, and the configuration time stays assumed.
+     - the SEDGA run (row DR-53); the board-reset cases' recovery figures
+       (row DR-54); a board-reset case with a PPS that measures ``reset_n`` to
+       the first packet with a right timestamp
+     - not run for the timestamps, which rest on the timebase's rules
+   * - DR-64
+     - The counters went on checking samples for about 8 cycles after
+       ``dp_rst`` rose, while the register file's event registers were
+       already held, so a failure could set bit 18 and never bit 8. Bit 7
+       already had the gap: with ``dp_rst`` rising in cycle ``t`` the close
+       in ``t + 1`` is made, but its event is held in reset, against the
+       interface's "bit 7 is set at every close", and that symptom was the
+       upset table's only sign of a counter upset. The bit 8 set time was
+       only a bound, and a failure meeting a clearing write or the control
+       soft reset had no outcome.
+     - medium
+     - The check is gated by the counters' registered copy of ``dp_rst`` and
+       seen at its read cycle plus the design constant ``P``. Bit 8 takes bit
+       7's crossing, and a set wins over a clearing write. The exception is
+       stated for both bits: with ``dp_rst`` rising in ``t``, a close from
+       ``t - 3`` to ``t + 1`` and a failure from ``t - 3`` to ``t`` do not reach
+       ``IRQ_STATUS``. The control soft reset's window is given, the
+       interface has three more rows under Where requests meet, and the
+       record checks replace the period-number sign.
+     - ``dbfn_regs`` unit test (to be added): the bit 8 set edge in both
+       clock phases, with a clearing write and a control soft reset; a test
+       (to be added) with a planted flip and a datapath reset rising from 2
+       cycles before to 2 after a failing check and in ``C(b) - 1``, bits 7, 8
+       and 18 against the model
+     - not run; the bit 7 window was read from the RTL and seen in a
+       simulation of ``dbfn_regs`` alone that is not kept
+   * - DR-65
+     - Every visit ends with a switch, which discards the running counter
+       period. With ``COUNT_BLOCKS`` 2,047 (0.335 s) and a visit every 0.3 s
+       every period was discarded, ``COUNT_PERIOD`` never moved, bit 7 was
+       never set and no parity mark reached a record, while the
+       specification said a visit costs no data.
+     - medium
+     - Visits are at least two counter periods apart, and a visit arms its
+       change just after bit 7, so the switch lands two rounds into the new
+       period and costs 2 blocks in ``2N + 2`` (0.05 % at ``N`` = 2,047, 14 %
+       at 6).
+     - ``counters_switch`` repeated with back-to-back next-block changes
+       closer together than a period
+     - not run
+   * - DR-66
+     - A record mark per period, carried over discards, needed a running,
+       a waiting, a carried and a closed mark, a read gate and a fifth input
+       on the bit 18 OR, about 12 LUT4 against the 4 planned, and the sum
+       began from 284 LUT4 at commit a914ef7 instead of the release figure.
+       Together that is 300 to 304 LUT4 against a bar of under 303.
+     - low
+     - Bit 18 is one sticky flag for a failure since the close before,
+       cleared at the close (about 3 LUT4), and the sum starts from the
+       release 3.0 figure of 283 LUT4 (``make full`` at commit 0234bfc), so
+       283 + 9 + 3 = 295.
+     - the ``dbfn_router_counters`` row of the unit table from ``make full``:
+       under 303 LUT4, at most 5 DP16KD, no MULT18X18D
+     - not run, the parity RTL is not written
+   * - DR-67
+     - With ``COUNT_BLOCKS`` a power of two, one flip in its datapath copy
+       or in ``length_delay`` makes the period length 0, which no write can
+       do. The period then lasts 2,048 rounds and its record gives 0 blocks,
+       and at ``SAMPLES = 64`` a full-scale clipping slice sums ``2**34``,
+       ``2**17`` and ``2**11``, which read 0 in 34, 17 and 11 bits. A flip
+       in ``round_count`` can stretch a period to about 4,093 rounds. The
+       upset table said only that a period ends early or late, the
+       specification said no field can wrap, and ``ended_bank`` and
+       ``waiting_record`` were missing.
+     - low
+     - The outcome is in the upset table with ``ended_bank`` and
+       ``waiting_record``, and the payload computer checks every record: its
+       blocks against the ``COUNT_BLOCKS`` in force, ``COUNT_FIRST`` stepping
+       by the blocks and the discarded blocks, and no entry with more packets
+       than blocks.
+     - counters unit testbench (to be added): ``length_delay`` forced to 0,
+       and ``round_count`` raised by 1,024 in the middle of a period
+     - not run
+   * - DR-68
+     - An even number of flips in one word keeps its parity, for example two
+       adjacent bits of one DP16KD's 9-bit part, and passes the check, which
+       the specification did not say. The configuration memory's row listed
+       the block RAMs' initial contents, which after a configuration live in
+       the RAMs, where SEDGA would not look.
+     - low
+     - A sentence each: the even-flip limit under Square table parity, and
+       the block RAMs out of the configuration memory's row, the square
+       table keeping its own.
+     - counters unit testbench (to be added): two flips in one word, with no
+       mark expected
+     - not run
