@@ -918,14 +918,14 @@ The upsets part of release 3.1, that is the account of upsets in the
 specification and the interface and the parity design of the counters' square
 table, was given with the requirements and the RTL to one reviewer who had no
 part in it, before the parity RTL was written. Rows DR-60 and DR-61 are the two
-findings of the reading of release 3.0 as built that this part answers, and
-rows DR-62 to DR-68 are the faults the reviewer showed, each with a worked
-case. The reviewer found these sound: the parity bit layout (bit 22 over bits
-21 to 0, the word of 0 storing a 1, the magnitude 2048 handled apart), the
-worked examples, leaving port B unchecked, the register copies, copy selects,
-clock monitors, write toggle and reset chain as the upset table gives them,
-and the figures of the scrub passes, the table and register reloads, the first
-clean packet and the part count.
+faults of release 3.0 as built that this part answers, and rows DR-62 to DR-68
+are the faults that the review showed, each with a worked case. It found
+these sound: the parity bit layout (bit 22 over bits 21 to 0, the word of 0
+storing a 1, the magnitude 2048 handled apart), the worked examples, leaving
+port B unchecked, the register copies, copy selects, clock monitors, write
+toggle and reset chain as the upset table gives them, and the figures of the
+scrub passes, the table and register reloads, the first clean packet and the
+part count.
 
 .. list-table::
    :header-rows: 1
