@@ -1328,9 +1328,9 @@ registers of the table above, then reads back every register that can be read
 back and writes it again from its own copy, the trained offsets included. It
 writes them even when they read right, because a write of any configuration
 register also reloads the datapath's copies, which no read shows. It then
-writes every shadow entry of the weights and the schedule, commits and arms
-the change for the next block boundary, which replaces every active table and
-clears any double error. The interface document lists the registers and their
+writes every shadow entry of the weights and the schedule, commits, and arms
+the change for the next block boundary once ``IRQ_STATUS`` bit 7 is set
+(below). The change replaces every active table and clears any double error. The interface document lists the registers and their
 read back. At 20 MHz the registers take about 0.2 ms of SPI and the tables about
 2.1 ms (1,280 words). Writing a register with the value it holds changes
 nothing at the pins, and a switch to the same tables loses no packet.
@@ -1342,10 +1342,10 @@ with ``COUNT_BLOCKS`` 2,047 (0.335 s at ``SAMPLES = 64``) and a visit every
 0.3 s, every period is discarded, ``COUNT_PERIOD`` never moves, bit 7 is never
 set and no parity mark ever reaches a record. The visit interval must be at
 least two counter periods, so that a whole period closes between two visits
-even when a visit's change misses the moment below.
+even when a visit's arm misses the window below.
 
-To lose as little as it can, a visit writes its registers and tables, commits,
-and then waits for ``IRQ_STATUS`` bit 7 and arms the change at once. A period
+To lose as few counts as it can, a visit arms its change as soon as it sees
+``IRQ_STATUS`` bit 7 after its commit. A period
 whose last round is ``b`` closes 871 cycles into grid block ``b + 2`` at
 ``SAMPLES = 64`` (775 at 16), since ``R(b+1)`` is 860 cycles after that block
 starts. An arm that reaches the timebase within 155 us of bit 7 (33 us at
@@ -1357,8 +1357,8 @@ round. With ``COUNT_BLOCKS`` ``N`` of 3 or more and a visit every two periods,
 a visit costs 2 blocks of counts in ``2N + 2``, which is 0.05 % at ``N`` =
 2,047 and 14 % at the shortest period that holds a whole read, 6 blocks.
 
-The counters' own state has no code, so the payload computer checks every
-record it reads:
+The counters' own state carries no error code, so the payload computer checks
+every record it reads:
 
 * ``COUNT_RECORD`` bits 10 to 0 equal the ``COUNT_BLOCKS`` value in force when
   the period began.
