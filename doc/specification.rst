@@ -525,8 +525,9 @@ after it (24 bits). An entry gets at most one packet a block, so a period of
 ``N`` blocks needs ``24 + floor(log2 N)`` bits of power,
 ``7 + floor(log2 N)`` of clipped samples at 64 samples a packet and
 ``1 + floor(log2 N)`` of packets. At the longest period (2,047 blocks) that is
-34 + 17 + 11 = 62 bits, and no field can wrap. Samples that are zero because an
-ADC link is lost are counted as they are, with zero power.
+34 + 17 + 11 = 62 bits, and no field can wrap in a period of that length. Only
+an upset in the period length can make a longer one (Upsets). Samples that are
+zero because an ADC link is lost are counted as they are, with zero power.
 
 Periods
 ^^^^^^^
@@ -613,6 +614,16 @@ gives them, is the first ``ctl_clk`` edge at or after ``C(b) + 8``. The
 ``dbfn_regs`` unit testbench checks that edge with the close in both phases
 (``make unit``).
 
+A datapath reset can drop the event of a close that it does not discard. The
+register that takes the close in the register file, its stretcher and the
+level register after it sit on ``dp_rst``, and the control domain first
+samples the level four or five cycles after the close. So when ``dp_rst``
+rises in cycle ``t``, a close made in any cycle from ``t - 3`` to ``t + 1`` is
+made whole, record and period number included, but never sets bit 7.
+``dp_rst`` is asserted from a control-domain register, so ``t`` always begins
+on a ``ctl_clk`` edge. The next record has bit 17 of ``COUNT_DISCARD`` set,
+which tells the reader why ``COUNT_PERIOD`` moved without bit 7.
+
 A read of a counter register takes its value in the cycle in which the
 datapath end of the register bridge presents it to the counters. A read of an
 entry takes its value in the cycle in which it reads the bank RAMs, which is
@@ -646,6 +657,9 @@ The record of a closed period holds:
      - a read-side schedule switch discarded a period in that time
    * - reset flag (``COUNT_DISCARD`` bit 17)
      - a datapath reset was asserted after the close of the period before
+   * - parity mark (``COUNT_DISCARD`` bit 18)
+     - a square-table read failed its parity check in a cycle after the
+       close before, up to this close (Square table parity)
 
 The record is zero from a board reset or a loss of lock until the first close.
 Every entry reads as zero until then, so no unknown RAM content reaches the SPI
@@ -669,9 +683,9 @@ first round overwrites the discarded counts.
 A datapath reset discards every period that has not closed when the counters'
 copy of ``dp_rst`` is asserted. At ``SAMPLES = 64`` that includes a period whose last round has begun
 but whose close at ``R(b+1) + 11`` has not come. The bank select, the closed
-bank, the record, the period number and the discard count and flags waiting for
-the next record sit on the reset of every domain (board reset and loss of
-lock), so a datapath reset leaves them as they are. These kept registers take
+bank, the record, the period number and the discard count, flags and parity
+mark waiting for the next record sit on the reset of every domain (board reset
+and loss of lock), so a datapath reset leaves them as they are. These kept registers take
 the close from logic that ``dp_rst`` clears at once, so the counters use a copy
 of ``dp_rst`` registered in ``dp_clk``, asserted on a clock edge as well as
 released on one. A reset then falls between two cycles, and a close is made
@@ -712,14 +726,92 @@ Resets
 
 The banks carry no SECDED. An upset spoils one entry of one period and is gone
 at the next period's first round, while an upset in the weight or schedule
-tables misroutes a carrier until the table is reloaded.
+tables misroutes a carrier until the table is reloaded. The square table is
+protected differently, because it is a constant that only a configuration of
+the device loads. Its words carry a parity bit, checked as below.
+
+Square table parity
+^^^^^^^^^^^^^^^^^^^
+
+An upset in the square table gives a wrong square for every sample of one
+magnitude, in every slice and every period, until the device is configured
+again. For example, bit 20 of the square of 1,000 is clear (1,000,000 is
+``0xF4240``), and a flip there adds ``2**20`` to each sample whose ``|I|`` or
+``|Q|`` is 1,000.
+
+Bit 22 of each word is an odd parity bit over bits 21 to 0, so the 23 bits 22
+to 0 of every stored word hold an odd number of ones. A word of all zeros, as a
+RAM that has lost its content would give, fails the check too. The word of 0,
+which ``-2048`` also reads, therefore stores a 1 in bit 22. Bits 26 to 23 stay
+zero and are not checked. Any even number of flips in one word leaves its
+parity as it was and passes the check. The word is spread over the three RAMs,
+9 bits in each, so two flips in one RAM's part of a word, such as two adjacent
+bits, go unseen.
+
+The check is made on every read of port A, the port addressed by ``|I|``. It
+takes the word from the fabric register that follows the RAM, like the square
+itself, and it counts only for the samples of data packets (``rec_valid``),
+the same samples whose squares are summed. Idle and lost packets add nothing,
+so their reads are not checked. Port B (``|Q|``) is not checked, to keep the
+counters under their bar. Both ports read the same words, so a word is checked
+whenever its magnitude comes by ``|I|`` in a data packet of any slice.
+
+A flip in a word that is read only through ``|Q|`` is not seen. For example,
+take a slice whose carrier sits at the constant complex value (300, 1000), and
+no other slice in which ``|I|`` reaches 1,000. With bit 20 of the word of 1,000
+flipped, every sample of that slice counts 2,138,576 instead of 1,090,000, so
+its packet power nearly doubles, and no parity check fails. With noise on the
+carriers the magnitudes spread over both axes, and a word in use on one axis
+is soon read on the other.
+
+Sample ``s`` of slot ``j`` of link ``l`` in round ``b`` is read in cycle
+``R(b) + 128*j + 2*s + l`` (Slot grid), and the result of its check is seen in
+cycle::
+
+    R(b) + 128*j + 2*s + l + P
+
+``P`` is a third design constant of the counter pipeline beside ``D`` and
+``E``, and has nothing to do with the ``P`` of Latency. The router unit
+testbench measures it on every failure (``make unit``), and the model takes
+that value. A failure whose check would be seen in a cycle in which the
+counters' registered copy of ``dp_rst`` is asserted is not seen at all. When
+``dp_rst`` rises in cycle ``t``, those are the cycles from ``t + 1`` to the
+cycle after ``dp_rst`` falls. No other reset gates the check.
+
+A failure seen in cycle ``f`` sets a sticky flag that marks the record of the
+first close at or after ``f`` with ``COUNT_DISCARD`` bit 18, and that close
+clears the flag. A failure seen in ``C(b)`` itself goes into the record made
+in ``C(b)``. So bit 18 says that a square-table read failed its check since the
+close before, which covers any period discarded in between. The flag waits
+over a datapath reset like the discard count and flags, and is cleared with
+the record by the board reset and a loss of PLL lock.
+
+The failure also sets ``IRQ_STATUS`` bit 8 through the same register,
+stretcher and crossing as the close event of bit 7, so bit 8 reads as set from
+cycle ``f + E``, with ``E`` as for bit 7, and the ``dbfn_regs`` unit
+testbench checks that edge in both clock phases. Bit 8 shares the exception of bit 7 too. When ``dp_rst``
+rises in cycle ``t``, a failure seen in any cycle from ``t - 3`` to ``t`` marks
+the record but does not set bit 8. A write of 1 clears bit 8, but a failure
+that sets it at the ``ctl_clk`` edge at which the clearing write takes effect
+leaves it set, as for every ``IRQ_STATUS`` bit. The control soft reset, the
+board reset and a loss of PLL lock clear it with the other ``IRQ_STATUS``
+bits. The control soft reset holds the register file for 80 ``ctl_clk``
+cycles. A failure seen in a cycle that begins 1,500 ns or more after its
+arrival sets bit 8 at ``f + E`` or 1,640 ns after the arrival, whichever is
+later, and an earlier failure leaves bit 8 clear. The interface document
+lists these cases under Where requests meet.
+
+The counts are not corrected. The square is used as it is read, so the counts
+of a marked period must not be trusted. The remedy is to configure the device
+again and reload its tables and registers (Upsets).
 
 Size
 ^^^^
 
 The squares come from a table in block RAM, addressed by ``|I|`` on one port
-and ``|Q|`` on the other: 2,048 words of 22 bits in three DP16KD in 2048 x 9
-mode, with ``2048**2`` (only from ``-2048``) handled beside the table. The two
+and ``|Q|`` on the other: 2,048 words of 22 bits and a parity bit in three
+DP16KD in 2048 x 9 mode, with ``2048**2`` (only from ``-2048``) handled beside
+the table. The two
 banks share two DP16KD in 512 x 36 mode, one for word 0 and one for word 1 of
 every entry, each addressed by ``{bank, e}``. In that mode a DP16KD has one
 write port and one read port, so an update writes one word to each RAM in its
@@ -765,14 +857,21 @@ no MULT18X18D. The count by part before the RTL, with each CCU2C as two LUT4:
      - 13
    * - control
      - 15
+   * - square table parity tree (23 bits), with its data-packet and reset
+       gate
+     - 9
+   * - parity flag and event
+     - 3
    * - total
-     - 267
+     - 279
 
-As built, the counters take 284 LUT4 counted the same way (128 LUT4 and 78
-CCU2C), 932 flip-flops, 5 DP16KD and no MULT18X18D (``make synth`` at
-``SAMPLES = 64``, commit a914ef7). The magnitudes and both packet loops are
-CCU2C chains with their selects folded into each bit's LUT, and the update
-adders of the table are gone because the loops start from the entry's counts.
+As built for release 3.0, the counters take 283 LUT4 counted the same way (127
+LUT4 and 78 CCU2C), 933 flip-flops, 5 DP16KD and no MULT18X18D (``make full``
+at commit 0234bfc). The magnitudes and both packet loops are CCU2C chains with
+their selects folded into each bit's LUT, and the update adders of the table
+are gone because the loops start from the entry's counts. The two parity rows
+are planned figures, not yet in that count. On top of it they give 295 LUT4,
+under the bar of 303.
 
 Packets
 -------
@@ -982,6 +1081,349 @@ subband ``k`` loses that element from there. For example, a double error that
 lands between the reads of frames 130 and 131 leaves frame 130 as it was and
 changes frame 131 onwards, which at ``SAMPLES = 16`` is block 8 from its
 fourth frame.
+
+Upsets
+------
+
+An upset matters for as long as the state it hits keeps its value. Most of the
+datapath holds a sample for one pass and then overwrites it, so a flip there
+spoils a few samples and is gone. What needs a plan is the state that outlives
+a packet: the tables, the registers that the payload computer writes, the
+counters, the state machines that only a reset or a condition brings back, and
+the FPGA's configuration memory. For each we ask what the flip does, how long
+it lasts, what sees it and what the payload computer does about it. The weight
+and schedule tables carry SECDED and are scrubbed (SECDED and scrubbing), the
+square table carries a parity bit (Square table parity), and everything else
+is either overwritten by the design, rewritten by the payload computer or
+reset by a configuration of the device.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 16 14 18
+
+   * - State
+     - An upset there
+     - Lasts
+     - Seen by
+     - Payload computer
+   * - Weight table, active copy (``table_mem`` of each ``dbfn_weight``
+       lane)
+     - A single error is corrected on every read and written back by the
+       next visit. A double error multiplies as zero and the visit writes
+       zero back.
+     - single: at most one pass (4,096 cycles); double: until the next
+       change
+     - ``ECC_COUNTS``, ``ECC_LAST``, ``IRQ_STATUS`` bit 2 for a double
+     - recommits the tables
+   * - Read schedule and write map, active copies (``dbfn_router_sched``,
+       ``dbfn_router_writer``)
+     - A single error is corrected and written back. A double error sends
+       the slot as a lost packet.
+     - single: at most one pass (16,384 or 16,640 cycles); double: until the
+       next change
+     - ``ECC_COUNTS``, ``ECC_LAST``, ``LOST_SLOTS``, ``IRQ_STATUS`` bit 2
+     - recommits the tables
+   * - Weight shadow, schedule shadow and the committed region
+     - Not scrubbed. A commit checks the schedule shadow, corrects a single
+       error and refuses a double (code 1). The weight shadow is checked
+       only once it is active.
+     - until rewritten or the next commit
+     - ``CHANGE_STATUS`` for the schedule
+     - writes every shadow entry before each commit
+   * - Copy selects (``half_now`` of each weight lane, ``act_sel`` and
+       ``map_sel`` of the router)
+     - The lane or the router swaps its active copy with the shadow or
+       committed one, so other tables are used from then on.
+     - until the next change
+     - nothing on chip
+     - recommits the tables
+   * - Registers in the control domain: ``GAIN``, ``DELAY[e]``,
+       ``RX_READ_POINT[l]``, ``COUNT_BLOCKS``, ``PPS_PERIOD``,
+       ``PPS_WINDOW``, ``PPS_RELOCK``, ``IRQ_ENABLE``, hold and override
+       bits of ``DESKEW_CONTROL``
+     - wrong setting
+     - until rewritten
+     - a read back
+     - reads back and rewrites
+   * - Datapath copies of the same (``cfg_*`` in ``dbfn_regs``)
+     - wrong setting, which a read back does not show
+     - until any of these registers is written (every copy is reloaded) or
+       a datapath reset
+     - nothing
+     - rewrites them at every visit
+   * - Block copies (each lane's ``active_delay``, the requantizer's
+       ``gain``)
+     - wrong setting for one block
+     - to the next block boundary
+     - nothing
+     - nothing
+   * - Deskew trained offsets and frame centre (``offsets``,
+       ``frame_centre`` in ``dbfn_rx_deskew``)
+     - An offset moves its pair off centre. The frame centre moves the
+       whole link, and tracking pulls it back a tap a probe, or the frame
+       check fails and the link restarts.
+     - offset: until rewritten or a pattern training passes
+     - ``DESKEW_TAP`` bits 23 to 16
+     - reads back and rewrites the offsets
+   * - Deskew tap counters (``taps`` in ``dbfn_rx_deskew``)
+     - The counter and its DELAYF differ by a fixed number of taps, so the
+       pair samples off centre.
+     - position: until tracking or a pattern training re-centres it;
+       counter: until a board reset or loss of lock
+     - nothing until the eye is left, then frame errors (link lost)
+     - pattern training on a report from the ground
+   * - Timebase seconds (``seconds``, ``seconds_upcoming``)
+     - A flip in ``seconds`` lasts to the next second event, and one in
+       ``seconds_upcoming`` gives every later second wrong.
+     - up to 1 s, or until ``SECONDS`` is written
+     - a read of ``SECONDS``, the headers
+     - compares ``SECONDS`` with its own time and writes it
+   * - Timebase tick count (``ticks_plus_one``)
+     - The tick count moves. A locked PPS puts it back at the next edge if
+       it is inside the window, otherwise by relock.
+     - 1 s, or ``PPS_RELOCK`` + 2 s with a relock; without PPS until reset
+     - ``PPS_COUNTS``, ``IRQ_STATUS`` bits 3 and 4
+     - nothing with PPS
+   * - Armed change (``state``, ``armed_second``, ``arm_held_data``,
+       ``commit_busy`` in ``dbfn_timebase``)
+     - The change switches at another block or is lost, or a switch marker
+       goes out with no commit behind it, which swaps the weight halves. A
+       set ``commit_busy``, or a ``SWITCHING`` state with no switch under
+       way, refuses every later commit with code 4.
+     - until the next change; the last two until a datapath reset
+     - ``CHANGE_STATUS``: state 3 for longer than a change takes, or code 4
+       with no commit in flight (the interface document, Registers after an
+       upset)
+     - checks ``CHANGE_STATUS``, disarms and arms again, or resets the
+       datapath
+   * - Grid position (``position`` in ``dbfn_timebase``)
+     - The frame and block markers move for good, and the timestamps with
+       them. The block in which it happens is spoilt. A flip of bit 1 or 0
+       also puts the markers out of step with the element interleave, so
+       delays, weights and beams go to the wrong elements.
+     - until a datapath reset, since nothing realigns the grid
+     - nothing on chip; the ground sees one block whose timestamps are not
+       ``256*SAMPLES`` ticks apart
+     - datapath soft reset on a report from the ground
+   * - Grid running flag, block and frame numbers (``grid_running``,
+       ``block_count``, ``grid_frame_count``)
+     - A cleared running flag restarts the grid at the next phase reference
+       edge, with the seconds, ticks and block numbers from zero. A number
+       flip offsets the sequence numbers or ``LOST_FRAMES``.
+     - until a datapath reset
+     - the headers, ``SECONDS``
+     - writes ``SECONDS``; datapath soft reset
+   * - Phase count (``phase_count``) and PPS qualifier (``locked``,
+       ``candidate``, ``missing_run`` and the window flags)
+     - The phase count is realigned by every phase reference edge, but a
+       read point missed or doubled meanwhile leaves a receive FIFO a sample
+       fuller or emptier (below). A wrong qualifier state rejects or misses
+       edges.
+     - 4 cycles; qualifier: to the next accepted edge or relock
+     - ``STATUS`` bit 3, ``PPS_COUNTS``
+     - nothing
+   * - Counter banks (two DP16KD)
+     - one entry of one period wrong
+     - until the bank's next first round, at most two periods
+     - nothing
+     - nothing
+   * - Counter records, bank selects and period number (``running_record``,
+       ``waiting_record``, ``closed_record``, ``closed_bank``,
+       ``round_bank``, ``ended_bank``, ``opened``, ``period_number``)
+     - A wrong record or closed bank is read, or updates land in the closed
+       bank. A flip of ``ended_bank`` puts the period that begins after the
+       next discard into the closed bank, where it overwrites the entries
+       being read. The period number keeps its offset, which the reader's
+       check does not mind.
+     - to the next close, or two; ``ended_bank`` to the next period that
+       ends without a discard; the number until a board reset
+     - the record checks (below)
+     - does not use a period that fails them
+   * - Counter period length (``cfg_count_blocks``, ``length_delay``,
+       ``round_count``)
+     - A flip of ``round_count`` ends the running period early or stretches
+       it to as many as 4,093 rounds, while its record gives ``N``. With
+       ``COUNT_BLOCKS`` a power of two, one flip in the datapath copy or in
+       ``length_delay`` can make the length 0, and the period then lasts
+       2,048 rounds with a record of 0 blocks. Past 2,047 rounds the fields
+       can wrap. At ``SAMPLES = 64``, 2,048 full-scale packets sum to
+       ``2**34`` of power, ``2**17`` clipped samples and ``2**11`` packets,
+       which read 0 in their 34, 17 and 11 bits, so the most clipped carrier
+       reads as empty.
+     - that period; a wrong copy every period until a configuration
+       register is written or a datapath reset
+     - the record checks (below)
+     - does not use a period that fails them, and rewrites ``COUNT_BLOCKS``
+       at every visit
+   * - Square table (three DP16KD)
+     - a wrong square for every sample of one magnitude
+     - until the device is configured
+     - parity on ``|I|`` reads of data packets, unless an even number of
+       bits of one word flipped: ``IRQ_STATUS`` bit 8, ``COUNT_DISCARD``
+       bit 18
+     - configures the device and reloads it
+   * - Status counts and flags (``LOST_SLOTS``, ``LOST_FRAMES``,
+       ``PPS_COUNTS``, ``ECC_*``, ``IRQ_STATUS``, ``BRIDGE_STATUS``)
+     - wrong count or a false flag
+     - until cleared, or a datapath reset for the counts
+     - a read
+     - clears the flag after checking its cause
+   * - Data memories: coarse delay lines, filter bank history, FFT feedback
+       memories, corner turn buffers, reorder buffer and its written flags,
+       framer packet buffers, FIFO contents, counter pipeline
+     - a wrong sample or word, or a lost packet for a written flag. The
+       reorder buffer has no code, and the CRC covers the wrong value.
+     - one pass: up to 256 samples in a delay line, 8 frames in the filter
+       history, one block in the buffer
+     - nothing (``LOST_SLOTS`` for a flag)
+     - nothing
+   * - Receive links: word aligner, bit offset, FIFO pointers, join and
+       restart flags, edge-clock sequencer
+     - Most flips fail the frame check or run the FIFO dry, and the link
+       restarts as after a lost clock. A FIFO left fuller adds receive lag.
+     - about 73 us; extra lag until the link restarts
+     - ``STATUS``, ``IRQ_STATUS`` bits 0 and 1, the zero flags
+     - nothing, or an ADC link soft reset
+   * - Clock monitors (``lost``, ``steady``, ``good_run``)
+     - A false bad window loses the link for one restart. A flip of
+       ``lost`` or ``steady`` once the run count has saturated is never
+       undone, and the link stays out.
+     - one restart; the flag flip until a board reset or loss of lock
+     - ``STATUS`` bits 1 and 2, ``IRQ_STATUS`` bits 0 and 1
+     - board reset if a link stays lost with its clock running
+   * - Transmit clock sequencer, transmit FIFO pointers, framer
+     - The sequencer reruns and both links pause. A pointer flip moves the
+       link's words by whole cycles at the pins. The framer restarts with
+       the next packet.
+     - sequencer: one run; pointers: until that output link is reset
+     - the ground (CRC errors, pin time)
+     - output-link soft reset on a report from the ground
+   * - Reset controller (stretchers, requests, synchronizer chains)
+     - acts as a reset of its domain, and the control domain's own chain as
+       a board reset
+     - as for that reset
+     - as for that reset; a datapath reset shows in ``COUNT_DISCARD`` bit 17
+       at the next close
+     - reloads the tables and registers after a reset it did not ask for
+   * - SPI slave and register bridge
+     - The SPI frame state starts again at ``spi_cs_n``. A flip of the write
+       toggle or its edge detector repeats the last word written, and a
+       flip of the queue count repeats old queued writes. A stuck handshake
+       refuses every datapath read.
+     - frame: one transaction; handshake: until a control soft reset, or a
+       datapath reset on the datapath end
+     - ``BRIDGE_STATUS``
+     - ends each sequence with a harmless write; control, then datapath,
+       soft reset
+   * - FPGA configuration memory (logic, routing, the LUT ROMs of the filter
+       coefficients and twiddles)
+     - anything, from nothing to a wrong function
+     - until the device is configured
+     - nothing on chip
+     - configures the device periodically (below)
+
+The payload computer keeps its own copy of every register and table it has
+written, and visits the chip on a fixed period. A visit reads the status
+registers of the table above, then reads back every register that can be read
+back and writes it again from its own copy, the trained offsets included. It
+writes them even when they read right, because a write of any configuration
+register also reloads the datapath's copies, which no read shows. It then
+writes every shadow entry of the weights and the schedule, commits, and arms
+the change for the next block boundary once ``IRQ_STATUS`` bit 7 is set
+(below). The change replaces every active table and clears any double error. The interface document lists the registers and their
+read back. At 20 MHz the registers take about 0.2 ms of SPI and the tables about
+2.1 ms (1,280 words). Writing a register with the value it holds changes
+nothing at the pins, and a switch to the same tables loses no packet.
+
+The switch does cost counts. A read-side switch discards the running counter
+period unless it falls on the period's first round (Discards), so visits that
+come more often than the periods close leave nothing to read. For example,
+with ``COUNT_BLOCKS`` 2,047 (0.335 s at ``SAMPLES = 64``) and a visit every
+0.3 s, every period is discarded, ``COUNT_PERIOD`` never moves, bit 7 is never
+set and no parity mark ever reaches a record. The visit interval must be at
+least two counter periods, so that a whole period closes between two visits
+even when a visit's arm misses the window below.
+
+To lose as few counts as it can, a visit arms its change as soon as it sees
+``IRQ_STATUS`` bit 7 after its commit. A period
+whose last round is ``b`` closes 871 cycles into grid block ``b + 2`` at
+``SAMPLES = 64`` (775 at 16), since ``R(b+1)`` is 860 cycles after that block
+starts. An arm that reaches the timebase within 155 us of bit 7 (33 us at
+``SAMPLES = 16``) is taken before block ``b + 3`` starts, so the read side
+switches at round ``b + 3``. That discards rounds ``b + 1`` and ``b + 2`` of
+the period that has just begun, and the next record gives 2 discarded blocks
+and the switch flag. Each block that the arm comes later costs one more
+round. With ``COUNT_BLOCKS`` ``N`` of 3 or more and a visit every two periods,
+a visit costs 2 blocks of counts in ``2N + 2``, which is 0.05 % at ``N`` =
+2,047 and 14 % at the shortest period that holds a whole read, 6 blocks.
+
+The counters' own state carries no error code, so the payload computer checks
+every record it reads:
+
+* ``COUNT_RECORD`` bits 10 to 0 equal the ``COUNT_BLOCKS`` value in force when
+  the period began.
+* When ``COUNT_PERIOD`` has moved by one since the last record read,
+  ``COUNT_FIRST`` equals the last record's ``COUNT_FIRST`` plus its blocks
+  plus the new record's discarded blocks, modulo ``2**24``. This does not
+  hold after a datapath reset (bit 17) or with the discarded blocks
+  saturated at 2,047.
+* No entry counts more packets than the record has blocks.
+
+A record that fails a check comes from an upset in the counters' state, and
+its period is not used.
+
+Configuration upsets
+~~~~~~~~~~~~~~~~~~~~
+
+Configuration upsets are not detected on chip. The ECP5 has a soft-error
+detector (SEDGA), but the run record of the soft-error detector probe
+(``runs/sedga``) concludes that the open flow cannot build it, because
+nextpnr-ecp5 0.11 places the cell and its bitstream writer has no encoding for
+it. The block RAMs are loaded by a configuration but keep their contents in
+the RAMs, outside the configuration memory, so SEDGA would not watch them
+either. The square table, the only one of them that holds a constant, has its
+own row in the table above.
+
+The payload computer therefore configures the device again on a period of the
+operator's choice. We take 100 ms for the configuration itself, an assumed
+figure. The board-reset sequence then runs, and the ADC links are trained and
+join as after any board reset. Both links are ready to join about 308 us after
+``reset_n`` rises (Lost ADC clock). A packet free of zero flags needs the first
+block that no zeroed sample taints, at most two blocks later, and leaves the
+pins 173.88 us after that block starts (Latency). So we expect the first good
+packet at most about 0.81 ms after ``reset_n`` at ``SAMPLES = 64`` (308 us and
+two blocks of 163.84 us, then 173.88 us). The board-reset cases of the
+top-level testbench measure that time at the pins, and the run record of the
+soft-error detector probe gives their figures (From configuration to the
+first good packet).
+
+Afterwards the payload computer reloads every table and register, because a
+configuration leaves them at their reset values:
+
+* ``GAIN``, ``DELAY[e]``, ``RX_READ_POINT[l]``, ``COUNT_BLOCKS``,
+  ``PPS_PERIOD``, ``PPS_WINDOW``, ``PPS_RELOCK`` and ``IRQ_ENABLE``,
+* the trained offsets, either by a pattern training with the ADCs in their
+  deskew mode or by ``DESKEW_TAP`` writes of its own copy with override set,
+  and then the hold bits of ``DESKEW_CONTROL``,
+* every weight and schedule entry, with a commit and an arm,
+* ``SECONDS``, with the value of the next second, once ``STATUS`` bit 3 shows
+  the PPS locked.
+
+The tables can be written while the links train. With 0.2 ms of registers,
+2.1 ms of tables, the switch at the next block boundary and 173.88 us to the
+pins, data packets with the payload computer's tables leave about 2.6 ms after
+``reset_n`` rises. A configuration therefore costs about 103 ms of data, some
+630 blocks at ``SAMPLES = 64``, nearly all of it the assumed configuration
+time. The counters start again from period 0 with the record cleared.
+
+The timestamps take longer. The timebase locks to the PPS on the second of two
+edges a second apart, 1 to 2 s after the grid starts, and until then its tick
+count runs free. A ``SECONDS`` write is taken at the next second, which before
+the lock can be a free-running wrap or the lock itself, so a value written
+then can end up one second off. Written once ``STATUS`` bit 3 shows the lock,
+it is taken at the next PPS edge. With a PPS present the timestamps are
+therefore right from 2 to 3 s after ``reset_n``, and a configuration costs up
+to about 3.1 s of timestamps.
 
 Clocks and resets
 -----------------
