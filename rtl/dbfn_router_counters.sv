@@ -35,7 +35,8 @@ module dbfn_router_counters #(
   output logic [31:0] cnt_rdata,
   output logic        cnt_rvalid,
 
-  output logic        closed
+  output logic        closed,
+  output logic        parity_failed
 );
 
   localparam int SHIFT      = $clog2(SAMPLES);
@@ -92,6 +93,7 @@ module dbfn_router_counters #(
   logic        pending_switch, pending_reset;
   logic [15:0] period_number;
   logic        opened;
+  logic        parity_fail, parity_pending, closed_parity;
   logic        closed_bank;
   logic        close_now, close_bank;
 
@@ -176,9 +178,13 @@ module dbfn_router_counters #(
       opened         <= 1'b0;
       pending_switch <= 1'b0;
       pending_reset  <= 1'b0;
+      parity_pending <= 1'b0;
+      closed_parity  <= 1'b0;
       closed         <= 1'b0;
+      parity_failed  <= 1'b0;
     end else begin
-      closed <= close_now;
+      closed        <= close_now;
+      parity_failed <= parity_fail;
       if (close_now) begin
         closed_bank    <= close_bank;
         closed_record  <= waiting_record;
@@ -186,7 +192,10 @@ module dbfn_router_counters #(
         opened         <= 1'b1;
         pending_switch <= 1'b0;
         pending_reset  <= 1'b0;
+        parity_pending <= 1'b0;
+        closed_parity  <= parity_pending || parity_fail;
       end else begin
+        if (parity_fail) parity_pending <= 1'b1;
         if (round_start && discard) pending_switch <= 1'b1;
         // Only a datapath reset that begins after the reset of every domain
         // has ended flags the record. The board reset holds dp_rst past the
@@ -280,16 +289,19 @@ module dbfn_router_counters #(
 
   // Square table
   // Squares of 0 to 2047 in three 2048 x 9 block RAMs, |I| on port A and |Q| on
-  // port B.
+  // port B. Bit 22 is odd parity over bits 21 to 0, so a word read as all
+  // zeros fails the check as well.
   logic [26:0] square_a, square_b;
 
   function automatic logic [319:0] square_row(input int part, input int row);
     logic [319:0] bits;
-    int unsigned  value;
+    logic [21:0]  square;
+    logic [26:0]  stored;
     bits = '0;
     for (int word = 0; word < 32; word++) begin
-      value = (32 * row + word) * (32 * row + word);
-      bits[20 * (word / 2) + 9 * (word % 2) +: 9] = 9'(value >> (9 * part));
+      square = 22'((32 * row + word) * (32 * row + word));
+      stored = {4'd0, !(^square), square};
+      bits[20 * (word / 2) + 9 * (word % 2) +: 9] = stored[9 * part +: 9];
     end
     return bits;
   endfunction
@@ -387,21 +399,32 @@ module dbfn_router_counters #(
 
   // Squares registered out of the RAMs, then summed
   logic [1:0]  full_delay [2];
-  logic [21:0] square_i, square_q;
+  logic [22:0] square_i;
+  logic [21:0] square_q;
   logic [23:0] square_sum;
 
   always_ff @(posedge clk) begin
     full_delay[0] <= {magnitude_i[11], magnitude_q[11]};
     full_delay[1] <= full_delay[0];
-    square_i      <= square_a[21:0];
+    square_i      <= square_a[22:0];
     square_q      <= square_b[21:0];
-    square_sum    <= 24'({full_delay[1][1], square_i}) + 24'({full_delay[1][0], square_q});
+    square_sum    <= 24'({full_delay[1][1], square_i[21:0]}) + 24'({full_delay[1][0], square_q});
   end
 
   // verilator lint_off UNUSEDSIGNAL
   logic unused_square;
-  assign unused_square = ^{square_a[26:22], square_b[26:22]};
+  assign unused_square = ^{square_a[26:23], square_b[26:22]};
   // verilator lint_on UNUSEDSIGNAL
+
+  // Square table check
+  // Only |I| reads of data-packet samples count. The reset term is the value
+  // that rst_q takes at the next edge, so a failure that would be seen while
+  // rst_q is asserted is dropped.
+  logic [4:1] pipe_valid;
+
+  always_ff @(posedge clk) pipe_valid <= {pipe_valid[3:1], smp_valid};
+
+  assign parity_fail = pipe_valid[4] && pipe_update[4].data && !(^square_i) && !(rst || rst_all);
 
   // Bank RAMs
   // Word 0 in one DP16KD and word 1 in the other, each in 512 x 36 mode with
@@ -580,6 +603,7 @@ module dbfn_router_counters #(
   logic        register_answer;
   logic [15:0] read_period;
   record_t     read_record;
+  logic        read_parity;
   logic [8:0]  spi_held, spi_entry;
   logic [3:1]  answer_entry;
   logic [2:1]  answer_word, answer_gate;
@@ -627,10 +651,12 @@ module dbfn_router_counters #(
       read_record.discarded    <= closed_record.discarded;
       read_record.after_switch <= closed_record.after_switch;
       read_record.after_reset  <= closed_record.after_reset;
+      read_parity              <= closed_parity;
     end else begin
       read_record.discarded    <= '0;
       read_record.after_switch <= 1'b0;
       read_record.after_reset  <= 1'b0;
+      read_parity              <= 1'b0;
     end
     if (tbl_re) spi_held <= tbl_addr[8:0];
     answer_word[1] <= spi_entry[0];
@@ -649,7 +675,8 @@ module dbfn_router_counters #(
   always_ff @(posedge clk) begin
     cnt_rdata <= {16'd0, read_period} | {8'd0, read_record.first}
                | {8'd0, read_record.sched_id, 5'd0, read_record.blocks}
-               | {14'd0, read_record.after_reset, read_record.after_switch, 5'd0, read_record.discarded}
+               | {13'd0, read_parity, read_record.after_reset, read_record.after_switch, 5'd0,
+                  read_record.discarded}
                | spi_word[0] | spi_word[1];
   end
 
