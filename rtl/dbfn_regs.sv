@@ -84,6 +84,7 @@ module dbfn_regs #(
   input  logic [15:0] lost_last_frame [2],
   input  logic [1:0]  lost_slot_pulse,
   input  logic        count_closed,
+  input  logic        count_parity_failed,
 
   // Deskew of the ADC links, control domain
   output logic [1:0]  deskew_hold,
@@ -184,8 +185,8 @@ module dbfn_regs #(
   logic [10:0] count_blocks;
   logic        cfg_toggle;
 
-  logic [7:0]  irq_status;
-  logic [7:0]  irq_enable;
+  logic [8:0]  irq_status;
+  logic [8:0]  irq_enable;
 
   logic        write_refused;
   logic        read_refused;
@@ -223,13 +224,13 @@ module dbfn_regs #(
   end
 
   // Levels from other domains
-  logic       bridge_ack_ctl;
-  logic [9:0] dp_levels;
-  logic [9:0] dp_levels_ctl;
-  logic       pll_locked_ctl;
-  logic [1:0] tx_up_ctl;
+  logic        bridge_ack_ctl;
+  logic [10:0] dp_levels;
+  logic [10:0] dp_levels_ctl;
+  logic        pll_locked_ctl;
+  logic [1:0]  tx_up_ctl;
 
-  dbfn_sync #(.WIDTH(13)) u_level_sync (
+  dbfn_sync #(.WIDTH(14)) u_level_sync (
     .clk (ctl_clk),
     .rst (ctl_rst),
     .d   ({pll_locked, tx_up, dp_levels}),
@@ -240,7 +241,7 @@ module dbfn_regs #(
   logic       pps_locked_ctl;
   logic [1:0] rx_alarm_ctl;
   logic [1:0] rx_lost_ctl;
-  logic [3:0] event_ctl;
+  logic [4:0] event_ctl;
 
   assign {event_ctl, grid_running_ctl, pps_locked_ctl, rx_alarm_ctl, rx_lost_ctl} = dp_levels_ctl;
 
@@ -258,8 +259,8 @@ module dbfn_regs #(
       A_BUILD:       local_rdata[7:0] = 8'(SAMPLES);
       A_STATUS:      local_rdata[6:0] = {grid_running_ctl, tx_up_ctl, pps_locked_ctl, link_lost,
                                          pll_locked_ctl};
-      A_IRQ_STATUS:  local_rdata[7:0] = irq_status;
-      A_IRQ_ENABLE:  local_rdata[7:0] = irq_enable;
+      A_IRQ_STATUS:  local_rdata[8:0] = irq_status;
+      A_IRQ_ENABLE:  local_rdata[8:0] = irq_enable;
       A_BRIDGE_STATUS: local_rdata = {refused_addr, 14'd0, read_refused, write_refused};
       A_GAIN:        local_rdata[9:0] = gain;
       A_READ_POINT0: local_rdata[1:0] = read_point[0];
@@ -346,9 +347,9 @@ module dbfn_regs #(
   // Interrupts
   logic [1:0] link_lost_prev;
   logic [1:0] alarm_prev;
-  logic [3:0] event_prev;
-  logic [7:0] irq_set;
-  logic [7:0] irq_clear;
+  logic [4:0] event_prev;
+  logic [8:0] irq_set;
+  logic [8:0] irq_clear;
 
   assign irq_set[1:0] = link_lost & ~link_lost_prev;
   assign irq_set[2]   = event_ctl[0] & !event_prev[0];
@@ -357,7 +358,8 @@ module dbfn_regs #(
   assign irq_set[5]   = |(rx_alarm_ctl & ~alarm_prev);
   assign irq_set[6]   = |deskew_irq;
   assign irq_set[7]   = event_ctl[3] & !event_prev[3];
-  assign irq_clear    = (spi_write && wr_addr == A_IRQ_STATUS) ? wr_data[7:0] : 8'd0;
+  assign irq_set[8]   = event_ctl[4] & !event_prev[4];
+  assign irq_clear    = (spi_write && wr_addr == A_IRQ_STATUS) ? wr_data[8:0] : 9'd0;
 
   always_ff @(posedge ctl_clk or posedge ctl_transfer_rst) begin
     if (ctl_transfer_rst) begin
@@ -373,7 +375,7 @@ module dbfn_regs #(
       event_prev     <= event_ctl;
       irq_status     <= (irq_status & ~irq_clear) | irq_set;
       irq_n          <= !(|(irq_status & irq_enable));
-      if (spi_write && wr_addr == A_IRQ_ENABLE) irq_enable <= wr_data[7:0];
+      if (spi_write && wr_addr == A_IRQ_ENABLE) irq_enable <= wr_data[8:0];
     end
   end
 
@@ -635,26 +637,29 @@ module dbfn_regs #(
 
   // Levels and stretched pulses for the control side. Each pulse is held for
   // seven cycles so that a two-flop synchronizer on ctl_clk always sees it.
-  logic [2:0] event_stretch [4];
-  logic [3:0] event_pulse;
-  logic [3:0] event_level;
+  logic [2:0] event_stretch [5];
+  logic [4:0] event_pulse;
+  logic [4:0] event_level;
 
-  // The counters' close crosses the die from the router, so it takes a register
-  // on arrival. IRQ_STATUS bit 7 then sets at the first ctl_clk edge at or after
-  // 8 dp_clk cycles from the close.
-  logic count_closed_q;
+  // The counters' close and parity failure cross the die from the router, so
+  // they take a register on arrival. IRQ_STATUS bits 7 and 8 then set at the
+  // first ctl_clk edge at or after 8 dp_clk cycles from the event.
+  logic count_closed_q, count_parity_failed_q;
 
-  assign event_pulse = {count_closed_q, pps_step_pulse, pps_missing_pulse, ecc_uncorr_count != 0};
+  assign event_pulse = {count_parity_failed_q, count_closed_q, pps_step_pulse, pps_missing_pulse,
+                        ecc_uncorr_count != 0};
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin
     if (dp_rst) begin
-      count_closed_q <= 1'b0;
-      for (int i = 0; i < 4; i++) event_stretch[i] <= '0;
+      count_closed_q        <= 1'b0;
+      count_parity_failed_q <= 1'b0;
+      for (int i = 0; i < 5; i++) event_stretch[i] <= '0;
       event_level   <= '0;
       dp_levels     <= '0;
     end else begin
-      count_closed_q <= count_closed;
-      for (int i = 0; i < 4; i++) begin
+      count_closed_q        <= count_closed;
+      count_parity_failed_q <= count_parity_failed;
+      for (int i = 0; i < 5; i++) begin
         if (event_pulse[i])             event_stretch[i] <= 3'd7;
         else if (event_stretch[i] != 0) event_stretch[i] <= event_stretch[i] - 3'd1;
         event_level[i] <= event_pulse[i] || event_stretch[i] > 3'd1;

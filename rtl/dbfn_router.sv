@@ -72,7 +72,8 @@ module dbfn_router #(
 
   // counters
   input  logic [10:0]        cfg_count_blocks,
-  output logic               count_closed
+  output logic               count_closed,
+  output logic               count_parity_failed
 );
 
   // injection decode
@@ -323,7 +324,8 @@ module dbfn_router #(
     .tbl_addr         (tbl_addr),
     .cnt_rdata        (count_rdata),
     .cnt_rvalid       (count_rvalid),
-    .closed           (count_closed)
+    .closed           (count_closed),
+    .parity_failed    (count_parity_failed)
   );
 
   // Each side answers its own addresses only and holds zero otherwise.

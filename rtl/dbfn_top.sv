@@ -195,6 +195,7 @@ module dbfn_top #(
 
   // Per-slice counters of the router
   logic        count_closed;
+  logic        count_parity_failed;
   logic [10:0] cfg_count_blocks;
 
   dbfn_regs #(.SAMPLES(SAMPLES)) u_regs (
@@ -258,6 +259,7 @@ module dbfn_top #(
     .lost_last_frame    (lost_last_frame),
     .lost_slot_pulse    (lost_slot_pulse),
     .count_closed       (count_closed),
+    .count_parity_failed (count_parity_failed),
     .deskew_hold        (deskew_hold),
     .deskew_override    (deskew_override),
     .deskew_train       (deskew_train),
@@ -687,7 +689,8 @@ module dbfn_top #(
     .smp_data        (smp_data),
     .smp_sat         (smp_sat),
     .cfg_count_blocks (cfg_count_blocks),
-    .count_closed    (count_closed)
+    .count_closed    (count_closed),
+    .count_parity_failed (count_parity_failed)
   );
 
   logic [15:0] tx_word  [2];

@@ -100,6 +100,7 @@ module tb_dbfn_regs;
   logic [15:0] lost_last_frame [2] = '{default: '0};
   logic [1:0]  lost_slot_pulse = '0;
   logic        count_closed = 1'b0;
+  logic        count_parity_failed = 1'b0;
 
   // Reset controller for the control transfer reset
   logic       ctl_transfer_rst;
