@@ -768,11 +768,25 @@ no MULT18X18D. The count by part before the RTL, with each CCU2C as two LUT4:
    * - total
      - 267
 
-As built, the counters take 284 LUT4 counted the same way (128 LUT4 and 78
-CCU2C), 932 flip-flops, 5 DP16KD and no MULT18X18D (``make synth`` at
-``SAMPLES = 64``, commit a914ef7). The magnitudes and both packet loops are
+As built, with the square table's parity check, the counters take 293 LUT4
+counted the same way (137 LUT4 and 78 CCU2C), 947 flip-flops, 5 DP16KD and no
+MULT18X18D (``make synth`` at ``SAMPLES = 64``, commit 1d55dd2). The parity
+tree with its data-packet and reset gate takes 9 of those LUT4. The count at
+commit ee9c634 (285 LUT4 counted the same way, 939 flip-flops) included three
+flip-flops of the register file's close crossing, which synthesis had named
+after the counters' close output. The magnitudes and both packet loops are
 CCU2C chains with their selects folded into each bit's LUT, and the update
 adders of the table are gone because the loops start from the entry's counts.
+
+A parity failure is seen ``P`` = 9 cycles after the read cycle of its sample
+(``R(b) + 128*j + 2*s + l``). That is 4 cycles to the sample bus, 1 to the
+register beside the counters, 1 to the magnitudes, 1 through the square table,
+1 to the fabric register after it and 1 for the check. The router unit
+testbench measures it on every failure with a flipped table bit, at both sizes
+(``make unit``, commit 1d55dd2). ``IRQ_STATUS`` bit 8 takes the same arrival
+register, stretched pulse and crossing as bit 7, so it reads as set from the
+failure's cycle plus ``E``, the same 8 ``dp_clk`` cycles rounded up to the next
+``ctl_clk`` edge.
 
 Packets
 -------
