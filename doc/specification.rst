@@ -768,10 +768,10 @@ Sample ``s`` of slot ``j`` of link ``l`` in round ``b`` is read in cycle
 ``R(b) + 128*j + 2*s + l`` (Slot grid), and the result of its check is seen in
 cycle::
 
-    R(b) + 128*j + 2*s + l + P
+    R(b) + 128*j + 2*s + l + K
 
-``P`` is a third design constant of the counter pipeline beside ``D`` and
-``E``, and has nothing to do with the ``P`` of Latency. The router unit
+``K`` is a third design constant of the counter pipeline beside ``D`` and
+``E``. The router unit
 testbench measures it on every failure (``make unit``), and the model takes
 that value. A failure whose check would be seen in a cycle in which the
 counters' registered copy of ``dp_rst`` is asserted is not seen at all. When
@@ -865,13 +865,28 @@ no MULT18X18D. The count by part before the RTL, with each CCU2C as two LUT4:
    * - total
      - 279
 
-As built for release 3.0, the counters take 283 LUT4 counted the same way (127
-LUT4 and 78 CCU2C), 933 flip-flops, 5 DP16KD and no MULT18X18D (``make full``
-at commit 0234bfc). The magnitudes and both packet loops are CCU2C chains with
-their selects folded into each bit's LUT, and the update adders of the table
-are gone because the loops start from the entry's counts. The two parity rows
-are planned figures, not yet in that count. On top of it they give 295 LUT4,
-under the bar of 303.
+As built, with the square table's parity check, the counters take 293 LUT4
+counted the same way (137 LUT4 and 78 CCU2C), 947 flip-flops, 5 DP16KD and no
+MULT18X18D (``make synth`` at ``SAMPLES = 64``, commit 1d55dd2). The parity
+tree with its data-packet and reset gate takes 9 of those LUT4. The count at
+commit ee9c634 (285 LUT4 counted the same way, 939 flip-flops) included three
+flip-flops of the register file's close crossing, which synthesis had named
+after the counters' close output. The magnitudes and both packet loops are
+CCU2C chains with their selects folded into each bit's LUT, and the update
+adders of the table are gone because the loops start from the entry's counts.
+
+At release 3.0 the counters took 283 LUT4 counted the same way (127 LUT4 and
+78 CCU2C) and 933 flip-flops (``make full`` at commit 0234bfc).
+
+A parity failure is seen ``K`` = 9 cycles after the read cycle of its sample
+(``R(b) + 128*j + 2*s + l``). That is 4 cycles to the sample bus, 1 to the
+register beside the counters, 1 to the magnitudes, 1 through the square table,
+1 to the fabric register after it and 1 for the check. The router unit
+testbench measures it on every failure with a flipped table bit, at both sizes
+(``make unit``, commit 1d55dd2). ``IRQ_STATUS`` bit 8 takes the same arrival
+register, stretched pulse and crossing as bit 7, so it reads as set from the
+failure's cycle plus ``E``, the same 8 ``dp_clk`` cycles rounded up to the next
+``ctl_clk`` edge.
 
 Packets
 -------
