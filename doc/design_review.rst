@@ -1142,7 +1142,7 @@ part count.
        soft reset had no outcome.
      - medium
      - The check is gated by the counters' registered copy of ``dp_rst`` and
-       seen at its read cycle plus the design constant ``P``. Bit 8 takes bit
+       seen at its read cycle plus the design constant ``K``. Bit 8 takes bit
        7's crossing, and a set wins over a clearing write. The exception is
        stated for both bits: with ``dp_rst`` rising in ``t``, a close from
        ``t - 3`` to ``t + 1`` and a failure from ``t - 3`` to ``t`` do not reach
