@@ -2,6 +2,8 @@
 
 import copy
 
+import numpy as np
+
 from model import timing
 
 # Design constants of the counter pipeline, measured on the RTL. D is as intended,
@@ -20,6 +22,17 @@ ENTRY_BASE = 0x3000
 ENTRY_WORDS = 2 * ENTRIES
 POWER_BITS, CLIPPED_BITS, PACKET_BITS = 34, 17, 11
 IRQ_BIT = 0x80
+PARITY_IRQ_BIT = 0x100
+PARITY_MARK = 1 << 18
+
+# Square table: 2,048 words, the square in bits 21 to 0 and odd parity over bits 22 to 0
+P = 10  # sample read to its check seen, in dp_clk cycles
+SQUARE_WORDS = 2048
+SQUARE_MASK = (1 << 22) - 1
+CHECKED_MASK = (1 << 23) - 1
+# A flip planted by round lands this many cycles before R(b), clear of the round's reads
+# wherever the slots before it are idle, and at SAMPLES = 16 in any case.
+FLIP_LEAD = 64
 
 # An entry read waits up to two cycles behind an update that reads the bank RAMs.
 READ_WAIT_CYCLES = 2
@@ -52,6 +65,18 @@ def update_cycle(block, link, slot, samples):
     return round_start(block, samples) + 128 * slot + 2 * samples - 2 + link + D
 
 
+def sample_cycle(block, link, slot, sample, samples):
+    """Cycle in which the fetch reads sample `sample` of slot `slot` of link `link`."""
+    return round_start(block, samples) + 128 * slot + 2 * sample + link
+
+
+def packet_span(block, link, slot, samples):
+    """Cycles from a packet's first sample read to its update write, which hold every square
+    table read of the packet."""
+    return (sample_cycle(block, link, slot, 0, samples),
+            update_cycle(block, link, slot, samples))
+
+
 def close_cycle(block, samples):
     """C(b) of a period whose last round is b."""
     return round_start(block, samples) + 256 * samples + 2 * samples - 128 + D
@@ -74,6 +99,33 @@ def packet_counts(iq, saturated, samples):
     return power, int(sum(bool(s) for s in saturated))
 
 
+def stored_square(word):
+    """Word `word` of the square table as configured: its square and the parity bit 22."""
+    square = word * word
+    return square | (bin(square).count("1") % 2 == 0) << 22
+
+
+def parity_fails(stored):
+    return bin(stored & CHECKED_MASK).count("1") % 2 == 0
+
+
+def packet_power(iq, samples, flipped):
+    """Power that one data packet adds, with its squares read from the table with `flipped`
+    ({word: bits}) applied. 2048 reads word 0 but is squared beside the table."""
+    magnitudes = np.abs(np.asarray(iq, dtype=np.int64))
+    squares = magnitudes * magnitudes
+    for word, bits in flipped.items():
+        squares[magnitudes == word] = (stored_square(word) ^ bits) & SQUARE_MASK
+    return int(squares.sum()) // samples
+
+
+def failing_samples(iq, flipped):
+    """Samples of a data packet whose |I| read fails the parity check."""
+    failing = [word for word, bits in flipped.items() if parity_fails(stored_square(word) ^ bits)]
+    addresses = np.abs(np.asarray(iq, dtype=np.int64)[:, 0]) % SQUARE_WORDS
+    return [int(sample) for sample in np.flatnonzero(np.isin(addresses, failing))]
+
+
 def entry_words(counts):
     """Words 0 and 1 of an entry from its power, clipped samples and data packets."""
     power, clipped, packets = counts
@@ -87,19 +139,26 @@ def entry_words(counts):
 
 class Record:
     def __init__(self, period=0, first=0, blocks=0, ident=0, discarded=0, switch=False,
-                 reset=False):
+                 reset=False, parity=False):
         self.period, self.first, self.blocks, self.ident = period, first, blocks, ident
         self.discarded, self.switch, self.reset = discarded, switch, reset
+        # None where a failing read that the case does not hold could still mark it
+        self.parity = parity
 
     def words(self):
+        if self.parity is None:
+            raise CounterError(f"the parity mark of period {self.period} depends on reads past "
+                               f"the end of the case")
         return [self.period & 0xFFFF, self.first & 0xFFFFFF,
                 self.blocks | (self.ident & 0xFF) << 16,
-                min(self.discarded, LONGEST) | int(self.switch) << 16 | int(self.reset) << 17]
+                min(self.discarded, LONGEST) | int(self.switch) << 16 | int(self.reset) << 17
+                | int(self.parity) << 18]
 
     def __repr__(self):
         return (f"period {self.period}, first block {self.first}, {self.blocks} blocks, schedule "
                 f"{self.ident}, {self.discarded} discarded" + (", switch" if self.switch else "")
-                + (", reset" if self.reset else ""))
+                + (", reset" if self.reset else "")
+                + (", parity" if self.parity else ", parity unknown" if self.parity is None else ""))
 
 
 class Kept:
@@ -132,10 +191,13 @@ class Epoch:
     gives the datapath copy of COUNT_BLOCKS, reset is the span of grid cycles in which the
     counters' copy of dp_rst may first be high, and counts(round) gives
     {entry: (power, clipped)} of the round's data packets, or None past the case's rounds.
-    Without counts only the timing and the records are worked out.
+    Without counts only the timing and the records are worked out. failures(round) gives the
+    cycles in which the round's failing square table checks are seen, or None past the case's
+    rounds, and without it no check fails.
     """
 
-    def __init__(self, samples, kept, switches, count_blocks, end_cycle, reset=None, counts=None):
+    def __init__(self, samples, kept, switches, count_blocks, end_cycle, reset=None, counts=None,
+                 failures=None):
         self.samples = samples
         self.start = copy.deepcopy(kept)
         self.switches = sorted(switches)
@@ -144,7 +206,35 @@ class Epoch:
         self.counts = counts
         self.closes = []
         self.periods = []
+        self.seen, self.known_until = self.gather_failures(failures, end_cycle)
         self.end = self.run(copy.deepcopy(kept), end_cycle)
+
+    def gather_failures(self, failures, end_cycle):
+        """Failing checks seen in this grid, and the cycle from which some may be missing."""
+        if failures is None:
+            return [], None
+        seen = []
+        block = 0
+        while round_start(block, self.samples) <= end_cycle:
+            if self.reset is not None and round_start(block, self.samples) > self.reset[1] + 2:
+                break
+            found = failures(block)
+            if found is None:
+                return sorted(seen), round_start(block, self.samples) + P
+            # A check seen while the counters' copy of dp_rst is high is lost.
+            seen += [cycle for cycle in found
+                     if self.before_reset(cycle, "a failing square table check")]
+            block += 1
+        return sorted(seen), None
+
+    def mark(self, after, upto):
+        """Parity mark of the failures seen after `after` (None: from the grid start) and up
+        to `upto`, or None when failures past the case could still reach it."""
+        if any((after is None or cycle > after) and cycle <= upto for cycle in self.seen):
+            return True
+        if self.known_until is not None and upto >= self.known_until:
+            return None
+        return False
 
     def ident(self, block):
         ident = 0
@@ -164,6 +254,7 @@ class Epoch:
 
     def run(self, kept, end_cycle):
         first = 0
+        previous = None
         while True:
             start = round_start(first, self.samples)
             if not self.before_reset(start, f"the start of round {first}") or start > end_cycle:
@@ -186,8 +277,10 @@ class Epoch:
                     or close > end_cycle:
                 break
             kept.record = Record(kept.record.period + 1, first, length, self.ident(first),
-                                 kept.waiting.discarded, kept.waiting.switch, kept.waiting.reset)
+                                 kept.waiting.discarded, kept.waiting.switch, kept.waiting.reset,
+                                 either(kept.waiting.parity, self.mark(previous, close)))
             kept.waiting = Record()
+            previous = close
             kept.closed = True
             kept.entries = self.sums(first, last)
             self.closes.append((close, copy.deepcopy(kept)))
@@ -195,6 +288,7 @@ class Epoch:
             first = last + 1
 
         if self.reset is not None:
+            kept.waiting.parity = either(kept.waiting.parity, self.mark(previous, self.reset[0]))
             # Every round that has begun since the last close is discarded with the period.
             began = first
             while self.before_reset(round_start(began, self.samples),
@@ -234,6 +328,13 @@ class Epoch:
 
     def irq_cycles(self):
         return [irq_cycle(close) for close, _ in self.closes]
+
+
+def either(first, second):
+    """OR of two parity marks, either of which may be unknown (None)."""
+    if first is True or second is True:
+        return True
+    return None if first is None or second is None else False
 
 
 def longest_period_words(samples):

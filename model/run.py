@@ -75,8 +75,13 @@ Config steps:
   its mask, and the slave also fetches the word after the last one.
 * ``{"write": "COUNT_BLOCKS", "value": n}``. Reads of ``COUNT_BLOCKS``, of the
   counter record and entries (single or burst) and of ``IRQ_STATUS`` with mask
-  128 (bit 7) are known from the counters, and each counter word is kept clear
-  of a close.
+  128 (bit 7), 256 (bit 8) or 384 are known from the counters, and each counter
+  word is kept clear of a close.
+* ``{"square_flip": {"word": w, "bits": [i, ...]}}`` flips bits 0 to 22 of a
+  word of the counters' square table ``FLIP_LEAD`` cycles before the first
+  round that starts after the steps so far, or before round ``"round": b`` or
+  grid cycle ``"cycle": c``. Some data packet must read the word through |I|
+  with a failing check, or with ``"through": "q"`` through |Q| alone.
 * ``{"count_read": {}}``, one closed period read by the interface's read
   protocol, again after a refusal or a move of the period number;
   ``{"count_read": {"wait": true}}`` first waits for the next close, and
@@ -161,6 +166,8 @@ SPI_BURST_WRITE, SPI_BURST_READ = 14, 15
 PLL_LOCK_LOSS = 16
 # irq_n pin check: a is 1 where the pin must be driven low, b the offset in ns from the edge
 IRQ_PIN = 17
+# Square table flip: a the word, b the bits to flip, c the offset in ns from the edge
+SQUARE_FLIP = 18
 
 # SOFT_RESET bits
 SOFT_RESET_BITS = {"datapath": 1 << 0, "adc0": 1 << 1, "adc1": 1 << 2, "control": 1 << 5,
@@ -291,6 +298,10 @@ class Case:
         self.irq_clears = []
         self.irq_enables = []
         self.irq_sets_before = []
+        # Planted flips of the square table, in ns, and IRQ_STATUS bit 8 reads and clears
+        self.square_flips = []
+        self.parity_reads = []
+        self.parity_clears = []
         self.setup_leads(lead_changes)
         if carry is not None:
             self.events = []
@@ -646,11 +657,11 @@ class Case:
                 value = written
         return value
 
-    def counter_epoch(self, end_cycle, reset=None, counts=None):
+    def counter_epoch(self, end_cycle, reset=None, counts=None, failures=None):
         switches = [(change["block"], change["id"]) for change in self.changes]
         try:
             return counters.Epoch(self.samples, self.counter_kept, switches, self.count_blocks_at,
-                                  end_cycle, reset, counts)
+                                  end_cycle, reset, counts, failures)
         except counters.CounterError as error:
             raise CaseError(str(error)) from None
 
@@ -714,6 +725,17 @@ class Case:
         edge = self.events[-1][0]
         low, high = timing.spi_read_window(timing.edge_ns(edge) + timing.SPI_START_NS)
         self.irq_reads.append((len(self.events) - 1, low, high))
+
+    def read_irq_parity(self, mask, placement):
+        """IRQ_STATUS bit 8, with bit 7 where the mask holds it, known from the failing checks."""
+        if self.control_reset_cycle is not None:
+            raise NotImplementedError("IRQ_STATUS bit 8 after a control soft reset is not modelled")
+        self.read("IRQ_STATUS", 0, mask, **placement)
+        edge = self.events[-1][0]
+        low, high = timing.spi_read_window(timing.edge_ns(edge) + timing.SPI_START_NS)
+        self.parity_reads.append((len(self.events) - 1, low, high))
+        if mask & counters.IRQ_BIT:
+            self.irq_reads.append((len(self.events) - 1, low, high))
 
     def entry_bursts(self):
         """The entries that exist, one burst a link, or one burst when they meet."""
@@ -803,25 +825,80 @@ class Case:
                 return
         raise CaseError(f"no counter read holds together in {counters.READ_ATTEMPTS} attempts")
 
-    def round_counts(self, result, block):
-        """Power and clipped samples of each data packet that round `block` fetches, by entry."""
-        if block >= self.blocks:
-            return None
+    def data_packets(self, block):
+        """(link, slot, beam, subband) of every data packet that round `block` fetches."""
         active = [change for change in self.changes if change["block"] <= block]
         plan = active[-1]["schedule"] if active else schedule.empty(self.samples)
-        found = {}
         for link in (0, 1):
             for slot, entry in enumerate(plan[link][:schedule.slots(self.samples)]):
                 lost = any(item.get("link") == link and item["slot"] == slot
                            and block >= item["block"] for item in self.injections)
-                if entry is None or lost:
-                    continue
-                beam, subband = entry
-                iq = result["y"][block, :, beam, subband]
-                power = int(np.sum(iq * iq)) // self.samples
-                found[counters.LINK_ENTRIES * link + slot] = (
-                    power, int(np.sum(result["sat"][block, :, beam, subband])))
+                if entry is not None and not lost:
+                    yield (link, slot) + tuple(entry)
+
+    def flip_cycle(self, flip):
+        """First grid cycle whose square table reads see a flip."""
+        return -((timing.edge_ns(self.origin) - flip["ns"]) // timing.DP_PERIOD_NS)
+
+    def flipped_at(self, cycle):
+        """{word: bits} of the flips that reads in grid cycle `cycle` see."""
+        flipped = {}
+        for flip in self.square_flips:
+            if self.flip_cycle(flip) <= cycle:
+                flipped[flip["word"]] = flipped.get(flip["word"], 0) ^ flip["bits"]
+        return {word: bits for word, bits in flipped.items() if bits}
+
+    def round_counts(self, result, block):
+        """Power and clipped samples of each data packet that round `block` fetches, by entry."""
+        if block >= self.blocks:
+            return None
+        found = {}
+        for link, slot, beam, subband in self.data_packets(block):
+            iq = result["y"][block, :, beam, subband]
+            flipped = self.flipped_at(counters.packet_span(block, link, slot, self.samples)[0])
+            power = counters.packet_power(iq, self.samples, flipped) if flipped \
+                else int(np.sum(iq * iq)) // self.samples
+            found[counters.LINK_ENTRIES * link + slot] = (
+                power, int(np.sum(result["sat"][block, :, beam, subband])))
         return found
+
+    def round_failures(self, result, block):
+        """Cycles in which the failing square table checks of round `block` are seen."""
+        if block >= self.blocks:
+            return None
+        seen = []
+        for link, slot, beam, subband in self.data_packets(block):
+            flipped = self.flipped_at(counters.packet_span(block, link, slot, self.samples)[0])
+            if flipped:
+                iq = result["y"][block, :, beam, subband]
+                seen += [counters.sample_cycle(block, link, slot, sample, self.samples) + counters.P
+                         for sample in counters.failing_samples(iq, flipped)]
+        return seen
+
+    def check_flips(self, result):
+        """Refuse a flip that lands inside a data packet's reads, and count the data packets
+        that read each flipped word through |I| and |Q|, and the |I| reads that fail."""
+        cycles = [(self.flip_cycle(flip), flip) for flip in self.square_flips]
+        cut = self.reset_window()[0] if self.datapath_reset is not None else None
+        for block in range(self.blocks):
+            for link, slot, beam, subband in self.data_packets(block):
+                low, high = counters.packet_span(block, link, slot, self.samples)
+                if cut is not None and high >= cut:
+                    continue
+                addresses = np.abs(result["y"][block, :, beam, subband]) % counters.SQUARE_WORDS
+                for cycle, flip in cycles:
+                    if low - 2 <= cycle <= high + 2:
+                        raise CaseError(f"{flip['what']} lands in grid cycle {cycle}, inside the "
+                                        f"reads of link {link} slot {slot} of round {block} "
+                                        f"(cycles {low} to {high})")
+                    if cycle > low:
+                        continue
+                    word = flip["word"]
+                    for port, column in (("i", 0), ("q", 1)):
+                        flip["read"][port] += bool(np.any(addresses[:, column] == word))
+                    if np.any(addresses[:, 0] == word) and counters.parity_fails(
+                            counters.stored_square(word) ^ self.flipped_at(low).get(word, 0)):
+                        flip["failing"] += 1
 
     def fill_counter_reads(self, epoch):
         for read in self.counter_reads:
@@ -844,6 +921,21 @@ class Case:
             bit = irq_bit(sets, clears, low, high,
                           f"the IRQ_STATUS read at edge {self.events[index][0]}")
             self.set_read_word(index, 0, counters.IRQ_BIT if bit else 0, counters.IRQ_BIT)
+
+    def fill_parity_reads(self, sets, clears, unknown):
+        """IRQ_STATUS bit 8 into each read that asks for it, beside bit 7 where both are read."""
+        for index, low, high in self.parity_reads:
+            what = f"the IRQ_STATUS read at edge {self.events[index][0]}"
+            if unknown is not None and high + counters.IRQ_MARGIN_NS >= unknown:
+                raise CaseError(f"{what} may see a failing check of a round past the end of the "
+                                f"case")
+            bit = sticky_bit(sets, clears, low, high, what)
+            edge, code, address, value, mask = self.events[index]
+            # Bit 7 is already in place where the read holds it
+            kept = counters.IRQ_BIT if any(read[0] == index for read in self.irq_reads) else 0
+            self.events[index] = (edge, code, address,
+                                  value & kept | (counters.PARITY_IRQ_BIT if bit else 0),
+                                  kept | counters.PARITY_IRQ_BIT)
 
     def irq_pin_checks(self, own, sets, clears, enables):
         """irq_n checks around every set and clear of bit 7 while IRQ_ENABLE holds bit 7 alone:
@@ -969,6 +1061,8 @@ class Case:
             self.step_change(step["change"], placement)
         elif "inject" in step:
             self.step_inject(step["inject"], placement)
+        elif "square_flip" in step:
+            self.step_flip(step["square_flip"], placement)
         elif "soft_reset" in step:
             self.step_soft_reset(step["soft_reset"], placement)
         elif "spi_cut" in step:
@@ -982,7 +1076,7 @@ class Case:
     def needs_links(step):
         # A reset or a cut write is followed at once by its own check, so it waits for the links.
         if "at" in step or "block" in step or "deskew" in step or "soft_reset" in step \
-                or "spi_cut" in step or "count_read" in step:
+                or "spi_cut" in step or "count_read" in step or "square_flip" in step:
             return True
         address = register(step.get("read", step.get("write", 0)))
         if TAP_BASE <= address < TAP_BASE + 32:
@@ -1024,10 +1118,13 @@ class Case:
         elif name in PLAIN_WRITES:
             self.write(name, value, **placement)
             if name == "IRQ_ENABLE":
-                self.irq_enable = value & 0xFF
-                self.irq_enables.append((self.last_arrival_ns(), value & 0xFF))
-            elif name == "IRQ_STATUS" and value & counters.IRQ_BIT:
-                self.irq_clears.append(self.last_arrival_ns())
+                self.irq_enable = value & 0x1FF
+                self.irq_enables.append((self.last_arrival_ns(), value & 0x1FF))
+            elif name == "IRQ_STATUS":
+                if value & counters.IRQ_BIT:
+                    self.irq_clears.append(self.last_arrival_ns())
+                if value & counters.PARITY_IRQ_BIT:
+                    self.parity_clears.append(self.last_arrival_ns())
         elif name == "COUNT_BLOCKS":
             window = self.write(name, value, **placement)
             # A write of 0 is ignored, and only bits 10 to 0 are kept.
@@ -1091,7 +1188,7 @@ class Case:
             real, imag = self.shadow_weights[divmod(address - WEIGHT_BASE, 64)]
             return (int(real) & 0xFFFF) << 16 | (int(imag) & 0xFFFF), 0xFFFFFFFF
         values = {"ID": (ID_VALUE, 0xFFFFFFFF), "BUILD": (self.samples, 0xFF),
-                  "GAIN": (self.gain, 0x3FF), "IRQ_ENABLE": (self.irq_enable, 0xFF),
+                  "GAIN": (self.gain, 0x3FF), "IRQ_ENABLE": (self.irq_enable, 0x1FF),
                   "BRIDGE_STATUS": (0, 0xFFFFFFFF), "COUNT_BLOCKS": (self.count_blocks, 0x7FF)}
         values.update({key: (self.registers[key], 0xFFFFFFFF) for key in RESET_PPS})
         if name.startswith("DELAY["):
@@ -1365,7 +1462,7 @@ class Case:
         elif name in ("LOST_SLOTS[0]", "LOST_SLOTS[1]", "ECC_COUNTS", "ECC_LAST"):
             self.read_counts(name, placement)
         elif name == "IRQ_ENABLE":
-            self.read(name, self.irq_enable, 0xFF, **placement)
+            self.read(name, self.irq_enable, 0x1FF, **placement)
         elif name == "COUNT_BLOCKS":
             self.read(name, self.count_blocks, 0x7FF, **placement)
         elif isinstance(name, str) and name.startswith("0x") and \
@@ -1382,6 +1479,9 @@ class Case:
                                 f"the shadow has written it")
         elif name == "IRQ_STATUS" and mask == counters.IRQ_BIT:
             self.read_irq_closed(placement)
+        elif name == "IRQ_STATUS" and mask in (counters.PARITY_IRQ_BIT,
+                                               counters.PARITY_IRQ_BIT | counters.IRQ_BIT):
+            self.read_irq_parity(mask, placement)
         elif name == "IRQ_STATUS":
             self.read_irq_status(placement)
         elif counters.is_counter(register(name)):
@@ -2348,6 +2448,40 @@ class Case:
         self.notes.append(f"link {link}: {what}, grid samples {first} to {join - 1} zeroed, "
                           f"rejoins at block {block}")
 
+    def step_flip(self, event, placement):
+        """A flip planted in the square table half a cycle before the edge of its grid cycle."""
+        if set(event) - {"word", "bits", "round", "cycle", "through"} or placement \
+                or ("round" in event and "cycle" in event):
+            raise CaseError(f"a square_flip step takes word, bits, through and at most one of "
+                            f"round or cycle, not {sorted(event)} {sorted(placement)}")
+        word, bits = int(event["word"]), sorted(int(bit) for bit in event["bits"])
+        if not 0 <= word < counters.SQUARE_WORDS:
+            raise CaseError(f"square table word {word} does not exist")
+        # Bits 26 to 23 are neither checked nor part of a square
+        if not bits or len(set(bits)) != len(bits) or bits[0] < 0 or bits[-1] > 22:
+            raise CaseError(f"a square_flip flips distinct bits 0 to 22, not {bits}")
+        through = event.get("through", "i")
+        if through not in ("i", "q"):
+            raise CaseError(f"a square_flip is read through \"i\" or \"q\", not {through!r}")
+        if "cycle" in event:
+            cycle = int(event["cycle"])
+        else:
+            block = int(event["round"]) if "round" in event else 0
+            if "round" not in event and self.spi_end_ns is not None:
+                block = self.cycle_ceil(self.spi_end_ns) // self.block_cycles
+                while counters.round_start(block, self.samples) - counters.FLIP_LEAD \
+                        <= self.cycle_ceil(self.spi_end_ns):
+                    block += 1
+            cycle = counters.round_start(block, self.samples) - counters.FLIP_LEAD
+        moment = timing.edge_ns(self.origin) + timing.DP_PERIOD_NS * cycle - timing.DP_PERIOD_NS // 2
+        mask = sum(1 << bit for bit in bits)
+        self.square_flips.append({"ns": moment, "word": word, "bits": mask, "through": through,
+                                  "what": f"the flip of bits {bits} of square table word {word}",
+                                  "read": {"i": 0, "q": 0}, "failing": 0})
+        self.events.append((moment // timing.REF_PERIOD_NS, SQUARE_FLIP, word, mask,
+                            moment % timing.REF_PERIOD_NS))
+        self.notes.append(f"square table word {word}: bits {bits} flipped before grid cycle {cycle}")
+
     def zero_runs(self, link):
         """Zeroed grid samples of a link, as [first, end) pairs in time order; a link that stays out ends at OUT."""
         holds = [(run["first"], OUT if run["join"] is None else run["join"])
@@ -2621,31 +2755,122 @@ def irq_bit(sets, clears, low, high, what):
     return irq_state(sets, clears, low)
 
 
+def sticky_bit(sets, clears, low, high, what):
+    """IRQ_STATUS bit 8 as a read taken between `low` and `high` ns sees it. Failing checks
+    come in runs, so only a set or clear that changes the bit must keep clear of the read."""
+    margin = counters.IRQ_MARGIN_NS
+    before = irq_state(sets, clears, low - margin)
+    for moment in sets + clears:
+        if low - margin <= moment <= high + margin and irq_state(sets, clears, moment) != before:
+            raise CaseError(f"{what} meets a change of IRQ_STATUS bit 8 at {moment} ns")
+    return before
+
+
+def sticky_changes(sets, clears):
+    """(moment, rising) of every change of IRQ_STATUS bit 8, a set in the cycle of a clear
+    winning."""
+    changes = []
+    state = False
+    for moment in sorted(set(sets) | set(clears)):
+        now = irq_state(sets, clears, moment)
+        if now != state:
+            changes.append((moment, now))
+            state = now
+    return changes
+
+
+def parity_pin_checks(case, sets, clears, enables, end):
+    """irq_n checks around every change of IRQ_STATUS bit 8 while IRQ_ENABLE holds bit 8
+    alone, added to the first grid, which takes the events of the later ones."""
+    checks = []
+    for moment, rising in sticky_changes(sets, clears):
+        if moment >= end:
+            break
+        enabled = [value for arrival, value in enables if arrival < moment]
+        if not enabled or enabled[-1] != counters.PARITY_IRQ_BIT:
+            continue
+        nearby = [value for value in clears + [arrival for arrival, _ in enables]
+                  if value != moment and abs(value - moment) <= counters.IRQ_MARGIN_NS]
+        if nearby:
+            raise CaseError(f"IRQ_STATUS bit 8 changes at {moment} ns and a write arrives at "
+                            f"{nearby[0]} ns")
+        pin = moment + timing.CTL_PERIOD_NS
+        for offset, asserted in ((-timing.CTL_PERIOD_NS // 2, not rising),
+                                 (timing.CTL_PERIOD_NS // 2, rising)):
+            at = pin + offset
+            checks.append((at // timing.REF_PERIOD_NS, IRQ_PIN, int(asserted),
+                           at % timing.REF_PERIOD_NS, 0))
+    case.events += checks
+    if checks:
+        case.notes.append(f"irq_n checked around {len(checks) // 2} changes of IRQ_STATUS bit 8")
+
+
 def counter_pass(grids):
-    """Counter words, IRQ_STATUS bit 7 reads and irq_n checks of the grids between two board
-    resets, given as (case, channelized result or None) in time order."""
+    """Counter words, IRQ_STATUS bit 7 and 8 reads and irq_n checks of the grids between two
+    board resets, given as (case, channelized result or None) in time order."""
     kept = grids[0][0].counter_kept
+    flips = [flip for case, _ in grids for flip in case.square_flips]
     sets, clears, enables, epochs = [], [], [], []
+    parity_sets, parity_clears = [], []
     for case, result in grids:
         # The state kept through a datapath reset, now with the counts
         case.counter_kept = kept
+        case.square_flips = flips
         end = timing.DP_PER_EDGE * (case.end_edge - case.origin)
         counts = (lambda block, case=case, result=result: case.round_counts(result, block)) \
             if result is not None else (lambda block: None)
-        epoch = case.counter_epoch(end, case.reset_window(), counts)
+        failures = None
+        if flips:
+            failures = (lambda block, case=case, result=result:
+                        case.round_failures(result, block)) \
+                if result is not None else (lambda block: None)
+            if result is not None:
+                case.check_flips(result)
+        epoch = case.counter_epoch(end, case.reset_window(), counts, failures)
         own = case.irq_set_ns(epoch)[len(case.irq_sets_before):]
-        epochs.append((case, epoch, own))
+        origin = timing.edge_ns(case.origin)
+        unknown = None if epoch.known_until is None else \
+            origin + timing.DP_PERIOD_NS * counters.irq_cycle(epoch.known_until)
+        epochs.append((case, epoch, own, unknown))
         sets += own
+        parity_sets += [origin + timing.DP_PERIOD_NS * counters.irq_cycle(cycle)
+                        for cycle in epoch.seen]
         clears += [moment for moment in case.irq_clears if moment not in clears]
+        parity_clears += [moment for moment in case.parity_clears if moment not in parity_clears]
         enables += [item for item in case.irq_enables if item not in enables]
         kept = epoch.end
         for first, length, what in epoch.periods:
             case.notes.append(f"counter period from round {first}"
                               + (f", {length} blocks" if length else "") + f": {what}")
-    for case, epoch, own in epochs:
+        if epoch.seen:
+            case.notes.append(f"{len(epoch.seen)} failing square table checks seen from grid "
+                              f"cycle {epoch.seen[0]} to {epoch.seen[-1]}")
+
+    for flip in flips:
+        if flip["through"] == "i" and not flip["failing"]:
+            raise CaseError(f"{flip['what']} is never read through |I| by a data packet with its "
+                            f"word failing the check, so no check can fail")
+        if flip["through"] == "q" and (flip["read"]["i"] or not flip["read"]["q"]):
+            raise CaseError(f"{flip['what']} is read by {flip['read']['i']} data packets through "
+                            f"|I| and {flip['read']['q']} through |Q|, and must be read through "
+                            f"|Q| alone")
+    for clear in parity_clears:
+        near = [moment for moment in parity_sets if abs(moment - clear) <= counters.IRQ_MARGIN_NS]
+        if near:
+            raise CaseError(f"the clear of IRQ_STATUS bit 8 at {clear} ns meets a failing check "
+                            f"that sets it at {near[0]} ns")
+    if (parity_sets or any(case.parity_reads for case, _ in grids)) \
+            and any(case.control_reset_cycle is not None for case, _ in grids):
+        raise NotImplementedError("IRQ_STATUS bit 8 after a control soft reset is not modelled")
+
+    for case, epoch, own, unknown in epochs:
         case.fill_counter_reads(epoch)
         case.fill_irq_reads(sets, clears)
+        case.fill_parity_reads(parity_sets, parity_clears, unknown)
         case.irq_pin_checks(own, sets, clears, enables)
+    last = grids[-1][0]
+    parity_pin_checks(grids[0][0], parity_sets, parity_clears, enables,
+                      timing.edge_ns(last.end_edge) - timing.REF_PERIOD_NS)
 
 
 def write_outputs(case, adc, streams, outdir):
@@ -2712,6 +2937,9 @@ def board_epochs(spec, samples):
             raise NotImplementedError(f"{kind} events beside board resets are not modelled")
     if spec.get("pps"):
         raise NotImplementedError("a PPS across board resets is not modelled")
+    if any("square_flip" in step for step in spec.get("config", [])):
+        raise NotImplementedError("a square table flip beside a board reset or a loss of lock is "
+                                  "not modelled, because the table keeps it through both")
     resets = sorted(resets)
     if resets[0][0] <= first.reset_edge:
         raise CaseError("a board reset or loss of lock comes before the first grid origin")
