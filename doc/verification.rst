@@ -130,15 +130,22 @@ Event codes:
      - ``irq_n`` check: asserted (driven low) for ``a`` = 1, released for
        ``a`` = 0, ``b`` ns after the edge
      - ``a``, ``b`` offset in ns (0 to 39)
+   * - 18
+     - bits ``b`` of word ``a`` of the counters' square table flipped ``c`` ns
+       after the edge, after the word is checked against its square and
+       parity
+     - ``a`` word (0 to 2047), ``b`` bits 22 to 0, ``c`` offset in ns (0 to
+       39)
 
 The testbench fails on any packet that differs from the model's, on a missing
 packet, on an alignment or CRC error, on a failed SPI read or ``irq_n`` check, when
 ``grid_origin`` differs from what it measures, when the grid origin after a
 code 16 is not as many edges after LOCK rises as the first origin was after
 ``reset_n`` rose, when the grid restarts on another edge than code 13 gives or
-without a code 13, and when a link clock pin stands still inside a code 13
-window. Code 16 reaches into the PLL model by name, so the netlist build
-refuses it. It passes when every expected
+without a code 13, when a link clock pin stands still inside a code 13
+window, and when a square table word does not hold its square and parity
+before a code 18 flips it. Codes 16 and 18 reach into the PLL and block RAM
+models by name, so the netlist build refuses them. It passes when every expected
 packet of both links has been received and matched.
 
 Events and injected errors

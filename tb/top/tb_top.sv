@@ -4,6 +4,9 @@
 `ifndef TB_GRID_RUNNING
 `define TB_GRID_RUNNING dut.grid_running
 `endif
+`ifndef TB_SQUARE_RAM
+`define TB_SQUARE_RAM(part) dut.u_router.u_counters.g_square[part].u_ram
+`endif
 
 module tb_top #(
   parameter int SAMPLES = 64,
@@ -328,6 +331,13 @@ module tb_top #(
         3, 6, 9, 14, 15: ;
         17: if (fields < 4 || item.a > 1 || item.b * 1000 >= REF_PS)
           $fatal(1, "events.txt line %0d needs a level and an offset under one reference period", number);
+        18: begin
+          if (fields < 5 || item.a > 2047 || item.b == 0 || item.b > 23'h7F_FFFF || item.c * 1000 >= REF_PS)
+            $fatal(1, "events.txt line %0d needs a square table word, bits 22 to 0 and an offset under one reference period", number);
+`ifdef TB_NETLIST
+          $fatal(1, "events.txt line %0d flips a square table word, which the netlist build cannot reach", number);
+`endif
+        end
         10: if (fields < 4 || item.a > 1 || item.b > 1)
           $fatal(1, "events.txt line %0d needs a link and 1 or 0", number);
         11: if (fields < 5 || item.a > 1 || item.b > 8)
@@ -741,6 +751,50 @@ module tb_top #(
     pps = 1'b0;
   endtask
 
+  // Square table flips
+  // Bit i of table word w is bit i mod 9 of RAM i / 9, in the upper byte of RAM
+  // word w / 2 when w is odd. Each word is checked against its square and odd
+  // parity before it is flipped, which also checks that layout.
+  logic [22:0] square_flips [int];
+
+  function automatic logic [26:0] configured_square(int word);
+    logic [21:0] square = 22'(word * word);
+    return {4'd0, ~^square, square};
+  endfunction
+
+`ifndef TB_NETLIST
+  function automatic logic [26:0] square_table_word(int word);
+    int index = word >> 1;
+    int base = 9 * (word & 1);
+    logic [17:0] part0 = `TB_SQUARE_RAM(0).mem[index];
+    logic [17:0] part1 = `TB_SQUARE_RAM(1).mem[index];
+    logic [17:0] part2 = `TB_SQUARE_RAM(2).mem[index];
+    return {part2[base +: 9], part1[base +: 9], part0[base +: 9]};
+  endfunction
+`endif
+
+  task automatic plant_flip(longint moment, int word, logic [22:0] bits);
+`ifndef TB_NETLIST
+    logic [26:0] stored;
+    logic [26:0] expected;
+    int index = word >> 1;
+    int base = 9 * (word & 1);
+    wait_until(moment);
+    stored = square_table_word(word);
+    expected = configured_square(word) ^ {4'd0, square_flips.exists(word) ? square_flips[word] : 23'd0};
+    if (stored === expected)
+      passed++;
+    else
+      fail($sformatf("square table word %0d holds %07h before its flip, expected %07h", word, stored, expected));
+    square_flips[word] = (square_flips.exists(word) ? square_flips[word] : 23'd0) ^ bits;
+    `TB_SQUARE_RAM(0).mem[index][base +: 9] = stored[8:0] ^ bits[8:0];
+    `TB_SQUARE_RAM(1).mem[index][base +: 9] = stored[17:9] ^ bits[17:9];
+    `TB_SQUARE_RAM(2).mem[index][base +: 9] = stored[26:18] ^ {4'd0, bits[22:18]};
+    $display("square table word %0d: bits %06h flipped at %0d ps, now %07h", word, bits, $time,
+             square_table_word(word));
+`endif
+  endtask
+
   // irq_n is open drain, so only a low level counts as asserted
   task automatic check_irq(longint moment, bit asserted);
     wait_until(moment);
@@ -767,6 +821,11 @@ module tb_top #(
       end
       if (events[index].code == 17) begin
         fork check_irq(irq_moment, irq_asserted); join_none
+        continue;
+      end
+      if (events[index].code == 18) begin
+        fork plant_flip(ref_edge * REF_PS + events[index].c * 1000, int'(events[index].a),
+                        23'(events[index].b)); join_none
         continue;
       end
       if (events[index].code != 3 && events[index].code != 6)
