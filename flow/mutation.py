@@ -111,7 +111,10 @@ def draw(args):
             for _attempt in range(200):
                 path = chooser.choice(args.files)
                 lines = open(os.path.join(ROOT, path)).read().splitlines()
-                candidates = [l for l in lines if l.strip() and not l.strip().startswith(DECLARATIONS)]
+                candidates = [l for l in lines if l.strip() and not l.strip().startswith(DECLARATIONS)
+                              and (args.match is None or re.search(args.match, l))]
+                if not candidates:
+                    continue
                 line = chooser.choice(candidates)
                 operators = [o for o in args.operators if OPERATORS[o](line) not in (None, line)]
                 if operators:
@@ -168,6 +171,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--files", nargs="+")
     parser.add_argument("--operators", nargs="+", default=sorted(OPERATORS))
+    parser.add_argument("--match", help="draw only lines that this regular expression finds")
     parser.add_argument("--check-command", dest="check")
     parser.add_argument("--check", dest="run", action="store_true")
     args = parser.parse_args()
