@@ -643,8 +643,10 @@ module dbfn_regs #(
 
   // The counters' close and parity failure cross the die from the router, so
   // they take a register on arrival. IRQ_STATUS bits 7 and 8 then set at the
-  // first ctl_clk edge at or after 8 dp_clk cycles from the event.
-  logic count_closed_q, count_parity_failed_q;
+  // first ctl_clk edge at or after 8 dp_clk cycles from the event. The keep
+  // holds the arrival registers' own names, so that synthesis does not name the
+  // stretchers after the counters' outputs and the unit table counts them here.
+  (* keep *) logic count_closed_q, count_parity_failed_q;
 
   assign event_pulse = {count_parity_failed_q, count_closed_q, pps_step_pulse, pps_missing_pulse,
                         ecc_uncorr_count != 0};
