@@ -4,10 +4,13 @@
 // rounds from R(b), a read-side switch discarding a running period, and each
 // update written in R(b) + 128*j + 2*SAMPLES - 2 + l + D. It checks D on every
 // write of the bank RAMs, the close cycle C(b), the closed bank's entries and
-// the record at every close, and prints the D it measured.
+// the record at every close, and prints the D it measured. With +parity_flip=N
+// it flips bit N of one square table word and measures P, the cycles from the
+// read of a data sample whose |I| addresses that word to its parity failure.
 module counter_check #(
   parameter int SAMPLES = 16,
-  parameter int DESIGN_D = 11
+  parameter int DESIGN_D = 11,
+  parameter int DESIGN_P = 9
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -24,6 +27,7 @@ module counter_check #(
   input  logic [23:0] smp_data,
   input  logic        smp_sat,
   input  logic        closed,
+  input  logic        parity_failed,
   output int          errors
 );
 
@@ -87,6 +91,46 @@ module counter_check #(
     return {tb_dbfn_router.dut.u_counters.g_bank[1].u_ram.mem[2 * address + 1],
             tb_dbfn_router.dut.u_counters.g_bank[1].u_ram.mem[2 * address]};
   endfunction
+
+  // Square table flip
+  // The word of the first data sample's |I| is flipped at the next falling
+  // edge, before that sample reads the table, and every later read of the word
+  // by |I| or |Q| takes the flipped square.
+  int      flip_bit = -1;
+  int      flip_word = -1;
+  bit      flip_due = 0;
+  longint  failure_due [$];
+  int      failures = 0;
+  int      p_min = 1 << 30, p_max = -1;
+
+  initial begin
+    if (!$value$plusargs("parity_flip=%d", flip_bit)) flip_bit = -1;
+    if (flip_bit > 22) $fatal(1, "bits 26 to 23 of the square table are not checked");
+  end
+
+  function automatic int table_word(input int value);
+    automatic int magnitude = value < 0 ? -value : value;
+    return magnitude == 2048 ? 0 : magnitude;
+  endfunction
+
+  function automatic longint square(input int value);
+    automatic int word = table_word(value);
+    automatic longint stored = longint'(word) * word;
+    if (word == flip_word && flip_bit < 22) stored ^= longint'(1) << flip_bit;
+    return (value == -2048 ? longint'(1) << 22 : 0) + stored;
+  endfunction
+
+  always @(negedge clk) begin
+    if (flip_due) begin
+      automatic int position = 9 * (flip_word % 2) + flip_bit % 9;
+      case (flip_bit / 9)
+        0: tb_dbfn_router.dut.u_counters.g_square[0].u_ram.mem[flip_word / 2][position] ^= 1'b1;
+        1: tb_dbfn_router.dut.u_counters.g_square[1].u_ram.mem[flip_word / 2][position] ^= 1'b1;
+        default: tb_dbfn_router.dut.u_counters.g_square[2].u_ram.mem[flip_word / 2][position] ^= 1'b1;
+      endcase
+      flip_due = 0;
+    end
+  end
 
   task automatic add_packet(inout period_t period, input int e, input bit first, input bit data,
                             input longint sum, input int clip);
@@ -152,11 +196,17 @@ module counter_check #(
         automatic int link = smp_link;
         automatic int i = $signed(smp_data[11:0]);
         automatic int q = $signed(smp_data[23:12]);
+        if (packet_data[link] && flip_bit >= 0 && flip_word < 0) begin
+          flip_word = table_word(i);
+          flip_due  = 1;
+        end
+        if (packet_data[link] && table_word(i) == flip_word)
+          failure_due.push_back(packet_round[link] + 128 * packet_slot[link] + 2 * smp_index + link);
         if (smp_index == 0) begin
           packet_sum[link]  = 0;
           packet_clip[link] = 0;
         end
-        packet_sum[link]  += longint'(i * i + q * q);
+        packet_sum[link]  += square(i) + square(q);
         packet_clip[link] += int'(smp_sat);
         if (smp_index == 6'(SAMPLES - 1)) begin
           automatic int e = 128 * link + packet_slot[link];
@@ -182,6 +232,22 @@ module counter_check #(
           if (d != DESIGN_D) error($sformatf("entry %0d written %0d cycles after its last read", e, d));
         end
         expected_write[e] = -1;
+      end
+
+      // parity: P is the cycle of the failure less the read cycle of its sample
+      if (parity_failed) begin
+        failures++;
+        if (failure_due.size() == 0) error($sformatf("parity failure in cycle %0d without a flipped read", cycle));
+        else begin
+          automatic longint p = cycle - failure_due.pop_front();
+          if (p < p_min) p_min = int'(p);
+          if (p > p_max) p_max = int'(p);
+          if (p != DESIGN_P) error($sformatf("parity failure %0d cycles after its read", p));
+        end
+      end
+      if (failure_due.size() != 0 && cycle > failure_due[0] + DESIGN_P + 16) begin
+        error($sformatf("no parity failure for the read in cycle %0d", failure_due[0]));
+        void'(failure_due.pop_front());
       end
 
       // close: cycle, closed bank and record
@@ -235,6 +301,13 @@ module counter_check #(
   task automatic finish_check(input bit expect_closes);
     if (expect_closes && (writes == 0 || closes == 0)) error("no counter writes or closes");
     if (writes != 0) $display("counters: %0d writes, D %0d to %0d, %0d closes", writes, d_min, d_max, closes);
+    if (flip_bit >= 0 && failures == 0) error("no parity failure with a flipped square table bit");
+    foreach (failure_due[k])
+      if (failure_due[k] + DESIGN_P < cycle) error($sformatf("no parity failure for the read in cycle %0d", failure_due[k]));
+    if (flip_bit < 0) $display("parity: %0d failures, no flip planted", failures);
+    else if (failures == 0) $display("parity: 0 failures, bit %0d of word %0d flipped", flip_bit, flip_word);
+    else $display("parity: %0d failures, P %0d to %0d, bit %0d of word %0d flipped", failures, p_min, p_max,
+                  flip_bit, flip_word);
   endtask
 
 endmodule

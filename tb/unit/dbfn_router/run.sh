@@ -1,5 +1,5 @@
 #!/bin/sh
-# Router and framers against the model: SAMPLES=16 main case, SAMPLES=64 full schedule, overflow build, copy of a bad word into the shadow
+# Router and framers against the model: SAMPLES=16 main case, SAMPLES=64 full schedule, overflow build, copy of a bad word into the shadow, a flipped square table bit at both sizes
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -23,7 +23,17 @@ run_case() {
   grep -q '^PASS' "$build/$name.log"
 }
 
+# A flipped square table bit must give parity failures, each P cycles after its read.
+run_flip() {
+  name=$1 case=$2 obj=$3 bit=$4
+  "$build/$obj/Vtb_dbfn_router" +dir="$build/$case" +parity_flip="$bit" > "$build/$name.log" || true
+  grep -v '^-' "$build/$name.log"
+  grep -q '^PASS' "$build/$name.log"
+}
+
 run_case main16 main 16 64 "${BROKEN:+--broken}"
 run_case full64 full 64 64
 run_case overflow16 overflow 16 8  # OVERFLOW_SLOTS in gen_vectors.py
 run_case shadow16 shadow 16 64
+run_flip flip16 main16 obj_16_64 20
+run_flip flip64 full64 obj_64_64 5

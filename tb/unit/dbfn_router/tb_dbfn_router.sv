@@ -72,6 +72,7 @@ module tb_dbfn_router;
     .smp_data         (smp_data),
     .smp_sat          (smp_sat),
     .closed           (count_closed),
+    .parity_failed    (count_parity_failed),
     .errors           (counter_errors)
   );
 `endif
