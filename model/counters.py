@@ -26,7 +26,7 @@ PARITY_IRQ_BIT = 0x100
 PARITY_MARK = 1 << 18
 
 # Square table: 2,048 words, the square in bits 21 to 0 and odd parity over bits 22 to 0
-P = 10  # sample read to its check seen, in dp_clk cycles
+P = 9  # sample read to its check seen, in dp_clk cycles, as the router unit testbench measures it
 SQUARE_WORDS = 2048
 SQUARE_MASK = (1 << 22) - 1
 CHECKED_MASK = (1 << 23) - 1
