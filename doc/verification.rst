@@ -797,6 +797,28 @@ Config steps for the counters:
 * ``{"read": "IRQ_STATUS", "mask": 128}``, bit 7 alone, set from cycle
   ``C(b) + E`` rounded up to a ``ctl_clk`` edge and cleared by a write of 1
   to bit 7.
+* ``{"read": "IRQ_STATUS", "mask": 256}`` (or 384 with bit 7), bit 8, set
+  from ``t + E`` rounded up to a ``ctl_clk`` edge for a failing check seen in
+  cycle ``t``, and cleared by a write of 1 to bit 8. A failure in the
+  clearing write's own 40 ns margin is refused, and only a set or clear that
+  changes the bit must keep clear of a read, because failing checks come in
+  runs.
+* ``{"square_flip": {"word": w, "bits": [i, ...]}}`` flips bits 0 to 22 of
+  square table word ``w`` half a cycle before the edge of a grid cycle, 64
+  cycles before the first round that starts after the steps so far (or
+  before round ``"round": b``, or before grid cycle ``"cycle": c``). The
+  testbench flips the word in the three RAM models at that time (event code
+  18), and the model reads every later packet's squares from the flipped
+  table. A sample read in cycle ``x`` whose ``|I|`` addresses a word with an
+  even number of ones in bits 22 to 0 fails its check, seen in cycle
+  ``x + P``, unless the counters' copy of ``dp_rst`` is high then. The mark
+  goes into the first record closed at or after that cycle, or waits over a
+  datapath reset for the next. The model refuses a flip that lands inside
+  the reads of a data packet (from its first sample read to its update
+  write), one that no data packet reads through ``|I|`` with a failing
+  check, and, with ``"through": "q"``, one that a data packet reads through
+  ``|I|`` or that none reads through ``|Q|``. A record whose mark could come
+  from rounds past the end of the case is refused as well.
 * ``{"count_read": {}}``, one closed period read as the interface's read
   protocol gives it: the record burst, the entry bursts, ``COUNT_PERIOD``
   again and ``BRIDGE_STATUS``. When a word was refused, the reader clears
@@ -846,6 +868,14 @@ logs every edge of it with its grid cycle.
        in its read-schedule word (no counts from its lost packets, zero in the
        first round of a period), and an output-link reset whose muted packets
        are counted
+   * - ``counters_parity``
+     - a clean period, bit 20 of the word of 345 flipped where only ``|Q|``
+       reads it (the tone entry's power changes, no mark, bit 8 clear), then
+       bit 20 of the word of 832 flipped where ``|I|`` reads it: the period
+       before is clean, the first period that reads the word and the next
+       carry ``COUNT_DISCARD`` bit 18, ``IRQ_STATUS`` bit 8 is set, cleared by
+       a write of 1 and set again, and ``irq_n`` follows bit 8 with
+       ``IRQ_ENABLE`` 256
 
 The design constants were measured on the RTL. The router unit testbench's
 counter check finds ``D`` = 11 on every update write, and ``COUNT_PERIOD``
