@@ -910,3 +910,54 @@ receive link's out-of-context paths were read again after release 2.0.
      - ``runs/ooc_rx_link/trace_compare.sh`` (all 27 receive-link unit cases
        give identical register traces, old and new); ``make ooc``
      - 150.44 MHz on seed 1 at grade 7; seeds 2 to 4 in the README
+
+Square table parity
+-------------------
+
+The parity of the counters' square table was worked through at the pins once
+its RTL was built. Flips are planted in the RAM models between packets, and
+the model reads every later square from the same flipped table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-56
+     - A flip in the square table gives a wrong square for every sample of
+       one magnitude until the device is configured again, and nothing at
+       the pins showed it. With bit 20 of the word of 832 flipped, each
+       sample of a tone slice whose ``|I|`` is 832 counts ``2**20`` too
+       much in every period, and the record and the status read as before.
+     - medium
+     - Odd parity in bit 22 of each word, checked on the ``|I|`` port for
+       data-packet samples. A failure sets ``IRQ_STATUS`` bit 8 and marks
+       the first record closed at or after it with ``COUNT_DISCARD`` bit
+       18. The testbench flips a word in the RAM models at a given time
+       (event code 18), after checking it against its square and parity.
+     - case ``counters_parity`` (a clean period, a flip of the word of 345
+       that only ``|Q|`` reads, with the power changed and no mark, then
+       the word of 832 read by ``|I|``: the period before clean, the next
+       two marked, bit 8 set, cleared by a write of 1 and set again,
+       ``irq_n`` with ``IRQ_ENABLE`` 256); ``tests/model/test_parity.py``
+     - fails at ``SAMPLES`` 16 and 64 at commit 9f10229, because the checks
+       fail on ``|Q|`` reads (README known issue 18); every power entry
+       passes
+   * - DR-57
+     - A fault in the parity logic, such as a mark that stays in the read
+       path, passes every case without a flip, so continuous integration
+       would not see it.
+     - low
+     - A planted fault drawn by ``flow/mutation.py`` on the parity lines of
+       the router counters (``--match parity``), checked by the case
+       ``counters_parity`` at ``SAMPLES = 16``.
+     - ``flow/mutations.tsv`` row 5 (the clear of ``read_parity`` dropped),
+       ``python3 flow/mutation.py --check`` in ``make test``
+     - caught at commit 9f10229 with 1,742 failures against the 5 of the
+       unchanged RTL (bit 18 in every counter word read after a marked
+       record)

@@ -928,6 +928,17 @@ domain now sets the flag (design review row RC-15), and every case passes
      - 11,952 passed
      -
 
+The case ``counters_parity`` was first run on the counters of release 3.0,
+before their parity logic (commit 7c077b4, ``-k counters_parity`` at both
+sizes). It failed in 8 checks at each size: the word of 832 did not hold its
+parity bit before its flip, no record was marked and ``IRQ_STATUS`` bit 8
+never set. Every power entry matched, including those that read the flipped
+word of 345 through ``|Q|``. On the parity RTL (commit 9f10229) the other
+six counter cases pass at ``SAMPLES = 16`` as before (``-k counters``), and
+``counters_parity`` passes 3,898 checks and fails 5 at 16 and passes 15,162
+and fails 5 at 64, because the checks follow ``|Q|`` reads (README known
+issue 18). The other counter cases were not run at 64 on that RTL.
+
 Table maintenance
 -----------------
 

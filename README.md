@@ -35,7 +35,7 @@ The one test command is
 
 which `.ci/run` calls after installing whatever is missing. It lints the RTL
 with Verilator and Yosys (`read_slang`), runs the model and flow tests, the 20
-unit testbenches, the top-level testbench on all 44 cases at the short-frame
+unit testbenches, the top-level testbench on all 45 cases at the short-frame
 build (`SAMPLES = 16`) against the model (the four output-link reset cases at
 two transmit divider seeds), the short four-state run under Icarus 13,
 synthesizes the whole product (`SAMPLES = 64`) with `synth_ecp5`, checks the
@@ -303,3 +303,17 @@ Each item stays here until a run shows it fixed.
     at 16) and a register bridge answer held back exactly 15 and 17 cycles
     are not run. The reader's refusal value is checked at the pins only for
     reads made during a datapath reset (`counters_reset`).
+18. **The square table's parity check follows |Q| instead of |I|.** The
+    case `counters_parity` fails at both sizes against the parity RTL
+    (commit 9f10229, `python3 -m pytest -n 4 -k counters tests/test_top.py`
+    with `-m "not full"` and with `-m full`), with 5 failures beside 3,898
+    passed checks at `SAMPLES = 16` and 15,162 at 64. The specification
+    checks the port addressed by |I|. After bit 20 of the word of 345 is
+    flipped, which only |Q| reads, `irq_n` falls in grid cycle 62,324 at 16
+    (230,264 at 64). That is exactly the cycle that P = 9 and E = 8 give for
+    the read of sample 2 of the tone slice (sample 4 at 64), whose I is -830
+    (-836) and Q is -345. The two records after that flip then carry bit 18
+    where the model has none, and after the clearing write bit 8 sets again
+    at sample 15 of the next round, the first with |Q| = 345, rather than at
+    sample 2, whose |I| is 832. Every power entry matches the model that
+    reads both flipped squares, so the table itself is read as expected.
