@@ -130,15 +130,22 @@ Event codes:
      - ``irq_n`` check: asserted (driven low) for ``a`` = 1, released for
        ``a`` = 0, ``b`` ns after the edge
      - ``a``, ``b`` offset in ns (0 to 39)
+   * - 18
+     - bits ``b`` of word ``a`` of the counters' square table flipped ``c`` ns
+       after the edge, after the word is checked against its square and
+       parity
+     - ``a`` word (0 to 2047), ``b`` bits 22 to 0, ``c`` offset in ns (0 to
+       39)
 
 The testbench fails on any packet that differs from the model's, on a missing
 packet, on an alignment or CRC error, on a failed SPI read or ``irq_n`` check, when
 ``grid_origin`` differs from what it measures, when the grid origin after a
 code 16 is not as many edges after LOCK rises as the first origin was after
 ``reset_n`` rose, when the grid restarts on another edge than code 13 gives or
-without a code 13, and when a link clock pin stands still inside a code 13
-window. Code 16 reaches into the PLL model by name, so the netlist build
-refuses it. It passes when every expected
+without a code 13, when a link clock pin stands still inside a code 13
+window, and when a square table word does not hold its square and parity
+before a code 18 flips it. Codes 16 and 18 reach into the PLL and block RAM
+models by name, so the netlist build refuses them. It passes when every expected
 packet of both links has been received and matched.
 
 Events and injected errors
@@ -800,6 +807,28 @@ Config steps for the counters:
 * ``{"read": "IRQ_STATUS", "mask": 128}``, bit 7 alone, set from cycle
   ``C(b) + E`` rounded up to a ``ctl_clk`` edge and cleared by a write of 1
   to bit 7.
+* ``{"read": "IRQ_STATUS", "mask": 256}`` (or 384 with bit 7), bit 8, set
+  from ``t + E`` rounded up to a ``ctl_clk`` edge for a failing check seen in
+  cycle ``t``, and cleared by a write of 1 to bit 8. A failure in the
+  clearing write's own 40 ns margin is refused, and only a set or clear that
+  changes the bit must keep clear of a read, because failing checks come in
+  runs.
+* ``{"square_flip": {"word": w, "bits": [i, ...]}}`` flips bits 0 to 22 of
+  square table word ``w`` half a cycle before the edge of a grid cycle, 64
+  cycles before the first round that starts after the steps so far (or
+  before round ``"round": b``, or before grid cycle ``"cycle": c``). The
+  testbench flips the word in the three RAM models at that time (event code
+  18), and the model reads every later packet's squares from the flipped
+  table. A sample read in cycle ``x`` whose ``|I|`` addresses a word with an
+  even number of ones in bits 22 to 0 fails its check, seen in cycle
+  ``x + P``, unless the counters' copy of ``dp_rst`` is high then. The mark
+  goes into the first record closed at or after that cycle, or waits over a
+  datapath reset for the next. The model refuses a flip that lands inside
+  the reads of a data packet (from its first sample read to its update
+  write), one that no data packet reads through ``|I|`` with a failing
+  check, and, with ``"through": "q"``, one that a data packet reads through
+  ``|I|`` or that none reads through ``|Q|``. A record whose mark could come
+  from rounds past the end of the case is refused as well.
 * ``{"count_read": {}}``, one closed period read as the interface's read
   protocol gives it: the record burst, the entry bursts, ``COUNT_PERIOD``
   again and ``BRIDGE_STATUS``. When a word was refused, the reader clears
@@ -849,6 +878,14 @@ logs every edge of it with its grid cycle.
        in its read-schedule word (no counts from its lost packets, zero in the
        first round of a period), and an output-link reset whose muted packets
        are counted
+   * - ``counters_parity``
+     - a clean period, bit 20 of the word of 345 flipped where only ``|Q|``
+       reads it (the tone entry's power changes, no mark, bit 8 clear), then
+       bit 20 of the word of 832 flipped where ``|I|`` reads it: the period
+       before is clean, the first period that reads the word and the next
+       carry ``COUNT_DISCARD`` bit 18, ``IRQ_STATUS`` bit 8 is set, cleared by
+       a write of 1 and set again, and ``irq_n`` follows bit 8 with
+       ``IRQ_ENABLE`` 256
 
 The design constants were measured on the RTL. The router unit testbench's
 counter check finds ``D`` = 11 on every update write, and ``COUNT_PERIOD``
@@ -900,6 +937,17 @@ domain now sets the flag (design review row RC-15), and every case passes
      - 3,472 passed
      - 11,952 passed
      -
+
+The case ``counters_parity`` was first run on the counters of release 3.0,
+before their parity logic (commit 7c077b4, ``-k counters_parity`` at both
+sizes). It failed in 8 checks at each size: the word of 832 did not hold its
+parity bit before its flip, no record was marked and ``IRQ_STATUS`` bit 8
+never set. Every power entry matched, including those that read the flipped
+word of 345 through ``|Q|``. On the parity RTL (commit 9f10229) the other
+six counter cases pass at ``SAMPLES = 16`` as before (``-k counters``), and
+``counters_parity`` passes 3,898 checks and fails 5 at 16 and passes 15,162
+and fails 5 at 64, because the checks follow ``|Q|`` reads (README known
+issue 18). The other counter cases were not run at 64 on that RTL.
 
 Table maintenance
 -----------------

@@ -268,9 +268,9 @@ module dbfn_router_counters #(
   end
 
   // Magnitudes
-  // One chain of 26 bits: a carry of the sign into I, I, a carry of the sign
-  // into Q, Q. Bit 11 of each is set only by -2048, and its low bits then
-  // address the zero square.
+  // One chain of 26 bits, Q in the low half and I in the high half (the bus
+  // word is sat, I, Q), each with a carry of its sign below it. Bit 11 of each
+  // is set only by -2048, and its low bits then address the zero square.
   logic [25:0] magnitude_sum;
   logic [11:0] magnitude_i, magnitude_q;
 
@@ -283,8 +283,8 @@ module dbfn_router_counters #(
   );
 
   always_ff @(posedge clk) begin
-    magnitude_i <= magnitude_sum[12:1];
-    magnitude_q <= magnitude_sum[25:14];
+    magnitude_i <= magnitude_sum[25:14];
+    magnitude_q <= magnitude_sum[12:1];
   end
 
   // Square table

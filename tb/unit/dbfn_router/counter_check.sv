@@ -5,12 +5,12 @@
 // update written in R(b) + 128*j + 2*SAMPLES - 2 + l + D. It checks D on every
 // write of the bank RAMs, the close cycle C(b), the closed bank's entries and
 // the record at every close, and prints the D it measured. With +parity_flip=N
-// it flips bit N of one square table word and measures P, the cycles from the
+// it flips bit N of one square table word and measures K, the cycles from the
 // read of a data sample whose |I| addresses that word to its parity failure.
 module counter_check #(
   parameter int SAMPLES = 16,
   parameter int DESIGN_D = 11,
-  parameter int DESIGN_P = 9
+  parameter int DESIGN_K = 9
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -194,8 +194,8 @@ module counter_check #(
       end
       if (smp_valid) begin
         automatic int link = smp_link;
-        automatic int i = $signed(smp_data[11:0]);
-        automatic int q = $signed(smp_data[23:12]);
+        automatic int i = $signed(smp_data[23:12]);
+        automatic int q = $signed(smp_data[11:0]);
         if (packet_data[link] && flip_bit >= 0 && flip_word < 0) begin
           flip_word = table_word(i);
           flip_due  = 1;
@@ -234,7 +234,7 @@ module counter_check #(
         expected_write[e] = -1;
       end
 
-      // parity: P is the cycle of the failure less the read cycle of its sample
+      // parity: K is the cycle of the failure less the read cycle of its sample
       if (parity_failed) begin
         failures++;
         if (failure_due.size() == 0) error($sformatf("parity failure in cycle %0d without a flipped read", cycle));
@@ -242,10 +242,10 @@ module counter_check #(
           automatic longint p = cycle - failure_due.pop_front();
           if (p < p_min) p_min = int'(p);
           if (p > p_max) p_max = int'(p);
-          if (p != DESIGN_P) error($sformatf("parity failure %0d cycles after its read", p));
+          if (p != DESIGN_K) error($sformatf("parity failure %0d cycles after its read", p));
         end
       end
-      if (failure_due.size() != 0 && cycle > failure_due[0] + DESIGN_P + 16) begin
+      if (failure_due.size() != 0 && cycle > failure_due[0] + DESIGN_K + 16) begin
         error($sformatf("no parity failure for the read in cycle %0d", failure_due[0]));
         void'(failure_due.pop_front());
       end
@@ -303,10 +303,10 @@ module counter_check #(
     if (writes != 0) $display("counters: %0d writes, D %0d to %0d, %0d closes", writes, d_min, d_max, closes);
     if (flip_bit >= 0 && failures == 0) error("no parity failure with a flipped square table bit");
     foreach (failure_due[k])
-      if (failure_due[k] + DESIGN_P < cycle) error($sformatf("no parity failure for the read in cycle %0d", failure_due[k]));
+      if (failure_due[k] + DESIGN_K < cycle) error($sformatf("no parity failure for the read in cycle %0d", failure_due[k]));
     if (flip_bit < 0) $display("parity: %0d failures, no flip planted", failures);
     else if (failures == 0) $display("parity: 0 failures, bit %0d of word %0d flipped", flip_bit, flip_word);
-    else $display("parity: %0d failures, P %0d to %0d, bit %0d of word %0d flipped", failures, p_min, p_max,
+    else $display("parity: %0d failures, K %0d to %0d, bit %0d of word %0d flipped", failures, p_min, p_max,
                   flip_bit, flip_word);
   endtask
 

@@ -23,7 +23,7 @@ run_case() {
   grep -q '^PASS' "$build/$name.log"
 }
 
-# A flipped square table bit must give parity failures, each P cycles after its read.
+# A flipped square table bit must give parity failures, each K cycles after its read.
 run_flip() {
   name=$1 case=$2 obj=$3 bit=$4
   "$build/$obj/Vtb_dbfn_router" +dir="$build/$case" +parity_flip="$bit" > "$build/$name.log" || true
