@@ -151,7 +151,8 @@ module dbfn_router_writer #(
   // the read copy, but before the first block marker, whose reads are the
   // first ones used. So the collision check is waived.
   (* no_rw_check *) logic [63:0] map_mem [512];
-  logic [63:0] map_q;
+  logic [63:0] map_q, map_ram_q;
+  logic [8:0]  map_raddr;
   logic        wb_en;
   logic [8:0]  wb_addr;
   logic [63:0] wb_data;
@@ -173,7 +174,19 @@ module dbfn_router_writer #(
     if (port_we) map_mem[port_addr] <= port_data;
   end
 
-  always_ff @(posedge clk) map_q <= map_mem[{map_sel, s0_group}];
+  // The map is read a cycle ahead of s0, from the values that map_sel and
+  // s0_group take next, because its output goes through map_ram_q, a register
+  // that only passes the word on and can sit beside the block. While reset is
+  // asserted both hold zero.
+  always_comb begin
+    map_raddr = {map_sel ^ (in_block && in_switch && map_commit_valid), in_frame ? 8'd0 : s0_group + 8'd1};
+    if (rst) map_raddr = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    map_q     <= map_mem[map_raddr];
+    map_ram_q <= map_q;
+  end
 
   // s1, s2 wait for the map
   logic signed [11:0] s1_re [4], s1_im [4], s2_re [4], s2_im [4];
@@ -202,7 +215,7 @@ module dbfn_router_writer #(
     s1_addr <= {map_sel, s0_group};
     s2_switch <= s1_switch;  s2_half <= s1_half;  s2_sample <= s1_sample;
     s2_addr <= s1_addr;
-    s2_raw <= map_q;
+    s2_raw <= map_ram_q;
   end
 
   // s2 decode
@@ -457,8 +470,8 @@ module dbfn_router_writer #(
   // collision check of the write map, from the first block marker on
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-    end else if (scrub_run || s0_block) begin
-      if (port_we && port_addr == {map_sel, s0_group})
+    end else if (scrub_run || s0_block || in_block) begin
+      if (port_we && port_addr == map_raddr)
         $error("router: write-map write met the read of word %0d", port_addr);
     end
   end
