@@ -40,7 +40,11 @@ module dbfn_router_sched #(
   output logic        commit_ack,
   output logic [3:0]  commit_code,
 
-  // read-side lookups
+  // read-side lookups, and the same a cycle ahead
+  input  logic        lookup_ahead_req,
+  input  logic        lookup_ahead_link,
+  input  logic [6:0]  lookup_ahead_slot,
+  input  logic        lookup_ahead_switch,
   input  logic        lookup_req,
   input  logic        lookup_link,
   input  logic [6:0]  lookup_slot,
@@ -114,14 +118,15 @@ module dbfn_router_sched #(
   assign com_region = act_sel ? 2'd1 : 2'd2;
 
   // table memory
-  // A granted write reaches the block one cycle late, and a read in that cycle
-  // of the word being written takes the write data from a register beside the
-  // block. A read and a write that meet in the block are therefore never used,
-  // so the collision check is waived. The readers take the word as if the
-  // write had not been delayed.
+  // A granted write reaches the block one cycle late, and every read is made
+  // a cycle ahead of its grant, so the block holds neither of the two writes
+  // granted last before the grant of a read. A read of either word takes the
+  // newer write's data from registers beside the block instead, so a read and
+  // a write that meet in the block are never used and the collision check is
+  // waived. The readers take the word as if nothing had been delayed.
   (* no_rw_check *) logic [31:0] table_mem [1024];
-  logic [9:0]  rd_addr;
-  logic [31:0] tbl_q;
+  logic [9:0]  rd_addr_ahead, rd_addr;
+  logic [31:0] tbl_q, tbl_ram_q;
   logic        wr_en;
   logic [9:0]  wr_addr;
   logic [31:0] wr_data;
@@ -139,29 +144,34 @@ module dbfn_router_sched #(
     if (mem_we) table_mem[mem_waddr] <= mem_wdata;
   end
 
-  always_ff @(posedge clk) tbl_q <= table_mem[rd_addr];
+  // The block output goes through tbl_ram_q, which has no other load, so that
+  // it can sit beside the block.
+  always_ff @(posedge clk) begin
+    tbl_q     <= table_mem[rd_addr_ahead];
+    tbl_ram_q <= tbl_q;
+  end
 
-  // output register and bypass of the delayed write
-  logic [9:0]  rd_addr_q;
+  // bypass of the two writes the block missed
   logic        mem_we_q;
   logic [9:0]  mem_waddr_q;
   logic [31:0] mem_wdata_q;
+  logic        write_new, write_old;
   logic        bypass;
   logic [31:0] bypass_data;
   logic [31:0] tbl_word;
-  logic [31:0] tbl_data;
+
+  assign write_new = mem_we && mem_waddr == rd_addr;
+  assign write_old = mem_we_q && mem_waddr_q == rd_addr;
 
   always_ff @(posedge clk) begin
-    rd_addr_q   <= rd_addr;
-    mem_we_q    <= mem_we;
-    mem_waddr_q <= mem_waddr;
-    mem_wdata_q <= mem_wdata;
-    bypass      <= mem_we_q && mem_waddr_q == rd_addr_q;
-    bypass_data <= mem_wdata_q;
-    tbl_word    <= tbl_q;
+    rd_addr           <= rd_addr_ahead;
+    mem_we_q          <= mem_we;
+    mem_waddr_q       <= mem_waddr;
+    mem_wdata_q       <= mem_wdata;
+    bypass            <= write_new || write_old;
+    bypass_data       <= write_new ? mem_wdata : mem_wdata_q;
+    tbl_word          <= bypass ? bypass_data : tbl_ram_q;
   end
-
-  assign tbl_data = bypass ? bypass_data : tbl_word;
 
   // register bus, registered at the entry
   logic        bus_read, bus_write;
@@ -198,6 +208,10 @@ module dbfn_router_sched #(
   logic             scrub_bad, scrub_single, scrub_counted;
 
   // read port: lookups first, then the register bus, the scrubber and the engine
+  // The port is decided a cycle ahead of the grant, from the values that the
+  // requests take next, and the grants are registered. A lookup never
+  // follows another within three cycles, so the lookup ahead sees the region
+  // registers as they will stand.
   logic       spi_pending;
   logic [7:0] spi_entry;
   logic       spi_go;
@@ -212,24 +226,59 @@ module dbfn_router_sched #(
   assign lookup_flip   = lookup_req && lookup_switch && switch_pending;
   assign lookup_region = lookup_flip ? com_region : act_region;
 
+  // requests as they will stand in the next cycle
+  logic       lookup_ahead_flip;
+  logic [1:0] lookup_ahead_region;
+  logic       bus_read_ahead, spi_pending_ahead;
+  logic [7:0] spi_entry_ahead;
+  logic       scrub_rd_ahead;
+  logic [9:0] scrub_target_ahead;
+  logic       eng_rd_ahead;
+  logic [9:0] eng_addr_ahead;
+  logic [7:0] eng_addr_step;
+  logic       spi_go_ahead, scrub_grant_ahead, eng_grant_ahead;
+
+  assign lookup_ahead_flip   = lookup_ahead_req && lookup_ahead_switch && (switch_pending || map_switched);
+  assign lookup_ahead_region = lookup_ahead_flip ? com_region : act_region;
+
+  assign bus_read_ahead    = tbl_re && tbl_addr[15:8] == 8'h20;
+  assign spi_pending_ahead = !spi_go && (bus_read || spi_pending);
+  assign spi_entry_ahead   = !spi_go && bus_read ? bus_entry : spi_entry;
+
+  assign scrub_rd_ahead     = (scrub_waiting && scrub_due && engine != ENG_INJECT && engine != ENG_CLEAR)
+                              || (scrub_rd_req && !scrub_rd_grant);
+  assign scrub_target_ahead = scrub_rd_req ? scrub_target : {act_region, scrub_entry};
+
   always_comb begin
-    spi_go         = 1'b0;
-    scrub_rd_grant = 1'b0;
-    eng_rd_grant   = 1'b0;
-    if (lookup_req) begin
-      rd_addr = {lookup_region, lookup_link, lookup_slot};
-    end else if (spi_pending) begin
-      spi_go  = 1'b1;
-      rd_addr = {2'd0, spi_entry};
-    end else if (bus_read) begin
-      spi_go  = 1'b1;
-      rd_addr = {2'd0, bus_entry};
-    end else if (scrub_rd_req) begin
-      scrub_rd_grant = 1'b1;
-      rd_addr        = scrub_target;
+    spi_go_ahead      = 1'b0;
+    scrub_grant_ahead = 1'b0;
+    eng_grant_ahead   = 1'b0;
+    if (lookup_ahead_req) begin
+      rd_addr_ahead = {lookup_ahead_region, lookup_ahead_link, lookup_ahead_slot};
+    end else if (spi_pending_ahead) begin
+      spi_go_ahead  = 1'b1;
+      rd_addr_ahead = {2'd0, spi_entry_ahead};
+    end else if (bus_read_ahead) begin
+      spi_go_ahead  = 1'b1;
+      rd_addr_ahead = {2'd0, tbl_addr[7:0]};
+    end else if (scrub_rd_ahead) begin
+      scrub_grant_ahead = 1'b1;
+      rd_addr_ahead     = scrub_target_ahead;
     end else begin
-      eng_rd_grant = eng_rd_req;
-      rd_addr      = eng_rd_addr;
+      eng_grant_ahead = eng_rd_ahead;
+      rd_addr_ahead   = eng_addr_ahead;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      spi_go         <= 1'b0;
+      scrub_rd_grant <= 1'b0;
+      eng_rd_grant   <= 1'b0;
+    end else begin
+      spi_go         <= spi_go_ahead;
+      scrub_rd_grant <= scrub_grant_ahead;
+      eng_rd_grant   <= eng_grant_ahead;
     end
   end
 
@@ -288,7 +337,7 @@ module dbfn_router_sched #(
   always_ff @(posedge clk) begin
     lookup_data_link <= lookup_link_d;
     lookup_data_id   <= lookup_id_d;
-    lookup_raw       <= tbl_data;
+    lookup_raw       <= tbl_word;
     lookup_raw_link  <= lookup_data_link;
     lookup_raw_id    <= lookup_data_id;
     lookup_link_q    <= lookup_raw_link;
@@ -321,7 +370,7 @@ module dbfn_router_sched #(
     end
   end
 
-  assign spi_raw = tbl_data;
+  assign spi_raw = tbl_word;
 
   // engine read data, held until the next engine read
   logic [31:0] eng_raw, eng_hold;
@@ -333,10 +382,10 @@ module dbfn_router_sched #(
   end
 
   always_ff @(posedge clk) begin
-    if (eng_raw_valid) eng_hold <= tbl_data;
+    if (eng_raw_valid) eng_hold <= tbl_word;
   end
 
-  assign eng_raw = eng_raw_valid ? tbl_data : eng_hold;
+  assign eng_raw = eng_raw_valid ? tbl_word : eng_hold;
 
   // write port: register bus first
   logic        bus_wr;
@@ -432,9 +481,9 @@ module dbfn_router_sched #(
   secded11_result_t eng_entry, eng_loc;
 
   // The pipelines below take the decode only in the cycle of eng_raw_valid,
-  // so it is made from tbl_data directly.
-  assign eng_entry = secded_decode11(tbl_data[15:0]);
-  assign eng_loc   = secded_decode11(tbl_data[31:16]);
+  // so it is made from tbl_word directly.
+  assign eng_entry = secded_decode11(tbl_word[15:0]);
+  assign eng_loc   = secded_decode11(tbl_word[31:16]);
 
   // check and place pipelines (c2 entry, c3 scratch read, c4 merge and write, c5 check)
   logic       c2_valid, c3_valid, c4_valid;
@@ -492,6 +541,30 @@ module dbfn_router_sched #(
       ENG_PLACE:  eng_rd_req = count < 10'd256;
       ENG_COPY:   eng_rd_req = count < 10'd256;
       default: ;
+    endcase
+  end
+
+  // engine read request and address of the next cycle
+  assign eng_addr_step = eng_rd_addr[7:0] + 8'd1;
+
+  always_comb begin
+    case (engine)
+      ENG_IDLE:            eng_rd_ahead = copy_pending || (commit_pending ? !switch_pending
+                                                                          : inj_pending && scrub_idle);
+      ENG_CHECK:           eng_rd_ahead = !check_done && !eng_rd_grant && count < 10'd256;
+      ENG_ALLOC:           eng_rd_ahead = alloc_phase != 3'd0 && alloc_phase != 3'd1 && alloc_phase != 3'd3
+                                          && alloc_cycle == 2'd3 && alloc_subband == 6'd63;
+      ENG_PLACE, ENG_COPY: eng_rd_ahead = done_count != 9'd256
+                                          && (count < 10'd255 || (count == 10'd255 && !eng_rd_grant));
+      ENG_INJECT:          eng_rd_ahead = step == 2'd0 && !eng_rd_grant;
+      default:             eng_rd_ahead = 1'b0;
+    endcase
+
+    case (engine)
+      ENG_IDLE:  eng_addr_ahead = {copy_pending || !commit_pending ? act_region : 2'd0,
+                                  copy_pending || commit_pending ? 8'd0 : inj_target};
+      ENG_ALLOC: eng_addr_ahead = '0;
+      default:   eng_addr_ahead = eng_rd_grant ? {eng_rd_addr[9:8], eng_addr_step} : eng_rd_addr;
     endcase
   end
 
@@ -659,7 +732,7 @@ module dbfn_router_sched #(
     c4_bit     <= 32'(1) << {c3_link, c3_data[9:6]};
     copy_decoded_entry <= eng_raw_entry;
     // An uncorrectable half has even parity, so it is copied as it is.
-    copy_raw      <= tbl_data;
+    copy_raw      <= tbl_word;
     copy_data     <= eng_entry.data;
     copy_loc      <= eng_loc.data;
     copy_data_bad <= eng_entry.double_error;
@@ -1033,9 +1106,9 @@ module dbfn_router_sched #(
     end
   end
 
-  // The scrubber decodes in the second cycle after its read, when its word is
-  // at the output register. It reads only the active region, which no write
-  // in flight can hit (checked below), so it skips the bypass.
+  // The scrubber decodes in the second cycle after its read. An injection
+  // write can reach the block in the cycle of that read, so the scrubber takes
+  // the bypassed word like the other readers.
   assign scrub_raw = tbl_word;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -1092,10 +1165,35 @@ module dbfn_router_sched #(
 `ifndef SYNTHESIS
   // collision checks of the waived memories
   logic       table_meet, table_meet_q, table_meet_qq;
+  logic [9:0] table_meet_addr, table_meet_addr_q;
+  logic       expect_spi, expect_scrub, expect_eng;
+  logic [9:0] expect_addr;
   logic       scr_meet, scr_meet_q, scr_meet_qq;
   logic [9:0] eng_rd_expect;
 
-  assign table_meet = mem_we && mem_waddr == rd_addr;
+  assign table_meet = mem_we && mem_waddr == rd_addr_ahead;
+
+  // the read port as it was decided in the cycle of the grant
+  always_comb begin
+    expect_spi   = 1'b0;
+    expect_scrub = 1'b0;
+    expect_eng   = 1'b0;
+    if (lookup_req) begin
+      expect_addr = {lookup_region, lookup_link, lookup_slot};
+    end else if (spi_pending) begin
+      expect_spi  = 1'b1;
+      expect_addr = {2'd0, spi_entry};
+    end else if (bus_read) begin
+      expect_spi  = 1'b1;
+      expect_addr = {2'd0, bus_entry};
+    end else if (scrub_rd_req) begin
+      expect_scrub = 1'b1;
+      expect_addr  = scrub_target;
+    end else begin
+      expect_eng  = eng_rd_req;
+      expect_addr = eng_rd_addr;
+    end
+  end
   assign scr_meet   = scr_we_q && scr_waddr_q == scr_raddr;
 
   // engine read address as the engine state gives it
@@ -1109,8 +1207,10 @@ module dbfn_router_sched #(
   end
 
   always_ff @(posedge clk) begin
-    table_meet_q  <= table_meet;
-    table_meet_qq <= table_meet_q;
+    table_meet_q       <= table_meet;
+    table_meet_qq      <= table_meet_q;
+    table_meet_addr    <= rd_addr_ahead;
+    table_meet_addr_q  <= table_meet_addr;
     scr_meet_q    <= scr_meet;
     scr_meet_qq   <= scr_meet_q;
   end
@@ -1120,10 +1220,13 @@ module dbfn_router_sched #(
     end else begin
       if (eng_rd_grant && eng_rd_addr != eng_rd_expect)
         $error("router: engine read of word %0d, expected %0d", eng_rd_addr, eng_rd_expect);
-      if (scrub_state == S_DECODE && bypass)
-        $error("router: scrub read of word %0d met a write in flight", scrub_target);
       if (table_meet_qq && !bypass)
-        $error("router: table_mem read of word %0d met its write and was used", rd_addr_q);
+        $error("router: table_mem read of word %0d met its write and was used", table_meet_addr_q);
+      if ({spi_go, scrub_rd_grant, eng_rd_grant} != {expect_spi, expect_scrub, expect_eng})
+        $error("router: table read grants %b, expected %b", {spi_go, scrub_rd_grant, eng_rd_grant},
+               {expect_spi, expect_scrub, expect_eng});
+      if ((lookup_req || expect_spi || expect_scrub || expect_eng) && rd_addr != expect_addr)
+        $error("router: table read of word %0d, expected %0d", rd_addr, expect_addr);
       if (engine == ENG_CHECK && check_done != (done_count == 9'd256))
         $error("router: check pass end flag %0d at entry count %0d", check_done, done_count);
       if (engine == ENG_CHECK && check_error != (range_error || twice_error || kept_count > KEPT_LIMIT))

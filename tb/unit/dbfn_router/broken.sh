@@ -41,7 +41,7 @@ plant() {
 
 status=0
 plant no_bypass dbfn_router_sched.sv \
-  's/bypass      <= mem_we_q && mem_waddr_q == rd_addr_q;/bypass      <= 1'"'"'b0;/' \
+  's/bypass            <= write_new || write_old;/bypass            <= 1'"'"'b0;/' \
   "table_mem read" || status=1
 plant alloc_reads_placements dbfn_router_sched.sv \
   's/ENG_ALLOC: scr_raddr = {3'"'"'d0, alloc_ahead};/ENG_ALLOC: scr_raddr = {1'"'"'b1, place_group};/' \
@@ -55,4 +55,10 @@ plant map_same_copy dbfn_router_sched.sv \
 plant bank_same_half dbfn_router_fetch.sv \
   's/read_addr <= {cur_half, cur_entry\[next_link\].place, next_index};/read_addr <= {~cur_half, cur_entry[next_link].place, next_index};/' \
   "bank" || status=1
+plant engine_read_early dbfn_router_sched.sv \
+  's/eng_rd_ahead = !check_done \&\& !eng_rd_grant \&\& /eng_rd_ahead = !check_done \&\& /' \
+  "table read grants" || status=1
+plant lookup_early dbfn_router_fetch.sv \
+  's/slot_cycle == 7'"'"'d94 || slot_cycle == 7'"'"'d98/slot_cycle == 7'"'"'d93 || slot_cycle == 7'"'"'d98/' \
+  "lookup request" || status=1
 exit $status
