@@ -514,3 +514,128 @@ was the commit engine's own depth (six LUTs, 5.99 ns of routing). The
 router's out-of-context miss at grade 7 stays in the known issues. In the
 whole device the router's logic now has a region (``runs/floorplan``), and
 its RAMs are placed freely.
+
+Fourth pass: block RAM outputs beside their RAMs
+================================================
+
+At commit ee9c634 the router alone made 121.02 MHz at grade 7 on seed 1 and
+125.19 MHz on seed 2. ``flow/endpoints.py`` on the routed SDF of seed 1 found
+37 failing endpoints in three groups. Nineteen were the schedule table's block
+output into ``tbl_word`` (about 51 tiles of routing), nine were the table's
+read address, four LUT levels of the port choice and then 73 tiles to the
+block in row 70, and eight were a counter bank RAM output into the power
+counters. The one failing endpoint of seed 2 was also a counter bank RAM
+output. The table's block was placed far from both its address logic and its
+readers, and every such path crossed the die in front of a register with
+many loads.
+
+Each block output that the router's logic takes now goes through a register
+named ``..._ram_q`` whose only load is the next register, so that placement can
+put it beside the block. To keep every reader's cycle, the read is made a
+cycle earlier:
+
+Write map
+   The map is read in the cycle of the writer's input, from the values that
+   ``map_sel`` and ``s0_group`` take next, and ``map_ram_q`` feeds ``s2_raw``.
+   While reset is asserted the read address is zero, as the counters are.
+
+Schedule table
+   The read port is decided a cycle ahead of each grant, from the values that
+   the requests take next, and the grants are registered. The fetch registers
+   its lookups twice, first from slot cycles 94 and 98, and the writer gives
+   the block marker a cycle ahead (``mark_ahead``), so a lookup is cancelled
+   exactly as before. The register bus read comes straight from ``tbl_re``,
+   the scrubber's request from its state and the engine's from the state it
+   enters. ``tbl_ram_q`` feeds ``tbl_word``.
+
+Reading a cycle earlier means the table block can miss the two writes granted
+last before a read's grant, not one. The bypass now compares both and is
+applied in front of ``tbl_word``, so every reader takes one register and the
+mux after it is gone. An injection write can now reach the block in the cycle
+of a scrub read of the same entry, so the scrubber takes the bypassed word
+too, and the check that it never met a write in flight is dropped.
+
+Simulation checks beside the port compare the registered grants and address
+with the port decided the old way in the cycle of the grant, the fetch checks
+its lookups against the ones registered from slot cycles 95 and 99, and the
+table and map collision checks use the new read addresses. ``broken.sh``
+plants a fault in the engine's request ahead and in the lookup slot cycle,
+and both are caught.
+
+Results
+-------
+
+The figures come from ``python3 flow/ooc.py --build build/ooc --units router``
+(seed 1, both grades) and from nextpnr-ecp5 on the same netlist and command
+line, with ``--sdf`` and ``--write`` added for ``flow/endpoints.py``, at the
+other seeds. LUT4 counts each CCU2C as two, and all three counts include the
+counters.
+
+=========================================  =====================================  =========  =====  =====  ===
+Run                                        Grade 7, MHz (seeds 1, 2, 3, 4)        Grade 8,   LUT4   FF     EBR
+                                                                                  seed 1
+=========================================  =====================================  =========  =====  =====  ===
+before (ee9c634)                           121.02, 125.19, 134.86, 140.63         153.92     3,312  3,909  62
+map behind ``map_ram_q`` (046b20a)         143.33, 134.30, 135.04, 132.00         158.91     3,332  3,973  62
+table behind ``tbl_ram_q`` (daf5387)       135.72, 142.45, 142.17, 139.41         152.07     3,381  4,017  62
+=========================================  =====================================  =========  =====  =====  ===
+
+Grade 7 meets 133 MHz on all four seeds, and no endpoint fails on any of
+them. The router grows by 69 LUT4 (2.3 % of the 3,021 LUT4 of the router
+without its counters at release 3.0) and 108 flip-flops, of which 96 are the
+two ``ram_q`` registers. The worst path of seeds 1 to 3 and of grade 8 is now
+the table's read address, from ``eng_rd_addr`` through the engine's address
+ahead and the port choice into the block, and on seed 4 it ends at the same
+pins from the check pass. These paths have 0.15 to 0.50 ns in hand at grade
+7::
+
+   seed 1, grade 7
+   clk-to-q  0.46  0.46 Source u_sched.eng_rd_addr_TRELLIS_FF_Q_1.Q
+   (the + 1 of eng_addr_step and 3 LUTs, 2.39 ns of logic and 4.97 ns of routing)
+      setup  0.19  7.37 Source u_sched.table_mem.0.0.ADB10
+
+The ``map_ram_q`` registers are not always next to the block. At 046b20a
+seed 1 failed nowhere but its worst path was a map output into ``map_ram_q``
+with 1.93 ns of routing. Seed 4 of that commit missed on the allocator's
+``group_bank`` (5.87 ns of routing), and seeds 2 and 3 ended on counter RAM
+outputs. Keeping ``eng_addr_step`` in a register, which takes the adder off
+the address, gained seed 1 (145.22 MHz) but lost seed 4 to a counter RAM
+output (128.55 MHz) and cost 92 LUT4, so it was not kept. ``router.txt`` has the worst path of every seed
+before and after.
+
+What stays
+----------
+
+* The scratch output still goes into ``c4_word`` and the check pass logic.
+  Its address is the subband of the entry decoded in the stage before, so an
+  earlier read would put the SECDED correction in front of the block's
+  address and need a second forwarding register. No scratch path came within
+  0.78 ns of failing on the four seeds.
+* The bank slices use the block's own output register, as before.
+* The counter RAM outputs go straight into registers with many loads in
+  ``dbfn_router_counters``, which was not changed here. They failed before
+  on seeds 1 and 2 and are the worst path of two seeds at 046b20a, so they
+  are the next thing that placement can break.
+
+Checks that were run
+--------------------
+
+* ``tb/unit/dbfn_router/compare.sh 6050f7e`` at both commits: 61,997, 37,613
+  and 6,677 cycles, every output equal, so no packet, commit answer, register
+  read answer or error event moved.
+* ``tb/unit/dbfn_router/run.sh``: all four cases pass.
+* ``tb/unit/dbfn_router/broken.sh``: all seven planted faults caught.
+* ``make lint`` passes.
+* ``python3 -m pytest -q -n 3 tests/test_top.py -m "not full" -k "schedule or
+  change or ecc or commit or full_schedule or counters"``: 13 passed at
+  ``SAMPLES = 16``. A first attempt lost three cases to two workers building
+  the testbench at once, and the whole selection passed once it was built.
+
+Not checked
+-----------
+
+* The full device was not placed, so the register bus read path from
+  ``tbl_re`` into the table's address, which is not timed out of context, is
+  unmeasured.
+* Grade 8 was run on seed 1 only. ``make fourstate``, the netlist smoke test
+  and ``SAMPLES = 64`` at the top level were not run.
