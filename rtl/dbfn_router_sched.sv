@@ -84,11 +84,10 @@ module dbfn_router_sched #(
   // A single error is put right by flipping the bit at the syndrome's
   // position (0 is the overall parity), which equals re-encoding the
   // corrected data and is two levels shallower.
-  function automatic logic [15:0] secded_fix11(input logic [15:0] word);
-    logic [3:0]  syndrome;
+  function automatic logic [15:0] secded_fix11(input logic [15:0] word, input logic [3:0] syndrome,
+                                               input logic parity_error);
     logic [15:0] flip;
     int d;
-    syndrome = word[14:11] ^ secded_check11(word[10:0]);
     flip[15] = syndrome == 4'd0;
     for (int i = 0; i < 4; i++) flip[11+i] = syndrome == 4'(1 << i);
     d = 0;
@@ -98,7 +97,26 @@ module dbfn_router_sched #(
         d++;
       end
     end
-    return ^word ? word ^ flip : word;
+    return parity_error ? word ^ flip : word;
+  endfunction
+
+  // secded_decode11 from a syndrome and parity registered with the word
+  function automatic secded11_result_t secded_correct11(input logic [10:0] data, input logic [3:0] syndrome,
+                                                        input logic parity_error);
+    secded11_result_t result;
+    logic [10:0] flip;
+    int d;
+    result.single_error = parity_error;
+    result.double_error = !parity_error && syndrome != '0;
+    d = 0;
+    for (int pos = 1; pos <= 15; pos++) begin
+      if ((pos & (pos - 1)) != 0) begin
+        flip[d] = parity_error && syndrome == 4'(pos);
+        d++;
+      end
+    end
+    result.data = data ^ flip;
+    return result;
   endfunction
 
   typedef enum logic [3:0] {
@@ -158,7 +176,9 @@ module dbfn_router_sched #(
   logic        write_new, write_old;
   logic        bypass;
   logic [31:0] bypass_data;
-  logic [31:0] tbl_word;
+  logic [31:0] tbl_next, tbl_word;
+  logic [3:0]  tbl_syndrome [2];
+  logic [1:0]  tbl_parity;
 
   assign write_new = mem_we && mem_waddr == rd_addr;
   assign write_old = mem_we_q && mem_waddr_q == rd_addr;
@@ -170,7 +190,18 @@ module dbfn_router_sched #(
     mem_wdata_q       <= mem_wdata;
     bypass            <= write_new || write_old;
     bypass_data       <= write_new ? mem_wdata : mem_wdata_q;
-    tbl_word          <= bypass ? bypass_data : tbl_ram_q;
+  end
+
+  // The word is registered with the syndrome and parity of each half, so
+  // that the readers start their decode from flops.
+  assign tbl_next = bypass ? bypass_data : tbl_ram_q;
+
+  always_ff @(posedge clk) begin
+    tbl_word <= tbl_next;
+    for (int half = 0; half < 2; half++) begin
+      tbl_syndrome[half] <= tbl_next[16*half+11 +: 4] ^ secded_check11(tbl_next[16*half +: 11]);
+      tbl_parity[half]   <= ^tbl_next[16*half +: 16];
+    end
   end
 
   // register bus, registered at the entry
@@ -356,7 +387,7 @@ module dbfn_router_sched #(
   logic             spi_raw_valid;
   secded11_result_t spi_entry_q;
 
-  assign spi_entry_q = secded_decode11(spi_raw[15:0]);
+  assign spi_entry_q = secded_correct11(spi_raw[10:0], tbl_syndrome[0], tbl_parity[0]);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -482,8 +513,8 @@ module dbfn_router_sched #(
 
   // The pipelines below take the decode only in the cycle of eng_raw_valid,
   // so it is made from tbl_word directly.
-  assign eng_entry = secded_decode11(tbl_word[15:0]);
-  assign eng_loc   = secded_decode11(tbl_word[31:16]);
+  assign eng_entry = secded_correct11(tbl_word[10:0], tbl_syndrome[0], tbl_parity[0]);
+  assign eng_loc   = secded_correct11(tbl_word[26:16], tbl_syndrome[1], tbl_parity[1]);
 
   // check and place pipelines (c2 entry, c3 scratch read, c4 merge and write, c5 check)
   logic       c2_valid, c3_valid, c4_valid;
@@ -1088,8 +1119,8 @@ module dbfn_router_sched #(
   // decode, syndrome and parity only
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      scrub_syndrome[half] = scrub_raw[16*half+11 +: 4] ^ secded_check11(scrub_raw[16*half +: 11]);
-      scrub_parity[half]   = ^scrub_raw[16*half +: 16];
+      scrub_syndrome[half] = tbl_syndrome[half];
+      scrub_parity[half]   = tbl_parity[half];
     end
     found_single = scrub_parity != '0;
     found_bad    = (!scrub_parity[0] && scrub_syndrome[0] != '0) || (!scrub_parity[1] && scrub_syndrome[1] != '0);
@@ -1146,7 +1177,8 @@ module dbfn_router_sched #(
         S_DECODE: begin
           scrub_single  <= found_single;
           scrub_bad     <= found_bad;
-          scrub_wr_data <= {secded_fix11(scrub_raw[31:16]), secded_fix11(scrub_raw[15:0])};
+          scrub_wr_data <= {secded_fix11(scrub_raw[31:16], scrub_syndrome[1], scrub_parity[1]),
+                            secded_fix11(scrub_raw[15:0], scrub_syndrome[0], scrub_parity[0])};
           // The next entry is only taken in S_WAIT, so it is counted here to
           // keep the decode off its enable.
           scrub_entry   <= scrub_entry + 8'd1;
@@ -1249,7 +1281,7 @@ module dbfn_router_sched #(
   logic unused;
   assign unused = ^{tbl_wdata[31:11], lookup_entry.single_error, lookup_loc.single_error,
                     eng_entry.single_error, eng_loc.single_error,
-                    spi_raw[31:16], spi_entry_q.single_error, spi_entry_q.double_error};
+                    spi_raw[31:11], spi_entry_q.single_error, spi_entry_q.double_error};
   // verilator lint_on UNUSEDSIGNAL
 
 endmodule
