@@ -125,6 +125,7 @@ module dbfn_router_sched #(
   } engine_t;
 
   engine_t engine;
+  logic    engine_holds_scrub;   // engine in ENG_CLEAR or ENG_INJECT
 
   // region bookkeeping
   logic       act_sel;
@@ -276,7 +277,7 @@ module dbfn_router_sched #(
   assign spi_pending_ahead = !spi_go && (bus_read || spi_pending);
   assign spi_entry_ahead   = !spi_go && bus_read ? bus_entry : spi_entry;
 
-  assign scrub_rd_ahead     = (scrub_waiting && scrub_due && engine != ENG_INJECT && engine != ENG_CLEAR)
+  assign scrub_rd_ahead     = (scrub_waiting && scrub_due && !engine_holds_scrub)
                               || (scrub_rd_req && !scrub_rd_grant);
   assign scrub_target_ahead = scrub_rd_req ? scrub_target : {act_region, scrub_entry};
 
@@ -469,13 +470,15 @@ module dbfn_router_sched #(
   end
 
   // scratch: words 0 to 63 hold the slices seen per link, words 256 to 511 the placements
-  // The check pass can read a seen word in the two cycles around its write by
-  // an earlier entry, and then takes the forwarded word instead. The allocator reads the
-  // seen words while it writes placements. No other read meets a write, so
-  // the collision check is waived.
+  // Every read is made a cycle ahead, from the stage before, and a write that
+  // lands in that cycle reaches the reader through a register beside the
+  // block. The check pass can also read a seen word in the two cycles around
+  // its write by an earlier entry, and then takes the forwarded word instead.
+  // The allocator reads the seen words while it writes placements. No other
+  // read meets a write, so the collision check is waived.
   (* no_rw_check *) logic [31:0] scratch [512];
-  logic [8:0]  scr_raddr;
-  logic [31:0] scr_q;
+  logic [8:0]  scr_raddr_ahead, scr_raddr;
+  logic [31:0] scr_q, scr_ram_q;
   logic        scr_we, scr_we_q;
   logic [8:0]  scr_waddr, scr_waddr_q;
   logic [31:0] scr_wdata, scr_wdata_q;
@@ -489,7 +492,25 @@ module dbfn_router_sched #(
     if (scr_we_q) scratch[scr_waddr_q] <= scr_wdata_q;
   end
 
-  always_ff @(posedge clk) scr_q <= scratch[scr_raddr];
+  // scr_ram_q has no other load, so that it can sit beside the block.
+  always_ff @(posedge clk) begin
+    scr_q     <= scratch[scr_raddr_ahead];
+    scr_ram_q <= scr_q;
+  end
+
+  // bypass of the write that lands in the cycle of the read
+  logic        scr_landed, scr_hit;
+  logic [8:0]  scr_landed_addr;
+  logic [31:0] scr_landed_data, scr_hit_data;
+
+  always_ff @(posedge clk) begin
+    scr_raddr       <= scr_raddr_ahead;
+    scr_landed      <= scr_we_q;
+    scr_landed_addr <= scr_waddr_q;
+    scr_landed_data <= scr_wdata_q;
+    scr_hit         <= scr_landed && scr_landed_addr == scr_raddr;
+    scr_hit_data    <= scr_landed_data;
+  end
 
   // engine state
   logic [9:0]  count;          // issue counter
@@ -576,7 +597,9 @@ module dbfn_router_sched #(
   end
 
   // engine read request and address of the next cycle
-  assign eng_addr_step = eng_rd_addr[7:0] + 8'd1;
+  // eng_addr_step holds eng_rd_addr[7:0] + 1 in every state that reads, which
+  // keeps the adder off the block's address.
+  always_ff @(posedge clk) eng_addr_step <= eng_addr_ahead[7:0] + 8'd1;
 
   always_comb begin
     case (engine)
@@ -677,20 +700,16 @@ module dbfn_router_sched #(
     scr_we     = 1'b0;
     scr_waddr  = '0;
     scr_wdata  = '0;
-    scr_raddr  = '0;
     case (engine)
       ENG_CLEAR, ENG_WIPE: begin
         scr_we    = count < 10'd64;
         scr_waddr = {3'd0, count[5:0]};
       end
       ENG_CHECK: begin
-        scr_raddr = {3'd0, c2_valid ? c2_data[5:0] : 6'd0};
         scr_we    = c4_valid && c4_used && !c4_bad;
         scr_waddr = {3'd0, c4_data[5:0]};
         scr_wdata = check_word | c4_bit;
       end
-      ENG_ALLOC: scr_raddr = {3'd0, alloc_ahead};
-      ENG_PLACE: scr_raddr = {1'b1, c2_data[5:0], c2_data[7:6]};
       default: ;
     endcase
 
@@ -701,6 +720,19 @@ module dbfn_router_sched #(
       for (int lane = 0; lane < 4; lane++)
         scr_wdata[8*lane +: 8] = {place_bank[lane], place_slot[lane]};
     end
+  end
+
+  // scratch read address, a cycle ahead of c2
+  // Used reads of the check and place passes never come in the cycle the
+  // engine changes state, and the allocator's address holds for the
+  // nine cycles of a subband.
+  always_comb begin
+    case (engine)
+      ENG_CHECK: scr_raddr_ahead = {3'd0, eng_raw_valid ? eng_entry.data[5:0] : 6'd0};
+      ENG_ALLOC: scr_raddr_ahead = {3'd0, alloc_ahead};
+      ENG_PLACE: scr_raddr_ahead = {1'b1, eng_entry.data[5:0], eng_entry.data[7:6]};
+      default:   scr_raddr_ahead = '0;
+    endcase
   end
 
   // write-map port
@@ -752,7 +784,7 @@ module dbfn_router_sched #(
     c3_entry <= c2_entry;  c3_link <= c2_link;  c3_slot <= c2_slot;
     c4_used <= c3_used;  c4_bad <= c3_bad;  c4_data <= c3_data;
     c4_entry <= c3_entry;  c4_link <= c3_link;  c4_slot <= c3_slot;
-    c4_word <= scr_q;
+    c4_word <= scr_hit ? scr_hit_data : scr_ram_q;
     c5_used <= c4_used;  c5_bad <= c4_bad;  c5_link <= c4_link;  c5_slot <= c4_slot;
     c5_seen_link0 <= check_word[{1'b0, c4_data[9:6]}];
     c5_seen_link1 <= check_word[{1'b1, c4_data[9:6]}];
@@ -799,6 +831,7 @@ module dbfn_router_sched #(
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       engine           <= ENG_CLEAR;
+      engine_holds_scrub <= 1'b1;
       count            <= '0;
       done_count       <= '0;
       eng_rd_addr      <= '0;
@@ -879,7 +912,7 @@ module dbfn_router_sched #(
 
       if (eng_rd_grant) issue_gap <= 1'b1;
       else              issue_gap <= 1'b0;
-      if (eng_rd_grant) eng_rd_addr[7:0] <= eng_rd_addr[7:0] + 8'd1;
+      if (eng_rd_grant) eng_rd_addr[7:0] <= eng_addr_step;
 
       case (engine)
         // Only the shadow, the active region and the active map copy are cleared
@@ -888,6 +921,7 @@ module dbfn_router_sched #(
           count <= count + 10'd1;
           if (count == 10'd511) begin
             engine   <= ENG_IDLE;
+            engine_holds_scrub <= 1'b0;
             map_busy <= 1'b0;
             count    <= '0;
           end
@@ -919,6 +953,7 @@ module dbfn_router_sched #(
           end else if (inj_pending && scrub_idle) begin
             // an injection starts only between scrub visits, so each is atomic
             engine      <= ENG_INJECT;
+            engine_holds_scrub <= 1'b1;
             inj_pending <= 1'b0;
             target      <= {act_region, inj_target};
             eng_rd_addr <= {act_region, inj_target};
@@ -930,7 +965,10 @@ module dbfn_router_sched #(
           case (step)
             2'd0: if (eng_rd_grant) step <= 2'd1;
             2'd1: if (eng_raw_valid) step <= 2'd3;
-            default: if (eng_wr_grant) engine <= ENG_IDLE;
+            default: if (eng_wr_grant) begin
+              engine             <= ENG_IDLE;
+              engine_holds_scrub <= 1'b0;
+            end
           endcase
         end
 
@@ -1059,7 +1097,10 @@ module dbfn_router_sched #(
           engine      <= ENG_WIPE;
         end
 
-        default: engine <= ENG_IDLE;
+        default: begin
+          engine             <= ENG_IDLE;
+          engine_holds_scrub <= 1'b0;
+        end
       endcase
     end
   end
@@ -1108,10 +1149,10 @@ module dbfn_router_sched #(
   // from them in S_CHECK, the cycle after S_DECODE. S_CHECK acts as S_WRITE
   // when there is something to write and as S_WAIT otherwise, and the events
   // leave in it, so they keep the cycle of a registered decode.
+  // scrub_write is registered with the two flags as scrub_fix || scrub_mark.
   assign scrub_fix     = scrub_single && !scrub_bad;
   assign scrub_mark    = scrub_bad && !scrub_counted;
   assign scrub_waiting = scrub_state == S_WAIT || (scrub_state == S_CHECK && !scrub_write);
-  assign scrub_write   = scrub_fix || scrub_mark;
   assign evt_corr      = scrub_state == S_CHECK && scrub_fix;
   assign evt_uncorr    = scrub_state == S_CHECK && scrub_mark;
   assign evt_entry     = scrub_target[7:0];
@@ -1152,6 +1193,7 @@ module dbfn_router_sched #(
       scrub_entry   <= '0;
       scrub_target  <= '0;
       scrub_single  <= 1'b0;
+      scrub_write   <= 1'b0;
       scrub_bad     <= 1'b0;
       scrub_wr_data <= '0;
     end else begin
@@ -1176,6 +1218,7 @@ module dbfn_router_sched #(
 
         S_DECODE: begin
           scrub_single  <= found_single;
+          scrub_write   <= (found_single && !found_bad) || (found_bad && !scrub_counted);
           scrub_bad     <= found_bad;
           scrub_wr_data <= {secded_fix11(scrub_raw[31:16], scrub_syndrome[1], scrub_parity[1]),
                             secded_fix11(scrub_raw[15:0], scrub_syndrome[0], scrub_parity[0])};
@@ -1201,6 +1244,8 @@ module dbfn_router_sched #(
   logic       expect_spi, expect_scrub, expect_eng;
   logic [9:0] expect_addr;
   logic       scr_meet, scr_meet_q, scr_meet_qq;
+  logic       scr_meet_ahead, scr_meet_ahead_q, scr_meet_ahead_qq;
+  logic [8:0] scr_raddr_expect;
   logic [9:0] eng_rd_expect;
 
   assign table_meet = mem_we && mem_waddr == rd_addr_ahead;
@@ -1226,7 +1271,18 @@ module dbfn_router_sched #(
       expect_addr = eng_rd_addr;
     end
   end
-  assign scr_meet   = scr_we_q && scr_waddr_q == scr_raddr;
+  assign scr_meet       = scr_we_q && scr_waddr_q == scr_raddr;
+  assign scr_meet_ahead = scr_we_q && scr_waddr_q == scr_raddr_ahead;
+
+  // scratch read address as c2 gives it
+  always_comb begin
+    case (engine)
+      ENG_CHECK: scr_raddr_expect = {3'd0, c2_valid ? c2_data[5:0] : 6'd0};
+      ENG_ALLOC: scr_raddr_expect = {3'd0, alloc_ahead};
+      ENG_PLACE: scr_raddr_expect = {1'b1, c2_data[5:0], c2_data[7:6]};
+      default:   scr_raddr_expect = '0;
+    endcase
+  end
 
   // engine read address as the engine state gives it
 
@@ -1243,13 +1299,18 @@ module dbfn_router_sched #(
     table_meet_qq      <= table_meet_q;
     table_meet_addr    <= rd_addr_ahead;
     table_meet_addr_q  <= table_meet_addr;
-    scr_meet_q    <= scr_meet;
-    scr_meet_qq   <= scr_meet_q;
+    scr_meet_q        <= scr_meet;
+    scr_meet_qq       <= scr_meet_q;
+    scr_meet_ahead_q  <= scr_meet_ahead;
+    scr_meet_ahead_qq <= scr_meet_ahead_q;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
     end else begin
+      if ((engine == ENG_CHECK || engine == ENG_PLACE || engine == ENG_COPY || engine == ENG_INJECT)
+          && eng_addr_step != eng_rd_addr[7:0] + 8'd1)
+        $error("router: engine address step %0d at address %0d", eng_addr_step, eng_rd_addr);
       if (eng_rd_grant && eng_rd_addr != eng_rd_expect)
         $error("router: engine read of word %0d, expected %0d", eng_rd_addr, eng_rd_expect);
       if (table_meet_qq && !bypass)
@@ -1267,6 +1328,14 @@ module dbfn_router_sched #(
         $error("router: early forwarding compare of seen word %0d is wrong", c4_data[5:0]);
       if (engine == ENG_CHECK && c4_valid && scr_meet_qq && !c4_forward)
         $error("router: scratch seen word %0d met its write and was not forwarded", c4_data[5:0]);
+      if (engine_holds_scrub != (engine == ENG_CLEAR || engine == ENG_INJECT))
+        $error("router: engine scrub hold %0d in state %0d", engine_holds_scrub, engine);
+      if ((scrub_state == S_CHECK || scrub_state == S_WRITE) && scrub_write != (scrub_fix || scrub_mark))
+        $error("router: scrub write flag %0d against its terms", scrub_write);
+      if (c2_valid && scr_raddr != scr_raddr_expect)
+        $error("router: scratch read of word %0d, expected %0d", scr_raddr, scr_raddr_expect);
+      if (scr_meet_ahead_qq && !scr_hit)
+        $error("router: scratch read met its write and was not bypassed");
       if (engine == ENG_PLACE && c4_valid && scr_meet_qq)
         $error("router: scratch placement read met its write");
       if (engine == ENG_ALLOC && alloc_phase == 3'd1 && scr_meet_qq)

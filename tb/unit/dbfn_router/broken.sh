@@ -44,7 +44,7 @@ plant no_bypass dbfn_router_sched.sv \
   's/bypass            <= write_new || write_old;/bypass            <= 1'"'"'b0;/' \
   "table_mem read" || status=1
 plant alloc_reads_placements dbfn_router_sched.sv \
-  's/ENG_ALLOC: scr_raddr = {3'"'"'d0, alloc_ahead};/ENG_ALLOC: scr_raddr = {1'"'"'b1, place_group};/' \
+  's/ENG_ALLOC: scr_raddr_ahead = {3'"'"'d0, alloc_ahead};/ENG_ALLOC: scr_raddr_ahead = {1'"'"'b1, place_group};/' \
   "scratch seen word of subband" || status=1
 plant forward_never dbfn_router_sched.sv \
   's/c4_forward <= fwd_next \&\& /c4_forward <= 1'"'"'b0 \&\& /' \
@@ -55,6 +55,9 @@ plant map_same_copy dbfn_router_sched.sv \
 plant bank_same_half dbfn_router_fetch.sv \
   's/read_addr <= {cur_half, cur_entry\[next_link\].place, next_index};/read_addr <= {~cur_half, cur_entry[next_link].place, next_index};/' \
   "bank" || status=1
+plant scratch_no_bypass dbfn_router_sched.sv \
+  's/scr_hit         <= scr_landed \&\& /scr_hit         <= 1'"'"'b0 \&\& /' \
+  "scratch read met its write and was not bypassed" || status=1
 plant engine_read_early dbfn_router_sched.sv \
   's/eng_rd_ahead = !check_done \&\& !eng_rd_grant \&\& /eng_rd_ahead = !check_done \&\& /' \
   "table read grants" || status=1
