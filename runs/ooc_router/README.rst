@@ -548,19 +548,42 @@ Schedule table
    the scrubber's request from its state and the engine's from the state it
    enters. ``tbl_ram_q`` feeds ``tbl_word``.
 
+Scratch
+   The check and place passes take their read address from the corrected
+   entry in the stage before ``c2``, and the allocator keeps ``alloc_ahead``,
+   which holds for the nine cycles of a subband. ``scr_ram_q`` feeds
+   ``c4_word``.
+
 Reading a cycle earlier means the table block can miss the two writes granted
 last before a read's grant, not one. The bypass now compares both and is
 applied in front of ``tbl_word``, so every reader takes one register and the
 mux after it is gone. An injection write can now reach the block in the cycle
 of a scrub read of the same entry, so the scrubber takes the bypassed word
-too, and the check that it never met a write in flight is dropped.
+too, and the check that it never met a write in flight is dropped. The
+scratch can miss the write that lands in the cycle of the early read, when two
+check pass entries write back to back, and that write is bypassed into
+``c4_word`` the same way. The forwarding of the check pass is unchanged.
+
+The scratch address from the stage before first missed grade 7 on all four
+seeds (132.29, 129.80, 130.21, 131.16 MHz), through six levels of the SECDED
+correction and the port choice, and so did the table address. Two changes
+took the levels out:
+
+* ``tbl_word`` is registered with the syndrome and parity of each half, and the
+  engine, the register bus and the scrubber correct from those flops.
+* On the table's address, the engine's next address steps from a register
+  (``eng_addr_step``) instead of an adder, and the engine's hold on the
+  scrubber (``engine_holds_scrub``) and the scrubber's write decision
+  (``scrub_write``) are flags set with the states they stand for.
 
 Simulation checks beside the port compare the registered grants and address
 with the port decided the old way in the cycle of the grant, the fetch checks
 its lookups against the ones registered from slot cycles 95 and 99, and the
-table and map collision checks use the new read addresses. ``broken.sh``
-plants a fault in the engine's request ahead and in the lookup slot cycle,
-and both are caught.
+scratch checks its early address against the one of ``c2``. The step and the
+two flags are checked against what they replace, and the table, scratch and
+map collision checks use the new read addresses. ``broken.sh`` plants a fault
+in the engine's request ahead, in the lookup slot cycle and in the scratch
+bypass, and all three are caught.
 
 Results
 -------
@@ -578,64 +601,68 @@ Run                                        Grade 7, MHz (seeds 1, 2, 3, 4)      
 before (ee9c634)                           121.02, 125.19, 134.86, 140.63         153.92     3,312  3,909  62
 map behind ``map_ram_q`` (046b20a)         143.33, 134.30, 135.04, 132.00         158.91     3,332  3,973  62
 table behind ``tbl_ram_q`` (daf5387)       135.72, 142.45, 142.17, 139.41         152.07     3,381  4,017  62
+table syndrome registered (3025a51)        134.50, 127.89, 137.95, 131.27         146.95     3,437  4,027  62
+scratch behind ``scr_ram_q``, table
+address shortened (a11c54e)                133.30, 136.69, 133.67, 135.83         169.61     3,479  4,153  62
 =========================================  =====================================  =========  =====  =====  ===
 
-Grade 7 meets 133 MHz on all four seeds, and no endpoint fails on any of
-them. The router grows by 69 LUT4 (2.3 % of the 3,021 LUT4 of the router
-without its counters at release 3.0) and 108 flip-flops, of which 96 are the
-two ``ram_q`` registers. The worst path of seeds 1 to 3 and of grade 8 is now
-the table's read address, from ``eng_rd_addr`` through the engine's address
-ahead and the port choice into the block, and on seed 4 it ends at the same
-pins from the check pass. These paths have 0.15 to 0.50 ns in hand at grade
-7::
+At a11c54e grade 7 meets 133 MHz on all four seeds and no endpoint fails, but
+seeds 1 and 3 have only 0.016 and 0.037 ns in hand. The worst path of seeds
+1, 3 and 4 is the table's read address, five LUT levels of the port choice
+and 4 to 5 ns of routing to the block, and on seed 2 it is the writer's
+injection group into the scratch write data (0.20 ns in hand)::
 
    seed 1, grade 7
-   clk-to-q  0.46  0.46 Source u_sched.eng_rd_addr_TRELLIS_FF_Q_1.Q
-   (the + 1 of eng_addr_step and 3 LUTs, 2.39 ns of logic and 4.97 ns of routing)
-      setup  0.19  7.37 Source u_sched.table_mem.0.0.ADB10
+   clk-to-q  0.46  0.46 Source in_switch_LUT4_C_B_LUT4_D_Z_LUT4_Z_C_LUT4_C_1_Z_LUT4_D_Z_TRELLIS_FF_CE_Q_TRELLIS_FF_Q_1.Q
+   (5 LUTs, 1.69 ns of logic and 5.81 ns of routing)
+      setup  0.19  7.50 Source u_sched.table_mem.0.0.ADB10
 
-The ``map_ram_q`` registers are not always next to the block. At 046b20a
-seed 1 failed nowhere but its worst path was a map output into ``map_ram_q``
-with 1.93 ns of routing. Seed 4 of that commit missed on the allocator's
-``group_bank`` (5.87 ns of routing), and seeds 2 and 3 ended on counter RAM
-outputs. Keeping ``eng_addr_step`` in a register, which takes the adder off
-the address, gained seed 1 (145.22 MHz) but lost seed 4 to a counter RAM
-output (128.55 MHz) and cost 92 LUT4, so it was not kept. ``router.txt`` has the worst path of every seed
-before and after.
+daf5387, with the map and the table alone behind their registers, had more
+room on every seed (0.15 to 0.50 ns) and 98 LUT4 and 136 flip-flops fewer.
+Against the 3,021 LUT4 of the router without its counters at release 3.0,
+the growth is 69 LUT4 (2.3 %) at daf5387 and 167 LUT4 (5.5 %) at a11c54e.
+The three ``ram_q`` registers are 128 of the 244 new flip-flops and the
+scratch bypass 84 more. Near-identical netlists differ by up to 80 LUT4 after
+mapping (3025a51 against a11c54e), so a difference of that size between two
+rows says little. The ``map_ram_q`` registers are not always next to the
+block: at 046b20a the worst path of seed 1 was a map output into
+``map_ram_q`` with 1.93 ns of routing. ``router.txt`` has the worst path of
+every seed before, at daf5387 and at a11c54e.
 
 What stays
 ----------
 
-* The scratch output still goes into ``c4_word`` and the check pass logic.
-  Its address is the subband of the entry decoded in the stage before, so an
-  earlier read would put the SECDED correction in front of the block's
-  address and need a second forwarding register. No scratch path came within
-  0.78 ns of failing on the four seeds.
 * The bank slices use the block's own output register, as before.
 * The counter RAM outputs go straight into registers with many loads in
-  ``dbfn_router_counters``, which was not changed here. They failed before
-  on seeds 1 and 2 and are the worst path of two seeds at 046b20a, so they
-  are the next thing that placement can break.
+  ``dbfn_router_counters``, which was not changed here. They failed before on
+  seeds 1 and 2, are the worst path of two seeds at 046b20a, and lost seed 4
+  (128.55 MHz) when ``eng_addr_step`` was tried on daf5387 alone, so they are
+  the next thing that placement can break.
+* The table's read address is now the thinnest path. The register bus read
+  enters it straight from ``tbl_re`` and ``tbl_addr``, which are not timed
+  out of context.
 
 Checks that were run
 --------------------
 
-* ``tb/unit/dbfn_router/compare.sh 6050f7e`` at both commits: 61,997, 37,613
-  and 6,677 cycles, every output equal, so no packet, commit answer, register
-  read answer or error event moved.
-* ``tb/unit/dbfn_router/run.sh``: all four cases pass.
-* ``tb/unit/dbfn_router/broken.sh``: all seven planted faults caught.
-* ``make lint`` passes.
+* ``tb/unit/dbfn_router/compare.sh 6050f7e`` at 046b20a, daf5387, 3025a51
+  and a11c54e: 61,997, 37,613 and 6,677 cycles, every output equal, so no
+  packet, commit answer, register read answer or error event moved.
+* ``tb/unit/dbfn_router/run.sh`` at daf5387 and a11c54e: all four cases pass,
+  with the same commit codes, cycle counts and meet counts as before.
+* ``tb/unit/dbfn_router/broken.sh`` at a11c54e: all eight planted faults
+  caught.
+* ``make lint`` passes at daf5387, 3025a51 and a11c54e.
 * ``python3 -m pytest -q -n 3 tests/test_top.py -m "not full" -k "schedule or
-  change or ecc or commit or full_schedule or counters"``: 13 passed at
-  ``SAMPLES = 16``. A first attempt lost three cases to two workers building
-  the testbench at once, and the whole selection passed once it was built.
+  change or ecc or commit or full_schedule or counters"`` at daf5387 and
+  a11c54e: 13 passed at ``SAMPLES = 16``. A first attempt lost three cases to
+  two workers building the testbench at once, and the whole selection passed
+  once it was built.
 
 Not checked
 -----------
 
-* The full device was not placed, so the register bus read path from
-  ``tbl_re`` into the table's address, which is not timed out of context, is
-  unmeasured.
+* The full device was not placed, so the register bus path into the table's
+  address is unmeasured.
 * Grade 8 was run on seed 1 only. ``make fourstate``, the netlist smoke test
   and ``SAMPLES = 64`` at the top level were not run.
