@@ -582,8 +582,9 @@ its lookups against the ones registered from slot cycles 95 and 99, and the
 scratch checks its early address against the one of ``c2``. The step and the
 two flags are checked against what they replace, and the table, scratch and
 map collision checks use the new read addresses. ``broken.sh`` plants a fault
-in the engine's request ahead, in the lookup slot cycle and in the scratch
-bypass, and all three are caught.
+beside each of these checks (the engine's request ahead, the lookup slot
+cycle, the scratch bypass and address, the step and the two flags), and every
+one is caught.
 
 Results
 -------
@@ -650,8 +651,8 @@ Checks that were run
   packet, commit answer, register read answer or error event moved.
 * ``tb/unit/dbfn_router/run.sh`` at daf5387 and a11c54e: all four cases pass,
   with the same commit codes, cycle counts and meet counts as before.
-* ``tb/unit/dbfn_router/broken.sh`` at a11c54e: all eight planted faults
-  caught.
+* ``tb/unit/dbfn_router/broken.sh`` after a11c54e: all twelve planted faults
+  caught, seven of them new.
 * ``make lint`` passes at daf5387, 3025a51 and a11c54e.
 * ``python3 -m pytest -q -n 3 tests/test_top.py -m "not full" -k "schedule or
   change or ecc or commit or full_schedule or counters"`` at daf5387 and

@@ -1,5 +1,5 @@
 #!/bin/sh
-# The collision checks must fire on copies of the router with a planted fault
+# The collision and consistency checks must fire on copies of the router with a planted fault
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -64,4 +64,16 @@ plant engine_read_early dbfn_router_sched.sv \
 plant lookup_early dbfn_router_fetch.sv \
   's/slot_cycle == 7'"'"'d94 || slot_cycle == 7'"'"'d98/slot_cycle == 7'"'"'d93 || slot_cycle == 7'"'"'d98/' \
   "lookup request" || status=1
+plant step_wrong dbfn_router_sched.sv \
+  's/eng_addr_step <= eng_addr_ahead\[7:0\] + 8'"'"'d1;/eng_addr_step <= eng_addr_ahead[7:0] + 8'"'"'d2;/' \
+  "engine address step" || status=1
+plant hold_flag dbfn_router_sched.sv \
+  's/            engine_holds_scrub <= 1'"'"'b1;/            engine_holds_scrub <= 1'"'"'b0;/' \
+  "engine scrub hold" || status=1
+plant write_flag dbfn_router_sched.sv \
+  's/scrub_write   <= (found_single \&\& !found_bad) || /scrub_write   <= (found_single \&\& found_bad) || /' \
+  "scrub write flag" || status=1
+plant scratch_address dbfn_router_sched.sv \
+  's/ENG_PLACE: scr_raddr_ahead = {1'"'"'b1, eng_entry.data\[5:0\], eng_entry.data\[7:6\]};/ENG_PLACE: scr_raddr_ahead = {1'"'"'b1, eng_entry.data[5:0], 2'"'"'d0};/' \
+  "scratch read of word" || status=1
 exit $status
