@@ -24,7 +24,7 @@ RTL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
 LPF := $(sort $(wildcard constraints/*.lpf))
 PRIMITIVES := $(sort $(wildcard tb/primitives/*.v tb/primitives/*.sv))
 
-.PHONY: all test lint model-test unit tb fourstate fourstate-build fourstate-plant fourstate-long synth pack pins mutation pnr full full-tb coverage netlist-smoke pnr7 eclk-reach isolation ooc clean FORCE
+.PHONY: all test lint model-test unit tb fourstate fourstate-build fourstate-plant fourstate-long synth pack pins mutation pnr full full-tb coverage netlist-smoke pnr7 eclk-reach sedga isolation ooc clean FORCE
 
 all: test
 
@@ -159,13 +159,17 @@ ooc:
 eclk-reach:
 	bash runs/eclk_reach/run.sh
 
+# Soft-error detector probe
+sedga:
+	bash runs/sedga/run.sh
+
 isolation:
 	$(PYTHON) -m model.isolation --samples 64 --blocks 16
 
 # Every result outside CI, each run even when another fails. Synthesis runs
 # first and alone, then the parts side by side, each with its own log and exit
 # status, and the summary names every part that failed or never ran.
-FULL_PARTS := pnr pnr7 ooc full-tb coverage netlist-smoke fourstate fourstate-long eclk-reach isolation
+FULL_PARTS := pnr pnr7 ooc full-tb coverage netlist-smoke fourstate fourstate-long eclk-reach sedga isolation
 
 full:
 	@rm -rf $(BUILD)/full && mkdir -p $(BUILD)/full

@@ -443,15 +443,15 @@ The figures come from ``python3 flow/ooc.py --units router`` (seed 1, both
 grades) and from nextpnr-ecp5 on the same netlist and command line at grade 7
 with seeds 2 to 4. LUT4 counts each CCU2C as two.
 
-=========================================  =====================================  =========  =====  =====  ===
-Run                                        Grade 7, MHz (seeds 1, 2, 3, 4)        Grade 8,   LUT4   FF     EBR
-                                                                                  seed 1
-=========================================  =====================================  =========  =====  =====  ===
-before (6ae962b)                           144.74, 137.04, 138.73, 135.96         164.07     3,018  2,986  57
-counters (577f46a)                         132.07, 135.46, 133.40, 132.59         145.10     3,303  3,901  62
-one register per bank RAM output (256b8de) 120.44, 133.37, 134.77, 131.22         149.57     3,323  3,906  62
-lookups from the current count (a5b0c3e)   134.63, 137.40, 143.70, 136.84         160.90     3,295  3,906  62
-=========================================  =====================================  =========  =====  =====  ===
+==========================================  =====================================  =========  =====  =====  ===
+Run                                         Grade 7, MHz (seeds 1, 2, 3, 4)        Grade 8,   LUT4   FF     EBR
+                                                                                   seed 1
+==========================================  =====================================  =========  =====  =====  ===
+before (6ae962b)                            144.74, 137.04, 138.73, 135.96         164.07     3,018  2,986  57
+counters (577f46a)                          132.07, 135.46, 133.40, 132.59         145.10     3,303  3,901  62
+one register per bank RAM output (256b8de)  120.44, 133.37, 134.77, 131.22         149.57     3,323  3,906  62
+lookups from the current count (a5b0c3e)    134.63, 137.40, 143.70, 136.84         160.90     3,295  3,906  62
+==========================================  =====================================  =========  =====  =====  ===
 
 Grade 7 meets 133 MHz on all four seeds again, seed 1 with 0.09 ns in hand.
 On seeds 1, 2 and 4 the worst path is now the commit engine's table write data,
@@ -515,8 +515,8 @@ router's out-of-context miss at grade 7 stays in the known issues. In the
 whole device the router's logic now has a region (``runs/floorplan``), and
 its RAMs are placed freely.
 
-Fourth pass: block RAM outputs beside their RAMs
-================================================
+Sixth pass: block RAM outputs beside their RAMs
+===============================================
 
 At commit ee9c634 the router alone made 121.02 MHz at grade 7 on seed 1 and
 125.19 MHz on seed 2. ``flow/endpoints.py`` on the routed SDF of seed 1 found
