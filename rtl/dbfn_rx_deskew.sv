@@ -134,7 +134,8 @@ module dbfn_rx_deskew #(
   // Tap counters and the step engine. DIRECTION is set in one cycle and MOVE rises
   // in the next, so a step takes two cycles. A counter steps with its own MOVE flop
   // from the same registered decision, so it and the DELAYF agree whatever reset or
-  // clock stop cuts a step.
+  // clock stop cuts a step. The decision (step_wanted) is held for the second cycle
+  // only, so it also names the pairs that move at the next edge.
   logic [6:0] taps [9];
   logic [8:0] at_target;
   logic [8:0] above_target;
@@ -166,7 +167,8 @@ module dbfn_rx_deskew #(
           delay_direction[p] <= above_target[p];
           step_wanted[p]     <= engine_enable && delay_loadn && !at_target[p];
         end else begin
-          delay_move[p] <= step_wanted[p];
+          step_wanted[p] <= 1'b0;
+          delay_move[p]  <= step_wanted[p];
           if (step_wanted[p]) begin
             taps[p]       <= taps[p] + {{6{delay_direction[p]}}, 1'b1};
             taps_above[p] <= taps_above[p] + {{6{delay_direction[p]}}, 1'b1};
@@ -195,7 +197,7 @@ module dbfn_rx_deskew #(
   // otherwise share it with the step engine's subtractor and wait for its carry chain.
   logic [8:0] at_target_ahead;
   logic       rewanted;
-  logic [7:0] at_target_now;
+  logic [7:0] wanted_reached;
 
   always_ff @(posedge adc_clk or posedge tap_rst) begin
     if (tap_rst) begin
@@ -372,8 +374,8 @@ module dbfn_rx_deskew #(
     end else begin
       logic [8:0] up;
       logic [8:0] down;
-      up   = {9{step_phase}} & step_wanted & ~delay_direction;
-      down = {9{step_phase}} & step_wanted & delay_direction;
+      up   = step_wanted & ~delay_direction;
+      down = step_wanted & delay_direction;
       for (int p = 0; p < 8; p++)
         at_target_ahead[p] <= follow ? next_tap_is(wanted_clamped[p], taps[p], taps_above[p], taps_below[p],
                                                    up[p], down[p]) :
@@ -387,9 +389,10 @@ module dbfn_rx_deskew #(
 
   always_comb
     for (int p = 0; p < 8; p++)
-      at_target_now[p] = rewanted ? same_tap(~wanted_inverse[p], taps[p]) : at_target_ahead[p];
+      wanted_reached[p] = same_tap(~wanted_inverse[p], taps[p]);
 
-  assign settled_next = (!step_phase || step_wanted == '0) && at_target_now == '1 && at_target_ahead[8];
+  assign settled_next = step_wanted == '0 && at_target_ahead[8] &&
+                        (rewanted ? wanted_reached == '1 : at_target_ahead[7:0] == '1);
 
   // Probe taps, clamped to the line. Near the low end both probes go above the
   // centre (near one must pass, far one must fail), and near the high end below it.
@@ -477,15 +480,21 @@ module dbfn_rx_deskew #(
   assign pattern_expired_step       = pattern_timer == 13'(PATTERN_LIMIT - 1);
 
   assign engine_enable = !logic_rst;
-  assign sweeping      = sweep_state == S_START || sweep_state == S_WALK || sweep_state == S_SWEEP_MOVE ||
-                         sweep_state == S_SWEEP_FLUSH || sweep_state == S_SWEEP_CHECK || sweep_state == S_SWEEP_NEXT ||
-                         sweep_state == S_SWEEP_END || sweep_state == S_PICK || sweep_state == S_FINAL_MOVE ||
-                         sweep_state == S_FINAL_FLUSH || sweep_state == S_FINAL_CHECK || sweep_state == S_PAD ||
-                         sweep_state == S_DATA_END || sweep_state == S_DATA_FOLLOW || sweep_state == S_DATA_SETTLE;
+
+  // Sweeping is kept as a flop beside the state, so the aligner does not decode it.
+  // It falls only on the way into S_ALIGN, S_IDLE or a probe, and every way back
+  // leads through S_START.
+  function automatic logic sweep_group(input sweep_state_t state);
+    return state == S_START || state == S_WALK || state == S_SWEEP_MOVE || state == S_SWEEP_FLUSH ||
+           state == S_SWEEP_CHECK || state == S_SWEEP_NEXT || state == S_SWEEP_END || state == S_PICK ||
+           state == S_FINAL_MOVE || state == S_FINAL_FLUSH || state == S_FINAL_CHECK || state == S_PAD ||
+           state == S_DATA_END || state == S_DATA_FOLLOW || state == S_DATA_SETTLE;
+  endfunction
 
   always_ff @(posedge adc_clk or posedge tap_rst) begin
     if (tap_rst) begin
       sweep_state       <= S_START;
+      sweeping          <= 1'b1;
       data_sweep        <= 1'b0;
       pattern           <= 1'b0;
       pattern_wanted    <= 1'b0;
@@ -556,6 +565,7 @@ module dbfn_rx_deskew #(
         // A reset of the ADC domain ends any training and starts the link afresh.
         // The taps stay where they are.
         sweep_state    <= S_START;
+        sweeping       <= 1'b1;
         pattern        <= 1'b0;
         pattern_wanted <= 1'b0;
         probe_mask     <= 1'b0;
@@ -711,6 +721,7 @@ module dbfn_rx_deskew #(
                   follow      <= 1'b1;
                   wait_count  <= '0;
                   wait_marks  <= WAIT_CLEAR;
+                  sweeping    <= 1'b0;
                   sweep_state <= S_ALIGN;
                 end
               end
@@ -744,6 +755,7 @@ module dbfn_rx_deskew #(
               done_toggle <= !done_toggle;
               wait_count  <= '0;
               wait_marks  <= WAIT_CLEAR;
+              sweeping    <= 1'b0;
               sweep_state <= S_IDLE;
             end
           end
@@ -772,6 +784,7 @@ module dbfn_rx_deskew #(
               pattern         <= 1'b1;
               pattern_timer   <= '0;
               pattern_expired <= 1'b0;
+              sweeping        <= 1'b1;
               sweep_state     <= S_START;
             end else if (wait_marks.probe_due) begin
               wait_count   <= '0;
@@ -869,7 +882,10 @@ module dbfn_rx_deskew #(
             end
           end
 
-          default: sweep_state <= S_START;
+          default: begin
+            sweeping    <= 1'b1;
+            sweep_state <= S_START;
+          end
         endcase
 
         // Watchdog of a pattern training
@@ -880,6 +896,7 @@ module dbfn_rx_deskew #(
           done_toggle  <= !done_toggle;
           data_sweep   <= 1'b0;
           retarget     <= 1'b1;
+          sweeping     <= 1'b1;
           sweep_state  <= S_START;
         end
       end
@@ -1040,5 +1057,16 @@ module dbfn_rx_deskew #(
   assign join_allowed = !hold && (override_taps || state == 2'd2);
   assign status       = {1'b0, mirror_tap[8], 7'd0, failing[8] || frame_failed_ctl, failing[7:0],
                          2'b00, moved_ctl, range_ctl, 2'b00, state};
+
+`ifndef SYNTHESIS
+  // Flops kept beside the logic they replace, against that logic in every cycle
+  always @(posedge adc_clk or posedge tap_rst) begin
+    if (tap_rst) begin
+    end else begin
+      if (sweeping != sweep_group(sweep_state))
+        $error("deskew: sweeping is %b in state %0d", sweeping, sweep_state);
+    end
+  end
+`endif
 
 endmodule
