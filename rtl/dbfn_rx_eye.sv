@@ -67,6 +67,9 @@ module dbfn_rx_eye (
   logic [6:0]        pass_tap;
   logic              last_step;
   logic [6:0]        close_end;
+  // The end tap one and two below, widened so that they never match below tap 0
+  logic [7:0]        close_end_less [2];
+  logic [7:0]        pending_end_less [2];
   logic              end_last;
   // Twice the half UI is folded in here, so every centre takes one adder
   logic [7:0]        close_end_shifted;
@@ -93,6 +96,8 @@ module dbfn_rx_eye (
       pass_tap          <= '0;
       last_step         <= 1'b0;
       close_end         <= '0;
+      close_end_less[0] <= 8'hFF;
+      close_end_less[1] <= 8'hFE;
       end_last          <= 1'b0;
       close_end_shifted <= '0;
       tap_shifted       <= '0;
@@ -117,6 +122,7 @@ module dbfn_rx_eye (
         pass_tap          <= pending_tap;
         last_step         <= pending_tap == 7'd127;
         close_end         <= pending_tap - 7'd1;
+        close_end_less    <= pending_end_less;
         end_last          <= pending_tap == 7'd0;
         tap_shifted       <= 8'(pending_tap) - 8'(2 * HALF_UI);
         close_end_shifted <= 8'(pending_tap - 7'd1) + 8'(2 * HALF_UI);
@@ -159,6 +165,10 @@ module dbfn_rx_eye (
     logic              near_now;
     logic              near_cut;
     logic              wanted_run;
+    logic              judge_both;
+    logic              judge_high;
+    logic              judge_low_now;
+    logic              judge_low_cut;
     logic [8:0]        both_width;
     logic [6:0]        both_centre;
     logic [7:0]        high_centre;
@@ -178,14 +188,15 @@ module dbfn_rx_eye (
     logic start_zero;
   } head_tests_t;
 
+  // A run is short when it ends at most two taps after its start, so the start is
+  // compared with the end and the two taps below it, which are kept in registers.
   function automatic head_tests_t test_head(input logic [3:0] run_position, input logic [6:0] run_start,
                                             input logic seen_now, input logic [3:0] position_now,
-                                            input logic [6:0] end_tap);
+                                            input logic [6:0] end_tap, input logic [7:0] end_less [2]);
     head_tests_t tests;
-    logic [7:0]  length;
-    length            = {1'b0, end_tap} - {1'b0, run_start};
     tests.moved       = !seen_now || position_now != run_position;
-    tests.short_close = length < 8'(MIN_RUN - 1);
+    tests.short_close = run_start == end_tap || {1'b0, run_start} == end_less[0] ||
+                        {1'b0, run_start} == end_less[1];
     tests.short_end   = run_start > 7'(128 - MIN_RUN);
     tests.start_zero  = run_start == 7'd0;
     return tests;
@@ -196,17 +207,26 @@ module dbfn_rx_eye (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      head_tests  <= '0;
-      pending_end <= 7'd127;
+      head_tests          <= '0;
+      pending_end         <= 7'd127;
+      pending_end_less[0] <= 8'd126;
+      pending_end_less[1] <= 8'd125;
     end else begin
-      if (step) pending_end <= tap - 7'd1;
+      if (step) begin
+        pending_end         <= tap - 7'd1;
+        pending_end_less[0] <= {1'b0, tap - 7'd1} - 8'd1;
+        pending_end_less[1] <= {1'b0, tap - 7'd1} - 8'd2;
+      end
 
       if (!pass_start)
-        head_tests <= test_head(ring[1].run_position, ring[1].run_start, input_seen[1], input_position[1], close_end);
+        head_tests <= test_head(ring[1].run_position, ring[1].run_start, input_seen[1], input_position[1],
+                                close_end, close_end_less);
       else if (pass_run)
-        head_tests <= test_head(ring[1].run_position, ring[1].run_start, seen[0], position[0], pending_end);
+        head_tests <= test_head(ring[1].run_position, ring[1].run_start, seen[0], position[0],
+                                pending_end, pending_end_less);
       else
-        head_tests <= test_head(ring[0].run_position, ring[0].run_start, seen[0], position[0], pending_end);
+        head_tests <= test_head(ring[0].run_position, ring[0].run_start, seen[0], position[0],
+                                pending_end, pending_end_less);
     end
   end
 
@@ -215,6 +235,7 @@ module dbfn_rx_eye (
     logic              head_step;
     logic              moved;
     logic              to_end;
+    logic              start_zero;
     logic [7:0]        both_sum;
     logic [8:0]        high_sum;
     logic signed [9:0] low_sum_now;
@@ -240,6 +261,16 @@ module dbfn_rx_eye (
     run_next.near_now   = neighbour(head.run_position, input_position[0]);
     run_next.near_cut   = neighbour(head.cut_position, input_position[0]);
     run_next.wanted_run = head.run_position == wanted_position;
+
+    // Kind of judgement, at most one. It is chosen here so that stage two reads one
+    // flag a kind instead of the pair test, whose fan-out reaches every judged field.
+    start_zero             = head.run_start == 7'd0;
+    run_next.judge_both    = run_next.closing && !start_zero && !run_next.end_here;
+    run_next.judge_high    = run_next.closing && !start_zero && run_next.end_here && head.last_valid &&
+                             run_next.near_high;
+    run_next.judge_low_now = run_next.opening && run_next.pair_now && run_next.near_now;
+    run_next.judge_low_cut = run_next.opening && !run_next.pair_now && head.cut_pending && run_next.near_cut &&
+                             !run_next.judge_both && !run_next.judge_high;
 
     both_sum    = 8'(head.run_start) + 8'(close_end);
     high_sum    = 9'(head.last_end_shifted) + 9'(head.run_start);
@@ -273,12 +304,10 @@ module dbfn_rx_eye (
 
   always_comb begin
     pair_state_t state;
-    logic        start_zero;
     logic [6:0]  pair_end;
 
-    state      = run_stage.state;
-    start_zero = state.run_start == 7'd0;
-    pair_end   = run_stage.pair_now ? close_end : state.cut_end;
+    state    = run_stage.state;
+    pair_end = run_stage.judge_low_now ? close_end : state.cut_end;
 
     judge_next.frame          = run_stage.frame;
     judge_next.both_width     = run_stage.both_width;
@@ -292,23 +321,21 @@ module dbfn_rx_eye (
     judge_next.judge_position = state.run_position;
 
     // Judgement of the run that ends here
-    if (run_stage.closing && !start_zero && !run_stage.end_here) begin
+    if (run_stage.judge_both) begin
       judge_next.judge        = 1'b1;
       judge_next.judge_centre = 10'(run_stage.both_centre);
       judge_next.judge_span   = 8'(run_stage.both_width);
-    end else if (run_stage.closing && !start_zero && run_stage.end_here && state.last_valid &&
-                 run_stage.near_high) begin
+    end else if (run_stage.judge_high) begin
       judge_next.judge        = 1'b1;
       judge_next.judge_high   = 1'b1;
       judge_next.judge_centre = 10'(run_stage.high_centre);
       judge_next.judge_span   = 8'd128 - 8'(state.run_start);
-    end else if (run_stage.opening && (run_stage.pair_now ? run_stage.near_now
-                                                           : state.cut_pending && run_stage.near_cut)) begin
+    end else if (run_stage.judge_low_now || run_stage.judge_low_cut) begin
       judge_next.judge          = 1'b1;
       judge_next.judge_low      = 1'b1;
-      judge_next.judge_centre   = run_stage.pair_now ? run_stage.low_centre_now : run_stage.low_centre_cut;
+      judge_next.judge_centre   = run_stage.judge_low_now ? run_stage.low_centre_now : run_stage.low_centre_cut;
       judge_next.judge_span     = 8'(pair_end) + 8'd1;
-      judge_next.judge_position = run_stage.pair_now ? state.run_position : state.cut_position;
+      judge_next.judge_position = run_stage.judge_low_now ? state.run_position : state.cut_position;
     end
 
     // Run bookkeeping
@@ -433,5 +460,24 @@ module dbfn_rx_eye (
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // Registers kept beside the logic they replace, against that logic in every cycle
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+    end else begin
+      if (close_end_less[0] != {1'b0, close_end} - 8'd1 || close_end_less[1] != {1'b0, close_end} - 8'd2 ||
+          pending_end_less[0] != {1'b0, pending_end} - 8'd1 || pending_end_less[1] != {1'b0, pending_end} - 8'd2)
+        $error("eye: end taps below %0d and %0d out of step", close_end, pending_end);
+      if (run_stage.judge_both != (run_stage.closing && run_stage.state.run_start != '0 && !run_stage.end_here) ||
+          run_stage.judge_high != (run_stage.closing && run_stage.state.run_start != '0 && run_stage.end_here &&
+                                   run_stage.state.last_valid && run_stage.near_high) ||
+          run_stage.judge_low_now != (run_stage.opening && run_stage.pair_now && run_stage.near_now) ||
+          run_stage.judge_low_cut != (run_stage.opening && !run_stage.pair_now && run_stage.state.cut_pending &&
+                                      run_stage.near_cut && !run_stage.judge_both && !run_stage.judge_high))
+        $error("eye: judgement kind against the run flags");
+    end
+  end
+`endif
 
 endmodule
