@@ -1059,10 +1059,17 @@ module dbfn_rx_deskew #(
                          2'b00, moved_ctl, range_ctl, 2'b00, state};
 
 `ifndef SYNTHESIS
-  // Flops kept beside the logic they replace, against that logic in every cycle
+  // Registers kept beside the logic they replace, against that logic in every cycle.
+  // The top-level testbench starts every flop at a random value, so the checks wait
+  // for the first reset.
+  logic checking;
+
+  initial checking = 1'b0;
+
   always @(posedge adc_clk or posedge tap_rst) begin
     if (tap_rst) begin
-    end else begin
+      checking <= 1'b1;
+    end else if (checking) begin
       if (sweeping != sweep_group(sweep_state))
         $error("deskew: sweeping is %b in state %0d", sweeping, sweep_state);
     end

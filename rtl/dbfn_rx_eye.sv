@@ -462,10 +462,17 @@ module dbfn_rx_eye (
   end
 
 `ifndef SYNTHESIS
-  // Registers kept beside the logic they replace, against that logic in every cycle
+  // Registers kept beside the logic they replace, against that logic in every cycle.
+  // The top-level testbench starts every flop at a random value, so the checks wait
+  // for the first reset.
+  logic checking;
+
+  initial checking = 1'b0;
+
   always @(posedge clk or posedge rst) begin
     if (rst) begin
-    end else begin
+      checking <= 1'b1;
+    end else if (checking) begin
       if (close_end_less[0] != {1'b0, close_end} - 8'd1 || close_end_less[1] != {1'b0, close_end} - 8'd2 ||
           pending_end_less[0] != {1'b0, pending_end} - 8'd1 || pending_end_less[1] != {1'b0, pending_end} - 8'd2)
         $error("eye: end taps below %0d and %0d out of step", close_end, pending_end);
