@@ -910,3 +910,25 @@ receive link's out-of-context paths were read again after release 2.0.
      - ``runs/ooc_rx_link/trace_compare.sh`` (all 27 receive-link unit cases
        give identical register traces, old and new); ``make ooc``
      - 150.44 MHz on seed 1 at grade 7; seeds 2 to 4 in the README
+   * - DR-55
+     - The receive link alone still missed 150 MHz on ``adc_clk`` at grade 7
+       on seed 2 (141.58 MHz) and met seeds 1 and 4 by 0.02 and 0.01 ns.
+       abc9 maps every cone up to the delay of its slowest path in its own
+       model, where a chain through fast LUT inputs is cheap, so the early
+       at-target test (read through ``step_phase``, fan-out 29), the direct
+       compares into ``settled_next``, the eye finder's head tests (a subtract
+       and a compare in series) and its pair test (fan-out 25 into stage two)
+       came out 5 to 8 levels deep.
+     - low
+     - The step decision is held for the second cycle of a step only,
+       ``settled_next`` ANDs either the early tests or the direct compares,
+       ``sweeping`` is a flop beside the sequencer state, the eye finder
+       compares the run start with registered end taps one and two below,
+       and its stage one picks the kind of judgement. Every output cycle is
+       kept.
+     - ``runs/ooc_rx_link/trace_compare.sh 6050f7e`` (all 27 traces identical,
+       all 27 differ with ``--plant``); simulation checks of ``sweeping``, the
+       end taps and the judgement kinds; ``flow/ooc.py --units receive`` on
+       seeds 1 to 4
+     - 153.68, 159.72, 151.72 and 152.74 MHz at grade 7 on seeds 1 to 4 at
+       commit 3d9f33a, least slack 0.076 ns (known issue 1)

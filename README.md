@@ -148,10 +148,12 @@ Each item stays here until a run shows it fixed.
    so the figure moves with the netlist: the same router met 133 MHz on
    seeds 1 to 4 (134.63 to 143.70 MHz) two commits earlier, and the table on
    its RAMs' output registers gave 129.95, 113.92, 140.39 and 136.72 MHz on
-   seeds 1 to 4 and was not kept. The receive link now meets its target at
-   grade 7 on seed 1 (150.44 MHz on `adc_clk` against 150) with 0.02 ns in
-   hand, and misses on seed 2 (141.58 MHz, `runs/ooc_rx_link`), on one of
-   many paths of about 7 LUT levels in the deskew controller. Neither path
+   seeds 1 to 4 and was not kept. The receive link alone, which at release
+   3.0 met its target at grade 7 on seed 1 only (150.44 MHz on `adc_clk`
+   against 150, 141.58 on seed 2), meets it on seeds 1 to 4 since commit
+   3d9f33a (153.68, 159.72, 151.72 and 152.74 MHz, `flow/ooc.py --units
+   receive`) and on seeds 5 to 8, but with as little as 0.076 ns in hand on
+   the deskew sequencer's next state (`runs/ooc_rx_link`). Neither path
    fails in the whole device.
 2. **Grade 7 meets on two of four seeds, and placement moves with the
    netlist.** At release 3.0 (`make full` at commit 0234bfc) grade 7 meets

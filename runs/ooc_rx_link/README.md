@@ -158,3 +158,133 @@ On commit 578b5ad `make lint` and `make unit` (19 testbenches) pass, and so
 do the 16 deskew top-level cases at both sizes (`pytest -n 3 -k deskew
 tests/test_top.py`). Not run on this commit: the whole device at either grade
 (`make pnr`, `make pnr7`), `make full` and the other top-level cases.
+
+## Receive link at grade 7: every seed
+
+At commit 6050f7e the link alone met 150 MHz on `adc_clk` at grade 7 on
+seeds 1, 3 and 4 with 0.02, 0.22 and 0.01 ns in hand, and missed on seed 2.
+To see more than the one failing endpoint we ran `flow/endpoints.py` on the
+routed SDF of each seed at a 5.9 ns period as well, which lists every path
+within 0.77 ns of failing at 150 MHz. That gave 25 to 55 endpoints a seed, all
+in the deskew controller and its eye finder, in four groups:
+
+    seed 2, 6.667 ns: 1 failing, WNS -0.396 ns
+      -0.396  taps -> settled_ahead        7 levels, 1.92 logic, 5.15 routing
+    seed 1, 5.9 ns: 25 failing, WNS -0.747 ns
+      -0.747  step_phase -> at_target_ahead  7 levels, start fan-out 29
+      -0.734  eye ring -> head_tests       8 levels, a subtract and a compare in series
+      -0.616  taps -> settled_ahead        7 levels
+      -0.513  eye pair test -> judge_stage  5 levels, start fan-out 25, first hop 1.68 ns
+
+Most of these paths have more levels than their logic needs. Yosys maps with
+abc9, which times a LUT input at 141 to 379 ps plus 300 ps a wire and maps
+every path up to the delay of its slowest one. A chain of LUTs through their
+fast inputs costs little in that model, so a cone with room to spare comes out
+as a chain of six or seven LUTs, and nextpnr then pays 0.5 to 1.3 ns of routing
+a level. Small rewrites of equal logic change what abc9 does with that room,
+which fits the spread of up to 9 % between such variants in the sections
+above. A rewrite helps only where it takes inputs out of a cone or a high
+fan-out flop off a path, so we made these changes, each keeping every output
+cycle:
+
+- The step decision (`step_wanted`) is now held for the second cycle of a step
+  only. The early at-target test reads it and `delay_direction` without
+  `step_phase`, and `settled_next` needs only `step_wanted == 0` for "no step
+  under way".
+- `settled_next` is the AND of the early tests, or in the cycle after a
+  wanted-tap change the AND of the direct compares, instead of a per-pair
+  choice between the two.
+- `sweeping` is a flop beside the sequencer state. It falls only on the way
+  into `S_ALIGN`, `S_IDLE` or a probe, and every way back leads through
+  `S_START`. The state decode had put six levels between the sequencer and the
+  aligner, the only failing path of seed 2 on one of our copies (145.20 MHz).
+- The eye finder's short-run test compares the run start with the end tap and
+  with the two taps below it, which are kept in registers, instead of
+  subtracting and comparing.
+- Stage one of the eye finder picks the kind of judgement (both edges, cut
+  high, cut low now or earlier), so stage two reads one flag a kind and the
+  pair test no longer fans out to every judged field.
+
+Commits 60094b7 and 205e303 carry these changes, and 3d9f33a lets the
+simulation checks wait for the first reset, which the top-level testbench
+needs because it starts every flop at a random value. The flops and registers
+that stand for older logic are checked against it in
+every cycle in simulation (`ifndef SYNTHESIS`): `sweeping` against the state
+decode, the end taps below against a subtract, and the judgement kinds
+against the run flags. The step decision and `settled_next` are covered by
+the trace compare, whose `TRACE_CHECKS` test `settled_next` against the
+at-target compares in every cycle without a target write.
+
+| `adc_clk` in MHz, `flow/ooc.py --units receive --seed N` | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+| --- | --- | --- | --- | --- |
+| grade 7, commit 6050f7e | 150.44 | 141.58 | 154.99 | 150.15 |
+| grade 7, commit 3d9f33a | 153.68 | 159.72 | 151.72 | 152.74 |
+| grade 8, commit 6050f7e | 171.67 | 176.49 | 181.39 | 174.13 |
+| grade 8, commit 3d9f33a | 180.86 | 181.72 | 172.38 | 184.03 |
+
+Seeds 5 to 8 at grade 7 come from the same nextpnr command on the netlist of
+`flow/ooc.py`, as do the grade 8 figures of seeds 2 to 4 at 6050f7e:
+
+| `adc_clk` in MHz, grade 7 | Seed 5 | Seed 6 | Seed 7 | Seed 8 |
+| --- | --- | --- | --- | --- |
+| commit 6050f7e | 158.40 | 158.86 | 151.49 | 155.04 |
+| commit 3d9f33a | 152.65 | 151.58 | 159.54 | 161.21 |
+
+The release RTL met on seven of these eight seeds and the new one meets on
+all eight, but its least slack is still small: 0.160, 0.406, 0.076 and 0.120
+ns on seeds 1 to 4. The worst paths are the sequencer's next state, from its state flops
+(fan-out 30, seed 1) and from `settled_ahead` (seeds 3 and 4), and the eye
+finder's ring into stage one (seed 2):
+
+    seed 1: 0 failing, WNS +0.160 ns, sequencer state -> sequencer
+    seed 2: 0 failing, WNS +0.406 ns, eye ring -> run_stage
+    seed 3: 0 failing, WNS +0.076 ns, settled_ahead -> sequencer
+    seed 4: 0 failing, WNS +0.120 ns, settled_ahead -> sequencer
+
+The link grew from 3,384 to 3,531 LUT4 (each CCU2C counted as two, 4.3 %) and
+from 3,154 to 3,187 flip-flops. The new flops are the end taps below, the
+judgement kinds and `sweeping`. Most of the new LUTs come from abc9 having
+less room for area recovery once its slowest path is shorter, so known issue
+9 of the README grows by about 150 LUT4 a link (not measured in the whole
+design).
+
+The intermediate commit and the variants on uncommitted copies, with the same
+nextpnr command on the netlist of `flow/ooc.py`, did worse or cost more:
+
+| Variant | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 |
+| --- | --- | --- | --- | --- | --- |
+| deskew changes alone (commit 60094b7) | 139.35 | 142.37 | 136.76 | 156.91 | 3,517 |
+| a flop per pair for the step under way, beside the held decision | 154.63 | 156.69 | 156.13 | 158.30 | 3,554 |
+| the same, with the step engine's equalities as XOR reductions | 156.89 | 152.70 | 155.28 | 142.37 | 3,583 |
+| the sequencer reading settled without `engine_enable` | 150.08 | 154.68 | 159.72 | 162.50 | 3,532 |
+
+The deskew changes alone leave the eye finder's pair test (fan-out 25) as the
+worst path on three seeds. The extra step flops met on seeds 1 to 4 but
+missed on seed 7 (147.36 MHz), and the last variant missed on seed 7 too
+(148.83 MHz).
+
+`runs/ooc_rx_link/trace_compare.sh 6050f7e` traced all 27 `dbfn_rx_link`
+unit cases at 6050f7e and in the worktree: all 27 traces (1,272,289 lines)
+and testbench logs are identical, and with `--plant` all 27 differ. Each
+simulation check was seen to fail once on a planted copy: a `sweeping` flop
+left high into `S_IDLE`, an end tap three below instead of two, and a
+both-edges judgement without its end test each stopped the unit cases with
+their check's message.
+
+On commit 3d9f33a the receive-link unit testbench gives 23 cases passed, 3
+expected failures and 0 failed, the same lines as at 6050f7e, the nine deskew
+top-level cases at `SAMPLES = 16` pass, and `make lint` passes. Not run on
+this commit: the whole device at either grade (`make pnr`, `make pnr7`),
+`make synth`, `make full`, the deskew cases at `SAMPLES = 64`, the other
+top-level cases and the other unit testbenches.
+
+Commands:
+
+    python3 flow/ooc.py --build build/ooc_sN --units receive --seed N
+    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json build/ooc_s1/receive/receive.json \
+      --pre-pack build/ooc_s1/receive/clocks.py --seed N --sdf gN.sdf --write gN.json --log gN.log
+    python3 flow/endpoints.py --sdf gN.sdf --json gN.json --clock adc_dclk --period 6.6667 --netlist receive.json
+    runs/ooc_rx_link/trace_compare.sh 6050f7e
+    sh tb/unit/dbfn_rx_link/run.sh
+    make --no-print-directory -f tb/top/top.mk tb-top-build TB_TOP_SAMPLES=16 BUILD=build
+    python3 -m pytest -q -n 4 -m "not full" -k deskew tests/test_top.py
