@@ -484,13 +484,6 @@ module dbfn_rx_deskew #(
   // Sweeping is kept as a flop beside the state, so the aligner does not decode it.
   // It falls only on the way into S_ALIGN, S_IDLE or a probe, and every way back
   // leads through S_START.
-  function automatic logic sweep_group(input sweep_state_t state);
-    return state == S_START || state == S_WALK || state == S_SWEEP_MOVE || state == S_SWEEP_FLUSH ||
-           state == S_SWEEP_CHECK || state == S_SWEEP_NEXT || state == S_SWEEP_END || state == S_PICK ||
-           state == S_FINAL_MOVE || state == S_FINAL_FLUSH || state == S_FINAL_CHECK || state == S_PAD ||
-           state == S_DATA_END || state == S_DATA_FOLLOW || state == S_DATA_SETTLE;
-  endfunction
-
   always_ff @(posedge adc_clk or posedge tap_rst) begin
     if (tap_rst) begin
       sweep_state       <= S_START;
@@ -1065,6 +1058,13 @@ module dbfn_rx_deskew #(
   logic checking;
 
   initial checking = 1'b0;
+
+  function automatic logic sweep_group(input sweep_state_t now);
+    return now == S_START || now == S_WALK || now == S_SWEEP_MOVE || now == S_SWEEP_FLUSH ||
+           now == S_SWEEP_CHECK || now == S_SWEEP_NEXT || now == S_SWEEP_END || now == S_PICK ||
+           now == S_FINAL_MOVE || now == S_FINAL_FLUSH || now == S_FINAL_CHECK || now == S_PAD ||
+           now == S_DATA_END || now == S_DATA_FOLLOW || now == S_DATA_SETTLE;
+  endfunction
 
   always @(posedge adc_clk or posedge tap_rst) begin
     if (tap_rst) begin
