@@ -931,4 +931,4 @@ receive link's out-of-context paths were read again after release 2.0.
        end taps and the judgement kinds; ``flow/ooc.py --units receive`` on
        seeds 1 to 4
      - 153.68, 159.72, 151.72 and 152.74 MHz at grade 7 on seeds 1 to 4 at
-       commit 3d9f33a, least slack 0.076 ns (known issue 1)
+       commit cd4630e, least slack 0.076 ns (known issue 1)

@@ -151,7 +151,7 @@ Each item stays here until a run shows it fixed.
    seeds 1 to 4 and was not kept. The receive link alone, which at release
    3.0 met its target at grade 7 on seed 1 only (150.44 MHz on `adc_clk`
    against 150, 141.58 on seed 2), meets it on seeds 1 to 4 since commit
-   3d9f33a (153.68, 159.72, 151.72 and 152.74 MHz, `flow/ooc.py --units
+   cd4630e (153.68, 159.72, 151.72 and 152.74 MHz, `flow/ooc.py --units
    receive`) and on seeds 5 to 8, but with as little as 0.076 ns in hand on
    the deskew sequencer's next state (`runs/ooc_rx_link`). Neither path
    fails in the whole device.

@@ -205,10 +205,11 @@ cycle:
   high, cut low now or earlier), so stage two reads one flag a kind and the
   pair test no longer fans out to every judged field.
 
-Commits 60094b7 and 205e303 carry these changes, and 3d9f33a lets the
+Commits 60094b7 and 205e303 carry these changes. Commit 3d9f33a lets the
 simulation checks wait for the first reset, which the top-level testbench
-needs because it starts every flop at a random value. The flops and registers
-that stand for older logic are checked against it in
+needs because it starts every flop at a random value, and cd4630e moves the
+state decode into its check, with the same netlist cells and connections.
+The flops and registers that stand for older logic are checked against it in
 every cycle in simulation (`ifndef SYNTHESIS`): `sweeping` against the state
 decode, the end taps below against a subtract, and the judgement kinds
 against the run flags. The step decision and `settled_next` are covered by
@@ -218,9 +219,9 @@ at-target compares in every cycle without a target write.
 | `adc_clk` in MHz, `flow/ooc.py --units receive --seed N` | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 | --- | --- | --- | --- | --- |
 | grade 7, commit 6050f7e | 150.44 | 141.58 | 154.99 | 150.15 |
-| grade 7, commit 3d9f33a | 153.68 | 159.72 | 151.72 | 152.74 |
+| grade 7, commit cd4630e | 153.68 | 159.72 | 151.72 | 152.74 |
 | grade 8, commit 6050f7e | 171.67 | 176.49 | 181.39 | 174.13 |
-| grade 8, commit 3d9f33a | 180.86 | 181.72 | 172.38 | 184.03 |
+| grade 8, commit cd4630e | 180.86 | 181.72 | 172.38 | 184.03 |
 
 Seeds 5 to 8 at grade 7 come from the same nextpnr command on the netlist of
 `flow/ooc.py`, as do the grade 8 figures of seeds 2 to 4 at 6050f7e:
@@ -228,7 +229,7 @@ Seeds 5 to 8 at grade 7 come from the same nextpnr command on the netlist of
 | `adc_clk` in MHz, grade 7 | Seed 5 | Seed 6 | Seed 7 | Seed 8 |
 | --- | --- | --- | --- | --- |
 | commit 6050f7e | 158.40 | 158.86 | 151.49 | 155.04 |
-| commit 3d9f33a | 152.65 | 151.58 | 159.54 | 161.21 |
+| commit cd4630e | 152.65 | 151.58 | 159.54 | 161.21 |
 
 The release RTL met on seven of these eight seeds and the new one meets on
 all eight, but its least slack is still small: 0.160, 0.406, 0.076 and 0.120
@@ -271,12 +272,14 @@ left high into `S_IDLE`, an end tap three below instead of two, and a
 both-edges judgement without its end test each stopped the unit cases with
 their check's message.
 
-On commit 3d9f33a the receive-link unit testbench gives 23 cases passed, 3
-expected failures and 0 failed, the same lines as at 6050f7e, the nine deskew
-top-level cases at `SAMPLES = 16` pass, and `make lint` passes. Not run on
+On commit cd4630e the receive-link unit testbench gives 23 cases passed, 3
+expected failures and 0 failed, the same lines as at 6050f7e, all 49
+short-frame top-level tests pass (the nine deskew cases among them, with the
+testbench built first as `make tb` does), and `make lint` passes. Not run on
 this commit: the whole device at either grade (`make pnr`, `make pnr7`),
-`make synth`, `make full`, the deskew cases at `SAMPLES = 64`, the other
-top-level cases and the other unit testbenches.
+`make synth`, `make full`, the top-level cases at `SAMPLES = 64`, the
+four-state runs and the other unit testbenches (no other unit testbench reads
+the receive link's files).
 
 Commands:
 
@@ -287,4 +290,4 @@ Commands:
     runs/ooc_rx_link/trace_compare.sh 6050f7e
     sh tb/unit/dbfn_rx_link/run.sh
     make --no-print-directory -f tb/top/top.mk tb-top-build TB_TOP_SAMPLES=16 BUILD=build
-    python3 -m pytest -q -n 4 -m "not full" -k deskew tests/test_top.py
+    python3 -m pytest -q -n 4 -m "not full" tests/test_top.py
