@@ -25,7 +25,9 @@ sources                 summed and quantized once to 8 bits, each one of
 dither, seed            triangular dither of one LSB (default true) and its seed (0)
 pps                     ``period`` in ticks or ``period_blocks``, ``window``, ``relock``,
                         ``first`` pulse, ``count`` (default: to the end), ``skip``
-                        (pulse numbers), ``extra`` (noise pulses). Registers that
+                        (pulse numbers), ``extra`` (noise pulses), ``first_second``
+                        (the payload computer's second of the first pulse, which the
+                        testbench checks the timestamps against). Registers that
                         differ from their reset values are written first.
 config                  SPI steps, each as early as allowed or exactly at ``at``
 blocks_after_change     blocks after the last change takes effect (default 8)
@@ -50,7 +52,8 @@ Config steps:
   know the value (it knows ``STATUS``, ``LOST_FRAMES``, ``LOST_SLOTS``,
   ``ECC_COUNTS``, ``ECC_LAST``, ``IRQ_ENABLE``, ``IRQ_STATUS`` after a control
   soft reset, ``DESKEW_STATUS[l]``, with its frame tap if ``frame_tap`` is
-  true, and ``DESKEW_TAP[l][p]``)
+  true, and ``DESKEW_TAP[l][p]``). ``STATUS`` bit 3, the PPS lock, is checked
+  only where ``mask`` names it.
 * ``{"write": "0x2000"..., "value": v}`` and ``{"read": "0x2000"...}`` for a
   shadow schedule entry
 * ``{"soft_reset": "control" | "datapath" | "adc0" | "adc1"}``. Each datapath
@@ -193,6 +196,9 @@ ECC_SCHEDULE_BITS = 16
 # STATUS with the PLL locked, both output links up and the grid running; PPS lock is not known
 STATUS_STEADY = 0x71
 STATUS_KNOWN = 0x77
+STATUS_PPS_LOCKED = 0x08
+# grid cycles around a STATUS read that the PPS lock must keep still, for its crossing
+PPS_LOCK_MARGIN = 16
 
 
 OUT = 1 << 62  # end of a zeroed run of a link that never rejoins
@@ -992,9 +998,14 @@ class Case:
         if not pps:
             return
         unknown = set(pps) - {"period", "period_blocks", "window", "relock", "first", "count",
-                              "skip", "extra"}
+                              "skip", "extra", "first_second"}
         if unknown:
             raise CaseError(f"unknown pps keys {sorted(unknown)}")
+        # The testbench numbers the seconds by the pulses it drives
+        if "first_second" in pps and (pps.get("skip") or pps.get("extra")
+                                      or not 0 <= int(pps["first_second"]) < 2**32):
+            raise CaseError("first_second needs a second count and a pulse every second, with "
+                            "no skip or extra")
         period = pps.get("period", RESET_PPS["PPS_PERIOD"])
         if "period_blocks" in pps:
             period = int(pps["period_blocks"]) * self.block_cycles
@@ -2521,6 +2532,9 @@ class Case:
     def read_link_state(self, name, placement, mask):
         mark = len(self.events)
         window = self.read(name, 0, 0, **placement)
+        locked = 0
+        if name == "STATUS" and mask & STATUS_PPS_LOCKED:
+            locked = self.pps_locked(window, mark) * STATUS_PPS_LOCKED
         values = set()
         for cycle in window:
             states = [self.link_state(link, cycle) for link in (0, 1)]
@@ -2532,7 +2546,7 @@ class Case:
                 if down is None:
                     raise CaseError(f"STATUS read at edge {self.events[mark][0]} meets a change of "
                                     f"an output link state")
-                values.add(STATUS_STEADY & ~down | states[0][0] << 1 | states[1][0] << 2)
+                values.add(STATUS_STEADY & ~down | states[0][0] << 1 | states[1][0] << 2 | locked)
             else:
                 frames = states[int(name[-2])][1]
                 if frames is None:
@@ -2543,6 +2557,16 @@ class Case:
             raise CaseError(f"{name} changes while it is read at edge {self.events[mark][0]}")
         edge, code, address, _, _ = self.events[mark]
         self.events[mark] = (edge, code, address, values.pop() & mask, mask)
+
+    def pps_locked(self, window, mark):
+        """PPS lock as a read taken in `window` sees it, wherever the timebase writes arrive."""
+        cycles = range(max(window[0] - PPS_LOCK_MARGIN, 0), window[1] + PPS_LOCK_MARGIN + 1)
+        clocks = [self.timebase(edge) for edge in (0, 1)]
+        states = {clock.status(cycle)["locked"] for clock in clocks for cycle in cycles}
+        if len(states) != 1:
+            raise CaseError(f"STATUS read at edge {self.events[mark][0]} meets a change of the "
+                            f"PPS lock")
+        return int(states.pop())
 
     def configure(self):
         self.setup_pps()
@@ -2907,6 +2931,8 @@ def write_outputs(case, adc, streams, outdir):
             meta[f"skew_ps{link}_{pair}"] = lead
     for link in range(2):
         meta[f"data_drift_ps{link}"] = case.data_drift[link]
+    if "first_second" in (case.spec.get("pps") or {}):
+        meta["pps_first_second"] = int(case.spec["pps"]["first_second"])
     with open(outdir / "meta.txt", "w") as handle:
         handle.write("".join(f"{name} {value}\n" for name, value in meta.items()))
 

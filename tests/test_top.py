@@ -286,7 +286,46 @@ def recovery_check(case, case_dir):
         print(f"{case}: link {link} first packet, first without zero flags, first data without: {report}")
 
 
-def extra_checks(case, case_dir):
+# Timestamps after a board reset with a PPS, timed at the pins from the release to the first
+# packet whose header gives the payload computer's second and the ticks since that second's
+# pulse. The specification has them right 2 to 3 seconds after the release, taken here in
+# the case's own PPS_PERIOD.
+
+TIMESTAMPS = {"pps_board_reset": 1}
+TIMESTAMP_LINE = re.compile(r"^recovery link (\d): first packet with a right timestamp (\d+) ps after "
+                            r"the board reset release, block (\d+) slot (\d+)$", re.MULTILINE)
+TIMESTAMP_COUNT = re.compile(r"^timestamps link (\d): (\d+) packets from the first right one, (\d+) wrong$",
+                             re.MULTILINE)
+
+
+def timestamp_check(case, samples, case_dir):
+    spec = json.loads((CASE_FILES / f"{case}.json").read_text())
+    second_ps = int(spec["pps"]["period_blocks"]) * 256 * samples * 10_000
+    log = (case_dir / "tb.log").read_text()
+    figures, counts = {}, {}
+    for link, after_ps, block, slot in TIMESTAMP_LINE.findall(log):
+        figures.setdefault(int(link), []).append((int(after_ps), int(block), int(slot)))
+    for link, checked, wrong in TIMESTAMP_COUNT.findall(log):
+        counts[int(link)] = (int(checked), int(wrong))
+    for link in range(2):
+        found = figures.get(link, [])
+        assert len(found) == TIMESTAMPS[case], \
+            f"{case}: link {link} has {len(found)} first right timestamps, the case has {TIMESTAMPS[case]} releases"
+        assert link in counts, f"{case}: no timestamp count for link {link}"
+        checked, wrong = counts[link]
+        assert checked > 0 and wrong == 0, \
+            f"{case}: link {link} has {wrong} wrong timestamps in {checked} packets after the first right one"
+        for after_ps, block, slot in found:
+            print(f"{case} at SAMPLES={samples}: link {link} first right timestamp {after_ps / 1e6:.4f} us "
+                  f"after the release (block {block} slot {slot}), second {second_ps / 1e6:.1f} us")
+            assert 2 * second_ps <= after_ps <= 3 * second_ps, \
+                f"{case}: link {link} timestamps right {after_ps} ps after the release, outside " \
+                f"2 to 3 seconds of {second_ps} ps"
+
+
+def extra_checks(case, case_dir, samples):
+    if case in TIMESTAMPS:
+        timestamp_check(case, samples, case_dir)
     if case in TAP_RESETS:
         tap_reset_check(case, case_dir)
     if case in RELOCKS:
@@ -304,7 +343,7 @@ def test_short(case):
         isolation_check(case, 16, case_dir)
     if case in RATE_CASES:
         rate_check(case, 16, case_dir)
-    extra_checks(case, case_dir)
+    extra_checks(case, case_dir, 16)
 
 
 @pytest.mark.full
@@ -315,7 +354,7 @@ def test_full(case):
         isolation_check(case, 64, case_dir)
     if case in RATE_CASES:
         rate_check(case, 64, case_dir)
-    extra_checks(case, case_dir)
+    extra_checks(case, case_dir, 64)
 
 
 def test_tap_reset_check_fails_short(tmp_path):
@@ -347,6 +386,26 @@ def test_recovery_check_fails_short(tmp_path):
     (tmp_path / "tb.log").write_text("\n".join(lines[:-2] + lines[-1:]) + "\n")
     with pytest.raises(AssertionError, match="link 1 has 1 'first packet without zero flags' figures"):
         recovery_check("pll_lock_loss", tmp_path)
+
+
+def test_timestamp_check_fails_without_figure(tmp_path):
+    """A log without the first right timestamp of one link, or with a wrong one after it, must fail."""
+    lines = [f"recovery link {link}: first packet with a right timestamp 931712500 ps after the board reset "
+             f"release, block 21 slot 0" for link in range(2)]
+    counts = [f"timestamps link {link}: 105 packets from the first right one, 0 wrong" for link in range(2)]
+    (tmp_path / "tb.log").write_text("\n".join(lines + counts) + "\n")
+    timestamp_check("pps_board_reset", 16, tmp_path)
+    (tmp_path / "tb.log").write_text("\n".join(lines[:1] + counts) + "\n")
+    with pytest.raises(AssertionError, match="link 1 has 0 first right timestamps"):
+        timestamp_check("pps_board_reset", 16, tmp_path)
+    (tmp_path / "tb.log").write_text("\n".join(lines + counts[:1] + [counts[1].replace(", 0 wrong", ", 1 wrong")])
+                                     + "\n")
+    with pytest.raises(AssertionError, match="link 1 has 1 wrong timestamps"):
+        timestamp_check("pps_board_reset", 16, tmp_path)
+    (tmp_path / "tb.log").write_text("\n".join([lines[0].replace("931712500", "1331712500")] + lines[1:] + counts)
+                                     + "\n")
+    with pytest.raises(AssertionError, match="outside 2 to 3 seconds"):
+        timestamp_check("pps_board_reset", 16, tmp_path)
 
 
 def test_relock_check_fails_without_origin(tmp_path):

@@ -100,6 +100,8 @@ module tb_top #(
   // A pair without a key keeps the nominal lead that tap 64 cancels
   longint skew_ps [2][9] = '{default: '{default: 1600}};
   longint data_drift_ps [2] = '{0, 0};
+  // Payload computer's second of the first PPS pulse, -1 where the case has none
+  longint pps_first_second = -1;
   logic [255:0] adc_samples [$];
   case_event_t events [$];
   // Data words of SPI bursts, and the read masks beside them
@@ -215,6 +217,7 @@ module tb_top #(
         "packets1": link_packets[1] = value;
         "data_drift_ps0": data_drift_ps[0] = value;
         "data_drift_ps1": data_drift_ps[1] = value;
+        "pps_first_second": pps_first_second = value;
         default: if (!skew_key(key, value)) $display("note: meta.txt line %0d (%s) is not used", number, key);
       endcase
     end
@@ -744,9 +747,12 @@ module tb_top #(
 `endif
   endtask
 
+  longint pps_rise_ps [$];
+
   task automatic pulse_pps(longint ref_edge);
     wait_until(ref_edge * REF_PS + PPS_OFFSET_PS);
     pps = 1'b1;
+    pps_rise_ps.push_back($time);
     #(PULSE_PS);
     pps = 1'b0;
   endtask
@@ -1144,13 +1150,13 @@ module tb_top #(
   // timed from the release to the packet's first bit at the pins.
   longint recovery_ps = -1;
   string recovery_cause;
-  bit [2:0] recovery_seen [2];
+  bit [3:0] recovery_seen [2];
 
   // The relock's event comes 1 ps after LOCK rises, so that edge is taken instead
   always @(released) begin
     recovery_ps = lock_pending ? relock_edge * REF_PS + RESET_OFFSET_PS : $time;
     recovery_cause = lock_pending ? "PLL relock" : "board reset release";
-    recovery_seen = '{3'b000, 3'b000};
+    recovery_seen = '{4'b0000, 4'b0000};
   end
 
   function automatic void note_recovery(int link, int kind, string what, longint block_number,
@@ -1160,6 +1166,52 @@ module tb_top #(
     recovery_seen[link][kind] = 1'b1;
     $display("recovery link %0d: %s %0d ps after the %s, block %0d slot %0d", link, what,
              packet_start_ps[link] - recovery_ps, recovery_cause, block_number, slot);
+  endfunction
+
+  // Timestamps against the PPS pulses
+  // Pulse n marks second pps_first_second + n of the payload computer's time.
+  // The timebase sees a pulse three cycles after the first dp_clk edge that
+  // samples it high, and a right tick count reads 0 in that cycle.
+  int timestamps_after_right [2] = '{0, 0};
+  int timestamps_wrong [2] = '{0, 0};
+
+  function automatic bit timestamp_right(longint block_number, logic [31:0] seconds,
+                                         logic [31:0] ticks);
+    longint cycle = 256 * SAMPLES * block_number;
+    longint pulse = -1;
+    longint zero_cycle;
+    longint seen;
+    foreach (pps_rise_ps[index]) begin
+      if (pps_rise_ps[index] < origin_ps)
+        continue;
+      seen = (pps_rise_ps[index] - origin_ps + DP_PS - 1) / DP_PS + 3;
+      if (seen <= cycle) begin
+        pulse = index;
+        zero_cycle = seen;
+      end
+    end
+    if (pulse < 0)
+      return 1'b0;
+    return seconds == 32'(pps_first_second + pulse) && ticks == 32'(cycle - zero_cycle);
+  endfunction
+
+  function automatic void check_timestamp(int link, longint number, longint block_number,
+                                          longint slot);
+    bit right = timestamp_right(block_number, {packet_words[link][8], packet_words[link][9]},
+                                {packet_words[link][10], packet_words[link][11]});
+    if (recovery_seen[link][3]) begin
+      timestamps_after_right[link]++;
+      if (!right) begin
+        timestamps_wrong[link]++;
+        fail($sformatf("link %0d packet %0d (block %0d slot %0d): timestamp %0d s %0d ticks after a right one",
+                       link, number, block_number, slot, {packet_words[link][8], packet_words[link][9]},
+                       {packet_words[link][10], packet_words[link][11]}));
+      end
+    end else if (right) begin
+      note_recovery(link, 3, "first packet with a right timestamp", block_number, slot);
+      if (recovery_seen[link][3])
+        timestamps_after_right[link]++;
+    end
   endfunction
 
   function automatic void finish_packet(int link);
@@ -1209,6 +1261,8 @@ module tb_top #(
     end
 
     note_recovery(link, 0, "first packet", block_number, slot);
+    if (pps_first_second >= 0 && crc == sent && origin_ps >= 0)
+      check_timestamp(link, number, block_number, slot);
     if (number >= expected_packets[link]) begin
       extra[link]++;
       return;
@@ -1335,6 +1389,9 @@ module tb_top #(
       end
       $display("link %0d: %0d packets received, %0d expected, %0d beyond the expected file",
                link, received[link], expected_packets[link], extra[link]);
+      if (pps_first_second >= 0)
+        $display("timestamps link %0d: %0d packets from the first right one, %0d wrong", link,
+                 timestamps_after_right[link], timestamps_wrong[link]);
     end
     if (origins == 0) begin
       $display("FAIL the grid never started");

@@ -12,6 +12,8 @@ META_NAMES = ("samples", "grid_origin", "rx_lag0", "rx_lag1", "adc_delay_ps0", "
 # Pair leads and data drift, which the model always writes; the testbench takes 1600 and 0 where absent
 LEAD_NAMES = tuple("skew_ps%d_%d" % (link, pair) for link in (0, 1) for pair in range(9)) \
     + ("data_drift_ps0", "data_drift_ps1")
+# Written only where the case asks for them
+OPTIONAL_NAMES = ("packets0", "packets1", "pps_first_second")
 EVENT_CODES = {1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 16, 17, 18}
 HEX_WORD = re.compile(r"[0-9a-fA-F]{4}")
 HEX_SAMPLE = re.compile(r"[0-9a-fA-F]{64}")
@@ -32,7 +34,7 @@ def read_meta(path):
     meta = {}
     for number, line in enumerate(lines_of(path), start=1):
         fields = line.split()
-        if len(fields) != 2 or fields[0] not in META_NAMES + LEAD_NAMES \
+        if len(fields) != 2 or fields[0] not in META_NAMES + LEAD_NAMES + OPTIONAL_NAMES \
                 or not re.fullmatch(r"-?\d+", fields[1]):
             raise CaseFileError("meta.txt line %d not understood: %r" % (number, line))
         if fields[0] in meta:
