@@ -1127,9 +1127,17 @@ part count.
        (``runs/sedga``), the time to the first good packet comes from the
        board-reset cases, and the configuration time stays assumed.
      - the SEDGA run (row DR-53); the board-reset cases' recovery figures
-       (row DR-54); a board-reset case with a PPS that measures ``reset_n`` to
-       the first packet with a right timestamp
-     - not run for the timestamps, which rest on the timebase's rules
+       (row DR-54); case ``pps_board_reset``, with the second shortened to
+       ten blocks: ``STATUS`` bit 3 read clear and then set before
+       ``SECONDS`` is written, every timestamp checked at the pins against
+       the pulses, and the time from ``reset_n`` to the first right one
+       checked against 2 to 3 of the case's seconds (``tests/test_top.py``
+       fails when the figure is missing)
+     - passes at ``SAMPLES`` 16 and 64, commit 05cb5ed: right from block 21,
+       931.71 us (2.27 seconds of 409.6 us) and 3,635.07 us (2.22 seconds of
+       1,638.4 us) after the release; a ``SECONDS`` write before the lock
+       leaves every timestamp one second off and fails (verification
+       document, Timestamps after a board reset). A real second was not run
    * - DR-64
      - The counters went on checking samples for about 8 cycles after
        ``dp_rst`` rose, while the register file's event registers were
@@ -1167,9 +1175,15 @@ part count.
        change just after bit 7, so the switch lands two rounds into the new
        period and costs 2 blocks in ``2N + 2`` (0.05 % at ``N`` = 2,047, 14 %
        at 6).
-     - ``counters_switch`` repeated with back-to-back next-block changes
-       closer together than a period
-     - not run
+     - case ``counters_back_to_back``: six next-block changes with
+       ``COUNT_BLOCKS`` 6, each as soon as the shadow is ready (three blocks
+       apart at ``SAMPLES`` 16, two at 64), a square table flip read only in
+       the discarded periods, the first record after them and the next one
+     - passes at ``SAMPLES`` 16 and 64, commit 05cb5ed: no period closes
+       while the changes run, the first record gives 17 and 11 discarded
+       blocks with bits 16 and 18, and the next record none (verification
+       document, Router counters). Changes one block apart cannot be made at
+       16 samples
    * - DR-66
      - A record mark per period, carried over discards, needed a running,
        a waiting, a carried and a closed mark, a read gate and a fifth input

@@ -59,9 +59,10 @@ Case directory
      - ``name value`` lines: ``samples``, ``grid_origin``, ``rx_lag0``,
        ``rx_lag1``, ``adc_delay_ps0``, ``adc_delay_ps1``, ``packets`` (per
        link), ``end_edge``, ``packets0`` and ``packets1`` when an
-       output-link reset leaves the links with different counts, and the pair
+       output-link reset leaves the links with different counts, the pair
        leads ``skew_ps<l>_<p>`` and data drift ``data_drift_ps<l>`` of the
-       section on pair leads below
+       section on pair leads below, and ``pps_first_second`` where the case
+       gives it (Timestamps after a board reset, below)
 
 Event codes:
 
@@ -143,8 +144,9 @@ packet, on an alignment or CRC error, on a failed SPI read or ``irq_n`` check, w
 code 16 is not as many edges after LOCK rises as the first origin was after
 ``reset_n`` rose, when the grid restarts on another edge than code 13 gives or
 without a code 13, when a link clock pin stands still inside a code 13
-window, and when a square table word does not hold its square and parity
-before a code 18 flips it. Codes 16 and 18 reach into the PLL and block RAM
+window, when a square table word does not hold its square and parity
+before a code 18 flips it, and on a wrong timestamp after the first right one
+of its link where ``meta.txt`` gives ``pps_first_second``. Codes 16 and 18 reach into the PLL and block RAM
 models by name, so the netlist build refuses them. It passes when every expected
 packet of both links has been received and matched.
 
@@ -886,6 +888,13 @@ logs every edge of it with its grid cycle.
        carry ``COUNT_DISCARD`` bit 18, ``IRQ_STATUS`` bit 8 is set, cleared by
        a write of 1 and set again, and ``irq_n`` follows bit 8 with
        ``IRQ_ENABLE`` 256
+   * - ``counters_back_to_back``
+     - six next-block changes in a row, each committed and armed as soon as
+       the shadow is ready, so that no period closes while they run, with
+       bit 20 of the word of 832 flipped in the middle of them; only the
+       tone slice reads that word, and the last change drops it. The first
+       record afterwards gives the discarded blocks, bit 16 and bit 18,
+       ``IRQ_STATUS`` bit 8 is set, and the record after it is clean
 
 The design constants were measured on the RTL. The router unit testbench's
 counter check finds ``D`` = 11 on every update write, and ``COUNT_PERIOD``
@@ -948,6 +957,116 @@ six counter cases pass at ``SAMPLES = 16`` as before (``-k counters``), and
 ``counters_parity`` passes 3,898 checks and fails 5 at 16 and passes 15,162
 and fails 5 at 64, because the checks follow ``|Q|`` reads (README known
 issue 18). The other counter cases were not run at 64 on that RTL.
+
+In ``counters_back_to_back`` the changes swap the tone slice (beam 5, subband
+18) and a noise slice (beam 9, subband 47) between the links, and the sixth
+keeps the noise slice alone. A change cannot follow the one before sooner,
+because its commit waits for the copy into the shadow after the read-side
+switch and the model allows 2,000 cycles for the commit's answer. So the
+read side switches every three blocks at ``SAMPLES = 16``, where a block is
+4,096 cycles, and every two at 64. With ``COUNT_BLOCKS`` 6 every switch
+discards the period that the one before began. The flip lands during the
+third discarded period, and its failing checks all come from tone packets
+of rounds before the last switch (14 checks at 16, 35 at 64), so the mark
+can only reach the first record through the discards. By the Discards
+section of the specification that record gives the last switch round as its
+first block, the rounds since the last close as discarded blocks, and bits
+16 and 18. Both sizes pass (``python3 -m pytest -s -k "test_short and
+counters_back_to_back" tests/test_top.py`` and the same with ``-m full`` and
+``test_full``, at commit 05cb5ed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SAMPLES``
+     - Last close before
+     - Read-side switches
+     - First record after
+     - Record after that
+     - Checks
+   * - 16
+     - period 2, rounds 8 to 13
+     - rounds 16, 19, 22, 25, 28, 31
+     - period 3, ``COUNT_FIRST`` 31, ``COUNT_RECORD`` 0x00610006,
+       ``COUNT_DISCARD`` 0x00050011 (rounds 14 to 30)
+     - period 4, ``COUNT_FIRST`` 37, ``COUNT_DISCARD`` 0
+     - 3,642 passed, 20 s
+   * - 64
+     - period 2, rounds 7 to 12
+     - rounds 14, 16, 18, 20, 22, 24
+     - period 3, ``COUNT_FIRST`` 24, ``COUNT_RECORD`` 0x00610006,
+       ``COUNT_DISCARD`` 0x0005000B (rounds 13 to 23)
+     - period 4, ``COUNT_FIRST`` 30, ``COUNT_DISCARD`` 0
+     - 12,602 passed, 62 s
+
+Two wrong expectations were seen to fail at ``SAMPLES = 16``. With the first
+record's ``COUNT_DISCARD`` changed in ``events.txt`` to 0x00010011, as if the
+mark had been lost with the discarded periods, or to 0x00050010, one
+discarded block short, the run fails that word alone (3,641 passed, 1
+failed).
+
+Timestamps after a board reset
+------------------------------
+
+A case whose ``pps`` gives ``first_second`` names the payload computer's
+second of its first pulse, and the testbench then checks every timestamp
+against the pulses it drives. Pulse ``n`` is second ``first_second + n``,
+and the right tick count of a grid cycle counts from the cycle in which the
+timebase sees the pulse, three cycles after the first ``dp_clk`` edge that
+samples it high (the specification, Timebase and PPS). For each link the
+testbench prints the time from the release of ``reset_n`` to the first bit at
+the pins of the first packet whose seconds and ticks are both right, beside
+the recovery figures of the board-reset cases, and it fails on any later
+packet whose timestamp is wrong. ``tests/test_top.py`` fails when a link
+lacks the figure or the count of packets checked after it, and when the
+figure lies outside 2 to 3 of the case's seconds, which is the
+specification's figure for a real second. ``test_timestamp_check_fails_without_figure``
+shows it failing on three broken logs.
+
+The case ``pps_board_reset`` shortens the second to ten blocks, because a
+real second is over 6,000 blocks even at ``SAMPLES = 64`` and the lock needs
+two pulses a second apart. Its first pulse comes 300 reference edges after
+the grid origin and is second 1000. The payload computer follows the reload
+order of the specification (Configuration upsets). It reads ``STATUS`` bit 3
+clear at block 9, before the lock on the second pulse, and set at block 11,
+and only then writes ``SECONDS`` with 1002, the value of the next second. The
+model knows bit 3 from its timebase where a read's mask names it, and refuses
+a read within 16 cycles of a change of the lock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SAMPLES``
+     - Second
+     - Header seconds by block
+     - First right timestamp, both links
+     - Checks
+   * - 16
+     - 409.6 us
+     - 0 in blocks 0 to 9, 1 in block 10 (the free-running wrap), 2 in
+       blocks 11 to 20 (the lock adds one), 1002 from block 21
+     - 931.71 us after the release, block 21 slot 0, 2.27 seconds
+     - 1,546 passed, 10 s
+   * - 64
+     - 1,638.4 us
+     - the same
+     - 3,635.07 us after the release, block 21 slot 0, 2.22 seconds
+     - 6,154 passed, 34 s
+
+Both come from ``python3 -m pytest -s -k "test_short and pps_board_reset"
+tests/test_top.py`` and the same with ``-m full`` and ``test_full``, at
+commit 05cb5ed. What is over two seconds is the 20.56 us to the grid origin,
+the 12 us to the first pulse, the rest of block 20 after the third pulse and
+the pin latency of block 21. At a real second these are under 0.4 ms, so the
+specification's 2 to 3 s stands. The tick counts of the right packets follow
+the third pulse (block 21 reads 2,892 ticks at 16 samples and 15,180 at 64).
+
+Two wrong payload computers were seen to fail at ``SAMPLES = 16``. One writes
+1001 instead of 1002. The other writes ``SECONDS`` before the lock, right after
+the first ``STATUS`` read. Its value is taken at the free-running wrap of
+block 10, the lock adds one, and block 21 reads 1004 against 1002, the
+one-second error that the specification warns of. Neither run has a right
+timestamp, and the test fails on the missing figure of link 0.
 
 Table maintenance
 -----------------

@@ -35,7 +35,7 @@ The one test command is
 
 which `.ci/run` calls after installing whatever is missing. It lints the RTL
 with Verilator and Yosys (`read_slang`), runs the model and flow tests, the 20
-unit testbenches, the top-level testbench on all 45 cases at the short-frame
+unit testbenches, the top-level testbench on all 47 cases at the short-frame
 build (`SAMPLES = 16`) against the model (the four output-link reset cases at
 two transmit divider seeds), the short four-state run under Icarus 13,
 synthesizes the whole product (`SAMPLES = 64`) with `synth_ecp5`, checks the
