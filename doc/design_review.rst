@@ -1287,9 +1287,11 @@ the model reads every later square from the same flipped table.
        the word of 832 read by ``|I|``: the period before clean, the next
        two marked, bit 8 set, cleared by a write of 1 and set again,
        ``irq_n`` with ``IRQ_ENABLE`` 256); ``tests/model/test_parity.py``
-     - fails at ``SAMPLES`` 16 and 64 at commit 9f10229, because the checks
-       fail on ``|Q|`` reads (README known issue 18); every power entry
-       passes
+     - failed at ``SAMPLES`` 16 and 64 at commit 9f10229, because the RTL
+       took the low half of the bus word (Q) as ``|I|`` and so checked the
+       ``|Q|`` reads; with port A addressed by the high half (I) it passes
+       at 16 (commit 77a2f04, with the six other ``counters_*`` cases); at
+       64 in ``make full``
    * - DR-57
      - A fault in the parity logic, such as a mark that stays in the read
        path, passes every case without a flip, so continuous integration
@@ -1300,6 +1302,7 @@ the model reads every later square from the same flipped table.
        ``counters_parity`` at ``SAMPLES = 16``.
      - ``flow/mutations.tsv`` row 5 (the clear of ``read_parity`` dropped),
        ``python3 flow/mutation.py --check`` in ``make test``
-     - caught at commit 9f10229 with 1,742 failures against the 5 of the
-       unchanged RTL (bit 18 in every counter word read after a marked
-       record)
+     - caught at commit 9f10229 with 1,742 failures (bit 18 in every
+       counter word read after a marked record), and again at commit
+       8114e65, where the unchanged RTL passes the case (5 of 5 planted
+       faults caught in 1 min 11 s)
