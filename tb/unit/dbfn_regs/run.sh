@@ -1,6 +1,9 @@
 #!/bin/sh
 # dbfn_regs unit test with the SPI slave; extra arguments go to gen_vectors.py (--corrupt must fail).
-# BROKEN=1 expects the read time-out a cycle late, BROKEN=2 holds the answers a cycle longer; both must fail
+# BROKEN=1 expects the read time-out a cycle late, BROKEN=2 holds the answers a cycle longer, 3 expects
+# IRQ_STATUS bit 8 a ctl_clk cycle early, 4 a clearing write to win over a failure at its edge, 5 a failure
+# 1,490 ns after a control soft reset's arrival to set bit 8, 6 one seen in t - 3 of a datapath reset to set
+# it; each must fail
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -11,6 +14,10 @@ case "${BROKEN:-}" in
   "") planted= ;;
   1) planted=+plant=timeout ;;
   2) planted=+plant=hold ;;
+  3) planted=+plant=parity_edge ;;
+  4) planted=+plant=clear_wins ;;
+  5) planted=+plant=soft_window ;;
+  6) planted=+plant=reset_window ;;
   *) echo "BROKEN=$BROKEN is not a planted fault"; exit 1 ;;
 esac
 

@@ -21,6 +21,31 @@ module tb_dbfn_regs;
   realtime last_ctl_edge = 0.0;
   always @(posedge ctl_clk) last_ctl_edge = $realtime;
 
+  // Edges at which IRQ_STATUS bits 7 and 8 go from 0 to 1, and the edge at
+  // which a clearing write of bit 8 takes effect
+  realtime    set_edge [7:8];
+  realtime    clear_edge = -1.0;
+  logic [8:7] status_before = '0;
+
+  always @(posedge ctl_clk) begin
+    #0.5;
+    for (int b = 7; b <= 8; b++)
+      if (dut.irq_status[b] === 1'b1 && status_before[b] !== 1'b1) set_edge[b] = $realtime - 0.5;
+    status_before = dut.irq_status[8:7];
+  end
+
+  always @(negedge ctl_clk)
+    if (dut.spi_write === 1'b1 && dut.wr_addr == 16'h0004 && dut.wr_data[8]) clear_edge = $realtime + 10.0;
+
+  // Soft reset arrival: the ctl_clk edge at which the register file raises
+  // its SOFT_RESET pulse
+  realtime soft_arrival = -1.0;
+
+  always @(posedge ctl_clk) begin
+    #0.5;
+    if (soft_reset[5] === 1'b1) soft_arrival = $realtime - 0.5;
+  end
+
   // SPI
   logic spi_sclk = 1'b0;
   logic spi_cs_n = 1'b1;
@@ -342,6 +367,29 @@ module tb_dbfn_regs;
     #300;
   endtask
 
+  // One-cycle parity failure in the dp_clk cycle that begins at the given time
+  task automatic failure_at(input realtime begins);
+    #(begins + 1.0 - $realtime);
+    count_parity_failed = 1'b1;
+    #10 count_parity_failed = 1'b0;
+  endtask
+
+  task automatic clear_bit8();
+    logic [31:0] data [16];
+    logic [31:0] result [16];
+    data[0] = 32'h180;
+    spi(8'h02, 16'h0004, 1, data, result);
+    #200;
+    if (dut.irq_status[8] !== 1'b0) fail("IRQ_STATUS bit 8 not cleared by a write of 1");
+  endtask
+
+  task automatic read_irq_status(output logic [31:0] value);
+    logic [31:0] data [16];
+    logic [31:0] result [16];
+    spi(8'h03, 16'h0004, 1, data, result);
+    value = result[0];
+  endtask
+
   initial begin
     string       dir;
     int          fd;
@@ -510,6 +558,184 @@ module tb_dbfn_regs;
         fail($sformatf("read after an answer held back %0d cycles: BRIDGE_STATUS %h, expected %h", hold,
                        result[0], refused ? 32'h2 : 32'h0));
       $display("answer held back %0d cycles: arrived in cycle %0d, first word %h", hold, arrival, first_word);
+    end
+
+    // IRQ_STATUS bit 8 after a parity failure seen in cycle f sets at the
+    // edge of bit 7 for a close in f, with the failure in both phases of
+    // ctl_clk, alone and beside a close in the same cycle. +plant=parity_edge
+    // expects it a ctl_clk cycle early.
+    for (int run = 0; run < 4; run++) begin
+      int      phase;
+      bit      with_close;
+      realtime failure_time, first_edge, expected;
+      string   note;
+      phase      = run % 2;
+      with_close = run >= 2;
+      note       = with_close ? ", close in the same cycle" : "";
+      data[0] = 32'h180;
+      spi(8'h02, 16'h0004, 1, data, result);
+      #500;
+      if (dut.irq_status[8:7] !== 2'b00) fail("IRQ_STATUS bits 7 and 8 not cleared before the failure");
+      set_edge[7] = -1.0;
+      set_edge[8] = -1.0;
+      @(posedge ctl_clk);
+      @(posedge dp_clk);
+      if (phase == 1) @(posedge dp_clk);
+      failure_time = $realtime;
+      #1;
+      count_parity_failed = 1'b1;
+      count_closed        = with_close;
+      @(posedge dp_clk);
+      #1;
+      count_parity_failed = 1'b0;
+      count_closed        = 1'b0;
+      #(failure_time + 30.5 - $realtime);
+      @(posedge ctl_clk);
+      first_edge = $realtime;
+      #200;
+      expected = first_edge + (plant == "parity_edge" ? 20.0 : 40.0);
+      if (set_edge[8] != expected)
+        fail($sformatf("IRQ_STATUS bit 8 set at the ctl_clk edge %0.1f ns after the failure (phase %0d%0s), expected %0.1f",
+                       set_edge[8] - failure_time, phase, note, expected - failure_time));
+      if (with_close && set_edge[7] != set_edge[8])
+        fail($sformatf("close and failure in one cycle: bit 7 set %0.1f ns and bit 8 %0.1f ns after it",
+                       set_edge[7] - failure_time, set_edge[8] - failure_time));
+      if (!with_close && set_edge[7] >= 0.0) fail("IRQ_STATUS bit 7 set by a parity failure");
+      $display("parity failure to IRQ_STATUS bit 8 (phase %0d%0s): ctl_clk edge %0.1f ns after the failure",
+               phase, note, set_edge[8] - failure_time);
+    end
+
+    // A clearing write of bit 8 and a failure that sets it at an edge before,
+    // at and after the edge at which the write takes effect. The write is
+    // started 1 ns after a ctl_clk edge, so its edge is found once and holds
+    // for every later write started the same way. +plant=clear_wins expects
+    // the write to win at the same edge.
+    begin
+      realtime start, write_offset, set_at;
+      logic [31:0] status;
+      @(posedge ctl_clk);
+      #1;
+      start = $realtime;
+      clear_edge = -1.0;
+      clear_bit8();
+      write_offset = clear_edge - start;
+      if (clear_edge < 0.0) fail("no clearing write of IRQ_STATUS seen");
+      for (int offset = -1; offset <= 1; offset++) begin
+        bit expect_set;
+        clear_bit8();
+        set_edge[8] = -1.0;
+        clear_edge  = -1.0;
+        @(posedge ctl_clk);
+        #1;
+        start  = $realtime;
+        set_at = start + write_offset + 20.0 * offset;
+
+        // a failure in the dp_clk cycle that begins 2 ns after a ctl_clk
+        // edge Y sets bit 8 at Y + 80
+        data[0] = 32'h100;
+        fork
+          spi(8'h02, 16'h0004, 1, data, result);
+          failure_at(set_at - 78.0);
+        join
+        #200;
+        if (clear_edge != start + write_offset)
+          fail($sformatf("clearing write took effect %0.1f ns after its start, expected %0.1f",
+                         clear_edge - start, write_offset));
+        if (set_edge[8] != set_at)
+          fail($sformatf("bit 8 set %0.1f ns from the clearing edge, expected %0.1f", set_edge[8] - clear_edge,
+                         set_at - clear_edge));
+        read_irq_status(status);
+        expect_set = offset != -1 && !(plant == "clear_wins" && offset == 0);
+        if (status[8] !== expect_set)
+          fail($sformatf("failure setting bit 8 %0d ctl_clk cycles from a clearing write: IRQ_STATUS %h, bit 8 expected %b",
+                         offset, status, expect_set));
+        $display("failure setting bit 8 %0d ctl_clk cycles from its clearing write: IRQ_STATUS bit 8 reads %b",
+                 offset, status[8]);
+      end
+    end
+
+    // Control soft reset with bit 8 set: cleared, and a failure seen in a
+    // cycle that begins 1,500 ns after the arrival sets it 1,640 ns after the
+    // arrival, one 1,490 ns after leaves it clear. +plant=soft_window expects
+    // the earlier failure to set it too.
+    for (int late = 1; late >= 0; late--) begin
+      realtime failure_time;
+      logic [31:0] status;
+      bit expect_set;
+      clear_bit8();
+      @(posedge dp_clk);
+      failure_at($realtime + 100.0);
+      #300;
+      if (dut.irq_status[8] !== 1'b1) fail("IRQ_STATUS bit 8 not set before the control soft reset");
+      event_kind.push_back("soft");
+      event_a.push_back(32'h20);
+      event_b.push_back(0);
+      soft_arrival = -1.0;
+      data[0] = 32'h20;
+      fork
+        spi(8'h02, 16'h0002, 1, data, result);
+        begin
+          wait (soft_arrival >= 0.0);
+          set_edge[8] = -1.0;
+
+          // the dp_clk cycle that begins with the arrival's edge starts 2 ns after it
+          failure_time = soft_arrival + 2.0 + (late ? 1500.0 : 1490.0);
+          failure_at(failure_time);
+        end
+      join
+      #(soft_arrival + 1600.0 - $realtime);
+      if (dut.irq_status !== '0) fail($sformatf("IRQ_STATUS %h during the control soft reset", dut.irq_status));
+      #(soft_arrival + 2500.0 - $realtime);
+      expect_set = late || plant == "soft_window";
+      if (dut.irq_status[8] !== expect_set)
+        fail($sformatf("failure %0.0f ns after a control soft reset's arrival: bit 8 is %b, expected %b",
+                       failure_time - soft_arrival - 2.0, dut.irq_status[8], expect_set));
+      if (late && set_edge[8] != soft_arrival + 1640.0)
+        fail($sformatf("failure 1,500 ns after a control soft reset's arrival: bit 8 set %0.1f ns after it, expected 1640",
+                       set_edge[8] - soft_arrival));
+      read_irq_status(status);
+      if (status[8] !== expect_set)
+        fail($sformatf("IRQ_STATUS %h after a control soft reset and a failure %0.0f ns after its arrival",
+                       status, failure_time - soft_arrival - 2.0));
+      if (status[8])
+        $display("failure %0.0f ns after a control soft reset's arrival: bit 8 set %0.1f ns after the arrival",
+                 failure_time - soft_arrival - 2.0, set_edge[8] - soft_arrival);
+      else
+        $display("failure %0.0f ns after a control soft reset's arrival: bit 8 reads 0",
+                 failure_time - soft_arrival - 2.0);
+    end
+
+    // Datapath reset rising in cycle t, which begins on a ctl_clk edge: a
+    // failure seen in t - 4 sets bit 8 at its usual edge, one seen from t - 3
+    // to t does not, and neither does one in t + 1, where the arrival
+    // register is held. +plant=reset_window expects t - 3 to set it.
+    for (int lead = 4; lead >= -1; lead--) begin
+      realtime reset_time, failure_time;
+      bit expect_set;
+      clear_bit8();
+      set_edge[8] = -1.0;
+      @(posedge ctl_clk);
+      reset_time   = $realtime + 100.0 + 2.0;
+      failure_time = reset_time - 10.0 * lead;
+      fork
+        failure_at(failure_time);
+        begin
+          #(reset_time + 1.0 - $realtime);
+          dp_rst = 1'b1;
+          #200;
+          @(posedge dp_clk);
+          #1 dp_rst = 1'b0;
+        end
+      join
+      #400;
+      expect_set = lead == 4 || (plant == "reset_window" && lead == 3);
+      if (dut.irq_status[8] !== expect_set)
+        fail($sformatf("failure seen in t - %0d with dp_rst rising in t: bit 8 is %b, expected %b", lead,
+                       dut.irq_status[8], expect_set));
+      if (lead == 4 && set_edge[8] != reset_time - 2.0 + 40.0)
+        fail($sformatf("failure seen in t - 4: bit 8 set %0.1f ns after t begins, expected 40",
+                       set_edge[8] - reset_time + 2.0));
+      $display("failure seen %0d cycles from t, with dp_rst rising in t: bit 8 is %b", -lead, dut.irq_status[8]);
     end
 
     if (event_kind.size() != 0) fail($sformatf("%0d strobes missing, next %s %h %h",
