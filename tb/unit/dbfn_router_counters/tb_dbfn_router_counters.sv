@@ -68,7 +68,8 @@ module tb_dbfn_router_counters;
 
   // +wrap runs the period number wrap alone, and the other steps skip it
   bit    wrap_run = $test$plusargs("wrap");
-  string run_name = wrap_run ? " (period number wrap)" : "";
+  bit    zero_run = $test$plusargs("length_zero");
+  string run_name = wrap_run ? " (period number wrap)" : zero_run ? " (period length flipped to 0)" : "";
 
   logic        clk = 1'b0;
   logic        rst = 1'b1;
@@ -90,6 +91,7 @@ module tb_dbfn_router_counters;
   logic [31:0] cnt_rdata;
   logic        cnt_rvalid;
   logic        closed;
+  logic        parity_failed;
 
   dbfn_router_counters #(.SAMPLES(SAMPLES)) dut (
     .clk              (clk),
@@ -111,7 +113,8 @@ module tb_dbfn_router_counters;
     .tbl_addr         (tbl_addr),
     .cnt_rdata        (cnt_rdata),
     .cnt_rvalid       (cnt_rvalid),
-    .closed           (closed)
+    .closed           (closed),
+    .parity_failed    (parity_failed)
   );
 
   always #5 clk = !clk;
@@ -125,7 +128,7 @@ module tb_dbfn_router_counters;
 
   function automatic void fail(string what);
     errors++;
-    if (errors <= 40) $display("ERROR %s", what);
+    if (errors <= 40 || zero_run) $display("ERROR %s", what);
   endfunction
 
   function automatic int saturate(int value);
@@ -195,6 +198,25 @@ module tb_dbfn_router_counters;
   // set once the bank step has begun, where +plant=bank takes effect
   bit bank_step = 1'b0;
 
+  // Square table upsets: bits of one word flipped in the RAM model, and the
+  // read cycles of data samples whose |I| is planted on that word. A failure
+  // is seen K cycles after its read unless the counters' copy of dp_rst is
+  // asserted in that cycle.
+  localparam int PARITY_DELAY = 9;
+  int        flip_word = -1;
+  bit [22:0] flip_mask = '0;
+  bit        planted [int];
+  int        failure_due [$];
+  bit        parity_expected [int];
+  bit        waiting_parity, record_parity;
+  int        failures_seen = 0;
+
+  // Period length upsets: the length that a period takes when its copy is
+  // flipped, and rounds added to a running period
+  int length_upset_seq = -1;
+  int length_upset_value;
+  int run_length;
+
   // current round as the reference sees it
   bit round_first;
   int round_bank;
@@ -208,6 +230,8 @@ module tb_dbfn_router_counters;
     record_id        = '0;
     record_switch    = 1'b0;
     record_reset     = 1'b0;
+    record_parity    = 1'b0;
+    waiting_parity   = 1'b0;
     closed_bank      = 1;
     ended_bank       = 1;
     running          = 1'b0;
@@ -242,9 +266,11 @@ module tb_dbfn_router_counters;
     end
 
     if (!running) begin
+      if (seq == length_upset_seq) blocks = length_upset_value;
       running    = 1'b1;
       run_first  = seq;
       run_blocks = blocks;
+      run_length = blocks != 0 ? blocks : plant == "length" ? MAX_BLOCKS : MAX_BLOCKS + 1;
       run_rounds = 0;
       run_bank   = plant == "bank" && bank_step ? 1 - closed_bank : 1 - ended_bank;
       run_id     = id;
@@ -255,7 +281,7 @@ module tb_dbfn_router_counters;
     run_rounds++;
     expect_round_updates(start);
 
-    if (run_rounds == run_blocks) begin
+    if (run_rounds == run_length) begin
       close.cycle  = start + BLOCK + SLOTS - 128 + update_delay;
       close.bank   = run_bank;
       close.first  = run_first;
@@ -293,6 +319,8 @@ module tb_dbfn_router_counters;
     record_discard = waiting_discard;
     record_switch  = waiting_switch;
     record_reset   = waiting_reset;
+    record_parity  = waiting_parity;
+    waiting_parity = 1'b0;
     waiting_discard = 0;
     waiting_switch  = 1'b0;
     waiting_reset   = 1'b0;
@@ -353,7 +381,7 @@ module tb_dbfn_router_counters;
   // Expected word of a counter address for a given closed state
   function automatic logic [31:0] counter_word(logic [15:0] address, bit open, int bank, int number,
                                                int first, int blocks, bit [7:0] id, int discard,
-                                               bit switched, bit reset);
+                                               bit switched, bit reset, bit parity);
     int     entry, slot;
     longint power;
 
@@ -370,7 +398,7 @@ module tb_dbfn_router_counters;
       16'h0035: return {16'd0, number[15:0]};
       16'h0036: return {8'd0, first[23:0]};
       16'h0037: return {8'd0, id, 5'd0, blocks[10:0]};
-      16'h0038: return {14'd0, reset, switched, 5'd0, discard[10:0]};
+      16'h0038: return {13'd0, parity, reset, switched, 5'd0, discard[10:0]};
       default:  return '0;
     endcase
   endfunction
@@ -378,14 +406,14 @@ module tb_dbfn_router_counters;
   function automatic logic [31:0] closed_word(logic [15:0] address);
     bit open = gate && !(plant == "wrap" && period_number == 0);
     return counter_word(address, open, closed_bank, period_number, record_first, record_blocks, record_id,
-                        record_discard, record_switch, record_reset);
+                        record_discard, record_switch, record_reset, record_parity);
   endfunction
 
   // The word of the close that is pending, as if it had been made
   function automatic logic [31:0] next_word(logic [15:0] address);
     close_t close = closes[0];
     return counter_word(address, 1'b1, close.bank, (period_number + 1) % 65536, close.first % (1 << 24),
-                        close.blocks, close.id, waiting_discard, waiting_switch, waiting_reset);
+                        close.blocks, close.id, waiting_discard, waiting_switch, waiting_reset, waiting_parity);
   endfunction
 
   function automatic bit own_address(logic [15:0] address);
@@ -433,13 +461,31 @@ module tb_dbfn_router_counters;
 
   sample_t bus_pipe [4];
 
+  function automatic int table_word(bit [11:0] component);
+    int magnitude = component[11] ? 4096 - int'(component) : int'(component);
+    return magnitude == 2048 ? 0 : magnitude;
+  endfunction
+
+  // Square as the table gives it, with 2048**2 from beside the table
+  function automatic longint table_square(bit [11:0] component);
+    int        word = table_word(component);
+    bit [21:0] stored = 22'(word * word);
+    if (word == flip_word) stored ^= flip_mask[21:0];
+    return (component == 12'h800 ? longint'(1) << 22 : 0) + longint'(stored);
+  endfunction
+
+  // Random values keep off a flipped word, so that only planted samples read it
   function automatic bit [11:0] random_component();
-    case ($urandom % 8)
-      0:       return 12'h800;
-      1:       return 12'h7FF;
-      2:       return 12'h801;
-      default: return 12'($urandom);
-    endcase
+    bit [11:0] value;
+    do begin
+      case ($urandom % 8)
+        0:       value = 12'h800;
+        1:       value = 12'h7FF;
+        2:       value = 12'h801;
+        default: value = 12'($urandom);
+      endcase
+    end while (table_word(value) == flip_word);
+    return value;
   endfunction
 
   function automatic void choose_round_kinds();
@@ -465,8 +511,7 @@ module tb_dbfn_router_counters;
   endfunction
 
   function automatic longint word_square(bit [23:0] word);
-    return longint'($signed(word[23:12])) * longint'($signed(word[23:12]))
-         + longint'($signed(word[11:0])) * longint'($signed(word[11:0]));
+    return table_square(word[23:12]) + table_square(word[11:0]);
   endfunction
 
   function automatic sample_t quick_read(int cycle);
@@ -510,6 +555,8 @@ module tb_dbfn_router_counters;
     round_quick = quick;
     if (round_quick) choose_quick_words();
     choose_round_kinds();
+    foreach (planted[read])
+      if (read >= cycle && read < cycle + BLOCK) round_data[(read - cycle) % 2][(read - cycle) / 128] = 1'b1;
     reference_round(cycle, round_seq, round_switch, round_id, cfg_now);
     -> round_event;
   endfunction
@@ -540,14 +587,21 @@ module tb_dbfn_router_counters;
         sample.sat = $urandom % 5 == 0;
       end
       sample.data = {i_part, q_part};
+      if (planted.exists(cycle)) sample.data = {12'd0, 12'(flip_word)};
+
+      // |I| is the low half, the port that is checked
+      if (flip_word >= 0 && table_word(sample.data[11:0]) == flip_word && ^flip_mask)
+        failure_due.push_back(cycle + PARITY_DELAY);
+    end else if (flip_word >= 0 && sample.index % 4 == 0) begin
+      // idle and lost packets read the flipped word unchecked
+      sample.data[11:0] = 12'(flip_word);
     end
 
     if (sample.index == 0) begin
       square_sum[sample.link] = 0;
       clip_sum[sample.link]   = 0;
     end
-    square_sum[sample.link] += longint'($signed(sample.data[23:12])) * longint'($signed(sample.data[23:12]))
-                             + longint'($signed(sample.data[11:0])) * longint'($signed(sample.data[11:0]));
+    square_sum[sample.link] += word_square(sample.data);
     clip_sum[sample.link]   += int'(sample.sat);
     if (sample.index == 6'(SAMPLES - 1))
       reference_packet(sample.link, slot, round_data[sample.link][slot], square_sum[sample.link],
@@ -676,6 +730,11 @@ module tb_dbfn_router_counters;
     expect_closed = cycle == last_close_cycle;
     if (closed !== expect_closed)
       fail($sformatf("cycle %0d: closed %b, expected %b", cycle, closed, expect_closed));
+    if (parity_failed === 1'b1) failures_seen++;
+    if (parity_failed !== parity_expected.exists(cycle))
+      fail($sformatf("cycle %0d: parity_failed %b, expected %b", cycle, parity_failed,
+                     parity_expected.exists(cycle)));
+    parity_expected.delete(cycle);
 
     if (cnt_rvalid === 1'b1) begin
       if (read_state != 1 || !read_own) begin
@@ -768,6 +827,14 @@ module tb_dbfn_router_counters;
     cycle = cycle_now();
     check_outputs(cycle - 1);
     check_bank_writes(cycle);
+
+    // The copy of dp_rst in this cycle is the reset as this edge finds it
+    while (failure_due.size() > 0 && failure_due[0] <= cycle) begin
+      if (failure_due.pop_front() == cycle && !(rst || rst_all)) begin
+        parity_expected[cycle] = 1'b1;
+        waiting_parity = 1'b1;
+      end
+    end
 
     if (rst_all_release_at == cycle) rst_all <= 1'b0;
     in_reset = rst && rst_release_at != cycle;
@@ -952,6 +1019,33 @@ module tb_dbfn_router_counters;
     reads_on = 1'b1;
   endtask
 
+  // Flip bits of one square table word in the three RAM models, or flip them
+  // back when the same word and bits are given again
+  task automatic flip_table(int word, bit [22:0] mask);
+    for (int position = 0; position < 23; position++) begin
+      if (!mask[position]) continue;
+      case (position / 9)
+        0: dut.g_square[0].u_ram.mem[word / 2][9 * (word % 2) + position % 9] ^= 1'b1;
+        1: dut.g_square[1].u_ram.mem[word / 2][9 * (word % 2) + position % 9] ^= 1'b1;
+        default: dut.g_square[2].u_ram.mem[word / 2][9 * (word % 2) + position % 9] ^= 1'b1;
+      endcase
+    end
+    if (flip_word == word && flip_mask == mask) begin
+      flip_word = -1;
+      flip_mask = '0;
+    end else begin
+      flip_word = word;
+      flip_mask = mask;
+    end
+  endtask
+
+  // A data sample whose |I| reads the flipped word in the given cycle
+  task automatic plant_read(int cycle);
+    planted[cycle] = 1'b1;
+    if (grid_on && round_valid && cycle >= round_start && cycle < round_start + BLOCK)
+      round_data[(cycle - round_start) % 2][(cycle - round_start) / 128] = 1'b1;
+  endtask
+
   task automatic wait_reads_done();
     while (read_queue.size() > 0 || read_state != 0) @(posedge clk);
   endtask
@@ -1048,6 +1142,49 @@ module tb_dbfn_router_counters;
     $display("step: period number wrap done, at cycle %0d", cycle_now());
   endtask
 
+  // Period length copy flipped to 0 as a period begins, in a run of its own:
+  // COUNT_BLOCKS 4, and bit 2 of the last length_delay stage flipped in
+  // R(b0) + 3, where the round count takes it. The period lasts 2,048 rounds
+  // at full scale, its record gives 0 blocks, and the fields wrap past their
+  // widths.
+  task automatic length_to_zero();
+    int start;
+
+    set_blocks(4, cycle_now() + 1);
+    wait_round(round_seq + 1);
+    datapath_reset(cycle_now() + 300, 40, 16'h0035);
+    mode = FULL_SCALE;
+    length_upset_seq   = 4;
+    length_upset_value = 0;
+    wait_round(3);
+    wait_cycle(round_start + BLOCK + 3);
+    #1;
+    dut.length_delay[2] = dut.length_delay[2] ^ 11'd4;
+    do begin
+      @(close_event);
+      #1;
+    end while (record_first != 4);
+    length_upset_seq = -1;
+    mode = ALL_DATA;
+    start = cycle_now();
+    check_word(start + 100, 16'h0037, 0, 32'h0000_07FF, "blocks of a period whose length copy was flipped to 0");
+    check_word(start + 120, 16'h0036, 4, '1, "first block of a period whose length copy was flipped to 0");
+    for (int entry = 0; entry < 256; entry += 128 + SLOTS - 1) begin
+      check_word(start + 140 + 10 * entry, 16'(16'h3000 + 2 * entry), 0, '1,
+                 "power of 2,048 full-scale packets in 34 bits");
+      check_word(start + 150 + 10 * entry, 16'(16'h3001 + 2 * entry), SAMPLES == 64 ? 0 : 32'h0008_0000, '1,
+                 "clipped samples and packets of 2,048 full-scale packets");
+    end
+    wait_close();
+    #1;
+    check_word(cycle_now() + 100, 16'h0036, plant == "length" ? 4 + MAX_BLOCKS : 4 + MAX_BLOCKS + 1, '1,
+               "first block of the period after one whose length copy was flipped to 0");
+    covered.push_back({$sformatf("period length copy flipped to 0 at COUNT_BLOCKS 4: %0d rounds, ", MAX_BLOCKS + 1),
+                       "record of 0 blocks, full-scale entries checked for 0 power, 0 packets ",
+                       SAMPLES == 64 ? "and 0 clipped samples" : "and 32,768 clipped samples"});
+    $display("step: period length flipped to 0 done, at cycle %0d", cycle_now());
+  endtask
+
   // Summary
   task automatic finish_run();
     repeat (20) @(posedge clk);
@@ -1106,6 +1243,10 @@ module tb_dbfn_router_counters;
     for (int index = 0; index < 8; index++) read_queue.push_back(FOREIGN[index]);
     if (wrap_run) begin
       count_through_wrap();
+      finish_run();
+    end
+    if (zero_run) begin
+      length_to_zero();
       finish_run();
     end
     planning = 1'b1;
@@ -1378,12 +1519,136 @@ module tb_dbfn_router_counters;
       $display("step: late reads of the closed bank done, at cycle %0d", cycle_now());
     end
 
+    // Square table parity. Bit 20 of the word of 1,000 is flipped, random
+    // data keeps off that word, and single data samples read it with |I|
+    // (idle packets read it too, unchecked). COUNT_BLOCKS is 2.
+    planning     = 1'b0;
+    random_reads = 1'b1;
+    mode         = MIXED;
+    full_reset(cycle_now() + 200, 30, 16'h0035);
+    set_blocks(2, cycle_now() + 1);
+    flip_table(1000, 23'(1) << 20);
+
+    // a failure in the middle of a period marks the next record only
+    wait_round(3);
+    start = round_start + BLOCK + 128 * (SLOTS / 2) + 4;
+    plant_read(start);
+    wait_cycle(start + PARITY_DELAY);
+    wait_close();
+    #1;
+    check_word(cycle_now() + 100, 16'h0038, 32'h0004_0000, 32'h0004_0000, "record after a failure");
+    wait_close();
+    #1;
+    check_word(cycle_now() + 100, 16'h0038, 32'h0000_0000, 32'h0004_0000, "second record after a failure");
+    if (failures_seen != 1) fail($sformatf("%0d parity failures seen for one planted read, expected 1", failures_seen));
+
+    // dp_rst rising in t from f - 2 to f + 2 of a failure seen in f, in the
+    // middle of a period and in the latest cycle before a close C(b) that a
+    // data sample's check can reach (C(b) - 1 at SAMPLES = 64, C(b) - 3 at 16)
+    for (int beside_close = 0; beside_close < 2; beside_close++) begin
+      for (int offset = -2; offset <= 2; offset++) begin
+        int close_cycle, read_cycle, seen, rise;
+        bit kept, close_made;
+        string where;
+
+        // a record without a mark closes first
+        wait_close();
+        #1;
+        wait_round(round_seq + 1);
+        while (closes.size() == 0 || closes[0].cycle > round_start + 2 * BLOCK) begin
+          @(round_event);
+          #1;
+        end
+        close_cycle = closes[0].cycle;
+        if (beside_close) begin
+          read_cycle = close_cycle - 1 - PARITY_DELAY;
+          while ((read_cycle - round_start) % 128 >= SLOTS) read_cycle--;
+          where = $sformatf("C(b) - %0d", close_cycle - read_cycle - PARITY_DELAY);
+        end else begin
+          read_cycle = round_start + 128 * (SLOTS / 2) + 5;
+          where = "mid-period";
+        end
+        seen = read_cycle + PARITY_DELAY;
+        rise = seen + offset;
+        kept = rise >= seen - (plant == "parity_gate" ? 1 : 0);
+        close_made = beside_close && rise >= close_cycle - 1;
+        plant_read(read_cycle);
+        datapath_reset(rise, 40, 16'h0038);
+        check_word(cycle_now() + 20, 16'h0038, {13'd0, kept && close_made, 18'd0}, 32'h0004_0000,
+                   $sformatf("failure %0s, dp_rst rising %0d cycles from it, record as the reset ends", where,
+                             offset));
+        wait_close();
+        #1;
+        check_word(cycle_now() + 100, 16'h0038, {13'd0, kept && !close_made, 18'd0}, 32'h0004_0000,
+                   $sformatf("failure %0s, dp_rst rising %0d cycles from it, first record of the new grid", where,
+                             offset));
+        $display("failure seen in cycle %0d (%0s), dp_rst rising %0d cycles from it: %0s, %0s", seen, where,
+                 offset, kept ? "kept" : "dropped",
+                 close_made ? "in the record made as the reset begins" : "in the first record of the new grid");
+      end
+    end
+    flip_table(1000, 23'(1) << 20);
+    covered.push_back({"square table parity: bit 20 of the word of 1,000 flipped, one failure K cycles after ",
+                       "its read marking the next record only, and dp_rst rising from 2 cycles before to 2 after ",
+                       "a failure in the middle of a period and beside a close, with bit 18 in the record made ",
+                       $sformatf("as the reset begins and in the first of the new grid (%0d failures seen)",
+                                 failures_seen)});
+    $display("step: parity and datapath resets done, at cycle %0d", cycle_now());
+
+    // Two flips in one RAM's part of a word (bits 19 and 20 of the word of
+    // 1,000): no failure, no mark, and the wrong square counted. One-block
+    // periods, and a packet whose every sample is (1000, 0) in the first
+    // round of one, so its entry reads the packet's mean power.
+    set_blocks(1, cycle_now() + 1);
+    failures_seen = 0;
+    flip_table(1000, 23'b11 << 19);
+    wait_round(round_seq + 2);
+    for (int index = 0; index < SAMPLES; index++) plant_read(round_start + BLOCK + 128 + 2 * index);
+    wait_round(round_seq + 1);
+    wait_cycle(round_start + close_offset + 1);
+    check_word(cycle_now() + 100, 16'h3002, plant == "double" ? 1000 * 1000 : 1000 * 1000 + (1 << 19), '1,
+               "power of a packet of the word of 1,000 with two flips in one part");
+    check_word(cycle_now() + 20, 16'h0038, 32'h0000_0000, 32'h0004_0000, "record after two flips in one word");
+    if (failures_seen != 0) fail($sformatf("%0d parity failures with two flips in one word", failures_seen));
+    flip_table(1000, 23'b11 << 19);
+    covered.push_back({"two flips in one RAM's part of a word (bits 19 and 20 of the word of 1,000): no failure, ",
+                       "no mark, and the packet's power read as 1,524,288 in place of 1,000,000"});
+    $display("step: two flips in one word done, at cycle %0d", cycle_now());
+
+    // Round count raised by 1,024 in the second round of a period of 4 after a
+    // datapath reset: the period from block 4 lasts 1,028 rounds and its
+    // record gives 4 blocks, while every entry counts 1,028 packets
+    set_blocks(4, cycle_now() + 1);
+    wait_round(round_seq + 1);
+    datapath_reset(cycle_now() + 300, 40, 16'h0035);
+    mode = ALL_DATA;
+    wait_round(5);
+    wait_cycle(round_start + 1000);
+    #1;
+    dut.round_count = dut.round_count ^ 11'd1024;
+    run_length += plant == "stretch" ? 0 : 1024;
+    do begin
+      @(close_event);
+      #1;
+    end while (record_first != 4);
+    start = cycle_now();
+    check_word(start + 100, 16'h0037, 4, 32'h0000_07FF, "blocks of a period with its round count raised by 1,024");
+    check_word(start + 120, 16'h3001, 32'(plant == "stretch" ? 4 : 1028) << 21, 32'hFFE0_0000,
+               "packets of a period with its round count raised by 1,024");
+    wait_close();
+    #1;
+    check_word(cycle_now() + 100, 16'h0036, plant == "stretch" ? 8 : 1032, '1,
+               "first block of the period after one with its round count raised by 1,024");
+    covered.push_back({"round count raised by 1,024 in the second round of a period of 4 blocks: ",
+                       "1,028 rounds, record of 4 blocks, 1,028 packets in an entry"});
+    $display("step: round count raised done, at cycle %0d", cycle_now());
+
     finish_run();
   end
 
   // Watchdog
   initial begin
-    #(64'd10 * BLOCK * (wrap_run ? 64'd70000 : 64'd5000));
+    #(64'd10 * BLOCK * (wrap_run ? 64'd70000 : 64'd9000));
     $display("FAIL dbfn_router_counters SAMPLES=%0d%0s, watchdog", SAMPLES, run_name);
     $finish;
   end
