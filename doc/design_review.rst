@@ -1149,13 +1149,24 @@ part count.
        ``IRQ_STATUS``. The control soft reset's window is given, the
        interface has three more rows under Where requests meet, and the
        record checks replace the period-number sign.
-     - ``dbfn_regs`` unit test (to be added): the bit 8 set edge in both
-       clock phases, with a clearing write and a control soft reset; a test
-       (to be added) with a planted flip and a datapath reset rising from 2
-       cycles before to 2 after a failing check and in ``C(b) - 1``, bits 7, 8
-       and 18 against the model
-     - not run; the bit 7 window was read from the RTL and seen in a
-       simulation of ``dbfn_regs`` alone that is not kept
+     - ``dbfn_regs`` unit testbench: bit 8 set at bit 7's edge for a failure
+       in either ``ctl_clk`` phase, alone and beside a close, a failure
+       setting it an edge before, at and after a clearing write's edge, the
+       control soft reset with failures 1,500 and 1,490 ns after its arrival,
+       and ``dp_rst`` rising in ``t`` with a failure from ``t - 4`` to
+       ``t + 1``. Counters unit testbench at both sizes: a flipped table bit,
+       and ``dp_rst`` rising from 2 cycles before to 2 after the failure, in
+       the middle of a period and in the last cycle before a close that a
+       check can reach (``C(b) - 1`` at ``SAMPLES = 64``, ``C(b) - 3`` at 16,
+       where no sample's check falls later), with bit 18 of the record made as
+       the reset begins and of the first record of the new grid
+     - passes (``make unit`` at commit 05342d3): bit 8 sets at bit 7's edge,
+       the first ``ctl_clk`` edge at or after ``f + 8``, the set wins at the write's edge, sets
+       1,640 ns after the soft reset's arrival for the failure at 1,500 ns
+       and stays clear for 1,490 ns, and only ``t - 4`` sets it; failures
+       from ``t`` on are kept and from ``t - 2`` to ``t - 1`` dropped. Bits
+       7, 8 and 18 together at the top level, against the model, are not
+       run
    * - DR-65
      - Every visit ends with a switch, which discards the running counter
        period. With ``COUNT_BLOCKS`` 2,047 (0.335 s) and a visit every 0.3 s
@@ -1200,9 +1211,19 @@ part count.
        blocks against the ``COUNT_BLOCKS`` in force, ``COUNT_FIRST`` stepping
        by the blocks and the discarded blocks, and no entry with more packets
        than blocks.
-     - counters unit testbench (to be added): ``length_delay`` forced to 0,
-       and ``round_count`` raised by 1,024 in the middle of a period
-     - not run
+     - counters unit testbench at both sizes: bit 2 of ``length_delay``
+       flipped at ``COUNT_BLOCKS`` 4 as a period of full-scale packets
+       begins (a run of its own), and ``round_count`` raised by 1,024 in the
+       second round of a period of 4
+     - run (``make unit`` at commit 05342d3). The flipped length gives 2,048
+       rounds and a record of 0 blocks, and at ``SAMPLES = 16`` the entries
+       read as stated. At 64 word 1 of every entry reads ``0x00200000`` (one
+       packet) where the upset table gives 0, because the clip count's carry
+       runs into the packet count, a known miss (README, known issue 19).
+       The raised round count gives 1,028 rounds, a record of 4 blocks and
+       1,028 packets in an entry, and passes. The upset table bounds that
+       case at 4,093 rounds, and the exact 1,028 follows from the register
+       counting the rounds left
    * - DR-68
      - An even number of flips in one word keeps its parity, for example two
        adjacent bits of one DP16KD's 9-bit part, and passes the check, which
@@ -1213,6 +1234,7 @@ part count.
      - A sentence each: the even-flip limit under Square table parity, and
        the block RAMs out of the configuration memory's row, the square
        table keeping its own.
-     - counters unit testbench (to be added): two flips in one word, with no
-       mark expected
-     - not run
+     - counters unit testbench at both sizes: bits 19 and 20 of the word of
+       1,000 flipped, and a packet of (1000, 0) samples in a one-block period
+     - passes (``make unit`` at commit 05342d3): no failure and no bit 18,
+       and the entry reads 1,524,288 in place of 1,000,000

@@ -313,3 +313,17 @@ Each item stays here until a run shows it fixed.
 18. **Configuration upsets are not detected on chip**, because nextpnr-ecp5
     0.11 places the soft-error detector but cannot write its configuration
     (`runs/sedga`).
+19. **A period length flipped to 0 does not read as empty at `SAMPLES = 64`.**
+    With bit 2 of the counters' `length_delay` flipped as a period begins at
+    `COUNT_BLOCKS` 4, the period lasts 2,048 rounds and its record gives 0
+    blocks, as the specification's upset table says. The table also says that
+    2,048 full-scale packets read 0 in all three fields at `SAMPLES = 64`, but
+    word 1 of every entry reads `0x00200000`, which is one packet and no
+    clipped samples. The clip count and the packet count share one carry
+    chain, so the clip count's carry out of its 17 bits lands in the packet
+    count (2,049 packets, read as 1). The counters unit testbench keeps the
+    check as a known miss that must fail with exactly those reads
+    (`make unit` at commit 05342d3, `run_64_zero.log`), and it passes at `SAMPLES = 16`, where the clip
+    count does not wrap. The record check of the upset table still rejects
+    the period, since its record gives 0 blocks against a `COUNT_BLOCKS` of
+    4.
