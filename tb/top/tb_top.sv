@@ -77,6 +77,33 @@ module tb_top #(
     failed++;
   endfunction
 
+  // CHANGE_STATUS state 3 at every change, counted in dp_clk cycles from the
+  // block start at which it takes effect. A change cut by a datapath reset is
+  // not counted. +plant=switching expects a cycle less.
+  int    switching_cycles = -1;
+  bit    switching_pps;
+  string switching_plant = "";
+
+  initial void'($value$plusargs("plant=%s", switching_plant));
+
+  always @(posedge dut.dp_clk) begin
+    if (dut.dp_rst !== 1'b0) begin
+      switching_cycles = -1;
+    end else if (dut.u_timebase.change_state == 2'd3) begin
+      if (switching_cycles < 0) begin
+        switching_cycles = 0;
+        switching_pps    = !dut.u_timebase.arm_next_block;
+      end
+      switching_cycles++;
+    end else if (switching_cycles >= 0) begin
+      $display("change state 3 for %0d dp_clk cycles at a %0s change", switching_cycles,
+               switching_pps ? "PPS-timed" : "next-block");
+      if (switching_cycles != 256 * SAMPLES + 860 - (switching_plant == "switching" ? 1 : 0))
+        fail($sformatf("change state 3 lasted %0d dp_clk cycles, expected 256*SAMPLES + 860", switching_cycles));
+      switching_cycles = -1;
+    end
+  end
+
   // Case files
   typedef struct {
     longint ref_edge;
