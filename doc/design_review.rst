@@ -1107,9 +1107,18 @@ part count.
        4 means one only with state 0 or 1 and no other commit in the 20 us
        before, which bounds the commit engine (about 1,370 cycles for a
        commit that passes, 300 more at most for the work ahead of it).
-     - a case applying both rules across a next-block change and a PPS-timed
-       change, with no reset issued
-     - not run
+     - the top-level testbench counts state 3 from the block start at every
+       change of every case not cut by a datapath reset and requires
+       ``256*SAMPLES + 860`` cycles (``pps_change`` has a next-block and a
+       PPS-timed change). The unit testbenches cannot measure it, because the
+       timebase's takes ``read_switched`` from its vectors and the router's
+       starts at the marker's arrival (it checks ``read_switched``
+       ``256*SAMPLES + 22`` cycles later). A case applying the two rules is
+       not written
+     - measured at ``SAMPLES = 16``: 4,956 cycles at every one of the 76
+       changes of the short cases, 72 next-block and 4 PPS-timed (``make tb``
+       at commit 4b4bae4), and an expectation a cycle short fails. Not run at
+       64
    * - DR-63
      - The specification put the cost of a configuration at about 103 ms,
        but the timestamps are right only once the PPS has locked, on two
