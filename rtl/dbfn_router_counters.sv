@@ -253,6 +253,9 @@ module dbfn_router_counters #(
   // verilator lint_on UNUSEDSIGNAL
   update_t update_write;
 
+  update_t update_check;
+
+  assign update_check = pipe_update[4];
   assign update_zero  = pipe_update[6];
   assign update_write = pipe_update[7];
 
@@ -424,7 +427,7 @@ module dbfn_router_counters #(
 
   always_ff @(posedge clk) pipe_valid <= {pipe_valid[3:1], smp_valid};
 
-  assign parity_fail = pipe_valid[4] && pipe_update[4].data && !(^square_i) && !(rst || rst_all);
+  assign parity_fail = pipe_valid[4] && update_check.data && !(^square_i) && !(rst || rst_all);
 
   // Bank RAMs
   // Word 0 in one DP16KD and word 1 in the other, each in 512 x 36 mode with

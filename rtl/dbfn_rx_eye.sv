@@ -68,8 +68,8 @@ module dbfn_rx_eye (
   logic              last_step;
   logic [6:0]        close_end;
   // The end tap one and two below, widened so that they never match below tap 0
-  logic [7:0]        close_end_less [2];
-  logic [7:0]        pending_end_less [2];
+  logic [1:0][7:0]   close_end_less;
+  logic [1:0][7:0]   pending_end_less;
   logic              end_last;
   // Twice the half UI is folded in here, so every centre takes one adder
   logic [7:0]        close_end_shifted;
@@ -192,7 +192,7 @@ module dbfn_rx_eye (
   // compared with the end and the two taps below it, which are kept in registers.
   function automatic head_tests_t test_head(input logic [3:0] run_position, input logic [6:0] run_start,
                                             input logic seen_now, input logic [3:0] position_now,
-                                            input logic [6:0] end_tap, input logic [7:0] end_less [2]);
+                                            input logic [6:0] end_tap, input logic [1:0][7:0] end_less);
     head_tests_t tests;
     tests.moved       = !seen_now || position_now != run_position;
     tests.short_close = run_start == end_tap || {1'b0, run_start} == end_less[0] ||
