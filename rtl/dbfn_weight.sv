@@ -96,13 +96,14 @@ module dbfn_weight
     else if (clear_count == 9'd383) clearing <= 1'b0;
   end
 
-  // Clear state of the next cycle, for the registered port A address
-  logic [8:0] clear_count_next;
+  // Clear state of the next cycle, for the registered port addresses
+  // The shadow clear is the first 128 counts, so it ends on the low bits alone.
+  logic [7:0] clear_count_next;
   logic       clearing_next, clearing_shadow_next;
 
-  assign clear_count_next = clearing ? clear_count + 9'd1 : clear_count;
+  assign clear_count_next = clearing ? clear_count[7:0] + 8'd1 : clear_count[7:0];
   assign clearing_next = clearing && clear_count != 9'd383;
-  assign clearing_shadow_next = clearing_next && !clear_count_next[8] && !clear_count_next[7];
+  assign clearing_shadow_next = clearing_shadow && clear_count[6:0] != 7'd127;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) clearing_shadow <= 1'b1;
@@ -309,16 +310,18 @@ module dbfn_weight
   assign {out_frame, out_block, out_switch, out_zero} = marker_pipe[LATENCY-2];
 
   // Table bus, registered at the entry
-  logic        bus_read, bus_write;
+  logic        bus_read, bus_write, bus_read_next;
   logic [7:0]  bus_entry;
   logic [31:0] bus_data;
+
+  assign bus_read_next = tbl_re && tbl_addr[15:8] == PAGE;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       bus_read <= 1'b0;
       bus_write <= 1'b0;
     end else begin
-      bus_read <= tbl_re && tbl_addr[15:8] == PAGE;
+      bus_read <= bus_read_next;
       bus_write <= tbl_we && tbl_addr[15:8] == PAGE;
     end
   end
@@ -336,13 +339,19 @@ module dbfn_weight
   logic [31:0] write_data;
   logic [WIDTH-1:0] write_word;
   logic        switch_wait, copy_active;
-  logic        write_go, write_refused, write_blocked;
+  logic        write_go, write_refused, write_blocked, write_take;
+  logic        write_free;
+  logic        write_pending_next;
+  logic [7:0]  write_entry_next;
 
   assign shadow_ready = !switch_wait && !copy_active;
   assign write_refused = write_pending && !clearing_shadow && !bus_read
                          && (switch_wait || copy_active || switch_now);
-  assign write_go = write_pending && !clearing_shadow && !bus_read && !write_refused;
-  assign write_blocked = write_pending && !write_go && !write_refused;
+  assign write_go = write_free && !bus_read;
+  assign write_blocked = write_pending && (clearing_shadow || bus_read);
+  assign write_take = bus_write && !write_blocked;
+  assign write_pending_next = write_take || write_blocked;
+  assign write_entry_next = write_take ? bus_entry : write_entry;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -353,13 +362,11 @@ module dbfn_weight
       tbl_drop <= 1'b0;
     end else begin
       tbl_drop <= write_refused || (bus_write && write_blocked);
-      if (bus_write && !write_blocked) begin
-        write_pending <= 1'b1;
-        write_entry <= bus_entry;
+      write_pending <= write_pending_next;
+      write_entry <= write_entry_next;
+      if (write_take) begin
         write_data <= bus_data;
         write_word <= secded_encode32(bus_data);
-      end else if (write_go || write_refused) begin
-        write_pending <= 1'b0;
       end
     end
   end
@@ -369,13 +376,15 @@ module dbfn_weight
   logic [5:0]       b_syndrome;
   logic             b_parity;
   secded32_result_t b_result;
-  logic             b_check_error;
+  logic             b_check_error, b_error;
 
+  // b_error repeats the decoder's flags, so the engine's next state is one gate from a flop
   always_ff @(posedge clk) begin
     b_raw <= b_rdata;
     b_word <= b_raw;
     b_syndrome <= secded_syndrome32(b_raw[WIDTH-2:0]);
     b_parity <= ^b_raw;
+    b_error <= secded_syndrome32(b_raw[WIDTH-2:0]) != '0 || ^b_raw;
   end
 
   assign b_result = secded_correct32(b_word[31:0], b_syndrome, b_parity);
@@ -388,12 +397,12 @@ module dbfn_weight
   } engine_state_t;
   typedef enum logic [1:0] {C_READ, C_WAIT, C_WRITE} copy_state_t;
 
-  engine_state_t    engine_state;
+  engine_state_t    engine_state, engine_state_next;
   logic             engine_inject;
-  logic [7:0]       engine_entry;
-  logic             engine_half;
+  logic [7:0]       engine_entry, engine_entry_next;
+  logic             engine_half, engine_half_next;
   logic [WIDTH-1:0] engine_word;
-  logic             engine_port, engine_write_ok, engine_uses_port;
+  logic             engine_port, engine_write_ok, engine_uses_port, engine_meets;
 
   logic             inject_pending;
   logic [7:0]       inject_entry;
@@ -401,14 +410,14 @@ module dbfn_weight
   logic             scrub_run, scrub_tick, scrub_due;
   logic [7:0]       scrub_entry;
 
-  copy_state_t      copy_state;
-  logic [7:0]       copy_count;
+  copy_state_t      copy_state, copy_state_next;
+  logic [7:0]       copy_count, copy_count_next;
+  logic             copy_active_next, copy_last, copy_last_next;
   logic [WIDTH-1:0] copy_word;
   logic             copy_port;
 
-  assign engine_port = !bus_read && !write_go && !clearing;
-  assign engine_write_ok = engine_port && {engine_half, engine_entry} != a_addr;
-  assign engine_uses_port = engine_state == E_READ || engine_state == E_WRITE;
+  assign engine_port = !bus_read && !write_free && !clearing;
+  assign engine_write_ok = engine_port && !engine_meets;
   assign copy_port = engine_port && !engine_uses_port;
 
   // One visit every 16 cycles, from the first frame after reset
@@ -417,6 +426,10 @@ module dbfn_weight
   assign scrub_tick = (scrub_run || s0_frame) && position[3:0] == 4'(4 * LANE);
 
   // Requests
+  logic switch_wait_next;
+
+  assign switch_wait_next = switch_now || switch_wait && !read_switched;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       inject_pending <= 1'b0;
@@ -435,13 +448,43 @@ module dbfn_weight
         inject_pending <= 1'b0;
       end
 
-      if (switch_now) switch_wait <= 1'b1;
-      else if (read_switched) switch_wait <= 1'b0;
+      switch_wait <= switch_wait_next;
 
       if (s0_frame) scrub_run <= 1'b1;
       if (scrub_tick) scrub_due <= 1'b1;
       else if (engine_state == E_IDLE && !clearing) scrub_due <= 1'b0;
     end
+  end
+
+  // Engine state of the next cycle
+  always_comb begin
+    engine_state_next = engine_state;
+    engine_entry_next = engine_entry;
+    engine_half_next = engine_half;
+    case (engine_state)
+      E_IDLE: begin
+        engine_half_next = half_active;
+        if (!clearing && scrub_due) begin
+          engine_entry_next = scrub_entry;
+          engine_state_next = E_READ;
+        end else if (!clearing && inject_pending) begin
+          engine_entry_next = inject_entry;
+          engine_state_next = E_READ;
+        end
+      end
+      E_READ: if (engine_port) engine_state_next = E_WAIT;
+      E_WAIT: engine_state_next = E_HOLD;
+      E_HOLD: begin
+        if (engine_inject) engine_state_next = E_WRITE;
+        else engine_state_next = E_DECODE;
+      end
+      E_DECODE: begin
+        if (b_error) engine_state_next = E_WRITE;
+        else engine_state_next = E_IDLE;
+      end
+      E_WRITE: if (engine_write_ok) engine_state_next = E_IDLE;
+      default: engine_state_next = E_IDLE;
+    endcase
   end
 
   // Scrub and injection
@@ -454,6 +497,7 @@ module dbfn_weight
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       engine_state <= E_IDLE;
+      engine_uses_port <= 1'b0;
       engine_inject <= 1'b0;
       engine_entry <= '0;
       engine_half <= 1'b0;
@@ -463,37 +507,25 @@ module dbfn_weight
       ecc_uncorr <= 1'b0;
       ecc_addr <= '0;
     end else begin
+      engine_state <= engine_state_next;
+      engine_uses_port <= engine_state_next == E_READ || engine_state_next == E_WRITE;
+      engine_entry <= engine_entry_next;
+      engine_half <= engine_half_next;
       ecc_corr <= 1'b0;
       ecc_uncorr <= 1'b0;
       ecc_addr <= '0;
 
       case (engine_state)
         E_IDLE: begin
-          engine_half <= half_active;
           if (!clearing) begin
-            if (scrub_due) begin
-              engine_inject <= 1'b0;
-              engine_entry <= scrub_entry;
-              engine_state <= E_READ;
-            end else if (inject_pending) begin
-              engine_inject <= 1'b1;
-              engine_entry <= inject_entry;
-              engine_state <= E_READ;
-            end
+            if (scrub_due) engine_inject <= 1'b0;
+            else if (inject_pending) engine_inject <= 1'b1;
           end
         end
 
-        E_READ: if (engine_port) engine_state <= E_WAIT;
-
-        E_WAIT: engine_state <= E_HOLD;
-
         // The word is taken from b_raw, because a gate straight after the EBR
         // output was the lane's slowest path.
-        E_HOLD: begin
-          engine_word <= b_raw ^ inject_mask;
-          if (engine_inject) engine_state <= E_WRITE;
-          else engine_state <= E_DECODE;
-        end
+        E_HOLD: engine_word <= b_raw ^ inject_mask;
 
         E_DECODE: begin
           ecc_corr <= b_result.single_error;
@@ -504,22 +536,12 @@ module dbfn_weight
           else engine_word <= {b_word[38] ^ (b_syndrome == '0),
                                b_word[37:32] ^ (b_check_error ? b_syndrome : 6'd0),
                                b_result.data};
-          if (b_result.single_error || b_result.double_error) begin
-            engine_state <= E_WRITE;
-          end else begin
-            scrub_entry <= scrub_entry + 8'd1;
-            engine_state <= E_IDLE;
-          end
+          if (!b_result.single_error && !b_result.double_error) scrub_entry <= scrub_entry + 8'd1;
         end
 
-        E_WRITE: begin
-          if (engine_write_ok) begin
-            if (!engine_inject) scrub_entry <= scrub_entry + 8'd1;
-            engine_state <= E_IDLE;
-          end
-        end
+        E_WRITE: if (engine_write_ok && !engine_inject) scrub_entry <= scrub_entry + 8'd1;
 
-        default: engine_state <= E_IDLE;
+        default: ;
       endcase
     end
   end
@@ -527,27 +549,43 @@ module dbfn_weight
   // Copy of active into shadow after the read side switches
   // It takes port B in the cycles the engine leaves free, three cycles an
   // entry. Port A never reads the shadow, so the copy needs no address check.
+  always_comb begin
+    copy_active_next = copy_active;
+    copy_state_next = copy_state;
+    copy_count_next = copy_count;
+    copy_last_next = copy_last;
+    if (read_switched) begin
+      copy_active_next = 1'b1;
+      copy_state_next = C_READ;
+      copy_count_next = '0;
+      copy_last_next = 1'b0;
+    end else if (copy_active) begin
+      case (copy_state)
+        C_READ: if (copy_port) copy_state_next = C_WAIT;
+        C_WAIT: copy_state_next = C_WRITE;
+        default: begin
+          if (copy_port) begin
+            copy_count_next = copy_count + 8'd1;
+            copy_last_next = copy_count == 8'd254;
+            copy_state_next = C_READ;
+            if (copy_last) copy_active_next = 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       copy_active <= 1'b0;
       copy_state <= C_READ;
       copy_count <= '0;
-    end else if (read_switched) begin
-      copy_active <= 1'b1;
-      copy_state <= C_READ;
-      copy_count <= '0;
-    end else if (copy_active) begin
-      case (copy_state)
-        C_READ: if (copy_port) copy_state <= C_WAIT;
-        C_WAIT: copy_state <= C_WRITE;
-        default: begin
-          if (copy_port) begin
-            copy_count <= copy_count + 8'd1;
-            copy_state <= C_READ;
-            if (copy_count == 8'd255) copy_active <= 1'b0;
-          end
-        end
-      endcase
+      copy_last <= 1'b0;
+    end else begin
+      copy_active <= copy_active_next;
+      copy_state <= copy_state_next;
+      copy_count <= copy_count_next;
+      copy_last <= copy_last_next;
     end
   end
 
@@ -556,32 +594,136 @@ module dbfn_weight
   end
 
   // Port B
+  // The controls are decided a cycle ahead from the next state of every
+  // requester, so the EBR address and write enable are one gate from a flop.
+  // A table bus read is not known a cycle ahead. It takes the port in its own
+  // cycle through that gate, and the registered choice assumes no bus read.
+  // The grants of the cycle (write_go, engine_port) use the same decisions.
+  logic       write_free_next, switch_now_next, engine_meets_next, bus_turn_next;
+  logic [7:0] position_after;
+  logic       bus_turn, port_we, port_we_next;
+  logic [8:0] port_addr, port_addr_next;
+  logic       copy_write_next;
+  logic       take_engine, take_write, take_copy;
+
+  assign switch_now_next = in_block && in_switch;
+  assign write_free_next = write_pending_next && !clearing_shadow_next
+                           && !(switch_wait_next || copy_active_next || switch_now_next);
+  assign bus_turn_next = bus_read_next && !clearing_shadow_next;
+
+  // Write-back against the next datapath address
+  // The engine's address holds from E_READ to the end of E_WRITE, and the
+  // clear is excluded by engine_port, so only the position is compared.
+  logic [8:0] datapath_addr_next;
+
+  assign datapath_addr_next = in_frame ? {half_next, 8'd0} : {half_next, position_after[1:0], position_after[7:2]};
+  assign engine_meets_next = {engine_half, engine_entry} == datapath_addr_next;
+
   always_comb begin
-    b_we = 1'b0;
-    b_addr = {!half_active, write_entry};
-    b_wdata = engine_word;
-    if (clearing_shadow) begin
-      b_we = 1'b1;
-      b_addr = {2'b11, clear_count[6:0]};
-      b_wdata = UNITY_WORD;
-    end else if (bus_read) begin
-      b_addr = {!half_active, bus_entry};
-    end else if (write_go) begin
-      b_we = 1'b1;
-      b_wdata = write_word;
-    end else if (engine_state == E_READ) begin
-      b_addr = {engine_half, engine_entry};
-    end else if (engine_state == E_WRITE) begin
-      b_we = engine_write_ok;
-      b_addr = {engine_half, engine_entry};
-    end else if (copy_active && copy_state == C_READ) begin
-      b_addr = {half_active, copy_count};
-    end else if (copy_active && copy_state == C_WRITE) begin
-      b_we = 1'b1;
-      b_addr = {!half_active, copy_count};
-      b_wdata = copy_word;
+    port_we_next = 1'b0;
+    port_addr_next = {!half_now, write_entry_next};
+    if (clearing_shadow_next) begin
+      port_we_next = 1'b1;
+      port_addr_next = {2'b11, clear_count_next[6:0]};
+    end else if (write_free_next) begin
+      port_we_next = 1'b1;
+    end else if (engine_state_next == E_READ) begin
+      port_addr_next = {engine_half_next, engine_entry_next};
+    end else if (engine_state_next == E_WRITE) begin
+      port_we_next = !clearing_next && !engine_meets_next;
+      port_addr_next = {engine_half, engine_entry};
+    end else if (copy_active_next && copy_state_next == C_READ) begin
+      port_addr_next = {half_now, copy_count_next};
+    end else if (copy_active_next && copy_state_next == C_WRITE) begin
+      port_we_next = 1'b1;
+      port_addr_next = {!half_now, copy_count_next};
     end
   end
+
+  // Data source, one-hot with the clear so the data are two gates from a flop
+  assign copy_write_next = !clearing_shadow_next && !write_free_next && engine_state_next != E_READ
+                           && engine_state_next != E_WRITE && copy_active_next && copy_state_next == C_WRITE;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      position_after <= 8'd1;
+      write_free <= 1'b0;
+      engine_meets <= 1'b0;
+      bus_turn <= 1'b0;
+      port_we <= 1'b1;
+      port_addr <= {2'b11, 7'd0};
+      take_engine <= 1'b0;
+      take_write <= 1'b0;
+      take_copy <= 1'b0;
+    end else begin
+      position_after <= position_next + 8'd1;
+      write_free <= write_free_next;
+      engine_meets <= engine_meets_next;
+      bus_turn <= bus_turn_next;
+      port_we <= port_we_next;
+      port_addr <= port_addr_next;
+      take_engine <= bus_turn_next || !clearing_shadow_next && !write_free_next && !copy_write_next;
+      take_write <= !bus_read_next && write_free_next;
+      take_copy <= !bus_read_next && copy_write_next;
+    end
+  end
+
+  assign b_we = port_we && !bus_turn;
+  assign b_addr = bus_turn ? {!half_active, bus_entry} : port_addr;
+
+  assign b_wdata = {WIDTH{take_engine}} & engine_word | {WIDTH{take_write}} & write_word
+                   | {WIDTH{take_copy}} & copy_word | {WIDTH{clearing_shadow}} & UNITY_WORD;
+
+`ifndef SYNTHESIS
+  // Arbitration in the cycle of the access
+  logic             b_we_check;
+  logic [8:0]       b_addr_check;
+  logic [WIDTH-1:0] b_wdata_check;
+
+  always_comb begin
+    b_we_check = 1'b0;
+    b_addr_check = {!half_active, write_entry};
+    b_wdata_check = engine_word;
+    if (clearing_shadow) begin
+      b_we_check = 1'b1;
+      b_addr_check = {2'b11, clear_count[6:0]};
+      b_wdata_check = UNITY_WORD;
+    end else if (bus_read) begin
+      b_addr_check = {!half_active, bus_entry};
+    end else if (write_go) begin
+      b_we_check = 1'b1;
+      b_wdata_check = write_word;
+    end else if (engine_state == E_READ) begin
+      b_addr_check = {engine_half, engine_entry};
+    end else if (engine_state == E_WRITE) begin
+      b_we_check = engine_write_ok;
+      b_addr_check = {engine_half, engine_entry};
+    end else if (copy_active && copy_state == C_READ) begin
+      b_addr_check = {half_active, copy_count};
+    end else if (copy_active && copy_state == C_WRITE) begin
+      b_we_check = 1'b1;
+      b_addr_check = {!half_active, copy_count};
+      b_wdata_check = copy_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && (b_we !== b_we_check || b_addr !== b_addr_check || b_wdata !== b_wdata_check))
+      $error("weight lane %0d: early port B controls we %b addr %h data %h, expected %b %h %h", LANE,
+             b_we, b_addr, b_wdata, b_we_check, b_addr_check, b_wdata_check);
+    if (!rst && (copy_last !== (copy_count == 8'd255)
+                 || engine_uses_port !== (engine_state == E_READ || engine_state == E_WRITE)
+                 || engine_state == E_DECODE && b_error !== (b_result.single_error || b_result.double_error)))
+      $error("weight lane %0d: early copy, engine or error flag wrong", LANE);
+    if (!rst && bus_turn !== (bus_read && !clearing_shadow))
+      $error("weight lane %0d: early bus turn %b wrong", LANE, bus_turn);
+    if (!rst && write_go !== (write_pending && !clearing_shadow && !bus_read && !write_refused))
+      $error("weight lane %0d: early write grant %b wrong", LANE, write_go);
+    if (!rst && engine_state == E_WRITE
+        && engine_write_ok !== (!bus_read && !write_go && !clearing && {engine_half, engine_entry} != a_addr))
+      $error("weight lane %0d: early write-back grant %b wrong", LANE, engine_write_ok);
+  end
+`endif
 
   // Table read answer
   // While the shadow half is still being cleared the answer is the value the
