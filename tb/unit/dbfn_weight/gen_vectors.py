@@ -216,6 +216,40 @@ def build(rng):
     return s
 
 
+def traffic(rng):
+    """Dense random table bus, injection and switch traffic for the cycle compare.
+
+    Requests come in any cycle, back to back too, from the clear after reset
+    on, so they meet every state of the port B arbitration. The expected
+    files that go with it are not right and only the trace is used.
+    """
+    s = Scenario()
+    rows = np.arange(s.length)
+    live = (rows < RESET_AT) | (rows >= RESET_END)
+    request = (rng.random(s.length) < 0.3) & live
+    own = rng.random(s.length) < 0.85
+    entry = rng.integers(0, 256, s.length)
+    page = np.where(own, PAGE, 0x1000 + 256 * rng.integers(0, 5, s.length))
+    writing = rng.random(s.length) < 0.5
+    s.fields[:, WE] = request & writing
+    s.fields[:, RE_STROBE] = request & ~writing
+    s.fields[:, ADDR] = np.where(request, page + entry, rng.integers(0, 1 << 16, s.length))
+    s.fields[:, WDATA] = rng.integers(0, 1 << 32, s.length)
+    s.fields[:, READ_SWITCHED] = (rng.random(s.length) < 0.002) & live
+    injecting = (rng.random(s.length) < 0.02) & live
+    word = rng.integers(0, 1 << 32, s.length)
+    word &= ~(0x3 << 28)
+    word = np.where(rng.random(s.length) < 0.8, (word & ~0x1F00) | (LANE << 8), word)
+    s.fields[:, INJ_WE] = injecting
+    s.fields[:, INJ_WORD] = word
+    switches = set(int(f) for f in rng.choice(FRAMES, 30, replace=False))
+    s.grid(GRID_START, FRAMES, switches, rng)
+    s.fields[RESET_AT:RESET_END, RST] = 1
+    s.fields[RESET_END:, FRAME:IM + 1] = 0
+    s.grid(SECOND_START, SECOND_FRAMES, {1, 3}, rng)
+    return s
+
+
 def expected(s):
     """Walk every cycle, tracking both halves, and collect the weight of each sample."""
     halves = [[UNITY] * 256, [UNITY] * 256]
@@ -263,8 +297,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("outdir")
     parser.add_argument("--wrong", action="store_true", help="spoil one expected value")
+    parser.add_argument("--traffic", type=int, metavar="SEED", help="random traffic for the cycle compare")
     args = parser.parse_args()
-    s = build(np.random.default_rng(3))
+    if args.traffic is None:
+        s = build(np.random.default_rng(3))
+    else:
+        s = traffic(np.random.default_rng(args.traffic))
     out = expected(s)
     if args.wrong:
         out[GRID_START + 2 * 256 + LATENCY + 1, 4] ^= 1

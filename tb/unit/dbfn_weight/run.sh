@@ -15,3 +15,8 @@ iverilog -g2012 -o "$out/weight.vvp" "$root/rtl/dbfn_secded_pkg.sv" "$root/rtl/d
   "$here/tb_dbfn_weight.sv" >"$out/icarus.log" 2>&1 || { cat "$out/icarus.log"; exit 1; }
 vvp -n "$out/weight.vvp" +dir="$out" | tee "$out/icarus_run.log"
 grep -q "dbfn_weight PASSED" "$out/icarus_run.log"
+# Icarus reports a failed RTL check and runs on
+if grep -q "^ERROR" "$out/icarus_run.log"; then
+  echo "dbfn_weight: RTL checks failed in four-state simulation"
+  exit 1
+fi

@@ -49,23 +49,31 @@ module tb_dbfn_weight;
   endtask
 
   initial begin
-    int stim, expect_fd, events_fd, cycle, got, last_read, when;
+    int stim, expect_fd, events_fd, trace_fd, cycle, got, last_read, when;
     logic [31:0] f [14];
     logic [15:0] e [8];
     string dir, kind;
     logic [31:0] value;
+    bit traffic;
 
     if (!$value$plusargs("dir=%s", dir)) $fatal(1, "no +dir");
     stim = $fopen({dir, "/stimulus.txt"}, "r");
     expect_fd = $fopen({dir, "/expected.txt"}, "r");
     events_fd = $fopen({dir, "/events.txt"}, "r");
     if (stim == 0 || expect_fd == 0 || events_fd == 0) $fatal(1, "cannot open vectors in %s", dir);
+    // Random traffic has no expected values and is only traced
+    traffic = $test$plusargs("traffic");
+    trace_fd = 0;
+    if (traffic || $test$plusargs("trace")) begin
+      trace_fd = $fopen({dir, "/trace.txt"}, "w");
+      if (trace_fd == 0) $fatal(1, "cannot write the trace in %s", dir);
+    end
     while ($fscanf(events_fd, "%s %h %d", kind, value, when) == 3) begin
       event_kind.push_back(kind);
       event_value.push_back(value);
       event_cycle.push_back(when);
     end
-    if (!$feof(events_fd) || event_kind.size() == 0) $fatal(1, "events file not parsed");
+    if (!$feof(events_fd) || event_kind.size() == 0 && !traffic) $fatal(1, "events file not parsed");
 
     {in_frame, in_block, in_switch, in_zero, in_re, in_im} = '0;
     {tbl_we, tbl_re, tbl_addr, tbl_wdata, read_switched, inj_we, inj_word} = '0;
@@ -99,6 +107,26 @@ module tb_dbfn_weight;
       if (tbl_re) last_read = cycle;
       #1;
 
+      // Every output of the lane, for the cycle compare against other RTL
+      if (trace_fd != 0)
+        $fwrite(trace_fd, "%0d %b%b%b%b %h %h %b %h %b %b %b %b %h\n", cycle, out_frame, out_block, out_switch,
+                out_zero, out_re, out_im, tbl_rvalid, tbl_rdata, tbl_drop, shadow_ready, ecc_corr, ecc_uncorr,
+                ecc_addr);
+
+      // The memory ports must never write an address that the other reads
+      if (!dut.clearing && (dut.b_we && dut.b_addr == dut.a_addr || dut.a_we && dut.a_addr == dut.b_addr)) begin
+        errors++;
+        $display("FAIL cycle %0d port collision at %h", cycle, dut.a_addr);
+      end
+
+      // Write-backs that meet a datapath read or a shadow write
+      if (dut.engine_state == 3'd5 && dut.engine_port && !dut.engine_write_ok) waits++;  // E_WRITE
+      if (dut.engine_state == 3'd5 && dut.write_go) shadow_meets++;
+      if (traffic) begin
+        cycle++;
+        continue;
+      end
+
       if ({out_frame, out_block, out_switch, out_zero} != {e[0][0], e[1][0], e[2][0], e[3][1:0]}
           || e[7][0] && (out_re != e[4] || out_im != e[5])) begin
         errors++;
@@ -108,12 +136,6 @@ module tb_dbfn_weight;
       if (e[6] != 16'd2 && shadow_ready != e[6][0]) begin
         errors++;
         if (errors < 10) $display("FAIL cycle %0d shadow_ready %b", cycle, shadow_ready);
-      end
-
-      // The memory ports must never write an address that the other reads
-      if (!dut.clearing && (dut.b_we && dut.b_addr == dut.a_addr || dut.a_we && dut.a_addr == dut.b_addr)) begin
-        errors++;
-        $display("FAIL cycle %0d port collision at %h", cycle, dut.a_addr);
       end
 
       // The shadow copy must be over within 1,024 cycles
@@ -129,8 +151,6 @@ module tb_dbfn_weight;
         errors++;
         $display("FAIL cycle %0d scrub visit missed", cycle);
       end
-      if (dut.engine_state == 3'd5 && dut.engine_port && !dut.engine_write_ok) waits++;  // E_WRITE
-      if (dut.engine_state == 3'd5 && dut.write_go) shadow_meets++;
 
       // The register read gives up seven cycles after the request
       if (tbl_rvalid) begin
@@ -151,6 +171,14 @@ module tb_dbfn_weight;
         $display("FAIL cycle %0d ecc_addr not zero while idle", cycle);
       end
       cycle++;
+    end
+    if (trace_fd != 0) $fclose(trace_fd);
+    if (traffic) begin
+      if (!$feof(stim)) $fatal(1, "unparsed stimulus line at cycle %0d", cycle);
+      if (errors != 0) $fatal(1, "dbfn_weight FAILED under traffic");
+      $display("%0d cycles of traffic traced, write-backs meeting a datapath read %0d, meeting a shadow write %0d",
+               cycle, waits, shadow_meets);
+      $finish;
     end
     if (!$feof(stim)) begin
       $display("FAIL unparsed stimulus line at cycle %0d", cycle);
