@@ -79,3 +79,113 @@ The grade 7 figure is 3.9 MHz below the one before, because the lane now
 does more (the scrubber grid and the copy beside it), and still clears 133 MHz
 by a small margin. Only one seed was run at each grade, the whole design was
 not placed and routed again, and hold was not looked at in this out-of-context run.
+
+Port B decided a cycle ahead
+----------------------------
+
+In the release 3.0 runs of the whole device at grade 7 the weight lane's
+port B arbitration gave the worst ``dp_clk`` path of seed 3 (104.80 MHz,
+``runs/pnr_grade7``, commit 0234bfc, ``make full``). The table bus registers
+(``bus_read``, ``write_pending``), the switch and copy state and the engine
+state went through ``write_go``, ``write_refused``, ``engine_port`` and the
+compare of the engine's address against ``a_addr`` into the multiplexer that
+drives the EBR's port B address, write enable and data. Out of context the
+same cone was the worst path of seed 1 at both grades and of seed 2 at
+grade 8::
+
+  clk-to-q  0.46  0.46 Source g_weight[2].u_weight.bus_read_TRELLIS_FF_Q.Q
+   routing  1.99  6.97 Net g_weight[2].u_weight.b_wdata[15] (54,2) -> (51,22)
+     setup  0.13  7.10 Source g_weight[2].u_weight.table_mem.0.0.DIB15
+
+The lane now decides port B a cycle ahead. Each requester's state is
+written as a next-state function (engine, copy, pending write, switch wait,
+clear), and the choice of the next cycle is made from those values and
+registered as ``port_we``, ``port_addr`` and a one-hot data select. A table
+bus read can't be known a cycle ahead, because its request only arrives at the
+lane's entry register, so it takes the port in its own cycle through one
+gate on ``bus_turn``, and the registered choice assumes no bus read. The
+grants that the requesters see in the cycle (``write_go``, ``engine_port``,
+``engine_write_ok``) come from the same early decisions. The address compare
+uses the next datapath position, taken from ``position_after`` so that no
+adder sits in front of it. To keep the next-state logic shallow, we also added
+``b_error`` beside the syndrome register, ``copy_last`` for the copy's last
+entry and ``engine_uses_port`` as a flop. Every port B access and every output
+of the lane stays in exactly the same cycle.
+
+``ebr_depth.py`` counts the LUT levels in front of the weight table pins in
+the synthesized netlist (a carry chain counts once). The data needs two
+levels, because four words (the engine's, the held write, the copy and the
+clear value) share the pins::
+
+  before  ADB 5  WEB 5  DIB 5
+  after   ADB 1  WEB 1  DIB 2
+
+The ``weights`` unit of ``flow/ooc.py`` (corner turn and four lanes, target
+133 MHz) was placed and routed before (commit 77a2f04, whose lane RTL is that
+of 6050f7e) and after (commit 69191fb) on seeds 1 and 2, with yosys 0.69 and
+nextpnr-ecp5 0.11.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Grade 8
+     - Grade 7
+     - LUT4
+     - FF
+   * - before, seed 1
+     - 160.36 MHz
+     - 140.83 MHz
+     - 3,672
+     - 3,554
+   * - before, seed 2
+     - 155.81 MHz
+     - 139.24 MHz
+     - 3,672
+     - 3,554
+   * - after, seed 1
+     - 164.10 MHz
+     - 139.65 MHz
+     - 3,793
+     - 3,662
+   * - after, seed 2
+     - 165.40 MHz
+     - 140.19 MHz
+     - 3,793
+     - 3,662
+
+The grade 7 figures barely move, because the unit is now limited at both
+grades and on both seeds by the EBR's clock-to-output and the route to
+``b_raw`` or ``copy_word``, with no logic in the path. The placer puts those
+flops 17 rows from the EBR::
+
+  clk-to-q  5.05  5.05 Source g_weight[2].u_weight.table_mem.0.0.DOB17
+   routing  2.12  7.16 Net g_weight[2].u_weight.b_rdata[17] (51,22) -> (51,5)
+
+The lane grows by 30 LUT4 and 27 flip-flops. An intermediate version,
+before ``b_error``, ``copy_last`` and ``engine_uses_port`` were added, failed
+seed 2 at grade 7 (127.71 MHz) on the SECDED encoder of ``bus_data``, which
+synthesis shares between the four lanes and which this work leaves as it
+was. The final version does not show that path on either seed, but it
+remains a placement risk.
+
+Commands::
+
+  python3 flow/ooc.py --build build/ooc --units weights --seed 1
+  python3 flow/ooc.py --build build/ooc --units weights --seed 2
+  python3 runs/ooc_weight/ebr_depth.py build/ooc/weights/weights.json
+  sh tb/unit/dbfn_weight/run.sh
+  sh tb/unit/dbfn_weight/compare.sh 6050f7e
+
+``compare.sh`` compares every output of the lane in every cycle against the
+lane RTL of 6050f7e, over the unit testbench's scenario and three runs of
+random table bus, injection and switch traffic of 34,505 cycles each. All
+four were equal. It failed as it should on two planted faults in a copy of the RTL. With the
+bus read allowed to take the port during the shadow clear, the RTL's own
+port B check stopped every case. With the drop report of a write that
+arrives while another is held taken out, the scenario failed and all three
+traffic traces differed. The same bus read fault also fails ``run.sh`` in
+the four-state run, where Icarus reports the check and runs on.
+
+Not run: the whole device at either grade, seeds 3 and 4 out of context,
+and hold in these out-of-context runs.
