@@ -180,12 +180,17 @@ Commands::
 ``compare.sh`` compares every output of the lane in every cycle against the
 lane RTL of 6050f7e, over the unit testbench's scenario and three runs of
 random table bus, injection and switch traffic of 34,505 cycles each. All
-four were equal. It failed as it should on two planted faults in a copy of the RTL. With the
-bus read allowed to take the port during the shadow clear, the RTL's own
-port B check stopped every case. With the drop report of a write that
+four were equal. It failed as it should on two planted faults in a copy of
+the RTL (``RTL=copy/rtl``). With the bus read allowed to take the port
+during the shadow clear, the RTL's own port B check stopped every case. With the drop report of a write that
 arrives while another is held taken out, the scenario failed and all three
 traffic traces differed. The same bus read fault also fails ``run.sh`` in
 the four-state run, where Icarus reports the check and runs on.
+
+The seven weight, ECC, table change and tone cases of the top-level
+testbench at ``SAMPLES = 16`` (``python3 -m pytest -q -n 4 -m "not full" -k
+"weight or ecc or change or tone" tests/test_top.py``) pass on commit
+633487a, with the port B checks compiled in.
 
 Not run: the whole device at either grade, seeds 3 and 4 out of context,
 and hold in these out-of-context runs.
