@@ -875,28 +875,30 @@ Where requests meet
        of ``COUNT_DISCARD`` (case ``counters_reset``). A close made as the
        reset begins, from ``t - 3`` to ``t + 1`` when ``dp_rst`` rises in cycle
        ``t``, is kept but does not set ``IRQ_STATUS`` bit 7 (read from the
-       RTL, not yet in a case).
+       RTL; the ``dbfn_regs`` unit testbench checks the same window for bit
+       8).
    * - square-table parity failure and a datapath reset
      - Take ``dp_rst`` rising in cycle ``t`` and the failure seen in cycle
-       ``f``, its read cycle plus ``P``. A failure seen in ``t - 4`` or
+       ``f``, its read cycle plus ``K``. A failure seen in ``t - 4`` or
        earlier sets bit 18 and ``IRQ_STATUS`` bit 8 as usual. One seen from
        ``t - 3`` to ``t`` sets bit 18 but not bit 8. One seen from ``t + 1``
        to the cycle after ``dp_rst`` falls is not seen at all. A mark kept over the reset goes into the record of
        the first close at or after ``f``, which is a close made as the reset
-       begins, if there is one, or else the first close of the new grid (not
-       yet tested).
+       begins, if there is one, or else the first close of the new grid
+       (counters and ``dbfn_regs`` unit testbenches).
    * - square-table parity failure and a write of 1 to ``IRQ_STATUS`` bit 8
      - The set wins. When the failure sets bit 8 at the ``ctl_clk`` edge at
        which the write takes effect, the bit stays set. Set at an earlier
        edge, it is cleared by the write, and at a later edge it is set again.
-       Bit 18 is not touched (not yet tested).
+       Bit 18 is not touched (``dbfn_regs`` unit testbench).
    * - square-table parity failure and a control soft reset
      - The reset clears ``IRQ_STATUS`` and holds the register file for 80
        ``ctl_clk`` cycles. A failure seen in a cycle that begins 1,500 ns or
        more after the reset's arrival sets bit 8 at its usual edge or
        1,640 ns after the arrival, whichever is later. After any earlier
        failure bit 8 reads clear once the reset is over. Bit 18 is not touched, since the
-       counters do not see the control reset (not yet tested).
+       counters do not see the control reset (``dbfn_regs`` unit testbench
+       for bit 8).
    * - output-link reset and the counters
      - none: the packets that the reset mutes on the pins are counted, since
        the router fetched them (case ``counters_events``)
