@@ -253,7 +253,9 @@ module dbfn_router_counters #(
   // verilator lint_on UNUSEDSIGNAL
   update_t update_write;
 
+  // verilator lint_off UNUSEDSIGNAL
   update_t update_check;
+  // verilator lint_on UNUSEDSIGNAL
 
   assign update_check = pipe_update[4];
   assign update_zero  = pipe_update[6];
