@@ -587,14 +587,14 @@ module tb_dbfn_router_counters;
         sample.sat = $urandom % 5 == 0;
       end
       sample.data = {i_part, q_part};
-      if (planted.exists(cycle)) sample.data = {12'd0, 12'(flip_word)};
+      if (planted.exists(cycle)) sample.data = {12'(flip_word), 12'd0};
 
-      // |I| is the low half, the port that is checked
-      if (flip_word >= 0 && table_word(sample.data[11:0]) == flip_word && ^flip_mask)
+      // |I| is the high half (sat, I, Q on the bus), the port that is checked
+      if (flip_word >= 0 && table_word(sample.data[23:12]) == flip_word && ^flip_mask)
         failure_due.push_back(cycle + PARITY_DELAY);
     end else if (flip_word >= 0 && sample.index % 4 == 0) begin
       // idle and lost packets read the flipped word unchecked
-      sample.data[11:0] = 12'(flip_word);
+      sample.data[23:12] = 12'(flip_word);
     end
 
     if (sample.index == 0) begin
