@@ -99,7 +99,7 @@ module dbfn_router #(
   logic        bank_last [4];
   logic        clr_en;
   logic [6:0]  clr_addr;
-  logic        mark_ahead, mark, mark_half, mark_switch;
+  logic        mark, mark_half, mark_switch;
   logic [31:0] hdr_seconds [2];
   logic [31:0] hdr_ticks   [2];
   logic [23:0] hdr_seq     [2];
@@ -140,7 +140,6 @@ module dbfn_router #(
     .bank_last        (bank_last),
     .clr_en           (clr_en),
     .clr_addr         (clr_addr),
-    .mark_ahead       (mark_ahead),
     .mark             (mark),
     .mark_half        (mark_half),
     .mark_switch      (mark_switch),
@@ -151,8 +150,6 @@ module dbfn_router #(
   );
 
   // schedule tables
-  logic       lookup_ahead_req, lookup_ahead_link, lookup_ahead_switch;
-  logic [6:0] lookup_ahead_slot;
   logic       lookup_req, lookup_link, lookup_switch;
   logic [6:0] lookup_slot;
   logic       lookup_valid, lookup_link_q, lookup_used, lookup_bad, lookup_lost;
@@ -189,10 +186,6 @@ module dbfn_router #(
     .commit_id        (commit_id),
     .commit_ack       (commit_ack),
     .commit_code      (commit_code),
-    .lookup_ahead_req    (lookup_ahead_req),
-    .lookup_ahead_link   (lookup_ahead_link),
-    .lookup_ahead_slot   (lookup_ahead_slot),
-    .lookup_ahead_switch (lookup_ahead_switch),
     .lookup_req       (lookup_req),
     .lookup_link      (lookup_link),
     .lookup_slot      (lookup_slot),
@@ -261,7 +254,6 @@ module dbfn_router #(
   dbfn_router_fetch #(.SAMPLES(SAMPLES)) u_fetch (
     .clk             (clk),
     .rst             (rst),
-    .mark_ahead      (mark_ahead),
     .mark            (mark),
     .mark_half       (mark_half),
     .mark_switch     (mark_switch),
@@ -269,10 +261,6 @@ module dbfn_router #(
     .hdr_ticks       (hdr_ticks),
     .hdr_seq         (hdr_seq),
     .hdr_zero        (hdr_zero),
-    .lookup_ahead_req    (lookup_ahead_req),
-    .lookup_ahead_link   (lookup_ahead_link),
-    .lookup_ahead_slot   (lookup_ahead_slot),
-    .lookup_ahead_switch (lookup_ahead_switch),
     .lookup_req      (lookup_req),
     .lookup_link     (lookup_link),
     .lookup_slot     (lookup_slot),

@@ -12,7 +12,6 @@ module dbfn_router_fetch #(
   input  logic        rst,
 
   // block records from the writer
-  input  logic        mark_ahead,
   input  logic        mark,
   input  logic        mark_half,
   input  logic        mark_switch,
@@ -21,11 +20,7 @@ module dbfn_router_fetch #(
   input  logic [23:0] hdr_seq     [2],
   input  logic [1:0]  hdr_zero    [2],
 
-  // schedule lookups, and the same a cycle ahead
-  output logic        lookup_ahead_req,
-  output logic        lookup_ahead_link,
-  output logic [6:0]  lookup_ahead_slot,
-  output logic        lookup_ahead_switch,
+  // schedule lookups
   output logic        lookup_req,
   output logic        lookup_link,
   output logic [6:0]  lookup_slot,
@@ -141,11 +136,10 @@ module dbfn_router_fetch #(
   end
 
   // lookups of the next slot; slot 0 of a round also carries the switch
-  // The table is read a cycle ahead of each lookup, so the lookup signals are
-  // registered twice, first from slot cycles 94 and 98. A marker in either of
-  // the two cycles (mark, then mark_ahead) cancels the lookup, as it did when
-  // the signals were registered once from cycles 95 and 99, and a lookup never
-  // comes within three cycles of another, so last_switch holds over the step.
+  // The lookup signals are registered from the count of the cycle before their
+  // own, so the table read address starts from flops. At slot cycles 95 and 99
+  // the count steps by one without a wrap, and a block marker never asks for a
+  // lookup, so the count itself gives the next cycle's slot and slot cycle.
   logic next_switch;
   logic last_slot;
 
@@ -153,23 +147,15 @@ module dbfn_router_fetch #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      lookup_ahead_req    <= 1'b0;
-      lookup_ahead_link   <= 1'b0;
-      lookup_ahead_slot   <= 7'd1;
-      lookup_ahead_switch <= 1'b0;
-      lookup_req          <= 1'b0;
-      lookup_link         <= 1'b0;
-      lookup_slot         <= 7'd1;
-      lookup_switch       <= 1'b0;
+      lookup_req    <= 1'b0;
+      lookup_link   <= 1'b0;
+      lookup_slot   <= 7'd1;
+      lookup_switch <= 1'b0;
     end else begin
-      lookup_ahead_req    <= running && !mark && !mark_ahead && (slot_cycle == 7'd94 || slot_cycle == 7'd98);
-      lookup_ahead_link   <= slot_cycle == 7'd98;
-      lookup_ahead_slot   <= last_slot ? 7'd0 : slot + 7'd1;
-      lookup_ahead_switch <= last_slot && slot_cycle == 7'd94 && last_switch;
-      lookup_req          <= lookup_ahead_req;
-      lookup_link         <= lookup_ahead_link;
-      lookup_slot         <= lookup_ahead_slot;
-      lookup_switch       <= lookup_ahead_switch;
+      lookup_req    <= running && !mark && (slot_cycle == 7'd95 || slot_cycle == 7'd99);
+      lookup_link   <= slot_cycle == 7'd99;
+      lookup_slot   <= last_slot ? 7'd0 : slot + 7'd1;
+      lookup_switch <= last_slot && slot_cycle == 7'd95 && last_switch && !(lookup_req && lookup_switch);
     end
   end
 
@@ -324,22 +310,5 @@ module dbfn_router_fetch #(
       smp_sat   <= pick[24];
     end
   end
-
-`ifndef SYNTHESIS
-  // lookups as registered from slot cycles 95 and 99
-  logic lookup_expect;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      lookup_expect <= 1'b0;
-    end else begin
-      lookup_expect <= running && !mark && (slot_cycle == 7'd95 || slot_cycle == 7'd99);
-      if (lookup_req != lookup_expect)
-        $error("router: lookup request %0d, expected %0d", lookup_req, lookup_expect);
-      if (lookup_req && lookup_link != (slot_cycle == 7'd100))
-        $error("router: lookup link %0d at slot cycle %0d", lookup_link, slot_cycle);
-    end
-  end
-`endif
 
 endmodule

@@ -40,11 +40,7 @@ module dbfn_router_sched #(
   output logic        commit_ack,
   output logic [3:0]  commit_code,
 
-  // read-side lookups, and the same a cycle ahead
-  input  logic        lookup_ahead_req,
-  input  logic        lookup_ahead_link,
-  input  logic [6:0]  lookup_ahead_slot,
-  input  logic        lookup_ahead_switch,
+  // read-side lookups
   input  logic        lookup_req,
   input  logic        lookup_link,
   input  logic [6:0]  lookup_slot,
@@ -84,10 +80,11 @@ module dbfn_router_sched #(
   // A single error is put right by flipping the bit at the syndrome's
   // position (0 is the overall parity), which equals re-encoding the
   // corrected data and is two levels shallower.
-  function automatic logic [15:0] secded_fix11(input logic [15:0] word, input logic [3:0] syndrome,
-                                               input logic parity_error);
+  function automatic logic [15:0] secded_fix11(input logic [15:0] word);
+    logic [3:0]  syndrome;
     logic [15:0] flip;
     int d;
+    syndrome = word[14:11] ^ secded_check11(word[10:0]);
     flip[15] = syndrome == 4'd0;
     for (int i = 0; i < 4; i++) flip[11+i] = syndrome == 4'(1 << i);
     d = 0;
@@ -97,26 +94,7 @@ module dbfn_router_sched #(
         d++;
       end
     end
-    return parity_error ? word ^ flip : word;
-  endfunction
-
-  // secded_decode11 from a syndrome and parity registered with the word
-  function automatic secded11_result_t secded_correct11(input logic [10:0] data, input logic [3:0] syndrome,
-                                                        input logic parity_error);
-    secded11_result_t result;
-    logic [10:0] flip;
-    int d;
-    result.single_error = parity_error;
-    result.double_error = !parity_error && syndrome != '0;
-    d = 0;
-    for (int pos = 1; pos <= 15; pos++) begin
-      if ((pos & (pos - 1)) != 0) begin
-        flip[d] = parity_error && syndrome == 4'(pos);
-        d++;
-      end
-    end
-    result.data = data ^ flip;
-    return result;
+    return ^word ? word ^ flip : word;
   endfunction
 
   typedef enum logic [3:0] {
@@ -125,7 +103,6 @@ module dbfn_router_sched #(
   } engine_t;
 
   engine_t engine;
-  logic    engine_holds_scrub;   // engine in ENG_CLEAR or ENG_INJECT
 
   // region bookkeeping
   logic       act_sel;
@@ -137,15 +114,14 @@ module dbfn_router_sched #(
   assign com_region = act_sel ? 2'd1 : 2'd2;
 
   // table memory
-  // A granted write reaches the block one cycle late, and every read is made
-  // a cycle ahead of its grant, so the block holds neither of the two writes
-  // granted last before the grant of a read. A read of either word takes the
-  // newer write's data from registers beside the block instead, so a read and
-  // a write that meet in the block are never used and the collision check is
-  // waived. The readers take the word as if nothing had been delayed.
+  // A granted write reaches the block one cycle late, and a read in that cycle
+  // of the word being written takes the write data from a register beside the
+  // block. A read and a write that meet in the block are therefore never used,
+  // so the collision check is waived. The readers take the word as if the
+  // write had not been delayed.
   (* no_rw_check *) logic [31:0] table_mem [1024];
-  logic [9:0]  rd_addr_ahead, rd_addr;
-  logic [31:0] tbl_q, tbl_ram_q;
+  logic [9:0]  rd_addr;
+  logic [31:0] tbl_q;
   logic        wr_en;
   logic [9:0]  wr_addr;
   logic [31:0] wr_data;
@@ -163,47 +139,29 @@ module dbfn_router_sched #(
     if (mem_we) table_mem[mem_waddr] <= mem_wdata;
   end
 
-  // The block output goes through tbl_ram_q, which has no other load, so that
-  // it can sit beside the block.
-  always_ff @(posedge clk) begin
-    tbl_q     <= table_mem[rd_addr_ahead];
-    tbl_ram_q <= tbl_q;
-  end
+  always_ff @(posedge clk) tbl_q <= table_mem[rd_addr];
 
-  // bypass of the two writes the block missed
+  // output register and bypass of the delayed write
+  logic [9:0]  rd_addr_q;
   logic        mem_we_q;
   logic [9:0]  mem_waddr_q;
   logic [31:0] mem_wdata_q;
-  logic        write_new, write_old;
   logic        bypass;
   logic [31:0] bypass_data;
-  logic [31:0] tbl_next, tbl_word;
-  logic [3:0]  tbl_syndrome [2];
-  logic [1:0]  tbl_parity;
-
-  assign write_new = mem_we && mem_waddr == rd_addr;
-  assign write_old = mem_we_q && mem_waddr_q == rd_addr;
+  logic [31:0] tbl_word;
+  logic [31:0] tbl_data;
 
   always_ff @(posedge clk) begin
-    rd_addr           <= rd_addr_ahead;
-    mem_we_q          <= mem_we;
-    mem_waddr_q       <= mem_waddr;
-    mem_wdata_q       <= mem_wdata;
-    bypass            <= write_new || write_old;
-    bypass_data       <= write_new ? mem_wdata : mem_wdata_q;
+    rd_addr_q   <= rd_addr;
+    mem_we_q    <= mem_we;
+    mem_waddr_q <= mem_waddr;
+    mem_wdata_q <= mem_wdata;
+    bypass      <= mem_we_q && mem_waddr_q == rd_addr_q;
+    bypass_data <= mem_wdata_q;
+    tbl_word    <= tbl_q;
   end
 
-  // The word is registered with the syndrome and parity of each half, so
-  // that the readers start their decode from flops.
-  assign tbl_next = bypass ? bypass_data : tbl_ram_q;
-
-  always_ff @(posedge clk) begin
-    tbl_word <= tbl_next;
-    for (int half = 0; half < 2; half++) begin
-      tbl_syndrome[half] <= tbl_next[16*half+11 +: 4] ^ secded_check11(tbl_next[16*half +: 11]);
-      tbl_parity[half]   <= ^tbl_next[16*half +: 16];
-    end
-  end
+  assign tbl_data = bypass ? bypass_data : tbl_word;
 
   // register bus, registered at the entry
   logic        bus_read, bus_write;
@@ -240,10 +198,6 @@ module dbfn_router_sched #(
   logic             scrub_bad, scrub_single, scrub_counted;
 
   // read port: lookups first, then the register bus, the scrubber and the engine
-  // The port is decided a cycle ahead of the grant, from the values that the
-  // requests take next, and the grants are registered. A lookup never
-  // follows another within three cycles, so the lookup ahead sees the region
-  // registers as they will stand.
   logic       spi_pending;
   logic [7:0] spi_entry;
   logic       spi_go;
@@ -258,59 +212,24 @@ module dbfn_router_sched #(
   assign lookup_flip   = lookup_req && lookup_switch && switch_pending;
   assign lookup_region = lookup_flip ? com_region : act_region;
 
-  // requests as they will stand in the next cycle
-  logic       lookup_ahead_flip;
-  logic [1:0] lookup_ahead_region;
-  logic       bus_read_ahead, spi_pending_ahead;
-  logic [7:0] spi_entry_ahead;
-  logic       scrub_rd_ahead;
-  logic [9:0] scrub_target_ahead;
-  logic       eng_rd_ahead;
-  logic [9:0] eng_addr_ahead;
-  logic [7:0] eng_addr_step;
-  logic       spi_go_ahead, scrub_grant_ahead, eng_grant_ahead;
-
-  assign lookup_ahead_flip   = lookup_ahead_req && lookup_ahead_switch && (switch_pending || map_switched);
-  assign lookup_ahead_region = lookup_ahead_flip ? com_region : act_region;
-
-  assign bus_read_ahead    = tbl_re && tbl_addr[15:8] == 8'h20;
-  assign spi_pending_ahead = !spi_go && (bus_read || spi_pending);
-  assign spi_entry_ahead   = !spi_go && bus_read ? bus_entry : spi_entry;
-
-  assign scrub_rd_ahead     = (scrub_waiting && scrub_due && !engine_holds_scrub)
-                              || (scrub_rd_req && !scrub_rd_grant);
-  assign scrub_target_ahead = scrub_rd_req ? scrub_target : {act_region, scrub_entry};
-
   always_comb begin
-    spi_go_ahead      = 1'b0;
-    scrub_grant_ahead = 1'b0;
-    eng_grant_ahead   = 1'b0;
-    if (lookup_ahead_req) begin
-      rd_addr_ahead = {lookup_ahead_region, lookup_ahead_link, lookup_ahead_slot};
-    end else if (spi_pending_ahead) begin
-      spi_go_ahead  = 1'b1;
-      rd_addr_ahead = {2'd0, spi_entry_ahead};
-    end else if (bus_read_ahead) begin
-      spi_go_ahead  = 1'b1;
-      rd_addr_ahead = {2'd0, tbl_addr[7:0]};
-    end else if (scrub_rd_ahead) begin
-      scrub_grant_ahead = 1'b1;
-      rd_addr_ahead     = scrub_target_ahead;
+    spi_go         = 1'b0;
+    scrub_rd_grant = 1'b0;
+    eng_rd_grant   = 1'b0;
+    if (lookup_req) begin
+      rd_addr = {lookup_region, lookup_link, lookup_slot};
+    end else if (spi_pending) begin
+      spi_go  = 1'b1;
+      rd_addr = {2'd0, spi_entry};
+    end else if (bus_read) begin
+      spi_go  = 1'b1;
+      rd_addr = {2'd0, bus_entry};
+    end else if (scrub_rd_req) begin
+      scrub_rd_grant = 1'b1;
+      rd_addr        = scrub_target;
     end else begin
-      eng_grant_ahead = eng_rd_ahead;
-      rd_addr_ahead   = eng_addr_ahead;
-    end
-  end
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      spi_go         <= 1'b0;
-      scrub_rd_grant <= 1'b0;
-      eng_rd_grant   <= 1'b0;
-    end else begin
-      spi_go         <= spi_go_ahead;
-      scrub_rd_grant <= scrub_grant_ahead;
-      eng_rd_grant   <= eng_grant_ahead;
+      eng_rd_grant = eng_rd_req;
+      rd_addr      = eng_rd_addr;
     end
   end
 
@@ -369,7 +288,7 @@ module dbfn_router_sched #(
   always_ff @(posedge clk) begin
     lookup_data_link <= lookup_link_d;
     lookup_data_id   <= lookup_id_d;
-    lookup_raw       <= tbl_word;
+    lookup_raw       <= tbl_data;
     lookup_raw_link  <= lookup_data_link;
     lookup_raw_id    <= lookup_data_id;
     lookup_link_q    <= lookup_raw_link;
@@ -388,7 +307,7 @@ module dbfn_router_sched #(
   logic             spi_raw_valid;
   secded11_result_t spi_entry_q;
 
-  assign spi_entry_q = secded_correct11(spi_raw[10:0], tbl_syndrome[0], tbl_parity[0]);
+  assign spi_entry_q = secded_decode11(spi_raw[15:0]);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -402,7 +321,7 @@ module dbfn_router_sched #(
     end
   end
 
-  assign spi_raw = tbl_word;
+  assign spi_raw = tbl_data;
 
   // engine read data, held until the next engine read
   logic [31:0] eng_raw, eng_hold;
@@ -414,10 +333,10 @@ module dbfn_router_sched #(
   end
 
   always_ff @(posedge clk) begin
-    if (eng_raw_valid) eng_hold <= tbl_word;
+    if (eng_raw_valid) eng_hold <= tbl_data;
   end
 
-  assign eng_raw = eng_raw_valid ? tbl_word : eng_hold;
+  assign eng_raw = eng_raw_valid ? tbl_data : eng_hold;
 
   // write port: register bus first
   logic        bus_wr;
@@ -470,15 +389,13 @@ module dbfn_router_sched #(
   end
 
   // scratch: words 0 to 63 hold the slices seen per link, words 256 to 511 the placements
-  // Every read is made a cycle ahead, from the stage before, and a write that
-  // lands in that cycle reaches the reader through a register beside the
-  // block. The check pass can also read a seen word in the two cycles around
-  // its write by an earlier entry, and then takes the forwarded word instead.
-  // The allocator reads the seen words while it writes placements. No other
-  // read meets a write, so the collision check is waived.
+  // The check pass can read a seen word in the two cycles around its write by
+  // an earlier entry, and then takes the forwarded word instead. The allocator reads the
+  // seen words while it writes placements. No other read meets a write, so
+  // the collision check is waived.
   (* no_rw_check *) logic [31:0] scratch [512];
-  logic [8:0]  scr_raddr_ahead, scr_raddr;
-  logic [31:0] scr_q, scr_ram_q;
+  logic [8:0]  scr_raddr;
+  logic [31:0] scr_q;
   logic        scr_we, scr_we_q;
   logic [8:0]  scr_waddr, scr_waddr_q;
   logic [31:0] scr_wdata, scr_wdata_q;
@@ -492,25 +409,7 @@ module dbfn_router_sched #(
     if (scr_we_q) scratch[scr_waddr_q] <= scr_wdata_q;
   end
 
-  // scr_ram_q has no other load, so that it can sit beside the block.
-  always_ff @(posedge clk) begin
-    scr_q     <= scratch[scr_raddr_ahead];
-    scr_ram_q <= scr_q;
-  end
-
-  // bypass of the write that lands in the cycle of the read
-  logic        scr_landed, scr_hit;
-  logic [8:0]  scr_landed_addr;
-  logic [31:0] scr_landed_data, scr_hit_data;
-
-  always_ff @(posedge clk) begin
-    scr_raddr       <= scr_raddr_ahead;
-    scr_landed      <= scr_we_q;
-    scr_landed_addr <= scr_waddr_q;
-    scr_landed_data <= scr_wdata_q;
-    scr_hit         <= scr_landed && scr_landed_addr == scr_raddr;
-    scr_hit_data    <= scr_landed_data;
-  end
+  always_ff @(posedge clk) scr_q <= scratch[scr_raddr];
 
   // engine state
   logic [9:0]  count;          // issue counter
@@ -533,9 +432,9 @@ module dbfn_router_sched #(
   secded11_result_t eng_entry, eng_loc;
 
   // The pipelines below take the decode only in the cycle of eng_raw_valid,
-  // so it is made from tbl_word directly.
-  assign eng_entry = secded_correct11(tbl_word[10:0], tbl_syndrome[0], tbl_parity[0]);
-  assign eng_loc   = secded_correct11(tbl_word[26:16], tbl_syndrome[1], tbl_parity[1]);
+  // so it is made from tbl_data directly.
+  assign eng_entry = secded_decode11(tbl_data[15:0]);
+  assign eng_loc   = secded_decode11(tbl_data[31:16]);
 
   // check and place pipelines (c2 entry, c3 scratch read, c4 merge and write, c5 check)
   logic       c2_valid, c3_valid, c4_valid;
@@ -593,32 +492,6 @@ module dbfn_router_sched #(
       ENG_PLACE:  eng_rd_req = count < 10'd256;
       ENG_COPY:   eng_rd_req = count < 10'd256;
       default: ;
-    endcase
-  end
-
-  // engine read request and address of the next cycle
-  // eng_addr_step holds eng_rd_addr[7:0] + 1 in every state that reads, which
-  // keeps the adder off the block's address.
-  always_ff @(posedge clk) eng_addr_step <= eng_addr_ahead[7:0] + 8'd1;
-
-  always_comb begin
-    case (engine)
-      ENG_IDLE:            eng_rd_ahead = copy_pending || (commit_pending ? !switch_pending
-                                                                          : inj_pending && scrub_idle);
-      ENG_CHECK:           eng_rd_ahead = !check_done && !eng_rd_grant && count < 10'd256;
-      ENG_ALLOC:           eng_rd_ahead = alloc_phase != 3'd0 && alloc_phase != 3'd1 && alloc_phase != 3'd3
-                                          && alloc_cycle == 2'd3 && alloc_subband == 6'd63;
-      ENG_PLACE, ENG_COPY: eng_rd_ahead = done_count != 9'd256
-                                          && (count < 10'd255 || (count == 10'd255 && !eng_rd_grant));
-      ENG_INJECT:          eng_rd_ahead = step == 2'd0 && !eng_rd_grant;
-      default:             eng_rd_ahead = 1'b0;
-    endcase
-
-    case (engine)
-      ENG_IDLE:  eng_addr_ahead = {copy_pending || !commit_pending ? act_region : 2'd0,
-                                  copy_pending || commit_pending ? 8'd0 : inj_target};
-      ENG_ALLOC: eng_addr_ahead = '0;
-      default:   eng_addr_ahead = eng_rd_grant ? {eng_rd_addr[9:8], eng_addr_step} : eng_rd_addr;
     endcase
   end
 
@@ -700,16 +573,20 @@ module dbfn_router_sched #(
     scr_we     = 1'b0;
     scr_waddr  = '0;
     scr_wdata  = '0;
+    scr_raddr  = '0;
     case (engine)
       ENG_CLEAR, ENG_WIPE: begin
         scr_we    = count < 10'd64;
         scr_waddr = {3'd0, count[5:0]};
       end
       ENG_CHECK: begin
+        scr_raddr = {3'd0, c2_valid ? c2_data[5:0] : 6'd0};
         scr_we    = c4_valid && c4_used && !c4_bad;
         scr_waddr = {3'd0, c4_data[5:0]};
         scr_wdata = check_word | c4_bit;
       end
+      ENG_ALLOC: scr_raddr = {3'd0, alloc_ahead};
+      ENG_PLACE: scr_raddr = {1'b1, c2_data[5:0], c2_data[7:6]};
       default: ;
     endcase
 
@@ -720,19 +597,6 @@ module dbfn_router_sched #(
       for (int lane = 0; lane < 4; lane++)
         scr_wdata[8*lane +: 8] = {place_bank[lane], place_slot[lane]};
     end
-  end
-
-  // scratch read address, a cycle ahead of c2
-  // Used reads of the check and place passes never come in the cycle the
-  // engine changes state, and the allocator's address holds for the
-  // nine cycles of a subband.
-  always_comb begin
-    case (engine)
-      ENG_CHECK: scr_raddr_ahead = {3'd0, eng_raw_valid ? eng_entry.data[5:0] : 6'd0};
-      ENG_ALLOC: scr_raddr_ahead = {3'd0, alloc_ahead};
-      ENG_PLACE: scr_raddr_ahead = {1'b1, eng_entry.data[5:0], eng_entry.data[7:6]};
-      default:   scr_raddr_ahead = '0;
-    endcase
   end
 
   // write-map port
@@ -784,7 +648,7 @@ module dbfn_router_sched #(
     c3_entry <= c2_entry;  c3_link <= c2_link;  c3_slot <= c2_slot;
     c4_used <= c3_used;  c4_bad <= c3_bad;  c4_data <= c3_data;
     c4_entry <= c3_entry;  c4_link <= c3_link;  c4_slot <= c3_slot;
-    c4_word <= scr_hit ? scr_hit_data : scr_ram_q;
+    c4_word <= scr_q;
     c5_used <= c4_used;  c5_bad <= c4_bad;  c5_link <= c4_link;  c5_slot <= c4_slot;
     c5_seen_link0 <= check_word[{1'b0, c4_data[9:6]}];
     c5_seen_link1 <= check_word[{1'b1, c4_data[9:6]}];
@@ -795,7 +659,7 @@ module dbfn_router_sched #(
     c4_bit     <= 32'(1) << {c3_link, c3_data[9:6]};
     copy_decoded_entry <= eng_raw_entry;
     // An uncorrectable half has even parity, so it is copied as it is.
-    copy_raw      <= tbl_word;
+    copy_raw      <= tbl_data;
     copy_data     <= eng_entry.data;
     copy_loc      <= eng_loc.data;
     copy_data_bad <= eng_entry.double_error;
@@ -831,7 +695,6 @@ module dbfn_router_sched #(
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       engine           <= ENG_CLEAR;
-      engine_holds_scrub <= 1'b1;
       count            <= '0;
       done_count       <= '0;
       eng_rd_addr      <= '0;
@@ -912,7 +775,7 @@ module dbfn_router_sched #(
 
       if (eng_rd_grant) issue_gap <= 1'b1;
       else              issue_gap <= 1'b0;
-      if (eng_rd_grant) eng_rd_addr[7:0] <= eng_addr_step;
+      if (eng_rd_grant) eng_rd_addr[7:0] <= eng_rd_addr[7:0] + 8'd1;
 
       case (engine)
         // Only the shadow, the active region and the active map copy are cleared
@@ -921,7 +784,6 @@ module dbfn_router_sched #(
           count <= count + 10'd1;
           if (count == 10'd511) begin
             engine   <= ENG_IDLE;
-            engine_holds_scrub <= 1'b0;
             map_busy <= 1'b0;
             count    <= '0;
           end
@@ -953,7 +815,6 @@ module dbfn_router_sched #(
           end else if (inj_pending && scrub_idle) begin
             // an injection starts only between scrub visits, so each is atomic
             engine      <= ENG_INJECT;
-            engine_holds_scrub <= 1'b1;
             inj_pending <= 1'b0;
             target      <= {act_region, inj_target};
             eng_rd_addr <= {act_region, inj_target};
@@ -965,10 +826,7 @@ module dbfn_router_sched #(
           case (step)
             2'd0: if (eng_rd_grant) step <= 2'd1;
             2'd1: if (eng_raw_valid) step <= 2'd3;
-            default: if (eng_wr_grant) begin
-              engine             <= ENG_IDLE;
-              engine_holds_scrub <= 1'b0;
-            end
+            default: if (eng_wr_grant) engine <= ENG_IDLE;
           endcase
         end
 
@@ -1097,10 +955,7 @@ module dbfn_router_sched #(
           engine      <= ENG_WIPE;
         end
 
-        default: begin
-          engine             <= ENG_IDLE;
-          engine_holds_scrub <= 1'b0;
-        end
+        default: engine <= ENG_IDLE;
       endcase
     end
   end
@@ -1149,10 +1004,10 @@ module dbfn_router_sched #(
   // from them in S_CHECK, the cycle after S_DECODE. S_CHECK acts as S_WRITE
   // when there is something to write and as S_WAIT otherwise, and the events
   // leave in it, so they keep the cycle of a registered decode.
-  // scrub_write is registered with the two flags as scrub_fix || scrub_mark.
   assign scrub_fix     = scrub_single && !scrub_bad;
   assign scrub_mark    = scrub_bad && !scrub_counted;
   assign scrub_waiting = scrub_state == S_WAIT || (scrub_state == S_CHECK && !scrub_write);
+  assign scrub_write   = scrub_fix || scrub_mark;
   assign evt_corr      = scrub_state == S_CHECK && scrub_fix;
   assign evt_uncorr    = scrub_state == S_CHECK && scrub_mark;
   assign evt_entry     = scrub_target[7:0];
@@ -1160,8 +1015,8 @@ module dbfn_router_sched #(
   // decode, syndrome and parity only
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      scrub_syndrome[half] = tbl_syndrome[half];
-      scrub_parity[half]   = tbl_parity[half];
+      scrub_syndrome[half] = scrub_raw[16*half+11 +: 4] ^ secded_check11(scrub_raw[16*half +: 11]);
+      scrub_parity[half]   = ^scrub_raw[16*half +: 16];
     end
     found_single = scrub_parity != '0;
     found_bad    = (!scrub_parity[0] && scrub_syndrome[0] != '0) || (!scrub_parity[1] && scrub_syndrome[1] != '0);
@@ -1178,9 +1033,9 @@ module dbfn_router_sched #(
     end
   end
 
-  // The scrubber decodes in the second cycle after its read. An injection
-  // write can reach the block in the cycle of that read, so the scrubber takes
-  // the bypassed word like the other readers.
+  // The scrubber decodes in the second cycle after its read, when its word is
+  // at the output register. It reads only the active region, which no write
+  // in flight can hit (checked below), so it skips the bypass.
   assign scrub_raw = tbl_word;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -1193,7 +1048,6 @@ module dbfn_router_sched #(
       scrub_entry   <= '0;
       scrub_target  <= '0;
       scrub_single  <= 1'b0;
-      scrub_write   <= 1'b0;
       scrub_bad     <= 1'b0;
       scrub_wr_data <= '0;
     end else begin
@@ -1218,10 +1072,8 @@ module dbfn_router_sched #(
 
         S_DECODE: begin
           scrub_single  <= found_single;
-          scrub_write   <= (found_single && !found_bad) || (found_bad && !scrub_counted);
           scrub_bad     <= found_bad;
-          scrub_wr_data <= {secded_fix11(scrub_raw[31:16], scrub_syndrome[1], scrub_parity[1]),
-                            secded_fix11(scrub_raw[15:0], scrub_syndrome[0], scrub_parity[0])};
+          scrub_wr_data <= {secded_fix11(scrub_raw[31:16]), secded_fix11(scrub_raw[15:0])};
           // The next entry is only taken in S_WAIT, so it is counted here to
           // keep the decode off its enable.
           scrub_entry   <= scrub_entry + 8'd1;
@@ -1240,49 +1092,11 @@ module dbfn_router_sched #(
 `ifndef SYNTHESIS
   // collision checks of the waived memories
   logic       table_meet, table_meet_q, table_meet_qq;
-  logic [9:0] table_meet_addr, table_meet_addr_q;
-  logic       expect_spi, expect_scrub, expect_eng;
-  logic [9:0] expect_addr;
   logic       scr_meet, scr_meet_q, scr_meet_qq;
-  logic       scr_meet_ahead, scr_meet_ahead_q, scr_meet_ahead_qq;
-  logic [8:0] scr_raddr_expect;
   logic [9:0] eng_rd_expect;
 
-  assign table_meet = mem_we && mem_waddr == rd_addr_ahead;
-
-  // the read port as it was decided in the cycle of the grant
-  always_comb begin
-    expect_spi   = 1'b0;
-    expect_scrub = 1'b0;
-    expect_eng   = 1'b0;
-    if (lookup_req) begin
-      expect_addr = {lookup_region, lookup_link, lookup_slot};
-    end else if (spi_pending) begin
-      expect_spi  = 1'b1;
-      expect_addr = {2'd0, spi_entry};
-    end else if (bus_read) begin
-      expect_spi  = 1'b1;
-      expect_addr = {2'd0, bus_entry};
-    end else if (scrub_rd_req) begin
-      expect_scrub = 1'b1;
-      expect_addr  = scrub_target;
-    end else begin
-      expect_eng  = eng_rd_req;
-      expect_addr = eng_rd_addr;
-    end
-  end
-  assign scr_meet       = scr_we_q && scr_waddr_q == scr_raddr;
-  assign scr_meet_ahead = scr_we_q && scr_waddr_q == scr_raddr_ahead;
-
-  // scratch read address as c2 gives it
-  always_comb begin
-    case (engine)
-      ENG_CHECK: scr_raddr_expect = {3'd0, c2_valid ? c2_data[5:0] : 6'd0};
-      ENG_ALLOC: scr_raddr_expect = {3'd0, alloc_ahead};
-      ENG_PLACE: scr_raddr_expect = {1'b1, c2_data[5:0], c2_data[7:6]};
-      default:   scr_raddr_expect = '0;
-    endcase
-  end
+  assign table_meet = mem_we && mem_waddr == rd_addr;
+  assign scr_meet   = scr_we_q && scr_waddr_q == scr_raddr;
 
   // engine read address as the engine state gives it
 
@@ -1295,31 +1109,21 @@ module dbfn_router_sched #(
   end
 
   always_ff @(posedge clk) begin
-    table_meet_q       <= table_meet;
-    table_meet_qq      <= table_meet_q;
-    table_meet_addr    <= rd_addr_ahead;
-    table_meet_addr_q  <= table_meet_addr;
-    scr_meet_q        <= scr_meet;
-    scr_meet_qq       <= scr_meet_q;
-    scr_meet_ahead_q  <= scr_meet_ahead;
-    scr_meet_ahead_qq <= scr_meet_ahead_q;
+    table_meet_q  <= table_meet;
+    table_meet_qq <= table_meet_q;
+    scr_meet_q    <= scr_meet;
+    scr_meet_qq   <= scr_meet_q;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
     end else begin
-      if ((engine == ENG_CHECK || engine == ENG_PLACE || engine == ENG_COPY || engine == ENG_INJECT)
-          && eng_addr_step != eng_rd_addr[7:0] + 8'd1)
-        $error("router: engine address step %0d at address %0d", eng_addr_step, eng_rd_addr);
       if (eng_rd_grant && eng_rd_addr != eng_rd_expect)
         $error("router: engine read of word %0d, expected %0d", eng_rd_addr, eng_rd_expect);
+      if (scrub_state == S_DECODE && bypass)
+        $error("router: scrub read of word %0d met a write in flight", scrub_target);
       if (table_meet_qq && !bypass)
-        $error("router: table_mem read of word %0d met its write and was used", table_meet_addr_q);
-      if ({spi_go, scrub_rd_grant, eng_rd_grant} != {expect_spi, expect_scrub, expect_eng})
-        $error("router: table read grants %b, expected %b", {spi_go, scrub_rd_grant, eng_rd_grant},
-               {expect_spi, expect_scrub, expect_eng});
-      if ((lookup_req || expect_spi || expect_scrub || expect_eng) && rd_addr != expect_addr)
-        $error("router: table read of word %0d, expected %0d", rd_addr, expect_addr);
+        $error("router: table_mem read of word %0d met its write and was used", rd_addr_q);
       if (engine == ENG_CHECK && check_done != (done_count == 9'd256))
         $error("router: check pass end flag %0d at entry count %0d", check_done, done_count);
       if (engine == ENG_CHECK && check_error != (range_error || twice_error || kept_count > KEPT_LIMIT))
@@ -1328,14 +1132,6 @@ module dbfn_router_sched #(
         $error("router: early forwarding compare of seen word %0d is wrong", c4_data[5:0]);
       if (engine == ENG_CHECK && c4_valid && scr_meet_qq && !c4_forward)
         $error("router: scratch seen word %0d met its write and was not forwarded", c4_data[5:0]);
-      if (engine_holds_scrub != (engine == ENG_CLEAR || engine == ENG_INJECT))
-        $error("router: engine scrub hold %0d in state %0d", engine_holds_scrub, engine);
-      if ((scrub_state == S_CHECK || scrub_state == S_WRITE) && scrub_write != (scrub_fix || scrub_mark))
-        $error("router: scrub write flag %0d against its terms", scrub_write);
-      if (c2_valid && scr_raddr != scr_raddr_expect)
-        $error("router: scratch read of word %0d, expected %0d", scr_raddr, scr_raddr_expect);
-      if (scr_meet_ahead_qq && !scr_hit)
-        $error("router: scratch read met its write and was not bypassed");
       if (engine == ENG_PLACE && c4_valid && scr_meet_qq)
         $error("router: scratch placement read met its write");
       if (engine == ENG_ALLOC && alloc_phase == 3'd1 && scr_meet_qq)
@@ -1350,7 +1146,7 @@ module dbfn_router_sched #(
   logic unused;
   assign unused = ^{tbl_wdata[31:11], lookup_entry.single_error, lookup_loc.single_error,
                     eng_entry.single_error, eng_loc.single_error,
-                    spi_raw[31:11], spi_entry_q.single_error, spi_entry_q.double_error};
+                    spi_raw[31:16], spi_entry_q.single_error, spi_entry_q.double_error};
   // verilator lint_on UNUSEDSIGNAL
 
 endmodule

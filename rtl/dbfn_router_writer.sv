@@ -52,7 +52,6 @@ module dbfn_router_writer #(
   output logic [6:0]         clr_addr,
 
   // block records
-  output logic               mark_ahead,
   output logic               mark,
   output logic               mark_half,
   output logic               mark_switch,
@@ -440,7 +439,6 @@ module dbfn_router_writer #(
     end
   end
 
-  assign mark_ahead  = s4_block;
   assign mark        = s5_block;
   assign mark_half   = s5_half;
   assign mark_switch = s5_switch;

@@ -1,5 +1,5 @@
 #!/bin/sh
-# The collision and consistency checks must fire on copies of the router with a planted fault
+# The collision checks must fire on copies of the router with a planted fault
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -41,10 +41,10 @@ plant() {
 
 status=0
 plant no_bypass dbfn_router_sched.sv \
-  's/bypass            <= write_new || write_old;/bypass            <= 1'"'"'b0;/' \
+  's/bypass      <= mem_we_q && mem_waddr_q == rd_addr_q;/bypass      <= 1'"'"'b0;/' \
   "table_mem read" || status=1
 plant alloc_reads_placements dbfn_router_sched.sv \
-  's/ENG_ALLOC: scr_raddr_ahead = {3'"'"'d0, alloc_ahead};/ENG_ALLOC: scr_raddr_ahead = {1'"'"'b1, place_group};/' \
+  's/ENG_ALLOC: scr_raddr = {3'"'"'d0, alloc_ahead};/ENG_ALLOC: scr_raddr = {1'"'"'b1, place_group};/' \
   "scratch seen word of subband" || status=1
 plant forward_never dbfn_router_sched.sv \
   's/c4_forward <= fwd_next \&\& /c4_forward <= 1'"'"'b0 \&\& /' \
@@ -55,25 +55,4 @@ plant map_same_copy dbfn_router_sched.sv \
 plant bank_same_half dbfn_router_fetch.sv \
   's/read_addr <= {cur_half, cur_entry\[next_link\].place, next_index};/read_addr <= {~cur_half, cur_entry[next_link].place, next_index};/' \
   "bank" || status=1
-plant scratch_no_bypass dbfn_router_sched.sv \
-  's/scr_hit         <= scr_landed \&\& /scr_hit         <= 1'"'"'b0 \&\& /' \
-  "scratch read met its write and was not bypassed" || status=1
-plant engine_read_early dbfn_router_sched.sv \
-  's/eng_rd_ahead = !check_done \&\& !eng_rd_grant \&\& /eng_rd_ahead = !check_done \&\& /' \
-  "table read grants" || status=1
-plant lookup_early dbfn_router_fetch.sv \
-  's/slot_cycle == 7'"'"'d94 || slot_cycle == 7'"'"'d98/slot_cycle == 7'"'"'d93 || slot_cycle == 7'"'"'d98/' \
-  "lookup request" || status=1
-plant step_wrong dbfn_router_sched.sv \
-  's/eng_addr_step <= eng_addr_ahead\[7:0\] + 8'"'"'d1;/eng_addr_step <= eng_addr_ahead[7:0] + 8'"'"'d2;/' \
-  "engine address step" || status=1
-plant hold_flag dbfn_router_sched.sv \
-  's/            engine_holds_scrub <= 1'"'"'b1;/            engine_holds_scrub <= 1'"'"'b0;/' \
-  "engine scrub hold" || status=1
-plant write_flag dbfn_router_sched.sv \
-  's/scrub_write   <= (found_single \&\& !found_bad) || /scrub_write   <= (found_single \&\& found_bad) || /' \
-  "scrub write flag" || status=1
-plant scratch_address dbfn_router_sched.sv \
-  's/ENG_PLACE: scr_raddr_ahead = {1'"'"'b1, eng_entry.data\[5:0\], eng_entry.data\[7:6\]};/ENG_PLACE: scr_raddr_ahead = {1'"'"'b1, eng_entry.data[5:0], 2'"'"'d0};/' \
-  "scratch read of word" || status=1
 exit $status
