@@ -20,8 +20,11 @@ REGIONS = {
     "router": ((63, 124), (2, 27), r"^u_router\."),
 }
 
-# The router's block RAMs fill more than one RAM row, so only its logic is held
+# The router's block RAMs fill more than one RAM row, so only its logic is held,
+# but for the few RAMs whose address and data come from the commit engine,
+# the writer's map and the counters, which fit in the RAM row inside the region
 LOGIC_ONLY = {"router"}
+KEPT_RAMS = re.compile(r"^u_router\.(u_sched|u_writer|u_counters)\.")
 LOGIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
 
 # I/O logic and clock cells are fixed by their pins
@@ -146,7 +149,22 @@ cell_types = {}
 for cell_name, cell in ctx.cells:
     cell_types[cell_name] = cell.type
 for cell_name in [c for c, region in wanted.items() if region in LOGIC_ONLY and cell_types[c] not in LOGIC]:
-    wanted.pop(cell_name)
+    if not (cell_types[cell_name] == "DP16KD" and KEPT_RAMS.match(cell_name)):
+        wanted.pop(cell_name)
+
+# A flop that takes a block RAM output straight from its pins stays beside the
+# RAM, which a logic-only region would pull away from it.
+captures = 0
+for cell_name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF" or wanted.get(cell_name) not in LOGIC_ONLY:
+        continue
+    for port_name, port in cell.ports:
+        net = port.net
+        if port_name in ("DI", "M") and net is not None and net.driver.cell is not None \
+                and net.driver.cell.type == "DP16KD":
+            wanted.pop(cell_name)
+            captures += 1
+            break
 
 counts = {name: 0 for name in REGIONS}
 for name, ((x0, x1), (y0, y1), _) in REGIONS.items():
@@ -157,6 +175,7 @@ for cell_name, name in wanted.items():
 
 print(f"floorplan: {moved} named cells moved to their neighbours' region, {joined} unnamed cells joined one")
 print(f"floorplan: {dropped} cells of mixed clusters left without a region")
+print(f"floorplan: {captures} block RAM capture flops left beside their RAMs")
 for name, count in counts.items():
     print(f"floorplan: {count} cells in region {name}")
     if count == 0:

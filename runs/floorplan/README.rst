@@ -132,3 +132,65 @@ Seed 2 with the region misses by 0.02 ns on the commit engine again
 logic and 7.69 ns of routing inside the region). The region went into
 ``flow/floorplan.py`` for the release run, which gives the four seeds of
 each grade.
+
+Release 3.1: the congestion of grade 7 seed 4
+---------------------------------------------
+
+At release 3.0 grade 7 seed 4 was stopped after 75 minutes with router1
+still short of about 38,000 arcs and its batches slowing from one second to
+two minutes. To see where, we ran the same placement (netlist of 0234bfc,
+seed 4, static placer, the same regions) with router2 and
+``--router2-heatmap``, which writes the overuse by tile and by net after
+every iteration. router2 brought the overused wires from 48,093 after its
+first pass down to 289 by the 36th and then diverged again (2,636 at the
+71st), where we stopped it.
+
+The overuse that stays lies in one place, columns 56 to 79 and rows 16 to
+31, where the router region's lower left corner meets the two middle lane
+regions. By net it is the register bus and its neighbours: the register
+file's bridge acknowledge and event logic, the weight lanes' table bus reads
+and port-B addresses, the router's table bus writes, ``tbl_wdata`` and
+``dp_rst``. The placement puts the units that have no region there, beside
+the router's counters (in columns 56 to 71 and rows 16 to 31 on seed 4, 724
+cells of the register file, 582 of the counters, 295 of the timebase and 448
+of the weight lanes), while the top left quadrant, columns 2 to 47 and rows
+2 to 27, holds 3,140 cells in 1,196 tiles. Seeds 1 and 3 place the same units
+there in nearly the same numbers, so seed 4 was the one of four whose
+placement tipped router1 over.
+
+What we tried, each on grade 7 with one nextpnr process a seed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Floorplan
+     - Seeds and ``dp_clk``
+     - What it showed
+   * - ee9c634 (commit engine cut)
+     - as released
+     - seed 2 105.16 MHz, seed 4 105.05 MHz, routed in 754 and 547 s
+     - the RTL change alone moved seed 4 off its congested placement
+   * - ee9c634
+     - register file and SPI slave in a region of their own, columns 2 to 50,
+       rows 2 to 27
+     - seed 4 102.69 MHz in 710 s, seed 2 stopped unrouted
+     - the neighbour vote pulled an output link LUT whose inputs all come
+       from the register file across the die into that region
+   * - ee9c634
+     - the same, taking its own cells only, and the block RAM capture flops
+       left out of the router region
+     - seed 4 99.40 MHz, seed 2 stopped unrouted
+     - the weight lane's port-B multiplexer (7 levels) became the worst
+       path; the region was dropped
+   * - 8114e65 (router RAMs read a cycle ahead, parity)
+     - as released, with and without the capture flops left out
+     - seed 1 105.05 and 105.42 MHz; seeds 2 to 4 still routing after 9
+       minutes, stopped to make room for the next netlist
+     - not decided
+   * - 2fd22d8 (and the weight lane's port B from flops)
+     - the router's commit engine, writer map and counters RAMs held in the
+       router region, their capture flops left out
+     - every seed routed in 306 to 444 s: 102.97, 94.72, 104.41, 89.49 MHz
+     - congestion gone; the worst path of seeds 2 and 4 is the table read
+       address decided a cycle ahead, so that change was taken back
