@@ -129,6 +129,16 @@ With it, both trial seeds routed in under ten minutes of router1 time, and
 grade 7 seed 1 went from 97.08 to 109.78 MHz on the same netlist
 (``runs/floorplan``).
 
+Ten of the router's block RAMs are held in the region after all: the commit
+engine's table and scratch, the writer's map and the counters' squares and
+banks. Their addresses and data come from logic that the region holds, and
+the RAM row inside the region (row 22, columns 63 to 124, 25 blocks) has room
+for them beside the framers. The 52 RAMs of the reorder buffer stay free. A
+flop whose data input is a block RAM output, with no logic between, is left
+out of the region, so that the placer can put it beside its RAM wherever
+that RAM lands. In the release 3.1 trials these two rules together took away
+the congestion at the region's lower left corner (``runs/floorplan``).
+
 A region is given by cell name (``g_front[L]``), and two rules keep it
 legal. Yosys names a cell after a net it drives, and that net can belong to
 another lane, so a named cell moves to the region that most of its placed
