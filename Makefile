@@ -152,8 +152,16 @@ pnr7: $(BUILD)/synth/dbfn_top.json pins
 # Every top-level unit alone, out of context, at grades 8 and 7
 OOC_JOBS ?= 5
 
+# The router and the receive link, the two units nearest their targets, are
+# timed on a second seed as well.
+OOC_SEED2 ?= 3
+
 ooc:
-	$(PYTHON) flow/ooc.py --build $(BUILD)/ooc --jobs $(OOC_JOBS) --seed $(SEED)
+	status=0; \
+	$(PYTHON) flow/ooc.py --build $(BUILD)/ooc --jobs $(OOC_JOBS) --seed $(SEED) || status=1; \
+	$(PYTHON) flow/ooc.py --build $(BUILD)/ooc_seed$(OOC_SEED2) --jobs 2 --seed $(OOC_SEED2) \
+	  --units router receive || status=1; \
+	exit $$status
 
 # Edge-clock probes and the model's isolation figures
 eclk-reach:

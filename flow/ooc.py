@@ -195,10 +195,12 @@ def build(unit, build_dir, cells_bb, modules, packages, args, versions):
 
 
 # Summary
-def summary(build_dir):
+def summary(build_dir, names=None):
     rows, failed = [], False
     header = ("unit", "clock", "target", "grade 8", "grade 7", "grade 7 at target", "LUT4", "FF", "EBR", "MULT")
     for unit in UNITS:
+        if names and unit.name not in names:
+            continue
         out = build_dir / unit.name
         figures = {grade: routed_fmax(out / f"pnr_{grade}.log") or {} for grade in GRADES}
         try:
@@ -279,7 +281,7 @@ def main():
         for thread in threads:
             thread.join()
 
-    table, failed = summary(build_dir)
+    table, failed = summary(build_dir, args.units)
     (build_dir / "summary.txt").write_text(table)
     print(table, end="")
     if failed:
