@@ -313,8 +313,17 @@ Each item stays here until a run shows it fixed.
     cycles. The reader's refusal value is checked at the pins only for reads
     made during a datapath reset (`counters_reset`).
 18. **Configuration upsets are not detected on chip**, because nextpnr-ecp5
-    0.11 places the soft-error detector but cannot write its configuration
-    (`runs/sedga`).
+    0.11.1 places the soft-error detector (SEDGA) and routes it, and then
+    stops in its bitstream writer on an unsupported cell type (`make sedga`,
+    `runs/sedga`). A flip in a LUT, a route or a coefficient or twiddle ROM
+    stays until the device is configured again. The payload computer
+    configures the device at intervals of its choosing and reloads every
+    table and register (specification, Configuration upsets). From the
+    release of the board reset the first good packet leaves after 440.19 us
+    at `SAMPLES = 16` and 685.95 us at 64 (`deskew_board_reset`,
+    `pll_lock_loss`), and timestamps are right only after the PPS has locked
+    and `SECONDS` has been written (`pps_board_reset`). The configuration
+    time itself is an assumed figure.
 19. **A period length flipped to 0 does not read as empty at `SAMPLES = 64`.**
     With bit 2 of the counters' `length_delay` flipped as a period begins at
     `COUNT_BLOCKS` 4, the period lasts 2,048 rounds and its record gives 0
@@ -329,3 +338,28 @@ Each item stays here until a run shows it fixed.
     count does not wrap. The record check of the upset table still rejects
     the period, since its record gives 0 blocks against a `COUNT_BLOCKS` of
     4.
+20. **The square table's parity sees only what `|I|` reads.** Port B
+    (`|Q|`) is not checked, to keep the counters under their bar, so a flip
+    in a word that only `|Q|` reads is not seen (`counters_parity` plants one
+    and checks that the power changes with no mark), and two flips in one
+    word pass the check (`tb/unit/dbfn_router_counters`, DR-68). The counts
+    are not corrected; a marked period is not to be trusted, and the remedy
+    is a configuration of the device.
+21. **Interrupt bits lost at a datapath reset.** When `dp_rst` rises in
+    cycle `t`, a close made from `t - 3` to `t + 1` and a parity failure seen
+    from `t - 3` to `t` do not set `IRQ_STATUS` bits 7 and 8, because the
+    register file's event registers sit on the datapath reset. The record,
+    `COUNT_PERIOD` and bit 18 are kept. The `dbfn_regs` unit testbench checks
+    the window for bit 8; for bit 7 it was read from the RTL and tried once
+    in a copy of that testbench, and no committed test runs it.
+22. **Upsets that only a reset or a rewrite clears** (found by reading the
+    RTL for the upset account in the specification, not run): a flip of a
+    clock monitor's `steady` or `lost` once its run count has saturated keeps
+    that ADC link out until a board reset or loss of lock; a stuck
+    `commit_busy` or switching state refuses every commit until a datapath
+    reset; a flip in the register bridge's handshake hangs it until a
+    datapath or control soft reset; a flip of the SPI write toggle repeats
+    the last write; the grid position and `seconds_upcoming` keep a flip until
+    a datapath reset or a `SECONDS` write; a deskew tap counter and its
+    DELAYF agree again only at a board reset. The interface gives the
+    payload computer's checks and steps for each.
