@@ -133,7 +133,7 @@ mutation:
 # Full-size place and route, committed seed and three others side by side
 pnr: $(BUILD)/synth/dbfn_top.json pins
 	SPEED=$(SPEED) $(PYTHON) flow/pnr.py --netlist $< --lpf $(LPF) --seeds $(SEED) $(SEEDS_OTHER) --placer $(PLACER) \
-	  --out $(BUILD)/pnr --record runs/pnr_grade$(SPEED) -- --pre-place flow/floorplan.py
+	  --out $(BUILD)/pnr --record runs/pnr_grade$(SPEED) -- --pre-pack flow/reset_global.py --pre-place flow/floorplan.py
 
 # Top-level testbench on the synthesized short-frame netlist
 netlist-smoke:
@@ -147,7 +147,7 @@ coverage:
 # share one synthesis
 pnr7: $(BUILD)/synth/dbfn_top.json pins
 	SPEED=7 $(PYTHON) flow/pnr.py --netlist $< --lpf $(LPF) --seeds $(SEED) $(SEEDS_OTHER) --placer $(PLACER) \
-	  --out $(BUILD)/pnr --record runs/pnr_grade7 -- --pre-place flow/floorplan.py
+	  --out $(BUILD)/pnr --record runs/pnr_grade7 -- --pre-pack flow/reset_global.py --pre-place flow/floorplan.py
 
 # Every top-level unit alone, out of context, at grades 8 and 7
 OOC_JOBS ?= 5

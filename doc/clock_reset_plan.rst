@@ -66,7 +66,7 @@ Clocks
      - global
      - SPI shift register
 
-That is nine global clocks, three CLKDIVF, three ECLKSYNCB and one
+That is nine global clocks (and the datapath reset on a tenth global, below), three CLKDIVF, three ECLKSYNCB and one
 ECLKBRIDGECS. The timing of each clock and its data at the pins, with the
 reference clock's limits at the PLL, is budgeted in the I/O timing budgets
 document.
@@ -426,7 +426,16 @@ Resets
 ------
 
 Each domain has its own reset, asserted asynchronously and released by a
-two-flop synchronizer on its own clock. The board reset (``reset_n``) and a
+two-flop synchronizer on its own clock. The datapath reset ``dp_rst`` reaches
+about 7,500 flops, so ``flow/reset_global.py`` puts it on a spare global
+network through a DCCA before packing (``dp_rst_glb``, the tenth global).
+nextpnr takes the global network's own delay as zero, for this net as for the
+clocks, so the reset's release is timed from its synchronizer flop to the
+DCCA and from the global to each flop's LSR without the spine and branch
+delay between them. The clock that captures the release comes through the
+same kind of network, and there are about 7.5 ns of the 10 ns period in hand
+on that path, so the release is safe unless the reset's global is far slower
+than the clock's. The board reset (``reset_n``) and a
 loss of PLL lock reset every domain. The ``SOFT_RESET`` register pulses the
 control transfer logic, the datapath, an ADC link or an output link alone.
 Each row below is tested alone in mid-traffic at the pins, with traffic on

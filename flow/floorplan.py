@@ -18,6 +18,9 @@ REGIONS = {
     "lane2": (RIGHT, LOWER_BAND, r"^g_front\[2\]\."),
     "lane3": (RIGHT, MIDDLE_BAND, r"^g_front\[3\]\."),
     "router": ((63, 124), (2, 27), r"^u_router\."),
+    # The spatial FFT and the requantizer take their multipliers from row 10,
+    # in the band that the router and the output links share.
+    "spatial": ((40, 124), (2, 27), r"^(u_spatial_fft|u_requant)\."),
 }
 
 # The router's block RAMs fill more than one RAM row, so only its logic is held,

@@ -224,7 +224,18 @@ def fabric_clocks(routed):
                 if direction == "output":
                     for bit in cell["connections"].get(port, []):
                         drivers[bit] = cell["type"]
+        # A DCCA whose output reaches no clock pin carries a reset, not a clock.
+        clocking = set()
         for cell in module["cells"].values():
+            if cell["type"] == "DCCA":
+                continue
+            for port, bits in cell["connections"].items():
+                if re.fullmatch(r"CLK\w*|ECLK\w*|SCLK|WCK", port) \
+                        and cell.get("port_directions", {}).get(port) == "input":
+                    clocking.update(bits)
+        for cell in module["cells"].values():
+            if cell["type"] == "DCCA" and not clocking & set(cell["connections"].get("CLKO", [])):
+                continue
             for port, bits in cell["connections"].items():
                 if cell.get("port_directions", {}).get(port) != "input":
                     continue

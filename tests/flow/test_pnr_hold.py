@@ -147,3 +147,26 @@ def test_global_clock_and_tied_pin_pass(tmp_path):
 
 def test_missing_netlist_is_not_a_pass(tmp_path):
     assert pnr.fabric_clocks(str(tmp_path / "routed.json")) is None
+
+
+def buffered_netlist(tmp_path, load_port):
+    """A flop driving a DCCA whose output reaches one flop pin."""
+    cells = {
+        "source": {"type": "TRELLIS_FF", "port_directions": {"Q": "output"}, "connections": {"Q": [5]}},
+        "buffer": {"type": "DCCA", "port_directions": {"CLKI": "input", "CLKO": "output"},
+                   "connections": {"CLKI": [5], "CLKO": [6]}},
+        "flop": {"type": "TRELLIS_FF", "port_directions": {load_port: "input", "Q": "output"},
+                 "connections": {load_port: [6], "Q": [7]}},
+    }
+    nets = {"rst": {"bits": [5]}, "rst_glb": {"bits": [6]}, "q": {"bits": [7]}}
+    path = tmp_path / "routed.json"
+    path.write_text(json.dumps({"modules": {"top": {"cells": cells, "netnames": nets}}}))
+    return str(path)
+
+
+def test_reset_on_a_global_is_not_a_clock(tmp_path):
+    assert pnr.fabric_clocks(buffered_netlist(tmp_path, "LSR")) == []
+
+
+def test_fabric_signal_clocking_through_a_global_is_found(tmp_path):
+    assert pnr.fabric_clocks(buffered_netlist(tmp_path, "CLK")) == ["rst"]

@@ -52,14 +52,14 @@ Full-size runs are outside continuous integration:
 
 | Target | What it does |
 | --- | --- |
-| `make pnr` | place and route on speed grade 8 with the lane regions of `flow/floorplan.py`, committed seed 1 and seeds 2 to 4 side by side, hold, the phase detector's captures and the routed crossing bounds of every seed, every failing `dp_clk` endpoint (`flow/endpoints.py`), bitstream of seed 1, record in `runs/pnr_grade8` (`SPEED=7` for grade 7); a seed still unfinished after 75 minutes (`PNR_LIMIT_MIN`) is stopped and counts as failed |
+| `make pnr` | place and route on speed grade 8 with the datapath reset on a global (`flow/reset_global.py`) and the regions of `flow/floorplan.py`, committed seed 1 and seeds 2 to 4 side by side, hold, the phase detector's captures and the routed crossing bounds of every seed, every failing `dp_clk` endpoint (`flow/endpoints.py`), bitstream of seed 1, record in `runs/pnr_grade8` (`SPEED=7` for grade 7); a seed still unfinished after 75 minutes (`PNR_LIMIT_MIN`) is stopped and counts as failed |
 | `make full-tb` | top-level testbench at `SAMPLES = 64` on every case, with the isolation figures and the payload, wire and ADC rates from the pins |
 | `make coverage` | line coverage of the RTL by the short-frame cases |
 | `make netlist-smoke` | top-level testbench on the synthesized short-frame netlist |
-| `make ooc` | each top-level unit alone, out of context, at grades 8 and 7 against a third over each clock (150 MHz for `adc_clk` and `tx_link_clk`), table in `build/ooc/summary.txt`, fails on a grade 7 miss (`runs/ooc_grade7`, `runs/ooc_link_clocks`) |
+| `make ooc` | each top-level unit alone, out of context, at grades 8 and 7 against a third over each clock (150 MHz for `adc_clk` and `tx_link_clk`), then the router and the receive link again on seed 3, tables in `build/ooc/summary.txt` and `build/ooc_seed3/summary.txt`, fails on a grade 7 miss (`runs/ooc_grade7`, `runs/ooc_link_clocks`) |
 | `make fourstate` | short four-state run of the top level under Icarus 13, after a run with planted unknowns that must fail (also in `make test`) |
 | `make fourstate-long` | the same with both ADC links trained and joined, the ADC link resets, a stopped ADC clock and a board reset in data traffic |
-| `make full` | synthesis and the pin check first, then every run above, grade 7, the edge-clock probes and the model's isolation figures side by side (`make -j10 full`), each in its own make process with its log and exit status in `build/full`, each run even when another fails; it ends with a summary that names every part that failed or never ran, and exits non-zero if one did |
+| `make full` | synthesis and the pin check first, then every run above, grade 7, the edge-clock probes, the soft-error detector probe (`make sedga`) and the model's isolation figures side by side (`make -j10 full`), each in its own make process with its log and exit status in `build/full`, each run even when another fails; it ends with a summary that names every part that failed or never ran, and exits non-zero if one did |
 
 The tools are Yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11, Verilator 5.046
 and Icarus Verilog 13, Python 3 with NumPy and pytest. `build/` holds every
