@@ -136,8 +136,21 @@ the RAM row inside the region (row 22, columns 63 to 124, 25 blocks) has room
 for them beside the framers. The 52 RAMs of the reorder buffer stay free. A
 flop whose data input is a block RAM output, with no logic between, is left
 out of the region, so that the placer can put it beside its RAM wherever
-that RAM lands. In the release 3.1 trials these two rules together took away
-the congestion at the region's lower left corner (``runs/floorplan``).
+that RAM lands.
+
+The spatial FFT and the requantizer (``u_spatial_fft``, ``u_requant``, about
+4,700 cells and 17 multipliers) have a region of their own, columns 40 to 124
+and rows 2 to 27, which holds multiplier row 10 and overlaps the router's.
+Their output goes to the router's writer, and row 10 has room for their
+multipliers, so the region only stops them from spreading down into the
+lanes' bands, where a twiddle ROM was once placed 5.8 ns from its
+multiplier.
+
+The datapath reset reaches about 7,500 flops, and on general routing it
+was one of the nets that kept the router's corner congested. It is put on a
+spare global network before packing (``flow/reset_global.py``). With that, the
+ten RAMs in the router region and the spatial region, every seed of both
+grades routed in a few minutes in the release 3.1 trials (``runs/floorplan``).
 
 A region is given by cell name (``g_front[L]``), and two rules keep it
 legal. Yosys names a cell after a net it drives, and that net can belong to

@@ -192,5 +192,38 @@ What we tried, each on grade 7 with one nextpnr process a seed:
      - the router's commit engine, writer map and counters RAMs held in the
        router region, their capture flops left out
      - every seed routed in 306 to 444 s: 102.97, 94.72, 104.41, 89.49 MHz
-     - congestion gone; the worst path of seeds 2 and 4 is the table read
-       address decided a cycle ahead, so that change was taken back
+     - congestion gone on this netlist; the worst path of seeds 1, 2 and 4
+       is the table read address decided a cycle ahead, so that change was
+       taken back (29adac0)
+   * - 29adac0
+     - the same
+     - seeds 1 and 3 107.32 and 106.99 MHz; seed 2 stalled (84,000 arcs
+       left after 19 minutes, two minutes a batch), seed 4 still routing
+       after 24 minutes; both stopped
+     - the congestion comes back with a small change of the netlist
+   * - 29adac0
+     - the same, and ``dp_rst`` on a global network (``flow/reset_global.py``)
+     - every seed routed in 4 to 5 minutes: 99.43, 107.84, 113.99, 94.18 MHz
+     - congestion gone; seeds 1 and 4 miss on a spatial FFT twiddle ROM
+       routed 4.0 and 5.8 ns to a multiplier that the placer put in a lane's
+       row (row 58 on seed 1)
+   * - 29adac0
+     - the same, and a region for the spatial FFT and the requantizer,
+       columns 40 to 124, rows 2 to 27, with the multiplier row 10
+     - grade 7: 107.52, 112.47, 104.14, 112.94 MHz; grade 8: 123.93,
+       121.71, 125.98, 118.72 MHz; every seed routed in 4 to 6 minutes
+     - taken for release 3.1
+
+The datapath reset was the widest net on general routing, 7,451
+asynchronous resets from one synchronizer flop, and it was among the nets
+that router2 still found overused at its last iteration. On a spare global
+it no longer competes for the local wires at all, and router1 then finished
+every placement we tried within six minutes. nextpnr takes the global's own
+delay as zero, as for the clocks, which the clock and reset plan weighs.
+The spatial FFT and the requantizer had no region and spread from the top
+band to the middle of the die on some seeds; their region keeps them beside
+their multipliers in row 10 and beside the router that takes their output.
+
+Not checked: a grade 7 seed beyond the four, and the reset global without
+the ten router RAMs in the region. The release run itself is in
+``runs/pnr_grade7`` and ``runs/pnr_grade8``.
