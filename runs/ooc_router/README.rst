@@ -667,3 +667,33 @@ Not checked
   address is unmeasured.
 * Grade 8 was run on seed 1 only. ``make fourstate``, the netlist smoke test
   and ``SAMPLES = 64`` at the top level were not run.
+
+In the whole device
+-------------------
+
+Placed in the whole device at grade 7 (netlist of 2fd22d8, the floorplan of
+``runs/floorplan``), the table's read decided a cycle ahead became the worst
+``dp_clk`` path on three of four seeds: the grant logic and the register bus
+(``tbl_re`` from the register file) through the port choice into the table's
+address, 8 LUT levels and 7.4 to 8.9 ns of routing, at 102.97, 94.72 and
+89.49 MHz on seeds 1, 2 and 4. Alone, the router has no register bus to cross
+the die and that path does not show. We took the table and scratch changes
+back (29adac0, the router RTL of 046b20a with the write map behind
+``map_ram_q``), since a cycle ahead on the table needs its address registered
+a cycle earlier still, which we did not get to.
+
+=========================  =======================================  ==========
+Commit                     Grade 7, MHz (seeds 1, 2, 3, 4)          Grade 8,
+                                                                    seed 1
+=========================  =======================================  ==========
+a11c54e                    133.30, 136.69, 133.67, 135.83           169.61
+29adac0                    133.16, 115.27, 133.08, 134.66           154.39
+=========================  =======================================  ==========
+
+The figures of 29adac0 come from ``python3 flow/ooc.py --units router --seed
+N``; the router there has its counters with the parity check. It meets
+133 MHz on seeds 1, 3 and 4, each with 0.01 to 0.08 ns in hand, and misses on
+seed 2, where the placer put the table's block RAM far from the read address
+logic (4.01 ns of routing into ``ADB4``). ``compare.sh 6050f7e``, ``run.sh`` and
+``broken.sh`` pass at 29adac0. ``make ooc`` now times the router on seed 3
+as its second seed.
