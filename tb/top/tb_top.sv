@@ -82,7 +82,9 @@ module tb_top #(
 
   // CHANGE_STATUS state 3 at every change, counted in dp_clk cycles from the
   // block start at which it takes effect. A change cut by a datapath reset is
-  // not counted. +plant=switching expects a cycle less.
+  // not counted. +plant=switching expects a cycle less. The synthesized
+  // netlist has no timebase hierarchy to watch.
+`ifndef TB_NETLIST
   int    switching_cycles = -1;
   bit    switching_pps;
   string switching_plant = "";
@@ -106,6 +108,7 @@ module tb_top #(
       switching_cycles = -1;
     end
   end
+`endif
 
   // Case files
   typedef struct {
