@@ -269,6 +269,17 @@ module dbfn_timebase #(
   assign missing_now  = check_now && !(accepted || accept || lock_now);
   assign relock_now   = missing_now && relock_due;
 
+  // The lock flag's next value is taken straight from flops rather than
+  // through the check and missing terms above. Locked, no edge can lock, so
+  // it drops only on a missing second due for relock; unlocked, only a lock
+  // sets it. A simulation check below holds it to the terms it replaces.
+  logic locked_next;
+
+  assign locked_next = locked
+      ? !(!(pps_edge && (late_zone || early_zone)) && !accepted && relock_due
+          && ((grid_running && (wrap_ahead || ticks_beyond)) ? window_zero : window_ahead))
+      : pps_edge && candidate && distance_window;
+
   assign ticks_next   = (to_zero || !grid_running) ? 32'd0 : ticks_plus_one;
   assign seconds_next = !grid_running ? 32'd0 : second_event ? seconds_upcoming : seconds;
 
@@ -339,12 +350,11 @@ module dbfn_timebase #(
         if (!missing_now)    missing_run <= '0;
         else if (relock_now) missing_run <= '0;
         else                 missing_run <= missing_run + 8'd1;
-        if (relock_now) locked <= 1'b0;
       end else if (accept || lock_now) begin
         accepted <= 1'b1;
       end
+      locked <= locked_next;
       if (lock_now) begin
-        locked      <= 1'b1;
         ever_locked <= 1'b1;
         missing_run <= '0;
       end
@@ -599,6 +609,10 @@ module dbfn_timebase #(
         if (relock_due != (9'(missing_run) + 9'd1 >= 9'(cfg_pps_relock)))
           $error("timebase: relock_due is %b against the compare", relock_due);
       end
+
+      // Lock flag against the lock and relock terms, in every cycle
+      if (locked_next != (lock_now ? 1'b1 : (check_now && relock_now) ? 1'b0 : locked))
+        $error("timebase: locked_next is %b against the lock and relock terms", locked_next);
 
       // Counts and armed-second flags, in every cycle
       if (ticks_plus_one != ticks + 32'd1)
