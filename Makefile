@@ -24,7 +24,7 @@ RTL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
 LPF := $(sort $(wildcard constraints/*.lpf))
 PRIMITIVES := $(sort $(wildcard tb/primitives/*.v tb/primitives/*.sv))
 
-.PHONY: all test lint model-test unit tb fourstate fourstate-build fourstate-plant fourstate-long synth pack pins mutation pnr full full-tb coverage netlist-smoke pnr7 eclk-reach sedga isolation ooc clean FORCE
+.PHONY: all test lint model-test unit tb fourstate fourstate-build fourstate-plant fourstate-long fourstate-long-run synth pack pins mutation pnr full full-tb coverage netlist-smoke pnr7 eclk-reach sedga isolation ooc clean FORCE
 
 all: test
 
@@ -74,34 +74,40 @@ full-tb:
 # Four-state run of the top level under Icarus
 # The planted run must report every watched output unknown before the real run counts.
 FOURSTATE_PLUSARGS ?=
-FOURSTATE_VVP := $(BUILD)/fourstate/tb_fourstate.vvp
+FOURSTATE_DIR ?= $(BUILD)/fourstate
+FOURSTATE_VVP = $(FOURSTATE_DIR)/tb_fourstate.vvp
 FOURSTATE_WATCHED := link0_clk link0_data link1_clk link1_data interrupt "spi_miso output enable" spi_miso
 
 fourstate-build:
-	@mkdir -p $(BUILD)/fourstate
+	@mkdir -p $(FOURSTATE_DIR)
 	$(IVERILOG) -g2012 -Irtl -s tb_fourstate -o $(FOURSTATE_VVP) \
-	  $(PRIMITIVES) $(RTL) tb/fourstate/tb_fourstate.sv > $(BUILD)/fourstate/build.log 2>&1 \
-	  || { cat $(BUILD)/fourstate/build.log; exit 1; }
+	  $(PRIMITIVES) $(RTL) tb/fourstate/tb_fourstate.sv > $(FOURSTATE_DIR)/build.log 2>&1 \
+	  || { cat $(FOURSTATE_DIR)/build.log; exit 1; }
 
 fourstate-plant: fourstate-build
-	$(VVP) -n $(FOURSTATE_VVP) +plant > $(BUILD)/fourstate/plant.log 2>&1 || true
-	grep -q "^tb_fourstate FAILED" $(BUILD)/fourstate/plant.log \
-	  || { cat $(BUILD)/fourstate/plant.log; echo "fourstate: the planted run did not fail"; exit 1; }
+	$(VVP) -n $(FOURSTATE_VVP) +plant > $(FOURSTATE_DIR)/plant.log 2>&1 || true
+	grep -q "^tb_fourstate FAILED" $(FOURSTATE_DIR)/plant.log \
+	  || { cat $(FOURSTATE_DIR)/plant.log; echo "fourstate: the planted run did not fail"; exit 1; }
 	@for name in $(FOURSTATE_WATCHED); do \
-	  grep -qx "unknown: $$name" $(BUILD)/fourstate/plant.log \
+	  grep -qx "unknown: $$name" $(FOURSTATE_DIR)/plant.log \
 	    || { echo "fourstate: planted unknown on $$name not reported"; exit 1; }; \
 	done
 	@echo "fourstate: every planted unknown reported"
 
 fourstate: fourstate-plant
-	$(VVP) -n $(FOURSTATE_VVP) $(FOURSTATE_PLUSARGS) > $(BUILD)/fourstate/run.log 2>&1; \
-	  status=$$?; cat $(BUILD)/fourstate/run.log; test $$status -eq 0
-	grep -q "^tb_fourstate PASSED" $(BUILD)/fourstate/run.log
+	$(VVP) -n $(FOURSTATE_VVP) $(FOURSTATE_PLUSARGS) > $(FOURSTATE_DIR)/run.log 2>&1; \
+	  status=$$?; cat $(FOURSTATE_DIR)/run.log; test $$status -eq 0
+	grep -q "^tb_fourstate PASSED" $(FOURSTATE_DIR)/run.log
 
-fourstate-long: fourstate-plant
-	$(VVP) -n $(FOURSTATE_VVP) +long > $(BUILD)/fourstate/long.log 2>&1; \
-	  status=$$?; cat $(BUILD)/fourstate/long.log; test $$status -eq 0
-	grep -q "^tb_fourstate PASSED" $(BUILD)/fourstate/long.log
+# The long run builds in a folder of its own, so that make full can run it
+# beside the short one.
+fourstate-long:
+	$(MAKE) --no-print-directory fourstate-long-run FOURSTATE_DIR=$(BUILD)/fourstate_long
+
+fourstate-long-run: fourstate-plant
+	$(VVP) -n $(FOURSTATE_VVP) +long > $(FOURSTATE_DIR)/long.log 2>&1; \
+	  status=$$?; cat $(FOURSTATE_DIR)/long.log; test $$status -eq 0
+	grep -q "^tb_fourstate PASSED" $(FOURSTATE_DIR)/long.log
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: SHA_INPUTS = $(RTL) rtl/dbfn_pfb_coeffs.svh flow/synth.tcl
