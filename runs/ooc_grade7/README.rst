@@ -196,3 +196,16 @@ table's block RAM output (row 70) routed to its register (row 18), as
 ``runs/ooc_router`` records with the attempt that was not kept. The receive
 link meets ``adc_clk`` at 150.44 MHz against 150 after its registers were
 added (``runs/ooc_rx_link``); at release 2.0 it reached 143.04.
+
+Release 3.1
+-----------
+
+``make ooc`` in the release 3.1 run (``make full`` on a clean clone of commit
+4f154b1) gives the tables in ``ooc_grade7_release31.txt``: every unit meets
+its targets at both grades on seed 1, and the router and the receive link,
+timed again on seed 3, meet there too. The router's margin is thin (133.16
+and 133.08 MHz against 133, ``runs/ooc_router``). The control unit fell to
+116.67 MHz on ``dp_clk`` at grade 7 in the first release 3.1 run (commit
+068c3b9's parent), on the PPS lock flag's enable through the check and
+missing terms (8 LUT levels, one endpoint); the flag now takes its next value
+straight from flops and the unit makes 149.68 MHz.

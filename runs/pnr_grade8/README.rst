@@ -1,23 +1,23 @@
 Place and route on speed grade 8
 ================================
 
-This is the release 3.0 record of the whole product on speed grade 8
+This is the release 3.1 record of the whole product on speed grade 8
 (``SAMPLES = 64``), made with ``make full`` (its ``pnr`` step) on a clean
-clone of commit 0234bfc, from the same source and netlist as the grade 7
-record: seeds 1 to 4 side by side, static placer with the lane and router
+clone of commit 4f154b1: seeds 1 to 4 side by side, static placer with the
+datapath reset on a global network (``flow/reset_global.py``) and the
 regions of ``flow/floorplan.py``, router1, no allow-fail or
-allow-unconstrained option, 29 minutes for the four seeds on a shared
-machine. ecppack packed the committed seed's configuration into a bitstream
-of 1,208,801 bytes (not committed). ``pnr_grade8.txt`` has every seed's
-figures, its hold result, the phase detector's setup and hold, the failing
-``dp_clk`` endpoints (none), the utilisation, the worst path of every clock
-and the largest routed delay between each pair of clock domains with its
-bound, and ``pnr_grade8.png`` is the placement of seed 1.
+allow-unconstrained option, a 75-minute limit a seed. ecppack packed the
+committed seed's configuration into a bitstream of 1,198,043 bytes (not
+committed). ``pnr_grade8.txt`` has every seed's figures, its hold result,
+the phase detector's setup and hold, the failing ``dp_clk`` endpoints, the
+utilisation, the worst path of every clock and the largest routed delay
+between each pair of clock domains with its bound, and ``pnr_grade8.png`` is
+the placement of seed 1 (legend beside it).
 
-Every clock meets its target on all four seeds, nextpnr printed no hold
-violation, and all 30 routed crossings are within their bounds on every
-seed. Release 2.0 (commit 1a72af8) gave ``dp_clk`` 111.59, 114.60, 120.32 and
-120.53 MHz.
+Every seed meets every clock, with no hold violation reported and every
+routed crossing within its bound, and no ``dp_clk`` endpoint fails. Each
+seed finished routing in under five minutes of router1 time. How the
+floorplan and the reset global came about is in ``runs/floorplan``.
 
 .. list-table::
    :header-rows: 1
@@ -27,22 +27,22 @@ seed. Release 2.0 (commit 1a72af8) gave ``dp_clk`` 111.59, 114.60, 120.32 and
      - Least slack
      - Worst path
    * - 1 (committed)
-     - 119.12 MHz
-     - 1.61 ns
-     - weight lane 1, ``bus_read`` into the weight table's read address
+     - 119.50 MHz
+     - 1.632 ns
+     - the router's table write enable into the engine's read address
    * - 2
-     - 113.21 MHz
-     - 1.17 ns
-     - the router's commit engine, ``c5`` stage into ``rank``
+     - 123.40 MHz
+     - 1.896 ns
+     - the register bus address into the counters' record read register
    * - 3
-     - 117.29 MHz
-     - 1.47 ns
-     - weight lane 0, ``switch_now`` into the weight table's read address
+     - 123.87 MHz
+     - 1.927 ns
+     - an output link's request synchronizer into the transmit FIFO
    * - 4
-     - 119.89 MHz
-     - 1.66 ns
-     - weight lane 0, ``switch_now`` into the weight table's read address
+     - 123.99 MHz
+     - 1.935 ns
+     - a weight lane's table bus read into its port-B address
 
-The other clocks keep 60 % or more (``adc_clk[1]`` at 160.26 MHz on seed 1
-is the least). The names are nextpnr's; the failing-endpoint list of
-``flow/endpoints.py`` is empty on every seed.
+Release 3.0 (commit 0234bfc) gave 119.12, 113.21, 117.29 and 119.89 MHz on the same four seeds.
+Not checked here: seeds beyond the four, and the global network's own delay,
+which nextpnr takes as zero (clock and reset plan).

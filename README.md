@@ -67,71 +67,74 @@ generated file and is never committed.
 
 ## Status
 
-Release 3.0 adds per-slice power and overflow counters to the router and
-closes the whole product again on speed grades 8 and 7 from one source, with
-every rate, pin, the latency and the slice capacity of release 2.0. It was
-made from commit 0234bfc. Its full-size runs come from `make full` on a clean
-clone of that commit (`make synth`, then `make -j10 full`, 78 minutes, the last 45 of them spent waiting for grade 7 seed 4 to reach its limit), and
-its short-frame runs from `.ci/run` on a clean clone of commit 07960f5,
-which changes documents, run records and the counters' unit testbench only. Release 2.0 was made from
-commit 1a72af8 in the same way, and its figures stay in the last column.
-Commits are those of this repository's main branch. `make full` exits
-non-zero because `make ooc` reports the router short of its out-of-context
-target at grade 7 (known issue 1).
+Release 3.1 closes both speed grades on all four seeds again, puts every
+unit alone at its target, checks the counters' square table with a parity
+bit and gives the specification an account of upsets. It was made from
+commit 4f154b1: `make synth`, then `make -j10 full` on a clean clone, 28
+minutes, every part passed and `make full` exited 0. Its short-frame runs come
+from `.ci/run` on a clean clone of the same commit with an empty HOME. Later
+commits change documents and run records only. Release 3.0 was made from
+commit 0234bfc and its figures stay in the last column. Commits are those of
+this repository's main branch.
 
-The counters add nothing to packet timing, and the changes since release 2.0
-(the register bridge's refusals, the receive link's early registers, the
-router fetch's lookups taken from the current count) keep every packet at its
-cycle, so the sample-to-packet latency and the pin time of every slot are
-those of release 2.0, and every case checks them against the model.
+Grade 7 closes because the datapath reset now runs on a spare global network
+(`flow/reset_global.py`), ten of the router's block RAMs sit in its region
+with the flops that take RAM outputs left beside their RAMs, and the spatial
+FFT has a region in the top band (`runs/floorplan`). The RTL changes since
+release 3.0 (the commit engine's check flags, the writer map behind its own
+register, the weight lanes' port B from flops, the receive link's deskew and
+eye finder, the timebase's lock flag, the parity check) keep every packet and
+register answer at its cycle, each compared cycle for cycle with the logic it
+replaces, so the latency and the pin time of every slot are those of release
+3.0.
 
-| Item | Target | Release 3.0, commit 0234bfc | Release 2.0, commit 1a72af8 |
+| Item | Target | Release 3.1, commit 4f154b1 | Release 3.0, commit 0234bfc |
 | --- | --- | --- | --- |
-| Packets against the model, short frames | every packet of both links | all 44 cases match bit for bit, the four output-link reset cases at two transmit divider seeds, and a planted mismatch and a planted rate shortfall are caught (`.ci/run`) | 30 cases |
-| Packets against the model, product size | every packet of both links | the same 44 cases match bit for bit, including 256 slices on both links (`make full`, `full-tb`) | 30 cases |
-| Router counters against the model | every closed entry and record read over SPI equal to the model | six `counters_*` cases at both sizes, every existing entry of the closed bank read and compared, a full bank of 256 slices read at the shortest period of 6 blocks at `SAMPLES = 64` (12,610 to 19,041 checks a case at 64, `make full`); `irq_n` checked at every close | not built |
-| Counter unit testbench | exact counts, the longest period at full scale without wrapping | passes at `SAMPLES` 16 and 64, 2,047 blocks of full-scale packets read `2047 * 2**23`, `2047 * SAMPLES` and 2,047 (`make unit`) | not built |
-| Counter budget | under 303 LUT4 (each CCU2C as two), at most 5 DP16KD, no MULT18X18D | 283 LUT4, 933 flip-flops, 5 DP16KD, no MULT18X18D (`u_router.u_counters`, `make full`); the plan's router row would allow 720 LUTs and 6 RAMs | not built |
-| Rates at the pins, 256 slices | 2.4 Gb/s of samples on 3.2 Gb/s of wire, 6.4 Gb/s of ADC input | 2.4000, 3.2000 and 6.4000 Gb/s (`full_schedule`, `make full`) | the same |
-| Isolation in the model | non-adjacent 50 dB, adjacent 40 dB, other beams 30 dB | 67.45, 71.68, 70.76 dB (worst of four tones, 16 blocks, `SAMPLES = 64`, `make full`) | the same |
-| Isolation in the RTL, from the packets at the pins | the same | 72.54, 74.53, 72.46 dB at `SAMPLES = 64` (`make full`) | the same |
-| Tone landing | predicted beam and subband | met in the model (8 tones) and in the RTL (tone cases) | the same |
-| Latency, slot 127 at the largest coarse delay | below 500 us, the same after every reset | 346.76 us; every packet of every case leaves at the model's offset from its slot's grid cycle, after every reset including a loss of PLL lock, and on both divider phases (`make full`) | 346.76 us, without the loss of lock |
-| Per-pair deskew | leads of 400 to 2,775 ps per pair covered, an alarm and the link kept out beyond it | as at release 2.0, and the frame pair's tap read during a tracking probe (`deskew_probe_read`); unit tests of DR-16 to DR-30 pass but for one cut-eye width (known issue 7) | the same without the probe reads |
-| Each domain reset alone in mid-traffic | the specification's behaviour, other domains untouched | control, datapath, ADC link 0 and 1, output link 0 and 1, both output links, SPI and a loss of PLL lock: each matches the model at both sizes, with an access right after the reset | the same without the loss of lock |
-| Register access during a datapath reset | no transfer accepted while the logic behind it is in reset | a write that finds five waiting is refused and flagged with its address, the longest burst the hold admits lands whole, and reads in the hold, in its first cycle after and while the tables are cleared are refused with `0xFFFF_FFFF` and a flag (`bridge_queue_full`, `bridge_burst_hold`, `bridge_read_refusal`, both sizes) | a sixth write was dropped without a trace, and a read returned the previous read's data |
-| Datapath resets with other requests | the specification's behaviour | as at release 2.0, and output link 1 alone in the hold (`reset_datapath_out1`, two divider seeds) | the same without output link 1 alone |
-| Errors | each counted and flagged as specified | single and double errors in all three tables, one flip in each half of a read-schedule word, and table changes after injections, at both sizes (`ecc_inject`, `ecc_weight_read`, `ecc_schedule_halves`, `ecc_table_change`) | the first two cases |
-| Timing, speed grade 7 | every clock and hold met on the committed seed and at least one of three others | met on the committed seed and seed 3: `dp_clk` 109.78 and 104.80 MHz (9.8 % and 4.8 %), every other clock with 45 % or more; no hold violation reported; the phase detector's captures meet setup and hold with the clock cells' assumed delays; every routed crossing within its bound; the bitstream packs. Seed 2 missed at 99.75 MHz and seed 4 was stopped unrouted at the 75-minute limit (known issue 2) (`make full`, `pnr7`, `runs/pnr_grade7`) | met on all four seeds: `dp_clk` 105.04, 105.93, 107.15, 102.26 MHz |
-| Timing, speed grade 8 | the same | met on all four seeds: `dp_clk` 119.12, 113.21, 117.29, 119.89 MHz, every other clock with 60 % or more; no hold violation reported; every routed crossing within its bound; the bitstream packs (`make full`, `pnr`, `runs/pnr_grade8`) | met: 111.59, 114.60, 120.32, 120.53 MHz |
-| Every failing `dp_clk` endpoint | none | none on the six seeds that met; three on grade 7 seed 2 (-0.025 ns, the router's commit engine); least slack 0.89 ns on the committed grade 7 seed and 1.17 ns at grade 8 (seed 2) (`flow/endpoints.py` in `make pnr`) | none on any seed of either grade |
-| Units out of context | a third over each clock at grade 7 | every unit at grade 8; at grade 7 every unit but the router with its counters (120.55 MHz against 133, known issue 1); the receive link's `adc_clk` at 150.44 MHz (`make ooc`, `runs/ooc_grade7`) | every unit but the router (112.28 MHz) and the receive link's `adc_clk` (143.04 MHz) |
-| Resources | the device | 35,534 logic cells (42 %), 20,572 LUT4 and 5,299 CCU2C (31,170 LUT4 with each CCU2C as two), 31,552 flip-flops, 124 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 7 global clocks, 1 PLL, 3 CLKDIVF, 1 ECLKBRIDGECS | 33,686 logic cells, 29,461 LUT4 counted the same way, 30,111 flip-flops, 119 DP16KD |
-| Line coverage of the RTL by the short-frame cases | 90 % | 96.8 % (`make full`, `coverage`) | 96.7 % |
-| Smoke test on the synthesized netlist | passes | `tone_noise` passes, 969 checks (`make full`, `netlist-smoke`) | the same |
-| Four-state run | no unknown control output after reset | no unknown value through and after every reset including two losses of PLL lock (221,805 checks over 557.4 us, `make fourstate` in `.ci/run`), nor with the ADC link resets, a stopped ADC clock and both links trained and joined again after each loss of lock (671,547 checks over 1,685.0 us, `make fourstate-long` in `make full`); every planted unknown reported | 221,805 and 462,805 checks |
-| Planted faults | each caught | 4 rows drawn by `flow/mutation.py` (one in the constraints), all 4 caught (`.ci/run`) | the same |
-| CI | about 20 minutes | 10 min 10 s with an empty HOME, exit 0 (`.ci/run` on a clean clone of commit 07960f5) | 19 min 54 s beside the release runs |
+| Packets against the model, short frames | every packet of both links | all 47 cases match bit for bit, the four output-link reset cases at two transmit divider seeds, and a planted mismatch and a planted rate shortfall are caught (`.ci/run`) | all 44 cases match bit for bit, the four output-link reset cases at two transmit divider seeds, and a planted mismatch and a planted rate shortfall are caught (`.ci/run`) |
+| Packets against the model, product size | every packet of both links | the same 47 cases match bit for bit, including 256 slices on both links (`make full`, `full-tb`) | the same 44 cases match bit for bit, including 256 slices on both links (`make full`, `full-tb`) |
+| Router counters against the model | every closed entry and record read over SPI equal to the model | the seven `counters_*` cases and `counters_back_to_back` at both sizes, every existing entry of the closed bank read and compared (11,952 to 15,162 checks a case at 64, `make full`); `irq_n` checked at every close; a flip planted in the square table flagged in the right record and `IRQ_STATUS` bit 8 (`counters_parity`) | six `counters_*` cases at both sizes, every existing entry of the closed bank read and compared, a full bank of 256 slices read at the shortest period of 6 blocks at `SAMPLES = 64` (12,610 to 19,041 checks a case at 64, `make full`); `irq_n` checked at every close |
+| Counter unit testbench | exact counts, the longest period at full scale without wrapping | passes at `SAMPLES` 16 and 64 as at release 3.0, and `COUNT_FIRST` through its wrap, the discard count saturating at 64, failures around a datapath reset and two flips in one word; one strict known miss (known issue 19) (`make unit`) | passes at `SAMPLES` 16 and 64, 2,047 blocks of full-scale packets read `2047 * 2**23`, `2047 * SAMPLES` and 2,047 (`make unit`) |
+| Counter budget | under 303 LUT4 (each CCU2C as two), at most 5 DP16KD, no MULT18X18D | 293 LUT4 (137 LUT4 and 78 CCU2C), 937 flip-flops, 5 DP16KD, no MULT18X18D, with the square table's parity check (`u_router.u_counters`, `make full`) | 283 LUT4, 933 flip-flops, 5 DP16KD, no MULT18X18D (`u_router.u_counters`, `make full`); the plan's router row would allow 720 LUTs and 6 RAMs |
+| Rates at the pins, 256 slices | 2.4 Gb/s of samples on 3.2 Gb/s of wire, 6.4 Gb/s of ADC input | 2.4000, 3.2000 and 6.4000 Gb/s (`full_schedule`, `make full`) | 2.4000, 3.2000 and 6.4000 Gb/s (`full_schedule`, `make full`) |
+| Isolation in the model | non-adjacent 50 dB, adjacent 40 dB, other beams 30 dB | 67.45, 71.68, 70.76 dB (`make full`, `isolation`) | 67.45, 71.68, 70.76 dB (worst of four tones, 16 blocks, `SAMPLES = 64`, `make full`) |
+| Isolation in the RTL, from the packets at the pins | the same | 72.54, 74.53, 72.46 dB at `SAMPLES = 64` (`make full`) | 72.54, 74.53, 72.46 dB at `SAMPLES = 64` (`make full`) |
+| Tone landing | predicted beam and subband | met in the model (8 tones) and in the RTL (tone cases) | met in the model (8 tones) and in the RTL (tone cases) |
+| Latency, slot 127 at the largest coarse delay | below 500 us, the same after every reset | 346.76 us, every packet of every case at the model's offset after every reset (`make full`) | 346.76 us; every packet of every case leaves at the model's offset from its slot's grid cycle, after every reset including a loss of PLL lock, and on both divider phases (`make full`) |
+| Per-pair deskew | leads of 400 to 2,775 ps per pair covered, an alarm and the link kept out beyond it | as at release 3.0; the receive link's changes keep every training trace of the 27 unit cases (`runs/ooc_rx_link`) | as at release 2.0, and the frame pair's tap read during a tracking probe (`deskew_probe_read`); unit tests of DR-16 to DR-30 pass but for one cut-eye width (known issue 7) |
+| Each domain reset alone in mid-traffic | the specification's behaviour, other domains untouched | as at release 3.0, at both sizes | control, datapath, ADC link 0 and 1, output link 0 and 1, both output links, SPI and a loss of PLL lock: each matches the model at both sizes, with an access right after the reset |
+| Register access during a datapath reset | no transfer accepted while the logic behind it is in reset | as at release 3.0, and answers held back 15, 16 and 17 `ctl_clk` cycles at unit level (`tb/unit/dbfn_regs`) | a write that finds five waiting is refused and flagged with its address, the longest burst the hold admits lands whole, and reads in the hold, in its first cycle after and while the tables are cleared are refused with `0xFFFF_FFFF` and a flag (`bridge_queue_full`, `bridge_burst_hold`, `bridge_read_refusal`, both sizes) |
+| Datapath resets with other requests | the specification's behaviour | as at release 3.0 | as at release 2.0, and output link 1 alone in the hold (`reset_datapath_out1`, two divider seeds) |
+| Errors | each counted and flagged as specified | as at release 3.0, and the square table's parity (`counters_parity`, `counters_back_to_back`) | single and double errors in all three tables, one flip in each half of a read-schedule word, and table changes after injections, at both sizes (`ecc_inject`, `ecc_weight_read`, `ecc_schedule_halves`, `ecc_table_change`) |
+| Timing, speed grade 7 | every clock and hold met on the committed seed and at least one of three others | met on all four seeds: `dp_clk` 110.57, 110.53, 112.04, 110.52 MHz (10.6 % on the committed seed), every other clock with 24 % or more (`adc_clk[1]` 124.91 MHz on seed 2); each seed routed in under 5 minutes of router1 (16.8 min a seed in all); no hold violation reported; every routed crossing within its bound; the bitstream packs (`make full`, `pnr7`, `runs/pnr_grade7`) | met on the committed seed and seed 3: `dp_clk` 109.78 and 104.80 MHz (9.8 % and 4.8 %), every other clock with 45 % or more; no hold violation reported; the phase detector's captures meet setup and hold with the clock cells' assumed delays; every routed crossing within its bound; the bitstream packs. Seed 2 missed at 99.75 MHz and seed 4 was stopped unrouted at the 75-minute limit (known issue 2) (`make full`, `pnr7`, `runs/pnr_grade7`) |
+| Timing, speed grade 8 | the same | met on all four seeds: `dp_clk` 119.50, 123.40, 123.87, 123.99 MHz, every other clock with 42 % or more; no hold violation reported; every routed crossing within its bound; the bitstream packs (`make full`, `pnr`, `runs/pnr_grade8`) | met on all four seeds: `dp_clk` 119.12, 113.21, 117.29, 119.89 MHz, every other clock with 60 % or more; no hold violation reported; every routed crossing within its bound; the bitstream packs (`make full`, `pnr`, `runs/pnr_grade8`) |
+| Every failing `dp_clk` endpoint | none | none on any seed of either grade; least slack 0.952 ns at grade 7 (seed 4) and 1.632 ns at grade 8 (seed 1) (`flow/endpoints.py` in `make pnr`) | none on the six seeds that met; three on grade 7 seed 2 (-0.025 ns, the router's commit engine); least slack 0.89 ns on the committed grade 7 seed and 1.17 ns at grade 8 (seed 2) (`flow/endpoints.py` in `make pnr`) |
+| Units out of context | a third over each clock at grade 7 | every unit at both grades on seed 1, and the router (133.08 MHz) and the receive link (153.12 MHz on `adc_clk`) on seed 3; the router on seed 1 at 133.16 MHz, with 0.01 ns in hand (`make ooc`, `runs/ooc_grade7`) | every unit at grade 8; at grade 7 every unit but the router with its counters (120.55 MHz against 133, known issue 1); the receive link's `adc_clk` at 150.44 MHz (`make ooc`, `runs/ooc_grade7`) |
+| Resources | the device | 36,001 logic cells (43 %), 21,025 LUT4 and 5,303 CCU2C (31,631 LUT4 with each CCU2C as two), 31,812 flip-flops, 124 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 8 DCCA (7 clocks and the datapath reset), 1 PLL, 3 CLKDIVF, 1 ECLKBRIDGECS | 35,534 logic cells (42 %), 20,572 LUT4 and 5,299 CCU2C (31,170 LUT4 with each CCU2C as two), 31,552 flip-flops, 124 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 7 global clocks, 1 PLL, 3 CLKDIVF, 1 ECLKBRIDGECS |
+| Line coverage of the RTL by the short-frame cases | 90 % | 96.9 % (`make full`, `coverage`) | 96.8 % (`make full`, `coverage`) |
+| Smoke test on the synthesized netlist | passes | `tone_noise` passes, 969 checks (`make full`, `netlist-smoke`) | `tone_noise` passes, 969 checks (`make full`, `netlist-smoke`) |
+| Four-state run | no unknown control output after reset | 221,805 checks (`make fourstate`) and 671,547 checks (`make fourstate-long` in `make full`), no unknown value; every planted unknown reported | no unknown value through and after every reset including two losses of PLL lock (221,805 checks over 557.4 us, `make fourstate` in `.ci/run`), nor with the ADC link resets, a stopped ADC clock and both links trained and joined again after each loss of lock (671,547 checks over 1,685.0 us, `make fourstate-long` in `make full`); every planted unknown reported |
+| Planted faults | each caught | 5 rows drawn by `flow/mutation.py` (one in the constraints, one in the parity logic), all 5 caught (`.ci/run`) | 4 rows drawn by `flow/mutation.py` (one in the constraints), all 4 caught (`.ci/run`) |
+| CI | about 20 minutes | CI_FIGURE | 10 min 10 s with an empty HOME, exit 0 (`.ci/run` on a clean clone of commit 07960f5) |
 
 Cell counts of the top-level units after synthesis (`build/synth/units.txt`,
-`make full` at commit 0234bfc), against the plan's LUT figures. The LUT column
+`make full` at commit 4f154b1), against the plan's LUT figures. The LUT column
 counts each CCU2C as two LUT4, as the plan's figures do:
 
 | Unit | LUT4 with carry | LUT4 | CCU2C | Flip-flops | DP16KD | MULT18X18D | Plan LUTs |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| receive links with deskew (`g_rx`) and coarse delay | 7,473 + 356 | 5,789 + 252 | 842 + 52 | 6,292 + 433 | 0 + 4 | 0 | 2,600 |
-| filter bank (`u_pfb`, four lanes) | 2,636 | 796 | 920 | 3,124 | 32 | 64 | 11,200 |
-| subband FFT (`u_fft`, four lanes) | 7,329 | 4,081 | 1,624 | 8,212 | 8 | 24 | 8,800 |
-| corner turn and weights | 84 + 3,643 | 52 + 2,683 | 16 + 480 | 480 + 3,428 | 4 + 12 | 12 | 3,600 |
+| receive links with deskew (`g_rx`) and coarse delay | 7,648 + 356 | 5,996 + 252 | 826 + 52 | 6,229 + 433 | 0 + 4 | 0 | 2,600 |
+| filter bank (`u_pfb`, four lanes) | 2,834 | 994 | 920 | 3,124 | 32 | 64 | 11,200 |
+| subband FFT (`u_fft`, four lanes) | 7,129 | 3,881 | 1,624 | 8,212 | 8 | 24 | 8,800 |
+| corner turn and weights | 80 + 3,791 | 48 + 2,767 | 16 + 512 | 480 + 3,545 | 4 + 12 | 12 | 3,600 |
 | spatial FFT and requantizer | 2,128 + 302 | 1,028 + 142 | 550 + 80 | 2,167 + 132 | 0 | 9 + 8 | 5,200 |
-| router and reorder buffer, without its counters | 3,021 | 2,825 | 98 | 2,818 | 57 | 0 | 7,200 |
-| router counters (`u_router.u_counters`) | 283 | 127 | 78 | 933 | 5 | 0 | bar: under 303 LUT4, at most 5 DP16KD, no MULT18X18D (the plan's router row would allow 720 LUTs and 6 RAMs) |
-| framers and transmit links | 465 + 485 + 58 | 429 + 437 + 40 | 18 + 24 + 9 | 914 + 297 + 54 | 2 | 0 | 3,600 |
-| registers, timebase, monitors, resets, SPI | 902 + 1,409 + 164 + 171 + 4 | 666 + 851 + 104 + 105 + 4 | 118 + 279 + 30 + 33 + 0 | 1,090 + 703 + 100 + 81 + 113 | 0 | 0 | 3,000 |
-| top level and unattributed | 257 | 161 | 48 | 181 | 0 | 0 | |
-| total | 31,170 | 20,572 | 5,299 | 31,552 | 124 | 117 | 45,200 |
+| router and reorder buffer, without its counters | 3,018 | 2,822 | 98 | 2,905 | 57 | 0 | 7,200 |
+| router counters (`u_router.u_counters`) | 293 | 137 | 78 | 937 | 5 | 0 | bar: under 303 LUT4, at most 5 DP16KD, no MULT18X18D (the plan's router row would allow 720 LUTs and 6 RAMs) |
+| framers and transmit links | 588 + 357 + 57 | 552 + 309 + 39 | 18 + 24 + 9 | 958 + 247 + 53 | 2 | 0 | 3,600 |
+| registers, timebase, monitors, resets, SPI | 772 + 1,691 + 164 + 166 + 4 | 616 + 1,077 + 104 + 100 + 4 | 78 + 307 + 30 + 33 + 0 | 1,005 + 912 + 98 + 81 + 113 | 0 | 0 | 3,000 |
+| top level and unattributed | 253 | 157 | 48 | 165 | 0 | 0 | |
+| total | 31,631 | 21,025 | 5,303 | 31,812 | 124 | 117 | 45,200 |
 
-At release 2.0 (commit 1a72af8) the router took 3,028 LUT4 counted the same
+The unit script assigns cells by their synthesized names, so a few hundred cells move between the register file, the timebase and the framers from one netlist to the next. At release 3.0 (commit 0234bfc) the counters took 283 LUT4 and 933 flip-flops, the receive links 7,473 + 356, and the whole design 31,170 LUT4 and 31,552 flip-flops. At release 2.0 (commit 1a72af8) the router took 3,028 LUT4 counted the same
 way, 2,913 flip-flops and 57 DP16KD, the receive links 6,244 and 5,717, and
 the whole design 29,461 LUT4, 30,071 flip-flops and 119 DP16KD.
 
@@ -139,38 +142,26 @@ the whole design 29,461 LUT4, 30,071 flip-flops and 119 DP16KD.
 
 Each item stays here until a run shows it fixed.
 
-1. **The router misses its out-of-context target at grade 7** (`make ooc`
-   at commit 0234bfc, `runs/ooc_grade7`, `runs/ooc_router`), so `make full`
-   exits non-zero. Alone, with its counters, it reaches 120.55 MHz at grade 7
-   on seed 1 against 133 MHz (159.41 at grade 8), on the schedule table's
-   block RAM output routed from row 70 to its register in row 18. Out of
-   context the placer spreads the router's 62 block RAMs over every RAM row,
-   so the figure moves with the netlist: the same router met 133 MHz on
-   seeds 1 to 4 (134.63 to 143.70 MHz) two commits earlier, and the table on
-   its RAMs' output registers gave 129.95, 113.92, 140.39 and 136.72 MHz on
-   seeds 1 to 4 and was not kept. The receive link alone, which at release
-   3.0 met its target at grade 7 on seed 1 only (150.44 MHz on `adc_clk`
-   against 150, 141.58 on seed 2), meets it on seeds 1 to 4 since commit
-   cd4630e (153.68, 159.72, 151.72 and 152.74 MHz, `flow/ooc.py --units
-   receive`) and on seeds 5 to 8, but with as little as 0.076 ns in hand on
-   the deskew sequencer's next state (`runs/ooc_rx_link`). Neither path
-   fails in the whole device.
-2. **Grade 7 meets on two of four seeds, and placement moves with the
-   netlist.** At release 3.0 (`make full` at commit 0234bfc) grade 7 meets
-   on the committed seed (109.78 MHz) and seed 3 (104.80 MHz), which the
-   release asks, but seed 2 misses `dp_clk` at 99.75 MHz by 0.025 ns and
-   seed 4 was stopped unrouted at the 75-minute limit with tens of
-   thousands of wires still overused. Seed 2's path is the router commit
-   engine's `c5` stage into the enable of `group_bank`, 9 LUT levels with
-   7.69 ns of routing inside the router region, and the same stage is the
-   worst path of the committed seeds of both grades, so it is the first
-   candidate for another register. Without the router region the committed
-   seed gave 97.08 MHz and two seeds did not finish routing
-   (`runs/floorplan`); a one-line RTL change has moved a seed by 17 MHz
-   before (41b46fe). The weight lanes, spatial FFT and receive links still
-   have no region. Regions for the weight lanes were tried and left out
-   because cells of one lane named after another lane's nets were pulled
-   into the wrong region.
+1. **Thin margins out of context.** In `make ooc` at commit 4f154b1 every
+   unit meets its target at both grades, but the router makes 133.16 MHz at
+   grade 7 on seed 1 and 133.08 on seed 3, with 0.01 ns in hand, and misses on
+   seed 2 (115.27 MHz at commit 29adac0), where the placer puts the schedule
+   table's block RAM 4 ns of routing from its read address. Reading the table
+   a cycle ahead behind its own register met all four seeds alone (133.30 to
+   136.69 MHz) but became the worst path of the whole device at grade 7 and
+   was taken back (`runs/ooc_router`). The receive link meets on seeds 1 to 4
+   with 0.08 ns in hand at the least (`runs/ooc_rx_link`).
+2. **Closure rests on the floorplan and on a reset on a global network.**
+   Grade 7 meets on all four seeds (110.52 to 112.04 MHz) and grade 8 too, but
+   only with the datapath reset on a global network, ten router RAMs in the
+   router region and a region for the spatial FFT. Without the reset global,
+   two of four grade 7 seeds stalled in router1 on the same netlist, and a
+   one-line RTL change has moved a seed by 17 MHz before (`runs/floorplan`).
+   nextpnr takes the global network's delay as zero, for the reset as for the
+   clocks, so the reset's release is timed without the global's own delay
+   (clock and reset plan). The weight lanes and receive links still have no
+   region; the weight lanes' port B and the output link's write-open logic
+   are the worst paths of most seeds.
 3. **Hold is checked by nextpnr with limits.** nextpnr-ecp5 reports hold
    violations and fails the run (`runs/hold_probe`), but it does not analyse
    hold between clocks it takes as unrelated or between the two edges of one
@@ -228,11 +219,11 @@ Each item stays here until a run shows it fixed.
    an override join of a link whose data drifts are not modelled, and the
    outcome of the first is taken from the RTL only.
 9. **Budget lines over:** counting each CCU2C as two LUT4, the receive links
-   with deskew and the coarse delay take 7,829 LUT4 against the plan's 2,600
+   with deskew and the coarse delay take 8,004 LUT4 against the plan's 2,600 (commit 4f154b1)
    (the deskew controller alone was 1,556 LUT4 a link without its carry
    cells before the registers that closed the link alone added about 550 a
    link, `runs/ooc_rx_deskew`, `runs/ooc_rx_link`), and the corner turn and
-   weights take 3,727 against 3,600. The reorder buffer uses 52 EBR in 8192 x 2 mode where the
+   weights take 3,871 against 3,600. The reorder buffer uses 52 EBR in 8192 x 2 mode where the
    plan had 64 in 512 x 36 (the plan's figure does not fit the router's 66).
    The requantizer's 8 multipliers are outside the plan's unit table (117 in
    all, inside its 112 to 124). Keeping every lane flop in its lane for the
