@@ -867,7 +867,8 @@ no MULT18X18D. The count by part before the RTL, with each CCU2C as two LUT4:
 
 As built, with the square table's parity check, the counters take 293 LUT4
 counted the same way (137 LUT4 and 78 CCU2C), 947 flip-flops, 5 DP16KD and no
-MULT18X18D (``make synth`` at ``SAMPLES = 64``, commit 1d55dd2). The parity
+MULT18X18D (``make synth`` at ``SAMPLES = 64``, commit 1d55dd2, and the same
+293 LUT4 with 937 flip-flops in ``make full`` at commit 4f154b1). The parity
 tree with its data-packet and reset gate takes 9 of those LUT4. The count at
 commit ee9c634 (285 LUT4 counted the same way, 939 flip-flops) included three
 flip-flops of the register file's close crossing, which synthesis had named

@@ -206,6 +206,6 @@ its targets at both grades on seed 1, and the router and the receive link,
 timed again on seed 3, meet there too. The router's margin is thin (133.16
 and 133.08 MHz against 133, ``runs/ooc_router``). The control unit fell to
 116.67 MHz on ``dp_clk`` at grade 7 in the first release 3.1 run (commit
-068c3b9's parent), on the PPS lock flag's enable through the check and
+3be1e9c), on the PPS lock flag's enable through the check and
 missing terms (8 LUT levels, one endpoint); the flag now takes its next value
 straight from flops and the unit makes 149.68 MHz.
