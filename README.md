@@ -41,12 +41,12 @@ two transmit divider seeds), the short four-state run under Icarus 13,
 synthesizes the whole product (`SAMPLES = 64`) with `synth_ecp5`, checks the
 pin plan against the package database, packs the design with nextpnr-ecp5,
 and checks that each planted fault of `flow/mutations.tsv` is caught. It took
-10 min 10 s on a clean clone of commit 07960f5 with an empty HOME, with three
+10 min 48 s on a clean clone of commit 4f154b1 with an empty HOME, with three
 jobs and the short cases eight at a time. It skips one model test, the isolation
 run over all 64 subband centres at product length, which
 `python3 -m pytest -m full tests/model` runs, and it counts the three strict
 expected failures of known issue 6 and the three expected failures of the
-receive-link unit testbench (known issue 7) as expected.
+receive-link unit testbench (known issue 7) and the one strict known miss of the counters unit testbench (known issue 19) as expected.
 
 Full-size runs are outside continuous integration:
 
@@ -114,7 +114,7 @@ replaces, so the latency and the pin time of every slot are those of release
 | Smoke test on the synthesized netlist | passes | `tone_noise` passes, 969 checks (`make full`, `netlist-smoke`) | `tone_noise` passes, 969 checks (`make full`, `netlist-smoke`) |
 | Four-state run | no unknown control output after reset | 221,805 checks (`make fourstate`) and 671,547 checks (`make fourstate-long` in `make full`), no unknown value; every planted unknown reported | no unknown value through and after every reset including two losses of PLL lock (221,805 checks over 557.4 us, `make fourstate` in `.ci/run`), nor with the ADC link resets, a stopped ADC clock and both links trained and joined again after each loss of lock (671,547 checks over 1,685.0 us, `make fourstate-long` in `make full`); every planted unknown reported |
 | Planted faults | each caught | 5 rows drawn by `flow/mutation.py` (one in the constraints, one in the parity logic), all 5 caught (`.ci/run`) | 4 rows drawn by `flow/mutation.py` (one in the constraints), all 4 caught (`.ci/run`) |
-| CI | about 20 minutes | CI_FIGURE | 10 min 10 s with an empty HOME, exit 0 (`.ci/run` on a clean clone of commit 07960f5) |
+| CI | about 20 minutes | 10 min 48 s with an empty HOME, exit 0 (`.ci/run` on a clean clone of commit 4f154b1) | 10 min 10 s with an empty HOME, exit 0 (`.ci/run` on a clean clone of commit 07960f5) |
 
 Cell counts of the top-level units after synthesis (`build/synth/units.txt`,
 `make full` at commit 4f154b1), against the plan's LUT figures. The LUT column
