@@ -252,7 +252,7 @@ write. Addresses are word addresses.
        entry, bit 3 PPS missing, bit 4 PPS step, bit 5 read point alarm, bit 6
        deskew failed or deskew alarm (either link), bit 7 a counter period has
        closed (``COUNT_PERIOD`` moved), bit 8 a square-table read failed its
-       parity check; a bit that is set at the ``ctl_clk`` edge at which a
+       parity check, bit 9 a bit of ``UPSET_STATUS`` rose; a bit that is set at the ``ctl_clk`` edge at which a
        write of 1 would clear it stays set. Cleared by the board reset, a loss
        of PLL lock and the control soft reset
    * - 0x0005
@@ -268,6 +268,17 @@ write. Addresses are word addresses.
        bit 0 and the address, writing 1 to bit 1 clears bit 1, and a refusal
        in the cycle of the clearing write sets its bit again. Cleared by the
        board reset, a loss of PLL lock and the control soft reset
+   * - 0x0007
+     - ``UPSET_STATUS``
+     - R, write 1 to clear
+     - bit 0 commit watchdog expired, bit 1 switching watchdog expired, bit 2
+       bridge control end returned to idle, bit 3 bridge datapath end
+       returned to idle, bits 4 and 5 ADC link 0 and 1 restarted on a FIFO
+       fill mismatch, bits 6 and 7 output link 0 and 1 restarted on a FIFO
+       fill mismatch, bit 8 grid position realigned (the specification,
+       Protection of long-lived state); an event in the cycle of the
+       clearing write sets its bit again. Cleared by the board reset, a loss
+       of PLL lock and the control soft reset
    * - 0x0008
      - ``GAIN``
      - RW
@@ -469,7 +480,8 @@ link held, and the ADC is returned to data before hold is cleared.
 Refusal codes in ``CHANGE_STATUS``: 1 slice out of range (a used slot beyond
 the build's slot count) or an uncorrectable shadow entry, 2 slice twice on one
 link, 3 allocator overflow, 4 change in flight, 5 arm for a second already
-reached, 6 disarm too late, 7 arm without a commit.
+reached, 6 disarm too late, 7 arm without a commit, 8 commit not answered
+within 4,096 ``dp_clk`` cycles (the commit watchdog expired).
 
 Counter reads
 -------------

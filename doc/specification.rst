@@ -1147,12 +1147,11 @@ reset by a configuration of the device.
      - ``CHANGE_STATUS`` for the schedule
      - writes every shadow entry before each commit
    * - Copy selects (``half_now`` of each weight lane, ``act_sel`` and
-       ``map_sel`` of the router)
-     - The lane or the router swaps its active copy with the shadow or
-       committed one, so other tables are used from then on.
-     - until the next change
-     - nothing on chip
-     - recommits the tables
+       ``map_sel`` of the router), three voted copies each
+     - outvoted, so the lane and the router keep their active copy
+     - the flipped copy to the next edge
+     - nothing needs to
+     - nothing
    * - Registers in the control domain: ``GAIN``, ``DELAY[e]``,
        ``RX_READ_POINT[l]``, ``COUNT_BLOCKS``, ``PPS_PERIOD``,
        ``PPS_WINDOW``, ``PPS_RELOCK``, ``IRQ_ENABLE``, hold and override
@@ -1161,12 +1160,13 @@ reset by a configuration of the device.
      - until rewritten
      - a read back
      - reads back and rewrites
-   * - Datapath copies of the same (``cfg_*`` in ``dbfn_regs``)
-     - wrong setting, which a read back does not show
-     - until any of these registers is written (every copy is reloaded) or
-       a datapath reset
-     - nothing
-     - rewrites them at every visit
+   * - Datapath copies of the same (``cfg_*`` in ``dbfn_regs``), three voted
+       copies each
+     - outvoted, so every block keeps its setting
+     - the flipped copy to the next edge
+     - nothing needs to
+     - rewrites them at every visit, which also carries a fixed control copy
+       into the datapath
    * - Block copies (each lane's ``active_delay``, the requantizer's
        ``gain``)
      - wrong setting for one block
@@ -1185,7 +1185,8 @@ reset by a configuration of the device.
      - The counter and its DELAYF differ by a fixed number of taps, so the
        pair samples off centre.
      - position: until tracking or a pattern training re-centres it;
-       counter: until a board reset or loss of lock
+       counter: until the next pattern training, which loads every DELAYF to
+       its reset tap first
      - nothing until the eye is left, then frame errors (link lost)
      - pattern training on a report from the ground
    * - Timebase seconds (``seconds``, ``seconds_upcoming``)
@@ -1205,30 +1206,23 @@ reset by a configuration of the device.
      - The change switches at another block or is lost, or a switch marker
        goes out with no commit behind it, which swaps the weight halves. A
        set ``commit_busy``, or a ``SWITCHING`` state with no switch under
-       way, refuses every later commit with code 4.
-     - until the next change; the last two until a datapath reset
-     - ``CHANGE_STATUS``: state 3 for longer than a change takes, or code 4
-       with no commit in flight (the interface document, Registers after an
-       upset)
-     - checks ``CHANGE_STATUS``, disarms and arms again, or resets the
-       datapath
-   * - Grid position (``position`` in ``dbfn_timebase``)
-     - The frame and block markers move for good, and the timestamps with
-       them. The block in which it happens is spoilt. A flip of bit 1 or 0
-       also puts the markers out of step with the element interleave, so
-       delays, weights and beams go to the wrong elements.
-     - until a datapath reset, since nothing realigns the grid
-     - nothing on chip; the ground sees one block whose timestamps are not
-       ``256*SAMPLES`` ticks apart
-     - datapath soft reset on a report from the ground
-   * - Grid running flag, block and frame numbers (``grid_running``,
-       ``block_count``, ``grid_frame_count``)
-     - A cleared running flag restarts the grid at the next phase reference
-       edge, with the seconds, ticks and block numbers from zero. A number
-       flip offsets the sequence numbers or ``LOST_FRAMES``.
+       way, refuses later commits with code 4 until its watchdog expires.
+     - until the next change; ``commit_busy`` at most 4,096 cycles (refusal
+       code 8), ``SWITCHING`` at most ``512*SAMPLES`` cycles
+     - ``UPSET_STATUS`` bits 0 and 1, ``IRQ_STATUS`` bit 9; ``CHANGE_STATUS``
+       for the other two
+     - checks ``CHANGE_STATUS``, disarms and arms again
+   * - Grid position and running flag (``position``, ``grid_running`` in
+       ``dbfn_timebase``), three voted copies each
+     - outvoted, so the markers keep their place
+     - the flipped copy to the next edge
+     - nothing needs to
+     - nothing
+   * - Block and frame numbers (``block_count``, ``grid_frame_count``)
+     - A number flip offsets the sequence numbers or ``LOST_FRAMES``.
      - until a datapath reset
-     - the headers, ``SECONDS``
-     - writes ``SECONDS``; datapath soft reset
+     - the headers
+     - datapath soft reset on a report from the ground
    * - Phase count (``phase_count``) and PPS qualifier (``locked``,
        ``candidate``, ``missing_run`` and the window flags)
      - The phase count is realigned by every phase reference edge, but a
@@ -1259,13 +1253,13 @@ reset by a configuration of the device.
        ``round_count``)
      - A flip of ``round_count`` ends the running period early or stretches
        it to as many as 4,093 rounds, while its record gives ``N``. With
-       ``COUNT_BLOCKS`` a power of two, one flip in the datapath copy or in
-       ``length_delay`` can make the length 0, and the period then lasts
-       2,048 rounds with a record of 0 blocks. Past 2,047 rounds the fields
-       can wrap. At ``SAMPLES = 64``, 2,048 full-scale packets sum to
-       ``2**34`` of power, ``2**17`` clipped samples and ``2**11`` packets,
-       which read 0 in their 34, 17 and 11 bits, so the most clipped carrier
-       reads as empty.
+       ``COUNT_BLOCKS`` a power of two, one flip in ``length_delay`` can make
+       the length 0, and the period then lasts 2,048 rounds with a record of
+       0 blocks. Past 2,047 rounds each field wraps on its own. At
+       ``SAMPLES = 64``, 2,048 full-scale packets sum to ``2**34`` of power,
+       ``2**17`` clipped samples and ``2**11`` packets, which read 0 in their
+       34, 17 and 11 bits, so the most clipped carrier reads as empty.
+       The datapath copy of ``COUNT_BLOCKS`` is voted.
      - that period; a wrong copy every period until a configuration
        register is written or a datapath reset
      - the record checks (below)
@@ -1296,15 +1290,18 @@ reset by a configuration of the device.
    * - Receive links: word aligner, bit offset, FIFO pointers, join and
        restart flags, edge-clock sequencer
      - Most flips fail the frame check or run the FIFO dry, and the link
-       restarts as after a lost clock. A FIFO left fuller adds receive lag.
-     - about 73 us; extra lag until the link restarts
-     - ``STATUS``, ``IRQ_STATUS`` bits 0 and 1, the zero flags
-     - nothing, or an ADC link soft reset
+       restarts as after a lost clock. A FIFO left fuller or emptier fails
+       the fill check at its next read, and the link restarts.
+     - about 73 us
+     - ``STATUS``, ``IRQ_STATUS`` bits 0, 1 and 9, ``UPSET_STATUS`` bits 4
+       and 5 for a fill, the zero flags
+     - nothing
    * - Clock monitors (``lost``, ``steady``, ``good_run``)
      - A false bad window loses the link for one restart. A flip of
-       ``lost`` or ``steady`` once the run count has saturated is never
-       undone, and the link stays out.
-     - one restart; the flag flip until a board reset or loss of lock
+       ``lost`` or ``steady`` once the run count has saturated is undone at
+       the end of the next good window, and a flip of the run count changes
+       nothing on a running link.
+     - one restart; a flag flip one window (1.28 us)
      - ``STATUS`` bits 1 and 2, ``IRQ_STATUS`` bits 0 and 1
      - board reset if a link stays lost with its clock running
    * - Transmit clock sequencer, transmit FIFO pointers, framer
@@ -1324,13 +1321,13 @@ reset by a configuration of the device.
    * - SPI slave and register bridge
      - The SPI frame state starts again at ``spi_cs_n``. A flip of the write
        toggle or its edge detector repeats the last word written, and a
-       flip of the queue count repeats old queued writes. A stuck handshake
-       refuses every datapath read.
-     - frame: one transaction; handshake: until a control soft reset, or a
-       datapath reset on the datapath end
-     - ``BRIDGE_STATUS``
-     - ends each sequence with a harmless write; control, then datapath,
-       soft reset
+       flip of the queue count repeats old queued writes. A flip of a
+       handshake line is overwritten by its end's state at the next edge. A
+       flip of a bridge state that leaves an end waiting refuses datapath
+       reads until its watchdog expires.
+     - frame: one transaction; a waiting end at most 20.48 us
+     - ``BRIDGE_STATUS``, ``UPSET_STATUS`` bits 2 and 3, ``IRQ_STATUS`` bit 9
+     - ends each sequence with a harmless write
    * - FPGA configuration memory (logic, routing, the LUT ROMs of the filter
        coefficients and twiddles)
      - anything, from nothing to a wrong function
@@ -1387,6 +1384,189 @@ every record it reads:
 
 A record that fails a check comes from an upset in the counters' state, and
 its period is not used.
+
+Protection of long-lived state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Besides the tables, a handful of small registers live long enough for an
+upset to matter, and until now nothing saw them. They fall into four kinds,
+and each kind gets one method. Every method acts within a bounded time,
+changes nothing at the pins in normal operation and keeps every register's
+answer time.
+
+**Voted registers.** A select or control word that decides for a whole block
+or longer is held in three copies with a majority vote (``dbfn_vote``). Every
+copy loads the same next value in every cycle, worked out from the vote, so a
+flip in one copy is outvoted in the cycle it happens and overwritten at the
+next edge. A select that toggles loads the vote with the toggle applied. The
+copies carry a keep attribute, because synthesis would otherwise merge three
+flops with one input, and a check on the synthesized netlist counts three
+flops for every voted bit (``make synth``). A copy never loads on an enable of
+its own, since a copy that holds would keep its flip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Unit
+     - Bits
+     - Next value
+   * - ``half_now``
+     - each ``dbfn_weight`` lane
+     - 1
+     - vote, toggled at a switch marker
+   * - ``act_sel``
+     - ``dbfn_router_sched``
+     - 1
+     - vote, toggled at the read-side switch
+   * - ``map_sel``
+     - ``dbfn_router_writer``
+     - 1
+     - vote, toggled at the write-side switch
+   * - ``grid_running``
+     - ``dbfn_timebase``
+     - 1
+     - vote, set at the grid start
+   * - ``position``
+     - ``dbfn_timebase``
+     - 12 at ``SAMPLES = 16``, 14 at 64
+     - vote plus one, zero at the grid start
+   * - ``cfg_*``
+     - ``dbfn_regs``
+     - 225
+     - vote, or the control copy in the cycle of a transfer
+
+The vote is a LUT3 of the three copies. Where the next value is the vote
+itself, or the vote with a toggle, the vote and the next value share one LUT4,
+so the feedback gains no level. Every reader of the register sees one LUT
+level more than before, which matters only where the register starts a
+critical path: the weight lane's port A address, which is taken from flops one
+gate ahead, and the timebase's block and frame marks. For ``position`` the vote
+sits in front of the carry chain of the increment. If that level does not fit
+at grade 7, the low two bits of ``position`` are checked instead against the
+phase reference, with which the grid started in step (``position[1:0]`` equals
+``phase_count`` at every edge while the grid runs), and realigned
+with ``UPSET_STATUS`` bit 8 set. The higher bits would then still move the
+block marks for good, which the upset table records.
+
+The ``cfg_*`` copies take the control copies only in the cycle in which the
+transfer that a register write makes arrives, as before, and in the first
+cycle after a datapath reset. Nothing refreshes them from the control side.
+The control copies are plain flops with the same exposure, and a periodic
+refresh would carry a flip in one of them into the datapath (``GAIN`` 16 read
+as 272 would clip every beam until the next visit). A control copy's flip
+stays visible to a read back and reaches the datapath with the next
+configuration write, as before.
+
+**Watchdogs.** A busy or waiting state that ends on an answer from elsewhere
+is timed. Once it has lasted longer than its longest legal run, it returns to
+idle, sets its ``UPSET_STATUS`` bit and, where a request waits, answers it as
+refused. The count is compared a cycle ahead, and the expiry is a flop that
+enters the state's logic as a forged answer, so the existing cones (the worst
+``dp_clk`` path of grade 7 seed 4 runs from ``commit_busy`` to the timebase
+state) gain no input from the counter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Longest legal run
+     - Expiry
+     - On expiry
+   * - ``commit_busy`` (``dbfn_timebase``)
+     - the router's commit answer, within 2,000 ``dp_clk`` cycles of the
+       commit's arrival
+     - 4,096 ``dp_clk`` cycles
+     - forged commit answer with refusal code 8, ``UPSET_STATUS`` bit 0
+   * - ``SWITCHING`` (``dbfn_timebase``)
+     - ``256*SAMPLES + 860`` ``dp_clk`` cycles, from the switch marker to the
+       fetch of the block's slot 0
+     - ``512*SAMPLES`` ``dp_clk`` cycles (two blocks)
+     - forged read-side switch, state 0, ``UPSET_STATUS`` bit 1
+   * - bridge control end, requesting or releasing (``dbfn_regs``)
+     - a transfer's round trip through the synchronizers and the datapath's
+       table access, well under the 9.2 us for which a datapath reset can
+       hold the bridge closed
+     - 1,024 ``ctl_clk`` cycles (20.48 us)
+     - back to idle, a waiting read refused as after its time-out,
+       ``UPSET_STATUS`` bit 2
+   * - bridge datapath end, acknowledging or waiting on a table (``dbfn_regs``)
+     - as for the control end
+     - 2,048 ``dp_clk`` cycles (20.48 us)
+     - back to idle with acknowledge low, ``UPSET_STATUS`` bit 3
+
+Each end of the bridge derives its handshake line from its own state: the
+request is high only in the requesting state and the acknowledge only in the
+acknowledging state. A flip of either line is then overwritten at the next
+edge, so it can neither leave both ends idle and waiting on each other nor
+make the datapath end take a held write twice. Each watchdog counter starts
+again whenever its state is entered, so a flip in the counter only moves one
+expiry, and an expiry in a legal run would need the counter moved by more than
+the margin above.
+
+**Clock monitors.** ``lost`` and ``steady`` are worked out again at the end of
+every good window once ``good_run`` has saturated: ``steady`` is set and
+``lost`` cleared. A flip of either is gone within one window of 1.28 us. Only
+a bad window clears ``steady`` or sets ``lost``, so a flip of ``good_run`` on a
+running link, which can only lower the count or raise it to saturation, never
+drops the link. A flip in the window counters (``steps``, ``window_cycle``)
+can still make one false bad window, and the link then restarts once as after
+a glitch.
+
+**FIFO fill checks.** A receive link that has joined reads its FIFO in one
+cycle of four, at ``RX_READ_POINT``. In the read cycle before the pop, the
+synchronized fill is the same for both arrival phases that the read point
+allows, and the read point alarm covers the others. The link notes that fill at its join and compares
+every later one with it, with no tolerance. A mismatch restarts that link
+alone, as an ADC link soft reset does, and sets ``UPSET_STATUS`` bit 4 or 5.
+The check is off while the link is not joined or its read point alarm is set,
+and a write of ``RX_READ_POINT`` takes the fill again at the next read. A FIFO
+left one word fuller, which adds 40 ns of receive lag and which the dry check
+cannot see, is the case it is for. The transmit FIFO of each output link is
+checked in the same way if its hand-over timing gives a fixed fill (bits 6 and
+7), and otherwise the known issues list it.
+
+**Deskew tap counters.** A pattern training starts by loading every DELAYF of
+its link to the reset tap (LOADN) while the counters return to theirs, so a
+counter that an upset moved away from its DELAYF agrees again after the next
+training.
+
+Status of the protection
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every expiry and fill mismatch sets its bit of ``UPSET_STATUS``, and the rise
+of any bit sets ``IRQ_STATUS`` bit 9. Both are kept in the control domain, so
+they can be read while the bridge is stuck. A vote that outvotes a flip sets
+nothing, since nothing has to be done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``UPSET_STATUS`` bit
+     - Set when
+   * - 0
+     - the commit watchdog forged an answer (``CHANGE_STATUS`` refusal 8)
+   * - 1
+     - the switching watchdog returned the change state to idle
+   * - 2
+     - the bridge's control end returned to idle
+   * - 3
+     - the bridge's datapath end returned to idle
+   * - 4, 5
+     - receive link 0 or 1 restarted on a fill mismatch
+   * - 6, 7
+     - output link 0 or 1 restarted on a fill mismatch
+   * - 8
+     - the grid position was realigned to the phase reference
+
+A payload computer that finds ``UPSET_STATUS`` set reads it, clears it with a
+write of 1 and, for bits 0 and 1, arms its change again. Nothing else needs
+its help.
+
+The counters' period-length wrap (known to read one packet for a 2,048-round
+period at ``SAMPLES = 64``) is fixed with the protection, so the three fields
+wrap apart as Periods gives, and ``IRQ_STATUS`` bits 7 and 8 are kept for a
+close or a parity failure seen in the cycles around a datapath reset.
 
 Configuration upsets
 ~~~~~~~~~~~~~~~~~~~~
