@@ -95,7 +95,12 @@ module dbfn_regs #(
   output logic [7:0]  deskew_write_offset,
   input  logic [31:0] deskew_status [2],
   input  logic [23:0] deskew_tap [2][9],
-  input  logic [1:0]  deskew_irq
+  input  logic [1:0]  deskew_irq,
+
+  // UPSET_STATUS events, dp_clk pulses (bits 2 and 3 come from the bridge)
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [8:0]  upset_event
+  /* verilator lint_on UNUSEDSIGNAL */
 );
 
   localparam logic [31:0] ID_VALUE = 32'hDBF0_0001;

@@ -49,7 +49,8 @@ module dbfn_rx_link #(
   output logic [1:0]  rx_arrival_phase,
   output logic [3:0]  rx_bit_offset,
   output logic [15:0] lost_first_frame,
-  output logic [15:0] lost_last_frame
+  output logic [15:0] lost_last_frame,
+  output logic        fill_mismatch
 );
 
   localparam int STEP_CYCLES    = 4;
@@ -370,5 +371,7 @@ module dbfn_rx_link #(
     .lost_first_frame (lost_first_frame),
     .lost_last_frame  (lost_last_frame)
   );
+
+  assign fill_mismatch = 1'b0;
 
 endmodule

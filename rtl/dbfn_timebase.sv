@@ -45,7 +45,11 @@ module dbfn_timebase #(
   input  logic [3:0]  commit_code,
   input  logic        read_switched,
   output logic [1:0]  change_state,
-  output logic [3:0]  change_refusal
+  output logic [3:0]  change_refusal,
+
+  output logic        commit_expired,
+  output logic        switch_expired,
+  output logic        grid_realigned
 );
 
   localparam int BLOCK_CYCLES = 256 * SAMPLES;
@@ -583,6 +587,10 @@ module dbfn_timebase #(
 
   assign change_state   = state;
   assign change_refusal = refusal;
+
+  assign commit_expired = 1'b0;
+  assign switch_expired = 1'b0;
+  assign grid_realigned = 1'b0;
 
 `ifndef SYNTHESIS
   // Flags kept a cycle ahead against the compares they replace. The window and

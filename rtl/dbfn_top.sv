@@ -193,6 +193,17 @@ module dbfn_top #(
   logic [15:0] lost_last_frame [2];
   logic [1:0]  lost_slot_pulse;
 
+  // Upset repairs, in UPSET_STATUS bit order
+  logic       commit_expired;
+  logic       switch_expired;
+  logic       grid_realigned;
+  logic [1:0] rx_fill_mismatch;
+  logic [1:0] tx_fill_mismatch;
+  logic [8:0] upset_event;
+
+  assign upset_event = {grid_realigned, tx_fill_mismatch, rx_fill_mismatch, 2'b00,
+                        switch_expired, commit_expired};
+
   // Per-slice counters of the router
   logic        count_closed;
   logic        count_parity_failed;
@@ -268,7 +279,8 @@ module dbfn_top #(
     .deskew_write_offset (deskew_write_offset),
     .deskew_status      (deskew_status),
     .deskew_tap         (deskew_tap),
-    .deskew_irq         (deskew_irq)
+    .deskew_irq         (deskew_irq),
+    .upset_event        (upset_event)
   );
 
   // Timebase
@@ -320,7 +332,10 @@ module dbfn_top #(
     .commit_code        (commit_code),
     .read_switched      (read_switched),
     .change_state       (change_state),
-    .change_refusal     (change_refusal)
+    .change_refusal     (change_refusal),
+    .commit_expired     (commit_expired),
+    .switch_expired     (switch_expired),
+    .grid_realigned     (grid_realigned)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -387,7 +402,8 @@ module dbfn_top #(
       .rx_arrival_phase (rx_arrival_phase[link]),
       .rx_bit_offset    (rx_bit_offset[link]),
       .lost_first_frame (lost_first_frame[link]),
-      .lost_last_frame  (lost_last_frame[link])
+      .lost_last_frame  (lost_last_frame[link]),
+      .fill_mismatch    (rx_fill_mismatch[link])
     );
 
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane
@@ -787,7 +803,8 @@ module dbfn_top #(
       .block_start (tx_block_start[link]),
       .quiet     (tx_quiet[link]),
       .pin_clk   (link_pin_clk[link]),
-      .pin_data  (link_pin_data[link])
+      .pin_data  (link_pin_data[link]),
+      .fill_mismatch (tx_fill_mismatch[link])
     );
   end
 

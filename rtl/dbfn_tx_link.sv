@@ -19,7 +19,8 @@ module dbfn_tx_link (
   output logic        quiet,
 
   output logic        pin_clk,
-  output logic [3:0]  pin_data
+  output logic [3:0]  pin_data,
+  output logic        fill_mismatch
 );
 
   localparam int START_LEVEL  = 2;
@@ -192,5 +193,7 @@ module dbfn_tx_link (
       send_word <= reading && !read_empty ? read_word : 16'h0000;
     end
   end
+
+  assign fill_mismatch = 1'b0;
 
 endmodule

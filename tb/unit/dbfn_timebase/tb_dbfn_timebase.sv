@@ -41,6 +41,9 @@ module tb_dbfn_timebase;
   logic [7:0]  commit_sched_id;
   logic [1:0]  change_state;
   logic [3:0]  change_refusal;
+  logic        commit_expired;
+  logic        switch_expired;
+  logic        grid_realigned;
 
   dbfn_timebase #(.SAMPLES(SAMPLES)) dut (.*);
 
