@@ -1337,3 +1337,241 @@ the model reads every later square from the same flipped table.
        counter word read after a marked record), and again at commit
        8114e65, where the unchanged RTL passes the case (5 of 5 planted
        faults caught in 1 min 11 s)
+
+Protection of long-lived state
+------------------------------
+
+The protection plan of release 3.2 (the specification, Protection of
+long-lived state and Status of the protection, the new rows of the upset
+table, and ``UPSET_STATUS``, ``IRQ_STATUS`` bit 9 and refusal code 8 in the
+interface) was given with the requirements and the release 3.1 RTL to one
+reviewer who had no part in it, before any of its RTL was written. Rows DR-70
+to DR-78 are the faults that the review showed, each with a worked case. It
+found these sound. The commit watchdog's 4,096 cycles stand against a longest
+answer of about 1,670 cycles (1,370 for a passing commit behind a copy of
+under 300). Counted to 4,095 in 12 bits, its margin of 2,426 is larger than
+the top bit, so no single flip of the count ends a legal commit. The switching
+state's longest run (4,956 cycles at ``SAMPLES = 16`` and 17,244 at 64) is
+inside its expiry at both sizes. With the handshake lines taken from their
+own end's state, a flipped line is gone at the next edge and both ends can no
+longer sit idle waiting on each other. A datapath reset clears the timebase
+and datapath-end watchdogs with the states they time, and the control end
+waits through one reset (9.2 us, 460 ``ctl_clk`` cycles) inside its 1,024. A
+flip of one copy of a voted select in the cycle of its switch is outvoted, and
+every copy loads the vote with the toggle, and a flip of one copy of
+``position`` at ``BLOCK_LAST - 1`` leaves the block mark in place. The 225
+``cfg_*`` bits were counted and the case against a refresh (R32-1) holds. In
+the read cycle the receive fill is 1 at a lead of 1 or 2 cycles, which are the
+two arrival phases the read point allows, and the fill of 2 left by a drift
+from a lead of 3 to 0 falls under the alarm. LOADN returns each DELAYF to
+``DEL_VALUE`` 64, the counters' reset value, and a pattern training trains the
+frame pair again after it. A flip of ``good_run`` on a running link never
+drops it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-70
+     - The one-shot clears after reset can run again on one flip and
+       overwrite an active table with valid words, which no scrub or status
+       sees. In ``dbfn_router_sched`` the engine's ``ENG_IDLE`` (1) and
+       ``ENG_CLEAR`` (0) differ in bit 0. A flip of it writes zero to table
+       words 0 to 511 and to write-map words 0 to 255, so with ``act_sel``
+       and ``map_sel`` at 0 the active schedule and write map read as unused
+       and every slot of both links goes out empty until the next change.
+       With ``act_sel`` at 1 the committed region is emptied instead, and a
+       change already committed switches to an empty schedule. In a weight
+       lane a flip of ``clearing`` (clear count left at 384) runs the clear
+       for about 512 cycles and writes the encoded unity word over half 0,
+       the active half while ``half_now`` is 0, so four elements lose their
+       phase-slope weights in every subband until the next change. The plan votes ``half_now`` and ``act_sel`` for a smaller
+       effect and leaves these out of the upset table.
+     - high
+     - Vote the router engine's clear state and each lane's ``clearing`` and
+       ``clearing_shadow`` (three copies, with the cleared state absorbing,
+       so a single copy cannot restart a clear), or give the engine a state
+       code that no single flip turns into ``ENG_CLEAR``. Add rows for both
+       to the upset table.
+     - unit flips of the engine state in ``ENG_IDLE`` and of each lane's
+       clear flags after reset at both sizes, with the active tables and
+       every packet unchanged; a planted fault in one clear voter caught
+     - not run, the RTL is not written
+   * - DR-71
+     - A flip of a clock monitor's flag drops a running link, which the
+       architecture's bar rules out. With ``lost`` flipped to 1 on a joined
+       link, the receive core sees ``clock_lost`` and zeroes the link at the
+       next read. With ``steady`` flipped to 0, the reset controller asserts
+       that link's ADC domain reset within a few cycles, and the aligner
+       falls out of step. The plan sets the flag back at the end of
+       the next good window, but the link then runs its edge-clock sequence
+       and frame training and rejoins at a block boundary, about 73 us of
+       zeroed samples and up to one block more. The upset table gives one
+       window (1.28 us). The plan also says that a flip of ``good_run`` can
+       only lower the count or raise it to saturation, but at 64 a flip of
+       bits 0 to 5 gives 65 to 96, and the ``!= 64`` test counts on through
+       127 and wraps, so for up to 128 windows (164 us) no flag is repaired.
+     - medium
+     - Vote ``lost`` and ``steady`` in each monitor (three copies, four more
+       flops and two LUT3 a monitor), and saturate ``good_run`` on bit 6.
+       Until then the upset table gives a flag flip as one restart (about
+       73 us).
+     - monitor unit testbench: a flip of each copy of ``lost`` and
+       ``steady`` and of each ``good_run`` bit on a running link, with no
+       restart; at the top level no zero flag
+     - not run, the RTL is not written
+   * - DR-72
+     - The synchronizer flops and state flops of the bridge can make the
+       datapath end take a held transfer again, or let the control end take
+       an answer that was never made, and the handshake ends normally, so no
+       watchdog sees it. With both ends idle after a ``SECONDS`` write, a
+       flip of either flop of ``u_req_sync`` gives one cycle of request.
+       The datapath end in ``D_IDLE`` takes it, pulses ``seconds_we`` with
+       the held value, and every header from the next second carries the old
+       count until ``SECONDS`` is written again. ``IRQ_ENABLE``, the harmless
+       last write, never passes the bridge, so it does not cover this. A
+       flip of ``u_ack_sync`` while the control end waits on a table read
+       hands the SPI slave the previous answer as valid data, with no
+       ``BRIDGE_STATUS`` bit. ``bridge_state`` from ``B_IDLE`` (0) to
+       ``B_REQUEST`` (1), and ``dp_state`` from ``D_IDLE`` (1) to ``D_ACK``
+       (3) while a request crosses, do the same in one bit. The test planned
+       for R32-2 (no write replayed) would fail.
+     - medium
+     - Act on each synchronized handshake line only when it is high in two
+       cycles running, which a single flip of either synchronizer flop
+       cannot give. Give each end's states codes two flips apart. An illegal
+       code returns the control end to idle with ``UPSET_STATUS`` bit 2, and
+       takes the datapath end to a state that waits for the request to fall
+       with acknowledge low, with bit 3.
+     - register-file unit testbench: a flip of each of the four synchronizer
+       flops and of each state bit in every state of the other end, with no
+       transfer made twice, none lost without an ``UPSET_STATUS`` or
+       ``BRIDGE_STATUS`` bit, and no read answered with another read's data
+     - not run, the RTL is not written
+   * - DR-73
+     - Change state outside the timebase can stop every change until a
+       datapath reset. The commit watchdog only turns this into refusal 8,
+       and the plan says that nothing else needs the payload computer's help.
+       A flip of the router's ``switch_pending`` with no switch under way
+       makes every commit come back with code 4, and since no switch can
+       come without a passing commit it stays set. In ``ENG_COPY``, a flip of
+       bit 8 of ``done_count`` at 10 gives 266. The count then runs to 511
+       and wraps to 0 as the 256 reads end, never meets 256, and the engine
+       stays there with ``shadow_ready`` low. Every shadow write is dropped
+       and every commit gets refusal 8 after 4,096 cycles. A flip of a weight
+       lane's ``switch_wait`` keeps ``CHANGE_STATUS`` bit 4 low, and the
+       interface tells the payload computer to write the shadow only once it
+       is set.
+     - medium
+     - A watchdog on every engine state other than ``ENG_IDLE`` (4,096
+       cycles, against a longest run of about 1,700) that returns it to idle
+       with its pending flags cleared and a pending commit answered with
+       code 8. ``switch_pending`` and ``switch_wait`` timed as the switching
+       state is, or voted. Upset-table rows for the engine, ``switch_pending``,
+       ``map_commit_valid`` and ``switch_wait``, and a datapath reset in the
+       interface when refusal 8 or 4 repeats.
+     - router and weight unit testbenches: each of these flips, with the
+       next commit after the expiry passing; a planted fault in the engine
+       watchdog caught
+     - not run, the RTL is not written
+   * - DR-74
+     - A legal ``RX_READ_POINT`` write can leave the receive FIFO one word
+       fuller, and the plan then takes that fill as the new reference, so
+       the check accepts the very case it is for. With the arrival at phase 0
+       (lead 2 at read point 2, lead 1 at read point 1, no alarm) and a write
+       of 1 whose datapath copy first decides the phase 2 read of a window,
+       that read is skipped. The next read, at phase 1 of the next window,
+       finds two words, and the fill stays 2. The link is then one sample
+       (40 ns) behind the lag of every reset at read point 1, eight elements
+       against the other eight. This happens in one of the four phases at
+       which the copy can change. The write from 1 to 2 reads twice in one
+       window in one phase of four and restarts the link on the dry check.
+     - medium
+     - Keep the reference from the join (the fill is 1 at every lead the
+       alarm allows) across ``RX_READ_POINT`` writes, and have a write of
+       ``RX_READ_POINT`` restart that link as an ADC link soft reset does, so
+       it rejoins at the new point with the reset lag. The interface states
+       it.
+     - top-level case writing ``RX_READ_POINT`` 2 to 1 and 1 to 2 at each of
+       the four phases against the read, with the lag afterwards that of a
+       reset at the new point and every packet equal to the model
+     - not run, the RTL is not written
+   * - DR-75
+     - Two expiries have less margin over their longest legal run than the
+       weight of their count's top bit, so one flip of the count ends a legal
+       run. For ``SWITCHING`` the expiry is ``512*SAMPLES``, the top bit
+       ``256*SAMPLES`` and the margin ``256*SAMPLES - 860``. A flip of the
+       top bit early in a switch expires it 860 cycles before
+       ``read_switched``, sets ``UPSET_STATUS`` bit 1 for a healthy change,
+       and lets a commit in that gap reach the router while its switch is
+       still pending. The control end of the bridge can wait through a
+       second datapath reset written before the first reopens, which is
+       18.4 us (920 cycles), while its count of 1,024 has a top bit of 512.
+     - low
+     - ``SWITCHING`` expiry of ``1024*SAMPLES - 1`` (margin
+       ``768*SAMPLES - 861``, above the top bit ``512*SAMPLES``), and a
+       control-end expiry of 2,047 cycles (40.9 us) with the longest legal
+       run given as two resets. Each watchdog's margin is compared with its
+       top bit in the specification.
+     - timebase and register-file unit testbenches: the top bit of each
+       count flipped in the first cycle of the longest legal run, with no
+       expiry
+     - not run, the RTL is not written
+   * - DR-76
+     - The plan says that a select's vote and next value share one LUT4, so
+       the feedback gains no level. This holds only for a one-signal toggle.
+       ``half_now`` toggles on ``in_block && in_switch`` (five inputs with
+       the three copies), and ``map_sel`` on ``in_block && in_switch &&
+       map_commit_valid`` and ``act_sel`` on ``lookup_req && lookup_switch &&
+       switch_pending`` (six each). The same terms reach two block RAM read
+       addresses that the plan does not list: the write map's
+       ``map_raddr``, which today is one LUT4 of ``map_sel`` and the toggle,
+       and the schedule table's ``rd_addr`` through ``lookup_region``.
+     - low
+     - Register each toggle term a cycle ahead into one flop, as the lanes
+       already do for ``position`` and ``half_now``, or count the extra level
+       and add both read addresses to the listed readers.
+     - out-of-context router and weight runs at grade 7 with the votes, the
+       worst path through each read address named, before the full runs
+     - not run, the RTL is not written
+   * - DR-77
+     - The remedies are wrong after a watchdog. For ``UPSET_STATUS`` bits 0
+       and 1 the plan has the payload computer arm again, but a commit whose
+       answer was forged leaves the state idle, and so does the switching
+       expiry, so the arm is refused with code 7 and the change is not made.
+       The interface, Registers after an upset, still says that code 4 with
+       state 0 or 1 means a stuck commit flag that only a datapath reset
+       clears, and that refused reads mean a stuck bridge, needing a control
+       and then a datapath soft reset. Both contradict the watchdogs.
+     - low
+     - After bit 0 or 1 the payload computer writes the shadow, commits and
+       arms. The interface's bullets are rewritten for refusal 8, the
+       watchdog bounds and the cases of rows DR-72 and DR-73.
+     - top-level case for each watchdog, the payload computer's steps in the
+       model, with the change made afterwards
+     - not run, the RTL is not written
+   * - DR-78
+     - The transmit fill check is left open in the specification (done if
+       the hand-over gives a fixed fill, otherwise a known issue), while the
+       interface already defines ``UPSET_STATUS`` bits 6 and 7. A fill
+       compared with no tolerance is fixed only if every Gray pointer bit
+       reaches ``link_clk`` within the 5 ns from its ``dp_clk`` edge, less
+       setup and the skew between the two clock trees, and the clock and
+       reset plan lists that bound as not yet checked. A late bit reads one
+       word low in every cycle in which it is the bit that changes, so a
+       healthy link would restart.
+     - low
+     - Decide the check now, with no tolerance, and make the pointer bound a
+       routed check of every seed at both grades. If it fails on any seed,
+       bits 6 and 7 are dropped from the interface and the known issues list
+       the check.
+     - routed delay of each Gray bit into ``link_clk`` on seeds 1 to 4 at
+       both grades against 5 ns less setup and skew; a planted transmit
+       pointer flip restarting the output link once
+     - not run, the RTL is not written
