@@ -275,7 +275,8 @@ write. Addresses are word addresses.
        bridge control end returned to idle, bit 3 bridge datapath end
        returned to idle, bits 4 and 5 ADC link 0 and 1 restarted on a FIFO
        fill mismatch, bits 6 and 7 output link 0 and 1 restarted on a FIFO
-       fill mismatch, bit 8 grid position realigned (the specification,
+       fill mismatch, bit 8 grid position realigned, bit 9 router table
+       engine returned to idle (the specification,
        Protection of long-lived state); an event in the cycle of the
        clearing write sets its bit again. Cleared by the board reset, a loss
        of PLL lock and the control soft reset

@@ -1146,6 +1146,22 @@ reset by a configuration of the device.
      - until rewritten or the next commit
      - ``CHANGE_STATUS`` for the schedule
      - writes every shadow entry before each commit
+   * - Clear flags (``clearing``, ``clearing_shadow`` of each weight lane,
+       the router engine's clear state)
+     - A clear that reruns writes unity weights over an active half, or
+       zeros over the active schedule and write map. The flags are voted,
+       and the router's voted cleared flag stops a clear state at once.
+     - the flipped copy to the next edge; a flipped engine state one cycle
+     - nothing needs to
+     - nothing
+   * - Change flags outside the timebase (``switch_wait`` of each weight
+       lane, ``switch_pending``, ``map_commit_valid`` and the table engine of
+       the router)
+     - The flags are voted. A stuck engine state refuses later commits and
+       drops shadow writes until its watchdog returns it to idle.
+     - flags: the flipped copy to the next edge; engine at most 4,096 cycles
+     - ``UPSET_STATUS`` bit 9, ``IRQ_STATUS`` bit 9
+     - writes the shadow, commits and arms again
    * - Copy selects (``half_now`` of each weight lane, ``act_sel`` and
        ``map_sel`` of the router), three voted copies each
      - outvoted, so the lane and the router keep their active copy
@@ -1208,7 +1224,7 @@ reset by a configuration of the device.
        set ``commit_busy``, or a ``SWITCHING`` state with no switch under
        way, refuses later commits with code 4 until its watchdog expires.
      - until the next change; ``commit_busy`` at most 4,096 cycles (refusal
-       code 8), ``SWITCHING`` at most ``512*SAMPLES`` cycles
+       code 8), ``SWITCHING`` at most ``1024*SAMPLES`` cycles
      - ``UPSET_STATUS`` bits 0 and 1, ``IRQ_STATUS`` bit 9; ``CHANGE_STATUS``
        for the other two
      - checks ``CHANGE_STATUS``, disarms and arms again
@@ -1297,11 +1313,10 @@ reset by a configuration of the device.
        and 5 for a fill, the zero flags
      - nothing
    * - Clock monitors (``lost``, ``steady``, ``good_run``)
-     - A false bad window loses the link for one restart. A flip of
-       ``lost`` or ``steady`` once the run count has saturated is undone at
-       the end of the next good window, and a flip of the run count changes
-       nothing on a running link.
-     - one restart; a flag flip one window (1.28 us)
+     - A false bad window loses the link for one restart. ``lost`` and
+       ``steady`` are voted, and a flip of the run count changes nothing on
+       a running link, since the count stops at 64.
+     - one restart for a window counter; a flag or count flip nothing
      - ``STATUS`` bits 1 and 2, ``IRQ_STATUS`` bits 0 and 1
      - board reset if a link stays lost with its clock running
    * - Transmit clock sequencer, transmit FIFO pointers, framer
@@ -1325,7 +1340,7 @@ reset by a configuration of the device.
        handshake line is overwritten by its end's state at the next edge. A
        flip of a bridge state that leaves an end waiting refuses datapath
        reads until its watchdog expires.
-     - frame: one transaction; a waiting end at most 20.48 us
+     - frame: one transaction; a waiting end at most 40.96 us
      - ``BRIDGE_STATUS``, ``UPSET_STATUS`` bits 2 and 3, ``IRQ_STATUS`` bit 9
      - ends each sequence with a harmless write
    * - FPGA configuration memory (logic, routing, the LUT ROMs of the filter
@@ -1389,20 +1404,18 @@ Protection of long-lived state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Besides the tables, a handful of small registers live long enough for an
-upset to matter, and until now nothing saw them. They fall into four kinds,
-and each kind gets one method. Every method acts within a bounded time,
-changes nothing at the pins in normal operation and keeps every register's
-answer time.
+upset to matter, and until now nothing saw them. They fall into a few kinds,
+and each kind gets one method. Every method acts within a bounded time and
+changes nothing at the pins in normal operation.
 
-**Voted registers.** A select or control word that decides for a whole block
-or longer is held in three copies with a majority vote (``dbfn_vote``). Every
-copy loads the same next value in every cycle, worked out from the vote, so a
-flip in one copy is outvoted in the cycle it happens and overwritten at the
-next edge. A select that toggles loads the vote with the toggle applied. The
-copies carry a keep attribute, because synthesis would otherwise merge three
-flops with one input, and a check on the synthesized netlist counts three
-flops for every voted bit (``make synth``). A copy never loads on an enable of
-its own, since a copy that holds would keep its flip.
+**Voted registers.** A select, flag or control word that decides for a whole
+block or longer is held in three copies with a majority vote (``dbfn_vote``).
+Every copy loads the same next value in every cycle, worked out from the vote,
+so a flip in one copy is outvoted in the cycle it happens and overwritten at
+the next edge. A copy never loads on an enable of its own, since a copy that
+holds would keep its flip. The copies carry a keep attribute, because
+synthesis would otherwise merge three flops with one input, and a check on the
+synthesized netlist counts three flops for every voted bit (``make synth``).
 
 .. list-table::
    :header-rows: 1
@@ -1415,10 +1428,24 @@ its own, since a copy that holds would keep its flip.
      - each ``dbfn_weight`` lane
      - 1
      - vote, toggled at a switch marker
+   * - ``clearing``, ``clearing_shadow``
+     - each ``dbfn_weight`` lane
+     - 1 each
+     - vote, cleared when the clear ends and never set again before a reset
+   * - ``switch_wait``
+     - each ``dbfn_weight`` lane
+     - 1
+     - vote, set and cleared as before
    * - ``act_sel``
      - ``dbfn_router_sched``
      - 1
      - vote, toggled at the read-side switch
+   * - ``switch_pending``, ``map_commit_valid``, the engine's cleared flag
+     - ``dbfn_router_sched``
+     - 1 each
+     - vote, set and cleared as before; the cleared flag is set when the
+       reset-time clear ends, and the engine leaves a clear state at once
+       without writing while it is set
    * - ``map_sel``
      - ``dbfn_router_writer``
      - 1
@@ -1431,23 +1458,34 @@ its own, since a copy that holds would keep its flip.
      - ``dbfn_timebase``
      - 12 at ``SAMPLES = 16``, 14 at 64
      - vote plus one, zero at the grid start
+   * - ``lost``, ``steady``
+     - each ``dbfn_clock_monitor``
+     - 1 each
+     - vote, changed at a window's end as before
    * - ``cfg_*``
      - ``dbfn_regs``
      - 225
      - vote, or the control copy in the cycle of a transfer
 
-The vote is a LUT3 of the three copies. Where the next value is the vote
-itself, or the vote with a toggle, the vote and the next value share one LUT4,
-so the feedback gains no level. Every reader of the register sees one LUT
-level more than before, which matters only where the register starts a
-critical path: the weight lane's port A address, which is taken from flops one
-gate ahead, and the timebase's block and frame marks. For ``position`` the vote
-sits in front of the carry chain of the increment. If that level does not fit
-at grade 7, the low two bits of ``position`` are checked instead against the
-phase reference, with which the grid started in step (``position[1:0]`` equals
-``phase_count`` at every edge while the grid runs), and realigned
-with ``UPSET_STATUS`` bit 8 set. The higher bits would then still move the
-block marks for good, which the upset table records.
+The vote is a LUT3 of the three copies. Where the next value is the vote with
+one toggle term, both fit one LUT4, so a toggle that depends on several
+signals is first registered a cycle ahead into one flop. Every reader of the
+register sees one LUT level more than before. That matters where the register
+starts a critical path: the weight lane's port A address, the router's map
+read address (``map_raddr``) and schedule table read address, and the
+timebase's block and frame marks. Each is timed out of context at grade 7.
+For ``position`` the vote sits in front of the carry chain of the increment.
+If that level does not fit at grade 7, the low two bits of ``position`` are
+checked instead against the phase reference at each of its edges, with which
+the grid started in step (``position[1:0]`` equals ``phase_count`` while the
+grid runs), and realigned with ``UPSET_STATUS`` bit 8 set. The higher bits
+would then still move the block marks for good, which the upset table would
+record.
+
+A clock monitor's run count ``good_run`` stops once its bit 6 is set (64
+windows). A flip of the count on a running link then either leaves it at or
+above 64 or sends it back to count up again, and neither changes the voted
+``steady`` or ``lost``.
 
 The ``cfg_*`` copies take the control copies only in the cycle in which the
 transfer that a register write makes arrives, as before, and in the first
@@ -1464,67 +1502,75 @@ idle, sets its ``UPSET_STATUS`` bit and, where a request waits, answers it as
 refused. The count is compared a cycle ahead, and the expiry is a flop that
 enters the state's logic as a forged answer, so the existing cones (the worst
 ``dp_clk`` path of grade 7 seed 4 runs from ``commit_busy`` to the timebase
-state) gain no input from the counter.
+state) gain no input from the counter. Each counter restarts whenever its
+state is entered. A flip in a counter moves its expiry by at most the weight
+of the counter's top bit, so each expiry exceeds the longest legal run by more
+than that weight, and one flip cannot end a legal run.
 
 .. list-table::
    :header-rows: 1
 
    * - State
      - Longest legal run
-     - Expiry
+     - Expiry, top bit
      - On expiry
    * - ``commit_busy`` (``dbfn_timebase``)
-     - the router's commit answer, within 2,000 ``dp_clk`` cycles of the
-       commit's arrival
-     - 4,096 ``dp_clk`` cycles
+     - the router's commit answer, about 1,670 ``dp_clk`` cycles after the
+       commit's arrival with the engine's other work ahead of it
+     - 4,096 cycles, 2,048
      - forged commit answer with refusal code 8, ``UPSET_STATUS`` bit 0
    * - ``SWITCHING`` (``dbfn_timebase``)
      - ``256*SAMPLES + 860`` ``dp_clk`` cycles, from the switch marker to the
        fetch of the block's slot 0
-     - ``512*SAMPLES`` ``dp_clk`` cycles (two blocks)
+     - ``1024*SAMPLES`` cycles, ``512*SAMPLES``
      - forged read-side switch, state 0, ``UPSET_STATUS`` bit 1
+   * - router engine out of idle (``dbfn_router_sched``)
+     - a commit check, a copy into the shadow or a clear of the committed
+       region, about 1,700 ``dp_clk`` cycles
+     - 4,096 cycles, 2,048
+     - engine to idle, ``UPSET_STATUS`` bit 9
    * - bridge control end, requesting or releasing (``dbfn_regs``)
-     - a transfer's round trip through the synchronizers and the datapath's
-       table access, well under the 9.2 us for which a datapath reset can
-       hold the bridge closed
-     - 1,024 ``ctl_clk`` cycles (20.48 us)
+     - a transfer held through two datapath resets written less than 12 us
+       apart, 18.4 us (920 ``ctl_clk`` cycles)
+     - 2,048 ``ctl_clk`` cycles (40.96 us), 1,024
      - back to idle, a waiting read refused as after its time-out,
        ``UPSET_STATUS`` bit 2
    * - bridge datapath end, acknowledging or waiting on a table (``dbfn_regs``)
-     - as for the control end
-     - 2,048 ``dp_clk`` cycles (20.48 us)
+     - a table access of a few cycles (a table read has its own limit of 8
+       cycles); the clear after a reset is excluded
+     - 2,048 ``dp_clk`` cycles, 1,024
      - back to idle with acknowledge low, ``UPSET_STATUS`` bit 3
 
 Each end of the bridge derives its handshake line from its own state: the
 request is high only in the requesting state and the acknowledge only in the
-acknowledging state. A flip of either line is then overwritten at the next
-edge, so it can neither leave both ends idle and waiting on each other nor
-make the datapath end take a held write twice. Each watchdog counter starts
-again whenever its state is entered, so a flip in the counter only moves one
-expiry, and an expiry in a legal run would need the counter moved by more than
-the margin above.
-
-**Clock monitors.** ``lost`` and ``steady`` are worked out again at the end of
-every good window once ``good_run`` has saturated: ``steady`` is set and
-``lost`` cleared. A flip of either is gone within one window of 1.28 us. Only
-a bad window clears ``steady`` or sets ``lost``, so a flip of ``good_run`` on a
-running link, which can only lower the count or raise it to saturation, never
-drops the link. A flip in the window counters (``steps``, ``window_cycle``)
-can still make one false bad window, and the link then restarts once as after
-a glitch.
+acknowledging state, so a flip of either line is overwritten at the next edge.
+The states of each end are coded two flips apart. An illegal code at the
+control end returns it to idle and sets ``UPSET_STATUS`` bit 2, and an illegal
+code at the datapath end drops the acknowledge, waits for the request to fall
+and sets bit 3. Each end acts on the other's line only once its synchronizer
+has shown it high in two cycles running, so a flip in a synchronizer flop can
+neither replay a held write (a ``SECONDS`` write would set every later
+timestamp back) nor hand the SPI slave an old answer as new. This costs one
+``ctl_clk`` and one ``dp_clk`` cycle per transfer, 30 ns inside the read
+time-out, and no answer at the pins moves.
 
 **FIFO fill checks.** A receive link that has joined reads its FIFO in one
-cycle of four, at ``RX_READ_POINT``. In the read cycle before the pop, the
-synchronized fill is the same for both arrival phases that the read point
-allows, and the read point alarm covers the others. The link notes that fill at its join and compares
-every later one with it, with no tolerance. A mismatch restarts that link
-alone, as an ADC link soft reset does, and sets ``UPSET_STATUS`` bit 4 or 5.
-The check is off while the link is not joined or its read point alarm is set,
-and a write of ``RX_READ_POINT`` takes the fill again at the next read. A FIFO
-left one word fuller, which adds 40 ns of receive lag and which the dry check
-cannot see, is the case it is for. The transmit FIFO of each output link is
-checked in the same way if its hand-over timing gives a fixed fill (bits 6 and
-7), and otherwise the known issues list it.
+cycle of four, at ``RX_READ_POINT``. In the read cycle before the pop the
+synchronized fill is 1 for both arrival phases that the read point allows,
+and the read point alarm covers the others. The link compares every read's
+fill with 1, with no tolerance, while it is joined and its alarm is clear. A
+mismatch restarts that link alone, as an ADC link soft reset does, and sets
+``UPSET_STATUS`` bit 4 or 5; the rejoined link has the latency of every
+reset. A FIFO left one word fuller, which adds 40 ns of receive lag and which
+the dry check cannot see, is the case it is for. A write that changes
+``RX_READ_POINT`` also restarts that link in the same way, because a change
+in the cycle that decides a read can skip it or read twice and leave the FIFO
+a word fuller or dry. A write of the value already held changes nothing.
+
+The transmit FIFO of each output link gets the same check with no tolerance
+(bits 6 and 7) only if every Gray pointer bit reaches ``link_clk`` within its
+routed bound on every seed, which the crossing check must then show.
+Otherwise the check is left out and the known issues list it.
 
 **Deskew tap counters.** A pattern training starts by loading every DELAYF of
 its link to the reset tap (LOADN) while the counters return to theirs, so a
@@ -1558,10 +1604,14 @@ nothing, since nothing has to be done.
      - output link 0 or 1 restarted on a fill mismatch
    * - 8
      - the grid position was realigned to the phase reference
+   * - 9
+     - the router's table engine returned to idle
 
-A payload computer that finds ``UPSET_STATUS`` set reads it, clears it with a
-write of 1 and, for bits 0 and 1, arms its change again. Nothing else needs
-its help.
+A payload computer that finds ``UPSET_STATUS`` set reads it and clears it
+with a write of 1. After bit 0, 1 or 9 the change state is idle, so it writes
+the shadow again, commits and arms. If refusal 8 or 4 comes back again for a
+commit written more than 20 us after the one before, it resets the datapath.
+The other bits need nothing from it.
 
 The counters' period-length wrap (known to read one packet for a 2,048-round
 period at ``SAMPLES = 64``) is fixed with the protection, so the three fields
