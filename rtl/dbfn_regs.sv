@@ -99,7 +99,7 @@ module dbfn_regs #(
 
   // UPSET_STATUS events, dp_clk pulses (bits 2 and 3 come from the bridge)
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [8:0]  upset_event
+  input  logic [9:0]  upset_event
   /* verilator lint_on UNUSEDSIGNAL */
 );
 

@@ -73,7 +73,8 @@ module dbfn_router #(
   // counters
   input  logic [10:0]        cfg_count_blocks,
   output logic               count_closed,
-  output logic               count_parity_failed
+  output logic               count_parity_failed,
+  output logic               engine_expired
 );
 
   // injection decode
@@ -350,5 +351,7 @@ module dbfn_router #(
       if (map_evt_valid) ecc_addr <= {6'b0010_01, map_evt_slice};
     end
   end
+
+  assign engine_expired = 1'b0;
 
 endmodule

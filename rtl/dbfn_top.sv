@@ -199,9 +199,10 @@ module dbfn_top #(
   logic       grid_realigned;
   logic [1:0] rx_fill_mismatch;
   logic [1:0] tx_fill_mismatch;
-  logic [8:0] upset_event;
+  logic       engine_expired;
+  logic [9:0] upset_event;
 
-  assign upset_event = {grid_realigned, tx_fill_mismatch, rx_fill_mismatch, 2'b00,
+  assign upset_event = {engine_expired, grid_realigned, tx_fill_mismatch, rx_fill_mismatch, 2'b00,
                         switch_expired, commit_expired};
 
   // Per-slice counters of the router
@@ -706,7 +707,8 @@ module dbfn_top #(
     .smp_sat         (smp_sat),
     .cfg_count_blocks (cfg_count_blocks),
     .count_closed    (count_closed),
-    .count_parity_failed (count_parity_failed)
+    .count_parity_failed (count_parity_failed),
+    .engine_expired   (engine_expired)
   );
 
   logic [15:0] tx_word  [2];

@@ -163,7 +163,7 @@ module tb_dbfn_regs;
   logic [31:0] deskew_status [2] = '{default: '0};
   logic [23:0] deskew_tap [2][9] = '{default: '{default: '0}};
   logic [1:0]  deskew_irq = '0;
-  logic [8:0]  upset_event = '0;
+  logic [9:0]  upset_event = '0;
 
   dbfn_regs #(.SAMPLES(SAMPLES)) dut (.*);
 

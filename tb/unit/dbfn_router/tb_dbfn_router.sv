@@ -46,6 +46,7 @@ module tb_dbfn_router;
   logic [5:0]  smp_index;
   logic [23:0] smp_data;
   logic        count_closed, count_parity_failed;
+  logic        engine_expired;
   logic [15:0] tx_word [2];
   logic        tx_valid [2], tx_slot_start [2];
 
