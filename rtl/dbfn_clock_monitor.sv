@@ -52,6 +52,8 @@ module dbfn_clock_monitor #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  localparam int RUN_BITS = $clog2(STEADY_WINDOWS) + 1;
+
   // Steps per window
   logic [3:0] count_prev;
   logic [3:0] step;
@@ -60,12 +62,17 @@ module dbfn_clock_monitor #(
   logic [5:0] steps_total;
   logic       primed;
   logic       window_good;
-  logic [6:0] good_run;
+  logic       window_end;
+
+  logic [RUN_BITS-1:0] good_run;
 
   assign step        = count - count_prev;
   assign steps_total = (7'(steps) + 7'(step) > 7'd63) ? 6'd63 : steps + 6'(step);
   assign window_good = steps_total >= 6'(STEPS_MIN) && steps_total <= 6'(STEPS_MAX);
+  assign window_end  = window_cycle == 6'd63 && primed;
 
+  // The run count stops once its top bit is set (64 windows). A flip on a running link
+  // then either leaves it there or sends it back to count up, and neither moves a flag.
   // The first window after reset starts from an unknown count and is not judged.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -74,8 +81,6 @@ module dbfn_clock_monitor #(
       steps        <= '0;
       primed       <= 1'b0;
       good_run     <= '0;
-      lost         <= 1'b0;
-      steady       <= 1'b0;
     end else begin
       count_prev   <= count;
       window_cycle <= window_cycle + 6'd1;
@@ -83,21 +88,44 @@ module dbfn_clock_monitor #(
       if (window_cycle == 6'd63) begin
         steps  <= '0;
         primed <= 1'b1;
-        if (primed) begin
-          if (window_good) begin
-            if (good_run != 7'(STEADY_WINDOWS)) good_run <= good_run + 7'd1;
-            if (good_run == 7'(STEADY_WINDOWS - 1)) begin
-              steady <= 1'b1;
-              lost   <= 1'b0;
-            end
-          end else begin
-            good_run <= '0;
-            steady   <= 1'b0;
-            lost     <= 1'b1;
-          end
-        end
+      end
+      if (window_end) begin
+        if (!window_good) good_run <= '0;
+        else if (!good_run[RUN_BITS-1]) good_run <= good_run + 1'b1;
       end
     end
   end
+
+  // Flags, voted
+  logic lost_next;
+  logic steady_next;
+
+  always_comb begin
+    lost_next   = lost;
+    steady_next = steady;
+    if (window_end) begin
+      if (!window_good) begin
+        lost_next   = 1'b1;
+        steady_next = 1'b0;
+      end else if (good_run == RUN_BITS'(STEADY_WINDOWS - 1)) begin
+        lost_next   = 1'b0;
+        steady_next = 1'b1;
+      end
+    end
+  end
+
+  dbfn_vote #(.WIDTH(1), .RESET_VALUE(1'b0)) u_lost_vote (
+    .clk (clk),
+    .rst (rst),
+    .d   (lost_next),
+    .q   (lost)
+  );
+
+  dbfn_vote #(.WIDTH(1), .RESET_VALUE(1'b0)) u_steady_vote (
+    .clk (clk),
+    .rst (rst),
+    .d   (steady_next),
+    .q   (steady)
+  );
 
 endmodule

@@ -5,7 +5,8 @@
 // sample, zeroes the link while it is lost and rejoins only at a block boundary, and
 // only while deskew allows it. A leave request drops the link at the next block
 // boundary as if it were lost, so the edge-clock sequence reruns and the link rejoins
-// as after a lost clock.
+// as after a lost clock. A joined link also drops at once when a read finds more than
+// one sample waiting or when its read point changes, and restarts in the same way.
 module dbfn_rx_core #(
   parameter int FIFO_ADDR_WIDTH = 3
 ) (
@@ -44,7 +45,8 @@ module dbfn_rx_core #(
   output logic [1:0]    rx_arrival_phase,
   output logic [3:0]    rx_bit_offset,
   output logic [15:0]   lost_first_frame,
-  output logic [15:0]   lost_last_frame
+  output logic [15:0]   lost_last_frame,
+  output logic          fill_mismatch
 );
 
   localparam logic [15:0] FRAME_WORD = 16'hFF00;
@@ -241,6 +243,8 @@ module dbfn_rx_core #(
   logic leave_pending;
   logic leave_now;
   logic sample_zero;
+  logic point_changed;
+  logic fill_wrong;
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin
     if (dp_rst) read_now <= 1'b0;
@@ -249,9 +253,10 @@ module dbfn_rx_core #(
 
   assign leave_now = leave_pending && read_now && block_now;
   assign dry_now   = read_now && read_empty;
-  assign loss_now  = joined && (dry_now || !aligned_dp || clock_lost || leave_now);
+  assign loss_now  = joined && (dry_now || !aligned_dp || clock_lost || leave_now || point_changed ||
+                               fill_wrong);
   assign join_now  = !joined && read_now && block_now && !read_empty && aligned_dp &&
-                     !clock_lost && !restart_needed && !leave_pending && join_allowed;
+                     !clock_lost && !restart_needed && !leave_pending && join_allowed && !point_changed;
   assign flush_now = !joined && read_level > 1;
 
   assign read_enable = (read_now && !read_empty) || flush_now;
@@ -272,6 +277,27 @@ module dbfn_rx_core #(
 
       if (leave) leave_pending <= 1'b1;
       else if (leave_now) leave_pending <= 1'b0;
+    end
+  end
+
+  // Fill check. With the arrival one or two cycles ahead of the read, exactly one sample
+  // waits at every read, and the alarm covers the other two arrival phases. A second
+  // waiting sample means the link runs a sample late, so it is dropped in the cycle
+  // after that read. A read point change is taken as a restart too, because in the
+  // cycle that decides a read it can skip the read or make a second one.
+  logic [1:0] read_point_seen;
+
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) begin
+      read_point_seen <= '0;
+      point_changed   <= 1'b0;
+      fill_wrong      <= 1'b0;
+      fill_mismatch   <= 1'b0;
+    end else begin
+      read_point_seen <= read_point;
+      point_changed   <= read_point != read_point_seen;
+      fill_wrong      <= joined && read_now && !rx_alarm && read_level > 1 && !point_changed;
+      fill_mismatch   <= joined && fill_wrong;
     end
   end
 

@@ -1,5 +1,6 @@
 // Deskew controller of one ADC link. Every pair has a DELAYF whose tap counter lives
-// here, and only the board reset loads it (LOADN) back to tap 64. At every link start
+// here, and the board reset and the start of a pattern training load it (LOADN) back to
+// tap 64. At every link start
 // the frame pair is swept over all 128 taps and centred on its eye, in a fixed number
 // of samples. On request a pattern training then sweeps the eight data pairs against
 // 0xFF00 and keeps each one's offset from the frame pair. While idle the frame pair is
@@ -145,6 +146,7 @@ module dbfn_rx_deskew #(
   logic [8:0] step_wanted;
   logic       engine_enable;
   logic       settled;
+  logic       tap_load;
 
   always_ff @(posedge adc_clk or posedge tap_rst) begin
     if (tap_rst) begin
@@ -159,10 +161,17 @@ module dbfn_rx_deskew #(
         taps_below[p] <= 7'd63;
       end
     end else begin
-      delay_loadn <= 1'b1;
+      delay_loadn <= !tap_load;
       step_phase  <= !step_phase;
       for (int p = 0; p < 9; p++) begin
-        if (!step_phase) begin
+        // A load drops any step under way, and the next one waits for LOADN to rise.
+        if (tap_load) begin
+          step_wanted[p] <= 1'b0;
+          delay_move[p]  <= 1'b0;
+          taps[p]        <= 7'd64;
+          taps_above[p]  <= 7'd65;
+          taps_below[p]  <= 7'd63;
+        end else if (!step_phase) begin
           delay_move[p]      <= 1'b0;
           delay_direction[p] <= above_target[p];
           step_wanted[p]     <= engine_enable && delay_loadn && !at_target[p];
@@ -307,6 +316,8 @@ module dbfn_rx_deskew #(
   logic [6:0]   frame_target;
   logic [6:0]   data_target;
   logic         follow;
+  logic         restore;
+  logic         data_follow;
   logic         done_toggle;
   logic         done_ok;
   logic [8:0]   done_failing;
@@ -339,13 +350,15 @@ module dbfn_rx_deskew #(
     .found_position  (eye_position)
   );
 
+  assign data_follow = follow || restore;
+
   // Targets of the step engine. A data pair follows the frame centre plus its offset,
   // steps with a data sweep, and otherwise stays. Each candidate is compared with the
   // taps before the choice, so the compares start from registers.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      at_target[p]    = follow ? wanted_clamped[p] == taps[p] : !data_sweep || data_target == taps[p];
-      above_target[p] = follow ? wanted_clamped[p] < taps[p] : data_sweep && data_target < taps[p];
+      at_target[p]    = data_follow ? wanted_clamped[p] == taps[p] : !data_sweep || data_target == taps[p];
+      above_target[p] = data_follow ? wanted_clamped[p] < taps[p] : data_sweep && data_target < taps[p];
     end
     at_target[8]    = follow ? frame_centre == taps[8] : frame_target == taps[8];
     above_target[8] = follow ? frame_centre < taps[8] : frame_target < taps[8];
@@ -377,13 +390,13 @@ module dbfn_rx_deskew #(
       up   = step_wanted & ~delay_direction;
       down = step_wanted & delay_direction;
       for (int p = 0; p < 8; p++)
-        at_target_ahead[p] <= follow ? next_tap_is(wanted_clamped[p], taps[p], taps_above[p], taps_below[p],
-                                                   up[p], down[p]) :
+        at_target_ahead[p] <= data_follow ? next_tap_is(wanted_clamped[p], taps[p], taps_above[p], taps_below[p],
+                                                        up[p], down[p]) :
                               !data_sweep || next_tap_is(data_target, taps[p], taps_above[p], taps_below[p],
                                                          up[p], down[p]);
       at_target_ahead[8] <= next_tap_is(follow ? frame_centre : frame_target, taps[8], taps_above[8], taps_below[8],
                                         up[8], down[8]);
-      rewanted           <= retarget && follow;
+      rewanted           <= retarget && data_follow;
     end
   end
 
@@ -509,6 +522,7 @@ module dbfn_rx_deskew #(
       frame_target      <= 7'd64;
       data_target       <= 7'd64;
       follow            <= 1'b1;
+      restore           <= 1'b0;
       eye_clear         <= 1'b0;
       eye_step          <= 1'b0;
       retarget          <= 1'b1;
@@ -524,6 +538,7 @@ module dbfn_rx_deskew #(
       write_seen        <= 1'b0;
       probe_tap[0]      <= '0;
       probe_tap[1]      <= '0;
+      tap_load          <= 1'b0;
       for (int p = 0; p < 9; p++) begin
         tap_position[p] <= '0;
         widths[p]       <= '0;
@@ -533,6 +548,7 @@ module dbfn_rx_deskew #(
       eye_clear  <= 1'b0;
       eye_step   <= 1'b0;
       retarget   <= 1'b0;
+      tap_load   <= 1'b0;
 
       // Offset writes
       write_seen <= write_toggle_adc;
@@ -565,6 +581,7 @@ module dbfn_rx_deskew #(
         frame_target   <= taps[8];
         data_sweep     <= 1'b0;
         follow         <= 1'b0;
+        restore        <= 1'b0;
         retarget       <= 1'b1;
       end else begin
         unique case (sweep_state)
@@ -687,6 +704,7 @@ module dbfn_rx_deskew #(
           // Link-start training always lasts FRAME_SAMPLES samples
           S_PAD: begin
             if (frame_due) begin
+              restore <= 1'b0;
               if (!final_good) begin
                 frame_failed      <= 1'b1;
                 frame_fail_toggle <= !frame_fail_toggle;
@@ -772,7 +790,13 @@ module dbfn_rx_deskew #(
               wait_count <= wait_count + 13'd1;
               wait_marks <= wait_marks_step;
             end
+            // A pattern training first loads every DELAYF and its counter with tap 64,
+            // so a counter that an upset moved away from its DELAYF agrees again. The
+            // data pairs step back to their taps while the frame pair trains, which keeps
+            // the data sweep and its timing as they were without the load.
             if (pattern_wanted) begin
+              tap_load        <= 1'b1;
+              restore         <= 1'b1;
               pattern_wanted  <= 1'b0;
               pattern         <= 1'b1;
               pattern_timer   <= '0;
@@ -884,6 +908,7 @@ module dbfn_rx_deskew #(
         // Watchdog of a pattern training
         if (pattern && pattern_expired) begin
           pattern      <= 1'b0;
+          restore      <= 1'b0;
           done_ok      <= 1'b0;
           done_failing <= 9'h1FF;
           done_toggle  <= !done_toggle;

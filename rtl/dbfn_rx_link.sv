@@ -369,9 +369,8 @@ module dbfn_rx_link #(
     .rx_arrival_phase (rx_arrival_phase),
     .rx_bit_offset    (rx_bit_offset),
     .lost_first_frame (lost_first_frame),
-    .lost_last_frame  (lost_last_frame)
+    .lost_last_frame  (lost_last_frame),
+    .fill_mismatch    (fill_mismatch)
   );
-
-  assign fill_mismatch = 1'b0;
 
 endmodule
