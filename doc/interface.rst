@@ -291,7 +291,9 @@ write. Addresses are word addresses.
    * - 0x0020, 0x0021
      - ``RX_READ_POINT[l]``
      - RW
-     - bits 1 to 0, sample phase of the FIFO read, 2 after reset
+     - bits 1 to 0, sample phase of the FIFO read, 2 after reset; a write
+       that changes it drops a joined link, which restarts and rejoins at the
+       new phase as after a lost clock
    * - 0x0022, 0x0023
      - ``RX_STATUS[l]``
      - R

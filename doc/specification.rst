@@ -368,7 +368,9 @@ MOVE, with DIRECTION set a cycle earlier. Only the board reset and a loss of PLL
 lock reset the counters, the trained frame tap (64) and the offsets (0), and
 that reset holds LOADN low so that every DELAYF loads tap 64 with it. The
 control soft reset, the datapath reset, an ADC link reset and the edge-clock
-sequence keep them. A reset of the ADC domain ends a running training: it ends
+sequence keep them. A pattern training also starts by loading tap 64 into
+every DELAYF and tap counter of its link (Protection of long-lived state), but
+it keeps the frame centre and the offsets. A reset of the ADC domain ends a running training: it ends
 as failed, and the next link start begins a frame training from the taps as
 they are.
 
@@ -380,7 +382,8 @@ steps on every edge of the divided clock, once every 8 ``adcN_clk`` cycles. The
 count is taken into ``ctl_clk`` by two flops, and the monitor counts its steps
 in windows of 64 ``ctl_clk`` cycles (1.28 us, so 16 steps at 100 MHz). A window
 with fewer than 10 or more than 22 steps marks the clock lost. A link is also lost when
-its FIFO runs dry at a read point or its frame pattern mismatches.
+its FIFO runs dry at a read point, when a read finds more than one sample
+waiting (Protection of long-lived state), or when its frame pattern mismatches.
 
 While a link is lost, its eight elements enter the coarse delay as zeros with
 the zero bit set. Zeros start two samples before the first sample that the
@@ -1306,11 +1309,12 @@ reset by a configuration of the device.
    * - Receive links: word aligner, bit offset, FIFO pointers, join and
        restart flags, edge-clock sequencer
      - Most flips fail the frame check or run the FIFO dry, and the link
-       restarts as after a lost clock. A FIFO left fuller or emptier fails
-       the fill check at its next read, and the link restarts.
+       restarts as after a lost clock. A FIFO left a sample fuller fails the
+       fill check at its next read, and one left emptier runs dry there, and
+       the link restarts either way.
      - about 73 us
      - ``STATUS``, ``IRQ_STATUS`` bits 0, 1 and 9, ``UPSET_STATUS`` bits 4
-       and 5 for a fill, the zero flags
+       and 5 for a fuller FIFO, the zero flags
      - nothing
    * - Clock monitors (``lost``, ``steady``, ``good_run``)
      - A false bad window loses the link for one restart. ``lost`` and
@@ -1321,8 +1325,9 @@ reset by a configuration of the device.
      - board reset if a link stays lost with its clock running
    * - Transmit clock sequencer, transmit FIFO pointers, framer
      - The sequencer reruns and both links pause. A pointer flip moves the
-       link's words by whole cycles at the pins. The framer restarts with
-       the next packet.
+       link's words by whole cycles at the pins, and nothing on chip sees it
+       (no transmit fill check, below). The framer restarts with the next
+       packet.
      - sequencer: one run; pointers: until that output link is reset
      - the ground (CRC errors, pin time)
      - output-link soft reset on a report from the ground
@@ -1554,28 +1559,73 @@ timestamp back) nor hand the SPI slave an old answer as new. This costs one
 ``ctl_clk`` and one ``dp_clk`` cycle per transfer, 30 ns inside the read
 time-out, and no answer at the pins moves.
 
-**FIFO fill checks.** A receive link that has joined reads its FIFO in one
-cycle of four, at ``RX_READ_POINT``. In the read cycle before the pop the
-synchronized fill is 1 for both arrival phases that the read point allows,
-and the read point alarm covers the others. The link compares every read's
-fill with 1, with no tolerance, while it is joined and its alarm is clear. A
-mismatch restarts that link alone, as an ADC link soft reset does, and sets
-``UPSET_STATUS`` bit 4 or 5; the rejoined link has the latency of every
-reset. A FIFO left one word fuller, which adds 40 ns of receive lag and which
-the dry check cannot see, is the case it is for. A write that changes
-``RX_READ_POINT`` also restarts that link in the same way, because a change
-in the cycle that decides a read can skip it or read twice and leave the FIFO
-a word fuller or dry. A write of the value already held changes nothing.
+**FIFO fill checks.** A receive link that has joined reads its FIFO once a
+sample, in the cycle whose sample phase equals ``RX_READ_POINT``. The link
+compares the synchronized fill (``read_level``) in every read cycle, before the
+pop, with 1, with no tolerance, while it is joined and its read point alarm is
+clear. A fill above 1 drops the link in the cycle after that read and pulses
+``fill_mismatch``, which sets ``UPSET_STATUS`` bit 4 or 5. The link then
+restarts as after a lost clock, with the edge-clock sequence, word alignment
+and frame training, and rejoins at the first block boundary after it is
+aligned with the lag of every reset. The sample of the failing read still
+goes out unflagged, and zeros start with the next read. We drop the link at
+once rather than at the next block boundary, as an ADC link soft reset does,
+because every sample from a fuller FIFO is already a sample late. A fill of 0
+is the dry read, which drops the link as before and sets no ``UPSET_STATUS``
+bit, since a stopped clock gives it too.
 
-The transmit FIFO of each output link gets the same check with no tolerance
-(bits 6 and 7) only if every Gray pointer bit reaches ``link_clk`` within its
-routed bound on every seed, which the crossing check must then show.
-Otherwise the check is left out and the known issues list it.
+The fill is fixed at the read for both arrival phases that the read point
+allows. Take read point 2. With the arrival at phase 0 (lead 2), the word of
+sample ``n`` becomes readable at phase 0 and the fill is 1 at phases 0, 1 and
+2. The read at phase 2 pops it, the fill is 0 at phase 3, and the next word
+arrives at phase 0. With the arrival at phase 1 (lead 1) the word becomes
+readable one cycle later and the fill at the read is again 1. A board at the
+edge between these two phases (20 ns with 300 ps of drift, as in the test
+cases) moves between them from sample to sample, and the fill at the read
+stays 1 throughout. The other two phases are the ones the alarm covers. At
+phase 2 (lead 0) the word arrives in the read cycle itself. A drift to
+phase 3 then leaves the read with nothing (dry), and a drift back from phase 3
+to phase 2 brings two words into one read (fill 2). Both happen only with the
+alarm raised, because the alarm follows the arrival phase, so the check is
+off there.
+
+A write that changes ``RX_READ_POINT`` restarts a joined link in the same
+way, without the ``UPSET_STATUS`` bit. The read is decided a cycle ahead from
+the datapath copy, so a change in that cycle can skip a read or make a second
+one and leave the FIFO a sample fuller or dry. The link compares the copy with
+its value of the cycle before. A change drops the link in the next cycle,
+whose read (the first at the new point) is zeroed, and blocks a join in it.
+The link then rejoins at the new point with the lag of a reset there. A link
+that is not joined keeps no more than one waiting sample, so it simply joins at
+the new point. A write of the value already held changes nothing.
+
+The transmit FIFO of each output link has no fill check, and ``UPSET_STATUS``
+bits 6 and 7 stay 0. A check with no tolerance needs every Gray pointer bit
+to reach ``link_clk`` within 5 ns of its ``dp_clk`` edge plus the
+``link_clk`` insertion delay, less setup, on every seed. The crossing check
+of the place-and-route flow does not show that. It reads the worst path of
+each clock pair from the nextpnr log and holds it to one destination period
+(10 ns), and for ``dp_clk`` to ``link_clk`` that path can also be the flush
+level, so it bounds neither the pointer bits alone nor the tighter figure.
+A bound per bit needs the routed clock arrival of every pointer flop and the
+assumed delays of the clock cells on the ``link_clk`` side only, as the phase
+detector's captures have (Clock and reset plan, Phase detector captures), and
+it can only be shown on full-device runs of every seed at both grades. Until
+then a pointer flip in the transmit FIFO moves that link's words at the pins
+until an output-link soft reset, and the known issues list the missing check.
 
 **Deskew tap counters.** A pattern training starts by loading every DELAYF of
-its link to the reset tap (LOADN) while the counters return to theirs, so a
-counter that an upset moved away from its DELAYF agrees again after the next
-training.
+its link to tap 64 (LOADN low for one ``adcN_clk`` cycle), while the tap
+counters return to 64 in the same cycle, so a counter that an upset moved
+away from its DELAYF agrees again after the next training. A step under way is
+dropped, and the next one waits until LOADN has been high for a cycle. The
+frame pair then trains from tap 64, which changes nothing, because the frame
+part of a training is padded to 1,800 samples. The data pairs step back to
+the frame centre plus their offsets during the frame part, so the data sweep
+starts from the same taps as without the load and its results and timing are
+unchanged. Only a pattern training requested while the data pairs were still
+moving after a link start ends a little earlier than before (13 samples in
+the receive link testbench), because they now reach their taps first.
 
 Status of the protection
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1601,7 +1651,8 @@ nothing, since nothing has to be done.
    * - 4, 5
      - receive link 0 or 1 restarted on a fill mismatch
    * - 6, 7
-     - output link 0 or 1 restarted on a fill mismatch
+     - output link 0 or 1 restarted on a fill mismatch (not built, always
+       0)
    * - 8
      - the grid position was realigned to the phase reference
    * - 9
