@@ -148,10 +148,21 @@ module dbfn_rx_deskew #(
   logic       settled;
   logic       tap_load;
 
+  // A load clears the counters and holds LOADN low through their own reset, which
+  // tap_load (a flop of this clock) drives for one cycle. A synchronous load would put
+  // a term in front of every counter bit.
+  logic counter_rst;
+
+  assign counter_rst = tap_rst || tap_load;
+
   always_ff @(posedge adc_clk or posedge tap_rst) begin
-    if (tap_rst) begin
+    if (tap_rst) step_phase <= 1'b0;
+    else         step_phase <= !step_phase;
+  end
+
+  always_ff @(posedge adc_clk or posedge counter_rst) begin
+    if (counter_rst) begin
       delay_loadn     <= 1'b0;
-      step_phase      <= 1'b0;
       step_wanted     <= '0;
       delay_move      <= '0;
       delay_direction <= '0;
@@ -161,17 +172,9 @@ module dbfn_rx_deskew #(
         taps_below[p] <= 7'd63;
       end
     end else begin
-      delay_loadn <= !tap_load;
-      step_phase  <= !step_phase;
+      delay_loadn <= 1'b1;
       for (int p = 0; p < 9; p++) begin
-        // A load drops any step under way, and the next one waits for LOADN to rise.
-        if (tap_load) begin
-          step_wanted[p] <= 1'b0;
-          delay_move[p]  <= 1'b0;
-          taps[p]        <= 7'd64;
-          taps_above[p]  <= 7'd65;
-          taps_below[p]  <= 7'd63;
-        end else if (!step_phase) begin
+        if (!step_phase) begin
           delay_move[p]      <= 1'b0;
           delay_direction[p] <= above_target[p];
           step_wanted[p]     <= engine_enable && delay_loadn && !at_target[p];
@@ -316,7 +319,8 @@ module dbfn_rx_deskew #(
   logic [6:0]   frame_target;
   logic [6:0]   data_target;
   logic         follow;
-  logic         restore;
+  // The data pairs' own follow flag, which stays set through the frame part of a
+  // pattern training
   logic         data_follow;
   logic         done_toggle;
   logic         done_ok;
@@ -349,8 +353,6 @@ module dbfn_rx_deskew #(
     .width           (eye_width),
     .found_position  (eye_position)
   );
-
-  assign data_follow = follow || restore;
 
   // Targets of the step engine. A data pair follows the frame centre plus its offset,
   // steps with a data sweep, and otherwise stays. Each candidate is compared with the
@@ -522,7 +524,7 @@ module dbfn_rx_deskew #(
       frame_target      <= 7'd64;
       data_target       <= 7'd64;
       follow            <= 1'b1;
-      restore           <= 1'b0;
+      data_follow       <= 1'b1;
       eye_clear         <= 1'b0;
       eye_step          <= 1'b0;
       retarget          <= 1'b1;
@@ -581,7 +583,7 @@ module dbfn_rx_deskew #(
         frame_target   <= taps[8];
         data_sweep     <= 1'b0;
         follow         <= 1'b0;
-        restore        <= 1'b0;
+        data_follow    <= 1'b0;
         retarget       <= 1'b1;
       end else begin
         unique case (sweep_state)
@@ -592,6 +594,7 @@ module dbfn_rx_deskew #(
             wait_marks   <= WAIT_CLEAR;
             data_sweep   <= 1'b0;
             follow       <= 1'b0;
+            data_follow  <= pattern;
             probe_mask   <= 1'b0;
             frame_target <= 7'd0;
             retarget     <= 1'b1;
@@ -704,7 +707,7 @@ module dbfn_rx_deskew #(
           // Link-start training always lasts FRAME_SAMPLES samples
           S_PAD: begin
             if (frame_due) begin
-              restore <= 1'b0;
+              data_follow <= 1'b0;
               if (!final_good) begin
                 frame_failed      <= 1'b1;
                 frame_fail_toggle <= !frame_fail_toggle;
@@ -730,6 +733,7 @@ module dbfn_rx_deskew #(
                   sweep_state <= S_WALK;
                 end else begin
                   follow      <= 1'b1;
+                  data_follow <= 1'b1;
                   wait_count  <= '0;
                   wait_marks  <= WAIT_CLEAR;
                   sweeping    <= 1'b0;
@@ -755,6 +759,7 @@ module dbfn_rx_deskew #(
 
           S_DATA_FOLLOW: begin
             follow      <= 1'b1;
+            data_follow <= 1'b1;
             retarget    <= 1'b1;
             sweep_state <= S_DATA_SETTLE;
           end
@@ -786,6 +791,7 @@ module dbfn_rx_deskew #(
 
           S_IDLE: begin
             follow <= 1'b1;
+            data_follow <= 1'b1;
             if (sample_strobe) begin
               wait_count <= wait_count + 13'd1;
               wait_marks <= wait_marks_step;
@@ -796,7 +802,6 @@ module dbfn_rx_deskew #(
             // the data sweep and its timing as they were without the load.
             if (pattern_wanted) begin
               tap_load        <= 1'b1;
-              restore         <= 1'b1;
               pattern_wanted  <= 1'b0;
               pattern         <= 1'b1;
               pattern_timer   <= '0;
@@ -810,6 +815,7 @@ module dbfn_rx_deskew #(
               probe_pass   <= '0;
               probe_mask   <= 1'b1;
               follow       <= 1'b0;
+              data_follow  <= 1'b0;
               probe_mode   <= probe_mode_next;
               probe_tap[0] <= probe_near;
               probe_tap[1] <= probe_far;
@@ -876,6 +882,7 @@ module dbfn_rx_deskew #(
               end
             endcase
             follow      <= 1'b1;
+            data_follow <= 1'b1;
             retarget    <= 1'b1;
             wait_count  <= '0;
             wait_marks  <= WAIT_CLEAR;
@@ -908,7 +915,7 @@ module dbfn_rx_deskew #(
         // Watchdog of a pattern training
         if (pattern && pattern_expired) begin
           pattern      <= 1'b0;
-          restore      <= 1'b0;
+          data_follow  <= 1'b0;
           done_ok      <= 1'b0;
           done_failing <= 9'h1FF;
           done_toggle  <= !done_toggle;
