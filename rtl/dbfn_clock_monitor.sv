@@ -96,7 +96,8 @@ module dbfn_clock_monitor #(
     end
   end
 
-  // Flags, voted
+  // Flags, voted. A good window on a saturated count also sets them again, which
+  // changes nothing in normal operation and repairs a flip of two copies.
   logic lost_next;
   logic steady_next;
 
@@ -107,7 +108,7 @@ module dbfn_clock_monitor #(
       if (!window_good) begin
         lost_next   = 1'b1;
         steady_next = 1'b0;
-      end else if (good_run == RUN_BITS'(STEADY_WINDOWS - 1)) begin
+      end else if (good_run == RUN_BITS'(STEADY_WINDOWS - 1) || good_run[RUN_BITS-1]) begin
         lost_next   = 1'b0;
         steady_next = 1'b1;
       end
