@@ -1490,7 +1490,10 @@ record.
 A clock monitor's run count ``good_run`` stops once its bit 6 is set (64
 windows). A flip of the count on a running link then either leaves it at or
 above 64 or sends it back to count up again, and neither changes the voted
-``steady`` or ``lost``.
+``steady`` or ``lost``. Every good window that ends on a saturated count also
+sets ``steady`` and clears ``lost`` again. In normal operation they already
+hold those values there, and a flip of two copies of one flag is repaired
+within one window (1.28 us).
 
 The ``cfg_*`` copies take the control copies only in the cycle in which the
 transfer that a register write makes arrives, as before, and in the first
