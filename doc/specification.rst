@@ -1618,10 +1618,11 @@ then a pointer flip in the transmit FIFO moves that link's words at the pins
 until an output-link soft reset, and the known issues list the missing check.
 
 **Deskew tap counters.** A pattern training starts by loading every DELAYF of
-its link to tap 64 (LOADN low for one ``adcN_clk`` cycle), while the tap
-counters return to 64 in the same cycle, so a counter that an upset moved
-away from its DELAYF agrees again after the next training. A step under way is
-dropped, and the next one waits until LOADN has been high for a cycle. The
+its link to tap 64, so a counter that an upset moved away from its DELAYF
+agrees again after the next training. A one-cycle flop drives the counters'
+own reset, which returns them to 64 and holds LOADN low for about two
+``adcN_clk`` cycles. A step under way is dropped, and the next MOVE comes at
+least two cycles after LOADN rises. The
 frame pair then trains from tap 64, which changes nothing, because the frame
 part of a training is padded to 1,800 samples. The data pairs step back to
 the frame centre plus their offsets during the frame part, so the data sweep
