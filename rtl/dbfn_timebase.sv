@@ -55,6 +55,7 @@ module dbfn_timebase #(
   localparam int BLOCK_CYCLES = 256 * SAMPLES;
   localparam int POS_BITS     = $clog2(BLOCK_CYCLES);
   localparam int SETTLE       = 2048;
+  localparam int SWITCH_BITS  = $clog2(1024 * SAMPLES);
 
   localparam logic [POS_BITS-1:0] BLOCK_LAST = POS_BITS'(BLOCK_CYCLES - 1);
 
@@ -117,6 +118,9 @@ module dbfn_timebase #(
   end
 
   // Grid position
+  // The running flag and the position are voted, so a flip of one copy never
+  // moves the block and frame marks. The position holds at zero until the
+  // grid starts, so adding the running flag gives zero at the start.
   logic [POS_BITS-1:0] position;
   logic [23:0]         block_count;
   logic                block_next;
@@ -124,6 +128,20 @@ module dbfn_timebase #(
   logic                issue;
   logic [31:0]         seconds_next;
   logic [31:0]         ticks_next;
+
+  dbfn_vote #(.WIDTH(1), .RESET_VALUE(1'b0)) u_running_vote (
+    .clk (clk),
+    .rst (rst),
+    .d   (grid_running || grid_start),
+    .q   (grid_running)
+  );
+
+  dbfn_vote #(.WIDTH(POS_BITS), .RESET_VALUE('0)) u_position_vote (
+    .clk (clk),
+    .rst (rst),
+    .d   (position + POS_BITS'(grid_running)),
+    .q   (position)
+  );
 
   logic at_block_last;
   logic at_frame_last;
@@ -133,10 +151,8 @@ module dbfn_timebase #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      grid_running     <= 1'b0;
       at_block_last    <= 1'b0;
       at_frame_last    <= 1'b0;
-      position         <= '0;
       block_count      <= '0;
       grid_frame_count <= '0;
       grid_frame       <= 1'b0;
@@ -150,12 +166,9 @@ module dbfn_timebase #(
       at_frame_last <= grid_running && position[7:0] == 8'hFE;
 
       if (grid_start) begin
-        grid_running     <= 1'b1;
-        position         <= '0;
         block_count      <= '0;
         grid_frame_count <= '0;
       end else if (grid_running) begin
-        position <= position + 1'b1;
         if (block_next) block_count      <= block_count + 24'd1;
         if (frame_next) grid_frame_count <= grid_frame_count + 16'd1;
       end
@@ -470,6 +483,35 @@ module dbfn_timebase #(
                  || (second_event ? (seconds_pending ? armed_by_value : reached_after_step)
                                   : reached_now);
 
+  // Watchdogs
+  // A count runs while its state lasts and restarts when the state is entered.
+  // Its end is compared a cycle ahead into a flop, which is laid over the
+  // change registers as a late answer: refusal 8 with commit_busy cleared, or
+  // SWITCHING back to IDLE. The decision logic in front of the registers gains
+  // no input this way, because commit_busy to state is a grade 7 worst path.
+  logic [11:0]            commit_age;
+  logic [SWITCH_BITS-1:0] switch_age;
+  logic                   commit_forged;
+  logic                   switch_forged;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      commit_age     <= '0;
+      switch_age     <= '0;
+      commit_forged  <= 1'b0;
+      switch_forged  <= 1'b0;
+      commit_expired <= 1'b0;
+      switch_expired <= 1'b0;
+    end else begin
+      commit_age     <= !commit_busy ? 12'd0 : commit_req ? 12'd1 : commit_age + 12'd1;
+      switch_age     <= state != SWITCHING || grid_switch ? '0 : switch_age + 1'b1;
+      commit_forged  <= commit_busy && !commit_req && !commit_ack && commit_age == '1;
+      switch_forged  <= state == SWITCHING && !grid_switch && !read_switched && switch_age == '1;
+      commit_expired <= commit_forged && commit_busy;
+      switch_expired <= switch_forged && state == SWITCHING;
+    end
+  end
+
   // A disarm taken before the marker's cycle withdraws it. One that arrives
   // with the marker finds grid_switch set and is refused.
   assign issue = state == ARMED && !cmd_disarm && block_next && due_next;
@@ -570,11 +612,11 @@ module dbfn_timebase #(
       commit_req      <= 1'b0;
       commit_sched_id <= '0;
     end else begin
-      state          <= state_next;
-      refusal        <= refusal_next;
-      commit_busy    <= commit_busy_n;
-      arm_held       <= arm_held_n;
-      held_apply     <= arm_held_n && !commit_busy_n;
+      state          <= switch_forged ? IDLE : state_next;
+      refusal        <= commit_forged ? 4'd8 : refusal_next;
+      commit_busy    <= commit_busy_n && !commit_forged;
+      arm_held       <= arm_held_n && !commit_forged;
+      held_apply     <= arm_held_n && !commit_busy_n && !commit_forged;
       arm_held_data  <= arm_held_data_n;
       arm_next_block <= arm_next_block_n;
       armed_second   <= armed_second_n;
@@ -588,8 +630,6 @@ module dbfn_timebase #(
   assign change_state   = state;
   assign change_refusal = refusal;
 
-  assign commit_expired = 1'b0;
-  assign switch_expired = 1'b0;
   assign grid_realigned = 1'b0;
 
 `ifndef SYNTHESIS
@@ -639,6 +679,28 @@ module dbfn_timebase #(
         $error("timebase: reached_after_step is %b against the compare", reached_after_step);
       if (armed_by_value != ({1'b0, armed_second} <= seconds_value))
         $error("timebase: armed_by_value is %b against the compare", armed_by_value);
+    end
+  end
+
+  // Legal runs against the watchdogs
+  // A real answer must come before one flip of a watchdog count, which moves
+  // its expiry by the count's top bit, could end the run. The lengths are
+  // counted here apart from the counts, which a test may flip.
+  int commit_cycles;
+  int switch_cycles;
+
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      commit_cycles <= 0;
+      switch_cycles <= 0;
+    end else begin
+      commit_cycles <= !commit_busy ? 0 : commit_req ? 1 : commit_cycles + 1;
+      switch_cycles <= state != SWITCHING || grid_switch ? 0 : switch_cycles + 1;
+
+      if (commit_ack && commit_busy && !commit_req && commit_cycles >= 2048)
+        $error("timebase: commit answered after %0d cycles", commit_cycles);
+      if (read_switched && state == SWITCHING && switch_cycles >= 512 * SAMPLES)
+        $error("timebase: read side switched after %0d cycles", switch_cycles);
     end
   end
 `endif
