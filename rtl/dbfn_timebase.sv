@@ -117,10 +117,10 @@ module dbfn_timebase #(
     end
   end
 
-  // Grid position
-  // The running flag and the position are voted, so a flip of one copy never
-  // moves the block and frame marks. The position holds at zero until the
-  // grid starts, so adding the running flag gives zero at the start.
+  // Grid position, voted
+  // The position holds at zero until the grid starts, so adding the running
+  // flag to it gives zero at the start without a load term in front of the
+  // carry chain.
   logic [POS_BITS-1:0] position;
   logic [23:0]         block_count;
   logic                block_next;
