@@ -657,17 +657,24 @@ A few upsets need a step of their own (the specification, Upsets):
   block start at which the change takes effect until the fetch of that
   block's slot 0 begins, ``256*SAMPLES + 860`` ``dp_clk`` cycles later
   (172.44 us at ``SAMPLES = 64``, 49.56 us at 16), a little over one block.
-  State 3 in two reads more than two blocks apart, with no ``COMMIT`` or
-  ``ARM`` written between them, means a stuck change state.
+  A switching state that an upset left with no switch under way is returned
+  to idle by its watchdog after ``1024*SAMPLES`` cycles (655.36 us at 64,
+  163.84 us at 16), which sets ``UPSET_STATUS`` bit 1.
 * The router answers a commit within 2,000 ``dp_clk`` cycles (20 us) of its
   arrival. A commit that passes takes about 1,370 cycles and a refused one
   about 520 (router unit testbench), and the engine's other work that can
   wait ahead of it (the copy into the shadow after a switch, an injection or
   the clearing after the commit before) adds less than 300. A commit written
   while the one before is still checked is refused with code 4 as a change
-  in flight. Code 4 with state 0 or 1 (idle or committed) for a commit
-  written more than 20 us after the commit before it means a stuck commit
-  flag. Only a datapath reset clears either stuck state.
+  in flight. A commit flag that an upset set, or a commit that the router
+  never answers, is answered by the commit watchdog 4,096 cycles (40.96 us)
+  after the flag was set, with refusal 8 and ``UPSET_STATUS`` bit 0.
+* After ``UPSET_STATUS`` bit 0 or 1 the change that was in flight is lost.
+  The payload computer clears the bit and, once ``CHANGE_STATUS`` shows no
+  change armed or switching, writes every shadow entry, commits and arms, as
+  at a visit. Only a repeat calls for a datapath reset, that is refusal 8 or
+  4 again for a commit written more than 20 us after the one before it, or
+  the bit set again by the next change.
 * A counter record whose blocks differ from the ``COUNT_BLOCKS`` value in
   force when its period began, whose ``COUNT_FIRST`` does not follow the
   record before, or one of whose entries counts more packets than the record

@@ -1223,11 +1223,12 @@ reset by a configuration of the device.
        goes out with no commit behind it, which swaps the weight halves. A
        set ``commit_busy``, or a ``SWITCHING`` state with no switch under
        way, refuses later commits with code 4 until its watchdog expires.
-     - until the next change; ``commit_busy`` at most 4,096 cycles (refusal
-       code 8), ``SWITCHING`` at most ``1024*SAMPLES`` cycles
+     - until the next change; ``commit_busy`` at most 4,097 cycles (refusal
+       code 8), ``SWITCHING`` at most ``1024*SAMPLES + 1`` cycles
      - ``UPSET_STATUS`` bits 0 and 1, ``IRQ_STATUS`` bit 9; ``CHANGE_STATUS``
        for the other two
-     - checks ``CHANGE_STATUS``, disarms and arms again
+     - checks ``CHANGE_STATUS``, disarms and arms again, or after
+       ``UPSET_STATUS`` bit 0 or 1 writes the shadow, commits and arms
    * - Grid position and running flag (``position``, ``grid_running`` in
        ``dbfn_timebase``), three voted copies each
      - outvoted, so the markers keep their place
@@ -1457,7 +1458,7 @@ synthesized netlist counts three flops for every voted bit (``make synth``).
    * - ``position``
      - ``dbfn_timebase``
      - 12 at ``SAMPLES = 16``, 14 at 64
-     - vote plus one, zero at the grid start
+     - vote plus the running flag, so zero until and at the grid start
    * - ``lost``, ``steady``
      - each ``dbfn_clock_monitor``
      - 1 each
@@ -1474,13 +1475,16 @@ register sees one LUT level more than before. That matters where the register
 starts a critical path: the weight lane's port A address, the router's map
 read address (``map_raddr``) and schedule table read address, and the
 timebase's block and frame marks. Each is timed out of context at grade 7.
-For ``position`` the vote sits in front of the carry chain of the increment.
-If that level does not fit at grade 7, the low two bits of ``position`` are
-checked instead against the phase reference at each of its edges, with which
-the grid started in step (``position[1:0]`` equals ``phase_count`` while the
-grid runs), and realigned with ``UPSET_STATUS`` bit 8 set. The higher bits
-would then still move the block marks for good, which the upset table would
-record.
+For ``position`` the vote sits in front of the carry chain of the increment,
+and it fits. Timed out of context at grade 7, the control unit's worst
+``dp_clk`` path does not pass through the position, so the position is voted
+rather than checked against the phase reference, and ``UPSET_STATUS`` bit 8 is
+never set. The running flag costs more, because nearly every decision of the
+tick and seconds counts reads it. The control unit's worst ``dp_clk`` path now
+starts at the running flag's copies and crosses the vote into the PPS
+qualifier, and the unit makes 135.89 MHz at grade 7 against 139.35 MHz
+before this protection, above its 133 MHz target. The run record of the timebase
+protection (``runs/ooc_timebase``) gives both grades.
 
 A clock monitor's run count ``good_run`` stops once its bit 6 is set (64
 windows). A flip of the count on a running link then either leaves it at or
@@ -1540,6 +1544,23 @@ than that weight, and one flip cannot end a legal run.
        cycles); the clear after a reset is excluded
      - 2,048 ``dp_clk`` cycles, 1,024
      - back to idle with acknowledge low, ``UPSET_STATUS`` bit 3
+
+In the timebase both expiry flops are laid over the change registers behind
+the cycle's decision instead of entering it. The commit expiry clears
+``commit_busy`` and ``arm_held`` and loads refusal 8, and the switching expiry
+loads state 0. The decision logic of ``state`` and ``refusal`` thus keeps its
+six LUT levels from ``commit_busy`` and ``commit_ack`` (the timebase
+synthesized alone, before and after), and only the last LUT of each of these
+registers gains an input. A command that arrives in the cycle of an expiry is
+decided as if the state still held and is then overridden, so a commit
+written in that cycle is lost and the payload computer sees refusal 8, to
+which it answers as after any expiry. The forged answer comes 4,096 cycles
+after ``commit_busy`` is set, which therefore reads set for 4,097 cycles, and
+a switching state likewise reads 3 for ``1024*SAMPLES + 1`` cycles. The
+commit watchdog's margin over its longest legal run is 2,426 cycles and the
+switching watchdog's is ``768*SAMPLES - 860`` (11,428 cycles at
+``SAMPLES = 16``, 48,292 at 64), each above its top bit. A flip of an expiry
+flop ends its state at once, as a flip of the state itself would.
 
 Each end of the bridge derives its handshake line from its own state: the
 request is high only in the requesting state and the acknowledge only in the
@@ -1603,13 +1624,13 @@ nothing, since nothing has to be done.
    * - 6, 7
      - output link 0 or 1 restarted on a fill mismatch
    * - 8
-     - the grid position was realigned to the phase reference
+     - never, since the grid position is voted rather than realigned
    * - 9
      - the router's table engine returned to idle
 
 A payload computer that finds ``UPSET_STATUS`` set reads it and clears it
-with a write of 1. After bit 0, 1 or 9 the change state is idle, so it writes
-the shadow again, commits and arms. If refusal 8 or 4 comes back again for a
+with a write of 1. After bit 0, 1 or 9 no change is in flight any more, so it
+writes the shadow again, commits and arms. If refusal 8 or 4 comes back again for a
 commit written more than 20 us after the one before, it resets the datapath.
 The other bits need nothing from it.
 
