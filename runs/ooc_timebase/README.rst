@@ -101,6 +101,26 @@ names, paths that were shorter than the cone's worst gained a level
 The timebase alone grew from 1,486 to 1,578 LUT4 (a CCU2C counted as two) and
 from 646 to 708 flops.
 
+Size and legal runs
+-------------------
+
+``make synth`` at ``SAMPLES = 64`` gives 31,653 LUT4 (a CCU2C counted as two)
+and 31,872 flops against 31,564 and 31,812 before, so the protection adds 89
+LUT4 and 60 flops. The netlist holds three flops for each of the 15 voted
+bits. The two expiry pulses are not counted, because the register file does
+not read its upset events yet. The ``u_timebase`` row of ``flow/unit_usage.py``
+is no guide here (1,639 LUT4 before, 1,422 after), since the flat netlist
+names many cells after nets of the register file.
+
+The top-level cases ``pps_change``, ``pps_faults``, ``pps_board_reset``,
+``partial_change``, ``ecc_table_change`` and ``counters_switch`` pass at
+``SAMPLES = 16``. With a trace added to a copy of the RTL, every commit in
+them was answered 1,368 cycles after ``commit_busy`` was set and every
+switching state lasted 4,956 cycles (``256*SAMPLES + 860``), far inside the
+expiries less their top bits (2,048 and 8,192). None of them puts engine work
+ahead of a commit, so the 1,670-cycle bound of the specification rests on the
+reading of the router's engine.
+
 Not run
 -------
 
