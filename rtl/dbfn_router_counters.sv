@@ -538,10 +538,12 @@ module dbfn_router_counters #(
   // Each loop holds link 0 in one register and link 1 in the other. A packet's
   // first sample adds to the entry's counts in place of the loop, with the
   // power moved up by the shift, so that the floor of the power's mean falls
-  // out of the top bits. The second loop counts clipped samples in its low 17
-  // bits and the packet in the 11 above.
+  // out of the top bits. Clipped samples and packets are counted on separate
+  // chains, because a period that an upset stretches past 2,047 rounds must
+  // wrap each field on its own.
   logic [POWER_BITS-1:0] power_sum, power_other, power_next;
-  logic [27:0]           count_sum, count_other, count_next;
+  logic [16:0]           clip_sum, clip_other, clip_next;
+  logic [10:0]           packet_sum, packet_other, packet_next;
 
   dbfn_carry_chain #(.WIDTH(POWER_BITS), .INIT(ADD_PRELOAD)) u_power (
     .a   (power_other),
@@ -551,19 +553,29 @@ module dbfn_router_counters #(
     .sum (power_next)
   );
 
-  dbfn_carry_chain #(.WIDTH(28), .INIT(ADD_PRELOAD)) u_count (
-    .a   (count_other),
-    .b   ({10'd0, pipe_first[5], 16'd0, pipe_sat[5]}),
-    .c   (entry_word[1][31:4]),
-    .d   ({28{!pipe_first[5]}}),
-    .sum (count_next)
+  dbfn_carry_chain #(.WIDTH(17), .INIT(ADD_PRELOAD)) u_clip (
+    .a   (clip_other),
+    .b   ({16'd0, pipe_sat[5]}),
+    .c   (entry_word[1][20:4]),
+    .d   ({17{!pipe_first[5]}}),
+    .sum (clip_next)
+  );
+
+  dbfn_carry_chain #(.WIDTH(11), .INIT(ADD_PRELOAD)) u_packet (
+    .a   (packet_other),
+    .b   ({10'd0, pipe_first[5]}),
+    .c   (entry_word[1][31:21]),
+    .d   ({11{!pipe_first[5]}}),
+    .sum (packet_next)
   );
 
   always_ff @(posedge clk) begin
-    power_sum   <= power_next;
-    power_other <= power_sum;
-    count_sum   <= count_next;
-    count_other <= count_sum;
+    power_sum    <= power_next;
+    power_other  <= power_sum;
+    clip_sum     <= clip_next;
+    clip_other   <= clip_sum;
+    packet_sum   <= packet_next;
+    packet_other <= packet_sum;
   end
 
   // Write of the new counts, zero for an idle or lost packet in the first round
@@ -575,7 +587,7 @@ module dbfn_router_counters #(
       write_word[1] <= '0;
     end else begin
       write_word[0] <= power_sum[SHIFT +: 32];
-      write_word[1] <= {count_sum, 2'b00, power_sum[SHIFT+32 +: 2]};
+      write_word[1] <= {packet_sum, clip_sum, 2'b00, power_sum[SHIFT+32 +: 2]};
     end
   end
 

@@ -5,7 +5,8 @@
 # period rather than the last to end, 5 the period over the sequence wrap read as first block 0,
 # 6 the discarded-block count wrapping at 2,048 instead of saturating, 7 a parity failure kept when dp_rst
 # rises in the cycle before it is seen, 8 two flips in one word giving the right square, 9 a period length
-# flipped to 0 lasting 2,047 rounds, 10 a round count raised by 1,024 leaving the period's length as it was
+# flipped to 0 lasting 2,047 rounds, 10 a round count raised by 1,024 leaving the period's length as it was,
+# 11 the clip count's carry out of 2,048 full-scale packets read as one packet
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 out=${BUILD:-$root/build/router/counters}
@@ -38,30 +39,9 @@ case "${BROKEN:-}" in
   8) planted=+plant=double ;;
   9) planted=+plant=length ;;
   10) planted=+plant=stretch ;;
+  11) planted=+plant=carry ;;
   *) echo "BROKEN=$BROKEN is not a planted fault"; exit 1 ;;
 esac
-
-# Known miss: at SAMPLES = 64 the period whose length copy is flipped to 0 must
-# fail with entry word 1 reading 0x00200000 (one packet) where the specification
-# gives 0, because the clip count's carry out runs into the packet count. A pass
-# or any other error fails the run.
-zero_miss() {
-  log=$1
-  grep -v -e '^- ' -e '^ERROR' "$log"
-  others=$(grep '^ERROR' "$log" | grep -c -v -E -e \
-    '^ERROR cycle [0-9]+: read of 3[01][0-9a-f][13579bdf] presented in cycle [0-9]+ gave 00200000, expected 00000000$' -e \
-    '^ERROR cycle [0-9]+: clipped samples and packets of 2,048 full-scale packets, 3[01][0-9a-f][13579bdf] reads 00200000, expected 00000000 in mask ffffffff$')
-  named=$(grep -c '^ERROR cycle [0-9]*: clipped samples and packets of 2,048 full-scale packets' "$log")
-  if grep -q '^PASS' "$log"; then
-    echo "XPASS, expected to fail: packets of a period flipped to length 0 at SAMPLES = 64"
-    return 1
-  elif [ "$others" = 0 ] && [ "$named" = 2 ] && grep -q '^FAIL .* errors$' "$log"; then
-    echo "XFAIL: $(grep -c '^ERROR' "$log") entry word 1 reads of 0x00200000 for 0, the clip count's carry in the packet count"
-    return 0
-  fi
-  echo "failed otherwise than expected (entry word 1 reading 0x00200000 for 0)"
-  return 1
-}
 
 status=0
 wrap=
@@ -83,7 +63,7 @@ if build_size 64; then
   "$out/obj_64/Vtb_dbfn_router_counters" $planted > "$out/run_64.log" 2>&1
   show "$out/run_64.log" || status=1
   "$out/obj_64/Vtb_dbfn_router_counters" $planted +length_zero > "$out/run_64_zero.log" 2>&1
-  zero_miss "$out/run_64_zero.log" || status=1
+  show "$out/run_64_zero.log" || status=1
 else
   status=1
 fi

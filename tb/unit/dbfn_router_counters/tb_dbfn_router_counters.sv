@@ -1172,7 +1172,8 @@ module tb_dbfn_router_counters;
     for (int entry = 0; entry < 256; entry += 128 + SLOTS - 1) begin
       check_word(start + 140 + 10 * entry, 16'(16'h3000 + 2 * entry), 0, '1,
                  "power of 2,048 full-scale packets in 34 bits");
-      check_word(start + 150 + 10 * entry, 16'(16'h3001 + 2 * entry), SAMPLES == 64 ? 0 : 32'h0008_0000, '1,
+      check_word(start + 150 + 10 * entry, 16'(16'h3001 + 2 * entry),
+                 SAMPLES == 16 ? 32'h0008_0000 : plant == "carry" ? 32'h0020_0000 : 0, '1,
                  "clipped samples and packets of 2,048 full-scale packets");
     end
     wait_close();
