@@ -872,9 +872,10 @@ MULT18X18D (``make synth`` at ``SAMPLES = 64``, commit 1d55dd2, and the same
 tree with its data-packet and reset gate takes 9 of those LUT4. The count at
 commit ee9c634 (285 LUT4 counted the same way, 939 flip-flops) included three
 flip-flops of the register file's close crossing, which synthesis had named
-after the counters' close output. The magnitudes and both packet loops are
-CCU2C chains with their selects folded into each bit's LUT, and the update
-adders of the table are gone because the loops start from the entry's counts.
+after the counters' close output. The magnitudes and the packet loops are
+CCU2C chains with their selects folded into each bit's LUT, one chain each for
+the power, the clipped samples and the packets, and the update adders of the
+table are gone because the loops start from the entry's counts.
 
 At release 3.0 the counters took 283 LUT4 counted the same way (127 LUT4 and
 78 CCU2C) and 933 flip-flops (``make full`` at commit 0234bfc).
@@ -1563,9 +1564,12 @@ A payload computer that finds ``UPSET_STATUS`` set reads it, clears it with a
 write of 1 and, for bits 0 and 1, arms its change again. Nothing else needs
 its help.
 
-The counters' period-length wrap (known to read one packet for a 2,048-round
-period at ``SAMPLES = 64``) is fixed with the protection, so the three fields
-wrap apart as Periods gives, and ``IRQ_STATUS`` bits 7 and 8 are kept for a
+The counters keep the clipped samples and the packets on carry chains of
+their own, because on one chain the clip count's carry out of its 17 bits
+would land in the packet count. A period that an upset stretches past 2,047
+rounds then wraps each of the three fields on its own, as Periods gives, and
+at ``SAMPLES = 64`` an entry of 2,048 full-scale packets reads 0 power, 0
+clipped samples and 0 packets. ``IRQ_STATUS`` bits 7 and 8 are kept for a
 close or a parity failure seen in the cycles around a datapath reset.
 
 Configuration upsets
