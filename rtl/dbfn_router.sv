@@ -89,7 +89,7 @@ module dbfn_router #(
   assign inj_map      = inj_we && inj_word[29:28] == 2'd2 && inj_word[12:10] == '0;
 
   // writer
-  logic        map_commit_valid, map_busy, map_we, map_sel, map_switched;
+  logic        map_commit_valid, map_commit_next, map_busy, map_we, map_sel, map_switched;
   logic [8:0]  map_addr;
   logic [63:0] map_data;
   logic        map_evt_valid, map_evt_uncorr, map_evt_ready;
@@ -120,6 +120,7 @@ module dbfn_router #(
     .blk_ticks        (blk_ticks),
     .blk_seq          (blk_seq),
     .map_commit_valid (map_commit_valid),
+    .map_commit_next  (map_commit_next),
     .map_busy         (map_busy),
     .map_we           (map_we),
     .map_addr         (map_addr),
@@ -205,10 +206,12 @@ module dbfn_router #(
     .map_sel          (map_sel),
     .map_switched     (map_switched),
     .map_commit_valid (map_commit_valid),
+    .map_commit_next  (map_commit_next),
     .map_busy         (map_busy),
     .map_we           (map_we),
     .map_addr         (map_addr),
-    .map_data         (map_data)
+    .map_data         (map_data),
+    .engine_expired   (engine_expired)
   );
 
   // banks
@@ -351,7 +354,5 @@ module dbfn_router #(
       if (map_evt_valid) ecc_addr <= {6'b0010_01, map_evt_slice};
     end
   end
-
-  assign engine_expired = 1'b0;
 
 endmodule

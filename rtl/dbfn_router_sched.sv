@@ -61,10 +61,13 @@ module dbfn_router_sched #(
   input  logic        map_sel,
   input  logic        map_switched,
   output logic        map_commit_valid,
+  output logic        map_commit_next,
   output logic        map_busy,
   output logic        map_we,
   output logic [8:0]  map_addr,
-  output logic [63:0] map_data
+  output logic [63:0] map_data,
+
+  output logic        engine_expired
 );
 
   import dbfn_secded_pkg::*;
@@ -105,8 +108,8 @@ module dbfn_router_sched #(
   engine_t engine;
 
   // region bookkeeping
-  logic       act_sel;
-  logic       switch_pending;
+  logic       act_sel, act_sel_next;
+  logic       switch_pending, switch_pending_next;
   logic [7:0] active_id, committed_id, switch_id, pending_id;
   logic [1:0] act_region, com_region;
 
@@ -207,10 +210,28 @@ module dbfn_router_sched #(
   logic [9:0] eng_rd_addr;
   logic       eng_rd_grant;
   logic       lookup_flip;
+  logic       region_now, region_switched, lookup_sel;
   logic [1:0] lookup_region;
 
-  assign lookup_flip   = lookup_req && lookup_switch && switch_pending;
-  assign lookup_region = lookup_flip ? com_region : act_region;
+  assign lookup_flip = lookup_req && lookup_switch && switch_pending;
+
+  // Lookup region from two flops
+  // The vote of act_sel and switch_pending would put two more LUT levels in
+  // front of the table's read address, so the select that a lookup takes with
+  // and without a switch is loaded from the next values every cycle. A flip
+  // of either flop spoils at most the one lookup of that cycle.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      region_now      <= 1'b0;
+      region_switched <= 1'b0;
+    end else begin
+      region_now      <= act_sel_next;
+      region_switched <= act_sel_next ^ switch_pending_next;
+    end
+  end
+
+  assign lookup_sel    = lookup_switch ? region_switched : region_now;
+  assign lookup_region = {lookup_sel, !lookup_sel};
 
   always_comb begin
     spi_go         = 1'b0;
@@ -428,6 +449,55 @@ module dbfn_router_sched #(
   logic        check_error, check_done;
   logic [3:0]  ack_code;
 
+  // Table engine watchdog
+  // The age counts the cycles out of idle, and its end is compared a cycle
+  // ahead into engine_expire, so the expiry reaches the engine's registers
+  // from one flop. A legal run ends in under 2,048 cycles, the weight of the
+  // age's top bit, so one flip of the age cannot end it.
+  logic [11:0] engine_age;
+  logic        engine_expire;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      engine_age    <= '0;
+      engine_expire <= 1'b0;
+    end else begin
+      engine_age    <= engine == ENG_IDLE ? 12'd0 : engine_age + 12'd1;
+      engine_expire <= engine != ENG_IDLE && engine_age == 12'd4094;
+    end
+  end
+
+  assign engine_expired = engine_expire;
+
+  // voted change state and cleared flag
+  logic alloc_start, place_end;
+  logic cleared, cleared_next;
+
+  assign alloc_start = engine == ENG_CHECK && check_done
+                       && !(check_error || switch_pending || map_switched);
+  assign place_end   = engine == ENG_PLACE && done_count == 9'd256 && !engine_expire;
+
+  assign act_sel_next        = act_sel ^ lookup_flip;
+  assign switch_pending_next = !lookup_flip && (switch_pending || map_switched);
+  assign map_commit_next     = place_end || (!alloc_start && !map_switched && map_commit_valid);
+  assign cleared_next        = cleared || (engine == ENG_CLEAR && count == 10'd511);
+
+  dbfn_vote #(.WIDTH(1), .RESET_VALUE(1'b0)) u_act_sel_vote (
+    .clk, .rst, .d (act_sel_next), .q (act_sel)
+  );
+
+  dbfn_vote #(.WIDTH(1), .RESET_VALUE(1'b0)) u_switch_pending_vote (
+    .clk, .rst, .d (switch_pending_next), .q (switch_pending)
+  );
+
+  dbfn_vote #(.WIDTH(1), .RESET_VALUE(1'b0)) u_map_commit_valid_vote (
+    .clk, .rst, .d (map_commit_next), .q (map_commit_valid)
+  );
+
+  dbfn_vote #(.WIDTH(1), .RESET_VALUE(1'b0)) u_cleared_vote (
+    .clk, .rst, .d (cleared_next), .q (cleared)
+  );
+
   // decoded engine word
   secded11_result_t eng_entry, eng_loc;
 
@@ -535,7 +605,7 @@ module dbfn_router_sched #(
     eng_wr_data  = '0;
     case (engine)
       ENG_CLEAR: begin
-        eng_wr_req  = 1'b1;
+        eng_wr_req  = !cleared;
         eng_wr_addr = count;
       end
       ENG_INJECT: begin
@@ -575,7 +645,11 @@ module dbfn_router_sched #(
     scr_wdata  = '0;
     scr_raddr  = '0;
     case (engine)
-      ENG_CLEAR, ENG_WIPE: begin
+      ENG_CLEAR: begin
+        scr_we    = count < 10'd64 && !cleared;
+        scr_waddr = {3'd0, count[5:0]};
+      end
+      ENG_WIPE: begin
         scr_we    = count < 10'd64;
         scr_waddr = {3'd0, count[5:0]};
       end
@@ -605,7 +679,7 @@ module dbfn_router_sched #(
     map_addr = {~map_sel, place_group};
     map_data = '0;
     if (engine == ENG_CLEAR) begin
-      map_we   = count < 10'd256;
+      map_we   = count < 10'd256 && !cleared;
       map_addr = count[8:0];
     end else begin
       map_we = place_valid;
@@ -716,12 +790,9 @@ module dbfn_router_sched #(
       ack_code         <= '0;
       commit_ack       <= 1'b0;
       commit_code      <= '0;
-      act_sel          <= 1'b0;
-      switch_pending   <= 1'b0;
       active_id        <= '0;
       committed_id     <= '0;
       switch_id        <= '0;
-      map_commit_valid <= 1'b0;
       map_busy         <= 1'b1;
       shadow_ready     <= 1'b0;
       fwd_valid        <= 1'b0;
@@ -758,16 +829,8 @@ module dbfn_router_sched #(
       end
 
       // switches
-      if (map_switched) begin
-        map_commit_valid <= 1'b0;
-        switch_pending   <= 1'b1;
-        switch_id        <= committed_id;
-      end
-      if (lookup_flip) begin
-        act_sel        <= ~act_sel;
-        switch_pending <= 1'b0;
-        active_id      <= switch_id;
-      end
+      if (map_switched) switch_id <= committed_id;
+      if (lookup_flip)  active_id <= switch_id;
 
       shadow_ready <= (engine == ENG_IDLE || engine == ENG_INJECT
                        || engine == ENG_WIPE || engine == ENG_ACK)
@@ -780,9 +843,14 @@ module dbfn_router_sched #(
       case (engine)
         // Only the shadow, the active region and the active map copy are cleared
         // after reset. The committed ones are written in full by a commit before use.
+        // Once the clear has ended, the state is left at once, since only a
+        // flip can bring the engine back here.
         ENG_CLEAR: begin
           count <= count + 10'd1;
-          if (count == 10'd511) begin
+          if (cleared) begin
+            engine <= ENG_IDLE;
+            count  <= '0;
+          end else if (count == 10'd511) begin
             engine   <= ENG_IDLE;
             map_busy <= 1'b0;
             count    <= '0;
@@ -877,7 +945,6 @@ module dbfn_router_sched #(
               engine <= ENG_ACK;
             end else begin
               engine           <= ENG_ALLOC;
-              map_commit_valid <= 1'b0;
               map_busy         <= 1'b1;
               alloc_subband    <= '0;
               alloc_ahead      <= 6'd1;
@@ -931,7 +998,6 @@ module dbfn_router_sched #(
           if (eng_rd_grant) count <= count + 10'd1;
           if (c4_valid) done_count <= done_count + 9'd1;
           if (done_count == 9'd256) begin
-            map_commit_valid <= 1'b1;
             committed_id     <= pending_id;
             ack_code         <= 4'd0;
             engine           <= ENG_ACK;
@@ -957,6 +1023,20 @@ module dbfn_router_sched #(
 
         default: engine <= ENG_IDLE;
       endcase
+
+      // Watchdog expiry
+      // The engine goes back to idle and drops its pending work, but keeps a
+      // request of this cycle. A commit that it held gets no answer here. The
+      // timebase's own watchdog answers it with refusal 8 within 4,096 cycles
+      // of the commit, and an answer from here could come after that one.
+      if (engine_expire) begin
+        engine     <= ENG_IDLE;
+        map_busy   <= 1'b0;
+        commit_ack <= 1'b0;
+        if (!commit_req)    commit_pending <= 1'b0;
+        if (!read_switched) copy_pending   <= 1'b0;
+        if (!inj_we)        inj_pending    <= 1'b0;
+      end
     end
   end
 
@@ -1138,6 +1218,24 @@ module dbfn_router_sched #(
         $error("router: scratch seen word of subband %0d met its write", alloc_subband);
       if (scrub_state == S_DECODE && flag_we_q && flag_addr_q == {scrub_target[9], scrub_target[7:0]})
         $error("router: counted flag %0d read in the cycle of its write", flag_addr_q);
+    end
+  end
+
+  // Legal engine runs against the watchdog
+  // A run that ends by itself must stay under the weight of the age's top
+  // bit. The length is counted here apart from the age, which a test may flip.
+  int  engine_cycles;
+  logic engine_forced;
+
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      engine_cycles <= 0;
+      engine_forced <= 1'b0;
+    end else begin
+      engine_cycles <= engine == ENG_IDLE ? 0 : engine_cycles + 1;
+      engine_forced <= engine_expire;
+      if (engine == ENG_IDLE && !engine_forced && engine_cycles >= 2048)
+        $error("router: table engine back in idle after %0d cycles", engine_cycles);
     end
   end
 `endif

@@ -25,6 +25,7 @@ module dbfn_router_writer #(
 
   // allocator port into the committed map
   input  logic               map_commit_valid,
+  input  logic               map_commit_next,
   input  logic               map_busy,
   input  logic               map_we,
   input  logic [8:0]         map_addr,
@@ -93,6 +94,14 @@ module dbfn_router_writer #(
   logic [7:0]         s0_group;
   logic [5:0]         s0_sample;
   logic               s0_half;
+  logic               switch_now, map_sel_next;
+
+  assign switch_now   = in_block && in_switch && map_commit_valid;
+  assign map_sel_next = map_sel ^ switch_now;
+
+  dbfn_vote #(.WIDTH(1), .RESET_VALUE(1'b0)) u_map_sel_vote (
+    .clk, .rst, .d (map_sel_next), .q (map_sel)
+  );
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -102,18 +111,16 @@ module dbfn_router_writer #(
       s0_group     <= '0;
       s0_sample    <= '0;
       s0_half      <= 1'b0;
-      map_sel      <= 1'b0;
       map_switched <= 1'b0;
     end else begin
       s0_block     <= in_block;
-      s0_switch    <= in_block && in_switch && map_commit_valid;
+      s0_switch    <= switch_now;
       s0_zero      <= in_zero;
       s0_group     <= in_frame ? 8'd0 : s0_group + 8'd1;
       if (in_block)      s0_sample <= '0;
       else if (in_frame) s0_sample <= s0_sample + 6'd1;
       if (in_block)      s0_half <= blk_seq[0];
-      map_switched <= in_block && in_switch && map_commit_valid;
-      if (in_block && in_switch && map_commit_valid) map_sel <= ~map_sel;
+      map_switched <= switch_now;
     end
   end
 
@@ -178,9 +185,25 @@ module dbfn_router_writer #(
   // s0_group take next, because its output goes through map_ram_q, a register
   // that only passes the word on and can sit beside the block. While reset is
   // asserted both hold zero.
+  // The copy bit comes from two flops loaded every cycle with the value that
+  // map_sel takes next without and with a switch, which keeps the votes of
+  // map_sel and map_commit_valid off the block's address. A flip of either
+  // flop spoils at most the one read of that cycle. Both are zero in reset.
+  logic read_sel, read_sel_switched;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      read_sel          <= 1'b0;
+      read_sel_switched <= 1'b0;
+    end else begin
+      read_sel          <= map_sel_next;
+      read_sel_switched <= map_sel_next ^ map_commit_next;
+    end
+  end
+
   always_comb begin
-    map_raddr = {map_sel ^ (in_block && in_switch && map_commit_valid), in_frame ? 8'd0 : s0_group + 8'd1};
-    if (rst) map_raddr = '0;
+    map_raddr = {in_block && in_switch ? read_sel_switched : read_sel, in_frame ? 8'd0 : s0_group + 8'd1};
+    if (rst) map_raddr[7:0] = '0;
   end
 
   always_ff @(posedge clk) begin

@@ -9,7 +9,7 @@ mkdir -p "$build"
 python3 "$here/gen_vectors.py" main 16 "$build/case" > /dev/null
 
 files="dbfn_secded_pkg.sv dbfn_crc32_pkg.sv dbfn_router_bank.sv dbfn_router_writer.sv
- dbfn_router_sched.sv dbfn_router_fetch.sv dbfn_carry_chain.sv dbfn_router_counters.sv dbfn_router.sv
+ dbfn_router_sched.sv dbfn_router_fetch.sv dbfn_carry_chain.sv dbfn_router_counters.sv dbfn_vote.sv dbfn_router.sv
  dbfn_framer.sv"
 
 # name, file, sed expression, expected message

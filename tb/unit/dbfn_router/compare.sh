@@ -10,7 +10,7 @@ mkdir -p "$build/ref/rtl"
 
 # A file that the other commit lacks is left out on its side.
 files="dbfn_secded_pkg.sv dbfn_crc32_pkg.sv dbfn_router_bank.sv dbfn_router_writer.sv
- dbfn_router_sched.sv dbfn_router_fetch.sv dbfn_carry_chain.sv dbfn_router_counters.sv dbfn_router.sv
+ dbfn_router_sched.sv dbfn_router_fetch.sv dbfn_carry_chain.sv dbfn_router_counters.sv dbfn_vote.sv dbfn_router.sv
  dbfn_framer.sv"
 for file in $files; do
   git -C "$root" show "$ref:rtl/$file" > "$build/ref/rtl/$file" 2> /dev/null || rm -f "$build/ref/rtl/$file"
