@@ -209,8 +209,7 @@ module dbfn_router_sched #(
   logic       eng_rd_req;
   logic [9:0] eng_rd_addr;
   logic       eng_rd_grant;
-  logic       lookup_flip;
-  logic       region_now, region_switched, lookup_sel;
+  logic       lookup_flip, lookup_sel;
   logic [1:0] lookup_region;
 
   assign lookup_flip = lookup_req && lookup_switch && switch_pending;
@@ -219,7 +218,11 @@ module dbfn_router_sched #(
   // The vote of act_sel and switch_pending would put two more LUT levels in
   // front of the table's read address, so the select that a lookup takes with
   // and without a switch is loaded from the next values every cycle. A flip
-  // of either flop spoils at most the one lookup of that cycle.
+  // of either flop spoils at most the one lookup of that cycle. The keep
+  // stops synthesis from merging region_now into a copy of act_sel.
+  (* keep *) logic region_now;
+  (* keep *) logic region_switched;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       region_now      <= 1'b0;
@@ -471,7 +474,8 @@ module dbfn_router_sched #(
 
   // voted change state and cleared flag
   logic alloc_start, place_end;
-  logic cleared, cleared_next, clear_ended;
+  logic cleared, cleared_next;
+  (* keep *) logic clear_ended;
 
   assign alloc_start = engine == ENG_CHECK && check_done
                        && !(check_error || switch_pending || map_switched);

@@ -188,8 +188,10 @@ module dbfn_router_writer #(
   // The copy bit comes from two flops loaded every cycle with the value that
   // map_sel takes next without and with a switch, which keeps the votes of
   // map_sel and map_commit_valid off the block's address. A flip of either
-  // flop spoils at most the one read of that cycle. Both are zero in reset.
-  logic read_sel, read_sel_switched;
+  // flop spoils at most the one read of that cycle. Both are zero in reset,
+  // and the keep stops synthesis from merging read_sel into a copy of map_sel.
+  (* keep *) logic read_sel;
+  (* keep *) logic read_sel_switched;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
