@@ -83,32 +83,46 @@ module dbfn_weight
   // below, which synthesis would otherwise share between the four lanes and
   // route across the die to every lane's memory address.
   (* keep *) logic [8:0] clear_count;
-  (* keep *) logic       clearing;
-  (* keep *) logic       clearing_shadow;
+  logic                  clearing, clearing_shadow;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) clear_count <= '0;
     else if (clearing) clear_count <= clear_count + 9'd1;
   end
 
+  // Ends of the clear, a cycle ahead
+  // The count is compared a cycle early into a flop, so each flag's vote and
+  // next value fit one LUT4. The shadow clear is the first 128 counts and
+  // ends on the low bits alone.
+  (* keep *) logic clear_end, shadow_end;
+
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) clearing <= 1'b1;
-    else if (clear_count == 9'd383) clearing <= 1'b0;
+    if (rst) begin
+      clear_end <= 1'b0;
+      shadow_end <= 1'b0;
+    end else begin
+      clear_end <= clearing && clear_count == 9'd382;
+      shadow_end <= clearing_shadow && clear_count[6:0] == 7'd126;
+    end
   end
 
-  // Clear state of the next cycle, for the registered port addresses
-  // The shadow clear is the first 128 counts, so it ends on the low bits alone.
+  // Clear flags, voted
+  // Both flags only ever fall after reset, so one flipped copy or a flip of
+  // the count cannot start a clear over the active half again.
   logic [7:0] clear_count_next;
   logic       clearing_next, clearing_shadow_next;
 
   assign clear_count_next = clearing ? clear_count[7:0] + 8'd1 : clear_count[7:0];
-  assign clearing_next = clearing && clear_count != 9'd383;
-  assign clearing_shadow_next = clearing_shadow && clear_count[6:0] != 7'd127;
+  assign clearing_next = clearing && !clear_end;
+  assign clearing_shadow_next = clearing_shadow && !shadow_end;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) clearing_shadow <= 1'b1;
-    else     clearing_shadow <= clearing_shadow_next;
-  end
+  dbfn_vote #(.WIDTH(1), .RESET_VALUE(1'b1)) u_clearing_vote (
+    .clk, .rst, .d (clearing_next), .q (clearing)
+  );
+
+  dbfn_vote #(.WIDTH(1), .RESET_VALUE(1'b1)) u_clearing_shadow_vote (
+    .clk, .rst, .d (clearing_shadow_next), .q (clearing_shadow)
+  );
 
   // Input registers and sample position
   // Position, switch and half are registered from the inputs, one cycle ahead
@@ -118,8 +132,8 @@ module dbfn_weight
   logic [1:0]            s0_zero;
   logic signed [15:0]    s0_re, s0_im;
   (* keep *) logic [7:0] position;
-  (* keep *) logic       switch_now, half_now;
-  logic                  half_active;
+  (* keep *) logic       switch_now;
+  logic                  half_now, half_active;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -143,12 +157,10 @@ module dbfn_weight
     if (rst) begin
       position <= '0;
       switch_now <= 1'b0;
-      half_now <= 1'b0;
       half_active <= 1'b0;
     end else begin
       position <= in_frame ? 8'd0 : position + 8'd1;
       switch_now <= in_block && in_switch;
-      half_now <= half_now ^ (in_block && in_switch);
       half_active <= half_now;
     end
   end
@@ -162,6 +174,10 @@ module dbfn_weight
 
   assign position_next = in_frame ? 8'd0 : position + 8'd1;
   assign half_next = half_now ^ (in_block && in_switch);
+
+  dbfn_vote #(.WIDTH(1), .RESET_VALUE(1'b0)) u_half_vote (
+    .clk, .rst, .d (half_next), .q (half_now)
+  );
 
   always_comb begin
     if (clearing_shadow_next) a_addr_next = {2'b10, clear_count_next[6:0]};
@@ -430,12 +446,15 @@ module dbfn_weight
 
   assign switch_wait_next = switch_now || switch_wait && !read_switched;
 
+  dbfn_vote #(.WIDTH(1), .RESET_VALUE(1'b0)) u_switch_wait_vote (
+    .clk, .rst, .d (switch_wait_next), .q (switch_wait)
+  );
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       inject_pending <= 1'b0;
       inject_entry <= '0;
       inject_mask <= '0;
-      switch_wait <= 1'b0;
       scrub_run <= 1'b0;
       scrub_due <= 1'b0;
     end else begin
@@ -447,8 +466,6 @@ module dbfn_weight
       end else if (engine_state == E_WRITE && engine_inject && engine_write_ok) begin
         inject_pending <= 1'b0;
       end
-
-      switch_wait <= switch_wait_next;
 
       if (s0_frame) scrub_run <= 1'b1;
       if (scrub_tick) scrub_due <= 1'b1;

@@ -8,16 +8,21 @@ build=${BUILD:-$root/build/weight/compare}
 rm -rf "$build"
 mkdir -p "$build/ref/rtl"
 
-files="dbfn_secded_pkg.sv dbfn_mult18.sv dbfn_weight.sv"
+# A commit older than the voter has no dbfn_vote.sv, and its lane needs none.
+files="dbfn_secded_pkg.sv dbfn_mult18.sv dbfn_vote.sv dbfn_weight.sv"
 for file in $files; do
-  git -C "$root" show "$ref:rtl/$file" > "$build/ref/rtl/$file"
+  if git -C "$root" cat-file -e "$ref:rtl/$file" 2>/dev/null; then
+    git -C "$root" show "$ref:rtl/$file" > "$build/ref/rtl/$file"
+  fi
 done
 
 build_side() {
   side=$1 rtl_dir=$2
   mkdir -p "$build/$side"
   rtl=""
-  for file in $files; do rtl="$rtl $rtl_dir/$file"; done
+  for file in $files; do
+    if [ -f "$rtl_dir/$file" ]; then rtl="$rtl $rtl_dir/$file"; fi
+  done
   verilator --binary --timing -j 2 --top-module tb_dbfn_weight --Mdir "$build/$side/obj" \
     $rtl "$here/tb_dbfn_weight.sv" > "$build/$side.build.log" 2>&1 \
     || { echo "$side: build failed, see $build/$side.build.log"; exit 1; }
