@@ -121,7 +121,10 @@ $(BUILD)/synth/dbfn_top.json: $(BUILD)/synth/inputs.sha
 	$(PYTHON) flow/unit_usage.py $@ > $(BUILD)/synth/units.txt
 	cat $(BUILD)/synth/summary.txt
 
+# The voted copies are checked at every call, so a failed check is never left
+# behind an up-to-date netlist.
 synth: $(BUILD)/synth/dbfn_top.json
+	$(PYTHON) flow/voter_check.py $< --samples $(SAMPLES)
 
 pins: $(BUILD)/synth/dbfn_top.json
 	$(PYTHON) flow/check_pins.py $(LPF) --netlist $<

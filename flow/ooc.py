@@ -167,7 +167,10 @@ def build(unit, build_dir, cells_bb, modules, packages, args, versions):
     overrides = " ".join(f"-G {key}={value}" for key, value in unit.params.items())
     rtl = " ".join(str(path.relative_to(ROOT)) for path in files)
     netlist = out / f"{unit.name}.json"
+    # A flop that drives a keep wire keeps its own copy, as in flow/synth.tcl. Without this the
+    # three copies of every voted register merge into one and the vote drops out of the timing.
     script = (f"read_slang --empty-blackboxes -D SYNTHESIS -v {library} {rtl} --top {unit.top} {overrides}; "
+              f"proc; setattr -set keep 1 a:keep %ci1 t:$*dff* %i; "
               f"synth_ecp5 -top {unit.top} -nowidelut -json {netlist}; "
               f"tee -q -o {out / 'stat.json'} stat -json")
     say(f"{unit.name}: synthesis")
