@@ -1416,6 +1416,9 @@ the next edge. A copy never loads on an enable of its own, since a copy that
 holds would keep its flip. The copies carry a keep attribute, because
 synthesis would otherwise merge three flops with one input, and a check on the
 synthesized netlist counts three flops for every voted bit (``make synth``).
+The check finds each voted register by the names of its copies
+(``copy_a``, ``copy_b``, ``copy_c``) and also fails when a register of the
+table below is missing or has another width, or when it finds none at all.
 
 .. list-table::
    :header-rows: 1

@@ -190,6 +190,9 @@ module dbfn_weight
     else     a_addr <= a_addr_next;
   end
 
+  // The write enable comes straight from the vote, one LUT before the EBR.
+  // A registered copy would be one flop whose flip writes the unity word over
+  // an active entry, where no scrub sees it.
   assign a_we = clearing;
   assign a_wdata = UNITY_WORD;
 
