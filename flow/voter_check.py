@@ -139,7 +139,7 @@ def check(netlist, rows, samples):
             if widths[name] is not None and widths[name] != expected:
                 fail(f"{name}: {widths[name]} bits, expected {expected}")
         if found:
-            lines.append(f"found {row.pattern}: {len(found)} instances of {expected} bits")
+            lines.append(f"found {row.pattern}: {len(found)} of {expected} bits each")
 
     for name in sorted(set(instances) - claimed):
         fail(f"{name}: voted register missing from the table")
