@@ -1,12 +1,13 @@
 // Register file. The control side (ctl_clk) decodes the SPI toggles, keeps
 // the identity, status, interrupt and configuration registers, and passes every
 // other access to the datapath side through a four-phase request and
-// acknowledge with held address and data, one transfer at a time. The datapath
-// side (dp_clk) runs the table bus and the change commands, counts the status
-// pulses, and mirrors the configuration into its own cfg_* registers. The
-// transfer and interrupt state of the control side sits on its own reset
-// (ctl_transfer_rst), which the control soft reset asserts without touching
-// the configuration registers.
+// acknowledge with held address and data, one transfer at a time. Each end
+// drives its handshake line from its own state and gives up a transfer that
+// lasts too long. The datapath side (dp_clk) runs the table bus and the change
+// commands, counts the status pulses, and keeps the configuration in three
+// voted copies (cfg_*). The transfer and interrupt state of the control side
+// sits on its own reset (ctl_transfer_rst), which the control soft reset
+// asserts without touching the configuration registers.
 module dbfn_regs #(
   parameter int SAMPLES = 64,
   // Writes that can wait behind the one in the bridge, a power of two. Four
@@ -109,6 +110,9 @@ module dbfn_regs #(
   // ctl_clk cycles from spi_read to the refusal of an unanswered datapath read
   localparam int READ_TIMEOUT = 16;
   localparam logic [31:0] REFUSED_DATA = 32'hFFFF_FFFF;
+  // Bridge watchdogs, in cycles of each end's own clock
+  localparam int BRIDGE_EXPIRY = 2048;
+  localparam int WATCH_BITS    = $clog2(BRIDGE_EXPIRY);
 
   localparam logic [15:0] A_ID            = 16'h0000;
   localparam logic [15:0] A_BUILD         = 16'h0001;
@@ -117,6 +121,7 @@ module dbfn_regs #(
   localparam logic [15:0] A_IRQ_STATUS    = 16'h0004;
   localparam logic [15:0] A_IRQ_ENABLE    = 16'h0005;
   localparam logic [15:0] A_BRIDGE_STATUS = 16'h0006;
+  localparam logic [15:0] A_UPSET_STATUS  = 16'h0007;
   localparam logic [15:0] A_GAIN          = 16'h0008;
   localparam logic [15:0] A_READ_POINT0   = 16'h0020;
   localparam logic [15:0] A_READ_POINT1   = 16'h0021;
@@ -190,8 +195,9 @@ module dbfn_regs #(
   logic [10:0] count_blocks;
   logic        cfg_toggle;
 
-  logic [8:0]  irq_status;
-  logic [8:0]  irq_enable;
+  logic [9:0]  irq_status;
+  logic [9:0]  irq_enable;
+  logic [9:0]  upset_status;
 
   logic        write_refused;
   logic        read_refused;
@@ -228,27 +234,31 @@ module dbfn_regs #(
     end
   end
 
-  // Levels from other domains
-  logic        bridge_ack_ctl;
-  logic [10:0] dp_levels;
-  logic [10:0] dp_levels_ctl;
-  logic        pll_locked_ctl;
-  logic [1:0]  tx_up_ctl;
+  // Levels from other domains. Events are listed in EVENTS order: the
+  // uncorrectable entry, PPS missing, PPS step, counter close, square-table
+  // parity, then UPSET_STATUS bits 0 to 9.
+  localparam int EVENTS = 15;
 
-  dbfn_sync #(.WIDTH(14)) u_level_sync (
+  logic [5:0]        dp_levels;
+  logic [5:0]        dp_levels_ctl;
+  logic [EVENTS-1:0] event_cross;
+  logic [EVENTS-1:0] event_ctl;
+  logic              pll_locked_ctl;
+  logic [1:0]        tx_up_ctl;
+
+  dbfn_sync #(.WIDTH(9 + EVENTS)) u_level_sync (
     .clk (ctl_clk),
     .rst (ctl_rst),
-    .d   ({pll_locked, tx_up, dp_levels}),
-    .q   ({pll_locked_ctl, tx_up_ctl, dp_levels_ctl})
+    .d   ({pll_locked, tx_up, event_cross, dp_levels}),
+    .q   ({pll_locked_ctl, tx_up_ctl, event_ctl, dp_levels_ctl})
   );
 
   logic       grid_running_ctl;
   logic       pps_locked_ctl;
   logic [1:0] rx_alarm_ctl;
   logic [1:0] rx_lost_ctl;
-  logic [4:0] event_ctl;
 
-  assign {event_ctl, grid_running_ctl, pps_locked_ctl, rx_alarm_ctl, rx_lost_ctl} = dp_levels_ctl;
+  assign {grid_running_ctl, pps_locked_ctl, rx_alarm_ctl, rx_lost_ctl} = dp_levels_ctl;
 
   // Local reads
   logic [1:0]  link_lost;
@@ -264,9 +274,10 @@ module dbfn_regs #(
       A_BUILD:       local_rdata[7:0] = 8'(SAMPLES);
       A_STATUS:      local_rdata[6:0] = {grid_running_ctl, tx_up_ctl, pps_locked_ctl, link_lost,
                                          pll_locked_ctl};
-      A_IRQ_STATUS:  local_rdata[8:0] = irq_status;
-      A_IRQ_ENABLE:  local_rdata[8:0] = irq_enable;
+      A_IRQ_STATUS:  local_rdata[9:0] = irq_status;
+      A_IRQ_ENABLE:  local_rdata[9:0] = irq_enable;
       A_BRIDGE_STATUS: local_rdata = {refused_addr, 14'd0, read_refused, write_refused};
+      A_UPSET_STATUS: local_rdata[9:0] = upset_status;
       A_GAIN:        local_rdata[9:0] = gain;
       A_READ_POINT0: local_rdata[1:0] = read_point[0];
       A_READ_POINT1: local_rdata[1:0] = read_point[1];
@@ -350,21 +361,24 @@ module dbfn_regs #(
   end
 
   // Interrupts
-  logic [1:0] link_lost_prev;
-  logic [1:0] alarm_prev;
-  logic [4:0] event_prev;
-  logic [8:0] irq_set;
-  logic [8:0] irq_clear;
+  logic [1:0]        link_lost_prev;
+  logic [1:0]        alarm_prev;
+  logic [EVENTS-1:0] event_prev;
+  logic [EVENTS-1:0] event_rise;
+  logic [9:0]        irq_set;
+  logic [9:0]        irq_clear;
+  logic [9:0]        upset_set;
+  logic [9:0]        upset_clear;
 
+  assign event_rise   = event_ctl & ~event_prev;
   assign irq_set[1:0] = link_lost & ~link_lost_prev;
-  assign irq_set[2]   = event_ctl[0] & !event_prev[0];
-  assign irq_set[3]   = event_ctl[1] & !event_prev[1];
-  assign irq_set[4]   = event_ctl[2] & !event_prev[2];
+  assign irq_set[4:2] = event_rise[2:0];
   assign irq_set[5]   = |(rx_alarm_ctl & ~alarm_prev);
   assign irq_set[6]   = |deskew_irq;
-  assign irq_set[7]   = event_ctl[3] & !event_prev[3];
-  assign irq_set[8]   = event_ctl[4] & !event_prev[4];
-  assign irq_clear    = (spi_write && wr_addr == A_IRQ_STATUS) ? wr_data[8:0] : 9'd0;
+  assign irq_set[8:7] = event_rise[4:3];
+  // An event at the edge of a clearing write counts as a rise
+  assign irq_set[9]   = |(upset_set & ~(upset_status & ~upset_clear));
+  assign irq_clear    = (spi_write && wr_addr == A_IRQ_STATUS) ? wr_data[9:0] : 10'd0;
 
   always_ff @(posedge ctl_clk or posedge ctl_transfer_rst) begin
     if (ctl_transfer_rst) begin
@@ -380,7 +394,7 @@ module dbfn_regs #(
       event_prev     <= event_ctl;
       irq_status     <= (irq_status & ~irq_clear) | irq_set;
       irq_n          <= !(|(irq_status & irq_enable));
-      if (spi_write && wr_addr == A_IRQ_ENABLE) irq_enable <= wr_data[8:0];
+      if (spi_write && wr_addr == A_IRQ_ENABLE) irq_enable <= wr_data[9:0];
     end
   end
 
@@ -395,13 +409,16 @@ module dbfn_regs #(
   // synchronizer stays out of that reset, and no new request starts until it
   // reads low, so the datapath end always finishes its handshake before the
   // next one begins.
-  typedef enum logic [1:0] {
-    B_IDLE,
-    B_REQUEST,
-    B_RELEASE
+  // The states are two flips apart and bit 0 is the request line itself, so a
+  // flipped state bit can raise the request for one ctl_clk cycle at most. The
+  // encoding attribute stops synthesis from recoding them.
+  typedef enum logic [2:0] {
+    B_IDLE    = 3'b000,
+    B_REQUEST = 3'b011,
+    B_RELEASE = 3'b110
   } bridge_t;
 
-  bridge_t     bridge_state;
+  (* fsm_encoding = "none" *) bridge_t bridge_state;
   logic        bridge_req;
   logic        bridge_ack;
   logic        bridge_we;
@@ -423,21 +440,62 @@ module dbfn_regs #(
   logic        read_timeout;
   logic        write_refuse;
 
+  assign bridge_req = bridge_state[0];
+
+  // Acknowledge, taken as high, and as low for a new request, only in two
+  // cycles running, so that one flipped flop never hands over an answer
+  logic ack_sync_ctl;
+  logic ack_before_ctl;
+  logic bridge_ack_ctl;
+  logic ack_low_ctl;
+
   dbfn_sync #(.WIDTH(1)) u_ack_sync (
     .clk (ctl_clk),
     .rst (ctl_rst),
     .d   (bridge_ack),
-    .q   (bridge_ack_ctl)
+    .q   (ack_sync_ctl)
   );
 
-  assign queue_pop    = bridge_state == B_IDLE && !bridge_ack_ctl && queue_count != 0;
+  always_ff @(posedge ctl_clk or posedge ctl_rst)
+    if (ctl_rst) ack_before_ctl <= 1'b0;
+    else         ack_before_ctl <= ack_sync_ctl;
+
+  assign bridge_ack_ctl = ack_sync_ctl && ack_before_ctl;
+  assign ack_low_ctl    = !ack_sync_ctl && !ack_before_ctl;
+
+  // Watchdog. The expiry is registered a cycle ahead and only counts while the
+  // end is still out of idle.
+  logic                  bridge_busy;
+  logic [WATCH_BITS-1:0] bridge_watch;
+  logic                  bridge_expiring;
+  logic                  bridge_illegal;
+  logic                  bridge_abort;
+
+  assign bridge_busy    = bridge_state != B_IDLE;
+  assign bridge_illegal = bridge_state != B_IDLE && bridge_state != B_REQUEST
+                          && bridge_state != B_RELEASE;
+  assign bridge_abort   = bridge_illegal || (bridge_expiring && bridge_busy);
+
+  always_ff @(posedge ctl_clk or posedge ctl_transfer_rst) begin
+    if (ctl_transfer_rst) begin
+      bridge_watch    <= '0;
+      bridge_expiring <= 1'b0;
+    end else begin
+      bridge_watch    <= bridge_busy ? bridge_watch + 1'b1 : '0;
+      bridge_expiring <= bridge_busy && bridge_watch == WATCH_BITS'(BRIDGE_EXPIRY - 2);
+    end
+  end
+
+  assign queue_pop    = bridge_state == B_IDLE && ack_low_ctl && queue_count != 0;
   assign queue_push   = spi_write && dp_writable(wr_addr)
                         && (queue_count != COUNT_BITS'(WRITE_QUEUE) || queue_pop);
   assign write_refuse = spi_write && dp_writable(wr_addr) && !queue_push;
 
-  // The answer of the cycle that would time out still counts
-  assign read_answer  = bridge_state == B_REQUEST && bridge_ack_ctl && !bridge_we && read_live;
-  assign read_timeout = read_pending && read_timer_ctl == 0 && !read_answer;
+  // The answer of the cycle that would time out still counts. A bridge that
+  // gives up refuses a read still waiting, as its time-out would.
+  assign read_answer  = bridge_state == B_REQUEST && bridge_ack_ctl && !bridge_we && read_live
+                        && !bridge_expiring;
+  assign read_timeout = read_pending && (read_timer_ctl == 0 || bridge_abort) && !read_answer;
 
   // Write queue, a small distributed RAM
   always_ff @(posedge ctl_clk)
@@ -446,7 +504,6 @@ module dbfn_regs #(
   always_ff @(posedge ctl_clk or posedge ctl_transfer_rst) begin
     if (ctl_transfer_rst) begin
       bridge_state      <= B_IDLE;
-      bridge_req        <= 1'b0;
       bridge_we         <= 1'b0;
       bridge_addr       <= '0;
       bridge_wdata      <= '0;
@@ -463,12 +520,10 @@ module dbfn_regs #(
       case (bridge_state)
         B_IDLE:
           if (queue_pop) begin
-            bridge_req   <= 1'b1;
             bridge_we    <= 1'b1;
             {bridge_addr, bridge_wdata} <= queue_mem[queue_head];
             bridge_state <= B_REQUEST;
-          end else if (!bridge_ack_ctl && read_waiting && !read_timeout) begin
-            bridge_req   <= 1'b1;
+          end else if (ack_low_ctl && read_waiting && !read_timeout) begin
             bridge_we    <= 1'b0;
             bridge_addr  <= read_waiting_addr;
             read_waiting <= 1'b0;
@@ -476,16 +531,19 @@ module dbfn_regs #(
             bridge_state <= B_REQUEST;
           end
         B_REQUEST:
-          if (bridge_ack_ctl) begin
-            bridge_req <= 1'b0;
+          if (bridge_expiring) begin
+            bridge_state <= B_IDLE;
+          end else if (bridge_ack_ctl) begin
             if (read_answer) begin
               spi_rd_data  <= bridge_rdata;
               read_pending <= 1'b0;
             end
             bridge_state <= B_RELEASE;
           end
+        B_RELEASE:
+          if (bridge_expiring || !ack_sync_ctl) bridge_state <= B_IDLE;
         default:
-          if (!bridge_ack_ctl) bridge_state <= B_IDLE;
+          bridge_state <= B_IDLE;
       endcase
 
       // Write queue, oldest first
@@ -540,23 +598,53 @@ module dbfn_regs #(
     end
   end
 
+  // Upsets, sticky until cleared by a write of 1. Bit 2 is the control end's
+  // own, and the rest come from the datapath.
+  assign upset_clear = (spi_write && wr_addr == A_UPSET_STATUS) ? wr_data[9:0] : 10'd0;
+  assign upset_set   = event_rise[EVENTS-1:5] | {7'd0, bridge_abort, 2'd0};
+
+  always_ff @(posedge ctl_clk or posedge ctl_transfer_rst)
+    if (ctl_transfer_rst) upset_status <= '0;
+    else                  upset_status <= (upset_status & ~upset_clear) | upset_set;
+
   // Datapath side
-  logic bridge_req_dp;
+
+  // Request, taken only when high in three cycles running. One flipped
+  // control-end flop holds it for a whole ctl_clk cycle, which is two dp_clk
+  // samples, so two would not be enough. It is taken as low after two.
+  logic       req_sync_dp;
+  logic [1:0] req_before_dp;
+  logic       req_high_dp;
+  logic       req_low_dp;
 
   dbfn_sync #(.WIDTH(1)) u_req_sync (
     .clk (dp_clk),
     .rst (dp_rst),
     .d   (bridge_req),
-    .q   (bridge_req_dp)
+    .q   (req_sync_dp)
   );
 
-  // Configuration mirror. The control copy is loaded one cycle after the
-  // synchronized toggle moves, so it has been stable for at least two dp_clk
-  // cycles. It is also loaded after every datapath reset, so the datapath
-  // picks up settings written while it was in reset.
-  logic cfg_toggle_dp;
-  logic cfg_toggle_seen;
-  logic cfg_loaded;
+  always_ff @(posedge dp_clk or posedge dp_rst)
+    if (dp_rst) req_before_dp <= '0;
+    else        req_before_dp <= {req_before_dp[0], req_sync_dp};
+
+  assign req_high_dp = req_sync_dp && &req_before_dp;
+  assign req_low_dp  = !req_sync_dp && !req_before_dp[0];
+
+  // Configuration copies. The control copies are taken one cycle after the
+  // synchronized toggle moves, so they have been stable for at least two
+  // dp_clk cycles, and in the first cycle after every datapath reset, so the
+  // datapath picks up settings written while it was in reset. Otherwise the
+  // three copies keep their vote and nothing refreshes them.
+  localparam int CFG_BITS = 225;
+  localparam logic [CFG_BITS-1:0] CFG_RESET = {11'd2047, 8'd3, 32'd2_000, 32'd100_000_000, 2'd2, 2'd2,
+                                               128'd0, 10'd16};
+
+  logic                cfg_toggle_dp;
+  logic                cfg_toggle_seen;
+  logic                cfg_loaded;
+  logic [CFG_BITS-1:0] cfg_control;
+  logic [CFG_BITS-1:0] cfg_voted;
 
   dbfn_sync #(.WIDTH(1)) u_cfg_sync (
     .clk (dp_clk),
@@ -569,26 +657,37 @@ module dbfn_regs #(
     if (dp_rst) begin
       cfg_toggle_seen <= 1'b0;
       cfg_loaded      <= 1'b0;
-      cfg_gain        <= 10'd16;
-      for (int e = 0; e < 16; e++) cfg_delay[e] <= '0;
-      for (int l = 0; l < 2; l++) cfg_read_point[l] <= 2'd2;
-      cfg_pps_period  <= 32'd100_000_000;
-      cfg_pps_window  <= 32'd2_000;
-      cfg_pps_relock  <= 8'd3;
-      cfg_count_blocks <= 11'd2047;
     end else begin
       cfg_toggle_seen <= cfg_toggle_dp;
       cfg_loaded      <= 1'b1;
-      if (!cfg_loaded || cfg_toggle_dp != cfg_toggle_seen) begin
-        cfg_gain       <= gain;
-        for (int e = 0; e < 16; e++) cfg_delay[e] <= delay[e];
-        for (int l = 0; l < 2; l++) cfg_read_point[l] <= read_point[l];
-        cfg_pps_period <= pps_period;
-        cfg_pps_window <= pps_window;
-        cfg_pps_relock <= pps_relock;
-        cfg_count_blocks <= count_blocks;
-      end
     end
+  end
+
+  always_comb begin
+    cfg_control[9:0] = gain;
+    for (int e = 0; e < 16; e++) cfg_control[10 + 8*e +: 8] = delay[e];
+    for (int l = 0; l < 2; l++) cfg_control[138 + 2*l +: 2] = read_point[l];
+    cfg_control[173:142] = pps_period;
+    cfg_control[205:174] = pps_window;
+    cfg_control[213:206] = pps_relock;
+    cfg_control[224:214] = count_blocks;
+  end
+
+  dbfn_vote #(.WIDTH(CFG_BITS), .RESET_VALUE(CFG_RESET)) u_cfg_vote (
+    .clk (dp_clk),
+    .rst (dp_rst),
+    .d   ((!cfg_loaded || cfg_toggle_dp != cfg_toggle_seen) ? cfg_control : cfg_voted),
+    .q   (cfg_voted)
+  );
+
+  always_comb begin
+    cfg_gain = cfg_voted[9:0];
+    for (int e = 0; e < 16; e++) cfg_delay[e] = cfg_voted[10 + 8*e +: 8];
+    for (int l = 0; l < 2; l++) cfg_read_point[l] = cfg_voted[138 + 2*l +: 2];
+    cfg_pps_period   = cfg_voted[173:142];
+    cfg_pps_window   = cfg_voted[205:174];
+    cfg_pps_relock   = cfg_voted[213:206];
+    cfg_count_blocks = cfg_voted[224:214];
   end
 
   // Status counters
@@ -640,11 +739,26 @@ module dbfn_regs #(
     end
   end
 
-  // Levels and stretched pulses for the control side. Each pulse is held for
-  // seven cycles so that a two-flop synchronizer on ctl_clk always sees it.
-  logic [2:0] event_stretch [5];
-  logic [4:0] event_pulse;
-  logic [4:0] event_level;
+  // Levels for the control side
+  always_ff @(posedge dp_clk or posedge dp_rst)
+    if (dp_rst) dp_levels <= '0;
+    else        dp_levels <= {grid_running, pps_locked, rx_alarm, rx_lost};
+
+  // Stretched events for the control side. Each pulse is held for seven
+  // cycles so that a two-flop synchronizer on ctl_clk always sees it. These
+  // registers sit on the board reset alone, because an event seen as the
+  // datapath reset begins must still reach IRQ_STATUS and UPSET_STATUS.
+  logic              event_rst;
+  logic [2:0]        event_stretch [EVENTS];
+  logic [EVENTS-1:0] event_pulse;
+  logic [EVENTS-1:0] event_level;
+  logic              dp_bridge_upset;
+
+  dbfn_ctl_reset_sync u_event_reset (
+    .clk    (dp_clk),
+    .rst_in (ctl_rst),
+    .rst    (event_rst)
+  );
 
   // The counters' close and parity failure cross the die from the router, so
   // they take a register on arrival. IRQ_STATUS bits 7 and 8 then set at the
@@ -653,25 +767,26 @@ module dbfn_regs #(
   // stretchers after the counters' outputs and the unit table counts them here.
   (* keep *) logic count_closed_q, count_parity_failed_q;
 
-  assign event_pulse = {count_parity_failed_q, count_closed_q, pps_step_pulse, pps_missing_pulse,
+  assign event_pulse = {upset_event[9:4], dp_bridge_upset, 1'b0, upset_event[1:0],
+                        count_parity_failed_q, count_closed_q, pps_step_pulse, pps_missing_pulse,
                         ecc_uncorr_count != 0};
 
-  always_ff @(posedge dp_clk or posedge dp_rst) begin
-    if (dp_rst) begin
+  always_ff @(posedge dp_clk or posedge event_rst) begin
+    if (event_rst) begin
       count_closed_q        <= 1'b0;
       count_parity_failed_q <= 1'b0;
-      for (int i = 0; i < 5; i++) event_stretch[i] <= '0;
-      event_level   <= '0;
-      dp_levels     <= '0;
+      for (int i = 0; i < EVENTS; i++) event_stretch[i] <= '0;
+      event_level <= '0;
+      event_cross <= '0;
     end else begin
       count_closed_q        <= count_closed;
       count_parity_failed_q <= count_parity_failed;
-      for (int i = 0; i < 5; i++) begin
+      for (int i = 0; i < EVENTS; i++) begin
         if (event_pulse[i])             event_stretch[i] <= 3'd7;
         else if (event_stretch[i] != 0) event_stretch[i] <= event_stretch[i] - 3'd1;
         event_level[i] <= event_pulse[i] || event_stretch[i] > 3'd1;
       end
-      dp_levels <= {event_level, grid_running, pps_locked, rx_alarm, rx_lost};
+      event_cross <= event_level;
     end
   end
 
@@ -706,21 +821,49 @@ module dbfn_regs #(
   // Bridge, datapath end
   // After a reset the router clears its tables for 512 cycles and drops any
   // write meanwhile, so the datapath end starts in D_CLEAR and takes no
-  // request until the shadow has first reported ready.
-  typedef enum logic [1:0] {
-    D_CLEAR,
-    D_IDLE,
-    D_TABLE_READ,
-    D_ACK
+  // request until the shadow has first reported ready. The states are two
+  // flips apart and bit 0 is the acknowledge line itself. An illegal state or
+  // an expiry goes to D_ABORT, which holds the acknowledge low until the
+  // request has fallen, so the transfer is never made a second time, and then
+  // waits for the shadow as after a reset.
+  typedef enum logic [3:0] {
+    D_CLEAR      = 4'b0000,
+    D_IDLE       = 4'b0110,
+    D_TABLE_READ = 4'b1010,
+    D_ABORT      = 4'b1100,
+    D_ACK        = 4'b0011
   } dp_state_t;
 
-  dp_state_t  dp_state;
+  (* fsm_encoding = "none" *) dp_state_t dp_state;
   logic [2:0] read_timer;
+
+  assign bridge_ack = dp_state[0];
+
+  // Watchdog on the table read and the acknowledge. D_CLEAR waits on the
+  // router, and D_ABORT on the control end, each bounded by its own watchdog.
+  logic                  dp_busy;
+  logic [WATCH_BITS-1:0] dp_watch;
+  logic                  dp_expiring;
+  logic                  dp_illegal;
+
+  assign dp_busy    = dp_state == D_TABLE_READ || dp_state == D_ACK;
+  assign dp_illegal = dp_state != D_CLEAR && dp_state != D_IDLE && dp_state != D_TABLE_READ
+                      && dp_state != D_ABORT && dp_state != D_ACK;
+  assign dp_bridge_upset = dp_illegal || (dp_expiring && dp_busy);
+
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) begin
+      dp_watch    <= '0;
+      dp_expiring <= 1'b0;
+    end else begin
+      dp_watch    <= dp_busy ? dp_watch + 1'b1 : '0;
+      dp_expiring <= dp_busy && dp_watch == WATCH_BITS'(BRIDGE_EXPIRY - 2);
+    end
+  end
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin
     if (dp_rst) begin
       dp_state       <= D_CLEAR;
-      bridge_ack     <= 1'b0;
       bridge_rdata   <= '0;
       read_timer     <= '0;
       tbl_we         <= 1'b0;
@@ -750,7 +893,7 @@ module dbfn_regs #(
         D_CLEAR:
           if (shadow_ready) dp_state <= D_IDLE;
         D_IDLE:
-          if (bridge_req_dp) begin
+          if (req_high_dp) begin
             if (bridge_we) begin
               if (is_table(bridge_addr[15:8])) begin
                 tbl_we    <= 1'b1;
@@ -768,10 +911,9 @@ module dbfn_regs #(
                 A_ECC_INJECT: inj_we     <= 1'b1;
                 default: ;
               endcase
-              cmd_data   <= bridge_wdata;
-              inj_word   <= (bridge_addr == A_ECC_INJECT) ? bridge_wdata : inj_word;
-              bridge_ack <= 1'b1;
-              dp_state   <= D_ACK;
+              cmd_data <= bridge_wdata;
+              inj_word <= (bridge_addr == A_ECC_INJECT) ? bridge_wdata : inj_word;
+              dp_state <= D_ACK;
             end else if (is_table(bridge_addr[15:8]) || is_counter(bridge_addr)) begin
               tbl_re     <= 1'b1;
               tbl_addr   <= bridge_addr;
@@ -780,23 +922,25 @@ module dbfn_regs #(
             end else begin
               if (bridge_addr == A_SECONDS) ticks_snapshot <= ticks;
               bridge_rdata <= status_rdata;
-              bridge_ack   <= 1'b1;
               dp_state     <= D_ACK;
             end
           end
         D_TABLE_READ:
-          if (tbl_rvalid || read_timer == 0) begin
+          if (dp_expiring) begin
+            dp_state <= D_ABORT;
+          end else if (tbl_rvalid || read_timer == 0) begin
             bridge_rdata <= tbl_rvalid ? tbl_rdata : 32'd0;
-            bridge_ack   <= 1'b1;
             dp_state     <= D_ACK;
           end else begin
             read_timer <= read_timer - 3'd1;
           end
+        D_ACK:
+          if (dp_expiring)     dp_state <= D_ABORT;
+          else if (req_low_dp) dp_state <= D_IDLE;
+        D_ABORT:
+          if (req_low_dp) dp_state <= D_CLEAR;
         default:
-          if (!bridge_req_dp) begin
-            bridge_ack <= 1'b0;
-            dp_state   <= D_IDLE;
-          end
+          dp_state <= D_ABORT;
       endcase
     end
   end
