@@ -341,11 +341,8 @@ def main():
     ops.append(("DPRST", 1))
     regs.closed = True
     status("shadow_ready", 0)
-    for k, value in enumerate([0xCAFE_F00D, 0xDEAD_BEEF, 0xFEED_FACE, 0x0BAD_CAFE, 0x1357_9BDF,
-                               0x2468_ACE0]):
-        write(0x1200 + k, value)
-    read(BRIDGE_STATUS)
-    write(0x1206, 0x5555_AAAA)
+    write(0x1200, 0xCAFE_F00D, 0xDEAD_BEEF, 0xFEED_FACE, 0x0BAD_CAFE, 0x1357_9BDF, 0x2468_ACE0,
+          0x5555_AAAA)
     read(BRIDGE_STATUS)
     read(0x1207)
     read(BRIDGE_STATUS)

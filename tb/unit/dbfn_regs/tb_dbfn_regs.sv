@@ -707,9 +707,9 @@ module tb_dbfn_regs;
     end
 
     // Datapath reset rising in cycle t, which begins on a ctl_clk edge: a
-    // failure seen in t - 4 sets bit 8 at its usual edge, one seen from t - 3
-    // to t does not, and neither does one in t + 1, where the arrival
-    // register is held. +plant=reset_window expects t - 3 to set it.
+    // failure seen from t - 4 to t + 1 sets bit 8 at its usual edge, since the
+    // event registers are not on the datapath reset. +plant=reset_window
+    // expects t - 3 to leave it clear.
     for (int lead = 4; lead >= -1; lead--) begin
       realtime reset_time, failure_time;
       bit expect_set;
@@ -729,13 +729,14 @@ module tb_dbfn_regs;
         end
       join
       #400;
-      expect_set = lead == 4 || (plant == "reset_window" && lead == 3);
+      expect_set = !(plant == "reset_window" && lead == 3);
       if (dut.irq_status[8] !== expect_set)
         fail($sformatf("failure seen in t - %0d with dp_rst rising in t: bit 8 is %b, expected %b", lead,
                        dut.irq_status[8], expect_set));
-      if (lead == 4 && set_edge[8] != reset_time - 2.0 + 40.0)
-        fail($sformatf("failure seen in t - 4: bit 8 set %0.1f ns after t begins, expected 40",
-                       set_edge[8] - reset_time + 2.0));
+      // the failure begins 2 ns after a ctl_clk edge for even leads and 12 ns after for odd ones
+      if (expect_set && set_edge[8] != failure_time + (lead % 2 == 0 ? 78.0 : 88.0))
+        fail($sformatf("failure seen in t - %0d: bit 8 set %0.1f ns after it, expected %0.1f", lead,
+                       set_edge[8] - failure_time, lead % 2 == 0 ? 78.0 : 88.0));
       $display("failure seen %0d cycles from t, with dp_rst rising in t: bit 8 is %b", -lead, dut.irq_status[8]);
     end
 
