@@ -237,7 +237,9 @@ where every crossing met its bound on all four seeds. The release 2.0 runs (comm
    * - ``ctl_clk``
      - ``dp_clk``
      - register and table access
-     - request and acknowledge toggles through two flops, data held
+     - request and acknowledge levels, each a bit of its end's state,
+       through two flops and taken after three (request) or two
+       (acknowledge) cycles running, data held
      - data settled before the request arrives: below two ``dp_clk`` periods
      - 7.27 ns
    * - ``spi_sclk``
@@ -436,7 +438,10 @@ delay between them. The clock that captures the release comes through the
 same kind of network, and there are about 7.5 ns of the 10 ns period in hand
 on that path, so the release is safe unless the reset's global is far slower
 than the clock's. The board reset (``reset_n``) and a
-loss of PLL lock reset every domain. The ``SOFT_RESET`` register pulses the
+loss of PLL lock reset every domain. The register file's event stretchers in
+``dp_clk`` sit on their own synchronized copy of the board reset instead of
+``dp_rst``, so an event seen as a datapath reset begins still reaches
+``IRQ_STATUS`` and ``UPSET_STATUS``. The ``SOFT_RESET`` register pulses the
 control transfer logic, the datapath, an ADC link or an output link alone.
 Each row below is tested alone in mid-traffic at the pins, with traffic on
 both output links, followed at once by the earliest access that the interface

@@ -252,7 +252,9 @@ write. Addresses are word addresses.
        entry, bit 3 PPS missing, bit 4 PPS step, bit 5 read point alarm, bit 6
        deskew failed or deskew alarm (either link), bit 7 a counter period has
        closed (``COUNT_PERIOD`` moved), bit 8 a square-table read failed its
-       parity check, bit 9 a bit of ``UPSET_STATUS`` rose; a bit that is set at the ``ctl_clk`` edge at which a
+       parity check, bit 9 a bit of ``UPSET_STATUS`` rose (at the edge that
+       sets it, an event at the edge of a write of 1 that clears it
+       included); a bit that is set at the ``ctl_clk`` edge at which a
        write of 1 would clear it stays set. Cleared by the board reset, a loss
        of PLL lock and the control soft reset
    * - 0x0005
@@ -278,8 +280,13 @@ write. Addresses are word addresses.
        fill mismatch, bit 8 grid position realigned, bit 9 router table
        engine returned to idle (the specification,
        Protection of long-lived state); an event in the cycle of the
-       clearing write sets its bit again. Cleared by the board reset, a loss
-       of PLL lock and the control soft reset
+       clearing write sets its bit again. Held in the control domain, so it
+       answers at once even while the bridge is stuck. A datapath event sets
+       its bit at the first ``ctl_clk`` edge at or after 8 ``dp_clk`` cycles,
+       as for ``IRQ_STATUS`` bit 7, and a datapath reset does not drop it.
+       Cleared by the board reset, a loss of PLL lock and the control soft
+       reset. A datapath event seen less than 1,500 ns after the control soft
+       reset's arrival is lost, as for ``IRQ_STATUS`` bit 8
    * - 0x0008
      - ``GAIN``
      - RW
@@ -489,10 +496,10 @@ Counter reads
 
 The counter registers and entries are read from the datapath and hold the last
 closed period (the specification gives what is counted and when a period
-closes). ``IRQ_STATUS`` bit 7 is set at every close but one made as a datapath
-reset begins. When ``dp_rst`` rises in cycle ``t``, a close made from ``t - 3``
-to ``t + 1`` is kept whole without setting bit 7, and the next record has bit
-17 of ``COUNT_DISCARD`` set (the specification, Close). Writes to 0x0035 to
+closes). ``IRQ_STATUS`` bit 7 is set at every close, including one made as a
+datapath reset begins (up to cycle ``t + 1`` when ``dp_rst`` rises in cycle
+``t``), whose next record has bit 17 of ``COUNT_DISCARD`` set (the
+specification, Close). Writes to 0x0035 to
 0x0038 and 0x3000 to 0x31FF are ignored. Entries of slots that the build does
 not have (``j >= 2*SAMPLES``) read as zero. The record reads zero until the
 first close after a board reset or a loss of PLL lock, and so does every
@@ -574,8 +581,8 @@ not be trusted. The remedy is to configure the device again and reload its
 tables and registers. Until then every period can carry the same wrong square,
 and only the periods whose samples read the word through ``|I|`` are marked.
 The control soft reset clears bit 8 with the rest of ``IRQ_STATUS`` but leaves
-bit 18 alone, and a failure seen just before a datapath reset marks the record
-without setting bit 8 (Where requests meet).
+bit 18 alone. A failure seen just before a datapath reset sets bit 8 and marks
+the record (Where requests meet).
 
 Registers after an upset
 ------------------------
@@ -637,7 +644,7 @@ a register already holds changes nothing at the pins.
    * - the counter record
      - read only
      - checked at every read (below)
-   * - ``IRQ_STATUS``, ``BRIDGE_STATUS``
+   * - ``IRQ_STATUS``, ``BRIDGE_STATUS``, ``UPSET_STATUS``
      - sticky flags
      - cleared by a write of 1 once their cause is handled
 
@@ -648,11 +655,15 @@ A few upsets need a step of their own (the specification, Upsets):
   detector in the register file, repeats the last word written, and this
   keeps that word harmless. A repeated ``SOFT_RESET``, ``COMMIT``, ``ARM``
   or ``ECC_INJECT`` would act again.
-* Datapath reads that are refused (``BRIDGE_STATUS`` bit 1) while no datapath
-  reset runs mean a stuck bridge. The payload computer reads ``IRQ_STATUS``
-  first, because the control soft reset clears it, bits 7 and 8 included. It
-  then writes the control soft reset and, if reads are still refused, the
-  datapath soft reset, and then reloads the tables.
+* A bridge that an upset leaves waiting returns by its own watchdog within
+  40.96 us and sets ``UPSET_STATUS`` bit 2 or 3. Datapath reads are refused
+  (``BRIDGE_STATUS`` bit 1) until then, and the transfer that was in the
+  bridge may or may not have been made. The payload computer reads back what
+  it can (shadow entries, ``CHANGE_STATUS``) and repeats what did not land.
+  Only when reads are still refused after another 41 us, with no
+  datapath reset running, does it write the control soft reset and then the
+  datapath soft reset, and reload the tables. It reads ``IRQ_STATUS`` and
+  ``UPSET_STATUS`` first, because the control soft reset clears them.
 * At a normal change ``CHANGE_STATUS`` reads state 3 (switching) from the
   block start at which the change takes effect until the fetch of that
   block's slot 0 begins, ``256*SAMPLES + 860`` ``dp_clk`` cycles later
@@ -886,15 +897,14 @@ Where requests meet
        entries read as before the reset. The first period of the new grid
        starts at block 0, and its record gives the discarded blocks and bit 17
        of ``COUNT_DISCARD`` (case ``counters_reset``). A close made as the
-       reset begins, from ``t - 3`` to ``t + 1`` when ``dp_rst`` rises in cycle
-       ``t``, is kept but does not set ``IRQ_STATUS`` bit 7 (read from the
-       RTL; the ``dbfn_regs`` unit testbench checks the same window for bit
-       8).
+       reset begins, up to ``t + 1`` when ``dp_rst`` rises in cycle ``t``, is
+       kept and sets ``IRQ_STATUS`` bit 7 at its usual edge (read from the
+       RTL; the ``dbfn_regs`` unit testbench checks the same path for bit 8
+       from ``t - 4`` to ``t + 1``).
    * - square-table parity failure and a datapath reset
      - Take ``dp_rst`` rising in cycle ``t`` and the failure seen in cycle
-       ``f``, its read cycle plus ``K``. A failure seen in ``t - 4`` or
-       earlier sets bit 18 and ``IRQ_STATUS`` bit 8 as usual. One seen from
-       ``t - 3`` to ``t`` sets bit 18 but not bit 8. One seen from ``t + 1``
+       ``f``, its read cycle plus ``K``. A failure seen in ``t`` or earlier
+       sets bit 18 and ``IRQ_STATUS`` bit 8 as usual. One seen from ``t + 1``
        to the cycle after ``dp_rst`` falls is not seen at all. A mark kept over the reset goes into the record of
        the first close at or after ``f``, which is a close made as the reset
        begins, if there is one, or else the first close of the new grid

@@ -614,15 +614,13 @@ gives them, is the first ``ctl_clk`` edge at or after ``C(b) + 8``. The
 ``dbfn_regs`` unit testbench checks that edge with the close in both phases
 (``make unit``).
 
-A datapath reset can drop the event of a close that it does not discard. The
-register that takes the close in the register file, its stretcher and the
-level register after it sit on ``dp_rst``, and the control domain first
-samples the level four or five cycles after the close. So when ``dp_rst``
-rises in cycle ``t``, a close made in any cycle from ``t - 3`` to ``t + 1`` is
-made whole, record and period number included, but never sets bit 7.
-``dp_rst`` is asserted from a control-domain register, so ``t`` always begins
-on a ``ctl_clk`` edge. The next record has bit 17 of ``COUNT_DISCARD`` set,
-which tells the reader why ``COUNT_PERIOD`` moved without bit 7.
+A datapath reset does not drop the event of a close. The register that takes
+the close in the register file, its stretcher and the level register after it
+sit on a ``dp_clk`` copy of the board reset, not on ``dp_rst``, because the
+control domain first samples the level four or five cycles after the close.
+So when ``dp_rst`` rises in cycle ``t``, a close made in any cycle up to
+``t + 1`` (Discards) sets bit 7 at its usual edge, and the next record has bit
+17 of ``COUNT_DISCARD`` set.
 
 A read of a counter register takes its value in the cycle in which the
 datapath end of the register bridge presents it to the counters. A read of an
@@ -789,9 +787,10 @@ the record by the board reset and a loss of PLL lock.
 The failure also sets ``IRQ_STATUS`` bit 8 through the same register,
 stretcher and crossing as the close event of bit 7, so bit 8 reads as set from
 cycle ``f + E``, with ``E`` as for bit 7, and the ``dbfn_regs`` unit
-testbench checks that edge in both clock phases. Bit 8 shares the exception of bit 7 too. When ``dp_rst``
-rises in cycle ``t``, a failure seen in any cycle from ``t - 3`` to ``t`` marks
-the record but does not set bit 8. A write of 1 clears bit 8, but a failure
+testbench checks that edge in both clock phases. A datapath reset does not
+drop it either. When ``dp_rst`` rises in cycle ``t``, a failure seen in any
+cycle up to ``t`` marks the record and sets bit 8 at ``f + E``, which the
+``dbfn_regs`` unit testbench checks from ``t - 4`` to ``t + 1``. A write of 1 clears bit 8, but a failure
 that sets it at the ``ctl_clk`` edge at which the clearing write takes effect
 leaves it set, as for every ``IRQ_STATUS`` bit. The control soft reset, the
 board reset and a loss of PLL lock clear it with the other ``IRQ_STATUS``
@@ -1531,28 +1530,54 @@ than that weight, and one flip cannot end a legal run.
      - engine to idle, ``UPSET_STATUS`` bit 9
    * - bridge control end, requesting or releasing (``dbfn_regs``)
      - a transfer held through two datapath resets written less than 12 us
-       apart, 18.4 us (920 ``ctl_clk`` cycles)
+       apart, 18.4 us (920 ``ctl_clk`` cycles), and the handshake after it
      - 2,048 ``ctl_clk`` cycles (40.96 us), 1,024
      - back to idle, a waiting read refused as after its time-out,
        ``UPSET_STATUS`` bit 2
-   * - bridge datapath end, acknowledging or waiting on a table (``dbfn_regs``)
-     - a table access of a few cycles (a table read has its own limit of 8
-       cycles); the clear after a reset is excluded
+   * - bridge datapath end, reading a table or acknowledging (``dbfn_regs``)
+     - a table read of at most 8 cycles, then the acknowledge until the
+       request has fallen, 10 or 11 cycles (31 in all in the unit testbench,
+       where an answer is held back 17 ``ctl_clk`` cycles)
      - 2,048 ``dp_clk`` cycles, 1,024
-     - back to idle with acknowledge low, ``UPSET_STATUS`` bit 3
+     - acknowledge low at once, back to idle once the request has fallen,
+       ``UPSET_STATUS`` bit 3
 
-Each end of the bridge derives its handshake line from its own state: the
-request is high only in the requesting state and the acknowledge only in the
-acknowledging state, so a flip of either line is overwritten at the next edge.
-The states of each end are coded two flips apart. An illegal code at the
-control end returns it to idle and sets ``UPSET_STATUS`` bit 2, and an illegal
-code at the datapath end drops the acknowledge, waits for the request to fall
-and sets bit 3. Each end acts on the other's line only once its synchronizer
-has shown it high in two cycles running, so a flip in a synchronizer flop can
-neither replay a held write (a ``SECONDS`` write would set every later
-timestamp back) nor hand the SPI slave an old answer as new. This costs one
-``ctl_clk`` and one ``dp_clk`` cycle per transfer, 30 ns inside the read
-time-out, and no answer at the pins moves.
+Each end of the bridge takes its handshake line straight from a bit of its
+own state register. The request is high only in the requesting state and the
+acknowledge only in the acknowledging state, so a flip of either line is
+overwritten at the next edge. The states of each end are coded two flips
+apart (control end 000, 011 and 110, datapath end 0000, 0110, 1010, 1100 and
+0011). An illegal code at the control end returns it to idle and sets
+``UPSET_STATUS`` bit 2. An illegal code at the datapath end drops the
+acknowledge, waits for the request to fall, then waits for ``shadow_ready`` as
+after a reset and sets bit 3. The datapath end leaves its watchdog the same
+way, because going straight to idle with the request still high would make
+the held transfer a second time.
+
+Each end acts on the other's line only once its synchronizer has shown it high
+in enough cycles running. The control end takes the acknowledge after two
+``ctl_clk`` cycles. The datapath end takes the request after three ``dp_clk``
+cycles, because a flipped control-end flop holds the request for a whole
+``ctl_clk`` cycle, which is two ``dp_clk`` samples. The datapath end also
+takes the request as fallen only after two low cycles, and the control end
+starts a new transfer only after two low cycles of the acknowledge. A single
+flip in any of these flops therefore can neither replay a held write (a
+``SECONDS`` write would set every later timestamp back) nor hand the SPI slave
+an old answer as new. This adds one ``ctl_clk`` cycle and two ``dp_clk``
+cycles to every read, 40 ns inside the read time-out, and no answer at the
+pins moves.
+
+We checked the longest legal runs in the RTL. The control end waits longest on
+a write held through a datapath reset: 200 ``ctl_clk`` cycles of reset, the
+router's clear of 512 ``dp_clk`` cycles while the datapath end sits in
+``D_CLEAR``, and a few cycles of handshake, about 9.2 us. A second datapath
+reset written before the first one's clear ends doubles that, which gives the
+figure in the table. A read waits no longer, since it takes the same path and
+only its answer is dropped. The datapath end's watchdog leaves out
+``D_CLEAR``, which after a reset lasts about 514 cycles and ends on
+``shadow_ready`` under the router engine's own watchdog, and the abort state,
+which ends when the control end drops its request, at the latest at the
+control end's own expiry.
 
 **FIFO fill checks.** A receive link that has joined reads its FIFO in one
 cycle of four, at ``RX_READ_POINT``. In the read cycle before the pop the

@@ -757,14 +757,19 @@ Register bridge unit testbench
 
 ``tb/unit/dbfn_regs`` drives the SPI slave and the register file with a
 model of the table owner. It holds the datapath in reset with the shadow not
-ready, writes six table words, releases the datapath and only then reports
-the shadow ready. The five writes that the bridge and its queue hold must
-reach the tables in order after that and the sixth must be missing, and any
+ready, writes seven table words in one burst, releases the datapath and only
+then reports the shadow ready. The five writes that the bridge and its queue
+hold must reach the tables in order after that and the sixth and seventh must
+be missing, and any
 table, command or injection strobe before the shadow has first been ready
 after a reset fails the run. A shadow that is not ready later on (a copy
 after a switch) must leave the bridge open. With the wait taken out the run
 fails with 5 strobes before the tables are cleared, and the register file
-before this change fails with 22 errors.
+before this change fails with 22 errors. The burst keeps the first write in
+the bridge for about 36.6 us, inside the control end's watchdog of 40.96 us.
+Written as seven single writes it waited 41 us, and the watchdog gave it up
+(``UPSET_STATUS`` bit 2), as it should for a wait that no datapath reset of the
+device can make.
 
 The read time-out is checked at its edge. The testbench forces the control
 domain's copy of the bridge acknowledge low from the cycle of ``spi_read``, so

@@ -260,7 +260,7 @@ def spi_read_window(start_ns, word=0):
 # A datapath read that is not answered this long after its take is refused
 # with the refusal value, and a datapath write that finds DP_RESET_WAITING_WRITES
 # waiting is refused. Once the bridge opens it makes one waiting write at most
-# every BRIDGE_WRITE_NS (180 ns measured in the dbfn_regs unit testbench, with
+# every BRIDGE_WRITE_NS (220 ns measured in the dbfn_regs unit testbench, with
 # room for a refused read that holds the bridge). A read or write within
 # BRIDGE_MARGIN_NS of an edge that decides its outcome is refused by the model.
 BRIDGE_READ_TIMEOUT_NS = 16 * CTL_PERIOD_NS
