@@ -783,14 +783,19 @@ Where requests meet
        control domain takes it (``spi_read``), and a read whose answer has
        not reached the control domain by the end of the 16th cycle after it
        is refused. Its SPI data are ``0xFFFF_FFFF`` and ``BRIDGE_STATUS``
-       bit 1 is set. A live datapath answers a status read 5 cycles and a
-       table read 8 cycles after ``spi_read``, which leaves 11 and 8 cycles
-       in hand (measured on the RTL in the top-level testbench, 103 status
-       and 40 table reads at ``SAMPLES = 16``, every one at exactly that
-       figure). A table read that the datapath does not answer within 8
-       ``dp_clk`` cycles is answered with zero by the datapath end, which
-       bounds a table read at about 10 cycles, so a live datapath with no
-       write waiting never has a read refused. The SPI slave takes the data
+       bit 1 is set. A live datapath answers a status read 7 cycles and a
+       table read 10 cycles after ``spi_read``, which leaves 9 and 6 cycles
+       in hand. The bridge takes each handshake line only after it has been
+       high for two ``ctl_clk`` or three ``dp_clk`` cycles (the
+       specification, Protection of long-lived state), which is part of
+       these figures. They were measured on the RTL in the top-level
+       testbench, with 10 status and 550 table reads in the cases
+       ``counters_events`` and ``bridge_read_refusal`` at ``SAMPLES = 16``.
+       Every status read took 7 cycles, and the table reads took 9, 10 or 11
+       cycles as the counters answered. A table read that the datapath does
+       not answer within 8 ``dp_clk`` cycles is answered with zero by the
+       datapath end, which bounds a table read at about 12 cycles, so a live
+       datapath with no write waiting never has a read refused. The SPI slave takes the data
        425 ns after the last address edge at 20 MHz, so the refusal value is
        in place before it is shifted out. During the reset and until the tables are cleared, 9.2 us
        after the ``SOFT_RESET`` write's arrival, every datapath read is
