@@ -162,12 +162,14 @@ def build(unit, build_dir, cells_bb, modules, packages, args, versions):
         return
     stamp.unlink(missing_ok=True)
 
-    # Synthesis
+    # Synthesis. As in flow/synth.tcl, a flop that drives a keep wire gets the
+    # keep itself, or yosys merges the three copies of a voted register.
     library = cells_bb["io" if unit.io_cells else "stock"]
     overrides = " ".join(f"-G {key}={value}" for key, value in unit.params.items())
     rtl = " ".join(str(path.relative_to(ROOT)) for path in files)
     netlist = out / f"{unit.name}.json"
     script = (f"read_slang --empty-blackboxes -D SYNTHESIS -v {library} {rtl} --top {unit.top} {overrides}; "
+              f"proc; setattr -set keep 1 a:keep %ci1 t:$*dff* %i; "
               f"synth_ecp5 -top {unit.top} -nowidelut -json {netlist}; "
               f"tee -q -o {out / 'stat.json'} stat -json")
     say(f"{unit.name}: synthesis")
