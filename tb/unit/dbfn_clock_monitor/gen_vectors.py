@@ -20,6 +20,9 @@ SEGMENTS = [
 ]
 END = 365_000_000
 
+# 27 flips, each watched for 70 windows after up to 140 windows of recovery
+FLIPS_END = 20_000_000_000
+
 
 def adc_edges():
     edges = []
@@ -47,7 +50,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("outdir")
     parser.add_argument("--corrupt", action="store_true", help="flip one expected bit")
+    parser.add_argument("--flips", action="store_true", help="locked clock only, for the planted flips")
     args = parser.parse_args()
+
+    if args.flips:
+        with open(f"{args.outdir}/segments.txt", "w") as out:
+            out.write(f"1 {FLIPS_END} {RESET_RELEASE}\n{SEGMENTS[0][0]} {SEGMENTS[0][1]}\n")
+        return
 
     ctl_edges = list(range(CTL_FIRST, END, CTL_PERIOD))
     events = sorted([(t, "adc") for t in adc_edges()] + [(t, "ctl") for t in ctl_edges])

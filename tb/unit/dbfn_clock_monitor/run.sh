@@ -1,5 +1,5 @@
 #!/bin/sh
-# dbfn_clock_monitor unit test; extra arguments go to gen_vectors.py (--corrupt must fail)
+# dbfn_clock_monitor unit test and planted flips; extra arguments go to gen_vectors.py (--corrupt must fail)
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -11,3 +11,8 @@ verilator --binary --timing -j 2 -Wno-fatal --top-module tb_dbfn_clock_monitor -
   "$root/rtl/dbfn_clock_monitor.sv" "$here/tb_dbfn_clock_monitor.sv" \
   >"$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
 "$out/obj/Vtb_dbfn_clock_monitor" +dir="$out"
+
+# planted flips of good_run, steady and lost on a steady link
+mkdir -p "$out/flips"
+python3 "$here/gen_vectors.py" "$out/flips" --flips
+"$out/obj/Vtb_dbfn_clock_monitor" +dir="$out/flips" +flips

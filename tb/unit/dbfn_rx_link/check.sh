@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../../.."
 out=build/io/rx
 mkdir -p $out
 python3 tb/unit/dbfn_rx_link/gen_vectors.py $out/samples.hex
-verilator --binary --timing -Wno-fatal -Wno-DECLFILENAME -j 3 --Mdir $out/obj --top-module tb_dbfn_rx_link \
+verilator --binary --timing -Wno-fatal -Wno-DECLFILENAME -j 2 --Mdir $out/obj --top-module tb_dbfn_rx_link \
   -o tb tb/primitives/*.v rtl/dbfn_sync.sv rtl/dbfn_ctl_reset_sync.sv rtl/dbfn_gray_sync.sv rtl/dbfn_async_fifo.sv \
   rtl/dbfn_clock_monitor.sv rtl/dbfn_rx_eye.sv rtl/dbfn_rx_deskew.sv rtl/dbfn_rx_core.sv rtl/dbfn_rx_link.sv \
   tb/unit/dbfn_rx_link/tb_dbfn_rx_link.sv > $out/build.log 2>&1 || { tail -30 $out/build.log; exit 1; }
