@@ -391,6 +391,297 @@ module tb_dbfn_regs;
     value = result[0];
   endtask
 
+  // Upset plants
+  localparam logic [15:0] UPSET_STATUS = 16'h0007;
+
+  function automatic logic [224:0] cfg_outputs();
+    logic [224:0] word;
+    word[9:0] = cfg_gain;
+    for (int e = 0; e < 16; e++) word[10 + 8 * e +: 8] = cfg_delay[e];
+    for (int l = 0; l < 2; l++) word[138 + 2 * l +: 2] = cfg_read_point[l];
+    word[173:142] = cfg_pps_period;
+    word[205:174] = cfg_pps_window;
+    word[213:206] = cfg_pps_relock;
+    word[224:214] = cfg_count_blocks;
+    return word;
+  endfunction
+
+  function automatic string cfg_field(int b);
+    if (b < 10)  return "gain";
+    if (b < 138) return $sformatf("delay[%0d]", (b - 10) / 8);
+    if (b < 142) return $sformatf("read_point[%0d]", (b - 138) / 2);
+    if (b < 174) return "pps_period";
+    if (b < 206) return "pps_window";
+    if (b < 214) return "pps_relock";
+    return "count_blocks";
+  endfunction
+
+  task automatic write_word(input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] data [16];
+    logic [31:0] result [16];
+    data[0] = value;
+    spi(8'h02, address, 1, data, result);
+  endtask
+
+  task automatic read_word(input logic [15:0] address, output logic [31:0] value);
+    logic [31:0] data [16];
+    logic [31:0] result [16];
+    spi(8'h03, address, 1, data, result);
+    value = result[0];
+  endtask
+
+  task automatic expect_strobe(input string kind, input logic [31:0] a, input logic [31:0] b);
+    event_kind.push_back(kind);
+    event_a.push_back(a);
+    event_b.push_back(b);
+  endtask
+
+  task automatic table_write(input logic [15:0] address, input logic [31:0] value);
+    expect_strobe("tbl_we", 32'(address), value);
+    write_word(address, value);
+  endtask
+
+  task automatic expect_register(input string what, input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] got;
+    read_word(address, got);
+    if (got !== value) fail($sformatf("%s: register %h reads %h, expected %h", what, address, got, value));
+  endtask
+
+  // Every copy of every bit of the datapath configuration, each flipped alone
+  // one ns after a dp_clk edge: outvoted at once and rewritten at the next edge
+  task automatic plant_cfg_flips();
+    logic [224:0] expected_word;
+    int           flips = 0;
+    int           failures = 0;
+    write_word(16'h0008, 32'h2A5);
+    write_word(16'h0015, 32'hC3);
+    write_word(16'h0021, 32'h1);
+    write_word(16'h0044, 32'h5A);
+    write_word(16'h0039, 32'h555);
+    #1000;
+    @(posedge dp_clk);
+    #1;
+    expected_word = cfg_outputs();
+    for (int copy = 0; copy < 3; copy++) begin
+      for (int b = 0; b < 225; b++) begin
+        bit bad;
+        case (copy)
+          0: dut.u_cfg_vote.copy_a[b] = !dut.u_cfg_vote.copy_a[b];
+          1: dut.u_cfg_vote.copy_b[b] = !dut.u_cfg_vote.copy_b[b];
+          default: dut.u_cfg_vote.copy_c[b] = !dut.u_cfg_vote.copy_c[b];
+        endcase
+        flips++;
+        #1;
+        bad = cfg_outputs() !== expected_word;
+        @(posedge dp_clk);
+        #1;
+        bad = bad || cfg_outputs() !== expected_word || dut.u_cfg_vote.copy_a !== expected_word
+              || dut.u_cfg_vote.copy_b !== expected_word || dut.u_cfg_vote.copy_c !== expected_word;
+        if (bad) begin
+          failures++;
+          if (failures <= 5)
+            fail($sformatf("flip of copy %0d bit %0d (%s) reached the cfg outputs or stayed in its copy", copy, b,
+                           cfg_field(b)));
+          dut.u_cfg_vote.copy_a = expected_word;
+          dut.u_cfg_vote.copy_b = expected_word;
+          dut.u_cfg_vote.copy_c = expected_word;
+        end
+      end
+    end
+    $display("cfg copies: %0d single flips, %0d reached an output", flips, failures);
+  endtask
+
+  // A flip in one copy every cycle while a configuration write crosses: the
+  // delay output shows the old value and then the new one, nothing else
+  task automatic plant_cfg_flips_in_transfer();
+    logic [7:0] seen [$];
+    int         cycle = 0;
+    bit         writing = 1'b1;
+    logic [31:0] data [16];
+    logic [31:0] result [16];
+    data[0] = 32'h3C;
+    fork
+      begin
+        spi(8'h02, 16'h0015, 1, data, result);
+        #2000;
+        writing = 1'b0;
+      end
+      while (writing) begin
+        int b;
+        @(posedge dp_clk);
+        #1;
+        if (seen.size() == 0 || seen[$] !== cfg_delay[5]) seen.push_back(cfg_delay[5]);
+        b = 10 + 8 * 5 + cycle % 8;
+        case (cycle % 3)
+          0: dut.u_cfg_vote.copy_a[b] = !dut.u_cfg_vote.copy_a[b];
+          1: dut.u_cfg_vote.copy_b[b] = !dut.u_cfg_vote.copy_b[b];
+          default: dut.u_cfg_vote.copy_c[b] = !dut.u_cfg_vote.copy_c[b];
+        endcase
+        cycle++;
+      end
+    join
+    @(posedge dp_clk);
+    #1;
+    if (seen[$] !== cfg_delay[5]) seen.push_back(cfg_delay[5]);
+    if (seen.size() != 2 || seen[0] !== 8'hC3 || seen[1] !== 8'h3C)
+      fail($sformatf("cfg_delay[5] under flips across its write took %0d values, from %h to %h, expected c3 then 3c",
+                     seen.size(), seen[0], seen[$]));
+    $display("cfg_delay[5] under a flip every cycle across its write: %0d values, %0d flips", seen.size(), cycle);
+  endtask
+
+  // A flip of the control copy of GAIN (16 read as 272) is seen by a read back
+  // and reaches cfg_gain only with the next configuration write
+  task automatic plant_control_flip();
+    logic [31:0] value;
+    write_word(16'h0008, 32'd16);
+    #1000;
+    if (cfg_gain !== 10'd16) fail($sformatf("cfg_gain %0d after a write of 16", cfg_gain));
+    @(negedge ctl_clk);
+    dut.gain[8] = !dut.gain[8];
+    read_word(16'h0008, value);
+    if (value !== 32'd272) fail($sformatf("GAIN with its bit 8 flipped reads %0d, expected 272", value));
+    for (int wait_us = 0; wait_us < 10; wait_us++) begin
+      #1000;
+      if (cfg_gain !== 10'd16) fail($sformatf("cfg_gain %0d %0d us after a flip of the control copy, expected 16",
+                                              cfg_gain, wait_us + 1));
+    end
+    write_word(16'h0044, 32'h5A);
+    #1000;
+    if (cfg_gain !== 10'd272) fail($sformatf("cfg_gain %0d after the next configuration write, expected 272",
+                                             cfg_gain));
+    $display("GAIN control copy flipped to 272: read back %0d, cfg_gain %0d after the next write", value, cfg_gain);
+    write_word(16'h0008, 32'd16);
+  endtask
+
+  // UPSET_STATUS: set by each event, cleared by a write of 1, kept by a write
+  // of 0, and IRQ_STATUS bit 9 with irq_n through IRQ_ENABLE bit 9
+  realtime upset_set_edge [10];
+  logic [9:0] upset_before = '0;
+  realtime upset_clear_edge = -1.0;
+
+  always @(posedge ctl_clk) begin
+    #0.5;
+    for (int b = 0; b < 10; b++)
+      if (dut.upset_status[b] === 1'b1 && upset_before[b] !== 1'b1) upset_set_edge[b] = $realtime - 0.5;
+    upset_before = dut.upset_status;
+  end
+
+  always @(negedge ctl_clk)
+    if (dut.spi_write === 1'b1 && dut.wr_addr == UPSET_STATUS) upset_clear_edge = $realtime + 10.0;
+
+  task automatic upset_pulse_at(input int b, input realtime begins);
+    #(begins + 1.0 - $realtime);
+    upset_event[b] = 1'b1;
+    #10 upset_event[b] = 1'b0;
+  endtask
+
+  task automatic check_upset_status();
+    int bits [8] = '{0, 1, 4, 5, 6, 7, 8, 9};
+    logic [31:0] value;
+    write_word(16'h0005, 32'h200);
+    foreach (bits[k]) begin
+      int b;
+      b = bits[k];
+      write_word(UPSET_STATUS, 32'h3FF);
+      write_word(16'h0004, 32'h3FF);
+      expect_register("UPSET_STATUS expected_word an event", UPSET_STATUS, 32'h0);
+      if (irq_n !== 1'b1) fail("irq_n low with IRQ_STATUS clear");
+      @(posedge dp_clk);
+      upset_pulse_at(b, $realtime);
+      #500;
+      expect_register($sformatf("UPSET_STATUS after event %0d", b), UPSET_STATUS, 32'(1) << b);
+      read_word(16'h0004, value);
+      if (value[9] !== 1'b1) fail($sformatf("IRQ_STATUS %h after UPSET_STATUS bit %0d rose", value, b));
+      if (irq_n !== 1'b0) fail($sformatf("irq_n high with UPSET_STATUS bit %0d and IRQ_ENABLE bit 9", b));
+      write_word(UPSET_STATUS, ~(32'(1) << b));
+      expect_register($sformatf("UPSET_STATUS bit %0d after writing 1 to every other bit", b), UPSET_STATUS,
+                      32'(1) << b);
+      write_word(UPSET_STATUS, 32'(1) << b);
+      expect_register($sformatf("UPSET_STATUS bit %0d after writing 1 to it", b), UPSET_STATUS, 32'h0);
+      read_word(16'h0004, value);
+      if (value[9] !== 1'b1) fail("IRQ_STATUS bit 9 cleared by a write to UPSET_STATUS");
+    end
+    write_word(16'h0004, 32'h200);
+    #200;
+    if (irq_n !== 1'b1) fail("irq_n low after IRQ_STATUS bit 9 was cleared");
+    $display("UPSET_STATUS: events 0, 1 and 4 to 9 each set their bit and IRQ_STATUS bit 9");
+  endtask
+
+  // An event that sets its bit at the edge at which a clearing write takes
+  // effect leaves it set. The write's edge and the event's delay are measured
+  // first, then the event is placed a cycle expected_word, at and after that edge.
+  task automatic check_upset_clear_race();
+    realtime start, write_offset, latency, set_at;
+    logic [31:0] value;
+    write_word(UPSET_STATUS, 32'h3FF);
+    @(posedge ctl_clk);
+    upset_set_edge[4] = -1.0;
+    @(posedge dp_clk);
+    start = $realtime;
+    upset_pulse_at(4, start + 10.0);
+    #500;
+    latency = upset_set_edge[4] - (start + 10.0);
+    if (upset_set_edge[4] < 0.0) begin
+      fail("UPSET_STATUS bit 4 never set");
+      return;
+    end
+    @(posedge ctl_clk);
+    #1;
+    start = $realtime;
+    upset_clear_edge = -1.0;
+    write_word(UPSET_STATUS, 32'h10);
+    write_offset = upset_clear_edge - start;
+    if (upset_clear_edge < 0.0) fail("no clearing write of UPSET_STATUS seen");
+    for (int offset = -1; offset <= 1; offset++) begin
+      bit expect_set;
+      write_word(UPSET_STATUS, 32'h3FF);
+      upset_set_edge[4] = -1.0;
+      upset_clear_edge  = -1.0;
+      @(posedge ctl_clk);
+      #1;
+      start  = $realtime;
+      set_at = start + write_offset + 20.0 * offset;
+      fork
+        write_word(UPSET_STATUS, 32'h10);
+        upset_pulse_at(4, set_at - latency);
+      join
+      #200;
+      if (upset_clear_edge != start + write_offset)
+        fail($sformatf("UPSET_STATUS clearing write took effect %0.1f ns after its start, expected %0.1f",
+                       upset_clear_edge - start, write_offset));
+      if (upset_set_edge[4] != set_at)
+        fail($sformatf("UPSET_STATUS bit 4 set %0.1f ns from the clearing edge, expected %0.1f",
+                       upset_set_edge[4] - upset_clear_edge, set_at - upset_clear_edge));
+      read_word(UPSET_STATUS, value);
+      expect_set = offset != -1;
+      if (value[4] !== expect_set)
+        fail($sformatf("event setting UPSET_STATUS bit 4 %0d ctl_clk cycles from a clearing write: reads %h",
+                       offset, value));
+      $display("event setting UPSET_STATUS bit 4 %0d ctl_clk cycles from its clearing write: bit 4 reads %b",
+               offset, value[4]);
+    end
+    write_word(UPSET_STATUS, 32'h3FF);
+  endtask
+
+  // The control soft reset clears UPSET_STATUS and IRQ_STATUS bit 9
+  task automatic check_upset_soft_reset();
+    logic [31:0] value;
+    for (int b = 0; b < 10; b++)
+      if (b != 2 && b != 3) begin
+        @(posedge dp_clk);
+        upset_pulse_at(b, $realtime);
+      end
+    #500;
+    expect_register("UPSET_STATUS with every event", UPSET_STATUS, 32'h3F3);
+    expect_strobe("soft", 32'h20, 0);
+    write_word(16'h0002, 32'h20);
+    #3000;
+    expect_register("UPSET_STATUS after a control soft reset", UPSET_STATUS, 32'h0);
+    read_word(16'h0004, value);
+    if (value[9] !== 1'b0) fail($sformatf("IRQ_STATUS %h after a control soft reset", value));
+    $display("control soft reset: UPSET_STATUS and IRQ_STATUS bit 9 cleared");
+  endtask
+
   initial begin
     string       dir;
     int          fd;
@@ -707,37 +998,58 @@ module tb_dbfn_regs;
     end
 
     // Datapath reset rising in cycle t, which begins on a ctl_clk edge: a
-    // failure seen in t - 4 sets bit 8 at its usual edge, one seen from t - 3
-    // to t does not, and neither does one in t + 1, where the arrival
-    // register is held. +plant=reset_window expects t - 3 to set it.
-    for (int lead = 4; lead >= -1; lead--) begin
-      realtime reset_time, failure_time;
-      bit expect_set;
-      clear_bit8();
-      set_edge[8] = -1.0;
-      @(posedge ctl_clk);
-      reset_time   = $realtime + 100.0 + 2.0;
-      failure_time = reset_time - 10.0 * lead;
-      fork
-        failure_at(failure_time);
-        begin
-          #(reset_time + 1.0 - $realtime);
-          dp_rst = 1'b1;
-          #200;
-          @(posedge dp_clk);
-          #1 dp_rst = 1'b0;
-        end
-      join
-      #400;
-      expect_set = lead == 4 || (plant == "reset_window" && lead == 3);
-      if (dut.irq_status[8] !== expect_set)
-        fail($sformatf("failure seen in t - %0d with dp_rst rising in t: bit 8 is %b, expected %b", lead,
-                       dut.irq_status[8], expect_set));
-      if (lead == 4 && set_edge[8] != reset_time - 2.0 + 40.0)
-        fail($sformatf("failure seen in t - 4: bit 8 set %0.1f ns after t begins, expected 40",
-                       set_edge[8] - reset_time + 2.0));
-      $display("failure seen %0d cycles from t, with dp_rst rising in t: bit 8 is %b", -lead, dut.irq_status[8]);
+    // failure or a close seen in t - 4 sets its bit at the usual edge, and one
+    // seen from t - 3 to t + 1 sets it too, although the reset begins under
+    // it. +plant=reset_window expects t - 3 to leave the bit clear.
+    for (int bit_index = 8; bit_index >= 7; bit_index--) begin
+      string what;
+      what = bit_index == 8 ? "failure" : "close";
+      for (int lead = 4; lead >= -1; lead--) begin
+        realtime reset_time, event_time;
+        bit expect_set;
+        data[0] = 32'h180;
+        spi(8'h02, 16'h0004, 1, data, result);
+        #200;
+        if (dut.irq_status[8:7] !== 2'b00) fail("IRQ_STATUS bits 7 and 8 not cleared before the reset");
+        set_edge[bit_index] = -1.0;
+        @(posedge ctl_clk);
+        reset_time = $realtime + 100.0 + 2.0;
+        event_time = reset_time - 10.0 * lead;
+        fork
+          if (bit_index == 8) failure_at(event_time);
+          else begin
+            #(event_time + 1.0 - $realtime);
+            count_closed = 1'b1;
+            #10 count_closed = 1'b0;
+          end
+          begin
+            #(reset_time + 1.0 - $realtime);
+            dp_rst = 1'b1;
+            #200;
+            @(posedge dp_clk);
+            #1 dp_rst = 1'b0;
+          end
+        join
+        #400;
+        expect_set = !(plant == "reset_window" && lead == 3);
+        if (dut.irq_status[bit_index] !== expect_set)
+          fail($sformatf("%s seen in t - %0d with dp_rst rising in t: bit %0d is %b, expected %b", what, lead,
+                         bit_index, dut.irq_status[bit_index], expect_set));
+        if (lead == 4 && set_edge[bit_index] != reset_time - 2.0 + 40.0)
+          fail($sformatf("%s seen in t - 4: bit %0d set %0.1f ns after t begins, expected 40", what, bit_index,
+                         set_edge[bit_index] - reset_time + 2.0));
+        $display("%s seen %0d cycles from t, with dp_rst rising in t: bit %0d is %b", what, -lead, bit_index,
+                 dut.irq_status[bit_index]);
+      end
     end
+
+    // Release 3.2 upset plants
+    plant_cfg_flips();
+    plant_cfg_flips_in_transfer();
+    plant_control_flip();
+    check_upset_status();
+    check_upset_clear_race();
+    check_upset_soft_reset();
 
     if (event_kind.size() != 0) fail($sformatf("%0d strobes missing, next %s %h %h",
                                      event_kind.size(), event_kind[0], event_a[0], event_b[0]));
