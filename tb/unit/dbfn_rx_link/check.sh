@@ -18,7 +18,7 @@ failed=0
 passed=0
 xfailed=0
 show() {
-  grep -E "^(lag|zeroed|first join|deskew|pair|range|moved|frame tap|link-start|cut|block|dropout|override|ERROR|PASS|FAIL)" case.log | sed "s/^/  /"
+  grep -E "^(lag|zeroed|first join|deskew|pair|range|moved|frame tap|link-start|cut|block|dropout|override|planted|read point|fill|flipped|second|tap counter|ERROR|PASS|FAIL)" case.log | sed "s/^/  /"
 }
 run() {
   ./obj/tb "$@" > case.log || true
@@ -88,6 +88,25 @@ echo "link soft reset in the data sweep";        run +delay_ps=15000 +train=1 +e
 # ADC soft reset arriving 7 and 5 cycles before the read of the first sample of block 10
 echo "link soft reset 7 cycles before a block";  run +delay_ps=15000 +expect_lag=3 +leave_block=10 +leave_cycles=7 +expect_zero_block=10 +end_edge=6400
 echo "link soft reset 5 cycles before a block";  run +delay_ps=15000 +expect_lag=3 +leave_block=10 +leave_cycles=5 +expect_zero_block=11 +end_edge=6700
+# Fill check. Both arrival phases that read point 2 allows, and an arrival drifting 300 ps
+# either side of the dp_clk edge between them, run with no restart. An extra write pointer
+# step leaves the FIFO a word fuller, and the link restarts once and rejoins with the lag of
+# every reset.
+echo "delay 30 ns, arrival phase 1";             run +delay_ps=30000 +expect_lag=3 +expect_alarm=0 +expect_phases=2
+echo "arrival drifting across the phase edge";   run +delay_ps=28650 +expect_lag=3 +link_drift_ps=300 +link_drift_rate=100 +end_edge=9000 +expect_phases=3
+echo "FIFO a word fuller, arrival phase 0";      run +delay_ps=15000 +expect_lag=3 +plant_fill_edge=3000 +end_edge=6000
+echo "FIFO a word fuller, arrival phase 1";      run +delay_ps=30000 +expect_lag=3 +plant_fill_edge=3002 +end_edge=6000
+
+# A changed read point restarts the link, which rejoins with the lag of a reset at the new
+# point, whatever the grid phase of the change
+for phase in 0 1 2 3; do
+  echo "read point 2 to 1 in grid phase $phase";  run +delay_ps=15000 +point_edge=3000 +point_new=1 +point_phase=$phase +expect_new_lag=3 +end_edge=6000
+  echo "read point 1 to 2 in grid phase $phase";  run +delay_ps=15000 +read_point=1 +point_edge=3000 +point_new=2 +point_phase=$phase +expect_new_lag=3 +end_edge=6000
+done
+
+# Tap counter of pair 3 moved off its DELAYF on a joined link, then a second training
+echo "tap counter flip, then a training";        run +delay_ps=15000 +train=1 +end_edge=14000 +flip_tap_pair=3
+
 before=$failed
 echo "planted fault: a tap counter off by one";  run +delay_ps=15000 +break_taps=1
 if [ $failed -eq $before ]; then

@@ -52,6 +52,18 @@ module tb_dbfn_rx_link;
   int override_pair;
   int override_offset;
   int line_offset;
+  int plant_fill_edge;
+  int link_drift_ps;
+  int link_drift_rate;
+  int link_drift_start;
+  int point_edge;
+  int point_phase;
+  int point_new;
+  int expect_new_lag;
+  int flip_tap_pair;
+  int expect_phases;
+  logic       fill_mismatch;
+  logic [1:0] point_now;
 
   logic [127:0] samples [SAMPLE_COUNT];
 
@@ -110,6 +122,17 @@ module tb_dbfn_rx_link;
     if (!$value$plusargs("override_pair=%d", override_pair)) override_pair = -1;
     if (!$value$plusargs("override_offset=%d", override_offset)) override_offset = 0;
     if (!$value$plusargs("line_offset=%d", line_offset)) line_offset = 0;
+    if (!$value$plusargs("plant_fill_edge=%d", plant_fill_edge)) plant_fill_edge = -1;
+    if (!$value$plusargs("link_drift_ps=%d", link_drift_ps)) link_drift_ps = 0;
+    if (!$value$plusargs("link_drift_rate=%d", link_drift_rate)) link_drift_rate = 0;
+    if (!$value$plusargs("link_drift_start=%d", link_drift_start)) link_drift_start = 2400;
+    if (!$value$plusargs("point_edge=%d", point_edge)) point_edge = -1;
+    if (!$value$plusargs("point_phase=%d", point_phase)) point_phase = 0;
+    if (!$value$plusargs("point_new=%d", point_new)) point_new = 2;
+    if (!$value$plusargs("expect_new_lag=%d", expect_new_lag)) expect_new_lag = -1;
+    if (!$value$plusargs("flip_tap_pair=%d", flip_tap_pair)) flip_tap_pair = -1;
+    if (!$value$plusargs("expect_phases=%h", expect_phases)) expect_phases = 0;
+    point_now = 2'(read_point);
     for (int p = 0; p < 9; p++) lead[p] = NOMINAL_LEAD;
     if ($value$plusargs("lead0=%d", lead[0])) ;
     if ($value$plusargs("lead1=%d", lead[1])) ;
@@ -143,6 +166,19 @@ module tb_dbfn_rx_link;
   // at the gearbox once the pair's lead is taken out by its DELAYF.
   localparam int START_PS = 0;
 
+  // Board delay of the whole link, clock and data together, from ADC sample
+  // link_drift_start on: a triangle of link_drift_ps either side of delay_ps,
+  // moving link_drift_rate ps every 100 samples, so the arrival crosses a
+  // dp_clk edge and back
+  function automatic int link_drift(longint k);
+    longint phase;
+    if (link_drift_ps <= 0 || link_drift_rate <= 0 || k < link_drift_start) return 0;
+    phase = ((k - link_drift_start) * link_drift_rate / 100) % (4 * link_drift_ps);
+    if (phase < link_drift_ps) return int'(phase);
+    if (phase < 3 * link_drift_ps) return int'(2 * link_drift_ps - phase);
+    return int'(phase - 4 * link_drift_ps);
+  endfunction
+
   logic       adc_dclk = 1'b0;
   logic       dclk_gate = 1'b1;
   logic       deskew_mode = 1'b0;
@@ -153,15 +189,16 @@ module tb_dbfn_rx_link;
 
   initial begin
     #1;
-    #(START_PS + delay_ps + 1249);
     for (longint b = 0; b < 16 * SAMPLE_COUNT; b++) begin
+      longint edge_time;
+      edge_time = 1 + START_PS + delay_ps + 1249 + 2500 * b + link_drift(b / 16);
+      if (edge_time > $time) #(edge_time - $time);
       if (dropout_tap >= 0 && dropout_from < 0 && dropout_now) dropout_from = b;
       if (stop_from < 0 && stop_now) stop_from = b;
       dclk_gate = !((dropout_edge >= 0 && b >= 16 * dropout_edge && b < 16 * dropout_edge + dropout_bits) ||
                     (dropout_from >= 0 && b >= dropout_from && b < dropout_from + dropout_bits) ||
                     (stop_from >= 0 && b >= stop_from && b < stop_from + 16 * cut_samples));
       adc_dclk = dclk_gate ? (b % 2 == 0) : adc_dclk;
-      #2500;
     end
   end
 
@@ -183,7 +220,7 @@ module tb_dbfn_rx_link;
         sample   = int'(b / 16);
         position = 15 - int'(b % 16);
         jitter   = jitter_ps > 0 ? $urandom_range(2 * jitter_ps) - jitter_ps : 0;
-        t = START_PS + delay_ps + 2500 * b - lead_now(p, sample) + jitter;
+        t = START_PS + delay_ps + 2500 * b - lead_now(p, sample) + jitter + link_drift(sample);
         if (t > $time) #(t - $time);
         if (p == 8 || deskew_mode) pin = position >= 8;
         else pin = samples[sample][16*p + position];
@@ -325,7 +362,7 @@ module tb_dbfn_rx_link;
     .grid_phase          (grid_phase),
     .grid_frame          (grid_frame),
     .grid_block          (grid_block),
-    .cfg_read_point      (2'(read_point)),
+    .cfg_read_point      (point_now),
     .out_re              (out_re),
     .out_im              (out_im),
     .out_zero            (out_zero),
@@ -335,10 +372,47 @@ module tb_dbfn_rx_link;
     .rx_arrival_phase    (rx_arrival_phase),
     .rx_bit_offset       (rx_bit_offset),
     .lost_first_frame    (lost_first_frame),
-    .lost_last_frame     (lost_last_frame)
+    .lost_last_frame     (lost_last_frame),
+    .fill_mismatch       (fill_mismatch)
   );
 
   int errors = 0;
+
+  // Planted one-word-fuller FIFO: an extra write pointer step, as a flip of
+  // its low bit would make at an even pointer
+  int fill_pulses = 0;
+  int event_grid = -1;
+
+  always @(posedge dp_clk) if (fill_mismatch === 1'b1) fill_pulses++;
+
+  // Arrival phases seen while joined
+  logic [3:0] phases_seen = '0;
+
+  always @(posedge dp_clk) if (dut.u_core.joined) phases_seen[rx_arrival_phase] <= 1'b1;
+
+  initial begin
+    #1;
+    if (plant_fill_edge >= 0) begin
+      #(64'(plant_fill_edge) * 40000);
+      @(negedge adc_clk);
+      dut.u_core.u_fifo.wr_ptr = dut.u_core.u_fifo.wr_ptr + 1'b1;
+      event_grid = plant_fill_edge - ORIGIN_EDGE;
+      $display("planted an extra write pointer step at sample %0d", plant_fill_edge);
+    end
+  end
+
+  // Read point written at a chosen phase of the grid against the read
+  initial begin
+    #1;
+    if (point_edge >= 0) begin
+      #(64'(point_edge) * 40000);
+      do @(posedge dp_clk); while (grid_phase != 2'(point_phase));
+      #1 point_now = 2'(point_new);
+      event_grid = point_edge - ORIGIN_EDGE;
+      $display("read point %0d to %0d in grid phase %0d at sample %0d", read_point, point_new, point_phase,
+               point_edge);
+    end
+  end
 
   // Soft reset timed against the read of a block's first sample. The level rises 4
   // cycles after the write's arrival, as from the reset controller.
@@ -473,8 +547,47 @@ module tb_dbfn_rx_link;
       #2000000;
       hold = 1'b0;
       if (override_pair >= 0) override_after_failure();
+      if (flip_tap_pair >= 0) flip_and_retrain();
     end
   end
+
+  // A tap counter moved off its DELAYF by a flip, on a joined link, must agree
+  // with it again once the next pattern training has loaded every DELAYF to
+  // its reset tap
+  bit tap_flipped = 1'b0;
+  bit tap_loaded = 1'b0;
+  bit tap_retrained = 1'b0;
+  bit retraining = 1'b0;
+  int flip_mismatches = 0;
+
+  task automatic flip_and_retrain();
+    wait (first_join >= 0);
+    #8000000;
+    @(negedge adc_clk);
+    dut.u_deskew.taps[flip_tap_pair] = dut.u_deskew.taps[flip_tap_pair] + 1'b1;
+    tap_flipped = 1'b1;
+    $display("flipped the tap counter of pair %0d to %0d at sample %0d", flip_tap_pair,
+             dut.u_deskew.taps[flip_tap_pair], int'(($time - START_PS) / 40000));
+    #20000000;
+
+    // the pattern reaches the joined link's data, which is not compared from here on
+    retraining = 1'b1;
+    hold = 1'b1;
+    deskew_mode = 1'b1;
+    #2000000;
+    request_training();
+    $display("second training state %0d, failing %03h, DELAYF load seen %0b", status[1:0], status[16:8], tap_loaded);
+    if (status[1:0] != 2'd2) begin
+      errors++;
+      $display("ERROR second training ended in state %0d", status[1:0]);
+    end
+    deskew_mode = 1'b0;
+    #2000000;
+    tap_retrained = 1'b1;
+    hold = 1'b0;
+  endtask
+
+  always @(negedge adc_clk) if (tap_flipped && !dut.u_deskew.delay_loadn) tap_loaded = 1'b1;
 
   // Override after a failed training: the failing pair's offset is written, the link joins
   // with it, and an offset past the line end then raises the range alarm and its interrupt.
@@ -529,7 +642,9 @@ module tb_dbfn_rx_link;
         count = int'(dut.u_deskew.taps[p]);
         if (break_taps != 0 && tap_checks >= 5000 && tap_checks < 5009 && p == 0) count++;
         tap_checks++;
-        if (count != steps) begin
+        if (count != steps && p == flip_tap_pair && tap_flipped && !tap_loaded) begin
+          flip_mismatches++;
+        end else if (count != steps) begin
           errors++;
           if (errors < 10) $display("ERROR pair %0d: tap counter %0d, DELAYF at %0d", p, count, steps);
         end
@@ -686,8 +801,8 @@ module tb_dbfn_rx_link;
       end
       if (out_zero[0]) begin
         if (first_join >= 0) begin
-          if ((dropout_edge < 0 && dropout_tap < 0 && leave_edge < 0 && leave_block < 0 && step_edge < 0) ||
-              rejoin >= 0) begin
+          if ((dropout_edge < 0 && dropout_tap < 0 && leave_edge < 0 && leave_block < 0 && step_edge < 0 &&
+               plant_fill_edge < 0 && point_edge < 0 && flip_tap_pair < 0) || rejoin >= 0) begin
             errors++;
             if (errors < 10) $display("ERROR grid %0d: zero bit set", grid);
           end
@@ -709,12 +824,14 @@ module tb_dbfn_rx_link;
         end
         if (zero_first >= 0 && rejoin < 0) begin
           rejoin = n;
+          if (point_edge >= 0) lag = -1;
           if ((4 * n) % BLOCK_CYCLES != 0) begin
             errors++;
             $display("ERROR grid sample %0d: rejoin off a block boundary", n);
           end
         end
-        for (int lane = 0; lane < 2; lane++) begin
+        for (int lane = 0; lane < 2 && !(event_grid >= 0 && zero_first < 0 && n >= event_grid - 8) && !retraining;
+             lane++) begin
           got = {out_re[lane], out_im[lane]};
           if (lag < 0) begin
             for (int candidate = 0; candidate < 16; candidate++)
@@ -744,7 +861,7 @@ module tb_dbfn_rx_link;
 
   initial begin
     #(64'(end_edge) * 40000 + 100000);
-    if (expect_lag >= 0 && lag != expect_lag) begin
+    if (expect_lag >= 0 && point_edge < 0 && lag != expect_lag) begin
       errors++;
       $display("ERROR lag %0d, expected %0d", lag, expect_lag);
     end
@@ -769,7 +886,7 @@ module tb_dbfn_rx_link;
       $display("ERROR first join at grid sample %0d, expected the first block after ADC sample %0d",
                first_join, JOIN_READY);
     end
-    if (dropout_edge >= 0 || leave_edge >= 0 || leave_block >= 0) begin
+    if (dropout_edge >= 0 || leave_edge >= 0 || leave_block >= 0 || plant_fill_edge >= 0 || point_edge >= 0) begin
       if (zero_first < 0 || rejoin < 0) begin
         errors++;
         $display("ERROR dropout not seen as a loss (first %0d, rejoin %0d)", zero_first, rejoin);
@@ -806,6 +923,39 @@ module tb_dbfn_rx_link;
           errors++;
           $display("ERROR rejoin at %0d, expected the first block after %0d", rejoin, zero_first + JOIN_READY - 100);
         end
+      end
+    end
+
+    // Fill check: one mismatch for the planted fuller FIFO, the link out from
+    // at most a block after it, and none on a healthy link
+    $display("fill mismatch pulses %0d, arrival phases seen while joined %b", fill_pulses, phases_seen);
+    if ((phases_seen & 4'(expect_phases)) != 4'(expect_phases)) begin
+      errors++;
+      $display("ERROR arrival phases %b seen while joined, expected %b among them", phases_seen, 4'(expect_phases));
+    end
+    if (plant_fill_edge >= 0) begin
+      if (fill_pulses != 1) begin
+        errors++;
+        $display("ERROR %0d fill mismatch pulses for one planted step, expected 1", fill_pulses);
+      end
+      if (zero_first < event_grid - 4 || zero_first > event_grid + BLOCK_CYCLES / 4 + 8) begin
+        errors++;
+        $display("ERROR link out at grid sample %0d, the step was planted at %0d", zero_first, event_grid);
+      end
+    end else if (dropout_edge < 0 && dropout_tap < 0 && leave_edge < 0 && leave_block < 0 && step_edge < 0 &&
+                 cut_tap < 0 && point_edge < 0 && flip_tap_pair < 0 && fill_pulses != 0) begin
+      errors++;
+      $display("ERROR %0d fill mismatch pulses on a healthy link", fill_pulses);
+    end
+    if (point_edge >= 0) begin
+      $display("lag %0d after the read point write", lag);
+      if (zero_first < event_grid - 4 || zero_first > event_grid + BLOCK_CYCLES / 4 + 8) begin
+        errors++;
+        $display("ERROR link out at grid sample %0d, the read point was written at %0d", zero_first, event_grid);
+      end
+      if (expect_new_lag >= 0 && lag != expect_new_lag) begin
+        errors++;
+        $display("ERROR lag %0d after the read point write, expected %0d", lag, expect_new_lag);
       end
     end
 
@@ -882,6 +1032,15 @@ module tb_dbfn_rx_link;
     if (dut.g_pair[8].u_delay.setup_errors != 0) begin
       errors++;
       $display("ERROR DIRECTION changed too close to MOVE");
+    end
+    if (flip_tap_pair >= 0) begin
+      $display("tap counter flip: %0d mismatches before the DELAYF load, load seen %0b, retrained %0b",
+               flip_mismatches, tap_loaded, tap_retrained);
+      if (flip_mismatches == 0 || !tap_loaded || !tap_retrained) begin
+        errors++;
+        $display("ERROR tap counter flip: %0d mismatches before the load, DELAYF load %0b, second training %0b",
+                 flip_mismatches, tap_loaded, tap_retrained);
+      end
     end
     if (tap_checks < 1000) begin
       errors++;
