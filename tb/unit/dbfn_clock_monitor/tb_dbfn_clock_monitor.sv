@@ -29,13 +29,12 @@ module tb_dbfn_clock_monitor;
     end
   endtask
 
-  // Planted flips on a steady link. Every flip goes into the monitor's own
-  // flops at one of three points of a window: just after the edge that judged
-  // the one before, halfway, and in the last cycle before the judging edge.
-  // A flip of lost or steady must be undone within one window (64 cycles),
-  // and a flip of good_run must never drop the link.
-  localparam int WINDOW_CYCLES  = 64;
-  localparam int WATCH_WINDOWS  = 70;
+  // Planted flips on a steady link, each into one flop of the monitor at one
+  // of three points of a window: just after the edge that judged the one
+  // before, halfway, and in the last cycle before the judging edge. Neither a
+  // flip of a flag copy nor one of the run count may change lost or steady.
+  localparam int WINDOW_CYCLES = 64;
+  localparam int WATCH_WINDOWS = 70;
 
   task automatic wait_window_cycle(input int target);
     do begin
@@ -44,8 +43,23 @@ module tb_dbfn_clock_monitor;
     end while (dut.window_cycle != 6'(target));
   endtask
 
+  task automatic flip(input int target);
+    case (target)
+      0, 1, 2, 3, 4, 5, 6: dut.good_run[target] = !dut.good_run[target];
+      7:  dut.u_steady_vote.copy_a = !dut.u_steady_vote.copy_a;
+      8:  dut.u_steady_vote.copy_b = !dut.u_steady_vote.copy_b;
+      9:  dut.u_steady_vote.copy_c = !dut.u_steady_vote.copy_c;
+      10: dut.u_lost_vote.copy_a = !dut.u_lost_vote.copy_a;
+      11: dut.u_lost_vote.copy_b = !dut.u_lost_vote.copy_b;
+      default: dut.u_lost_vote.copy_c = !dut.u_lost_vote.copy_c;
+    endcase
+  endtask
+
   task automatic run_flips();
     string names [3] = '{"at the window end", "mid window", "before the window end"};
+    string targets [13] = '{"good_run bit 0", "good_run bit 1", "good_run bit 2", "good_run bit 3",
+                            "good_run bit 4", "good_run bit 5", "good_run bit 6", "steady copy a",
+                            "steady copy b", "steady copy c", "lost copy a", "lost copy b", "lost copy c"};
     int    points [3] = '{0, 32, 63};
     int    errors = 0;
     int    flips = 0;
@@ -57,13 +71,10 @@ module tb_dbfn_clock_monitor;
       $fatal(1);
     end
 
-    for (int target = 0; target < 9; target++) begin
+    for (int target = 0; target < 13; target++) begin
       for (int point = 0; point < 3; point++) begin
-        string name;
-        int    wrong_cycles = 0;
-        int    last_wrong = -1;
-        bit    dropped = 1'b0;
-        name = target < 7 ? $sformatf("good_run bit %0d", target) : target == 7 ? "steady" : "lost";
+        int wrong_cycles = 0;
+        int last_wrong = -1;
 
         // on a saturated count, which a flip of good_run before may have left
         for (int window = 0; window < WATCH_WINDOWS && dut.good_run < 7'd64; window++)
@@ -72,43 +83,36 @@ module tb_dbfn_clock_monitor;
         #4;
         if (dut.good_run < 7'd64 || lost !== 1'b0 || steady !== 1'b1) begin
           errors++;
-          $display("%s %s: good_run %0d, lost %b, steady %b before the flip", name, names[point],
+          $display("%s %s: good_run %0d, lost %b, steady %b before the flip", targets[target], names[point],
                    dut.good_run, lost, steady);
         end
-        if (target < 7)       dut.good_run[target] = !dut.good_run[target];
-        else if (target == 7) dut.steady = !dut.steady;
-        else                  dut.lost = !dut.lost;
+        flip(target);
         flips++;
 
-        // Flags from the flip on: a flag flip may show until the first
-        // judging edge, and nothing else may show at all
         for (int cycle = 0; cycle < WINDOW_CYCLES * WATCH_WINDOWS; cycle++) begin
-          bit wrong;
-          if (cycle != 0) begin
+          if (cycle == 0) #1;
+          else begin
             @(posedge clk);
             #5;
           end
-          wrong = lost !== 1'b0 || steady !== 1'b1;
-          if (wrong) begin
+          if (lost !== 1'b0 || steady !== 1'b1) begin
             wrong_cycles++;
             last_wrong = cycle;
           end
-          if ((target == 7 && lost !== 1'b0) || (target == 8 && steady !== 1'b1) || (target < 7 && wrong))
-            dropped = 1'b1;
         end
-        if (dropped || last_wrong >= WINDOW_CYCLES) begin
+        if (wrong_cycles != 0) begin
           errors++;
           $display("ERROR %s flipped %s: flags wrong for %0d cycles, the last %0d cycles after the flip",
-                   name, names[point], wrong_cycles, last_wrong);
+                   targets[target], names[point], wrong_cycles, last_wrong);
         end else begin
-          $display("%s flipped %s: flags wrong for %0d cycles", name, names[point], wrong_cycles);
+          $display("%s flipped %s: flags unchanged", targets[target], names[point]);
         end
 
-        // put a flag that stayed wrong back, so the next flip starts steady
+        // put flags that stayed wrong back, so the next flip starts steady
         if (lost !== 1'b0 || steady !== 1'b1) begin
           @(negedge clk);
-          dut.lost   = 1'b0;
-          dut.steady = 1'b1;
+          {dut.u_lost_vote.copy_a, dut.u_lost_vote.copy_b, dut.u_lost_vote.copy_c} = 3'b000;
+          {dut.u_steady_vote.copy_a, dut.u_steady_vote.copy_b, dut.u_steady_vote.copy_c} = 3'b111;
         end
       end
     end
