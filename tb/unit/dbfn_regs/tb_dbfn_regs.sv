@@ -998,9 +998,9 @@ module tb_dbfn_regs;
     end
 
     // Datapath reset rising in cycle t, which begins on a ctl_clk edge: a
-    // failure or a close seen in t - 4 sets its bit at the usual edge, and one
-    // seen from t - 3 to t + 1 sets it too, although the reset begins under
-    // it. +plant=reset_window expects t - 3 to leave the bit clear.
+    // failure or a close seen from t - 4 to t + 1 sets its bit at the usual
+    // edge, since the event registers are not on the datapath reset.
+    // +plant=reset_window expects t - 3 to leave the bit clear.
     for (int bit_index = 8; bit_index >= 7; bit_index--) begin
       string what;
       what = bit_index == 8 ? "failure" : "close";
@@ -1035,9 +1035,10 @@ module tb_dbfn_regs;
         if (dut.irq_status[bit_index] !== expect_set)
           fail($sformatf("%s seen in t - %0d with dp_rst rising in t: bit %0d is %b, expected %b", what, lead,
                          bit_index, dut.irq_status[bit_index], expect_set));
-        if (lead == 4 && set_edge[bit_index] != reset_time - 2.0 + 40.0)
-          fail($sformatf("%s seen in t - 4: bit %0d set %0.1f ns after t begins, expected 40", what, bit_index,
-                         set_edge[bit_index] - reset_time + 2.0));
+        // the event begins 2 ns after a ctl_clk edge for even leads and 12 ns after for odd ones
+        if (expect_set && set_edge[bit_index] != event_time + (lead % 2 == 0 ? 78.0 : 88.0))
+          fail($sformatf("%s seen in t - %0d: bit %0d set %0.1f ns after it, expected %0.1f", what, lead, bit_index,
+                         set_edge[bit_index] - event_time, lead % 2 == 0 ? 78.0 : 88.0));
         $display("%s seen %0d cycles from t, with dp_rst rising in t: bit %0d is %b", what, -lead, bit_index,
                  dut.irq_status[bit_index]);
       end
