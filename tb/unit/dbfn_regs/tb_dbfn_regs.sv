@@ -233,8 +233,21 @@ module tb_dbfn_regs;
     if (!cleared_seen && (tbl_we || tbl_re || cmd_commit || cmd_arm || cmd_disarm || seconds_we
                           || inj_we))
       fail("datapath strobe before the tables are cleared");
-    if (tbl_we)     strobe("tbl_we", 32'(tbl_addr), tbl_wdata);
-    if (tbl_re)     strobe("tbl_re", 32'(tbl_addr), 0);
+    if (flip_case) begin
+      if (tbl_we) begin
+        seen_kind.push_back("tbl_we");
+        seen_a.push_back(32'(tbl_addr));
+        seen_b.push_back(tbl_wdata);
+      end
+      if (tbl_re) begin
+        seen_kind.push_back("tbl_re");
+        seen_a.push_back(32'(tbl_addr));
+        seen_b.push_back(0);
+      end
+    end else begin
+      if (tbl_we) strobe("tbl_we", 32'(tbl_addr), tbl_wdata);
+      if (tbl_re) strobe("tbl_re", 32'(tbl_addr), 0);
+    end
     if (cmd_commit) strobe("commit", 0, cmd_data);
     if (cmd_arm)    strobe("arm", 0, cmd_data);
     if (cmd_disarm) strobe("disarm", 0, cmd_data);
@@ -682,6 +695,322 @@ module tb_dbfn_regs;
     $display("control soft reset: UPSET_STATUS and IRQ_STATUS bit 9 cleared");
   endtask
 
+  // Bridge plants. While a flip case runs the datapath strobes are recorded
+  // rather than matched, and each case then counts its own.
+  bit          flip_case = 1'b0;
+  string       seen_kind [$];
+  logic [31:0] seen_a [$];
+  logic [31:0] seen_b [$];
+
+  localparam logic [15:0] PROBE_ADDR = 16'h1390;
+  localparam logic [31:0] PROBE_WORD = 32'h5A5A_0F0F;
+
+  // Legal states of each end, as coded in dbfn_regs
+  localparam logic [2:0] CTL_IDLE    = 3'b000;
+  localparam logic [2:0] CTL_REQUEST = 3'b011;
+  localparam logic [2:0] CTL_RELEASE = 3'b110;
+  localparam logic [3:0] DP_CLEAR      = 4'b0000;
+  localparam logic [3:0] DP_IDLE       = 4'b0110;
+  localparam logic [3:0] DP_TABLE_READ = 4'b1010;
+  localparam logic [3:0] DP_ACK        = 4'b0011;
+
+  // The control end gives up after 2,048 ctl_clk cycles
+  localparam realtime CTL_EXPIRY = 2048 * 20.0;
+
+  task automatic bridge_status_clear();
+    write_word(UPSET_STATUS, 32'h3FF);
+    write_word(16'h0004, 32'h3FF);
+    write_word(16'h0006, 32'h3);
+  endtask
+
+  // The probe word is read until it comes back right, within the bound
+  task automatic await_answers(input string what, input realtime flipped, input realtime bound);
+    logic [31:0] value;
+    int          refused = 0;
+    bit          answered = 1'b0;
+    while (!answered && $realtime < flipped + bound + 4000.0) begin
+      read_word(PROBE_ADDR, value);
+      if (value === PROBE_WORD) answered = 1'b1;
+      else if (value === 32'hFFFF_FFFF) refused++;
+      else fail($sformatf("%s: probe read answered %h", what, value));
+    end
+    if (!answered)
+      fail($sformatf("%s: bridge still refusing %0.2f us after the flip", what, ($realtime - flipped) / 1000.0));
+    else if (refused != 0)
+      $display("%s: %0d probe reads refused, answering %0.2f us after the flip", what, refused,
+               ($realtime - flipped) / 1000.0);
+  endtask
+
+  task automatic flip_flop(input string target, input int index);
+    case (target)
+      "control state":  dut.bridge_state[index] = !dut.bridge_state[index];
+      "datapath state": dut.dp_state[index] = !dut.dp_state[index];
+      "request sync 1": dut.u_req_sync.sync_meta[0] = !dut.u_req_sync.sync_meta[0];
+      "request sync 2": dut.u_req_sync.sync_hold[0] = !dut.u_req_sync.sync_hold[0];
+      "acknowledge sync 1": dut.u_ack_sync.sync_meta[0] = !dut.u_ack_sync.sync_meta[0];
+      "acknowledge sync 2": dut.u_ack_sync.sync_hold[0] = !dut.u_ack_sync.sync_hold[0];
+      default: $fatal(1, "unknown flip target %s", target);
+    endcase
+  endtask
+
+  // One flip into a flop of one end while the other end is in the given
+  // state. A transfer in flight is made once, or lost with an UPSET_STATUS or
+  // BRIDGE_STATUS bit; a read gives its own word or is refused with
+  // BRIDGE_STATUS bit 1; no other transfer is made; the bridge answers again
+  // within the control end's expiry; a state flip sets its end's
+  // UPSET_STATUS bit, since every state is two flips from the others, and a
+  // synchronizer flip sets nothing. A datapath end that aborts under a
+  // waiting request holds until the control end gives up, which sets bit 2
+  // as well.
+  int bridge_flips = 0;
+
+  task automatic bridge_case(input string target, input int index, input string scenario, input int serial);
+    string       what;
+    bit          control_side;
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [31:0] result;
+    logic [31:0] bridge_status;
+    logic [31:0] upset;
+    logic [31:0] irq;
+    realtime     flipped = -1.0;
+    int          writes = 0;
+    int          reads = 0;
+    control_side = target == "control state" || target == "acknowledge sync 1" || target == "acknowledge sync 2";
+    what = $sformatf("%s bit %0d flipped, %s", target, index, scenario);
+    address = 16'h13A0 + 16'(serial % 64);
+    value   = 32'hB000_0000 + 32'(serial);
+
+    // the last transfer before each case is a write, so a replay would show
+    table_write(16'h139F, 32'hA000_0000 + 32'(serial));
+    #500;
+    seen_kind.delete();
+    seen_a.delete();
+    seen_b.delete();
+    flip_case = 1'b1;
+    if (scenario == "datapath end clearing") begin
+      shadow_ready = 1'b0;
+      dp_rst = 1'b1;
+      #200;
+    end
+
+    fork
+      if (scenario == "datapath end reading a table" || scenario == "control end requesting a read") begin
+        read_word(PROBE_ADDR, result);
+      end else if (scenario != "both ends idle") begin
+        write_word(address, value);
+      end
+      begin
+        if (scenario == "both ends idle") begin
+          @(posedge (control_side ? ctl_clk : dp_clk));
+        end else if (control_side) begin
+          logic [3:0] dp_target;
+          dp_target = scenario == "datapath end clearing" ? DP_CLEAR :
+                      scenario == "datapath end reading a table" ? DP_TABLE_READ : DP_ACK;
+          do begin
+            @(posedge dp_clk);
+            #1;
+          end while (dut.dp_state !== dp_target || (dp_target == DP_CLEAR && dut.bridge_state !== CTL_REQUEST));
+          @(posedge ctl_clk);
+          if (dut.dp_state !== dp_target) fail($sformatf("%s: the datapath end left its state before the flip", what));
+        end else begin
+          logic [2:0] ctl_target;
+          ctl_target = scenario == "control end releasing a write" ? CTL_RELEASE : CTL_REQUEST;
+          do begin
+            @(posedge ctl_clk);
+            #1;
+          end while (dut.bridge_state !== ctl_target);
+          @(posedge dp_clk);
+          if (dut.bridge_state !== ctl_target) fail($sformatf("%s: the control end left its state before the flip",
+                                                              what));
+        end
+        #1;
+        flip_flop(target, index);
+        flipped = $realtime;
+        bridge_flips++;
+        if (scenario == "datapath end clearing") begin
+          #1000;
+          @(posedge dp_clk);
+          #1 dp_rst = 1'b0;
+          #2000;
+          shadow_ready = 1'b1;
+        end
+      end
+    join
+    #1000;
+
+    // the transfer in flight
+    read_word(16'h0006, bridge_status);
+    read_word(UPSET_STATUS, upset);
+    foreach (seen_kind[k]) begin
+      if (seen_kind[k] == "tbl_we" && seen_a[k] == 32'(address) && seen_b[k] == value) writes++;
+      else if (seen_kind[k] == "tbl_re" && seen_a[k] == 32'(PROBE_ADDR)) reads++;
+      else if (seen_kind[k] != "tbl_re")
+        fail($sformatf("%s: %s %h %h made at the datapath", what, seen_kind[k], seen_a[k], seen_b[k]));
+    end
+    if (scenario == "datapath end reading a table" || scenario == "control end requesting a read") begin
+      if (reads > 1) fail($sformatf("%s: the read made %0d times", what, reads));
+      if (result !== PROBE_WORD && !(result === 32'hFFFF_FFFF && bridge_status[1]))
+        fail($sformatf("%s: read answered %h with BRIDGE_STATUS %h", what, result, bridge_status));
+    end else if (scenario != "both ends idle") begin
+      if (writes > 1) fail($sformatf("%s: the write made %0d times", what, writes));
+      if (writes == 0 && upset[3:2] == 0 && !bridge_status[0])
+        fail($sformatf("%s: the write lost with UPSET_STATUS %h and BRIDGE_STATUS %h", what, upset, bridge_status));
+    end
+
+    // the bridge afterwards, with no write made meanwhile
+    seen_kind.delete();
+    await_answers(what, flipped, CTL_EXPIRY);
+    foreach (seen_kind[k])
+      if (seen_kind[k] != "tbl_re") fail($sformatf("%s: %s %h %h made later", what, seen_kind[k], seen_a[k], seen_b[k]));
+    flip_case = 1'b0;
+
+    read_word(UPSET_STATUS, upset);
+    read_word(16'h0004, irq);
+    if (target == "control state" && upset !== 32'h4
+        || target == "datapath state" && (upset[3] !== 1'b1 || (upset & ~32'hC) != 0)
+        || target != "control state" && target != "datapath state" && upset !== 32'h0)
+      fail($sformatf("%s: UPSET_STATUS %h", what, upset));
+    if (irq[9] !== (upset != 0) || irq_n !== !(upset != 0))
+      fail($sformatf("%s: UPSET_STATUS %h, IRQ_STATUS %h, irq_n %b", what, upset, irq, irq_n));
+    $display("%s: write made %0d times, read answered %h, BRIDGE_STATUS %h, UPSET_STATUS %h", what, writes,
+             result, bridge_status, upset);
+    bridge_status_clear();
+  endtask
+
+  task automatic bridge_flips_all();
+    string control_scenarios [4] = '{"both ends idle", "datapath end clearing", "datapath end reading a table",
+                                     "datapath end acknowledging a write"};
+    string datapath_scenarios [3] = '{"both ends idle", "control end requesting a read",
+                                      "control end releasing a write"};
+    string control_targets [3] = '{"control state", "acknowledge sync 1", "acknowledge sync 2"};
+    string datapath_targets [3] = '{"datapath state", "request sync 1", "request sync 2"};
+    int    serial = 0;
+    table_write(PROBE_ADDR, PROBE_WORD);
+    write_word(16'h0005, 32'h200);
+    bridge_status_clear();
+    foreach (control_targets[t])
+      for (int index = 0; index < (t == 0 ? 3 : 1); index++)
+        foreach (control_scenarios[s]) bridge_case(control_targets[t], index, control_scenarios[s], serial++);
+    foreach (datapath_targets[t])
+      for (int index = 0; index < (t == 0 ? 4 : 1); index++)
+        foreach (datapath_scenarios[s]) bridge_case(datapath_targets[t], index, datapath_scenarios[s], serial++);
+    $display("bridge: %0d flips", bridge_flips);
+  endtask
+
+  // Longest legal runs. A write held through two datapath resets, 18.4 us,
+  // with the top bit of the control end's count flipped as it starts, and a
+  // table read that its owner leaves unanswered; neither may trip a watchdog.
+  task automatic bridge_legal_runs();
+    realtime held;
+    logic [31:0] value;
+    shadow_ready = 1'b0;
+    dp_rst = 1'b1;
+    #200;
+    held = $realtime;
+    fork
+      table_write(16'h1396, 32'h3333_0001);
+      begin
+        wait (dut.bridge_state === CTL_REQUEST);
+        @(posedge ctl_clk);
+        #1 dut.bridge_watch[10] = !dut.bridge_watch[10];
+      end
+    join
+    for (int reset = 0; reset < 2; reset++) begin
+      #(held + 9200.0 * reset + 4000.0 - $realtime);
+      @(posedge dp_clk);
+      #1 dp_rst = 1'b0;
+      #(held + 9200.0 * (reset + 1) - $realtime);
+      if (reset == 0) dp_rst = 1'b1;
+    end
+    shadow_ready = 1'b1;
+    #2000;
+    expect_strobe("tbl_re", 32'h1396, 0);
+    expect_strobe("tbl_re", 32'h1397, 0);
+    expect_register("write held 18.4 us through two datapath resets", 16'h1396, 32'h3333_0001);
+    read_word(UPSET_STATUS, value);
+    if (value !== 32'h0) fail($sformatf("UPSET_STATUS %h after a write held 18.4 us", value));
+    $display("write held 18.4 us through two datapath resets, its watchdog's top bit flipped: UPSET_STATUS %h", value);
+
+    table_silent = 1'b1;
+    expect_strobe("tbl_re", 32'h1396, 0);
+    expect_strobe("tbl_re", 32'h1397, 0);
+    expect_register("table read left unanswered", 16'h1396, 32'h0);
+    table_silent = 1'b0;
+    read_word(UPSET_STATUS, value);
+    if (value !== 32'h0) fail($sformatf("UPSET_STATUS %h after a table read left unanswered", value));
+    $display("table read left unanswered by its owner: UPSET_STATUS %h", value);
+  endtask
+
+  // Expiries. A write waits through a datapath reset held for 45 us, and the
+  // control end gives up after 2,048 ctl_clk cycles; the request seen high at
+  // the datapath end for 25 us keeps it acknowledging until it gives up after
+  // 2,048 dp_clk cycles. Each sets its UPSET_STATUS bit and IRQ_STATUS bit 9.
+  realtime expiry_start;
+
+  task automatic bridge_expiries();
+    logic [31:0] value;
+    logic [31:0] irq;
+    realtime     set_at;
+    flip_case = 1'b1;
+    seen_kind.delete();
+    shadow_ready = 1'b0;
+    dp_rst = 1'b1;
+    #200;
+    fork
+      write_word(16'h1398, 32'h4444_0001);
+      begin
+        wait (dut.bridge_state === CTL_REQUEST);
+        @(posedge ctl_clk);
+        expiry_start = $realtime;
+      end
+    join
+    #(expiry_start + 45000.0 - $realtime);
+    set_at = upset_set_edge[2];
+    @(posedge dp_clk);
+    #1 dp_rst = 1'b0;
+    #2000;
+    shadow_ready = 1'b1;
+    await_answers("control end held 45 us", expiry_start, 50000.0);
+    read_word(UPSET_STATUS, value);
+    read_word(16'h0004, irq);
+    if (set_at - expiry_start < 2040 * 20.0 || set_at - expiry_start > 2056 * 20.0)
+      fail($sformatf("control-end expiry %0.0f ctl_clk cycles after the request, expected 2,048",
+                     (set_at - expiry_start) / 20.0));
+    if (value !== 32'h4 || irq[9] !== 1'b1 || irq_n !== 1'b0)
+      fail($sformatf("control end held 45 us: UPSET_STATUS %h, IRQ_STATUS %h, irq_n %b", value, irq, irq_n));
+    $display("control end held 45 us: expired %0.0f ctl_clk cycles after its request, UPSET_STATUS %h",
+             (set_at - expiry_start) / 20.0, value);
+    flip_case = 1'b0;
+    bridge_status_clear();
+
+    flip_case = 1'b1;
+    fork
+      write_word(16'h1399, 32'h4444_0002);
+      begin
+        wait (dut.dp_state === DP_ACK);
+        @(posedge dp_clk);
+        expiry_start = $realtime;
+        force dut.u_req_sync.sync_hold = 1'b1;
+        #25000;
+        release dut.u_req_sync.sync_hold;
+      end
+    join
+    set_at = upset_set_edge[3];
+    await_answers("datapath end held 25 us", expiry_start, 30000.0);
+    read_word(UPSET_STATUS, value);
+    read_word(16'h0004, irq);
+    if (set_at - expiry_start < 2040 * 10.0 || set_at - expiry_start > 2048 * 10.0 + 200.0)
+      fail($sformatf("datapath-end expiry %0.0f dp_clk cycles after it acknowledged, expected 2,048",
+                     (set_at - expiry_start) / 10.0));
+    if (value !== 32'h8 || irq[9] !== 1'b1 || irq_n !== 1'b0)
+      fail($sformatf("datapath end held 25 us: UPSET_STATUS %h, IRQ_STATUS %h, irq_n %b", value, irq, irq_n));
+    $display("datapath end held 25 us: expired %0.0f dp_clk cycles after it acknowledged, UPSET_STATUS %h",
+             (set_at - expiry_start) / 10.0, value);
+    flip_case = 1'b0;
+    bridge_status_clear();
+  endtask
+
   initial begin
     string       dir;
     int          fd;
@@ -1051,6 +1380,9 @@ module tb_dbfn_regs;
     check_upset_status();
     check_upset_clear_race();
     check_upset_soft_reset();
+    bridge_flips_all();
+    bridge_legal_runs();
+    bridge_expiries();
 
     if (event_kind.size() != 0) fail($sformatf("%0d strobes missing, next %s %h %h",
                                      event_kind.size(), event_kind[0], event_a[0], event_b[0]));
