@@ -926,8 +926,9 @@ module tb_dbfn_rx_link;
       end
     end
 
-    // Fill check: one mismatch for the planted fuller FIFO, the link out from
-    // at most a block after it, and none on a healthy link
+    // Fill check: one mismatch for the planted fuller FIFO, the link out with
+    // the next read, and none on a healthy link. A changed read point drops it
+    // at once too.
     $display("fill mismatch pulses %0d, arrival phases seen while joined %b", fill_pulses, phases_seen);
     if ((phases_seen & 4'(expect_phases)) != 4'(expect_phases)) begin
       errors++;
@@ -938,7 +939,7 @@ module tb_dbfn_rx_link;
         errors++;
         $display("ERROR %0d fill mismatch pulses for one planted step, expected 1", fill_pulses);
       end
-      if (zero_first < event_grid - 4 || zero_first > event_grid + BLOCK_CYCLES / 4 + 8) begin
+      if (zero_first < event_grid - 4 || zero_first > event_grid + 4) begin
         errors++;
         $display("ERROR link out at grid sample %0d, the step was planted at %0d", zero_first, event_grid);
       end
@@ -949,7 +950,7 @@ module tb_dbfn_rx_link;
     end
     if (point_edge >= 0) begin
       $display("lag %0d after the read point write", lag);
-      if (zero_first < event_grid - 4 || zero_first > event_grid + BLOCK_CYCLES / 4 + 8) begin
+      if (zero_first < event_grid - 4 || zero_first > event_grid + 4) begin
         errors++;
         $display("ERROR link out at grid sample %0d, the read point was written at %0d", zero_first, event_grid);
       end
