@@ -20,7 +20,7 @@ SEGMENTS = [
 ]
 END = 365_000_000
 
-# 39 flips, each watched for 70 windows after up to 71 windows of recovery
+# 45 flips, each watched for 70 windows after up to 71 windows of recovery
 FLIPS_END = 20_000_000_000
 
 

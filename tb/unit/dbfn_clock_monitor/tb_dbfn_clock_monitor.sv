@@ -33,6 +33,8 @@ module tb_dbfn_clock_monitor;
   // of three points of a window: just after the edge that judged the one
   // before, halfway, and in the last cycle before the judging edge. Neither a
   // flip of a flag copy nor one of the run count may change lost or steady.
+  // Two copies of one flag flipped together change it, and the next judging
+  // edge on a saturated count must set it right, within one window.
   localparam int WINDOW_CYCLES = 64;
   localparam int WATCH_WINDOWS = 70;
 
@@ -51,15 +53,24 @@ module tb_dbfn_clock_monitor;
       9:  dut.u_steady_vote.copy_c = !dut.u_steady_vote.copy_c;
       10: dut.u_lost_vote.copy_a = !dut.u_lost_vote.copy_a;
       11: dut.u_lost_vote.copy_b = !dut.u_lost_vote.copy_b;
-      default: dut.u_lost_vote.copy_c = !dut.u_lost_vote.copy_c;
+      12: dut.u_lost_vote.copy_c = !dut.u_lost_vote.copy_c;
+      13: begin
+        dut.u_steady_vote.copy_a = !dut.u_steady_vote.copy_a;
+        dut.u_steady_vote.copy_b = !dut.u_steady_vote.copy_b;
+      end
+      default: begin
+        dut.u_lost_vote.copy_b = !dut.u_lost_vote.copy_b;
+        dut.u_lost_vote.copy_c = !dut.u_lost_vote.copy_c;
+      end
     endcase
   endtask
 
   task automatic run_flips();
     string names [3] = '{"at the window end", "mid window", "before the window end"};
-    string targets [13] = '{"good_run bit 0", "good_run bit 1", "good_run bit 2", "good_run bit 3",
+    string targets [15] = '{"good_run bit 0", "good_run bit 1", "good_run bit 2", "good_run bit 3",
                             "good_run bit 4", "good_run bit 5", "good_run bit 6", "steady copy a",
-                            "steady copy b", "steady copy c", "lost copy a", "lost copy b", "lost copy c"};
+                            "steady copy b", "steady copy c", "lost copy a", "lost copy b", "lost copy c",
+                            "steady copies a and b", "lost copies b and c"};
     int    points [3] = '{0, 32, 63};
     int    errors = 0;
     int    flips = 0;
@@ -71,10 +82,11 @@ module tb_dbfn_clock_monitor;
       $fatal(1);
     end
 
-    for (int target = 0; target < 13; target++) begin
+    for (int target = 0; target < 15; target++) begin
       for (int point = 0; point < 3; point++) begin
         int wrong_cycles = 0;
         int last_wrong = -1;
+        bit other_flag = 1'b0;
 
         // on a saturated count, which a flip of good_run before may have left
         for (int window = 0; window < WATCH_WINDOWS && dut.good_run < 7'd64; window++)
@@ -99,13 +111,14 @@ module tb_dbfn_clock_monitor;
             wrong_cycles++;
             last_wrong = cycle;
           end
+          if ((target == 13 && lost !== 1'b0) || (target == 14 && steady !== 1'b1)) other_flag = 1'b1;
         end
-        if (wrong_cycles != 0) begin
+        if (target >= 13 ? (other_flag || last_wrong >= WINDOW_CYCLES) : wrong_cycles != 0) begin
           errors++;
           $display("ERROR %s flipped %s: flags wrong for %0d cycles, the last %0d cycles after the flip",
                    targets[target], names[point], wrong_cycles, last_wrong);
         end else begin
-          $display("%s flipped %s: flags unchanged", targets[target], names[point]);
+          $display("%s flipped %s: flags wrong for %0d cycles", targets[target], names[point], wrong_cycles);
         end
 
         // put flags that stayed wrong back, so the next flip starts steady
