@@ -2,8 +2,8 @@
 # dbfn_regs unit test with the SPI slave; extra arguments go to gen_vectors.py (--corrupt must fail).
 # BROKEN=1 expects the read time-out a cycle late, BROKEN=2 holds the answers a cycle longer, 3 expects
 # IRQ_STATUS bit 8 a ctl_clk cycle early, 4 a clearing write to win over a failure at its edge, 5 a failure
-# 1,490 ns after a control soft reset's arrival to set bit 8, 6 one seen in t - 3 of a datapath reset to
-# leave it clear; each must fail
+# 1,490 ns after a control soft reset's arrival to set bit 8, 6 a failure or a close seen in t - 3 of a
+# datapath reset to leave bit 8 or 7 clear; each must fail
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)

@@ -233,8 +233,21 @@ module tb_dbfn_regs;
     if (!cleared_seen && (tbl_we || tbl_re || cmd_commit || cmd_arm || cmd_disarm || seconds_we
                           || inj_we))
       fail("datapath strobe before the tables are cleared");
-    if (tbl_we)     strobe("tbl_we", 32'(tbl_addr), tbl_wdata);
-    if (tbl_re)     strobe("tbl_re", 32'(tbl_addr), 0);
+    if (flip_case) begin
+      if (tbl_we) begin
+        seen_kind.push_back("tbl_we");
+        seen_a.push_back(32'(tbl_addr));
+        seen_b.push_back(tbl_wdata);
+      end
+      if (tbl_re) begin
+        seen_kind.push_back("tbl_re");
+        seen_a.push_back(32'(tbl_addr));
+        seen_b.push_back(0);
+      end
+    end else begin
+      if (tbl_we) strobe("tbl_we", 32'(tbl_addr), tbl_wdata);
+      if (tbl_re) strobe("tbl_re", 32'(tbl_addr), 0);
+    end
     if (cmd_commit) strobe("commit", 0, cmd_data);
     if (cmd_arm)    strobe("arm", 0, cmd_data);
     if (cmd_disarm) strobe("disarm", 0, cmd_data);
@@ -389,6 +402,613 @@ module tb_dbfn_regs;
     logic [31:0] result [16];
     spi(8'h03, 16'h0004, 1, data, result);
     value = result[0];
+  endtask
+
+  // Upset plants
+  localparam logic [15:0] UPSET_STATUS = 16'h0007;
+
+  function automatic logic [224:0] cfg_outputs();
+    logic [224:0] word;
+    word[9:0] = cfg_gain;
+    for (int e = 0; e < 16; e++) word[10 + 8 * e +: 8] = cfg_delay[e];
+    for (int l = 0; l < 2; l++) word[138 + 2 * l +: 2] = cfg_read_point[l];
+    word[173:142] = cfg_pps_period;
+    word[205:174] = cfg_pps_window;
+    word[213:206] = cfg_pps_relock;
+    word[224:214] = cfg_count_blocks;
+    return word;
+  endfunction
+
+  function automatic string cfg_field(int b);
+    if (b < 10)  return "gain";
+    if (b < 138) return $sformatf("delay[%0d]", (b - 10) / 8);
+    if (b < 142) return $sformatf("read_point[%0d]", (b - 138) / 2);
+    if (b < 174) return "pps_period";
+    if (b < 206) return "pps_window";
+    if (b < 214) return "pps_relock";
+    return "count_blocks";
+  endfunction
+
+  task automatic write_word(input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] data [16];
+    logic [31:0] result [16];
+    data[0] = value;
+    spi(8'h02, address, 1, data, result);
+  endtask
+
+  task automatic read_word(input logic [15:0] address, output logic [31:0] value);
+    logic [31:0] data [16];
+    logic [31:0] result [16];
+    spi(8'h03, address, 1, data, result);
+    value = result[0];
+  endtask
+
+  task automatic expect_strobe(input string kind, input logic [31:0] a, input logic [31:0] b);
+    event_kind.push_back(kind);
+    event_a.push_back(a);
+    event_b.push_back(b);
+  endtask
+
+  task automatic table_write(input logic [15:0] address, input logic [31:0] value);
+    expect_strobe("tbl_we", 32'(address), value);
+    write_word(address, value);
+  endtask
+
+  task automatic expect_register(input string what, input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] got;
+    read_word(address, got);
+    if (got !== value) fail($sformatf("%s: register %h reads %h, expected %h", what, address, got, value));
+  endtask
+
+  // Every copy of every bit of the datapath configuration, each flipped alone
+  // one ns after a dp_clk edge: outvoted at once and rewritten at the next edge
+  task automatic plant_cfg_flips();
+    logic [224:0] expected_word;
+    int           flips = 0;
+    int           failures = 0;
+    write_word(16'h0008, 32'h2A5);
+    write_word(16'h0015, 32'hC3);
+    write_word(16'h0021, 32'h1);
+    write_word(16'h0044, 32'h5A);
+    write_word(16'h0039, 32'h555);
+    #1000;
+    @(posedge dp_clk);
+    #1;
+    expected_word = cfg_outputs();
+    for (int copy = 0; copy < 3; copy++) begin
+      for (int b = 0; b < 225; b++) begin
+        bit bad;
+        case (copy)
+          0: dut.u_cfg_vote.copy_a[b] = !dut.u_cfg_vote.copy_a[b];
+          1: dut.u_cfg_vote.copy_b[b] = !dut.u_cfg_vote.copy_b[b];
+          default: dut.u_cfg_vote.copy_c[b] = !dut.u_cfg_vote.copy_c[b];
+        endcase
+        flips++;
+        #1;
+        bad = cfg_outputs() !== expected_word;
+        @(posedge dp_clk);
+        #1;
+        bad = bad || cfg_outputs() !== expected_word || dut.u_cfg_vote.copy_a !== expected_word
+              || dut.u_cfg_vote.copy_b !== expected_word || dut.u_cfg_vote.copy_c !== expected_word;
+        if (bad) begin
+          failures++;
+          if (failures <= 5)
+            fail($sformatf("flip of copy %0d bit %0d (%s) reached the cfg outputs or stayed in its copy", copy, b,
+                           cfg_field(b)));
+          dut.u_cfg_vote.copy_a = expected_word;
+          dut.u_cfg_vote.copy_b = expected_word;
+          dut.u_cfg_vote.copy_c = expected_word;
+        end
+      end
+    end
+    $display("cfg copies: %0d single flips, %0d reached an output", flips, failures);
+  endtask
+
+  // A flip in one copy every cycle while a configuration write crosses: the
+  // delay output shows the old value and then the new one, nothing else
+  task automatic plant_cfg_flips_in_transfer();
+    logic [7:0] seen [$];
+    int         cycle = 0;
+    bit         writing = 1'b1;
+    logic [31:0] data [16];
+    logic [31:0] result [16];
+    data[0] = 32'h3C;
+    fork
+      begin
+        spi(8'h02, 16'h0015, 1, data, result);
+        #2000;
+        writing = 1'b0;
+      end
+      while (writing) begin
+        int b;
+        @(posedge dp_clk);
+        #1;
+        if (seen.size() == 0 || seen[$] !== cfg_delay[5]) seen.push_back(cfg_delay[5]);
+        b = 10 + 8 * 5 + cycle % 8;
+        case (cycle % 3)
+          0: dut.u_cfg_vote.copy_a[b] = !dut.u_cfg_vote.copy_a[b];
+          1: dut.u_cfg_vote.copy_b[b] = !dut.u_cfg_vote.copy_b[b];
+          default: dut.u_cfg_vote.copy_c[b] = !dut.u_cfg_vote.copy_c[b];
+        endcase
+        cycle++;
+      end
+    join
+    @(posedge dp_clk);
+    #1;
+    if (seen[$] !== cfg_delay[5]) seen.push_back(cfg_delay[5]);
+    if (seen.size() != 2 || seen[0] !== 8'hC3 || seen[1] !== 8'h3C)
+      fail($sformatf("cfg_delay[5] under flips across its write took %0d values, from %h to %h, expected c3 then 3c",
+                     seen.size(), seen[0], seen[$]));
+    $display("cfg_delay[5] under a flip every cycle across its write: %0d values, %0d flips", seen.size(), cycle);
+  endtask
+
+  // A flip of the control copy of GAIN (16 read as 272) is seen by a read back
+  // and reaches cfg_gain only with the next configuration write
+  task automatic plant_control_flip();
+    logic [31:0] value;
+    write_word(16'h0008, 32'd16);
+    #1000;
+    if (cfg_gain !== 10'd16) fail($sformatf("cfg_gain %0d after a write of 16", cfg_gain));
+    @(negedge ctl_clk);
+    dut.gain[8] = !dut.gain[8];
+    read_word(16'h0008, value);
+    if (value !== 32'd272) fail($sformatf("GAIN with its bit 8 flipped reads %0d, expected 272", value));
+    for (int wait_us = 0; wait_us < 10; wait_us++) begin
+      #1000;
+      if (cfg_gain !== 10'd16) fail($sformatf("cfg_gain %0d %0d us after a flip of the control copy, expected 16",
+                                              cfg_gain, wait_us + 1));
+    end
+    write_word(16'h0044, 32'h5A);
+    #1000;
+    if (cfg_gain !== 10'd272) fail($sformatf("cfg_gain %0d after the next configuration write, expected 272",
+                                             cfg_gain));
+    $display("GAIN control copy flipped to 272: read back %0d, cfg_gain %0d after the next write", value, cfg_gain);
+    write_word(16'h0008, 32'd16);
+  endtask
+
+  // UPSET_STATUS: set by each event, cleared by a write of 1, kept by a write
+  // of 0, and IRQ_STATUS bit 9 with irq_n through IRQ_ENABLE bit 9
+  realtime upset_set_edge [10];
+  logic [9:0] upset_before = '0;
+  realtime upset_clear_edge = -1.0;
+
+  always @(posedge ctl_clk) begin
+    #0.5;
+    for (int b = 0; b < 10; b++)
+      if (dut.upset_status[b] === 1'b1 && upset_before[b] !== 1'b1) upset_set_edge[b] = $realtime - 0.5;
+    upset_before = dut.upset_status;
+  end
+
+  always @(negedge ctl_clk)
+    if (dut.spi_write === 1'b1 && dut.wr_addr == UPSET_STATUS) upset_clear_edge = $realtime + 10.0;
+
+  task automatic upset_pulse_at(input int b, input realtime begins);
+    #(begins + 1.0 - $realtime);
+    upset_event[b] = 1'b1;
+    #10 upset_event[b] = 1'b0;
+  endtask
+
+  task automatic check_upset_status();
+    int bits [8] = '{0, 1, 4, 5, 6, 7, 8, 9};
+    logic [31:0] value;
+    write_word(16'h0005, 32'h200);
+    foreach (bits[k]) begin
+      int b;
+      b = bits[k];
+      write_word(UPSET_STATUS, 32'h3FF);
+      write_word(16'h0004, 32'h3FF);
+      expect_register("UPSET_STATUS expected_word an event", UPSET_STATUS, 32'h0);
+      if (irq_n !== 1'b1) fail("irq_n low with IRQ_STATUS clear");
+      @(posedge dp_clk);
+      upset_pulse_at(b, $realtime);
+      #500;
+      expect_register($sformatf("UPSET_STATUS after event %0d", b), UPSET_STATUS, 32'(1) << b);
+      read_word(16'h0004, value);
+      if (value[9] !== 1'b1) fail($sformatf("IRQ_STATUS %h after UPSET_STATUS bit %0d rose", value, b));
+      if (irq_n !== 1'b0) fail($sformatf("irq_n high with UPSET_STATUS bit %0d and IRQ_ENABLE bit 9", b));
+      write_word(UPSET_STATUS, ~(32'(1) << b));
+      expect_register($sformatf("UPSET_STATUS bit %0d after writing 1 to every other bit", b), UPSET_STATUS,
+                      32'(1) << b);
+      write_word(UPSET_STATUS, 32'(1) << b);
+      expect_register($sformatf("UPSET_STATUS bit %0d after writing 1 to it", b), UPSET_STATUS, 32'h0);
+      read_word(16'h0004, value);
+      if (value[9] !== 1'b1) fail("IRQ_STATUS bit 9 cleared by a write to UPSET_STATUS");
+    end
+    write_word(16'h0004, 32'h200);
+    #200;
+    if (irq_n !== 1'b1) fail("irq_n low after IRQ_STATUS bit 9 was cleared");
+    $display("UPSET_STATUS: events 0, 1 and 4 to 9 each set their bit and IRQ_STATUS bit 9");
+  endtask
+
+  // An event that sets its bit at the edge at which a clearing write takes
+  // effect leaves it set. The write's edge and the event's delay are measured
+  // first, then the event is placed a cycle expected_word, at and after that edge.
+  task automatic check_upset_clear_race();
+    realtime start, write_offset, latency, set_at;
+    logic [31:0] value;
+    write_word(UPSET_STATUS, 32'h3FF);
+    @(posedge ctl_clk);
+    upset_set_edge[4] = -1.0;
+    @(posedge dp_clk);
+    start = $realtime;
+    upset_pulse_at(4, start + 10.0);
+    #500;
+    latency = upset_set_edge[4] - (start + 10.0);
+    if (upset_set_edge[4] < 0.0) begin
+      fail("UPSET_STATUS bit 4 never set");
+      return;
+    end
+    @(posedge ctl_clk);
+    #1;
+    start = $realtime;
+    upset_clear_edge = -1.0;
+    write_word(UPSET_STATUS, 32'h10);
+    write_offset = upset_clear_edge - start;
+    if (upset_clear_edge < 0.0) fail("no clearing write of UPSET_STATUS seen");
+    for (int offset = -1; offset <= 1; offset++) begin
+      bit expect_set;
+      write_word(UPSET_STATUS, 32'h3FF);
+      upset_set_edge[4] = -1.0;
+      upset_clear_edge  = -1.0;
+      @(posedge ctl_clk);
+      #1;
+      start  = $realtime;
+      set_at = start + write_offset + 20.0 * offset;
+      fork
+        write_word(UPSET_STATUS, 32'h10);
+        upset_pulse_at(4, set_at - latency);
+      join
+      #200;
+      if (upset_clear_edge != start + write_offset)
+        fail($sformatf("UPSET_STATUS clearing write took effect %0.1f ns after its start, expected %0.1f",
+                       upset_clear_edge - start, write_offset));
+      if (upset_set_edge[4] != set_at)
+        fail($sformatf("UPSET_STATUS bit 4 set %0.1f ns from the clearing edge, expected %0.1f",
+                       upset_set_edge[4] - upset_clear_edge, set_at - upset_clear_edge));
+      read_word(UPSET_STATUS, value);
+      expect_set = offset != -1;
+      if (value[4] !== expect_set)
+        fail($sformatf("event setting UPSET_STATUS bit 4 %0d ctl_clk cycles from a clearing write: reads %h",
+                       offset, value));
+      $display("event setting UPSET_STATUS bit 4 %0d ctl_clk cycles from its clearing write: bit 4 reads %b",
+               offset, value[4]);
+    end
+    write_word(UPSET_STATUS, 32'h3FF);
+  endtask
+
+  // The control soft reset clears UPSET_STATUS and IRQ_STATUS bit 9
+  task automatic check_upset_soft_reset();
+    logic [31:0] value;
+    for (int b = 0; b < 10; b++)
+      if (b != 2 && b != 3) begin
+        @(posedge dp_clk);
+        upset_pulse_at(b, $realtime);
+      end
+    #500;
+    expect_register("UPSET_STATUS with every event", UPSET_STATUS, 32'h3F3);
+    expect_strobe("soft", 32'h20, 0);
+    write_word(16'h0002, 32'h20);
+    #3000;
+    expect_register("UPSET_STATUS after a control soft reset", UPSET_STATUS, 32'h0);
+    read_word(16'h0004, value);
+    if (value[9] !== 1'b0) fail($sformatf("IRQ_STATUS %h after a control soft reset", value));
+    $display("control soft reset: UPSET_STATUS and IRQ_STATUS bit 9 cleared");
+  endtask
+
+  // Bridge plants. While a flip case runs the datapath strobes are recorded
+  // rather than matched, and each case then counts its own.
+  bit          flip_case = 1'b0;
+  string       seen_kind [$];
+  logic [31:0] seen_a [$];
+  logic [31:0] seen_b [$];
+
+  localparam logic [15:0] PROBE_ADDR = 16'h1390;
+  localparam logic [31:0] PROBE_WORD = 32'h5A5A_0F0F;
+
+  // Legal states of each end, as coded in dbfn_regs
+  localparam logic [2:0] CTL_IDLE    = 3'b000;
+  localparam logic [2:0] CTL_REQUEST = 3'b011;
+  localparam logic [2:0] CTL_RELEASE = 3'b110;
+  localparam logic [3:0] DP_CLEAR      = 4'b0000;
+  localparam logic [3:0] DP_IDLE       = 4'b0110;
+  localparam logic [3:0] DP_TABLE_READ = 4'b1010;
+  localparam logic [3:0] DP_ACK        = 4'b0011;
+
+  // The control end gives up after 2,048 ctl_clk cycles
+  localparam realtime CTL_EXPIRY = 2048 * 20.0;
+
+  task automatic bridge_status_clear();
+    write_word(UPSET_STATUS, 32'h3FF);
+    write_word(16'h0004, 32'h3FF);
+    write_word(16'h0006, 32'h3);
+  endtask
+
+  // The probe word is read until it comes back right, within the bound
+  task automatic await_answers(input string what, input realtime flipped, input realtime bound);
+    logic [31:0] value;
+    int          refused = 0;
+    bit          answered = 1'b0;
+    while (!answered && $realtime < flipped + bound + 4000.0) begin
+      read_word(PROBE_ADDR, value);
+      if (value === PROBE_WORD) answered = 1'b1;
+      else if (value === 32'hFFFF_FFFF) refused++;
+      else fail($sformatf("%s: probe read answered %h", what, value));
+    end
+    if (!answered)
+      fail($sformatf("%s: bridge still refusing %0.2f us after the flip", what, ($realtime - flipped) / 1000.0));
+    else if (refused != 0)
+      $display("%s: %0d probe reads refused, answering %0.2f us after the flip", what, refused,
+               ($realtime - flipped) / 1000.0);
+  endtask
+
+  task automatic flip_flop(input string target, input int index);
+    case (target)
+      "control state":  dut.bridge_state[index] = !dut.bridge_state[index];
+      "datapath state": dut.dp_state[index] = !dut.dp_state[index];
+      "request sync 1": dut.u_req_sync.sync_meta[0] = !dut.u_req_sync.sync_meta[0];
+      "request sync 2": dut.u_req_sync.sync_hold[0] = !dut.u_req_sync.sync_hold[0];
+      "acknowledge sync 1": dut.u_ack_sync.sync_meta[0] = !dut.u_ack_sync.sync_meta[0];
+      "acknowledge sync 2": dut.u_ack_sync.sync_hold[0] = !dut.u_ack_sync.sync_hold[0];
+      default: $fatal(1, "unknown flip target %s", target);
+    endcase
+  endtask
+
+  // One flip into a flop of one end while the other end is in the given
+  // state. A transfer in flight is made once, or lost with an UPSET_STATUS or
+  // BRIDGE_STATUS bit; a read gives its own word or is refused with
+  // BRIDGE_STATUS bit 1; no other transfer is made; the bridge answers again
+  // within the control end's expiry; a state flip sets its end's
+  // UPSET_STATUS bit, since every state is two flips from the others, and a
+  // synchronizer flip sets nothing. A datapath end that aborts under a
+  // waiting request holds until the control end gives up, which sets bit 2
+  // as well.
+  int bridge_flips = 0;
+
+  task automatic bridge_case(input string target, input int index, input string scenario, input int serial);
+    string       what;
+    bit          control_side;
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [31:0] result;
+    logic [31:0] bridge_status;
+    logic [31:0] upset;
+    logic [31:0] irq;
+    realtime     flipped = -1.0;
+    int          writes = 0;
+    int          reads = 0;
+    control_side = target == "control state" || target == "acknowledge sync 1" || target == "acknowledge sync 2";
+    what = $sformatf("%s bit %0d flipped, %s", target, index, scenario);
+    address = 16'h13A0 + 16'(serial % 64);
+    value   = 32'hB000_0000 + 32'(serial);
+
+    // the last transfer before each case is a write, so a replay would show
+    table_write(16'h139F, 32'hA000_0000 + 32'(serial));
+    #500;
+    seen_kind.delete();
+    seen_a.delete();
+    seen_b.delete();
+    flip_case = 1'b1;
+    if (scenario == "datapath end clearing") begin
+      shadow_ready = 1'b0;
+      dp_rst = 1'b1;
+      #200;
+    end
+
+    fork
+      if (scenario == "datapath end reading a table" || scenario == "control end requesting a read") begin
+        read_word(PROBE_ADDR, result);
+      end else if (scenario != "both ends idle") begin
+        write_word(address, value);
+      end
+      begin
+        if (scenario == "both ends idle") begin
+          @(posedge (control_side ? ctl_clk : dp_clk));
+        end else if (control_side) begin
+          logic [3:0] dp_target;
+          dp_target = scenario == "datapath end clearing" ? DP_CLEAR :
+                      scenario == "datapath end reading a table" ? DP_TABLE_READ : DP_ACK;
+          do begin
+            @(posedge dp_clk);
+            #1;
+          end while (dut.dp_state !== dp_target || (dp_target == DP_CLEAR && dut.bridge_state !== CTL_REQUEST));
+          @(posedge ctl_clk);
+          if (dut.dp_state !== dp_target) fail($sformatf("%s: the datapath end left its state before the flip", what));
+        end else begin
+          logic [2:0] ctl_target;
+          ctl_target = scenario == "control end releasing a write" ? CTL_RELEASE : CTL_REQUEST;
+          do begin
+            @(posedge ctl_clk);
+            #1;
+          end while (dut.bridge_state !== ctl_target);
+          @(posedge dp_clk);
+          if (dut.bridge_state !== ctl_target) fail($sformatf("%s: the control end left its state before the flip",
+                                                              what));
+        end
+        #1;
+        flip_flop(target, index);
+        flipped = $realtime;
+        bridge_flips++;
+        if (scenario == "datapath end clearing") begin
+          #1000;
+          @(posedge dp_clk);
+          #1 dp_rst = 1'b0;
+          #2000;
+          shadow_ready = 1'b1;
+        end
+      end
+    join
+    #1000;
+
+    // the transfer in flight
+    read_word(16'h0006, bridge_status);
+    read_word(UPSET_STATUS, upset);
+    foreach (seen_kind[k]) begin
+      if (seen_kind[k] == "tbl_we" && seen_a[k] == 32'(address) && seen_b[k] == value) writes++;
+      else if (seen_kind[k] == "tbl_re" && seen_a[k] == 32'(PROBE_ADDR)) reads++;
+      else if (seen_kind[k] != "tbl_re")
+        fail($sformatf("%s: %s %h %h made at the datapath", what, seen_kind[k], seen_a[k], seen_b[k]));
+    end
+    if (scenario == "datapath end reading a table" || scenario == "control end requesting a read") begin
+      if (reads > 1) fail($sformatf("%s: the read made %0d times", what, reads));
+      if (result !== PROBE_WORD && !(result === 32'hFFFF_FFFF && bridge_status[1]))
+        fail($sformatf("%s: read answered %h with BRIDGE_STATUS %h", what, result, bridge_status));
+    end else if (scenario != "both ends idle") begin
+      if (writes > 1) fail($sformatf("%s: the write made %0d times", what, writes));
+      if (writes == 0 && upset[3:2] == 0 && !bridge_status[0])
+        fail($sformatf("%s: the write lost with UPSET_STATUS %h and BRIDGE_STATUS %h", what, upset, bridge_status));
+    end
+
+    // the bridge afterwards, with no write made meanwhile
+    seen_kind.delete();
+    await_answers(what, flipped, CTL_EXPIRY);
+    foreach (seen_kind[k])
+      if (seen_kind[k] != "tbl_re") fail($sformatf("%s: %s %h %h made later", what, seen_kind[k], seen_a[k], seen_b[k]));
+    flip_case = 1'b0;
+
+    read_word(UPSET_STATUS, upset);
+    read_word(16'h0004, irq);
+    if (target == "control state" && upset !== 32'h4
+        || target == "datapath state" && (upset[3] !== 1'b1 || (upset & ~32'hC) != 0)
+        || target != "control state" && target != "datapath state" && upset !== 32'h0)
+      fail($sformatf("%s: UPSET_STATUS %h", what, upset));
+    if (irq[9] !== (upset != 0) || irq_n !== !(upset != 0))
+      fail($sformatf("%s: UPSET_STATUS %h, IRQ_STATUS %h, irq_n %b", what, upset, irq, irq_n));
+    $display("%s: write made %0d times, read answered %h, BRIDGE_STATUS %h, UPSET_STATUS %h", what, writes,
+             result, bridge_status, upset);
+    bridge_status_clear();
+  endtask
+
+  task automatic bridge_flips_all();
+    string control_scenarios [4] = '{"both ends idle", "datapath end clearing", "datapath end reading a table",
+                                     "datapath end acknowledging a write"};
+    string datapath_scenarios [3] = '{"both ends idle", "control end requesting a read",
+                                      "control end releasing a write"};
+    string control_targets [3] = '{"control state", "acknowledge sync 1", "acknowledge sync 2"};
+    string datapath_targets [3] = '{"datapath state", "request sync 1", "request sync 2"};
+    int    serial = 0;
+    table_write(PROBE_ADDR, PROBE_WORD);
+    write_word(16'h0005, 32'h200);
+    bridge_status_clear();
+    foreach (control_targets[t])
+      for (int index = 0; index < (t == 0 ? 3 : 1); index++)
+        foreach (control_scenarios[s]) bridge_case(control_targets[t], index, control_scenarios[s], serial++);
+    foreach (datapath_targets[t])
+      for (int index = 0; index < (t == 0 ? 4 : 1); index++)
+        foreach (datapath_scenarios[s]) bridge_case(datapath_targets[t], index, datapath_scenarios[s], serial++);
+    $display("bridge: %0d flips", bridge_flips);
+  endtask
+
+  // Longest legal runs. A write held through two datapath resets, 18.4 us,
+  // with the top bit of the control end's count flipped as it starts, and a
+  // table read that its owner leaves unanswered; neither may trip a watchdog.
+  task automatic bridge_legal_runs();
+    realtime held;
+    logic [31:0] value;
+    shadow_ready = 1'b0;
+    dp_rst = 1'b1;
+    #200;
+    held = $realtime;
+    fork
+      table_write(16'h1396, 32'h3333_0001);
+      begin
+        wait (dut.bridge_state === CTL_REQUEST);
+        @(posedge ctl_clk);
+        #1 dut.bridge_watch[10] = !dut.bridge_watch[10];
+      end
+    join
+    for (int reset = 0; reset < 2; reset++) begin
+      #(held + 9200.0 * reset + 4000.0 - $realtime);
+      @(posedge dp_clk);
+      #1 dp_rst = 1'b0;
+      #(held + 9200.0 * (reset + 1) - $realtime);
+      if (reset == 0) dp_rst = 1'b1;
+    end
+    shadow_ready = 1'b1;
+    #2000;
+    expect_strobe("tbl_re", 32'h1396, 0);
+    expect_strobe("tbl_re", 32'h1397, 0);
+    expect_register("write held 18.4 us through two datapath resets", 16'h1396, 32'h3333_0001);
+    read_word(UPSET_STATUS, value);
+    if (value !== 32'h0) fail($sformatf("UPSET_STATUS %h after a write held 18.4 us", value));
+    $display("write held 18.4 us through two datapath resets, its watchdog's top bit flipped: UPSET_STATUS %h", value);
+
+    table_silent = 1'b1;
+    expect_strobe("tbl_re", 32'h1396, 0);
+    expect_strobe("tbl_re", 32'h1397, 0);
+    expect_register("table read left unanswered", 16'h1396, 32'h0);
+    table_silent = 1'b0;
+    read_word(UPSET_STATUS, value);
+    if (value !== 32'h0) fail($sformatf("UPSET_STATUS %h after a table read left unanswered", value));
+    $display("table read left unanswered by its owner: UPSET_STATUS %h", value);
+  endtask
+
+  // Expiries. A write waits through a datapath reset held for 45 us, and the
+  // control end gives up after 2,048 ctl_clk cycles; the request seen high at
+  // the datapath end for 25 us keeps it acknowledging until it gives up after
+  // 2,048 dp_clk cycles. Each sets its UPSET_STATUS bit and IRQ_STATUS bit 9.
+  realtime expiry_start;
+
+  task automatic bridge_expiries();
+    logic [31:0] value;
+    logic [31:0] irq;
+    realtime     set_at;
+    flip_case = 1'b1;
+    seen_kind.delete();
+    shadow_ready = 1'b0;
+    dp_rst = 1'b1;
+    #200;
+    fork
+      write_word(16'h1398, 32'h4444_0001);
+      begin
+        wait (dut.bridge_state === CTL_REQUEST);
+        @(posedge ctl_clk);
+        expiry_start = $realtime;
+      end
+    join
+    #(expiry_start + 45000.0 - $realtime);
+    set_at = upset_set_edge[2];
+    @(posedge dp_clk);
+    #1 dp_rst = 1'b0;
+    #2000;
+    shadow_ready = 1'b1;
+    await_answers("control end held 45 us", expiry_start, 50000.0);
+    read_word(UPSET_STATUS, value);
+    read_word(16'h0004, irq);
+    if (set_at - expiry_start < 2040 * 20.0 || set_at - expiry_start > 2056 * 20.0)
+      fail($sformatf("control-end expiry %0.0f ctl_clk cycles after the request, expected 2,048",
+                     (set_at - expiry_start) / 20.0));
+    if (value !== 32'h4 || irq[9] !== 1'b1 || irq_n !== 1'b0)
+      fail($sformatf("control end held 45 us: UPSET_STATUS %h, IRQ_STATUS %h, irq_n %b", value, irq, irq_n));
+    $display("control end held 45 us: expired %0.0f ctl_clk cycles after its request, UPSET_STATUS %h",
+             (set_at - expiry_start) / 20.0, value);
+    flip_case = 1'b0;
+    bridge_status_clear();
+
+    flip_case = 1'b1;
+    fork
+      write_word(16'h1399, 32'h4444_0002);
+      begin
+        wait (dut.dp_state === DP_ACK);
+        @(posedge dp_clk);
+        expiry_start = $realtime;
+        force dut.u_req_sync.sync_hold = 1'b1;
+        #25000;
+        release dut.u_req_sync.sync_hold;
+      end
+    join
+    set_at = upset_set_edge[3];
+    await_answers("datapath end held 25 us", expiry_start, 30000.0);
+    read_word(UPSET_STATUS, value);
+    read_word(16'h0004, irq);
+    if (set_at - expiry_start < 2040 * 10.0 || set_at - expiry_start > 2048 * 10.0 + 200.0)
+      fail($sformatf("datapath-end expiry %0.0f dp_clk cycles after it acknowledged, expected 2,048",
+                     (set_at - expiry_start) / 10.0));
+    if (value !== 32'h8 || irq[9] !== 1'b1 || irq_n !== 1'b0)
+      fail($sformatf("datapath end held 25 us: UPSET_STATUS %h, IRQ_STATUS %h, irq_n %b", value, irq, irq_n));
+    $display("datapath end held 25 us: expired %0.0f dp_clk cycles after it acknowledged, UPSET_STATUS %h",
+             (set_at - expiry_start) / 10.0, value);
+    flip_case = 1'b0;
+    bridge_status_clear();
   endtask
 
   initial begin
@@ -707,38 +1327,62 @@ module tb_dbfn_regs;
     end
 
     // Datapath reset rising in cycle t, which begins on a ctl_clk edge: a
-    // failure seen from t - 4 to t + 1 sets bit 8 at its usual edge, since the
-    // event registers are not on the datapath reset. +plant=reset_window
-    // expects t - 3 to leave it clear.
-    for (int lead = 4; lead >= -1; lead--) begin
-      realtime reset_time, failure_time;
-      bit expect_set;
-      clear_bit8();
-      set_edge[8] = -1.0;
-      @(posedge ctl_clk);
-      reset_time   = $realtime + 100.0 + 2.0;
-      failure_time = reset_time - 10.0 * lead;
-      fork
-        failure_at(failure_time);
-        begin
-          #(reset_time + 1.0 - $realtime);
-          dp_rst = 1'b1;
-          #200;
-          @(posedge dp_clk);
-          #1 dp_rst = 1'b0;
-        end
-      join
-      #400;
-      expect_set = !(plant == "reset_window" && lead == 3);
-      if (dut.irq_status[8] !== expect_set)
-        fail($sformatf("failure seen in t - %0d with dp_rst rising in t: bit 8 is %b, expected %b", lead,
-                       dut.irq_status[8], expect_set));
-      // the failure begins 2 ns after a ctl_clk edge for even leads and 12 ns after for odd ones
-      if (expect_set && set_edge[8] != failure_time + (lead % 2 == 0 ? 78.0 : 88.0))
-        fail($sformatf("failure seen in t - %0d: bit 8 set %0.1f ns after it, expected %0.1f", lead,
-                       set_edge[8] - failure_time, lead % 2 == 0 ? 78.0 : 88.0));
-      $display("failure seen %0d cycles from t, with dp_rst rising in t: bit 8 is %b", -lead, dut.irq_status[8]);
+    // failure or a close seen from t - 4 to t + 1 sets its bit at the usual
+    // edge, since the event registers are not on the datapath reset.
+    // +plant=reset_window expects t - 3 to leave the bit clear.
+    for (int bit_index = 8; bit_index >= 7; bit_index--) begin
+      string what;
+      what = bit_index == 8 ? "failure" : "close";
+      for (int lead = 4; lead >= -1; lead--) begin
+        realtime reset_time, event_time;
+        bit expect_set;
+        data[0] = 32'h180;
+        spi(8'h02, 16'h0004, 1, data, result);
+        #200;
+        if (dut.irq_status[8:7] !== 2'b00) fail("IRQ_STATUS bits 7 and 8 not cleared before the reset");
+        set_edge[bit_index] = -1.0;
+        @(posedge ctl_clk);
+        reset_time = $realtime + 100.0 + 2.0;
+        event_time = reset_time - 10.0 * lead;
+        fork
+          if (bit_index == 8) failure_at(event_time);
+          else begin
+            #(event_time + 1.0 - $realtime);
+            count_closed = 1'b1;
+            #10 count_closed = 1'b0;
+          end
+          begin
+            #(reset_time + 1.0 - $realtime);
+            dp_rst = 1'b1;
+            #200;
+            @(posedge dp_clk);
+            #1 dp_rst = 1'b0;
+          end
+        join
+        #400;
+        expect_set = !(plant == "reset_window" && lead == 3);
+        if (dut.irq_status[bit_index] !== expect_set)
+          fail($sformatf("%s seen in t - %0d with dp_rst rising in t: bit %0d is %b, expected %b", what, lead,
+                         bit_index, dut.irq_status[bit_index], expect_set));
+        // the event begins 2 ns after a ctl_clk edge for even leads and 12 ns after for odd ones
+        if (expect_set && set_edge[bit_index] != event_time + (lead % 2 == 0 ? 78.0 : 88.0))
+          fail($sformatf("%s seen in t - %0d: bit %0d set %0.1f ns after it, expected %0.1f", what, lead, bit_index,
+                         set_edge[bit_index] - event_time, lead % 2 == 0 ? 78.0 : 88.0));
+        $display("%s seen %0d cycles from t, with dp_rst rising in t: bit %0d is %b", what, -lead, bit_index,
+                 dut.irq_status[bit_index]);
+      end
     end
+
+    // Release 3.2 upset plants
+    plant_cfg_flips();
+    plant_cfg_flips_in_transfer();
+    plant_control_flip();
+    check_upset_status();
+    check_upset_clear_race();
+    check_upset_soft_reset();
+    bridge_flips_all();
+    bridge_legal_runs();
+    bridge_expiries();
 
     if (event_kind.size() != 0) fail($sformatf("%0d strobes missing, next %s %h %h",
                                      event_kind.size(), event_kind[0], event_a[0], event_b[0]));
