@@ -1494,6 +1494,26 @@ qualifier, and the unit makes 135.89 MHz at grade 7 against 139.35 MHz
 before this protection, above its 133 MHz target. The run record of the timebase
 protection (``runs/ooc_timebase``) gives both grades.
 
+The router's two selects toggle on terms of three signals: ``act_sel`` on a
+lookup that carries the switch while ``switch_pending`` is set, and
+``map_sel`` on a switch marker while ``map_commit_valid`` is set. Neither term
+can be registered a cycle ahead, because the block marker is an input of the
+router and the fetch makes its lookup flops only in the cycle before. Each
+select's feedback therefore takes two LUT levels from flop to flop, which is
+short. What matters are the block RAM read addresses behind them. Each
+address takes its copy bit from two flops that are loaded every cycle with the
+select's next value without and with the cycle's switch (``region_now`` and
+``region_switched`` for the schedule table, ``read_sel`` and
+``read_sel_switched`` for the write map). The switch input picks one of them
+in one LUT, as it picked the toggle before, so neither address gains a level.
+A flip of one of these flops spoils at most the one read of its cycle, like a
+flip of any pipeline register in front of the memory. They carry a keep
+attribute, because synthesis would otherwise merge ``region_now`` and
+``read_sel`` with a copy of their select. The engine's clear takes its cleared
+flag from a flop loaded in the same way (``clear_ended``). A clear then needs
+that flop and the engine state to be wrong in one cycle, which one flip cannot
+do. ROUTER_OOC_FIGURES
+
 A clock monitor's run count ``good_run`` stops once its bit 6 is set (64
 windows). A flip of the count on a running link then either leaves it at or
 above 64 or sends it back to count up again, and neither changes the voted
@@ -1540,8 +1560,8 @@ than that weight, and one flip cannot end a legal run.
      - ``1024*SAMPLES`` cycles, ``512*SAMPLES``
      - forged read-side switch, state 0, ``UPSET_STATUS`` bit 1
    * - router engine out of idle (``dbfn_router_sched``)
-     - a commit check, a copy into the shadow or a clear of the committed
-       region, about 1,700 ``dp_clk`` cycles
+     - a commit that passes its check, about 1,430 ``dp_clk`` cycles and
+       one more for each table read that waits (below)
      - 4,096 cycles, 2,048
      - engine to idle, ``UPSET_STATUS`` bit 9
    * - bridge control end, requesting or releasing (``dbfn_regs``)
@@ -1574,6 +1594,30 @@ commit watchdog's margin over its longest legal run is 2,426 cycles and the
 switching watchdog's is ``768*SAMPLES - 860`` (11,428 cycles at
 ``SAMPLES = 16``, 48,292 at 64), each above its top bit. A flip of an expiry
 flop ends its state at once, as a flip of the state itself would.
+
+The router's table engine leaves idle for one of four jobs. A commit runs its
+check (two cycles a shadow entry, 512 cycles and a few of pipeline), then for
+a commit that passes the allocation (nine cycles a subband, 576 cycles) and
+the placement (256 reads), and after its answer it wipes the seen words (64
+cycles), about 1,430 cycles in all. A refused commit ends after its check and
+the wipe, about 590 cycles. A copy into the shadow after a switch reads 256
+entries in about 260 cycles, an injection reads and writes one word, and the
+clear after reset takes 512 cycles. Every engine read that meets a lookup, a
+register read or a scrub read waits a cycle, a few dozen cycles in a commit.
+ROUTER_RUN_FIGURES The age counts the cycles out of idle and restarts whenever the engine is
+idle, so its expiry flop rises in the 4,096th cycle of a run and the engine
+is idle in the next. It then drops its pending commit, copy and injection, and
+keeps only a request that arrives in that cycle. The clear flag is voted
+apart, so the watchdog does not need to stop a clear.
+
+A commit that the engine holds when it expires gets no answer from the
+router. The timebase's commit watchdog answers it with refusal 8. That count
+started when ``commit_busy`` was set, at least two cycles before the engine
+could leave idle for the commit, so for a commit under way the forged answer
+has already come. A commit still waiting behind a stuck copy is answered
+within 4,096 cycles of its own arrival. The router never answers a commit
+after the timebase has, which would otherwise be taken as the answer to the
+next commit.
 
 Each end of the bridge takes its handshake line straight from a bit of its
 own state register. The request is high only in the requesting state and the
