@@ -682,7 +682,14 @@ A few upsets need a step of their own (the specification, Upsets):
   in flight. A commit flag that an upset set, or a commit that the router
   never answers, is answered by the commit watchdog 4,096 cycles (40.96 us)
   after the flag was set, with refusal 8 and ``UPSET_STATUS`` bit 0.
-* After ``UPSET_STATUS`` bit 0 or 1 the change that was in flight is lost.
+* A router table engine that an upset keeps out of idle (a copy or a check
+  that never ends) is returned to idle by its watchdog 4,096 ``dp_clk``
+  cycles (40.96 us) after it left idle, which sets ``UPSET_STATUS`` bit 9.
+  Until then ``CHANGE_STATUS`` bit 4 reads low, shadow writes are dropped
+  (bit 5) and a commit waits. The engine drops the commit, copy or
+  injection that it held, and the commit watchdog answers the commit with
+  refusal 8.
+* After ``UPSET_STATUS`` bit 0, 1 or 9 the change that was in flight is lost.
   The payload computer clears the bit and, once ``CHANGE_STATUS`` shows no
   change armed or switching, writes every shadow entry, commits and arms, as
   at a visit. Only a repeat calls for a datapath reset, that is refusal 8 or

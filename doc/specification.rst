@@ -1509,10 +1509,7 @@ in one LUT, as it picked the toggle before, so neither address gains a level.
 A flip of one of these flops spoils at most the one read of its cycle, like a
 flip of any pipeline register in front of the memory. They carry a keep
 attribute, because synthesis would otherwise merge ``region_now`` and
-``read_sel`` with a copy of their select. The engine's clear takes its cleared
-flag from a flop loaded in the same way (``clear_ended``). A clear then needs
-that flop and the engine state to be wrong in one cycle, which one flip cannot
-do. ROUTER_OOC_FIGURES
+``read_sel`` with a copy of their select. ROUTER_OOC_FIGURES
 
 A clock monitor's run count ``good_run`` stops once its bit 6 is set (64
 windows). A flip of the count on a running link then either leaves it at or
@@ -1604,11 +1601,17 @@ the wipe, about 590 cycles. A copy into the shadow after a switch reads 256
 entries in about 260 cycles, an injection reads and writes one word, and the
 clear after reset takes 512 cycles. Every engine read that meets a lookup, a
 register read or a scrub read waits a cycle, a few dozen cycles in a commit.
-ROUTER_RUN_FIGURES The age counts the cycles out of idle and restarts whenever the engine is
+In the router unit testbench a passing commit is out of idle for 1,421 to
+1,431 cycles, a refused one for 583 or 584, a copy for 268 and an injection
+for 4 to 6. The longest, 1,431 cycles, leaves 2,665 to the expiry, more than
+the age's top bit of 2,048. A simulation check in the schedule unit reports
+any run that ends by itself after 2,048 cycles or more.
+
+The age counts the cycles out of idle and restarts whenever the engine is
 idle, so its expiry flop rises in the 4,096th cycle of a run and the engine
 is idle in the next. It then drops its pending commit, copy and injection, and
-keeps only a request that arrives in that cycle. The clear flag is voted
-apart, so the watchdog does not need to stop a clear.
+keeps only a request that arrives in that cycle. The clear after reset is
+timed as well and ends long before the expiry.
 
 A commit that the engine holds when it expires gets no answer from the
 router. The timebase's commit watchdog answers it with refusal 8. That count

@@ -475,7 +475,6 @@ module dbfn_router_sched #(
   // voted change state and cleared flag
   logic alloc_start, place_end;
   logic cleared, cleared_next;
-  (* keep *) logic clear_ended;
 
   assign alloc_start = engine == ENG_CHECK && check_done
                        && !(check_error || switch_pending || map_switched);
@@ -501,15 +500,6 @@ module dbfn_router_sched #(
   dbfn_vote #(.WIDTH(1), .RESET_VALUE(1'b0)) u_cleared_vote (
     .clk, .rst, .d (cleared_next), .q (cleared)
   );
-
-  // The clear's state exit and write enables take the flag from one flop
-  // loaded with the vote's next value, to keep the vote off the table's write
-  // enable. A clear needs the engine state and this flop wrong together, and
-  // the flop is reloaded every cycle, so one flip still cannot rerun it.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) clear_ended <= 1'b0;
-    else     clear_ended <= cleared_next;
-  end
 
   // decoded engine word
   secded11_result_t eng_entry, eng_loc;
@@ -618,7 +608,7 @@ module dbfn_router_sched #(
     eng_wr_data  = '0;
     case (engine)
       ENG_CLEAR: begin
-        eng_wr_req  = !clear_ended;
+        eng_wr_req  = !cleared;
         eng_wr_addr = count;
       end
       ENG_INJECT: begin
@@ -659,7 +649,7 @@ module dbfn_router_sched #(
     scr_raddr  = '0;
     case (engine)
       ENG_CLEAR: begin
-        scr_we    = count < 10'd64 && !clear_ended;
+        scr_we    = count < 10'd64 && !cleared;
         scr_waddr = {3'd0, count[5:0]};
       end
       ENG_WIPE: begin
@@ -692,7 +682,7 @@ module dbfn_router_sched #(
     map_addr = {~map_sel, place_group};
     map_data = '0;
     if (engine == ENG_CLEAR) begin
-      map_we   = count < 10'd256 && !clear_ended;
+      map_we   = count < 10'd256 && !cleared;
       map_addr = count[8:0];
     end else begin
       map_we = place_valid;
@@ -860,7 +850,7 @@ module dbfn_router_sched #(
         // flip can bring the engine back here.
         ENG_CLEAR: begin
           count <= count + 10'd1;
-          if (clear_ended) begin
+          if (cleared) begin
             engine <= ENG_IDLE;
             count  <= '0;
           end else if (count == 10'd511) begin
