@@ -1509,7 +1509,14 @@ in one LUT, as it picked the toggle before, so neither address gains a level.
 A flip of one of these flops spoils at most the one read of its cycle, like a
 flip of any pipeline register in front of the memory. They carry a keep
 attribute, because synthesis would otherwise merge ``region_now`` and
-``read_sel`` with a copy of their select. ROUTER_OOC_FIGURES
+``read_sel`` with a copy of their select. Timed out of context at grade 7,
+the router makes 145.56 MHz on seed 1 and 133.40 MHz on seed 3 against
+145.75 and 143.53 MHz before, and 144.82 MHz at grade 8 on seed 1 against
+165.34. The worst path of seed 3 now runs from an engine register through the
+cleared flag's vote, which gates the clear's writes, into the write enable of
+the scrubber's counted flags, six LUT levels with 0.02 ns in hand. The run
+record of the router protection (``runs/ooc_router_protection``) gives the
+paths.
 
 A clock monitor's run count ``good_run`` stops once its bit 6 is set (64
 windows). A flip of the count on a running link then either leaves it at or
