@@ -1,5 +1,19 @@
 // Router and both framers against the model's packets
 
+// Copies and vote of both voted selects, overridden to plant into another design
+`ifndef ACT_SEL_COPY_A
+`define ACT_SEL_COPY_A dut.u_sched.u_act_sel_vote.copy_a
+`define ACT_SEL_COPY_B dut.u_sched.u_act_sel_vote.copy_b
+`define ACT_SEL_COPY_C dut.u_sched.u_act_sel_vote.copy_c
+`define ACT_SEL_VOTE dut.u_sched.u_act_sel_vote.q
+`endif
+`ifndef MAP_SEL_COPY_A
+`define MAP_SEL_COPY_A dut.u_writer.u_map_sel_vote.copy_a
+`define MAP_SEL_COPY_B dut.u_writer.u_map_sel_vote.copy_b
+`define MAP_SEL_COPY_C dut.u_writer.u_map_sel_vote.copy_c
+`define MAP_SEL_VOTE dut.u_writer.u_map_sel_vote.q
+`endif
+
 module tb_dbfn_router;
 
   parameter int SAMPLES    = 16;
@@ -380,9 +394,69 @@ module tb_dbfn_router;
     end
   end
 
+`ifdef UPSET_PLANTS
+  // Planted flips: target 0 to 2 the act_sel copies, 3 to 5 the map_sel copies.
+  // A flip is made in the middle of its cycle and lasts to the next edge.
+  longint plant_cycle [$];
+  int     plant_target [$];
+  int     planted = 0, plants_listed = 0;
+  int     select_fd = 0;
+  logic   act_seen, map_seen;
+
+  task automatic read_plants();
+    string path;
+    int fd, target;
+    longint number;
+    if ($value$plusargs("plants=%s", path)) begin
+      fd = $fopen(path, "r");
+      if (fd == 0) $fatal(1, "cannot open %s", path);
+      while ($fscanf(fd, "%d %d\n", number, target) == 2) begin
+        plant_cycle.push_back(number);
+        plant_target.push_back(target);
+      end
+      if (!$feof(fd) || plant_cycle.size() == 0) $fatal(1, "plants file %s not parsed", path);
+      $fclose(fd);
+      plants_listed = plant_cycle.size();
+    end
+    if ($value$plusargs("select_log=%s", path)) begin
+      select_fd = $fopen(path, "w");
+      if (select_fd == 0) $fatal(1, "cannot write %s", path);
+    end
+  endtask
+
+  task automatic plant(input longint n);
+    while (plant_cycle.size() != 0 && plant_cycle[0] == n) begin
+      case (plant_target[0])
+        0: `ACT_SEL_COPY_A = ~`ACT_SEL_COPY_A;
+        1: `ACT_SEL_COPY_B = ~`ACT_SEL_COPY_B;
+        2: `ACT_SEL_COPY_C = ~`ACT_SEL_COPY_C;
+        3: `MAP_SEL_COPY_A = ~`MAP_SEL_COPY_A;
+        4: `MAP_SEL_COPY_B = ~`MAP_SEL_COPY_B;
+        default: `MAP_SEL_COPY_C = ~`MAP_SEL_COPY_C;
+      endcase
+      planted++;
+      void'(plant_cycle.pop_front());
+      void'(plant_target.pop_front());
+    end
+  endtask
+
+  // The cycle whose closing edge moves a select, for placing flips around it
+  always @(negedge clk) begin
+    if (!rst && select_fd != 0) begin
+      if (`ACT_SEL_VOTE !== act_seen) $fdisplay(select_fd, "%0d 0", cycle - 1);
+      if (`MAP_SEL_VOTE !== map_seen) $fdisplay(select_fd, "%0d 1", cycle - 1);
+    end
+    act_seen = `ACT_SEL_VOTE;
+    map_seen = `MAP_SEL_VOTE;
+  end
+`endif
+
   initial begin
     int next_event = 0;
     if (!$value$plusargs("dir=%s", dir)) $fatal(1, "no +dir=");
+`ifdef UPSET_PLANTS
+    read_plants();
+`endif
     if ($test$plusargs("trace")) trace_fd = $fopen({dir, "/trace.txt"}, "w");
     read_meta();
     read_lists();
@@ -431,6 +505,9 @@ module tb_dbfn_router;
         endcase
         next_event++;
       end
+`ifdef UPSET_PLANTS
+      plant(n);
+`endif
       @(negedge clk);
     end
 
@@ -456,6 +533,11 @@ module tb_dbfn_router;
         fail("a planned meeting of requests did not happen");
     end
 
+`ifdef UPSET_PLANTS
+    if (planted != plants_listed) fail($sformatf("%0d of %0d flips planted", planted, plants_listed));
+    else if (planted != 0) $display("%0d flips planted in the select copies", planted);
+    if (select_fd != 0) $fclose(select_fd);
+`endif
 `ifndef NO_COUNTER_CHECK
     u_counter_check.finish_check(expected_packets > 2 * SLOTS);
 `endif

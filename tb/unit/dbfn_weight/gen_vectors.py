@@ -250,6 +250,31 @@ def traffic(rng):
     return s
 
 
+def plants(s):
+    """Rows in which one copy of the voted half select is flipped.
+
+    Every switch takes three flips, in the row before the marker, in its row
+    and in the row after, each in another copy, and the copies turn by one
+    from switch to switch. The first three block markers without a switch
+    and three rows in mid-frame take one flip each.
+    """
+    switching = (s.fields[:, BLOCK] == 1) & (s.fields[:, SWITCH] == 1)
+    rows = []
+    for index, row in enumerate(np.nonzero(switching)[0]):
+        for offset in (-1, 0, 1):
+            rows.append((int(row) + offset, (index + offset + 1) % 3))
+    quiet = np.nonzero((s.fields[:, BLOCK] == 1) & (s.fields[:, SWITCH] == 0))[0]
+    for copy, row in enumerate(quiet[:3]):
+        rows.append((int(row), copy))
+    middle = [int(row) + 128 for row in np.nonzero(s.fields[:, FRAME] == 1)[0]
+              if not switching[max(0, row - 130):row + 130].any()]
+    for copy, row in enumerate(middle[:3]):
+        rows.append((row, copy))
+    # Two copies flipped in one row would outvote the third
+    assert len({row for row, _ in rows}) == len(rows), "two flips in one row"
+    return sorted(rows)
+
+
 def expected(s):
     """Walk every cycle, tracking both halves, and collect the weight of each sample."""
     halves = [[UNITY] * 256, [UNITY] * 256]
@@ -298,6 +323,7 @@ def main():
     parser.add_argument("outdir")
     parser.add_argument("--wrong", action="store_true", help="spoil one expected value")
     parser.add_argument("--traffic", type=int, metavar="SEED", help="random traffic for the cycle compare")
+    parser.add_argument("--plants", action="store_true", help="list flips of the half select copies")
     args = parser.parse_args()
     if args.traffic is None:
         s = build(np.random.default_rng(3))
@@ -317,6 +343,9 @@ def main():
     with open(outdir / "events.txt", "w") as handle:
         for cycle, kind, value in sorted(s.events, key=lambda event: event[0]):
             handle.write(f"{kind} {value:08x} {cycle if kind in 'CU' else -1}\n")
+    if args.plants:
+        with open(outdir / "plants.txt", "w") as handle:
+            handle.write("".join(f"{row} {copy}\n" for row, copy in plants(s)))
 
 
 if __name__ == "__main__":

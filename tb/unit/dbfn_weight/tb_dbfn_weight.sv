@@ -1,4 +1,16 @@
 // Weight lane testbench: samples every cycle, bus answers and ECC events in order
+
+// Copies of the voted half select, overridden to plant into another design
+`ifndef HALF_COPY_A
+`define HALF_COPY_A dut.u_half_vote.copy_a
+`endif
+`ifndef HALF_COPY_B
+`define HALF_COPY_B dut.u_half_vote.copy_b
+`endif
+`ifndef HALF_COPY_C
+`define HALF_COPY_C dut.u_half_vote.copy_c
+`endif
+
 module tb_dbfn_weight;
   localparam int LANE = 2;
 
@@ -30,6 +42,26 @@ module tb_dbfn_weight;
   int shadow_meets = 0;
   int copy_start = -1;
 
+`ifdef UPSET_PLANTS
+  // Planted flips, one copy in one row each, left in place until the next edge
+  int plant_row [$];
+  int plant_copy [$];
+  int planted = 0;
+
+  task automatic plant(input int cycle);
+    while (plant_row.size() != 0 && plant_row[0] == cycle) begin
+      case (plant_copy[0])
+        0: `HALF_COPY_A = ~`HALF_COPY_A;
+        1: `HALF_COPY_B = ~`HALF_COPY_B;
+        default: `HALF_COPY_C = ~`HALF_COPY_C;
+      endcase
+      planted++;
+      void'(plant_row.pop_front());
+      void'(plant_copy.pop_front());
+    end
+  endtask
+`endif
+
   task automatic expect_event(input string kind, input logic [31:0] value, input int cycle);
     if (event_kind.size() == 0) begin
       errors++;
@@ -52,10 +84,12 @@ module tb_dbfn_weight;
     int stim, expect_fd, events_fd, trace_fd, cycle, got, last_read, when;
     logic [31:0] f [14];
     logic [15:0] e [8];
-    string dir, kind;
+    string dir, kind, path;
+    int expected_plants;
     logic [31:0] value;
     bit traffic;
 
+    expected_plants = 0;
     if (!$value$plusargs("dir=%s", dir)) $fatal(1, "no +dir");
     stim = $fopen({dir, "/stimulus.txt"}, "r");
     expect_fd = $fopen({dir, "/expected.txt"}, "r");
@@ -74,6 +108,19 @@ module tb_dbfn_weight;
       event_cycle.push_back(when);
     end
     if (!$feof(events_fd) || event_kind.size() == 0 && !traffic) $fatal(1, "events file not parsed");
+`ifdef UPSET_PLANTS
+    if ($value$plusargs("plants=%s", path)) begin
+      int plants_fd, row, copy;
+      plants_fd = $fopen(path, "r");
+      if (plants_fd == 0) $fatal(1, "cannot open %s", path);
+      while ($fscanf(plants_fd, "%d %d", row, copy) == 2) begin
+        plant_row.push_back(row);
+        plant_copy.push_back(copy);
+      end
+      if (!$feof(plants_fd) || plant_row.size() == 0) $fatal(1, "plants file not parsed");
+      expected_plants = plant_row.size();
+    end
+`endif
 
     {in_frame, in_block, in_switch, in_zero, in_re, in_im} = '0;
     {tbl_we, tbl_re, tbl_addr, tbl_wdata, read_switched, inj_we, inj_word} = '0;
@@ -105,6 +152,9 @@ module tb_dbfn_weight;
       inj_word = f[12];
       rst = f[13][0];
       if (tbl_re) last_read = cycle;
+`ifdef UPSET_PLANTS
+      plant(cycle);
+`endif
       #1;
 
       // Every output of the lane, for the cycle compare against other RTL
@@ -173,6 +223,14 @@ module tb_dbfn_weight;
       cycle++;
     end
     if (trace_fd != 0) $fclose(trace_fd);
+`ifdef UPSET_PLANTS
+    if (planted != expected_plants) begin
+      $display("FAIL %0d of %0d flips planted", planted, expected_plants);
+      errors++;
+    end else if (planted != 0) begin
+      $display("%0d flips planted in the half select copies", planted);
+    end
+`endif
     if (traffic) begin
       if (!$feof(stim)) $fatal(1, "unparsed stimulus line at cycle %0d", cycle);
       if (errors != 0) $fatal(1, "dbfn_weight FAILED under traffic");
