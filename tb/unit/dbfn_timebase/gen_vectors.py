@@ -13,6 +13,7 @@ from model.timing import PPS_SEEN_CYCLES  # noqa: E402
 
 SAMPLES = 16
 BLOCK = 256 * SAMPLES
+POS_BITS = (BLOCK - 1).bit_length()
 PERIOD = 10_000
 WINDOW = 100
 RELOCK = 3
@@ -184,31 +185,21 @@ def step_commands(timebase, last_pps, locks):
     return plan, outcomes
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("vectors")
-    parser.add_argument("--corrupt", action="store_true", help="flip one expected bit")
-    args = parser.parse_args()
+COMMIT_EXPIRY = 4096         # commit_req to the forged answer
+SWITCH_EXPIRY = 1024 * SAMPLES  # first SWITCHING cycle to the forged read-side switch
+BLOCK_LAST = BLOCK - 1
+BUSY, STATE = "busy", "state"
 
-    pulses, last_pps = pps_plan()
-    more, locks = step_pulses(last_pps)
-    pulses += [(ORIGIN + seen - PPS_SEEN_CYCLES, width) for seen, width in more]
-    commands = command_plan(last_pps)
-    cycles = ORIGIN + locks[-1] + 2 * BLOCK
 
-    pps_level = [0] * cycles
-    seen = []
-    for start, width in pulses:
-        for c in range(start, min(start + width, cycles)):
-            pps_level[c] = 1
-        seen.append(start + PPS_SEEN_CYCLES - ORIGIN)
+def simulate(cycles, pps_level, timebase, commands, answer, switch_delay, plants=None):
+    """Stimulus and expected outputs of every cycle.
 
-    seconds_writes = [(c - ORIGIN + 1, "SECONDS", d) for c, k, d in commands if k == "seconds"]
-    timebase = Timebase(pps_seen=seen, writes=seconds_writes, period=PERIOD, window=WINDOW,
-                        relock=RELOCK, samples=SAMPLES)
-
-    more, step_outcomes = step_commands(timebase, last_pps, locks)
-    commands += more
+    answer(ident) gives the cycles from commit_req to commit_ack and the code,
+    or None for a commit never answered; switch_delay(n) the cycles from the
+    n-th switch marker to read_switched, or None. plants maps a cycle to a flip
+    made at its start: commit_busy set, or the state XOR a mask.
+    """
+    plants = plants or {}
     by_cycle = {}
     for c, kind, data in commands:
         by_cycle[c] = (kind, data)
@@ -224,6 +215,8 @@ def main():
     next_block, armed = False, 0
     commit_req, sched_id, grid_switch = 0, 0, 0
     acks, switched_at = {}, set()
+    busy_age = switch_age = 0
+    issued = 0
 
     # phase reference: high in the two cycles from each rising edge, sampled
     # mid-cycle and retimed, so the rise is seen one cycle after its edge
@@ -240,6 +233,12 @@ def main():
     lines = []
     prev_status = (False, 0, 0, 0)
     for c in range(cycles):
+        plant = plants.get(c)
+        if plant is not None and plant[0] == BUSY:
+            busy = True
+        elif plant is not None:
+            state ^= plant[1]
+
         g = c - ORIGIN
         running = g >= 0
         status, (seconds, ticks) = counts(g)
@@ -248,6 +247,12 @@ def main():
         pulse_missing = int(status[2] != prev_status[2])
         pulse_step = int(status[3] != prev_status[3])
         prev_status = status
+
+        # watchdogs count the cycles spent in their state, this one included
+        busy_age = busy_age + 1 if busy else 0
+        switch_age = switch_age + 1 if state == SWITCHING else 0
+        commit_expired = busy_age == COMMIT_EXPIRY + 1
+        switch_expired = switch_age == SWITCH_EXPIRY + 1
 
         frame = int(running and g % 256 == 0)
         block = int(running and g % BLOCK == 0)
@@ -264,11 +269,17 @@ def main():
 
         expected = [int(running), frame, block, grid_switch, frame_count, blk_seconds, blk_ticks,
                     seq, seconds, ticks, int(status[0]), pulse_spurious, pulse_missing,
-                    pulse_step, commit_req, sched_id, state, refusal]
+                    pulse_step, commit_req, sched_id, state, refusal, int(commit_expired),
+                    int(switch_expired), 0]
         stimulus = [pps_level[c], int(kind == "commit"), int(kind == "arm"),
                     int(kind == "disarm"), int(kind == "seconds"), data, int(ack), code,
                     read_switched]
         lines.append((stimulus, phase, expected))
+
+        # an expiry acts as the answer it stands in for
+        if commit_expired and not ack:
+            ack, code = True, 8
+        switch_done = read_switched or switch_expired
 
         # next state of the change machine, as the RTL orders it
         block_next = (g + 1) >= 0 and (g + 1) % BLOCK == 0
@@ -319,18 +330,74 @@ def main():
                 n_refusal = 6
         if grid_switch:
             n_state = SWITCHING
-        elif read_switched and state == SWITCHING:
+        elif switch_done and state == SWITCHING:
             n_state = IDLE
 
         if n_commit_req:
             sched_id = data & 0xFF
-            acks[c + 1 + ACK_DELAY] = ROUTER_CODES.get(sched_id, 0)
+            reply = answer(sched_id)
+            if reply is not None:
+                acks[c + 1 + reply[0]] = reply[1]
         if issue:
-            switched_at.add(c + 1 + SWITCH_DELAY)
+            delay = switch_delay(issued)
+            issued += 1
+            if delay is not None:
+                switched_at.add(c + 1 + delay)
         state, refusal, busy, held, held_data = n_state, n_refusal, n_busy, n_held, n_held_data
         next_block, armed = n_next_block, n_armed
         commit_req = n_commit_req
         grid_switch = int(issue)
+    return lines, prev_status
+
+
+def vote_plants(cycles):
+    """Flips of one copy of grid_running and of position, which the outputs must not show.
+
+    Targets 0 to 2 are the grid_running copies, 3 to 5 the position copies.
+    """
+    plants = []
+    for copy, g in enumerate((-1, 0, 1)):
+        plants.append((ORIGIN + g, copy, 0))
+    plants += [(ORIGIN - 100, 1, 0), (ORIGIN + 3 * BLOCK + 77, 0, 0), (ORIGIN + 30 * BLOCK - 1, 2, 0)]
+    # each copy, a low and a high bit, before the block wrap and before a frame wrap
+    places = []
+    for copy in range(3):
+        for bit in (0, 1, 7, POS_BITS - 1):
+            places.append((copy, bit))
+    for index, (copy, bit) in enumerate(places):
+        block = ORIGIN + (index + 1) * BLOCK
+        for position in (BLOCK_LAST - 1, BLOCK_LAST):
+            plants.append((block + position, 3 + copy, bit))
+        for position in (5 * 256 + 254, 5 * 256 + 255):
+            plants.append((block + position, 3 + copy, bit))
+    assert max(c for c, _, _ in plants) < cycles - 10
+    assert len({c for c, _, _ in plants}) == len(plants), "two flips in one cycle"
+    return sorted(plants)
+
+
+def main_case(args):
+    pulses, last_pps = pps_plan()
+    more, locks = step_pulses(last_pps)
+    pulses += [(ORIGIN + seen - PPS_SEEN_CYCLES, width) for seen, width in more]
+    commands = command_plan(last_pps)
+    cycles = ORIGIN + locks[-1] + 2 * BLOCK
+
+    pps_level = [0] * cycles
+    seen = []
+    for start, width in pulses:
+        for c in range(start, min(start + width, cycles)):
+            pps_level[c] = 1
+        seen.append(start + PPS_SEEN_CYCLES - ORIGIN)
+
+    seconds_writes = [(c - ORIGIN + 1, "SECONDS", d) for c, k, d in commands if k == "seconds"]
+    timebase = Timebase(pps_seen=seen, writes=seconds_writes, period=PERIOD, window=WINDOW,
+                        relock=RELOCK, samples=SAMPLES)
+
+    more, step_outcomes = step_commands(timebase, last_pps, locks)
+    commands += more
+    lines, final = simulate(cycles, pps_level, timebase, commands,
+                            lambda ident: (ACK_DELAY, ROUTER_CODES.get(ident, 0)),
+                            lambda index: SWITCH_DELAY)
 
     # the commit in the marker's cycle: the marker goes out, the commit is refused
     marker = ORIGIN + COMMIT_AT_MARKER
@@ -352,6 +419,93 @@ def main():
     if args.corrupt:
         stimulus, phase, expected = lines[ORIGIN + 5 * BLOCK]
         expected[6] ^= 1
+    switches = sum(1 for _, _, e in lines if e[3])
+    print(f"{cycles} cycles, grid origin {ORIGIN}, {len(seen)} PPS edges, "
+          f"{switches} switches, final counts {final}")
+    return cycles, lines, vote_plants(cycles)
+
+
+def watchdog_case(args):
+    """Commits answered late or never, switches read late or never, and flips of
+    commit_busy and of the change state, with no PPS."""
+    g = ORIGIN
+    late = 256 * SAMPLES + 860
+    answers = {0x41: (2000, 0), 0x42: (COMMIT_EXPIRY - 1, 0), 0x43: (COMMIT_EXPIRY - 1, 2),
+               0x44: None}
+    switch_delays = [late, SWITCH_EXPIRY, None]
+    plan = [
+        # answered at 2,000 and at the last cycle before expiry, with the router's code
+        (g + 500, "commit", 0x41),
+        (g + 3_000, "commit", 0x42),
+        (g + 8_000, "commit", 0x43),
+        # never answered: refusal 8, then a commit that works
+        (g + 13_000, "commit", 0x44),
+        (g + 18_000, "commit", 0x45),
+        # commit_busy set by a flip with no commit: refused until the expiry
+        (g + 21_000, "commit", 0x46),
+        (g + 26_000, "commit", 0x47),
+        # switches read at the longest legal run, at the last cycle before expiry, never
+        (g + 26_100, "arm", 0x8000_0000),
+        (g + 40_000, "commit", 0x48),
+        (g + 40_100, "arm", 0x8000_0000),
+        (g + 64_000, "commit", 0x49),
+        (g + 64_100, "arm", 0x8000_0000),
+        # COMMITTED flipped to SWITCHING: refused until the expiry, then a change that works
+        (g + 88_000, "commit", 0x4A),
+        (g + 92_000, "commit", 0x4B),
+        (g + 110_000, "commit", 0x4C),
+        (g + 110_100, "arm", 0x8000_0000),
+        # ARMED flipped to SWITCHING: the armed change is dropped at the expiry
+        (g + 112_000, "commit", 0x4D),
+        (g + 112_100, "arm", 1_000),
+        (g + 135_000, "commit", 0x4E),
+        (g + 135_100, "arm", 0x8000_0000),
+    ]
+    plants = {g + 20_000: (BUSY,), g + 90_000: (STATE, 2), g + 114_000: (STATE, 1)}
+    switch_delays += [SWITCH_DELAY, SWITCH_DELAY]
+    cycles = g + 150_000
+    timebase = Timebase(pps_seen=[], writes=[], period=PERIOD, window=WINDOW, relock=RELOCK,
+                        samples=SAMPLES)
+    lines, _ = simulate(cycles, [0] * cycles, timebase, plan,
+                        lambda ident: answers.get(ident, (ACK_DELAY, 0)),
+                        lambda index: switch_delays[index] if index < len(switch_delays) else SWITCH_DELAY,
+                        plants)
+
+    # the outcomes that the plan is for
+    def at(cycle):
+        return lines[cycle][2]
+
+    def refusal_after(cycle):
+        return at(cycle)[17]
+
+    expired = [c for c, (_, _, e) in enumerate(lines) if e[18]]
+    switch_expired = [c for c, (_, _, e) in enumerate(lines) if e[19]]
+    request_44 = g + 13_001
+    assert expired == [request_44 + COMMIT_EXPIRY, g + 20_000 + COMMIT_EXPIRY], expired
+    assert refusal_after(g + 21_002) == 4 and refusal_after(expired[1] + 1) == 8
+    assert refusal_after(g + 8_001 + COMMIT_EXPIRY) == 2 and at(g + 3_001 + COMMIT_EXPIRY)[16] == COMMITTED
+    markers = [c for c, (_, _, e) in enumerate(lines) if e[3]]
+    assert len(markers) == 5, markers
+    assert switch_expired == [markers[2] + 1 + SWITCH_EXPIRY, g + 90_000 + SWITCH_EXPIRY,
+                              g + 114_000 + SWITCH_EXPIRY], switch_expired
+    assert at(markers[1] + SWITCH_EXPIRY)[16] == SWITCHING and at(markers[1] + SWITCH_EXPIRY + 1)[16] == IDLE
+    assert refusal_after(g + 92_002) == 4 and at(g + 114_000)[16] == SWITCHING
+    assert at(switch_expired[2] + 1)[16] == IDLE and at(cycles - 1)[16] == IDLE
+    if args.corrupt:
+        lines[expired[0]][2][18] ^= 1
+    print(f"{cycles} cycles, commit expiries in {expired}, switching expiries in {switch_expired}")
+    return cycles, lines, [(c, 6, 0) if p[0] == BUSY else (c, 7, p[1]) for c, p in sorted(plants.items())]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("vectors")
+    parser.add_argument("--corrupt", action="store_true", help="flip one expected bit")
+    parser.add_argument("--watchdog", action="store_true", help="the watchdog case instead of the main one")
+    parser.add_argument("--plants", help="list of flips to make, for the testbench")
+    args = parser.parse_args()
+
+    cycles, lines, plants = (watchdog_case if args.watchdog else main_case)(args)
     with open(args.vectors, "w") as out:
         out.write(f"{cycles} {PERIOD} {WINDOW} {RELOCK} {PHASE}\n")
         for stimulus, phase, expected in lines:
@@ -359,9 +513,9 @@ def main():
             fields.append(f"{phase:x}")
             fields += [f"{v:x}" for v in expected]
             out.write(" ".join(fields) + "\n")
-    switches = sum(1 for _, _, e in lines if e[3])
-    print(f"{cycles} cycles, grid origin {ORIGIN}, {len(seen)} PPS edges, "
-          f"{switches} switches, final counts {prev_status}")
+    if args.plants:
+        with open(args.plants, "w") as out:
+            out.write("".join(f"{c} {target} {value}\n" for c, target, value in plants))
 
 
 if __name__ == "__main__":

@@ -1,6 +1,24 @@
 // dbfn_timebase testbench: drives the vector file and checks every output each cycle
 `timescale 1ns / 1ps
 
+// Flops that the plants flip, overridden to plant into another design
+`ifndef RUNNING_COPY_A
+`define RUNNING_COPY_A dut.u_running_vote.copy_a
+`define RUNNING_COPY_B dut.u_running_vote.copy_b
+`define RUNNING_COPY_C dut.u_running_vote.copy_c
+`endif
+`ifndef POSITION_COPY_A
+`define POSITION_COPY_A dut.u_position_vote.copy_a
+`define POSITION_COPY_B dut.u_position_vote.copy_b
+`define POSITION_COPY_C dut.u_position_vote.copy_c
+`endif
+`ifndef COMMIT_BUSY
+`define COMMIT_BUSY dut.commit_busy
+`endif
+`ifndef CHANGE_STATE
+`define CHANGE_STATE dut.state
+`endif
+
 module tb_dbfn_timebase;
 
   localparam int SAMPLES = 16;
@@ -59,16 +77,48 @@ module tb_dbfn_timebase;
   end
 
   // Vector fields
-  localparam int FIELDS = 28;
+  localparam int FIELDS = 31;
+  localparam int OUTPUTS = FIELDS - 9;
   localparam string NAMES [FIELDS] = '{
     "pps", "cmd_commit", "cmd_arm", "cmd_disarm", "seconds_we", "cmd_data", "commit_ack",
     "commit_code", "read_switched", "grid_phase", "grid_running", "grid_frame", "grid_block",
     "grid_switch", "grid_frame_count", "blk_seconds", "blk_ticks", "blk_seq", "seconds", "ticks",
     "pps_locked", "pps_spurious_pulse", "pps_missing_pulse", "pps_step_pulse", "commit_req",
-    "commit_sched_id", "change_state", "change_refusal"};
+    "commit_sched_id", "change_state", "change_refusal", "commit_expired", "switch_expired",
+    "grid_realigned"};
 
   logic [31:0] field [FIELDS];
-  logic [31:0] actual [19];
+  logic [31:0] actual [OUTPUTS];
+
+`ifdef UPSET_PLANTS
+  // Planted flips, made at the start of their cycle: targets 0 to 2 the
+  // grid_running copies, 3 to 5 bit `value` of the position copies,
+  // 6 commit_busy set, 7 the change state XOR `value`
+  int plant_cycle [$];
+  int plant_target [$];
+  int plant_value [$];
+  int planted = 0;
+
+  task automatic plant(input int c);
+    while (plant_cycle.size() != 0 && plant_cycle[0] == c) begin
+      automatic int value = plant_value[0];
+      case (plant_target[0])
+        0: `RUNNING_COPY_A = ~`RUNNING_COPY_A;
+        1: `RUNNING_COPY_B = ~`RUNNING_COPY_B;
+        2: `RUNNING_COPY_C = ~`RUNNING_COPY_C;
+        3: `POSITION_COPY_A[value] = ~`POSITION_COPY_A[value];
+        4: `POSITION_COPY_B[value] = ~`POSITION_COPY_B[value];
+        5: `POSITION_COPY_C[value] = ~`POSITION_COPY_C[value];
+        6: `COMMIT_BUSY = 1'b1;
+        default: `CHANGE_STATE = `CHANGE_STATE ^ 2'(value);
+      endcase
+      planted++;
+      void'(plant_cycle.pop_front());
+      void'(plant_target.pop_front());
+      void'(plant_value.pop_front());
+    end
+  endtask
+`endif
 
   initial begin
     string path;
@@ -78,6 +128,7 @@ module tb_dbfn_timebase;
     int    window;
     int    relock;
     int    errors = 0;
+    int    plants;
 
     if (!$value$plusargs("vectors=%s", path)) $fatal(1, "no +vectors file");
     fd = $fopen(path, "r");
@@ -87,12 +138,30 @@ module tb_dbfn_timebase;
     cfg_pps_period = period;
     cfg_pps_window = window;
     cfg_pps_relock = 8'(relock);
+    plants = 0;
+`ifdef UPSET_PLANTS
+    if ($value$plusargs("plants=%s", path)) begin
+      int plants_fd, c, target, value;
+      plants_fd = $fopen(path, "r");
+      if (plants_fd == 0) $fatal(1, "cannot open %s", path);
+      while ($fscanf(plants_fd, "%d %d %d", c, target, value) == 3) begin
+        plant_cycle.push_back(c);
+        plant_target.push_back(target);
+        plant_value.push_back(value);
+      end
+      if (!$feof(plants_fd) || plant_cycle.size() == 0) $fatal(1, "plants file %s not parsed", path);
+      plants = plant_cycle.size();
+    end
+`endif
 
     // Release reset 1 ns after the edge that begins cycle 0
     repeat (RESET_EDGE + 1) @(posedge clk);
     #1 rst = 1'b0;
 
     for (int c = 0; c < cycles; c++) begin
+`ifdef UPSET_PLANTS
+      plant(c);
+`endif
       for (int i = 0; i < FIELDS; i++)
         if ($fscanf(fd, "%h", field[i]) != 1) $fatal(1, "short vector line %0d", c);
       cmd_commit    = field[1][0];
@@ -109,8 +178,9 @@ module tb_dbfn_timebase;
                  32'(grid_switch), 32'(grid_frame_count), blk_seconds, blk_ticks, 32'(blk_seq),
                  seconds, ticks, 32'(pps_locked), 32'(pps_spurious_pulse),
                  32'(pps_missing_pulse), 32'(pps_step_pulse), 32'(commit_req),
-                 32'(commit_sched_id), 32'(change_state), 32'(change_refusal)};
-      for (int i = 0; i < 19; i++) begin
+                 32'(commit_sched_id), 32'(change_state), 32'(change_refusal),
+                 32'(commit_expired), 32'(switch_expired), 32'(grid_realigned)};
+      for (int i = 0; i < OUTPUTS; i++) begin
         if (actual[i] !== field[9 + i]) begin
           errors++;
           if (errors <= 20)
@@ -121,6 +191,14 @@ module tb_dbfn_timebase;
       #1;
     end
 
+`ifdef UPSET_PLANTS
+    if (planted != plants) begin
+      $display("%0d of %0d flips planted", planted, plants);
+      errors++;
+    end else if (planted != 0) begin
+      $display("%0d flips planted", planted);
+    end
+`endif
     if (errors != 0) begin
       $display("FAIL: %0d mismatches", errors);
       $fatal(1);
