@@ -216,6 +216,7 @@ def simulate(cycles, pps_level, timebase, commands, answer, switch_delay, plants
     commit_req, sched_id, grid_switch = 0, 0, 0
     acks, switched_at = {}, set()
     busy_age = switch_age = 0
+    commit_expired = switch_expired = 0
     issued = 0
 
     # phase reference: high in the two cycles from each rising edge, sampled
@@ -248,11 +249,13 @@ def simulate(cycles, pps_level, timebase, commands, answer, switch_delay, plants
         pulse_step = int(status[3] != prev_status[3])
         prev_status = status
 
-        # watchdogs count the cycles spent in their state, this one included
+        # Watchdogs count the cycles spent in their state, this one included.
+        # The forged answer acts like a real one in its cycle, and the event
+        # pulses in the next, with the refusal or IDLE that it leaves.
         busy_age = busy_age + 1 if busy else 0
         switch_age = switch_age + 1 if state == SWITCHING else 0
-        commit_expired = busy_age == COMMIT_EXPIRY + 1
-        switch_expired = switch_age == SWITCH_EXPIRY + 1
+        commit_forged = busy_age == COMMIT_EXPIRY + 1
+        switch_forged = switch_age == SWITCH_EXPIRY + 1
 
         frame = int(running and g % 256 == 0)
         block = int(running and g % BLOCK == 0)
@@ -269,17 +272,17 @@ def simulate(cycles, pps_level, timebase, commands, answer, switch_delay, plants
 
         expected = [int(running), frame, block, grid_switch, frame_count, blk_seconds, blk_ticks,
                     seq, seconds, ticks, int(status[0]), pulse_spurious, pulse_missing,
-                    pulse_step, commit_req, sched_id, state, refusal, int(commit_expired),
-                    int(switch_expired), 0]
+                    pulse_step, commit_req, sched_id, state, refusal, commit_expired,
+                    switch_expired, 0]
         stimulus = [pps_level[c], int(kind == "commit"), int(kind == "arm"),
                     int(kind == "disarm"), int(kind == "seconds"), data, int(ack), code,
                     read_switched]
         lines.append((stimulus, phase, expected))
 
-        # an expiry acts as the answer it stands in for
-        if commit_expired and not ack:
+        if commit_forged and not ack:
             ack, code = True, 8
-        switch_done = read_switched or switch_expired
+        switch_done = read_switched or switch_forged
+        commit_expired, switch_expired = int(commit_forged), int(switch_forged)
 
         # next state of the change machine, as the RTL orders it
         block_next = (g + 1) >= 0 and (g + 1) % BLOCK == 0
@@ -481,16 +484,17 @@ def watchdog_case(args):
     expired = [c for c, (_, _, e) in enumerate(lines) if e[18]]
     switch_expired = [c for c, (_, _, e) in enumerate(lines) if e[19]]
     request_44 = g + 13_001
-    assert expired == [request_44 + COMMIT_EXPIRY, g + 20_000 + COMMIT_EXPIRY], expired
-    assert refusal_after(g + 21_002) == 4 and refusal_after(expired[1] + 1) == 8
+    assert expired == [request_44 + COMMIT_EXPIRY + 1, g + 20_000 + COMMIT_EXPIRY + 1], expired
+    assert refusal_after(g + 21_002) == 4 and refusal_after(expired[1]) == 8 and refusal_after(expired[1] - 1) == 4
     assert refusal_after(g + 8_001 + COMMIT_EXPIRY) == 2 and at(g + 3_001 + COMMIT_EXPIRY)[16] == COMMITTED
     markers = [c for c, (_, _, e) in enumerate(lines) if e[3]]
     assert len(markers) == 5, markers
-    assert switch_expired == [markers[2] + 1 + SWITCH_EXPIRY, g + 90_000 + SWITCH_EXPIRY,
-                              g + 114_000 + SWITCH_EXPIRY], switch_expired
+    assert switch_expired == [markers[2] + 2 + SWITCH_EXPIRY, g + 90_001 + SWITCH_EXPIRY,
+                              g + 114_001 + SWITCH_EXPIRY], switch_expired
     assert at(markers[1] + SWITCH_EXPIRY)[16] == SWITCHING and at(markers[1] + SWITCH_EXPIRY + 1)[16] == IDLE
     assert refusal_after(g + 92_002) == 4 and at(g + 114_000)[16] == SWITCHING
-    assert at(switch_expired[2] + 1)[16] == IDLE and at(cycles - 1)[16] == IDLE
+    assert all(at(c)[16] == IDLE and at(c - 1)[16] == SWITCHING for c in switch_expired)
+    assert at(cycles - 1)[16] == IDLE
     if args.corrupt:
         lines[expired[0]][2][18] ^= 1
     print(f"{cycles} cycles, commit expiries in {expired}, switching expiries in {switch_expired}")
