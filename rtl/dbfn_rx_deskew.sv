@@ -1,5 +1,6 @@
 // Deskew controller of one ADC link. Every pair has a DELAYF whose tap counter lives
-// here, and only the board reset loads it (LOADN) back to tap 64. At every link start
+// here, and the board reset and the start of a pattern training load it (LOADN) back to
+// tap 64. At every link start
 // the frame pair is swept over all 128 taps and centred on its eye, in a fixed number
 // of samples. On request a pattern training then sweeps the eight data pairs against
 // 0xFF00 and keeps each one's offset from the frame pair. While idle the frame pair is
@@ -145,11 +146,23 @@ module dbfn_rx_deskew #(
   logic [8:0] step_wanted;
   logic       engine_enable;
   logic       settled;
+  logic       tap_load;
+
+  // A load clears the counters and holds LOADN low through their own reset, which
+  // tap_load (a flop of this clock) drives for one cycle. A synchronous load would put
+  // a term in front of every counter bit.
+  logic counter_rst;
+
+  assign counter_rst = tap_rst || tap_load;
 
   always_ff @(posedge adc_clk or posedge tap_rst) begin
-    if (tap_rst) begin
+    if (tap_rst) step_phase <= 1'b0;
+    else         step_phase <= !step_phase;
+  end
+
+  always_ff @(posedge adc_clk or posedge counter_rst) begin
+    if (counter_rst) begin
       delay_loadn     <= 1'b0;
-      step_phase      <= 1'b0;
       step_wanted     <= '0;
       delay_move      <= '0;
       delay_direction <= '0;
@@ -160,7 +173,6 @@ module dbfn_rx_deskew #(
       end
     end else begin
       delay_loadn <= 1'b1;
-      step_phase  <= !step_phase;
       for (int p = 0; p < 9; p++) begin
         if (!step_phase) begin
           delay_move[p]      <= 1'b0;
@@ -307,6 +319,9 @@ module dbfn_rx_deskew #(
   logic [6:0]   frame_target;
   logic [6:0]   data_target;
   logic         follow;
+  // The data pairs' own follow flag, which stays set through the frame part of a
+  // pattern training
+  logic         data_follow;
   logic         done_toggle;
   logic         done_ok;
   logic [8:0]   done_failing;
@@ -344,8 +359,8 @@ module dbfn_rx_deskew #(
   // taps before the choice, so the compares start from registers.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      at_target[p]    = follow ? wanted_clamped[p] == taps[p] : !data_sweep || data_target == taps[p];
-      above_target[p] = follow ? wanted_clamped[p] < taps[p] : data_sweep && data_target < taps[p];
+      at_target[p]    = data_follow ? wanted_clamped[p] == taps[p] : !data_sweep || data_target == taps[p];
+      above_target[p] = data_follow ? wanted_clamped[p] < taps[p] : data_sweep && data_target < taps[p];
     end
     at_target[8]    = follow ? frame_centre == taps[8] : frame_target == taps[8];
     above_target[8] = follow ? frame_centre < taps[8] : frame_target < taps[8];
@@ -377,13 +392,13 @@ module dbfn_rx_deskew #(
       up   = step_wanted & ~delay_direction;
       down = step_wanted & delay_direction;
       for (int p = 0; p < 8; p++)
-        at_target_ahead[p] <= follow ? next_tap_is(wanted_clamped[p], taps[p], taps_above[p], taps_below[p],
-                                                   up[p], down[p]) :
+        at_target_ahead[p] <= data_follow ? next_tap_is(wanted_clamped[p], taps[p], taps_above[p], taps_below[p],
+                                                        up[p], down[p]) :
                               !data_sweep || next_tap_is(data_target, taps[p], taps_above[p], taps_below[p],
                                                          up[p], down[p]);
       at_target_ahead[8] <= next_tap_is(follow ? frame_centre : frame_target, taps[8], taps_above[8], taps_below[8],
                                         up[8], down[8]);
-      rewanted           <= retarget && follow;
+      rewanted           <= retarget && data_follow;
     end
   end
 
@@ -509,6 +524,7 @@ module dbfn_rx_deskew #(
       frame_target      <= 7'd64;
       data_target       <= 7'd64;
       follow            <= 1'b1;
+      data_follow       <= 1'b1;
       eye_clear         <= 1'b0;
       eye_step          <= 1'b0;
       retarget          <= 1'b1;
@@ -524,6 +540,7 @@ module dbfn_rx_deskew #(
       write_seen        <= 1'b0;
       probe_tap[0]      <= '0;
       probe_tap[1]      <= '0;
+      tap_load          <= 1'b0;
       for (int p = 0; p < 9; p++) begin
         tap_position[p] <= '0;
         widths[p]       <= '0;
@@ -533,6 +550,7 @@ module dbfn_rx_deskew #(
       eye_clear  <= 1'b0;
       eye_step   <= 1'b0;
       retarget   <= 1'b0;
+      tap_load   <= 1'b0;
 
       // Offset writes
       write_seen <= write_toggle_adc;
@@ -565,6 +583,7 @@ module dbfn_rx_deskew #(
         frame_target   <= taps[8];
         data_sweep     <= 1'b0;
         follow         <= 1'b0;
+        data_follow    <= 1'b0;
         retarget       <= 1'b1;
       end else begin
         unique case (sweep_state)
@@ -575,6 +594,7 @@ module dbfn_rx_deskew #(
             wait_marks   <= WAIT_CLEAR;
             data_sweep   <= 1'b0;
             follow       <= 1'b0;
+            data_follow  <= pattern;
             probe_mask   <= 1'b0;
             frame_target <= 7'd0;
             retarget     <= 1'b1;
@@ -687,6 +707,7 @@ module dbfn_rx_deskew #(
           // Link-start training always lasts FRAME_SAMPLES samples
           S_PAD: begin
             if (frame_due) begin
+              data_follow <= 1'b0;
               if (!final_good) begin
                 frame_failed      <= 1'b1;
                 frame_fail_toggle <= !frame_fail_toggle;
@@ -712,6 +733,7 @@ module dbfn_rx_deskew #(
                   sweep_state <= S_WALK;
                 end else begin
                   follow      <= 1'b1;
+                  data_follow <= 1'b1;
                   wait_count  <= '0;
                   wait_marks  <= WAIT_CLEAR;
                   sweeping    <= 1'b0;
@@ -737,6 +759,7 @@ module dbfn_rx_deskew #(
 
           S_DATA_FOLLOW: begin
             follow      <= 1'b1;
+            data_follow <= 1'b1;
             retarget    <= 1'b1;
             sweep_state <= S_DATA_SETTLE;
           end
@@ -768,11 +791,17 @@ module dbfn_rx_deskew #(
 
           S_IDLE: begin
             follow <= 1'b1;
+            data_follow <= 1'b1;
             if (sample_strobe) begin
               wait_count <= wait_count + 13'd1;
               wait_marks <= wait_marks_step;
             end
+            // A pattern training first loads every DELAYF and its counter with tap 64,
+            // so a counter that an upset moved away from its DELAYF agrees again. The
+            // data pairs step back to their taps while the frame pair trains, which keeps
+            // the data sweep and its timing as they were without the load.
             if (pattern_wanted) begin
+              tap_load        <= 1'b1;
               pattern_wanted  <= 1'b0;
               pattern         <= 1'b1;
               pattern_timer   <= '0;
@@ -786,6 +815,7 @@ module dbfn_rx_deskew #(
               probe_pass   <= '0;
               probe_mask   <= 1'b1;
               follow       <= 1'b0;
+              data_follow  <= 1'b0;
               probe_mode   <= probe_mode_next;
               probe_tap[0] <= probe_near;
               probe_tap[1] <= probe_far;
@@ -852,6 +882,7 @@ module dbfn_rx_deskew #(
               end
             endcase
             follow      <= 1'b1;
+            data_follow <= 1'b1;
             retarget    <= 1'b1;
             wait_count  <= '0;
             wait_marks  <= WAIT_CLEAR;
@@ -884,6 +915,7 @@ module dbfn_rx_deskew #(
         // Watchdog of a pattern training
         if (pattern && pattern_expired) begin
           pattern      <= 1'b0;
+          data_follow  <= 1'b0;
           done_ok      <= 1'b0;
           done_failing <= 9'h1FF;
           done_toggle  <= !done_toggle;
