@@ -396,6 +396,93 @@ resets) gives the rule that picks the block from the write's arrival. A write
 must not arrive exactly 6 ``dp_clk`` cycles before a block's slot 0 word 0
 reaches the framer output, where the outcome is not defined.
 
+Upset plants at unit level
+--------------------------
+
+The voted registers and the timebase watchdogs are checked in their unit
+testbenches by planting single flips. A flip is a testbench write into one
+copy of a ``dbfn_vote`` instance (``copy_a``, ``copy_b`` or ``copy_c``) in the
+middle of a cycle, so it lasts to the next edge, as an upset of that flop
+would. The flips are compiled in only with
+``UPSET_PLANTS``, which keeps the cycle compares against older commits
+working, and macros in each testbench name the flops they go into. Pointed
+at the plain flops of release 3.1 (``half_now``, ``act_sel``, ``map_sel``,
+``grid_running``, ``position``), every planted run below fails.
+
+For a select we plant around each change of its vote: in the cycle whose
+closing edge changes it, the cycle before and the cycle after, each in
+another copy, and away from any change. In the weight lane the switch cycle
+is the one in which ``in_block`` and ``in_switch`` arrive. In the router the
+testbench first logs the cycles in which the voted ``act_sel`` and ``map_sel``
+change, and the flips are placed from that log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flips
+     - Compared with
+   * - ``dbfn_weight``
+     - ``u_half_vote``: three around each of the 2 switches of the main case
+       and the 13 of a traffic run, the copies turning by one from switch to
+       switch; one at each of three block markers with no switch and three
+       in mid-frame (12 and 45 flips)
+     - the main case's expected samples, bus answers and error events; the
+       traffic run's trace of every output without flips, cycle by cycle
+   * - ``dbfn_router``
+     - ``u_act_sel_vote`` and ``u_map_sel_vote``: three around every change
+       and one half a block after it, in three runs that rotate the copies,
+       so every copy takes every place (main case at ``SAMPLES = 16``, full
+       schedule at 64)
+     - the model's packets, lost slots, switches and error events; the trace
+       of every router output of the run without flips, cycle by cycle
+   * - ``dbfn_timebase``
+     - ``u_running_vote`` before, at and after the grid start and later;
+       ``u_position_vote`` bits 0, 1, 7 and 11 of every copy at positions
+       4,094, 4,095, and 254 and 255 of a frame (54 flips)
+     - every output of the main case in every cycle, markers and timestamps
+       included
+
+A second timebase case, at ``SAMPLES = 16`` with no PPS, works the watchdogs
+at their bounds. ``R`` is the cycle of ``commit_req`` and ``M`` that of
+``grid_switch``. The forged answer acts in the cycle after the last one in
+which a real answer is still taken, and ``commit_expired`` or
+``switch_expired`` pulses in the next cycle, together with the refusal or the
+idle state it leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Expected
+   * - commit answered at ``R + 2000``, at ``R + 4095`` with code 0 and at
+       ``R + 4095`` with code 2
+     - the router's code, no expiry
+   * - commit never answered
+     - refusal 8 and ``commit_expired`` in ``R + 4097``, then a commit that
+       passes
+   * - ``commit_busy`` set by a flip in cycle ``F`` with no commit, and a
+       commit 1,000 cycles later
+     - refusal 4 for that commit, refusal 8 and ``commit_expired`` in
+       ``F + 4097``, then a commit that passes
+   * - read side switched at ``M + 256*SAMPLES + 860`` and at
+       ``M + 1024*SAMPLES``
+     - idle after the switch, no expiry
+   * - read side never switched
+     - idle and ``switch_expired`` in ``M + 1024*SAMPLES + 2``
+   * - state flipped in cycle ``F`` from ``COMMITTED`` to ``SWITCHING``, with a
+       commit 2,000 cycles later, and from ``ARMED`` to ``SWITCHING``
+     - refusal 4 for that commit, idle and ``switch_expired`` in
+       ``F + 1024*SAMPLES + 1``, the armed change dropped, then a change that
+       switches
+
+The answers at ``R + 4095`` and ``M + 1024*SAMPLES`` lie past the margin that
+the timebase's own simulation check asks of a legal run (one flip of the top
+count bit), so the run lets its messages for answers at those cycles through
+and fails on any other. Against the protected timebase both cases pass, and a
+commit expiry one cycle early or a voter that follows one copy makes them
+fail.
+
 Output-link unit testbench
 --------------------------
 
