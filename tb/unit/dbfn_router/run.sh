@@ -5,7 +5,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${BUILD:-$root/build/router/tb_router}
 rtl="$root/tb/primitives/DP16KD.v $root/tb/primitives/CCU2C.v $root/rtl/dbfn_secded_pkg.sv
- $root/rtl/dbfn_crc32_pkg.sv $root/rtl/dbfn_vote.sv $root/rtl/dbfn_router_bank.sv $root/rtl/dbfn_router_writer.sv
+ $root/rtl/dbfn_crc32_pkg.sv $root/rtl/dbfn_router_bank.sv $root/rtl/dbfn_router_writer.sv
  $root/rtl/dbfn_router_sched.sv $root/rtl/dbfn_router_fetch.sv $root/rtl/dbfn_carry_chain.sv
  $root/rtl/dbfn_router_counters.sv $root/rtl/dbfn_vote.sv $root/rtl/dbfn_router.sv $root/rtl/dbfn_framer.sv"
 mkdir -p "$build"
