@@ -443,6 +443,43 @@ change, and the flips are placed from that log.
      - every output of the main case in every cycle, markers and timestamps
        included
 
+Every planted run passes against the voted RTL and fails against release 3.1
+(first failing check below). A voter planted to follow ``copy_a`` alone also
+fails every weight, router and timebase run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flips
+     - Release 3.1
+     - Voted
+   * - weight main case
+     - 12
+     - samples wrong from cycle 2,109, the lane's address check
+     - passes
+   * - weight traffic
+     - 45
+     - trace differs from cycle 2,155
+     - all 34,505 cycles equal
+   * - router at ``SAMPLES = 16``, three rotations
+     - 16 each
+     - link 1 packet 32 word 4 wrong
+     - passes, every cycle equal
+   * - router at ``SAMPLES = 64``, three rotations
+     - 8 each
+     - link 1 packet 0 word 4 wrong
+     - passes, every cycle equal
+   * - timebase main case
+     - 54
+     - ``grid_running`` early in cycle 1,949; the position flips alone move
+       ``grid_frame`` in cycle 7,681
+     - passes
+   * - timebase watchdog case
+     - 3
+     - no refusal 8 in cycle 19,147
+     - passes
+
 A second timebase case, at ``SAMPLES = 16`` with no PPS, works the watchdogs
 at their bounds. ``R`` is the cycle of ``commit_req`` and ``M`` that of
 ``grid_switch``. The forged answer acts in the cycle after the last one in
