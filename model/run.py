@@ -133,7 +133,8 @@ from model.timebase import Timebase
 
 REGISTERS = {
     "ID": 0x0000, "BUILD": 0x0001, "SOFT_RESET": 0x0002, "STATUS": 0x0003,
-    "IRQ_STATUS": 0x0004, "IRQ_ENABLE": 0x0005, "BRIDGE_STATUS": 0x0006, "GAIN": 0x0008,
+    "IRQ_STATUS": 0x0004, "IRQ_ENABLE": 0x0005, "BRIDGE_STATUS": 0x0006, "UPSET_STATUS": 0x0007,
+    "GAIN": 0x0008,
     "COMMIT": 0x0030, "ARM": 0x0031, "DISARM": 0x0032, "CHANGE_STATUS": 0x0033,
     "SECONDS": 0x0040, "TICKS": 0x0041, "PPS_PERIOD": 0x0042, "PPS_WINDOW": 0x0043,
     "PPS_RELOCK": 0x0044, "PPS_COUNTS": 0x0045,
@@ -156,7 +157,7 @@ NAMES = {address: name for name, address in REGISTERS.items()}
 
 ID_VALUE = 0xDBF00001
 RESET_PPS = {"PPS_PERIOD": 100_000_000, "PPS_WINDOW": 2000, "PPS_RELOCK": 3}
-PLAIN_WRITES = {"IRQ_ENABLE", "IRQ_STATUS", "BRIDGE_STATUS"}
+PLAIN_WRITES = {"IRQ_ENABLE", "IRQ_STATUS", "BRIDGE_STATUS", "UPSET_STATUS"}
 TIMEBASE_WRITES = {"SECONDS", "PPS_PERIOD", "PPS_WINDOW", "PPS_RELOCK"}
 WEIGHT_BASE = 0x1000
 ARM_NEXT = 1 << 31
@@ -171,6 +172,29 @@ PLL_LOCK_LOSS = 16
 IRQ_PIN = 17
 # Square table flip: a the word, b the bits to flip, c the offset in ns from the edge
 SQUARE_FLIP = 18
+# Planted upset: a is 4 * target + copy (3 for a plain flop), b the bit, c the offset in ns
+PLANT = 19
+
+# Plant targets, numbered as in the testbench's table. Voted registers give their width.
+PLANT_TARGETS = ["cfg", "half[0]", "half[1]", "half[2]", "half[3]", "act_sel", "map_sel",
+                 "running", "position", "gain", "commit_busy", "change_state", "bridge_req",
+                 "bridge_ack", "bridge_state", "dp_state", "rx_fill[0]", "rx_fill[1]"]
+VOTED_WIDTHS = {"cfg": 225, "half[0]": 1, "half[1]": 1, "half[2]": 1, "half[3]": 1,
+                "act_sel": 1, "map_sel": 1, "running": 1}
+COPIES = {"a": 0, "b": 1, "c": 2}
+PLAIN_COPY = 3
+# Tables whose switch a plant can be placed against, as Case.switch_cycles names them
+SWITCH_TABLES = {"half[0]": "weights", "half[1]": "weights", "half[2]": "weights",
+                 "half[3]": "weights", "map_sel": "write_map", "act_sel": "read_schedule"}
+
+# UPSET_STATUS bits and IRQ_STATUS bit 9
+UPSET_COMMIT, UPSET_SWITCH, UPSET_BRIDGE_CONTROL, UPSET_BRIDGE_DATAPATH = 0, 1, 2, 3
+UPSET_RX_FILL = (4, 5)
+UPSET_IRQ_BIT = 1 << 9
+IRQ_BITS = 0x3FF
+# CHANGE_STATUS states and the refusals that planted upsets give
+COMMITTED_STATE, SWITCHING_STATE = 1, 3
+REFUSAL_IN_FLIGHT, REFUSAL_WATCHDOG = 4, 8
 
 # SOFT_RESET bits
 SOFT_RESET_BITS = {"datapath": 1 << 0, "adc0": 1 << 1, "adc1": 1 << 2, "control": 1 << 5,
@@ -308,6 +332,19 @@ class Case:
         self.square_flips = []
         self.parity_reads = []
         self.parity_clears = []
+        # Planted upsets: UPSET_STATUS events as (earliest, latest ns, bit), the clears of
+        # UPSET_STATUS and IRQ_STATUS bit 9 as (ns, bits), CHANGE_STATUS changes as
+        # (first, last grid cycle, state, refusal) with None where a field is kept, the
+        # watchdogs running, reads refused by a stuck bridge end and a GAIN control copy
+        # that differs from the datapath's
+        self.upset_events = []
+        self.upset_clears = []
+        self.irq_upset_clears = []
+        self.change_log = []
+        self.watchdogs = {}
+        self.bridge_stuck = []
+        self.gain_flipped = False
+        self.committed = None
         self.setup_leads(lead_changes)
         if carry is not None:
             self.events = []
@@ -535,6 +572,9 @@ class Case:
 
     def bridge_read(self, address, take):
         """True when a fetch taken at `take` ns is answered, False when it is refused."""
+        if datapath_side(address) and self.stuck_read(address, take):
+            self.read_refused = self.bridge_open_ns is not None
+            return False
         if self.bridge_open_ns is None or not datapath_side(address):
             return True
         timeout = take + timing.BRIDGE_READ_TIMEOUT_NS
@@ -556,6 +596,12 @@ class Case:
             arrival = timing.spi_write_arrival_ns(start, word)
             self.bridge_log.append((arrival, arrival, "clear", self.pending_data(word)))
             return True
+        if datapath_side(address, write=True):
+            arrival = timing.spi_write_arrival_ns(start, word)
+            if any(plant - timing.BRIDGE_MARGIN_NS <= arrival <= free + timing.BRIDGE_MARGIN_NS
+                   for plant, _, free in self.bridge_stuck):
+                raise NotImplementedError(f"a datapath write arriving at {arrival} ns while a "
+                                          f"planted bridge state waits is not modelled")
         if self.bridge_open_ns is None or not datapath_side(address, write=True):
             return True
         arrival = timing.spi_write_arrival_ns(start, word)
@@ -1074,6 +1120,8 @@ class Case:
             self.step_inject(step["inject"], placement)
         elif "square_flip" in step:
             self.step_flip(step["square_flip"], placement)
+        elif "plant" in step:
+            self.step_plant(step["plant"], placement)
         elif "soft_reset" in step:
             self.step_soft_reset(step["soft_reset"], placement)
         elif "spi_cut" in step:
@@ -1087,7 +1135,8 @@ class Case:
     def needs_links(step):
         # A reset or a cut write is followed at once by its own check, so it waits for the links.
         if "at" in step or "block" in step or "deskew" in step or "soft_reset" in step \
-                or "spi_cut" in step or "count_read" in step or "square_flip" in step:
+                or "spi_cut" in step or "count_read" in step or "square_flip" in step \
+                or "plant" in step:
             return True
         address = register(step.get("read", step.get("write", 0)))
         if TAP_BASE <= address < TAP_BASE + 32:
@@ -1104,8 +1153,16 @@ class Case:
                 raise CaseError(f"GAIN {value} is outside 10 bits")
             window = self.write(name, value, latency=(0, timing.MARKER_LATENCY_MAX), **placement)
             self.gain = value
+            self.gain_flipped = False
             self.gains.append((self.first_block_after(window[1]), value))
+        elif name.startswith("DELAY["):
+            self.step_delay_write(register(name) - 0x10, value, placement)
+        elif name == "COMMIT":
+            self.step_refused_commit(value, placement)
         elif name in TIMEBASE_WRITES:
+            if self.gain_flipped and name != "SECONDS":
+                raise NotImplementedError(f"a {name} write that carries a flipped GAIN control "
+                                          f"copy into the datapath is not modelled")
             window = self.write(name, value, **placement)
             self.timebase_writes.append((window, name, value))
             self.registers[name] = value
@@ -1129,14 +1186,21 @@ class Case:
         elif name in PLAIN_WRITES:
             self.write(name, value, **placement)
             if name == "IRQ_ENABLE":
-                self.irq_enable = value & 0x1FF
-                self.irq_enables.append((self.last_arrival_ns(), value & 0x1FF))
+                self.irq_enable = value & IRQ_BITS
+                self.irq_enables.append((self.last_arrival_ns(), value & IRQ_BITS))
             elif name == "IRQ_STATUS":
                 if value & counters.IRQ_BIT:
                     self.irq_clears.append(self.last_arrival_ns())
                 if value & counters.PARITY_IRQ_BIT:
                     self.parity_clears.append(self.last_arrival_ns())
+                if value & UPSET_IRQ_BIT:
+                    self.irq_upset_clears.append(self.last_arrival_ns())
+            elif name == "UPSET_STATUS":
+                self.upset_clears.append((self.last_arrival_ns(), value & 0x1FF))
         elif name == "COUNT_BLOCKS":
+            if self.gain_flipped:
+                raise NotImplementedError("a COUNT_BLOCKS write that carries a flipped GAIN "
+                                          "control copy into the datapath is not modelled")
             window = self.write(name, value, **placement)
             # A write of 0 is ignored, and only bits 10 to 0 are kept.
             if value & 0x7FF:
@@ -1199,7 +1263,7 @@ class Case:
             real, imag = self.shadow_weights[divmod(address - WEIGHT_BASE, 64)]
             return (int(real) & 0xFFFF) << 16 | (int(imag) & 0xFFFF), 0xFFFFFFFF
         values = {"ID": (ID_VALUE, 0xFFFFFFFF), "BUILD": (self.samples, 0xFF),
-                  "GAIN": (self.gain, 0x3FF), "IRQ_ENABLE": (self.irq_enable, 0x1FF),
+                  "GAIN": (self.gain, 0x3FF), "IRQ_ENABLE": (self.irq_enable, IRQ_BITS),
                   "BRIDGE_STATUS": (0, 0xFFFFFFFF), "COUNT_BLOCKS": (self.count_blocks, 0x7FF)}
         values.update({key: (self.registers[key], 0xFFFFFFFF) for key in RESET_PPS})
         if name.startswith("DELAY["):
@@ -1473,7 +1537,7 @@ class Case:
         elif name in ("LOST_SLOTS[0]", "LOST_SLOTS[1]", "ECC_COUNTS", "ECC_LAST"):
             self.read_counts(name, placement)
         elif name == "IRQ_ENABLE":
-            self.read(name, self.irq_enable, 0x1FF, **placement)
+            self.read(name, self.irq_enable, IRQ_BITS, **placement)
         elif name == "COUNT_BLOCKS":
             self.read(name, self.count_blocks, 0x7FF, **placement)
         elif isinstance(name, str) and name.startswith("0x") and \
@@ -1488,6 +1552,12 @@ class Case:
             if window[0] <= self.shadow_settled.get(address, -1):
                 raise CaseError(f"the read of shadow weight {name} may come before the copy into "
                                 f"the shadow has written it")
+        elif name == "IRQ_STATUS" and mask == UPSET_IRQ_BIT:
+            self.read_irq_upset(placement)
+        elif name == "UPSET_STATUS":
+            self.read_upset_status(placement)
+        elif name == "CHANGE_STATUS":
+            self.read_change_status(placement)
         elif name == "IRQ_STATUS" and mask == counters.IRQ_BIT:
             self.read_irq_closed(placement)
         elif name == "IRQ_STATUS" and mask in (counters.PARITY_IRQ_BIT,
@@ -1544,6 +1614,7 @@ class Case:
             placement = {}
             self.delays[element] = value
             self.delay_changes.append((self.first_block_after(window[1]), element, value))
+            self.carry_control(window)
 
     def step_inject(self, inject, placement):
         table = inject["table"]
@@ -1850,8 +1921,11 @@ class Case:
 
         # shadow ready and no change in flight
         active = self.changes[-1]["id"] if self.changes else 0
-        self.read("CHANGE_STATUS", active << 16 | 0x10, 0x00FF0013,
-                  earliest=timing.grid_edge(self.ready_cycle + 1, self.origin), **placement)
+        state = COMMITTED_STATE if self.committed is not None else 0
+        settled = max([self.ready_cycle] + [dog["high"] + timing.CHANGE_STATUS_MARGIN
+                                            for dog in self.watchdogs.values()])
+        self.read("CHANGE_STATUS", active << 16 | 0x10 | state, 0x00FF0013,
+                  earliest=timing.grid_edge(settled + 1, self.origin), **placement)
 
         # shadow tables
         for address, word in schedule.register_writes(plan, self.samples, self.shadow_schedule):
@@ -1869,14 +1943,22 @@ class Case:
         window = self.write("COMMIT", ident)
         refusal = schedule.check(plan, self.samples)
         answer = timing.grid_edge(window[1] + timing.COMMIT_LATENCY_MAX + 1, self.origin)
+        self.check_watchdogs(window, "COMMIT")
+        answered = self.cycle_ceil(timing.edge_ns(answer))
         if refusal:
+            self.change_log.append((window[0], answered, None, refusal))
             self.read("CHANGE_STATUS", refusal << 8, 0xF03, earliest=answer)
             self.notes.append(f"change {ident}: refused with code {refusal}")
             return
+        self.change_log.append((window[0], answered, COMMITTED_STATE, 0))
         self.read("CHANGE_STATUS", 1, 0x3, earliest=answer)
 
         # arm
         arm = change.get("arm", "next")
+        if arm == "none":
+            self.committed = {"id": ident, "answered": answered}
+            self.notes.append(f"change {ident}: committed, not armed")
+            return
         if arm == "next":
             window = self.write("ARM", ARM_NEXT, latency=(0, 0))
             block = self.first_block_after(window[1])
@@ -1896,6 +1978,12 @@ class Case:
 
         self.changes.append({"id": ident, "block": block, "schedule": self.shadow_schedule,
                              "weights": weights, "second": second})
+        self.committed = None
+        start = self.block_cycles * block
+        self.change_log += [(window[0], window[1], 2, None),
+                            (start - 2, start + 2, SWITCHING_STATE, None),
+                            (start + self.block_cycles + timing.FETCH_FIRST - 2,
+                             start + self.block_cycles + timing.FETCH_FIRST + 2, 0, None)]
         read_switch = self.block_cycles * (block + 1) + timing.MARKER_LATENCY_MAX + 16
         self.ready_cycle = read_switch + timing.SHADOW_COPY_MAX
         self.notes.append(f"change {ident}: armed in grid cycles {window[0]} to {window[1]}, "
@@ -1913,6 +2001,306 @@ class Case:
                             f"registers arrive")
         return found.pop()
 
+
+    # planted upsets
+    def plant_cycle(self, plant, target):
+        """Grid cycle before whose edge a plant lands: given, against the last change's switch
+        of the target's table, before the block start at which the grid position wraps, or
+        after the SPI steps so far."""
+        timed = {"cycle", "switch", "wrap"} & set(plant)
+        if len(timed) > 1:
+            raise CaseError(f"a plant takes one of cycle, switch or wrap, not {sorted(timed)}")
+        if "cycle" in plant:
+            return int(plant["cycle"])
+        if "switch" in plant:
+            if target not in SWITCH_TABLES:
+                raise CaseError(f"{target} has no switch to plant against")
+            if not self.changes:
+                raise CaseError(f"the plant into {target} names a switch, and no change was armed")
+            table = SWITCH_TABLES[target]
+            return self.switch_cycles(self.changes[-1]["block"])[table] + int(plant["switch"])
+        if "wrap" in plant:
+            return self.block_cycles * int(plant["wrap"]) + int(plant.get("offset", 0))
+        if self.spi_end_ns is None:
+            raise CaseError("a plant without a time needs an SPI step before it")
+        return self.cycle_ceil(self.spi_end_ns + timing.PLANT_MARGIN_NS)
+
+    def step_plant(self, plant, placement):
+        """A single upset planted half a dp_clk cycle before the edge of a grid cycle."""
+        if placement or not isinstance(plant, dict) \
+                or set(plant) - {"target", "copy", "bit", "cycle", "switch", "wrap", "offset"}:
+            raise CaseError(f"a plant step takes target, copy, bit and at most one of cycle, "
+                            f"switch or wrap (with offset), not {plant} {sorted(placement)}")
+        target = plant.get("target")
+        if target not in PLANT_TARGETS:
+            raise CaseError(f"unknown plant target {target!r}, the testbench has {PLANT_TARGETS}")
+        bit = int(plant.get("bit", 0))
+        cycle = self.plant_cycle(plant, target)
+        if cycle < 1:
+            raise CaseError(f"the plant into {target} comes before the grid runs (cycle {cycle})")
+        moment = timing.edge_ns(self.origin) + timing.DP_PERIOD_NS * cycle - timing.DP_PERIOD_NS // 2
+        voted = target in VOTED_WIDTHS or target == "position"
+        if voted:
+            width = VOTED_WIDTHS.get(target, (256 * self.samples - 1).bit_length())
+            copy = COPIES.get(plant.get("copy", "b"))
+            # A negative bit counts from the top, so one case fits both build sizes.
+            bit = bit + width if bit < 0 else bit
+            if copy is None or not 0 <= bit < width:
+                raise CaseError(f"{target} has copies a, b and c of {width} bits, not copy "
+                                f"{plant.get('copy')!r} bit {bit}")
+        else:
+            if "copy" in plant:
+                raise CaseError(f"{target} is a plain flop without copies")
+            copy = PLAIN_COPY
+            if self.spi_end_ns is not None and moment < self.spi_end_ns + timing.PLANT_MARGIN_NS:
+                raise CaseError(f"the plant into {target} at grid cycle {cycle} comes within "
+                                f"{timing.PLANT_MARGIN_NS} ns of the SPI steps before it")
+        self.events.append((moment // timing.REF_PERIOD_NS, PLANT,
+                            4 * PLANT_TARGETS.index(target) + copy, bit,
+                            moment % timing.REF_PERIOD_NS))
+        what = f"{target}" + (f" copy {'abc'[copy]}" if voted else "") + f" bit {bit}"
+        if voted:
+            self.notes.append(f"{what} flipped before grid cycle {cycle}, outvoted")
+        elif target == "gain":
+            self.plant_gain(bit, what, cycle)
+        elif target == "commit_busy":
+            self.plant_commit_busy(bit, what, cycle)
+        elif target == "change_state":
+            self.plant_change_state(bit, what, cycle)
+        elif target in ("bridge_req", "bridge_ack"):
+            if bit:
+                raise CaseError(f"{target} is one bit")
+            self.notes.append(f"{what} flipped before grid cycle {cycle}, overwritten by its "
+                              f"end's state")
+        elif target in ("bridge_state", "dp_state"):
+            self.plant_bridge_state(target, what, cycle, moment)
+        else:
+            self.plant_rx_fill(int(target[-2]), what, cycle)
+
+    def plant_gain(self, bit, what, cycle):
+        """A flip of the GAIN control copy shows in a read back and reaches the datapath with
+        the next configuration write."""
+        if not 0 <= bit < 10:
+            raise CaseError("GAIN has bits 9 to 0")
+        self.gain ^= 1 << bit
+        self.gain_flipped = True
+        self.notes.append(f"{what} flipped before grid cycle {cycle}, GAIN reads {self.gain}")
+
+    def carry_control(self, window):
+        """A configuration write reloads every datapath copy, a flipped GAIN included."""
+        if not self.gain_flipped:
+            return
+        block = self.first_block_after(window[1])
+        self.gains.append((block, self.gain))
+        self.gain_flipped = False
+        self.notes.append(f"configuration write carries GAIN {self.gain} into the datapath from "
+                          f"block {block}")
+
+    def step_delay_write(self, element, value, placement):
+        if not 0 <= value <= 255:
+            raise CaseError(f"DELAY[{element}] {value} is outside 8 bits")
+        window = self.write(f"DELAY[{element}]", value, latency=(0, timing.MARKER_LATENCY_MAX),
+                            **placement)
+        if value != self.delays[element]:
+            self.delays[element] = value
+            self.delay_changes.append((self.first_block_after(window[1]), element, value))
+        self.carry_control(window)
+
+    def change_state_at(self, cycle):
+        """CHANGE_STATUS state and refusal in grid cycle `cycle`, None while either changes."""
+        state, refusal = 0, 0
+        for first, last, new_state, new_refusal in sorted(self.change_log):
+            if first - timing.CHANGE_STATUS_MARGIN <= cycle <= last + timing.CHANGE_STATUS_MARGIN:
+                return None
+            if last < cycle:
+                state = state if new_state is None else new_state
+                refusal = refusal if new_refusal is None else new_refusal
+        return state, refusal
+
+    def watchdog(self, name, what, cycle, bound, bit):
+        low, high = (cycle + bound + spread for spread in timing.WATCHDOG_SPREAD_CYCLES)
+        self.watchdogs[name] = {"plant": cycle, "low": low, "high": high}
+        self.upset_event(low, high, bit)
+        self.notes.append(f"{what} planted before grid cycle {cycle}, its watchdog expires in "
+                          f"grid cycles {low} to {high}")
+        return low, high
+
+    def plant_commit_busy(self, bit, what, cycle):
+        """commit_busy set with no commit in flight: commits are refused with code 4 until the
+        watchdog forges an answer with code 8."""
+        known = self.change_state_at(cycle)
+        if bit or known is None or known[0] != 0:
+            raise CaseError(f"commit_busy is planted as bit 0 while the change state is idle and "
+                            f"settled, not {known} in grid cycle {cycle}")
+        low, high = self.watchdog("commit_busy", what, cycle, timing.COMMIT_WATCHDOG_CYCLES,
+                                  UPSET_COMMIT)
+        self.change_log.append((low, high, None, REFUSAL_WATCHDOG))
+
+    def plant_change_state(self, bit, what, cycle):
+        """COMMITTED turned to SWITCHING by a flip of bit 1, with no switch under way: the
+        watchdog forges the read-side switch and the state returns to idle."""
+        known = self.change_state_at(cycle)
+        if bit != 1 or known is None or known[0] != COMMITTED_STATE:
+            raise CaseError(f"a stray switching state is planted as bit 1 of a settled committed "
+                            f"state, not bit {bit} of {known} in grid cycle {cycle}")
+        low, high = self.watchdog("switching", what, cycle,
+                                  timing.SWITCH_WATCHDOG_BLOCKS * self.block_cycles, UPSET_SWITCH)
+        self.change_log += [(cycle - 1, cycle + 1, SWITCHING_STATE, None), (low, high, 0, None)]
+        self.committed = None
+
+    def plant_bridge_state(self, target, what, cycle, moment):
+        """A bridge end left waiting: datapath reads are refused until its watchdog returns it."""
+        if target == "bridge_state":
+            bound, bit = timing.BRIDGE_CONTROL_WATCHDOG_NS, UPSET_BRIDGE_CONTROL
+        else:
+            bound, bit = timing.BRIDGE_DATAPATH_WATCHDOG_NS, UPSET_BRIDGE_DATAPATH
+        low, high = (cycle + bound // timing.DP_PERIOD_NS + spread
+                     for spread in timing.WATCHDOG_SPREAD_CYCLES)
+        origin = timing.edge_ns(self.origin)
+        self.bridge_stuck.append((moment, origin + timing.DP_PERIOD_NS * low,
+                                  origin + timing.DP_PERIOD_NS * high))
+        self.upset_event(low, high, bit)
+        self.notes.append(f"{what} flipped before grid cycle {cycle}, datapath reads refused until "
+                          f"its watchdog in grid cycles {low} to {high}")
+
+    def plant_rx_fill(self, link, what, cycle):
+        """A receive FIFO one word fuller: the fill check fails at the next read point and the
+        link is zeroed from that sample, then restarts and rejoins as after an ADC link soft
+        reset."""
+        point = self.read_point[link]
+        if (cycle - point) % timing.DP_PER_EDGE != 2:
+            raise CaseError(f"a fill plant on link {link} falls one cycle after a read point, in a "
+                            f"grid cycle {(point + 2) % 4} modulo 4, not {cycle}")
+        read = cycle + 2
+        first = (read - point) // timing.DP_PER_EDGE + timing.FILL_FIRST_ZERO
+        runs = self.zero_runs(link)
+        if any(start - 2 <= first < end + 2 for start, end in runs) or first < runs[-1][1]:
+            raise CaseError(f"link {link} is not joined at grid sample {first}, where the fill "
+                            f"plant would restart it")
+        first_ns = timing.edge_ns(self.origin) + first * timing.REF_PERIOD_NS
+        low, high = (first_ns + bound for bound in timing.ADC_SOFT_REJOIN_NS)
+        block_ns = self.block_cycles * timing.DP_PERIOD_NS
+        rejoin = -(-(low - timing.edge_ns(self.origin)) // block_ns)
+        if timing.edge_ns(self.origin) + rejoin * block_ns <= high:
+            raise CaseError(f"block {rejoin} starts inside the rejoin window of link {link} after "
+                            f"the fill plant")
+        join = 64 * self.samples * rejoin
+        self.stops.append({"link": link, "first": first, "join": join})
+        self.upset_event(read, read + timing.CHANGE_STATUS_MARGIN, UPSET_RX_FILL[link])
+        self.notes.append(f"{what} stepped back before grid cycle {cycle}: the read in cycle {read} "
+                          f"fails the fill check, grid samples {first} to {join - 1} zeroed, "
+                          f"rejoins at block {rejoin}")
+
+    def upset_event(self, low, high, bit):
+        origin = timing.edge_ns(self.origin)
+        self.upset_events.append((origin + timing.DP_PERIOD_NS * low + timing.UPSET_STATUS_NS[0],
+                                  origin + timing.DP_PERIOD_NS * high + timing.UPSET_STATUS_NS[1],
+                                  bit))
+
+    def check_watchdogs(self, window, what):
+        """A commit or arm must not reach the timebase while a planted state's watchdog may be
+        expiring, since the model does not say which comes first."""
+        for name, dog in self.watchdogs.items():
+            if window[1] + timing.CHANGE_STATUS_MARGIN >= dog["plant"] \
+                    and window[0] - timing.CHANGE_STATUS_MARGIN <= dog["high"]:
+                raise CaseError(f"the {what} arriving in grid cycles {window[0]} to {window[1]} "
+                                f"meets the planted {name} before its watchdog has expired in "
+                                f"cycle {dog['high']}")
+
+    def step_refused_commit(self, value, placement):
+        """A COMMIT written while a planted commit_busy or switching state refuses it."""
+        window = self.write("COMMIT", value, **placement)
+        refusing = [dog for dog in self.watchdogs.values()
+                    if dog["plant"] < window[0] and window[1] + timing.CHANGE_STATUS_MARGIN < dog["low"]]
+        if not refusing:
+            raise NotImplementedError("a COMMIT write on its own is modelled only while a planted "
+                                      "upset refuses it, a change step makes the others")
+        self.change_log.append((window[0], window[1] + timing.CHANGE_STATUS_MARGIN, None,
+                                REFUSAL_IN_FLIGHT))
+        self.notes.append(f"COMMIT of {value & 0xFF} in grid cycles {window[0]} to {window[1]} "
+                          f"refused with code {REFUSAL_IN_FLIGHT}")
+
+    def read_change_status(self, placement):
+        """CHANGE_STATUS state, refusal and active identifier as the change log gives them."""
+        mark = len(self.events)
+        window = self.read("CHANGE_STATUS", 0, 0, **placement)
+        known = [self.change_state_at(cycle) for cycle in window]
+        if None in known or known[0] != known[1]:
+            raise CaseError(f"the CHANGE_STATUS read at edge {self.events[mark][0]} meets a change "
+                            f"of its state or refusal")
+        state, refusal = known[0]
+        switched = [change for change in self.changes
+                    if self.block_cycles * (change["block"] + 1) + timing.FETCH_FIRST < window[0]]
+        mask = 0x00FF0F03 if state != SWITCHING_STATE or not self.watchdogs else 0x0F03
+        active = switched[-1]["id"] if switched else 0
+        edge, code, address, _, _ = self.events[mark]
+        self.events[mark] = (edge, code, address, (active << 16 | refusal << 8 | state) & mask, mask)
+
+    def upset_history(self):
+        """UPSET_STATUS and IRQ_STATUS bit 9 changes in time order, as (earliest, latest ns,
+        kind, bits)."""
+        if self.control_reset_cycle is not None and self.upset_events:
+            raise NotImplementedError("UPSET_STATUS beside a control soft reset is not modelled")
+        changes = [(low, high, "set", 1 << bit) for low, high, bit in self.upset_events]
+        changes += [(moment, moment, "clear", bits) for moment, bits in self.upset_clears]
+        changes += [(moment, moment, "irq_clear", 0) for moment in self.irq_upset_clears]
+        return sorted(changes)
+
+    def upset_state(self, low, high, what):
+        """UPSET_STATUS and IRQ_STATUS bit 9 as a read taken between `low` and `high` ns sees
+        them. A bit rising sets bit 9, and a clear in the cycle of an event loses to it."""
+        value, irq = 0, False
+        margin = 2 * timing.CTL_PERIOD_NS
+        for first, last, kind, bits in self.upset_history():
+            if last >= low - margin and first <= high + margin:
+                raise CaseError(f"{what} meets a change of UPSET_STATUS or IRQ_STATUS bit 9 at "
+                                f"{first} to {last} ns")
+            if last >= low:
+                continue
+            if kind == "set":
+                irq |= not value & bits
+                value |= bits
+            elif kind == "clear":
+                value &= ~bits
+            else:
+                irq = False
+        return value, irq
+
+    def read_upset_register(self, name, placement):
+        mark = len(self.events)
+        self.read(name, 0, 0, **placement)
+        edge = self.events[mark][0]
+        low, high = timing.spi_read_window(timing.edge_ns(edge) + timing.SPI_START_NS)
+        value, irq = self.upset_state(low, high, f"the {name} read at edge {edge}")
+        if name == "UPSET_STATUS":
+            word, mask = value, 0x1FF
+        else:
+            word, mask = UPSET_IRQ_BIT if irq else 0, UPSET_IRQ_BIT
+        self.events[mark] = self.events[mark][:3] + (word, mask)
+
+    def read_upset_status(self, placement):
+        self.read_upset_register("UPSET_STATUS", placement)
+
+    def read_irq_upset(self, placement):
+        self.read_upset_register("IRQ_STATUS", placement)
+
+    def stuck_read(self, address, take):
+        """True when a stuck bridge end refuses a read taken at `take` ns, False when the read
+        is clear of every stuck end."""
+        margin = timing.BRIDGE_MARGIN_NS
+        for plant, free_low, free_high in self.bridge_stuck:
+            timeout = take + timing.BRIDGE_READ_TIMEOUT_NS
+            if timeout + margin <= plant or take >= free_high + margin:
+                continue
+            if take >= plant and timeout + margin <= free_low:
+                self.bridge_log.append((timeout, timeout + timing.CTL_PERIOD_NS, "read", address))
+                self.notes.append(f"read of {NAMES.get(address, hex(address))} taken at {take} ns "
+                                  f"is refused by the stuck bridge")
+                return True
+            raise CaseError(f"the read of {NAMES.get(address, hex(address))} taken at {take} ns "
+                            f"may meet the planted bridge state or its watchdog ({plant} to "
+                            f"{free_high} ns)")
+        return False
 
     # deskew
     def step_deskew(self, deskew, placement):
@@ -2963,6 +3351,9 @@ def board_epochs(spec, samples):
             raise NotImplementedError(f"{kind} events beside board resets are not modelled")
     if spec.get("pps"):
         raise NotImplementedError("a PPS across board resets is not modelled")
+    if any("plant" in step for step in spec.get("config", [])):
+        raise NotImplementedError("a planted upset beside a board reset or a loss of lock is not "
+                                  "modelled")
     if any("square_flip" in step for step in spec.get("config", [])):
         raise NotImplementedError("a square table flip beside a board reset or a loss of lock is "
                                   "not modelled, because the table keeps it through both")
@@ -3038,6 +3429,8 @@ def generate_soft_epochs(spec, samples, outdir):
                               for event in spec.get("events", [])):
         raise NotImplementedError("a datapath soft reset with a PPS, a board reset or a loss of "
                                   "lock is not modelled")
+    if any("plant" in step for step in config):
+        raise NotImplementedError("a planted upset beside a datapath soft reset is not modelled")
     epochs = []
     bounds = [-1] + marks + [len(config) - 1]
     for index in range(len(bounds) - 1):

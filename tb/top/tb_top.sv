@@ -82,11 +82,14 @@ module tb_top #(
 
   // CHANGE_STATUS state 3 at every change, counted in dp_clk cycles from the
   // block start at which it takes effect. A change cut by a datapath reset is
-  // not counted. +plant=switching expects a cycle less. The synthesized
-  // netlist has no timebase hierarchy to watch.
+  // not counted. +plant=switching expects a cycle less. A state 3 that a
+  // planted upset made is timed by its watchdog instead, so it is only shown.
+  // The synthesized netlist has no timebase hierarchy to watch.
+  bit    state_planted = 1'b0;
 `ifndef TB_NETLIST
   int    switching_cycles = -1;
   bit    switching_pps;
+  bit    switching_upset;
   string switching_plant = "";
 
   initial void'($value$plusargs("plant=%s", switching_plant));
@@ -98,8 +101,13 @@ module tb_top #(
       if (switching_cycles < 0) begin
         switching_cycles = 0;
         switching_pps    = !dut.u_timebase.arm_next_block;
+        switching_upset  = state_planted;
+        state_planted    = 1'b0;
       end
       switching_cycles++;
+    end else if (switching_cycles >= 0 && switching_upset) begin
+      $display("change state 3 for %0d dp_clk cycles after a planted upset", switching_cycles);
+      switching_cycles = -1;
     end else if (switching_cycles >= 0) begin
       $display("change state 3 for %0d dp_clk cycles at a %0s change", switching_cycles,
                switching_pps ? "PPS-timed" : "next-block");
@@ -369,6 +377,13 @@ module tb_top #(
             $fatal(1, "events.txt line %0d needs a square table word, bits 22 to 0 and an offset under one reference period", number);
 `ifdef TB_NETLIST
           $fatal(1, "events.txt line %0d flips a square table word, which the netlist build cannot reach", number);
+`endif
+        end
+        19: begin
+          if (fields < 5 || item.a >= 4 * PLANT_TARGETS || item.b > 255 || item.c * 1000 >= REF_PS)
+            $fatal(1, "events.txt line %0d needs a target and copy, a bit and an offset under one reference period", number);
+`ifdef TB_NETLIST
+          $fatal(1, "events.txt line %0d plants an upset, which the netlist build cannot reach", number);
 `endif
         end
         10: if (fields < 4 || item.a > 1 || item.b > 1)
@@ -831,6 +846,104 @@ module tb_top #(
 `endif
   endtask
 
+  // Planted upsets
+  // Each target has a number that model/run.py gives in its event (code 19,
+  // a = 4 * target + copy, copy 3 for a plain flop). A voted register takes
+  // the flip in one copy, after a check that all three copies agree, and must
+  // agree again two dp_clk cycles later. A receive fill target steps the FIFO
+  // read pointer back by one word, which leaves the FIFO one word fuller.
+  localparam int PLANT_TARGETS = 18;
+
+`define TB_VOTE_FLIP(path) \
+    begin \
+      if (path.copy_a === path.copy_b && path.copy_b === path.copy_c) passed++; \
+      else fail($sformatf("%s copies differ before the plant", name)); \
+      previous = 64'(path.copy_a >> bit_index) & 64'd1; \
+      case (copy) \
+        0: path.copy_a[bit_index] = !path.copy_a[bit_index]; \
+        1: path.copy_b[bit_index] = !path.copy_b[bit_index]; \
+        default: path.copy_c[bit_index] = !path.copy_c[bit_index]; \
+      endcase \
+      #(2 * DP_PS); \
+      if (path.copy_a === path.copy_b && path.copy_b === path.copy_c) passed++; \
+      else fail($sformatf("%s copy %0d still differs two dp_clk cycles after the plant", name, copy)); \
+    end
+
+`define TB_PLAIN_FLIP(path) \
+    begin \
+      previous = 64'(path >> bit_index) & 64'd1; \
+      path[bit_index] = !path[bit_index]; \
+    end
+
+`define TB_FILL_STEP(path) \
+    begin \
+      previous = 64'(path.rd_level); \
+      path.rd_ptr = path.rd_ptr - 1'b1; \
+      path.rd_gray = path.rd_ptr ^ (path.rd_ptr >> 1); \
+    end
+
+  function automatic string plant_name(int target);
+    case (target)
+      0: return "cfg";
+      1: return "half[0]";
+      2: return "half[1]";
+      3: return "half[2]";
+      4: return "half[3]";
+      5: return "act_sel";
+      6: return "map_sel";
+      7: return "running";
+      8: return "position";
+      9: return "gain";
+      10: return "commit_busy";
+      11: return "change_state";
+      12: return "bridge_req";
+      13: return "bridge_ack";
+      14: return "bridge_state";
+      15: return "dp_state";
+      16: return "rx_fill[0]";
+      17: return "rx_fill[1]";
+      default: return "";
+    endcase
+  endfunction
+
+  task automatic plant(longint moment, int target, int copy, int bit_index);
+`ifndef TB_NETLIST
+    string name = plant_name(target);
+    longint previous;
+    wait_until(moment);
+    case (target)
+      0: `TB_VOTE_FLIP(dut.u_regs.u_cfg_vote)
+      1: `TB_VOTE_FLIP(dut.g_weight[0].u_weight.u_half_vote)
+      2: `TB_VOTE_FLIP(dut.g_weight[1].u_weight.u_half_vote)
+      3: `TB_VOTE_FLIP(dut.g_weight[2].u_weight.u_half_vote)
+      4: `TB_VOTE_FLIP(dut.g_weight[3].u_weight.u_half_vote)
+      5: `TB_VOTE_FLIP(dut.u_router.u_sched.u_act_sel_vote)
+      6: `TB_VOTE_FLIP(dut.u_router.u_writer.u_map_sel_vote)
+      7: `TB_VOTE_FLIP(dut.u_timebase.u_running_vote)
+      8: `TB_VOTE_FLIP(dut.u_timebase.u_position_vote)
+      9: `TB_PLAIN_FLIP(dut.u_regs.gain)
+      10: `TB_PLAIN_FLIP(dut.u_timebase.commit_busy)
+      11: begin
+        `TB_PLAIN_FLIP(dut.u_timebase.state)
+        state_planted = 1'b1;
+      end
+      12: `TB_PLAIN_FLIP(dut.u_regs.bridge_req)
+      13: `TB_PLAIN_FLIP(dut.u_regs.bridge_ack)
+      14: `TB_PLAIN_FLIP(dut.u_regs.bridge_state)
+      15: `TB_PLAIN_FLIP(dut.u_regs.dp_state)
+      16: `TB_FILL_STEP(dut.g_rx[0].u_rx.u_core.u_fifo)
+      17: `TB_FILL_STEP(dut.g_rx[1].u_rx.u_core.u_fifo)
+      default: $fatal(1, "plant target %0d is not in the table", target);
+    endcase
+    $display("plant %s copy %0d bit %0d at %0d ps, grid cycle %0d, was %0d", name, copy, bit_index,
+             moment, (moment - origin_ps + DP_PS - 1) / DP_PS, previous);
+`endif
+  endtask
+
+`undef TB_VOTE_FLIP
+`undef TB_PLAIN_FLIP
+`undef TB_FILL_STEP
+
   // irq_n is open drain, so only a low level counts as asserted
   task automatic check_irq(longint moment, bit asserted);
     wait_until(moment);
@@ -862,6 +975,11 @@ module tb_top #(
       if (events[index].code == 18) begin
         fork plant_flip(ref_edge * REF_PS + events[index].c * 1000, int'(events[index].a),
                         23'(events[index].b)); join_none
+        continue;
+      end
+      if (events[index].code == 19) begin
+        fork plant(ref_edge * REF_PS + events[index].c * 1000, int'(events[index].a) / 4,
+                   int'(events[index].a) % 4, int'(events[index].b)); join_none
         continue;
       end
       if (events[index].code != 3 && events[index].code != 6)
