@@ -1111,6 +1111,13 @@ class Case:
                            bool(step.get("frame_tap")))
         elif "delays" in step:
             self.step_delays(step["delays"], placement)
+        elif step.get("wait") == "expiry":
+            if not self.watchdogs and not self.bridge_stuck:
+                raise CaseError("a wait for expiry needs a planted watchdog before it")
+            ends = [timing.edge_ns(self.origin) + timing.DP_PERIOD_NS * dog["high"]
+                    for dog in self.watchdogs.values()] + [high for _, _, high in self.bridge_stuck]
+            self.spi_end_ns = max([self.spi_end_ns or 0] + [end + timing.UPSET_STATUS_NS[1]
+                                                            + timing.BRIDGE_MARGIN_NS for end in ends])
         elif "wait" in step:
             base = self.origin if self.spi_end_ns is None else timing.spi_next_edge(self.spi_end_ns)
             self.spi_end_ns = timing.edge_ns(base + int(step["wait"])) - timing.SPI_GAP_NS
@@ -2023,7 +2030,16 @@ class Case:
             return self.block_cycles * int(plant["wrap"]) + int(plant.get("offset", 0))
         if self.spi_end_ns is None:
             raise CaseError("a plant without a time needs an SPI step before it")
-        return self.cycle_ceil(self.spi_end_ns + timing.PLANT_MARGIN_NS)
+        cycle = self.cycle_ceil(self.spi_end_ns + timing.PLANT_MARGIN_NS)
+        # A plant into the change state waits for the last change to settle.
+        if target in ("commit_busy", "change_state") and self.change_log:
+            cycle = max(cycle, max(last for _, last, _, _ in self.change_log)
+                        + 2 * timing.CHANGE_STATUS_MARGIN)
+        # A fill plant falls one cycle after a read point.
+        if target.startswith("rx_fill"):
+            point = self.read_point[int(target[-2])]
+            cycle += (point + 2 - cycle) % timing.DP_PER_EDGE
+        return cycle
 
     def step_plant(self, plant, placement):
         """A single upset planted half a dp_clk cycle before the edge of a grid cycle."""
@@ -2059,6 +2075,9 @@ class Case:
                             4 * PLANT_TARGETS.index(target) + copy, bit,
                             moment % timing.REF_PERIOD_NS))
         what = f"{target}" + (f" copy {'abc'[copy]}" if voted else "") + f" bit {bit}"
+        # The steps after a plant into a plain flop come after it.
+        if not voted:
+            self.spi_end_ns = max(self.spi_end_ns or 0, moment)
         if voted:
             self.notes.append(f"{what} flipped before grid cycle {cycle}, outvoted")
         elif target == "gain":
