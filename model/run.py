@@ -46,13 +46,16 @@ comment                 free text
 
 Config steps:
 
-* ``{"write": register, "value": v}`` for ``GAIN``, ``SECONDS``, ``PPS_*``,
-  ``IRQ_ENABLE`` and ``IRQ_STATUS``
+* ``{"write": register, "value": v}`` for ``GAIN``, ``DELAY[e]``, ``SECONDS``,
+  ``PPS_*``, ``IRQ_ENABLE``, ``IRQ_STATUS`` and ``UPSET_STATUS``. A ``DELAY[e]``
+  write of the value it holds changes no delay but reloads every datapath copy.
 * ``{"read": register}`` with ``expect`` and ``mask`` where the model does not
   know the value (it knows ``STATUS``, ``LOST_FRAMES``, ``LOST_SLOTS``,
   ``ECC_COUNTS``, ``ECC_LAST``, ``IRQ_ENABLE``, ``IRQ_STATUS`` after a control
   soft reset, ``DESKEW_STATUS[l]``, with its frame tap if ``frame_tap`` is
-  true, and ``DESKEW_TAP[l][p]``). ``STATUS`` bit 3, the PPS lock, is checked
+  true, ``DESKEW_TAP[l][p]``, ``UPSET_STATUS``, ``IRQ_STATUS`` with mask 512
+  (bit 9) and ``CHANGE_STATUS`` with its state, refusal and active identifier
+  while none of them changes). ``STATUS`` bit 3, the PPS lock, is checked
   only where ``mask`` names it.
 * ``{"write": "0x2000"..., "value": v}`` and ``{"read": "0x2000"...}`` for a
   shadow schedule entry
@@ -102,7 +105,27 @@ Config steps:
   ``{"inject": {"table": "read_schedule", "link": l, "slot": j, "bits": [i, j]}}``, one
   or two bits; bits 16 to 31 of a read schedule word are its bank location, and one bit
   in each half is a single error in each
-* ``{"wait": edges}``
+* ``{"wait": edges}``, or ``{"wait": "expiry"}`` until every planted watchdog has
+  expired and set its ``UPSET_STATUS`` bit
+* ``{"plant": {"target": t, "copy": "a" | "b" | "c", "bit": i}}``, a single
+  upset half a cycle before the edge of a grid cycle: ``"cycle": c``,
+  ``"switch": k`` cycles after the last change's switch of the target's table,
+  ``"wrap": b`` (with ``"offset"``) from the start of block ``b``, or by default
+  after the steps so far. The targets are those of the testbench's table:
+  voted registers (``cfg``, ``half[l]``, ``act_sel``, ``map_sel``, ``running``,
+  ``position``, a negative bit counting from the top), which change nothing,
+  and plain flops without ``copy``. ``gain`` flips the ``GAIN`` control copy,
+  which a read shows at once and the next configuration write carries into
+  the datapath. ``commit_busy`` (idle state) refuses a ``COMMIT`` with code 4
+  until its watchdog answers with code 8, and ``change_state`` bit 1 of a
+  committed state gives state 3 until its watchdog returns it to idle, each
+  setting its ``UPSET_STATUS`` bit. ``bridge_req`` and ``bridge_ack`` change
+  nothing. ``bridge_state`` and ``dp_state`` leave an end waiting, so datapath
+  reads are refused until its watchdog. ``rx_fill[l]`` leaves the link's FIFO
+  one word fuller, so the link is zeroed from its next read point and
+  restarts as after an ADC link soft reset.
+* ``{"write": "COMMIT", "value": id}`` while a planted ``commit_busy`` or
+  ``change_state`` refuses it
 * ``{"deskew": {"link": l, "train": true}}``, with ``l`` one link or a list:
   hold, ADC deskew mode, train, result read, data mode, hold release. With
   ``"wait": false`` the step ends at the train request and the training runs
@@ -117,7 +140,7 @@ Config steps:
   over both links), ``{"links": [[[b, k] or null, ...], [...]]}`` or
   ``{"reshuffle": {"seed": s, "replace": n}}`` of the previous schedule, weight
   spec ``{"tau": [16], "phi": [16], "taper": [16]}``, and arm ``"next"``,
-  ``{"second": s}`` or ``{"seconds_ahead": n}``.
+  ``{"second": s}``, ``{"seconds_ahead": n}`` or ``"none"`` (committed only).
 """
 
 import argparse
@@ -2030,7 +2053,7 @@ class Case:
             return self.block_cycles * int(plant["wrap"]) + int(plant.get("offset", 0))
         if self.spi_end_ns is None:
             raise CaseError("a plant without a time needs an SPI step before it")
-        cycle = self.cycle_ceil(self.spi_end_ns + timing.PLANT_MARGIN_NS)
+        cycle = self.cycle_ceil(self.spi_end_ns + timing.PLANT_MARGIN_NS + timing.DP_PERIOD_NS)
         # A plant into the change state waits for the last change to settle.
         if target in ("commit_busy", "change_state") and self.change_log:
             cycle = max(cycle, max(last for _, last, _, _ in self.change_log)
