@@ -105,8 +105,9 @@ Config steps:
   ``{"inject": {"table": "read_schedule", "link": l, "slot": j, "bits": [i, j]}}``, one
   or two bits; bits 16 to 31 of a read schedule word are its bank location, and one bit
   in each half is a single error in each
-* ``{"wait": edges}``, or ``{"wait": "expiry"}`` until every planted watchdog has
-  expired and set its ``UPSET_STATUS`` bit
+* ``{"wait": edges}``, ``{"wait": "settled"}`` until the change state has settled,
+  or ``{"wait": "expiry"}`` until every planted watchdog has expired and set its
+  ``UPSET_STATUS`` bit
 * ``{"plant": {"target": t, "copy": "a" | "b" | "c", "bit": i}}``, a single
   upset half a cycle before the edge of a grid cycle: ``"cycle": c``,
   ``"switch": k`` cycles after the last change's switch of the target's table,
@@ -1134,6 +1135,12 @@ class Case:
                            bool(step.get("frame_tap")))
         elif "delays" in step:
             self.step_delays(step["delays"], placement)
+        elif step.get("wait") == "settled":
+            if not self.change_log:
+                raise CaseError("a wait for the change state needs a change before it")
+            last = max(last for _, last, _, _ in self.change_log) + 2 * timing.CHANGE_STATUS_MARGIN
+            self.spi_end_ns = max(self.spi_end_ns or 0,
+                                  timing.edge_ns(self.origin) + timing.DP_PERIOD_NS * last)
         elif step.get("wait") == "expiry":
             if not self.watchdogs and not self.bridge_stuck:
                 raise CaseError("a wait for expiry needs a planted watchdog before it")
