@@ -120,11 +120,12 @@ Config steps:
   the datapath. ``commit_busy`` (idle state) refuses a ``COMMIT`` with code 4
   until its watchdog answers with code 8, and ``change_state`` bit 1 of a
   committed state gives state 3 until its watchdog returns it to idle, each
-  setting its ``UPSET_STATUS`` bit. ``bridge_req`` and ``bridge_ack`` change
-  nothing. ``bridge_state`` and ``dp_state`` leave an end waiting, so datapath
-  reads are refused until its watchdog. ``rx_fill[l]`` leaves the link's FIFO
-  one word fuller, so the link is zeroed from its next read point and
-  restarts as after an ADC link soft reset.
+  setting its ``UPSET_STATUS`` bit. A flip of ``bridge_state`` or ``dp_state``
+  (bit 0 is the end's handshake line) while the bridge is idle returns that
+  end to idle at once and sets ``UPSET_STATUS`` bit 2 or 3, with no write
+  made again. ``rx_fill[l]`` leaves the link's FIFO one word fuller, so the
+  link is zeroed from the read after its next read point and restarts as
+  after an ADC link soft reset.
 * ``{"write": "COMMIT", "value": id}`` while a planted ``commit_busy`` or
   ``change_state`` refuses it
 * ``{"deskew": {"link": l, "train": true}}``, with ``l`` one link or a list:
@@ -201,11 +202,13 @@ PLANT = 19
 
 # Plant targets, numbered as in the testbench's table. Voted registers give their width.
 PLANT_TARGETS = ["cfg", "half[0]", "half[1]", "half[2]", "half[3]", "act_sel", "map_sel",
-                 "running", "position", "gain", "commit_busy", "change_state", "bridge_req",
-                 "bridge_ack", "bridge_state", "dp_state", "rx_fill[0]", "rx_fill[1]"]
+                 "running", "position", "gain", "commit_busy", "change_state", "bridge_state",
+                 "dp_state", "rx_fill[0]", "rx_fill[1]"]
 VOTED_WIDTHS = {"cfg": 225, "half[0]": 1, "half[1]": 1, "half[2]": 1, "half[3]": 1,
                 "act_sel": 1, "map_sel": 1, "running": 1}
 COPIES = {"a": 0, "b": 1, "c": 2}
+# State widths of the bridge ends, whose bit 0 is the end's handshake line
+BRIDGE_WIDTHS = {"bridge_state": 3, "dp_state": 4}
 PLAIN_COPY = 3
 # Tables whose switch a plant can be placed against, as Case.switch_cycles names them
 SWITCH_TABLES = {"half[0]": "weights", "half[1]": "weights", "half[2]": "weights",
@@ -359,14 +362,12 @@ class Case:
         # Planted upsets: UPSET_STATUS events as (earliest, latest ns, bit), the clears of
         # UPSET_STATUS and IRQ_STATUS bit 9 as (ns, bits), CHANGE_STATUS changes as
         # (first, last grid cycle, state, refusal) with None where a field is kept, the
-        # watchdogs running, reads refused by a stuck bridge end and a GAIN control copy
-        # that differs from the datapath's
+        # watchdogs running and a GAIN control copy that differs from the datapath's
         self.upset_events = []
         self.upset_clears = []
         self.irq_upset_clears = []
         self.change_log = []
         self.watchdogs = {}
-        self.bridge_stuck = []
         self.gain_flipped = False
         self.committed = None
         self.setup_leads(lead_changes)
@@ -596,9 +597,6 @@ class Case:
 
     def bridge_read(self, address, take):
         """True when a fetch taken at `take` ns is answered, False when it is refused."""
-        if datapath_side(address) and self.stuck_read(address, take):
-            self.read_refused = self.bridge_open_ns is not None
-            return False
         if self.bridge_open_ns is None or not datapath_side(address):
             return True
         timeout = take + timing.BRIDGE_READ_TIMEOUT_NS
@@ -620,12 +618,6 @@ class Case:
             arrival = timing.spi_write_arrival_ns(start, word)
             self.bridge_log.append((arrival, arrival, "clear", self.pending_data(word)))
             return True
-        if datapath_side(address, write=True):
-            arrival = timing.spi_write_arrival_ns(start, word)
-            if any(plant - timing.BRIDGE_MARGIN_NS <= arrival <= free + timing.BRIDGE_MARGIN_NS
-                   for plant, _, free in self.bridge_stuck):
-                raise NotImplementedError(f"a datapath write arriving at {arrival} ns while a "
-                                          f"planted bridge state waits is not modelled")
         if self.bridge_open_ns is None or not datapath_side(address, write=True):
             return True
         arrival = timing.spi_write_arrival_ns(start, word)
@@ -1142,10 +1134,10 @@ class Case:
             self.spi_end_ns = max(self.spi_end_ns or 0,
                                   timing.edge_ns(self.origin) + timing.DP_PERIOD_NS * last)
         elif step.get("wait") == "expiry":
-            if not self.watchdogs and not self.bridge_stuck:
+            if not self.watchdogs:
                 raise CaseError("a wait for expiry needs a planted watchdog before it")
             ends = [timing.edge_ns(self.origin) + timing.DP_PERIOD_NS * dog["high"]
-                    for dog in self.watchdogs.values()] + [high for _, _, high in self.bridge_stuck]
+                    for dog in self.watchdogs.values()]
             self.spi_end_ns = max([self.spi_end_ns or 0] + [end + timing.UPSET_STATUS_NS[1]
                                                             + timing.BRIDGE_MARGIN_NS for end in ends])
         elif "wait" in step:
@@ -2116,13 +2108,8 @@ class Case:
             self.plant_commit_busy(bit, what, cycle)
         elif target == "change_state":
             self.plant_change_state(bit, what, cycle)
-        elif target in ("bridge_req", "bridge_ack"):
-            if bit:
-                raise CaseError(f"{target} is one bit")
-            self.notes.append(f"{what} flipped before grid cycle {cycle}, overwritten by its "
-                              f"end's state")
-        elif target in ("bridge_state", "dp_state"):
-            self.plant_bridge_state(target, what, cycle, moment)
+        elif target in BRIDGE_WIDTHS:
+            self.plant_bridge_state(target, bit, what, cycle)
         else:
             self.plant_rx_fill(int(target[-2]), what, cycle)
 
@@ -2197,20 +2184,16 @@ class Case:
         self.change_log += [(cycle - 1, cycle + 1, SWITCHING_STATE, None), (low, high, 0, None)]
         self.committed = None
 
-    def plant_bridge_state(self, target, what, cycle, moment):
-        """A bridge end left waiting: datapath reads are refused until its watchdog returns it."""
-        if target == "bridge_state":
-            bound, bit = timing.BRIDGE_CONTROL_WATCHDOG_NS, UPSET_BRIDGE_CONTROL
-        else:
-            bound, bit = timing.BRIDGE_DATAPATH_WATCHDOG_NS, UPSET_BRIDGE_DATAPATH
-        low, high = (cycle + bound // timing.DP_PERIOD_NS + spread
-                     for spread in timing.WATCHDOG_SPREAD_CYCLES)
-        origin = timing.edge_ns(self.origin)
-        self.bridge_stuck.append((moment, origin + timing.DP_PERIOD_NS * low,
-                                  origin + timing.DP_PERIOD_NS * high))
-        self.upset_event(low, high, bit)
-        self.notes.append(f"{what} flipped before grid cycle {cycle}, datapath reads refused until "
-                          f"its watchdog in grid cycles {low} to {high}")
+    def plant_bridge_state(self, target, bit, what, cycle):
+        """A flip of an idle bridge end's state, its handshake line for bit 0: the state is
+        not a legal one, so the end returns to idle at once with its UPSET_STATUS bit set,
+        and the transfer before it is not made again."""
+        if not 0 <= bit < BRIDGE_WIDTHS[target]:
+            raise CaseError(f"{target} has bits 0 to {BRIDGE_WIDTHS[target] - 1}")
+        upset = UPSET_BRIDGE_CONTROL if target == "bridge_state" else UPSET_BRIDGE_DATAPATH
+        self.upset_event(cycle, cycle + timing.CHANGE_STATUS_MARGIN, upset)
+        self.notes.append(f"{what} flipped before grid cycle {cycle}, the end returns to idle "
+                          f"and sets UPSET_STATUS bit {upset}")
 
     def plant_rx_fill(self, link, what, cycle):
         """A receive FIFO one word fuller: the fill check fails at the next read point and the
@@ -2332,24 +2315,6 @@ class Case:
 
     def read_irq_upset(self, placement):
         self.read_upset_register("IRQ_STATUS", placement)
-
-    def stuck_read(self, address, take):
-        """True when a stuck bridge end refuses a read taken at `take` ns, False when the read
-        is clear of every stuck end."""
-        margin = timing.BRIDGE_MARGIN_NS
-        for plant, free_low, free_high in self.bridge_stuck:
-            timeout = take + timing.BRIDGE_READ_TIMEOUT_NS
-            if timeout + margin <= plant or take >= free_high + margin:
-                continue
-            if take >= plant and timeout + margin <= free_low:
-                self.bridge_log.append((timeout, timeout + timing.CTL_PERIOD_NS, "read", address))
-                self.notes.append(f"read of {NAMES.get(address, hex(address))} taken at {take} ns "
-                                  f"is refused by the stuck bridge")
-                return True
-            raise CaseError(f"the read of {NAMES.get(address, hex(address))} taken at {take} ns "
-                            f"may meet the planted bridge state or its watchdog ({plant} to "
-                            f"{free_high} ns)")
-        return False
 
     # deskew
     def step_deskew(self, deskew, placement):

@@ -411,8 +411,6 @@ def data_drift_ps(link, sample, amplitude_ps):
 # its bound, compared a cycle ahead, so the model allows a few cycles either way.
 COMMIT_WATCHDOG_CYCLES = 4096
 SWITCH_WATCHDOG_BLOCKS = 2  # 512 * SAMPLES dp_clk cycles
-BRIDGE_CONTROL_WATCHDOG_NS = 1024 * CTL_PERIOD_NS
-BRIDGE_DATAPATH_WATCHDOG_NS = 2048 * DP_PERIOD_NS
 WATCHDOG_SPREAD_CYCLES = (-2, 8)
 # A repair event reaches UPSET_STATUS and IRQ_STATUS bit 9 in the control domain
 # through a stretcher and a synchronizer, assumed within this many ns.
@@ -421,8 +419,9 @@ UPSET_STATUS_NS = (0, 400)
 # has ended, so every write before it has reached the datapath.
 PLANT_MARGIN_NS = 3000
 # A receive FIFO left one word fuller fails the fill check at the next read
-# point, and the link is zeroed from the sample of that read. The offset from
-# that sample is a design constant to be measured on the RTL.
-FILL_FIRST_ZERO = 0
+# point. That read's sample still goes out, and the link is zeroed from the
+# next one. FILL_FIRST_ZERO is the first zeroed grid sample less the sample
+# index of the failing read, design constant to be measured on the RTL.
+FILL_FIRST_ZERO = 1
 # Cycles in which CHANGE_STATUS is not read around a change of state or refusal
 CHANGE_STATUS_MARGIN = 16

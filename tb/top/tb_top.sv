@@ -850,9 +850,19 @@ module tb_top #(
   // Each target has a number that model/run.py gives in its event (code 19,
   // a = 4 * target + copy, copy 3 for a plain flop). A voted register takes
   // the flip in one copy, after a check that all three copies agree, and must
-  // agree again two dp_clk cycles later. A receive fill target steps the FIFO
-  // read pointer back by one word, which leaves the FIFO one word fuller.
-  localparam int PLANT_TARGETS = 18;
+  // agree again two dp_clk cycles later. Bit 0 of each bridge state is its
+  // handshake line. A receive fill target adds one word to the FIFO's write
+  // pointer and to every stage of its crossing, so the read side sees the FIFO
+  // one word fuller at once and the word it pops next is still the right one.
+  localparam int PLANT_TARGETS = 16;
+
+  function automatic logic [3:0] gray_plus_one(logic [3:0] gray);
+    logic [3:0] count;
+    count[3] = gray[3];
+    for (int i = 2; i >= 0; i--) count[i] = count[i + 1] ^ gray[i];
+    count = count + 4'd1;
+    return count ^ (count >> 1);
+  endfunction
 
 `define TB_VOTE_FLIP(path) \
     begin \
@@ -875,11 +885,19 @@ module tb_top #(
       path[bit_index] = !path[bit_index]; \
     end
 
+`define TB_SCALAR_FLIP(path) \
+    begin \
+      previous = 64'(path); \
+      path = !path; \
+    end
+
 `define TB_FILL_STEP(path) \
     begin \
       previous = 64'(path.rd_level); \
-      path.rd_ptr = path.rd_ptr - 1'b1; \
-      path.rd_gray = path.rd_ptr ^ (path.rd_ptr >> 1); \
+      path.wr_ptr = path.wr_ptr + 1'b1; \
+      path.u_wr_ptr_to_rd.src_gray = gray_plus_one(path.u_wr_ptr_to_rd.src_gray); \
+      path.u_wr_ptr_to_rd.u_sync.sync_meta = gray_plus_one(path.u_wr_ptr_to_rd.u_sync.sync_meta); \
+      path.u_wr_ptr_to_rd.u_sync.sync_hold = gray_plus_one(path.u_wr_ptr_to_rd.u_sync.sync_hold); \
     end
 
   function automatic string plant_name(int target);
@@ -896,12 +914,10 @@ module tb_top #(
       9: return "gain";
       10: return "commit_busy";
       11: return "change_state";
-      12: return "bridge_req";
-      13: return "bridge_ack";
-      14: return "bridge_state";
-      15: return "dp_state";
-      16: return "rx_fill[0]";
-      17: return "rx_fill[1]";
+      12: return "bridge_state";
+      13: return "dp_state";
+      14: return "rx_fill[0]";
+      15: return "rx_fill[1]";
       default: return "";
     endcase
   endfunction
@@ -922,17 +938,15 @@ module tb_top #(
       7: `TB_VOTE_FLIP(dut.u_timebase.u_running_vote)
       8: `TB_VOTE_FLIP(dut.u_timebase.u_position_vote)
       9: `TB_PLAIN_FLIP(dut.u_regs.gain)
-      10: `TB_PLAIN_FLIP(dut.u_timebase.commit_busy)
+      10: `TB_SCALAR_FLIP(dut.u_timebase.commit_busy)
       11: begin
         `TB_PLAIN_FLIP(dut.u_timebase.state)
         state_planted = 1'b1;
       end
-      12: `TB_PLAIN_FLIP(dut.u_regs.bridge_req)
-      13: `TB_PLAIN_FLIP(dut.u_regs.bridge_ack)
-      14: `TB_PLAIN_FLIP(dut.u_regs.bridge_state)
-      15: `TB_PLAIN_FLIP(dut.u_regs.dp_state)
-      16: `TB_FILL_STEP(dut.g_rx[0].u_rx.u_core.u_fifo)
-      17: `TB_FILL_STEP(dut.g_rx[1].u_rx.u_core.u_fifo)
+      12: `TB_PLAIN_FLIP(dut.u_regs.bridge_state)
+      13: `TB_PLAIN_FLIP(dut.u_regs.dp_state)
+      14: `TB_FILL_STEP(dut.g_rx[0].u_rx.u_core.u_fifo)
+      15: `TB_FILL_STEP(dut.g_rx[1].u_rx.u_core.u_fifo)
       default: $fatal(1, "plant target %0d is not in the table", target);
     endcase
     $display("plant %s copy %0d bit %0d at %0d ps, grid cycle %0d, was %0d", name, copy, bit_index,
@@ -942,6 +956,7 @@ module tb_top #(
 
 `undef TB_VOTE_FLIP
 `undef TB_PLAIN_FLIP
+`undef TB_SCALAR_FLIP
 `undef TB_FILL_STEP
 
   // irq_n is open drain, so only a low level counts as asserted

@@ -1,5 +1,5 @@
 """Planted upsets in the model: the target table shared with the testbench, UPSET_STATUS and
-IRQ_STATUS bit 9, the watchdog cases, the GAIN control copy, a stuck bridge end and a fill
+IRQ_STATUS bit 9, the watchdog cases, the GAIN control copy, the bridge ends and a fill
 restart."""
 
 import os
@@ -80,16 +80,6 @@ def test_a_read_meeting_an_event_is_refused():
     case.upset_events = [(1000, 1400, 1)]
     with pytest.raises(run.CaseError, match="meets a change of UPSET_STATUS"):
         case.upset_state(1380, 1420, "read")
-
-
-def test_stuck_bridge_refuses_reads_until_its_watchdog():
-    case = bare_case()
-    case.bridge_stuck = [(1000, 21000, 21100)]
-    assert case.stuck_read(0x0033, 2000)
-    assert not case.stuck_read(0x0033, 21300)
-    assert not case.stuck_read(0x0033, 500)
-    with pytest.raises(run.CaseError, match="may meet the planted bridge state"):
-        case.stuck_read(0x0033, 20800)
 
 
 # Cases
@@ -176,3 +166,14 @@ def test_drift_cases_read_upset_status_clear(tmp_path):
         case, _ = generate(name, tmp_path / name)
         found = reads(case, "UPSET_STATUS")
         assert found and all(value == 0 for value, _ in found), (name, found)
+
+
+def test_bridge_flips_set_their_end_bits(tmp_path):
+    case, _ = generate("upset_bridge", tmp_path)
+    planted = [(run.PLANT_TARGETS[target], bit) for _, target, _, bit in plants(case)]
+    assert ("bridge_state", 0) in planted and ("dp_state", 0) in planted
+    status = [value for value, _ in reads(case, "UPSET_STATUS")]
+    assert 1 << run.UPSET_BRIDGE_CONTROL in status and 1 << run.UPSET_BRIDGE_DATAPATH in status
+    # A second ARM would leave refusal 4 or 7
+    refusals = [value >> 8 & 15 for value, mask in reads(case, "CHANGE_STATUS") if mask & 0xF00]
+    assert refusals and not any(refusals)
