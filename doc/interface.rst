@@ -275,7 +275,8 @@ write. Addresses are word addresses.
        bridge control end returned to idle, bit 3 bridge datapath end
        returned to idle, bits 4 and 5 ADC link 0 and 1 restarted on a FIFO
        fill mismatch, bits 6 and 7 output link 0 and 1 restarted on a FIFO
-       fill mismatch, bit 8 grid position realigned (the specification,
+       fill mismatch, bit 8 grid position realigned, bit 9 router table
+       engine returned to idle (the specification,
        Protection of long-lived state); an event in the cycle of the
        clearing write sets its bit again. Cleared by the board reset, a loss
        of PLL lock and the control soft reset
@@ -290,7 +291,9 @@ write. Addresses are word addresses.
    * - 0x0020, 0x0021
      - ``RX_READ_POINT[l]``
      - RW
-     - bits 1 to 0, sample phase of the FIFO read, 2 after reset
+     - bits 1 to 0, sample phase of the FIFO read, 2 after reset; a write
+       that changes it drops a joined link, which restarts and rejoins at the
+       new phase as after a lost clock
    * - 0x0022, 0x0023
      - ``RX_STATUS[l]``
      - R
