@@ -218,6 +218,7 @@ SWITCH_TABLES = {"half[0]": "weights", "half[1]": "weights", "half[2]": "weights
 UPSET_COMMIT, UPSET_SWITCH, UPSET_BRIDGE_CONTROL, UPSET_BRIDGE_DATAPATH = 0, 1, 2, 3
 UPSET_RX_FILL = (4, 5)
 UPSET_IRQ_BIT = 1 << 9
+UPSET_BITS = 0x3FF
 IRQ_BITS = 0x3FF
 # CHANGE_STATUS states and the refusals that planted upsets give
 COMMITTED_STATE, SWITCHING_STATE = 1, 3
@@ -1225,7 +1226,7 @@ class Case:
                 if value & UPSET_IRQ_BIT:
                     self.irq_upset_clears.append(self.last_arrival_ns())
             elif name == "UPSET_STATUS":
-                self.upset_clears.append((self.last_arrival_ns(), value & 0x1FF))
+                self.upset_clears.append((self.last_arrival_ns(), value & UPSET_BITS))
         elif name == "COUNT_BLOCKS":
             if self.gain_flipped:
                 raise NotImplementedError("a COUNT_BLOCKS write that carries a flipped GAIN "
@@ -2305,7 +2306,7 @@ class Case:
         low, high = timing.spi_read_window(timing.edge_ns(edge) + timing.SPI_START_NS)
         value, irq = self.upset_state(low, high, f"the {name} read at edge {edge}")
         if name == "UPSET_STATUS":
-            word, mask = value, 0x1FF
+            word, mask = value, UPSET_BITS
         else:
             word, mask = UPSET_IRQ_BIT if irq else 0, UPSET_IRQ_BIT
         self.events[mark] = self.events[mark][:3] + (word, mask)

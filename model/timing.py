@@ -410,7 +410,7 @@ def data_drift_ps(link, sample, amplitude_ps):
 # Each watchdog counts from the cycle its state is entered and expires after
 # its bound, compared a cycle ahead, so the model allows a few cycles either way.
 COMMIT_WATCHDOG_CYCLES = 4096
-SWITCH_WATCHDOG_BLOCKS = 2  # 512 * SAMPLES dp_clk cycles
+SWITCH_WATCHDOG_BLOCKS = 4  # 1024 * SAMPLES dp_clk cycles
 WATCHDOG_SPREAD_CYCLES = (-2, 8)
 # A repair event reaches UPSET_STATUS and IRQ_STATUS bit 9 in the control domain
 # through a stretcher and a synchronizer, assumed within this many ns.

@@ -105,7 +105,7 @@ def test_commit_busy_refuses_then_expires(tmp_path):
     status = [(value >> 8 & 15, value & 3) for value, mask in reads(case, "CHANGE_STATUS")
               if mask == 0x00FF0F03]
     assert status[:2] == [(run.REFUSAL_IN_FLIGHT, 0), (run.REFUSAL_WATCHDOG, 0)]
-    assert reads(case, "UPSET_STATUS") == [(0, 0x1FF), (1, 0x1FF), (0, 0x1FF)]
+    assert reads(case, "UPSET_STATUS") == [(0, 0x3FF), (1, 0x3FF), (0, 0x3FF)]
     irq = [value for value, mask in reads(case, "IRQ_STATUS") if mask == run.UPSET_IRQ_BIT]
     assert irq == [run.UPSET_IRQ_BIT, 0]
     dog = case.watchdogs["commit_busy"]
@@ -113,14 +113,14 @@ def test_commit_busy_refuses_then_expires(tmp_path):
     assert [change["id"] for change in case.changes] == [31, 33]
 
 
-def test_switching_state_expires_after_two_blocks(tmp_path):
+def test_switching_state_expires_after_four_blocks(tmp_path):
     case, _ = generate("upset_switching", tmp_path)
     status = [(value >> 8 & 15, value & 3) for value, mask in reads(case, "CHANGE_STATUS")
               if mask in (0x0F03, 0x00FF0F03)]
     assert status[:3] == [(0, 3), (run.REFUSAL_IN_FLIGHT, 3), (run.REFUSAL_IN_FLIGHT, 0)]
-    assert (2, 0x1FF) in reads(case, "UPSET_STATUS")
+    assert (2, 0x3FF) in reads(case, "UPSET_STATUS")
     dog = case.watchdogs["switching"]
-    assert dog["low"] - dog["plant"] == 512 * 16 + timing.WATCHDOG_SPREAD_CYCLES[0]
+    assert dog["low"] - dog["plant"] == 1024 * 16 + timing.WATCHDOG_SPREAD_CYCLES[0]
 
 
 def test_switching_plant_needs_a_committed_state(tmp_path):
@@ -150,8 +150,8 @@ def test_fill_plant_restarts_one_link_once(tmp_path):
     assert stops[0]["join"] % (64 * 16) == 0
     rejoin_ns = (stops[0]["join"] - stops[0]["first"]) * timing.REF_PERIOD_NS
     assert rejoin_ns >= timing.ADC_SOFT_REJOIN_NS[1]
-    assert (16, 0x1FF) in reads(case, "UPSET_STATUS")
-    assert reads(case, "UPSET_STATUS")[-1] == (0, 0x1FF)
+    assert (16, 0x3FF) in reads(case, "UPSET_STATUS")
+    assert reads(case, "UPSET_STATUS")[-1] == (0, 0x3FF)
 
 
 def test_fill_plant_before_the_join_is_refused():
