@@ -210,6 +210,8 @@ COPIES = {"a": 0, "b": 1, "c": 2}
 # State widths of the bridge ends, whose bit 0 is the end's handshake line
 BRIDGE_WIDTHS = {"bridge_state": 3, "dp_state": 4}
 PLAIN_COPY = 3
+# Grid cycles between two plants
+PLANT_SPACING = 4
 # Tables whose switch a plant can be placed against, as Case.switch_cycles names them
 SWITCH_TABLES = {"half[0]": "weights", "half[1]": "weights", "half[2]": "weights",
                  "half[3]": "weights", "map_sel": "write_map", "act_sel": "read_schedule"}
@@ -369,6 +371,7 @@ class Case:
         self.irq_upset_clears = []
         self.change_log = []
         self.watchdogs = {}
+        self.plant_cycles = []
         self.gain_flipped = False
         self.committed = None
         self.setup_leads(lead_changes)
@@ -2054,6 +2057,7 @@ class Case:
         if self.spi_end_ns is None:
             raise CaseError("a plant without a time needs an SPI step before it")
         cycle = self.cycle_ceil(self.spi_end_ns + timing.PLANT_MARGIN_NS + timing.DP_PERIOD_NS)
+        cycle = max([cycle] + [other + PLANT_SPACING for other in self.plant_cycles])
         # A plant into the change state waits for the last change to settle.
         if target in ("commit_busy", "change_state") and self.change_log:
             cycle = max(cycle, max(last for _, last, _, _ in self.change_log)
@@ -2077,6 +2081,12 @@ class Case:
         cycle = self.plant_cycle(plant, target)
         if cycle < 1:
             raise CaseError(f"the plant into {target} comes before the grid runs (cycle {cycle})")
+        # The testbench checks a voted copy again two cycles after its flip.
+        near = [other for other in self.plant_cycles if abs(other - cycle) < PLANT_SPACING]
+        if near:
+            raise CaseError(f"the plant into {target} at grid cycle {cycle} comes within "
+                            f"{PLANT_SPACING} cycles of the plant at cycle {near[0]}")
+        self.plant_cycles.append(cycle)
         moment = timing.edge_ns(self.origin) + timing.DP_PERIOD_NS * cycle - timing.DP_PERIOD_NS // 2
         voted = target in VOTED_WIDTHS or target == "position"
         if voted:
@@ -2197,9 +2207,9 @@ class Case:
                           f"and sets UPSET_STATUS bit {upset}")
 
     def plant_rx_fill(self, link, what, cycle):
-        """A receive FIFO one word fuller: the fill check fails at the next read point and the
-        link is zeroed from that sample, then restarts and rejoins as after an ADC link soft
-        reset."""
+        """A receive FIFO one word fuller: the fill check fails at the next read point, whose
+        sample still goes out, and the link is zeroed from the next read, then restarts and
+        rejoins as after an ADC link soft reset."""
         point = self.read_point[link]
         if (cycle - point) % timing.DP_PER_EDGE != 2:
             raise CaseError(f"a fill plant on link {link} falls one cycle after a read point, in a "

@@ -420,8 +420,10 @@ UPSET_STATUS_NS = (0, 400)
 PLANT_MARGIN_NS = 3000
 # A receive FIFO left one word fuller fails the fill check at the next read
 # point. That read's sample still goes out, and the link is zeroed from the
-# next one. FILL_FIRST_ZERO is the first zeroed grid sample less the sample
-# index of the failing read, design constant to be measured on the RTL.
-FILL_FIRST_ZERO = 1
+# next one. A plant one cycle after the read point of grid cycle 4g + r - 4 is
+# seen by the read that carries grid sample g, and FILL_FIRST_ZERO is the
+# first zeroed grid sample less g, design constant measured on the RTL with
+# the top-level testbench (upset_rx_fill).
+FILL_FIRST_ZERO = 0
 # Cycles in which CHANGE_STATUS is not read around a change of state or refusal
 CHANGE_STATUS_MARGIN = 16

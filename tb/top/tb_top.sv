@@ -874,6 +874,7 @@ module tb_top #(
         1: path.copy_b[bit_index] = !path.copy_b[bit_index]; \
         default: path.copy_c[bit_index] = !path.copy_c[bit_index]; \
       endcase \
+      note_plant(name, copy, bit_index, moment, previous); \
       #(2 * DP_PS); \
       if (path.copy_a === path.copy_b && path.copy_b === path.copy_c) passed++; \
       else fail($sformatf("%s copy %0d still differs two dp_clk cycles after the plant", name, copy)); \
@@ -883,12 +884,14 @@ module tb_top #(
     begin \
       previous = 64'(path >> bit_index) & 64'd1; \
       path[bit_index] = !path[bit_index]; \
+      note_plant(name, copy, bit_index, moment, previous); \
     end
 
 `define TB_SCALAR_FLIP(path) \
     begin \
       previous = 64'(path); \
       path = !path; \
+      note_plant(name, copy, bit_index, moment, previous); \
     end
 
 `define TB_FILL_STEP(path) \
@@ -898,7 +901,16 @@ module tb_top #(
       path.u_wr_ptr_to_rd.src_gray = gray_plus_one(path.u_wr_ptr_to_rd.src_gray); \
       path.u_wr_ptr_to_rd.u_sync.sync_meta = gray_plus_one(path.u_wr_ptr_to_rd.u_sync.sync_meta); \
       path.u_wr_ptr_to_rd.u_sync.sync_hold = gray_plus_one(path.u_wr_ptr_to_rd.u_sync.sync_hold); \
+      note_plant(name, copy, bit_index, moment, previous); \
     end
+
+  // Shown as soon as the flip is made, because the task waits afterwards and
+  // plants a few cycles apart overlap.
+  function automatic void note_plant(string name, int copy, int bit_index, longint moment,
+                                     longint previous);
+    $display("plant %s copy %0d bit %0d at %0d ps, grid cycle %0d, was %0d", name, copy, bit_index,
+             moment, (moment - origin_ps + DP_PS - 1) / DP_PS, previous);
+  endfunction
 
   function automatic string plant_name(int target);
     case (target)
@@ -924,9 +936,10 @@ module tb_top #(
 
   task automatic plant(longint moment, int target, int copy, int bit_index);
 `ifndef TB_NETLIST
-    string name = plant_name(target);
+    string name;
     longint previous;
     wait_until(moment);
+    name = plant_name(target);
     case (target)
       0: `TB_VOTE_FLIP(dut.u_regs.u_cfg_vote)
       1: `TB_VOTE_FLIP(dut.g_weight[0].u_weight.u_half_vote)
@@ -949,8 +962,6 @@ module tb_top #(
       15: `TB_FILL_STEP(dut.g_rx[1].u_rx.u_core.u_fifo)
       default: $fatal(1, "plant target %0d is not in the table", target);
     endcase
-    $display("plant %s copy %0d bit %0d at %0d ps, grid cycle %0d, was %0d", name, copy, bit_index,
-             moment, (moment - origin_ps + DP_PS - 1) / DP_PS, previous);
 `endif
   endtask
 
@@ -993,8 +1004,11 @@ module tb_top #(
         continue;
       end
       if (events[index].code == 19) begin
-        fork plant(ref_edge * REF_PS + events[index].c * 1000, int'(events[index].a) / 4,
-                   int'(events[index].a) % 4, int'(events[index].b)); join_none
+        automatic longint plant_moment = ref_edge * REF_PS + events[index].c * 1000;
+        automatic int plant_target = int'(events[index].a) / 4;
+        automatic int plant_copy = int'(events[index].a) % 4;
+        automatic int plant_bit = int'(events[index].b);
+        fork plant(plant_moment, plant_target, plant_copy, plant_bit); join_none
         continue;
       end
       if (events[index].code != 3 && events[index].code != 6)
