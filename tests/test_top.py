@@ -323,7 +323,27 @@ def timestamp_check(case, samples, case_dir):
                 f"2 to 3 seconds of {second_ps} ps"
 
 
+# Change state 3 left by a planted upset, as long as the switching watchdog's expiry
+
+WATCHDOG_RUNS = {"upset_switching": 1}
+WATCHDOG_LINE = re.compile(r"^change state 3 for (\d+) dp_clk cycles after a planted upset$", re.MULTILINE)
+
+
+def watchdog_check(case, samples, case_dir):
+    from model import timing
+    found = [int(cycles) for cycles in WATCHDOG_LINE.findall((case_dir / "tb.log").read_text())]
+    expiry = timing.SWITCH_WATCHDOG_BLOCKS * 256 * samples
+    low, high = (expiry + spread for spread in timing.WATCHDOG_SPREAD_CYCLES)
+    print(f"{case} at SAMPLES={samples}: planted state 3 lasted {found} dp_clk cycles, expiry {expiry}")
+    assert len(found) == WATCHDOG_RUNS[case], \
+        f"{case}: {len(found)} planted switching states timed, the case has {WATCHDOG_RUNS[case]}"
+    assert all(low <= cycles <= high for cycles in found), \
+        f"{case}: planted state 3 lasted {found} dp_clk cycles, outside {low} to {high}"
+
+
 def extra_checks(case, case_dir, samples):
+    if case in WATCHDOG_RUNS:
+        watchdog_check(case, samples, case_dir)
     if case in TIMESTAMPS:
         timestamp_check(case, samples, case_dir)
     if case in TAP_RESETS:
@@ -414,6 +434,18 @@ def test_relock_check_fails_without_origin(tmp_path):
                                      "loss of PLL lock at edge 11334: every DELAYF and tap counter at 64\n")
     with pytest.raises(AssertionError, match="0 grid origins checked after a relock"):
         relock_check("pll_lock_loss", tmp_path)
+
+
+def test_watchdog_check_fails_on_a_long_state(tmp_path):
+    """A planted state 3 that lasts past the watchdog's expiry, or none at all, must fail."""
+    (tmp_path / "tb.log").write_text("change state 3 for 16385 dp_clk cycles after a planted upset\n")
+    watchdog_check("upset_switching", 16, tmp_path)
+    (tmp_path / "tb.log").write_text("change state 3 for 32769 dp_clk cycles after a planted upset\n")
+    with pytest.raises(AssertionError, match="outside 16382 to 16392"):
+        watchdog_check("upset_switching", 16, tmp_path)
+    (tmp_path / "tb.log").write_text("change state 3 for 4956 dp_clk cycles at a next-block change\n")
+    with pytest.raises(AssertionError, match="0 planted switching states timed"):
+        watchdog_check("upset_switching", 16, tmp_path)
 
 
 def test_rate_shortfall_is_caught(tmp_path):
