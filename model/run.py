@@ -2202,7 +2202,7 @@ class Case:
         if not 0 <= bit < BRIDGE_WIDTHS[target]:
             raise CaseError(f"{target} has bits 0 to {BRIDGE_WIDTHS[target] - 1}")
         upset = UPSET_BRIDGE_CONTROL if target == "bridge_state" else UPSET_BRIDGE_DATAPATH
-        self.upset_event(cycle, cycle + timing.CHANGE_STATUS_MARGIN, upset)
+        self.upset_event(cycle, cycle + timing.UPSET_CAUSE_CYCLES, upset)
         self.notes.append(f"{what} flipped before grid cycle {cycle}, the end returns to idle "
                           f"and sets UPSET_STATUS bit {upset}")
 
@@ -2229,7 +2229,7 @@ class Case:
                             f"the fill plant")
         join = 64 * self.samples * rejoin
         self.stops.append({"link": link, "first": first, "join": join})
-        self.upset_event(read, read + timing.CHANGE_STATUS_MARGIN, UPSET_RX_FILL[link])
+        self.upset_event(read, read + timing.UPSET_CAUSE_CYCLES, UPSET_RX_FILL[link])
         self.notes.append(f"{what} stepped back before grid cycle {cycle}: the read in cycle {read} "
                           f"fails the fill check, grid samples {first} to {join - 1} zeroed, "
                           f"rejoins at block {rejoin}")

@@ -412,8 +412,11 @@ def data_drift_ps(link, sample, amplitude_ps):
 COMMIT_WATCHDOG_CYCLES = 4096
 SWITCH_WATCHDOG_BLOCKS = 4  # 1024 * SAMPLES dp_clk cycles
 WATCHDOG_SPREAD_CYCLES = (-2, 8)
-# A repair event reaches UPSET_STATUS and IRQ_STATUS bit 9 in the control domain
-# through a stretcher and a synchronizer, assumed within this many ns.
+# A bridge end's illegal state or a failing fill read makes its repair event
+# within UPSET_CAUSE_CYCLES, and the event reaches UPSET_STATUS and IRQ_STATUS
+# bit 9 in the control domain through a stretcher and a synchronizer, assumed
+# within UPSET_STATUS_NS.
+UPSET_CAUSE_CYCLES = 16
 UPSET_STATUS_NS = (0, 400)
 # A planted upset is placed at least this long after the last SPI transaction
 # has ended, so every write before it has reached the datapath.
