@@ -405,3 +405,28 @@ def data_drift_ps(link, sample, amplitude_ps):
     if amplitude_ps * shape < 0:
         value = -value
     return value if link == 0 else -value
+
+# Upset protection
+# Each watchdog counts from the cycle its state is entered and expires after
+# its bound, compared a cycle ahead, so the model allows a few cycles either way.
+COMMIT_WATCHDOG_CYCLES = 4096
+SWITCH_WATCHDOG_BLOCKS = 4  # 1024 * SAMPLES dp_clk cycles
+WATCHDOG_SPREAD_CYCLES = (-2, 8)
+# A bridge end's illegal state or a failing fill read makes its repair event
+# within UPSET_CAUSE_CYCLES, and the event reaches UPSET_STATUS and IRQ_STATUS
+# bit 9 in the control domain through a stretcher and a synchronizer, assumed
+# within UPSET_STATUS_NS.
+UPSET_CAUSE_CYCLES = 16
+UPSET_STATUS_NS = (0, 400)
+# A planted upset is placed at least this long after the last SPI transaction
+# has ended, so every write before it has reached the datapath.
+PLANT_MARGIN_NS = 3000
+# A receive FIFO left one word fuller fails the fill check at the next read
+# point. That read's sample still goes out, and the link is zeroed from the
+# next one. A plant one cycle after the read point of grid cycle 4g + r - 4 is
+# seen by the read that carries grid sample g, and FILL_FIRST_ZERO is the
+# first zeroed grid sample less g, design constant measured on the RTL with
+# the top-level testbench (upset_rx_fill).
+FILL_FIRST_ZERO = 0
+# Cycles in which CHANGE_STATUS is not read around a change of state or refusal
+CHANGE_STATUS_MARGIN = 16
