@@ -1770,7 +1770,11 @@ A payload computer that finds ``UPSET_STATUS`` set reads it and clears it
 with a write of 1. After bit 0, 1 or 9 no change is in flight any more, so it
 writes the shadow again, commits and arms. If refusal 8 or 4 comes back again for a
 commit written more than 20 us after the one before, it resets the datapath.
-The other bits need nothing from it.
+After bit 2 or 3 a transfer that was waiting in the bridge may or may not
+have been made, and ``BRIDGE_STATUS`` does not record it, so the payload
+computer writes again every register it wrote since its last read of
+``UPSET_STATUS`` and repeats a refused read. Bits 4 and 5 need nothing from
+it, since the link rejoins by itself.
 
 The counters keep the clipped samples and the packets on carry chains of
 their own, because on one chain the clip count's carry out of its 17 bits
