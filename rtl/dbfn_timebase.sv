@@ -244,7 +244,7 @@ module dbfn_timebase #(
   logic        distance_window;
   logic [31:0] distance;
   logic        ticks_beyond;
-  logic        wrap_ahead;
+  logic        wrap_due;
   logic        window_ahead;
   logic        relock_due;
   logic        seconds_pending;
@@ -267,7 +267,13 @@ module dbfn_timebase #(
   // Both counts start from zero at grid cycle 0, and an edge counts from the
   // cycle before it, so that its tick can read 0 in grid cycle 0.
   assign counting     = grid_running || grid_start;
-  assign wrap         = grid_running && (wrap_ahead || ticks_beyond);
+
+  // The running flag reaches the wrap a cycle early through wrap_due, which
+  // keeps the vote and its wide net off the head of the edge decisions.
+  // ticks_beyond needs no gate, because it is set only after a running cycle
+  // and the flag stays set until reset.
+  assign wrap         = wrap_due || ticks_beyond;
+
   // A lock or a candidate is only ever taken while counting, so the edge
   // decisions need not wait for grid_start.
   assign accept       = pps_edge && locked && (late_zone || early_zone);
@@ -282,9 +288,21 @@ module dbfn_timebase #(
   // 32-bit tick compare and the relock compare off this path. A write to
   // PPS_WINDOW or PPS_RELOCK therefore reaches the check one or two cycles
   // later than it would otherwise.
-  assign check_now    = (locked || lock_now) && (to_zero ? window_zero : window_ahead);
-  assign missing_now  = check_now && !(accepted || accept || lock_now);
-  assign relock_now   = missing_now && relock_due;
+  //
+  // The check and missing terms are written out for the locked and unlocked
+  // cases, which keeps the edge off the head of a chain through to_zero.
+  // Unlocked, a check comes only with a lock, and nothing is missing. Locked,
+  // no edge can lock, and a missing second is one without an accepted edge,
+  // so its check follows the wrap alone.
+  logic edge_in_zone;
+  logic missing_counted;
+
+  assign edge_in_zone    = pps_edge && (late_zone || early_zone);
+  assign check_now       = locked ? ((wrap || edge_in_zone) ? window_zero : window_ahead)
+                                  : lock_now && window_zero;
+  assign missing_now     = locked && !accepted && !edge_in_zone && (wrap ? window_zero : window_ahead);
+  assign relock_now      = missing_now && relock_due;
+  assign missing_counted = missing_now && !relock_due;
 
   // The lock flag's next value is taken straight from flops rather than
   // through the check and missing terms above. Locked, no edge can lock, so
@@ -294,7 +312,7 @@ module dbfn_timebase #(
 
   assign locked_next = locked
       ? !(!(pps_edge && (late_zone || early_zone)) && !accepted && relock_due
-          && ((grid_running && (wrap_ahead || ticks_beyond)) ? window_zero : window_ahead))
+          && (wrap ? window_zero : window_ahead))
       : pps_edge && candidate && distance_window;
 
   assign ticks_next   = (to_zero || !grid_running) ? 32'd0 : ticks_plus_one;
@@ -306,7 +324,7 @@ module dbfn_timebase #(
       ticks_plus_one     <= 32'd1;
       seconds            <= '0;
       ticks_beyond       <= 1'b0;
-      wrap_ahead         <= 1'b0;
+      wrap_due           <= 1'b0;
       window_ahead       <= 1'b0;
       relock_due         <= 1'b0;
       seconds_pending    <= 1'b0;
@@ -329,7 +347,8 @@ module dbfn_timebase #(
       ticks_plus_one <= (to_zero || !grid_running) ? 32'd1 : ticks_plus_one + 32'd1;
       seconds        <= seconds_next;
       ticks_beyond   <= grid_running && ticks > period_last;
-      wrap_ahead     <= (to_zero || !grid_running) ? period_last == '0 : ticks_plus_one == period_last;
+      wrap_due       <= counting
+                        && ((to_zero || !grid_running) ? period_last == '0 : ticks_plus_one == period_last);
       window_ahead   <= (to_zero || !grid_running) ? window_one : ticks == window_early;
 
       // SECONDS write waits for the next second
@@ -353,28 +372,23 @@ module dbfn_timebase #(
         if (ticks_plus_one == distance_open)  early_zone <= 1'b1;
       end
 
-      // Lock and missing seconds. relock_due follows the value that
+      // Lock and missing seconds. A check clears the run unless it counts
+      // one more missing second, and relock_due follows the value that
       // missing_run takes.
-      if (lock_now || (check_now && (!missing_now || relock_now)))
-        relock_due <= cfg_pps_relock <= 8'd1;
-      else if (check_now)
-        relock_due <= 9'(missing_run) + 9'd2 >= 9'(cfg_pps_relock);
-      else
-        relock_due <= 9'(missing_run) + 9'd1 >= 9'(cfg_pps_relock);
-
-      if (check_now) begin
-        accepted <= 1'b0;
-        if (!missing_now)    missing_run <= '0;
-        else if (relock_now) missing_run <= '0;
-        else                 missing_run <= missing_run + 8'd1;
-      end else if (accept || lock_now) begin
-        accepted <= 1'b1;
-      end
-      locked <= locked_next;
-      if (lock_now) begin
-        ever_locked <= 1'b1;
+      if (lock_now || (check_now && !missing_counted)) begin
         missing_run <= '0;
+        relock_due  <= cfg_pps_relock <= 8'd1;
+      end else if (missing_counted) begin
+        missing_run <= missing_run + 8'd1;
+        relock_due  <= 9'(missing_run) + 9'd2 >= 9'(cfg_pps_relock);
+      end else begin
+        relock_due  <= 9'(missing_run) + 9'd1 >= 9'(cfg_pps_relock);
       end
+
+      if (check_now)               accepted <= 1'b0;
+      else if (accept || lock_now) accepted <= 1'b1;
+      locked <= locked_next;
+      if (lock_now) ever_locked <= 1'b1;
 
       // First-lock candidate, timed from its own edge
       if (lock_now || locked) begin
@@ -444,6 +458,17 @@ module dbfn_timebase #(
   logic        before_by_move;
   logic        armed_by_value;
 
+  // Each compare is read from the borrow of a subtraction, which synthesis
+  // builds as a carry chain. Written as <=, it becomes a tree of LUTs six or
+  // seven levels deep behind the operand select.
+  // verilator lint_off UNUSEDSIGNAL
+  function automatic logic not_above(input logic [31:0] x, input logic [31:0] y);
+    logic [32:0] difference;
+    difference = {1'b0, y} - {1'b0, x};
+    return !difference[32];
+  endfunction
+  // verilator lint_on UNUSEDSIGNAL
+
   assign held_next   = {1'b0, cmd_arm ? cmd_data[30:0] : arm_held_data[30:0]};
   assign armed_next  = {1'b0, held_apply ? arm_held_data[30:0] : armed_second};
   assign before_next = held_apply ? held_before : armed_before;
@@ -461,13 +486,13 @@ module dbfn_timebase #(
       armed_by_value <= 1'b1;
     end else begin
       seconds_moved  <= grid_running && second_event;
-      held_by_now    <= held_next <= seconds;
-      held_by_move   <= held_next <= seconds_upcoming;
-      armed_by_now   <= armed_next <= seconds;
-      armed_by_move  <= armed_next <= seconds_upcoming;
-      before_by_now  <= before_next <= seconds;
-      before_by_move <= before_next <= seconds_upcoming;
-      armed_by_value <= armed_next <= value_next;
+      held_by_now    <= not_above(held_next, seconds);
+      held_by_move   <= not_above(held_next, seconds_upcoming);
+      armed_by_now   <= not_above(armed_next, seconds);
+      armed_by_move  <= not_above(armed_next, seconds_upcoming);
+      before_by_now  <= not_above(before_next, seconds);
+      before_by_move <= not_above(before_next, seconds_upcoming);
+      armed_by_value <= not_above(armed_next, value_next);
     end
   end
 
@@ -585,17 +610,69 @@ module dbfn_timebase #(
     else if (read_switched && state == SWITCHING) state_n = IDLE;
   end
 
-  // Arm of a second already passed
-  // The flag is laid over the rest of the cycle's decision, so it feeds only
-  // the last LUT of state and refusal. Its refusal overrides any other of
-  // that cycle, and the state stays as it was unless a disarm or a switch
-  // marker moves it.
-  logic apply_sets_state;
+  // Change registers, decided flat
+  // Worked through in order, the decision above reaches the change registers
+  // through the answer, commit and arm terms, eight or nine LUT levels from
+  // commit_busy. The registers take the same values from the flat form below,
+  // in which every case that moves one of them is tested directly, and the
+  // decision above keeps only the held data and the request. A simulation
+  // check below holds each flat value to the decision in order.
+  logic       answer_taken;
+  logic       answer_refused;
+  logic [1:0] state_answered;
+  logic       busy_after;
+  logic       commit_refused;
+  logic       arm_taken;
+  logic       arm_kept;
+  logic       disarm_refused;
+  logic       arm_still_held;
+  logic       commit_busy_next;
+  logic       arm_held_next;
+  logic       held_apply_next;
 
-  assign apply_sets_state = arm_apply && !cmd_disarm && !grid_switch
-                         && !(read_switched && state == SWITCHING);
-  assign state_next   = apply_sets_state && held_passed ? state : state_n;
-  assign refusal_next = arm_apply && held_passed ? 4'd5 : refusal_n;
+  assign answer_taken   = commit_ack && commit_busy && commit_code == 4'd0;
+  assign answer_refused = commit_ack && commit_busy && commit_code != 4'd0;
+  assign state_answered = answer_taken ? COMMITTED : state;
+  assign busy_after     = (commit_busy && !commit_ack)
+                       || (cmd_commit && (state_answered == IDLE || state_answered == COMMITTED));
+  assign commit_refused = (commit_busy && !commit_ack) || state_answered == ARMED
+                       || state_answered == SWITCHING;
+  assign arm_taken      = cmd_arm && (busy_after || (state_answered == COMMITTED && !held_apply));
+  assign arm_kept       = arm_taken || (arm_held && !held_apply && !answer_refused);
+  assign disarm_refused = cmd_disarm && !held_apply && !answer_taken && state != COMMITTED
+                       && !(state == ARMED && !grid_switch) && !(arm_held && !answer_refused)
+                       && !(cmd_arm && ((commit_busy && !commit_ack) || (cmd_commit && state == IDLE)));
+
+  assign commit_busy_next = busy_after;
+  assign arm_held_next    = arm_kept && !(cmd_disarm && !held_apply);
+  assign held_apply_next  = !held_apply && !cmd_disarm && !busy_after
+                         && ((cmd_arm && state_answered == COMMITTED) || (arm_held && !answer_refused));
+
+  // A disarm of an armed change reads the arm terms only to know whether an
+  // arm is still held. With the state armed and nothing applied, that is an
+  // arm held and not refused by the answer, or an arm taken while busy.
+  assign arm_still_held = !answer_refused && (arm_held || (cmd_arm && commit_busy));
+
+  always_comb begin
+    if (grid_switch)                                          state_next = SWITCHING;
+    else if (read_switched && state == SWITCHING)             state_next = IDLE;
+    else if (held_apply && cmd_disarm)                        state_next = COMMITTED;
+    else if (held_apply)                                      state_next = held_passed ? state : ARMED;
+    else if (cmd_disarm && state == ARMED && !arm_still_held) state_next = COMMITTED;
+    else if (answer_taken)                                    state_next = COMMITTED;
+    else                                                      state_next = state;
+  end
+
+  // The arm of a second already passed refuses with 5 over any other refusal
+  // of its cycle.
+  always_comb begin
+    if (held_apply && held_passed)  refusal_next = 4'd5;
+    else if (disarm_refused)        refusal_next = 4'd6;
+    else if (cmd_arm && !arm_taken) refusal_next = state_answered == IDLE ? 4'd7 : 4'd4;
+    else if (cmd_commit)            refusal_next = commit_refused ? 4'd4 : 4'd0;
+    else if (answer_refused)        refusal_next = commit_code;
+    else                            refusal_next = refusal;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -614,9 +691,9 @@ module dbfn_timebase #(
     end else begin
       state          <= switch_forged ? IDLE : state_next;
       refusal        <= commit_forged ? 4'd8 : refusal_next;
-      commit_busy    <= commit_busy_n && !commit_forged;
-      arm_held       <= arm_held_n && !commit_forged;
-      held_apply     <= arm_held_n && !commit_busy_n && !commit_forged;
+      commit_busy    <= commit_busy_next && !commit_forged;
+      arm_held       <= arm_held_next && !commit_forged;
+      held_apply     <= held_apply_next && !commit_forged;
       arm_held_data  <= arm_held_data_n;
       arm_next_block <= arm_next_block_n;
       armed_second   <= armed_second_n;
@@ -662,7 +739,19 @@ module dbfn_timebase #(
       if (locked_next != (lock_now ? 1'b1 : (check_now && relock_now) ? 1'b0 : locked))
         $error("timebase: locked_next is %b against the lock and relock terms", locked_next);
 
+      // Flat change decision against the decision in order, in every cycle
+      if (state_next != (held_apply && !cmd_disarm && !grid_switch
+                         && !(read_switched && state == SWITCHING) && held_passed ? state : state_n))
+        $error("timebase: state_next is %0d against the decision in order", state_next);
+      if (refusal_next != (held_apply && held_passed ? 4'd5 : refusal_n))
+        $error("timebase: refusal_next is %0d against the decision in order", refusal_next);
+      if (commit_busy_next != commit_busy_n || arm_held_next != arm_held_n
+          || held_apply_next != (arm_held_n && !commit_busy_n))
+        $error("timebase: commit_busy, arm_held or held_apply against the decision in order");
+
       // Counts and armed-second flags, in every cycle
+      if (ticks_beyond && !grid_running)
+        $error("timebase: ticks_beyond is set with the grid stopped");
       if (ticks_plus_one != ticks + 32'd1)
         $error("timebase: ticks_plus_one is %0d with ticks at %0d", ticks_plus_one, ticks);
       if (seconds_upcoming != (seconds_pending ? seconds_value : seconds + 32'd1))
