@@ -1488,11 +1488,19 @@ and it fits. Timed out of context at grade 7, the control unit's worst
 ``dp_clk`` path does not pass through the position, so the position is voted
 rather than checked against the phase reference, and ``UPSET_STATUS`` bit 8 is
 never set. The running flag costs more, because nearly every decision of the
-tick and seconds counts reads it. The control unit's worst ``dp_clk`` path now
-starts at the running flag's copies and crosses the vote into the PPS
-qualifier, and the unit makes 135.89 MHz at grade 7 against 139.35 MHz
-before this protection, above its 133 MHz target. The run record of the timebase
-protection (``runs/ooc_timebase``) gives both grades.
+tick and seconds counts reads it. With the register file's voted copies also
+in, the control unit's worst ``dp_clk`` path ran from the running flag's
+copies across the vote into the PPS qualifier, and the unit missed its 133 MHz
+target at grade 7 on seeds 1 and 3. The seconds count's wrap flag
+(``wrap_due``) now takes the running flag a cycle ahead from the vote's next
+value, so the vote reaches only the last LUT of the counts. A flip of
+``wrap_due`` acts as a flip of the wrap flag it replaces, one of the PPS
+qualifier's window flags in the table above. The change registers and the
+PPS check are also decided in a flat form, and the armed-second compares are
+read from carry chains, with every output unchanged in every cycle. The
+control unit then makes 142.96 to 148.96 MHz at grade 7 on seeds 1 to 3. The
+run record of the control unit's protection (``runs/ooc_control_protection``)
+gives both grades.
 
 The router's two selects toggle on terms of three signals: ``act_sel`` on a
 lookup that carries the switch while ``switch_pending`` is set, and
