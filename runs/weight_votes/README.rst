@@ -102,6 +102,80 @@ assigns each cell by the name of the net it drives, and other rows move by
 as much (``u_timebase`` loses 355 LUT4 and 278 FF with no change to its
 RTL), so the lane figures above are the ones to use.
 
+Clear vote off the port B path (tried, not kept)
+------------------------------------------------
+
+This trial was made on a copy of the lane and is not in the design. Placed and routed with the whole device at grade 7, one seed's worst
+``dp_clk`` path ran from a copy of ``clearing`` through its vote, the engine's
+next state and the copy grant into the registered port B address (``port_addr``),
+ten LUT levels. The vote was the first LUT of that cone. The engine and the
+copy now read two pairs of plain flops, ``clear_done_a``/``clear_done_b`` and
+``engine_free_a``/``engine_free_b``, loaded from ``clearing_next`` and
+``write_free_next``, and a reader needs both flops of a pair set. The
+clear's own writes keep the vote. The specification's section on the
+protection of long-lived state gives the argument for a flip.
+
+``cone_depth.py`` counts LUT levels into each lane register in the
+synthesized ``weights`` netlist, from every start and from the start
+registers given by ``--from``. It stops with an error when no register
+matches, as it did for ``--from nothing``. In the netlist of ``flow/ooc.py``:
+
+==================================  ======  =====
+Levels into ``port_addr``           Before  After
+==================================  ======  =====
+from any register                   7       6
+from the ``clearing`` vote          7       4
+from the ``clearing_shadow`` vote   6       6
+from the new flop pairs             none    6
+into ``port_we``, any register      6       6
+==================================  ======  =====
+
+The ``clearing_shadow`` vote still reaches ``port_addr`` in 6 levels,
+through the held table write (``write_blocked``, ``write_take``,
+``write_entry_next``). That path was left as it is, because a flop pair
+there could drop a held write or refuse a new one, and the rest of the cone
+is as deep.
+
+``flow/ooc.py`` for the ``weights`` unit, with the same tools as above:
+
+==============  =======  =======  =====  =====
+Run             Grade 8  Grade 7  LUT4   FF
+==============  =======  =======  =====  =====
+before, seed 1  161.55   134.72   3,798  3,702
+after, seed 1   166.09   141.88   3,876  3,714
+before, seed 2  159.87   143.20   3,798  3,702
+after, seed 2   163.27   142.63   3,876  3,714
+==============  =======  =======  =====  =====
+
+The lanes gain 16 flops and lose ``write_free``, which only the engine read
+in synthesis, so 12 in all, and 78 LUT4. After the change every worst path
+of both seeds at both grades is an EBR output into its first register, for
+example::
+
+  clk-to-q  5.05  5.05 Source g_weight[2].u_weight.table_mem.0.1.DOB13
+  5.05 ns logic, 2.00 ns routing
+
+With ``flow/endpoints.py`` on grade 7 seed 1 (SDF and routed JSON from a
+second nextpnr run with the same arguments and seed, which gives the same
+141.88 MHz), the worst ``port_addr`` endpoint goes from 0.86 ns of slack and
+7 levels, starting at a ``clearing`` copy, to 0.97 ns and 6 levels, starting
+at the injection request. The worst endpoint of any path from a clear vote
+goes from 0.86 ns (7 levels) to 1.31 ns (6 levels).
+
+The weight unit testbench, its flips of the half select and ``compare.sh``
+against the previous commit pass with every output equal. Planting flips
+into one flop of either new pair at the switches (``PLANT_DEFINES``) still
+passes the main case, with the lane's RTL check of the pairs reporting each
+flip. The dense traffic case then no longer traces as without flips, since
+it switches while a copy runs and a cycle's delay moves the copy against the
+switch. That case was not added to the testbench.
+
+The change was not kept. The whole device with the vote in the cone met
+grade 7 on all four seeds at the release run (``runs/pnr_grade7``), and a
+flip of one flop of a pair can move a copy write past a switch, which the
+vote never allows. The lane keeps the vote, and the port B address keeps its
+seven levels from it.
+
 What was not run
 ----------------
 
