@@ -275,6 +275,51 @@ def plants(s):
     return sorted(rows)
 
 
+CLEARING, SHADOW_CLEARING, SWITCH_WAIT = 3, 6, 9
+CLEAR_SETTLED = 450
+
+
+def flag_plants(s):
+    """Rows and targets of flips in the clear and switch wait flag copies.
+
+    Each reset's clears take a flip of each flag while they run and one of
+    every copy of each flag once they have ended. Every switch takes flips of
+    switch_wait from the row before the marker to two rows after it, and
+    every read_switched from the row before to the row after, the copy
+    turning from flip to flip. The clear flags also take a flip at every
+    switch marker and in mid-frame, where a rerun would hit an active half.
+    A flip that would meet another of the same flag in one row, which would
+    outvote the third copy, or fall in a reset is left out.
+    """
+    rows = {}
+    live = s.fields[:, RST] == 0
+
+    def add(row, target):
+        if 0 <= row < s.length and live[row] and (row, target // 3) not in rows:
+            rows[(row, target // 3)] = target
+
+    starts = [0] + [int(r) + 1 for r in np.nonzero(np.diff(s.fields[:, RST]) == -1)[0]]
+    for index, start in enumerate(starts):
+        add(start + 20, SHADOW_CLEARING + index % 3)
+        add(start + 60, CLEARING + index % 3)
+        for copy in range(3):
+            add(start + CLEAR_SETTLED + copy, CLEARING + copy)
+            add(start + CLEAR_SETTLED + 3 + copy, SHADOW_CLEARING + copy)
+    turn = 0
+    for row in np.nonzero((s.fields[:, BLOCK] == 1) & (s.fields[:, SWITCH] == 1))[0]:
+        for offset in (-1, 0, 1, 2):
+            add(int(row) + offset, SWITCH_WAIT + turn % 3)
+            turn += 1
+        add(int(row), CLEARING + turn % 3)
+        add(int(row) + 1, SHADOW_CLEARING + turn % 3)
+        add(int(row) + 128, CLEARING + (turn + 1) % 3)
+    for row in np.nonzero(s.fields[:, READ_SWITCHED] == 1)[0]:
+        for offset in (-1, 0, 1):
+            add(int(row) + offset, SWITCH_WAIT + turn % 3)
+            turn += 1
+    return sorted((row, target) for (row, _), target in rows.items())
+
+
 def expected(s):
     """Walk every cycle, tracking both halves, and collect the weight of each sample."""
     halves = [[UNITY] * 256, [UNITY] * 256]
@@ -324,6 +369,7 @@ def main():
     parser.add_argument("--wrong", action="store_true", help="spoil one expected value")
     parser.add_argument("--traffic", type=int, metavar="SEED", help="random traffic for the cycle compare")
     parser.add_argument("--plants", action="store_true", help="list flips of the half select copies")
+    parser.add_argument("--flags", action="store_true", help="list flips of the clear and switch wait copies")
     args = parser.parse_args()
     if args.traffic is None:
         s = build(np.random.default_rng(3))
@@ -346,6 +392,9 @@ def main():
     if args.plants:
         with open(outdir / "plants.txt", "w") as handle:
             handle.write("".join(f"{row} {copy}\n" for row, copy in plants(s)))
+    if args.flags:
+        with open(outdir / "plants.txt", "w") as handle:
+            handle.write("".join(f"{row} {target}\n" for row, target in flag_plants(s)))
 
 
 if __name__ == "__main__":

@@ -45,3 +45,42 @@ if ! cmp -s "$out/traffic/trace.txt" "$out/traffic_plants/trace.txt"; then
   exit 1
 fi
 echo "dbfn_weight: $(wc -l < "$out/traffic/trace.txt") cycles of traffic with flips equal to the run without them"
+
+# Flips of the clear flags during and after each reset's clears and of
+# switch_wait around every switch and read_switched: the clears end in the same
+# cycles, and every output traces as in the run without flips, shadow_ready
+# included. The main case also meets its expected values.
+status=0
+for name in flags flags_traffic; do
+  mkdir -p "$out/$name"
+  if [ "$name" = flags ]; then
+    python3 "$here/gen_vectors.py" "$out/$name" --flags
+    mode=+trace done_line="dbfn_weight PASSED"
+  else
+    python3 "$here/gen_vectors.py" "$out/$name" --traffic 2 --flags
+    mode=+traffic done_line="cycles of traffic traced"
+  fi
+  "$out/obj_plants/Vtb_dbfn_weight" +dir="$out/$name" $mode > "$out/$name.plain.log" 2>&1 || true
+  grep -q "$done_line" "$out/$name.plain.log" || { cat "$out/$name.plain.log"; exit 1; }
+  mv "$out/$name/trace.txt" "$out/$name.plain.trace"
+  "$out/obj_plants/Vtb_dbfn_weight" +dir="$out/$name" $mode +plants="$out/$name/plants.txt" \
+    > "$out/$name.log" 2>&1 || true
+  plain_ends=$(grep "^clears ended" "$out/$name.plain.log")
+  ends=$(grep "^clears ended" "$out/$name.log" || true)
+  if ! grep -q "$done_line" "$out/$name.log"; then
+    grep -v '^-' "$out/$name.log" | head -20
+    echo "dbfn_weight $name: FAIL with flips"
+    status=1
+  elif [ "$ends" != "$plain_ends" ]; then
+    echo "dbfn_weight $name: with flips $ends, without them $plain_ends"
+    status=1
+  elif ! cmp -s "$out/$name.plain.trace" "$out/$name/trace.txt"; then
+    line=$(cmp "$out/$name.plain.trace" "$out/$name/trace.txt" | sed 's/.*line //')
+    echo "dbfn_weight $name: outputs with flips differ from the run without them at cycle $((line - 1))"
+    status=1
+  else
+    echo "dbfn_weight $name: $(grep -m1 'flips planted' "$out/$name.log"), $plain_ends," \
+      "$(wc -l < "$out/$name.plain.trace") cycles equal"
+  fi
+done
+exit $status

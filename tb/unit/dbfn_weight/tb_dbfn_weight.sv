@@ -11,6 +11,23 @@
 `define HALF_COPY_C dut.u_half_vote.copy_c
 `endif
 
+// Copies of the voted clear and switch wait flags, overridden in the same way
+`ifndef CLEARING_COPY_A
+`define CLEARING_COPY_A dut.u_clearing_vote.copy_a
+`define CLEARING_COPY_B dut.u_clearing_vote.copy_b
+`define CLEARING_COPY_C dut.u_clearing_vote.copy_c
+`endif
+`ifndef SHADOW_COPY_A
+`define SHADOW_COPY_A dut.u_clearing_shadow_vote.copy_a
+`define SHADOW_COPY_B dut.u_clearing_shadow_vote.copy_b
+`define SHADOW_COPY_C dut.u_clearing_shadow_vote.copy_c
+`endif
+`ifndef WAIT_COPY_A
+`define WAIT_COPY_A dut.u_switch_wait_vote.copy_a
+`define WAIT_COPY_B dut.u_switch_wait_vote.copy_b
+`define WAIT_COPY_C dut.u_switch_wait_vote.copy_c
+`endif
+
 module tb_dbfn_weight;
   localparam int LANE = 2;
 
@@ -43,7 +60,9 @@ module tb_dbfn_weight;
   int copy_start = -1;
 
 `ifdef UPSET_PLANTS
-  // Planted flips, one copy in one row each, left in place until the next edge
+  // Planted flips, one copy in one row each, left in place until the next edge.
+  // Targets 0 to 2 are the half select copies, 3 to 5 clearing, 6 to 8
+  // clearing_shadow and 9 to 11 switch_wait.
   int plant_row [$];
   int plant_copy [$];
   int planted = 0;
@@ -53,7 +72,16 @@ module tb_dbfn_weight;
       case (plant_copy[0])
         0: `HALF_COPY_A = ~`HALF_COPY_A;
         1: `HALF_COPY_B = ~`HALF_COPY_B;
-        default: `HALF_COPY_C = ~`HALF_COPY_C;
+        2: `HALF_COPY_C = ~`HALF_COPY_C;
+        3: `CLEARING_COPY_A = ~`CLEARING_COPY_A;
+        4: `CLEARING_COPY_B = ~`CLEARING_COPY_B;
+        5: `CLEARING_COPY_C = ~`CLEARING_COPY_C;
+        6: `SHADOW_COPY_A = ~`SHADOW_COPY_A;
+        7: `SHADOW_COPY_B = ~`SHADOW_COPY_B;
+        8: `SHADOW_COPY_C = ~`SHADOW_COPY_C;
+        9: `WAIT_COPY_A = ~`WAIT_COPY_A;
+        10: `WAIT_COPY_B = ~`WAIT_COPY_B;
+        default: `WAIT_COPY_C = ~`WAIT_COPY_C;
       endcase
       planted++;
       void'(plant_row.pop_front());
@@ -88,6 +116,14 @@ module tb_dbfn_weight;
     int expected_plants;
     logic [31:0] value;
     bit traffic;
+`ifdef UPSET_PLANTS
+    string clear_ends, shadow_ends;
+    logic clearing_seen, shadow_seen;
+    clear_ends = "";
+    shadow_ends = "";
+    clearing_seen = 1'b1;
+    shadow_seen = 1'b1;
+`endif
 
     expected_plants = 0;
     if (!$value$plusargs("dir=%s", dir)) $fatal(1, "no +dir");
@@ -156,6 +192,14 @@ module tb_dbfn_weight;
       plant(cycle);
 `endif
       #1;
+
+`ifdef UPSET_PLANTS
+      // Cycles in which each clear ends, for the compare with a run without flips
+      if (clearing_seen && !dut.clearing) clear_ends = {clear_ends, $sformatf(" %0d", cycle)};
+      if (shadow_seen && !dut.clearing_shadow) shadow_ends = {shadow_ends, $sformatf(" %0d", cycle)};
+      clearing_seen = dut.clearing;
+      shadow_seen = dut.clearing_shadow;
+`endif
 
       // Every output of the lane, for the cycle compare against other RTL
       if (trace_fd != 0)
@@ -228,8 +272,9 @@ module tb_dbfn_weight;
       $display("FAIL %0d of %0d flips planted", planted, expected_plants);
       errors++;
     end else if (planted != 0) begin
-      $display("%0d flips planted in the half select copies", planted);
+      $display("%0d flips planted in the voted copies", planted);
     end
+    $display("clears ended in cycles%s, shadow clears in cycles%s", clear_ends, shadow_ends);
 `endif
     if (traffic) begin
       if (!$feof(stim)) $fatal(1, "unparsed stimulus line at cycle %0d", cycle);
