@@ -337,7 +337,9 @@ def main():
     # answer, five datapath writes wait (one in the bridge and four in the
     # queue), the sixth and seventh are refused and the first refused address
     # is kept, a datapath read is refused, nothing reaches the datapath before
-    # the shadow first reports ready, and the configuration is copied on release
+    # the shadow first reports ready, and the configuration is copied on release.
+    # Made as seven single writes, the same hold outlasts the control end's
+    # watchdog, and the testbench runs that form as a case of its own.
     ops.append(("DPRST", 1))
     regs.closed = True
     status("shadow_ready", 0)

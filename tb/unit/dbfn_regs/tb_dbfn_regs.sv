@@ -1011,6 +1011,121 @@ module tb_dbfn_regs;
     bridge_status_clear();
   endtask
 
+  // Queue-full case as single writes: a datapath reset with shadow_ready held
+  // low, six single writes to 0x1200..0x1205, BRIDGE_STATUS read, a seventh
+  // single write to 0x1206, then the reads and control writes of the burst
+  // form before the datapath comes back. The first write waits in the bridge
+  // for about 48 us, longer than the control end's 2,048 cycles, so its
+  // watchdog gives that transfer up and sets UPSET_STATUS bit 2. Five writes
+  // wait and the sixth and seventh are refused, BRIDGE_STATUS keeping 0x1205.
+  // Whether the given-up write and the four queued behind it land is not
+  // specified, so they are reported, each checked to land at most once, in
+  // order and as its read back shows.
+  task automatic queue_full_single_writes();
+    logic [31:0] value;
+    logic [31:0] irq;
+    logic [31:0] upset;
+    realtime     request_at;
+    realtime     ready_at;
+    realtime     set_at;
+    int          landed [7];
+    string       outcome;
+    write_word(16'h0005, 32'h200);
+    bridge_status_clear();
+    flip_case = 1'b1;
+    seen_kind.delete();
+    seen_a.delete();
+    seen_b.delete();
+    upset_set_edge[2] = -1.0;
+
+    dp_rst = 1'b1;
+    #100;
+    shadow_ready = 1'b0;
+    #300;
+    fork
+      for (int k = 0; k < 6; k++) write_word(16'h1200 + 16'(k), 32'h5100_0000 + 32'(k));
+      begin
+        wait (dut.bridge_state === CTL_REQUEST);
+        @(posedge ctl_clk);
+        request_at = $realtime;
+      end
+    join
+    expect_register("six single writes held", 16'h0006, 32'h1205_0001);
+    write_word(16'h1206, 32'h5100_0006);
+    expect_register("seventh single write held", 16'h0006, 32'h1205_0001);
+    read_word(16'h1207, value);
+    if (value !== 32'hFFFF_FFFF) fail($sformatf("datapath read while held answered %h", value));
+    expect_register("read refused while held", 16'h0006, 32'h1205_0003);
+    write_word(16'h0008, 32'h155);
+    expect_register("ID while held", 16'h0000, 32'hDBF0_0001);
+    expect_register("GAIN while held", 16'h0008, 32'h155);
+    @(posedge dp_clk);
+    #1 dp_rst = 1'b0;
+    #4;
+    expect_register("ID after the release", 16'h0000, 32'hDBF0_0001);
+    write_word(16'h0008, 32'h156);
+    shadow_ready = 1'b1;
+    ready_at = $realtime;
+    #300;
+    set_at = upset_set_edge[2];
+    $display("queue full as single writes: shadow_ready rose %0.2f us after the first write's request",
+             (ready_at - request_at) / 1000.0);
+
+    // the watchdog, not the datapath, ended the wait
+    if (set_at < 0.0 || set_at - request_at < 2040 * 20.0 || set_at - request_at > 2056 * 20.0)
+      fail($sformatf("queue full as single writes: UPSET_STATUS bit 2 set %0.0f ctl_clk cycles after the request",
+                     (set_at - request_at) / 20.0));
+    if (set_at >= ready_at)
+      fail("queue full as single writes: the datapath came back before the control end's expiry");
+    #3000;
+    read_word(UPSET_STATUS, upset);
+    read_word(16'h0004, irq);
+    if (upset !== 32'h4 || irq[9] !== 1'b1 || irq_n !== 1'b0)
+      fail($sformatf("queue full as single writes: UPSET_STATUS %h, IRQ_STATUS %h, irq_n %b", upset, irq, irq_n));
+    expect_register("after the hold", 16'h0006, 32'h1205_0003);
+
+    // what reached the tables, and what reads back
+    foreach (landed[k]) landed[k] = 0;
+    foreach (seen_kind[k]) begin
+      if (seen_kind[k] == "tbl_we" && seen_a[k] >= 32'h1200 && seen_a[k] <= 32'h1206
+          && seen_b[k] == 32'h5100_0000 + seen_a[k] - 32'h1200) begin
+        int index;
+        index = int'(seen_a[k] - 32'h1200);
+        for (int later = index + 1; later < 7; later++)
+          if (landed[later] != 0) fail($sformatf("queue full as single writes: %h landed after %h", seen_a[k],
+                                                 32'h1200 + later));
+        landed[index]++;
+      end else if (seen_kind[k] != "tbl_re") begin
+        fail($sformatf("queue full as single writes: %s %h %h made at the datapath", seen_kind[k], seen_a[k],
+                       seen_b[k]));
+      end
+    end
+    outcome = "";
+    for (int k = 0; k < 7; k++) begin
+      logic [15:0] address;
+      address = 16'h1200 + 16'(k);
+      read_word(address, value);
+      if (landed[k] > 1) fail($sformatf("queue full as single writes: %h made %0d times", address, landed[k]));
+      if (k >= 5 && landed[k] != 0) fail($sformatf("queue full as single writes: refused write %h made", address));
+      if ((value === 32'h5100_0000 + 32'(k)) != (landed[k] != 0))
+        fail($sformatf("queue full as single writes: %h reads %h with its write made %0d times", address, value,
+                       landed[k]));
+      outcome = {outcome, $sformatf(" %h %s", address, landed[k] != 0 ? "made" : "lost")};
+    end
+    $display("queue full as single writes: UPSET_STATUS %h after %0.0f ctl_clk cycles, BRIDGE_STATUS 1205_0003,",
+             upset, (set_at - request_at) / 20.0);
+    $display("queue full as single writes:%s", outcome);
+
+    // the bridge afterwards
+    seen_kind.delete();
+    flip_case = 1'b0;
+    table_write(16'h1207, 32'h5100_0007);
+    expect_strobe("tbl_re", 32'h1207, 0);
+    expect_strobe("tbl_re", 32'h1208, 0);
+    expect_register("write after the hold", 16'h1207, 32'h5100_0007);
+    bridge_status_clear();
+  endtask
+
   initial begin
     string       dir;
     int          fd;
@@ -1383,6 +1498,7 @@ module tb_dbfn_regs;
     bridge_flips_all();
     bridge_legal_runs();
     bridge_expiries();
+    queue_full_single_writes();
 
     if (event_kind.size() != 0) fail($sformatf("%0d strobes missing, next %s %h %h",
                                      event_kind.size(), event_kind[0], event_a[0], event_b[0]));

@@ -11,7 +11,9 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 from model import packets, schedule  # noqa: E402
 
-WRITE, READ, COMMIT, INJECT = 1, 2, 3, 4
+WRITE, READ, COMMIT, INJECT, DROPPED_WRITE = 1, 2, 3, 4, 5
+NO_ANSWER = 15          # commit code that the testbench takes as no answer at all
+ENGINE_EXPIRY = 4096    # cycles out of idle, the table engine watchdog
 LATENCY = 6 + 16 + 136  # marker to write stage, fetch offset, fetch start to word 0
 OVERFLOW_SLOTS = 8      # BANK_SLOTS of the overflow build
 
@@ -71,6 +73,9 @@ class Scenario:
         self.lost_table = None
         self.lost_places = {}
         self.meets = False
+        self.plants = []
+        self.expiries = 0
+        self.drops = 0
 
     def event(self, cycle, op, a=0, b=0):
         if any(c == cycle for c, *_ in self.events):
@@ -359,6 +364,51 @@ def overflow_scenario(samples, seed):
     return sc, {}, cycle + 100
 
 
+def stuck_scenario(samples, seed):
+    """A copy into the shadow that never ends, and the engine watchdog.
+
+    The first commit passes with the top bit of the watchdog age flipped as
+    its run starts, so it must not expire. After the first read-side switch
+    the copy's done_count is flipped from 10 to 266, the count wraps past 256
+    and the engine stays out of idle. Meanwhile a shadow write is dropped and a
+    commit is never answered. The watchdog returns the engine to idle in the
+    4,096th cycle of the run, and the next shadow writes, commit and switch
+    work as usual.
+    """
+    sc = Scenario(samples, seed)
+    first = schedule.full_schedule(samples, seed)
+    second = schedule.reshuffle(first, samples, seed + 1, replace=8)
+    cycle = sc.writes(1200, schedule.register_writes(first, samples))
+    sc.plants.append((cycle + 20, 17))
+    cycle = commit_event(sc, cycle + 20, 0x11, 0)
+
+    start = cycle + 500
+    bc = sc.block_cycles
+    read_switch = start + 2 * bc + 22
+    sc.plants.append((read_switch, 16))
+    sc.event(read_switch + 1000, COMMIT, 0x77, NO_ANSWER)
+
+    # A used entry past the build's slot count: had the write landed, the
+    # next commit would be refused as out of range.
+    slots = schedule.slots(samples)
+    sc.event(read_switch + 1500, DROPPED_WRITE, schedule.register_address(0, slots),
+             schedule.entry_word(first[0][0]))
+    sc.drops = 1
+    sc.expiries = 1
+
+    writes = schedule.register_writes(second, samples, previous=first)
+    cycle = sc.writes(read_switch + ENGINE_EXPIRY + 200, writes)
+    cycle = commit_event(sc, cycle + 20, 0x44, 0)
+    switch_block = -(-(cycle - start) // bc)
+    blocks = switch_block + 4
+    sc.switch_blocks = [1, switch_block]
+    sc.stream(start, blocks, switches=sc.switch_blocks)
+    tables = {0: (schedule.empty(samples), 0, set())}
+    tables.update({block: (first, 0x11, set()) for block in range(1, switch_block)})
+    tables.update({block: (second, 0x44, set()) for block in range(switch_block, blocks - 2)})
+    return sc, tables, start + blocks * bc + 400
+
+
 def write_case(out, sc, tables, length, broken):
     os.makedirs(out, exist_ok=True)
     sc.write_stream(os.path.join(out, "stream.hex"), length)
@@ -417,6 +467,13 @@ def write_case(out, sc, tables, length, broken):
         handle.write(f"last_id {last_id}\n")
         handle.write(f"ecc {len(sc.ecc)}\n")
         handle.write(f"meets {int(sc.meets)}\n")
+        if sc.expiries:
+            handle.write(f"expiries {sc.expiries}\n")
+        if sc.drops:
+            handle.write(f"drops {sc.drops}\n")
+    if sc.plants:
+        with open(os.path.join(out, "plants.txt"), "w") as handle:
+            handle.write("".join(f"{c} {t}\n" for c, t in sorted(sc.plants)))
     with open(os.path.join(out, "switch.txt"), "w") as handle:
         handle.write("".join(f"{c}\n" for c in switched))
     with open(os.path.join(out, "ecc.txt"), "w") as handle:
@@ -425,7 +482,7 @@ def write_case(out, sc, tables, length, broken):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("scenario", choices=("main", "full", "overflow", "shadow"))
+    parser.add_argument("scenario", choices=("main", "full", "overflow", "shadow", "stuck"))
     parser.add_argument("samples", type=int)
     parser.add_argument("out")
     parser.add_argument("--seed", type=int, default=1)
@@ -433,7 +490,7 @@ def main():
                         help="flip one expected payload bit, to see the testbench fail")
     args = parser.parse_args()
     build = {"main": main_scenario, "full": full_scenario, "overflow": overflow_scenario,
-             "shadow": shadow_scenario}
+             "shadow": shadow_scenario, "stuck": stuck_scenario}
     sc, tables, length = build[args.scenario](args.samples, args.seed)
     write_case(args.out, sc, tables, length, args.broken)
 

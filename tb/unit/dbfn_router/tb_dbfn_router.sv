@@ -14,6 +14,26 @@
 `define MAP_SEL_VOTE dut.u_writer.u_map_sel_vote.q
 `endif
 
+// Voted change flags and the engine's cleared flag, overridden in the same way
+`ifndef SWITCH_PENDING_COPY_A
+`define SWITCH_PENDING_COPY_A dut.u_sched.u_switch_pending_vote.copy_a
+`define SWITCH_PENDING_COPY_B dut.u_sched.u_switch_pending_vote.copy_b
+`define SWITCH_PENDING_COPY_C dut.u_sched.u_switch_pending_vote.copy_c
+`define SWITCH_PENDING_VOTE dut.u_sched.u_switch_pending_vote.q
+`endif
+`ifndef MAP_COMMIT_COPY_A
+`define MAP_COMMIT_COPY_A dut.u_sched.u_map_commit_valid_vote.copy_a
+`define MAP_COMMIT_COPY_B dut.u_sched.u_map_commit_valid_vote.copy_b
+`define MAP_COMMIT_COPY_C dut.u_sched.u_map_commit_valid_vote.copy_c
+`define MAP_COMMIT_VOTE dut.u_sched.u_map_commit_valid_vote.q
+`endif
+`ifndef CLEARED_COPY_A
+`define CLEARED_COPY_A dut.u_sched.u_cleared_vote.copy_a
+`define CLEARED_COPY_B dut.u_sched.u_cleared_vote.copy_b
+`define CLEARED_COPY_C dut.u_sched.u_cleared_vote.copy_c
+`define CLEARED_VOTE dut.u_sched.u_cleared_vote.q
+`endif
+
 module tb_dbfn_router;
 
   parameter int SAMPLES    = 16;
@@ -131,6 +151,8 @@ module tb_dbfn_router;
   longint      ecc_first [$];
   longint      ecc_last [$];
   int          expect_meets = 0;
+  int          expected_expiries = 0;
+  int          expected_drops = 0;
   logic [31:0] block_seconds [$], block_ticks [$];
   logic [23:0] block_seq [$];
   longint      event_cycle [$];
@@ -158,6 +180,8 @@ module tb_dbfn_router;
         "last_id":  last_id = value;
         "ecc":      expected_ecc = value;
         "meets":    expect_meets = value;
+        "expiries": expected_expiries = value;
+        "drops":    expected_drops = value;
         default:    $fatal(1, "unknown meta line %s", name);
       endcase
     end
@@ -268,6 +292,18 @@ module tb_dbfn_router;
 
   task automatic check_commit(input logic [7:0] ident, input logic [3:0] expected);
     int waited = 0;
+    // Code 15 stands for a commit that the router must never answer, up to the next commit
+    if (expected == 4'd15) begin
+      @(posedge clk);
+      do begin
+        @(posedge clk);
+        waited++;
+      end while (!commit_ack && !commit_req && waited < 8000);
+      if (commit_ack) fail($sformatf("commit %h answered with code %0d after %0d cycles, expected no answer",
+                                     ident, commit_code, waited + 1));
+      else $display("commit %h: no answer in %0d cycles", ident, waited + 1);
+      return;
+    end
     @(posedge clk);
     while (!commit_ack && waited < 2100) begin
       @(posedge clk);
@@ -280,6 +316,10 @@ module tb_dbfn_router;
     else
       $display("commit %h: code %0d after %0d cycles", ident, commit_code, waited + 1);
   endtask
+
+  // shadow writes that the case expects to be dropped
+  longint drop_until = -1;
+  int     drops_seen = 0;
 
   // packet capture per link
   int     received [2] = '{0, 0};
@@ -334,7 +374,10 @@ module tb_dbfn_router;
           fail($sformatf("read_switched in cycle %0d", cycle));
         switch_count++;
       end
-      if (tbl_drop) fail($sformatf("shadow write dropped in cycle %0d", cycle));
+      if (tbl_drop) begin
+        if (cycle > drop_until) fail($sformatf("shadow write dropped in cycle %0d", cycle));
+        drops_seen++;
+      end
       if (ecc_corr || ecc_uncorr) begin
         automatic bit known = 1'b0;
         if (dump_fd[0] != 0) $display("cycle %0d error event %0d at %h", cycle, ecc_uncorr, ecc_addr);
@@ -379,6 +422,46 @@ module tb_dbfn_router;
     end
   end
 
+  // Table engine runs and its watchdog, seen in the middle of each cycle. A
+  // run starts in the first cycle out of idle. engine_expired must come only
+  // where the case expects it, in the 4,096th cycle of a run, for one cycle,
+  // with the engine idle in the next. The longest run that ends by itself is
+  // reported.
+  longint run_start = -1;
+  longint expired_at = -1;
+  int     expiries_seen = 0;
+  int     longest_run = 0;
+  bit     engine_out = 1'b0;
+
+  always @(negedge clk) begin
+    if (!rst) begin
+      #2;
+      if (expired_at >= 0 && cycle == expired_at + 1) begin
+        if (engine_expired) fail($sformatf("engine_expired high for a second cycle in %0d", cycle));
+        if (dut.u_sched.engine != 4'd1) fail($sformatf("engine not idle in cycle %0d after its expiry", cycle));
+      end
+      if (engine_expired) begin
+        expiries_seen++;
+        expired_at = cycle;
+        if (expiries_seen > expected_expiries)
+          fail($sformatf("engine_expired in cycle %0d, %0d expected in the case", cycle, expected_expiries));
+        else if (run_start < 0 || cycle != run_start + 4095)
+          fail($sformatf("engine_expired in cycle %0d, %0d cycles after the run began in %0d", cycle,
+                         cycle - run_start, run_start));
+        else
+          $display("engine_expired in cycle %0d, the 4,096th cycle of the run from %0d", cycle, run_start);
+      end
+      // engine 0 clearing, 1 idle
+      if (dut.u_sched.engine != 4'd1 && dut.u_sched.engine != 4'd0 && !engine_out) begin
+        engine_out = 1'b1;
+        run_start = cycle;
+      end else if (dut.u_sched.engine == 4'd1 && engine_out) begin
+        engine_out = 1'b0;
+        if (cycle != expired_at + 1 && cycle - run_start > longest_run) longest_run = int'(cycle - run_start);
+      end
+    end
+  end
+
   // every router output, one line a cycle, for compare.sh
   int trace_fd = 0;
 
@@ -396,13 +479,19 @@ module tb_dbfn_router;
   end
 
 `ifdef UPSET_PLANTS
-  // Planted flips: target 0 to 2 the act_sel copies, 3 to 5 the map_sel copies.
-  // A flip is made in the middle of its cycle and lasts to the next edge.
+  // Planted flips: target 0 to 2 the act_sel copies, 3 to 5 the map_sel
+  // copies, 6 to 8 switch_pending, 9 to 11 map_commit_valid and 12 to 14 the
+  // cleared flag. A flip is made in the middle of its cycle and lasts to the
+  // next edge. Targets from 15 wait for a state of the engine from their cycle
+  // on: 15 flips bit 0 of an idle engine, which gives the clear state, 16 bit 8
+  // of done_count in a copy at count 10, which never ends, and 17 the top bit
+  // of the watchdog age in the first cycle of a run.
   longint plant_cycle [$];
   int     plant_target [$];
   int     planted = 0, plants_listed = 0;
   int     select_fd = 0;
-  logic   act_seen, map_seen;
+  logic   act_seen, map_seen, pending_seen, commit_valid_seen, cleared_seen;
+  int     waiting [$];
 
   task automatic read_plants();
     string path;
@@ -433,22 +522,89 @@ module tb_dbfn_router;
         2: `ACT_SEL_COPY_C = ~`ACT_SEL_COPY_C;
         3: `MAP_SEL_COPY_A = ~`MAP_SEL_COPY_A;
         4: `MAP_SEL_COPY_B = ~`MAP_SEL_COPY_B;
-        default: `MAP_SEL_COPY_C = ~`MAP_SEL_COPY_C;
+        5: `MAP_SEL_COPY_C = ~`MAP_SEL_COPY_C;
+        6: `SWITCH_PENDING_COPY_A = ~`SWITCH_PENDING_COPY_A;
+        7: `SWITCH_PENDING_COPY_B = ~`SWITCH_PENDING_COPY_B;
+        8: `SWITCH_PENDING_COPY_C = ~`SWITCH_PENDING_COPY_C;
+        9: `MAP_COMMIT_COPY_A = ~`MAP_COMMIT_COPY_A;
+        10: `MAP_COMMIT_COPY_B = ~`MAP_COMMIT_COPY_B;
+        11: `MAP_COMMIT_COPY_C = ~`MAP_COMMIT_COPY_C;
+        12: `CLEARED_COPY_A = ~`CLEARED_COPY_A;
+        13: `CLEARED_COPY_B = ~`CLEARED_COPY_B;
+        14: `CLEARED_COPY_C = ~`CLEARED_COPY_C;
+        default: waiting.push_back(plant_target[0]);
       endcase
-      planted++;
+      if (plant_target[0] < 15) planted++;
       void'(plant_cycle.pop_front());
       void'(plant_target.pop_front());
     end
+
+    // engine plants, each in the first cycle whose state fits
+    for (int k = 0; k < waiting.size(); k++) begin
+      bit done = 1'b0;
+      case (waiting[k])
+        15: if (dut.u_sched.engine == 4'd1) begin
+          dut.u_sched.engine[0] = 1'b0;
+          $display("engine flipped from idle to clear in cycle %0d", n);
+          done = 1'b1;
+        end
+        16: if (dut.u_sched.engine == 4'd7 && dut.u_sched.done_count == 9'd10) begin
+          dut.u_sched.done_count[8] = 1'b1;
+          $display("copy's done_count flipped from 10 to 266 in cycle %0d", n);
+          done = 1'b1;
+        end
+        17: if (dut.u_sched.engine != 4'd1 && dut.u_sched.engine != 4'd0) begin
+          dut.u_sched.engine_age[11] = ~dut.u_sched.engine_age[11];
+          $display("engine age bit 11 flipped in cycle %0d, engine state %0d", n, dut.u_sched.engine);
+          done = 1'b1;
+        end
+        default: $fatal(1, "unknown plant target %0d", waiting[k]);
+      endcase
+      if (done) begin
+        planted++;
+        waiting.delete(k);
+        k--;
+      end
+    end
   endtask
+
+  // No clear state after the reset-time clear may write a table, scratch or
+  // write-map word, and each lasts one cycle
+  bit     clear_over = 1'b0;
+  longint clear_seen_at = -1;
+  int     clear_states = 0;
+
+  always @(negedge clk) begin
+    if (!rst) begin
+      #2;
+      if (dut.u_sched.engine == 4'd0 && clear_over) begin
+        clear_states++;
+        if (dut.u_sched.eng_wr_req || dut.u_sched.scr_we || dut.u_sched.map_we)
+          fail($sformatf("clear state in cycle %0d writes: table %b, scratch %b, map %b", cycle,
+                         dut.u_sched.eng_wr_req, dut.u_sched.scr_we, dut.u_sched.map_we));
+        if (clear_seen_at == cycle - 1) fail($sformatf("engine still in its clear state in cycle %0d", cycle));
+        clear_seen_at = cycle;
+      end
+      if (dut.u_sched.engine == 4'd1) clear_over = 1'b1;
+    end
+  end
 
   // The cycle whose closing edge moves a select, for placing flips around it
   always @(negedge clk) begin
     if (!rst && select_fd != 0) begin
       if (`ACT_SEL_VOTE !== act_seen) $fdisplay(select_fd, "%0d 0", cycle - 1);
       if (`MAP_SEL_VOTE !== map_seen) $fdisplay(select_fd, "%0d 1", cycle - 1);
+      if (`SWITCH_PENDING_VOTE !== pending_seen) $fdisplay(select_fd, "%0d 2", cycle - 1);
+      if (`MAP_COMMIT_VOTE !== commit_valid_seen) $fdisplay(select_fd, "%0d 3", cycle - 1);
+      if (commit_req) $fdisplay(select_fd, "%0d 4", cycle);
+      if (commit_ack) $fdisplay(select_fd, "%0d 5", cycle);
+      if (`CLEARED_VOTE !== cleared_seen) $fdisplay(select_fd, "%0d 6", cycle - 1);
     end
     act_seen = `ACT_SEL_VOTE;
     map_seen = `MAP_SEL_VOTE;
+    pending_seen = `SWITCH_PENDING_VOTE;
+    commit_valid_seen = `MAP_COMMIT_VOTE;
+    cleared_seen = `CLEARED_VOTE;
   end
 `endif
 
@@ -502,6 +658,10 @@ module tb_dbfn_router;
             fork check_commit(a[7:0], b[3:0]); join_none
           end
           4: begin inj_we = 1; inj_word = a; end
+          5: begin
+            tbl_we = 1; tbl_addr = a[15:0]; tbl_wdata = b;
+            drop_until = n + 4;
+          end
           default: $fatal(1, "unknown event %0d", event_op[next_event]);
         endcase
         next_event++;
@@ -527,6 +687,11 @@ module tb_dbfn_router;
     for (int i = 0; i < ecc_kind.size(); i++)
       if (!seen_ecc[i]) fail($sformatf("no error event %0d at %h in cycles %0d to %0d", ecc_kind[i],
                                        ecc_address[i], ecc_first[i], ecc_last[i]));
+    if (expiries_seen != expected_expiries)
+      fail($sformatf("%0d engine expiries, expected %0d", expiries_seen, expected_expiries));
+    if (drops_seen != expected_drops)
+      fail($sformatf("%0d shadow writes dropped, expected %0d", drops_seen, expected_drops));
+    $display("engine: longest run that ended by itself %0d cycles, %0d expiries", longest_run, expiries_seen);
     if (expect_meets != 0) begin
       $display("meets: shadow write and write-back %0d, injection held %0d, visit held %0d, map %0d",
                meet_shadow, meet_table_inject, meet_table_visit, meet_map_inject);
@@ -536,7 +701,8 @@ module tb_dbfn_router;
 
 `ifdef UPSET_PLANTS
     if (planted != plants_listed) fail($sformatf("%0d of %0d flips planted", planted, plants_listed));
-    else if (planted != 0) $display("%0d flips planted in the select copies", planted);
+    else if (planted != 0) $display("%0d flips planted", planted);
+    if (clear_states != 0) $display("%0d clear states after the reset-time clear, none writing", clear_states);
     if (select_fd != 0) $fclose(select_fd);
 `endif
 `ifndef NO_COUNTER_CHECK
