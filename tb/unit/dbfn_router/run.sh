@@ -39,12 +39,12 @@ run_flip flip16 main16 obj_16_64 20
 run_flip flip64 full64 obj_64_64 5
 
 # Flips of voted copies around every change and away from it, in three
-# rotations: every packet still matches the model, and every router output is
-# the same in every cycle as in the run without flips. The selects family flips
-# act_sel and map_sel, the flags family switch_pending, map_commit_valid and the
-# cleared flag around every change, commit and switch. The engine family puts
-# an idle engine into its clear state, which must write nothing and last one
-# cycle, so only shadow_ready may differ, low in that cycle.
+# rotations: every packet still matches the model, and every router output and
+# every vote is the same in every cycle as in the run without flips. The
+# selects family flips act_sel and map_sel, the flags family switch_pending,
+# map_commit_valid and the cleared flag around every change, commit and switch.
+# The engine family puts an idle engine into its clear state, which must write
+# nothing and last one cycle, so only shadow_ready may differ, low in that cycle.
 # PLANT_DEFINES can point the flips at other flops (ACT_SEL_COPY_A and so on).
 build_plants() {
   samples=$1 slots=$2
@@ -57,7 +57,8 @@ build_plants() {
 run_plants() {
   name=$1 case=$2 samples=$3 slots=$4 family=$5
   obj="$build/obj_plants_${samples}_${slots}"
-  "$obj/Vtb_dbfn_router" +dir="$build/$case" +trace +select_log="$build/$name.selects" > "$build/$name.log" || true
+  "$obj/Vtb_dbfn_router" +dir="$build/$case" +trace +select_log="$build/$name.selects" +votes="$build/$name.votes" \
+    > "$build/$name.log" || true
   grep -q '^PASS' "$build/$name.log" || { grep -v '^-' "$build/$name.log"; return 1; }
   mv "$build/$case/trace.txt" "$build/$name.trace"
   cycles=$(sed -n 's/^cycles //p' "$build/$case/meta.txt")
@@ -68,7 +69,7 @@ run_plants() {
     python3 "$here/plants.py" "$build/$name.selects" "$samples" "$rotation" "$cycles" \
       "$build/$name.plants$rotation" --family "$family" > "$build/$name.plants$rotation.summary"
     "$obj/Vtb_dbfn_router" +dir="$build/$case" +trace +plants="$build/$name.plants$rotation" \
-      > "$build/$name$rotation.log" || true
+      +votes="$build/$name$rotation.votes" > "$build/$name$rotation.log" || true
     mv "$build/$case/trace.txt" "$build/$name$rotation.trace"
     if [ "$family" = engine ]; then
       # field 3 holds shadow_ready and tbl_drop
@@ -85,6 +86,10 @@ run_plants() {
     elif ! cmp -s "$reference" "$traced"; then
       echo "$name rotation $rotation: outputs differ from the run without flips at trace line" \
         "$(cmp "$reference" "$traced" | sed 's/.*line //')"
+      result=1
+    elif ! cmp -s "$build/$name.votes" "$build/$name$rotation.votes"; then
+      echo "$name rotation $rotation: a vote differs from the run without flips at cycle" \
+        "$(($(cmp "$build/$name.votes" "$build/$name$rotation.votes" | sed 's/.*line //') - 1))"
       result=1
     elif [ "$family" = engine ]; then
       differ=$(cmp -l "$build/$name.trace" "$build/$name$rotation.trace" | wc -l)

@@ -508,6 +508,10 @@ module tb_dbfn_router;
       $fclose(fd);
       plants_listed = plant_cycle.size();
     end
+    if ($value$plusargs("votes=%s", path)) begin
+      votes_fd = $fopen(path, "w");
+      if (votes_fd == 0) $fatal(1, "cannot write %s", path);
+    end
     if ($value$plusargs("select_log=%s", path)) begin
       select_fd = $fopen(path, "w");
       if (select_fd == 0) $fatal(1, "cannot write %s", path);
@@ -587,6 +591,17 @@ module tb_dbfn_router;
       end
       if (dut.u_sched.engine == 4'd1) clear_over = 1'b1;
     end
+  end
+
+  // Votes of every voted register, one line a cycle. A single flip must never
+  // change a vote, even one that no output shows at once, such as the cleared
+  // flag.
+  int votes_fd = 0;
+
+  always @(negedge clk) begin
+    if (!rst && votes_fd != 0)
+      $fdisplay(votes_fd, "%b%b%b%b%b", `ACT_SEL_VOTE, `MAP_SEL_VOTE, `SWITCH_PENDING_VOTE, `MAP_COMMIT_VOTE,
+                `CLEARED_VOTE);
   end
 
   // The cycle whose closing edge moves a select, for placing flips around it
@@ -704,6 +719,7 @@ module tb_dbfn_router;
     else if (planted != 0) $display("%0d flips planted", planted);
     if (clear_states != 0) $display("%0d clear states after the reset-time clear, none writing", clear_states);
     if (select_fd != 0) $fclose(select_fd);
+    if (votes_fd != 0) $fclose(votes_fd);
 `endif
 `ifndef NO_COUNTER_CHECK
     u_counter_check.finish_check(expected_packets > 2 * SLOTS);
