@@ -520,6 +520,125 @@ and fails on any other. Against the protected timebase both cases pass, and a
 commit expiry one cycle early or a voter that follows one copy makes them
 fail.
 
+Clear flags, change flags and the table engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same plants cover the weight lane's clear and switch wait flags and the
+router's change flags and cleared flag. These flags sit still most of the
+time, so a flip is placed where a wrong vote would act at once: in a clear
+that is running or has just ended, and around a switch, a commit or the
+change of another flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flips
+     - Compared with
+   * - ``dbfn_weight``
+     - ``u_clearing_vote`` and ``u_clearing_shadow_vote``: one while each
+       reset's clears run (cycles 20 and 60 after the reset), one of every
+       copy once they have ended (from cycle 450), one at every switch marker
+       and one 128 cycles later. ``u_switch_wait_vote``: from the cycle before
+       each switch marker to two after it and from the cycle before each
+       ``read_switched`` to the one after, the copy turning from flip to flip.
+       36 flips in the main case, 374 in a traffic run (seed 2).
+     - the run without flips, every output in every cycle with
+       ``shadow_ready``, and the cycles in which the clears end; the main
+       case also its expected values
+   * - ``dbfn_router``
+     - ``u_switch_pending_vote``, ``u_map_commit_valid_vote`` and
+       ``u_cleared_vote``: each in the cycle before, in and after every change
+       of any of them, every commit request and answer and every change of a
+       select, in three rotations (159 flips a rotation in the main case at
+       ``SAMPLES = 16``, 54 in the full schedule at 64)
+     - as for the selects, and every vote of the run without flips in every
+       cycle, since a flip of the cleared flag shows at no output until the
+       engine next enters its clear state
+
+The table engine's state is a plain register, so it is planted directly.
+Bit 0 of an idle engine is flipped, which gives the clear state (design
+review row DR-70), 200 cycles after the reset-time clear ends, 100 cycles
+after every commit answer and 300 cycles after every read-side switch, once
+its copy is over: 9 times in the main case and 3 in the full schedule. In
+every clear state after the reset-time clear the testbench fails on a table,
+scratch or write-map write request, and on a second cycle in that state. The
+packets must match the model, and every output must trace as without flips
+except ``shadow_ready``, which is low for the one cycle.
+
+The case ``stuck`` works the engine watchdog at both sizes. Its first commit
+passes with bit 11 of the age flipped in the first cycle of its run, so the
+run must end on its own. After the first read-side switch, bit 8 of the copy's
+``done_count`` is flipped at 10 (design review row DR-73), and the copy never
+ends. A commit 1,000 cycles into that run must get no answer at all, and a
+shadow write 1,500 cycles in must be dropped. That write puts a used entry
+past the build's slot count, so had it landed the next commit would be
+refused. ``engine_expired`` must pulse once, in the 4,096th cycle of the run,
+with the engine idle in the next cycle. The next shadow writes, a commit and a
+switch must then match the model. Every other case fails on any
+``engine_expired`` pulse, and each reports its longest engine run that ended
+on its own: 1,430 cycles in the main case, 1,421 in the full schedule, 1,431
+in the shadow case and 1,421 in the overflow build, all commits that pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - weight, flags in the main case and in traffic
+     - passes, all 34,505 cycles equal, clears ending in cycles 383 and 31,236
+       and shadow clears in 127 and 30,980 with and without flips
+   * - router flags, three rotations at each size
+     - passes, every output and vote equal in every cycle
+   * - router engine clear state, at each size
+     - passes, no write, ``shadow_ready`` low in 9 and 3 cycles
+   * - ``stuck`` at ``SAMPLES = 16``
+     - run out of idle from cycle 12,292, ``engine_expired`` in 16,387, the
+       held commit unanswered, the next commit code 0 after 1,369 cycles
+   * - ``stuck`` at ``SAMPLES = 64``
+     - run out of idle from cycle 37,636, ``engine_expired`` in 41,731,
+       otherwise as at 16
+
+Each check was seen to fail on a copy of the RTL with its protection taken
+out, one fault at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in the copy
+     - First failing check
+   * - ``u_clearing_vote`` follows ``copy_a``
+     - the flip in the clear ends it early, and the lane's shadow clear flag
+       check fails at the edge that closes the flip's cycle (60)
+   * - ``u_clearing_shadow_vote`` follows ``copy_a``
+     - the flip in the shadow clear ends it early, and the lane's port A
+       address check fails at the edge that closes the flip's cycle (20)
+   * - ``u_switch_wait_vote`` follows ``copy_a``
+     - ``shadow_ready`` high from cycle 2,632 of the main case; the traffic
+       run differs from cycle 28
+   * - ``u_switch_pending_vote`` follows ``copy_a``
+     - flags at ``SAMPLES = 16``: link 1 packet 32 word 4 wrong; at 64 a vote
+       differs from cycle 510
+   * - ``u_map_commit_valid_vote`` follows ``copy_a``
+     - flags: a vote differs from cycle 512, commits 0x56 and 0x55 answered
+       with code 0 instead of 4
+   * - ``u_cleared_vote`` follows ``copy_a``
+     - flags: a vote differs from cycle 511, and in one rotation at each size
+       the clear ends a cycle early and the outputs differ
+   * - clear writes not gated by the cleared flag
+     - engine: the clear state in cycle 711 writes the table, scratch and
+       map
+   * - clear state not left at once when cleared
+     - engine: still in its clear state in cycle 712
+   * - engine expiry compared one cycle early
+     - ``stuck``: ``engine_expired`` 4,094 cycles after the run began, at
+       both sizes
+   * - engine expiry at an age of 1,000
+     - main case: ``engine_expired`` in cycle 2,479 during the first commit
+   * - control end of the bridge expiring after 1,800 cycles
+     - the burst case's first write given up, and in the single-write case
+       ``UPSET_STATUS`` bit 2 set after 1,799 cycles
+
 Output-link unit testbench
 --------------------------
 
@@ -891,9 +1010,19 @@ after a switch) must leave the bridge open. With the wait taken out the run
 fails with 5 strobes before the tables are cleared, and the register file
 before this change fails with 22 errors. The burst keeps the first write in
 the bridge for about 36.6 us, inside the control end's watchdog of 40.96 us.
-Written as seven single writes it waited 41 us, and the watchdog gave it up
-(``UPSET_STATUS`` bit 2), as it should for a wait that no datapath reset of the
-device can make.
+Written as seven single writes, with the reads and control writes of the
+burst case between them, the same hold keeps the first write waiting 48.35 us,
+which no datapath reset of the device can make. The testbench runs this form
+as a case of its own. The control end's watchdog gives the first write up
+2,047 ``ctl_clk`` cycles after its request, as measured from the testbench,
+and sets ``UPSET_STATUS`` bit 2 and ``IRQ_STATUS`` bit 9. After the datapath
+is back, ``UPSET_STATUS`` reads 0x4 and ``BRIDGE_STATUS`` 0x1205_0003 (the
+sixth write refused first, then the refused read of 0x1207). The read backs of
+0x1200 to 0x1206 show 0x1200 lost, 0x1201 to 0x1204 made in order once the
+shadow is ready, and 0x1205 and 0x1206 not made. The specification does not
+say what becomes of writes queued behind a transfer that the watchdog gives
+up, so for 0x1200 to 0x1204 the case checks only that each is made at most
+once, in order and as its read back shows.
 
 The read time-out is checked at its edge. The testbench forces the control
 domain's copy of the bridge acknowledge low from the cycle of ``spi_read``, so
