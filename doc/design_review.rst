@@ -1402,7 +1402,10 @@ drops it.
      - unit flips of the engine state in ``ENG_IDLE`` and of each lane's
        clear flags after reset at both sizes, with the active tables and
        every packet unchanged; a planted fault in one clear voter caught
-     - not run, the RTL is not written
+     - taken: each lane's clear flags voted and only ever falling, with the
+       clears' ends compared a cycle ahead; the router's voted cleared flag
+       sends a clear state back to idle at once and gates every clear write.
+       Unit plants pass (row DR-73)
    * - DR-71
      - A flip of a clock monitor's flag drops a running link, which the
        architecture's bar rules out. With ``lost`` flipped to 1 on a joined
@@ -1425,7 +1428,11 @@ drops it.
      - monitor unit testbench: a flip of each copy of ``lost`` and
        ``steady`` and of each ``good_run`` bit on a running link, with no
        restart; at the top level no zero flag
-     - not run, the RTL is not written
+     - taken: ``lost`` and ``steady`` voted, ``good_run`` stops at 64, and a
+       good window on a saturated count sets the flags again. The
+       ``dbfn_clock_monitor`` testbench's 45 flips on a steady link change
+       no flag, and two copies flipped at once are repaired within one
+       window; the flips fail on release 3.1 (6 of 27)
    * - DR-72
      - The synchronizer flops and state flops of the bridge can make the
        datapath end take a held transfer again, or let the control end take
@@ -1453,7 +1460,12 @@ drops it.
        flops and of each state bit in every state of the other end, with no
        transfer made twice, none lost without an ``UPSET_STATUS`` or
        ``BRIDGE_STATUS`` bit, and no read answered with another read's data
-     - not run, the RTL is not written
+     - taken: states two flips apart, the request taken after three high
+       ``dp_clk`` cycles (one flipped control-end flop shows for two) and the
+       acknowledge after two high ``ctl_clk`` cycles, an illegal code to idle
+       or to the abort state. The ``dbfn_regs`` testbench's 38 flips pass,
+       each transfer made at most once; they fail with a line taken after one
+       high cycle. Reads answer 40 ns later inside the time-out
    * - DR-73
      - Change state outside the timebase can stop every change until a
        datapath reset. The commit watchdog only turns this into refusal 8,
@@ -1479,7 +1491,16 @@ drops it.
      - router and weight unit testbenches: each of these flips, with the
        next commit after the expiry passing; a planted fault in the engine
        watchdog caught
-     - not run, the RTL is not written
+     - taken: ``switch_wait``, ``switch_pending`` and ``map_commit_valid``
+       voted, and a table engine watchdog of 4,096 cycles (``UPSET_STATUS``
+       bit 9); the longest engine run seen in the router testbench is 1,431
+       cycles. Unit plants pass: flips of every copy of the lanes' clear and
+       switch-wait votes and of the router's change and cleared votes around
+       every change, the engine flipped into its clear state (one cycle, no
+       write, packets unchanged), and a copy stuck by a flipped count,
+       ended in its 4,096th cycle with one ``engine_expired`` pulse and a
+       later commit passing, at both sizes; each fails with a voter that
+       follows one copy, the clear gate removed or the expiry moved
    * - DR-74
      - A legal ``RX_READ_POINT`` write can leave the receive FIFO one word
        fuller, and the plan then takes that fill as the new reference, so
@@ -1501,7 +1522,10 @@ drops it.
      - top-level case writing ``RX_READ_POINT`` 2 to 1 and 1 to 2 at each of
        the four phases against the read, with the lag afterwards that of a
        reset at the new point and every packet equal to the model
-     - not run, the RTL is not written
+     - taken: the fill compared with 1, and a changed read point restarts
+       the link. The ``dbfn_rx_link`` testbench writes the read point 2 to 1
+       and 1 to 2 in each grid phase: one restart each and a rejoin with lag
+       3; release 3.1 fails 7 of 8
    * - DR-75
      - Two expiries have less margin over their longest legal run than the
        weight of their count's top bit, so one flip of the count ends a legal
@@ -1522,7 +1546,11 @@ drops it.
      - timebase and register-file unit testbenches: the top bit of each
        count flipped in the first cycle of the longest legal run, with no
        expiry
-     - not run, the RTL is not written
+     - taken: ``SWITCHING`` expires after ``1024*SAMPLES`` cycles and the
+       control end after 2,048. A switch read at ``M + 16,384`` at
+       ``SAMPLES = 16`` (``dbfn_timebase`` testbench) and a write held
+       18.4 us through two resets with the top bit flipped (``dbfn_regs``
+       testbench) do not expire
    * - DR-76
      - The plan says that a select's vote and next value share one LUT4, so
        the feedback gains no level. This holds only for a one-signal toggle.
@@ -1539,7 +1567,14 @@ drops it.
        and add both read addresses to the listed readers.
      - out-of-context router and weight runs at grade 7 with the votes, the
        worst path through each read address named, before the full runs
-     - not run, the RTL is not written
+     - taken in another form: the toggle terms cannot be registered a cycle
+       ahead, since ``in_block`` is an input, so each block RAM read address
+       of the router takes its select bit from two kept flops loaded with
+       the next value without and with a switch, and gains no level; a flip
+       of one spoils one read. The lanes' clear ends are compared a cycle
+       ahead. Out of context at grade 7 seed 1: weights 134.72 MHz, router
+       145.56 MHz (133.40 on seed 3) (``runs/weight_votes``,
+       ``runs/ooc_router_protection``)
    * - DR-77
      - The remedies are wrong after a watchdog. For ``UPSET_STATUS`` bits 0
        and 1 the plan has the payload computer arm again, but a commit whose
@@ -1555,7 +1590,8 @@ drops it.
        watchdog bounds and the cases of rows DR-72 and DR-73.
      - top-level case for each watchdog, the payload computer's steps in the
        model, with the change made afterwards
-     - not run, the RTL is not written
+     - taken: the interface's steps after an upset and the specification's
+       status of the protection rewritten
    * - DR-78
      - The transmit fill check is left open in the specification (done if
        the hand-over gives a fixed fill, otherwise a known issue), while the
@@ -1574,4 +1610,100 @@ drops it.
      - routed delay of each Gray bit into ``link_clk`` on seeds 1 to 4 at
        both grades against 5 ns less setup and skew; a planted transmit
        pointer flip restarting the output link once
-     - not run, the RTL is not written
+     - open: the transmit fill check is left out, because the routed
+       crossing check bounds only the worst ``dp_clk`` to ``link_clk`` path
+       (10 ns) and not each Gray bit against 5 ns; ``UPSET_STATUS`` bits 6
+       and 7 read zero and the known issues list it
+
+The plan of this release was first reviewed at the architecture level, before
+the protection plan was written, by one reviewer who had no part in it. Rows
+R32-1 to R32-5 are its five faults, all taken into the plan above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R32-1
+     - A periodic refresh of the datapath's configuration copies from the
+       control copies carries a flip of a control flop into every block:
+       ``GAIN`` 16 with bit 8 flipped (272) clips every beam until the next
+       visit, and an ``RX_READ_POINT`` loaded as 3 just after a phase-2 read
+       restarts the link.
+     - high
+     - No refresh. The 225 datapath bits are three voted copies
+       (``u_cfg_vote``) loaded only by the transfer of a write and after a
+       datapath reset, and a control copy's flip stays visible to a read
+       back.
+     - ``dbfn_regs`` unit testbench: each of the 225 bits of each copy
+       flipped alone (675 flips) with no output moved, and the control copy
+       of ``GAIN`` flipped to 272, read back at once and reaching
+       ``cfg_gain`` only with the next write; case ``upset_votes`` with
+       flips of ``gain``, ``delay``, read point and ``count_blocks`` bits of
+       one copy mid-traffic
+     - passes at ``SAMPLES`` 16 (unit) and in the case at 16 and 64; the
+       unit checks fail with a voter that follows one copy and with copies
+       refreshed every cycle
+   * - R32-2
+     - ``bridge_ack`` flipped high while the datapath end is idle blocks every
+       later transfer with both ends idle, so no watchdog on a waiting state
+       fires; ``bridge_req`` flipped high while the control end is idle
+       replays the held write.
+     - medium
+     - Each line is a bit of its own end's state register, the states two
+       flips apart, each line taken only after it has been high for three
+       ``dp_clk`` or two ``ctl_clk`` cycles, and watchdogs of 2,048 cycles
+       on both ends (row DR-72).
+     - ``dbfn_regs`` unit testbench: 38 flips of every state bit of both
+       ends and of the four synchronizer flops, in every state of the other
+       end, each transfer made at most once and no read given another read's
+       answer; a write held 18.4 us through two datapath resets with the
+       watchdog's top bit flipped does not expire; case ``upset_bridge``
+     - passes; fails with a line taken after one high cycle (a held write
+       replayed) and with the expiry halved
+   * - R32-3
+     - A fill check with a tolerance either restarts a healthy link at the
+       arrival edge, where the fill taken at a block's first cycle reads 1
+       or 0, or misses the fill one word high that it is for.
+     - medium
+     - The fill is taken in the read cycle before the pop, where it is 1 for
+       both arrival phases the read point allows, compared with 1 with no
+       tolerance while the link is joined and its alarm clear; a change of
+       the read point restarts the link (row DR-74).
+     - ``dbfn_rx_link`` unit testbench: a link drifting 300 ps across the
+       edge between arrival phases 0 and 1 with no restart, and the write
+       pointer stepped once at each arrival phase, restarting the link once
+       and rejoining with lag 3; cases ``upset_rx_fill`` and
+       ``drift_arrival_edge``
+     - passes; fails on release 3.1 and with a tolerance of one
+   * - R32-4
+     - Flags re-derived from the monitor's run count drop a running link on
+       a flip of the count: bit 6 of 64 flipped to 0 clears ``steady`` at the
+       window's end and the link restarts (81.92 us).
+     - medium
+     - ``lost`` and ``steady`` voted, ``good_run`` stops at 64, and a good
+       window on a saturated count sets ``steady`` and clears ``lost`` again
+       (row DR-71).
+     - ``dbfn_clock_monitor`` unit testbench: 45 flips on a steady link at
+       three points of a window, of each bit of ``good_run`` and each copy of
+       the flags, and two copies at once
+     - passes: no single flip changes a flag, and two copies are repaired
+       within one window; fails on release 3.1 (6 of 27)
+   * - R32-5
+     - A watchdog that clears ``commit_busy`` or forces the timebase state
+       idle adds a term to the worst ``dp_clk`` path of grade 7 seed 4 at
+       release 3.1 (``commit_busy`` to ``state_n``, 9.048 ns), about 0.7 ns
+       more, past the 5 % bar of 9.52 ns.
+     - low
+     - The expiry is compared a cycle ahead into a flop and applied at the
+       registers after the cycle's decision, so the cone from ``commit_busy``
+       and ``commit_ack`` to the state keeps its 6 levels
+       (``runs/ooc_timebase``).
+     - committed grade 7 seed with 5 % on ``dp_clk`` and every watchdog in,
+       the timebase's worst path named in ``runs/pnr_grade7``
+     - RESULT_R32_5

@@ -1779,7 +1779,10 @@ with a write of 1. After bit 0, 1 or 9 no change is in flight any more, so it
 writes the shadow again, commits and arms. If refusal 8 or 4 comes back again for a
 commit written more than 20 us after the one before, it resets the datapath.
 After bit 2 or 3 a transfer that was waiting in the bridge may or may not
-have been made, and ``BRIDGE_STATUS`` does not record it, so the payload
+have been made, and ``BRIDGE_STATUS`` does not record it. Writes queued
+behind it stay queued and are made in order once the datapath end can take
+them (``dbfn_regs`` unit testbench, the queue-full case as single writes, in
+which the first write is given up after 2,047 cycles), so the payload
 computer writes again every register it wrote since its last read of
 ``UPSET_STATUS`` and repeats a refused read. Bits 4 and 5 need nothing from
 it, since the link rejoins by itself.
