@@ -1264,8 +1264,9 @@ part count.
        rounds and a record of 0 blocks, and at ``SAMPLES = 16`` the entries
        read as stated. At 64 word 1 of every entry reads ``0x00200000`` (one
        packet) where the upset table gives 0, because the clip count's carry
-       runs into the packet count, a known miss (README, known issue 19).
-       The raised round count gives 1,028 rounds, a record of 4 blocks and
+       runs into the packet count, a known miss at that commit. With the
+       clip and packet counts on carry chains of their own it reads 0
+       (``make unit`` at commit 2b15fee). The raised round count gives 1,028 rounds, a record of 4 blocks and
        1,028 packets in an entry, and passes. The upset table bounds that
        case at 4,093 rounds, and the exact 1,028 follows from the register
        counting the rounds left

@@ -209,3 +209,19 @@ and 133.08 MHz against 133, ``runs/ooc_router``). The control unit fell to
 3be1e9c), on the PPS lock flag's enable through the check and
 missing terms (8 LUT levels, one endpoint); the flag now takes its next value
 straight from flops and the unit makes 149.68 MHz.
+
+Release 3.2
+-----------
+
+``make ooc`` in the release 3.2 run (``make full`` on a clean clone of commit
+2b15fee) gives the tables in ``ooc_grade7_release32.txt``. Every unit meets
+its targets at both grades on seed 1, and the router and the receive link
+meet on seed 3 too, with the upset protection in. ``flow/ooc.py`` now keeps
+the flops that drive kept wires, as ``flow/synth.tcl`` does, because without
+it the three copies of each voted register were merged out of context and
+the vote vanished from the timing. The router's margin is thinner still,
+133.40 MHz on seed 3 (``runs/ooc_router_protection``), and the weights make
+134.72 MHz on seed 1 with the clear vote at the head of the port B cone
+(``runs/weight_votes``). The control unit first missed at 128.11 MHz with the
+voted configuration copies and the running flag's vote, and makes 148.96 MHz
+after its timebase cones were flattened (``runs/ooc_control_protection``).

@@ -1,13 +1,13 @@
 Place and route on speed grade 7
 ================================
 
-This is the release 3.1 record of the whole product on speed grade 7
+This is the release 3.2 record of the whole product on speed grade 7
 (``SAMPLES = 64``), made with ``make full`` (its ``pnr7`` step) on a clean
-clone of commit 4f154b1: seeds 1 to 4 side by side, static placer with the
+clone of commit 2b15fee: seeds 1 to 4 side by side, static placer with the
 datapath reset on a global network (``flow/reset_global.py``) and the
 regions of ``flow/floorplan.py``, router1, no allow-fail or
 allow-unconstrained option, a 75-minute limit a seed. ecppack packed the
-committed seed's configuration into a bitstream of 1,200,496 bytes (not
+committed seed's configuration into a bitstream of 1,209,206 bytes (not
 committed). ``pnr_grade7.txt`` has every seed's figures, its hold result,
 the phase detector's setup and hold, the failing ``dp_clk`` endpoints, the
 utilisation, the worst path of every clock and the largest routed delay
@@ -16,7 +16,7 @@ the placement of seed 1 (legend beside it).
 
 Every seed meets every clock, with no hold violation reported and every
 routed crossing within its bound, and no ``dp_clk`` endpoint fails. Each
-seed finished routing in under five minutes of router1 time. How the
+seed was placed and routed in under 23 minutes. How the
 floorplan and the reset global came about is in ``runs/floorplan``.
 
 .. list-table::
@@ -27,22 +27,28 @@ floorplan and the reset global came about is in ``runs/floorplan``.
      - Least slack
      - Worst path
    * - 1 (committed)
-     - 110.57 MHz
-     - 0.956 ns
-     - the output link's write-open synchronizer into the transmit FIFO's write data
+     - 115.58 MHz
+     - 1.348 ns
+     - the router's table engine, one of its registers into another (9 levels)
    * - 2
-     - 110.53 MHz
-     - 0.953 ns
-     - a weight lane's table bus read into its early port-B choice
+     - 105.21 MHz
+     - 0.495 ns
+     - an output link's flush into its transmit FIFO's write data
    * - 3
-     - 112.04 MHz
-     - 1.075 ns
-     - the output link's write-open synchronizer into the transmit FIFO
+     - 104.77 MHz
+     - 0.455 ns
+     - a router engine register into the engine's read address
    * - 4
-     - 110.52 MHz
-     - 0.952 ns
-     - the timebase's commit flag into the change state
+     - 105.19 MHz
+     - 0.493 ns
+     - an output link's flush into its transmit FIFO's write data
 
-Release 3.0 (commit 0234bfc) gave 109.78, 99.75, 104.80 MHz and an unrouted seed 4 on the same four seeds.
+The timebase's worst ``dp_clk`` endpoint has 2.04 ns of slack on seed 1
+(8 levels from the PPS block into the tick and seconds registers) and 1.87 ns
+on seed 4, so the watchdogs leave no timebase path near the period
+(``flow/endpoints.py --margin 3`` on the routed designs).
+
+Release 3.1 (commit 4f154b1) gave 110.57, 110.53, 112.04 and 110.52 MHz on
+the same four seeds. Release 3.0 (commit 0234bfc) gave 109.78, 99.75, 104.80 MHz and an unrouted seed 4 on the same four seeds.
 Not checked here: seeds beyond the four, and the global network's own delay,
 which nextpnr takes as zero (clock and reset plan).
