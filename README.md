@@ -46,7 +46,9 @@ jobs and the short cases eight at a time. It skips one model test, the isolation
 run over all 64 subband centres at product length, which
 `python3 -m pytest -m full tests/model` runs, and it counts the three strict
 expected failures of known issue 6 and the three expected failures of the
-receive-link unit testbench (known issue 7) and the one strict known miss of the counters unit testbench (known issue 19) as expected.
+receive-link unit testbench (known issue 7) as expected. The synthesis step
+also checks that every voted register keeps three copies
+(`flow/voter_check.py`).
 
 Full-size runs are outside continuous integration:
 
@@ -67,92 +69,113 @@ generated file and is never committed.
 
 ## Status
 
-Release 3.1 closes both speed grades on all four seeds again, puts every
-unit alone at its target, checks the counters' square table with a parity
-bit and gives the specification an account of upsets. It was made from
-commit 4f154b1: `make synth`, then `make -j10 full` on a clean clone, 28
-minutes, every part passed and `make full` exited 0. Its short-frame runs come
-from `.ci/run` on a clean clone of the same commit with an empty HOME. Later
-commits change documents and run records only. Release 3.0 was made from
-commit 0234bfc and its figures stay in the last column. Commits are those of
-this repository's main branch.
+Release 3.2 protects the small registers that outlive a packet. Selects,
+clear and change flags, the grid's running flag and position, the clock
+monitors' flags and the datapath's 225 configuration bits are held in three
+voted copies. The commit flag, the switching state, the router's table engine
+and both ends of the register bridge have watchdogs, and the bridge's states
+are coded two flips apart. A receive FIFO whose fill departs from 1, or whose
+read point changes, restarts its link, and a pattern training loads every
+DELAYF to its reset tap first. Each repair sets a bit of the new
+`UPSET_STATUS` register and `IRQ_STATUS` bit 9 (specification, Protection of
+long-lived state). The counters' period-length wrap and the interrupt bits
+lost at a datapath reset are fixed. Release 3.2 was made from commit 2b15fee:
+`make synth`, then `make -j10 full` on a clean clone, 46 minutes with a CI
+run beside it, every part passed and `make full` exited 0 (`runs/release_3_2`). Its short-frame runs
+come from `.ci/run` on a clean clone of commit bdec982 with an empty HOME.
+Later commits add unit tests and change documents and run records only.
+Release 3.1 was made from commit 4f154b1 and its figures stay in the last
+column. Commits are those of this repository's main branch.
 
-Grade 7 closes because the datapath reset now runs on a spare global network
-(`flow/reset_global.py`), ten of the router's block RAMs sit in its region
-with the flops that take RAM outputs left beside their RAMs, and the spatial
-FFT has a region in the top band (`runs/floorplan`). The RTL changes since
-release 3.0 (the commit engine's check flags, the writer map behind its own
-register, the weight lanes' port B from flops, the receive link's deskew and
-eye finder, the timebase's lock flag, the parity check) keep every packet and
-register answer at its cycle, each compared cycle for cycle with the logic it
-replaces, so the latency and the pin time of every slot are those of release
-3.0.
+No rate, pin, packet, packet cycle or latency changes in normal operation.
+Every changed unit was compared cycle for cycle with the logic it replaces in
+its unit testbench, and every case matches the model at both sizes. A
+register read now answers 40 ns later inside the bridge, still inside its
+time-out, and no answer moves at the SPI pins (interface, Counter reads).
 
-| Item | Target | Release 3.1, commit 4f154b1 | Release 3.0, commit 0234bfc |
+| Item | Target | Release 3.2, commit 2b15fee | Release 3.1, commit 4f154b1 |
 | --- | --- | --- | --- |
-| Packets against the model, short frames | every packet of both links | all 47 cases match bit for bit, the four output-link reset cases at two transmit divider seeds, and a planted mismatch and a planted rate shortfall are caught (`.ci/run`) | all 44 cases match bit for bit, the four output-link reset cases at two transmit divider seeds, and a planted mismatch and a planted rate shortfall are caught (`.ci/run`) |
-| Packets against the model, product size | every packet of both links | the same 47 cases match bit for bit, including 256 slices on both links (`make full`, `full-tb`) | the same 44 cases match bit for bit, including 256 slices on both links (`make full`, `full-tb`) |
-| Router counters against the model | every closed entry and record read over SPI equal to the model | the seven `counters_*` cases and `counters_back_to_back` at both sizes, every existing entry of the closed bank read and compared (11,952 to 15,162 checks a case at 64, `make full`); `irq_n` checked at every close; a flip planted in the square table flagged in the right record and `IRQ_STATUS` bit 8 (`counters_parity`) | six `counters_*` cases at both sizes, every existing entry of the closed bank read and compared, a full bank of 256 slices read at the shortest period of 6 blocks at `SAMPLES = 64` (12,610 to 19,041 checks a case at 64, `make full`); `irq_n` checked at every close |
-| Counter unit testbench | exact counts, the longest period at full scale without wrapping | passes at `SAMPLES` 16 and 64 as at release 3.0, and `COUNT_FIRST` through its wrap, the discard count saturating at 64, failures around a datapath reset and two flips in one word; one strict known miss (known issue 19) (`make unit`) | passes at `SAMPLES` 16 and 64, 2,047 blocks of full-scale packets read `2047 * 2**23`, `2047 * SAMPLES` and 2,047 (`make unit`) |
-| Counter budget | under 303 LUT4 (each CCU2C as two), at most 5 DP16KD, no MULT18X18D | 293 LUT4 (137 LUT4 and 78 CCU2C), 937 flip-flops, 5 DP16KD, no MULT18X18D, with the square table's parity check (`u_router.u_counters`, `make full`) | 283 LUT4, 933 flip-flops, 5 DP16KD, no MULT18X18D (`u_router.u_counters`, `make full`); the plan's router row would allow 720 LUTs and 6 RAMs |
-| Rates at the pins, 256 slices | 2.4 Gb/s of samples on 3.2 Gb/s of wire, 6.4 Gb/s of ADC input | 2.4000, 3.2000 and 6.4000 Gb/s (`full_schedule`, `make full`) | 2.4000, 3.2000 and 6.4000 Gb/s (`full_schedule`, `make full`) |
-| Isolation in the model | non-adjacent 50 dB, adjacent 40 dB, other beams 30 dB | 67.45, 71.68, 70.76 dB (`make full`, `isolation`) | 67.45, 71.68, 70.76 dB (worst of four tones, 16 blocks, `SAMPLES = 64`, `make full`) |
-| Isolation in the RTL, from the packets at the pins | the same | 72.54, 74.53, 72.46 dB at `SAMPLES = 64` (`make full`) | 72.54, 74.53, 72.46 dB at `SAMPLES = 64` (`make full`) |
-| Tone landing | predicted beam and subband | met in the model (8 tones) and in the RTL (tone cases) | met in the model (8 tones) and in the RTL (tone cases) |
-| Latency, slot 127 at the largest coarse delay | below 500 us, the same after every reset | 346.76 us, every packet of every case at the model's offset after every reset (`make full`) | 346.76 us; every packet of every case leaves at the model's offset from its slot's grid cycle, after every reset including a loss of PLL lock, and on both divider phases (`make full`) |
-| Per-pair deskew | leads of 400 to 2,775 ps per pair covered, an alarm and the link kept out beyond it | as at release 3.0; the receive link's changes keep every training trace of the 27 unit cases (`runs/ooc_rx_link`) | as at release 2.0, and the frame pair's tap read during a tracking probe (`deskew_probe_read`); unit tests of DR-16 to DR-30 pass but for one cut-eye width (known issue 7) |
-| Each domain reset alone in mid-traffic | the specification's behaviour, other domains untouched | as at release 3.0, at both sizes | control, datapath, ADC link 0 and 1, output link 0 and 1, both output links, SPI and a loss of PLL lock: each matches the model at both sizes, with an access right after the reset |
-| Register access during a datapath reset | no transfer accepted while the logic behind it is in reset | as at release 3.0, and answers held back 15, 16 and 17 `ctl_clk` cycles at unit level (`tb/unit/dbfn_regs`) | a write that finds five waiting is refused and flagged with its address, the longest burst the hold admits lands whole, and reads in the hold, in its first cycle after and while the tables are cleared are refused with `0xFFFF_FFFF` and a flag (`bridge_queue_full`, `bridge_burst_hold`, `bridge_read_refusal`, both sizes) |
-| Datapath resets with other requests | the specification's behaviour | as at release 3.0 | as at release 2.0, and output link 1 alone in the hold (`reset_datapath_out1`, two divider seeds) |
-| Errors | each counted and flagged as specified | as at release 3.0, and the square table's parity (`counters_parity`, `counters_back_to_back`) | single and double errors in all three tables, one flip in each half of a read-schedule word, and table changes after injections, at both sizes (`ecc_inject`, `ecc_weight_read`, `ecc_schedule_halves`, `ecc_table_change`) |
-| Timing, speed grade 7 | every clock and hold met on the committed seed and at least one of three others | met on all four seeds: `dp_clk` 110.57, 110.53, 112.04, 110.52 MHz (10.6 % on the committed seed), every other clock with 24 % or more (`adc_clk[1]` 124.91 MHz on seed 2); each seed routed in under 5 minutes of router1 (16.8 min a seed in all); no hold violation reported; every routed crossing within its bound; the bitstream packs (`make full`, `pnr7`, `runs/pnr_grade7`) | met on the committed seed and seed 3: `dp_clk` 109.78 and 104.80 MHz (9.8 % and 4.8 %), every other clock with 45 % or more; no hold violation reported; the phase detector's captures meet setup and hold with the clock cells' assumed delays; every routed crossing within its bound; the bitstream packs. Seed 2 missed at 99.75 MHz and seed 4 was stopped unrouted at the 75-minute limit (known issue 2) (`make full`, `pnr7`, `runs/pnr_grade7`) |
-| Timing, speed grade 8 | the same | met on all four seeds: `dp_clk` 119.50, 123.40, 123.87, 123.99 MHz, every other clock with 42 % or more; no hold violation reported; every routed crossing within its bound; the bitstream packs (`make full`, `pnr`, `runs/pnr_grade8`) | met on all four seeds: `dp_clk` 119.12, 113.21, 117.29, 119.89 MHz, every other clock with 60 % or more; no hold violation reported; every routed crossing within its bound; the bitstream packs (`make full`, `pnr`, `runs/pnr_grade8`) |
-| Every failing `dp_clk` endpoint | none | none on any seed of either grade; least slack 0.952 ns at grade 7 (seed 4) and 1.632 ns at grade 8 (seed 1) (`flow/endpoints.py` in `make pnr`) | none on the six seeds that met; three on grade 7 seed 2 (-0.025 ns, the router's commit engine); least slack 0.89 ns on the committed grade 7 seed and 1.17 ns at grade 8 (seed 2) (`flow/endpoints.py` in `make pnr`) |
-| Units out of context | a third over each clock at grade 7 | every unit at both grades on seed 1, and the router (133.08 MHz) and the receive link (153.12 MHz on `adc_clk`) on seed 3; the router on seed 1 at 133.16 MHz, with 0.01 ns in hand (`make ooc`, `runs/ooc_grade7`) | every unit at grade 8; at grade 7 every unit but the router with its counters (120.55 MHz against 133, known issue 1); the receive link's `adc_clk` at 150.44 MHz (`make ooc`, `runs/ooc_grade7`) |
-| Resources | the device | 36,001 logic cells (43 %), 21,025 LUT4 and 5,303 CCU2C (31,631 LUT4 with each CCU2C as two), 31,812 flip-flops, 124 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 8 DCCA (7 clocks and the datapath reset), 1 PLL, 3 CLKDIVF, 1 ECLKBRIDGECS | 35,534 logic cells (42 %), 20,572 LUT4 and 5,299 CCU2C (31,170 LUT4 with each CCU2C as two), 31,552 flip-flops, 124 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 7 global clocks, 1 PLL, 3 CLKDIVF, 1 ECLKBRIDGECS |
-| Line coverage of the RTL by the short-frame cases | 90 % | 96.9 % (`make full`, `coverage`) | 96.8 % (`make full`, `coverage`) |
-| Smoke test on the synthesized netlist | passes | `tone_noise` passes, 969 checks (`make full`, `netlist-smoke`) | `tone_noise` passes, 969 checks (`make full`, `netlist-smoke`) |
-| Four-state run | no unknown control output after reset | 221,805 checks (`make fourstate`) and 671,547 checks (`make fourstate-long` in `make full`), no unknown value; every planted unknown reported | no unknown value through and after every reset including two losses of PLL lock (221,805 checks over 557.4 us, `make fourstate` in `.ci/run`), nor with the ADC link resets, a stopped ADC clock and both links trained and joined again after each loss of lock (671,547 checks over 1,685.0 us, `make fourstate-long` in `make full`); every planted unknown reported |
-| Planted faults | each caught | 5 rows drawn by `flow/mutation.py` (one in the constraints, one in the parity logic), all 5 caught (`.ci/run`) | 4 rows drawn by `flow/mutation.py` (one in the constraints), all 4 caught (`.ci/run`) |
-| CI | about 20 minutes | 10 min 48 s with an empty HOME, exit 0 (`.ci/run` on a clean clone of commit 4f154b1) | 10 min 10 s with an empty HOME, exit 0 (`.ci/run` on a clean clone of commit 07960f5) |
+| Packets against the model, short frames | every packet of both links | all 53 cases match bit for bit, among them the six upset cases (`upset_votes`, `upset_commit_busy`, `upset_switching`, `upset_bridge`, `upset_rx_fill`, `drift_arrival_edge`), the four output-link reset cases at two transmit divider seeds, and a planted mismatch and a planted rate shortfall are caught (`.ci/run`) | all 47 cases match bit for bit, the four output-link reset cases at two transmit divider seeds, and a planted mismatch and a planted rate shortfall are caught (`.ci/run`) |
+| Packets against the model, product size | every packet of both links | the same 53 cases match bit for bit, including 256 slices on both links (`make full`, `full-tb`) | the same 47 cases match bit for bit, including 256 slices on both links (`make full`, `full-tb`) |
+| Upset protection at the pins | one flip in one copy of every voted register mid-traffic with every packet equal to the model; one case per watchdog and fill check | `upset_votes` flips one copy of each voted register (configuration bits of `GAIN`, `DELAY`, the read point and `COUNT_BLOCKS`, every weight lane's select, the router's selects, the grid's running flag and a low and a high bit of its position) and a control copy of `GAIN` that reaches the datapath only with the next write; `upset_commit_busy`, `upset_switching` and `upset_bridge` see refusal 8, the switching state for `1024*SAMPLES + 1` cycles and the bridge back at once with `UPSET_STATUS` set; `upset_rx_fill` restarts the link once and rejoins at the model's block; all at both sizes (`make full`, `full-tb`) | not built |
+| Upset protection in the units | a planted flip for each protected state at its worst cycle, each watchdog at its longest legal run without tripping | flips of every copy of every voted register at the switches, wraps and clears, of every bridge state and synchronizer flop in every state of the other end, of each monitor bit on a steady link, a one-word-fuller receive FIFO at each arrival phase, and each watchdog at its longest legal run with its top bit flipped; every plant fails on release 3.1 or with its protection removed (`make unit`, `doc/verification.rst`) | not built |
+| Voted copies in the netlist | three flops for every voted bit | 28 voted registers, 795 copy flops, 0 failures; fails on a netlist built without the keep attribute (`flow/voter_check.py` in `make synth`) | not built |
+| Router counters against the model | every closed entry and record read over SPI equal to the model | as at release 3.1, at both sizes (`make full`) | the seven `counters_*` cases and `counters_back_to_back` at both sizes, every existing entry of the closed bank read and compared; `irq_n` checked at every close; a flip planted in the square table flagged in the right record and `IRQ_STATUS` bit 8 (`counters_parity`) |
+| Counter unit testbench | exact counts | passes at `SAMPLES` 16 and 64, and a 2,048-round period of full-scale packets now reads 0 packets, 0 clipped samples and 0 power at 64 (fails on release 3.1 with 260 wrong reads); `IRQ_STATUS` bits 7 and 8 set for a close or a parity failure from `t - 4` to `t + 1` around a datapath reset (`make unit`) | passes at both sizes; one strict known miss at the 2,048-round period |
+| Counter budget | under 303 LUT4 (each CCU2C as two), at most 5 DP16KD, no MULT18X18D | 302 LUT4 (144 LUT4 and 79 CCU2C), 945 flip-flops, 5 DP16KD, no MULT18X18D by the unit script (`make full`); the counters alone go from 294 to 294 with the fix, one CCU2C more and two LUT4 fewer | 293 LUT4 (137 LUT4 and 78 CCU2C), 937 flip-flops, 5 DP16KD, no MULT18X18D |
+| Rates at the pins, 256 slices | 2.4 Gb/s of samples on 3.2 Gb/s of wire, 6.4 Gb/s of ADC input | 2.4000, 3.2000 and 6.4000 Gb/s (`full_schedule`, `make full`) | 2.4000, 3.2000 and 6.4000 Gb/s |
+| Isolation in the model | non-adjacent 50 dB, adjacent 40 dB, other beams 30 dB | 67.45, 71.68, 70.76 dB (`make full`, `isolation`) | 67.45, 71.68, 70.76 dB |
+| Isolation in the RTL, from the packets at the pins | the same | 72.54, 74.53, 72.46 dB at `SAMPLES = 64` (`make full`) | 72.54, 74.53, 72.46 dB |
+| Latency, slot 127 at the largest coarse delay | below 500 us, the same after every reset | 346.76 us, every packet of every case at the model's offset after every reset (`make full`) | 346.76 us, the same |
+| Each domain reset alone in mid-traffic | the specification's behaviour, other domains untouched | as at release 3.1, at both sizes | as at release 3.0, at both sizes |
+| Timing, speed grade 7 | every clock and hold met on the committed seed and at least one of three others, 5 % on `dp_clk` on the committed seed | met on all four seeds: `dp_clk` 115.58, 105.21, 104.77, 105.19 MHz (15.6 % on the committed seed), every other clock with 33 % or more (`adc_clk[1]` 133.65 MHz on seed 3); worst paths: seed 1 the router's table engine, register to register (8.65 ns), seed 3 an engine register into its read address (9.55 ns), seeds 2 and 4 the output link's flush into its FIFO's write data (9.51 ns); the timebase's worst endpoint has 2.04 ns in hand on seed 1; each seed placed and routed in under 22 minutes; no hold violation reported; every routed crossing within its bound; the bitstream packs (`make full`, `pnr7`, `runs/pnr_grade7`) | met on all four seeds: `dp_clk` 110.57, 110.53, 112.04, 110.52 MHz (10.6 % on the committed seed), every other clock with 24 % or more |
+| Timing, speed grade 8 | the same | met on all four seeds: `dp_clk` 121.82, 123.66, 125.39, 121.86 MHz, every other clock with 59 % or more; worst paths: seed 1 the output link's write-open synchronizer into its FIFO, seed 2 the receive core's phase into the restart flag, seed 3 the router's injection request into the scrubber's write data, seed 4 a weight lane's clear vote into its port B address; no hold violation reported; every routed crossing within its bound; the bitstream packs (`make full`, `pnr`, `runs/pnr_grade8`) | met on all four seeds: `dp_clk` 119.50, 123.40, 123.87, 123.99 MHz |
+| Every failing `dp_clk` endpoint | none | none on any seed of either grade; least slack 0.455 ns at grade 7 (seed 3) and 1.791 ns at grade 8 (seed 1) (`flow/endpoints.py` in `make pnr`) | none; least slack 0.952 ns at grade 7 and 1.632 ns at grade 8 |
+| Units out of context | a third over each clock at grade 7 | every unit at both grades on seed 1, and the router (133.40 MHz) and the receive link (159.77 MHz on `adc_clk`) on seed 3; least margin the router on seed 3 and the weights on seed 1 (134.72 MHz) (`make ooc`, `runs/ooc_router_protection`, `runs/weight_votes`, `runs/ooc_control_protection`) | every unit at both grades on seed 1, and the router (133.08 MHz) and the receive link (153.12 MHz) on seed 3 |
+| Resources | the device | 21,565 LUT4 and 5,336 CCU2C (32,237 LUT4 with each CCU2C as two), 32,531 flip-flops, 124 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 8 DCCA, 1 PLL, 3 CLKDIVF, 1 ECLKBRIDGECS (`make full`) | 21,025 LUT4 and 5,303 CCU2C (31,631 LUT4 with each CCU2C as two), 31,812 flip-flops, the same hard blocks |
+| Line coverage of the RTL by the short-frame cases | 90 % | 96.5 %, 3,930 of 4,073 lines (`make full`, `coverage`) | 96.9 % |
+| Smoke test on the synthesized netlist | passes | `tone_noise` passes, 969 checks (`make full`, `netlist-smoke`) | `tone_noise` passes, 969 checks |
+| Four-state run | no unknown control output after reset | 221,805 checks (`make fourstate`) and 671,547 checks (`make fourstate-long` in `make full`), no unknown value; every planted unknown reported | 221,805 and 671,547 checks, no unknown value |
+| Planted faults | each caught | 7 rows drawn by `flow/mutation.py` (one in the constraints, one in the parity logic, one in the voter, one in a timebase watchdog), all 7 caught (`.ci/run`) | 5 rows, all 5 caught |
+| CI | about 20 minutes | 13 min 51 s with an empty HOME while `make full` ran beside it, exit 0 (`.ci/run` on a clean clone of commit bdec982) | 10 min 48 s (`.ci/run` on a clean clone of commit 4f154b1) |
+
+The protection costs 606 LUT4 (each CCU2C as two) and 719 flip-flops over
+release 3.1 in the whole design (`make full` at commits 2b15fee and 4f154b1).
+The unit script assigns cells by their synthesized names and moves hundreds
+of cells between the register file, the timebase and the router from one
+netlist to the next, so the figures by unit come from each unit synthesized
+alone, before and after its change:
+
+| Unit | Protection | LUT4 added | Flip-flops added | Run |
+| --- | --- | --- | --- | --- |
+| register file | 225 configuration bits voted, bridge states, qualified handshakes, two watchdogs, `UPSET_STATUS` | 635 | 567 | whole design before and after (`runs/ooc_control_protection`) |
+| timebase | running flag and position voted, commit and switching watchdogs | 89, then 160 fewer with the control unit's cones flattened | 60 | whole design before and after; control unit alone 4,123 to 3,963 LUT4 (`runs/ooc_timebase`, `runs/ooc_control_protection`) |
+| weight lanes, four | select, clear and switch-wait flags voted | 39 a lane alone, 138 in the whole design | 10 a lane, 40 in all | `runs/weight_votes` |
+| router | selects, change flags and cleared flag voted, engine watchdog, address select flops | 59 | 28 | whole design before and after (`runs/ooc_router_protection`) |
+| receive links | fill check, read point restart, DELAYF load | 27 | 7 | receive unit alone (`make ooc`) |
+| clock monitors | flags voted, run count stopped at 64 | in the control unit | 4 a monitor | `runs/ooc_control_protection` |
+| router counters | separate carry chains for clips and packets | 0 (one CCU2C more, two LUT4 fewer) | 0 | counters alone |
 
 Cell counts of the top-level units after synthesis (`build/synth/units.txt`,
-`make full` at commit 4f154b1), against the plan's LUT figures. The LUT column
-counts each CCU2C as two LUT4, as the plan's figures do:
+`make full` at commit 2b15fee). The LUT column counts each CCU2C as two LUT4,
+as the plan's figures do:
 
 | Unit | LUT4 with carry | LUT4 | CCU2C | Flip-flops | DP16KD | MULT18X18D | Plan LUTs |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| receive links with deskew (`g_rx`) and coarse delay | 7,648 + 356 | 5,996 + 252 | 826 + 52 | 6,229 + 433 | 0 + 4 | 0 | 2,600 |
-| filter bank (`u_pfb`, four lanes) | 2,834 | 994 | 920 | 3,124 | 32 | 64 | 11,200 |
-| subband FFT (`u_fft`, four lanes) | 7,129 | 3,881 | 1,624 | 8,212 | 8 | 24 | 8,800 |
-| corner turn and weights | 80 + 3,791 | 48 + 2,767 | 16 + 512 | 480 + 3,545 | 4 + 12 | 12 | 3,600 |
-| spatial FFT and requantizer | 2,128 + 302 | 1,028 + 142 | 550 + 80 | 2,167 + 132 | 0 | 9 + 8 | 5,200 |
-| router and reorder buffer, without its counters | 3,018 | 2,822 | 98 | 2,905 | 57 | 0 | 7,200 |
-| router counters (`u_router.u_counters`) | 293 | 137 | 78 | 937 | 5 | 0 | bar: under 303 LUT4, at most 5 DP16KD, no MULT18X18D (the plan's router row would allow 720 LUTs and 6 RAMs) |
-| framers and transmit links | 588 + 357 + 57 | 552 + 309 + 39 | 18 + 24 + 9 | 958 + 247 + 53 | 2 | 0 | 3,600 |
-| registers, timebase, monitors, resets, SPI | 772 + 1,691 + 164 + 166 + 4 | 616 + 1,077 + 104 + 100 + 4 | 78 + 307 + 30 + 33 + 0 | 1,005 + 912 + 98 + 81 + 113 | 0 | 0 | 3,000 |
-| top level and unattributed | 253 | 157 | 48 | 165 | 0 | 0 | |
-| total | 31,631 | 21,025 | 5,303 | 31,812 | 124 | 117 | 45,200 |
+| receive links with deskew (`g_rx`) and coarse delay | 7,185 + 356 | 5,503 + 252 | 841 + 52 | 5,890 + 433 | 0 + 4 | 0 | 2,600 |
+| filter bank (`u_pfb`, four lanes) | 3,038 | 1,198 | 920 | 3,124 | 32 | 64 | 11,200 |
+| subband FFT (`u_fft`, four lanes) | 6,932 | 3,684 | 1,624 | 8,212 | 8 | 24 | 8,800 |
+| corner turn and weights | 80 + 3,893 | 48 + 2,841 | 16 + 526 | 480 + 3,590 | 4 + 12 | 12 | 3,600 |
+| spatial FFT and requantizer | 2,128 + 306 | 1,028 + 146 | 550 + 80 | 2,167 + 118 | 0 | 9 + 8 | 5,200 |
+| router and reorder buffer, without its counters | 3,055 | 2,859 | 98 | 2,895 | 57 | 0 | 7,200 |
+| router counters (`u_router.u_counters`) | 302 | 144 | 79 | 945 | 5 | 0 | bar: under 303 LUT4, at most 5 DP16KD, no MULT18X18D |
+| framers and transmit links | 470 + 473 + 58 | 434 + 425 + 40 | 18 + 24 + 9 | 921 + 284 + 53 | 2 | 0 | 3,600 |
+| registers, timebase, monitors, resets, SPI | 1,843 + 1,528 + 161 + 165 + 4 | 1,613 + 978 + 105 + 99 + 4 | 115 + 275 + 28 + 33 + 0 | 1,901 + 1,032 + 103 + 81 + 113 | 0 | 0 | 3,000 |
+| top level and unattributed | 260 | 164 | 48 | 189 | 0 | 0 | |
+| total | 32,237 | 21,565 | 5,336 | 32,531 | 124 | 117 | 45,200 |
 
-The unit script assigns cells by their synthesized names, so a few hundred cells move between the register file, the timebase and the framers from one netlist to the next. At release 3.0 (commit 0234bfc) the counters took 283 LUT4 and 933 flip-flops, the receive links 7,473 + 356, and the whole design 31,170 LUT4 and 31,552 flip-flops. At release 2.0 (commit 1a72af8) the router took 3,028 LUT4 counted the same
-way, 2,913 flip-flops and 57 DP16KD, the receive links 6,244 and 5,717, and
-the whole design 29,461 LUT4, 30,071 flip-flops and 119 DP16KD.
+The unit script assigns cells by their synthesized names, so a few hundred
+cells move between the register file, the timebase, the receive links and
+the framers from one netlist to the next. At release 3.1 (commit 4f154b1) the
+whole design took 31,631 LUT4 and 31,812 flip-flops.
 
 ## Known issues
 
 Each item stays here until a run shows it fixed.
 
-1. **Thin margins out of context.** In `make ooc` at commit 4f154b1 every
-   unit meets its target at both grades, but the router makes 133.16 MHz at
-   grade 7 on seed 1 and 133.08 on seed 3, with 0.01 ns in hand, and misses on
-   seed 2 (115.27 MHz at commit 29adac0), where the placer puts the schedule
-   table's block RAM 4 ns of routing from its read address. Reading the table
-   a cycle ahead behind its own register met all four seeds alone (133.30 to
-   136.69 MHz) but became the worst path of the whole device at grade 7 and
-   was taken back (`runs/ooc_router`). The receive link meets on seeds 1 to 4
-   with 0.08 ns in hand at the least (`runs/ooc_rx_link`).
+1. **Thin margins out of context.** In `make ooc` at commit 2b15fee every
+   unit meets its target at both grades, but the router makes 133.40 MHz at
+   grade 7 on seed 3, with 0.02 ns in hand, and the weights 134.72 MHz on
+   seed 1. The router's least robust path is the counters' bank RAM into
+   `entry_word`, which missed on seed 1 or 3 in two of the three router
+   variants tried for this release (`runs/ooc_router_protection`). The router
+   on seed 2 is not part of `make ooc` and missed at 115.27 MHz at commit
+   29adac0 (`runs/ooc_router`). Taking the clear vote off the weight lane's
+   port B cone gave 141.88 MHz on seed 1 but let one flip move a copy write
+   past a switch, and was not kept (`runs/weight_votes`).
 2. **Closure rests on the floorplan and on a reset on a global network.**
-   Grade 7 meets on all four seeds (110.52 to 112.04 MHz) and grade 8 too, but
+   Grade 7 meets on all four seeds (104.77 to 115.58 MHz, seeds 2 to 4 with
+   less than 5.3 %) and grade 8 too, but
    only with the datapath reset on a global network, ten router RAMs in the
    router region and a region for the spatial FFT. Without the reset global,
    two of four grade 7 seeds stalled in router1 on the same netlist, and a
@@ -300,8 +323,9 @@ Each item stays here until a run shows it fixed.
     counter cases run 14 to 50 blocks after their schedule change. Answers
     held back exactly 15, 16 and 17 `ctl_clk` cycles run in
     `tb/unit/dbfn_regs` only, with the bridge acknowledge forced low in the
-    control domain, because a live datapath answers every read within about 10
-    cycles. The reader's refusal value is checked at the pins only for reads
+    control domain, because a live datapath answers every read within about 11
+    cycles (7 for a status register and 9 to 11 for a table word since the
+    bridge's handshakes are qualified). The reader's refusal value is checked at the pins only for reads
     made during a datapath reset (`counters_reset`).
 18. **Configuration upsets are not detected on chip**, because nextpnr-ecp5
     0.11.1 places the soft-error detector (SEDGA) and routes it, and then
@@ -315,42 +339,46 @@ Each item stays here until a run shows it fixed.
     `pll_lock_loss`), and timestamps are right only after the PPS has locked
     and `SECONDS` has been written (`pps_board_reset`). The configuration
     time itself is an assumed figure.
-19. **A period length flipped to 0 does not read as empty at `SAMPLES = 64`.**
-    With bit 2 of the counters' `length_delay` flipped as a period begins at
-    `COUNT_BLOCKS` 4, the period lasts 2,048 rounds and its record gives 0
-    blocks, as the specification's upset table says. The table also says that
-    2,048 full-scale packets read 0 in all three fields at `SAMPLES = 64`, but
-    word 1 of every entry reads `0x00200000`, which is one packet and no
-    clipped samples. The clip count and the packet count share one carry
-    chain, so the clip count's carry out of its 17 bits lands in the packet
-    count (2,049 packets, read as 1). The counters unit testbench keeps the
-    check as a known miss that must fail with exactly those reads
-    (`make unit` at commit 05342d3, `run_64_zero.log`), and it passes at `SAMPLES = 16`, where the clip
-    count does not wrap. The record check of the upset table still rejects
-    the period, since its record gives 0 blocks against a `COUNT_BLOCKS` of
-    4.
-20. **The square table's parity sees only what `|I|` reads.** Port B
+19. **The square table's parity sees only what `|I|` reads.** Port B
     (`|Q|`) is not checked, to keep the counters under their bar, so a flip
     in a word that only `|Q|` reads is not seen (`counters_parity` plants one
     and checks that the power changes with no mark), and two flips in one
     word pass the check (`tb/unit/dbfn_router_counters`, DR-68). The counts
     are not corrected; a marked period is not to be trusted, and the remedy
     is a configuration of the device.
-21. **Interrupt bits lost at a datapath reset.** When `dp_rst` rises in
-    cycle `t`, a close made from `t - 3` to `t + 1` and a parity failure seen
-    from `t - 3` to `t` do not set `IRQ_STATUS` bits 7 and 8, because the
-    register file's event registers sit on the datapath reset. The record,
-    `COUNT_PERIOD` and bit 18 are kept. The `dbfn_regs` unit testbench checks
-    the window for bit 8; for bit 7 it was read from the RTL and tried once
-    in a copy of that testbench, and no committed test runs it.
-22. **Upsets that only a reset or a rewrite clears** (found by reading the
-    RTL for the upset account in the specification, not run): a flip of a
-    clock monitor's `steady` or `lost` once its run count has saturated keeps
-    that ADC link out until a board reset or loss of lock; a stuck
-    `commit_busy` or switching state refuses every commit until a datapath
-    reset; a flip in the register bridge's handshake hangs it until a
-    datapath or control soft reset; a flip of the SPI write toggle repeats
-    the last write; the grid position and `seconds_upcoming` keep a flip until
-    a datapath reset or a `SECONDS` write; a deskew tap counter and its
-    DELAYF agree again only at a board reset. The interface gives the
-    payload computer's checks and steps for each.
+20. **Upsets the protection leaves** (found by reading the RTL, not run
+    unless named): a flip of the SPI write toggle or its edge detector
+    repeats the last write, which the payload computer's closing write of
+    `IRQ_ENABLE` makes harmless; `seconds_upcoming`, the block and frame
+    numbers keep a flip until a `SECONDS` write or a datapath reset; a flip
+    of a watchdog's expiry flop ends a legal commit or switch early, with
+    refusal 8 or the state idle; the router's address select flops and the
+    weight lanes' `half_active`, `clear_end` and `shadow_end` are plain flops
+    whose flip spoils one read or ends the clear after a reset early; before
+    the grid starts, a flip of the timebase's `wrap_due` gives one spurious
+    second event, which can take a waiting `SECONDS` write early; a flip in a
+    clock monitor's window counters can still make one false bad window and
+    one link restart; a clock glitch that writes an extra word into a
+    receive FIFO sets `UPSET_STATUS` bit 4 or 5 like an upset. A bridge
+    watchdog gives up the transfer it ends with no `BRIDGE_STATUS` record,
+    so the payload computer writes again what it wrote since its last check
+    (specification, Status of the protection).
+21. **No fill check on the transmit FIFOs.** A zero-tolerance check needs
+    every Gray pointer bit to reach `link_clk` within its routed bound on
+    every seed, and the crossing check bounds only the worst `dp_clk` to
+    `link_clk` path (10 ns). The check is left out, `UPSET_STATUS` bits 6 and
+    7 read as zero, and a flip of a transmit pointer moves that link's words
+    until an output-link soft reset (design review row DR-78).
+22. **Limits of the upset tests.** A single flip cannot leave a bridge end
+    waiting, since the states are two flips apart, so the bridge watchdogs
+    expire only at unit level, with a handshake held high. The register file
+    and timebase unit testbenches run at `SAMPLES = 16` only. With its
+    control-end watchdog removed the register file testbench hangs rather
+    than fails, which the CI time limit would catch. The plants name
+    internal flops and state codes, so a rename fails their build. What
+    becomes of writes queued behind a transfer that a watchdog gives up is
+    checked only as at most once and in order. The timebase keeps its
+    in-order change decision as reference logic beside the flat one that
+    drives the state, proved equal by a SAT proof and `equiv_induct` outside
+    CI (`runs/ooc_control_protection`) and by simulation checks in every
+    run.
