@@ -1707,4 +1707,7 @@ R32-1 to R32-5 are its five faults, all taken into the plan above.
        (``runs/ooc_timebase``).
      - committed grade 7 seed with 5 % on ``dp_clk`` and every watchdog in,
        the timebase's worst path named in ``runs/pnr_grade7``
-     - RESULT_R32_5
+     - met: grade 7 on all four seeds with every watchdog in, the committed
+       seed at 115.58 MHz (15.6 %), and the timebase's worst ``dp_clk``
+       endpoint with 2.04 ns of slack on that seed (``make full`` at commit
+       2b15fee, ``runs/pnr_grade7``)
