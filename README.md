@@ -35,14 +35,15 @@ The one test command is
 
 which `.ci/run` calls after installing whatever is missing. It lints the RTL
 with Verilator and Yosys (`read_slang`), runs the model and flow tests, the 20
-unit testbenches, the top-level testbench on all 47 cases at the short-frame
+unit testbenches with their planted upsets, the top-level testbench on all 53 cases at the short-frame
 build (`SAMPLES = 16`) against the model (the four output-link reset cases at
 two transmit divider seeds), the short four-state run under Icarus 13,
 synthesizes the whole product (`SAMPLES = 64`) with `synth_ecp5`, checks the
 pin plan against the package database, packs the design with nextpnr-ecp5,
 and checks that each planted fault of `flow/mutations.tsv` is caught. It took
-10 min 48 s on a clean clone of commit 4f154b1 with an empty HOME, with three
-jobs and the short cases eight at a time. It skips one model test, the isolation
+13 min 51 s on a clean clone of commit bdec982 with an empty HOME, with three
+jobs and the short cases eight at a time, while a `make full` ran on the
+same machine. It skips one model test, the isolation
 run over all 64 subband centres at product length, which
 `python3 -m pytest -m full tests/model` runs, and it counts the three strict
 expected failures of known issue 6 and the three expected failures of the
