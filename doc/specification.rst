@@ -1356,6 +1356,21 @@ reset by a configuration of the device.
      - nothing on chip
      - configures the device periodically (below)
 
+A few rows still last until a rewrite or a reset, or have nothing on chip
+that sees them, and for each a cheaper protection does not fit. The seconds,
+the block and frame numbers and the counters' period number are 24 to 32-bit
+counts whose only effect is on labels; a vote would sit at the head of each
+increment's carry chain on the timestamp path, while the payload computer
+already compares ``SECONDS`` with its own time at every visit and the ground
+sees a jump in the sequence. The counter banks and the data memories are
+overwritten by the next pass or period, sooner than any check could repair
+them. The square table is rewritten only by a configuration, so its parity
+marks the records instead. The transmit FIFO pointers lack a fill check for
+the timing reason given in Protection of long-lived state, and the
+configuration memory has no detector that the open flow can build
+(Configuration upsets). A tick count without a PPS has no reference to
+return to, which is not normal operation.
+
 The payload computer keeps its own copy of every register and table it has
 written, and visits the chip on a fixed period. A visit reads the status
 registers of the table above, then reads back every register that can be read
