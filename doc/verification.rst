@@ -137,6 +137,12 @@ Event codes:
        parity
      - ``a`` word (0 to 2047), ``b`` bits 22 to 0, ``c`` offset in ns (0 to
        39)
+   * - 19
+     - one upset planted ``c`` ns after the edge: one copy of a voted
+       register, a plain flop, or a receive FIFO left a word fuller (Upsets at
+       the pins, below)
+     - ``a`` 4 times the target plus the copy (3 for a plain flop), ``b`` the
+       bit, ``c`` offset in ns
 
 The testbench fails on any packet that differs from the model's, on a missing
 packet, on an alignment or CRC error, on a failed SPI read or ``irq_n`` check, when
@@ -395,6 +401,67 @@ both links when both are reset in one write, and the specification (Clocks and
 resets) gives the rule that picks the block from the write's arrival. A write
 must not arrive exactly 6 ``dp_clk`` cycles before a block's slot 0 word 0
 reaches the framer output, where the outcome is not defined.
+
+Upsets at the pins
+------------------
+
+The plant step of a case (``{"plant": ...}``, documented at the top of
+``model/run.py``) becomes event code 19. The testbench keeps one table of the
+16 targets it can reach: the configuration copies, each weight lane's half
+select, the router's two selects, the grid's running flag and position, the
+``GAIN`` control copy, the timebase's ``commit_busy`` and change state, the
+two ends of the register bridge and the two receive FIFOs. A voted target
+must have three equal copies before the flip and again two cycles after it.
+A fill target steps the FIFO's write pointer and every stage of its crossing
+by one word, so the read side sees the FIFO fuller at once. The model says
+what each plant does at the pins: nothing for a vote, refusal 4 and then 8
+for ``commit_busy``, state 3 for ``1024*SAMPLES + 1`` cycles for the change
+state, ``UPSET_STATUS`` bits with their clears and ``IRQ_STATUS`` bit 9, and
+for a fill the zeroed samples from the read after the failing one and the
+block at which the link rejoins. ``tests/test_top.py`` also times the planted
+switching state from the testbench log, and a model test checks that its
+list of targets is the testbench's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it plants
+     - Checks at 16 / 64
+   * - ``upset_votes``
+     - one copy of every voted register in mid-traffic: the configuration
+       bits of ``GAIN``, ``DELAY[5]``, ``RX_READ_POINT[0]`` and
+       ``COUNT_BLOCKS``, each lane's half select and the router's selects at
+       a switch, the running flag, and a low and a high bit of the position
+       before a block wrap; then the ``GAIN`` control copy, read back at once
+       and carried into the datapath by the next write
+     - 1,961 / 7,721
+   * - ``upset_commit_busy``
+     - ``commit_busy`` with no commit in flight
+     - 1,235 / 4,115
+   * - ``upset_switching``
+     - bit 1 of a committed change state, giving state 3 with no switch
+     - 1,811 / 6,419
+   * - ``upset_bridge``
+     - the control end's request and the datapath end's acknowledge, each
+       while the bridge is idle
+     - 1,239 / 4,631
+   * - ``upset_rx_fill``
+     - receive FIFO of link 0 a word fuller
+     - 975 / 3,855
+   * - ``drift_arrival_edge``
+     - none: link 0 at the 20 ns board delay, where the arrival phase moves
+       between 0 and 1 with the clock drift, link 1 at 18 ns, with
+       ``UPSET_STATUS`` read as zero at the end
+     - 843 / 3,339
+
+Every case passes at both sizes against the model (``make test`` and
+``make full`` at commit 2b15fee; the check counts are from the first runs on
+the merged design). Planting the ``GAIN`` bit into two copies at once, by
+hand in the events file, gives "copies differ" and wrong packets from packet
+256. The bridge watchdogs cannot be reached at the pins by a single flip,
+since every flip of a bridge state gives an illegal code that returns the
+end to idle at once; they expire in the register file's unit testbench.
 
 Upset plants at unit level
 --------------------------
