@@ -41,9 +41,8 @@ two transmit divider seeds), the short four-state run under Icarus 13,
 synthesizes the whole product (`SAMPLES = 64`) with `synth_ecp5`, checks the
 pin plan against the package database, packs the design with nextpnr-ecp5,
 and checks that each planted fault of `flow/mutations.tsv` is caught. It took
-13 min 51 s on a clean clone of commit bdec982 with an empty HOME, with three
-jobs and the short cases eight at a time, while a `make full` ran on the
-same machine. It skips one model test, the isolation
+12 min 5 s on a clean clone of commit db4ba81 with an empty HOME, with three
+jobs and the short cases eight at a time. It skips one model test, the isolation
 run over all 64 subband centres at product length, which
 `python3 -m pytest -m full tests/model` runs, and it counts the three strict
 expected failures of known issue 6 and the three expected failures of the
@@ -83,7 +82,7 @@ long-lived state). The counters' period-length wrap and the interrupt bits
 lost at a datapath reset are fixed. Release 3.2 was made from commit 2b15fee:
 `make synth`, then `make -j10 full` on a clean clone, 46 minutes with a CI
 run beside it, every part passed and `make full` exited 0 (`runs/release_3_2`). Its short-frame runs
-come from `.ci/run` on a clean clone of commit bdec982 with an empty HOME.
+come from `.ci/run` on a clean clone of commit db4ba81 with an empty HOME.
 Later commits add unit tests and change documents and run records only.
 Release 3.1 was made from commit 4f154b1 and its figures stay in the last
 column. Commits are those of this repository's main branch.
@@ -118,7 +117,7 @@ time-out, and no answer moves at the SPI pins (interface, Counter reads).
 | Smoke test on the synthesized netlist | passes | `tone_noise` passes, 969 checks (`make full`, `netlist-smoke`) | `tone_noise` passes, 969 checks |
 | Four-state run | no unknown control output after reset | 221,805 checks (`make fourstate`) and 671,547 checks (`make fourstate-long` in `make full`), no unknown value; every planted unknown reported | 221,805 and 671,547 checks, no unknown value |
 | Planted faults | each caught | 7 rows drawn by `flow/mutation.py` (one in the constraints, one in the parity logic, one in the voter, one in a timebase watchdog), all 7 caught (`.ci/run`) | 5 rows, all 5 caught |
-| CI | about 20 minutes | 13 min 51 s with an empty HOME while `make full` ran beside it, exit 0 (`.ci/run` on a clean clone of commit bdec982) | 10 min 48 s (`.ci/run` on a clean clone of commit 4f154b1) |
+| CI | about 20 minutes | 12 min 5 s with an empty HOME, exit 0 (`.ci/run` on a clean clone of commit db4ba81; 13 min 51 s on bdec982 with `make full` beside it) | 10 min 48 s (`.ci/run` on a clean clone of commit 4f154b1) |
 
 The protection costs 606 LUT4 (each CCU2C as two) and 719 flip-flops over
 release 3.1 in the whole design (`make full` at commits 2b15fee and 4f154b1).
