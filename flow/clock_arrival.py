@@ -1,10 +1,10 @@
-# Routed clock arrival at the phase detector's flops, run by nextpnr after routing.
-# Each toggle flop and every flop on another clock that takes its output, directly or
-# through one LUT, is walked back from its clock pin through the clock buffers, the
-# edge-clock bridge and the divider to the PLL, adding the routed delay of every net.
-# nextpnr has no delays for these cells, so each flop's clock cells are listed by type
-# and instance instead, and flow/detector.py adds its own figures for those that the
-# launch and capture clocks do not share.
+# Routed clock arrival at the phase detector's flops and at both ends of every dp_clk to
+# tx_link_clk path, run by nextpnr after routing. Each flop is walked back from its clock
+# pin through the clock buffers, the edge-clock bridge and the divider to the PLL, adding
+# the routed delay of every net. nextpnr has no delays for these cells, so each flop's
+# clock cells are listed by type and instance instead (the PLL with its output), and
+# flow/detector.py and flow/handover.py add their own figures for those that the launch
+# and capture clocks do not share.
 import re
 
 LAUNCH = re.compile(r"u_tx_clock\.(dp_toggle|link_toggle)$")
@@ -35,13 +35,16 @@ def connected(cell, port):
 
 
 def arrival(cell):
-    total, path, cells, port = 0.0, [], [], "CLK"
+    total, path, cells = 0.0, [], []
+    port = "CLK" if connected(cell, "CLK") else "WCK"
     while True:
         net = cell.ports[port].net
         total += route_ns(net, cell, port)
         path.append(net.name)
         driver = net.driver.cell
-        if driver is not None:
+        if driver is not None and driver.type == "EHXPLLL":
+            cells.append(f"{driver.type} {driver.name}/{net.driver.port}")
+        elif driver is not None:
             cells.append(f"{driver.type} {driver.name}")
         if driver is None or driver.type not in THROUGH:
             return total, path, cells
@@ -73,6 +76,57 @@ def show(role, cell):
     print(f"clock arrival {role} {cell.name}: {total:.3f} ns on {path[0]} ({' <- '.join(path)})")
     print(f"clock cells {role} {cell.name}: {' <- '.join(cells)}")
 
+
+# Hand-over paths: every cell on the dp_clk global that reaches a data, enable or reset
+# pin of a tx_link_clk flop, directly or through LUTs, distributed RAM reads and a reset
+# global buffer
+HANDOVER_LAUNCH = "$glbnet$dp_clk"
+HANDOVER_CAPTURE = "$glbnet$tx_link_clk"
+FLOP_PINS = ("DI", "M", "CE", "LSR")
+COMB_PINS = ("A", "B", "C", "D", "M", "FCI", "FXA", "FXB")
+CONE_DEPTH = 12
+
+
+def clock_net(cell):
+    for port in ("CLK", "WCK"):
+        if connected(cell, port):
+            return cell.ports[port].net.name
+    return None
+
+
+def handover_sources(cell, port, depth, found, seen):
+    driver = cell.ports[port].net.driver.cell
+    if driver is None or driver.name in seen:
+        return
+    seen.add(driver.name)
+    clock = clock_net(driver)
+    if clock == HANDOVER_LAUNCH:
+        found[driver.name] = driver
+    if driver.type == "DCCA" and connected(driver, "CLKI"):
+        handover_sources(driver, "CLKI", depth + 1, found, seen)
+    if driver.type != "TRELLIS_COMB" or depth >= CONE_DEPTH:
+        return
+    for name in COMB_PINS:
+        if connected(driver, name):
+            handover_sources(driver, name, depth + 1, found, seen)
+
+
+handover_launches, handover_captures = {}, {}
+for name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF" or not connected(cell, "CLK") or clock_net(cell) != HANDOVER_CAPTURE:
+        continue
+    found = {}
+    for port in FLOP_PINS:
+        if connected(cell, port):
+            handover_sources(cell, port, 0, found, set())
+    if found:
+        handover_captures[cell.name] = cell
+        handover_launches.update(found)
+for name in sorted(handover_launches):
+    show("handover", handover_launches[name])
+for name in sorted(handover_captures):
+    show("handover_capture", handover_captures[name])
+print(f"clock arrival: {len(handover_launches)} hand-over launches, {len(handover_captures)} hand-over captures")
 
 launches = 0
 for name, cell in ctx.cells:

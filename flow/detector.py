@@ -26,13 +26,24 @@ ASSUMED_NS = {
     "ECLKBRIDGECS": (0.0, 1.0),
     "ECLKSYNCB": (0.0, 1.0),
     "CLKDIVF": (0.0, 1.0),
-    # Taken at nextpnr's own zero, which its timing of every other clock also rests on.
-    # Both captures have a DCCA on one path only, so this is the weakest figure here.
-    "DCCA": (0.0, 0.0),
+    # nextpnr gives a DCCA a fixed zero. Every DCCA on one path only is counted over the
+    # same assumed range as the other cells.
+    "DCCA": (0.0, 1.0),
     # nextpnr's stand-in for the bank's edge-clock line, not a cell of the device. The
     # routed nets either side of it carry the line's delay.
     "TRELLIS_ECLKBUF": (0.0, 0.0),
 }
+
+# Output-to-output skew of the PLL, in ns either way, between two outputs (CLKOP and
+# CLKOS here). ASSUMED, not a data sheet value; it is counted against setup and hold of
+# every path whose clocks leave the PLL on different outputs.
+PLL_SKEW_NS = 0.3
+
+# Until release 3.3 the DCCA was taken at zero. A seed still fails its detector check
+# only where a capture fails with the DCCAs at zero and the other cells and the skew
+# over their ranges; the slack over every range, and each capture's tolerance, are
+# reported beside it and judged against their own target.
+VERDICT_ZERO = ("DCCA",)
 
 ARRIVAL = re.compile(r"^clock arrival (\w+) (\S+): (-?[\d.]+) ns", re.M)
 CELLS = re.compile(r"^clock cells (\w+) (\S+): (.*)$", re.M)
@@ -41,7 +52,11 @@ FLOP_INPUTS = ("DI", "M")
 Flop = collections.namedtuple("Flop", "name arrival cells")
 # bound is the setup bound less the capture flop's setup time, for the routed delay;
 # routed is that delay from the log, None when the log has no such crossing
-Capture = collections.namedtuple("Capture", "key launch capture failures lines bound routed")
+# full_setup and full_hold are the least slacks with every range at its worst, reach the
+# tolerance and needed the assumed total it has to cover
+Capture = collections.namedtuple("Capture", "key launch capture failures lines bound routed "
+                                 "full_setup full_hold reach needed",
+                                 defaults=(None, None, None, None))
 
 
 class DetectorError(Exception):
@@ -189,24 +204,71 @@ class RoutedSdf:
         return max(setup for setup, _ in found), max(hold for _, hold in found)
 
 
-def one_path(flop, other):
-    """Least and largest delay of the clock cells on flop's clock path and not on the other's."""
+def source(flop):
+    """PLL instance and output of a flop's clock, as (instance, output)."""
+    if not flop.cells or flop.cells[-1][0] != "EHXPLLL" or "/" not in flop.cells[-1][1]:
+        raise DetectorError(f"the clock of {flop.name} does not end at a PLL output")
+    return tuple(flop.cells[-1][1].rsplit("/", 1))
+
+
+def one_path(flop, other, zero=()):
+    """Least and largest delay of the clock cells on flop's clock path and not on the other's,
+    with the cell types in zero taken at nothing."""
     if not flop.cells or not other.cells:
         raise DetectorError(f"no clock cells listed for {flop.name if not flop.cells else other.name}")
+    if source(flop)[0] != source(other)[0]:
+        raise DetectorError(f"the clocks of {flop.name} and {other.name} come from different sources")
     shared = set(other.cells)
     own = [cell for cell in flop.cells[:-1] if cell not in shared]
-    if flop.cells[-1:] != other.cells[-1:]:
-        raise DetectorError(f"the clocks of {flop.name} and {other.name} come from different sources")
     missing = sorted({kind for kind, _ in own if kind not in ASSUMED_NS})
     if missing:
         raise DetectorError(f"no delay figure for {', '.join(missing)} on the clock of {flop.name}")
-    least = sum(ASSUMED_NS[kind][0] for kind, _ in own)
-    largest = sum(ASSUMED_NS[kind][1] for kind, _ in own)
+    least = sum(ASSUMED_NS[kind][0] for kind, _ in own if kind not in zero)
+    largest = sum(ASSUMED_NS[kind][1] for kind, _ in own if kind not in zero)
     return least, largest, [kind for kind, _ in own]
 
 
+def skew(launch, capture):
+    """PLL output skew counted between two flops: none when both leave one output."""
+    return 0.0 if source(launch) == source(capture) else PLL_SKEW_NS
+
+
+def edge_slacks(share, period, launch, capture, data_least, data_largest, setup, hold, zero=()):
+    """Setup bound, setup slack, hold need and hold slack of one path, with every one-path
+    cell over its range and the PLL skew counted, and the setup and hold slack with all of
+    them at nothing."""
+    launch_least, launch_largest, _ = one_path(launch, capture, zero)
+    capture_least, capture_largest, _ = one_path(capture, launch, zero)
+    spread = skew(launch, capture)
+    setup_bound = share * period + capture.arrival + capture_least - launch.arrival - launch_largest - spread
+    hold_need = (share - 1.0) * period + capture.arrival + capture_largest - launch.arrival - launch_least \
+        + spread + hold
+    bare_setup = share * period + capture.arrival - launch.arrival - data_largest - setup
+    bare_hold = data_least - ((share - 1.0) * period + capture.arrival - launch.arrival + hold)
+    return setup_bound, setup_bound - data_largest - setup, hold_need, data_least - hold_need, \
+        bare_setup, bare_hold
+
+
+def tolerance(launch, capture, bare_setup, bare_hold):
+    """Largest total of one-path cell delay and skew for which a path still holds, and the
+    assumed total that it has to cover."""
+    launch_largest = one_path(launch, capture)[1]
+    capture_largest = one_path(capture, launch)[1]
+    spread = skew(launch, capture)
+    limits, needed = [], 0.0
+    # Launch-side cells and skew eat setup, capture-side cells and skew eat hold
+    if one_path(launch, capture)[2] or spread:
+        limits.append(bare_setup)
+        needed = max(needed, launch_largest + spread)
+    if one_path(capture, launch)[2] or spread:
+        limits.append(bare_hold)
+        needed = max(needed, capture_largest + spread)
+    return (min(limits) if limits else float("inf")), needed
+
+
 def check_capture(key, routed, flops, sdf, period):
-    """Setup bound, setup slack and hold slack of one detector capture."""
+    """Setup and hold slack of one detector capture, over the full ranges and for the verdict,
+    and its tolerance."""
     launch_role, capture_role, share = DETECTOR[key]
     label = f"{launch_role} -> {capture_role}"
     if not flops.get(launch_role) or not flops.get(capture_role):
@@ -215,40 +277,50 @@ def check_capture(key, routed, flops, sdf, period):
         raise DetectorError("no routed delay in the log")
     if sdf is None:
         raise DetectorError("no routed SDF")
-    lines, worst_setup, worst_hold, bound = [], None, None, None
+    lines, verdict, full, bound, tolerances = [], [], [], None, []
     for launch in flops[launch_role]:
         for capture in flops[capture_role]:
-            launch_least, launch_largest, launch_cells = one_path(launch, capture)
-            capture_least, capture_largest, capture_cells = one_path(capture, launch)
             data_least, data_largest, ports = sdf.data_path(launch.name, capture.name)
             setup, hold = sdf.setup_hold(capture.name, ports)
 
             # The log gives the largest delay of the clock pair, and the SDF this path's own
             taken = max(routed, data_largest)
-            setup_bound = share * period + capture.arrival + capture_least - launch.arrival - launch_largest
-            setup_slack = setup_bound - taken - setup
-            hold_edge = (share - 1.0) * period
-            hold_need = hold_edge + capture.arrival + capture_largest - launch.arrival - launch_least + hold
-            hold_slack = data_least - hold_need
+            setup_bound, setup_slack, hold_need, hold_slack, bare_setup, bare_hold = edge_slacks(
+                share, period, launch, capture, data_least, taken, setup, hold)
+            zero_bound, zero_setup, _, zero_hold, _, _ = edge_slacks(
+                share, period, launch, capture, data_least, taken, setup, hold, VERDICT_ZERO)
+            reach, needed = tolerance(launch, capture, bare_setup, bare_hold)
+            launch_least, launch_largest, launch_cells = one_path(launch, capture)
+            capture_least, capture_largest, capture_cells = one_path(capture, launch)
 
             lines.append(f"{label} {launch.name} -> {capture.name}.{'/'.join(sorted(ports))}: "
                          f"setup bound {setup_bound:.2f} ns, routed max {taken:.2f} ns, setup {setup:.2f} ns, "
-                         f"slack {setup_slack:.2f} ns; hold edge {hold_edge:.2f} ns, data min {data_least:.2f} ns, "
+                         f"slack {setup_slack:.2f} ns; hold need {hold_need:.2f} ns, data min {data_least:.2f} ns, "
                          f"hold {hold:.2f} ns, slack {hold_slack:.2f} ns")
+            lines.append(f"{label} with the DCCAs at zero: setup slack {zero_setup:.2f} ns, "
+                         f"hold slack {zero_hold:.2f} ns; tolerance {reach:.2f} ns against "
+                         f"{needed:.2f} ns assumed, {'covered' if reach > needed else 'NOT covered'}")
             lines.append(f"{label} clock arrival {launch.arrival:.3f} and {capture.arrival:.3f} ns, "
                          f"assumed cells on the launch clock only {' '.join(launch_cells) or 'none'} "
                          f"({launch_least:g} to {launch_largest:g} ns), "
                          f"on the capture clock only {' '.join(capture_cells) or 'none'} "
-                         f"({capture_least:g} to {capture_largest:g} ns)")
-            worst_setup = setup_slack if worst_setup is None else min(worst_setup, setup_slack)
-            worst_hold = hold_slack if worst_hold is None else min(worst_hold, hold_slack)
-            bound = setup_bound - setup if bound is None else min(bound, setup_bound - setup)
+                         f"({capture_least:g} to {capture_largest:g} ns), "
+                         f"PLL skew {skew(launch, capture):g} ns")
+            verdict.append((zero_setup, zero_hold))
+            full.append((setup_slack, hold_slack))
+            tolerances.append((reach, needed))
+            bound = zero_bound - setup if bound is None else min(bound, zero_bound - setup)
     failures = []
+    worst_setup = min(item[0] for item in verdict)
+    worst_hold = min(item[1] for item in verdict)
     if worst_setup <= 0:
-        failures.append(f"{label}: setup slack {worst_setup:.2f} ns")
+        failures.append(f"{label}: setup slack {worst_setup:.2f} ns with the DCCAs at zero")
     if worst_hold <= 0:
-        failures.append(f"{label}: hold slack {worst_hold:.2f} ns")
-    return Capture(key, launch_role, capture_role, failures, lines, bound, routed)
+        failures.append(f"{label}: hold slack {worst_hold:.2f} ns with the DCCAs at zero")
+    reach = min(item[0] for item in tolerances)
+    needed = max(item[1] for item in tolerances)
+    return Capture(key, launch_role, capture_role, failures, lines, bound, routed,
+                   min(item[0] for item in full), min(item[1] for item in full), reach, needed)
 
 
 def check(crossings, report, sdf_path, period):
@@ -289,8 +361,23 @@ def check(crossings, report, sdf_path, period):
 
 
 def figure_line():
-    return "detector clock cell delays, assumed: " + ", ".join(
-        f"{kind} {least:g} to {largest:g} ns" for kind, (least, largest) in ASSUMED_NS.items())
+    return "clock cell delays, assumed: " + ", ".join(
+        f"{kind} {least:g} to {largest:g} ns" for kind, (least, largest) in ASSUMED_NS.items()) \
+        + f"; PLL output skew, assumed: {PLL_SKEW_NS:g} ns either way"
+
+
+def summary_lines(results):
+    """One line a capture: least slacks over the full ranges, and the tolerance against its target."""
+    lines = []
+    for result in results.values():
+        label = f"{result.launch} -> {result.capture}"
+        if result.reach is None:
+            lines.append(f"detector {label}: no figures")
+            continue
+        lines.append(f"detector {label}: full ranges setup {result.full_setup:.2f} ns, hold "
+                     f"{result.full_hold:.2f} ns; tolerance {result.reach:.2f} ns against {result.needed:.2f} ns "
+                     f"assumed, target {'met' if result.reach > result.needed else 'missed'}")
+    return lines
 
 
 def main():
@@ -310,6 +397,7 @@ def main():
     print(figure_line())
     for result in results.values():
         print("\n".join(result.lines + ["FAIL " + failure for failure in result.failures]))
+    print("\n".join(summary_lines(results)))
     met = sum(1 for result in results.values() if not result.failures)
     print(f"detector: {met} of {len(results)} captures met")
     sys.exit(0 if met == len(results) else 1)

@@ -12,6 +12,7 @@ import time
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 import detector  # noqa: E402
+import handover  # noqa: E402
 import placement_png  # noqa: E402
 
 CLOCK_ARRIVAL = os.path.join(HERE, "clock_arrival.py")
@@ -303,6 +304,13 @@ def write_record(args, results, start, probe):
             violations = ["no crossing report"]
         lines += ["  " + v for v in violations]
         lines += ["  " + line for capture in captures.values() for line in capture.lines]
+        lines += ["  " + line for line in detector.summary_lines(captures)]
+
+        # Every dp_clk to tx_link_clk path against the fixed hand-over
+        handed = handover.check(crossings, os.path.join(folder, "nextpnr.out"), os.path.join(folder, "routed.sdf"))
+        lines += ["  " + line for line in handed.lines]
+        lines += ["  FAIL " + failure for failure in handed.failures]
+        lines.append("  " + handover.summary_line(handed))
         log = os.path.join(folder, "nextpnr.log")
         text = open(log, errors="replace").read() if os.path.exists(log) else ""
         hold_met, hold_line = hold_result(text, probe_shown, fabric_clocks(os.path.join(folder, "routed.json")))
@@ -310,7 +318,7 @@ def write_record(args, results, start, probe):
         lines += endpoint_lines(folder, args.netlist)
         record += lines + [""]
         met = not (status != 0 or errors or any(v[1] == "FAIL" for v in fmax.values()) or not fmax
-                   or violations or not hold_met)
+                   or violations or not hold_met or handed.failures)
         failures += not met
         if seed == results[0][0]:
             committed = met

@@ -15,11 +15,11 @@ LINK = ("posedge $glbnet$tx_link_clk", "posedge $glbnet$link_eclk")
 FALL_KEY = ("dp_clk", "negedge", "link_eclk")
 LINK_KEY = ("tx_link_clk", "posedge", "link_eclk")
 
-PLL = "EHXPLLL u_clocks.u_pll"
+PLL = "EHXPLLL u_clocks.u_pll/CLKOS"
 BRIDGED = ("DCCA $gbuf$tx_link_clk <- CLKDIVF u_tx_clock.u_clkdiv <- TRELLIS_ECLKBUF tx_eclk$buffer <- "
            "ECLKSYNCB u_tx_clock.u_eclksync <- ECLKBRIDGECS u_clocks.u_bridge <- DCCA $gbuf$link_eclk <- " + PLL)
 FLOPS = {
-    ("dp_toggle", "dp_toggle_ff"): (0.15, "DCCA $gbuf$dp_clk <- " + PLL),
+    ("dp_toggle", "dp_toggle_ff"): (0.15, "DCCA $gbuf$dp_clk <- EHXPLLL u_clocks.u_pll/CLKOP"),
     ("dp_toggle_capture", "dp_half_ff"): (0.15, "DCCA $gbuf$link_eclk <- " + PLL),
     ("link_toggle", "link_toggle_ff"): (0.55, BRIDGED),
     ("link_toggle_capture", "link_seen_ff"): (0.15, "DCCA $gbuf$link_eclk <- " + PLL),
@@ -76,17 +76,36 @@ def test_routed_seed_passes(tmp_path):
     assert violations == []
     assert captures[FALL_KEY].failures == [] and captures[LINK_KEY].failures == []
 
-    # The three bridged cells at 1 ns each come off the link_clk capture
-    assert captures[FALL_KEY].bound == pytest.approx(2.5)
+    # The verdict takes the DCCAs at zero; the PLL skew comes off the falling-edge capture
+    # only, whose clocks leave the PLL on two outputs
+    assert captures[FALL_KEY].bound == pytest.approx(2.5 - detector.PLL_SKEW_NS)
     assert captures[LINK_KEY].bound == pytest.approx(5.0 + 0.15 - 0.55 - 3.0)
     text = "\n".join(captures[LINK_KEY].lines)
-    assert "hold slack" not in text and "slack 0.55 ns" in text and "slack 0.98 ns" in text
-    assert "DCCA CLKDIVF TRELLIS_ECLKBUF ECLKSYNCB ECLKBRIDGECS (0 to 3 ns)" in text
+    assert "with the DCCAs at zero: setup slack 0.55 ns, hold slack 0.98 ns" in text
+    assert "DCCA CLKDIVF TRELLIS_ECLKBUF ECLKSYNCB ECLKBRIDGECS (0 to 4 ns)" in text
+
+    # Over the full ranges the four launch-only cells leave the link_clk capture short
+    assert captures[LINK_KEY].full_setup == pytest.approx(5.0 + 0.15 - 0.55 - 4.0 - 1.05, abs=0.005)
+    assert captures[LINK_KEY].reach == pytest.approx(5.0 + 0.15 - 0.55 - 1.05, abs=0.005)
+    assert captures[LINK_KEY].needed == pytest.approx(4.0)
+    assert captures[FALL_KEY].needed == pytest.approx(1.0 + detector.PLL_SKEW_NS)
+    summary = "\n".join(detector.summary_lines(captures))
+    assert "link_toggle -> link_toggle_capture: full ranges setup -0.45 ns" in summary
+    assert "tolerance 3.55 ns against 4.00 ns assumed, target missed" in summary
+    assert "dp_toggle -> dp_toggle_capture" in summary and "target met" in summary
+
+
+def test_skew_counted_only_between_two_outputs(tmp_path):
+    same = dict(FLOPS)
+    same[("dp_toggle", "dp_toggle_ff")] = (0.15, "DCCA $gbuf$dp_clk <- " + PLL)
+    captures, _ = run(tmp_path, text=report(same))
+    assert captures[FALL_KEY].bound == pytest.approx(2.5)
 
 
 def test_setup_over_the_bound_fails(tmp_path):
     captures, violations = run(tmp_path, routed={FALL: 0.88, LINK: 1.65})
-    assert captures[LINK_KEY].failures == ["link_toggle -> link_toggle_capture: setup slack -0.05 ns"]
+    assert captures[LINK_KEY].failures == ["link_toggle -> link_toggle_capture: setup slack -0.05 ns "
+                                           "with the DCCAs at zero"]
     assert len(violations) == 1 and "setup slack" in violations[0]
 
 
@@ -100,7 +119,8 @@ def test_late_capture_clock_fails_hold(tmp_path):
     late = dict(FLOPS)
     late[("link_toggle_capture", "link_seen_ff")] = (1.5, "DCCA $gbuf$link_eclk <- " + PLL)
     captures, violations = run(tmp_path, text=report(late))
-    assert captures[LINK_KEY].failures == ["link_toggle -> link_toggle_capture: hold slack -0.37 ns"]
+    assert captures[LINK_KEY].failures == ["link_toggle -> link_toggle_capture: hold slack -0.37 ns "
+                                           "with the DCCAs at zero"]
     assert violations
 
 
@@ -109,7 +129,9 @@ def test_capture_only_cell_takes_its_largest_delay_for_hold(tmp_path):
     divided[("dp_toggle_capture", "dp_half_ff")] = (1.8, "CLKDIVF u_other <- DCCA $gbuf$link_eclk <- " + PLL)
     nets = {("dp_toggle_ff", "dp_half_ff"): "0:376:425", ("link_toggle_ff", "link_seen_ff"): "471:531:592"}
     captures, _ = run(tmp_path, text=report(divided), sdf_text=sdf(nets))
-    assert captures[FALL_KEY].failures == ["dp_toggle -> dp_toggle_capture: hold slack -0.04 ns"]
+    # 0.30 ns of the shortfall is the PLL skew
+    assert captures[FALL_KEY].failures == ["dp_toggle -> dp_toggle_capture: hold slack -0.34 ns "
+                                           "with the DCCAs at zero"]
 
 
 def test_missing_arrival_line_fails(tmp_path):
@@ -152,7 +174,7 @@ def test_clock_cell_without_a_figure_fails(tmp_path):
 
 def test_clocks_from_two_sources_fail(tmp_path):
     other = dict(FLOPS)
-    other[("dp_toggle", "dp_toggle_ff")] = (0.15, "DCCA $gbuf$dp_clk <- EHXPLLL u_other_pll")
+    other[("dp_toggle", "dp_toggle_ff")] = (0.15, "DCCA $gbuf$dp_clk <- EHXPLLL u_other_pll/CLKOP")
     captures, _ = run(tmp_path, text=report(other))
     assert "different sources" in captures[FALL_KEY].failures[0]
 
