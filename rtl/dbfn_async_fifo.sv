@@ -3,8 +3,9 @@
 // a two-flop synchronizer, so the flags are pessimistic by the crossing delay.
 // The storage is a small register array that maps to distributed RAM.
 module dbfn_async_fifo #(
-  parameter int WIDTH      = 16,
-  parameter int ADDR_WIDTH = 3
+  parameter int WIDTH       = 16,
+  parameter int ADDR_WIDTH  = 3,
+  parameter int HOLD_STAGES = 0
 ) (
   input  logic                wr_clk,
   input  logic                wr_rst,
@@ -70,7 +71,7 @@ module dbfn_async_fifo #(
     end
   end
 
-  dbfn_gray_sync #(.WIDTH(ADDR_WIDTH + 1)) u_wr_ptr_to_rd (
+  dbfn_gray_sync #(.WIDTH(ADDR_WIDTH + 1), .HOLD_STAGES(HOLD_STAGES)) u_wr_ptr_to_rd (
     .src_clk  (wr_clk),
     .src_rst  (wr_rst),
     .src_bin  (wr_ptr),

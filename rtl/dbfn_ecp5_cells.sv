@@ -56,4 +56,11 @@ module CCU2C (
   parameter INJECT1_0 = "YES";
   parameter INJECT1_1 = "YES";
 endmodule
+(* blackbox *)
+module LUT4 (
+  input  A, B, C, D,
+  output Z
+);
+  parameter [15:0] INIT = 16'h0000;
+endmodule
 `endif

@@ -2,7 +2,8 @@
 // The source value must change by at most one per source clock cycle, so the
 // destination sees either the old or the new count and never a mixture.
 module dbfn_gray_sync #(
-  parameter int WIDTH = 4
+  parameter int WIDTH       = 4,
+  parameter int HOLD_STAGES = 0
 ) (
   input  logic             src_clk,
   input  logic             src_rst,
@@ -21,10 +22,21 @@ module dbfn_gray_sync #(
     else         src_gray <= src_bin ^ (src_bin >> 1);
   end
 
+  logic [WIDTH-1:0] src_late;
+
+  if (HOLD_STAGES > 0) begin : g_hold
+    dbfn_hold_chain #(.WIDTH(WIDTH), .STAGES(HOLD_STAGES)) u_hold (
+      .d (src_gray),
+      .q (src_late)
+    );
+  end else begin : g_direct
+    assign src_late = src_gray;
+  end
+
   dbfn_sync #(.WIDTH(WIDTH)) u_sync (
     .clk (dst_clk),
     .rst (dst_rst),
-    .d   (src_gray),
+    .d   (src_late),
     .q   (dst_gray)
   );
 

@@ -135,10 +135,22 @@ module dbfn_tx_link (
   assign flush     = state == FLUSH;
   assign link_up   = clock_up && (state == SEND || state == ARMED);
 
+  // The flush and the write pointer cross into link_clk 5 ns before the capture edge.
+  // With the clock cells and PLL skew at their assumed limits a direct route can reach the
+  // edge before, so both pass a chain of LUTs that sets their least delay.
+  localparam int HOLD_STAGES = 4;
+
+  logic flush_late;
+
+  dbfn_hold_chain #(.STAGES(HOLD_STAGES)) u_flush_hold (
+    .d (flush),
+    .q (flush_late)
+  );
+
   dbfn_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_link_reset (
     .clk (link_clk),
     .rst (fifo_hold),
-    .d   (flush),
+    .d   (flush_late),
     .q   (read_rst)
   );
 
@@ -165,8 +177,9 @@ module dbfn_tx_link (
 
   /* verilator lint_off PINCONNECTEMPTY */
   dbfn_async_fifo #(
-    .WIDTH      (16),
-    .ADDR_WIDTH (4)
+    .WIDTH       (16),
+    .ADDR_WIDTH  (4),
+    .HOLD_STAGES (HOLD_STAGES)
   ) u_fifo (
     .wr_clk   (dp_clk),
     .wr_rst   (write_rst),
