@@ -123,6 +123,7 @@ module dbfn_regs #(
   localparam logic [15:0] A_BRIDGE_STATUS = 16'h0006;
   localparam logic [15:0] A_UPSET_STATUS  = 16'h0007;
   localparam logic [15:0] A_GAIN          = 16'h0008;
+  localparam logic [15:0] A_BRIDGE_LOST   = 16'h0009;
   localparam logic [15:0] A_READ_POINT0   = 16'h0020;
   localparam logic [15:0] A_READ_POINT1   = 16'h0021;
   localparam logic [15:0] A_RX_STATUS0    = 16'h0022;
@@ -202,6 +203,9 @@ module dbfn_regs #(
   logic        write_refused;
   logic        read_refused;
   logic [15:0] refused_addr;
+  logic        transfer_lost;
+  logic        lost_write;
+  logic [15:0] lost_addr;
 
   // SPI toggles
   logic [1:0] spi_toggles;
@@ -276,7 +280,9 @@ module dbfn_regs #(
                                          pll_locked_ctl};
       A_IRQ_STATUS:  local_rdata[9:0] = irq_status;
       A_IRQ_ENABLE:  local_rdata[9:0] = irq_enable;
-      A_BRIDGE_STATUS: local_rdata = {refused_addr, 14'd0, read_refused, write_refused};
+      A_BRIDGE_STATUS: local_rdata = {refused_addr, 12'd0, lost_write, transfer_lost, read_refused,
+                                      write_refused};
+      A_BRIDGE_LOST: local_rdata[15:0] = lost_addr;
       A_UPSET_STATUS: local_rdata[9:0] = upset_status;
       A_GAIN:        local_rdata[9:0] = gain;
       A_READ_POINT0: local_rdata[1:0] = read_point[0];
@@ -439,6 +445,7 @@ module dbfn_regs #(
   logic        read_answer;
   logic        read_timeout;
   logic        write_refuse;
+  logic        bridge_unanswered;
 
   assign bridge_req = bridge_state[0];
 
@@ -464,17 +471,22 @@ module dbfn_regs #(
   assign ack_low_ctl    = !ack_sync_ctl && !ack_before_ctl;
 
   // Watchdog. The expiry is registered a cycle ahead and only counts while the
-  // end is still out of idle.
+  // end is still out of idle. bridge_unanswered follows the requesting state
+  // and keeps its value through the one cycle of an illegal code, so a flip out
+  // of that state still counts as a lost transfer and one out of the others
+  // does not.
   logic                  bridge_busy;
   logic [WATCH_BITS-1:0] bridge_watch;
   logic                  bridge_expiring;
   logic                  bridge_illegal;
   logic                  bridge_abort;
+  logic                  bridge_lost;
 
   assign bridge_busy    = bridge_state != B_IDLE;
   assign bridge_illegal = bridge_state != B_IDLE && bridge_state != B_REQUEST
                           && bridge_state != B_RELEASE;
   assign bridge_abort   = bridge_illegal || (bridge_expiring && bridge_busy);
+  assign bridge_lost    = bridge_abort && bridge_unanswered;
 
   always_ff @(posedge ctl_clk or posedge ctl_transfer_rst) begin
     if (ctl_transfer_rst) begin
@@ -516,19 +528,23 @@ module dbfn_regs #(
       read_pending      <= 1'b0;
       read_timer_ctl    <= '0;
       spi_rd_data       <= '0;
+      bridge_unanswered <= 1'b0;
     end else begin
+      bridge_unanswered <= 1'b0;
       case (bridge_state)
         B_IDLE:
           if (queue_pop) begin
             bridge_we    <= 1'b1;
             {bridge_addr, bridge_wdata} <= queue_mem[queue_head];
             bridge_state <= B_REQUEST;
+            bridge_unanswered <= 1'b1;
           end else if (ack_low_ctl && read_waiting && !read_timeout) begin
             bridge_we    <= 1'b0;
             bridge_addr  <= read_waiting_addr;
             read_waiting <= 1'b0;
             read_live    <= 1'b1;
             bridge_state <= B_REQUEST;
+            bridge_unanswered <= 1'b1;
           end
         B_REQUEST:
           if (bridge_expiring) begin
@@ -539,6 +555,8 @@ module dbfn_regs #(
               read_pending <= 1'b0;
             end
             bridge_state <= B_RELEASE;
+          end else begin
+            bridge_unanswered <= 1'b1;
           end
         B_RELEASE:
           if (bridge_expiring || !ack_sync_ctl) bridge_state <= B_IDLE;
@@ -576,12 +594,22 @@ module dbfn_regs #(
     end
   end
 
-  // Bridge refusals, sticky until cleared by a write of 1
+  // Bridge refusals and lost transfers, sticky until cleared by a write of 1.
+  // Only the control end records a lost transfer. A datapath end that gives up
+  // leaves the request unanswered, so the control end gives the same transfer
+  // up in turn, unless its answer had already been taken.
+  logic lost_clear;
+
+  assign lost_clear = spi_write && wr_addr == A_BRIDGE_STATUS && wr_data[2];
+
   always_ff @(posedge ctl_clk or posedge ctl_transfer_rst) begin
     if (ctl_transfer_rst) begin
       write_refused <= 1'b0;
       read_refused  <= 1'b0;
       refused_addr  <= '0;
+      transfer_lost <= 1'b0;
+      lost_write    <= 1'b0;
+      lost_addr     <= '0;
     end else begin
       if (spi_write && wr_addr == A_BRIDGE_STATUS) begin
         if (wr_data[0]) begin
@@ -595,6 +623,19 @@ module dbfn_regs #(
         if (!write_refused) refused_addr <= wr_addr;
       end
       if (read_timeout) read_refused <= 1'b1;
+
+      if (lost_clear) begin
+        transfer_lost <= 1'b0;
+        lost_write    <= 1'b0;
+        lost_addr     <= '0;
+      end
+      if (bridge_lost) begin
+        transfer_lost <= 1'b1;
+        if (!transfer_lost || lost_clear) begin
+          lost_write <= bridge_we;
+          lost_addr  <= bridge_addr;
+        end
+      end
     end
   end
 

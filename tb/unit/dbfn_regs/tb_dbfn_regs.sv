@@ -720,7 +720,7 @@ module tb_dbfn_regs;
   task automatic bridge_status_clear();
     write_word(UPSET_STATUS, 32'h3FF);
     write_word(16'h0004, 32'h3FF);
-    write_word(16'h0006, 32'h3);
+    write_word(16'h0006, 32'h7);
   endtask
 
   // The probe word is read until it comes back right, within the bound
@@ -1016,8 +1016,9 @@ module tb_dbfn_regs;
   // single write to 0x1206, then the reads and control writes of the burst
   // form before the datapath comes back. The first write waits in the bridge
   // for about 48 us, longer than the control end's 2,048 cycles, so its
-  // watchdog gives that transfer up and sets UPSET_STATUS bit 2. Five writes
-  // wait and the sixth and seventh are refused, BRIDGE_STATUS keeping 0x1205.
+  // watchdog gives that transfer up and sets UPSET_STATUS bit 2 and
+  // BRIDGE_STATUS bits 2 and 3. Five writes wait and the sixth and seventh
+  // are refused, BRIDGE_STATUS keeping 0x1205.
   // Whether the given-up write and the four queued behind it land is not
   // specified, so they are reported, each checked to land at most once, in
   // order and as its read back shows.
@@ -1082,7 +1083,7 @@ module tb_dbfn_regs;
     read_word(16'h0004, irq);
     if (upset !== 32'h4 || irq[9] !== 1'b1 || irq_n !== 1'b0)
       fail($sformatf("queue full as single writes: UPSET_STATUS %h, IRQ_STATUS %h, irq_n %b", upset, irq, irq_n));
-    expect_register("after the hold", 16'h0006, 32'h1205_0003);
+    expect_register("after the hold", 16'h0006, 32'h1205_000F);
 
     // what reached the tables, and what reads back
     foreach (landed[k]) landed[k] = 0;
@@ -1112,7 +1113,7 @@ module tb_dbfn_regs;
                        landed[k]));
       outcome = {outcome, $sformatf(" %h %s", address, landed[k] != 0 ? "made" : "lost")};
     end
-    $display("queue full as single writes: UPSET_STATUS %h after %0.0f ctl_clk cycles, BRIDGE_STATUS 1205_0003,",
+    $display("queue full as single writes: UPSET_STATUS %h after %0.0f ctl_clk cycles, BRIDGE_STATUS 1205_000f,",
              upset, (set_at - request_at) / 20.0);
     $display("queue full as single writes:%s", outcome);
 
