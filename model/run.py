@@ -92,8 +92,10 @@ Config steps:
   protocol, again after a refusal or a move of the period number;
   ``{"count_read": {"wait": true}}`` first waits for the next close, and
   ``{"count_read": {"before_close_ns": t}}`` starts ``t`` ns before it.
-* ``{"write": "BRIDGE_STATUS", "value": v}`` clears bits, and a read of
-  ``BRIDGE_STATUS`` is known. A datapath read that the bridge refuses
+* ``{"write": "BRIDGE_STATUS", "value": v}`` clears bits, and reads of
+  ``BRIDGE_STATUS`` and ``BRIDGE_LOST`` are known. Bits 2 and 3 and
+  ``BRIDGE_LOST`` read zero, because no bridge watchdog expires with a
+  transfer in the bridge in any case. A datapath read that the bridge refuses
   (its time-out passes while the datapath is in reset or clearing its
   tables) expects the refusal value whatever ``expect`` says, and a datapath
   write that finds five writes waiting is refused and leaves its entry alone.
@@ -123,9 +125,9 @@ Config steps:
   setting its ``UPSET_STATUS`` bit. A flip of ``bridge_state`` or ``dp_state``
   (bit 0 is the end's handshake line) while the bridge is idle returns that
   end to idle at once and sets ``UPSET_STATUS`` bit 2 or 3, with no write
-  made again. ``rx_fill[l]`` leaves the link's FIFO one word fuller, so the
-  link is zeroed from the read after its next read point and restarts as
-  after an ADC link soft reset.
+  made again and no lost transfer recorded. ``rx_fill[l]`` leaves the link's
+  FIFO one word fuller, so the link is zeroed from the read after its next
+  read point and restarts as after an ADC link soft reset.
 * ``{"write": "COMMIT", "value": id}`` while a planted ``commit_busy`` or
   ``change_state`` refuses it
 * ``{"deskew": {"link": l, "train": true}}``, with ``l`` one link or a list:
@@ -159,7 +161,7 @@ from model.timebase import Timebase
 REGISTERS = {
     "ID": 0x0000, "BUILD": 0x0001, "SOFT_RESET": 0x0002, "STATUS": 0x0003,
     "IRQ_STATUS": 0x0004, "IRQ_ENABLE": 0x0005, "BRIDGE_STATUS": 0x0006, "UPSET_STATUS": 0x0007,
-    "GAIN": 0x0008,
+    "GAIN": 0x0008, "BRIDGE_LOST": 0x0009,
     "COMMIT": 0x0030, "ARM": 0x0031, "DISARM": 0x0032, "CHANGE_STATUS": 0x0033,
     "SECONDS": 0x0040, "TICKS": 0x0041, "PPS_PERIOD": 0x0042, "PPS_WINDOW": 0x0043,
     "PPS_RELOCK": 0x0044, "PPS_COUNTS": 0x0045,
@@ -672,7 +674,8 @@ class Case:
             elif kind == "read":
                 value |= 2
             elif kind == "clear":
-                value &= ~((0xFFFF0001 if data & 1 else 0) | (2 if data & 2 else 0)) & 0xFFFFFFFF
+                value &= ~((0xFFFF0001 if data & 1 else 0) | (2 if data & 2 else 0)
+                           | (0xC if data & 4 else 0)) & 0xFFFFFFFF
             elif kind == "reset":
                 value = 0
         return value
@@ -1297,7 +1300,8 @@ class Case:
             return (int(real) & 0xFFFF) << 16 | (int(imag) & 0xFFFF), 0xFFFFFFFF
         values = {"ID": (ID_VALUE, 0xFFFFFFFF), "BUILD": (self.samples, 0xFF),
                   "GAIN": (self.gain, 0x3FF), "IRQ_ENABLE": (self.irq_enable, IRQ_BITS),
-                  "BRIDGE_STATUS": (0, 0xFFFFFFFF), "COUNT_BLOCKS": (self.count_blocks, 0x7FF)}
+                  "BRIDGE_STATUS": (0, 0xFFFFFFFF), "BRIDGE_LOST": (0, 0xFFFFFFFF),
+                  "COUNT_BLOCKS": (self.count_blocks, 0x7FF)}
         values.update({key: (self.registers[key], 0xFFFFFFFF) for key in RESET_PPS})
         if name.startswith("DELAY["):
             return int(self.delays[address - 0x10]), 0xFF
@@ -1600,7 +1604,7 @@ class Case:
             self.read_irq_status(placement)
         elif counters.is_counter(register(name)):
             self.step_burst_read(register(name), 1, None, mask, placement)
-        elif name == "BRIDGE_STATUS":
+        elif name in ("BRIDGE_STATUS", "BRIDGE_LOST"):
             self.read(name, 0, **placement)
         elif name.startswith("DESKEW_STATUS["):
             self.read_deskew_status(int(name[14]), placement, frame_tap)
