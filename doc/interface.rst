@@ -265,11 +265,17 @@ write. Addresses are word addresses.
      - ``BRIDGE_STATUS``
      - R, write 1 to clear
      - bit 0 a datapath write was refused, bit 1 a datapath read was refused,
-       bits 31 to 16 word address of the first write refused since bit 0 was
-       last cleared (zero while bit 0 is clear); writing 1 to bit 0 clears
-       bit 0 and the address, writing 1 to bit 1 clears bit 1, and a refusal
-       in the cycle of the clearing write sets its bit again. Cleared by the
-       board reset, a loss of PLL lock and the control soft reset
+       bit 2 a transfer was given up (the control end of the bridge returned
+       to idle, by its watchdog or from an illegal state, with a request sent
+       and no acknowledge taken), bit 3 the transfer given up was a write (1)
+       or a read (0), valid while bit 2 is set and for the same transfer as
+       ``BRIDGE_LOST``, bits 31 to 16 word address of the first write refused
+       since bit 0 was last cleared (zero while bit 0 is clear); writing 1 to
+       bit 0 clears bit 0 and the address, writing 1 to bit 1 clears bit 1,
+       writing 1 to bit 2 clears bits 2 and 3 and ``BRIDGE_LOST``, and a
+       refusal or a give-up in the cycle of the clearing write sets its bits
+       again. Cleared by the board reset, a loss of PLL lock and the control
+       soft reset
    * - 0x0007
      - ``UPSET_STATUS``
      - R, write 1 to clear
@@ -292,6 +298,12 @@ write. Addresses are word addresses.
      - ``GAIN``
      - RW
      - bits 9 to 0, 16 after reset
+   * - 0x0009
+     - ``BRIDGE_LOST``
+     - R
+     - bits 15 to 0 word address of the first transfer given up since
+       ``BRIDGE_STATUS`` bit 2 was last cleared, zero while that bit is clear.
+       Held in the control domain and cleared with ``BRIDGE_STATUS`` bit 2
    * - 0x0010 to 0x001F
      - ``DELAY[e]``
      - RW
@@ -660,13 +672,22 @@ A few upsets need a step of their own (the specification, Upsets):
   or ``ECC_INJECT`` would act again.
 * A bridge that an upset leaves waiting returns by its own watchdog within
   40.96 us and sets ``UPSET_STATUS`` bit 2 or 3. Datapath reads are refused
-  (``BRIDGE_STATUS`` bit 1) until then, and the transfer that was in the
-  bridge may or may not have been made. The payload computer reads back what
-  it can (shadow entries, ``CHANGE_STATUS``) and repeats what did not land.
-  Only when reads are still refused after another 41 us, with no
-  datapath reset running, does it write the control soft reset and then the
-  datapath soft reset, and reload the tables. It reads ``IRQ_STATUS`` and
-  ``UPSET_STATUS`` first, because the control soft reset clears them.
+  (``BRIDGE_STATUS`` bit 1) until then. When the control end gives up a
+  transfer whose answer it has not taken, it sets ``BRIDGE_STATUS`` bit 2,
+  bit 3 for a write, and puts the word address in ``BRIDGE_LOST``. A
+  datapath end that gives up leaves the request unanswered, so the control
+  end gives the same transfer up in turn and records it, unless the answer
+  had already arrived and the transfer was made. The payload computer reads
+  ``BRIDGE_STATUS`` bits 2 and 3 and ``BRIDGE_LOST`` to know which transfer
+  to repeat. A given-up write may or may not have been made, so the payload
+  computer reads back what it can (shadow entries, ``CHANGE_STATUS``) before
+  writing it again. It repeats a given-up read, and then clears bit 2.
+  Only the first transfer given up since bit 2 was cleared is named. Only
+  when reads are still refused after another 41 us, with no datapath reset
+  running, does it write the control soft reset and then the datapath soft
+  reset, and reload the tables. It reads ``IRQ_STATUS``, ``UPSET_STATUS``,
+  ``BRIDGE_STATUS`` and ``BRIDGE_LOST`` first, because the control soft
+  reset clears them.
 * At a normal change ``CHANGE_STATUS`` reads state 3 (switching) from the
   block start at which the change takes effect until the fetch of that
   block's slot 0 begins, ``256*SAMPLES + 860`` ``dp_clk`` cycles later

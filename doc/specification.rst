@@ -1293,7 +1293,8 @@ reset by a configuration of the device.
        bit 18
      - configures the device and reloads it
    * - Status counts and flags (``LOST_SLOTS``, ``LOST_FRAMES``,
-       ``PPS_COUNTS``, ``ECC_*``, ``IRQ_STATUS``, ``BRIDGE_STATUS``)
+       ``PPS_COUNTS``, ``ECC_*``, ``IRQ_STATUS``, ``BRIDGE_STATUS``,
+       ``BRIDGE_LOST``)
      - wrong count or a false flag
      - until cleared, or a datapath reset for the counts
      - a read
@@ -1347,8 +1348,10 @@ reset by a configuration of the device.
        flip of a bridge state that leaves an end waiting refuses datapath
        reads until its watchdog expires.
      - frame: one transaction; a waiting end at most 40.96 us
-     - ``BRIDGE_STATUS``, ``UPSET_STATUS`` bits 2 and 3, ``IRQ_STATUS`` bit 9
-     - ends each sequence with a harmless write
+     - ``BRIDGE_STATUS``, ``BRIDGE_LOST``, ``UPSET_STATUS`` bits 2 and 3,
+       ``IRQ_STATUS`` bit 9
+     - ends each sequence with a harmless write, repeats the transfer that
+       ``BRIDGE_LOST`` names
    * - FPGA configuration memory (logic, routing, the LUT ROMs of the filter
        coefficients and twiddles)
      - anything, from nothing to a wrong function
@@ -1596,7 +1599,8 @@ than that weight, and one flip cannot end a legal run.
        apart, 18.4 us (920 ``ctl_clk`` cycles), and the handshake after it
      - 2,048 ``ctl_clk`` cycles (40.96 us), 1,024
      - back to idle, a waiting read refused as after its time-out,
-       ``UPSET_STATUS`` bit 2
+       ``UPSET_STATUS`` bit 2, and from the requesting state the transfer
+       in ``BRIDGE_STATUS`` bits 2 and 3 and ``BRIDGE_LOST``
    * - bridge datapath end, reading a table or acknowledging (``dbfn_regs``)
      - a table read of at most 8 cycles, then the acknowledge until the
        request has fallen, 10 or 11 cycles (31 in all in the unit testbench,
@@ -1794,13 +1798,16 @@ with a write of 1. After bit 0, 1 or 9 no change is in flight any more, so it
 writes the shadow again, commits and arms. If refusal 8 or 4 comes back again for a
 commit written more than 20 us after the one before, it resets the datapath.
 After bit 2 or 3 a transfer that was waiting in the bridge may or may not
-have been made, and ``BRIDGE_STATUS`` does not record it. Writes queued
+have been made. The control end records a transfer that it gives up before
+taking its acknowledge in ``BRIDGE_STATUS`` bits 2 and 3 and its word address
+in ``BRIDGE_LOST`` (the interface document, Registers). A datapath end that
+gives up always leaves such a transfer to the control end, unless the answer
+had already been taken, so only the control end records. Writes queued
 behind it stay queued and are made in order once the datapath end can take
 them (``dbfn_regs`` unit testbench, the queue-full case as single writes, in
 which the first write is given up after 2,047 cycles), so the payload
-computer writes again every register it wrote since its last read of
-``UPSET_STATUS`` and repeats a refused read. Bits 4 and 5 need nothing from
-it, since the link rejoins by itself.
+computer repeats the transfer that ``BRIDGE_LOST`` names and any refused
+read. Bits 4 and 5 need nothing from it, since the link rejoins by itself.
 
 The counters keep the clipped samples and the packets on carry chains of
 their own, because on one chain the clip count's carry out of its 17 bits
