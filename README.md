@@ -359,10 +359,10 @@ Each item stays here until a run shows it fixed.
     second event, which can take a waiting `SECONDS` write early; a flip in a
     clock monitor's window counters can still make one false bad window and
     one link restart; a clock glitch that writes an extra word into a
-    receive FIFO sets `UPSET_STATUS` bit 4 or 5 like an upset. A bridge
-    watchdog gives up the transfer it ends with no `BRIDGE_STATUS` record,
-    so the payload computer writes again what it wrote since its last check
-    (specification, Status of the protection).
+    receive FIFO sets `UPSET_STATUS` bit 4 or 5 like an upset. Only the
+    first transfer that the bridge gives up since `BRIDGE_STATUS` bit 2 was
+    cleared is named in `BRIDGE_LOST`, and a given-up write may still have
+    been made (specification, Status of the protection).
 21. **No fill check on the transmit FIFOs.** A zero-tolerance check needs
     every Gray pointer bit to reach `link_clk` within its routed bound on
     every seed, and the crossing check bounds only the worst `dp_clk` to
