@@ -138,7 +138,7 @@ module dbfn_tx_link (
   // The flush and the write pointer cross into link_clk 5 ns before the capture edge.
   // With the clock cells and PLL skew at their assumed limits a direct route can reach the
   // edge before, so both pass a chain of LUTs that sets their least delay.
-  localparam int HOLD_STAGES = 4;
+  localparam int HOLD_STAGES = 3;
 
   logic flush_late;
 
