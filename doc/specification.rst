@@ -820,11 +820,23 @@ write port and one read port, so an update writes one word to each RAM in its
 cycle, and a bank in a RAM of its own could not take the two words of one
 update and the next link's update a cycle later. The read port of each RAM
 serves both the packets' reads of the active bank and the SPI reads of the
-closed bank, and an SPI read waits while a packet reads. The DP16KD output registers
-are not used, so every RAM output goes to a fabric register before any logic
-(the RAM's own clock-to-out is 5.05 ns at grade 7). No multiplier is used. One
-packet accumulator and one clip counter, each a two-register loop, serve both
-links in alternate cycles.
+closed bank, and an SPI read waits while a packet reads. Every one of the
+five RAMs is read through its own output register (``OUTREG``), which takes
+the place of the fabric register that followed it before, so no read moves
+by a cycle. Without it a RAM output has 5.05 ns of clock-to-out at grade 7,
+and the route from the RAM row to its register decided the router's margin
+out of context. With it the clock-to-out is 0.84 ns, and the RAMs feed the
+square sum, the parity tree, the packet loops and the SPI answer directly.
+No multiplier is used. One packet accumulator and one clip counter, each a
+two-register loop, serve both links in alternate cycles.
+
+The output register cannot be cleared for a packet of a period's first round
+without also clearing the read in the cycle after it, which can be an SPI
+read, because the DP16KD reset also clears the read stage in front of the
+output register (so the shared primitive model has it, and the data sheet
+does not say otherwise). Such a packet
+therefore starts from the other register of its loop, which is cleared in the
+cycle before, instead of from the entry's counts.
 
 The counters are the module ``dbfn_router_counters`` inside the router, and
 the unit table of the utilisation script gives them their own row. Their bar
@@ -882,10 +894,15 @@ table are gone because the loops start from the entry's counts.
 At release 3.0 the counters took 283 LUT4 counted the same way (127 LUT4 and
 78 CCU2C) and 933 flip-flops (``make full`` at commit 0234bfc).
 
+With the RAMs' output registers in use the counters take 297 LUT4 by the unit
+script (139 LUT4 and 79 CCU2C) and 835 flip-flops, against 302 and 945 before
+(``make synth`` at ``SAMPLES = 64``). Alone they go from 294 to 293 LUT4
+counted the same way and from 930 to 822 flip-flops (``runs/ooc_router_grade7``).
+
 A parity failure is seen ``K`` = 9 cycles after the read cycle of its sample
 (``R(b) + 128*j + 2*s + l``). That is 4 cycles to the sample bus, 1 to the
-register beside the counters, 1 to the magnitudes, 1 through the square table,
-1 to the fabric register after it and 1 for the check. The router unit
+register beside the counters, 1 to the magnitudes, 1 into the square table,
+1 to its output register and 1 for the check. The router unit
 testbench measures it on every failure with a flipped table bit, at both sizes
 (``make unit``, commit 1d55dd2). ``IRQ_STATUS`` bit 8 takes the same arrival
 register, stretched pulse and crossing as bit 7, so it reads as set from the

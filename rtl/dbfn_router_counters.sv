@@ -294,8 +294,9 @@ module dbfn_router_counters #(
 
   // Square table
   // Squares of 0 to 2047 in three 2048 x 9 block RAMs, |I| on port A and |Q| on
-  // port B. Bit 22 is odd parity over bits 21 to 0, so a word read as all
-  // zeros fails the check as well.
+  // port B, each read through the block's output register. Bit 22 is odd
+  // parity over bits 21 to 0, so a word read as all zeros fails the check as
+  // well.
   logic [26:0] square_a, square_b;
 
   function automatic logic [319:0] square_row(input int part, input int row);
@@ -321,8 +322,8 @@ module dbfn_router_counters #(
     DP16KD #(
       .DATA_WIDTH_A (9),
       .DATA_WIDTH_B (9),
-      .REGMODE_A    ("NOREG"),
-      .REGMODE_B    ("NOREG"),
+      .REGMODE_A    ("OUTREG"),
+      .REGMODE_B    ("OUTREG"),
       .RESETMODE    ("SYNC"),
       .WRITEMODE_A  ("NORMAL"),
       .WRITEMODE_B  ("NORMAL"),
@@ -362,7 +363,7 @@ module dbfn_router_counters #(
       .INITVAL_3C (square_row(part, 'h3C)), .INITVAL_3D (square_row(part, 'h3D)),
       .INITVAL_3E (square_row(part, 'h3E)), .INITVAL_3F (square_row(part, 'h3F))
     ) u_ram (
-      .CLKA (clk), .CEA (1'b1), .OCEA (1'b0), .WEA (1'b0), .RSTA (1'b0),
+      .CLKA (clk), .CEA (1'b1), .OCEA (1'b1), .WEA (1'b0), .RSTA (1'b0),
       .CSA2 (1'b0), .CSA1 (1'b0), .CSA0 (1'b0),
       .ADA13 (address_a[13]), .ADA12 (address_a[12]), .ADA11 (address_a[11]), .ADA10 (address_a[10]),
       .ADA9 (address_a[9]), .ADA8 (address_a[8]), .ADA7 (address_a[7]), .ADA6 (address_a[6]),
@@ -377,7 +378,7 @@ module dbfn_router_counters #(
       .DOA5 (out_a[5]), .DOA4 (out_a[4]), .DOA3 (out_a[3]), .DOA2 (out_a[2]),
       .DOA1 (out_a[1]), .DOA0 (out_a[0]),
 
-      .CLKB (clk), .CEB (1'b1), .OCEB (1'b0), .WEB (1'b0), .RSTB (1'b0),
+      .CLKB (clk), .CEB (1'b1), .OCEB (1'b1), .WEB (1'b0), .RSTB (1'b0),
       .CSB2 (1'b0), .CSB1 (1'b0), .CSB0 (1'b0),
       .ADB13 (address_b[13]), .ADB12 (address_b[12]), .ADB11 (address_b[11]), .ADB10 (address_b[10]),
       .ADB9 (address_b[9]), .ADB8 (address_b[8]), .ADB7 (address_b[7]), .ADB6 (address_b[6]),
@@ -402,17 +403,18 @@ module dbfn_router_counters #(
     // verilator lint_on UNUSEDSIGNAL
   end
 
-  // Squares registered out of the RAMs, then summed
+  // Squares summed
   logic [1:0]  full_delay [2];
   logic [22:0] square_i;
   logic [21:0] square_q;
   logic [23:0] square_sum;
 
+  assign square_i = square_a[22:0];
+  assign square_q = square_b[21:0];
+
   always_ff @(posedge clk) begin
     full_delay[0] <= {magnitude_i[11], magnitude_q[11]};
     full_delay[1] <= full_delay[0];
-    square_i      <= square_a[22:0];
-    square_q      <= square_b[21:0];
     square_sum    <= 24'({full_delay[1][1], square_i[21:0]}) + 24'({full_delay[1][0], square_q});
   end
 
@@ -435,7 +437,12 @@ module dbfn_router_counters #(
   // Word 0 in one DP16KD and word 1 in the other, each in 512 x 36 mode with
   // writes on port A and reads on port B, addressed by {bank, entry}. A packet
   // reads its entry as its first sample reaches stage 3, also in a period's
-  // first round, where the value is replaced by zero, and an SPI read waits.
+  // first round, where the value is not used, and an SPI read waits.
+  //
+  // The reads use the block's own output register (OUTREG), which answers in
+  // the same cycle as the fabric register it replaces. Unregistered, the block
+  // has 5 ns of clock-to-out at grade 7, and the route from the RAM row to
+  // the loops took most of the rest of the cycle on some placements.
   logic        update_read;
   logic [8:0]  bank_read_address;
   logic        bank_write;
@@ -458,8 +465,8 @@ module dbfn_router_counters #(
     DP16KD #(
       .DATA_WIDTH_A (36),
       .DATA_WIDTH_B (36),
-      .REGMODE_A    ("NOREG"),
-      .REGMODE_B    ("NOREG"),
+      .REGMODE_A    ("OUTREG"),
+      .REGMODE_B    ("OUTREG"),
       .RESETMODE    ("SYNC"),
       .WRITEMODE_A  ("NORMAL"),
       .WRITEMODE_B  ("NORMAL"),
@@ -467,7 +474,7 @@ module dbfn_router_counters #(
       .CSDECODE_B   ("0b000"),
       .GSR          ("DISABLED")
     ) u_ram (
-      .CLKA (clk), .CEA (bank_write), .OCEA (1'b0), .WEA (bank_write), .RSTA (1'b0),
+      .CLKA (clk), .CEA (bank_write), .OCEA (1'b1), .WEA (bank_write), .RSTA (1'b0),
       .CSA2 (1'b0), .CSA1 (1'b0), .CSA0 (1'b0),
       .ADA13 (write_port[13]), .ADA12 (write_port[12]), .ADA11 (write_port[11]), .ADA10 (write_port[10]),
       .ADA9 (write_port[9]), .ADA8 (write_port[8]), .ADA7 (write_port[7]), .ADA6 (write_port[6]),
@@ -492,7 +499,7 @@ module dbfn_router_counters #(
       .DOA3 (bank_read_word[word][3]), .DOA2 (bank_read_word[word][2]),
       .DOA1 (bank_read_word[word][1]), .DOA0 (bank_read_word[word][0]),
 
-      .CLKB (clk), .CEB (1'b1), .OCEB (1'b0), .WEB (1'b0), .RSTB (1'b0),
+      .CLKB (clk), .CEB (1'b1), .OCEB (1'b1), .WEB (1'b0), .RSTB (1'b0),
       .CSB2 (1'b0), .CSB1 (1'b0), .CSB0 (1'b0),
       .ADB13 (read_port[13]), .ADB12 (read_port[12]), .ADB11 (read_port[11]), .ADB10 (read_port[10]),
       .ADB9 (read_port[9]), .ADB8 (read_port[8]), .ADB7 (read_port[7]), .ADB6 (read_port[6]),
@@ -519,20 +526,19 @@ module dbfn_router_counters #(
     );
   end
 
-  // Entry counts out of the RAMs, zero for a packet of a period's first round.
-  // This is the only register on the RAM outputs, so that it can sit beside the
-  // RAMs, and SPI reads take their words from it too.
+  // Entry counts
+  // A packet of a period's first round starts from its loop's other register,
+  // cleared in the cycle before, rather than from the RAMs. Resetting the
+  // RAMs' output registers instead would also clear the read behind the
+  // packet's, which can be an SPI read.
   logic [31:0] entry_word [2];
+  logic        entry_clear, entry_take;
 
-  always_ff @(posedge clk) begin
-    if (pipe_first[4] && round_first) begin
-      entry_word[0] <= '0;
-      entry_word[1] <= '0;
-    end else begin
-      entry_word[0] <= bank_read_word[0][31:0];
-      entry_word[1] <= bank_read_word[1][31:0];
-    end
-  end
+  assign entry_word[0] = bank_read_word[0][31:0];
+  assign entry_word[1] = bank_read_word[1][31:0];
+  assign entry_clear   = pipe_first[4] && round_first;
+
+  always_ff @(posedge clk) entry_take <= pipe_first[4] && !round_first;
 
   // Packet loops
   // Each loop holds link 0 in one register and link 1 in the other. A packet's
@@ -549,7 +555,7 @@ module dbfn_router_counters #(
     .a   (power_other),
     .b   (POWER_BITS'(square_sum)),
     .c   ({entry_word[1][1:0], entry_word[0], SHIFT'(0)}),
-    .d   ({POWER_BITS{!pipe_first[5]}}),
+    .d   ({POWER_BITS{!entry_take}}),
     .sum (power_next)
   );
 
@@ -557,7 +563,7 @@ module dbfn_router_counters #(
     .a   (clip_other),
     .b   ({16'd0, pipe_sat[5]}),
     .c   (entry_word[1][20:4]),
-    .d   ({17{!pipe_first[5]}}),
+    .d   ({17{!entry_take}}),
     .sum (clip_next)
   );
 
@@ -565,17 +571,23 @@ module dbfn_router_counters #(
     .a   (packet_other),
     .b   ({10'd0, pipe_first[5]}),
     .c   (entry_word[1][31:21]),
-    .d   ({11{!pipe_first[5]}}),
+    .d   ({11{!entry_take}}),
     .sum (packet_next)
   );
 
   always_ff @(posedge clk) begin
-    power_sum    <= power_next;
-    power_other  <= power_sum;
-    clip_sum     <= clip_next;
-    clip_other   <= clip_sum;
-    packet_sum   <= packet_next;
-    packet_other <= packet_sum;
+    power_sum  <= power_next;
+    clip_sum   <= clip_next;
+    packet_sum <= packet_next;
+    if (entry_clear) begin
+      power_other  <= '0;
+      clip_other   <= '0;
+      packet_other <= '0;
+    end else begin
+      power_other  <= power_sum;
+      clip_other   <= clip_sum;
+      packet_other <= packet_sum;
+    end
   end
 
   // Write of the new counts, zero for an idle or lost packet in the first round
