@@ -162,14 +162,17 @@ pnr7: $(BUILD)/synth/dbfn_top.json pins
 OOC_JOBS ?= 5
 
 # The router and the receive link, the two units nearest their targets, are
-# timed on a second seed as well.
+# timed on a second seed as well, and the router on a third.
 OOC_SEED2 ?= 3
+OOC_SEED3 ?= 2
 
 ooc:
 	status=0; \
 	$(PYTHON) flow/ooc.py --build $(BUILD)/ooc --jobs $(OOC_JOBS) --seed $(SEED) || status=1; \
 	$(PYTHON) flow/ooc.py --build $(BUILD)/ooc_seed$(OOC_SEED2) --jobs 2 --seed $(OOC_SEED2) \
 	  --units router receive || status=1; \
+	$(PYTHON) flow/ooc.py --build $(BUILD)/ooc_seed$(OOC_SEED3) --jobs 2 --seed $(OOC_SEED3) \
+	  --units router || status=1; \
 	exit $$status
 
 # Edge-clock probes and the model's isolation figures
