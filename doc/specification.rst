@@ -833,8 +833,7 @@ two-register loop, serve both links in alternate cycles.
 The output register cannot be cleared for a packet of a period's first round
 without also clearing the read in the cycle after it, which can be an SPI
 read, because the DP16KD reset also clears the read stage in front of the
-output register (so the shared primitive model has it, and the data sheet
-does not say otherwise). Such a packet
+output register (as the shared primitive model has it). Such a packet
 therefore starts from the other register of its loop, which is cleared in the
 cycle before, instead of from the entry's counts.
 

@@ -58,7 +58,7 @@ Full-size runs are outside continuous integration:
 | `make full-tb` | top-level testbench at `SAMPLES = 64` on every case, with the isolation figures and the payload, wire and ADC rates from the pins |
 | `make coverage` | line coverage of the RTL by the short-frame cases |
 | `make netlist-smoke` | top-level testbench on the synthesized short-frame netlist |
-| `make ooc` | each top-level unit alone, out of context, at grades 8 and 7 against a third over each clock (150 MHz for `adc_clk` and `tx_link_clk`), then the router and the receive link again on seed 3, tables in `build/ooc/summary.txt` and `build/ooc_seed3/summary.txt`, fails on a grade 7 miss (`runs/ooc_grade7`, `runs/ooc_link_clocks`) |
+| `make ooc` | each top-level unit alone, out of context, at grades 8 and 7 against a third over each clock (150 MHz for `adc_clk` and `tx_link_clk`), then the router and the receive link again on seed 3 and the router on seed 2, tables in `build/ooc/summary.txt`, `build/ooc_seed3/summary.txt` and `build/ooc_seed2/summary.txt`, fails on a grade 7 miss (`runs/ooc_grade7`, `runs/ooc_link_clocks`, `runs/ooc_router_grade7`) |
 | `make fourstate` | short four-state run of the top level under Icarus 13, after a run with planted unknowns that must fail (also in `make test`) |
 | `make fourstate-long` | the same with both ADC links trained and joined, the ADC link resets, a stopped ADC clock and a board reset in data traffic |
 | `make full` | synthesis and the pin check first, then every run above, grade 7, the edge-clock probes, the soft-error detector probe (`make sedga`) and the model's isolation figures side by side (`make -j10 full`), each in its own make process with its log and exit status in `build/full`, each run even when another fails; it ends with a summary that names every part that failed or never ran, and exits non-zero if one did |
@@ -164,15 +164,17 @@ whole design took 31,631 LUT4 and 31,812 flip-flops.
 Each item stays here until a run shows it fixed.
 
 1. **Thin margins out of context.** In `make ooc` at commit 2b15fee every
-   unit meets its target at both grades, but the router makes 133.40 MHz at
-   grade 7 on seed 3, with 0.02 ns in hand, and the weights 134.72 MHz on
-   seed 1. The router's least robust path is the counters' bank RAM into
-   `entry_word`, which missed on seed 1 or 3 in two of the three router
-   variants tried for this release (`runs/ooc_router_protection`). The router
-   on seed 2 is not part of `make ooc` and missed at 115.27 MHz at commit
-   29adac0 (`runs/ooc_router`). Taking the clear vote off the weight lane's
-   port B cone gave 141.88 MHz on seed 1 but let one flip move a copy write
-   past a switch, and was not kept (`runs/weight_votes`).
+   unit meets its target at both grades, but the weights make 134.72 MHz on
+   seed 1. Since commit f0752aa the router's counters read their five block
+   RAMs through the RAMs' own output registers, and the router alone makes
+   137.80, 144.30 and 133.55 MHz at grade 7 on seeds 1 to 3 and 164.53 MHz at
+   grade 8 on seed 1 (`runs/ooc_router_grade7`). The counters' paths keep 1.01 ns or more on
+   every seed, but seed 3 has 0.03 ns in hand on the table engine's logic
+   behind the `switch_pending` vote, and the schedule table, the scratch and
+   the write map still take their block RAM outputs unregistered (0.32 to
+   1.31 ns in hand). Taking the clear vote off the weight lane's port B cone
+   gave 141.88 MHz on seed 1 but let one flip move a copy write past a
+   switch, and was not kept (`runs/weight_votes`).
 2. **Closure rests on the floorplan and on a reset on a global network.**
    Grade 7 meets on all four seeds (104.77 to 115.58 MHz, seeds 2 to 4 with
    less than 5.3 %) and grade 8 too, but
