@@ -183,34 +183,3 @@ for name, count in counts.items():
     print(f"floorplan: {count} cells in region {name}")
     if count == 0:
         raise RuntimeError(f"floorplan: no cell matches region {name}")
-
-# Detector captures
-# Each toggle of the phase detector, its LUT and the link_eclk flop that takes it sit
-# in three neighbouring tiles, so that each capture's data delay, which sets how much
-# delay of the clock cells on one path it tolerates, is a local route.
-DETECTOR_TILES = ((14, 16), (43, 43))
-TOGGLES = re.compile(r"u_tx_clock\.(link_toggle|dp_toggle)$")
-
-placed = set()
-for cell_name, cell in ctx.cells:
-    port = cell.ports["Q"] if cell.type == "TRELLIS_FF" and "Q" in cell.ports else None
-    if port is None or port.net is None or not TOGGLES.search(port.net.name):
-        continue
-    clock = cell.ports["CLK"].net.name
-    found = {cell_name}
-    for other_name, _ in ctx.cells:
-        if root(other_name) == root(cell_name):
-            found.add(other_name)
-    for user in users(port.net):
-        if user.type == "TRELLIS_FF" and user.ports["CLK"].net is not None and user.ports["CLK"].net.name != clock:
-            found.add(user.name)
-    if len(found) < 3:
-        raise RuntimeError(f"floorplan: capture cells of {port.net.name} not found ({', '.join(sorted(found))})")
-    placed |= found
-if len(placed) < 6:
-    raise RuntimeError("floorplan: detector toggles not found")
-(x0, x1), (y0, y1) = DETECTOR_TILES
-ctx.createRectangularRegion("detector", x0, y0, x1, y1)
-for cell_name in placed:
-    ctx.constrainCellToRegion(cell_name, "detector")
-print(f"floorplan: {len(placed)} cells in region detector")
