@@ -155,6 +155,18 @@ to 10 us after every datapath soft reset. The detector needs only the
 toggle's edges and not their phase against the grid, so a datapath reset now
 leaves the link clock up.
 
+Each window that ends with both toggles moved and no coincidence also flips
+a toggle (``phase_good``) on ``link_eclk``. ``dbfn_tx_clock`` takes it into
+``dp_clk`` through a ``dbfn_sync`` on the ``dp_clk`` copy of the control
+reset and turns each change into a one-cycle ``phase_confirmed`` for both
+output links, 32 ``dp_clk`` cycles apart while the phase stays good. The
+transmit fill check waits for two of them before it restarts a link, so a
+fill that a divider slip spoils never restarts one (specification, Transmit
+fill check). The toggle can move in a cycle in which ``link_eclk`` and
+``dp_clk`` rise together, and the synchronizer then takes it at that edge or
+the next. That moves ``phase_confirmed`` by one cycle, and the check counts
+the pulses without depending on their phase.
+
 The ``ctl_clk`` to ``dp_clk`` synchronizers still sample at shared edges, so
 a request can arrive one ``dp_clk`` cycle early when ``dp_clk`` is processed
 late. This moves no pin time. It only makes one cycle of the output-link
@@ -222,6 +234,20 @@ where every crossing met its bound on all four seeds. The release 2.0 runs (comm
      - levels through two flops
      - one ``ctl_clk`` period (20 ns)
      - 0.92 ns
+   * - ``link_eclk``
+     - ``dp_clk``
+     - phase confirmations for the transmit fill check (``phase_good``)
+     - toggle through two flops, then an edge detector; one change every
+       320 ns at most
+     - one ``dp_clk`` period (10 ns)
+     - not yet routed
+   * - ``link_clk``
+     - ``dp_clk``
+     - transmit fill failure of each link (``fill_failed``)
+     - level through two flops, held until the link's flush or the FIFO
+       hold; the flops are reset by the FIFO hold
+     - one ``dp_clk`` period (10 ns)
+     - not yet routed
    * - ``ctl_clk``
      - ``dp_clk``
      - ADC link leave requests

@@ -276,6 +276,7 @@ write. Addresses are word addresses.
      - bit 0 commit watchdog expired, bit 1 switching watchdog expired, bit 2
        bridge control end returned to idle, bit 3 bridge datapath end
        returned to idle, bits 4 and 5 ADC link 0 and 1 restarted on a FIFO
+       fill mismatch, bits 6 and 7 output link 0 and 1 restarted on a FIFO
        fill mismatch, bit 9 router table engine returned to idle (the
        specification,
        Protection of long-lived state); an event in the cycle of the
@@ -283,8 +284,8 @@ write. Addresses are word addresses.
        answers at once even while the bridge is stuck. A datapath event sets
        its bit at the first ``ctl_clk`` edge at or after 8 ``dp_clk`` cycles,
        as for ``IRQ_STATUS`` bit 7, and a datapath reset does not drop it.
-       Bits 6 to 8 are kept for a transmit fill check and a grid
-       realignment that this build does not have, and read as zero.
+       Bit 8 is kept for a grid realignment that this build does not have,
+       and reads as zero.
        Cleared by the board reset, a loss of PLL lock and the control soft
        reset. A datapath event seen less than 1,500 ns after the control soft
        reset's arrival is lost, as for ``IRQ_STATUS`` bit 8

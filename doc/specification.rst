@@ -1311,8 +1311,8 @@ reset by a configuration of the device.
        restart flags, edge-clock sequencer
      - Most flips fail the frame check or run the FIFO dry, and the link
        restarts as after a lost clock. A FIFO left a sample fuller fails the
-       fill check at its next read, and one left emptier runs dry there, and
-       the link restarts either way.
+       fill check at its next two reads, and one left emptier runs dry at its
+       next read, and the link restarts either way.
      - about 73 us
      - ``STATUS``, ``IRQ_STATUS`` bits 0, 1 and 9, ``UPSET_STATUS`` bits 4
        and 5 for a fuller FIFO, the zero flags
@@ -1324,14 +1324,20 @@ reset by a configuration of the device.
      - one restart for a window counter; a flag or count flip nothing
      - ``STATUS`` bits 1 and 2, ``IRQ_STATUS`` bits 0 and 1
      - board reset if a link stays lost with its clock running
-   * - Transmit clock sequencer, transmit FIFO pointers, framer
-     - The sequencer reruns and both links pause. A pointer flip moves the
-       link's words by whole cycles at the pins, and nothing on chip sees it
-       (no transmit fill check, below). The framer restarts with the next
-       packet.
-     - sequencer: one run; pointers: until that output link is reset
-     - the ground (CRC errors, pin time)
-     - output-link soft reset on a report from the ground
+   * - Transmit clock sequencer, framer
+     - The sequencer reruns and both links pause. The framer restarts with
+       the next packet.
+     - one run of the sequencer; the packet
+     - the ground (CRC errors)
+     - nothing
+   * - Transmit FIFO pointers and their crossings (``dbfn_tx_link``)
+     - A pointer left a word ahead or behind moves the link's words by one
+       cycle at the pins. The fill check restarts that link as its soft
+       reset does, and it is silent for one block. A synchronizer flop that
+       flips spoils the fill of one read and nothing else.
+     - until the first block start after the restart, then one silent block
+     - ``UPSET_STATUS`` bits 6 and 7, ``IRQ_STATUS`` bit 9
+     - nothing
    * - Reset controller (stretchers, requests, synchronizer chains)
      - acts as a reset of its domain, and the control domain's own chain as
        a board reset
@@ -1365,9 +1371,7 @@ already compares ``SECONDS`` with its own time at every visit and the ground
 sees a jump in the sequence. The counter banks and the data memories are
 overwritten by the next pass or period, sooner than any check could repair
 them. The square table is rewritten only by a configuration, so its parity
-marks the records instead. The transmit FIFO pointers lack a fill check for
-the timing reason given in Protection of long-lived state, and the
-configuration memory has no detector that the open flow can build
+marks the records instead. The configuration memory has no detector that the open flow can build
 (Configuration upsets). A tick count without a PPS has no reference to
 return to, which is not normal operation.
 
@@ -1693,16 +1697,36 @@ control end's own expiry.
 sample, in the cycle whose sample phase equals ``RX_READ_POINT``. The link
 compares the synchronized fill (``read_level``) in every read cycle, before the
 pop, with 1, with no tolerance, while it is joined and its read point alarm is
-clear. A fill above 1 drops the link in the cycle after that read and pulses
-``fill_mismatch``, which sets ``UPSET_STATUS`` bit 4 or 5. The link then
-restarts as after a lost clock, with the edge-clock sequence, word alignment
-and frame training, and rejoins at the first block boundary after it is
-aligned with the lag of every reset. The sample of the failing read still
-goes out unflagged, and zeros start with the next read. We drop the link at
-once rather than at the next block boundary, as an ADC link soft reset does,
-because every sample from a fuller FIFO is already a sample late. A fill of 0
-is the dry read, which drops the link as before and sets no ``UPSET_STATUS``
-bit, since a stopped clock gives it too.
+clear. A fill above 1 acts only when the read before it found a fill above 1
+as well, so two reads running (four cycles apart) must fail. A read that
+finds the fill right, or that runs with the alarm raised or the link out,
+clears the first failure. The link then drops in the cycle after the second
+failing read and pulses ``fill_mismatch``, which sets ``UPSET_STATUS`` bit 4
+or 5. It restarts as after a lost clock, with the edge-clock sequence, word
+alignment and frame training, and rejoins at the first block boundary after
+it is aligned with the lag of every reset. The samples of both failing reads
+still go out unflagged, and zeros start with the read after the second.
+
+We wait for the second read because a flip of a synchronizer flop spoils the
+fill of one read and leaves the FIFO as it was, while a FIFO left a sample
+fuller stays so and fails every read. We then drop the link at once rather
+than at the next block boundary, as an ADC link soft reset does, because
+every sample from a fuller FIFO is already a sample late. A fill of 0 is the
+dry read, which drops the link at its first read as before and sets no
+``UPSET_STATUS`` bit, since a stopped clock gives it too. A flip that makes
+the synchronized write pointer equal the read pointer shows the FIFO empty,
+so it is a dry read. That restarts the link at once, and it has to, because
+the skipped pop leaves the FIFO a sample fuller.
+
+For example, take a FIFO left a sample fuller just after the read of grid
+sample ``g - 1``. The read of sample ``g`` finds a fill of 2 and its sample
+goes out. The read of ``g + 1`` finds 2 again, its sample goes out too, and
+the link drops in the next cycle, so zeros start at ``g + 2``. Before the
+two-read rule they started at ``g + 1``. When the write pointer moved, the
+second sample comes from the slot it skipped, which holds the word written
+eight samples earlier. A flip of the last synchronizer stage that
+shows a fill of 2 at the read of ``g`` alone is followed by a fill of 1 at
+``g + 1`` and changes nothing.
 
 The fill is fixed at the read for both arrival phases that the read point
 allows. Take read point 2. With the arrival at phase 0 (lead 2), the word of
@@ -1729,20 +1753,8 @@ The link then rejoins at the new point with the lag of a reset there. A link
 that is not joined keeps no more than one waiting sample, so it simply joins at
 the new point. A write of the value already held changes nothing.
 
-The transmit FIFO of each output link has no fill check, and ``UPSET_STATUS``
-bits 6 and 7 stay 0. A check with no tolerance needs every Gray pointer bit
-to reach ``link_clk`` within 5 ns of its ``dp_clk`` edge plus the
-``link_clk`` insertion delay, less setup, on every seed. The crossing check
-of the place-and-route flow does not show that. It reads the worst path of
-each clock pair from the nextpnr log and holds it to one destination period
-(10 ns), and for ``dp_clk`` to ``link_clk`` that path can also be the flush
-level, so it bounds neither the pointer bits alone nor the tighter figure.
-A bound per bit needs the routed clock arrival of every pointer flop and the
-assumed delays of the clock cells on the ``link_clk`` side only, as the phase
-detector's captures have (Clock and reset plan, Phase detector captures), and
-it can only be shown on full-device runs of every seed at both grades. Until
-then a pointer flip in the transmit FIFO moves that link's words at the pins
-until an output-link soft reset, and the known issues list the missing check.
+The transmit FIFOs have a fill check of their own (Transmit fill check
+below).
 
 **Deskew tap counters.** A pattern training starts by loading every DELAYF of
 its link to tap 64, so a counter that an upset moved away from its DELAYF
@@ -1757,6 +1769,176 @@ starts from the same taps as without the load and its results and timing are
 unchanged. Only a pattern training requested while the data pairs were still
 moving after a link start ends a little earlier than before (13 samples in
 the receive link testbench), because they now reach their taps first.
+
+Transmit fill check
+~~~~~~~~~~~~~~~~~~~
+
+Each output link compares the fill of its transmit FIFO (``read_level``, the
+write pointer after its crossing less the read pointer) with 3 in every
+``link_clk`` cycle in which it reads, with no tolerance. The value is set by
+the hand-over. After a flush or a clock sequence the write side writes one
+word in every ``dp_clk`` cycle. Its pointer reaches the read side through the
+Gray source register in ``dp_clk`` and two ``link_clk`` flops, and the
+detector keeps the ``link_clk`` edges half-way between the ``dp_clk`` edges,
+so a word written at a ``dp_clk`` edge is counted on the read side 25 ns
+later. The read side registers a fill of 2 (``START_LEVEL``) 10 ns after the
+second word is counted, and from then on it pops one word at every edge while
+one more arrives. Every read therefore finds 3 words, from either divider
+start phase and after every sequence and flush, because the read side is
+always out of reset before the first word is counted. The write side's own
+fill (``wr_level``) is 8 in the same way, since the read pointer comes back
+through a ``link_clk`` source register and two ``dp_clk`` flops, and it only
+drives the full flag at 16. The check rests on the hand-over
+bound of the clock and reset plan (Crossings), since a pointer bit that
+reaches ``link_clk`` a cycle early or late also reads as a wrong fill.
+
+A fill other than 3 counts only when the read before it found one too. The
+second failing read sets a failure flag in ``link_clk``, which stays set
+until the read side is reset by the link's flush or by the FIFO hold (clock
+down or datapath reset). A flip of a synchronizer stage spoils one read and
+leaves the pointers as they were, so the next read finds 3 and nothing
+happens. A FIFO left a word fuller or emptier stays so and fails every read.
+
+The flag then waits for the phase detector. Each detector window that ends
+with both toggles moved and no coincidence flips a toggle in the
+``link_eclk`` domain. ``dbfn_tx_clock`` takes it into ``dp_clk`` through two
+flops and gives both links a one-cycle pulse, ``phase_confirmed``, one
+window (32 ``dp_clk`` cycles) apart while the phase is good. The failure flag
+crosses into ``dp_clk`` through two flops of its own, and the link counts the
+pulses that come while it is high. The restart is made at the second one.
+That pulse closes a window that began after the first pulse's window had
+ended, which is no earlier than 5 ns before the failure flag was set, so the
+whole window lies after the first failing read and after whatever caused it.
+A restart thus needs one full window, begun after the failure was seen, in
+which the detector found the phase good.
+
+This is what keeps a divider slip from restarting anything. After a slip
+with the clock up the ``link_clk`` edges move by 5 ns to sit close to the
+``dp_clk`` edges, and ``clock_up`` stays high for about 0.4 us until the
+detector reacts. Meanwhile the Gray bits can be taken a cycle early or late,
+and the reads fail. The window in which the slip falls can still end good
+and give one pulse, when the slip comes in its last cycles. The next window
+lies wholly in the coincident phase and ends with ``phase_wrong`` set, so it
+gives no pulse and the count cannot reach two. About 80 ns after the first
+window that ends wrong, ``clock_up`` falls. The FIFO
+hold then resets the failure flag, its synchronizer and the count, which is
+how every pending restart ends when a clock sequence overtakes it. Neither
+link restarts and no bit is set, and both links resume after the sequence as
+after any sequence. The same hold keeps the check off while the clock is
+down, and the read side's reset keeps it off during a flush. A check that
+had acted at once would have restarted both links and set bits 6 and 7 for
+pointer upsets that never happened.
+
+The restart enters the link's reset logic (Output-link resets) at the point
+where a soft reset request leaves its synchronizer, as a one-cycle
+``fill_restart``, and from there it is the soft reset. The link writes zeros
+from the next block start, flushes its FIFO after 16 words and resumes at
+the block start after that at the pin times of every reset, and the other
+link and the shared clock are untouched. The same pulse is the link's
+``fill_mismatch``, which sets ``UPSET_STATUS`` bit 6 (link 0) or 7 (link 1)
+and ``IRQ_STATUS`` bit 9. The restart is taken while the link sends and
+while it waits for its resume block. In the waiting state the FIFO has just
+been refilled, so a failure there is new, and the restart keeps the link
+silent for the next block as well, as a soft reset request does there. While
+the link is armed, muted or flushing the restart is held back. The flush
+that is coming rebuilds the FIFO and clears the flag, so no bit is set and
+the link is silent for one block only.
+
+Between the upset and the silent block the link keeps sending from the
+shifted FIFO, so its words leave one cycle (10 ns) late for a pointer a word
+ahead and one cycle early for a pointer a word behind. A pointer a word ahead
+sends the slot it skipped, which holds the word written 16 cycles before,
+and a pointer a word behind loses the word written in the cycle before the
+upset. An upset inside a packet therefore also spoils that packet's CRC.
+
+Counted from the grid cycle ``c`` before whose edge a testbench plant steps
+the write pointer and every stage of its crossing by one, the restart runs
+as below. A flip of the write pointer alone is seen two cycles later, after
+the Gray source register and the two stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``dp_clk`` cycles after the edge of grid cycle ``c``
+   * - first failing read, at a ``link_clk`` edge
+     - 0.5
+   * - second failing read, failure flag set
+     - 1.5
+   * - failure flag out of its synchronizer in ``dp_clk``
+     - 3
+   * - first ``phase_confirmed`` counted
+     - 4 + ``j``, with ``j`` from 0 to 31 the phase of the detector window
+   * - second ``phase_confirmed`` counted
+     - 36 + ``j``
+   * - ``fill_restart`` and ``fill_mismatch`` pulse
+     - 37 + ``j``
+   * - link armed, acting on a block start
+     - 38 + ``j``
+
+The first silent block is the first one whose slot 0 word 0 is on the
+framer output in a cycle starting 38 + ``j`` or more cycles after the edge of
+grid cycle ``c``. The window phase ``j`` is fixed from the board reset but
+not known outside the simulation, so a case must place its plant so that no
+block's slot 0 word 0 reaches the framer output 37 to 70 cycles after ``c``.
+The link acts 38 to 69 cycles (0.38 to 0.69 us) after the plant.
+
+The cases below show the rule at work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Case
+     - The check sees
+     - Outcome
+   * - Write pointer a word ahead, divider started on either edge (no slip
+       or one slip)
+     - 4 at every read from the plant on
+     - ``fill_restart`` 37 + ``j`` cycles after ``c``, bit 6 or 7, one silent block; the
+       start phase plays no part, since both end half-way and the fill is 3
+       either way; after the silent block the fill is 3 and word 0 leaves
+       77.5 ns after its ``dp_clk`` edge again
+   * - Write pointer a word behind
+     - 2 at every read
+     - the same restart, bit and silent block
+   * - Flip of the write pointer's Gray source register, or of either
+       ``link_clk`` stage, at bit 0
+     - 2 or 4 at one read
+     - nothing
+   * - The same at a higher bit, where the flipped pointer equals the read
+       pointer
+     - an empty FIFO, so one pop is skipped and a zero word goes out, then
+       4 at every read
+     - restart as for a pointer a word ahead, which the link needs
+   * - Flip of the read pointer's source register in ``link_clk``, or of
+       either ``dp_clk`` stage
+     - nothing; ``wr_level`` reads 8 and drives only the full flag
+     - nothing, unless ``wr_level`` reads 16 or more (bits 3 and 4 only),
+       which drops that cycle's write and leaves the FIFO a word behind,
+       restarted as above
+   * - Divider slip with the clock up
+     - failing reads until the clock goes down
+     - no pulse from a window after the slip, count at most one, cleared by
+       the FIFO hold with ``clock_up``; no restart, no bit
+   * - Clock sequence (both links reset, or a lost phase) while a restart
+       is pending
+     - failure flag set, fewer than two pulses
+     - cleared by the FIFO hold; no bit; the sequence rebuilds both FIFOs
+   * - Soft reset of the link while a restart is pending
+     - failure flag set
+     - the soft reset arms the link, the restart is held back and the flush
+       clears it; one silent block and no bit. Once the restart has been
+       made the link is armed, and a soft reset request arriving then is
+       taken by the same silent block, as one arriving while the link is
+       silent silences the next block too
+   * - Receive FIFO a sample fuller
+     - 2 at the reads of samples ``g`` and ``g + 1``
+     - the link drops after the second, zeros from ``g + 2``, bit 4 or 5
+   * - Receive synchronizer flip at one read
+     - 2 at that read alone, or an empty FIFO
+     - nothing for a fill of 2; a dry read restarts the link at once as
+       before, with no bit
 
 Status of the protection
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1782,8 +1964,7 @@ nothing, since nothing has to be done.
    * - 4, 5
      - receive link 0 or 1 restarted on a fill mismatch
    * - 6, 7
-     - output link 0 or 1 restarted on a fill mismatch (not built, always
-       0)
+     - output link 0 or 1 restarted on a fill mismatch
    * - 8
      - never, since the grid position is voted rather than realigned
    * - 9
@@ -1799,8 +1980,8 @@ behind it stay queued and are made in order once the datapath end can take
 them (``dbfn_regs`` unit testbench, the queue-full case as single writes, in
 which the first write is given up after 2,047 cycles), so the payload
 computer writes again every register it wrote since its last read of
-``UPSET_STATUS`` and repeats a refused read. Bits 4 and 5 need nothing from
-it, since the link rejoins by itself.
+``UPSET_STATUS`` and repeats a refused read. Bits 4 to 7 need nothing from
+it, since the link rejoins or resumes by itself.
 
 The counters keep the clipped samples and the packets on carry chains of
 their own, because on one chain the clip count's carry out of its 17 bits
@@ -2051,6 +2232,10 @@ at the same pin times as before, from either divider start phase. The
 sequence takes 1.92 us without a slip and 1.44 us more for each slip (three
 at most), so the clock is always up well inside block ``n`` and both links
 resume with block ``n + 1``.
+
+The transmit fill check restarts a link through the same logic, entering
+where a request leaves its synchronizer (Transmit fill check), so from there
+on a fill restart is timed exactly as a soft reset.
 
 A few less common cases follow the same rules. A request that arrives while
 its link is silent (from the start of block ``n`` to the start of block
