@@ -282,21 +282,28 @@ module dbfn_rx_core #(
 
   // Fill check. With the arrival one or two cycles ahead of the read, exactly one sample
   // waits at every read, and the alarm covers the other two arrival phases. A second
-  // waiting sample means the link runs a sample late, so it is dropped in the cycle
-  // after that read. A read point change is taken as a restart too, because in the
-  // cycle that decides a read it can skip the read or make a second one.
+  // waiting sample on two reads running means the link runs a sample late, so it is
+  // dropped in the cycle after the second read. One such read alone is a flipped
+  // synchronizer flop and is let pass. A read point change is taken as a restart too,
+  // because in the cycle that decides a read it can skip the read or make a second one.
   logic [1:0] read_point_seen;
+  logic       fill_high;
+  logic       fill_high_now;
+
+  assign fill_high_now = joined && !rx_alarm && read_level > 1 && !point_changed;
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin
     if (dp_rst) begin
       read_point_seen <= '0;
       point_changed   <= 1'b0;
+      fill_high       <= 1'b0;
       fill_wrong      <= 1'b0;
       fill_mismatch   <= 1'b0;
     end else begin
       read_point_seen <= read_point;
       point_changed   <= read_point != read_point_seen;
-      fill_wrong      <= joined && read_now && !rx_alarm && read_level > 1 && !point_changed;
+      if (read_now) fill_high <= fill_high_now;
+      fill_wrong      <= read_now && fill_high_now && fill_high;
       fill_mismatch   <= joined && fill_wrong;
     end
   end

@@ -774,6 +774,7 @@ module dbfn_top #(
   logic tx_gear_rst;
   logic tx_clock_up;
   logic [1:0] tx_quiet;
+  logic tx_phase_confirmed;
 
   dbfn_tx_clock u_tx_clock (
     .link_eclk   (link_eclk),
@@ -785,6 +786,7 @@ module dbfn_top #(
     .dp_clk      (dp_clk),
     .dp_rst      (dp_rst),
     .links_quiet (&tx_quiet),
+    .phase_confirmed (tx_phase_confirmed),
     .eclk        (tx_eclk),
     .link_clk    (tx_link_clk),
     .gear_rst    (tx_gear_rst)
@@ -803,6 +805,7 @@ module dbfn_top #(
       .tx_word   (tx_word[link]),
       .tx_valid  (tx_valid[link]),
       .block_start (tx_block_start[link]),
+      .phase_confirmed (tx_phase_confirmed),
       .quiet     (tx_quiet[link]),
       .pin_clk   (link_pin_clk[link]),
       .pin_data  (link_pin_data[link]),

@@ -17,6 +17,7 @@ module dbfn_tx_clock (
   input  logic        dp_clk,
   input  logic        dp_rst,
   input  logic        links_quiet,
+  output logic        phase_confirmed,
 
   output logic        eclk,
   output logic        link_clk,
@@ -52,6 +53,7 @@ module dbfn_tx_clock (
   logic       window_link_moved;
   logic       phase_wrong;
   logic       phase_valid;
+  logic       phase_good;
   logic       toggle_rst;
 
   // The toggle takes the control reset, not dp_rst, so a datapath reset leaves the
@@ -88,6 +90,7 @@ module dbfn_tx_clock (
       window_link_moved <= 1'b0;
       phase_wrong       <= 1'b1;
       phase_valid       <= 1'b0;
+      phase_good        <= 1'b0;
     end else begin
       dp_seen      <= {dp_seen[0], dp_half};
       link_seen    <= {link_seen[0], link_toggle};
@@ -96,6 +99,7 @@ module dbfn_tx_clock (
       if (window_end) begin
         phase_wrong       <= window_coincident;
         phase_valid       <= window_dp_moved && window_link_moved;
+        if (window_dp_moved && window_link_moved && !window_coincident) phase_good <= !phase_good;
         window_coincident <= 1'b0;
         window_dp_moved   <= 1'b0;
         window_link_moved <= 1'b0;
@@ -116,6 +120,24 @@ module dbfn_tx_clock (
     .d   ({phase_wrong, phase_valid}),
     .q   ({phase_wrong_ctl, phase_valid_ctl})
   );
+
+  // Good windows for the transmit fill checks, one pulse each in dp_clk
+  logic phase_good_dp;
+  logic phase_good_seen;
+
+  dbfn_sync u_sync_good (
+    .clk (dp_clk),
+    .rst (toggle_rst),
+    .d   (phase_good),
+    .q   (phase_good_dp)
+  );
+
+  always_ff @(posedge dp_clk or posedge toggle_rst) begin
+    if (toggle_rst) phase_good_seen <= 1'b0;
+    else            phase_good_seen <= phase_good_dp;
+  end
+
+  assign phase_confirmed = phase_good_dp != phase_good_seen;
 
   // Both links reset in one write
   // The request is taken into dp_clk beside the links' own, and the sequence is asked

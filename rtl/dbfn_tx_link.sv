@@ -3,6 +3,8 @@
 // so a word written in a given dp_clk cycle leaves the pins at the same time after every start.
 // A reset of the link alone writes zeros from the next block start, restarts the FIFO and
 // read side once the last packet has left, and sends again from the block start after.
+// A FIFO fill that differs from the hand-over's on two reads running restarts the link in
+// the same way, once the phase detector has found the divider phase good afterwards.
 module dbfn_tx_link (
   input  logic        eclk,
   input  logic        link_clk,
@@ -16,6 +18,7 @@ module dbfn_tx_link (
   input  logic [15:0] tx_word,
   input  logic        tx_valid,
   input  logic        block_start,
+  input  logic        phase_confirmed,
   output logic        quiet,
 
   output logic        pin_clk,
@@ -61,6 +64,8 @@ module dbfn_tx_link (
   logic        request_dp;
   logic        request_seen;
   logic        request_new;
+  logic        restart_new;
+  logic        fill_restart;
   logic        again;
   logic        write_rst;
   logic        write_open;
@@ -75,7 +80,8 @@ module dbfn_tx_link (
   );
 
   assign request_new = request_dp && !request_seen;
-  assign resume      = state == WAIT && block_start && write_open && !again && !request_new;
+  assign restart_new = request_new || fill_restart;
+  assign resume      = state == WAIT && block_start && write_open && !again && !restart_new;
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin
     if (dp_rst) begin
@@ -87,25 +93,25 @@ module dbfn_tx_link (
       request_seen <= request_dp;
       count        <= count + 1'b1;
       unique case (state)
-        SEND: if (request_new) state <= ARMED;
+        SEND: if (restart_new) state <= ARMED;
         ARMED: begin
           count <= '0;
           if (block_start) state <= MUTE;
         end
         MUTE: begin
-          if (request_new) again <= 1'b1;
+          if (restart_new) again <= 1'b1;
           if (count == 4'(DRAIN_CYCLES - 1)) begin
             count <= '0;
             state <= FLUSH;
           end
         end
         FLUSH: begin
-          if (request_new) again <= 1'b1;
+          if (restart_new) again <= 1'b1;
           if (count == 4'(FLUSH_CYCLES - 1)) state <= WAIT;
         end
         WAIT: begin
           count <= '0;
-          if (request_new) again <= 1'b1;
+          if (restart_new) again <= 1'b1;
           // A request that came while the link was silent silences the next block too.
           if (resume) begin
             state <= SEND;
@@ -194,6 +200,51 @@ module dbfn_tx_link (
     end
   end
 
-  assign fill_mismatch = 1'b0;
+  // Fill check
+  // Every read finds exactly START_LEVEL + 1 words. A wrong fill counts only after a wrong
+  // read before it, because a flipped synchronizer flop spoils one read and no more.
+  logic fill_wrong;
+  logic fill_failed;
+
+  always_ff @(posedge link_clk or posedge read_rst) begin
+    if (read_rst) begin
+      fill_wrong  <= 1'b0;
+      fill_failed <= 1'b0;
+    end else begin
+      fill_wrong <= reading && read_level != 5'(START_LEVEL + 1);
+      if (fill_wrong && reading && read_level != 5'(START_LEVEL + 1)) fill_failed <= 1'b1;
+    end
+  end
+
+  // Restart on a failed fill
+  // A divider slip spoils the fill too, and the detector takes up to a window to see it.
+  // The restart therefore waits for the second good window after the failure reached
+  // dp_clk, and the clock going down in the meantime clears it.
+  logic       failed_dp;
+  logic [1:0] confirm_count;
+
+  dbfn_sync u_fill_failed (
+    .clk (dp_clk),
+    .rst (fifo_hold),
+    .d   (fill_failed),
+    .q   (failed_dp)
+  );
+
+  always_ff @(posedge dp_clk or posedge fifo_hold) begin
+    if (fifo_hold) begin
+      confirm_count <= '0;
+      fill_restart  <= 1'b0;
+    end else begin
+      if (!failed_dp) confirm_count <= '0;
+      else if (fill_restart) confirm_count <= 2'd3;
+      else if (phase_confirmed && confirm_count < 2'd2) confirm_count <= confirm_count + 1'b1;
+
+      // Armed, muted or flushing, the link's own flush clears the failure.
+      fill_restart <= failed_dp && confirm_count == 2'd2 && (state == SEND || state == WAIT) &&
+                      !fill_restart;
+    end
+  end
+
+  assign fill_mismatch = fill_restart;
 
 endmodule

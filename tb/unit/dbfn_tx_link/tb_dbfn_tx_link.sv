@@ -95,6 +95,8 @@ module tb_dbfn_tx_link;
   logic       tx_valid = 1'b0;
   logic       block_start = 1'b0;
 
+  logic       phase_confirmed;
+
   dbfn_tx_clock u_tx_clock (
     .link_eclk   (link_eclk),
     .eclk_source (link_eclk_bridged),
@@ -105,6 +107,7 @@ module tb_dbfn_tx_link;
     .dp_clk      (dp_clk),
     .dp_rst      (dp_rst),
     .links_quiet (&quiet),
+    .phase_confirmed (phase_confirmed),
     .eclk        (eclk),
     .link_clk    (link_clk),
     .gear_rst    (gear_rst)
@@ -123,6 +126,7 @@ module tb_dbfn_tx_link;
       .tx_word       (tx_word[link]),
       .tx_valid      (tx_valid),
       .block_start   (block_start),
+      .phase_confirmed (phase_confirmed),
       .quiet         (quiet[link]),
       .pin_clk       (pin_clk[link]),
       .pin_data      (pin_data[link])
