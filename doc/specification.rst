@@ -1722,11 +1722,16 @@ For example, take a FIFO left a sample fuller just after the read of grid
 sample ``g - 1``. The read of sample ``g`` finds a fill of 2 and its sample
 goes out. The read of ``g + 1`` finds 2 again, its sample goes out too, and
 the link drops in the next cycle, so zeros start at ``g + 2``. Before the
-two-read rule they started at ``g + 1``. When the write pointer moved, the
-second sample comes from the slot it skipped, which holds the word written
-eight samples earlier. A flip of the last synchronizer stage that
-shows a fill of 2 at the read of ``g`` alone is followed by a fill of 1 at
-``g + 1`` and changes nothing.
+two-read rule they started at ``g + 1``. A flip of the last synchronizer
+stage that shows a fill of 2 at the read of ``g`` alone is followed by a fill
+of 1 at ``g + 1`` and changes nothing. The step of the write pointer can also
+look like an arrival at another phase, which raises the read point alarm for
+a read and clears the first failure. In the top-level case
+``upset_rx_fill`` the step lands one cycle after a read point, the second
+read runs with the alarm raised, and the link drops after the fourth read.
+Its samples all go out: the first two right, the third from the slot that
+the write pointer skipped (the word written eight samples earlier) and the
+fourth a sample late.
 
 The fill is fixed at the read for both arrival phases that the read point
 allows. Take read point 2. With the arrival at phase 0 (lead 2), the word of
@@ -1933,8 +1938,10 @@ The cases below show the rule at work.
        taken by the same silent block, as one arriving while the link is
        silent silences the next block too
    * - Receive FIFO a sample fuller
-     - 2 at the reads of samples ``g`` and ``g + 1``
-     - the link drops after the second, zeros from ``g + 2``, bit 4 or 5
+     - 2 at the reads of samples ``g`` and ``g + 1``, or later pairs when
+       the alarm rises between them
+     - the link drops after the second read of a pair, zeros from the read
+       after it, bit 4 or 5
    * - Receive synchronizer flip at one read
      - 2 at that read alone, or an empty FIFO
      - nothing for a fill of 2; a dry read restarts the link at once as

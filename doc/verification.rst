@@ -407,18 +407,55 @@ Upsets at the pins
 
 The plant step of a case (``{"plant": ...}``, documented at the top of
 ``model/run.py``) becomes event code 19. The testbench keeps one table of the
-16 targets it can reach: the configuration copies, each weight lane's half
+26 targets it can reach: the configuration copies, each weight lane's half
 select, the router's two selects, the grid's running flag and position, the
 ``GAIN`` control copy, the timebase's ``commit_busy`` and change state, the
-two ends of the register bridge and the two receive FIFOs. A voted target
-must have three equal copies before the flip and again two cycles after it.
-A fill target steps the FIFO's write pointer and every stage of its crossing
-by one word, so the read side sees the FIFO fuller at once. The model says
-what each plant does at the pins: nothing for a vote, refusal 4 and then 8
-for ``commit_busy``, state 3 for ``1024*SAMPLES + 1`` cycles for the change
-state, ``UPSET_STATUS`` bits with their clears and ``IRQ_STATUS`` bit 9, and
-for a fill the zeroed samples from the read after the failing one and the
-block at which the link rejoins. ``tests/test_top.py`` also times the planted
+two ends of the register bridge, the two receive FIFOs and the two transmit
+FIFOs. A voted target must have three equal copies before the flip and again
+two cycles after it. A receive fill target steps the FIFO's write pointer and
+every stage of its crossing by one word, so the read side sees the FIFO
+fuller at once. The model says what each plant does at the pins: nothing for
+a vote, refusal 4 and then 8 for ``commit_busy``, state 3 for
+``1024*SAMPLES + 1`` cycles for the change state, ``UPSET_STATUS`` bits with
+their clears and ``IRQ_STATUS`` bit 9, and for a receive fill the zeroed
+samples from the read after the second failing one, the sample that the
+second failing read takes from the skipped slot and the block at which the
+link rejoins.
+
+The transmit targets of output link ``l`` are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What the testbench does
+     - What the model predicts
+   * - ``tx_fuller[l]``
+     - steps the write pointer, its Gray source register and both
+       ``link_clk`` stages one word ahead and clears the slot it skips
+     - the packets from the plant to the restart one word (10 ns) late at
+       the pins, one silent block, ``UPSET_STATUS`` bit 6 + ``l``
+   * - ``tx_emptier[l]``
+     - the same one word back, so the next write overwrites the last word
+     - the packets up to the restart one word early, one silent block, the
+       same bit
+   * - ``tx_stage1[l]``, ``tx_stage2[l]``
+     - flips a bit of the write pointer's first or second ``link_clk`` stage
+     - nothing, for bit 0; the model refuses a higher bit, which can show the
+       FIFO empty
+   * - ``tx_return[l]``
+     - flips a bit of the read pointer's second ``dp_clk`` stage
+     - nothing, for bits 0 to 2; the model refuses bits 3 and 4, which can
+       show the FIFO full
+
+A transmit plant lands 3 ns before its ``dp_clk`` edge, clear of the
+``link_clk`` edge between. The model moves a step into the idle words
+between two packets, at least four words from either, so only zero words
+move, and it refuses a step whose restart window (specification, Transmit
+fill check) holds the start of a block. It tells the testbench which packets
+of the link the step moves and which way (event code 20), and the testbench
+then expects their pin time and the gap in front of the first of them to
+move by four bit times. Nothing in the test list plants these targets yet. ``tests/test_top.py`` also times the planted
 switching state from the testbench log, and a model test checks that its
 list of targets is the testbench's.
 

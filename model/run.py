@@ -124,8 +124,15 @@ Config steps:
   (bit 0 is the end's handshake line) while the bridge is idle returns that
   end to idle at once and sets ``UPSET_STATUS`` bit 2 or 3, with no write
   made again. ``rx_fill[l]`` leaves the link's FIFO one word fuller, so the
-  link is zeroed from the read after its next read point and restarts as
-  after an ADC link soft reset.
+  link is zeroed from the read after its next two read points and restarts as
+  after an ADC link soft reset. ``tx_fuller[l]`` and ``tx_emptier[l]`` step the
+  output link's FIFO a word either way in the idle words between two packets
+  (the plant moves to the next such cycle), so the packets up to the restart
+  leave a word late or early, and the link is silent for one block as after
+  its soft reset. ``tx_stage1[l]`` and ``tx_stage2[l]`` flip a bit of the
+  write pointer's synchronizer stages in ``link_clk`` (bit 0 only), and
+  ``tx_return[l]`` one of the read pointer's second stage in ``dp_clk`` (bits
+  0 to 2), which spoils one fill and changes nothing at the pins.
 * ``{"write": "COMMIT", "value": id}`` while a planted ``commit_busy`` or
   ``change_state`` refuses it
 * ``{"deskew": {"link": l, "train": true}}``, with ``l`` one link or a list:
@@ -199,11 +206,16 @@ IRQ_PIN = 17
 SQUARE_FLIP = 18
 # Planted upset: a is 4 * target + copy (3 for a plain flop), b the bit, c the offset in ns
 PLANT = 19
+# Packets that a transmit plant moves: a is the link, plus 2 for a word early, b the first
+# and c the end of the moved packets, counted as block * slots + slot
+TX_SHIFT = 20
 
 # Plant targets, numbered as in the testbench's table. Voted registers give their width.
 PLANT_TARGETS = ["cfg", "half[0]", "half[1]", "half[2]", "half[3]", "act_sel", "map_sel",
                  "running", "position", "gain", "commit_busy", "change_state", "bridge_state",
-                 "dp_state", "rx_fill[0]", "rx_fill[1]"]
+                 "dp_state", "rx_fill[0]", "rx_fill[1]", "tx_fuller[0]", "tx_fuller[1]",
+                 "tx_emptier[0]", "tx_emptier[1]", "tx_stage1[0]", "tx_stage1[1]",
+                 "tx_stage2[0]", "tx_stage2[1]", "tx_return[0]", "tx_return[1]"]
 VOTED_WIDTHS = {"cfg": 225, "half[0]": 1, "half[1]": 1, "half[2]": 1, "half[3]": 1,
                 "act_sel": 1, "map_sel": 1, "running": 1}
 COPIES = {"a": 0, "b": 1, "c": 2}
@@ -219,6 +231,9 @@ SWITCH_TABLES = {"half[0]": "weights", "half[1]": "weights", "half[2]": "weights
 # UPSET_STATUS bits and IRQ_STATUS bit 9
 UPSET_COMMIT, UPSET_SWITCH, UPSET_BRIDGE_CONTROL, UPSET_BRIDGE_DATAPATH = 0, 1, 2, 3
 UPSET_RX_FILL = (4, 5)
+UPSET_TX_FILL = (6, 7)
+# Highest bit of a transmit synchronizer stage whose flip can change nothing but the fill
+TX_SYNC_SAFE_BITS = {"tx_stage1": 0, "tx_stage2": 0, "tx_return": 2}
 UPSET_IRQ_BIT = 1 << 9
 UPSET_BITS = 0x3FF
 IRQ_BITS = 0x3FF
@@ -332,6 +347,10 @@ class Case:
         self.registers = dict(RESET_PPS)
         self.notes = []
         self.stops = []
+        # Grid samples of a link taken from another sample: (link, sample, source)
+        self.stale = []
+        # Packets of an output link that a transmit step moves a word early: (link, first)
+        self.early = []
         self.injections = []
         # shadow entries that a copy after a switch changes, and the cycle the copy has ended
         self.shadow_settled = {}
@@ -2066,7 +2085,18 @@ class Case:
         if target.startswith("rx_fill"):
             point = self.read_point[int(target[-2])]
             cycle += (point + 2 - cycle) % timing.DP_PER_EDGE
+        # A transmit step falls in the idle words between two packets.
+        if target.startswith(("tx_fuller", "tx_emptier")):
+            low, high = self.tx_idle_positions()
+            position = (cycle - timing.tx_framer_cycle(0, self.samples)) % 128
+            if not low <= position <= high:
+                cycle += (low - position) % 128
         return cycle
+
+    def tx_idle_positions(self):
+        """Positions in a slot, from word 0, at which a transmit step moves only idle words: the
+        word written before the step and the ones around it are all zero."""
+        return 18 + packets.payload_words(self.samples) + 4, 126
 
     def step_plant(self, plant, placement):
         """A single upset planted half a dp_clk cycle before the edge of a grid cycle."""
@@ -2087,7 +2117,8 @@ class Case:
             raise CaseError(f"the plant into {target} at grid cycle {cycle} comes within "
                             f"{PLANT_SPACING} cycles of the plant at cycle {near[0]}")
         self.plant_cycles.append(cycle)
-        moment = timing.edge_ns(self.origin) + timing.DP_PERIOD_NS * cycle - timing.DP_PERIOD_NS // 2
+        lead = timing.TX_PLANT_LEAD_NS if target.startswith("tx_") else timing.DP_PERIOD_NS // 2
+        moment = timing.edge_ns(self.origin) + timing.DP_PERIOD_NS * cycle - lead
         voted = target in VOTED_WIDTHS or target == "position"
         if voted:
             width = VOTED_WIDTHS.get(target, (256 * self.samples - 1).bit_length())
@@ -2121,8 +2152,17 @@ class Case:
             self.plant_change_state(bit, what, cycle)
         elif target in BRIDGE_WIDTHS:
             self.plant_bridge_state(target, bit, what, cycle)
-        else:
+        elif target.startswith("rx_fill"):
             self.plant_rx_fill(int(target[-2]), what, cycle)
+        elif target.startswith(("tx_fuller", "tx_emptier")):
+            self.plant_tx_step(int(target[-2]), 1 if "fuller" in target else -1, what, cycle, moment)
+        else:
+            kind = target[:-3]
+            if not 0 <= bit <= TX_SYNC_SAFE_BITS[kind]:
+                raise CaseError(f"{target} bit {bit} can show the FIFO empty or full, which moves "
+                                f"its pointers; bits 0 to {TX_SYNC_SAFE_BITS[kind]} spoil one fill only")
+            self.notes.append(f"{what} flipped before grid cycle {cycle}: one read's fill is wrong, "
+                              f"and nothing restarts")
 
     def plant_gain(self, bit, what, cycle):
         """A flip of the GAIN control copy shows in a read back and reaches the datapath with
@@ -2207,9 +2247,10 @@ class Case:
                           f"and sets UPSET_STATUS bit {upset}")
 
     def plant_rx_fill(self, link, what, cycle):
-        """A receive FIFO one word fuller: the fill check fails at the next read point, whose
-        sample still goes out, and the link is zeroed from the next read, then restarts and
-        rejoins as after an ADC link soft reset."""
+        """A receive FIFO one word fuller: the fill check fails at the next two read points,
+        whose samples still go out, the second from the slot the write pointer skipped, and the
+        link is zeroed from the read after them, then restarts and rejoins as after an ADC link
+        soft reset."""
         point = self.read_point[link]
         if (cycle - point) % timing.DP_PER_EDGE != 2:
             raise CaseError(f"a fill plant on link {link} falls one cycle after a read point, in a "
@@ -2229,10 +2270,47 @@ class Case:
                             f"the fill plant")
         join = 64 * self.samples * rejoin
         self.stops.append({"link": link, "first": first, "join": join})
-        self.upset_event(read, read + timing.UPSET_CAUSE_CYCLES, UPSET_RX_FILL[link])
-        self.notes.append(f"{what} stepped back before grid cycle {cycle}: the read in cycle {read} "
-                          f"fails the fill check, grid samples {first} to {join - 1} zeroed, "
-                          f"rejoins at block {rejoin}")
+        self.stale.append((link, first - 1, first - 2))
+        self.stale.append((link, first - 2, first - 2 - timing.FILL_STALE_SAMPLES))
+        last = read + timing.DP_PER_EDGE * timing.FILL_FIRST_ZERO
+        self.upset_event(last, last + timing.UPSET_CAUSE_CYCLES, UPSET_RX_FILL[link])
+        self.notes.append(f"{what} stepped before grid cycle {cycle}: the reads in cycles {read} to "
+                          f"{last} fail the fill check, grid sample {first - 2} is the skipped "
+                          f"slot's and {first - 1} a sample late, grid samples {first} to "
+                          f"{join - 1} zeroed, rejoins at block {rejoin}")
+
+    def plant_tx_step(self, link, step, what, cycle, moment):
+        """A transmit FIFO a word fuller or emptier: the packets up to the restart leave a word
+        late or early, and the link is silent for one block as after its soft reset."""
+        low, high = self.tx_idle_positions()
+        first_word = timing.tx_framer_cycle(0, self.samples)
+        position = (cycle - first_word) % 128
+        if not low <= position <= high or cycle < first_word:
+            raise CaseError(f"the transmit step on link {link} at grid cycle {cycle} falls {position} "
+                            f"words into a slot, outside the idle words {low} to {high}")
+        act_low, act_high = (cycle + bound for bound in timing.TX_FILL_ACT_CYCLES)
+        block = 0
+        while timing.tx_framer_cycle(block, self.samples) < act_low - 1:
+            block += 1
+        start = timing.tx_framer_cycle(block, self.samples)
+        if start <= act_high + 1:
+            raise CaseError(f"block {block} starts at framer cycle {start}, inside the restart "
+                            f"window {act_low} to {act_high} of the transmit step on link {link}")
+        for silence in self.silences:
+            if link in silence["links"] and abs(silence["block"] - block) <= 1:
+                raise NotImplementedError("a transmit step near an output-link reset of the same "
+                                          "link is not modelled")
+        self.silences.append({"links": (link,), "block": block})
+        slots = schedule.slots(self.samples)
+        moved = -(-(cycle - first_word + 1) // 128)
+        self.events.append((moment // timing.REF_PERIOD_NS, TX_SHIFT, link + (2 if step < 0 else 0),
+                            moved, block * slots))
+        if step < 0:
+            self.early.append((link, moved))
+        self.upset_event(act_low - 1, act_high - 1, UPSET_TX_FILL[link])
+        self.notes.append(f"{what} stepped {'ahead' if step > 0 else 'back'} before grid cycle "
+                          f"{cycle}: packets {moved} to {block * slots - 1} of link {link} leave a "
+                          f"word {'late' if step > 0 else 'early'}, block {block} silent")
 
     def upset_event(self, low, high, bit):
         origin = timing.edge_ns(self.origin)
@@ -3097,6 +3175,10 @@ class Case:
             valid = (source >= 0) & (source < adc.shape[1])
             rows = slice(8 * link, 8 * link + 8)
             x[rows, valid] = adc[rows][:, source[valid]]
+            before = x[rows].copy()
+            for stale_link, sample, older in self.stale:
+                if stale_link == link:
+                    x[rows, sample] = before[:, older]
             for start, end in self.zero_runs(link):
                 x[rows, start:end] = 0
                 zero[rows, start:end] = True
@@ -3153,6 +3235,9 @@ class Case:
                             result["y"][block, :, beam, subband],
                             saturated=bool(result["sat"][block, :, beam, subband].any()), **fields)
                     streams[link].append(words)
+        # The last word of the packet before a word-early one is the next packet's first.
+        for link, first in self.early:
+            streams[link][first - 1] = list(streams[link][first - 1][:-1]) + [packets.PATTERN[0]]
         if self.last_slot is not None:
             streams = [stream[:self.last_slot + 1] for stream in streams]
         silent = {(link, silence["block"]) for silence in self.silences for link in silence["links"]}

@@ -421,12 +421,27 @@ UPSET_STATUS_NS = (0, 400)
 # A planted upset is placed at least this long after the last SPI transaction
 # has ended, so every write before it has reached the datapath.
 PLANT_MARGIN_NS = 3000
-# A receive FIFO left one word fuller fails the fill check at the next read
-# point. That read's sample still goes out, and the link is zeroed from the
-# next one. A plant one cycle after the read point of grid cycle 4g + r - 4 is
-# seen by the read that carries grid sample g, and FILL_FIRST_ZERO is the
-# first zeroed grid sample less g, design constant measured on the RTL with
-# the top-level testbench (upset_rx_fill).
-FILL_FIRST_ZERO = 0
+# A receive FIFO left one word fuller fails the fill check at two read points
+# running. The testbench's step also moves the arrival phase that the read
+# point alarm follows, and the alarm raised at the second read clears the
+# first failure, so the link drops after the fourth read. A plant one cycle
+# after the read point of grid cycle 4g + r - 4 is seen first by the read
+# that carries grid sample g, and FILL_FIRST_ZERO is the first zeroed grid
+# sample less g, design constant measured on the RTL with the top-level
+# testbench (upset_rx_fill). All four samples go out, the third from the slot
+# that the write pointer skipped, which holds the word written
+# FILL_STALE_SAMPLES samples before, and the fourth a sample late.
+FILL_FIRST_ZERO = 3
+FILL_STALE_SAMPLES = 8
+# A transmit plant lands this long before the edge of its grid cycle, clear of
+# the link_clk edge half-way between the dp_clk edges.
+TX_PLANT_LEAD_NS = 3
+# A transmit FIFO stepped a word either way before the edge of grid cycle c
+# fails its second read at c + 1.5, and the failure reaches dp_clk at c + 3.
+# The restart waits for the second phase_confirmed pulse after that, and the
+# link acts on a block start from cycle c + TX_FILL_ACT_CYCLES[0] + j, with
+# the detector window's phase j from 0 to 31 (specification, Transmit fill
+# check). fill_mismatch pulses a cycle earlier.
+TX_FILL_ACT_CYCLES = (38, 69)
 # Cycles in which CHANGE_STATUS is not read around a change of state or refusal
 CHANGE_STATUS_MARGIN = 16

@@ -147,6 +147,10 @@ module tb_top #(
   logic [31:0] burst_masks [$];
   logic [15:0] expected [2][$];
   bit cut_packets [2][longint];
+  // Packets that a planted transmit pointer moves at the pins, by block * slots + slot
+  longint shift_first [2] = '{-1, -1};
+  longint shift_end [2] = '{-1, -1};
+  longint shift_ps [2] = '{0, 0};
   longint restart_edges [$];
   int expected_packets [2];
   longint end_edge;
@@ -385,6 +389,13 @@ module tb_top #(
 `ifdef TB_NETLIST
           $fatal(1, "events.txt line %0d plants an upset, which the netlist build cannot reach", number);
 `endif
+        end
+        20: begin
+          if (fields < 5 || item.a > 3 || item.c <= item.b)
+            $fatal(1, "events.txt line %0d needs a link and direction, a first and an end packet", number);
+          shift_first[item.a & 1] = item.b;
+          shift_end[item.a & 1] = item.c;
+          shift_ps[item.a & 1] = item.a > 1 ? -4 * BIT_PS : 4 * BIT_PS;
         end
         10: if (fields < 4 || item.a > 1 || item.b > 1)
           $fatal(1, "events.txt line %0d needs a link and 1 or 0", number);
@@ -854,7 +865,18 @@ module tb_top #(
   // handshake line. A receive fill target adds one word to the FIFO's write
   // pointer and to every stage of its crossing, so the read side sees the FIFO
   // one word fuller at once and the word it pops next is still the right one.
-  localparam int PLANT_TARGETS = 16;
+  // A transmit step does the same on the transmit FIFO, a word either way. The
+  // slot that a step ahead skips is cleared, so the extra word at the pins is a
+  // zero wherever the step lands between packets.
+  localparam int PLANT_TARGETS = 26;
+
+  function automatic logic [4:0] gray_step(logic [4:0] gray, int step);
+    logic [4:0] count;
+    count[4] = gray[4];
+    for (int i = 3; i >= 0; i--) count[i] = count[i + 1] ^ gray[i];
+    count = count + 5'(step);
+    return count ^ (count >> 1);
+  endfunction
 
   function automatic logic [3:0] gray_plus_one(logic [3:0] gray);
     logic [3:0] count;
@@ -904,6 +926,17 @@ module tb_top #(
       note_plant(name, copy, bit_index, moment, previous); \
     end
 
+`define TB_TX_STEP(path, step) \
+    begin \
+      previous = 64'(path.rd_level); \
+      if (step > 0) path.mem[path.wr_ptr[3:0]] = '0; \
+      path.wr_ptr = path.wr_ptr + 5'(step); \
+      path.u_wr_ptr_to_rd.src_gray = gray_step(path.u_wr_ptr_to_rd.src_gray, step); \
+      path.u_wr_ptr_to_rd.u_sync.sync_meta = gray_step(path.u_wr_ptr_to_rd.u_sync.sync_meta, step); \
+      path.u_wr_ptr_to_rd.u_sync.sync_hold = gray_step(path.u_wr_ptr_to_rd.u_sync.sync_hold, step); \
+      note_plant(name, copy, bit_index, moment, previous); \
+    end
+
   // Shown as soon as the flip is made, because the task waits afterwards and
   // plants a few cycles apart overlap.
   function automatic void note_plant(string name, int copy, int bit_index, longint moment,
@@ -930,6 +963,16 @@ module tb_top #(
       13: return "dp_state";
       14: return "rx_fill[0]";
       15: return "rx_fill[1]";
+      16: return "tx_fuller[0]";
+      17: return "tx_fuller[1]";
+      18: return "tx_emptier[0]";
+      19: return "tx_emptier[1]";
+      20: return "tx_stage1[0]";
+      21: return "tx_stage1[1]";
+      22: return "tx_stage2[0]";
+      23: return "tx_stage2[1]";
+      24: return "tx_return[0]";
+      25: return "tx_return[1]";
       default: return "";
     endcase
   endfunction
@@ -960,6 +1003,16 @@ module tb_top #(
       13: `TB_PLAIN_FLIP(dut.u_regs.dp_state)
       14: `TB_FILL_STEP(dut.g_rx[0].u_rx.u_core.u_fifo)
       15: `TB_FILL_STEP(dut.g_rx[1].u_rx.u_core.u_fifo)
+      16: `TB_TX_STEP(dut.g_tx[0].u_tx.u_fifo, 1)
+      17: `TB_TX_STEP(dut.g_tx[1].u_tx.u_fifo, 1)
+      18: `TB_TX_STEP(dut.g_tx[0].u_tx.u_fifo, -1)
+      19: `TB_TX_STEP(dut.g_tx[1].u_tx.u_fifo, -1)
+      20: `TB_PLAIN_FLIP(dut.g_tx[0].u_tx.u_fifo.u_wr_ptr_to_rd.u_sync.sync_meta)
+      21: `TB_PLAIN_FLIP(dut.g_tx[1].u_tx.u_fifo.u_wr_ptr_to_rd.u_sync.sync_meta)
+      22: `TB_PLAIN_FLIP(dut.g_tx[0].u_tx.u_fifo.u_wr_ptr_to_rd.u_sync.sync_hold)
+      23: `TB_PLAIN_FLIP(dut.g_tx[1].u_tx.u_fifo.u_wr_ptr_to_rd.u_sync.sync_hold)
+      24: `TB_PLAIN_FLIP(dut.g_tx[0].u_tx.u_fifo.u_rd_ptr_to_wr.u_sync.sync_hold)
+      25: `TB_PLAIN_FLIP(dut.g_tx[1].u_tx.u_fifo.u_rd_ptr_to_wr.u_sync.sync_hold)
       default: $fatal(1, "plant target %0d is not in the table", target);
     endcase
 `endif
@@ -969,6 +1022,7 @@ module tb_top #(
 `undef TB_PLAIN_FLIP
 `undef TB_SCALAR_FLIP
 `undef TB_FILL_STEP
+`undef TB_TX_STEP
 
   // irq_n is open drain, so only a low level counts as asserted
   task automatic check_irq(longint moment, bit asserted);
@@ -1234,6 +1288,9 @@ module tb_top #(
   longint packet_start_ps [2];
   bit continuing [2];
   int gap_samples [2];
+  int gap_offset [2];
+  bit gap_known [2];
+  longint shift_before [2];
   int received [2];
   int extra [2];
   longint latency_ps [2];
@@ -1307,9 +1364,9 @@ module tb_top #(
     if (cut_packets[link].exists(longint'(received[link]) - 1) && continuing[link])
       fail($sformatf("link %0d: packet %0d follows the cut packet without a quiet link", link,
                      received[link]));
-    else if (continuing[link] && gap_samples[link] != 15)
-      fail($sformatf("link %0d: packet %0d starts %0d bit times after the previous one ended",
-                     link, received[link], gap_samples[link] - 15));
+    // The gap is checked once the header shows whether a planted step moved the packet.
+    gap_known[link] = continuing[link];
+    gap_offset[link] = gap_samples[link] - 15;
     packet_words[link][0] = 16'hFFFF;
     packet_words[link][1] = 16'hFFFF;
     packet_words[link][2] = 16'h0000;
@@ -1401,10 +1458,16 @@ module tb_top #(
     longint block_number = {packet_words[link][6][7:0], packet_words[link][7]};
     longint slot = packet_words[link][4][12:6];
     longint offset;
+    longint place = block_number * 2 * SAMPLES + slot;
+    longint shift = place >= shift_first[link] && place < shift_end[link] ? shift_ps[link] : 0;
 
     received[link]++;
     if (crc == sent)
       count_data_packet(link);
+    if (gap_known[link] && longint'(gap_offset[link]) * BIT_PS != shift - shift_before[link])
+      fail($sformatf("link %0d: packet %0d starts %0d bit times after the previous one ended",
+                     link, number, gap_offset[link]));
+    shift_before[link] = shift;
     if (dump_handle[link] != 0)
       for (int index = 0; index < WORDS; index++)
         $fdisplay(dump_handle[link], "%04h", packet_words[link][index]);
@@ -1426,13 +1489,13 @@ module tb_top #(
     end else begin
       offset = packet_start_ps[link] - origin_ps - DP_PS * (256 * SAMPLES * block_number + 128 * slot);
       if (!latency_known[link]) begin
-        latency_ps[link] = offset;
+        latency_ps[link] = offset - shift;
         latency_known[link] = 1'b1;
         $display("link %0d: packet of block b slot j starts %0d ps after grid cycle %0d*b + 128*j",
                  link, offset, 256 * SAMPLES);
-      end else if (offset != latency_ps[link]) begin
+      end else if (offset != latency_ps[link] + shift) begin
         fail($sformatf("link %0d packet %0d (block %0d slot %0d) leaves %0d ps off the first packet",
-                       link, number, block_number, slot, offset - latency_ps[link]));
+                       link, number, block_number, slot, offset - latency_ps[link] - shift));
         good = 1'b0;
       end
     end

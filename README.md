@@ -363,12 +363,16 @@ Each item stays here until a run shows it fixed.
     watchdog gives up the transfer it ends with no `BRIDGE_STATUS` record,
     so the payload computer writes again what it wrote since its last check
     (specification, Status of the protection).
-21. **No fill check on the transmit FIFOs.** A zero-tolerance check needs
-    every Gray pointer bit to reach `link_clk` within its routed bound on
-    every seed, and the crossing check bounds only the worst `dp_clk` to
-    `link_clk` path (10 ns). The check is left out, `UPSET_STATUS` bits 6 and
-    7 read as zero, and a flip of a transmit pointer moves that link's words
-    until an output-link soft reset (design review row DR-78).
+21. **The transmit fill check rests on an unchecked bound.** Each output
+    link now restarts itself when its FIFO fill differs from 3 on two reads
+    running and the phase detector has since found the phase good for a
+    whole window, and sets `UPSET_STATUS` bit 6 or 7 (specification,
+    Transmit fill check). A check with no tolerance needs every Gray pointer
+    bit to reach `link_clk` within the hand-over bound of the clock and reset
+    plan on every seed, which the place-and-route flow does not yet check
+    per bit. The top-level and unit cases that plant transmit pointers and
+    synchronizer flips are not written yet; the testbench and the model take
+    the plants (verification, Upsets at the pins).
 22. **Limits of the upset tests.** A single flip cannot leave a bridge end
     waiting, since the states are two flips apart, so the bridge watchdogs
     expire only at unit level, with a handshake held high. The register file
