@@ -97,6 +97,21 @@ echo "arrival drifting across the phase edge";   run +delay_ps=28650 +expect_lag
 echo "FIFO a word fuller, arrival phase 0";      run +delay_ps=15000 +expect_lag=3 +plant_fill_edge=3000 +end_edge=6000
 echo "FIFO a word fuller, arrival phase 1";      run +delay_ps=30000 +expect_lag=3 +plant_fill_edge=3002 +end_edge=6000
 
+# Two-read rule. The FIFO and its whole crossing step a word fuller before the read of grid
+# sample 2750: zeros start two reads later, or four when the step looks like an arrival in
+# the read cycle and the alarm that follows is up at the second read. A one-read flip of
+# either synchronizer stage restarts nothing.
+fuller="+expect_lag=3 +step_sample=2750 +end_edge=6000"
+echo "step in arrival phase 0, two reads";       run +delay_ps=15000 $fuller +step_before=2 +expect_drop=2
+echo "step in arrival phase 1, two reads";       run +delay_ps=30000 $fuller +step_before=1 +expect_drop=2
+echo "step in the read cycle, arrival phase 0";  run +delay_ps=15000 $fuller +step_before=0 +expect_drop=2
+echo "step in the read cycle, arrival phase 1";  run +delay_ps=30000 $fuller +step_before=0 +expect_drop=4
+for delay in 15000 30000; do
+  for stage in 1 2; do
+    echo "stage $stage flipped for one read, delay $delay ps"; run +delay_ps=$delay +expect_lag=3 +flip_sample=2750 +flip_stage=$stage +end_edge=6000
+  done
+done
+
 # A changed read point restarts the link, which rejoins with the lag of a reset at the new
 # point, whatever the grid phase of the change
 for phase in 0 1 2 3; do
@@ -117,6 +132,45 @@ else
   echo "  planted fault caught"
   failed=$before
 fi
+
+# Planted faults in copies of the receive core: the two-read rule cut to one read must fail
+# both the step and the flip, and the check off must fail the step.
+cd - > /dev/null
+mutants=$out/mutants
+rm -rf $mutants
+mkdir -p $mutants
+while IFS='|' read -r name old new; do
+  cp rtl/dbfn_rx_core.sv $mutants/$name.sv
+  python3 - $mutants/$name.sv "$old" "$new" <<'PLANT' || exit 1
+import sys
+path, old, new = sys.argv[1:]
+text = open(path).read()
+if text.count(old) != 1:
+    sys.exit(f"mutant {path}: '{old}' is in dbfn_rx_core.sv {text.count(old)} times, not once")
+open(path, "w").write(text.replace(old, new))
+PLANT
+  verilator --binary --timing -Wno-fatal -Wno-DECLFILENAME -j 2 --Mdir $mutants/obj_$name --top-module tb_dbfn_rx_link \
+    -o tb tb/primitives/*.v rtl/dbfn_sync.sv rtl/dbfn_ctl_reset_sync.sv rtl/dbfn_gray_sync.sv rtl/dbfn_async_fifo.sv \
+    rtl/dbfn_vote.sv rtl/dbfn_clock_monitor.sv rtl/dbfn_rx_eye.sv rtl/dbfn_rx_deskew.sv $mutants/$name.sv rtl/dbfn_rx_link.sv \
+    tb/unit/dbfn_rx_link/tb_dbfn_rx_link.sv > $mutants/$name.build.log 2>&1 || { tail -30 $mutants/$name.build.log; exit 1; }
+done <<'MUTANTS'
+one_read|fill_wrong      <= read_now && fill_high_now && fill_high;|fill_wrong      <= read_now && fill_high_now;
+check_off|assign fill_high_now = joined && !rx_alarm && read_level > 1 && !point_changed;|assign fill_high_now = 1'b0;
+MUTANTS
+cd $out
+while read -r name label args; do
+  ./mutants/obj_$name/tb $args > mutant.log 2>&1 || true
+  if grep -q "^PASS" mutant.log || ! grep -q "^FAIL" mutant.log; then
+    echo "planted fault $name not caught by: $label"
+    failed=$((failed + 1))
+  else
+    echo "planted fault $name caught by $label: $(grep -m 1 '^ERROR' mutant.log)"
+  fi
+done <<'RUNS'
+one_read step +delay_ps=15000 +expect_lag=3 +step_sample=2750 +end_edge=6000 +step_before=2 +expect_drop=2
+one_read flip +delay_ps=15000 +expect_lag=3 +flip_sample=2750 +flip_stage=2 +end_edge=6000
+check_off step +delay_ps=15000 +expect_lag=3 +step_sample=2750 +end_edge=6000 +step_before=2 +expect_drop=2
+RUNS
 
 echo "$passed cases passed, $xfailed expected failures, $failed failed"
 if [ $failed -ne 0 ]; then exit 1; fi

@@ -62,6 +62,11 @@ module tb_dbfn_rx_link;
   int expect_new_lag;
   int flip_tap_pair;
   int expect_phases;
+  int step_sample;
+  int step_before;
+  int expect_drop;
+  int flip_sample;
+  int flip_stage;
   logic       fill_mismatch;
   logic [1:0] point_now;
 
@@ -132,6 +137,11 @@ module tb_dbfn_rx_link;
     if (!$value$plusargs("expect_new_lag=%d", expect_new_lag)) expect_new_lag = -1;
     if (!$value$plusargs("flip_tap_pair=%d", flip_tap_pair)) flip_tap_pair = -1;
     if (!$value$plusargs("expect_phases=%h", expect_phases)) expect_phases = 0;
+    if (!$value$plusargs("step_sample=%d", step_sample)) step_sample = -1;
+    if (!$value$plusargs("step_before=%d", step_before)) step_before = 2;
+    if (!$value$plusargs("expect_drop=%d", expect_drop)) expect_drop = 2;
+    if (!$value$plusargs("flip_sample=%d", flip_sample)) flip_sample = -1;
+    if (!$value$plusargs("flip_stage=%d", flip_stage)) flip_stage = 2;
     point_now = 2'(read_point);
     for (int p = 0; p < 9; p++) lead[p] = NOMINAL_LEAD;
     if ($value$plusargs("lead0=%d", lead[0])) ;
@@ -398,6 +408,62 @@ module tb_dbfn_rx_link;
       dut.u_core.u_fifo.wr_ptr = dut.u_core.u_fifo.wr_ptr + 1'b1;
       event_grid = plant_fill_edge - ORIGIN_EDGE;
       $display("planted an extra write pointer step at sample %0d", plant_fill_edge);
+    end
+  end
+
+  // Planted step of the FIFO and its whole crossing, made in the middle of the cycle
+  // step_before cycles ahead of the read of grid sample step_sample, so the read side sees
+  // the FIFO a word fuller from that cycle on and the first read to find it is that of
+  // step_sample. The step also looks like an arrival in its own grid phase. A flip steps one synchronizer stage alone, which in Gray code changes
+  // one bit, in the read cycle of flip_sample for the second stage and the cycle before it
+  // for the first, so that one read alone finds a fill of 2.
+  function automatic logic [3:0] gray_plus_one(logic [3:0] gray);
+    logic [3:0] count;
+    count[3] = gray[3];
+    for (int i = 2; i >= 0; i--) count[i] = count[i + 1] ^ gray[i];
+    count = count + 1'b1;
+    return count ^ (count >> 1);
+  endfunction
+
+  function automatic int read_cycle_of(int sample);
+    return 4 * ORIGIN_EDGE + 1 + 4 * sample + read_point;
+  endfunction
+
+  int flip_fill = -1;
+
+  initial begin
+    #1;
+    if (step_sample >= 0) begin
+      wait (dp_cycle == read_cycle_of(step_sample) - step_before);
+      @(negedge dp_clk);
+      dut.u_core.u_fifo.wr_ptr = dut.u_core.u_fifo.wr_ptr + 1'b1;
+      dut.u_core.u_fifo.u_wr_ptr_to_rd.src_gray = gray_plus_one(dut.u_core.u_fifo.u_wr_ptr_to_rd.src_gray);
+      dut.u_core.u_fifo.u_wr_ptr_to_rd.u_sync.sync_meta = gray_plus_one(dut.u_core.u_fifo.u_wr_ptr_to_rd.u_sync.sync_meta);
+      dut.u_core.u_fifo.u_wr_ptr_to_rd.u_sync.sync_hold = gray_plus_one(dut.u_core.u_fifo.u_wr_ptr_to_rd.u_sync.sync_hold);
+      event_grid = step_sample;
+      $display("planted a step of the FIFO and its crossing %0d cycles before the read of grid sample %0d",
+               step_before, step_sample);
+    end
+  end
+
+  initial begin
+    #1;
+    if (flip_sample >= 0) begin
+      wait (dp_cycle == read_cycle_of(flip_sample) - (flip_stage == 1 ? 1 : 0));
+      @(negedge dp_clk);
+      if (flip_stage == 1)
+        dut.u_core.u_fifo.u_wr_ptr_to_rd.u_sync.sync_meta = gray_plus_one(dut.u_core.u_fifo.u_wr_ptr_to_rd.u_sync.sync_meta);
+      else
+        dut.u_core.u_fifo.u_wr_ptr_to_rd.u_sync.sync_hold = gray_plus_one(dut.u_core.u_fifo.u_wr_ptr_to_rd.u_sync.sync_hold);
+      if (flip_stage == 1) @(negedge dp_clk);
+      #1000;
+      if (!dut.u_core.read_now) begin
+        errors++;
+        $display("ERROR the flip of stage %0d missed the read of grid sample %0d", flip_stage, flip_sample);
+      end
+      flip_fill = int'(dut.u_core.read_level);
+      $display("flipped synchronizer stage %0d for the read of grid sample %0d, which finds a fill of %0d",
+               flip_stage, flip_sample, flip_fill);
     end
   end
 
@@ -802,7 +868,7 @@ module tb_dbfn_rx_link;
       if (out_zero[0]) begin
         if (first_join >= 0) begin
           if ((dropout_edge < 0 && dropout_tap < 0 && leave_edge < 0 && leave_block < 0 && step_edge < 0 &&
-               plant_fill_edge < 0 && point_edge < 0 && flip_tap_pair < 0) || rejoin >= 0) begin
+               plant_fill_edge < 0 && step_sample < 0 && point_edge < 0 && flip_tap_pair < 0) || rejoin >= 0) begin
             errors++;
             if (errors < 10) $display("ERROR grid %0d: zero bit set", grid);
           end
@@ -886,7 +952,8 @@ module tb_dbfn_rx_link;
       $display("ERROR first join at grid sample %0d, expected the first block after ADC sample %0d",
                first_join, JOIN_READY);
     end
-    if (dropout_edge >= 0 || leave_edge >= 0 || leave_block >= 0 || plant_fill_edge >= 0 || point_edge >= 0) begin
+    if (dropout_edge >= 0 || leave_edge >= 0 || leave_block >= 0 || plant_fill_edge >= 0 || step_sample >= 0 ||
+        point_edge >= 0) begin
       if (zero_first < 0 || rejoin < 0) begin
         errors++;
         $display("ERROR dropout not seen as a loss (first %0d, rejoin %0d)", zero_first, rejoin);
@@ -926,27 +993,38 @@ module tb_dbfn_rx_link;
       end
     end
 
-    // Fill check: one mismatch for the planted fuller FIFO, the link out with
-    // the next read, and none on a healthy link. A changed read point drops it
-    // at once too.
+    // Fill check: one mismatch for the planted fuller FIFO, the link out after
+    // two failing reads, and none on a healthy link or after a one-read flip. A
+    // changed read point drops the link at once.
     $display("fill mismatch pulses %0d, arrival phases seen while joined %b", fill_pulses, phases_seen);
     if ((phases_seen & 4'(expect_phases)) != 4'(expect_phases)) begin
       errors++;
       $display("ERROR arrival phases %b seen while joined, expected %b among them", phases_seen, 4'(expect_phases));
     end
-    if (plant_fill_edge >= 0) begin
+    if (plant_fill_edge >= 0 || step_sample >= 0) begin
       if (fill_pulses != 1) begin
         errors++;
         $display("ERROR %0d fill mismatch pulses for one planted step, expected 1", fill_pulses);
       end
-      if (zero_first < event_grid - 4 || zero_first > event_grid + 4) begin
+      if (plant_fill_edge >= 0 && (zero_first < event_grid - 4 || zero_first > event_grid + 4)) begin
         errors++;
         $display("ERROR link out at grid sample %0d, the step was planted at %0d", zero_first, event_grid);
+      end
+      // Both failing reads still send their samples, and zeros start with the read after
+      // the second.
+      if (step_sample >= 0 && zero_first != step_sample + expect_drop) begin
+        errors++;
+        $display("ERROR link out at grid sample %0d, expected %0d for a step found first by the read of %0d",
+                 zero_first, step_sample + expect_drop, step_sample);
       end
     end else if (dropout_edge < 0 && dropout_tap < 0 && leave_edge < 0 && leave_block < 0 && step_edge < 0 &&
                  cut_tap < 0 && point_edge < 0 && flip_tap_pair < 0 && fill_pulses != 0) begin
       errors++;
       $display("ERROR %0d fill mismatch pulses on a healthy link", fill_pulses);
+    end
+    if (flip_sample >= 0 && flip_fill != 2) begin
+      errors++;
+      $display("ERROR the flipped stage showed a fill of %0d at the read, expected 2", flip_fill);
     end
     if (point_edge >= 0) begin
       $display("lag %0d after the read point write", lag);

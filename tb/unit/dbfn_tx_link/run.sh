@@ -1,5 +1,6 @@
 #!/bin/bash
-# Output links under soft and datapath resets, from both divider start phases, under Verilator and Icarus
+# Output links under soft and datapath resets and fill check plants, from both divider start phases,
+# under Verilator and Icarus
 set -e
 cd "$(dirname "$0")/../../.."
 out=build/io/tx
@@ -30,7 +31,10 @@ run() {
     grep -E "ERROR|FAIL" $out/$name.log | head -10
     return 1
   fi
-  if grep -q "^slips" $out/$name.log; then
+  if grep -q "window phase" $out/$name.log; then
+    echo "  $name: slips $(sed -n 's/^slips \([0-9]*\),.*/\1/p' $out/$name.log), restarts at j =" \
+      "$(sed -n 's/^plant .*window phase j = \([0-9-]*\),.*/\1/p' $out/$name.log | tr '\n' ' ')$(grep '^PASS' $out/$name.log)"
+  elif grep -q "^slips" $out/$name.log; then
     echo "  $name: slips $(sed -n 's/^slips \([0-9]*\),.*/\1/p' $out/$name.log)," \
       "pair sequence slips $(sed -n 's/^event 2:.*sequence slips \([0-9-]*\)$/\1/p' $out/$name.log)," \
       "$(grep '^PASS' $out/$name.log)"
@@ -78,6 +82,17 @@ for seed in 1 8; do
 done
 echo "PASS datapath resets"
 
+# Fill check plants: a write pointer a word ahead and behind on each link, one-read flips of
+# every synchronizer flop, a divider slip with the clock up, and restarts pending when a slip
+# or a both-links reset overtakes them, from both divider start phases and under Icarus
+for seed in 1 8; do
+  for offset in 0 1; do
+    run fill_seed${seed}_offset${offset} $out/obj/tb +plan=1 +clkdivf_seed=$seed +grid_offset=$offset
+  done
+done
+run icarus_fill_seed8 vvp -n $out/tb.vvp +plan=1 +clkdivf_seed=8 +grid_offset=1
+echo "PASS fill check plants"
+
 # The checks must catch a silent block one late, a pin time one bit late and a
 # request latency one cycle long.
 for broken in 1 2 3; do
@@ -88,3 +103,43 @@ for broken in 1 2 3; do
   fi
 done
 echo "PASS planted faults caught"
+
+# Planted faults in copies of the link, each of which its plan must catch: the check off,
+# the two-read rule cut to one read, the restart made without waiting for the detector's
+# windows, a failure kept through the FIFO hold, and the check left on while the FIFO
+# refills after a flush or a clock sequence
+mutants=$out/mutants
+rm -rf $mutants
+mkdir -p $mutants
+while IFS='|' read -r name plan old new; do
+  [ -f $mutants/$name.sv ] || cp rtl/dbfn_tx_link.sv $mutants/$name.sv
+  echo $plan > $mutants/$name.plan
+  python3 - $mutants/$name.sv "$old" "$new" <<'PLANT' || exit 1
+import sys
+path, old, new = sys.argv[1:]
+text = open(path).read()
+if text.count(old) != 1:
+    sys.exit(f"mutant {path}: '{old}' is in dbfn_tx_link.sv {text.count(old)} times, not once")
+open(path, "w").write(text.replace(old, new))
+PLANT
+done <<'MUTANTS'
+check_off|1|fill_wrong <= reading && read_level != 5'(START_LEVEL + 1);|fill_wrong <= 1'b0;
+one_read|1|if (fill_wrong && reading && read_level|if (reading && read_level
+no_window|1|fill_restart <= failed_dp && confirm_count == 2'd2 &&|fill_restart <= failed_dp &&
+kept_in_hold|1|fill_failed <= 1'b0;|fill_failed <= fill_failed;
+on_in_refill|0|fill_wrong <= reading && read_level|fill_wrong <= read_level
+on_in_refill|0|if (fill_wrong && reading && read_level|if (fill_wrong && read_level
+MUTANTS
+for source in $mutants/*.sv; do
+  name=$(basename $source .sv)
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir $mutants/obj_$name \
+    --top-module tb_dbfn_tx_link -o tb ${sources/rtl\/dbfn_tx_link.sv/$source} > $mutants/$name.build.log 2>&1 \
+    || { tail -30 $mutants/$name.build.log; exit 1; }
+  $mutants/obj_$name/tb +plan=$(cat $mutants/$name.plan) +clkdivf_seed=1 +grid_offset=1 > $mutants/$name.log 2>&1 || true
+  if grep -q "^PASS" $mutants/$name.log || ! grep -q "^FAIL" $mutants/$name.log; then
+    echo "mutant $name was not caught"
+    exit 1
+  fi
+  echo "  mutant $name: $(grep -m 1 '^ERROR' $mutants/$name.log)"
+done
+echo "PASS fill check faults caught"

@@ -1,24 +1,33 @@
 `timescale 1ps / 1ps
-// Output links with their shared clock and reset controller, decoded at the pins
+// Output links with their shared clock and reset controller, decoded at the pins, under
+// soft resets (+plan=0) or under fill check plants and divider slips (+plan=1)
 
 module tb_dbfn_tx_link;
 
   localparam int     BLOCK_CYCLES = 4096;
   localparam int     BLOCKS       = 16;
   localparam int     EVENTS       = 7;
+  localparam int     PLANTS       = 40;
   localparam longint DP_PS        = 10000;
   localparam longint BIT_PS       = 2500;
 
   // Figures of the specification under test
   localparam longint PIN_OFFSET_PS   = 77500;
   localparam longint REQUEST_LEAD_PS = 70000;
+  localparam int     FIRST_PULSE     = 3;
+  localparam int     RESTART_AFTER   = 34;
+  localparam int     WINDOW_CYCLES   = 32;
+  localparam int     HAND_OVER_FILL  = 3;
+  localparam int     RETURN_FILL     = 8;
 
   int break_check;
   int grid_offset;
+  int plan;
 
   initial begin
     if (!$value$plusargs("break=%d", break_check)) break_check = 0;
     if (!$value$plusargs("grid_offset=%d", grid_offset)) grid_offset = 0;
+    if (!$value$plusargs("plan=%d", plan)) plan = 0;
   end
 
   // Clocks from the PLL model
@@ -96,6 +105,7 @@ module tb_dbfn_tx_link;
   logic       block_start = 1'b0;
 
   logic       phase_confirmed;
+  logic [1:0] fill_mismatch;
 
   dbfn_tx_clock u_tx_clock (
     .link_eclk   (link_eclk),
@@ -129,7 +139,8 @@ module tb_dbfn_tx_link;
       .phase_confirmed (phase_confirmed),
       .quiet         (quiet[link]),
       .pin_clk       (pin_clk[link]),
-      .pin_data      (pin_data[link])
+      .pin_data      (pin_data[link]),
+      .fill_mismatch (fill_mismatch[link])
     );
   end
 
@@ -182,6 +193,7 @@ module tb_dbfn_tx_link;
   // pulse is the write's arrival.
   always @(posedge ctl_clk) soft_reset <= soft_next;
 
+  int     event_count;
   int     event_mask [EVENTS];
   int     event_block [EVENTS];
   longint event_lead [EVENTS];
@@ -192,6 +204,7 @@ module tb_dbfn_tx_link;
   int     setup_errors = 0;
 
   initial begin
+    event_count = plan == 0 ? EVENTS : 1;
     // mid-traffic: link 0, link 1, both
     event_mask[0] = 1; event_block[0] = 2;  event_lead[0] = 20480000 + grid_offset * DP_PS;
     event_mask[1] = 2; event_block[1] = 4;  event_lead[1] = 20480000 + grid_offset * DP_PS;
@@ -202,6 +215,10 @@ module tb_dbfn_tx_link;
     // both links again, 960 ns before the end of the block that the first write silences
     event_mask[5] = 3; event_block[5] = 12; event_lead[5] = 20480000 + grid_offset * DP_PS;
     event_mask[6] = 3; event_block[6] = 13; event_lead[6] = 960000 + grid_offset * DP_PS;
+    // both links while a fill restart of link 0 is pending
+    if (plan == 1) begin
+      event_mask[0] = 3; event_block[0] = 14; event_lead[0] = 400000 + grid_offset * DP_PS;
+    end
   end
 
   // First block whose slot 0 word 0 is on the framer side no earlier than the
@@ -216,7 +233,7 @@ module tb_dbfn_tx_link;
 
   initial begin
     wait (dp_zero_ps >= 0);
-    for (int index = 0; index < EVENTS; index++) begin
+    for (int index = 0; index < event_count; index++) begin
       longint target;
       target = block_ps(event_block[index]) - event_lead[index] - 2 * DP_PS;
       #(target - 1000 - $time);
@@ -251,8 +268,305 @@ module tb_dbfn_tx_link;
 
   initial for (int index = 0; index < EVENTS; index++) event_slips[index] = -1;
 
-  // A word is silent when its cycle lies in the silent block of an event that
-  // reset its link; all_links keeps to the events that reset both.
+  // Fill check plants
+  // A step moves the write pointer and every stage of its crossing by one word 3 ns before
+  // the dp_clk edge of cycle c, clear of the link_clk edge 5 ns before it. A flip lasts to
+  // the next edge of its own clock: dp_clk flops are flipped 2 ns after a dp_clk edge and
+  // link_clk flops 2 ns after a link_clk edge, so that the next stage takes the flip. A slip
+  // makes the divider hold for one edge-clock cycle with the clock up, 2 or 28 cycles after
+  // a phase_confirmed pulse, so early or late in a detector window.
+  localparam int FULLER        = 0;
+  localparam int EMPTIER       = 1;
+  localparam int WRITE_SOURCE  = 2;
+  localparam int WRITE_STAGE1  = 3;
+  localparam int WRITE_STAGE2  = 4;
+  localparam int RETURN_SOURCE = 5;
+  localparam int RETURN_STAGE1 = 6;
+  localparam int RETURN_STAGE2 = 7;
+  localparam int SLIP          = 8;
+  localparam int SLIP_LATE     = 9;
+  localparam int PENDING_SLIP  = 10;
+
+  int plant_count = 0;
+  int plant_kind [PLANTS];
+  int plant_link [PLANTS];
+  int plant_bit [PLANTS];
+  int plant_cycle [PLANTS];
+  int plant_restarts [PLANTS];
+  int plants_done = 0;
+
+  // Measured per plant: the window phase j, the restart pulse, the end of a step's shift at
+  // the pins and, for a slip, the cycles in which the clock went down and came back
+  int plant_phase [PLANTS];
+  int restart_seen [PLANTS];
+  int shift_last [PLANTS];
+  int slip_cycle [PLANTS];
+  int down_cycle [PLANTS];
+  int up_cycle [PLANTS];
+  int slip_reads [PLANTS];
+
+  task automatic add_plant(input int kind, input int link, input int bit_index, input int cycle,
+                           input int restarts);
+    plant_kind[plant_count] = kind;
+    plant_link[plant_count] = link;
+    plant_bit[plant_count] = bit_index;
+    plant_cycle[plant_count] = cycle;
+    plant_restarts[plant_count] = restarts;
+    plant_phase[plant_count] = -1;
+    restart_seen[plant_count] = -1;
+    shift_last[plant_count] = -1;
+    slip_cycle[plant_count] = -1;
+    down_cycle[plant_count] = -1;
+    up_cycle[plant_count] = -1;
+    slip_reads[plant_count] = 0;
+    plant_count++;
+  endtask
+
+  function automatic int block_cycle(int block, int offset);
+    return grid_cycle + block * BLOCK_CYCLES + offset;
+  endfunction
+
+  initial begin
+    #1;
+    if (plan == 1) begin
+      // Steps that restart their link, each way on each link, far from a block start and
+      // at four phases of the detector window
+      add_plant(FULLER, 0, 0, block_cycle(1, 1000), 1);
+      add_plant(EMPTIER, 1, 0, block_cycle(3, 1011), 1);
+      add_plant(EMPTIER, 0, 0, block_cycle(5, 1022), 1);
+      add_plant(FULLER, 1, 0, block_cycle(7, 1033), 1);
+
+      // One-read flips of every synchronizer flop, none of which restarts anything
+      for (int link = 0; link < 2; link++) begin
+        add_plant(WRITE_SOURCE, link, 0, block_cycle(9, 200 + 1500 * link), 0);
+        add_plant(WRITE_STAGE1, link, 0, block_cycle(9, 300 + 1500 * link), 0);
+        add_plant(WRITE_STAGE2, link, 0, block_cycle(9, 400 + 1500 * link), 0);
+        for (int bit_index = 0; bit_index < 3; bit_index++) begin
+          add_plant(RETURN_SOURCE, link, bit_index, block_cycle(9, 500 + 1500 * link + 300 * bit_index), 0);
+          add_plant(RETURN_STAGE1, link, bit_index, block_cycle(9, 600 + 1500 * link + 300 * bit_index), 0);
+          add_plant(RETURN_STAGE2, link, bit_index, block_cycle(9, 700 + 1500 * link + 300 * bit_index), 0);
+        end
+      end
+
+      // Divider slips with the clock up, early and late in a detector window
+      add_plant(SLIP, 0, 0, block_cycle(10, 1000), 0);
+      add_plant(SLIP_LATE, 0, 0, block_cycle(11, 1000), 0);
+
+      // A restart pending on link 1 when a slip takes the clock down, the slip placed in
+      // the window after the first pulse that the restart counts
+      add_plant(FULLER, 1, 0, block_cycle(12, 1000), 0);
+      add_plant(PENDING_SLIP, 1, 0, block_cycle(12, 1000), 0);
+
+      // A restart pending on link 0 when the links are armed for the both-links reset of
+      // event 0, which arrives 40 cycles before block 14
+      add_plant(FULLER, 0, 0, block_cycle(14, -30), 0);
+    end
+  end
+
+  function automatic logic [4:0] gray_step(logic [4:0] gray, int step);
+    logic [4:0] count;
+    count[4] = gray[4];
+    for (int i = 3; i >= 0; i--) count[i] = count[i + 1] ^ gray[i];
+    count = count + 5'(step);
+    return count ^ (count >> 1);
+  endfunction
+
+`define TB_STEP(fifo, step) \
+    begin \
+      fifo.wr_ptr = fifo.wr_ptr + 5'(step); \
+      fifo.u_wr_ptr_to_rd.src_gray = gray_step(fifo.u_wr_ptr_to_rd.src_gray, step); \
+      fifo.u_wr_ptr_to_rd.u_sync.sync_meta = gray_step(fifo.u_wr_ptr_to_rd.u_sync.sync_meta, step); \
+      fifo.u_wr_ptr_to_rd.u_sync.sync_hold = gray_step(fifo.u_wr_ptr_to_rd.u_sync.sync_hold, step); \
+    end
+
+`define TB_FLIP(fifo, kind, bit_index) \
+    case (kind) \
+      WRITE_SOURCE:  fifo.u_wr_ptr_to_rd.src_gray[bit_index] = !fifo.u_wr_ptr_to_rd.src_gray[bit_index]; \
+      WRITE_STAGE1:  fifo.u_wr_ptr_to_rd.u_sync.sync_meta[bit_index] = !fifo.u_wr_ptr_to_rd.u_sync.sync_meta[bit_index]; \
+      WRITE_STAGE2:  fifo.u_wr_ptr_to_rd.u_sync.sync_hold[bit_index] = !fifo.u_wr_ptr_to_rd.u_sync.sync_hold[bit_index]; \
+      RETURN_SOURCE: fifo.u_rd_ptr_to_wr.src_gray[bit_index] = !fifo.u_rd_ptr_to_wr.src_gray[bit_index]; \
+      RETURN_STAGE1: fifo.u_rd_ptr_to_wr.u_sync.sync_meta[bit_index] = !fifo.u_rd_ptr_to_wr.u_sync.sync_meta[bit_index]; \
+      default:       fifo.u_rd_ptr_to_wr.u_sync.sync_hold[bit_index] = !fifo.u_rd_ptr_to_wr.u_sync.sync_hold[bit_index]; \
+    endcase
+
+  // After a slip the link_clk edges sit on the dp_clk edges, and in the device the Gray
+  // bits can then be taken a cycle early. The simulation takes them exactly, so the first
+  // stage of both links is stepped a word ahead after every link_clk edge until the clock
+  // goes down, and every read finds a fill of 4.
+  logic early_capture = 1'b0;
+  int   slip_now = -1;
+
+  always @(posedge link_clk) begin
+    if (early_capture) begin
+      #2000;
+      if (early_capture && clock_up === 1'b1) begin
+        g_link[0].u_link.u_fifo.u_wr_ptr_to_rd.u_sync.sync_meta =
+          gray_step(g_link[0].u_link.u_fifo.u_wr_ptr_to_rd.u_sync.sync_meta, 1);
+        g_link[1].u_link.u_fifo.u_wr_ptr_to_rd.u_sync.sync_meta =
+          gray_step(g_link[1].u_link.u_fifo.u_wr_ptr_to_rd.u_sync.sync_meta, 1);
+      end
+    end
+  end
+
+  always @(negedge clock_up) early_capture = 1'b0;
+
+  // Failing reads from a slip until the clock goes down
+  always @(posedge link_clk) begin
+    if (slip_now >= 0 && clock_up === 1'b1) begin
+      if (g_link[0].u_link.reading && g_link[0].u_link.read_level != 5'(HAND_OVER_FILL)) slip_reads[slip_now]++;
+      if (g_link[1].u_link.reading && g_link[1].u_link.read_level != 5'(HAND_OVER_FILL)) slip_reads[slip_now]++;
+    end
+  end
+
+  always @(negedge clock_up) slip_now = -1;
+
+  function automatic string kind_name(int kind);
+    case (kind)
+      FULLER:        return "write pointer a word ahead";
+      EMPTIER:       return "write pointer a word behind";
+      WRITE_SOURCE:  return "write pointer source flip";
+      WRITE_STAGE1:  return "write pointer first stage flip";
+      WRITE_STAGE2:  return "write pointer second stage flip";
+      RETURN_SOURCE: return "read pointer source flip";
+      RETURN_STAGE1: return "read pointer first stage flip";
+      RETURN_STAGE2: return "read pointer second stage flip";
+      SLIP:          return "divider slip early in a window";
+      SLIP_LATE:     return "divider slip late in a window";
+      default:       return "divider slip with a restart pending";
+    endcase
+  endfunction
+
+  // First phase_confirmed seen in or after a cycle, -1 while none has come
+  localparam int PULSES = 4096;
+
+  int confirmed [PULSES];
+  int confirmed_count = 0;
+
+  function automatic int confirmed_from(int cycle);
+    for (int index = 0; index < confirmed_count; index++)
+      if (confirmed[index] >= cycle) return confirmed[index];
+    return -1;
+  endfunction
+
+  initial begin
+    wait (dp_zero_ps >= 0);
+    for (int index = 0; index < plant_count; index++) begin
+      longint moment;
+      int     kind;
+      kind = plant_kind[index];
+      if (kind == FULLER || kind == EMPTIER) moment = cycle_ps(plant_cycle[index]) - 3000;
+      else if (kind == WRITE_STAGE1 || kind == WRITE_STAGE2 || kind == RETURN_SOURCE)
+        moment = cycle_ps(plant_cycle[index]) + 7000;
+      else moment = cycle_ps(plant_cycle[index]) + 2000;
+      if (moment > $time) #(moment - $time);
+
+      // The slip of a pending restart comes two cycles after the first pulse counted
+      if (kind >= SLIP) begin
+        while (confirmed_from(plant_cycle[index] + FIRST_PULSE) < 0) @(negedge dp_clk);
+        plant_cycle[index] = confirmed_from(plant_cycle[index] + FIRST_PULSE) + (kind == SLIP_LATE ? 28 : 2);
+        #(cycle_ps(plant_cycle[index]) + 2000 - $time);
+      end
+
+      case (kind)
+        FULLER, EMPTIER: begin
+          if (plant_link[index] == 0) `TB_STEP(g_link[0].u_link.u_fifo, kind == FULLER ? 1 : -1)
+          else                        `TB_STEP(g_link[1].u_link.u_fifo, kind == FULLER ? 1 : -1)
+        end
+        SLIP, SLIP_LATE, PENDING_SLIP: begin
+          u_tx_clock.u_clkdiv.wait_one = 1'b1;
+          slip_cycle[index] = plant_cycle[index];
+          slip_now = index;
+          early_capture = kind != PENDING_SLIP;
+        end
+        default: begin
+          if (plant_link[index] == 0) `TB_FLIP(g_link[0].u_link.u_fifo, kind, plant_bit[index])
+          else                        `TB_FLIP(g_link[1].u_link.u_fifo, kind, plant_bit[index])
+        end
+      endcase
+      plants_done = index + 1;
+      $display("plant %0d: %s, link %0d bit %0d, before the edge of cycle %0d (block %0d word %0d)",
+               index, kind_name(kind), plant_link[index], plant_bit[index], plant_cycle[index],
+               (plant_cycle[index] - grid_cycle) / BLOCK_CYCLES, (plant_cycle[index] - grid_cycle) % BLOCK_CYCLES);
+    end
+  end
+
+`undef TB_STEP
+`undef TB_FLIP
+
+  // Pulses, taken at the falling edge of dp_clk in the cycle they are high
+  int mismatches [2][PULSES];
+  int mismatch_count [2];
+
+  initial mismatch_count = '{0, 0};
+
+  always @(negedge dp_clk) begin
+    if (phase_confirmed === 1'b1 && confirmed_count < PULSES) begin
+      confirmed[confirmed_count] = dp_cycle;
+      confirmed_count++;
+    end
+    for (int link = 0; link < 2; link++)
+      if (fill_mismatch[link] === 1'b1 && mismatch_count[link] < PULSES) begin
+        mismatches[link][mismatch_count[link]] = dp_cycle;
+        mismatch_count[link]++;
+      end
+  end
+
+  // A restarting step: the window phase j from the first pulse that the restart can count,
+  // then the restart 34 cycles after that pulse, 37 + j after the edge of cycle c
+  always @(negedge dp_clk) begin
+    for (int index = 0; index < plants_done; index++)
+      if ((plant_kind[index] == FULLER || plant_kind[index] == EMPTIER) && plant_phase[index] < 0 &&
+          confirmed_from(plant_cycle[index] + FIRST_PULSE) >= 0)
+        plant_phase[index] = confirmed_from(plant_cycle[index] + FIRST_PULSE) - plant_cycle[index] - FIRST_PULSE;
+  end
+
+  // Clock down and up again after each slip
+  always @(negedge dp_clk) begin
+    for (int index = 0; index < plants_done; index++)
+      if (slip_cycle[index] >= 0) begin
+        if (down_cycle[index] < 0 && clock_up !== 1'b1) down_cycle[index] = dp_cycle;
+        if (down_cycle[index] >= 0 && up_cycle[index] < 0 && clock_up === 1'b1) up_cycle[index] = dp_cycle;
+      end
+  end
+
+  // Reads with a fill other than the hand-over's, and returned fills other than 8, counted
+  // per link in the block of the flips
+  int wrong_reads [2];
+  int wrong_returns [2];
+
+  initial begin
+    wrong_reads = '{0, 0};
+    wrong_returns = '{0, 0};
+  end
+
+  function automatic logic in_flip_block(int cycle);
+    return plan == 1 && cycle >= block_cycle(9, 0) && cycle < block_cycle(10, 0);
+  endfunction
+
+  always @(posedge link_clk) begin
+    if (in_flip_block(dp_cycle)) begin
+      if (g_link[0].u_link.reading && g_link[0].u_link.read_level != 5'(HAND_OVER_FILL)) wrong_reads[0]++;
+      if (g_link[1].u_link.reading && g_link[1].u_link.read_level != 5'(HAND_OVER_FILL)) wrong_reads[1]++;
+    end
+  end
+
+  always @(negedge dp_clk) begin
+    if (in_flip_block(dp_cycle)) begin
+      if (g_link[0].u_link.u_fifo.wr_level != 5'(RETURN_FILL)) wrong_returns[0]++;
+      if (g_link[1].u_link.u_fifo.wr_level != 5'(RETURN_FILL)) wrong_returns[1]++;
+    end
+  end
+
+  // Block that a restart silences: the first whose word 0 is on tx_word 38 + j or more
+  // cycles after the edge of cycle c
+  function automatic int restart_block(int index);
+    for (int block = 0; block < BLOCKS; block++)
+      if (block_cycle(block, 0) >= plant_cycle[index] + 38 + plant_phase[index]) return block;
+    return BLOCKS;
+  endfunction
+
+  // A word is silent when its cycle lies in the silent block of an event that reset its
+  // link or of a restart; all_links keeps to the events that reset both.
   function automatic logic silent(int link, int cycle, logic all_links);
     int first;
     logic found;
@@ -263,7 +577,60 @@ module tb_dbfn_tx_link;
           cycle >= first && cycle < first + BLOCK_CYCLES)
         found = 1'b1;
     end
+    for (int index = 0; index < plants_done && !all_links; index++)
+      if (plant_restarts[index] != 0 && plant_link[index] == link && plant_phase[index] >= 0) begin
+        first = block_cycle(restart_block(index), 0);
+        if (cycle >= first && cycle < first + BLOCK_CYCLES) found = 1'b1;
+      end
     return found;
+  endfunction
+
+  function automatic logic [15:0] sent_word(int link, int cycle);
+    return cycle < grid_cycle || silent(link, cycle, 1'b0) ? 16'h0000 : word_of(link, cycle);
+  endfunction
+
+  // Last pin word that a step moves: the one before the silent block for a restart or a
+  // reset, the one before the slip for a restart that the slip drops
+  function automatic int step_end(int index);
+    int first;
+    if (plant_restarts[index] != 0)
+      return plant_phase[index] < 0 ? end_cycle : block_cycle(restart_block(index), 0);
+    for (int later = index + 1; later < plants_done; later++)
+      if (plant_kind[later] == PENDING_SLIP) return plant_cycle[later] - 10;
+    for (int event_index = 0; event_index < events_done; event_index++) begin
+      first = grid_cycle + silent_block[event_index] * BLOCK_CYCLES;
+      if (first > plant_cycle[index]) return first;
+    end
+    return end_cycle;
+  endfunction
+
+  // Pin words from a slip until the clock is up again and the FIFOs have refilled are not
+  // checked, since the slip moves the link_clk edges under the gearboxes.
+  localparam int REFILL_CYCLES = 8;
+
+  function automatic logic unchecked(int cycle);
+    for (int index = 0; index < plants_done; index++)
+      if (slip_cycle[index] >= 0 && cycle >= slip_cycle[index] - 10 &&
+          (up_cycle[index] < 0 || cycle < up_cycle[index] + REFILL_CYCLES))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Word of pin cycle k: a step a word ahead sends the word of k - 1, after the skipped slot
+  // with the word written 16 cycles before; a step a word behind sends the word of k + 1,
+  // and the word of c - 2 is lost.
+  function automatic logic [15:0] expected_word(int link, int cycle);
+    int c;
+    for (int index = 0; index < plants_done; index++)
+      if (plant_link[index] == link && (plant_kind[index] == FULLER || plant_kind[index] == EMPTIER)) begin
+        c = plant_cycle[index];
+        if (plant_kind[index] == FULLER && cycle == c - 1) return sent_word(link, c - 17);
+        if (plant_kind[index] == FULLER && cycle >= c && cycle <= step_end(index))
+          return sent_word(link, cycle - 1);
+        if (plant_kind[index] == EMPTIER && cycle >= c - 2 && cycle < step_end(index))
+          return sent_word(link, cycle + 1);
+      end
+    return sent_word(link, cycle);
   endfunction
 
   // Pin decoders
@@ -293,7 +660,8 @@ module tb_dbfn_tx_link;
         for (int p = 0; p < 4; p++) got[4*p + 3 - b] = pin_data[link][p];
         clock_bits[3 - b] = pin_clk[link];
       end
-      want = cycle < grid_cycle || silent(link, cycle, 1'b0) ? 16'h0000 : word_of(link, cycle);
+      if (unchecked(cycle)) continue;
+      want = expected_word(link, cycle);
       checked[link]++;
       if (want == 16'h0000 && cycle >= grid_cycle) silent_words[link]++;
       if (got !== want) begin
@@ -314,24 +682,96 @@ module tb_dbfn_tx_link;
   initial check_link(1);
 
   // Result
+  int fill_errors = 0;
+
+  task automatic fill_error(input string message);
+    fill_errors++;
+    $display("ERROR %s", message);
+  endtask
+
   initial begin
     int total;
+    int expected_pulses [2];
+    int want;
     wait (dp_zero_ps >= 0);
     #(cycle_ps(end_cycle + 64) - $time);
     total = errors[0] + errors[1] + timing_errors + setup_errors;
     if (timing_errors != 0) $display("ERROR dp_clk edges off the 10 ns grid: %0d", timing_errors);
-    for (int index = 0; index < EVENTS; index++)
+    for (int index = 0; index < event_count; index++)
       $display("event %0d: links %b, arrival %0d ps, %0d ps before block %0d, silent block %0d, sequence slips %0d",
                index, 2'(event_mask[index]), event_arrival[index], event_lead[index],
                event_block[index], silent_block[index], event_slips[index]);
-    if (events_done != EVENTS) begin
+    if (events_done != event_count) begin
       total++;
-      $display("ERROR %0d events of %0d", events_done, EVENTS);
+      $display("ERROR %0d events of %0d", events_done, event_count);
     end
-    // board reset, then one for each event that resets both links
-    if (sequences != 4) begin
+
+    // Each restarting step gives one pulse on its link, at 37 + j after the edge of cycle c
+    expected_pulses = '{0, 0};
+    if (plants_done != plant_count) fill_error($sformatf("%0d plants of %0d", plants_done, plant_count));
+    for (int index = 0; index < plants_done; index++) begin
+      int link;
+      int c;
+      link = plant_link[index];
+      c = plant_cycle[index];
+      if (plant_restarts[index] != 0) begin
+        expected_pulses[link]++;
+        want = c + FIRST_PULSE + plant_phase[index] + RESTART_AFTER;
+        for (int pulse = 0; pulse < mismatch_count[link]; pulse++)
+          if (mismatches[link][pulse] >= c && mismatches[link][pulse] < c + 200) restart_seen[index] = mismatches[link][pulse];
+        $display("plant %0d: %s on link %0d, window phase j = %0d, restart %0d cycles after c, expected %0d, silent block %0d",
+                 index, kind_name(plant_kind[index]), link, plant_phase[index],
+                 restart_seen[index] < 0 ? -1 : restart_seen[index] - c, want - c, restart_block(index));
+        if (plant_phase[index] < 0 || plant_phase[index] >= WINDOW_CYCLES)
+          fill_error($sformatf("plant %0d: window phase %0d outside 0 to %0d", index, plant_phase[index],
+                               WINDOW_CYCLES - 1));
+        if (restart_seen[index] != want)
+          fill_error($sformatf("plant %0d: restart pulse at cycle %0d, expected %0d", index, restart_seen[index], want));
+      end
+      if (slip_cycle[index] >= 0) begin
+        int pulses;
+        // Only the window in which the slip falls can still end good
+        pulses = 0;
+        for (int pulse = 0; pulse < confirmed_count; pulse++)
+          if (confirmed[pulse] > slip_cycle[index] && (down_cycle[index] < 0 || confirmed[pulse] <= down_cycle[index]))
+            pulses++;
+        $display("plant %0d: %s at cycle %0d, %0d failing reads on both links, %0d pulses, clock down %0d cycles after it, up again %0d cycles after it",
+                 index, kind_name(plant_kind[index]), slip_cycle[index], slip_reads[index], pulses,
+                 down_cycle[index] < 0 ? -1 : down_cycle[index] - slip_cycle[index],
+                 up_cycle[index] < 0 ? -1 : up_cycle[index] - slip_cycle[index]);
+        if (pulses > 1) fill_error($sformatf("plant %0d: %0d pulses between the slip and the clock going down", index, pulses));
+        if (down_cycle[index] < 0 || down_cycle[index] > slip_cycle[index] + 200 || up_cycle[index] < 0)
+          fill_error($sformatf("plant %0d: the slip did not take the clock down within 2 us and up again", index));
+        if (slip_reads[index] < 4)
+          fill_error($sformatf("plant %0d: %0d failing reads after the slip, too few to test the check", index,
+                               slip_reads[index]));
+      end
+    end
+    for (int link = 0; link < 2; link++) begin
+      $display("link %0d: %0d fill mismatch pulses, expected %0d", link, mismatch_count[link], expected_pulses[link]);
+      if (mismatch_count[link] != expected_pulses[link])
+        fill_error($sformatf("link %0d: %0d fill mismatch pulses, expected %0d", link, mismatch_count[link],
+                             expected_pulses[link]));
+    end
+
+    // Every write-side flip spoils exactly one read, and every returned flip one cycle
+    if (plan == 1)
+      for (int link = 0; link < 2; link++) begin
+        $display("link %0d: %0d reads off the hand-over fill and %0d returned fills off 8 in the flip block",
+                 link, wrong_reads[link], wrong_returns[link]);
+        if (wrong_reads[link] != 3 || wrong_returns[link] != 9)
+          fill_error($sformatf("link %0d: the flips spoiled %0d reads and %0d returned fills, expected 3 and 9",
+                               link, wrong_reads[link], wrong_returns[link]));
+      end
+    total += fill_errors;
+
+    // board reset, then one for each event that resets both links and one for each slip
+    want = 1;
+    for (int index = 0; index < event_count; index++) if (event_mask[index] == 3) want++;
+    for (int index = 0; index < plant_count; index++) if (plant_kind[index] >= SLIP) want++;
+    if (sequences != want) begin
       total++;
-      $display("ERROR %0d clock sequences, expected 4", sequences);
+      $display("ERROR %0d clock sequences, expected %0d", sequences, want);
     end
     for (int link = 0; link < 2; link++)
       $display("link %0d: %0d words checked, %0d of them silent, %0d errors",

@@ -115,6 +115,7 @@ module tb_dbfn_tx_reset;
   logic       block_start = 1'b0;
 
   logic       phase_confirmed;
+  logic [1:0] fill_mismatch;
 
   dbfn_tx_clock u_tx_clock (
     .link_eclk   (link_eclk),
@@ -148,9 +149,15 @@ module tb_dbfn_tx_reset;
       .phase_confirmed (phase_confirmed),
       .quiet         (quiet[link]),
       .pin_clk       (pin_clk[link]),
-      .pin_data      (pin_data[link])
+      .pin_data      (pin_data[link]),
+      .fill_mismatch (fill_mismatch[link])
     );
   end
+
+  // Fill mismatches, none of which a reset or a clock sequence may give
+  int mismatches = 0;
+
+  always @(negedge dp_clk) for (int link = 0; link < 2; link++) if (fill_mismatch[link] === 1'b1) mismatches++;
 
   function automatic logic [15:0] word_of(int link, int cycle);
     logic [31:0] mixed;
@@ -378,6 +385,10 @@ module tb_dbfn_tx_reset;
     if (sequences != 2 || clock_downs != 1) begin
       total++;
       $display("ERROR %0d clock sequences and %0d clock stops, expected 2 and 1", sequences, clock_downs);
+    end
+    if (mismatches != 0) begin
+      total++;
+      $display("ERROR %0d fill mismatch pulses, expected none", mismatches);
     end
     for (int link = 0; link < 2; link++)
       $display("link %0d: %0d words checked, %0d of them silent, %0d errors",
