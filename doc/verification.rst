@@ -455,7 +455,7 @@ move, and it refuses a step whose restart window (specification, Transmit
 fill check) holds the start of a block. It tells the testbench which packets
 of the link the step moves and which way (event code 20), and the testbench
 then expects their pin time and the gap in front of the first of them to
-move by four bit times. Nothing in the test list plants these targets yet. ``tests/test_top.py`` also times the planted
+move by four bit times. ``tests/test_top.py`` also times the planted
 switching state from the testbench log, and a model test checks that its
 list of targets is the testbench's.
 
@@ -486,6 +486,11 @@ list of targets is the testbench's.
    * - ``upset_rx_fill``
      - receive FIFO of link 0 a word fuller
      - 975 / 3,855
+   * - ``upset_tx_fill``
+     - bit 0 of link 1's second write-pointer stage and bit 2 of its returned
+       read pointer, each for one read, then the transmit FIFO of link 0 a
+       word fuller between two packets
+     - 878 / 3,470
    * - ``drift_arrival_edge``
      - none: link 0 at the 20 ns board delay, where the arrival phase moves
        between 0 and 1 with the clock drift, link 1 at 18 ns, with
@@ -499,6 +504,47 @@ hand in the events file, gives "copies differ" and wrong packets from packet
 256. The bridge watchdogs cannot be reached at the pins by a single flip,
 since every flip of a bridge state gives an illegal code that returns the
 end to idle at once; they expire in the register file's unit testbench.
+
+In ``upset_tx_fill`` the two flips change nothing at the pins. The step lands
+before grid cycle 38,091 at ``SAMPLES = 16`` and moves packets 258 to 287 of
+link 0 a word late, and before cycle 148,698 at 64, where it moves packets
+1,026 to 1,151. Link 0 is silent for block 9 at both sizes and sends block 10
+at its usual pin times, while link 1 keeps every packet and pin time.
+``UPSET_STATUS`` reads 0x40 with ``IRQ_STATUS`` bit 9 set, both read 0 after
+their clears, and a ``STATUS`` read in block 12 finds both links up.
+
+The transmit check must also stay quiet through every flush and clock
+sequence. The four output-link reset cases, each at both divider seeds, and
+the three deskew cases with drifting data (``deskew_tracking``,
+``deskew_spread`` and ``deskew_retrain``) therefore end with a read of
+``UPSET_STATUS`` that must be 0, as ``drift_arrival_edge`` and
+``reset_pairing`` already did. All of them pass at both sizes in
+``python3 -m pytest -n 4 -m "not full"`` and ``-n 3 -m full`` on these cases
+at commit 28ff18b. Model tests check the plants, the moved packets and the
+``UPSET_STATUS`` and ``IRQ_STATUS`` reads of ``upset_tx_fill``, and that each
+of these cases reads ``UPSET_STATUS`` as 0; they fail on ``upset_tx_fill``
+with its step turned into a flip and on ``reset_out_both`` without its read.
+
+We saw each of these checks fail at ``SAMPLES = 16`` by building the
+testbench once more on a copy of the RTL with a fault planted in
+``dbfn_tx_link`` (a temporary build, not part of ``make test``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - fill check off
+     - ``upset_tx_fill`` fails 291 checks: block 9 sent on link 0,
+       ``UPSET_STATUS`` 0, ``IRQ_STATUS`` bit 9 clear and the gap in front of
+       packet 288
+   * - two-read rule cut to one read
+     - ``upset_tx_fill`` fails 321 checks: the stage flip restarts link 1
+       and ``UPSET_STATUS`` reads 0xC0
+   * - check counting the reads while the FIFO refills after a flush or a
+       sequence
+     - the last ``UPSET_STATUS`` read of every output-link reset case,
+       ``drift_arrival_edge`` and ``deskew_spread`` finds 0xC0
 
 Upset plants at unit level
 --------------------------
@@ -770,7 +816,63 @@ toggle and both ``link_up`` outputs stay set through every datapath reset,
 and block 0 of the new grid must be silent on the links that the second
 write names, with exactly one leave request seen in ``dp_clk`` for ADC
 link 1 and exactly one clock sequence after the board reset. The packet cut by each reset (16 cycles
-either side of the arrival) is not compared.
+either side of the arrival) is not compared. Neither testbench may see a
+``fill_mismatch`` pulse in these runs, so every flush, both-links sequence and
+datapath hold runs with the transmit fill check on and idle.
+
+With ``+plan=1`` the first testbench makes the transmit fill check's cases
+instead of the soft resets, with the expected pin words worked out from the
+specification (Transmit fill check). A step moves the write pointer and every
+stage of its crossing by one word 3 ns before the ``dp_clk`` edge of cycle
+``c``. Until the silent block the words then leave one cycle late, the first
+of them being the skipped slot's word from 16 cycles before, or one cycle
+early, with the word of cycle ``c - 2`` lost. The testbench takes the window
+phase ``j`` from the first ``phase_confirmed`` in cycle ``c + 3`` or later and
+requires the link's ``fill_mismatch`` in cycle ``c + 37 + j``, the first block
+starting ``38 + j`` or more cycles after ``c`` silent on that link alone, and
+every word after it at its pin time. A flip is made 2 ns after an edge of the
+flop's own clock, so the next stage takes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Plant
+     - Expected
+   * - 1, 3, 5, 7
+     - link 0 a word ahead, link 1 behind, link 0 behind, link 1 ahead, at
+       four phases of the detector window
+     - one restart each at ``c + 37 + j``, the next block silent on that link
+   * - 9
+     - on each link a flip of the write pointer's source register and both
+       ``link_clk`` stages at bit 0, and of the read pointer's source
+       register and both ``dp_clk`` stages at bits 0, 1 and 2
+     - nothing; 3 reads off a fill of 3 and 9 cycles off a returned fill of
+       8 on each link show that every flip was taken
+   * - 10, 11
+     - a divider slip with the clock up, 2 and 28 cycles after a pulse, so
+       early and late in a window
+     - no pulse counted to two, no restart, no ``fill_mismatch``; the clock
+       goes down and comes back, and the words are checked again from 8
+       cycles after it is up
+   * - 12
+     - link 1 a word ahead, then a slip 2 cycles after the first pulse that
+       its restart counts
+     - the pending restart dropped, no ``fill_mismatch``, link 1 a word late
+       until the slip
+   * - 13 and 14
+     - a both-links reset arriving 40 cycles before block 14, and link 0 a
+       word ahead 30 cycles before it
+     - block 14 silent on both links and nothing more, no ``fill_mismatch``
+
+The simulation takes every Gray bit exactly, even at the coincident edges
+after a slip, so a slip alone would leave every read right. To give the check
+the failing reads that the device can show there, the testbench steps the
+first ``link_clk`` stage of both links a word ahead after every ``link_clk``
+edge from the slip until the clock goes down, as a capture a cycle early
+would. The early slip then gives 68 failing reads and no pulse, the late one
+80 failing reads and one pulse from the window in which it falls, and the
+check must still restart nothing.
 
 .. list-table::
    :header-rows: 1
@@ -798,6 +900,14 @@ either side of the arrival) is not compared.
      - ``+break`` 1 (silent block one late), 2 (pin time one bit late), 3
        (request latency one cycle long)
      - each fails, as it must
+   * - 5, fill plants, Verilator and Icarus
+     - ``+plan=1`` with seeds 1 and 8, block starts on and between
+       ``ctl_clk`` edges, and Icarus with seed 8
+     - all pass from both start phases, restarts at ``j`` of 9, 30, 19 and 8
+       or 8, 29, 18 and 7
+   * - 5, planted faults in copies of ``dbfn_tx_link``, seed 1
+     - below
+     - each fails, as it must
 
 Three faults planted in the RTL by hand were caught as well and then removed:
 link 0 sending word 0 of its silent block (6 errors), the mute starting one
@@ -823,6 +933,36 @@ the RTL, and the testbenches failed, seed 1:
    * - detector toggle reset by ``dp_rst``
      - ``tb_dbfn_tx_reset`` fails with the clock pairs stopped and both
        links down in every datapath reset, and 6 clock sequences (2,161
+       errors)
+
+The script plants five faults of the fill check in copies of
+``dbfn_tx_link`` and fails unless each run below fails. A fault whose line it
+cannot find stops the script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Plan
+     - Result
+   * - check off
+     - fill plants
+     - no restart and no silent block for the four steps (40,964 errors)
+   * - two-read rule cut to one read
+     - fill plants
+     - the flips of block 9 restart both links, 3 pulses a link (7,706
+       errors)
+   * - restart as soon as the failure reaches ``dp_clk``
+     - fill plants
+     - restarts at ``c + 4``, and both slips and the pending restart restart
+       links, 21 pulses on link 0 (18,922 errors)
+   * - failure kept through the read side's reset
+     - fill plants
+     - every later flush and sequence restarts the link again, 5 pulses a
+       link (55,298 errors)
+   * - check counting the reads while the FIFO refills
+     - soft resets
+     - every flush and sequence restarts the link, 17 pulses a link (90,114
        errors)
 
 Soft resets
@@ -1854,7 +1994,23 @@ steady clock, so the first link start keeps the 1,900-sample timing of the
 other cases. The ADC samples run to 16,384 for the two cut cases, which join
 about 11,500 samples in.
 
-The script runs 26 cases and a planted fault. Three of them are kept as
+The fill check's two-read rule has cases of its own. A step of the FIFO and
+its whole crossing lands in the middle of a cycle before the read of grid
+sample 2,750, so that read is the first to find a fill of 2. Made in the
+link's own arrival phase (phase 0 at 15 ns, phase 1 at 30 ns), or in the read
+cycle at phase 0, the step gives zeros from sample 2,752, two reads later,
+with one ``fill_mismatch`` pulse, and the link rejoins at 4,608 with the lag
+of every reset. In the read cycle at phase 1 the step looks like an arrival
+at phase 2, the alarm is up at the read of 2,751 and clears the first
+failure, and the zeros start at 2,754. A flip of the first synchronizer stage
+in the cycle before the read of 2,750, or of the second stage in that read
+cycle, shows a fill of 2 to that read alone, and at both arrival phases
+nothing restarts. The script also builds two copies of the receive core with
+a fault planted. With the two-read rule cut to one read the step drops the
+link at 2,751 and the flip restarts it, and with the check off the step
+never restarts the link. Each of these three runs must fail.
+
+The script runs 47 cases and four planted faults. Three of the cases are kept as
 expected failures, each of which must fail with exactly its one error, and the
 script fails when one of them passes or fails otherwise:
 

@@ -161,8 +161,24 @@ def test_fill_plant_before_the_join_is_refused():
         case.step_plant({"target": "rx_fill[1]"}, {})
 
 
-def test_drift_cases_read_upset_status_clear(tmp_path):
-    for name in ("drift_arrival_edge", "reset_pairing"):
+def test_transmit_fill_plant_restarts_one_link_once(tmp_path):
+    case, _ = generate("upset_tx_fill", tmp_path)
+    planted = [(run.PLANT_TARGETS[target], bit) for _, target, _, bit in plants(case)]
+    assert planted == [("tx_stage2[1]", 0), ("tx_return[1]", 2), ("tx_fuller[0]", 0)]
+    moved = [(a, b, c) for _, code, a, b, c in case.events if code == run.TX_SHIFT]
+    assert len(moved) == 1 and moved[0][0] == 0
+    assert reads(case, "UPSET_STATUS") == [(0, 0x3FF), (0x40, 0x3FF), (0, 0x3FF)]
+    irq = [value for value, mask in reads(case, "IRQ_STATUS") if mask == run.UPSET_IRQ_BIT]
+    assert irq == [run.UPSET_IRQ_BIT, 0]
+
+
+# Cases with flushes, clock sequences or drift, which must end with no fill restart
+QUIET_CASES = ("drift_arrival_edge", "reset_pairing", "reset_out0", "reset_out1", "reset_out_both",
+               "reset_datapath_out1", "deskew_tracking", "deskew_spread", "deskew_retrain")
+
+
+def test_drift_and_reset_cases_read_upset_status_clear(tmp_path):
+    for name in QUIET_CASES:
         case, _ = generate(name, tmp_path / name)
         found = reads(case, "UPSET_STATUS")
         assert found and all(value == 0 for value, _ in found), (name, found)

@@ -35,7 +35,7 @@ The one test command is
 
 which `.ci/run` calls after installing whatever is missing. It lints the RTL
 with Verilator and Yosys (`read_slang`), runs the model and flow tests, the 20
-unit testbenches with their planted upsets, the top-level testbench on all 53 cases at the short-frame
+unit testbenches with their planted upsets, the top-level testbench on all 54 cases at the short-frame
 build (`SAMPLES = 16`) against the model (the four output-link reset cases at
 two transmit divider seeds), the short four-state run under Icarus 13,
 synthesizes the whole product (`SAMPLES = 64`) with `synth_ecp5`, checks the
@@ -370,9 +370,14 @@ Each item stays here until a run shows it fixed.
     Transmit fill check). A check with no tolerance needs every Gray pointer
     bit to reach `link_clk` within the hand-over bound of the clock and reset
     plan on every seed, which the place-and-route flow does not yet check
-    per bit. The top-level and unit cases that plant transmit pointers and
-    synchronizer flips are not written yet; the testbench and the model take
-    the plants (verification, Upsets at the pins).
+    per bit. `upset_tx_fill` plants a pointer a word ahead at the pins at
+    both sizes, and `tb/unit/dbfn_tx_link` steps pointers both ways, flips
+    every synchronizer flop and slips the divider with the clock up, from
+    both divider start phases (verification, Upsets at the pins and
+    Output-link unit testbench). The simulation takes every Gray bit
+    exactly, even at the coincident edges after a slip, so the failing reads
+    that a slip gives in the device are made by the unit testbench, and a
+    slip is not run at the pins.
 22. **Limits of the upset tests.** A single flip cannot leave a bridge end
     waiting, since the states are two flips apart, so the bridge watchdogs
     expire only at unit level, with a handshake held high. The register file
