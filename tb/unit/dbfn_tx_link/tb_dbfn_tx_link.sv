@@ -295,11 +295,10 @@ module tb_dbfn_tx_link;
   int plant_restarts [PLANTS];
   int plants_done = 0;
 
-  // Measured per plant: the window phase j, the restart pulse, the end of a step's shift at
-  // the pins and, for a slip, the cycles in which the clock went down and came back
+  // Measured per plant: the window phase j, the restart pulse and, for a slip, its failing
+  // reads and the cycles in which the clock went down and came back
   int plant_phase [PLANTS];
   int restart_seen [PLANTS];
-  int shift_last [PLANTS];
   int slip_cycle [PLANTS];
   int down_cycle [PLANTS];
   int up_cycle [PLANTS];
@@ -314,7 +313,6 @@ module tb_dbfn_tx_link;
     plant_restarts[plant_count] = restarts;
     plant_phase[plant_count] = -1;
     restart_seen[plant_count] = -1;
-    shift_last[plant_count] = -1;
     slip_cycle[plant_count] = -1;
     down_cycle[plant_count] = -1;
     up_cycle[plant_count] = -1;
