@@ -114,6 +114,9 @@ module tb_dbfn_tx_reset;
   logic       tx_valid = 1'b0;
   logic       block_start = 1'b0;
 
+  logic       phase_confirmed;
+  logic [1:0] fill_mismatch;
+
   dbfn_tx_clock u_tx_clock (
     .link_eclk   (link_eclk),
     .eclk_source (link_eclk_bridged),
@@ -124,6 +127,7 @@ module tb_dbfn_tx_reset;
     .dp_clk      (dp_clk),
     .dp_rst      (dp_rst),
     .links_quiet (&quiet),
+    .phase_confirmed (phase_confirmed),
     .eclk        (eclk),
     .link_clk    (link_clk),
     .gear_rst    (gear_rst)
@@ -142,11 +146,18 @@ module tb_dbfn_tx_reset;
       .tx_word       (tx_word[link]),
       .tx_valid      (tx_valid),
       .block_start   (block_start),
+      .phase_confirmed (phase_confirmed),
       .quiet         (quiet[link]),
       .pin_clk       (pin_clk[link]),
-      .pin_data      (pin_data[link])
+      .pin_data      (pin_data[link]),
+      .fill_mismatch (fill_mismatch[link])
     );
   end
+
+  // Fill mismatches, none of which a reset or a clock sequence may give
+  int mismatches = 0;
+
+  always @(negedge dp_clk) for (int link = 0; link < 2; link++) if (fill_mismatch[link] === 1'b1) mismatches++;
 
   function automatic logic [15:0] word_of(int link, int cycle);
     logic [31:0] mixed;
@@ -374,6 +385,10 @@ module tb_dbfn_tx_reset;
     if (sequences != 2 || clock_downs != 1) begin
       total++;
       $display("ERROR %0d clock sequences and %0d clock stops, expected 2 and 1", sequences, clock_downs);
+    end
+    if (mismatches != 0) begin
+      total++;
+      $display("ERROR %0d fill mismatch pulses, expected none", mismatches);
     end
     for (int link = 0; link < 2; link++)
       $display("link %0d: %0d words checked, %0d of them silent, %0d errors",

@@ -35,7 +35,7 @@ The one test command is
 
 which `.ci/run` calls after installing whatever is missing. It lints the RTL
 with Verilator and Yosys (`read_slang`), runs the model and flow tests, the 20
-unit testbenches with their planted upsets, the top-level testbench on all 53 cases at the short-frame
+unit testbenches with their planted upsets, the top-level testbench on all 54 cases at the short-frame
 build (`SAMPLES = 16`) against the model (the four output-link reset cases at
 two transmit divider seeds), the short four-state run under Icarus 13,
 synthesizes the whole product (`SAMPLES = 64`) with `synth_ecp5`, checks the
@@ -365,12 +365,21 @@ Each item stays here until a run shows it fixed.
     first transfer that the bridge gives up since `BRIDGE_STATUS` bit 2 was
     cleared is named in `BRIDGE_LOST`, and a given-up write may still have
     been made (specification, Status of the protection).
-21. **No fill check on the transmit FIFOs.** A zero-tolerance check needs
-    every Gray pointer bit to reach `link_clk` within its routed bound on
-    every seed, and the crossing check bounds only the worst `dp_clk` to
-    `link_clk` path (10 ns). The check is left out, `UPSET_STATUS` bits 6 and
-    7 read as zero, and a flip of a transmit pointer moves that link's words
-    until an output-link soft reset (design review row DR-78).
+21. **The transmit fill check rests on an unchecked bound.** Each output
+    link now restarts itself when its FIFO fill differs from 3 on two reads
+    running and the phase detector has since found the phase good for a
+    whole window, and sets `UPSET_STATUS` bit 6 or 7 (specification,
+    Transmit fill check). A check with no tolerance needs every Gray pointer
+    bit to reach `link_clk` within the hand-over bound of the clock and reset
+    plan on every seed, which the place-and-route flow does not yet check
+    per bit. `upset_tx_fill` plants a pointer a word ahead at the pins at
+    both sizes, and `tb/unit/dbfn_tx_link` steps pointers both ways, flips
+    every synchronizer flop and slips the divider with the clock up, from
+    both divider start phases (verification, Upsets at the pins and
+    Output-link unit testbench). The simulation takes every Gray bit
+    exactly, even at the coincident edges after a slip, so the failing reads
+    that a slip gives in the device are made by the unit testbench, and a
+    slip is not run at the pins.
 22. **Limits of the upset tests.** A single flip cannot leave a bridge end
     waiting, since the states are two flips apart, so the bridge watchdogs
     expire only at unit level, with a handshake held high. The register file
