@@ -11,10 +11,21 @@ sys.path.insert(0, str(ROOT))
 from model.timebase import Timebase  # noqa: E402
 from model.timing import PPS_SEEN_CYCLES  # noqa: E402
 
-SAMPLES = 16
+
+def size_argument():
+    parser = argparse.ArgumentParser(add_help=False)
+    parser.add_argument("--samples", type=int, choices=(16, 64), default=16)
+    return parser.parse_known_args()[0].samples
+
+
+# The plan is written for SAMPLES = 16. At 64 every planned cycle and the PPS
+# period are stretched with the block, so each command meets the same block
+# and second as at 16, while the fixed delays and expiries stay as they are.
+SAMPLES = size_argument()
+SCALE = SAMPLES // 16
 BLOCK = 256 * SAMPLES
 POS_BITS = (BLOCK - 1).bit_length()
-PERIOD = 10_000
+PERIOD = 10_000 * SCALE
 WINDOW = 100
 RELOCK = 3
 PHASE = 1          # phase reference rises in cycles 1, 5, 9, ...
@@ -34,6 +45,11 @@ def grid_origin():
 
 
 ORIGIN = grid_origin()
+
+
+def grid(cycle):
+    """Cycle of the plan, given at SAMPLES = 16, from reset release."""
+    return ORIGIN + SCALE * cycle
 
 
 def pps_plan():
@@ -57,7 +73,7 @@ def pps_plan():
     pulses += [(at(second + PERIOD), 100), (at(second + 3 * PERIOD), 100)]
     second += 3 * PERIOD
     # outage of five seconds, then a stepped PPS locks again
-    stepped = second + 6 * PERIOD + 3_000
+    stepped = second + 6 * PERIOD + 3_000 * SCALE
     pulses += [(at(stepped), 100), (at(stepped + PERIOD), 100), (at(stepped + 2 * PERIOD), 100)]
     # edges outside the window while unlocked: pair too far apart, then a lock
     return pulses, stepped + 2 * PERIOD
@@ -68,53 +84,53 @@ def command_plan(last_pps):
     g = ORIGIN
     plan = [
         # arm without a commit, disarm with nothing armed
-        (g + 500, "arm", 0x8000_0000),
-        (g + 700, "disarm", 0),
+        (grid(500), "arm", 0x8000_0000),
+        (grid(700), "disarm", 0),
         # refused commit keeps idle, accepted commit, then a commit refused with code 2
-        (g + 1_000, "commit", 0x11),
-        (g + 2_000, "commit", 0x12),
-        (g + 3_000, "commit", 0x13),
+        (grid(1_000), "commit", 0x11),
+        (grid(2_000), "commit", 0x12),
+        (grid(3_000), "commit", 0x13),
         # arm for the next block, disarm before it, commit while armed, arm again
-        (g + 3_100, "arm", 0x8000_0000),
-        (g + 3_200, "disarm", 0),
-        (g + 3_300, "arm", 0x8000_0000),
-        (g + 3_400, "commit", 0x14),
+        (grid(3_100), "arm", 0x8000_0000),
+        (grid(3_200), "disarm", 0),
+        (grid(3_300), "arm", 0x8000_0000),
+        (grid(3_400), "commit", 0x14),
         # commit and disarm while switching
-        (g + 4_400, "commit", 0x15),
-        (g + 4_500, "disarm", 0),
+        (grid(4_400), "commit", 0x15),
+        (grid(4_500), "disarm", 0),
         # commit and arm in one burst, the arm held over the commit, for second 3
-        (g + 20_000, "commit", 0x21),
-        (g + 20_010, "arm", 3),
+        (grid(20_000), "commit", 0x21),
+        (grid(20_000) + 10, "arm", 3),
         # arm for second 4, which the first lock brings exactly at a block start
-        (g + 34_000, "commit", 0x22),
-        (g + 34_100, "arm", 4),
+        (grid(34_000), "commit", 0x22),
+        (grid(34_100), "arm", 4),
         # arm for a second already reached
-        (g + 40_000, "commit", 0x23),
-        (g + 40_100, "arm", 2),
+        (grid(40_000), "commit", 0x23),
+        (grid(40_100), "arm", 2),
         # a disarm in the cycle before the marker withdraws the change
-        (g + 40_200, "arm", 0x8000_0000),
+        (grid(40_200), "arm", 0x8000_0000),
         (g + 10 * BLOCK - 1, "disarm", 0),
         # a disarm in the marker's own cycle is refused
-        (g + 41_000, "arm", 0x8000_0000),
+        (grid(41_000), "arm", 0x8000_0000),
         (g + 11 * BLOCK, "disarm", 0),
         # a commit in the marker's own cycle is refused as a change in flight
-        (g + 50_000, "commit", 0x27),
-        (g + 50_100, "arm", 0x8000_0000),
+        (grid(50_000), "commit", 0x27),
+        (grid(50_100), "arm", 0x8000_0000),
         (g + COMMIT_AT_MARKER, "commit", 0x28),
         # SECONDS write, taken at the next second
-        (g + 60_000, "seconds", 1000),
+        (grid(60_000), "seconds", 1000),
         # arm for a second reached from the written value
-        (g + 61_000, "commit", 0x24),
-        (g + 61_100, "arm", 1001),
+        (grid(61_000), "commit", 0x24),
+        (grid(61_100), "arm", 1001),
         # commit refused by the router with an arm held, then a commit refused
         # while another is in flight
-        (g + 100_000, "commit", 0x25),
-        (g + 100_005, "arm", 0x8000_0000),
-        (g + 100_010, "commit", 0x26),
+        (grid(100_000), "commit", 0x25),
+        (grid(100_000) + 5, "arm", 0x8000_0000),
+        (grid(100_000) + 10, "commit", 0x26),
         # SECONDS write while armed, which brings the armed second itself
-        (g + 110_000, "commit", 0x29),
-        (g + 110_100, "arm", 5000),
-        (g + 110_200, "seconds", 5000),
+        (grid(110_000), "commit", 0x29),
+        (grid(110_100), "arm", 5000),
+        (grid(110_200), "seconds", 5000),
     ]
     return plan
 
@@ -431,42 +447,41 @@ def main_case(args):
 def watchdog_case(args):
     """Commits answered late or never, switches read late or never, and flips of
     commit_busy and of the change state, with no PPS."""
-    g = ORIGIN
     late = 256 * SAMPLES + 860
     answers = {0x41: (2000, 0), 0x42: (COMMIT_EXPIRY - 1, 0), 0x43: (COMMIT_EXPIRY - 1, 2),
                0x44: None}
     switch_delays = [late, SWITCH_EXPIRY, None]
     plan = [
         # answered at 2,000 and at the last cycle before expiry, with the router's code
-        (g + 500, "commit", 0x41),
-        (g + 3_000, "commit", 0x42),
-        (g + 8_000, "commit", 0x43),
+        (grid(500), "commit", 0x41),
+        (grid(3_000), "commit", 0x42),
+        (grid(8_000), "commit", 0x43),
         # never answered: refusal 8, then a commit that works
-        (g + 13_000, "commit", 0x44),
-        (g + 18_000, "commit", 0x45),
+        (grid(13_000), "commit", 0x44),
+        (grid(18_000), "commit", 0x45),
         # commit_busy set by a flip with no commit: refused until the expiry
-        (g + 21_000, "commit", 0x46),
-        (g + 26_000, "commit", 0x47),
+        (grid(21_000), "commit", 0x46),
+        (grid(26_000), "commit", 0x47),
         # switches read at the longest legal run, at the last cycle before expiry, never
-        (g + 26_100, "arm", 0x8000_0000),
-        (g + 40_000, "commit", 0x48),
-        (g + 40_100, "arm", 0x8000_0000),
-        (g + 64_000, "commit", 0x49),
-        (g + 64_100, "arm", 0x8000_0000),
+        (grid(26_100), "arm", 0x8000_0000),
+        (grid(40_000), "commit", 0x48),
+        (grid(40_100), "arm", 0x8000_0000),
+        (grid(64_000), "commit", 0x49),
+        (grid(64_100), "arm", 0x8000_0000),
         # COMMITTED flipped to SWITCHING: refused until the expiry, then a change that works
-        (g + 88_000, "commit", 0x4A),
-        (g + 92_000, "commit", 0x4B),
-        (g + 110_000, "commit", 0x4C),
-        (g + 110_100, "arm", 0x8000_0000),
+        (grid(88_000), "commit", 0x4A),
+        (grid(92_000), "commit", 0x4B),
+        (grid(110_000), "commit", 0x4C),
+        (grid(110_100), "arm", 0x8000_0000),
         # ARMED flipped to SWITCHING: the armed change is dropped at the expiry
-        (g + 112_000, "commit", 0x4D),
-        (g + 112_100, "arm", 1_000),
-        (g + 135_000, "commit", 0x4E),
-        (g + 135_100, "arm", 0x8000_0000),
+        (grid(112_000), "commit", 0x4D),
+        (grid(112_100), "arm", 1_000),
+        (grid(135_000), "commit", 0x4E),
+        (grid(135_100), "arm", 0x8000_0000),
     ]
-    plants = {g + 20_000: (BUSY,), g + 90_000: (STATE, 2), g + 114_000: (STATE, 1)}
+    plants = {grid(20_000): (BUSY,), grid(90_000): (STATE, 2), grid(114_000): (STATE, 1)}
     switch_delays += [SWITCH_DELAY, SWITCH_DELAY]
-    cycles = g + 150_000
+    cycles = grid(150_000)
     timebase = Timebase(pps_seen=[], writes=[], period=PERIOD, window=WINDOW, relock=RELOCK,
                         samples=SAMPLES)
     lines, _ = simulate(cycles, [0] * cycles, timebase, plan,
@@ -483,16 +498,16 @@ def watchdog_case(args):
 
     expired = [c for c, (_, _, e) in enumerate(lines) if e[18]]
     switch_expired = [c for c, (_, _, e) in enumerate(lines) if e[19]]
-    request_44 = g + 13_001
-    assert expired == [request_44 + COMMIT_EXPIRY + 1, g + 20_000 + COMMIT_EXPIRY + 1], expired
-    assert refusal_after(g + 21_002) == 4 and refusal_after(expired[1]) == 8 and refusal_after(expired[1] - 1) == 4
-    assert refusal_after(g + 8_001 + COMMIT_EXPIRY) == 2 and at(g + 3_001 + COMMIT_EXPIRY)[16] == COMMITTED
+    request_44 = grid(13_000) + 1
+    assert expired == [request_44 + COMMIT_EXPIRY + 1, grid(20_000) + COMMIT_EXPIRY + 1], expired
+    assert refusal_after(grid(21_000) + 2) == 4 and refusal_after(expired[1]) == 8 and refusal_after(expired[1] - 1) == 4
+    assert refusal_after(grid(8_000) + 1 + COMMIT_EXPIRY) == 2 and at(grid(3_000) + 1 + COMMIT_EXPIRY)[16] == COMMITTED
     markers = [c for c, (_, _, e) in enumerate(lines) if e[3]]
     assert len(markers) == 5, markers
-    assert switch_expired == [markers[2] + 2 + SWITCH_EXPIRY, g + 90_001 + SWITCH_EXPIRY,
-                              g + 114_001 + SWITCH_EXPIRY], switch_expired
+    assert switch_expired == [markers[2] + 2 + SWITCH_EXPIRY, grid(90_000) + 1 + SWITCH_EXPIRY,
+                              grid(114_000) + 1 + SWITCH_EXPIRY], switch_expired
     assert at(markers[1] + SWITCH_EXPIRY)[16] == SWITCHING and at(markers[1] + SWITCH_EXPIRY + 1)[16] == IDLE
-    assert refusal_after(g + 92_002) == 4 and at(g + 114_000)[16] == SWITCHING
+    assert refusal_after(grid(92_000) + 2) == 4 and at(grid(114_000))[16] == SWITCHING
     assert all(at(c)[16] == IDLE and at(c - 1)[16] == SWITCHING for c in switch_expired)
     assert at(cycles - 1)[16] == IDLE
     if args.corrupt:
@@ -507,6 +522,7 @@ def main():
     parser.add_argument("--corrupt", action="store_true", help="flip one expected bit")
     parser.add_argument("--watchdog", action="store_true", help="the watchdog case instead of the main one")
     parser.add_argument("--plants", help="list of flips to make, for the testbench")
+    parser.add_argument("--samples", type=int, choices=(16, 64), default=16, help="SAMPLES of the build")
     args = parser.parse_args()
 
     cycles, lines, plants = (watchdog_case if args.watchdog else main_case)(args)

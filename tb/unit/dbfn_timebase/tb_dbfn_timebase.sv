@@ -21,7 +21,7 @@
 
 module tb_dbfn_timebase;
 
-  localparam int SAMPLES = 16;
+  parameter int SAMPLES = 16;
   localparam int RESET_EDGE = 20;
 
   logic        clk = 1'b0;
