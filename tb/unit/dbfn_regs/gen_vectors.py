@@ -3,7 +3,6 @@
 
 import argparse
 
-SAMPLES = 16
 MASK32 = 0xFFFF_FFFF
 
 ID, BUILD, SOFT_RESET, STATUS, IRQ_STATUS, IRQ_ENABLE = 0x00, 0x01, 0x02, 0x03, 0x04, 0x05
@@ -32,7 +31,8 @@ def dp_readable(address):
 class Registers:
     """Register file as seen over SPI, with the side effects the testbench watches."""
 
-    def __init__(self):
+    def __init__(self, samples):
+        self.samples = samples
         self.inputs = {"pll_locked": 1, "tx_up": 0, "clk_lost": 0, "rx_lost": 0, "rx_aligned": 0,
                        "rx_alarm": 0, "arrival0": 0, "arrival1": 0, "offset0": 0, "offset1": 0,
                        "first0": 0, "first1": 0, "last0": 0, "last1": 0, "shadow_ready": 1,
@@ -167,7 +167,7 @@ class Registers:
         link = address & 1
         values = {
             ID: 0xDBF0_0001,
-            BUILD: SAMPLES,
+            BUILD: self.samples,
             STATUS: (i["grid_running"] << 6 | i["tx_up"] << 4 | i["pps_locked"] << 3
                      | self.link_lost() << 1 | i["pll_locked"]),
             IRQ_STATUS: self.irq_status,
@@ -210,9 +210,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("outdir")
     parser.add_argument("--corrupt", action="store_true", help="flip one expected bit")
+    parser.add_argument("--samples", type=int, choices=(16, 64), default=16, help="SAMPLES of the build")
     args = parser.parse_args()
 
-    regs = Registers()
+    regs = Registers(args.samples)
     ops = []
 
     def write(address, *data):

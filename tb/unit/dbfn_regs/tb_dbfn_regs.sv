@@ -3,7 +3,7 @@
 
 module tb_dbfn_regs;
 
-  localparam int SAMPLES = 16;
+  parameter int SAMPLES = 16;
 
   // Clocks and resets
   logic ctl_clk = 1'b0;
@@ -716,6 +716,32 @@ module tb_dbfn_regs;
 
   // The control end gives up after 2,048 ctl_clk cycles
   localparam realtime CTL_EXPIRY = 2048 * 20.0;
+
+  // Time-outs. A transfer that the bridge never ends, or a wait that is never
+  // met, ends the run at once with a failure, rather than leaving it to run
+  // until the CI limit. No legal transfer keeps the control end out of idle
+  // past its watchdog, and the whole run takes about 3.3 ms.
+  localparam int      TRANSFER_LIMIT = 2048 + 16;
+  localparam realtime RUN_LIMIT      = 10.0e6;
+
+  task automatic abandon_run(input string message);
+    $display("FAILURE: %s, at %0.2f us with %0d errors before it", message, $realtime / 1000.0, errors);
+    $fatal(1);
+  endtask
+
+  int busy_cycles = 0;
+
+  always @(posedge ctl_clk) begin
+    busy_cycles = !ctl_rst && dut.bridge_state !== CTL_IDLE ? busy_cycles + 1 : 0;
+    if (busy_cycles == TRANSFER_LIMIT)
+      abandon_run($sformatf("bridge control end out of idle for %0d ctl_clk cycles, a transfer that never ends",
+                            TRANSFER_LIMIT));
+  end
+
+  initial begin
+    #(RUN_LIMIT);
+    abandon_run($sformatf("run not ended after %0.1f ms", RUN_LIMIT / 1.0e6));
+  end
 
   task automatic bridge_status_clear();
     write_word(UPSET_STATUS, 32'h3FF);
