@@ -6,7 +6,7 @@ import argparse
 MASK32 = 0xFFFF_FFFF
 
 ID, BUILD, SOFT_RESET, STATUS, IRQ_STATUS, IRQ_ENABLE = 0x00, 0x01, 0x02, 0x03, 0x04, 0x05
-BRIDGE_STATUS = 0x06
+BRIDGE_STATUS, BRIDGE_LOST = 0x06, 0x09
 REFUSED = 0xFFFF_FFFF
 WAITING_WRITES = 5
 GAIN, RX_READ_POINT, RX_STATUS, LOST_FRAMES, LOST_SLOTS = 0x08, 0x20, 0x22, 0x24, 0x26
@@ -173,6 +173,8 @@ class Registers:
             IRQ_STATUS: self.irq_status,
             IRQ_ENABLE: self.irq_enable,
             BRIDGE_STATUS: self.bridge_status,
+            # no transfer is given up in these operations
+            BRIDGE_LOST: 0,
             GAIN: self.gain,
             PPS_PERIOD: self.period,
             PPS_WINDOW: self.window,
@@ -258,6 +260,8 @@ def main():
     read(0x1C, 4)
     read(RX_READ_POINT, 2)
     read(PPS_PERIOD, 3)
+    read(BRIDGE_STATUS)
+    read(BRIDGE_LOST)
     check()
 
     # tables, burst write and read
@@ -365,6 +369,7 @@ def main():
     read(ECC_COUNTS)
     write(BRIDGE_STATUS, 2)
     read(BRIDGE_STATUS)
+    read(BRIDGE_LOST)
     check()
 
     # a refusal in a later window sets bit 0 again with its own address
@@ -395,6 +400,7 @@ def main():
     regs.open_bridge()
     read(0x1302)
     read(BRIDGE_STATUS)
+    read(BRIDGE_LOST)
     write(BRIDGE_STATUS, 2)
 
     # a live datapath read is never refused: status reads, table reads and a
@@ -441,6 +447,8 @@ def main():
     regs.datapath_reset()
     read(GAIN)
     read(PPS_PERIOD)
+    read(BRIDGE_STATUS)
+    read(BRIDGE_LOST)
     check()
 
     if args.corrupt:

@@ -720,7 +720,7 @@ module tb_dbfn_regs;
   // Time-outs. A transfer that the bridge never ends, or a wait that is never
   // met, ends the run at once with a failure, rather than leaving it to run
   // until the CI limit. No legal transfer keeps the control end out of idle
-  // past its watchdog, and the whole run takes about 3.3 ms.
+  // past its watchdog, and the whole run takes about 3 ms.
   localparam int      TRANSFER_LIMIT = 2048 + 16;
   localparam realtime RUN_LIMIT      = 10.0e6;
 
@@ -1152,6 +1152,102 @@ module tb_dbfn_regs;
     bridge_status_clear();
   endtask
 
+  // Bridge record. The request synchronizer at the datapath end is held low,
+  // so the datapath end never sees the request and the control end's watchdog
+  // gives the transfer up. A read is refused by its time-out long before.
+  localparam logic [15:0] BRIDGE_LOST = 16'h0009;
+
+  task automatic unanswered(input bit write, input logic [15:0] address, input logic [31:0] waiting,
+                            output logic [31:0] answer);
+    realtime started;
+    force dut.u_req_sync.sync_hold = 1'b0;
+    started = $realtime;
+    if (write) write_word(address, 32'h6B00_0000 + 32'(address));
+    else       read_word(address, answer);
+    #(started + CTL_EXPIRY / 2.0 - $realtime);
+    expect_register($sformatf("%s of %h waiting in the bridge", write ? "write" : "read", address), 16'h0006,
+                    waiting);
+    #(started + CTL_EXPIRY + 4000.0 - $realtime);
+    release dut.u_req_sync.sync_hold;
+    #200;
+  endtask
+
+  task automatic expect_record(input string what, input logic [31:0] status, input logic [31:0] lost);
+    expect_register(what, 16'h0006, status);
+    expect_register(what, BRIDGE_LOST, lost);
+  endtask
+
+  task automatic bridge_record_cases();
+    logic [31:0] answer;
+    logic [31:0] data [16];
+    logic [31:0] result [16];
+    realtime     started;
+    write_word(UPSET_STATUS, 32'h3FF);
+    write_word(16'h0006, 32'h7);
+    expect_record("before any give-up", 32'h0, 32'h0);
+
+    // a write given up, then a read given up, which keeps the first record
+    write_word(16'h0006, 32'h7);
+    unanswered(1'b1, 16'h13B0, 32'h0, answer);
+    expect_record("write given up", 32'hC, 32'h13B0);
+    expect_register("write given up", UPSET_STATUS, 32'h4);
+    unanswered(1'b0, 16'h13B4, 32'hE, answer);
+    if (answer !== 32'hFFFF_FFFF) fail($sformatf("read given up answered %h", answer));
+    expect_record("read given up after a write given up", 32'hE, 32'h13B0);
+
+    // clearing bits 0 and 1 keeps the record, clearing bit 2 drops it
+    write_word(16'h0006, 32'h3);
+    expect_record("bits 0 and 1 cleared", 32'hC, 32'h13B0);
+    write_word(16'h0006, 32'h4);
+    expect_record("bit 2 cleared", 32'h0, 32'h0);
+
+    // a read given up alone
+    unanswered(1'b0, 16'h13B8, 32'h2, answer);
+    if (answer !== 32'hFFFF_FFFF) fail($sformatf("read given up answered %h", answer));
+    expect_record("read given up", 32'h6, 32'h13B8);
+    write_word(16'h0006, 32'h4);
+    expect_record("bit 2 cleared after a read given up", 32'h2, 32'h0);
+    write_word(16'h0006, 32'h2);
+    $display("bridge record: write given up c 13b0, then a read e 13b0, read given up alone 6 13b8, each cleared");
+
+    // A burst of six writes into a datapath held in reset for 45 us: five
+    // wait, the sixth is refused, and the first is given up. Clearing bit 2
+    // leaves bit 0 and the refused address. The queued writes land or not as
+    // the queue-full case allows, so their strobes are only recorded.
+    flip_case = 1'b1;
+    shadow_ready = 1'b0;
+    dp_rst = 1'b1;
+    #200;
+    for (int k = 0; k < 6; k++) data[k] = 32'h6C00_0000 + 32'(k);
+    started = $realtime;
+    spi(8'h02, 16'h13C0, 6, data, result);
+    #(started + CTL_EXPIRY + 4000.0 - $realtime);
+    expect_record("write given up beside a refused one", 32'h13C5_000D, 32'h13C0);
+    @(posedge dp_clk);
+    #1 dp_rst = 1'b0;
+    #2000;
+    shadow_ready = 1'b1;
+    #3000;
+    flip_case = 1'b0;
+    seen_kind.delete();
+    seen_a.delete();
+    seen_b.delete();
+    expect_record("after the datapath is back", 32'h13C5_000D, 32'h13C0);
+    write_word(16'h0006, 32'h4);
+    expect_record("bit 2 cleared beside a refused write", 32'h13C5_0001, 32'h0);
+    write_word(16'h0006, 32'h1);
+
+    // normal transfers leave the record clear
+    table_write(16'h13C8, 32'h6D00_0001);
+    expect_strobe("tbl_re", 32'h13C8, 0);
+    expect_strobe("tbl_re", 32'h13C9, 0);
+    expect_register("normal transfers", 16'h13C8, 32'h6D00_0001);
+    expect_record("normal transfers", 32'h0, 32'h0);
+    write_word(UPSET_STATUS, 32'h3FF);
+    write_word(16'h0004, 32'h3FF);
+    $display("bridge record: given up beside a refused write 13c5000d 13c0, normal transfers 0 0");
+  endtask
+
   initial begin
     string       dir;
     int          fd;
@@ -1525,6 +1621,7 @@ module tb_dbfn_regs;
     bridge_legal_runs();
     bridge_expiries();
     queue_full_single_writes();
+    bridge_record_cases();
 
     if (event_kind.size() != 0) fail($sformatf("%0d strobes missing, next %s %h %h",
                                      event_kind.size(), event_kind[0], event_a[0], event_b[0]));
