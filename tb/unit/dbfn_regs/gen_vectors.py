@@ -3,11 +3,10 @@
 
 import argparse
 
-SAMPLES = 16
 MASK32 = 0xFFFF_FFFF
 
 ID, BUILD, SOFT_RESET, STATUS, IRQ_STATUS, IRQ_ENABLE = 0x00, 0x01, 0x02, 0x03, 0x04, 0x05
-BRIDGE_STATUS = 0x06
+BRIDGE_STATUS, BRIDGE_LOST = 0x06, 0x09
 REFUSED = 0xFFFF_FFFF
 WAITING_WRITES = 5
 GAIN, RX_READ_POINT, RX_STATUS, LOST_FRAMES, LOST_SLOTS = 0x08, 0x20, 0x22, 0x24, 0x26
@@ -32,7 +31,8 @@ def dp_readable(address):
 class Registers:
     """Register file as seen over SPI, with the side effects the testbench watches."""
 
-    def __init__(self):
+    def __init__(self, samples):
+        self.samples = samples
         self.inputs = {"pll_locked": 1, "tx_up": 0, "clk_lost": 0, "rx_lost": 0, "rx_aligned": 0,
                        "rx_alarm": 0, "arrival0": 0, "arrival1": 0, "offset0": 0, "offset1": 0,
                        "first0": 0, "first1": 0, "last0": 0, "last1": 0, "shadow_ready": 1,
@@ -167,12 +167,14 @@ class Registers:
         link = address & 1
         values = {
             ID: 0xDBF0_0001,
-            BUILD: SAMPLES,
+            BUILD: self.samples,
             STATUS: (i["grid_running"] << 6 | i["tx_up"] << 4 | i["pps_locked"] << 3
                      | self.link_lost() << 1 | i["pll_locked"]),
             IRQ_STATUS: self.irq_status,
             IRQ_ENABLE: self.irq_enable,
             BRIDGE_STATUS: self.bridge_status,
+            # no transfer is given up in these operations
+            BRIDGE_LOST: 0,
             GAIN: self.gain,
             PPS_PERIOD: self.period,
             PPS_WINDOW: self.window,
@@ -210,9 +212,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("outdir")
     parser.add_argument("--corrupt", action="store_true", help="flip one expected bit")
+    parser.add_argument("--samples", type=int, choices=(16, 64), default=16, help="SAMPLES of the build")
     args = parser.parse_args()
 
-    regs = Registers()
+    regs = Registers(args.samples)
     ops = []
 
     def write(address, *data):
@@ -257,6 +260,8 @@ def main():
     read(0x1C, 4)
     read(RX_READ_POINT, 2)
     read(PPS_PERIOD, 3)
+    read(BRIDGE_STATUS)
+    read(BRIDGE_LOST)
     check()
 
     # tables, burst write and read
@@ -364,6 +369,7 @@ def main():
     read(ECC_COUNTS)
     write(BRIDGE_STATUS, 2)
     read(BRIDGE_STATUS)
+    read(BRIDGE_LOST)
     check()
 
     # a refusal in a later window sets bit 0 again with its own address
@@ -394,6 +400,7 @@ def main():
     regs.open_bridge()
     read(0x1302)
     read(BRIDGE_STATUS)
+    read(BRIDGE_LOST)
     write(BRIDGE_STATUS, 2)
 
     # a live datapath read is never refused: status reads, table reads and a
@@ -440,6 +447,8 @@ def main():
     regs.datapath_reset()
     read(GAIN)
     read(PPS_PERIOD)
+    read(BRIDGE_STATUS)
+    read(BRIDGE_LOST)
     check()
 
     if args.corrupt:
