@@ -1749,6 +1749,11 @@ look like an arrival at another phase, which raises the read point alarm for
 a read and clears the first failure. In the top-level case
 ``upset_rx_fill`` the step lands one cycle after a read point, the second
 read runs with the alarm raised, and the link drops after the fourth read.
+In general the drop follows the second failing read counted from the first
+read with the alarm clear. With read point 2 and lead 2 a fuller FIFO seen
+just after the read of ``g - 1`` gives zeros from ``g + 2``. With lead 1 the
+same step looks like an arrival at phase 3, the alarm stays up through the
+read of ``g``, and zeros start at ``g + 3``.
 Its samples all go out: the first two right, the third from the slot that
 the write pointer skipped (the word written eight samples earlier) and the
 fourth a sample late.
@@ -1831,7 +1836,11 @@ flops and gives both links a one-cycle pulse, ``phase_confirmed``, one
 window (32 ``dp_clk`` cycles) apart while the phase is good. The failure flag
 crosses into ``dp_clk`` through two flops of its own, and the link counts the
 pulses that come while it is high. The restart is made at the second one.
-That pulse closes a window that began after the first pulse's window had
+The count is cleared in every cycle in which the flag is low in ``dp_clk``,
+and it stops once the restart has been made, so every failure starts from a
+count of zero and a restart comes only on the step from one to two. A count
+left over from a failure that a flush cleared could otherwise make the first
+pulse of the next failure the restart pulse. That pulse closes a window that began after the first pulse's window had
 ended, which is no earlier than 5 ns before the failure flag was set, so the
 whole window lies after the first failing read and after whatever caused it.
 A restart thus needs one full window, begun after the failure was seen, in
