@@ -1804,29 +1804,34 @@ Transmit fill check
 ~~~~~~~~~~~~~~~~~~~
 
 Each output link compares the fill of its transmit FIFO (``read_level``, the
-write pointer after its crossing less the read pointer) with 3 in every
+write pointer after its crossing less the read pointer) with 2 in every
 ``link_clk`` cycle in which it reads, with no tolerance. The value is set by
-the hand-over. After a flush or a clock sequence the write side writes one
-word in every ``dp_clk`` cycle. Its pointer reaches the read side through the
-Gray source register in ``dp_clk`` and two ``link_clk`` flops, and the
-detector keeps the ``link_clk`` edges half-way between the ``dp_clk`` edges,
-so a word written at a ``dp_clk`` edge is counted on the read side 25 ns
-later. The read side registers a fill of 2 (``START_LEVEL``) 10 ns after the
-second word is counted, and from then on it pops one word at every edge while
-one more arrives. Every read therefore finds 3 words, from either divider
-start phase and after every sequence and flush, because the read side is
-always out of reset before the first word is counted. The write side's own
-fill (``wr_level``) is 8 in the same way, since the read pointer comes back
-through a ``link_clk`` source register and two ``dp_clk`` flops, and it only
-drives the full flag at 16. The check rests on the hand-over
-bound of the clock and reset plan (Crossings), since a pointer bit that
+the hand-over. Each word and its mute pass a write register in ``dp_clk``
+before the FIFO, so that the mute decision does not have to reach the
+FIFO's RAM in the same cycle. After a flush or a clock sequence the write
+side writes one word in every ``dp_clk`` cycle, the first one cycle after
+its reset ends. Its pointer reaches the read side through the Gray source
+register in ``dp_clk`` and two ``link_clk`` flops, and the detector keeps the
+``link_clk`` edges half-way between the ``dp_clk`` edges, so a word written
+at a ``dp_clk`` edge is counted on the read side 25 ns later. The read side
+registers a fill of 1 (``START_LEVEL``) 10 ns after the first word is
+counted, and from then on it pops one word at every edge while one more
+arrives. Every read therefore finds 2 words, from either divider start phase
+and after every sequence and flush, because the read side is always out of
+reset before the first word is counted. The write register delays every word
+by one cycle and the read side starts one word lower, so each word leaves
+the pins at the same time as it did without the register. The write side's
+own fill (``wr_level``) is 7 in the same way, since the read pointer comes
+back through a ``link_clk`` source register and two ``dp_clk`` flops, and it
+only drives the full flag at 16. The check rests on the hand-over bound of
+the clock and reset plan (Transmit hand-over), since a pointer bit that
 reaches ``link_clk`` a cycle early or late also reads as a wrong fill.
 
-A fill other than 3 counts only when the read before it found one too. The
+A fill other than 2 counts only when the read before it found one too. The
 second failing read sets a failure flag in ``link_clk``, which stays set
 until the read side is reset by the link's flush or by the FIFO hold (clock
 down or datapath reset). A flip of a synchronizer stage spoils one read and
-leaves the pointers as they were, so the next read finds 3 and nothing
+leaves the pointers as they were, so the next read finds 2 and nothing
 happens. A FIFO left a word fuller or emptier stays so and fails every read.
 
 The flag then waits for the phase detector. Each detector window that ends
@@ -1928,26 +1933,26 @@ The cases below show the rule at work.
      - Outcome
    * - Write pointer a word ahead, divider started on either edge (no slip
        or one slip)
-     - 4 at every read from the plant on
+     - 3 at every read from the plant on
      - ``fill_restart`` 37 + ``j`` cycles after ``c``, bit 6 or 7, one silent block; the
-       start phase plays no part, since both end half-way and the fill is 3
-       either way; after the silent block the fill is 3 and word 0 leaves
+       start phase plays no part, since both end half-way and the fill is 2
+       either way; after the silent block the fill is 2 and word 0 leaves
        77.5 ns after its ``dp_clk`` edge again
    * - Write pointer a word behind
-     - 2 at every read
+     - 1 at every read
      - the same restart, bit and silent block
    * - Flip of the write pointer's Gray source register, or of either
        ``link_clk`` stage, at bit 0
-     - 2 or 4 at one read
+     - 1 or 3 at one read
      - nothing
    * - The same at a higher bit, where the flipped pointer equals the read
        pointer
      - an empty FIFO, so one pop is skipped and a zero word goes out, then
-       4 at every read
+       3 at every read
      - restart as for a pointer a word ahead, which the link needs
    * - Flip of the read pointer's source register in ``link_clk``, or of
        either ``dp_clk`` stage
-     - nothing; ``wr_level`` reads 8 and drives only the full flag
+     - nothing; ``wr_level`` reads 7 and drives only the full flag
      - nothing, unless ``wr_level`` reads 16 or more (bits 3 and 4 only),
        which drops that cycle's write and leaves the FIFO a word behind,
        restarted as above

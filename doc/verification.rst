@@ -847,8 +847,8 @@ flop's own clock, so the next stage takes it.
      - on each link a flip of the write pointer's source register and both
        ``link_clk`` stages at bit 0, and of the read pointer's source
        register and both ``dp_clk`` stages at bits 0, 1 and 2
-     - nothing; 3 reads off a fill of 3 and 9 cycles off a returned fill of
-       8 on each link show that every flip was taken
+     - nothing; 3 reads off a fill of 2 and 9 cycles off a returned fill of
+       7 on each link show that every flip was taken
    * - 10, 11
      - a divider slip with the clock up, 2 and 28 cycles after a pulse, so
        early and late in a window

@@ -28,8 +28,16 @@ CONE_DEPTH = 16
 
 # Kinds of path
 BAND = "hand-over"          # flop to flop, inside the 5 ns band
+RELEASE = "release"         # the flush into the read side's reset synchronizer
 ORDER = "FIFO order"        # distributed RAM read; the word is written cycles before it is read
 RESET = "reset"             # asynchronous reset pin of a synchronizer
+
+# The read side must only leave reset before the first pointer of a restarted FIFO
+# reaches it, two link_clk cycles after the nominal capture of the flush's fall. The
+# check takes the edge one period after the nominal one, and no hold edge, since an
+# early release is harmless while the write side is still in reset.
+RELEASE_CAPTURE = re.compile(r"u_link_reset\.sync_meta")
+RELEASE_SHARE = 1.5
 
 Path = collections.namedtuple("Path", "kind launch capture port least largest")
 Result = collections.namedtuple("Result", "failures lines setup hold order reset")
@@ -159,6 +167,8 @@ class RoutedCone:
                 for launch, (kind, least, largest) in sorted(self.reach((capture, port), set(launches)).items()):
                     if port == "LSR":
                         kind = RESET
+                    elif kind == BAND and RELEASE_CAPTURE.search(capture):
+                        kind = RELEASE
                     found.append(Path(kind, launch, capture, port, least, largest))
         return found
 
@@ -206,6 +216,20 @@ def check(crossings, report, sdf_path):
     order, reset = [], []
     for path in paths:
         launch, capture = launches[path.launch], captures[path.capture]
+        if path.kind == RELEASE:
+            try:
+                setup, hold = cone.setup_hold(path.capture, path.port)
+                setup_bound, setup_slack, _, _, _, _ = detector.edge_slacks(
+                    RELEASE_SHARE, PERIOD_NS, launch, capture, path.least, path.largest, setup, hold)
+            except DetectorError as error:
+                failures.append(f"release {path.launch} -> {path.capture}.{path.port}: {error}")
+                continue
+            lines.append(f"release {path.launch} -> {path.capture}.{path.port}: setup bound {setup_bound:.2f} ns, "
+                         f"data max {path.largest:.2f} ns, slack {setup_slack:.2f} ns")
+            if setup_slack <= 0:
+                failures.append(f"release {path.launch} -> {path.capture}.{path.port}: setup slack "
+                                f"{setup_slack:.2f} ns")
+            continue
         if path.kind == ORDER:
             order.append(path)
             continue
@@ -254,7 +278,7 @@ def check(crossings, report, sdf_path):
 def summary_line(result):
     if result.setup is None:
         return "hand-over: no figures"
-    band = len(result.lines) - bool(result.order) - bool(result.reset)
+    band = sum(1 for line in result.lines if line.startswith("hand-over "))
     return (f"hand-over: {band} paths, least setup slack {result.setup:.2f} ns, least hold slack "
             f"{result.hold:.2f} ns, {'met' if not result.failures else 'FAILED'}")
 

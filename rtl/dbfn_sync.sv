@@ -48,7 +48,8 @@ module dbfn_hold_chain #(
     assign stage[0] = d[bit_index];
 
     for (genvar step = 0; step < STAGES; step++) begin : g_stage
-      (* keep *) LUT4 #(.INIT(16'hAAAA)) u_lut (
+      (* keep *)
+      LUT4 #(.INIT(16'hAAAA)) u_lut (
         .A (stage[step]),
         .B (1'b0),
         .C (1'b0),

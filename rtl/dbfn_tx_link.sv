@@ -26,7 +26,7 @@ module dbfn_tx_link (
   output logic        fill_mismatch
 );
 
-  localparam int START_LEVEL  = 2;
+  localparam int START_LEVEL  = 1;
   localparam int DRAIN_CYCLES = 16;
   localparam int FLUSH_CYCLES = 8;
 
@@ -141,22 +141,17 @@ module dbfn_tx_link (
   assign flush     = state == FLUSH;
   assign link_up   = clock_up && (state == SEND || state == ARMED);
 
-  // The flush and the write pointer cross into link_clk 5 ns before the capture edge.
-  // With the clock cells and PLL skew at their assumed limits a direct route can reach the
-  // edge before, so both pass a chain of LUTs that sets their least delay.
+  // The write pointer crosses into link_clk 5 ns before the capture edge. With the clock
+  // cells and PLL skew at their assumed limits a direct route can reach the edge before,
+  // so each Gray bit passes a chain of LUTs that sets its least delay. The flush needs no
+  // chain: the read side only has to leave reset before the first pointer arrives, which
+  // leaves it two link_clk cycles to spare.
   localparam int HOLD_STAGES = 3;
-
-  logic flush_late;
-
-  dbfn_hold_chain #(.STAGES(HOLD_STAGES)) u_flush_hold (
-    .d (flush),
-    .q (flush_late)
-  );
 
   dbfn_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_link_reset (
     .clk (link_clk),
     .rst (fifo_hold),
-    .d   (flush_late),
+    .d   (flush),
     .q   (read_rst)
   );
 
@@ -175,6 +170,22 @@ module dbfn_tx_link (
     .q   (write_open)
   );
 
+  // Write register
+  // The word and its mute are registered before the FIFO, so the mute decision does not
+  // have to reach the RAM across the die. The read side starts one word lower to match,
+  // and every word leaves the pins at the same time as without the register.
+  logic [15:0] write_word;
+  logic        write_enable;
+
+  always_ff @(posedge dp_clk) begin
+    write_word <= tx_valid && !muted ? tx_word : 16'h0000;
+  end
+
+  always_ff @(posedge dp_clk or posedge write_rst) begin
+    if (write_rst) write_enable <= 1'b0;
+    else           write_enable <= 1'b1;
+  end
+
   // Hand-over FIFO
   logic [15:0] read_word;
   logic        read_empty;
@@ -189,8 +200,8 @@ module dbfn_tx_link (
   ) u_fifo (
     .wr_clk   (dp_clk),
     .wr_rst   (write_rst),
-    .wr_en    (!write_rst),
-    .wr_data  (tx_valid && !muted ? tx_word : 16'h0000),
+    .wr_en    (write_enable),
+    .wr_data  (write_word),
     .wr_full  (),
     .wr_level (),
     .rd_clk   (link_clk),

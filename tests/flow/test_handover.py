@@ -152,3 +152,19 @@ def test_ram_read_and_reset_are_listed_apart(tmp_path):
     assert [path.launch for path in result.order] == ["mem$DPRAM_COMB0"]
     assert [path.launch for path in result.reset] == ["reset_ff"]
     assert any(line.startswith("FIFO order: 1 distributed RAM") for line in result.lines)
+
+
+def test_flush_into_the_read_reset_has_a_looser_bound(tmp_path):
+    flops = {("handover", "gray_ff"): (0.15, DP), ("handover_capture", "u_link_reset.sync_meta_ff"): (0.55, LINK)}
+    nets = [("gray_ff/Q", "u_link_reset.sync_meta_ff/M", "4000:5000:6000")]
+    text = sdf(nets).replace("meta_ff/CLK", "u_link_reset.sync_meta_ff/CLK").replace(
+        "(INSTANCE meta_ff)", "(INSTANCE u_link_reset.sync_meta_ff)")
+    result = run(tmp_path, text=report(flops), sdf_text=text, routed=6.46)
+    # A seed always has Gray bits in the band, and one without any fails
+    assert result.failures == ["hand-over: no flop-to-flop path found"]
+    assert result.lines[0].startswith("release gray_ff -> u_link_reset.sync_meta_ff.M: setup bound 14.10 ns")
+
+    # Past the edge one period after the nominal one it fails
+    text = text.replace("4000:5000:6000", "4000:10000:14000")
+    result = run(tmp_path, text=report(flops), sdf_text=text, routed=14.46)
+    assert result.failures[0] == "release gray_ff -> u_link_reset.sync_meta_ff.M: setup slack -0.36 ns"

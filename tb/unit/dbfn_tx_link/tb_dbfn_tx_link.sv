@@ -17,8 +17,8 @@ module tb_dbfn_tx_link;
   localparam int     FIRST_PULSE     = 3;
   localparam int     RESTART_AFTER   = 34;
   localparam int     WINDOW_CYCLES   = 32;
-  localparam int     HAND_OVER_FILL  = 3;
-  localparam int     RETURN_FILL     = 8;
+  localparam int     HAND_OVER_FILL  = 2;
+  localparam int     RETURN_FILL     = 7;
 
   int break_check;
   int grid_offset;
@@ -616,12 +616,15 @@ module tb_dbfn_tx_link;
 
   // Word of pin cycle k: a step a word ahead sends the word of k - 1, after the skipped slot
   // with the word written 16 cycles before; a step a word behind sends the word of k + 1,
-  // and the word of c - 2 is lost.
+  // and the word of c - 2 is lost. A word reaches the FIFO through the write register, a
+  // cycle after it is on tx_word, so a step before the edge of cycle c acts from c - 1.
+  localparam int WRITE_STAGES = 1;
+
   function automatic logic [15:0] expected_word(int link, int cycle);
     int c;
     for (int index = 0; index < plants_done; index++)
       if (plant_link[index] == link && (plant_kind[index] == FULLER || plant_kind[index] == EMPTIER)) begin
-        c = plant_cycle[index];
+        c = plant_cycle[index] - WRITE_STAGES;
         if (plant_kind[index] == FULLER && cycle == c - 1) return sent_word(link, c - 17);
         if (plant_kind[index] == FULLER && cycle >= c && cycle <= step_end(index))
           return sent_word(link, cycle - 1);
@@ -755,8 +758,8 @@ module tb_dbfn_tx_link;
     // Every write-side flip spoils exactly one read, and every returned flip one cycle
     if (plan == 1)
       for (int link = 0; link < 2; link++) begin
-        $display("link %0d: %0d reads off the hand-over fill and %0d returned fills off 8 in the flip block",
-                 link, wrong_reads[link], wrong_returns[link]);
+        $display("link %0d: %0d reads off the hand-over fill and %0d returned fills off %0d in the flip block",
+                 link, wrong_reads[link], wrong_returns[link], RETURN_FILL);
         if (wrong_reads[link] != 3 || wrong_returns[link] != 9)
           fill_error($sformatf("link %0d: the flips spoiled %0d reads and %0d returned fills, expected 3 and 9",
                                link, wrong_reads[link], wrong_returns[link]));
