@@ -83,8 +83,9 @@ done
 echo "PASS datapath resets"
 
 # Fill check plants: a write pointer a word ahead and behind on each link, one-read flips of
-# every synchronizer flop, a divider slip with the clock up, and restarts pending when a slip
-# or a both-links reset overtakes them, from both divider start phases and under Icarus
+# every synchronizer flop, a divider slip with the clock up, restarts pending when a slip or a
+# both-links reset overtakes them, and a soft reset of one link with a restart pending followed
+# by a flip and a late slip, from both divider start phases and under Icarus
 for seed in 1 8; do
   for offset in 0 1; do
     run fill_seed${seed}_offset${offset} $out/obj/tb +plan=1 +clkdivf_seed=$seed +grid_offset=$offset
@@ -106,8 +107,8 @@ echo "PASS planted faults caught"
 
 # Planted faults in copies of the link, each of which its plan must catch: the check off,
 # the two-read rule cut to one read, the restart made without waiting for the detector's
-# windows, a failure kept through the FIFO hold, and the check left on while the FIFO
-# refills after a flush or a clock sequence
+# windows, a failure kept through the FIFO hold, the check left on while the FIFO refills
+# after a flush or a clock sequence, and the pulse count kept while the failure flag is low
 mutants=$out/mutants
 rm -rf $mutants
 mkdir -p $mutants
@@ -129,6 +130,7 @@ no_window|1|fill_restart <= failed_dp && confirm_count == 2'd2 &&|fill_restart <
 kept_in_hold|1|fill_failed <= 1'b0;|fill_failed <= fill_failed;
 on_in_refill|0|fill_wrong <= reading && read_level|fill_wrong <= read_level
 on_in_refill|0|if (fill_wrong && reading && read_level|if (fill_wrong && read_level
+count_kept|1|if (!failed_dp) confirm_count <= '0;|if (!failed_dp) confirm_count <= confirm_count;
 MUTANTS
 for source in $mutants/*.sv; do
   name=$(basename $source .sv)
@@ -142,4 +144,10 @@ for source in $mutants/*.sv; do
   fi
   echo "  mutant $name: $(grep -m 1 '^ERROR' $mutants/$name.log)"
 done
+
+# A kept count also misses the second restart of a link, so the soft reset case must fail
+# on its own account.
+grep -q "^ERROR soft reset with a restart pending" $mutants/count_kept.log \
+  || { echo "mutant count_kept was not caught by the soft reset case"; exit 1; }
+echo "  mutant count_kept: $(grep -m 1 '^ERROR soft reset' $mutants/count_kept.log)"
 echo "PASS fill check faults caught"

@@ -5,7 +5,6 @@
 module tb_dbfn_tx_link;
 
   localparam int     BLOCK_CYCLES = 4096;
-  localparam int     BLOCKS       = 16;
   localparam int     EVENTS       = 7;
   localparam int     PLANTS       = 40;
   localparam longint DP_PS        = 10000;
@@ -162,11 +161,13 @@ module tb_dbfn_tx_link;
   longint dp_zero_ps = -1;
   int     grid_cycle;
   int     end_cycle;
+  int     blocks;
   int     timing_errors = 0;
 
   initial begin
     grid_cycle = 2000 + grid_offset;
-    end_cycle  = grid_cycle + BLOCKS * BLOCK_CYCLES;
+    blocks     = plan == 1 ? 19 : 16;
+    end_cycle  = grid_cycle + blocks * BLOCK_CYCLES;
   end
 
   always @(posedge dp_clk) begin
@@ -203,8 +204,11 @@ module tb_dbfn_tx_link;
   int     events_done = 0;
   int     setup_errors = 0;
 
+  // First pulse that the failure of the soft reset case counts, -1 until it has come
+  int     request_pulse = -1;
+
   initial begin
-    event_count = plan == 0 ? EVENTS : 1;
+    event_count = plan == 0 ? EVENTS : 2;
     // mid-traffic: link 0, link 1, both
     event_mask[0] = 1; event_block[0] = 2;  event_lead[0] = 20480000 + grid_offset * DP_PS;
     event_mask[1] = 2; event_block[1] = 4;  event_lead[1] = 20480000 + grid_offset * DP_PS;
@@ -218,6 +222,8 @@ module tb_dbfn_tx_link;
     // both links while a fill restart of link 0 is pending
     if (plan == 1) begin
       event_mask[0] = 3; event_block[0] = 14; event_lead[0] = 400000 + grid_offset * DP_PS;
+      // link 0 at the first ctl_clk edge after the first pulse that a pending restart counts
+      event_mask[1] = 1; event_block[1] = -1; event_lead[1] = 0;
     end
   end
 
@@ -226,18 +232,25 @@ module tb_dbfn_tx_link;
   function automatic int first_silent(longint arrival);
     longint lead;
     lead = REQUEST_LEAD_PS + (break_check == 3 ? DP_PS : 0);
-    for (int block = 0; block < BLOCKS; block++)
+    for (int block = 0; block < blocks; block++)
       if (block_ps(block) >= arrival + lead) return block + (break_check == 1 ? 1 : 0);
-    return BLOCKS;
+    return blocks;
   endfunction
 
   initial begin
     wait (dp_zero_ps >= 0);
     for (int index = 0; index < event_count; index++) begin
       longint target;
-      target = block_ps(event_block[index]) - event_lead[index] - 2 * DP_PS;
-      #(target - 1000 - $time);
-      @(posedge ctl_clk);
+      if (event_block[index] < 0) begin
+        while (request_pulse < 0) @(negedge dp_clk);
+        if (cycle_ps(request_pulse) > $time) #(cycle_ps(request_pulse) - $time);
+        @(posedge ctl_clk);
+        target = $time;
+      end else begin
+        target = block_ps(event_block[index]) - event_lead[index] - 2 * DP_PS;
+        #(target - 1000 - $time);
+        @(posedge ctl_clk);
+      end
       if ($time != target) begin
         setup_errors++;
         $display("ERROR event %0d: no ctl_clk edge at %0d ps (next at %0d)", index, target, $time);
@@ -247,6 +260,10 @@ module tb_dbfn_tx_link;
       soft_next = 5'(event_mask[index] << 3);
       event_arrival[index] = $time + DP_PS;
       silent_block[index] = first_silent(event_arrival[index]);
+      if (event_block[index] < 0) begin
+        event_block[index] = silent_block[index];
+        event_lead[index] = block_ps(silent_block[index]) - event_arrival[index];
+      end
       #(2 * DP_PS);
       soft_next = 5'b00000;
       events_done = index + 1;
@@ -304,6 +321,11 @@ module tb_dbfn_tx_link;
   int up_cycle [PLANTS];
   int slip_reads [PLANTS];
 
+  // Plants of the soft reset case
+  int request_plant = -1;
+  int resume_flip = -1;
+  int resume_slip = -1;
+
   task automatic add_plant(input int kind, input int link, input int bit_index, input int cycle,
                            input int restarts);
     plant_kind[plant_count] = kind;
@@ -358,6 +380,17 @@ module tb_dbfn_tx_link;
       // A restart pending on link 0 when the links are armed for the both-links reset of
       // event 0, which arrives 40 cycles before block 14
       add_plant(FULLER, 0, 0, block_cycle(14, -30), 0);
+
+      // A soft reset of link 0 (event 1) arriving with its failure flag set and one pulse
+      // counted, then after the resume a one-read flip and a slip late in a window. The link
+      // stays armed over the next pulse, which it holds back, so a count kept through the
+      // flush would restart the link as soon as the slip's failing reads reach dp_clk.
+      request_plant = plant_count;
+      add_plant(FULLER, 0, 0, block_cycle(16, 1000), 0);
+      resume_flip = plant_count;
+      add_plant(WRITE_STAGE2, 0, 0, block_cycle(18, 200), 0);
+      resume_slip = plant_count;
+      add_plant(SLIP_LATE, 0, 0, block_cycle(18, 1000), 0);
     end
   end
 
@@ -514,8 +547,44 @@ module tb_dbfn_tx_link;
   always @(negedge dp_clk) begin
     for (int index = 0; index < plants_done; index++)
       if ((plant_kind[index] == FULLER || plant_kind[index] == EMPTIER) && plant_phase[index] < 0 &&
-          confirmed_from(plant_cycle[index] + FIRST_PULSE) >= 0)
+          confirmed_from(plant_cycle[index] + FIRST_PULSE) >= 0) begin
         plant_phase[index] = confirmed_from(plant_cycle[index] + FIRST_PULSE) - plant_cycle[index] - FIRST_PULSE;
+        if (index == request_plant) request_pulse = confirmed_from(plant_cycle[index] + FIRST_PULSE);
+      end
+  end
+
+  // Soft reset case: the failure flag and pulse count of link 0 when the request leaves its
+  // synchronizer and at the resume, the largest count in between, the reads off the fill
+  // from the resume to the slip, and the largest count from the slip until the clock goes down
+  int request_failed = -1;
+  int request_count = -1;
+  int held_count_most = -1;
+  int resume_failed = -1;
+  int resume_count = -1;
+  int resume_wrong_reads = 0;
+  int slip_count_most = -1;
+
+  always @(negedge dp_clk) begin
+    if (request_plant >= 0 && plants_done > request_plant) begin
+      if (request_failed < 0 && g_link[0].u_link.request_new === 1'b1) begin
+        request_failed = int'(g_link[0].u_link.failed_dp);
+        request_count = int'(g_link[0].u_link.confirm_count);
+      end
+      if (request_failed >= 0 && resume_failed < 0 && int'(g_link[0].u_link.confirm_count) > held_count_most)
+        held_count_most = int'(g_link[0].u_link.confirm_count);
+      if (request_failed >= 0 && resume_failed < 0 && g_link[0].u_link.resume === 1'b1) begin
+        resume_failed = int'(g_link[0].u_link.failed_dp);
+        resume_count = int'(g_link[0].u_link.confirm_count);
+      end
+      if (slip_now == resume_slip && clock_up === 1'b1 && int'(g_link[0].u_link.confirm_count) > slip_count_most)
+        slip_count_most = int'(g_link[0].u_link.confirm_count);
+    end
+  end
+
+  always @(posedge link_clk) begin
+    if (resume_failed >= 0 && plants_done <= resume_slip && g_link[0].u_link.reading &&
+        g_link[0].u_link.read_level != 5'(HAND_OVER_FILL))
+      resume_wrong_reads++;
   end
 
   // Clock down and up again after each slip
@@ -558,9 +627,9 @@ module tb_dbfn_tx_link;
   // Block that a restart silences: the first whose word 0 is on tx_word 38 + j or more
   // cycles after the edge of cycle c
   function automatic int restart_block(int index);
-    for (int block = 0; block < BLOCKS; block++)
+    for (int block = 0; block < blocks; block++)
       if (block_cycle(block, 0) >= plant_cycle[index] + 38 + plant_phase[index]) return block;
-    return BLOCKS;
+    return blocks;
   endfunction
 
   // A word is silent when its cycle lies in the silent block of an event that reset its
@@ -745,6 +814,28 @@ module tb_dbfn_tx_link;
                                slip_reads[index]));
       end
     end
+    // The soft reset case restarts nothing from its step on
+    if (request_plant >= 0) begin
+      int pulses;
+      pulses = 0;
+      for (int pulse = 0; pulse < mismatch_count[0]; pulse++)
+        if (mismatches[0][pulse] >= plant_cycle[request_plant]) pulses++;
+      $display("soft reset with a restart pending: flag %0d and count %0d at the request, count up to %0d until the resume, flag %0d and count %0d at the resume, %0d reads off the fill before the slip, count up to %0d after it, %0d fill mismatch pulses",
+               request_failed, request_count, held_count_most, resume_failed, resume_count, resume_wrong_reads,
+               slip_count_most, pulses);
+      if (request_failed != 1 || request_count != 1)
+        fill_error($sformatf("soft reset with a restart pending: the request found flag %0d and count %0d, expected 1 and 1",
+                             request_failed, request_count));
+      if (resume_failed != 0)
+        fill_error($sformatf("soft reset with a restart pending: flag %0d at the resume, expected 0", resume_failed));
+      if (resume_wrong_reads != 1)
+        fill_error($sformatf("soft reset with a restart pending: %0d reads off the fill from the resume to the slip, expected 1 for the flip",
+                             resume_wrong_reads));
+      if (pulses != 0)
+        fill_error($sformatf("soft reset with a restart pending: %0d fill mismatch pulses on link 0 from the step on, expected none",
+                             pulses));
+    end
+
     for (int link = 0; link < 2; link++) begin
       $display("link %0d: %0d fill mismatch pulses, expected %0d", link, mismatch_count[link], expected_pulses[link]);
       if (mismatch_count[link] != expected_pulses[link])
