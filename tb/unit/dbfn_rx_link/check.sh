@@ -106,6 +106,11 @@ echo "step in arrival phase 0, two reads";       run +delay_ps=15000 $fuller +st
 echo "step in arrival phase 1, two reads";       run +delay_ps=30000 $fuller +step_before=1 +expect_drop=2
 echo "step in the read cycle, arrival phase 0";  run +delay_ps=15000 $fuller +step_before=0 +expect_drop=2
 echo "step in the read cycle, arrival phase 1";  run +delay_ps=30000 $fuller +step_before=0 +expect_drop=4
+# A step in the cycle after the read of 2749 at read point 2 looks like an arrival in phase 3.
+# At lead 2 the link still drops after the read of 2751. At lead 1 the alarm stays up through
+# the read of 2750, so the first failing read with the alarm clear is that of 2751.
+echo "step after a read, arrival phase 0";       run +delay_ps=15000 $fuller +step_before=3 +expect_drop=2
+echo "step after a read, arrival phase 1";       run +delay_ps=30000 $fuller +step_before=3 +expect_drop=3
 for delay in 15000 30000; do
   for stage in 1 2; do
     echo "stage $stage flipped for one read, delay $delay ps"; run +delay_ps=$delay +expect_lag=3 +flip_sample=2750 +flip_stage=$stage +end_edge=6000
@@ -134,7 +139,8 @@ else
 fi
 
 # Planted faults in copies of the receive core: the two-read rule cut to one read must fail
-# both the step and the flip, and the check off must fail the step.
+# the steps and the flip, the check off must fail the step, and a check that reads through
+# the alarm must fail the step after a read at lead 1.
 cd - > /dev/null
 mutants=$out/mutants
 rm -rf $mutants
@@ -156,6 +162,7 @@ PLANT
 done <<'MUTANTS'
 one_read|fill_wrong      <= read_now && fill_high_now && fill_high;|fill_wrong      <= read_now && fill_high_now;
 check_off|assign fill_high_now = joined && !rx_alarm && read_level > 1 && !point_changed;|assign fill_high_now = 1'b0;
+alarm_ignored|assign fill_high_now = joined && !rx_alarm && read_level > 1 && !point_changed;|assign fill_high_now = joined && read_level > 1 && !point_changed;
 MUTANTS
 cd $out
 while read -r name label args; do
@@ -168,6 +175,9 @@ while read -r name label args; do
   fi
 done <<'RUNS'
 one_read step +delay_ps=15000 +expect_lag=3 +step_sample=2750 +end_edge=6000 +step_before=2 +expect_drop=2
+one_read step_after_read_lead2 +delay_ps=15000 +expect_lag=3 +step_sample=2750 +end_edge=6000 +step_before=3 +expect_drop=2
+one_read step_after_read_lead1 +delay_ps=30000 +expect_lag=3 +step_sample=2750 +end_edge=6000 +step_before=3 +expect_drop=3
+alarm_ignored step_after_read_lead1 +delay_ps=30000 +expect_lag=3 +step_sample=2750 +end_edge=6000 +step_before=3 +expect_drop=3
 one_read flip +delay_ps=15000 +expect_lag=3 +flip_sample=2750 +flip_stage=2 +end_edge=6000
 check_off step +delay_ps=15000 +expect_lag=3 +step_sample=2750 +end_edge=6000 +step_before=2 +expect_drop=2
 RUNS
