@@ -864,6 +864,15 @@ flop's own clock, so the next stage takes it.
      - a both-links reset arriving 40 cycles before block 14, and link 0 a
        word ahead 30 cycles before it
      - block 14 silent on both links and nothing more, no ``fill_mismatch``
+   * - 16 to 18
+     - link 0 a word ahead in block 16 and a soft reset of link 0 at the
+       first ``ctl_clk`` edge after the first pulse that the failure counts,
+       then in block 18 a flip of the write pointer's second stage and a slip
+       28 cycles after a pulse
+     - the request finds the failure flag set and a count of 1, the armed
+       link holds back the restart at the next pulse, block 17 silent on link
+       0 and nothing more; after the resume exactly one read off a fill of 3,
+       and no ``fill_mismatch`` through the slip
 
 The simulation takes every Gray bit exactly, even at the coincident edges
 after a slip, so a slip alone would leave every read right. To give the check
@@ -873,6 +882,19 @@ edge from the slip until the clock goes down, as a capture a cycle early
 would. The early slip then gives 68 failing reads and no pulse, the late one
 80 failing reads and one pulse from the window in which it falls, and the
 check must still restart nothing.
+
+The soft reset in block 16 is placed from the window phase, so the request
+always arrives a few cycles after the first pulse that the failure counts.
+The link then stays armed for about 3,000 cycles, its count reaches 2 and the
+restart is held back, and the flush clears the flag and the count. The
+testbench checks the flag and the count when the request leaves its
+synchronizer and the flag at the resume, and it requires the resume to be
+followed by exactly the one read that the flip spoils. Note that in the
+simulation the window in which the late slip falls ends 4 cycles after it,
+before its failing reads reach ``dp_clk``, so that pulse is not counted and
+the count stays 0. The case therefore catches a count of 2 kept through the
+flush, which restarts the link at the slip's first failure in ``dp_clk``, but
+not a kept count of 1.
 
 .. list-table::
    :header-rows: 1
@@ -905,7 +927,7 @@ check must still restart nothing.
        ``ctl_clk`` edges, and Icarus with seed 8
      - all pass from both start phases, restarts at ``j`` of 9, 30, 19 and 8
        or 8, 29, 18 and 7
-   * - 5, planted faults in copies of ``dbfn_tx_link``, seed 1
+   * - 6, planted faults in copies of ``dbfn_tx_link``, seed 1
      - below
      - each fails, as it must
 
@@ -935,9 +957,13 @@ the RTL, and the testbenches failed, seed 1:
        links down in every datapath reset, and 6 clock sequences (2,161
        errors)
 
-The script plants five faults of the fill check in copies of
+The script plants six faults of the fill check in copies of
 ``dbfn_tx_link`` and fails unless each run below fails. A fault whose line it
-cannot find stops the script.
+cannot find stops the script. The kept count also misses the second restart
+of each link, so for that fault the script also requires the soft reset
+case's own error. A narrower copy, with the count cleared only after a
+restart, was run once outside the script. It passes every other plant and
+fails only the soft reset case (2 errors).
 
 .. list-table::
    :header-rows: 1
@@ -947,23 +973,35 @@ cannot find stops the script.
      - Result
    * - check off
      - fill plants
-     - no restart and no silent block for the four steps (40,964 errors)
+     - no restart and no silent block for the four steps (40,965 errors)
    * - two-read rule cut to one read
      - fill plants
-     - the flips of block 9 restart both links, 3 pulses a link (7,706
+     - the flips of block 9 restart both links, 3 pulses a link (7,707
        errors)
    * - restart as soon as the failure reaches ``dp_clk``
      - fill plants
      - restarts at ``c + 4``, and both slips and the pending restart restart
-       links, 21 pulses on link 0 (18,922 errors)
+       links, 21 pulses on link 0 (18,924 errors)
    * - failure kept through the read side's reset
      - fill plants
      - every later flush and sequence restarts the link again, 5 pulses a
-       link (55,298 errors)
+       link (55,301 errors)
    * - check counting the reads while the FIFO refills
      - soft resets
      - every flush and sequence restarts the link, 17 pulses a link (90,114
        errors)
+   * - pulse count kept while the failure flag is low, cleared only by the
+       FIFO hold
+     - fill plants
+     - the second restart of each link is missed, and the soft reset case
+       restarts link 0 at the slip (24,093 errors)
+
+``fill.sh`` in the same folder is the short run for the planted-fault table.
+It builds the Verilator testbench in ``build/io/tx_fill`` and runs the fill
+plants once, at seed 1 with block starts between ``ctl_clk`` edges, in about
+16 s. It fails on a ``FAIL`` line and on a run that ends without its ``PASS``
+line or takes more than 300 s. With the check off it fails with 40,965
+errors.
 
 Soft resets
 -----------
@@ -2002,15 +2040,22 @@ cycle at phase 0, the step gives zeros from sample 2,752, two reads later,
 with one ``fill_mismatch`` pulse, and the link rejoins at 4,608 with the lag
 of every reset. In the read cycle at phase 1 the step looks like an arrival
 at phase 2, the alarm is up at the read of 2,751 and clears the first
-failure, and the zeros start at 2,754. A flip of the first synchronizer stage
+failure, and the zeros start at 2,754. Made in the cycle right after the read
+of 2,749, the step looks like an arrival at phase 3. At phase 0 the zeros
+still start at 2,752. At phase 1 the alarm stays up through the read of
+2,750, so the first failing read with the alarm clear is that of 2,751 and
+the zeros start at 2,753. Both restart the link once. A flip of the first synchronizer stage
 in the cycle before the read of 2,750, or of the second stage in that read
 cycle, shows a fill of 2 to that read alone, and at both arrival phases
-nothing restarts. The script also builds two copies of the receive core with
-a fault planted. With the two-read rule cut to one read the step drops the
-link at 2,751 and the flip restarts it, and with the check off the step
-never restarts the link. Each of these three runs must fail.
+nothing restarts. The script also builds three copies of the receive core
+with a fault planted. With the two-read rule cut to one read the steps drop
+the link a read early (the step in phase 0 at 2,751 whether it is made before
+or right after a read, the step after a read in phase 1 at 2,752) and the
+flip restarts it. With the check off the step never restarts the link, and
+with the check reading through the alarm the step after a read in phase 1
+drops the link at 2,752. Each of these six runs must fail.
 
-The script runs 47 cases and four planted faults. Three of the cases are kept as
+The script runs 49 cases and seven runs with a planted fault. Three of the cases are kept as
 expected failures, each of which must fail with exactly its one error, and the
 script fails when one of them passes or fails otherwise:
 
