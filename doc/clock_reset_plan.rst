@@ -212,10 +212,11 @@ where every crossing met its bound on all four seeds. The release 2.0 runs (comm
      - packet words, link flush
      - asynchronous FIFO, Gray pointers through two flops; flush level
        through two flops
-     - pointer bits within one ``link_clk`` period (10 ns); for a fixed
-       hand-over, every path within 5 ns plus the ``link_clk`` insertion
-       delay, less setup (not yet checked)
-     - 4.14 ns; flush level back 0.94 ns
+     - pointer bits within one ``link_clk`` period (10 ns); for the fixed
+       hand-over, every Gray bit inside the band of Transmit hand-over
+       below, setup and hold, and the flush before the edge 15 ns after its
+       launch
+     - @@CROSS@@
    * - ``dp_clk``
      - ``link_eclk`` falling
      - phase detector, ``dp_clk`` toggle
@@ -323,132 +324,186 @@ where every crossing met its bound on all four seeds. The release 2.0 runs (comm
 Phase detector captures
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Both detector captures run between two outputs of one PLL, so each is bounded
+Both detector captures run between outputs of one PLL, so each is bounded
 from its edge pair and the clock paths of its two flops.
 ``flow/clock_arrival.py`` runs inside nextpnr after routing and prints, for
 each toggle flop and each flop that captures it, the routed clock arrival and
-the clock cells its clock passes on the way back to the PLL. nextpnr has no
-delay for most of these cells, so ``flow/detector.py`` drops the cells that
-both clocks pass (the same instance) and gives each remaining cell a delay
-range. On the ``link_clk`` capture the bridge, ECLKSYNCB, the bank's
-edge-clock buffer, CLKDIVF and the ``tx_link_clk`` DCCA are on the launch
-clock only, while the ``link_eclk`` DCCA is shared. On the falling-edge
-capture only the two DCCAs differ.
+the clock cells its clock passes on the way back to the PLL, the PLL output
+included. nextpnr has no delay for most of these cells, so
+``flow/detector.py`` drops the cells that both clocks pass (the same
+instance) and gives each remaining cell a delay range. On the ``link_clk``
+capture the bridge, ECLKSYNCB, the bank's edge-clock buffer, CLKDIVF and the
+``tx_link_clk`` DCCA are on the launch clock only, while the ``link_eclk``
+DCCA is shared. On the falling-edge capture only the two DCCAs differ, and
+the two clocks leave the PLL on different outputs (CLKOP and CLKOS), so the
+PLL's output-to-output skew S counts against both setup and hold.
 
 With a share s of the 5 ns ``link_eclk`` period (0.5 for the falling-edge
 capture, 1 for the ``link_clk`` capture), a launch arrival A\ :sub:`L` and a
 capture arrival A\ :sub:`C`, the setup bound is::
 
-    5 s + (A_C + capture-only cells, least) - (A_L + launch-only cells, largest)
+    5 s + (A_C + capture-only cells, least) - (A_L + launch-only cells, largest) - S
 
 The routed delay plus the capture flop's setup time must stay below it. The
 routed delay is the larger of the log's maximum for the clock pair and the
-SDF's maximum for the path.
+SDF's maximum for the path. Hold is checked against the capture edge one
+period before that, and the minimum data delay (clock-to-Q, routed net and
+any LUT between the flops, all at the SDF's minimum) must exceed::
 
-Hold is checked against the capture edge one period before that, and the
-minimum data delay (clock-to-Q, routed net and any LUT between the flops, all
-at the SDF's minimum) must exceed::
-
-    (s - 1) 5 + (A_C + capture-only cells, largest) - (A_L + launch-only cells, least) + hold
+    (s - 1) 5 + (A_C + capture-only cells, largest) - (A_L + launch-only cells, least) + S + hold
 
 For the falling-edge capture that edge is the falling edge 2.5 ns before the
-``dp_clk`` edge that moves the toggle, which leaves a wide margin. For the
-``link_clk`` capture it is the ``link_eclk`` edge that made the divider edge.
-``link_toggle`` can only move after that edge has passed the bridge,
-ECLKSYNCB and the divider, so the launch-only cells are taken at zero here,
-and the capture still holds on the routed delays alone. The hold time is the
-largest SDF value of the capture flop's input.
+``dp_clk`` edge that moves the toggle. For the ``link_clk`` capture it is the
+``link_eclk`` edge that made the divider edge, and since ``link_toggle`` can
+only move after that edge has passed the bridge, ECLKSYNCB and the divider,
+the launch-only cells help hold and are taken at their least. S is zero where
+both clocks leave the same output. The hold time is the largest SDF value of
+the capture flop's input.
 
-A seed fails its crossing check when either slack is not positive, and also
-when a clock arrival or clock cells line, the SDF, the data path, the log's
-crossing or the figure of a cell is missing. The cell figures below are
-assumed. The prjtrellis timing database has no entry for ECLKBRIDGECS,
-ECLKSYNCB, CLKDIVF or DCCA at speed grades 6, 7 and 8, nextpnr gives a delay
-only to DCCA (a fixed zero), and no data sheet figure was at hand.
+The cell figures and S are assumed. The prjtrellis timing database has no
+entry for ECLKBRIDGECS, ECLKSYNCB, CLKDIVF or DCCA at speed grades 6, 7 and
+8, nextpnr gives a delay only to DCCA (a fixed zero), and no data sheet
+figure was at hand.
 
 .. list-table::
    :header-rows: 1
 
-   * - Cell
+   * - Cell or term
      - Delay
      - Basis
-   * - ECLKBRIDGECS
-     - 0 to 1.0 ns
+   * - ECLKBRIDGECS, ECLKSYNCB, CLKDIVF, DCCA
+     - 0 to 1.0 ns each
      - assumed
-   * - ECLKSYNCB
-     - 0 to 1.0 ns
-     - assumed
-   * - CLKDIVF
-     - 0 to 1.0 ns
-     - assumed
-   * - DCCA
-     - 0 ns
-     - assumed, nextpnr's own fixed value, on which its timing of every
-       clock already rests
    * - TRELLIS_ECLKBUF
      - 0 ns
      - nextpnr's marker on the bank's edge-clock line, not a device cell,
        whose delay the routed nets either side of it carry
+   * - PLL output skew S, CLKOP to CLKOS
+     - 0.3 ns either way
+     - assumed
 
-We ran the check on grade 7 seed 1 of the release 1.0 design (commit
-d77bea0, ``make full``), loaded back into nextpnr with ``--run
-flow/clock_arrival.py`` and checked with ``flow/detector.py`` at commit
-165ce0d (``runs/detector_grade7`` has the commands and output):
+Until release 3.3 the DCCA was taken at nextpnr's zero and S was left out.
+With both counted over their ranges the ``link_clk`` capture cannot hold at
+any capture edge. Its four launch-only cells add up to 4.0 ns of a 5 ns
+period, and the route from the toggle to the capture flop with clock-to-Q is
+never shorter than about 0.66 ns (``runs/detector_tolerance``). The check
+therefore reports three figures for each capture on every seed:
+
+* the setup and hold slack with every range at its worst;
+* the verdict slacks, with the DCCAs at zero and every other cell and S over
+  its range, on which a seed fails as before;
+* the tolerance, the largest total of one-path cell delay and skew for which
+  the capture still holds, that is the smaller of the setup slack and the
+  hold slack with every cell and S at zero, taken over the sides that carry
+  a cell or S. Its target is the assumed total it has to cover: 1.3 ns for
+  the falling-edge capture (a DCCA and S) and 4.0 ns for the ``link_clk``
+  capture.
+
+A seed also fails when a clock arrival or clock cells line, the SDF, the data
+path, the log's crossing or the figure of a cell is missing. Release 3.3
+(@@RELEASE@@) gives, over the four seeds of each grade:
+
+@@CAPTURE_TABLE@@
+
+The falling-edge capture covers its 1.3 ns on every seed. The ``link_clk``
+capture does not cover its 4.0 ns on any seed, and so the hand-off rests on
+the four cells of the ``link_clk`` path together staying below the
+tolerance. Two structures were tried to raise it, a capture in I/O logic on
+the bridged edge clock and a region that holds the detector's flops together,
+and neither was kept (``runs/detector_tolerance``). The figure that would
+settle it is a data sheet delay from the edge-clock input of ECLKBRIDGECS
+through ECLKSYNCB and CLKDIVF onto the primary clock network at speed grade
+7, or the skew between an edge clock and the divided clock made from it.
+Clock routes have one delay in nextpnr, used for both setup and hold.
+
+Transmit hand-over
+~~~~~~~~~~~~~~~~~~
+
+Each transmit FIFO hands its words from ``dp_clk`` to ``link_clk`` at a fixed
+offset, which is why every reset ends with the same pin times. The detector
+leaves the divider edges half-way between the ``dp_clk`` edges, so a bit
+launched at a ``dp_clk`` edge must be taken by the ``link_clk`` edge 5 ns
+later and must not reach the ``link_clk`` edge 5 ns before its launch.
+``flow/handover.py`` times every path from a ``dp_clk`` cell into a
+``tx_link_clk`` flop on every seed of both grades in ``make pnr``. It finds
+them in nextpnr after routing, with ``flow/clock_arrival.py``, by walking each
+``tx_link_clk`` flop's data, enable and reset inputs back through LUTs,
+distributed RAM reads and buffers to the first clocked cell, and takes the
+path delays from the SDF. With s = 0.5 of the 10 ns ``link_clk`` period the
+bounds are those of the detector::
+
+    setup:  5 + A_C + capture-only cells, least - A_L - launch-only cells, largest - S
+    hold:  -5 + A_C + capture-only cells, largest - A_L - launch-only cells, least + S + hold
+
+On the capture side five cells (the ``link_eclk`` DCCA, the bridge,
+ECLKSYNCB, CLKDIVF and the ``tx_link_clk`` DCCA) add up to 5.0 ns, and on the
+launch side the ``dp_clk`` DCCA to 1.0 ns. With the routed arrivals of
+0.15 ns on ``dp_clk`` and 0.55 ns on ``tx_link_clk``, S of 0.3 ns and a hold
+time of 0.27 ns (grade 7), a path must have a least delay above 0.97 ns and a
+largest delay below 4.10 ns. Hold is the tight side. Clock-to-Q and one route
+take 0.76 to 0.90 ns, and on the release 3.2 routes the Gray bits that went
+straight into their first synchronizer flop missed hold on every seed
+(``runs/handover_release_3_2``).
+
+Each Gray bit therefore passes a chain of three kept LUT4 cells
+(``dbfn_hold_chain``) that sets its least delay. The cells alone give
+0.379 + 3 x 0.176 = 0.91 ns at grade 7, and the three routes at least 0.08 ns
+more, so no placement takes a path below the need. A chain of four left the
+paths with 0.52 to 0.83 ns of setup against 0.82 to 1.06 ns of hold on a grade
+7 trial, and three centre the band better. Moving the synchronizer next to
+its source would have done the opposite.
+
+The flush into ``u_link_reset`` is not part of the band. It only has to
+release the read side before the first pointer of the restarted FIFO gets
+there. The write side leaves reset 20 ns after the flush falls, writes its
+first word 20 ns later through the write register, and 10 ns after that the
+word's Gray code leaves its source register, so the first synchronizer flop
+takes it 35 ns after the write side's release. Taken at its nominal edge the
+flush releases the read side 5 ns before the write side, and taken even two
+``link_clk`` edges late it does so 15 ns after, still 20 ns before the first
+pointer. An early
+release is harmless, because the write side's pointer is still held at
+zero. The check times the flush against the edge one period after the
+nominal one and takes no hold. In the first release run the flush still had
+its own chain and, placed far from the synchronizer on link 1, reached
+5.29 ns, so it lost the chain and got this bound.
+
+The walk finds four kinds of path, and the check treats each its own way:
 
 .. list-table::
    :header-rows: 1
 
-   * - Capture
-     - Setup bound
-     - Routed max
-     - Setup slack
-     - Hold slack
-   * - ``dp_toggle`` to ``dp_half``, falling edge
-     - 2.50 ns
-     - 0.89 ns
-     - 1.61 ns
-     - 2.94 ns
-   * - ``link_toggle`` to ``link_seen[0]``
-     - 1.60 ns
-     - 1.05 ns
-     - 0.55 ns
-     - 0.98 ns
+   * - Paths
+     - Per link
+     - Check
+   * - Gray bits of the write pointer, flop to flop
+     - 5
+     - setup and hold against the band above; a seed fails on a slack that
+       is not positive
+   * - the flush into the read side's reset synchronizer
+     - 1
+     - setup against the edge 15 ns after its launch (bound 14.10 ns at
+       grade 7), no hold
+   * - distributed RAM reads into ``send_word``
+     - 16
+     - listed with their routed delay from the read output. nextpnr has no
+       arc from the write clock, and each word is read at least 35 ns after
+       it is written, once its pointer has passed the Gray source register
+       and both synchronizer flops
+   * - the datapath reset into the synchronizers' reset pins
+     - 2
+     - listed; an asynchronous assertion, released through the two flops
+       well before the first word is counted
 
-The figures hold at both ends of the assumed ranges. At the least end the
-``link_clk`` capture's setup bound rises to 4.60 ns. Note that its 0.55 ns of
-setup slack is all that is left for the ``tx_link_clk`` DCCA and for any
-cell slower than assumed, so a data sheet figure for these cells is the
-first thing to check when one is to hand. The release 2.0 runs (``make full``
-on a clean clone of commit 1a72af8, ``runs/pnr_grade7`` and
-``runs/pnr_grade8``) check both captures on every seed with the figures of
-their own routing:
+A seed also fails when a launch has no path, a capture has no launch, a clock
+cell has no figure, the SDF or the log's figure for the clock pair is
+missing, or nextpnr's largest delay for the pair exceeds every path found,
+which would mean a path that the walk missed. The check fails on the release
+3.2 routes, which have paths outside the band, and its flow tests
+(``tests/flow/test_handover.py``) plant a direct route, a long route and each
+missing figure. Release 3.3 (@@RELEASE@@):
 
-.. list-table::
-   :header-rows: 1
-
-   * - Capture
-     - Grade
-     - Setup slack
-     - Hold slack
-   * - ``dp_toggle`` to ``dp_half``
-     - 7
-     - 1.44 to 1.45 ns
-     - 3.08 to 3.09 ns
-   * - ``link_toggle`` to ``link_seen[0]``
-     - 7
-     - 0.52 to 0.55 ns
-     - 0.98 to 1.00 ns
-   * - ``dp_toggle`` to ``dp_half``
-     - 8
-     - 1.54 to 1.59 ns
-     - 3.04 to 3.07 ns
-   * - ``link_toggle`` to ``link_seen[0]``
-     - 8
-     - 0.64 to 0.69 ns
-     - 0.93 to 0.97 ns
-
-The output-to-output skew of the PLL between CLKOP and CLKOS is not counted,
-and clock routes have one delay in nextpnr, used for both setup and hold.
+@@HANDOVER_TABLE@@
 
 Resets
 ------

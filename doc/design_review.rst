@@ -1611,10 +1611,10 @@ drops it.
      - routed delay of each Gray bit into ``link_clk`` on seeds 1 to 4 at
        both grades against 5 ns less setup and skew; a planted transmit
        pointer flip restarting the output link once
-     - open: the transmit fill check is left out, because the routed
-       crossing check bounds only the worst ``dp_clk`` to ``link_clk`` path
-       (10 ns) and not each Gray bit against 5 ns; ``UPSET_STATUS`` bits 6
-       and 7 read zero and the known issues list it
+     - closed in release 3.3: ``flow/handover.py`` times every Gray bit
+       into ``link_clk`` against the 5 ns band on every seed of both grades,
+       and the check is built with no tolerance (Hand-over timing and the
+       transmit fill check, below)
 
 The plan of this release was first reviewed at the architecture level, before
 the protection plan was written, by one reviewer who had no part in it. Rows
@@ -1711,3 +1711,209 @@ R32-1 to R32-5 are its five faults, all taken into the plan above.
        seed at 115.58 MHz (15.6 %), and the timebase's worst ``dp_clk``
        endpoint with 2.04 ns of slack on that seed (``make full`` at commit
        2b15fee, ``runs/pnr_grade7``)
+
+Hand-over timing and the transmit fill check
+--------------------------------------------
+
+The plan of release 3.3 was first reviewed at the architecture level by one
+reviewer who had no part in it. Rows R33-1 to R33-5 are its five faults, all
+taken. The plan of the transmit fill check and the receive check's two-read
+rule (the specification, Transmit fill check, and the clock and reset plan,
+Crossings) was then written at commit 517f6cc and given to two more
+reviewers, each with no part in it, with the requirements and the transmit
+and receive RTL. Rows DR-79 to DR-86 are the faults they showed. Both found
+DR-79. The second review, which also ran its cases in a throwaway testbench,
+arrived after the release run had started, so of its findings only the
+statements (DR-84, DR-86) and DR-79 are taken in this release, and the rest
+stand open with their fixes in the known issues. The first review worked
+through and found sound the fill of 3 after a datapath reset,
+a flush and either divider start phase, the latency from a planted pointer
+(37 + ``j`` cycles to the restart pulse), one-read flips of the Gray source
+register and of both ``link_clk`` stages (the flip that shows the FIFO empty
+leaves it a word fuller and rightly restarts the link), flips of every
+pointer bit, a slip late in a detector window giving at most one pulse, and
+a clock sequence overtaking a pending restart. It did not work a slip across
+the whole routed offset range, drifting clocks, the both-links sequence cycle
+by cycle, or the path to ``UPSET_STATUS``. Those are covered by the tests
+below. The first RTL of the check was drafted beside the reviews and merged
+only after the first review's findings were in the plan, and the one that
+needed RTL (DR-79) was already met by it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R33-1
+     - No capture edge holds the ``link_toggle`` capture with the DCCA
+       counted. Four cells on the launch clock only add up to 4.0 ns, the
+       setup bound falls to 0.60 ns against routed maxima of 1.05 to
+       1.13 ns at grade 7, and at any edge the data delay must fit 0.73 ns,
+       of which clock-to-Q takes 0.46 ns.
+     - high
+     - Each capture's tolerance (the largest one-path cell delay and skew
+       for which it holds) reported per seed; two structures probed, a
+       capture in I/O logic on the bridged edge clock and a region holding
+       the detector's flops together, neither kept; the README states the
+       tolerance, that it rests on assumed delays, and the data sheet figure
+       that would settle it.
+     - ``flow/detector.py`` on every seed of both grades in ``make pnr``;
+       ``runs/detector_probe`` and ``runs/detector_tolerance``
+     - @@R331@@
+   * - R33-2
+     - Hold, not setup, is the tight side of the hand-over. With five
+       assumed cells on the capture clock the hold need is 0.67 ns plus S
+       against direct flop-to-flop minima of 0.71 to 0.92 ns, and moving the
+       flops together makes it worse.
+     - medium
+     - Both bounds stated with numbers in the clock and reset plan
+       (Transmit hand-over); each Gray bit and the flush pass three kept
+       LUT4 cells, whose own least delay is above the need.
+     - ``flow/handover.py`` on every seed of both grades in ``make pnr``,
+       first on the release 3.2 routes, where it fails on every seed
+       (``runs/handover_release_3_2``)
+     - @@R332@@
+   * - R33-3
+     - After a divider slip the ``link_clk`` edges sit -0.6 to +5.4 ns from
+       ``dp_clk`` while ``clock_up`` stays high for about 0.4 us, a Gray bit
+       taken a cycle early reads a fill of 4, and both links restart and set
+       ``UPSET_STATUS`` bits 6 and 7 for upsets that never happened.
+     - medium
+     - A failure restarts the link only at the second ``phase_confirmed``
+       pulse after it reached ``dp_clk``, so one whole good window must
+       follow it; a clock sequence's FIFO hold clears a pending restart with
+       no bit.
+     - ``dbfn_tx_link`` unit testbench: slips with the clock up early and
+       late in a window, and a slip and a both-links reset overtaking
+       pending restarts; output-link reset cases at two divider seeds and
+       ``reset_out_both`` read ``UPSET_STATUS`` 0
+     - passes; a copy that restarts as soon as the failure reaches
+       ``dp_clk`` fails it
+   * - R33-4
+     - Skew is counted in the hand-over but not in the ``dp_half`` capture.
+       With the DCCA range its setup slack is 0.34 to 0.60 ns at grade 7, and
+       a skew above that moves the capture to the next falling edge, the
+       detector accepts the coincident phase and the FIFO hands over 5 ns
+       off.
+     - medium
+     - S (0.3 ns, assumed) counted in both detector captures and in the
+       hand-over, setup and hold, wherever the clocks leave the PLL on two
+       outputs.
+     - ``flow/detector.py`` on every seed of both grades
+     - @@R334@@
+   * - R33-5
+     - A zero-tolerance fill check restarts a link on a one-read flip of a
+       synchronizer stage, which spoils one read and leaves the FIFO as it
+       was, and mutes it for up to two blocks.
+     - low
+     - A mismatch acts only when it holds for two reads running, on the
+       transmit and the receive side.
+     - ``dbfn_tx_link`` unit testbench: every write and returned
+       synchronizer flop flipped for one read; ``dbfn_rx_link``: either
+       stage flipped for one read; ``upset_tx_fill`` flips two stages of
+       link 1 first
+     - passes; a copy with the rule cut to one read fails it
+   * - DR-79
+     - The count of ``phase_confirmed`` pulses is cleared only by the FIFO
+       hold. A soft reset while one pulse is counted leaves the count at 1
+       across the flush, and a later slip late in a window takes it to 2
+       with that window's pulse, a false restart and bit 6 (R33-3 again).
+     - medium
+     - The count is cleared in every cycle in which the failure flag is low
+       in ``dp_clk`` and stops after the restart, so a restart comes only on
+       the step from one to two.
+     - ``dbfn_tx_link`` unit testbench: a soft reset sent at the
+       first counted pulse of a pending restart, then after the resume a
+       one-read flip and a slip late in a window, with no fill restart
+     - passes at both divider seeds and under Icarus; a copy that clears
+       the count only in the FIFO hold fails it. In simulation the late
+       slip's window ends before its failing reads reach ``dp_clk``, so a
+       count kept at 1 is not caught, only one kept at 2
+   * - DR-80
+     - The receive example "zeros from ``g + 2``" fails at lead 1: a step
+       seen just after a read is taken as an arrival at phase 3, the alarm is
+       up at the read of ``g``, which clears the first failure, and zeros
+       start at ``g + 3``.
+     - low
+     - The specification counts the two reads from the first read with the
+       alarm clear and gives both leads.
+     - ``dbfn_rx_link`` unit testbench: read point 2, the FIFO stepped
+       a sample fuller in the cycle after a read, at lead 2 and lead 1
+     - passes: zeros from ``g + 2`` and ``g + 3``, one restart each; a
+       copy that reads through the alarm fails the lead 1 case
+   * - DR-81
+     - One-read flips that make a FIFO look empty or full still restart a
+       link. On the transmit side a flip of the bit in which the synchronized
+       write pointer and the read pointer's Gray codes differ skips a pop
+       (about 10 % of the flips of each stage), and a flip of bit 3 or 4 of
+       the returned read pointer drops a write (about 20 %); either leaves the
+       FIFO a word off for good and the link restarts. On the receive side a
+       flip that shows the FIFO empty gives a dry read, which restarts the
+       link at once (25 %).
+     - medium
+     - Not taken in this release: once reading, the transmit FIFO would pop
+       and write in every cycle whatever its flags say, and a receive dry
+       read while joined would fall under the two-read rule. Listed in the
+       known issues.
+     - the unit plants flip bit 0 only (and bits 0 to 2 of the returned
+       pointer), which can show neither flag
+     - open
+   * - DR-82
+     - A single flip of the sticky failure flag restarts the link 0.51 us
+       later, silences a block and sets bit 6 or 7 for an upset that never
+       happened.
+     - low
+     - Not taken in this release: the flag would be decided again at every
+       read. Listed in the known issues.
+     - none
+     - open
+   * - DR-83
+     - A receive read with the alarm raised clears the first failure. On a
+       board whose arrival alternates across the lead 1 and lead 0 boundary
+       a fuller FIFO fails every other read and is never caught, where
+       release 3.2 dropped the link at the first read with the alarm clear.
+     - low
+     - Not taken in this release: an alarm read would neither count nor
+       clear. Listed in the known issues.
+     - none
+     - open
+   * - DR-84
+     - A one-read receive flip moves the arrival phase for a moment and
+       raises the read point alarm for two or three cycles, which always
+       sets ``IRQ_STATUS`` bit 5, against "changes nothing".
+     - low
+     - Stated in the specification (receive fill check); the link is not
+       restarted, and the interrupt is the one release 3.2 gave too.
+     - ``dbfn_rx_link`` unit testbench: either stage flipped for one read,
+       no restart (the alarm is not checked)
+     - passes; the statement is taken, the alarm is not tested
+   * - DR-85
+     - A slip planted in simulation leaves every read at a fill of 3, since
+       the event order takes the old Gray value at the coinciding edges, so a
+       slip case cannot fail and would pass with a restart at one pulse.
+     - low
+     - The unit testbench emulates the device's early capture by stepping
+       the first synchronizer stage after the slip until the clock goes down,
+       and checks that the slip's window gives at most one pulse.
+     - ``dbfn_tx_link`` unit testbench: early and late slips with the
+       emulated capture
+     - passes; a copy that restarts at the first pulse fails it. No pulse
+       falls inside the failure in simulation (DR-79's note)
+   * - DR-86
+     - On a device outside the assumed clock cell delays a Gray bit is
+       taken a cycle off after every flush, so every refill fails and the
+       link restarts at every block and never sends again, where release
+       3.2 sent 10 ns late.
+     - low
+     - Stated in the specification (Transmit fill check). A status bit or a
+       clock sequence for a second failure before the link has sent a block
+       is left for a later release.
+     - ``flow/handover.py`` on every seed, which keeps each Gray bit inside
+       the band over the assumed ranges
+     - statement taken; the outcome itself is a known issue
+

@@ -1744,7 +1744,9 @@ goes out. The read of ``g + 1`` finds 2 again, its sample goes out too, and
 the link drops in the next cycle, so zeros start at ``g + 2``. Before the
 two-read rule they started at ``g + 1``. A flip of the last synchronizer
 stage that shows a fill of 2 at the read of ``g`` alone is followed by a fill
-of 1 at ``g + 1`` and changes nothing. The step of the write pointer can also
+of 1 at ``g + 1`` and does not restart the link. It still moves the
+arrival phase for a moment and raises the read point alarm for two or three
+cycles, which sets ``IRQ_STATUS`` bit 5, as in release 3.2. The step of the write pointer can also
 look like an arrival at another phase, which raises the read point alarm for
 a read and clears the first failure. In the top-level case
 ``upset_rx_fill`` the step lands one cycle after a read point, the second
@@ -1882,6 +1884,15 @@ silent for the next block as well, as a soft reset request does there. While
 the link is armed, muted or flushing the restart is held back. The flush
 that is coming rebuilds the FIFO and clears the flag, so no bit is set and
 the link is silent for one block only.
+
+The check rests on the hand-over band over the assumed clock cell delays. On
+a device whose cells lie outside it, so that a Gray bit is taken a cycle off
+after every flush, every refill fails in the waiting state, the link
+restarts at every block and never sends again, and ``UPSET_STATUS`` shows
+repeated pointer upsets. Without the check such a link would send its words
+10 ns off. A flip of the failure flag itself, or one that shows the FIFO
+empty or full for one read (a skipped pop or a dropped write, which leaves
+it a word off), also restarts the link and sets its bit.
 
 Between the upset and the silent block the link keeps sending from the
 shifted FIFO, so its words leave one cycle (10 ns) late for a pointer a word

@@ -22,7 +22,7 @@ the receive and transmit FIFOs runs on one 100 MHz clock in four lanes.
 | `model/` | bit-exact reference model in Python and NumPy, the prototype filter design and the isolation run |
 | `tb/` | ECP5 primitive models (`tb/primitives`, the DP16KD model that the RTL and the netlist simulation share), cell models for netlist simulation (`tb/netlist`), the top-level testbench (`tb/top`), the four-state run (`tb/fourstate`) and unit testbenches (`tb/unit`) |
 | `constraints/` | pin, I/O standard and clock constraints, one file per interface |
-| `flow/` | synthesis, floorplan, place-and-route, endpoint and phase-detector timing, out-of-context, pin, unit-usage and planted-fault scripts |
+| `flow/` | synthesis, floorplan, place-and-route, endpoint, phase-detector and hand-over timing, out-of-context, pin, unit-usage and planted-fault scripts |
 | `doc/` | specification, interface, design review, pin and bank plan, clock and reset plan, I/O timing budgets, floorplan, verification |
 | `tests/` | pytest suites (`tests/model`, `tests/flow`, `tests/test_top.py`) and the case definitions (`tests/cases`) |
 | `runs/` | records of the runs that decided something, with report excerpts |
@@ -54,7 +54,7 @@ Full-size runs are outside continuous integration:
 
 | Target | What it does |
 | --- | --- |
-| `make pnr` | place and route on speed grade 8 with the datapath reset on a global (`flow/reset_global.py`) and the regions of `flow/floorplan.py`, committed seed 1 and seeds 2 to 4 side by side, hold, the phase detector's captures and the routed crossing bounds of every seed, every failing `dp_clk` endpoint (`flow/endpoints.py`), bitstream of seed 1, record in `runs/pnr_grade8` (`SPEED=7` for grade 7); a seed still unfinished after 75 minutes (`PNR_LIMIT_MIN`) is stopped and counts as failed |
+| `make pnr` | place and route on speed grade 8 with the datapath reset on a global (`flow/reset_global.py`) and the regions of `flow/floorplan.py`, committed seed 1 and seeds 2 to 4 side by side, hold, the phase detector's captures with each capture's tolerance (`flow/detector.py`), every `dp_clk` to `tx_link_clk` path against the hand-over band (`flow/handover.py`) and the routed crossing bounds of every seed, every failing `dp_clk` endpoint (`flow/endpoints.py`), bitstream of seed 1, record in `runs/pnr_grade8` (`SPEED=7` for grade 7); a seed still unfinished after 75 minutes (`PNR_LIMIT_MIN`) is stopped and counts as failed |
 | `make full-tb` | top-level testbench at `SAMPLES = 64` on every case, with the isolation figures and the payload, wire and ADC rates from the pins |
 | `make coverage` | line coverage of the RTL by the short-frame cases |
 | `make netlist-smoke` | top-level testbench on the synthesized short-frame netlist |
