@@ -5,7 +5,8 @@
 module dbfn_async_fifo #(
   parameter int WIDTH       = 16,
   parameter int ADDR_WIDTH  = 3,
-  parameter int HOLD_STAGES = 0
+  parameter int HOLD_STAGES = 0,
+  parameter bit FREE_RUN    = 1'b0
 ) (
   input  logic                wr_clk,
   input  logic                wr_rst,
@@ -34,13 +35,21 @@ module dbfn_async_fifo #(
   // Write side
   assign wr_ptr_next = wr_ptr + 1'b1;
 
+  // A free-running FIFO writes and reads whatever its flags say, for a user that keeps
+  // its fill fixed and checks it, so that a flag spoilt for one cycle moves no pointer.
+  logic write_now;
+  logic read_now;
+
+  assign write_now = wr_en && (FREE_RUN || !wr_full);
+  assign read_now  = rd_en && (FREE_RUN || !rd_empty);
+
   always_ff @(posedge wr_clk) begin
-    if (wr_en && !wr_full) mem[wr_ptr[ADDR_WIDTH-1:0]] <= wr_data;
+    if (write_now) mem[wr_ptr[ADDR_WIDTH-1:0]] <= wr_data;
   end
 
   always_ff @(posedge wr_clk or posedge wr_rst) begin
-    if (wr_rst)                 wr_ptr <= '0;
-    else if (wr_en && !wr_full) wr_ptr <= wr_ptr_next;
+    if (wr_rst)         wr_ptr <= '0;
+    else if (write_now) wr_ptr <= wr_ptr_next;
   end
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -65,7 +74,7 @@ module dbfn_async_fifo #(
     if (rd_rst) begin
       rd_ptr  <= '0;
       rd_gray <= '0;
-    end else if (rd_en && !rd_empty) begin
+    end else if (read_now) begin
       rd_ptr  <= rd_ptr_next;
       rd_gray <= rd_ptr_next ^ (rd_ptr_next >> 1);
     end

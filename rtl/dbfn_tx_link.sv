@@ -188,7 +188,6 @@ module dbfn_tx_link (
 
   // Hand-over FIFO
   logic [15:0] read_word;
-  logic        read_empty;
   logic [4:0]  read_level;
   logic        reading;
 
@@ -196,7 +195,8 @@ module dbfn_tx_link (
   dbfn_async_fifo #(
     .WIDTH       (16),
     .ADDR_WIDTH  (4),
-    .HOLD_STAGES (HOLD_STAGES)
+    .HOLD_STAGES (HOLD_STAGES),
+    .FREE_RUN    (1'b1)
   ) u_fifo (
     .wr_clk   (dp_clk),
     .wr_rst   (write_rst),
@@ -208,7 +208,7 @@ module dbfn_tx_link (
     .rd_rst   (read_rst),
     .rd_en    (reading),
     .rd_data  (read_word),
-    .rd_empty (read_empty),
+    .rd_empty (),
     .rd_level (read_level)
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -220,13 +220,14 @@ module dbfn_tx_link (
       send_word <= '0;
     end else begin
       if (read_level >= 5'(START_LEVEL)) reading <= 1'b1;
-      send_word <= reading && !read_empty ? read_word : 16'h0000;
+      send_word <= reading ? read_word : 16'h0000;
     end
   end
 
   // Fill check
   // Every read finds exactly START_LEVEL + 1 words. A wrong fill counts only after a wrong
-  // read before it, because a flipped synchronizer flop spoils one read and no more.
+  // read before it, because a flipped synchronizer flop spoils one read and no more, and
+  // a right fill clears the failure again, so a flip of the flag itself is overwritten.
   logic fill_wrong;
   logic fill_failed;
 
@@ -237,6 +238,7 @@ module dbfn_tx_link (
     end else begin
       fill_wrong <= reading && read_level != 5'(START_LEVEL + 1);
       if (fill_wrong && reading && read_level != 5'(START_LEVEL + 1)) fill_failed <= 1'b1;
+      else if (reading && read_level == 5'(START_LEVEL + 1)) fill_failed <= 1'b0;
     end
   end
 
