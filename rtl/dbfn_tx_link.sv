@@ -238,7 +238,7 @@ module dbfn_tx_link (
     end else begin
       fill_wrong <= reading && read_level != 5'(START_LEVEL + 1);
       if (fill_wrong && reading && read_level != 5'(START_LEVEL + 1)) fill_failed <= 1'b1;
-      else if (reading && read_level == 5'(START_LEVEL + 1)) fill_failed <= 1'b0;
+      else if (reading && read_level == 5'(START_LEVEL + 1)) fill_failed <= '0;
     end
   end
 
