@@ -83,7 +83,8 @@ done
 echo "PASS datapath resets"
 
 # Fill check plants: a write pointer a word ahead and behind on each link, one-read flips of
-# every synchronizer flop, a divider slip with the clock up, restarts pending when a slip or a
+# every synchronizer flop, flips that show the FIFO empty or full for one read and a flip of
+# the failure flag, a divider slip with the clock up, restarts pending when a slip or a
 # both-links reset overtakes them, and a soft reset of one link with a restart pending followed
 # by a flip and a late slip, from both divider start phases and under Icarus
 for seed in 1 8; do
@@ -108,7 +109,8 @@ echo "PASS planted faults caught"
 # Planted faults in copies of the link, each of which its plan must catch: the check off,
 # the two-read rule cut to one read, the restart made without waiting for the detector's
 # windows, a failure kept through the FIFO hold, the check left on while the FIFO refills
-# after a flush or a clock sequence, and the pulse count kept while the failure flag is low
+# after a flush or a clock sequence, the pulse count kept while the failure flag is low, and
+# the FIFO stopped by its flags with the failure kept until a flush, as before the free-running FIFO
 mutants=$out/mutants
 rm -rf $mutants
 mkdir -p $mutants
@@ -131,6 +133,11 @@ kept_in_hold|1|fill_failed <= 1'b0;|fill_failed <= fill_failed;
 on_in_refill|0|fill_wrong <= reading && read_level|fill_wrong <= read_level
 on_in_refill|0|if (fill_wrong && reading && read_level|if (fill_wrong && read_level
 count_kept|1|if (!failed_dp) confirm_count <= '0;|if (!failed_dp) confirm_count <= confirm_count;
+flags_obeyed|1|.FREE_RUN    (1'b1)|.FREE_RUN    (1'b0)
+flags_obeyed|1|logic        reading;|logic        reading; logic read_empty;
+flags_obeyed|1|.rd_empty (),|.rd_empty (read_empty),
+flags_obeyed|1|send_word <= reading ? read_word|send_word <= reading && !read_empty ? read_word
+flags_obeyed|1|fill_failed <= '0;|fill_failed <= fill_failed;
 MUTANTS
 for source in $mutants/*.sv; do
   name=$(basename $source .sv)

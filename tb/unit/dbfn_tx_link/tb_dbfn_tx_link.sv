@@ -6,7 +6,7 @@ module tb_dbfn_tx_link;
 
   localparam int     BLOCK_CYCLES = 4096;
   localparam int     EVENTS       = 7;
-  localparam int     PLANTS       = 40;
+  localparam int     PLANTS       = 64;
   localparam longint DP_PS        = 10000;
   localparam longint BIT_PS       = 2500;
 
@@ -22,11 +22,13 @@ module tb_dbfn_tx_link;
   int break_check;
   int grid_offset;
   int plan;
+  int flip_only;
 
   initial begin
     if (!$value$plusargs("break=%d", break_check)) break_check = 0;
     if (!$value$plusargs("grid_offset=%d", grid_offset)) grid_offset = 0;
     if (!$value$plusargs("plan=%d", plan)) plan = 0;
+    if (!$value$plusargs("flip_only=%d", flip_only)) flip_only = 0;
   end
 
   // Clocks from the PLL model
@@ -303,6 +305,17 @@ module tb_dbfn_tx_link;
   localparam int SLIP          = 8;
   localparam int SLIP_LATE     = 9;
   localparam int PENDING_SLIP  = 10;
+  localparam int FAILED_FLIP   = 11;
+
+  // Aims of a flip, found from the pointers at the plant time: the bits that make the
+  // write pointer equal the read pointer at the read that takes it (an empty FIFO), the
+  // highest bit above 2 in which the two differ, or a returned pointer that makes
+  // wr_level 16 or more (a full FIFO)
+  localparam int AIM_NONE    = 0;
+  localparam int AIM_EMPTY   = 1;
+  localparam int AIM_HIGH    = 2;
+  localparam int AIM_FULL    = 3;
+  localparam int AIM_WINDOW  = 8;
 
   int plant_count = 0;
   int plant_kind [PLANTS];
@@ -310,6 +323,7 @@ module tb_dbfn_tx_link;
   int plant_bit [PLANTS];
   int plant_cycle [PLANTS];
   int plant_restarts [PLANTS];
+  int plant_aim [PLANTS];
   int plants_done = 0;
 
   // Measured per plant: the window phase j, the restart pulse and, for a slip, its failing
@@ -320,6 +334,15 @@ module tb_dbfn_tx_link;
   int down_cycle [PLANTS];
   int up_cycle [PLANTS];
   int slip_reads [PLANTS];
+
+  // Measured per aimed flip and flag flip: the bits flipped, the reads that found the FIFO
+  // empty or off the hand-over fill, the cycles with wr_level 16 or more and the reads with
+  // the failure flag set
+  int flip_mask [PLANTS];
+  int empty_reads [PLANTS];
+  int off_reads [PLANTS];
+  int full_cycles [PLANTS];
+  int flag_reads [PLANTS];
 
   // Plants of the soft reset case
   int request_plant = -1;
@@ -339,8 +362,31 @@ module tb_dbfn_tx_link;
     down_cycle[plant_count] = -1;
     up_cycle[plant_count] = -1;
     slip_reads[plant_count] = 0;
+    plant_aim[plant_count] = AIM_NONE;
+    flip_mask[plant_count] = 0;
+    empty_reads[plant_count] = 0;
+    off_reads[plant_count] = 0;
+    full_cycles[plant_count] = 0;
+    flag_reads[plant_count] = 0;
     plant_count++;
   endtask
+
+  // +flip_only=n keeps the nth of these flips alone, so that each can be seen to fail on
+  // its own against a link without the fix.
+  int flips_added = 0;
+
+  task automatic add_aimed(input int kind, input int link, input int bit_index, input int cycle,
+                           input int aim);
+    flips_added++;
+    if (flip_only == 0 || flip_only == flips_added) begin
+      add_plant(kind, link, bit_index, cycle, 0);
+      plant_aim[plant_count - 1] = aim;
+    end
+  endtask
+
+  function automatic logic is_slip(int kind);
+    return kind == SLIP || kind == SLIP_LATE || kind == PENDING_SLIP;
+  endfunction
 
   function automatic int block_cycle(int block, int offset);
     return grid_cycle + block * BLOCK_CYCLES + offset;
@@ -377,6 +423,20 @@ module tb_dbfn_tx_link;
       add_plant(FULLER, 1, 0, block_cycle(12, 1000), 0);
       add_plant(PENDING_SLIP, 1, 0, block_cycle(12, 1000), 0);
 
+      // One-read flips that show the FIFO empty or full, and the failure flag set for one
+      // read on a sound link, none of which restarts anything. Each aimed flip waits, a
+      // cycle at a time, for pointers at which it hits its aim.
+      for (int kind = WRITE_SOURCE; kind <= WRITE_STAGE2; kind++)
+        add_aimed(kind, 0, -1, block_cycle(13, 200 + 200 * (kind - WRITE_SOURCE)), AIM_EMPTY);
+      for (int kind = WRITE_SOURCE; kind <= WRITE_STAGE2; kind++)
+        add_aimed(kind, 1, -1, block_cycle(13, 800 + 200 * (kind - WRITE_SOURCE)), AIM_HIGH);
+      for (int kind = RETURN_SOURCE; kind <= RETURN_STAGE2; kind++)
+        add_aimed(kind, 0, 3, block_cycle(13, 1400 + 200 * (kind - RETURN_SOURCE)), AIM_FULL);
+      for (int kind = RETURN_SOURCE; kind <= RETURN_STAGE2; kind++)
+        add_aimed(kind, 1, 4, block_cycle(13, 2000 + 200 * (kind - RETURN_SOURCE)), AIM_FULL);
+      add_aimed(FAILED_FLIP, 0, 0, block_cycle(13, 2600), AIM_NONE);
+      add_aimed(FAILED_FLIP, 1, 0, block_cycle(13, 2800), AIM_NONE);
+
       // A restart pending on link 0 when the links are armed for the both-links reset of
       // event 0, which arrives 40 cycles before block 14
       add_plant(FULLER, 0, 0, block_cycle(14, -30), 0);
@@ -402,6 +462,17 @@ module tb_dbfn_tx_link;
     return count ^ (count >> 1);
   endfunction
 
+  function automatic logic [4:0] gray_to_bin(logic [4:0] gray);
+    logic [4:0] count;
+    count[4] = gray[4];
+    for (int i = 3; i >= 0; i--) count[i] = count[i + 1] ^ gray[i];
+    return count;
+  endfunction
+
+  function automatic logic [4:0] bin_to_gray(logic [4:0] count);
+    return count ^ (count >> 1);
+  endfunction
+
 `define TB_STEP(fifo, step) \
     begin \
       fifo.wr_ptr = fifo.wr_ptr + 5'(step); \
@@ -419,6 +490,56 @@ module tb_dbfn_tx_link;
       RETURN_STAGE1: fifo.u_rd_ptr_to_wr.u_sync.sync_meta[bit_index] = !fifo.u_rd_ptr_to_wr.u_sync.sync_meta[bit_index]; \
       default:       fifo.u_rd_ptr_to_wr.u_sync.sync_hold[bit_index] = !fifo.u_rd_ptr_to_wr.u_sync.sync_hold[bit_index]; \
     endcase
+
+`define TB_XOR(fifo, kind, mask) \
+    case (kind) \
+      WRITE_SOURCE:  fifo.u_wr_ptr_to_rd.src_gray = fifo.u_wr_ptr_to_rd.src_gray ^ mask; \
+      WRITE_STAGE1:  fifo.u_wr_ptr_to_rd.u_sync.sync_meta = fifo.u_wr_ptr_to_rd.u_sync.sync_meta ^ mask; \
+      WRITE_STAGE2:  fifo.u_wr_ptr_to_rd.u_sync.sync_hold = fifo.u_wr_ptr_to_rd.u_sync.sync_hold ^ mask; \
+      RETURN_SOURCE: fifo.u_rd_ptr_to_wr.src_gray = fifo.u_rd_ptr_to_wr.src_gray ^ mask; \
+      RETURN_STAGE1: fifo.u_rd_ptr_to_wr.u_sync.sync_meta = fifo.u_rd_ptr_to_wr.u_sync.sync_meta ^ mask; \
+      default:       fifo.u_rd_ptr_to_wr.u_sync.sync_hold = fifo.u_rd_ptr_to_wr.u_sync.sync_hold ^ mask; \
+    endcase
+
+`define TB_FLOP(fifo, kind) \
+    case (kind) \
+      WRITE_SOURCE:  return fifo.u_wr_ptr_to_rd.src_gray; \
+      WRITE_STAGE1:  return fifo.u_wr_ptr_to_rd.u_sync.sync_meta; \
+      WRITE_STAGE2:  return fifo.u_wr_ptr_to_rd.u_sync.sync_hold; \
+      RETURN_SOURCE: return fifo.u_rd_ptr_to_wr.src_gray; \
+      RETURN_STAGE1: return fifo.u_rd_ptr_to_wr.u_sync.sync_meta; \
+      default:       return fifo.u_rd_ptr_to_wr.u_sync.sync_hold; \
+    endcase
+
+  function automatic logic [4:0] flop_value(int link, int kind);
+    if (link == 0) `TB_FLOP(g_link[0].u_link.u_fifo, kind)
+    else           `TB_FLOP(g_link[1].u_link.u_fifo, kind)
+  endfunction
+
+  function automatic logic [4:0] read_pointer(int link);
+    return link == 0 ? g_link[0].u_link.u_fifo.rd_ptr : g_link[1].u_link.u_fifo.rd_ptr;
+  endfunction
+
+  // Bits to flip for the aim of a plant, zero while the pointers do not allow it. A write
+  // pointer in the source register, first or second stage is taken by the read 2, 1 or 0
+  // link_clk edges on. A returned pointer reaches wr_level with the write pointer
+  // RETURN_FILL words ahead of it.
+  function automatic logic [4:0] aim_mask(int index);
+    logic [4:0] value;
+    logic [4:0] mask;
+    int         kind;
+    kind  = plant_kind[index];
+    value = flop_value(plant_link[index], kind);
+    mask  = '0;
+    if (plant_aim[index] == AIM_FULL) begin
+      mask = 5'(1 << plant_bit[index]);
+      if (5'(gray_to_bin(value) + 5'(RETURN_FILL) - gray_to_bin(value ^ mask)) < 5'd16) mask = '0;
+    end else begin
+      mask = value ^ bin_to_gray(read_pointer(plant_link[index]) + 5'(WRITE_STAGE2 - kind));
+      if (plant_aim[index] == AIM_HIGH) mask = mask[4] ? 5'b10000 : mask[3] ? 5'b01000 : '0;
+    end
+    return mask;
+  endfunction
 
   // After a slip the link_clk edges sit on the dp_clk edges, and in the device the Gray
   // bits can then be taken a cycle early. The simulation takes them exactly, so the first
@@ -463,6 +584,7 @@ module tb_dbfn_tx_link;
       RETURN_STAGE2: return "read pointer second stage flip";
       SLIP:          return "divider slip early in a window";
       SLIP_LATE:     return "divider slip late in a window";
+      FAILED_FLIP:   return "failure flag flip";
       default:       return "divider slip with a restart pending";
     endcase
   endfunction
@@ -486,16 +608,24 @@ module tb_dbfn_tx_link;
       int     kind;
       kind = plant_kind[index];
       if (kind == FULLER || kind == EMPTIER) moment = cycle_ps(plant_cycle[index]) - 3000;
-      else if (kind == WRITE_STAGE1 || kind == WRITE_STAGE2 || kind == RETURN_SOURCE)
+      else if (kind == WRITE_STAGE1 || kind == WRITE_STAGE2 || kind == RETURN_SOURCE || kind == FAILED_FLIP)
         moment = cycle_ps(plant_cycle[index]) + 7000;
       else moment = cycle_ps(plant_cycle[index]) + 2000;
       if (moment > $time) #(moment - $time);
 
       // The slip of a pending restart comes two cycles after the first pulse counted
-      if (kind >= SLIP) begin
+      if (is_slip(kind)) begin
         while (confirmed_from(plant_cycle[index] + FIRST_PULSE) < 0) @(negedge dp_clk);
         plant_cycle[index] = confirmed_from(plant_cycle[index] + FIRST_PULSE) + (kind == SLIP_LATE ? 28 : 2);
         #(cycle_ps(plant_cycle[index]) + 2000 - $time);
+      end
+
+      if (plant_aim[index] != AIM_NONE) begin
+        for (int tries = 0; tries < 32 && aim_mask(index) == '0; tries++) begin
+          #(DP_PS);
+          plant_cycle[index]++;
+        end
+        flip_mask[index] = int'(aim_mask(index));
       end
 
       case (kind)
@@ -509,20 +639,34 @@ module tb_dbfn_tx_link;
           slip_now = index;
           early_capture = kind != PENDING_SLIP;
         end
+        FAILED_FLIP: begin
+          if (plant_link[index] == 0) g_link[0].u_link.fill_failed = 1'b1;
+          else                        g_link[1].u_link.fill_failed = 1'b1;
+        end
         default: begin
-          if (plant_link[index] == 0) `TB_FLIP(g_link[0].u_link.u_fifo, kind, plant_bit[index])
-          else                        `TB_FLIP(g_link[1].u_link.u_fifo, kind, plant_bit[index])
+          if (plant_aim[index] != AIM_NONE) begin
+            if (plant_link[index] == 0) `TB_XOR(g_link[0].u_link.u_fifo, kind, 5'(flip_mask[index]))
+            else                        `TB_XOR(g_link[1].u_link.u_fifo, kind, 5'(flip_mask[index]))
+          end else begin
+            if (plant_link[index] == 0) `TB_FLIP(g_link[0].u_link.u_fifo, kind, plant_bit[index])
+            else                        `TB_FLIP(g_link[1].u_link.u_fifo, kind, plant_bit[index])
+          end
         end
       endcase
       plants_done = index + 1;
-      $display("plant %0d: %s, link %0d bit %0d, before the edge of cycle %0d (block %0d word %0d)",
-               index, kind_name(kind), plant_link[index], plant_bit[index], plant_cycle[index],
+      $display("plant %0d: %s, link %0d bits %b, before the edge of cycle %0d (block %0d word %0d)",
+               index, kind_name(kind), plant_link[index],
+               plant_aim[index] != AIM_NONE ? 5'(flip_mask[index]) :
+               kind >= WRITE_SOURCE && kind <= RETURN_STAGE2 ? 5'(1 << plant_bit[index]) : 5'b00000,
+               plant_cycle[index],
                (plant_cycle[index] - grid_cycle) / BLOCK_CYCLES, (plant_cycle[index] - grid_cycle) % BLOCK_CYCLES);
     end
   end
 
 `undef TB_STEP
 `undef TB_FLIP
+`undef TB_XOR
+`undef TB_FLOP
 
   // Pulses, taken at the falling edge of dp_clk in the cycle they are high
   int mismatches [2][PULSES];
@@ -585,6 +729,34 @@ module tb_dbfn_tx_link;
     if (resume_failed >= 0 && plants_done <= resume_slip && g_link[0].u_link.reading &&
         g_link[0].u_link.read_level != 5'(HAND_OVER_FILL))
       resume_wrong_reads++;
+  end
+
+  // Reads and returned fills in the cycles after the latest aimed flip or flag flip
+  function automatic logic watched(int index);
+    return index >= 0 && (plant_aim[index] != AIM_NONE || plant_kind[index] == FAILED_FLIP) &&
+           dp_cycle >= plant_cycle[index] && dp_cycle < plant_cycle[index] + AIM_WINDOW;
+  endfunction
+
+  always @(posedge link_clk) begin
+    if (watched(plants_done - 1)) begin
+      if (plant_link[plants_done - 1] == 0) begin
+        if (g_link[0].u_link.reading && g_link[0].u_link.u_fifo.rd_empty) empty_reads[plants_done - 1]++;
+        if (g_link[0].u_link.reading && g_link[0].u_link.read_level != 5'(HAND_OVER_FILL)) off_reads[plants_done - 1]++;
+        if (g_link[0].u_link.reading && g_link[0].u_link.fill_failed) flag_reads[plants_done - 1]++;
+      end else begin
+        if (g_link[1].u_link.reading && g_link[1].u_link.u_fifo.rd_empty) empty_reads[plants_done - 1]++;
+        if (g_link[1].u_link.reading && g_link[1].u_link.read_level != 5'(HAND_OVER_FILL)) off_reads[plants_done - 1]++;
+        if (g_link[1].u_link.reading && g_link[1].u_link.fill_failed) flag_reads[plants_done - 1]++;
+      end
+    end
+  end
+
+  always @(negedge dp_clk) begin
+    if (watched(plants_done - 1)) begin
+      if (plant_link[plants_done - 1] == 0 ? g_link[0].u_link.u_fifo.wr_level >= 5'd16
+                                           : g_link[1].u_link.u_fifo.wr_level >= 5'd16)
+        full_cycles[plants_done - 1]++;
+    end
   end
 
   // Clock down and up again after each slip
@@ -839,6 +1011,38 @@ module tb_dbfn_tx_link;
                              pulses));
     end
 
+    // Each aimed flip hits its aim once and the flag flip lasts one read, with no restart
+    for (int index = 0; index < plants_done; index++)
+      if (plant_aim[index] != AIM_NONE || plant_kind[index] == FAILED_FLIP) begin
+        int    link;
+        int    pulses;
+        int    hits;
+        int    off_want;
+        string aim;
+        link = plant_link[index];
+        pulses = 0;
+        for (int pulse = 0; pulse < mismatch_count[link]; pulse++)
+          if (mismatches[link][pulse] >= plant_cycle[index] && mismatches[link][pulse] < plant_cycle[index] + 200)
+            pulses++;
+        case (plant_aim[index])
+          AIM_EMPTY: begin hits = empty_reads[index]; off_want = 1; aim = "reads that found the FIFO empty"; end
+          AIM_HIGH:  begin hits = off_reads[index];   off_want = 1; aim = "reads off the fill at the high bit"; end
+          AIM_FULL:  begin hits = full_cycles[index]; off_want = 0; aim = "cycles with wr_level 16 or more"; end
+          default:   begin hits = flag_reads[index];  off_want = 0; aim = "reads with the flag set"; end
+        endcase
+        $display("plant %0d: %s on link %0d, bits %b, at cycle %0d, %0d %s, %0d reads off the fill, %0d fill mismatch pulses",
+                 index, kind_name(plant_kind[index]), link, 5'(flip_mask[index]), plant_cycle[index], hits, aim,
+                 off_reads[index], pulses);
+        if (plant_aim[index] != AIM_NONE && flip_mask[index] == 0)
+          fill_error($sformatf("plant %0d: no pointer within 32 cycles let the flip hit its aim", index));
+        if (hits != 1)
+          fill_error($sformatf("plant %0d: %0d %s, expected 1", index, hits, aim));
+        if (off_reads[index] != off_want)
+          fill_error($sformatf("plant %0d: %0d reads off the fill, expected %0d", index, off_reads[index], off_want));
+        if (pulses != 0)
+          fill_error($sformatf("plant %0d: %0d fill mismatch pulses within 2 us, expected none", index, pulses));
+      end
+
     for (int link = 0; link < 2; link++) begin
       $display("link %0d: %0d fill mismatch pulses, expected %0d", link, mismatch_count[link], expected_pulses[link]);
       if (mismatch_count[link] != expected_pulses[link])
@@ -860,7 +1064,7 @@ module tb_dbfn_tx_link;
     // board reset, then one for each event that resets both links and one for each slip
     want = 1;
     for (int index = 0; index < event_count; index++) if (event_mask[index] == 3) want++;
-    for (int index = 0; index < plant_count; index++) if (plant_kind[index] >= SLIP) want++;
+    for (int index = 0; index < plant_count; index++) if (is_slip(plant_kind[index])) want++;
     if (sequences != want) begin
       total++;
       $display("ERROR %0d clock sequences, expected %0d", sequences, want);
