@@ -860,6 +860,16 @@ flop's own clock, so the next stage takes it.
        its restart counts
      - the pending restart dropped, no ``fill_mismatch``, link 1 a word late
        until the slip
+   * - 13, words 200 to 2,800
+     - on link 0 a flip of each write-side flop that makes it equal the read
+       pointer at the read that takes it, on link 1 a flip of each at the
+       highest bit above 2 where the two differ, on link 0 at bit 3 and link 1
+       at bit 4 a flip of each returned flop that takes ``wr_level`` to 16 or
+       more, then the failure flag set on each link; each flip waits for
+       pointers at which it hits its aim
+     - exactly one empty read, one read off the fill, one cycle at 16 or more
+       and one read with the flag set, no ``fill_mismatch`` and every word
+       at its pin time
    * - 13 and 14
      - a both-links reset arriving 40 cycles before block 14, and link 0 a
        word ahead 30 cycles before it
@@ -873,6 +883,15 @@ flop's own clock, so the next stage takes it.
        link holds back the restart at the next pulse, block 17 silent on link
        0 and nothing more; after the resume exactly one read off a fill of 3,
        and no ``fill_mismatch`` through the slip
+
+At the fill of 2 the write pointer's Gray code differs from the read
+pointer's in two bits at every read, so no single flip shows the FIFO empty
+and the empty plants flip both bits. The single flips at bit 3 or 4 read a
+fill of 1 or 31 once. With ``+flip_only=n`` only the nth of the fourteen
+flips of block 13 is made. Against a link whose FIFO stops at its flags and
+whose failure flag stays set until a flush, each empty, full and flag plant
+fails alone with a restart, and each single flip fails alone once the
+two-read rule is cut to one read and the flag kept as well.
 
 The simulation takes every Gray bit exactly, even at the coincident edges
 after a slip, so a slip alone would leave every read right. To give the check
@@ -927,9 +946,9 @@ not a kept count of 1.
        ``ctl_clk`` edges, and Icarus with seed 8
      - all pass from both start phases, restarts at ``j`` of 9, 30, 19 and 8
        or 8, 29, 18 and 7
-   * - 6, planted faults in copies of ``dbfn_tx_link``, seed 1
+   * - 7, planted faults in copies of ``dbfn_tx_link``, seed 1
      - below
-     - each fails, as it must
+     - each fails, as it must, except the two noted below
 
 Three faults planted in the RTL by hand were caught as well and then removed:
 link 0 sending word 0 of its silent block (6 errors), the mute starting one
@@ -957,7 +976,7 @@ the RTL, and the testbenches failed, seed 1:
        links down in every datapath reset, and 6 clock sequences (2,161
        errors)
 
-The script plants six faults of the fill check in copies of
+The script plants seven faults of the fill check in copies of
 ``dbfn_tx_link`` and fails unless each run below fails. A fault whose line it
 cannot find stops the script. The kept count also misses the second restart
 of each link, so for that fault the script also requires the soft reset
@@ -976,8 +995,8 @@ fails only the soft reset case (2 errors).
      - no restart and no silent block for the four steps (40,965 errors)
    * - two-read rule cut to one read
      - fill plants
-     - the flips of block 9 restart both links, 3 pulses a link (7,707
-       errors)
+     - passes, because the next right read clears the flag before a second
+       pulse is counted, so the script fails here
    * - restart as soon as the failure reaches ``dp_clk``
      - fill plants
      - restarts at ``c + 4``, and both slips and the pending restart restart
@@ -988,13 +1007,17 @@ fails only the soft reset case (2 errors).
        link (55,301 errors)
    * - check counting the reads while the FIFO refills
      - soft resets
-     - every flush and sequence restarts the link, 17 pulses a link (90,114
-       errors)
+     - passes against the link with the flag cleared by a right read, so the
+       script fails here
    * - pulse count kept while the failure flag is low, cleared only by the
        FIFO hold
      - fill plants
      - the second restart of each link is missed, and the soft reset case
        restarts link 0 at the slip (24,093 errors)
+   * - FIFO stopped by its flags and the failure flag kept until a flush
+     - fill plants
+     - the first empty plant skips a pop and restarts link 0, and the full
+       plants restart link 1 (3,711 errors)
 
 ``fill.sh`` in the same folder is the short run for the planted-fault table.
 It builds the Verilator testbench in ``build/io/tx_fill`` and runs the fill
