@@ -1723,9 +1723,10 @@ Crossings) was then written at commit 517f6cc and given to two more
 reviewers, each with no part in it, with the requirements and the transmit
 and receive RTL. Rows DR-79 to DR-86 are the faults they showed. Both found
 DR-79. The second review, which also ran its cases in a throwaway testbench,
-arrived after the release run had started, so of its findings only the
-statements (DR-84, DR-86) and DR-79 are taken in this release, and the rest
-stand open with their fixes in the known issues. The first review worked
+arrived after the first release run had started. Its transmit findings
+(DR-79, DR-81 on the transmit side, DR-82) and its statements (DR-84, DR-86)
+are taken in this release; the receive-side fixes (DR-81, DR-83) stand open
+in the known issues. The first review worked
 through and found sound the fill of 3 after a datapath reset,
 a flush and either divider start phase, the latency from a planted pointer
 (37 + ``j`` cycles to the restart pulse), one-read flips of the Gray source
@@ -1856,22 +1857,28 @@ needed RTL (DR-79) was already met by it.
        flip that shows the FIFO empty gives a dry read, which restarts the
        link at once (25 %).
      - medium
-     - Not taken in this release: once reading, the transmit FIFO would pop
-       and write in every cycle whatever its flags say, and a receive dry
-       read while joined would fall under the two-read rule. Listed in the
-       known issues.
-     - the unit plants flip bit 0 only (and bits 0 to 2 of the returned
-       pointer), which can show neither flag
-     - open
+     - Transmit side taken: once reading, the FIFO pops and writes in every
+       cycle whatever its flags say. With the write register the fill is 2,
+       and the empty flag then needs two flipped bits. Receive side not
+       taken: a dry read while joined would fall under the two-read rule;
+       listed in the known issues.
+     - ``dbfn_tx_link`` unit testbench: the write pointer's source register
+       and both stages flipped to show the FIFO empty, and the returned
+       pointer's three flops flipped at bits 3 and 4 to show it full, each
+       for one read
+     - transmit: passes, no pin word changes; each fails on the RTL before
+       the fix (a skipped pop or a dropped write and one restart).
+       Receive: open
    * - DR-82
      - A single flip of the sticky failure flag restarts the link 0.51 us
        later, silences a block and sets bit 6 or 7 for an upset that never
        happened.
      - low
-     - Not taken in this release: the flag would be decided again at every
-       read. Listed in the known issues.
-     - none
-     - open
+     - The flag is cleared again by a read that finds the right fill.
+     - ``dbfn_tx_link`` unit testbench: the flag set for one cycle on each
+       link
+     - passes; on the RTL before the fix the flag stays set and the link
+       restarts
    * - DR-83
      - A receive read with the alarm raised clears the first failure. On a
        board whose arrival alternates across the lead 1 and lead 0 boundary

@@ -1830,11 +1830,15 @@ the clock and reset plan (Transmit hand-over), since a pointer bit that
 reaches ``link_clk`` a cycle early or late also reads as a wrong fill.
 
 A fill other than 2 counts only when the read before it found one too. The
-second failing read sets a failure flag in ``link_clk``, which stays set
-until the read side is reset by the link's flush or by the FIFO hold (clock
-down or datapath reset). A flip of a synchronizer stage spoils one read and
+second failing read sets a failure flag in ``link_clk``. A read that finds
+2 clears it again, and so do the link's flush and the FIFO hold (clock down
+or datapath reset). A flip of a synchronizer stage spoils one read and
 leaves the pointers as they were, so the next read finds 2 and nothing
 happens. A FIFO left a word fuller or emptier stays so and fails every read.
+Once it reads, the FIFO pops in every ``link_clk`` cycle and writes in every
+``dp_clk`` cycle whatever its empty and full flags say, so a flip that shows
+it empty or full for one read moves no pointer either, and a flip of the
+failure flag itself is cleared by the next read.
 
 The flag then waits for the phase detector. Each detector window that ends
 with both toggles moved and no coincidence flips a toggle in the
@@ -1890,9 +1894,7 @@ a device whose cells lie outside it, so that a Gray bit is taken a cycle off
 after every flush, every refill fails in the waiting state, the link
 restarts at every block and never sends again, and ``UPSET_STATUS`` shows
 repeated pointer upsets. Without the check such a link would send its words
-10 ns off. A flip of the failure flag itself, or one that shows the FIFO
-empty or full for one read (a skipped pop or a dropped write, which leaves
-it a word off), also restarts the link and sets its bit.
+10 ns off.
 
 Between the upset and the silent block the link keeps sending from the
 shifted FIFO, so its words leave one cycle (10 ns) late for a pointer a word
@@ -1956,17 +1958,17 @@ The cases below show the rule at work.
        ``link_clk`` stage, at bit 0
      - 1 or 3 at one read
      - nothing
-   * - The same at a higher bit, where the flipped pointer equals the read
-       pointer
-     - an empty FIFO, so one pop is skipped and a zero word goes out, then
-       3 at every read
-     - restart as for a pointer a word ahead, which the link needs
+   * - Two bits of the write pointer's crossing flipped so that it equals
+       the read pointer (at a fill of 2 no single bit can), or a flip of the
+       failure flag
+     - an empty flag, or a set flag, for one read
+     - nothing; the free-running FIFO pops as before, and the next right
+       read clears the flag
    * - Flip of the read pointer's source register in ``link_clk``, or of
        either ``dp_clk`` stage
      - nothing; ``wr_level`` reads 7 and drives only the full flag
-     - nothing, unless ``wr_level`` reads 16 or more (bits 3 and 4 only),
-       which drops that cycle's write and leaves the FIFO a word behind,
-       restarted as above
+     - nothing; a ``wr_level`` of 16 or more for one cycle (bits 3 and 4)
+       drops no write
    * - Divider slip with the clock up
      - failing reads until the clock goes down
      - no pulse from a window after the slip, count at most one, cleared by

@@ -6,7 +6,8 @@ module dbfn_async_fifo #(
   parameter int WIDTH       = 16,
   parameter int ADDR_WIDTH  = 3,
   parameter int HOLD_STAGES = 0,
-  parameter bit FREE_RUN    = 1'b0
+  parameter bit FREE_RUN    = 1'b0,
+  parameter int FILL        = 0
 ) (
   input  logic                wr_clk,
   input  logic                wr_rst,
@@ -20,7 +21,8 @@ module dbfn_async_fifo #(
   input  logic                rd_en,
   output logic [WIDTH-1:0]    rd_data,
   output logic                rd_empty,
-  output logic [ADDR_WIDTH:0] rd_level
+  output logic [ADDR_WIDTH:0] rd_level,
+  output logic                rd_fill_ok
 );
 
   localparam int DEPTH = 1 << ADDR_WIDTH;
@@ -89,6 +91,21 @@ module dbfn_async_fifo #(
     .dst_gray (wr_gray_seen),
     .dst_bin  (wr_ptr_seen)
   );
+
+  // Fill check on the Gray codes: the read side keeps the Gray code of its pointer plus
+  // FILL, and the fill is FILL exactly when the synchronized write pointer equals it. This
+  // keeps the subtractor off the check, as for empty.
+  logic [ADDR_WIDTH:0] rd_fill_gray;
+  logic [ADDR_WIDTH:0] rd_fill_next;
+
+  assign rd_fill_next = rd_ptr_next + (ADDR_WIDTH + 1)'(FILL);
+
+  always_ff @(posedge rd_clk or posedge rd_rst) begin
+    if (rd_rst)        rd_fill_gray <= (ADDR_WIDTH + 1)'(FILL ^ (FILL >> 1));
+    else if (read_now) rd_fill_gray <= rd_fill_next ^ (rd_fill_next >> 1);
+  end
+
+  assign rd_fill_ok = wr_gray_seen == rd_fill_gray;
 
   // Empty is decided on the Gray codes, which keeps the subtractor off the read enable.
   assign rd_level = wr_ptr_seen - rd_ptr;

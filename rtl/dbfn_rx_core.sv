@@ -169,7 +169,8 @@ module dbfn_rx_core #(
     .rd_en    (read_enable),
     .rd_data  (read_word),
     .rd_empty (read_empty),
-    .rd_level (read_level)
+    .rd_level (read_level),
+    .rd_fill_ok ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

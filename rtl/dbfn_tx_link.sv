@@ -188,15 +188,21 @@ module dbfn_tx_link (
 
   // Hand-over FIFO
   logic [15:0] read_word;
+  // The fill as a number, for the testbenches; the check compares Gray codes
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [4:0]  read_level;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        reading;
+  logic        read_empty;
+  logic        fill_ok;
 
   /* verilator lint_off PINCONNECTEMPTY */
   dbfn_async_fifo #(
     .WIDTH       (16),
     .ADDR_WIDTH  (4),
     .HOLD_STAGES (HOLD_STAGES),
-    .FREE_RUN    (1'b1)
+    .FREE_RUN    (1'b1),
+    .FILL        (START_LEVEL + 1)
   ) u_fifo (
     .wr_clk   (dp_clk),
     .wr_rst   (write_rst),
@@ -208,18 +214,20 @@ module dbfn_tx_link (
     .rd_rst   (read_rst),
     .rd_en    (reading),
     .rd_data  (read_word),
-    .rd_empty (),
-    .rd_level (read_level)
+    .rd_empty (read_empty),
+    .rd_level (read_level),
+    .rd_fill_ok (fill_ok)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // Reading starts at a fixed fill and then takes one word every cycle.
+  // Reading starts at a fixed fill and then takes one word every cycle. The fill of
+  // START_LEVEL (1) is the first word seen, so the Gray compare of empty decides it.
   always_ff @(posedge link_clk or posedge read_rst) begin
     if (read_rst) begin
       reading   <= 1'b0;
       send_word <= '0;
     end else begin
-      if (read_level >= 5'(START_LEVEL)) reading <= 1'b1;
+      if (!read_empty) reading <= 1'b1;
       send_word <= reading ? read_word : 16'h0000;
     end
   end
@@ -236,9 +244,9 @@ module dbfn_tx_link (
       fill_wrong  <= 1'b0;
       fill_failed <= 1'b0;
     end else begin
-      fill_wrong <= reading && read_level != 5'(START_LEVEL + 1);
-      if (fill_wrong && reading && read_level != 5'(START_LEVEL + 1)) fill_failed <= 1'b1;
-      else if (reading && read_level == 5'(START_LEVEL + 1)) fill_failed <= '0;
+      fill_wrong <= reading && !fill_ok;
+      if (fill_wrong && reading && !fill_ok) fill_failed <= 1'b1;
+      else if (reading && fill_ok) fill_failed <= '0;
     end
   end
 

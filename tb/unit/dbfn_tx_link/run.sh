@@ -107,9 +107,10 @@ done
 echo "PASS planted faults caught"
 
 # Planted faults in copies of the link, each of which its plan must catch: the check off,
-# the two-read rule cut to one read, the restart made without waiting for the detector's
+# the two-read rule cut to one read with the failure kept to the flush (a right read would
+# clear a one-read failure by itself), the restart made without waiting for the detector's
 # windows, a failure kept through the FIFO hold, the check left on while the FIFO refills
-# after a flush or a clock sequence, the pulse count kept while the failure flag is low, and
+# after a flush or a clock sequence (with the failure kept), the pulse count kept while the failure flag is low, and
 # the FIFO stopped by its flags with the failure kept until a flush, as before the free-running FIFO
 mutants=$out/mutants
 rm -rf $mutants
@@ -126,16 +127,16 @@ if text.count(old) != 1:
 open(path, "w").write(text.replace(old, new))
 PLANT
 done <<'MUTANTS'
-check_off|1|fill_wrong <= reading && read_level != 5'(START_LEVEL + 1);|fill_wrong <= 1'b0;
-one_read|1|if (fill_wrong && reading && read_level|if (reading && read_level
+check_off|1|fill_wrong <= reading && !fill_ok;|fill_wrong <= 1'b0;
+one_read|1|if (fill_wrong && reading && !fill_ok)|if (reading && !fill_ok)
+one_read|1|fill_failed <= '0;|fill_failed <= fill_failed;
 no_window|1|fill_restart <= failed_dp && confirm_count == 2'd2 &&|fill_restart <= failed_dp &&
 kept_in_hold|1|fill_failed <= 1'b0;|fill_failed <= fill_failed;
-on_in_refill|0|fill_wrong <= reading && read_level|fill_wrong <= read_level
-on_in_refill|0|if (fill_wrong && reading && read_level|if (fill_wrong && read_level
+on_in_refill|0|fill_wrong <= reading && !fill_ok;|fill_wrong <= !fill_ok;
+on_in_refill|0|if (fill_wrong && reading && !fill_ok)|if (fill_wrong && !fill_ok)
+on_in_refill|0|fill_failed <= '0;|fill_failed <= fill_failed;
 count_kept|1|if (!failed_dp) confirm_count <= '0;|if (!failed_dp) confirm_count <= confirm_count;
 flags_obeyed|1|.FREE_RUN    (1'b1)|.FREE_RUN    (1'b0)
-flags_obeyed|1|logic        reading;|logic        reading; logic read_empty;
-flags_obeyed|1|.rd_empty (),|.rd_empty (read_empty),
 flags_obeyed|1|send_word <= reading ? read_word|send_word <= reading && !read_empty ? read_word
 flags_obeyed|1|fill_failed <= '0;|fill_failed <= fill_failed;
 MUTANTS
