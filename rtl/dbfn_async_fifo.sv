@@ -95,17 +95,21 @@ module dbfn_async_fifo #(
   // Fill check on the Gray codes: the read side keeps the Gray code of its pointer plus
   // FILL, and the fill is FILL exactly when the synchronized write pointer equals it. This
   // keeps the subtractor off the check, as for empty.
-  logic [ADDR_WIDTH:0] rd_fill_gray;
-  logic [ADDR_WIDTH:0] rd_fill_next;
+  if (FILL > 0) begin : g_fill
+    logic [ADDR_WIDTH:0] rd_fill_gray;
+    logic [ADDR_WIDTH:0] rd_fill_next;
 
-  assign rd_fill_next = rd_ptr_next + (ADDR_WIDTH + 1)'(FILL);
+    assign rd_fill_next = rd_ptr_next + (ADDR_WIDTH + 1)'(FILL);
 
-  always_ff @(posedge rd_clk or posedge rd_rst) begin
-    if (rd_rst)        rd_fill_gray <= (ADDR_WIDTH + 1)'(FILL ^ (FILL >> 1));
-    else if (read_now) rd_fill_gray <= rd_fill_next ^ (rd_fill_next >> 1);
+    always_ff @(posedge rd_clk or posedge rd_rst) begin
+      if (rd_rst)        rd_fill_gray <= (ADDR_WIDTH + 1)'(FILL ^ (FILL >> 1));
+      else if (read_now) rd_fill_gray <= rd_fill_next ^ (rd_fill_next >> 1);
+    end
+
+    assign rd_fill_ok = wr_gray_seen == rd_fill_gray;
+  end else begin : g_no_fill
+    assign rd_fill_ok = 1'b0;
   end
-
-  assign rd_fill_ok = wr_gray_seen == rd_fill_gray;
 
   // Empty is decided on the Gray codes, which keeps the subtractor off the read enable.
   assign rd_level = wr_ptr_seen - rd_ptr;
