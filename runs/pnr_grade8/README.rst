@@ -1,49 +1,42 @@
 Place and route on speed grade 8
 ================================
 
-This is the release 3.2 record of the whole product on speed grade 8
+This is the release 3.3 record of the whole product on speed grade 8
 (``SAMPLES = 64``), made with ``make full`` (its ``pnr`` step) on a clean
-clone of commit 2b15fee: seeds 1 to 4 side by side, static placer with the
-datapath reset on a global network (``flow/reset_global.py``) and the
-regions of ``flow/floorplan.py``, router1, no allow-fail or
-allow-unconstrained option, a 75-minute limit a seed. ecppack packed the
-committed seed's configuration into a bitstream of 1,206,566 bytes (not
-committed). ``pnr_grade8.txt`` has every seed's figures, its hold result,
-the phase detector's setup and hold, the failing ``dp_clk`` endpoints, the
-utilisation, the worst path of every clock and the largest routed delay
-between each pair of clock domains with its bound, and ``pnr_grade8.png`` is
-the placement of seed 1 (legend beside it).
+clone of commit 67e72ae, with the settings of the grade 7 record. ecppack
+packed the committed seed's configuration into a bitstream of 1,209,407 bytes
+(not committed). ``pnr_grade8.txt`` has every seed's figures and
+``pnr_grade8.png`` the placement of seed 1.
 
-Every seed meets every clock, with no hold violation reported and every
-routed crossing within its bound, and no ``dp_clk`` endpoint fails. Each
-seed was placed and routed in under 23 minutes. How the
-floorplan and the reset global came about is in ``runs/floorplan``.
+Every seed meets every clock, no hold violation is reported, every routed
+crossing is within its bound, no ``dp_clk`` endpoint fails and the hand-over
+holds on every seed.
 
 .. list-table::
    :header-rows: 1
 
    * - Seed
      - ``dp_clk``
-     - Least slack
      - Worst path
+     - Hand-over least setup, hold
+     - ``link_seen[0]`` tolerance
    * - 1 (committed)
-     - 121.82 MHz
-     - 1.791 ns
-     - an output link's write-open synchronizer into its transmit FIFO
+     - 115.81 MHz
+     - weight lane 2's clearing vote into its port B address, 8.64 ns
+     - 1.54, 0.53 ns
+     - 3.47 ns
    * - 2
-     - 123.66 MHz
-     - 1.913 ns
-     - a receive core's phase into the other link's restart flag
+     - 126.52 MHz
+     - weight lane 0's clearing vote into its port B address, 7.90 ns
+     - 1.62, 0.52 ns
+     - 3.63 ns
    * - 3
-     - 125.39 MHz
-     - 2.025 ns
-     - the router's injection request into the scrubber's write data
+     - 122.06 MHz
+     - weight lane 2's clearing vote into its port B address, 8.19 ns
+     - 1.14, 0.66 ns
+     - 3.84 ns
    * - 4
-     - 121.86 MHz
-     - 1.794 ns
-     - a weight lane's clear vote into its port B address
-
-Release 3.1 (commit 4f154b1) gave 119.50, 123.40, 123.87 and 123.99 MHz on
-the same four seeds. Release 3.0 (commit 0234bfc) gave 119.12, 113.21, 117.29 and 119.89 MHz on the same four seeds.
-Not checked here: seeds beyond the four, and the global network's own delay,
-which nextpnr takes as zero (clock and reset plan).
+     - 122.84 MHz
+     - output link 1's request synchronizer into its write register, 8.14 ns
+     - 1.30, 0.56 ns
+     - 3.81 ns
