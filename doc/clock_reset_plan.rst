@@ -216,7 +216,8 @@ where every crossing met its bound on all four seeds. The release 2.0 runs (comm
        hand-over, every Gray bit inside the band of Transmit hand-over
        below, setup and hold, and the flush before the edge 15 ns after its
        launch
-     - @@CROSS@@
+     - 5.84 ns (grade 7 seed 1, release 3.3); every Gray bit and the flush
+       inside their bounds on every seed of both grades
    * - ``dp_clk``
      - ``link_eclk`` falling
      - phase detector, ``dp_clk`` toggle
@@ -241,14 +242,16 @@ where every crossing met its bound on all four seeds. The release 2.0 runs (comm
      - toggle through two flops, then an edge detector; one change every
        320 ns at most
      - one ``dp_clk`` period (10 ns)
-     - not yet routed
+     - 1.08 ns (largest ``link_eclk`` to ``dp_clk`` delay, grade 7 seed 1,
+       release 3.3)
    * - ``link_clk``
      - ``dp_clk``
      - transmit fill failure of each link (``fill_failed``)
      - level through two flops, held until the link's flush or the FIFO
        hold; the flops are reset by the FIFO hold
      - one ``dp_clk`` period (10 ns)
-     - not yet routed
+     - 1.67 ns (largest ``tx_link_clk`` to ``dp_clk`` delay, grade 7 seed
+       1, release 3.3)
    * - ``ctl_clk``
      - ``dp_clk``
      - ADC link leave requests
@@ -401,9 +404,44 @@ therefore reports three figures for each capture on every seed:
 
 A seed also fails when a clock arrival or clock cells line, the SDF, the data
 path, the log's crossing or the figure of a cell is missing. Release 3.3
-(@@RELEASE@@) gives, over the four seeds of each grade:
+(``make full`` on a clean clone of commit 67e72ae, ``runs/pnr_grade7`` and
+``runs/pnr_grade8``) gives, over the four seeds of each grade:
 
-@@CAPTURE_TABLE@@
+.. list-table::
+   :header-rows: 1
+
+   * - Capture
+     - Grade
+     - Setup slack, full ranges
+     - Hold slack, full ranges
+     - Tolerance
+     - Target
+   * - ``dp_toggle`` to ``dp_half``
+     - 7
+     - 0.07 to 0.30 ns
+     - 1.65 to 1.83 ns
+     - 1.37 to 1.60 ns
+     - 1.3 ns, met on every seed
+   * - ``link_toggle`` to ``link_seen[0]``
+     - 7
+     - -0.48 to -0.29 ns
+     - 0.84 to 1.00 ns
+     - 3.52 to 3.71 ns
+     - 4.0 ns, missed on every seed
+   * - ``dp_toggle`` to ``dp_half``
+     - 8
+     - 0.23 to 0.42 ns
+     - 1.61 to 1.77 ns
+     - 1.53 to 1.73 ns
+     - 1.3 ns, met on every seed
+   * - ``link_toggle`` to ``link_seen[0]``
+     - 8
+     - -0.53 to -0.16 ns
+     - 0.80 to 1.11 ns
+     - 3.47 to 3.84 ns
+     - 4.0 ns, missed on every seed
+
+Every seed passes the verdict with the DCCAs at zero.
 
 The falling-edge capture covers its 1.3 ns on every seed. The ``link_clk``
 capture does not cover its 4.0 ns on any seed, and so the hand-off rests on
@@ -501,9 +539,26 @@ missing, or nextpnr's largest delay for the pair exceeds every path found,
 which would mean a path that the walk missed. The check fails on the release
 3.2 routes, which have paths outside the band, and its flow tests
 (``tests/flow/test_handover.py``) plant a direct route, a long route and each
-missing figure. Release 3.3 (@@RELEASE@@):
+missing figure. Release 3.3 (``make full`` on a clean clone of commit 67e72ae, ``runs/pnr_grade7`` and
+``runs/pnr_grade8``):
 
-@@HANDOVER_TABLE@@
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Gray bits, least setup slack
+     - Gray bits, least hold slack
+     - Flush, largest data delay (bound 14.10 ns)
+   * - 7
+     - 0.93 to 1.32 ns
+     - 0.51 to 0.70 ns
+     - 3.92 to 4.46 ns
+   * - 8
+     - 1.14 to 1.62 ns
+     - 0.52 to 0.66 ns
+     - 3.83 to 4.20 ns
+
+The hand-over passes on all four seeds of both grades.
 
 Resets
 ------
