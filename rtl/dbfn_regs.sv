@@ -228,13 +228,21 @@ module dbfn_regs #(
   assign spi_write = (spi_toggles[0] ^ wr_seen) && !ctl_transfer_rst;
   assign spi_read  = (spi_toggles[1] ^ rd_seen) && !ctl_transfer_rst;
 
+  // A datapath read that waited here through the reset could not be answered
+  // before the SPI slave loads its data, so read_held marks it for refusal.
+  logic read_held;
+
   always_ff @(posedge ctl_clk or posedge ctl_rst) begin
     if (ctl_rst) begin
-      wr_seen <= 1'b0;
-      rd_seen <= 1'b0;
-    end else if (!ctl_transfer_rst) begin
-      wr_seen <= spi_toggles[0];
-      rd_seen <= spi_toggles[1];
+      wr_seen   <= 1'b0;
+      rd_seen   <= 1'b0;
+      read_held <= 1'b0;
+    end else begin
+      read_held <= ctl_transfer_rst && (spi_toggles[1] ^ rd_seen);
+      if (!ctl_transfer_rst) begin
+        wr_seen <= spi_toggles[0];
+        rd_seen <= spi_toggles[1];
+      end
     end
   end
 
@@ -414,7 +422,10 @@ module dbfn_regs #(
   // A soft reset drops the request and the queue. The acknowledge
   // synchronizer stays out of that reset, and no new request starts until it
   // reads low, so the datapath end always finishes its handshake before the
-  // next one begins.
+  // next one begins. The held write flag, address and data sit on the board
+  // reset alone and change only as a new request rises, after the request
+  // has been low for two cycles, so the datapath end never takes a request
+  // whose fields are moving.
   // The states are two flips apart and bit 0 is the request line itself, so a
   // flipped state bit can raise the request for one ctl_clk cycle at most. The
   // encoding attribute stops synthesis from recoding them.
@@ -448,6 +459,15 @@ module dbfn_regs #(
   logic        bridge_unanswered;
 
   assign bridge_req = bridge_state[0];
+
+  logic request_before;
+  logic bridge_rested;
+
+  always_ff @(posedge ctl_clk or posedge ctl_rst)
+    if (ctl_rst) request_before <= 1'b0;
+    else         request_before <= bridge_req;
+
+  assign bridge_rested = !bridge_req && !request_before;
 
   // Acknowledge, taken as high, and as low for a new request, only in two
   // cycles running, so that one flipped flop never hands over an answer
@@ -498,7 +518,7 @@ module dbfn_regs #(
     end
   end
 
-  assign queue_pop    = bridge_state == B_IDLE && ack_low_ctl && queue_count != 0;
+  assign queue_pop    = bridge_state == B_IDLE && bridge_rested && ack_low_ctl && queue_count != 0;
   assign queue_push   = spi_write && dp_writable(wr_addr)
                         && (queue_count != COUNT_BITS'(WRITE_QUEUE) || queue_pop);
   assign write_refuse = spi_write && dp_writable(wr_addr) && !queue_push;
@@ -513,12 +533,29 @@ module dbfn_regs #(
   always_ff @(posedge ctl_clk)
     if (queue_push) queue_mem[queue_tail] <= {wr_addr, wr_data};
 
+  logic read_start;
+
+  assign read_start = bridge_state == B_IDLE && !queue_pop && bridge_rested && ack_low_ctl
+                      && read_waiting && !read_timeout;
+
+  // Held fields
+  always_ff @(posedge ctl_clk or posedge ctl_rst) begin
+    if (ctl_rst) begin
+      bridge_we    <= 1'b0;
+      bridge_addr  <= '0;
+      bridge_wdata <= '0;
+    end else if (queue_pop) begin
+      bridge_we    <= 1'b1;
+      {bridge_addr, bridge_wdata} <= queue_mem[queue_head];
+    end else if (read_start) begin
+      bridge_we    <= 1'b0;
+      bridge_addr  <= read_waiting_addr;
+    end
+  end
+
   always_ff @(posedge ctl_clk or posedge ctl_transfer_rst) begin
     if (ctl_transfer_rst) begin
       bridge_state      <= B_IDLE;
-      bridge_we         <= 1'b0;
-      bridge_addr       <= '0;
-      bridge_wdata      <= '0;
       queue_head        <= '0;
       queue_tail        <= '0;
       queue_count       <= '0;
@@ -534,13 +571,9 @@ module dbfn_regs #(
       case (bridge_state)
         B_IDLE:
           if (queue_pop) begin
-            bridge_we    <= 1'b1;
-            {bridge_addr, bridge_wdata} <= queue_mem[queue_head];
             bridge_state <= B_REQUEST;
             bridge_unanswered <= 1'b1;
-          end else if (ack_low_ctl && read_waiting && !read_timeout) begin
-            bridge_we    <= 1'b0;
-            bridge_addr  <= read_waiting_addr;
+          end else if (read_start) begin
             read_waiting <= 1'b0;
             read_live    <= 1'b1;
             bridge_state <= B_REQUEST;
@@ -582,13 +615,16 @@ module dbfn_regs #(
       // A newer read makes the answer of one still in the bridge stale
       if (spi_read) begin
         read_live    <= 1'b0;
-        read_pending <= dp_readable(spi_rd_addr);
+        read_pending <= dp_readable(spi_rd_addr) && !read_held;
         read_timer_ctl <= 4'(READ_TIMEOUT - 1);
-        if (dp_readable(spi_rd_addr)) begin
+        if (!dp_readable(spi_rd_addr)) begin
+          spi_rd_data <= local_rdata;
+        end else if (read_held) begin
+          spi_rd_data  <= REFUSED_DATA;
+          read_waiting <= 1'b0;
+        end else begin
           read_waiting      <= 1'b1;
           read_waiting_addr <= spi_rd_addr;
-        end else begin
-          spi_rd_data <= local_rdata;
         end
       end
     end
@@ -622,7 +658,7 @@ module dbfn_regs #(
         write_refused <= 1'b1;
         if (!write_refused) refused_addr <= wr_addr;
       end
-      if (read_timeout) read_refused <= 1'b1;
+      if (read_timeout || (spi_read && read_held && dp_readable(spi_rd_addr))) read_refused <= 1'b1;
 
       if (lost_clear) begin
         transfer_lost <= 1'b0;
@@ -902,10 +938,24 @@ module dbfn_regs #(
     end
   end
 
+  // The answer sits on the board reset alone. A datapath reset drops the
+  // acknowledge, which the control end can still see high for a few cycles,
+  // and the answer it then takes must be the one that went with it.
+  always_ff @(posedge dp_clk or posedge event_rst) begin
+    if (event_rst) begin
+      bridge_rdata <= '0;
+    end else begin
+      if (dp_state == D_IDLE && req_high_dp && !bridge_we && !is_table(bridge_addr[15:8])
+          && !is_counter(bridge_addr))
+        bridge_rdata <= status_rdata;
+      else if (dp_state == D_TABLE_READ && !dp_expiring && (tbl_rvalid || read_timer == 0))
+        bridge_rdata <= tbl_rvalid ? tbl_rdata : 32'd0;
+    end
+  end
+
   always_ff @(posedge dp_clk or posedge dp_rst) begin
     if (dp_rst) begin
       dp_state       <= D_CLEAR;
-      bridge_rdata   <= '0;
       read_timer     <= '0;
       tbl_we         <= 1'b0;
       tbl_re         <= 1'b0;
@@ -962,7 +1012,6 @@ module dbfn_regs #(
               dp_state   <= D_TABLE_READ;
             end else begin
               if (bridge_addr == A_SECONDS) ticks_snapshot <= ticks;
-              bridge_rdata <= status_rdata;
               dp_state     <= D_ACK;
             end
           end
@@ -970,7 +1019,6 @@ module dbfn_regs #(
           if (dp_expiring) begin
             dp_state <= D_ABORT;
           end else if (tbl_rvalid || read_timer == 0) begin
-            bridge_rdata <= tbl_rvalid ? tbl_rdata : 32'd0;
             dp_state     <= D_ACK;
           end else begin
             read_timer <= read_timer - 3'd1;

@@ -50,6 +50,10 @@ module dbfn_rx_core #(
 );
 
   localparam logic [15:0] FRAME_WORD = 16'hFF00;
+  // A probe moves the frame pair by a bit at most, which moves each of the
+  // word's two transitions by a bit. The compare during a probe leaves out
+  // the bits either side of them, so a slip of two bits or more still fails.
+  localparam logic [15:0] NEAR_MASK  = 16'h7E7E;
   localparam int CONFIRM_SAMPLES = 8;
 
   typedef enum logic [1:0] {HUNT, CONFIRM, ALIGNED, FAILED} align_state_t;
@@ -61,6 +65,7 @@ module dbfn_rx_core #(
   logic [14:0] frame_history;
   logic [18:0] frame_history_next;
   logic [3:0]  frame_match;
+  logic [3:0]  frame_near;
   logic [1:0]  gear_count;
 
   assign frame_history_next = {frame_history, gear_frame[0], gear_frame[1], gear_frame[2], gear_frame[3]};
@@ -70,13 +75,17 @@ module dbfn_rx_core #(
       for (int p = 0; p < 8; p++) data_history[p] <= '0;
       frame_history <= '0;
       frame_match   <= '0;
+      frame_near    <= '0;
       gear_count    <= '0;
     end else begin
       for (int p = 0; p < 8; p++)
         data_history[p] <= {data_history[p][14:0], gear_data[p][0], gear_data[p][1],
                             gear_data[p][2], gear_data[p][3]};
       frame_history <= frame_history_next[14:0];
-      for (int s = 0; s < 4; s++) frame_match[s] <= frame_history_next[s +: 16] == FRAME_WORD;
+      for (int s = 0; s < 4; s++) begin
+        frame_match[s] <= frame_history_next[s +: 16] == FRAME_WORD;
+        frame_near[s]  <= (frame_history_next[s +: 16] & NEAR_MASK) == (FRAME_WORD & NEAR_MASK);
+      end
       gear_count    <= gear_count + 1'b1;
     end
   end
@@ -88,9 +97,11 @@ module dbfn_rx_core #(
   logic [2:0]   confirm_count;
   logic         sample_cycle;
   logic         sample_match;
+  logic         sample_kept;
 
   assign sample_cycle = gear_count == align_slot;
   assign sample_match = frame_match[align_shift];
+  assign sample_kept  = sample_match || (probe_mask && frame_near[align_shift]);
 
   always_ff @(posedge adc_clk or posedge adc_rst) begin
     if (adc_rst) begin
@@ -122,7 +133,7 @@ module dbfn_rx_core #(
           end
         end
         ALIGNED: begin
-          if (sample_cycle && !sample_match && !probe_mask && !sweeping) align_state <= FAILED;
+          if (sample_cycle && !sample_kept && !sweeping) align_state <= FAILED;
         end
         FAILED: ;
       endcase
@@ -140,8 +151,7 @@ module dbfn_rx_core #(
       write_enable <= 1'b0;
       write_word   <= '0;
     end else begin
-      // A probe moves the frame pair only, so its samples are written unchecked.
-      write_enable <= adc_aligned && sample_cycle && (sample_match || probe_mask);
+      write_enable <= adc_aligned && sample_cycle && sample_kept;
       for (int p = 0; p < 8; p++) write_word[16*p +: 16] <= data_history[p][{3'd0, align_shift} +: 16];
     end
   end
