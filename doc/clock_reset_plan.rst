@@ -269,7 +269,9 @@ where every crossing met its bound on all four seeds. The release 2.0 runs (comm
      - register and table access
      - request and acknowledge levels, each a bit of its end's state,
        through two flops and taken after three (request) or two
-       (acknowledge) cycles running, data held
+       (acknowledge) cycles running, data held from before the level rises
+       until the other end has seen it fall, through the control soft reset
+       and the datapath reset
      - data settled before the request arrives: below two ``dp_clk`` periods
      - 7.27 ns
    * - ``spi_sclk``
@@ -601,7 +603,8 @@ allows.
        stretchers are kept, so a datapath hold in progress runs to its end,
        and packets carry on untouched
      - the SPI toggle edge detectors are held, so a word that crosses during
-       the reset waits and is taken in the first cycle after it
+       the reset waits and is taken in the first cycle after it, except a
+       datapath read, which is refused then
    * - datapath
      - held for 200 ``ctl_clk`` cycles (4 us), then clears the delay lines,
        filter history and tables to their reset values within 2,048 cycles
@@ -643,7 +646,16 @@ A toggle carries a level, and clearing the edge detector behind it would
 replay the last word, which is the ``SOFT_RESET`` write itself. We hold the
 detectors instead, and keep the acknowledge synchronizer of the bridge out of
 the reset, so that a new request never starts before the datapath end has
-closed the one that was dropped. Two toggles of one kind inside the 1.6 us
+closed the one that was dropped. The held write flag, address and data stay
+out of the reset too. The datapath end can still take a request for two
+``dp_clk`` cycles after it falls, from the samples in its synchronizer, so
+fields cleared with the request could reach it half cleared. They change only as a new request rises, after
+the request has been low for two ``ctl_clk`` cycles, by when the datapath end
+reads it low. For the same reason the datapath end's answer stays out of the
+datapath reset. A datapath read that waited at the synchronizer through the
+hold is refused at once, because its answer takes 9 to 11 cycles and the SPI
+slave loads the first data bit 425 ns after the address edge, which is about
+165 ns after the hold ends for a read issued at once at 20 MHz. Two toggles of one kind inside the 1.6 us
 hold would cancel, which cannot happen at 20 MHz or slower: the read issued at
 once after the ``SOFT_RESET`` write has its address toggle in the hold and its
 first data toggle after it.

@@ -532,7 +532,9 @@ shifted out instead, ``BRIDGE_STATUS`` bit 1 is set, and the answer, if it
 comes later, is dropped. For the first word of a read the refusal is in
 place at most 400 ns after the last rising ``spi_sclk`` edge of the address,
 25 ns before the first data bit is loaded at 20 MHz, so the data of an
-earlier read never leave in its place.
+earlier read never leave in its place. A datapath read whose address crosses
+while the control soft reset is held is refused in the same way, in the first
+``ctl_clk`` cycle after the hold.
 
 A reader takes one closed period in four steps:
 
@@ -877,11 +879,19 @@ Where requests meet
        ``reset_datapath_phases``, writes arriving 4,020, 4,060, 7,060 and
        9,180 ns after the ``SOFT_RESET`` write)
    * - control soft reset and an SPI word crossing into ``ctl_clk``
-     - the word waits at the toggle synchronizer and is taken in the first
-       cycle after the reset (unit test ``dbfn_regs``, case ``reset_control``)
+     - a write or a control-domain register read waits at the toggle
+       synchronizer and is taken in the first cycle after the reset, and a
+       datapath read is refused in that cycle with ``0xFFFF_FFFF`` and
+       ``BRIDGE_STATUS`` bit 1 (unit test ``dbfn_regs``, case ``reset_control``)
    * - control soft reset and a datapath access on the bridge
-     - the access is made or dropped whole, and the next one starts only
-       after the datapath end has closed its handshake
+     - the request is dropped and its write flag, address and data are held
+       until the next request rises, which is only after the request has been
+       low for two ``ctl_clk`` cycles and the acknowledge reads low, so the
+       access is made or dropped whole
+   * - datapath reset and an answer on the bridge
+     - the answer is held through the reset, so an acknowledge that the
+       control end still sees high after the reset lands gives the word that
+       went with it
    * - soft reset during an SPI transfer
      - the soft reset does not touch the SPI shift register, which is held
        only by ``spi_cs_n``, so the transfer completes; a control soft reset

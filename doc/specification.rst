@@ -338,9 +338,11 @@ must fail. Tracking follows the frame pair only, so a data pair's drift against
 the frame pair must stay within half its eye less the guard. Status bit 5 warns
 when the frame tap has moved more than 16 taps from its last pattern training,
 and status bit 4 when any pair's wanted tap, or the frame tap, reaches a line
-end. The frame check and the FIFO write gate are masked from the first move of
-a probe to three samples after the last move back, so a failing probe loses no
-sample.
+end. From the first move of a probe to three samples after the last move back,
+the frame check and the FIFO write gate leave out the four bits beside the
+frame word's two transitions, which a probe can move by one bit. A failing
+probe thus loses no sample, while a slip of two bits or more, as after a
+dropout of one or two edge-clock cycles, is still handled as a lost clock.
 
 The offset of a data pair can also be written over SPI (``DESKEW_TAP``). The
 controller keeps the written value as the pair's trained offset, so the pair
@@ -2168,8 +2170,13 @@ the logic behind it is in reset:
   controller with its soft-reset stretchers are kept, so the other domains
   and the packets carry on untouched, and a datapath reset in progress keeps
   its full hold (0x21, or bit 0 and then bit 5, holds the datapath for 4 us
-  from the datapath write). An SPI word that crosses while the reset is held
-  waits and is taken in the first ``ctl_clk`` cycle after it.
+  from the datapath write). An SPI write, or a read of a control-domain
+  register, that crosses while the reset is held waits and is taken in the
+  first ``ctl_clk`` cycle after it. A datapath read that crosses then is
+  refused in that cycle with ``0xFFFF_FFFF`` and ``BRIDGE_STATUS`` bit 1,
+  because its answer could not be in place when the SPI slave loads its first
+  data bit. The bridge keeps the held write flag, address and data through the
+  reset, so an access that the datapath end has begun to take is made whole.
 * Datapath (bit 0). ``dp_rst`` is asserted 40 ns after the arrival and
   released 4.06 us after it, at the end of a 200-cycle ``ctl_clk`` hold. The
   delay lines, filter history and tables are then cleared, and the grid
