@@ -1,10 +1,10 @@
-# Routed clock arrival at the phase detector's flops and at both ends of every dp_clk to
-# tx_link_clk path, run by nextpnr after routing. Each flop is walked back from its clock
-# pin through the clock buffers, the edge-clock bridge and the divider to the PLL, adding
-# the routed delay of every net. nextpnr has no delays for these cells, so each flop's
-# clock cells are listed by type and instance instead (the PLL with its output), and
-# flow/detector.py and flow/handover.py add their own figures for those that the launch
-# and capture clocks do not share.
+# Routed clock arrival at the phase detector's flops, at both ends of every dp_clk to
+# tx_link_clk path and at the phase reference capture, run by nextpnr after routing. Each
+# flop is walked back from its clock pin through the clock buffers, the edge-clock bridge
+# and the divider to the PLL, adding the routed delay of every net. nextpnr has no delays
+# for these cells, so each flop's clock cells are listed by type and instance instead (the
+# PLL with its output), and flow/detector.py and flow/handover.py add their own figures
+# for those that the launch and capture clocks do not share.
 import re
 
 LAUNCH = re.compile(r"u_tx_clock\.(dp_toggle|link_toggle)$")
@@ -34,9 +34,10 @@ def connected(cell, port):
     return port in cell.ports and cell.ports[port].net is not None
 
 
-def arrival(cell):
+def arrival(cell, port=None):
     total, path, cells = 0.0, [], []
-    port = "CLK" if connected(cell, "CLK") else "WCK"
+    if port is None:
+        port = "CLK" if connected(cell, "CLK") else "WCK"
     while True:
         net = cell.ports[port].net
         total += route_ns(net, cell, port)
@@ -140,3 +141,23 @@ for name, cell in ctx.cells:
     for capture in captures(cell):
         show(match.group(1) + "_capture", capture)
 print(f"clock arrival: {launches} detector toggles")
+
+# Phase reference capture: the flop that takes the PLL's 25 MHz reference on the falling
+# dp_clk edge. Its data input is walked back to the PLL output like a clock, so that a
+# global buffer on the reference's net is listed with the route.
+REFERENCE = re.compile(r"u_timebase\.phase_mid$")
+
+references = 0
+for name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF" or not connected(cell, "Q") or not REFERENCE.search(cell.ports["Q"].net.name):
+        continue
+    references += 1
+    show("phase_capture", cell)
+    for port in ("DI", "M"):
+        if not connected(cell, port):
+            continue
+        total, path, cells = arrival(cell, port)
+        print(f"reference arrival phase_capture {cell.name}.{port}: {total:.3f} ns on {path[0]} "
+              f"({' <- '.join(path)})")
+        print(f"reference cells phase_capture {cell.name}.{port}: {' <- '.join(cells)}")
+print(f"clock arrival: {references} phase reference captures")

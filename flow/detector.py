@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Setup and hold of the transmit clock's phase detector captures on a routed seed."""
+"""Setup and hold of the transmit clock's phase detector captures and of the phase reference
+capture on a routed seed."""
 
 import argparse
 import collections
@@ -35,7 +36,7 @@ ASSUMED_NS = {
 }
 
 # Output-to-output skew of the PLL, in ns either way, between two outputs (CLKOP and
-# CLKOS here). ASSUMED, not a data sheet value; it is counted against setup and hold of
+# CLKOS, or CLKOP and CLKOS3 for the phase reference). ASSUMED, not a data sheet value; it is counted against setup and hold of
 # every path whose clocks leave the PLL on different outputs.
 PLL_SKEW_NS = 0.3
 
@@ -360,6 +361,102 @@ def check(crossings, report, sdf_path, period):
     return results
 
 
+# The phase reference capture. The grid's sample phase comes from the 25 MHz reference on
+# CLKOS3 (divider 24), taken by u_timebase.phase_mid on the falling edge of dp_clk (CLKOP,
+# divider 6). Both run off the 600 MHz VCO with every CPHASE at its divider less one, so
+# each reference edge, rising or falling, leaves the PLL with a rising dp_clk edge, give
+# or take S. The reference's route to the flop is the data path, with any DCCA on it
+# counted like a clock cell, and the capture is the falling edge 5 ns later:
+#   setup:  5 + A_C + capture-only cells, least - (route + route cells, largest) - S - setup
+#   hold:   route + route cells, least - (-5 + A_C + capture-only cells, largest) - S - hold
+REFERENCE = ("phase_ref", "phase_capture", 0.5)
+REFERENCE_PERIOD_NS = 10.0
+REFERENCE_ARRIVAL = re.compile(r"^reference arrival (\w+) (\S+)\.(\w+): (-?[\d.]+) ns", re.M)
+REFERENCE_CELLS = re.compile(r"^reference cells (\w+) (\S+)\.(\w+): (.*)$", re.M)
+
+
+def read_reference(path, role):
+    """Routed arrival of the phase reference at each capture's data pin, as (flop, pin, ns, cells)."""
+    if not os.path.exists(path):
+        raise DetectorError(f"no clock arrival report {path}")
+    text = open(path, errors="replace").read()
+    cells = {}
+    for found, name, port, chain in REFERENCE_CELLS.findall(text):
+        if found == role:
+            cells[(name, port)] = tuple(tuple(cell.split(" ", 1)) for cell in chain.split(" <- ") if cell)
+    arrivals = []
+    for found, name, port, delay in REFERENCE_ARRIVAL.findall(text):
+        if found != role:
+            continue
+        if (name, port) not in cells:
+            raise DetectorError(f"reference arrival of {name}.{port} has no cells line")
+        arrivals.append((name, port, float(delay), cells[(name, port)]))
+    return arrivals
+
+
+def check_reference(report, sdf_path):
+    """Setup and hold of the phase reference capture on the falling dp_clk edge, over the full
+    ranges and for the verdict, and its tolerance."""
+    launch_role, capture_role, share = REFERENCE
+    label = f"{launch_role} -> {capture_role}"
+    try:
+        flops = {flop.name: flop for flop in read_clock_report(report).get(capture_role, [])}
+        if not flops:
+            raise DetectorError(f"no routed clock arrival for {capture_role}")
+        arrivals = read_reference(report, capture_role)
+        missing = sorted(set(flops) - {name for name, _, _, _ in arrivals})
+        if missing:
+            raise DetectorError(f"no routed arrival of the phase reference at {missing[0]}")
+        sdf = RoutedSdf(sdf_path, [], list(flops))
+        lines, verdict, full, tolerances, bound, routed = [], [], [], [], None, None
+        for name, port, delay, cells in arrivals:
+            if name not in flops:
+                raise DetectorError(f"reference arrival of {name} has no clock arrival line")
+            capture = flops[name]
+
+            # The reference leaves the PLL with the dp_clk edge, so its launch arrival is zero
+            # and the cells of its route stand where a launch clock's would
+            launch = Flop(launch_role, 0.0, cells)
+            setup, hold = sdf.setup_hold(name, {port})
+            setup_bound, setup_slack, hold_need, hold_slack, bare_setup, bare_hold = edge_slacks(
+                share, REFERENCE_PERIOD_NS, launch, capture, delay, delay, setup, hold)
+            zero_bound, zero_setup, _, zero_hold, _, _ = edge_slacks(
+                share, REFERENCE_PERIOD_NS, launch, capture, delay, delay, setup, hold, VERDICT_ZERO)
+            reach, needed = tolerance(launch, capture, bare_setup, bare_hold)
+            route_least, route_largest, route_cells = one_path(launch, capture)
+            capture_least, capture_largest, capture_cells = one_path(capture, launch)
+
+            lines.append(f"{label} {source(launch)[0]}/{source(launch)[1]} -> {name}.{port}: "
+                         f"setup bound {setup_bound:.2f} ns, routed {delay:.2f} ns, setup {setup:.2f} ns, "
+                         f"slack {setup_slack:.2f} ns; hold need {hold_need:.2f} ns, routed {delay:.2f} ns, "
+                         f"hold {hold:.2f} ns, slack {hold_slack:.2f} ns")
+            lines.append(f"{label} with the DCCAs at zero: setup slack {zero_setup:.2f} ns, "
+                         f"hold slack {zero_hold:.2f} ns; tolerance {reach:.2f} ns against "
+                         f"{needed:.2f} ns assumed, {'covered' if reach > needed else 'NOT covered'}")
+            lines.append(f"{label} clock arrival {capture.arrival:.3f} ns, assumed cells on the reference "
+                         f"route {' '.join(route_cells) or 'none'} ({route_least:g} to {route_largest:g} ns), "
+                         f"on the capture clock only {' '.join(capture_cells) or 'none'} "
+                         f"({capture_least:g} to {capture_largest:g} ns), PLL skew {skew(launch, capture):g} ns")
+            verdict.append((zero_setup, zero_hold))
+            full.append((setup_slack, hold_slack))
+            tolerances.append((reach, needed))
+            bound = zero_bound - setup if bound is None else min(bound, zero_bound - setup)
+            routed = delay if routed is None else max(routed, delay)
+    except DetectorError as error:
+        return Capture(REFERENCE, launch_role, capture_role, [f"{label}: {error}"], [], None, None)
+
+    failures = []
+    worst_setup = min(item[0] for item in verdict)
+    worst_hold = min(item[1] for item in verdict)
+    if worst_setup <= 0:
+        failures.append(f"{label}: setup slack {worst_setup:.2f} ns with the DCCAs at zero")
+    if worst_hold <= 0:
+        failures.append(f"{label}: hold slack {worst_hold:.2f} ns with the DCCAs at zero")
+    return Capture(REFERENCE, launch_role, capture_role, failures, lines, bound, routed,
+                   min(item[0] for item in full), min(item[1] for item in full),
+                   min(item[0] for item in tolerances), max(item[1] for item in tolerances))
+
+
 def figure_line():
     return "clock cell delays, assumed: " + ", ".join(
         f"{kind} {least:g} to {largest:g} ns" for kind, (least, largest) in ASSUMED_NS.items()) \
@@ -394,6 +491,7 @@ def main():
         print(f"detector: no Max delay lines in {args.log}")
         sys.exit(1)
     results = check(crossings, args.arrivals, args.sdf, args.period)
+    results[REFERENCE] = check_reference(args.arrivals, args.sdf)
     print(figure_line())
     for result in results.values():
         print("\n".join(result.lines + ["FAIL " + failure for failure in result.failures]))

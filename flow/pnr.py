@@ -115,7 +115,9 @@ PERIOD_NS = {"dp_clk": 10.0, "ctl_clk": 20.0, "adc_clk[0]": 10.0, "adc_clk[1]": 
 # their edge pair, the routed clock arrivals and the assumed delays of the clock cells
 # on one path only. The control reset also reaches the falling-edge flop, but dp_toggle
 # is still in reset when it is released, so that flop takes 0 either way and the path
-# keeps the one-period bound.
+# keeps the one-period bound. The phase reference's capture on the falling dp_clk edge
+# has no pair in the log, because its data comes straight from a PLL output, and
+# flow/detector.py bounds it from the routed arrivals alone.
 
 
 def crossing_bound(source, sink, captures):
@@ -304,7 +306,12 @@ def write_record(args, results, start, probe):
             violations = ["no crossing report"]
         lines += ["  " + v for v in violations]
         lines += ["  " + line for capture in captures.values() for line in capture.lines]
-        lines += ["  " + line for line in detector.summary_lines(captures)]
+
+        # The phase reference on the falling dp_clk edge, which the log does not time
+        reference = detector.check_reference(os.path.join(folder, "nextpnr.out"), os.path.join(folder, "routed.sdf"))
+        lines += ["  " + line for line in reference.lines]
+        lines += ["  FAIL " + failure for failure in reference.failures]
+        lines += ["  " + line for line in detector.summary_lines({**captures, reference.key: reference})]
 
         # Every dp_clk to tx_link_clk path against the fixed hand-over
         handed = handover.check(crossings, os.path.join(folder, "nextpnr.out"), os.path.join(folder, "routed.sdf"))
@@ -318,7 +325,7 @@ def write_record(args, results, start, probe):
         lines += endpoint_lines(folder, args.netlist)
         record += lines + [""]
         met = not (status != 0 or errors or any(v[1] == "FAIL" for v in fmax.values()) or not fmax
-                   or violations or not hold_met or handed.failures)
+                   or violations or not hold_met or handed.failures or reference.failures)
         failures += not met
         if seed == results[0][0]:
             committed = met
