@@ -36,8 +36,9 @@ ASSUMED_NS = {
 }
 
 # Output-to-output skew of the PLL, in ns either way, between two outputs (CLKOP and
-# CLKOS, or CLKOP and CLKOS3 for the phase reference). ASSUMED, not a data sheet value; it is counted against setup and hold of
-# every path whose clocks leave the PLL on different outputs.
+# CLKOS, or CLKOP and CLKOS3 for the phase reference). ASSUMED, not a data sheet value;
+# it is counted against setup and hold of every path whose clocks leave the PLL on
+# different outputs.
 PLL_SKEW_NS = 0.3
 
 # Until release 3.3 the DCCA was taken at zero. A seed still fails its detector check
@@ -252,19 +253,19 @@ def edge_slacks(share, period, launch, capture, data_least, data_largest, setup,
 
 def tolerance(launch, capture, bare_setup, bare_hold):
     """Largest total of one-path cell delay and skew for which a path still holds, and the
-    assumed total that it has to cover."""
+    assumed total that it has to cover, on the side with less in hand."""
     launch_largest = one_path(launch, capture)[1]
     capture_largest = one_path(capture, launch)[1]
     spread = skew(launch, capture)
-    limits, needed = [], 0.0
+    sides = []
     # Launch-side cells and skew eat setup, capture-side cells and skew eat hold
     if one_path(launch, capture)[2] or spread:
-        limits.append(bare_setup)
-        needed = max(needed, launch_largest + spread)
+        sides.append((bare_setup, launch_largest + spread))
     if one_path(capture, launch)[2] or spread:
-        limits.append(bare_hold)
-        needed = max(needed, capture_largest + spread)
-    return (min(limits) if limits else float("inf")), needed
+        sides.append((bare_hold, capture_largest + spread))
+    if not sides:
+        return float("inf"), 0.0
+    return min(sides, key=lambda side: side[0] - side[1])
 
 
 def check_capture(key, routed, flops, sdf, period):
@@ -369,6 +370,8 @@ def check(crossings, report, sdf_path, period):
 # counted like a clock cell, and the capture is the falling edge 5 ns later:
 #   setup:  5 + A_C + capture-only cells, least - (route + route cells, largest) - S - setup
 #   hold:   route + route cells, least - (-5 + A_C + capture-only cells, largest) - S - hold
+# nextpnr does not time a path that starts at a PLL output, so the log has no pair for it
+# and the route comes from the clock arrival report and the SDF.
 REFERENCE = ("phase_ref", "phase_capture", 0.5)
 REFERENCE_PERIOD_NS = 10.0
 REFERENCE_ARRIVAL = re.compile(r"^reference arrival (\w+) (\S+)\.(\w+): (-?[\d.]+) ns", re.M)
@@ -394,6 +397,32 @@ def read_reference(path, role):
     return arrivals
 
 
+# Input pin of each cell that the reference may pass on its way from the PLL
+REFERENCE_THROUGH = {"DCCA": "CLKI"}
+
+
+def reference_route(sdf, name, port, cells):
+    """Least and largest routed delay of the reference from the PLL output to the flop's pin,
+    summed over the SDF nets of the route that the report lists."""
+    least, largest, sink = 0.0, 0.0, (name, port)
+    for kind, instance in cells:
+        found = [(source, delay) for (source, end), delay in sdf.nets.items() if end == sink]
+        if not found:
+            raise DetectorError(f"{sdf.path}: no routed net into {sink[0]}.{sink[1]}")
+        (driver, output), (net_least, net_largest) = found[0]
+        expected = instance.rsplit("/", 1) if kind == "EHXPLLL" else [instance, output]
+        if [driver, output] != expected:
+            raise DetectorError(f"{sdf.path}: {sink[0]}.{sink[1]} is driven by {driver}.{output}, "
+                                f"not by {kind} {instance}")
+        least, largest = least + net_least, largest + net_largest
+        if kind == "EHXPLLL":
+            return least, largest
+        if kind not in REFERENCE_THROUGH:
+            raise DetectorError(f"cannot follow the reference through {kind} {instance}")
+        sink = (instance, REFERENCE_THROUGH[kind])
+    raise DetectorError(f"the reference route to {name}.{port} does not end at a PLL output")
+
+
 def check_reference(report, sdf_path):
     """Setup and hold of the phase reference capture on the falling dp_clk edge, over the full
     ranges and for the verdict, and its tolerance."""
@@ -407,7 +436,8 @@ def check_reference(report, sdf_path):
         missing = sorted(set(flops) - {name for name, _, _, _ in arrivals})
         if missing:
             raise DetectorError(f"no routed arrival of the phase reference at {missing[0]}")
-        sdf = RoutedSdf(sdf_path, [], list(flops))
+        buffers = [instance for _, _, _, cells in arrivals for kind, instance in cells if kind != "EHXPLLL"]
+        sdf = RoutedSdf(sdf_path, [], list(flops) + buffers)
         lines, verdict, full, tolerances, bound, routed = [], [], [], [], None, None
         for name, port, delay, cells in arrivals:
             if name not in flops:
@@ -417,18 +447,22 @@ def check_reference(report, sdf_path):
             # The reference leaves the PLL with the dp_clk edge, so its launch arrival is zero
             # and the cells of its route stand where a launch clock's would
             launch = Flop(launch_role, 0.0, cells)
-            setup, hold = sdf.setup_hold(name, {port})
-            setup_bound, setup_slack, hold_need, hold_slack, bare_setup, bare_hold = edge_slacks(
-                share, REFERENCE_PERIOD_NS, launch, capture, delay, delay, setup, hold)
-            zero_bound, zero_setup, _, zero_hold, _, _ = edge_slacks(
-                share, REFERENCE_PERIOD_NS, launch, capture, delay, delay, setup, hold, VERDICT_ZERO)
-            reach, needed = tolerance(launch, capture, bare_setup, bare_hold)
             route_least, route_largest, route_cells = one_path(launch, capture)
             capture_least, capture_largest, capture_cells = one_path(capture, launch)
 
+            # The report gives nextpnr's one figure for the route, and the SDF its least and largest
+            sdf_least, sdf_largest = reference_route(sdf, name, port, cells)
+            data_least, data_largest = min(delay, sdf_least), max(delay, sdf_largest)
+            setup, hold = sdf.setup_hold(name, {port})
+            setup_bound, setup_slack, hold_need, hold_slack, bare_setup, bare_hold = edge_slacks(
+                share, REFERENCE_PERIOD_NS, launch, capture, data_least, data_largest, setup, hold)
+            zero_bound, zero_setup, _, zero_hold, _, _ = edge_slacks(
+                share, REFERENCE_PERIOD_NS, launch, capture, data_least, data_largest, setup, hold, VERDICT_ZERO)
+            reach, needed = tolerance(launch, capture, bare_setup, bare_hold)
+
             lines.append(f"{label} {source(launch)[0]}/{source(launch)[1]} -> {name}.{port}: "
-                         f"setup bound {setup_bound:.2f} ns, routed {delay:.2f} ns, setup {setup:.2f} ns, "
-                         f"slack {setup_slack:.2f} ns; hold need {hold_need:.2f} ns, routed {delay:.2f} ns, "
+                         f"setup bound {setup_bound:.2f} ns, routed max {data_largest:.2f} ns, setup {setup:.2f} ns, "
+                         f"slack {setup_slack:.2f} ns; hold need {hold_need:.2f} ns, routed min {data_least:.2f} ns, "
                          f"hold {hold:.2f} ns, slack {hold_slack:.2f} ns")
             lines.append(f"{label} with the DCCAs at zero: setup slack {zero_setup:.2f} ns, "
                          f"hold slack {zero_hold:.2f} ns; tolerance {reach:.2f} ns against "
@@ -441,7 +475,7 @@ def check_reference(report, sdf_path):
             full.append((setup_slack, hold_slack))
             tolerances.append((reach, needed))
             bound = zero_bound - setup if bound is None else min(bound, zero_bound - setup)
-            routed = delay if routed is None else max(routed, delay)
+            routed = data_largest if routed is None else max(routed, data_largest)
     except DetectorError as error:
         return Capture(REFERENCE, launch_role, capture_role, [f"{label}: {error}"], [], None, None)
 
@@ -452,9 +486,9 @@ def check_reference(report, sdf_path):
         failures.append(f"{label}: setup slack {worst_setup:.2f} ns with the DCCAs at zero")
     if worst_hold <= 0:
         failures.append(f"{label}: hold slack {worst_hold:.2f} ns with the DCCAs at zero")
+    reach, needed = min(tolerances, key=lambda item: item[0] - item[1])
     return Capture(REFERENCE, launch_role, capture_role, failures, lines, bound, routed,
-                   min(item[0] for item in full), min(item[1] for item in full),
-                   min(item[0] for item in tolerances), max(item[1] for item in tolerances))
+                   min(item[0] for item in full), min(item[1] for item in full), reach, needed)
 
 
 def figure_line():

@@ -28,7 +28,14 @@ def report(arrival=0.15, reference=1.20, route=DIRECT, clock=True, reference_lin
     return "\n".join(lines + ["clock arrival: 1 phase reference captures", ""])
 
 
-def sdf(port="M", setup=0, hold=268):
+# Route of the reference in the SDF, as (source pin, sink pin, least:typical:largest in ps)
+ROUTE = [("u_clocks.u_pll/CLKOS3", f"{FLOP}/M", "1000:1100:1200")]
+ROUTE_GLOBAL = [("u_clocks.u_pll/CLKOS3", "\\$gbuf\\$phase_ref/CLKI", "400:450:500"),
+                ("\\$gbuf\\$phase_ref/CLKO", f"{FLOP}/M", "600:650:700")]
+
+
+def sdf(route=ROUTE, port="M", setup=0, hold=268):
+    nets = "".join(f"        (INTERCONNECT {source} {sink} ({value}) ({value}))\n" for source, sink, value in route)
     return f"""(DELAYFILE
   (SDFVERSION "3.0")
   (DIVIDER /)
@@ -38,8 +45,8 @@ def sdf(port="M", setup=0, hold=268):
     (INSTANCE )
     (DELAY
       (ABSOLUTE
-        (INTERCONNECT u_clocks.u_pll/CLKOS3 {FLOP}/{port} (1200:1200:1200) (1200:1200:1200))
-      )
+        (INTERCONNECT u_clocks.u_pll/CLKOS3 u_clocks.u_pll/CLKFB (687:726:766) (687:726:766))
+{nets}      )
     )
   )
   (CELL
@@ -70,28 +77,56 @@ def test_direct_route_passes(tmp_path):
     result = run(tmp_path)
     assert result.failures == []
 
-    # Setup against the falling edge 5 ns on, hold against the one 5 ns back, with the
-    # dp_clk DCCA on the capture clock only and the skew between CLKOP and CLKOS3
+    # Setup against the falling edge 5 ns on with the route's largest delay, hold against
+    # the one 5 ns back with its least, the dp_clk DCCA on the capture clock only and the
+    # skew between CLKOP and CLKOS3 against both
     skew = detector.PLL_SKEW_NS
     assert result.full_setup == pytest.approx(5.0 + 0.15 - 1.20 - skew, abs=0.005)
-    assert result.full_hold == pytest.approx(1.20 + 5.0 - 0.15 - 1.0 - skew - 0.268, abs=0.005)
+    assert result.full_hold == pytest.approx(1.00 + 5.0 - 0.15 - 1.0 - skew - 0.268, abs=0.005)
     assert result.bound == pytest.approx(5.0 + 0.15 - skew)
+
+    # Only the skew eats setup, and setup has less in hand than hold
     assert result.reach == pytest.approx(5.0 + 0.15 - 1.20, abs=0.005)
-    assert result.needed == pytest.approx(1.0 + skew)
+    assert result.needed == pytest.approx(skew)
     text = "\n".join(result.lines)
-    assert f"u_clocks.u_pll/CLKOS3 -> {FLOP}.M: setup bound 4.85 ns, routed 1.20 ns" in text
+    assert f"u_clocks.u_pll/CLKOS3 -> {FLOP}.M: setup bound 4.85 ns, routed max 1.20 ns" in text
+    assert "routed min 1.00 ns" in text
     assert "assumed cells on the reference route none (0 to 0 ns), on the capture clock only DCCA (0 to 1 ns)" in text
     assert "PLL skew 0.3 ns" in text
     summary = detector.summary_lines({result.key: result})
-    assert summary == ["detector phase_ref -> phase_capture: full ranges setup 3.65 ns, hold 4.48 ns; "
-                       "tolerance 3.95 ns against 1.30 ns assumed, target met"]
+    assert summary == ["detector phase_ref -> phase_capture: full ranges setup 3.65 ns, hold 4.28 ns; "
+                       "tolerance 3.95 ns against 0.30 ns assumed, target met"]
 
 
 def test_global_buffer_on_the_route_counts_against_setup(tmp_path):
-    result = run(tmp_path, text=report(route=GLOBAL))
+    result = run(tmp_path, text=report(route=GLOBAL), sdf_text=sdf(ROUTE_GLOBAL))
     assert result.failures == []
     assert result.full_setup == pytest.approx(5.0 + 0.15 - 1.20 - 1.0 - detector.PLL_SKEW_NS, abs=0.005)
+    assert result.needed == pytest.approx(1.0 + detector.PLL_SKEW_NS)
     assert "on the reference route DCCA (0 to 1 ns)" in "\n".join(result.lines)
+
+
+def test_sdf_route_above_the_report_is_taken(tmp_path):
+    long_route = [("u_clocks.u_pll/CLKOS3", f"{FLOP}/M", "1000:3000:4900")]
+    result = run(tmp_path, sdf_text=sdf(long_route))
+    assert result.failures == ["phase_ref -> phase_capture: setup slack -0.05 ns with the DCCAs at zero"]
+
+
+def test_sdf_route_from_another_driver_fails(tmp_path):
+    other = [("u_timebase.other_TRELLIS_FF_Q/Q", f"{FLOP}/M", "1000:1100:1200")]
+    result = run(tmp_path, sdf_text=sdf(other))
+    assert "is driven by u_timebase.other_TRELLIS_FF_Q.Q, not by EHXPLLL u_clocks.u_pll/CLKOS3" \
+        in result.failures[0]
+
+
+def test_missing_sdf_net_fails(tmp_path):
+    result = run(tmp_path, sdf_text=sdf([]))
+    assert f"no routed net into {FLOP}.M" in result.failures[0]
+
+
+def test_global_buffer_missing_from_the_sdf_fails(tmp_path):
+    result = run(tmp_path, text=report(route=GLOBAL), sdf_text=sdf(ROUTE_GLOBAL[1:]))
+    assert "no routed net into $gbuf$phase_ref.CLKI" in result.failures[0]
 
 
 def test_route_onto_the_falling_edge_fails(tmp_path):
@@ -157,7 +192,8 @@ def test_missing_sdf_fails(tmp_path):
 
 
 def test_missing_setup_check_fails(tmp_path):
-    result = run(tmp_path, text=report(port="DI"))
+    route = [("u_clocks.u_pll/CLKOS3", f"{FLOP}/DI", "1000:1100:1200")]
+    result = run(tmp_path, text=report(port="DI"), sdf_text=sdf(route))
     assert f"no SETUPHOLD check of {FLOP} on DI" in result.failures[0]
 
 
@@ -186,8 +222,8 @@ def test_record_keeps_the_figures_of_a_good_seed(tmp_path, monkeypatch):
     met, text = record(tmp_path, monkeypatch, report())
     assert met == 1
     assert f"  phase_ref -> phase_capture u_clocks.u_pll/CLKOS3 -> {FLOP}.M: setup bound 4.85 ns" in text
-    assert "  detector phase_ref -> phase_capture: full ranges setup 3.65 ns, hold 4.48 ns; " \
-           "tolerance 3.95 ns against 1.30 ns assumed, target met" in text
+    assert "  detector phase_ref -> phase_capture: full ranges setup 3.65 ns, hold 4.28 ns; " \
+           "tolerance 3.95 ns against 0.30 ns assumed, target met" in text
 
 
 def test_record_fails_a_seed_that_misses(tmp_path, monkeypatch):
