@@ -47,7 +47,7 @@ Clocks
    * - phase reference
      - 25 MHz
      - PLL CLKOS3, also the PLL feedback
-     - global
+     - general routing
      - sampled by ``dp_clk`` to place the grid's sample phase
    * - ``adc0_eclk``, ``adc1_eclk``
      - 200 MHz
@@ -66,10 +66,10 @@ Clocks
      - global
      - SPI shift register
 
-That is nine global clocks (and the datapath reset on a tenth global, below), three CLKDIVF, three ECLKSYNCB and one
-ECLKBRIDGECS. The timing of each clock and its data at the pins, with the
-reference clock's limits at the PLL, is budgeted in the I/O timing budgets
-document.
+That is seven global clocks (and the datapath reset on an eighth global,
+below), three CLKDIVF, three ECLKSYNCB and one ECLKBRIDGECS. The timing of
+each clock and its data at the pins, with the reference clock's limits at the
+PLL, is budgeted in the I/O timing budgets document.
 
 One PLL, both sides
 ~~~~~~~~~~~~~~~~~~~
@@ -180,9 +180,10 @@ two-flop synchronizers are instances of ``dbfn_sync`` and ``dbfn_gray_sync``,
 so their first flops can be found by name in the netlist. The bound is checked
 on the routed design. ``flow/pnr.py`` fails a seed if any path between two
 clocks takes a full period of its destination clock. The two phase-detector
-captures are timed paths with their own setup bound and hold check, described
-under Phase detector captures below. The control reset also reaches
-``dp_half`` on the falling edge (3.12 ns routed on seed 2). It keeps the
+captures and the capture of the phase reference are timed paths with their
+own setup bound and hold check, described under Phase detector captures
+below. The control reset also reaches ``dp_half`` on the falling edge
+(3.12 ns routed on seed 2). It keeps the
 one-period bound, because ``dp_toggle`` is still held in reset when the
 control reset is released, so ``dp_half`` takes 0 whichever edge sees the
 release. The routed figures in the last column are those of the committed
@@ -230,6 +231,12 @@ where every crossing met its bound on all four seeds. The release 2.0 runs (comm
      - two flops
      - setup and hold as under Phase detector captures
      - 0.85 ns
+   * - phase reference
+     - ``dp_clk`` falling
+     - grid sample phase (``phase_mid``)
+     - one flop on the falling edge, then one flop on the rising edge
+     - setup and hold as under Phase detector captures
+     -
    * - ``link_eclk``
      - ``ctl_clk``
      - phase result (``phase_wrong``, ``phase_valid``)
@@ -396,11 +403,12 @@ therefore reports three figures for each capture on every seed:
 * the verdict slacks, with the DCCAs at zero and every other cell and S over
   its range, on which a seed fails as before;
 * the tolerance, the largest total of one-path cell delay and skew for which
-  the capture still holds, that is the smaller of the setup slack and the
-  hold slack with every cell and S at zero, taken over the sides that carry
-  a cell or S. Its target is the assumed total it has to cover: 1.3 ns for
-  the falling-edge capture (a DCCA and S) and 4.0 ns for the ``link_clk``
-  capture.
+  the capture still holds. Launch-only cells and S eat setup, and
+  capture-only cells and S eat hold, so each side that carries a cell or S
+  gives its slack with every cell and S at zero, and the side with less in
+  hand over its own assumed total is reported. Its target is that assumed
+  total: 1.3 ns for the falling-edge capture (a DCCA and S on either side)
+  and 4.0 ns for the ``link_clk`` capture.
 
 A seed also fails when a clock arrival or clock cells line, the SDF, the data
 path, the log's crossing or the figure of a cell is missing. Release 3.3
@@ -453,6 +461,41 @@ settle it is a data sheet delay from the edge-clock input of ECLKBRIDGECS
 through ECLKSYNCB and CLKDIVF onto the primary clock network at speed grade
 7, or the skew between an edge clock and the divided clock made from it.
 Clock routes have one delay in nextpnr, used for both setup and hold.
+
+The grid's capture of the phase reference is bounded the same way.
+``dbfn_timebase`` takes the 25 MHz reference into ``phase_mid`` on the falling
+edge of ``dp_clk`` and retimes it on the rising edge. CLKOS3 and CLKOP divide
+the 600 MHz VCO by 24 and 6 with every CPHASE at its divider less one, so each
+reference edge, rising or falling, leaves the PLL with a rising ``dp_clk``
+edge, give or take S (taken at 0.3 ns between CLKOP and CLKOS3 too). The
+falling edge 5 ns later must take it, and the falling edge 5 ns before must
+not. nextpnr does not time a path that starts at a PLL output, and its log
+has no pair that ends on a falling ``dp_clk`` edge, so ``flow/clock_arrival.py``
+also walks the flop's data input back to CLKOS3 and prints the routed arrival
+of the reference at the pin, with the cells on the way. ``flow/detector.py``
+follows the same nets in the SDF and takes the route R at the smaller of the
+SDF's least and nextpnr's figure for hold, and at the larger of the SDF's
+largest and nextpnr's figure for setup. The route is the launch side, with
+any clock cell on it (a DCCA, were the reference put on a global) over its
+range::
+
+    setup:  R + route cells, largest + setup  <  5 + A_C + capture-only cells, least - S
+    hold:   R + route cells, least  >  -5 + A_C + capture-only cells, largest + S + hold
+
+The verdict, the slacks over the full ranges and the tolerance are taken as
+for the detector captures. On general routing only S is on the setup side
+(0.3 ns to cover), while the ``dp_clk`` DCCA and S are on the hold side
+(1.3 ns).
+nextpnr takes the ``dp_clk`` global's own delay as zero. A real delay there
+moves the capture later, which setup can only gain from and hold, half a
+period from the launch, can take. ``flow/pnr.py`` runs the check on every seed
+and writes its lines and summary into the seed's record. A seed fails on a
+verdict slack that is not positive, and when the flop, its clock arrival, the
+reference arrival, a net of the route in the SDF, the figure of a cell or the
+flop's setup check is missing. The flow tests
+(``tests/flow/test_phase_reference.py``) plant a route that lands on the
+falling edge, a late capture clock, each missing line and net, and an unknown
+cell.
 
 Transmit hand-over
 ~~~~~~~~~~~~~~~~~~

@@ -55,7 +55,7 @@ Full-size runs are outside continuous integration:
 
 | Target | What it does |
 | --- | --- |
-| `make pnr` | place and route on speed grade 8 with the datapath reset on a global (`flow/reset_global.py`) and the regions of `flow/floorplan.py`, committed seed 1 and seeds 2 to 4 side by side, hold, the phase detector's captures with each capture's tolerance (`flow/detector.py`), every `dp_clk` to `tx_link_clk` path against the hand-over band (`flow/handover.py`) and the routed crossing bounds of every seed, every failing `dp_clk` endpoint (`flow/endpoints.py`), bitstream of seed 1, record in `runs/pnr_grade8` (`SPEED=7` for grade 7); a seed still unfinished after 75 minutes (`PNR_LIMIT_MIN`) is stopped and counts as failed |
+| `make pnr` | place and route on speed grade 8 with the datapath reset on a global (`flow/reset_global.py`) and the regions of `flow/floorplan.py`, committed seed 1 and seeds 2 to 4 side by side, hold, the phase detector's captures and the grid's capture of the phase reference on the falling `dp_clk` edge, with each capture's tolerance (`flow/detector.py`), every `dp_clk` to `tx_link_clk` path against the hand-over band (`flow/handover.py`) and the routed crossing bounds of every seed, every failing `dp_clk` endpoint (`flow/endpoints.py`), bitstream of seed 1, record in `runs/pnr_grade8` (`SPEED=7` for grade 7); a seed still unfinished after 75 minutes (`PNR_LIMIT_MIN`) is stopped and counts as failed |
 | `make full-tb` | top-level testbench at `SAMPLES = 64` on every case, with the isolation figures and the payload, wire and ADC rates from the pins |
 | `make coverage` | line coverage of the RTL by the short-frame cases |
 | `make netlist-smoke` | top-level testbench on the synthesized short-frame netlist |
