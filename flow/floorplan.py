@@ -169,6 +169,32 @@ for cell_name, cell in ctx.cells:
             captures += 1
             break
 
+# The phase reference leaves the PLL on fabric routing and is taken on the
+# falling dp_clk edge, half a cycle after its own edge, so its capture flop and
+# the flop that retimes it sit beside the PLL to keep that route short.
+PHASE_REGION = "phase_reference"
+REFERENCE_PORT = "CLKOS3"
+
+plls = [cell for _, cell in ctx.cells if cell.type == "EHXPLLL"]
+if len(plls) != 1 or plls[0].bel is None:
+    raise RuntimeError("floorplan: the phase reference region needs one placed PLL")
+pll = plls[0]
+pll_x, pll_y = ctx.getBelLocation(pll.bel).x, ctx.getBelLocation(pll.bel).y
+reference = pll.ports[REFERENCE_PORT].net
+phase_flops = []
+for user in users(reference):
+    if user is not None and user.type == "TRELLIS_FF":
+        phase_flops.append(user)
+if len(phase_flops) != 1:
+    raise RuntimeError(f"floorplan: {len(phase_flops)} flops take the phase reference, one expected")
+retimed = [user for user in users(phase_flops[0].ports["Q"].net)
+           if user is not None and user.type == "TRELLIS_FF"]
+if len(retimed) != 1:
+    raise RuntimeError(f"floorplan: {len(retimed)} flops retime the phase reference capture, one expected")
+REGIONS[PHASE_REGION] = ((max(2, pll_x + 1), max(2, pll_x + 1) + 5), (max(2, pll_y - 2), max(2, pll_y - 2) + 7), None)
+for flop in phase_flops + retimed:
+    wanted[flop.name] = PHASE_REGION
+
 counts = {name: 0 for name in REGIONS}
 for name, ((x0, x1), (y0, y1), _) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
