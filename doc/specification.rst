@@ -131,12 +131,14 @@ so those sums are 17 bits or fewer.
 Filter bank
 ~~~~~~~~~~~
 
-The prototype filter ``h[i]``, ``i`` from 0 to 511, is a Kaiser-windowed sinc
-with its cutoff at half a subband spacing (``1/128`` of the sample rate),
-scaled so that its largest coefficient is ``2**17 - 1`` and rounded to 18-bit
-integers. Tap ``t`` multiplies the frame that is ``t`` frames old, so the
-stored table is ``c[64t + p] = h[64(7 - t) + p]`` and the window runs in time
-order over the eight frames. ``model/prototype.py`` designs the filter and
+The prototype filter ``h[i]``, ``i`` from 0 to 511, is a Kaiser window of
+beta 6.0 over the 512 points times ``sinc((i - 255.5)/64)``, with
+``sinc(x) = sin(pi*x)/(pi*x)``, so its cutoff is at half a subband spacing
+(``1/128`` of the sample rate). It is scaled so that its largest coefficient
+is ``2**17 - 1`` and rounded half up to 18-bit integers. Tap ``t`` multiplies
+the frame that is ``t`` frames old, so the stored table is
+``c[64t + p] = h[64(7 - t) + p]`` and the window runs in time order over the
+eight frames. ``model/prototype.py`` designs the filter and
 writes ``c`` to ``rtl/dbfn_pfb_coeffs.svh``, which is committed with a header
 line naming its generator. Branch ``p`` (0 to 63) of frame ``m`` for one
 element is::
@@ -148,8 +150,8 @@ the window inside every frame. The response at subband centres would be
 unchanged, but a tone a quarter of a subband off centre would leak 4 dB into
 its neighbour, which no centre-tone test shows.
 
-Input samples before the grid origin are zero. The window parameter is chosen
-in ``model/prototype.py`` for the isolation targets below, and the figures it
+Input samples before the grid origin are zero. The beta of 6.0 is chosen in
+``model/prototype.py`` for the isolation targets below, and the figures it
 gives are recorded with the run that made them.
 
 Subband FFT
@@ -303,8 +305,8 @@ position on all eight. Consecutive counting taps at one position form a run.
 A run with both edges seen is centred on its middle, rounded down. When a run
 is cut at tap 0 or 127, the sweep uses its crossing with the neighbouring bit's
 eye instead, because the two eyes meet 50 taps from either centre whatever the
-eye width: the centre is the middle of the crossing plus or minus 50. Runs
-shorter than 4 taps are taken as edge noise. A run must span at least 40 taps.
+eye width: the centre is the middle of the crossing, rounded down, plus or
+minus 50. Runs shorter than 4 taps are taken as edge noise. A run must span at least 40 taps.
 The eye width is the run length for a full eye and twice the distance from the
 seen edge to the centre for a cut one.
 
@@ -386,15 +388,21 @@ its FIFO runs dry at a read point, when a read finds more than one sample
 waiting (Protection of long-lived state), or when its frame pattern mismatches.
 
 While a link is lost, its eight elements enter the coarse delay as zeros with
-the zero bit set. Zeros start two samples before the first sample that the
-stopped clock did not deliver, because those two are still in the receive
-gearing when the clock stops. This includes the time after a board reset until the link has
-been trained and its hold released, because both links are held from the board
-reset until trained. With the training requested at once, it starts about
-156.4 us after ``reset_n`` rises and reports its result about 136 us later, so
-the links are ready to join about 308 us after ``reset_n`` and the first blocks
-after a reset carry the zero flags of both links (the first seven or eight at
-``SAMPLES = 16``). The link's ``LOST`` flag in ``STATUS`` and the interrupt are
+the zero bit set. This includes the time after a board reset until the link
+has been trained and its hold released, because both links are held from the
+board reset until trained. With the training requested at once, it starts
+about 156.4 us after ``reset_n`` rises and reports its result about 136 us
+later, so the links are ready to join about 308 us after ``reset_n`` and the
+first blocks after a reset carry the zero flags of both links (the first seven
+or eight at ``SAMPLES = 16``).
+
+Zeros start two samples before the first sample that the stopped clock did
+not deliver, because those two are still in the receive gearing when the
+clock stops. A clock that returns before the first of those two samples is
+read (a dropout of one or two edge-clock cycles, 5 or 10 ns, outside a deskew
+probe) delivers both in time, and they go out right. The frame check then
+zeroes the link, and ``LOST_FRAMES`` starts, from the first sample not
+delivered whole. The link's ``LOST`` flag in ``STATUS`` and the interrupt are
 set. When the clock has been steady for 64 windows, the link's edge-clock
 sequence, word alignment and frame-pair training restart on their own, and the
 link rejoins at the first block boundary after that with its ``RX_READ_POINT``,
@@ -929,7 +937,10 @@ Timebase and PPS
 The timebase runs on ``dp_clk``. A tick is one ``dp_clk`` cycle. The tick
 count runs from 0 to ``PPS_PERIOD - 1`` and wraps, and the seconds count
 increments at each wrap. ``PPS_PERIOD`` is ``100,000,000`` after reset and can
-be lowered for test.
+be lowered for test. A board or datapath reset clears the PPS lock and both
+counts, which run free from 0 at grid cycle 0 until the first lock. Until the
+first wrap or lock, block ``b`` therefore carries second 0 and tick
+``256*SAMPLES*b``, and ``SECONDS`` reads 0.
 
 The grid's sample phase comes from the PLL's 25 MHz feedback output, which the
 PLL keeps in phase with ``ref_clk``. The grid origin is the first rising edge
@@ -937,13 +948,14 @@ of that output at least 2,048 ``dp_clk`` cycles after the datapath leaves
 reset. The delay lines, filter bank history and tables are cleared in those
 2,048 cycles. The grid never waits for a PPS.
 
-The PPS pin is taken into ``dp_clk`` by two flops. An edge is seen in the cycle
-after the second flop, which is three cycles after the first ``dp_clk`` rising
-edge that samples it high. Qualification:
+The PPS pin is taken into ``dp_clk`` by two flops and an edge register. An
+edge is seen in the cycle after the edge register, which is three cycles after
+the first ``dp_clk`` rising edge that samples it high. Qualification:
 
 * First lock takes two edges ``PPS_PERIOD`` apart within ``PPS_WINDOW`` ticks.
-  At the second edge the tick count steps to 0 and the seconds count
-  increments.
+  At the second edge the tick count steps to 0, reading 0 in the cycle in
+  which the edge is seen, and the seconds count increments. A first-lock edge
+  seen in the cycle of a wrap increments the seconds count once.
 * Once locked, an edge with the tick count within ``PPS_WINDOW`` of the wrap
   is accepted. An early edge increments the seconds and sets the tick count to
   0. A late edge sets the tick count to 0 and leaves the seconds, since the
@@ -953,7 +965,8 @@ edge that samples it high. Qualification:
   and the flywheel carries on.
 * After ``PPS_RELOCK`` (3 after reset) missing seconds in a row the timebase
   falls back to first lock while the flywheel runs. A relock that moves the
-  tick count sets the ``PPS_STEP`` flag.
+  tick count sets the ``PPS_STEP`` flag. The first lock after a board or
+  datapath reset does not set it.
 
 A write to ``SECONDS`` sets the seconds count at the next second.
 
@@ -1779,8 +1792,11 @@ A write that changes ``RX_READ_POINT`` restarts a joined link in the same
 way, without the ``UPSET_STATUS`` bit. The read is decided a cycle ahead from
 the datapath copy, so a change in that cycle can skip a read or make a second
 one and leave the FIFO a sample fuller or dry. The link compares the copy with
-its value of the cycle before. A change drops the link in the next cycle,
-whose read (the first at the new point) is zeroed, and blocks a join in it.
+its value of the cycle before. The copy takes a written value 3 ``dp_clk``
+cycles after the write's arrival, so reads from 4 cycles after the arrival
+are decided at the new point. A change drops the link in that cycle, 4 cycles
+after the arrival, so the first read at the new point is zeroed, and it
+blocks a join in that cycle.
 The link then rejoins at the new point with the lag of a reset there. A link
 that is not joined keeps no more than one waiting sample, so it simply joins at
 the new point. A write of the value already held changes nothing.
@@ -2174,16 +2190,22 @@ the logic behind it is in reset:
   released 4.06 us after it, at the end of a 200-cycle ``ctl_clk`` hold. The
   delay lines, filter history and tables are then cleared, and the grid
   restarts as after a board reset, on the first phase-reference edge at least
-  2,048 cycles after the release, with blocks counting from 0. Register and
+  2,048 cycles after the release, with blocks counting from 0. The timebase
+  loses its PPS lock and both counts (Timebase and PPS), so timestamps are
+  right again only after the PPS has locked and ``SECONDS`` has been written.
+  A change that is committed, armed or switching is dropped, and
+  ``CHANGE_STATUS`` reads state 0 and identifier 0. Register and
   table accesses that reach the bridge meanwhile wait in the control domain,
   and the bridge takes them in order once the router has cleared its tables,
   5.14 us after the release. So a shadow write made during the reset lands in
   the cleared shadow. A read of a datapath register gets no answer before
   then, so the bridge refuses it after its 320 ns time-out with the value
   ``0xFFFF_FFFF`` and a flag in ``BRIDGE_STATUS`` (the interface document,
-  Where requests meet, gives the limits). The packet
-  on the pins of each link when the reset lands is cut and the link falls
-  quiet until the first packet of the new grid. The link clock keeps running,
+  Where requests meet, gives the limits). ``dp_rst`` resets the read side of
+  both transmit FIFOs at once, which cuts the packet on the pins of each link.
+  Every bit that leaves the pins 47.5 ns or more after the arrival is zero
+  (steps below), and the link stays quiet until the first packet of the new
+  grid. The link clock keeps running,
   so both clock pairs toggle and both ``tx_up`` bits stay set throughout, and
   no edge-clock sequence runs. The reset also restarts the link start of both ADC
   links, frame-pair training included, while their hold bits and trained
@@ -2192,6 +2214,24 @@ the logic behind it is in reset:
   An ADC link, output link or both-links request written while the datapath
   is held takes effect at block 0 of the new grid (the ADC link is zeroed
   from block 0, the output link is silent for block 0).
+
+  The cut is counted from the arrival as for an output-link reset:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Step
+       - ``dp_clk`` cycles after arrival
+     * - ``dp_rst`` asserted, read side of both transmit FIFOs and its word
+         register into the output gearboxes cleared
+       - 4
+     * - first zero word taken by the gearboxes, at a ``link_clk`` edge
+       - 4.5
+     * - first zero bit on the pins
+       - 4.75 (47.5 ns)
+
+  The last word sent whole leaves the pins from 37.5 to 47.5 ns after the
+  arrival.
 
   The origin depends on the arrival's ``ctl_clk`` phase. For example, a
   write whose last rising edge comes 25 ns after a reference edge arrives
