@@ -57,7 +57,9 @@ I/O standard.
      - out
      - LVCMOS33
      - 0 or 1
-     - interrupt, low active, open drain
+     - interrupt, low active, open drain, driven low from the ``ctl_clk``
+       cycle after a bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE`` and
+       released otherwise
    * - ``adc0_dclk``
      - in
      - LVDS
@@ -214,7 +216,8 @@ Registers
 ---------
 
 All registers are 32 bits. Unlisted bits read as zero and are ignored on
-write. Addresses are word addresses.
+write. Unlisted addresses and the write-only registers read as zero, and
+writes to unlisted addresses are ignored. Addresses are word addresses.
 
 .. list-table::
    :header-rows: 1
@@ -242,16 +245,19 @@ write. Addresses are word addresses.
    * - 0x0003
      - ``STATUS``
      - R
-     - bit 0 PLL locked, bit 1 ADC link 0 lost, bit 2 ADC link 1 lost, bit 3
-       PPS locked, bit 4 output link 0 up, bit 5 output link 1 up, bit 6 grid
+     - bit 0 PLL locked, bit 1 ADC link 0 lost, bit 2 ADC link 1 lost (each
+       set while the link's clock is lost or, with the grid running, the link
+       is not joined, so also while it is held, trains or restarts), bit 3 PPS
+       locked, bit 4 output link 0 up, bit 5 output link 1 up, bit 6 grid
        running
    * - 0x0004
      - ``IRQ_STATUS``
      - R, write 1 to clear
-     - bit 0 ADC link 0 lost, bit 1 ADC link 1 lost, bit 2 uncorrectable
-       entry, bit 3 PPS missing, bit 4 PPS step, bit 5 read point alarm, bit 6
-       deskew failed or deskew alarm (either link), bit 7 a counter period has
-       closed (``COUNT_PERIOD`` moved), bit 8 a square-table read failed its
+     - bit 0 ADC link 0 lost, bit 1 ADC link 1 lost (set when ``STATUS``
+       bit 1 or 2 rises), bit 2 uncorrectable entry, bit 3 PPS missing, bit 4
+       PPS step, bit 5 read point alarm, bit 6 deskew failed or deskew alarm
+       (either link), bit 7 a counter period has closed (``COUNT_PERIOD``
+       moved), bit 8 a square-table read failed its
        parity check, bit 9 a bit of ``UPSET_STATUS`` rose (at the edge that
        sets it, an event at the edge of a write of 1 that clears it
        included); a bit that is set at the ``ctl_clk`` edge at which a
@@ -341,7 +347,8 @@ write. Addresses are word addresses.
      - R
      - bits 1 to 0 state (0 untrained, 1 training, 2 trained, 3 failed), bit 4
        a wanted tap or the frame tap at a line end, bit 5 frame tap moved more
-       than 16 taps since the last pattern training, bits 16 to 8 failing pairs
+       than 16 taps since the last pattern training that passed (before the
+       first, since tap 64), bits 16 to 8 failing pairs
        (bit 8 + ``p``, ``p`` = 8 the frame pair), bits 30 to 24 frame pair tap
        now, shown at the tracked centre while a probe has the pair away
    * - 0x0060 + 16\ ``l`` + ``p``, ``p`` = 0 to 8
@@ -410,15 +417,15 @@ write. Addresses are word addresses.
    * - 0x0042
      - ``PPS_PERIOD``
      - RW
-     - ticks a second, 100,000,000 after reset
+     - bits 31 to 0, ticks a second, 100,000,000 after reset
    * - 0x0043
      - ``PPS_WINDOW``
      - RW
-     - acceptance half-width in ticks, 2,000 after reset
+     - bits 31 to 0, acceptance half-width in ticks, 2,000 after reset
    * - 0x0044
      - ``PPS_RELOCK``
      - RW
-     - missing seconds in a row before relock, 3 after reset
+     - bits 7 to 0, missing seconds in a row before relock, 3 after reset
    * - 0x0045
      - ``PPS_COUNTS``
      - R
@@ -480,8 +487,8 @@ at one tap every 20 ns, whether the link is held, out or joined, and the
 register shows the new tap and offset within 1.5 us of the last step. The tap
 is not held to the covered range of 16 to 111. One that would lie below 0 or
 above 127 stops at the line end and sets ``DESKEW_STATUS`` bit 4 and
-``IRQ_STATUS`` bit 6. Addresses 0x0069 to 0x006F and 0x0079 to 0x007F are not registers, so
-they read as zero and writes to them are ignored. ``IRQ_STATUS`` bit 6 is set
+``IRQ_STATUS`` bit 6. Addresses 0x0069 to 0x006F and 0x0079 to 0x007F are not
+registers. ``IRQ_STATUS`` bit 6 is set
 by the rise of any one deskew condition, even while another stands.
 
 While a link tracks, a probe moves its frame pair up to half its eye to each
@@ -505,7 +512,9 @@ Refusal codes in ``CHANGE_STATUS``: 1 slice out of range (a used slot beyond
 the build's slot count) or an uncorrectable shadow entry, 2 slice twice on one
 link, 3 allocator overflow, 4 change in flight, 5 arm for a second already
 reached, 6 disarm too late, 7 arm without a commit, 8 commit not answered
-within 4,096 ``dp_clk`` cycles (the commit watchdog expired).
+within 4,096 ``dp_clk`` cycles (the commit watchdog expired). A disarm with
+nothing armed is refused with code 6, except in state 1, where it changes
+nothing.
 
 Counter reads
 -------------
@@ -786,6 +795,11 @@ Where requests meet
        copy after the switch or the next commit overwrites.
    * - commit while a change is armed or switching
      - refused with code 4
+   * - ``ARM`` written while its commit is still being checked
+     - The arm is held for the router's answer. It is armed once the commit
+       is accepted, its second checked then as for any arm, and dropped if the
+       commit is refused, which leaves the commit's refusal code in
+       ``CHANGE_STATUS``. A disarm while it is held withdraws it.
    * - commit in the cycle the block marker is issued
      - The change is still armed in that cycle, so the marker goes out and the
        commit is refused with code 4.
