@@ -175,11 +175,20 @@ for cell_name, cell in ctx.cells:
 PHASE_REGION = "phase_reference"
 REFERENCE_PORT = "CLKOS3"
 
-plls = [cell for _, cell in ctx.cells if cell.type == "EHXPLLL"]
-if len(plls) != 1 or plls[0].bel is None:
-    raise RuntimeError("floorplan: the phase reference region needs one placed PLL")
+plls = []
+for cell_name, cell in ctx.cells:
+    if cell.type == "EHXPLLL":
+        plls.append(cell)
+if len(plls) != 1:
+    raise RuntimeError(f"floorplan: {len(plls)} PLLs, one expected")
 pll = plls[0]
-pll_x, pll_y = ctx.getBelLocation(pll.bel).x, ctx.getBelLocation(pll.bel).y
+
+# The packer fixes the PLL that the reference pin feeds by a BEL attribute,
+# which the placer binds only later
+pll_place = re.match(r"X(\d+)/Y(\d+)/", str(pll.attrs["BEL"]) if "BEL" in pll.attrs else "")
+if pll_place is None:
+    raise RuntimeError("floorplan: the PLL has no fixed BEL")
+pll_x, pll_y = int(pll_place.group(1)), int(pll_place.group(2))
 reference = pll.ports[REFERENCE_PORT].net
 phase_flops = []
 for user in users(reference):
