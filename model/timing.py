@@ -128,11 +128,12 @@ SHADOW_COPY_MAX = 1024  # dp cycles to copy the active tables into the shadow
 END_MARGIN = 1024  # dp cycles after the last expected packet before the case ends
 
 # Receive lag
-# At read point r a link carries lag 3 for board delays in (B - 40, B] ns with
-# B = 38 + 10 (r - 2), measured on the RTL at read point 2 and shifted by one
-# dp_clk cycle a read point. Within 3 ns of an edge the arrival meets the read
-# point, the alarm is raised and the lag is not defined.
-RX_WINDOW_EDGE_PS = 38000
+# At read point r a link carries lag 3 for board delays in [B - 40, B) ns with
+# B = 39.25 + 10 (r - 2). The step falls where the arrival passes the read
+# point, and the divider's start moves it by 5 ns, so at read point 2 it is at
+# 36.75 or 41.75 ns on the RTL. B is their middle, and within 3 ns of it the
+# lag is not defined. The alarm is raised there on every divider start.
+RX_WINDOW_EDGE_PS = 39250
 RX_EDGE_MARGIN_PS = 3000
 
 
