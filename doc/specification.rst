@@ -268,13 +268,57 @@ reported in ``RX_STATUS``, and an alarm is set when it is within one cycle of
 the read point.
 
 The receive lag ``Lrx`` of a link is the number of samples between the ADC
-sampling instant and the grid sample that carries it. It is a constant for a
-given board delay and read point, and it is kept across resets and clock
-recoveries. At the default read point of 2 the lag is 3 for board delays
-(ADC clock to data at the pins, less the ADC's own 7 ns) from about 10 to
-32 ns. Below 10 ns the arrival sits within one cycle of the read point and the
-alarm is raised, and such a board is set to read point 3 (lag 2). The
-test cases use 20 ns, the middle of the window, with 300 ps of drift.
+sampling instant and the grid sample that carries it. With a board delay of
+``d`` ns (ADC clock to data at the pins, less the ADC's own 7 ns) and read
+point ``r`` it is::
+
+    Lrx = 3 + floor((d - 10 * (r - 2) + 0.75) / 40)
+
+At the default read point of 2 the lag is therefore 3 up to 39.25 ns, and each
+read point later moves the steps 10 ns later. Away from a step the lag is a
+constant of the board and the read point, kept across resets and clock
+recoveries. Within 3 ns of a step it is not defined, and a board must not sit
+there.
+
+The margin comes from the ADC edge clock's divider. At every link start the
+CLKDIVF begins on either of two edge-clock cycles, so the word boundary moves
+by two bits. The bit offset in ``RX_STATUS`` then ends in 3 or in 1, and the
+arrival moves by 5 ns, which can move the arrival phase by one between link
+starts. With an offset ending in 3 the arrival phase steps at board delays of
+6.75 + 10k ns, and with one ending in 1 at 1.75 + 10k ns, each measured to
+0.25 ns. The lag steps where the arrival passes the read point, which at read
+point 2 is 36.75 ns on one divider start and 41.75 ns on the other. A board at
+41.5 ns, for example, runs at lag 3 after some link starts and at lag 4 after
+others. Within 3 ns of a step the alarm is raised on both divider starts.
+
+Each divider start is clear of the alarm over a 20 ns window of board delay,
+and the two windows are 5 ns apart. The board delays at which no link start
+raises the alarm are therefore 15 ns wide, from ``10 * r - 8.25`` to
+``10 * r + 6.75`` ns. The lag is 3 throughout the table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``RX_READ_POINT``
+     - No alarm on any link start
+     - No alarm on some link starts
+   * - 0
+     - 0 to 6.75 ns
+     - 0 to 11.75 ns
+   * - 1
+     - 1.75 to 16.75 ns
+     - 0 to 21.75 ns
+   * - 2
+     - 11.75 to 26.75 ns
+     - 6.75 to 31.75 ns
+   * - 3
+     - 21.75 to 36.75 ns
+     - 16.75 to 41.75 ns
+
+A board below about 11.75 ns is set to read point 1, or to read point 0 below
+6.75 ns, and keeps lag 3. Read point 3 does not help there, because every link
+start raises its alarm from 1.75 to 16.75 ns. Most test cases use 20 ns with
+300 ps of drift, inside the read point 2 window.
 
 Deskew
 ~~~~~~
