@@ -1825,14 +1825,16 @@ sample ``n`` becomes readable at phase 0 and the fill is 1 at phases 0, 1 and
 2. The read at phase 2 pops it, the fill is 0 at phase 3, and the next word
 arrives at phase 0. With the arrival at phase 1 (lead 1) the word becomes
 readable one cycle later and the fill at the read is again 1. A board at the
-edge between these two phases (20 ns with 300 ps of drift, as in the test
-cases) moves between them from sample to sample, and the fill at the read
-stays 1 throughout. The other two phases are the ones the alarm covers. At
-phase 2 (lead 0) the word arrives in the read cycle itself. A drift to
-phase 3 then leaves the read with nothing (dry), and a drift back from phase 3
-to phase 2 brings two words into one read (fill 2). Both happen only with the
-alarm raised, because the alarm follows the arrival phase, so the check is
-off there.
+edge between these two phases (21.75 ns on a divider start whose bit offset
+ends in 1, 16.75 ns on one whose offset ends in 3) moves between them each
+time its drift crosses the edge, and the fill at the read stays 1 throughout.
+The top-level case ``drift_arrival_edge`` places its links at 21.7 and 16.7 ns
+with 300 ps of drift for this. The other two phases are the ones the alarm
+covers. At phase 2 (lead 0) the word arrives in the read cycle itself. A drift
+to phase 3 then leaves the read with nothing (dry), and a drift back from
+phase 3 to phase 2 brings two words into one read (fill 2). Both happen only
+with the alarm raised, because the alarm follows the arrival phase, so the
+check is off there.
 
 A write that changes ``RX_READ_POINT`` restarts a joined link in the same
 way, without the ``UPSET_STATUS`` bit. The read is decided a cycle ahead from

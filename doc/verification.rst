@@ -492,9 +492,11 @@ list of targets is the testbench's.
        word fuller between two packets
      - 878 / 3,470
    * - ``drift_arrival_edge``
-     - none: link 0 at the 20 ns board delay, where the arrival phase moves
-       between 0 and 1 with the clock drift, link 1 at 18 ns, with
-       ``UPSET_STATUS`` read as zero at the end
+     - none: link 0 at 21.7 ns and link 1 at 16.7 ns, beside the edges
+       between arrival phases 0 and 1 (21.75 ns or 16.75 ns by the divider
+       start), so one link moves between the two phases with the clock drift
+       at divider seeds 1 and 2 (link 1 and link 0), with ``UPSET_STATUS``
+       read as zero at the end
      - 843 / 3,339
 
 Every case passes at both sizes against the model (``make test`` and
