@@ -352,7 +352,13 @@ module tb_top #(
       case (item.code)
         1: if (fields < 4 || item.c * 1000 >= REF_PS)
              $fatal(1, "events.txt line %0d needs a, b and a start offset under one reference period", number);
-        7: if (fields < 4) $fatal(1, "events.txt line %0d needs a and b", number);
+        7: begin
+          if (fields < 4) $fatal(1, "events.txt line %0d needs a and b", number);
+`ifdef TB_NETLIST
+          if (item.c != 0)
+            $fatal(1, "events.txt line %0d checks a probe mask, which the netlist build does not keep", number);
+`endif
+        end
         2: if (fields < 5) $fatal(1, "events.txt line %0d needs a, b and c", number);
         4, 5: if (fields < 3 || item.a > 1) $fatal(1, "events.txt line %0d needs a link", number);
         8: if (fields < 5 || item.c < 1 || item.c >= 56)
@@ -373,6 +379,7 @@ module tb_top #(
           $fatal(1, "events.txt line %0d drops the PLL lock, which the netlist build cannot reach", number);
 `endif
         end
+        21: if (fields < 5) $fatal(1, "events.txt line %0d needs an address and two values", number);
         3, 6, 9, 14, 15: ;
         17: if (fields < 4 || item.a > 1 || item.b * 1000 >= REF_PS)
           $fatal(1, "events.txt line %0d needs a level and an offset under one reference period", number);
@@ -721,7 +728,7 @@ module tb_top #(
 
     foreach (events[index]) begin
       if (events[index].code != 1 && events[index].code != 2 && events[index].code != 8
-          && events[index].code != 14 && events[index].code != 15)
+          && events[index].code != 14 && events[index].code != 15 && events[index].code != 21)
         continue;
       // A transaction waits for the first reference edge that keeps 200 ns
       // between the previous rising spi_cs_n and its own falling edge. A write
@@ -737,9 +744,26 @@ module tb_top #(
         spi_ready_ps = $time + SPI_GAP_PS;
         continue;
       end
-      spi_transfer(events[index].code == 2, 16'(events[index].a), 32'(events[index].b),
+      spi_transfer(events[index].code inside {2, 21}, 16'(events[index].a), 32'(events[index].b),
                    events[index].code == 8 ? int'(events[index].c) : 0, result);
       spi_ready_ps = $time + SPI_GAP_PS;
+
+      // A word that an access dropped or made whole leaves one of two values
+      if (events[index].code == 21) begin
+        if (result == 32'(events[index].b) || result == 32'(events[index].c)) begin
+          passed++;
+          if (result == 32'(events[index].c))
+            $display("SPI read of %04h at edge %0d: %08h, the written word", events[index].a,
+                     events[index].ref_edge, result);
+          else
+            $display("SPI read of %04h at edge %0d: %08h, the old word", events[index].a,
+                     events[index].ref_edge, result);
+        end else begin
+          fail($sformatf("SPI read of %04h at edge %0d: got %08h, expected %08h or %08h",
+                         events[index].a, events[index].ref_edge, result, events[index].b,
+                         events[index].c));
+        end
+      end
 
       if (events[index].code == 2) begin
         if ((result & 32'(events[index].c)) == (32'(events[index].b) & 32'(events[index].c))) begin
@@ -1034,7 +1058,37 @@ module tb_top #(
                      moment, asserted ? "asserted" : "released"));
   endtask
 
+  // A dropout made by a board delay step swallows the bits that would have
+  // left before the previous sample ended, so it sits where the sample at the
+  // event's edge would have started at the old delay. With c set, the
+  // dropout must come while a tracking probe masks the link's frame check.
+  task automatic check_probe_mask(int link, longint sample, longint moment);
+`ifndef TB_NETLIST
+    logic mask;
+    wait_until(moment);
+    mask = link == 0 ? dut.g_rx[0].u_rx.u_deskew.probe_mask : dut.g_rx[1].u_rx.u_deskew.probe_mask;
+    if (mask === 1'b1)
+      passed++;
+    else
+      fail($sformatf("link %0d: no probe under way at the dropout of ADC sample %0d", link, sample));
+    $display("link %0d: dropout of ADC sample %0d at %0d ps, probe mask %b", link, sample, moment, mask);
+`endif
+  endtask
+
   task automatic run_pins();
+    longint pin_delay [2] = board_delay_ps;
+    foreach (events[index]) begin
+      if (events[index].code == 7) begin
+        automatic int dropout_link = int'(events[index].a);
+        automatic longint dropout_sample = events[index].ref_edge;
+        automatic longint dropout_ps = dropout_sample * REF_PS + ADC_LATENCY_PS + pin_delay[dropout_link]
+                                       + drift_ps(dropout_link, dropout_sample);
+        if (events[index].c != 0)
+          fork check_probe_mask(dropout_link, dropout_sample, dropout_ps); join_none
+        pin_delay[dropout_link] = events[index].b;
+        continue;
+      end
+    end
     foreach (events[index]) begin
       automatic longint ref_edge = events[index].ref_edge;
       automatic longint restart_edge = events[index].a;
@@ -1137,6 +1191,106 @@ module tb_top #(
     if (reset_released && origin_ps >= 0)
       $display("irq_n %s at %0d ps, grid cycle %0d", irq_n === 1'b0 ? "asserted" : "released",
                $time, ($time - origin_ps) / DP_PS);
+
+  // Bridge fields held through each handshake
+  // bridge_we, bridge_addr and bridge_wdata must hold from the rise of the
+  // request until the datapath end has seen it low, and bridge_rdata from the
+  // rise of the acknowledge until the control end has seen it low. Every line
+  // is sampled on the falling edge of dp_clk, where none of them moves. Each
+  // end takes its line through two flops and needs two low samples running,
+  // so it acts on a fall at the third of its own edges after two low samples,
+  // and a window closes after four low samples taken before its edges. A
+  // board reset or a loss of PLL lock resets both ends and ends both windows.
+  // The synthesized netlist keeps no bridge hierarchy, so the check is left
+  // out of the netlist build. +bridge_trace lists every rise of either line.
+  int bridge_requests = 0;
+  int bridge_answers = 0;
+  int bridge_breaks = 0;
+
+`ifndef TB_NETLIST
+  bit          bridge_trace;
+  bit          request_open = 1'b0;
+  bit          answer_open = 1'b0;
+  bit          request_broken;
+  bit          answer_broken;
+  int          request_low;
+  int          answer_low;
+  longint      request_rise_ps;
+  longint      answer_rise_ps;
+  logic        request_we;
+  logic [15:0] request_addr;
+  logic [31:0] request_wdata;
+  logic [31:0] answer_rdata;
+
+  initial bridge_trace = $test$plusargs("bridge_trace");
+
+  function automatic string access(logic write);
+    string kind = "read";
+    if (write)
+      kind = "write";
+    return kind;
+  endfunction
+
+  always @(negedge dut.dp_clk) begin
+    if (dut.ctl_rst !== 1'b0) begin
+      request_open = 1'b0;
+      answer_open = 1'b0;
+    end else begin
+      // Request, counted in dp_clk samples
+      if (!request_open && dut.u_regs.bridge_req === 1'b1) begin
+        request_open = 1'b1;
+        request_broken = 1'b0;
+        request_low = 0;
+        request_rise_ps = $time - DP_PS / 2;
+        {request_we, request_addr, request_wdata} = {dut.u_regs.bridge_we, dut.u_regs.bridge_addr,
+                                                     dut.u_regs.bridge_wdata};
+        bridge_requests++;
+        if (bridge_trace)
+          $display("bridge request rises at %0d ps: %s %04h, data %08h", request_rise_ps,
+                   access(request_we), request_addr, request_wdata);
+      end
+      if (request_open) begin
+        if (!request_broken && {dut.u_regs.bridge_we, dut.u_regs.bridge_addr, dut.u_regs.bridge_wdata}
+                               !== {request_we, request_addr, request_wdata}) begin
+          fail($sformatf("bridge request of %0d ps (%s %04h, data %08h) changed to %s %04h, data %08h before the datapath end saw it fall",
+                         request_rise_ps, access(request_we), request_addr, request_wdata,
+                         access(dut.u_regs.bridge_we), dut.u_regs.bridge_addr,
+                         dut.u_regs.bridge_wdata));
+          request_broken = 1'b1;
+          bridge_breaks++;
+        end
+        request_low = dut.u_regs.bridge_req === 1'b0 ? request_low + 1 : 0;
+        if (request_low == 4)
+          request_open = 1'b0;
+      end
+
+      // Acknowledge, counted in the samples before ctl_clk edges
+      if (!answer_open && dut.u_regs.bridge_ack === 1'b1) begin
+        answer_open = 1'b1;
+        answer_broken = 1'b0;
+        answer_low = 0;
+        answer_rise_ps = $time - DP_PS / 2;
+        answer_rdata = dut.u_regs.bridge_rdata;
+        bridge_answers++;
+        if (bridge_trace)
+          $display("bridge acknowledge rises at %0d ps: data %08h", answer_rise_ps, answer_rdata);
+      end
+      if (answer_open) begin
+        if (!answer_broken && dut.u_regs.bridge_rdata !== answer_rdata) begin
+          fail($sformatf("bridge answer of %0d ps (data %08h) changed to %08h before the control end saw the acknowledge fall",
+                         answer_rise_ps, answer_rdata, dut.u_regs.bridge_rdata));
+          answer_broken = 1'b1;
+          bridge_breaks++;
+        end
+        if (dut.ctl_clk === 1'b0) begin
+          answer_low = dut.u_regs.bridge_ack === 1'b0 ? answer_low + 1 : 0;
+          if (answer_low == 4)
+            answer_open = 1'b0;
+        end
+      end
+    end
+  end
+`endif
 
   // Transmit divider slips
 `ifndef TB_NETLIST
@@ -1255,6 +1409,22 @@ module tb_top #(
         end
       end
     end
+  end
+`endif
+
+  // +probe_times lists every probe of either link, for placing events inside one
+`ifndef TB_NETLIST
+  bit probe_times;
+
+  initial probe_times = $test$plusargs("probe_times");
+
+  for (genvar link = 0; link < 2; link++) begin : probe_list
+    always @(dut.g_rx[link].u_rx.u_deskew.probe_mask)
+      if (probe_times && $time > 0)
+        $display("link %0d: probe mask %b at %0d ps, ADC sample %0d, grid cycle %0d", link,
+                 dut.g_rx[link].u_rx.u_deskew.probe_mask, $time,
+                 ($time - ADC_LATENCY_PS - board_delay_ps[link]) / REF_PS,
+                 origin_ps < 0 ? -1 : ($time - origin_ps) / DP_PS);
   end
 `endif
 
@@ -1642,6 +1812,10 @@ module tb_top #(
       failed++;
     end
     check_probe_reads();
+`ifndef TB_NETLIST
+    $display("bridge: %0d requests and %0d acknowledges followed, %0d changed their held fields early",
+             bridge_requests, bridge_answers, bridge_breaks);
+`endif
     if (samples_past_file != 0)
       $display("note: %0d ADC samples past the end of adc.hex were sent as zero", samples_past_file);
     report_rates();
