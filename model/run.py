@@ -34,7 +34,9 @@ blocks_after_change     blocks after the last change takes effect (default 8)
 blocks                  total blocks, instead of ``blocks_after_change``
 events                  each one of
                         ``{"type": "adc_stop", "link": l, "at": e, "edges": n}``,
-                        ``{"type": "adc_glitch", "link": l, "at": e}``,
+                        ``{"type": "adc_glitch", "link": l, "at": e}`` (a dropout of
+                        ``"ps"`` 10000 by default or 5000, with ``"in_probe": true``
+                        where a tracking probe must be under way on the link),
                         ``{"type": "skew", "link": l, "pair": p, "at": e, "ps": s}``,
                         ``{"type": "reset", "at": e}``,
                         ``{"type": "lock_loss", "at": e, "edges": n}`` (PLL LOCK low
@@ -69,9 +71,16 @@ Config steps:
   ``control``, or link and control resets written before the grid origin of
   a datapath soft reset
 * ``phase_ns`` on a write or soft reset starts it up to 39 ns after its edge's
-  usual time, and ``after_reset_ns`` on a write places its arrival that long
-  after the arrival of the last datapath soft reset (on a read, the cycle in
-  which the control domain takes it)
+  usual time, and ``after_reset_ns`` on a write or soft reset places its
+  arrival that long after the arrival of the last datapath soft reset (on a
+  read, the cycle in which the control domain takes it). ``after_control_ns``
+  on a read places its take that long after the arrival of the last control
+  soft reset. A datapath read whose fetch crosses during a control soft
+  reset's hold is refused in the first cycle after it.
+* A control soft reset that meets shadow writes waiting in the bridge makes
+  each one whole or drops it, so a read of such an entry accepts its written
+  word or the word of the cleared shadow until the entry is written again, and
+  no change may come before that.
 * ``{"burst_write": "0x2005", "values": [v, ...]}``, one transaction writing
   consecutive shadow schedule or weight entries, each word with its own
   arrival
@@ -211,6 +220,8 @@ PLANT = 19
 # Packets that a transmit plant moves: a is the link, plus 2 for a word early, b the first
 # and c the end of the moved packets, counted as block * slots + slot
 TX_SHIFT = 20
+# SPI read that must return one of two words: a the address, b and c the words
+SPI_READ_EITHER = 21
 
 # Plant targets, numbered as in the testbench's table. Voted registers give their width.
 PLANT_TARGETS = ["cfg", "half[0]", "half[1]", "half[2]", "half[3]", "act_sel", "map_sel",
@@ -242,6 +253,10 @@ IRQ_BITS = 0x3FF
 # CHANGE_STATUS states and the refusals that planted upsets give
 COMMITTED_STATE, SWITCHING_STATE = 1, 3
 REFUSAL_IN_FLIGHT, REFUSAL_WATCHDOG = 4, 8
+
+# The SPI slave loads the first data word of a read 425 ns after the last address edge
+# (the interface, Where requests meet), which is this long after the fetch's take.
+SPI_LOAD_AFTER_TAKE_NS = 425 - (timing.spi_read_take_ns(0) - timing.spi_read_toggle_ns(0))
 
 # SOFT_RESET bits
 SOFT_RESET_BITS = {"datapath": 1 << 0, "adc0": 1 << 1, "adc1": 1 << 2, "control": 1 << 5,
@@ -358,6 +373,10 @@ class Case:
         self.shadow_settled = {}
         self.irq_enable = 0
         self.control_reset_cycle = None
+        # Arrivals of the control soft resets, in ns, and the shadow entries that a write made
+        # whole or dropped by one leaves at either word, as {address: (old, new)}
+        self.control_arrivals = []
+        self.either_entries = {}
         self.silences = []
         self.bridge_open_ns = None
         self.waiting_writes = []
@@ -611,14 +630,45 @@ class Case:
                 refused.append(not self.bridge_write(target, start, word))
                 continue
             take = timing.spi_read_take_ns(start, word)
+            held = self.control_hold(target, take)
+            if held is not None:
+                take = held + timing.CONTROL_HOLD_NS[1] + timing.CTL_PERIOD_NS
             if target == REGISTERS["BRIDGE_STATUS"] and word < count:
                 self.bridge_status_read(index, word, take)
-            answered = self.bridge_read(target, take)
+            if held is not None and datapath_side(target):
+                # Refused in the first cycle after the hold, without entering the bridge
+                self.bridge_log.append((take - timing.CTL_PERIOD_NS, take, "read", target))
+                self.notes.append(f"read of {NAMES.get(target, hex(target))} crosses during the "
+                                  f"control soft reset and is refused at {take} ns")
+                answered = False
+            else:
+                answered = self.bridge_read(target, take)
             if word < count:
                 refused.append(not answered)
                 if not answered:
                     self.refused_reads.append((index, word))
         return refused
+
+    def control_hold(self, address, take):
+        """Arrival of the control soft reset whose hold a fetch taken at `take` ns crosses in,
+        or None when it is taken as usual."""
+        crossing = take - timing.CTL_PERIOD_NS
+        name = NAMES.get(address, hex(address))
+        for arrival in self.control_arrivals:
+            # A datapath answer still on its way, or an answer that the reset clears before
+            # the SPI slave loads it, is not modelled.
+            answer = timing.BRIDGE_READ_TIMEOUT_NS if datapath_side(address) else 0
+            if arrival - answer - SPI_LOAD_AFTER_TAKE_NS <= crossing < arrival + timing.CONTROL_HOLD_NS[0]:
+                raise NotImplementedError(f"the read of {name} taken at {take} ns meets the "
+                                          f"control soft reset arriving at {arrival} ns")
+            if crossing < arrival + timing.CONTROL_HOLD_NS[1]:
+                held = arrival + timing.CONTROL_HOLD_NS[1] + timing.CTL_PERIOD_NS
+                if take + SPI_LOAD_AFTER_TAKE_NS < held + timing.BRIDGE_MARGIN_NS:
+                    raise NotImplementedError(f"the read of {name} crossing in the control soft "
+                                              f"reset's hold is answered at {held} ns, after the "
+                                              f"SPI slave has loaded its data")
+                return arrival
+        return None
 
     def bridge_read(self, address, take):
         """True when a fetch taken at `take` ns is answered, False when it is refused."""
@@ -1034,7 +1084,9 @@ class Case:
     def irq_pin_checks(self, own, sets, clears, enables):
         """irq_n checks around every set and clear of bit 7 while IRQ_ENABLE holds bit 7 alone:
         the pin follows IRQ_STATUS one ctl_clk cycle later."""
-        if self.control_reset_cycle is not None and (own or self.irq_reads):
+        # Closes are followed on irq_n only where IRQ_ENABLE holds bit 7.
+        if self.control_reset_cycle is not None and (
+                self.irq_reads or own and any(value & counters.IRQ_BIT for _, value in enables)):
             raise NotImplementedError("IRQ_STATUS bit 7 after a control soft reset is not modelled")
         end = timing.edge_ns(self.end_edge) - timing.REF_PERIOD_NS
         changes = [(moment, True) for moment in own if moment < end]
@@ -1121,15 +1173,29 @@ class Case:
             placement["at"] = self.block_edge(step)
         if "phase_ns" in step:
             placement["phase"] = int(step["phase_ns"])
+        if "after_control_ns" in step:
+            if set(step) & {"at", "phase_ns", "after_reset_ns"} or not {"read", "burst_read"} & set(step):
+                raise CaseError("after_control_ns places a read on its own, without at, phase_ns "
+                                "or after_reset_ns")
+            if not self.control_arrivals:
+                raise CaseError("after_control_ns counts from a control soft reset, and none came "
+                                "before")
+            start = timing.spi_start_for_take(self.control_arrivals[-1] + int(step["after_control_ns"]))
+            edge = (start - timing.SPI_START_NS) // timing.REF_PERIOD_NS
+            placement = {"at": edge, "phase": start - timing.SPI_START_NS - timing.edge_ns(edge)}
+            if "read" in step:
+                step = {"burst_read": step["read"], "count": 1,
+                        **{key: [step[key]] for key in ("expect", "mask") if key in step}}
         if "after_reset_ns" in step:
             if "at" in step or "phase_ns" in step or not {"write", "read", "burst_write",
-                                                          "burst_read", "count_read"} & set(step):
+                                                          "burst_read", "count_read",
+                                                          "soft_reset"} & set(step):
                 raise CaseError("after_reset_ns places a read or write on its own, without at or "
                                 "phase_ns")
             if self.bridge_open_ns is None:
                 raise CaseError("after_reset_ns counts from a datapath soft reset, and none came before")
             moment = self.reset_arrival_ns + int(step["after_reset_ns"])
-            if "write" in step or "burst_write" in step:
+            if "write" in step or "burst_write" in step or "soft_reset" in step:
                 start = timing.spi_start_for_arrival(moment)
             else:
                 start = timing.spi_start_for_take(moment)
@@ -1236,6 +1302,7 @@ class Case:
             if len(self.waiting_writes) > waiting:
                 self.notes.append(f"shadow write of {name} waits for the table clearing after the "
                                   f"datapath soft reset and lands")
+            self.either_entries.pop(register(name), None)
             self.shadow_schedule[link][slot] = ((value >> 6 & 15, value & 63)
                                                 if value >> 10 & 1 else None)
         elif name in PLAIN_WRITES:
@@ -1296,6 +1363,7 @@ class Case:
                             f"ended in grid cycle {self.ready_cycle}")
 
     def shadow_entry(self, address, value):
+        self.either_entries.pop(address, None)
         if address >= schedule.SCHEDULE_BASE:
             link, slot = divmod(address - schedule.SCHEDULE_BASE, schedule.TABLE_SLOTS)
             self.shadow_schedule[link][slot] = ((value >> 6 & 15, value & 63)
@@ -1404,16 +1472,49 @@ class Case:
 
     def control_effect(self, window):
         """The control soft reset clears IRQ_ENABLE and drops the writes that wait for the datapath."""
-        if self.waiting_writes and self.cycle_floor(self.bridge_open_ns) + 128 >= window[0]:
-            raise NotImplementedError("a control soft reset while writes wait for the datapath "
-                                      "drops them, which is not modelled")
         self.irq_enable = 0
         self.control_reset_cycle = window[0]
         edge, _, _, _, phase = next(event for event in reversed(self.events)
                                     if event[1] == SPI_WRITE and event[2] == REGISTERS["SOFT_RESET"])
         arrival = timing.spi_write_arrival_ns(timing.edge_ns(edge) + timing.SPI_START_NS + phase)
+        if self.waiting_writes and arrival < self.bridge_free_ns() + timing.BRIDGE_MARGIN_NS:
+            self.drop_waiting(arrival)
+        self.control_arrivals.append(arrival)
         self.bridge_log.append((arrival, arrival + timing.CONTROL_RESET_NS, "reset", 0))
         self.notes.append(f"control soft reset in grid cycles {window[0]} to {window[1]}")
+
+    def drop_waiting(self, arrival):
+        """Waiting shadow writes that a control soft reset arriving at `arrival` ns meets. The
+        bridge makes one every BRIDGE_WRITE_NS at most once it opens, so those due by then are
+        made, and each of the others is made whole or dropped, which the model cannot tell
+        apart: its entry reads one of two words until it is written again."""
+        if len(self.waiting_entries) != len(self.waiting_writes) \
+                or len({address for address, _ in self.waiting_entries}) != len(self.waiting_entries):
+            raise NotImplementedError("a control soft reset that meets waiting writes other than "
+                                      "shadow writes to distinct entries is not modelled")
+        for number, (address, value) in enumerate(self.waiting_entries):
+            made = self.bridge_open_ns + timing.BRIDGE_WRITE_NS * (number + 1)
+            if made + timing.BRIDGE_MARGIN_NS <= arrival:
+                continue
+            if WEIGHT_BASE <= address < WEIGHT_BASE + 1024:
+                old = dsp.UNITY_WEIGHT << 16
+            else:
+                old = schedule.entry_word(None)
+            self.either_entries[address] = (old, value & 0xFFFFFFFF)
+            self.notes.append(f"shadow write of {address:#06x} waiting at the control soft reset "
+                              f"of {arrival} ns: made whole or dropped")
+        self.waiting_writes = []
+        self.waiting_entries = []
+        self.read_refused = False
+
+    def read_either(self, address, placement):
+        """A read of a shadow entry that holds either of two words."""
+        old, new = self.either_entries[address]
+        self.read(address, 0, 0, **placement)
+        if self.refused[0]:
+            raise CaseError(f"the read of {address:#06x}, which may hold either word, is refused")
+        edge = self.events[-1][0]
+        self.events[-1] = (edge, SPI_READ_EITHER, address, old, new)
 
     def soft_datapath(self, placement, bits):
         """Datapath soft reset: the packet on the pins is cut and the grid restarts."""
@@ -1572,7 +1673,11 @@ class Case:
 
     def step_read(self, name, expect, mask, placement, frame_tap=False):
         name = NAMES.get(register(name), name)
-        if expect is not None:
+        if register(name) in self.either_entries:
+            if expect is not None:
+                raise CaseError(f"the read of {name} may return either word, and takes no expect")
+            self.read_either(register(name), placement)
+        elif expect is not None:
             self.read(name, int(expect), int(mask), **placement)
         elif name == "ID":
             self.read(name, ID_VALUE, **placement)
@@ -1605,7 +1710,7 @@ class Case:
                 WEIGHT_BASE <= register(name) < WEIGHT_BASE + 1024:
             address = register(name)
             window = self.read(address, *self.known_value(address), **placement)
-            if window[0] <= self.shadow_settled.get(address, -1):
+            if address in self.shadow_settled and window[0] <= self.shadow_settled[address]:
                 raise CaseError(f"the read of shadow weight {name} may come before the copy into "
                                 f"the shadow has written it")
         elif name == "IRQ_STATUS" and mask == UPSET_IRQ_BIT:
@@ -1967,6 +2072,9 @@ class Case:
         raise CaseError(f"unknown schedule spec {spec}")
 
     def step_change(self, change, placement):
+        if self.either_entries:
+            raise CaseError(f"shadow entries {sorted(hex(a) for a in self.either_entries)} may hold "
+                            f"either word: write them again before a change")
         ident = int(change["id"]) & 0xFF
         plan = self.make_schedule(change["schedule"]) if "schedule" in change else \
             [list(link) for link in self.shadow_schedule]
@@ -2929,18 +3037,23 @@ class Case:
             self.events += [(stop, ADC_STOP, link, 0, 0), (start, ADC_START, link, 0, 0)]
             what = f"clock stopped at edge {stop} for {edges} edges"
         else:
-            # The board delay steps back by two edge-clock cycles, so the four bits and two
+            # The board delay steps back by one or two edge-clock cycles, so the bits and
             # clock edges that overlap the previous sample are lost.
-            delay = self.board_delay_ps[link] - timing.ADC_GLITCH_PS
+            size = int(event.get("ps", timing.ADC_GLITCH_PS))
+            if size not in timing.ADC_GLITCH_FIRST_ZERO:
+                raise NotImplementedError(f"a dropout of {size} ps is not modelled, only "
+                                          f"{sorted(timing.ADC_GLITCH_FIRST_ZERO)}")
+            delay = self.board_delay_ps[link] - size
             if timing.rx_lag(delay, self.read_point[link]) != self.lag[link]:
                 raise CaseError(f"a dropout on link {link} at board delay "
                                 f"{self.board_delay_ps[link]} ps would change its receive lag")
             self.board_delay_ps[link] = delay
             start = stop
-            first = stop - self.origin + self.lag[link] + timing.ADC_GLITCH_FIRST_ZERO
-            rejoin = timing.ADC_GLITCH_REJOIN_NS
-            self.events.append((stop, ADC_DELAY, link, delay, 0))
-            what = f"dropout at edge {stop}"
+            first = stop - self.origin + self.lag[link] + timing.ADC_GLITCH_FIRST_ZERO[size]
+            rejoin = timing.ADC_GLITCH_REJOIN_NS[size]
+            # The testbench checks that a tracking probe masks the link at the dropout.
+            self.events.append((stop, ADC_DELAY, link, delay, int(bool(event.get("in_probe")))))
+            what = f"dropout of {size} ps at edge {stop}"
 
         low, high = (timing.edge_ns(start) + bound for bound in rejoin)
         block_ns = 256 * self.samples * timing.DP_PERIOD_NS

@@ -24,10 +24,16 @@ ADC_STOP_FIRST_ZERO = -2  # first zeroed grid sample less the one that would car
 # The link start of a restart includes the frame pair's training of 72.9 us.
 ADC_REJOIN_AFTER_START_NS = (154900, 157500)  # restart edge to the link being ready to join, design constant measured on the RTL at 82.70 to 83.94 us before deskew, 155.76 us with it and 155.77 us with deskew and the soft resets
 
-# Dropout of two edge-clock cycles, made by a 10 ns step back in the board delay
+# Dropout of one or two edge-clock cycles, made by a 5 or 10 ns step back in the
+# board delay, which cuts the first two or four bits of the sample at the step.
+# Either slip is taken as a lost clock, inside a tracking probe as outside, so
+# the zeros start at the first sample not delivered whole and the link reruns
+# its link start, ready to join about 72.9 us after the dropout (specification,
+# Lost ADC clock). The 10 ns figures were measured on the RTL at 72.91 us with
+# deskew and 72.92 us with deskew and the soft resets (980 ns before deskew).
 ADC_GLITCH_PS = 10000
-ADC_GLITCH_FIRST_ZERO = 0  # first zeroed grid sample less the one that carries the first cut sample, design constant measured on the RTL
-ADC_GLITCH_REJOIN_NS = (72000, 74000)  # dropout edge to the link being ready to join, design constant measured on the RTL at 72.91 us with deskew, 72.92 us with deskew and the soft resets (980 ns before deskew)
+ADC_GLITCH_FIRST_ZERO = {5000: 0, 10000: 0}  # first zeroed grid sample less the one that carries the first cut sample
+ADC_GLITCH_REJOIN_NS = {5000: (72000, 74000), 10000: (72000, 74000)}  # dropout edge to the link being ready to join
 LOST_FRAME_OFFSET = 0  # LOST_FRAMES less the grid frame of the zeroed sample, design constant measured on the RTL
 
 # Soft resets
@@ -271,6 +277,13 @@ BRIDGE_MARGIN_NS = 60
 # reset controller's 80 ctl_clk cycles after its arrival, with a cycle in hand.
 # A read taken meanwhile waits at the toggle synchronizer until it ends.
 CONTROL_RESET_NS = 81 * CTL_PERIOD_NS
+# The hold covers the ctl_clk cycles that begin from one cycle after the arrival
+# to CONTROL_RESET_NS after it, measured on the RTL (reset_control). A read
+# whose fetch crosses, in the cycle before its take, inside the hold is taken in
+# the first cycle after it, and a datapath read is then refused there. One that
+# crosses in that first cycle is answered as usual. A fetch that crosses in the
+# cycle of the arrival itself is not modelled.
+CONTROL_HOLD_NS = (CTL_PERIOD_NS, CONTROL_RESET_NS)
 
 
 # Error injection and scrubbing
