@@ -304,12 +304,48 @@ def test_waiting_writes_beyond_the_queue_are_refused(tmp_path, monkeypatch):
     assert status == [(SCHEDULE_ENTRY + 1) << 16 | 1]
 
 
-def test_control_reset_while_writes_wait_is_refused(tmp_path):
-    with pytest.raises(NotImplementedError, match="drops them"):
-        generate(tmp_path, case_with({"soft_reset": "datapath", "block": 9, "at": 279},
-                                     {"write": hex(SCHEDULE_ENTRY), "value": 1356},
-                                     {"soft_reset": "control"},
-                                     blocks=3))
+def test_control_reset_while_writes_wait_leaves_either_word(tmp_path):
+    """A shadow write that a control soft reset meets in the bridge is made whole or dropped,
+    so its entry reads one of two words, and a change may not follow until it is written."""
+    steps = [{"soft_reset": "datapath", "block": 9, "at": 279},
+             {"write": hex(SCHEDULE_ENTRY), "value": 1356},
+             {"soft_reset": "control"},
+             {"read": hex(SCHEDULE_ENTRY)}]
+    case, _ = generate(tmp_path, case_with(*steps, blocks=3))
+    either = [event[2:] for event in case.events if event[1] == run.SPI_READ_EITHER]
+    assert either == [(SCHEDULE_ENTRY, 0, 1356)]
+    with pytest.raises(run.CaseError, match="either word"):
+        generate(tmp_path, case_with(*steps, {"change": {"id": 4, "arm": "next"}}, blocks=3),
+                 "change")
+    rewritten, _ = generate(tmp_path, case_with(*steps, {"write": hex(SCHEDULE_ENTRY), "value": 1357},
+                                                {"read": hex(SCHEDULE_ENTRY)}, blocks=3), "rewritten")
+    reads = [event for event in spi_events(rewritten, run.SPI_READ) if event[2] == SCHEDULE_ENTRY]
+    assert reads[-1][3:] == (1357, 0x7FF)
+
+
+def test_datapath_read_in_the_control_hold_is_refused(tmp_path):
+    """A datapath read that crosses during the control soft reset's hold is refused in the
+    first cycle after it with BRIDGE_STATUS bit 1, and one that crosses in that cycle, or a
+    control-domain read, is answered."""
+    steps = [{"soft_reset": "control", "block": 9, "at": 300},
+             {"read": hex(SCHEDULE_ENTRY)},
+             {"read": "BRIDGE_STATUS"},
+             {"write": "BRIDGE_STATUS", "value": 2},
+             {"soft_reset": "control"},
+             {"read": "GAIN"},
+             {"soft_reset": "control"},
+             {"read": hex(SCHEDULE_ENTRY), "after_control_ns": timing.CONTROL_HOLD_NS[1] + 20},
+             {"read": "BRIDGE_STATUS"}]
+    case, _ = generate(tmp_path, case_with(*steps))
+    reads = [(event[2], event[3] if event[1] == run.SPI_READ else event[4][0][0])
+             for event in case.events if event[1] in (run.SPI_READ, run.SPI_BURST_READ)
+             and event[2] in (SCHEDULE_ENTRY, GAIN, 0x0006)]
+    entry = run.schedule.entry_word(case.shadow_schedule[0][SCHEDULE_ENTRY & 0x7F])
+    assert entry != 0
+    assert reads[-5:] == [(SCHEDULE_ENTRY, timing.BRIDGE_REFUSAL_VALUE), (0x0006, 2), (GAIN, 48),
+                          (SCHEDULE_ENTRY, entry), (0x0006, 0)]
+    with pytest.raises(run.CaseError, match="after_control_ns counts from a control soft reset"):
+        generate(tmp_path, case_with({"read": "GAIN", "after_control_ns": 1640}), "early")
 
 
 def test_datapath_and_control_in_one_write(tmp_path):
