@@ -1086,7 +1086,6 @@ module tb_top #(
         if (events[index].c != 0)
           fork check_probe_mask(dropout_link, dropout_sample, dropout_ps); join_none
         pin_delay[dropout_link] = events[index].b;
-        continue;
       end
     end
     foreach (events[index]) begin
