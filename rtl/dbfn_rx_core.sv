@@ -16,7 +16,7 @@ module dbfn_rx_core #(
   input  logic [3:0]    gear_data [8],
   input  logic [3:0]    gear_frame,
   input  logic          sweeping,
-  input  logic          probe_mask,
+  input  logic [1:0]    probe_side,
   output logic          adc_aligned,
 
   // Datapath domain
@@ -50,10 +50,13 @@ module dbfn_rx_core #(
 );
 
   localparam logic [15:0] FRAME_WORD = 16'hFF00;
-  // A probe moves the frame pair by a bit at most, which moves each of the
-  // word's two transitions by a bit. The compare during a probe leaves out
-  // the bits either side of them, so a slip of two bits or more still fails.
-  localparam logic [15:0] NEAR_MASK  = 16'h7E7E;
+  // A probe moves the frame pair by up to a bit against the data, later above
+  // the centre and earlier below it, so each transition of its word may show a
+  // bit late or a bit early. The compare on that side leaves out the bit that
+  // can then change. A dropout always brings the bits two or more early, which
+  // fails on either side.
+  localparam logic [15:0] LATE_MASK  = 16'h7F7F;
+  localparam logic [15:0] EARLY_MASK = 16'hFEFE;
   localparam int CONFIRM_SAMPLES = 8;
 
   typedef enum logic [1:0] {HUNT, CONFIRM, ALIGNED, FAILED} align_state_t;
@@ -65,7 +68,8 @@ module dbfn_rx_core #(
   logic [14:0] frame_history;
   logic [18:0] frame_history_next;
   logic [3:0]  frame_match;
-  logic [3:0]  frame_near;
+  logic [3:0]  frame_late;
+  logic [3:0]  frame_early;
   logic [1:0]  gear_count;
 
   assign frame_history_next = {frame_history, gear_frame[0], gear_frame[1], gear_frame[2], gear_frame[3]};
@@ -75,7 +79,8 @@ module dbfn_rx_core #(
       for (int p = 0; p < 8; p++) data_history[p] <= '0;
       frame_history <= '0;
       frame_match   <= '0;
-      frame_near    <= '0;
+      frame_late    <= '0;
+      frame_early   <= '0;
       gear_count    <= '0;
     end else begin
       for (int p = 0; p < 8; p++)
@@ -84,7 +89,8 @@ module dbfn_rx_core #(
       frame_history <= frame_history_next[14:0];
       for (int s = 0; s < 4; s++) begin
         frame_match[s] <= frame_history_next[s +: 16] == FRAME_WORD;
-        frame_near[s]  <= (frame_history_next[s +: 16] & NEAR_MASK) == (FRAME_WORD & NEAR_MASK);
+        frame_late[s]  <= (frame_history_next[s +: 16] & LATE_MASK) == (FRAME_WORD & LATE_MASK);
+        frame_early[s] <= (frame_history_next[s +: 16] & EARLY_MASK) == (FRAME_WORD & EARLY_MASK);
       end
       gear_count    <= gear_count + 1'b1;
     end
@@ -101,7 +107,8 @@ module dbfn_rx_core #(
 
   assign sample_cycle = gear_count == align_slot;
   assign sample_match = frame_match[align_shift];
-  assign sample_kept  = sample_match || (probe_mask && frame_near[align_shift]);
+  assign sample_kept  = sample_match || (probe_side[1] && frame_late[align_shift])
+                        || (probe_side[0] && frame_early[align_shift]);
 
   always_ff @(posedge adc_clk or posedge adc_rst) begin
     if (adc_rst) begin
@@ -264,8 +271,11 @@ module dbfn_rx_core #(
 
   assign leave_now = leave_pending && read_now && block_now;
   assign dry_now   = read_now && read_empty;
-  assign loss_now  = joined && (dry_now || !aligned_dp || clock_lost || leave_now || point_changed ||
-                               fill_wrong);
+  // A failed frame check stops the writes, so the link drops at the first dry
+  // read, which is the first sample not delivered whole. The aligner's flag is
+  // not taken as a loss, because it can cross before the read of the last good
+  // sample.
+  assign loss_now  = joined && (dry_now || clock_lost || leave_now || point_changed || fill_wrong);
   assign join_now  = !joined && read_now && block_now && !read_empty && aligned_dp &&
                      !clock_lost && !restart_needed && !leave_pending && join_allowed && !point_changed;
   assign flush_now = !joined && read_level > 1;

@@ -18,7 +18,7 @@ module dbfn_rx_deskew #(
   input  logic [3:0]  gear [9],
   input  logic        adc_aligned,
   output logic        sweeping,
-  output logic        probe_mask,
+  output logic [1:0]  probe_side,
   output logic        delay_loadn,
   output logic [8:0]  delay_move,
   output logic [8:0]  delay_direction,
@@ -312,6 +312,7 @@ module dbfn_rx_deskew #(
   logic [3:0]   tap_position [9];
   logic         final_good;
   logic         frame_held;
+  logic         probe_mask;
   logic [1:0]   probe_index;
   logic [1:0]   probe_mode;
   logic [1:0]   probe_pass;
@@ -946,6 +947,13 @@ module dbfn_rx_deskew #(
   always_ff @(posedge adc_clk or posedge tap_rst) begin
     if (tap_rst) frame_tap_shown <= 7'd64;
     else         frame_tap_shown <= probe_mask ? frame_centre : taps[8];
+  end
+
+  // Side of the centre that a probe has the frame pair on, above (bit 1, later
+  // bits) or below (bit 0, earlier bits), for the receive core's frame check
+  always_ff @(posedge adc_clk or posedge tap_rst) begin
+    if (tap_rst) probe_side <= 2'b00;
+    else         probe_side <= {probe_mask && taps[8] > frame_centre, probe_mask && taps[8] < frame_centre};
   end
 
   always_ff @(posedge adc_clk or posedge tap_rst) begin

@@ -300,8 +300,8 @@ module dbfn_rx_link #(
   assign leave = (leave_req_dp && !leave_req_seen) || (join_allowed_seen && !join_allowed_dp);
 
   // Deskew
-  logic sweeping;
-  logic probe_mask;
+  logic       sweeping;
+  logic [1:0] probe_side;
 
   dbfn_rx_deskew #(.PROBE_SAMPLES(PROBE_SAMPLES)) u_deskew (
     .adc_clk          (adc_clk),
@@ -310,7 +310,7 @@ module dbfn_rx_link #(
     .gear             (gear),
     .adc_aligned      (adc_aligned),
     .sweeping         (sweeping),
-    .probe_mask       (probe_mask),
+    .probe_side       (probe_side),
     .delay_loadn      (delay_loadn),
     .delay_move       (delay_move),
     .delay_direction  (delay_direction),
@@ -344,7 +344,7 @@ module dbfn_rx_link #(
     .gear_data        (gear_data),
     .gear_frame       (gear[8]),
     .sweeping         (sweeping),
-    .probe_mask       (probe_mask),
+    .probe_side       (probe_side),
     .adc_aligned      (adc_aligned),
     .dp_clk           (dp_clk),
     .dp_rst           (dp_rst),
