@@ -586,7 +586,7 @@ module tb_top #(
     board_state_t state = board_start(link);
     longint start;
     longint moment;
-    longint last = -1;
+    longint last = -BIT_PS;
 
     for (longint sample = 0; ; sample++) begin
       board_events(link, sample, state);
@@ -598,7 +598,10 @@ module tb_top #(
       end
       for (int bit_index = 0; bit_index < 16; bit_index++) begin
         moment = start + bit_index * BIT_PS + BIT_PS / 2;
-        if (moment <= last)
+        // A board delay step drops the bits it overlaps. A bit that would
+        // follow the last one by less than half a bit is one of them, so the
+        // clock drift never leaves a sliver of a bit before a step.
+        if (moment < last + BIT_PS / 2)
           continue;
         wait_until(moment);
         adc_dclk[link] = bit_index % 2 == 0;
@@ -618,7 +621,7 @@ module tb_top #(
     board_state_t state = board_start(link);
     longint start;
     longint moment;
-    longint last = -1;
+    longint last = -BIT_PS;
     logic [15:0] word;
 
     for (longint sample = 0; ; sample++) begin
@@ -642,7 +645,7 @@ module tb_top #(
 
       for (int bit_index = 0; bit_index < 16; bit_index++) begin
         moment = start + bit_index * BIT_PS;
-        if (moment <= last)
+        if (moment < last + BIT_PS / 2)
           continue;
         wait_until(moment);
         set_pair(link, pair, word[15 - bit_index]);
