@@ -385,10 +385,14 @@ the frame pair must stay within half its eye less the guard. Status bit 5 warns
 when the frame tap has moved more than 16 taps from its last pattern training,
 and status bit 4 when any pair's wanted tap, or the frame tap, reaches a line
 end. From the first move of a probe to three samples after the last move back,
-the frame check and the FIFO write gate leave out the four bits beside the
-frame word's two transitions, which a probe can move by one bit. A failing
-probe thus loses no sample, while a slip of two bits or more, as after a
-dropout of one or two edge-clock cycles, is still handled as a lost clock.
+the frame pair can sit up to a bit late against the data while its tap is above
+the centre, and up to a bit early while it is below. The frame check and the
+FIFO write gate then leave out the bit on that side of each of the frame word's
+two transitions (bits 15 and 7 above the centre, 8 and 0 below, bit 15 being
+the oldest). A failing probe thus loses no sample. A dropout always brings the
+bits two or more early, which fails the check on either side, so a dropout of
+one or two edge-clock cycles during a probe is handled as a lost clock, exactly
+as outside one.
 
 The offset of a data pair can also be written over SPI (``DESKEW_TAP``). The
 controller keeps the written value as the pair's trained offset, so the pair
@@ -445,10 +449,10 @@ or eight at ``SAMPLES = 16``).
 Zeros start two samples before the first sample that the stopped clock did
 not deliver, because those two are still in the receive gearing when the
 clock stops. A clock that returns before the first of those two samples is
-read (a dropout of one or two edge-clock cycles, 5 or 10 ns, outside a deskew
-probe) delivers both in time, and they go out right. The frame check then
-zeroes the link, and ``LOST_FRAMES`` starts, from the first sample not
-delivered whole. The link's ``LOST`` flag in ``STATUS`` and the interrupt are
+read (a dropout of one or two edge-clock cycles, 5 or 10 ns) delivers both in
+time, and they go out right. The first sample not delivered whole fails the
+frame check and is not written, so the link drops at the read that finds the
+FIFO dry, and zeros and ``LOST_FRAMES`` start with that sample. The link's ``LOST`` flag in ``STATUS`` and the interrupt are
 set. When the clock has been steady for 64 windows, the link's edge-clock
 sequence, word alignment and frame-pair training restart on their own, and the
 link rejoins at the first block boundary after that with its ``RX_READ_POINT``,
