@@ -297,10 +297,15 @@ that is not built is also in the README's known issues.
      - The frame match gates the FIFO write, so a failing probe drops samples
        and can lose the link or move its lag.
      - high
-     - A probe mask from the first move out to three samples after the last
-       move back forces the check and the write gate.
+     - From the first move out to three samples after the last move back, the
+       check and the write gate leave out the bit on the probe's side of each
+       of the frame word's transitions, so a failing probe keeps its samples
+       and a dropout during it still drops the link.
      - ``tb/unit/dbfn_rx_link``: frame lead stepped 800 ps after joining,
-       every sample matches and no zero appears
+       every sample matches and no zero appears; cases ``adc_glitch_probe``,
+       ``adc_glitch_probe_short`` and ``adc_glitch_probe_late``: dropouts of
+       10 and 5 ns inside probes are zeroed from the first sample not
+       delivered whole
      - passes
    * - DR-25
      - Probe taps beyond the line are clamped in the DELAYF but not in the
