@@ -174,8 +174,10 @@ definition holds at both build sizes.
      - ``link``, ``at``, ``edges`` (at least 64, two monitor windows)
      - 4 at ``at``, 5 at ``at + edges``
    * - ``adc_glitch``
-     - ``link``, ``at``
-     - 7, the board delay 10 ns shorter from ``at``
+     - ``link``, ``at``, ``ps`` (5,000 or 10,000, default 10,000),
+       ``in_probe`` (the testbench fails the case unless the link's probe
+       mask is high at the dropout)
+     - 7, the board delay ``ps`` shorter from ``at``
    * - ``reset``
      - ``at``
      - 6, then the config steps again from the new grid origin
@@ -192,8 +194,46 @@ definition holds at both build sizes.
 
 A 10 ns step back in the board delay makes the testbench drive the next
 sample over the last four bits of the previous one, so the link loses two
-edge-clock cycles and four bits. This is the shortest dropout that the
-testbench can drive, because codes 4 and 5 act on whole samples.
+edge-clock cycles and four bits, and a 5 ns step loses one cycle and two bits.
+The drivers drop every bit that would follow the last one driven by less than
+half a bit, so the clock drift never leaves a sliver of the previous sample's
+last bit and the cut falls on the sample boundary. These are the shortest
+dropouts that the testbench can drive, because codes 4 and 5 act on whole
+samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Dropout
+     - What it shows
+   * - ``adc_glitch``
+     - 10 ns, link 0, board delay 25 ns, outside a probe
+     - zeros from the cut sample, rejoin at the model's block, link 1 untouched
+   * - ``adc_glitch_near_read``
+     - 10 ns, link 0, board delay 16.75 ns, outside a probe
+     - the last good sample is read after the aligner's failure has crossed,
+       and it still goes out; fails while that flag drops the link
+   * - ``adc_glitch_probe``
+     - 10 ns, link 0, inside a probe, eight samples before a block boundary
+     - the slipped samples are zeroed and flagged; fails while a probe writes
+       every sample
+   * - ``adc_glitch_probe_short``
+     - 5 ns, link 0, inside a probe, mid-block
+     - as above for a two-bit slip
+   * - ``adc_glitch_probe_late``
+     - 5 ns, link 1 with 500 ps of data drift, while the upper probe has the
+       frame pair a bit late
+     - the late-side check fails the slip, which a compare allowing a bit
+       either way passes (seen to fail with such a compare)
+
+Every case also runs a monitor of the register bridge (RTL build only, since
+the netlist keeps no bridge hierarchy). It fails the case when the control
+end's held write flag, address or data change between the rise of its request
+and the datapath end seeing it fall, or the datapath end's answer changes
+between the rise of its acknowledge and the control end seeing it fall. It
+fired on ``bridge_control_reset`` before the held fields left the control soft
+reset, and on a planted flip of each field.
 
 The model zeroes a link from its first zeroed grid sample until the block at
 which it rejoins, with the zero flags following the coarse delay and the
@@ -218,10 +258,11 @@ uncertainty of one is refused.
        the 72.9 us training of the frame pair that every link start now holds;
        it joins at the next block start
    * - ``ADC_GLITCH_FIRST_ZERO``
-     - 0
-     - first zeroed grid sample, less the one that carries the cut sample
+     - 0 for both sizes
+     - first zeroed grid sample, less the one that carries the cut sample,
+       inside a probe as outside one
    * - ``ADC_GLITCH_REJOIN_NS``
-     - 72,000 to 74,000
+     - 72,000 to 74,000 for both sizes
      - dropout edge to the link being ready, 72.91 us measured (the link
        restarts and trains its frame pair), since the clock monitor stays
        steady
@@ -1138,6 +1179,19 @@ still comes at once.
      - control, block 9
      - ``IRQ_ENABLE`` read whose address waits at the toggle synchronizer and
        is taken in the first ``ctl_clk`` cycle after the reset
+   * - ``reset_control_reads``
+     - control, three times
+     - reads of ``WEIGHT[15][0]``, a schedule entry and a counter entry whose
+       addresses cross in the hold, each refused with ``0xFFFF_FFFF`` and
+       ``BRIDGE_STATUS`` bit 1 and read again with the model's word; a
+       ``GAIN`` read crossing in the hold answered; a weight read crossing in
+       the first ``ctl_clk`` cycle after the hold answered with its word
+   * - ``bridge_control_reset``
+     - control, its hold starting on the third ``ctl_clk`` edge of a drained
+       weight write's request
+     - both weights read back whole, the new word or the old one, and again
+       after a rewrite; the bridge monitor (Events and injected errors) sees no
+       held field move
    * - ``reset_datapath``
      - datapath, block 9, packet 259 of both links cut, clock pairs watched
        to the new origin
