@@ -497,7 +497,8 @@ reference arrival, a net of the route in the SDF, the figure of a cell or the
 flop's setup check is missing. The flow tests
 (``tests/flow/test_phase_reference.py``) plant a route that lands on the
 falling edge, a late capture clock, each missing line and net, and an unknown
-cell.
+cell. The capture and the flop that retimes it are held in a small region
+beside the PLL (floorplan document), which keeps the route to about 1 ns.
 
 Transmit hand-over
 ~~~~~~~~~~~~~~~~~~

@@ -146,6 +146,16 @@ multipliers, so the region only stops them from spreading down into the
 lanes' bands, where a twiddle ROM was once placed 5.8 ns from its
 multiplier.
 
+Two flops have a small region beside the PLL: the timebase's capture of the
+25 MHz phase reference on the falling ``dp_clk`` edge and the flop that
+retimes it on the rising edge. The reference leaves the PLL (``EHXPLL_UL``,
+X1/Y4) on fabric routing, and the capture has half a ``dp_clk`` period for
+that route. Placed freely in mid-die the route took 4.38 ns at grade 7 and
+left 0.47 ns of setup. The region is columns 2 to 7 and rows 2 to 9, found
+from the PLL's fixed BEL, so the half-cycle path stays inside it and the
+retimed phase crosses the die on a full-cycle path that nextpnr times. The
+routed bound is in the clock and reset plan (Phase detector captures).
+
 The datapath reset reaches about 7,500 flops, and on general routing it
 was one of the nets that kept the router's corner congested. It is put on a
 spare global network before packing (``flow/reset_global.py``). With that, the
