@@ -35,14 +35,14 @@ The one test command is
 
 which `.ci/run` calls after installing whatever is missing. It lints the RTL
 with Verilator and Yosys (`read_slang`), runs the model and flow tests, the 20
-unit testbenches with their planted upsets, the top-level testbench on all 54 cases at the short-frame
+unit testbenches with their planted upsets, the top-level testbench on all 60 cases at the short-frame
 build (`SAMPLES = 16`) against the model (the four output-link reset cases at
 two transmit divider seeds), the short four-state run under Icarus 13,
 synthesizes the whole product (`SAMPLES = 64`) with `synth_ecp5`, checks the
 pin plan against the package database, packs the design with nextpnr-ecp5,
 and checks that each planted fault of `flow/mutations.tsv` is caught. It took
-19 min 2 s on a clean clone of commit 67e72ae with an empty HOME, while
-`make full` ran on the same machine, with three
+12 min 58 s on a clean clone of commit bba2849 with an empty HOME, while
+`make full-tb` ran on the same machine, with three
 jobs and the short cases eight at a time. It skips one model test, the isolation
 run over all 64 subband centres at product length, which
 `python3 -m pytest -m full tests/model` runs, and it counts the three strict
@@ -57,7 +57,7 @@ Full-size runs are outside continuous integration:
 | --- | --- |
 | `make pnr` | place and route on speed grade 8 with the datapath reset on a global (`flow/reset_global.py`) and the regions of `flow/floorplan.py`, committed seed 1 and seeds 2 to 4 side by side, hold, the phase detector's captures and the grid's capture of the phase reference on the falling `dp_clk` edge, with each capture's tolerance (`flow/detector.py`), every `dp_clk` to `tx_link_clk` path against the hand-over band (`flow/handover.py`) and the routed crossing bounds of every seed, every failing `dp_clk` endpoint (`flow/endpoints.py`), bitstream of seed 1, record in `runs/pnr_grade8` (`SPEED=7` for grade 7); a seed still unfinished after 75 minutes (`PNR_LIMIT_MIN`) is stopped and counts as failed |
 | `make full-tb` | top-level testbench at `SAMPLES = 64` on every case, with the isolation figures and the payload, wire and ADC rates from the pins |
-| `make coverage` | line coverage of the RTL by the short-frame cases |
+| `make coverage` | line coverage of the RTL by the short-frame cases, failing below 90 % (`flow/coverage_summary.py`) |
 | `make netlist-smoke` | top-level testbench on the synthesized short-frame netlist |
 | `make ooc` | each top-level unit alone, out of context, at grades 8 and 7 against a third over each clock (150 MHz for `adc_clk` and `tx_link_clk`), then the router and the receive link again on seed 3 and the router on seed 2, tables in `build/ooc/summary.txt`, `build/ooc_seed3/summary.txt` and `build/ooc_seed2/summary.txt`, fails on a grade 7 miss (`runs/ooc_grade7`, `runs/ooc_link_clocks`, `runs/ooc_router_grade7`) |
 | `make fourstate` | short four-state run of the top level under Icarus 13, after a run with planted unknowns that must fail (also in `make test`) |
@@ -70,64 +70,67 @@ generated file and is never committed.
 
 ## Status
 
-Release 3.3 times the transmit hand-over and the phase detector with no clock
-cell taken at zero, and checks the transmit FIFOs. Every `dp_clk` to
-`tx_link_clk` path is timed on every seed of both grades against the edge
-5 ns on and the edge 5 ns back, with every clock cell on one path at 0 to
-1.0 ns and a PLL output skew of 0.3 ns, all assumed (clock and reset plan,
-Transmit hand-over). Each Gray bit of the write pointers passes three kept
-LUTs that set its least delay, since hold is the tight side. Each word and
-its mute are registered before the FIFO, which takes the mute decision off
-the worst `dp_clk` path, and the read side starts a word lower so that every
-word leaves the pins at its old time. Each transmit FIFO's fill is compared
-with 2 at every read, and a fill that is wrong on two reads running, once the
-detector has found the phase good for a whole window afterwards, restarts
-that link as its soft reset does and sets `UPSET_STATUS` bit 6 or 7
-(specification, Transmit fill check). The FIFO runs free once it reads, so a
-synchronizer flip moves no pointer. The receive fill check takes the same
-two-read rule. A bridge watchdog that gives up a transfer now names it in
-`BRIDGE_STATUS` and `BRIDGE_LOST`, and the router's counters read their block
-RAMs through the RAMs' own output registers. Release 3.3 was made from commit
-67e72ae: `make synth`, then `make -j10 full` on a clean clone, 38
-minutes; every part passed and `make full` exited 0, but grade 7 met `dp_clk`
-on two of its four seeds only (`runs/release_3_3`). Its short-frame runs come from
-`.ci/run` on a clean clone of commit 67e72ae with an empty HOME. Later commits
-change documents and run records only. Release 3.2 was made from commit
-2b15fee and its figures stay in the last column. Commits are those of this
-repository's main branch.
+Release 3.4 repairs five defects and is laid out again at both grades. A
+datapath read whose address crosses while the control soft reset is held is
+refused in the first cycle after it with `0xFFFF_FFFF` and `BRIDGE_STATUS`
+bit 1, where it used to shift out the reset value. The bridge's held write
+flag, address and data, and the datapath end's answer, no longer clear with
+the control soft reset or the datapath reset, and change only after the
+other end has seen the handshake level fall, so a transfer is made whole or
+not at all. During a deskew probe the frame check and the FIFO write gate take
+the side of the centre the frame pair is on, so a clock dropout of one or two
+edge-clock cycles inside a probe is zeroed and flagged from the first sample
+not delivered whole, and a joined link drops at its first dry read rather
+than on the aligner's flag, which at some board delays zeroed the last good
+sample. The grid's capture of the phase reference on the falling `dp_clk`
+edge is a row of the crossing table and is bounded on every seed like the
+detector's captures, with the capture held beside the PLL. The coverage run
+fails below 90 %. The specification and interface document state the
+outcomes that a reader had to guess, and the receive lag rule and the
+alarm-free board delays are given from a sweep on the RTL
+(`runs/receive_lag_sweep`), with the model's window edge moved to match.
+
+Release 3.4 was made from commit aae7fc4: `make synth`, then `make -j10 full`
+on a clean clone (`runs/release_3_4`). Every part passed except `full-tb`,
+where the three dropout-in-probe cases placed their dropout from a block start
+and so missed the probe at `SAMPLES = 64`. They now place it from the grid
+origin (commit bba2849), and `make full-tb` on a clean clone of bba2849 passed all 60 cases (11 min 38 s).
+Between aae7fc4 and bba2849 only case files and documents changed. The
+short-frame figures come from `.ci/run` on a clean clone of bba2849 with an
+empty HOME. Release 3.3 was made from commit 67e72ae and its figures stay in
+the last column. Commits are those of this repository's main branch.
 
 No rate, pin, packet, packet cycle, latency or register answer changes in
 normal operation. Every case matches the model at both sizes with every word
-at its old pin time, and `BRIDGE_STATUS` bits 2 and 3 and `BRIDGE_LOST` read
-0 unless a bridge watchdog gives up a transfer.
+at its old pin time.
 
-| Item | Target | Release 3.3, commit 67e72ae | Release 3.2, commit 2b15fee |
+| Item | Target | Release 3.4, commit aae7fc4 | Release 3.3, commit 67e72ae |
 | --- | --- | --- | --- |
-| Packets against the model, short frames | every packet of both links | all 54 cases match bit for bit, among them `upset_tx_fill` (a transmit pointer a word ahead mid-traffic, one restart, the other link untouched) and the six upset cases of release 3.2, the four output-link reset cases at two transmit divider seeds, and a planted mismatch and a planted rate shortfall are caught (`.ci/run`) | all 53 cases match bit for bit, among them the six upset cases (`upset_votes`, `upset_commit_busy`, `upset_switching`, `upset_bridge`, `upset_rx_fill`, `drift_arrival_edge`), the four output-link reset cases at two transmit divider seeds, and a planted mismatch and a planted rate shortfall are caught (`.ci/run`) |
-| Packets against the model, product size | every packet of both links | the same 54 cases match bit for bit, including 256 slices on both links (`make full`, `full-tb`) | the same 53 cases match bit for bit, including 256 slices on both links (`make full`, `full-tb`) |
-| Upset protection at the pins | one flip in one copy of every voted register mid-traffic with every packet equal to the model; one case per watchdog and fill check | as at release 3.2, and `upset_tx_fill` restarts output link 0 once at the model's block with `UPSET_STATUS` bit 6 and `IRQ_STATUS` bit 9 after one-read flips on link 1 that restart nothing; the output-link reset cases at two divider seeds, `reset_out_both` (the clock sequence) and the drifting cases read `UPSET_STATUS` 0 with the check on; all at both sizes (`make full`, `full-tb`) | `upset_votes` flips one copy of each voted register (configuration bits of `GAIN`, `DELAY`, the read point and `COUNT_BLOCKS`, every weight lane's select, the router's selects, the grid's running flag and a low and a high bit of its position) and a control copy of `GAIN` that reaches the datapath only with the next write; `upset_commit_busy`, `upset_switching` and `upset_bridge` see refusal 8, the switching state for `1024*SAMPLES + 1` cycles and the bridge back at once with `UPSET_STATUS` set; `upset_rx_fill` restarts the link once and rejoins at the model's block; all at both sizes (`make full`, `full-tb`) |
-| Upset protection in the units | a planted flip for each protected state at its worst cycle, each watchdog at its longest legal run without tripping | as at release 3.2, and the transmit fill plan: a pointer a word ahead and behind at four detector window phases (one restart at 37 + j cycles), every synchronizer flop flipped for one read, also at the bits that show the FIFO empty or full, the failure flag flipped, slips with the clock up, restarts overtaken by a slip and by a clock sequence, and a soft reset with a restart pending, none of which restarts a link; the receive two-read rule at both leads; the bridge record; the register file and timebase testbenches at both sizes with a time-out; each plan seen to fail on a planted fault (`make unit`, `doc/verification.rst`) | flips of every copy of every voted register at the switches, wraps and clears, of every bridge state and synchronizer flop in every state of the other end, of each monitor bit on a steady link, a one-word-fuller receive FIFO at each arrival phase, and each watchdog at its longest legal run with its top bit flipped; every plant fails on release 3.1 or with its protection removed (`make unit`, `doc/verification.rst`) |
-| Transmit hand-over, routed | every Gray bit of both transmit FIFOs inside the 5 ns band, setup and hold, over the assumed clock cell ranges and PLL skew, seeds 1 to 4 of both grades | met on all eight seeds: least setup slack 0.93 ns and least hold slack 0.51 ns at grade 7, 1.14 and 0.52 ns at grade 8; the flush at most 4.46 ns against its 14.10 ns release bound (`flow/handover.py` in `make pnr`, clock and reset plan) | not checked; on the release 3.2 routes the check fails hold on every seed (`runs/handover_release_3_2`) |
-| Phase detector captures | setup and hold over the assumed ranges with the PLL skew; each capture's tolerance covers its assumed total | `dp_half`: tolerance 1.37 to 1.73 ns against 1.3 ns, met; `link_seen[0]`: MISSED, tolerance 3.52 to 3.71 ns at grade 7 and 3.47 to 3.84 ns at grade 8 against 4.0 ns, full-range setup slack -0.53 to -0.16 ns (`flow/detector.py` in `make pnr`) | DCCA at zero and no skew: `link_seen[0]` setup slack 0.52 to 0.55 ns at grade 7; with the full ranges the release 3.2 routes give tolerances of 3.47 to 3.83 ns |
-| Voted copies in the netlist | three flops for every voted bit | 28 voted registers, 795 copy flops, 0 failures (`flow/voter_check.py` in `make synth`) | 28 voted registers, 795 copy flops, 0 failures; fails on a netlist built without the keep attribute (`flow/voter_check.py` in `make synth`) |
-| Router counters against the model | every closed entry and record read over SPI equal to the model | as at release 3.2, at both sizes (`make full`) | as at release 3.1, at both sizes (`make full`) |
-| Counter unit testbench | exact counts | passes at `SAMPLES` 16 and 64 with the RAMs' own output registers (`make unit`) | passes at `SAMPLES` 16 and 64, and a 2,048-round period of full-scale packets now reads 0 packets, 0 clipped samples and 0 power at 64 (fails on release 3.1 with 260 wrong reads); `IRQ_STATUS` bits 7 and 8 set for a close or a parity failure from `t - 4` to `t + 1` around a datapath reset (`make unit`) |
-| Counter budget | under 303 LUT4 (each CCU2C as two), at most 5 DP16KD, no MULT18X18D | 297 LUT4 (139 LUT4 and 79 CCU2C), 829 flip-flops, 5 DP16KD, no MULT18X18D by the unit script (`make full`); the counters alone 293 LUT4; the unit script's count moves with cell names, and read 312 on the netlist of commit 3a860e3 | 302 LUT4 (144 LUT4 and 79 CCU2C), 945 flip-flops, 5 DP16KD, no MULT18X18D by the unit script (`make full`); the counters alone go from 294 to 294 with the fix, one CCU2C more and two LUT4 fewer |
-| Rates at the pins, 256 slices | 2.4 Gb/s of samples on 3.2 Gb/s of wire, 6.4 Gb/s of ADC input | 2.4000, 3.2000 and 6.4000 Gb/s (`full_schedule`, `make full`) | 2.4000, 3.2000 and 6.4000 Gb/s (`full_schedule`, `make full`) |
+| Packets against the model, short frames | every packet of both links | all 60 cases match bit for bit, among them `reset_control_reads` (datapath reads crossing the control soft reset's hold refused with bit 1, a read in the first cycle after it answered), `bridge_control_reset` (the hold starting on the third edge of a drained write's request, the write whole or absent), the five dropout cases (`adc_glitch`, `adc_glitch_near_read`, `adc_glitch_probe`, `adc_glitch_probe_short`, `adc_glitch_probe_late`) and `drift_arrival_edge` on an arrival-phase edge; each new case fails on release 3.3's RTL or with the repair taken out; the bridge monitor runs in every case (`.ci/run`) | all 54 cases match bit for bit, among them `upset_tx_fill` (a transmit pointer a word ahead mid-traffic, one restart, the other link untouched) and the six upset cases of release 3.2, the four output-link reset cases at two transmit divider seeds, and a planted mismatch and a planted rate shortfall are caught (`.ci/run`) |
+| Packets against the model, product size | every packet of both links | all 60 cases match bit for bit, including 256 slices on both links and the five dropout cases at `SAMPLES = 64` (`make full-tb` on a clean clone of commit bba2849; at aae7fc4 the three in-probe cases missed their probe, see above) | the same 54 cases match bit for bit, including 256 slices on both links (`make full`, `full-tb`) |
+| Upset protection at the pins | one flip in one copy of every voted register mid-traffic with every packet equal to the model; one case per watchdog and fill check | as at release 3.3, at both sizes (`make full-tb` at bba2849) | as at release 3.2, and `upset_tx_fill` restarts output link 0 once at the model's block with `UPSET_STATUS` bit 6 and `IRQ_STATUS` bit 9 after one-read flips on link 1 that restart nothing; the output-link reset cases at two divider seeds, `reset_out_both` (the clock sequence) and the drifting cases read `UPSET_STATUS` 0 with the check on; all at both sizes (`make full`, `full-tb`) |
+| Upset protection in the units | a planted flip for each protected state at its worst cycle, each watchdog at its longest legal run without tripping | as at release 3.3 (`make unit`) | as at release 3.2, and the transmit fill plan: a pointer a word ahead and behind at four detector window phases (one restart at 37 + j cycles), every synchronizer flop flipped for one read, also at the bits that show the FIFO empty or full, the failure flag flipped, slips with the clock up, restarts overtaken by a slip and by a clock sequence, and a soft reset with a restart pending, none of which restarts a link; the receive two-read rule at both leads; the bridge record; the register file and timebase testbenches at both sizes with a time-out; each plan seen to fail on a planted fault (`make unit`, `doc/verification.rst`) |
+| Transmit hand-over, routed | every Gray bit of both transmit FIFOs inside the 5 ns band, setup and hold, over the assumed clock cell ranges and PLL skew, seeds 1 to 4 of both grades | met on all eight seeds: least setup slack 0.71 ns and least hold slack 0.59 ns at grade 7, 1.25 and 0.40 ns at grade 8; the flush at most 4.44 ns against its 14.10 ns release bound (`flow/handover.py` in `make pnr`) | met on all eight seeds: least setup slack 0.93 ns and least hold slack 0.51 ns at grade 7, 1.14 and 0.52 ns at grade 8; the flush at most 4.46 ns against its 14.10 ns release bound (`flow/handover.py` in `make pnr`, clock and reset plan) |
+| Phase detector captures | setup and hold over the assumed ranges with the PLL skew; each capture's tolerance covers its assumed total | `dp_half`: tolerance 1.32 to 1.65 ns against 1.3 ns, met; `link_seen[0]`: MISSED, tolerance 3.29 to 3.54 ns at grade 7 and 3.66 to 3.84 ns at grade 8 against 4.0 ns, full-range setup slack -0.71 to -0.16 ns; the phase reference capture on the falling `dp_clk` edge: setup slack 3.55 to 3.90 ns and hold slack 4.05 to 4.43 ns over the full ranges, tolerance 3.85 to 4.20 ns against 0.3 ns, met on all eight seeds (`flow/detector.py` in `make pnr`) | `dp_half`: tolerance 1.37 to 1.73 ns against 1.3 ns, met; `link_seen[0]`: MISSED, tolerance 3.52 to 3.71 ns at grade 7 and 3.47 to 3.84 ns at grade 8 against 4.0 ns, full-range setup slack -0.53 to -0.16 ns (`flow/detector.py` in `make pnr`) |
+| Voted copies in the netlist | three flops for every voted bit | 28 voted registers, 795 copy flops, 0 failures (`flow/voter_check.py` in `make synth`) | 28 voted registers, 795 copy flops, 0 failures (`flow/voter_check.py` in `make synth`) |
+| Router counters against the model | every closed entry and record read over SPI equal to the model | as at release 3.3, at both sizes (`make full-tb` at bba2849) | as at release 3.2, at both sizes (`make full`) |
+| Counter unit testbench | exact counts | as at release 3.3 (`make unit`) | passes at `SAMPLES` 16 and 64 with the RAMs' own output registers (`make unit`) |
+| Counter budget | under 303 LUT4 (each CCU2C as two), at most 5 DP16KD, no MULT18X18D | 300 LUT4 (142 LUT4 and 79 CCU2C), 837 flip-flops, 5 DP16KD, no MULT18X18D by the unit script (`make full`) | 297 LUT4 (139 LUT4 and 79 CCU2C), 829 flip-flops, 5 DP16KD, no MULT18X18D by the unit script (`make full`); the counters alone 293 LUT4; the unit script's count moves with cell names, and read 312 on the netlist of commit 3a860e3 |
+| Rates at the pins, 256 slices | 2.4 Gb/s of samples on 3.2 Gb/s of wire, 6.4 Gb/s of ADC input | 2.4000, 3.2000 and 6.4000 Gb/s (`full_schedule`, `make full-tb` at bba2849) | 2.4000, 3.2000 and 6.4000 Gb/s (`full_schedule`, `make full`) |
 | Isolation in the model | non-adjacent 50 dB, adjacent 40 dB, other beams 30 dB | 67.45, 71.68, 70.76 dB (`make full`, `isolation`) | 67.45, 71.68, 70.76 dB (`make full`, `isolation`) |
-| Isolation in the RTL, from the packets at the pins | the same | 72.54, 74.53, 72.46 dB at `SAMPLES = 64` (`make full`) | 72.54, 74.53, 72.46 dB at `SAMPLES = 64` (`make full`) |
-| Latency, slot 127 at the largest coarse delay | below 500 us, the same after every reset | 346.76 us, every packet of every case at the model's offset after every reset; the transmit write register is offset by a read side that starts a word lower (`make full`) | 346.76 us, every packet of every case at the model's offset after every reset (`make full`) |
-| Each domain reset alone in mid-traffic | the specification's behaviour, other domains untouched | as at release 3.2, at both sizes | as at release 3.1, at both sizes |
-| Timing, speed grade 7 | every clock and hold met on the committed seed and at least one of three others, 5 % on `dp_clk` on the committed seed | MISSED on seeds 2 and 3: `dp_clk` 109.43, 96.09, 98.79, 113.51 MHz (9.4 % on the committed seed); worst paths: seeds 1 and 2 a weight lane's clearing vote into its port B address (9.14 and 10.41 ns), seed 3 the router's cleared-flag vote (10.12 ns), seed 4 the router's injection request into the scrubber's write data (8.81 ns); every other clock met on every seed; no hold violation; every routed crossing within its bound; the hand-over met on every seed; each seed in under 19 minutes; the bitstream packs; `make pnr7` passes on the committed seed and one other (`make full`, `pnr7`, `runs/pnr_grade7`) | met on all four seeds: `dp_clk` 115.58, 105.21, 104.77, 105.19 MHz (15.6 % on the committed seed), every other clock with 33 % or more (`adc_clk[1]` 133.65 MHz on seed 3); worst paths: seed 1 the router's table engine, register to register (8.65 ns), seed 3 an engine register into its read address (9.55 ns), seeds 2 and 4 the output link's flush into its FIFO's write data (9.51 ns); the timebase's worst endpoint has 2.04 ns in hand on seed 1; each seed placed and routed in under 22 minutes; no hold violation reported; every routed crossing within its bound; the bitstream packs (`make full`, `pnr7`, `runs/pnr_grade7`) |
-| Timing, speed grade 8 | the same | met on all four seeds: `dp_clk` 115.81, 126.52, 122.06, 122.84 MHz; worst paths: seeds 1 to 3 a weight lane's clearing vote into its port B address, seed 4 output link 1's request synchronizer into its write register; no hold violation; every routed crossing within its bound; the hand-over met on every seed; the bitstream packs (`make full`, `pnr`, `runs/pnr_grade8`) | met on all four seeds: `dp_clk` 121.82, 123.66, 125.39, 121.86 MHz, every other clock with 59 % or more; worst paths: seed 1 the output link's write-open synchronizer into its FIFO, seed 2 the receive core's phase into the restart flag, seed 3 the router's injection request into the scrubber's write data, seed 4 a weight lane's clear vote into its port B address; no hold violation reported; every routed crossing within its bound; the bitstream packs (`make full`, `pnr`, `runs/pnr_grade8`) |
-| Every failing `dp_clk` endpoint | none | none on seeds 1 and 4 of grade 7 and on any seed of grade 8; 3 on grade 7 seed 2 (worst -0.407 ns) and 4 on seed 3 (-0.122 ns); least slack otherwise 0.862 ns at grade 7 and 1.365 ns at grade 8 (`flow/endpoints.py` in `make pnr`) | none on any seed of either grade; least slack 0.455 ns at grade 7 (seed 3) and 1.791 ns at grade 8 (seed 1) (`flow/endpoints.py` in `make pnr`) |
-| Units out of context | a third over each clock at grade 7 | every unit at both grades on seed 1, the router on seeds 2 and 3 (144.30 and 133.55 MHz) and the receive link on seed 3 (153.52 MHz on `adc_clk`); least margin the router on seed 3 and the weights on seed 1 (134.72 MHz); the transmit unit 266.45 MHz on `tx_link_clk` (`make ooc`, `runs/ooc_router_grade7`) | every unit at both grades on seed 1, and the router (133.40 MHz) and the receive link (159.77 MHz on `adc_clk`) on seed 3; least margin the router on seed 3 and the weights on seed 1 (134.72 MHz) (`make ooc`, `runs/ooc_router_protection`, `runs/weight_votes`, `runs/ooc_control_protection`) |
-| Resources | the device | 21,660 LUT4 and 5,325 CCU2C (32,310 LUT4 with each CCU2C as two), 32,476 flip-flops, 124 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 8 DCCA, 1 PLL, 3 CLKDIVF, 1 ECLKBRIDGECS (`make full`) | 21,565 LUT4 and 5,336 CCU2C (32,237 LUT4 with each CCU2C as two), 32,531 flip-flops, 124 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 8 DCCA, 1 PLL, 3 CLKDIVF, 1 ECLKBRIDGECS (`make full`) |
-| Line coverage of the RTL by the short-frame cases | 90 % | 96.4 %, 3,972 of 4,122 lines (`make full`, `coverage`) | 96.5 %, 3,930 of 4,073 lines (`make full`, `coverage`) |
+| Isolation in the RTL, from the packets at the pins | the same | 72.54, 74.53, 72.46 dB at `SAMPLES = 64` (`make full-tb` at bba2849) | 72.54, 74.53, 72.46 dB at `SAMPLES = 64` (`make full`) |
+| Latency, slot 127 at the largest coarse delay | below 500 us, the same after every reset | 346.76 us, every packet of every case at the model's offset after every reset (`make full-tb` at bba2849) | 346.76 us, every packet of every case at the model's offset after every reset; the transmit write register is offset by a read side that starts a word lower (`make full`) |
+| Each domain reset alone in mid-traffic | the specification's behaviour, other domains untouched | as at release 3.3, and a read in the control soft reset's hold and in the first cycle after it, at both sizes | as at release 3.2, at both sizes |
+| Timing, speed grade 7 | every clock and hold met on the committed seed and at least one of three others, 5 % on `dp_clk` on the committed seed | met on all four seeds: `dp_clk` 106.55, 113.70, 112.98, 109.76 MHz (6.6 % on the committed seed); worst paths: seeds 1 and 4 a weight lane's clearing vote into its port B address (9.38 and 9.11 ns), seeds 2 and 3 router paths (8.79 and 8.85 ns); every other clock met; no hold violation; every routed crossing within its bound; the hand-over and the phase reference met on every seed; each seed in 24.3 minutes; the bitstream packs (`make full`, `pnr7`, `runs/pnr_grade7`) | MISSED on seeds 2 and 3: `dp_clk` 109.43, 96.09, 98.79, 113.51 MHz (9.4 % on the committed seed); worst paths: seeds 1 and 2 a weight lane's clearing vote into its port B address (9.14 and 10.41 ns), seed 3 the router's cleared-flag vote (10.12 ns), seed 4 the router's injection request into the scrubber's write data (8.81 ns); every other clock met on every seed; no hold violation; every routed crossing within its bound; the hand-over met on every seed; each seed in under 19 minutes; the bitstream packs; `make pnr7` passes on the committed seed and one other (`make full`, `pnr7`, `runs/pnr_grade7`) |
+| Timing, speed grade 8 | the same | met on all four seeds: `dp_clk` 126.90, 126.82, 127.39, 121.80 MHz; worst paths: a weight lane's bus read or clearing vote into its port B address (7.86 to 8.22 ns); no hold violation; every routed crossing within its bound; the hand-over and the phase reference met on every seed; the bitstream packs (`make full`, `pnr`, `runs/pnr_grade8`) | met on all four seeds: `dp_clk` 115.81, 126.52, 122.06, 122.84 MHz; worst paths: seeds 1 to 3 a weight lane's clearing vote into its port B address, seed 4 output link 1's request synchronizer into its write register; no hold violation; every routed crossing within its bound; the hand-over met on every seed; the bitstream packs (`make full`, `pnr`, `runs/pnr_grade8`) |
+| Every failing `dp_clk` endpoint | none | none on any seed of either grade; least slack 0.615 ns at grade 7 (seed 1) and 1.790 ns at grade 8 (seed 4) (`flow/endpoints.py` in `make pnr`) | none on seeds 1 and 4 of grade 7 and on any seed of grade 8; 3 on grade 7 seed 2 (worst -0.407 ns) and 4 on seed 3 (-0.122 ns); least slack otherwise 0.862 ns at grade 7 and 1.365 ns at grade 8 (`flow/endpoints.py` in `make pnr`) |
+| Units out of context | a third over each clock at grade 7 | every unit at both grades on seed 1, the router on seeds 2 and 3 (144.30 and 133.55 MHz) and the receive link on seed 3; least margins the receive link's `adc_clk` at 151.52 and 150.17 MHz on seeds 1 and 3 against 150, the router on seed 3 and the weights on seed 1 (134.72 MHz) (`make ooc`) | every unit at both grades on seed 1, the router on seeds 2 and 3 (144.30 and 133.55 MHz) and the receive link on seed 3 (153.52 MHz on `adc_clk`); least margin the router on seed 3 and the weights on seed 1 (134.72 MHz); the transmit unit 266.45 MHz on `tx_link_clk` (`make ooc`, `runs/ooc_router_grade7`) |
+| Resources | the device | 21,622 LUT4 and 5,318 CCU2C (32,258 LUT4 with each CCU2C as two), 32,492 flip-flops, 124 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 8 DCCA, 1 PLL, 3 CLKDIVF, 1 ECLKBRIDGECS (`make full`) | 21,660 LUT4 and 5,325 CCU2C (32,310 LUT4 with each CCU2C as two), 32,476 flip-flops, 124 of 208 DP16KD, 117 of 156 MULT18X18D, 38 I/O, 8 DCCA, 1 PLL, 3 CLKDIVF, 1 ECLKBRIDGECS (`make full`) |
+| Line coverage of the RTL by the short-frame cases | 90 % | 96.4 %, 3,998 of 4,148 lines, and the run now fails below 90 % (`make full`, `coverage`; `tests/flow/test_coverage_summary.py` plants 60 % and 89.9 %) | 96.4 %, 3,972 of 4,122 lines (`make full`, `coverage`) |
 | Smoke test on the synthesized netlist | passes | `tone_noise` passes, 969 checks (`make full`, `netlist-smoke`) | `tone_noise` passes, 969 checks (`make full`, `netlist-smoke`) |
 | Four-state run | no unknown control output after reset | 221,805 checks (`make fourstate`) and 671,547 checks (`make fourstate-long` in `make full`), no unknown value; every planted unknown reported | 221,805 checks (`make fourstate`) and 671,547 checks (`make fourstate-long` in `make full`), no unknown value; every planted unknown reported |
-| Planted faults | each caught | 9 rows drawn by `flow/mutation.py` (one in the constraints, one in the parity logic, one in the voter, one in a timebase watchdog, one in the hand-over check's settings and one in the transmit fill check, after two draws there that did not build left the table), all 9 caught (`.ci/run`) | 7 rows drawn by `flow/mutation.py` (one in the constraints, one in the parity logic, one in the voter, one in a timebase watchdog), all 7 caught (`.ci/run`) |
-| CI | about 20 minutes | 19 min 2 s with an empty HOME, exit 0 (`.ci/run` on a clean clone of commit 67e72ae with `make full` beside it) | 12 min 5 s with an empty HOME, exit 0 (`.ci/run` on a clean clone of commit db4ba81; 13 min 51 s on bdec982 with `make full` beside it) |
+| Planted faults | each caught | the same 9 rows, all 9 caught (`.ci/run`) | 9 rows drawn by `flow/mutation.py` (one in the constraints, one in the parity logic, one in the voter, one in a timebase watchdog, one in the hand-over check's settings and one in the transmit fill check, after two draws there that did not build left the table), all 9 caught (`.ci/run`) |
+| CI | about 20 minutes | 12 min 58 s with an empty HOME, exit 0 (`.ci/run` on a clean clone of commit bba2849 with `make full-tb` beside it; 23 min 10 s on aae7fc4 with `make full` beside it) | 19 min 2 s with an empty HOME, exit 0 (`.ci/run` on a clean clone of commit 67e72ae with `make full` beside it) |
 
 The protection costs 606 LUT4 (each CCU2C as two) and 719 flip-flops over
 release 3.1 in the whole design (`make full` at commits 2b15fee and 4f154b1).
@@ -147,22 +150,22 @@ alone, before and after its change:
 | router counters | separate carry chains for clips and packets | 0 (one CCU2C more, two LUT4 fewer) | 0 | counters alone |
 
 Cell counts of the top-level units after synthesis (`build/synth/units.txt`,
-`make full` at commit 67e72ae). The LUT column counts each CCU2C as two LUT4,
+`make full` at commit aae7fc4). The LUT column counts each CCU2C as two LUT4,
 as the plan's figures do:
 
 | Unit | LUT4 with carry | LUT4 | CCU2C | Flip-flops | DP16KD | MULT18X18D | Plan LUTs |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| receive links with deskew (`g_rx`) and coarse delay | 7,240 + 356 | 5,572 + 252 | 834 + 52 | 5,912 + 433 | 0 + 4 | 0 | 2,600 |
-| filter bank (`u_pfb`, four lanes) | 2,830 | 990 | 920 | 3,124 | 32 | 64 | 11,200 |
-| subband FFT (`u_fft`, four lanes) | 7,134 | 3,886 | 1,624 | 8,212 | 8 | 24 | 8,800 |
-| corner turn and weights | 80 + 3,959 | 48 + 2,891 | 16 + 534 | 480 + 3,747 | 4 + 12 | 12 | 3,600 |
-| spatial FFT and requantizer | 2,128 + 307 | 1,028 + 147 | 550 + 80 | 2,167 + 120 | 0 | 9 + 8 | 5,200 |
-| router and reorder buffer, without its counters | 3,249 | 3,049 | 100 | 2,959 | 57 | 0 | 7,200 |
-| router counters (`u_router.u_counters`) | 297 | 139 | 79 | 829 | 5 | 0 | bar: under 303 LUT4, at most 5 DP16KD, no MULT18X18D |
-| framers, transmit links and transmit clock | 464 + 460 + 64 | 428 + 436 + 46 | 18 + 12 + 9 | 951 + 286 + 59 | 2 | 0 | 3,600 |
-| registers, timebase, monitors, resets, SPI | 2,092 + 1,187 + 164 + 166 + 4 | 1,794 + 635 + 108 + 100 + 4 | 149 + 276 + 28 + 33 + 0 | 1,990 + 729 + 106 + 81 + 113 | 0 | 0 | 3,000 |
-| top level and unattributed | 129 | 107 | 11 | 178 | 0 | 0 | |
-| total | 32,310 | 21,660 | 5,325 | 32,476 | 124 | 117 | 45,200 |
+| receive links with deskew (`g_rx`) and coarse delay | 7,539 + 356 | 5,809 + 252 | 865 + 52 | 6,110 + 433 | 0 + 4 | 0 | 2,600 |
+| filter bank (`u_pfb`, four lanes) | 3,218 | 1,378 | 920 | 3,124 | 32 | 64 | 11,200 |
+| subband FFT (`u_fft`, four lanes) | 6,731 | 3,483 | 1,624 | 8,212 | 8 | 24 | 8,800 |
+| corner turn and weights | 80 + 3,643 | 48 + 2,623 | 16 + 510 | 480 + 3,512 | 4 + 12 | 12 | 3,600 |
+| spatial FFT and requantizer | 2,128 + 307 | 1,028 + 147 | 550 + 80 | 2,167 + 122 | 0 | 9 + 8 | 5,200 |
+| router and reorder buffer, without its counters | 3,212 | 3,012 | 100 | 3,004 | 57 | 0 | 7,200 |
+| router counters (`u_router.u_counters`) | 300 | 142 | 79 | 837 | 5 | 0 | bar: under 303 LUT4, at most 5 DP16KD, no MULT18X18D |
+| framers, transmit links and transmit clock | 623 + 313 + 63 | 587 + 289 + 45 | 18 + 12 + 9 | 994 + 237 + 59 | 2 | 0 | 3,600 |
+| registers, timebase, monitors, resets, SPI | 1,881 + 1,257 + 162 + 165 + 4 | 1,667 + 723 + 106 + 99 + 4 | 107 + 267 + 28 + 33 + 0 | 1,959 + 746 + 107 + 81 + 113 | 0 | 0 | 3,000 |
+| top level and unattributed | 276 | 180 | 48 | 195 | 0 | 0 | |
+| total | 32,258 | 21,622 | 5,318 | 32,492 | 124 | 117 | 45,200 |
 
 The unit script assigns cells by their synthesized names, so a few hundred
 cells move between the register file, the timebase, the receive links and
@@ -173,35 +176,33 @@ whole design took 31,631 LUT4 and 31,812 flip-flops.
 
 Each item stays here until a run shows it fixed.
 
-1. **Thin margins out of context.** In `make ooc` at commit 67e72ae every
+1. **Thin margins out of context.** In `make ooc` at commit aae7fc4 every
    unit meets its target at both grades, the router on seeds 1 to 3 and the
-   receive link on seed 3 too, but the weights make 134.72 MHz on seed 1 and
-   the router 133.55 MHz on seed 3 (target 133 MHz). Since the router's
-   counters read their five block RAMs through the RAMs' own output registers
-   their paths keep 1.01 ns or more, and the router's thinnest path is now the
-   table engine's logic behind the `switch_pending` vote; the schedule table,
-   the scratch and the write map still take their block RAM outputs
-   unregistered (0.32 to 1.31 ns in hand, `runs/ooc_router_grade7`). Taking the
-   clear vote off the weight lane's port B cone gave 141.88 MHz on seed 1 but
-   let one flip move a copy write past a switch, and was not kept
-   (`runs/weight_votes`).
-2. **Grade 7 misses `dp_clk` on seeds 2 and 3.** At commit 67e72ae
-   (`make full`) grade 7 seeds 2 and 3 reach 96.09 and 98.79 MHz, so the bar
-   of every seed is missed, while the committed seed keeps 9.4 % (109.43 MHz)
-   and seed 4 makes 113.51 MHz; grade 8 meets on all four seeds. The failing
-   paths are a weight lane's clearing vote into its port B address and the
-   router's cleared-flag vote, the two that known issue 1 names as the least
-   robust out of context, and no RTL step of this release touches them; the
-   transmit write register took the output link's mute off the worst path,
-   which had failed seed 1 at 94.03 MHz in the first release run
-   (`runs/release_3_3`). Closure still rests on the datapath reset on a
-   global network, ten router RAMs in the router region and a region for the
-   spatial FFT. Without the reset global two of four grade 7 seeds stalled
-   in router1 on one netlist, and a one-line RTL change has moved a seed by
-   17 MHz before (`runs/floorplan`). nextpnr takes the global network's delay
-   as zero, for the reset as for the clocks, so the reset's release is timed
-   without the global's own delay (clock and reset plan). The weight lanes
-   and receive links still have no region.
+   receive link on seed 3 too, but the receive link makes 151.52 and
+   150.17 MHz on `adc_clk` at grade 7 on seeds 1 and 3 (target 150 MHz,
+   161.26 and 153.52 MHz at release 3.3, before the probe's side-aware frame
+   compare), the weights 134.72 MHz on seed 1 and the router 133.55 MHz on
+   seed 3 (target 133 MHz). The router's thinnest path is the table engine's
+   logic behind the `switch_pending` vote; the schedule table, the scratch and
+   the write map still take their block RAM outputs unregistered (0.32 to
+   1.31 ns in hand, `runs/ooc_router_grade7`). Taking the clear vote off the
+   weight lane's port B cone gave 141.88 MHz on seed 1 but let one flip move
+   a copy write past a switch, and was not kept (`runs/weight_votes`).
+2. **Grade 7 closure rests on placement.** At commit aae7fc4 (`make full`)
+   grade 7 meets `dp_clk` on all four seeds (106.55 to 113.70 MHz), where
+   release 3.3 missed seeds 2 and 3 at 96.09 and 98.79 MHz on the same kind
+   of path: a weight lane's clearing vote into its port B address and the
+   router's votes. No change of this release touches those paths, and the
+   committed seed keeps 6.6 % against 9.4 % before, so the all-seed result is
+   one run of one netlist, not a margin that was worked for. Closure still
+   rests on the datapath reset on a global network, ten router RAMs in the
+   router region, a region for the spatial FFT and one for the phase
+   reference's capture. Without the reset global two of four grade 7 seeds
+   stalled in router1 on one netlist, and a one-line RTL change has moved a
+   seed by 17 MHz before (`runs/floorplan`). nextpnr takes the global
+   network's delay as zero, for the reset as for the clocks, so the reset's
+   release is timed without the global's own delay (clock and reset plan).
+   The weight lanes and receive links still have no region.
 3. **The hand-off rests on assumed clock cell delays.** nextpnr-ecp5
    reports hold violations and fails the run (`runs/hold_probe`), but it does
    not analyse hold between clocks it takes as unrelated or between the two
@@ -214,7 +215,7 @@ Each item stays here until a run shows it fixed.
    has them. The hand-over holds over those ranges on every seed, but the
    detector's `link_clk` capture does not: its four launch-only cells may add
    up to 4.0 ns, and it holds only while they stay below its tolerance of
-   3.52 to 3.71 ns at grade 7 and 3.47 to 3.84 ns at grade 8 (release 3.3 seeds). A capture
+   3.29 to 3.54 ns at grade 7 and 3.66 to 3.84 ns at grade 8 (release 3.4 seeds). A capture
    in I/O logic on the bridged edge clock does not pack, and a region that
    holds the detector's flops together did not raise the tolerance and cost
    `dp_clk` 3 to 9 MHz (`runs/detector_tolerance`). The figure that would
@@ -291,8 +292,11 @@ Each item stays here until a run shows it fixed.
     refuses a case with a read or write whose outcome that bound leaves open,
     so a read refused because it waits behind writes still being made after
     the opening is not run at the pins. The late answer of a refused read
-    that had entered the bridge is dropped in `tb/unit/dbfn_regs` only, and
-    the model refuses a control soft reset while writes wait. The bridge
+    that had entered the bridge is dropped in `tb/unit/dbfn_regs` only. A
+    control soft reset that meets waiting writes leaves each entry at its new
+    word or its old one in the model, so `bridge_control_reset` accepts either
+    and checks only that no third value appears, although the first of its
+    writes is always made on the RTL. The bridge
     opens 5.14 us after the release, a figure measured on the RTL that must
     be measured again when the router's table clearing changes.
 11. **Error injection limits.** The cases `ecc_inject`, `ecc_weight_read`,
@@ -416,3 +420,19 @@ Each item stays here until a run shows it fixed.
     `equiv_induct` outside CI (`runs/ooc_control_protection`) and by
     simulation checks in every run. A one-read receive flip raises the read
     point alarm and `IRQ_STATUS` bit 5 for a moment, which no plant checks.
+23. **Limits of the repairs of release 3.4** (by reasoning, not run unless
+    named). A datapath read whose address reaches the control domain in the
+    last cycle of the control soft reset's hold is refused although it could
+    have been answered in time. Two read toggles inside one hold would
+    cancel, which cannot happen at 20 MHz or slower. The dropout cases cut
+    the stream at a sample boundary only; a dropout inside a sample is not
+    run. The probe's side-aware frame compare assumes that a probe moves the
+    frame pair by less than a bit and a half, which holds for 127 taps of the
+    assumed 25 ps; a larger tap would let the far probe shift the frame word by
+    two bits and drop the link. `drift_arrival_edge` keeps a link on an
+    arrival-phase edge for the divider starts that seeds 1 and 2 give, but
+    with link 0's offset ending in 3 and link 1's in 1 neither link would sit
+    on an edge. The cut packet's first zero word at 47.5 ns after a datapath
+    soft reset's arrival assumes that the asynchronous datapath reset reaches
+    the transmit read side within 5 ns, which no routed check bounds, and the
+    model's bound on it (35 to 80 ns) is looser than that figure.
