@@ -413,8 +413,8 @@ therefore reports three figures for each capture on every seed:
   and 4.0 ns for the ``link_clk`` capture.
 
 A seed also fails when a clock arrival or clock cells line, the SDF, the data
-path, the log's crossing or the figure of a cell is missing. Release 3.3
-(``make full`` on a clean clone of commit 67e72ae, ``runs/pnr_grade7`` and
+path, the log's crossing or the figure of a cell is missing. Release 3.4
+(``make full`` on a clean clone of commit aae7fc4, ``runs/pnr_grade7`` and
 ``runs/pnr_grade8``) gives, over the four seeds of each grade:
 
 .. list-table::
@@ -428,28 +428,40 @@ path, the log's crossing or the figure of a cell is missing. Release 3.3
      - Target
    * - ``dp_toggle`` to ``dp_half``
      - 7
-     - 0.07 to 0.30 ns
-     - 1.65 to 1.83 ns
-     - 1.37 to 1.60 ns
+     - 0.04 to 0.14 ns
+     - 1.79 to 1.85 ns
+     - 1.34 to 1.44 ns
      - 1.3 ns, met on every seed
    * - ``link_toggle`` to ``link_seen[0]``
      - 7
-     - -0.48 to -0.29 ns
-     - 0.84 to 1.00 ns
-     - 3.52 to 3.71 ns
+     - -0.71 to -0.46 ns
+     - 0.98 to 1.18 ns
+     - 3.29 to 3.54 ns
      - 4.0 ns, missed on every seed
+   * - phase reference to ``phase_mid``
+     - 7
+     - 3.63 to 3.90 ns
+     - 4.05 to 4.28 ns
+     - 3.93 to 4.20 ns
+     - 0.3 ns, met on every seed
    * - ``dp_toggle`` to ``dp_half``
      - 8
-     - 0.23 to 0.42 ns
-     - 1.61 to 1.77 ns
-     - 1.53 to 1.73 ns
+     - 0.02 to 0.35 ns
+     - 1.66 to 1.96 ns
+     - 1.32 to 1.65 ns
      - 1.3 ns, met on every seed
    * - ``link_toggle`` to ``link_seen[0]``
      - 8
-     - -0.53 to -0.16 ns
-     - 0.80 to 1.11 ns
-     - 3.47 to 3.84 ns
+     - -0.34 to -0.16 ns
+     - 0.80 to 0.96 ns
+     - 3.66 to 3.84 ns
      - 4.0 ns, missed on every seed
+   * - phase reference to ``phase_mid``
+     - 8
+     - 3.55 to 3.85 ns
+     - 4.17 to 4.43 ns
+     - 3.85 to 4.15 ns
+     - 0.3 ns, met on every seed
 
 Every seed passes the verdict with the DCCAs at zero.
 
@@ -585,8 +597,8 @@ missing, or nextpnr's largest delay for the pair exceeds every path found,
 which would mean a path that the walk missed. The check fails on the release
 3.2 routes, which have paths outside the band, and its flow tests
 (``tests/flow/test_handover.py``) plant a direct route, a long route and each
-missing figure. Release 3.3 (``make full`` on a clean clone of commit 67e72ae, ``runs/pnr_grade7`` and
-``runs/pnr_grade8``):
+missing figure. Release 3.4 (``make full`` on a clean clone of commit aae7fc4,
+``runs/pnr_grade7`` and ``runs/pnr_grade8``):
 
 .. list-table::
    :header-rows: 1
@@ -596,13 +608,13 @@ missing figure. Release 3.3 (``make full`` on a clean clone of commit 67e72ae, `
      - Gray bits, least hold slack
      - Flush, largest data delay (bound 14.10 ns)
    * - 7
-     - 0.93 to 1.32 ns
-     - 0.51 to 0.70 ns
-     - 3.92 to 4.46 ns
+     - 0.71 to 1.14 ns
+     - 0.59 to 0.77 ns
+     - 4.19 to 4.44 ns
    * - 8
-     - 1.14 to 1.62 ns
-     - 0.52 to 0.66 ns
-     - 3.83 to 4.20 ns
+     - 1.25 to 1.68 ns
+     - 0.40 to 0.53 ns
+     - 3.53 to 3.81 ns
 
 The hand-over passes on all four seeds of both grades.
 

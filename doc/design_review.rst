@@ -1770,8 +1770,8 @@ needed RTL (DR-79) was already met by it.
        that would settle it.
      - ``flow/detector.py`` on every seed of both grades in ``make pnr``;
        ``runs/detector_probe`` and ``runs/detector_tolerance``
-     - missed: the tolerance is 3.52 to 3.71 ns at grade 7 and 3.47 to
-       3.84 ns at grade 8 against 4.0 ns (``make full`` at commit 67e72ae);
+     - missed: the tolerance is 3.29 to 3.54 ns at grade 7 and 3.66 to
+       3.84 ns at grade 8 against 4.0 ns (``make full`` at commit aae7fc4);
        README known issue 3
    * - R33-2
      - Hold, not setup, is the tight side of the hand-over. With five
@@ -1786,8 +1786,8 @@ needed RTL (DR-79) was already met by it.
        first on the release 3.2 routes, where it fails on every seed
        (``runs/handover_release_3_2``)
      - met: every Gray bit inside the band on all four seeds of both
-       grades, least hold slack 0.51 ns at grade 7 and 0.52 ns at grade 8
-       (``make full`` at commit 67e72ae)
+       grades, least hold slack 0.59 ns at grade 7 and 0.40 ns at grade 8
+       (``make full`` at commit aae7fc4)
    * - R33-3
      - After a divider slip the ``link_clk`` edges sit -0.6 to +5.4 ns from
        ``dp_clk`` while ``clock_up`` stays high for about 0.4 us, a Gray bit
@@ -1816,7 +1816,7 @@ needed RTL (DR-79) was already met by it.
        outputs.
      - ``flow/detector.py`` on every seed of both grades
      - met: the ``dp_half`` capture covers its 1.3 ns on every seed, with
-       a tolerance of 1.37 ns or more (``make full`` at commit 67e72ae)
+       a tolerance of 1.32 ns or more (``make full`` at commit aae7fc4)
    * - R33-5
      - A zero-tolerance fill check restarts a link on a one-read flip of a
        synchronizer stage, which spoils one read and leaves the FIFO as it
