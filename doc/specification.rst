@@ -268,9 +268,18 @@ reported in ``RX_STATUS``, and an alarm is set when it is within one cycle of
 the read point.
 
 The receive lag ``Lrx`` of a link is the number of samples between the ADC
-sampling instant and the grid sample that carries it. With a board delay of
-``d`` ns (ADC clock to data at the pins, less the ADC's own 7 ns) and read
-point ``r`` it is::
+sampling instant and the grid sample that carries it. It depends on the board
+delay ``d``, the time in ns from the ADC clock edge that samples a word to the
+clock-centred position of its bits at the pins, less the ADC's own 7 ns. The
+clock-centred position is where the forwarded clock's edges sit in the middle
+of the bits, and we measure to it because the receive clock is divided from
+the forwarded clock, so the arrival follows the clock and not the data. A board
+laid out for the nominal lead of 1,600 ps (see Deskew) has its data at the pins
+1.6 ns before that position. For example, a nominal board whose data leave
+the pins 32.64 ns after the sampling edge has ``d`` = 27.24 ns, just past the
+band of no alarm at read point 2 in the table below. Every board delay in this
+document and in the top-level test cases is measured this way. With read
+point ``r`` the lag is::
 
     Lrx = 3 + floor((d - 10 * (r - 2) + 0.75) / 40)
 

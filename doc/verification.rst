@@ -23,7 +23,8 @@ both in ``model/timing.py`` and both checked by the testbench:
   ``reset_n`` rises, and the same after the edge at which the PLL's LOCK
   output rises again after a loss of lock.
 * ``rx_lag[l]``: grid sample ``n`` of link ``l`` carries ADC sample
-  ``grid_origin + n - rx_lag[l]``. It depends on the board delay of the link
+  ``grid_origin + n - rx_lag[l]``. It depends on the board delay of the link,
+  measured to the clock-centred position as in the specification (Receive),
   and its ``RX_READ_POINT``.
 
 A PPS rising edge is driven 5 ns after its reference edge, and an SPI
@@ -1766,9 +1767,12 @@ The ADC boards of the testbench place the bits of every pair earlier than the
 clock-centred position by the pair's lead, and leave the clock edges where they
 are. A lead of 1,600 ps is the board's nominal one, which tap 64 of the input
 delay cancels, so every pair at 1,600 ps on tap 64 sees the same timing as a
-board without skew. On top of the lead, the data of every pair of link ``l``
-drifts against the link's clock by a triangle of amplitude ``data_drift_ps<l>``
-and a period of 131,072 samples (5.24 ms). It rises first on link 0 and falls
+board without skew. A case's board delay places the clock-centred position,
+as the specification measures it, so on a nominal board the data leave the
+pins 1.6 ns before the time the board delay gives. On top of the lead, the
+data of every pair of link ``l`` drifts against the link's clock by a
+triangle of amplitude ``data_drift_ps<l>`` and a period of 131,072 samples
+(5.24 ms). It rises first on link 0 and falls
 first on link 1, so at sample 32,768 link 0's data leads by its amplitude more
 and link 1's by its amplitude less. At 500 ps that is under 25 ps in 1,024
 samples. The board drift of clock and data together stays as it was. In deskew
@@ -2054,7 +2058,9 @@ Deskew at unit level
 ``tb/unit/dbfn_rx_link`` drives each pair with its own lead, a common drift,
 optional edge jitter and steps, and checks the samples at the grid, the trained
 taps against lead/25, and every tap counter against its DELAYF at every ADC
-clock cycle. The figures the model needs are these.
+clock cycle. Its ``delay_ps`` runs from the sampling edge to the clock-centred
+position at the pins with the ADC's 7 ns included, so the delays its cases
+quote are the specification's board delay plus 7 ns. The figures the model needs are these.
 
 .. list-table::
    :header-rows: 1
@@ -2114,7 +2120,8 @@ about 11,500 samples in.
 The fill check's two-read rule has cases of its own. A step of the FIFO and
 its whole crossing lands in the middle of a cycle before the read of grid
 sample 2,750, so that read is the first to find a fill of 2. Made in the
-link's own arrival phase (phase 0 at 15 ns, phase 1 at 30 ns), or in the read
+link's own arrival phase (phase 0 at a testbench delay of 15 ns, phase 1 at
+30 ns, which are board delays of 8 and 23 ns), or in the read
 cycle at phase 0, the step gives zeros from sample 2,752, two reads later,
 with one ``fill_mismatch`` pulse, and the link rejoins at 4,608 with the lag
 of every reset. In the read cycle at phase 1 the step looks like an arrival
@@ -2146,11 +2153,13 @@ script fails when one of them passes or fails otherwise:
      - Reason
    * - delay 0 ps
      - lag 2, 3 expected
-     - the arrival is within one cycle of the read point, where the lag is not
-       defined and the alarm is raised; since deskew it reads one sample less
+     - At a board delay of -7 ns the arrival is at phase 2 and the alarm is
+       raised. The lag rule gives 2, and the case keeps the 3 it read before
+       deskew.
    * - delay 35 ns
      - lag 3, 4 expected
-     - the same edge of the read point's window
+     - At 28 ns the arrival is at phase 2 and the alarm is raised. The lag
+       rule gives 3, and the case keeps the 4 of before deskew.
    * - cut eyes, W = 70
      - pair 5 measures 76 taps, 70 +- 4 expected
      - the eye finder checks 8 samples a tap, so a tap inside a jittered edge

@@ -12,7 +12,8 @@ Key                     Meaning
 ======================  ==============================================================
 samples                 SAMPLES of the build, replaced by ``--samples``
 reset_edge              edge of the board reset pulse (default 10)
-adc_delay_ps            board delay of each ADC link in ps (default [20000, 20000])
+adc_delay_ps            board delay of each ADC link in ps, to the clock-centred position
+                        (default [20000, 20000])
 read_point              ``RX_READ_POINT`` of each link (default [2, 2])
 skew_ps                 lead of every pair in ps, ``[[9 of link 0], [9 of link 1]]``, pair 8
                         the frame pair (default 1600 each)

@@ -14,7 +14,10 @@ divider seeds 1 and 2 (``+clkdivf_seed``), and ``RX_STATUS`` of both links
 read back at block 9. It ran on commit 070aa8c, whose receive path differs
 from the current one only in the frame check during a deskew probe. The
 receive-link unit testbench was read at read points 0, 1 and 3, where its
-delay is the top-level board delay plus 7 ns. Two lines of its reads, at
+delay is the top-level board delay plus 7 ns. Both testbenches place the
+board delay at the clock-centred position of the bits at the pins, with the
+data of every pair its lead (1,600 ps nominal) earlier, so every figure here
+is measured to that position. Two lines of its reads, at
 41.5 ns (link 0) and 20 ns (link 1) on seed 1::
 
     FAIL 475755000 ps: SPI read of 0022 at edge 11813: got 00000333, expected 00000000 under mask 00000f33

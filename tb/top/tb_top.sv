@@ -491,11 +491,12 @@ module tb_top #(
   end
 
   // ADC boards
-  // Sample k is taken at reference edge k and leaves the board ADC_LATENCY_PS
-  // plus the board delay later, with a slow triangular drift on top. Bits and
-  // clock edges are placed at absolute times, and one that would not come
-  // after the previous one on its pin is dropped, so a shorter delay swallows
-  // the bits that would have left before the previous ones ended.
+  // Sample k is taken at reference edge k and reaches its clock-centred
+  // position at the pins ADC_LATENCY_PS plus the board delay later, with a
+  // slow triangular drift on top. Bits and clock edges are placed at absolute
+  // times, and one that would not come after the previous one on its pin is
+  // dropped, so a shorter delay swallows the bits that would have left before
+  // the previous ones ended.
   // Every pair (8 is the frame pair) is placed its own lead earlier than the
   // clock-centred position, plus the data drift of its link. Clock edges stay.
   localparam longint DATA_DRIFT_SAMPLES = 131072;

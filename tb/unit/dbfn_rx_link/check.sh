@@ -10,9 +10,10 @@ verilator --binary --timing -Wno-fatal -Wno-DECLFILENAME -j 2 --Mdir $out/obj --
   rtl/dbfn_vote.sv rtl/dbfn_clock_monitor.sv rtl/dbfn_rx_eye.sv rtl/dbfn_rx_deskew.sv rtl/dbfn_rx_core.sv rtl/dbfn_rx_link.sv \
   tb/unit/dbfn_rx_link/tb_dbfn_rx_link.sv > $out/build.log 2>&1 || { tail -30 $out/build.log; exit 1; }
 
-# Cases: board delay, read point, expected lag and alarm, optional dropout. Every lead
-# is the nominal 1,600 ps and the taps are taken as trained (override), so the link
-# must behave as it did before deskew, after its link-start training.
+# Cases: delay to the clock-centred position with the ADC's 7 ns included, read point,
+# expected lag and alarm, optional dropout. Every lead is the nominal 1,600 ps and the
+# taps are taken as trained (override), so the link must behave as it did before
+# deskew, after its link-start training.
 cd $out
 failed=0
 passed=0
@@ -47,9 +48,9 @@ xfail() {
   fi
 }
 
-# Within one cycle of the read point the lag is not defined and the alarm is raised.
-# Since deskew these two arrivals read one sample less lag than before.
-edge="arrival within one cycle of the read point, lag not defined"
+# At board delays of -7 and 28 ns the arrival is at phase 2 with the alarm raised. The
+# lags read are the lag rule's, one sample less than these cases read before deskew.
+edge="arrival at phase 2 with the alarm raised, lag expected from before deskew"
 echo "delay 0 ps, arrival on the read point";  xfail "$edge" "lag 2, expected 3" +delay_ps=0 +expect_lag=3 +expect_alarm=1
 echo "delay 15 ns";                              run +delay_ps=15000 +expect_lag=3 +expect_alarm=0
 echo "delay 20 ns, another bit offset";          run +delay_ps=20000 +expect_lag=3 +expect_alarm=0

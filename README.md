@@ -87,7 +87,8 @@ edge is a row of the crossing table and is bounded on every seed like the
 detector's captures, with the capture held beside the PLL. The coverage run
 fails below 90 %. The specification and interface document state the
 outcomes that a reader had to guess, and the receive lag rule and the
-alarm-free board delays are given from a sweep on the RTL
+alarm-free board delays, measured to the clock-centred position of the bits,
+are given from a sweep on the RTL
 (`runs/receive_lag_sweep`), with the model's window edge moved to match.
 
 Release 3.4 was made from commit aae7fc4: `make synth`, then `make -j10 full`
@@ -244,10 +245,12 @@ Each item stays here until a run shows it fixed.
    failure (`xfail`, strict) at read points 0, 2 and 3.
 7. **Three receive-link unit cases are expected failures**
    (`tb/unit/dbfn_rx_link/check.sh` reports XFAIL and fails if one passes or
-   fails differently). At delays of 0 and 35 ns the arrival is within one
-   cycle of the read point, where the alarm is raised and the lag is not
-   defined, and since deskew they read one sample less (2 and 3 against 3
-   and 4). With 375 ps of jitter the cut-eye case measures pair 5 at 76 taps
+   fails differently). The unit testbench's delay counts the ADC's 7 ns, so
+   its delays of 0 and 35 ns are board delays of -7 and 28 ns. There the
+   arrival is at phase 2, within one cycle of the read point, and the alarm
+   is raised. The lags read, 2 and 3, are the ones the specification's lag
+   rule gives, and the cases still expect the 3 and 4 they read before
+   deskew. With 375 ps of jitter the cut-eye case measures pair 5 at 76 taps
    against 70 +- 4, because the eye finder checks 8 samples a tap (design
    review row DR-21).
 8. **Deskew limits.** Tracking follows the frame pair only; a data pair that
